@@ -1,0 +1,822 @@
+Interface specification
+=======================
+
+This note defines everything that can be seen at the adapter's pins and registers: the two front-end links, the transport payloads they carry, the back-end bus in each direction, the register map and the SRAM layout. A testbench or a peer chip can be written from it alone. Sizes and rates are derived in the specification; the pins are listed in the pin plan.
+
+Byte order is little-endian throughout. In a 32-bit word, bits [7:0] are byte 0, which is sent first and has the lowest stream offset. In a 64-bit back-end beat, bits [7:0] are byte 0 and bits [63:56] byte 7.
+
+Link
+----
+
+Physical layer
+~~~~~~~~~~~~~~
+
+Each port has a link in each direction: eight LVDS data pairs and one forwarded clock pair. The clock runs at 250 MHz and data at 500 Mb/s per pair (DDR). The transmitter centers the clock in the data eye. Each UI carries one byte across the eight pairs: pair ``i`` carries bit ``i`` of the byte. Four UIs make one 32-bit link word, so the link logic moves one word per 125 MHz cycle, and byte 0 of the word is the first UI.
+
+The receiver trains a delay per pair to center it on the data eye and aligns the pairs and the word boundary on the training sequence. We assume a static pair-to-pair skew of at most 1.5 UI at the receiver pins (board and peer together).
+
+Training
+~~~~~~~~
+
+.. list-table:: Fill words
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Seen on each pair
+     - Use
+   * - ``EYE``
+     - ``0x00FF00FF``
+     - 1, 0, 1, 0
+     - delay training
+   * - ``MARK``
+     - ``0x000000FF``
+     - 1, 0, 0, 0
+     - word and pair alignment
+   * - ``NOLOCK``
+     - ``0x00FF00FF``
+     - 1, 0, 1, 0
+     - status slot: my receiver is not aligned
+   * - ``LOCKED``
+     - ``0x0F0F0F0F``
+     - 1, 1, 1, 1 on pairs 0 to 3, 0, 0, 0, 0 on pairs 4 to 7
+     - status slot: my receiver is aligned
+   * - ``IDLE``
+     - ``0x1C1C1C1C``
+     - 0, 0, 1, 1 (pairs 2 to 4 high)
+     - no unit to send
+
+A training sequence is 16 words: 14 ``EYE``, one ``MARK`` and one status word (``NOLOCK`` or ``LOCKED``). The receiver takes the word boundary from the position of ``MARK`` on each pair and aligns the pairs so that ``MARK`` is seen on all eight in the same word.
+
+Every link direction runs this state machine:
+
+.. list-table:: Link states
+   :header-rows: 1
+
+   * - State
+     - Sends
+     - Leaves when
+   * - ``DOWN``
+     - training sequences with ``NOLOCK``
+     - its clock is present and its reset is released, to ``TRAIN``
+   * - ``TRAIN``
+     - training sequences, status ``LOCKED`` once its own receiver is aligned
+     - its own receiver is aligned and two ``LOCKED`` status words have been received: it finishes the current sequence and enters ``ACTIVE``
+   * - ``ACTIVE``
+     - units and ``IDLE``
+     - a ``MARK`` or 32 consecutive words that are neither ``IDLE`` nor a valid unit are received, or its port is reset: back to ``TRAIN`` (or ``DOWN``)
+
+A side in ``ACTIVE`` that receives a training sequence knows that its peer has lost alignment. Both sides then train again. Sequence numbers, credits and the retransmit buffers survive a retrain. They are cleared only by a port reset, after which both sides start again from sequence 0 (see Resets and clock loss).
+
+Units
+~~~~~
+
+Outside a unit the receiver sees fill words. A unit starts with a word whose bits [31:30] are not ``00``. Fill words never have those bits set, so a unit start is always recognized.
+
+.. list-table:: Unit header, word H0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:30]
+     - unit type: ``01`` bulk frame, ``10`` priority frame, ``11`` link control
+   * - [29:20]
+     - payload length in words, 0 to 1,023 (0 for link control)
+   * - [19:12]
+     - header check: CRC-8 (polynomial 0x07, initial value 0, no reflection) over bytes 0 to 7 of H0 and H1, with this field taken as zero, in transmission order
+   * - [11:0]
+     - sequence number: 12 bits on the bulk channel, 8 bits in [7:0] on the priority channel with [11:8] zero, zero for link control
+
+.. list-table:: Unit header, word H1 (acknowledgements and credits for the opposite direction)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:20]
+     - bulk ACK: the sequence number of the last bulk frame received good and in order (0xFFF before the first)
+   * - [19:12]
+     - priority ACK: the same for the priority channel (0xFF before the first)
+   * - [11:4]
+     - bulk credit limit, in 64-byte units, modulo 256
+   * - [3]
+     - bulk NAK: replay the bulk channel from bulk ACK + 1
+   * - [2]
+     - priority NAK: replay the priority channel from priority ACK + 1
+   * - [1:0]
+     - reserved, sent as zero
+
+A frame is H0, H1, the payload words and a frame CRC word. A link control unit is H0, H1 and the frame CRC word, three words in all. The frame CRC is CRC-32C (the same function as the block CRC, see Transport) over all bytes of the unit before it, stored little-endian.
+
+A unit whose header check fails tells the receiver nothing it can trust, including its length. The receiver then hunts: it discards words until it finds a word with a unit type whose header check passes over it and the word after it, and takes that as the next unit start. A payload word can pass for a header (one chance in 256 per word), and the frame it starts then fails its frame CRC, so hunting ends in at most a few frames. After a header check failure the receiver requests a replay of both channels by setting both NAK bits. A header that passes its check but whose frame CRC fails is a bad frame.
+
+Channels
+~~~~~~~~
+
+The bulk channel carries command blocks and data frames. The priority channel carries transport responses toward the front end and abort requests toward the adapter. Link control units carry only H1 and are sent when acknowledgements or credits have changed and no frame is ready to carry them, and at least every 256 cycles while the link is active.
+
+The transmitter serves the priority channel at every bulk frame boundary, during a replay too: between two bulk frames it sends every priority frame that is ready and allowed. A bulk frame is never interrupted.
+
+Bulk channel: credits, ACK, NAK and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bulk channel uses go-back-N with 12-bit sequence numbers. Each side keeps every bulk frame that it has sent in its retransmit buffer until the frame is acknowledged.
+
+- The receiver accepts a bulk frame when its header check passes, its sequence number is the expected one and its frame CRC is good. It then advances the expected number and reports the frame in its next bulk ACK.
+- A frame with a good header but an unexpected sequence number is discarded. If no NAK is outstanding, the receiver sends one.
+- A frame with a bad frame CRC is discarded, and the receiver sends a NAK.
+- A NAK stays outstanding until a frame with the expected sequence number arrives. While it is outstanding no further NAK is sent, except that a NAK is repeated after 4,096 cycles without progress.
+- The transmitter, on a NAK, finishes the current bulk frame and resends every unacknowledged frame from bulk ACK + 1, in order. It does the same when frames are outstanding and no ACK has advanced for 8,192 cycles (65.5 us), which covers a lost NAK.
+- ACKs are cumulative. An ACK for a frame not yet sent is a protocol error: the receiver of that ACK logs it and takes the port down for a retrain.
+
+Credits count 64-byte units of the peer's receive buffer. A bulk frame of ``n`` payload words costs ``ceil((n + 3) / 16)`` units, header and CRC included. The receiver advertises a cumulative credit limit equal to the units of all accepted bulk frames that it has drained from its buffer, plus 95, modulo 256. The transmitter counts the units of every bulk frame up to the last acknowledged one, plus those sent since in the current pass. It starts a bulk frame, new or replayed, only if that count plus the frame's cost does not pass the limit (modulo 256, with the difference read as a signed 8-bit number). On a replay the transmitter drops the units of the unacknowledged frames from its count before it resends them, because the receiver did not keep them.
+
+The receive buffer holds 8 KB, which is 128 units. The 33 units not advertised hold one maximum frame that was written before it was found bad. The receiver writes no further bulk frame while such a frame still occupies its buffer, and treats one that arrives then as unexpected.
+
+Priority channel
+~~~~~~~~~~~~~~~~
+
+The priority channel uses go-back-N with 8-bit sequence numbers and a window of 8 frames: a transmitter never has more than 8 unacknowledged priority frames. Payloads are at most 8 words. The receiver always has room for 8 priority frames, so the channel needs no credits. ACK, NAK, repeat and replay follow the bulk rules, with the same timers.
+
+Frame verdicts and cut-through
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The adapter passes an inbound bulk frame on before its frame CRC has arrived. Nothing that the frame causes is committed until its verdict: its staged writes, tracker updates and parser state are dropped if it is bad. Priority frames are received whole before they are used.
+
+Transport
+---------
+
+Transport payloads are the payloads of link frames. The first payload word names the kind in bits [31:28].
+
+.. list-table:: Payload kinds
+   :header-rows: 1
+
+   * - Kind
+     - Channel
+     - Direction
+     - Payload
+   * - 1
+     - bulk
+     - to the adapter
+     - command block
+   * - 2
+     - bulk
+     - both
+     - data frame
+   * - 3
+     - priority
+     - from the adapter
+     - transport response
+   * - 4
+     - priority
+     - to the adapter
+     - abort request
+
+Exchange tags are 11 bits, so each port has 2,048. The context index of an exchange is ``{port, tag}`` in 12 bits, port A being 0.
+
+Data stream and block CRC
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data of an exchange is a stream of blocks. Each block is ``L`` bytes of data (64 to 65,536, a multiple of 4) followed by its 4-byte trailer, the CRC-32C of the block's data (reflected, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF, check value 0xE3069283 for the ASCII string "123456789"), stored little-endian. Relative offsets and byte counts count trailers. Every offset, length and byte count on the data path is a multiple of 4.
+
+The front end sends trailers with write data and the adapter checks them. The adapter generates trailers for read data. Trailers are not written to the cache and not read from it.
+
+Command block
+~~~~~~~~~~~~~
+
+A command block opens one exchange. It must fit in one bulk frame.
+
+.. list-table:: Command block
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - [31:28]
+     - kind, 1
+   * -
+     - [27]
+     - direction: 0 write (data to the adapter), 1 read
+   * -
+     - [26:17]
+     - reserved
+   * -
+     - [16:11]
+     - command count minus 1 (1 to 64 commands)
+   * -
+     - [10:0]
+     - exchange tag
+   * - 1
+     - [31:0]
+     - exchange byte count: all blocks' data and trailers
+   * - 2
+     - [7:0]
+     - descriptor count minus 1 (1 to 256 descriptors)
+   * -
+     - [31:8]
+     - reserved
+   * - 3 ...
+     -
+     - one command entry per command, then one descriptor entry per descriptor
+
+.. list-table:: Command entry, 2 words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - [7:0]
+     - command code, passed through in status records
+   * -
+     - [15:8]
+     - descriptor count of this command minus 1
+   * -
+     - [31:16]
+     - reserved
+   * - 1
+     - [31:0]
+     - command byte count: its blocks' data and trailers
+
+.. list-table:: Descriptor entry, 2 words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - [31:0]
+     - cache address bits [33:2]
+   * -
+     -
+     -
+   * - 1
+     - [3:0]
+     - cache address bits [37:34]
+   * -
+     - [17:4]
+     - block length in 4-byte words, minus 1 (16 to 16,384 words, so 64 B to 64 KB)
+   * -
+     - [31:18]
+     - reserved
+
+The cache address is a 38-bit byte address, a multiple of 4, so the cache can be up to 256 GB. The blocks of a command are consecutive descriptors, and the commands take the descriptors in order.
+
+The parser checks a command block before it opens the exchange. Each check that fails gives the exchange a response with status ``FORMAT``, except the first, for which no response is sent:
+
+- the tag is already open on this port: the block is discarded and counted, and the open exchange goes on;
+- the payload length matches 3 + 2 x commands + 2 x descriptors words;
+- the commands' descriptor counts add up to the descriptor count;
+- each block length is 64 to 65,536 bytes;
+- each command's byte count equals its blocks' lengths plus 4 bytes per block (otherwise ``COUNT_MISMATCH``, naming that command);
+- the command byte counts add up to the exchange byte count (otherwise ``COUNT_MISMATCH``, naming the last command).
+
+A list longer than the limit of 256 descriptors, or one that the descriptor pool cannot hold, fails with ``RESOURCE``. Nothing waits for pool space.
+
+Data frame
+~~~~~~~~~~
+
+.. list-table:: Data frame
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - [31:28]
+     - kind, 2
+   * -
+     - [27]
+     - last: this frame ends at the exchange byte count
+   * -
+     - [26:11]
+     - reserved
+   * -
+     - [10:0]
+     - exchange tag
+   * - 1
+     - [31:0]
+     - relative offset in bytes, a multiple of 4
+   * - 2
+     - [11:0]
+     - byte count, 4 to 2,048, a multiple of 4 (to the adapter); 4 to 1,024 (from the adapter)
+   * -
+     - [31:12]
+     - reserved
+   * - 3 ...
+     -
+     - data: byte count / 4 words
+
+Inbound, the frames of an exchange may arrive in any order within a window of 16 bulk frames on the port, and up to 64 exchanges per port may have frames in flight at once. A frame may carry data of several blocks and their trailers, and may start or end anywhere in a block or trailer on a 4-byte boundary. Outbound, the adapter sends each exchange's data in increasing offset order, in frames of at most 1,024 bytes, and interleaves up to 64 exchanges per port.
+
+Transport response
+~~~~~~~~~~~~~~~~~~
+
+Every exchange that was opened ends with exactly one transport response on its port's priority channel, unless its port was reset first (see Resets and clock loss).
+
+.. list-table:: Transport response
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - [31:28]
+     - kind, 3
+   * -
+     - [27:24]
+     - status
+   * -
+     - [23:18]
+     - failing command index (0 when the status is ``GOOD``)
+   * -
+     - [17:11]
+     - reserved
+   * -
+     - [10:0]
+     - exchange tag
+   * - 1
+     - [31:0]
+     - residual count in bytes: the exchange byte count minus the bytes that were transferred in order from offset 0
+   * - 2
+     - [11:0]
+     - bulk sequence number of the exchange's last outbound data frame
+   * -
+     - [12]
+     - that sequence number is valid (read exchanges that sent data)
+   * -
+     - [31:13]
+     - reserved
+
+A read exchange's response is queued on the priority channel after its last data frame has been queued on the bulk channel, and the priority channel can still overtake it during a bulk replay. The front end therefore holds a response whose bit [12] is set until it has accepted the bulk frame named in word 2, and only then completes the exchange and may reuse the tag.
+
+.. list-table:: Status codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - ``GOOD``
+     - every byte was moved and every block CRC matched
+   * - 1
+     - ``BLOCK_CRC``
+     - a block's trailer did not match its data (write), or a read response had a parity error
+   * - 2
+     - ``GAP``
+     - data is missing: the exchange was not covered 16 bulk frames after its last frame arrived, or no frame of it arrived within the exchange timeout
+   * - 3
+     - ``OVERLAP``
+     - a data frame repeated bytes already received
+   * - 4
+     - ``COUNT_MISMATCH``
+     - byte counts disagree: in the command block, or a frame beyond the exchange byte count, or a last flag that does not end at the byte count, or data frames on a read exchange
+   * - 5
+     - ``DESCRIPTOR_ECC``
+     - an uncorrectable error in a descriptor or context
+   * - 6
+     - ``RESOURCE``
+     - the descriptor pool, the list limit or the tracker's open-block records were exhausted
+   * - 7
+     - ``FORMAT``
+     - the command block is malformed
+   * - 8
+     - ``ABORTED``
+     - an abort request ended the exchange
+   * - 9
+     - ``LINK_LOST``
+     - status records only: the port was reset before the exchange had a response
+
+The failing command index is the command of the block that failed, or for a gap, the command holding the lowest missing offset.
+
+Abort request
+~~~~~~~~~~~~~
+
+Word 0 has kind 4 in [31:28] and the tag in [10:0]. If the tag is open the exchange ends at once with status ``ABORTED``: its further frames are discarded and its outstanding reads are orphaned. Writes already released by a good frame verdict still reach the cache. An abort for a tag that is not open is counted and ignored.
+
+Exchange life cycle
+~~~~~~~~~~~~~~~~~~~
+
+An exchange is open from the good verdict of its command block until its response is acknowledged on the priority channel. A tag may be reused only after the front end has accepted the response. The adapter ends an exchange with a response when:
+
+- write: every byte up to the exchange byte count has arrived in good frames, every block has been judged good, and every write is in the ordered output staging;
+- read: the last data frame has been queued for the link;
+- it fails: at the first failure. Data frames that arrive for it later are discarded, and its outstanding reads are orphaned.
+
+The exchange timeout ends an open exchange with ``GAP`` when no frame of it has arrived for the time in register ``EXCH_TIMEOUT``, however busy the port is. Each data frame of the exchange that passes its verdict restarts it. It does not run for read exchanges whose data is being sent.
+
+Back-end bus
+------------
+
+The back-end bus has one 64-bit source-synchronous bus in each direction at 133.33 MHz. The output bus (``beo_*``) carries the adapter's messages to the cache chip, and the input bus (``bei_*``) carries the cache chip's messages to the adapter.
+
+.. list-table:: Back-end signals, per direction
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``clk``
+     - 1
+     - forwarded clock, data launched on its rising edge and centered for capture
+   * - ``data``
+     - 64
+     - header or data beat
+   * - ``parity``
+     - 8
+     - odd parity, bit ``i`` over ``data[8i+7:8i]``
+   * - ``valid``
+     - 1
+     - the beat is valid
+   * - ``header``
+     - 1
+     - the beat is a message's header beat
+   * - ``stop``
+     - 1
+     - flow control from the receiving side, running against the data
+
+A message is one header beat followed by its data beats. Valid may drop between beats of a message. Beats of two messages never interleave.
+
+Flow control: the receiver asserts ``stop`` when it can take no more than 16 further beats. The sender sees ``stop`` within 8 of its clock cycles and sends no valid beat while it sees it. The receiver therefore keeps at least 16 beats of space behind ``stop``. The adapter asserts ``bei_stop`` only for register traffic and in reset, because every read it issues has staging space reserved before it is sent.
+
+.. list-table:: Message classes, header bits [63:61]
+   :header-rows: 1
+
+   * - Class
+     - Name
+     - Bus
+     - Data beats
+   * - 1
+     - write
+     - output
+     - ``ceil(bytes / 8)``
+   * - 2
+     - read request
+     - output
+     - 0
+   * - 3
+     - read response
+     - input
+     - ``ceil(bytes / 8)``
+   * - 4
+     - register write
+     - input
+     - 0
+   * - 5
+     - register read
+     - input
+     - 0
+   * - 6
+     - register reply
+     - output
+     - 0
+   * - 7
+     - status record
+     - output
+     - 0
+
+.. list-table:: Write and read request header
+   :header-rows: 1
+
+   * - Bits
+     - Write
+     - Read request
+   * - [63:61]
+     - 1
+     - 2
+   * - [60:49]
+     - length in words, minus 1 (up to 16 KB)
+     - [60:53] length in words minus 1 (up to 1 KB); [52:49] tag bits [16:13]
+   * - [48:36]
+     - [48:37] context index, [36] reserved
+     - tag bits [12:0]
+   * - [35:0]
+     - cache address bits [37:2]
+     - cache address bits [37:2]
+
+Data beats are packed from the first byte of the message: beat ``k`` holds bytes ``8k`` to ``8k + 7`` of the transfer, whatever the address alignment. Bytes past the end of the last beat are zero and ignored.
+
+The read tag is 17 bits: context index [16:5], generation [4:2] and staging slot [1:0]. The generation changes each time the context is opened. The slot names the 1,024-byte staging slot of the port that the read fills. A read response carries the tag of its request, with the same length, in the same header layout (class 3). Responses may return in any order, but the beats of one response are contiguous. The adapter stores each response in its slot and sends the slots in offset order. A response whose context, generation or slot does not match a live reservation is stale: it is counted and discarded.
+
+The output bus is strictly ordered: the cache chip must perform every write and read request in the order received, so a read never passes an earlier write. This lets a write exchange's response leave before its writes reach the cache.
+
+.. list-table:: Register access headers
+   :header-rows: 1
+
+   * - Bits
+     - Register write (class 4)
+     - Register read (class 5)
+     - Register reply (class 6)
+   * - [63:61]
+     - 4
+     - 5
+     - 6
+   * - [60:48]
+     - reserved
+     - reserved
+     - [48] address was not decoded
+   * - [47:32]
+     - register byte address
+     - register byte address
+     - register byte address
+   * - [31:0]
+     - value
+     - reserved
+     - value
+
+Register writes and reads are performed in arrival order, and each read gets exactly one reply, in the same order.
+
+.. list-table:: Status record (class 7, one beat)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [60:57]
+     - status code
+   * - [56:45]
+     - context index
+   * - [44:39]
+     - failing command index
+   * - [38]
+     - the transport response was acknowledged by the front end
+   * - [37]
+     - direction: 0 write, 1 read
+   * - [36:32]
+     - reserved
+   * - [31:0]
+     - residual count
+
+A status record is posted for every exchange that ends with a status other than ``GOOD``, and for good ones too when ``CTRL.STATUS_ALL`` is set. On a port reset it is the only report of each exchange that was still open (see Resets and clock loss).
+
+Status records and register replies share the output bus with writes and read requests. The arbiter gives them priority at message boundaries, but no more than one beat in 16, and alternates fairly between the ports for writes and reads.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses that are multiples of 4. Reserved bits read as zero. A write to a read-only register or an undecoded address is ignored and counted. ``x`` is 0 for port A and 1 for port B, and per-port registers of port B are at the port A address plus 0x100.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x7A48_0001: design identifier and revision
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - [0] port A enable, [1] port B enable, [2] ``STATUS_ALL``, [3] clear counters (self-clearing)
+   * - 0x0008
+     - ``EXCH_TIMEOUT``
+     - RW
+     - exchange timeout in microseconds, 16 to 1,048,575 (reset 1,000)
+   * - 0x000C
+     - ``POOL_FREE``
+     - RO
+     - free descriptor-pool chunks
+   * - 0x0010
+     - ``ECC_COUNT``
+     - RO
+     - [15:0] corrected errors, [31:16] uncorrectable errors
+   * - 0x0014
+     - ``STALE_READS``
+     - RO
+     - stale read responses discarded
+   * - 0x0018
+     - ``BAD_ACCESS``
+     - RO
+     - writes to read-only or undecoded addresses, parity errors on the input bus
+   * - 0x0020
+     - ``LOG_STATUS``
+     - RO
+     - [4:0] error log entries held, [8] the log overflowed since last read
+   * - 0x0024
+     - ``LOG_POP``
+     - RO
+     - reading returns the oldest log entry's first word and removes the entry after ``LOG_DATA`` is read
+   * - 0x0028
+     - ``LOG_DATA``
+     - RO
+     - the entry's second word
+   * - 0x0100 + 0x100x
+     - ``PORT_STATE``
+     - RO
+     - [1:0] link state (0 down, 1 train, 2 active), [2] receive clock present, [3] port in reset, [15:8] receive pairs aligned (one bit each)
+   * - 0x0104 + 0x100x
+     - ``FRAMES_GOOD``
+     - RO
+     - bulk frames received good
+   * - 0x0108 + 0x100x
+     - ``FRAMES_BAD``
+     - RO
+     - frames received with a bad header check or frame CRC
+   * - 0x010C + 0x100x
+     - ``REPLAYS``
+     - RO
+     - bulk replays started by this port's transmitter
+   * - 0x0110 + 0x100x
+     - ``EXCH_OPENED``
+     - RO
+     - exchanges opened
+   * - 0x0114 + 0x100x
+     - ``EXCH_FAILED``
+     - RO
+     - exchanges ended with a status other than ``GOOD``
+   * - 0x0118 + 0x100x
+     - ``CLOCK_LOSSES``
+     - RO
+     - resets of this port caused by its receive clock stopping
+   * - 0x011C + 0x100x
+     - ``DROPPED``
+     - RO
+     - command blocks for open tags, aborts for closed tags, frames for closed exchanges
+
+Counters are 32 bits, wrap, and clear on ``CTRL[3]``. A counter read while it counts returns the value before or after that event. The error log keeps the 16 newest failures: word 0 is ``{status[31:28], context index [27:16], failing command [13:8]}`` and word 1 the time in microseconds since reset.
+
+Register traffic during exchanges: a change of ``CTRL`` port enables takes effect at the next frame boundary, and disabling a port resets it as a clock loss would. A change of ``EXCH_TIMEOUT`` applies from the next timeout check of each exchange. ``STATUS_ALL`` applies to exchanges that end after the write.
+
+SRAM layout
+-----------
+
+The SRAM holds 1M words of 36 bits. Each 72-bit item (two consecutive words, the lower address first) holds 64 data bits and 8 check bits of a SEC-DED code (Hsiao, 72/64): word ``2k`` holds data [31:0] and check [3:0] in bits [35:32], word ``2k+1`` holds data [63:32] and check [7:4].
+
+.. list-table:: SRAM regions
+   :header-rows: 1
+
+   * - Words
+     - Region
+     - Contents
+   * - 0x00000 to 0x07FFF
+     - contexts
+     - 4,096 contexts of 8 words, context ``c`` at ``8c``
+   * - 0x08000 to 0x27FFF
+     - chunk indexes
+     - 4,096 indexes of 32 words, index ``c`` at ``0x08000 + 32c``: 16 entries of 2 words
+   * - 0x28000 to 0xFFFFF
+     - descriptor pool
+     - 27,648 chunks of 32 words: chunk ``n`` at ``0x28000 + 32n``, 16 descriptors of 2 words
+
+.. list-table:: Descriptor, 64 data bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [35:0]
+     - cache address bits [37:2]
+   * - [49:36]
+     - block length in words, minus 1
+   * - [50]
+     - first block of a command
+   * - [51]
+     - last descriptor of the list
+   * - [63:52]
+     - reserved, zero
+
+.. list-table:: Chunk index entry, 64 data bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [14:0]
+     - chunk number
+   * - [20:15]
+     - command index of the chunk's first descriptor
+   * - [50:21]
+     - stream offset of the chunk's first block, in words
+   * - [55:51]
+     - descriptors in the chunk, minus 1
+   * - [63:56]
+     - reserved, zero
+
+The parser writes each list once: the descriptors into chunks taken from the pool, then the index entries, then the context. Start offsets and command indexes are not stored per descriptor. The walker rebuilds them from the index entry when it loads a chunk. A list has at most 16 chunks, which gives the list limit of 256 descriptors.
+
+The context holds the exchange state. Words 0 to 3 are moved on every fill and eviction. Words 4 to 7 hold the read stream's state and are moved only for read exchanges.
+
+.. list-table:: Context, 8 words as four 72-bit items
+   :header-rows: 1
+
+   * - Item
+     - Bits
+     - Field
+   * - 0
+     - [0]
+     - open
+   * -
+     - [1]
+     - direction
+   * -
+     - [4:2]
+     - generation
+   * -
+     - [10:5]
+     - command count minus 1
+   * -
+     - [18:11]
+     - descriptor count minus 1
+   * -
+     - [20:19]
+     - walker lane of the port
+   * -
+     - [24:21]
+     - chunks minus 1
+   * -
+     - [56:25]
+     - exchange byte count
+   * -
+     - [63:57]
+     - reserved
+   * - 1
+     - [31:0]
+     - bytes covered in order from offset 0
+   * -
+     - [39:32]
+     - hint: descriptor where the last frame ended
+   * -
+     - [63:40]
+     - hint: stream offset of that descriptor, in words
+   * - 2
+     - [3:0]
+     - status
+   * -
+     - [9:4]
+     - failing command index
+   * -
+     - [10]
+     - failed
+   * -
+     - [11]
+     - response queued
+   * -
+     - [63:12]
+     - reserved
+   * - 3
+     - [31:0]
+     - residual count
+   * -
+     - [63:32]
+     - reserved
+   * - 4
+     - [31:0]
+     - read stream: next offset to request
+   * -
+     - [63:32]
+     - read stream: next offset to send
+   * - 5
+     - [31:0]
+     - read stream: running CRC of the current block
+   * -
+     - [63:32]
+     - reserved
+   * - 6, 7
+     -
+     - reserved
+
+Resets and clock loss
+---------------------
+
+The adapter has eight clock domains: core, sram, beo, bei, and the receive and transmit domains of each port. The reset pin resets all of them. A port whose receive clock stops, or whose ``CTRL`` enable is cleared, is reset on its own. A reset of any other single domain is widened to all of them, because the state in the core, the SRAM controller and the back-end staging can't be rebuilt piecemeal. The specification gives the sequencing.
+
+While a port is in reset, its transmitter sends training sequences with ``NOLOCK`` (if its transmit clock runs) and it accepts nothing. While the whole adapter is in reset, ``beo_valid`` is low, ``bei_stop`` is high and the SRAM is deselected.
+
+A port reset, seen from outside:
+
+- Within 1 us of the port's receive clock stopping, the port stops receiving and sends training sequences.
+- Every exchange of the port that was open gets a status record on the output bus, within 100 us of the clock stopping. An exchange that had no response yet is reported ``LINK_LOST``. One whose response was queued but not acknowledged is reported with the response's status and bit [38] clear.
+- Writes that a good frame verdict released before the reset still reach the cache. Writes of frames without a verdict are dropped.
+- Outstanding reads of the port are orphaned. Their responses are counted as stale and discarded.
+- Sequence numbers restart at 0 on both channels and the credit count restarts, when the link trains again after the clock returns. The other port runs undisturbed.
+
+Where requests meet
+-------------------
+
+.. list-table:: Outcomes where requests meet on one address or resource
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two segments of one block in consecutive cycles, or in frames of either order
+     - both are merged into the block's record; the result does not depend on the order
+   * - a data frame for a context that is being evicted from the context cache
+     - the frame waits for the write-back and the fill; it sees the evicted state
+   * - the walker and both ports' streams on one context
+     - the context cache serializes them in arrival order at its pipeline; each sees the updates of those before it
+   * - reads of both ports for the same cache address
+     - the order is free; each port gets its own response in its own staging
+   * - a write and a later read of the same cache address, from either port
+     - the read returns the written data, because the output bus is ordered
+   * - two writes to one cache address from two exchanges
+     - they reach the cache in the order of their frames' good verdicts; across ports the order is free
+   * - a frame for an exchange that has just failed or been aborted
+     - discarded and counted in ``DROPPED``
+   * - an abort request and the exchange's last frame
+     - whichever is processed first ends the exchange; the response has that status
+   * - a register write during traffic
+     - applies as the register map says; counters count every event once
+   * - a read response and the abort of its exchange
+     - the response is stale if it arrives after the abort, otherwise its data is sent or discarded with the exchange
+   * - a command block for a tag whose response is queued but not yet acknowledged
+     - the tag is still open: the block is discarded and counted
