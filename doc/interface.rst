@@ -135,7 +135,7 @@ The receive buffer holds 8 KB, which is 128 units. The 33 units not advertised h
 Priority channel
 ~~~~~~~~~~~~~~~~
 
-The priority channel uses go-back-N with 8-bit sequence numbers and a window of 8 frames: a transmitter never has more than 8 unacknowledged priority frames. Payloads are at most 8 words. The receiver always has room for 8 priority frames, so the channel needs no credits. ACK, NAK, repeat and replay follow the bulk rules, with the same timers.
+The priority channel uses go-back-N with 8-bit sequence numbers and a window of 32 frames: a transmitter never has more than 32 unacknowledged priority frames. Payloads are at most 8 words. The receiver always has room for 32 priority frames, so the channel needs no credits. ACK, NAK, repeat and replay follow the bulk rules, with the same timers.
 
 Frame verdicts and cut-through
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -548,7 +548,7 @@ Register writes and reads are performed in arrival order, and each read gets exa
 
 A status record is posted for every exchange that ends with a status other than ``GOOD``, and for good ones too when ``CTRL.STATUS_ALL`` is set. On a port reset it is the only report of each exchange that was still open (see Resets and clock loss).
 
-Status records and register replies share the output bus with writes and read requests. The arbiter gives them priority at message boundaries, but no more than one beat in 16, and alternates fairly between the ports for writes and reads.
+Writes and read requests of both ports leave in one order: the order in which writes were released by their frames' good verdicts and read requests were issued. Status records and register replies are inserted at message boundaries ahead of them, status records in at most every second beat and register replies in at most one beat in 16, so 2,048 status records take at most 4,096 beats (31 us) while writes and reads keep at least half of the bus.
 
 Registers
 ---------
