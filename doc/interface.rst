@@ -61,12 +61,12 @@ Every link direction runs this state machine:
      - its clock is present and its reset is released, to ``TRAIN``
    * - ``TRAIN``
      - training sequences, status ``LOCKED`` once its own receiver is aligned
-     - its own receiver is aligned and two ``LOCKED`` status words have been received: it finishes the current sequence and enters ``ACTIVE``
+     - its own receiver is aligned, it has sent at least two whole sequences with ``LOCKED``, and it has received two ``LOCKED`` status words or any ``IDLE`` or unit: it finishes the current sequence and enters ``ACTIVE``
    * - ``ACTIVE``
      - units and ``IDLE``
-     - a ``MARK`` or 32 consecutive words that are neither ``IDLE`` nor a valid unit are received, or its port is reset: back to ``TRAIN`` (or ``DOWN``)
+     - a training sequence with status ``NOLOCK`` is received, or 32 consecutive words that are neither fill words nor part of a valid unit, or its port is reset: back to ``TRAIN`` (or ``DOWN``)
 
-A side in ``ACTIVE`` that receives a training sequence knows that its peer has lost alignment. Both sides then train again. Sequence numbers, credits and the retransmit buffers survive a retrain. They are cleared only by a port reset, after which both sides start again from sequence 0 (see Resets and clock loss).
+A side in ``ACTIVE`` goes on receiving its peer's last training sequences with ``LOCKED`` while the peer finishes its training, and ignores them. An ``IDLE`` or a unit received in ``TRAIN`` shows that the peer is already ``ACTIVE``, and so that it has seen this side's ``LOCKED``. Units received in ``TRAIN`` are discarded and replayed later. A side whose receiver loses alignment returns to ``TRAIN`` and sends ``NOLOCK``, which brings its peer back too. Sequence numbers, credits and the retransmit buffers survive a retrain. They are cleared only by a port reset, after which both sides start again from sequence 0 (see Resets and clock loss).
 
 Units
 ~~~~~
@@ -364,7 +364,7 @@ A read exchange's response is queued on the priority channel after its last data
      - a block's trailer did not match its data (write), or a read response had a parity error
    * - 2
      - ``GAP``
-     - data is missing: the exchange was not covered 16 bulk frames after its last frame arrived, or no frame of it arrived within the exchange timeout
+     - data is missing: the exchange was not covered after 16 further good data frames on its port following its last frame, or no frame of it passed its verdict within the exchange timeout
    * - 3
      - ``OVERLAP``
      - a data frame repeated bytes already received
@@ -392,12 +392,12 @@ The failing command index is the command of the block that failed, or for a gap,
 Abort request
 ~~~~~~~~~~~~~
 
-Word 0 has kind 4 in [31:28] and the tag in [10:0]. If the tag is open the exchange ends at once with status ``ABORTED``: its further frames are discarded and its outstanding reads are orphaned. Writes already released by a good frame verdict still reach the cache. An abort for a tag that is not open is counted and ignored.
+Word 0 has kind 4 in [31:28] and the tag in [10:0]. If the tag is open and has no response queued, the exchange ends at once with status ``ABORTED``: its further frames are discarded and its outstanding reads are orphaned. Writes already released by a good frame verdict still reach the cache. An abort for a tag that is not open, or whose response is already queued, is counted in ``DROPPED`` and ignored.
 
 Exchange life cycle
 ~~~~~~~~~~~~~~~~~~~
 
-An exchange is open from the good verdict of its command block until its response is acknowledged on the priority channel. A tag may be reused only after the front end has accepted the response. The adapter ends an exchange with a response when:
+An exchange is open from the good verdict of its command block until its response is acknowledged on the priority channel. A command block that fails its checks still opens its exchange, which ends at once with the failing status. A tag may be reused once the front end has accepted the response. The acknowledgement then travels in H1 of the same frame as a command block that reuses the tag, or of an earlier unit. The adapter holds such a command block until that acknowledgement has closed the exchange (at most 1 us) before it checks the tag. The adapter ends an exchange with a response when:
 
 - write: every byte up to the exchange byte count has arrived in good frames, every block has been judged good, and every write is in the ordered output staging;
 - read: the last data frame has been queued for the link;
@@ -546,7 +546,7 @@ Register writes and reads are performed in arrival order, and each read gets exa
    * - [31:0]
      - residual count
 
-A status record is posted for every exchange that ends with a status other than ``GOOD``, and for good ones too when ``CTRL.STATUS_ALL`` is set. On a port reset it is the only report of each exchange that was still open (see Resets and clock loss).
+A status record is posted when an exchange closes, at the acknowledgement of its response (bit [38] set), for every exchange that ended with a status other than ``GOOD``, and for good ones too when ``CTRL.STATUS_ALL`` is set at that moment. On a port reset it is the only report of each exchange that was still open, with bit [38] clear (see Resets and clock loss).
 
 Writes and read requests of both ports leave in one order: the order in which writes were released by their frames' good verdicts and read requests were issued. Status records and register replies are inserted at message boundaries ahead of them, status records in at most every second beat and register replies in at most one beat in 16, so 2,048 status records take at most 4,096 beats (31 us) while writes and reads keep at least half of the bus.
 
@@ -569,7 +569,7 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. Reserved b
    * - 0x0004
      - ``CTRL``
      - RW
-     - [0] port A enable, [1] port B enable, [2] ``STATUS_ALL``, [3] clear counters (self-clearing)
+     - [0] port A enable, [1] port B enable, [2] ``STATUS_ALL``, [3] clear counters (self-clearing); reset value 0x3
    * - 0x0008
      - ``EXCH_TIMEOUT``
      - RW

@@ -97,7 +97,7 @@ Port streams
 
 Write stream, per data frame:
 
-1. Reads words 0 to 3 of the context through its context port (see Context unit) and drops the frame if the exchange is not open, is a read, or has failed (``DROPPED``).
+1. Reads words 0 to 3 of the context through its context port (see Context unit) and drops the frame if the exchange is not open or has failed (``DROPPED``). A data frame for an open read exchange fails that exchange with ``COUNT_MISMATCH``.
 2. Sends the frame to the walker port as a ``map`` request and receives its segments.
 3. Cuts the frame's data at the segment boundaries and sends each segment with its data to the write tracker and, if it is data and not a trailer, as a write to the back-end staging. Adjacent data segments with contiguous cache addresses in one frame are merged into one write.
 4. Passes the frame's verdict to the tracker and to the staging, in frame order.

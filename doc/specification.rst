@@ -68,7 +68,7 @@ An exchange fails at the first of these events. It ends with that status, furthe
    * - a block's merged CRC does not match its trailer, or a read response has a parity error
      - ``BLOCK_CRC``
      - tracker when the block is complete; back-end for reads
-   * - the exchange is not covered 16 bulk frames after its last frame's good verdict
+   * - the exchange is not covered after 16 further good data frames on its port following its last frame's good verdict
      - ``GAP``
      - tracker
    * - no frame of the exchange has passed its verdict for ``EXCH_TIMEOUT``
