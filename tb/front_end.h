@@ -1,0 +1,35 @@
+#pragma once
+#include <set>
+
+#include "link_end.h"
+#include "script.h"
+
+class FrontEnd : public Actor {
+  public:
+    FrontEnd(int port, Scheduler& scheduler, Pins& pins, Record& record);
+    int port;
+    LinkEnd link;
+    LinkPhy phy;
+    int responses = 0;
+
+  protected:
+    bool run(const Step& step) override;
+
+  private:
+    struct Held {
+        std::vector<uint32_t> words;
+        Time arrived;
+    };
+    void on_bulk(const std::vector<uint32_t>& payload, uint16_t seq);
+    void on_priority(const std::vector<uint32_t>& payload);
+    void complete(const std::vector<uint32_t>& words, Time arrived);
+    bool accepted(uint16_t seq) const;
+    void release_held();
+
+    std::map<uint64_t, std::vector<uint32_t>> sent_frames_;   // id -> first words
+    uint64_t next_id_ = 1;
+    std::set<int> open_tags_;
+    std::vector<Held> held_;
+    bool any_accepted_ = false;
+    uint16_t last_accepted_ = 0;
+};

@@ -1,0 +1,98 @@
+// 1Mx36 pipelined no-turnaround SRAM with read latency 2 and a sparse array.
+#pragma once
+#include <unordered_map>
+
+#include "sim.h"
+
+class SramModel {
+  public:
+    SramModel(Scheduler& scheduler, Pins& pins, Record& record)
+        : scheduler_(scheduler), pins_(pins), record_(record) {}
+    Time clock_to_output = 3000;       // tCO, assumed device figure
+    Time output_hold = 1000;           // tDOH after the next edge
+    uint64_t reads = 0, writes = 0;
+
+    uint64_t word(uint32_t address) const {
+        auto found = array_.find(address);
+        if (found != array_.end()) return found->second;
+        uint64_t value = fill_word(address) ^ ((uint64_t)fill_word(address + 0x100000) << 4);
+        return value & 0xFFFFFFFFFull;
+    }
+
+    // rising edge of sram_clk, with the pin values before it
+    void edge(const Pins& before) {
+        if (driving_ && before.sram_dq_en)
+            record_.error("sram", "adapter drives DQ while the SRAM drives read data");
+        if (driving_until_edge_) {
+            driving_until_edge_ = false;
+            scheduler_.after(output_hold, [this, serial = drive_serial_]() {
+                if (serial == drive_serial_) driving_ = false;
+            });
+        }
+        if (before.sram_cke_n) return;
+
+        // A write registered two edges ago takes its data at this edge. A read registered at the
+        // previous edge drives its data after tCO, to be sampled at the next edge.
+        const Access& write = pipe_[1];
+        if (write.active && write.write) {
+            uint64_t value = word(write.address);
+            uint64_t driven = before.sram_dq_en;
+            for (int b = 0; b < 4; b++) {
+                if ((write.byte_writes >> b) & 1) continue;
+                uint64_t mask = 0x1FFull << (9 * b);
+                if ((driven & mask) != mask)
+                    record_.error("sram", "write data byte not driven at address " + std::to_string(write.address));
+                value = (value & ~mask) | (before.sram_dq_out & mask);
+            }
+            array_[write.address] = value;
+            writes++;
+        }
+        const Access& read = pipe_[0];
+        if (read.active && !read.write) {
+            uint64_t value = word(read.address);
+            reads++;
+            unsigned serial = ++drive_serial_;
+            scheduler_.after(clock_to_output, [this, value, serial]() {
+                if (serial != drive_serial_) return;
+                if (!pins_.sram_oe_n) pins_.sram_dq_in = value;
+                driving_ = !pins_.sram_oe_n;
+                driving_until_edge_ = true;
+            });
+        }
+        pipe_[1] = pipe_[0];
+
+        // register this edge's command
+        Access next;
+        if (!before.sram_ce_n && !before.sram_adv_ld_n) {
+            next.active = true;
+            next.write = !before.sram_we_n;
+            next.address = before.sram_addr & 0xFFFFF;
+            next.byte_writes = before.sram_bw_n & 0xF;
+            next.burst = 0;
+            last_ = next;
+        } else if (before.sram_adv_ld_n && last_.active) {
+            // linear burst within four words
+            last_.burst = (last_.burst + 1) & 3;
+            next = last_;
+            next.address = (last_.address & ~3u) | ((last_.address + last_.burst) & 3u);
+            if (next.write) next.byte_writes = before.sram_bw_n & 0xF;
+        } else {
+            last_.active = false;
+        }
+        pipe_[0] = next;
+    }
+
+  private:
+    struct Access {
+        bool active = false, write = false;
+        uint32_t address = 0;
+        unsigned byte_writes = 0xF, burst = 0;
+    };
+    Scheduler& scheduler_;
+    Pins& pins_;
+    Record& record_;
+    std::unordered_map<uint32_t, uint64_t> array_;
+    Access pipe_[2], last_;
+    bool driving_ = false, driving_until_edge_ = false;
+    unsigned drive_serial_ = 0;
+};

@@ -1,0 +1,303 @@
+import json
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+from zhpf import formats as f                                    # noqa: E402
+from zhpf.adapter import Adapter                                 # noqa: E402
+from zhpf.build import ExchangeSpec, simple_commands             # noqa: E402
+
+LINK_BYTES_PER_US = 500.0
+ACTORS = {0: "A", 1: "B"}
+
+REGISTERS = {"ID": 0x0, "CTRL": 0x4, "EXCH_TIMEOUT": 0x8, "POOL_FREE": 0xC, "ECC_COUNT": 0x10,
+             "STALE_READS": 0x14, "BAD_ACCESS": 0x18, "LOG_STATUS": 0x20}
+PORT_REGISTERS = {"PORT_STATE": 0x100, "FRAMES_GOOD": 0x104, "FRAMES_BAD": 0x108, "REPLAYS": 0x10C,
+                  "EXCH_OPENED": 0x110, "EXCH_FAILED": 0x114, "CLOCK_LOSSES": 0x118, "DROPPED": 0x11C}
+
+
+def hex_words(words):
+    return "".join("%08x" % (w & 0xFFFFFFFF) for w in words)
+
+
+def window_order(count, rng, window=16):
+    """A permutation that moves each item only within its own group of window items."""
+    order = []
+    for start in range(0, count, window):
+        group = list(range(start, min(start + window, count)))
+        rng.shuffle(group)
+        order += group
+    return order
+
+
+class Builder:
+    """Writes one scenario's script and runs the reference model on the same events in the order
+    the adapter will process them. Cross-port ordering is fixed with marks where it matters."""
+
+    def __init__(self, name, seed=1, loopback=False, limit_us=2000):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.loopback = loopback
+        self.model = Adapter()
+        self.lines = []
+        self.next_address = 0x100000
+        self.timing = False
+        self.now = 0.0
+        self.lower = {}            # register name -> lower bound instead of an exact value
+        self.upper = {}
+        self.latency = []          # (port, tag, limit in us)
+        self.record_deadline = []  # (port, limit in us after its clock stopped)
+        self.link_errors = [0, 0]
+        self.expect_replies = []
+        self.deadlines = []        # (start mark, end mark, limit in us)
+        self.rates = []            # (start mark, end mark, bytes, minimum MB/s)
+        self.ignore_before = None  # mark after which results are compared
+        self.link_minimum = {}     # link end name -> {statistic: minimum}
+        self.rejects = [0, 0]
+        self.status_expected = 0
+        self.emit("S", "limit_us", limit_us)
+        self.seed = seed
+
+    # SCRIPT
+
+    def emit(self, actor, command, *args):
+        self.lines.append(" ".join([actor, command] + [str(a) for a in args]))
+
+    def port_actor(self, port):
+        return ACTORS[port]
+
+    def clock(self, port, nbytes):
+        if self.timing:
+            self.now += nbytes / LINK_BYTES_PER_US
+        return self.now if self.timing else None
+
+    def wait_us(self, port, us):
+        self.emit(self.port_actor(port), "wait_us", us)
+        if self.timing:
+            self.now += us
+            self.model.advance(self.now)
+
+    def mark(self, actor, name):
+        self.emit(actor, "mark", name)
+
+    def wait_mark(self, actor, name):
+        self.emit(actor, "wait_mark", name)
+
+    # SETUP
+
+    def setup(self, ports=(0, 1), timeout_us=None, status_all=False, ppm=(0, 0), wander=None,
+              stop_latency=4, read_delay=(200, 600)):
+        self.ports = ports
+        self.emit("S", "reset", 1)
+        self.mark("S", "reset_done")
+        self.wait_mark("C", "reset_done")
+        self.emit("C", "stop_latency", stop_latency)
+        self.emit("C", "read_delay", *read_delay)
+        ctrl = sum(1 << p for p in ports) | (0x4 if status_all else 0)
+        self.reg_write("CTRL", ctrl)
+        if timeout_us:
+            self.reg_write("EXCH_TIMEOUT", timeout_us)
+        self.reg_read("ID")
+        self.emit("C", "wait_replies")
+        self.mark("C", "configured")
+        for port in ports:
+            actor = self.port_actor(port)
+            self.wait_mark(actor, "configured" if not self.loopback else "reset_done")
+            if ppm[port]:
+                self.emit(actor, "ppm", ppm[port], *(wander or ()))
+            self.emit(actor, "enable")
+            self.emit(actor, "wait_active")
+            self.mark(actor, "%s_active" % actor)
+
+    def reg_write(self, name, value):
+        address = self.address_of(name)
+        self.emit("C", "reg_write", "0x%x" % address, "0x%x" % value)
+        self.model.register_write(name, value)
+
+    def address_of(self, name):
+        if name in REGISTERS:
+            return REGISTERS[name]
+        base, port = name[:-2], "AB".index(name[-1])
+        return PORT_REGISTERS[base] + 0x100 * port
+
+    def reg_read(self, name, expected=None):
+        self.emit("C", "reg_read", "0x%x" % self.address_of(name))
+        self.expect_replies.append(dict(name=name, address=self.address_of(name), value=expected))
+
+    # EXCHANGES
+
+    def allocate(self, nbytes):
+        address = self.next_address
+        self.next_address += (nbytes + 0xFFFF) & ~0xFFFF
+        return address
+
+    def write_spec(self, tag, block_lengths, corrupt_blocks=(), with_data=True):
+        total = sum(sum(c) for c in block_lengths)
+        return ExchangeSpec(tag, f.WRITE, simple_commands(block_lengths, self.allocate(total)),
+                            seed=self.rng.randrange(1 << 30), corrupt_blocks=corrupt_blocks,
+                            with_data=with_data)
+
+    def read_spec(self, tag, block_lengths, base=None):
+        total = sum(sum(c) for c in block_lengths)
+        address = base if base is not None else self.allocate(total)
+        return ExchangeSpec(tag, f.READ, simple_commands(block_lengths, address))
+
+    def bulk(self, port, words, kind):
+        self.emit(self.port_actor(port), "bulk", hex_words(words))
+        time = self.clock(port, 4 * len(words) + 12)
+        if kind == "command":
+            return self.model.command_block(port, words, time=time, read_completes=self.read_completes)
+        return self.model.data_frame(port, words, time=time)
+
+    read_completes = True
+
+    def open(self, port, spec, words=None, read_completes=True):
+        self.read_completes = read_completes
+        ex = self.bulk(port, words or spec.words(), "command")
+        self.read_completes = True
+        return ex
+
+    def frame(self, port, words):
+        self.bulk(port, words, "data")
+
+    def frames(self, port, frames):
+        for words in frames:
+            self.frame(port, words)
+
+    def abort(self, port, tag):
+        self.emit(self.port_actor(port), "prio", hex_words(f.abort_request(tag)))
+        self.model.abort(port, tag, time=self.clock(port, 16))
+
+    def wait_response(self, port, tag):
+        self.emit(self.port_actor(port), "wait_resp", tag)
+        self.model.response_acked(port, tag)
+
+    def wait_response_unacked(self, port, tag):
+        """Wait for a response whose acknowledgement the front end withholds."""
+        self.emit(self.port_actor(port), "wait_resp", tag)
+
+    def clock_loss(self, port, cut_frame=None):
+        actor = self.port_actor(port)
+        if cut_frame is not None:
+            self.emit(actor, "bulk", hex_words(cut_frame))
+            self.emit(actor, "stop_mid_frame")
+        else:
+            self.emit(actor, "clock", "stop")
+        self.model.clock_loss(port, time=self.clock(port, 0))
+        self.emit(actor, "link_reset")
+        self.emit(actor, "forget_all")
+        self.record_deadline.append((port, 100, None))
+
+    def relock(self, port, after_us=10):
+        actor = self.port_actor(port)
+        self.emit(actor, "wait_us", after_us)
+        self.emit(actor, "clock", "start")
+        self.emit(actor, "enable")
+        self.emit(actor, "wait_active")
+
+    def wait_all(self, port):
+        """Wait for every open exchange of the port; each must have a response in the model."""
+        self.emit(self.port_actor(port), "wait_all")
+        for tag, ex in sorted(self.model.open[port].items()):
+            if ex.response is None:
+                raise RuntimeError("%s: port %d tag %d would never get a response" % (self.name, port, tag))
+            self.model.response_acked(port, tag)
+
+    def interleave(self, port, frame_lists, window=16):
+        merged = []
+        lists = [list(x) for x in frame_lists]
+        while any(lists):
+            for items in lists:
+                if items:
+                    merged.append(items.pop(0))
+        order = window_order(len(merged), self.rng, window) if window else range(len(merged))
+        return [merged[i] for i in order]
+
+    def restart_expectations(self, mark):
+        """Compare only what is seen after the mark, against a fresh model."""
+        self.model = Adapter()
+        self.ignore_before = mark
+        self.expect_replies = []
+        self.link_errors = [0, 0]
+
+    # LINK ERRORS, counted as lower bounds on the port counters
+
+    def inject(self, port, kind, after=0):
+        self.emit(self.port_actor(port), {"crc": "crc", "header": "header", "drop": "drop"}[kind], after)
+        self.link_errors[port] += 1
+
+    def reject(self, port, after=0):
+        """The front end discards the adapter's next bulk frame as if its CRC were bad."""
+        self.emit(self.port_actor(port), "reject", after)
+        self.rejects[port] += 1
+        name = "front_end_" + "AB"[port]
+        self.link_minimum.setdefault(name, {})["bad_frames"] = self.rejects[port]
+
+    # FINISH
+
+    def finish(self, ports=None, stale=(0, 0), extra_status=0):
+        ports = ports if ports is not None else self.ports
+        if self.loopback:
+            for port in ports:
+                self.wait_all(port)
+                self.emit(self.port_actor(port), "wait_sent")
+                self.mark(self.port_actor(port), "end")
+            self.wait_mark("S", "end")
+            self.wait_mark("C", "end")
+            return
+        for port in ports:
+            actor = self.port_actor(port)
+            self.wait_all(port)
+            self.emit(actor, "wait_sent")
+            self.mark(actor, "%s_done" % actor)
+        for port in ports:
+            self.wait_mark("C", "%s_done" % self.port_actor(port))
+        self.model.stale_reads += stale[0]
+        records = len(self.model.status_records) + extra_status
+        self.emit("C", "wait_status", records)
+        self.emit("C", "wait_us", 2)
+        values = self.model.register_values()
+        names = ["ID", "CTRL", "EXCH_TIMEOUT", "POOL_FREE", "ECC_COUNT", "STALE_READS", "BAD_ACCESS"]
+        for port in (0, 1):
+            names += ["%s_%s" % (n, "AB"[port]) for n in PORT_REGISTERS]
+        for name in names:
+            if name.startswith("PORT_STATE"):
+                port = "AB".index(name[-1])
+                expected = 0xFF06 if port in self.ports and values["CTRL"] & (1 << port) else None
+            else:
+                expected = values.get(name)
+            self.reg_read(name, expected)
+        # lower bounds where link errors can add events the model does not see
+        for port in (0, 1):
+            p = "AB"[port]
+            self.lower["FRAMES_BAD_" + p] = self.link_errors[port]
+            self.upper["FRAMES_BAD_" + p] = None
+            self.lower["REPLAYS_" + p] = self.rejects[port]
+            self.upper["REPLAYS_" + p] = None
+        self.lower["STALE_READS"], self.upper["STALE_READS"] = stale
+        self.emit("C", "wait_replies")
+        self.mark("C", "end")
+        self.wait_mark("S", "end")
+
+    def write(self, directory):
+        os.makedirs(directory, exist_ok=True)
+        with open(os.path.join(directory, self.name + ".script"), "w") as out:
+            out.write("\n".join(self.lines) + "\n")
+        expected = self.model.expected()
+        for write in expected["writes"]:
+            write["data"] = write["data"].hex()
+        for read in expected["reads"].values():
+            read["stream"] = read["stream"].hex()
+        expected["reads"] = list(expected["reads"].values())
+        for reply in self.expect_replies:
+            name = reply["name"]
+            if name in self.lower:
+                reply["range"] = [self.lower[name], self.upper.get(name)]
+        expected.update(name=self.name, loopback=self.loopback, latency=self.latency,
+                        deadlines=self.deadlines, link_minimum=self.link_minimum, rates=self.rates, ignore_before=self.ignore_before,
+                        record_deadline=self.record_deadline, replies=self.expect_replies)
+        with open(os.path.join(directory, self.name + ".expected.json"), "w") as out:
+            json.dump(expected, out, indent=0)

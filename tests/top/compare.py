@@ -1,0 +1,437 @@
+import argparse
+import json
+import os
+import sys
+from collections import defaultdict
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+
+from zhpf.formats import STATUS_NAMES, parse_status_record  # noqa: E402
+
+PS_PER_US = 1e6
+
+
+class Observed:
+    def __init__(self, path):
+        self.lines = defaultdict(list)
+        self.marks = {}
+        self.unparsed = []
+        with open(path) as source:
+            for number, text in enumerate(source, 1):
+                fields = text.split()
+                if not fields:
+                    continue
+                kind = fields[0]
+                if kind == "mark":
+                    self.marks.setdefault(fields[1], int(fields[2]))
+                elif kind in KNOWN:
+                    self.lines[kind].append(fields[1:])
+                else:
+                    self.unparsed.append("%d: %s" % (number, text.strip()))
+
+
+KNOWN = {"linkstats", "resp", "rframe", "sent", "sentcmd", "write", "readreq", "readresp", "status", "reply",
+         "error", "clockstop", "reset", "release", "note", "end"}
+
+
+class Compare:
+    def __init__(self, expected, observed):
+        self.e = expected
+        self.o = observed
+        self.failures = []
+        self.notes = []
+        mark = expected.get("ignore_before")
+        self.start = observed.marks.get(mark, None) if mark else 0
+        if mark and self.start is None:
+            self.fail("run", "mark %s never reached" % mark)
+            self.start = 0
+
+    def fail(self, check, message):
+        self.failures.append("%s: %s" % (check, message))
+
+    def after(self, kind, time_field):
+        return [f for f in self.o.lines[kind] if int(f[time_field]) >= self.start]
+
+    # RUN
+
+    def run_state(self):
+        ends = self.o.lines["end"]
+        if not ends:
+            self.fail("run", "no end line: the simulation crashed or was killed")
+        elif ends[-1][1] != "ok":
+            self.fail("run", "ended with %s at %.3f us" % (ends[-1][1], int(ends[-1][0]) / PS_PER_US))
+        for fields in self.o.lines["error"][:20]:
+            self.fail("protocol", "%s at %.3f us: %s" % (fields[0], int(fields[1]) / PS_PER_US, " ".join(fields[2:])))
+        for text in self.o.unparsed[:5]:
+            self.fail("run", "unparsed result line %s" % text)
+
+    # RESPONSES
+
+    def responses(self):
+        self.completion = {}
+        self.response_seq = {}
+        for port in (0, 1):
+            expected = defaultdict(list)
+            for r in self.e["responses"][port]:
+                expected[r["tag"]].append(r)
+            observed = defaultdict(list)
+            for f in self.after("resp", 2):
+                if int(f[0]) == port:
+                    observed[int(f[3])].append(f)
+            for tag in sorted(set(expected) | set(observed)):
+                exp, obs = expected[tag], observed[tag]
+                if len(exp) != len(obs):
+                    self.fail("responses", "port %s tag %d: %d responses expected, %d seen (%s)" % (
+                        "AB"[port], tag, len(exp), len(obs),
+                        ", ".join(STATUS_NAMES[int(o[4])] for o in obs) or "none"))
+                for r, f in zip(exp, obs):
+                    status, command, residual, seq, seq_valid = (int(x) for x in f[4:9])
+                    where = "port %s tag %d" % ("AB"[port], tag)
+                    self.completion[r["serial"]] = (int(f[1]), int(f[2]))
+                    if status != r["status"]:
+                        self.fail("responses", "%s: status %s, expected %s" % (
+                            where, STATUS_NAMES[status] if status < 10 else status, STATUS_NAMES[r["status"]]))
+                        continue
+                    if r["command"] is not None and command != r["command"]:
+                        self.fail("responses", "%s: failing command %d, expected %d" % (where, command, r["command"]))
+                    if r["residual"] is not None and not r["residual"][0] <= residual <= r["residual"][1]:
+                        self.fail("responses", "%s: residual %d, expected %s" % (where, residual, r["residual"]))
+                    if bool(seq_valid) != r["seq_valid"]:
+                        self.fail("responses", "%s: sequence valid bit %d" % (where, seq_valid))
+                    if seq_valid:
+                        self.response_seq[r["serial"]] = seq
+
+    # READ DATA FRAMES AND READ REQUESTS
+
+    def windows(self, serials):
+        """Time window of each exchange on one tag: up to the completion of its response."""
+        out = {}
+        previous = self.start
+        for serial in serials:
+            done = self.completion.get(serial, (None, None))[1]
+            out[serial] = (previous, done if done is not None else float("inf"))
+            if done is not None:
+                previous = done
+        return out
+
+    def reads(self):
+        by_tag = defaultdict(list)
+        for read in self.e["reads"]:
+            by_tag[(read["port"], read["tag"])].append(read)
+        all_serials = defaultdict(list)
+        for ex in self.e["exchanges"]:
+            all_serials[(ex["port"], ex["tag"])].append(ex["serial"])
+        frames = defaultdict(list)
+        for f in self.after("rframe", 1):
+            frames[(int(f[0]), int(f[3]))].append(f)
+        for key, observed in frames.items():
+            if key not in by_tag:
+                self.fail("read data", "port %s tag %d: %d data frames for an exchange that is not a read" % (
+                    "AB"[key[0]], key[1], len(observed)))
+        for key, reads in by_tag.items():
+            windows = self.windows(all_serials[key])
+            for read in reads:
+                low, high = windows[read["serial"]]
+                mine = [f for f in frames.get(key, []) if low <= int(f[1]) <= high]
+                self.check_stream(read, mine)
+        self.read_requests(by_tag, all_serials)
+
+    def check_stream(self, read, frames):
+        stream = bytes.fromhex(read["stream"])
+        where = "port %s tag %d" % ("AB"[read["port"]], read["tag"])
+        position = 0
+        last_seq = None
+        for f in frames:
+            seq, offset, count, last = int(f[2]), int(f[4]), int(f[5]), int(f[6])
+            data = bytes.fromhex(f[7]) if f[7] != "-" else b""
+            data = b"".join(data[i:i + 4][::-1] for i in range(0, len(data), 4))
+            if offset != position:
+                self.fail("read data", "%s: frame at offset %d, expected %d" % (where, offset, position))
+                return
+            if count > 1024 or count != len(data):
+                self.fail("read data", "%s: frame of %d bytes" % (where, count))
+                return
+            if data != stream[offset:offset + count]:
+                first = next(i for i in range(count) if i >= len(stream) - offset or data[i] != stream[offset + i])
+                self.fail("read data", "%s: data differs at offset %d" % (where, offset + first))
+                return
+            position += count
+            if bool(last) != (position == len(stream)):
+                self.fail("read data", "%s: last flag %d on the frame ending at %d of %d" % (
+                    where, last, position, len(stream)))
+            last_seq = seq
+        if read["complete"] and position != len(stream):
+            self.fail("read data", "%s: %d of %d bytes delivered" % (where, position, len(stream)))
+        if read["complete"] and read["serial"] in self.response_seq and last_seq is not None:
+            if self.response_seq[read["serial"]] != last_seq:
+                self.fail("responses", "%s: response names bulk frame %d, last data frame was %d" % (
+                    where, self.response_seq[read["serial"]], last_seq))
+
+    def read_requests(self, by_tag, all_serials):
+        requests = defaultdict(list)
+        for f in self.after("readreq", 0):
+            tag17, address, length = int(f[1]), int(f[2]), int(f[3])
+            requests[tag17 >> 5].append((int(f[0]), (tag17 >> 2) & 7, address, length))
+            if length > 1024:
+                self.fail("read requests", "request of %d bytes" % length)
+        for ctx, reqs in requests.items():
+            key = (ctx >> 11, ctx & 0x7FF)
+            if key not in by_tag:
+                self.fail("read requests", "requests for context %d, which has no read exchange" % ctx)
+                continue
+            windows = self.windows(all_serials[key])
+            previous_generation = None
+            for read in by_tag[key]:
+                low, high = windows[read["serial"]]
+                mine = [r for r in reqs if low <= r[0] <= high]
+                generations = {r[1] for r in mine}
+                if len(generations) > 1:
+                    self.fail("read requests", "context %d: generations %s within one exchange" % (ctx, sorted(generations)))
+                if generations and previous_generation is not None and generations == {previous_generation}:
+                    self.fail("read requests", "context %d: generation %d reused by the next exchange" % (ctx, previous_generation))
+                if generations:
+                    previous_generation = generations.pop()
+                covered = []
+                for _, _, address, length in mine:
+                    inside = any(a <= address and address + length <= a + n for a, n in merge(read["ranges"]))
+                    if not inside:
+                        self.fail("read requests", "context %d: request %#x+%d outside its descriptors" % (ctx, address, length))
+                    covered.append((address, length))
+                if read["complete"]:
+                    missing = subtract(merge(read["ranges"]), merge(covered))
+                    if missing:
+                        self.fail("read requests", "context %d: %d bytes never requested, first at %#x" % (
+                            ctx, sum(n for _, n in missing), missing[0][0]))
+
+    # WRITES
+
+    def writes(self):
+        expected = defaultdict(list)
+        for w in self.e["writes"]:
+            data = bytes.fromhex(w["data"])
+            for i in range(0, len(data), 4):
+                expected[w["address"] + i].append((w["port"], w["ctx"], data[i:i + 4], w["must"]))
+        observed = defaultdict(list)
+        for f in self.after("write", 0):
+            ctx, address = int(f[1]), int(f[2])
+            data = bytes.fromhex(f[3]) if f[3] != "-" else b""
+            for i in range(0, len(data), 4):
+                observed[address + i].append((ctx, data[i:i + 4][::-1]))
+            if len(data) > 16384:
+                self.fail("writes", "write message of %d bytes" % len(data))
+        problems = 0
+        for address in sorted(set(expected) | set(observed)):
+            for port in (0, 1):
+                exp = [x for x in expected.get(address, []) if x[0] == port]
+                obs = [x for x in observed.get(address, []) if x[0] >> 11 == port]
+                message = match_writes(exp, obs)
+                if message:
+                    problems += 1
+                    if problems <= 10:
+                        self.fail("writes", "address %#x port %s: %s" % (address, "AB"[port], message))
+        if problems > 10:
+            self.fail("writes", "%d more addresses differ" % (problems - 10))
+
+    # STATUS RECORDS
+
+    def status_records(self):
+        expected = defaultdict(list)
+        for r in self.e["status_records"]:
+            expected[r["ctx"]].append(r)
+        observed = defaultdict(list)
+        times = defaultdict(list)
+        for f in self.after("status", 0):
+            record = parse_status_record(int(f[1], 16))
+            observed[record["ctx"]].append(record)
+            times[record["ctx"]].append(int(f[0]))
+        for ctx in sorted(set(expected) | set(observed)):
+            exp, obs = expected[ctx], observed[ctx]
+            if len(exp) != len(obs):
+                self.fail("status records", "context %d: %d expected, %d seen" % (ctx, len(exp), len(obs)))
+            for r, o in zip(exp, obs):
+                for field in ("status", "acked", "direction"):
+                    if r[field] != o[field]:
+                        self.fail("status records", "context %d: %s %s, expected %s" % (ctx, field, o[field], r[field]))
+                if r["command"] is not None and r["command"] != o["command"]:
+                    self.fail("status records", "context %d: failing command %d, expected %d" % (ctx, o["command"], r["command"]))
+                if r["residual"] is not None and not r["residual"][0] <= o["residual"] <= r["residual"][1]:
+                    self.fail("status records", "context %d: residual %d, expected %s" % (ctx, o["residual"], r["residual"]))
+        stops = defaultdict(list)
+        for f in self.o.lines["clockstop"]:
+            stops[int(f[0])].append(int(f[1]))
+        used = defaultdict(int)
+        for port, limit, mark in self.e["record_deadline"]:
+            if mark:
+                begin = self.o.marks.get(mark)
+            else:
+                begin = stops[port][used[port]] if used[port] < len(stops[port]) else None
+                used[port] += 1
+            if begin is None:
+                self.fail("status records", "port %s: no clock stop or mark to time the records from" % "AB"[port])
+                continue
+            late = [t for ctx, ts in times.items() if ctx >> 11 == port for t in ts
+                    if t >= begin and t - begin > limit * PS_PER_US]
+            if late:
+                self.fail("status records", "port %s: %d records later than %d us, the last at %.1f us" % (
+                    "AB"[port], len(late), limit, (max(late) - begin) / PS_PER_US))
+            else:
+                last = max([t for ctx, ts in times.items() if ctx >> 11 == port for t in ts if t >= begin], default=begin)
+                self.notes.append("port %s: last record %.1f us after the reset began" % ("AB"[port], (last - begin) / PS_PER_US))
+
+    # REGISTERS
+
+    def registers(self):
+        observed = self.after("reply", 0)
+        expected = self.e["replies"]
+        if len(observed) != len(expected):
+            self.fail("registers", "%d replies expected, %d seen" % (len(expected), len(observed)))
+        for r, f in zip(expected, observed):
+            address, value, undecoded = int(f[1]), int(f[2]), int(f[3])
+            if address != r["address"]:
+                self.fail("registers", "reply for %#x where %s was read" % (address, r["name"]))
+                continue
+            if r["name"] == "UNDECODED":
+                if not undecoded or value:
+                    self.fail("registers", "undecoded address %#x replied %#x, flag %d" % (address, value, undecoded))
+                continue
+            if undecoded:
+                self.fail("registers", "%s reported as not decoded" % r["name"])
+            if "range" in r:
+                low, high = r["range"]
+                if value < low or (high is not None and value > high):
+                    self.fail("registers", "%s = %d, expected %d to %s" % (r["name"], value, low, high))
+            elif r["value"] is not None and value != r["value"]:
+                self.fail("registers", "%s = %#x, expected %#x" % (r["name"], value, r["value"]))
+
+    # TIMING
+
+    def timing(self):
+        sent = defaultdict(list)
+        for f in self.o.lines["sent"]:
+            sent[(int(f[0]), int(f[2]))].append(int(f[1]))
+        responses = {(int(f[0]), int(f[3])): int(f[1]) for f in self.o.lines["resp"]}
+        worst = 0.0
+        for port, tag, limit in self.e["latency"]:
+            arrived = responses.get((port, tag))
+            ends = [t for t in sent[(port, tag)] if arrived is None or t <= arrived]
+            if arrived is None or not ends:
+                self.fail("latency", "port %s tag %d: no response or no data frame to time" % ("AB"[port], tag))
+                continue
+            latency = (arrived - max(ends)) / PS_PER_US
+            worst = max(worst, latency)
+            if latency > limit:
+                self.fail("latency", "port %s tag %d: %.2f us from last byte in to response out, limit %.1f" % (
+                    "AB"[port], tag, latency, limit))
+        if self.e["latency"]:
+            self.notes.append("worst response latency %.2f us" % worst)
+        for start, end, limit in self.e["deadlines"]:
+            if start not in self.o.marks or end not in self.o.marks:
+                self.fail("timing", "marks %s or %s never reached" % (start, end))
+            elif (self.o.marks[end] - self.o.marks[start]) / PS_PER_US > limit:
+                self.fail("timing", "%s to %s took more than %.1f us" % (start, end, limit))
+        for start, end, nbytes, minimum in self.e["rates"]:
+            if start not in self.o.marks or end not in self.o.marks:
+                self.fail("rate", "marks %s or %s never reached" % (start, end))
+                continue
+            rate = nbytes / ((self.o.marks[end] - self.o.marks[start]) / PS_PER_US)
+            self.notes.append("%s to %s: %.1f MB/s (minimum %.1f)" % (start, end, rate, minimum))
+            if rate < minimum:
+                self.fail("rate", "%s to %s: %.1f MB/s, below %.1f" % (start, end, rate, minimum))
+
+    def link_stats(self):
+        stats = {f[0]: dict(zip(("replays", "bad_frames", "naks", "retrains"), map(int, f[1:5])))
+                 for f in self.o.lines["linkstats"]}
+        for name, minimum in self.e.get("link_minimum", {}).items():
+            for field, value in minimum.items():
+                seen = stats.get(name, {}).get(field)
+                if seen is None or seen < value:
+                    self.fail("link", "%s %s = %s, expected at least %d" % (name, field, seen, value))
+        for name, values in sorted(stats.items()):
+            self.notes.append("%s: %s" % (name, ", ".join("%s %d" % kv for kv in values.items())))
+
+    def run(self):
+        self.run_state()
+        self.link_stats()
+        self.responses()
+        self.reads()
+        self.writes()
+        if not self.e["loopback"]:
+            self.status_records()
+            self.registers()
+        self.timing()
+        return self.failures
+
+
+def merge(ranges):
+    out = []
+    for address, length in sorted(ranges):
+        if out and address <= out[-1][0] + out[-1][1]:
+            end = max(out[-1][0] + out[-1][1], address + length)
+            out[-1] = (out[-1][0], end - out[-1][0])
+        else:
+            out.append((address, length))
+    return out
+
+
+def subtract(ranges, covered):
+    missing = []
+    for address, length in ranges:
+        position, end = address, address + length
+        for c_address, c_length in covered:
+            if c_address + c_length <= position or c_address >= end:
+                continue
+            if c_address > position:
+                missing.append((position, c_address - position))
+            position = max(position, c_address + c_length)
+        if position < end:
+            missing.append((position, end - position))
+    return missing
+
+
+def match_writes(expected, observed):
+    """Observed writes to one word from one port, in bus order, against the model's writes in
+    verdict order. Writes the model marks as optional may be absent."""
+    position = 0
+    for ctx, value in observed:
+        while position < len(expected) and not (expected[position][1] == ctx and expected[position][2] == value):
+            if expected[position][3]:
+                return "write from context %d missing or out of order (saw %s from %d)" % (
+                    expected[position][1], value.hex(), ctx)
+            position += 1
+        if position == len(expected):
+            return "unexpected write of %s from context %d" % (value.hex(), ctx)
+        position += 1
+    for item in expected[position:]:
+        if item[3]:
+            return "write from context %d never reached the cache" % item[1]
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare a testbench run with the reference model")
+    parser.add_argument("case", help="path without extension: CASE.expected.json and CASE.observed")
+    parser.add_argument("--loopback", action="store_true")
+    args = parser.parse_args()
+    name = os.path.basename(args.case)
+    try:
+        with open(args.case + ".expected.json") as source:
+            expected = json.load(source)
+        observed = Observed(args.case + ".observed")
+    except OSError as error:
+        print("FAIL %s: %s" % (name, error))
+        return 1
+    compare = Compare(expected, observed)
+    failures = compare.run()
+    for note in compare.notes:
+        print("  %s: %s" % (name, note))
+    if failures:
+        print("FAIL %s (%d problems)" % (name, len(failures)))
+        for failure in failures[:40]:
+            print("  " + failure)
+        return 1
+    print("PASS %s" % name)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,740 @@
+from builder import Builder, f, hex_words, window_order
+
+SCENARIOS = {}
+
+
+def scenario(group, limit_us=2000):
+    def register(function):
+        SCENARIOS[function.__name__] = (function, group, limit_us)
+        return function
+    return register
+
+
+def build(name, seed=1, loopback=False):
+    function, group, limit_us = SCENARIOS[name]
+    builder = Builder(name, seed=seed, loopback=loopback or group == "loopback", limit_us=limit_us)
+    function(builder)
+    return builder
+
+
+def names(group):
+    return [n for n, (_, g, _) in SCENARIOS.items() if g == group]
+
+
+def ctx(port, tag):
+    return (port << 11) | tag
+
+
+# LOOPBACK BRING-UP, against the testbench's own stand-in
+
+@scenario("loopback", 400)
+def loopback_good(b):
+    b.setup(ports=(0,))
+    writes = [b.write_spec(1 + i, [[64, 128], [256]]) for i in range(4)]
+    for spec in writes:
+        b.open(0, spec)
+    b.frames(0, b.interleave(0, [s.frames([128]) for s in writes]))
+    for i in range(3):
+        b.open(0, b.read_spec(10 + i, [[1024, 64], [2048]]))
+    b.emit("C", "reverse_reads", 3)
+    b.open(0, b.read_spec(20, [[3072]]))
+    b.finish()
+
+
+@scenario("loopback", 600)
+def loopback_errors(b):
+    b.setup(ports=(0,))
+    b.emit("A", "ppm", 150, 40, 30)
+    specs = [b.write_spec(1 + i, [[64] * 8]) for i in range(6)]
+    for spec in specs:
+        b.open(0, spec)
+    b.inject(0, "crc", 2)
+    b.inject(0, "header", 5)
+    b.inject(0, "drop", 9)
+    b.reject(0, 1)
+    b.link_minimum["stand_in"] = {"bad_frames": 3}
+    b.frames(0, b.interleave(0, [s.frames([256]) for s in specs]))
+    b.emit("A", "credits", "hold")
+    b.open(0, b.read_spec(30, [[2048], [1024]]))
+    b.emit("A", "wait_us", 20)
+    b.emit("A", "credits", "release")
+    b.emit("A", "prio_ack", "hold")
+    b.open(0, b.read_spec(31, [[512]]))
+    b.emit("A", "wait_us", 20)
+    b.emit("A", "prio_ack", "release")
+    b.finish()
+
+
+# SMOKE
+
+@scenario("smoke", 800)
+def smoke_mixed(b):
+    b.setup(ppm=(100, -100), wander=(20, 60))
+    b.emit("C", "random_stall", 10, 6)
+    b.emit("C", "hold_reads", ctx(0, 40))
+    b.reg_write("ID", 0)
+    b.emit("C", "reg_read", "0x3000")
+    b.expect_replies.append(dict(name="UNDECODED", address=0x3000, value=0))
+
+    # port A: writes out of order, a bad block CRC, a bad frame CRC on the link
+    writes = [b.write_spec(1 + i, [[64, 128], [512]], corrupt_blocks=(1,) if i == 2 else ())
+              for i in range(4)]
+    for spec in writes:
+        b.open(0, spec)
+    b.inject(0, "crc", 3)
+    b.frames(0, b.interleave(0, [s.frames([256]) for s in writes]))
+
+    # port B: reads and short-frame writes
+    for i in range(2):
+        b.open(1, b.read_spec(20 + i, [[1024], [64, 64]]))
+    shorts = [b.write_spec(30 + i, [[64] * 4]) for i in range(2)]
+    for spec in shorts:
+        b.open(1, spec)
+    b.frames(1, b.interleave(1, [s.frames([68]) for s in shorts]))
+
+    # port A: a read aborted while its one read request is outstanding
+    b.open(0, b.read_spec(40, [[512]]), read_completes=False)
+    b.emit("C", "wait_readreq", ctx(0, 40))
+    b.mark("C", "read40_issued")
+    b.wait_mark("A", "read40_issued")
+    b.abort(0, 40)
+    b.finish(stale=(1, 1))
+
+
+# FULL LIST
+
+@scenario("full")
+def short_frames(b):
+    b.setup()
+    for port in (0, 1):
+        specs = [b.write_spec(1 + i, [[64] * 4]) for i in range(6)]
+        for spec in specs:
+            b.open(port, spec)
+        b.frames(port, b.interleave(port, [s.frames([4, 8, 20, 36]) for s in specs], window=0))
+        b.open(port, b.read_spec(50, [[64] * 6]))
+    b.finish()
+
+
+@scenario("full")
+def out_of_order_window(b):
+    b.setup()
+    for port in (0, 1):
+        specs = [b.write_spec(1 + i, [[64, 512], [2048, 256]]) for i in range(16)]
+        for spec in specs:
+            b.open(port, spec)
+        frames = []
+        for spec in specs:
+            sizes = [b.rng.choice([128, 256, 512, 1024, 2048]) for _ in range(8)]
+            frames.append(spec.frames(sizes))
+        b.frames(port, b.interleave(port, frames))
+    b.finish()
+
+
+@scenario("full", 4000)
+def interleave_64(b):
+    b.setup()
+    for port in (0, 1):
+        specs = [b.write_spec(i, [[256, 256], [256]]) for i in range(64)]
+        for spec in specs:
+            b.open(port, spec)
+        b.frames(port, b.interleave(port, [s.frames([256]) for s in specs]))
+        b.wait_all(port)
+        for i in range(64):
+            b.open(port, b.read_spec(100 + i, [[512, 512]]))
+    b.finish()
+
+
+@scenario("full", 3000)
+def backend_stalls(b):
+    b.setup(read_delay=(200, 3000))
+    b.emit("C", "random_stall", 30, 12)
+    for port in (0, 1):
+        specs = [b.write_spec(1 + i, [[1024], [512, 64]]) for i in range(8)]
+        for spec in specs:
+            b.open(port, spec)
+        b.frames(port, b.interleave(port, [s.frames([1024]) for s in specs]))
+        for i in range(8):
+            b.open(port, b.read_spec(20 + i, [[2048, 1024]]))
+    for _ in range(6):
+        b.emit("C", "wait_us", 20)
+        b.emit("C", "stall", 5)
+    b.finish()
+
+
+@scenario("full", 3000)
+def frame_crc_replay(b):
+    b.setup()
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        specs = [b.write_spec(1 + i, [[256] * 4]) for i in range(8)]
+        for spec in specs:
+            b.open(port, spec)
+        b.inject(port, "crc", 1)
+        b.inject(port, "crc", 6)
+        b.inject(port, "header", 12)
+        b.inject(port, "drop", 20)
+        b.frames(port, b.interleave(port, [s.frames([512]) for s in specs]))
+        b.reject(port, 2)
+        for i in range(4):
+            b.open(port, b.read_spec(30 + i, [[1024, 1024]]))
+    b.finish()
+
+
+@scenario("full")
+def block_crc(b):
+    b.setup()
+    for port in (0, 1):
+        specs = [
+            b.write_spec(1, [[64], [128, 256]], corrupt_blocks=(2,)),
+            b.write_spec(2, [[1024]], corrupt_blocks=(0,)),
+            b.write_spec(3, [[64] * 3, [64] * 3]),
+            b.write_spec(4, [[2048], [2048]], corrupt_blocks=(0,)),
+        ]
+        for spec in specs:
+            b.open(port, spec)
+        frames = specs[0].frames([68, 132, 260])
+        frames += list(reversed(specs[1].frames([1024, 4])))       # trailer first
+        frames += specs[2].frames([100])
+        frames += list(reversed(specs[3].frames([2048])))
+        b.frames(port, frames)
+    b.finish()
+
+
+@scenario("full")
+def gap_frames(b):
+    # R8: a frame dropped in mid-exchange, other exchanges interleaved
+    b.setup()
+    gap = b.write_spec(1, [[256] * 4, [256] * 4])
+    others = [b.write_spec(2 + i, [[256] * 8]) for i in range(3)]
+    b.open(0, gap)
+    for spec in others:
+        b.open(0, spec)
+    frames = gap.frames([520])
+    del frames[2]
+    b.frames(0, frames)
+    b.frames(0, b.interleave(0, [s.frames([260]) for s in others], window=0))
+    specs = [b.write_spec(10 + i, [[512] * 2]) for i in range(4)]
+    for spec in specs:
+        b.open(1, spec)
+    b.frames(1, b.interleave(1, [s.frames([256]) for s in specs]))
+    b.finish()
+
+
+@scenario("full")
+def gap_idle_port(b):
+    # R8: a frame dropped in mid-exchange and nothing after it on the port
+    b.timing = True
+    b.setup(timeout_us=20)
+    gap = b.write_spec(1, [[256] * 4])
+    b.open(0, gap)
+    frames = gap.frames([256])
+    del frames[1]
+    b.frames(0, frames)
+    b.wait_us(0, 70)
+    b.finish()
+
+
+@scenario("full")
+def gap_last_frame_never(b):
+    # the last frame never arrives while the port stays busy: the exchange timeout
+    b.timing = True
+    b.setup(timeout_us=30)
+    gap = b.write_spec(1, [[512] * 4])
+    b.open(0, gap)
+    b.frames(0, gap.frames([512])[:-1])
+    for i in range(40):
+        spec = b.write_spec(100 + i, [[1024]])
+        b.open(0, spec)
+        b.frames(0, spec.frames([1028]))
+        b.wait_response(0, 100 + i)
+    b.wait_us(0, 40)
+    b.finish()
+
+
+@scenario("full")
+def overlap(b):
+    b.setup()
+    for port in (0, 1):
+        repeat = b.write_spec(1, [[512], [512]])
+        partial = b.write_spec(2, [[1024]])
+        good = b.write_spec(3, [[256, 256]])
+        for spec in (repeat, partial, good):
+            b.open(port, spec)
+        frames = repeat.frames([256])
+        b.frames(port, frames[:2] + [frames[1]])
+        b.frame(port, f.data_frame(2, 0, partial.stream[:512]))
+        b.frame(port, f.data_frame(2, 256, partial.stream[256:1028], last=True))
+        b.frames(port, good.frames([200]))
+    b.finish()
+
+
+@scenario("full")
+def count_mismatch(b):
+    b.setup()
+    port = 0
+    wrong_command = b.write_spec(1, [[64], [128]])
+    wrong_command.block.commands[0].byte_count = 64
+    wrong_total = b.write_spec(2, [[64], [128]])
+    wrong_total.block.byte_count = 1000
+    beyond = b.write_spec(3, [[256]])
+    early_last = b.write_spec(4, [[256], [256]])
+    for spec in (wrong_command, wrong_total, beyond, early_last):
+        b.open(port, spec)
+    b.frame(port, f.data_frame(3, 0, beyond.stream + bytes(8)))
+    b.frame(port, f.data_frame(4, 0, early_last.stream[:260], last=True))
+
+    # format errors and a block for an open tag
+    long_block = b.write_spec(5, [[64]])
+    long_block.block.extra_words = 2
+    bad_counts = b.write_spec(6, [[64, 64]])
+    bad_counts.block.commands[0].descriptors = bad_counts.block.commands[0].descriptors[:1]
+    bad_counts.block.descriptor_count = 1
+    words = bad_counts.words()
+    words[3] = (words[3] & ~0xFF00) | (1 << 8)
+    short_block = b.write_spec(7, [[64], [64]])
+    short_block.block.commands[1].descriptors[0].length = 32
+    short_block.block.commands[1].byte_count = 36
+    b.open(port, long_block)
+    b.open(port, bad_counts, words=words)
+    b.open(port, short_block)
+    dup = b.write_spec(8, [[64]])
+    b.open(port, dup)
+    b.open(port, dup)
+    b.frames(port, dup.frames())
+
+    # a data frame on a read exchange that is still waiting for its data
+    b.emit("C", "hold_reads", ctx(1, 9))
+    b.open(1, b.read_spec(9, [[512]]), read_completes=False)
+    b.emit("C", "wait_readreq", ctx(1, 9))
+    b.mark("C", "read9_issued")
+    b.wait_mark("B", "read9_issued")
+    b.frame(1, f.data_frame(9, 0, bytes(64)))
+    b.finish(stale=(1, 1))
+
+
+@scenario("full", 3000)
+def reset_global(b):
+    # the whole adapter reset in mid-traffic, with accesses in the first cycle after it
+    b.setup(stop_latency=1)
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        specs = [b.write_spec(1 + i, [[1024] * 4]) for i in range(6)]
+        for spec in specs:
+            b.open(port, spec)
+        b.frames(port, b.interleave(port, [s.frames([1024]) for s in specs]))
+        b.mark(actor, "%s_queued" % actor)
+        b.wait_mark(actor, "reset_begin")
+        b.emit(actor, "link_reset")
+        b.emit(actor, "forget_all")
+    b.wait_mark("S", "A_queued")
+    b.wait_mark("S", "B_queued")
+    b.emit("S", "wait_us", 8)
+    b.mark("S", "reset_begin")
+    b.emit("S", "reset", 2)
+    b.mark("S", "reset2_done")
+
+    # the expected results restart from here
+    b.restart_expectations("reset2_done")
+    b.wait_mark("C", "reset_begin")
+    b.emit("C", "wait_replies")
+    b.reg_write("CTRL", 0x3)
+    b.reg_read("ID", 0x7A480001)
+    b.emit("C", "wait_replies")
+    b.mark("C", "configured2")
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        b.wait_mark(actor, "configured2")
+        b.emit(actor, "enable")
+        b.emit(actor, "wait_active")
+        spec = b.write_spec(1, [[512, 512]])
+        b.open(port, spec)
+        b.frames(port, spec.frames([1024]))
+        b.open(port, b.read_spec(2, [[1024]]))
+    b.finish()
+
+
+@scenario("full", 3000)
+def reset_port_disable(b):
+    # port B reset alone by its enable, in mid-traffic, then a command block as soon as it links
+    b.setup()
+    stay = [b.write_spec(1 + i, [[1024] * 8]) for i in range(8)]
+    for spec in stay:
+        b.open(0, spec)
+    b.frames(0, b.interleave(0, [s.frames([2048]) for s in stay]))
+    b.open(0, b.read_spec(20, [[4096] * 8]))
+
+    lost = [b.write_spec(1 + i, [[512] * 4]) for i in range(4)]
+    for spec in lost:
+        b.open(1, spec)
+    for spec in lost:
+        b.frames(1, spec.frames([516])[:2])
+    b.emit("B", "wait_sent")
+    b.mark("B", "B_partial")
+    b.wait_mark("C", "B_partial")
+    b.reg_write("CTRL", 0x1)
+    b.reg_read("CTRL", 0x1)
+    b.emit("C", "wait_replies")
+    b.mark("C", "B_disabled")
+    b.record_deadline.append((1, 100, "B_partial"))
+    b.wait_mark("B", "B_disabled")
+    b.emit("B", "link_reset")
+    b.emit("B", "forget_all")
+    b.emit("C", "wait_us", 20)
+    b.reg_write("CTRL", 0x3)
+    b.emit("C", "wait_replies")
+    b.mark("C", "B_enabled")
+    b.wait_mark("B", "B_enabled")
+    b.emit("B", "enable")
+    b.emit("B", "wait_active")
+    spec = b.write_spec(1, [[256]])
+    b.open(1, spec)
+    b.frames(1, spec.frames())
+    b.finish()
+
+
+@scenario("full", 3000)
+def clock_drift(b):
+    b.setup(ppm=(100, -100), wander=(50, 200))
+    b.emit("S", "ref_ppm", 50)
+    b.emit("C", "ppm", -80)
+    for port in (0, 1):
+        for round_ in range(4):
+            specs = [b.write_spec(1 + i, [[2048], [1024, 1024]]) for i in range(8)]
+            for spec in specs:
+                b.open(port, spec)
+            b.frames(port, b.interleave(port, [s.frames([2048]) for s in specs]))
+            for i in range(4):
+                b.open(port, b.read_spec(20 + i, [[2048, 2048]]))
+            b.wait_all(port)
+    b.finish()
+
+
+@scenario("full", 4000)
+def r2_credits_withheld(b):
+    # port B's peer withholds credits while port A reads at full rate
+    b.setup(read_delay=(100, 300))
+    b.emit("B", "credits", "hold")
+    for i in range(8):
+        b.open(1, b.read_spec(1 + i, [[4096]]))
+    b.emit("B", "wait_us", 5)
+    b.mark("B", "B_held")
+    b.wait_mark("A", "B_held")
+    b.mark("A", "A_reads_start")
+    for i in range(32):
+        b.open(0, b.read_spec(1 + i, [[4096]]))
+    b.wait_all(0)
+    b.mark("A", "A_reads_done")
+    b.wait_mark("B", "A_reads_done")
+    b.emit("B", "credits", "release")
+    # 128 KB of read data at no less than 90 % of the payload rate
+    b.rates.append(("A_reads_start", "A_reads_done", 32 * 4100, 405.0))
+    b.finish()
+
+
+@scenario("full", 3000)
+def r2_abort_reuse(b):
+    # abort with reads outstanding, then the same tag reopened at once
+    b.setup()
+    b.emit("C", "hold_reads", ctx(0, 7))
+    first = b.read_spec(7, [[8192]])
+    b.open(0, first, read_completes=False)
+    b.emit("C", "wait_readreq", ctx(0, 7))
+    b.mark("C", "read7_issued")
+    b.wait_mark("A", "read7_issued")
+    b.abort(0, 7)
+    b.wait_response(0, 7)
+    b.open(0, b.read_spec(7, [[2048, 2048]]))
+    b.open(0, b.read_spec(8, [[1024]], base=first.blocks[0].address))
+    b.finish(stale=(1, 8))
+
+
+@scenario("full", 3000)
+def r3_latency_read_frame(b):
+    # response latency with a 2,048-byte last frame while 1,024-byte read frames are in progress
+    b.setup(read_delay=(100, 200))
+    b.open(0, b.read_spec(1, [[65536], [65536]]))
+    b.wait_us(0, 10)
+    for i in range(6):
+        spec = b.write_spec(10 + i, [[2044], [2044]])
+        b.open(0, spec)
+        b.frames(0, spec.frames([2048]))
+        b.latency.append((0, 10 + i, 4.0))
+        b.wait_response(0, 10 + i)
+        b.wait_us(0, 5)
+    b.finish()
+
+
+@scenario("full", 3000)
+def r3_latency_replay(b):
+    # the same with a bulk replay toward the front end in progress
+    b.setup(read_delay=(100, 200))
+    b.open(0, b.read_spec(1, [[65536], [65536]]))
+    b.wait_us(0, 10)
+    for i in range(6):
+        spec = b.write_spec(10 + i, [[2044], [2044]])
+        b.open(0, spec)
+        frames = spec.frames([2048])
+        b.frames(0, frames[:-1])
+        b.reject(0)
+        b.frame(0, frames[-1])
+        b.latency.append((0, 10 + i, 4.0))
+        b.wait_response(0, 10 + i)
+        b.wait_us(0, 5)
+    b.finish()
+
+
+@scenario("full", 6000)
+def r4_lanes_oldest_last(b):
+    # more open exchanges than a port's lanes hold, the oldest one's data last
+    b.setup(timeout_us=20000)
+    specs = [b.write_spec(i, [[64]] * 64) for i in range(130)]
+    for spec in specs:
+        b.open(0, spec)
+    for spec in reversed(specs):
+        b.frames(0, spec.frames([2048]))
+    spec = b.write_spec(1, [[1024]] * 4)
+    b.open(1, spec)
+    b.frames(1, spec.frames([2048]))
+    b.finish()
+
+
+@scenario("full")
+def r4_max_block(b):
+    # a 64-command block of 128 descriptors, written and read back on each port
+    b.setup()
+    for port in (0, 1):
+        spec = b.write_spec(5, [[64, 64]] * 64)
+        b.open(port, spec)
+        b.frames(port, spec.frames([2048]))
+        b.wait_response(port, 5)
+        read = b.read_spec(6, [[64, 64]] * 64, base=spec.blocks[0].address)
+        b.open(port, read)
+    b.finish()
+
+
+@scenario("full", 40000)
+def r4_pool_exhaustion(b):
+    # port A exhausts the descriptor pool while port B's open exchanges go on
+    b.setup(timeout_us=1048575)
+    running = [b.write_spec(1 + i, [[1024] * 4]) for i in range(8)]
+    for spec in running:
+        b.open(1, spec)
+    b.mark("B", "B_opened")
+    b.wait_mark("A", "B_opened")
+    full = [[64] * 4] * 64
+    count = 0
+    while b.model.pool_free >= 16:
+        b.open(0, b.write_spec(count, full, with_data=False))
+        count += 1
+    b.open(0, b.write_spec(count, full, with_data=False))            # RESOURCE
+    small = b.write_spec(count + 1, [[64]] * 8)
+    b.open(0, small)                                                 # fits in the remainder
+    b.frames(0, small.frames())
+    b.mark("A", "A_full")
+    b.wait_mark("B", "A_full")
+    b.frames(1, b.interleave(1, [s.frames([1024]) for s in running]))
+    b.wait_all(1)
+    b.wait_response(0, count)
+    b.wait_response(0, count + 1)
+    for tag in range(count):
+        b.abort(0, tag)
+    b.finish()
+
+
+@scenario("full")
+def r5_trailer(b):
+    b.setup()
+    for port in (0, 1):
+        before = b.write_spec(1, [[1024], [1024]])
+        split = b.write_spec(2, [[2048, 2048], [2048]])
+        reversed_window = b.write_spec(3, [[64] * 32])
+        bad_first = b.write_spec(4, [[1024]], corrupt_blocks=(0,))
+        for spec in (before, split, reversed_window, bad_first):
+            b.open(port, spec)
+        frames = before.frames([1024, 4])
+        b.frames(port, [frames[1], frames[0], frames[3], frames[2]])
+        b.frames(port, list(reversed(split.frames([2048]))))
+        b.frames(port, list(reversed(reversed_window.frames([136]))))
+        b.frames(port, list(reversed(bad_first.frames([1024, 4]))))
+    b.finish()
+
+
+@scenario("full", 3000)
+def r7_clock_stop_mid_frame(b):
+    # port A's clock stops in mid-frame and relocks; port B runs on
+    b.setup()
+    specs = [b.write_spec(1 + i, [[1024] * 4]) for i in range(4)]
+    for spec in specs:
+        b.open(0, spec)
+    for spec in specs:
+        b.frames(0, spec.frames([2048])[:1])
+    b.emit("A", "wait_sent")
+    b.clock_loss(0, cut_frame=specs[0].frames([2048])[1])
+    b.relock(0, after_us=15)
+    spec = b.write_spec(1, [[512]])
+    b.open(0, spec)
+    b.frames(0, spec.frames())
+    for i in range(12):
+        other = b.write_spec(20 + i, [[2048] * 2])
+        b.open(1, other)
+        b.frames(1, other.frames([2048]))
+    b.finish()
+
+
+@scenario("full", 3000)
+def r11_clock_loss_2048(b):
+    # clock loss with 2,048 open exchanges while the other port runs at full rate
+    b.setup()
+    for tag in range(2048):
+        b.open(0, b.write_spec(tag, [[64]], with_data=False))
+    b.emit("A", "wait_sent")
+    b.mark("A", "A_loaded")
+    b.wait_mark("B", "A_loaded")
+    for i in range(24):
+        spec = b.write_spec(1 + i, [[2048] * 4])
+        b.open(1, spec)
+        b.frames(1, spec.frames([2048]))
+        if i == 2:
+            b.mark("B", "B_busy")
+    b.wait_mark("A", "B_busy")
+    b.clock_loss(0)
+    b.finish()
+
+
+@scenario("full", 3000)
+def clock_loss_backend_stalled(b):
+    # released writes reach the cache although the output bus was held off at the clock loss
+    b.setup()
+    specs = [b.write_spec(1 + i, [[1024] * 2]) for i in range(4)]
+    for spec in specs:
+        b.open(0, spec)
+    b.emit("A", "wait_sent")
+    b.mark("A", "A_opened")
+    b.wait_mark("C", "A_opened")
+    b.emit("C", "stall", "on")
+    b.mark("C", "stalled")
+    b.wait_mark("A", "stalled")
+    for spec in specs:
+        b.frames(0, spec.frames([1028])[:1])
+    b.emit("A", "wait_sent")
+    b.clock_loss(0)
+    b.mark("A", "A_lost")
+    b.wait_mark("C", "A_lost")
+    b.emit("C", "wait_us", 30)
+    b.emit("C", "stall", "off")
+    b.relock(0)
+    b.finish()
+
+
+@scenario("full")
+def reads_out_of_order_4k(b):
+    # four 1 KB read responses of one 4 KB block, returned in reverse order
+    b.setup()
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        b.emit(actor, "wait_mark", "C_reverse_%d" % port)
+        b.open(port, b.read_spec(3, [[4096]]))
+        b.wait_all(port)
+        b.mark(actor, "%s_read_done" % actor)
+        b.emit("C", "reverse_reads", 4)
+        b.mark("C", "C_reverse_%d" % port)
+        b.wait_mark("C", "%s_read_done" % actor)
+    b.finish()
+
+
+@scenario("full")
+def read_last_frame_corrupted(b):
+    # the read's only data frame is lost, so its response overtakes the replay
+    b.setup()
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        for i in range(4):
+            b.reject(port)
+            b.open(port, b.read_spec(1 + i, [[1016]]))
+            b.wait_all(port)
+    b.finish()
+
+
+@scenario("full", 3000)
+def clock_loss_response_unacked(b):
+    # responses queued but not acknowledged when the clock stops
+    b.setup()
+    good = b.write_spec(1, [[512]])
+    bad = b.write_spec(2, [[512]], corrupt_blocks=(0,))
+    open_ = b.write_spec(3, [[512], [512]])
+    b.emit("A", "prio_ack", "hold")
+    for spec in (good, bad, open_):
+        b.open(0, spec)
+    b.frames(0, good.frames())
+    b.frames(0, bad.frames())
+    b.frames(0, open_.frames([516])[:1])
+    b.wait_response_unacked(0, 1)
+    b.wait_response_unacked(0, 2)
+    b.emit("A", "wait_sent")
+    b.clock_loss(0)
+    b.emit("A", "prio_ack", "release")
+    b.relock(0)
+    spec = b.write_spec(1, [[256]])
+    b.open(0, spec)
+    b.frames(0, spec.frames())
+    b.finish()
+
+
+# LONG RATE RUNS
+
+def rate_run(b, block, megabytes):
+    b.setup(timeout_us=100000, read_delay=(100, 300))
+    per_exchange = 64 * block
+    exchanges = max(1, int(megabytes * 1e6 // per_exchange))
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        b.mark(actor, "%s_start" % actor)
+        for i in range(exchanges):
+            tag = i % 1024
+            spec = b.write_spec(tag, [[block] * 4] * 16)
+            b.open(port, spec)
+            b.frames(port, spec.frames([2048]))
+            b.open(port, b.read_spec(1024 + tag, [[block] * 4] * 16))
+            if i % 512 == 511:
+                b.wait_all(port)
+        b.wait_all(port)
+        b.mark(actor, "%s_stop" % actor)
+        total = exchanges * 64 * (block + 4)
+        b.rates.append(("%s_start" % actor, "%s_stop" % actor, 2 * total, 2 * 450.0))
+    b.finish()
+
+
+@scenario("long", 100000)
+def r1_rate_64(b):
+    rate_run(b, 64, 4)
+
+
+@scenario("long", 100000)
+def r1_rate_128(b):
+    rate_run(b, 128, 4)
+
+
+@scenario("long", 100000)
+def r6_short_reversed(b):
+    b.setup(timeout_us=100000)
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        b.mark(actor, "%s_start" % actor)
+        total = 0
+        for group in range(200):
+            specs = [b.write_spec((group * 2 + i) % 2048, [[64] * 20]) for i in range(2)]
+            for spec in specs:
+                b.open(port, spec)
+            frames = b.interleave(port, [s.frames([160]) for s in specs], window=0)
+            order = []
+            for start in range(0, len(frames), 16):
+                order += list(reversed(range(start, min(start + 16, len(frames)))))
+            b.frames(port, [frames[i] for i in order])
+            total += sum(s.byte_count for s in specs)
+            if group % 8 == 7:
+                b.wait_all(port)
+        b.wait_all(port)
+        b.mark(actor, "%s_stop" % actor)
+        # 160-byte frames carry at most 160 / 184 of the link's 500 MB/s
+        b.rates.append(("%s_start" % actor, "%s_stop" % actor, total, 0.9 * 500 * 160 / 184))
+    b.finish()

@@ -1,0 +1,135 @@
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import compare       # noqa: E402
+import scenarios     # noqa: E402
+from builder import f  # noqa: E402
+
+
+def perfect_run(builder):
+    """Result lines that a correct adapter could give for the builder's scenario."""
+    expected = builder.model.expected()
+    lines = []
+    seq = [0, 0]
+    time = 1000
+    completion = {}
+    for port in (0, 1):
+        for r in expected["responses"][port]:
+            read = expected["reads"].get(r["serial"])
+            last_seq = 0
+            if read is not None:
+                stream = read["stream"]
+                generation = read["generation"] & 7
+                for offset in range(0, len(stream) if read["complete"] else 0, 1024):
+                    piece = stream[offset:offset + 1024]
+                    words = "".join(piece[i:i + 4][::-1].hex() for i in range(0, len(piece), 4))
+                    last = int(offset + len(piece) == len(stream))
+                    lines.append("rframe %d %d %d %d %d %d %d %s" % (
+                        port, time, seq[port], r["tag"], offset, len(piece), last, words))
+                    last_seq = seq[port]
+                    seq[port] += 1
+                    time += 10
+                for address, length in read["ranges"]:
+                    for low in range(0, length, 1024):
+                        tag17 = (r["ctx"] << 5) | (generation << 2)
+                        lines.append("readreq %d %d %d %d" % (time, tag17, address + low, min(1024, length - low)))
+            residual = r["residual"][0] if r["residual"] else 0
+            command = r["command"] if r["command"] is not None else 0
+            lines.append("resp %d %d %d %d %d %d %d %d %d" % (
+                port, time, time, r["tag"], r["status"], command, residual, last_seq, int(r["seq_valid"])))
+            completion[r["serial"]] = time
+            time += 10
+    for w in expected["writes"]:
+        if w["must"]:
+            data = w["data"]
+            words = "".join(data[i:i + 4][::-1].hex() for i in range(0, len(data), 4))
+            lines.append("write %d %d %d %s" % (time, w["ctx"], w["address"], words))
+    for r in expected["status_records"]:
+        residual = r["residual"][0] if r["residual"] else 0
+        header = ((7 << 61) | (r["status"] << 57) | (r["ctx"] << 45) | ((r["command"] or 0) << 39)
+                  | (int(r["acked"]) << 38) | (r["direction"] << 37) | residual)
+        lines.append("status %d %016x" % (time, header))
+    for reply in builder.expect_replies:
+        if reply["name"] == "UNDECODED":
+            lines.append("reply %d %d 0 1" % (time, reply["address"]))
+            continue
+        value = reply["value"] if reply["value"] is not None else 0
+        if "range" in reply:
+            value = reply["range"][0]
+        lines.append("reply %d %d %d 0" % (time, reply["address"], value))
+    lines.append("end %d ok 1" % time)
+    return lines
+
+
+class CompareTest(unittest.TestCase):
+
+    def setUp(self):
+        self.builder = scenarios.build("smoke_mixed")
+        self.expected = self.builder.model.expected()
+        import json
+        self.expected_json = json.loads(json.dumps(self.serializable()))
+        self.lines = perfect_run(self.builder)
+
+    def serializable(self):
+        e = dict(self.expected)
+        e["writes"] = [dict(w, data=w["data"].hex()) for w in e["writes"]]
+        e["reads"] = [dict(r, stream=r["stream"].hex()) for r in e["reads"].values()]
+        e.update(loopback=False, latency=[], deadlines=[], rates=[], record_deadline=[],
+                 ignore_before=None, replies=self.builder.expect_replies, link_minimum={})
+        return e
+
+    def failures(self, lines):
+        observed = compare.Observed.__new__(compare.Observed)
+        observed.lines = compare.defaultdict(list)
+        observed.marks = {}
+        observed.unparsed = []
+        for text in lines:
+            fields = text.split()
+            observed.lines[fields[0]].append(fields[1:])
+        return compare.Compare(self.expected_json, observed).run()
+
+    def test_perfect_run_passes(self):
+        self.assertEqual(self.failures(self.lines), [])
+
+    def test_missing_write_fails(self):
+        index = next(i for i, t in enumerate(self.lines) if t.startswith("write"))
+        failures = self.failures(self.lines[:index] + self.lines[index + 1:])
+        self.assertTrue(any("never reached the cache" in x for x in failures), failures)
+
+    def test_corrupt_read_data_fails(self):
+        index = next(i for i, t in enumerate(self.lines) if t.startswith("rframe"))
+        fields = self.lines[index].split()
+        fields[8] = ("0" if fields[8][0] != "0" else "1") + fields[8][1:]
+        lines = list(self.lines)
+        lines[index] = " ".join(fields)
+        self.assertTrue(any("data differs" in x for x in self.failures(lines)))
+
+    def test_wrong_status_fails(self):
+        index = next(i for i, t in enumerate(self.lines) if t.startswith("resp") and t.split()[5] == "0")
+        fields = self.lines[index].split()
+        fields[5] = str(f.GAP)
+        lines = list(self.lines)
+        lines[index] = " ".join(fields)
+        self.assertTrue(any("status GAP" in x for x in self.failures(lines)))
+
+    def test_missing_status_record_fails(self):
+        lines = [t for t in self.lines if not t.startswith("status")]
+        self.assertTrue(any(x.startswith("status records") for x in self.failures(lines)))
+
+    def test_timeout_fails(self):
+        lines = self.lines[:-1] + ["end 5 timeout 1"]
+        self.assertTrue(any("timeout" in x for x in self.failures(lines)))
+
+    def test_missing_end_fails(self):
+        self.assertTrue(any("no end line" in x for x in self.failures(self.lines[:-1])))
+
+    def test_write_outside_exchange_fails(self):
+        lines = self.lines + ["write 5 1 64 00000000"]
+        self.assertTrue(any("unexpected write" in x for x in self.failures(lines)))
+
+
+if __name__ == "__main__":
+    unittest.main()
