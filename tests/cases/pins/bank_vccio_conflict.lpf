@@ -1,0 +1,1 @@
+LOCATE COMP "reset_n" SITE "C4";

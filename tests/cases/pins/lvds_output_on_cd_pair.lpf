@@ -1,0 +1,1 @@
+LOCATE COMP "port_a_tx_data[0]" SITE "D3";
