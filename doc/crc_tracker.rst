@@ -1,0 +1,180 @@
+Block CRC units
+===============
+
+Each port has a write tracker, which checks the block CRCs and the coverage of inbound write exchanges, and a read CRC generator, which computes the trailers of outbound read data. Both run on the core clock. The tracker merges per-segment CRCs of blocks whose frames arrive in any order, stages everything a frame causes until the frame's verdict, and reports one event per exchange: complete, or failed with a status and a command index.
+
+CRC algebra
+-----------
+
+The trailer is CRC-32C over the block's ``L`` data words (reflected, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF). We treat the block as a region of ``L + 1`` words, the trailer being word ``L``. For every segment the tracker computes a CRC from a zero state over the segment's words and multiplies it by ``x^(32k) mod P``, where ``k`` is the number of region words after the segment. The XOR of these terms is the syndrome. XOR is order-free, so the syndrome does not depend on the arrival order, and a block is good exactly when its syndrome equals the residue 0xB798B438 (0xFFFFFFFF times ``x^32``).
+
+- The segment that starts at block word 0 starts from 0xFFFFFFFF instead of zero, which adds the initial-value term, so no term that depends on ``L`` is needed at judgment.
+- A trailer segment is one word with ``k = 0``. Its term is the trailer times ``x^32``.
+- A segment whose first beat holds a single word is processed as that word behind a zero word. From a zero state this changes nothing. A block's first segment then starts from 0x641F6454, the state that one zero word turns into 0xFFFFFFFF.
+- A segment whose last beat holds only word 0 is padded with a zero word, and ``k`` is reduced by one to take it back. A data segment always has ``k >= 1``, so the reduction never goes below zero.
+
+Every beat is therefore processed as a 64-bit step. The one-word step and the 64-bit step are written as flattened XOR matrices computed at elaboration from a bit-serial reference, because the loop form synthesizes into long XOR chains.
+
+The advance by ``k`` words has three cases:
+
+- ``k = 0`` (trailer, or padded segment ending at the data end): no multiply.
+- ``k = 1`` (segment ending at the block's data end in a full beat): one fixed zero-word step.
+- ``k >= 2``: only the data segment that ends a frame in the middle of a block. It goes to the advance unit, so there is at most one per frame.
+
+The advance unit splits ``k`` (at most 16,384) into three 5-bit digits and multiplies in turn by ``x^(32 d 32^j)`` from three 32-entry constant tables in LUTs. Each pass is a 32 by 32 carry-less product in one cycle and a reduction modulo ``P`` in the next, so with the table read an advance takes eight cycles. No multiplier blocks are used.
+
+Write tracker
+-------------
+
+The tracker has three parts: the segment CRC engine, the staging buffer and the commit sequencer.
+
+.. list-table:: Write tracker ports (valid/ready streams unless marked)
+   :header-rows: 1
+
+   * - Port
+     - Fields
+     - Notes
+   * - ``frame``
+     - ``ctx[11:0]``, ``offset[31:0]``, ``bytes[11:0]``, ``last``, ``total[31:0]``
+     - one per data frame, before its segments
+   * - ``seg``
+     - ``block[7:0]``, ``command[5:0]``, ``block_words[14:0]``, ``start[14:0]``, ``words[9:0]``, ``trailer``, ``data[63:0]``, ``mask[1:0]``, ``end``, ``frame_end``
+     - one beat per cycle; segment fields held on every beat of the segment
+   * - ``verdict``
+     - ``good``
+     - one per frame, in frame order, at any time after the frame's last beat
+   * - ``control``
+     - ``open``, ``ctx[11:0]``
+     - ``open = 1`` opens, ``0`` aborts; ready marks completion
+   * - ``commit``
+     - ``good``, ``accepted``, ``covered[31:0]``
+     - one per verdict, in order; ``accepted`` is low if the frame was ignored or failed its exchange
+   * - ``event``
+     - ``ctx``, ``fail``, ``status[3:0]``, ``command[5:0]``, ``covered[31:0]``
+     - complete (``fail = 0``) or the first failure of an exchange
+   * - ``block_good``, ``block_bad``
+     - pulse
+     - one per judged block
+
+Within a segment the words are in stream order, word 0 before word 1. A beat with ``mask = 10`` may only be a segment's first beat, and one with ``mask = 01`` only its last.
+
+Segment engine and staging
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine accepts a frame begin, then the frame's beats, one per cycle. At each segment's end the result goes to a merge register. Consecutive results of one block within a frame (its data and its trailer) are folded into one staging entry by rewriting the entry just written, so a block that lies wholly in one frame costs one entry and no record. A staging entry holds the block number, command, ``L``, the word count and the folded syndrome (71 bits, 512 entries in two EBRs). When the frame's last entry is written, the frame's checks are pushed into a four-deep frame queue: context, start, end and total in words, a count-mismatch flag computed from the full 32-bit fields, the entry count, and the first and last command index.
+
+The engine stalls for the advance unit (eight cycles) and between frames (two cycles).
+
+Commit sequencer
+~~~~~~~~~~~~~~~~
+
+The sequencer takes the head of the frame queue together with the next verdict. A verdict is held until its frame is fully staged. For a bad verdict the frame's entries are dropped in one cycle and nothing else changes. A good frame goes through these steps in order:
+
+#. Read the exchange entry. An exchange that is not open (closed, failed or complete) is ignored: no entries are applied and no event is sent, but the frame still counts for the gap rule.
+#. Check the frame: count mismatch, then overlap (start below the mark, or any intersection with a fragment of the same exchange). Either fails the exchange with the frame's first command index.
+#. Apply the entries in stream order. An entry that holds all ``L + 1`` words is judged at once. Any other entry reads, updates and writes its record, and the block is judged when the record reaches ``L + 1`` words, which frees the record. A bad block fails the exchange with ``BLOCK_CRC``, and a missing record with ``RESOURCE``. After the first failure the rest of the frame is dropped.
+#. Update coverage. A frame starting at the mark moves the mark to its end, then fragments starting at the mark are merged one at a time. Any other frame becomes a fragment.
+#. Write the exchange entry, complete it if the mark has reached the total, and send the commit and at most one event for this exchange.
+#. Apply the gap rule to the fragment slot of this commit (below), then store this frame's fragment in that slot.
+
+Record table
+~~~~~~~~~~~~
+
+Records are kept only for blocks split across frames. The table has 512 records in 64 sets of 8 ways, in two EBRs (68 of 72 bits used: valid, key ``{ctx, block}``, syndrome, word count). The set is ``block[5:0] ^ ctx[5:0] ^ ctx[10:6]``. A lookup reads two ways per cycle on the two EBR ports, then the read-modify-write completes in three more cycles.
+
+We serialize the record read-modify-write instead of pipelining it, so no two updates of one record are ever in flight and the EBR needs no bypass. The case of two segments of one block in consecutive cycles is taken by the staging merge register, which is a one-cycle register loop. This works because at most two entries per frame need records (the blocks cut by the frame's two ends). Across back-to-back frames those two updates are a few cycles apart, and each one writes its result before the next update reads.
+
+At most one open block per active exchange sits at its mark, plus at most two per fragment. That makes 64 + 2 x 16 = 96 blocks on a port at the limits. With 96 random keys the chance that more than 8 fall in one of the 64 sets is about 0.2 %. The set function spreads the consecutive blocks of one exchange and the low tag bits of different exchanges, so ordinary traffic should do better than random keys. This figure was computed, not measured.
+
+Exchange table, fragments and the gap rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The exchange table has 2,048 entries of 31 bits (state, mark in words, command index at the mark) in four EBRs. Offsets are kept in words with 23 bits, so an exchange byte count of 2^25 or more is reported as a count mismatch. The parser's limit of 256 blocks of 64 KB stays well below that. It is indexed by the tag. The state is one of closed, open, failed or complete.
+
+Fragments are held in 16 slots, and slot ``n mod 16`` belongs to the ``n``-th good frame of the port. Before a frame stores its fragment in its slot, the sequencer looks at the slot's previous occupant, stored 16 good frames earlier. If that fragment is still held, its exchange has a hole that no frame of the window can fill any more. The exchange then fails with ``GAP`` and the mark's command index, and its fragments are freed. This covers the specification's rule, because an exchange whose last frame has arrived but is not covered holds that frame, or an earlier one, as a fragment. It also bounds the fragments to 16 without a search for free space.
+
+- Only good data frames seen by the tracker are counted. Command blocks and bad frames are not, so a gap is never declared early, and it can be declared late when command blocks are interleaved.
+- The check runs after the frame's own coverage update, so a frame that fills the hole in the 16th position is in time.
+- The command index reported for ``GAP`` is that of the last segment received in order. When the hole starts exactly at a command boundary, this is the command before the one holding the lowest missing offset.
+
+Open, abort and reset
+~~~~~~~~~~~~~~~~~~~~~
+
+``open`` and ``abort`` are served between frames. Both free the exchange's fragments. If the exchange was open or failed, both also scan all 512 records and free those with its context, which takes 514 cycles. Open then sets the exchange to open with mark 0, and abort sets it to closed. After reset the tracker clears the exchange table and the record valid bits in 2,048 cycles, with every input ready low.
+
+The tracker assumes that ``open`` is not given for a context while a frame of its previous life still waits for its verdict.
+
+Read CRC generator
+------------------
+
+The read stream presents each data beat with its slot, the block length and the block position of its first valid word. All valid words of a beat belong to one block. The generator keeps one running CRC per slot (64 by 32 bits in distributed RAM) and returns the trailer, already little-endian in the word, two cycles after the beat holding the block's last word. A read stream that taps its beats one stage before its output register can then insert the trailer directly after the block's last word, with at most one idle cycle when that word sits in word 0.
+
+.. list-table:: Read CRC generator ports
+   :header-rows: 1
+
+   * - Port
+     - Fields
+   * - ``beat`` (valid/ready, ready high out of reset)
+     - ``slot[5:0]``, ``block_words[14:0]``, ``position[14:0]``, ``data[63:0]``, ``mask[1:0]``
+   * - ``trailer`` (valid only)
+     - ``slot[5:0]``, ``trailer[31:0]``
+
+A beat at position 0 starts from 0xFFFFFFFF. Any other beat takes the slot's saved state, or the state of the beat just before it when that beat was on the same slot, because that beat writes the RAM at the same edge.
+
+Rates
+-----
+
+These figures come from the cycle counts of the design and were not measured in a rate run.
+
+- Engine: one beat per cycle, plus two cycles per frame, plus eight for a frame that ends inside a block. A beat shared by two segments is presented once per segment.
+- Commit: about 10 cycles per good frame, three per staging entry and nine more per record update (at most two per frame).
+- At 64-byte blocks a 2,048-byte frame takes about 260 engine cycles and 120 commit cycles, against about 270 core cycles on the link. A 256-byte frame takes about 47 engine and 42 commit cycles, against 50 on the link. Shorter frames are slowed down through backpressure.
+
+Sizes and timing
+----------------
+
+Each unit was synthesized alone (``synth_ecp5 -nowidelut``) and placed and routed by nextpnr-ecp5 on the LFE5U-85F, CABGA756, grade 8, out of context, at 120 MHz with the static placer and the default seed (``make -f mk/crc.mk time-crc``). Out of context, the paths from a bare unit's input ports are not timed, so each unit is also run inside a shell that registers every port.
+
+.. list-table:: Out-of-context results, default seed
+   :header-rows: 1
+
+   * - Run
+     - Logic cells
+     - FF
+     - EBR
+     - fmax (MHz)
+   * - ``write_tracker``
+     - 6,222
+     - 2,589
+     - 10
+     - 117.4 (missed)
+   * - ``write_tracker_shell``
+     - 6,242
+     - 2,897
+     - 10
+     - 114.1 (missed)
+   * - ``read_crc``
+     - 1,174
+     - 180
+     - 0
+     - 134.4
+   * - ``read_crc_shell``
+     - 1,163
+     - 324
+     - 0
+     - 132.1
+
+Logic cells are nextpnr's ``TRELLIS_COMB`` count: LUT4s, carry halves and distributed RAM. Synthesis reports 4,708 LUT4 and 504 carry cells for the tracker, and 960 LUT4 for the generator. The write tracker misses 120 MHz in both runs. The worst paths are the sequencer's failure decision in ``CHECK`` and the engine's start-state selection ahead of the 64-bit step. Both can take one more register stage. The tracker uses 10 EBRs, not the planned 8, because the record table's two read ports were mapped as two pseudo-dual-port copies. Two copies of this tracker and two generators also exceed the four units' estimate of 16 EBRs and 10,400 LUTs. The advance multiplier (about 1,400 LUT4) is the largest single part. A digit-serial multiplier would reduce it at the cost of more cycles per advance.
+
+Verification
+------------
+
+``make -f mk/crc.mk test-crc`` runs these checks. Each one exits non-zero on a mismatch.
+
+- Python model: bitwise CRC-32C against the check value 0xE3069283, and the merge of random splits in random order against the in-order CRC (300 blocks, one in five with a bad trailer).
+- Package testbench: the check value, the residue and pre-image constants, the flattened steps against the bit-serial ones, the carry-less product against the serial multiply, and the advance unit against repeated zero-word steps up to 16,384 words.
+- Tracker testbench: eleven generated cases are run against a Python reference model, which judges blocks by their real CRC. The cases are random interleaved exchanges in a shuffled window with bad verdicts, 64 KB blocks, trailer first, a 4 KB block in two reversed frames with its trailer in a third, one- to seven-word frames (segments of one block in consecutive cycles), bad verdicts over partial blocks, bad block CRC, overlap, gap at the 16th frame and a fill in time, count mismatch, record exhaustion and abort with re-open. Inputs and outputs are stalled at random, except in the consecutive-cycle case. Every commit and event is compared in order, and the judged-block totals at the end.
+- Planted fault: the random case with one trailer bit flipped and the expected results unchanged must fail.
+- Read testbench: 64 interleaved slots in 1,024-byte frames, every trailer compared in order.
+
+The testbenches do not cover a port reset in mid-traffic, and no formal proof was run.

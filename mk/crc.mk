@@ -1,0 +1,88 @@
+# Block CRC units: unit tests and out-of-context timing.
+
+CRC_BUILD    := build/crc
+CRC_PACKAGE  := rtl/crc/crc32c_pkg.sv
+CRC_TRACKER  := $(CRC_PACKAGE) rtl/crc/crc_advance.sv rtl/crc/write_tracker.sv
+CRC_READ     := $(CRC_PACKAGE) rtl/crc/read_crc.sv
+CRC_VERILATE := verilator --binary --timing -Wall -Wno-fatal -Irtl/crc
+CRC_SEED     ?= 1
+CRC_FREQ     ?= 120
+
+.PHONY: test-crc lint-crc time-crc crc-model crc-package crc-tracker crc-read crc-plant
+
+test-crc: lint-crc crc-model crc-package crc-tracker crc-read crc-plant
+
+# LINT
+lint-crc:
+	verilator --lint-only -Wall -Irtl/crc -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module write_tracker $(CRC_TRACKER)
+	verilator --lint-only -Wall -Irtl/crc -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module read_crc $(CRC_READ)
+
+# TESTBENCH BUILDS
+$(CRC_BUILD)/package/tb: $(CRC_PACKAGE) rtl/crc/crc_advance.sv tests/crc/tb_crc_pkg.sv
+	$(CRC_VERILATE) --top-module tb_crc_pkg -Mdir $(CRC_BUILD)/package -o tb $^ > $(CRC_BUILD)/package.build.log 2>&1 \
+	  || (cat $(CRC_BUILD)/package.build.log; exit 1)
+
+$(CRC_BUILD)/tracker/tb: $(CRC_TRACKER) tests/crc/tb_write_tracker.sv
+	$(CRC_VERILATE) --top-module tb_write_tracker -Mdir $(CRC_BUILD)/tracker -o tb $^ > $(CRC_BUILD)/tracker.build.log 2>&1 \
+	  || (cat $(CRC_BUILD)/tracker.build.log; exit 1)
+
+$(CRC_BUILD)/read/tb: $(CRC_READ) tests/crc/tb_read_crc.sv
+	$(CRC_VERILATE) --top-module tb_read_crc -Mdir $(CRC_BUILD)/read -o tb $^ > $(CRC_BUILD)/read.build.log 2>&1 \
+	  || (cat $(CRC_BUILD)/read.build.log; exit 1)
+
+$(CRC_BUILD)/package/tb $(CRC_BUILD)/tracker/tb $(CRC_BUILD)/read/tb: | $(CRC_BUILD)
+
+$(CRC_BUILD):
+	mkdir -p $@
+
+# TESTS
+crc-model:
+	python3 tests/crc/crc_model.py
+
+crc-package: $(CRC_BUILD)/package/tb
+	$(CRC_BUILD)/package/tb
+
+crc-tracker: $(CRC_BUILD)/tracker/tb
+	python3 tests/crc/tracker_cases.py $(CRC_BUILD)/cases --seed $(CRC_SEED)
+	for name in $$(cat $(CRC_BUILD)/cases/cases.txt); do \
+	  $(CRC_BUILD)/tracker/tb +case=$$name +dir=$(CRC_BUILD)/cases > $(CRC_BUILD)/cases/$$name.log 2>&1 \
+	    || { grep -v '^- ' $(CRC_BUILD)/cases/$$name.log; exit 1; }; \
+	  grep -v '^- ' $(CRC_BUILD)/cases/$$name.log; \
+	done
+
+crc-read: $(CRC_BUILD)/read/tb
+	python3 tests/crc/read_cases.py $(CRC_BUILD)/cases --seed $(CRC_SEED)
+	$(CRC_BUILD)/read/tb +dir=$(CRC_BUILD)/cases > $(CRC_BUILD)/cases/read.log 2>&1 \
+	  || { grep -v '^- ' $(CRC_BUILD)/cases/read.log; exit 1; }
+	grep -v '^- ' $(CRC_BUILD)/cases/read.log
+
+# The testbench must reject a case with one trailer bit flipped.
+crc-plant: $(CRC_BUILD)/tracker/tb
+	python3 tests/crc/tracker_cases.py $(CRC_BUILD)/plant --seed $(CRC_SEED) --plant
+	if $(CRC_BUILD)/tracker/tb +case=random +dir=$(CRC_BUILD)/plant > $(CRC_BUILD)/plant/run.log 2>&1; then \
+	  echo "planted bad trailer was not detected"; exit 1; \
+	else \
+	  grep FAIL $(CRC_BUILD)/plant/run.log | head -3; echo "planted bad trailer detected"; \
+	fi
+
+# TIMING, each unit alone
+$(CRC_BUILD)/time/%.json: | $(CRC_BUILD)
+	mkdir -p $(CRC_BUILD)/time
+	TMPDIR=/tmp yosys -q -l $(CRC_BUILD)/time/$*.yosys.log \
+	  -p "read_slang $(filter %.sv,$^) --top $*; synth_ecp5 -nowidelut -top $* -json $@"
+
+# The shells register every port, so that paths from the unit's inputs are timed too.
+$(CRC_BUILD)/time/write_tracker.json: $(CRC_TRACKER)
+$(CRC_BUILD)/time/read_crc.json: $(CRC_READ)
+$(CRC_BUILD)/time/write_tracker_shell.json: $(CRC_TRACKER) tests/crc/timing_shell.sv
+$(CRC_BUILD)/time/read_crc_shell.json: $(CRC_READ) tests/crc/timing_shell.sv
+
+$(CRC_BUILD)/time/%.report.json: $(CRC_BUILD)/time/%.json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq $(CRC_FREQ) \
+	  --placer static --json $< --report $@ > $(CRC_BUILD)/time/$*.nextpnr.log 2>&1 \
+	  || (tail -20 $(CRC_BUILD)/time/$*.nextpnr.log; rm -f $@; exit 1)
+
+CRC_TIMED := write_tracker read_crc write_tracker_shell read_crc_shell
+
+time-crc: $(foreach unit,$(CRC_TIMED),$(CRC_BUILD)/time/$(unit).report.json)
+	python3 tests/crc/timing_summary.py --freq $(CRC_FREQ) $^

@@ -1,0 +1,1005 @@
+// Checks block CRCs and coverage of inbound write exchanges for one port.
+module write_tracker
+  import crc32c_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        port_rst,
+
+  // FRAME BEGIN
+  input  logic        frame_valid,
+  output logic        frame_ready,
+  input  logic [11:0] frame_ctx,
+  input  logic [31:0] frame_offset,
+  input  logic [11:0] frame_bytes,
+  input  logic        frame_last,
+  input  logic [31:0] frame_total,
+
+  // SEGMENT BEATS
+  input  logic        seg_valid,
+  output logic        seg_ready,
+  input  logic [7:0]  seg_block,
+  input  logic [5:0]  seg_command,
+  input  logic [14:0] seg_block_words,
+  input  logic [14:0] seg_start,
+  input  logic [9:0]  seg_words,
+  input  logic        seg_trailer,
+  input  logic [63:0] seg_data,
+  input  logic [1:0]  seg_mask,        // word 0 in [31:0]
+  input  logic        seg_end,         // last beat of the segment
+  input  logic        seg_frame_end,   // last beat of the frame
+
+  // VERDICTS
+  input  logic        verdict_valid,
+  output logic        verdict_ready,
+  input  logic        verdict_good,
+
+  // OPEN AND ABORT
+  input  logic        control_valid,
+  output logic        control_ready,
+  input  logic        control_open,
+  input  logic [11:0] control_ctx,
+
+  // COMMITS
+  output logic        commit_valid,
+  input  logic        commit_ready,
+  output logic        commit_good,
+  output logic        commit_accepted,
+  output logic [31:0] commit_covered,
+
+  // EXCHANGE EVENTS
+  output logic        event_valid,
+  input  logic        event_ready,
+  output logic [11:0] event_ctx,
+  output logic        event_fail,
+  output logic [3:0]  event_status,
+  output logic [5:0]  event_command,
+  output logic [31:0] event_covered,
+
+  // COUNTER STROBES
+  output logic        block_good,
+  output logic        block_bad
+);
+
+  localparam logic [3:0] STATUS_GOOD      = 4'd0;
+  localparam logic [3:0] STATUS_BLOCK_CRC = 4'd1;
+  localparam logic [3:0] STATUS_GAP       = 4'd2;
+  localparam logic [3:0] STATUS_OVERLAP   = 4'd3;
+  localparam logic [3:0] STATUS_COUNT     = 4'd4;
+  localparam logic [3:0] STATUS_RESOURCE  = 4'd6;
+
+  localparam logic [1:0] CLOSED = 2'd0;
+  localparam logic [1:0] OPEN   = 2'd1;
+  localparam logic [1:0] FAILED = 2'd2;
+  localparam logic [1:0] DONE   = 2'd3;
+
+  localparam int FRAMES   = 4;    // staged frames awaiting a verdict
+  localparam int EVENTS   = 4;
+  localparam int COMMITS  = 2;
+
+  typedef logic [22:0] offset_t;  // stream offset in words
+
+  typedef struct packed {
+    logic [11:0] ctx;
+    offset_t     start;
+    offset_t     stop;
+    offset_t     total;
+    logic        mismatch;
+    logic [9:0]  entries;         // excluding the last entry when it took a new place
+    logic        last_new;
+    logic [5:0]  first_command;
+    logic [5:0]  last_command;
+  } frame_t;
+
+  typedef struct packed {
+    logic [7:0]  block;
+    logic [5:0]  command;
+    logic [14:0] block_words;
+    logic [9:0]  words;
+    logic [31:0] value;
+  } entry_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [19:0] key;
+    logic [31:0] syndrome;
+    logic [14:0] words;
+  } record_t;
+
+  typedef struct packed {
+    logic [1:0]  state;
+    offset_t     mark;
+    logic [5:0]  command;
+  } exchange_t;
+
+  typedef struct packed {
+    logic [11:0] ctx;
+    logic        fail;
+    logic [3:0]  status;
+    logic [5:0]  command;
+    offset_t     covered;
+  } event_t;
+
+  typedef struct packed {
+    logic        good;
+    logic        accepted;
+    offset_t     covered;
+  } commit_t;
+
+  logic reset;
+  assign reset = rst | port_rst;
+
+  function automatic logic [5:0] record_set(logic [11:0] ctx, logic [7:0] block);
+    return block[5:0] ^ ctx[5:0] ^ {1'b0, ctx[10:6]};
+  endfunction
+
+  // ==========================================================================
+  // SEGMENT CRC ENGINE
+  // ==========================================================================
+
+  logic        init_busy;
+  logic        frame_full;
+  logic        staging_room;
+
+  logic        current_valid;
+  logic        current_beats_done;
+  frame_t      current;
+  logic        current_have_first;
+
+  logic        in_segment;
+  logic [31:0] crc_value;
+
+  logic        done_valid;
+  logic [7:0]  done_block;
+  logic [5:0]  done_command;
+  logic [14:0] done_block_words;
+  logic [9:0]  done_words;
+  logic [14:0] done_distance;
+  logic        done_long;
+  logic        done_frame_end;
+
+  logic        advance_start;
+  logic        advance_busy;
+  logic        advance_done;
+  logic [31:0] advance_result;
+  logic        advance_pending;
+  logic [7:0]  pending_block;
+  logic [5:0]  pending_command;
+  logic [14:0] pending_block_words;
+  logic [9:0]  pending_words;
+
+  assign frame_ready = !init_busy && !current_valid && !frame_full;
+  assign seg_ready   = !init_busy && current_valid && !current_beats_done && staging_room
+                    && !advance_start && !advance_pending;
+
+  // frame begin
+  logic [32:0] frame_stop;
+  logic        frame_mismatch;
+
+  assign frame_stop     = {1'b0, frame_offset} + 33'(frame_bytes);
+  assign frame_mismatch = frame_stop > {1'b0, frame_total}
+                       || (frame_last != (frame_stop == {1'b0, frame_total}))
+                       || frame_total[31:25] != '0;
+
+  // beat words, normalized so that a lone first word sits in word 1
+  logic        beat_first;
+  logic        beat_single;
+  logic [31:0] beat_word0;
+  logic [31:0] beat_word1;
+  logic [31:0] beat_state;
+  logic        beat_pad;
+  logic [14:0] beat_distance;
+  logic [14:0] beat_remaining;
+  logic [14:0] beat_consumed;
+
+  always_comb begin
+    beat_first  = !in_segment;
+    beat_single = beat_first && seg_mask != 2'b11;
+    beat_word0  = seg_mask[0] && !beat_single ? seg_data[31:0] : 32'h0;
+    if (beat_single)
+      beat_word1 = seg_mask[0] ? seg_data[31:0] : seg_data[63:32];
+    else
+      beat_word1 = seg_mask[1] ? seg_data[63:32] : 32'h0;
+
+    // A block's first segment starts from INIT. When its first word is alone it
+    // is preceded by a zero word, so it starts from the state one word earlier.
+    if (!beat_first)
+      beat_state = crc_value;
+    else if (seg_start == '0 && !seg_trailer)
+      beat_state = beat_single ? PRE_IMAGE : INIT;
+    else
+      beat_state = 32'h0;
+
+    // A last beat holding only word 0 is padded with a zero word, which the
+    // advance takes back by going one word less.
+    beat_pad = !beat_first && seg_mask == 2'b01;
+    beat_remaining = seg_block_words - seg_start;
+    beat_consumed  = 15'(seg_words) + 15'(beat_pad);
+    beat_distance  = beat_remaining + 15'd1 - beat_consumed;
+  end
+
+  always_ff @(posedge clk) begin
+    if (seg_valid && seg_ready) begin
+      crc_value <= step64(beat_state, {beat_word1, beat_word0});
+      if (seg_end) begin
+        done_block       <= seg_block;
+        done_command     <= seg_command;
+        done_block_words <= seg_block_words;
+        done_words       <= seg_words;
+        done_distance    <= beat_distance;
+        done_long        <= beat_remaining > beat_consumed;
+        done_frame_end   <= seg_frame_end;
+      end
+    end
+    if (advance_start) begin
+      pending_block       <= done_block;
+      pending_command     <= done_command;
+      pending_block_words <= done_block_words;
+      pending_words       <= done_words;
+    end
+  end
+
+  // A segment that ends exactly at its block's data end needs one zero word,
+  // which is a fixed step. Longer distances only occur at a frame's end.
+  assign advance_start = done_valid && done_long;
+
+  crc_advance advance (
+    .clk    (clk),
+    .reset  (reset),
+    .start  (advance_start),
+    .value  (crc_value),
+    .words  (done_distance),
+    .busy   (advance_busy),
+    .done   (advance_done),
+    .result (advance_result)
+  );
+
+  // ENTRY MERGE
+  // Consecutive results of one block within a frame (its data and its
+  // trailer) are folded into one staging entry by rewriting the last one.
+
+  logic        entry_valid;
+  entry_t      entry;
+  logic        entry_frame_end;
+  logic        last_valid;
+  entry_t      last_entry;
+  logic [9:0]  last_address;
+  logic        entry_merge;
+  entry_t      entry_written;
+
+  logic [9:0]  staging_write_pointer;
+  logic [9:0]  staging_read_pointer;
+  logic        staging_write;
+  logic [8:0]  staging_write_address;
+  entry_t      staging_write_data;
+
+  always_comb begin
+    entry_valid     = 1'b0;
+    entry           = '0;
+    entry_frame_end = 1'b0;
+    if (done_valid && !done_long) begin
+      entry_valid     = 1'b1;
+      entry           = '{done_block, done_command, done_block_words, done_words,
+                          done_distance[0] ? step32(crc_value, 32'h0) : crc_value};
+      entry_frame_end = done_frame_end;
+    end else if (advance_done) begin
+      entry_valid     = 1'b1;
+      entry           = '{pending_block, pending_command, pending_block_words, pending_words,
+                          advance_result};
+      entry_frame_end = 1'b1;
+    end
+
+    entry_merge   = last_valid && last_entry.block == entry.block;
+    entry_written = entry;
+    if (entry_merge) begin
+      entry_written.words = last_entry.words + entry.words;
+      entry_written.value = last_entry.value ^ entry.value;
+    end
+
+    staging_write         = entry_valid;
+    staging_write_address = entry_merge ? last_address[8:0] : staging_write_pointer[8:0];
+    staging_write_data    = entry_written;
+  end
+
+  // Registered, so it lags by a cycle; the margin covers entries still in flight.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) staging_room <= 1'b0;
+    else       staging_room <= staging_write_pointer - staging_read_pointer < 10'd500;
+  end
+
+  // frame queue
+  frame_t              frames [FRAMES];
+  logic [1:0]          frame_head;
+  logic [1:0]          frame_tail;
+  logic [2:0]          frame_count;
+  logic                frame_push;
+  logic                frame_pop;
+  frame_t              frame_pushed;
+
+  assign frame_full = frame_count == 3'(FRAMES);
+
+  always_comb begin
+    frame_push   = entry_valid && entry_frame_end;
+    frame_pushed = current;
+    frame_pushed.last_new = !entry_merge;
+    frame_pushed.last_command = entry.command;
+    if (!current_have_first) frame_pushed.first_command = entry.command;
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      current_valid         <= 1'b0;
+      current_beats_done    <= 1'b0;
+      current_have_first    <= 1'b0;
+      current               <= '0;
+      in_segment            <= 1'b0;
+      done_valid            <= 1'b0;
+      advance_pending       <= 1'b0;
+      last_valid            <= 1'b0;
+      last_entry            <= '0;
+      last_address          <= '0;
+      staging_write_pointer <= '0;
+      frame_tail            <= '0;
+    end else begin
+      if (frame_valid && frame_ready) begin
+        current_valid      <= 1'b1;
+        current_beats_done <= 1'b0;
+        current_have_first <= 1'b0;
+        current.ctx        <= frame_ctx;
+        current.start      <= frame_offset[24:2];
+        current.stop       <= frame_stop[24:2];
+        current.total      <= frame_total[24:2];
+        current.mismatch   <= frame_mismatch;
+        current.entries    <= '0;
+      end
+
+      done_valid <= seg_valid && seg_ready && seg_end;
+      if (seg_valid && seg_ready) begin
+        in_segment <= !seg_end;
+        if (seg_frame_end) current_beats_done <= 1'b1;
+      end
+
+      if (advance_start) advance_pending <= 1'b1;
+      if (advance_done) advance_pending <= 1'b0;
+
+      if (entry_valid) begin
+        if (!current_have_first) begin
+          current.first_command <= entry.command;
+          current_have_first    <= 1'b1;
+        end
+        if (!entry_merge) begin
+          current.entries       <= current.entries + 10'd1;
+          last_address          <= staging_write_pointer;
+          staging_write_pointer <= staging_write_pointer + 10'd1;
+        end
+        last_valid <= !entry_frame_end;
+        last_entry <= entry_written;
+        if (entry_frame_end) begin
+          current_valid <= 1'b0;
+          frame_tail    <= frame_tail + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_push) frames[frame_tail] <= frame_pushed;
+  end
+
+  // STAGING BUFFER
+  entry_t      staging [512];
+  logic [8:0]  staging_read_address;
+  entry_t      staging_read_data;
+
+  always_ff @(posedge clk) begin
+    if (staging_write) staging[staging_write_address] <= staging_write_data;
+    staging_read_data <= staging[staging_read_address];
+  end
+
+  // ==========================================================================
+  // COMMIT
+  // ==========================================================================
+
+  typedef enum logic [4:0] {
+    INIT_TABLES,
+    IDLE,
+    EXCHANGE_READ,
+    EXCHANGE_WAIT,
+    CHECK,
+    ENTRY_READ,
+    ENTRY_TAKE,
+    ENTRY,
+    RECORD_READ,
+    RECORD_DECIDE,
+    RECORD_UPDATE,
+    RECORD_WRITE,
+    COVER,
+    MERGE_LOOK,
+    MERGE,
+    FINISH,
+    EXPIRE_READ,
+    EXPIRE_WAIT,
+    EXPIRE_TAKE,
+    EXPIRE,
+    INSERT,
+    CONTROL_READ,
+    CONTROL_WAIT,
+    CONTROL_TAKE,
+    SCAN,
+    CONTROL_WRITE
+  } commit_state_t;
+
+  commit_state_t state;
+
+  // exchange table
+  exchange_t   exchanges [2048];
+  logic        exchange_write;
+  logic [10:0] exchange_write_address;
+  exchange_t   exchange_write_data;
+  logic [10:0] exchange_read_address;
+  exchange_t   exchange_read_data;
+  exchange_t   exchange_taken;
+
+  always_ff @(posedge clk) begin
+    if (exchange_write) exchanges[exchange_write_address] <= exchange_write_data;
+    exchange_read_data <= exchanges[exchange_read_address];
+    exchange_taken     <= exchange_read_data;
+  end
+
+  // record table, 64 sets of 8 ways
+  record_t     records [512];
+  logic        record_write;
+  logic [8:0]  record_address_a;
+  logic [8:0]  record_address_b;
+  record_t     record_write_data;
+  record_t     record_data_a;
+  record_t     record_data_b;
+  record_t     record_taken_a;
+  record_t     record_taken_b;
+
+  always_ff @(posedge clk) begin
+    if (record_write) records[record_address_a] <= record_write_data;
+    record_data_a  <= records[record_address_a];
+    record_data_b  <= records[record_address_b];
+    record_taken_a <= record_data_a;
+    record_taken_b <= record_data_b;
+  end
+
+  // fragments, one slot per good frame modulo 16
+  logic [15:0] fragment_valid;
+  logic [11:0] fragment_ctx     [16];
+  offset_t     fragment_start   [16];
+  offset_t     fragment_stop    [16];
+  logic [5:0]  fragment_command [16];
+
+  // commit registers
+  frame_t      work;
+  logic [9:0]  work_index;
+  logic [3:0]  work_slot;
+  logic        work_failed;
+  logic [3:0]  work_status;
+  logic [5:0]  work_fail_command;
+  logic        work_insert;
+  exchange_t   work_exchange;
+  entry_t      work_entry;
+  logic [19:0] work_key;
+  logic [5:0]  work_set;
+  logic [3:0]  commit_number;
+  logic [11:0] victim_ctx;
+  logic [11:0] control_target;
+  logic        control_is_open;
+  logic [9:0]  scan_index;
+  logic        merge_found;
+  logic [3:0]  merge_index;
+  logic        overlap_found;
+
+  // record search
+  logic [2:0]  search_step;
+  logic        search_hit;
+  logic [2:0]  search_hit_way;
+  record_t     search_hit_record;
+  logic        search_free;
+  logic [2:0]  search_free_way;
+  logic        update_hit;
+  logic [2:0]  update_way;
+  record_t     update_record;
+  logic        update_complete;
+
+  // output queues
+  event_t      events [EVENTS];
+  logic [1:0]  event_head;
+  logic [1:0]  event_tail;
+  logic [2:0]  event_count;
+  logic        event_push;
+  event_t      event_pushed;
+  commit_t     commits [COMMITS];
+  logic        commit_head;
+  logic        commit_tail;
+  logic [1:0]  commit_count;
+  logic        commit_push;
+  commit_t     commit_pushed;
+
+  logic        output_room;
+  assign output_room = event_count <= 3'(EVENTS - 2) && commit_count < 2'(COMMITS);
+
+  // fragment searches
+  logic [15:0] fragment_overlap;
+  logic [15:0] fragment_next;
+  logic [3:0]  fragment_next_index;
+  logic [15:0] fragment_of_work;
+  logic [15:0] fragment_of_victim;
+  logic [15:0] fragment_of_control;
+
+  always_comb begin
+    fragment_next_index = '0;
+    for (int i = 0; i < 16; i++) begin
+      fragment_overlap[i]    = fragment_valid[i] && fragment_ctx[i] == work.ctx
+                            && work.start < fragment_stop[i] && fragment_start[i] < work.stop;
+      fragment_next[i]       = fragment_valid[i] && fragment_ctx[i] == work.ctx
+                            && fragment_start[i] == work_exchange.mark;
+      fragment_of_work[i]    = fragment_ctx[i] == work.ctx;
+      fragment_of_victim[i]  = fragment_ctx[i] == victim_ctx;
+      fragment_of_control[i] = fragment_ctx[i] == control_target;
+      if (fragment_next[i]) fragment_next_index = 4'(i);
+    end
+  end
+
+  // search step: look at the two ways read last
+  logic        pair_hit;
+  logic [2:0]  pair_hit_way;
+  record_t     pair_hit_record;
+  logic        pair_free;
+  logic [2:0]  pair_free_way;
+
+  always_comb begin
+    logic [2:0] way_a;
+    way_a           = {search_step[1:0] - 2'd2, 1'b0};
+    pair_hit        = 1'b0;
+    pair_hit_way    = way_a;
+    pair_hit_record = record_taken_a;
+    pair_free       = 1'b0;
+    pair_free_way   = way_a;
+    if (record_taken_a.valid && record_taken_a.key == work_key) begin
+      pair_hit = 1'b1;
+    end else if (record_taken_b.valid && record_taken_b.key == work_key) begin
+      pair_hit        = 1'b1;
+      pair_hit_way    = way_a | 3'd1;
+      pair_hit_record = record_taken_b;
+    end
+    if (!record_taken_a.valid) begin
+      pair_free = 1'b1;
+    end else if (!record_taken_b.valid) begin
+      pair_free     = 1'b1;
+      pair_free_way = way_a | 3'd1;
+    end
+  end
+
+  // judgments and failures
+  logic        entry_complete;
+  logic        judge_now;
+  logic        judge_bad;
+  logic        fail_now;
+  logic [3:0]  fail_status;
+  logic [5:0]  fail_command;
+  commit_state_t entry_next;
+
+  always_comb begin
+    entry_complete = 15'(work_entry.words) == work_entry.block_words + 15'd1;
+    judge_now      = (state == ENTRY && entry_complete) || (state == RECORD_WRITE && update_complete);
+    judge_bad      = judge_now
+                  && (state == ENTRY ? work_entry.value : update_record.syndrome) != RESIDUE;
+
+    fail_now     = judge_bad;
+    fail_status  = STATUS_BLOCK_CRC;
+    fail_command = work_entry.command;
+    if (state == CHECK && exchange_taken.state == OPEN) begin
+      fail_command = work.first_command;
+      if (work.mismatch) begin
+        fail_now    = 1'b1;
+        fail_status = STATUS_COUNT;
+      end else if (work.start < exchange_taken.mark || overlap_found) begin
+        fail_now    = 1'b1;
+        fail_status = STATUS_OVERLAP;
+      end
+    end
+    if (state == RECORD_DECIDE && !search_hit && !search_free) begin
+      fail_now    = 1'b1;
+      fail_status = STATUS_RESOURCE;
+    end
+
+    // The rest of a frame is dropped once its exchange has failed.
+    entry_next = work_index + 10'd1 == work.entries || judge_bad ? COVER : ENTRY_READ;
+  end
+
+  // memory ports by state
+  always_comb begin
+    exchange_read_address = work.ctx[10:0];
+    if (state == EXPIRE_WAIT) exchange_read_address = victim_ctx[10:0];
+    if (state == CONTROL_READ) exchange_read_address = control_target[10:0];
+
+    staging_read_address = 9'(staging_read_pointer + work_index);
+
+    record_address_a = {work_set, search_step[1:0], 1'b0};
+    record_address_b = {work_set, search_step[1:0], 1'b1};
+    if (state == RECORD_WRITE) record_address_a = {work_set, update_way};
+    if (state == SCAN) begin
+      record_address_a = 9'(scan_index - 10'd2);
+      record_address_b = scan_index[8:0];
+    end
+    if (state == INIT_TABLES) record_address_a = scan_index[8:0];
+  end
+
+  logic [10:0] init_index;
+
+  always_comb begin
+    exchange_write         = 1'b0;
+    exchange_write_address = work.ctx[10:0];
+    exchange_write_data    = work_exchange;
+    record_write           = 1'b0;
+    record_write_data      = update_record;
+
+    case (state)
+      INIT_TABLES: begin
+        exchange_write         = 1'b1;
+        exchange_write_address = init_index;
+        exchange_write_data    = '0;
+        record_write           = 1'b1;
+        record_write_data      = '0;
+      end
+      FINISH: begin
+        exchange_write = work_exchange.state == OPEN;
+        if (work_failed) exchange_write_data.state = FAILED;
+        else if (work_exchange.mark == work.total) exchange_write_data.state = DONE;
+      end
+      EXPIRE: begin
+        exchange_write              = exchange_taken.state == OPEN;
+        exchange_write_address      = victim_ctx[10:0];
+        exchange_write_data         = exchange_taken;
+        exchange_write_data.state   = FAILED;
+      end
+      RECORD_WRITE: begin
+        record_write = update_hit || search_free;
+        if (update_complete) record_write_data.valid = 1'b0;
+      end
+      SCAN: begin
+        record_write      = scan_index >= 10'd2 && record_taken_b.valid
+                         && record_taken_b.key[19:8] == control_target;
+        record_write_data = '0;
+      end
+      CONTROL_WRITE: begin
+        exchange_write         = 1'b1;
+        exchange_write_address = control_target[10:0];
+        exchange_write_data    = '{control_is_open ? OPEN : CLOSED, '0, '0};
+      end
+      default: ;
+    endcase
+  end
+
+  assign init_busy = state == INIT_TABLES;
+
+  // queue inputs
+  always_comb begin
+    event_push    = 1'b0;
+    event_pushed  = '{work.ctx, 1'b1, work_status, work_fail_command, work_exchange.mark};
+    commit_push   = 1'b0;
+    commit_pushed = '{1'b1, work_exchange.state == OPEN && !work_failed, work_exchange.mark};
+    frame_pop     = 1'b0;
+    verdict_ready = 1'b0;
+    control_ready = 1'b0;
+
+    case (state)
+      IDLE: begin
+        if (!control_valid && verdict_valid && frame_count != '0 && output_room) begin
+          frame_pop     = 1'b1;
+          verdict_ready = 1'b1;
+          if (!verdict_good) begin
+            commit_push   = 1'b1;
+            commit_pushed = '{1'b0, 1'b0, '0};
+          end
+        end
+      end
+      FINISH: begin
+        commit_push = 1'b1;
+        if (work_exchange.state == OPEN) begin
+          if (work_failed) begin
+            event_push = 1'b1;
+          end else if (work_exchange.mark == work.total) begin
+            event_push   = 1'b1;
+            event_pushed = '{work.ctx, 1'b0, STATUS_GOOD, '0, work_exchange.mark};
+          end
+        end
+      end
+      EXPIRE: begin
+        event_push   = exchange_taken.state == OPEN;
+        event_pushed = '{victim_ctx, 1'b1, STATUS_GAP, exchange_taken.command,
+                         exchange_taken.mark};
+      end
+      CONTROL_WRITE: control_ready = 1'b1;
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      state                <= INIT_TABLES;
+      init_index           <= '0;
+      scan_index           <= '0;
+      merge_found          <= 1'b0;
+      merge_index          <= '0;
+      overlap_found        <= 1'b0;
+      staging_read_pointer <= '0;
+      frame_head           <= '0;
+      commit_number        <= '0;
+      fragment_valid       <= '0;
+      work                 <= '0;
+      work_index           <= '0;
+      work_slot            <= '0;
+      work_failed          <= 1'b0;
+      work_status          <= '0;
+      work_fail_command    <= '0;
+      work_insert          <= 1'b0;
+      work_exchange        <= '0;
+      work_entry           <= '0;
+      work_key             <= '0;
+      work_set             <= '0;
+      victim_ctx           <= '0;
+      control_target       <= '0;
+      control_is_open      <= 1'b0;
+      search_step          <= '0;
+      search_hit           <= 1'b0;
+      search_hit_way       <= '0;
+      search_hit_record    <= '0;
+      search_free          <= 1'b0;
+      search_free_way      <= '0;
+      update_hit           <= 1'b0;
+      update_way           <= '0;
+      update_record        <= '0;
+      update_complete      <= 1'b0;
+      block_good           <= 1'b0;
+      block_bad            <= 1'b0;
+    end else begin
+      block_good <= judge_now && !judge_bad;
+      block_bad  <= judge_bad;
+      if (fail_now && !work_failed) begin
+        work_failed       <= 1'b1;
+        work_status       <= fail_status;
+        work_fail_command <= fail_command;
+      end
+
+      case (state)
+        INIT_TABLES: begin
+          init_index <= init_index + 11'd1;
+          scan_index <= scan_index + 10'd1;
+          if (init_index == 11'd2047) begin
+            scan_index <= '0;
+            state      <= IDLE;
+          end
+        end
+
+        IDLE: begin
+          work_index  <= '0;
+          work_failed <= 1'b0;
+          work_insert <= 1'b0;
+          if (control_valid) begin
+            control_target  <= control_ctx;
+            control_is_open <= control_open;
+            state           <= CONTROL_READ;
+          end else if (verdict_valid && frame_count != '0 && output_room) begin
+            work         <= frames[frame_head];
+            work.entries <= frames[frame_head].entries + 10'(frames[frame_head].last_new);
+            frame_head <= frame_head + 2'd1;
+            if (verdict_good) begin
+              work_slot     <= commit_number;
+              commit_number <= commit_number + 4'd1;
+              state         <= EXCHANGE_READ;
+            end else begin
+              staging_read_pointer <= staging_read_pointer + frames[frame_head].entries
+                                    + 10'(frames[frame_head].last_new);
+            end
+          end
+        end
+
+        // EXCHANGE STATE AND FRAME CHECKS
+        EXCHANGE_READ: state <= EXCHANGE_WAIT;
+        EXCHANGE_WAIT: begin
+          overlap_found <= |fragment_overlap;
+          state         <= CHECK;
+        end
+        CHECK: begin
+          work_exchange <= exchange_taken;
+          state <= exchange_taken.state != OPEN || fail_now ? FINISH : ENTRY_READ;
+        end
+
+        // STAGED ENTRIES
+        ENTRY_READ: state <= ENTRY_TAKE;
+        ENTRY_TAKE: begin
+          work_entry <= staging_read_data;
+          work_key   <= {work.ctx, staging_read_data.block};
+          work_set   <= record_set(work.ctx, staging_read_data.block);
+          state      <= ENTRY;
+        end
+        ENTRY: begin
+          if (entry_complete) begin
+            work_index <= work_index + 10'd1;
+            state      <= entry_next;
+          end else begin
+            search_step <= '0;
+            search_hit  <= 1'b0;
+            search_free <= 1'b0;
+            state       <= RECORD_READ;
+          end
+        end
+
+        // RECORD SEARCH: two ways per cycle on the two ports
+        RECORD_READ: begin
+          search_step <= search_step + 3'd1;
+          if (search_step >= 3'd2) begin
+            if (pair_hit && !search_hit) begin
+              search_hit        <= 1'b1;
+              search_hit_way    <= pair_hit_way;
+              search_hit_record <= pair_hit_record;
+            end
+            if (pair_free && !search_free) begin
+              search_free     <= 1'b1;
+              search_free_way <= pair_free_way;
+            end
+          end
+          if (search_step == 3'd5) state <= RECORD_DECIDE;
+        end
+        RECORD_DECIDE: begin
+          update_hit <= search_hit;
+          update_way <= search_hit ? search_hit_way : search_free_way;
+          update_record.valid    <= 1'b1;
+          update_record.key      <= work_key;
+          update_record.syndrome <= (search_hit ? search_hit_record.syndrome : 32'h0)
+                                  ^ work_entry.value;
+          update_record.words    <= (search_hit ? search_hit_record.words : 15'h0)
+                                  + 15'(work_entry.words);
+          if (!search_hit && !search_free) begin
+            state <= COVER;
+          end else begin
+            state <= RECORD_UPDATE;
+          end
+        end
+        RECORD_UPDATE: begin
+          update_complete <= update_record.words == work_entry.block_words + 15'd1;
+          state           <= RECORD_WRITE;
+        end
+        RECORD_WRITE: begin
+          work_index <= work_index + 10'd1;
+          state      <= entry_next;
+        end
+
+        // COVERAGE
+        COVER: begin
+          if (!work_failed) begin
+            if (work.start == work_exchange.mark) begin
+              work_exchange.mark    <= work.stop;
+              work_exchange.command <= work.last_command;
+              state                 <= MERGE_LOOK;
+            end else begin
+              work_insert <= 1'b1;
+              state       <= FINISH;
+            end
+          end else begin
+            state <= FINISH;
+          end
+        end
+        // one fragment per two cycles: compare, then take it
+        MERGE_LOOK: begin
+          merge_found <= |fragment_next;
+          merge_index <= fragment_next_index;
+          state       <= MERGE;
+        end
+        MERGE: begin
+          if (merge_found) begin
+            work_exchange.mark          <= fragment_stop[merge_index];
+            work_exchange.command       <= fragment_command[merge_index];
+            fragment_valid[merge_index] <= 1'b0;
+            state                       <= MERGE_LOOK;
+          end else begin
+            state <= FINISH;
+          end
+        end
+        FINISH: begin
+          if (work_failed && work_exchange.state == OPEN)
+            fragment_valid <= fragment_valid & ~fragment_of_work;
+          staging_read_pointer <= staging_read_pointer + work.entries;
+          state                <= EXPIRE_READ;
+        end
+
+        // GAP: a fragment still held 16 good frames after it arrived
+        EXPIRE_READ: begin
+          victim_ctx <= fragment_ctx[work_slot];
+          state      <= fragment_valid[work_slot] ? EXPIRE_WAIT : INSERT;
+        end
+        EXPIRE_WAIT: state <= EXPIRE_TAKE;
+        EXPIRE_TAKE: state <= EXPIRE;
+        EXPIRE: begin
+          fragment_valid <= fragment_valid & ~fragment_of_victim;
+          if (victim_ctx == work.ctx) work_insert <= 1'b0;
+          state <= INSERT;
+        end
+        INSERT: begin
+          if (work_insert) begin
+            fragment_valid[work_slot] <= 1'b1;
+          end
+          state <= IDLE;
+        end
+
+        // OPEN AND ABORT
+        CONTROL_READ: state <= CONTROL_WAIT;
+        CONTROL_WAIT: state <= CONTROL_TAKE;
+        CONTROL_TAKE: begin
+          scan_index <= '0;
+          state <= exchange_taken.state == OPEN || exchange_taken.state == FAILED
+                 ? SCAN : CONTROL_WRITE;
+        end
+        SCAN: begin
+          scan_index <= scan_index + 10'd1;
+          if (scan_index == 10'd513) state <= CONTROL_WRITE;
+        end
+        CONTROL_WRITE: begin
+          fragment_valid <= fragment_valid & ~fragment_of_control;
+          state          <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // Fragment fields carry no reset: only the valid bits say what is held.
+  always_ff @(posedge clk) begin
+    if (state == INSERT && work_insert) begin
+      fragment_ctx[work_slot]     <= work.ctx;
+      fragment_start[work_slot]   <= work.start;
+      fragment_stop[work_slot]    <= work.stop;
+      fragment_command[work_slot] <= work.last_command;
+    end
+  end
+
+  // ==========================================================================
+  // OUTPUT QUEUES
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (event_push) events[event_tail] <= event_pushed;
+    if (commit_push) commits[commit_tail] <= commit_pushed;
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      event_head   <= '0;
+      event_tail   <= '0;
+      event_count  <= '0;
+      commit_head  <= '0;
+      commit_tail  <= '0;
+      commit_count <= '0;
+      frame_count  <= '0;
+    end else begin
+      if (event_push) event_tail <= event_tail + 2'd1;
+      if (event_valid && event_ready) event_head <= event_head + 2'd1;
+      event_count <= event_count + 3'(event_push) - 3'(event_valid && event_ready);
+
+      if (commit_push) commit_tail <= !commit_tail;
+      if (commit_valid && commit_ready) commit_head <= !commit_head;
+      commit_count <= commit_count + 2'(commit_push) - 2'(commit_valid && commit_ready);
+
+      frame_count <= frame_count + 3'(frame_push) - 3'(frame_pop);
+    end
+  end
+
+  assign event_valid     = event_count != '0;
+  assign event_ctx       = events[event_head].ctx;
+  assign event_fail      = events[event_head].fail;
+  assign event_status    = events[event_head].status;
+  assign event_command   = events[event_head].command;
+  assign event_covered   = {7'h0, events[event_head].covered, 2'b00};
+
+  assign commit_valid    = commit_count != '0;
+  assign commit_good     = commits[commit_head].good;
+  assign commit_accepted = commits[commit_head].accepted;
+  assign commit_covered  = {7'h0, commits[commit_head].covered, 2'b00};
+
+endmodule
