@@ -128,7 +128,7 @@ The list is then written chunk by chunk: the chunk's descriptors, then its index
 
 Per exchange of ``D`` descriptors in ``C = ceil(D / 16)`` chunks the SRAM sees ``2D + 2C`` word writes for the list and 6 for the context items, and ``2C`` word reads when the exchange is closed. A one-block write costs 10 words written and 2 read. At 64-byte blocks the descriptor writes are 2 words per block, as in the SRAM budget of the specification. The index reads at close are the only SRAM reads the unit needs in normal operation, besides the context read for the residual of a failed exchange.
 
-The verdict is held until the exchange is open so that a data frame behind the block can't read a context that is not yet written. This requires that port streams start no frame behind a command block before that block's verdict has been taken. The open of a one-block exchange takes about 14 cycles with every neighbour ready.
+The verdict is held until the exchange is open so that a data frame behind the block can't read a context that is not yet written. This requires that port streams start no frame behind a command block before that block's verdict has been taken. The open engine is busy 18 cycles for a one-block exchange with every neighbour ready (measured), and the parser adds the block's 4 beats and 3 cycles for its result. That is 25 cycles per exchange against the 23.4 cycles between one-block exchanges at the highest rate in the specification's status budget, a shortfall of about 7 %. The duplicate lookup and the chunk request can be moved ahead of the verdict to recover it.
 
 Lane choice
 ~~~~~~~~~~~
@@ -141,12 +141,12 @@ Supervising exchanges
 Exchange record table
 ~~~~~~~~~~~~~~~~~~~~~
 
-A 2,048 x 14-bit table (two EBRs) holds, per tag: ``open``, ``ended``, ``queued``, ``live`` (context, list and lane in use), direction, generation, lane and chunk count. The ``open`` and ``queued`` columns are the open-exchange and response-queued bitmaps. The generation is kept here, so a new one is made without an SRAM read. The table has one port, granted per cycle to initialization, the reset scan, the close engine, the end engine and the open engine in that order. After ``rst`` the unit clears the table in 2,048 cycles, with ``scan_busy`` high.
+A 2,048 x 14-bit table (two EBRs) holds, per tag: ``open``, ``ended``, ``queued``, ``live`` (context, list and lane in use), direction, generation, lane and chunk count. The ``open`` and ``queued`` columns are the open-exchange and response-queued bitmaps. The generation is kept here, so a new one is made without an SRAM read. The table has one port, granted per cycle to initialization, the reset scan, the close engine, the end engine and the open engine in that order. Its output is registered once more before any engine looks at it, because the block RAM's clock-to-output time (4.1 ns) followed by the arbiter did not fit at 120 MHz. After ``rst`` the unit clears the table in 2,048 cycles, with ``scan_busy`` high.
 
 Ending an exchange
 ~~~~~~~~~~~~~~~~~~
 
-End events come from the tracker (``event``), the read stream (``read_done``, ``read_fail``), the write stream (``stream_fail``, for a descriptor ECC error or data on a read exchange), abort requests (kind 4 on ``rx_prio``), the timeout sweep, and the open engine for failed blocks. One event is taken at a time, in that priority. The end engine reads the tag's record and ignores the event unless the exchange is open and not yet ended, so the first end wins. An abort for a tag that is not open is counted in ``DROPPED``.
+End events come from the tracker (``event``), the read stream (``read_done``, ``read_fail``), the write stream (``stream_fail``, for a descriptor ECC error or data on a read exchange), abort requests (kind 4 on ``rx_prio``), the timeout sweep, and the open engine for failed blocks. One event is taken at a time, in that priority. The end engine reads the tag's record and ignores the event unless the exchange is open and not yet ended, so the first end wins. An abort that ends nothing (the tag is not open, or its response is already queued) is counted in ``DROPPED``.
 
 For a failure the engine then counts it, logs ``{status, ctx, command}``, and stops the exchange: ``tracker_abort`` for a write, ``read_stop`` for a read unless the read stream reported the failure itself. The read stream answers every stop with the sequence number of the exchange's last bulk frame, which goes into word 2 of the response, so the front end holds an aborted read's response behind its data as it does a good one's.
 
@@ -157,9 +157,11 @@ Exchange timeout
 
 Each tag has a 9-bit entry (one EBR): an armed bit and an 8-bit stamp of the time of its last activity. Time is counted in ticks of ``2^s`` microseconds, with ``s`` the smallest shift that makes ``EXCH_TIMEOUT`` at most 128 ticks, so the limit ``L = ceil(EXCH_TIMEOUT / 2^s)`` is at most 128 for every legal register value. Opening a write exchange arms it, every ``activity`` pulse (one per good data frame) re-arms it with the current tick, and read exchanges are never armed.
 
-The sweep reads one entry a cycle, so every tag is visited every 2,048 cycles (22.8 us). An armed entry whose age in ticks exceeds ``L`` is expired: its tag goes to the end engine as ``GAP`` and the entry is disarmed. Activity takes the write port whenever it is present, and an entry written between its read and its evaluation is passed over, so a restarted exchange is never expired on a stale stamp. Because the sweep does not depend on the port being idle, an exchange times out however busy the port is.
+The sweep reads one entry a cycle through a four-stage pipeline (read, data, judge, act) that never stalls, so every tag is visited every 2,048 cycles (22.8 us). An armed entry whose age in ticks exceeds ``L`` is expired: its tag goes to the end engine as ``GAP`` and the entry is disarmed. Activity takes the write port whenever it is present. An entry written anywhere along the pipeline was just restarted and is left alone, so an exchange is never expired on a stale stamp. An entry that can't act because the write port or the output register is busy is judged again on the next lap. Because the sweep does not depend on the port being idle, an exchange times out however busy the port is.
 
-An exchange is expired between ``EXCH_TIMEOUT`` and ``EXCH_TIMEOUT`` + 2 ticks + one sweep. The age never reaches 256 before the sweep sees it, because ``L + 2 + 22.8 us / 1 us`` is below 256. When a register write changes ``s``, the next 2,048 entries are re-stamped with the current tick instead of judged, which can delay an expiry by one timeout but never brings one forward.
+In steady state an exchange is expired between ``EXCH_TIMEOUT`` and ``EXCH_TIMEOUT`` + 2 ticks + one lap, and one lap later for each time its act was blocked. The age never reaches 256 before the sweep sees it, because ``L + 2 + 22.8 us / 1 us`` is below 256.
+
+A register write that changes the tick makes every stored stamp meaningless. Rather than re-stamp 2,048 entries against the activity traffic, the unit holds off every expiry for the new timeout plus 24 us. An exchange expired on an old stamp after that has been idle for at least the new timeout, so no expiry comes early. It can come up to 256 ticks late, once. A write that keeps the tick (the limit alone changes) applies at the next visit of each entry.
 
 .. list-table:: Measured in the unit testbench
    :header-rows: 1
@@ -169,20 +171,22 @@ An exchange is expired between ``EXCH_TIMEOUT`` and ``EXCH_TIMEOUT`` + 2 ticks +
      - Expired after
    * - 16 us, four other exchanges active every 7 cycles
      - 1 us
-     - 31.7 us
-   * - 300 us, set while the exchanges were open
+     - 19.8 us
+   * - 300 us, set from 16 us while the exchanges were open
      - 4 us
-     - 332.7 us
+     - 355.3 us
 
 Responses and the response queue
 --------------------------------
 
-The end engine pushes each response into a 512-entry queue (68 bits wide, two EBRs): tag, status, command, residual, sequence number and its valid bit, direction, and whether a status record is due (status not ``GOOD``, or ``STATUS_ALL`` set when the exchange ended). The sender reads the queue in order and sends three words on ``tx_prio``. Entries stay in the queue until ``tx_prio_acked``, which comes in the same order, so the oldest entry is always the one acknowledged. A full queue stops the end engine and, behind it, the event sources.
+The end engine pushes each response into a 512-entry queue (67 bits wide): tag, status, command, residual, sequence number and its valid bit, and direction. The sender reads the queue in order and sends three words on ``tx_prio``. Entries stay in the queue until ``tx_prio_acked``, which comes in the same order, so the oldest entry is always the one acknowledged. A full queue stops the end engine and, behind it, the event sources.
 
 Closing
 ~~~~~~~
 
-For each acknowledgement the close engine takes the oldest entry, posts its status record with bit 38 set if one is due, clears the record (keeping the generation), and for an exchange with a context issues ``ctx_close``, ``lane_drop``, ``tracker_abort`` for a write, then reads each chunk index entry of the list and frees the chunk it names. The open engine waits while an acknowledgement is pending or a close is in progress, so a tag is free again exactly when its acknowledgement has been processed, and a reopened tag never meets its own old close.
+For each acknowledgement the close engine takes the oldest entry, posts its status record with bit 38 set if its status is not ``GOOD`` or ``STATUS_ALL`` is set at that moment, clears the record (keeping the generation), and for an exchange with a context issues ``ctx_close``, ``lane_drop``, ``tracker_abort`` for a write, then reads each chunk index entry of the list and frees the chunk it names. The open engine waits while an acknowledgement is pending or a close is in progress, so a tag is free again exactly when its acknowledgement has been processed, and a reopened tag never meets its own old close.
+
+The front end may reuse a tag as soon as it has accepted the response, and the acknowledgement can reach the unit up to 1 us after the block that reuses the tag. A block whose tag is open with a response queued is therefore looked up again, for up to 90 cycles, before it is dropped as a duplicate. A block for a tag that is open with no response is dropped at once.
 
 Port reset and clock loss
 -------------------------
@@ -216,7 +220,7 @@ The worst case is 2,048 open exchanges. The scan makes at most one record per co
 
 With the other port at full rate at 64-byte blocks, its writes, read requests and split headers take 66.6 M beats/s, and the records take the other 66.7 M, so both fit while the records drain.
 
-The interface specification (Back-end bus) limits status records and register replies to one beat in 16. At that share 2,048 records take 2,048 x 16 / 133.33 MHz = 245.8 us, which misses 100 us. The specification's abort budget and the back-end unit use one beat in two. The interface text must be brought in line with that.
+The records need their share of one beat in two. Had they been held to the register replies' one beat in 16, 2,048 records would take 2,048 x 16 / 133.33 MHz = 245.8 us and miss 100 us, as the last row below shows.
 
 .. list-table:: Measured in the unit testbench, 2,048 open exchanges
    :header-rows: 1
@@ -225,14 +229,14 @@ The interface specification (Back-end bus) limits status records and register re
      - Last record after ``port_rst``
      - ``scan_busy`` high for
    * - every cycle
-     - 2,053 cycles, 22.8 us
-     - 398 us
+     - 2,054 cycles, 22.8 us
+     - 419 us
    * - every 2nd cycle (45 M/s, slower than one beat in two)
-     - see the test log
-     - see the test log
+     - 4,101 cycles, 45.6 us
+     - 444 us
    * - every 11th cycle (8.2 M/s, about one beat in 16)
-     - 22,524 cycles, 250.3 us
-     - 623 us
+     - 22,531 cycles, 250.3 us
+     - 650 us
 
 The time with ``scan_busy`` high is mostly the release pass, whose index reads are modelled with 3 to 10 cycles of latency each. The release time has no bound in the specification. It delays the relock, not the reports.
 
@@ -255,11 +259,11 @@ Block RAM and timing
      - 256 x 64
      - 2 DP16KD
    * - response queue
-     - 512 x 68
+     - 512 x 67
      - 2 DP16KD
    * - command table, chunk table
      - 64 x 40, 16 x 36
-     - LUT RAM and flip-flops
+     - LUT RAM
 
 The run below is ``make -f mk/cmd.mk time-cmd``: yosys ``synth_ecp5 -nowidelut``, then nextpnr-ecp5 out of context on the LFE5U-85F-8BG756 at 120 MHz (4/3 of the core clock), static placer, seed 1.
 
@@ -268,14 +272,18 @@ The run below is ``make -f mk/cmd.mk time-cmd``: yosys ``synth_ecp5 -nowidelut``
 
    * - Figure
      - Result
-   * - LUT4
-     - see the synthesis report
+   * - LUT4 after synthesis (3,830 logic cells after packing, with carry and LUT RAM)
+     - 2,434
    * - flip-flops
-     - see the synthesis report
-   * - EBR
-     - see the synthesis report
+     - 1,777
+   * - EBR (DP16KD)
+     - 7
+   * - LUT RAM (DPR16X4)
+     - 78
    * - fmax, ``clk``
-     - see the timing report
+     - 121.4 MHz against 120 MHz
+
+The margin is 1.2 %. Three paths were cut to get there, each a block RAM output (4.1 ns clock-to-output without its output register) feeding logic in the same cycle: the record table output is registered before the engines use it, the descriptor buffer output is registered before the SEC-DED encoder, and the command table moved to LUT RAM. The run before the last change, on the end-of-block checks, reached 119.95 MHz. Only seed 1 was run.
 
 Tests
 -----

@@ -1,0 +1,1591 @@
+// Command-block parser, response builder and exchange supervisor of one port.
+module command_unit
+  import zhpf_pkg::*;
+#(
+  parameter bit PORT      = 1'b0,
+  parameter int CLOCK_MHZ = 90
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         port_rst,
+  output logic         scan_busy,
+
+  // REGISTERS
+  input  logic [19:0]  exch_timeout_us,
+  input  logic         status_all,
+  output logic         count_opened,
+  output logic         count_failed,
+  output logic         count_dropped,
+  output logic         log_valid,
+  output logic [3:0]   log_status,
+  output logic [11:0]  log_ctx,
+  output logic [5:0]   log_command,
+
+  // COMMAND BLOCKS
+  input  logic         cmd_rx_valid,
+  output logic         cmd_rx_ready,
+  input  logic [63:0]  cmd_rx_data,
+  input  logic [1:0]   cmd_rx_words,
+  input  logic         cmd_rx_sof,
+  input  logic         cmd_rx_eof,
+  input  logic         cmd_verdict_valid,
+  output logic         cmd_verdict_ready,
+  input  logic         cmd_verdict_good,
+
+  // ABORT REQUESTS
+  input  logic         rx_prio_valid,
+  output logic         rx_prio_ready,
+  input  logic [31:0]  rx_prio_data,
+  input  logic         rx_prio_sof,
+  input  logic         rx_prio_eof,
+
+  // RESPONSES
+  output logic         tx_prio_valid,
+  input  logic         tx_prio_ready,
+  output logic [31:0]  tx_prio_data,
+  output logic         tx_prio_sof,
+  output logic         tx_prio_eof,
+  output logic [3:0]   tx_prio_len,
+  input  logic         tx_prio_acked,
+
+  // CONTEXT UNIT
+  output logic         ctx_req_valid,
+  input  logic         ctx_req_ready,
+  output logic [11:0]  ctx_req_ctx,
+  output logic         ctx_req_write,
+  output logic [7:0]   ctx_req_item_mask,
+  output logic [255:0] ctx_req_wdata,
+  input  logic         ctx_resp_valid,
+  input  logic [255:0] ctx_resp_rdata,
+  input  logic         ctx_resp_error,
+  output logic         ctx_open_valid,
+  input  logic         ctx_open_ready,
+  output logic [11:0]  ctx_open_ctx,
+  output logic         ctx_close_valid,
+  input  logic         ctx_close_ready,
+  output logic [11:0]  ctx_close_ctx,
+  output logic         chunk_alloc_valid,
+  input  logic         chunk_alloc_ready,
+  input  logic         chunk_grant_valid,
+  input  logic [14:0]  chunk_grant_chunk,
+  input  logic         chunk_grant_empty,
+  output logic         chunk_free_valid,
+  input  logic         chunk_free_ready,
+  output logic [14:0]  chunk_free_chunk,
+  output logic         list_write_valid,
+  input  logic         list_write_ready,
+  output logic [18:0]  list_write_address,
+  output logic [63:0]  list_write_data,
+  output logic         index_read_valid,
+  input  logic         index_read_ready,
+  output logic [11:0]  index_read_ctx,
+  output logic [3:0]   index_read_entry,
+  input  logic         index_data_valid,
+  input  logic [63:0]  index_data,
+  input  logic         index_data_error,
+
+  // WALKER PORT
+  input  logic [3:0]   lane_room,
+  output logic         lane_fill_valid,
+  input  logic         lane_fill_ready,
+  output logic [1:0]   lane_fill_lane,
+  output logic [11:0]  lane_fill_ctx,
+  output logic [3:0]   lane_fill_entry,
+  output logic         lane_fill_sof,
+  output logic         lane_fill_eof,
+  output logic [71:0]  lane_fill_data,
+  output logic         lane_drop_valid,
+  input  logic         lane_drop_ready,
+  output logic [1:0]   lane_drop_lane,
+  output logic [11:0]  lane_drop_ctx,
+
+  // WRITE TRACKER
+  output logic         tracker_open_valid,
+  input  logic         tracker_open_ready,
+  output logic [11:0]  tracker_open_ctx,
+  output logic         tracker_abort_valid,
+  input  logic         tracker_abort_ready,
+  output logic [11:0]  tracker_abort_ctx,
+  input  logic         event_valid,
+  output logic         event_ready,
+  input  logic [11:0]  event_ctx,
+  input  logic         event_fail,
+  input  logic [3:0]   event_status,
+  input  logic [5:0]   event_command,
+
+  // WRITE STREAM
+  input  logic         activity_valid,
+  input  logic [11:0]  activity_ctx,
+  input  logic         stream_fail_valid,
+  output logic         stream_fail_ready,
+  input  logic [11:0]  stream_fail_ctx,
+  input  logic [3:0]   stream_fail_status,
+  input  logic [5:0]   stream_fail_command,
+
+  // READ STREAM
+  output logic         read_start_valid,
+  input  logic         read_start_ready,
+  output logic [11:0]  read_start_ctx,
+  output logic [1:0]   read_start_lane,
+  output logic [31:0]  read_start_bytes,
+  output logic [7:0]   read_start_descriptors_m1,
+  output logic [2:0]   read_start_generation,
+  input  logic         read_done_valid,
+  output logic         read_done_ready,
+  input  logic [11:0]  read_done_ctx,
+  input  logic [11:0]  read_done_seq,
+  input  logic         read_fail_valid,
+  output logic         read_fail_ready,
+  input  logic [11:0]  read_fail_ctx,
+  input  logic [3:0]   read_fail_status,
+  input  logic [5:0]   read_fail_command,
+  input  logic [11:0]  read_fail_seq,
+  input  logic         read_fail_seq_valid,
+  output logic         read_stop_valid,
+  input  logic         read_stop_ready,
+  output logic [11:0]  read_stop_ctx,
+  input  logic         read_stopped_valid,
+  input  logic [11:0]  read_stopped_seq,
+  input  logic         read_stopped_seq_valid,
+
+  // STATUS RECORDS
+  output logic         status_valid,
+  input  logic         status_ready,
+  output logic [63:0]  status_data
+);
+
+  // EXCHANGE RECORD
+  typedef struct packed {
+    logic [3:0] chunks_m1;
+    logic [1:0] lane;
+    logic [2:0] generation;
+    logic       direction;
+    logic       live;       // context opened, list and lane in use
+    logic       queued;     // response in the response queue
+    logic       ended;      // first end taken
+    logic       open;
+  } record_t;
+
+  typedef struct packed {
+    logic        direction;
+    logic        seq_valid;
+    logic [11:0] seq;
+    logic [31:0] residual;
+    logic [5:0]  command;
+    logic [3:0]  status;
+    logic [10:0] tag;
+  } response_t;
+
+  function automatic logic [11:0] context_of(input logic [10:0] tag);
+    return {PORT, tag};
+  endfunction
+
+  function automatic logic [63:0] status_record(input response_t entry, input logic acknowledged);
+    return {MSG_STATUS, entry.status, context_of(entry.tag), entry.command, acknowledged,
+            entry.direction, 5'd0, entry.residual};
+  endfunction
+
+  logic init_busy;
+  logic scan_active;       // port reset seen, scan not finished
+  logic accepting;         // inputs of the port may be taken
+
+  assign accepting = !port_rst && !init_busy && !scan_active;
+
+  // RECORD TABLE PORT
+  // One access per cycle, granted init, scan, close, end, open in that order.
+  // Read data is valid in the cycle after the grant.
+  logic        init_table, scan_table, close_table, end_table, open_table;
+  logic [10:0] init_address, scan_address, close_address, end_address, open_address;
+  logic        scan_table_write, close_table_write, end_table_write, open_table_write;
+  record_t     scan_record, close_record, end_record, open_record;
+  logic        scan_granted, close_granted, end_granted, open_granted;
+  logic        table_write, table_read;
+  logic [10:0] table_address;
+  record_t     table_data, table_q;
+
+  always_comb begin
+    scan_granted  = 1'b0;
+    close_granted = 1'b0;
+    end_granted   = 1'b0;
+    open_granted  = 1'b0;
+    table_address = open_address;
+    table_write   = open_table && open_table_write;
+    table_data    = open_record;
+    if (init_table) begin
+      table_address = init_address;
+      table_write   = 1'b1;
+      table_data    = '0;
+    end else if (scan_table) begin
+      scan_granted  = 1'b1;
+      table_address = scan_address;
+      table_write   = scan_table_write;
+      table_data    = scan_record;
+    end else if (close_table) begin
+      close_granted = 1'b1;
+      table_address = close_address;
+      table_write   = close_table_write;
+      table_data    = close_record;
+    end else if (end_table) begin
+      end_granted   = 1'b1;
+      table_address = end_address;
+      table_write   = end_table_write;
+      table_data    = end_record;
+    end else
+      open_granted  = open_table;
+    table_read = (init_table || scan_table || close_table || end_table || open_table) && !table_write;
+  end
+
+  // Engines use the table output one cycle late, registered, to keep the
+  // block RAM's slow clock-to-output off the arbiter and the adders.
+  record_t table_r;
+
+  always_ff @(posedge clk)
+    table_r <= table_q;
+
+  command_ram #(.WIDTH($bits(record_t)), .DEPTH(2048)) record_table (
+    .clk           (clk),
+    .write         (table_write),
+    .write_address (table_address),
+    .write_data    (table_data),
+    .read          (table_read),
+    .read_address  (table_address),
+    .read_data     (table_q)
+  );
+
+  // INITIALIZATION
+  logic [11:0] init_count;
+  logic        init_arm, init_arm_ready;
+
+  assign init_address = init_count[10:0];
+  assign init_table   = init_busy && !init_count[11];
+  assign init_arm     = init_busy && !init_count[11];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      init_busy  <= 1'b1;
+      init_count <= '0;
+    end else if (init_busy) begin
+      if (init_count[11])
+        init_busy <= 1'b0;
+      else if (init_arm_ready)
+        init_count <= init_count + 12'd1;
+    end
+
+  // TIMEOUT SWEEP
+  logic        arm_valid, arm_ready, arm_enable;
+  logic [10:0] arm_tag;
+  logic        open_arm;
+  logic [10:0] open_arm_tag;
+  logic        open_arm_enable;
+  logic        expired_valid, expired_ready;
+  logic [10:0] expired_tag;
+
+  assign arm_valid      = init_arm || open_arm;
+  assign arm_tag        = init_arm ? init_address : open_arm_tag;
+  assign arm_enable     = !init_arm && open_arm_enable;
+  assign init_arm_ready = arm_ready;
+
+  exchange_timer #(.CLOCK_MHZ(CLOCK_MHZ)) timer (
+    .clk            (clk),
+    .rst            (rst),
+    .timeout_us     (exch_timeout_us),
+    .activity_valid (activity_valid && !port_rst),
+    .activity_tag   (activity_ctx[10:0]),
+    .arm_valid      (arm_valid),
+    .arm_ready      (arm_ready),
+    .arm_tag        (arm_tag),
+    .arm_enable     (arm_enable),
+    .expired_valid  (expired_valid),
+    .expired_ready  (expired_ready),
+    .expired_tag    (expired_tag)
+  );
+
+  // LANE LOAD
+  logic [15:0] lane_load [4];
+  logic [1:0]  best_lane;
+  logic        load_add, load_subtract;
+  logic [1:0]  load_add_lane, load_subtract_lane;
+  logic [4:0]  load_add_chunks, load_subtract_chunks;
+  logic        load_clear;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      for (int i = 0; i < 4; i++)
+        lane_load[i] <= '0;
+      best_lane <= '0;
+    end else if (load_clear) begin
+      for (int i = 0; i < 4; i++)
+        lane_load[i] <= '0;
+      best_lane <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++)
+        lane_load[i] <= lane_load[i]
+                      + ((load_add && load_add_lane == 2'(i)) ? {11'd0, load_add_chunks} : 16'd0)
+                      - ((load_subtract && load_subtract_lane == 2'(i)) ? {11'd0, load_subtract_chunks} : 16'd0);
+      best_lane <= 2'd0;
+      for (int i = 3; i >= 1; i--) begin
+        logic smallest;
+        smallest = 1'b1;
+        for (int j = 0; j < 4; j++)
+          if (j < i && lane_load[j] <= lane_load[i])
+            smallest = 1'b0;
+          else if (j > i && lane_load[j] < lane_load[i])
+            smallest = 1'b0;
+        if (smallest)
+          best_lane <= 2'(i);
+      end
+    end
+
+  // SHARED OUTPUTS
+  logic        open_ctx_request, end_ctx_request, open_ctx_taken, end_ctx_taken;
+  logic [7:0]  end_ctx_mask;
+  logic [11:0] open_ctx_ctx, end_ctx_ctx;
+  logic [255:0] open_ctx_wdata;
+  logic [276:0] ctx_payload;
+
+  command_hold #(.WIDTH(277)) ctx_hold (
+    .clk            (clk),
+    .rst            (rst),
+    .flush          (1'b0),
+    .first_request  (end_ctx_request),
+    .first_payload  ({end_ctx_ctx, 1'b0, end_ctx_mask, 256'd0}),
+    .first_taken    (end_ctx_taken),
+    .second_request (open_ctx_request),
+    .second_payload ({open_ctx_ctx, 1'b1, 8'b0000_1101, open_ctx_wdata}),
+    .second_taken   (open_ctx_taken),
+    .out_valid      (ctx_req_valid),
+    .out_ready      (ctx_req_ready),
+    .out_payload    (ctx_payload)
+  );
+
+  assign {ctx_req_ctx, ctx_req_write, ctx_req_item_mask, ctx_req_wdata} = ctx_payload;
+
+  logic        end_abort_request, close_abort_request, end_abort_taken, close_abort_taken;
+  logic [11:0] end_abort_ctx, close_abort_ctx;
+
+  command_hold #(.WIDTH(12)) abort_hold (
+    .clk            (clk),
+    .rst            (rst),
+    .flush          (port_rst),
+    .first_request  (end_abort_request),
+    .first_payload  (end_abort_ctx),
+    .first_taken    (end_abort_taken),
+    .second_request (close_abort_request),
+    .second_payload (close_abort_ctx),
+    .second_taken   (close_abort_taken),
+    .out_valid      (tracker_abort_valid),
+    .out_ready      (tracker_abort_ready),
+    .out_payload    (tracker_abort_ctx)
+  );
+
+  logic        open_free_request, close_free_request, open_free_taken, close_free_taken;
+  logic [14:0] open_free_chunk, close_free_chunk;
+
+  command_hold #(.WIDTH(15)) free_hold (
+    .clk            (clk),
+    .rst            (rst),
+    .flush          (1'b0),
+    .first_request  (open_free_request),
+    .first_payload  (open_free_chunk),
+    .first_taken    (open_free_taken),
+    .second_request (close_free_request),
+    .second_payload (close_free_chunk),
+    .second_taken   (close_free_taken),
+    .out_valid      (chunk_free_valid),
+    .out_ready      (chunk_free_ready),
+    .out_payload    (chunk_free_chunk)
+  );
+
+  // STATUS RECORD FIFO
+  logic        record_push;
+  logic [63:0] record_in;
+  logic [63:0] record_fifo [4];
+  logic [1:0]  record_head, record_tail;
+  logic [2:0]  record_count;
+  logic        record_pop;
+
+  assign status_valid = record_count != 3'd0;
+  assign status_data  = record_fifo[record_head];
+  assign record_pop   = status_valid && status_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      record_head  <= '0;
+      record_tail  <= '0;
+      record_count <= '0;
+    end else begin
+      if (record_push)
+        record_tail <= record_tail + 2'd1;
+      if (record_pop)
+        record_head <= record_head + 2'd1;
+      record_count <= record_count + {2'd0, record_push} - {2'd0, record_pop};
+    end
+
+  always_ff @(posedge clk)
+    if (record_push)
+      record_fifo[record_tail] <= record_in;
+
+  // RESPONSE QUEUE
+  // Entries stay from the end of an exchange until the peer acknowledges
+  // the response, so that a port reset can report them.
+  localparam int QUEUE_BITS = 9;
+
+  logic [QUEUE_BITS:0]   queue_write, queue_send, queue_ack;
+  logic                  queue_full;
+  logic                  queue_push;
+  response_t             queue_in, queue_q;
+  logic                  close_queue, scan_queue, send_queue;
+  logic [QUEUE_BITS-1:0] queue_read_address;
+  logic                  queue_read;
+  logic [QUEUE_BITS-1:0] scan_queue_address;
+  logic                  queue_clear;
+
+  assign queue_full = (queue_write - queue_ack) == (QUEUE_BITS+1)'(1 << QUEUE_BITS);
+  assign queue_read = close_queue || scan_queue || send_queue;
+
+  always_comb
+    if (close_queue)
+      queue_read_address = queue_ack[QUEUE_BITS-1:0];
+    else if (scan_queue)
+      queue_read_address = scan_queue_address;
+    else
+      queue_read_address = queue_send[QUEUE_BITS-1:0];
+
+  command_ram #(.WIDTH($bits(response_t)), .DEPTH(1 << QUEUE_BITS)) response_queue (
+    .clk           (clk),
+    .write         (queue_push),
+    .write_address (queue_write[QUEUE_BITS-1:0]),
+    .write_data    (queue_in),
+    .read          (queue_read),
+    .read_address  (queue_read_address),
+    .read_data     (queue_q)
+  );
+
+  // RESPONSE SENDER
+  typedef enum logic [2:0] {T_IDLE, T_WAIT, T_WORD0, T_WORD1, T_WORD2} send_state_t;
+  send_state_t send_state;
+  response_t   send_entry;
+
+  assign send_queue    = send_state == T_IDLE && accepting && queue_send != queue_write && !close_queue && !scan_queue;
+  assign tx_prio_valid = !port_rst && (send_state == T_WORD0 || send_state == T_WORD1 || send_state == T_WORD2);
+  assign tx_prio_sof   = send_state == T_WORD0;
+  assign tx_prio_eof   = send_state == T_WORD2;
+  assign tx_prio_len   = 4'd3;
+
+  always_comb
+    case (send_state)
+      T_WORD0: tx_prio_data = {KIND_RESPONSE, send_entry.status, send_entry.command, 7'd0, send_entry.tag};
+      T_WORD1: tx_prio_data = send_entry.residual;
+      default: tx_prio_data = {19'd0, send_entry.seq_valid, send_entry.seq};
+    endcase
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      send_state <= T_IDLE;
+      queue_send <= '0;
+    end else if (queue_clear) begin
+      send_state <= T_IDLE;
+      queue_send <= '0;
+    end else if (port_rst)
+      send_state <= T_IDLE;
+    else
+      case (send_state)
+        T_IDLE:  if (send_queue) send_state <= T_WAIT;
+        T_WAIT:  send_state <= T_WORD0;
+        T_WORD0: if (tx_prio_ready) send_state <= T_WORD1;
+        T_WORD1: if (tx_prio_ready) send_state <= T_WORD2;
+        T_WORD2: if (tx_prio_ready) begin
+          send_state <= T_IDLE;
+          queue_send <= queue_send + 1'b1;
+        end
+        default: send_state <= T_IDLE;
+      endcase
+
+  always_ff @(posedge clk)
+    if (send_state == T_WAIT)
+      send_entry <= queue_q;
+
+  // ACKNOWLEDGEMENTS
+  logic [QUEUE_BITS:0] acks_pending;
+  logic                ack_taken;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      acks_pending <= '0;
+    else if (queue_clear)
+      acks_pending <= '0;
+    else
+      acks_pending <= acks_pending + {{QUEUE_BITS{1'b0}}, tx_prio_acked} - {{QUEUE_BITS{1'b0}}, ack_taken};
+
+  // PARSER
+  logic        parser_clear;
+  logic        parsed;
+  logic [10:0] block_tag;
+  logic        block_direction;
+  logic [5:0]  block_commands_m1;
+  logic [7:0]  block_descriptors_m1;
+  logic [31:0] block_bytes;
+  status_t     block_status;
+  logic [5:0]  block_fail_command;
+  logic        item_read;
+  logic [7:0]  item_index;
+  logic [63:0] item_data;
+  logic [3:0]  chunk_select;
+  logic [5:0]  chunk_command;
+  logic [29:0] chunk_offset;
+  logic        parser_ready;
+
+  assign cmd_rx_ready = parser_ready && accepting;
+
+  command_parser parser (
+    .clk            (clk),
+    .rst            (rst),
+    .clear          (parser_clear),
+    .in_valid       (cmd_rx_valid && accepting),
+    .in_ready       (parser_ready),
+    .in_data        (cmd_rx_data),
+    .in_words       (cmd_rx_words),
+    .in_sof         (cmd_rx_sof),
+    .in_eof         (cmd_rx_eof),
+    .done           (parsed),
+    .tag            (block_tag),
+    .direction      (block_direction),
+    .commands_m1    (block_commands_m1),
+    .descriptors_m1 (block_descriptors_m1),
+    .byte_count     (block_bytes),
+    .status         (block_status),
+    .fail_command   (block_fail_command),
+    .item_read      (item_read),
+    .item_index     (item_index),
+    .item_data      (item_data),
+    .chunk_select   (chunk_select),
+    .chunk_command  (chunk_command),
+    .chunk_offset   (chunk_offset)
+  );
+
+  // OPEN ENGINE
+  typedef enum logic [4:0] {
+    O_IDLE, O_WAIT, O_READ, O_LOOK, O_FAIL_RECORD, O_FAIL_EVENT, O_ALLOC, O_ROLLBACK,
+    O_LIST, O_CTX_OPEN, O_CTX_WRITE, O_RECORD, O_ARM, O_START, O_DONE
+  } open_state_t;
+  open_state_t open_state;
+
+  logic        close_busy;
+  logic [10:0] close_tag;
+  logic        open_fail_valid, open_fail_taken;
+  status_t     open_fail_status;
+  logic [5:0]  open_fail_command;
+  logic [2:0]  open_generation;
+  logic [1:0]  open_lane;
+  logic [3:0]  open_chunks_m1;
+  logic [14:0] chunk_numbers [16];
+  logic [15:0] chunk_granted;
+  logic [4:0]  alloc_requested, alloc_received;
+  logic        alloc_empty;
+  logic [3:0]  rollback_index;
+  logic        open_aborting;
+  logic        open_dropped;
+  logic        list_finished;
+  logic        open_count;
+  logic [6:0]  hold_cycles;
+
+  assign open_address = block_tag;
+  assign open_arm_tag = block_tag;
+  assign open_ctx_ctx = context_of(block_tag);
+  assign open_fail_taken = open_fail_valid && open_state == O_FAIL_EVENT;
+
+  always_comb begin
+    open_table       = 1'b0;
+    open_table_write = 1'b0;
+    open_record      = '0;
+    case (open_state)
+      O_WAIT: open_table = !close_busy && acks_pending == '0;
+      O_FAIL_RECORD: begin
+        open_table            = 1'b1;
+        open_table_write      = 1'b1;
+        open_record.open      = 1'b1;
+        open_record.direction = block_direction;
+        open_record.generation = open_generation;
+      end
+      O_RECORD: begin
+        open_table             = 1'b1;
+        open_table_write       = 1'b1;
+        open_record.open       = 1'b1;
+        open_record.live       = 1'b1;
+        open_record.direction  = block_direction;
+        open_record.generation = open_generation;
+        open_record.lane       = open_lane;
+        open_record.chunks_m1  = open_chunks_m1;
+      end
+      default: ;
+    endcase
+  end
+
+  assign open_arm        = open_state == O_ARM;
+  assign open_arm_enable = !block_direction;
+
+  // context items 0, 2 and 3; item 1 belongs to the write stream
+  always_comb begin
+    open_ctx_wdata          = '0;
+    open_ctx_wdata[0]       = 1'b1;
+    open_ctx_wdata[1]       = block_direction;
+    open_ctx_wdata[4:2]     = open_generation;
+    open_ctx_wdata[10:5]    = block_commands_m1;
+    open_ctx_wdata[18:11]   = block_descriptors_m1;
+    open_ctx_wdata[20:19]   = open_lane;
+    open_ctx_wdata[24:21]   = open_chunks_m1;
+    open_ctx_wdata[56:25]   = block_bytes;
+    open_ctx_wdata[223:192] = block_bytes;
+  end
+  assign open_ctx_request = open_state == O_CTX_WRITE;
+
+  assign chunk_alloc_valid = open_state == O_ALLOC && !open_aborting && !port_rst
+                          && alloc_requested != {1'b0, open_chunks_m1} + 5'd1;
+  assign open_free_request = open_state == O_ROLLBACK && chunk_granted[rollback_index];
+  assign open_free_chunk   = chunk_numbers[rollback_index];
+
+  assign ctx_open_valid  = open_state == O_CTX_OPEN;
+  assign ctx_open_ctx    = context_of(block_tag);
+
+  assign tracker_open_valid        = open_state == O_START && !port_rst && !block_direction;
+  assign tracker_open_ctx          = context_of(block_tag);
+  assign read_start_valid          = open_state == O_START && !port_rst && block_direction;
+  assign read_start_ctx            = context_of(block_tag);
+  assign read_start_lane           = open_lane;
+  assign read_start_bytes          = block_bytes;
+  assign read_start_descriptors_m1 = block_descriptors_m1;
+  assign read_start_generation     = open_generation;
+
+  assign cmd_verdict_ready = accepting && parsed && cmd_verdict_valid
+                          && ((open_state == O_IDLE && !cmd_verdict_good) || open_state == O_DONE);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      open_state      <= O_IDLE;
+      open_fail_valid <= 1'b0;
+      open_generation <= '0;
+      open_lane       <= '0;
+      open_chunks_m1  <= '0;
+      alloc_requested <= '0;
+      alloc_received  <= '0;
+      alloc_empty     <= 1'b0;
+      chunk_granted   <= '0;
+      rollback_index  <= '0;
+      open_aborting   <= 1'b0;
+      hold_cycles     <= '0;
+    end else begin
+      if (port_rst && open_state != O_IDLE)
+        open_aborting <= 1'b1;
+
+      case (open_state)
+        O_IDLE:
+          if (accepting && parsed && cmd_verdict_valid && cmd_verdict_good)
+            open_state <= O_WAIT;
+
+        O_WAIT:
+          if (port_rst)
+            open_state <= O_IDLE;
+          else if (open_granted)
+            open_state <= O_READ;
+
+        O_READ:
+          open_state <= O_LOOK;
+
+        O_LOOK: begin
+          open_generation <= table_r.generation + 3'd1;
+          open_lane       <= best_lane;
+          open_chunks_m1  <= block_descriptors_m1[7:4];
+          alloc_requested <= '0;
+          alloc_received  <= '0;
+          alloc_empty     <= 1'b0;
+          chunk_granted   <= '0;
+          if (port_rst)
+            open_state <= O_IDLE;
+          // The acknowledgement that frees a reused tag can trail the block
+          // by up to 1 us, so a block for a tag whose response is queued is
+          // looked up again until then.
+          else if (table_r.open && table_r.queued && hold_cycles != 7'd90)
+            open_state <= O_WAIT;
+          else if (table_r.open)
+            open_state <= O_DONE;
+          else if (block_status != ST_GOOD) begin
+            open_fail_status  <= block_status;
+            open_fail_command <= block_fail_command;
+            open_state        <= O_FAIL_RECORD;
+          end else
+            open_state <= O_ALLOC;
+        end
+
+        O_FAIL_RECORD:
+          if (port_rst)
+            open_state <= O_IDLE;
+          else if (open_granted) begin
+            open_fail_valid <= 1'b1;
+            open_state      <= O_FAIL_EVENT;
+          end
+
+        O_FAIL_EVENT:
+          if (port_rst) begin
+            open_fail_valid <= 1'b0;
+            open_state      <= O_IDLE;
+          end else if (open_fail_taken) begin
+            open_fail_valid <= 1'b0;
+            open_state      <= O_DONE;
+          end
+
+        O_ALLOC: begin
+          if (chunk_alloc_valid && chunk_alloc_ready)
+            alloc_requested <= alloc_requested + 5'd1;
+          if (chunk_grant_valid) begin
+            alloc_received <= alloc_received + 5'd1;
+            if (chunk_grant_empty)
+              alloc_empty <= 1'b1;
+            else begin
+              chunk_granted[alloc_received[3:0]] <= 1'b1;
+              chunk_numbers[alloc_received[3:0]] <= chunk_grant_chunk;
+            end
+          end
+          if (alloc_received == alloc_requested && (open_aborting || port_rst || alloc_empty)
+              && !(chunk_alloc_valid && chunk_alloc_ready)) begin
+            rollback_index <= '0;
+            open_state     <= O_ROLLBACK;
+          end else if (alloc_received == {1'b0, open_chunks_m1} + 5'd1 && !alloc_empty && !chunk_grant_valid)
+            open_state <= O_LIST;
+        end
+
+        O_ROLLBACK:
+          if (!chunk_granted[rollback_index] || open_free_taken) begin
+            rollback_index <= rollback_index + 4'd1;
+            if (rollback_index == open_chunks_m1) begin
+              if (open_aborting || port_rst)
+                open_state <= O_IDLE;
+              else begin
+                open_fail_status  <= ST_RESOURCE;
+                open_fail_command <= '0;
+                open_state        <= O_FAIL_RECORD;
+              end
+            end
+          end
+
+        O_LIST:
+          if (list_finished)
+            open_state <= (open_aborting || port_rst) ? O_ROLLBACK : O_CTX_OPEN;
+
+        O_CTX_OPEN:
+          if (ctx_open_ready)
+            open_state <= O_CTX_WRITE;
+
+        O_CTX_WRITE:
+          if (open_ctx_taken)
+            open_state <= O_RECORD;
+
+        O_RECORD:
+          if (open_granted)
+            open_state <= O_ARM;
+
+        O_ARM:
+          if (arm_ready && !init_arm)
+            open_state <= O_START;
+
+        O_START:
+          if (port_rst || open_aborting)
+            open_state <= O_IDLE;
+          else if ((tracker_open_valid && tracker_open_ready) || (read_start_valid && read_start_ready))
+            open_state <= O_DONE;
+
+        O_DONE:
+          if (port_rst || open_aborting || cmd_verdict_ready)
+            open_state <= O_IDLE;
+
+        default: open_state <= O_IDLE;
+      endcase
+
+      if (open_state == O_IDLE) begin
+        open_aborting <= 1'b0;
+        hold_cycles   <= '0;
+      end else if (hold_cycles != 7'd90)
+        hold_cycles <= hold_cycles + 7'd1;
+      if (open_state == O_LIST && list_finished)
+        rollback_index <= '0;
+    end
+
+  // the open and the drop of a duplicate are counted when the verdict is taken
+  assign open_count   = cmd_verdict_ready && open_state == O_DONE && !open_dropped;
+  assign parser_clear = port_rst || cmd_verdict_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      open_dropped <= 1'b0;
+    else if (open_state == O_LOOK)
+      open_dropped <= table_r.open;
+
+  // lane load follows the chunks of every opened exchange
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      load_add <= 1'b0;
+    else
+      load_add <= open_state == O_RECORD && open_granted;
+
+  assign load_add_lane   = open_lane;
+  assign load_add_chunks = {1'b0, open_chunks_m1} + 5'd1;
+
+  // LIST WRITER
+  // Each chunk goes out as its descriptors and then its index entry, on the
+  // list port and, when the lane had room at the chunk's start, on the lane.
+  logic [3:0]  list_chunk;
+  logic [4:0]  list_beat;
+  logic        list_issue_done;
+  logic        stage_valid;
+  logic        stage_index;
+  logic [3:0]  stage_chunk;
+  logic [3:0]  stage_beat;
+  logic        stage_through;
+  logic        chunk_through;
+  logic [4:0]  chunk_size;
+  logic        outputs_free;
+  logic        issue;
+  logic        list_out_valid, fill_out_valid;
+  logic [63:0] stage_data;
+  index_entry_t stage_entry;
+  logic [4:0]  stage_size;
+  logic [7:0]  fill_check;
+  logic        fill_keep;
+  logic        stage_moves;
+  logic        coded_valid;          // descriptor buffer output registered before the encoder
+  logic        coded_index;
+  logic [3:0]  coded_chunk;
+  logic [3:0]  coded_beat;
+  logic        coded_through;
+  logic [63:0] coded_data;
+
+  localparam logic [18:0] INDEX_ITEMS = SRAM_INDEX_BASE[19:1];
+  localparam logic [18:0] POOL_ITEMS  = SRAM_POOL_BASE[19:1];
+
+  assign chunk_size   = (list_chunk == open_chunks_m1) ? {1'b0, block_descriptors_m1[3:0]} + 5'd1 : 5'd16;
+  assign outputs_free = (!list_out_valid || list_write_ready) && (!fill_out_valid || lane_fill_ready || port_rst);
+  assign stage_moves  = stage_valid && (!coded_valid || outputs_free);
+  assign issue        = open_state == O_LIST && !list_issue_done && !open_aborting && !port_rst
+                     && (!stage_valid || stage_moves);
+  assign item_read    = issue && list_beat != chunk_size;
+  assign item_index   = {list_chunk, list_beat[3:0]};
+  assign chunk_select = stage_chunk;
+  assign list_finished = list_issue_done && !stage_valid && !coded_valid && !list_out_valid && !fill_out_valid;
+
+  assign stage_size          = (stage_chunk == open_chunks_m1) ? {1'b0, block_descriptors_m1[3:0]} + 5'd1 : 5'd16;
+  assign stage_entry.reserved      = '0;
+  assign stage_entry.count_minus_1 = stage_size - 5'd1;
+  assign stage_entry.offset_words  = chunk_offset;
+  assign stage_entry.command       = chunk_command;
+  assign stage_entry.chunk         = chunk_numbers[stage_chunk];
+  assign stage_data = stage_index ? stage_entry : item_data;
+
+  secded72 fill_code (
+    .encode_data      (coded_data),
+    .encode_check     (fill_check),
+    .decode_data      (64'd0),
+    .decode_check     (8'd0),
+    .decode_corrected (),
+    .decode_syndrome  (),
+    .decode_single    (),
+    .decode_double    ()
+  );
+
+  assign list_write_valid = list_out_valid;
+  assign lane_fill_valid  = fill_out_valid && !port_rst;
+  assign fill_keep        = fill_out_valid && !lane_fill_ready && !port_rst;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      list_chunk      <= '0;
+      list_beat       <= '0;
+      list_issue_done <= 1'b0;
+      stage_valid     <= 1'b0;
+      coded_valid     <= 1'b0;
+      list_out_valid  <= 1'b0;
+      fill_out_valid  <= 1'b0;
+      chunk_through   <= 1'b0;
+    end else begin
+      if (open_state != O_LIST) begin
+        list_chunk      <= '0;
+        list_beat       <= '0;
+        list_issue_done <= 1'b0;
+      end else if (open_aborting || port_rst)
+        list_issue_done <= 1'b1;
+      else if (issue) begin
+        if (list_beat == chunk_size) begin
+          list_beat <= '0;
+          if (list_chunk == open_chunks_m1)
+            list_issue_done <= 1'b1;
+          else
+            list_chunk <= list_chunk + 4'd1;
+        end else
+          list_beat <= list_beat + 5'd1;
+        if (list_beat == 5'd0)
+          chunk_through <= lane_room[open_lane];
+      end
+
+      if (issue) begin
+        stage_valid   <= 1'b1;
+        stage_index   <= list_beat == chunk_size;
+        stage_chunk   <= list_chunk;
+        stage_beat    <= list_beat[3:0];
+        stage_through <= list_beat == 5'd0 ? lane_room[open_lane] : chunk_through;
+      end else if (stage_moves)
+        stage_valid <= 1'b0;
+
+      if (stage_moves)
+        coded_valid <= 1'b1;
+      else if (coded_valid && outputs_free)
+        coded_valid <= 1'b0;
+
+      if (coded_valid && outputs_free) begin
+        list_out_valid <= 1'b1;
+        fill_out_valid <= coded_through && !port_rst;
+      end else begin
+        if (list_write_ready)
+          list_out_valid <= 1'b0;
+        if (!fill_keep)
+          fill_out_valid <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (stage_moves) begin
+      coded_index   <= stage_index;
+      coded_chunk   <= stage_chunk;
+      coded_beat    <= stage_beat;
+      coded_through <= stage_through;
+      coded_data    <= stage_data;
+    end
+
+  always_ff @(posedge clk)
+    if (coded_valid && outputs_free) begin
+      list_write_address <= coded_index
+                          ? INDEX_ITEMS + {3'd0, context_of(block_tag), coded_chunk}
+                          : POOL_ITEMS + {chunk_numbers[coded_chunk], coded_beat};
+      list_write_data    <= coded_data;
+      lane_fill_lane     <= open_lane;
+      lane_fill_ctx      <= context_of(block_tag);
+      lane_fill_entry    <= coded_chunk;
+      lane_fill_sof      <= !coded_index && coded_beat == 4'd0;
+      lane_fill_eof      <= coded_index;
+      lane_fill_data     <= {fill_check, coded_data};
+    end
+
+  // ABORT RECEIVER
+  logic        abort_valid, abort_taken;
+  logic [10:0] abort_tag;
+
+  assign rx_prio_ready = accepting && !abort_valid;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      abort_valid <= 1'b0;
+      abort_tag   <= '0;
+    end else if (port_rst)
+      abort_valid <= 1'b0;
+    else if (abort_taken)
+      abort_valid <= 1'b0;
+    else if (rx_prio_valid && rx_prio_ready && rx_prio_sof && rx_prio_data[31:28] == KIND_ABORT) begin
+      abort_valid <= 1'b1;
+      abort_tag   <= rx_prio_data[10:0];
+    end
+
+  // END ENGINE
+  typedef enum logic [2:0] {
+    FROM_OPEN, FROM_TRACKER, FROM_READ_DONE, FROM_READ_FAIL, FROM_STREAM, FROM_ABORT, FROM_TIMEOUT
+  } source_t;
+
+  typedef enum logic [3:0] {
+    E_IDLE, E_READ, E_WAIT, E_CHECK, E_MARK, E_TRACKER, E_STOP, E_STOPPED, E_CONTEXT, E_CONTEXT_WAIT,
+    E_SENT, E_SENT_WAIT, E_PUSH
+  } end_state_t;
+  end_state_t end_state;
+
+  source_t     end_source;
+  logic [10:0] end_tag;
+  status_t     end_status;
+  logic [5:0]  end_command;
+  logic [31:0] end_residual;
+  logic [31:0] end_bytes;
+  logic [11:0] end_seq;
+  logic        end_seq_valid;
+  record_t     end_current;
+  logic        end_pick;
+  logic        end_failing;
+  logic        end_dropped;
+  logic        end_count_failed;
+
+  assign end_pick = end_state == E_IDLE && accepting;
+
+  assign event_ready       = end_pick && !open_fail_valid;
+  assign read_done_ready   = end_pick && !open_fail_valid && !event_valid;
+  assign read_fail_ready   = end_pick && !open_fail_valid && !event_valid && !read_done_valid;
+  assign stream_fail_ready = end_pick && !open_fail_valid && !event_valid && !read_done_valid && !read_fail_valid;
+  assign abort_taken       = end_pick && !open_fail_valid && !event_valid && !read_done_valid && !read_fail_valid
+                          && !stream_fail_valid && abort_valid;
+  assign expired_ready     = end_pick && !open_fail_valid && !event_valid && !read_done_valid && !read_fail_valid
+                          && !stream_fail_valid && !abort_valid;
+
+  assign end_failing = end_status != ST_GOOD;
+  assign end_address = end_tag;
+
+  always_comb begin
+    end_table       = 1'b0;
+    end_table_write = 1'b0;
+    end_record      = end_current;
+    case (end_state)
+      E_READ: end_table = 1'b1;
+      E_MARK: begin
+        end_table        = 1'b1;
+        end_table_write  = 1'b1;
+        end_record.ended = 1'b1;
+      end
+      E_PUSH: begin
+        end_table         = !port_rst && !queue_full;
+        end_table_write   = 1'b1;
+        end_record.ended  = 1'b1;
+        end_record.queued = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  assign end_abort_request = end_state == E_TRACKER && !port_rst;
+  assign end_abort_ctx     = context_of(end_tag);
+  assign read_stop_valid   = end_state == E_STOP && !port_rst;
+  assign read_stop_ctx     = context_of(end_tag);
+
+  assign end_ctx_request = end_state == E_CONTEXT || end_state == E_SENT;
+  assign end_ctx_ctx     = context_of(end_tag);
+  assign end_ctx_mask    = end_state == E_SENT ? 8'b0001_0000 : (end_current.direction ? 8'b0000_0001 : 8'b0000_0011);
+
+  assign queue_push = end_state == E_PUSH && end_granted;
+  always_comb begin
+    queue_in           = '0;
+    queue_in.direction = end_current.direction;
+    queue_in.seq_valid = end_seq_valid;
+    queue_in.seq       = end_seq;
+    queue_in.residual  = end_residual;
+    queue_in.command   = end_command;
+    queue_in.status    = end_status;
+    queue_in.tag       = end_tag;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      end_state        <= E_IDLE;
+      end_source       <= FROM_OPEN;
+      end_tag          <= '0;
+      end_status       <= ST_GOOD;
+      end_command      <= '0;
+      end_residual     <= '0;
+      end_bytes        <= '0;
+      end_seq          <= '0;
+      end_seq_valid    <= 1'b0;
+      end_current      <= '0;
+      end_dropped      <= 1'b0;
+      end_count_failed <= 1'b0;
+    end else begin
+      end_dropped      <= 1'b0;
+      end_count_failed <= 1'b0;
+
+      case (end_state)
+        E_IDLE: begin
+          end_seq       <= '0;
+          end_seq_valid <= 1'b0;
+          end_residual  <= '0;
+          if (end_pick) begin
+            if (open_fail_valid) begin
+              end_source   <= FROM_OPEN;
+              end_tag      <= block_tag;
+              end_status   <= open_fail_status;
+              end_command  <= open_fail_command;
+              end_residual <= block_bytes;
+              end_state    <= E_READ;
+            end else if (event_valid) begin
+              end_source  <= FROM_TRACKER;
+              end_tag     <= event_ctx[10:0];
+              end_status  <= event_fail ? status_t'(event_status) : ST_GOOD;
+              end_command <= event_fail ? event_command : 6'd0;
+              end_state   <= E_READ;
+            end else if (read_done_valid) begin
+              end_source    <= FROM_READ_DONE;
+              end_tag       <= read_done_ctx[10:0];
+              end_status    <= ST_GOOD;
+              end_command   <= '0;
+              end_seq       <= read_done_seq;
+              end_seq_valid <= 1'b1;
+              end_state     <= E_READ;
+            end else if (read_fail_valid) begin
+              end_source    <= FROM_READ_FAIL;
+              end_tag       <= read_fail_ctx[10:0];
+              end_status    <= status_t'(read_fail_status);
+              end_command   <= read_fail_command;
+              end_seq       <= read_fail_seq;
+              end_seq_valid <= read_fail_seq_valid;
+              end_state     <= E_READ;
+            end else if (stream_fail_valid) begin
+              end_source  <= FROM_STREAM;
+              end_tag     <= stream_fail_ctx[10:0];
+              end_status  <= status_t'(stream_fail_status);
+              end_command <= stream_fail_command;
+              end_state   <= E_READ;
+            end else if (abort_valid) begin
+              end_source  <= FROM_ABORT;
+              end_tag     <= abort_tag;
+              end_status  <= ST_ABORTED;
+              end_command <= '0;
+              end_state   <= E_READ;
+            end else if (expired_valid) begin
+              end_source  <= FROM_TIMEOUT;
+              end_tag     <= expired_tag;
+              end_status  <= ST_GAP;
+              end_command <= '0;
+              end_state   <= E_READ;
+            end
+          end
+        end
+
+        E_READ:
+          if (end_granted)
+            end_state <= E_WAIT;
+
+        E_WAIT:
+          end_state <= E_CHECK;
+
+        E_CHECK: begin
+          end_current <= table_r;
+          // first end wins; an abort that ends nothing is counted
+          if (!table_r.open || table_r.ended || port_rst) begin
+            end_dropped <= end_source == FROM_ABORT && !port_rst;
+            end_state   <= E_IDLE;
+          end else
+            end_state <= E_MARK;
+        end
+
+        E_MARK:
+          if (end_granted) begin
+            end_count_failed <= end_failing;
+            if (port_rst)
+              end_state <= E_IDLE;
+            else if (end_failing && end_current.live && !end_current.direction)
+              end_state <= E_TRACKER;
+            else if (end_failing && end_current.live && end_source != FROM_READ_FAIL)
+              end_state <= E_STOP;
+            else if (end_failing && end_source != FROM_OPEN)
+              end_state <= end_current.live ? E_CONTEXT : E_PUSH;
+            else
+              end_state <= E_PUSH;
+            if (end_failing && !end_current.live && end_source != FROM_OPEN)
+              end_residual <= '1;
+          end
+
+        E_TRACKER:
+          if (port_rst)
+            end_state <= E_IDLE;
+          else if (end_abort_taken)
+            end_state <= E_CONTEXT;
+
+        E_STOP:
+          if (port_rst)
+            end_state <= E_IDLE;
+          else if (read_stop_ready)
+            end_state <= E_STOPPED;
+
+        E_STOPPED:
+          if (port_rst)
+            end_state <= E_IDLE;
+          else if (read_stopped_valid) begin
+            end_seq       <= read_stopped_seq;
+            end_seq_valid <= read_stopped_seq_valid;
+            end_state     <= E_CONTEXT;
+          end
+
+        // the context unit keeps serving during a port reset, so a read
+        // once issued is always waited for
+        E_CONTEXT:
+          if (end_ctx_taken)
+            end_state <= E_CONTEXT_WAIT;
+
+        E_CONTEXT_WAIT:
+          if (ctx_resp_valid) begin
+            end_bytes    <= ctx_resp_rdata[56:25];
+            end_residual <= ctx_resp_error ? '1 : ctx_resp_rdata[56:25] - ctx_resp_rdata[95:64];
+            if (port_rst)
+              end_state <= E_IDLE;
+            else if (end_current.direction && !ctx_resp_error)
+              end_state <= E_SENT;
+            else
+              end_state <= E_PUSH;
+          end
+
+        E_SENT:
+          if (end_ctx_taken)
+            end_state <= E_SENT_WAIT;
+
+        E_SENT_WAIT:
+          if (ctx_resp_valid) begin
+            end_residual <= ctx_resp_error ? '1 : end_bytes - ctx_resp_rdata[63:32];
+            end_state    <= port_rst ? E_IDLE : E_PUSH;
+          end
+
+        E_PUSH:
+          if (port_rst)
+            end_state <= E_IDLE;
+          else if (end_granted)
+            end_state <= E_IDLE;
+
+        default: end_state <= E_IDLE;
+      endcase
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      queue_write <= '0;
+    else if (queue_clear)
+      queue_write <= '0;
+    else if (queue_push)
+      queue_write <= queue_write + 1'b1;
+
+  // CLOSE ENGINE
+  typedef enum logic [4:0] {
+    C_IDLE, C_ENTRY, C_POST, C_READ, C_WAIT, C_HOLD, C_CLEAR, C_RELEASE, C_CTX_CLOSE, C_DROP, C_TRACKER,
+    C_INDEX, C_INDEX_WAIT, C_FREE, C_DONE
+  } close_state_t;
+  close_state_t close_state;
+
+  logic        release_valid, release_taken;
+  record_t     release_record;
+  logic [10:0] release_tag;
+  response_t   close_entry;
+  record_t     close_current;
+  logic [3:0]  close_index;
+  logic        close_post;
+
+  assign close_busy    = close_state != C_IDLE;
+  assign close_queue   = close_state == C_IDLE && !release_valid && acks_pending != '0 && queue_ack != queue_write;
+  assign release_taken = close_state == C_IDLE && release_valid;
+  assign ack_taken     = close_state == C_IDLE && !release_valid && acks_pending != '0;
+  assign close_post    = close_state == C_POST && record_count < 3'd4;
+  assign close_address = close_tag;
+
+  always_comb begin
+    close_table       = close_state == C_READ || close_state == C_CLEAR;
+    close_table_write = close_state == C_CLEAR;
+    close_record            = '0;
+    close_record.generation = close_current.generation;
+  end
+
+  assign ctx_close_valid     = close_state == C_CTX_CLOSE;
+  assign ctx_close_ctx       = context_of(close_tag);
+  assign lane_drop_valid     = close_state == C_DROP && !port_rst;
+  assign lane_drop_lane      = close_current.lane;
+  assign lane_drop_ctx       = context_of(close_tag);
+  assign close_abort_request = close_state == C_TRACKER && !port_rst;
+  assign close_abort_ctx     = context_of(close_tag);
+  assign index_read_valid    = close_state == C_INDEX;
+  assign index_read_ctx      = context_of(close_tag);
+  assign index_read_entry    = close_index;
+  assign close_free_request  = close_state == C_FREE;
+
+  assign load_subtract        = close_state == C_DONE && !port_rst;
+  assign load_subtract_lane   = close_current.lane;
+  assign load_subtract_chunks = {1'b0, close_current.chunks_m1} + 5'd1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      close_state   <= C_IDLE;
+      close_tag     <= '0;
+      close_current <= '0;
+      close_index   <= '0;
+      queue_ack     <= '0;
+    end else begin
+      case (close_state)
+        C_IDLE:
+          if (release_taken) begin
+            close_tag     <= release_tag;
+            close_current <= release_record;
+            close_state   <= C_RELEASE;
+          end else if (close_queue)
+            close_state <= C_ENTRY;
+
+        C_ENTRY: begin
+          close_entry <= queue_q;
+          close_tag   <= queue_q.tag;
+          queue_ack   <= queue_ack + 1'b1;
+          if (queue_q.status != ST_GOOD || status_all)
+            close_state <= C_POST;
+          else
+            close_state <= port_rst ? C_IDLE : C_READ;
+        end
+
+        // the exchange is released by the scan when its port is in reset
+        C_POST:
+          if (close_post)
+            close_state <= port_rst ? C_IDLE : C_READ;
+
+        C_READ:
+          if (close_granted)
+            close_state <= C_WAIT;
+
+        C_WAIT:
+          close_state <= C_HOLD;
+
+        C_HOLD: begin
+          close_current <= table_r;
+          close_state   <= C_CLEAR;
+        end
+
+        C_CLEAR:
+          if (close_granted)
+            close_state <= C_RELEASE;
+
+        C_RELEASE: begin
+          close_index <= '0;
+          close_state <= close_current.live ? C_CTX_CLOSE : C_IDLE;
+        end
+
+        C_CTX_CLOSE:
+          if (ctx_close_ready)
+            close_state <= C_DROP;
+
+        C_DROP:
+          if (port_rst || lane_drop_ready)
+            close_state <= C_TRACKER;
+
+        C_TRACKER:
+          if (port_rst || close_current.direction || close_abort_taken)
+            close_state <= C_INDEX;
+
+        C_INDEX:
+          if (index_read_ready)
+            close_state <= C_INDEX_WAIT;
+
+        // an entry that can't be read leaves its chunk out of the pool
+        C_INDEX_WAIT:
+          if (index_data_valid) begin
+            close_free_chunk <= index_data[14:0];
+            if (!index_data_error)
+              close_state <= C_FREE;
+            else if (close_index == close_current.chunks_m1)
+              close_state <= C_DONE;
+            else begin
+              close_index <= close_index + 4'd1;
+              close_state <= C_INDEX;
+            end
+          end
+
+        C_FREE:
+          if (close_free_taken) begin
+            if (close_index == close_current.chunks_m1)
+              close_state <= C_DONE;
+            else begin
+              close_index <= close_index + 4'd1;
+              close_state <= C_INDEX;
+            end
+          end
+
+        C_DONE: close_state <= C_IDLE;
+
+        default: close_state <= C_IDLE;
+      endcase
+
+      if (queue_clear)
+        queue_ack <= '0;
+    end
+
+  // PORT RESET SCAN
+  // Records come from the response queue (responses not yet acknowledged)
+  // and from the record table (open exchanges without a response). Neither
+  // needs an SRAM read. Contexts and chunks are released after the records.
+  typedef enum logic [3:0] {
+    S_IDLE, S_DRAIN, S_QUEUE, S_TABLE, S_RELEASE, S_RELEASE_WAIT, S_RELEASE_CHECK, S_CLEAR, S_DONE
+  } scan_state_t;
+  scan_state_t scan_state;
+
+  logic [QUEUE_BITS:0] scan_position;
+  logic [11:0]         scan_index;
+  logic                scan_room;
+  logic                scan_queue_result, scan_table_read, scan_table_result;
+  logic [10:0]         scan_read_tag, scan_result_tag;
+  response_t           scan_entry;
+  logic                scan_log;
+  logic [10:0]         release_tag_held;
+  record_t             release_record_held;
+
+  assign scan_active = scan_state != S_IDLE;
+  assign scan_busy   = init_busy || (port_rst && scan_state != S_DONE) || (scan_state != S_IDLE && scan_state != S_DONE);
+
+  // a read is started only when its record is sure to find room
+  assign scan_room = record_count + {2'd0, scan_queue_result} + {2'd0, scan_table_read}
+                   + {2'd0, scan_table_result} < 3'd4;
+
+  assign scan_queue         = scan_state == S_QUEUE && scan_position != queue_write && scan_room;
+  assign scan_queue_address = scan_position[QUEUE_BITS-1:0];
+  assign scan_table         = (scan_state == S_TABLE && !scan_index[11] && scan_room)
+                           || (scan_state == S_RELEASE && !scan_index[11] && !release_valid && !close_busy)
+                           || (scan_state == S_RELEASE_CHECK && table_r.open);
+  assign scan_address       = scan_index[10:0];
+  assign scan_table_write   = scan_state == S_RELEASE_CHECK;
+  always_comb begin
+    scan_record            = '0;
+    scan_record.generation = table_r.generation;
+  end
+
+  assign release_tag    = release_tag_held;
+  assign release_record = release_record_held;
+
+  always_comb begin
+    scan_entry           = '0;
+    scan_entry.tag       = scan_result_tag;
+    scan_entry.status    = ST_LINK_LOST;
+    scan_entry.residual  = '1;
+    scan_entry.direction = table_r.direction;
+  end
+
+  assign scan_log = scan_table_result && table_r.open && !table_r.queued && !table_r.ended;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      scan_state        <= S_IDLE;
+      scan_position     <= '0;
+      scan_index        <= '0;
+      scan_queue_result <= 1'b0;
+      scan_table_read   <= 1'b0;
+      scan_table_result <= 1'b0;
+      scan_result_tag   <= '0;
+      release_valid     <= 1'b0;
+      scan_read_tag     <= '0;
+      release_tag_held  <= '0;
+      release_record_held <= '0;
+    end else begin
+      scan_queue_result <= scan_queue;
+      scan_table_read   <= scan_state == S_TABLE && scan_table;
+      scan_table_result <= scan_table_read;
+      scan_result_tag   <= scan_read_tag;
+      if (scan_state == S_TABLE && scan_table)
+        scan_read_tag <= scan_index[10:0];
+
+      case (scan_state)
+        S_IDLE:
+          if (port_rst && !init_busy)
+            scan_state <= S_DRAIN;
+
+        S_DRAIN:
+          if (open_state == O_IDLE && end_state == E_IDLE && close_state == C_IDLE && acks_pending == '0
+              && !release_valid) begin
+            scan_position <= queue_ack;
+            scan_state    <= S_QUEUE;
+          end
+
+        S_QUEUE:
+          if (scan_queue)
+            scan_position <= scan_position + 1'b1;
+          else if (scan_position == queue_write && !scan_queue_result) begin
+            scan_index <= '0;
+            scan_state <= S_TABLE;
+          end
+
+        S_TABLE:
+          if (scan_table)
+            scan_index <= scan_index + 12'd1;
+          else if (scan_index[11] && !scan_table_read && !scan_table_result) begin
+            scan_index <= '0;
+            scan_state <= S_RELEASE;
+          end
+
+        S_RELEASE:
+          if (release_valid || close_busy)
+            ;
+          else if (scan_index[11])
+            scan_state <= S_CLEAR;
+          else if (scan_granted)
+            scan_state <= S_RELEASE_WAIT;
+
+        S_RELEASE_WAIT:
+          scan_state <= S_RELEASE_CHECK;
+
+        S_RELEASE_CHECK:
+          if (!table_r.open || scan_granted) begin
+            release_valid       <= table_r.open && table_r.live;
+            release_tag_held    <= scan_index[10:0];
+            release_record_held <= table_r;
+            scan_index          <= scan_index + 12'd1;
+            scan_state          <= S_RELEASE;
+          end
+
+        S_CLEAR: scan_state <= S_DONE;
+
+        S_DONE:
+          if (!port_rst)
+            scan_state <= S_IDLE;
+
+        default: scan_state <= S_IDLE;
+      endcase
+
+      if (release_taken)
+        release_valid <= 1'b0;
+    end
+
+  assign queue_clear = scan_state == S_CLEAR;
+  assign load_clear  = scan_state == S_CLEAR;
+
+  // RECORD SOURCES
+  always_comb begin
+    record_push = 1'b0;
+    record_in   = status_record(close_entry, 1'b1);
+    if (close_post)
+      record_push = 1'b1;
+    else if (scan_queue_result) begin
+      record_push = 1'b1;
+      record_in   = status_record(queue_q, 1'b0);
+    end else if (scan_table_result && table_r.open && !table_r.queued) begin
+      record_push = 1'b1;
+      record_in   = status_record(scan_entry, 1'b0);
+    end
+  end
+
+  // COUNTERS AND ERROR LOG
+  logic dropped_waiting;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      count_opened    <= 1'b0;
+      count_failed    <= 1'b0;
+      count_dropped   <= 1'b0;
+      dropped_waiting <= 1'b0;
+      log_valid       <= 1'b0;
+      log_status      <= '0;
+      log_ctx         <= '0;
+      log_command     <= '0;
+    end else begin
+      count_opened <= open_count;
+      count_failed <= end_count_failed || scan_log;
+
+      // a duplicate block and an abort for a closed tag can meet in one cycle
+      count_dropped   <= end_dropped || dropped_waiting || (cmd_verdict_ready && open_dropped);
+      dropped_waiting <= end_dropped && (dropped_waiting || (cmd_verdict_ready && open_dropped))
+                      || (dropped_waiting && (cmd_verdict_ready && open_dropped));
+
+      log_valid <= end_count_failed || scan_log;
+      if (end_count_failed) begin
+        log_status  <= end_status;
+        log_ctx     <= context_of(end_tag);
+        log_command <= end_command;
+      end else begin
+        log_status  <= ST_LINK_LOST;
+        log_ctx     <= context_of(scan_result_tag);
+        log_command <= '0;
+      end
+    end
+
+  // UNUSED INPUT FIELDS
+  // The port bit of a context index is this unit's own and is not checked.
+  logic unused_fields;
+  assign unused_fields = ^{rx_prio_data[27:11], rx_prio_eof, ctx_resp_rdata[255:96], ctx_resp_rdata[24:0],
+                           index_data[63:15], event_ctx[11], activity_ctx[11], stream_fail_ctx[11],
+                           read_done_ctx[11], read_fail_ctx[11], send_entry.direction,
+                           close_current.queued, close_current.ended, close_current.open};
+
+endmodule
