@@ -1,0 +1,389 @@
+Back-end unit and register unit
+===============================
+
+The back-end unit stands between the two ports' streams and the 64-bit back-end bus. It stages each port's writes until their frame's verdict, puts released writes and read requests of both ports into one output order, inserts status records and register replies into that order, and drives the output bus in the beo domain. On the input bus it routes read responses by tag straight into the read staging slots in the bei domain and passes register accesses to the register unit. The register unit holds the register map, the counters, the error log and the link supervisor.
+
+Files, all in ``rtl/backend``:
+
+- ``backend_unit.sv``: the unit, with the output order and the crossings;
+- ``backend_write_staging.sv``: one port's write ring;
+- ``backend_read_slots.sv``: one port's read slots and reservations;
+- ``backend_sender.sv``: the output bus sender (beo domain);
+- ``backend_receiver.sv``: the input bus receiver (bei domain);
+- ``backend_fifo.sv``, ``backend_sync.sv``: gray-pointer async FIFO and two-flop synchronizer;
+- ``register_unit.sv``, ``link_supervisor.sv``.
+
+The bus I/O cells are the I/O ring's ``backend_io``. The back-end unit connects to its fabric side: it hands over ``beo_*`` from registers and takes ``beo_stop`` after the ring's I/O-cell flop and two synchronizer flops, and it takes ``bei_*`` after the ring's I/O-cell and fabric stages and returns ``bei_stop`` from a register.
+
+Write staging
+-------------
+
+Each port has a ring of 512 beats of 66 bits (data, header flag, end flag) in two EBRs. It is written in the core domain by the write stream, one beat a cycle, and read in the beo domain by the sender. The ring has four pointers:
+
+- ``tail``: the next beat to write;
+- ``release``: the end of the writes released by good verdicts;
+- ``referenced``: the end of the released writes already placed in the output order;
+- ``head``: the next beat to send, kept in the beo domain.
+
+A good verdict moves ``release`` to ``tail``. A bad verdict moves ``tail`` back to ``release``. Neither copies data, so a 2,048-byte frame of up to 320 beats is released in one cycle, which is what the 4 us status budget needs. The write stream stages a frame's writes only after the previous frame's verdict, so at most one frame in the ring is without a verdict.
+
+Whenever ``release`` differs from ``referenced``, the unit places a reference ``{port, release}`` in the output order and moves ``referenced`` up. References are placed ahead of read requests, so a read request never passes a write released before it. If the output order is full, further verdicts of the port are still accepted, and their writes join the pending reference. The verdict is therefore never held back, and the tracker and the staging always see the same verdicts.
+
+The ring keeps one beat spare, so 511 beats can be held. ``bw_ready`` is low while the ring is full and in the cycle a verdict is presented.
+
+Port reset
+~~~~~~~~~~
+
+A port reset moves ``tail`` back to ``release`` and holds ``bw_ready`` and ``bw_verdict_ready`` low. It touches nothing else: ``head``, ``release``, ``referenced``, the released beats and the output order are outside every port reset. Released writes therefore always drain to the bus, and a message half sent when the port reset comes is finished from the same ring. The beats of a frame without a verdict are dropped, as the specification requires.
+
+Output order and sender
+-----------------------
+
+The output order is an async FIFO of 16 entries from the core to the beo domain. An entry is either a read request header (64 bits) or a write run ``{port, end}``. When both ports have a reference pending in the same cycle, or both a read request, the ports alternate. Across ports two writes may leave in either order, which the interface allows.
+
+The sender follows the output order one beat a cycle into an 8-entry prefetch queue, on credits so that reads in flight never overflow it. For a run it reads the port's ring from ``head`` up to the run's end, with a read latency of two cycles. Reading ahead lets the output stage see each beat's header and end flags before it decides, so status records and register replies are inserted only at message boundaries, ahead of the next message:
+
+- a status record needs a credit. Every beat slot that carries no status record earns one, up to 16, and every status record spends one. Status records therefore take at most half of the bus over any long window, after a burst of at most 16;
+- a register reply needs 15 beat slots since the last reply, so replies take at most one beat in 16;
+- a beat slot is a beo cycle without ``beo_stop``.
+
+We read the interface's "status records in at most every second beat" as this share. A strict alternation would let status records out only at message boundaries one at a time, one record per write message (10 beats at 64-byte blocks), and 2,048 records would then take 154 us against the 100 us abort budget.
+
+Both command units feed one status queue (async FIFO, 16 entries), alternating when both have a record. The status queue takes records during a port reset too, because the command unit posts its scan's records while its port is held in reset. The register unit's replies go through a reply queue of 16 entries.
+
+The output stage and a parity stage follow the prefetch queue, then the ring's two stages. Parity is odd per byte.
+
+Flow control on the output bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``beo_stop`` reaches the sender after three flops in ``backend_io``. The sender puts no beat into its output stage in a cycle where it sees stop, so the last valid beat leaves the pins 6 beo cycles after ``beo_stop`` rose at the pin: the three synchronizer flops, then the sender's output and parity stages and the ring's two output stages. The interface allows 8. The testbench measured at most 6 valid beats after ``beo_stop``, the last 6 cycles after it, with ``beo_stop`` toggled at random.
+
+Read staging
+------------
+
+Each port has four slots of 1,024 bytes (128 beats) in one 512 x 64 memory (two EBRs). The receiver writes it in the bei domain, and the read stream reads it in the core domain with a latency of two cycles. ``slot_rd_ready`` is high except in a port reset.
+
+Reservations
+~~~~~~~~~~~~
+
+A read request from the read stream names its slot in its tag ``{ctx, generation, slot}``. The slot's reservation ``{ctx, generation, words}`` is first sent to the receiver through the reservation queue (async FIFO, core to bei). The receiver writes it into its table of eight entries and returns an acknowledgement through the event queue (async FIFO, bei to core). Only then does the request go into the output order and is ``rd_req_ready`` given. The response can therefore never reach the receiver before its reservation. Each port has one reservation in flight. The handshake adds about 10 core cycles to a request that covers up to 128 beats.
+
+Each slot is free, pending, live or full in the core. The receiver reports each complete response with a full event ``{port, slot, error}``. Events arrive in the order the receiver made them, so a full event for a slot always arrives before the acknowledgement of that slot's next reservation. A full event that finds its slot live makes it full. In any other state the response is stale and is counted in ``STALE_READS``. ``slot_full`` and ``slot_error`` are levels, cleared by ``slot_release`` or by the port reset.
+
+A port reset sets the port's slots free. Their responses, when they come, are counted as stale and discarded. The receiver's table is not cleared by a port reset, since it is in the bei domain. A late response may still be written into its old slot memory, but no full event can make that slot full, so nothing reads it.
+
+Receiver
+~~~~~~~~
+
+The receiver registers each beat, checks its parity and looks its tag up in the table, then decodes it:
+
+- a read response whose tag bytes (4 to 7) have good parity and match a live table entry is written into its slot, one beat a bei cycle. A parity error in its other header bytes or in any data beat, a length different from the reservation, or a response cut short by the next header sets the full event's error bit, which the read stream reports as ``BLOCK_CRC``;
+- a read response that matches no entry is stale. It is counted and its beats are discarded. A reservation that arrives for a slot while a response is being written into it turns that response stale;
+- a read response with a parity error in its tag bytes is discarded and counted in ``BAD_ACCESS``, because its slot can't be known;
+- a register write or read with good parity goes into the register queue. One with a parity error is dropped and counted in ``BAD_ACCESS``;
+- any other class on the input bus is counted in ``BAD_ACCESS`` and discarded.
+
+Responses need no queue space, so ``bei_stop`` is raised only for register traffic and for the event queue. It is registered and asserted when the register queue (32 entries) has 20 or fewer free entries, or the event queue (16 entries) 8 or fewer. The 20 covers the interface's 16 beats and the beats in the capture pipeline. From the stop decision, the receiver's register and the I/O-cell flop take 2 cycles to the pin, the cache chip up to 8 more, and 5 beats are between the pins and the register queue, so at most 15 further beats can arrive. With register reads flooding in while replies were held back by ``beo_stop`` and the driver reacting 8 cycles late, the testbench saw at least 12 of the 32 entries free. In reset ``backend_io`` holds ``bei_stop`` high.
+
+The core takes one event a cycle, 90 M/s. A response of at least two beats ends at most every second bei cycle (66.5 M/s), and acknowledgements are sent only in cycles without a full event.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Kind
+     - What crosses
+   * - core
+     - beo
+     - async FIFO, 16 x 66, LUT RAM
+     - output order: write runs and read request headers
+   * - core
+     - beo
+     - async FIFO, 16 x 64
+     - status records
+   * - core
+     - beo
+     - async FIFO, 16 x 64
+     - register replies
+   * - core
+     - beo
+     - dual-clock EBR, 2 x 512 x 66
+     - write beats; a beat is read only after the output order entry that covers it has crossed, which happens after the beat was written
+   * - beo
+     - core
+     - gray pointer, 10 bits per port, two flops
+     - staging ring head, for the ring's free space
+   * - core
+     - bei
+     - async FIFO, 4 x 26
+     - reservations
+   * - bei
+     - core
+     - async FIFO, 16 x 5
+     - acknowledgements and full events
+   * - bei
+     - core
+     - async FIFO, 32 x 49
+     - register writes and reads
+   * - bei
+     - core
+     - dual-clock EBR, 2 x 512 x 64
+     - slot data; a slot is read only after its full event has crossed
+   * - bei
+     - core
+     - gray counters, 4 bits each, two flops
+     - stale and bad-access counts
+   * - beo pin
+     - beo
+     - three flops in ``backend_io``
+     - ``beo_stop``
+
+Every synchronizer flop is in ``backend_sync`` with ``ASYNC_REG``. The link supervisor adds no crossing.
+
+Back-end bus arithmetic
+-----------------------
+
+The bus moves 64 bits at 133.33 MHz, 133.3 M beats/s in each direction. Each port moves 3.6 Gb/s (450 MB/s) of payload in each direction, trailers included. A write of one block is a header and ``L / 8`` data beats. A read request is one beat per block, because at these sizes no two descriptors are assumed contiguous. A block split by the end of an inbound frame costs one more header. We take 1,024-byte frames here, one split per frame, which is the worse case for splits.
+
+.. list-table:: Output bus load, both ports writing and reading at 450 MB/s
+   :header-rows: 1
+
+   * - Traffic
+     - 64-byte blocks
+     - 128-byte blocks
+   * - blocks per second, per port and direction (450 MB/s over 68 or 132 bytes)
+     - 6.62 M
+     - 3.41 M
+   * - writes, both ports (9 or 17 beats a block)
+     - 119.1 M
+     - 115.9 M
+   * - read requests, both ports
+     - 13.2 M
+     - 6.8 M
+   * - headers of split blocks, both ports (450 MB/s over 1,024 bytes)
+     - 0.9 M
+     - 0.9 M
+   * - total
+     - 133.2 M (99.9 %)
+     - 123.6 M (92.7 %)
+   * - left for status records and register replies
+     - 0.1 M
+     - 9.7 M
+
+At 128-byte blocks we keep the split headers at 0.9 M, which gives 0.4 M more than the specification's 123.2 M. At 64-byte blocks with all four streams at full rate and no contiguous descriptors, nothing is left. Status records that are waiting then take their share ahead of the writes, the write streams fall behind and the receive buffers absorb the difference. Such records come only from failed exchanges, unless ``STATUS_ALL`` is set. Both bus figures and the port rate are external, so we keep them and list the shortfall.
+
+The abort budget assumes that records can take half of the bus. With both ports writing 64-byte blocks as fast as the staging takes them (more than the line rate), 2,048 status records posted back to back reached the bus in 30.7 us, 4,096 beats at one record in two beats, and the bus was 100 % busy over that window. The specification's abort budget is 100 us.
+
+The input bus carries read responses, a header and 8 data beats per 64-byte block unless merged, 119.1 M beats/s of 133 M (89.5 %). The receiver takes a beat every bei cycle, so it adds no limit.
+
+Register unit
+-------------
+
+The register unit takes register accesses in arrival order, one a cycle, and answers each read with one reply. A read waits while the reply register is full. Writes never wait.
+
+.. list-table:: Register decisions where the interface is silent
+   :header-rows: 1
+
+   * - Case
+     - Behaviour
+   * - ``EXCH_TIMEOUT`` written outside 16 to 1,048,575
+     - the value is clamped to the nearest limit
+   * - read of an undecoded address, or one not a multiple of 4
+     - reply with bit 48 set and value 0, not counted
+   * - ``LOG_DATA`` read without a ``LOG_POP`` read before it
+     - returns the oldest entry's second word and removes nothing
+   * - the log is full when a failure arrives
+     - the oldest entry is dropped and ``LOG_STATUS[8]`` is set
+   * - ``LOG_POP`` or ``LOG_DATA`` with an empty log
+     - read as 0
+   * - a counter event in the cycle of a ``CTRL[3]`` clear
+     - counted after the clear
+
+Counters are 32 bits and wrap, except the two 16-bit halves of ``ECC_COUNT``. They are fed by strobes.
+
+.. list-table:: Counter inputs
+   :header-rows: 1
+
+   * - Input
+     - Width
+     - Counts into
+   * - ``count_stale``
+     - 3, events this cycle
+     - ``STALE_READS``, from the back-end unit
+   * - ``count_bad_access``
+     - 3, events this cycle
+     - ``BAD_ACCESS``, from the back-end unit; the unit adds its own bad writes
+   * - ``ecc_corrected``, ``ecc_uncorrectable``
+     - ``ECC_SOURCES`` (9) strobes each
+     - ``ECC_COUNT`` [15:0] and [31:16]; one bit per walker lane and one for the context unit
+   * - ``port_strobe[p][0]``
+     - 1
+     - ``FRAMES_GOOD``
+   * - ``port_strobe[p][1]``
+     - 1
+     - ``FRAMES_BAD``
+   * - ``port_strobe[p][2]``
+     - 1
+     - ``REPLAYS``
+   * - ``port_strobe[p][3]``
+     - 1
+     - ``EXCH_OPENED``
+   * - ``port_strobe[p][4]``
+     - 1
+     - ``EXCH_FAILED``
+   * - ``port_strobe[p][7:5]``
+     - 3
+     - ``DROPPED``: command unit, write stream (frame for a closed exchange), unknown payload kind
+   * - link supervisor
+     - 1 per port
+     - ``CLOCK_LOSSES``
+
+Error log
+~~~~~~~~~
+
+The log holds the 16 newest failures in LUT RAM. Each command unit's ``log_valid`` goes into its own holding register with the time in microseconds since reset, and one entry is written a cycle. Reading ``LOG_POP`` returns the oldest entry's first word and arms the removal. The next ``LOG_DATA`` read returns its second word and removes it. Reading ``LOG_STATUS`` clears the overflow bit.
+
+Link supervisor
+---------------
+
+The clock watchdogs and the port reset sequencers are the I/O ring's ``clock_monitor`` and ``port_reset_sequencer``, which ``clock_reset`` already instantiates beside the port-domain reset synchronizers that the sequencer drives. The supervisor is built on ``clock_reset``'s port hooks and does not instantiate them a second time. It adds what they lack:
+
+- the port reset request: ``CTRL`` port enable cleared, receive clock absent, or the command unit's ``scan_busy`` high;
+- the CTRL enables: a disable applies at the next frame boundary (``frame_boundary`` input) or at once if the port is already in reset, and an enable applies at once;
+- ``CLOCK_LOSSES``: counted when the receive clock is lost while the port is running.
+
+Watchdog
+~~~~~~~~
+
+``clock_monitor`` divides the port's receive clock by 8 with a free-running counter in the rx domain, samples the divided level through two flops in the core domain, and declares the clock absent after 64 core cycles (0.71 us) without a change. The divided level changes every 32 ns, so the watchdog sees a stopped clock within 0.71 us plus the synchronizer, about 0.75 us. The testbench measured 750 to 759 ns from the last receive clock edge to ``port_rst``.
+
+Port reset sequence
+~~~~~~~~~~~~~~~~~~~
+
+The request holds ``port_reset_sequencer`` in its reset states. It asserts the port's core-side reset first, then after 8 core cycles the rx and tx domain resets. While the request stays high (clock absent, port disabled, or scan running) it holds both. The command unit raises ``scan_busy`` with the port reset and keeps it high until it has posted every status record of the port and released every exchange, so the port stays in reset through the scan even if the clock returns earlier.
+
+When the request drops with the receive clock present and the tx PLL locked, the sequencer restarts the edge clocks from the core clock, because the port clock can't be trusted: ``ECLKSYNCB`` stopped, ``CLKDIVF`` reset, ``CLKDIVF`` released, ``ECLKSYNCB`` started, each held 8 core cycles. It then releases the rx and tx resets, waits until both are seen released in the core domain, and releases the core side last. The link then trains again and relocks from sequence 0. In the testbench the clock returned while the scan still held the port, and port A was ready again 31.5 us after its clock stopped, with the rx domain released 143 ns before the core side. Port B stayed ready throughout.
+
+Ports
+-----
+
+.. list-table:: ``backend_unit`` (``p`` is the port index, 0 for port A)
+   :header-rows: 1
+
+   * - Group
+     - Signals
+     - Peer
+   * - core
+     - ``clk``, ``rst``, ``port_rst[1:0]``
+     - clock and reset
+   * - write staging
+     - ``bw_valid[p]``, ``bw_ready[p]``, ``bw_data[p][63:0]``, ``bw_header[p]``, ``bw_end[p]``; ``bw_verdict_valid[p]``, ``bw_verdict_ready[p]``, ``bw_verdict_good[p]``
+     - write stream
+   * - read staging
+     - ``rd_req_valid[p]``, ``rd_req_ready[p]``, ``rd_req_tag[p][16:0]``, ``rd_req_address[p][35:0]``, ``rd_req_words_minus_1[p][7:0]``; ``slot_full[p][3:0]``, ``slot_error[p][3:0]``, ``slot_release[p][3:0]``; ``slot_rd_valid[p]``, ``slot_rd_ready[p]``, ``slot_rd_slot[p][1:0]``, ``slot_rd_beat[p][6:0]``, ``slot_rd_data_valid[p]``, ``slot_rd_data[p][63:0]``
+     - read stream
+   * - status records
+     - ``status_valid[p]``, ``status_ready[p]``, ``status_data[p][63:0]``
+     - command units
+   * - registers
+     - ``access_valid``, ``access_ready``, ``access_write``, ``access_address[15:0]``, ``access_value[31:0]``; ``reply_valid``, ``reply_ready``, ``reply_data[63:0]``; ``count_stale[2:0]``, ``count_bad_access[2:0]``
+     - register unit
+   * - output bus
+     - ``clk_beo``, ``rst_beo``, ``beo_stop``, ``beo_data[63:0]``, ``beo_parity[7:0]``, ``beo_valid``, ``beo_header``
+     - ``backend_io``
+   * - input bus
+     - ``clk_bei``, ``rst_bei``, ``bei_data[63:0]``, ``bei_parity[7:0]``, ``bei_valid``, ``bei_header``, ``bei_stop``
+     - ``backend_io``
+
+.. list-table:: ``register_unit``
+   :header-rows: 1
+
+   * - Group
+     - Signals
+     - Peer
+   * - core
+     - ``clk``, ``rst``
+     - clock and reset
+   * - accesses
+     - ``access_*``, ``reply_*`` as above
+     - back-end unit
+   * - configuration
+     - ``status_all``, ``exch_timeout_us[19:0]``
+     - command units
+   * - counters
+     - ``count_stale[2:0]``, ``count_bad_access[2:0]``, ``ecc_corrected[8:0]``, ``ecc_uncorrectable[8:0]``, ``port_strobe[p][7:0]``, ``pool_free[14:0]``
+     - back-end unit, walker lanes, context unit, link, command units, port streams
+   * - error log
+     - ``log_valid[p]``, ``log_status[p][3:0]``, ``log_ctx[p][11:0]``, ``log_command[p][5:0]``
+     - command units
+   * - port state
+     - ``link_state[p][1:0]``, ``pairs_aligned[p][7:0]``
+     - link
+   * - supervisor
+     - ``frame_boundary[1:0]``, ``scan_busy[1:0]``; ``rx_clock_present[1:0]``, ``port_core_reset[1:0]``, ``port_ready[1:0]``, ``port_reset_request[1:0]``
+     - port streams, command units, ``clock_reset``
+
+``port_rst`` of every port unit is ``clock_reset``'s ``port_core_reset``.
+
+Resources and timing
+--------------------
+
+The run is ``make time-backend``: yosys ``synth_ecp5 -nowidelut``, then nextpnr-ecp5 out of context on the LFE5U-85F-8BG756, static placer, seed 1, with ``clk`` at 120 MHz and ``clk_beo`` and ``clk_bei`` at 178 MHz (4/3 of each clock) set by the scripts ``tests/backend/clocks_*.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4 (placed)
+     - FF
+     - LUT RAM (DPR16X4)
+     - EBR
+     - fmax ``clk``
+     - fmax ``clk_beo``
+     - fmax ``clk_bei``
+   * - ``backend_unit``
+     - 2,223
+     - 1,866
+     - 101
+     - 8
+     - 144.8 MHz
+     - 179.9 MHz
+     - 190.6 MHz
+   * - ``register_unit``
+     - 2,121
+     - 785
+     - 14
+     - 0
+     - 151.5 MHz
+     - \-
+     - \-
+
+Every clock meets its target on seed 1. The beo clock has only 1 % in hand. No other seed was run. The LUT count includes the LUTs that nextpnr packs as RAM write ports and carry chains. Together the two units use 4,344 LUTs against the 3,400 and 2,600 of the resource estimate, and 8 EBRs against 10. The register unit's 30 counters of 32 bits with their adders and the read multiplexer account for most of its logic.
+
+Three changes were needed to reach the beo and bei targets: a flop straight after the staging block RAM output (its clock-to-out is 4.1 ns), the sender's data multiplexer chosen without ``beo_stop``, and the receiver's tag lookup moved one stage ahead of the decode.
+
+Tests
+-----
+
+``make test-backend`` lints both units, builds ``tests/backend/tb_backend.sv`` with Verilator and runs it. The testbench holds the back-end unit, the register unit, the I/O ring's ``clock_reset`` (with the PLL models) and ``backend_io``, and checks at the bus pins. The write stream, the read stream, the command units' status records and scans, and the cache chip are behavioural models. It checks every write and read request against the expected order (per port in order, and no read request passing an earlier write or read of either port), every status record and register reply, parity, message framing, that inserted beats fall only between messages, the status share and the reply spacing, and the beats after ``beo_stop``.
+
+The scenarios are:
+
+- register reads and writes, clamping, read-only and undecoded accesses;
+- writes of both ports with good and bad verdicts, status records from both command units, ``beo_stop`` toggled at random;
+- four reads per port answered in reverse order, with a write released behind them;
+- a response with a parity error, a register read with a parity error, and a response longer than its request;
+- a slot released before its response and reused, and a port disabled with a read outstanding, both stale;
+- a disable held back until the frame boundary;
+- counters, clear, and the error log past overflow;
+- register reads flooding the input bus against a stopped output bus, with the driver reacting 8 cycles late;
+- both ports writing 64-byte blocks flat out while 2,048 status records are posted;
+- port A's clock stopped 2 us into a 5 us ``beo_stop`` that began in the middle of a port A message, with released writes waiting and one frame without a verdict, then the clock returned during the scan, and frames in the first cycles after the port reset ended.
+
+``make test-backend-plant`` runs the testbench with one expected write beat flipped and passes only if the run fails on it.
+
+Not covered here: the neighbours' real RTL, a response cut short, the event queue near full, a response with a parity error in its tag bytes, a reset of the beo or bei domain alone (the specification widens it to the adapter), and a timing bound on the crossings from the routed design.

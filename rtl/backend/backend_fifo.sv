@@ -1,0 +1,96 @@
+// Gray-pointer asynchronous FIFO in LUT RAM with a registered output.
+module backend_fifo #(
+  parameter int WIDTH = 64,
+  parameter int DEPTH = 16
+) (
+  // WRITE SIDE
+  input  logic             in_clk,
+  input  logic             in_rst,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic [$clog2(DEPTH):0] in_space,  // free entries, never more than the truth
+
+  // READ SIDE
+  input  logic             out_clk,
+  input  logic             out_rst,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+  localparam int AW = $clog2(DEPTH);
+
+  function automatic logic [AW:0] to_gray(input logic [AW:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [AW:0] from_gray(input logic [AW:0] gray);
+    logic [AW:0] value;
+    value[AW] = gray[AW];
+    for (int i = AW - 1; i >= 0; i--)
+      value[i] = value[i + 1] ^ gray[i];
+    return value;
+  endfunction
+
+  (* ram_style = "distributed" *) logic [WIDTH-1:0] memory [DEPTH];
+
+  logic [AW:0] write_count, write_gray, read_gray_in, read_count_in;
+  logic [AW:0] read_count, read_gray_out, write_gray_out;
+  logic        load;
+
+  // WRITE SIDE
+  // The space is registered from a read pointer one cycle older still, so it
+  // is conservative and the write enable does not wait on the gray decode.
+  backend_sync #(.WIDTH(AW + 1)) read_pointer (
+    .clk(in_clk), .rst(in_rst), .d(read_gray_out), .q(read_gray_in)
+  );
+
+  assign in_ready = in_space != '0;
+
+  always_ff @(posedge in_clk or posedge in_rst)
+    if (in_rst) begin
+      write_count   <= '0;
+      write_gray    <= '0;
+      read_count_in <= '0;
+      in_space      <= '0;
+    end else begin
+      read_count_in <= from_gray(read_gray_in);
+      in_space      <= (AW + 1)'(DEPTH) - (write_count + (AW + 1)'(in_valid && in_ready) - read_count_in);
+      if (in_valid && in_ready) begin
+        write_count <= write_count + 1'b1;
+        write_gray  <= to_gray(write_count + 1'b1);
+      end
+    end
+
+  always_ff @(posedge in_clk)
+    if (in_valid && in_ready)
+      memory[write_count[AW-1:0]] <= in_data;
+
+  // READ SIDE
+
+  backend_sync #(.WIDTH(AW + 1)) write_pointer (
+    .clk(out_clk), .rst(out_rst), .d(write_gray), .q(write_gray_out)
+  );
+
+  assign load = (!out_valid || out_ready) && read_gray_out != write_gray_out;
+
+  always_ff @(posedge out_clk or posedge out_rst)
+    if (out_rst) begin
+      read_count    <= '0;
+      read_gray_out <= '0;
+      out_valid     <= 1'b0;
+    end else begin
+      if (load) begin
+        read_count    <= read_count + 1'b1;
+        read_gray_out <= to_gray(read_count + 1'b1);
+      end
+      if (load)
+        out_valid <= 1'b1;
+      else if (out_ready)
+        out_valid <= 1'b0;
+    end
+
+  always_ff @(posedge out_clk)
+    if (load)
+      out_data <= memory[read_count[AW-1:0]];
+endmodule

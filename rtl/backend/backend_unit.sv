@@ -1,0 +1,294 @@
+// Back-end interface: write and read staging, output order, and both bus directions.
+module backend_unit
+  import zhpf_pkg::*;
+#(
+  parameter int STAGING_DEPTH = 512
+) (
+  // CORE
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [1:0]  port_rst,
+
+  // WRITE STAGING, per port
+  input  logic [1:0]  bw_valid,
+  output logic [1:0]  bw_ready,
+  input  logic [63:0] bw_data [2],
+  input  logic [1:0]  bw_header,
+  input  logic [1:0]  bw_end,
+  input  logic [1:0]  bw_verdict_valid,
+  output logic [1:0]  bw_verdict_ready,
+  input  logic [1:0]  bw_verdict_good,
+
+  // READ STAGING, per port
+  input  logic [1:0]  rd_req_valid,
+  output logic [1:0]  rd_req_ready,
+  input  logic [16:0] rd_req_tag [2],
+  input  logic [35:0] rd_req_address [2],
+  input  logic [7:0]  rd_req_words_minus_1 [2],
+  output logic [3:0]  slot_full [2],
+  output logic [3:0]  slot_error [2],
+  input  logic [3:0]  slot_release [2],
+  input  logic [1:0]  slot_rd_valid,
+  output logic [1:0]  slot_rd_ready,
+  input  logic [1:0]  slot_rd_slot [2],
+  input  logic [6:0]  slot_rd_beat [2],
+  output logic [1:0]  slot_rd_data_valid,
+  output logic [63:0] slot_rd_data [2],
+
+  // STATUS RECORDS, per command unit; taken during a port reset too
+  input  logic [1:0]  status_valid,
+  output logic [1:0]  status_ready,
+  input  logic [63:0] status_data [2],
+
+  // REGISTER UNIT
+  output logic        access_valid,
+  input  logic        access_ready,
+  output logic        access_write,
+  output logic [15:0] access_address,
+  output logic [31:0] access_value,
+  input  logic        reply_valid,
+  output logic        reply_ready,
+  input  logic [63:0] reply_data,
+  output logic [2:0]  count_stale,               // events this cycle
+  output logic [2:0]  count_bad_access,
+
+  // BEO DOMAIN, toward backend_io
+  input  logic        clk_beo,
+  input  logic        rst_beo,
+  input  logic        beo_stop,
+  output logic [63:0] beo_data,
+  output logic [7:0]  beo_parity,
+  output logic        beo_valid,
+  output logic        beo_header,
+
+  // BEI DOMAIN, from backend_io
+  input  logic        clk_bei,
+  input  logic        rst_bei,
+  input  logic [63:0] bei_data,
+  input  logic [7:0]  bei_parity,
+  input  logic        bei_valid,
+  input  logic        bei_header,
+  output logic        bei_stop
+);
+  localparam int AW = $clog2(STAGING_DEPTH);
+
+  // WRITE STAGING
+  logic [1:0]  run_valid, run_take;
+  logic [AW:0] run_end [2];
+  logic [1:0]  staging_read;
+  logic [AW:0] staging_head_next [2];
+  logic [65:0] staging_data [2];
+
+  for (genvar p = 0; p < 2; p++) begin : write_ports
+    backend_write_staging #(.DEPTH(STAGING_DEPTH)) staging (
+      .clk, .rst, .port_rst(port_rst[p]),
+      .bw_valid(bw_valid[p]), .bw_ready(bw_ready[p]), .bw_data(bw_data[p]),
+      .bw_header(bw_header[p]), .bw_end(bw_end[p]),
+      .bw_verdict_valid(bw_verdict_valid[p]), .bw_verdict_ready(bw_verdict_ready[p]),
+      .bw_verdict_good(bw_verdict_good[p]),
+      .run_valid(run_valid[p]), .run_end(run_end[p]), .run_take(run_take[p]),
+      .clk_beo, .rst_beo, .read(staging_read[p]), .head_next(staging_head_next[p]),
+      .read_data(staging_data[p])
+    );
+  end
+
+  // READ STAGING
+  logic [1:0]  reserve_valid, reserve_ready;
+  logic [24:0] reserve_data [2];
+  logic [1:0]  request_valid, request_take;
+  logic [63:0] request_header [2];
+  logic [1:0]  ack_valid, full_valid, stale_core;
+  logic [1:0]  full_slot;
+  logic        full_error;
+  logic [1:0]  slot_write;
+  logic [8:0]  slot_write_address;
+  logic [63:0] slot_write_data;
+
+  for (genvar p = 0; p < 2; p++) begin : read_ports
+    backend_read_slots slots (
+      .clk, .rst, .port_rst(port_rst[p]),
+      .rd_req_valid(rd_req_valid[p]), .rd_req_ready(rd_req_ready[p]), .rd_req_tag(rd_req_tag[p]),
+      .rd_req_address(rd_req_address[p]), .rd_req_words_minus_1(rd_req_words_minus_1[p]),
+      .slot_full(slot_full[p]), .slot_error(slot_error[p]), .slot_release(slot_release[p]),
+      .slot_rd_valid(slot_rd_valid[p]), .slot_rd_ready(slot_rd_ready[p]), .slot_rd_slot(slot_rd_slot[p]),
+      .slot_rd_beat(slot_rd_beat[p]), .slot_rd_data_valid(slot_rd_data_valid[p]), .slot_rd_data(slot_rd_data[p]),
+      .reserve_valid(reserve_valid[p]), .reserve_ready(reserve_ready[p]), .reserve_data(reserve_data[p]),
+      .ack_valid(ack_valid[p]), .full_valid(full_valid[p]), .full_slot, .full_error,
+      .request_valid(request_valid[p]), .request_header(request_header[p]), .request_take(request_take[p]),
+      .count_stale(stale_core[p]),
+      .clk_bei, .slot_write(slot_write[p]), .slot_write_address, .slot_write_data
+    );
+  end
+
+  // OUTPUT ORDER
+  // Released writes go in ahead of read requests, so a read request never
+  // passes a write released before it from either port. Ties between the
+  // ports alternate.
+  logic        order_in_valid, order_in_ready;
+  logic [65:0] order_in_data;
+  logic        order_last;
+  logic [1:0]  order_candidates;
+  logic        order_port;
+
+  assign order_candidates = (run_valid != '0) ? run_valid : request_valid;
+  assign order_port       = (order_candidates == 2'b11) ? !order_last : order_candidates[1];
+  assign order_in_valid   = order_candidates != '0;
+  assign run_take         = (run_valid != '0 && order_in_ready) ? {order_port, !order_port} : 2'b00;
+  assign request_take     = (run_valid == '0 && order_in_ready) ? {order_port, !order_port} : 2'b00;
+  assign order_in_data    = (run_valid != '0) ? {1'b0, order_port, 64'(run_end[order_port])}
+                                              : {1'b1, order_port, request_header[order_port]};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      order_last <= 1'b0;
+    else if (order_in_valid && order_in_ready)
+      order_last <= order_port;
+
+  logic        order_valid, order_ready;
+  logic [65:0] order_data;
+
+  backend_fifo #(.WIDTH(66), .DEPTH(16)) order_queue (
+    .in_clk(clk), .in_rst(rst), .in_valid(order_in_valid), .in_ready(order_in_ready),
+    .in_data(order_in_data), .in_space(),
+    .out_clk(clk_beo), .out_rst(rst_beo), .out_valid(order_valid), .out_ready(order_ready),
+    .out_data(order_data)
+  );
+
+  // STATUS RECORDS
+  logic        status_in_ready, status_last, status_port;
+  logic        status_out_valid, status_out_ready;
+  logic [63:0] status_out_data;
+
+  assign status_port  = (status_valid == 2'b11) ? !status_last : status_valid[1];
+  assign status_ready = status_in_ready ? {status_port, !status_port} & status_valid : 2'b00;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      status_last <= 1'b0;
+    else if (status_valid != '0 && status_in_ready)
+      status_last <= status_port;
+
+  backend_fifo #(.WIDTH(64), .DEPTH(16)) status_queue (
+    .in_clk(clk), .in_rst(rst), .in_valid(status_valid != '0), .in_ready(status_in_ready),
+    .in_data(status_data[status_port]), .in_space(),
+    .out_clk(clk_beo), .out_rst(rst_beo), .out_valid(status_out_valid), .out_ready(status_out_ready),
+    .out_data(status_out_data)
+  );
+
+  // REGISTER REPLIES
+  logic        reply_out_valid, reply_out_ready;
+  logic [63:0] reply_out_data;
+
+  backend_fifo #(.WIDTH(64), .DEPTH(16)) reply_queue (
+    .in_clk(clk), .in_rst(rst), .in_valid(reply_valid), .in_ready(reply_ready),
+    .in_data(reply_data), .in_space(),
+    .out_clk(clk_beo), .out_rst(rst_beo), .out_valid(reply_out_valid), .out_ready(reply_out_ready),
+    .out_data(reply_out_data)
+  );
+
+  // SENDER
+  backend_sender #(.STAGING_DEPTH(STAGING_DEPTH)) sender (
+    .clk_beo, .rst_beo,
+    .order_valid, .order_ready, .order_data,
+    .status_valid(status_out_valid), .status_ready(status_out_ready), .status_data(status_out_data),
+    .reply_valid(reply_out_valid), .reply_ready(reply_out_ready), .reply_data(reply_out_data),
+    .staging_read, .staging_head_next, .staging_data,
+    .beo_stop, .beo_data, .beo_parity, .beo_valid, .beo_header
+  );
+
+  // RESERVATIONS
+  logic        reserve_last, reserve_port, reserve_in_ready;
+  logic        reserve_out_valid, reserve_out_ready;
+  logic [25:0] reserve_out_data;
+
+  assign reserve_port  = (reserve_valid == 2'b11) ? !reserve_last : reserve_valid[1];
+  assign reserve_ready = reserve_in_ready ? {reserve_port, !reserve_port} & reserve_valid : 2'b00;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      reserve_last <= 1'b0;
+    else if (reserve_valid != '0 && reserve_in_ready)
+      reserve_last <= reserve_port;
+
+  backend_fifo #(.WIDTH(26), .DEPTH(4)) reserve_queue (
+    .in_clk(clk), .in_rst(rst), .in_valid(reserve_valid != '0), .in_ready(reserve_in_ready),
+    .in_data({reserve_port, reserve_data[reserve_port]}), .in_space(),
+    .out_clk(clk_bei), .out_rst(rst_bei), .out_valid(reserve_out_valid), .out_ready(reserve_out_ready),
+    .out_data(reserve_out_data)
+  );
+
+  // RECEIVER
+  logic        event_in_valid;
+  logic [4:0]  event_in_data;
+  logic [4:0]  event_space;
+  logic        register_in_valid;
+  logic [48:0] register_in_data;
+  logic [5:0]  register_space;
+  logic [3:0]  stale_gray, bad_gray;
+
+  backend_receiver receiver (
+    .clk_bei, .rst_bei,
+    .bei_data, .bei_parity, .bei_valid, .bei_header, .bei_stop,
+    .reserve_valid(reserve_out_valid), .reserve_ready(reserve_out_ready), .reserve_data(reserve_out_data),
+    .event_valid(event_in_valid), .event_data(event_in_data), .event_space,
+    .register_valid(register_in_valid), .register_data(register_in_data),
+    .register_space,
+    .slot_write, .slot_write_address, .slot_write_data,
+    .stale_gray, .bad_gray
+  );
+
+  // RECEIVER EVENTS
+  logic        event_valid;
+  logic [4:0]  event_data;
+
+  backend_fifo #(.WIDTH(5), .DEPTH(16)) event_queue (
+    .in_clk(clk_bei), .in_rst(rst_bei), .in_valid(event_in_valid), .in_ready(),
+    .in_data(event_in_data), .in_space(event_space),
+    .out_clk(clk), .out_rst(rst), .out_valid(event_valid), .out_ready(1'b1),
+    .out_data(event_data)
+  );
+
+  assign full_slot  = event_data[2:1];
+  assign full_error = event_data[0];
+  assign ack_valid  = {2{event_valid && !event_data[4]}} & {event_data[3], !event_data[3]};
+  assign full_valid = {2{event_valid && event_data[4]}} & {event_data[3], !event_data[3]};
+
+  // REGISTER ACCESSES
+  logic [48:0] register_out_data;
+
+  backend_fifo #(.WIDTH(49), .DEPTH(32)) register_queue (
+    .in_clk(clk_bei), .in_rst(rst_bei), .in_valid(register_in_valid), .in_ready(),
+    .in_data(register_in_data), .in_space(register_space),
+    .out_clk(clk), .out_rst(rst), .out_valid(access_valid), .out_ready(access_ready),
+    .out_data(register_out_data)
+  );
+
+  assign {access_write, access_address, access_value} = register_out_data;
+
+  // COUNTERS FROM THE BEI DOMAIN
+  logic [3:0] stale_gray_core, bad_gray_core, stale_seen, bad_seen, stale_now, bad_now;
+
+  backend_sync #(.WIDTH(8)) counter_sync (
+    .clk, .rst, .d({stale_gray, bad_gray}), .q({stale_gray_core, bad_gray_core})
+  );
+
+  function automatic logic [3:0] from_gray(input logic [3:0] gray);
+    return {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
+  endfunction
+
+  assign stale_now = from_gray(stale_gray_core);
+  assign bad_now   = from_gray(bad_gray_core);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stale_seen       <= '0;
+      bad_seen         <= '0;
+      count_stale      <= '0;
+      count_bad_access <= '0;
+    end else begin
+      stale_seen       <= stale_now;
+      bad_seen         <= bad_now;
+      count_stale      <= 3'(stale_now - stale_seen) + 3'(stale_core[0]) + 3'(stale_core[1]);
+      count_bad_access <= 3'(bad_now - bad_seen);
+    end
+endmodule
