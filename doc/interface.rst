@@ -122,15 +122,17 @@ Bulk channel: credits, ACK, NAK and replay
 The bulk channel uses go-back-N with 12-bit sequence numbers. Each side keeps every bulk frame that it has sent in its retransmit buffer until the frame is acknowledged.
 
 - The receiver accepts a bulk frame when its header check passes, its sequence number is the expected one and its frame CRC is good. It then advances the expected number and reports the frame in its next bulk ACK.
-- A frame with a good header but an unexpected sequence number is discarded. If no NAK is outstanding, the receiver sends one.
+- A frame with a good header and a sequence number in the 2,048 numbers behind the expected one is a duplicate from a replay. It is discarded without a NAK, because NAKing duplicates keeps both ends replaying.
+- A frame with a good header and any other unexpected sequence number is discarded. If no NAK is outstanding, the receiver sends one.
 - A frame with a bad frame CRC is discarded, and the receiver sends a NAK.
 - A NAK stays outstanding until a frame with the expected sequence number arrives. While it is outstanding no further NAK is sent, except that a NAK is repeated after 4,096 cycles without progress.
 - The transmitter, on a NAK, finishes the current bulk frame and resends every unacknowledged frame from bulk ACK + 1, in order. It does the same when frames are outstanding and no ACK has advanced for 8,192 cycles (65.5 us), which covers a lost NAK.
+- H1 is taken only from a unit whose frame CRC is good. The NAK bits are sent in one unit each time a NAK is sent.
 - ACKs are cumulative. An ACK for a frame not yet sent is a protocol error: the receiver of that ACK logs it and takes the port down for a retrain.
 
-Credits count 64-byte units of the peer's receive buffer. A bulk frame of ``n`` payload words costs ``ceil((n + 3) / 16)`` units, header and CRC included. The receiver advertises a cumulative credit limit equal to the units of all accepted bulk frames that it has drained from its buffer, plus 95, modulo 256. The transmitter counts the units of every bulk frame up to the last acknowledged one, plus those sent since in the current pass. It starts a bulk frame, new or replayed, only if that count plus the frame's cost does not pass the limit (modulo 256, with the difference read as a signed 8-bit number). On a replay the transmitter drops the units of the unacknowledged frames from its count before it resends them, because the receiver did not keep them.
+Credits count 64-byte units of the peer's receive buffer. A bulk frame of ``n`` payload words costs ``ceil((n + 3) / 16)`` units, header and CRC included. The receiver advertises a cumulative credit limit equal to the units of all accepted bulk frames that it has drained from its buffer, plus 87, modulo 256. The transmitter counts the units of every bulk frame up to the last acknowledged one, plus those sent since in the current pass. It starts a bulk frame, new or replayed, only if that count plus the frame's cost does not pass the limit (modulo 256, with the difference read as a signed 8-bit number). On a replay the transmitter drops the units of the unacknowledged frames from its count before it resends them, because the receiver did not keep them.
 
-The receive buffer holds 8 KB, which is 128 units. The 33 units not advertised hold one maximum frame that was written before it was found bad. The receiver writes no further bulk frame while such a frame still occupies its buffer, and treats one that arrives then as unexpected.
+A bulk frame's payload is at most 643 words, the largest command block, so a bulk frame costs at most 41 units. The receive buffer holds 8 KB, which is 128 units. The 41 units not advertised hold one maximum frame that was written before it was found bad. The receiver writes no further bulk frame while such a frame still occupies its buffer, and treats one that arrives then as unexpected.
 
 Priority channel
 ~~~~~~~~~~~~~~~~

@@ -319,13 +319,13 @@ Buffers against round trips
      - Round trip it covers
      - Needed
    * - receive buffer, advertised credit
-     - 95 units, 6,080 B
+     - 87 units, 5,568 B
      - credit return behind our 1,048 B frame (2.1 us), crossings and the peer's pipeline (0.6 us, assumed), plus one 2,072 B frame in flight
      - 3,422 B
    * - receive buffer, slack
-     - 33 units, 2,112 B
-     - one maximum frame written and then found bad
-     - 2,072 B
+     - 41 units, 2,624 B
+     - one maximum bulk frame (a 643-word command block) written and then found bad
+     - 2,584 B
    * - bulk retransmit buffer
      - 8 KB
      - ACK behind the peer's 2,072 B frame (4.1 us) plus 0.6 us, plus our frame in flight

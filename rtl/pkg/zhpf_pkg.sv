@@ -52,7 +52,7 @@ package zhpf_pkg;
   localparam int CHUNK_DESCRIPTORS = 16;
   localparam int LIST_CHUNKS      = 16;     // list limit 256 descriptors
   localparam int POOL_CHUNKS      = 27648;
-  localparam int RX_CREDIT_UNITS  = 95;     // advertised of 128; 33 hold one bad frame
+  localparam int RX_CREDIT_UNITS  = 87;     // advertised of 128; 41 hold one bad frame
   localparam int PRIORITY_WINDOW  = 32;
   localparam int GAP_FRAMES       = 16;
 

@@ -1,0 +1,43 @@
+LINK_BUILD := build/link
+LINK_SOURCES := rtl/pkg/zhpf_pkg.sv rtl/link/link_pkg.sv rtl/link/link_sync.sv \
+  rtl/link/link_gray_sync.sv rtl/link/link_async_fifo.sv rtl/link/link_handshake.sv \
+  rtl/link/link_rx.sv rtl/link/link_tx.sv rtl/link/link_port.sv
+LINK_TESTS := random bad_frame_held credit_replay priority_replay
+
+.PHONY: lint-link test-link test-link-plant time-link
+
+lint-link:
+	verilator --lint-only -Wall rtl/link/link.vlt $(LINK_SOURCES) --top-module link_port
+
+$(LINK_BUILD)/sim/link_tb: $(LINK_SOURCES) tests/link/link_tb.sv rtl/link/link.vlt
+	mkdir -p $(LINK_BUILD)/sim
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module link_tb \
+	  -Mdir $(LINK_BUILD)/sim/obj -o ../link_tb rtl/link/link.vlt $(LINK_SOURCES) tests/link/link_tb.sv
+
+test-link: lint-link $(LINK_BUILD)/sim/link_tb
+	for test in $(LINK_TESTS); do \
+	  for seed in 1 2 3; do \
+	    timeout 600 $(LINK_BUILD)/sim/link_tb +test=$$test +seed=$$seed > $(LINK_BUILD)/sim/$$test.$$seed.log 2>&1 \
+	      && grep -q '^PASS' $(LINK_BUILD)/sim/$$test.$$seed.log \
+	      || { tail -20 $(LINK_BUILD)/sim/$$test.$$seed.log; echo "FAIL $$test seed $$seed"; exit 1; }; \
+	    grep '^end\|^priority' $(LINK_BUILD)/sim/$$test.$$seed.log; \
+	  done; \
+	done
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) test-link-plant
+
+# The planted data error must be caught by the scoreboard.
+test-link-plant: $(LINK_BUILD)/sim/link_tb
+	! timeout 600 $(LINK_BUILD)/sim/link_tb +test=plant_data_error > $(LINK_BUILD)/sim/plant.log 2>&1
+	grep -q 'ERROR end 1: frame' $(LINK_BUILD)/sim/plant.log
+
+$(LINK_BUILD)/timing/link_port.json: $(LINK_SOURCES)
+	mkdir -p $(LINK_BUILD)/timing
+	TMPDIR=/tmp yosys -q -l $(LINK_BUILD)/timing/link_port_synth.log \
+	  -p "read_slang $(LINK_SOURCES) --top link_port; synth_ecp5 -nowidelut -top link_port -json $@; tee -o $(LINK_BUILD)/timing/link_port_stat.txt stat"
+
+# Every clock of the unit is held to the link target of 167 MHz, the core side too.
+time-link: $(LINK_BUILD)/timing/link_port.json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $< \
+	  --freq 167 --placer static --report $(LINK_BUILD)/timing/link_port_report.json \
+	  --log $(LINK_BUILD)/timing/link_port_pnr.log
+	python3 tests/link/check_timing.py $(LINK_BUILD)/timing/link_port_report.json 167 120

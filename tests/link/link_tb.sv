@@ -1,0 +1,550 @@
+// Two link ports back to back through corrupting channels, with scoreboards on both ends.
+`timescale 1ns/1ps
+module link_tb;
+
+  // TEST SELECTION
+  // +test=random (default), bad_frame_held, credit_replay, priority_replay, plant_data_error
+  string test_name;
+  int    bulk_frames;
+  int    prio_frames;
+  int    seed;
+
+  // CLOCKS
+  // The two transmit clocks differ by 1,000 ppm; each receive clock is the peer's.
+  logic clk_a = 0, clk_b = 0, tx_clk_a = 0, tx_clk_b = 0;
+  always #5.555 clk_a = ~clk_a;
+  always #5.600 clk_b = ~clk_b;
+  always #4.000 tx_clk_a = ~tx_clk_a;
+  always #4.004 tx_clk_b = ~tx_clk_b;
+
+  logic rst_core = 1, rst_rx = 1, rst_tx = 1;
+
+  // PORTS
+  typedef struct packed {
+    logic        rx_bulk_valid;
+    logic [63:0] rx_bulk_data;
+    logic [1:0]  rx_bulk_words;
+    logic        rx_bulk_sof, rx_bulk_eof;
+    logic        rx_verdict_valid, rx_verdict_good;
+    logic        rx_prio_valid;
+    logic [31:0] rx_prio_data;
+    logic        rx_prio_sof, rx_prio_eof;
+    logic        tx_bulk_ready, tx_bulk_seq_valid;
+    logic [11:0] tx_bulk_seq;
+    logic        tx_prio_ready, tx_prio_acked, link_up;
+  } port_out_t;
+
+  port_out_t   out [2];
+  logic        rx_bulk_ready [2], rx_verdict_ready [2], rx_prio_ready [2];
+  logic        tx_bulk_valid [2], tx_bulk_sof [2], tx_bulk_eof [2];
+  logic [63:0] tx_bulk_data [2];
+  logic [9:0]  tx_bulk_len [2];
+  logic        tx_prio_valid [2], tx_prio_sof [2], tx_prio_eof [2];
+  logic [31:0] tx_prio_data [2];
+  logic [3:0]  tx_prio_len [2];
+  logic [31:0] tx_word [2], rx_word [2];
+  logic        replay [2], protocol_error [2], frame_good [2], frame_bad [2];
+  wire         core_clk [2] = '{clk_a, clk_b};
+
+  link_port a (
+    .clk(clk_a), .rst_core,
+    .rx_bulk_valid(out[0].rx_bulk_valid), .rx_bulk_ready(rx_bulk_ready[0]),
+    .rx_bulk_data(out[0].rx_bulk_data), .rx_bulk_words(out[0].rx_bulk_words),
+    .rx_bulk_sof(out[0].rx_bulk_sof), .rx_bulk_eof(out[0].rx_bulk_eof),
+    .rx_verdict_valid(out[0].rx_verdict_valid), .rx_verdict_ready(rx_verdict_ready[0]),
+    .rx_verdict_good(out[0].rx_verdict_good),
+    .rx_prio_valid(out[0].rx_prio_valid), .rx_prio_ready(rx_prio_ready[0]),
+    .rx_prio_data(out[0].rx_prio_data), .rx_prio_sof(out[0].rx_prio_sof),
+    .rx_prio_eof(out[0].rx_prio_eof),
+    .tx_bulk_valid(tx_bulk_valid[0]), .tx_bulk_ready(out[0].tx_bulk_ready),
+    .tx_bulk_data(tx_bulk_data[0]), .tx_bulk_sof(tx_bulk_sof[0]), .tx_bulk_eof(tx_bulk_eof[0]),
+    .tx_bulk_len(tx_bulk_len[0]),
+    .tx_bulk_seq_valid(out[0].tx_bulk_seq_valid), .tx_bulk_seq(out[0].tx_bulk_seq),
+    .tx_prio_valid(tx_prio_valid[0]), .tx_prio_ready(out[0].tx_prio_ready),
+    .tx_prio_data(tx_prio_data[0]), .tx_prio_sof(tx_prio_sof[0]), .tx_prio_eof(tx_prio_eof[0]),
+    .tx_prio_len(tx_prio_len[0]), .tx_prio_acked(out[0].tx_prio_acked),
+    .link_up(out[0].link_up),
+    .rx_clk(tx_clk_b), .rst_rx, .rx_word(rx_word[0]), .rx_locked(!rst_rx),
+    .rx_frame_good(frame_good[0]), .rx_frame_bad(frame_bad[0]),
+    .tx_clk(tx_clk_a), .rst_tx, .tx_word(tx_word[0]),
+    .tx_replay_started(replay[0]), .tx_protocol_error(protocol_error[0]));
+
+  link_port b (
+    .clk(clk_b), .rst_core,
+    .rx_bulk_valid(out[1].rx_bulk_valid), .rx_bulk_ready(rx_bulk_ready[1]),
+    .rx_bulk_data(out[1].rx_bulk_data), .rx_bulk_words(out[1].rx_bulk_words),
+    .rx_bulk_sof(out[1].rx_bulk_sof), .rx_bulk_eof(out[1].rx_bulk_eof),
+    .rx_verdict_valid(out[1].rx_verdict_valid), .rx_verdict_ready(rx_verdict_ready[1]),
+    .rx_verdict_good(out[1].rx_verdict_good),
+    .rx_prio_valid(out[1].rx_prio_valid), .rx_prio_ready(rx_prio_ready[1]),
+    .rx_prio_data(out[1].rx_prio_data), .rx_prio_sof(out[1].rx_prio_sof),
+    .rx_prio_eof(out[1].rx_prio_eof),
+    .tx_bulk_valid(tx_bulk_valid[1]), .tx_bulk_ready(out[1].tx_bulk_ready),
+    .tx_bulk_data(tx_bulk_data[1]), .tx_bulk_sof(tx_bulk_sof[1]), .tx_bulk_eof(tx_bulk_eof[1]),
+    .tx_bulk_len(tx_bulk_len[1]),
+    .tx_bulk_seq_valid(out[1].tx_bulk_seq_valid), .tx_bulk_seq(out[1].tx_bulk_seq),
+    .tx_prio_valid(tx_prio_valid[1]), .tx_prio_ready(out[1].tx_prio_ready),
+    .tx_prio_data(tx_prio_data[1]), .tx_prio_sof(tx_prio_sof[1]), .tx_prio_eof(tx_prio_eof[1]),
+    .tx_prio_len(tx_prio_len[1]), .tx_prio_acked(out[1].tx_prio_acked),
+    .link_up(out[1].link_up),
+    .rx_clk(tx_clk_a), .rst_rx, .rx_word(rx_word[1]), .rx_locked(!rst_rx),
+    .rx_frame_good(frame_good[1]), .rx_frame_bad(frame_bad[1]),
+    .tx_clk(tx_clk_b), .rst_tx, .tx_word(tx_word[1]),
+    .tx_replay_started(replay[1]), .tx_protocol_error(protocol_error[1]));
+
+  // PAYLOAD PATTERNS
+  // Every frame's length and words follow from its end and index, so receivers check
+  // without a copy of what was sent.
+  function automatic int unsigned mix(input int unsigned x);
+    x = x ^ (x >> 16); x = x * 32'h7feb352d;
+    x = x ^ (x >> 15); x = x * 32'h846ca68b;
+    return x ^ (x >> 16);
+  endfunction
+
+  function automatic int bulk_length(input int sender, input int index);
+    int unsigned r = mix(32'(seed) * 977 + 32'(sender) * 65537 + 32'(index));
+    if (r % 100 < 70)      return 1 + int'(r / 100 % 32);
+    else if (r % 100 < 95) return 33 + int'(r / 100 % 224);
+    else                   return 257 + int'(r / 100 % 259);
+  endfunction
+
+  function automatic logic [31:0] bulk_word(input int sender, input int index, input int word);
+    return mix(32'(sender) * 32'h9E3779B9 + 32'(index) * 1031 + 32'(word));
+  endfunction
+
+  function automatic int prio_length(input int sender, input int index);
+    return 1 + int'(mix(32'(seed) + 32'(sender) * 7919 + 32'(index) * 3) % 8);
+  endfunction
+
+  function automatic logic [31:0] prio_word(input int sender, input int index, input int word);
+    return mix(32'hABCD0000 + 32'(sender) * 32'h85EBCA6B + 32'(index) * 37 + 32'(word));
+  endfunction
+
+  // TEST CONTROLS
+  int  errors = 0;
+  bit  consumer_stall [2] = '{0, 0};
+  int  ready_percent = 80;
+  int  flip_per_million = 0;
+  int  slip_per_million = 0;
+  bit  corrupt_next_bulk [2] = '{0, 0};
+  bit  skip_content_check = 0;
+  int  plant_beat = -1;             // corrupt this delivered beat of end 1, to prove the check
+  int  bulk_gap = 0;
+  bit  prio_hold [2] = '{0, 0};
+
+  // BULK SENDERS
+  int bulk_sent [2] = '{0, 0};
+
+  for (genvar e = 0; e < 2; e++) begin : senders
+    int word_index;
+    int length;
+    int gap;
+
+    always @(posedge core_clk[e]) begin
+      if (rst_core) begin
+        tx_bulk_valid[e] <= 0;
+        word_index = 0;
+        gap = 0;
+      end else begin
+        if (tx_bulk_valid[e] && out[e].tx_bulk_ready) begin
+          word_index += 2;
+          if (tx_bulk_eof[e]) begin
+            bulk_sent[e] <= bulk_sent[e] + 1;
+            word_index = 0;
+            gap = bulk_gap;
+          end
+        end
+        if (gap > 0) begin
+          gap--;
+          tx_bulk_valid[e] <= 0;
+        end else if (bulk_sent[e] + (tx_bulk_valid[e] && out[e].tx_bulk_ready && tx_bulk_eof[e])
+                     < bulk_frames) begin
+          automatic int index = bulk_sent[e] + int'(tx_bulk_valid[e] && out[e].tx_bulk_ready
+                                                    && tx_bulk_eof[e]);
+          length = bulk_length(e, index);
+          tx_bulk_valid[e] <= 1;
+          tx_bulk_sof[e]   <= word_index == 0;
+          tx_bulk_eof[e]   <= word_index + 2 >= length;
+          tx_bulk_len[e]   <= 10'(length);
+          tx_bulk_data[e]  <= {word_index + 1 < length ? bulk_word(e, index, word_index + 1) : 32'h0,
+                               bulk_word(e, index, word_index)};
+        end else begin
+          tx_bulk_valid[e] <= 0;
+        end
+      end
+    end
+
+    // sequence numbers follow the frame order
+    int seq_seen = 0;
+    always @(posedge core_clk[e])
+      if (!rst_core && out[e].tx_bulk_seq_valid) begin
+        if (out[e].tx_bulk_seq != 12'(seq_seen)) begin
+          $display("ERROR end %0d: frame %0d numbered %0d", e, seq_seen, out[e].tx_bulk_seq);
+          errors++;
+        end
+        seq_seen++;
+      end
+  end
+
+  // PRIORITY SENDERS
+  int prio_sent [2] = '{0, 0};
+  int prio_acked [2] = '{0, 0};
+  realtime prio_started [2][$];
+
+  for (genvar e = 0; e < 2; e++) begin : prio_senders
+    int word_index;
+
+    always @(posedge core_clk[e]) begin
+      if (rst_core) begin
+        tx_prio_valid[e] <= 0;
+        word_index = 0;
+      end else begin
+        automatic bit moved = tx_prio_valid[e] && out[e].tx_prio_ready;
+        automatic int index = prio_sent[e];
+        if (moved) begin
+          if (word_index == 0) prio_started[e].push_back($realtime);
+          word_index++;
+          if (tx_prio_eof[e]) begin
+            prio_sent[e] <= prio_sent[e] + 1;
+            index++;
+            word_index = 0;
+          end
+        end
+        if (index < prio_frames && (word_index != 0 || (!prio_hold[e] && $urandom % 64 == 0))) begin
+          tx_prio_valid[e] <= 1;
+          tx_prio_sof[e]   <= word_index == 0;
+          tx_prio_eof[e]   <= word_index + 1 == prio_length(e, index);
+          tx_prio_len[e]   <= 4'(prio_length(e, index));
+          tx_prio_data[e]  <= prio_word(e, index, word_index);
+        end else begin
+          tx_prio_valid[e] <= 0;
+        end
+        if (out[e].tx_prio_acked) prio_acked[e] <= prio_acked[e] + 1;
+      end
+    end
+  end
+
+  // CHANNELS
+  // Each direction delays words in its transmit clock, with bit flips and slips
+  // (a word lost, or an IDLE inserted).
+  int flips [2] = '{0, 0};
+  int slips [2] = '{0, 0};
+
+  for (genvar e = 0; e < 2; e++) begin : channels
+    logic [31:0] line [$];
+    wire         tx_clock = e == 0 ? tx_clk_a : tx_clk_b;
+
+    bit payload_state, payload_word;
+
+    always @(posedge tx_clock) begin
+      automatic logic [31:0] word = tx_word[e];
+      // tx_word trails the transmitter state by one cycle
+      payload_word  = payload_state;
+      payload_state = e == 0 ? a.transmitter.emit_state == 3'd3 && a.transmitter.unit_type == 2'b01
+                             : b.transmitter.emit_state == 3'd3 && b.transmitter.unit_type == 2'b01;
+      if (corrupt_next_bulk[e] && payload_word) begin
+        word[0] = ~word[0];
+        flips[e]++;
+        corrupt_next_bulk[e] = 0;
+      end
+      if (flip_per_million > 0 && int'($urandom % 1000000) < flip_per_million) begin
+        word[$urandom % 32] ^= 1'b1;
+        flips[e]++;
+      end
+      line.push_back(word);
+      if (slip_per_million > 0 && int'($urandom % 1000000) < slip_per_million) begin
+        slips[e]++;
+        if ($urandom % 2 == 0 && line.size() > 2) void'(line.pop_front());
+        else line.push_front(32'h1C1C1C1C);
+      end
+      while (line.size() > 6) void'(line.pop_front());
+      rx_word[1 - e] <= line.size() > 4 ? line.pop_front() : 32'h1C1C1C1C;
+    end
+  end
+
+  // RECEIVERS AND SCOREBOARDS
+  int bulk_received [2] = '{0, 0};
+  int bulk_bad [2] = '{0, 0};
+  int prio_received [2] = '{0, 0};
+  realtime prio_latency_max = 0;
+
+  for (genvar e = 0; e < 2; e++) begin : receivers
+    logic [31:0] frame [$];
+    logic [31:0] prio_frame [$];
+    bit          in_frame;
+    bit          awaiting_verdict;
+    int          beats = 0;
+
+    always @(posedge core_clk[e]) begin
+      if (rst_core) begin
+        rx_bulk_ready[e]    <= 0;
+        rx_verdict_ready[e] <= 0;
+        rx_prio_ready[e]    <= 0;
+        in_frame = 0;
+        awaiting_verdict = 0;
+      end else begin
+        // beats
+        if (out[e].rx_bulk_valid && rx_bulk_ready[e]) begin
+          if (awaiting_verdict) begin
+            $display("ERROR end %0d: beat before the verdict of the previous frame", e);
+            errors++;
+          end
+          if (out[e].rx_bulk_sof == in_frame) begin
+            $display("ERROR end %0d: sof %0b inside=%0b", e, out[e].rx_bulk_sof, in_frame);
+            errors++;
+          end
+          if (out[e].rx_bulk_sof) frame.delete();
+          in_frame = 1;
+          frame.push_back(out[e].rx_bulk_data[31:0] ^ 32'(e == 1 && beats == plant_beat));
+          beats++;
+          if (out[e].rx_bulk_words == 2) frame.push_back(out[e].rx_bulk_data[63:32]);
+          else if (!out[e].rx_bulk_eof) begin
+            $display("ERROR end %0d: one-word beat before eof", e);
+            errors++;
+          end
+          if (out[e].rx_bulk_eof) begin
+            in_frame = 0;
+            awaiting_verdict = 1;
+          end
+        end
+
+        // verdicts
+        if (out[e].rx_verdict_valid && rx_verdict_ready[e]) begin
+          if (!awaiting_verdict) begin
+            $display("ERROR end %0d: verdict without a frame", e);
+            errors++;
+          end
+          awaiting_verdict = 0;
+          if (out[e].rx_verdict_good) begin
+            automatic int sender = 1 - e;
+            automatic int index = bulk_received[e];
+            automatic int length = bulk_length(sender, index);
+            if (!skip_content_check) begin
+              if (frame.size() != length) begin
+                $display("ERROR end %0d: frame %0d has %0d words, expected %0d",
+                         e, index, frame.size(), length);
+                errors++;
+              end else begin
+                for (int i = 0; i < length; i++)
+                  if (frame[i] != bulk_word(sender, index, i)) begin
+                    $display("ERROR end %0d: frame %0d word %0d is %08x, expected %08x",
+                             e, index, i, frame[i], bulk_word(sender, index, i));
+                    errors++;
+                    break;
+                  end
+              end
+            end
+            bulk_received[e]++;
+          end else begin
+            bulk_bad[e]++;
+          end
+        end
+
+        // priority frames
+        if (out[e].rx_prio_valid && rx_prio_ready[e]) begin
+          if (out[e].rx_prio_sof) prio_frame.delete();
+          prio_frame.push_back(out[e].rx_prio_data);
+          if (out[e].rx_prio_eof) begin
+            automatic int sender = 1 - e;
+            automatic int index = prio_received[e];
+            automatic realtime latency = $realtime - prio_started[sender][index];
+            if (latency > prio_latency_max) prio_latency_max = latency;
+            if (prio_frame.size() != prio_length(sender, index)) begin
+              $display("ERROR end %0d: priority frame %0d has %0d words", e, index, prio_frame.size());
+              errors++;
+            end else begin
+              for (int i = 0; i < prio_frame.size(); i++)
+                if (prio_frame[i] != prio_word(sender, index, i)) begin
+                  $display("ERROR end %0d: priority frame %0d word %0d wrong", e, index, i);
+                  errors++;
+                  break;
+                end
+            end
+            prio_received[e]++;
+          end
+        end
+
+        rx_bulk_ready[e]    <= !consumer_stall[e] && int'($urandom % 100) < ready_percent;
+        rx_verdict_ready[e] <= int'($urandom % 100) < ready_percent;
+        rx_prio_ready[e]    <= int'($urandom % 100) < 90;
+      end
+    end
+  end
+
+  // BUFFER OWNERSHIP
+  // No receive FIFO is ever written while full.
+  always @(posedge tx_clk_a)
+    if (!rst_rx && ((b.bulk_write_valid && !b.bulk_write_ready)
+                    || (b.prio_write_valid && !b.prio_write_ready))) begin
+      $display("ERROR: receive FIFO of end 1 written while full");
+      errors++;
+    end
+  always @(posedge tx_clk_b)
+    if (!rst_rx && ((a.bulk_write_valid && !a.bulk_write_ready)
+                    || (a.prio_write_valid && !a.prio_write_ready))) begin
+      $display("ERROR: receive FIFO of end 0 written while full");
+      errors++;
+    end
+
+  int replays [2] = '{0, 0};
+  int bad_held_writes_refused = 0;
+  always @(posedge tx_clk_a) begin
+    if (replay[0]) replays[0]++;
+    if (protocol_error[0]) begin
+      $display("ERROR: end 0 saw an ACK for a frame not yet sent");
+      errors++;
+    end
+  end
+  always @(posedge tx_clk_b) begin
+    if (replay[1]) replays[1]++;
+    if (protocol_error[1]) begin
+      $display("ERROR: end 1 saw an ACK for a frame not yet sent");
+      errors++;
+    end
+  end
+  // a bulk frame in sequence refused because a bad frame still holds the buffer
+  always @(posedge tx_clk_a)
+    if (b.receiver.parse_state == 2'd0 && b.receiver.header_pass
+        && b.receiver.candidate[31:30] == 2'b01
+        && b.receiver.candidate[11:0] == b.receiver.bulk_expected
+        && b.receiver.bad_held != 0)
+      bad_held_writes_refused++;
+
+  // SEQUENCE
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_a);
+  endtask
+
+  function automatic bit all_done();
+    for (int e = 0; e < 2; e++)
+      if (bulk_received[e] < bulk_frames || prio_received[e] < prio_frames
+          || prio_acked[e] < prio_frames)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_done(input int limit_cycles);
+    int waited = 0;
+    while (!all_done() && waited < limit_cycles) begin
+      wait_core(100);
+      waited += 100;
+    end
+  endtask
+
+  task automatic wait_link_busy(input int sender);
+    // a large frame in flight on the sender's transmitter
+    int tries = 0;
+    while (tries < 20000) begin
+      @(posedge clk_a);
+      tries++;
+      if (sender == 0 ? a.transmitter.unit_type == 2'b01 && a.transmitter.unit_length > 200
+                      : b.transmitter.unit_type == 2'b01 && b.transmitter.unit_length > 200)
+        break;
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    bulk_frames = 300;
+    prio_frames = 60;
+
+    // resets: asserted together, released core side last
+    #100 rst_rx = 0; rst_tx = 0;
+    #50  rst_core = 0;
+
+    case (test_name)
+      "random": begin
+        wait_core(3000);
+        flip_per_million = 300;
+        slip_per_million = 50;
+        wait_core(30000);
+        consumer_stall[1] = 1;          // slow consumer: credits run out
+        wait_core(20000);
+        consumer_stall[1] = 0;
+        ready_percent = 30;
+        wait_core(30000);
+        ready_percent = 80;
+        flip_per_million = 0;
+        slip_per_million = 0;
+      end
+      "bad_frame_held": begin
+        // A bad frame must keep the buffer until drained; the replay must wait.
+        bulk_frames = 120;
+        wait_core(4000);
+        consumer_stall[1] = 1;
+        corrupt_next_bulk[0] = 1;
+        wait_core(30000);
+        consumer_stall[1] = 0;
+      end
+      "credit_replay": begin
+        // Credits exhausted, then a replay: the count must drop the replayed units.
+        bulk_frames = 200;
+        wait_core(2000);
+        consumer_stall[1] = 1;
+        wait_core(15000);
+        corrupt_next_bulk[0] = 1;
+        consumer_stall[1] = 0;
+        wait_core(200);
+        consumer_stall[1] = 1;
+        wait_core(15000);
+        consumer_stall[1] = 0;
+      end
+      "priority_replay": begin
+        // Priority frames pass between bulk frames while a bulk replay runs.
+        bulk_frames = 200;
+        prio_hold[0] = 1;
+        ready_percent = 100;
+        wait_core(3000);
+        repeat (10) begin
+          wait_link_busy(0);
+          corrupt_next_bulk[0] = 1;
+          wait_core(300);
+          prio_hold[0] = 0;
+          wait_core(40);
+          prio_hold[0] = 1;
+          wait_core(3000);
+        end
+        prio_hold[0] = 0;
+      end
+      "plant_data_error": begin
+        // Planted fault after the frame check: the scoreboard must catch it.
+        plant_beat = 500;
+      end
+      default: begin
+        $display("ERROR: unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+
+    wait_done(400000);
+
+    $display("test %s seed %0d", test_name, seed);
+    for (int e = 0; e < 2; e++)
+      $display("end %0d: bulk %0d/%0d good, %0d bad; priority %0d/%0d, acked %0d; replays %0d; flips %0d slips %0d",
+               e, bulk_received[e], bulk_frames, bulk_bad[e], prio_received[e], prio_frames,
+               prio_acked[e], replays[e], flips[e], slips[e]);
+    $display("priority latency max %0.1f ns; in-sequence frames refused while a bad frame held the buffer: %0d",
+             prio_latency_max, bad_held_writes_refused);
+    if (!all_done()) begin
+      $display("ERROR: traffic did not complete");
+      errors++;
+    end
+    if (test_name == "priority_replay" && prio_latency_max > 8000.0) begin
+      $display("ERROR: priority frame waited %0.1f ns during replays", prio_latency_max);
+      errors++;
+    end
+    if (test_name == "bad_frame_held" && bad_held_writes_refused == 0) begin
+      $display("ERROR: the bad-frame case was not reached");
+      errors++;
+    end
+    if (errors != 0) begin
+      $display("FAIL: %0d errors", errors);
+      $fatal(1);
+    end
+    $display("PASS");
+    $finish;
+  end
+
+endmodule
