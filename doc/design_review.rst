@@ -95,5 +95,5 @@ The plan was reviewed before design work by working concrete cases through it: r
    * - S6
      - serious
      - With 4,096 open exchanges of 16 64-byte blocks, 3-word descriptors and 8-word context moves need 157 M SRAM accesses/s of 125 M
-     - Two-word descriptors with start offsets and command indexes rebuilt from the chunk index on load, and 4-word context moves, come to 117 M (93.8 %)
+     - Two-word descriptors with start offsets and command indexes rebuilt from the chunk index on load, and contexts of two items moved as four words, come to 120.9 M (96.7 %)
      - specification, SRAM bandwidth; rate run ``r1_rate_64`` (not yet run)

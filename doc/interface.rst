@@ -696,86 +696,55 @@ The SRAM holds 1M words of 36 bits. Each 72-bit item (two consecutive words, the
 
 The parser writes each list once: the descriptors into chunks taken from the pool, then the index entries, then the context. Start offsets and command indexes are not stored per descriptor. The walker rebuilds them from the index entry when it loads a chunk. A list has at most 16 chunks, which gives the list limit of 256 descriptors.
 
-The context holds the exchange state. Words 0 to 3 are moved on every fill and eviction. Words 4 to 7 hold the read stream's state and are moved only for read exchanges.
+The context holds the exchange state in two 72-bit items, four words, which are moved on every fill and eviction. Words 4 to 7 of each context are reserved. Keeping the moved state to four words is what lets the SRAM carry the context traffic of 64-byte blocks (see the specification's SRAM budget).
 
-.. list-table:: Context, 8 words as four 72-bit items
+.. list-table:: Context item 0, written by the command unit
    :header-rows: 1
 
-   * - Item
-     - Bits
+   * - Bits
      - Field
-   * - 0
-     - [0]
+   * - [0]
      - open
-   * -
-     - [1]
-     - direction
-   * -
-     - [4:2]
+   * - [1]
+     - direction: 0 write, 1 read
+   * - [4:2]
      - generation
-   * -
-     - [10:5]
+   * - [10:5]
      - command count minus 1
-   * -
-     - [18:11]
+   * - [18:11]
      - descriptor count minus 1
-   * -
-     - [20:19]
+   * - [20:19]
      - walker lane of the port
-   * -
-     - [24:21]
+   * - [24:21]
      - chunks minus 1
-   * -
-     - [56:25]
-     - exchange byte count
-   * -
-     - [63:57]
-     - reserved
-   * - 1
-     - [31:0]
-     - bytes covered in order from offset 0
-   * -
-     - [39:32]
-     - hint: descriptor where the last frame ended
-   * -
-     - [63:40]
-     - hint: stream offset of that descriptor, in words
-   * - 2
-     - [3:0]
+   * - [49:25]
+     - exchange byte count (at most 256 blocks of 64 KB and their trailers, so 25 bits)
+   * - [53:50]
      - status
-   * -
-     - [9:4]
+   * - [59:54]
      - failing command index
-   * -
-     - [10]
+   * - [60]
      - failed
-   * -
-     - [11]
+   * - [61]
      - response queued
-   * -
-     - [63:12]
+   * - [63:62]
      - reserved
-   * - 3
-     - [31:0]
-     - residual count
-   * -
-     - [63:32]
+
+.. list-table:: Context item 1, written by the write stream (write exchanges) or the read stream (read exchanges)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [24:0]
+     - write: bytes covered in order from offset 0; read: bytes sent in order
+   * - [32:25]
+     - write: hint, the descriptor where the last frame ended
+   * - [54:33]
+     - write: hint, the stream offset of that descriptor in words
+   * - [63:55]
      - reserved
-   * - 4
-     - [31:0]
-     - read stream: next offset to request
-   * -
-     - [63:32]
-     - read stream: next offset to send
-   * - 5
-     - [31:0]
-     - read stream: running CRC of the current block
-   * -
-     - [63:32]
-     - reserved
-   * - 6, 7
-     -
-     - reserved
+
+The residual count is the exchange byte count minus item 1 [24:0]. An exchange byte count of 2^25 or more can't be described by a list within the limit, and fails the command block with ``COUNT_MISMATCH``.
 
 Resets and clock loss
 ---------------------

@@ -270,24 +270,24 @@ Per port, a read block costs 9.25 B of inbound payload (its descriptor and its s
      - 2
      - 23.3 M
      - 46.6 M
-   * - chunk index entries written and read, one per 16 descriptors
-     - 4
+   * - chunk index entries: written at open, read with the chunk, read at close to free it
+     - 6
      - 1.46 M
-     - 5.8 M
-   * - contexts evicted and refilled, items 0 to 3
-     - 8
+     - 8.7 M
+   * - contexts: a victim written back when the exchange opens, a fill at its first frame and the victim of that fill, 4 words each
+     - 12
      - 1.46 M
-     - 11.6 M
-   * - read stream state, items 4 and 5, evicted and refilled
-     - 8
-     - 0.83 M
-     - 6.6 M
+     - 17.5 M
+   * - pool free list spilled to or fetched from the SRAM past the on-chip stack, at most
+     - 1
+     - 1.46 M
+     - 1.5 M
    * - total
      -
      -
-     - 117.2 M (93.8 %)
+     - 120.9 M (96.7 %)
 
-The review's case, with 3-word descriptors and 8-word context moves, came to 157 M. Two-word descriptors, rebuilt start offsets and command indexes, and 4-word context moves bring it within the SRAM. The margin is thin, so the context unit's note gives the measured figure and the pool allocator keeps its free list on chip.
+The review's case, with 3-word descriptors and 8-word context moves, came to 157 M. Two-word descriptors, start offsets and command indexes rebuilt from the chunk index on load, and contexts of two items moved as four words bring it within the SRAM, but with little margin: the controller must keep its queue full in this corner, and the rate run measures it. A shortfall there is a known issue with this arithmetic.
 
 The pool has 27,648 chunks of 16 descriptors, 442,368 descriptors, 108 per exchange on average with all 4,096 open. The list limit is 16 chunks, 256 descriptors per exchange, so a 64-command block of two blocks per command fits (review finding R4). A list the pool can't hold fails its exchange with ``RESOURCE`` and nothing waits.
 
@@ -349,4 +349,4 @@ The review table in the design review note lists every finding with its fix and 
 - A read's response names its last bulk frame, and the front end holds the response until it has accepted that frame.
 - A response is kept on the core side until it is acknowledged. On clock loss, exchanges with a queued response are reported with its status, and only those without one are reported ``LINK_LOST``.
 - The exchange timeout fails an exchange whose last frame never arrives, however busy the port is.
-- Descriptors are two SRAM words, and contexts move four words, so that the SRAM carries the descriptor traffic of 64-byte blocks.
+- Descriptors are two SRAM words and a context is two items, moved as four words, so that the SRAM carries the descriptor traffic of 64-byte blocks (96.7 % of the SRAM at the worst corner).

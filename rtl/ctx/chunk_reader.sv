@@ -1,0 +1,160 @@
+// Walker chunk read: the index entry, then the 16 descriptors of the chunk it names.
+module chunk_reader #(
+  parameter int POOL_CHUNKS = 27648
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        port_rst,
+
+  input  logic        read_valid,
+  output logic        read_ready,
+  input  logic [11:0] read_ctx,
+  input  logic [3:0]  read_entry,
+
+  output logic        data_valid,
+  input  logic        data_ready,
+  output logic [63:0] data,
+  output logic        data_error,
+  output logic        data_last,
+
+  output logic        sram_valid,
+  input  logic        sram_ready,
+  output logic [18:0] sram_item,
+  input  logic        return_valid,
+  input  logic [63:0] return_data,
+  input  logic        return_error
+);
+
+  localparam logic [18:0] INDEX_ITEM_BASE = 19'h04000;
+  localparam logic [18:0] POOL_ITEM_BASE  = 19'h14000;
+
+  typedef enum logic [2:0] { IDLE, ENTRY, ENTRY_WAIT, DESCRIPTORS, BAD_CHUNK, DRAIN } state_t;
+  state_t      state;
+  logic [11:0] ctx;
+  logic [3:0]  entry;
+  logic [14:0] chunk;
+  logic [3:0]  issued;
+  logic [4:0]  outstanding;
+  logic        discard;
+
+  // BUFFER
+  // Room for a whole chunk is held before the first read goes out, so returns
+  // from the SRAM are never refused.
+  logic [64:0] buffer [32];
+  logic [4:0]  write_pointer, read_pointer;
+  logic [5:0]  count;
+  logic        push, pop;
+  logic [64:0] push_item;
+  logic [4:0]  beats_out;
+
+  assign read_ready = state == IDLE && count == 0 && !port_rst;
+
+  logic bad_entry;
+  assign bad_entry = return_error || return_data[14:0] >= 15'(POOL_CHUNKS);
+
+  always_comb begin
+    push = 1'b0;
+    push_item = {return_error, return_data};
+    if (return_valid && !discard)
+      push = 1'b1;
+    else if (state == BAD_CHUNK) begin
+      push = 1'b1;
+      push_item = {1'b1, 64'd0};
+    end
+  end
+
+  assign pop = data_valid && data_ready;
+  assign data_valid = count != 0 && !discard && !port_rst;
+  assign {data_error, data} = buffer[read_pointer];
+  assign data_last = beats_out == 5'd16;
+
+  always_ff @(posedge clk)
+    if (push)
+      buffer[write_pointer] <= push_item;
+
+  // SRAM REQUESTS
+  assign sram_valid = state == ENTRY || state == DESCRIPTORS;
+  assign sram_item = state == ENTRY ? INDEX_ITEM_BASE + {3'd0, ctx, entry}
+                                    : POOL_ITEM_BASE + {chunk, issued};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state <= IDLE;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      outstanding <= '0;
+      discard <= 1'b0;
+      issued <= '0;
+      beats_out <= '0;
+    end else begin
+      write_pointer <= write_pointer + 5'(push);
+      read_pointer <= read_pointer + 5'(pop);
+      count <= count + 6'(push) - 6'(pop);
+      outstanding <= outstanding + 5'(sram_valid && sram_ready) - 5'(return_valid);
+      if (pop)
+        beats_out <= data_last ? 5'd0 : beats_out + 1'b1;
+
+      case (state)
+        IDLE:
+          if (read_valid && read_ready)
+            state <= ENTRY;
+
+        ENTRY:
+          if (port_rst)
+            state <= DRAIN;
+          else if (sram_ready)
+            state <= ENTRY_WAIT;
+
+        ENTRY_WAIT:
+          if (return_valid) begin
+            issued <= '0;
+            chunk <= return_data[14:0];
+            if (port_rst)
+              state <= DRAIN;
+            else
+              state <= bad_entry ? BAD_CHUNK : DESCRIPTORS;
+          end else if (port_rst)
+            state <= DRAIN;
+
+        DESCRIPTORS:
+          if (port_rst)
+            state <= DRAIN;
+          else if (sram_ready) begin
+            issued <= issued + 1'b1;
+            if (issued == 4'd15)
+              state <= IDLE;
+          end
+
+        // an entry that names no chunk gives 16 descriptors flagged in error
+        BAD_CHUNK: begin
+          issued <= issued + 1'b1;
+          if (issued == 4'd15)
+            state <= IDLE;
+        end
+
+        default: ;
+      endcase
+
+      // A port reset lets the reads already issued return, then empties the buffer.
+      if (port_rst && state != DRAIN && (state != IDLE || count != 0))
+        discard <= 1'b1;
+      if (state == DRAIN || (discard && state == IDLE)) begin
+        if (outstanding == 0 && !(return_valid)) begin
+          state <= IDLE;
+          discard <= 1'b0;
+          write_pointer <= '0;
+          read_pointer <= '0;
+          count <= '0;
+          beats_out <= '0;
+        end
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (read_valid && read_ready) begin
+      ctx <= read_ctx;
+      entry <= read_entry;
+    end
+
+endmodule

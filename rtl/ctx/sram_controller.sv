@@ -1,0 +1,216 @@
+// SRAM controller: 72-bit items as two 36-bit words, SEC-DED on the way in and out.
+module sram_controller #(
+  parameter int READ_DELAY = 4,          // address register to sram_io read_data, in clk_sram cycles
+  parameter int RETURN_DEPTH = 16
+) (
+  input  logic         clk_sram,
+  input  logic         rst_sram,
+
+  // REQUESTS FROM THE CORE: {write, item[18:0], data[63:0], tag[2:0]}
+  input  logic         request_valid,
+  output logic         request_ready,
+  input  logic [86:0]  request,
+
+  // RETURNS TO THE CORE: {tag[2:0], uncorrectable, corrected, data[63:0]}
+  output logic         return_valid,
+  output logic [68:0]  return_data,
+  input  logic [4:0]   return_used,
+
+  // SRAM I/O CELLS
+  output logic [19:0]  sram_address,
+  output logic [3:0]   sram_bw_n,
+  output logic         sram_ce_n,
+  output logic         sram_we_n,
+  output logic         sram_adv_ld_n,
+  output logic         sram_oe_n,
+  output logic         sram_cke_n,
+  output logic [35:0]  sram_write_data,
+  output logic         sram_write_drive,
+  input  logic [35:0]  sram_read_data
+);
+
+  // HOLD REGISTER
+  logic        hold_valid;
+  logic        hold_write;
+  logic [18:0] hold_item;
+  logic [63:0] hold_data;
+  logic [7:0]  hold_check;
+  logic [2:0]  hold_tag;
+  logic        second_word;
+  logic [7:0]  encode_check;
+
+  secded72 encoder (
+    .encode_data      (request[66:3]),
+    .encode_check     (encode_check),
+    .decode_data      (64'd0),
+    .decode_check     (8'd0),
+    .decode_corrected (),
+    .decode_syndrome  (),
+    .decode_single    (),
+    .decode_double    ()
+  );
+
+  // READ CREDITS
+  // A read is issued only when the return FIFO has room for it and for every
+  // read still in flight, so the return path never pushes into a full FIFO.
+  logic [5:0] in_flight;
+  logic       credit;
+  logic       start_item;
+  logic       pushed;
+
+  assign credit = ({1'b0, return_used} + in_flight) < 6'(RETURN_DEPTH);
+  assign start_item = hold_valid && !second_word && (hold_write || credit);
+  assign request_ready = !hold_valid || second_word;
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram) begin
+      hold_valid <= 1'b0;
+      second_word <= 1'b0;
+    end else begin
+      if (second_word)
+        second_word <= 1'b0;
+      else if (start_item)
+        second_word <= 1'b1;
+      if (request_valid && request_ready)
+        hold_valid <= 1'b1;
+      else if (second_word)
+        hold_valid <= 1'b0;
+    end
+
+  always_ff @(posedge clk_sram)
+    if (request_valid && request_ready) begin
+      hold_write <= request[86];
+      hold_item <= request[85:67];
+      hold_data <= request[66:3];
+      hold_check <= encode_check;
+      hold_tag <= request[2:0];
+    end
+
+  // ADDRESS AND CONTROL
+  logic        word_active;
+  logic        word_write;
+  logic [35:0] word_data;
+
+  assign word_active = start_item || second_word;
+  assign word_write = hold_write;
+  assign word_data = second_word ? {hold_check[7:4], hold_data[63:32]} : {hold_check[3:0], hold_data[31:0]};
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram) begin
+      sram_ce_n <= 1'b1;
+      sram_we_n <= 1'b1;
+      sram_oe_n <= 1'b1;
+      sram_bw_n <= 4'hF;
+    end else begin
+      sram_ce_n <= !word_active;
+      sram_we_n <= !(word_active && word_write);
+      sram_oe_n <= 1'b0;
+      sram_bw_n <= (word_active && word_write) ? 4'h0 : 4'hF;
+    end
+
+  assign sram_adv_ld_n = 1'b0;
+  assign sram_cke_n = 1'b0;
+
+  always_ff @(posedge clk_sram)
+    sram_address <= {hold_item, second_word};
+
+  // WRITE DATA
+  // The SRAM takes write data two clocks after its address.
+  logic [1:0]       drive_delay;
+  logic [1:0][35:0] data_delay;
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram) begin
+      drive_delay <= '0;
+      sram_write_drive <= 1'b0;
+    end else begin
+      drive_delay <= {drive_delay[0], word_active && word_write};
+      sram_write_drive <= drive_delay[1];
+    end
+
+  always_ff @(posedge clk_sram) begin
+    data_delay <= {data_delay[0], word_data};
+    sram_write_data <= data_delay[1];
+  end
+
+  // READ TRACKING
+  logic [READ_DELAY:0] track_valid;
+  logic [READ_DELAY:0] track_second;
+  logic [READ_DELAY:0][2:0] track_tag;
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram)
+      track_valid <= '0;
+    else
+      track_valid <= {track_valid[READ_DELAY-1:0], word_active && !word_write};
+
+  always_ff @(posedge clk_sram) begin
+    track_second <= {track_second[READ_DELAY-1:0], second_word};
+    track_tag <= {track_tag[READ_DELAY-1:0], hold_tag};
+  end
+
+  // DECODE
+  // The syndrome and the correction take a cycle each, to meet 167 MHz.
+  logic [35:0] low_word;
+  logic        syndrome_valid;
+  logic [63:0] syndrome_data;
+  logic [7:0]  syndrome;
+  logic [7:0]  syndrome_next;
+  logic [2:0]  syndrome_tag;
+  logic [63:0] flip;
+  logic        single, double;
+
+  always_ff @(posedge clk_sram)
+    if (track_valid[READ_DELAY] && !track_second[READ_DELAY])
+      low_word <= sram_read_data;
+
+  secded72 syndrome_unit (
+    .encode_data      (64'd0),
+    .encode_check     (),
+    .decode_data      ({sram_read_data[31:0], low_word[31:0]}),
+    .decode_check     ({sram_read_data[35:32], low_word[35:32]}),
+    .decode_corrected (),
+    .decode_syndrome  (syndrome_next),
+    .decode_single    (),
+    .decode_double    ()
+  );
+
+  // With zero data and the syndrome as check bits, the decoder's correction
+  // output is exactly the flip mask of that syndrome.
+  secded72 correction_unit (
+    .encode_data      (64'd0),
+    .encode_check     (),
+    .decode_data      (64'd0),
+    .decode_check     (syndrome),
+    .decode_corrected (flip),
+    .decode_syndrome  (),
+    .decode_single    (single),
+    .decode_double    (double)
+  );
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram) begin
+      syndrome_valid <= 1'b0;
+      return_valid <= 1'b0;
+    end else begin
+      syndrome_valid <= track_valid[READ_DELAY] && track_second[READ_DELAY];
+      return_valid <= syndrome_valid;
+    end
+
+  always_ff @(posedge clk_sram) begin
+    syndrome_data <= {sram_read_data[31:0], low_word[31:0]};
+    syndrome <= syndrome_next;
+    syndrome_tag <= track_tag[READ_DELAY];
+    return_data <= {syndrome_tag, double, single, syndrome_data ^ flip};
+  end
+
+  // in flight from the first word's issue until the item is pushed
+  assign pushed = return_valid;
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram)
+      in_flight <= '0;
+    else
+      in_flight <= in_flight + 6'(start_item && !hold_write) - 6'(pushed);
+
+endmodule

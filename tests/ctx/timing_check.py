@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+"""Fails unless every clock in a nextpnr report meets its target; prints the unit's resources."""
+import json
+import re
+import sys
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit("usage: timing_check.py REPORT.json STAT.txt TARGET_MHZ")
+    report_path, stat_path, target = sys.argv[1], sys.argv[2], float(sys.argv[3])
+    try:
+        with open(report_path) as handle:
+            report = json.load(handle)
+        with open(stat_path) as handle:
+            stat = handle.read()
+    except (OSError, ValueError) as error:
+        sys.exit(f"cannot read the reports: {error}")
+
+    clocks = report.get("fmax")
+    if not clocks:
+        sys.exit(f"{report_path}: no fmax section")
+    use = report.get("utilization", {})
+    for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD"):
+        if cell not in use:
+            sys.exit(f"{report_path}: no {cell} utilization")
+
+    luts = re.search(r"LUT4\s+(\d+)", stat)
+    if not luts:
+        sys.exit(f"{stat_path}: no LUT4 count")
+
+    failed = False
+    for name, clock in clocks.items():
+        achieved = clock.get("achieved")
+        if achieved is None:
+            sys.exit(f"clock {name} has no achieved frequency")
+        failed |= achieved < target
+        verdict = "met" if achieved >= target else "MISSED"
+        print(f"clock {name}: {achieved:.1f} MHz against {target:.1f} MHz, {verdict}")
+    print(f"LUT4 {luts.group(1)}, FF {use['TRELLIS_FF']['used']}, EBR {use['DP16KD']['used']}, "
+          f"comb sites {use['TRELLIS_COMB']['used']}")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
