@@ -351,7 +351,7 @@ module command_unit
     .first_payload  ({end_ctx_ctx, 1'b0, end_ctx_mask, 256'd0}),
     .first_taken    (end_ctx_taken),
     .second_request (open_ctx_request),
-    .second_payload ({open_ctx_ctx, 1'b1, 8'b0000_1101, open_ctx_wdata}),
+    .second_payload ({open_ctx_ctx, 1'b1, 8'b0000_0001, open_ctx_wdata}),
     .second_taken   (open_ctx_taken),
     .out_valid      (ctx_req_valid),
     .out_ready      (ctx_req_ready),
@@ -624,7 +624,7 @@ module command_unit
   assign open_arm        = open_state == O_ARM;
   assign open_arm_enable = !block_direction;
 
-  // context items 0, 2 and 3; item 1 belongs to the write stream
+  // context item 0; item 1 belongs to the port's streams
   always_comb begin
     open_ctx_wdata          = '0;
     open_ctx_wdata[0]       = 1'b1;
@@ -634,8 +634,7 @@ module command_unit
     open_ctx_wdata[18:11]   = block_descriptors_m1;
     open_ctx_wdata[20:19]   = open_lane;
     open_ctx_wdata[24:21]   = open_chunks_m1;
-    open_ctx_wdata[56:25]   = block_bytes;
-    open_ctx_wdata[223:192] = block_bytes;
+    open_ctx_wdata[49:25]   = block_bytes[24:0];
   end
   assign open_ctx_request = open_state == O_CTX_WRITE;
 
@@ -1058,7 +1057,7 @@ module command_unit
 
   assign end_ctx_request = end_state == E_CONTEXT || end_state == E_SENT;
   assign end_ctx_ctx     = context_of(end_tag);
-  assign end_ctx_mask    = end_state == E_SENT ? 8'b0001_0000 : (end_current.direction ? 8'b0000_0001 : 8'b0000_0011);
+  assign end_ctx_mask    = 8'b0000_0011;
 
   assign queue_push = end_state == E_PUSH && end_granted;
   always_comb begin
@@ -1210,14 +1209,10 @@ module command_unit
 
         E_CONTEXT_WAIT:
           if (ctx_resp_valid) begin
-            end_bytes    <= ctx_resp_rdata[56:25];
-            end_residual <= ctx_resp_error ? '1 : ctx_resp_rdata[56:25] - ctx_resp_rdata[95:64];
-            if (port_rst)
-              end_state <= E_IDLE;
-            else if (end_current.direction && !ctx_resp_error)
-              end_state <= E_SENT;
-            else
-              end_state <= E_PUSH;
+            // item 1 holds the bytes covered (write) or sent (read) in order
+            end_bytes    <= {7'd0, ctx_resp_rdata[49:25]};
+            end_residual <= ctx_resp_error ? '1 : {7'd0, ctx_resp_rdata[49:25]} - {7'd0, ctx_resp_rdata[88:64]};
+            end_state    <= port_rst ? E_IDLE : E_PUSH;
           end
 
         E_SENT:
@@ -1583,7 +1578,7 @@ module command_unit
   // UNUSED INPUT FIELDS
   // The port bit of a context index is this unit's own and is not checked.
   logic unused_fields;
-  assign unused_fields = ^{rx_prio_data[27:11], rx_prio_eof, ctx_resp_rdata[255:96], ctx_resp_rdata[24:0],
+  assign unused_fields = ^{rx_prio_data[27:11], rx_prio_eof, ctx_resp_rdata[255:89], ctx_resp_rdata[63:50], ctx_resp_rdata[24:0],
                            index_data[63:15], event_ctx[11], activity_ctx[11], stream_fail_ctx[11],
                            read_done_ctx[11], read_fail_ctx[11], send_entry.direction,
                            close_current.queued, close_current.ended, close_current.open};

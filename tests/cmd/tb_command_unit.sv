@@ -627,10 +627,8 @@ module tb_command_unit;
       fail($sformatf("tag %0d: context not opened", b.tag));
     if (item0[0] != 1'b1 || item0[1] != b.direction || item0[4:2] != generation[b.tag]
         || item0[10:5] != 6'(b.commands - 1) || item0[18:11] != 8'(b.descriptors - 1)
-        || item0[24:21] != 4'(chunks - 1) || item0[56:25] != b.total || item0[63:57] != 0)
+        || item0[24:21] != 4'(chunks - 1) || item0[49:25] != b.total[24:0] || item0[63:50] != 0)
       fail($sformatf("tag %0d: context item 0 %016x wrong", b.tag, item0));
-    if (ctx_mem[ctx][2] != 0 || ctx_mem[ctx][3] != {32'd0, b.total})
-      fail($sformatf("tag %0d: context items 2 and 3 wrong", b.tag));
     d = 0;
     command = 0;
     position = 0;
@@ -930,7 +928,7 @@ module tb_command_unit;
     repeat (10) @(posedge clk);
     if (dropped != dropped_before + 1 || allocations != allocations_before)
       fail("duplicate open tag not dropped");
-    if (ctx_mem[500][0] != {7'd0, b.total, 4'd0, item_lane(500), 8'd2, 6'd1, generation[500], 1'b0, 1'b1})
+    if (ctx_mem[500][0] != {14'd0, b.total[24:0], 4'd0, item_lane(500), 8'd2, 6'd1, generation[500], 1'b0, 1'b1})
       fail("duplicate block changed the open exchange");
 
     // bad verdict leaves no trace
@@ -1043,7 +1041,7 @@ module tb_command_unit;
     tracker_event(700, 1'b0, 0, 0);
 
     // abort of a read: stop, sequence number from the read stream
-    ctx_mem[701][4] = {32'd2048, 32'd4096};
+    ctx_mem[701][1] = {32'd0, 32'd2048};
     expect_response(701, ST_ABORTED, 0, r.total - 2048, 1'b1, stop_seq(701));
     expect_record(701, ST_ABORTED, 0, 1'b1, 1'b1, r.total - 2048);
     abort_request(701);
@@ -1057,7 +1055,7 @@ module tb_command_unit;
     tracker_event(702, 1'b1, ST_BLOCK_CRC, 1);
 
     // read failure with its sequence number
-    ctx_mem[703][4] = {32'd68, 32'd0};
+    ctx_mem[703][1] = {32'd0, 32'd68};
     expect_response(703, ST_BLOCK_CRC, 1, f.total - 68, 1'b1, 12'h456);
     expect_record(703, ST_BLOCK_CRC, 1, 1'b1, 1'b1, f.total - 68);
     read_fail(703, ST_BLOCK_CRC, 1, 12'h456);
