@@ -15,6 +15,8 @@ The trailer is CRC-32C over the block's ``L`` data words (reflected, initial val
 
 Every beat is therefore processed as a 64-bit step. The one-word step and the 64-bit step are written as flattened XOR matrices computed at elaboration from a bit-serial reference, because the loop form synthesizes into long XOR chains.
 
+The step is linear, so ``step(s, d) = step(s, 0) ^ step(0, d)``. The tracker uses this to split the step over two cycles. The part that depends only on the beat, including the start state of a segment's first beat, is computed in a register stage at the input. The loop itself then only XORs the 32-bit CRC matrix product with that registered term.
+
 The advance by ``k`` words has three cases:
 
 - ``k = 0`` (trailer, or padded segment ending at the data end): no multiply.
@@ -61,7 +63,7 @@ Within a segment the words are in stream order, word 0 before word 1. A beat wit
 Segment engine and staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine accepts a frame begin, then the frame's beats, one per cycle. At each segment's end the result goes to a merge register. Consecutive results of one block within a frame (its data and its trailer) are folded into one staging entry by rewriting the entry just written, so a block that lies wholly in one frame costs one entry and no record. A staging entry holds the block number, command, ``L``, the word count and the folded syndrome (71 bits, 512 entries in two EBRs). When the frame's last entry is written, the frame's checks are pushed into a four-deep frame queue: context, start, end and total in words, a count-mismatch flag computed from the full 32-bit fields, the entry count, and the first and last command index.
+The engine accepts a frame begin, then the frame's beats, one per cycle. Each beat first goes into the beat register, where its words are normalized and its data term is computed, and the CRC step takes it from there in the next cycle. At each segment's end the result goes to a merge register. Consecutive results of one block within a frame (its data and its trailer) are folded into one staging entry by rewriting the entry just written, so a block that lies wholly in one frame costs one entry and no record. A staging entry holds a flag that it is complete (all ``L + 1`` words), the block number, command, ``L``, the word count and the folded syndrome (72 bits, 512 entries in two EBRs). When the frame's last entry is written, the frame's checks are pushed into a four-deep frame queue: context, start, end and total in words, a count-mismatch flag computed from the full 32-bit fields, the entry count, and the first and last command index.
 
 The engine stalls for the advance unit (eight cycles) and between frames (two cycles).
 
@@ -72,7 +74,7 @@ The sequencer takes the head of the frame queue together with the next verdict. 
 
 #. Read the exchange entry. An exchange that is not open (closed, failed or complete) is ignored: no entries are applied and no event is sent, but the frame still counts for the gap rule.
 #. Check the frame: count mismatch, then overlap (start below the mark, or any intersection with a fragment of the same exchange). Either fails the exchange with the frame's first command index.
-#. Apply the entries in stream order. An entry that holds all ``L + 1`` words is judged at once. Any other entry reads, updates and writes its record, and the block is judged when the record reaches ``L + 1`` words, which frees the record. A bad block fails the exchange with ``BLOCK_CRC``, and a missing record with ``RESOURCE``. After the first failure the rest of the frame is dropped.
+#. Apply the entries in stream order. An entry that holds all ``L + 1`` words is judged at once. Any other entry reads, updates and writes its record, and the block is judged when the record reaches ``L + 1`` words, which frees the record. A bad block fails the exchange with ``BLOCK_CRC``, and a missing record with ``RESOURCE``. After the first failure the rest of the frame is dropped. The staging reads run two entries ahead, so complete entries are judged one per cycle. An entry that needs its record stops the run, and the reads restart behind it (two cycles).
 #. Update coverage. A frame starting at the mark moves the mark to its end, then fragments starting at the mark are merged one at a time. Any other frame becomes a fragment.
 #. Write the exchange entry, complete it if the mark has reached the total, and send the commit and at most one event for this exchange.
 #. Apply the gap rule to the fragment slot of this commit (below), then store this frame's fragment in that slot.
@@ -80,7 +82,7 @@ The sequencer takes the head of the frame queue together with the next verdict. 
 Record table
 ~~~~~~~~~~~~
 
-Records are kept only for blocks split across frames. The table has 512 records in 64 sets of 8 ways, in two EBRs (68 of 72 bits used: valid, key ``{ctx, block}``, syndrome, word count). The set is ``block[5:0] ^ ctx[5:0] ^ ctx[10:6]``. A lookup reads two ways per cycle on the two EBR ports, then the read-modify-write completes in three more cycles.
+Records are kept only for blocks split across frames. The table has 512 records in 64 sets of 8 ways, in one pseudo-dual-port copy of two EBRs (68 of 72 bits used: valid, key ``{ctx, block}``, syndrome, word count). The set is ``block[5:0] ^ ctx[5:0] ^ ctx[10:6]``. The table has one read port and one write port. A lookup reads one way per cycle and compares it two cycles later. A hit in way ``w`` ends the search after ``w + 3`` cycles, and a miss takes 10 cycles because every way must be seen. The read-modify-write then completes in three more cycles. New records take the lowest free way, so a record is usually found in way 0 or 1.
 
 We serialize the record read-modify-write instead of pipelining it, so no two updates of one record are ever in flight and the EBR needs no bypass. The case of two segments of one block in consecutive cycles is taken by the staging merge register, which is a one-cycle register loop. This works because at most two entries per frame need records (the blocks cut by the frame's two ends). Across back-to-back frames those two updates are a few cycles apart, and each one writes its result before the next update reads.
 
@@ -91,7 +93,7 @@ Exchange table, fragments and the gap rule
 
 The exchange table has 2,048 entries of 31 bits (state, mark in words, command index at the mark) in four EBRs. Offsets are kept in words with 23 bits, so an exchange byte count of 2^25 or more is reported as a count mismatch. The parser's limit of 256 blocks of 64 KB stays well below that. It is indexed by the tag. The state is one of closed, open, failed or complete.
 
-Fragments are held in 16 slots, and slot ``n mod 16`` belongs to the ``n``-th good frame of the port. Before a frame stores its fragment in its slot, the sequencer looks at the slot's previous occupant, stored 16 good frames earlier. If that fragment is still held, its exchange has a hole that no frame of the window can fill any more. The exchange then fails with ``GAP`` and the mark's command index, and its fragments are freed. This covers the specification's rule, because an exchange whose last frame has arrived but is not covered holds that frame, or an earlier one, as a fragment. It also bounds the fragments to 16 without a search for free space.
+Fragments are held in 16 slots, and slot ``n mod 16`` belongs to the ``n``-th good frame of the port. Before a frame stores its fragment in its slot, the sequencer looks at the slot's previous occupant, stored 16 good frames earlier. If that fragment is still held, its exchange has a hole that no frame of the window can fill any more. The exchange then fails with ``GAP`` and the mark's command index, and its fragments are freed. This covers the specification's rule, because an exchange whose last frame has arrived but is not covered holds that frame, or an earlier one, as a fragment. It also bounds the fragments to 16 without a search for free space. Every frame carries at least one word and fragments never overlap, so at most one fragment of an exchange starts at its mark, and the merge step needs no priority encoder.
 
 - Only good data frames seen by the tracker are counted. Command blocks and bad frames are not, so a gap is never declared early, and it can be declared late when command blocks are interleaved.
 - The check runs after the frame's own coverage update, so a frame that fills the hole in the 16th position is in time.
@@ -100,7 +102,9 @@ Fragments are held in 16 slots, and slot ``n mod 16`` belongs to the ``n``-th go
 Open, abort and reset
 ~~~~~~~~~~~~~~~~~~~~~
 
-``open`` and ``abort`` are served between frames. Both free the exchange's fragments. If the exchange was open or failed, both also scan all 512 records and free those with its context, which takes 514 cycles. Open then sets the exchange to open with mark 0, and abort sets it to closed. After reset the tracker clears the exchange table and the record valid bits in 2,048 cycles, with every input ready low.
+``open`` and ``abort`` are served between frames. Both free the exchange's fragments. If the exchange was open or failed, both also scan all 512 records and free those with its context, which takes 514 cycles. Open then sets the exchange to open with mark 0, and abort sets it to closed.
+
+``rst`` and ``port_rst`` act alike. Either one drops the staged frames, the frame in progress, the beat register, the queued commits and events, and the fragments. After the reset is released the tracker clears the exchange table and the record valid bits in 2,048 cycles, with every input ready low and every output valid low. A frame begin offered from the first cycle after the release is taken in cycle 2,049. Every exchange is closed afterwards, so the command unit must open an exchange again before its frames are accepted. A frame of an exchange that was not opened again is committed with ``accepted`` low.
 
 The tracker assumes that ``open`` is not given for a context while a frame of its previous life still waits for its verdict.
 
@@ -126,16 +130,18 @@ Rates
 
 These figures come from the cycle counts of the design and were not measured in a rate run.
 
-- Engine: one beat per cycle, plus two cycles per frame, plus eight for a frame that ends inside a block. A beat shared by two segments is presented once per segment.
-- Commit: about 10 cycles per good frame, three per staging entry and nine more per record update (at most two per frame).
-- At 64-byte blocks a 2,048-byte frame takes about 260 engine cycles and 120 commit cycles, against about 270 core cycles on the link. A 256-byte frame takes about 47 engine and 42 commit cycles, against 50 on the link. Shorter frames are slowed down through backpressure.
+- Engine: one beat per cycle, plus two cycles per frame, plus eight for a frame that ends inside a block. A beat shared by two segments is presented once per segment. The beat register adds one cycle of latency and no bubbles.
+- Commit: about 15 cycles per good frame and one per staging entry, plus 8 to 15 for each entry that updates a record (at most two per frame).
+- At 64-byte blocks a 2,048-byte frame takes about 260 engine cycles and about 50 commit cycles, against about 270 core cycles on the link. A 256-byte frame takes about 47 engine and at most about 40 commit cycles, against 50 on the link. Shorter frames are slowed down through backpressure.
+
+The testbench measures the commit latency, from a verdict's acceptance to its commit entering the output queue. For the status budget's case, the last 2,048-byte frame of an exchange at 64-byte blocks (31 entries, the first of which completes a record), it is 48 cycles (0.53 us). The earlier sequencer, with three cycles per entry and a fixed six-cycle lookup, took 109 cycles (1.21 us) on the same case.
 
 Sizes and timing
 ----------------
 
 Each unit was synthesized alone (``synth_ecp5 -nowidelut``) and placed and routed by nextpnr-ecp5 on the LFE5U-85F, CABGA756, grade 8, out of context, at 120 MHz with the static placer and the default seed (``make -f mk/crc.mk time-crc``). Out of context, the paths from a bare unit's input ports are not timed, so each unit is also run inside a shell that registers every port.
 
-.. list-table:: Out-of-context results, default seed
+.. list-table:: Out-of-context results, default seed, current RTL
    :header-rows: 1
 
    * - Run
@@ -144,15 +150,15 @@ Each unit was synthesized alone (``synth_ecp5 -nowidelut``) and placed and route
      - EBR
      - fmax (MHz)
    * - ``write_tracker``
-     - 6,222
-     - 2,589
-     - 10
-     - 117.4 (missed)
+     - 6,067
+     - 2,259
+     - 8
+     - 128.9
    * - ``write_tracker_shell``
-     - 6,242
-     - 2,897
-     - 10
-     - 114.1 (missed)
+     - 6,076
+     - 2,567
+     - 8
+     - 129.8
    * - ``read_crc``
      - 1,174
      - 180
@@ -164,7 +170,53 @@ Each unit was synthesized alone (``synth_ecp5 -nowidelut``) and placed and route
      - 0
      - 132.1
 
-Logic cells are nextpnr's ``TRELLIS_COMB`` count: LUT4s, carry halves and distributed RAM. Synthesis reports 4,708 LUT4 and 504 carry cells for the tracker, and 960 LUT4 for the generator. The write tracker misses 120 MHz in both runs. The worst paths are the sequencer's failure decision in ``CHECK`` and the engine's start-state selection ahead of the 64-bit step. Both can take one more register stage. The tracker uses 10 EBRs, not the planned 8, because the record table's two read ports were mapped as two pseudo-dual-port copies. Two copies of this tracker and two generators also exceed the four units' estimate of 16 EBRs and 10,400 LUTs. The advance multiplier (about 1,400 LUT4) is the largest single part. A digit-serial multiplier would reduce it at the cost of more cycles per advance.
+Logic cells are nextpnr's ``TRELLIS_COMB`` count: LUT4s, carry halves and distributed RAM. Synthesis reports 4,519 LUT4 and 517 carry cells for the tracker, and 960 LUT4 for the generator. Two trackers and two generators use 16 EBRs, which is the four units' estimate, but their 14,482 logic cells exceed its 10,400 LUTs. The advance multiplier (about 1,400 LUT4) is the largest single part. A digit-serial multiplier would reduce it at the cost of more cycles per advance.
+
+Timing closure of the write tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first version missed 120 MHz. We read the critical path of each nextpnr run and changed the RTL for the paths it showed, without changing tool settings. All runs use the same flow and seed.
+
+.. list-table:: Write tracker runs (bare unit / registered shell)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Logic cells
+     - FF
+     - EBR
+     - fmax (MHz)
+   * - 1
+     - first version
+     - 6,222 / 6,242
+     - 2,589 / 2,897
+     - 10
+     - 117.4 / 114.1
+   * - 2
+     - beat register, frame checks from the RAM output, registered fragment match
+     - 6,342 / 6,325
+     - 2,704 / 3,012
+     - 10
+     - 128.3 / 125.6
+   * - 3
+     - record table with one read port
+     - 6,173 / 6,158
+     - 2,636 / 2,944
+     - 8
+     - 125.6 / 125.0
+   * - 4
+     - entries judged one per cycle, no read-first bypass
+     - 6,067 / 6,076
+     - 2,259 / 2,567
+     - 8
+     - 128.9 / 129.8
+
+- Run 1. The bare unit's worst path ran from ``work.start`` through the 23-bit compare with the exchange mark in ``CHECK`` and the failure priority into ``work_status`` (8.52 ns, 5.62 ns of it routing). The shell's ran from the registered ``seg_start`` through the start-state choice and the 64-bit step into ``crc_value`` (8.76 ns).
+- Run 2. The step was split as described under CRC algebra, and the mark compare and the open test were registered straight from the exchange RAM output, beside ``exchange_taken``. The entry judgment (complete, equal to the residue, last entry) was also made into registered flags, and the complete flag is written with each staging entry. An intermediate run with only these changes reached 120.5 MHz bare and 113.9 MHz in the shell, where the worst path became the fragment search in ``MERGE_LOOK``: a 12-bit context compare, the compare with the mark and a priority encoder. The context match is now registered (it only changes in ``IDLE`` and ``INSERT``), and the index is an OR of the matches, because at most one fragment of an exchange starts at its mark. A simulation assertion checks both facts in every testbench case.
+- Run 3. The record table was brought to one copy by reading one way per cycle. The fmax stayed above target. The worst path became the EBR output (4.26 ns clock-to-output) into the registered compares.
+- Run 4. Synthesis had added read-first bypass logic behind every EBR (``emulate_read_first`` in the synthesis log), which put one LUT level on each RAM output path. No table is read at an address in the cycle it is written where the data is then used, so the memories carry the ``no_rw_check`` attribute. The same run pipelined the entry loop. Together the two changes saved 377 flip-flops. The worst path is now the merge of a staging entry, the word-count add and the complete flag into the staging EBR input (7.76 ns, 5.62 ns of it routing).
+
+Only the default seed was run. Hold time is not reported by the out-of-context flow.
 
 Verification
 ------------
@@ -173,8 +225,9 @@ Verification
 
 - Python model: bitwise CRC-32C against the check value 0xE3069283, and the merge of random splits in random order against the in-order CRC (300 blocks, one in five with a bad trailer).
 - Package testbench: the check value, the residue and pre-image constants, the flattened steps against the bit-serial ones, the carry-less product against the serial multiply, and the advance unit against repeated zero-word steps up to 16,384 words.
-- Tracker testbench: eleven generated cases are run against a Python reference model, which judges blocks by their real CRC. The cases are random interleaved exchanges in a shuffled window with bad verdicts, 64 KB blocks, trailer first, a 4 KB block in two reversed frames with its trailer in a third, one- to seven-word frames (segments of one block in consecutive cycles), bad verdicts over partial blocks, bad block CRC, overlap, gap at the 16th frame and a fill in time, count mismatch, record exhaustion and abort with re-open. Inputs and outputs are stalled at random, except in the consecutive-cycle case. Every commit and event is compared in order, and the judged-block totals at the end.
-- Planted fault: the random case with one trailer bit flipped and the expected results unchanged must fail.
+- Tracker testbench: thirteen generated cases are run against a Python reference model, which judges blocks by their real CRC. The cases are random interleaved exchanges in a shuffled window with bad verdicts, 64 KB blocks, trailer first, a 4 KB block in two reversed frames with its trailer in a third, one- to seven-word frames (segments of one block in consecutive cycles), bad verdicts over partial blocks, bad block CRC, overlap, gap at the 16th frame and a fill in time, count mismatch, record exhaustion, abort with re-open, a port reset in mid-traffic, and the status budget's long last frame. Inputs and outputs are stalled at random, except in the consecutive-cycle case. Every commit and event is compared in order, and the judged-block totals at the end. Simulation assertions in the RTL check the registered fragment match and that at most one fragment starts at the mark.
+- Port reset case: records and a fragment are held, three frames are staged without verdicts and a fourth is cut after two beats when ``port_rst`` is asserted for five cycles. While it is asserted every ready and valid must be low. A frame begin and an open are offered from the first cycle after the release, and the frame must be taken when the table clearing ends. The same blocks then come in again with new data, and a frame of an exchange that was open before the reset must be ignored.
+- Planted faults: the random case with one trailer bit flipped and the expected results unchanged must fail, and the port reset case must fail on a copy of the tracker whose table clearing leaves the record valid bits set.
 - Read testbench: 64 interleaved slots in 1,024-byte frames, every trailer compared in order.
 
-The testbenches do not cover a port reset in mid-traffic, and no formal proof was run.
+The testbenches do not cover a reset asserted while a commit is in progress or while the output queues hold entries, and no formal proof was run.

@@ -224,10 +224,10 @@ The case is a write whose last frame carries 2,048 bytes, with a 1,024-byte read
      - 0.05 us
    * - verdict across the rx-to-core FIFO (4 core cycles after the last data beat)
      - 0.05 us
-   * - walker, cutter and tracker pipeline behind the data, which is cut through (about 24 core cycles)
-     - 0.27 us
-   * - tracker commit: up to 31 staged segment results applied and the last blocks judged (40 cycles)
-     - 0.45 us
+   * - walker, cutter and tracker pipeline behind the data, which is cut through (about 25 core cycles)
+     - 0.28 us
+   * - tracker commit: the frame's staged results applied and its blocks judged (48 cycles, measured in the tracker's ``long_frame`` case)
+     - 0.53 us
    * - staging release, a pointer move, and the exchange event (4 cycles)
      - 0.05 us
    * - response build with a context read that misses: SRAM fill through the crossing (about 40 core cycles)
@@ -239,7 +239,7 @@ The case is a write whose last frame carries 2,048 bytes, with a 1,024-byte read
    * - the response itself: 24 B
      - 0.05 us
    * - total
-     - 3.72 us
+     - 3.81 us
 
 The priority channel is served at every bulk frame boundary, during a replay too, so a replay adds nothing. The window of 32 unacknowledged responses covers the acknowledgement round trip behind a 2,072-byte peer frame (4.6 us) at the highest response rate, one-block exchanges arriving every 0.26 us (18 in flight). The bound holds while the output bus keeps pace with both ports: a write exchange's response does not wait for its writes to leave, but the write stream stops when its staging is full. A gap's status is timed from the event that proves the gap: the 16th frame's verdict or the timeout.
 

@@ -4,18 +4,19 @@ CRC_BUILD    := build/crc
 CRC_PACKAGE  := rtl/crc/crc32c_pkg.sv
 CRC_TRACKER  := $(CRC_PACKAGE) rtl/crc/crc_advance.sv rtl/crc/write_tracker.sv
 CRC_READ     := $(CRC_PACKAGE) rtl/crc/read_crc.sv
-CRC_VERILATE := verilator --binary --timing -Wall -Wno-fatal -Irtl/crc
+CRC_VERILATE := verilator --binary --timing --assert -Wall -Wno-fatal -Irtl/crc
 CRC_SEED     ?= 1
 CRC_FREQ     ?= 120
 
-.PHONY: test-crc lint-crc time-crc crc-model crc-package crc-tracker crc-read crc-plant
+.PHONY: test-crc lint-crc time-crc crc-model crc-package crc-tracker crc-read crc-plant \
+        crc-plant-reset
 
-test-crc: lint-crc crc-model crc-package crc-tracker crc-read crc-plant
+test-crc: lint-crc crc-model crc-package crc-tracker crc-read crc-plant crc-plant-reset
 
 # LINT
 lint-crc:
-	verilator --lint-only -Wall -Irtl/crc -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module write_tracker $(CRC_TRACKER)
-	verilator --lint-only -Wall -Irtl/crc -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module read_crc $(CRC_READ)
+	verilator --lint-only -Wall -Irtl/crc --top-module write_tracker rtl/crc/crc_lint.vlt $(CRC_TRACKER)
+	verilator --lint-only -Wall -Irtl/crc --top-module read_crc rtl/crc/crc_lint.vlt $(CRC_READ)
 
 # TESTBENCH BUILDS
 $(CRC_BUILD)/package/tb: $(CRC_PACKAGE) rtl/crc/crc_advance.sv tests/crc/tb_crc_pkg.sv
@@ -63,6 +64,24 @@ crc-plant: $(CRC_BUILD)/tracker/tb
 	  echo "planted bad trailer was not detected"; exit 1; \
 	else \
 	  grep FAIL $(CRC_BUILD)/plant/run.log | head -3; echo "planted bad trailer detected"; \
+	fi
+
+# The port-reset case must fail on a tracker whose table clearing leaves the records valid.
+crc-plant-reset: $(CRC_TRACKER) tests/crc/tb_write_tracker.sv | $(CRC_BUILD)
+	mkdir -p $(CRC_BUILD)/plant_reset
+	sed "s/record_write           = 1'b1;/record_write           = 1'b0;/" rtl/crc/write_tracker.sv \
+	  > $(CRC_BUILD)/plant_reset/write_tracker.sv
+	! cmp -s rtl/crc/write_tracker.sv $(CRC_BUILD)/plant_reset/write_tracker.sv \
+	  || { echo "record clearing not found, nothing planted"; exit 1; }
+	$(CRC_VERILATE) --top-module tb_write_tracker -Mdir $(CRC_BUILD)/plant_reset -o tb \
+	  $(CRC_PACKAGE) rtl/crc/crc_advance.sv $(CRC_BUILD)/plant_reset/write_tracker.sv \
+	  tests/crc/tb_write_tracker.sv > $(CRC_BUILD)/plant_reset/build.log 2>&1 \
+	  || (cat $(CRC_BUILD)/plant_reset/build.log; exit 1)
+	python3 tests/crc/tracker_cases.py $(CRC_BUILD)/plant_reset --seed $(CRC_SEED) > /dev/null
+	if $(CRC_BUILD)/plant_reset/tb +case=port_reset +dir=$(CRC_BUILD)/plant_reset > $(CRC_BUILD)/plant_reset/run.log 2>&1; then \
+	  echo "records left by a port reset were not detected"; exit 1; \
+	else \
+	  grep FAIL $(CRC_BUILD)/plant_reset/run.log | head -3; echo "records left by a port reset detected"; \
 	fi
 
 # TIMING, each unit alone

@@ -92,6 +92,7 @@ module write_tracker
   } frame_t;
 
   typedef struct packed {
+    logic        complete;        // holds all L + 1 words
     logic [7:0]  block;
     logic [5:0]  command;
     logic [14:0] block_words;
@@ -168,9 +169,24 @@ module write_tracker
   logic [14:0] pending_block_words;
   logic [9:0]  pending_words;
 
+  // beat register between the input and the CRC step
+  logic        beat_valid;
+  logic        beat_take;
+  logic        beat_continue;      // not a segment's first beat: the step uses crc_value
+  logic [31:0] beat_term;          // the step's data and start-state part
+  logic [7:0]  beat_block;
+  logic [5:0]  beat_command;
+  logic [14:0] beat_block_words;
+  logic [9:0]  beat_words;
+  logic [14:0] beat_distance;
+  logic        beat_long;
+  logic        beat_end;
+  logic        beat_frame_end;
+
   assign frame_ready = !init_busy && !current_valid && !frame_full;
-  assign seg_ready   = !init_busy && current_valid && !current_beats_done && staging_room
+  assign beat_take   = beat_valid && current_valid && !current_beats_done && staging_room
                     && !advance_start && !advance_pending;
+  assign seg_ready   = !init_busy && (!beat_valid || beat_take);
 
   // frame begin
   logic [32:0] frame_stop;
@@ -181,54 +197,72 @@ module write_tracker
                        || (frame_last != (frame_stop == {1'b0, frame_total}))
                        || frame_total[31:25] != '0;
 
-  // beat words, normalized so that a lone first word sits in word 1
-  logic        beat_first;
-  logic        beat_single;
-  logic [31:0] beat_word0;
-  logic [31:0] beat_word1;
-  logic [31:0] beat_state;
-  logic        beat_pad;
-  logic [14:0] beat_distance;
-  logic [14:0] beat_remaining;
-  logic [14:0] beat_consumed;
+  // INPUT BEAT
+  // The step is linear, so the part that depends only on the beat is computed
+  // here, a cycle ahead of the part that depends on crc_value. That keeps the
+  // start-state choice and the 64-bit data XOR out of the one-cycle CRC loop.
+
+  localparam logic [31:0] TERM_INIT      = step64(INIT, 64'h0);
+  localparam logic [31:0] TERM_PRE_IMAGE = step64(PRE_IMAGE, 64'h0);
+
+  logic        input_first;
+  logic        input_single;
+  logic [31:0] input_word0;
+  logic [31:0] input_word1;
+  logic [31:0] input_term;
+  logic        input_pad;
+  logic [14:0] input_remaining;
+  logic [14:0] input_consumed;
 
   always_comb begin
-    beat_first  = !in_segment;
-    beat_single = beat_first && seg_mask != 2'b11;
-    beat_word0  = seg_mask[0] && !beat_single ? seg_data[31:0] : 32'h0;
-    if (beat_single)
-      beat_word1 = seg_mask[0] ? seg_data[31:0] : seg_data[63:32];
+    input_first  = !in_segment;
+    input_single = input_first && seg_mask != 2'b11;
+    input_word0  = seg_mask[0] && !input_single ? seg_data[31:0] : 32'h0;
+    if (input_single)
+      input_word1 = seg_mask[0] ? seg_data[31:0] : seg_data[63:32];
     else
-      beat_word1 = seg_mask[1] ? seg_data[63:32] : 32'h0;
+      input_word1 = seg_mask[1] ? seg_data[63:32] : 32'h0;
 
     // A block's first segment starts from INIT. When its first word is alone it
     // is preceded by a zero word, so it starts from the state one word earlier.
-    if (!beat_first)
-      beat_state = crc_value;
-    else if (seg_start == '0 && !seg_trailer)
-      beat_state = beat_single ? PRE_IMAGE : INIT;
-    else
-      beat_state = 32'h0;
+    input_term = step64(32'h0, {input_word1, input_word0});
+    if (input_first && seg_start == '0 && !seg_trailer)
+      input_term ^= input_single ? TERM_PRE_IMAGE : TERM_INIT;
 
     // A last beat holding only word 0 is padded with a zero word, which the
     // advance takes back by going one word less.
-    beat_pad = !beat_first && seg_mask == 2'b01;
-    beat_remaining = seg_block_words - seg_start;
-    beat_consumed  = 15'(seg_words) + 15'(beat_pad);
-    beat_distance  = beat_remaining + 15'd1 - beat_consumed;
+    input_pad       = !input_first && seg_mask == 2'b01;
+    input_remaining = seg_block_words - seg_start;
+    input_consumed  = 15'(seg_words) + 15'(input_pad);
   end
 
   always_ff @(posedge clk) begin
     if (seg_valid && seg_ready) begin
-      crc_value <= step64(beat_state, {beat_word1, beat_word0});
-      if (seg_end) begin
-        done_block       <= seg_block;
-        done_command     <= seg_command;
-        done_block_words <= seg_block_words;
-        done_words       <= seg_words;
+      beat_continue    <= !input_first;
+      beat_term        <= input_term;
+      beat_block       <= seg_block;
+      beat_command     <= seg_command;
+      beat_block_words <= seg_block_words;
+      beat_words       <= seg_words;
+      beat_distance    <= input_remaining + 15'd1 - input_consumed;
+      beat_long        <= input_remaining > input_consumed;
+      beat_end         <= seg_end;
+      beat_frame_end   <= seg_frame_end;
+    end
+  end
+
+  // CRC STEP
+  always_ff @(posedge clk) begin
+    if (beat_take) begin
+      crc_value <= (beat_continue ? step64(crc_value, 64'h0) : 32'h0) ^ beat_term;
+      if (beat_end) begin
+        done_block       <= beat_block;
+        done_command     <= beat_command;
+        done_block_words <= beat_block_words;
+        done_words       <= beat_words;
         done_distance    <= beat_distance;
-        done_long        <= beat_remaining > beat_consumed;
-        done_frame_end   <= seg_frame_end;
+        done_long        <= beat_long;
+        done_frame_end   <= beat_frame_end;
       end
     end
     if (advance_start) begin
@@ -279,13 +313,13 @@ module write_tracker
     entry_frame_end = 1'b0;
     if (done_valid && !done_long) begin
       entry_valid     = 1'b1;
-      entry           = '{done_block, done_command, done_block_words, done_words,
+      entry           = '{1'b0, done_block, done_command, done_block_words, done_words,
                           done_distance[0] ? step32(crc_value, 32'h0) : crc_value};
       entry_frame_end = done_frame_end;
     end else if (advance_done) begin
       entry_valid     = 1'b1;
-      entry           = '{pending_block, pending_command, pending_block_words, pending_words,
-                          advance_result};
+      entry           = '{1'b0, pending_block, pending_command, pending_block_words,
+                          pending_words, advance_result};
       entry_frame_end = 1'b1;
     end
 
@@ -295,6 +329,7 @@ module write_tracker
       entry_written.words = last_entry.words + entry.words;
       entry_written.value = last_entry.value ^ entry.value;
     end
+    entry_written.complete = 15'(entry_written.words) == entry_written.block_words + 15'd1;
 
     staging_write         = entry_valid;
     staging_write_address = entry_merge ? last_address[8:0] : staging_write_pointer[8:0];
@@ -333,6 +368,7 @@ module write_tracker
       current_have_first    <= 1'b0;
       current               <= '0;
       in_segment            <= 1'b0;
+      beat_valid            <= 1'b0;
       done_valid            <= 1'b0;
       advance_pending       <= 1'b0;
       last_valid            <= 1'b0;
@@ -353,11 +389,15 @@ module write_tracker
         current.entries    <= '0;
       end
 
-      done_valid <= seg_valid && seg_ready && seg_end;
       if (seg_valid && seg_ready) begin
+        beat_valid <= 1'b1;
         in_segment <= !seg_end;
-        if (seg_frame_end) current_beats_done <= 1'b1;
+      end else if (beat_take) begin
+        beat_valid <= 1'b0;
       end
+
+      done_valid <= beat_take && beat_end;
+      if (beat_take && beat_frame_end) current_beats_done <= 1'b1;
 
       if (advance_start) advance_pending <= 1'b1;
       if (advance_done) advance_pending <= 1'b0;
@@ -387,7 +427,10 @@ module write_tracker
   end
 
   // STAGING BUFFER
-  entry_t      staging [512];
+  // No table here is read at an address in the cycle it is written where the
+  // read data is then used. no_rw_check tells synthesis so, which saves the
+  // read-first bypass logic behind the EBR outputs.
+  (* no_rw_check *) entry_t staging [512];
   logic [8:0]  staging_read_address;
   entry_t      staging_read_data;
 
@@ -431,38 +474,44 @@ module write_tracker
 
   commit_state_t state;
 
+  frame_t      work;               // frame being committed
+
   // exchange table
-  exchange_t   exchanges [2048];
+  (* no_rw_check *) exchange_t exchanges [2048];
   logic        exchange_write;
   logic [10:0] exchange_write_address;
   exchange_t   exchange_write_data;
   logic [10:0] exchange_read_address;
   exchange_t   exchange_read_data;
   exchange_t   exchange_taken;
+  logic        exchange_open;
+  logic        exchange_behind;   // the frame starts below the mark
 
+  // The frame checks are taken straight from the RAM output into registers,
+  // so that CHECK only combines flags.
   always_ff @(posedge clk) begin
     if (exchange_write) exchanges[exchange_write_address] <= exchange_write_data;
     exchange_read_data <= exchanges[exchange_read_address];
     exchange_taken     <= exchange_read_data;
+    exchange_open      <= exchange_read_data.state == OPEN;
+    exchange_behind    <= work.start < exchange_read_data.mark;
   end
 
   // record table, 64 sets of 8 ways
-  record_t     records [512];
+  // One read port only, so that the table is a single pseudo-dual-port copy
+  // (two EBRs). A search reads the ways one per cycle.
+  (* no_rw_check *) record_t records [512];
   logic        record_write;
-  logic [8:0]  record_address_a;
-  logic [8:0]  record_address_b;
+  logic [8:0]  record_write_address;
+  logic [8:0]  record_read_address;
   record_t     record_write_data;
-  record_t     record_data_a;
-  record_t     record_data_b;
-  record_t     record_taken_a;
-  record_t     record_taken_b;
+  record_t     record_data;
+  record_t     record_taken;
 
   always_ff @(posedge clk) begin
-    if (record_write) records[record_address_a] <= record_write_data;
-    record_data_a  <= records[record_address_a];
-    record_data_b  <= records[record_address_b];
-    record_taken_a <= record_data_a;
-    record_taken_b <= record_data_b;
+    if (record_write) records[record_write_address] <= record_write_data;
+    record_data  <= records[record_read_address];
+    record_taken <= record_data;
   end
 
   // fragments, one slot per good frame modulo 16
@@ -473,8 +522,7 @@ module write_tracker
   logic [5:0]  fragment_command [16];
 
   // commit registers
-  frame_t      work;
-  logic [9:0]  work_index;
+  logic [9:0]  work_index;         // next staging entry to read
   logic [3:0]  work_slot;
   logic        work_failed;
   logic [3:0]  work_status;
@@ -494,7 +542,7 @@ module write_tracker
   logic        overlap_found;
 
   // record search
-  logic [2:0]  search_step;
+  logic [3:0]  search_step;
   logic        search_hit;
   logic [2:0]  search_hit_way;
   record_t     search_hit_record;
@@ -530,52 +578,43 @@ module write_tracker
   logic [15:0] fragment_of_victim;
   logic [15:0] fragment_of_control;
 
+  // The context match is registered. work changes only in IDLE and the
+  // fragment contexts only in INSERT, and neither is followed at once by a
+  // state that reads the match.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) fragment_of_work[i] <= fragment_ctx[i] == work.ctx;
+  end
+
+  // At most one fragment of an exchange starts at its mark, because fragments
+  // never overlap, so the index is an OR of the matches and needs no priority.
   always_comb begin
     fragment_next_index = '0;
     for (int i = 0; i < 16; i++) begin
-      fragment_overlap[i]    = fragment_valid[i] && fragment_ctx[i] == work.ctx
+      fragment_overlap[i]    = fragment_valid[i] && fragment_of_work[i]
                             && work.start < fragment_stop[i] && fragment_start[i] < work.stop;
-      fragment_next[i]       = fragment_valid[i] && fragment_ctx[i] == work.ctx
+      fragment_next[i]       = fragment_valid[i] && fragment_of_work[i]
                             && fragment_start[i] == work_exchange.mark;
-      fragment_of_work[i]    = fragment_ctx[i] == work.ctx;
       fragment_of_victim[i]  = fragment_ctx[i] == victim_ctx;
       fragment_of_control[i] = fragment_ctx[i] == control_target;
-      if (fragment_next[i]) fragment_next_index = 4'(i);
+      fragment_next_index   |= fragment_next[i] ? 4'(i) : 4'd0;
     end
   end
 
-  // search step: look at the two ways read last
-  logic        pair_hit;
-  logic [2:0]  pair_hit_way;
-  record_t     pair_hit_record;
-  logic        pair_free;
-  logic [2:0]  pair_free_way;
+  // search step: the way read two cycles earlier
+  logic [2:0]  taken_way;
+  logic        taken_hit;
+  logic        taken_free;
 
   always_comb begin
-    logic [2:0] way_a;
-    way_a           = {search_step[1:0] - 2'd2, 1'b0};
-    pair_hit        = 1'b0;
-    pair_hit_way    = way_a;
-    pair_hit_record = record_taken_a;
-    pair_free       = 1'b0;
-    pair_free_way   = way_a;
-    if (record_taken_a.valid && record_taken_a.key == work_key) begin
-      pair_hit = 1'b1;
-    end else if (record_taken_b.valid && record_taken_b.key == work_key) begin
-      pair_hit        = 1'b1;
-      pair_hit_way    = way_a | 3'd1;
-      pair_hit_record = record_taken_b;
-    end
-    if (!record_taken_a.valid) begin
-      pair_free = 1'b1;
-    end else if (!record_taken_b.valid) begin
-      pair_free     = 1'b1;
-      pair_free_way = way_a | 3'd1;
-    end
+    taken_way  = 3'(search_step - 4'd2);
+    taken_hit  = record_taken.valid && record_taken.key == work_key;
+    taken_free = !record_taken.valid;
   end
 
   // judgments and failures
-  logic        entry_complete;
+  logic        entry_good;        // syndrome equals the residue
+  logic        entry_last;
+  logic        update_good;
   logic        judge_now;
   logic        judge_bad;
   logic        fail_now;
@@ -584,20 +623,19 @@ module write_tracker
   commit_state_t entry_next;
 
   always_comb begin
-    entry_complete = 15'(work_entry.words) == work_entry.block_words + 15'd1;
-    judge_now      = (state == ENTRY && entry_complete) || (state == RECORD_WRITE && update_complete);
-    judge_bad      = judge_now
-                  && (state == ENTRY ? work_entry.value : update_record.syndrome) != RESIDUE;
+    judge_now = (state == ENTRY && work_entry.complete) || (state == RECORD_WRITE && update_complete);
+    judge_bad = state == ENTRY ? work_entry.complete && !entry_good
+                               : state == RECORD_WRITE && update_complete && !update_good;
 
     fail_now     = judge_bad;
     fail_status  = STATUS_BLOCK_CRC;
     fail_command = work_entry.command;
-    if (state == CHECK && exchange_taken.state == OPEN) begin
+    if (state == CHECK && exchange_open) begin
       fail_command = work.first_command;
       if (work.mismatch) begin
         fail_now    = 1'b1;
         fail_status = STATUS_COUNT;
-      end else if (work.start < exchange_taken.mark || overlap_found) begin
+      end else if (exchange_behind || overlap_found) begin
         fail_now    = 1'b1;
         fail_status = STATUS_OVERLAP;
       end
@@ -608,7 +646,7 @@ module write_tracker
     end
 
     // The rest of a frame is dropped once its exchange has failed.
-    entry_next = work_index + 10'd1 == work.entries || judge_bad ? COVER : ENTRY_READ;
+    entry_next = entry_last || judge_bad ? COVER : ENTRY_READ;
   end
 
   // memory ports by state
@@ -619,14 +657,13 @@ module write_tracker
 
     staging_read_address = 9'(staging_read_pointer + work_index);
 
-    record_address_a = {work_set, search_step[1:0], 1'b0};
-    record_address_b = {work_set, search_step[1:0], 1'b1};
-    if (state == RECORD_WRITE) record_address_a = {work_set, update_way};
+    record_read_address  = {work_set, search_step[2:0]};
+    record_write_address = {work_set, update_way};
     if (state == SCAN) begin
-      record_address_a = 9'(scan_index - 10'd2);
-      record_address_b = scan_index[8:0];
+      record_read_address  = scan_index[8:0];
+      record_write_address = 9'(scan_index - 10'd2);
     end
-    if (state == INIT_TABLES) record_address_a = scan_index[8:0];
+    if (state == INIT_TABLES) record_write_address = scan_index[8:0];
   end
 
   logic [10:0] init_index;
@@ -662,8 +699,8 @@ module write_tracker
         if (update_complete) record_write_data.valid = 1'b0;
       end
       SCAN: begin
-        record_write      = scan_index >= 10'd2 && record_taken_b.valid
-                         && record_taken_b.key[19:8] == control_target;
+        record_write      = scan_index >= 10'd2 && record_taken.valid
+                         && record_taken.key[19:8] == control_target;
         record_write_data = '0;
       end
       CONTROL_WRITE: begin
@@ -755,6 +792,9 @@ module write_tracker
       update_way           <= '0;
       update_record        <= '0;
       update_complete      <= 1'b0;
+      update_good          <= 1'b0;
+      entry_good           <= 1'b0;
+      entry_last           <= 1'b0;
       block_good           <= 1'b0;
       block_bad            <= 1'b0;
     end else begin
@@ -807,44 +847,62 @@ module write_tracker
         end
         CHECK: begin
           work_exchange <= exchange_taken;
-          state <= exchange_taken.state != OPEN || fail_now ? FINISH : ENTRY_READ;
+          state <= !exchange_open || fail_now ? FINISH : ENTRY_READ;
         end
 
         // STAGED ENTRIES
-        ENTRY_READ: state <= ENTRY_TAKE;
+        // The staging reads run two entries ahead of ENTRY, so a run of whole
+        // blocks is judged at one entry per cycle. An entry that needs its
+        // record stops the run, and the reads restart behind it.
+        ENTRY_READ: begin
+          work_index <= work_index + 10'd1;
+          state      <= ENTRY_TAKE;
+        end
         ENTRY_TAKE: begin
           work_entry <= staging_read_data;
+          entry_good <= staging_read_data.value == RESIDUE;
+          entry_last <= work_index == work.entries;
           work_key   <= {work.ctx, staging_read_data.block};
           work_set   <= record_set(work.ctx, staging_read_data.block);
+          work_index <= work_index + 10'd1;
           state      <= ENTRY;
         end
         ENTRY: begin
-          if (entry_complete) begin
-            work_index <= work_index + 10'd1;
-            state      <= entry_next;
-          end else begin
+          if (!work_entry.complete) begin
             search_step <= '0;
             search_hit  <= 1'b0;
             search_free <= 1'b0;
+            work_index  <= work_index - 10'd1;
             state       <= RECORD_READ;
+          end else if (entry_last || judge_bad) begin
+            state <= COVER;
+          end else begin
+            work_entry <= staging_read_data;
+            entry_good <= staging_read_data.value == RESIDUE;
+            entry_last <= work_index == work.entries;
+            work_key   <= {work.ctx, staging_read_data.block};
+            work_set   <= record_set(work.ctx, staging_read_data.block);
+            work_index <= work_index + 10'd1;
           end
         end
 
-        // RECORD SEARCH: two ways per cycle on the two ports
+        // RECORD SEARCH: ways 0 to 7 are read in steps 0 to 7 and compared two
+        // steps later. A hit ends the search, a miss needs all eight ways.
         RECORD_READ: begin
-          search_step <= search_step + 3'd1;
-          if (search_step >= 3'd2) begin
-            if (pair_hit && !search_hit) begin
+          search_step <= search_step + 4'd1;
+          if (search_step >= 4'd2) begin
+            if (taken_hit) begin
               search_hit        <= 1'b1;
-              search_hit_way    <= pair_hit_way;
-              search_hit_record <= pair_hit_record;
+              search_hit_way    <= taken_way;
+              search_hit_record <= record_taken;
+              state             <= RECORD_DECIDE;
             end
-            if (pair_free && !search_free) begin
+            if (taken_free && !search_free) begin
               search_free     <= 1'b1;
-              search_free_way <= pair_free_way;
+              search_free_way <= taken_way;
             end
           end
-          if (search_step == 3'd5) state <= RECORD_DECIDE;
+          if (search_step == 4'd9) state <= RECORD_DECIDE;
         end
         RECORD_DECIDE: begin
           update_hit <= search_hit;
@@ -863,12 +921,10 @@ module write_tracker
         end
         RECORD_UPDATE: begin
           update_complete <= update_record.words == work_entry.block_words + 15'd1;
+          update_good     <= update_record.syndrome == RESIDUE;
           state           <= RECORD_WRITE;
         end
-        RECORD_WRITE: begin
-          work_index <= work_index + 10'd1;
-          state      <= entry_next;
-        end
+        RECORD_WRITE: state <= entry_next;
 
         // COVERAGE
         COVER: begin
@@ -1001,5 +1057,21 @@ module write_tracker
   assign commit_good     = commits[commit_head].good;
   assign commit_accepted = commits[commit_head].accepted;
   assign commit_covered  = {7'h0, commits[commit_head].covered, 2'b00};
+
+  // ==========================================================================
+  // SIMULATION CHECKS
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  // The registered context match must equal the live one wherever it is used.
+  always_ff @(posedge clk) begin
+    if (state == EXCHANGE_WAIT || state == MERGE_LOOK || state == FINISH) begin
+      for (int i = 0; i < 16; i++)
+        assert (fragment_of_work[i] == (fragment_ctx[i] == work.ctx))
+          else $error("stale fragment match in slot %0d", i);
+      assert ($onehot0(fragment_next)) else $error("two fragments start at the mark");
+    end
+  end
+`endif
 
 endmodule

@@ -81,10 +81,12 @@ module tb_write_tracker;
   } beat_item_t;
 
   typedef struct {
-    byte         kind;   // "V", "O" or "A"
+    byte         kind;   // "V", "O", "A" or "R"
     logic        good;
     logic [11:0] ctx;
-    int          frame;
+    int          frame;  // the verdict's frame, or the first frame after a reset
+    int          commits;
+    int          events;
   } step_item_t;
 
   typedef struct {
@@ -110,6 +112,7 @@ module tb_write_tracker;
   int           expected_good;
   int           expected_bad;
   int           stall_percent;
+  int           reset_frames [$];
 
   int errors = 0;
   int frames_sent = 0;
@@ -119,11 +122,14 @@ module tb_write_tracker;
   int good_seen = 0;
   int bad_seen = 0;
   bit script_done = 0;
+  int resets_released = 0;
+  int cycle = 0;
+  int released_cycle = 0;
+  bit awaiting_access = 0;
 
   task automatic read_script(string path);
     int file = $fopen(path, "r");
     string kind;
-    int verdicts = 0;
     if (file == 0) $fatal(1, "cannot open %s", path);
     while ($fscanf(file, "%s", kind) == 1) begin
       case (kind)
@@ -154,7 +160,15 @@ module tb_write_tracker;
           step_item_t step;
           step.kind = "V";
           void'($fscanf(file, "%h", step.good));
-          step.frame = verdicts++;
+          step.frame = frames.size() - 1;
+          steps.push_back(step);
+        end
+        "R": begin
+          step_item_t step;
+          step.kind = "R";
+          void'($fscanf(file, "%h %h", step.commits, step.events));
+          step.frame = frames.size();
+          reset_frames.push_back(frames.size());
           steps.push_back(step);
         end
         "E": ;
@@ -206,9 +220,17 @@ module tb_write_tracker;
   end
 
   // FRAME AND BEAT DRIVER
+  // The first frame after a port reset is presented, without a stall, in the
+  // first cycle after the reset is released.
   task automatic drive_frames();
+    int next_reset = 0;
     foreach (frames[f]) begin
-      while (stall()) @(negedge clk);
+      if (next_reset < reset_frames.size() && f == reset_frames[next_reset]) begin
+        wait (resets_released > next_reset);
+        next_reset++;
+      end else begin
+        while (stall()) @(negedge clk);
+      end
       frame_valid  = 1'b1;
       frame_ctx    = frames[f].ctx;
       frame_offset = frames[f].offset;
@@ -237,11 +259,29 @@ module tb_write_tracker;
     end
   endtask
 
-  // VERDICTS, OPEN AND ABORT IN SCRIPT ORDER
-  // Open and abort wait until every earlier verdict has been committed.
+  // VERDICTS, OPEN, ABORT AND PORT RESET IN SCRIPT ORDER
+  // Open and abort wait until every earlier verdict has been committed. A port
+  // reset waits for the outputs expected before it and for the frames staged
+  // ahead of it, so that it lands with frames queued and verdicts pending.
   task automatic drive_steps();
     foreach (steps[s]) begin
-      if (steps[s].kind == "V") begin
+      if (steps[s].kind == "R") begin
+        while (commits_seen < steps[s].commits || events_seen < steps[s].events
+               || frames_sent < steps[s].frame) @(negedge clk);
+        repeat (8) @(negedge clk);
+        if (dut.frame_count == '0 || !dut.current_valid) begin
+          errors++;
+          $display("FAIL port reset came with %0d frames staged and no frame in progress",
+                   dut.frame_count);
+        end
+        $display("port reset with %0d frames staged and a frame cut short", dut.frame_count);
+        port_rst = 1'b1;
+        repeat (5) @(negedge clk);
+        port_rst        = 1'b0;
+        released_cycle  = cycle;
+        awaiting_access = 1'b1;
+        resets_released++;
+      end else if (steps[s].kind == "V") begin
         while (frames_sent <= steps[s].frame) @(negedge clk);
         while (stall()) @(negedge clk);
         verdict_valid = 1'b1;
@@ -265,6 +305,58 @@ module tb_write_tracker;
   always @(negedge clk) begin
     commit_ready <= !stall();
     event_ready  <= !stall();
+  end
+
+  // COMMIT LATENCY
+  // Cycles from a verdict's acceptance to its commit entering the output
+  // queue. This is a measurement for the status budget, not a check.
+  longint verdict_times [$];
+  int     latency;
+  int     latency_max = 0;
+  int     latency_entries = 0;
+
+  always @(posedge clk) begin
+    if (port_rst) begin
+      verdict_times.delete();
+    end else begin
+      if (verdict_valid && verdict_ready) verdict_times.push_back($time);
+      if (dut.commit_push && verdict_times.size() != 0) begin
+        latency = int'(($time - verdict_times.pop_front()) / 10);
+        if ($test$plusargs("latency"))
+          $display("commit latency %0d cycles, %0d staged entries", latency, dut.work.entries);
+        if (latency > latency_max) begin
+          latency_max     = latency;
+          latency_entries = int'(dut.work.entries);
+        end
+      end
+    end
+  end
+
+  // PORT RESET CHECKS
+  // While the port reset is asserted every input is not ready and every output
+  // not valid. The frame begin offered from the first cycle after the release
+  // must be taken as soon as the table clearing ends (2,048 cycles).
+  always @(posedge clk) begin
+    cycle++;
+    if (port_rst && (frame_ready || seg_ready || verdict_ready || control_ready
+                     || commit_valid || event_valid)) begin
+      errors++;
+      $display("FAIL handshake active during port reset: ready %b%b%b%b valid %b%b",
+               frame_ready, seg_ready, verdict_ready, control_ready, commit_valid, event_valid);
+    end
+    if (awaiting_access && !frame_valid) begin
+      errors++;
+      awaiting_access <= 1'b0;
+      $display("FAIL no frame begin offered after the port reset");
+    end else if (awaiting_access && frame_ready) begin
+      awaiting_access <= 1'b0;
+      $display("port reset: frame begin offered from the first cycle, accepted after %0d cycles",
+               cycle - released_cycle);
+      if (cycle - released_cycle > 2050) begin
+        errors++;
+        $display("FAIL frame begin accepted too late after the port reset");
+      end
+    end
   end
 
   always @(posedge clk) begin
@@ -352,6 +444,8 @@ module tb_write_tracker;
       $display("FAIL judged blocks: good %0d bad %0d, expected %0d %0d", good_seen, bad_seen,
                expected_good, expected_bad);
     end
+    $display("%s: commit latency at most %0d cycles, for a frame of %0d staged entries",
+             name, latency_max, latency_entries);
     $display("%s: %0d frames, %0d beats, %0d commits, %0d events, blocks good %0d bad %0d, %0d errors",
              name, frames.size(), beats.size(), commits_seen, events_seen, good_seen, bad_seen,
              errors);

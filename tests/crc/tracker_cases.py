@@ -127,6 +127,12 @@ class Tracker:
         self.fragments = [f if f is None or f[0] != ctx else None for f in self.fragments]
         self.exchanges[ctx] = {"state": "open" if is_open else "closed", "mark": 0, "command": 0}
 
+    def reset(self):
+        self.exchanges = {}
+        self.records = {}
+        self.fragments = [None] * SLOTS
+        self.number = 0
+
     def judge(self, good):
         if good:
             self.good_blocks += 1
@@ -236,11 +242,20 @@ class Script:
         self.lines.append(f"A {ctx:x}")
         self.model.control(ctx, False)
 
-    def send(self, frame):
+    def port_reset(self):
+        """Port reset after every earlier commit and event is out. Staged frames are lost."""
+        model = self.model
+        self.lines.append(f"R {len(model.commits):x} {len(model.events):x}")
+        model.reset()
+
+    def send(self, frame, verdict=True, cut_after=None):
+        """Frame begin and beats, then the verdict. Without a verdict the frame stays
+        staged, and with cut_after it ends after that many beats."""
         rng = self.rng
         exchange = frame.exchange
         self.lines.append(f"F {exchange.ctx:x} {frame.offset * 4:x} {frame.count * 4:x} "
                           f"{int(frame.last)} {frame.total * 4:x}")
+        first_beat = len(self.lines)
         # payload word 0 of a data frame is the kind word, so data starts in word 3
         lane = self.lane if self.lane is not None else rng.choice([1, 1, 0])
         segments = frame.segments()
@@ -265,8 +280,12 @@ class Script:
                 self.lines.append(
                     f"B {block:x} {command:x} {length:x} {start:x} {count:x} {int(trailer)} "
                     f"{high:08x}{low:08x} {mask:x} {int(segment_end)} {int(frame_end)}")
-        self.lines.append(f"V {int(frame.good)}")
-        self.model.commit(frame)
+        if cut_after is not None:
+            assert cut_after < len(self.lines) - first_beat
+            del self.lines[first_beat + cut_after:]
+        elif verdict:
+            self.lines.append(f"V {int(frame.good)}")
+            self.model.commit(frame)
 
     def write(self, directory, name, stall):
         with open(os.path.join(directory, name + ".in"), "w") as handle:
@@ -514,6 +533,49 @@ def case_abort(rng):
     return script
 
 
+def case_port_reset(rng):
+    script = Script(rng)
+    kept = Exchange(rng, 0xA10, [64, 64, 64], [0, 1, 2])
+    lost = Exchange(rng, 0xA11, [64, 16], [3, 4])
+    staged = Exchange(rng, 0xA12, [32], [8])
+    for exchange in (kept, lost, staged):
+        script.open(exchange.ctx)
+    kept_frames = kept.cut([0, 30, 100, 195])
+    lost_frames = lost.cut([0, 40, 82])
+    # records and a fragment are held when the reset comes
+    script.send(kept_frames[0])
+    script.send(kept_frames[2])
+    script.send(lost_frames[0])
+    # three frames staged without verdicts and a fourth cut after two beats
+    script.send(kept_frames[1], verdict=False)
+    script.send(lost_frames[1], verdict=False)
+    script.send(staged.cut([0, 33])[0], verdict=False)
+    script.send(lost_frames[1], cut_after=2)
+    script.port_reset()
+    # The first frame begin and the open are presented in the first cycle after
+    # the reset. The old records and fragment must be gone, so the same blocks
+    # come in again with new data, and the exchange not opened again is ignored.
+    again = Exchange(rng, 0xA10, [64, 64, 64], [5, 6, 7])
+    script.open(again.ctx)
+    frames = again.cut([0, 30, 100, 195])
+    script.send(frames[0])
+    script.send(lost_frames[1])
+    script.send(frames[2])
+    script.send(frames[1])
+    return script
+
+
+def case_long_frame(rng):
+    script = Script(rng)
+    # The status budget's case: a last frame of 2,048 bytes at 64-byte blocks.
+    # It completes the block cut by the frame before it, then holds 30 whole ones.
+    exchange = Exchange(rng, 0xB20, [16] * 62, [index // 2 for index in range(62)])
+    script.open(exchange.ctx)
+    for frame in exchange.cut([0, 542, 1054]):
+        script.send(frame)
+    return script
+
+
 CASES = {
     "random": case_random,
     "large": case_large,
@@ -526,6 +588,8 @@ CASES = {
     "count": case_count,
     "resource": case_resource,
     "abort": case_abort,
+    "port_reset": case_port_reset,
+    "long_frame": case_long_frame,
 }
 
 
