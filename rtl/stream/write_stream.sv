@@ -1,0 +1,1005 @@
+// Write stream of one port: context check, walker map, data cutter and verdicts.
+module write_stream
+  import zhpf_pkg::*;
+#(
+  parameter logic PORT           = 1'b0,
+  parameter int   MERGE_SEGMENTS = 4,       // data segments per merged write
+  parameter int   FRAME_WINDOW   = 4        // frames between context read and commit
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         port_rst,
+
+  // DISPATCH
+  input  logic         header_push,
+  output logic         header_room,
+  input  logic [10:0]  header_tag,
+  input  logic         header_last,
+  input  logic [31:0]  header_offset,
+  input  logic [11:0]  header_bytes,
+  input  logic         header_short,
+  input  logic         data_push,
+  output logic         data_room,
+  input  logic [63:0]  data_data,
+  input  logic [1:0]   data_words,
+  input  logic         data_end,
+  input  logic         verdict_push,
+  output logic         verdict_room,
+  input  logic         verdict_good,
+  output logic         frame_retired,
+
+  // CONTEXT PORT
+  output logic         wctx_req_valid,
+  input  logic         wctx_req_ready,
+  output logic [11:0]  wctx_req_ctx,
+  output logic         wctx_req_write,
+  output logic [7:0]   wctx_req_item_mask,
+  output logic [255:0] wctx_req_wdata,
+  input  logic         wctx_rsp_valid,
+  output logic         wctx_rsp_ready,
+  input  logic [255:0] wctx_rsp_rdata,
+  input  logic         wctx_rsp_error,
+
+  // WALKER MAP
+  output logic         map_valid,
+  input  logic         map_ready,
+  output logic [11:0]  map_ctx,
+  output logic [1:0]   map_lane,
+  output logic [31:0]  map_offset,
+  output logic [11:0]  map_bytes,
+  output logic [7:0]   map_hint_desc,
+  output logic [29:0]  map_hint_offset,
+  input  logic         walker_seg_valid,
+  output logic         walker_seg_ready,
+  input  logic [7:0]   walker_seg_block,
+  input  logic [5:0]   walker_seg_command,
+  input  logic [35:0]  walker_seg_address,
+  input  logic [14:0]  walker_seg_block_words,
+  input  logic [14:0]  walker_seg_start,
+  input  logic [9:0]   walker_seg_words,
+  input  logic         walker_seg_trailer,
+  input  logic         walker_seg_last,
+  input  logic [1:0]   walker_seg_error,
+  input  logic [7:0]   walker_seg_hint_desc,
+  input  logic [29:0]  walker_seg_hint_offset,
+
+  // WRITE TRACKER
+  output logic         tk_begin_valid,
+  input  logic         tk_begin_ready,
+  output logic [11:0]  tk_begin_ctx,
+  output logic [31:0]  tk_begin_offset,
+  output logic [11:0]  tk_begin_bytes,
+  output logic         tk_begin_last,
+  output logic [31:0]  tk_begin_total,
+  output logic         tk_seg_valid,
+  input  logic         tk_seg_ready,
+  output logic [11:0]  tk_seg_ctx,
+  output logic [7:0]   tk_seg_block,
+  output logic [5:0]   tk_seg_command,
+  output logic [14:0]  tk_seg_block_words,
+  output logic [14:0]  tk_seg_start,
+  output logic [9:0]   tk_seg_words,
+  output logic         tk_seg_trailer,
+  output logic [63:0]  tk_seg_data,
+  output logic [1:0]   tk_seg_beat_words,
+  output logic         tk_seg_end,
+  output logic         tk_verdict_valid,
+  input  logic         tk_verdict_ready,
+  output logic         tk_verdict_good,
+
+  // BACK-END WRITE STAGING
+  output logic         bw_valid,
+  input  logic         bw_ready,
+  output logic [63:0]  bw_data,
+  output logic         bw_header,
+  output logic         bw_end,
+  output logic         bw_verdict_valid,
+  input  logic         bw_verdict_ready,
+  output logic         bw_verdict_good,
+
+  // COMMAND UNIT
+  output logic         write_fail_valid,
+  input  logic         write_fail_ready,
+  output logic [11:0]  write_fail_ctx,
+  output logic [3:0]   write_fail_status,
+  output logic [5:0]   write_fail_command,
+  output logic         activity_valid,
+  input  logic         activity_ready,
+  output logic [11:0]  activity_ctx,
+  output logic         frame_dropped
+);
+
+  typedef enum logic [1:0] {ACT_MAP, ACT_DROP, ACT_FAIL} action_t;
+
+  typedef struct packed {
+    logic [10:0] tag;
+    logic        last;
+    logic [31:0] offset;
+    logic [11:0] bytes;
+    logic        short_frame;
+  } header_t;
+
+  typedef struct packed {
+    action_t     action;
+    logic [3:0]  status;
+    logic [10:0] tag;
+    logic [31:0] offset;
+    logic [11:0] bytes;
+    logic        last;
+    logic [31:0] total;
+    logic [31:0] covered;
+  } job_t;
+
+  typedef struct packed {
+    logic [7:0]  block;
+    logic [5:0]  command;
+    logic [14:0] block_words;
+    logic [14:0] start;
+    logic [9:0]  words;        // zero marks the end of a map cut short by an error
+    logic        trailer;
+    logic        last;
+    logic        new_write;
+  } segment_t;
+
+  typedef struct packed {
+    logic [35:0] address;
+    logic [9:0]  words;
+  } write_header_t;
+
+  typedef struct packed {
+    logic [7:0]  hint_desc;
+    logic [29:0] hint_offset;
+    logic [3:0]  status;
+    logic [5:0]  command;
+  } map_result_t;
+
+  typedef struct packed {
+    action_t     action;
+    logic [3:0]  status;
+    logic [5:0]  command;
+    logic        forced_bad;
+    logic [10:0] tag;
+    logic [31:0] offset;
+    logic [11:0] bytes;
+    logic [31:0] covered;
+    logic [7:0]  hint_desc;
+    logic [29:0] hint_offset;
+  } commit_t;
+
+  // ==========================================================================
+  // INPUT QUEUES
+  // ==========================================================================
+
+  header_t header_in, header_head;
+  logic    header_head_valid, header_pop;
+  logic    header_in_ready;
+
+  assign header_in = '{tag: header_tag, last: header_last, offset: header_offset,
+                       bytes: header_bytes, short_frame: header_short};
+
+  stream_fifo #(.WIDTH($bits(header_t)), .DEPTH(4)) header_queue (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(header_push), .in_ready(header_in_ready), .in_data(header_in),
+    .out_valid(header_head_valid), .out_ready(header_pop), .out_data(header_head),
+    .spare(header_room)
+  );
+
+  logic [66:0] data_head, data_stored;
+  logic        data_head_valid, data_pop;
+  logic        data_stored_valid, data_stored_ready;
+  logic        data_in_ready;
+
+  stream_fifo #(.WIDTH(67), .DEPTH(64)) data_queue (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(data_push), .in_ready(data_in_ready), .in_data({data_end, data_words, data_data}),
+    .out_valid(data_stored_valid), .out_ready(data_stored_ready), .out_data(data_stored),
+    .spare(data_room)
+  );
+
+  stream_skid #(.WIDTH(67)) data_output (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(data_stored_valid), .in_ready(data_stored_ready), .in_data(data_stored),
+    .out_valid(data_head_valid), .out_ready(data_pop), .out_data(data_head)
+  );
+
+  logic verdict_head_valid, verdict_head_good, verdict_pop;
+  logic verdict_in_ready;
+
+  stream_fifo #(.WIDTH(1), .DEPTH(16)) verdict_queue (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(verdict_push), .in_ready(verdict_in_ready), .in_data(verdict_good),
+    .out_valid(verdict_head_valid), .out_ready(verdict_pop), .out_data(verdict_head_good),
+    .spare(verdict_room)
+  );
+
+  // ==========================================================================
+  // CONTEXT STAGE
+  // ==========================================================================
+
+  typedef enum logic [1:0] {F_IDLE, F_READ, F_DECIDE} front_state_t;
+
+  front_state_t front_state;
+  logic [$clog2(FRAME_WINDOW):0] window_frames;
+  logic        window_open;
+  logic        commit_pending;
+  logic        context_free;
+  logic        front_read;
+  logic        commit_write;
+  logic [255:0] commit_wdata;
+  logic [11:0] commit_ctx;
+
+  job_t        job_next;
+  logic        job_push, job_push_ready;
+  job_t        job_head;
+  logic        job_head_valid, job_pop;
+
+  logic        map_busy;
+  logic        map_done;
+  logic [1:0]  context_lane;
+  logic [2:0]  context_generation;
+  logic [2:0]  map_generation;
+  logic        hint_valid;
+  logic [10:0] hint_tag;
+  logic [2:0]  hint_generation;
+  logic [7:0]  hint_desc;
+  logic [29:0] hint_offset;
+  logic [7:0]  item_hint_desc;
+  logic [29:0] item_hint_offset;
+  logic        frame_retire;
+
+  assign window_open  = 32'(window_frames) < FRAME_WINDOW;
+  assign context_free = !wctx_req_valid;
+  assign front_read   = front_state == F_IDLE && header_head_valid && window_open &&
+                        context_free && !commit_pending && !port_rst;
+  assign wctx_rsp_ready = front_state == F_READ && !port_rst;
+
+  // Context items 0 to 2
+  logic [63:0] item0, item1, item2;
+  logic        bytes_ok;
+  assign item0 = wctx_rsp_rdata[63:0];
+  assign item1 = wctx_rsp_rdata[127:64];
+  assign item2 = wctx_rsp_rdata[191:128];
+  assign bytes_ok = !header_head.short_frame && header_head.bytes != 12'd0 &&
+                    header_head.bytes <= 12'd2048 && header_head.bytes[1:0] == 2'b00;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      front_state <= F_IDLE;
+    end else if (port_rst) begin
+      front_state <= F_IDLE;
+    end else begin
+      case (front_state)
+        F_IDLE:   if (front_read) front_state <= F_READ;
+        F_READ:   if (wctx_rsp_valid) front_state <= F_DECIDE;
+        default:  if (job_push) front_state <= F_IDLE;
+      endcase
+    end
+
+  // Classify on the response
+  always_ff @(posedge clk)
+    if (front_state == F_READ && wctx_rsp_valid) begin
+      job_next.tag     <= header_head.tag;
+      job_next.offset  <= header_head.offset;
+      job_next.bytes   <= header_head.bytes;
+      job_next.last    <= header_head.last;
+      job_next.total   <= item0[56:25];
+      job_next.covered <= item1[31:0];
+      item_hint_desc   <= item1[39:32];
+      item_hint_offset <= {6'd0, item1[63:40]};
+      context_lane     <= item0[20:19];
+      context_generation <= item0[4:2];
+      job_next.status  <= ST_GOOD;
+      if (wctx_rsp_error) begin
+        job_next.action <= ACT_FAIL;
+        job_next.status <= ST_DESCRIPTOR_ECC;
+      end else if (!item0[0] || item2[10]) begin
+        job_next.action <= ACT_DROP;
+      end else if (item0[1] || !bytes_ok) begin
+        job_next.action <= ACT_FAIL;
+        job_next.status <= ST_COUNT_MISMATCH;
+      end else begin
+        job_next.action <= ACT_MAP;
+      end
+    end
+
+  // A mapped frame goes to the walker only after the previous map has ended, so
+  // the hint of the previous frame of the same exchange can be passed on.
+  logic map_free;
+  assign map_free = (!map_valid || map_ready) && !map_busy;
+  assign job_push = front_state == F_DECIDE && job_push_ready &&
+                    (job_next.action != ACT_MAP || map_free) && !port_rst;
+  assign header_pop = job_push;
+
+  stream_fifo #(.WIDTH($bits(job_t)), .DEPTH(4)) job_queue (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(job_push), .in_ready(job_push_ready), .in_data(job_next),
+    .out_valid(job_head_valid), .out_ready(job_pop), .out_data(job_head),
+    .spare()
+  );
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      map_valid <= 1'b0;
+      map_busy  <= 1'b0;
+    end else if (port_rst) begin
+      map_valid <= 1'b0;
+      map_busy  <= 1'b0;
+    end else begin
+      if (job_push && job_next.action == ACT_MAP) begin
+        map_valid <= 1'b1;
+        map_busy  <= 1'b1;
+      end else begin
+        if (map_ready)
+          map_valid <= 1'b0;
+        if (map_done)
+          map_busy <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (job_push && job_next.action == ACT_MAP) begin
+      map_ctx    <= {PORT, job_next.tag};
+      map_lane   <= context_lane;
+      map_offset <= job_next.offset;
+      map_bytes  <= job_next.bytes;
+      map_generation <= context_generation;
+      if (hint_valid && hint_tag == job_next.tag && hint_generation == context_generation) begin
+        map_hint_desc   <= hint_desc;
+        map_hint_offset <= hint_offset;
+      end else begin
+        map_hint_desc   <= item_hint_desc;
+        map_hint_offset <= item_hint_offset;
+      end
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      window_frames <= '0;
+    else if (port_rst)
+      window_frames <= '0;
+    else
+      window_frames <= window_frames + $bits(window_frames)'(front_read) - $bits(window_frames)'(frame_retire);
+
+  // Context port shared with the commit stage, which has priority
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      wctx_req_valid <= 1'b0;
+    else if (port_rst)
+      wctx_req_valid <= 1'b0;
+    else if (front_read || commit_write)
+      wctx_req_valid <= 1'b1;
+    else if (wctx_req_ready)
+      wctx_req_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (commit_write) begin
+      wctx_req_ctx       <= commit_ctx;
+      wctx_req_write     <= 1'b1;
+      wctx_req_item_mask <= 8'h02;
+      wctx_req_wdata     <= commit_wdata;
+    end else if (front_read) begin
+      wctx_req_ctx       <= {PORT, header_head.tag};
+      wctx_req_write     <= 1'b0;
+      wctx_req_item_mask <= 8'h0F;
+      wctx_req_wdata     <= '0;
+    end
+
+  // ==========================================================================
+  // SEGMENT PLANNER
+  // ==========================================================================
+
+  // Segments pass a two-entry queue before the planner
+  logic        seg_valid;
+  logic        seg_ready;
+  logic [7:0] seg_block;
+  logic [5:0] seg_command;
+  logic [35:0] seg_address;
+  logic [14:0] seg_block_words;
+  logic [14:0] seg_start;
+  logic [9:0] seg_words;
+  logic        seg_trailer;
+  logic        seg_last;
+  logic [1:0] seg_error;
+  logic [7:0] seg_hint_desc;
+  logic [29:0] seg_hint_offset;
+  logic [131:0] seg_entry;
+
+  stream_skid #(.WIDTH(132)) walker_queue (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(walker_seg_valid), .in_ready(walker_seg_ready),
+    .in_data({walker_seg_block, walker_seg_command, walker_seg_address, walker_seg_block_words, walker_seg_start, walker_seg_words, walker_seg_trailer, walker_seg_last, walker_seg_error, walker_seg_hint_desc, walker_seg_hint_offset}),
+    .out_valid(seg_valid), .out_ready(seg_ready), .out_data(seg_entry)
+  );
+  assign {seg_block, seg_command, seg_address, seg_block_words, seg_start, seg_words, seg_trailer, seg_last, seg_error, seg_hint_desc, seg_hint_offset} = seg_entry;
+
+
+  segment_t      segment_in, segment_head;
+  logic          segment_push, segment_push_ready, segment_head_valid, segment_pop;
+  write_header_t write_in, write_head;
+  logic          write_push, write_push_ready, write_head_valid, write_pop;
+  map_result_t   result_in, result_head;
+  logic          result_push, result_push_ready, result_head_valid, result_pop;
+
+  stream_fifo #(.WIDTH($bits(segment_t)), .DEPTH(32)) segment_queue (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(segment_push), .in_ready(segment_push_ready), .in_data(segment_in),
+    .out_valid(segment_head_valid), .out_ready(segment_pop), .out_data(segment_head),
+    .spare()
+  );
+
+  stream_fifo #(.WIDTH($bits(write_header_t)), .DEPTH(16)) write_queue (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(write_push), .in_ready(write_push_ready), .in_data(write_in),
+    .out_valid(write_head_valid), .out_ready(write_pop), .out_data(write_head),
+    .spare()
+  );
+
+  stream_fifo #(.WIDTH($bits(map_result_t)), .DEPTH(4)) result_queue (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(result_push), .in_ready(result_push_ready), .in_data(result_in),
+    .out_valid(result_head_valid), .out_ready(result_pop), .out_data(result_head),
+    .spare()
+  );
+
+  logic        discarding;
+  logic        open_write;
+  logic [35:0] open_address;
+  logic [35:0] open_end;
+  logic [9:0]  open_words;
+  logic [$clog2(MERGE_SEGMENTS+1)-1:0] open_segments;
+  logic        planner_room;
+  logic        merge;
+  logic        split;
+  logic        seg_move;
+  logic [9:0]  merged_words;
+  logic        close_now;
+  logic [3:0]  error_status;
+
+  // Each segment takes two cycles: the merge decision is registered in the
+  // first, and the queues are written in the second. The walker delivers at
+  // most one segment every second cycle, so this costs no rate.
+  logic        decided;
+  logic        merge_next;
+  logic [9:0]  merged_words_next;
+
+  assign planner_room = segment_push_ready && write_push_ready && result_push_ready;
+  assign merge_next = open_write && !seg_trailer && seg_address == open_end &&
+                      !open_words[0] && 32'(open_segments) < MERGE_SEGMENTS;
+  assign merged_words_next = merge_next ? open_words + seg_words : seg_words;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      decided <= 1'b0;
+    else if (port_rst)
+      decided <= 1'b0;
+    else if (!decided)
+      decided <= seg_valid;
+    else if (seg_move || (split && planner_room))
+      decided <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (!decided) begin
+      merge        <= merge_next;
+      merged_words <= merged_words_next;
+      close_now    <= seg_last || merged_words_next[0] ||
+                      (merge_next ? 32'(open_segments) + 1 : 1) >= MERGE_SEGMENTS;
+    end
+
+  // A data segment that cannot join the open write closes it first.
+  assign split = decided && !discarding && seg_error == 2'd0 && !seg_trailer && open_write && !merge;
+  assign seg_ready = decided && planner_room && !split && !port_rst;
+  assign seg_move  = seg_valid && seg_ready;
+  assign map_done  = seg_move && seg_last;
+  assign error_status = (seg_error == 2'd2) ? ST_COUNT_MISMATCH : ST_DESCRIPTOR_ECC;
+
+  always_comb begin
+    segment_push = 1'b0;
+    write_push   = 1'b0;
+    result_push  = 1'b0;
+    segment_in   = '{block: seg_block, command: seg_command, block_words: seg_block_words,
+                     start: seg_start, words: seg_words, trailer: seg_trailer,
+                     last: seg_last, new_write: !seg_trailer && !merge};
+    write_in     = '{address: open_address, words: open_words};
+    result_in    = '{hint_desc: seg_hint_desc, hint_offset: seg_hint_offset,
+                     status: ST_GOOD, command: seg_command};
+    if (seg_valid && split && planner_room && !port_rst) begin
+      write_push = 1'b1;
+    end else if (seg_move && !discarding) begin
+      if (seg_error != 2'd0) begin
+        segment_push     = 1'b1;
+        segment_in.words = '0;
+        segment_in.last  = 1'b1;
+        write_push       = open_write;
+        result_push      = 1'b1;
+        result_in.status = error_status;
+      end else if (seg_trailer) begin
+        segment_push = 1'b1;
+        write_push   = open_write && seg_last;
+        result_push  = seg_last;
+      end else begin
+        segment_push = 1'b1;
+        write_push   = close_now;
+        write_in     = '{address: merge ? open_address : seg_address, words: merged_words};
+        result_push  = seg_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      discarding <= 1'b0;
+      open_write <= 1'b0;
+      hint_valid <= 1'b0;
+    end else if (port_rst) begin
+      discarding <= 1'b0;
+      open_write <= 1'b0;
+      hint_valid <= 1'b0;
+    end else begin
+      if (seg_valid && split && planner_room) begin
+        open_write <= 1'b0;
+      end else if (seg_move) begin
+        if (discarding) begin
+          if (seg_last)
+            discarding <= 1'b0;
+        end else if (seg_error != 2'd0) begin
+          open_write <= 1'b0;
+          discarding <= !seg_last;
+        end else if (seg_trailer) begin
+          if (seg_last)
+            open_write <= 1'b0;
+        end else begin
+          open_write <= !close_now;
+        end
+        if (seg_last && seg_error == 2'd0 && !discarding)
+          hint_valid <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (seg_move && !discarding && seg_error == 2'd0 && !seg_trailer) begin
+      if (!merge) begin
+        open_address  <= seg_address;
+        open_segments <= $bits(open_segments)'(1);
+      end else begin
+        open_segments <= open_segments + 1'b1;
+      end
+      open_words <= merged_words;
+      open_end   <= seg_address + 36'(seg_words);
+    end
+
+  always_ff @(posedge clk)
+    if (map_done && seg_error == 2'd0 && !discarding) begin
+      hint_tag        <= map_ctx[10:0];
+      hint_generation <= map_generation;
+      hint_desc   <= seg_hint_desc;
+      hint_offset <= seg_hint_offset;
+    end
+
+  // ==========================================================================
+  // DATA CUTTER
+  // ==========================================================================
+
+  typedef enum logic [2:0] {C_IDLE, C_BEGIN, C_SEGMENT, C_DRAIN, C_DONE} cut_state_t;
+
+  cut_state_t  cut_state;
+  job_t        job;
+  logic [31:0] buffer_word0, buffer_word1;
+  logic [2:0]  buffer_count;
+  logic        buffer_ended;
+  logic [1:0]  buffer_take;
+  logic        buffer_clear;
+  segment_t    current;                    // segment being cut, taken from the queue ahead
+  logic        current_valid;
+  logic [9:0]  current_remain;
+  logic        current_two;                // at least two words left
+  logic        current_closing;            // at most two words left
+  logic        current_load;
+  logic [9:0]  remain_after;
+  logic [1:0]  beat_words;
+  logic        beat_have;
+  logic        segment_is_data;
+  logic        header_due;
+  logic        write_open;
+  logic [9:0]  write_remain;
+  logic        tk_seg_free, bw_free, tk_begin_free;
+  logic        beat_move;
+  logic        header_move;
+  logic        padded, extra;
+  logic [$clog2(FRAME_WINDOW):0] unstaged;   // mapped frames cut whose staging verdict is not out
+  logic        staging_open;
+
+  word_buffer buffer (
+    .clk, .rst, .clear(buffer_clear),
+    .in_valid(data_head_valid), .in_ready(data_pop),
+    .in_data(data_head[63:0]), .in_words(data_head[65:64]), .in_end(data_head[66]),
+    .word0(buffer_word0), .word1(buffer_word1), .count(buffer_count),
+    .ended(buffer_ended), .take(buffer_take)
+  );
+
+  assign tk_begin_free = !tk_begin_valid || tk_begin_ready;
+
+  assign beat_words      = current_two ? 2'd2 : 2'd1;
+  assign beat_have       = buffer_count >= 3'd2 || (buffer_count != 3'd0 && !current_two) || buffer_ended;
+  assign segment_is_data = !current.trailer;
+  assign header_due      = segment_is_data && current.new_write && !write_open;
+
+  // A frame's writes reach the staging only after the previous frame's verdict,
+  // so that each staging verdict covers exactly the writes since the one before.
+  assign staging_open = unstaged == '0 && !bw_verdict_valid;
+  assign header_move = cut_state == C_SEGMENT && current_valid && current.words != 0 &&
+                       header_due && write_head_valid && bw_free && staging_open && !port_rst;
+  assign beat_move   = cut_state == C_SEGMENT && current_valid && current.words != 0 &&
+                       !header_due && beat_have && tk_seg_free && !tk_begin_valid &&
+                       (!segment_is_data || (bw_free && staging_open)) && !port_rst;
+
+  assign write_pop  = header_move;
+  assign job_pop    = cut_state == C_IDLE && job_head_valid && !port_rst;
+
+  logic segment_done;
+  logic terminator_done;
+  assign segment_done    = beat_move && current_closing;
+  assign terminator_done = cut_state == C_SEGMENT && current_valid && current.words == 0 && !port_rst;
+  assign current_load    = segment_head_valid && (!current_valid || segment_done || terminator_done) &&
+                           !port_rst;
+  assign segment_pop     = current_load;
+  assign remain_after    = current_remain - 10'(beat_words);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      current_valid <= 1'b0;
+    else if (port_rst)
+      current_valid <= 1'b0;
+    else if (current_load)
+      current_valid <= 1'b1;
+    else if (segment_done || terminator_done)
+      current_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (current_load) begin
+      current         <= segment_head;
+      current_remain  <= segment_head.words;
+      current_two     <= segment_head.words >= 10'd2;
+      current_closing <= segment_head.words <= 10'd2;
+    end else if (beat_move) begin
+      current_remain  <= remain_after;
+      current_two     <= remain_after >= 10'd2;
+      current_closing <= remain_after <= 10'd2;
+    end
+
+  always_comb begin
+    buffer_take = 2'd0;
+    if (beat_move)
+      buffer_take = (buffer_count >= {1'b0, beat_words}) ? beat_words : buffer_count[1:0];
+    else if (cut_state == C_DRAIN)
+      buffer_take = (buffer_count >= 3'd2) ? 2'd2 : buffer_count[1:0];
+  end
+
+  // Commit entry
+  commit_t commit_in;
+  logic    commit_push, commit_push_ready;
+  commit_t commit_head;
+  logic    commit_head_valid, commit_pop;
+
+  always_comb begin
+    commit_in.action      = job.action;
+    commit_in.status      = job.status;
+    commit_in.command     = '0;
+    commit_in.forced_bad  = 1'b0;
+    commit_in.tag         = job.tag;
+    commit_in.offset      = job.offset;
+    commit_in.bytes       = job.bytes;
+    commit_in.covered     = job.covered;
+    commit_in.hint_desc   = result_head.hint_desc;
+    commit_in.hint_offset = result_head.hint_offset;
+    if (job.action == ACT_MAP) begin
+      if (result_head.status != ST_GOOD) begin
+        commit_in.status     = result_head.status;
+        commit_in.command    = result_head.command;
+        commit_in.forced_bad = 1'b1;
+      end else if (padded || extra) begin
+        commit_in.status     = ST_COUNT_MISMATCH;
+        commit_in.forced_bad = 1'b1;
+      end
+    end
+  end
+
+  // The commit waits until the frame's last beats have been taken, so that its
+  // verdicts can never overtake them.
+  assign commit_push  = cut_state == C_DONE && commit_push_ready &&
+                        !tk_begin_valid && !tk_seg_valid && !bw_valid &&
+                        (job.action != ACT_MAP || result_head_valid) && !port_rst;
+  assign buffer_clear = port_rst || commit_push;
+  assign result_pop   = commit_push && job.action == ACT_MAP;
+
+  stream_fifo #(.WIDTH($bits(commit_t)), .DEPTH(4)) commit_queue (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(commit_push), .in_ready(commit_push_ready), .in_data(commit_in),
+    .out_valid(commit_head_valid), .out_ready(commit_pop), .out_data(commit_head),
+    .spare()
+  );
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cut_state      <= C_IDLE;
+      write_open     <= 1'b0;
+      padded         <= 1'b0;
+      extra          <= 1'b0;
+    end else if (port_rst) begin
+      cut_state      <= C_IDLE;
+      write_open     <= 1'b0;
+      padded         <= 1'b0;
+      extra          <= 1'b0;
+    end else begin
+      case (cut_state)
+        C_IDLE:
+          if (job_pop) begin
+            cut_state <= (job_head.action == ACT_MAP) ? C_BEGIN : C_DRAIN;
+            padded    <= 1'b0;
+            extra     <= 1'b0;
+          end
+        C_BEGIN:
+          if (tk_begin_free)
+            cut_state <= C_SEGMENT;
+        C_SEGMENT: begin
+          if (header_move)
+            write_open <= 1'b1;
+          if (beat_move) begin
+            if (buffer_ended && buffer_count < {1'b0, beat_words})
+              padded <= 1'b1;
+            if (segment_is_data && write_remain == 10'(beat_words))
+              write_open <= 1'b0;
+            if (segment_done && current.last)
+              cut_state <= C_DRAIN;
+          end
+          if (terminator_done)
+            cut_state <= C_DRAIN;
+        end
+        C_DRAIN:
+          if (buffer_ended && buffer_count <= 3'd2) begin
+            cut_state <= C_DONE;
+            if (buffer_count != 3'd0 && job.action == ACT_MAP)
+              extra <= 1'b1;
+          end else if (buffer_count != 3'd0 && job.action == ACT_MAP) begin
+            extra <= 1'b1;
+          end
+        default:
+          if (commit_push)
+            cut_state <= C_IDLE;
+      endcase
+    end
+
+  always_ff @(posedge clk)
+    if (job_pop)
+      job <= job_head;
+
+  always_ff @(posedge clk)
+    if (header_move)
+      write_remain <= write_head.words;
+    else if (beat_move && segment_is_data)
+      write_remain <= write_remain - 10'(beat_words);
+
+  // Tracker frame begin
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      tk_begin_valid <= 1'b0;
+    else if (port_rst)
+      tk_begin_valid <= 1'b0;
+    else if (cut_state == C_BEGIN && tk_begin_free)
+      tk_begin_valid <= 1'b1;
+    else if (tk_begin_ready)
+      tk_begin_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (cut_state == C_BEGIN && tk_begin_free) begin
+      tk_begin_ctx    <= {PORT, job.tag};
+      tk_begin_offset <= job.offset;
+      tk_begin_bytes  <= job.bytes;
+      tk_begin_last   <= job.last;
+      tk_begin_total  <= job.total;
+    end
+
+  // Tracker segment beats, each segment packed from its first word
+  logic [63:0] beat_data;
+  always_comb begin
+    beat_data = {buffer_word1, buffer_word0};
+    if (beat_words == 2'd1 || buffer_count < 3'd2)
+      beat_data[63:32] = 32'h0;
+    if (buffer_count == 3'd0)
+      beat_data[31:0] = 32'h0;
+  end
+
+  // Both outputs go through two-entry queues, so that a ready from outside
+  // never reaches the cutter in the same cycle.
+  logic [133:0] tk_seg_beat;
+  logic [65:0]  bw_beat;
+  logic         bw_push;
+  logic [63:0]  bw_push_data;
+
+  stream_skid #(.WIDTH(134)) tk_seg_queue (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(beat_move), .in_ready(tk_seg_free),
+    .in_data({PORT, job.tag, current.block, current.command, current.block_words, current.start,
+              current.words, current.trailer, beat_data, beat_words, segment_done}),
+    .out_valid(tk_seg_valid), .out_ready(tk_seg_ready), .out_data(tk_seg_beat)
+  );
+  assign {tk_seg_ctx, tk_seg_block, tk_seg_command, tk_seg_block_words, tk_seg_start, tk_seg_words,
+          tk_seg_trailer, tk_seg_data, tk_seg_beat_words, tk_seg_end} = tk_seg_beat;
+
+  // Staging beats: a header beat, then the write's data packed from its first word
+  assign bw_push      = header_move || (beat_move && segment_is_data);
+  assign bw_push_data = header_move ?
+                        {MSG_WRITE, 12'(write_head.words - 1'b1), PORT, job.tag, 1'b0, write_head.address} :
+                        beat_data;
+
+  stream_skid #(.WIDTH(66)) bw_queue (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(bw_push), .in_ready(bw_free),
+    .in_data({header_move, !header_move && write_remain == 10'(beat_words), bw_push_data}),
+    .out_valid(bw_valid), .out_ready(bw_ready), .out_data(bw_beat)
+  );
+  assign {bw_header, bw_end, bw_data} = bw_beat;
+
+  // ==========================================================================
+  // VERDICTS AND COMMIT
+  // ==========================================================================
+
+  // The commit takes two cycles: the entry is held with its coverage base, then
+  // it fires. This keeps the history lookup and the 32-bit compares apart.
+  logic        held_valid;
+  commit_t     held;
+  logic        held_good;
+  logic [31:0] held_base;
+  logic [32:0] held_end;
+  logic        commit_load;
+  logic        commit_ready;
+  logic        link_good;
+  logic        final_good;
+  logic        is_mapped;
+  logic        reports_fail;
+  logic [31:0] covered_base;
+  logic [31:0] covered_new;
+
+  logic        history_valid [FRAME_WINDOW];
+  logic [10:0] history_tag     [FRAME_WINDOW];
+  logic [31:0] history_covered [FRAME_WINDOW];
+
+  assign commit_load    = !held_valid && commit_head_valid && verdict_head_valid && !port_rst;
+  assign commit_pending = held_valid;
+  assign link_good      = held_good;
+  assign is_mapped      = held.action == ACT_MAP;
+  assign final_good     = link_good && is_mapped && !held.forced_bad;
+  assign reports_fail   = link_good && held.status != ST_GOOD;
+
+  // Most recent commit of the same exchange wins over the context read
+  always_comb begin
+    covered_base = commit_head.covered;
+    for (int i = FRAME_WINDOW - 1; i >= 0; i--)
+      if (history_valid[i] && history_tag[i] == commit_head.tag)
+        covered_base = history_covered[i];
+  end
+
+  always_ff @(posedge clk)
+    if (commit_load) begin
+      held      <= commit_head;
+      held_good <= verdict_head_good;
+      held_base <= covered_base;
+      held_end  <= {1'b0, commit_head.offset} + {21'd0, commit_head.bytes};
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      held_valid <= 1'b0;
+    else if (port_rst)
+      held_valid <= 1'b0;
+    else if (commit_load)
+      held_valid <= 1'b1;
+    else if (commit_ready)
+      held_valid <= 1'b0;
+
+  assign covered_new = (held.offset <= held_base && held_end > {1'b0, held_base}) ?
+                       held_end[31:0] : held_base;
+
+  assign commit_ready = held_valid &&
+                        (!is_mapped || (!tk_verdict_valid && !bw_verdict_valid)) &&
+                        (!final_good || (context_free && !activity_valid)) &&
+                        (!reports_fail || !write_fail_valid) &&
+                        !port_rst;
+
+  assign commit_pop    = commit_load;
+  assign verdict_pop   = commit_load;
+  assign frame_retire  = commit_ready;
+  assign commit_write  = commit_ready && final_good;
+  assign commit_ctx    = {PORT, held.tag};
+  assign commit_wdata  = {128'h0, held.hint_offset[23:0], held.hint_desc, covered_new, 64'h0};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      unstaged <= '0;
+    else if (port_rst)
+      unstaged <= '0;
+    else
+      unstaged <= unstaged + $bits(unstaged)'(commit_push && job.action == ACT_MAP)
+                           - $bits(unstaged)'(commit_ready && is_mapped);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      frame_retired <= 1'b0;
+      frame_dropped <= 1'b0;
+    end else if (port_rst) begin
+      frame_retired <= 1'b0;
+      frame_dropped <= 1'b0;
+    end else begin
+      frame_retired <= frame_retire;
+      frame_dropped <= commit_ready && link_good && held.action == ACT_DROP;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      for (int i = 0; i < FRAME_WINDOW; i++)
+        history_valid[i] <= 1'b0;
+    end else if (port_rst) begin
+      for (int i = 0; i < FRAME_WINDOW; i++)
+        history_valid[i] <= 1'b0;
+    end else if (commit_write) begin
+      history_valid[0] <= 1'b1;
+      for (int i = 1; i < FRAME_WINDOW; i++)
+        history_valid[i] <= history_valid[i-1];
+    end
+
+  always_ff @(posedge clk)
+    if (commit_write) begin
+      history_tag[0]     <= held.tag;
+      history_covered[0] <= covered_new;
+      for (int i = 1; i < FRAME_WINDOW; i++) begin
+        history_tag[i]     <= history_tag[i-1];
+        history_covered[i] <= history_covered[i-1];
+      end
+    end
+
+  // Verdict outputs
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      tk_verdict_valid <= 1'b0;
+      bw_verdict_valid <= 1'b0;
+      activity_valid   <= 1'b0;
+      write_fail_valid <= 1'b0;
+    end else if (port_rst) begin
+      tk_verdict_valid <= 1'b0;
+      bw_verdict_valid <= 1'b0;
+      activity_valid   <= 1'b0;
+      write_fail_valid <= 1'b0;
+    end else begin
+      if (commit_ready && is_mapped)
+        tk_verdict_valid <= 1'b1;
+      else if (tk_verdict_ready)
+        tk_verdict_valid <= 1'b0;
+      if (commit_ready && is_mapped)
+        bw_verdict_valid <= 1'b1;
+      else if (bw_verdict_ready)
+        bw_verdict_valid <= 1'b0;
+      if (commit_write)
+        activity_valid <= 1'b1;
+      else if (activity_ready)
+        activity_valid <= 1'b0;
+      if (commit_ready && reports_fail)
+        write_fail_valid <= 1'b1;
+      else if (write_fail_ready)
+        write_fail_valid <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (commit_ready) begin
+      if (is_mapped) begin
+        tk_verdict_good <= final_good;
+        bw_verdict_good <= final_good;
+      end
+      if (commit_write)
+        activity_ctx <= {PORT, held.tag};
+      if (reports_fail) begin
+        write_fail_ctx     <= {PORT, held.tag};
+        write_fail_status  <= held.status;
+        write_fail_command <= held.command;
+      end
+    end
+
+endmodule

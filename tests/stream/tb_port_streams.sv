@@ -1,0 +1,1371 @@
+// Self-checking testbench of port_streams with behavioural models of its neighbours.
+`timescale 1ns/1ps
+module tb_port_streams;
+  import zhpf_pkg::*;
+
+  // ==========================================================================
+  // CLOCK, RESET AND OPTIONS
+  // ==========================================================================
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  logic port_rst = 1'b0;
+  always #5.556 clk = ~clk;
+
+  int unsigned seed = 1;
+  int          plant = 0;            // 1: the read CRC model returns one wrong trailer
+  int          reset_test = 0;       // 1: a port reset in mid-traffic, then a second scenario
+  bit          fresh = 0;            // first cycle after the port reset ends
+  int          reset_cycles = 0;
+  int          errors = 0;
+  longint      cycle = 0;
+  longint      max_cycles = 400000;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic bit chance(int percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  // Handshake randomness of the models; the rate runs hold every model ready
+  int rate = 0;                    // 1, 2: rate runs with 2,048-byte and 160-byte frames
+  function automatic bit flow(int percent);
+    return rate != 0 || chance(percent);
+  endfunction
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR @%0d: %s", cycle, message);
+    if (errors > 20) begin
+      $fatal(1, "FAIL: too many errors");
+    end
+  endtask
+
+  // ==========================================================================
+  // DUT
+  // ==========================================================================
+
+  logic         rx_bulk_valid = 0, rx_bulk_ready;
+  logic [63:0]  rx_bulk_data = 0;
+  logic [1:0]   rx_bulk_words = 0;
+  logic         rx_bulk_sof = 0, rx_bulk_eof = 0;
+  logic         rx_verdict_valid = 0, rx_verdict_ready, rx_verdict_good = 0;
+  logic         tx_bulk_valid, tx_bulk_ready = 0;
+  logic [63:0]  tx_bulk_data;
+  logic [1:0]   tx_bulk_words;
+  logic         tx_bulk_sof, tx_bulk_eof;
+  logic [9:0]   tx_bulk_len;
+  logic         tx_bulk_seq_valid;
+  logic [11:0]  tx_bulk_seq;
+  logic         cmd_rx_valid, cmd_rx_ready = 0;
+  logic [63:0]  cmd_rx_data;
+  logic [1:0]   cmd_rx_words;
+  logic         cmd_rx_sof, cmd_rx_eof;
+  logic         cmd_verdict_valid, cmd_verdict_ready = 0, cmd_verdict_good;
+  logic         read_start_valid = 0, read_start_ready;
+  logic [11:0]  read_start_ctx = 0;
+  logic [1:0]   read_start_lane = 0;
+  logic [31:0]  read_start_bytes = 0;
+  logic [7:0]   read_start_descriptors = 0;
+  logic         stop_valid = 0, stop_ready;
+  logic [11:0]  stop_ctx = 0;
+  logic         read_done_valid, read_done_ready = 0;
+  logic [11:0]  read_done_ctx, read_done_seq;
+  logic         read_fail_valid, read_fail_ready = 0;
+  logic [11:0]  read_fail_ctx;
+  logic [3:0]   read_fail_status;
+  logic [5:0]   read_fail_command;
+  logic         write_fail_valid, write_fail_ready = 0;
+  logic [11:0]  write_fail_ctx;
+  logic [3:0]   write_fail_status;
+  logic [5:0]   write_fail_command;
+  logic         activity_valid, activity_ready = 0;
+  logic [11:0]  activity_ctx;
+  logic         count_dropped, count_kind_dropped;
+  logic         wctx_req_valid, wctx_req_ready = 0;
+  logic [11:0]  wctx_req_ctx;
+  logic         wctx_req_write;
+  logic [7:0]   wctx_req_item_mask;
+  logic [255:0] wctx_req_wdata;
+  logic         wctx_rsp_valid = 0, wctx_rsp_ready;
+  logic [255:0] wctx_rsp_rdata = 0;
+  logic         wctx_rsp_error = 0;
+  logic         rctx_req_valid, rctx_req_ready = 0;
+  logic [11:0]  rctx_req_ctx;
+  logic         rctx_req_write;
+  logic [7:0]   rctx_req_item_mask;
+  logic [255:0] rctx_req_wdata;
+  logic         rctx_rsp_valid = 0, rctx_rsp_ready;
+  logic [255:0] rctx_rsp_rdata = 0;
+  logic         rctx_rsp_error = 0;
+  logic         map_valid, map_ready = 0;
+  logic [11:0]  map_ctx;
+  logic [1:0]   map_lane;
+  logic [31:0]  map_offset;
+  logic [11:0]  map_bytes;
+  logic [7:0]   map_hint_desc;
+  logic [29:0]  map_hint_offset;
+  logic         seg_valid = 0, seg_ready;
+  logic [7:0]   seg_block = 0;
+  logic [5:0]   seg_command = 0;
+  logic [35:0]  seg_address = 0;
+  logic [14:0]  seg_block_words = 0;
+  logic [14:0]  seg_start = 0;
+  logic [9:0]   seg_words = 0;
+  logic         seg_trailer = 0, seg_last = 0;
+  logic [1:0]   seg_error = 0;
+  logic [7:0]   seg_hint_desc = 0;
+  logic [29:0]  seg_hint_offset = 0;
+  logic         next_valid, next_ready = 0;
+  logic [11:0]  next_ctx;
+  logic [1:0]   next_lane;
+  logic [7:0]   next_block;
+  logic         desc_valid = 0, desc_ready;
+  logic [35:0]  desc_address = 0;
+  logic [14:0]  desc_block_words = 0;
+  logic [29:0]  desc_offset = 0;
+  logic [5:0]   desc_command = 0;
+  logic         desc_last = 0;
+  logic [1:0]   desc_error = 0;
+  logic         tk_begin_valid, tk_begin_ready = 0;
+  logic [11:0]  tk_begin_ctx;
+  logic [31:0]  tk_begin_offset;
+  logic [11:0]  tk_begin_bytes;
+  logic         tk_begin_last;
+  logic [31:0]  tk_begin_total;
+  logic         tk_seg_valid, tk_seg_ready = 0;
+  logic [11:0]  tk_seg_ctx;
+  logic [7:0]   tk_seg_block;
+  logic [5:0]   tk_seg_command;
+  logic [14:0]  tk_seg_block_words;
+  logic [14:0]  tk_seg_start;
+  logic [9:0]   tk_seg_words;
+  logic         tk_seg_trailer;
+  logic [63:0]  tk_seg_data;
+  logic [1:0]   tk_seg_beat_words;
+  logic         tk_seg_end;
+  logic         tk_verdict_valid, tk_verdict_ready = 0, tk_verdict_good;
+  logic         rc_valid, rc_ready = 0;
+  logic [5:0]   rc_exchange;
+  logic [63:0]  rc_data;
+  logic [1:0]   rc_words;
+  logic         rc_first, rc_last;
+  logic         rc_trailer_valid = 0, rc_trailer_ready;
+  logic [31:0]  rc_trailer = 0;
+  logic         bw_valid, bw_ready = 0;
+  logic [63:0]  bw_data;
+  logic         bw_header, bw_end;
+  logic         bw_verdict_valid, bw_verdict_ready = 0, bw_verdict_good;
+  logic         rd_req_valid, rd_req_ready = 0;
+  logic [16:0]  rd_req_tag;
+  logic [35:0]  rd_req_address;
+  logic [7:0]   rd_req_words_minus_1;
+  logic [3:0]   slot_full = 0, slot_error = 0, slot_release;
+  logic         slot_rd_valid, slot_rd_ready = 0;
+  logic [1:0]   slot_rd_slot;
+  logic [6:0]   slot_rd_beat;
+  logic         slot_rd_data_valid = 0;
+  logic [63:0]  slot_rd_data = 0;
+
+  port_streams #(.PORT(1'b0)) dut (.*);
+
+  // ==========================================================================
+  // EXCHANGE DATABASE
+  // ==========================================================================
+
+  int unsigned ex_blocks [int];        // ctx -> blocks
+  int unsigned ex_total  [int];        // ctx -> stream words
+  bit          ex_read   [int];
+  bit [2:0]    ex_gen    [int];
+  bit [35:0]   blk_addr  [int];        // key ctx * 256 + block
+  int unsigned blk_len   [int];
+  int unsigned blk_start [int];
+  bit [5:0]    blk_cmd   [int];
+  bit [63:0]   ctx_mem   [int];        // key ctx * 8 + item
+
+  function automatic bit [31:0] mix(input bit [31:0] a, input bit [31:0] b);
+    bit [31:0] x;
+    x = a * 32'h9E37_79B1 ^ (b + 32'h7F4A_7C15) * 32'h85EB_CA6B;
+    x = x ^ (x >> 15);
+    x = x * 32'h2C1B_3C6D;
+    return x ^ (x >> 13);
+  endfunction
+
+  function automatic bit [31:0] mem_word(input longint address);
+    return mix(address[31:0], {28'h5BD1E99, address[35:32]});
+  endfunction
+
+  function automatic int find_block(input int ctx, input int unsigned offset);
+    for (int b = 0; b < int'(ex_blocks[ctx]); b++)
+      if (offset >= blk_start[ctx*256+b] && offset <= blk_start[ctx*256+b] + blk_len[ctx*256+b])
+        return b;
+    return -1;
+  endfunction
+
+  function automatic bit [31:0] data_at(input int ctx, input int block, input int unsigned word);
+    if (ex_read[ctx])
+      return mem_word(longint'(blk_addr[ctx*256+block]) + word);
+    return mix(ctx, blk_start[ctx*256+block] + word);
+  endfunction
+
+  function automatic bit [31:0] block_crc(input int ctx, input int block);
+    automatic bit [31:0] crc = 32'hFFFF_FFFF;
+    for (int unsigned w = 0; w < blk_len[ctx*256+block]; w++)
+      crc = crc32c_word(crc, data_at(ctx, block, w));
+    return ~crc;
+  endfunction
+
+  function automatic bit [31:0] stream_word(input int ctx, input int unsigned offset);
+    automatic int b = find_block(ctx, offset);
+    int unsigned w;
+    if (b < 0) return 32'hDEAD_BEEF;
+    w = offset - blk_start[ctx*256+b];
+    if (w == blk_len[ctx*256+b]) return block_crc(ctx, b);
+    return data_at(ctx, b, w);
+  endfunction
+
+  task automatic make_exchange(input int ctx, input int blocks, input int min_len, input int max_len,
+                               input bit contiguous, input bit read, input bit open, input bit failed);
+    automatic longint address = longint'(ctx) << 22;
+    automatic int unsigned start = 0;
+    automatic int len = min_len + $urandom_range(max_len - min_len);
+    ex_blocks[ctx] = blocks;
+    ex_read[ctx]   = read;
+    ex_gen[ctx]    = 3'($urandom_range(7));
+    for (int b = 0; b < blocks; b++) begin
+      if (!contiguous)
+        len = min_len + $urandom_range(max_len - min_len);
+      blk_addr[ctx*256+b]  = 36'(address);
+      blk_len[ctx*256+b]   = len;
+      blk_start[ctx*256+b] = start;
+      blk_cmd[ctx*256+b]   = 6'(b / 3);
+      start   += len + 1;
+      address += contiguous ? len : len + 64 + $urandom_range(1000);
+    end
+    ex_total[ctx] = start;
+    ctx_mem[ctx*8+0] = {7'd0, 32'(start * 4), 4'd0, 2'(ctx % 4), 8'(blocks - 1), 6'd0, ex_gen[ctx], read, open};
+    ctx_mem[ctx*8+1] = 64'd0;
+    ctx_mem[ctx*8+2] = {53'd0, failed, 10'd0};
+    ctx_mem[ctx*8+3] = 64'd0;
+  endtask
+
+  // ==========================================================================
+  // INBOUND FRAMES
+  // ==========================================================================
+
+  typedef struct {
+    int  first;            // index into rx_pool
+    int  count;            // payload words
+    bit  good;
+    int  ctx;
+    int  offset;           // words
+    int  words;            // data words
+    bit  map_error;        // the walker reports an error on this frame
+  } rx_frame_t;
+
+  bit [31:0]   rx_pool [$];
+  rx_frame_t   rx_frames [$];
+  int          rx_frame_index = 0;
+  int          rx_beat_index = 0;
+  int          rx_frames_sent = 0;
+  real         link_credit = 0.0;
+
+  typedef struct { bit good; longint due; } verdict_t;
+  verdict_t    verdict_q [$];
+  bit          rx_verdict_of [$];
+
+  // Expected outcomes
+  int          expect_activity = 0;
+  int          expect_dropped = 0;
+  int          expect_kind_dropped = 0;
+  int          expect_fail [int];          // ctx * 16 + status -> count
+  bit [31:0]   cmd_expect [$];
+  bit          cmd_verdict_expect [$];
+  bit          map_inject [$];              // per map request, in order
+
+  task automatic add_frame(input bit [31:0] words[$], input bit good, input int ctx,
+                           input int offset, input int data_words, input bit map_error);
+    rx_frame_t f;
+    f.first = rx_pool.size();
+    f.count = words.size();
+    f.good = good;
+    f.ctx = ctx;
+    f.offset = offset;
+    f.words = data_words;
+    f.map_error = map_error;
+    foreach (words[i]) rx_pool.push_back(words[i]);
+    rx_frames.push_back(f);
+  endtask
+
+  function automatic void data_frame_words(input int ctx, input int offset, input int data_words,
+                                           input int sent_words, output bit [31:0] words[$]);
+    automatic bit last = offset + data_words == int'(ex_total[ctx]);
+    words = {};
+    words.push_back({4'd2, last, 16'd0, 11'(ctx)});
+    words.push_back(32'(offset * 4));
+    words.push_back(32'(data_words * 4));
+    for (int i = 0; i < sent_words; i++)
+      words.push_back(stream_word(ctx, offset + i));
+  endfunction
+
+  // Frames of one write exchange, cut at random sizes, some ending at a block's
+  // data end so that the next one starts in the trailer.
+  typedef struct { int ctx; int offset; int words; } piece_t;
+
+  task automatic cut_frames(input int ctx, input int min_words, input int max_words, inout piece_t pieces[$]);
+    automatic int offset = 0;
+    while (offset < int'(ex_total[ctx])) begin
+      automatic int n = min_words + $urandom_range(max_words - min_words);
+      automatic int b = find_block(ctx, offset);
+      automatic int data_end = blk_start[ctx*256+b] + blk_len[ctx*256+b];
+      piece_t p;
+      if (chance(20) && data_end > offset && data_end - offset <= 512)
+        n = data_end - offset;
+      if (n > 512) n = 512;
+      if (offset + n > int'(ex_total[ctx])) n = ex_total[ctx] - offset;
+      p.ctx = ctx; p.offset = offset; p.words = n;
+      pieces.push_back(p);
+      offset += n;
+    end
+  endtask
+
+  // ==========================================================================
+  // LINK RECEIVE MODEL
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (rst || port_rst) begin
+      rx_bulk_valid <= 1'b0;
+    end else begin
+      automatic bit moved = rx_bulk_valid && rx_bulk_ready;
+      if (moved) begin
+        rx_beat_index += 2;
+        if (rx_beat_index >= rx_frames[rx_frame_index].count) begin
+          verdict_t v;
+          v.good = rx_frames[rx_frame_index].good;
+          v.due  = cycle + $urandom_range(6);
+          verdict_q.push_back(v);
+          rx_frame_index++;
+          rx_beat_index = 0;
+          rx_frames_sent++;
+        end
+      end
+      // rate 3 paces the beats at the link's 4 Gb/s, 0.694 beats a core cycle
+      if (rate == 3) link_credit = link_credit + 0.694 > 2.0 ? 2.0 : link_credit + 0.694;
+      if ((moved || !rx_bulk_valid) && rx_frame_index < rx_frames.size() && (fresh || flow(85)) &&
+          (rate != 3 || link_credit >= 1.0)) begin
+        automatic rx_frame_t f = rx_frames[rx_frame_index];
+        automatic int remaining = f.count - rx_beat_index;
+        if (rate == 3) link_credit -= 1.0;
+        rx_bulk_valid <= 1'b1;
+        rx_bulk_data  <= {remaining > 1 ? rx_pool[f.first + rx_beat_index + 1] : 32'h0,
+                          rx_pool[f.first + rx_beat_index]};
+        rx_bulk_words <= remaining > 1 ? 2'd2 : 2'd1;
+        rx_bulk_sof   <= rx_beat_index == 0;
+        rx_bulk_eof   <= remaining <= 2;
+      end else if (moved) begin
+        rx_bulk_valid <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst || port_rst) begin
+      rx_verdict_valid <= 1'b0;
+    end else begin
+      if (rx_verdict_valid && rx_verdict_ready) begin
+        rx_verdict_valid <= 1'b0;
+        void'(verdict_q.pop_front());
+      end
+      if ((!rx_verdict_valid || rx_verdict_ready) && verdict_q.size() > 0) begin
+        automatic verdict_t v = verdict_q[0];
+        if (v.due <= cycle) begin
+          rx_verdict_valid <= 1'b1;
+          rx_verdict_good  <= v.good;
+        end
+      end
+    end
+  end
+
+  // Command unit side of the command blocks
+  always @(posedge clk) begin
+    cmd_rx_ready      <= flow(80);
+    cmd_verdict_ready <= flow(80);
+    if (cmd_rx_valid && cmd_rx_ready) begin
+      for (int i = 0; i < int'(cmd_rx_words); i++) begin
+        automatic bit [31:0] w = i == 0 ? cmd_rx_data[31:0] : cmd_rx_data[63:32];
+        if (cmd_expect.size() == 0) fail("unexpected command word");
+        else begin
+          automatic bit [31:0] e = cmd_expect.pop_front();
+          if (w !== e) fail($sformatf("command word %08x, expected %08x", w, e));
+        end
+      end
+    end
+    if (cmd_verdict_valid && cmd_verdict_ready) begin
+      if (cmd_verdict_expect.size() == 0) fail("unexpected command verdict");
+      else if (cmd_verdict_good !== cmd_verdict_expect.pop_front()) fail("command verdict mismatch");
+    end
+  end
+
+  // ==========================================================================
+  // CONTEXT MODEL (both client ports, in order per port)
+  // ==========================================================================
+
+  typedef struct { bit [255:0] data; longint due; } ctx_rsp_t;
+  ctx_rsp_t wctx_q [$];
+  ctx_rsp_t rctx_q [$];
+
+  function automatic bit [255:0] ctx_read(input int ctx, input bit [7:0] mask);
+    automatic bit [255:0] data = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (mask[i] && ctx_mem.exists(ctx*8+i)) data[64*i +: 64] = ctx_mem[ctx*8+i];
+      if (mask[i+4] && ctx_mem.exists(ctx*8+i+4)) data[64*i +: 64] = ctx_mem[ctx*8+i+4];
+    end
+    return data;
+  endfunction
+
+  always @(posedge clk) begin
+    wctx_req_ready <= flow(70);
+    rctx_req_ready <= flow(70);
+    if (wctx_req_valid && wctx_req_ready) begin
+      if (wctx_req_write) begin
+        if (wctx_req_item_mask !== 8'h02) fail("write stream wrote an item other than 1");
+        ctx_mem[int'(wctx_req_ctx)*8+1] = wctx_req_wdata[127:64];
+      end else begin
+        ctx_rsp_t r;
+        r.data = ctx_read(wctx_req_ctx, wctx_req_item_mask);
+        r.due  = cycle + (rate != 0 ? 4 : 1 + $urandom_range(8));
+        wctx_q.push_back(r);
+      end
+    end
+    if (rctx_req_valid && rctx_req_ready) begin
+      if (rctx_req_write) fail("read stream wrote the context");
+      else begin
+        ctx_rsp_t r;
+        r.data = ctx_read(rctx_req_ctx, rctx_req_item_mask);
+        r.due  = cycle + 1 + $urandom_range(8);
+        rctx_q.push_back(r);
+      end
+    end
+    if (wctx_rsp_valid && wctx_rsp_ready) void'(wctx_q.pop_front());
+    if (!wctx_rsp_valid || wctx_rsp_ready) begin
+      wctx_rsp_valid <= 1'b0;
+      if (wctx_q.size() > 0 && wctx_q[0].due <= cycle && !(wctx_rsp_valid && wctx_rsp_ready)) begin
+        wctx_rsp_valid <= 1'b1;
+        wctx_rsp_rdata <= wctx_q[0].data;
+      end
+    end
+    if (rctx_rsp_valid && rctx_rsp_ready) void'(rctx_q.pop_front());
+    if (!rctx_rsp_valid || rctx_rsp_ready) begin
+      rctx_rsp_valid <= 1'b0;
+      if (rctx_q.size() > 0 && rctx_q[0].due <= cycle && !(rctx_rsp_valid && rctx_rsp_ready)) begin
+        rctx_rsp_valid <= 1'b1;
+        rctx_rsp_rdata <= rctx_q[0].data;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // WALKER MODEL
+  // ==========================================================================
+
+  typedef struct {
+    bit [7:0] block; bit [5:0] command; bit [35:0] address; bit [14:0] block_words;
+    bit [14:0] start; bit [9:0] words; bit trailer; bit last; bit [1:0] error;
+    bit [7:0] hint_desc; bit [29:0] hint_offset;
+  } seg_t;
+  seg_t   seg_q [$];
+  int     maps_seen = 0;
+
+  task automatic walker_map(input int ctx, input int offset, input int words, input bit [7:0] hint_desc,
+                            input bit [29:0] hint_offset);
+    automatic int o = offset;
+    automatic int last_block = 0;
+    automatic int count = 0;
+    automatic bit inject = map_inject.size() > 0 ? map_inject.pop_front() : 1'b0;
+    if (hint_desc < ex_blocks[ctx] && hint_offset != 30'(blk_start[ctx*256+hint_desc]))
+      fail($sformatf("inconsistent hint ctx %0d desc %0d offset %0d", ctx, hint_desc, hint_offset));
+    while (o < offset + words) begin
+      automatic int b = find_block(ctx, o);
+      automatic int s = blk_start[ctx*256+b];
+      automatic int l = blk_len[ctx*256+b];
+      seg_t g;
+      g.block = 8'(b); g.command = blk_cmd[ctx*256+b]; g.block_words = 15'(l);
+      g.error = 2'd0; g.hint_desc = 8'(b); g.hint_offset = 30'(s);
+      g.start = 15'(o - s);
+      if (o - s < l) begin
+        automatic int n = s + l - o;
+        if (o + n > offset + words) n = offset + words - o;
+        g.address = blk_addr[ctx*256+b] + 36'(o - s);
+        g.words = 10'(n);
+        g.trailer = 1'b0;
+      end else begin
+        g.address = 36'd0;
+        g.words = 10'd1;
+        g.trailer = 1'b1;
+      end
+      o += g.words;
+      g.last = o >= offset + words;
+      count++;
+      if (inject && count == 1) begin
+        g.error = 2'd1;
+        g.last = 1'b1;
+        seg_q.push_back(g);
+        break;
+      end
+      seg_q.push_back(g);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    map_ready <= flow(60);
+    if (map_valid && map_ready) begin
+      maps_seen++;
+      walker_map(map_ctx, map_offset / 4, map_bytes / 4, map_hint_desc, map_hint_offset);
+    end
+    if (seg_valid && seg_ready) void'(seg_q.pop_front());
+    if (!seg_valid || seg_ready) begin
+      automatic int head = 0;
+      seg_valid <= 1'b0;
+      // the lane takes a step every second cycle
+      if (seg_q.size() > head && (rate != 0 ? cycle % 2 == 0 : chance(60))) begin
+        automatic seg_t g = seg_q[head];
+        seg_valid <= 1'b1;
+        seg_block <= g.block; seg_command <= g.command; seg_address <= g.address;
+        seg_block_words <= g.block_words; seg_start <= g.start; seg_words <= g.words;
+        seg_trailer <= g.trailer; seg_last <= g.last; seg_error <= g.error;
+        seg_hint_desc <= g.hint_desc; seg_hint_offset <= g.hint_offset;
+      end
+    end
+  end
+
+  // Descriptor reads for the read stream
+  typedef struct { int ctx; int block; longint due; } next_t;
+  next_t next_q [$];
+  always @(posedge clk) begin
+    next_ready <= flow(70);
+    if (next_valid && next_ready) begin
+      next_t n;
+      n.ctx = next_ctx; n.block = next_block; n.due = cycle + (rate != 0 ? 3 : 1 + $urandom_range(5));
+      if (!ex_blocks.exists(int'(next_ctx)) || next_block >= ex_blocks[int'(next_ctx)]) fail($sformatf("next request beyond the list ctx %0d block %0d", next_ctx, next_block));
+      next_q.push_back(n);
+    end
+    if (desc_valid && desc_ready) void'(next_q.pop_front());
+    if (!desc_valid || desc_ready) begin
+      automatic int head = 0;
+      desc_valid <= 1'b0;
+      if (next_q.size() > head && next_q[head].due <= cycle) begin
+        automatic int k = next_q[head].ctx * 256 + next_q[head].block;
+        desc_valid <= 1'b1;
+        desc_address <= blk_addr[k];
+        desc_block_words <= 15'(blk_len[k]);
+        desc_offset <= 30'(blk_start[k]);
+        desc_command <= blk_cmd[k];
+        desc_last <= next_q[head].block == int'(ex_blocks[next_q[head].ctx]) - 1;
+        desc_error <= 2'd0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // WRITE TRACKER MODEL
+  // ==========================================================================
+
+  typedef struct { int ctx; int offset; int words; int seen; bit ok; } tk_frame_t;
+  tk_frame_t tk_frames [$];
+  int        tk_covered [longint];       // ctx << 32 | stream word -> good commits
+  int        tk_seg_word = 0;
+  int        tk_verdicts = 0;
+  int        trailer_starts = 0;
+
+  always @(posedge clk) begin
+    tk_begin_ready   <= flow(80);
+    tk_seg_ready     <= flow(80);
+    tk_verdict_ready <= flow(80);
+    if (tk_begin_valid && tk_begin_ready) begin
+      tk_frame_t f;
+      f.ctx = tk_begin_ctx; f.offset = tk_begin_offset / 4; f.words = tk_begin_bytes / 4;
+      f.seen = 0; f.ok = 1;
+      begin
+        automatic int b = find_block(f.ctx, f.offset);
+        if (b >= 0 && f.offset == int'(blk_start[f.ctx*256+b] + blk_len[f.ctx*256+b])) trailer_starts++;
+      end
+      if (tk_begin_total != ex_total[f.ctx] * 4) fail("tracker begin total");
+      if (tk_begin_last != (f.offset + f.words == int'(ex_total[f.ctx]))) fail("tracker begin last flag");
+      tk_frames.push_back(f);
+    end
+    if (tk_seg_valid && tk_seg_ready) begin
+      automatic int n = tk_frames.size() - 1;
+      automatic int ctx = tk_seg_ctx;
+      int base;
+      if (n < 0 || tk_frames[n].ctx != ctx) fail("segment without its frame begin");
+      else begin
+        base = blk_start[ctx*256+int'(tk_seg_block)] + tk_seg_start + tk_seg_word;
+        for (int i = 0; i < int'(tk_seg_beat_words); i++) begin
+          automatic bit [31:0] w = i == 0 ? tk_seg_data[31:0] : tk_seg_data[63:32];
+          automatic int o = base + i;
+          if (o != tk_frames[n].offset + tk_frames[n].seen) tk_frames[n].ok = 0;
+          else if (w !== stream_word(ctx, o)) tk_frames[n].ok = 0;
+          tk_frames[n].seen++;
+        end
+        if (tk_seg_trailer != (tk_seg_start == tk_seg_block_words)) fail("trailer flag");
+        tk_seg_word += tk_seg_beat_words;
+        if (tk_seg_end) begin
+          if (tk_seg_word != int'(tk_seg_words)) fail("segment beat count");
+          tk_seg_word = 0;
+        end
+      end
+    end
+    if (tk_verdict_valid && tk_verdict_ready) begin
+      tk_frame_t f;
+      tk_verdicts++;
+      if (tk_frames.size() == 0) fail("tracker verdict without a frame");
+      else begin
+        f = tk_frames.pop_front();
+        if (tk_verdict_good) begin
+          if (!f.ok || f.seen != f.words)
+            fail($sformatf("good frame ctx %0d offset %0d with wrong segments", f.ctx, f.offset));
+          for (int i = 0; i < f.words; i++)
+            tk_covered[(longint'(f.ctx) << 32) | (f.offset + i)]++;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // BACK-END WRITE STAGING MODEL
+  // ==========================================================================
+
+  typedef struct { longint address; bit [31:0] value; int ctx; } staged_t;
+  staged_t   staged [$];
+  int        cache_writes [longint];
+  bit [31:0] cache_value [longint];
+  int        bw_remaining = 0;
+  int        bw_ctx = 0;
+  longint    bw_address = 0;
+  int        write_messages = 0;
+  int        merged_writes = 0;
+
+  always @(posedge clk) begin
+    bw_ready         <= flow(80);
+    bw_verdict_ready <= flow(80);
+    if (bw_valid && bw_ready) begin
+      if (bw_header) begin
+        if (bw_remaining != 0) fail("write header inside a write");
+        if (bw_data[63:61] != MSG_WRITE) fail("write header class");
+        bw_remaining = int'(bw_data[60:49]) + 1;
+        bw_ctx = bw_data[48:37];
+        bw_address = bw_data[35:0];
+        write_messages++;
+        begin
+          automatic int b = 0;
+          while (b + 1 < int'(ex_blocks[bw_ctx]) && longint'(blk_addr[bw_ctx*256+b+1]) <= bw_address) b++;
+          if (bw_address + bw_remaining > longint'(blk_addr[bw_ctx*256+b]) + blk_len[bw_ctx*256+b]) merged_writes++;
+        end
+      end else begin
+        automatic int n = bw_remaining >= 2 ? 2 : 1;
+        if (bw_remaining == 0) fail("write data without header");
+        for (int i = 0; i < n; i++) begin
+          staged_t s;
+          s.address = bw_address; s.value = i == 0 ? bw_data[31:0] : bw_data[63:32]; s.ctx = bw_ctx;
+          staged.push_back(s);
+          bw_address++;
+        end
+        if (n == 1 && bw_data[63:32] != 0) fail("write pad not zero");
+        bw_remaining -= n;
+        if (bw_end != (bw_remaining == 0)) fail("write end flag");
+      end
+    end
+    if (bw_verdict_valid && bw_verdict_ready) begin
+      if (bw_remaining != 0) fail("staging verdict inside a write");
+      if (bw_verdict_good)
+        foreach (staged[i]) begin
+          cache_writes[staged[i].address]++;
+          cache_value[staged[i].address] = staged[i].value;
+        end
+      staged = {};
+    end
+  end
+
+  // ==========================================================================
+  // COMMAND UNIT EVENTS
+  // ==========================================================================
+
+  int seen_fail [int];
+  int seen_activity = 0;
+  int seen_dropped = 0;
+  int seen_kind_dropped = 0;
+
+  always @(posedge clk) begin
+    write_fail_ready <= flow(70);
+    activity_ready   <= flow(70);
+    if (write_fail_valid && write_fail_ready)
+      seen_fail[int'(write_fail_ctx)*16 + int'(write_fail_status)]++;
+    if (activity_valid && activity_ready) seen_activity++;
+    if (count_dropped) seen_dropped++;
+    if (count_kind_dropped) seen_kind_dropped++;
+  end
+
+  // ==========================================================================
+  // READ SIDE: COMMAND UNIT
+  // ==========================================================================
+
+  int        read_ctxs [$];
+  int        start_q [$];
+  bit        stop_plan [int];        // ctx -> stop once a frame of it has been sent
+  bit        stopped [int];
+  bit        parity_plan [int];      // ctx -> first response has a parity error
+  int        done_seen [int];
+  int        done_seq [int];
+  int        rfail_seen [int];
+  int        stop_q [$];
+  int        active_reads = 0;
+  int        started_reads = 0;
+  int        max_active_reads = 0;
+
+  always @(posedge clk) begin
+    read_done_ready <= flow(70);
+    read_fail_ready <= flow(70);
+    if (read_start_valid && read_start_ready) begin
+      active_reads++;
+      started_reads++;
+      if (active_reads > max_active_reads) max_active_reads = active_reads;
+      read_start_valid <= 1'b0;
+      void'(start_q.pop_front());
+    end
+    if ((!read_start_valid || read_start_ready) && start_q.size() > 0 && (fresh || flow(30))) begin
+      automatic int c = start_q[0];
+      read_start_valid       <= 1'b1;
+      read_start_ctx         <= 12'(c);
+      read_start_lane        <= 2'(c % 4);
+      read_start_bytes       <= 32'(ex_total[c] * 4);
+      read_start_descriptors <= 8'(ex_blocks[c] - 1);
+    end
+    if (stop_valid && stop_ready) begin
+      stop_valid <= 1'b0;
+      stopped[int'(stop_ctx)] = 1;
+      active_reads--;
+      void'(stop_q.pop_front());
+    end else if (!stop_valid && stop_q.size() > 0) begin
+      stop_valid <= 1'b1;
+      stop_ctx   <= 12'(stop_q[0]);
+    end
+    if (read_done_valid && read_done_ready) begin
+      active_reads--;
+      done_seen[int'(read_done_ctx)]++;
+      if (done_seq.exists(int'(read_done_ctx)) && done_seq[int'(read_done_ctx)] != int'(read_done_seq))
+        fail($sformatf("read_done ctx %0d seq %0d, last frame had %0d", read_done_ctx, read_done_seq,
+                       done_seq[int'(read_done_ctx)]));
+      if (!done_seq.exists(int'(read_done_ctx))) fail("read_done before the last frame");
+    end
+    if (read_fail_valid && read_fail_ready) begin
+      active_reads--;
+      rfail_seen[int'(read_fail_ctx)]++;
+      if (read_fail_status != ST_BLOCK_CRC) fail("read_fail status");
+      if (!parity_plan.exists(int'(read_fail_ctx))) fail("unexpected read_fail");
+    end
+  end
+
+  // ==========================================================================
+  // BACK-END READ STAGING MODEL
+  // ==========================================================================
+
+  bit        slot_reserved [4];
+  bit [16:0] slot_tag [4];
+  longint    slot_address [4];
+  int        slot_words [4];
+  longint    slot_due [4];
+  bit        slot_bad [4];
+  int        stale_fills = 0;
+  int        read_requests = 0;
+  typedef struct { bit [63:0] data; int delay; } rd_pipe_t;
+  rd_pipe_t  rd_pipe [$];
+  bit        parity_used [int];
+  int        requests_of [int];
+  int        early_fills = 0;
+  int        twin_requests = 0;
+  int        merged_reads = 0;
+
+  always @(posedge clk) begin
+    if (rst || port_rst) begin
+      for (int s = 0; s < 4; s++) slot_reserved[s] = 0;
+      slot_full  <= '0;
+      slot_error <= '0;
+      slot_rd_data_valid <= 1'b0;
+    end else begin
+      rd_req_ready  <= flow(60);
+      slot_rd_ready <= flow(80);
+      for (int s = 0; s < 4; s++)
+        if (slot_release[s]) begin
+          if (slot_reserved[s] && !slot_full[s]) stale_fills++;
+          slot_reserved[s] = 0;
+        end
+      if (rd_req_valid && rd_req_ready) begin
+        automatic int s = rd_req_tag[1:0];
+        automatic int c = rd_req_tag[16:5];
+        automatic int words = int'(rd_req_words_minus_1) + 1;
+        read_requests++;
+        if (slot_reserved[s]) fail("read request into a reserved slot");
+        if (!ex_read.exists(c) || !ex_read[c]) fail("read request for a non-read exchange");
+        else if (rd_req_tag[4:2] != ex_gen[c]) fail("read tag generation");
+        if (ex_read.exists(c) && find_block(c, 0) >= 0) begin
+          automatic int b = 0;
+          while (b + 1 < int'(ex_blocks[c]) && longint'(blk_addr[c*256+b+1]) <= longint'(rd_req_address)) b++;
+          if (longint'(rd_req_address) + words > longint'(blk_addr[c*256+b]) + blk_len[c*256+b]) merged_reads++;
+        end
+        slot_reserved[s] = 1;
+        slot_tag[s] = rd_req_tag;
+        slot_address[s] = rd_req_address;
+        slot_words[s] = words;
+        slot_due[s] = cycle + (rate != 0 ? 40 : 5 + $urandom_range(chance(50) ? 40 : 250));
+        requests_of[c]++;
+        if (c % 8 == 5 && requests_of[c] == 1) slot_due[s] = cycle + 600;
+        if (stop_plan.exists(c) && requests_of[c] == 2) begin
+          slot_due[s] = cycle + 3000;
+          stop_q.push_back(c);
+        end
+        // a later chunk of the same exchange returns first
+        for (int t = 0; t < 4; t++) if (t != s && slot_reserved[t] && slot_tag[t][16:5] == c) twin_requests++;
+        for (int t = 0; t < 4; t++)
+          if (t != s && slot_reserved[t] && slot_tag[t][16:5] == c && slot_due[t] > cycle + 10)
+            slot_due[s] = cycle + 3;
+        slot_bad[s] = parity_plan.exists(c) && !parity_used.exists(c);
+        if (slot_bad[s]) parity_used[c] = 1;
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (slot_reserved[s] && cycle == slot_due[s] && started_reads >= read_count)
+          for (int t = 0; t < 4; t++)
+            if (t != s && slot_reserved[t] && slot_tag[t][16:5] == slot_tag[s][16:5] &&
+                slot_address[t] < slot_address[s] && !slot_full[t])
+              early_fills++;
+        // responses wait until every exchange has started, so that all interleave
+        slot_full[s]  <= slot_reserved[s] && cycle >= slot_due[s] && started_reads >= read_count;
+        slot_error[s] <= slot_reserved[s] && slot_bad[s];
+      end
+      if (slot_rd_valid && slot_rd_ready) begin
+        rd_pipe_t p;
+        automatic int s = slot_rd_slot;
+        automatic longint a = slot_address[s] + 2 * slot_rd_beat;
+        if (!slot_reserved[s] || !slot_full[s]) fail("slot read of a slot that is not full");
+        if (2 * int'(slot_rd_beat) >= slot_words[s]) fail("slot read beyond the response");
+        p.data = {2 * int'(slot_rd_beat) + 1 < slot_words[s] ? mem_word(a + 1) : 32'h0, mem_word(a)};
+        p.delay = rate != 0 ? 2 : 1 + $urandom_range(1);
+        rd_pipe.push_back(p);
+      end
+      slot_rd_data_valid <= 1'b0;
+      if (rd_pipe.size() > 0) begin
+        if (rd_pipe[0].delay <= 1) begin
+          slot_rd_data_valid <= 1'b1;
+          slot_rd_data <= rd_pipe[0].data;
+          void'(rd_pipe.pop_front());
+        end
+        foreach (rd_pipe[i]) rd_pipe[i].delay--;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // READ CRC MODEL
+  // ==========================================================================
+
+  bit [31:0] rc_state [64];
+  bit [31:0] trailer_q [$];
+  int        trailers_made = 0;
+
+  always @(posedge clk) begin
+    rc_ready <= flow(85);
+    if (rc_valid && rc_ready) begin
+      automatic bit [31:0] c = rc_first ? 32'hFFFF_FFFF : rc_state[rc_exchange];
+      c = crc32c_word(c, rc_data[31:0]);
+      if (rc_words == 2'd2) c = crc32c_word(c, rc_data[63:32]);
+      rc_state[rc_exchange] = c;
+      if (rc_last) begin
+        trailers_made++;
+        trailer_q.push_back(plant == 1 && trailers_made == 3 ? ~c ^ 32'h1 : ~c);
+      end
+    end
+    if (rc_trailer_valid && rc_trailer_ready) void'(trailer_q.pop_front());
+    if (!rc_trailer_valid || rc_trailer_ready) begin
+      automatic int head = 0;
+      rc_trailer_valid <= 1'b0;
+      if (trailer_q.size() > head) begin
+        rc_trailer_valid <= 1'b1;
+        rc_trailer <= trailer_q[head];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // LINK TRANSMIT MODEL
+  // ==========================================================================
+
+  bit [31:0] tx_words_q [$];
+  int        tx_len = 0;
+  int        tx_next [int];          // ctx -> next expected stream word
+  int        tx_frames = 0;
+  int        tx_after_stop [int];
+  bit [11:0] seq_counter = 0;
+
+  assign tx_bulk_seq_valid = tx_bulk_valid && tx_bulk_ready && tx_bulk_sof;
+  assign tx_bulk_seq       = seq_counter;
+
+  always @(posedge clk) begin
+    tx_bulk_ready <= flow(75);
+    if (tx_bulk_valid && tx_bulk_ready) begin
+      if (tx_bulk_sof) begin
+        if (tx_words_q.size() != 0) fail("sof inside a frame");
+        tx_words_q = {};
+        tx_len = tx_bulk_len;
+        seq_counter <= seq_counter + 1;
+      end
+      tx_words_q.push_back(tx_bulk_data[31:0]);
+      if (tx_bulk_words == 2'd2) tx_words_q.push_back(tx_bulk_data[63:32]);
+      else if (!tx_bulk_eof) fail("single-word beat inside a frame");
+      if (tx_bulk_eof) begin
+        automatic bit [31:0] w0 = tx_words_q[0];
+        automatic int ctx = w0[10:0];
+        automatic int offset = tx_words_q[1] / 4;
+        automatic int words = tx_words_q[2] / 4;
+        automatic bit last = w0[27];
+        tx_frames++;
+        if (tx_words_q.size() != tx_len) fail("frame length differs from len");
+        if (w0[31:28] != KIND_DATA) fail("outbound kind");
+        if (words + 3 != tx_words_q.size()) fail("outbound byte count");
+        if (words > 256) fail("outbound frame over 1,024 bytes");
+        if (!tx_next.exists(ctx)) tx_next[ctx] = 0;
+        if (stopped.exists(ctx)) tx_after_stop[ctx]++;
+        if (offset != tx_next[ctx])
+          fail($sformatf("ctx %0d frame at offset %0d, expected %0d", ctx, offset, tx_next[ctx]));
+        for (int i = 0; i < words; i++)
+          if (tx_words_q[3+i] !== stream_word(ctx, offset + i))
+            fail($sformatf("ctx %0d word %0d is %08x, expected %08x", ctx, offset + i,
+                           tx_words_q[3+i], stream_word(ctx, offset + i)));
+        tx_next[ctx] = offset + words;
+        if (last != (offset + words == int'(ex_total[ctx]))) fail("outbound last flag");
+        if (last) done_seq[ctx] = seq_counter - 1;
+        tx_words_q = {};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // SCENARIO
+  // ==========================================================================
+
+  int write_ctxs [$];
+  int inorder_ctxs [$];
+
+  int base = 0;            // context numbers of the scenario start here
+  int read_count = 64;
+
+  task automatic build_scenario();
+    piece_t pieces [$];
+    piece_t window [$];
+    bit [31:0] words [$];
+    int order [$];
+
+    // Write exchanges: small blocks in order, small blocks shuffled, contiguous
+    // blocks for merging, large blocks, and odd block lengths.
+    make_exchange(base + 1, 40, 16, 16, 1'b1, 0, 1, 0);   write_ctxs.push_back(base + 1); inorder_ctxs.push_back(base + 1);
+    make_exchange(base + 2, 60, 16, 40, 1'b0, 0, 1, 0);   write_ctxs.push_back(base + 2);
+    make_exchange(base + 3, 30, 16, 16, 1'b1, 0, 1, 0);   write_ctxs.push_back(base + 3);
+    make_exchange(base + 4, 6, 500, 1200, 1'b0, 0, 1, 0); write_ctxs.push_back(base + 4); inorder_ctxs.push_back(base + 4);
+    make_exchange(base + 5, 20, 17, 17, 1'b1, 0, 1, 0);   write_ctxs.push_back(base + 5);
+    make_exchange(base + 6, 25, 16, 100, 1'b0, 0, 1, 0);  write_ctxs.push_back(base + 6);
+    make_exchange(base + 7, 4, 16, 64, 1'b0, 0, 0, 0);    // closed
+    make_exchange(base + 8, 4, 16, 64, 1'b0, 0, 1, 1);    // failed
+    make_exchange(base + 9, 4, 16, 64, 1'b0, 1, 1, 0);    // read exchange, receives a data frame
+
+    foreach (write_ctxs[i]) begin
+      piece_t p [$];
+      automatic int c = write_ctxs[i];
+      cut_frames(c, c == base + 4 ? 100 : 1, c == base + 4 ? 512 : (c == base + 2 ? 40 : 200), p);
+      foreach (p[j]) pieces.push_back(p[j]);
+    end
+
+    // Interleave the exchanges, then reverse or shuffle within windows of 16,
+    // except for the in-order exchanges.
+    begin
+      piece_t mixed [$];
+      piece_t by_ctx [int][$];
+      int live;
+      foreach (pieces[i]) by_ctx[pieces[i].ctx].push_back(pieces[i]);
+      do begin
+        live = 0;
+        foreach (write_ctxs[i]) begin
+          automatic int c = write_ctxs[i];
+          if (by_ctx[c].size() > 0) begin
+            live++;
+            if (chance(60)) mixed.push_back(by_ctx[c].pop_front());
+          end
+        end
+      end while (live > 0);
+      pieces = {};
+      for (int i = 0; i < mixed.size(); i += 16) begin
+        piece_t w [$];
+        piece_t fixed [$];
+        for (int j = i; j < i + 16 && j < mixed.size(); j++) w.push_back(mixed[j]);
+        // in-order exchanges keep their own order inside the window
+        foreach (w[j]) if (w[j].ctx == base + 1 || w[j].ctx == base + 4) fixed.push_back(w[j]);
+        if (chance(50)) w.reverse(); else w.shuffle();
+        foreach (w[j]) if (w[j].ctx == base + 1 || w[j].ctx == base + 4) w[j] = fixed.pop_front();
+        foreach (w[j]) pieces.push_back(w[j]);
+      end
+    end
+
+    foreach (pieces[i]) begin
+      automatic piece_t p = pieces[i];
+      // a bad copy first, as the link would deliver before a replay
+      if (chance(8)) begin
+        data_frame_words(p.ctx, p.offset, p.words, p.words, words);
+        add_frame(words, 0, p.ctx, p.offset, p.words, 0);
+      end
+      // a walker error, then the frame again
+      if (chance(3) && p.ctx != base + 1) begin
+        data_frame_words(p.ctx, p.offset, p.words, p.words, words);
+        add_frame(words, 1, p.ctx, p.offset, p.words, 1);
+      end
+      // a frame whose byte count disagrees with its length, then the frame again
+      if (chance(3) && p.words > 2) begin
+        data_frame_words(p.ctx, p.offset, p.words, p.words - 1, words);
+        add_frame(words, 1, p.ctx, p.offset, p.words, 0);
+        expect_fail[p.ctx*16 + ST_COUNT_MISMATCH]++;
+      end
+      data_frame_words(p.ctx, p.offset, p.words, p.words, words);
+      add_frame(words, 1, p.ctx, p.offset, p.words, 0);
+      expect_activity++;
+
+      // other traffic between the data frames
+      if (chance(4)) begin
+        automatic int n = 3 + $urandom_range(40);
+        words = {};
+        words.push_back({4'd1, 28'($urandom)});
+        for (int k = 1; k < n; k++) words.push_back($urandom);
+        add_frame(words, chance(80), 0, 0, 0, 0);
+        foreach (words[k]) cmd_expect.push_back(words[k]);
+        cmd_verdict_expect.push_back(rx_frames[rx_frames.size()-1].good);
+      end
+      if (chance(2)) begin
+        words = {};
+        words.push_back({4'd6, 28'($urandom)});
+        for (int k = 0; k < 1 + $urandom_range(9); k++) words.push_back($urandom);
+        add_frame(words, chance(50), 0, 0, 0, 0);
+        if (rx_frames[rx_frames.size()-1].good) expect_kind_dropped++;
+      end
+      if (i % 40 == 5) begin
+        automatic int c = base + 7 + (i / 40) % 3;   // closed, failed, read
+        data_frame_words(c, 0, 8, 8, words);
+        add_frame(words, 1, c, 0, 8, 0);
+        if (c == base + 9) expect_fail[c*16 + ST_COUNT_MISMATCH]++;
+        else expect_dropped++;
+      end
+    end
+
+    // A walker error fails the exchange; the frame then arrives again. Every
+    // data frame of an open write exchange is mapped, in arrival order.
+    foreach (rx_frames[i])
+      if (rx_frames[i].ctx >= base + 1 && rx_frames[i].ctx <= base + 6) begin
+        map_inject.push_back(rx_frames[i].map_error);
+        if (rx_frames[i].map_error)
+          expect_fail[rx_frames[i].ctx*16 + ST_DESCRIPTOR_ECC]++;
+      end
+
+    // Read exchanges: 64 of them, interleaved, with small and large blocks,
+    // contiguous runs that merge, a stop with reads outstanding and a parity error.
+    for (int r = 0; r < read_count; r++) begin
+      automatic int c = base + 100 + r;
+      case (r % 4)
+        0: make_exchange(c, 12 + $urandom_range(20), 16, 16, 1'b1, 1, 1, 0);
+        1: make_exchange(c, 4 + $urandom_range(8), 16, 300, 1'b0, 1, 1, 0);
+        2: make_exchange(c, 2 + $urandom_range(2), 1024, 1024, 1'b0, 1, 1, 0);
+        default: make_exchange(c, 10 + $urandom_range(10), 17, 17, 1'b1, 1, 1, 0);
+      endcase
+      read_ctxs.push_back(c);
+      start_q.push_back(c);
+    end
+    // A last exchange runs alone over all four slots, so that its responses
+    // return out of order.
+    make_exchange(base + 200, 4, 1024, 1024, 1'b1, 1, 1, 0);
+    stop_plan[base + 102] = 1;
+    stop_plan[base + 117] = 1;
+    stop_plan[base + 150] = 1;
+    parity_plan[base + 109] = 1;
+    parity_plan[base + 140] = 1;
+  endtask
+
+
+  // ==========================================================================
+  // RATE RUNS
+  // ==========================================================================
+
+  // Write side: four exchanges of 64-byte blocks (no merging), frames of
+  // 2,048 bytes (rate 1) or 160 bytes (rate 2) in order. Read side: four
+  // exchanges of 64-byte blocks, contiguous (rate 1) or scattered (rate 2).
+  task automatic build_rate_scenario();
+    automatic int frame_words = rate == 2 ? 40 : 512;
+    piece_t by_ctx [int][$];
+    bit [31:0] words [$];
+    for (int x = 1; x <= 4; x++) begin
+      piece_t p [$];
+      make_exchange(base + x, 240, 16, 16, 1'b0, 0, 1, 0);
+      write_ctxs.push_back(base + x);
+      for (int o = 0; o < int'(ex_total[base + x]); o += frame_words) begin
+        piece_t q;
+        q.ctx = base + x; q.offset = o;
+        q.words = o + frame_words > int'(ex_total[base + x]) ? ex_total[base + x] - o : frame_words;
+        by_ctx[base + x].push_back(q);
+      end
+    end
+    while (by_ctx[base + 4].size() > 0)
+      for (int x = 1; x <= 4; x++)
+        if (by_ctx[base + x].size() > 0) begin
+          piece_t q = by_ctx[base + x].pop_front();
+          data_frame_words(q.ctx, q.offset, q.words, q.words, words);
+          add_frame(words, 1, q.ctx, q.offset, q.words, 0);
+          map_inject.push_back(0);
+          expect_activity++;
+          rate_write_words += q.words;
+        end
+    for (int x = 0; x < 4; x++) begin
+      make_exchange(base + 100 + x, 240, 16, 16, rate != 2, 1, 1, 0);
+      read_ctxs.push_back(base + 100 + x);
+      start_q.push_back(base + 100 + x);
+      rate_read_words += ex_total[base + 100 + x];
+    end
+    read_count = 4;
+    late_started = 1;
+  endtask
+
+  longint rate_first_rx = -1, rate_last_verdict = 0, rate_first_tx = -1, rate_last_tx = 0;
+  longint rate_eof_cycles [$];
+  longint rate_latency = 0;
+  int     rate_write_words = 0, rate_read_words = 0;
+
+  always @(posedge clk) begin
+    if (rx_bulk_valid && rx_bulk_ready) begin
+      if (rate_first_rx < 0) rate_first_rx = cycle;
+      if (rx_bulk_eof) rate_eof_cycles.push_back(cycle);
+    end
+    if (tk_verdict_valid && tk_verdict_ready) begin
+      rate_last_verdict = cycle;
+      if (rate_eof_cycles.size() > 0) begin
+        automatic longint l = cycle - rate_eof_cycles.pop_front();
+        if (l > rate_latency) rate_latency = l;
+      end
+    end
+    if (tx_bulk_valid && tx_bulk_ready) begin
+      if (rate_first_tx < 0) rate_first_tx = cycle;
+      rate_last_tx = cycle;
+    end
+  end
+
+  task automatic rate_report();
+    real write_rate = 4.0 * rate_write_words / (rate_last_verdict - rate_first_rx + 1);
+    real read_rate  = 4.0 * rate_read_words / (rate_last_tx - rate_first_tx + 1);
+    real write_need = rate == 1 ? 5.0 : rate == 2 ? 4.83 : 0.0;
+    $display("rate %0d: write %0d bytes in %0d cycles, %.2f bytes/cycle (%.2f Gb/s at 90 MHz), need %.2f",
+             rate, 4 * rate_write_words, rate_last_verdict - rate_first_rx + 1, write_rate, write_rate * 0.72, write_need);
+    $display("rate %0d: read %0d bytes in %0d cycles, %.2f bytes/cycle (%.2f Gb/s at 90 MHz)",
+             rate, 4 * rate_read_words, rate_last_tx - rate_first_tx + 1, read_rate, read_rate * 0.72);
+    $display("rate %0d: longest time from a frame's last beat in to its tracker verdict out: %0d cycles",
+             rate, rate_latency);
+    if (write_rate < write_need) fail("write stream below the line rate");
+    if (rate == 1 && read_rate < 5.0) fail("read stream below the line rate with contiguous blocks");
+    if (rate == 3 && rate_latency > 20) fail("write stream adds more than 20 cycles after a frame's last beat");
+  endtask
+
+  // ==========================================================================
+  // PORT RESET
+  // ==========================================================================
+
+  task automatic clear_models();
+    rx_pool = {}; rx_frames = {}; rx_frame_index = 0; rx_beat_index = 0; rx_frames_sent = 0;
+    verdict_q = {};
+    expect_activity = 0; expect_dropped = 0; expect_kind_dropped = 0; expect_fail.delete();
+    cmd_expect = {}; cmd_verdict_expect = {}; map_inject = {};
+    wctx_q = {}; rctx_q = {}; seg_q = {}; next_q = {};
+    tk_frames = {}; tk_covered.delete(); tk_seg_word = 0; trailer_starts = 0;
+    staged = {}; cache_writes.delete(); cache_value.delete(); bw_remaining = 0;
+    write_messages = 0; merged_writes = 0;
+    seen_fail.delete(); seen_activity = 0; seen_dropped = 0; seen_kind_dropped = 0;
+    read_ctxs = {}; start_q = {}; stop_plan.delete(); stopped.delete(); parity_plan.delete();
+    done_seen.delete(); done_seq.delete(); rfail_seen.delete(); stop_q = {};
+    active_reads = 0; max_active_reads = 0; started_reads = 0;
+    rd_pipe = {}; parity_used.delete(); requests_of.delete();
+    read_requests = 0; merged_reads = 0; early_fills = 0; twin_requests = 0; stale_fills = 0;
+    trailer_q = {}; tx_words_q = {}; tx_next.delete(); tx_after_stop.delete(); tx_frames = 0;
+    write_ctxs = {}; inorder_ctxs = {}; late_started = 0;
+    wctx_rsp_valid <= 1'b0; rctx_rsp_valid <= 1'b0; seg_valid <= 1'b0; desc_valid <= 1'b0;
+    read_start_valid <= 1'b0; stop_valid <= 1'b0; rc_trailer_valid <= 1'b0;
+  endtask
+
+  // Nothing is ready and nothing is valid while the port is in reset
+  always @(posedge clk)
+    if (port_rst && !rst) begin
+      reset_cycles++;
+      if (rx_bulk_ready || rx_verdict_ready || read_start_ready || stop_ready || wctx_rsp_ready ||
+          rctx_rsp_ready || seg_ready || desc_ready || rc_trailer_ready)
+        fail("an input is ready during the port reset");
+      if (tx_bulk_valid || cmd_rx_valid || cmd_verdict_valid || read_done_valid || read_fail_valid ||
+          write_fail_valid || activity_valid || wctx_req_valid || rctx_req_valid || map_valid ||
+          next_valid || tk_begin_valid || tk_seg_valid || tk_verdict_valid || rc_valid || bw_valid ||
+          bw_verdict_valid || rd_req_valid || slot_release != 0 || slot_rd_valid)
+        fail("an output is valid during the port reset");
+    end
+
+  // ==========================================================================
+  // RUN AND FINAL CHECKS
+  // ==========================================================================
+
+  task automatic final_checks();
+    // Every stream word of the write exchanges committed exactly once
+    foreach (write_ctxs[i]) begin
+      automatic int c = write_ctxs[i];
+      for (int o = 0; o < int'(ex_total[c]); o++) begin
+        automatic longint k = (longint'(c) << 32) | o;
+        if (!tk_covered.exists(k) || tk_covered[k] != 1) begin
+          fail($sformatf("tracker coverage ctx %0d word %0d: %0d", c, o, tk_covered.exists(k) ? tk_covered[k] : 0));
+          break;
+        end
+      end
+      // Every data word written exactly once with its value
+      for (int b = 0; b < int'(ex_blocks[c]); b++)
+        for (int w = 0; w < int'(blk_len[c*256+b]); w++) begin
+          automatic longint a = longint'(blk_addr[c*256+b]) + w;
+          if (!cache_writes.exists(a) || cache_writes[a] != 1) begin
+            fail($sformatf("cache word %0h of ctx %0d written %0d times", a, c,
+                           cache_writes.exists(a) ? cache_writes[a] : 0));
+            return;
+          end
+          if (cache_value[a] !== data_at(c, b, w)) begin
+            fail($sformatf("cache word %0h holds %08x", a, cache_value[a]));
+            return;
+          end
+        end
+      // The hint written back names a block and its start offset
+      begin
+        automatic bit [63:0] item1 = ctx_mem[c*8+1];
+        if (item1[39:32] >= ex_blocks[c] || item1[63:40] != 24'(blk_start[c*256+int'(item1[39:32])]))
+          fail($sformatf("ctx %0d item 1 hint %016x", c, item1));
+      end
+    end
+    foreach (inorder_ctxs[i])
+      if (ctx_mem[inorder_ctxs[i]*8+1][31:0] != ex_total[inorder_ctxs[i]] * 4)
+        fail($sformatf("ctx %0d covered bytes %0d of %0d", inorder_ctxs[i],
+                       ctx_mem[inorder_ctxs[i]*8+1][31:0], ex_total[inorder_ctxs[i]] * 4));
+    if (cache_writes.size() == 0) fail("no writes");
+
+    // Exchange events and counters
+    foreach (expect_fail[k])
+      if (!seen_fail.exists(k) || seen_fail[k] != expect_fail[k])
+        fail($sformatf("write_fail ctx %0d status %0d: %0d of %0d", k / 16, k % 16,
+                       seen_fail.exists(k) ? seen_fail[k] : 0, expect_fail[k]));
+    foreach (seen_fail[k])
+      if (!expect_fail.exists(k)) fail($sformatf("unexpected write_fail ctx %0d status %0d", k / 16, k % 16));
+    if (seen_activity != expect_activity) fail($sformatf("activity %0d of %0d", seen_activity, expect_activity));
+    if (seen_dropped != expect_dropped) fail($sformatf("dropped %0d of %0d", seen_dropped, expect_dropped));
+    if (seen_kind_dropped != expect_kind_dropped)
+      fail($sformatf("kind dropped %0d of %0d", seen_kind_dropped, expect_kind_dropped));
+    if (cmd_expect.size() != 0 || cmd_verdict_expect.size() != 0) fail("command blocks not delivered");
+
+    // Read exchanges
+    foreach (read_ctxs[i]) begin
+      automatic int c = read_ctxs[i];
+      if (parity_plan.exists(c)) begin
+        if (!rfail_seen.exists(c) || rfail_seen[c] != 1) fail($sformatf("ctx %0d: no read_fail", c));
+        if (done_seen.exists(c)) fail($sformatf("ctx %0d: read_done after a parity error", c));
+      end else if (stopped.exists(c)) begin
+        if (tx_after_stop.exists(c) && tx_after_stop[c] > 1)
+          fail($sformatf("ctx %0d: %0d frames after stop", c, tx_after_stop[c]));
+        if (done_seen.exists(c)) fail($sformatf("ctx %0d: read_done after stop", c));
+      end else begin
+        if (!done_seen.exists(c) || done_seen[c] != 1) fail($sformatf("ctx %0d: read_done count", c));
+        if (!tx_next.exists(c) || tx_next[c] != int'(ex_total[c]))
+          fail($sformatf("ctx %0d: sent %0d of %0d words", c, tx_next.exists(c) ? tx_next[c] : 0, ex_total[c]));
+      end
+    end
+    for (int s = 0; s < 4; s++)
+      if (slot_reserved[s]) fail($sformatf("slot %0d still reserved", s));
+
+    // The scenario must have exercised what it is for
+    if (rate != 0) return;
+    if (merged_writes == 0) fail("no merged write");
+    if (merged_reads == 0) fail("no merged read");
+    if (trailer_starts == 0) fail("no frame started in a trailer");
+    if (early_fills == 0) fail("no read response returned ahead of an earlier one");
+    if (stale_fills < stopped.size()) fail("a stop found no read outstanding");
+    if (stopped.size() == 0) fail("no stop");
+    if (max_active_reads < read_count) fail($sformatf("at most %0d read exchanges were active", max_active_reads));
+  endtask
+
+  bit late_started = 0;
+  always @(posedge clk)
+    if (!late_started && read_ctxs.size() > 0 && read_side_done()) begin
+      late_started = 1;
+      read_ctxs.push_back(base + 200);
+      start_q.push_back(base + 200);
+    end
+
+  function automatic bit read_side_done();
+    foreach (read_ctxs[i]) begin
+      automatic int c = read_ctxs[i];
+      if (parity_plan.exists(c)) begin
+        if (!rfail_seen.exists(c)) return 0;
+      end else if (stop_plan.exists(c)) begin
+        if (!stopped.exists(c) && !done_seen.exists(c)) return 0;
+      end else if (!done_seen.exists(c)) return 0;
+    end
+    return 1;
+  endfunction
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("plant=%d", plant));
+    void'($value$plusargs("reset_test=%d", reset_test));
+    void'($value$plusargs("rate=%d", rate));
+    void'($urandom(seed));
+    if (rate != 0) build_rate_scenario(); else build_scenario();
+    $display("scenario: seed %0d, %0d inbound frames, %0d read exchanges", seed, rx_frames.size(), read_ctxs.size());
+    repeat (5) @(posedge clk);
+    rst <= 1'b0;
+    if (reset_test) begin
+      repeat (15000) @(posedge clk);
+      port_rst <= 1'b1;
+      @(posedge clk);
+      clear_models();
+      @(posedge clk);
+      clear_models();
+      repeat (30) @(posedge clk);
+      base = 1000;
+      read_count = 16;
+      build_scenario();
+      $display("port reset at cycle 15005 for 32 cycles; second scenario: %0d inbound frames, %0d read exchanges",
+               rx_frames.size(), read_ctxs.size());
+      port_rst <= 1'b0;
+      fresh    <= 1'b1;
+      @(posedge clk);
+      fresh    <= 1'b0;
+    end
+    while (cycle < max_cycles &&
+           !(rx_frames_sent == rx_frames.size() && verdict_q.size() == 0 && tk_frames.size() == 0 &&
+             late_started && read_side_done() && cycle > 2000 && !bw_verdict_valid && !tk_verdict_valid))
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+    if (cycle >= max_cycles) fail("time-out");
+    final_checks();
+    if (rate != 0) rate_report();
+    $display("cycles %0d, write messages %0d (merged %0d), read requests %0d (merged %0d), outbound frames %0d",
+             cycle, write_messages, merged_writes, read_requests, merged_reads, tx_frames);
+    $display("frames from a trailer %0d, early read responses %0d (twins %0d), stops %0d, stale fills %0d, most active reads %0d",
+             trailer_starts, early_fills, twin_requests, stopped.size(), stale_fills, max_active_reads);
+    if (reset_test && reset_cycles < 30) fail("the port reset was not checked");
+    if (errors == 0) begin
+      $display("PASS");
+      $finish;
+    end else begin
+      $display("FAIL: %0d errors", errors);
+      $fatal(1);
+    end
+  end
+
+endmodule
