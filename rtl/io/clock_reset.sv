@@ -142,10 +142,16 @@ module clock_reset #(
     );
 
     // FREE-STANDING DOMAINS
-    io_reset_sync core_reset_sync (.clk(clk_core), .async_reset(~reset_n | ~lock_core),   .rst(rst_core));
-    io_reset_sync sram_reset_sync (.clk(clk_sram), .async_reset(~reset_n | ~lock_right),  .rst(rst_sram));
-    io_reset_sync beo_reset_sync  (.clk(clk_beo),  .async_reset(~reset_n | ~lock_bottom), .rst(rst_beo));
-    io_reset_sync bei_reset_sync  (.clk(clk_bei),  .async_reset(~reset_n),                .rst(rst_bei));
+    // A fault of the core, sram or beo clock resets all of them: the state in
+    // the core, the SRAM controller and the back-end staging can't be rebuilt
+    // piecemeal.
+    logic adapter_fault;
+    assign adapter_fault = ~reset_n | ~lock_core | ~lock_right | ~lock_bottom;
+
+    io_reset_sync core_reset_sync (.clk(clk_core), .async_reset(adapter_fault), .rst(rst_core));
+    io_reset_sync sram_reset_sync (.clk(clk_sram), .async_reset(adapter_fault), .rst(rst_sram));
+    io_reset_sync beo_reset_sync  (.clk(clk_beo),  .async_reset(adapter_fault), .rst(rst_beo));
+    io_reset_sync bei_reset_sync  (.clk(clk_bei),  .async_reset(adapter_fault), .rst(rst_bei));
 
     // PORT DOMAINS
     logic [1:0] clk_rx, clk_tx, rst_rx, rst_tx;
