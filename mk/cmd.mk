@@ -1,5 +1,5 @@
 CMD_BUILD := build/cmd
-CMD_RTL   := rtl/pkg/zhpf_pkg.sv rtl/walker/secded72.sv rtl/cmd/command_ram.sv rtl/cmd/command_hold.sv \
+CMD_RTL   := rtl/pkg/zhpf_pkg.sv rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv rtl/cmd/command_ram.sv rtl/cmd/command_hold.sv \
              rtl/cmd/command_parser.sv rtl/cmd/exchange_timer.sv rtl/cmd/command_unit.sv
 CMD_TB    := tests/cmd/tb_command_unit.sv
 CMD_FREQ  := 120

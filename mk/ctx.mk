@@ -1,5 +1,5 @@
 CTX_BUILD := build/ctx
-CTX_RTL := rtl/walker/secded72.sv rtl/ctx/ctx_async_fifo.sv rtl/ctx/sram_controller.sv rtl/ctx/pool_allocator.sv \
+CTX_RTL := rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv rtl/ctx/ctx_async_fifo.sv rtl/ctx/sram_controller.sv rtl/ctx/pool_allocator.sv \
   rtl/ctx/chunk_reader.sv rtl/ctx/context_pipeline.sv rtl/ctx/context_core.sv rtl/ctx/context_unit.sv
 CTX_VLT := rtl/ctx/ctx.vlt
 CTX_TB := sim/primitives/BB.sv sim/primitives/ODDRX1F.sv rtl/io/sram_io.sv tests/ctx/zbt_sram_model.sv \
@@ -22,20 +22,36 @@ sim-ctx:
 	  > $(CTX_BUILD)/sim_build.log 2>&1 || { tail -30 $(CTX_BUILD)/sim_build.log; exit 1; }
 	$(CTX_BUILD)/sim/tb_context_unit +cycles=$(CTX_CYCLES) +verilator+seed+$(CTX_SEED)
 
-# The testbench must fail on a copy of the pipeline that shows clients the
-# slot tag kept in item 2.
+# PLANTED BUGS
+# Each sim-ctx-plant-NAME target runs the testbench on a copy of the pipeline
+# with one bug planted, and must fail. ctx-plant passes only if every one fails.
+#   tag: the slot tag leaks into item 1 bits [63:52] of every response
+#   writeback: a write hit leaves the slot clean, so evictions drop the write
+CTX_PLANTS := tag writeback
+CTX_PLANT_tag := s/data_out\[1\]\[63:0\] & {64{rsp_load_mask\[1\]}}/{tag_out[11:0], data_out[1][51:0]} \& {64{rsp_load_mask[1]}}/
+CTX_PLANT_writeback := s/tag_write_data = {1'b1, c_ctx};/tag_write_data = {1'b0, c_ctx};/
+
+sim-ctx-plant-%:
+	mkdir -p $(CTX_BUILD)/plant_$*
+	rm -f $(CTX_BUILD)/plant_$*/run.log
+	sed "$(CTX_PLANT_$*)" rtl/ctx/context_pipeline.sv > $(CTX_BUILD)/plant_$*/context_pipeline.sv
+	! cmp -s rtl/ctx/context_pipeline.sv $(CTX_BUILD)/plant_$*/context_pipeline.sv || { echo "plant $* did not apply"; exit 1; }
+	verilator $(CTX_SIM_FLAGS) -Mdir $(CTX_BUILD)/plant_$*/obj -o tb_context_unit \
+	  $(filter-out rtl/ctx/context_pipeline.sv,$(CTX_RTL)) $(CTX_BUILD)/plant_$*/context_pipeline.sv $(CTX_TB) \
+	  > $(CTX_BUILD)/plant_$*/build.log 2>&1 || { tail -30 $(CTX_BUILD)/plant_$*/build.log; exit 1; }
+	$(CTX_BUILD)/plant_$*/obj/tb_context_unit +cycles=20000 +verilator+seed+$(CTX_SEED) > $(CTX_BUILD)/plant_$*/run.log 2>&1 \
+	  || { grep -m3 FAIL $(CTX_BUILD)/plant_$*/run.log; exit 1; }
+
+# A plant counts as caught only if its testbench ran and reported a failure;
+# one that does not apply or build leaves no run log and fails this target.
 ctx-plant:
-	mkdir -p $(CTX_BUILD)/plant
-	sed 's/{13.d0, data_out\[2\]\[50:0\]}/data_out[2]/' rtl/ctx/context_pipeline.sv > $(CTX_BUILD)/plant/context_pipeline.sv
-	! cmp -s rtl/ctx/context_pipeline.sv $(CTX_BUILD)/plant/context_pipeline.sv || { echo "plant did not apply"; exit 1; }
-	verilator $(CTX_SIM_FLAGS) -Mdir $(CTX_BUILD)/plant/obj -o tb_context_unit \
-	  $(filter-out rtl/ctx/context_pipeline.sv,$(CTX_RTL)) $(CTX_BUILD)/plant/context_pipeline.sv $(CTX_TB) \
-	  > $(CTX_BUILD)/plant/build.log 2>&1 || { tail -30 $(CTX_BUILD)/plant/build.log; exit 1; }
-	if $(CTX_BUILD)/plant/obj/tb_context_unit +cycles=20000 > $(CTX_BUILD)/plant/run.log 2>&1; then \
-	  echo "planted tag leak was not detected"; exit 1; \
-	else \
-	  grep FAIL $(CTX_BUILD)/plant/run.log | head -3; echo "planted tag leak detected"; \
-	fi
+	@for plant in $(CTX_PLANTS); do \
+	  if $(MAKE) --no-print-directory -s -f mk/ctx.mk sim-ctx-plant-$$plant; then \
+	    echo "planted $$plant bug NOT detected"; exit 1; \
+	  elif grep -q "context unit testbench failed" $(CTX_BUILD)/plant_$$plant/run.log 2>/dev/null; then \
+	    echo "planted $$plant bug detected"; \
+	  else echo "planted $$plant bug could not be run"; exit 1; fi; \
+	done
 
 time-ctx: time-ctx-core time-ctx-sram
 
@@ -50,7 +66,7 @@ time-ctx-core:
 time-ctx-sram:
 	mkdir -p $(CTX_BUILD)
 	TMPDIR=/tmp yosys -q -l $(CTX_BUILD)/sram_controller_synth.log \
-	  -p "read_slang rtl/walker/secded72.sv rtl/ctx/sram_controller.sv --top sram_controller; synth_ecp5 -nowidelut -top sram_controller -json $(CTX_BUILD)/sram_controller.json; tee -o $(CTX_BUILD)/sram_controller_stat.txt stat"
+	  -p "read_slang rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv rtl/ctx/sram_controller.sv --top sram_controller; synth_ecp5 -nowidelut -top sram_controller -json $(CTX_BUILD)/sram_controller.json; tee -o $(CTX_BUILD)/sram_controller_stat.txt stat"
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $(CTX_BUILD)/sram_controller.json \
 	  --freq 167 --placer static --report $(CTX_BUILD)/sram_controller_report.json --log $(CTX_BUILD)/sram_controller_pnr.log
 	python3 tests/ctx/timing_check.py $(CTX_BUILD)/sram_controller_report.json $(CTX_BUILD)/sram_controller_stat.txt 167

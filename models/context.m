@@ -6,11 +6,17 @@ const
   ITEMS: 1;
   VALUES: 2;
   SEQUENCE: 2;         -- read sequence numbers, modulo
+  REQUESTS: 4;         -- requests of any kind in one run, then idle cycles only
   QUEUE_DEPTH: 1;      -- SRAM request FIFO
   RETURN_DEPTH: 1;     -- SRAM return FIFO
   LATENCY: 1;          -- SRAM pipe stages; the queue pace adds any further latency
   SOURCES: 3;          -- SRAM request sources: miss engine, chunk reader, list writer
   POOL: CONTEXTS * ITEMS;  -- SRAM address of the one pool item
+
+  -- Switches that remove a rule of the design. Each true value brings back one
+  -- of the counterexamples found before the rule was made.
+  LIST_WRITE_HELD: false;          -- 1: a list write is taken into a source register and waits there
+  CHUNK_EXPECT_AT_REQUEST: false;  -- 2: a chunk read is ordered where it is taken, not where it enters the FIFO
 
 type
   ctx_t: 0..CONTEXTS-1;
@@ -23,9 +29,9 @@ type
   source_t: 0..SOURCES-1;
   items_t: array [item_t] of value_t;
   op_t: enum { READ, WRITE, OPEN, CLOSE };
-  phase_t: enum { LOOKUP, MISS, RETRY, MODIFY };
-  miss_t: enum { IDLE, VICTIM_DATA, VICTIM_INDEX, VICTIM_CLEAR, WRITE_BACK, FILL_ISSUE, FILL_WAIT, INSTALL };
-  tag_t: enum { FILL, CHUNK };
+  phase_t: enum { LOOKUP, MISS, MODIFY };
+  miss_t: enum { IDLE, VICTIM_READ, VICTIM_TAG, VICTIM_CLEAR, WRITE_BACK, FILL, FILL_WAIT, INSTALL };
+  tag_kind_t: enum { FILL_DATA, CHUNK_DATA };
   walker_t: enum { W_IDLE, W_REQUEST, W_WAIT, W_HAVE };
   input_t: enum { NONE, CONTEXT, CHUNK_READ, LIST_WRITE };
 
@@ -41,45 +47,53 @@ type
   entry_t: record
     cached: boolean;
     slot: slot_t;
-    dirty: boolean;
   end;
 
-  line_t: record
-    items: items_t;
-    tag: ctx_t;          -- kept in reserved bits of item 2 in the RTL
+  tag_t: record
+    ctx: ctx_t;
+    dirty: boolean;
   end;
 
   sram_request_t: record
     write: boolean;
     address: address_t;
     value: value_t;
-    tag: tag_t;
+    kind: tag_kind_t;
   end;
 
   sram_return_t: record
     valid: boolean;
     value: value_t;
-    tag: tag_t;
+    kind: tag_kind_t;
   end;
 
 var
   -- tables
   index: array [ctx_t] of entry_t;
-  data: array [slot_t] of line_t;
-  slots_used: 0..SLOTS;
+  data: array [slot_t] of items_t;
+  tags: array [slot_t] of tag_t;
   hand: slot_t;
   sram: array [address_t] of value_t;
 
-  -- index table read port: output register and the address it belongs to
+  -- index read port (always at Q's context) and the last table write
   index_out: entry_t;
-  index_out_ctx: ctx_t;
+  last_write: boolean;
+  last_address: ctx_t;
+  last_data: entry_t;
 
   -- pipeline
   q_valid: boolean;
   q: request_t;
-  l_valid: boolean;
-  l: request_t;
-  l_phase: phase_t;
+  b_valid: boolean;
+  b: request_t;
+  b_fresh: boolean;
+  b_entry: entry_t;
+  c_valid: boolean;
+  c: request_t;
+  c_entry: entry_t;
+  c_phase: phase_t;
+  rsp_loading: boolean;
+  rsp_held: boolean;
 
   -- miss engine
   miss: miss_t;
@@ -102,12 +116,15 @@ var
   walker: walker_t;
   walker_expect: value_t;
   walker_value: value_t;
+  list_held: boolean;
+  list_value: value_t;
 
-  -- response order and ghost copies
-  next_read: seq_t;
-  next_response: seq_t;
+  -- ghost copies, response order and the request budget
   ghost: array [ctx_t] of items_t;
   ghost_pool: value_t;
+  next_read: seq_t;
+  next_response: seq_t;
+  issued: 0..REQUESTS;
 
 function full_write(r: request_t): boolean;
 begin
@@ -163,24 +180,27 @@ begin
   undefine miss_returned;
 end;
 
-procedure l_clear();
-begin
-  l_valid := false;
-  undefine l;
-  undefine l_phase;
-end;
-
--- One core clock cycle. Every read of a table sees its value at the start of
--- the cycle, so the writes of this cycle are collected and applied last.
-procedure cycle(kind: input_t; r: request_t; list_new: value_t; sram_go: boolean);
+-- One core clock cycle. Every read of a table or register sees its value at
+-- the start of the cycle, so the writes of this cycle are collected and
+-- applied last.
+procedure cycle(kind: input_t; r: request_t; list_new: value_t; sram_go: boolean; take: boolean);
 var
   index_next: array [ctx_t] of entry_t;
-  data_next: array [slot_t] of line_t;
-  index_address_valid: boolean;
-  index_address: ctx_t;
-  e: entry_t;
-  l_done: boolean;
+  data_next: array [slot_t] of items_t;
+  tags_next: array [slot_t] of tag_t;
+  index_write: boolean;
+  write_address: ctx_t;
+  write_data: entry_t;
+  returned_before: count_t;
+  c_done: boolean;
+  c_phase_next: phase_t;
+  load: boolean;
   q_moves: boolean;
+  b_moves: boolean;
+  accept: boolean;
+  b_seen: entry_t;
+  b_current: entry_t;
+  c_current: entry_t;
   want: array [source_t] of boolean;
   offer: array [source_t] of sram_request_t;
   grant: source_t;
@@ -189,33 +209,38 @@ var
   out: sram_return_t;
   issue: sram_return_t;
   s: slot_t;
-  accept: request_t;
-  phase: phase_t;
+  e: request_t;
+  rsp_busy: boolean;
+  q_start: request_t;
+  q_valid_start: boolean;
+  miss_start: miss_t;
 begin
-  if l_valid then phase := l_phase; else undefine phase; endif;
+  miss_start := miss;
   index_next := index;
   data_next := data;
-  l_done := false;
-
-  -- INDEX READ PORT
-  index_address_valid := true;
-  if miss = VICTIM_INDEX then
-    index_address := miss_victim;
-  elsif l_valid then
-    index_address := l.ctx;
-  elsif q_valid then
-    index_address := q.ctx;
+  tags_next := tags;
+  index_write := false;
+  undefine write_address;
+  undefine write_data;
+  c_done := false;
+  load := false;
+  if c_valid then c_phase_next := c_phase; else undefine c_phase_next; endif;
+  rsp_busy := rsp_loading | rsp_held;
+  q_valid_start := q_valid;
+  if q_valid then q_start := q; else undefine q_start; endif;
+  if miss = FILL | miss = FILL_WAIT then
+    returned_before := miss_returned;
   else
-    index_address_valid := false;
+    undefine returned_before;
   endif;
 
   -- RETURN PATH: one item per cycle, every consumer has room reserved
   if return_count > 0 then
     out := returns[0];
     return_pop();
-    if out.tag = FILL then
-      assert miss = FILL_ISSUE | miss = FILL_WAIT "fill data without a fill";
-      data_next[miss_slot].items[miss_returned] := out.value;
+    if out.kind = FILL_DATA then
+      assert miss = FILL | miss = FILL_WAIT "fill data without a fill";
+      data_next[miss_slot][miss_returned] := out.value;
       miss_returned := miss_returned + 1;
     else
       assert walker = W_WAIT "chunk data without a reserved buffer";
@@ -233,7 +258,7 @@ begin
   endfor;
   pipe[0].valid := false;
   undefine pipe[0].value;
-  undefine pipe[0].tag;
+  undefine pipe[0].kind;
   if out.valid then
     assert return_count < RETURN_DEPTH "return FIFO overflow";
     returns[return_count] := out;
@@ -247,7 +272,7 @@ begin
     elsif return_count + reads_in_pipe() < RETURN_DEPTH then
       issue.valid := true;
       issue.value := sram[head.address];
-      issue.tag := head.tag;
+      issue.kind := head.kind;
       pipe[0] := issue;
       queue_pop();
     endif;
@@ -258,33 +283,41 @@ begin
     want[k] := false;
     undefine offer[k];
   endfor;
-  if miss = WRITE_BACK & miss_issued < ITEMS then
+  if miss = WRITE_BACK then
     want[0] := true;
     offer[0].write := true;
     offer[0].address := miss_victim * ITEMS + miss_issued;
     offer[0].value := miss_items[miss_issued];
-    offer[0].tag := FILL;
-  elsif miss = FILL_ISSUE & miss_issued < ITEMS then
+    offer[0].kind := FILL_DATA;
+  elsif miss = FILL then
     want[0] := true;
     offer[0].write := false;
-    offer[0].address := l.ctx * ITEMS + miss_issued;
+    offer[0].address := c.ctx * ITEMS + miss_issued;
     offer[0].value := 0;
-    offer[0].tag := FILL;
+    offer[0].kind := FILL_DATA;
   endif;
   if walker = W_REQUEST then
     want[1] := true;
     offer[1].write := false;
     offer[1].address := POOL;
     offer[1].value := 0;
-    offer[1].tag := CHUNK;
+    offer[1].kind := CHUNK_DATA;
   endif;
-  -- a list write is accepted only in the cycle it enters the queue
-  if kind = LIST_WRITE then
+  if LIST_WRITE_HELD then
+    if list_held then
+      want[2] := true;
+      offer[2].write := true;
+      offer[2].address := POOL;
+      offer[2].value := list_value;
+      offer[2].kind := CHUNK_DATA;
+    endif;
+  elsif kind = LIST_WRITE then
+    -- a list write is taken only in the cycle it enters the queue
     want[2] := true;
     offer[2].write := true;
     offer[2].address := POOL;
     offer[2].value := list_new;
-    offer[2].tag := CHUNK;
+    offer[2].kind := CHUNK_DATA;
   endif;
   granted := false;
   if queue_count < QUEUE_DEPTH then
@@ -300,159 +333,191 @@ begin
     rr := (grant + 1) % SOURCES;
     if grant = 0 then
       miss_issued := miss_issued + 1;
+      if miss_issued = ITEMS then
+        miss_issued := 0;
+        if miss = FILL then
+          miss := FILL_WAIT;
+        elsif full_write(c) then
+          miss := INSTALL;
+        else
+          miss := FILL;
+          miss_returned := 0;
+        endif;
+      endif;
     elsif grant = 1 then
       walker := W_WAIT;
-      walker_expect := ghost_pool;
+      if !CHUNK_EXPECT_AT_REQUEST then
+        walker_expect := ghost_pool;
+      endif;
     else
-      ghost_pool := list_new;
+      if LIST_WRITE_HELD then
+        list_held := false;
+        undefine list_value;
+      else
+        ghost_pool := list_new;
+      endif;
     endif;
   endif;
 
   -- MISS ENGINE
-  switch miss
-  case VICTIM_DATA:
-    miss_items := data[miss_slot].items;
-    miss_victim := data[miss_slot].tag;
-    miss := VICTIM_INDEX;
-  case VICTIM_INDEX:
+  switch miss_start
+  case VICTIM_READ:
+    -- the slot's items and tag are read together
+    miss_items := data[miss_slot];
+    miss_victim := tags[miss_slot].ctx;
+    miss_dirty := tags[miss_slot].dirty;
+    miss := VICTIM_TAG;
+  case VICTIM_TAG:
     miss := VICTIM_CLEAR;
   case VICTIM_CLEAR:
-    assert index_out_ctx = miss_victim "victim index read lost";
-    assert index_out.cached & index_out.slot = miss_slot "victim tag does not own its slot";
-    miss_dirty := index_out.dirty;
-    index_next[miss_victim].cached := false;
-    index_next[miss_victim].dirty := false;
-    undefine index_next[miss_victim].slot;
+    assert index[miss_victim].cached & index[miss_victim].slot = miss_slot "victim tag does not own its slot";
+    index_write := true;
+    write_address := miss_victim;
+    write_data.cached := false;
+    undefine write_data.slot;
     miss_issued := 0;
     if miss_dirty then
       miss := WRITE_BACK;
-    elsif full_write(l) then
+    elsif full_write(c) then
       miss := INSTALL;
     else
-      miss := FILL_ISSUE;
+      miss := FILL;
       miss_returned := 0;
     endif;
-  case WRITE_BACK:
-    if miss_issued = ITEMS then
-      miss_issued := 0;
-      if full_write(l) then
-        miss := INSTALL;
-      else
-        miss := FILL_ISSUE;
-        miss_returned := 0;
-      endif;
-    endif;
-  case FILL_ISSUE:
-    if miss_issued = ITEMS then
-      miss := FILL_WAIT;
-    endif;
   case FILL_WAIT:
-    if miss_returned = ITEMS then
+    if returned_before = ITEMS then
       miss := INSTALL;
     endif;
   case INSTALL:
-    index_next[l.ctx].cached := true;
-    index_next[l.ctx].slot := miss_slot;
-    index_next[l.ctx].dirty := false;
-    data_next[miss_slot].tag := l.ctx;
-    l_phase := RETRY;
+    index_write := true;
+    write_address := c.ctx;
+    write_data.cached := true;
+    write_data.slot := miss_slot;
+    tags_next[miss_slot].ctx := c.ctx;
+    tags_next[miss_slot].dirty := false;
+    c_phase_next := LOOKUP;
     miss_reset();
+  else
   endswitch;
 
-  -- LOOKUP STAGE
-  if l_valid then
-    switch phase
+  if index_write then
+    index_next[write_address] := write_data;
+  endif;
+
+  -- C STAGE: decides on the entry it holds, which must be current
+  if c_valid then
+    switch c_phase
     case LOOKUP:
-      assert index_out_ctx = l.ctx "lookup used another request's index entry";
-      e := index_out;
-      if e.cached then
-        s := e.slot;
-        assert miss = IDLE "hit during a miss";
-        assert data[s].tag = l.ctx "index entry points at another context's slot";
-        switch l.op
+      assert c_entry.cached = index[c.ctx].cached "C decided on a stale index entry";
+      if c_entry.cached then
+        s := c_entry.slot;
+        assert index[c.ctx].slot = s "C decided on a stale slot";
+        assert miss_start = IDLE "hit during a miss";
+        assert tags[s].ctx = c.ctx "index entry points at another context's slot";
+        switch c.op
         case READ:
-          assert data[s].items = l.expect "read did not return the last write";
-          assert l.seq = next_response "responses out of order";
-          next_response := (next_response + 1) % SEQUENCE;
-          l_done := true;
+          if !rsp_busy then
+            assert data[s] = c.expect "read did not return the last write";
+            assert c.seq = next_response "responses out of order";
+            next_response := (next_response + 1) % SEQUENCE;
+            load := true;
+            c_done := true;
+          endif;
         case WRITE:
-          data_next[s].items[l.item] := l.value;
-          index_next[l.ctx].dirty := true;
-          l_done := true;
+          data_next[s][c.item] := c.value;
+          tags_next[s].dirty := true;
+          c_done := true;
         case OPEN:
-          for k: item_t do data_next[s].items[k] := 0; endfor;
-          index_next[l.ctx].dirty := true;
-          l_done := true;
+          for k: item_t do data_next[s][k] := 0; endfor;
+          tags_next[s].dirty := true;
+          c_done := true;
         case CLOSE:
-          l_phase := MODIFY;
+          c_phase_next := MODIFY;
         endswitch;
       else
-        -- miss: the miss engine takes the request, L holds it
-        l_phase := MISS;
-        miss_items := data[0].items;  -- placeholder, overwritten below
-        undefine miss_items;
-        miss_issued := 0;
-        miss_returned := 0;
-        if slots_used < SLOTS then
-          miss_slot := slots_used;
-          slots_used := slots_used + 1;
-          if full_write(l) then
-            miss := INSTALL;
-          else
-            miss := FILL_ISSUE;
-          endif;
-        else
-          miss_slot := hand;
-          hand := (hand + 1) % SLOTS;
-          miss := VICTIM_DATA;
-        endif;
+        -- the slot cache is full in every run, so a miss always has a victim
+        assert miss_start = IDLE "miss while the miss engine is busy";
+        c_phase_next := MISS;
+        miss_slot := hand;
+        hand := (hand + 1) % SLOTS;
+        miss := VICTIM_READ;
       endif;
-    case RETRY:
-      l_phase := LOOKUP;
     case MODIFY:
-      -- close: the slot was read last cycle, item 0 is written back cleared
-      s := index[l.ctx].slot;
-      assert index[l.ctx].cached "closed context lost its slot";
-      data_next[s].items[0] := 0;
-      index_next[l.ctx].dirty := true;
-      l_done := true;
+      -- close: the slot was read last cycle, item 0 is written cleared
+      s := c_entry.slot;
+      data_next[s][0] := 0;
+      tags_next[s].dirty := true;
+      c_done := true;
     case MISS:
     endswitch;
   endif;
 
-  -- REQUEST STAGE: moves on only from a cycle where L was empty, so that
-  -- its index entry was read with no write to the table in that cycle
-  q_moves := q_valid & !l_valid;
-  if q_moves then
-    assert index_address_valid & index_address = q.ctx "request moved without its index entry";
-  endif;
-  if l_done then
-    l_clear();
-  endif;
-  if q_moves then
-    l_valid := true;
-    l := q;
-    l_phase := LOOKUP;
-    q_valid := false;
-    undefine q;
-  endif;
-
-  -- index output register: old contents at the address presented
-  if index_address_valid then
-    index_out := index[index_address];
-    index_out_ctx := index_address;
+  -- ENTRY FORWARDING: every table write reaches the entries held in B and C
+  if b_valid then
+    if !b_fresh then
+      b_seen := b_entry;
+    elsif last_write & last_address = b.ctx then
+      b_seen := last_data;
+    else
+      b_seen := index_out;
+    endif;
+    if index_write & write_address = b.ctx then
+      b_current := write_data;
+    else
+      b_current := b_seen;
+    endif;
   else
-    undefine index_out;
-    undefine index_out_ctx;
+    undefine b_current;
+  endif;
+  if c_valid then
+    if index_write & write_address = c.ctx then
+      c_current := write_data;
+    else
+      c_current := c_entry;
+    endif;
   endif;
 
-  -- ARBITER: a new request is accepted into Q, the ghost copy is updated
-  if kind = CONTEXT & !q_valid then
-    accept := r;
+  -- STAGE MOVES: each stage moves only into an empty one
+  q_moves := q_valid & !b_valid;
+  b_moves := b_valid & !c_valid;
+  accept := kind = CONTEXT & !q_valid;
+
+  if b_moves then
+    c_valid := true;
+    c := b;
+    c_entry := b_current;
+    c_phase := LOOKUP;
+  elsif c_done then
+    c_valid := false;
+    undefine c;
+    undefine c_entry;
+    undefine c_phase;
+  elsif c_valid then
+    c_entry := c_current;
+    c_phase := c_phase_next;
+  endif;
+
+  if q_moves then
+    b_valid := true;
+    b := q;
+    b_fresh := true;
+    undefine b_entry;
+  elsif b_moves then
+    b_valid := false;
+    b_fresh := false;
+    undefine b;
+    undefine b_entry;
+  elsif b_valid then
+    b_entry := b_current;
+    b_fresh := false;
+  endif;
+
+  if accept then
+    e := r;
     switch r.op
     case READ:
-      accept.expect := ghost[r.ctx];
-      accept.seq := next_read;
+      e.expect := ghost[r.ctx];
+      e.seq := next_read;
       next_read := (next_read + 1) % SEQUENCE;
     case WRITE:
       ghost[r.ctx][r.item] := r.value;
@@ -462,12 +527,48 @@ begin
       ghost[r.ctx][0] := 0;
     endswitch;
     q_valid := true;
-    q := accept;
-  elsif kind = CHUNK_READ & walker = W_IDLE then
-    walker := W_REQUEST;
+    q := e;
+  elsif q_moves then
+    q_valid := false;
+    undefine q;
   endif;
 
-  -- walker takes its chunk from its reserved buffer
+  -- index output register: the entry at Q's context, before this cycle's write
+  if q_valid_start then
+    index_out := index[q_start.ctx];
+  else
+    undefine index_out;
+  endif;
+  last_write := index_write;
+  if index_write then
+    last_address := write_address;
+    last_data := write_data;
+  else
+    undefine last_address;
+    undefine last_data;
+  endif;
+
+  -- RESPONSE REGISTER
+  if rsp_held & take then
+    rsp_held := false;
+  endif;
+  if rsp_loading then
+    rsp_held := true;
+  endif;
+  rsp_loading := load;
+
+  -- WALKER: chunk reads and list writes
+  if kind = CHUNK_READ & walker = W_IDLE then
+    walker := W_REQUEST;
+    if CHUNK_EXPECT_AT_REQUEST then
+      walker_expect := ghost_pool;
+    endif;
+  endif;
+  if kind = LIST_WRITE & LIST_WRITE_HELD then
+    list_held := true;
+    list_value := list_new;
+    ghost_pool := list_new;
+  endif;
   if walker = W_HAVE then
     assert walker_value = walker_expect "chunk read did not return the last list write";
     walker := W_IDLE;
@@ -475,8 +576,13 @@ begin
     undefine walker_value;
   endif;
 
+  if kind != NONE then
+    issued := issued + 1;
+  endif;
+
   index := index_next;
   data := data_next;
+  tags := tags_next;
 end;
 
 function blank(): request_t;
@@ -499,34 +605,54 @@ begin
   return r;
 end;
 
-startstate "reset"
+-- The run starts with every slot in use: context k in slot k, clean, and the
+-- last context uncached, so the first request to it evicts.
+startstate "slots full"
 begin
   for x: ctx_t do
-    index[x].cached := false;
-    undefine index[x].slot;
-    index[x].dirty := false;
+    if x < SLOTS then
+      index[x].cached := true;
+      index[x].slot := x;
+      tags[x].ctx := x;
+      tags[x].dirty := false;
+    else
+      index[x].cached := false;
+      undefine index[x].slot;
+    endif;
     for k: item_t do
       ghost[x][k] := 0;
       sram[x * ITEMS + k] := 0;
     endfor;
   endfor;
+  for s: slot_t do
+    for k: item_t do data[s][k] := 0; endfor;
+  endfor;
   sram[POOL] := 0;
   ghost_pool := 0;
-  undefine data;
-  slots_used := 0;
   hand := 0;
   undefine index_out;
-  undefine index_out_ctx;
+  last_write := false;
+  undefine last_address;
+  undefine last_data;
   q_valid := false;
   undefine q;
-  l_clear();
+  b_valid := false;
+  undefine b;
+  b_fresh := false;
+  undefine b_entry;
+  c_valid := false;
+  undefine c;
+  undefine c_entry;
+  undefine c_phase;
+  rsp_loading := false;
+  rsp_held := false;
   miss_reset();
   undefine queue;
   queue_count := 0;
   for k: 0..LATENCY-1 do
     pipe[k].valid := false;
     undefine pipe[k].value;
-    undefine pipe[k].tag;
+    undefine pipe[k].kind;
   endfor;
   undefine returns;
   return_count := 0;
@@ -534,49 +660,50 @@ begin
   walker := W_IDLE;
   undefine walker_expect;
   undefine walker_value;
+  list_held := false;
+  undefine list_value;
   next_read := 0;
   next_response := 0;
+  issued := 0;
 end;
 
--- CYCLES: every new request, with the SRAM either moving or not
-ruleset go: boolean do
+-- CYCLES: one new request at most, the SRAM moving or not, the client taking
+-- a held response or not. A choice that can change nothing is not offered.
+ruleset go: boolean; take: boolean do alias free: (!go | queue_count > 0) & (!take | rsp_held) do
 
   rule "idle cycle"
-    true ==> cycle(NONE, blank(), 0, go);
+    free ==> cycle(NONE, blank(), 0, go, take);
   end;
 
   ruleset x: ctx_t do
     rule "read"
-      !q_valid ==> cycle(CONTEXT, make(READ, x, 0, 0), 0, go);
+      free & issued < REQUESTS & !q_valid ==> cycle(CONTEXT, make(READ, x, 0, 0), 0, go, take);
+    end;
+    rule "open"
+      free & issued < REQUESTS & !q_valid ==> cycle(CONTEXT, make(OPEN, x, 0, 0), 0, go, take);
+    end;
+    rule "close"
+      free & issued < REQUESTS & !q_valid ==> cycle(CONTEXT, make(CLOSE, x, 0, 0), 0, go, take);
     end;
   end;
 
   ruleset x: ctx_t; i: item_t; v: value_t do
     rule "write"
-      !q_valid ==> cycle(CONTEXT, make(WRITE, x, i, v), 0, go);
-    end;
-  end;
-
-  ruleset x: ctx_t do
-    rule "open"
-      !q_valid ==> cycle(CONTEXT, make(OPEN, x, 0, 0), 0, go);
-    end;
-    rule "close"
-      !q_valid ==> cycle(CONTEXT, make(CLOSE, x, 0, 0), 0, go);
+      free & issued < REQUESTS & !q_valid ==> cycle(CONTEXT, make(WRITE, x, i, v), 0, go, take);
     end;
   end;
 
   rule "chunk read"
-    walker = W_IDLE ==> cycle(CHUNK_READ, blank(), 0, go);
+    free & issued < REQUESTS & walker = W_IDLE ==> cycle(CHUNK_READ, blank(), 0, go, take);
   end;
 
   ruleset v: value_t do
     rule "list write"
-      true ==> cycle(LIST_WRITE, blank(), v, go);
+      free & issued < REQUESTS & !list_held ==> cycle(LIST_WRITE, blank(), v, go, take);
     end;
   end;
 
-end;
+end end;
 
 -- OWNERSHIP
 invariant "one slot per context, one context per slot"
@@ -586,10 +713,19 @@ invariant "one slot per context, one context per slot"
 
 invariant "a cached context owns its slot's tag"
   forall a: ctx_t do
-    index[a].cached -> (index[a].slot < slots_used & data[index[a].slot].tag = a)
+    index[a].cached -> tags[index[a].slot].ctx = a
   endforall;
+
+invariant "a slot's tag names a context cached there, or the slot is being refilled"
+  forall s: slot_t do
+    (miss = IDLE | miss_slot != s) -> (index[tags[s].ctx].cached & index[tags[s].ctx].slot = s)
+  endforall;
+
+invariant "B holds a current entry once it has one"
+  (b_valid & !b_fresh) -> (b_entry.cached = index[b.ctx].cached
+                           & (b_entry.cached -> b_entry.slot = index[b.ctx].slot));
 
 -- DEADLOCK
 liveness "every request is served"
-  !q_valid & !l_valid & miss = IDLE & queue_count = 0 & return_count = 0
-  & walker = W_IDLE;
+  !q_valid & !b_valid & !c_valid & !rsp_loading & miss = IDLE & queue_count = 0 & return_count = 0
+  & walker = W_IDLE & !list_held;

@@ -835,7 +835,7 @@ module command_unit
   logic [4:0]  list_beat;
   logic        list_issue_done;
   logic        stage_valid;
-  logic        stage_index;
+  logic        stage_index, stage_last, coded_last;
   logic [3:0]  stage_chunk;
   logic [3:0]  stage_beat;
   logic        stage_through;
@@ -865,8 +865,9 @@ module command_unit
   assign stage_moves  = stage_valid && (!coded_valid || outputs_free);
   assign issue        = open_state == O_LIST && !list_issue_done && !open_aborting && !port_rst
                      && (!stage_valid || stage_moves);
-  assign item_read    = issue && list_beat != chunk_size;
-  assign item_index   = {list_chunk, list_beat[3:0]};
+  // each chunk goes out as its index entry (beat 0) then its descriptors, the order the lanes load in
+  assign item_read    = issue && list_beat != 5'd0;
+  assign item_index   = {list_chunk, 4'(list_beat - 5'd1)};
   assign chunk_select = stage_chunk;
   assign list_finished = list_issue_done && !stage_valid && !coded_valid && !list_out_valid && !fill_out_valid;
 
@@ -925,9 +926,10 @@ module command_unit
 
       if (issue) begin
         stage_valid   <= 1'b1;
-        stage_index   <= list_beat == chunk_size;
+        stage_index   <= list_beat == 5'd0;
+        stage_last    <= list_beat == chunk_size;
         stage_chunk   <= list_chunk;
-        stage_beat    <= list_beat[3:0];
+        stage_beat    <= 4'(list_beat - 5'd1);
         stage_through <= list_beat == 5'd0 ? lane_room[open_lane] : chunk_through;
       end else if (stage_moves)
         stage_valid <= 1'b0;
@@ -951,6 +953,7 @@ module command_unit
   always_ff @(posedge clk)
     if (stage_moves) begin
       coded_index   <= stage_index;
+      coded_last    <= stage_last;
       coded_chunk   <= stage_chunk;
       coded_beat    <= stage_beat;
       coded_through <= stage_through;
@@ -966,8 +969,8 @@ module command_unit
       lane_fill_lane     <= open_lane;
       lane_fill_ctx      <= context_of(block_tag);
       lane_fill_entry    <= coded_chunk;
-      lane_fill_sof      <= !coded_index && coded_beat == 4'd0;
-      lane_fill_eof      <= coded_index;
+      lane_fill_sof      <= coded_index;
+      lane_fill_eof      <= coded_last;
       lane_fill_data     <= {fill_check, coded_data};
     end
 

@@ -77,19 +77,20 @@ module context_core (
   // CLIENT LANES
   // The command unit's open, context port and close share its lane. When more
   // than one is valid in a cycle, open goes first, then the port, then close.
+  // Only items 0 and 1 exist, so the other mask bits and data slots are dropped.
   logic [5:0]        lane_valid, lane_ready, lane_blocked;
   logic [5:0][1:0]   lane_op;
   logic [5:0][11:0]  lane_ctx;
-  logic [5:0][7:0]   lane_mask;
-  logic [5:0][255:0] lane_wdata;
+  logic [5:0][1:0]   lane_mask;
+  logic [5:0][127:0] lane_wdata;
 
   always_comb begin
     for (int c = 0; c < 6; c++) begin
       lane_valid[c] = ctx_req_valid[c];
       lane_op[c] = ctx_req_write[c] ? 2'd1 : 2'd0;
       lane_ctx[c] = ctx_req_ctx[c];
-      lane_mask[c] = ctx_req_item_mask[c];
-      lane_wdata[c] = ctx_req_wdata[c];
+      lane_mask[c] = ctx_req_item_mask[c][1:0];
+      lane_wdata[c] = ctx_req_wdata[c][127:0];
       ctx_req_ready[c] = lane_ready[c];
     end
     for (int p = 0; p < 2; p++) begin
@@ -100,7 +101,7 @@ module context_core (
       if (ctx_open_valid[p]) begin
         lane_op[3*p] = 2'd1;
         lane_ctx[3*p] = ctx_open_ctx[p];
-        lane_mask[3*p] = 8'h0F;
+        lane_mask[3*p] = 2'b11;
         lane_wdata[3*p] = '0;
       end else if (!ctx_req_valid[3*p]) begin
         lane_op[3*p] = 2'd2;
@@ -113,8 +114,9 @@ module context_core (
   assign lane_blocked = {port_rst[1], port_rst[1], 1'b0, port_rst[0], port_rst[0], 1'b0};
 
   // CONTEXT CACHE
-  logic        cache_sram_valid, cache_sram_ready, cache_sram_write;
+  logic        cache_sram_valid, cache_sram_ready, cache_sram_write, cache_sram_poison;
   logic [18:0] cache_sram_item;
+  logic [127:0] cache_rsp_data;
   logic [63:0] cache_sram_data;
   logic        init_busy;
   logic [2:0]  return_tag;
@@ -135,19 +137,21 @@ module context_core (
     .req_wdata      (lane_wdata),
     .rsp_valid      (ctx_rsp_valid),
     .rsp_ready      (ctx_rsp_ready),
-    .rsp_data       (ctx_rsp_rdata),
+    .rsp_data       (cache_rsp_data),
     .rsp_error      (ctx_rsp_error),
     .sram_valid     (cache_sram_valid),
     .sram_ready     (cache_sram_ready),
     .sram_write     (cache_sram_write),
     .sram_item      (cache_sram_item),
     .sram_data      (cache_sram_data),
+    .sram_poison    (cache_sram_poison),
     .fill_valid     (return_valid && return_tag == TAG_FILL),
     .fill_data      (return_item),
     .fill_error     (return_uncorrectable),
     .init_busy      (init_busy)
   );
 
+  assign ctx_rsp_rdata = {128'd0, cache_rsp_data};
   assign ready = !init_busy;
 
   // POOL
@@ -214,7 +218,6 @@ module context_core (
   logic [7:0][18:0] source_item;
   logic [7:0][63:0] source_data;
   logic [7:0][2:0]  source_tag;
-  logic [2:0]       source_turn, source_winner;
   logic             source_any;
   logic [1:0]       list_dropped;
 
@@ -227,14 +230,15 @@ module context_core (
     source_data = '0;
     source_data[0] = cache_sram_data;
     source_data[1] = pool_sram_data;
-    source_tag[0] = TAG_FILL;
-    source_tag[1] = TAG_LINK;
+    // a write's tag field carries its poison flag instead
+    source_tag[0] = cache_sram_write ? {2'b00, cache_sram_poison} : TAG_FILL;
+    source_tag[1] = pool_sram_write ? 3'd0 : TAG_LINK;
     for (int p = 0; p < 2; p++) begin
       source_item[2+p] = reader_sram_item[p];
       source_tag[2+p] = TAG_CHUNK + 3'(p);
       source_item[4+p] = list_write_address[p];
       source_data[4+p] = list_write_data[p];
-      source_tag[4+p] = TAG_FILL;
+      source_tag[4+p] = 3'd0;
       source_item[6+p] = INDEX_ITEM_BASE + {3'd0, index_read_ctx[p], index_read_entry[p]};
       source_tag[6+p] = TAG_INDEX + 3'(p);
     end
@@ -245,24 +249,33 @@ module context_core (
     assign list_dropped[p] = list_write_address[p] < INDEX_ITEM_BASE;
   end
 
+  // Round robin kept as a mask of the sources at or above the turn.
+  logic [7:0]  source_upper, source_pick, source_turn_mask;
+  logic [86:0] source_request;
+
+  assign source_upper = source_valid & source_turn_mask;
+
   always_comb begin
-    source_winner = source_turn;
-    for (int k = 7; k >= 0; k--)
-      if (source_valid[3'(32'(source_turn) + k)])
-        source_winner = 3'(32'(source_turn) + k);
+    if (|source_upper)
+      source_pick = source_upper & (~source_upper + 1'b1);
+    else
+      source_pick = source_valid & (~source_valid + 1'b1);
+    source_request = '0;
+    for (int k = 0; k < 8; k++)
+      if (source_pick[k])
+        source_request = source_request | {source_write[k], source_item[k], source_data[k], source_tag[k]};
   end
 
   assign source_any = |source_valid;
-  assign source_grant = (source_any && request_ready) ? (8'd1 << source_winner) : 8'd0;
+  assign source_grant = request_ready ? source_pick : 8'd0;
   assign request_valid = source_any;
-  assign request = {source_write[source_winner], source_item[source_winner],
-                    source_data[source_winner], source_tag[source_winner]};
+  assign request = source_request;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
-      source_turn <= '0;
+      source_turn_mask <= '1;
     else if (source_any && request_ready)
-      source_turn <= source_winner + 1'b1;
+      source_turn_mask <= ~((source_pick << 1) - 1'b1);
 
   assign cache_sram_ready = source_grant[0];
   assign pool_sram_ready = source_grant[1];

@@ -1,4 +1,4 @@
-// Context cache: index table, 1,024 slots of four items, blocking miss engine.
+// Context cache: index table, 1,024 slots of two items, slot tag store, blocking miss engine.
 module context_pipeline #(
   parameter int CLIENTS = 6
 ) (
@@ -11,13 +11,13 @@ module context_pipeline #(
   output logic [CLIENTS-1:0]          req_ready,
   input  logic [CLIENTS-1:0][1:0]     req_op,
   input  logic [CLIENTS-1:0][11:0]    req_ctx,
-  input  logic [CLIENTS-1:0][7:0]     req_mask,
-  input  logic [CLIENTS-1:0][255:0]   req_wdata,
+  input  logic [CLIENTS-1:0][1:0]     req_mask,
+  input  logic [CLIENTS-1:0][127:0]   req_wdata,
 
   // RESPONSES share one data bus, one at a time
   output logic [CLIENTS-1:0]          rsp_valid,
   input  logic [CLIENTS-1:0]          rsp_ready,
-  output logic [255:0]                rsp_data,
+  output logic [127:0]                rsp_data,
   output logic                        rsp_error,
 
   // SRAM: write-backs and fills
@@ -26,6 +26,7 @@ module context_pipeline #(
   output logic                        sram_write,
   output logic [18:0]                 sram_item,
   output logic [63:0]                 sram_data,
+  output logic                        sram_poison,
   input  logic                        fill_valid,
   input  logic [63:0]                 fill_data,
   input  logic                        fill_error,
@@ -37,19 +38,13 @@ module context_pipeline #(
   localparam logic [1:0] OP_READ = 2'd0, OP_WRITE = 2'd1, OP_CLOSE = 2'd2;
   localparam int CW = $clog2(CLIENTS);
 
-  // Item 2 keeps the slot's context in bits [63:52] and a poison flag in bit
-  // [51] (an uncorrectable fill). Clients see those bits as zero.
-  function automatic logic [63:0] tag_item2(input logic [50:0] item, input logic [11:0] ctx, input logic poison);
-    return {ctx, poison, item};
-  endfunction
-
-  // TABLES
-  logic [11:0] index_ram [4096];                  // {cached, dirty, slot[9:0]}
+  // INDEX TABLE: {cached, slot[9:0]}, written only by the miss engine and the sweep
+  logic [10:0] index_ram [4096];
   logic [11:0] index_read_address;
-  logic [11:0] index_out;
+  logic [10:0] index_out;
   logic        index_write;
   logic [11:0] index_write_address;
-  logic [11:0] index_write_data;
+  logic [10:0] index_write_data;
 
   always_ff @(posedge clk) begin
     if (index_write)
@@ -57,21 +52,36 @@ module context_pipeline #(
     index_out <= index_ram[index_read_address];
   end
 
+  // ITEM STORE: per item {poison, data[63:0]}
   logic        data_read;
   logic [9:0]  data_read_slot;
-  logic [3:0]  data_write;
+  logic [1:0]  data_write;
   logic [9:0]  data_write_slot;
-  logic [3:0][63:0] data_write_item;
-  logic [3:0][63:0] data_out;
+  logic [1:0][64:0] data_write_item;
+  logic [1:0][64:0] data_out;
 
-  for (genvar i = 0; i < 4; i++) begin : item_ram
-    logic [63:0] ram [SLOTS];
+  for (genvar i = 0; i < 2; i++) begin : item_ram
+    logic [64:0] ram [SLOTS];
     always_ff @(posedge clk) begin
       if (data_write[i])
         ram[data_write_slot] <= data_write_item[i];
       if (data_read)
         data_out[i] <= ram[data_read_slot];
     end
+  end
+
+  // SLOT TAG STORE: {dirty, ctx[11:0]} of the context that owns each slot
+  logic        tag_write;
+  logic [9:0]  tag_write_slot;
+  logic [12:0] tag_write_data;
+  logic [12:0] tag_ram [SLOTS];
+  logic [12:0] tag_out;
+
+  always_ff @(posedge clk) begin
+    if (tag_write)
+      tag_ram[tag_write_slot] <= tag_write_data;
+    if (data_read)
+      tag_out <= tag_ram[data_read_slot];
   end
 
   // INITIALIZATION
@@ -85,244 +95,320 @@ module context_pipeline #(
       init_count <= init_count + 1'b1;
 
   // STAGE REGISTERS
-  typedef enum logic [1:0] { LOOKUP, MISS, RETRY, MODIFY } phase_t;
+  // Q takes one request, B holds it while its index entry is read, C decides.
+  // Each stage moves on only into an empty stage, so every enable comes from a
+  // register and the pipeline takes a request every two cycles.
+  typedef enum logic [1:0] { LOOKUP, MISS, MODIFY } phase_t;
 
-  logic          q_valid, l_valid;
-  logic [1:0]    q_op, l_op;
-  logic [CW-1:0] q_client, l_client;
-  logic [11:0]   q_ctx, l_ctx;
-  logic [7:0]    q_mask, l_mask;
-  logic [255:0]  q_wdata, l_wdata;
-  logic          q_drop, l_drop;
-  phase_t        l_phase;
-  logic [9:0]    l_slot;
+  logic          q_valid, b_valid, c_valid;
+  logic [1:0]    q_op, b_op, c_op;
+  logic [CW-1:0] q_client, b_client, c_client;
+  logic [11:0]   q_ctx, b_ctx, c_ctx;
+  logic [1:0]    q_mask, b_mask, c_mask;
+  logic [127:0]  q_wdata, b_wdata, c_wdata;
+  logic          q_drop, b_drop, c_drop;
+  logic          b_fresh;
+  logic [10:0]   b_entry, c_entry;
+  phase_t        c_phase;
 
   typedef enum logic [3:0] {
-    M_IDLE, M_START, M_VICTIM_READ, M_VICTIM_TAG, M_VICTIM_ADDRESS, M_VICTIM_INDEX,
-    M_WRITE_BACK, M_FILL, M_FILL_WAIT, M_INSTALL
+    M_IDLE, M_VICTIM_READ, M_VICTIM_TAG, M_VICTIM_CLEAR, M_WRITE_BACK, M_FILL, M_FILL_WAIT, M_INSTALL
   } miss_t;
 
   miss_t       miss;
   logic [9:0]  miss_slot;
   logic [11:0] miss_victim;
-  logic [1:0]  miss_issued;
-  logic [2:0]  miss_returned;
-  logic        miss_poison;
+  logic        miss_dirty;
+  logic [1:0][64:0] miss_items;
+  logic        miss_issued;
+  logic [1:0]  miss_returned;
   logic [10:0] slots_used;
   logic [9:0]  hand;
 
-  // LOOKUP DECISIONS
+  // DECISIONS IN C
   logic [CLIENTS-1:0] rsp_held;
-  logic       rsp_pending;
+  logic       rsp_loading;
+  logic       rsp_busy;
   logic       hit;
   logic [9:0] hit_slot;
   logic       full_write;
-  logic       l_read_hit, l_write_hit, l_close_hit, l_miss;
-  logic       l_done;
+  logic       c_read_hit, c_write_hit, c_close_hit, c_miss, c_modify;
+  logic       c_done;
 
-  assign rsp_pending = |rsp_held;
-  assign hit = index_out[11];
-  assign hit_slot = index_out[9:0];
-  assign full_write = l_op == OP_WRITE && l_mask[3:0] == 4'hF;
+  assign rsp_busy = rsp_loading || |rsp_held;
+  assign hit = c_entry[10];
+  assign hit_slot = c_entry[9:0];
+  assign full_write = c_op == OP_WRITE && c_mask == 2'b11;
 
-  assign l_read_hit  = l_valid && l_phase == LOOKUP && hit && l_op == OP_READ && !rsp_pending;
-  assign l_write_hit = l_valid && l_phase == LOOKUP && hit && l_op == OP_WRITE;
-  assign l_close_hit = l_valid && l_phase == LOOKUP && hit && l_op == OP_CLOSE && !rsp_pending;
-  assign l_miss      = l_valid && l_phase == LOOKUP && !hit;
-  assign l_done = l_read_hit || l_write_hit || (l_valid && l_phase == MODIFY);
+  assign c_read_hit  = c_valid && c_phase == LOOKUP && hit && c_op == OP_READ && !rsp_busy;
+  assign c_write_hit = c_valid && c_phase == LOOKUP && hit && c_op == OP_WRITE;
+  assign c_close_hit = c_valid && c_phase == LOOKUP && hit && c_op == OP_CLOSE;
+  assign c_miss      = c_valid && c_phase == LOOKUP && !hit;
+  assign c_modify    = c_valid && c_phase == MODIFY;
+  assign c_done = c_read_hit || c_write_hit || c_modify;
 
   // ARBITER
-  // Round robin over the six clients. Q moves on only in a cycle where L is
-  // empty, which is also the cycle Q's own index entry is read, so L always
-  // sees an entry no older than the last write to it.
-  logic          q_moves, accept;
-  logic [CW-1:0] winner;
-  logic [CW-1:0] turn;
-  logic [CLIENTS-1:0] eligible;
+  // Round robin: the lowest eligible client at or above the turn, else the
+  // lowest eligible one. The turn is kept as a mask so that no index arithmetic
+  // lies between the request inputs and Q.
+  logic               accept, q_moves, b_moves;
+  logic [CLIENTS-1:0] eligible, upper, grant;
+  logic [CLIENTS-1:0] turn_mask;            // clients at or above the turn
+  logic [CW-1:0]      winner;
+  logic [1:0]         grant_op;
+  logic [11:0]        grant_ctx;
+  logic [1:0]         grant_mask;
+  logic [127:0]       grant_wdata;
 
   assign eligible = req_valid & ~client_blocked;
-  assign q_moves = q_valid && !l_valid && !init_busy;
+  assign upper = eligible & turn_mask;
+  assign q_moves = q_valid && !b_valid;
+  assign b_moves = b_valid && !c_valid;
+  assign accept = |eligible && !q_valid && !init_busy;
 
   always_comb begin
-    winner = turn;
-    for (int k = CLIENTS - 1; k >= 0; k--)
-      if (eligible[(32'(turn) + k) % CLIENTS])
-        winner = CW'((32'(turn) + k) % CLIENTS);
+    if (|upper)
+      grant = upper & (~upper + 1'b1);
+    else
+      grant = eligible & (~eligible + 1'b1);
+    winner = '0;
+    grant_op = '0;
+    grant_ctx = '0;
+    grant_mask = '0;
+    grant_wdata = '0;
+    for (int k = 0; k < CLIENTS; k++)
+      if (grant[k]) begin
+        winner = winner | CW'(k);
+        grant_op = grant_op | req_op[k];
+        grant_ctx = grant_ctx | req_ctx[k];
+        grant_mask = grant_mask | req_mask[k];
+        grant_wdata = grant_wdata | req_wdata[k];
+      end
   end
 
-  assign accept = |eligible && !init_busy && (!q_valid || q_moves);
-  assign req_ready = accept ? (CLIENTS'(1) << winner) : '0;
+  assign req_ready = accept ? grant : '0;
 
+  // Q STAGE
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      turn <= '0;
+      turn_mask <= '1;
       q_valid <= 1'b0;
       q_drop <= 1'b0;
     end else begin
       if (accept) begin
-        turn <= (32'(winner) == CLIENTS - 1) ? '0 : winner + 1'b1;
+        turn_mask <= ~((grant << 1) - 1'b1);
         q_valid <= 1'b1;
         q_drop <= 1'b0;
-      end else if (q_moves)
-        q_valid <= 1'b0;
-      else if (q_valid && client_blocked[q_client])
-        q_drop <= 1'b1;
-    end
-
-  always_ff @(posedge clk)
-    if (accept) begin
-      q_op <= req_op[winner];
-      q_client <= winner;
-      q_ctx <= req_ctx[winner];
-      q_mask <= req_mask[winner];
-      q_wdata <= req_wdata[winner];
-    end
-
-  // LOOKUP STAGE
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      l_valid <= 1'b0;
-      l_phase <= LOOKUP;
-      l_drop <= 1'b0;
-    end else begin
-      if (q_moves) begin
-        l_valid <= 1'b1;
-        l_phase <= LOOKUP;
-        l_drop <= q_drop || client_blocked[q_client];
-      end else if (l_done)
-        l_valid <= 1'b0;
-      else begin
-        if (l_valid && client_blocked[l_client])
-          l_drop <= 1'b1;
-        if (l_close_hit)
-          l_phase <= MODIFY;
-        else if (l_miss)
-          l_phase <= MISS;
-        else if (miss == M_INSTALL)
-          l_phase <= RETRY;
-        else if (l_phase == RETRY)
-          l_phase <= LOOKUP;
+      end else begin
+        if (q_moves)
+          q_valid <= 1'b0;
+        if (q_valid && client_blocked[q_client])
+          q_drop <= 1'b1;
       end
     end
 
   always_ff @(posedge clk)
-    if (q_moves) begin
-      l_op <= q_op;
-      l_client <= q_client;
-      l_ctx <= q_ctx;
-      l_mask <= q_mask;
-      l_wdata <= q_wdata;
-    end else if (l_close_hit)
-      l_slot <= hit_slot;
+    if (accept) begin
+      q_op <= grant_op;
+      q_client <= winner;
+      q_ctx <= grant_ctx;
+      q_mask <= grant_mask;
+      q_wdata <= grant_wdata;
+    end
 
-  // RESPONSES
-  // The item RAM's output register holds the response until it is taken, so
-  // no read is started while one is pending.
-  logic          rsp_upper;
+  // The index entry of Q is read in the cycle Q moves to B.
+  assign index_read_address = q_ctx;
+
+  // ENTRY FORWARDING
+  // The entry read for B misses a table write made in the cycle of the read,
+  // and B and C wait while the miss engine installs and evicts. Every index
+  // write is therefore also applied to the entries that B and C hold.
+  logic        last_write;
+  logic [11:0] last_write_address;
+  logic [10:0] last_write_data;
+  logic [10:0] b_seen, b_current, c_current;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
-      rsp_held <= '0;
-    else begin
-      rsp_held <= rsp_held & ~rsp_ready & ~client_blocked;
-      if (l_read_hit && !l_drop && !client_blocked[l_client])
-        rsp_held[l_client] <= 1'b1;
+      last_write <= 1'b0;
+    else
+      last_write <= index_write;
+
+  always_ff @(posedge clk) begin
+    last_write_address <= index_write_address;
+    last_write_data <= index_write_data;
+  end
+
+  always_comb begin
+    if (!b_fresh)
+      b_seen = b_entry;
+    else if (last_write && last_write_address == b_ctx)
+      b_seen = last_write_data;
+    else
+      b_seen = index_out;
+    b_current = (index_write && index_write_address == b_ctx) ? index_write_data : b_seen;
+    c_current = (index_write && index_write_address == c_ctx) ? index_write_data : c_entry;
+  end
+
+  // B STAGE
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      b_valid <= 1'b0;
+      b_drop <= 1'b0;
+      b_fresh <= 1'b0;
+    end else begin
+      if (q_moves) begin
+        b_valid <= 1'b1;
+        b_drop <= q_drop || client_blocked[q_client];
+        b_fresh <= 1'b1;
+      end else begin
+        if (b_moves)
+          b_valid <= 1'b0;
+        if (b_valid && client_blocked[b_client])
+          b_drop <= 1'b1;
+        b_fresh <= 1'b0;
+      end
     end
+
+  always_ff @(posedge clk) begin
+    if (q_moves) begin
+      b_op <= q_op;
+      b_client <= q_client;
+      b_ctx <= q_ctx;
+      b_mask <= q_mask;
+      b_wdata <= q_wdata;
+    end
+    if (!q_moves)
+      b_entry <= b_current;
+  end
+
+  // C STAGE
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      c_valid <= 1'b0;
+      c_drop <= 1'b0;
+      c_phase <= LOOKUP;
+    end else begin
+      if (b_moves) begin
+        c_valid <= 1'b1;
+        c_drop <= b_drop || client_blocked[b_client];
+        c_phase <= LOOKUP;
+      end else begin
+        if (c_done)
+          c_valid <= 1'b0;
+        if (c_valid && client_blocked[c_client])
+          c_drop <= 1'b1;
+        if (c_close_hit)
+          c_phase <= MODIFY;
+        else if (c_miss)
+          c_phase <= MISS;
+        else if (miss == M_INSTALL)
+          c_phase <= LOOKUP;
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    if (b_moves) begin
+      c_op <= b_op;
+      c_client <= b_client;
+      c_ctx <= b_ctx;
+      c_mask <= b_mask;
+      c_wdata <= b_wdata;
+      c_entry <= b_current;
+    end else
+      c_entry <= c_current;
+  end
+
+  // RESPONSES
+  // A read hit loads the response register a cycle later. No read hit is
+  // decided while a response is loading or waiting for its client.
+  logic [CW-1:0] rsp_load_client;
+  logic [1:0]    rsp_load_mask;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rsp_loading <= 1'b0;
+      rsp_held <= '0;
+    end else begin
+      rsp_loading <= c_read_hit && !c_drop && !client_blocked[c_client];
+      rsp_held <= rsp_held & ~rsp_ready & ~client_blocked;
+      if (rsp_loading && !client_blocked[rsp_load_client])
+        rsp_held[rsp_load_client] <= 1'b1;
+    end
+
+  always_ff @(posedge clk) begin
+    if (c_read_hit) begin
+      rsp_load_client <= c_client;
+      rsp_load_mask <= c_mask;
+    end
+    if (rsp_loading) begin
+      rsp_data <= {data_out[1][63:0] & {64{rsp_load_mask[1]}}, data_out[0][63:0] & {64{rsp_load_mask[0]}}};
+      rsp_error <= |(rsp_load_mask & {data_out[1][64], data_out[0][64]});
+    end
+  end
 
   assign rsp_valid = rsp_held & ~client_blocked;
 
-  always_ff @(posedge clk)
-    if (l_read_hit)
-      rsp_upper <= l_mask[3:0] == 4'h0 && l_mask[7:4] != 4'h0;
-
-  // Items 4 to 7 are not kept: the SRAM holds four items per context.
-  assign rsp_data = rsp_upper ? '0 : {data_out[3], {13'd0, data_out[2][50:0]}, data_out[1], data_out[0]};
-  assign rsp_error = !rsp_upper && data_out[2][51];
-
   // MISS ENGINE
-  logic [1:0] fill_order;
-  logic [1:0] return_order;
-  logic       victim_dirty;
-
-  // Items are filled in the order 0, 1, 3, 2 so that item 2, which carries the
-  // poison flag, is written after every error of the fill is known.
-  function automatic logic [1:0] order(input logic [1:0] k);
-    return (k == 2'd2) ? 2'd3 : (k == 2'd3) ? 2'd2 : k;
-  endfunction
-
-  assign fill_order = order(miss_issued);
-  assign return_order = order(miss_returned[1:0]);
-  assign victim_dirty = index_out[10];
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       miss <= M_IDLE;
       slots_used <= '0;
       hand <= '0;
-      miss_issued <= '0;
+      miss_issued <= 1'b0;
       miss_returned <= '0;
-      miss_poison <= 1'b0;
     end else begin
-      if (fill_valid) begin
+      if (fill_valid)
         miss_returned <= miss_returned + 1'b1;
-        if (fill_error)
-          miss_poison <= 1'b1;
-      end
 
       case (miss)
         M_IDLE:
-          if (l_miss)
-            miss <= M_START;
-
-        M_START: begin
-          miss_issued <= '0;
-          miss_returned <= '0;
-          miss_poison <= 1'b0;
-          if (!slots_used[10]) begin
-            miss_slot <= slots_used[9:0];
-            slots_used <= slots_used + 1'b1;
-            miss <= full_write ? M_INSTALL : M_FILL;
-          end else begin
-            miss_slot <= hand;
-            hand <= hand + 1'b1;
-            miss <= M_VICTIM_READ;
+          if (c_miss) begin
+            miss_issued <= 1'b0;
+            miss_returned <= '0;
+            if (!slots_used[10]) begin
+              miss_slot <= slots_used[9:0];
+              slots_used <= slots_used + 1'b1;
+              miss <= full_write ? M_INSTALL : M_FILL;
+            end else begin
+              miss_slot <= hand;
+              hand <= hand + 1'b1;
+              miss <= M_VICTIM_READ;
+            end
           end
-        end
 
         M_VICTIM_READ:
-          if (!rsp_pending)
-            miss <= M_VICTIM_TAG;
+          miss <= M_VICTIM_TAG;
 
         M_VICTIM_TAG: begin
-          miss_victim <= data_out[2][63:52];
-          miss <= M_VICTIM_ADDRESS;
+          miss_victim <= tag_out[11:0];
+          miss_dirty <= tag_out[12];
+          miss_items <= data_out;
+          miss <= M_VICTIM_CLEAR;
         end
 
-        M_VICTIM_ADDRESS:
-          miss <= M_VICTIM_INDEX;
-
-        M_VICTIM_INDEX:
-          if (victim_dirty)
+        M_VICTIM_CLEAR:
+          if (miss_dirty)
             miss <= M_WRITE_BACK;
           else
             miss <= full_write ? M_INSTALL : M_FILL;
 
         M_WRITE_BACK:
           if (sram_ready) begin
-            miss_issued <= miss_issued + 1'b1;
-            if (miss_issued == 2'd3)
+            miss_issued <= !miss_issued;
+            if (miss_issued)
               miss <= full_write ? M_INSTALL : M_FILL;
           end
 
         M_FILL:
           if (sram_ready) begin
-            miss_issued <= miss_issued + 1'b1;
-            if (miss_issued == 2'd3)
+            miss_issued <= !miss_issued;
+            if (miss_issued)
               miss <= M_FILL_WAIT;
           end
 
         M_FILL_WAIT:
-          if (miss_returned == 3'd4)
+          if (miss_returned == 2'd2)
             miss <= M_INSTALL;
 
         M_INSTALL:
@@ -333,78 +419,73 @@ module context_pipeline #(
       endcase
     end
 
-  // SRAM REQUESTS
+  // SRAM REQUESTS: item 4c + k holds item k of context c, words 8c + 2k and 8c + 2k + 1
   assign sram_valid = miss == M_WRITE_BACK || miss == M_FILL;
   assign sram_write = miss == M_WRITE_BACK;
 
   always_comb begin
     if (miss == M_WRITE_BACK) begin
-      sram_item = {5'd0, miss_victim, miss_issued};
-      sram_data = data_out[miss_issued];
-      if (miss_issued == 2'd2)
-        sram_data[63:52] = '0;
+      sram_item = {5'd0, miss_victim, 1'b0, miss_issued};
+      sram_data = miss_items[miss_issued][63:0];
+      sram_poison = miss_items[miss_issued][64];
     end else begin
-      sram_item = {5'd0, l_ctx, fill_order};
+      sram_item = {5'd0, c_ctx, 1'b0, miss_issued};
       sram_data = '0;
+      sram_poison = 1'b0;
     end
   end
 
-  // INDEX TABLE PORTS
+  // INDEX TABLE WRITES
   always_comb begin
-    if (miss == M_VICTIM_ADDRESS)
-      index_read_address = miss_victim;
-    else if (l_valid)
-      index_read_address = l_ctx;
-    else
-      index_read_address = q_ctx;
-
     index_write = 1'b0;
-    index_write_address = l_ctx;
+    index_write_address = c_ctx;
     index_write_data = '0;
     if (init_busy) begin
       index_write = 1'b1;
       index_write_address = init_count[11:0];
-    end else if (miss == M_VICTIM_INDEX) begin
+    end else if (miss == M_VICTIM_CLEAR) begin
       index_write = 1'b1;
       index_write_address = miss_victim;
     end else if (miss == M_INSTALL) begin
       index_write = 1'b1;
-      index_write_data = {2'b10, miss_slot};
-    end else if (l_write_hit) begin
-      index_write = 1'b1;
-      index_write_data = {2'b11, hit_slot};
-    end else if (l_valid && l_phase == MODIFY) begin
-      index_write = 1'b1;
-      index_write_data = {2'b11, l_slot};
+      index_write_data = {1'b1, miss_slot};
     end
   end
 
-  // ITEM RAM PORTS
+  // ITEM AND TAG STORE PORTS
   always_comb begin
     data_read = 1'b0;
     data_read_slot = hit_slot;
     if (miss == M_VICTIM_READ) begin
-      data_read = !rsp_pending;
+      data_read = 1'b1;
       data_read_slot = miss_slot;
-    end else if (l_read_hit || l_close_hit)
+    end else if (c_read_hit || c_close_hit)
       data_read = 1'b1;
 
     data_write = '0;
     data_write_slot = hit_slot;
-    data_write_item = l_wdata;
-    data_write_item[2] = tag_item2(l_wdata[178:128], l_ctx, 1'b0);
+    data_write_item[0] = {1'b0, c_wdata[63:0]};
+    data_write_item[1] = {1'b0, c_wdata[127:64]};
+    tag_write = 1'b0;
+    tag_write_slot = hit_slot;
+    tag_write_data = {1'b1, c_ctx};
     if (fill_valid) begin
-      data_write[return_order] = 1'b1;
+      data_write[miss_returned[0]] = 1'b1;
       data_write_slot = miss_slot;
-      for (int i = 0; i < 4; i++)
-        data_write_item[i] = fill_data;
-      data_write_item[2] = tag_item2(fill_data[50:0], l_ctx, miss_poison || fill_error || fill_data[51]);
-    end else if (l_write_hit)
-      data_write = l_mask[3:0];
-    else if (l_valid && l_phase == MODIFY) begin
-      data_write = 4'b0001;
-      data_write_slot = l_slot;
-      data_write_item[0] = {data_out[0][63:1], 1'b0};
+      data_write_item[0] = {fill_error, fill_data};
+      data_write_item[1] = {fill_error, fill_data};
+    end else if (c_write_hit) begin
+      data_write = c_mask;
+      tag_write = 1'b1;
+    end else if (c_modify) begin
+      data_write = 2'b01;
+      data_write_item[0] = {data_out[0][64:1], 1'b0};
+      tag_write = 1'b1;
+    end
+    if (miss == M_INSTALL) begin
+      tag_write = 1'b1;
+      tag_write_slot = miss_slot;
+      tag_write_data = {1'b0, c_ctx};
     end
   end
 

@@ -6,7 +6,7 @@ module sram_controller #(
   input  logic         clk_sram,
   input  logic         rst_sram,
 
-  // REQUESTS FROM THE CORE: {write, item[18:0], data[63:0], tag[2:0]}
+  // REQUESTS FROM THE CORE: {write, item[18:0], data[63:0], tag[2:0]}, a write's tag bit 0 poisons it
   input  logic         request_valid,
   output logic         request_ready,
   input  logic [86:0]  request,
@@ -82,7 +82,8 @@ module sram_controller #(
       hold_write <= request[86];
       hold_item <= request[85:67];
       hold_data <= request[66:3];
-      hold_check <= encode_check;
+      // A poisoned item is stored with two check bits inverted, so it reads back uncorrectable.
+      hold_check <= encode_check ^ {6'd0, {2{request[86] && request[0]}}};
       hold_tag <= request[2:0];
     end
 

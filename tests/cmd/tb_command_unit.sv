@@ -643,6 +643,12 @@ module tb_command_unit;
         fail($sformatf("tag %0d: index entry %0d names chunk %0d, not allocated", b.tag, k, chunk));
       if (index[20:15] != 6'(command) || index[50:21] != offset || index[55:51] != 5'(count - 1) || index[63:56] != 0)
         fail($sformatf("tag %0d: index entry %0d = %016x wrong", b.tag, k, index));
+      if (fills.exists(ctx) && fills[ctx].size() != 0) begin
+        fill_t f;
+        f = fills[ctx].pop_front();
+        if (f.data[63:0] != index || !f.sof || f.eof || f.entry != 4'(k))
+          fail($sformatf("tag %0d: lane fill of index entry %0d wrong", b.tag, k));
+      end
       for (int j = 0; j < count; j++) begin
         logic [63:0] want, got;
         want = {12'd0, d == b.descriptors - 1, position == 0, 14'(b.words_m1[d]), b.address[d]};
@@ -652,7 +658,7 @@ module tb_command_unit;
         if (fills.exists(ctx) && fills[ctx].size() != 0) begin
           fill_t f;
           f = fills[ctx].pop_front();
-          if (f.data[63:0] != want || f.entry != 4'(k) || f.sof != (j == 0) || f.eof || f.lane != item0[20:19])
+          if (f.data[63:0] != want || f.entry != 4'(k) || f.sof || f.eof != (j == count - 1) || f.lane != item0[20:19])
             fail($sformatf("tag %0d: lane fill of descriptor %0d wrong", b.tag, d));
         end
         offset += 30'(b.words_m1[d] + 2);
@@ -662,12 +668,6 @@ module tb_command_unit;
           position = 0;
         end
         d++;
-      end
-      if (fills.exists(ctx) && fills[ctx].size() != 0) begin
-        fill_t f;
-        f = fills[ctx].pop_front();
-        if (f.data[63:0] != index || !f.eof || f.entry != 4'(k))
-          fail($sformatf("tag %0d: lane fill of index entry %0d wrong", b.tag, k));
       end
     end
     if (fills.exists(ctx))

@@ -91,11 +91,11 @@ module tb_context_unit;
   int checks = 0;
   longint cycle = 0;
 
-  task automatic fail(input string message);
+  function automatic void fail(input string message);
     errors++;
     if (errors <= 10)
       $display("FAIL at cycle %0d: %s", cycle, message);
-  endtask
+  endfunction
 
   // bus contention: both sides driving the data pins
   always @(negedge clk_sram)
@@ -103,56 +103,103 @@ module tb_context_unit;
       fail("SRAM data bus driven from both sides");
 
   // BEHAVIOURAL MODEL
-  logic [63:0] ghost [4096][4];
-  bit          poisoned [4096];
+  // Every request is serialized when it is accepted. Expected read results are
+  // kept per client in request order, in plain arrays: under Verilator 5.046 a
+  // push onto one queue of an array of queues can replace its contents.
+  localparam int DEPTH = 64;
+
+  logic [63:0] ghost [4096][2];
+  bit          poisoned [4096][2];
   bit          known [4096];        // the ghost copy is valid for this context
   logic [63:0] sram_ghost [logic [18:0]];
 
-  // packed: Verilator lost the fields of an unpacked struct pushed from a function
-  typedef struct packed {
-    logic [255:0] data;
-    logic         error;
-    logic         check;
-  } expect_t;
-  expect_t expected [6][$];
+  logic [255:0] expected_data [6][DEPTH];
+  bit           expected_error [6][DEPTH];
+  bit [1:0]     expected_poison [6][DEPTH];
+  bit           expected_check [6][DEPTH];
+  int           expected_head [6];
+  int           expected_count [6];
 
-  function automatic logic [63:0] visible(input int item, input logic [63:0] value);
-    return item == 2 ? {13'd0, value[50:0]} : value;
+  function automatic void expect_push(input int client, input logic [255:0] data, input bit error,
+                                      input bit [1:0] poison, input bit check);
+    int slot;
+    if (expected_count[client] == DEPTH) begin
+      fail($sformatf("client %0d has more than %0d reads outstanding", client, DEPTH));
+      return;
+    end
+    slot = (expected_head[client] + expected_count[client]) % DEPTH;
+    expected_data[client][slot] = data;
+    expected_error[client][slot] = error;
+    expected_poison[client][slot] = poison;
+    expected_check[client][slot] = check;
+    expected_count[client]++;
   endfunction
 
-  // a request is serialized when it is accepted
+  function automatic void expect_clear(input int client);
+    expected_head[client] = 0;
+    expected_count[client] = 0;
+  endfunction
+
   function automatic void accept_request(input int client, input bit write, input logic [11:0] c,
                                          input logic [7:0] mask, input logic [255:0] wdata);
-    expect_t e;
+    logic [255:0] data;
+    bit [1:0] poison;
     if (write) begin
-      for (int i = 0; i < 4; i++)
-        if (mask[i])
-          ghost[c][i] = visible(i, wdata[64*i +: 64]);
-      if (mask[2])
-        poisoned[c] = 0;
+      for (int i = 0; i < 2; i++)
+        if (mask[i]) begin
+          ghost[c][i] = wdata[64*i +: 64];
+          poisoned[c][i] = 0;
+        end
     end else begin
-      e.check = known[c];
-      e.error = poisoned[c];
-      e.data = '0;
-      if (!(mask[3:0] == 0 && mask[7:4] != 0))
-        for (int i = 0; i < 4; i++)
-          e.data[64*i +: 64] = ghost[c][i];
-      else
-        e.error = 0;
-      // pushed as a plain vector: Verilator lost the value of a struct variable here
-      expected[client].push_back(expect_t'({e.data, e.error, e.check}));
+      // items 2 to 7 do not exist: their slots read as zero
+      data = '0;
+      poison = '0;
+      for (int i = 0; i < 2; i++)
+        if (mask[i]) begin
+          data[64*i +: 64] = ghost[c][i];
+          poison[i] = poisoned[c][i];
+        end
+      expect_push(client, data, |poison, poison, known[c]);
     end
   endfunction
 
   function automatic void accept_open(input logic [11:0] c);
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 2; i++) begin
       ghost[c][i] = '0;
-    poisoned[c] = 0;
+      poisoned[c][i] = 0;
+    end
     known[c] = 1;
   endfunction
 
   function automatic void accept_close(input logic [11:0] c);
     ghost[c][0][0] = 1'b0;
+  endfunction
+
+  // a response against the oldest read of its client
+  int responses = 0;
+
+  function automatic void check_response(input int client, input logic [255:0] data, input logic error);
+    int slot;
+    logic [255:0] compare_mask;
+    if (expected_count[client] == 0) begin
+      fail($sformatf("client %0d got a response it did not ask for", client));
+      return;
+    end
+    slot = expected_head[client];
+    expected_head[client] = (slot + 1) % DEPTH;
+    expected_count[client]--;
+    responses++;
+    if (!expected_check[client][slot])
+      return;
+    checks++;
+    // a poisoned item's data is not checked, only the error flag
+    compare_mask = '1;
+    for (int i = 0; i < 2; i++)
+      if (expected_poison[client][slot][i])
+        compare_mask[64*i +: 64] = '0;
+    if (error !== expected_error[client][slot] || (data & compare_mask) !== (expected_data[client][slot] & compare_mask))
+      fail($sformatf("client %0d read %h error %b, expected %h error %b", client, data[127:0], error,
+                     expected_data[client][slot][127:0], expected_error[client][slot]));
   endfunction
 
   // SAMPLING
@@ -208,24 +255,12 @@ module tb_context_unit;
   always @(posedge clk)
     cycle <= cycle + 1;
 
-  expect_t got;
-
   // One process does all the bookkeeping of an edge, responses first.
   always @(posedge clk) begin
     #1;
     for (int client = 0; client < 6; client++)
-      if (fire_rsp[client]) begin
-        if (expected[client].size() == 0)
-          fail($sformatf("client %0d got a response it did not ask for", client));
-        else begin
-          got = expected[client].pop_front();
-          checks++;
-          // a poisoned context's data is not checked, only its flag
-          if (got.check && (sampled_error !== got.error || (!got.error && sampled_rdata !== got.data)))
-            fail($sformatf("client %0d read %h error %b, expected %h error %b", client,
-                           sampled_rdata, sampled_error, got.data, got.error));
-        end
-      end
+      if (fire_rsp[client])
+        check_response(client, sampled_rdata, sampled_error);
 
     // handshakes of this edge
     for (int client = 0; client < 6; client++)
@@ -250,7 +285,7 @@ module tb_context_unit;
       if (port_rst[p])
         for (int role = 1; role < 3; role++) begin
           ctx_req_valid[3*p+role] = 1'b0;
-          expected[3*p+role].delete();
+          expect_clear(3*p + role);
         end
 
     // new requests
@@ -311,13 +346,17 @@ module tb_context_unit;
     do step(); while (ctx_req_valid[client] === 1'b1);
   endtask
 
-  task automatic context_read(input int client, input logic [11:0] c);
+  task automatic context_read_mask(input int client, input logic [11:0] c, input logic [7:0] mask);
     step();
     ctx_req_valid[client] = 1'b1;
     ctx_req_write[client] = 1'b0;
     ctx_req_ctx[client] = c;
-    ctx_req_item_mask[client] = 8'h0F;
+    ctx_req_item_mask[client] = mask;
     do step(); while (ctx_req_valid[client] === 1'b1);
+  endtask
+
+  task automatic context_read(input int client, input logic [11:0] c);
+    context_read_mask(client, c, 8'h0F);
   endtask
 
   task automatic context_open(input int p, input logic [11:0] c);
@@ -329,7 +368,7 @@ module tb_context_unit;
 
   task automatic drain(input int client);
     int guard = 0;
-    while (expected[client].size() != 0 && guard < 200000) begin
+    while (expected_count[client] != 0 && guard < 200000) begin
       step();
       guard++;
     end
@@ -337,11 +376,11 @@ module tb_context_unit;
       fail($sformatf("client %0d response never came", client));
   endtask
 
-  // open 2,048 other contexts: at least 1,024 of them are installed, which
-  // evicts every slot at least once
+  // open 2,048 contexts from 512 up, which evicts every slot at least once;
+  // contexts below 512 are kept for the directed cases
   task automatic evict_all(input int base);
     for (int k = 0; k < 2048; k++)
-      context_open(0, 12'((base + k) % 4096));
+      context_open(0, 12'(512 + (base + k) % 3584));
   endtask
 
   // SRAM list traffic: items written through list_write, read back by the walker port
@@ -397,6 +436,18 @@ module tb_context_unit;
     step();
     chunk_data_ready[p] = 1'b0;
   endtask
+
+  // CONTEXT MOVES at the SRAM pins, four words each
+  int context_words_written = 0, context_words_read = 0;
+  always @(posedge sram_clk)
+    if (!sram_ce_n && !sram_adv_ld_n && sram_addr < 20'h08000) begin
+      if (!sram_we_n)
+        context_words_written++;
+      else
+        context_words_read++;
+      if (sram_addr[2])
+        fail($sformatf("reserved context word %h accessed", sram_addr));
+    end
 
   // ECC COUNTS
   int corrected_count = 0, uncorrectable_count = 0;
@@ -479,6 +530,46 @@ module tb_context_unit;
     @(posedge clk_sram) rst_sram <= 1'b0;
   endtask
 
+  // PORT RESET CHECKS
+  // While a port is in reset its streams see no ready and no response.
+  always @(negedge clk)
+    for (int p = 0; p < 2; p++)
+      if (port_rst[p] && ((ctx_req_ready[3*p+1] || ctx_req_ready[3*p+2]) ||
+                          (ctx_rsp_valid[3*p+1] || ctx_rsp_valid[3*p+2])))
+        fail($sformatf("port %0d streams served during their port reset", p));
+
+  // Port A's streams have a read and a write in flight, and port B's write
+  // stream a read, when port A's reset is asserted delay cycles later. When it
+  // ends, both of port A's streams present a read in the first cycle.
+  task automatic port_reset_in_flight(input int delay, input bit evicted);
+    automatic logic [11:0] c = 12'(200 + delay);
+    context_open(0, c);
+    context_write(1, c, 8'h03, random_data());
+    if (evicted)
+      evict_all(1200 + 8 * delay);
+
+    step();
+    ctx_req_valid[1] = 1'b1; ctx_req_write[1] = 1'b0; ctx_req_ctx[1] = c; ctx_req_item_mask[1] = 8'h03;
+    ctx_req_valid[2] = 1'b1; ctx_req_write[2] = 1'b1; ctx_req_ctx[2] = c; ctx_req_item_mask[2] = 8'h02;
+    ctx_req_wdata[2] = random_data();
+    ctx_req_valid[4] = 1'b1; ctx_req_write[4] = 1'b0; ctx_req_ctx[4] = c; ctx_req_item_mask[4] = 8'h03;
+    wait_cycles(delay);
+    port_rst[0] = 1'b1;
+    wait_cycles(100);
+
+    port_rst[0] = 1'b0;
+    ctx_req_valid[1] = 1'b1; ctx_req_write[1] = 1'b0; ctx_req_ctx[1] = c; ctx_req_item_mask[1] = 8'h03;
+    ctx_req_valid[2] = 1'b1; ctx_req_write[2] = 1'b0; ctx_req_ctx[2] = c; ctx_req_item_mask[2] = 8'h01;
+    @(negedge clk);
+    checks++;
+    if (!(ctx_req_ready[1] || ctx_req_ready[2]))
+      fail($sformatf("no stream request taken in the first cycle after the port reset (delay %0d)", delay));
+    do step(); while (ctx_req_valid[1] === 1'b1 || ctx_req_valid[2] === 1'b1);
+    drain(1);
+    drain(2);
+    drain(4);
+  endtask
+
   // SCENARIOS
   string scenario;
   int    random_cycles;
@@ -492,8 +583,10 @@ module tb_context_unit;
     chunk_read_valid = '0; chunk_read_ctx = '0; chunk_read_entry = '0; chunk_data_ready = '0;
     for (int c = 0; c < 4096; c++) begin
       known[c] = 0;
-      poisoned[c] = 0;
+      poisoned[c] = '{0, 0};
     end
+    for (int client = 0; client < 6; client++)
+      expect_clear(client);
     if (!$value$plusargs("cycles=%d", random_cycles))
       random_cycles = 300000;
 
@@ -524,13 +617,10 @@ module tb_context_unit;
     for (int client = 0; client < 6; client++)
       drain(client);
 
-    // a read hitting the cache right after the port reset of its client
-    scenario = "first cycle after port reset";
-    port_rst[0] = 1'b1;
-    wait_cycles(5);
-    port_rst[0] = 1'b0;
-    context_read(1, hot[0]);
-    drain(1);
+    // PORT RESET with the streams' requests in flight, an access in the first cycle after
+    scenario = "port reset in flight";
+    for (int delay = 0; delay < 12; delay++)
+      port_reset_in_flight(delay, delay % 3 == 2);
 
     // SEC-DED single and double errors in a context
     scenario = "context ECC";
@@ -539,29 +629,37 @@ module tb_context_unit;
       automatic int before_corrected = corrected_count;
       automatic int before_uncorrectable = uncorrectable_count;
       context_open(0, 12'd300);
-      context_write(0, 12'd300, 8'h0F, value);
+      context_write(0, 12'd300, 8'h03, value);
       context_open(0, 12'd301);
-      context_write(0, 12'd301, 8'h0F, value);
+      context_write(0, 12'd301, 8'h03, value);
       evict_all(400);
-      // one flipped bit in item 1 of context 300, two in item 3 of context 301
+      // one flipped bit in item 1 of context 300, two in item 1 of context 301
       sram.flip(20'(8 * 300 + 2), 17);
-      sram.flip(20'(8 * 301 + 6), 3);
-      sram.flip(20'(8 * 301 + 7), 30);
+      sram.flip(20'(8 * 301 + 2), 3);
+      sram.flip(20'(8 * 301 + 3), 30);
       context_read(1, 12'd300);
       drain(1);
-      poisoned[301] = 1;
+      poisoned[301][1] = 1;
       context_read(1, 12'd301);
       drain(1);
       if (corrected_count - before_corrected != 1 || uncorrectable_count - before_uncorrectable != 1)
         fail($sformatf("ECC counts %0d corrected, %0d uncorrectable", corrected_count - before_corrected,
                        uncorrectable_count - before_uncorrectable));
+      // only a read that selects the poisoned item gets the error
+      context_read_mask(2, 12'd301, 8'h01);
+      drain(2);
       // a dirty poisoned slot carries its poison through the write-back, and
-      // rewriting items 2 and 3 clears it
-      context_write(0, 12'd301, 8'h01, value);
+      // rewriting item 1 clears it
+      context_write(0, 12'd301, 8'h01, random_data());
       evict_all(2450);
       context_read(1, 12'd301);
       drain(1);
-      context_write(0, 12'd301, 8'h0C, value);
+      if (uncorrectable_count - before_uncorrectable != 2)
+        fail("poison was not carried through the write-back");
+      context_write(0, 12'd301, 8'h02, value);
+      context_read(1, 12'd301);
+      drain(1);
+      evict_all(400);
       context_read(1, 12'd301);
       drain(1);
     end
@@ -656,7 +754,7 @@ module tb_context_unit;
     traffic = 0;
     reset_all();
     for (int c = 0; c < 4096; c++) known[c] = 0;
-    for (int client = 0; client < 6; client++) expected[client].delete();
+    for (int client = 0; client < 6; client++) expect_clear(client);
     ctx_req_valid <= '0;
     ctx_open_valid <= '0;
     ctx_close_valid <= '0;
@@ -670,6 +768,8 @@ module tb_context_unit;
     wait_cycles(100);
     $display("%0d checks, %0d errors, %0d corrected, %0d uncorrectable", checks, errors,
              corrected_count, uncorrectable_count);
+    $display("%0d responses, %0d write-backs and %0d fills of contexts", responses,
+             context_words_written / 4, context_words_read / 4);
     if (errors == 0 && checks > 1000)
       $display("PASS");
     else begin

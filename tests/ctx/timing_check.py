@@ -25,7 +25,7 @@ def main():
         if cell not in use:
             sys.exit(f"{report_path}: no {cell} utilization")
 
-    luts = re.search(r"LUT4\s+(\d+)", stat)
+    luts = re.search(r"(\d+)\s+LUT4\s*$", stat, re.MULTILINE)
     if not luts:
         sys.exit(f"{stat_path}: no LUT4 count")
 
