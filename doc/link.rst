@@ -1,7 +1,7 @@
 Link layer
 ==========
 
-``link_port`` terminates one port's link. It has three clock domains: rx (the peer's forwarded clock, divided to 125 MHz), tx (the local PLL, 125 MHz) and core (90 MHz). The receiver parses units, checks them and writes bulk payloads into the 8 KB receive buffer, which is also the crossing to the core. The transmitter holds every unacknowledged bulk frame in its 8 KB replay buffer and every unacknowledged priority frame in an 8-frame queue, and frames units with fresh acknowledgements and credits. Everything the transmitter needs from the receiver crosses in one handshake.
+``link_port`` terminates one port's link. It has three clock domains: rx (the peer's forwarded clock, divided to 125 MHz), tx (the local PLL, 125 MHz) and core (90 MHz). The receiver parses units, checks them and writes bulk payloads into the 8 KB receive buffer, which is also the crossing to the core. The transmitter holds every unacknowledged bulk frame in its 8 KB replay buffer and every unacknowledged priority frame in a 32-frame queue, and frames units with fresh acknowledgements and credits. Everything the transmitter needs from the receiver crosses in one handshake.
 
 Protocol model
 --------------
@@ -26,10 +26,10 @@ The model is cut down as follows, keeping the ratios of the interface figures:
      - 12 and 8 bits
      - modulo 4
    * - unacknowledged frames held
-     - replay buffer, 8 priority
+     - replay buffer, 32 priority
      - 2 bulk, 2 priority
    * - receive buffer, advertised credit, largest frame
-     - 128, 95, 33 units
+     - 128, 87, 41 units
      - 6, 4, 2 units
    * - credit field
      - modulo 256
@@ -41,7 +41,7 @@ The model is cut down as follows, keeping the ratios of the interface figures:
      - words
      - 2 units in flight per direction, 2 faults per run
 
-It leaves out training, port reset, hunting past one lost unit, lengths and timer values. The replay timers and the NAK repeat fire only when both wires are empty, which stands for their long timeouts. The periodic link control unit is sent only while the peer's view of acknowledgements or credits is out of date, so that a quiet link has a final state. Frames are numbered as soon as the window allows, which makes a response as early as it can be. The front end sends no frames of its own in the default run, because each direction uses the same rules and its units still carry every ACK, credit and NAK back. With front-end traffic added (one bulk and one priority frame) the state space grows past what runs in five minutes. The default run explores 1.85 million states in about a minute with two threads.
+The reduction keeps what the rules depend on: the unadvertised slack holds exactly one largest frame, and each window is at most half its sequence space. It leaves out training, port reset, hunting past one lost unit, lengths and timer values. The replay timers and the NAK repeat fire only when both wires are empty, which stands for their long timeouts. The periodic link control unit is sent only while the peer's view of acknowledgements or credits is out of date, so that a quiet link has a final state. Frames are numbered as soon as the window allows, which makes a response as early as it can be. The front end sends no frames of its own in the default run, because each direction uses the same rules and its units still carry every ACK, credit and NAK back. With front-end traffic added (one bulk and one priority frame) the state space grows past what runs in five minutes. The default run explores 1.85 million states in about a minute with two threads.
 
 What had to be decided
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -51,7 +51,7 @@ What had to be decided
 - A failed header check requests a NAK on each channel that has none outstanding.
 - A bulk or priority frame whose sequence number lies in the half behind the expected one is a replayed duplicate and gets no NAK. The interface asks for a NAK on any unexpected number. In simulation that rule made a timer replay send duplicates, each duplicate drew a NAK, and each NAK restarted the replay, so the ends replayed for as long as traffic ran (25 replays in a fault-free run). The duplicate needs no NAK because the replay in progress brings the expected frame.
 - The credit count is the units through the last frame sent in the current pass, so a replay drops the unacknowledged frames' units by resetting the pass.
-- A priority frame that finds the receiver's 8-frame store full is handled as out of sequence (discarded, NAK). An in-sequence priority frame longer than 8 words is acknowledged and dropped, to avoid replaying it for ever.
+- A priority frame that finds the receiver's store full is handled as out of sequence (discarded, NAK). The store holds 512 words, more than the window of 32 frames of 8 words, so this happens only when the core side stops reading. An in-sequence priority frame longer than 8 words is acknowledged and dropped, to avoid replaying it for ever.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -80,22 +80,39 @@ The rules above pass. Each rule was also removed in turn, and the model found th
 Receiver
 --------
 
-The receiver takes one word per rx cycle from ``port_rx_phy``. Outside a unit it watches fill words for training. A word whose type bits are not ``00`` is a header candidate, and the next word completes the CRC-8 check. A failed check starts hunting: the candidate slides one word at a time until a check passes, and only the first failure of a hunt asks for replays.
+The receiver takes one word per rx cycle from ``port_rx_phy``. Two register stages in front of the parser carry each word with its CRC-32C term, its two CRC-8 terms (as H0 and as H1) and its fill-word decode. The header check of a candidate H0 and the word after it is completed in the second stage, so the parser sees it as one registered flag. Outside a unit the parser watches fill words for training. A word whose type bits are not ``00`` is a header candidate. A failed check starts hunting: the candidate slides one word at a time until a check passes, and only the first failure of a hunt asks for replays.
 
-A bulk frame is written to the receive buffer only if its number is the expected one, no bad frame still occupies the buffer, its payload fits and a frame record is free. The payload goes in as 64-bit beats, cut-through. The last beat waits for the frame CRC and carries the verdict, so the core never sees a verdict before the frame's last beat. Every written frame gets a record of its end beat, its credit cost and its verdict. A record is retired when the core side has read past its end, and only a good frame's units are added to the drained count. The credit limit sent in H1 is that count plus 95.
+A bulk frame is written to the receive buffer only if its number is the expected one, no bad frame still occupies the buffer, its payload fits and a frame record is free. The payload goes in as 64-bit beats, cut-through. The last beat waits for the frame CRC and carries the verdict, so the core never sees a verdict before the frame's last beat. The CRC word is compared in the CHECK cycle and the result registered, and every decision that follows from it (the verdict beat, the record, the expected number, NAKs, H1) is taken in the cycle after. The parser is then in SEEK with no candidate loaded, so the next unit can't start before those updates are visible.
+
+Every written frame gets a record of its end beat, its credit cost and its verdict. A record is retired when the core side has read past its end, and only a good frame's units are added to the drained count. The credit limit sent in H1 is that count plus 87. The retire test is pipelined over three stages, so a retire is followed by three idle cycles. A frame takes at least four cycles on the link, so retires keep up with frames.
+
+The buffer room test is registered from the FIFO count and taken for each candidate as it is loaded, so it can miss up to three beats of the frame before. It therefore keeps three beats in hand. No frame is written while a bad one is held, so whenever a frame is admitted the buffer holds only good frames within the advertised 87 units (696 beats), and the margin never refuses a frame that the credit admits.
 
 A priority payload is written into its FIFO as it arrives and published only at a good verdict, or discarded.
 
 A frame cut by loss of lock gets a final beat with a bad verdict, so the core side always sees a verdict for what it has been given.
+
+Units received while the transmitter is not ``ACTIVE`` are discarded whole, H1 included, and are replayed by the peer after a NAK or its replay timer. A unit with a good frame CRC still counts as proof that the peer is ``ACTIVE``. The receiver learns the transmitter's state through a two-flop synchronizer, so a unit that arrives in the first three rx cycles of ``ACTIVE`` is discarded too.
 
 Transmitter
 -----------
 
 The transmitter stores each bulk frame whole in the replay buffer before it can be sent, with a table entry per frame (start beat, length, units through this frame). A frame is started only when the credit limit less its table units, read as a signed 8-bit number, is not negative. Between units the transmitter chooses, in order: retraining, a pending bulk or priority replay, the oldest unsent priority frame, the next bulk frame, and a link control unit when H1 has changed, a NAK is pending or 256 cycles have passed. H1 is frozen one cycle before H0 so that the header check covers what is sent.
 
-Replays start on a NAK from the peer or when frames are outstanding and no ACK has advanced for 8,192 cycles. An ACK outside the sent range is a protocol error and retrains the link.
+The choice uses flags registered the cycle before. They are safe because at least three cycles separate two choices, and the transmitter waits one cycle after a replay start or an ACK update before it chooses again. The table entry of the next bulk frame is read through the block RAM's register and one more, and a frame is not chosen until two cycles after the next frame number, or the table, has changed.
 
-Training follows the interface, with one addition: a side goes to ``ACTIVE`` only after it has sent two ``LOCKED`` status words, and it counts an ``IDLE`` received while aligned as the peer's lock. Without these a side that saw only one ``LOCKED`` waits for ever for a peer that is already ``ACTIVE``. In ``ACTIVE``, a ``MARK`` followed by ``NOLOCK`` retrains, and one followed by ``LOCKED`` (the peer finishing its last sequence) is ignored. The interface retrains on any ``MARK``, which makes the two sides take turns retraining each other.
+The payload memories (replay buffer and priority queue) are read two cycles ahead of the emitter, through the block RAM output register and one more fabric register, so that no logic follows a block RAM output. The frame CRC runs two stages behind the emitter: one stage forms each word's own CRC-32C term and the next folds it into the running value and puts the inverted CRC into the checksum slot. ``tx_word`` therefore trails the emitter state by three cycles.
+
+Replays start on a NAK from the peer or when frames are outstanding and no ACK has advanced for 8,192 cycles. An ACK outside the sent range is a protocol error and retrains the link. A new snapshot from the receiver is checked one cycle after it arrives and applied in the cycle after the check. The check compares the ACK step with the sent range, both taken relative to the base and registered the cycle before.
+
+The loader starts a frame from a start test registered from the head of the transmit FIFO. The head changes only while a frame loads or when a stray beat is dropped, and a start waits two cycles after a frame's last beat, so the test is never stale when used. The priority queue takes a new frame only if fewer than 32 are unacknowledged, and not in the cycle after one was queued, which keeps its window test exact.
+
+Training follows the interface. A side goes to ``ACTIVE`` at the end of a training sequence after it has sent two ``LOCKED`` status words, this one included, and has seen the peer ready: two ``LOCKED`` status words, an ``IDLE``, or a unit with a good frame CRC, received while aligned. In ``ACTIVE``, a ``MARK`` followed by ``NOLOCK`` retrains, and one followed by ``LOCKED`` (the peer finishing its last sequence) is ignored. 32 consecutive words that are neither fill words nor part of a unit also retrain the link.
+
+CRC logic
+---------
+
+Both CRCs are linear, so every output bit is the parity of its inputs under a constant mask. ``link_pkg`` takes the masks from the bit-serial package functions at elaboration and writes each bit as a reduction XOR, which maps to a tree of three LUT levels for 32 inputs. The bit-serial form leaves long mux chains after synthesis (18 to 22 LUT levels in the first run). The testbench checks the parity form against the package functions on random words before every run.
 
 Crossings
 ---------
@@ -113,7 +130,7 @@ Crossings
      - bulk payload beats with sof, eof, words and verdict
    * - rx
      - core
-     - gray-pointer FIFO, 64 x 34 (1 EBR)
+     - gray-pointer FIFO, 512 x 34 (1 EBR)
      - priority payload words
    * - core
      - rx
@@ -135,8 +152,12 @@ Crossings
      - core
      - two-flop synchronizer
      - link active
+   * - tx
+     - rx
+     - two-flop synchronizer
+     - link active (units received outside ``ACTIVE`` are discarded)
 
-The FIFO pointers that leave a write side step by one per cycle, including after a commit, so that only one gray bit changes at a time. Both sides of every crossing are reset by the port's resets (``rst_core``, ``rst_rx``, ``rst_tx``). The supervisor must assert them with the core side first and release the core side last. The core side holds ``tx_bulk_ready`` and ``tx_prio_ready`` low in reset and for one cycle after it.
+The FIFO pointers that leave a write side step by one per cycle, including after a commit, so that only one gray bit changes at a time. The gray-to-binary decode on the far side is registered, so every count is one cycle older than the pointer, which is safe on both sides. A FIFO's ``write_ready`` is registered with one entry in hand. Both sides of every crossing are reset by the port's resets (``rst_core``, ``rst_rx``, ``rst_tx``). The supervisor must assert them with the core side first and release the core side last. The core side holds ``tx_bulk_ready`` and ``tx_prio_ready`` low in reset and for one cycle after it.
 
 Ports
 -----
@@ -204,7 +225,7 @@ Ports
 Verification
 ------------
 
-``make test-link`` lints the unit and runs the testbench ``tests/link/link_tb.sv``: two ``link_port`` instances back to back, on transmit clocks 1,000 ppm apart, through channels that flip bits, lose words and insert ``IDLE`` words. Frame lengths and payloads follow from a hash of the sender and frame index, so each receiver checks every good frame's length and words against the next expected frame, and checks that every frame and every priority frame arrives and is acknowledged. The testbench also flags any write into a full receive FIFO and any ACK outside the sent range. Each case runs with seeds 1 to 3.
+``make test-link`` lints the unit and runs the testbench ``tests/link/link_tb.sv``: two ``link_port`` instances back to back, on transmit clocks 1,000 ppm apart, through channels that flip bits, lose words and insert ``IDLE`` words. Frame lengths and payloads follow from a hash of the sender, the frame index and the reset epoch, so each receiver checks every good frame's length and words against the next expected frame, and checks that every frame and every priority frame arrives and is acknowledged. Bulk lengths run from 1 to 643 words, with 2 % at 643. The testbench also flags any write into a full receive FIFO, any ACK outside the sent range, an acknowledgement before its priority frame was sent and more than 32 priority frames outstanding. Before traffic starts it checks the parity-form CRC functions against the bit-serial package functions. Each case runs with seeds 1 to 3.
 
 .. list-table::
    :header-rows: 1
@@ -219,32 +240,82 @@ Verification
      - credits exhausted, then a corrupted frame and a replay, then credits exhausted again
    * - ``priority_replay``
      - priority frames queued while bulk replays run, and the worst priority latency held under 8 us
+   * - ``priority_window``
+     - 200 priority frames offered back to back while end 1 stops reading them, so its store fills and later frames are refused; end 0 must reach and never pass 32 outstanding
+   * - ``port_reset``
+     - port reset in mid-traffic, once end 1's core side has taken part of a frame: ``rst_core`` asserted, then ``rst_rx`` and ``rst_tx``; these released, then ``rst_core``. Each end offers a new frame while still in reset, so it is offered in the first core cycle after the release, and the peer's frames are inbound as soon as the link is up
    * - ``plant_data_error``
      - planted: one delivered word is altered after the frame check, and the run must fail
 
-Not covered yet: loss of lock and port reset in mid-traffic, retraining after a ``NOLOCK`` in ``ACTIVE``, a peer that violates credits, zero-length frames, and the NAK repeat timer in isolation.
+In ``port_reset`` both ends are reset together, as the interface requires both sides to restart from sequence 0. The case checks that no handshake signal is active in reset, that the offered frame is not taken in the first cycle and is numbered 0, that the frame cut by the reset gets no verdict (the scoreboard flags a verdict without a frame), and that every frame delivered afterwards belongs to the new epoch, so no word from before the reset crosses. It also requires that a frame was cut and that both ends deliver frames after the reset.
+
+Not covered yet: loss of lock without a reset in mid-traffic, retraining after a ``NOLOCK`` in ``ACTIVE``, a reset of one end alone, a peer that violates credits, zero-length frames, the NAK repeat timer in isolation, and a check that units received outside ``ACTIVE`` are discarded (this happens at start-up but is not asserted).
 
 Timing and size
 ---------------
 
-``make time-link`` synthesizes ``link_port`` alone and places and routes it out of context at 167 MHz on every clock (``--placer static``, default seed), and ``tests/link/check_timing.py`` checks rx and tx against 167 MHz and the core side against 120 MHz. The first run misses both link clocks by a wide margin:
+``make time-link`` synthesizes ``link_port`` alone and places and routes it out of context at 167 MHz on every clock (``--placer static``, default seed), and ``tests/link/check_timing.py`` checks rx and tx against 167 MHz and the core side against 120 MHz. The link clocks need 125 MHz, and the third in hand is for the full device, which takes part of it back.
 
-.. list-table::
+.. list-table:: Runs (post-route fmax, MHz)
    :header-rows: 1
 
-   * - Clock
-     - Target
-     - Achieved
-   * - rx
-     - 167 MHz
-     - 75.4 MHz
-   * - tx
-     - 167 MHz
-     - 58.0 MHz
-   * - core
-     - 120 MHz
-     - 123.5 MHz
+   * - Run
+     - Change
+     - rx
+     - tx
+     - core
+   * - first
+     - as first written
+     - 75.4
+     - 58.0
+     - 123.5
+   * - 1
+     - CRCs in parity form, word pre-stages and registered header check, verdict a cycle after CHECK, payload memories read through two registers, CRC-32C two stages behind the emitter, registered choice flags, ACK check and apply in two cycles, registered gray decode and FIFO ready
+     - 116.8
+     - 124.9
+     - 166.0
+   * - 2
+     - record retire test in three stages, room tests taken at candidate load, candidate CRC advanced at load, loader start test registered, ACK check from the registered span and send position, gray decode as a parity tree
+     - 148.5
+     - 183.0
+     - 177.8
+   * - 3
+     - record list forced into LUT RAM
+     - 172.7
+     - 158.8
+     - 169.9
+   * - 4
+     - ACK step registered, check a cycle after the snapshot
+     - 174.1
+     - 175.7
+     - 171.8
 
-The tx path runs from the replay buffer's EBR output through the payload select into the CRC-32C update and the unit choice, in one cycle. The rx path runs from the CRC-8 header check of the candidate and current word through the unit decode and the NAK state. Both are to be cut by registering the EBR output before the CRC, forming the header check from a registered partial result over H0, and moving the NAK and room decisions a cycle later. None of this has been done yet.
+In the first run both link clocks were led by the CRCs. The tx path ran from the replay buffer's block RAM output (4.3 ns clock-to-out) through the payload select into the CRC-32C update, 22 LUT levels in all. The rx path ran from the candidate registers through the CRC-8 header check into the unit decode, 18 levels. The bit-serial CRC functions synthesize as mux chains, so we write both CRCs as parity trees, register every block RAM output before any logic, and move the frame CRC of the transmitter out of the emitter into its own two stages. Run 1 also registered every decision that had followed a carry chain in the same cycle.
 
-The unit uses 3,324 LUT4s, 150 LUT RAM blocks, 423 carry cells, 1,642 flip-flops and 10 EBRs (receive buffer 4, replay buffer 4, frame table 1, priority receive FIFO 1), against the estimate of 2,600 LUTs and 8 EBRs per port. The priority receive FIFO can move to LUT RAM, which brings the EBRs to 9. The tenth beyond the estimate is the frame table.
+Each later run fixed what the reports then showed. In run 1 the rx path was the record retire test (LUT RAM read, subtract, compare, 8.6 ns), the tx path the loader start (FIFO head, length adder, free-space compare, RAM write enables, 8.0 ns) and the core path the serial gray decode of the receive buffer's write pointer (nine LUT levels). Run 2 pipelined these and the paths of the same shape next to them. Its rx path ran from the record list, which yosys had put into a block RAM once its read was registered, into the credit adder (6.7 ns). Run 3 kept the list in LUT RAM. Its tx path was the ACK check, a subtract into a compare (6.3 ns), which run 4 splits over two registers.
+
+In run 4 the worst paths are the record write data in rx (5.7 ns, a beat-pointer add into the LUT RAM), the replay start address in tx (5.7 ns, a LUT RAM read into ``base_pointer``) and, on the core side, the receive buffer's block RAM output into the verdict logic (5.8 ns against 8.3 ns). Hold is not reported by this out-of-context run, and only the default seed was run.
+
+.. list-table:: Size
+   :header-rows: 1
+
+   * - Resource
+     - First run
+     - Run 4
+   * - LUT4
+     - 3,324
+     - 2,716
+   * - carry cells (CCU2C)
+     - 423
+     - 462
+   * - LUT RAM (TRELLIS_DPR16X4)
+     - 150
+     - 119
+   * - flip-flops
+     - 1,642
+     - 2,422
+   * - EBR
+     - 10
+     - 11
+
+The EBRs are the receive buffer (4), the replay buffer (4), the frame table (1), the priority receive FIFO (1) and the priority transmit queue of 32 frames (1), against the estimate of 8 per port. The three over the estimate are the frame table and the two priority stores, which the 32-frame priority window needs. The LUT4 count is now near the estimate of 2,600, but the carry cells and LUT RAM come on top of it.

@@ -3,8 +3,10 @@
 -- SIZES
 -- Side 0 is the adapter and side 1 the front end. Sequence numbers, windows,
 -- credits and buffers are cut down from the interface figures (12-bit bulk
--- and 8-bit priority numbers, window 8, 95 of 128 units, frames up to 33
--- units) keeping the ratios: 4 of 6 units advertised, frames of 1 or 2 units.
+-- and 8-bit priority numbers, priority window 32, 87 of 128 units, frames up
+-- to 41 units). What the rules depend on is kept: the unadvertised slack holds
+-- exactly one largest frame (4 of 6 units advertised, frames of 1 or 2 units),
+-- and each window is at most half its sequence space.
 -- The front end sends no frames of its own by default. Its units still carry
 -- every acknowledgement, credit and NAK back, and the rules are the same in
 -- both directions.

@@ -30,8 +30,13 @@ module link_async_fifo #(
   link_gray_sync #(.WIDTH(P)) read_pointer_sync (
     .clk(write_clk), .rst(write_rst), .gray_in(read_gray), .binary_out(read_pointer_w));
 
+  // Ready is registered with one entry in hand, because one write can land in the
+  // cycle after the count was taken.
   assign write_count = write_pointer - read_pointer_w;
-  assign write_ready = write_count != P'(2**DEPTH_LOG2);
+
+  always_ff @(posedge write_clk or posedge write_rst)
+    if (write_rst) write_ready <= 1'b0;
+    else           write_ready <= write_count < P'(2**DEPTH_LOG2 - 1);
 
   always_ff @(posedge write_clk)
     if (write_valid && write_ready)

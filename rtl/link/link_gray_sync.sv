@@ -19,10 +19,17 @@ module link_gray_sync #(
       gray_sync[1] <= gray_sync[0];
     end
 
-  always_comb begin
-    binary_out[WIDTH-1] = gray_sync[1][WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--)
-      binary_out[i] = binary_out[i+1] ^ gray_sync[1][i];
-  end
+  // Each binary bit is the parity of the gray bits at and above it, written as a
+  // reduction so that it maps to a tree and not a chain. The result is registered, and
+  // a count one cycle older is safe on both sides of a FIFO.
+  logic [WIDTH-1:0] binary;
+
+  always_comb
+    for (int i = 0; i < WIDTH; i++)
+      binary[i] = ^(gray_sync[1] >> i);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) binary_out <= '0;
+    else     binary_out <= binary;
 
 endmodule

@@ -63,18 +63,22 @@ module link_port
   logic [67:0]  bulk_write_data;
   logic [33:0]  prio_write_data;
   logic [10:0]  bulk_write_count;
-  logic [6:0]   prio_write_count;
+  logic [9:0]   prio_write_count;
+  logic         link_active, link_active_rx;
   logic         status_ready, status_valid;
   link_status_t status_rx, status_tx;
   logic         status_tx_valid;
 
   link_rx receiver (
     .clk(rx_clk), .rst(rst_rx),
-    .rx_word, .rx_locked,
+    .rx_word, .rx_locked, .link_active(link_active_rx),
     .bulk_write_valid, .bulk_write_data, .bulk_write_count,
     .prio_write_valid, .prio_write_data, .prio_write_count, .prio_commit, .prio_discard,
     .status_ready, .status_valid, .status(status_rx),
     .frame_good(rx_frame_good), .frame_bad(rx_frame_bad));
+
+  // TRANSMITTER TO RECEIVER
+  link_sync link_active_crossing (.clk(rx_clk), .rst(rst_rx), .d(link_active), .q(link_active_rx));
 
   // RECEIVER TO TRANSMITTER
   link_handshake #(.WIDTH($bits(link_status_t))) status_crossing (
@@ -98,10 +102,11 @@ module link_port
     .read_valid(buffer_valid), .read_ready(buffer_ready), .read_data(buffer_data));
 
   // PRIORITY RECEIVE FIFO
+  // Room for more than 32 frames of 8 words. The 512 entries still take one block RAM.
   logic        prio_write_ready;
   logic [33:0] prio_read_data;
 
-  link_async_fifo #(.WIDTH(34), .DEPTH_LOG2(6)) priority_receive (
+  link_async_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) priority_receive (
     .write_clk(rx_clk), .write_rst(rst_rx),
     .write_valid(prio_write_valid), .write_ready(prio_write_ready),
     .write_data(prio_write_data), .write_count(prio_write_count),
@@ -178,7 +183,6 @@ module link_port
 
   // TRANSMITTER
   logic [7:0] prio_acked_gray;
-  logic       link_active;
 
   link_tx transmitter (
     .clk(tx_clk), .rst(rst_tx),

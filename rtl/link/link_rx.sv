@@ -7,6 +7,7 @@ module link_rx
 
   input  logic [31:0] rx_word,
   input  logic        rx_locked,
+  input  logic        link_active,         // own transmitter is ACTIVE, synchronized
 
   // receive buffer, write side
   output logic        bulk_write_valid,
@@ -16,7 +17,7 @@ module link_rx
   // priority payload FIFO, write side
   output logic        prio_write_valid,
   output logic [33:0] prio_write_data,     // {eof, sof, word}
-  input  logic [6:0]  prio_write_count,
+  input  logic [9:0]  prio_write_count,
   output logic        prio_commit,
   output logic        prio_discard,
 
@@ -30,74 +31,137 @@ module link_rx
   output logic        frame_bad
 );
 
-  localparam int BUFFER_BEATS = 1024;
-  localparam int PRIO_WORDS   = 64;
-  localparam int RECORDS      = 128;
-  localparam int NAK_REPEAT   = 4096;
+  localparam int BUFFER_BEATS  = 1024;
+  localparam int PRIO_WORDS    = 512;
+  localparam int RECORDS       = 128;
+  localparam int NAK_REPEAT    = 4096;
   localparam int GARBAGE_LIMIT = 32;
 
   typedef enum logic [1:0] { SEEK, BODY, CHECK } parse_t;
 
-  parse_t     parse_state;
+  // WORD PRE-STAGES
+  // Two register stages in front of the parser carry each word with its CRC-32C
+  // term, its header-check terms and its fill-word decode. The header check of a
+  // candidate H0 and the word after it is formed here as a registered flag, so the
+  // parser sees it one level deep.
+  logic [31:0] word_1, word_2;
+  logic        locked_1, locked_2;
+  logic [7:0]  h0_expect_1, h0_expect_2;   // check field of the word as H0, xor its H0 term
+  logic [7:0]  h1_term_1;                  // H1 term of the word
+  logic [31:0] crc_term_1, crc_term_2;     // crc32c_shift of the word
+  logic        starts_2, idle_2, training_2, mark_2, locked_word_2, nolock_2;
+  logic [10:0] needed_2;                   // receive buffer beats of the word as H0
+  logic [6:0]  cost_2;                     // credit units of the word as H0
+  logic        header_ok_2;                // word_1 passes as H1 behind word_2 as H0
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      word_1        <= '0;
+      word_2        <= '0;
+      locked_1      <= 1'b0;
+      locked_2      <= 1'b0;
+      h0_expect_1   <= '0;
+      h0_expect_2   <= '0;
+      h1_term_1     <= '0;
+      crc_term_1    <= '0;
+      crc_term_2    <= '0;
+      starts_2      <= 1'b0;
+      idle_2        <= 1'b0;
+      training_2    <= 1'b0;
+      mark_2        <= 1'b0;
+      locked_word_2 <= 1'b0;
+      nolock_2      <= 1'b0;
+      needed_2      <= '0;
+      cost_2        <= '0;
+      header_ok_2   <= 1'b0;
+    end else begin
+      word_1      <= rx_word;
+      locked_1    <= rx_locked;
+      h0_expect_1 <= header_check({rx_word[31:20], 8'h00, rx_word[11:0]}, 32'h0) ^ rx_word[19:12];
+      h1_term_1   <= header_check(32'h0, rx_word);
+      crc_term_1  <= crc32c_shift(rx_word);
+
+      word_2        <= word_1;
+      locked_2      <= locked_1;
+      h0_expect_2   <= h0_expect_1;
+      crc_term_2    <= crc_term_1;
+      starts_2      <= word_1[31:30] != UNIT_FILL;
+      idle_2        <= word_1 == WORD_IDLE;
+      training_2    <= word_1 == WORD_EYE || word_1 == WORD_MARK || word_1 == WORD_LOCKED;
+      mark_2        <= word_1 == WORD_MARK;
+      locked_word_2 <= word_1 == WORD_LOCKED;
+      nolock_2      <= word_1 == WORD_NOLOCK;
+      needed_2      <= ({1'b0, word_1[29:20]} + 11'd1) >> 1;
+      cost_2        <= 7'((11'(word_1[29:20]) + 11'd18) >> 4);
+      header_ok_2   <= h0_expect_2 == h1_term_1;
+    end
+
+  wire [31:0] word = word_2;
+  wire        cut  = !locked_2;
+
+  parse_t parse_state;
 
   // TRAINING MONITOR
   logic       after_mark;
   logic [1:0] locked_seen;
   logic       idle_seen;
+  logic       unit_seen;
   logic       peer_unaligned;     // MARK followed by NOLOCK
   logic [5:0] garbage_run;
-
-  wire is_idle     = rx_word == WORD_IDLE;
-  wire is_training = rx_word == WORD_EYE || rx_word == WORD_MARK || rx_word == WORD_LOCKED;
+  logic       verdict;            // the cycle after CHECK
+  logic       crc_ok;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       after_mark     <= 1'b0;
       locked_seen    <= '0;
       idle_seen      <= 1'b0;
+      unit_seen      <= 1'b0;
       peer_unaligned <= 1'b0;
     end else begin
       peer_unaligned <= 1'b0;
-      if (!rx_locked) begin
+      if (cut) begin
         after_mark  <= 1'b0;
         locked_seen <= '0;
         idle_seen   <= 1'b0;
-      end else if (parse_state == SEEK) begin
-        after_mark <= rx_word == WORD_MARK;
-        if (after_mark && rx_word == WORD_LOCKED && locked_seen != 2'd2)
-          locked_seen <= locked_seen + 1'b1;
-        if (after_mark && rx_word == WORD_NOLOCK) begin
-          locked_seen    <= '0;
-          idle_seen      <= 1'b0;
-          peer_unaligned <= 1'b1;
+        unit_seen   <= 1'b0;
+      end else begin
+        if (verdict && crc_ok) unit_seen <= 1'b1;
+        if (parse_state == SEEK) begin
+          after_mark <= mark_2;
+          if (after_mark && locked_word_2 && locked_seen != 2'd2)
+            locked_seen <= locked_seen + 1'b1;
+          if (after_mark && nolock_2) begin
+            locked_seen    <= '0;
+            idle_seen      <= 1'b0;
+            unit_seen      <= 1'b0;
+            peer_unaligned <= 1'b1;
+          end
+          if (idle_2) idle_seen <= 1'b1;
         end
-        if (is_idle) idle_seen <= 1'b1;
       end
     end
 
-  // HEADER CHECK
-  logic [31:0] candidate;
+  // UNIT STATE
+  logic [1:0]  candidate_type;
+  logic [9:0]  candidate_length;
+  logic [11:0] candidate_seq;
   logic        candidate_valid;
-  logic [31:0] candidate_crc;
+  logic [31:0] candidate_crc;      // frame CRC after H0, advanced over 32 more bits
+  logic        candidate_fits;
+  logic        candidate_prio_fits;
+  logic [6:0]  candidate_cost;
   logic        hunting;
 
-  function automatic logic [7:0] header_check(input logic [63:0] bytes);
-    logic [7:0]  crc;
-    crc = 8'h00;
-    for (int i = 0; i < 8; i++)
-      crc = crc8_byte(crc, bytes[8*i +: 8]);
-    return crc;
-  endfunction
-
-  wire header_pass = candidate_valid && header_check({rx_word, candidate[31:20], 8'h00, candidate[11:0]}) == candidate[19:12];
-  wire word_starts = rx_word[31:30] != UNIT_FILL;
-
-  // UNIT STATE
   logic [1:0]  unit_type;
   logic [9:0]  unit_length;
   logic [31:2] unit_h1;
+  logic        unit_ignored;       // received while the link is not ACTIVE
   logic [9:0]  word_index;
+  logic [9:0]  words_left;
   logic [31:0] frame_crc;
+
+  wire header_pass = parse_state == SEEK && candidate_valid && header_ok_2 && !cut;
 
   // bulk channel
   logic [11:0] bulk_expected;
@@ -129,32 +193,71 @@ module link_rx
   logic [7:0]  drained_units;
   logic        retrain_event;
 
+  // ROOM
+  // The room tests are registered from the FIFO counts and taken for each candidate
+  // as it is loaded, so they miss up to three writes of the frame before, and three
+  // beats are held back. No frame is written while a bad one is held, so the frames
+  // then in the buffer are within the advertised 87 units (696 beats), and the
+  // margin never refuses a frame that the credit admits.
+  logic [10:0] beats_held;
+  logic [11:0] buffer_room;        // signed, negative when the margin is eaten
+  logic [9:0]  prio_held;
+  logic [10:0] prio_room_words;    // signed
+  logic        records_free;
+
   // RECORDS OF FRAMES IN THE BUFFER
   // One per written bulk frame, pushed at its verdict: end beat, cost, good.
-  logic [18:0] record_memory [RECORDS];
-  logic [7:0]  record_write, record_read;
+  // Kept in LUT RAM, because a block RAM output is too slow in front of the credit adder.
+  (* ram_style = "distributed" *) logic [18:0] record_memory [RECORDS];
+  logic [7:0]  record_write, record_read, record_count;
   logic [10:0] beat_pointer;       // next beat the buffer takes
   logic        record_push;
   logic [18:0] record_data;
+  logic [18:0] record_head;
+  logic [10:0] head_behind;        // beats written after the head record's end
+  logic        pop_ready;
+  logic [1:0]  pop_hold;
 
-  // beat_pointer runs one write ahead of the FIFO's own count
-  wire [10:0] beats_held   = bulk_write_count + 11'(bulk_write_valid);
-  wire [7:0]  records_held = record_write - record_read;
-  wire [18:0] record_head  = record_memory[record_read[6:0]];
-  wire [10:0] unread_beats = beats_held;
-  wire [10:0] head_behind  = beat_pointer - record_head[18:8];
-  wire        record_pop   = records_held != 0 && unread_beats <= head_behind;
+  wire record_pop = pop_ready && pop_hold == 0;
 
   always_ff @(posedge clk)
     if (record_push) record_memory[record_write[6:0]] <= record_data;
 
+  // A record retires once the core side has read past its end beat. The head is read
+  // into a register and the test takes two more stages, so after a pop, or a push
+  // into an empty list, pops wait three cycles for the new head. A frame takes at
+  // least four cycles on the link, so pops keep up with pushes.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      record_write  <= '0;
-      record_read   <= '0;
-      drained_units <= '0;
+      record_write    <= '0;
+      record_read     <= '0;
+      record_count    <= '0;
+      record_head     <= '0;
+      head_behind     <= '0;
+      drained_units   <= '0;
+      pop_ready       <= 1'b0;
+      pop_hold        <= '0;
+      beats_held      <= '0;
+      buffer_room     <= '0;
+      prio_held       <= '0;
+      prio_room_words <= '0;
+      records_free    <= 1'b1;
     end else begin
+      beats_held      <= bulk_write_count + 11'(bulk_write_valid);
+      buffer_room     <= 12'(BUFFER_BEATS - 3) - {1'b0, beats_held};
+      prio_held       <= prio_write_count + 10'(prio_write_valid);
+      prio_room_words <= 11'(PRIO_WORDS - 3) - {1'b0, prio_held};
+      records_free    <= record_count < 8'(RECORDS - 2);
+
+      record_head <= record_memory[record_read[6:0]];
+      head_behind <= beat_pointer - record_head[18:8];
+      pop_ready   <= record_count != 0 && beats_held <= head_behind;
+      if (pop_hold != 0) pop_hold <= pop_hold - 1'b1;
+      if (record_pop || (record_push && record_count == 0)) pop_hold <= 2'd3;
+
       if (record_push) record_write <= record_write + 1'b1;
+      if (record_push && !record_pop)      record_count <= record_count + 1'b1;
+      else if (!record_push && record_pop) record_count <= record_count - 1'b1;
       if (record_pop) begin
         record_read <= record_read + 1'b1;
         if (record_head[0]) drained_units <= drained_units + {1'b0, record_head[7:1]};
@@ -162,31 +265,42 @@ module link_rx
     end
 
   // PARSER
-  wire [9:0]  length_field = candidate[29:20];
-  wire [10:0] beats_needed = ({1'b0, length_field} + 11'd1) >> 1;
-  wire [10:0] beats_free   = 11'(BUFFER_BEATS) - beats_held;
-  wire [6:0]  cost_field   = 7'((11'(length_field) + 11'd18) >> 4);
-  wire        bulk_room    = beats_needed <= beats_free && records_held < 8'(RECORDS - 1)
-                             && bad_held == 0;
-  wire [6:0]  prio_free    = 7'(PRIO_WORDS) - prio_write_count - 7'(prio_write_valid);
-  wire        prio_room    = 7'(length_field) <= prio_free;
+  wire [9:0]  length_field = candidate_length;
+  wire        bulk_room    = candidate_fits && records_free && bad_held == 0;
+  wire        last_payload = words_left == 0;
 
-  wire last_payload = word_index == unit_length - 10'd1;
-  wire crc_good     = ~frame_crc == rx_word;
-  wire cut          = !rx_locked;
+  // record pushed in this cycle, by a verdict or a cut
+  always_comb begin
+    record_push = 1'b0;
+    record_data = {beat_pointer + (unit_length != 0 ? 11'd1 : 11'd0), bulk_cost, crc_ok};
+    if (verdict && bulk_writing) record_push = 1'b1;
+    if (parse_state == BODY && cut && bulk_writing) begin
+      record_push = 1'b1;
+      record_data = {beat_pointer + 11'd1, bulk_cost, 1'b0};
+    end
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       parse_state      <= SEEK;
-      candidate        <= '0;
+      candidate_type   <= UNIT_FILL;
+      candidate_length <= '0;
+      candidate_seq    <= '0;
       candidate_valid  <= 1'b0;
       candidate_crc    <= '0;
+      candidate_fits   <= 1'b0;
+      candidate_prio_fits <= 1'b0;
+      candidate_cost   <= '0;
       hunting          <= 1'b0;
       unit_type        <= UNIT_FILL;
       unit_length      <= '0;
       unit_h1          <= '0;
+      unit_ignored     <= 1'b0;
       word_index       <= '0;
+      words_left       <= '0;
       frame_crc        <= '0;
+      verdict          <= 1'b0;
+      crc_ok           <= 1'b0;
       bulk_expected    <= '0;
       bulk_nak_out     <= 1'b0;
       bulk_nak_event   <= 1'b0;
@@ -216,18 +330,16 @@ module link_rx
       bulk_write_data  <= '0;
       prio_write_valid <= 1'b0;
       prio_write_data  <= '0;
-      record_push      <= 1'b0;
-      record_data      <= '0;
       frame_good       <= 1'b0;
       frame_bad        <= 1'b0;
     end else begin
       bulk_write_valid <= 1'b0;
       prio_write_valid <= 1'b0;
-      record_push      <= 1'b0;
       frame_good       <= 1'b0;
       frame_bad        <= 1'b0;
+      verdict          <= 1'b0;
 
-      // buffer records drained and bad frames released
+      // bad frames pushed and drained
       if (record_pop && !record_head[0] && !(record_push && !record_data[0]))
         bad_held <= bad_held - 1'b1;
       else if (!(record_pop && !record_head[0]) && record_push && !record_data[0])
@@ -265,24 +377,26 @@ module link_rx
             candidate_valid <= 1'b0;
           end else if (header_pass) begin
             // unit start: candidate is H0, this word H1
-            parse_state      <= candidate[29:20] != 0 ? BODY : CHECK;
+            parse_state      <= length_field != 0 ? BODY : CHECK;
             hunting          <= 1'b0;
             garbage_run      <= '0;
             candidate_valid  <= 1'b0;
-            unit_type        <= candidate[31:30];
-            unit_length      <= candidate[29:20];
-            unit_h1          <= rx_word[31:2];
+            unit_type        <= candidate_type;
+            unit_length      <= length_field;
+            unit_h1          <= word[31:2];
+            unit_ignored     <= !link_active;
             word_index       <= '0;
-            frame_crc        <= crc32c_word(candidate_crc, rx_word);
+            words_left       <= length_field - 10'd1;
+            frame_crc        <= candidate_crc ^ crc_term_2;
             beat_written     <= 1'b0;
-            bulk_cost        <= cost_field;
-            bulk_behind      <= 12'(bulk_expected - candidate[11:0] - 12'd1) < 12'd2048;
-            prio_behind      <= 8'(prio_expected - candidate[7:0] - 8'd1) < 8'd128;
-            bulk_writing     <= candidate[31:30] == UNIT_BULK && candidate[11:0] == bulk_expected
-                                && bulk_room;
-            prio_taking      <= candidate[31:30] == UNIT_PRIORITY
-                                && candidate[11:0] == {4'h0, prio_expected}
-                                && (length_field > 10'd8 || prio_room);
+            bulk_cost        <= candidate_cost;
+            bulk_behind      <= 12'(bulk_expected - candidate_seq - 12'd1) < 12'd2048;
+            prio_behind      <= 8'(prio_expected - candidate_seq[7:0] - 8'd1) < 8'd128;
+            bulk_writing     <= link_active && candidate_type == UNIT_BULK
+                                && candidate_seq == bulk_expected && bulk_room;
+            prio_taking      <= link_active && candidate_type == UNIT_PRIORITY
+                                && candidate_seq == {4'h0, prio_expected}
+                                && (length_field > 10'd8 || candidate_prio_fits);
           end else begin
             if (candidate_valid && !hunting) begin
               // a failed header check: hunt, and ask for both replays
@@ -299,39 +413,45 @@ module link_rx
                 prio_nak_timer <= '0;
               end
             end
-            candidate       <= rx_word;
-            candidate_valid <= word_starts;
-            candidate_crc   <= crc32c_word(32'hFFFF_FFFF, rx_word);
-            if (is_idle || is_training) garbage_run <= '0;
+            candidate_type   <= word[31:30];
+            candidate_length <= word[29:20];
+            candidate_seq    <= word[11:0];
+            candidate_valid  <= starts_2;
+            candidate_crc    <= crc32c_shift(CRC32C_START ^ crc_term_2);
+            candidate_fits   <= !buffer_room[11] && needed_2 <= buffer_room[10:0];
+            candidate_prio_fits <= !prio_room_words[10] && word[29:20] <= prio_room_words[9:0];
+            candidate_cost   <= cost_2;
+            if (idle_2 || training_2) garbage_run <= '0;
             else if (garbage_run != 6'(GARBAGE_LIMIT)) garbage_run <= garbage_run + 1'b1;
           end
         end
 
         BODY: begin
-          frame_crc  <= crc32c_word(frame_crc, rx_word);
+          frame_crc  <= crc32c_shift(frame_crc) ^ crc_term_2;
           word_index <= word_index + 1'b1;
+          words_left <= words_left - 1'b1;
           if (last_payload) parse_state <= CHECK;
 
           if (bulk_writing) begin
             if (!word_index[0]) begin
-              beat_even <= rx_word;
+              beat_even <= word;
             end else if (!last_payload) begin
               bulk_write_valid <= 1'b1;
-              bulk_write_data  <= {1'b0, 1'b1, 1'b0, !beat_written, rx_word, beat_even};
+              bulk_write_data  <= {1'b0, 1'b1, 1'b0, !beat_written, word, beat_even};
               beat_written     <= 1'b1;
               beat_pointer     <= beat_pointer + 1'b1;
             end
             // the last beat waits for the frame CRC so that it carries the verdict
             if (last_payload) begin
-              bulk_write_data <= word_index[0] ? {1'b0, 1'b1, 1'b1, !beat_written, rx_word, beat_even}
-                                               : {1'b0, 1'b0, 1'b1, !beat_written, 32'h0, rx_word};
+              bulk_write_data <= word_index[0] ? {1'b0, 1'b1, 1'b1, !beat_written, word, beat_even}
+                                               : {1'b0, 1'b0, 1'b1, !beat_written, 32'h0, word};
             end
           end
 
           // a priority payload goes into its FIFO as it arrives and is published at the verdict
           if (prio_taking && unit_length <= 10'd8) begin
             prio_write_valid <= 1'b1;
-            prio_write_data  <= {last_payload, word_index == 0, rx_word};
+            prio_write_data  <= {last_payload, word_index == 0, word};
           end
 
           if (cut) begin
@@ -341,8 +461,6 @@ module link_rx
               bulk_write_valid <= 1'b1;
               bulk_write_data  <= {1'b0, 1'b0, 1'b1, !beat_written, 32'h0, beat_even};
               beat_pointer     <= beat_pointer + 1'b1;
-              record_push      <= 1'b1;
-              record_data      <= {beat_pointer + 11'd1, bulk_cost, 1'b0};
               bulk_writing     <= 1'b0;
             end
             prio_taking      <= 1'b0;
@@ -351,67 +469,72 @@ module link_rx
         end
 
         CHECK: begin
+          // the comparison is registered and acted on in the verdict cycle
           parse_state <= SEEK;
-          if (crc_good) frame_good <= unit_type == UNIT_BULK && bulk_writing;
-          else          frame_bad  <= 1'b1;
-
-          // bulk verdict
-          if (bulk_writing) begin
-            if (unit_length != 0) begin
-              bulk_write_valid       <= 1'b1;
-              bulk_write_data[67]    <= crc_good;
-              beat_pointer           <= beat_pointer + 1'b1;
-            end
-            record_push <= 1'b1;
-            record_data <= {beat_pointer + (unit_length != 0 ? 11'd1 : 11'd0), bulk_cost, crc_good};
-          end
-          // A frame behind the expected number is a replayed duplicate; the replay
-          // brings the expected frame anyway, so it gets no NAK. A NAK there would
-          // restart the replay and can keep the two ends replaying.
-          if (unit_type == UNIT_BULK) begin
-            if (bulk_writing && crc_good) begin
-              bulk_expected  <= bulk_expected + 1'b1;
-              bulk_nak_out   <= 1'b0;
-              bulk_nak_timer <= '0;
-            end else if (!bulk_nak_out && !(crc_good && bulk_behind)) begin
-              bulk_nak_out   <= 1'b1;
-              bulk_nak_event <= 1'b1;
-              bulk_nak_timer <= '0;
-            end
-          end
-          bulk_writing <= 1'b0;
-
-          // priority verdict
-          if (unit_type == UNIT_PRIORITY) begin
-            if (prio_taking && crc_good) begin
-              prio_expected  <= prio_expected + 1'b1;
-              prio_nak_out   <= 1'b0;
-              prio_nak_timer <= '0;
-            end else if (!prio_nak_out && !(crc_good && prio_behind)) begin
-              prio_nak_out   <= 1'b1;
-              prio_nak_event <= 1'b1;
-              prio_nak_timer <= '0;
-            end
-          end
-
-          // H1 is trusted only when the whole unit checks
-          if (crc_good) begin
-            peer_bulk_ack <= unit_h1[31:20];
-            peer_prio_ack <= unit_h1[19:12];
-            peer_credit   <= unit_h1[11:4];
-            peer_heard    <= 1'b1;
-            if (unit_h1[3]) peer_bulk_nak <= 1'b1;
-            if (unit_h1[2]) peer_prio_nak <= 1'b1;
-          end
+          crc_ok      <= ~frame_crc == word;
+          verdict     <= 1'b1;
         end
 
         default: parse_state <= SEEK;
       endcase
+
+      // VERDICT
+      // Runs beside the parser, which is in SEEK with no candidate yet, so no new
+      // unit can start before these updates are visible.
+      if (verdict) begin
+        if (crc_ok) frame_good <= unit_type == UNIT_BULK && bulk_writing;
+        else        frame_bad  <= 1'b1;
+
+        if (bulk_writing && unit_length != 0) begin
+          bulk_write_valid    <= 1'b1;
+          bulk_write_data[67] <= crc_ok;
+          beat_pointer        <= beat_pointer + 1'b1;
+        end
+        bulk_writing <= 1'b0;
+        prio_taking  <= 1'b0;
+
+        // A frame behind the expected number is a replayed duplicate; the replay
+        // brings the expected frame anyway, so it gets no NAK. A NAK there would
+        // restart the replay and can keep the two ends replaying.
+        if (unit_type == UNIT_BULK && !unit_ignored) begin
+          if (bulk_writing && crc_ok) begin
+            bulk_expected  <= bulk_expected + 1'b1;
+            bulk_nak_out   <= 1'b0;
+            bulk_nak_timer <= '0;
+          end else if (!bulk_nak_out && !(crc_ok && bulk_behind)) begin
+            bulk_nak_out   <= 1'b1;
+            bulk_nak_event <= 1'b1;
+            bulk_nak_timer <= '0;
+          end
+        end
+
+        if (unit_type == UNIT_PRIORITY && !unit_ignored) begin
+          if (prio_taking && crc_ok) begin
+            prio_expected  <= prio_expected + 1'b1;
+            prio_nak_out   <= 1'b0;
+            prio_nak_timer <= '0;
+          end else if (!prio_nak_out && !(crc_ok && prio_behind)) begin
+            prio_nak_out   <= 1'b1;
+            prio_nak_event <= 1'b1;
+            prio_nak_timer <= '0;
+          end
+        end
+
+        // H1 is trusted only when the whole unit checks
+        if (crc_ok && !unit_ignored) begin
+          peer_bulk_ack <= unit_h1[31:20];
+          peer_prio_ack <= unit_h1[19:12];
+          peer_credit   <= unit_h1[11:4];
+          peer_heard    <= 1'b1;
+          if (unit_h1[3]) peer_bulk_nak <= 1'b1;
+          if (unit_h1[2]) peer_prio_nak <= 1'b1;
+        end
+      end
     end
 
   // PRIORITY VERDICT
-  assign prio_commit  = parse_state == CHECK && prio_taking && crc_good;
-  assign prio_discard = (parse_state == CHECK && prio_taking && !crc_good)
+  assign prio_commit  = verdict && prio_taking && crc_ok;
+  assign prio_discard = (verdict && prio_taking && !crc_ok)
                         || (parse_state == BODY && prio_taking && cut);
 
   // STATUS SNAPSHOT
@@ -430,8 +553,8 @@ module link_rx
     status.peer_credit      = peer_credit;
     status.peer_bulk_nak    = peer_bulk_nak;
     status.peer_prio_nak    = peer_prio_nak;
-    status.aligned          = rx_locked;
-    status.peer_ready       = locked_seen == 2'd2 || idle_seen;
+    status.aligned          = locked_2;
+    status.peer_ready       = locked_seen == 2'd2 || idle_seen || unit_seen;
     status.retrain          = retrain_event;
   end
 

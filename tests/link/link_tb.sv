@@ -3,7 +3,8 @@
 module link_tb;
 
   // TEST SELECTION
-  // +test=random (default), bad_frame_held, credit_replay, priority_replay, plant_data_error
+  // +test=random (default), bad_frame_held, credit_replay, priority_replay, priority_window,
+  // port_reset, plant_data_error
   string test_name;
   int    bulk_frames;
   int    prio_frames;
@@ -94,7 +95,14 @@ module link_tb;
 
   // PAYLOAD PATTERNS
   // Every frame's length and words follow from its end and index, so receivers check
-  // without a copy of what was sent.
+  // without a copy of what was sent. Indexes restart after a port reset in a new
+  // epoch with different patterns, so a frame from before the reset cannot pass.
+  int epoch = 0;
+
+  function automatic int frame_id(input int index);
+    return epoch * 100000 + index;
+  endfunction
+
   function automatic int unsigned mix(input int unsigned x);
     x = x ^ (x >> 16); x = x * 32'h7feb352d;
     x = x ^ (x >> 15); x = x * 32'h846ca68b;
@@ -104,8 +112,9 @@ module link_tb;
   function automatic int bulk_length(input int sender, input int index);
     int unsigned r = mix(32'(seed) * 977 + 32'(sender) * 65537 + 32'(index));
     if (r % 100 < 70)      return 1 + int'(r / 100 % 32);
-    else if (r % 100 < 95) return 33 + int'(r / 100 % 224);
-    else                   return 257 + int'(r / 100 % 259);
+    else if (r % 100 < 93) return 33 + int'(r / 100 % 224);
+    else if (r % 100 < 98) return 257 + int'(r / 100 % 386);
+    else                   return 643;     // the largest bulk frame, 41 credit units
   endfunction
 
   function automatic logic [31:0] bulk_word(input int sender, input int index, input int word);
@@ -131,6 +140,9 @@ module link_tb;
   int  plant_beat = -1;             // corrupt this delivered beat of end 1, to prove the check
   int  bulk_gap = 0;
   bit  prio_hold [2] = '{0, 0};
+  bit  prio_burst = 0;              // offer priority frames back to back
+  bit  prio_stall [2] = '{0, 0};    // core side stops reading priority frames
+  bit  offer_in_reset = 0;          // present the first frame while rst_core is still high
 
   // BULK SENDERS
   int bulk_sent [2] = '{0, 0};
@@ -142,9 +154,16 @@ module link_tb;
 
     always @(posedge core_clk[e]) begin
       if (rst_core) begin
-        tx_bulk_valid[e] <= 0;
+        automatic int first_length = bulk_length(e, frame_id(0));
         word_index = 0;
         gap = 0;
+        bulk_sent[e] <= 0;
+        tx_bulk_valid[e] <= offer_in_reset;
+        tx_bulk_sof[e]   <= 1;
+        tx_bulk_eof[e]   <= first_length <= 2;
+        tx_bulk_len[e]   <= 10'(first_length);
+        tx_bulk_data[e]  <= {first_length > 1 ? bulk_word(e, frame_id(0), 1) : 32'h0,
+                             bulk_word(e, frame_id(0), 0)};
       end else begin
         if (tx_bulk_valid[e] && out[e].tx_bulk_ready) begin
           word_index += 2;
@@ -159,8 +178,8 @@ module link_tb;
           tx_bulk_valid[e] <= 0;
         end else if (bulk_sent[e] + (tx_bulk_valid[e] && out[e].tx_bulk_ready && tx_bulk_eof[e])
                      < bulk_frames) begin
-          automatic int index = bulk_sent[e] + int'(tx_bulk_valid[e] && out[e].tx_bulk_ready
-                                                    && tx_bulk_eof[e]);
+          automatic int index = frame_id(bulk_sent[e] + int'(tx_bulk_valid[e] && out[e].tx_bulk_ready
+                                                             && tx_bulk_eof[e]));
           length = bulk_length(e, index);
           tx_bulk_valid[e] <= 1;
           tx_bulk_sof[e]   <= word_index == 0;
@@ -177,7 +196,8 @@ module link_tb;
     // sequence numbers follow the frame order
     int seq_seen = 0;
     always @(posedge core_clk[e])
-      if (!rst_core && out[e].tx_bulk_seq_valid) begin
+      if (rst_core) seq_seen = 0;
+      else if (out[e].tx_bulk_seq_valid) begin
         if (out[e].tx_bulk_seq != 12'(seq_seen)) begin
           $display("ERROR end %0d: frame %0d numbered %0d", e, seq_seen, out[e].tx_bulk_seq);
           errors++;
@@ -198,6 +218,9 @@ module link_tb;
       if (rst_core) begin
         tx_prio_valid[e] <= 0;
         word_index = 0;
+        prio_sent[e] <= 0;
+        prio_acked[e] <= 0;
+        prio_started[e].delete();
       end else begin
         automatic bit moved = tx_prio_valid[e] && out[e].tx_prio_ready;
         automatic int index = prio_sent[e];
@@ -210,16 +233,23 @@ module link_tb;
             word_index = 0;
           end
         end
-        if (index < prio_frames && (word_index != 0 || (!prio_hold[e] && $urandom % 64 == 0))) begin
+        if (index < prio_frames && (word_index != 0
+                                    || (!prio_hold[e] && (prio_burst || $urandom % 64 == 0)))) begin
           tx_prio_valid[e] <= 1;
           tx_prio_sof[e]   <= word_index == 0;
-          tx_prio_eof[e]   <= word_index + 1 == prio_length(e, index);
-          tx_prio_len[e]   <= 4'(prio_length(e, index));
-          tx_prio_data[e]  <= prio_word(e, index, word_index);
+          tx_prio_eof[e]   <= word_index + 1 == prio_length(e, frame_id(index));
+          tx_prio_len[e]   <= 4'(prio_length(e, frame_id(index)));
+          tx_prio_data[e]  <= prio_word(e, frame_id(index), word_index);
         end else begin
           tx_prio_valid[e] <= 0;
         end
-        if (out[e].tx_prio_acked) prio_acked[e] <= prio_acked[e] + 1;
+        if (out[e].tx_prio_acked) begin
+          prio_acked[e] <= prio_acked[e] + 1;
+          if (prio_acked[e] >= prio_sent[e]) begin
+            $display("ERROR end %0d: priority frame %0d acknowledged before it was sent", e, prio_acked[e]);
+            errors++;
+          end
+        end
       end
     end
   end
@@ -234,14 +264,16 @@ module link_tb;
     logic [31:0] line [$];
     wire         tx_clock = e == 0 ? tx_clk_a : tx_clk_b;
 
-    bit payload_state, payload_word;
+    bit [2:0] payload_state;
+    bit       payload_word;
 
     always @(posedge tx_clock) begin
       automatic logic [31:0] word = tx_word[e];
-      // tx_word trails the transmitter state by one cycle
-      payload_word  = payload_state;
-      payload_state = e == 0 ? a.transmitter.emit_state == 3'd3 && a.transmitter.unit_type == 2'b01
-                             : b.transmitter.emit_state == 3'd3 && b.transmitter.unit_type == 2'b01;
+      // tx_word trails the emitter state by three cycles (word, CRC term, output)
+      payload_word  = payload_state[2];
+      payload_state = {payload_state[1:0],
+                       e == 0 ? a.transmitter.emit_state == 3'd3 && a.transmitter.unit_type == 2'b01
+                              : b.transmitter.emit_state == 3'd3 && b.transmitter.unit_type == 2'b01};
       if (corrupt_next_bulk[e] && payload_word) begin
         word[0] = ~word[0];
         flips[e]++;
@@ -267,22 +299,42 @@ module link_tb;
   int bulk_bad [2] = '{0, 0};
   int prio_received [2] = '{0, 0};
   realtime prio_latency_max = 0;
+  bit in_frame_now [2] = '{0, 0};
+  int cut_frames [2] = '{0, 0};      // frames cut by a reset after some of their beats moved
+  realtime first_good_after_reset [2] = '{0, 0};
 
   for (genvar e = 0; e < 2; e++) begin : receivers
     logic [31:0] frame [$];
     logic [31:0] prio_frame [$];
     bit          in_frame;
     bit          awaiting_verdict;
+    bit          in_reset;
     int          beats = 0;
 
     always @(posedge core_clk[e]) begin
       if (rst_core) begin
+        if (in_frame || awaiting_verdict) cut_frames[e]++;
+        // a port in reset offers nothing and takes nothing (checked from the second
+        // edge, so that a reset asserted on an edge has taken effect)
+        if (in_reset && (out[e].rx_bulk_valid || out[e].rx_verdict_valid || out[e].rx_prio_valid
+                         || out[e].tx_bulk_ready || out[e].tx_prio_ready)) begin
+          $display("ERROR end %0d: handshake signal active in reset", e);
+          errors++;
+        end
         rx_bulk_ready[e]    <= 0;
         rx_verdict_ready[e] <= 0;
         rx_prio_ready[e]    <= 0;
         in_frame = 0;
         awaiting_verdict = 0;
+        bulk_received[e] <= 0;
+        prio_received[e] <= 0;
+        prio_frame.delete();
+        frame.delete();
+        beats = 0;
+        in_frame_now[e] = 0;
+        in_reset = 1;
       end else begin
+        in_reset = 0;
         // beats
         if (out[e].rx_bulk_valid && rx_bulk_ready[e]) begin
           if (awaiting_verdict) begin
@@ -306,6 +358,7 @@ module link_tb;
             in_frame = 0;
             awaiting_verdict = 1;
           end
+          in_frame_now[e] = in_frame;
         end
 
         // verdicts
@@ -317,8 +370,9 @@ module link_tb;
           awaiting_verdict = 0;
           if (out[e].rx_verdict_good) begin
             automatic int sender = 1 - e;
-            automatic int index = bulk_received[e];
+            automatic int index = frame_id(bulk_received[e]);
             automatic int length = bulk_length(sender, index);
+            if (bulk_received[e] == 0 && epoch != 0) first_good_after_reset[e] = $realtime;
             if (!skip_content_check) begin
               if (frame.size() != length) begin
                 $display("ERROR end %0d: frame %0d has %0d words, expected %0d",
@@ -346,8 +400,8 @@ module link_tb;
           prio_frame.push_back(out[e].rx_prio_data);
           if (out[e].rx_prio_eof) begin
             automatic int sender = 1 - e;
-            automatic int index = prio_received[e];
-            automatic realtime latency = $realtime - prio_started[sender][index];
+            automatic int index = frame_id(prio_received[e]);
+            automatic realtime latency = $realtime - prio_started[sender][prio_received[e]];
             if (latency > prio_latency_max) prio_latency_max = latency;
             if (prio_frame.size() != prio_length(sender, index)) begin
               $display("ERROR end %0d: priority frame %0d has %0d words", e, index, prio_frame.size());
@@ -366,24 +420,38 @@ module link_tb;
 
         rx_bulk_ready[e]    <= !consumer_stall[e] && int'($urandom % 100) < ready_percent;
         rx_verdict_ready[e] <= int'($urandom % 100) < ready_percent;
-        rx_prio_ready[e]    <= int'($urandom % 100) < 90;
+        rx_prio_ready[e]    <= !prio_stall[e] && int'($urandom % 100) < 90;
       end
     end
   end
 
   // BUFFER OWNERSHIP
-  // No receive FIFO is ever written while full.
+  // No receive FIFO is ever written while full, as the write side counts it.
   always @(posedge tx_clk_a)
-    if (!rst_rx && ((b.bulk_write_valid && !b.bulk_write_ready)
-                    || (b.prio_write_valid && !b.prio_write_ready))) begin
+    if (!rst_rx && ((b.bulk_write_valid && b.bulk_write_count == 11'd1024)
+                    || (b.prio_write_valid && b.prio_write_count == 10'd512))) begin
       $display("ERROR: receive FIFO of end 1 written while full");
       errors++;
     end
   always @(posedge tx_clk_b)
-    if (!rst_rx && ((a.bulk_write_valid && !a.bulk_write_ready)
-                    || (a.prio_write_valid && !a.prio_write_ready))) begin
+    if (!rst_rx && ((a.bulk_write_valid && a.bulk_write_count == 11'd1024)
+                    || (a.prio_write_valid && a.prio_write_count == 10'd512))) begin
       $display("ERROR: receive FIFO of end 0 written while full");
       errors++;
+    end
+
+  // PRIORITY WINDOW
+  // The transmitter never holds more than 32 unacknowledged priority frames.
+  int prio_outstanding_max [2] = '{0, 0};
+  always @(posedge tx_clk_a)
+    if (!rst_tx) begin
+      automatic int held = int'(8'(a.transmitter.prio_queued - a.transmitter.prio_base));
+      if (held > prio_outstanding_max[0]) prio_outstanding_max[0] = held;
+    end
+  always @(posedge tx_clk_b)
+    if (!rst_tx) begin
+      automatic int held = int'(8'(b.transmitter.prio_queued - b.transmitter.prio_base));
+      if (held > prio_outstanding_max[1]) prio_outstanding_max[1] = held;
     end
 
   int replays [2] = '{0, 0};
@@ -404,9 +472,9 @@ module link_tb;
   end
   // a bulk frame in sequence refused because a bad frame still holds the buffer
   always @(posedge tx_clk_a)
-    if (b.receiver.parse_state == 2'd0 && b.receiver.header_pass
-        && b.receiver.candidate[31:30] == 2'b01
-        && b.receiver.candidate[11:0] == b.receiver.bulk_expected
+    if (b.receiver.header_pass && b.link_active_rx
+        && b.receiver.candidate_type == 2'b01
+        && b.receiver.candidate_seq == b.receiver.bulk_expected
         && b.receiver.bad_held != 0)
       bad_held_writes_refused++;
 
@@ -431,6 +499,49 @@ module link_tb;
     end
   endtask
 
+  // Port reset in the required order: core side asserted first and released last.
+  // The core reset is released just after a core clock edge of end 0.
+  realtime reset_released;
+
+  task automatic port_reset();
+    epoch++;
+    rst_core = 1;
+    #30  rst_rx = 1; rst_tx = 1;
+    #400 rst_rx = 0; rst_tx = 0;
+    #60;
+    @(posedge clk_a);
+    #1 rst_core = 0;
+    reset_released = $realtime;
+  endtask
+
+  task automatic wait_mid_frame(input int end_index);
+    // end_index's core side has taken some beats of a frame and not its verdict
+    int tries = 0;
+    while (!in_frame_now[end_index] && tries < 50000) begin
+      @(posedge clk_b);
+      tries++;
+    end
+  endtask
+
+  // The CRC functions in parity form must equal the bit-serial package functions.
+  task automatic check_crc_functions();
+    int mismatches = 0;
+    for (int n = 0; n < 2000; n++) begin
+      automatic logic [31:0] x = $urandom, y = $urandom;
+      automatic logic [63:0] bytes = {y, x};
+      automatic logic [7:0]  serial = 8'h00;
+      for (int k = 0; k < 8; k++) serial = zhpf_pkg::crc8_byte(serial, bytes[8*k +: 8]);
+      if (link_pkg::crc32c_shift(x ^ y) != zhpf_pkg::crc32c_word(x, y)) mismatches++;
+      if ((link_pkg::CRC32C_START ^ link_pkg::crc32c_shift(y)) != zhpf_pkg::crc32c_word(32'hFFFF_FFFF, y))
+        mismatches++;
+      if (link_pkg::header_check(x, y) != serial) mismatches++;
+    end
+    if (mismatches != 0) begin
+      $display("ERROR: %0d CRC function mismatches", mismatches);
+      errors++;
+    end
+  endtask
+
   task automatic wait_link_busy(input int sender);
     // a large frame in flight on the sender's transmitter
     int tries = 0;
@@ -449,6 +560,7 @@ module link_tb;
     void'($urandom(seed));
     bulk_frames = 300;
     prio_frames = 60;
+    check_crc_functions();
 
     // resets: asserted together, released core side last
     #100 rst_rx = 0; rst_tx = 0;
@@ -508,13 +620,43 @@ module link_tb;
         end
         prio_hold[0] = 0;
       end
+      "priority_window": begin
+        // Priority frames back to back while end 1 stops reading them: its store fills,
+        // later frames are refused, and end 0's queue must stop at the window of 32.
+        bulk_frames = 60;
+        prio_frames = 200;
+        wait_core(3000);
+        prio_stall[1] = 1;
+        prio_burst = 1;
+        wait_core(20000);
+        prio_stall[1] = 0;
+      end
+      "port_reset": begin
+        // Port reset in mid-traffic, a frame offered in the first core cycle after it,
+        // and the peer's frames inbound as soon as the link is up again.
+        bulk_frames = 150;
+        prio_frames = 30;
+        prio_burst = 1;
+        wait_core(5000);
+        wait_mid_frame(1);
+        offer_in_reset = 1;
+        port_reset();
+        @(posedge clk_a);
+        if (out[0].tx_bulk_ready || !tx_bulk_valid[0] || !tx_bulk_sof[0]) begin
+          $display("ERROR: the frame was not offered, or was taken, in the first cycle after reset");
+          errors++;
+        end
+        offer_in_reset = 0;
+        wait (out[0].link_up && out[1].link_up);
+        $display("link up %0.1f ns after the core reset ended", $realtime - reset_released);
+      end
       "plant_data_error": begin
         // Planted fault after the frame check: the scoreboard must catch it.
         plant_beat = 500;
       end
       default: begin
         $display("ERROR: unknown test %s", test_name);
-        $finish;
+        $fatal(1);
       end
     endcase
 
@@ -538,6 +680,29 @@ module link_tb;
     if (test_name == "bad_frame_held" && bad_held_writes_refused == 0) begin
       $display("ERROR: the bad-frame case was not reached");
       errors++;
+    end
+    $display("priority frames outstanding at most %0d and %0d", prio_outstanding_max[0],
+             prio_outstanding_max[1]);
+    if (prio_outstanding_max[0] > 32 || prio_outstanding_max[1] > 32) begin
+      $display("ERROR: more than 32 priority frames outstanding");
+      errors++;
+    end
+    if (test_name == "priority_window" && prio_outstanding_max[0] != 32) begin
+      $display("ERROR: the priority window was not filled");
+      errors++;
+    end
+    if (test_name == "port_reset") begin
+      $display("reset cut %0d frame(s) at end 1; first good frame after reset at end 0 %0.1f ns, end 1 %0.1f ns after release",
+               cut_frames[1], first_good_after_reset[0] - reset_released,
+               first_good_after_reset[1] - reset_released);
+      if (cut_frames[1] == 0) begin
+        $display("ERROR: the reset did not cut a frame");
+        errors++;
+      end
+      if (first_good_after_reset[0] == 0 || first_good_after_reset[1] == 0) begin
+        $display("ERROR: no frame delivered after the reset");
+        errors++;
+      end
     end
     if (errors != 0) begin
       $display("FAIL: %0d errors", errors);
