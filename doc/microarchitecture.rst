@@ -160,7 +160,7 @@ See the block CRC note for its design. Its inputs are ``frame_begin``, ``segment
 Context unit
 ------------
 
-Each client has a context port: a request ``{ctx, write, item_mask[7:0], wdata[4][64]}`` with items 0 to 3 (``item_mask`` bits 4 to 7 select items 4 to 7 in the same four data slots), and a response ``{rdata[4][64], error}`` for reads. Requests are served in order per port. Each item has one writer: the command unit writes items 0, 2 and 3, the write stream item 1, and the read stream items 4 and 5. A read sees every write accepted before it from any client.
+Each client has a context port: a request ``{ctx, write, item_mask[7:0], wdata[4][64]}`` and a response ``{rdata[4][64], error}`` for reads, in which only items 0 and 1 exist (the interface specification gives their fields). Requests are served in order per port. Each item has one writer: the command unit writes item 0, at open and again when the exchange ends (setting its failed bit, so that the write stream drops later frames), and the write stream or the read stream writes item 1. A read sees every write accepted before it from any client.
 
 .. list-table:: Context unit clients
    :header-rows: 1

@@ -339,6 +339,9 @@ module command_unit
   // SHARED OUTPUTS
   logic        open_ctx_request, end_ctx_request, open_ctx_taken, end_ctx_taken;
   logic [7:0]  end_ctx_mask;
+  logic        end_ctx_write;
+  logic [255:0] end_ctx_wdata;
+  logic [63:0] end_item0;
   logic [11:0] open_ctx_ctx, end_ctx_ctx;
   logic [255:0] open_ctx_wdata;
   logic [276:0] ctx_payload;
@@ -348,7 +351,7 @@ module command_unit
     .rst            (rst),
     .flush          (1'b0),
     .first_request  (end_ctx_request),
-    .first_payload  ({end_ctx_ctx, 1'b0, end_ctx_mask, 256'd0}),
+    .first_payload  ({end_ctx_ctx, end_ctx_write, end_ctx_mask, end_ctx_wdata}),
     .first_taken    (end_ctx_taken),
     .second_request (open_ctx_request),
     .second_payload ({open_ctx_ctx, 1'b1, 8'b0000_0001, open_ctx_wdata}),
@@ -1009,7 +1012,6 @@ module command_unit
   status_t     end_status;
   logic [5:0]  end_command;
   logic [31:0] end_residual;
-  logic [31:0] end_bytes;
   logic [11:0] end_seq;
   logic        end_seq_valid;
   record_t     end_current;
@@ -1060,7 +1062,16 @@ module command_unit
 
   assign end_ctx_request = end_state == E_CONTEXT || end_state == E_SENT;
   assign end_ctx_ctx     = context_of(end_tag);
-  assign end_ctx_mask    = 8'b0000_0011;
+  // E_SENT marks the exchange ended in item 0, so the write stream drops its later frames
+  assign end_ctx_write   = end_state == E_SENT;
+  assign end_ctx_mask    = end_state == E_SENT ? 8'b0000_0001 : 8'b0000_0011;
+  always_comb begin
+    end_ctx_wdata         = '0;
+    end_ctx_wdata[63:0]   = end_item0;
+    end_ctx_wdata[53:50]  = end_status;
+    end_ctx_wdata[59:54]  = end_command;
+    end_ctx_wdata[60]     = 1'b1;
+  end
 
   assign queue_push = end_state == E_PUSH && end_granted;
   always_comb begin
@@ -1082,7 +1093,6 @@ module command_unit
       end_status       <= ST_GOOD;
       end_command      <= '0;
       end_residual     <= '0;
-      end_bytes        <= '0;
       end_seq          <= '0;
       end_seq_valid    <= 1'b0;
       end_current      <= '0;
@@ -1213,20 +1223,16 @@ module command_unit
         E_CONTEXT_WAIT:
           if (ctx_resp_valid) begin
             // item 1 holds the bytes covered (write) or sent (read) in order
-            end_bytes    <= {7'd0, ctx_resp_rdata[49:25]};
             end_residual <= ctx_resp_error ? '1 : {7'd0, ctx_resp_rdata[49:25]} - {7'd0, ctx_resp_rdata[88:64]};
-            end_state    <= port_rst ? E_IDLE : E_PUSH;
+            end_item0    <= ctx_resp_rdata[63:0];
+            end_state    <= port_rst ? E_IDLE : (ctx_resp_error ? E_PUSH : E_SENT);
           end
 
         E_SENT:
-          if (end_ctx_taken)
-            end_state <= E_SENT_WAIT;
-
-        E_SENT_WAIT:
-          if (ctx_resp_valid) begin
-            end_residual <= ctx_resp_error ? '1 : end_bytes - ctx_resp_rdata[63:32];
-            end_state    <= port_rst ? E_IDLE : E_PUSH;
-          end
+          if (port_rst)
+            end_state <= E_IDLE;
+          else if (end_ctx_taken)
+            end_state <= E_PUSH;
 
         E_PUSH:
           if (port_rst)

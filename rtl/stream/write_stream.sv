@@ -254,11 +254,10 @@ module write_stream
   assign wctx_rsp_ready = front_state == F_READ && !port_rst;
 
   // Context items 0 to 2
-  logic [63:0] item0, item1, item2;
+  logic [63:0] item0, item1;
   logic        bytes_ok;
   assign item0 = wctx_rsp_rdata[63:0];
   assign item1 = wctx_rsp_rdata[127:64];
-  assign item2 = wctx_rsp_rdata[191:128];
   assign bytes_ok = !header_head.short_frame && header_head.bytes != 12'd0 &&
                     header_head.bytes <= 12'd2048 && header_head.bytes[1:0] == 2'b00;
 
@@ -282,17 +281,17 @@ module write_stream
       job_next.offset  <= header_head.offset;
       job_next.bytes   <= header_head.bytes;
       job_next.last    <= header_head.last;
-      job_next.total   <= item0[56:25];
-      job_next.covered <= item1[31:0];
-      item_hint_desc   <= item1[39:32];
-      item_hint_offset <= {6'd0, item1[63:40]};
+      job_next.total   <= {7'd0, item0[49:25]};
+      job_next.covered <= {7'd0, item1[24:0]};
+      item_hint_desc   <= item1[32:25];
+      item_hint_offset <= {8'd0, item1[54:33]};
       context_lane     <= item0[20:19];
       context_generation <= item0[4:2];
       job_next.status  <= ST_GOOD;
       if (wctx_rsp_error) begin
         job_next.action <= ACT_FAIL;
         job_next.status <= ST_DESCRIPTOR_ECC;
-      end else if (!item0[0] || item2[10]) begin
+      end else if (!item0[0] || item0[60]) begin
         job_next.action <= ACT_DROP;
       end else if (item0[1] || !bytes_ok) begin
         job_next.action <= ACT_FAIL;
@@ -910,7 +909,7 @@ module write_stream
   assign frame_retire  = commit_ready;
   assign commit_write  = commit_ready && final_good;
   assign commit_ctx    = {PORT, held.tag};
-  assign commit_wdata  = {128'h0, held.hint_offset[23:0], held.hint_desc, covered_new, 64'h0};
+  assign commit_wdata  = {128'h0, 9'd0, held.hint_offset[21:0], held.hint_desc, covered_new[24:0], 64'h0};
 
   always_ff @(posedge clk or posedge rst)
     if (rst)

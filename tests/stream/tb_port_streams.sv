@@ -243,9 +243,9 @@ module tb_port_streams;
       address += contiguous ? len : len + 64 + $urandom_range(1000);
     end
     ex_total[ctx] = start;
-    ctx_mem[ctx*8+0] = {7'd0, 32'(start * 4), 4'd0, 2'(ctx % 4), 8'(blocks - 1), 6'd0, ex_gen[ctx], read, open};
+    ctx_mem[ctx*8+0] = {3'd0, failed, 10'd0, 25'(start * 4), 4'd0, 2'(ctx % 4), 8'(blocks - 1), 6'd0, ex_gen[ctx], read, open};
     ctx_mem[ctx*8+1] = 64'd0;
-    ctx_mem[ctx*8+2] = {53'd0, failed, 10'd0};
+    ctx_mem[ctx*8+2] = 64'd0;
     ctx_mem[ctx*8+3] = 64'd0;
   endtask
 
@@ -1245,12 +1245,12 @@ module tb_port_streams;
       // The hint written back names a block and its start offset
       begin
         automatic bit [63:0] item1 = ctx_mem[c*8+1];
-        if (item1[39:32] >= ex_blocks[c] || item1[63:40] != 24'(blk_start[c*256+int'(item1[39:32])]))
+        if (item1[32:25] >= ex_blocks[c] || item1[54:33] != 22'(blk_start[c*256+int'(item1[32:25])]))
           fail($sformatf("ctx %0d item 1 hint %016x", c, item1));
       end
     end
     foreach (inorder_ctxs[i])
-      if (ctx_mem[inorder_ctxs[i]*8+1][31:0] != ex_total[inorder_ctxs[i]] * 4)
+      if (ctx_mem[inorder_ctxs[i]*8+1][24:0] != 25'(ex_total[inorder_ctxs[i]] * 4))
         fail($sformatf("ctx %0d covered bytes %0d of %0d", inorder_ctxs[i],
                        ctx_mem[inorder_ctxs[i]*8+1][31:0], ex_total[inorder_ctxs[i]] * 4));
     if (cache_writes.size() == 0) fail("no writes");
