@@ -21,3 +21,9 @@ check-tools:
 	@yosys -p 'help read_slang' >/dev/null 2>&1 || { echo "yosys has no read_slang"; exit 1; }
 	@test -f /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json || test -f /usr/share/trellis/database/ECP5/LFE5U-85F/iodb.json || { echo "missing Trellis database"; exit 1; }
 	@echo "tools present"
+
+# PLANTED FAULTS
+# Each row of tests/mutations.tsv plants one fault in a copy of the tree; its check must fail.
+.PHONY: test-mutations
+test-mutations:
+	python3 scripts/mutate.py run

@@ -2,10 +2,12 @@ LINK_MODEL_BUILD := build/link/model
 
 .PHONY: model model-link
 
-model: model-link
+# Both protocol models, outside CI. A model that runs past five minutes fails.
+model: model-link model-context
 
 model-link: $(LINK_MODEL_BUILD)/link
-	$(LINK_MODEL_BUILD)/link | tee $(LINK_MODEL_BUILD)/link.log | grep -v 'states explored\|constraints proved'
+	timeout 300 $(LINK_MODEL_BUILD)/link > $(LINK_MODEL_BUILD)/link.log 2>&1 || { tail -40 $(LINK_MODEL_BUILD)/link.log; echo "model failed or ran past 300 s"; exit 1; }
+	grep -v 'states explored\|constraints proved' $(LINK_MODEL_BUILD)/link.log | tail -20
 	grep -q 'No error found' $(LINK_MODEL_BUILD)/link.log
 
 $(LINK_MODEL_BUILD)/link.c: models/link.m
