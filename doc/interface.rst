@@ -61,7 +61,7 @@ Every link direction runs this state machine:
      - its clock is present and its reset is released, to ``TRAIN``
    * - ``TRAIN``
      - training sequences, status ``LOCKED`` once its own receiver is aligned
-     - its own receiver is aligned, it has sent at least two whole sequences with ``LOCKED``, and it has received two ``LOCKED`` status words or any ``IDLE`` or unit: it finishes the current sequence and enters ``ACTIVE``
+     - its own receiver is aligned, it has sent at least two whole sequences with ``LOCKED``, and it has received two ``LOCKED`` status words, an ``IDLE``, or a unit whose frame CRC is good: it finishes the current sequence and enters ``ACTIVE``
    * - ``ACTIVE``
      - units and ``IDLE``
      - a training sequence with status ``NOLOCK`` is received, or 32 consecutive words that are neither fill words nor part of a valid unit, or its port is reset: back to ``TRAIN`` (or ``DOWN``)
@@ -229,7 +229,7 @@ A command block opens one exchange. It must fit in one bulk frame.
      - Field
    * - 0
      - [7:0]
-     - command code, passed through in status records
+     - command code, not interpreted by the adapter
    * -
      - [15:8]
      - descriptor count of this command minus 1
@@ -389,7 +389,7 @@ A read exchange's response is queued on the priority channel after its last data
      - ``LINK_LOST``
      - status records only: the port was reset before the exchange had a response
 
-The failing command index is the command of the block that failed, or for a gap, the command holding the lowest missing offset.
+The failing command index is the command of the block that failed, or for a gap found by the 16-frame rule, the command holding the lowest missing offset. A gap found by the exchange timeout names command 0, and so does ``RESOURCE``.
 
 Abort request
 ~~~~~~~~~~~~~
@@ -526,7 +526,7 @@ The output bus is strictly ordered: the cache chip must perform every write and 
      - reserved
      - value
 
-Register writes and reads are performed in arrival order, and each read gets exactly one reply, in the same order.
+Register writes and reads are performed in arrival order, and each read gets exactly one reply, in the same order. A register access whose header beat has a parity error is discarded and counted in ``BAD_ACCESS``, and a read so discarded gets no reply.
 
 .. list-table:: Status record (class 7, one beat)
    :header-rows: 1
@@ -546,7 +546,7 @@ Register writes and reads are performed in arrival order, and each read gets exa
    * - [36:32]
      - reserved
    * - [31:0]
-     - residual count
+     - residual count, all ones for ``LINK_LOST`` (the covered count would need an SRAM read)
 
 A status record is posted when an exchange closes, at the acknowledgement of its response (bit [38] set), for every exchange that ended with a status other than ``GOOD``, and for good ones too when ``CTRL.STATUS_ALL`` is set at that moment. On a port reset it is the only report of each exchange that was still open, with bit [38] clear (see Resets and clock loss).
 

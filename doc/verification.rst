@@ -199,16 +199,19 @@ What the models leave out:
 Readings of the interface specification
 ----------------------------------------
 
-Where the interface specification is silent, the model and comparator take the reading below. Each must be confirmed in the specification.
+The model and comparator were written while the interface specification was still settling. These readings are now the specification's own rules:
 
-- The gap rule counts good bulk frames of every kind on the port. The 16th frame after the last frame may still complete the exchange.
-- A status record is posted when the exchange closes at its acknowledgement, with bit 38 set. Bit 38 is clear only in a port reset. ``STATUS_ALL`` is taken at the close.
+- The gap rule counts good data frames on the port, and the 16th data frame after the last frame may still complete the exchange.
+- A status record is posted when the exchange closes at its acknowledgement, with bit 38 set; bit 38 is clear only in a port reset. ``STATUS_ALL`` is taken at the close.
 - A command block that fails a check still opens its exchange, so it counts in ``EXCH_OPENED`` and ``EXCH_FAILED``, holds its tag until acknowledged and gets a status record.
-- The failing command of a frame-caused ``COUNT_MISMATCH`` is the last command, and of ``RESOURCE`` it is 0. For ``FORMAT`` it is the command of the first bad block length, otherwise 0. It is not checked for ``ABORTED`` and ``LINK_LOST``.
-- A failed write's residual may count the failing frame's bytes or not. Writes of the failing frame may reach the cache, writes of earlier good frames must reach it, and later frames are dropped.
-- A data frame for an open read exchange fails it with ``COUNT_MISMATCH`` (interface specification, Transport response). The microarchitecture note drops it instead.
+- A data frame for an open read exchange fails it with ``COUNT_MISMATCH``.
 - An abort for an exchange whose response is queued but not acknowledged is ignored and counted in ``DROPPED``.
-- The reset value of ``CTRL`` is not given, so every scenario writes it before the links train. ``PORT_STATE`` of a linked port reads ``0xFF06``.
+- ``CTRL`` resets to 0x3; the scenarios still write it before the links train.
+- A front end may reuse a tag as soon as it has accepted the response; the adapter holds a command block for a tag whose response is queued until the acknowledgement closes it.
+- Link training leaves ``TRAIN`` only after two ``LOCKED`` sequences have been sent and the peer's ``LOCKED``, an ``IDLE`` or a good unit has been received; in ``ACTIVE`` only ``NOLOCK`` retrains.
+
+These remain readings of the comparator, where the interface leaves the outcome free:
+
+- The failing command of a frame-caused ``COUNT_MISMATCH`` is the last command, and of ``RESOURCE`` and of a timeout ``GAP`` it is 0. It is not checked for ``ABORTED`` and ``LINK_LOST``.
+- A failed write's residual may count the failing frame's bytes or not. Writes of the failing frame may reach the cache, writes of earlier good frames must reach it, and later frames are dropped.
 - ``FRAMES_GOOD`` counts frames accepted in sequence. ``FRAMES_BAD`` and ``REPLAYS`` are checked as lower bounds, because a dropped word can make further frames fail.
-- A front end may reuse a tag as soon as it has accepted the response. Its ACK is on the wire ahead of the reusing command block, and the adapter must act on it first.
-- Link training as written can livelock. A side that meets its exit condition after sending one ``LOCKED`` word leaves, and the ``MARK`` of its peer's last sequence sends it back to ``TRAIN``. The front-end model therefore leaves ``TRAIN`` only after sending two ``LOCKED`` words, treats ``IDLE`` from an aligned peer as a ``LOCKED`` peer, and in ``ACTIVE`` retrains only on ``NOLOCK`` or on a second ``LOCKED`` sequence.

@@ -35,6 +35,7 @@ module ctx_async_fifo #(
 
   // WRITE SIDE
   logic [DEPTH_LOG2:0] write_pointer, write_gray;
+  logic [DEPTH_LOG2:0] read_pointer, read_gray;
   (* ASYNC_REG = "TRUE" *) logic [1:0][DEPTH_LOG2:0] read_gray_sync;
   logic [DEPTH_LOG2:0] read_pointer_seen;
 
@@ -60,7 +61,6 @@ module ctx_async_fifo #(
     end
 
   // READ SIDE
-  logic [DEPTH_LOG2:0] read_pointer, read_gray;
   (* ASYNC_REG = "TRUE" *) logic [1:0][DEPTH_LOG2:0] write_gray_sync;
 
   assign read_valid = read_gray != write_gray_sync[1];
