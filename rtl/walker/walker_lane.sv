@@ -1,0 +1,1768 @@
+// One walker lane: a cache of descriptor chunks and the loop that maps stream offsets onto them.
+module walker_lane
+  import secded72_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // MAP REQUEST
+  input  logic        map_valid,
+  output logic        map_ready,
+  input  logic [11:0] map_ctx,
+  input  logic [31:0] map_offset,
+  input  logic [11:0] map_bytes,
+  input  logic [7:0]  map_hint_desc,
+  input  logic [29:0] map_hint_offset,
+
+  // SEGMENTS
+  output logic        seg_valid,
+  input  logic        seg_ready,
+  output logic [11:0] seg_ctx,
+  output logic [7:0]  seg_block,
+  output logic [5:0]  seg_command,
+  output logic [37:2] seg_address,
+  output logic [14:0] seg_block_words,
+  output logic [14:0] seg_start,
+  output logic [9:0]  seg_words,
+  output logic        seg_trailer,
+  output logic        seg_last,
+  output logic [1:0]  seg_error,
+  output logic [7:0]  seg_hint_desc,
+  output logic [29:0] seg_hint_offset,
+
+  // NEXT REQUEST AND DESCRIPTOR
+  input  logic        next_valid,
+  output logic        next_ready,
+  input  logic [11:0] next_ctx,
+  input  logic [7:0]  next_block,
+  output logic        desc_valid,
+  input  logic        desc_ready,
+  output logic [11:0] desc_ctx,
+  output logic [7:0]  desc_block,
+  output logic [37:2] desc_address,
+  output logic [14:0] desc_block_words,
+  output logic        desc_first,
+  output logic        desc_last,
+  output logic [29:0] desc_start,
+  output logic [5:0]  desc_command,
+  output logic [1:0]  desc_error,
+
+  // LANE FILL
+  output logic        lane_room,
+  input  logic        lane_fill_valid,
+  output logic        lane_fill_ready,
+  input  logic [11:0] lane_fill_ctx,
+  input  logic [3:0]  lane_fill_entry,
+  input  logic [71:0] lane_fill_item,
+  input  logic        lane_fill_last,
+
+  // LANE DROP
+  input  logic        lane_drop_valid,
+  output logic        lane_drop_ready,
+  input  logic [11:0] lane_drop_ctx,
+
+  // CHUNK READ
+  output logic        chunk_read_valid,
+  input  logic        chunk_read_ready,
+  output logic [11:0] chunk_read_ctx,
+  output logic [3:0]  chunk_read_entry,
+  input  logic        chunk_data_valid,
+  output logic        chunk_data_ready,
+  input  logic [63:0] chunk_data,
+  input  logic        chunk_data_error,
+  input  logic        chunk_data_last,
+
+  // ECC EVENTS
+  output logic        ecc_corrected,
+  output logic        ecc_uncorrectable
+);
+
+  // SIZES
+  localparam int SETS  = 16;
+  localparam int WAYS  = 4;
+  localparam int SLOTS = SETS * WAYS;
+  localparam int LINES = 32;
+
+  typedef logic [5:0] slot_t;     // {set, way}
+  typedef logic [4:0] line_t;
+
+  // ITEM FIELDS
+  // Descriptor: address [35:0], length in words minus 1 [49:36], first of command [50], last [51].
+  // Index entry: command [20:15], stream offset [50:21], descriptors minus 1 [54:51].
+  // Start pair: two 26-bit records {poison, command[5:0], start[18:0]}, even descriptor low.
+
+  // A chunk of line l and entry e lives in set l + e, so one list spreads over all sets.
+  function automatic logic [3:0] set_of(input logic [3:0] line, input logic [3:0] entry);
+    return line + entry;
+  endfunction
+
+  function automatic line_t first_one(input logic [LINES-1:0] bits);
+    first_one = '0;
+    for (int l = LINES - 1; l >= 0; l--)
+      if (bits[l]) first_one = line_t'(l);
+  endfunction
+
+  // A context has one line at most, so its match vector is one-hot.
+  function automatic line_t encode_one(input logic [LINES-1:0] bits);
+    encode_one = '0;
+    for (int l = 0; l < LINES; l++)
+      if (bits[l]) encode_one = encode_one | line_t'(l);
+  endfunction
+
+  // STORE
+  // The descriptor store holds 16 items per slot at {slot, index}. The search
+  // store holds start pairs at {0, slot, pair} and index entries at {1, line, entry}.
+  // A store address is never read and written in the same cycle (the testbench
+  // checks this), so synthesis adds no collision logic around the block RAM.
+  (* no_rw_check *) logic [71:0] descriptor_store [1024];
+  (* no_rw_check *) logic [71:0] search_store     [1024];
+
+  logic        descriptor_read, search_read, descriptor_read_other, search_read_other;
+  logic [9:0]  descriptor_address_other, search_address_other;
+  logic [9:0]  descriptor_read_address, search_read_address;
+  logic [71:0] descriptor_read_item, search_read_item;
+  logic [71:0] descriptor_q, search_q;
+  logic        descriptor_write, search_write;
+  logic [9:0]  descriptor_write_address, search_write_address;
+  logic [71:0] descriptor_write_item, search_write_item;
+
+  always_ff @(posedge clk)
+    if (descriptor_write)
+      descriptor_store[descriptor_write_address] <= descriptor_write_item;
+
+  always_ff @(posedge clk)
+    if (descriptor_read)
+      descriptor_read_item <= descriptor_store[descriptor_read_address];
+
+  always_ff @(posedge clk)
+    if (search_write)
+      search_store[search_write_address] <= search_write_item;
+
+  always_ff @(posedge clk)
+    if (search_read)
+      search_read_item <= search_store[search_read_address];
+
+  // The block RAM has no output register here, so the loop registers its data in the fabric.
+  always_ff @(posedge clk) begin
+    descriptor_q <= descriptor_read_item;
+    search_q     <= search_read_item;
+  end
+
+  // CHUNK AND LINE TABLES
+  // Tables read through many ports are packed arrays, so they stay registers;
+  // as memories, synthesis spends minutes on RAM mappings it then rejects. The
+  // others have one writer and few readers and become LUT RAM.
+  logic       [SLOTS-1:0] slot_valid;
+  line_t                  slot_line [SLOTS];
+  logic [3:0]             slot_count [SLOTS];  // descriptors minus 1
+  logic       [SLOTS-1:0] slot_end;     // holds the list's last descriptor, or a bad one
+  logic       [SLOTS-1:0] slot_pinned;
+  logic  [SETS-1:0] [1:0] set_hand;
+
+  logic        [LINES-1:0] line_valid;
+  logic [LINES-1:0] [11:0] line_ctx;
+  logic  [LINES-1:0] [4:0] line_known;  // index entries 0 to known-1 are stored
+  logic                    line_end_valid [LINES];
+  logic [3:0]              line_end [LINES];  // entry of the list's last chunk
+  logic        [LINES-1:0] line_pin_valid;
+  slot_t                   line_pin [LINES];
+  line_t                   line_hand;
+
+  // LOOP DECLARATIONS
+  typedef enum logic [4:0] {
+    L_IDLE, L_LINE, L_ROUTE,
+    L_HINT_LOOK, L_HINT_USE,
+    L_DIR_START, L_CHUNK, L_CHUNK_LOOK, L_CHUNK_USE,
+    L_PAIR_START, L_PAIR_END, L_PAIR_GO,
+    L_WAIT, L_EVAL,
+    L_CROSS, L_CROSS_LOOK, L_CROSS_USE,
+    L_NEXT_LOOK, L_NEXT_WAIT, L_NEXT_USE,
+    L_MISS, L_MISS_WAIT,
+    L_SCRUB, L_SCRUB_SYNDROME, L_SCRUB_FIX, L_SCRUB_WRITE, L_RESTART,
+    L_ERROR, L_PREFETCH
+  } loop_state_t;
+
+  typedef enum logic [2:0] {E_STEP, E_DIR, E_PAIR, E_PAIR0, E_NEXT_A, E_NEXT_B} eval_t;
+  typedef enum logic [2:0] {R_START, R_HINT, R_DIR, R_CHUNK, R_CROSS, R_NEXT} resume_t;
+
+  loop_state_t state, state_n;
+  eval_t       eval, eval_n;
+  resume_t     resume, resume_n;
+  logic        accept_map, accept_next, pick_next, loop_busy;
+
+  // request
+  logic        rq_next, rq_next_n;
+  logic [11:0] rq_ctx, rq_ctx_n;
+  logic [29:0] rq_offset, rq_offset_n;
+  logic [29:0] rq_end2, rq_end2_n;             // offset + words - 2
+  logic [9:0]  rq_words, rq_words_n;
+  logic [7:0]  rq_hint_desc, rq_hint_desc_n;
+  logic [29:0] rq_hint_offset, rq_hint_offset_n;
+  logic [7:0]  rq_block, rq_block_n;
+  logic        rq_hint_ok, rq_hint_ok_n;       // offset can lie in the hint descriptor
+  logic        rq_hint_tried, rq_hint_tried_n;
+  logic [14:0] rq_hint_inblk, rq_hint_inblk_n;
+  line_t       rq_line, rq_line_n;
+  logic [LINES-1:0] line_match, line_match_n;
+  logic [4:0]  known_q;                        // known entries of the request's line, one cycle old
+
+  // chunk in use
+  logic [3:0]  ch_entry, ch_entry_n;
+  slot_t       ch_slot, ch_slot_n;
+  logic [3:0]  ch_count, ch_count_n;
+  logic        ch_end, ch_end_n;
+  logic [29:0] ch_base, ch_base_n;
+
+  // search
+  logic [1:0]  dir_bit, dir_bit_n;
+  logic [29:0] rel, rel_n;                     // offset from the chunk's first descriptor
+  logic [29:0] rel_end2, rel_end2_n;           // rel + words - 2
+  logic [2:0]  pair_k, pair_k_n;
+  logic [1:0]  pair_bit, pair_bit_n;
+  logic        pair_have, pair_have_n;
+  logic [51:0] pair_saved, pair_saved_n;
+  logic [24:0] chosen_q;                       // start record of the descriptor found
+
+  // step
+  logic [3:0]  st_index, st_index_n;
+  logic [29:0] st_start, st_start_n;
+  logic [14:0] st_inblk, st_inblk_n;           // position inside the descriptor
+  logic        st_inblk_big, st_inblk_big_n;
+  logic [9:0]  st_remain, st_remain_n;
+  logic [16:0] st_u2, st_u2_n;                 // remain + inblk - 2, two's complement
+  logic [5:0]  st_cmd, st_cmd_n;
+  logic        st_first, st_first_n;
+  logic        st_from_hint, st_from_hint_n;
+  // derived in the wait cycle of every iteration, so the evaluation needs one carry chain each
+  logic [14:0] st_inblk_m1, st_inblk_m1_n;     // inblk - 1, set with inblk
+  logic        st_inblk_zero, st_inblk_zero_n;
+  logic [29:0] rel_m1, rel_m1_n;               // rel - 1
+  logic [14:0] rq_hint_inblk_m1, rq_hint_inblk_m1_n;
+  // The compares of an iteration are made in its wait cycle, straight on the
+  // block RAM output, so the evaluation cycle only acts on their results. Each
+  // is written as a subtraction whose borrow is the answer, so that it maps to
+  // one carry chain.
+  logic        wait_inside, wait_cont, wait_trailer, wait_exact, wait_dir_take, wait_pair_take;
+  logic [15:0] inside_borrow;                  // length - 1 - (inblk - 1)
+  logic [16:0] cont_borrow, trailer_borrow;    // u2 - length, u2 - length - 1
+  logic [30:0] dir_borrow;                     // offset - index entry offset
+  logic [19:0] pair_borrow;                    // rel - even start
+  logic [29:0] st_start_p2;
+  logic [16:0] st_u2_m2;
+  logic [5:0]  emitted, emitted_n;             // records made for this request
+  logic [5:0]  skip, skip_n;                   // records already sent before a restart
+
+  // next request
+  logic [29:0] nx_base, nx_base_n;
+  logic [51:0] nx_desc, nx_desc_n;
+
+  // miss, error, scrub
+  logic [3:0]  miss_entry, miss_entry_n;
+  logic [1:0]  err_code, err_code_n;
+  logic        scrub_descriptor, scrub_descriptor_n;
+  logic [71:0] scrub_item;
+  logic        scrub_double;
+  logic        scrub_write_descriptor, scrub_write_search;
+
+  // reads: issued, and the ones whose data is being evaluated
+  logic        rd_descriptor, rd_search, ev_descriptor, ev_search;
+  logic [9:0]  rd_descriptor_address, rd_search_address, ev_descriptor_address, ev_search_address;
+
+  // lookup of one chunk: key registered, result registered
+  line_t       lookup_line, lookup_line_n;
+  logic [3:0]  lookup_entry, lookup_entry_n;
+  logic [3:0]  lookup_set, lookup_set_n;
+  logic        found_hit;
+  slot_t       found_slot;
+  logic [3:0]  found_count;
+  logic        found_end;
+  line_t       found_line;
+  logic [3:0]  found_entry;
+
+  // chunk read, shared with the store manager
+  logic        cr_busy, cr_cancel, cr_fresh_valid;
+  logic [11:0] cr_ctx;
+  logic [3:0]  cr_entry;
+  slot_t       cr_fresh_slot;
+  logic        cr_issue, cr_done;
+
+  // table requests from the loop
+  logic        pin_set, pin_pending;
+  line_t       pin_line;
+  slot_t       pin_slot;
+  logic        known_advance;
+
+  // record and response queues
+  logic         record_push, record_room;
+  logic [145:0] record_in;
+  logic         response_push, response_room;
+  logic [110:0] response_in;
+
+  // manager writes, which a scrub gives way to
+  logic        manager_descriptor_write, manager_search_write;
+
+  // MEMORY CHECK
+  // The loop acts on raw data and checks it alongside. An error stops the
+  // request, the item is corrected in the store over three cycles, and the
+  // request starts again.
+  logic        descriptor_bad, search_bad, loop_error;
+  logic [71:0] scrub_raw;
+  logic [7:0]  scrub_syndrome;
+
+  assign descriptor_bad = ev_descriptor && syndrome_of(descriptor_q) != 8'h00;
+  assign search_bad     = ev_search && syndrome_of(search_q) != 8'h00;
+  assign loop_error     = state == L_EVAL && (descriptor_bad || search_bad);
+
+  // REQUEST ACCEPT
+  assign loop_busy = state != L_IDLE;
+
+  logic rr_next;    // alternate between the two request kinds
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      rr_next <= 1'b0;
+    else if (accept_map || accept_next)
+      rr_next <= accept_map;
+
+  assign pick_next   = next_valid && response_room && (!map_valid || rr_next);
+  // No request is taken in the cycle the store manager retires a line, so the
+  // manager need only compare against the context of a request in progress.
+  logic line_retiring;
+  assign accept_next = state == L_IDLE && !line_retiring && pick_next;
+  assign accept_map  = state == L_IDLE && !line_retiring && map_valid && !pick_next;
+  assign map_ready   = accept_map;
+  assign next_ready  = accept_next;
+
+  logic [30:0] hint_delta;
+  assign hint_delta = {1'b0, map_offset[31:2]} - {1'b0, map_hint_offset};
+
+  // line match of the request, on the incoming context while idle
+  logic [11:0]      loop_key;
+  logic [LINES-1:0] loop_match;
+  assign loop_key = (state != L_IDLE) ? rq_ctx : pick_next ? next_ctx : map_ctx;
+
+  always_comb
+    for (int l = 0; l < LINES; l++)
+      loop_match[l] = line_valid[l] && line_ctx[l] == loop_key;
+
+  logic [4:0] known_of_match;
+  always_comb begin
+    known_of_match = '0;
+    for (int l = 0; l < LINES; l++)
+      if (line_match[l]) known_of_match = known_of_match | line_known[l];
+  end
+
+  assign inside_borrow  = {2'b00, descriptor_read_item[49:36]} - {1'b0, st_inblk_m1};
+  assign trailer_borrow = {1'b0, st_u2[15:0]} - {3'b000, descriptor_read_item[49:36]};
+  assign cont_borrow    = {1'b0, st_u2[15:0]} + {3'b111, ~descriptor_read_item[49:36]};
+  assign dir_borrow     = {1'b0, rq_offset} - {1'b0, search_read_item[50:21]};
+  assign pair_borrow    = {1'b0, rel[18:0]} - {1'b0, search_read_item[18:0]};
+
+  // CHUNK LOOKUP
+  logic       lookup_hit;
+  logic [1:0] lookup_way;
+
+  always_comb begin
+    lookup_hit = 1'b0;
+    lookup_way = '0;
+    for (int w = 0; w < WAYS; w++)
+      if (slot_valid[{lookup_set, 2'(w)}] && slot_line[{lookup_set, 2'(w)}] == lookup_line) begin
+        lookup_hit = 1'b1;
+        lookup_way = 2'(w);
+      end
+  end
+
+  logic [3:0] way_count [WAYS];
+  logic       way_end   [WAYS];
+  always_comb
+    for (int w = 0; w < WAYS; w++) begin
+      way_count[w] = slot_count[{lookup_set, 2'(w)}];
+      way_end[w]   = slot_end[{lookup_set, 2'(w)}];
+    end
+
+  always_ff @(posedge clk) begin
+    found_hit   <= lookup_hit;
+    found_slot  <= {lookup_set, lookup_way};
+    found_count <= way_count[lookup_way];
+    found_end   <= way_end[lookup_way];
+    found_line  <= lookup_line;
+    found_entry <= lookup_entry;
+  end
+
+  logic found_current;    // the registered result answers the present key
+  assign found_current = found_line == lookup_line && found_entry == lookup_entry;
+
+  // STEP EVALUATION
+  logic [13:0] d_length;
+  logic        d_first, d_last;
+  assign d_length = descriptor_q[49:36];
+  assign d_first  = descriptor_q[50];
+  assign d_last   = descriptor_q[51];
+
+  logic [25:19] hint_pair;
+  logic [25:0]  next_pair;
+  assign hint_pair = st_index[0] ? search_q[51:45] : search_q[25:19];
+  assign next_pair = rq_block[0] ? search_q[51:26] : search_q[25:0];
+
+  logic        ev_inside, ev_cont, ev_trailer, ev_exact, ev_at_end;
+  logic [5:0]  ev_cmd;
+  logic [14:0] ev_room;
+  logic [9:0]  ev_data_words;
+  logic [29:0] ev_next_start;
+  logic [7:0]  ev_block;
+
+  assign ev_inside     = wait_inside;
+  assign ev_cont       = wait_cont;
+  assign ev_trailer    = wait_trailer;
+  assign ev_exact      = wait_exact;
+  assign ev_at_end     = st_index == ch_count;
+  assign ev_cmd        = !st_first ? st_cmd + 6'(d_first) : st_from_hint ? hint_pair[24:19] : st_cmd;
+  assign ev_room       = {1'b0, d_length} - st_inblk_m1;
+  assign ev_data_words = ev_trailer ? ev_room[9:0] : st_remain;
+  assign ev_next_start = st_start_p2 + 30'(d_length);
+  assign ev_block      = {ch_entry, st_index};
+
+  // RECORD FIELDS
+  // {error, code, ctx, block, command, address, block words, inblk, data words,
+  //  has data, has trailer, final, hint desc, hint offset}
+  function automatic logic [145:0] make_record(
+      input logic is_error, input logic [1:0] code, input logic [11:0] ctx, input logic [7:0] block,
+      input logic [5:0] command, input logic [35:0] address, input logic [14:0] block_words,
+      input logic [14:0] inblk, input logic [9:0] data_words, input logic has_data, input logic has_trailer,
+      input logic final_record, input logic [7:0] hint_desc, input logic [29:0] hint_offset);
+    return {is_error, code, ctx, block, command, address, block_words, inblk, data_words,
+            has_data, has_trailer, final_record, hint_desc, hint_offset};
+  endfunction
+
+  logic [145:0] step_record, error_record;
+  assign step_record  = make_record(1'b0, 2'd0, rq_ctx, ev_block, ev_cmd, descriptor_q[35:0],
+                                    {1'b0, d_length} + 15'd1, st_inblk, ev_data_words, ev_room != 15'd0,
+                                    ev_trailer, !ev_cont,
+                                    (ev_exact && !d_last) ? ev_block + 8'd1 : ev_block,
+                                    (ev_exact && !d_last) ? ev_next_start : st_start);
+  assign error_record = make_record(1'b1, err_code, rq_ctx, 8'd0, 6'd0, 36'd0, 15'd0, 15'd0,
+                                    st_remain, 1'b0, 1'b0, 1'b1, rq_hint_desc, rq_hint_offset);
+
+  // SEARCH PROBES
+  // The next probe is worked out for both outcomes of the compare, which then only selects.
+  function automatic logic [2:0] dir_probe(input logic [3:0] entry, input logic [1:0] below, input logic [4:0] known);
+    dir_probe = 3'b100;
+    for (int b = 0; b < 4; b++)
+      if (b < below && {1'b0, entry | 4'(1 << b)} < known)
+        dir_probe = 3'(b);
+  endfunction
+
+  function automatic logic [2:0] pair_probe(input logic [2:0] k, input logic [1:0] below, input logic [3:0] count);
+    pair_probe = 3'b100;
+    for (int b = 0; b < 3; b++)
+      if (b < below && {k | 3'(1 << b), 1'b0} <= count)
+        pair_probe = 3'(b);
+  endfunction
+
+  logic [3:0]  dir_candidate, dir_taken;
+  logic [29:0] dir_offset;
+  logic        dir_take;
+  logic [2:0]  dir_first_probe, dir_probe_take, dir_probe_keep, dir_probe_next;
+
+  assign dir_candidate   = ch_entry | 4'(1 << dir_bit);
+  assign dir_offset      = search_q[50:21];
+  assign dir_take        = wait_dir_take;
+  assign dir_taken       = dir_take ? dir_candidate : ch_entry;
+  assign dir_first_probe = (known_q > 5'd8) ? 3'd3 : (known_q > 5'd4) ? 3'd2 : (known_q > 5'd2) ? 3'd1
+                         : (known_q > 5'd1) ? 3'd0 : 3'b100;
+  // Both outcomes of the next probe are registered in the wait cycle.
+  logic [2:0] dir_probe_take_q, dir_probe_keep_q;
+  logic [9:0] dir_address_take, dir_address_keep, dir_address_next;
+  logic [9:0] dir_address_take_q, dir_address_keep_q;
+  logic [3:0] dir_set_take_q, dir_set_keep_q;
+  assign dir_probe_take   = dir_probe(dir_candidate, dir_bit, known_q);
+  assign dir_probe_keep   = dir_probe(ch_entry, dir_bit, known_q);
+  assign dir_probe_next   = dir_take ? dir_probe_take_q : dir_probe_keep_q;
+  assign dir_address_take = {1'b1, rq_line, dir_candidate | 4'(1 << dir_probe_take[1:0])};
+  assign dir_address_keep = {1'b1, rq_line, ch_entry | 4'(1 << dir_probe_keep[1:0])};
+  assign dir_address_next = dir_take ? dir_address_take_q : dir_address_keep_q;
+
+  logic [2:0]  pair_candidate, pair_taken;
+  logic        pair_take;
+  logic [2:0]  pair_first_probe, pair_probe_take, pair_probe_keep, pair_probe_next;
+
+  assign pair_candidate   = pair_k | 3'(1 << pair_bit);
+  assign pair_take        = wait_pair_take;
+  assign pair_taken       = pair_take ? pair_candidate : pair_k;
+  assign pair_first_probe = (ch_count >= 4'd8) ? 3'd2 : (ch_count >= 4'd4) ? 3'd1 : (ch_count >= 4'd2) ? 3'd0 : 3'b100;
+  // next pair read: the next probe, else pair 0 when no probe was taken
+  logic [2:0] pair_probe_take_q, pair_probe_keep_q;
+  logic [9:0] pair_address_take, pair_address_keep, pair_address_next;
+  logic [9:0] pair_address_take_q, pair_address_keep_q;
+  assign pair_probe_take   = pair_probe(pair_candidate, pair_bit, ch_count);
+  assign pair_probe_keep   = pair_probe(pair_k, pair_bit, ch_count);
+  assign pair_probe_next   = pair_take ? pair_probe_take_q : pair_probe_keep_q;
+  assign pair_address_take = {1'b0, ch_slot, pair_probe_take[2] ? 3'd0 : pair_candidate | 3'(1 << pair_probe_take[1:0])};
+  assign pair_address_keep = {1'b0, ch_slot, pair_probe_keep[2] ? 3'd0 : pair_k | 3'(1 << pair_probe_keep[1:0])};
+  assign pair_address_next = pair_take ? pair_address_take_q : pair_address_keep_q;
+
+  // chosen descriptor at the end of the chunk search
+  logic        odd_take;
+  logic [25:0] chosen;
+  assign odd_take = {pair_k, 1'b1} <= ch_count && (rel[29:19] != '0 || rel[18:0] >= pair_saved[44:26]);
+  assign chosen   = odd_take ? pair_saved[51:26] : pair_saved[25:0];
+
+  localparam logic [110:0] BEYOND_RESPONSE = 111'd2;
+  localparam logic [110:0] ECC_RESPONSE    = 111'd1;
+
+  // LOOP
+  always_comb begin
+    state_n = state;
+    eval_n = eval;
+    resume_n = resume;
+    rq_next_n = rq_next;
+    rq_ctx_n = rq_ctx;
+    rq_offset_n = rq_offset;
+    rq_end2_n = rq_end2;
+    rq_words_n = rq_words;
+    rq_hint_desc_n = rq_hint_desc;
+    rq_hint_offset_n = rq_hint_offset;
+    rq_block_n = rq_block;
+    rq_hint_ok_n = rq_hint_ok;
+    rq_hint_tried_n = rq_hint_tried;
+    rq_hint_inblk_n = rq_hint_inblk;
+    rq_line_n = rq_line;
+    line_match_n = line_match;
+    ch_entry_n = ch_entry;
+    ch_slot_n = ch_slot;
+    ch_count_n = ch_count;
+    ch_end_n = ch_end;
+    ch_base_n = ch_base;
+    dir_bit_n = dir_bit;
+    rel_n = rel;
+    rel_end2_n = rel_end2;
+    pair_k_n = pair_k;
+    pair_bit_n = pair_bit;
+    pair_have_n = pair_have;
+    pair_saved_n = pair_saved;
+    st_index_n = st_index;
+    st_start_n = st_start;
+    st_inblk_n = st_inblk;
+    st_inblk_m1_n = st_inblk_m1;
+    st_inblk_zero_n = st_inblk_zero;
+    rel_m1_n = rel_m1;
+    rq_hint_inblk_m1_n = rq_hint_inblk_m1;
+    st_inblk_big_n = st_inblk_big;
+    st_remain_n = st_remain;
+    st_u2_n = st_u2;
+    st_cmd_n = st_cmd;
+    st_first_n = st_first;
+    st_from_hint_n = st_from_hint;
+    emitted_n = emitted;
+    skip_n = skip;
+    nx_base_n = nx_base;
+    nx_desc_n = nx_desc;
+    miss_entry_n = miss_entry;
+    err_code_n = err_code;
+    scrub_descriptor_n = scrub_descriptor;
+    lookup_line_n = lookup_line;
+    lookup_entry_n = lookup_entry;
+    lookup_set_n = lookup_set;
+
+    descriptor_read_other = 1'b0;
+    descriptor_address_other = rd_descriptor_address;
+    search_read_other = 1'b0;
+    search_address_other = rd_search_address;
+    scrub_write_descriptor = 1'b0;
+    scrub_write_search = 1'b0;
+    record_push = 1'b0;
+    record_in = (state == L_ERROR) ? error_record : step_record;
+    response_push = 1'b0;
+    response_in = {rq_ctx, rq_block, 91'd0};
+    pin_set = 1'b0;
+    known_advance = 1'b0;
+    ecc_corrected = 1'b0;
+    ecc_uncorrectable = 1'b0;
+
+    unique case (state)
+      L_IDLE: begin
+        line_match_n = loop_match;
+        emitted_n = '0;
+        skip_n = '0;
+        if (accept_map) begin
+          rq_next_n = 1'b0;
+          rq_ctx_n = map_ctx;
+          rq_offset_n = map_offset[31:2];
+          rq_end2_n = map_offset[31:2] + 30'(map_bytes[11:2]) - 30'd2;
+          rq_words_n = map_bytes[11:2];
+          rq_hint_desc_n = map_hint_desc;
+          rq_hint_offset_n = map_hint_offset;
+          rq_hint_ok_n = !hint_delta[30] && hint_delta[29:15] == '0;
+          rq_hint_inblk_n = hint_delta[14:0];
+          rq_hint_inblk_m1_n = 15'(map_offset[31:2] + ~map_hint_offset);
+          rq_hint_tried_n = 1'b0;
+          st_remain_n = map_bytes[11:2];
+          resume_n = R_START;
+          state_n = L_ROUTE;
+        end else if (accept_next) begin
+          rq_next_n = 1'b1;
+          rq_ctx_n = next_ctx;
+          rq_block_n = next_block;
+          resume_n = R_START;
+          state_n = L_ROUTE;
+        end
+      end
+
+      L_LINE: begin
+        line_match_n = loop_match;
+        state_n = L_ROUTE;
+      end
+
+      L_ROUTE: begin
+        rq_line_n = encode_one(line_match);
+        lookup_line_n = encode_one(line_match);
+        lookup_entry_n = rq_hint_desc[7:4];
+        lookup_set_n = set_of(encode_one(line_match)[3:0], rq_hint_desc[7:4]);
+        if (line_match == '0) begin
+          if (rq_next) begin
+            miss_entry_n = rq_block[7:4];
+            resume_n = R_NEXT;
+          end else if (rq_hint_ok && !rq_hint_tried) begin
+            miss_entry_n = rq_hint_desc[7:4];
+            rq_hint_tried_n = 1'b1;
+            resume_n = R_HINT;
+          end else begin
+            miss_entry_n = 4'd0;
+            resume_n = R_DIR;
+          end
+          state_n = L_MISS;
+        end else begin
+          unique case (resume)
+            R_START:  state_n = rq_next ? L_NEXT_LOOK : rq_hint_ok ? L_HINT_LOOK : L_DIR_START;
+            R_HINT:   state_n = L_HINT_LOOK;
+            R_DIR:    state_n = L_DIR_START;
+            R_CHUNK:  state_n = L_CHUNK;
+            R_CROSS:  state_n = L_CROSS;
+            R_NEXT:   state_n = L_NEXT_LOOK;
+            default:  state_n = L_DIR_START;
+          endcase
+        end
+      end
+
+      // HINT PATH
+      L_HINT_LOOK: state_n = L_HINT_USE;
+
+      L_HINT_USE: begin
+        descriptor_address_other = {found_slot, rq_hint_desc[3:0]};
+        search_address_other = {1'b0, found_slot, rq_hint_desc[3:1]};
+        if (found_hit && rq_hint_desc[3:0] <= found_count) begin
+          ch_entry_n = rq_hint_desc[7:4];
+          ch_slot_n = found_slot;
+          ch_count_n = found_count;
+          ch_end_n = found_end;
+          st_index_n = rq_hint_desc[3:0];
+          st_start_n = rq_hint_offset;
+          st_inblk_n = rq_hint_inblk;
+          st_inblk_m1_n = rq_hint_inblk_m1;
+          st_inblk_zero_n = rq_hint_inblk == 15'd0;
+          st_inblk_big_n = 1'b0;
+          st_u2_n = 17'(rq_words) + 17'(rq_hint_inblk) - 17'd2;
+          st_first_n = 1'b1;
+          st_from_hint_n = 1'b1;
+          lookup_entry_n = rq_hint_desc[7:4] + 4'd1;
+          lookup_set_n = set_of(rq_line[3:0], rq_hint_desc[7:4] + 4'd1);
+          descriptor_read_other = 1'b1;
+          search_read_other = 1'b1;
+          eval_n = E_STEP;
+          state_n = L_WAIT;
+        end else if (!found_hit && !rq_hint_tried) begin
+          miss_entry_n = rq_hint_desc[7:4];
+          rq_hint_tried_n = 1'b1;
+          resume_n = R_HINT;
+          state_n = L_MISS;
+        end else
+          state_n = L_DIR_START;
+      end
+
+      // DIRECTORY SEARCH
+      L_DIR_START: begin
+        search_address_other = {1'b1, rq_line, 4'(1 << dir_first_probe[1:0])};
+        ch_entry_n = 4'd0;
+        ch_base_n = '0;
+        if (known_q == 5'd0) begin
+          miss_entry_n = 4'd0;
+          resume_n = R_DIR;
+          state_n = L_MISS;
+        end else if (dir_first_probe[2]) begin
+          lookup_line_n = rq_line;
+          lookup_entry_n = 4'd0;
+          lookup_set_n = rq_line[3:0];
+          state_n = L_CHUNK_LOOK;
+        end else begin
+          dir_bit_n = dir_first_probe[1:0];
+          search_read_other = 1'b1;
+          eval_n = E_DIR;
+          state_n = L_WAIT;
+        end
+      end
+
+      L_CHUNK: begin
+        lookup_line_n = rq_line;
+        lookup_entry_n = ch_entry;
+        lookup_set_n = set_of(rq_line[3:0], ch_entry);
+        state_n = L_CHUNK_LOOK;
+      end
+
+      L_CHUNK_LOOK: state_n = L_CHUNK_USE;
+
+      L_CHUNK_USE: begin
+        if (found_hit) begin
+          ch_slot_n = found_slot;
+          ch_count_n = found_count;
+          ch_end_n = found_end;
+          rel_n = rq_offset - ch_base;
+          rel_m1_n = rq_offset + ~ch_base;
+          rel_end2_n = rq_end2 - ch_base;
+          known_advance = 1'b1;
+          lookup_entry_n = ch_entry + 4'd1;
+          lookup_set_n = set_of(rq_line[3:0], ch_entry + 4'd1);
+          state_n = L_PAIR_START;
+        end else begin
+          miss_entry_n = ch_entry;
+          resume_n = R_CHUNK;
+          state_n = L_MISS;
+        end
+      end
+
+      // CHUNK SEARCH
+      L_PAIR_START: begin
+        pair_k_n = 3'd0;
+        pair_have_n = 1'b0;
+        search_read_other = 1'b1;
+        search_address_other = {1'b0, ch_slot, pair_first_probe[2] ? 3'd0 : 3'(1 << pair_first_probe[1:0])};
+        if (pair_first_probe[2])
+          eval_n = E_PAIR0;
+        else begin
+          pair_bit_n = pair_first_probe[1:0];
+          eval_n = E_PAIR;
+        end
+        state_n = L_WAIT;
+      end
+
+      L_PAIR_END: begin
+        st_index_n = {pair_k, odd_take};
+        if (chosen[25]) begin
+          err_code_n = 2'd1;
+          state_n = L_ERROR;
+        end else
+          state_n = L_PAIR_GO;
+      end
+
+      L_PAIR_GO: begin
+        st_start_n = ch_base + 30'(chosen_q[18:0]);
+        {st_inblk_big_n, st_inblk_n} = (rel - 30'(chosen_q[18:0])) > 30'h7FFF ? {1'b1, 15'h7FFF}
+                                                                               : {1'b0, 15'(rel - 30'(chosen_q[18:0]))};
+        st_inblk_m1_n = 15'(rel_m1 - 30'(chosen_q[18:0]));
+        st_inblk_zero_n = rel == 30'(chosen_q[18:0]);
+        st_u2_n = 17'(rel_end2 - 30'(chosen_q[18:0]));
+        st_cmd_n = chosen_q[24:19];
+        st_first_n = 1'b1;
+        st_from_hint_n = 1'b0;
+        descriptor_read_other = 1'b1;
+        descriptor_address_other = {ch_slot, st_index};
+        eval_n = E_STEP;
+        state_n = L_WAIT;
+      end
+
+      // NEXT REQUEST
+      L_NEXT_LOOK: begin
+        if (line_end_valid[rq_line] && rq_block[7:4] > line_end[rq_line]) begin
+          response_push = 1'b1;
+          response_in = {rq_ctx, rq_block, 91'd0} | BEYOND_RESPONSE;
+          state_n = L_IDLE;
+        end else begin
+          lookup_line_n = rq_line;
+          lookup_entry_n = rq_block[7:4];
+          lookup_set_n = set_of(rq_line[3:0], rq_block[7:4]);
+          state_n = L_NEXT_WAIT;
+        end
+      end
+
+      L_NEXT_WAIT: state_n = L_NEXT_USE;
+
+      L_NEXT_USE: begin
+        descriptor_address_other = {found_slot, rq_block[3:0]};
+        search_address_other = {1'b1, rq_line, rq_block[7:4]};
+        if (!found_hit) begin
+          miss_entry_n = rq_block[7:4];
+          resume_n = R_NEXT;
+          state_n = L_MISS;
+        end else if (rq_block[3:0] > found_count) begin
+          response_push = 1'b1;
+          response_in = {rq_ctx, rq_block, 91'd0} | BEYOND_RESPONSE;
+          state_n = L_IDLE;
+        end else begin
+          ch_entry_n = rq_block[7:4];
+          ch_slot_n = found_slot;
+          ch_count_n = found_count;
+          ch_end_n = found_end;
+          descriptor_read_other = 1'b1;
+          search_read_other = 1'b1;
+          eval_n = E_NEXT_A;
+          state_n = L_WAIT;
+        end
+      end
+
+      // LOOP
+      L_WAIT: state_n = L_EVAL;
+
+      L_EVAL: begin
+        unique case (eval)
+          E_DIR: begin
+            ch_entry_n = dir_taken;
+            if (dir_take)
+              ch_base_n = dir_offset;
+            lookup_line_n = rq_line;
+            lookup_entry_n = dir_taken;
+            lookup_set_n = dir_take ? dir_set_take_q : dir_set_keep_q;
+            if (dir_probe_next[2])
+              state_n = L_CHUNK_LOOK;
+            else begin
+              dir_bit_n = dir_probe_next[1:0];
+              state_n = L_WAIT;
+            end
+          end
+
+          E_PAIR: begin
+            pair_k_n = pair_taken;
+            pair_have_n = pair_have || pair_take;
+            if (pair_take)
+              pair_saved_n = search_q[51:0];
+            if (!pair_probe_next[2]) begin
+              pair_bit_n = pair_probe_next[1:0];
+              state_n = L_WAIT;
+            end else if (!(pair_have || pair_take)) begin
+              eval_n = E_PAIR0;
+              state_n = L_WAIT;
+            end else
+              state_n = L_PAIR_END;
+          end
+
+          E_PAIR0: begin
+            pair_k_n = 3'd0;
+            pair_saved_n = search_q[51:0];
+            state_n = L_PAIR_END;
+          end
+
+          E_NEXT_A: begin
+            nx_desc_n = descriptor_q[51:0];
+            nx_base_n = search_q[50:21];
+            search_read_other = 1'b1;
+            search_address_other = {1'b0, ch_slot, rq_block[3:1]};
+            eval_n = E_NEXT_B;
+            state_n = L_WAIT;
+          end
+
+          E_NEXT_B: begin
+            response_push = 1'b1;
+            if (next_pair[25])
+              response_in = {rq_ctx, rq_block, 91'd0} | ECC_RESPONSE;
+            else
+              response_in = {rq_ctx, rq_block, nx_desc[35:0], 15'(nx_desc[49:36]) + 15'd1,
+                             nx_desc[50], nx_desc[51], nx_base + 30'(next_pair[18:0]), next_pair[24:19], 2'd0};
+            state_n = L_IDLE;
+          end
+
+          default: begin  // E_STEP
+            if (record_room) begin
+              if (st_first && st_from_hint && hint_pair[25]) begin
+                err_code_n = 2'd1;
+                state_n = L_ERROR;
+              end else if (!ev_inside) begin
+                if (st_from_hint)
+                  state_n = L_DIR_START;
+                else if (d_last) begin
+                  err_code_n = 2'd2;
+                  state_n = L_ERROR;
+                end else if (!ev_at_end) begin
+                  // the next start lies past the offset yet this block ends before it,
+                  // which only a poisoned start record can cause
+                  err_code_n = 2'd1;
+                  state_n = L_ERROR;
+                end else if (ch_entry == 4'd15) begin
+                  err_code_n = 2'd2;
+                  state_n = L_ERROR;
+                end else begin
+                  // the offset lies past this chunk: move to the next one
+                  ch_entry_n = ch_entry + 4'd1;
+                  ch_base_n = ev_next_start;
+                  state_n = L_CHUNK;
+                end
+              end else begin
+                record_push = emitted >= skip;
+                emitted_n = emitted + 6'd1;
+                st_cmd_n = ev_cmd;
+                st_first_n = 1'b0;
+                st_inblk_n = '0;
+                st_inblk_m1_n = 15'h7FFF;
+                st_inblk_zero_n = 1'b1;
+                st_inblk_big_n = 1'b0;
+                st_start_n = ev_next_start;
+                // remain + inblk is u2 + 2, so what remains after this block is u2 minus its length
+                st_remain_n = 10'(st_u2 - 17'(d_length));
+                st_u2_n = st_u2_m2 - 17'(d_length);
+                if (!ev_cont) begin
+                  pin_set = 1'b1;
+                  state_n = (!ch_end && found_current && !found_hit && !cr_busy) ? L_PREFETCH : L_IDLE;
+                end else if (d_last) begin
+                  err_code_n = 2'd2;
+                  state_n = L_ERROR;
+                end else if (!ev_at_end) begin
+                  st_index_n = st_index + 4'd1;
+                  state_n = L_WAIT;
+                end else if (found_current && found_hit) begin
+                  ch_entry_n = ch_entry + 4'd1;
+                  ch_slot_n = found_slot;
+                  ch_count_n = found_count;
+                  ch_end_n = found_end;
+                  st_index_n = 4'd0;
+                  lookup_entry_n = ch_entry + 4'd2;
+                  lookup_set_n = set_of(rq_line[3:0], ch_entry + 4'd2);
+                  state_n = L_WAIT;
+                end else begin
+                  ch_entry_n = ch_entry + 4'd1;
+                  st_index_n = 4'd0;
+                  state_n = L_CROSS;
+                end
+              end
+            end
+          end
+        endcase
+
+        // An error found while evaluating overrides everything above it. The
+        // queues' memories may still be written, but their entries are not taken.
+        if (loop_error) begin
+          scrub_descriptor_n = descriptor_bad;
+          emitted_n = emitted;
+          state_n = L_SCRUB;
+        end
+      end
+
+      // CHUNK CROSSING
+      L_CROSS: begin
+        lookup_line_n = rq_line;
+        lookup_entry_n = ch_entry;
+        lookup_set_n = set_of(rq_line[3:0], ch_entry);
+        state_n = L_CROSS_LOOK;
+      end
+
+      L_CROSS_LOOK: state_n = L_CROSS_USE;
+
+      L_CROSS_USE: begin
+        descriptor_address_other = {found_slot, 4'd0};
+        if (found_hit) begin
+          ch_slot_n = found_slot;
+          ch_count_n = found_count;
+          ch_end_n = found_end;
+          lookup_entry_n = ch_entry + 4'd1;
+          lookup_set_n = set_of(rq_line[3:0], ch_entry + 4'd1);
+          descriptor_read_other = 1'b1;
+          eval_n = E_STEP;
+          state_n = L_WAIT;
+        end else begin
+          miss_entry_n = ch_entry;
+          resume_n = R_CROSS;
+          state_n = L_MISS;
+        end
+      end
+
+      // MISS
+      L_MISS: if (cr_issue) state_n = L_MISS_WAIT;
+
+      L_MISS_WAIT: if (!cr_busy) state_n = L_LINE;
+
+      // SCRUB
+      L_SCRUB: state_n = L_SCRUB_SYNDROME;
+
+      L_SCRUB_SYNDROME: state_n = L_SCRUB_FIX;
+
+      L_SCRUB_FIX: state_n = L_SCRUB_WRITE;
+
+      L_SCRUB_WRITE: begin
+        if (scrub_double) begin
+          ecc_uncorrectable = 1'b1;
+          err_code_n = 2'd1;
+          if (rq_next) begin
+            response_push = 1'b1;
+            response_in = {rq_ctx, rq_block, 91'd0} | ECC_RESPONSE;
+            state_n = L_IDLE;
+          end else
+            state_n = L_ERROR;
+        end else begin
+          scrub_write_descriptor = scrub_descriptor && !manager_descriptor_write;
+          scrub_write_search = !scrub_descriptor && !manager_search_write;
+          if (scrub_write_descriptor || scrub_write_search) begin
+            ecc_corrected = 1'b1;
+            state_n = L_RESTART;
+          end
+        end
+      end
+
+      // The request starts again, and records sent before the error are skipped.
+      L_RESTART: begin
+        skip_n = emitted;
+        emitted_n = '0;
+        st_remain_n = rq_words;
+        rq_hint_tried_n = 1'b0;
+        resume_n = R_START;
+        state_n = L_LINE;
+      end
+
+      // END OF A MAP
+      L_ERROR: begin
+        if (record_room) begin
+          record_push = 1'b1;
+          state_n = L_IDLE;
+        end
+      end
+
+      // fetch the chunk after the pinned one
+      L_PREFETCH: if (cr_issue) state_n = L_IDLE;
+
+      default: state_n = L_IDLE;
+    endcase
+  end
+
+  // READ ISSUE
+  // In an evaluation the compare only picks between addresses made from
+  // registers, in the last level before the block RAM.
+  logic       eval_dir, eval_pair, eval_step, step_read_ok;
+  logic [9:0] step_address;
+
+  assign eval_dir     = state == L_EVAL && eval == E_DIR;
+  assign eval_pair    = state == L_EVAL && eval == E_PAIR;
+  assign eval_step    = state == L_EVAL && eval == E_STEP;
+  assign step_address = ev_at_end ? {found_slot, 4'd0} : {ch_slot, st_index + 4'd1};
+  assign step_read_ok = record_room && (!ev_at_end || (found_current && found_hit));
+
+  assign descriptor_read         = eval_step ? ev_cont && step_read_ok : descriptor_read_other;
+  assign descriptor_read_address = eval_step ? step_address : descriptor_address_other;
+  assign search_read             = eval_dir ? !dir_probe_next[2]
+                                 : eval_pair ? !pair_probe_next[2] || !(pair_have || pair_take)
+                                 : search_read_other;
+  assign search_read_address     = eval_dir ? dir_address_next : eval_pair ? pair_address_next : search_address_other;
+
+  // CHUNK READ REQUEST
+  assign chunk_read_valid = (state == L_MISS && !cr_busy) || state == L_PREFETCH;
+  assign chunk_read_ctx   = rq_ctx;
+  assign chunk_read_entry = (state == L_PREFETCH) ? ch_entry + 4'd1 : miss_entry;
+  assign cr_issue         = chunk_read_valid && chunk_read_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state <= L_IDLE;
+      eval <= E_STEP;
+      resume <= R_START;
+      rd_descriptor <= 1'b0;
+      rd_search <= 1'b0;
+      ev_descriptor <= 1'b0;
+      ev_search <= 1'b0;
+    end else begin
+      state <= state_n;
+      eval <= eval_n;
+      resume <= resume_n;
+      if (descriptor_read || search_read) begin
+        rd_descriptor <= descriptor_read;
+        rd_search <= search_read;
+      end
+      if (state == L_WAIT) begin
+        ev_descriptor <= rd_descriptor;
+        ev_search <= rd_search;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rq_next <= rq_next_n;
+    rq_ctx <= rq_ctx_n;
+    rq_offset <= rq_offset_n;
+    rq_end2 <= rq_end2_n;
+    rq_words <= rq_words_n;
+    rq_hint_desc <= rq_hint_desc_n;
+    rq_hint_offset <= rq_hint_offset_n;
+    rq_block <= rq_block_n;
+    rq_hint_ok <= rq_hint_ok_n;
+    rq_hint_tried <= rq_hint_tried_n;
+    rq_hint_inblk <= rq_hint_inblk_n;
+    rq_line <= rq_line_n;
+    line_match <= line_match_n;
+    known_q <= (state == L_ROUTE) ? known_of_match : line_known[rq_line];
+    ch_entry <= ch_entry_n;
+    ch_slot <= ch_slot_n;
+    ch_count <= ch_count_n;
+    ch_end <= ch_end_n;
+    ch_base <= ch_base_n;
+    dir_bit <= dir_bit_n;
+    rel <= rel_n;
+    rel_end2 <= rel_end2_n;
+    pair_k <= pair_k_n;
+    pair_bit <= pair_bit_n;
+    pair_have <= pair_have_n;
+    pair_saved <= pair_saved_n;
+    st_index <= st_index_n;
+    st_start <= st_start_n;
+    st_inblk <= st_inblk_n;
+    st_inblk_m1 <= st_inblk_m1_n;
+    st_inblk_zero <= st_inblk_zero_n;
+    rel_m1 <= rel_m1_n;
+    rq_hint_inblk_m1 <= rq_hint_inblk_m1_n;
+    st_inblk_big <= st_inblk_big_n;
+    st_remain <= st_remain_n;
+    st_u2 <= st_u2_n;
+    st_cmd <= st_cmd_n;
+    st_first <= st_first_n;
+    st_from_hint <= st_from_hint_n;
+    emitted <= emitted_n;
+    skip <= skip_n;
+    nx_base <= nx_base_n;
+    nx_desc <= nx_desc_n;
+    miss_entry <= miss_entry_n;
+    err_code <= err_code_n;
+    scrub_descriptor <= scrub_descriptor_n;
+    lookup_line <= lookup_line_n;
+    lookup_entry <= lookup_entry_n;
+    lookup_set <= lookup_set_n;
+    if (descriptor_read)
+      rd_descriptor_address <= descriptor_read_address;
+    if (search_read)
+      rd_search_address <= search_read_address;
+    if (state == L_WAIT) begin
+      ev_descriptor_address <= rd_descriptor_address;
+      ev_search_address <= rd_search_address;
+      wait_inside <= !st_first || (!st_inblk_big && (st_inblk_zero || !inside_borrow[15]));
+      wait_cont <= !st_u2[16] && !cont_borrow[16];
+      wait_trailer <= !st_u2[16] && !trailer_borrow[16];
+      wait_exact <= !st_u2[16] && !trailer_borrow[16] && cont_borrow[16];
+      wait_dir_take <= !dir_borrow[30];
+      dir_probe_take_q <= dir_probe_take;
+      dir_probe_keep_q <= dir_probe_keep;
+      dir_address_take_q <= dir_address_take;
+      dir_address_keep_q <= dir_address_keep;
+      dir_set_take_q <= set_of(rq_line[3:0], dir_candidate);
+      dir_set_keep_q <= set_of(rq_line[3:0], ch_entry);
+      pair_probe_take_q <= pair_probe_take;
+      pair_probe_keep_q <= pair_probe_keep;
+      pair_address_take_q <= pair_address_take;
+      pair_address_keep_q <= pair_address_keep;
+      wait_pair_take <= rel[29:19] != '0 || !pair_borrow[19];
+      st_start_p2 <= st_start + 30'd2;
+      st_u2_m2 <= st_u2 - 17'd2;
+    end
+    chosen_q <= chosen[24:0];
+    if (state == L_SCRUB)
+      scrub_raw <= scrub_descriptor ? descriptor_q : search_q;
+    if (state == L_SCRUB_SYNDROME)
+      scrub_syndrome <= syndrome_of(scrub_raw);
+    if (state == L_SCRUB_FIX) begin
+      scrub_item <= corrected_of(scrub_raw, scrub_syndrome);
+      scrub_double <= double_of(scrub_syndrome);
+    end
+  end
+
+  // STORE MANAGER
+  // Takes chunk fills from either source and lane drops, and keeps the tables.
+  typedef enum logic [3:0] {
+    M_IDLE, M_LINE, M_LINE_USE, M_CLEAR, M_SET, M_VICTIM, M_EVICT, M_BEATS, M_DRAIN, M_DONE,
+    M_DROP, M_DROP_USE, M_DROP_DONE
+  } manager_state_t;
+
+  manager_state_t m_state;
+  logic        m_from_read;      // source is the chunk read, not the lane fill
+  logic        m_drop;           // clearing for a drop, not for a new line
+  logic [11:0] m_ctx;
+  logic [3:0]  m_entry;
+  line_t       m_line;
+  logic        m_line_hit;
+  logic [LINES-1:0] m_match;
+  logic        m_discard;
+  logic [3:0]  m_set;
+  slot_t       m_slot;
+  logic [3:0]  m_clear_set;
+  logic [4:0]  m_beat;           // beats taken, the index entry first
+  logic [WAYS-1:0] m_way_valid, m_way_pinned;
+  line_t [WAYS-1:0] m_way_line;
+  logic [1:0]  m_way_q;
+  line_t       m_chosen_line;    // the chosen way's line, valid and pinned bits
+  logic        m_chosen_valid, m_chosen_pinned;
+  logic        m_entry_new;      // the index entry is not stored yet
+  logic        m_entry_next;     // the chunk extends the stored index entries
+
+  // free line and the hand's context, registered for the victim choice
+  logic        free_found_q;
+  line_t       free_line_q;
+  logic [11:0] hand_ctx_q;
+  logic [LINES-1:0] line_free;
+
+  always_comb
+    for (int l = 0; l < LINES; l++)
+      line_free[l] = !line_valid[l];
+
+  always_ff @(posedge clk) begin
+    free_found_q <= line_free != '0;
+    free_line_q  <= first_one(line_free);
+    hand_ctx_q   <= line_ctx[line_hand];
+  end
+
+  assign line_retiring = m_state == M_LINE_USE || m_state == M_DROP_USE;
+
+  logic [LINES-1:0] m_compare;
+  always_comb
+    for (int l = 0; l < LINES; l++)
+      m_compare[l] = line_valid[l] && line_ctx[l] == m_ctx;
+
+  logic  m_hit_now;
+  line_t m_found_line, victim_line;
+  assign m_hit_now    = m_match != '0;
+  assign m_found_line = encode_one(m_match);
+  assign victim_line  = free_found_q ? free_line_q
+                      : (loop_busy && hand_ctx_q == rq_ctx) ? line_hand + 5'd1 : line_hand;
+
+  logic drop_blocked;
+  assign drop_blocked = loop_busy && rq_ctx == (m_state == M_IDLE ? lane_drop_ctx : m_ctx);
+
+  // victim way: a free one, else the first unpinned from the hand on, else the
+  // hand's. Whether the loop holds it is checked in the cycle that evicts; after
+  // a refusal the hand alone chooses, so every way is tried.
+  logic [1:0] m_way;
+  logic       m_dup, m_retry;
+
+  always_comb begin
+    m_dup = 1'b0;
+    for (int w = 0; w < WAYS; w++)
+      if (m_way_valid[w] && m_way_line[w] == m_line)
+        m_dup = 1'b1;
+    m_way = set_hand[m_set];
+    if (!m_retry)
+      for (int k = WAYS - 1; k >= 0; k--)
+        if (!m_way_pinned[2'(set_hand[m_set] + 2'(k))]) m_way = set_hand[m_set] + 2'(k);
+    for (int k = WAYS - 1; k >= 0; k--)
+      if (!m_way_valid[k]) m_way = 2'(k);
+  end
+
+  logic evict_held;
+  assign evict_held = m_chosen_valid
+                   && ((loop_busy && ((m_chosen_line == rq_line && m_set == set_of(rq_line[3:0], ch_entry))
+                                   || (m_chosen_line == lookup_line && m_set == lookup_set)))
+                    || (cr_fresh_valid && m_slot == cr_fresh_slot));
+
+  // beats
+  logic beat_valid, beat_last, beat_take;
+  assign beat_valid = m_from_read ? chunk_data_valid : lane_fill_valid;
+  assign beat_last  = m_from_read ? chunk_data_last : lane_fill_last;
+  assign beat_take  = m_state == M_BEATS && beat_valid;
+
+  assign lane_fill_ready  = !m_from_read && beat_take;
+  assign chunk_data_ready = m_from_read && beat_take;
+  assign lane_room        = !chunk_data_valid && !lane_drop_valid && (m_state == M_IDLE || !(m_from_read || m_drop));
+  assign lane_drop_ready  = m_state == M_DROP_DONE;
+
+  logic loop_scrubbing;
+  assign loop_scrubbing = state == L_SCRUB || state == L_SCRUB_SYNDROME || state == L_SCRUB_FIX
+                       || state == L_SCRUB_WRITE;
+
+  // FILL PIPELINE
+  // The beat is registered, then decoded or encoded, then its start record is
+  // built and the item written, then the start pair is encoded and written.
+  logic        f0_valid, f0_entry, f0_last, f0_error;
+  logic [4:0]  f0_index;
+  logic [71:0] f0_item;
+  logic [7:0]  f0_syndrome;
+
+  logic        f1_valid, f1_entry, f1_last, f1_bad, f1_first, f1_final;
+  logic [4:0]  f1_index;
+  logic [71:0] f1_item;
+  logic [13:0] f1_length;
+  logic [5:0]  f1_command;
+  logic [3:0]  f1_count;
+
+  logic        f2_valid;
+  logic [2:0]  f2_pair_index;
+  logic [51:0] f2_pair;
+
+  logic [3:0]  m_limit;          // descriptors minus 1 from the index entry
+  logic        m_poison;
+  logic [18:0] m_start;
+  logic [5:0]  m_cmd;
+  logic [25:0] m_even;
+  logic        m_seen_last, m_seen_bad;
+  logic [4:0]  m_used;           // descriptors stored
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      f0_valid <= 1'b0;
+    else
+      f0_valid <= beat_take;
+  end
+
+  // An item read with an uncorrectable error is stored with two check bits
+  // flipped, so every later read of it reports it uncorrectable as well.
+  always_ff @(posedge clk)
+    if (beat_take) begin
+      f0_item     <= m_from_read ? {check_of(chunk_data) ^ (chunk_data_error ? 8'h03 : 8'h00), chunk_data}
+                                 : lane_fill_item;
+      f0_syndrome <= m_from_read ? 8'h00 : syndrome_of(lane_fill_item);
+      f0_error    <= m_from_read && chunk_data_error;
+      f0_entry <= m_beat == 5'd0;
+      f0_index <= m_beat - 5'd1;
+      f0_last  <= beat_last;
+    end
+
+  logic [63:0] f0_data;
+  assign f0_data = f0_item[63:0] ^ flip_of(f0_syndrome);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      f1_valid <= 1'b0;
+    else
+      f1_valid <= f0_valid;
+  end
+
+  always_ff @(posedge clk)
+    if (f0_valid) begin
+      f1_item    <= f0_item;
+      f1_bad     <= f0_error || double_of(f0_syndrome);
+      f1_length  <= f0_data[49:36];
+      f1_first   <= f0_data[50];
+      f1_final   <= f0_data[51];
+      f1_command <= f0_data[20:15];
+      f1_count   <= f0_data[54:51];
+      f1_entry   <= f0_entry;
+      f1_index   <= f0_index;
+      f1_last    <= f0_last;
+    end
+
+  // start record of the descriptor in stage 2
+  logic        f1_use;
+  logic        f1_poison;
+  logic [5:0]  f1_cmd_now;
+  logic [25:0] f1_record;
+  logic        f1_pair;
+
+  assign f1_use     = f1_valid && !f1_entry && !m_discard && !f1_index[4] && f1_index[3:0] <= m_limit;
+  assign f1_poison  = m_poison || f1_bad;
+  assign f1_cmd_now = (f1_index == 5'd0) ? m_cmd : m_cmd + 6'(f1_first);
+  assign f1_record  = {f1_poison, f1_cmd_now, f1_poison ? 19'h7FFFF : m_start};
+  assign f1_pair    = f1_use && (f1_index[0] || f1_index[3:0] == m_limit || f1_last);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      f2_valid <= 1'b0;
+    else
+      f2_valid <= f1_pair;
+  end
+
+  always_ff @(posedge clk) begin
+    if (f1_valid && f1_entry) begin
+      m_cmd <= f1_command;
+      m_limit <= f1_bad ? 4'd15 : f1_count;
+      m_poison <= f1_bad;
+      m_seen_bad <= f1_bad;
+      m_seen_last <= 1'b0;
+      m_start <= '0;
+      m_used <= '0;
+    end else if (f1_use) begin
+      m_start <= m_start + 19'(f1_length) + 19'd2;
+      m_cmd <= f1_cmd_now;
+      m_poison <= f1_poison;
+      m_used <= f1_index + 5'd1;
+      if (!f1_index[0])
+        m_even <= f1_record;
+      if (f1_final && !f1_bad)
+        m_seen_last <= 1'b1;
+      if (f1_bad)
+        m_seen_bad <= 1'b1;
+    end
+    if (f1_pair) begin
+      f2_pair_index <= f1_index[3:1];
+      f2_pair <= f1_index[0] ? {f1_record, m_even} : {26'd0, f1_record};
+    end
+  end
+
+  // An index entry already stored is not written again, because the loop may be reading it.
+  logic f1_entry_write;
+  assign f1_entry_write = f1_valid && f1_entry && !m_discard && m_entry_new;
+
+  assign manager_descriptor_write = f1_use;
+  assign manager_search_write     = f1_entry_write || f2_valid;
+
+  always_comb begin
+    descriptor_write = f1_use || scrub_write_descriptor;
+    descriptor_write_address = scrub_write_descriptor ? ev_descriptor_address : {m_slot, f1_index[3:0]};
+    descriptor_write_item = scrub_write_descriptor ? scrub_item : f1_item;
+
+    search_write = f1_entry_write || f2_valid || scrub_write_search;
+    if (scrub_write_search) begin
+      search_write_address = ev_search_address;
+      search_write_item = scrub_item;
+    end else if (f1_entry_write) begin
+      search_write_address = {1'b1, m_line, m_entry};
+      search_write_item = f1_item;
+    end else begin
+      search_write_address = {1'b0, m_slot, f2_pair_index};
+      search_write_item = {check_of({12'd0, f2_pair}), 12'd0, f2_pair};
+    end
+  end
+
+  // manager sequence
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      m_state <= M_IDLE;
+      m_from_read <= 1'b0;
+      m_drop <= 1'b0;
+      m_discard <= 1'b0;
+      m_retry <= 1'b0;
+    end else begin
+      unique case (m_state)
+        M_IDLE: begin
+          m_discard <= 1'b0;
+          m_retry <= 1'b0;
+          m_clear_set <= 4'd0;
+          m_beat <= 5'd0;
+          if (loop_scrubbing) begin
+            // the scrub takes the write ports first
+          end else if (chunk_data_valid) begin
+            m_from_read <= 1'b1;
+            m_drop <= 1'b0;
+            m_ctx <= cr_ctx;
+            m_entry <= cr_entry;
+            m_discard <= cr_cancel;
+            m_state <= M_LINE;
+          end else if (lane_drop_valid && !drop_blocked) begin
+            m_drop <= 1'b1;
+            m_ctx <= lane_drop_ctx;
+            m_state <= M_DROP;
+          end else if (lane_fill_valid) begin
+            m_from_read <= 1'b0;
+            m_drop <= 1'b0;
+            m_ctx <= lane_fill_ctx;
+            m_entry <= lane_fill_entry;
+            m_state <= M_LINE;
+          end
+        end
+
+        M_LINE: begin
+          m_match <= m_compare;
+          m_state <= M_LINE_USE;
+        end
+
+        // A new line leaves the loop's view in this cycle, before its chunks are cleared.
+        M_LINE_USE: begin
+          m_line_hit <= m_hit_now;
+          m_line <= m_hit_now ? m_found_line : victim_line;
+          m_set <= set_of(m_hit_now ? m_found_line[3:0] : victim_line[3:0], m_entry);
+          m_state <= (!m_hit_now && !free_found_q && !m_discard) ? M_CLEAR : M_SET;
+        end
+
+        M_CLEAR: begin
+          m_clear_set <= m_clear_set + 4'd1;
+          if (m_clear_set == 4'd15)
+            m_state <= m_drop ? M_DROP_DONE : M_SET;
+        end
+
+        M_SET: begin
+          for (int w = 0; w < WAYS; w++) begin
+            m_way_valid[w] <= slot_valid[{m_set, 2'(w)}];
+            m_way_pinned[w] <= slot_pinned[{m_set, 2'(w)}];
+            m_way_line[w] <= slot_line[{m_set, 2'(w)}];
+          end
+          m_state <= M_VICTIM;
+        end
+
+        M_VICTIM: begin
+          m_way_q <= m_way;
+          m_chosen_line <= m_way_line[m_way];
+          m_chosen_valid <= m_way_valid[m_way];
+          m_chosen_pinned <= m_way_pinned[m_way];
+          m_slot <= {m_set, m_way};
+          m_entry_new <= {1'b0, m_entry} >= line_known[m_line];
+          if (m_dup)
+            m_discard <= 1'b1;
+          m_state <= M_EVICT;
+        end
+
+        // The loop may have moved onto the chosen way since; then choose again.
+        M_EVICT: begin
+          m_retry <= evict_held;
+          m_state <= (evict_held && !m_discard) ? M_SET : M_BEATS;
+        end
+
+        M_BEATS: if (beat_take) begin
+          m_beat <= m_beat + 5'd1;
+          if (beat_last)
+            m_state <= M_DRAIN;
+        end
+
+        // The chunk is not present until it completes, so no other request can
+        // move the line's known count while the manager drains.
+        M_DRAIN: begin
+          m_entry_next <= {1'b0, m_entry} == line_known[m_line];
+          if (!f0_valid && !f1_valid && !f2_valid)
+            m_state <= M_DONE;
+        end
+
+        M_DONE: m_state <= M_IDLE;
+
+        M_DROP: begin
+          m_match <= m_compare;
+          m_state <= M_DROP_USE;
+        end
+
+        // A request for the context taken this very cycle defers the drop.
+        M_DROP_USE: begin
+          m_line <= m_found_line;
+          if (drop_blocked)
+            m_state <= M_IDLE;
+          else if (m_hit_now)
+            m_state <= M_CLEAR;
+          else
+            m_state <= M_DROP_DONE;
+        end
+
+        M_DROP_DONE: m_state <= M_IDLE;
+
+        default: m_state <= M_IDLE;
+      endcase
+    end
+  end
+
+  // DELAYED TABLE REQUESTS
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      pin_pending <= 1'b0;
+    else
+      pin_pending <= pin_set && !loop_error;
+
+  always_ff @(posedge clk) begin
+    pin_line <= rq_line;
+    pin_slot <= ch_slot;
+  end
+
+  // known advance, checked a cycle later and applied the cycle after; a count
+  // that moved in between can only have reached the same value
+  logic        advance_pending, advance_apply;
+  line_t       advance_line;
+  logic [3:0]  advance_entry;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      advance_pending <= 1'b0;
+      advance_apply <= 1'b0;
+    end else begin
+      advance_pending <= known_advance;
+      advance_apply <= advance_pending && line_known[advance_line] == {1'b0, advance_entry};
+    end
+
+  always_ff @(posedge clk)
+    if (known_advance) begin
+      advance_line <= rq_line;
+      advance_entry <= ch_entry;
+    end
+
+  // SHARED TABLES
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      slot_valid <= '0;
+      slot_pinned <= '0;
+      line_valid <= '0;
+      line_pin_valid <= '0;
+      set_hand <= '0;
+      line_hand <= '0;
+      cr_busy <= 1'b0;
+      cr_cancel <= 1'b0;
+      cr_fresh_valid <= 1'b0;
+    end else begin
+      // lines leaving
+      if (m_state == M_LINE_USE && !m_hit_now && !m_discard)
+        line_valid[victim_line] <= 1'b0;
+      if (m_state == M_DROP_USE && m_hit_now && !drop_blocked)
+        line_valid[m_found_line] <= 1'b0;
+
+      // line clear, one set per cycle
+      if (m_state == M_CLEAR) begin
+        for (int w = 0; w < WAYS; w++)
+          if (slot_line[{m_clear_set, 2'(w)}] == m_line) begin
+            slot_valid[{m_clear_set, 2'(w)}] <= 1'b0;
+            slot_pinned[{m_clear_set, 2'(w)}] <= 1'b0;
+          end
+        line_pin_valid[m_line] <= 1'b0;
+      end
+
+      // new line
+      if (m_state == M_SET && !m_line_hit && !m_discard) begin
+        line_valid[m_line] <= 1'b1;
+        line_ctx[m_line] <= m_ctx;
+        line_known[m_line] <= 5'd0;
+        line_end_valid[m_line] <= 1'b0;
+        line_pin_valid[m_line] <= 1'b0;
+        if (!free_found_q)
+          line_hand <= m_line + 5'd1;
+      end
+
+      // victim way; a way the loop holds is passed over by moving the hand
+      if (m_state == M_EVICT && !m_discard) begin
+        if (!evict_held) begin
+          if (m_chosen_valid && m_chosen_pinned)
+            line_pin_valid[m_chosen_line] <= 1'b0;
+          slot_valid[m_slot] <= 1'b0;
+          slot_pinned[m_slot] <= 1'b0;
+        end
+        set_hand[m_set] <= m_way_q + 2'd1;
+      end
+
+      // chunk complete; a chunk without descriptors is not kept
+      if (m_state == M_DONE && !m_discard && m_used != 5'd0) begin
+        slot_valid[m_slot] <= 1'b1;
+        slot_line[m_slot] <= m_line;
+        slot_count[m_slot] <= 4'(m_used - 5'd1);
+        // A chunk with an uncorrectable item counts as the end, so nothing past it is prefetched.
+        slot_end[m_slot] <= m_seen_last || m_seen_bad;
+        if (m_entry_next)
+          line_known[m_line] <= m_entry + 5'd1;
+        if (m_seen_last) begin
+          line_end_valid[m_line] <= 1'b1;
+          line_end[m_line] <= m_entry;
+        end
+      end else if (advance_apply)
+        line_known[advance_line] <= advance_entry + 5'd1;
+
+      // pin of the loop's chunk, a cycle after the step that ends the map
+      if (pin_pending) begin
+        if (line_pin_valid[pin_line])
+          slot_pinned[line_pin[pin_line]] <= 1'b0;
+        slot_pinned[pin_slot] <= 1'b1;
+        line_pin_valid[pin_line] <= 1'b1;
+        line_pin[pin_line] <= pin_slot;
+      end
+
+      // chunk read bookkeeping
+      if (cr_issue) begin
+        cr_busy <= 1'b1;
+        cr_cancel <= 1'b0;
+        cr_ctx <= rq_ctx;
+        cr_entry <= chunk_read_entry;
+      end else if (cr_done)
+        cr_busy <= 1'b0;
+      if (m_state == M_DROP_USE && !drop_blocked && cr_busy && cr_ctx == m_ctx)
+        cr_cancel <= 1'b1;
+
+      if (cr_done && !m_discard) begin
+        cr_fresh_valid <= 1'b1;
+        cr_fresh_slot <= m_slot;
+      end else if (state == L_IDLE)
+        cr_fresh_valid <= 1'b0;
+    end
+  end
+
+  assign cr_done = m_state == M_DONE && m_from_read;
+
+
+  // RECORD QUEUE AND SEGMENT OUTPUT
+  logic [145:0] record_q [2];
+  logic         record_full [2];
+  logic         record_wr, record_rd;
+  logic         record_pop;
+
+  assign record_room = !record_full[record_wr];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      record_full[0] <= 1'b0;
+      record_full[1] <= 1'b0;
+      record_wr <= 1'b0;
+      record_rd <= 1'b0;
+    end else begin
+      if (record_push && !loop_error) begin
+        record_full[record_wr] <= 1'b1;
+        record_wr <= !record_wr;
+      end
+      if (record_pop) begin
+        record_full[record_rd] <= 1'b0;
+        record_rd <= !record_rd;
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (record_push)
+      record_q[record_wr] <= record_in;
+
+  // head record
+  logic        h_error;
+  logic [1:0]  h_code;
+  logic [11:0] h_ctx;
+  logic [7:0]  h_block;
+  logic [5:0]  h_command;
+  logic [35:0] h_address;
+  logic [14:0] h_block_words;
+  logic [14:0] h_inblk;
+  logic [9:0]  h_data_words;
+  logic        h_has_data, h_has_trailer, h_final;
+  logic [7:0]  h_hint_desc;
+  logic [29:0] h_hint_offset;
+
+  assign {h_error, h_code, h_ctx, h_block, h_command, h_address, h_block_words, h_inblk, h_data_words,
+          h_has_data, h_has_trailer, h_final, h_hint_desc, h_hint_offset} = record_q[record_rd];
+
+  logic phase;      // 1: the data segment of the head record has gone out
+  logic out_load, out_trailer;
+
+  assign out_load    = record_full[record_rd] && (!seg_valid || seg_ready);
+  assign out_trailer = phase || !h_has_data;
+  assign record_pop  = out_load && (h_error || out_trailer || !h_has_trailer);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      seg_valid <= 1'b0;
+      phase <= 1'b0;
+    end else begin
+      if (out_load)
+        seg_valid <= 1'b1;
+      else if (seg_ready)
+        seg_valid <= 1'b0;
+      if (out_load)
+        phase <= !record_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      seg_ctx <= h_ctx;
+      seg_block <= h_block;
+      seg_command <= h_command;
+      seg_block_words <= h_block_words;
+      seg_error <= h_code;
+      seg_hint_desc <= h_hint_desc;
+      seg_hint_offset <= h_hint_offset;
+      seg_address <= h_address + 36'(out_trailer ? h_block_words : h_inblk);
+      seg_start <= out_trailer ? h_block_words : h_inblk;
+      seg_words <= (h_error || !out_trailer) ? h_data_words : 10'd1;
+      seg_trailer <= !h_error && out_trailer;
+      seg_last <= h_final && (h_error || out_trailer || !h_has_trailer);
+    end
+  end
+
+  // DESCRIPTOR RESPONSE
+  logic [110:0] response_q;
+
+  assign response_room = !desc_valid;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      desc_valid <= 1'b0;
+    else if (response_push && !loop_error)
+      desc_valid <= 1'b1;
+    else if (desc_ready)
+      desc_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk)
+    if (response_push)
+      response_q <= response_in;
+
+  assign {desc_ctx, desc_block, desc_address, desc_block_words, desc_first, desc_last,
+          desc_start, desc_command, desc_error} = response_q;
+
+endmodule
