@@ -96,8 +96,23 @@ module stream_dispatch
                      (sof_kind == KIND_DATA)    ? CLASS_DATA : CLASS_OTHER;
   assign beat_class = rx_bulk_sof ? sof_class : frame_class;
 
+  // COMMAND BLOCKS NOT YET OPENED
+  // The command unit takes a block's verdict only after it has opened the
+  // exchange, so a data frame behind the block waits at its first beat until
+  // then. Otherwise its context read can pass the open and find no context.
+  logic [4:0] commands_pending;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      commands_pending <= '0;
+    else if (port_rst)
+      commands_pending <= '0;
+    else
+      commands_pending <= commands_pending + 5'(beat_move && rx_bulk_sof && sof_class == CLASS_COMMAND)
+                                           - 5'(cmd_verdict_valid && cmd_verdict_ready);
+
   assign command_room    = !cmd_rx_valid || cmd_rx_ready;
-  assign data_frame_room = 32'(data_frames) < FRAMES_IN_FLIGHT;
+  assign data_frame_room = 32'(data_frames) < FRAMES_IN_FLIGHT && commands_pending == 5'd0;
   assign entry_room      = header_room && data_room;
 
   always_comb begin

@@ -83,6 +83,7 @@ module write_stream
   output logic [63:0]  tk_seg_data,
   output logic [1:0]   tk_seg_beat_words,
   output logic         tk_seg_end,
+  output logic         tk_seg_frame_end,
   output logic         tk_verdict_valid,
   input  logic         tk_verdict_ready,
   output logic         tk_verdict_good,
@@ -637,7 +638,8 @@ module write_stream
   logic segment_done;
   logic terminator_done;
   assign segment_done    = beat_move && current_closing;
-  assign terminator_done = cut_state == C_SEGMENT && current_valid && current.words == 0 && !port_rst;
+  assign terminator_done = cut_state == C_SEGMENT && current_valid && current.words == 0 && tk_seg_free &&
+                           !tk_begin_valid && !port_rst;
   assign current_load    = segment_head_valid && (!current_valid || segment_done || terminator_done) &&
                            !port_rst;
   assign segment_pop     = current_load;
@@ -807,22 +809,34 @@ module write_stream
       beat_data[31:0] = 32'h0;
   end
 
+  // A map cut short by a walker error still ends its tracker frame: the end
+  // marker becomes a one-word trailer beat, which the frame's bad verdict discards.
+  logic [134:0] tk_seg_in;
+
+  always_comb
+    if (terminator_done)
+      tk_seg_in = {PORT, job.tag, current.block, current.command, 15'd0, 15'd0, 10'd1, 1'b1, 64'd0,
+                   2'd1, 1'b1, 1'b1};
+    else
+      tk_seg_in = {PORT, job.tag, current.block, current.command, current.block_words, current.start,
+                   current.words, current.trailer, beat_data, beat_words, segment_done,
+                   segment_done && current.last};
+
   // Both outputs go through two-entry queues, so that a ready from outside
   // never reaches the cutter in the same cycle.
-  logic [133:0] tk_seg_beat;
+  logic [134:0] tk_seg_beat;
   logic [65:0]  bw_beat;
   logic         bw_push;
   logic [63:0]  bw_push_data;
 
-  stream_skid #(.WIDTH(134)) tk_seg_queue (
+  stream_skid #(.WIDTH(135)) tk_seg_queue (
     .clk, .rst, .clear(port_rst),
-    .in_valid(beat_move), .in_ready(tk_seg_free),
-    .in_data({PORT, job.tag, current.block, current.command, current.block_words, current.start,
-              current.words, current.trailer, beat_data, beat_words, segment_done}),
+    .in_valid(beat_move || terminator_done), .in_ready(tk_seg_free),
+    .in_data(tk_seg_in),
     .out_valid(tk_seg_valid), .out_ready(tk_seg_ready), .out_data(tk_seg_beat)
   );
   assign {tk_seg_ctx, tk_seg_block, tk_seg_command, tk_seg_block_words, tk_seg_start, tk_seg_words,
-          tk_seg_trailer, tk_seg_data, tk_seg_beat_words, tk_seg_end} = tk_seg_beat;
+          tk_seg_trailer, tk_seg_data, tk_seg_beat_words, tk_seg_end, tk_seg_frame_end} = tk_seg_beat;
 
   // Staging beats: a header beat, then the write's data packed from its first word
   assign bw_push      = header_move || (beat_move && segment_is_data);

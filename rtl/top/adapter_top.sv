@@ -265,7 +265,7 @@ module adapter_top
     logic        tk_begin_valid, tk_begin_ready, tk_begin_last;
     logic [11:0] tk_begin_ctx, tk_begin_bytes;
     logic [31:0] tk_begin_offset, tk_begin_total;
-    logic        tk_seg_valid, tk_seg_ready, tk_seg_trailer, tk_seg_end;
+    logic        tk_seg_valid, tk_seg_ready, tk_seg_trailer, tk_seg_end, tk_seg_frame_end;
     logic [11:0] tk_seg_ctx;
     logic [7:0]  tk_seg_block;
     logic [5:0]  tk_seg_command;
@@ -317,6 +317,7 @@ module adapter_top
       .tk_begin_last, .tk_begin_total,
       .tk_seg_valid, .tk_seg_ready, .tk_seg_ctx, .tk_seg_block, .tk_seg_command, .tk_seg_block_words,
       .tk_seg_start, .tk_seg_words, .tk_seg_trailer, .tk_seg_data, .tk_seg_beat_words, .tk_seg_end,
+      .tk_seg_frame_end,
       .tk_verdict_valid, .tk_verdict_ready, .tk_verdict_good,
       .rc_valid, .rc_ready, .rc_exchange, .rc_data, .rc_words, .rc_first, .rc_last,
       .rc_trailer_valid, .rc_trailer_ready, .rc_trailer,
@@ -374,27 +375,33 @@ module adapter_top
     logic        block_good, block_bad;
 
     // opens and aborts share the tracker's control input, opens first
-    assign control_valid       = tracker_open_valid | tracker_abort_valid;
-    assign control_open        = tracker_open_valid;
-    assign control_ctx         = tracker_open_valid ? tracker_open_ctx : tracker_abort_ctx;
-    assign tracker_open_ready  = control_ready & tracker_open_valid;
-    assign tracker_abort_ready = control_ready & ~tracker_open_valid;
+    // The tracker takes the context when it starts a control and raises ready
+    // only at its end, so the choice is held until then. An open arriving
+    // meanwhile would otherwise be acknowledged for an abort it never ran.
+    logic control_held, control_held_open, control_pick_open;
 
-    // the tracker wants the frame's last beat marked; the stream marks segment ends only
-    logic tk_seg_frame_end, frame_room, tracker_frame_ready;
+    assign control_pick_open   = control_held ? control_held_open : tracker_open_valid;
+    assign control_valid       = control_pick_open ? tracker_open_valid : tracker_abort_valid;
+    assign control_open        = control_pick_open;
+    assign control_ctx         = control_pick_open ? tracker_open_ctx : tracker_abort_ctx;
+    assign tracker_open_ready  = control_ready & control_pick_open;
+    assign tracker_abort_ready = control_ready & ~control_pick_open;
 
-    assign tk_begin_ready = tracker_frame_ready && frame_room;
+    always_ff @(posedge clk_core or posedge rst_core)
+      if (rst_core)
+        control_held <= 1'b0;
+      else if (port_rst[p] || control_ready)
+        control_held <= 1'b0;
+      else if (control_valid)
+        control_held <= 1'b1;
 
-    frame_end_mark frame_marks (
-      .clk(clk_core), .rst(rst_core), .port_rst(port_rst[p]),
-      .begin_move(tk_begin_valid && tk_begin_ready), .begin_bytes(tk_begin_bytes),
-      .beat_move(tk_seg_valid && tk_seg_ready), .beat_words(tk_seg_beat_words),
-      .frame_end(tk_seg_frame_end), .room(frame_room)
-    );
+    always_ff @(posedge clk_core)
+      if (!control_held)
+        control_held_open <= control_pick_open;
 
     write_tracker tracker (
       .clk(clk_core), .rst(rst_core), .port_rst(port_rst[p]),
-      .frame_valid(tk_begin_valid && frame_room), .frame_ready(tracker_frame_ready), .frame_ctx(tk_begin_ctx),
+      .frame_valid(tk_begin_valid), .frame_ready(tk_begin_ready), .frame_ctx(tk_begin_ctx),
       .frame_offset(tk_begin_offset), .frame_bytes(tk_begin_bytes), .frame_last(tk_begin_last),
       .frame_total(tk_begin_total),
       .seg_valid(tk_seg_valid), .seg_ready(tk_seg_ready), .seg_block(tk_seg_block),

@@ -144,6 +144,7 @@ module tb_port_streams;
   logic [63:0]  tk_seg_data;
   logic [1:0]   tk_seg_beat_words;
   logic         tk_seg_end;
+  logic         tk_seg_frame_end;
   logic         tk_verdict_valid, tk_verdict_ready = 0, tk_verdict_good;
   logic         rc_valid, rc_ready = 0;
   logic [5:0]   rc_exchange;
@@ -571,7 +572,7 @@ module tb_port_streams;
   // WRITE TRACKER MODEL
   // ==========================================================================
 
-  typedef struct { int ctx; int offset; int words; int seen; bit ok; } tk_frame_t;
+  typedef struct { int ctx; int offset; int words; int seen; bit ok; bit ended; } tk_frame_t;
   tk_frame_t tk_frames [$];
   int        tk_covered [longint];       // ctx << 32 | stream word -> good commits
   int        tk_seg_word = 0;
@@ -585,7 +586,8 @@ module tb_port_streams;
     if (tk_begin_valid && tk_begin_ready) begin
       tk_frame_t f;
       f.ctx = tk_begin_ctx; f.offset = tk_begin_offset / 4; f.words = tk_begin_bytes / 4;
-      f.seen = 0; f.ok = 1;
+      f.seen = 0; f.ok = 1; f.ended = 0;
+      if (tk_frames.size() != 0 && !tk_frames[$].ended) fail("tracker frame begin before the previous frame's end");
       begin
         automatic int b = find_block(f.ctx, f.offset);
         if (b >= 0 && f.offset == int'(blk_start[f.ctx*256+b] + blk_len[f.ctx*256+b])) trailer_starts++;
@@ -599,7 +601,10 @@ module tb_port_streams;
       automatic int ctx = tk_seg_ctx;
       int base;
       if (n < 0 || tk_frames[n].ctx != ctx) fail("segment without its frame begin");
+      else if (tk_frames[n].ended) fail("segment beat after its frame's end");
       else begin
+        if (tk_seg_frame_end && !tk_seg_end) fail("frame end inside a segment");
+        tk_frames[n].ended = tk_seg_frame_end;
         base = blk_start[ctx*256+int'(tk_seg_block)] + tk_seg_start + tk_seg_word;
         for (int i = 0; i < int'(tk_seg_beat_words); i++) begin
           automatic bit [31:0] w = i == 0 ? tk_seg_data[31:0] : tk_seg_data[63:32];
@@ -622,6 +627,7 @@ module tb_port_streams;
       if (tk_frames.size() == 0) fail("tracker verdict without a frame");
       else begin
         f = tk_frames.pop_front();
+        if (!f.ended) fail($sformatf("tracker verdict for ctx %0d offset %0d before its frame end", f.ctx, f.offset));
         if (tk_verdict_good) begin
           if (!f.ok || f.seen != f.words)
             fail($sformatf("good frame ctx %0d offset %0d with wrong segments", f.ctx, f.offset));
