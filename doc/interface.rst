@@ -389,7 +389,7 @@ A read exchange's response is queued on the priority channel after its last data
      - ``LINK_LOST``
      - status records only: the port was reset before the exchange had a response
 
-The failing command index is the command of the block that failed, or for a gap found by the 16-frame rule, the command holding the lowest missing offset. A gap found by the exchange timeout names command 0, and so does ``RESOURCE``.
+The failing command index is the command of the block that failed, or for a gap found by the 16-frame rule, the command holding the lowest missing offset. A gap found by the exchange timeout names command 0, and so does ``RESOURCE``. A ``COUNT_MISMATCH`` found on a data frame names the command holding the frame's first byte, or the last command if the frame starts at or past the exchange byte count.
 
 Abort request
 ~~~~~~~~~~~~~
@@ -751,7 +751,7 @@ Resets and clock loss
 
 The adapter has eight clock domains: core, sram, beo, bei, and the receive and transmit domains of each port. The reset pin resets all of them. A port whose receive clock stops, or whose ``CTRL`` enable is cleared, is reset on its own. A reset of any other single domain is widened to all of them, because the state in the core, the SRAM controller and the back-end staging can't be rebuilt piecemeal. The specification gives the sequencing.
 
-While a port is in reset, its transmitter sends training sequences with ``NOLOCK`` (if its transmit clock runs) and it accepts nothing. While the whole adapter is in reset, ``beo_valid`` is low, ``bei_stop`` is high and the SRAM is deselected.
+While a port is in reset, its transmitter sends training sequences with ``NOLOCK`` (if its transmit clock runs) and it accepts nothing. While the whole adapter is in reset, ``beo_valid`` is low, ``bei_stop`` is high and the SRAM is deselected. The reset pin is shared with the cache chip on the board, so a back-end message cut by it is discarded by its receiver on either bus.
 
 A port reset, seen from outside:
 

@@ -212,6 +212,6 @@ The model and comparator were written while the interface specification was stil
 
 These remain readings of the comparator, where the interface leaves the outcome free:
 
-- The failing command of a frame-caused ``COUNT_MISMATCH`` is the last command, and of ``RESOURCE`` and of a timeout ``GAP`` it is 0. It is not checked for ``ABORTED`` and ``LINK_LOST``.
+- The failing command is not checked for ``ABORTED`` and ``LINK_LOST``.
 - A failed write's residual may count the failing frame's bytes or not. Writes of the failing frame may reach the cache, writes of earlier good frames must reach it, and later frames are dropped.
 - ``FRAMES_GOOD`` counts frames accepted in sequence. ``FRAMES_BAD`` and ``REPLAYS`` are checked as lower bounds, because a dropped word can make further frames fail.

@@ -26,7 +26,13 @@ void CacheModel::beo_edge(const Pins& before) {
     stop_ = stop;
     pins_.beo_stop = stop;
 
-    if (!before.reset_n || !before.beo_valid) return;
+    if (!before.reset_n) {
+        // a message cut by the reset pin is discarded (interface specification, Resets and clock loss)
+        in_message_ = false;
+        beats_.clear();
+        return;
+    }
+    if (!before.beo_valid) return;
     if (stop_ && ++beats_since_stop_ > 16)
         record_.error(name, "more than 16 beats received after beo_stop was asserted");
     if (odd_parity(before.beo_data) != before.beo_parity)

@@ -152,7 +152,7 @@ uint32_t LinkEnd::next_word() {
         if (locked) locked_sent_++;
         // Leave only after sending two LOCKED words as well, so that the peer's own exit
         // condition is met before this side stops training.
-        if (locked && ((locked_seen_ >= 2 && locked_sent_ >= 2) || (locked_seen_ >= 1 && peer_active_)))
+        if (locked && locked_sent_ >= 2 && (locked_seen_ >= 2 || peer_active_))
             enter(ACTIVE);
         return locked ? WORD_LOCKED : WORD_NOLOCK;
     }

@@ -182,7 +182,7 @@ class FailureTest(unittest.TestCase):
         model.data_frame(0, f.data_frame(1, 0, beyond.stream + bytes(4)))
         model.data_frame(0, f.data_frame(2, 0, early.stream[:68], last=True))
         model.data_frame(0, f.data_frame(3, 0, bytes(68)))
-        self.assertEqual(responses(model), [(1, "COUNT_MISMATCH", 0), (2, "COUNT_MISMATCH", 1),
+        self.assertEqual(responses(model), [(1, "COUNT_MISMATCH", 0), (2, "COUNT_MISMATCH", 0),
                                             (3, "COUNT_MISMATCH", 0)])
 
     def test_format(self):
@@ -270,7 +270,7 @@ class ClockLossTest(unittest.TestCase):
         model.data_frame(0, ex.frames([68])[0])
         model.clock_loss(0)
         self.assertEqual(must_bytes(model, 1), 64)
-        self.assertEqual(model.status_records[0]["residual"], (68, 68))
+        self.assertEqual(model.status_records[0]["residual"], (0xFFFFFFFF, 0xFFFFFFFF))
 
     def test_port_disable_resets_without_counting_loss(self):
         model = enabled()

@@ -220,8 +220,8 @@ class Adapter:
         if response is None:
             self.counters[ex.port]["EXCH_FAILED"] += 1
             self.log.append((LINK_LOST, ex.ctx, None))
-            response = dict(status=LINK_LOST, command=None,
-                            residual=self._residual(ex) if ex.direction == WRITE else None)
+            # A LINK_LOST record carries an all-ones residual (interface specification, status record).
+            response = dict(status=LINK_LOST, command=None, residual=(0xFFFFFFFF, 0xFFFFFFFF))
         if response["status"] != GOOD or self.registers["CTRL"] & 0x4 or not acked:
             self.status_records.append(dict(serial=ex.serial, ctx=ex.ctx,
                                             status=response["status"],
@@ -304,7 +304,9 @@ class Adapter:
             self._fail(ex, COUNT_MISMATCH, len(ex.commands) - 1)
         elif end > ex.byte_count or (frame["last"] and end != ex.byte_count):
             self._frame_writes(ex, start, data, must=False)
-            self._fail(ex, COUNT_MISMATCH, len(ex.commands) - 1, counted)
+            # the command holding the frame's first byte, or the last one past the byte count
+            command = ex.command_at(start) if start < ex.byte_count else len(ex.commands) - 1
+            self._fail(ex, COUNT_MISMATCH, command, counted)
         elif ex.coverage.overlap(start, end) is not None:
             first = ex.coverage.overlap(start, end)
             self._frame_writes(ex, start, data, must=False)

@@ -132,7 +132,8 @@ class Compare:
             windows = self.windows(all_serials[key])
             for read in reads:
                 low, high = windows[read["serial"]]
-                mine = [f for f in frames.get(key, []) if low <= int(f[1]) <= high]
+                # A frame at a window's start belongs to the previous exchange of the tag.
+                mine = [f for f in frames.get(key, []) if low < int(f[1]) <= high]
                 self.check_stream(read, mine)
         self.read_requests(by_tag, all_serials)
 

@@ -530,12 +530,13 @@ def r4_pool_exhaustion(b):
     small = b.write_spec(count + 1, [[64]] * 8)
     b.open(0, small)                                                 # fits in the remainder
     b.frames(0, small.frames())
+    # port B frees its chunks only once A's blocks have been opened, or one more of A's would fit
+    b.wait_response(0, count)
+    b.wait_response(0, count + 1)
     b.mark("A", "A_full")
     b.wait_mark("B", "A_full")
     b.frames(1, b.interleave(1, [s.frames([1024]) for s in running]))
     b.wait_all(1)
-    b.wait_response(0, count)
-    b.wait_response(0, count + 1)
     for tag in range(count):
         b.abort(0, tag)
     b.finish()
