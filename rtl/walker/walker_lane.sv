@@ -1,7 +1,9 @@
-// One walker lane: a cache of descriptor chunks and the loop that maps stream offsets onto them.
+// One walker: the chunk stores of its lanes and the loop that maps stream offsets onto them.
 module walker_lane
   import secded72_pkg::*;
-(
+#(
+  parameter int SET_BITS = 4     // 16 sets of four ways, one lane's store
+)(
   input  logic        clk,
   input  logic        rst,
 
@@ -78,12 +80,15 @@ module walker_lane
 );
 
   // SIZES
-  localparam int SETS  = 16;
+  localparam int SETS  = 1 << SET_BITS;
   localparam int WAYS  = 4;
-  localparam int SLOTS = SETS * WAYS;
   localparam int LINES = 32;
 
-  typedef logic [5:0] slot_t;     // {set, way}
+  localparam int AW    = SET_BITS + 6;  // store address
+
+  typedef logic [SET_BITS+1:0] slot_t;  // {set, way}
+  typedef logic [SET_BITS-1:0] set_t;
+  typedef logic [AW-1:0]       store_address_t;
   typedef logic [4:0] line_t;
 
   // ITEM FIELDS
@@ -92,8 +97,13 @@ module walker_lane
   // Start pair: two 26-bit records {poison, command[5:0], start[18:0]}, even descriptor low.
 
   // A chunk of line l and entry e lives in set l + e, so one list spreads over all sets.
-  function automatic logic [3:0] set_of(input logic [3:0] line, input logic [3:0] entry);
-    return line + entry;
+  function automatic set_t set_of(input line_t line, input logic [3:0] entry);
+    return set_t'(line) + set_t'(entry);
+  endfunction
+
+  // Index entries sit in the upper half of the search store.
+  function automatic store_address_t entry_address(input line_t line, input logic [3:0] entry);
+    return store_address_t'(1 << (AW - 1)) | store_address_t'({line, entry});
   endfunction
 
   function automatic line_t first_one(input logic [LINES-1:0] bits);
@@ -114,16 +124,16 @@ module walker_lane
   // store holds start pairs at {0, slot, pair} and index entries at {1, line, entry}.
   // A store address is never read and written in the same cycle (the testbench
   // checks this), so synthesis adds no collision logic around the block RAM.
-  (* no_rw_check *) logic [71:0] descriptor_store [1024];
-  (* no_rw_check *) logic [71:0] search_store     [1024];
+  (* no_rw_check *) logic [71:0] descriptor_store [1 << AW];
+  (* no_rw_check *) logic [71:0] search_store     [1 << AW];
 
   logic        descriptor_read, search_read, descriptor_read_other, search_read_other;
-  logic [9:0]  descriptor_address_other, search_address_other;
-  logic [9:0]  descriptor_read_address, search_read_address;
+  store_address_t descriptor_address_other, search_address_other;
+  store_address_t descriptor_read_address, search_read_address;
   logic [71:0] descriptor_read_item, search_read_item;
   logic [71:0] descriptor_q, search_q;
   logic        descriptor_write, search_write;
-  logic [9:0]  descriptor_write_address, search_write_address;
+  store_address_t descriptor_write_address, search_write_address;
   logic [71:0] descriptor_write_item, search_write_item;
 
   always_ff @(posedge clk)
@@ -149,19 +159,30 @@ module walker_lane
   end
 
   // CHUNK AND LINE TABLES
-  // Tables read through many ports are packed arrays, so they stay registers;
-  // as memories, synthesis spends minutes on RAM mappings it then rejects. The
-  // others have one writer and few readers and become LUT RAM.
-  logic       [SLOTS-1:0] slot_valid;
-  line_t                  slot_line [SLOTS];
-  logic [3:0]             slot_count [SLOTS];  // descriptors minus 1
-  logic       [SLOTS-1:0] slot_end;     // holds the list's last descriptor, or a bad one
-  logic       [SLOTS-1:0] slot_pinned;
+  // Every table with a single writer is an unpacked array and maps to LUT RAM.
+  // The slot records are kept per way, so that a line clear can write the four
+  // ways of a set in one cycle. The rest have several writers and stay registers.
+  typedef struct packed {
+    logic       valid;
+    logic       last;                 // holds the list's last descriptor, or a bad one
+    line_t      line;
+    logic [3:0] count;                // descriptors minus 1
+  } slot_record_t;
+
+  slot_record_t           way_lookup [WAYS];   // the ways of the lookup set
+  slot_record_t           way_manager [WAYS];  // the ways of the manager's set
+  logic        [WAYS-1:0] slot_write;
+  set_t                   slot_write_set;
+  slot_record_t           slot_write_record;
   logic  [SETS-1:0] [1:0] set_hand;
 
   logic        [LINES-1:0] line_valid;
   logic [LINES-1:0] [11:0] line_ctx;
-  logic  [LINES-1:0] [4:0] line_known;  // index entries 0 to known-1 are stored
+  logic [11:0]             line_hand_ctx [LINES];  // a copy of line_ctx for the line hand
+  logic [4:0]              line_known [LINES];  // index entries 0 to known-1 are stored
+  logic                    known_write;
+  line_t                   known_write_line;
+  logic [4:0]              known_write_value;
   logic                    line_end_valid [LINES];
   logic [3:0]              line_end [LINES];  // entry of the list's last chunk
   logic        [LINES-1:0] line_pin_valid;
@@ -266,12 +287,12 @@ module walker_lane
 
   // reads: issued, and the ones whose data is being evaluated
   logic        rd_descriptor, rd_search, ev_descriptor, ev_search;
-  logic [9:0]  rd_descriptor_address, rd_search_address, ev_descriptor_address, ev_search_address;
+  store_address_t rd_descriptor_address, rd_search_address, ev_descriptor_address, ev_search_address;
 
   // lookup of one chunk: key registered, result registered
   line_t       lookup_line, lookup_line_n;
   logic [3:0]  lookup_entry, lookup_entry_n;
-  logic [3:0]  lookup_set, lookup_set_n;
+  set_t        lookup_set, lookup_set_n;
   logic        found_hit;
   slot_t       found_slot;
   logic [3:0]  found_count;
@@ -326,30 +347,26 @@ module walker_lane
   assign pick_next   = next_valid && response_room && (!map_valid || rr_next);
   // No request is taken in the cycle the store manager retires a line, so the
   // manager need only compare against the context of a request in progress.
-  logic line_retiring;
-  assign accept_next = state == L_IDLE && !line_retiring && pick_next;
-  assign accept_map  = state == L_IDLE && !line_retiring && map_valid && !pick_next;
+  // Nor is one taken while the manager holds the line compare.
+  logic line_retiring, manager_compare;
+  assign accept_next = state == L_IDLE && !line_retiring && !manager_compare && pick_next;
+  assign accept_map  = state == L_IDLE && !line_retiring && !manager_compare && map_valid && !pick_next;
   assign map_ready   = accept_map;
   assign next_ready  = accept_next;
 
   logic [30:0] hint_delta;
   assign hint_delta = {1'b0, map_offset[31:2]} - {1'b0, map_hint_offset};
 
-  // line match of the request, on the incoming context while idle
-  logic [11:0]      loop_key;
-  logic [LINES-1:0] loop_match;
-  assign loop_key = (state != L_IDLE) ? rq_ctx : pick_next ? next_ctx : map_ctx;
+  // LINE COMPARE
+  // One compare of all lines serves the loop and the store manager. The
+  // manager has it in the cycles it looks a context up, and the loop waits.
+  logic [11:0]      loop_key, compare_key;
+  logic [LINES-1:0] compare_match;
+  assign loop_key    = (state != L_IDLE) ? rq_ctx : pick_next ? next_ctx : map_ctx;
 
   always_comb
     for (int l = 0; l < LINES; l++)
-      loop_match[l] = line_valid[l] && line_ctx[l] == loop_key;
-
-  logic [4:0] known_of_match;
-  always_comb begin
-    known_of_match = '0;
-    for (int l = 0; l < LINES; l++)
-      if (line_match[l]) known_of_match = known_of_match | line_known[l];
-  end
+      compare_match[l] = line_valid[l] && line_ctx[l] == compare_key;
 
   assign inside_borrow  = {2'b00, descriptor_read_item[49:36]} - {1'b0, st_inblk_m1};
   assign trailer_borrow = {1'b0, st_u2[15:0]} - {3'b000, descriptor_read_item[49:36]};
@@ -365,7 +382,7 @@ module walker_lane
     lookup_hit = 1'b0;
     lookup_way = '0;
     for (int w = 0; w < WAYS; w++)
-      if (slot_valid[{lookup_set, 2'(w)}] && slot_line[{lookup_set, 2'(w)}] == lookup_line) begin
+      if (way_lookup[w].valid && way_lookup[w].line == lookup_line) begin
         lookup_hit = 1'b1;
         lookup_way = 2'(w);
       end
@@ -375,8 +392,8 @@ module walker_lane
   logic       way_end   [WAYS];
   always_comb
     for (int w = 0; w < WAYS; w++) begin
-      way_count[w] = slot_count[{lookup_set, 2'(w)}];
-      way_end[w]   = slot_end[{lookup_set, 2'(w)}];
+      way_count[w] = way_lookup[w].count;
+      way_end[w]   = way_lookup[w].last;
     end
 
   always_ff @(posedge clk) begin
@@ -471,14 +488,14 @@ module walker_lane
                          : (known_q > 5'd1) ? 3'd0 : 3'b100;
   // Both outcomes of the next probe are registered in the wait cycle.
   logic [2:0] dir_probe_take_q, dir_probe_keep_q;
-  logic [9:0] dir_address_take, dir_address_keep, dir_address_next;
-  logic [9:0] dir_address_take_q, dir_address_keep_q;
-  logic [3:0] dir_set_take_q, dir_set_keep_q;
+  store_address_t dir_address_take, dir_address_keep, dir_address_next;
+  store_address_t dir_address_take_q, dir_address_keep_q;
+  set_t       dir_set_take_q, dir_set_keep_q;
   assign dir_probe_take   = dir_probe(dir_candidate, dir_bit, known_q);
   assign dir_probe_keep   = dir_probe(ch_entry, dir_bit, known_q);
   assign dir_probe_next   = dir_take ? dir_probe_take_q : dir_probe_keep_q;
-  assign dir_address_take = {1'b1, rq_line, dir_candidate | 4'(1 << dir_probe_take[1:0])};
-  assign dir_address_keep = {1'b1, rq_line, ch_entry | 4'(1 << dir_probe_keep[1:0])};
+  assign dir_address_take = entry_address(rq_line, dir_candidate | 4'(1 << dir_probe_take[1:0]));
+  assign dir_address_keep = entry_address(rq_line, ch_entry | 4'(1 << dir_probe_keep[1:0]));
   assign dir_address_next = dir_take ? dir_address_take_q : dir_address_keep_q;
 
   logic [2:0]  pair_candidate, pair_taken;
@@ -491,8 +508,8 @@ module walker_lane
   assign pair_first_probe = (ch_count >= 4'd8) ? 3'd2 : (ch_count >= 4'd4) ? 3'd1 : (ch_count >= 4'd2) ? 3'd0 : 3'b100;
   // next pair read: the next probe, else pair 0 when no probe was taken
   logic [2:0] pair_probe_take_q, pair_probe_keep_q;
-  logic [9:0] pair_address_take, pair_address_keep, pair_address_next;
-  logic [9:0] pair_address_take_q, pair_address_keep_q;
+  store_address_t pair_address_take, pair_address_keep, pair_address_next;
+  store_address_t pair_address_take_q, pair_address_keep_q;
   assign pair_probe_take   = pair_probe(pair_candidate, pair_bit, ch_count);
   assign pair_probe_keep   = pair_probe(pair_k, pair_bit, ch_count);
   assign pair_probe_next   = pair_take ? pair_probe_take_q : pair_probe_keep_q;
@@ -580,7 +597,7 @@ module walker_lane
 
     unique case (state)
       L_IDLE: begin
-        line_match_n = loop_match;
+        line_match_n = compare_match;
         emitted_n = '0;
         skip_n = '0;
         if (accept_map) begin
@@ -608,15 +625,16 @@ module walker_lane
       end
 
       L_LINE: begin
-        line_match_n = loop_match;
-        state_n = L_ROUTE;
+        line_match_n = compare_match;
+        if (!manager_compare)
+          state_n = L_ROUTE;
       end
 
       L_ROUTE: begin
         rq_line_n = encode_one(line_match);
         lookup_line_n = encode_one(line_match);
         lookup_entry_n = rq_hint_desc[7:4];
-        lookup_set_n = set_of(encode_one(line_match)[3:0], rq_hint_desc[7:4]);
+        lookup_set_n = set_of(encode_one(line_match), rq_hint_desc[7:4]);
         if (line_match == '0) begin
           if (rq_next) begin
             miss_entry_n = rq_block[7:4];
@@ -664,7 +682,7 @@ module walker_lane
           st_first_n = 1'b1;
           st_from_hint_n = 1'b1;
           lookup_entry_n = rq_hint_desc[7:4] + 4'd1;
-          lookup_set_n = set_of(rq_line[3:0], rq_hint_desc[7:4] + 4'd1);
+          lookup_set_n = set_of(rq_line, rq_hint_desc[7:4] + 4'd1);
           descriptor_read_other = 1'b1;
           search_read_other = 1'b1;
           eval_n = E_STEP;
@@ -680,7 +698,7 @@ module walker_lane
 
       // DIRECTORY SEARCH
       L_DIR_START: begin
-        search_address_other = {1'b1, rq_line, 4'(1 << dir_first_probe[1:0])};
+        search_address_other = entry_address(rq_line, 4'(1 << dir_first_probe[1:0]));
         ch_entry_n = 4'd0;
         ch_base_n = '0;
         if (known_q == 5'd0) begin
@@ -690,7 +708,7 @@ module walker_lane
         end else if (dir_first_probe[2]) begin
           lookup_line_n = rq_line;
           lookup_entry_n = 4'd0;
-          lookup_set_n = rq_line[3:0];
+          lookup_set_n = set_of(rq_line, 4'd0);
           state_n = L_CHUNK_LOOK;
         end else begin
           dir_bit_n = dir_first_probe[1:0];
@@ -703,7 +721,7 @@ module walker_lane
       L_CHUNK: begin
         lookup_line_n = rq_line;
         lookup_entry_n = ch_entry;
-        lookup_set_n = set_of(rq_line[3:0], ch_entry);
+        lookup_set_n = set_of(rq_line, ch_entry);
         state_n = L_CHUNK_LOOK;
       end
 
@@ -719,7 +737,7 @@ module walker_lane
           rel_end2_n = rq_end2 - ch_base;
           known_advance = 1'b1;
           lookup_entry_n = ch_entry + 4'd1;
-          lookup_set_n = set_of(rq_line[3:0], ch_entry + 4'd1);
+          lookup_set_n = set_of(rq_line, ch_entry + 4'd1);
           state_n = L_PAIR_START;
         end else begin
           miss_entry_n = ch_entry;
@@ -777,7 +795,7 @@ module walker_lane
         end else begin
           lookup_line_n = rq_line;
           lookup_entry_n = rq_block[7:4];
-          lookup_set_n = set_of(rq_line[3:0], rq_block[7:4]);
+          lookup_set_n = set_of(rq_line, rq_block[7:4]);
           state_n = L_NEXT_WAIT;
         end
       end
@@ -786,7 +804,7 @@ module walker_lane
 
       L_NEXT_USE: begin
         descriptor_address_other = {found_slot, rq_block[3:0]};
-        search_address_other = {1'b1, rq_line, rq_block[7:4]};
+        search_address_other = entry_address(rq_line, rq_block[7:4]);
         if (!found_hit) begin
           miss_entry_n = rq_block[7:4];
           resume_n = R_NEXT;
@@ -921,7 +939,7 @@ module walker_lane
                   ch_end_n = found_end;
                   st_index_n = 4'd0;
                   lookup_entry_n = ch_entry + 4'd2;
-                  lookup_set_n = set_of(rq_line[3:0], ch_entry + 4'd2);
+                  lookup_set_n = set_of(rq_line, ch_entry + 4'd2);
                   state_n = L_WAIT;
                 end else begin
                   ch_entry_n = ch_entry + 4'd1;
@@ -946,7 +964,7 @@ module walker_lane
       L_CROSS: begin
         lookup_line_n = rq_line;
         lookup_entry_n = ch_entry;
-        lookup_set_n = set_of(rq_line[3:0], ch_entry);
+        lookup_set_n = set_of(rq_line, ch_entry);
         state_n = L_CROSS_LOOK;
       end
 
@@ -959,7 +977,7 @@ module walker_lane
           ch_count_n = found_count;
           ch_end_n = found_end;
           lookup_entry_n = ch_entry + 4'd1;
-          lookup_set_n = set_of(rq_line[3:0], ch_entry + 4'd1);
+          lookup_set_n = set_of(rq_line, ch_entry + 4'd1);
           descriptor_read_other = 1'b1;
           eval_n = E_STEP;
           state_n = L_WAIT;
@@ -1031,7 +1049,7 @@ module walker_lane
   // In an evaluation the compare only picks between addresses made from
   // registers, in the last level before the block RAM.
   logic       eval_dir, eval_pair, eval_step, step_read_ok;
-  logic [9:0] step_address;
+  store_address_t step_address;
 
   assign eval_dir     = state == L_EVAL && eval == E_DIR;
   assign eval_pair    = state == L_EVAL && eval == E_PAIR;
@@ -1090,7 +1108,7 @@ module walker_lane
     rq_hint_inblk <= rq_hint_inblk_n;
     rq_line <= rq_line_n;
     line_match <= line_match_n;
-    known_q <= (state == L_ROUTE) ? known_of_match : line_known[rq_line];
+    known_q <= line_known[(state == L_ROUTE) ? encode_one(line_match) : rq_line];
     ch_entry <= ch_entry_n;
     ch_slot <= ch_slot_n;
     ch_count <= ch_count_n;
@@ -1142,8 +1160,8 @@ module walker_lane
       dir_probe_keep_q <= dir_probe_keep;
       dir_address_take_q <= dir_address_take;
       dir_address_keep_q <= dir_address_keep;
-      dir_set_take_q <= set_of(rq_line[3:0], dir_candidate);
-      dir_set_keep_q <= set_of(rq_line[3:0], ch_entry);
+      dir_set_take_q <= set_of(rq_line, dir_candidate);
+      dir_set_keep_q <= set_of(rq_line, ch_entry);
       pair_probe_take_q <= pair_probe_take;
       pair_probe_keep_q <= pair_probe_keep;
       pair_address_take_q <= pair_address_take;
@@ -1167,7 +1185,7 @@ module walker_lane
   // Takes chunk fills from either source and lane drops, and keeps the tables.
   typedef enum logic [3:0] {
     M_IDLE, M_LINE, M_LINE_USE, M_CLEAR, M_SET, M_VICTIM, M_EVICT, M_BEATS, M_DRAIN, M_DONE,
-    M_DROP, M_DROP_USE, M_DROP_DONE
+    M_DROP, M_DROP_USE, M_DROP_DONE, M_SWEEP, M_PIN
   } manager_state_t;
 
   manager_state_t m_state;
@@ -1179,9 +1197,9 @@ module walker_lane
   logic        m_line_hit;
   logic [LINES-1:0] m_match;
   logic        m_discard;
-  logic [3:0]  m_set;
+  set_t        m_set;
   slot_t       m_slot;
-  logic [3:0]  m_clear_set;
+  set_t        m_clear_set;
   logic [4:0]  m_beat;           // beats taken, the index entry first
   logic [WAYS-1:0] m_way_valid, m_way_pinned;
   line_t [WAYS-1:0] m_way_line;
@@ -1204,15 +1222,12 @@ module walker_lane
   always_ff @(posedge clk) begin
     free_found_q <= line_free != '0;
     free_line_q  <= first_one(line_free);
-    hand_ctx_q   <= line_ctx[line_hand];
+    hand_ctx_q   <= line_hand_ctx[line_hand];
   end
 
-  assign line_retiring = m_state == M_LINE_USE || m_state == M_DROP_USE;
-
-  logic [LINES-1:0] m_compare;
-  always_comb
-    for (int l = 0; l < LINES; l++)
-      m_compare[l] = line_valid[l] && line_ctx[l] == m_ctx;
+  assign line_retiring   = m_state == M_LINE_USE || m_state == M_DROP_USE;
+  assign manager_compare = m_state == M_LINE || m_state == M_DROP;
+  assign compare_key     = manager_compare ? m_ctx : loop_key;
 
   logic  m_hit_now;
   line_t m_found_line, victim_line;
@@ -1245,7 +1260,7 @@ module walker_lane
 
   logic evict_held;
   assign evict_held = m_chosen_valid
-                   && ((loop_busy && ((m_chosen_line == rq_line && m_set == set_of(rq_line[3:0], ch_entry))
+                   && ((loop_busy && ((m_chosen_line == rq_line && m_set == set_of(rq_line, ch_entry))
                                    || (m_chosen_line == lookup_line && m_set == lookup_set)))
                     || (cr_fresh_valid && m_slot == cr_fresh_slot));
 
@@ -1257,7 +1272,8 @@ module walker_lane
 
   assign lane_fill_ready  = !m_from_read && beat_take;
   assign chunk_data_ready = m_from_read && beat_take;
-  assign lane_room        = !chunk_data_valid && !lane_drop_valid && (m_state == M_IDLE || !(m_from_read || m_drop));
+  assign lane_room        = !chunk_data_valid && !lane_drop_valid && m_state != M_SWEEP
+                         && (m_state == M_IDLE || !(m_from_read || m_drop));
   assign lane_drop_ready  = m_state == M_DROP_DONE;
 
   logic loop_scrubbing;
@@ -1399,7 +1415,7 @@ module walker_lane
       search_write_address = ev_search_address;
       search_write_item = scrub_item;
     end else if (f1_entry_write) begin
-      search_write_address = {1'b1, m_line, m_entry};
+      search_write_address = entry_address(m_line, m_entry);
       search_write_item = f1_item;
     end else begin
       search_write_address = {1'b0, m_slot, f2_pair_index};
@@ -1410,7 +1426,8 @@ module walker_lane
   // manager sequence
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      m_state <= M_IDLE;
+      m_state <= M_SWEEP;
+      m_clear_set <= '0;
       m_from_read <= 1'b0;
       m_drop <= 1'b0;
       m_discard <= 1'b0;
@@ -1420,7 +1437,7 @@ module walker_lane
         M_IDLE: begin
           m_discard <= 1'b0;
           m_retry <= 1'b0;
-          m_clear_set <= 4'd0;
+          m_clear_set <= '0;
           m_beat <= 5'd0;
           if (loop_scrubbing) begin
             // the scrub takes the write ports first
@@ -1445,7 +1462,7 @@ module walker_lane
         end
 
         M_LINE: begin
-          m_match <= m_compare;
+          m_match <= compare_match;
           m_state <= M_LINE_USE;
         end
 
@@ -1453,22 +1470,29 @@ module walker_lane
         M_LINE_USE: begin
           m_line_hit <= m_hit_now;
           m_line <= m_hit_now ? m_found_line : victim_line;
-          m_set <= set_of(m_hit_now ? m_found_line[3:0] : victim_line[3:0], m_entry);
+          m_set <= set_of(m_hit_now ? m_found_line : victim_line, m_entry);
           m_state <= (!m_hit_now && !free_found_q && !m_discard) ? M_CLEAR : M_SET;
         end
 
         M_CLEAR: begin
-          m_clear_set <= m_clear_set + 4'd1;
-          if (m_clear_set == 4'd15)
+          m_clear_set <= m_clear_set + set_t'(1);
+          if (m_clear_set == set_t'(SETS - 1))
             m_state <= m_drop ? M_DROP_DONE : M_SET;
         end
 
         M_SET: begin
           for (int w = 0; w < WAYS; w++) begin
-            m_way_valid[w] <= slot_valid[{m_set, 2'(w)}];
-            m_way_pinned[w] <= slot_pinned[{m_set, 2'(w)}];
-            m_way_line[w] <= slot_line[{m_set, 2'(w)}];
+            m_way_valid[w] <= way_manager[w].valid;
+            m_way_line[w] <= way_manager[w].line;
           end
+          m_state <= M_PIN;
+        end
+
+        // A way is pinned when its line's pin names it. Pins only steer the
+        // choice, so a pin that moves in this cycle does no harm.
+        M_PIN: begin
+          for (int w = 0; w < WAYS; w++)
+            m_way_pinned[w] <= line_pin_valid[m_way_line[w]] && line_pin[m_way_line[w]] == {m_set, 2'(w)};
           m_state <= M_VICTIM;
         end
 
@@ -1507,7 +1531,7 @@ module walker_lane
         M_DONE: m_state <= M_IDLE;
 
         M_DROP: begin
-          m_match <= m_compare;
+          m_match <= compare_match;
           m_state <= M_DROP_USE;
         end
 
@@ -1523,6 +1547,12 @@ module walker_lane
         end
 
         M_DROP_DONE: m_state <= M_IDLE;
+
+        M_SWEEP: begin
+          m_clear_set <= m_clear_set + set_t'(1);
+          if (m_clear_set == set_t'(SETS - 1))
+            m_state <= M_IDLE;
+        end
 
         default: m_state <= M_IDLE;
       endcase
@@ -1561,11 +1591,74 @@ module walker_lane
       advance_entry <= ch_entry;
     end
 
+  // SLOT RECORDS
+  // The manager alone writes them. After a reset it clears every set before it
+  // takes anything, because LUT RAM has no reset.
+  always_comb begin
+    slot_write = '0;
+    slot_write_set = m_set;
+    slot_write_record = '0;
+    unique case (m_state)
+      M_SWEEP: begin
+        slot_write = '1;
+        slot_write_set = m_clear_set;
+      end
+      M_CLEAR: begin
+        slot_write_set = m_clear_set;
+        for (int w = 0; w < WAYS; w++)
+          slot_write[w] = way_manager[w].line == m_line;
+      end
+      M_EVICT: slot_write[m_way_q] = !m_discard && !evict_held;
+      M_DONE: begin
+        slot_write[m_way_q] = !m_discard && m_used != 5'd0;
+        // A chunk with an uncorrectable item counts as the end, so nothing past it is prefetched.
+        slot_write_record = '{valid: 1'b1, last: m_seen_last || m_seen_bad, line: m_line,
+                              count: 4'(m_used - 5'd1)};
+      end
+      default: ;
+    endcase
+  end
+
+  set_t manager_set;
+  assign manager_set = (m_state == M_SWEEP || m_state == M_CLEAR) ? m_clear_set : m_set;
+
+  for (genvar w = 0; w < WAYS; w++) begin : way
+    slot_record_t record [SETS];
+
+    always_ff @(posedge clk)
+      if (slot_write[w])
+        record[slot_write_set] <= slot_write_record;
+
+    assign way_lookup[w]  = record[lookup_set];
+    assign way_manager[w] = record[manager_set];
+  end
+
+  // LINE KNOWN COUNTS
+  // One write port, so that the table maps to LUT RAM. A new line and a
+  // completed chunk go first. An advance that loses to them is dropped, which
+  // is harmless: a short count only makes a search walk further.
+  always_comb begin
+    known_write = 1'b1;
+    known_write_line = m_line;
+    known_write_value = m_entry + 5'd1;
+    if (m_state == M_SET && !m_line_hit && !m_discard)
+      known_write_value = 5'd0;
+    else if (m_state == M_DONE && !m_discard && m_used != 5'd0)
+      known_write = m_entry_next;
+    else begin
+      known_write = advance_apply;
+      known_write_line = advance_line;
+      known_write_value = advance_entry + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (known_write)
+      line_known[known_write_line] <= known_write_value;
+
   // SHARED TABLES
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      slot_valid <= '0;
-      slot_pinned <= '0;
       line_valid <= '0;
       line_pin_valid <= '0;
       set_hand <= '0;
@@ -1581,20 +1674,14 @@ module walker_lane
         line_valid[m_found_line] <= 1'b0;
 
       // line clear, one set per cycle
-      if (m_state == M_CLEAR) begin
-        for (int w = 0; w < WAYS; w++)
-          if (slot_line[{m_clear_set, 2'(w)}] == m_line) begin
-            slot_valid[{m_clear_set, 2'(w)}] <= 1'b0;
-            slot_pinned[{m_clear_set, 2'(w)}] <= 1'b0;
-          end
+      if (m_state == M_CLEAR)
         line_pin_valid[m_line] <= 1'b0;
-      end
 
       // new line
       if (m_state == M_SET && !m_line_hit && !m_discard) begin
         line_valid[m_line] <= 1'b1;
         line_ctx[m_line] <= m_ctx;
-        line_known[m_line] <= 5'd0;
+        line_hand_ctx[m_line] <= m_ctx;
         line_end_valid[m_line] <= 1'b0;
         line_pin_valid[m_line] <= 1'b0;
         if (!free_found_q)
@@ -1606,33 +1693,20 @@ module walker_lane
         if (!evict_held) begin
           if (m_chosen_valid && m_chosen_pinned)
             line_pin_valid[m_chosen_line] <= 1'b0;
-          slot_valid[m_slot] <= 1'b0;
-          slot_pinned[m_slot] <= 1'b0;
         end
         set_hand[m_set] <= m_way_q + 2'd1;
       end
 
       // chunk complete; a chunk without descriptors is not kept
       if (m_state == M_DONE && !m_discard && m_used != 5'd0) begin
-        slot_valid[m_slot] <= 1'b1;
-        slot_line[m_slot] <= m_line;
-        slot_count[m_slot] <= 4'(m_used - 5'd1);
-        // A chunk with an uncorrectable item counts as the end, so nothing past it is prefetched.
-        slot_end[m_slot] <= m_seen_last || m_seen_bad;
-        if (m_entry_next)
-          line_known[m_line] <= m_entry + 5'd1;
         if (m_seen_last) begin
           line_end_valid[m_line] <= 1'b1;
           line_end[m_line] <= m_entry;
         end
-      end else if (advance_apply)
-        line_known[advance_line] <= advance_entry + 5'd1;
+      end
 
       // pin of the loop's chunk, a cycle after the step that ends the map
       if (pin_pending) begin
-        if (line_pin_valid[pin_line])
-          slot_pinned[line_pin[pin_line]] <= 1'b0;
-        slot_pinned[pin_slot] <= 1'b1;
         line_pin_valid[pin_line] <= 1'b1;
         line_pin[pin_line] <= pin_slot;
       end

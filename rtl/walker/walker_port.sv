@@ -1,4 +1,4 @@
-// The four walker lanes of one port with request routing and response ordering.
+// The walker lanes of one port, two lanes to each walker, with request routing and response ordering.
 module walker_port
   import zhpf_pkg::*;
 (
@@ -81,50 +81,60 @@ module walker_port
   output logic [2:0]  ecc_uncorrectable
 );
 
-  localparam int LANES = LANES_PER_PORT;
+  // Each walker holds the stores of two lanes and takes the requests of both.
+  localparam int LANES   = LANES_PER_PORT;
+  localparam int WALKERS = LANES / 2;
+
+  typedef logic [$clog2(WALKERS)-1:0] walker_t;
+
+  function automatic walker_t walker_of(input logic [1:0] lane);
+    return walker_t'(lane >> 1);
+  endfunction
 
   // The port reset is asserted asynchronously with the core reset and
   // released synchronously by the supervisor.
   logic lane_rst;
   assign lane_rst = rst || port_rst;
 
-  // LANE SIGNALS
-  logic [LANES-1:0] l_map_valid, l_map_ready;
-  logic [LANES-1:0] l_seg_valid, l_seg_ready, l_seg_trailer, l_seg_last;
-  logic [11:0] l_seg_ctx [LANES];
-  logic [7:0]  l_seg_block [LANES];
-  logic [5:0]  l_seg_command [LANES];
-  logic [37:2] l_seg_address [LANES];
-  logic [14:0] l_seg_block_words [LANES];
-  logic [14:0] l_seg_start [LANES];
-  logic [9:0]  l_seg_words [LANES];
-  logic [1:0]  l_seg_error [LANES];
-  logic [7:0]  l_seg_hint_desc [LANES];
-  logic [29:0] l_seg_hint_offset [LANES];
+  // WALKER SIGNALS
+  logic [WALKERS-1:0] l_map_valid, l_map_ready;
+  logic [WALKERS-1:0] l_seg_valid, l_seg_ready, l_seg_trailer, l_seg_last;
+  logic [11:0] l_seg_ctx [WALKERS];
+  logic [7:0]  l_seg_block [WALKERS];
+  logic [5:0]  l_seg_command [WALKERS];
+  logic [37:2] l_seg_address [WALKERS];
+  logic [14:0] l_seg_block_words [WALKERS];
+  logic [14:0] l_seg_start [WALKERS];
+  logic [9:0]  l_seg_words [WALKERS];
+  logic [1:0]  l_seg_error [WALKERS];
+  logic [7:0]  l_seg_hint_desc [WALKERS];
+  logic [29:0] l_seg_hint_offset [WALKERS];
 
-  logic [LANES-1:0] l_next_valid, l_next_ready;
-  logic [LANES-1:0] l_desc_valid, l_desc_ready, l_desc_first, l_desc_last;
-  logic [11:0] l_desc_ctx [LANES];
-  logic [7:0]  l_desc_block [LANES];
-  logic [37:2] l_desc_address [LANES];
-  logic [14:0] l_desc_block_words [LANES];
-  logic [29:0] l_desc_start [LANES];
-  logic [5:0]  l_desc_command [LANES];
-  logic [1:0]  l_desc_error [LANES];
+  logic [WALKERS-1:0] l_next_valid, l_next_ready;
+  logic [WALKERS-1:0] l_desc_valid, l_desc_ready, l_desc_first, l_desc_last;
+  logic [11:0] l_desc_ctx [WALKERS];
+  logic [7:0]  l_desc_block [WALKERS];
+  logic [37:2] l_desc_address [WALKERS];
+  logic [14:0] l_desc_block_words [WALKERS];
+  logic [29:0] l_desc_start [WALKERS];
+  logic [5:0]  l_desc_command [WALKERS];
+  logic [1:0]  l_desc_error [WALKERS];
 
-  logic [LANES-1:0] l_fill_valid, l_fill_ready;
-  logic [LANES-1:0] l_drop_valid, l_drop_ready;
-  logic [LANES-1:0] l_read_valid, l_read_ready;
-  logic [11:0] l_read_ctx [LANES];
-  logic [3:0]  l_read_entry [LANES];
-  logic [LANES-1:0] l_data_valid, l_data_ready;
-  logic [LANES-1:0] l_corrected, l_uncorrectable;
-  logic [LANES-1:0] l_room;
+  logic [WALKERS-1:0] l_fill_valid, l_fill_ready;
+  logic [WALKERS-1:0] l_drop_valid, l_drop_ready;
+  logic [WALKERS-1:0] l_read_valid, l_read_ready;
+  logic [11:0] l_read_ctx [WALKERS];
+  logic [3:0]  l_read_entry [WALKERS];
+  logic [WALKERS-1:0] l_data_valid, l_data_ready;
+  logic [WALKERS-1:0] l_corrected, l_uncorrectable;
+  logic [WALKERS-1:0] l_room;
 
-  assign lane_room = lane_rst ? '0 : l_room;
+  always_comb
+    for (int k = 0; k < LANES; k++)
+      lane_room[k] = !lane_rst && l_room[walker_of(2'(k))];
 
-  for (genvar k = 0; k < LANES; k++) begin : lane
-    walker_lane u_lane (
+  for (genvar k = 0; k < WALKERS; k++) begin : walker
+    walker_lane #(.SET_BITS(5)) u_lane (
       .clk, .rst(lane_rst),
       .map_valid(l_map_valid[k]), .map_ready(l_map_ready[k]),
       .map_ctx, .map_offset, .map_bytes, .map_hint_desc, .map_hint_offset,
@@ -153,41 +163,41 @@ module walker_port
   end
 
   // MAP ROUTING AND SEGMENT ORDER
-  // Segments leave in request order: the order queue names the lane of each
+  // Segments leave in request order: the order queue names the walker of each
   // map request in flight, and a request leaves the queue with its last segment.
-  logic [1:0] map_order [4];
+  walker_t    map_order [4];
   logic [2:0] map_count;
   logic [1:0] map_head, map_tail;
   logic       map_push, map_pop;
 
   always_comb
-    for (int k = 0; k < LANES; k++)
-      l_map_valid[k] = map_valid && map_lane == 2'(k) && map_count != 3'd4;
+    for (int k = 0; k < WALKERS; k++)
+      l_map_valid[k] = map_valid && walker_of(map_lane) == walker_t'(k) && map_count != 3'd4;
 
-  assign map_ready = !lane_rst && l_map_ready[map_lane] && map_count != 3'd4;
+  assign map_ready = !lane_rst && l_map_ready[walker_of(map_lane)] && map_count != 3'd4;
   assign map_push  = map_valid && map_ready;
 
-  logic [1:0] seg_lane;
-  assign seg_lane  = map_order[map_head];
-  assign seg_valid = map_count != 3'd0 && l_seg_valid[seg_lane];
-  assign map_pop   = seg_valid && seg_ready && seg_last;
+  walker_t seg_walker;
+  assign seg_walker = map_order[map_head];
+  assign seg_valid  = map_count != 3'd0 && l_seg_valid[seg_walker];
+  assign map_pop    = seg_valid && seg_ready && seg_last;
 
   always_comb
-    for (int k = 0; k < LANES; k++)
-      l_seg_ready[k] = map_count != 3'd0 && seg_lane == 2'(k) && seg_ready;
+    for (int k = 0; k < WALKERS; k++)
+      l_seg_ready[k] = map_count != 3'd0 && seg_walker == walker_t'(k) && seg_ready;
 
-  assign seg_ctx         = l_seg_ctx[seg_lane];
-  assign seg_block       = l_seg_block[seg_lane];
-  assign seg_command     = l_seg_command[seg_lane];
-  assign seg_address     = l_seg_address[seg_lane];
-  assign seg_block_words = l_seg_block_words[seg_lane];
-  assign seg_start       = l_seg_start[seg_lane];
-  assign seg_words       = l_seg_words[seg_lane];
-  assign seg_trailer     = l_seg_trailer[seg_lane];
-  assign seg_last        = l_seg_last[seg_lane];
-  assign seg_error       = l_seg_error[seg_lane];
-  assign seg_hint_desc   = l_seg_hint_desc[seg_lane];
-  assign seg_hint_offset = l_seg_hint_offset[seg_lane];
+  assign seg_ctx         = l_seg_ctx[seg_walker];
+  assign seg_block       = l_seg_block[seg_walker];
+  assign seg_command     = l_seg_command[seg_walker];
+  assign seg_address     = l_seg_address[seg_walker];
+  assign seg_block_words = l_seg_block_words[seg_walker];
+  assign seg_start       = l_seg_start[seg_walker];
+  assign seg_words       = l_seg_words[seg_walker];
+  assign seg_trailer     = l_seg_trailer[seg_walker];
+  assign seg_last        = l_seg_last[seg_walker];
+  assign seg_error       = l_seg_error[seg_walker];
+  assign seg_hint_desc   = l_seg_hint_desc[seg_walker];
+  assign seg_hint_offset = l_seg_hint_offset[seg_walker];
 
   always_ff @(posedge clk or posedge lane_rst) begin
     if (lane_rst) begin
@@ -205,39 +215,39 @@ module walker_port
 
   always_ff @(posedge clk)
     if (map_push)
-      map_order[map_tail] <= map_lane;
+      map_order[map_tail] <= walker_of(map_lane);
 
   // NEXT ROUTING AND DESCRIPTOR ORDER
-  logic [1:0] next_order [4];
+  walker_t    next_order [4];
   logic [2:0] next_count;
   logic [1:0] next_head, next_tail;
   logic       next_push, next_pop;
 
   always_comb
-    for (int k = 0; k < LANES; k++)
-      l_next_valid[k] = next_valid && next_lane == 2'(k) && next_count != 3'd4;
+    for (int k = 0; k < WALKERS; k++)
+      l_next_valid[k] = next_valid && walker_of(next_lane) == walker_t'(k) && next_count != 3'd4;
 
-  assign next_ready = !lane_rst && l_next_ready[next_lane] && next_count != 3'd4;
+  assign next_ready = !lane_rst && l_next_ready[walker_of(next_lane)] && next_count != 3'd4;
   assign next_push  = next_valid && next_ready;
 
-  logic [1:0] desc_lane;
-  assign desc_lane  = next_order[next_head];
-  assign desc_valid = next_count != 3'd0 && l_desc_valid[desc_lane];
-  assign next_pop   = desc_valid && desc_ready;
+  walker_t desc_walker;
+  assign desc_walker = next_order[next_head];
+  assign desc_valid  = next_count != 3'd0 && l_desc_valid[desc_walker];
+  assign next_pop    = desc_valid && desc_ready;
 
   always_comb
-    for (int k = 0; k < LANES; k++)
-      l_desc_ready[k] = next_count != 3'd0 && desc_lane == 2'(k) && desc_ready;
+    for (int k = 0; k < WALKERS; k++)
+      l_desc_ready[k] = next_count != 3'd0 && desc_walker == walker_t'(k) && desc_ready;
 
-  assign desc_ctx         = l_desc_ctx[desc_lane];
-  assign desc_block       = l_desc_block[desc_lane];
-  assign desc_address     = l_desc_address[desc_lane];
-  assign desc_block_words = l_desc_block_words[desc_lane];
-  assign desc_first       = l_desc_first[desc_lane];
-  assign desc_last        = l_desc_last[desc_lane];
-  assign desc_start       = l_desc_start[desc_lane];
-  assign desc_command     = l_desc_command[desc_lane];
-  assign desc_error       = l_desc_error[desc_lane];
+  assign desc_ctx         = l_desc_ctx[desc_walker];
+  assign desc_block       = l_desc_block[desc_walker];
+  assign desc_address     = l_desc_address[desc_walker];
+  assign desc_block_words = l_desc_block_words[desc_walker];
+  assign desc_first       = l_desc_first[desc_walker];
+  assign desc_last        = l_desc_last[desc_walker];
+  assign desc_start       = l_desc_start[desc_walker];
+  assign desc_command     = l_desc_command[desc_walker];
+  assign desc_error       = l_desc_error[desc_walker];
 
   always_ff @(posedge clk or posedge lane_rst) begin
     if (lane_rst) begin
@@ -255,20 +265,20 @@ module walker_port
 
   always_ff @(posedge clk)
     if (next_push)
-      next_order[next_tail] <= next_lane;
+      next_order[next_tail] <= walker_of(next_lane);
 
   // LANE FILL
   always_comb
-    for (int k = 0; k < LANES; k++)
-      l_fill_valid[k] = lane_fill_valid && lane_fill_lane == 2'(k);
+    for (int k = 0; k < WALKERS; k++)
+      l_fill_valid[k] = lane_fill_valid && walker_of(lane_fill_lane) == walker_t'(k);
 
-  assign lane_fill_ready = !lane_rst && l_fill_ready[lane_fill_lane];
+  assign lane_fill_ready = !lane_rst && l_fill_ready[walker_of(lane_fill_lane)];
 
   // LANE DROP
-  // Every lane drops the context; the request completes when all have.
-  logic [LANES-1:0] drop_done;
+  // Every walker drops the context; the request completes when all have.
+  logic [WALKERS-1:0] drop_done;
 
-  assign l_drop_valid    = {LANES{lane_drop_valid}} & ~drop_done;
+  assign l_drop_valid    = {WALKERS{lane_drop_valid}} & ~drop_done;
   assign lane_drop_ready = !lane_rst && lane_drop_valid && &(drop_done | l_drop_ready);
 
   always_ff @(posedge clk or posedge lane_rst) begin
@@ -281,37 +291,37 @@ module walker_port
   end
 
   // CHUNK READS
-  // One read per lane is outstanding at most. Data returns in request order.
-  logic [1:0] read_order [4];
-  logic [2:0] read_count;
-  logic [1:0] read_head, read_tail;
-  logic [1:0] read_grant, read_hand;
+  // One read per walker is outstanding at most. Data returns in request order.
+  walker_t    read_order [WALKERS];
+  logic [1:0] read_count;
+  walker_t    read_head, read_tail;
+  walker_t    read_grant, read_hand;
   logic       read_push, read_pop;
 
   always_comb begin
     read_grant = read_hand;
-    for (int k = LANES - 1; k >= 0; k--)
-      if (l_read_valid[2'(read_hand + 2'(k))])
-        read_grant = read_hand + 2'(k);
+    for (int k = WALKERS - 1; k >= 0; k--)
+      if (l_read_valid[walker_t'(read_hand + walker_t'(k))])
+        read_grant = read_hand + walker_t'(k);
   end
 
-  assign chunk_read_valid = l_read_valid[read_grant] && read_count != 3'd4;
+  assign chunk_read_valid = l_read_valid[read_grant];
   assign chunk_read_ctx   = l_read_ctx[read_grant];
   assign chunk_read_entry = l_read_entry[read_grant];
   assign read_push        = chunk_read_valid && chunk_read_ready;
 
   always_comb
-    for (int k = 0; k < LANES; k++)
-      l_read_ready[k] = read_grant == 2'(k) && chunk_read_ready && read_count != 3'd4;
+    for (int k = 0; k < WALKERS; k++)
+      l_read_ready[k] = read_grant == walker_t'(k) && chunk_read_ready;
 
-  logic [1:0] data_lane;
-  assign data_lane        = read_order[read_head];
-  assign chunk_data_ready = !lane_rst && read_count != 3'd0 && l_data_ready[data_lane];
+  walker_t data_walker;
+  assign data_walker      = read_order[read_head];
+  assign chunk_data_ready = !lane_rst && read_count != 2'd0 && l_data_ready[data_walker];
   assign read_pop         = chunk_data_valid && chunk_data_ready && chunk_data_last;
 
   always_comb
-    for (int k = 0; k < LANES; k++)
-      l_data_valid[k] = chunk_data_valid && read_count != 3'd0 && data_lane == 2'(k);
+    for (int k = 0; k < WALKERS; k++)
+      l_data_valid[k] = chunk_data_valid && read_count != 2'd0 && data_walker == walker_t'(k);
 
   always_ff @(posedge clk or posedge lane_rst) begin
     if (lane_rst) begin
@@ -321,12 +331,12 @@ module walker_port
       read_hand <= '0;
     end else begin
       if (read_push) begin
-        read_tail <= read_tail + 2'd1;
-        read_hand <= read_grant + 2'd1;
+        read_tail <= read_tail + walker_t'(1);
+        read_hand <= read_grant + walker_t'(1);
       end
       if (read_pop)
-        read_head <= read_head + 2'd1;
-      read_count <= read_count + 3'(read_push) - 3'(read_pop);
+        read_head <= read_head + walker_t'(1);
+      read_count <= read_count + 2'(read_push) - 2'(read_pop);
     end
   end
 

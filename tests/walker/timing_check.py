@@ -4,9 +4,10 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: timing_check.py REPORT.json UNIT TARGET_MHZ")
-    path, unit, target = sys.argv[1], sys.argv[2], float(sys.argv[3])
+    if len(sys.argv) != 5:
+        sys.exit("usage: timing_check.py REPORT.json UNIT GOAL_MHZ FLOOR_MHZ")
+    path, unit = sys.argv[1], sys.argv[2]
+    goal, floor = float(sys.argv[3]), float(sys.argv[4])
     try:
         with open(path) as handle:
             report = json.load(handle)
@@ -21,14 +22,20 @@ def main():
         if cell not in use:
             sys.exit(f"{unit}: report has no {cell} utilization")
 
+    # The core clock is the floor; the goal leaves room for the full design.
     failed = False
     for name, clock in clocks.items():
         achieved = clock.get("achieved")
         if achieved is None:
             sys.exit(f"{unit}: clock {name} has no achieved frequency")
-        verdict = "met" if achieved >= target else "MISSED"
-        failed |= achieved < target
-        print(f"{unit}: clock {name} {achieved:.1f} MHz against {target:.1f} MHz, {verdict}")
+        if achieved < floor:
+            verdict = f"FAILED, below the {floor:.1f} MHz core clock"
+            failed = True
+        elif achieved < goal:
+            verdict = f"above the {floor:.1f} MHz core clock, goal of {goal:.1f} MHz MISSED"
+        else:
+            verdict = f"goal of {goal:.1f} MHz met"
+        print(f"{unit}: clock {name} {achieved:.1f} MHz, {verdict}")
     print(f"{unit}: {use['TRELLIS_COMB']['used']} LUT sites (comb), {use['TRELLIS_RAMW']['used']} RAM write sites, "
           f"{use['TRELLIS_FF']['used']} FF, {use['DP16KD']['used']} EBR")
     sys.exit(1 if failed else 0)

@@ -573,54 +573,50 @@ module walker_tb;
     chunk_read_ready = $urandom_range(99) < ready_percent;
   end
 
-  // COVERAGE (lane 0, evictions in lane 3, cancels in lane 2)
+  // COVERAGE (walker 0, evictions and cancels in walker 1)
+  // State encodings of the walker, by position in its enumerations. Verilator
+  // cannot refer to the enumeration items of a parameterized instance.
+  localparam int M_IDLE = 0, M_LINE_USE = 2, M_VICTIM = 5, M_EVICT = 6;
+  localparam int L_HINT_USE = 4, L_CHUNK = 6, L_PREFETCH = 28;
   int line_evictions = 0, duplicate_fills = 0, cancelled_reads = 0, prefetches = 0;
   int search_scrubs = 0, chunk_advances = 0, hint_steps = 0, evictions_refused = 0;
 
   always @(negedge clk) begin
-    if (dut.lane[3].u_lane.m_state == dut.lane[3].u_lane.M_LINE_USE && !dut.lane[3].u_lane.m_hit_now
-        && !dut.lane[3].u_lane.free_found_q && !dut.lane[3].u_lane.m_discard)
+    if (int'(dut.walker[1].u_lane.m_state) == M_LINE_USE && !dut.walker[1].u_lane.m_hit_now
+        && !dut.walker[1].u_lane.free_found_q && !dut.walker[1].u_lane.m_discard)
       line_evictions++;
-    if (dut.lane[0].u_lane.m_state == dut.lane[0].u_lane.M_VICTIM && dut.lane[0].u_lane.m_dup)
+    if (int'(dut.walker[0].u_lane.m_state) == M_VICTIM && dut.walker[0].u_lane.m_dup)
       duplicate_fills++;
-    if (dut.lane[2].u_lane.m_state == dut.lane[2].u_lane.M_IDLE
-        && dut.lane[2].u_lane.chunk_data_valid && dut.lane[2].u_lane.cr_cancel)
+    if (int'(dut.walker[1].u_lane.m_state) == M_IDLE
+        && dut.walker[1].u_lane.chunk_data_valid && dut.walker[1].u_lane.cr_cancel)
       cancelled_reads++;
-    if (dut.lane[0].u_lane.state == dut.lane[0].u_lane.L_PREFETCH && dut.lane[0].u_lane.cr_issue)
+    if (int'(dut.walker[0].u_lane.state) == L_PREFETCH && dut.walker[0].u_lane.cr_issue)
       prefetches++;
-    if (dut.lane[0].u_lane.scrub_write_search)
+    if (dut.walker[0].u_lane.scrub_write_search)
       search_scrubs++;
-    if (dut.lane[0].u_lane.m_state == dut.lane[0].u_lane.M_EVICT && dut.lane[0].u_lane.evict_held)
+    if (int'(dut.walker[0].u_lane.m_state) == M_EVICT && dut.walker[0].u_lane.evict_held)
       evictions_refused++;
-    if (dut.lane[0].u_lane.state == dut.lane[0].u_lane.L_CHUNK)
+    if (int'(dut.walker[0].u_lane.state) == L_CHUNK)
       chunk_advances++;
-    if (dut.lane[0].u_lane.state == dut.lane[0].u_lane.L_HINT_USE && dut.lane[0].u_lane.found_hit)
+    if (int'(dut.walker[0].u_lane.state) == L_HINT_USE && dut.walker[0].u_lane.found_hit)
       hint_steps++;
   end
 
-  // The lane's stores have no collision logic, so no address may be read and
+  // The stores have no collision logic, so no address may be read and
   // written in one cycle.
   always @(negedge clk) begin
-    if (dut.lane[0].u_lane.descriptor_read && dut.lane[0].u_lane.descriptor_write
-        && dut.lane[0].u_lane.descriptor_read_address == dut.lane[0].u_lane.descriptor_write_address)
-      fail("lane 0: descriptor store read and written at one address");
-    if (dut.lane[0].u_lane.search_read && dut.lane[0].u_lane.search_write && dut.lane[0].u_lane.search_read_address == dut.lane[0].u_lane.search_write_address)
-      fail("lane 0: search store read and written at one address");
-    if (dut.lane[1].u_lane.descriptor_read && dut.lane[1].u_lane.descriptor_write
-        && dut.lane[1].u_lane.descriptor_read_address == dut.lane[1].u_lane.descriptor_write_address)
-      fail("lane 1: descriptor store read and written at one address");
-    if (dut.lane[1].u_lane.search_read && dut.lane[1].u_lane.search_write && dut.lane[1].u_lane.search_read_address == dut.lane[1].u_lane.search_write_address)
-      fail("lane 1: search store read and written at one address");
-    if (dut.lane[2].u_lane.descriptor_read && dut.lane[2].u_lane.descriptor_write
-        && dut.lane[2].u_lane.descriptor_read_address == dut.lane[2].u_lane.descriptor_write_address)
-      fail("lane 2: descriptor store read and written at one address");
-    if (dut.lane[2].u_lane.search_read && dut.lane[2].u_lane.search_write && dut.lane[2].u_lane.search_read_address == dut.lane[2].u_lane.search_write_address)
-      fail("lane 2: search store read and written at one address");
-    if (dut.lane[3].u_lane.descriptor_read && dut.lane[3].u_lane.descriptor_write
-        && dut.lane[3].u_lane.descriptor_read_address == dut.lane[3].u_lane.descriptor_write_address)
-      fail("lane 3: descriptor store read and written at one address");
-    if (dut.lane[3].u_lane.search_read && dut.lane[3].u_lane.search_write && dut.lane[3].u_lane.search_read_address == dut.lane[3].u_lane.search_write_address)
-      fail("lane 3: search store read and written at one address");
+    if (dut.walker[0].u_lane.descriptor_read && dut.walker[0].u_lane.descriptor_write
+        && dut.walker[0].u_lane.descriptor_read_address == dut.walker[0].u_lane.descriptor_write_address)
+      fail("walker 0: descriptor store read and written at one address");
+    if (dut.walker[0].u_lane.search_read && dut.walker[0].u_lane.search_write
+        && dut.walker[0].u_lane.search_read_address == dut.walker[0].u_lane.search_write_address)
+      fail("walker 0: search store read and written at one address");
+    if (dut.walker[1].u_lane.descriptor_read && dut.walker[1].u_lane.descriptor_write
+        && dut.walker[1].u_lane.descriptor_read_address == dut.walker[1].u_lane.descriptor_write_address)
+      fail("walker 1: descriptor store read and written at one address");
+    if (dut.walker[1].u_lane.search_read && dut.walker[1].u_lane.search_write
+        && dut.walker[1].u_lane.search_read_address == dut.walker[1].u_lane.search_write_address)
+      fail("walker 1: search store read and written at one address");
   end
 
   // HELPERS
@@ -745,6 +741,10 @@ module walker_tb;
   endtask
 
   // RATE RUN (review finding R6)
+  // The needed rates can be raised from the command line, to see the check fail.
+  real need_frames = 2.8125;
+  real need_descriptors = 6.62;
+
   // 64-byte blocks, 160-byte frames reversed within every window of 16, on
   // exchanges spread over the four lanes, while the read stream asks for
   // descriptors in order on other exchanges of the same lanes.
@@ -783,9 +783,9 @@ module walker_tb;
     wait_idle(200, 207);
     map_cycles = cycle - start_cycle;
     $display("rate run: %0d frames of 160 bytes and %0d descriptor reads in %0d cycles", frames, nexts, map_cycles);
-    $display("rate run: %0.2f M frames/s and %0.2f M descriptors/s at 90 MHz (need 2.81 and 6.62 per port)",
-             90.0 * frames / map_cycles, 90.0 * nexts / map_cycles);
-    if (90.0 * frames / map_cycles < 2.8125 || 90.0 * nexts / map_cycles < 6.62)
+    $display("rate run: %0.2f M frames/s and %0.2f M descriptors/s at 90 MHz (need %0.2f and %0.2f per port)",
+             90.0 * frames / map_cycles, 90.0 * nexts / map_cycles, need_frames, need_descriptors);
+    if (90.0 * frames / map_cycles < need_frames || 90.0 * nexts / map_cycles < need_descriptors)
       fail("rate run below the port's line rate");
     // one exchange alone, so one lane takes every frame
     x = exchange_of[200];
@@ -943,9 +943,14 @@ module walker_tb;
   initial begin
     epochs = 60;
     void'($value$plusargs("epochs=%d", epochs));
+    void'($value$plusargs("need_frames=%f", need_frames));
+    void'($value$plusargs("need_descriptors=%f", need_descriptors));
     repeat (5) @(posedge clk);
     #1 rst = 1'b0;
-    repeat (5) @(posedge clk);
+    // the walkers clear their slot records before they take a fill
+    do @(negedge clk); while (lane_room != 4'hF);
+    if (cycle > 40)
+      fail("lane room not raised within 40 cycles of the reset");
 
     directed_ecc();
     $display("[%0d] directed ECC check done: %0d corrected", cycle, corrected_total);
