@@ -36,9 +36,14 @@ module sram_io (
 
     // keep on the I/O cell flops stops synthesis merging equal ones, which
     // would leave one flop driving two pins and unable to sit in either cell.
+    // The address flops take rst_sram like the control flops, because I/O cells
+    // that share a tile share its LSR, and nextpnr refuses to pack a mix.
     (* keep = 1 *)
-    always_ff @(posedge clk_sram)
-        addr_q <= addr;
+    always_ff @(posedge clk_sram or posedge rst_sram)
+        if (rst_sram)
+            addr_q <= '0;
+        else
+            addr_q <= addr;
 
     // In reset the SRAM is deselected, with writes off and outputs disabled.
     (* keep = 1 *)
