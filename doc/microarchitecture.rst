@@ -30,9 +30,9 @@ Units and files
      - ``rtl/ctx``
      - 1
    * - Descriptor store and walker lane
-     - ``walker_lane`` (four behind ``walker_port``)
+     - ``walker_lane`` (two behind ``walker_port``, each holding the stores of two lanes)
      - ``rtl/walker``
-     - 8 (2 ports)
+     - 4 (2 ports)
    * - Write tracker and read CRC generator
      - ``write_tracker``, ``read_crc``
      - ``rtl/crc``
@@ -93,7 +93,7 @@ A verdict is never presented before the ``eof`` beat of its frame has moved. A f
 Port streams
 ------------
 
-``port_streams`` takes ``rx_bulk`` and ``rx_verdict`` and dispatches each frame by its payload kind: command blocks to the command unit (``cmd_rx`` and ``cmd_verdict``, the same formats), data frames to the write stream. Frames of any other kind are dropped and counted. The read stream's data frames go out on ``tx_bulk``.
+``port_streams`` takes ``rx_bulk`` and ``rx_verdict`` and dispatches each frame by its payload kind: command blocks to the command unit (``cmd_rx`` and ``cmd_verdict``, the same formats), data frames to the write stream. Frames of any other kind are dropped and counted. A data frame behind a command block waits until the command unit has taken that block's verdict, so that it never reads a context before the context is opened. The read stream's data frames go out on ``tx_bulk``.
 
 Write stream, per data frame:
 
@@ -108,7 +108,7 @@ Read stream, per open read exchange (up to 64 per port): walks the exchange's de
 Walker port and lanes
 ---------------------
 
-``walker_port`` holds a port's four lanes and routes each request to the lane named in the context (item 0, bits [20:19]).
+``walker_port`` holds a port's four lanes and routes each request to the lane named in the context (item 0, bits [20:19]). Two walkers each serve the stores of two lanes (lanes 0 and 1, lanes 2 and 3), sharing one loop and one store manager, so ``lane_room`` is the same for both lanes of a pair.
 
 .. list-table:: ``map`` request (write stream to walker port)
    :header-rows: 1
@@ -155,7 +155,7 @@ The command unit writes lists through with ``lane_fill`` (context, chunk index e
 Write tracker
 -------------
 
-See the block CRC note for its design. Its inputs are ``frame_begin``, ``segment`` with data beats, and ``verdict``. Its outputs are ``frame_committed`` (one per verdict, in order) and ``exchange_event``: ``{ctx, kind (complete, fail), status[3:0], command[5:0]}``. ``open(ctx)`` and ``abort(ctx)`` come from the command unit.
+See the block CRC note for its design. Its inputs are ``frame_begin``, ``segment`` with data beats (the write stream marks each frame's last beat with ``tk_seg_frame_end``, adding one closing trailer beat when the walker cut the map short with an error), and ``verdict``. Its outputs are ``frame_committed`` (one per verdict, in order) and ``exchange_event``: ``{ctx, kind (complete, fail), status[3:0], command[5:0]}``. ``open(ctx)`` and ``abort(ctx)`` come from the command unit.
 
 Context unit
 ------------
