@@ -1,0 +1,225 @@
+#!/usr/bin/env python3
+"""Writes a run record (record.rst, placement.png, excerpts.txt) from the flow's reports and logs."""
+import argparse
+import datetime
+import os
+import re
+import subprocess
+import sys
+
+import flow_picture
+import flow_reports as reports
+
+PICTURE_LIMIT = 200 * 1024
+
+
+def git(*arguments):
+    result = subprocess.run(["git", "--no-optional-locks", *arguments], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"git {' '.join(arguments)} failed: {result.stderr.strip()}")
+    return result.stdout.strip()
+
+
+def read_text(path):
+    try:
+        with open(path) as handle:
+            return handle.read().strip()
+    except OSError as error:
+        raise SystemExit(f"cannot read {path}: {error}")
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += [" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return lines + [rule, ""]
+
+
+def read_seed(seed, folder, clocks):
+    run = {"seed": seed, "folder": folder, "failed": []}
+    log_path = os.path.join(folder, "nextpnr.log")
+    report_path = os.path.join(folder, "report.json")
+    if not os.path.exists(log_path):
+        raise SystemExit(f"seed {seed}: no nextpnr log in {folder}, so there is nothing to record")
+    run["log"] = reports.read_log(log_path)
+    # The frequency errors are reported per domain below, so only the other errors are taken from the log.
+    run["failed"] += [line for line in reports.log_errors(run["log"]) if "Max frequency" not in line]
+    if not any("Program finished normally" in line for line in run["log"]):
+        run["failed"].append("nextpnr did not finish")
+    if not os.path.exists(report_path) or os.path.getmtime(report_path) < os.path.getmtime(log_path) - 600:
+        run["failed"].append("no report from this run")
+        run["report"] = None
+        return run
+    run["report"] = reports.load_json(report_path)
+    run["clocks"], run["other_clocks"] = reports.clock_domains(run["report"], clocks)
+    for row in run["clocks"]:
+        verdict = reports.clock_verdict(row)
+        if verdict != "pass":
+            achieved = "" if row["achieved"] is None else f", {row['achieved']:.2f} MHz against {row['target']:g} MHz"
+            run["failed"].append(f"clock {row['domain']}: {verdict}{achieved}")
+    run["utilization"] = reports.packed_figures(run["report"])
+    run["paths"] = [summary for summary in map(reports.path_summary, run["report"].get("critical_paths", []))
+                    if summary]
+    return run
+
+
+def clock_label(name):
+    if not name:
+        return "-"
+    return reports.bare_clock(re.sub(r"^(posedge|negedge) ", "", name)) + (" (falling)" if name.startswith("negedge") else "")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--runs", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--clocks", required=True)
+    parser.add_argument("--seed", action="append", required=True, help="seed=folder")
+    parser.add_argument("--committed", help="the seed that the release is built with")
+    parser.add_argument("--note")
+    parser.add_argument("--explore", action="store_true")
+    parser.add_argument("--date", default=datetime.date.today().isoformat())
+    args = parser.parse_args()
+    if not re.fullmatch(r"[a-z0-9][a-z0-9-]*", args.name):
+        raise SystemExit("the run name takes lower-case letters, digits and dashes")
+
+    clocks = reports.read_clocks(args.clocks)
+    runs = [read_seed(*item.split("=", 1), clocks) for item in args.seed]
+    first = runs[0]
+    netlists = {read_text(os.path.join(run["folder"], "synth.stamp"))[:16] for run in runs}
+    tops = {read_text(os.path.join(run["folder"], "top.txt")) for run in runs}
+    if len(netlists) != 1 or len(tops) != 1:
+        raise SystemExit(f"the seeds were routed from different netlists ({sorted(netlists)}, {sorted(tops)})")
+    source_digest, top = netlists.pop(), tops.pop()
+    synth = reports.load_json(os.path.join(first["folder"], "synth_summary.json"))
+    commit = git("rev-parse", "--short=12", "HEAD")
+    changed = git("status", "--porcelain", "--", "rtl", "constraints", "flow", "tests/io/io_ring_top.sv")
+    folder = os.path.join(args.runs, f"{args.date}-{args.name}")
+    os.makedirs(folder, exist_ok=True)
+
+    # PICTURE
+    picture = None
+    if first["report"] is not None:
+        routed = os.path.join(first["folder"], "routed.json")
+        size, legend = flow_picture.draw(reports.load_json(routed), os.path.join(folder, "placement.png"))
+        if size > PICTURE_LIMIT:
+            raise SystemExit(f"placement picture is {size} bytes, above {PICTURE_LIMIT}")
+        picture = legend
+
+    # RECORD
+    title = f"Run record: {args.name}"
+    out = [title, "=" * len(title), ""]
+    kind = "an exploratory run, with timing allowed to fail" if args.explore else "a release-flow run"
+    stand_in = "" if top == "adapter_top" else " (a stand-in for ``adapter_top``)"
+    out += [f"We ran ``{top}``{stand_in} through synthesis and place and route on {args.date}, as {kind}. "
+            f"The tree was at commit ``{commit}``"
+            + (", with local changes in the files below. " if changed else " with no local changes. ")
+            + f"The synthesized sources have the content digest ``{source_digest}``.", ""]
+    if changed:
+        out += ["::", ""] + ["   " + line for line in changed.splitlines()] + [""]
+
+    out += ["Settings", "--------", ""]
+    version_path = os.path.join(first["folder"], "nextpnr.version")
+    version = open(version_path).read().strip() if os.path.exists(version_path) else "not recorded"
+    out += table(["Setting", "Value"], [
+        ["nextpnr", version],
+        ["device and constraints", f"``{args.settings.strip()}``"],
+        ["seeds", " ".join(str(run["seed"]) for run in runs)],
+    ])
+
+    out += ["Utilization", "-----------", ""]
+    if first["report"] is not None:
+        rows = [[label, used, available, f"{100.0 * used / available:.1f} %"]
+                for label, used, available in first["utilization"]]
+        out += [f"Packed and placed, seed {first['seed']}. Synthesis gave {synth['LUT4']} LUT4 and "
+                f"{synth['CCU2C']} carry cells, {synth['FF']} flip-flops and {synth['DP16KD']} block RAMs.", ""]
+        out += table(["Resource", "Used", "Available", "Share"], rows)
+    else:
+        out += [f"Seed {first['seed']} left no report.", ""]
+
+    out += ["Timing", "------", ""]
+    header = ["Domain", "Target MHz", "nextpnr MHz"] + [f"Seed {run['seed']}" for run in runs]
+    rows = []
+    for index, (domain, target, _) in enumerate(clocks):
+        constraint = next((f"{run['clocks'][index]['constraint']:.2f}" for run in runs
+                           if run["report"] is not None and run["clocks"][index]["clock"]), "-")
+        cells = []
+        for run in runs:
+            if run["report"] is None:
+                cells.append("no report")
+                continue
+            row = run["clocks"][index]
+            verdict = reports.clock_verdict(row)
+            cells.append("no clock" if row["clock"] is None else
+                         f"{row['achieved']:.2f}" + ("" if verdict == "pass" else f" {verdict}"))
+        rows.append([domain, f"{target:g}", constraint] + cells)
+    out += ["Achieved frequency per clock domain against the target. nextpnr times each clock alone, "
+            "so the crossings, the I/O timing and hold are not covered here.", ""]
+    out += table(header, rows)
+
+    out += ["Worst paths", "-----------", ""]
+    if first["report"] is not None:
+        inside = [path for path in first["paths"] if path["from"] == path["to"]]
+        across = [path for path in first["paths"] if path["from"] != path["to"]]
+        out += [f"Seed {first['seed']}, the worst path of each clock.", ""]
+        rows = [[clock_label(path["from"]), f"{path['delay']:.2f}", path["logic_levels"],
+                 f"``{path['start'][:44]}``", f"``{path['end'][:44]}``"] for path in inside]
+        out += table(["Clock", "ns", "Levels", "From", "To"], rows)
+        out += ["The longest routed path of each pair of clocks is a first bound for the crossings. "
+                "nextpnr does not time these paths against any requirement.", ""]
+        rows = [[clock_label(path["from"]), clock_label(path["to"]), f"{path['delay']:.2f}",
+                 f"``{path['end'][:44]}``"] for path in across]
+        out += table(["From clock", "To clock", "ns", "Endpoint"], rows)
+
+    out += ["Result", "------", ""]
+    failures = [(run["seed"], line) for run in runs for line in run["failed"]]
+    if failures:
+        out += ["These checks failed:", ""] + [f"* seed {seed}: {line}" for seed, line in failures] + [""]
+        out += ["So this run does not meet the release criteria."
+                + (" It was exploratory, so its figures only guide the next step." if args.explore else ""), ""]
+    else:
+        out += ["Every clock met its target on every seed listed. Hold, crossings and I/O timing were not "
+                "checked by this run.", ""]
+    if args.committed:
+        clean = [str(run["seed"]) for run in runs if not run["failed"]]
+        committed_ok = args.committed in clean
+        others = [seed for seed in clean if seed != args.committed]
+        out += [f"The committed seed is {args.committed}, which "
+                + ("meets" if committed_ok else "does not meet") + " every check. "
+                + (f"Of the other seeds, {', '.join(others)} " + ("meets" if len(others) == 1 else "meet")
+                   + " every check." if others else "No other seed meets every check."), ""]
+    if args.note:
+        with open(args.note) as handle:
+            out += [handle.read().strip(), ""]
+
+    if picture:
+        out += ["Placement", "---------", "", f".. image:: placement.png", "",
+                f"Seed {first['seed']}. Each tile is 4 by 4 pixels, one pixel per LUT or flip-flop, "
+                "colored by the top-level instance that owns the cell. The legend counts cells.", ""]
+    with open(os.path.join(folder, "record.rst"), "w") as handle:
+        handle.write("\n".join(out).rstrip() + "\n")
+
+    # EXCERPTS
+    excerpt = []
+    for run in runs:
+        excerpt.append(f"== seed {run['seed']}: {run['folder']}/nextpnr.log")
+        log = run["log"]
+        start = max((i for i, line in enumerate(log) if "Device utilisation" in line), default=None)
+        if start is not None:
+            excerpt += [line for line in log[start:start + 32] if line.strip()]
+        excerpt += reports.latest_lines(log, r"Max frequency for clock\s+'([^']+)'")
+        excerpt += reports.latest_lines(log, r"Max delay (.+?)\s*:")
+        excerpt += [line for line in log if line.startswith(("ERROR", "Warning"))][:20]
+        excerpt.append("")
+    with open(os.path.join(folder, "excerpts.txt"), "w") as handle:
+        handle.write("\n".join(excerpt))
+    print(f"record: wrote {folder}")
+    for seed, line in failures:
+        print(f"record: seed {seed}: {line}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
