@@ -8,6 +8,7 @@ steps=(
   check-tools
   lint
   check-pins
+  check-flow
   test-pins-bad
   test-model
   test-crc
