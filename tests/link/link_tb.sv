@@ -712,4 +712,29 @@ module link_tb;
     $finish;
   end
 
+  // RECEIVE BUFFER RULE
+  // A bulk frame is written only while no bad frame holds the buffer and a frame
+  // record is free (the link model's bad_frame_held counterexample). The check
+  // reads the receivers' own state, one cycle behind their decision.
+  logic [1:0] writing_before = '0;
+  logic [1:0] clean_before = '0;
+
+  always @(posedge tx_clk_b) begin
+    if (a.receiver.bulk_writing && !writing_before[0] && !clean_before[0]) begin
+      $display("ERROR end 0: bulk frame written while a bad frame holds the buffer or no record is free");
+      errors++;
+    end
+    writing_before[0] <= a.receiver.bulk_writing;
+    clean_before[0]   <= a.receiver.bad_held == 0 && a.receiver.records_free;
+  end
+
+  always @(posedge tx_clk_a) begin
+    if (b.receiver.bulk_writing && !writing_before[1] && !clean_before[1]) begin
+      $display("ERROR end 1: bulk frame written while a bad frame holds the buffer or no record is free");
+      errors++;
+    end
+    writing_before[1] <= b.receiver.bulk_writing;
+    clean_before[1]   <= b.receiver.bad_held == 0 && b.receiver.records_free;
+  end
+
 endmodule
