@@ -1,16 +1,20 @@
 #!/usr/bin/env bash
-# Runs every check of the project in order and fails on the first that fails or can't run.
+# Runs every check of the project and fails if any fails or can't run.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
-steps=(
+# Quick checks run in order; the long ones then run side by side, each with its own log.
+quick=(
   check-tools
-  lint
   check-pins
   check-flow
   test-pins-bad
+  lint
   test-model
+)
+long=(
+  synth-pack
   test-crc
   test-walker
   test-link
@@ -20,24 +24,50 @@ steps=(
   test-backend
   test-io
   test-top-smoke
-  synth-pack
   test-mutations
 )
-if [ $# -gt 0 ]; then steps=("$@"); fi
+if [ $# -gt 0 ]; then quick=("$@"); long=(); fi
 
+logs=build/ci
+mkdir -p "$logs"
 failed=()
-for step in "${steps[@]}"; do
-  if ! make -n "$step" >/dev/null 2>&1; then
-    echo "=== $step: no such target, counted as a failure"
-    failed+=("$step (missing)")
-    continue
-  fi
-  echo "=== $step"
+
+run_step() {
+  local step=$1 start
   start=$(date +%s)
-  if make --no-print-directory "$step"; then
-    echo "=== $step passed in $(( $(date +%s) - start )) s"
+  if ! make -n "$step" >/dev/null 2>&1; then
+    echo "no such target" > "$logs/$step.log"
+    return 2
+  fi
+  make --no-print-directory "$step" > "$logs/$step.log" 2>&1
+  local status=$?
+  echo "elapsed $(( $(date +%s) - start )) s" >> "$logs/$step.log"
+  return $status
+}
+
+for step in "${quick[@]}"; do
+  echo "=== $step"
+  if run_step "$step"; then
+    tail -n 3 "$logs/$step.log"
   else
-    echo "=== $step FAILED after $(( $(date +%s) - start )) s"
+    tail -n 30 "$logs/$step.log"
+    echo "=== $step FAILED"
+    failed+=("$step")
+  fi
+done
+
+declare -A pids
+for step in "${long[@]}"; do
+  run_step "$step" &
+  pids[$step]=$!
+done
+for step in "${long[@]}"; do
+  if wait "${pids[$step]}"; then
+    echo "=== $step passed"
+    tail -n 3 "$logs/$step.log"
+  else
+    echo "=== $step FAILED"
+    tail -n 40 "$logs/$step.log"
     failed+=("$step")
   fi
 done
@@ -46,4 +76,4 @@ if [ ${#failed[@]} -ne 0 ]; then
   echo "FAILED: ${failed[*]}"
   exit 1
 fi
-echo "all ${#steps[@]} steps passed"
+echo "all $(( ${#quick[@]} + ${#long[@]} )) steps passed"

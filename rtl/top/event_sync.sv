@@ -25,11 +25,7 @@ module event_sync (
   (* ASYNC_REG = "TRUE" *) logic [3:0] gray_meta_sync, gray_sync;
   logic [3:0] seen, arrived;
 
-  always_comb begin
-    arrived[3] = gray_sync[3];
-    for (int i = 2; i >= 0; i--)
-      arrived[i] = arrived[i + 1] ^ gray_sync[i];
-  end
+  assign arrived = {gray_sync[3], ^gray_sync[3:2], ^gray_sync[3:1], ^gray_sync[3:0]};
 
   // Events arrive at most one every few source cycles, so one per cycle drains them.
   always_ff @(posedge clk or posedge rst)

@@ -1,0 +1,7 @@
+`verilator_config
+// Unused outputs of vendor primitives (spare PLL outputs, feedback and lock internals) are left open.
+lint_off -rule PINCONNECTEMPTY -file "*rtl/io/*.sv"
+// The clock monitor's divider and the reset synchronizers start from power-up values,
+// because their clock can run while no reset reaches them.
+lint_off -rule PROCASSINIT -file "*rtl/io/clock_monitor.sv"
+lint_off -rule PROCASSINIT -file "*rtl/io/io_reset_sync.sv"
