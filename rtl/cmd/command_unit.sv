@@ -595,7 +595,6 @@ module command_unit
   assign open_address = block_tag;
   assign open_arm_tag = block_tag;
   assign open_ctx_ctx = context_of(block_tag);
-  assign open_fail_taken = open_fail_valid && open_state == O_FAIL_EVENT;
 
   always_comb begin
     open_table       = 1'b0;
@@ -1022,6 +1021,9 @@ module command_unit
 
   assign end_pick = end_state == E_IDLE && accepting;
 
+  // An open failure moves only when the end engine picks it, so one that
+  // comes while another exchange is ending waits instead of being lost.
+  assign open_fail_taken   = end_pick && open_fail_valid && open_state == O_FAIL_EVENT;
   assign event_ready       = end_pick && !open_fail_valid;
   assign read_done_ready   = end_pick && !open_fail_valid && !event_valid;
   assign read_fail_ready   = end_pick && !open_fail_valid && !event_valid && !read_done_valid;
@@ -1255,7 +1257,7 @@ module command_unit
   // CLOSE ENGINE
   typedef enum logic [4:0] {
     C_IDLE, C_ENTRY, C_POST, C_READ, C_WAIT, C_HOLD, C_CLEAR, C_RELEASE, C_CTX_CLOSE, C_DROP, C_TRACKER,
-    C_INDEX, C_INDEX_WAIT, C_FREE, C_DONE
+    C_INDEX, C_DONE
   } close_state_t;
   close_state_t close_state;
 
@@ -1264,8 +1266,12 @@ module command_unit
   logic [10:0] release_tag;
   response_t   close_entry;
   record_t     close_current;
-  logic [3:0]  close_index;
   logic        close_post;
+
+  // chunk free: index reads issued back to back, returns queued in order
+  logic [4:0]  close_issued, close_returned, close_freed, close_chunks;
+  logic [14:0] close_chunk [16];
+  logic [15:0] close_chunk_good;
 
   assign close_busy    = close_state != C_IDLE;
   assign close_queue   = close_state == C_IDLE && !release_valid && acks_pending != '0 && queue_ack != queue_write;
@@ -1288,10 +1294,20 @@ module command_unit
   assign lane_drop_ctx       = context_of(close_tag);
   assign close_abort_request = close_state == C_TRACKER && !port_rst;
   assign close_abort_ctx     = context_of(close_tag);
-  assign index_read_valid    = close_state == C_INDEX;
+  assign close_chunks        = {1'b0, close_current.chunks_m1} + 5'd1;
+  assign index_read_valid    = close_state == C_INDEX && close_issued != close_chunks;
   assign index_read_ctx      = context_of(close_tag);
-  assign index_read_entry    = close_index;
-  assign close_free_request  = close_state == C_FREE;
+  assign index_read_entry    = close_issued[3:0];
+  assign close_free_request  = close_state == C_INDEX && close_freed != close_returned
+                            && close_chunk_good[close_freed[3:0]];
+  assign close_free_chunk    = close_chunk[close_freed[3:0]];
+
+  // an entry that can't be read leaves its chunk out of the pool
+  always_ff @(posedge clk)
+    if (close_state == C_INDEX && index_data_valid) begin
+      close_chunk[close_returned[3:0]]      <= index_data[14:0];
+      close_chunk_good[close_returned[3:0]] <= !index_data_error;
+    end
 
   assign load_subtract        = close_state == C_DONE && !port_rst;
   assign load_subtract_lane   = close_current.lane;
@@ -1302,7 +1318,9 @@ module command_unit
       close_state   <= C_IDLE;
       close_tag     <= '0;
       close_current <= '0;
-      close_index   <= '0;
+      close_issued   <= '0;
+      close_returned <= '0;
+      close_freed    <= '0;
       queue_ack     <= '0;
     end else begin
       case (close_state)
@@ -1346,8 +1364,10 @@ module command_unit
             close_state <= C_RELEASE;
 
         C_RELEASE: begin
-          close_index <= '0;
-          close_state <= close_current.live ? C_CTX_CLOSE : C_IDLE;
+          close_issued   <= '0;
+          close_returned <= '0;
+          close_freed    <= '0;
+          close_state    <= close_current.live ? C_CTX_CLOSE : C_IDLE;
         end
 
         C_CTX_CLOSE:
@@ -1362,33 +1382,16 @@ module command_unit
           if (port_rst || close_current.direction || close_abort_taken)
             close_state <= C_INDEX;
 
-        C_INDEX:
-          if (index_read_ready)
-            close_state <= C_INDEX_WAIT;
-
-        // an entry that can't be read leaves its chunk out of the pool
-        C_INDEX_WAIT:
-          if (index_data_valid) begin
-            close_free_chunk <= index_data[14:0];
-            if (!index_data_error)
-              close_state <= C_FREE;
-            else if (close_index == close_current.chunks_m1)
-              close_state <= C_DONE;
-            else begin
-              close_index <= close_index + 4'd1;
-              close_state <= C_INDEX;
-            end
-          end
-
-        C_FREE:
-          if (close_free_taken) begin
-            if (close_index == close_current.chunks_m1)
-              close_state <= C_DONE;
-            else begin
-              close_index <= close_index + 4'd1;
-              close_state <= C_INDEX;
-            end
-          end
+        C_INDEX: begin
+          if (index_read_valid && index_read_ready)
+            close_issued <= close_issued + 5'd1;
+          if (index_data_valid)
+            close_returned <= close_returned + 5'd1;
+          if (close_freed != close_returned && (close_free_taken || !close_chunk_good[close_freed[3:0]]))
+            close_freed <= close_freed + 5'd1;
+          if (close_freed == close_chunks)
+            close_state <= C_DONE;
+        end
 
         C_DONE: close_state <= C_IDLE;
 

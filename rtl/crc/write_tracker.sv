@@ -100,8 +100,11 @@ module write_tracker
     logic [31:0] value;
   } entry_t;
 
+  typedef logic [3:0] epoch_t;    // incarnation of a context, counted at each open
+
   typedef struct packed {
     logic        valid;
+    epoch_t      epoch;
     logic [19:0] key;
     logic [31:0] syndrome;
     logic [14:0] words;
@@ -111,6 +114,8 @@ module write_tracker
     logic [1:0]  state;
     offset_t     mark;
     logic [5:0]  command;
+    epoch_t      epoch;
+    logic        dirty;           // an earlier incarnation may have left records
   } exchange_t;
 
   typedef struct packed {
@@ -500,6 +505,9 @@ module write_tracker
   // record table, 64 sets of 8 ways
   // One read port only, so that the table is a single pseudo-dual-port copy
   // (two EBRs). A search reads the ways one per cycle.
+  // Records are not cleared when their exchange ends. A search looks up each
+  // way's context in the exchange table and takes a record whose context is
+  // no longer open, or was opened again since, as a free way.
   (* no_rw_check *) record_t records [512];
   logic        record_write;
   logic [8:0]  record_write_address;
@@ -507,11 +515,15 @@ module write_tracker
   record_t     record_write_data;
   record_t     record_data;
   record_t     record_taken;
+  record_t     record_late;
+  record_t     record_check;
 
   always_ff @(posedge clk) begin
     if (record_write) records[record_write_address] <= record_write_data;
     record_data  <= records[record_read_address];
     record_taken <= record_data;
+    record_late  <= record_taken;
+    record_check <= record_late;
   end
 
   // fragments, one slot per good frame modulo 16
@@ -536,6 +548,8 @@ module write_tracker
   logic [11:0] victim_ctx;
   logic [11:0] control_target;
   logic        control_is_open;
+  epoch_t      control_epoch;
+  logic        control_dirty;
   logic [9:0]  scan_index;
   logic        merge_found;
   logic [3:0]  merge_index;
@@ -600,15 +614,18 @@ module write_tracker
     end
   end
 
-  // search step: the way read two cycles earlier
+  // search step: the way read four cycles earlier, with its context's entry
   logic [2:0]  taken_way;
+  logic        taken_live;
   logic        taken_hit;
   logic        taken_free;
 
   always_comb begin
-    taken_way  = 3'(search_step - 4'd2);
-    taken_hit  = record_taken.valid && record_taken.key == work_key;
-    taken_free = !record_taken.valid;
+    taken_way  = 3'(search_step - 4'd4);
+    taken_live = record_check.valid && exchange_taken.state == OPEN
+              && exchange_taken.epoch == record_check.epoch;
+    taken_hit  = taken_live && record_check.key == work_key;
+    taken_free = !taken_live;
   end
 
   // judgments and failures
@@ -652,6 +669,7 @@ module write_tracker
   // memory ports by state
   always_comb begin
     exchange_read_address = work.ctx[10:0];
+    if (state == RECORD_READ) exchange_read_address = record_taken.key[18:8];
     if (state == EXPIRE_WAIT) exchange_read_address = victim_ctx[10:0];
     if (state == CONTROL_READ) exchange_read_address = control_target[10:0];
 
@@ -706,7 +724,7 @@ module write_tracker
       CONTROL_WRITE: begin
         exchange_write         = 1'b1;
         exchange_write_address = control_target[10:0];
-        exchange_write_data    = '{control_is_open ? OPEN : CLOSED, '0, '0};
+        exchange_write_data    = '{control_is_open ? OPEN : CLOSED, '0, '0, control_epoch, control_dirty};
       end
       default: ;
     endcase
@@ -782,6 +800,8 @@ module write_tracker
       victim_ctx           <= '0;
       control_target       <= '0;
       control_is_open      <= 1'b0;
+      control_epoch        <= '0;
+      control_dirty        <= 1'b0;
       search_step          <= '0;
       search_hit           <= 1'b0;
       search_hit_way       <= '0;
@@ -886,15 +906,15 @@ module write_tracker
           end
         end
 
-        // RECORD SEARCH: ways 0 to 7 are read in steps 0 to 7 and compared two
+        // RECORD SEARCH: ways 0 to 7 are read in steps 0 to 7 and compared four
         // steps later. A hit ends the search, a miss needs all eight ways.
         RECORD_READ: begin
           search_step <= search_step + 4'd1;
-          if (search_step >= 4'd2) begin
+          if (search_step >= 4'd4) begin
             if (taken_hit) begin
               search_hit        <= 1'b1;
               search_hit_way    <= taken_way;
-              search_hit_record <= record_taken;
+              search_hit_record <= record_check;
               state             <= RECORD_DECIDE;
             end
             if (taken_free && !search_free) begin
@@ -902,12 +922,13 @@ module write_tracker
               search_free_way <= taken_way;
             end
           end
-          if (search_step == 4'd9) state <= RECORD_DECIDE;
+          if (search_step == 4'd11) state <= RECORD_DECIDE;
         end
         RECORD_DECIDE: begin
           update_hit <= search_hit;
           update_way <= search_hit ? search_hit_way : search_free_way;
           update_record.valid    <= 1'b1;
+          update_record.epoch    <= work_exchange.epoch;
           update_record.key      <= work_key;
           update_record.syndrome <= (search_hit ? search_hit_record.syndrome : 32'h0)
                                   ^ work_entry.value;
@@ -986,14 +1007,24 @@ module write_tracker
         // OPEN AND ABORT
         CONTROL_READ: state <= CONTROL_WAIT;
         CONTROL_WAIT: state <= CONTROL_TAKE;
+        // An abort only closes the entry, and its records go stale. An open
+        // starts a new epoch. Only when that epoch comes round again on a
+        // context that may hold old records is the table scanned for them.
         CONTROL_TAKE: begin
-          scan_index <= '0;
-          state <= exchange_taken.state == OPEN || exchange_taken.state == FAILED
+          scan_index    <= '0;
+          control_epoch <= control_is_open ? exchange_taken.epoch + 4'd1 : exchange_taken.epoch;
+          control_dirty <= exchange_taken.dirty || exchange_taken.state == OPEN
+                        || exchange_taken.state == FAILED;
+          state <= control_is_open && exchange_taken.epoch == '1 && (exchange_taken.dirty
+                   || exchange_taken.state == OPEN || exchange_taken.state == FAILED)
                  ? SCAN : CONTROL_WRITE;
         end
         SCAN: begin
           scan_index <= scan_index + 10'd1;
-          if (scan_index == 10'd513) state <= CONTROL_WRITE;
+          if (scan_index == 10'd513) begin
+            control_dirty <= 1'b0;
+            state         <= CONTROL_WRITE;
+          end
         end
         CONTROL_WRITE: begin
           fragment_valid <= fragment_valid & ~fragment_of_control;
