@@ -18,6 +18,8 @@ class CacheModel : public Actor {
     CacheModel(Scheduler& scheduler, Pins& pins, Record& record, uint32_t seed);
     Clock bei_clock;                             // 133.33 MHz toward the adapter
     void beo_edge(const Pins& before);           // rising edge of beo_clk, with the values before it
+    // The reset pin drops a message cut on the output bus, whether or not beo_clk still runs.
+    void reset_pin() { in_message_ = false; beats_.clear(); }
     uint32_t memory_word(uint64_t word_address) const;
     bool quiet() const { return outgoing_.empty() && pending_.empty() && replies_due_.empty(); }
 

@@ -239,6 +239,7 @@ int main(int argc, char** argv) {
                 else if (front_b) front_b->phy.sample(before.tx_data[1]);
                 else stand_in->phy.sample(before.tx_data[1]);
             }
+        if (!pins.reset_n) cache.reset_pin();
         if (pins.beo_clk && !before.beo_clk) cache.beo_edge(before);
         if (pins.sram_clk && !before.sram_clk) sram.edge(before);
         if (backend && pins.bei_clk && !before.bei_clk) backend->bei_edge(before);

@@ -584,8 +584,9 @@ def r7_clock_stop_mid_frame(b):
 
 @scenario("full", 3000)
 def r11_clock_loss_2048(b):
-    # clock loss with 2,048 open exchanges while the other port runs at full rate
-    b.setup()
+    # clock loss with 2,048 open exchanges while the other port runs at full rate;
+    # the exchange timeout is set to its maximum so that all stay open until the loss
+    b.setup(timeout_us=1048575)
     for tag in range(2048):
         b.open(0, b.write_spec(tag, [[64]], with_data=False))
     b.emit("A", "wait_sent")
