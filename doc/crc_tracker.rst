@@ -102,7 +102,7 @@ Fragments are held in 16 slots, and slot ``n mod 16`` belongs to the ``n``-th go
 Open, abort and reset
 ~~~~~~~~~~~~~~~~~~~~~
 
-``open`` and ``abort`` are served between frames. Both free the exchange's fragments. If the exchange was open or failed, both also scan all 512 records and free those with its context, which takes 514 cycles. Open then sets the exchange to open with mark 0, and abort sets it to closed.
+``open`` and ``abort`` are served between frames. Both free the exchange's fragments. Each exchange entry and each record carry a 4-bit epoch. Abort only closes the entry, in about 5 cycles, and its records go stale: a record search counts a way whose context is not open, or whose epoch is old, as free. Open starts a new epoch with mark 0, and scans the 512 records (514 cycles) only when the epoch wraps on a context that may still hold records, once in 16 opens of a context that failed or was aborted.
 
 ``rst`` and ``port_rst`` act alike. Either one drops the staged frames, the frame in progress, the beat register, the queued commits and events, and the fragments. After the reset is released the tracker clears the exchange table and the record valid bits in 2,048 cycles, with every input ready low and every output valid low. A frame begin offered from the first cycle after the release is taken in cycle 2,049. Every exchange is closed afterwards, so the command unit must open an exchange again before its frames are accepted. A frame of an exchange that was not opened again is committed with ``accepted`` low.
 
