@@ -136,7 +136,7 @@ Clock loss
 
 A watchdog in the core domain samples a toggle divided down from each port's receive clock and declares the clock lost when it has not moved for 1 us. The supervisor then resets the port (see Resets). Before the port is released, its command unit scans the port's open-exchange bitmap, 2,048 bits on chip, and posts a status record for every open exchange: ``LINK_LOST`` if it had no response yet, or the status of its queued response with the acknowledged bit clear. No SRAM read is needed (review finding R11).
 
-Writes that a good verdict released before the reset stay in the output order and reach the cache. The port reset rolls back only the writes of frames that had no verdict. Outstanding reads are orphaned: the port's read reservations are released, so their responses are stale. When the clock returns, the edge clock is restarted and the link trains again from sequence 0.
+Frames still in the port's receive buffer are discarded, acknowledged or not. A command block discarded this way never opened its exchange, so no status record is posted for it; the front end sees the same link loss and ends every exchange it has no response for. Writes that a good verdict released before the reset stay in the output order and reach the cache. The port reset rolls back only the writes of frames that had no verdict. Outstanding reads are orphaned: the port's read reservations are released, so their responses are stale. When the clock returns, the edge clock is restarted and the link trains again from sequence 0.
 
 Sizes and margins
 -----------------

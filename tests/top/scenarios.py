@@ -590,6 +590,9 @@ def r11_clock_loss_2048(b):
     for tag in range(2048):
         b.open(0, b.write_spec(tag, [[64]], with_data=False))
     b.emit("A", "wait_sent")
+    # Acknowledged command blocks may still wait in the receive buffer, and a port
+    # reset discards them unopened; give the adapter time to open them all.
+    b.wait_us(0, 200)
     b.mark("A", "A_loaded")
     b.wait_mark("B", "A_loaded")
     for i in range(24):
