@@ -258,7 +258,9 @@ class Builder:
         self.model.stale_reads += stale[0]
         records = len(self.model.status_records) + extra_status
         self.emit("C", "wait_status", records)
-        self.emit("C", "wait_us", 2)
+        # The last acknowledgement can take a link control period (2 us) to reach the
+        # adapter, and its close about 1 us more, before the counters are read.
+        self.emit("C", "wait_us", 5)
         values = self.model.register_values()
         names = ["ID", "CTRL", "EXCH_TIMEOUT", "POOL_FREE", "ECC_COUNT", "STALE_READS", "BAD_ACCESS"]
         for port in (0, 1):
