@@ -104,7 +104,8 @@ def parse_top(path, checker):
         text = handle.read()
     text = re.sub(r"//[^\n]*", "", text)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-    header = re.search(r"\bmodule\s+\w+\s*(?:#\s*\(.*?\)\s*)?\((.*?)\)\s*;", text, flags=re.S)
+    header = re.search(r"\bmodule\s+\w+\s*(?:import\s+[\w:*,\s]+;\s*)?(?:#\s*\(.*?\)\s*)?\((.*?)\)\s*;",
+                       text, flags=re.S)
     if not header:
         checker.error(f"{path}: no module header found")
         return {}
