@@ -32,10 +32,13 @@ logs=build/ci
 mkdir -p "$logs"
 failed=()
 
+# Targets are looked up once, before anything runs, from make's own database.
+known=$(make -qp 2>/dev/null | sed -n 's/^\([a-z][a-z0-9-]*\):.*/\1/p' | sort -u)
+
 run_step() {
   local step=$1 start
   start=$(date +%s)
-  if ! make -n "$step" >/dev/null 2>&1; then
+  if ! grep -qx "$step" <<< "$known"; then
     echo "no such target" > "$logs/$step.log"
     return 2
   fi
