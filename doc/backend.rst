@@ -127,7 +127,7 @@ Clock-domain crossings
      - acknowledgements and full events
    * - bei
      - core
-     - async FIFO, 32 x 49
+     - async FIFO, 32 x 49, dual-clock EBR
      - register writes and reads
    * - bei
      - core
@@ -346,13 +346,13 @@ The run is ``make time-backend``: yosys ``synth_ecp5 -nowidelut``, then nextpnr-
      - fmax ``clk_beo``
      - fmax ``clk_bei``
    * - ``backend_unit``
-     - 2,223
-     - 1,866
-     - 101
-     - 8
-     - 144.8 MHz
-     - 179.9 MHz
-     - 190.6 MHz
+     - 2,047
+     - 1,867
+     - 75
+     - 10
+     - 143.1 MHz
+     - 183.5 MHz
+     - 197.8 MHz
    * - ``register_unit``
      - 2,121
      - 785
@@ -362,9 +362,51 @@ The run is ``make time-backend``: yosys ``synth_ecp5 -nowidelut``, then nextpnr-
      - \-
      - \-
 
-Every clock meets its target on seed 1. The beo clock has only 1 % in hand. No other seed was run. The LUT count includes the LUTs that nextpnr packs as RAM write ports and carry chains. Together the two units use 4,344 LUTs against the 3,400 and 2,600 of the resource estimate, and 8 EBRs against 10. The register unit's 30 counters of 32 bits with their adders and the read multiplexer account for most of its logic.
+Every clock meets its target on seed 1, the beo clock with 3 % in hand. No other seed was run. The LUT count is nextpnr's ``TRELLIS_COMB`` after packing, which includes the LUTs of LUT RAM and carry chains. Together the two units use 4,168 LUTs against the 3,400 and 2,600 of the resource estimate, and 10 EBRs against 10. The register unit's 30 counters of 32 bits with their adders and the read multiplexer account for most of its logic.
 
 Three changes were needed to reach the beo and bei targets: a flop straight after the staging block RAM output (its clock-to-out is 4.1 ns), the sender's data multiplexer chosen without ``beo_stop``, and the receiver's tag lookup moved one stage ahead of the decode.
+
+The register access queue (32 x 49) was later moved from LUT RAM to a dual-clock block RAM to free logic cells for the full device. The block RAM output is registered once more before the queue's output, so the register unit's decode does not start at the block RAM's clock-to-out, and an access reaches the register unit one cycle later than before. Every queue of 16 entries or fewer stays in LUT RAM. The first run after that move missed beo (162.3 MHz) and, once the sender was fixed, bei (170.5 MHz), on paths whose logic had not changed, because the new block RAMs moved the placement. Both paths were a table select followed by an equality compare, eight LUT levels. The sender now compares both ports' staging heads before the port is chosen, and the receiver compares all eight reservation entries before the tag selects one.
+
+.. list-table:: ``backend_unit`` before and after the queue move (seed 1)
+   :header-rows: 1
+
+   * - Run
+     - LUTs (``TRELLIS_COMB``)
+     - EBR
+     - ``clk``
+     - ``clk_beo``
+     - ``clk_bei``
+   * - queue in LUT RAM
+     - 2,223
+     - 8
+     - 144.8 MHz
+     - 179.9 MHz
+     - 190.6 MHz
+   * - queue in EBR
+     - 2,015
+     - 10
+     - 154.9 MHz
+     - 162.3 MHz (missed)
+     - 191.9 MHz
+   * - and the sender compare split
+     - 
+     - 10
+     - 152.4 MHz
+     - 192.6 MHz
+     - 170.5 MHz (missed)
+   * - and the receiver compare split
+     - 2,051
+     - 10
+     - 147.5 MHz
+     - 189.8 MHz
+     - 194.7 MHz
+   * - and the queue's block RAM output registered (this design)
+     - 2,047
+     - 10
+     - 143.1 MHz
+     - 183.5 MHz
+     - 197.8 MHz
 
 Tests
 -----

@@ -32,7 +32,7 @@ An item's poison bit is set when its fill met an uncorrectable error. A read who
 
 The item store is 130 bits wide, which fills the same 8 EBRs as a 144-bit slot of data and check bits. The check bits are made and checked in the SRAM controller only, so an upset in a cached item is not detected.
 
-The index table is written only by the miss engine and the reset sweep. The dirty bit lives in the slot tag store, which a write hit writes without reading it first. With 12 EBRs the unit stays inside the 19 of the architecture.
+The index table is written only by the miss engine and the reset sweep. The dirty bit lives in the slot tag store, which a write hit writes without reading it first. The cache takes 12 EBRs and the two chunk reader buffers 4 more, so the unit's 16 stay inside the 19 of the architecture.
 
 There are no pin counts. The miss engine blocks the pipeline, so no other request holds a slot while a miss is served, and the slot being filled can't be read.
 
@@ -69,6 +69,8 @@ Eight sources feed the request FIFO through a round robin, one item a cycle: the
 A list write and an index read are accepted only in the cycle they enter the FIFO. A chunk read returns each item as of the cycle its read entered the FIFO. A walker learns of a chunk only after the command unit's list writes for it were accepted, so it always sees them (model counterexamples 1 and 2 below). A list write below item 0x4000 would bypass the cache and is dropped.
 
 Returns carry a 3-bit tag: fill, allocator link, chunk reader A or B, index read A or B. Every consumer has room reserved before its read is issued (the chunk readers hold a 32-entry buffer for a whole chunk), so the core side takes a return every cycle and the return path never waits on a client.
+
+Each chunk reader's buffer (32 x 65 bits, the item and its error flag) is a block RAM of two EBRs. Its output is registered once more in the fabric as the queue head, so that the walker's check-bit logic does not start at the block RAM's clock-to-out. The first item of a chunk therefore reaches the walker two cycles later than from LUT RAM, and the rate is still one item a cycle. The walker takes chunk items through a handshake, and nothing else depends on that latency.
 
 A chunk read is the index entry (item ``0x4000 + 16c + e``), then the 16 descriptors of the chunk it names (``0x14000 + 16n + i``). An entry with an uncorrectable error, or one that names a chunk beyond the pool, gives 16 descriptors flagged in error.
 
@@ -183,13 +185,13 @@ The random phase runs all six clients on eight colliding contexts and a sweep th
 
 - a port reset with the streams' requests in flight: port A's streams have a read and a write taken, and port B's write stream a read, when port A's reset starts 0 to 11 cycles later, with the context cached or evicted. Each stream must be neither ready nor valid during the reset, port B's read must be answered, and when the reset ends both of port A's streams present a read in the first cycle. One of them must be taken in that cycle, and both must be answered with the written data;
 - single and double errors in a context item: corrected, then poisoned, an error only for a mask that selects the poisoned item, poison carried through a write-back and cleared by a write;
-- chunk reads with single and double errors in descriptors, the two model counterexamples, the list-write guard;
+- chunk reads with single and double errors in descriptors, the two model counterexamples, the list-write guard, each with the walker side holding ready low in one cycle of three;
 - pool exhaustion with spill and fetch through the SRAM list;
 - an adapter reset in mid-traffic followed by an access in the first cycle after the sweep.
 
 The testbench also fails on any access to a reserved context word at the SRAM pins.
 
-``make -f mk/ctx.mk ctx-plant`` runs the testbench (20,000 cycles) on two copies of the pipeline, each with one bug planted, and passes only if both fail. One lets the slot tag leak into item 1 bits [63:52] of every response. The other leaves a slot clean on a write hit, so an eviction drops the write. Each is also a target of its own, ``sim-ctx-plant-tag`` and ``sim-ctx-plant-writeback``, which must fail.
+``make -f mk/ctx.mk ctx-plant`` runs the testbench (20,000 cycles) on three copies of the unit, each with one bug planted, and passes only if all three fail. One lets the slot tag leak into item 1 bits [63:52] of every response. Another leaves a slot clean on a write hit, so an eviction drops the write. The third lets a chunk reader refill its buffer head while the walker holds it, so a descriptor is lost under back-pressure. Each is also a target of its own, ``sim-ctx-plant-tag``, ``sim-ctx-plant-writeback`` and ``sim-ctx-plant-head``, which must fail.
 
 Results
 -------
@@ -205,10 +207,10 @@ Results
      - EBR
    * - ``context_core``
      - 120 MHz
-     - 127.3 MHz
-     - 2,568 and 72 LUT RAMs
-     - 1,438
-     - 12
+     - 125.4 MHz
+     - 2,454 and 4 LUT RAMs
+     - 1,572
+     - 16
    * - ``sram_controller``
      - 167 MHz
      - 182.6 MHz
@@ -218,4 +220,6 @@ Results
 
 The core had reached 96.7 MHz. The index table's output (4.26 ns clock to output) fed the hit decision and, through it, the item store write enables and the index write in the same cycle. Registering the entry in B moved that path out. The next two paths were both round robins, the clients' and the SRAM sources', whose turn arithmetic (an add and a modulo) lay between the turn register and the request registers (89.5 MHz, then 119.96 MHz). Both now keep the turn as a mask and pick the lowest set bit. The request rate is unchanged at one every two cycles, and a read hit's response comes two cycles later than before.
 
-The 300,000-cycle run with seed 1 makes 40,044 checks with no error, answering 39,930 reads, with 19,850 context write-backs and 6,017 fills. Seeds 2, 3 and 7 pass at 100,000 cycles. Both planted bugs are caught. The 20,000-cycle random phase evicts few hot contexts, so the write-back plant is caught by the directed port-reset case, not by the random traffic. The nextpnr runs use one seed each, and only the core domain and the sram domain are timed alone, not the crossing.
+Moving the two chunk reader buffers from LUT RAM to block RAM took ``context_core`` from 3,378 to 2,856 logic cells after packing (``TRELLIS_COMB``) and from 12 to 16 EBRs, and the whole ``context_unit`` from 4,115 to 3,585. Before the move the core reached 127.3 MHz. The worst path after it is unchanged in kind (the index table's block RAM output into the hit decision) and 1.9 MHz slower, which we take as placement spread on the one seed run.
+
+The 300,000-cycle run with seed 1 makes 40,049 checks with no error, answering 39,935 reads, with 19,850 context write-backs and 6,016 fills. Seeds 2, 3 and 7 pass at 100,000 cycles. All three planted bugs are caught. The 20,000-cycle random phase evicts few hot contexts, so the write-back plant is caught by the directed port-reset case, not by the random traffic. The nextpnr runs use one seed each, and only the core domain and the sram domain are timed alone, not the crossing.

@@ -84,7 +84,7 @@ The receiver takes one word per rx cycle from ``port_rx_phy``. Two register stag
 
 A bulk frame is written to the receive buffer only if its number is the expected one, no bad frame still occupies the buffer, its payload fits and a frame record is free. The payload goes in as 64-bit beats, cut-through. The last beat waits for the frame CRC and carries the verdict, so the core never sees a verdict before the frame's last beat. The CRC word is compared in the CHECK cycle and the result registered, and every decision that follows from it (the verdict beat, the record, the expected number, NAKs, H1) is taken in the cycle after. The parser is then in SEEK with no candidate loaded, so the next unit can't start before those updates are visible.
 
-Every written frame gets a record of its end beat, its credit cost and its verdict. A record is retired when the core side has read past its end, and only a good frame's units are added to the drained count. The credit limit sent in H1 is that count plus 87. The retire test is pipelined over three stages, so a retire is followed by three idle cycles. A frame takes at least four cycles on the link, so retires keep up with frames.
+Every written frame gets a record of its end beat, its credit cost and its verdict. A record is retired when the core side has read past its end, and only a good frame's units are added to the drained count. The credit limit sent in H1 is that count plus 87. The retire test is pipelined over three stages, so a retire is followed by three idle cycles. A frame takes at least four cycles on the link, so retires keep up with frames. The records are kept in a block RAM, addressed in a retire cycle with the next record's place so that the new head arrives without a lost cycle, and its output is registered once more before the test. A record written into an empty list is read a cycle after its write, to avoid a read and a write of one address in the same cycle, so its retire waits four cycles instead of three.
 
 The buffer room test is registered from the FIFO count and taken for each candidate as it is loaded, so it can miss up to three beats of the frame before. It therefore keeps three beats in hand. No frame is written while a bad one is held, so whenever a frame is admitted the buffer holds only good frames within the advertised 87 units (696 beats), and the margin never refuses a frame that the credit admits.
 
@@ -100,6 +100,8 @@ Transmitter
 The transmitter stores each bulk frame whole in the replay buffer before it can be sent, with a table entry per frame (start beat, length, units through this frame). A frame is started only when the credit limit less its table units, read as a signed 8-bit number, is not negative. Between units the transmitter chooses, in order: retraining, a pending bulk or priority replay, the oldest unsent priority frame, the next bulk frame, and a link control unit when H1 has changed, a NAK is pending or 256 cycles have passed. H1 is frozen one cycle before H0 so that the header check covers what is sent.
 
 The choice uses flags registered the cycle before. They are safe because at least three cycles separate two choices, and the transmitter waits one cycle after a replay start or an ACK update before it chooses again. The table entry of the next bulk frame is read through the block RAM's register and one more, and a frame is not chosen until two cycles after the next frame number, or the table, has changed.
+
+The start beat of every held frame (with its wrap bit) is kept in a second block RAM table. It is read in the ACK check cycle at the new base, and the apply cycle loads the read value into ``base_pointer``. A write to the table in the check cycle can only be for the frame starting to load, and then the base is taken from the load pointer instead.
 
 The payload memories (replay buffer and priority queue) are read two cycles ahead of the emitter, through the block RAM output register and one more fabric register, so that no logic follows a block RAM output. The frame CRC runs two stages behind the emitter: one stage forms each word's own CRC-32C term and the next folds it into the running value and puts the inverted CRC into the checksum slot. ``tx_word`` therefore trails the emitter state by three cycles.
 
@@ -289,6 +291,11 @@ Timing and size
      - 174.1
      - 175.7
      - 171.8
+   * - 5
+     - record list and frame start table moved to block RAM, record end beat taken from a register instead of an adder
+     - 181.9
+     - 184.2
+     - 178.3
 
 In the first run both link clocks were led by the CRCs. The tx path ran from the replay buffer's block RAM output (4.3 ns clock-to-out) through the payload select into the CRC-32C update, 22 LUT levels in all. The rx path ran from the candidate registers through the CRC-8 header check into the unit decode, 18 levels. The bit-serial CRC functions synthesize as mux chains, so we write both CRCs as parity trees, register every block RAM output before any logic, and move the frame CRC of the transmitter out of the emitter into its own two stages. Run 1 also registered every decision that had followed a carry chain in the same cycle.
 
@@ -296,26 +303,38 @@ Each later run fixed what the reports then showed. In run 1 the rx path was the 
 
 In run 4 the worst paths are the record write data in rx (5.7 ns, a beat-pointer add into the LUT RAM), the replay start address in tx (5.7 ns, a LUT RAM read into ``base_pointer``) and, on the core side, the receive buffer's block RAM output into the verdict logic (5.8 ns against 8.3 ns). Hold is not reported by this out-of-context run, and only the default seed was run.
 
+Run 5 frees logic cells for the full device. The two tables that had been in LUT RAM (the record list, 128 x 19, and the frame start table, 256 x 11) each take a block RAM. A first try of run 5 kept the record end beat as ``beat_pointer`` plus one, and its rx path, that adder into the block RAM data input, missed at 164.6 MHz. The end beat now comes from a register that runs one beat ahead of ``beat_pointer``.
+
 .. list-table:: Size
    :header-rows: 1
 
    * - Resource
      - First run
      - Run 4
+     - Run 5
    * - LUT4
      - 3,324
      - 2,716
+     - 2,484
    * - carry cells (CCU2C)
      - 423
      - 462
+     - 466
    * - LUT RAM (TRELLIS_DPR16X4)
      - 150
      - 119
+     - 31
    * - flip-flops
      - 1,642
      - 2,422
+     - 2,434
+   * - logic cells after packing (TRELLIS_COMB)
+     - 
+     - 4,744
+     - 3,996
    * - EBR
      - 10
      - 11
+     - 13
 
-The EBRs are the receive buffer (4), the replay buffer (4), the frame table (1), the priority receive FIFO (1) and the priority transmit queue of 32 frames (1), against the estimate of 8 per port. The three over the estimate are the frame table and the two priority stores, which the 32-frame priority window needs. The LUT4 count is now near the estimate of 2,600, but the carry cells and LUT RAM come on top of it.
+The EBRs are the receive buffer (4), the replay buffer (4), the frame table (1), the frame start table (1), the record list (1), the priority receive FIFO (1) and the priority transmit queue of 32 frames (1), against the estimate of 8 per port. Three over the estimate are the frame table and the two priority stores, which the 32-frame priority window needs. The start table and the record list take two more, because the device is short of logic cells rather than block RAM. The LUT4 count is now near the estimate of 2,600, but the carry cells and LUT RAM come on top of it.

@@ -270,15 +270,24 @@ Timing
      - 4,865
      - 32
      - 101.0 MHz
-   * - two walkers, one line compare (this design)
+   * - two walkers, one line compare
      - 11,730
      - 4,865
      - 32
      - 93.8 MHz
+   * - record queue in flip-flops (this design)
+     - 11,620
+     - 5,449
+     - 32
+     - 96.3 MHz
 
 The LUT site count from nextpnr includes the carry chains (two per ``CCU2C``) and the LUT RAM (four per 16 x 4 block).
 
 Both runs are above the 90 MHz core clock and miss the 120 MHz goal, and the one-line-compare run has only 4 % in hand. Both worst paths are of the kind the lane already had: they start at a loop data register (``descriptor_q`` in the last run, ``search_q`` in the one before) and run through the SEC-DED syndrome and the error gating into a register enable of the record or response queue (10.7 ns and 9.9 ns, eleven logic levels). The line compare is not on either. The two runs differ by 7 MHz on one seed each, which we take as placement spread rather than a cost of the shared compare, but that was not checked with other seeds.
+
+The output record queue has two entries of 146 bits. yosys had put it into 37 LUT RAMs per walker, which cost more logic cells than a two-way multiplexer on flip-flops, so it is now kept in flip-flops (``ram_style = "logic"``). That saves 110 logic cells per port for 584 flip-flops. The latest run is 2.5 MHz faster on the same seed, which we again take as placement spread.
+
+The other walker tables stay in LUT RAM. Each has 32 entries and is read combinationally by the loop or the store manager, several of them through up to four read ports, so a block RAM would need a copy per read port and an extra cycle in the loop or the manager.
 
 The next steps for timing are unchanged from the lane:
 

@@ -27,17 +27,22 @@ sim-ctx:
 # with one bug planted, and must fail. ctx-plant passes only if every one fails.
 #   tag: the slot tag leaks into item 1 bits [63:52] of every response
 #   writeback: a write hit leaves the slot clean, so evictions drop the write
-CTX_PLANTS := tag writeback
+#   head: the chunk reader refills its buffer head while the walker holds it
+CTX_PLANTS := tag writeback head
 CTX_PLANT_tag := s/data_out\[1\]\[63:0\] & {64{rsp_load_mask\[1\]}}/{tag_out[11:0], data_out[1][51:0]} \& {64{rsp_load_mask[1]}}/
 CTX_PLANT_writeback := s/tag_write_data = {1'b1, c_ctx};/tag_write_data = {1'b0, c_ctx};/
+CTX_PLANT_head := s/assign fetch = write_pointer != read_pointer && (!fetched_valid || advance);/assign fetch = write_pointer != read_pointer;/
+CTX_PLANT_FILE_head := rtl/ctx/chunk_reader.sv
+
+ctx_plant_file = $(or $(CTX_PLANT_FILE_$*),rtl/ctx/context_pipeline.sv)
 
 sim-ctx-plant-%:
 	mkdir -p $(CTX_BUILD)/plant_$*
 	rm -f $(CTX_BUILD)/plant_$*/run.log
-	sed "$(CTX_PLANT_$*)" rtl/ctx/context_pipeline.sv > $(CTX_BUILD)/plant_$*/context_pipeline.sv
-	! cmp -s rtl/ctx/context_pipeline.sv $(CTX_BUILD)/plant_$*/context_pipeline.sv || { echo "plant $* did not apply"; exit 1; }
+	sed "$(CTX_PLANT_$*)" $(ctx_plant_file) > $(CTX_BUILD)/plant_$*/$(notdir $(ctx_plant_file))
+	! cmp -s $(ctx_plant_file) $(CTX_BUILD)/plant_$*/$(notdir $(ctx_plant_file)) || { echo "plant $* did not apply"; exit 1; }
 	verilator $(CTX_SIM_FLAGS) -Mdir $(CTX_BUILD)/plant_$*/obj -o tb_context_unit \
-	  $(filter-out rtl/ctx/context_pipeline.sv,$(CTX_RTL)) $(CTX_BUILD)/plant_$*/context_pipeline.sv $(CTX_TB) \
+	  $(filter-out $(ctx_plant_file),$(CTX_RTL)) $(CTX_BUILD)/plant_$*/$(notdir $(ctx_plant_file)) $(CTX_TB) \
 	  > $(CTX_BUILD)/plant_$*/build.log 2>&1 || { tail -30 $(CTX_BUILD)/plant_$*/build.log; exit 1; }
 	$(CTX_BUILD)/plant_$*/obj/tb_context_unit +cycles=20000 +verilator+seed+$(CTX_SEED) > $(CTX_BUILD)/plant_$*/run.log 2>&1 \
 	  || { grep -m3 FAIL $(CTX_BUILD)/plant_$*/run.log; exit 1; }

@@ -1,4 +1,4 @@
-// Gray-pointer asynchronous FIFO in LUT RAM with a registered output.
+// Gray-pointer asynchronous FIFO with a registered output.
 module backend_fifo #(
   parameter int WIDTH = 64,
   parameter int DEPTH = 16
@@ -32,11 +32,9 @@ module backend_fifo #(
     return value;
   endfunction
 
-  (* ram_style = "distributed" *) logic [WIDTH-1:0] memory [DEPTH];
-
   logic [AW:0] write_count, write_gray, read_gray_in, read_count_in;
   logic [AW:0] read_count, read_gray_out, write_gray_out;
-  logic        load;
+  logic        fetch, fetch_room, take;  // take loads the output register
 
   // WRITE SIDE
   // The space is registered from a read pointer one cycle older still, so it
@@ -62,17 +60,13 @@ module backend_fifo #(
       end
     end
 
-  always_ff @(posedge in_clk)
-    if (in_valid && in_ready)
-      memory[write_count[AW-1:0]] <= in_data;
-
   // READ SIDE
 
   backend_sync #(.WIDTH(AW + 1)) write_pointer (
     .clk(out_clk), .rst(out_rst), .d(write_gray), .q(write_gray_out)
   );
 
-  assign load = (!out_valid || out_ready) && read_gray_out != write_gray_out;
+  assign fetch = fetch_room && read_gray_out != write_gray_out;
 
   always_ff @(posedge out_clk or posedge out_rst)
     if (out_rst) begin
@@ -80,17 +74,59 @@ module backend_fifo #(
       read_gray_out <= '0;
       out_valid     <= 1'b0;
     end else begin
-      if (load) begin
+      if (fetch) begin
         read_count    <= read_count + 1'b1;
         read_gray_out <= to_gray(read_count + 1'b1);
       end
-      if (load)
+      if (take)
         out_valid <= 1'b1;
       else if (out_ready)
         out_valid <= 1'b0;
     end
 
-  always_ff @(posedge out_clk)
-    if (load)
-      out_data <= memory[read_count[AW-1:0]];
+  // MEMORY
+  // Queues deeper than 16 go to block RAM, and an entry is read only after its
+  // pointer has crossed. The block RAM output is registered once more before it
+  // leaves, so that its clock-to-out (about 4 ns) does not start the reader's paths.
+  if (DEPTH > 16) begin : block_memory
+    (* ram_style = "block" *) logic [WIDTH-1:0] memory [DEPTH];
+    logic [WIDTH-1:0] fetched;
+    logic             fetched_valid;
+
+    assign take       = fetched_valid && (!out_valid || out_ready);
+    assign fetch_room = !fetched_valid || take;
+
+    always_ff @(posedge in_clk)
+      if (in_valid && in_ready)
+        memory[write_count[AW-1:0]] <= in_data;
+
+    always_ff @(posedge out_clk)
+      if (fetch)
+        fetched <= memory[read_count[AW-1:0]];
+
+    always_ff @(posedge out_clk or posedge out_rst)
+      if (out_rst)
+        fetched_valid <= 1'b0;
+      else if (fetch)
+        fetched_valid <= 1'b1;
+      else if (take)
+        fetched_valid <= 1'b0;
+
+    always_ff @(posedge out_clk)
+      if (take)
+        out_data <= fetched;
+  end else begin : lut_memory
+    (* ram_style = "distributed" *) logic [WIDTH-1:0] memory [DEPTH];
+
+    assign fetch_room = !out_valid || out_ready;
+    assign take       = fetch;
+
+    always_ff @(posedge in_clk)
+      if (in_valid && in_ready)
+        memory[write_count[AW-1:0]] <= in_data;
+
+    always_ff @(posedge out_clk)
+      if (fetch)
+        out_data <= memory[read_count[AW-1:0]];
+  end
 endmodule

@@ -55,9 +55,17 @@ module backend_receiver
   logic        beat_valid, beat_header, beat_match, beat_length_ok;
   logic [63:0] beat_data;
   logic [7:0]  beat_bad;
-  entry_t      lookup;
+  logic [7:0]  lookup_words;
+  logic [7:0]  entry_match;
 
-  assign lookup = table_entry[{bei_data[52], bei_data[37:36]}];
+  assign lookup_words = table_entry[{bei_data[52], bei_data[37:36]}].words_minus_1;
+
+  // Every entry is compared before the tag selects one, to keep the table
+  // select out of the compare.
+  for (genvar e = 0; e < 8; e++) begin : tag_compare
+    assign entry_match[e] = table_entry[e].live && table_entry[e].ctx == bei_data[52:41]
+                            && table_entry[e].generation == bei_data[40:38];
+  end
 
   always_ff @(posedge clk_bei or posedge rst_bei)
     if (rst_bei)
@@ -68,8 +76,8 @@ module backend_receiver
   always_ff @(posedge clk_bei) begin
     beat_header    <= bei_header;
     beat_data      <= bei_data;
-    beat_match     <= lookup.live && lookup.ctx == bei_data[52:41] && lookup.generation == bei_data[40:38];
-    beat_length_ok <= lookup.words_minus_1 == bei_data[60:53];
+    beat_match     <= entry_match[{bei_data[52], bei_data[37:36]}];
+    beat_length_ok <= lookup_words == bei_data[60:53];
     for (int i = 0; i < 8; i++)
       beat_bad[i] <= !(^{bei_parity[i], bei_data[8*i +: 8]});
   end

@@ -44,7 +44,7 @@ module backend_sender #(
   logic [AW:0]   order_end;
   logic          read_port;
   logic          read_now;
-  logic [AW:0]   head_next;
+  logic [1:0]    at_run_end, at_order_end;
   logic [3:0]    credits;
   logic          issue_now;
 
@@ -52,10 +52,16 @@ module backend_sender #(
   assign order_port    = order_data[64];
   assign order_end     = order_data[AW:0];
   assign read_port     = run_active ? run_port : order_port;
-  assign head_next     = staging_head_next[read_port];
   assign order_ready   = room && !run_active;
   assign read_now      = room && (run_active || (order_valid && !order_is_read));
   assign staging_read  = {read_now && read_port, read_now && !read_port};
+
+  // Both ports' heads are compared before the port is chosen, to keep the
+  // port select out of the compare.
+  for (genvar p = 0; p < 2; p++) begin : head_compare
+    assign at_run_end[p]   = staging_head_next[p] == run_end;
+    assign at_order_end[p] = staging_head_next[p] == order_end;
+  end
 
   always_ff @(posedge clk_beo or posedge rst_beo)
     if (rst_beo) begin
@@ -64,10 +70,10 @@ module backend_sender #(
       run_end    <= '0;
     end else if (room) begin
       if (run_active) begin
-        if (head_next == run_end)
+        if (at_run_end[run_port])
           run_active <= 1'b0;
       end else if (order_valid && !order_is_read) begin
-        run_active <= head_next != order_end;
+        run_active <= !at_order_end[order_port];
         run_port   <= order_port;
         run_end    <= order_end;
       end

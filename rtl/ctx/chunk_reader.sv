@@ -39,12 +39,17 @@ module chunk_reader #(
 
   // BUFFER
   // Room for a whole chunk is held before the first read goes out, so returns
-  // from the SRAM are never refused.
-  logic [64:0] buffer [32];
+  // from the SRAM are never refused. The buffer is a block RAM, and its output
+  // is registered once more as the head, so that the walker's logic does not start
+  // at the block RAM's clock-to-out. The buffer never holds 32 items, so equal
+  // pointers mean empty, and an item is read at the earliest a cycle after its write.
+  (* ram_style = "block", no_rw_check *) logic [64:0] buffer [32];
   logic [4:0]  write_pointer, read_pointer;
-  logic [5:0]  count;
-  logic        push, pop;
+  logic [5:0]  count;                  // items, the head included
+  logic        push, pop, fetch, advance;
   logic [64:0] push_item;
+  logic [64:0] fetched, head;
+  logic        fetched_valid, head_valid;
   logic [4:0]  beats_out;
 
   assign read_ready = state == IDLE && count == 0 && !port_rst;
@@ -64,13 +69,23 @@ module chunk_reader #(
   end
 
   assign pop = data_valid && data_ready;
-  assign data_valid = count != 0 && !discard && !port_rst;
-  assign {data_error, data} = buffer[read_pointer];
+  assign advance = fetched_valid && (!head_valid || pop);
+  assign fetch = write_pointer != read_pointer && (!fetched_valid || advance);
+  assign data_valid = head_valid && !discard && !port_rst;
+  assign {data_error, data} = head;
   assign data_last = beats_out == 5'd16;
 
   always_ff @(posedge clk)
     if (push)
       buffer[write_pointer] <= push_item;
+
+  always_ff @(posedge clk)
+    if (fetch)
+      fetched <= buffer[read_pointer];
+
+  always_ff @(posedge clk)
+    if (advance)
+      head <= fetched;
 
   // SRAM REQUESTS
   assign sram_valid = state == ENTRY || state == DESCRIPTORS;
@@ -83,14 +98,24 @@ module chunk_reader #(
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      fetched_valid <= 1'b0;
+      head_valid <= 1'b0;
       outstanding <= '0;
       discard <= 1'b0;
       issued <= '0;
       beats_out <= '0;
     end else begin
       write_pointer <= write_pointer + 5'(push);
-      read_pointer <= read_pointer + 5'(pop);
+      read_pointer <= read_pointer + 5'(fetch);
       count <= count + 6'(push) - 6'(pop);
+      if (fetch)
+        fetched_valid <= 1'b1;
+      else if (advance)
+        fetched_valid <= 1'b0;
+      if (advance)
+        head_valid <= 1'b1;
+      else if (pop)
+        head_valid <= 1'b0;
       outstanding <= outstanding + 5'(sram_valid && sram_ready) - 5'(return_valid);
       if (pop)
         beats_out <= data_last ? 5'd0 : beats_out + 1'b1;
@@ -146,6 +171,8 @@ module chunk_reader #(
           write_pointer <= '0;
           read_pointer <= '0;
           count <= '0;
+          fetched_valid <= 1'b0;
+          head_valid <= 1'b0;
           beats_out <= '0;
         end
       end

@@ -207,26 +207,35 @@ module link_rx
 
   // RECORDS OF FRAMES IN THE BUFFER
   // One per written bulk frame, pushed at its verdict: end beat, cost, good.
-  // Kept in LUT RAM, because a block RAM output is too slow in front of the credit adder.
-  (* ram_style = "distributed" *) logic [18:0] record_memory [RECORDS];
+  // The list is a block RAM whose output is registered once more in the fabric,
+  // because the block RAM output is too slow in front of the credit adder.
+  (* no_rw_check *) logic [18:0] record_memory [RECORDS];
   logic [7:0]  record_write, record_read, record_count;
   logic [10:0] beat_pointer;       // next beat the buffer takes
+  logic [10:0] beat_after;         // beat_pointer + 1, kept so that no adder feeds the record RAM
   logic        record_push;
   logic [18:0] record_data;
+  logic [18:0] record_read_data;
   logic [18:0] record_head;
   logic [10:0] head_behind;        // beats written after the head record's end
   logic        pop_ready;
-  logic [1:0]  pop_hold;
+  logic [2:0]  pop_hold;
 
   wire record_pop = pop_ready && pop_hold == 0;
 
   always_ff @(posedge clk)
     if (record_push) record_memory[record_write[6:0]] <= record_data;
 
+  // The block RAM is addressed with the read pointer after this cycle's pop, so the
+  // next head is on its way in the pop cycle.
+  always_ff @(posedge clk)
+    record_read_data <= record_memory[record_read[6:0] + 7'(record_pop)];
+
   // A record retires once the core side has read past its end beat. The head is read
-  // into a register and the test takes two more stages, so after a pop, or a push
-  // into an empty list, pops wait three cycles for the new head. A frame takes at
-  // least four cycles on the link, so pops keep up with pushes.
+  // into a register and the test takes two more stages, so after a pop pops wait three
+  // cycles for the new head. A frame takes at least four cycles on the link, so pops
+  // keep up with pushes. A record pushed into a list that is empty after this cycle is
+  // read a cycle after its write, to avoid a collision in the block RAM, and waits four.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       record_write    <= '0;
@@ -249,11 +258,12 @@ module link_rx
       prio_room_words <= 11'(PRIO_WORDS - 3) - {1'b0, prio_held};
       records_free    <= record_count < 8'(RECORDS - 2);
 
-      record_head <= record_memory[record_read[6:0]];
+      record_head <= record_read_data;
       head_behind <= beat_pointer - record_head[18:8];
       pop_ready   <= record_count != 0 && beats_held <= head_behind;
       if (pop_hold != 0) pop_hold <= pop_hold - 1'b1;
-      if (record_pop || (record_push && record_count == 0)) pop_hold <= 2'd3;
+      if (record_push && (record_count == 0 || (record_pop && record_count == 1))) pop_hold <= 3'd4;
+      else if (record_pop)                                                      pop_hold <= 3'd3;
 
       if (record_push) record_write <= record_write + 1'b1;
       if (record_push && !record_pop)      record_count <= record_count + 1'b1;
@@ -272,11 +282,11 @@ module link_rx
   // record pushed in this cycle, by a verdict or a cut
   always_comb begin
     record_push = 1'b0;
-    record_data = {beat_pointer + (unit_length != 0 ? 11'd1 : 11'd0), bulk_cost, crc_ok};
+    record_data = {unit_length != 0 ? beat_after : beat_pointer, bulk_cost, crc_ok};
     if (verdict && bulk_writing) record_push = 1'b1;
     if (parse_state == BODY && cut && bulk_writing) begin
       record_push = 1'b1;
-      record_data = {beat_pointer + 11'd1, bulk_cost, 1'b0};
+      record_data = {beat_after, bulk_cost, 1'b0};
     end
   end
 
@@ -326,6 +336,7 @@ module link_rx
       retrain_event    <= 1'b0;
       garbage_run      <= '0;
       beat_pointer     <= '0;
+      beat_after       <= 11'd1;
       bulk_write_valid <= 1'b0;
       bulk_write_data  <= '0;
       prio_write_valid <= 1'b0;
@@ -440,6 +451,7 @@ module link_rx
               bulk_write_data  <= {1'b0, 1'b1, 1'b0, !beat_written, word, beat_even};
               beat_written     <= 1'b1;
               beat_pointer     <= beat_pointer + 1'b1;
+              beat_after       <= beat_after + 1'b1;
             end
             // the last beat waits for the frame CRC so that it carries the verdict
             if (last_payload) begin
@@ -461,6 +473,7 @@ module link_rx
               bulk_write_valid <= 1'b1;
               bulk_write_data  <= {1'b0, 1'b0, 1'b1, !beat_written, 32'h0, beat_even};
               beat_pointer     <= beat_pointer + 1'b1;
+              beat_after       <= beat_after + 1'b1;
               bulk_writing     <= 1'b0;
             end
             prio_taking      <= 1'b0;
@@ -489,6 +502,7 @@ module link_rx
           bulk_write_valid    <= 1'b1;
           bulk_write_data[67] <= crc_ok;
           beat_pointer        <= beat_pointer + 1'b1;
+          beat_after          <= beat_after + 1'b1;
         end
         bulk_writing <= 1'b0;
         prio_taking  <= 1'b0;

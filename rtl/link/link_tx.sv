@@ -54,7 +54,8 @@ module link_tx
   // BULK REPLAY BUFFER
   logic [63:0] buffer_memory [BUFFER_BEATS];
   logic [27:0] table_memory [TABLE_FRAMES];      // {start beat, length, units through this frame}
-  logic [10:0] start_memory [TABLE_FRAMES];
+  (* no_rw_check *) logic [10:0] start_memory [TABLE_FRAMES];
+  logic [10:0] start_at_ack;     // start beat of the frame the checked ACK makes the base
 
   logic [11:0] bulk_loaded;      // frames held, numbered in order
   logic [11:0] bulk_base;        // oldest unacknowledged
@@ -176,6 +177,14 @@ module link_tx
   logic        ack_at_load;
   logic [11:0] bulk_step, bulk_span, bulk_position;   // new base, sent and next, relative to the base
   logic [7:0]  prio_step, prio_span, prio_position;
+  wire         ack_check = acks_aged && !ack_apply && !settle;
+
+  // The start table is read in the check cycle, so it maps to a block RAM with its
+  // output used a cycle later. A write in that cycle can only be to the frame being
+  // loaded, and then ack_at_load is set and the read value is not used.
+  always_ff @(posedge clk)
+    if (ack_check)
+      start_at_ack <= start_memory[peer_bulk_next[7:0]];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -300,7 +309,7 @@ module link_tx
       bulk_position <= bulk_next - bulk_base;
       prio_span <= prio_sent - prio_base;
       prio_position <= prio_next - prio_base;
-      if (acks_aged && !ack_apply && !settle) begin
+      if (ack_check) begin
         acks_fresh     <= 1'b0;
         acks_aged      <= 1'b0;
         ack_apply      <= 1'b1;
@@ -326,7 +335,7 @@ module link_tx
         end else begin
           if (ack_bulk_moves) begin
             bulk_base    <= ack_bulk_base;
-            base_pointer <= ack_at_load ? load_pointer : start_memory[ack_bulk_base[7:0]];
+            base_pointer <= ack_at_load ? load_pointer : start_at_ack;
             bulk_timer   <= '0;
             if (ack_bulk_jump) begin
               bulk_next  <= ack_bulk_base;

@@ -1734,7 +1734,7 @@ module walker_lane
 
 
   // RECORD QUEUE AND SEGMENT OUTPUT
-  logic [145:0] record_q [2];
+  (* ram_style = "logic" *) logic [145:0] record_q [2];  // two entries, cheaper in flip-flops than in LUT RAM
   logic         record_full [2];
   logic         record_wr, record_rd;
   logic         record_pop;

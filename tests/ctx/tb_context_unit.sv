@@ -421,6 +421,8 @@ module tb_context_unit;
     chunk_data_ready[p] = 1'b1;
     while (beat < 17) begin
       @(negedge clk);
+      // back-pressure in one cycle of three, so the buffer head is held
+      chunk_data_ready[p] = $urandom_range(2) != 0;
       if (chunk_data_valid[p] && chunk_data_ready[p]) begin
         logic [63:0] want = beat == 0 ? entry_value : sram_ghost[pool_item(chunk, beat - 1)];
         bit want_error = beat == corrupt;
@@ -782,7 +784,7 @@ module tb_context_unit;
   initial begin
     #50ms;
     $display("FAIL: time-out in scenario %s", scenario);
-    $fatal(1, "time-out");
+    $fatal(1, "context unit testbench failed: time-out");
   end
 
 endmodule
