@@ -42,29 +42,42 @@ Build products go to `build/`, which may be a link to a folder elsewhere.
 
 ## Status
 
-Figures below come from commit `see the run records and unit notes` as named in each note.
+Figures are from the commits and runs named in the unit notes, `doc/verification.rst` and `runs/`.
 
 Met:
 
-- Interface, specification and review table; pin plan of 292 pins checked against the Trellis database.
-- Both protocol models run clean (link: 1.85 M states in 74 s; context pipeline, cut down: 0.95 M states in about 2 minutes).
-- Every unit is written at full width and size and passes its own testbench.
-- Out of context on grade 8, at a third above their clocks: link rx 174 and tx 176 MHz (167 wanted), context unit 127.3 MHz and SRAM controller 182.6 MHz, write tracker 128.9 MHz, read CRC 134.4 MHz, command unit 121.4 MHz, back-end 144.8/179.9/190.6 MHz (core/beo/bei).
+- Interface specification, specification with derived budgets, and the review table (findings R1 to R11 and cases S1 to S6).
+- Pin plan of 292 pins on CABGA756 sites, checked against the Trellis database by `make check-pins`, which rejects four bad LPFs.
+- Both protocol models run clean: link replay and credits (1.85 M states), context cache pipeline cut down to 3 contexts and 2 slots (0.95 M states in about 2 minutes). Their counterexamples are directed tests.
+- Every unit is written at full width and size and passes its own testbench, and each testbench is seen to fail on a planted fault.
+- The reference model passes its own 28 tests, including the CRC-32C check value 0xE3069283 and the out-of-order merge on 200 random splits.
+- The top-level testbench passes `smoke_mixed` (CI) against the reference model, at the pins, with both ports, drifting clocks, stalls, replays and errors.
+- Whole-design synthesis and packing for the device complete; `make test` runs them in CI.
+- All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
+- Out of context on grade 8, at a third above their clocks: link rx 181.9, tx 184.2 and core side 178.3 MHz (167/167/120 wanted), context unit 125.4 MHz and SRAM controller 182.6 MHz, write tracker 129.8 MHz, read CRC 134.4 MHz, command unit 125.8 MHz, back-end 143.1/183.5/197.8 MHz (core/beo/bei), register unit 151.5 MHz.
 
-Open: see the known issues below.
+Open: everything in the known-issues list below.
 
 ## Known issues
 
 | Issue | Reason |
 |---|---|
-| Top-level testbench does not yet pass `smoke_mixed`, and the full scenario list has not been run on the design | integration of the units is in progress |
-| Port streams time at 103.9 MHz out of context, short of the 120 MHz goal (the 90 MHz clock is met) | paths from the link's verdict and ready into the stream and the realignment buffer need another register stage |
+| The design fills about 97 % of the device's logic cells (about 80,800 of 83,640 after synthesis, against the requirements' estimate of 48,000 LUTs), so the full-size run is congested and timing far from closed | every unit came out larger than its estimate; the walker lanes were restructured from 60,000 to about 23,000 logic cells, and large distributed RAMs moved to block RAM, but the port streams (about 15,000 cells, a unit the estimate does not list), the trackers and the walkers' small tables remain large |
+| Full-size run: see its record in `runs/`; timing is not closed on any clock domain that the run lists as missed | the first run is exploratory (`--timing-allow-fail`), to show that the design places and routes |
+| Port streams time at 90.9 MHz out of context, short of the 120 MHz goal | the read stream's slot choice and the realignment buffer need further register stages |
+| Walker port times at 96.3 MHz out of context, short of the 120 MHz goal, with a 10 % rate margin | the SEC-DED syndrome and error gating feed a queue enable in the walk loop; the loop is shared by two lanes |
+| Top-level scenario `gap_frames` fails: a gap that starts exactly on a block boundary names the previous command | the tracker does not know command boundaries; a descriptor bit for "last block of its command" passed through the walker would settle it |
+| Top-level scenario `r11_clock_loss_2048`: all 2,048 status records leave 54.3 us after the clock stops (met), but the port then stays in reset about 450 us while the command unit frees chunks | the command unit frees every chunk, with an SRAM index read per exchange, before it releases the port |
 | Read rate with scattered 64-byte blocks is 2.53 Gb/s in the streams' own testbench, against 3.6 | each 1,024-byte slot holds one read request, so four slots of 64-byte reads can't cover the cache latency; more, smaller slots need a wider tag or shorter addresses |
-| SRAM load at the worst corner is 122.3 M of 125 M accesses/s (97.8 %) on arithmetic | two-word descriptors and two-item contexts bring it within the SRAM but with little margin; not yet measured |
-| Back-end output bus at 64-byte blocks on all four streams is 99.9 % loaded on arithmetic (R1) | bus and port figures are both external; rate run not yet built |
-| Rate runs (R1, R6) and the abort run (R11) at the top level not yet run | top-level testbench not yet passing |
-| An aborted read's response does not name its last bulk frame | the read stream does not report the sequence number of the last frame it sent for a stopped exchange |
-| The context cache holds no SEC-DED on chip | decoding on the response path did not fit 120 MHz; an upset in a cached item is not detected |
-| A reset of the bei domain alone (cache chip clock stopping) is not detected | no watchdog on the input bus clock |
-| Pin timing is budgeted on paper with assumed figures, and no crossing is yet bounded in a routed design | nextpnr times each clock alone |
-| The grade-7 image is not started | the grade-8 image is not closed yet |
+| Opening a one-block exchange takes 39 to 52 core cycles at the top level, against 23.4 for the fastest one-block rate | the open engine serializes the duplicate lookup, chunk allocation, list write and lane fill |
+| SRAM load at the worst corner is 122.3 M of 125 M accesses/s (97.8 %) on arithmetic | two-word descriptors and two-item contexts bring it within the SRAM, with little margin; not measured |
+| Back-end output bus at 64-byte blocks on all four streams is 99.9 % loaded on arithmetic (R1) | bus and port figures are both external; the rate runs are not yet run |
+| Rate runs R1 (`r1_rate_64`, `r1_rate_128`) and R6 (`r6_short_reversed`) are not run | they are long runs outside CI, not yet attempted |
+| An aborted read's response does not name its last bulk frame | the read stream does not report the sequence number of the last frame sent for a stopped exchange |
+| The context cache keeps no SEC-DED on chip | decoding on the response path did not fit 120 MHz; an upset in a cached item is not detected |
+| A read response whose tag bytes have a parity error can't be routed and its read waits for ever | there is no read timeout |
+| A stop of the cache chip's clock (bei domain) is not detected | no watchdog on the input bus clock |
+| Pin timing is budgeted on paper with assumed figures; no crossing is bounded in a routed design; hold is not reported by nextpnr for ECP5 | nextpnr times each clock alone |
+| Line coverage of the RTL by the testbench is not measured, and the four-state reset run in Icarus does not build | Icarus 13 rejects named struct assignment patterns used in several units |
+| Only one seed was used for each unit's out-of-context timing | time |
+| The grade-7 image is not started | the grade-8 image is not closed |
