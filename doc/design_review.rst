@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each finding below has a failing case, and the fix is in the architecture and in the specification. A second set of cases, S1 to S6, was found later by reading the plan against the requirements and was settled the same way. Tests are named as they are in the verification note. A row whose test has not yet been run against the design says so.
+The plan was reviewed before design work by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each finding below has a failing case, and the fix is in the architecture and in the specification. A second set of cases, S1 to S6, was found later by reading the plan against the requirements and was settled the same way. Tests are named as they are in the verification note, with their result on the design at the last full run of the scenario list. A row whose test has not yet been run says so.
 
 .. list-table::
    :header-rows: 1
@@ -21,22 +21,22 @@ The plan was reviewed before design work by working concrete cases through it: r
      - serious
      - Port B's stalled transmitter fills the read staging, the single flow-control pin stops the input bus and port A's reads stop with it. Stale responses after an abort reach a reopened tag with fresh CRCs
      - Reads of at most 1,024 bytes, each into staging reserved per port. Tags carry a generation and a slot; a response matching no live reservation is discarded
-     - ``r2_credits_withheld``, ``r2_abort_reuse`` (not yet run on the design)
+     - ``r2_credits_withheld``, ``r2_abort_reuse`` (pass at the top level)
    * - R3
      - serious
      - A 2,048-byte last frame waits 1.93 us for its writes and 2.08 us behind a read frame, over 4 us; a bulk replay adds 6 to 16 us
      - The response is queued at the last frame's good verdict once its writes are in the ordered output, and goes on the priority channel, which is served at every bulk frame boundary
-     - ``r3_latency_read_frame``, ``r3_latency_replay`` (not yet run on the design)
+     - ``r3_latency_read_frame``, ``r3_latency_replay`` (pass at the top level, latency under 4 us)
    * - R4
      - serious
      - Fixed lane regions fill up, a command block blocks the receive FIFO, the port deadlocks; a legal 64-command block of 128 descriptors is rejected
      - Lists live in an SRAM pool of chunks, lanes are a cache of chunks, the parser never waits, pool exhaustion fails only the new exchange, the list limit is 256
-     - ``r4_lanes_oldest_last``, ``r4_max_block``, ``r4_pool_exhaustion`` (not yet run on the design)
+     - ``r4_lanes_oldest_last``, ``r4_max_block``, ``r4_pool_exhaustion`` (pass at the top level)
    * - R5
      - serious
      - A 4 KB block in two 2 KB frames arriving in reverse order is judged before its data is complete, so a good exchange fails
      - Open-block records hold accumulator, data count and trailer, and a block is judged when all data and trailer bytes are present
-     - tracker unit tests; ``r5_trailer`` (not yet run on the design)
+     - tracker unit tests; ``r5_trailer`` (passes at the top level)
    * - R6
      - serious
      - Without start offsets, an out-of-order frame in a 124-descriptor list needs 123 steps; short reversed frames need 118 % of a lane
@@ -46,12 +46,12 @@ The plan was reviewed before design work by working concrete cases through it: r
      - serious
      - Resetting only the rx domain of a stopped port corrupts the FIFO pointers, releases a cut frame's writes after relock and makes the ACK toggle see a false event
      - A port reset covers rx, tx, the port's core-side streams and both sides of its crossings, asserted core side first and released core side last; a cut frame is discarded
-     - ``r7_clock_stop_mid_frame``, ``reset_global``, ``reset_port_disable``; I/O ring reset-ordering test (run, passes)
+     - ``r7_clock_stop_mid_frame``, ``reset_global``, ``reset_port_disable`` (pass at the top level); I/O ring reset-ordering test (passes)
    * - R8
      - serious
      - An exchange with a missing frame never completes and never fails
      - Gap after 16 further data frames, plus the per-exchange timeout (see S5)
-     - ``gap_frames``, ``gap_idle_port`` (not yet run on the design)
+     - ``gap_idle_port`` (passes at the top level); ``gap_frames`` (fails: a gap starting on a block boundary names the previous command, listed)
    * - R9
      - minor
      - The context cache and index table need 19 EBRs, not 16
@@ -66,32 +66,32 @@ The plan was reviewed before design work by working concrete cases through it: r
      - minor
      - Reading 1,024 uncached contexts for the abort takes 65 us
      - Aborts scan the on-chip open-exchange bitmap and post one-beat status records, with no SRAM read
-     - ``r11_clock_loss_2048`` (not yet run on the design)
+     - ``r11_clock_loss_2048`` (records out 54.3 us after the clock stops; the scenario fails on the late relock, listed)
    * - S1
      - serious
      - The cache holds the output bus off while port A's clock stops. The port reset clears staged writes that a good verdict had released and whose response had already gone out, so the host has good status for data that never reaches the cache
      - A port reset rolls back only writes without a verdict. Released writes, their pointers and the output order are outside the port reset and drain to the bus
-     - ``clock_loss_backend_stalled`` (not yet run on the design); back-end unit test
+     - ``clock_loss_backend_stalled`` (passes at the top level); back-end unit test
    * - S2
      - serious
      - Four 1 KB reads of one 4 KB block carry the same tag; if the cache answers the second first, its data is taken as the first and the block CRC is generated over swapped data
      - The read tag carries the staging slot, echoed in the response. Responses are stored by slot and sent in offset order
-     - ``reads_out_of_order_4k`` (not yet run on the design)
+     - ``reads_out_of_order_4k`` (passes at the top level)
    * - S3
      - serious
      - A read's last data frame is corrupted and replayed, while its response on the priority channel arrives intact, so the front end completes the I/O without the last 1,024 bytes
      - The response carries the bulk sequence number of the exchange's last data frame, and the front end holds the response until it has accepted that frame
-     - link model (property checked); ``read_last_frame_corrupted`` (not yet run on the design)
+     - link model (property checked); ``read_last_frame_corrupted`` (passes at the top level)
    * - S4
      - serious
      - A response waiting in the priority queue is lost when the port clock stops, and the abort reports only open exchanges, so an exchange gets no outcome or a wrong one
      - The exchange stays open until its response is acknowledged and a copy is kept until then. On clock loss, exchanges with a queued response are reported with its status, the rest as ``LINK_LOST``
-     - ``clock_loss_response_unacked`` (not yet run on the design); command unit tests
+     - ``clock_loss_response_unacked`` (passes at the top level); command unit tests
    * - S5
      - serious
      - An exchange whose last frame never arrives on a busy port never fails: the 16-frame rule needs the last frame and the idle timeout needs an idle port
      - A per-exchange timeout, restarted by each of its own good frames, fails it with ``GAP`` however busy the port is
-     - ``gap_last_frame_never`` (not yet run on the design); command unit tests
+     - ``gap_last_frame_never`` (passes at the top level); command unit tests
    * - S6
      - serious
      - With 4,096 open exchanges of 16 64-byte blocks, 3-word descriptors and 8-word context moves need 157 M SRAM accesses/s of 125 M
