@@ -264,7 +264,7 @@ Watchdog
 Port reset sequence
 ~~~~~~~~~~~~~~~~~~~
 
-The request holds ``port_reset_sequencer`` in its reset states. It asserts the port's core-side reset first, then after 8 core cycles the rx and tx domain resets. While the request stays high (clock absent, port disabled, or scan running) it holds both. The command unit raises ``scan_busy`` with the port reset and keeps it high until it has posted every status record of the port and released every exchange, so the port stays in reset through the scan even if the clock returns earlier.
+The request holds ``port_reset_sequencer`` in its reset states. It asserts the port's core-side reset first, then after 8 core cycles the rx and tx domain resets. While the request stays high (clock absent, port disabled, or scan running) it holds both. The command unit raises ``scan_busy`` with the port reset and keeps it high until it has posted every status record of the port, so the port stays in reset through the scan even if the clock returns earlier. It closes the reset's exchanges in the background after that, with the port running.
 
 When the request drops with the receive clock present and the tx PLL locked, the sequencer restarts the edge clocks from the core clock, because the port clock can't be trusted: ``ECLKSYNCB`` stopped, ``CLKDIVF`` reset, ``CLKDIVF`` released, ``ECLKSYNCB`` started, each held 8 core cycles. It then releases the rx and tx resets, waits until both are seen released in the core domain, and releases the core side last. The link then trains again and relocks from sequence 0. In the testbench the clock returned while the scan still held the port, and port A was ready again 31.5 us after its clock stopped, with the rx domain released 143 ns before the core side. Port B stayed ready throughout.
 

@@ -141,12 +141,12 @@ Supervising exchanges
 Exchange record table
 ~~~~~~~~~~~~~~~~~~~~~
 
-A 2,048 x 14-bit table (two EBRs) holds, per tag: ``open``, ``ended``, ``queued``, ``live`` (context, list and lane in use), direction, generation, lane and chunk count. The ``open`` and ``queued`` columns are the open-exchange and response-queued bitmaps. The generation is kept here, so a new one is made without an SRAM read. The table has one port, granted per cycle to initialization, the reset scan, the close engine, the end engine and the open engine in that order. Its output is registered once more before any engine looks at it, because the block RAM's clock-to-output time (4.1 ns) followed by the arbiter did not fit at 120 MHz. After ``rst`` the unit clears the table in 2,048 cycles, with ``scan_busy`` high.
+A 2,048 x 15-bit table (two EBRs) holds, per tag: ``open``, ``ended``, ``queued``, ``live`` (context, list and lane in use), direction, generation, lane, chunk count and the reset period (``epoch``) in which the tag was opened. The ``open`` and ``queued`` columns are the open-exchange and response-queued bitmaps. The generation is kept here, so a new one is made without an SRAM read. The table has one port, granted per cycle to initialization, the reset scan or the release, the close engine, the end engine and the open engine in that order. Its output is registered once more before any engine looks at it, because the block RAM's clock-to-output time (4.1 ns) followed by the arbiter did not fit at 120 MHz. After ``rst`` the unit clears the table in 2,048 cycles, with ``scan_busy`` high.
 
 Ending an exchange
 ~~~~~~~~~~~~~~~~~~
 
-End events come from the tracker (``event``), the read stream (``read_done``, ``read_fail``), the write stream (``stream_fail``, for a descriptor ECC error or data on a read exchange), abort requests (kind 4 on ``rx_prio``), the timeout sweep, and the open engine for failed blocks. One event is taken at a time, in that priority. The end engine reads the tag's record and ignores the event unless the exchange is open and not yet ended, so the first end wins. An abort that ends nothing (the tag is not open, or its response is already queued) is counted in ``DROPPED``.
+End events come from the tracker (``event``), the read stream (``read_done``, ``read_fail``), the write stream (``stream_fail``, for a descriptor ECC error or data on a read exchange), abort requests (kind 4 on ``rx_prio``), the timeout sweep, and the open engine for failed blocks. One event is taken at a time, in that priority. The end engine reads the tag's record and ignores the event unless the exchange is open, not yet ended and not stale (see Port reset and clock loss), so the first end wins. An abort that ends nothing (the tag is not open, or its response is already queued) is counted in ``DROPPED``.
 
 For a failure the engine then counts it, logs ``{status, ctx, command}``, and stops the exchange: ``tracker_abort`` for a write, ``read_stop`` for a read unless the read stream reported the failure itself. The read stream answers every stop with the sequence number of the exchange's last bulk frame, which goes into word 2 of the response, so the front end holds an aborted read's response behind its data as it does a good one's.
 
@@ -179,12 +179,12 @@ A register write that changes the tick makes every stored stamp meaningless. Rat
 Responses and the response queue
 --------------------------------
 
-The end engine pushes each response into a 512-entry queue (67 bits wide): tag, status, command, residual, sequence number and its valid bit, and direction. The sender reads the queue in order and sends three words on ``tx_prio``. Entries stay in the queue until ``tx_prio_acked``, which comes in the same order, so the oldest entry is always the one acknowledged. A full queue stops the end engine and, behind it, the event sources.
+The end engine pushes each response into a 512-entry queue (67 bits wide): tag, status, command, residual, sequence number and its valid bit, and direction. The sender reads the queue in order and sends three words on ``tx_prio``. Entries stay in the queue until ``tx_prio_acked``, which comes in the same order, so the oldest entry is always the one acknowledged. A full queue stops the end engine and, behind it, the event sources. The full flag is registered from a count of 511 or more, because the pointer subtraction in front of the table arbiter did not fit at 120 MHz. Only one entry is pushed per cycle, so all 512 entries are still used.
 
 Closing
 ~~~~~~~
 
-For each acknowledgement the close engine takes the oldest entry, posts its status record with bit 38 set if its status is not ``GOOD`` or ``STATUS_ALL`` is set at that moment, clears the record (keeping the generation), and for an exchange with a context issues ``ctx_close``, ``lane_drop``, ``tracker_abort`` for a write, then reads each chunk index entry of the list and frees the chunk it names. The open engine waits while an acknowledgement is pending or a close is in progress, so a tag is free again exactly when its acknowledgement has been processed, and a reopened tag never meets its own old close.
+For each acknowledgement the close engine takes the oldest entry, posts its status record with bit 38 set if its status is not ``GOOD`` or ``STATUS_ALL`` is set at that moment, clears the record (keeping the generation), and for an exchange with a context issues ``ctx_close``, ``lane_drop``, ``tracker_abort`` for a write, then reads each chunk index entry of the list and frees the chunk it names. The open engine waits while an acknowledgement is pending or an acknowledgement close is in progress, so a tag is free again exactly when its acknowledgement has been processed, and a reopened tag never meets its own old close. A release close after a port reset (below) holds back only a block for its own tag. Acknowledgements go ahead of release closes in the close engine, because a pending acknowledgement stops the open engine.
 
 The front end may reuse a tag as soon as it has accepted the response, and the acknowledgement can reach the unit up to 1 us after the block that reuses the tag. A block whose tag is open with a response queued is therefore looked up again, for up to 90 cycles, before it is dropped as a duplicate. A block for a tag that is open with no response is dropped at once.
 
@@ -194,10 +194,15 @@ Port reset and clock loss
 ``port_rst`` is a level in the core domain. The unit does not clear itself when it rises. It stops taking inputs, lets its engines finish their current work with the context unit (the port's own neighbours are in reset and are not waited for), processes acknowledgements that had already arrived, and then scans:
 
 1. the response queue from the oldest unacknowledged entry: one record each, with the response's status, command, residual and direction, bit 38 clear;
-2. the record table, one tag a cycle: every tag that is open with no queued response gets a ``LINK_LOST`` record (command 0, residual all ones, since the covered count would need an SRAM read), and is counted and logged;
-3. the record table again: every open tag is cleared and, if it has a context, released like a close (``ctx_close``, index reads, chunk frees).
+2. the record table, one tag a cycle: every tag that is open in the current period with no queued response gets a ``LINK_LOST`` record (command 0, residual all ones, since the covered count would need an SRAM read), and is counted and logged.
 
-The first two passes read only on-chip memory. The third needs SRAM reads and runs after every record is out. ``scan_busy`` is high from the cycle ``port_rst`` rises until the third pass has finished and the queue, the lane counters and the acknowledgement count are cleared. The supervisor must hold the port in reset while it is high.
+Both passes read only on-chip memory. When the last record has been accepted on ``status``, the queue, the lane counters and the acknowledgement count are cleared, the period bit (``epoch``) toggles and ``scan_busy`` falls. ``scan_busy`` is high from the cycle ``port_rst`` rises until then, and the supervisor holds the port in reset while it is high.
+
+Every record still open from the earlier period is now stale. It has been reported but its exchange is not closed yet. A release then walks the table in tag order in the background, with the port running again. Each stale record is cleared and, if it has a context, handed to the close engine, which closes it like an acknowledgement (``ctx_close``, ``lane_drop``, ``tracker_abort`` for a write, index reads, chunk frees) without touching the lane counters. ``lane_drop`` and ``tracker_abort`` are skipped while ``port_rst`` is still high, since those neighbours are in reset.
+
+Until its release, a stale tag is not open to the end engine, so a timeout, abort or other event for it is ignored (an abort is counted in ``DROPPED``). A command block for a stale tag waits, as one for a tag with an unacknowledged response does, but without a time limit. The open engine asks the release to take that tag next, out of turn, and opens the block once the tag's close has finished. Chunks and the context are therefore never reused before their close, and the index is read before the new list overwrites it.
+
+A second port reset while the release is running stops the release after its current close. The table pass then reports only tags opened since the relock, and writes every stale record back with the current period, so that the release after this reset, which starts again from tag 0, closes it. This costs one table cycle per stale tag.
 
 100 us budget
 ~~~~~~~~~~~~~
@@ -228,17 +233,21 @@ The records need their share of one beat in two. Had they been held to the regis
    * - Records accepted
      - Last record after ``port_rst``
      - ``scan_busy`` high for
+     - Before the release ran in the background
    * - every cycle
      - 2,054 cycles, 22.8 us
-     - 419 us
+     - 2,056 cycles, 22.8 us
+     - 445 us
    * - every 2nd cycle (45 M/s, slower than one beat in two)
      - 4,101 cycles, 45.6 us
-     - 444 us
+     - 4,103 cycles, 45.6 us
+     - 468 us
    * - every 11th cycle (8.2 M/s, about one beat in 16)
-     - 22,531 cycles, 250.3 us
-     - 650 us
+     - 22,525 cycles, 250.3 us
+     - 22,527 cycles, 250.3 us
+     - 671 us
 
-The time with ``scan_busy`` high is mostly the release pass, whose index reads are modelled with 3 to 10 cycles of latency each. The release time has no bound in the specification. It delays the relock, not the reports.
+``scan_busy`` falls two cycles after the last record is accepted, so the port can relock as soon as its records are out. The release that follows took 33,900 cycles (377 us) for 2,048 one-chunk exchanges in every run, with index reads of 3 to 10 cycles' latency and 25 % random stalls on the neighbours. A block for tag 2,047 (the last in release order), sent as soon as ``port_rst`` fell, was held until its tag was released out of turn and taken 120 to 133 cycles after the reset ended. The release time has no bound in the specification.
 
 Block RAM and timing
 --------------------
@@ -272,24 +281,24 @@ The run below is ``make -f mk/cmd.mk time-cmd``: yosys ``synth_ecp5 -nowidelut``
 
    * - Figure
      - Result
-   * - LUT4 after synthesis (3,830 logic cells after packing, with carry and LUT RAM)
-     - 2,434
+   * - LUT4 after synthesis (4,018 logic cells after packing, with carry and LUT RAM)
+     - 2,582
    * - flip-flops
-     - 1,777
+     - 1,875
    * - EBR (DP16KD)
      - 7
    * - LUT RAM (DPR16X4)
-     - 78
+     - 82
    * - fmax, ``clk``
-     - 121.4 MHz against 120 MHz
+     - 121.7 MHz against 120 MHz
 
-The margin is 1.2 %. Three paths were cut to get there, each a block RAM output (4.1 ns clock-to-output without its output register) feeding logic in the same cycle: the record table output is registered before the engines use it, the descriptor buffer output is registered before the SEC-DED encoder, and the command table moved to LUT RAM. The run before the last change, on the end-of-block checks, reached 119.95 MHz. Only seed 1 was run.
+The margin is 1.4 %. Three paths were cut to get there, each a block RAM output (4.1 ns clock-to-output without its output register) feeding logic in the same cycle: the record table output is registered before the engines use it, the descriptor buffer output is registered before the SEC-DED encoder, and the command table moved to LUT RAM. The run before the last change, on the end-of-block checks, reached 119.95 MHz. The background release first reached 119.2 MHz (a stale check in front of the table arbiter), then 118.0 and 119.7 MHz (the response queue full flag in front of it), and 121.7 MHz once the restamp, the release's table address and the full flag were taken from registers. Only seed 1 was run.
 
 Tests
 -----
 
 ``make -f mk/cmd.mk test-cmd`` lints the unit, builds the Verilator testbench ``tests/cmd/tb_command_unit.sv`` and runs it. The neighbours are behavioural models with random stalls: the context unit (contexts, SRAM items, pool with double-free check), the walker port (lane fills checked through the SEC-DED decoder), the tracker, the read stream, the link's priority channel (acknowledgements in order, 32 outstanding) and the back-end's status input. The testbench checks every response and status record field against its own expectation, the SRAM list and index items and the lane fills item by item, the context items, and after each test that every context is closed and every chunk is back in the pool.
 
-The scenarios are: good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag; a bad verdict, then the same block good; pool exhaustion for a write and a read; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; and a port reset with 2,048 open exchanges at three record rates. ``test-cmd-plant`` runs the testbench with a corrupted command byte count that it still expects to succeed, and passes only if the run fails on that response.
+The scenarios are: good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag; a bad verdict, then the same block good; pool exhaustion for a write and a read; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates; and a second port reset while 197 of 200 exchanges of the first are still waiting for their release. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell. ``test-cmd-plant`` runs the testbench with a corrupted command byte count that it still expects to succeed, and passes only if the run fails on that response.
 
-Not covered here: the neighbours' real RTL, an SRAM error on an index read at close, and a port reset in the middle of an open (the state machine handles it, but no test places the reset there).
+Not covered here: the neighbours' real RTL, an SRAM error on an index read at close, a port reset in the middle of an open (the state machine handles it, but no test places the reset there), and a data frame or abort for a stale tag after the relock.

@@ -32,8 +32,8 @@ module link_supervisor (
           enabled[p] <= enable[p];
 
   // REQUESTS
-  // scan_busy holds the port in reset until the command unit has reported
-  // and released every exchange of the port, so the core side is released last.
+  // scan_busy holds the port in reset until the command unit has posted the
+  // status record of every exchange of the port, so the core side is released last.
   assign port_reset_request = ~enabled | ~rx_clock_present | scan_busy;
 
   // CLOCK LOSSES

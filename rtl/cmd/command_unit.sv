@@ -156,6 +156,7 @@ module command_unit
 
   // EXCHANGE RECORD
   typedef struct packed {
+    logic       epoch;      // port reset period of the open
     logic [3:0] chunks_m1;
     logic [1:0] lane;
     logic [2:0] generation;
@@ -186,10 +187,17 @@ module command_unit
   endfunction
 
   logic init_busy;
-  logic scan_active;       // port reset seen, scan not finished
+  logic scan_active;       // port reset seen, records not all posted
   logic accepting;         // inputs of the port may be taken
+  logic epoch;             // toggles when a port reset has posted its records
 
   assign accepting = !port_rst && !init_busy && !scan_active;
+
+  // An open record from before the last port reset is reported but not yet
+  // released. It is not open to the end and open engines.
+  function automatic logic stale(input record_t entry);
+    return entry.open && entry.epoch != epoch;
+  endfunction
 
   // RECORD TABLE PORT
   // One access per cycle, granted init, scan, close, end, open in that order.
@@ -443,7 +451,14 @@ module command_unit
   logic [QUEUE_BITS-1:0] scan_queue_address;
   logic                  queue_clear;
 
-  assign queue_full = (queue_write - queue_ack) == (QUEUE_BITS+1)'(1 << QUEUE_BITS);
+  // Registered one entry early, because the pointer subtraction ahead of the
+  // record table arbiter did not fit at 120 MHz. At most one push a cycle, so
+  // all 512 entries are still used.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      queue_full <= 1'b0;
+    else
+      queue_full <= (queue_write - queue_ack) >= (QUEUE_BITS+1)'((1 << QUEUE_BITS) - 1);
   assign queue_read = close_queue || scan_queue || send_queue;
 
   always_comb
@@ -575,6 +590,11 @@ module command_unit
 
   logic        close_busy;
   logic [10:0] close_tag;
+  logic        close_release;      // the close is a port reset's release, not an acknowledgement
+  logic        release_valid, release_taken;
+  record_t     release_record;
+  logic [10:0] release_tag;
+  logic        release_jump;       // the release takes the held block's tag out of turn
   logic        open_fail_valid, open_fail_taken;
   status_t     open_fail_status;
   logic [5:0]  open_fail_command;
@@ -591,6 +611,7 @@ module command_unit
   logic        list_finished;
   logic        open_count;
   logic [6:0]  hold_cycles;
+  logic        open_waits_release;  // asks the release to take the block's tag next
 
   assign open_address = block_tag;
   assign open_arm_tag = block_tag;
@@ -601,13 +622,16 @@ module command_unit
     open_table_write = 1'b0;
     open_record      = '0;
     case (open_state)
-      O_WAIT: open_table = !close_busy && acks_pending == '0;
+      // a background release blocks only its own tag, an acknowledgement close every tag
+      O_WAIT: open_table = acks_pending == '0 && !(close_busy && (!close_release || close_tag == block_tag))
+                        && !(release_valid && release_tag == block_tag);
       O_FAIL_RECORD: begin
         open_table            = 1'b1;
         open_table_write      = 1'b1;
         open_record.open      = 1'b1;
         open_record.direction = block_direction;
         open_record.generation = open_generation;
+        open_record.epoch      = epoch;
       end
       O_RECORD: begin
         open_table             = 1'b1;
@@ -618,6 +642,7 @@ module command_unit
         open_record.generation = open_generation;
         open_record.lane       = open_lane;
         open_record.chunks_m1  = open_chunks_m1;
+        open_record.epoch      = epoch;
       end
       default: ;
     endcase
@@ -674,6 +699,7 @@ module command_unit
       rollback_index  <= '0;
       open_aborting   <= 1'b0;
       hold_cycles     <= '0;
+      open_waits_release <= 1'b0;
     end else begin
       if (port_rst && open_state != O_IDLE)
         open_aborting <= 1'b1;
@@ -702,6 +728,11 @@ module command_unit
           chunk_granted   <= '0;
           if (port_rst)
             open_state <= O_IDLE;
+          // a tag still held by the release after a port reset waits for its close
+          else if (stale(table_r)) begin
+            open_waits_release <= 1'b1;
+            open_state         <= O_WAIT;
+          end
           // The acknowledgement that frees a reused tag can trail the block
           // by up to 1 us, so a block for a tag whose response is queued is
           // looked up again until then.
@@ -808,6 +839,8 @@ module command_unit
         hold_cycles <= hold_cycles + 7'd1;
       if (open_state == O_LIST && list_finished)
         rollback_index <= '0;
+      if (open_state == O_IDLE || release_jump)
+        open_waits_release <= 1'b0;
     end
 
   // the open and the drop of a duplicate are counted when the verdict is taken
@@ -1171,7 +1204,7 @@ module command_unit
         E_CHECK: begin
           end_current <= table_r;
           // first end wins; an abort that ends nothing is counted
-          if (!table_r.open || table_r.ended || port_rst) begin
+          if (!table_r.open || table_r.ended || stale(table_r) || port_rst) begin
             end_dropped <= end_source == FROM_ABORT && !port_rst;
             end_state   <= E_IDLE;
           end else
@@ -1261,9 +1294,6 @@ module command_unit
   } close_state_t;
   close_state_t close_state;
 
-  logic        release_valid, release_taken;
-  record_t     release_record;
-  logic [10:0] release_tag;
   response_t   close_entry;
   record_t     close_current;
   logic        close_post;
@@ -1274,9 +1304,10 @@ module command_unit
   logic [15:0] close_chunk_good;
 
   assign close_busy    = close_state != C_IDLE;
-  assign close_queue   = close_state == C_IDLE && !release_valid && acks_pending != '0 && queue_ack != queue_write;
-  assign release_taken = close_state == C_IDLE && release_valid;
-  assign ack_taken     = close_state == C_IDLE && !release_valid && acks_pending != '0;
+  // acknowledgements go ahead of the background release, which would otherwise hold off every open
+  assign close_queue   = close_state == C_IDLE && acks_pending != '0 && queue_ack != queue_write;
+  assign release_taken = close_state == C_IDLE && release_valid && acks_pending == '0;
+  assign ack_taken     = close_state == C_IDLE && acks_pending != '0;
   assign close_post    = close_state == C_POST && record_count < 3'd4;
   assign close_address = close_tag;
 
@@ -1309,7 +1340,7 @@ module command_unit
       close_chunk_good[close_returned[3:0]] <= !index_data_error;
     end
 
-  assign load_subtract        = close_state == C_DONE && !port_rst;
+  assign load_subtract        = close_state == C_DONE && !port_rst && !close_release;
   assign load_subtract_lane   = close_current.lane;
   assign load_subtract_chunks = {1'b0, close_current.chunks_m1} + 5'd1;
 
@@ -1321,16 +1352,20 @@ module command_unit
       close_issued   <= '0;
       close_returned <= '0;
       close_freed    <= '0;
+      close_release  <= 1'b0;
       queue_ack     <= '0;
     end else begin
       case (close_state)
         C_IDLE:
-          if (release_taken) begin
+          if (close_queue) begin
+            close_release <= 1'b0;
+            close_state   <= C_ENTRY;
+          end else if (release_taken) begin
+            close_release <= 1'b1;
             close_tag     <= release_tag;
             close_current <= release_record;
             close_state   <= C_RELEASE;
-          end else if (close_queue)
-            close_state <= C_ENTRY;
+          end
 
         C_ENTRY: begin
           close_entry <= queue_q;
@@ -1405,21 +1440,32 @@ module command_unit
   // PORT RESET SCAN
   // Records come from the response queue (responses not yet acknowledged)
   // and from the record table (open exchanges without a response). Neither
-  // needs an SRAM read. Contexts and chunks are released after the records.
-  typedef enum logic [3:0] {
-    S_IDLE, S_DRAIN, S_QUEUE, S_TABLE, S_RELEASE, S_RELEASE_WAIT, S_RELEASE_CHECK, S_CLEAR, S_DONE
-  } scan_state_t;
+  // needs an SRAM read. The port may be released once the last record is
+  // out, and the release below closes the exchanges behind it.
+  typedef enum logic [2:0] {S_IDLE, S_DRAIN, S_QUEUE, S_TABLE, S_FLUSH, S_CLEAR, S_DONE} scan_state_t;
   scan_state_t scan_state;
 
   logic [QUEUE_BITS:0] scan_position;
   logic [11:0]         scan_index;
   logic                scan_room;
+  logic                scan_read;
+  logic                restamp_pending;
+  logic [10:0]         restamp_tag;
+  record_t             restamp_record;
   logic                scan_queue_result, scan_table_read, scan_table_result;
   logic [10:0]         scan_read_tag, scan_result_tag;
   response_t           scan_entry;
   logic                scan_log;
-  logic [10:0]         release_tag_held;
-  record_t             release_record_held;
+
+  typedef enum logic [1:0] {R_IDLE, R_WAIT, R_CHECK} release_state_t;
+  release_state_t release_state;
+  logic        releasing;          // stale records may remain
+  logic        release_go;
+  logic [11:0] release_index;
+  logic        release_read, release_clear;
+  logic [10:0] release_address, release_read_tag;
+  logic [10:0] release_tag_held;
+  record_t     release_record_held;
 
   assign scan_active = scan_state != S_IDLE;
   assign scan_busy   = init_busy || (port_rst && scan_state != S_DONE) || (scan_state != S_IDLE && scan_state != S_DONE);
@@ -1430,18 +1476,31 @@ module command_unit
 
   assign scan_queue         = scan_state == S_QUEUE && scan_position != queue_write && scan_room;
   assign scan_queue_address = scan_position[QUEUE_BITS-1:0];
-  assign scan_table         = (scan_state == S_TABLE && !scan_index[11] && scan_room)
-                           || (scan_state == S_RELEASE && !scan_index[11] && !release_valid && !close_busy)
-                           || (scan_state == S_RELEASE_CHECK && table_r.open);
-  assign scan_address       = scan_index[10:0];
-  assign scan_table_write   = scan_state == S_RELEASE_CHECK;
+
+  // A record left open by an earlier reset whose release had not reached it
+  // is already reported. It is stamped with the current period instead, so
+  // that the release after this reset takes it. The stamp is written a cycle
+  // after the read result, to keep the table output off the port arbiter.
+  assign scan_read = scan_state == S_TABLE && !scan_index[11] && scan_room && !restamp_pending;
+
+  // table port, shared by the scan and the release, which never run together
+  assign scan_table       = scan_read || restamp_pending || release_read || release_state == R_CHECK;
+  assign scan_table_write = restamp_pending || release_clear;
+  // address selected by registers only, for timing
   always_comb begin
+    if (restamp_pending)
+      scan_address = restamp_tag;
+    else if (scan_state == S_TABLE)
+      scan_address = scan_index[10:0];
+    else if (release_state == R_CHECK)
+      scan_address = release_read_tag;
+    else
+      scan_address = release_address;
     scan_record            = '0;
     scan_record.generation = table_r.generation;
+    if (restamp_pending)
+      scan_record = restamp_record;
   end
-
-  assign release_tag    = release_tag_held;
-  assign release_record = release_record_held;
 
   always_comb begin
     scan_entry           = '0;
@@ -1451,7 +1510,7 @@ module command_unit
     scan_entry.direction = table_r.direction;
   end
 
-  assign scan_log = scan_table_result && table_r.open && !table_r.queued && !table_r.ended;
+  assign scan_log = scan_table_result && table_r.open && !table_r.queued && !table_r.ended && !stale(table_r);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1462,16 +1521,20 @@ module command_unit
       scan_table_read   <= 1'b0;
       scan_table_result <= 1'b0;
       scan_result_tag   <= '0;
-      release_valid     <= 1'b0;
       scan_read_tag     <= '0;
-      release_tag_held  <= '0;
-      release_record_held <= '0;
+      restamp_pending   <= 1'b0;
+      restamp_tag       <= '0;
+      restamp_record    <= '0;
     end else begin
+      restamp_pending      <= scan_state == S_TABLE && scan_table_result && stale(table_r);
+      restamp_tag          <= scan_result_tag;
+      restamp_record       <= table_r;
+      restamp_record.epoch <= epoch;
       scan_queue_result <= scan_queue;
-      scan_table_read   <= scan_state == S_TABLE && scan_table;
+      scan_table_read   <= scan_read;
       scan_table_result <= scan_table_read;
       scan_result_tag   <= scan_read_tag;
-      if (scan_state == S_TABLE && scan_table)
+      if (scan_read)
         scan_read_tag <= scan_index[10:0];
 
       case (scan_state)
@@ -1481,7 +1544,7 @@ module command_unit
 
         S_DRAIN:
           if (open_state == O_IDLE && end_state == E_IDLE && close_state == C_IDLE && acks_pending == '0
-              && !release_valid) begin
+              && !release_valid && release_state == R_IDLE) begin
             scan_position <= queue_ack;
             scan_state    <= S_QUEUE;
           end
@@ -1495,32 +1558,14 @@ module command_unit
           end
 
         S_TABLE:
-          if (scan_table)
+          if (scan_read)
             scan_index <= scan_index + 12'd1;
-          else if (scan_index[11] && !scan_table_read && !scan_table_result) begin
-            scan_index <= '0;
-            scan_state <= S_RELEASE;
-          end
+          else if (scan_index[11] && !scan_table_read && !scan_table_result && !restamp_pending)
+            scan_state <= S_FLUSH;
 
-        S_RELEASE:
-          if (release_valid || close_busy)
-            ;
-          else if (scan_index[11])
+        S_FLUSH:
+          if (record_count == 3'd0)
             scan_state <= S_CLEAR;
-          else if (scan_granted)
-            scan_state <= S_RELEASE_WAIT;
-
-        S_RELEASE_WAIT:
-          scan_state <= S_RELEASE_CHECK;
-
-        S_RELEASE_CHECK:
-          if (!table_r.open || scan_granted) begin
-            release_valid       <= table_r.open && table_r.live;
-            release_tag_held    <= scan_index[10:0];
-            release_record_held <= table_r;
-            scan_index          <= scan_index + 12'd1;
-            scan_state          <= S_RELEASE;
-          end
 
         S_CLEAR: scan_state <= S_DONE;
 
@@ -1530,13 +1575,69 @@ module command_unit
 
         default: scan_state <= S_IDLE;
       endcase
-
-      if (release_taken)
-        release_valid <= 1'b0;
     end
 
   assign queue_clear = scan_state == S_CLEAR;
   assign load_clear  = scan_state == S_CLEAR;
+
+  // BACKGROUND RELEASE
+  // Every stale record is cleared, and its context, lane entry, tracker entry
+  // and chunks are released by the close engine, one tag a time while the
+  // port runs. A block waiting for a stale tag has that tag taken out of turn.
+  assign release_go      = releasing && (scan_state == S_IDLE || scan_state == S_DONE);
+  assign release_jump    = release_state == R_IDLE && release_go && !release_valid && open_waits_release;
+  assign release_read    = release_state == R_IDLE && release_go && !release_valid
+                        && (release_jump || !release_index[11]);
+  assign release_address = open_waits_release ? block_tag : release_index[10:0];
+  assign release_clear   = release_state == R_CHECK && stale(table_r);
+  assign release_tag     = release_tag_held;
+  assign release_record  = release_record_held;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      epoch               <= 1'b0;
+      release_state       <= R_IDLE;
+      releasing           <= 1'b0;
+      release_index       <= '0;
+      release_read_tag    <= '0;
+      release_valid       <= 1'b0;
+      release_tag_held    <= '0;
+      release_record_held <= '0;
+    end else begin
+      case (release_state)
+        R_IDLE:
+          if (release_read) begin
+            release_read_tag <= release_address;
+            if (!release_jump)
+              release_index <= release_index + 12'd1;
+            release_state <= R_WAIT;
+          end else if (release_go && !release_valid && release_index[11])
+            releasing <= 1'b0;
+
+        R_WAIT:
+          release_state <= R_CHECK;
+
+        R_CHECK:
+          if (scan_granted) begin
+            release_valid       <= release_clear && table_r.live;
+            release_tag_held    <= release_read_tag;
+            release_record_held <= table_r;
+            release_state       <= R_IDLE;
+          end
+
+        default: release_state <= R_IDLE;
+      endcase
+
+      if (release_taken)
+        release_valid <= 1'b0;
+
+      // records from before this reset become stale
+      if (scan_state == S_CLEAR) begin
+        epoch         <= !epoch;
+        releasing     <= 1'b1;
+        release_index <= '0;
+      end
+    end
 
   // RECORD SOURCES
   always_comb begin
@@ -1547,7 +1648,7 @@ module command_unit
     else if (scan_queue_result) begin
       record_push = 1'b1;
       record_in   = status_record(queue_q, 1'b0);
-    end else if (scan_table_result && table_r.open && !table_r.queued) begin
+    end else if (scan_table_result && table_r.open && !table_r.queued && !stale(table_r)) begin
       record_push = 1'b1;
       record_in   = status_record(scan_entry, 1'b0);
     end
@@ -1593,6 +1694,7 @@ module command_unit
   assign unused_fields = ^{rx_prio_data[27:11], rx_prio_eof, ctx_resp_rdata[255:89], ctx_resp_rdata[63:50], ctx_resp_rdata[24:0],
                            index_data[63:15], event_ctx[11], activity_ctx[11], stream_fail_ctx[11],
                            read_done_ctx[11], read_fail_ctx[11], send_entry.direction,
-                           close_current.queued, close_current.ended, close_current.open};
+                           close_current.queued, close_current.ended, close_current.open,
+                           close_current.epoch};
 
 endmodule

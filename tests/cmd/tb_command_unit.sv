@@ -120,6 +120,7 @@ module tb_command_unit;
   index_response_t index_responses [$];
   grant_t          grants [$];
   int              ctx_opens, ctx_closes, list_writes, index_reads, allocations, frees;
+  longint          ctx_close_cycle [4096];
   bit              index_error_inject;
   int              stall_percent = 25;
 
@@ -176,6 +177,7 @@ module tb_command_unit;
         fail($sformatf("context %03x closed while not open", ctx_close_ctx));
       ctx_is_open[ctx_close_ctx] = 1'b0;
       ctx_mem[ctx_close_ctx][0][0] = 1'b0;
+      ctx_close_cycle[ctx_close_ctx] = cycle;
       ctx_closes++;
     end
     if (chunk_alloc_valid && chunk_alloc_ready) begin
@@ -792,6 +794,22 @@ module tb_command_unit;
       fail($sformatf("%s: %0d chunks free of %0d", name, free_chunks.size(), pool_size));
   endtask
 
+  // contexts and chunks are released in the background after a port reset
+  task automatic wait_released(input string name, input int limit = 200000);
+    longint start;
+    int still_open;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      still_open = 0;
+      for (int i = 0; i < 4096; i++)
+        still_open += int'(ctx_is_open[i]);
+    end while ((still_open != 0 || free_chunks.size() != pool_size) && cycle - start < limit);
+    check_released(name);
+  endtask
+
+  longint port_rst_fall;
+
   task automatic port_reset(output longint busy_cycles);
     longint start;
     @(negedge clk);
@@ -804,6 +822,7 @@ module tb_command_unit;
     busy_cycles = cycle - start;
     repeat (3) @(negedge clk);
     port_rst = 1'b0;
+    port_rst_fall = cycle;
   endtask
 
   // TESTS
@@ -1153,7 +1172,7 @@ module tb_command_unit;
     acks_enabled = 1'b1;
     $display("  scan of 3 exchanges took %0d cycles", busy);
     wait_quiet("reset with unacknowledged responses");
-    check_released("reset with unacknowledged responses");
+    wait_released("reset with unacknowledged responses");
 
     // a block in the first cycle after the reset
     again = random_block(900, 1'b0, 1, 1);
@@ -1166,13 +1185,19 @@ module tb_command_unit;
     check_released("after reset");
   endtask
 
-  task automatic test_reset_full(input int interval);
-    longint busy, start;
+  // 99 us from port_rst, the watchdog taking the first of the 100 us
+  localparam longint RECORD_BUDGET = 99 * CLOCK_MHZ;
+
+  task automatic test_reset_full(input int interval, input bit budget_checked);
+    longint busy, start, last_record, held_sent, held_taken, released;
     int lanes [4];
+    int pool_before, late_drops;
+    block_t held;
     $display("test: port reset with 2,048 open exchanges, a status record accepted every %0d cycles", interval);
     stall_percent = 0;
     exch_timeout_us = 20'hFFFFF;
     open_busy_cycles = 0;
+    pool_before = free_chunks.size();
     for (int tag = 0; tag < 2048; tag++) begin
       block_t b;
       b = random_block(tag, tag % 5 == 0, 1, 1);
@@ -1186,19 +1211,96 @@ module tb_command_unit;
       generation[tag] = generation[tag] + 3'd1;
       lanes[ctx_mem[tag][0][20:19]]++;
       expect_record(tag, ST_LINK_LOST, 0, 1'b0, tag % 5 == 0, 32'hFFFF_FFFF);
+      lane_dropped[tag] = 1'b0;
+      tracker_aborted[tag] = 1'b0;
     end
+    fills.delete();
     if (lanes[0] != 512 || lanes[1] != 512 || lanes[2] != 512 || lanes[3] != 512)
       fail($sformatf("lanes not balanced: %0d %0d %0d %0d", lanes[0], lanes[1], lanes[2], lanes[3]));
+
+    // records, then scan_busy
     status_interval = interval;
     start = cycle;
     port_reset(busy);
+    last_record = last_record_cycle - start;
     $display("  last status record %0d cycles after the reset (%.1f us at 90 MHz), scan_busy for %0d cycles (%.1f us)",
-             last_record_cycle - start, real'(last_record_cycle - start) / CLOCK_MHZ, busy, real'(busy) / CLOCK_MHZ);
+             last_record, real'(last_record) / CLOCK_MHZ, busy, real'(busy) / CLOCK_MHZ);
+    if (expected_records.size() != 0)
+      fail($sformatf("%0d status records missing when scan_busy fell", expected_records.size()));
+    if (budget_checked && last_record > RECORD_BUDGET)
+      fail($sformatf("last status record after %0d cycles, budget %0d", last_record, RECORD_BUDGET));
+    if (busy > last_record + 4)
+      fail($sformatf("scan_busy fell %0d cycles after the last status record", busy - last_record));
     status_interval = 1;
     stall_percent = 25;
+
+    // a block for the last tag, still waiting for its release, right after the reset
+    held = random_block(2047, 1'b0, 2, 20);
+    held_sent = cycle;
+    send_block(held);
+    held_taken = cycle;
+    if (!(ctx_close_cycle[2047] > held_sent && ctx_close_cycle[2047] < held_taken))
+      fail($sformatf("block for tag 2047 sent at %0d, taken at %0d, its old context closed at %0d",
+                     held_sent, held_taken, ctx_close_cycle[2047]));
+    $display("  block for tag 2047 held %0d cycles, taken %0d cycles after the port reset ended",
+             held_taken - held_sent, held_taken - port_rst_fall);
+    repeat (4) @(posedge clk);
+    check_list(held);
+    expect_response(2047, ST_GOOD, 0, 0);
+    tracker_event(2047, 1'b0, 0, 0);
+    wait_quiet("block held by the release");
+
+    // every context and chunk back
+    wait_released("reset with 2,048 exchanges");
+    released = cycle - port_rst_fall;
+    if (free_chunks.size() != pool_before)
+      fail($sformatf("pool holds %0d chunks after the release, %0d before the opens", free_chunks.size(), pool_before));
+    late_drops = 0;
+    for (int tag = 0; tag < 2048; tag++)
+      if (ctx_close_cycle[tag] > port_rst_fall) begin
+        late_drops++;
+        if (!lane_dropped[tag] || (tag % 5 != 0 && !tracker_aborted[tag]))
+          fail($sformatf("tag %0d released after the reset without its lane drop or tracker abort", tag));
+      end
+    $display("  all contexts and chunks released %0d cycles (%.1f us) after the port reset ended, %0d with lane drops",
+             released, real'(released) / CLOCK_MHZ, late_drops);
     exch_timeout_us = 20'd1000;
-    wait_quiet("reset with 2,048 exchanges");
-    check_released("reset with 2,048 exchanges");
+    foreach (read_starts[i])
+      read_starts.delete(i);
+  endtask
+
+  // a second reset while the first one's release is still running
+  task automatic test_reset_during_release();
+    longint busy;
+    block_t fresh;
+    int left;
+    $display("test: port reset during the release of an earlier one");
+    stall_percent = 0;
+    for (int tag = 0; tag < 200; tag++) begin
+      block_t b;
+      b = random_block(tag, tag % 3 == 0, 1, 1 + tag % 40);
+      send_block(b);
+      generation[tag] = generation[tag] + 3'd1;
+      expect_record(tag, ST_LINK_LOST, 0, 1'b0, tag % 3 == 0, 32'hFFFF_FFFF);
+    end
+    repeat (20) @(posedge clk);
+    fills.delete();
+    port_reset(busy);
+    stall_percent = 25;
+    fresh = random_block(1999, 1'b0, 1, 3);
+    send_block(fresh);
+    repeat (4) @(posedge clk);
+    check_list(fresh);
+    left = 0;
+    for (int tag = 0; tag < 200; tag++)
+      left += int'(ctx_is_open[tag]);
+    $display("  %0d of 200 exchanges not yet released at the second reset", left);
+    if (left == 0)
+      fail("test bug: the release finished before the second reset");
+    expect_record(1999, ST_LINK_LOST, 0, 1'b0, 1'b0, 32'hFFFF_FFFF);
+    port_reset(busy);
+    wait_quiet("second reset");
+    wait_released("second reset");
     foreach (read_starts[i])
       read_starts.delete(i);
   endtask
@@ -1224,9 +1326,10 @@ module tb_command_unit;
     test_failures();
     test_timeout();
     test_reset_unacknowledged();
-    test_reset_full(1);
-    test_reset_full(2);
-    test_reset_full(11);
+    test_reset_full(1, 1'b1);
+    test_reset_full(2, 1'b1);
+    test_reset_full(11, 1'b0);
+    test_reset_during_release();
 
     $display("opened %0d, failed %0d, dropped %0d, log entries %0d, responses %0d, records %0d",
              opened, failed, dropped, logged, responses_seen, records_seen);
