@@ -603,6 +603,10 @@ def r11_clock_loss_2048(b):
             b.mark("B", "B_busy")
     b.wait_mark("A", "B_busy")
     b.clock_loss(0)
+    # the clock returns, and the reset's 2,048 exchanges are closed in the background
+    # (about 380 us) before the counters and POOL_FREE are read
+    b.relock(0)
+    b.wait_us(0, 600)
     b.finish()
 
 
