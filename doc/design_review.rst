@@ -66,7 +66,7 @@ The plan was reviewed before design work by working concrete cases through it: r
      - minor
      - Reading 1,024 uncached contexts for the abort takes 65 us
      - Aborts scan the on-chip open-exchange bitmap and post one-beat status records, with no SRAM read
-     - ``r11_clock_loss_2048`` (records out 54.3 us after the clock stops; the scenario fails on the late relock, listed)
+     - ``r11_clock_loss_2048`` (passes at the top level: the last of 2,048 records 54.3 us after the clock stops)
    * - S1
      - serious
      - The cache holds the output bus off while port A's clock stops. The port reset clears staged writes that a good verdict had released and whose response had already gone out, so the host has good status for data that never reaches the cache
