@@ -52,7 +52,8 @@ Met:
 - Every unit is written at full width and size and passes its own testbench, and each testbench is seen to fail on a planted fault.
 - The reference model passes its own 28 tests, including the CRC-32C check value 0xE3069283 and the out-of-order merge on 200 random splits.
 - The top-level testbench passes `smoke_mixed` (CI) against the reference model, at the pins, with both ports, drifting clocks, stalls, replays and errors, and 27 of the 28 scenarios of `make test-top` (commit 5515fde, with the R11 scenario as amended in 4ada747), among them the review findings R2, R3 (latency under 4 us), R4, R5, R7, R8 (idle port) and R11 (2,048 status records out 54.3 us after the clock stops, against 100 us).
-- Whole-design synthesis and packing for the device complete; `make test` runs them in CI.
+- Whole-design synthesis and packing for the device complete; `make test` runs them in CI (a dry run of `.ci/run` on a clean clone with an empty HOME took 13.4 minutes, commit 4ada747).
+- The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan, and its bitstream packs (`runs/2026-12-21-first-full`, seeds 1 to 3); timing is not closed.
 - All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
 - Out of context on grade 8, at a third above their clocks: link rx 181.9, tx 184.2 and core side 178.3 MHz (167/167/120 wanted), context unit 125.4 MHz and SRAM controller 182.6 MHz, write tracker 129.8 MHz, read CRC 134.4 MHz, command unit 125.8 MHz, back-end 143.1/183.5/197.8 MHz (core/beo/bei), register unit 151.5 MHz.
 
@@ -63,7 +64,7 @@ Open: everything in the known-issues list below.
 | Issue | Reason |
 |---|---|
 | The design fills about 97 % of the device's logic cells (about 80,800 of 83,640 after synthesis, against the requirements' estimate of 48,000 LUTs), so the full-size run is congested and timing far from closed | every unit came out larger than its estimate; the walker lanes were restructured from 60,000 to about 23,000 logic cells, and large distributed RAMs moved to block RAM, but the port streams (about 15,000 cells, a unit the estimate does not list), the trackers and the walkers' small tables remain large |
-| Full-size run: see its record in `runs/`; timing is not closed on any clock domain that the run lists as missed | the first run is exploratory (`--timing-allow-fail`), to show that the design places and routes |
+| The first full-size run (`runs/2026-12-21-first-full`, exploratory, commit b470d48) places and routes with the committed pins and the bitstream packs, but at 99.6 % of the logic cells, and the core reaches 61 to 66 MHz against 90; rx_a, rx_b, tx_a and sram miss by 2 to 18 % on some seeds | congestion (most of each worst path is routing) and port-reset and handshake paths that cross units combinationally; the record lists the fixes that follow |
 | Port streams time at 90.9 MHz out of context, short of the 120 MHz goal | the read stream's slot choice and the realignment buffer need further register stages |
 | Walker port times at 96.3 MHz out of context, short of the 120 MHz goal, with a 10 % rate margin | the SEC-DED syndrome and error gating feed a queue enable in the walk loop; the loop is shared by two lanes |
 | Top-level scenario `gap_frames` fails: a gap that starts exactly on a block boundary names the previous command | the tracker does not know command boundaries; a descriptor bit for "last block of its command" passed through the walker would settle it |
