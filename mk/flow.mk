@@ -29,7 +29,7 @@ EXPLORE ?= 0
 FLOW_EXPLORE := $(if $(filter 1,$(EXPLORE)),--timing-allow-fail)
 flow_run = $(FLOW_BUILD)/seed$(1)$(if $(filter 1,$(EXPLORE)),-explore)
 
-.PHONY: lint lint-plant synth synth-pack pnr pnr-seeds record flow-full check-flow check-flow-plant clean-flow
+.PHONY: lint lint-plant synth synth-pack area pnr pnr-seeds record flow-full check-flow check-flow-plant clean-flow
 
 # LINT
 # Lint takes the vendor cells as the synthesis tool declares them. Only the I/O buffers, which it
@@ -73,6 +73,18 @@ synth-pack: synth
 	    --report $(FLOW_BUILD)/pack_report.json -q -l $(FLOW_BUILD)/pack.log"
 	python3 scripts/flow_summary.py pack --report $(FLOW_BUILD)/pack_report.json --log $(FLOW_BUILD)/pack.log \
 	    --out $(FLOW_BUILD)/pack_summary.json
+
+# AREA BY UNIT
+# The packed netlist is written only here, because it is large. The table goes into doc/microarchitecture.rst by hand.
+area: synth
+	@nextpnr-ecp5 --version > $(FLOW_BUILD)/nextpnr.version 2>&1
+	$(FLOW_STAGE) --stamp $(FLOW_BUILD)/area.stamp \
+	    --inputs $(FLOW_BUILD)/adapter.json $(FLOW_LPF) $(FLOW_BUILD)/nextpnr.version \
+	    --outputs $(FLOW_BUILD)/packed.json -- \
+	    "nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $(FLOW_BUILD)/adapter.json --pack-only \
+	    --write $(FLOW_BUILD)/packed.json -q -l $(FLOW_BUILD)/area_pack.log"
+	python3 scripts/area_table.py --packed $(FLOW_BUILD)/packed.json --out $(FLOW_BUILD)/area.rst \
+	    --label "commit $$(git rev-parse --short=7 HEAD)$$(git diff --quiet HEAD -- rtl || echo ' with local changes')"
 
 # PLACE AND ROUTE
 pnr: pnr-seed-$(SEED)
