@@ -22,6 +22,9 @@ FLOW_LPF := constraints/adapter.lpf
 # PLACE AND ROUTE
 # EXPLORE=1 lets a first run finish with failing timing. Its results go to their own folders.
 FLOW_PLACER := --placer static
+# Region constraints, applied before placement when set (see doc/flow.rst, floorplan).
+FLOW_FLOORPLAN ?=
+FLOW_PREPLACE := $(if $(FLOW_FLOORPLAN),--pre-place $(FLOW_FLOORPLAN))
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 FLOW_JOBS ?= $(words $(SEEDS))
@@ -99,11 +102,11 @@ pnr-seed-%: synth
 	@cp $(FLOW_BUILD)/synth.stamp $(FLOW_BUILD)/synth_summary.json $(call flow_run,$*)/
 	@echo $(FLOW_TOP) > $(call flow_run,$*)/top.txt
 	$(FLOW_STAGE) --stamp $(call flow_run,$*)/pnr.stamp \
-	    --inputs $(FLOW_BUILD)/adapter.json $(FLOW_LPF) $(call flow_run,$*)/nextpnr.version \
+	    --inputs $(FLOW_BUILD)/adapter.json $(FLOW_LPF) $(FLOW_FLOORPLAN) $(call flow_run,$*)/nextpnr.version \
 	    --outputs $(call flow_run,$*)/report.json $(call flow_run,$*)/adapter.config $(call flow_run,$*)/routed.json -- \
 	    "rm -f $(call flow_run,$*)/report.json $(call flow_run,$*)/adapter.config $(call flow_run,$*)/routed.json && \
 	    nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $(FLOW_BUILD)/adapter.json \
-	    $(FLOW_PLACER) --seed $* $(FLOW_EXPLORE) --report $(call flow_run,$*)/report.json \
+	    $(FLOW_PLACER) $(FLOW_PREPLACE) --seed $* $(FLOW_EXPLORE) --report $(call flow_run,$*)/report.json \
 	    --textcfg $(call flow_run,$*)/adapter.config --write $(call flow_run,$*)/routed.json \
 	    -q -l $(call flow_run,$*)/nextpnr.log"
 	$(FLOW_STAGE) --stamp $(call flow_run,$*)/pack.stamp \
