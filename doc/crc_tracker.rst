@@ -23,7 +23,9 @@ The advance by ``k`` words has three cases:
 - ``k = 1`` (segment ending at the block's data end in a full beat): one fixed zero-word step.
 - ``k >= 2``: only the data segment that ends a frame in the middle of a block. It goes to the advance unit, so there is at most one per frame.
 
-The advance unit splits ``k`` (at most 16,384) into three 5-bit digits and multiplies in turn by ``x^(32 d 32^j)`` from three 32-entry constant tables in LUTs. Each pass is a 32 by 32 carry-less product in one cycle and a reduction modulo ``P`` in the next, so with the table read an advance takes eight cycles. No multiplier blocks are used.
+The advance unit splits ``k`` (at most 16,384) into a low digit of 8 bits and a high digit of 7 bits, and multiplies by ``x^(32 d)`` for the low digit, then by ``x^(32 x 256 d)`` for the high digit. The powers are a 321-entry table of 32-bit constants in one EBR, computed at elaboration. Each pass is a digit-serial product, Horner's rule over the table entry with 8 of its bits per cycle and the reduction modulo ``P`` folded into every cycle, so a pass takes 4 cycles. The high digit's entry is read while the low pass runs, and its pass is skipped when the digit is zero. An advance takes 6 cycles from start to result when ``k < 256`` (every block up to 1,020 bytes, and so all 64-byte blocks), and 10 cycles otherwise. No multiplier blocks are used.
+
+The earlier unit used three 5-bit digits, constant tables in LUTs and a full 32 by 32 carry-less product with a separate reduction per pass, in 8 cycles. It took about 1,390 LUT4 and 308 flip-flops, against 359 LUT4, 109 flip-flops and one EBR now (synthesis of the unit alone). The rate section shows why a pass takes 8 bits per cycle and not fewer.
 
 Write tracker
 -------------
@@ -40,8 +42,8 @@ The tracker has three parts: the segment CRC engine, the staging buffer and the 
      - ``ctx[11:0]``, ``offset[31:0]``, ``bytes[11:0]``, ``last``, ``total[31:0]``
      - one per data frame, before its segments
    * - ``seg``
-     - ``block[7:0]``, ``command[5:0]``, ``block_words[14:0]``, ``start[14:0]``, ``words[9:0]``, ``trailer``, ``data[63:0]``, ``mask[1:0]``, ``end``, ``frame_end``
-     - one beat per cycle; segment fields held on every beat of the segment
+     - ``block[7:0]``, ``command[5:0]``, ``command_end``, ``block_words[14:0]``, ``start[14:0]``, ``words[9:0]``, ``trailer``, ``data[63:0]``, ``mask[1:0]``, ``end``, ``frame_end``
+     - one beat per cycle; segment fields held on every beat of the segment; ``command_end`` marks a segment that ends exactly at the end of the last block of its command
    * - ``verdict``
      - ``good``
      - one per frame, in frame order, at any time after the frame's last beat
@@ -58,19 +60,21 @@ The tracker has three parts: the segment CRC engine, the staging buffer and the 
      - pulse
      - one per judged block
 
-Within a segment the words are in stream order, word 0 before word 1. A beat with ``mask = 10`` may only be a segment's first beat, and one with ``mask = 01`` only its last.
+Within a segment the words are in stream order, word 0 before word 1. A beat with ``mask = 10`` may only be a segment's first beat, and one with ``mask = 01`` only its last. A block ends with its trailer, so only a trailer segment can carry ``command_end``.
+
+Every ready and valid output and every output field comes from a flip-flop. The ``frame``, ``verdict`` and ``control`` inputs are registered before use, and their ready drops for at least one cycle after each transfer, which one transfer per frame allows. ``seg`` enters a two-register skid buffer, so its ready is registered and beats still move one per cycle. ``commit`` and ``event`` each have an output register behind their queue. ``port_rst`` is registered once in the tracker, and the registered reset, asserted at once by ``rst``, is the only reset the tracker's logic sees.
 
 Segment engine and staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine accepts a frame begin, then the frame's beats, one per cycle. Each beat first goes into the beat register, where its words are normalized and its data term is computed, and the CRC step takes it from there in the next cycle. At each segment's end the result goes to a merge register. Consecutive results of one block within a frame (its data and its trailer) are folded into one staging entry by rewriting the entry just written, so a block that lies wholly in one frame costs one entry and no record. A staging entry holds a flag that it is complete (all ``L + 1`` words), the block number, command, ``L``, the word count and the folded syndrome (72 bits, 512 entries in two EBRs). When the frame's last entry is written, the frame's checks are pushed into a four-deep frame queue: context, start, end and total in words, a count-mismatch flag computed from the full 32-bit fields, the entry count, and the first and last command index.
+The engine accepts a frame begin, then the frame's beats, one per cycle. A frame begin waits in the input register until the frame before it has staged its last entry. Each beat leaves the skid buffer into the beat register, where its words are normalized and its data term is computed, and the CRC step takes it from there in the next cycle. At each segment's end the result is registered, together with the number of words its block still lacks, and then merged. Consecutive results of one block within a frame (its data and its trailer) are folded into one staging entry by rewriting the entry just written, so a block that lies wholly in one frame costs one entry and no record. A staging entry holds a flag that it is complete (all ``L + 1`` words), the block number, command, ``L``, the word count and the folded syndrome (72 bits, 512 entries in two EBRs). When the frame's last entry is written, the frame's checks are pushed into a four-deep frame queue: context, start, end and total in words, a count-mismatch flag computed from the full 32-bit fields, the entry count, and the first and last command index.
 
-The engine stalls for the advance unit (eight cycles) and between frames (two cycles).
+The engine stalls for the advance unit (6 cycles, or 10 for ``k >= 256``) and between frames (three cycles, from the frame's last beat to the next frame's first).
 
 Commit sequencer
 ~~~~~~~~~~~~~~~~
 
-The sequencer takes the head of the frame queue together with the next verdict. A verdict is held until its frame is fully staged. For a bad verdict the frame's entries are dropped in one cycle and nothing else changes. A good frame goes through these steps in order:
+The sequencer takes the head of the frame queue together with the next verdict. A verdict is taken into its input register when it arrives and waits there until its frame is fully staged. For a bad verdict the frame's entries are dropped in one cycle and nothing else changes. A good frame goes through these steps in order:
 
 #. Read the exchange entry. An exchange that is not open (closed, failed or complete) is ignored: no entries are applied and no event is sent, but the frame still counts for the gap rule.
 #. Check the frame: count mismatch, then overlap (start below the mark, or any intersection with a fragment of the same exchange). Either fails the exchange with the frame's first command index.
@@ -91,20 +95,20 @@ At most one open block per active exchange sits at its mark, plus at most two pe
 Exchange table, fragments and the gap rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The exchange table has 2,048 entries of 31 bits (state, mark in words, command index at the mark) in four EBRs. Offsets are kept in words with 23 bits, so an exchange byte count of 2^25 or more is reported as a count mismatch. The parser's limit of 256 blocks of 64 KB stays well below that. It is indexed by the tag. The state is one of closed, open, failed or complete.
+The exchange table has 2,048 entries of 31 bits (state, mark in words, the index of the command holding the word at the mark) in four EBRs. Offsets are kept in words with 23 bits, so an exchange byte count of 2^25 or more is reported as a count mismatch. The parser's limit of 256 blocks of 64 KB stays well below that. It is indexed by the tag. The state is one of closed, open, failed or complete.
 
 Fragments are held in 16 slots, and slot ``n mod 16`` belongs to the ``n``-th good frame of the port. Before a frame stores its fragment in its slot, the sequencer looks at the slot's previous occupant, stored 16 good frames earlier. If that fragment is still held, its exchange has a hole that no frame of the window can fill any more. The exchange then fails with ``GAP`` and the mark's command index, and its fragments are freed. This covers the specification's rule, because an exchange whose last frame has arrived but is not covered holds that frame, or an earlier one, as a fragment. It also bounds the fragments to 16 without a search for free space. Every frame carries at least one word and fragments never overlap, so at most one fragment of an exchange starts at its mark, and the merge step needs no priority encoder.
 
 - Only good data frames seen by the tracker are counted. Command blocks and bad frames are not, so a gap is never declared early, and it can be declared late when command blocks are interleaved.
 - The check runs after the frame's own coverage update, so a frame that fills the hole in the 16th position is in time.
-- The command index reported for ``GAP`` is that of the last segment received in order. When the hole starts exactly at a command boundary, this is the command before the one holding the lowest missing offset.
+- The command index reported for ``GAP`` is the mark's, which is the command holding the lowest missing offset, as the interface specification requires. When the mark moves to the end of a frame (or of a merged fragment), the index is taken from that frame's last segment: its ``command``, plus one when it carries ``command_end``. Only a trailer segment can end a block, so a hole that starts at a trailer names the trailer's own command, and a hole that starts at a block boundary inside a command names that command. Every command has at least one block, so the next command's index is always one more.
 
 Open, abort and reset
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``open`` and ``abort`` are served between frames. Both free the exchange's fragments. Each exchange entry and each record carry a 4-bit epoch. Abort only closes the entry, in about 5 cycles, and its records go stale: a record search counts a way whose context is not open, or whose epoch is old, as free. Open starts a new epoch with mark 0, and scans the 512 records (514 cycles) only when the epoch wraps on a context that may still hold records, once in 16 opens of a context that failed or was aborted.
 
-``rst`` and ``port_rst`` act alike. Either one drops the staged frames, the frame in progress, the beat register, the queued commits and events, and the fragments. After the reset is released the tracker clears the exchange table and the record valid bits in 2,048 cycles, with every input ready low and every output valid low. A frame begin offered from the first cycle after the release is taken in cycle 2,049. Every exchange is closed afterwards, so the command unit must open an exchange again before its frames are accepted. A frame of an exchange that was not opened again is committed with ``accepted`` low.
+``rst`` and ``port_rst`` act alike, except that ``port_rst`` takes effect one cycle after it is asserted and ends one cycle after it is released, because it is registered. Either one drops the staged frames, the frame in progress, the input registers, the beat register, the queued commits and events, and the fragments. From the second cycle of the reset until the tables are clear every input ready and every output valid is low. After the reset ends the tracker clears the exchange table and the record valid bits in 2,048 cycles. A frame begin offered from the first cycle after ``port_rst`` is released is taken in cycle 2,051. Every exchange is closed afterwards, so the command unit must open an exchange again before its frames are accepted. A frame of an exchange that was not opened again is committed with ``accepted`` low.
 
 The tracker assumes that ``open`` is not given for a context while a frame of its previous life still waits for its verdict.
 
@@ -125,52 +129,142 @@ The read stream presents each data beat with its slot, the block length and the 
 
 A beat at position 0 starts from 0xFFFFFFFF. Any other beat takes the slot's saved state, or the state of the beat just before it when that beat was on the same slot, because that beat writes the RAM at the same edge.
 
+The step is split as in the tracker. The state part is the one-word or two-word step of the state with zero data, and the data part is the 64-bit step of the data from a zero state, a single word being placed second behind a zero word. The saved state is read from the distributed RAM in the input stage, addressed by the beat's slot, because a read in the CRC stage (which would need no bypass) put the RAM read in front of the step and reached only 105 MHz. The RAM read, the slot compare and the zero test of the position are therefore the only logic between the inputs and the input registers. The block end is found in the CRC stage from the registered position and length. ``port_rst`` is registered once, as in the tracker, so ``beat_ready`` falls one cycle after ``port_rst`` rises.
+
 Rates
 -----
 
-These figures come from the cycle counts of the design and were not measured in a rate run.
+The tracker must keep up with 450 MB/s of payload per port, with 64-byte blocks (68 bytes with the trailer) and frames in any order within a window of 16. That is 5 bytes per core cycle, so a frame of ``N`` bytes arrives every ``N / 5`` cycles on average. The engine and the commit sequencer are decoupled by the staging buffer and the four-deep frame queue, so each of them must take fewer than ``N / 5`` cycles per frame on average.
 
-- Engine: one beat per cycle, plus two cycles per frame, plus eight for a frame that ends inside a block. A beat shared by two segments is presented once per segment. The beat register adds one cycle of latency and no bubbles.
-- Commit: about 15 cycles per good frame and one per staging entry, plus 8 to 15 for each entry that updates a record (at most two per frame).
-- At 64-byte blocks a 2,048-byte frame takes about 260 engine cycles and about 50 commit cycles, against about 270 core cycles on the link. A 256-byte frame takes about 47 engine and at most about 40 commit cycles, against 50 on the link. Shorter frames are slowed down through backpressure.
+- Engine: one beat per cycle, ``N / 8`` beats plus one for each beat shared by two segments (about one per block boundary), plus three cycles per frame, plus the advance for a frame that ends inside a block. At 64-byte blocks ``k`` is at most 16, so the advance is one pass of 6 cycles.
+- Commit: about 15 cycles per good frame and one per staging entry, plus 8 to 15 for each entry that updates a record. Out of order, nearly every frame cuts a block at each end, so two record updates of about 12 cycles each are the normal case.
 
-The testbench measures the commit latency, from a verdict's acceptance to its commit entering the output queue. For the status budget's case, the last 2,048-byte frame of an exchange at 64-byte blocks (31 entries, the first of which completes a record), it is 48 cycles (0.53 us). The earlier sequencer, with three cycles per entry and a fixed six-cycle lookup, took 109 cycles (1.21 us) on the same case.
+.. list-table:: Cycles per frame at 64-byte blocks, from the counts above
+   :header-rows: 1
+
+   * - Frame
+     - Link (``N / 5``)
+     - Engine
+     - Commit
+   * - 160 B
+     - 32
+     - 20 + 3 + 3 + 6 = 32
+     - 15 + 3 + 24 = 42
+   * - 256 B
+     - 51
+     - 32 + 4 + 3 + 6 = 45
+     - 15 + 5 + 24 = 44
+   * - 2,048 B
+     - 410
+     - 256 + 30 + 3 + 6 = 295
+     - 15 + 31 + 24 = 70
+
+The engine and the commit sequencer take about the same time for 256-byte frames, and below that the commit sequencer sets the rate. This is why the advance takes 8 factor bits per cycle: at 4 bits per cycle it would save about 130 LUT4 but take 10 cycles, and the engine would then set the rate from 256-byte frames down (49 cycles against 51 on the link), with less margin. Frames shorter than about 210 bytes out of order are slowed down through backpressure, as they were before the advance was changed.
+
+The testbench's rate cases measure this: eight exchanges of 60 blocks of 64 bytes (32,640 bytes, 6,528 cycles at 450 MB/s) in frames of one size, shuffled within a window of 16, with no stalls. The figure is the number of cycles from the first frame begin to the last commit. It is printed, not checked against a limit.
+
+.. list-table:: Rate cases (``make -f mk/crc.mk crc-tracker``, seed 1)
+   :header-rows: 1
+
+   * - Case
+     - Cycles, base commit 0c6d0d1
+     - Cycles, with the changes described here
+     - Needed (6,528) over measured
+   * - ``rate_160``
+     - 8,048
+     - 8,044
+     - 0.81
+   * - ``rate_256``
+     - 5,912
+     - 5,707
+     - 1.14
+   * - ``rate_2048``
+     - 4,730
+     - 4,717
+     - 1.38
+
+With the changes described here the verdict and the next frame begin are taken into registers as soon as they arrive, which overlaps them with the work ahead, so the 256-byte case became faster although every input now passes a register.
+
+The testbench also measures the commit latency, from the first cycle a verdict is offered (right after its frame's last beat) to its commit entering the output queue. For the status budget's case, the last 2,048-byte frame of an exchange at 64-byte blocks (31 entries, the first of which completes a record), it is 65 cycles (0.72 us), against 66 cycles at the base commit 0c6d0d1 measured the same way.
 
 Sizes and timing
 ----------------
 
-Each unit was synthesized alone (``synth_ecp5 -nowidelut``) and placed and routed by nextpnr-ecp5 on the LFE5U-85F, CABGA756, grade 8, out of context, at 120 MHz with the static placer and the default seed (``make -f mk/crc.mk time-crc``). Out of context, the paths from a bare unit's input ports are not timed, so each unit is also run inside a shell that registers every port.
+Each unit is synthesized alone (``synth_ecp5 -nowidelut``). Cells are counted after packing (``make -f mk/crc.mk area-crc``, nextpnr-ecp5 ``--pack-only`` out of context). Logic cells are nextpnr's ``TRELLIS_COMB`` count: LUT4s, carry halves and distributed RAM.
 
-.. list-table:: Out-of-context results, default seed, current RTL
+.. list-table:: Cells after packing, bare units
+   :header-rows: 1
+
+   * - Unit
+     - Version
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - TRELLIS_RAMW
+     - DP16KD
+   * - ``write_tracker``
+     - base commit 0c6d0d1
+     - 6,119
+     - 2,426
+     - 48
+     - 8
+   * - ``write_tracker``
+     - with the changes described here
+     - 5,274
+     - 2,740
+     - 48
+     - 9
+   * - ``read_crc``
+     - base commit 0c6d0d1
+     - 1,174
+     - 180
+     - 32
+     - 0
+   * - ``read_crc``
+     - with the changes described here
+     - 1,060
+     - 210
+     - 32
+     - 0
+
+The tracker lost 845 logic cells. The advance unit saved about 1,020 cells and 196 flip-flops. The registered inputs and outputs (frame, verdict and control registers, the beat skid buffer, the entry register and the two output registers) cost about 180 cells and 510 flip-flops back, so the flip-flop count rose by 314. The power table takes one more EBR. The generator lost 114 logic cells by splitting its step, and gained 30 flip-flops by registering the position and length instead of flags. Two trackers and two generators now use 18 EBRs and 12,668 logic cells, against the four units' estimate of 16 EBRs and 10,400 LUTs.
+
+Each unit is placed and routed by nextpnr-ecp5 on the LFE5U-85F, CABGA756, grade 8, out of context, at 120 MHz with the static placer (``make -f mk/crc.mk time-crc SEED=n``). Out of context, the paths from a bare unit's input ports are not timed, so each unit is also run inside a shell that registers every port.
+
+.. list-table:: Out-of-context fmax in MHz at 120 MHz, base commit 0c6d0d1 and with the changes described here
    :header-rows: 1
 
    * - Run
-     - Logic cells
-     - FF
-     - EBR
-     - fmax (MHz)
+     - Seed 1, base
+     - Seed 1, changed
+     - Seed 2, base
+     - Seed 2, changed
    * - ``write_tracker``
-     - 6,067
-     - 2,259
-     - 8
-     - 128.9
+     - 126.5
+     - 134.9
+     - 126.7
+     - 131.5
    * - ``write_tracker_shell``
-     - 6,076
-     - 2,567
-     - 8
-     - 129.8
+     - 131.2
+     - 137.8
+     - 123.9
+     - 133.9
    * - ``read_crc``
-     - 1,174
-     - 180
-     - 0
-     - 134.4
+     - 130.2
+     - 135.7
+     - 130.7
+     - 128.0
    * - ``read_crc_shell``
-     - 1,163
-     - 324
-     - 0
-     - 132.1
+     - 126.2
+     - 133.5
+     - 123.4
+     - 129.3
 
-Logic cells are nextpnr's ``TRELLIS_COMB`` count: LUT4s, carry halves and distributed RAM. Synthesis reports 4,519 LUT4 and 517 carry cells for the tracker, and 960 LUT4 for the generator. Two trackers and two generators use 16 EBRs, which is the four units' estimate, but their 14,482 logic cells exceed its 10,400 LUTs. The advance multiplier (about 1,400 LUT4) is the largest single part. A digit-serial multiplier would reduce it at the cost of more cycles per advance.
+The base figures were run with the same tools and flow as the changed ones. They differ from those of the closure runs below, which also describe the base RTL (6,067 logic cells and 2,259 flip-flops there, against 6,119 and 2,426 now). The cause of the difference was not investigated.
+
+- An intermediate version of the tracker missed in its shell on seed 2, at 119.2 MHz. Its worst path ran from the selection of the segment result through the merge add and the complete test into the staging EBR input (8.39 ns). The result is now registered with the words it still lacks, so the merge compares the last entry's count with that figure and the add is off the path. The engine gains one cycle of latency, which is also one more cycle between frames.
+- An intermediate version of the generator read the distributed RAM in the CRC stage, which removes the bypass, and reached 105.4 MHz on both seeds. The read was moved back into the input stage.
+
+Hold time is not reported by the out-of-context flow.
 
 Timing closure of the write tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -224,10 +318,11 @@ Verification
 ``make -f mk/crc.mk test-crc`` runs these checks. Each one exits non-zero on a mismatch.
 
 - Python model: bitwise CRC-32C against the check value 0xE3069283, and the merge of random splits in random order against the in-order CRC (300 blocks, one in five with a bad trailer).
-- Package testbench: the check value, the residue and pre-image constants, the flattened steps against the bit-serial ones, the carry-less product against the serial multiply, and the advance unit against repeated zero-word steps up to 16,384 words.
-- Tracker testbench: thirteen generated cases are run against a Python reference model, which judges blocks by their real CRC. The cases are random interleaved exchanges in a shuffled window with bad verdicts, 64 KB blocks, trailer first, a 4 KB block in two reversed frames with its trailer in a third, one- to seven-word frames (segments of one block in consecutive cycles), bad verdicts over partial blocks, bad block CRC, overlap, gap at the 16th frame and a fill in time, count mismatch, record exhaustion, abort with re-open, a port reset in mid-traffic, and the status budget's long last frame. Inputs and outputs are stalled at random, except in the consecutive-cycle case. Every commit and event is compared in order, and the judged-block totals at the end. Simulation assertions in the RTL check the registered fragment match and that at most one fragment starts at the mark.
-- Port reset case: records and a fragment are held, three frames are staged without verdicts and a fourth is cut after two beats when ``port_rst`` is asserted for five cycles. While it is asserted every ready and valid must be low. A frame begin and an open are offered from the first cycle after the release, and the frame must be taken when the table clearing ends. The same blocks then come in again with new data, and a frame of an exchange that was open before the reset must be ignored.
+- Package testbench: the check value, the residue and pre-image constants, the flattened steps against the bit-serial ones, the digit-serial product against the serial multiply, and the advance unit against repeated zero-word steps up to 16,384 words, including 255 to 257 words and multiples of 256, where the high digit's pass starts.
+- Tracker testbench: seventeen generated cases are run against a Python reference model, which judges blocks by their real CRC. The cases are random interleaved exchanges in a shuffled window with bad verdicts, 64 KB blocks, trailer first, a 4 KB block in two reversed frames with its trailer in a third, one- to seven-word frames (segments of one block in consecutive cycles), bad verdicts over partial blocks, bad block CRC, overlap, gap at the 16th frame and a fill in time, the gap's command index, count mismatch, record exhaustion, abort with re-open, a port reset in mid-traffic, the status budget's long last frame, and the three rate cases. Inputs and outputs are stalled at random, except in the consecutive-cycle and rate cases.
+- Gap command case: four exchanges of blocks in commands 4, 4, 5 and 6 get a hole at a command boundary, at a block boundary inside command 4, at the trailer of command 4's last block, and at a command boundary reached by merging a held fragment. The events must name commands 5, 4, 4 and 5. The tracker of the base commit 0c6d0d1 fails this case (it names command 4 twice where 5 is expected), and so does the ``gap`` case, whose hole also starts at a command boundary. Every commit and event is compared in order, and the judged-block totals at the end. Simulation assertions in the RTL check the registered fragment match and that at most one fragment starts at the mark.
+- Port reset case: records and a fragment are held, three frames are staged without verdicts and a fourth is cut after two beats when ``port_rst`` is asserted for five cycles. From its second cycle every ready and valid must be low. A frame begin and an open are offered from the first cycle after the release, and the frame must be taken when the table clearing ends. The same blocks then come in again with new data, and a frame of an exchange that was open before the reset must be ignored.
 - Planted faults: the random case with one trailer bit flipped and the expected results unchanged must fail, and the port reset case must fail on a copy of the tracker whose table clearing leaves the record valid bits set.
 - Read testbench: 64 interleaved slots in 1,024-byte frames, every trailer compared in order.
 
-The testbenches do not cover a reset asserted while a commit is in progress or while the output queues hold entries, and no formal proof was run.
+The testbenches do not cover a reset asserted while a commit is in progress or while the output queues hold entries, and no formal proof was run. The tracker testbench drives ``seg_command_end`` from its own model of the walker's rule. The walker's output and the write stream's pass-through are tested in their own units, and the whole path only by the top-level ``gap_frames`` scenario. Icarus compiles both units, but their testbenches are run in Verilator only.

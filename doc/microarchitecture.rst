@@ -155,7 +155,7 @@ The command unit writes lists through with ``lane_fill`` (context, chunk index e
 Write tracker
 -------------
 
-See the block CRC note for its design. Its inputs are ``frame_begin``, ``segment`` with data beats (the write stream marks each frame's last beat with ``tk_seg_frame_end``, adding one closing trailer beat when the walker cut the map short with an error), and ``verdict``. Its outputs are ``frame_committed`` (one per verdict, in order) and ``exchange_event``: ``{ctx, kind (complete, fail), status[3:0], command[5:0]}``. ``open(ctx)`` and ``abort(ctx)`` come from the command unit.
+See the block CRC note for its design. Its inputs are ``frame_begin``, ``segment`` with data beats (the write stream marks each frame's last beat with ``tk_seg_frame_end``, adding one closing trailer beat when the walker cut the map short with an error, and passes the walker's ``seg_command_end`` as ``tk_seg_command_end``), and ``verdict``. The tracker registers ``port_rst`` and every input before use and drives every output from a flip-flop, so its ready outputs fall one cycle after ``port_rst`` rises, and a verdict or a control request takes one more cycle than before to reach the sequencer. Its outputs are ``frame_committed`` (one per verdict, in order) and ``exchange_event``: ``{ctx, kind (complete, fail), status[3:0], command[5:0]}``. ``open(ctx)`` and ``abort(ctx)`` come from the command unit.
 
 Context unit
 ------------

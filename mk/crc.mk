@@ -8,7 +8,7 @@ CRC_VERILATE := verilator --binary --timing --assert -Wall -Wno-fatal -Irtl/crc
 CRC_SEED     ?= 1
 CRC_FREQ     ?= 120
 
-.PHONY: test-crc lint-crc time-crc crc-model crc-package crc-tracker crc-read crc-plant \
+.PHONY: test-crc lint-crc time-crc area-crc crc-model crc-package crc-tracker crc-read crc-plant \
         crc-plant-reset
 
 test-crc: lint-crc crc-model crc-package crc-tracker crc-read crc-plant crc-plant-reset
@@ -96,12 +96,26 @@ $(CRC_BUILD)/time/read_crc.json: $(CRC_READ)
 $(CRC_BUILD)/time/write_tracker_shell.json: $(CRC_TRACKER) tests/crc/timing_shell.sv
 $(CRC_BUILD)/time/read_crc_shell.json: $(CRC_READ) tests/crc/timing_shell.sv
 
-$(CRC_BUILD)/time/%.report.json: $(CRC_BUILD)/time/%.json
+SEED ?= 1
+CRC_TIME := $(CRC_BUILD)/time/seed$(SEED)
+
+$(CRC_TIME)/%.report.json: $(CRC_BUILD)/time/%.json
+	mkdir -p $(CRC_TIME)
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq $(CRC_FREQ) \
-	  --placer static --json $< --report $@ > $(CRC_BUILD)/time/$*.nextpnr.log 2>&1 \
-	  || (tail -20 $(CRC_BUILD)/time/$*.nextpnr.log; rm -f $@; exit 1)
+	  --placer static --seed $(SEED) --json $< --report $@ > $(CRC_TIME)/$*.nextpnr.log 2>&1 \
+	  || (tail -20 $(CRC_TIME)/$*.nextpnr.log; rm -f $@; exit 1)
 
 CRC_TIMED := write_tracker read_crc write_tracker_shell read_crc_shell
 
-time-crc: $(foreach unit,$(CRC_TIMED),$(CRC_BUILD)/time/$(unit).report.json)
+time-crc: $(foreach unit,$(CRC_TIMED),$(CRC_TIME)/$(unit).report.json)
 	python3 tests/crc/timing_summary.py --freq $(CRC_FREQ) $^
+
+# AREA: cells after packing, bare units
+$(CRC_BUILD)/area/%.report.json: $(CRC_BUILD)/time/%.json
+	mkdir -p $(CRC_BUILD)/area
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --pack-only \
+	  --json $< --report $@ > $(CRC_BUILD)/area/$*.nextpnr.log 2>&1 \
+	  || (tail -20 $(CRC_BUILD)/area/$*.nextpnr.log; rm -f $@; exit 1)
+
+area-crc: $(CRC_BUILD)/area/write_tracker.report.json $(CRC_BUILD)/area/read_crc.report.json
+	python3 tests/crc/timing_summary.py --area $^

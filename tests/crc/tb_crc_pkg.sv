@@ -53,11 +53,15 @@ module tb_crc_pkg;
       expect_equal("step32", step32(state, data[31:0]), serial_step(state, data, 32));
     end
 
-    // PRODUCT AND REDUCTION AGAINST THE SERIAL MULTIPLY
+    // DIGIT-SERIAL PRODUCT AGAINST THE SERIAL MULTIPLY
     for (int n = 0; n < 500; n++) begin
+      logic [31:0] product;
       a = $urandom();
       b = $urandom();
-      expect_equal("clmul and reduce", reduce(clmul(a, b)), gf_mul(a, b));
+      product = '0;
+      for (int i = 0; i < 32; i += SERIAL_BITS)
+        product = multiply_step(product, a, b[i +: SERIAL_BITS]);
+      expect_equal("digit-serial product", product, gf_mul(a, b));
     end
     expect_equal("x^32", x_pow(32), step32(ONE, 32'h0));
 
@@ -66,11 +70,13 @@ module tb_crc_pkg;
     reset = 1'b0;
     for (int n = 0; n < 120; n++) begin
       int count;
-      case (n % 6)
+      case (n % 8)
         0: count = 0;
         1: count = 1;
         2: count = 16384;
         3: count = $urandom_range(1, 40);
+        4: count = 255 + (n / 8) % 3;
+        5: count = 256 * $urandom_range(1, 64);
         default: count = $urandom_range(1, 16384);
       endcase
       @(posedge clk);

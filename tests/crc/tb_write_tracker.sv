@@ -17,6 +17,7 @@ module tb_write_tracker;
   logic        seg_ready;
   logic [7:0]  seg_block;
   logic [5:0]  seg_command;
+  logic        seg_command_end;
   logic [14:0] seg_block_words;
   logic [14:0] seg_start;
   logic [9:0]  seg_words;
@@ -78,6 +79,7 @@ module tb_write_tracker;
     logic [1:0]  mask;
     logic        segment_end;
     logic        frame_end;
+    logic        command_end;
   } beat_item_t;
 
   typedef struct {
@@ -150,9 +152,10 @@ module tb_write_tracker;
         end
         "B": begin
           beat_item_t beat;
-          void'($fscanf(file, "%h %h %h %h %h %h %h %h %h %h", beat.block, beat.command,
-                        beat.block_words, beat.start, beat.words, beat.trailer, beat.data,
-                        beat.mask, beat.segment_end, beat.frame_end));
+          if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h", beat.block, beat.command,
+                      beat.block_words, beat.start, beat.words, beat.trailer, beat.data,
+                      beat.mask, beat.segment_end, beat.frame_end, beat.command_end) != 11)
+            $fatal(1, "short beat line in %s", path);
           beats.push_back(beat);
           frames[frames.size() - 1].beats++;
         end
@@ -244,6 +247,7 @@ module tb_write_tracker;
         seg_valid       = 1'b1;
         seg_block       = beats[b].block;
         seg_command     = beats[b].command;
+        seg_command_end = beats[b].command_end;
         seg_block_words = beats[b].block_words;
         seg_start       = beats[b].start;
         seg_words       = beats[b].words;
@@ -308,18 +312,31 @@ module tb_write_tracker;
   end
 
   // COMMIT LATENCY
-  // Cycles from a verdict's acceptance to its commit entering the output
-  // queue. This is a measurement for the status budget, not a check.
+  // Cycles from a verdict's first offer, right after its frame's last beat
+  // when nothing stalls, to its commit entering the output queue. This is a
+  // measurement for the status budget, not a check.
   longint verdict_times [$];
+  bit     verdict_offered = 0;
   int     latency;
   int     latency_max = 0;
   int     latency_entries = 0;
+
+  // Cycles from the first frame begin to the last commit, a measurement for
+  // the rate derivation.
+  int first_frame_cycle = -1;
+  int last_commit_cycle = 0;
+
+  always @(posedge clk) begin
+    if (frame_valid && frame_ready && first_frame_cycle < 0) first_frame_cycle = cycle;
+    if (commit_valid && commit_ready) last_commit_cycle = cycle;
+  end
 
   always @(posedge clk) begin
     if (port_rst) begin
       verdict_times.delete();
     end else begin
-      if (verdict_valid && verdict_ready) verdict_times.push_back($time);
+      if (verdict_valid && !verdict_offered) verdict_times.push_back($time);
+      verdict_offered <= verdict_valid && !verdict_ready;
       if (dut.commit_push && verdict_times.size() != 0) begin
         latency = int'(($time - verdict_times.pop_front()) / 10);
         if ($test$plusargs("latency"))
@@ -333,13 +350,17 @@ module tb_write_tracker;
   end
 
   // PORT RESET CHECKS
-  // While the port reset is asserted every input is not ready and every output
-  // not valid. The frame begin offered from the first cycle after the release
-  // must be taken as soon as the table clearing ends (2,048 cycles).
+  // The tracker registers the port reset, so from the second cycle of the port
+  // reset every input is not ready and every output not valid. The frame begin
+  // offered from the first cycle after the release must be taken as soon as
+  // the table clearing ends (2,048 cycles, plus the reset and ready registers).
+  bit port_rst_seen = 0;
+
   always @(posedge clk) begin
     cycle++;
-    if (port_rst && (frame_ready || seg_ready || verdict_ready || control_ready
-                     || commit_valid || event_valid)) begin
+    port_rst_seen <= port_rst;
+    if (port_rst && port_rst_seen && (frame_ready || seg_ready || verdict_ready || control_ready
+                                      || commit_valid || event_valid)) begin
       errors++;
       $display("FAIL handshake active during port reset: ready %b%b%b%b valid %b%b",
                frame_ready, seg_ready, verdict_ready, control_ready, commit_valid, event_valid);
@@ -352,7 +373,7 @@ module tb_write_tracker;
       awaiting_access <= 1'b0;
       $display("port reset: frame begin offered from the first cycle, accepted after %0d cycles",
                cycle - released_cycle);
-      if (cycle - released_cycle > 2050) begin
+      if (cycle - released_cycle > 2051) begin
         errors++;
         $display("FAIL frame begin accepted too late after the port reset");
       end
@@ -446,6 +467,8 @@ module tb_write_tracker;
     end
     $display("%s: commit latency at most %0d cycles, for a frame of %0d staged entries",
              name, latency_max, latency_entries);
+    $display("%s: %0d cycles from the first frame begin to the last commit", name,
+             last_commit_cycle - first_frame_cycle);
     $display("%s: %0d frames, %0d beats, %0d commits, %0d events, blocks good %0d bad %0d, %0d errors",
              name, frames.size(), beats.size(), commits_seen, events_seen, good_seen, bad_seen,
              errors);

@@ -29,6 +29,7 @@ module write_tracker_shell (
     .seg_ready       (out_d[1]),
     .seg_block       (in_q[99:92]),
     .seg_command     (in_q[105:100]),
+    .seg_command_end (in_q[233]),
     .seg_block_words (in_q[120:106]),
     .seg_start       (in_q[135:121]),
     .seg_words       (in_q[145:136]),

@@ -1,4 +1,7 @@
-"""Prints fmax and resource use from nextpnr reports and fails below the target."""
+"""Prints fmax and resource use from nextpnr reports and fails below the target.
+
+With --area the reports come from packing alone, and only the cells are printed.
+"""
 
 import argparse
 import json
@@ -10,23 +13,30 @@ RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--freq", type=float, required=True)
+    parser.add_argument("--freq", type=float)
+    parser.add_argument("--area", action="store_true")
     parser.add_argument("reports", nargs="+")
     args = parser.parse_args()
+    if args.freq is None and not args.area:
+        parser.error("--freq is required unless --area is given")
     failed = False
     for path in args.reports:
         unit = os.path.basename(path).split(".")[0]
         try:
             with open(path) as handle:
                 report = json.load(handle)
-            clocks = report["fmax"]
+            clocks = {} if args.area else report["fmax"]
             used = report["utilization"]
         except (OSError, ValueError, KeyError) as error:
             print(f"{unit}: unreadable report {path}: {error}")
             failed = True
             continue
-        if not clocks:
+        if not clocks and not args.area:
             print(f"{unit}: no clock in the report")
+            failed = True
+        missing = [name for name in RESOURCES[:4] if name not in used]
+        if missing:
+            print(f"{unit}: no {', '.join(missing)} in the report")
             failed = True
         for name, clock in clocks.items():
             achieved = clock["achieved"]

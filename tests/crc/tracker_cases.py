@@ -37,8 +37,9 @@ class Exchange:
             trailer = crc32c(b"".join(w.to_bytes(4, "little") for w in data))
             if index in bad_blocks:
                 trailer ^= 1 << rng.randrange(32)
+            command_end = index == len(lengths) - 1 or commands[index + 1] != commands[index]
             self.blocks.append({"length": length, "command": commands[index],
-                                "good": index not in bad_blocks})
+                                "command_end": command_end, "good": index not in bad_blocks})
             for position, word in enumerate(data + [trailer]):
                 self.words.append(word)
                 self.owner.append((index, position))
@@ -72,7 +73,8 @@ class Frame:
         return frame
 
     def segments(self):
-        """Segments in stream order: (block, command, length, start, words, trailer, first word)."""
+        """Segments in stream order: (block, command, length, start, words, trailer, first word,
+        command end). Only a trailer segment can end a block, so only it can end a command."""
         result = []
         index = self.offset
         stop = min(self.offset + self.count, self.exchange.total)
@@ -83,15 +85,17 @@ class Frame:
                 count = 1
             else:
                 count = min(length - position, stop - index)
+            trailer = position == length
             result.append((block, self.exchange.blocks[block]["command"], length, position,
-                           count, position == length, index))
+                           count, trailer, index,
+                           trailer and self.exchange.blocks[block]["command_end"]))
             index += count
         return result
 
     def entries(self):
         """Per-block pieces after the merge within a frame: (block, command, length, words)."""
         merged = []
-        for block, command, length, _, count, _, _ in self.segments():
+        for block, command, length, _, count, _, _, _ in self.segments():
             if merged and merged[-1][0] == block:
                 merged[-1][3] += count
             else:
@@ -149,7 +153,10 @@ class Tracker:
         ctx = frame.exchange.ctx
         entry = self.exchange(ctx)
         segments = frame.segments()
-        first_command, last_command = segments[0][1], segments[-1][1]
+        # The mark's command is the one holding the word after the frame, which is
+        # the next one when the frame ends the last block of its command.
+        first_command = segments[0][1]
+        last_command = segments[-1][1] + int(segments[-1][7])
         start, stop = frame.offset, frame.offset + frame.count
         insert = False
         if entry["state"] == "open":
@@ -259,7 +266,8 @@ class Script:
         # payload word 0 of a data frame is the kind word, so data starts in word 3
         lane = self.lane if self.lane is not None else rng.choice([1, 1, 0])
         segments = frame.segments()
-        for number, (block, command, length, start, count, trailer, first) in enumerate(segments):
+        for number, (block, command, length, start, count, trailer, first,
+                     command_end) in enumerate(segments):
             words = []
             for index in range(count):
                 word = exchange.words[first + index]
@@ -279,7 +287,8 @@ class Script:
                 frame_end = segment_end and number == len(segments) - 1
                 self.lines.append(
                     f"B {block:x} {command:x} {length:x} {start:x} {count:x} {int(trailer)} "
-                    f"{high:08x}{low:08x} {mask:x} {int(segment_end)} {int(frame_end)}")
+                    f"{high:08x}{low:08x} {mask:x} {int(segment_end)} {int(frame_end)} "
+                    f"{int(command_end)}")
         if cut_after is not None:
             assert cut_after < len(self.lines) - first_beat
             del self.lines[first_beat + cut_after:]
@@ -476,6 +485,35 @@ def case_gap(rng):
     return script
 
 
+def case_gap_command(rng):
+    script = Script(rng)
+    used = set(range(0xC00, 0xC04))
+    layout = ([16, 16, 16, 16], [4, 4, 5, 6])
+    # hole at a command boundary: the in-order part ends with command 4
+    boundary = Exchange(rng, 0xC00, *layout)
+    # hole at a block boundary inside command 4
+    inside = Exchange(rng, 0xC01, *layout)
+    # hole at the trailer of the last block of command 4
+    trailer = Exchange(rng, 0xC02, *layout)
+    # the in-order part reaches the command boundary through a held fragment
+    merged = Exchange(rng, 0xC03, *layout)
+    fillers = [Exchange(rng, tag(rng, used), [16], [0]) for _ in range(18)]
+    for exchange in [boundary, inside, trailer, merged] + fillers:
+        script.open(exchange.ctx)
+    script.send(boundary.cut([0, 34])[0])
+    script.send(boundary.cut([51, 68])[0])
+    script.send(inside.cut([0, 17])[0])
+    script.send(inside.cut([34, 68])[0])
+    script.send(trailer.cut([0, 33])[0])
+    script.send(trailer.cut([34, 68])[0])
+    script.send(merged.cut([10, 34])[0])
+    script.send(merged.cut([0, 10])[0])
+    script.send(merged.cut([51, 68])[0])
+    for filler in fillers:
+        script.send(filler.cut([0, 17])[0])
+    return script
+
+
 def case_count(rng):
     script = Script(rng)
     beyond = Exchange(rng, 0x800, [64], [7])
@@ -576,6 +614,24 @@ def case_long_frame(rng):
     return script
 
 
+def rate_case(frame_words):
+    """Eight exchanges of 60 blocks of 64 bytes in frames of one size, shuffled within
+    a window of 16 and sent without stalls, for the cycle count the testbench prints."""
+    def build(rng):
+        script = Script(rng, lane=1)
+        used = set()
+        exchanges = [Exchange(rng, tag(rng, used), [16] * 60, [index // 4 for index in range(60)])
+                     for _ in range(8)]
+        for exchange in exchanges:
+            script.open(exchange.ctx)
+        frames = interleave(rng, [exchange.frames(rng, frame_words, frame_words)
+                                  for exchange in exchanges])
+        for frame in window_shuffle(rng, frames, 16):
+            script.send(frame)
+        return script
+    return build
+
+
 CASES = {
     "random": case_random,
     "large": case_large,
@@ -585,11 +641,15 @@ CASES = {
     "block_crc": case_block_crc,
     "overlap": case_overlap,
     "gap": case_gap,
+    "gap_command": case_gap_command,
     "count": case_count,
     "resource": case_resource,
     "abort": case_abort,
     "port_reset": case_port_reset,
     "long_frame": case_long_frame,
+    "rate_160": rate_case(40),
+    "rate_256": rate_case(64),
+    "rate_2048": rate_case(512),
 }
 
 
@@ -605,7 +665,7 @@ def main():
     for number, (name, build) in enumerate(CASES.items()):
         rng = random.Random(args.seed * 1000 + number)
         script = build(rng)
-        stall = 0 if name == "consecutive" else 30
+        stall = 0 if name == "consecutive" or name.startswith("rate") else 30
         model = script.write(args.directory, name, stall)
         names.append(name)
         kinds = {}

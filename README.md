@@ -55,7 +55,7 @@ Met:
 - Whole-design synthesis and packing for the device complete; `make test` runs them in CI (a dry run of `.ci/run` on a clean clone with an empty HOME took 13.4 minutes, commit 4ada747).
 - The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan, and its bitstream packs (`runs/2026-12-21-first-full`, seeds 1 to 3); timing is not closed.
 - All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
-- Out of context on grade 8, at a third above their clocks: link rx 181.9, tx 184.2 and core side 178.3 MHz (167/167/120 wanted), context unit 125.4 MHz and SRAM controller 182.6 MHz, write tracker 129.8 MHz, read CRC 134.4 MHz, command unit 125.8 MHz, back-end 143.1/183.5/197.8 MHz (core/beo/bei), register unit 151.5 MHz.
+- Out of context on grade 8, at a third above their clocks: link rx 181.9, tx 184.2 and core side 178.3 MHz (167/167/120 wanted), context unit 125.4 MHz and SRAM controller 182.6 MHz, write tracker 131.5 MHz and read CRC 128.0 MHz (the lowest of seeds 1 and 2, bare and in their shells), command unit 125.8 MHz, back-end 143.1/183.5/197.8 MHz (core/beo/bei), register unit 151.5 MHz.
 
 Open: everything in the known-issues list below.
 
@@ -67,7 +67,9 @@ Open: everything in the known-issues list below.
 | The first full-size run (`runs/2026-12-21-first-full`, exploratory, commit b470d48) places and routes with the committed pins and the bitstream packs, but at 99.6 % of the logic cells, and the core reaches 61 to 66 MHz against 90; rx_a, rx_b, tx_a and sram miss by 2 to 18 % on some seeds | congestion (most of each worst path is routing) and port-reset and handshake paths that cross units combinationally; the record lists the fixes that follow |
 | Port streams time at 90.9 MHz out of context, short of the 120 MHz goal | the read stream's slot choice and the realignment buffer need further register stages |
 | Walker port times at 96.3 MHz out of context, short of the 120 MHz goal, with a 10 % rate margin | the SEC-DED syndrome and error gating feed a queue enable in the walk loop; the loop is shared by two lanes |
-| Top-level scenario `gap_frames` fails: a gap that starts exactly on a block boundary names the previous command | the tracker does not know command boundaries; a descriptor bit for "last block of its command" passed through the walker would settle it |
+| Top-level scenario `gap_frames` fails: a gap that starts exactly on a block boundary names the previous command | the write tracker now takes `seg_command_end` and names the next command (its `gap_command` case passes), but the walker's `seg_command_end` output and its path through the write stream to the tracker are not yet in this tree |
+| `make lint` fails with PINMISSING: the tracker's `seg_command_end` input is not connected in `adapter_top` | the top level does not yet wire `tk_seg_command_end`; with that input tied in a scratch copy of the top level the whole-design lint is clean |
+| The write tracker keeps up with frames in any order at 64-byte blocks only from about 210-byte frames; 160-byte frames reach 0.81 of the port rate in its `rate_160` case | the commit sequencer spends about 24 cycles per frame on two record read-modify-writes; the walker note's worst case of 160-byte frames is not met by the tracker |
 | Read rate with scattered 64-byte blocks is 2.53 Gb/s in the streams' own testbench, against 3.6 | each 1,024-byte slot holds one read request, so four slots of 64-byte reads can't cover the cache latency; more, smaller slots need a wider tag or shorter addresses |
 | Opening a one-block exchange takes 39 to 52 core cycles at the top level, against 23.4 for the fastest one-block rate | the open engine serializes the duplicate lookup, chunk allocation, list write and lane fill |
 | SRAM load at the worst corner is 122.3 M of 125 M accesses/s (97.8 %) on arithmetic | two-word descriptors and two-item contexts bring it within the SRAM, with little margin; not measured |
@@ -79,5 +81,5 @@ Open: everything in the known-issues list below.
 | A stop of the cache chip's clock (bei domain) is not detected | no watchdog on the input bus clock |
 | Pin timing is budgeted on paper with assumed figures; no crossing is bounded in a routed design; hold is not reported by nextpnr for ECP5 | nextpnr times each clock alone |
 | Line coverage of the RTL by the testbench is not measured, and the four-state reset run in Icarus does not build | Icarus 13 rejects named struct assignment patterns used in several units |
-| Only one seed was used for each unit's out-of-context timing | time |
+| Only one seed was used for each unit's out-of-context timing, except the block CRC units (seeds 1 and 2) | time |
 | The grade-7 image is not started | the grade-8 image is not closed |
