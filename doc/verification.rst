@@ -25,13 +25,14 @@ Flow
 Every scenario is built from a seed (``TOP_SEED``, default 1), so a run can be repeated exactly. The comparison is exact where the interface fixes the order and free where it does not:
 
 - Read data: for each exchange the frames must arrive in offset order, at most 1,024 bytes each, with the generated trailers and the last flag on the final frame only. Frame boundaries are free.
-- Responses: matched per tag in order of use. Status, failing command, residual and the sequence-valid bit are compared, and a read's response must name the bulk sequence number of its last data frame.
+- Responses: matched per tag in order of use. Status, failing command, residual and the sequence-valid bit are compared, and a read's response must name the bulk sequence number of its last data frame, also when the read failed or was aborted after sending data. Where the interface specification does not yet give a status (the read timeout), any failing status is accepted.
 - Writes: compared per 4-byte word and port, in the model's verdict order. Writes of a good exchange must arrive exactly once. Order across ports is free.
 - Read requests: each lies inside its exchange's descriptors and is at most 1,024 bytes. A completed read has requested every byte. One exchange uses one generation, and the next exchange on the context uses another.
 - Status records: matched per context. A port reset must post all of its records within 100 us of the clock stopping.
-- Registers: every counter is read at the end of a run and compared with the model.
+- Registers: every counter is read at the end of a run and compared with the model. A reply can be checked under a mask, where only some fields are known.
+- Figures: rates and loads from the traffic counts logged at marks, and the time from every exchange's last byte to its response, each against its target (see Rate runs).
 
-A run fails on any difference, on a timeout of any actor, on a protocol error seen by a model, on an unparsed result line, and when the simulation ends without its end line.
+A run fails on any difference, on a timeout of any actor, on a protocol error seen by a model or a reset check (see Resets), on an unparsed result line, and when the simulation ends without its end line.
 
 Running
 -------
@@ -50,15 +51,24 @@ Running
      - under a minute
    * - ``make -f mk/top.mk test-top-smoke``
      - ``smoke_mixed`` against the adapter (CI)
-     - aimed at 5 minutes
+     - 2 minutes with the build, 5 s of simulation
    * - ``make -f mk/top.mk test-top``
      - the full list below
-     - not yet measured
+     - 10 minutes
    * - ``make -f mk/top.mk test-top-long``
-     - the rate runs, outside CI
-     - not yet measured
+     - the rate runs, outside CI, with every figure collected in ``build/top/dut/figures.txt``
+     - 10.4 minutes
+   * - ``make -f mk/top.mk test-top-plant``
+     - each reset check run on a planted fault, which it must catch
+     - under a minute
+   * - ``make -f mk/top.mk test-top-coverage``
+     - smoke and full list on a build with line coverage, reported per unit and per module
+     - 5 minutes for the build, 4 minutes of runs with ``TOP_JOBS=3``
    * - ``make -f mk/top.mk test-top-xcheck``
      - four-state reset check in Icarus
+     - seconds
+   * - ``make -f mk/top.mk test-top-xcheck-plant``
+     - the same harness on a stand-in with an unreset flop, which must fail
      - seconds
 
 One scenario can be run by hand:
@@ -69,7 +79,7 @@ One scenario can be run by hand:
    build/top/dut/Vdut --scenario build/top/dut/cases/r5_trailer.script --out build/top/dut/cases/r5_trailer.observed
    python3 tests/top/compare.py build/top/dut/cases/r5_trailer
 
-The top-level targets fail when ``rtl/top/adapter_top.sv`` is missing. They have not yet been run against the adapter. So far only the model tests, the comparator tests and the loopback runs have been run, and they pass.
+The top-level targets fail when ``rtl/top/adapter_top.sv`` is missing.
 
 Tests
 -----
@@ -141,6 +151,9 @@ Tests
    * - ``r4_lanes_oldest_last``
      - 130 open exchanges of 64 commands (8,320 descriptors on one port), the oldest one's data last
      - R4
+   * - ``sram_single_bit_errors``
+     - 400 single-bit errors on SRAM reads while chunks are loaded back into the lanes: all corrected, counted in ``ECC_COUNT``, every exchange good
+     - R4
    * - ``r4_max_block``
      - a 64-command block of 128 descriptors, written and read back
      - R4
@@ -168,12 +181,262 @@ Tests
    * - ``clock_loss_response_unacked``
      - responses queued but not acknowledged at a clock loss, reported with their status and bit 38 clear
      -
+   * - ``reset_port_b_clock``
+     - port B's clock stopped in mid-frame with a read outstanding, port A running, a command block as soon as B relinks
+     - R7
+   * - ``reset_port_a_disable``
+     - port A reset by its enable in mid-traffic, port B running
+     - R7
+   * - ``reset_pll_left``
+     - PLL L out of lock for 2 us: port A's tx domain, widened to a port reset
+     - R7
+   * - ``reset_pll_core``, ``reset_pll_right``, ``reset_pll_bottom``
+     - PLL C, R or B out of lock for 2 us in mid-traffic: an adapter reset, then register and link accesses in the first cycle allowed
+     - R7
+   * - ``reset_bei_clock``
+     - the cache chip's forwarded clock stopped for 5 us: its watchdog resets the adapter
+     - R7
+   * - ``registers_map``
+     - every register read three times during traffic, ``CTRL`` and ``EXCH_TIMEOUT`` written and read back, every read-only register written and counted in ``BAD_ACCESS``, counters cleared by ``CTRL[3]``
+     -
+   * - ``error_log_overflow``
+     - 20 failures in a 16-entry log: ``LOG_STATUS`` with the overflow bit, the bit cleared by the read, the 16 newest entries popped in order
+     -
+   * - ``supervisor_states``, ``supervisor_states_b``
+     - each port's ``PORT_STATE`` in active, disabled, training with the peer silent, clock lost, and active again
+     -
+   * - ``read_response_lost``
+     - a read's only response never returns: the exchange fails after the read timeout and 8 further reads use all four slots
+     -
+   * - ``read_tag_parity``
+     - the same with a parity error in the response's tag bytes, also counted in ``BAD_ACCESS``
+     -
+   * - ``read_parity_error``
+     - a data parity error in one read response: ``BLOCK_CRC`` naming the block's command, ``BAD_ACCESS`` counted, and the response names the last data frame sent
+     -
+   * - ``read_abort_names_frame``
+     - a read aborted after its first data frame: its response names the last data frame sent
+     -
+   * - ``context_covered_count``
+     - context item 1 read at the SRAM after eviction: the bytes covered in order with a frame missing, and zero after the tag is reopened
+     -
    * - ``r1_rate_64``, ``r1_rate_128`` (long)
-     - all four streams at once with 64-byte and 128-byte blocks, 450 MB/s per stream
+     - all four streams at once with 64-byte and 128-byte blocks at scattered addresses, six reads to five writes
+     - R1
+   * - ``rate_4k_contiguous`` (long)
+     - the same with 4 KB contiguous blocks, as a reference for the testbench and the design
      - R1
    * - ``r6_short_reversed`` (long)
      - 160-byte frames reversed in each window of 16 on both ports, 90 % of the link's rate for that frame size
      - R6
+   * - ``read_scattered_64`` (long)
+     - scattered 64-byte reads on both ports with a cache latency of 2 us
+     -
+   * - ``small_io_rate``, ``small_io_writes`` (long)
+     - one-block exchanges offered at 2 % above one per 23.4 core cycles per port, writes and reads in turn or writes alone, every response timed
+     - R3
+   * - ``sram_corner`` (long)
+     - 3,840 parked write exchanges and 256 reads of 16 64-byte blocks, data for every 20th parked exchange in halves while reads run
+     - S6
+
+Results of the full list
+------------------------
+
+RTL at 0c6d0d1 with the testbench of this note, ``TOP_SEED=1``. 25 of the 46 smoke and full scenarios pass, and ``TOP_SEED=2`` gives the same results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Scenarios
+     - Result
+   * - ``smoke_mixed``, ``short_frames``, ``out_of_order_window``, ``interleave_64``, ``backend_stalls``, ``frame_crc_replay``, ``block_crc``, ``gap_idle_port``, ``gap_last_frame_never``, ``overlap``, ``count_mismatch``, ``clock_drift``, ``r2_credits_withheld`` (468.9 MB/s), ``r2_abort_reuse``, ``r3_latency_read_frame`` (2.50 us), ``r3_latency_replay`` (2.54 us), ``r4_lanes_oldest_last``, ``r4_max_block``, ``r4_pool_exhaustion``, ``r5_trailer``, ``reads_out_of_order_4k``, ``read_last_frame_corrupted``, ``registers_map``, ``error_log_overflow``, ``sram_single_bit_errors`` (400 errors corrected)
+     - pass
+   * - ``r7_clock_stop_mid_frame``, ``r11_clock_loss_2048`` (last record 54.3 us after the clock stopped), ``clock_loss_backend_stalled``, ``clock_loss_response_unacked``, ``reset_global``, ``reset_port_disable``, ``reset_port_b_clock``, ``reset_port_a_disable``, ``reset_pll_left``, ``reset_pll_core``, ``reset_pll_right``, ``reset_pll_bottom``
+     - fail only on the reset check of the transmit pins: a port in reset sends all-zero words, not training with ``NOLOCK``
+   * - ``supervisor_states``, ``supervisor_states_b``
+     - fail on the same check, and ``PORT_STATE`` reads 0x4 (down) 30 us after the enable returns, where the link state machine is in ``TRAIN``, and 0xFF09 (training, all pairs aligned) 5 us after the clock stopped, where the port is in reset and down
+   * - ``gap_frames``
+     - fails: a gap that starts exactly on a block boundary names the previous command
+   * - ``read_response_lost``, ``read_tag_parity``
+     - fail: there is no read timeout, so the exchange never ends
+   * - ``read_abort_names_frame``, ``read_parity_error``
+     - fail: a read stopped after sending data gives a response without its last frame's number; everything else in ``read_parity_error`` matches
+   * - ``context_covered_count``
+     - fails: item 1 holds the 516 bytes covered out of order, but still holds them after the tag is reopened, and 12 uncorrectable errors are counted
+   * - ``reset_bei_clock``
+     - fails: no watchdog sees the cache chip's clock stop, so the adapter is not reset
+
+Rate runs
+---------
+
+Each rate run measures over a window in which both ports are busy: each port marks the eighth of its work at which it is loaded, and the eighth before its end, and the window runs from the later of the first pair of marks to the later of the second. At every mark the testbench logs its traffic counts: bulk payload bytes sent and received by each front end (first transmissions only), responses, valid beats and cycles of each back-end bus, beats per message class and SRAM accesses and cycles. The comparator turns them into figures, prints each as a ``FIGURE`` line, and fails a run that misses its target. ``test-top-long`` collects the lines and fails a run that prints none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - Target
+     - Conditions
+   * - ``r1_rate_64``, ``r1_rate_128``
+     - 450 MB/s of transport payload into and out of each port; the output bus load is reported against the specification's 99.9 % and 92.4 %
+     - cache latency 100 to 300 ns so that reads load the bus
+   * - ``r6_short_reversed``
+     - 391 MB/s of data per port (90 % of 500 MB/s x 160 / 184), 421 MB/s of inbound payload
+     - frames of 160 data bytes, 172 payload bytes
+   * - ``read_scattered_64``
+     - 450 MB/s of read payload out of each port
+     - cache latency 2 us, the figure the read staging is sized for
+   * - ``small_io_rate``
+     - 3.846 M exchanges/s per port (one per 23.4 core cycles), every response within 4 us of its exchange's last byte
+     - cache latency 2 us; a write is timed from its last data byte sent, a read from its last data frame received
+   * - ``small_io_writes``
+     - 3.712 M writes/s per port, 98 % of what the link carries at 132 bytes a write
+     - writes only
+   * - ``sram_corner``
+     - 450 MB/s into and out of each port, SRAM accesses per second reported against 125 M and the specification's 96.7 %
+     - 4,096 open exchanges, context cache and lanes full
+
+Results, RTL at 0c6d0d1 with the testbench of this note (``TOP_SEED=1``). Wall times are from one ``make test-top-long`` on the shared machine and include the comparison:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - Run
+     - Figures (port A / port B)
+     - Result
+     - Wall time
+   * - ``r1_rate_64``
+     - inbound 159.0 / 156.3 MB/s, outbound 148.9 / 147.7 MB/s; output bus 26.3 % (31.4 M write beats/s, 3.7 M read request beats/s), input bus 25.0 %
+     - fails
+     - 143 s
+   * - ``r1_rate_128``
+     - inbound 272.0 / 269.6 MB/s, outbound 228.4 / 229.1 MB/s; output bus 47.1 % (59.6 M write beats/s), input bus 40.5 %
+     - fails
+     - 81 s
+   * - ``rate_4k_contiguous``
+     - inbound 491.4 / 491.4 MB/s, outbound 480.0 / 481.0 MB/s; output bus 92.4 % (121.9 M write beats/s), input bus 90.0 %
+     - passes
+     - 29 s
+   * - ``r6_short_reversed``
+     - data 316.2 / 316.1 MB/s against 391.3, inbound payload 384.2 / 384.2 MB/s against 420.7
+     - fails
+     - 174 s
+   * - ``read_scattered_64``
+     - outbound 109.1 / 109.1 MB/s
+     - fails
+     - 42 s
+   * - ``small_io_rate``
+     - 0.997 / 1.004 M exchanges/s; worst response 48.0 / 48.1 us after its last byte (writes; reads 0.13 us), 796 / 797 of 1,600 over 4 us
+     - fails
+     - 21 s
+   * - ``small_io_writes``
+     - 0.894 / 0.894 M writes/s; worst response 33.9 / 34.0 us, 1,596 of 1,600 over 4 us
+     - fails
+     - 21 s
+   * - ``sram_corner``
+     - inbound 196.2 / 195.3 MB/s, outbound 187.8 / 181.6 MB/s; SRAM 56.7 M accesses/s, 45.3 % of its cycles; three good exchanges end with ``DESCRIPTOR_ECC`` and two reads request addresses outside their lists (``ECC_COUNT`` 51 uncorrectable)
+     - fails
+     - 50 s
+
+The 4 KB run shows that the testbench and the design carry both directions of both ports at full rate when blocks are large, so the shortfalls at 64 and 128 bytes are per-block and per-exchange costs in the design. At 64-byte blocks the design writes about 1.7 M and reads about 2.2 M blocks/s per port, against the 6.62 M of the specification's bus arithmetic. That arithmetic takes 450 MB/s of write data on each port, which the link can't carry together with the command blocks: in ``r1_rate_64`` the write data is 75 % of the inbound payload, because the reads' command blocks travel inbound as well. With this mix, a run at the full payload rate would load the output bus to about 78 % (89 M write beats, 13 M read request beats and about 1 M split headers per second), not 99.9 %.
+
+The read runs are limited by the staging, whose four 1,024-byte slots each hold one request: with scattered 64-byte blocks and 2 us of cache latency, four requests per port are in flight, 128 MB/s at most. A one-block exchange takes about 100 core cycles to open and complete even without reads. A write's response then waits, most likely behind the command blocks queued ahead of its own, for the 34 to 48 us measured.
+
+In ``sram_corner`` the failures appear to come from contexts whose second item is read from the SRAM before anything wrote it: an exchange evicted before its first frame is filled back with item 1 from uninitialized SRAM, which the SEC-DED check flags. ``context_covered_count`` shows the same item left over from the tag's previous exchange.
+
+Resets
+------
+
+Every reset of the specification's reset table is run alone, in mid-traffic, with an access in the first cycle after it: a command block as soon as the link is active again for a port reset, and a register write and read queued at the cache chip for the first cycle ``bei_stop`` allows after an adapter reset. A port reset is caused by the port's clock stopping (``r7_clock_stop_mid_frame`` for port A, ``reset_port_b_clock``), by its enable (``reset_port_disable`` for port B, ``reset_port_a_disable``) and by PLL L losing lock (``reset_pll_left``). An adapter reset is caused by the reset pin (``reset_global``), by PLL C, R or B losing lock, and by the cache chip's clock stopping. The supervisor takes a PLL out of lock by holding its lock output and its lock counter at zero for the given time, through nets the build makes public (``tb/dut_signals.vlt``). The PLL then relocks after its 64 reference cycles.
+
+The cache chip learns of an adapter reset only through the shared reset pin. A reset from a PLL or the input bus watchdog can cut a message on the output bus, which the cache model then accepts once as cut. The interface specification does not say how the cache chip learns of such a reset.
+
+These checks run in every scenario, in the testbench's C++:
+
+- While a port's tx domain is in reset, every word at its transmit pins is ``EYE`` or ``MARK``, after eight words for the serializer to drain.
+- While a port's core side is in reset, its link delivers no bulk or priority word to the streams, and its streams offer no write beat and no read request to the back end.
+- While the adapter is in reset, ``beo_valid`` is low, ``bei_stop`` is high and the SRAM is deselected, checked on each bus's own clock after two edges.
+
+``test-top-plant`` feeds each of the last two groups a planted fault and checks that the run fails. The first group fails on the design as it stands: a port in reset sends all-zero words, because the transmit phy clears its word register in reset.
+
+Coverage
+--------
+
+``test-top-coverage`` builds the adapter with ``--coverage-line``, runs the smoke and full scenarios, merges the coverage files with ``verilator_coverage`` and reports lines hit per module and per ``rtl/`` folder. It fails below 90 % and when any scenario leaves no coverage file. The uncovered lines are listed in ``build/top/cov/uncovered.txt``.
+
+With the RTL at 0c6d0d1 and the 46 smoke and full scenarios of this note (4 minutes with ``TOP_JOBS=3``), 5,681 of 5,947 lines are hit, 95.5 %:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Lines
+     - Hit
+   * - ``rtl/backend``
+     - 515
+     - 99.6 %
+   * - ``rtl/cmd``
+     - 995
+     - 95.9 %
+   * - ``rtl/crc``
+     - 545
+     - 97.2 %
+   * - ``rtl/ctx``
+     - 563
+     - 93.3 %
+   * - ``rtl/io``
+     - 351
+     - 96.9 %
+   * - ``rtl/link``
+     - 737
+     - 95.9 %
+   * - ``rtl/stream``
+     - 1,165
+     - 97.5 %
+   * - ``rtl/top``
+     - 50
+     - 100 %
+   * - ``rtl/walker``
+     - 1,026
+     - 90.3 %
+
+The modules below 95 % are ``chunk_reader`` (77.2 %), ``pool_allocator`` (85.1 %), ``walker_lane`` (89.4 %), ``port_rx_phy`` (93.5 %), ``link_async_fifo`` (94.3 %) and ``command_unit`` (94.9 %). The uncovered lines that matter:
+
+- ``walker_lane``: the scrub and correction of the descriptor store's SEC-DED, which no path from the pins can reach because the store is on chip, and chunk misses in the middle of a lookup and walks past the end of a chunk, which need an exchange whose chunks were evicted from its lane while its frames still arrive out of order.
+- ``chunk_reader``: a port reset during a chunk read, and an uncorrectable chunk item.
+- ``pool_allocator``: the free list spilled to and fetched from the SRAM past the on-chip stack, which needs the pool drained and refilled.
+- ``command_unit``: a port reset in the middle of an open or of an exchange's end, and an open whose tag is stale.
+- ``port_rx_phy`` and ``link_rx``: a receiver that loses word alignment after training, a repeated NAK, and a frame cut at the end of the receive buffer.
+
+The cheapest of these, the read failure path of the command unit and read stream, is now covered by ``read_parity_error``, which took the total from 95.2 % to 95.5 %.
+
+Four-state run
+--------------
+
+``tb/xcheck_tb.sv`` drives the reset pin, free-running port and input bus clocks and a toggling pattern on the receive pairs, holds the SRAM data bus weakly low, and checks every 1 ns that no control output (valid, header, stop, SRAM control and byte writes, forwarded clocks, transmit pairs) is unknown from 2 us after each of two resets, and that the adapter keeps ``beo_valid`` low, ``bei_stop`` high and the SRAM deselected while the reset pin is low. ``test-top-xcheck-plant`` runs the same harness on a stand-in whose ``beo_valid`` comes from an unreset flop, and passes only if the harness fails.
+
+On the RTL at 0c6d0d1, Icarus 13 does not build the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Construct
+   * - ``rtl/link/link_pkg.sv`` lines 52 and 53
+     - packed array parameter (``localparam logic [31:0][31:0]``)
+   * - ``rtl/walker/secded72_pkg.sv`` line 26
+     - bit select of a function call (``column(b)[r]``)
+   * - ``rtl/backend/backend_receiver.sv`` line 186
+     - named assignment pattern (``'{live: ...}``)
+   * - ``rtl/stream/read_stream.sv`` lines 632 and 1043
+     - named assignment patterns
+   * - ``rtl/stream/write_stream.sv`` lines 178, 499 and 522
+     - named assignment patterns, one in a continuous assignment
+   * - ``rtl/walker/walker_lane.sv`` line 1615
+     - named assignment pattern
 
 Models
 ------
@@ -181,7 +444,7 @@ Models
 The models are C++ classes driven by one event scheduler in picoseconds. Clocks accumulate their half periods in femtoseconds, so an offset of a few ppm and a sinusoidal wander are kept exactly. When the adapter's own clock models need time slots, the scheduler steps to them as well.
 
 - Front-end chip (``tb/link_end.cpp``, ``tb/front_end.cpp``): a full link end. It trains, aligns words on ``MARK``, checks headers and frame CRCs, hunts after a bad header, runs go-back-N on both channels with the credit rule, repeats NAKs and replays on the timers. Errors can be injected: a bad frame CRC, a bad header check, a dropped word, credits or priority ACKs withheld, an outbound frame discarded as bad, and the forwarded clock stopped (also in mid-frame) and restarted. It holds a read's response until it has accepted the named bulk frame.
-- Cache chip (``tb/cache_model.cpp``): checks parity and message framing on the output bus, asserts ``beo_stop`` by script or at random and checks that no more than 16 beats follow it, answers reads from a sparse memory after a random delay (in reverse order or held back on request), corrupts parity on request, and runs the register script.
+- Cache chip (``tb/cache_model.cpp``): checks parity and message framing on the output bus, asserts ``beo_stop`` by script or at random and checks that no more than 16 beats follow it, answers reads from a sparse memory after a delay drawn from a range that each scenario sets (``read_delay``, in reverse order, held back, or never on request), corrupts data or tag parity on request, stops its forwarded clock on request, and runs the register script.
 - SRAM (``tb/sram_model.h``): 1Mx36 pipelined no-turnaround part. Address, control and byte writes are registered on a rising edge, and write data is taken two edges later. Read data is driven 3 ns after the next edge, so it is sampled two edges after its address. It checks for bus contention and undriven write bytes. Linear bursts of four are supported.
 - Stand-in (``tb/stand_in.cpp``, ``tb/loopback_top.sv``): a behavioural adapter for good traffic, used only to test the testbench without the design.
 
@@ -190,10 +453,11 @@ The reference model (``model/zhpf``) is transaction-level Python. It takes comma
 What the models leave out:
 
 - Pair skew is modelled in whole UIs only, and the eye and sub-UI delays are not modelled.
-- Descriptor ECC errors are not injected, so ``DESCRIPTOR_ECC`` and ``ECC_COUNT`` are not checked beyond zero.
-- The error log is not read, and the tracker's open-block limit is not modelled.
+- Single-bit errors are injected on SRAM reads (``sram_single_bit_errors``), and each must be corrected and counted. Double-bit errors are not injected, because which exchange fails would depend on timing, so ``DESCRIPTOR_ECC`` is checked only where it must not appear.
+- The error log's second word (time since reset) is read but not checked, and the tracker's open-block limit is not modelled.
 - The list limit of 256 descriptors cannot be exceeded through the command-block format (its count field has 8 bits), so only pool exhaustion produces ``RESOURCE``.
-- The reset pin, a clock loss and a port disable are the only resets reachable from the pins. The other domains' resets are widened to all of them by the specification and are left to unit tests.
+- The reset pin, a port's clock loss and its disable are the resets reachable from the pins. PLL loss of lock is forced inside the design's PLL models, and a stop of the cache chip's clock is driven by the cache model. The sram, beo and bei domains have no reset of their own that the testbench can reach alone: each comes from a PLL or the input bus clock, and the specification widens all of them to an adapter reset.
+- The interface specification does not yet define the read timeout, its status or its counter, nor where the input bus watchdog is seen in the registers. ``read_response_lost`` and ``read_tag_parity`` accept any failing status and check ``EXCH_FAILED``, and ``reset_bei_clock`` checks the adapter reset through the links and the counters.
 - The exchange timeout is predicted from the link time that the generator estimates. The timeout scenarios keep a margin of at least two against it.
 
 Readings of the interface specification

@@ -19,7 +19,7 @@ TOP_SMOKE    := smoke_mixed
 TOP_FULL     := $(shell $(PYTHON) tests/top/generate.py --list full 2>/dev/null)
 TOP_LONG     := $(shell $(PYTHON) tests/top/generate.py --list long 2>/dev/null)
 
-.PHONY: test-model test-tb-loopback test-top-smoke test-top test-top-long test-top-xcheck
+.PHONY: test-model test-tb-loopback test-top-smoke test-top test-top-long test-top-coverage test-top-plant test-top-xcheck test-top-xcheck-plant
 
 # REFERENCE MODEL
 test-model:
@@ -42,11 +42,11 @@ test-tb-loopback: $(TOP_BUILD)/loopback/Vdut
 	done
 
 # TESTBENCH AGAINST THE ADAPTER
-$(TOP_BUILD)/dut/Vdut: $(TOP_RTL) $(TB_SOURCES) $(TB_HEADERS)
+$(TOP_BUILD)/dut/Vdut: $(TOP_RTL) $(TB_SOURCES) $(TB_HEADERS) tb/dut_signals.vlt
 	@test -f rtl/top/adapter_top.sv || (echo "FAIL: rtl/top/adapter_top.sv does not exist, the top-level tests cannot run"; exit 1)
 	mkdir -p $(TOP_BUILD)/dut
-	TMPDIR=/tmp $(VERILATOR) $(VERILATOR_FLAGS) --top-module adapter_top -Mdir $(TOP_BUILD)/dut/obj \
-	  -o ../Vdut $(TOP_RTL) $(abspath $(TB_SOURCES)) > $(TOP_BUILD)/dut/build.log 2>&1 \
+	TMPDIR=/tmp $(VERILATOR) $(VERILATOR_FLAGS) -CFLAGS -DTB_DUT --top-module adapter_top -Mdir $(TOP_BUILD)/dut/obj \
+	  -o ../Vdut tb/dut_signals.vlt $(TOP_RTL) $(abspath $(TB_SOURCES)) > $(TOP_BUILD)/dut/build.log 2>&1 \
 	  || (tail -30 $(TOP_BUILD)/dut/build.log; exit 1)
 
 define run_top
@@ -66,9 +66,65 @@ test-top: $(TOP_BUILD)/dut/Vdut
 	@test -n "$(TOP_FULL)" || (echo "FAIL: no scenario list"; exit 1)
 	$(call run_top,$(TOP_FULL),3600)
 
+# Every rate run must print its figures; a run without them fails as well as one that misses.
 test-top-long: $(TOP_BUILD)/dut/Vdut
 	@test -n "$(TOP_LONG)" || (echo "FAIL: no scenario list"; exit 1)
-	$(call run_top,$(TOP_LONG),36000)
+	$(TOP_GENERATE) --out $(TOP_BUILD)/dut/cases $(TOP_LONG)
+	failed=""; rm -f $(TOP_BUILD)/dut/figures.txt; \
+	for name in $(TOP_LONG); do \
+	  start=$$(date +%s); \
+	  timeout 3600 $(TOP_BUILD)/dut/Vdut --seed $(TOP_SEED) --scenario $(TOP_BUILD)/dut/cases/$$name.script \
+	    --out $(TOP_BUILD)/dut/cases/$$name.observed; \
+	  $(TOP_COMPARE) $(TOP_BUILD)/dut/cases/$$name > $(TOP_BUILD)/dut/cases/$$name.compare || failed="$$failed $$name"; \
+	  cat $(TOP_BUILD)/dut/cases/$$name.compare; \
+	  grep '^FIGURE ' $(TOP_BUILD)/dut/cases/$$name.compare >> $(TOP_BUILD)/dut/figures.txt \
+	    || { echo "FAIL $$name: no figure reported"; failed="$$failed $$name"; }; \
+	  echo "FIGURE $$name wall_time $$(( $$(date +%s) - start )) s - met" >> $(TOP_BUILD)/dut/figures.txt; \
+	done; \
+	echo; echo "Figures ($(TOP_BUILD)/dut/figures.txt):"; column -t $(TOP_BUILD)/dut/figures.txt; \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
+
+# Each reset check, fed a planted fault in what it sees, must fail its run.
+test-top-plant: $(TOP_BUILD)/dut/Vdut
+	$(TOP_GENERATE) --out $(TOP_BUILD)/dut/cases smoke_mixed reset_pll_core
+	for plant in port_valid:smoke_mixed bei_stop:smoke_mixed beo_valid:reset_pll_core sram_select:reset_pll_core; do \
+	  name=$${plant%%:*}; case=$${plant##*:}; \
+	  if $(TOP_BUILD)/dut/Vdut --scenario $(TOP_BUILD)/dut/cases/$$case.script \
+	       --out $(TOP_BUILD)/dut/plant_$$name.observed --plant $$name > /dev/null 2>&1; then \
+	    echo "FAIL: planted $$name passed"; exit 1; fi; \
+	  grep -q '^error reset_watch' $(TOP_BUILD)/dut/plant_$$name.observed \
+	    || { echo "FAIL: planted $$name not caught by the reset checks"; exit 1; }; \
+	  echo "planted $$name caught"; \
+	done
+
+# LINE COVERAGE
+# The smoke and full scenarios run on a build with line coverage, in parallel; a scenario that
+# fails its comparison still counts for coverage, one that leaves no coverage file fails the target.
+COV_BUILD := $(TOP_BUILD)/cov
+
+$(COV_BUILD)/Vdut: $(TOP_RTL) $(TB_SOURCES) $(TB_HEADERS) tb/dut_signals.vlt
+	@test -f rtl/top/adapter_top.sv || (echo "FAIL: rtl/top/adapter_top.sv does not exist"; exit 1)
+	mkdir -p $(COV_BUILD)
+	TMPDIR=/tmp $(VERILATOR) $(VERILATOR_FLAGS) --coverage-line -CFLAGS -DTB_DUT --top-module adapter_top \
+	  -Mdir $(COV_BUILD)/obj -o ../Vdut tb/dut_signals.vlt $(TOP_RTL) $(abspath $(TB_SOURCES)) \
+	  > $(COV_BUILD)/build.log 2>&1 || (tail -30 $(COV_BUILD)/build.log; exit 1)
+
+test-top-coverage: $(COV_BUILD)/Vdut
+	@test -n "$(TOP_FULL)" || (echo "FAIL: no scenario list"; exit 1)
+	rm -rf $(COV_BUILD)/cases
+	$(TOP_GENERATE) --out $(COV_BUILD)/cases $(TOP_SMOKE) $(TOP_FULL)
+	echo $(TOP_SMOKE) $(TOP_FULL) | tr ' ' '\n' | xargs -P $(TOP_JOBS) -I{} sh -c \
+	  'timeout 3600 $(COV_BUILD)/Vdut --seed $(TOP_SEED) --scenario $(COV_BUILD)/cases/{}.script \
+	     --out $(COV_BUILD)/cases/{}.observed --coverage $(COV_BUILD)/cases/{}.dat > $(COV_BUILD)/cases/{}.log 2>&1; \
+	   $(TOP_COMPARE) $(COV_BUILD)/cases/{} > $(COV_BUILD)/cases/{}.compare 2>&1; true'
+	missing=""; for name in $(TOP_SMOKE) $(TOP_FULL); do \
+	  test -s $(COV_BUILD)/cases/$$name.dat || missing="$$missing $$name"; \
+	  grep -E '^(PASS|FAIL) ' $(COV_BUILD)/cases/$$name.compare || echo "FAIL $$name: no comparison"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "FAIL: no coverage from:$$missing"; exit 1; fi
+	verilator_coverage --write-info $(COV_BUILD)/coverage.info $(COV_BUILD)/cases/*.dat
+	$(PYTHON) tests/top/coverage.py $(COV_BUILD)/coverage.info --minimum 90 --uncovered $(COV_BUILD)/uncovered.txt \
+	  | tee $(COV_BUILD)/coverage.txt; test $${PIPESTATUS[0]} -eq 0
 
 # FOUR-STATE RESET CHECK
 test-top-xcheck:
@@ -77,3 +133,11 @@ test-top-xcheck:
 	iverilog -g2012 -o $(TOP_BUILD)/xcheck/xcheck.vvp -s xcheck_tb tb/xcheck_tb.sv $(TOP_RTL)
 	vvp -n $(TOP_BUILD)/xcheck/xcheck.vvp | tee $(TOP_BUILD)/xcheck/xcheck.log
 	grep -q '^XCHECK PASS' $(TOP_BUILD)/xcheck/xcheck.log
+
+# the same harness on a stand-in with an unreset flop must fail
+test-top-xcheck-plant:
+	mkdir -p $(TOP_BUILD)/xcheck
+	iverilog -g2012 -o $(TOP_BUILD)/xcheck/plant.vvp -s xcheck_tb tb/xcheck_tb.sv tests/cases/top/xcheck_unknown.sv
+	vvp -n $(TOP_BUILD)/xcheck/plant.vvp > $(TOP_BUILD)/xcheck/plant.log
+	grep -q '^XCHECK FAIL' $(TOP_BUILD)/xcheck/plant.log && ! grep -q '^XCHECK PASS' $(TOP_BUILD)/xcheck/plant.log
+	@echo "PASS: the four-state check fails on an unknown beo_valid"

@@ -32,14 +32,22 @@ void CacheModel::beo_edge(const Pins& before) {
         beats_.clear();
         return;
     }
+    beo_cycles++;
     if (!before.beo_valid) return;
+    beo_beats++;
     if (stop_ && ++beats_since_stop_ > 16)
         record_.error(name, "more than 16 beats received after beo_stop was asserted");
     if (odd_parity(before.beo_data) != before.beo_parity)
         record_.error(name, "parity error on the output bus");
 
     if (before.beo_header) {
-        if (in_message_) record_.error(name, "header beat inside a message");
+        if (in_message_ && cut_allowed_) {
+            // An adapter reset that did not come from the reset pin cut the message.
+            record_.line("note message cut at %lld", (long long)scheduler_.now);
+            cut_allowed_ = false;
+        } else if (in_message_) {
+            record_.error(name, "header beat inside a message");
+        }
         header_ = before.beo_data;
         beats_.clear();
         int cls = (int)(header_ >> 61);
@@ -75,6 +83,7 @@ void CacheModel::beo_edge(const Pins& before) {
 
 void CacheModel::message_done() {
     long long now = (long long)scheduler_.now;
+    class_beats[header_ >> 61] += 1 + beats_.size();
     switch (header_ >> 61) {
     case 1: {
         uint32_t ctx = (header_ >> 37) & 0xFFF;
@@ -139,6 +148,11 @@ void CacheModel::read_request(uint64_t header) {
         }
     m.ctx = tag >> 5;
     read_contexts_.insert(m.ctx);
+    if (dropped_contexts_.count(m.ctx)) {
+        record_.line("note read %u dropped at %lld", tag, (long long)scheduler_.now);
+        return;
+    }
+    m.bad_tag_parity = tag_parity_contexts_.count(m.ctx) > 0;
     m.held = held_contexts_.count(m.ctx) > 0;
     std::uniform_int_distribution<Time> delay(read_delay_min_, read_delay_max_);
     m.due = scheduler_.now + delay(random_);
@@ -174,6 +188,7 @@ void CacheModel::release_reads() {
 void CacheModel::bei_edge(bool rising) {
     pins_.bei_clk = rising;
     if (rising) {
+        bei_cycles++;
         stop_pipe_.push_back(pins_.bei_stop || !pins_.reset_n);
         while ((int)stop_pipe_.size() > stop_latency_) stop_pipe_.pop_front();
         return;
@@ -210,10 +225,14 @@ void CacheModel::bei_edge(bool rising) {
         return;
     }
     uint64_t beat = current_.beats[current_beat_];
+    bei_beats++;
+    if (current_beat_ == 0 && (beat >> 61) == 3) reads_returned++;
     pins_.bei_valid = 1;
     pins_.bei_header = current_beat_ == 0;
     pins_.bei_data = beat;
-    pins_.bei_parity = odd_parity(beat) ^ (current_.bad_parity && current_beat_ == 1 ? 1 : 0);
+    uint8_t flip = current_.bad_parity && current_beat_ == 1 ? 0x01 : 0;
+    if (current_.bad_tag_parity && current_beat_ == 0) flip |= 0x20;     // byte 5 carries tag bits [11:4]
+    pins_.bei_parity = odd_parity(beat) ^ flip;
     if (++current_beat_ == current_.beats.size()) sending_ = false;
 }
 
@@ -258,8 +277,34 @@ bool CacheModel::run(const Step& step) {
         return true;
     }
     if (c == "hold_reads") { held_contexts_.insert((uint32_t)step.number(0)); return true; }
+    if (c == "release_reads") {
+        uint32_t ctx = (uint32_t)step.number(0);
+        held_contexts_.erase(ctx);
+        for (Message& m : pending_)
+            if (m.ctx == ctx && m.held) {
+                m.held = false;
+                m.due = scheduler_.now + read_delay_min_;
+            }
+        return true;
+    }
     if (c == "stop_latency") { stop_latency_ = std::max(1, std::min(8, (int)step.number(0))); return true; }
     if (c == "ppm") { bei_clock.ppm = step.real(0); return true; }
+    if (c == "drop_reads") { dropped_contexts_.insert((uint32_t)step.number(0)); return true; }
+    if (c == "tag_parity") { tag_parity_contexts_.insert((uint32_t)step.number(0)); return true; }
+    if (c == "cut_ok") { cut_allowed_ = true; return true; }
+    if (c == "bei_clock") {
+        // The forwarded clock stops low; a message being sent is cut, as a real clock loss would cut it.
+        if (step.args.at(0) == "stop") {
+            bei_clock.stop();
+            pins_.bei_clk = 0;
+            pins_.bei_valid = 0;
+            sending_ = false;
+            record_.line("note bei clock stopped at %lld", (long long)scheduler_.now);
+        } else {
+            bei_clock.restart(scheduler_.now + 1000);
+        }
+        return true;
+    }
     record_.error(name, "unknown step " + c);
     return true;
 }

@@ -23,6 +23,11 @@ class CacheModel : public Actor {
     uint32_t memory_word(uint64_t word_address) const;
     bool quiet() const { return outgoing_.empty() && pending_.empty() && replies_due_.empty(); }
 
+    // traffic counts for the rate runs
+    uint64_t beo_cycles = 0, beo_beats = 0, bei_cycles = 0, bei_beats = 0;
+    uint64_t class_beats[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    uint64_t reads_returned = 0;
+
   protected:
     bool run(const Step& step) override;
 
@@ -30,6 +35,7 @@ class CacheModel : public Actor {
     struct Message {
         std::vector<uint64_t> beats;             // header first
         bool bad_parity = false;
+        bool bad_tag_parity = false;
         Time due = 0;
         uint32_t ctx = 0;
         bool held = false;
@@ -44,6 +50,7 @@ class CacheModel : public Actor {
 
     // output bus receiver
     bool in_message_ = false;
+    bool cut_allowed_ = false;
     uint64_t header_ = 0;
     size_t beats_needed_ = 0;
     std::vector<uint64_t> beats_;
@@ -58,7 +65,7 @@ class CacheModel : public Actor {
     Time read_delay_min_ = 200 * NS, read_delay_max_ = 600 * NS;
     std::deque<Message> pending_;
     std::vector<std::pair<uint64_t, uint64_t>> parity_ranges_;
-    std::set<uint32_t> held_contexts_;
+    std::set<uint32_t> held_contexts_, dropped_contexts_, tag_parity_contexts_;
     int reverse_batch_ = 0;
     std::vector<Message> batch_;
 

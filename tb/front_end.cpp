@@ -8,6 +8,11 @@ FrontEnd::FrontEnd(int port, Scheduler& scheduler, Pins& pins, Record& record)
     link.deliver_bulk = [this](const std::vector<uint32_t>& p, uint16_t seq) { on_bulk(p, seq); };
     link.deliver_priority = [this](const std::vector<uint32_t>& p) { on_priority(p); };
     link.bulk_finished = [this](uint64_t id) {
+        auto size = sent_sizes_.find(id);
+        if (size != sent_sizes_.end()) {
+            payload_sent += size->second;
+            sent_sizes_.erase(size);
+        }
         auto found = sent_frames_.find(id);
         if (found == sent_frames_.end()) return;
         const std::vector<uint32_t>& w = found->second;
@@ -25,6 +30,7 @@ bool FrontEnd::accepted(uint16_t seq) const {
 }
 
 void FrontEnd::on_bulk(const std::vector<uint32_t>& payload, uint16_t seq) {
+    payload_received += 4 * payload.size();
     any_accepted_ = true;
     last_accepted_ = seq;
     if (payload.size() < 3 || (payload[0] >> 28) != 2) {
@@ -34,6 +40,7 @@ void FrontEnd::on_bulk(const std::vector<uint32_t>& payload, uint16_t seq) {
         if (count == 0 || count > 1024 || count % 4 || payload.size() != 3 + count / 4)
             record_.error(name, "outbound data frame with byte count " + std::to_string(count) +
                                     " and " + std::to_string(payload.size()) + " payload words");
+        frame_tags_.insert((int)(payload[0] & 0x7FF));
         record_.line("rframe %d %lld %u %u %u %u %u %s", port, (long long)scheduler_.now, seq,
                      payload[0] & 0x7FF, payload[1], count, (payload[0] >> 27) & 1,
                      hex_words(payload, 3).c_str());
@@ -81,14 +88,21 @@ bool FrontEnd::run(const Step& step) {
         if (queue.size() >= 8) return false;
         Outgoing frame;
         frame.payload = parse_hex_words(step.args.at(0));
-        frame.id = next_id_++;
         uint32_t kind = frame.payload[0] >> 28;
+        if (kind == 1 && pace_interval_ > 0) {
+            if (scheduler_.now < pace_next_) return false;
+            // slots missed while the queue was full are made up, at most eight of them
+            pace_next_ = std::max(pace_next_, scheduler_.now - 8 * pace_interval_) + pace_interval_;
+        }
+        frame.id = next_id_++;
         if (kind == 1) open_tags_.insert(frame.payload[0] & 0x7FF);
+        if (c == "bulk") sent_sizes_[frame.id] = 4 * frame.payload.size();
         if (c == "bulk") sent_frames_[frame.id] = std::vector<uint32_t>(frame.payload.begin(), frame.payload.begin() + std::min<size_t>(3, frame.payload.size()));
         queue.push_back(frame);
         return true;
     }
     if (c == "wait_resp") return !open_tags_.count((int)step.number(0));
+    if (c == "wait_rframe") return frame_tags_.erase((int)step.number(0)) > 0;
     if (c == "wait_all") return open_tags_.empty() && link.bulk_idle();
     if (c == "wait_sent") return link.bulk_idle();
     if (c == "forget") {       // an exchange that the adapter is expected to lose in a port reset
@@ -135,12 +149,18 @@ bool FrontEnd::run(const Step& step) {
         return true;
     }
     if (c == "enable") { link.enabled = true; return true; }
+    if (c == "disable") { link.enabled = false; return true; }
     if (c == "ppm") {
         phy.clock.ppm = step.real(0);
         if (step.args.size() > 2) {
             phy.clock.wander_ppm = step.real(1);
             phy.clock.wander_period_us = step.real(2);
         }
+        return true;
+    }
+    if (c == "pace") {
+        pace_interval_ = (Time)(step.real(0) * NS);
+        pace_next_ = scheduler_.now;
         return true;
     }
     if (c == "skew") { phy.pair_skew_mask = (uint8_t)step.number(0); return true; }

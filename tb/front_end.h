@@ -11,6 +11,7 @@ class FrontEnd : public Actor {
     LinkEnd link;
     LinkPhy phy;
     int responses = 0;
+    uint64_t payload_sent = 0, payload_received = 0;    // bulk payload bytes, first transmissions only
 
   protected:
     bool run(const Step& step) override;
@@ -27,8 +28,10 @@ class FrontEnd : public Actor {
     void release_held();
 
     std::map<uint64_t, std::vector<uint32_t>> sent_frames_;   // id -> first words
+    std::map<uint64_t, size_t> sent_sizes_;
+    Time pace_interval_ = 0, pace_next_ = 0;                  // command blocks at a fixed rate
     uint64_t next_id_ = 1;
-    std::set<int> open_tags_;
+    std::set<int> open_tags_, frame_tags_;
     std::vector<Held> held_;
     bool any_accepted_ = false;
     uint16_t last_accepted_ = 0;

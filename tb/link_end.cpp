@@ -452,6 +452,14 @@ void LinkPhy::sample(uint8_t byte) {
     if (phase_ >= 0 && (int)(rx_count_ % 4) == phase_) {
         uint32_t word = (uint32_t)((history_ >> 24) & 0xFF) | (uint32_t)((history_ >> 8) & 0xFF00) |
                         (uint32_t)((history_ << 8) & 0xFF0000) | (uint32_t)((history_ << 24) & 0xFF000000);
+        // A port in reset sends training with NOLOCK only. Eight words are allowed for the
+        // serializer to drain after the reset is asserted.
+        if (port_reset && *port_reset) {
+            if (++reset_words_ > 8 && word != WORD_EYE && word != WORD_MARK)
+                link_.reset_violation(word);
+        } else {
+            reset_words_ = 0;
+        }
         link_.receive_word(word);
     }
 }

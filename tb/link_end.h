@@ -54,6 +54,11 @@ class LinkEnd {
     size_t priority_unacked() const { return priority_unacked_.size(); }
     bool bulk_idle() const { return bulk_queue.empty() && bulk_unacked_.empty(); }
     bool bulk_busy() const { return !unit_.empty() && unit_is_bulk_; }
+    void reset_violation(uint32_t word) {
+        char text[96];
+        snprintf(text, sizeof text, "word %08x from the adapter while its port is in reset", word);
+        record_.error(name, text);
+    }
 
   private:
     void start_unit(int type, Outgoing* frame, bool replay);
@@ -116,6 +121,7 @@ class LinkPhy {
     }
     Clock clock;                          // forwarded clock toward the adapter, 250 MHz
     uint8_t pair_skew_mask = 0;           // pairs sent one UI late
+    const uint8_t* port_reset = nullptr;  // the adapter's port reset, where the testbench can see it
     bool aligned() const { return aligned_; }
     void sample(uint8_t byte);            // one UI from the adapter's transmitter
 
@@ -132,4 +138,5 @@ class LinkPhy {
     uint64_t rx_count_ = 0;
     int phase_ = -1, confirmations_ = 0;
     bool aligned_ = false;
+    int reset_words_ = 0;
 };

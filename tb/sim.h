@@ -162,12 +162,14 @@ class Record {
     int errors = 0;
     Scheduler* scheduler = nullptr;
     std::map<std::string, Time> marks;
+    std::function<std::string()> counters;   // traffic counts, logged with every mark
 
     void line(const char* format, ...) __attribute__((format(printf, 2, 3)));
     void error(const std::string& actor, const std::string& message);
     void mark(const std::string& name) {
         if (!marks.count(name)) marks[name] = scheduler->now;
         line("mark %s %lld", name.c_str(), (long long)scheduler->now);
+        if (counters) line("count %s %lld %s", name.c_str(), (long long)scheduler->now, counters().c_str());
     }
 };
 

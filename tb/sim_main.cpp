@@ -8,6 +8,17 @@
 #include "sram_model.h"
 #include "stand_in.h"
 #include "verilated.h"
+#ifdef TB_DUT
+#include "Vdut___024root.h"
+#endif
+
+// PLL taken out of lock by the supervisor
+struct PllLoss {
+    int index = -1;
+    Time until = 0;
+};
+static PllLoss pll_loss;
+static const char* const PLL_NAMES[4] = {"core", "left", "right", "bottom"};
 
 // RESULT LOG
 void Record::line(const char* format, ...) {
@@ -49,6 +60,7 @@ class Supervisor : public Actor {
     }
     Clock ref_clock;
     double limit_us = 1000;
+    SramModel* sram = nullptr;
 
   protected:
     bool run(const Step& step) override {
@@ -65,6 +77,41 @@ class Supervisor : public Actor {
         }
         if (step.command == "limit_us") {
             limit_us = step.real(0);
+            return true;
+        }
+        if (step.command == "pll") {
+            int index = -1;
+            for (int i = 0; i < 4; i++)
+                if (step.args.at(0) == PLL_NAMES[i]) index = i;
+            if (index < 0) {
+                record_.error(name, "no PLL named " + step.args.at(0));
+                return true;
+            }
+            pll_loss.index = index;
+            pll_loss.until = scheduler_.now + (Time)(step.real(1) * US);
+            record_.line("note PLL %s out of lock at %lld", PLL_NAMES[index], (long long)scheduler_.now);
+            return true;
+        }
+        if (step.command == "sram_item") {
+            // data bits [31:0] of item ITEM of context CTX, as the SRAM holds it
+            uint32_t ctx = (uint32_t)step.number(0), item = (uint32_t)step.number(1);
+            uint32_t mask = (uint32_t)step.number(2), expected = (uint32_t)step.number(3);
+            uint32_t value = sram ? (uint32_t)sram->word(8 * ctx + 2 * item) : 0;
+            record_.line("note SRAM context %u item %u word 0 is %08x", ctx, item, value);
+            if ((value & mask) != (expected & mask)) {
+                char text[128];
+                snprintf(text, sizeof text, "SRAM context %u item %u: %08x, expected %08x under mask %08x", ctx, item,
+                         value, expected, mask);
+                record_.error(name, text);
+            }
+            return true;
+        }
+        if (step.command == "sram_flip") {
+            if (sram) {
+                sram->flip_first = (uint32_t)step.number(0);
+                sram->flip_last = (uint32_t)step.number(1);
+                sram->flip_count = (uint32_t)step.number(2);
+            }
             return true;
         }
         if (step.command == "ref_ppm") {
@@ -120,6 +167,95 @@ static void from_dut(Vdut* dut, Pins& p, bool loopback) {
     p.sram_cke_n = dut->sram_cke_n;
 }
 
+// RESET WATCH
+// No port accepts a transfer while the logic behind it is in reset. The checks look at the
+// pins and at the nets between the units, each on its own clock, and give the reset two edges
+// to reach a registered output.
+class ResetWatch {
+  public:
+    explicit ResetWatch(Record& record) : record_(record) {}
+    uint8_t tx_reset[2] = {0, 0};
+    std::string plant;     // a fault planted in what the checks see, to show that each one fails
+
+#ifdef TB_DUT
+    void force_pll(Vdut___024root* root, Time now) {
+        if (pll_loss.index < 0) return;
+        if (now >= pll_loss.until) {
+            record_.line("note PLL %s released at %lld", PLL_NAMES[pll_loss.index], (long long)now);
+            pll_loss.index = -1;
+            return;
+        }
+        switch (pll_loss.index) {
+        case 0:
+            root->adapter_top__DOT__clocks__DOT__lock_core = 0;
+            root->adapter_top__DOT__clocks__DOT__pll_core__DOT__stable_edges = 0;
+            break;
+        case 1:
+            root->adapter_top__DOT__clocks__DOT__lock_left = 0;
+            root->adapter_top__DOT__clocks__DOT__pll_left__DOT__stable_edges = 0;
+            break;
+        case 2:
+            root->adapter_top__DOT__clocks__DOT__lock_right = 0;
+            root->adapter_top__DOT__clocks__DOT__pll_right__DOT__stable_edges = 0;
+            break;
+        default:
+            root->adapter_top__DOT__clocks__DOT__lock_bottom = 0;
+            root->adapter_top__DOT__clocks__DOT__pll_bottom__DOT__stable_edges = 0;
+        }
+    }
+
+    void check(Vdut___024root* root, const Pins& pins, const Pins& before) {
+        tx_reset[0] = root->adapter_top__DOT__rst_tx_a;
+        tx_reset[1] = root->adapter_top__DOT__rst_tx_b;
+
+        // core side of each port
+        bool core = root->adapter_top__DOT__clk_core;
+        if (core && !core_level_) {
+            uint8_t port_reset = root->adapter_top__DOT__port_core_reset;
+            for (int p = 0; p < 2; p++) {
+                bool held = (port_reset >> p) & 1 && (previous_port_reset_ >> p) & 1;
+                if (!held) continue;
+                uint8_t rx_bulk = p ? root->adapter_top__DOT__ports__BRA__1__KET____DOT__rx_bulk_valid
+                                    : root->adapter_top__DOT__ports__BRA__0__KET____DOT__rx_bulk_valid;
+                uint8_t rx_prio = p ? root->adapter_top__DOT__ports__BRA__1__KET____DOT__rx_prio_valid
+                                    : root->adapter_top__DOT__ports__BRA__0__KET____DOT__rx_prio_valid;
+                std::string port = std::string("port ") + "AB"[p] + " in reset: ";
+                if (rx_bulk) fail(port + "link delivers a bulk word to the streams");
+                if (rx_prio) fail(port + "link delivers a priority word");
+                bool bw_valid = (root->adapter_top__DOT__bw_valid >> p) & 1 || plant == "port_valid";
+                if (bw_valid) fail(port + "write stream offers a beat to the back end");
+                if ((root->adapter_top__DOT__rd_req_valid >> p) & 1) fail(port + "read stream offers a read request");
+            }
+            previous_port_reset_ = port_reset;
+        }
+        core_level_ = core;
+
+        // whole-adapter reset at the back-end and SRAM pins
+        if (pins.beo_clk && !before.beo_clk) {
+            beo_reset_ = root->adapter_top__DOT__rst_beo ? beo_reset_ + 1 : 0;
+            if (beo_reset_ > 2 && (before.beo_valid || plant == "beo_valid")) fail("adapter in reset: beo_valid high");
+        }
+        if (pins.bei_clk && !before.bei_clk) {
+            bei_reset_ = root->adapter_top__DOT__rst_bei ? bei_reset_ + 1 : 0;
+            if (bei_reset_ > 2 && (!before.bei_stop || plant == "bei_stop")) fail("adapter in reset: bei_stop low");
+        }
+        if (pins.sram_clk && !before.sram_clk) {
+            sram_reset_ = root->adapter_top__DOT__rst_sram ? sram_reset_ + 1 : 0;
+            if (sram_reset_ > 2 && (!before.sram_ce_n || plant == "sram_select")) fail("adapter in reset: SRAM selected");
+        }
+    }
+#endif
+
+  private:
+    void fail(const std::string& text) {
+        if (++failures_ <= 20) record_.error("reset_watch", text);
+    }
+    Record& record_;
+    bool core_level_ = false;
+    uint8_t previous_port_reset_ = 0;
+    int beo_reset_ = 0, bei_reset_ = 0, sram_reset_ = 0, failures_ = 0;
+};
+
 // SCENARIO FILE
 static void load(const std::string& path, std::map<char, Actor*>& actors, Record& record) {
     std::ifstream in(path);
@@ -147,7 +283,7 @@ static void load(const std::string& path, std::map<char, Actor*>& actors, Record
 }
 
 int main(int argc, char** argv) {
-    std::string scenario, output = "observed.txt";
+    std::string scenario, output = "observed.txt", coverage, plant;
     bool loopback = false;
     uint32_t seed = 1;
     for (int i = 1; i < argc; i++) {
@@ -156,6 +292,8 @@ int main(int argc, char** argv) {
         else if (a == "--out" && i + 1 < argc) output = argv[++i];
         else if (a == "--seed" && i + 1 < argc) seed = (uint32_t)std::stoul(argv[++i]);
         else if (a == "--loopback") loopback = true;
+        else if (a == "--coverage" && i + 1 < argc) coverage = argv[++i];
+        else if (a == "--plant" && i + 1 < argc) plant = argv[++i];
     }
     if (scenario.empty()) {
         fprintf(stderr, "usage: %s --scenario FILE [--out FILE] [--seed N] [--loopback]\n", argv[0]);
@@ -183,6 +321,7 @@ int main(int argc, char** argv) {
     std::unique_ptr<FrontEnd> front_b;
     CacheModel cache(scheduler, pins, record, seed);
     SramModel sram(scheduler, pins, record);
+    supervisor.sram = &sram;
     std::unique_ptr<BackendDriver> backend;
     std::unique_ptr<StandIn> stand_in;
     std::map<char, Actor*> actors{{'S', &supervisor}, {'A', &front_a}, {'C', &cache}};
@@ -194,6 +333,32 @@ int main(int argc, char** argv) {
         actors['B'] = front_b.get();
     }
     load(scenario, actors, record);
+
+    ResetWatch watch(record);
+    watch.plant = plant;
+    front_a.phy.port_reset = &watch.tx_reset[0];
+    if (front_b) front_b->phy.port_reset = &watch.tx_reset[1];
+
+    // traffic counts, logged with every mark
+    record.counters = [&]() {
+        char text[640];
+        int used = snprintf(text, sizeof text,
+                            "beo_cycles=%llu beo_beats=%llu write_beats=%llu readreq_beats=%llu reply_beats=%llu "
+                            "status_beats=%llu bei_cycles=%llu bei_beats=%llu reads_returned=%llu sram_cycles=%llu "
+                            "sram_accesses=%llu sent_A=%llu received_A=%llu responses_A=%d",
+                            (unsigned long long)cache.beo_cycles, (unsigned long long)cache.beo_beats,
+                            (unsigned long long)cache.class_beats[1], (unsigned long long)cache.class_beats[2],
+                            (unsigned long long)cache.class_beats[6], (unsigned long long)cache.class_beats[7],
+                            (unsigned long long)cache.bei_cycles, (unsigned long long)cache.bei_beats,
+                            (unsigned long long)cache.reads_returned, (unsigned long long)sram.cycles,
+                            (unsigned long long)(sram.reads + sram.writes), (unsigned long long)front_a.payload_sent,
+                            (unsigned long long)front_a.payload_received, front_a.responses);
+        if (front_b)
+            snprintf(text + used, sizeof text - used, " sent_B=%llu received_B=%llu responses_B=%d",
+                     (unsigned long long)front_b->payload_sent, (unsigned long long)front_b->payload_received,
+                     front_b->responses);
+        return std::string(text);
+    };
 
     supervisor.ref_clock.start(0);
     front_a.phy.clock.start(1234);
@@ -228,9 +393,15 @@ int main(int argc, char** argv) {
         scheduler.run_due(t);
         context->time((uint64_t)t);
         to_dut(dut.get(), pins);
+#ifdef TB_DUT
+        watch.force_pll(dut->rootp, t);
+#endif
         dut->eval();
         evaluations++;
         from_dut(dut.get(), pins, loopback);
+#ifdef TB_DUT
+        watch.check(dut->rootp, pins, before);
+#endif
 
         // edges seen at the pins, handled with the values before them
         for (int port = 0; port < 2; port++)
@@ -255,6 +426,9 @@ int main(int argc, char** argv) {
     record.line("end %lld %s %llu", (long long)scheduler.now, outcome.c_str(), (unsigned long long)evaluations);
     fclose(record.file);
     dut->final();
+#if VM_COVERAGE
+    if (!coverage.empty()) context->coveragep()->write(coverage.c_str());
+#endif
     fprintf(stderr, "%s: %s at %.3f us, %llu evaluations, %d model errors\n", scenario.c_str(), outcome.c_str(),
             scheduler.now / 1e6, (unsigned long long)evaluations, record.errors);
     return outcome == "ok" && record.errors == 0 ? 0 : 1;

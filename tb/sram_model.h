@@ -10,7 +10,10 @@ class SramModel {
         : scheduler_(scheduler), pins_(pins), record_(record) {}
     Time clock_to_output = 3000;       // tCO, assumed device figure
     Time output_hold = 1000;           // tDOH after the next edge
-    uint64_t reads = 0, writes = 0;
+    uint64_t reads = 0, writes = 0, cycles = 0;
+    // single-bit errors: the next flip_count reads of even words in [flip_first, flip_last]
+    // return bit 0 inverted, so that each 72-bit item has at most one bad bit
+    uint32_t flip_first = 0, flip_last = 0, flip_count = 0;
 
     uint64_t word(uint32_t address) const {
         auto found = array_.find(address);
@@ -21,6 +24,7 @@ class SramModel {
 
     // rising edge of sram_clk, with the pin values before it
     void edge(const Pins& before) {
+        cycles++;
         if (driving_ && before.sram_dq_en)
             record_.error("sram", "adapter drives DQ while the SRAM drives read data");
         if (driving_until_edge_) {
@@ -51,6 +55,10 @@ class SramModel {
         if (read.active && !read.write) {
             uint64_t value = word(read.address);
             reads++;
+            if (flip_count && !(read.address & 1) && read.address >= flip_first && read.address <= flip_last) {
+                value ^= 1;
+                flip_count--;
+            }
             unsigned serial = ++drive_serial_;
             scheduler_.after(clock_to_output, [this, value, serial]() {
                 if (serial != drive_serial_) return;

@@ -38,10 +38,11 @@ module xcheck_tb;
   );
 
   // CHECKS
-  wire [11:0] controls = {beo_valid, beo_header, bei_stop, sram_ce_n, sram_we_n, sram_adv_ld_n,
-                          sram_oe_n, sram_cke_n, port_a_tx_clk, port_b_tx_clk, beo_clk, sram_clk};
+  wire [31:0] controls = {beo_valid, beo_header, bei_stop, sram_ce_n, sram_we_n, sram_adv_ld_n,
+                          sram_oe_n, sram_cke_n, sram_bw_n, port_a_tx_clk, port_b_tx_clk, beo_clk, sram_clk,
+                          port_a_tx_data, port_b_tx_data};
   int  errors = 0;
-  bool checking = 1'b0, in_reset = 1'b0;
+  bit  checking = 1'b0, in_reset = 1'b0;
 
   always #1 if (checking && $isunknown(controls) && errors < 20) begin
     errors++;

@@ -211,6 +211,8 @@ class Adapter:
         self._end(ex, status, command, residual)
         if ex.direction == READ:
             self._finish_read(ex, complete=False)
+            # A failed read that has sent data names its last data frame, which only the run shows.
+            ex.response["seq_valid"] = None
 
     def _close(self, ex, acked):
         ex.closed = True
@@ -374,6 +376,15 @@ class Adapter:
             return
         self._fail(ex, ABORTED, None)
 
+    def read_timeout(self, port, tag, time=None):
+        """A read whose response never arrives, or can't be routed, fails its exchange after the
+        read timeout. The interface specification gives no status for it yet, so any failure is
+        taken."""
+        self.advance(time)
+        ex = self.open[port].get(tag)
+        if ex is not None and ex.read_open:
+            self._fail(ex, None, None)
+
     # READ EXCHANGES
 
     def _start_read(self, ex):
@@ -428,6 +439,11 @@ class Adapter:
     def clock_loss(self, port, time=None):
         self.advance(time)
         self._port_reset(port, clock_loss=True)
+
+    def port_reset(self, port, time=None):
+        """A port reset that its receive clock did not cause, such as its transmit PLL losing lock."""
+        self.advance(time)
+        self._port_reset(port, clock_loss=False)
 
     # RESULTS
 

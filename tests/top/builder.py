@@ -14,7 +14,7 @@ LINK_BYTES_PER_US = 500.0
 ACTORS = {0: "A", 1: "B"}
 
 REGISTERS = {"ID": 0x0, "CTRL": 0x4, "EXCH_TIMEOUT": 0x8, "POOL_FREE": 0xC, "ECC_COUNT": 0x10,
-             "STALE_READS": 0x14, "BAD_ACCESS": 0x18, "LOG_STATUS": 0x20}
+             "STALE_READS": 0x14, "BAD_ACCESS": 0x18, "LOG_STATUS": 0x20, "LOG_POP": 0x24, "LOG_DATA": 0x28}
 PORT_REGISTERS = {"PORT_STATE": 0x100, "FRAMES_GOOD": 0x104, "FRAMES_BAD": 0x108, "REPLAYS": 0x10C,
                   "EXCH_OPENED": 0x110, "EXCH_FAILED": 0x114, "CLOCK_LOSSES": 0x118, "DROPPED": 0x11C}
 
@@ -54,6 +54,8 @@ class Builder:
         self.expect_replies = []
         self.deadlines = []        # (start mark, end mark, limit in us)
         self.rates = []            # (start mark, end mark, bytes, minimum MB/s)
+        self.measures = []         # figures from the traffic counts logged with the marks
+        self.latency_all = []      # (port, limit in us) for every response of the port
         self.ignore_before = None  # mark after which results are compared
         self.link_minimum = {}     # link end name -> {statistic: minimum}
         self.rejects = [0, 0]
@@ -123,9 +125,12 @@ class Builder:
         base, port = name[:-2], "AB".index(name[-1])
         return PORT_REGISTERS[base] + 0x100 * port
 
-    def reg_read(self, name, expected=None):
+    def reg_read(self, name, expected=None, mask=None):
         self.emit("C", "reg_read", "0x%x" % self.address_of(name))
-        self.expect_replies.append(dict(name=name, address=self.address_of(name), value=expected))
+        reply = dict(name=name, address=self.address_of(name), value=expected)
+        if mask is not None:
+            reply["mask"] = mask
+        self.expect_replies.append(reply)
 
     # EXCHANGES
 
@@ -134,16 +139,28 @@ class Builder:
         self.next_address += (nbytes + 0xFFFF) & ~0xFFFF
         return address
 
-    def write_spec(self, tag, block_lengths, corrupt_blocks=(), with_data=True):
+    def commands(self, block_lengths, base=None, scatter=False):
         total = sum(sum(c) for c in block_lengths)
-        return ExchangeSpec(tag, f.WRITE, simple_commands(block_lengths, self.allocate(total)),
+        if not scatter:
+            return simple_commands(block_lengths, base if base is not None else self.allocate(total))
+        # a 64-byte hole after every block, so that no two descriptors can be merged
+        address = base if base is not None else self.allocate(total + 64 * sum(len(c) for c in block_lengths))
+        commands = []
+        for lengths in block_lengths:
+            descriptors = []
+            for length in lengths:
+                descriptors.append(f.Descriptor(address, length))
+                address += length + 64
+            commands.append(f.Command(descriptors))
+        return commands
+
+    def write_spec(self, tag, block_lengths, corrupt_blocks=(), with_data=True, scatter=False):
+        return ExchangeSpec(tag, f.WRITE, self.commands(block_lengths, scatter=scatter),
                             seed=self.rng.randrange(1 << 30), corrupt_blocks=corrupt_blocks,
                             with_data=with_data)
 
-    def read_spec(self, tag, block_lengths, base=None):
-        total = sum(sum(c) for c in block_lengths)
-        address = base if base is not None else self.allocate(total)
-        return ExchangeSpec(tag, f.READ, simple_commands(block_lengths, address))
+    def read_spec(self, tag, block_lengths, base=None, scatter=False):
+        return ExchangeSpec(tag, f.READ, self.commands(block_lengths, base, scatter))
 
     def bulk(self, port, words, kind):
         self.emit(self.port_actor(port), "bulk", hex_words(words))
@@ -215,6 +232,14 @@ class Builder:
                     merged.append(items.pop(0))
         order = window_order(len(merged), self.rng, window) if window else range(len(merged))
         return [merged[i] for i in order]
+
+    def measure(self, label, start, end, counters, per="time", scale=1.0, unit="", minimum=None,
+                maximum=None, reference=None):
+        """A figure from the traffic counts between two marks: the counters' growth per second of
+        simulated time, or per growth of the counters in per, times scale."""
+        self.measures.append(dict(label=label, start=start, end=end, counters=list(counters),
+                                  per=per if per == "time" else list(per), scale=scale, unit=unit,
+                                  minimum=minimum, maximum=maximum, reference=reference))
 
     def restart_expectations(self, mark):
         """Compare only what is seen after the mark, against a fresh model."""
@@ -299,7 +324,8 @@ class Builder:
             if name in self.lower:
                 reply["range"] = [self.lower[name], self.upper.get(name)]
         expected.update(name=self.name, loopback=self.loopback, latency=self.latency,
-                        deadlines=self.deadlines, link_minimum=self.link_minimum, rates=self.rates, ignore_before=self.ignore_before,
+                        deadlines=self.deadlines, link_minimum=self.link_minimum, rates=self.rates,
+                        measures=self.measures, latency_all=self.latency_all, ignore_before=self.ignore_before,
                         record_deadline=self.record_deadline, replies=self.expect_replies)
         with open(os.path.join(directory, self.name + ".expected.json"), "w") as out:
             json.dump(expected, out, indent=0)

@@ -15,6 +15,7 @@ class Observed:
     def __init__(self, path):
         self.lines = defaultdict(list)
         self.marks = {}
+        self.counts = {}
         self.unparsed = []
         with open(path) as source:
             for number, text in enumerate(source, 1):
@@ -24,13 +25,20 @@ class Observed:
                 kind = fields[0]
                 if kind == "mark":
                     self.marks.setdefault(fields[1], int(fields[2]))
+                elif kind == "count":
+                    try:
+                        values = dict((k, int(v)) for k, v in (x.split("=") for x in fields[3:]))
+                    except ValueError:
+                        self.unparsed.append("%d: %s" % (number, text.strip()))
+                        continue
+                    self.counts.setdefault(fields[1], (int(fields[2]), values))
                 elif kind in KNOWN:
                     self.lines[kind].append(fields[1:])
                 else:
                     self.unparsed.append("%d: %s" % (number, text.strip()))
 
 
-KNOWN = {"linkstats", "resp", "rframe", "sent", "sentcmd", "write", "readreq", "readresp", "status", "reply",
+KNOWN = {"count", "linkstats", "resp", "rframe", "sent", "sentcmd", "write", "readreq", "readresp", "status", "reply",
          "error", "clockstop", "reset", "release", "note", "end"}
 
 
@@ -40,6 +48,7 @@ class Compare:
         self.o = observed
         self.failures = []
         self.notes = []
+        self.figures = []
         mark = expected.get("ignore_before")
         self.start = observed.marks.get(mark, None) if mark else 0
         if mark and self.start is None:
@@ -70,6 +79,7 @@ class Compare:
     def responses(self):
         self.completion = {}
         self.response_seq = {}
+        self.seq_from_frames = {}
         for port in (0, 1):
             expected = defaultdict(list)
             for r in self.e["responses"][port]:
@@ -88,7 +98,11 @@ class Compare:
                     status, command, residual, seq, seq_valid = (int(x) for x in f[4:9])
                     where = "port %s tag %d" % ("AB"[port], tag)
                     self.completion[r["serial"]] = (int(f[1]), int(f[2]))
-                    if status != r["status"]:
+                    if r["status"] is None:
+                        if status == 0:
+                            self.fail("responses", "%s: status GOOD, expected a failure" % where)
+                            continue
+                    elif status != r["status"]:
                         self.fail("responses", "%s: status %s, expected %s" % (
                             where, STATUS_NAMES[status] if status < 10 else status, STATUS_NAMES[r["status"]]))
                         continue
@@ -96,7 +110,9 @@ class Compare:
                         self.fail("responses", "%s: failing command %d, expected %d" % (where, command, r["command"]))
                     if r["residual"] is not None and not r["residual"][0] <= residual <= r["residual"][1]:
                         self.fail("responses", "%s: residual %d, expected %s" % (where, residual, r["residual"]))
-                    if bool(seq_valid) != r["seq_valid"]:
+                    if r["seq_valid"] is None:
+                        self.seq_from_frames[r["serial"]] = (seq_valid, seq)
+                    elif bool(seq_valid) != r["seq_valid"]:
                         self.fail("responses", "%s: sequence valid bit %d" % (where, seq_valid))
                     if seq_valid:
                         self.response_seq[r["serial"]] = seq
@@ -161,6 +177,13 @@ class Compare:
                 self.fail("read data", "%s: last flag %d on the frame ending at %d of %d" % (
                     where, last, position, len(stream)))
             last_seq = seq
+        if read["serial"] in self.seq_from_frames:
+            seq_valid, seq = self.seq_from_frames[read["serial"]]
+            if last_seq is not None and (not seq_valid or seq != last_seq):
+                self.fail("responses", "%s: stopped read's response names %s, its last data frame was %d" % (
+                    where, "no frame" if not seq_valid else "frame %d" % seq, last_seq))
+            if last_seq is None and seq_valid:
+                self.fail("responses", "%s: stopped read with no data frame names frame %d" % (where, seq))
         if read["complete"] and position != len(stream):
             self.fail("read data", "%s: %d of %d bytes delivered" % (where, position, len(stream)))
         if read["complete"] and read["serial"] in self.response_seq and last_seq is not None:
@@ -251,7 +274,10 @@ class Compare:
                 self.fail("status records", "context %d: %d expected, %d seen" % (ctx, len(exp), len(obs)))
             for r, o in zip(exp, obs):
                 for field in ("status", "acked", "direction"):
-                    if r[field] != o[field]:
+                    if field == "status" and r[field] is None:
+                        if o[field] == 0:
+                            self.fail("status records", "context %d: status GOOD, expected a failure" % ctx)
+                    elif r[field] != o[field]:
                         self.fail("status records", "context %d: %s %s, expected %s" % (ctx, field, o[field], r[field]))
                 if r["command"] is not None and r["command"] != o["command"]:
                     self.fail("status records", "context %d: failing command %d, expected %d" % (ctx, o["command"], r["command"]))
@@ -301,6 +327,10 @@ class Compare:
                 low, high = r["range"]
                 if value < low or (high is not None and value > high):
                     self.fail("registers", "%s = %d, expected %d to %s" % (r["name"], value, low, high))
+            elif "mask" in r:
+                if value & r["mask"] != r["value"] & r["mask"]:
+                    self.fail("registers", "%s = %#x, expected %#x under mask %#x" % (
+                        r["name"], value, r["value"], r["mask"]))
             elif r["value"] is not None and value != r["value"]:
                 self.fail("registers", "%s = %#x, expected %#x" % (r["name"], value, r["value"]))
 
@@ -336,8 +366,88 @@ class Compare:
                 continue
             rate = nbytes / ((self.o.marks[end] - self.o.marks[start]) / PS_PER_US)
             self.notes.append("%s to %s: %.1f MB/s (minimum %.1f)" % (start, end, rate, minimum))
+            self.figure("%s_to_%s" % (start, end), rate, "MB/s", minimum, None, None)
             if rate < minimum:
                 self.fail("rate", "%s to %s: %.1f MB/s, below %.1f" % (start, end, rate, minimum))
+        self.measures()
+        self.latency_every()
+
+    def figure(self, label, value, unit, minimum, maximum, reference):
+        limits = []
+        if minimum is not None:
+            limits.append("min=%g" % minimum)
+        if maximum is not None:
+            limits.append("max=%g" % maximum)
+        if reference is not None:
+            limits.append("ref=%s" % reference)
+        met = (minimum is None or value >= minimum) and (maximum is None or value <= maximum)
+        self.figures.append("FIGURE %s %s %.4g %s %s %s" % (
+            self.e.get("name", "-"), label, value, unit or "-", ",".join(limits) or "-", "met" if met else "MISSED"))
+        return met
+
+    def measures(self):
+        for m in self.e.get("measures", []):
+            if m["start"] not in self.o.counts or m["end"] not in self.o.counts:
+                self.fail("measure", "%s: no traffic counts at marks %s and %s" % (m["label"], m["start"], m["end"]))
+                continue
+            (t0, c0), (t1, c1) = self.o.counts[m["start"]], self.o.counts[m["end"]]
+            missing = [k for k in m["counters"] + ([] if m["per"] == "time" else m["per"]) if k not in c0 or k not in c1]
+            if missing or t1 <= t0:
+                self.fail("measure", "%s: counters %s missing or an empty window" % (m["label"], missing))
+                continue
+            grown = sum(c1[k] - c0[k] for k in m["counters"])
+            if m["per"] == "time":
+                base = (t1 - t0) / 1e12
+            else:
+                base = sum(c1[k] - c0[k] for k in m["per"])
+            if base <= 0:
+                self.fail("measure", "%s: nothing to divide by" % m["label"])
+                continue
+            value = grown / base * m["scale"]
+            self.notes.append("%s: %.4g %s over %.1f us" % (m["label"], value, m["unit"], (t1 - t0) / PS_PER_US))
+            if not self.figure(m["label"], value, m["unit"], m["minimum"], m["maximum"], m["reference"]):
+                self.fail("measure", "%s: %.4g %s, target %s to %s" % (
+                    m["label"], value, m["unit"], m["minimum"], m["maximum"]))
+
+    def latency_every(self):
+        """Every response of a port against the last byte of its exchange: a write's last data
+        frame sent, or a read's last data frame received, paired in order per tag."""
+        for port, limit in self.e.get("latency_all", []):
+            ends = defaultdict(list)
+            for f in self.o.lines["sent"]:
+                if int(f[0]) == port and int(f[5]):
+                    ends[("w", int(f[2]))].append(int(f[1]))
+            for f in self.o.lines["rframe"]:
+                if int(f[0]) == port and int(f[6]):
+                    ends[("r", int(f[3]))].append(int(f[1]))
+            used = defaultdict(int)
+            worst, count, late = 0.0, 0, 0
+            worst_kind = {"w": 0.0, "r": 0.0}
+            for f in sorted((f for f in self.o.lines["resp"] if int(f[0]) == port), key=lambda f: int(f[1])):
+                key = ("r" if int(f[8]) else "w", int(f[3]))
+                if int(f[4]) != 0:
+                    continue
+                if used[key] >= len(ends[key]):
+                    self.fail("latency", "port %s tag %d: a response with no last byte to time it from" % ("AB"[port], key[1]))
+                    continue
+                end = ends[key][used[key]]
+                used[key] += 1
+                latency = max(0, int(f[1]) - end) / PS_PER_US
+                worst = max(worst, latency)
+                worst_kind[key[0]] = max(worst_kind[key[0]], latency)
+                count += 1
+                if latency > limit:
+                    late += 1
+            self.notes.append("port %s: %d responses timed, worst %.2f us, %d over %.1f us" % (
+                "AB"[port], count, worst, late, limit))
+            self.figure("worst_latency_%s" % "AB"[port], worst, "us", None, limit, None)
+            self.notes.append("port %s: worst write %.2f us, worst read %.2f us" % (
+                "AB"[port], worst_kind["w"], worst_kind["r"]))
+            if not count:
+                self.fail("latency", "port %s: no response timed" % "AB"[port])
+            if late:
+                self.fail("latency", "port %s: %d responses later than %.1f us, worst %.2f us" % (
+                    "AB"[port], late, limit, worst))
 
     def link_stats(self):
         stats = {f[0]: dict(zip(("replays", "bad_frames", "naks", "retrains"), map(int, f[1:5])))
@@ -425,6 +535,8 @@ def main():
     failures = compare.run()
     for note in compare.notes:
         print("  %s: %s" % (name, note))
+    for line in compare.figures:
+        print(line)
     if failures:
         print("FAIL %s (%d problems)" % (name, len(failures)))
         for failure in failures[:40]:

@@ -498,6 +498,21 @@ def r4_lanes_oldest_last(b):
     b.finish()
 
 
+@scenario("full", 6000)
+def sram_single_bit_errors(b):
+    # single-bit errors on SRAM reads while lists overflow the lanes and chunks are loaded back:
+    # every error is corrected and counted, and every exchange ends good
+    b.setup(timeout_us=20000)
+    b.emit("S", "sram_flip", "0x0", "0xFFFFF", 400)
+    specs = [b.write_spec(i, [[64]] * 64) for i in range(130)]
+    for spec in specs:
+        b.open(0, spec)
+    for spec in reversed(specs):
+        b.frames(0, spec.frames([2048]))
+    b.lower["ECC_COUNT"], b.upper["ECC_COUNT"] = 1, 0xFFFF
+    b.finish()
+
+
 @scenario("full")
 def r4_max_block(b):
     # a 64-command block of 128 descriptors, written and read back on each port
@@ -689,49 +704,541 @@ def clock_loss_response_unacked(b):
     b.finish()
 
 
-# LONG RATE RUNS
+# REGISTERS, ERROR LOG AND LINK SUPERVISOR
 
-def rate_run(b, block, megabytes):
-    b.setup(timeout_us=100000, read_delay=(100, 300))
-    per_exchange = 64 * block
-    exchanges = max(1, int(megabytes * 1e6 // per_exchange))
+READ_ONLY = ["ID", "POOL_FREE", "ECC_COUNT", "STALE_READS", "BAD_ACCESS", "LOG_STATUS", "LOG_POP", "LOG_DATA"]
+PORT_READ_ONLY = ["PORT_STATE", "FRAMES_GOOD", "FRAMES_BAD", "REPLAYS", "EXCH_OPENED", "EXCH_FAILED",
+                  "CLOCK_LOSSES", "DROPPED"]
+
+
+@scenario("full", 3000)
+def registers_map(b):
+    # every register read during traffic, the writable ones written and read back, and writes
+    # to the read-only ones ignored and counted
+    b.setup()
+    b.reg_write("CTRL", 0xB)
+    b.reg_read("CTRL", 0x3)
+    b.reg_write("CTRL", 0x7)
+    b.reg_read("CTRL", 0x7)
+    b.reg_write("CTRL", 0x3)
+    b.reg_read("CTRL", 0x3)
+    b.emit("C", "wait_replies")
+    b.mark("C", "traffic")
     for port in (0, 1):
         actor = b.port_actor(port)
-        b.mark(actor, "%s_start" % actor)
-        for i in range(exchanges):
-            tag = i % 1024
-            spec = b.write_spec(tag, [[block] * 4] * 16)
+        b.wait_mark(actor, "traffic")
+        specs = [b.write_spec(1 + i, [[1024] * 4]) for i in range(8)]
+        for spec in specs:
+            b.open(port, spec)
+        b.frames(port, b.interleave(port, [s.frames([1024]) for s in specs]))
+        for i in range(4):
+            b.open(port, b.read_spec(20 + i, [[2048, 2048]]))
+    everything = READ_ONLY + ["CTRL", "EXCH_TIMEOUT"] + ["%s_%s" % (n, p) for p in "AB" for n in PORT_READ_ONLY]
+    for name in READ_ONLY + ["%s_%s" % (n, p) for p in "AB" for n in PORT_READ_ONLY]:
+        b.reg_write(name, 0x5A5A5A5A)
+    for value in (16, 1048575, 5000):
+        b.reg_write("EXCH_TIMEOUT", value)
+        b.reg_read("EXCH_TIMEOUT", value)
+    for round_ in range(3):
+        for name in everything:
+            if name in ("LOG_POP", "LOG_DATA"):
+                continue
+            known = {"ID": 0x7A480001, "CTRL": 0x3, "EXCH_TIMEOUT": 5000, "LOG_STATUS": 0}
+            b.reg_read(name, known.get(name))
+        b.emit("C", "wait_replies")
+        b.emit("C", "wait_us", 10)
+    b.finish()
+
+
+@scenario("full", 3000)
+def error_log_overflow(b):
+    # 20 failures fill the 16-entry log past its end; the overflow bit is seen once and cleared
+    b.setup()
+    for tag in range(20):
+        spec = b.write_spec(1 + tag, [[64], [64]], corrupt_blocks=(tag % 2,))
+        b.open(0, spec)
+        b.frames(0, spec.frames())
+        b.wait_response(0, 1 + tag)
+    b.mark("A", "failed")
+    b.wait_mark("C", "failed")
+    entries = b.model.log[-16:]
+    b.reg_read("LOG_STATUS", 0x110)
+    b.reg_read("LOG_STATUS", 0x010)
+    for status, context, command in entries:
+        word = status << 28 | context << 16 | (command or 0) << 8
+        b.reg_read("LOG_POP", word, mask=0xFFFF3F00 if command is not None else 0xFFFF0000)
+        b.reg_read("LOG_DATA")
+    b.reg_read("LOG_STATUS", 0)
+    b.emit("C", "wait_replies")
+    b.mark("C", "log_read")
+    b.wait_mark("A", "log_read")
+    b.finish()
+
+
+def supervisor_walk(b, port):
+    # one port's link supervisor walked through active, disabled, training, clock lost and back
+    actor, state = b.port_actor(port), "PORT_STATE_" + "AB"[port]
+    b.setup()
+    b.mark(actor, "up")
+    b.wait_mark("C", "up")
+    b.reg_read(state, 0xFF06)
+    b.reg_write("CTRL", 0x3 & ~(1 << port))
+    b.mark("C", "disabled")
+    b.wait_mark(actor, "disabled")
+    b.emit(actor, "link_reset")
+    b.emit(actor, "disable")
+    b.emit("C", "wait_us", 5)
+    b.reg_read(state, 0x8, mask=0xB)
+    b.reg_write("CTRL", 0x3)
+    b.emit("C", "wait_us", 30)
+    b.reg_read(state, 0x5, mask=0xF)
+    b.emit("C", "wait_us", 120)
+    b.reg_read(state, 0xFF05, mask=0xFF0F)
+    b.emit("C", "wait_replies")
+    b.mark("C", "training")
+    b.wait_mark(actor, "training")
+    b.emit(actor, "enable")
+    b.emit(actor, "wait_active")
+    # the adapter's side goes active on the front end's first IDLE, a few words later
+    b.emit(actor, "wait_us", 2)
+    b.mark(actor, "active2")
+    b.wait_mark("C", "active2")
+    b.reg_read(state, 0xFF06)
+    b.emit("C", "wait_replies")
+    b.mark("C", "read2")
+    b.wait_mark(actor, "read2")
+    spec = b.write_spec(1, [[512]])
+    b.open(port, spec)
+    b.frames(port, spec.frames())
+    b.wait_response(port, 1)
+    # the acknowledgement reaches the adapter within a link control period and closes the exchange
+    b.wait_us(port, 5)
+    b.clock_loss(port)
+    b.mark(actor, "lost")
+    b.wait_mark("C", "lost")
+    b.emit("C", "wait_us", 5)
+    b.reg_read(state, 0x8, mask=0xF)
+    b.emit("C", "wait_replies")
+    b.mark("C", "read3")
+    b.wait_mark(actor, "read3")
+    b.relock(port)
+    b.emit(actor, "wait_us", 2)
+    b.mark(actor, "active3")
+    b.wait_mark("C", "active3")
+    b.reg_read(state, 0xFF06)
+    b.emit("C", "wait_replies")
+    b.finish()
+
+
+@scenario("full", 3000)
+def supervisor_states(b):
+    supervisor_walk(b, 0)
+
+
+@scenario("full", 3000)
+def supervisor_states_b(b):
+    supervisor_walk(b, 1)
+
+
+# READ TIMEOUT, STOPPED READS AND CONTEXT ITEM 1
+
+def read_lost(b, step):
+    # a read whose one response is lost fails after the read timeout, frees its staging, and
+    # the port then reads on through all four slots
+    b.setup(timeout_us=100000)
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        b.emit("C", step, ctx(port, 5))
+        b.open(port, b.read_spec(5, [[512]]), read_completes=False)
+        b.model.read_timeout(port, 5)
+        b.wait_response(port, 5)
+        b.mark(actor, "%s_timed_out" % actor)
+        for i in range(8):
+            b.open(port, b.read_spec(10 + i, [[1024] * 2]))
+    b.wait_mark("C", "A_timed_out")
+    b.wait_mark("C", "B_timed_out")
+    return b
+
+
+@scenario("full", 4000)
+def read_response_lost(b):
+    read_lost(b, "drop_reads")
+    b.finish()
+
+
+@scenario("full", 4000)
+def read_tag_parity(b):
+    read_lost(b, "tag_parity")
+    # each discarded header counts as a parity error on the input bus
+    b.model.bad_access += 2
+    b.finish()
+
+
+@scenario("full", 3000)
+def read_parity_error(b):
+    # a data parity error in a read response fails the read with BLOCK_CRC, naming the command of
+    # the block, and counts in BAD_ACCESS
+    b.setup()
+    for port in (0, 1):
+        spec = b.read_spec(6, [[1024, 1024], [1024, 1024]])
+        block = spec.blocks[2]
+        b.emit("C", "parity", block.address, block.address + block.length)
+        b.open(port, spec, read_completes=False)
+        b.model.read_parity_error(port, 6, 1)
+        b.wait_response(port, 6)
+        b.open(port, b.read_spec(7, [[2048]]))
+    b.finish(stale=(0, 8))
+
+
+@scenario("full", 3000)
+def read_abort_names_frame(b):
+    # a read stopped by an abort after some of its data has gone out names its last data frame
+    b.setup()
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        b.open(port, b.read_spec(3, [[4096] * 8]), read_completes=False)
+        b.emit(actor, "wait_rframe", 3)
+        b.abort(port, 3)
+        b.wait_response(port, 3)
+        b.open(port, b.read_spec(4, [[1024]]))
+    b.finish(stale=(0, 8))
+
+
+@scenario("full", 6000)
+def context_covered_count(b):
+    # item 1 of a write context holds the bytes covered in order when frames arrive out of order,
+    # and is cleared when the tag opens again; both are read at the SRAM after the context is evicted
+    b.setup(timeout_us=1048575)
+    spec = b.write_spec(7, [[512] * 4])
+    b.open(0, spec)
+    frames = spec.frames([516])
+    b.frames(0, [frames[2], frames[0], frames[3]])
+    covered = 516
+    parked = []
+    for i in range(1040):
+        port, tag = (0, 8 + i) if i < 1000 else (1, i)
+        parked.append((port, tag))
+        b.open(port, b.write_spec(tag, [[64]], with_data=False))
+    b.emit("A", "wait_sent")
+    b.emit("B", "wait_sent")
+    b.mark("A", "evicted")
+    b.mark("B", "evicted_b")
+    b.wait_mark("S", "evicted")
+    b.wait_mark("S", "evicted_b")
+    b.emit("S", "wait_us", 100)
+    b.emit("S", "sram_item", ctx(0, 7), 1, 0x1FFFFFF, covered)
+    b.mark("S", "checked")
+    b.wait_mark("A", "checked")
+    b.frame(0, frames[1])
+    b.wait_response(0, 7)
+    again = b.write_spec(7, [[512] * 4])
+    b.open(0, again)
+    for i in range(1040):
+        port, tag = 1, 1040 + i
+        if tag >= 2048:
+            break
+        parked.append((port, tag))
+        b.open(port, b.write_spec(tag, [[64]], with_data=False))
+    b.emit("A", "wait_sent")
+    b.emit("B", "wait_sent")
+    b.mark("A", "evicted2")
+    b.mark("B", "evicted2_b")
+    b.wait_mark("S", "evicted2")
+    b.wait_mark("S", "evicted2_b")
+    b.emit("S", "wait_us", 100)
+    b.emit("S", "sram_item", ctx(0, 7), 1, 0x1FFFFFF, 0)
+    b.mark("S", "checked2")
+    b.wait_mark("A", "checked2")
+    b.frames(0, again.frames([516]))
+    for port, tag in parked:
+        b.abort(port, tag)
+    b.finish()
+
+
+# EVERY RESET ALONE
+
+def port_reset_run(b, port, trigger):
+    """Port in mid-traffic reset alone while the other port runs, then a command block as soon
+    as its link is active again."""
+    b.setup()
+    actor, other = b.port_actor(port), 1 - port
+    lost = [b.write_spec(1 + i, [[512] * 4]) for i in range(4)]
+    for spec in lost:
+        b.open(port, spec)
+    for spec in lost:
+        b.frames(port, spec.frames([516])[:2])
+    # a read with its requests held at the cache, so that it is still open at the reset
+    b.emit("C", "hold_reads", ctx(port, 9))
+    b.open(port, b.read_spec(9, [[4096] * 4]), read_completes=False)
+    b.emit("C", "wait_readreq", ctx(port, 9))
+    b.mark("C", "read_issued")
+    b.wait_mark(actor, "read_issued")
+    trigger(b, port, lost)
+    # the held responses return 2 us into the reset, after the read has been orphaned
+    b.mark(actor, "port_reset")
+    b.wait_mark("C", "port_reset")
+    b.emit("C", "wait_us", 2)
+    b.emit("C", "release_reads", ctx(port, 9))
+    b.emit(actor, "wait_active")
+    spec = b.write_spec(1, [[512]])
+    b.open(port, spec)
+    b.frames(port, spec.frames())
+    b.open(port, b.read_spec(2, [[1024]]))
+    for i in range(12):
+        spec = b.write_spec(20 + i, [[2048] * 2])
+        b.open(other, spec)
+        b.frames(other, spec.frames([2048]))
+        b.open(other, b.read_spec(40 + i, [[1024, 1024]]))
+    b.finish(stale=(1, 4))
+
+
+def clock_stop(b, port, lost):
+    b.clock_loss(port, cut_frame=lost[0].frames([516])[2])
+    b.relock(port, after_us=15)
+
+
+def disable(b, port, lost):
+    actor = b.port_actor(port)
+    b.emit(actor, "wait_sent")
+    b.mark(actor, "partial")
+    b.wait_mark("C", "partial")
+    b.reg_write("CTRL", 0x3 & ~(1 << port))
+    b.emit("C", "wait_us", 1)
+    b.mark("C", "disabled")
+    b.record_deadline.append((port, 100, "disabled"))
+    b.wait_mark(actor, "disabled")
+    b.emit(actor, "link_reset")
+    b.emit(actor, "forget_all")
+    b.emit("C", "wait_us", 20)
+    b.reg_write("CTRL", 0x3)
+    b.emit("C", "wait_replies")
+    b.mark("C", "enabled")
+    b.wait_mark(actor, "enabled")
+    b.emit(actor, "enable")
+
+
+def transmit_pll(b, port, lost):
+    # the port's transmit PLL loses lock for 2 us: a reset of its tx domain, widened to the port
+    actor = b.port_actor(port)
+    b.emit(actor, "wait_sent")
+    b.mark(actor, "partial")
+    b.wait_mark("S", "partial")
+    b.mark("S", "pll_lost")
+    b.emit("S", "pll", ("left", "right")[port], 2)
+    b.model.port_reset(port)
+    b.record_deadline.append((port, 100, "pll_lost"))
+    b.wait_mark(actor, "pll_lost")
+    b.emit(actor, "link_reset")
+    b.emit(actor, "forget_all")
+    b.emit(actor, "wait_us", 5)
+    b.emit(actor, "enable")
+
+
+@scenario("full", 3000)
+def reset_port_b_clock(b):
+    port_reset_run(b, 1, clock_stop)
+
+
+@scenario("full", 3000)
+def reset_port_a_disable(b):
+    port_reset_run(b, 0, disable)
+
+
+@scenario("full", 3000)
+def reset_pll_left(b):
+    port_reset_run(b, 0, transmit_pll)
+
+
+def adapter_reset_run(b, trigger):
+    """The whole adapter reset in mid-traffic by something other than the reset pin, then register
+    accesses and link traffic in the first cycle allowed after it."""
+    b.setup(stop_latency=1)
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        specs = [b.write_spec(1 + i, [[1024] * 4]) for i in range(6)]
+        for spec in specs:
+            b.open(port, spec)
+        b.frames(port, b.interleave(port, [s.frames([1024]) for s in specs]))
+        b.mark(actor, "%s_queued" % actor)
+        b.wait_mark(actor, "reset_begin")
+        b.emit(actor, "link_reset")
+        b.emit(actor, "forget_all")
+    b.wait_mark("S", "A_queued")
+    b.wait_mark("S", "B_queued")
+    b.emit("S", "wait_us", 8)
+    b.mark("S", "reset_begin")
+    # The cache chip is told of an adapter reset only by the shared reset pin, so a message
+    # on the output bus cut by any other reset is accepted as cut.
+    b.wait_mark("C", "reset_begin")
+    b.emit("C", "cut_ok")
+    trigger(b)
+    b.mark("S", "reset2_done")
+
+    b.restart_expectations("reset2_done")
+    b.wait_mark("C", "reset2_done")
+    b.reg_write("CTRL", 0x3)
+    b.reg_read("ID", 0x7A480001)
+    b.reg_read("EXCH_OPENED_A", 0)
+    b.emit("C", "wait_replies")
+    b.mark("C", "configured2")
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        b.wait_mark(actor, "configured2")
+        b.emit(actor, "enable")
+        b.emit(actor, "wait_active")
+        spec = b.write_spec(1, [[512, 512]])
+        b.open(port, spec)
+        b.frames(port, spec.frames([1024]))
+        b.open(port, b.read_spec(2, [[1024]]))
+    b.finish()
+
+
+def pll_loss(name):
+    def trigger(b):
+        b.emit("S", "pll", name, 2)
+        b.emit("S", "wait_us", 2)
+    return trigger
+
+
+@scenario("full", 3000)
+def reset_pll_core(b):
+    adapter_reset_run(b, pll_loss("core"))
+
+
+@scenario("full", 3000)
+def reset_pll_right(b):
+    # PLL R drives port B's transmitter and the SRAM, so the reset is widened to the adapter
+    adapter_reset_run(b, pll_loss("right"))
+
+
+@scenario("full", 3000)
+def reset_pll_bottom(b):
+    adapter_reset_run(b, pll_loss("bottom"))
+
+
+def bei_stop(b):
+    b.emit("C", "bei_clock", "stop")
+    b.emit("C", "wait_us", 5)
+    b.emit("C", "bei_clock", "start")
+    b.mark("C", "bei_back")
+    b.wait_mark("S", "bei_back")
+
+
+@scenario("full", 3000)
+def reset_bei_clock(b):
+    # the cache chip's forwarded clock stops for 5 us; its watchdog resets the adapter
+    adapter_reset_run(b, bei_stop)
+
+
+# LONG RATE RUNS
+
+PAYLOAD = 450.0            # MB/s of transport payload per port and direction
+CORE_MHZ = 90.0
+
+
+def window(b, begin, end):
+    """Both ports mark begin and end; the measured window runs from the later begin to the later end."""
+    for name in (begin, end):
+        b.wait_mark("C", "A_" + name)
+        b.wait_mark("C", "B_" + name)
+        b.mark("C", name)
+
+
+def payload_measures(b, start, end, inbound=True, outbound=True):
+    for port in "AB":
+        if inbound:
+            b.measure("inbound_%s" % port, start, end, ["sent_" + port], scale=1e-6, unit="MB/s", minimum=PAYLOAD)
+        if outbound:
+            b.measure("outbound_%s" % port, start, end, ["received_" + port], scale=1e-6, unit="MB/s",
+                      minimum=PAYLOAD)
+
+
+def bus_measures(b, start, end, reference):
+    b.measure("output_bus_load", start, end, ["beo_beats"], per=["beo_cycles"], scale=100.0, unit="%",
+              reference=reference)
+    b.measure("write_beats", start, end, ["write_beats"], scale=1e-6, unit="M/s")
+    b.measure("read_request_beats", start, end, ["readreq_beats"], scale=1e-6, unit="M/s")
+    b.measure("input_bus_load", start, end, ["bei_beats"], per=["bei_cycles"], scale=100.0, unit="%")
+
+
+class Tags:
+    """Tags of one port in turn; a tag is reused only after its last exchange has been acknowledged."""
+
+    def __init__(self, b, port, first, count):
+        self.b, self.port, self.first, self.count, self.used = b, port, first, count, 0
+
+    def next(self):
+        tag = self.first + self.used % self.count
+        if self.used >= self.count:
+            self.b.wait_response(self.port, tag)
+        self.used += 1
+        return tag
+
+
+def rate_run(b, block, writes, scatter=True, extra_read=5):
+    # Reads outnumber writes 6 to 5, because the write data shares the inbound link with the
+    # command blocks of both directions.
+    # The cache answers in 100 to 300 ns here, so that the reads can load the output bus;
+    # read_scattered_64 covers the specification's cache latency.
+    b.setup(timeout_us=100000, read_delay=(100, 300))
+    blocks = [[block] * 4] * (16 if block < 1024 else 1)
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        write_tags, read_tags = Tags(b, port, 0, 1024), Tags(b, port, 1024, 1024)
+        for i in range(writes):
+            if i == writes // 8:
+                b.mark(actor, "%s_begin" % actor)
+            if i == writes - writes // 8:
+                b.mark(actor, "%s_end" % actor)
+            spec = b.write_spec(write_tags.next(), blocks, scatter=scatter)
             b.open(port, spec)
             b.frames(port, spec.frames([2048]))
-            b.open(port, b.read_spec(1024 + tag, [[block] * 4] * 16))
-            if i % 512 == 511:
-                b.wait_all(port)
-        b.wait_all(port)
-        b.mark(actor, "%s_stop" % actor)
-        total = exchanges * 64 * (block + 4)
-        b.rates.append(("%s_start" % actor, "%s_stop" % actor, 2 * total, 2 * 450.0))
-    b.finish()
+            b.open(port, b.read_spec(read_tags.next(), blocks, scatter=scatter))
+            if extra_read and i % extra_read == extra_read - 1:
+                b.open(port, b.read_spec(read_tags.next(), blocks, scatter=scatter))
+    window(b, "begin", "end")
+    payload_measures(b, "begin", "end")
+    return b
 
 
 @scenario("long", 100000)
 def r1_rate_64(b):
-    rate_run(b, 64, 4)
+    rate_run(b, 64, 160)
+    bus_measures(b, "begin", "end", "99.9%")
+    b.finish()
 
 
 @scenario("long", 100000)
 def r1_rate_128(b):
-    rate_run(b, 128, 4)
+    rate_run(b, 128, 80)
+    bus_measures(b, "begin", "end", "92.4%")
+    b.finish()
+
+
+@scenario("long", 100000)
+def rate_4k_contiguous(b):
+    # the same with 4 KB contiguous blocks, a reference for how far the testbench and the design
+    # carry both directions when blocks are large
+    rate_run(b, 4096, 40, scatter=False, extra_read=0)
+    bus_measures(b, "begin", "end", None)
+    b.finish()
 
 
 @scenario("long", 100000)
 def r6_short_reversed(b):
+    # 160-byte frames reversed in each window of 16, two exchanges interleaved per group
     b.setup(timeout_us=100000)
+    groups = 120
     for port in (0, 1):
         actor = b.port_actor(port)
         b.mark(actor, "%s_start" % actor)
         total = 0
-        for group in range(200):
-            specs = [b.write_spec((group * 2 + i) % 2048, [[64] * 20]) for i in range(2)]
+        for group in range(groups):
+            if group == groups // 8:
+                b.mark(actor, "%s_begin" % actor)
+            if group == groups - groups // 8:
+                b.mark(actor, "%s_end" % actor)
+            specs = [b.write_spec(group * 2 + i, [[64] * 20]) for i in range(2)]
             for spec in specs:
                 b.open(port, spec)
             frames = b.interleave(port, [s.frames([160]) for s in specs], window=0)
@@ -740,10 +1247,117 @@ def r6_short_reversed(b):
                 order += list(reversed(range(start, min(start + 16, len(frames)))))
             b.frames(port, [frames[i] for i in order])
             total += sum(s.byte_count for s in specs)
-            if group % 8 == 7:
-                b.wait_all(port)
         b.wait_all(port)
         b.mark(actor, "%s_stop" % actor)
-        # 160-byte frames carry at most 160 / 184 of the link's 500 MB/s
+        # 160 data bytes in a frame of 172 payload bytes and 12 of link overhead
         b.rates.append(("%s_start" % actor, "%s_stop" % actor, total, 0.9 * 500 * 160 / 184))
+    window(b, "begin", "end")
+    for port in "AB":
+        b.measure("inbound_%s" % port, "begin", "end", ["sent_" + port], scale=1e-6, unit="MB/s",
+                  minimum=0.9 * 500 * 172 / 184)
+    b.finish()
+
+
+@scenario("long", 100000)
+def read_scattered_64(b):
+    # scattered 64-byte reads on both ports, with the cache latency the staging is sized for (2 us)
+    b.setup(timeout_us=100000, read_delay=(2000, 2000))
+    exchanges = 64
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        for i in range(exchanges):
+            if i == exchanges // 8:
+                b.mark(actor, "%s_begin" % actor)
+            if i == exchanges - exchanges // 8:
+                b.mark(actor, "%s_end" % actor)
+            b.open(port, b.read_spec(i, [[64] * 4] * 16, scatter=True))
+    window(b, "begin", "end")
+    payload_measures(b, "begin", "end", inbound=False)
+    b.finish()
+
+
+def small_io(b, reads=True, minimum=None):
+    # one-block exchanges offered 2 % above one per 23.4 core cycles
+    target = CORE_MHZ / 23.4
+    minimum = minimum or round(target, 3)
+    b.setup(timeout_us=100000, read_delay=(2000, 2000))
+    exchanges = 1600
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        b.emit(actor, "pace", 1000.0 / (target * 1.02))
+        for i in range(exchanges):
+            if i == exchanges // 8:
+                b.mark(actor, "%s_begin" % actor)
+            if i == exchanges - exchanges // 8:
+                b.mark(actor, "%s_end" % actor)
+            if reads and i % 2:
+                b.open(port, b.read_spec(i, [[64]], scatter=True))
+            else:
+                spec = b.write_spec(i, [[64]], scatter=True)
+                b.open(port, spec)
+                b.frames(port, spec.frames())
+        b.latency_all.append((port, 4.0))
+    window(b, "begin", "end")
+    for port in "AB":
+        b.measure("exchange_rate_%s" % port, "begin", "end", ["responses_" + port], scale=1e-6, unit="M/s",
+                  minimum=minimum)
+    b.finish()
+
+
+@scenario("long", 100000)
+def small_io_rate(b):
+    # one-block writes and reads in turn
+    small_io(b)
+
+
+@scenario("long", 100000)
+def small_io_writes(b):
+    # One-block writes alone, which separates the open rate from the read staging. A write takes
+    # 132 link bytes inbound (a 40-byte command block unit and a 92-byte data frame unit), so the
+    # link carries at most 3.79 M/s; 2 % is left for link control units.
+    small_io(b, reads=False, minimum=round(0.98 * 500 / 132, 3))
+
+
+@scenario("long", 100000)
+def sram_corner(b):
+    # 4,096 open exchanges of 16 blocks of 64 bytes, the context cache and the lanes full, while
+    # each port reads at full rate and writes to exchanges spread over all of them
+    b.setup(timeout_us=1048575, read_delay=(100, 300))
+    parked, active, reads = 1920, 96, 128
+    blocks = [[64] * 16]
+    specs = [[], []]
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        for tag in range(parked):
+            spec = b.write_spec(tag, blocks, scatter=True)
+            specs[port].append(spec)
+            b.open(port, spec)
+        b.emit(actor, "wait_sent")
+        b.mark(actor, "%s_opened" % actor)
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        b.wait_mark(actor, "A_opened")
+        b.wait_mark(actor, "B_opened")
+        # the data of every 20th parked exchange, in halves, so that each frame meets a cold context
+        chosen = specs[port][::parked // active][:active]
+        halves = [spec.frames([544]) for spec in chosen]
+        read_tags = Tags(b, port, parked, reads)
+        b.mark(actor, "%s_begin" % actor)
+        # three reads to five write frames load both directions of the link about equally
+        sent = 0
+        for half in (0, 1):
+            for frames in halves:
+                b.frame(port, frames[half])
+                if sent % 5 in (0, 2, 4):
+                    b.open(port, b.read_spec(read_tags.next(), blocks))
+                sent += 1
+        b.mark(actor, "%s_end" % actor)
+        for spec in specs[port]:
+            if spec not in chosen:
+                b.abort(port, spec.tag)
+    window(b, "begin", "end")
+    payload_measures(b, "begin", "end")
+    b.measure("sram_accesses", "begin", "end", ["sram_accesses"], scale=1e-6, unit="M/s", maximum=125.0)
+    b.measure("sram_load", "begin", "end", ["sram_accesses"], per=["sram_cycles"], scale=100.0, unit="%",
+              reference="96.7%")
     b.finish()

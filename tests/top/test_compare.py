@@ -39,7 +39,7 @@ def perfect_run(builder):
             residual = r["residual"][0] if r["residual"] else 0
             command = r["command"] if r["command"] is not None else 0
             lines.append("resp %d %d %d %d %d %d %d %d %d" % (
-                port, time, time, r["tag"], r["status"], command, residual, last_seq, int(r["seq_valid"])))
+                port, time, time, r["tag"], r["status"], command, residual, last_seq, int(bool(r["seq_valid"]))))
             completion[r["serial"]] = time
             time += 10
     for w in expected["writes"]:
@@ -81,10 +81,11 @@ class CompareTest(unittest.TestCase):
                  ignore_before=None, replies=self.builder.expect_replies, link_minimum={})
         return e
 
-    def failures(self, lines):
+    def failures(self, lines, counts=None):
         observed = compare.Observed.__new__(compare.Observed)
         observed.lines = compare.defaultdict(list)
         observed.marks = {}
+        observed.counts = counts or {}
         observed.unparsed = []
         for text in lines:
             fields = text.split()
@@ -129,6 +130,41 @@ class CompareTest(unittest.TestCase):
     def test_write_outside_exchange_fails(self):
         lines = self.lines + ["write 5 1 64 00000000"]
         self.assertTrue(any("unexpected write" in x for x in self.failures(lines)))
+
+    def rate(self, sent):
+        self.expected_json["name"] = "smoke_mixed"
+        self.expected_json["measures"] = [dict(label="inbound_A", start="begin", end="end", counters=["sent_A"],
+                                               per="time", scale=1e-6, unit="MB/s", minimum=450.0, maximum=None,
+                                               reference=None)]
+        # 1 ms of simulated time between the marks
+        return {"begin": (0, {"sent_A": 0}), "end": (10 ** 9, {"sent_A": sent})}
+
+    def test_rate_at_target_passes(self):
+        self.assertEqual(self.failures(self.lines, self.rate(450000)), [])
+
+    def test_rate_below_target_fails(self):
+        failures = self.failures(self.lines, self.rate(449000))
+        self.assertTrue(any("inbound_A: 449 MB/s" in x for x in failures), failures)
+
+    def test_rate_without_counts_fails(self):
+        self.rate(0)
+        self.assertTrue(any("no traffic counts" in x for x in self.failures(self.lines)))
+
+    def test_stopped_read_must_name_its_frame(self):
+        read = next(r for r in self.expected_json["reads"] if not r["complete"])
+        stream = bytes.fromhex(read["stream"])[:64]
+        words = "".join(stream[i:i + 4][::-1].hex() for i in range(0, 64, 4))
+        index = next(i for i, t in enumerate(self.lines)
+                     if t.startswith("resp %d " % read["port"]) and t.split()[4] == str(read["tag"]))
+        time = int(self.lines[index].split()[2]) - 1
+        frame = "rframe %d %d 77 %d 0 64 0 %s" % (read["port"], time, read["tag"], words)
+        failures = self.failures(self.lines[:index] + [frame] + self.lines[index:])
+        self.assertTrue(any("stopped read's response names no frame" in x for x in failures), failures)
+
+    def test_masked_register_mismatch_fails(self):
+        self.expected_json["replies"] = [dict(name="PORT_STATE_A", address=0x100, value=0x5, mask=0xF)]
+        lines = [t for t in self.lines if not t.startswith("reply")] + ["reply 5 256 4 0"]
+        self.assertTrue(any("under mask" in x for x in self.failures(lines)))
 
 
 if __name__ == "__main__":

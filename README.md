@@ -34,7 +34,9 @@ Outside CI:
 |---|---|
 | `make model` | both Murphi models (link replay and credits; context cache pipeline) |
 | `make test-top` | every top-level scenario |
-| `make test-top-long` | the rate runs |
+| `make test-top-long` | the rate runs, with their figures in `build/top/dut/figures.txt` |
+| `make test-top-coverage` | line coverage of the RTL by the smoke and full scenarios, per unit and module |
+| `make test-top-plant` | the testbench's reset checks on planted faults |
 | `make time-<unit>` | a unit alone, out of context, at a third above its clock |
 | `make flow-full SEEDS="1 2 3 4" RUN_NAME=name` | the full-size run with four seeds side by side, and its record in `runs/` |
 
@@ -51,7 +53,8 @@ Met:
 - Both protocol models run clean: link replay and credits (1.85 M states), context cache pipeline cut down to 3 contexts and 2 slots (0.95 M states in about 2 minutes). Their counterexamples are directed tests.
 - Every unit is written at full width and size and passes its own testbench, and each testbench is seen to fail on a planted fault.
 - The reference model passes its own 28 tests, including the CRC-32C check value 0xE3069283 and the out-of-order merge on 200 random splits.
-- The top-level testbench passes `smoke_mixed` (CI) against the reference model, at the pins, with both ports, drifting clocks, stalls, replays and errors, and 27 of the 28 scenarios of `make test-top` (commit 5515fde, with the R11 scenario as amended in 4ada747), among them the review findings R2, R3 (latency under 4 us), R4, R5, R7, R8 (idle port) and R11 (2,048 status records out 54.3 us after the clock stops, against 100 us).
+- The top-level testbench passes `smoke_mixed` (CI) against the reference model, at the pins, with both ports, drifting clocks, stalls, replays and errors. Of the 45 scenarios of `make test-top`, 24 pass (RTL at 0c6d0d1 with the testbench changes that add the reset scenarios and checks), among them the review findings R2 (468.9 MB/s), R3 (latency 2.54 us, under 4 us), R4, R5 and R8 (idle port). The R7 and R11 scenarios (R11: 2,048 status records out 54.3 us after the clock stops, against 100 us) now fail only on the new check that a port in reset sends training, and the rest are listed below; `doc/verification.rst` has the table.
+- Line coverage of the RTL by the smoke and full scenarios is 95.5 % (`make test-top-coverage`, RTL at 0c6d0d1), against 90 %; every unit is above 90 %.
 - Whole-design synthesis and packing for the device complete; `make test` runs them in CI (a dry run of `.ci/run` on a clean clone with an empty HOME took 13.4 minutes, commit 4ada747).
 - The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan, and its bitstream packs (`runs/2026-12-21-first-full`, seeds 1 to 3); timing is not closed.
 - All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
@@ -68,16 +71,19 @@ Open: everything in the known-issues list below.
 | Port streams time at 90.9 MHz out of context, short of the 120 MHz goal | the read stream's slot choice and the realignment buffer need further register stages |
 | Walker port times at 96.3 MHz out of context, short of the 120 MHz goal, with a 10 % rate margin | the SEC-DED syndrome and error gating feed a queue enable in the walk loop; the loop is shared by two lanes |
 | Top-level scenario `gap_frames` fails: a gap that starts exactly on a block boundary names the previous command | the tracker does not know command boundaries; a descriptor bit for "last block of its command" passed through the walker would settle it |
-| Read rate with scattered 64-byte blocks is 2.53 Gb/s in the streams' own testbench, against 3.6 | each 1,024-byte slot holds one read request, so four slots of 64-byte reads can't cover the cache latency; more, smaller slots need a wider tag or shorter addresses |
-| Opening a one-block exchange takes 39 to 52 core cycles at the top level, against 23.4 for the fastest one-block rate | the open engine serializes the duplicate lookup, chunk allocation, list write and lane fill |
-| SRAM load at the worst corner is 122.3 M of 125 M accesses/s (97.8 %) on arithmetic | two-word descriptors and two-item contexts bring it within the SRAM, with little margin; not measured |
-| Back-end output bus at 64-byte blocks on all four streams is 99.9 % loaded on arithmetic (R1) | bus and port figures are both external; the rate runs are not yet run |
-| Rate runs R1 (`r1_rate_64`, `r1_rate_128`) and R6 (`r6_short_reversed`) are not run | they are long runs outside CI, not yet attempted |
-| An aborted read's response does not name its last bulk frame | the read stream does not report the sequence number of the last frame sent for a stopped exchange |
+| Read rate with scattered 64-byte blocks is 0.87 Gb/s per port at the top level with the cache latency of 2 us (`read_scattered_64`), and 2.53 Gb/s in the streams' own testbench, against 3.6 | each 1,024-byte slot holds one read request, so four slots of 64-byte reads can't cover the cache latency; more, smaller slots need a wider tag or shorter addresses |
+| One-block exchanges complete at 1.0 M/s per port with writes and reads in turn (`small_io_rate`) and 0.89 M/s with writes alone (`small_io_writes`), against 3.85 M/s, and responses leave up to 48 us after their last byte, against 4 us | the open engine serializes the duplicate lookup, chunk allocation, list write and lane fill |
+| At the SRAM corner of 4,096 open exchanges (`sram_corner`) each port carries 196 MB/s in and 185 MB/s out, against 450, at 56.7 M SRAM accesses/s (45 % of the SRAM's cycles) | the per-exchange and per-block costs above; the arithmetic gives 120.9 M accesses/s (96.7 %) at the full rate |
+| The rate runs miss: `r1_rate_64` 159 MB/s in and 149 MB/s out per port (output bus 26 % loaded), `r1_rate_128` 272 and 228 MB/s (47 %), `r6_short_reversed` 316 MB/s of data against 391; with 4 KB blocks (`rate_4k_contiguous`) all four streams reach 480 to 491 MB/s and the output bus 92 % | the design writes about 1.7 M and reads 2.2 M 64-byte blocks/s per port against 6.62 M; the 99.9 % bus arithmetic also needs more write data than the link carries with the command blocks, so the bus would be about 78 % loaded at full payload rate with the run's mix (R1) |
+| A read stopped by an abort or a failure after sending data gives a response that does not name its last bulk frame (`read_abort_names_frame`, `read_parity_error` fail) | the read stream does not report the sequence number of the last frame sent for a stopped exchange |
 | The context cache keeps no SEC-DED on chip | decoding on the response path did not fit 120 MHz; an upset in a cached item is not detected |
-| A read response whose tag bytes have a parity error can't be routed and its read waits for ever | there is no read timeout |
-| A stop of the cache chip's clock (bei domain) is not detected | no watchdog on the input bus clock |
+| A read whose response never arrives, or whose tag bytes have a parity error, waits for ever (`read_response_lost`, `read_tag_parity` fail) | there is no read timeout; the interface specification does not yet give its time, status or counter, so the scenarios accept any failing status |
+| A stop of the cache chip's clock (bei domain) is not detected (`reset_bei_clock` fails) | no watchdog on the input bus clock; the register map does not yet say where it is seen |
 | Pin timing is budgeted on paper with assumed figures; no crossing is bounded in a routed design; hold is not reported by nextpnr for ECP5 | nextpnr times each clock alone |
-| Line coverage of the RTL by the testbench is not measured, and the four-state reset run in Icarus does not build | Icarus 13 rejects named struct assignment patterns used in several units |
+| The four-state reset run in Icarus does not build | Icarus 13 rejects named assignment patterns (backend_receiver, read_stream, write_stream, walker_lane), a packed array parameter (link_pkg) and a bit select of a function call (secded72_pkg); the verification note lists the lines |
+| A port in reset sends all-zero words instead of training with `NOLOCK`, so every scenario with a port or adapter reset in mid-run fails the testbench's reset check (`r7_clock_stop_mid_frame`, `reset_global`, `reset_port_disable` and the other reset scenarios) | the transmit phy clears its word register in reset |
+| Context item 1 is not cleared when a tag opens again (`context_covered_count`), and at 4,096 open exchanges good exchanges end with `DESCRIPTOR_ECC` and reads request addresses outside their lists (`sram_corner`) | a context evicted before its first frame is filled with item 1 from SRAM that nothing wrote; the open appears to write item 0 only |
+| `PORT_STATE` reports the link down while a released port trains without alignment, and training with all pairs aligned while the port is in reset after its clock stopped (`supervisor_states`, `supervisor_states_b` fail) | the link state field follows the receiver's alignment rather than the link state machine |
+| The interface specification does not say how the cache chip learns of an adapter reset caused by a PLL or the input bus watchdog; such a reset can cut a message on the output bus, which the testbench accepts as cut | not specified |
 | Only one seed was used for each unit's out-of-context timing | time |
 | The grade-7 image is not started | the grade-8 image is not closed |
