@@ -30,7 +30,7 @@ A context is two 72-bit items in the SRAM, words ``8c`` to ``8c+3``. Words ``8c+
 
 An item's poison bit is set when its fill met an uncorrectable error. A read whose mask selects a poisoned item is answered with ``error``. Writing the item clears the bit. A poisoned item is written back with two of its check bits inverted, so the SRAM copy reads back uncorrectable and the next fill poisons it again. No reserved bit is needed for the flag.
 
-The item store is 130 bits wide, which fills the same 8 EBRs as a 144-bit slot of data and check bits. The check bits are made and checked in the SRAM controller only, so an upset in a cached item is not detected.
+The item store is 130 bits wide, which fills the same 8 EBRs as a 144-bit slot of data and check bits. The check bits are made and checked in the SRAM controller only, so an upset in a cached item is not detected. A check on chip would fit the same 8 EBRs (72 bits per item, the poison flag kept as two inverted check bits), but the read response, the victim write-back and the close's change of item 0 would each need a decode, the last one followed by an encode. By our count that costs every read hit a cycle (one every four cycles instead of three) and every close two, so it does not fit with a single stage and was not attempted.
 
 The index table is written only by the miss engine and the reset sweep. The dirty bit lives in the slot tag store, which a write hit writes without reading it first. The cache takes 12 EBRs and the two chunk reader buffers 4 more, so the unit's 16 stay inside the 19 of the architecture.
 
@@ -39,17 +39,20 @@ There are no pin counts. The miss engine blocks the pipeline, so no other reques
 Pipeline
 --------
 
-Every request passes three stages in the core clock. Each stage moves on only into an empty stage, so every stage enable comes from a register and the pipeline takes a request every two cycles (45 M/s).
+Every request is first taken into a request register of its own, then passes three stages in the core clock. Each stage moves on only into an empty stage, so every stage enable comes from a register and the pipeline takes a request every two cycles (45 M/s).
 
-1. Q. A round robin over the six clients takes one request into Q when Q is empty. The command unit's ``ctx_open``, context port and ``ctx_close`` share its lane. When more than one is valid, open goes first, then the port, then close. The index table is read at Q's context in the cycle Q moves to B.
+0. Intake. Each of the ten request sources (six context ports, two ``ctx_open`` and two ``ctx_close``) has one register and a ready flop, which is high while the register will be empty in the next cycle. A request is taken when its valid meets that ready, and it is served later, so no ready at the unit's boundary depends on a valid. The registers are handed to Q oldest first, from an age matrix, so the pipeline serves requests in the order they were taken. Requests taken in the same cycle go in the order context ports (client number), opens, closes. A source can take a new request one cycle after its register is handed on.
+1. Q. Q takes the oldest waiting request when Q is empty. The index table is read at Q's context in the cycle Q moves to B.
 2. B. The index entry is registered here. The table read misses a write made in its own cycle, and B can wait while the miss engine installs and evicts. Every index write is therefore also applied to the entry B holds and to the one C holds (the only bypass).
 3. C. The hit is decided from the registered entry. On a hit, a read starts the item store read, a write stores the masked items and sets the slot dirty, and a close reads the slot and writes item 0 with the open bit cleared in the next cycle. On a miss, C holds the request and the miss engine starts.
 
-Responses share one 256-bit bus. A read hit loads the response register a cycle after the item store read, and the response is held there until its client takes it. No read hit is decided while a response is loading or held, and C waits meanwhile. The command units take every response at once (their ports have no ready). A write needs no response.
+Responses share one 256-bit bus. A read hit loads the response register a cycle after the item store read, and the response is held there until its client takes it. ``ctx_rsp_valid`` is that register's flag. No read hit is decided while a response is loading or held, and C waits meanwhile. The command units take every response at once (their ports have no ready). A write needs no response.
 
 ``ctx_open`` is a write of both items with zeros. A write that covers both items needs no fill.
 
-A port reset holds the port's write stream and read stream not-ready and their responses not-valid. Their requests already taken are finished, writes included, but a read of theirs gets no response, not even after the reset ends. The command unit is not stopped, because it finishes its own work during the reset.
+A port reset holds the port's write stream and read stream not-ready and their responses not-valid. Their requests already taken are finished, writes included, but a read of theirs gets no response, not even after the reset ends. This covers a request that waits in its intake register through the reset: it is marked there and its read is dropped in Q. The command unit is not stopped, because it finishes its own work during the reset.
+
+``port_rst`` comes from the reset sequencer in another unit, so it is registered once on entry (``port_reset``), and the port's stream logic inside the unit follows that copy. Only the streams' intake ready flops, their response flags and the chunk readers' handshake flops take ``port_rst`` itself, as the next value of the copy, so that each of them changes in the same cycle as the copy. The streams' ready and response valid therefore fall in the cycle after ``port_rst`` rises and come back in the cycle after it falls.
 
 Miss engine
 -----------
@@ -64,13 +67,17 @@ A context evicted while a request for it waits in Q or B is found missing in C a
 SRAM queue and return path
 --------------------------
 
-Eight sources feed the request FIFO through a round robin, one item a cycle: the miss engine, the allocator, two chunk readers, two list writers and two index readers. The FIFO is the order point of every SRAM access.
+Eight sources feed the request FIFO through a round robin and a request register, up to one item a cycle: the miss engine, the allocator, two chunk readers, two list writers and two index readers. The grant is the order point of every SRAM access, because the register passes the granted items to the FIFO in grant order. In the text below, entering the FIFO means being granted. The round robin chooses a source a cycle ahead and registers the choice. A chosen source that is no longer valid gets no grant, and the cycle is lost. The source just granted is left out of the next choice unless it is the only one valid, so a chunk reader alone still issues an item every cycle.
 
-A list write and an index read are accepted only in the cycle they enter the FIFO. A chunk read returns each item as of the cycle its read entered the FIFO. A walker learns of a chunk only after the command unit's list writes for it were accepted, so it always sees them (model counterexamples 1 and 2 below). A list write below item 0x4000 would bypass the cache and is dropped.
+A list write and an index read are each taken into a register of their own, with a ready flop, and enter the FIFO from there. No chunk read and no index read is granted while a list write waits in its register, so a read sees every list write taken before it entered the FIFO. A chunk read returns each item as of the cycle its read entered the FIFO, and an index read returns the entry as of its own entry into the FIFO, which can include list writes taken after the index read. A walker learns of a chunk only after the command unit's list writes for it were taken, so it always sees them (model counterexamples 1 and 2 below). A list write below item 0x4000 would bypass the cache and is dropped from its register.
+
+The returns are registered once on the core side, with the consumer decoded from the tag, before any consumer uses them. ``index_data_valid``, ``index_data``, ``ecc_corrected`` and ``ecc_uncorrectable`` come from these flops.
 
 Returns carry a 3-bit tag: fill, allocator link, chunk reader A or B, index read A or B. Every consumer has room reserved before its read is issued (the chunk readers hold a 32-entry buffer for a whole chunk), so the core side takes a return every cycle and the return path never waits on a client.
 
 Each chunk reader's buffer (32 x 65 bits, the item and its error flag) is a block RAM of two EBRs. Its output is registered once more in the fabric as the queue head, so that the walker's check-bit logic does not start at the block RAM's clock-to-out. The first item of a chunk therefore reaches the walker two cycles later than from LUT RAM, and the rate is still one item a cycle. The walker takes chunk items through a handshake, and nothing else depends on that latency.
+
+A chunk reader's ``chunk_read_ready`` and ``chunk_data_valid`` are flops, loaded from the next values of the reader's state, buffer count, head and the port reset.
 
 A chunk read is the index entry (item ``0x4000 + 16c + e``), then the 16 descriptors of the chunk it names (``0x14000 + 16n + i``). An entry with an uncorrectable error, or one that names a chunk beyond the pool, gives 16 descriptors flagged in error.
 
@@ -83,12 +90,14 @@ The 27,648 chunks are handed out from three places, in this order:
 - never-used chunks, counted up from 0;
 - a free list threaded through the free chunks themselves in the SRAM: item 0 of a free chunk holds the number of the next one.
 
-A freed chunk goes on the stack while it has room, else it is written to the head of the SRAM list (one item). While never-used chunks remain, the list is not read. When the stack falls to 8 entries, the allocator fetches the list head's link (one item) and moves the head onto the stack. The structure costs no EBR and no SRAM space, and needs no clearing at reset. Its SRAM cost is one item write per spilled free and one item read per fetched chunk, both zero while allocations and frees balance. ``POOL_FREE`` is a counter kept with every grant and free. An allocation when the counter is zero is answered ``empty`` at once, and nothing waits for pool space. A link read with an uncorrectable error ends the list, and the chunks behind it are taken out of the count.
+A freed chunk goes on the stack while it has room, else it is written to the head of the SRAM list (one item). While never-used chunks remain, the list is not read. When the stack falls to 8 entries, the allocator fetches the list head's link (one item) and moves the head onto the stack. The structure costs no EBR and no SRAM space, and needs no clearing at reset. Its SRAM cost is one item write per spilled free and one item read per fetched chunk, both zero while allocations and frees balance. Each port's allocation and free wait in a register of their own, with a ready flop, so a grant comes at the earliest two cycles after the allocation was taken. ``POOL_FREE`` is a counter kept with every grant and free. An allocation when the counter is zero is answered ``empty`` at once, and nothing waits for pool space. A link read with an uncorrectable error ends the list, and the chunks behind it are taken out of the count.
 
 SRAM controller
 ---------------
 
-The controller drives the SRAM I/O cells (``sram_io``), which register the address, control and write data and capture read data on the falling edge of ``clk_sram``. Each item is two words, the lower address first. The controller takes an item every two cycles. Write data leaves two cycles after its address, as the SRAM expects. Read data reaches the controller four cycles after the address register (``READ_DELAY``), which the testbench checks against the SRAM model. The SEC-DED syndrome and the correction take a cycle each. A write whose tag field has bit 0 set is a poisoned context item, and its check bits 0 and 1 are inverted. A read is issued only when the return FIFO has room for it and for every read in flight. The SRAM is deselected in reset.
+The controller drives the SRAM I/O cells (``sram_io``), which register the address, control and write data and capture read data on the falling edge of ``clk_sram``. Each item is two words, the lower address first. The controller takes an item every two cycles. Write data leaves two cycles after its address, as the SRAM expects. Read data reaches the controller four cycles after the address register (``READ_DELAY``), which the testbench checks against the SRAM model. The check bits of a write are made from the hold register, not from the request FIFO's output. The SEC-DED decode takes three cycles: the syndrome, then the flip mask with the error class, then the corrected item. A write whose tag field has bit 0 set is a poisoned context item, and its check bits 0 and 1 are inverted. A read is issued only when the return FIFO has room for it and for every read in flight. The FIFO's count is registered in the controller, so an item stays counted in flight until the cycle after its push. The credit is registered with one place in hand, because the sum of the count and the items in flight grows by at most one in a cycle, so at most 15 items are queued or in flight. The SRAM is deselected in reset.
+
+Both crossing FIFOs decode the far side's gray pointer as a parity tree into a register. The request FIFO's ``write_ready`` is registered with one entry in hand, so it holds 15 items, not 16.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
@@ -155,7 +164,7 @@ To finish within five minutes the model is cut down as follows, and it leaves ou
 
 - 3 contexts, 2 slots, one item per context with two values. A run starts with both slots in use (contexts 0 and 1, clean) and context 2 uncached, so two contexts collide on the slot the hand points at and the third sits in the other.
 - At most 4 requests per run, of any kind, one per cycle: read, write, open or close of any context, a chunk read of the one pool item, or a list write to it. After that only idle cycles follow, in which the pipeline must drain.
-- Left out: more than one item and the fill order, masks other than all items, the slot ramp after reset and the reset sweep, port resets and dropped requests, ECC and poison, the allocator, more than one client per kind and the clients' fairness, the SRAM's two words per item, and queues deeper than one.
+- Left out: the intake registers (the model takes each request into Q in the cycle it is accepted, which the age order reproduces), more than one item and the fill order, masks other than all items, the slot ramp after reset and the reset sweep, port resets and dropped requests, ECC and poison, the allocator, more than one client per kind and the clients' fairness, the SRAM's two words per item, and queues deeper than one.
 
 The cut run explores 946,848 states in about 2 minutes (two threads) and finds no error.
 
@@ -183,10 +192,10 @@ Every request is serialized in a model when it is accepted, and every read respo
 
 The random phase runs all six clients on eight colliding contexts and a sweep that forces evictions, with port B reset in the middle. The directed cases are:
 
-- a port reset with the streams' requests in flight: port A's streams have a read and a write taken, and port B's write stream a read, when port A's reset starts 0 to 11 cycles later, with the context cached or evicted. Each stream must be neither ready nor valid during the reset, port B's read must be answered, and when the reset ends both of port A's streams present a read in the first cycle. One of them must be taken in that cycle, and both must be answered with the written data;
+- a port reset with the streams' requests in flight: port A's streams have a read and a write taken, and port B's write stream a read, when port A's reset starts 0 to 11 cycles later, with the context cached or evicted. Each stream must be neither ready nor valid from the cycle after ``port_rst`` rises to the cycle after it falls, port B's read must be answered, and when the reset ends both of port A's streams present a read in the first cycle. One of them must be taken in the first cycle after the unit's copy of the reset ends, and both must be answered with the written data;
 - single and double errors in a context item: corrected, then poisoned, an error only for a mask that selects the poisoned item, poison carried through a write-back and cleared by a write;
 - chunk reads with single and double errors in descriptors, the two model counterexamples, the list-write guard, each with the walker side holding ready low in one cycle of three;
-- pool exhaustion with spill and fetch through the SRAM list;
+- pool exhaustion with spill and fetch through the SRAM list, each allocation waiting for its grant;
 - an adapter reset in mid-traffic followed by an access in the first cycle after the sweep.
 
 The testbench also fails on any access to a reserved context word at the SRAM pins.
@@ -223,3 +232,88 @@ The core had reached 96.7 MHz. The index table's output (4.26 ns clock to output
 Moving the two chunk reader buffers from LUT RAM to block RAM took ``context_core`` from 3,378 to 2,856 logic cells after packing (``TRELLIS_COMB``) and from 12 to 16 EBRs, and the whole ``context_unit`` from 4,115 to 3,585. Before the move the core reached 127.3 MHz. The worst path after it is unchanged in kind (the index table's block RAM output into the hit decision) and 1.9 MHz slower, which we take as placement spread on the one seed run.
 
 The 300,000-cycle run with seed 1 makes 40,049 checks with no error, answering 39,935 reads, with 19,850 context write-backs and 6,016 fills. Seeds 2, 3 and 7 pass at 100,000 cycles. All three planted bugs are caught. The 20,000-cycle random phase evicts few hot contexts, so the write-back plant is caught by the directed port-reset case, not by the random traffic. The nextpnr runs use one seed each, and only the core domain and the sram domain are timed alone, not the crossing.
+
+Paths of the first full-size run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the first full-size run of the adapter the sram clock reached 109 to 123 MHz against 125, on a path of 20 levels whose cells were named after ``syndrome_valid``, although ``sram_controller`` alone met 167 MHz. The controller alone does not hold the crossing FIFOs, so we added ``make -f mk/ctx.mk time-ctx-unit SEED=n``, which places and routes the whole ``context_unit`` out of context with each clock at its own target (``tests/ctx/clocks_context_unit.py``: core 120 MHz, sram 167 MHz). At the base commit it shows the same path at 133.2 MHz: the return FIFO's count (a serial gray decode and a subtract), the credit add and compare, the start of an item, and the in-flight update, all in one cycle. We cut it as follows:
+
+- the FIFO decodes the far pointer as a parity tree into a register, and the controller registers the FIFO's count again, with each item kept in flight until the registered count holds it;
+- the check bits of a write are made from the hold register, so the request FIFO's LUT RAM output goes only into flops;
+- the read credit is registered with one place in hand, so that the start of an item depends on flops only;
+- the decode has a third stage, so the flip mask and the error class are registered before the correction.
+
+The core side had two paths of the same kind in the full run: the port reset through the handshake logic of several units, and ready paths across unit boundaries. We register ``port_rst`` once on entry, and give every request source a register with a ready flop (see Pipeline, SRAM queue and Pool allocator). The returns from the crossing are registered once before any consumer. The SRAM source round robin now picks its lowest source by masks rather than an increment, which had left a carry chain between the source flags and the new ready flops, makes its choice a cycle ahead, and registers the granted request before the request FIFO's LUT RAM. We also set ``no_rw_check`` on the index table, the item store and the slot tag store, which are never read at an address in the cycle it is written (the index table's collision is covered by the forwarding), so yosys drops its read-first logic for them.
+
+The figures are for base commit 0c6d0d1, before and with the changes described here, after packing (nextpnr report), seeds 1 and 2.
+
+.. list-table:: Out of context, grade 8
+   :header-rows: 1
+
+   * - Run
+     - Before, seed 1
+     - Before, seed 2
+     - After, seed 1
+     - After, seed 2
+   * - ``context_unit``, core (120 MHz)
+     - 120.7
+     - 115.8
+     - 128.5
+     - 123.5
+   * - ``context_unit``, sram (167 MHz)
+     - 133.2
+     - 138.6
+     - 213.0
+     - 216.0
+   * - ``context_core`` (120 MHz)
+     - 124.6
+     - 123.7
+     - 131.5
+     - 129.1
+   * - ``sram_controller`` (167 MHz)
+     - 177.5
+     - 181.0
+     - 242.7
+     - 233.9
+
+.. list-table:: Size after packing
+   :header-rows: 1
+
+   * - Module
+     - Resource
+     - Before
+     - After
+   * - ``context_unit``
+     - logic cells (TRELLIS_COMB)
+     - 3,585
+     - 3,469
+   * - 
+     - flip-flops (TRELLIS_FF)
+     - 2,091
+     - 3,364
+   * - 
+     - LUT RAM (TRELLIS_RAMW)
+     - 44
+     - 44
+   * - 
+     - EBR (DP16KD)
+     - 16
+     - 16
+   * - ``context_core``
+     - logic cells
+     - 2,856
+     - 2,702
+   * - 
+     - flip-flops
+     - 1,572
+     - 2,690
+   * - ``sram_controller``
+     - logic cells
+     - 379
+     - 421
+   * - 
+     - flip-flops
+     - 443
+     - 586
+
+The new registers add about 1,300 flip-flops, most of them the write data of the six context ports' request registers (768), and the read-first logic that ``no_rw_check`` removed was about 190 logic cells and 330 flip-flops. With the changes the unit's testbench makes 34,425 checks in 300,000 cycles with seed 1, and all three planted bugs are caught. Fewer checks than before are made in the same cycles because each client now waits a cycle in its request register. The crossing itself is not timed, and the paths in the full design are measured only in the next full-size run.

@@ -65,6 +65,36 @@ words in a row are fill words with MARK once per 16. The eye is not tracked
 after lock, so the drift allowance above must hold until the next retrain or
 port reset.
 
+The training logic behind the gearboxes is ``port_rx_align``, in the rx clock.
+In the first full-size run its paths missed 125 MHz on some seeds (102 to
+125 MHz): from ``mark_arrival`` through the latest-arrival search into
+``pair_select``, and from ``best_length`` through the all-pairs eye test into
+``count``. The latest arrival is now a register, loaded in a new state
+(``ARRIVE``) between the mark window and the alignment, and written as a two-bit
+maximum (an OR of the high bits, then an OR of the low bits of the pairs that
+share it) instead of a compare chain. The all-pairs eye test and each pair's
+center tap are registers too. The test is read in ``CENTER_LOAD`` from the
+cycle before, when the eye is the same, because the eye changes only in
+``SCAN_MOVE`` and ``CENTER_LOAD``. A center is first read two cycles after
+``CENTER_LOAD``, after the last tap has been judged. Each register holds the
+value that the logic formed in the same place before, so training chooses the
+same taps and lanes, and alignment takes one cycle more.
+
+``make -f mk/io.mk time-io-rx SEED=n`` places and routes ``port_rx_align``
+out of context at 167 MHz. The transmitter has only its word register in the
+fabric and gets no run. Figures are for base commit 0c6d0d1 with the changes
+described here. The "before" column is the same module cut from the receiver
+of the base commit without these changes.
+
+============================ ============= =============
+port_rx_align, grade 8       Before        After
+============================ ============= =============
+fmax, seed 1                 133.5 MHz     177.0 MHz
+fmax, seed 2                 130.4 MHz     176.3 MHz
+logic cells (TRELLIS_COMB)   1,701         1,680
+flip-flops (TRELLIS_FF)      695           755
+============================ ============= =============
+
 Port transmit
 -------------
 
@@ -211,3 +241,5 @@ What was run and what was not
   transition. The models have ideal edges and no jitter.
 * ``make pnr-io`` places and routes the I/O ring with placeholder logic and
   meets every internal clock at grade 8. It does not time any pin.
+* ``make -f mk/io.mk time-io-rx`` times the receive alignment logic alone, on
+  seeds 1 and 2. Its paths in the full design are not yet measured again.

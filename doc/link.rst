@@ -107,7 +107,7 @@ The payload memories (replay buffer and priority queue) are read two cycles ahea
 
 Replays start on a NAK from the peer or when frames are outstanding and no ACK has advanced for 8,192 cycles. An ACK outside the sent range is a protocol error and retrains the link. A new snapshot from the receiver is checked one cycle after it arrives and applied in the cycle after the check. The check compares the ACK step with the sent range, both taken relative to the base and registered the cycle before.
 
-The loader starts a frame from a start test registered from the head of the transmit FIFO. The head changes only while a frame loads or when a stray beat is dropped, and a start waits two cycles after a frame's last beat, so the test is never stale when used. The priority queue takes a new frame only if fewer than 32 are unacknowledged, and not in the cycle after one was queued, which keeps its window test exact.
+The loader starts a frame from a start test registered from the head of the transmit FIFO. The head's length, its beat count and its credit cost are registered first, and the test is taken from them one cycle later, only if the head did not move in the cycle before. The head changes only while a frame loads or when a stray beat is dropped, and a start waits two cycles after a frame's last beat, so the test is never stale when used. The table entry and the unit count of a starting frame use the registered cost. The priority queue takes a new frame only if fewer than 32 are unacknowledged, and not in the cycle after one was queued, which keeps its window test exact.
 
 Training follows the interface. A side goes to ``ACTIVE`` at the end of a training sequence after it has sent two ``LOCKED`` status words, this one included, and has seen the peer ready: two ``LOCKED`` status words, an ``IDLE``, or a unit with a good frame CRC, received while aligned. In ``ACTIVE``, a ``MARK`` followed by ``NOLOCK`` retrains, and one followed by ``LOCKED`` (the peer finishing its last sequence) is ignored. 32 consecutive words that are neither fill words nor part of a unit also retrain the link.
 
@@ -160,6 +160,17 @@ Crossings
      - link active (units received outside ``ACTIVE`` are discarded)
 
 The FIFO pointers that leave a write side step by one per cycle, including after a commit, so that only one gray bit changes at a time. The gray-to-binary decode on the far side is registered, so every count is one cycle older than the pointer, which is safe on both sides. A FIFO's ``write_ready`` is registered with one entry in hand. Both sides of every crossing are reset by the port's resets (``rst_core``, ``rst_rx``, ``rst_tx``). The supervisor must assert them with the core side first and release the core side last. The core side holds ``tx_bulk_ready`` and ``tx_prio_ready`` low in reset and for one cycle after it.
+
+Core side boundary
+------------------
+
+``rst_core`` reaches the unit as logic (the adapter reset or the port reset), so it sets one flop, ``core_reset``, and only that flop resets the core side. ``core_reset`` asserts with ``rst_core`` and releases one core cycle after it, so the core side is still released last.
+
+Every handshake signal that leaves the core side comes from a flop, and every ready that comes in reaches flops only:
+
+- ``rx_bulk`` is delivered from two registers behind the receive buffer, a delivery register and a spare. The buffer's block RAM output goes only into these registers. The FIFO's read ready is the registered emptiness of the spare, so ``rx_bulk_ready`` and ``rx_verdict_ready`` never reach the buffer's fetch logic. The verdict flop is loaded when the ``eof`` beat leaves the delivery register, and no beat is loaded while it waits. A beat reaches the port streams one cycle later than before.
+- ``rx_prio`` passes through a two-register buffer (``link_skid``) in the same way.
+- ``tx_bulk`` and ``tx_prio`` enter two-register buffers, whose ready flops are low in reset and in the cycle after it, ahead of the transmit FIFOs.
 
 Ports
 -----
@@ -256,7 +267,7 @@ Not covered yet: loss of lock without a reset in mid-traffic, retraining after a
 Timing and size
 ---------------
 
-``make time-link`` synthesizes ``link_port`` alone and places and routes it out of context at 167 MHz on every clock (``--placer static``, default seed), and ``tests/link/check_timing.py`` checks rx and tx against 167 MHz and the core side against 120 MHz. The link clocks need 125 MHz, and the third in hand is for the full device, which takes part of it back.
+``make time-link SEED=n`` synthesizes ``link_port`` alone and places and routes it out of context at 167 MHz on every clock (``--placer static``, seed ``n``, 1 by default), and ``tests/link/check_timing.py`` checks rx and tx against 167 MHz and the core side against 120 MHz. The link clocks need 125 MHz, and the third in hand is for the full device, which takes part of it back.
 
 .. list-table:: Runs (post-route fmax, MHz)
    :header-rows: 1
@@ -338,3 +349,62 @@ Run 5 frees logic cells for the full device. The two tables that had been in LUT
      - 13
 
 The EBRs are the receive buffer (4), the replay buffer (4), the frame table (1), the frame start table (1), the record list (1), the priority receive FIFO (1) and the priority transmit queue of 32 frames (1), against the estimate of 8 per port. Three over the estimate are the frame table and the two priority stores, which the 32-frame priority window needs. The start table and the record list take two more, because the device is short of logic cells rather than block RAM. The LUT4 count is now near the estimate of 2,600, but the carry cells and LUT RAM come on top of it.
+
+Paths of the first full-size run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the first full-size run of the adapter two link paths missed that had met here, because the full device is congested and the paths ran through other units:
+
+- tx, 120 to 133 MHz against 125: the bulk transmit FIFO's head (``bulk_transmit.read_data``) through the frame cost and length adders and the free-space compare into the loader start and the table write, 13 levels. The head's length, beats and cost are now registered first (see Transmitter), so the start test and the table write each start at a register.
+- core, 15.07 ns: the receive buffer's block RAM output (``receive_buffer.memory``) through ``rx_bulk_eof``, the port streams' ready logic and back through ``rx_bulk_ready`` into the buffer's fetch logic. The delivery registers (see Core side boundary) end this path at the unit's boundary in both directions.
+- core, seed 2: the port reset through the top level's ``rst_core | port_rst`` into the link and on into other units' ready logic. The link now uses its own ``core_reset`` flop.
+
+We also set ``no_rw_check`` on the replay buffer, the frame table and the priority queue. None of them is read at an address in the cycle it is written, and without the attribute yosys adds read-first logic for each.
+
+The figures below are for base commit 0c6d0d1, before and with the changes described here, after packing (nextpnr report), seeds 1 and 2.
+
+.. list-table:: Run 6, out of context, grade 8
+   :header-rows: 1
+
+   * - 
+     - Before, seed 1
+     - Before, seed 2
+     - After, seed 1
+     - After, seed 2
+   * - rx (MHz)
+     - 188.0
+     - 181.2
+     - 203.7
+     - 192.9
+   * - tx (MHz)
+     - 183.4
+     - 180.2
+     - 181.3
+     - 185.9
+   * - core (MHz)
+     - 181.9
+     - 178.2
+     - 179.6
+     - 178.5
+   * - logic cells (TRELLIS_COMB)
+     - 3,996
+     - 
+     - 4,125
+     - 
+   * - flip-flops (TRELLIS_FF)
+     - 2,434
+     - 
+     - 2,636
+     - 
+   * - LUT RAM (TRELLIS_RAMW)
+     - 31
+     - 
+     - 31
+     - 
+   * - EBR (DP16KD)
+     - 13
+     - 
+     - 13
+     - 
+
+The four two-register buffers cost about 200 logic cells and 470 flip-flops, and ``no_rw_check`` gives back about 70 logic cells and 270 flip-flops. These out-of-context figures do not show the full-device paths, which are measured only in the next full-size run.

@@ -55,7 +55,7 @@ Shared types and constants are in ``rtl/pkg/zhpf_pkg.sv``. A unit's own submodul
 Common signals
 --------------
 
-Every core-side unit has ``clk`` (core) and ``rst`` (active high, asserted asynchronously and released synchronously to ``clk``). Per-port logic also has ``port_rst``, the port reset in the core domain, which clears everything of that port's and holds its inputs ready-low and its outputs valid-low. The context index is ``ctx[11:0] = {port, tag[10:0]}``.
+Every core-side unit has ``clk`` (core) and ``rst`` (active high, asserted asynchronously and released synchronously to ``clk``). Per-port logic also has ``port_rst``, the port reset in the core domain, which clears everything of that port's and holds its inputs ready-low and its outputs valid-low. A unit registers ``port_rst`` once on entry, so its handshakes follow the reset one cycle after ``port_rst`` rises and falls (the link layer and the context unit do so). The context index is ``ctx[11:0] = {port, tag[10:0]}``.
 
 Link layer to the port streams
 ------------------------------
@@ -89,6 +89,8 @@ A verdict is never presented before the ``eof`` beat of its frame has moved. A f
 ``tx_bulk`` takes outbound bulk payloads in the same 64-bit format, with ``len[9:0]`` (payload words) valid with ``sof``. When a frame's first beat moves, ``tx_bulk_seq_valid`` pulses with the frame's ``tx_bulk_seq[11:0]``. ``tx_prio`` takes priority payloads as 32-bit words with ``sof``, ``eof`` and ``len``, at most 8 words. ``tx_prio_acked`` pulses once for each priority frame that the peer has acknowledged, in the order they were accepted on ``tx_prio``.
 
 ``link_up`` is high while the link is ``ACTIVE``. ``rx_clock_present`` comes from the port's clock watchdog in the core domain.
+
+Every handshake output of ``link_port`` comes from a flop, and ``rx_bulk`` and ``rx_prio`` are delivered through two registers behind the receive buffers, one cycle later than from the buffers themselves.
 
 Port streams
 ------------
@@ -160,7 +162,7 @@ See the block CRC note for its design. Its inputs are ``frame_begin``, ``segment
 Context unit
 ------------
 
-Each client has a context port: a request ``{ctx, write, item_mask[7:0], wdata[4][64]}`` and a response ``{rdata[4][64], error}`` for reads, in which only items 0 and 1 exist (the interface specification gives their fields). Requests are served in order per port. Each item has one writer: the command unit writes item 0, at open and again when the exchange ends (setting its failed bit, so that the write stream drops later frames), and the write stream or the read stream writes item 1. A read sees every write accepted before it from any client.
+Each client has a context port: a request ``{ctx, write, item_mask[7:0], wdata[4][64]}`` and a response ``{rdata[4][64], error}`` for reads, in which only items 0 and 1 exist (the interface specification gives their fields). Each request source (context port, ``ctx_open``, ``ctx_close``) has a request register with a ready flop, and requests are served in the order they were taken, those taken in one cycle in the order context ports, opens, closes. ``list_write``, ``index_read``, ``chunk_alloc`` and ``chunk_free`` have a register each in the same way. Each item has one writer: the command unit writes item 0, at open and again when the exchange ends (setting its failed bit, so that the write stream drops later frames), and the write stream or the read stream writes item 1. A read sees every write accepted before it from any client.
 
 .. list-table:: Context unit clients
    :header-rows: 1

@@ -1,6 +1,6 @@
 CTX_BUILD := build/ctx
 CTX_RTL := rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv rtl/ctx/ctx_async_fifo.sv rtl/ctx/sram_controller.sv rtl/ctx/pool_allocator.sv \
-  rtl/ctx/chunk_reader.sv rtl/ctx/context_pipeline.sv rtl/ctx/context_core.sv rtl/ctx/context_unit.sv
+  rtl/ctx/chunk_reader.sv rtl/ctx/context_intake.sv rtl/ctx/context_pipeline.sv rtl/ctx/context_core.sv rtl/ctx/context_unit.sv
 CTX_VLT := rtl/ctx/ctx.vlt
 CTX_TB := sim/primitives/BB.sv sim/primitives/ODDRX1F.sv rtl/io/sram_io.sv tests/ctx/zbt_sram_model.sv \
   tests/ctx/tb_context_unit.sv
@@ -9,7 +9,7 @@ CTX_SIM_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MUL
 CTX_CYCLES ?= 300000
 CTX_SEED ?= 1
 
-.PHONY: test-ctx lint-ctx sim-ctx ctx-plant time-ctx time-ctx-core time-ctx-sram
+.PHONY: test-ctx lint-ctx sim-ctx ctx-plant time-ctx time-ctx-core time-ctx-sram time-ctx-unit
 
 test-ctx: lint-ctx sim-ctx ctx-plant
 
@@ -58,20 +58,39 @@ ctx-plant:
 	  else echo "planted $$plant bug could not be run"; exit 1; fi; \
 	done
 
-time-ctx: time-ctx-core time-ctx-sram
+SEED ?= 1
 
-time-ctx-core:
+time-ctx: time-ctx-core time-ctx-sram time-ctx-unit
+
+$(CTX_BUILD)/context_core.json: $(CTX_RTL)
 	mkdir -p $(CTX_BUILD)
 	TMPDIR=/tmp yosys -q -l $(CTX_BUILD)/context_core_synth.log \
-	  -p "read_slang $(CTX_RTL) --top context_core; synth_ecp5 -nowidelut -top context_core -json $(CTX_BUILD)/context_core.json; tee -o $(CTX_BUILD)/context_core_stat.txt stat"
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $(CTX_BUILD)/context_core.json \
-	  --freq 120 --placer static --report $(CTX_BUILD)/context_core_report.json --log $(CTX_BUILD)/context_core_pnr.log
-	python3 tests/ctx/timing_check.py $(CTX_BUILD)/context_core_report.json $(CTX_BUILD)/context_core_stat.txt 120
+	  -p "read_slang $(CTX_RTL) --top context_core; synth_ecp5 -nowidelut -top context_core -json $@; tee -o $(CTX_BUILD)/context_core_stat.txt stat"
 
-time-ctx-sram:
+time-ctx-core: $(CTX_BUILD)/context_core.json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $< \
+	  --freq 120 --placer static --seed $(SEED) --report $(CTX_BUILD)/context_core_report_$(SEED).json --log $(CTX_BUILD)/context_core_pnr_$(SEED).log
+	python3 tests/ctx/timing_check.py $(CTX_BUILD)/context_core_report_$(SEED).json $(CTX_BUILD)/context_core_stat.txt 120
+
+$(CTX_BUILD)/sram_controller.json: rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv rtl/ctx/sram_controller.sv
 	mkdir -p $(CTX_BUILD)
 	TMPDIR=/tmp yosys -q -l $(CTX_BUILD)/sram_controller_synth.log \
-	  -p "read_slang rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv rtl/ctx/sram_controller.sv --top sram_controller; synth_ecp5 -nowidelut -top sram_controller -json $(CTX_BUILD)/sram_controller.json; tee -o $(CTX_BUILD)/sram_controller_stat.txt stat"
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $(CTX_BUILD)/sram_controller.json \
-	  --freq 167 --placer static --report $(CTX_BUILD)/sram_controller_report.json --log $(CTX_BUILD)/sram_controller_pnr.log
-	python3 tests/ctx/timing_check.py $(CTX_BUILD)/sram_controller_report.json $(CTX_BUILD)/sram_controller_stat.txt 167
+	  -p "read_slang $^ --top sram_controller; synth_ecp5 -nowidelut -top sram_controller -json $@; tee -o $(CTX_BUILD)/sram_controller_stat.txt stat"
+
+time-ctx-sram: $(CTX_BUILD)/sram_controller.json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $< \
+	  --freq 167 --placer static --seed $(SEED) --report $(CTX_BUILD)/sram_controller_report_$(SEED).json --log $(CTX_BUILD)/sram_controller_pnr_$(SEED).log
+	python3 tests/ctx/timing_check.py $(CTX_BUILD)/sram_controller_report_$(SEED).json $(CTX_BUILD)/sram_controller_stat.txt 167
+
+# The whole unit, with the crossing FIFOs between the two domains, each clock at its own target.
+$(CTX_BUILD)/context_unit.json: $(CTX_RTL)
+	mkdir -p $(CTX_BUILD)
+	TMPDIR=/tmp yosys -q -l $(CTX_BUILD)/context_unit_synth.log \
+	  -p "read_slang $(CTX_RTL) --top context_unit; synth_ecp5 -nowidelut -top context_unit -json $@; tee -o $(CTX_BUILD)/context_unit_stat.txt stat"
+
+time-ctx-unit: $(CTX_BUILD)/context_unit.json tests/ctx/clocks_context_unit.py
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $< \
+	  --pre-pack tests/ctx/clocks_context_unit.py --placer static --seed $(SEED) \
+	  --report $(CTX_BUILD)/context_unit_report_$(SEED).json --log $(CTX_BUILD)/context_unit_pnr_$(SEED).log
+	python3 tests/ctx/timing_check.py $(CTX_BUILD)/context_unit_report_$(SEED).json $(CTX_BUILD)/context_unit_stat.txt \
+	  clk=120,clk_sram=167

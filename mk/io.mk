@@ -8,7 +8,7 @@ IO_MODELS := $(sort $(wildcard sim/primitives/*.sv))
 IO_IODB := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 IO_BAD_PINS := lvds_output_on_cd_pair bank_vccio_conflict complement_in_use rx_clock_off_pclk
 
-.PHONY: check-pins test-pins-bad test-io pnr-io
+.PHONY: check-pins test-pins-bad test-io pnr-io time-io-rx
 
 check-pins:
 	python3 scripts/check_pins.py --iodb $(IO_IODB) --lpf $(IO_LPF) $(addprefix --top ,$(IO_TOPS))
@@ -60,3 +60,20 @@ pnr-io:
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(IO_BUILD)/pnr/ring.json --lpf $(IO_LPF) \
 	    --textcfg $(IO_BUILD)/pnr/ring.config --report $(IO_BUILD)/pnr/report.json -l $(IO_BUILD)/pnr/nextpnr.log
 	ecppack $(IO_BUILD)/pnr/ring.config $(IO_BUILD)/pnr/ring.bit
+
+# RECEIVE ALIGNMENT ALONE
+# The fabric logic behind the gearboxes, out of context at the link target of 167 MHz.
+# The transmit side has only its word register in the fabric, so it gets no run of its own.
+SEED ?= 1
+
+$(IO_BUILD)/timing/port_rx_align.json: rtl/io/port_rx_align.sv
+	mkdir -p $(IO_BUILD)/timing
+	TMPDIR=/tmp yosys -q -l $(IO_BUILD)/timing/port_rx_align_synth.log \
+	  -p "read_slang $< --top port_rx_align; synth_ecp5 -nowidelut -top port_rx_align -json $@; tee -o $(IO_BUILD)/timing/port_rx_align_stat.txt stat"
+
+time-io-rx: $(IO_BUILD)/timing/port_rx_align.json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $< \
+	  --freq 167 --placer static --seed $(SEED) --report $(IO_BUILD)/timing/port_rx_align_report_$(SEED).json \
+	  --log $(IO_BUILD)/timing/port_rx_align_pnr_$(SEED).log
+	python3 tests/ctx/timing_check.py $(IO_BUILD)/timing/port_rx_align_report_$(SEED).json \
+	  $(IO_BUILD)/timing/port_rx_align_stat.txt 167

@@ -1,5 +1,5 @@
 LINK_BUILD := build/link
-LINK_SOURCES := rtl/pkg/zhpf_pkg.sv rtl/link/link_pkg.sv rtl/link/link_sync.sv \
+LINK_SOURCES := rtl/pkg/zhpf_pkg.sv rtl/link/link_pkg.sv rtl/link/link_sync.sv rtl/link/link_skid.sv \
   rtl/link/link_gray_sync.sv rtl/link/link_async_fifo.sv rtl/link/link_handshake.sv \
   rtl/link/link_rx.sv rtl/link/link_tx.sv rtl/link/link_port.sv
 LINK_TESTS := random bad_frame_held credit_replay priority_replay priority_window port_reset
@@ -36,8 +36,10 @@ $(LINK_BUILD)/timing/link_port.json: $(LINK_SOURCES)
 	  -p "read_slang $(LINK_SOURCES) --top link_port; synth_ecp5 -nowidelut -top link_port -json $@; tee -o $(LINK_BUILD)/timing/link_port_stat.txt stat"
 
 # Every clock of the unit is held to the link target of 167 MHz, the core side too.
+SEED ?= 1
+
 time-link: $(LINK_BUILD)/timing/link_port.json
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $< \
-	  --freq 167 --placer static --report $(LINK_BUILD)/timing/link_port_report.json \
-	  --log $(LINK_BUILD)/timing/link_port_pnr.log
-	python3 tests/link/check_timing.py $(LINK_BUILD)/timing/link_port_report.json 167 120
+	  --freq 167 --placer static --seed $(SEED) --report $(LINK_BUILD)/timing/link_port_report_$(SEED).json \
+	  --log $(LINK_BUILD)/timing/link_port_pnr_$(SEED).log
+	python3 tests/link/check_timing.py $(LINK_BUILD)/timing/link_port_report_$(SEED).json 167 120

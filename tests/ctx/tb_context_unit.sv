@@ -464,9 +464,12 @@ module tb_context_unit;
   logic [14:0] grants [$];
   int   empty_grants = 0;
 
+  int grants_seen [2] = '{0, 0};
+
   always @(negedge clk)
     for (int p = 0; p < 2; p++)
       if (chunk_grant_valid[p]) begin
+        grants_seen[p]++;
         if (chunk_grant_empty[p])
           empty_grants++;
         else if (chunk_grant_chunk[p] >= 15'd27648 || owned[chunk_grant_chunk[p]])
@@ -480,13 +483,24 @@ module tb_context_unit;
 
   int alloc_remaining [2] = '{0, 0};
 
+  // An allocation is answered some cycles after it is taken, so the task
+  // waits for every grant, not only for the handshakes.
   task automatic allocate(input int p, input int count);
+    int guard = 0;
+    int target;
     step();
     if (count == 0)
       return;
+    target = grants_seen[p] + count;
     alloc_remaining[p] = count;
     chunk_alloc_valid[p] = 1'b1;
     do step(); while (chunk_alloc_valid[p] === 1'b1);
+    while (grants_seen[p] != target && guard < 1000) begin
+      step();
+      guard++;
+    end
+    if (guard == 1000)
+      fail($sformatf("port %0d allocation never answered", p));
     wait_cycles(2);
   endtask
 
@@ -533,16 +547,23 @@ module tb_context_unit;
   endtask
 
   // PORT RESET CHECKS
-  // While a port is in reset its streams see no ready and no response.
+  // The unit registers port_rst on entry, so its streams see no ready and no
+  // response from the cycle after port_rst rises to the cycle after it falls.
+  logic [1:0] port_rst_seen = 2'b00;
+
+  always @(posedge clk)
+    port_rst_seen <= port_rst;
+
   always @(negedge clk)
     for (int p = 0; p < 2; p++)
-      if (port_rst[p] && ((ctx_req_ready[3*p+1] || ctx_req_ready[3*p+2]) ||
-                          (ctx_rsp_valid[3*p+1] || ctx_rsp_valid[3*p+2])))
+      if (port_rst_seen[p] && ((ctx_req_ready[3*p+1] || ctx_req_ready[3*p+2]) ||
+                               (ctx_rsp_valid[3*p+1] || ctx_rsp_valid[3*p+2])))
         fail($sformatf("port %0d streams served during their port reset", p));
 
   // Port A's streams have a read and a write in flight, and port B's write
   // stream a read, when port A's reset is asserted delay cycles later. When it
-  // ends, both of port A's streams present a read in the first cycle.
+  // ends, both of port A's streams present a read in the first cycle, and one
+  // of them must be taken in the first cycle after the unit's copy of the reset ends.
   task automatic port_reset_in_flight(input int delay, input bit evicted);
     automatic logic [11:0] c = 12'(200 + delay);
     context_open(0, c);
@@ -562,6 +583,7 @@ module tb_context_unit;
     port_rst[0] = 1'b0;
     ctx_req_valid[1] = 1'b1; ctx_req_write[1] = 1'b0; ctx_req_ctx[1] = c; ctx_req_item_mask[1] = 8'h03;
     ctx_req_valid[2] = 1'b1; ctx_req_write[2] = 1'b0; ctx_req_ctx[2] = c; ctx_req_item_mask[2] = 8'h01;
+    @(negedge clk);
     @(negedge clk);
     checks++;
     if (!(ctx_req_ready[1] || ctx_req_ready[2]))

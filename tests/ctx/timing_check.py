@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Fails unless every clock in a nextpnr report meets its target; prints the unit's resources."""
+"""Fails unless every clock in a nextpnr report meets its target; prints the unit's resources.
+
+TARGET is one frequency in MHz for every clock, or a list such as clk=120,clk_sram=167 that
+names every clock of the report."""
 import json
 import re
 import sys
@@ -7,8 +10,19 @@ import sys
 
 def main():
     if len(sys.argv) != 4:
-        sys.exit("usage: timing_check.py REPORT.json STAT.txt TARGET_MHZ")
-    report_path, stat_path, target = sys.argv[1], sys.argv[2], float(sys.argv[3])
+        sys.exit("usage: timing_check.py REPORT.json STAT.txt TARGET")
+    report_path, stat_path = sys.argv[1], sys.argv[2]
+    targets = {}
+    try:
+        if "=" in sys.argv[3]:
+            for item in sys.argv[3].split(","):
+                name, value = item.split("=")
+                targets[name] = float(value)
+            default = None
+        else:
+            default = float(sys.argv[3])
+    except ValueError:
+        sys.exit(f"cannot read the target {sys.argv[3]}")
     try:
         with open(report_path) as handle:
             report = json.load(handle)
@@ -30,10 +44,17 @@ def main():
         sys.exit(f"{stat_path}: no LUT4 count")
 
     failed = False
+    named = {name.split("$")[0]: name for name in clocks}
+    for wanted in targets:
+        if wanted not in named:
+            sys.exit(f"{report_path}: clock {wanted} missing")
     for name, clock in clocks.items():
         achieved = clock.get("achieved")
         if achieved is None:
             sys.exit(f"clock {name} has no achieved frequency")
+        target = targets.get(name.split("$")[0], default)
+        if target is None:
+            sys.exit(f"clock {name} has no target")
         failed |= achieved < target
         verdict = "met" if achieved >= target else "MISSED"
         print(f"clock {name}: {achieved:.1f} MHz against {target:.1f} MHz, {verdict}")

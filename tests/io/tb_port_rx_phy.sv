@@ -82,7 +82,7 @@ module tb_port_rx_phy;
     logic [6:0] center_tap [8];
 
     for (genvar lane = 0; lane < 8; lane++) begin : taps
-        assign center_tap[lane] = dut.pairs[lane].center;
+        assign center_tap[lane] = dut.align.pairs[lane].center;
     end
 
     // SEQUENCE
@@ -112,7 +112,7 @@ module tb_port_rx_phy;
         $display("locked at %0t ps", $time);
         for (int lane = 0; lane < 8; lane++)
             $display("pair %0d: skew %0d ps, tap %0d, delay %0d bits",
-                     lane, skew_ps[lane], center_tap[lane], 16 - dut.pair_select[lane]);
+                     lane, skew_ps[lane], center_tap[lane], 16 - dut.align.pair_select[lane]);
 
         @(posedge clk_rx) sending_frames <= 1'b1;
         #(FRAME_WORDS * 8000 + 2000000);

@@ -55,7 +55,7 @@ Met:
 - Whole-design synthesis and packing for the device complete; `make test` runs them in CI (a dry run of `.ci/run` on a clean clone with an empty HOME took 13.4 minutes, commit 4ada747).
 - The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan, and its bitstream packs (`runs/2026-12-21-first-full`, seeds 1 to 3); timing is not closed.
 - All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
-- Out of context on grade 8, at a third above their clocks: link rx 181.9, tx 184.2 and core side 178.3 MHz (167/167/120 wanted), context unit 125.4 MHz and SRAM controller 182.6 MHz, write tracker 129.8 MHz, read CRC 134.4 MHz, command unit 125.8 MHz, back-end 143.1/183.5/197.8 MHz (core/beo/bei), register unit 151.5 MHz.
+- Out of context on grade 8, at a third above their clocks: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz on seeds 1/2 (167/167/120 wanted), context unit core side 128.5/123.5 MHz and sram side 213.0/216.0 MHz with its crossing FIFOs (120/167 wanted), receive alignment 177.0/176.3 MHz (167 wanted), write tracker 129.8 MHz, read CRC 134.4 MHz, command unit 125.8 MHz, back-end 143.1/183.5/197.8 MHz (core/beo/bei), register unit 151.5 MHz.
 
 Open: everything in the known-issues list below.
 
@@ -63,8 +63,8 @@ Open: everything in the known-issues list below.
 
 | Issue | Reason |
 |---|---|
-| The design fills about 97 % of the device's logic cells (about 80,800 of 83,640 after synthesis, against the requirements' estimate of 48,000 LUTs), so the full-size run is congested and timing far from closed | every unit came out larger than its estimate; the walker lanes were restructured from 60,000 to about 23,000 logic cells, and large distributed RAMs moved to block RAM, but the port streams (about 15,000 cells, a unit the estimate does not list), the trackers and the walkers' small tables remain large |
-| The first full-size run (`runs/2026-12-21-first-full`, exploratory, commit b470d48) places and routes with the committed pins and the bitstream packs, but at 99.6 % of the logic cells, and the core reaches 61 to 66 MHz against 90; rx_a, rx_b, tx_a and sram miss by 2 to 18 % on some seeds | congestion (most of each worst path is routing) and port-reset and handshake paths that cross units combinationally; the record lists the fixes that follow |
+| The design fills about 97 % of the device's logic cells (about 80,800 of 83,640 after synthesis, against the requirements' estimate of 48,000 LUTs), so the full-size run is congested and timing far from closed. After packing, base commit 0c6d0d1 takes 81,205 logic cells and 40,579 flip-flops, and with the register stages in the link, I/O and context units 81,408 and 41,721 | every unit came out larger than its estimate; the walker lanes were restructured from 60,000 to about 23,000 logic cells, and large distributed RAMs moved to block RAM, but the port streams (about 15,000 cells, a unit the estimate does not list), the trackers and the walkers' small tables remain large |
+| The first full-size run (`runs/2026-12-21-first-full`, exploratory, commit b470d48) places and routes with the committed pins and the bitstream packs, but at 99.6 % of the logic cells, and the core reaches 61 to 66 MHz against 90; rx_a, rx_b, tx_a and sram miss by 2 to 18 % on some seeds | congestion (most of each worst path is routing) and port-reset and handshake paths that cross units combinationally; the record lists the fixes that follow. The link layer, the receive alignment, the SRAM controller and the context unit have since been restructured for their paths of that run (see their unit notes), and are measured out of context only |
 | Port streams time at 90.9 MHz out of context, short of the 120 MHz goal | the read stream's slot choice and the realignment buffer need further register stages |
 | Walker port times at 96.3 MHz out of context, short of the 120 MHz goal, with a 10 % rate margin | the SEC-DED syndrome and error gating feed a queue enable in the walk loop; the loop is shared by two lanes |
 | Top-level scenario `gap_frames` fails: a gap that starts exactly on a block boundary names the previous command | the tracker does not know command boundaries; a descriptor bit for "last block of its command" passed through the walker would settle it |
@@ -74,10 +74,11 @@ Open: everything in the known-issues list below.
 | Back-end output bus at 64-byte blocks on all four streams is 99.9 % loaded on arithmetic (R1) | bus and port figures are both external; the rate runs are not yet run |
 | Rate runs R1 (`r1_rate_64`, `r1_rate_128`) and R6 (`r6_short_reversed`) are not run | they are long runs outside CI, not yet attempted |
 | An aborted read's response does not name its last bulk frame | the read stream does not report the sequence number of the last frame sent for a stopped exchange |
-| The context cache keeps no SEC-DED on chip | decoding on the response path did not fit 120 MHz; an upset in a cached item is not detected |
+| The context cache keeps no SEC-DED on chip | one pipeline stage is not enough, because the read response, the victim write-back and the close's change of item 0 would each need a decode, and the change an encode after it. By our count of the pipeline that costs every read hit a cycle (one every four cycles instead of three) and every close two. Not attempted, so an upset in a cached item is not detected |
 | A read response whose tag bytes have a parity error can't be routed and its read waits for ever | there is no read timeout |
 | A stop of the cache chip's clock (bei domain) is not detected | no watchdog on the input bus clock |
 | Pin timing is budgeted on paper with assumed figures; no crossing is bounded in a routed design; hold is not reported by nextpnr for ECP5 | nextpnr times each clock alone |
-| Line coverage of the RTL by the testbench is not measured, and the four-state reset run in Icarus does not build | Icarus 13 rejects named struct assignment patterns used in several units |
-| Only one seed was used for each unit's out-of-context timing | time |
+| Line coverage of the RTL by the testbench is not measured, and the four-state reset run in Icarus does not build | Icarus 13 rejects named struct assignment patterns used in several units, and a bit-select of a function call in the SEC-DED package (so the context unit does not build either) |
+| Only one seed was used for the out-of-context timing of the units other than the link layer, the context unit and the receive alignment (seeds 1 and 2) | time |
+| The top level still forms the link's core reset as `rst_core \| port_rst` and resets the link's counter-event synchronizers with that OR | the link registers it on entry and keeps its ports, so the top level's instance stays as it is, and the synchronizers belong to the top level |
 | The grade-7 image is not started | the grade-8 image is not closed |
