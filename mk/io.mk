@@ -3,7 +3,7 @@
 IO_BUILD := build/io
 IO_LPF := constraints/adapter.lpf
 IO_TOPS := tests/io/io_ring_top.sv $(wildcard rtl/top/adapter_top.sv)
-IO_RTL := $(sort $(wildcard rtl/io/*.sv))
+IO_RTL := rtl/pkg/zhpf_pkg.sv $(sort $(wildcard rtl/io/*.sv))
 IO_MODELS := $(sort $(wildcard sim/primitives/*.sv))
 IO_IODB := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 IO_BAD_PINS := lvds_output_on_cd_pair bank_vccio_conflict complement_in_use rx_clock_off_pclk

@@ -36,13 +36,20 @@ module port_tx_phy #(
     );
 
     // DATA
+    // In reset the phy sends training sequences with NOLOCK itself, because the link behind it
+    // is held in reset and the peer must see this side untrained rather than a dead link.
     logic [31:0] word;
+    logic [3:0]  training_word = 4'd0;  // free-running, so it needs no reset
 
-    always_ff @(posedge clk_tx)
-        if (rst_tx)
-            word <= '0;
-        else
+    always_ff @(posedge clk_tx) begin
+        training_word <= training_word + 1'b1;
+        if (!rst_tx)
             word <= link_word;
+        else if (training_word == 4'd14)
+            word <= zhpf_pkg::WORD_MARK;
+        else
+            word <= zhpf_pkg::WORD_NOLOCK;
+    end
 
     // Each UI carries one byte, byte 0 first, and pair i carries bit i of it.
     for (genvar lane = 0; lane < 8; lane++) begin : lanes

@@ -42,6 +42,12 @@ module tb_port_tx_phy;
     bit checking = 0;
     int best_run = 0;
 
+    // training in reset: MARK every 16 words, EYE (equal to NOLOCK) between
+    bit training_check = 0;
+    int since_mark [4] = '{-1, -1, -1, -1};
+    int good_sequences [4] = '{0, 0, 0, 0};
+    int best_sequences = 0;
+
     for (genvar lane = 0; lane < 8; lane++) begin : transitions
         always @(tx_data_pad[lane]) begin
             if (checking && ($realtime - last_clock_edge) < worst_hold)
@@ -74,6 +80,20 @@ module tb_port_tx_phy;
         last_word[phase] = word;
         if (run[phase] > best_run)
             best_run = run[phase];
+        if (training_check) begin
+            if (word == 32'h0000_00FF) begin
+                if (since_mark[phase] == 15)
+                    good_sequences[phase]++;
+                since_mark[phase] = 0;
+            end else if (word == 32'h00FF_00FF && since_mark[phase] >= 0) begin
+                since_mark[phase]++;
+            end else begin
+                since_mark[phase] = -1;
+                good_sequences[phase] = 0;
+            end
+            if (good_sequences[phase] > best_sequences)
+                best_sequences = good_sequences[phase];
+        end
     end
 
     // SEQUENCE
@@ -82,7 +102,12 @@ module tb_port_tx_phy;
         #(50ns) divider_reset = 1'b1;
         #(50ns) divider_reset = 1'b0;
         #(50ns) eclk_stop = 1'b0;
-        #(100ns) @(posedge clk_tx) rst_tx <= 1'b0;
+        #(100ns) training_check = 1;
+        #(3us) training_check = 0;
+        $display("training sequences in reset: %0d in a row", best_sequences);
+        if (best_sequences < 16)
+            $fatal(1, "FAIL: %0d training sequences with NOLOCK in reset, 16 needed", best_sequences);
+        @(posedge clk_tx) rst_tx <= 1'b0;
         #(200ns) checking = 1;
         #(WORDS_NEEDED * 8ns + 1us);
 
