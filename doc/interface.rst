@@ -744,6 +744,14 @@ The context holds the exchange state in two 72-bit items, four words, which are 
    * - [63:55]
      - reserved
 
+Item 1 is cleared together with item 0 when a context is opened, so a reopened exchange starts with no bytes covered and with the hint at descriptor 0, offset 0.
+
+For a write exchange, item 1 [24:0] is exact whatever the arrival order. After each good data frame it holds the number of bytes from offset 0 that good frames of the exchange have covered without a hole:
+
+- A frame that starts at or below the count and ends beyond it moves the count to its end. Every earlier good frame of the exchange that now starts exactly at the count is then added in turn, until none does.
+- A good frame that starts beyond the count is held on chip until the count reaches it, for at most 16 further good data frames of the port. That is the window in which the tracker declares ``GAP``, so a frame dropped at the end of it belongs to a failed exchange, whose count stops at its hole.
+- Frames with a bad verdict, forced bad or dropped do not change the count.
+
 The residual count is the exchange byte count minus item 1 [24:0]. An exchange byte count of 2^25 or more can't be described by a list within the limit, and fails the command block with ``COUNT_MISMATCH``.
 
 Resets and clock loss

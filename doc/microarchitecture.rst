@@ -55,7 +55,7 @@ Shared types and constants are in ``rtl/pkg/zhpf_pkg.sv``. A unit's own submodul
 Common signals
 --------------
 
-Every core-side unit has ``clk`` (core) and ``rst`` (active high, asserted asynchronously and released synchronously to ``clk``). Per-port logic also has ``port_rst``, the port reset in the core domain, which clears everything of that port's and holds its inputs ready-low and its outputs valid-low. The context index is ``ctx[11:0] = {port, tag[10:0]}``.
+Every core-side unit has ``clk`` (core) and ``rst`` (active high, asserted asynchronously and released synchronously to ``clk``). Per-port logic also has ``port_rst``, the port reset in the core domain, which clears everything of that port's and holds its inputs ready-low and its outputs valid-low. A unit registers ``port_rst`` once before use, so its handshakes are low from the third cycle of the reset until at least the second cycle after it. The context index is ``ctx[11:0] = {port, tag[10:0]}``.
 
 Link layer to the port streams
 ------------------------------
@@ -101,7 +101,7 @@ Write stream, per data frame:
 2. Sends the frame to the walker port as a ``map`` request and receives its segments.
 3. Cuts the frame's data at the segment boundaries and sends each segment with its data to the write tracker and, if it is data and not a trailer, as a write to the back-end staging. Adjacent data segments with contiguous cache addresses in one frame are merged into one write.
 4. Passes the frame's verdict to the tracker and to the staging, in frame order.
-5. Writes the hint and coverage back to context item 1 after a good verdict.
+5. Writes the hint and coverage back to context item 1 after a good verdict. The coverage is exact in any arrival order: good frames beyond it are held for 16 good frames and absorbed when a frame reaches them.
 
 Read stream, per open read exchange (up to 64 per port): walks the exchange's descriptors in order through the walker port (``next`` requests), reserves one of the port's four 1,024-byte staging slots, issues a read request of at most 1,024 bytes into it, and when the slot is full and it is that slot's turn, sends its data in a data frame of at most 1,024 bytes with trailers from ``read_crc`` inserted after each block's last word. When the last frame has been accepted on ``tx_bulk``, it reports ``read_done`` to the command unit with the frame's sequence number.
 

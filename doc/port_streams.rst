@@ -3,6 +3,8 @@ Port streams
 
 Each port has one ``port_streams`` unit in the core domain (90 MHz). It holds three parts: the ingress dispatch, which splits inbound bulk frames by payload kind, the write stream, which turns data frames into tracker segments and back-end writes, and the read stream, which fetches read data into the port's staging slots and sends it out in data frames. The unit has no clock crossing of its own. Every interface is a valid/ready stream in the core domain, except the slot levels and release pulses of the read staging.
 
+The dispatch and the write stream take the port reset from one register in ``port_streams``, and every handshake output of theirs comes from a register that this reset clears. Their valids and readies are therefore low from the third cycle of ``port_rst`` until at least the second cycle after it ends. Inputs from the link, the walker and the context unit enter a two-register buffer, a queue or a register before any deep logic.
+
 We built the unit with these sizes:
 
 .. list-table::
@@ -18,11 +20,14 @@ We built the unit with these sizes:
      - 4
      - bounds the coverage history
    * - inbound data queue
-     - 64 beats
-     - lets the context read and map of the next frame overlap the cut of the current one
+     - 64 beats, two EBR
+     - lets the context read and map of the next frame overlap the cut of the current one (see Queue depths)
    * - segment queue, write header queue
-     - 32, 16
-     - an open write spans at most 7 segments
+     - 16, 16
+     - an open write spans at most 7 segments (see Queue depths)
+   * - fragments of good frames beyond the covered count
+     - 16
+     - the tracker's window of 16 good frames
    * - merged write
      - at most 4 data segments
      - keeps the cutter close behind the walker (see Merging)
@@ -36,7 +41,7 @@ We built the unit with these sizes:
 Ingress dispatch
 ----------------
 
-The first payload word of a frame names its kind. Command blocks (kind 1) pass through to ``cmd_rx`` beat by beat, and data frames (kind 2) go to the write stream. Frames of any other kind are consumed, and one with a good verdict pulses ``count_kind_dropped``. The class of every frame is queued at its first beat, and each verdict on ``rx_verdict`` is routed by the head of that queue, so ``cmd_verdict`` sees the verdicts of command blocks only and in order.
+The first payload word of a frame names its kind. Beats enter a two-register buffer, and the kind is decoded as they enter. Command blocks (kind 1) leave the buffer's front register straight on ``cmd_rx`` beat by beat, because the buffer keeps one valid register for command beats and one for the others. Data frames (kind 2) go to the write stream. Frames of any other kind are consumed, and one with a good verdict pulses ``count_kind_dropped``. The class of every frame is queued as its first beat enters the buffer, whose ready is held low while the class queue has fewer than two entries free, and each verdict on ``rx_verdict`` is routed by the head of that queue, so ``cmd_verdict`` sees the verdicts of command blocks only and in order. A command verdict is taken only when the ``cmd_verdict`` register is empty, so that ``cmd_verdict_ready`` reaches nothing but that register.
 
 For a data frame the dispatch extracts the header (tag, last flag, offset and byte count) from payload words 0 to 2 and writes the data words to the write stream's data queue. Payload word 3 is in the upper half of the second beat, so data enters the queue one word off its beat boundary. At most 16 data frames are in flight, counted from their first beat to their commit.
 
@@ -45,8 +50,8 @@ Write stream
 
 The write stream is a pipeline of four stages joined by queues.
 
-1. The context stage reads context items 0 to 3 for ``{port, tag}`` and decides what happens to the frame (table below).
-2. A mapped frame goes to the walker port as a ``map`` request. Only one map is outstanding, so that the next frame of the same exchange can take the hint where the previous one ended.
+1. The context stage reads context items 0 to 3 for ``{port, tag}`` and decides what happens to the frame (table below). ``wctx_rsp_ready`` is a register, set when the context unit takes the read and cleared by its response. The context unit answers every read it has taken, also across a port reset, so a read taken just before the reset is waited for after it and its response is dropped.
+2. A mapped frame goes to the walker port as a ``map`` request. Only one map is outstanding, so that the next frame of the same exchange can take the hint where the previous one ended. The next map waits for the last segment of the previous one, never for ``map_ready``.
 3. The planner takes the segments, decides which data segments merge into one write, and queues the segments and the write headers.
 4. The cutter sends ``frame_begin`` to the tracker, then cuts the frame's data along the segments into tracker beats and staging beats. The commit stage pairs each frame with its link verdict.
 
@@ -75,16 +80,16 @@ The write stream is a pipeline of four stages joined by queues.
 Data cutter
 ~~~~~~~~~~~
 
-Segments start and end on any word, and the data queue holds beats aligned to the frame. The cutter realigns them through a four-word buffer: every cycle it takes up to two words of the current segment from the front of the buffer and appends the next queue entry behind what remains. The data queue has a register stage at its output, so the buffer is fed from flip-flops. A tracker beat always carries words ``2k`` and ``2k + 1`` of its segment, so every segment is packed from its first word. The segment being cut is held in registers with flags for "two or more words left" and "at most two left", so that the take decision depends on registers only.
+Segments start and end on any word, and the data queue holds beats aligned to the frame. The cutter realigns them through a four-word buffer: every cycle it takes up to two words of the current segment from the front of the buffer and appends the next queue entry behind what remains. The data queue is a block RAM. Its output goes straight into a two-register buffer, because the RAM's clock-to-output time (4.3 ns in the timing report) leaves no room for logic behind it, and that buffer feeds the realignment buffer. The dispatch writes only while two entries are free, so no address is read in the cycle it is written, and the RAM needs no bypass. A tracker beat always carries words ``2k`` and ``2k + 1`` of its segment, so every segment is packed from its first word. The segment being cut is held in registers with flags for "two or more words left" and "at most two left", so that the take decision depends on registers only.
 
-Staging beats are the same words. A write begins with its header beat (class 1, length in words minus 1, context, cache address), followed by the data packed from its first word. A single word in a last beat has zero in its upper half.
+Every tracker beat carries its segment's fields, among them ``command_end`` as the walker gave it. Staging beats are the same words. A write begins with its header beat (class 1, length in words minus 1, context, cache address), followed by the data packed from its first word. A single word in a last beat has zero in its upper half.
 
 Merging
 ~~~~~~~
 
 The planner merges a data segment into the open write when its cache address continues the write, both lie in the same frame, the write so far has an even number of words and holds fewer than four data segments. The trailer between two merged blocks goes to the tracker only, because trailers are not written to the cache. The even-length rule keeps each segment's beats identical on both outputs, and blocks of an odd word count therefore never merge. The four-segment limit bounds how long the cutter waits for a write to close: a write's header needs its length, which is known only when the write closes, so a whole-frame merge of 30 small blocks would hold the first data back by about 120 cycles.
 
-The planner spends two cycles on each segment. It registers the merge decision (a 36-bit address compare) in the first and writes its queues in the second. The walker delivers at most one segment every second cycle, so this costs no rate. A data segment that does not continue the open write closes it one cycle ahead. A write also closes at the frame's last segment, at an odd length and at four segments. When the walker reports an error, the planner closes the open write, queues a zero-length end marker and discards the rest of the map.
+Segments from the walker enter a 16-entry queue in distributed RAM, and ``seg_ready`` is its registered spare-room flag. The planner spends two cycles on each segment. It registers the merge decision (a 36-bit address compare) and the segment's error, trailer and last flags in the first, and writes its queues in the second, so that the queue controls never depend on the distributed RAM's read. The walker delivers at most one segment every second cycle, so this costs no rate. A data segment that does not continue the open write closes it one cycle ahead. A write also closes at the frame's last segment, at an odd length and at four segments. When the walker reports an error, the planner closes the open write, queues a zero-length end marker and discards the rest of the map.
 
 Verdict path
 ~~~~~~~~~~~~
@@ -92,14 +97,32 @@ Verdict path
 Nothing of a frame is committed before its link verdict. The commit stage takes the frames in order and applies these rules:
 
 - The verdict goes to the tracker and to the staging for every mapped frame. It is good only if the link verdict is good and the frame was not forced bad. A frame is forced bad by a walker error, or when its data ends before or after its byte count (``COUNT_MISMATCH``).
-- The tracker gets ``frame_begin`` before the frame's segments, and the frame's verdict only after its last beat has been taken. Segments of the next frame can pass the verdict, as the tracker allows.
+- The tracker gets ``frame_begin`` before the frame's segments (the next ``frame_begin`` is loaded once the register is empty, so ``tk_begin_ready`` only clears it), and the frame's verdict only after its last beat has been taken. Segments of the next frame can pass the verdict, as the tracker allows.
 - A frame's first staging beat waits until the staging verdict of the previous mapped frame has been taken. A staging verdict therefore applies to every write received since the previous one, and the staging needs no frame numbers.
 - After a good verdict the stage writes context item 1 and sends ``activity(ctx)``.
 - The tracker and staging outputs pass through two-register buffers, and the commit waits on registered valid flags only, so a ready from outside never reaches the cutter or the commit in the same cycle.
 
-Item 1 holds the hint (descriptor and its stream offset in words, 24 bits, enough for the 256-descriptor list limit) and the bytes covered in order from offset 0. A frame advances the covered count when it starts at or below it and ends beyond it. The base is the newest of the last four commits of the same exchange, or the value read at the context stage. The count is exact for frames in order. Frames that arrive out of order leave it short of the true figure (see Open points).
+Item 1 holds the hint (descriptor and its stream offset in words, 24 bits, enough for the 256-descriptor list limit) and the bytes covered in order from offset 0, exact in every arrival order (the rule is in the interface specification, context item 1). The base of the count is the newest of the last four commits of the same exchange and generation, or the value read at the context stage. The commit then runs in phases:
 
-The commit takes two cycles, one to hold the entry with its coverage base and one to fire, so the 32-bit compares and the history lookup are in different cycles.
+1. Hold. The entry is taken at the head of the commit queue with its link verdict, and its matches against the commit history are registered.
+2. Base. The base is selected from the matches. The history cannot move in the meantime, because only the held commit can shift it.
+3. Check. The 32-bit compares of the frame's offset and end with the base are registered. A frame that starts at or below the base and ends beyond it joins the count, and one that starts beyond it is ahead.
+4. Absorb, only when a good frame joins and the fragment table holds a candidate of the exchange. Each probe takes three cycles: the highest pending slot is chosen, its entry is read into a register, and then compared. A fragment that starts exactly at the count extends the count to its end and is freed, and the search starts again over the remaining candidates.
+5. Fire. The verdicts, the events and the item 1 write go out. A good frame that is ahead is stored as a fragment.
+
+A context read can go out in every phase but the last, in which the commit may write item 1 on the same port. The next frame's first staging beat waits for this commit to fire, so every cycle of the commit is a cycle of the frame rate (see Line rate).
+
+The fragment table has 16 slots, and slot ``n mod 16`` belongs to the ``n``-th good frame of the port, as in the write tracker. A good frame that stores no fragment frees its slot, so a fragment lives for 16 good frames at most. The entries (tag, generation, start and end in bytes, 64 bits) are in distributed RAM. Only the valid bits and the low four tag bits, which select the candidates, are in flip-flops. Fragments and the commit history carry the context's generation, so the frames of a reopened exchange never meet the state of the previous one.
+
+The probes cost nothing while frames arrive in order. For a frame that closes a hole, the search takes three cycles a candidate and a pass for each fragment absorbed. With the 16 slots spread over the exchanges by four tag bits this is usually a few passes over a few candidates. Slots are probed from the highest down, so that a window that arrived reversed finds its next fragment first, unless the slot numbers wrap within it. The worst case, 15 fragments of one exchange absorbed in the least favourable order, is 15 passes over 15 to 1 candidates, about 370 cycles (4.1 us), during which no commit leaves. No testbench run measured it.
+
+Queue depths
+~~~~~~~~~~~~
+
+- Data queue. The cut of a frame can start when its context has been read, its map sent and its first segment planned. With the model's context latency of up to 9 cycles, 4 cycles for the stage's own registers, one walker step and the planner's 2 cycles, that is about 20 cycles, in which the link delivers at most 14 beats at 0.69 beats a cycle. The queue also has to cover the tail of the frame being cut. We keep 64 beats, which the two EBR hold with room to spare (they would hold 512), because a deeper queue in block RAM costs nothing.
+- Segment queue. A merged write spans at most 7 segments (4 data segments and the 3 trailers between them), and its header can leave only when the write closes. The planner must therefore be 7 segments ahead of the cutter, so 8 entries suffice and 16 fill one distributed RAM without a read multiplexer.
+- Write header queue. Every queued write has at least one data segment in the segment queue, so 16 headers never wait.
+- Job and commit queues keep 4 entries, the window of frames between context read and commit. The result queue has 8, because the planner fills its queues on their registered spare-room flags, which keep two entries in hand and see a pop one cycle late. Depths up to 16 cost no more distributed RAM.
 
 Read stream
 -----------
@@ -139,7 +162,7 @@ Line rate
 
 At 64-byte blocks a block with its trailer is 68 bytes, and 3.6 Gb/s carries one every 151 ns, which is 13.6 core cycles. The cutter spends 8 cycles on the data, 1 on the trailer and 1 on the write header, so 10 cycles a block. The walker produces two segments a block at one step per two cycles, which is 4 cycles. The read sender spends 8 cycles on the data and 1 on the trailer.
 
-The testbench's rate runs measured these figures, with every neighbour ready and the walker model stepping every second cycle:
+The testbench's rate runs measured these figures, with every neighbour ready and the walker model stepping every second cycle (write stream with the changes described under Timing, read stream at 0c6d0d1):
 
 .. list-table:: Rate runs (``tb_port_streams +rate=N``)
    :header-rows: 1
@@ -148,30 +171,101 @@ The testbench's rate runs measured these figures, with every neighbour ready and
      - Write stream
      - Read stream
    * - 1: 2,048-byte frames, contiguous 64-byte read blocks
-     - 6.66 bytes a cycle (4.79 Gb/s)
+     - 6.61 bytes a cycle (4.76 Gb/s)
      - 6.46 bytes a cycle (4.65 Gb/s)
    * - 2: 160-byte frames, scattered 64-byte read blocks
-     - 5.35 bytes a cycle (3.85 Gb/s)
+     - 5.02 bytes a cycle (3.61 Gb/s)
      - 3.51 bytes a cycle (2.53 Gb/s)
    * - 3: run 1 with the inbound beats paced at the link's 4 Gb/s
      - 5.50 bytes a cycle, source-limited
      - 6.46 bytes a cycle
 
-The write stream keeps up with 160-byte frames, whose payload the link delivers at 3.48 Gb/s. The read stream does not reach line rate with scattered 64-byte blocks: each block is a read of its own into one of four slots, and with the model's 40-cycle response time the slots turn over too slowly. The link's framing of 68-byte frames would limit that case anyway.
+The write stream keeps up with 160-byte frames, whose payload the link delivers at 3.48 Gb/s. At 0c6d0d1 it moved 5.35 bytes a cycle in run 2. The registered boundaries and the longer commit (held for three cycles at least, against one) cost about 6 % of that, because each frame's staging waits for the previous frame's commit. The read stream does not reach line rate with scattered 64-byte blocks: each block is a read of its own into one of four slots, and with the model's 40-cycle response time the slots turn over too slowly. The link's framing of 68-byte frames would limit that case anyway.
 
 Status budget
 -------------
 
-For review finding R3 the write stream's share of the path from a last frame's final byte to its response is the time from the frame's last beat on ``rx_bulk`` to its verdicts on ``tk_verdict`` and ``bw_verdict``. In rate run 3 (2,048-byte frames of 64-byte blocks, paced at link rate) the longest such time was 10 cycles (111 ns), provided the link's verdict is present when the cutter finishes the frame. The cutter stays ahead of the link, because it moves 6.66 bytes a cycle against the link's 5.56.
+For review finding R3 the write stream's share of the path from a last frame's final byte to its response is the time from the frame's last beat on ``rx_bulk`` to its verdicts on ``tk_verdict`` and ``bw_verdict``. In rate run 3 (2,048-byte frames of 64-byte blocks, paced at link rate) the longest such time was 13 cycles (144 ns), provided the link's verdict is present when the cutter finishes the frame. The cutter stays ahead of the link, because it moves 6.61 bytes a cycle against the link's 5.56. The fragment search adds to this time only for a last frame that closes a hole (see Verdict path).
 
 A 1,024-byte read frame in progress delays the response only on the link's transmitter. The sender starts a frame only when its slot is full, and then moves two words a cycle with at most one cycle of waiting for each trailer, which is faster than the link takes them. The frame therefore occupies the transmitter for the link's own 2.1 us and no longer. A status record or response never waits on the read stream itself.
 
 Timing
 ------
 
-``make -f mk/stream.mk time-stream`` synthesizes ``port_streams`` alone and places and routes it out of context at 120 MHz on the LFE5U-85F, grade 8.
+``make -f mk/stream.mk time-stream`` synthesizes ``port_streams`` alone and places and routes it out of context at 120 MHz on the LFE5U-85F, grade 8. ``SEED=n`` picks the placer seed, and ``STREAM_TOP=write_stream`` times the write stream on its own. ``make -f mk/stream.mk pack-stream`` stops after packing and prints the cell counts.
 
-The last run (nextpnr 0.11.1, yosys 0.69, default seed, ``--placer static``) reached 103.9 MHz, below the 120 MHz target and above the 90 MHz clock.
+Write side
+~~~~~~~~~~
+
+These figures are from base commit 0c6d0d1 and from that commit with the changes described here (nextpnr 0.11.1, yosys 0.69, ``--placer static``). Cells are counted after packing.
+
+.. list-table:: ``port_streams``, one port, cells after packing
+   :header-rows: 1
+
+   * - 
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - TRELLIS_RAMW
+     - DP16KD
+   * - 0c6d0d1
+     - 9,056
+     - 4,927
+     - 290
+     - 0
+   * - with the changes described here
+     - 9,060
+     - 4,955
+     - 257
+     - 2
+
+Synthesized on their own, the dispatch and the write stream took 2,057 LUT4, 154 CCU2C, 2,279 flip-flops and 201 DPR16X4 at 0c6d0d1, about a third of the unit's logic and 46 % of its flip-flops, and the read stream took the rest. With the changes they take 2,195 LUT4, 178 CCU2C, 2,304 flip-flops, 168 DPR16X4 and 2 EBR. The write side therefore did not come down: 33 distributed RAMs fewer and 2 EBR more, with about the same logic and flip-flops. These changes saved area:
+
+- The data queue moved into two EBR (67 distributed RAMs and their read multiplexers less).
+- The walker's segments enter a queue in distributed RAM instead of a 133-bit two-register buffer (about 260 flip-flops and 130 LUT4 less, 34 distributed RAMs more).
+- The command beats leave the dispatch's input buffer directly instead of passing a second two-register buffer (about 140 flip-flops less).
+- The segment queue went from 32 to 16 entries, one distributed RAM deep (see Queue depths).
+- The cutter and the commit read their entries at the head of the job and commit queues instead of copying them into registers.
+- The total and covered counts are carried in 25 bits, not 32.
+
+These cost area: the input buffers for ``rx_bulk`` and ``rx_verdict`` (about 140 flip-flops), the fragment table with its search and the generation fields (about 150 flip-flops and 150 LUT4), the timing registers listed below, and the block RAM's output buffer. The write side holds no per-exchange state, so there was none to move into RAM.
+
+.. list-table:: Out of context at 120 MHz
+   :header-rows: 1
+
+   * - Run
+     - Seed 1
+     - Seed 2
+   * - ``port_streams`` at 0c6d0d1
+     - 99.3 MHz, read stream
+     - 95.8 MHz, read stream
+   * - ``port_streams`` with the changes described here
+     - 98.2 MHz, read stream
+     - 97.4 MHz, read stream
+   * - ``write_stream`` alone, with the changes described here
+     - 123.2 MHz
+     - 121.1 MHz
+   * - ``stream_dispatch`` alone, with the changes described here
+     - 176.7 MHz
+     - 199.3 MHz
+
+In both ``port_streams`` runs the worst path lies in the read stream (its slot choice and its pick of the next exchange), and the report names no path of the write side. The write stream and the dispatch were therefore also timed on their own, where their ports have no placement. The write stream's worst paths were these:
+
+- Seed 1 (8.12 ns): the walker queue's read pointer, the distributed RAM read, the planner's merge and push decisions, the enable of the write header queue's pointer.
+- Seed 2 (8.26 ns): the commit queue's read pointer, the distributed RAM read, the fragment candidates, the enable of the pending set.
+
+On the way there the runs showed these write-side paths, each fixed as listed:
+
+- The fragment search, from the slot register through the distributed RAM and the 39-bit compare to the count's enable (9.6 ns). The entry is registered before the compare, so a probe takes three cycles.
+- The data queue's block RAM output (4.3 ns clock to output) into the realignment buffer, and the cutter's take decision into the RAM's read enable (11.2 ns). The RAM output goes into a two-register buffer, and the room flag no longer waits on the fetch.
+- The spare-room flags of the queues, from a consumer's ready or a producer's decision through the count adder (9.5 ns). The flags leave out this cycle's pop, and a push only selects between two compares made from the pointers.
+- The planner's second cycle, from the distributed RAM through the segment's flags into the queue pointers (8.6 ns). The flags are registered with the merge decision, and the planner pushes on the queues' spare-room flags.
+- The commit's history lookup from the commit queue's head into the coverage base (8.1 ns), and after a first fix the base into the 32-bit compares (9.1 ns). The matches are registered when the entry is taken and the base is selected in a cycle of its own.
+- The cutter's move decision. The staging gate (no writes before the previous frame's staging verdict) and the end-marker test are registered flags.
+
+History
+~~~~~~~
+
+Before the write-side changes above, the last run (nextpnr 0.11.1, yosys 0.69, default seed, ``--placer static``) reached 103.9 MHz, below the 120 MHz target and above the 90 MHz clock.
 
 .. list-table:: ``port_streams``, one port
    :header-rows: 1
@@ -261,7 +355,7 @@ Signal names are those of ``rtl/stream/port_streams.sv``. Every stream has ``*_v
      - ``ctx[11:0]``, ``lane[1:0]``, ``offset[31:0]``, ``bytes[11:0]``, ``hint_desc[7:0]``, ``hint_offset[29:0]``
    * - ``seg``
      - from the walker port
-     - ``block[7:0]``, ``command[5:0]``, ``address[35:0]``, ``block_words[14:0]``, ``start[14:0]``, ``words[9:0]``, ``trailer``, ``last``, ``error[1:0]``, ``hint_desc[7:0]``, ``hint_offset[29:0]``
+     - ``block[7:0]``, ``command[5:0]``, ``command_end``, ``address[35:0]``, ``block_words[14:0]``, ``start[14:0]``, ``words[9:0]``, ``trailer``, ``last``, ``error[1:0]``, ``hint_desc[7:0]``, ``hint_offset[29:0]``
    * - ``next``, ``desc``
      - walker port
      - ``ctx[11:0]``, ``lane[1:0]``, ``block[7:0]``; ``address[35:0]``, ``block_words[14:0]``, ``offset[29:0]`` (words), ``command[5:0]``, ``last``, ``error[1:0]``
@@ -270,7 +364,7 @@ Signal names are those of ``rtl/stream/port_streams.sv``. Every stream has ``*_v
      - ``ctx[11:0]``, ``offset[31:0]``, ``bytes[11:0]``, ``last``, ``total[31:0]``
    * - ``tk_seg``
      - to the write tracker
-     - segment fields as ``seg`` plus ``ctx[11:0]``, then ``data[63:0]``, ``beat_words[1:0]``, ``end`` (last beat of the segment)
+     - segment fields as ``seg`` plus ``ctx[11:0]``, then ``data[63:0]``, ``beat_words[1:0]``, ``end`` (last beat of the segment); ``command_end`` is the walker's bit on every beat of its segment, and zero on the end marker of a map cut short
    * - ``tk_verdict``
      - to the write tracker
      - ``good``
@@ -292,15 +386,21 @@ The back-end binds a slot to the tag when it accepts ``rd_req``, clears the slot
 What was run
 ------------
 
-``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, the three rate runs, and a run with one wrong trailer planted in the ``read_crc`` model, which must fail. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the events and counters, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, the slot releases, and that during the port reset no input is ready and no output valid. It also fails when the scenario did not produce a merged write, a merged read, a frame starting in a trailer, a response returned ahead of an earlier one, a stop with a read outstanding, or 64 read exchanges active at once.
+``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, the three rate runs, and three runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, and one exchange's final covered count stored short by the context model. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, the slot releases, and that from the third cycle of the port reset no input is ready and no output valid. It also fails when the scenario did not produce a merged write, a merged read, a frame starting in a trailer, a response returned ahead of an earlier one, a stop with a read outstanding, or 64 read exchanges active at once.
 
-The neighbours are behavioural models written from the microarchitecture. The unit has not been run against the real walker, tracker, context unit, link or back-end.
+The covered-count checks were seen to fail with the fix taken out of a copy of the write stream: without the fragment absorption four out-of-order exchanges end short on seeds 1 and 2, and without the generation in the commit history the reopen run fails on seeds 1 to 6. The reopened exchanges are one block shorter than before, so that a count carried over from the previous exchange cannot end equal to the new total. The reset run with an open context read fails (wrong totals and hints at the tracker) when the stale response is left for the next read to take, as it was at 0c6d0d1.
+
+The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level only in ``make test-top-smoke`` (``smoke_mixed`` passes with the changes described here, the two new ports left unconnected), and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
 
 Open points
 -----------
 
-- The covered byte count in context item 1 is short for exchanges whose frames arrive out of order. The tracker holds the exact figure; we propose that its ``frame_committed`` carry the exchange's in-order coverage, which the write stream would then store.
-- Item 1 of a reopened context still holds the previous exchange's hint and coverage. The command unit or ``ctx_open`` should clear it. The hint bypass inside the write stream is qualified by the generation and is safe.
+- The command unit's open writes item 0 only. Item 1 must be cleared with it (item mask ``0x03``, item 1 zero) for a reopened context to start from no coverage. The write stream's own history and fragments carry the generation and are safe, and the testbench's context model clears item 1 at the open.
+- The fragment search can hold the commit for up to about 370 cycles in the worst arrival order, which would use most of the status budget's margin. A search over the candidates in one cycle would need the starts in flip-flops.
+- The write side did not come down in area (see Timing, Write side). The boundary buffers, the fragment table and the timing registers outweigh what the moves into RAM saved.
+- ``seg_command_end`` and ``tk_seg_command_end`` are not yet connected at the top level, so ``make lint`` reports them as missing pins of ``adapter_top``.
+- The reopen run checks the generation rule only through the final count of each exchange.
+- A command verdict is taken only into an empty ``cmd_verdict`` register, so two command verdicts leave at least two cycles apart.
 - Scattered 64-byte read blocks do not reach line rate (rate run 2).
-- The unit closes at 103.9 MHz, not at the 120 MHz target. The next step is a registered take count for the realignment buffer (the buffer would then move at most two words behind the decision), and timing it inside the top level, where the ports have real drivers.
-- One port's unit takes about 6,100 LUT4 and 5,000 flip-flops. The requirements' unit table has no line for the port streams, so the two copies are not in the 48,000-LUT estimate.
+- The unit does not close at the 120 MHz target because of the read stream (see Timing). The write stream closes at 120 MHz on its own with little margin (123.2 and 121.1 MHz), and has not been timed inside the top level, where the ports have real drivers.
+- One port's unit takes about 6,300 LUT4 and 5,000 flip-flops. The requirements' unit table has no line for the port streams, so the two copies are not in the 48,000-LUT estimate.

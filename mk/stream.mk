@@ -6,8 +6,10 @@ STREAM_RTL := rtl/pkg/zhpf_pkg.sv \
   rtl/stream/port_streams.sv
 STREAM_SEEDS ?= 1 2 3 4 5 6 7 8
 STREAM_FREQ ?= 120
+SEED ?= 1
+STREAM_TOP ?= port_streams
 
-.PHONY: lint-stream test-stream time-stream
+.PHONY: lint-stream test-stream time-stream pack-stream
 
 lint-stream:
 	verilator --lint-only -Wall rtl/stream/stream.vlt $(STREAM_RTL) --top-module port_streams
@@ -15,25 +17,38 @@ lint-stream:
 
 $(STREAM_BUILD)/obj/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/stream/tb_port_streams.sv
 	mkdir -p $(STREAM_BUILD)
-	verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_streams \
+	verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_streams \
 	  -Mdir $(STREAM_BUILD)/obj rtl/stream/stream.vlt $(STREAM_RTL) tests/stream/tb_port_streams.sv -o tb
 
 test-stream: lint-stream $(STREAM_BUILD)/obj/tb
 	for seed in $(STREAM_SEEDS); do $(STREAM_BUILD)/obj/tb +seed=$$seed || exit 1; done
 	$(STREAM_BUILD)/obj/tb +seed=101 +reset_test=1
+	$(STREAM_BUILD)/obj/tb +seed=102 +reset_test=1 +reset_at=3000 +reset_on_read=1
+	$(STREAM_BUILD)/obj/tb +seed=1 +reopen_test=1
 	for rate in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=1 +rate=$$rate || exit 1; done
 	! $(STREAM_BUILD)/obj/tb +seed=1 +plant=1 > $(STREAM_BUILD)/plant.log 2>&1
 	grep -q "ERROR .*word .* is .*, expected" $(STREAM_BUILD)/plant.log
-	@echo "test-stream: all seeds passed, planted trailer error caught"
+	! $(STREAM_BUILD)/obj/tb +seed=1 +plant=2 > $(STREAM_BUILD)/plant_command_end.log 2>&1
+	grep -q "ERROR .*command end" $(STREAM_BUILD)/plant_command_end.log
+	! $(STREAM_BUILD)/obj/tb +seed=1 +plant=3 > $(STREAM_BUILD)/plant_covered.log 2>&1
+	grep -q "ERROR .*covered bytes" $(STREAM_BUILD)/plant_covered.log
+	@echo "test-stream: all seeds passed, planted trailer, command end and coverage errors caught"
 
-time-stream:
+time-stream: $(STREAM_BUILD)/$(STREAM_TOP).json
+	rm -f $(STREAM_BUILD)/$(STREAM_TOP)_report_$(SEED).json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $(SEED) \
+	  --json $(STREAM_BUILD)/$(STREAM_TOP).json --freq $(STREAM_FREQ) \
+	  --report $(STREAM_BUILD)/$(STREAM_TOP)_report_$(SEED).json --detailed-timing-report \
+	  --log $(STREAM_BUILD)/$(STREAM_TOP)_pnr_$(SEED).log; \
+	status=$$?; python3 tests/stream/check_timing.py $(STREAM_BUILD)/$(STREAM_TOP)_report_$(SEED).json \
+	  $(STREAM_BUILD)/$(STREAM_TOP)_synth.log $(STREAM_FREQ) && exit $$status
+
+$(STREAM_BUILD)/$(STREAM_TOP).json: $(STREAM_RTL)
 	mkdir -p $(STREAM_BUILD)
-	TMPDIR=/tmp yosys -q -l $(STREAM_BUILD)/port_streams_synth.log \
-	  -p "read_slang $(STREAM_RTL) --top port_streams; synth_ecp5 -nowidelut -top port_streams -json $(STREAM_BUILD)/port_streams.json; stat"
-	rm -f $(STREAM_BUILD)/port_streams_report.json
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-	  --json $(STREAM_BUILD)/port_streams.json --freq $(STREAM_FREQ) \
-	  --report $(STREAM_BUILD)/port_streams_report.json --detailed-timing-report \
-	  --log $(STREAM_BUILD)/port_streams_pnr.log; \
-	status=$$?; python3 tests/stream/check_timing.py $(STREAM_BUILD)/port_streams_report.json \
-	  $(STREAM_BUILD)/port_streams_synth.log $(STREAM_FREQ) && exit $$status
+	TMPDIR=/tmp yosys -q -l $(STREAM_BUILD)/$(STREAM_TOP)_synth.log \
+	  -p "read_slang $(STREAM_RTL) --top $(STREAM_TOP); synth_ecp5 -nowidelut -top $(STREAM_TOP) -json $@; stat"
+
+pack-stream: $(STREAM_BUILD)/$(STREAM_TOP).json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --pack-only \
+	  --json $(STREAM_BUILD)/$(STREAM_TOP).json --log $(STREAM_BUILD)/$(STREAM_TOP)_pack.log
+	grep -A20 "Device utilisation" $(STREAM_BUILD)/$(STREAM_TOP)_pack.log

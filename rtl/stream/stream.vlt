@@ -16,7 +16,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*'send'*"
 // Slot reads are credited, so the response queue is never full and the read buffer has no frame end.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*response_in_ready*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*buffer_ended*"
-// The held commit entry is a copy of the queue entry; its coverage field is superseded by the base.
+// The held commit is the commit queue's head; its offset, count and coverage are registered when it is taken.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/write_stream.sv" -match "*'held'*"
 // Only producers that must not wait on a queue's pointers use its spare-room flag.
 lint_off -rule PINCONNECTEMPTY -file "*rtl/stream/*.sv" -match "*'spare'*"

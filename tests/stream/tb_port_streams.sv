@@ -13,8 +13,13 @@ module tb_port_streams;
   always #5.556 clk = ~clk;
 
   int unsigned seed = 1;
-  int          plant = 0;            // 1: the read CRC model returns one wrong trailer
+  int          plant = 0;            // 1: the read CRC model returns one wrong trailer, 2: the walker
+                                     // model flips the command end of one map, 3: the context model
+                                     // stores one exchange's final covered count short
   int          reset_test = 0;       // 1: a port reset in mid-traffic, then a second scenario
+  int          reset_at = 15000;     // cycles from the start to the port reset
+  int          reset_on_read = 0;    // 1: the reset waits for an open write-port context read
+  int          reopen_test = 0;      // 1: the scenario again on reopened contexts, without a reset
   bit          fresh = 0;            // first cycle after the port reset ends
   int          reset_cycles = 0;
   int          errors = 0;
@@ -114,6 +119,7 @@ module tb_port_streams;
   logic [9:0]   seg_words = 0;
   logic         seg_trailer = 0, seg_last = 0;
   logic [1:0]   seg_error = 0;
+  logic         seg_command_end = 0;
   logic [7:0]   seg_hint_desc = 0;
   logic [29:0]  seg_hint_offset = 0;
   logic         next_valid, next_ready = 0;
@@ -137,6 +143,7 @@ module tb_port_streams;
   logic [11:0]  tk_seg_ctx;
   logic [7:0]   tk_seg_block;
   logic [5:0]   tk_seg_command;
+  logic         tk_seg_command_end;
   logic [14:0]  tk_seg_block_words;
   logic [14:0]  tk_seg_start;
   logic [9:0]   tk_seg_words;
@@ -203,6 +210,11 @@ module tb_port_streams;
     return -1;
   endfunction
 
+  // The block is the last of its command and the segment reaches its end
+  function automatic bit command_end_at(input int ctx, input int block, input bit trailer);
+    return trailer && (block + 1 == int'(ex_blocks[ctx]) || blk_cmd[ctx*256+block+1] != blk_cmd[ctx*256+block]);
+  endfunction
+
   function automatic bit [31:0] data_at(input int ctx, input int block, input int unsigned word);
     if (ex_read[ctx])
       return mem_word(longint'(blk_addr[ctx*256+block]) + word);
@@ -229,10 +241,16 @@ module tb_port_streams;
                                input bit contiguous, input bit read, input bit open, input bit failed);
     automatic longint address = longint'(ctx) << 22;
     automatic int unsigned start = 0;
-    automatic int len = min_len + $urandom_range(max_len - min_len);
+    automatic int len;
+    // a reopened exchange is shorter, so that a stale count would stand out
+    if (ex_gen.exists(ctx)) begin
+      max_len = min_len;
+      if (blocks > 1) blocks--;
+    end
+    len = min_len + $urandom_range(max_len - min_len);
     ex_blocks[ctx] = blocks;
     ex_read[ctx]   = read;
-    ex_gen[ctx]    = 3'($urandom_range(7));
+    ex_gen[ctx]    = ex_gen.exists(ctx) ? ex_gen[ctx] + 3'd1 : 3'($urandom_range(7));
     for (int b = 0; b < blocks; b++) begin
       if (!contiguous)
         len = min_len + $urandom_range(max_len - min_len);
@@ -392,7 +410,7 @@ module tb_port_streams;
   always @(posedge clk) begin
     cmd_rx_ready      <= flow(80);
     cmd_verdict_ready <= flow(80);
-    if (cmd_rx_valid && cmd_rx_ready) begin
+    if (cmd_rx_valid && cmd_rx_ready && !port_rst) begin
       for (int i = 0; i < int'(cmd_rx_words); i++) begin
         automatic bit [31:0] w = i == 0 ? cmd_rx_data[31:0] : cmd_rx_data[63:32];
         if (cmd_expect.size() == 0) fail("unexpected command word");
@@ -402,7 +420,7 @@ module tb_port_streams;
         end
       end
     end
-    if (cmd_verdict_valid && cmd_verdict_ready) begin
+    if (cmd_verdict_valid && cmd_verdict_ready && !port_rst) begin
       if (cmd_verdict_expect.size() == 0) fail("unexpected command verdict");
       else if (cmd_verdict_good !== cmd_verdict_expect.pop_front()) fail("command verdict mismatch");
     end
@@ -410,6 +428,8 @@ module tb_port_streams;
 
   // ==========================================================================
   // CONTEXT MODEL (both client ports, in order per port)
+  // The write port's reads are answered across a port reset, as the context
+  // unit does.
   // ==========================================================================
 
   typedef struct { bit [255:0] data; longint due; } ctx_rsp_t;
@@ -432,6 +452,8 @@ module tb_port_streams;
       if (wctx_req_write) begin
         if (wctx_req_item_mask !== 8'h02) fail("write stream wrote an item other than 1");
         ctx_mem[int'(wctx_req_ctx)*8+1] = wctx_req_wdata[127:64];
+        if (plant == 3 && int'(wctx_req_ctx) == base + 2 && wctx_req_wdata[88:64] == 25'(ex_total[base + 2] * 4))
+          ctx_mem[int'(wctx_req_ctx)*8+1][24:0] -= 25'd4;
       end else begin
         ctx_rsp_t r;
         r.data = ctx_read(wctx_req_ctx, wctx_req_item_mask);
@@ -471,7 +493,7 @@ module tb_port_streams;
   // ==========================================================================
 
   typedef struct {
-    bit [7:0] block; bit [5:0] command; bit [35:0] address; bit [14:0] block_words;
+    bit [7:0] block; bit [5:0] command; bit command_end; bit [35:0] address; bit [14:0] block_words;
     bit [14:0] start; bit [9:0] words; bit trailer; bit last; bit [1:0] error;
     bit [7:0] hint_desc; bit [29:0] hint_offset;
   } seg_t;
@@ -507,6 +529,7 @@ module tb_port_streams;
       end
       o += g.words;
       g.last = o >= offset + words;
+      g.command_end = command_end_at(ctx, b, g.trailer) ^ (plant == 2 && maps_seen == 20);
       count++;
       if (inject && count == 1) begin
         g.error = 2'd1;
@@ -520,7 +543,7 @@ module tb_port_streams;
 
   always @(posedge clk) begin
     map_ready <= flow(60);
-    if (map_valid && map_ready) begin
+    if (map_valid && map_ready && !port_rst) begin
       maps_seen++;
       walker_map(map_ctx, map_offset / 4, map_bytes / 4, map_hint_desc, map_hint_offset);
     end
@@ -532,7 +555,7 @@ module tb_port_streams;
       if (seg_q.size() > head && (rate != 0 ? cycle % 2 == 0 : chance(60))) begin
         automatic seg_t g = seg_q[head];
         seg_valid <= 1'b1;
-        seg_block <= g.block; seg_command <= g.command; seg_address <= g.address;
+        seg_block <= g.block; seg_command <= g.command; seg_command_end <= g.command_end; seg_address <= g.address;
         seg_block_words <= g.block_words; seg_start <= g.start; seg_words <= g.words;
         seg_trailer <= g.trailer; seg_last <= g.last; seg_error <= g.error;
         seg_hint_desc <= g.hint_desc; seg_hint_offset <= g.hint_offset;
@@ -583,7 +606,7 @@ module tb_port_streams;
     tk_begin_ready   <= flow(80);
     tk_seg_ready     <= flow(80);
     tk_verdict_ready <= flow(80);
-    if (tk_begin_valid && tk_begin_ready) begin
+    if (tk_begin_valid && tk_begin_ready && !port_rst) begin
       tk_frame_t f;
       f.ctx = tk_begin_ctx; f.offset = tk_begin_offset / 4; f.words = tk_begin_bytes / 4;
       f.seen = 0; f.ok = 1; f.ended = 0;
@@ -596,7 +619,7 @@ module tb_port_streams;
       if (tk_begin_last != (f.offset + f.words == int'(ex_total[f.ctx]))) fail("tracker begin last flag");
       tk_frames.push_back(f);
     end
-    if (tk_seg_valid && tk_seg_ready) begin
+    if (tk_seg_valid && tk_seg_ready && !port_rst) begin
       automatic int n = tk_frames.size() - 1;
       automatic int ctx = tk_seg_ctx;
       int base;
@@ -614,6 +637,10 @@ module tb_port_streams;
           tk_frames[n].seen++;
         end
         if (tk_seg_trailer != (tk_seg_start == tk_seg_block_words)) fail("trailer flag");
+        // a walker error's end marker carries no command end; its frame is bad
+        if (tk_seg_command_end !== command_end_at(ctx, int'(tk_seg_block), tk_seg_trailer) &&
+            !(tk_seg_words == 10'd1 && tk_seg_block_words == 15'd0))
+          fail($sformatf("ctx %0d block %0d: command end %0b", ctx, tk_seg_block, tk_seg_command_end));
         tk_seg_word += tk_seg_beat_words;
         if (tk_seg_end) begin
           if (tk_seg_word != int'(tk_seg_words)) fail("segment beat count");
@@ -621,7 +648,7 @@ module tb_port_streams;
         end
       end
     end
-    if (tk_verdict_valid && tk_verdict_ready) begin
+    if (tk_verdict_valid && tk_verdict_ready && !port_rst) begin
       tk_frame_t f;
       tk_verdicts++;
       if (tk_frames.size() == 0) fail("tracker verdict without a frame");
@@ -655,7 +682,7 @@ module tb_port_streams;
   always @(posedge clk) begin
     bw_ready         <= flow(80);
     bw_verdict_ready <= flow(80);
-    if (bw_valid && bw_ready) begin
+    if (bw_valid && bw_ready && !port_rst) begin
       if (bw_header) begin
         if (bw_remaining != 0) fail("write header inside a write");
         if (bw_data[63:61] != MSG_WRITE) fail("write header class");
@@ -682,7 +709,7 @@ module tb_port_streams;
         if (bw_end != (bw_remaining == 0)) fail("write end flag");
       end
     end
-    if (bw_verdict_valid && bw_verdict_ready) begin
+    if (bw_verdict_valid && bw_verdict_ready && !port_rst) begin
       if (bw_remaining != 0) fail("staging verdict inside a write");
       if (bw_verdict_good)
         foreach (staged[i]) begin
@@ -705,11 +732,11 @@ module tb_port_streams;
   always @(posedge clk) begin
     write_fail_ready <= flow(70);
     activity_ready   <= flow(70);
-    if (write_fail_valid && write_fail_ready)
+    if (write_fail_valid && write_fail_ready && !port_rst)
       seen_fail[int'(write_fail_ctx)*16 + int'(write_fail_status)]++;
-    if (activity_valid && activity_ready) seen_activity++;
-    if (count_dropped) seen_dropped++;
-    if (count_kind_dropped) seen_kind_dropped++;
+    if (activity_valid && activity_ready && !port_rst) seen_activity++;
+    if (count_dropped && !port_rst) seen_dropped++;
+    if (count_kind_dropped && !port_rst) seen_kind_dropped++;
   end
 
   // ==========================================================================
@@ -1189,7 +1216,7 @@ module tb_port_streams;
     verdict_q = {};
     expect_activity = 0; expect_dropped = 0; expect_kind_dropped = 0; expect_fail.delete();
     cmd_expect = {}; cmd_verdict_expect = {}; map_inject = {};
-    wctx_q = {}; rctx_q = {}; seg_q = {}; next_q = {};
+    rctx_q = {}; seg_q = {}; next_q = {};
     tk_frames = {}; tk_covered.delete(); tk_seg_word = 0; trailer_starts = 0;
     staged = {}; cache_writes.delete(); cache_value.delete(); bw_remaining = 0;
     write_messages = 0; merged_writes = 0;
@@ -1201,13 +1228,22 @@ module tb_port_streams;
     read_requests = 0; merged_reads = 0; early_fills = 0; twin_requests = 0; stale_fills = 0;
     trailer_q = {}; tx_words_q = {}; tx_next.delete(); tx_after_stop.delete(); tx_frames = 0;
     write_ctxs = {}; inorder_ctxs = {}; late_started = 0;
-    wctx_rsp_valid <= 1'b0; rctx_rsp_valid <= 1'b0; seg_valid <= 1'b0; desc_valid <= 1'b0;
+    rctx_rsp_valid <= 1'b0; seg_valid <= 1'b0; desc_valid <= 1'b0;
     read_start_valid <= 1'b0; stop_valid <= 1'b0; rc_trailer_valid <= 1'b0;
   endtask
 
-  // Nothing is ready and nothing is valid while the port is in reset
+  // Nothing is ready and nothing is valid while the port is in reset. The unit
+  // registers the port reset, and its handshake registers clear one cycle later.
+  // The models are in reset with the port, so they ignore what moves meanwhile.
+  int reset_age = 0;
+  int reset_reads = 0;                 // write-port context reads open as the reset began
   always @(posedge clk)
-    if (port_rst && !rst) begin
+    if (!port_rst || rst) begin
+      reset_age = 0;
+    end else if (reset_age == 0) begin
+      reset_age = 1;
+      reset_reads = wctx_q.size();
+    end else if (++reset_age > 2) begin
       reset_cycles++;
       if (rx_bulk_ready || rx_verdict_ready || read_start_ready || stop_ready || wctx_rsp_ready ||
           rctx_rsp_ready || seg_ready || desc_ready || rc_trailer_ready)
@@ -1255,10 +1291,11 @@ module tb_port_streams;
           fail($sformatf("ctx %0d item 1 hint %016x", c, item1));
       end
     end
-    foreach (inorder_ctxs[i])
-      if (ctx_mem[inorder_ctxs[i]*8+1][24:0] != 25'(ex_total[inorder_ctxs[i]] * 4))
-        fail($sformatf("ctx %0d covered bytes %0d of %0d", inorder_ctxs[i],
-                       ctx_mem[inorder_ctxs[i]*8+1][31:0], ex_total[inorder_ctxs[i]] * 4));
+    // Every write exchange ends covered, also where its frames came out of order
+    foreach (write_ctxs[i])
+      if (ctx_mem[write_ctxs[i]*8+1][24:0] != 25'(ex_total[write_ctxs[i]] * 4))
+        fail($sformatf("ctx %0d covered bytes %0d of %0d", write_ctxs[i],
+                       ctx_mem[write_ctxs[i]*8+1][24:0], ex_total[write_ctxs[i]] * 4));
     if (cache_writes.size() == 0) fail("no writes");
 
     // Exchange events and counters
@@ -1304,6 +1341,14 @@ module tb_port_streams;
     if (max_active_reads < read_count) fail($sformatf("at most %0d read exchanges were active", max_active_reads));
   endtask
 
+  task automatic run_to_end();
+    while (cycle < max_cycles &&
+           !(rx_frames_sent == rx_frames.size() && verdict_q.size() == 0 && tk_frames.size() == 0 &&
+             late_started && read_side_done() && cycle > 2000 && !bw_verdict_valid && !tk_verdict_valid))
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+  endtask
+
   bit late_started = 0;
   always @(posedge clk)
     if (!late_started && read_ctxs.size() > 0 && read_side_done()) begin
@@ -1328,6 +1373,9 @@ module tb_port_streams;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("plant=%d", plant));
     void'($value$plusargs("reset_test=%d", reset_test));
+    void'($value$plusargs("reset_at=%d", reset_at));
+    void'($value$plusargs("reset_on_read=%d", reset_on_read));
+    void'($value$plusargs("reopen_test=%d", reopen_test));
     void'($value$plusargs("rate=%d", rate));
     void'($urandom(seed));
     if (rate != 0) build_rate_scenario(); else build_scenario();
@@ -1335,7 +1383,10 @@ module tb_port_streams;
     repeat (5) @(posedge clk);
     rst <= 1'b0;
     if (reset_test) begin
-      repeat (15000) @(posedge clk);
+      repeat (reset_at) @(posedge clk);
+      if (reset_on_read)
+        for (int guard = 0; guard < 20000 && wctx_q.size() == 0; guard++)
+          @(posedge clk);
       port_rst <= 1'b1;
       @(posedge clk);
       clear_models();
@@ -1345,18 +1396,27 @@ module tb_port_streams;
       base = 1000;
       read_count = 16;
       build_scenario();
-      $display("port reset at cycle 15005 for 32 cycles; second scenario: %0d inbound frames, %0d read exchanges",
-               rx_frames.size(), read_ctxs.size());
+      $display("port reset at cycle %0d for 32 cycles with %0d context reads open; second scenario: %0d inbound frames, %0d read exchanges",
+               cycle - 32, reset_reads, rx_frames.size(), read_ctxs.size());
+      if (reset_on_read && reset_reads == 0) fail("no context read was open at the port reset");
       port_rst <= 1'b0;
       fresh    <= 1'b1;
       @(posedge clk);
       fresh    <= 1'b0;
     end
-    while (cycle < max_cycles &&
-           !(rx_frames_sent == rx_frames.size() && verdict_q.size() == 0 && tk_frames.size() == 0 &&
-             late_started && read_side_done() && cycle > 2000 && !bw_verdict_valid && !tk_verdict_valid))
-      @(posedge clk);
-    repeat (200) @(posedge clk);
+    if (reopen_test) begin
+      run_to_end();
+      final_checks();
+      // Every context is opened again with the next generation, and its item 1
+      // cleared as the open does, while the commit history still holds the
+      // last frames of the first run.
+      clear_models();
+      read_count = 16;
+      build_scenario();
+      $display("contexts reopened at cycle %0d; second scenario: %0d inbound frames, %0d read exchanges",
+               cycle, rx_frames.size(), read_ctxs.size());
+    end
+    run_to_end();
     if (cycle >= max_cycles) fail("time-out");
     final_checks();
     if (rate != 0) rate_report();

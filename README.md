@@ -65,7 +65,10 @@ Open: everything in the known-issues list below.
 |---|---|
 | The design fills about 97 % of the device's logic cells (about 80,800 of 83,640 after synthesis, against the requirements' estimate of 48,000 LUTs), so the full-size run is congested and timing far from closed | every unit came out larger than its estimate; the walker lanes were restructured from 60,000 to about 23,000 logic cells, and large distributed RAMs moved to block RAM, but the port streams (about 15,000 cells, a unit the estimate does not list), the trackers and the walkers' small tables remain large |
 | The first full-size run (`runs/2026-12-21-first-full`, exploratory, commit b470d48) places and routes with the committed pins and the bitstream packs, but at 99.6 % of the logic cells, and the core reaches 61 to 66 MHz against 90; rx_a, rx_b, tx_a and sram miss by 2 to 18 % on some seeds | congestion (most of each worst path is routing) and port-reset and handshake paths that cross units combinationally; the record lists the fixes that follow |
-| Port streams time at 90.9 MHz out of context, short of the 120 MHz goal | the read stream's slot choice and the realignment buffer need further register stages |
+| Port streams time at 98.2 and 97.4 MHz out of context (seeds 1 and 2), short of the 120 MHz goal; the write side's area did not come down | the read stream's slot choice and pick of the next exchange are the worst paths on both seeds (the write stream alone reaches 123.2 and 121.1 MHz); on the write side the boundary buffers, the exact-coverage fragment table and the timing registers outweigh the move of the data queue into block RAM |
+| Context item 1 is not cleared when a context is reopened | the rule (interface specification, context item 1) needs the command unit's open to write item 1 as zero with item 0; the write stream's own state is qualified by the generation |
+| `seg_command_end` and `tk_seg_command_end` of the port streams are not connected at the top level, so `make lint` reports two missing pins | the walker and tracker sides are built separately and wired at the top level afterwards |
+| The write stream's fragment search can hold its commits for up to about 370 cycles in the worst arrival order | three-cycle probes over candidates filtered by four tag bits; not measured in a testbench run |
 | Walker port times at 96.3 MHz out of context, short of the 120 MHz goal, with a 10 % rate margin | the SEC-DED syndrome and error gating feed a queue enable in the walk loop; the loop is shared by two lanes |
 | Top-level scenario `gap_frames` fails: a gap that starts exactly on a block boundary names the previous command | the tracker does not know command boundaries; a descriptor bit for "last block of its command" passed through the walker would settle it |
 | Read rate with scattered 64-byte blocks is 2.53 Gb/s in the streams' own testbench, against 3.6 | each 1,024-byte slot holds one read request, so four slots of 64-byte reads can't cover the cache latency; more, smaller slots need a wider tag or shorter addresses |
