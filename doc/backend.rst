@@ -29,12 +29,12 @@ A good verdict moves ``release`` to ``tail``. A bad verdict moves ``tail`` back 
 
 Whenever ``release`` differs from ``referenced``, the unit places a reference ``{port, release}`` in the output order and moves ``referenced`` up. References are placed ahead of read requests, so a read request never passes a write released before it. If the output order is full, further verdicts of the port are still accepted, and their writes join the pending reference. The verdict is therefore never held back, and the tracker and the staging always see the same verdicts.
 
-The ring keeps one beat spare, so 511 beats can be held. ``bw_ready`` is low while the ring is full and in the cycle a verdict is presented.
+The ring holds 511 beats. ``bw_ready`` and ``bw_verdict_ready`` are flops. ``bw_ready`` is decided from the tail before the current cycle's write, so it is high only when both that write and the next fit. A beat taken in the cycle of a verdict belongs to the next frame. After a good verdict it follows the released ones, and after a bad verdict it is written where the dropped frame began. The write stream does not present both at once, and the staging takes them correctly if it does.
 
 Port reset
 ~~~~~~~~~~
 
-A port reset moves ``tail`` back to ``release`` and holds ``bw_ready`` and ``bw_verdict_ready`` low. It touches nothing else: ``head``, ``release``, ``referenced``, the released beats and the output order are outside every port reset. Released writes therefore always drain to the bus, and a message half sent when the port reset comes is finished from the same ring. The beats of a frame without a verdict are dropped, as the specification requires.
+``port_rst`` is registered once in the staging, and both ready flops fall in the same edge as that register, so nothing is taken while the registered reset is high. A verdict presented in the cycle the reset arrives is still taken. The registered reset moves ``tail`` back to ``release`` and holds both readies low. It touches nothing else: ``head``, ``release``, ``referenced``, the released beats and the output order are outside every port reset. Released writes therefore always drain to the bus, and a message half sent when the port reset comes is finished from the same ring. The beats of a frame without a verdict are dropped, as the specification requires.
 
 Output order and sender
 -----------------------
@@ -49,9 +49,11 @@ The sender follows the output order one beat a cycle into an 8-entry prefetch qu
 
 We read the interface's "status records in at most every second beat" as this share. A strict alternation would let status records out only at message boundaries one at a time, one record per write message (10 beats at 64-byte blocks), and 2,048 records would then take 154 us against the 100 us abort budget.
 
-Both command units feed one status queue (async FIFO, 16 entries), alternating when both have a record. The status queue takes records during a port reset too, because the command unit posts its scan's records while its port is held in reset. The register unit's replies go through a reply queue of 16 entries.
+Both command units feed one status queue (async FIFO, 16 entries). ``status_ready`` is a grant flop for each port, decided from the valids and the queue's free space in the cycle before. A command unit holds its record until it is taken, so a port that stays valid is granted every cycle and two valid ports alternate, one record a cycle in all. The status queue takes records during a port reset too, because the command unit posts its scan's records while its port is held in reset. The register unit's replies go through a reply queue of 16 entries. Every queue's ``in_ready`` is a flop.
 
-The output stage and a parity stage follow the prefetch queue, then the ring's two stages. Parity is odd per byte.
+Each domain reset (``rst``, ``rst_beo``, ``rst_bei``) is registered once in the unit before it fans out. The read slots still take ``rst`` and ``port_rst`` directly.
+
+The output stage and a parity stage follow the prefetch queue, then the ring's two stages. Parity is odd per byte. The output stage chooses from flops only: the queue's non-empty flag, the status credit and the reply spacing are kept as flags beside their counters, so the queue pop starts from flops and ``beo_stop``.
 
 Flow control on the output bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,7 +185,7 @@ The input bus carries read responses, a header and 8 data beats per 64-byte bloc
 Register unit
 -------------
 
-The register unit takes register accesses in arrival order, one a cycle, and answers each read with one reply. A read waits while the reply register is full. Writes never wait.
+The register unit takes register accesses in arrival order into a holding register, decodes them from there and answers each read with one reply. ``access_ready`` is a flop, so an access is taken every second cycle at most, 45 M/s. That is far above the replies' share of the output bus (one beat in 16, 8.3 M/s), and faster register writes back up into the register queue and ``bei_stop``. An access waits in the holding register while a read's reply register is full.
 
 .. list-table:: Register decisions where the interface is silent
    :header-rows: 1
@@ -200,7 +202,7 @@ The register unit takes register accesses in arrival order, one a cycle, and ans
      - the oldest entry is dropped and ``LOG_STATUS[8]`` is set
    * - ``LOG_POP`` or ``LOG_DATA`` with an empty log
      - read as 0
-   * - a counter event in the cycle of a ``CTRL[3]`` clear
+   * - a counter event in the cycle the ``CTRL[3]`` clear takes effect, one cycle after the write is decoded
      - counted after the clear
 
 Counters are 32 bits and wrap, except the two 16-bit halves of ``ECC_COUNT``. They are fed by strobes.
@@ -238,9 +240,18 @@ Counters are 32 bits and wrap, except the two 16-bit halves of ``ECC_COUNT``. Th
    * - ``port_strobe[p][7:5]``
      - 3
      - ``DROPPED``: command unit, write stream (frame for a closed exchange), unknown payload kind
+   * - ``count_read_timeout[p]``
+     - 1
+     - ``READ_TIMEOUTS``, from the port streams; tied off at the top level until they give it
    * - link supervisor
      - 1 per port
      - ``CLOCK_LOSSES``
+   * - ``bei_clock_present``
+     - 1, a level
+     - ``BEI_CLOCK_LOSSES`` on each fall, and ``CLOCK_STATE[0]``
+   * - ``pll_lock_lost``
+     - 4 strobes
+     - the four fields of ``PLL_LOSSES``, reset by ``rst_pin`` only, so that they outlive the adapter reset
 
 Error log
 ~~~~~~~~~
@@ -252,14 +263,19 @@ Link supervisor
 
 The clock watchdogs and the port reset sequencers are the I/O ring's ``clock_monitor`` and ``port_reset_sequencer``, which ``clock_reset`` already instantiates beside the port-domain reset synchronizers that the sequencer drives. The supervisor is built on ``clock_reset``'s port hooks and does not instantiate them a second time. It adds what they lack:
 
-- the port reset request: ``CTRL`` port enable cleared, receive clock absent, or the command unit's ``scan_busy`` high;
+- the port reset request, from a flop: ``CTRL`` port enable cleared, receive clock absent, or the command unit's ``scan_busy`` high;
 - the CTRL enables: a disable applies at the next frame boundary (``frame_boundary`` input) or at once if the port is already in reset, and an enable applies at once;
 - ``CLOCK_LOSSES``: counted when the receive clock is lost while the port is running.
 
 Watchdog
 ~~~~~~~~
 
-``clock_monitor`` divides the port's receive clock by 8 with a free-running counter in the rx domain, samples the divided level through two flops in the core domain, and declares the clock absent after 64 core cycles (0.71 us) without a change. The divided level changes every 32 ns, so the watchdog sees a stopped clock within 0.71 us plus the synchronizer, about 0.75 us. The testbench measured 750 to 759 ns from the last receive clock edge to ``port_rst``.
+``clock_monitor`` divides the port's receive clock by 8 with a free-running counter in the rx domain, samples the divided level through two flops in the core domain, and declares the clock absent after 64 core cycles (0.71 us) without a change. The divided level changes every 32 ns, so the watchdog sees a stopped clock within 0.71 us plus the synchronizer, about 0.75 us. The testbench measured 785 ns from the last receive clock edge to ``port_rst`` (base commit 0c6d0d1 with the changes described here, which register the request).
+
+Input bus clock
+~~~~~~~~~~~~~~~
+
+The cache chip's clock has its own ``clock_monitor`` in ``clock_reset``, run from the core clock. While it reports the clock absent, ``rst_bei_bus`` holds ``backend_io``'s input stages in reset and ``bei_stop`` high at the pin. The back-end unit is left alone: its receiver state, the reservation table and the bei side of every crossing stop with the clock and go on when it returns, so no crossing is reset on one side only. Resetting that side alone would move the write pointers of the event and register queues back to 0 while the core side holds their old values. A response cut by the stop is ended by the next header with its error bit, as for any response cut short. Both ports and the output bus are untouched. The register unit counts each fall of ``bei_clock_present`` in ``BEI_CLOCK_LOSSES``.
 
 Port reset sequence
 ~~~~~~~~~~~~~~~~~~~
@@ -306,8 +322,8 @@ Ports
      - Signals
      - Peer
    * - core
-     - ``clk``, ``rst``
-     - clock and reset
+     - ``clk``, ``rst``, ``rst_pin``
+     - clock and resets
    * - accesses
      - ``access_*``, ``reply_*`` as above
      - back-end unit
@@ -315,8 +331,11 @@ Ports
      - ``status_all``, ``exch_timeout_us[19:0]``
      - command units
    * - counters
-     - ``count_stale[2:0]``, ``count_bad_access[2:0]``, ``ecc_corrected[8:0]``, ``ecc_uncorrectable[8:0]``, ``port_strobe[p][7:0]``, ``pool_free[14:0]``
+     - ``count_stale[2:0]``, ``count_bad_access[2:0]``, ``ecc_corrected[8:0]``, ``ecc_uncorrectable[8:0]``, ``port_strobe[p][7:0]``, ``count_read_timeout[1:0]``, ``pool_free[14:0]``
      - back-end unit, walker lanes, context unit, link, command units, port streams
+   * - clock state
+     - ``bei_clock_present``, ``pll_locked[3:0]``, ``pll_lock_lost[3:0]`` (PLL C, L, R, B)
+     - ``clock_reset``
    * - error log
      - ``log_valid[p]``, ``log_status[p][3:0]``, ``log_ctx[p][11:0]``, ``log_command[p][5:0]``
      - command units
@@ -332,37 +351,60 @@ Ports
 Resources and timing
 --------------------
 
-The run is ``make time-backend``: yosys ``synth_ecp5 -nowidelut``, then nextpnr-ecp5 out of context on the LFE5U-85F-8BG756, static placer, seed 1, with ``clk`` at 120 MHz and ``clk_beo`` and ``clk_bei`` at 178 MHz (4/3 of each clock) set by the scripts ``tests/backend/clocks_*.py``.
+The run is ``make time-backend SEED=n``: yosys ``synth_ecp5 -nowidelut``, then nextpnr-ecp5 out of context on the LFE5U-85F-8BG756, static placer, with ``clk`` at 120 MHz and ``clk_beo`` and ``clk_bei`` at 178 MHz (4/3 of each clock) set by the scripts ``tests/backend/clocks_*.py``. The figures below are from base commit 0c6d0d1 and from base commit 0c6d0d1 with the changes described here, seeds 1 and 2. Cells are nextpnr's counts after packing: ``TRELLIS_COMB`` includes the LUTs of LUT RAM and carry chains, and LUT RAM is ``TRELLIS_RAMW``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - LUT4 (placed)
-     - FF
-     - LUT RAM (DPR16X4)
-     - EBR
-     - fmax ``clk``
-     - fmax ``clk_beo``
-     - fmax ``clk_bei``
-   * - ``backend_unit``
+   * - Unit, run
+     - ``TRELLIS_COMB``
+     - ``TRELLIS_FF``
+     - ``TRELLIS_RAMW``
+     - ``DP16KD``
+     - ``clk`` seed 1, 2
+     - ``clk_beo`` seed 1, 2
+     - ``clk_bei`` seed 1, 2
+   * - ``backend_unit``, 0c6d0d1
      - 2,047
      - 1,867
      - 75
      - 10
-     - 143.1 MHz
-     - 183.5 MHz
-     - 197.8 MHz
-   * - ``register_unit``
+     - 143.1, 143.9 MHz
+     - 183.5, 194.1 MHz
+     - 197.8, 184.5 MHz
+   * - ``backend_unit``, with these changes
+     - 2,090
+     - 1,872
+     - 75
+     - 10
+     - 139.3, 137.5 MHz
+     - 195.3, 195.3 MHz
+     - 181.7, 186.0 MHz
+   * - ``register_unit``, 0c6d0d1
      - 2,121
      - 785
      - 14
      - 0
-     - 151.5 MHz
+     - 151.5, 162.4 MHz
+     - \-
+     - \-
+   * - ``register_unit``, with these changes
+     - 1,964
+     - 971
+     - 14
+     - 0
+     - 149.8, 163.8 MHz
      - \-
      - \-
 
-Every clock meets its target on seed 1, the beo clock with 3 % in hand. No other seed was run. The LUT count is nextpnr's ``TRELLIS_COMB`` after packing, which includes the LUTs of LUT RAM and carry chains. Together the two units use 4,168 LUTs against the 3,400 and 2,600 of the resource estimate, and 10 EBRs against 10. The register unit's 30 counters of 32 bits with their adders and the read multiplexer account for most of its logic.
+Every clock meets its target on both seeds, the bei clock with 2 % in hand at worst. Together the two units use 4,054 LUTs against the 3,400 and 2,600 of the resource estimate, and 10 EBRs against 10.
+
+The changes, and what they did:
+
+- The beo path from the status queue's output through the output stage's choice to the prefetch queue pop (seven LUT levels in the first full-size run) now starts from flags kept beside the credit, spacing and fill counters, 3 LUT levels in the unit's netlist against 6 before. It is no longer the worst beo path on either seed. The worst is the staging block RAM's output into its flop, with no LUT between.
+- The end of a response is found by a down counter instead of an add and compare, which took an earlier run's worst bei path. The receiver's tag lookup selects the entry with a one-hot select after comparing all eight, for the length as well as the tag. This did not cut its depth: the path from ``bei_data`` to ``beat_match`` is 8 LUT levels in the unit's netlist, against 7 at the base commit (10 in the first full-size run), and the bei margin of 2 to 4 % depends on placement. With the indexed select of the base commit and the other changes, bei missed on both seeds (171.9 and 173.7 MHz). Fewer levels need the lookup split over two stages, which the read staging change brings with its new tag table. The worst bei paths of the runs above are the register and event queues' space flags, seven LUT levels.
+- The handshake outputs became flops (``bw_ready``, ``bw_verdict_ready``, ``status_ready``, the queues' ``in_ready``, and the register unit's ``access_ready``), the port reset is registered in the staging, and each domain reset once in the unit. With the other changes above, the back-end unit grew by 43 LUTs and 5 flip-flops, and its core clock fell by about 5 MHz to 137.5 MHz at worst, 14 % above target. The worst core path is the staging's release pointer through the output order's choice into its queue.
+- The register unit's counters are cleared through their flip-flops' synchronous clear instead of a LUT per bit. That more than pays for the new counters (``READ_TIMEOUTS`` twice, ``BEI_CLOCK_LOSSES``, ``PLL_LOSSES``) and the input stage: 157 fewer LUTs and 186 more flip-flops than before.
 
 Three changes were needed to reach the beo and bei targets: a flop straight after the staging block RAM output (its clock-to-out is 4.1 ns), the sender's data multiplexer chosen without ``beo_stop``, and the receiver's tag lookup moved one stage ahead of the decode.
 
@@ -417,6 +459,7 @@ The scenarios are:
 
 - register reads and writes, clamping, read-only and undecoded accesses;
 - writes of both ports with good and bad verdicts, status records from both command units, ``beo_stop`` toggled at random;
+- on each port, the first beat of a frame presented with a bad verdict and with a good verdict in the same cycle;
 - four reads per port answered in reverse order, with a write released behind them;
 - a response with a parity error, a register read with a parity error, and a response longer than its request;
 - a slot released before its response and reused, and a port disabled with a read outstanding, both stale;
@@ -424,8 +467,14 @@ The scenarios are:
 - counters, clear, and the error log past overflow;
 - register reads flooding the input bus against a stopped output bus, with the driver reacting 8 cycles late;
 - both ports writing 64-byte blocks flat out while 2,048 status records are posted;
-- port A's clock stopped 2 us into a 5 us ``beo_stop`` that began in the middle of a port A message, with released writes waiting and one frame without a verdict, then the clock returned during the scan, and frames in the first cycles after the port reset ended.
+- port A's clock stopped 2 us into a 5 us ``beo_stop`` that began in the middle of a port A message, with released writes waiting and one frame without a verdict, then the clock returned during the scan, and frames in the first cycles after the port reset ended;
+- the cache chip's clock stopped for 6 us about 20 beats into a 128-beat response, with both ports writing: ``bei_stop`` at the pin within 1 us, writes leaving during the stop, no port reset, the cut response ended with its error bit by the next header, the next response good, and ``CLOCK_STATE`` and ``BEI_CLOCK_LOSSES`` after the return;
+- PLL L losing lock with both ports writing: port A reset and back, port B ready throughout;
+- PLL C, R and B losing lock in turn: each an adapter reset, ``CTRL`` back at its reset value, ``PLL_LOSSES`` counting across the resets, and frames in the first cycles after each;
+- ``READ_TIMEOUTS`` of both ports, and the new registers' read-only and undecoded neighbours.
 
-``make test-backend-plant`` runs the testbench with one expected write beat flipped and passes only if the run fails on it.
+``make xcheck-backend``, part of ``make test-backend``, builds both units in Icarus with every input known and checks that no control output is unknown in the 200 core cycles after reset. Its plant feeds an unknown valid on the input bus and must fail.
 
-Not covered here: the neighbours' real RTL, a response cut short, the event queue near full, a response with a parity error in its tag bytes, a reset of the beo or bei domain alone (the specification widens it to the adapter), and a timing bound on the crossings from the routed design.
+``make test-backend-plant`` runs the testbench three times, each with one planted fault, and passes only if each run fails on its own fault: an expected write beat flipped, the input clock watchdog's flag forced high, and the PLL loss strobes forced low.
+
+Not covered here: the neighbours' real RTL, the event queue near full, a response with a parity error in its tag bytes, a reset of the beo or bei domain alone (the specification widens it to the adapter), and a timing bound on the crossings from the routed design.

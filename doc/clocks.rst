@@ -104,19 +104,56 @@ Every domain has its own reset, asserted asynchronously and released on the
 second edge of its own clock (``io_reset_sync``). The synchronizer flops start
 at 1, so a domain is in reset from power-up even before reset_n is seen.
 
-========= =========================================================
-Reset     Asserted by
-========= =========================================================
-rst_core  reset_n low, or PLL C not locked
-rst_sram  reset_n low, or PLL R not locked
-rst_beo   reset_n low, or PLL B not locked
-rst_bei   reset_n low
-rst_rx_x  reset_n low, or the port's link reset
-rst_tx_x  reset_n low, or the port's link reset
-========= =========================================================
+============ ===============================================================
+Reset        Asserted by
+============ ===============================================================
+rst_core     reset_n low, or PLL C, R or B not locked
+rst_sram     reset_n low, or PLL C, R or B not locked
+rst_beo      reset_n low, or PLL C, R or B not locked
+rst_bei      reset_n low, or PLL C, R or B not locked
+rst_bei_bus  as rst_bei, or the bei clock watchdog sees no clock
+rst_core_pin reset_n low (core clock)
+rst_rx_x     reset_n low, or the port's link reset
+rst_tx_x     reset_n low, or the port's link reset
+============ ===============================================================
 
 All four PLLs are reset while reset_n is low. A domain without a running
 clock stays in reset, because its synchronizer releases only on clock edges.
+rst_bei_bus resets only the input bus stages of ``backend_io``, which hold
+bei_stop high. rst_core_pin resets only the PLL loss counts in the register
+unit, so that they outlive the adapter reset a loss causes.
+
+Loss of lock
+~~~~~~~~~~~~
+
+Each PLL's LOCK output goes into its own reset synchronizer on the core clock,
+which is set at once when lock drops and cleared on the second core edge after
+it returns. The synchronizer holds the unlocked state even while PLL C itself
+is unlocked and the core clock is stopped. A rising edge of that state, taken
+under rst_core_pin, is a one-cycle loss strobe, and the register unit counts
+it in ``PLL_LOSSES`` and shows the lock state in ``CLOCK_STATE``. A loss of
+PLL C is counted on the first core edge after lock returns.
+
+The actions follow the specification's reset table:
+
+* PLL C, R or B: the adapter fault above resets every domain but the port
+  link domains, which the port reset sequencers reset as part of the core
+  reset. Each domain is released by its own clock once lock is back.
+* PLL L: the lock goes to port A's sequencer only, as described under the
+  port reset sequence, so port A is reset alone. Port B and the shared
+  domains run on.
+
+Back-end input clock watchdog
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second ``clock_monitor`` watches bei_clk from the core clock, with the same
+figures as the port watchdogs: the clock is seen absent after 64 core cycles
+(0.71 us) without a change of its divided level, and present again after 16
+changes (0.48 us at 133 MHz). bei_clock_present goes to the register unit and,
+inverted, into rst_bei_bus, so bei_stop is forced high at the pin without a
+clock. The back-end unit keeps its own bei reset (rst_bei), because resetting
+one side of its crossings while the core side runs would corrupt their
+pointers.
 
 Port reset sequence
 ~~~~~~~~~~~~~~~~~~~
@@ -193,6 +230,9 @@ rx_x    core    two-flop synchronizer            divided clock activity (clock_m
 rx_x    core    two-flop synchronizer            rx reset released
 tx_x    core    two-flop synchronizer            tx reset released
 PLLs    core    two-flop synchronizer            PLL L and PLL R lock
+PLLs    core    reset synchronizer               lock of all four PLLs, for the loss counts
+bei     core    two-flop synchronizer            bei clock activity (clock_monitor)
+core    bei     reset synchronizer               rst_bei_bus, asserted asynchronously
 core    rx_x,   reset synchronizer               link reset, asserted asynchronously
         tx_x
 core    edge    ECLKSYNCB and CLKDIVF inputs     STOP and divider reset, from flops
@@ -211,4 +251,22 @@ What was run
 frequencies, clock-loss detection within 1 us, that port A's link domains are
 never in reset while its core side runs, that the core side is released last,
 and that port B stays ready throughout. The PLL model is behavioral, so lock
-time and jitter are not represented.
+time and jitter are not represented. A testbench can take its lock away by
+setting its ``lock_fault`` variable, and lock returns 64 reference cycles
+after it is cleared.
+
+``tests/backend/tb_backend.sv`` (``make test-backend``) stops bei_clk for 6 us
+in the middle of a read response and takes the lock of each PLL away in turn,
+with the figures of base commit 0c6d0d1 with the changes described here:
+
+* bei_stop rose at the pin 730 ns after the last bei_clk edge and fell 0.55 us
+  after the clock returned, and 64 writes left the output bus meanwhile. The
+  cut response filled its slot with the error bit, and the next one was good.
+* PLL L: port A was reset 39 ns after lock dropped and ready again 25.8 us
+  after lock returned, while port B stayed ready.
+* PLL C, R and B: each reset the adapter, and the ports were ready again
+  24.0 us after lock returned (the command unit model's table clear), with
+  ``PLL_LOSSES`` counting each loss across the resets.
+
+Two planted faults, each in a run of its own, must fail: the watchdog's flag held high, and the
+loss strobes held low.

@@ -439,7 +439,7 @@ The back-end bus has one 64-bit source-synchronous bus in each direction at 133.
 
 A message is one header beat followed by its data beats. Valid may drop between beats of a message. Beats of two messages never interleave.
 
-Flow control: the receiver asserts ``stop`` when it can take no more than 16 further beats. The sender sees ``stop`` within 8 of its clock cycles and sends no valid beat while it sees it. The receiver therefore keeps at least 16 beats of space behind ``stop``. The adapter asserts ``bei_stop`` only for register traffic and in reset, because every read it issues has staging space reserved before it is sent.
+Flow control: the receiver asserts ``stop`` when it can take no more than 16 further beats. The sender sees ``stop`` within 8 of its clock cycles and sends no valid beat while it sees it. The receiver therefore keeps at least 16 beats of space behind ``stop``. The adapter asserts ``bei_stop`` only for register traffic, in reset and around a stop of ``bei_clk`` (see Resets and clock loss), because every read it issues has staging space reserved before it is sent.
 
 .. list-table:: Message classes, header bits [63:61]
    :header-rows: 1
@@ -604,6 +604,18 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. Reserved b
      - ``LOG_DATA``
      - RO
      - the entry's second word
+   * - 0x002C
+     - ``CLOCK_STATE``
+     - RO
+     - [0] back-end input clock present, [4] PLL C locked, [5] PLL L locked, [6] PLL R locked, [7] PLL B locked
+   * - 0x0030
+     - ``BEI_CLOCK_LOSSES``
+     - RO
+     - stops of the back-end input clock seen by its watchdog
+   * - 0x0034
+     - ``PLL_LOSSES``
+     - RO
+     - losses of lock, 8 bits each: [7:0] PLL C, [15:8] PLL L, [23:16] PLL R, [31:24] PLL B; kept through the adapter reset that a loss causes, cleared by the reset pin and ``CTRL[3]``
    * - 0x0100 + 0x100x
      - ``PORT_STATE``
      - RO
@@ -636,8 +648,12 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. Reserved b
      - ``DROPPED``
      - RO
      - command blocks for open tags, aborts for closed tags, frames for closed exchanges
+   * - 0x0120 + 0x100x
+     - ``READ_TIMEOUTS``
+     - RO
+     - read requests of this port whose response did not arrive within the read timeout
 
-Counters are 32 bits, wrap, and clear on ``CTRL[3]``. A counter read while it counts returns the value before or after that event. The error log keeps the 16 newest failures: word 0 is ``{status[31:28], context index [27:16], failing command [13:8]}`` and word 1 the time in microseconds since reset.
+Counters are 32 bits, wrap, and clear on ``CTRL[3]``, except the 8-bit fields of ``PLL_LOSSES``, which also wrap. The other counters and ``CTRL`` return to their reset values in an adapter reset, whatever caused it. A counter read while it counts returns the value before or after that event. The error log keeps the 16 newest failures: word 0 is ``{status[31:28], context index [27:16], failing command [13:8]}`` and word 1 the time in microseconds since reset.
 
 Register traffic during exchanges: a change of ``CTRL`` port enables takes effect at the next frame boundary, and disabling a port resets it as a clock loss would. A change of ``EXCH_TIMEOUT`` applies from the next timeout check of each exchange. ``STATUS_ALL`` applies to exchanges that end after the write.
 
@@ -760,6 +776,16 @@ A port reset, seen from outside:
 - Writes that a good frame verdict released before the reset still reach the cache. Writes of frames without a verdict are dropped.
 - Outstanding reads of the port are orphaned. Their responses are counted as stale and discarded.
 - Sequence numbers restart at 0 on both channels and the credit count restarts, when the link trains again after the clock returns. The other port runs undisturbed.
+
+The same port reset follows a loss of lock of the port's transmit PLL (PLL L for port A). The port comes back when lock returns and its receive clock is present. A loss of lock of PLL C, R or B is an adapter reset, held until lock returns. ``PLL_LOSSES`` counts each loss, and ``CLOCK_STATE`` shows the lock state.
+
+The cache chip's clock on the input bus (``bei_clk``) is watched from the core clock. Within 1 us of it stopping, ``bei_stop`` is raised and held, and it is held until the clock has run again for about 0.5 us. Nothing else is reset:
+
+- Both ports and the output bus run on, and released writes keep leaving.
+- A read response cut by the stop is ended by the next message header and its exchange fails with ``BLOCK_CRC``, as for any response cut short. A read whose response never comes is ended by the read timeout.
+- Read requests wait for the clock, because each needs the input side's acknowledgement of its reservation first.
+- Register accesses resume with the clock. Beats that the cache chip sends before it sees ``bei_stop`` after its clock returns are discarded.
+- ``BEI_CLOCK_LOSSES`` counts the stop, and ``CLOCK_STATE[0]`` shows the clock present again.
 
 Where requests meet
 -------------------

@@ -186,4 +186,4 @@ Per port: parses command blocks from ``cmd_rx`` (committing only at ``cmd_verdic
 Back-end unit
 -------------
 
-The back-end unit holds, per port, the write staging of frames without a verdict (cleared by ``port_rst``), the released write FIFO shared by both ports (not cleared by a port reset), and the four read staging slots with their reservations (cleared by ``port_rst``). It arbitrates the output bus between released writes, read requests, status records and register replies, frames messages into the beo domain through an async FIFO, and receives the input bus from the bei domain, routing read responses into slots and register accesses to the register unit. The register unit holds the register map, counters and error log, and the link supervisor: clock-loss watchdogs, port reset sequencing and the edge-clock restart.
+The back-end unit holds, per port, the write staging of frames without a verdict (cleared by ``port_rst``), the released write FIFO shared by both ports (not cleared by a port reset), and the four read staging slots with their reservations (cleared by ``port_rst``). It arbitrates the output bus between released writes, read requests, status records and register replies, frames messages into the beo domain through an async FIFO, and receives the input bus from the bei domain, routing read responses into slots and register accesses to the register unit. The register unit holds the register map, counters and error log, and the link supervisor: clock-loss watchdogs, port reset sequencing and the edge-clock restart. Its ready outputs toward the port units (``bw_ready``, ``bw_verdict_ready``, ``status_ready``) and toward the register unit (``reply_ready``) are flops, and so is the register unit's ``access_ready``. The port reset reaches the write staging one cycle later than the port units see it, and a register access spends one more cycle in the register unit's input stage.

@@ -119,6 +119,15 @@ The adapter has eight clock domains. Every domain has its own reset, asserted as
    * - ``beo`` or ``bei``
      - all domains
      - adapter reset, because a message cut on the bus can't be completed or retried
+   * - PLL C, R or B loses lock
+     - all domains
+     - adapter reset while lock is absent, because the core, sram and beo clocks come from these PLLs (PLL R also gives ``tx_b``); each domain is released by its own clock when lock returns; the loss is counted in ``PLL_LOSSES``, which the adapter reset does not clear
+   * - PLL L loses lock
+     - port A reset
+     - as a clock loss of port A; the port is released when lock returns and its transmit edge clock is restarted; counted in ``PLL_LOSSES``
+   * - ``bei_clk`` stops (the cache chip's clock)
+     - the input bus pins only
+     - ``bei_stop`` is held high from the watchdog's detection (1 us) until the clock has run for 0.5 us; the back-end unit's ``bei`` state and crossings keep their values and go on with the clock, so neither side of a crossing moves alone; a response cut by the stop ends at the next header with its error bit (``BLOCK_CRC``), and one that never comes is ended by the read timeout; both ports keep running; counted in ``BEI_CLOCK_LOSSES``
    * - reset pin
      - all domains
      - adapter reset

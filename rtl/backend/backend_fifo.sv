@@ -34,6 +34,7 @@ module backend_fifo #(
 
   logic [AW:0] write_count, write_gray, read_gray_in, read_count_in;
   logic [AW:0] read_count, read_gray_out, write_gray_out;
+  logic [AW:0] space_next;
   logic        fetch, fetch_room, take;  // take loads the output register
 
   // WRITE SIDE
@@ -43,7 +44,8 @@ module backend_fifo #(
     .clk(in_clk), .rst(in_rst), .d(read_gray_out), .q(read_gray_in)
   );
 
-  assign in_ready = in_space != '0;
+  // in_ready is a flop of its own, so it leaves the unit without logic.
+  assign space_next = (AW + 1)'(DEPTH) - (write_count + (AW + 1)'(in_valid && in_ready) - read_count_in);
 
   always_ff @(posedge in_clk or posedge in_rst)
     if (in_rst) begin
@@ -51,9 +53,11 @@ module backend_fifo #(
       write_gray    <= '0;
       read_count_in <= '0;
       in_space      <= '0;
+      in_ready      <= 1'b0;
     end else begin
       read_count_in <= from_gray(read_gray_in);
-      in_space      <= (AW + 1)'(DEPTH) - (write_count + (AW + 1)'(in_valid && in_ready) - read_count_in);
+      in_space      <= space_next;
+      in_ready      <= space_next != '0;
       if (in_valid && in_ready) begin
         write_count <= write_count + 1'b1;
         write_gray  <= to_gray(write_count + 1'b1);

@@ -55,16 +55,16 @@ module backend_receiver
   logic        beat_valid, beat_header, beat_match, beat_length_ok;
   logic [63:0] beat_data;
   logic [7:0]  beat_bad;
-  logic [7:0]  lookup_words;
-  logic [7:0]  entry_match;
+  logic [7:0]  entry_match, entry_length, entry_select;
 
-  assign lookup_words = table_entry[{bei_data[52], bei_data[37:36]}].words_minus_1;
-
-  // Every entry is compared before the tag selects one, to keep the table
-  // select out of the compare.
+  // Every entry is compared before the tag selects one, and the select is
+  // one-hot, to keep the table select out of the compare. Icarus can't
+  // select a field of an unpacked array element, so the entries are sliced:
+  // [23] live, [22:11] ctx, [10:8] generation, [7:0] words_minus_1.
   for (genvar e = 0; e < 8; e++) begin : tag_compare
-    assign entry_match[e] = table_entry[e].live && table_entry[e].ctx == bei_data[52:41]
-                            && table_entry[e].generation == bei_data[40:38];
+    assign entry_match[e]  = table_entry[e][23:8] == {1'b1, bei_data[52:38]};
+    assign entry_length[e] = table_entry[e][7:0] == bei_data[60:53];
+    assign entry_select[e] = {bei_data[52], bei_data[37:36]} == 3'(e);
   end
 
   always_ff @(posedge clk_bei or posedge rst_bei)
@@ -76,8 +76,8 @@ module backend_receiver
   always_ff @(posedge clk_bei) begin
     beat_header    <= bei_header;
     beat_data      <= bei_data;
-    beat_match     <= entry_match[{bei_data[52], bei_data[37:36]}];
-    beat_length_ok <= lookup_words == bei_data[60:53];
+    beat_match     <= |(entry_match & entry_select);
+    beat_length_ok <= |(entry_length & entry_select);
     for (int i = 0; i < 8; i++)
       beat_bad[i] <= !(^{bei_parity[i], bei_data[8*i +: 8]});
   end
@@ -96,7 +96,7 @@ module backend_receiver
   // RESPONSE STATE
   mode_t       mode;
   logic [2:0]  current;                          // {port, slot}
-  logic [6:0]  beat_index, last_beat;
+  logic [6:0]  beat_index, beats_left;            // data beats after this one
   logic        at_last;                          // the next data beat ends the response
   logic        response_bad;
 
@@ -159,22 +159,28 @@ module backend_receiver
       mode         <= M_NONE;
       current      <= '0;
       beat_index   <= '0;
-      last_beat    <= '0;
+      beats_left   <= '0;
       at_last      <= 1'b0;
       response_bad <= 1'b0;
       for (int i = 0; i < 8; i++)
         table_entry[i] <= '0;
     end else begin
       if (header_beat) begin
-        mode         <= header_slot ? M_SLOT : (header_register ? M_NONE : M_DISCARD);
+        if (header_slot)
+          mode <= M_SLOT;
+        else if (header_register)
+          mode <= M_NONE;
+        else
+          mode <= M_DISCARD;
         current      <= header_index;
         beat_index   <= '0;
-        last_beat    <= beat_data[60:54];
+        beats_left   <= beat_data[60:54];
         at_last      <= beat_data[60:54] == '0;
         response_bad <= |beat_bad[3:0] || !beat_length_ok;
       end else if (data_beat && mode == M_SLOT) begin
         beat_index   <= beat_index + 1'b1;
-        at_last      <= beat_index + 7'd1 == last_beat;
+        beats_left   <= beats_left - 1'b1;
+        at_last      <= beats_left == 7'd1;
         response_bad <= response_bad || |beat_bad;
         if (last_data)
           mode <= M_NONE;
@@ -183,8 +189,7 @@ module backend_receiver
         mode <= M_DISCARD;
 
       if (apply)
-        table_entry[reserve_index] <= '{live: 1'b1, ctx: held[22:11],
-                                        generation: held[10:8], words_minus_1: held[7:0]};
+        table_entry[reserve_index] <= {1'b1, held[22:0]};      // live, ctx, generation, words_minus_1
     end
 
   // EVENTS

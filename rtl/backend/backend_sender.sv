@@ -109,6 +109,7 @@ module backend_sender #(
   (* ram_style = "distributed" *) logic [65:0] queue [QUEUE];
   logic [2:0] queue_write, queue_read;
   logic [3:0] queue_count;                       // entries written, for the output
+  logic       queue_filled;                      // queue_count != 0, from a flop
   logic       queue_pop;
   logic [65:0] queue_head;
 
@@ -135,13 +136,15 @@ module backend_sender #(
 
   always_ff @(posedge clk_beo or posedge rst_beo)
     if (rst_beo) begin
-      queue_write <= '0;
-      queue_read  <= '0;
-      queue_count <= '0;
+      queue_write  <= '0;
+      queue_read   <= '0;
+      queue_count  <= '0;
+      queue_filled <= 1'b0;
     end else begin
-      queue_write <= queue_write + 3'(beat_valid);
-      queue_read  <= queue_read + 3'(queue_pop);
-      queue_count <= queue_count + 4'(beat_valid) - 4'(queue_pop);
+      queue_write  <= queue_write + 3'(beat_valid);
+      queue_read   <= queue_read + 3'(queue_pop);
+      queue_count  <= queue_count + 4'(beat_valid) - 4'(queue_pop);
+      queue_filled <= beat_valid || queue_count > 4'd1 || (queue_count == 4'd1 && !queue_pop);
     end
 
   // OUTPUT
@@ -155,16 +158,19 @@ module backend_sender #(
   logic       in_message;
   logic [4:0] status_credit;
   logic [3:0] reply_wait;
+  logic       status_allowed, reply_allowed;     // credit and spacing, from flops
   logic       pick_status, pick_reply, pick_queue;
   logic       send_status, send_reply, send_queue;
   logic       out_valid, out_header;
   logic [63:0] out_data;
 
   // The choice is made without beo_stop, which only gates the moves, so the
-  // data multiplexer does not wait on it.
-  assign pick_status  = !in_message && status_valid && status_credit != '0;
-  assign pick_reply   = !in_message && !pick_status && reply_valid && reply_wait == '0;
-  assign pick_queue   = !pick_status && !pick_reply && queue_count != '0;
+  // data multiplexer does not wait on it. Every term is a flop, so the pop
+  // is two LUT levels from them.
+  assign pick_status  = !in_message && status_valid && status_allowed;
+  assign pick_reply   = !in_message && !pick_status && reply_valid && reply_allowed;
+  assign pick_queue   = queue_filled && (in_message || !(status_valid && status_allowed)) &&
+                        !(!in_message && reply_valid && reply_allowed);
   assign send_status  = pick_status && !beo_stop;
   assign send_reply   = pick_reply && !beo_stop;
   assign send_queue   = pick_queue && !beo_stop;
@@ -174,23 +180,31 @@ module backend_sender #(
 
   always_ff @(posedge clk_beo or posedge rst_beo)
     if (rst_beo) begin
-      in_message    <= 1'b0;
-      status_credit <= 5'(STATUS_BURST);
-      reply_wait    <= '0;
-      out_valid     <= 1'b0;
+      in_message     <= 1'b0;
+      status_credit  <= 5'(STATUS_BURST);
+      status_allowed <= 1'b1;
+      reply_wait     <= '0;
+      reply_allowed  <= 1'b1;
+      out_valid      <= 1'b0;
     end else begin
       if (send_queue)
         in_message <= !queue_head[65];
 
-      if (send_status)
-        status_credit <= status_credit - 1'b1;
-      else if (!beo_stop && status_credit != 5'(STATUS_BURST))
-        status_credit <= status_credit + 1'b1;
+      if (send_status) begin
+        status_credit  <= status_credit - 1'b1;
+        status_allowed <= status_credit != 5'd1;
+      end else if (!beo_stop && status_credit != 5'(STATUS_BURST)) begin
+        status_credit  <= status_credit + 1'b1;
+        status_allowed <= 1'b1;
+      end
 
-      if (send_reply)
-        reply_wait <= 4'(REPLY_SPACING - 1);
-      else if (!beo_stop && reply_wait != '0)
-        reply_wait <= reply_wait - 1'b1;
+      if (send_reply) begin
+        reply_wait    <= 4'(REPLY_SPACING - 1);
+        reply_allowed <= 1'b0;
+      end else if (!beo_stop && reply_wait != '0) begin
+        reply_wait    <= reply_wait - 1'b1;
+        reply_allowed <= reply_wait == 4'd1;
+      end
 
       out_valid <= send_status || send_reply || send_queue;
     end

@@ -72,6 +72,23 @@ module backend_unit
 );
   localparam int AW = $clog2(STAGING_DEPTH);
 
+  // DOMAIN RESETS
+  // Each domain reset is registered once here, asserted at once and released
+  // a cycle later, so that it fans out from a flop of this unit.
+  logic reset, reset_beo, reset_bei;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) reset <= 1'b1;
+    else     reset <= 1'b0;
+
+  always_ff @(posedge clk_beo or posedge rst_beo)
+    if (rst_beo) reset_beo <= 1'b1;
+    else         reset_beo <= 1'b0;
+
+  always_ff @(posedge clk_bei or posedge rst_bei)
+    if (rst_bei) reset_bei <= 1'b1;
+    else         reset_bei <= 1'b0;
+
   // WRITE STAGING
   logic [1:0]  run_valid, run_take;
   logic [AW:0] run_end [2];
@@ -81,13 +98,13 @@ module backend_unit
 
   for (genvar p = 0; p < 2; p++) begin : write_ports
     backend_write_staging #(.DEPTH(STAGING_DEPTH)) staging (
-      .clk, .rst, .port_rst(port_rst[p]),
+      .clk, .rst(reset), .port_rst(port_rst[p]),
       .bw_valid(bw_valid[p]), .bw_ready(bw_ready[p]), .bw_data(bw_data[p]),
       .bw_header(bw_header[p]), .bw_end(bw_end[p]),
       .bw_verdict_valid(bw_verdict_valid[p]), .bw_verdict_ready(bw_verdict_ready[p]),
       .bw_verdict_good(bw_verdict_good[p]),
       .run_valid(run_valid[p]), .run_end(run_end[p]), .run_take(run_take[p]),
-      .clk_beo, .rst_beo, .read(staging_read[p]), .head_next(staging_head_next[p]),
+      .clk_beo, .rst_beo(reset_beo), .read(staging_read[p]), .head_next(staging_head_next[p]),
       .read_data(staging_data[p])
     );
   end
@@ -138,8 +155,8 @@ module backend_unit
   assign order_in_data    = (run_valid != '0) ? {1'b0, order_port, 64'(run_end[order_port])}
                                               : {1'b1, order_port, request_header[order_port]};
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
       order_last <= 1'b0;
     else if (order_in_valid && order_in_ready)
       order_last <= order_port;
@@ -148,30 +165,39 @@ module backend_unit
   logic [65:0] order_data;
 
   backend_fifo #(.WIDTH(66), .DEPTH(16)) order_queue (
-    .in_clk(clk), .in_rst(rst), .in_valid(order_in_valid), .in_ready(order_in_ready),
+    .in_clk(clk), .in_rst(reset), .in_valid(order_in_valid), .in_ready(order_in_ready),
     .in_data(order_in_data), .in_space(),
-    .out_clk(clk_beo), .out_rst(rst_beo), .out_valid(order_valid), .out_ready(order_ready),
+    .out_clk(clk_beo), .out_rst(reset_beo), .out_valid(order_valid), .out_ready(order_ready),
     .out_data(order_data)
   );
 
   // STATUS RECORDS
-  logic        status_in_ready, status_last, status_port;
+  // status_ready is a grant flop, decided from the valids of the cycle before.
+  // A command unit holds its record until it is taken, so a port that stays
+  // valid is granted every cycle, and two valid ports alternate.
+  logic        status_last, status_port, status_take, status_room;
   logic        status_out_valid, status_out_ready;
   logic [63:0] status_out_data;
+  logic [4:0]  status_space;
 
-  assign status_port  = (status_valid == 2'b11) ? !status_last : status_valid[1];
-  assign status_ready = status_in_ready ? {status_port, !status_port} & status_valid : 2'b00;
+  assign status_port = (status_valid == 2'b11) ? !status_last : status_valid[1];
+  assign status_take = (status_valid & status_ready) != '0;
+  assign status_room = status_space > 5'(status_take);
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      status_last <= 1'b0;
-    else if (status_valid != '0 && status_in_ready)
-      status_last <= status_port;
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      status_ready <= '0;
+      status_last  <= 1'b0;
+    end else if (status_valid != '0 && status_room) begin
+      status_ready <= {status_port, !status_port};
+      status_last  <= status_port;
+    end else
+      status_ready <= '0;
 
   backend_fifo #(.WIDTH(64), .DEPTH(16)) status_queue (
-    .in_clk(clk), .in_rst(rst), .in_valid(status_valid != '0), .in_ready(status_in_ready),
-    .in_data(status_data[status_port]), .in_space(),
-    .out_clk(clk_beo), .out_rst(rst_beo), .out_valid(status_out_valid), .out_ready(status_out_ready),
+    .in_clk(clk), .in_rst(reset), .in_valid(status_take), .in_ready(),
+    .in_data(status_data[status_ready[1]]), .in_space(status_space),
+    .out_clk(clk_beo), .out_rst(reset_beo), .out_valid(status_out_valid), .out_ready(status_out_ready),
     .out_data(status_out_data)
   );
 
@@ -180,15 +206,15 @@ module backend_unit
   logic [63:0] reply_out_data;
 
   backend_fifo #(.WIDTH(64), .DEPTH(16)) reply_queue (
-    .in_clk(clk), .in_rst(rst), .in_valid(reply_valid), .in_ready(reply_ready),
+    .in_clk(clk), .in_rst(reset), .in_valid(reply_valid), .in_ready(reply_ready),
     .in_data(reply_data), .in_space(),
-    .out_clk(clk_beo), .out_rst(rst_beo), .out_valid(reply_out_valid), .out_ready(reply_out_ready),
+    .out_clk(clk_beo), .out_rst(reset_beo), .out_valid(reply_out_valid), .out_ready(reply_out_ready),
     .out_data(reply_out_data)
   );
 
   // SENDER
   backend_sender #(.STAGING_DEPTH(STAGING_DEPTH)) sender (
-    .clk_beo, .rst_beo,
+    .clk_beo, .rst_beo(reset_beo),
     .order_valid, .order_ready, .order_data,
     .status_valid(status_out_valid), .status_ready(status_out_ready), .status_data(status_out_data),
     .reply_valid(reply_out_valid), .reply_ready(reply_out_ready), .reply_data(reply_out_data),
@@ -204,16 +230,16 @@ module backend_unit
   assign reserve_port  = (reserve_valid == 2'b11) ? !reserve_last : reserve_valid[1];
   assign reserve_ready = reserve_in_ready ? {reserve_port, !reserve_port} & reserve_valid : 2'b00;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
       reserve_last <= 1'b0;
     else if (reserve_valid != '0 && reserve_in_ready)
       reserve_last <= reserve_port;
 
   backend_fifo #(.WIDTH(26), .DEPTH(4)) reserve_queue (
-    .in_clk(clk), .in_rst(rst), .in_valid(reserve_valid != '0), .in_ready(reserve_in_ready),
+    .in_clk(clk), .in_rst(reset), .in_valid(reserve_valid != '0), .in_ready(reserve_in_ready),
     .in_data({reserve_port, reserve_data[reserve_port]}), .in_space(),
-    .out_clk(clk_bei), .out_rst(rst_bei), .out_valid(reserve_out_valid), .out_ready(reserve_out_ready),
+    .out_clk(clk_bei), .out_rst(reset_bei), .out_valid(reserve_out_valid), .out_ready(reserve_out_ready),
     .out_data(reserve_out_data)
   );
 
@@ -227,7 +253,7 @@ module backend_unit
   logic [3:0]  stale_gray, bad_gray;
 
   backend_receiver receiver (
-    .clk_bei, .rst_bei,
+    .clk_bei, .rst_bei(reset_bei),
     .bei_data, .bei_parity, .bei_valid, .bei_header, .bei_stop,
     .reserve_valid(reserve_out_valid), .reserve_ready(reserve_out_ready), .reserve_data(reserve_out_data),
     .event_valid(event_in_valid), .event_data(event_in_data), .event_space,
@@ -242,9 +268,9 @@ module backend_unit
   logic [4:0]  event_data;
 
   backend_fifo #(.WIDTH(5), .DEPTH(16)) event_queue (
-    .in_clk(clk_bei), .in_rst(rst_bei), .in_valid(event_in_valid), .in_ready(),
+    .in_clk(clk_bei), .in_rst(reset_bei), .in_valid(event_in_valid), .in_ready(),
     .in_data(event_in_data), .in_space(event_space),
-    .out_clk(clk), .out_rst(rst), .out_valid(event_valid), .out_ready(1'b1),
+    .out_clk(clk), .out_rst(reset), .out_valid(event_valid), .out_ready(1'b1),
     .out_data(event_data)
   );
 
@@ -257,9 +283,9 @@ module backend_unit
   logic [48:0] register_out_data;
 
   backend_fifo #(.WIDTH(49), .DEPTH(32)) register_queue (
-    .in_clk(clk_bei), .in_rst(rst_bei), .in_valid(register_in_valid), .in_ready(),
+    .in_clk(clk_bei), .in_rst(reset_bei), .in_valid(register_in_valid), .in_ready(),
     .in_data(register_in_data), .in_space(register_space),
-    .out_clk(clk), .out_rst(rst), .out_valid(access_valid), .out_ready(access_ready),
+    .out_clk(clk), .out_rst(reset), .out_valid(access_valid), .out_ready(access_ready),
     .out_data(register_out_data)
   );
 
@@ -269,7 +295,7 @@ module backend_unit
   logic [3:0] stale_gray_core, bad_gray_core, stale_seen, bad_seen, stale_now, bad_now;
 
   backend_sync #(.WIDTH(8)) counter_sync (
-    .clk, .rst, .d({stale_gray, bad_gray}), .q({stale_gray_core, bad_gray_core})
+    .clk, .rst(reset), .d({stale_gray, bad_gray}), .q({stale_gray_core, bad_gray_core})
   );
 
   function automatic logic [3:0] from_gray(input logic [3:0] gray);
@@ -279,8 +305,8 @@ module backend_unit
   assign stale_now = from_gray(stale_gray_core);
   assign bad_now   = from_gray(bad_gray_core);
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
       stale_seen       <= '0;
       bad_seen         <= '0;
       count_stale      <= '0;

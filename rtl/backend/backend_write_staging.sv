@@ -49,28 +49,41 @@ module backend_write_staging #(
   logic [AW:0] tail, release_pointer, referenced;
   logic [AW-1:0] head;
   logic [AW:0]   head_gray, head_gray_core, head_core;
-  logic        write, verdict, space;
+  logic [AW:0]   release_next, write_address;
+  logic        write, verdict, port_reset;
 
   backend_sync #(.WIDTH(AW + 1)) head_pointer (
     .clk(clk), .rst(rst), .d(head_gray), .q(head_gray_core)
   );
 
-  // Registered with one entry spare for the write of the current cycle.
+  assign write   = bw_valid && bw_ready;
+  assign verdict = bw_verdict_valid && bw_verdict_ready;
+
+  // A write taken with a verdict belongs to the next frame, so after a bad
+  // verdict it lands where the dropped frame began.
+  assign release_next  = (verdict && bw_verdict_good) ? tail : release_pointer;
+  assign write_address = (verdict && !bw_verdict_good) ? release_pointer : tail;
+
+  // PORT RESET AND READY
+  // port_rst is registered here, and both readies are flops that fall with
+  // that register, so nothing is taken while the port is held. bw_ready is
+  // decided from the tail before the current cycle's write, so it leaves room
+  // for that write and the next.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      head_core <= '0;
-      space     <= 1'b0;
+      port_reset       <= 1'b1;
+      head_core        <= '0;
+      bw_ready         <= 1'b0;
+      bw_verdict_ready <= 1'b0;
     end else begin
-      head_core <= from_gray(head_gray_core);
-      space     <= (tail - head_core) < (AW + 1)'(DEPTH - 1);
+      port_reset       <= port_rst;
+      head_core        <= from_gray(head_gray_core);
+      bw_ready         <= !port_rst && (tail - head_core) < (AW + 1)'(DEPTH - 2);
+      bw_verdict_ready <= !port_rst;
     end
 
-  assign bw_ready         = space && !port_rst && !bw_verdict_valid;
-  assign bw_verdict_ready = !port_rst;
-  assign write            = bw_valid && bw_ready;
-  assign verdict          = bw_verdict_valid && bw_verdict_ready;
-  assign run_valid        = release_pointer != referenced;
-  assign run_end          = release_pointer;
+  assign run_valid = release_pointer != referenced;
+  assign run_end   = release_pointer;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -78,23 +91,15 @@ module backend_write_staging #(
       release_pointer <= '0;
       referenced      <= '0;
     end else begin
-      if (port_rst)
-        tail <= release_pointer;
-      else if (verdict && !bw_verdict_good)
-        tail <= release_pointer;
-      else if (write)
-        tail <= tail + 1'b1;
-
-      if (verdict && bw_verdict_good)
-        release_pointer <= tail;
-
+      tail            <= port_reset ? release_pointer : write_address + (AW + 1)'(write);
+      release_pointer <= release_next;
       if (run_take)
         referenced <= release_pointer;
     end
 
   always_ff @(posedge clk)
     if (write)
-      memory[tail[AW-1:0]] <= {bw_end, bw_header, bw_data};
+      memory[write_address[AW-1:0]] <= {bw_end, bw_header, bw_data};
 
   // BEO SIDE
   // A beat is read only after the output order entry that covers it has

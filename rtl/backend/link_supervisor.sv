@@ -33,8 +33,13 @@ module link_supervisor (
 
   // REQUESTS
   // scan_busy holds the port in reset until the command unit has posted the
-  // status record of every exchange of the port, so the core side is released last.
-  assign port_reset_request = ~enabled | ~rx_clock_present | scan_busy;
+  // status record of every exchange of the port, so the core side is released
+  // last. The request leaves from a flop, a cycle after its causes.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      port_reset_request <= 2'b11;
+    else
+      port_reset_request <= ~enabled | ~rx_clock_present | scan_busy;
 
   // CLOCK LOSSES
   logic [1:0] present_seen;

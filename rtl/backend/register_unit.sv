@@ -7,6 +7,7 @@ module register_unit
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_pin,                   // the reset pin alone, for the PLL loss counts
 
   // ACCESSES AND REPLIES
   input  logic        access_valid,
@@ -28,6 +29,7 @@ module register_unit
   input  logic [ECC_SOURCES-1:0] ecc_corrected,
   input  logic [ECC_SOURCES-1:0] ecc_uncorrectable,
   input  logic [7:0]  port_strobe [2],           // see PORT COUNTERS
+  input  logic [1:0]  count_read_timeout,
   input  logic [14:0] pool_free,
 
   // ERROR LOG, from the command units
@@ -40,6 +42,11 @@ module register_unit
   input  logic [1:0]  link_state [2],
   input  logic [7:0]  pairs_aligned [2],
 
+  // CLOCK STATE
+  input  logic        bei_clock_present,
+  input  logic [3:0]  pll_locked,                 // PLL C, L, R, B
+  input  logic [3:0]  pll_lock_lost,
+
   // LINK SUPERVISOR
   input  logic [1:0]  frame_boundary,
   input  logic [1:0]  scan_busy,
@@ -50,22 +57,49 @@ module register_unit
 );
   localparam logic [31:0] DESIGN_ID = 32'h7A48_0001;
 
-  // ADDRESS DECODE
-  logic        take, read, write, clear;
+  // INPUT STAGE
+  // Accesses are decoded from a holding register, and access_ready is a flop,
+  // so nothing crosses from the back-end unit through logic. This takes one
+  // access in two cycles, far above the register traffic.
+  logic        access_held, held_write, consume;
   logic [15:0] address;
+  logic [31:0] held_value;
+
+  assign consume = access_held && (held_write || !reply_valid || reply_ready);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      access_held  <= 1'b0;
+      access_ready <= 1'b0;
+    end else if (access_valid && access_ready) begin
+      access_held  <= 1'b1;
+      access_ready <= 1'b0;
+    end else begin
+      if (consume)
+        access_held <= 1'b0;
+      access_ready <= !access_held || consume;
+    end
+
+  always_ff @(posedge clk)
+    if (access_valid && access_ready) begin
+      held_write <= access_write;
+      address    <= access_address;
+      held_value <= access_value;
+    end
+
+  // ADDRESS DECODE
+  logic        read, write;
   logic        global_space, port_decoded, port_index;
-  logic [2:0]  offset;
+  logic [3:0]  offset;
 
-  assign address      = access_address;
   assign global_space = address[15:8] == 8'h00;
-  assign port_decoded = (address[15:8] == 8'h01 || address[15:8] == 8'h02) && address[7:5] == 3'b000;
+  assign port_decoded = (address[15:8] == 8'h01 || address[15:8] == 8'h02) && address[7:6] == 2'b00 &&
+                        address[5:2] <= 4'd8;
   assign port_index   = address[9];
-  assign offset       = address[4:2];
+  assign offset       = address[5:2];
 
-  assign access_ready = access_write || !reply_valid || reply_ready;
-  assign take         = access_valid && access_ready;
-  assign read         = take && !access_write;
-  assign write        = take && access_write;
+  assign read         = consume && !held_write;
+  assign write        = consume && held_write;
 
   // CTRL AND EXCH_TIMEOUT
   logic [1:0]  port_enable;
@@ -73,7 +107,21 @@ module register_unit
 
   assign ctrl_write      = write && address == 16'h0004;
   assign timeout_write   = write && address == 16'h0008;
-  assign clear           = ctrl_write && access_value[3];
+
+  // COUNTER CLEAR
+  // The counters are cleared synchronously from these flops, a cycle after
+  // the CTRL write and before the next access is decoded, and through every
+  // reset. That uses the flip-flops' own clear input, so no counter bit needs
+  // a LUT for it. An event in the cycle of the clear is cleared with the rest.
+  logic counter_clear, pll_clear;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) counter_clear <= 1'b1;
+    else     counter_clear <= ctrl_write && held_value[3];
+
+  always_ff @(posedge clk or posedge rst_pin)
+    if (rst_pin) pll_clear <= 1'b1;
+    else         pll_clear <= ctrl_write && held_value[3];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -82,13 +130,13 @@ module register_unit
       exch_timeout_us <= 20'd1000;
     end else begin
       if (ctrl_write) begin
-        port_enable <= access_value[1:0];
-        status_all  <= access_value[2];
+        port_enable <= held_value[1:0];
+        status_all  <= held_value[2];
       end
       // Out-of-range values are clamped to the legal 16 to 1,048,575.
       if (timeout_write)
-        exch_timeout_us <= (access_value > 32'd1_048_575) ? 20'hF_FFFF :
-                           (access_value < 32'd16) ? 20'd16 : access_value[19:0];
+        exch_timeout_us <= (held_value > 32'd1_048_575) ? 20'hF_FFFF :
+                           (held_value < 32'd16) ? 20'd16 : held_value[19:0];
     end
 
   // COUNTERS
@@ -104,38 +152,65 @@ module register_unit
   logic [15:0] ecc_corrected_count, ecc_uncorrectable_count;
   logic        bad_write;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk)
+    if (counter_clear) begin
       stale_reads             <= '0;
       bad_access              <= '0;
       ecc_corrected_count     <= '0;
       ecc_uncorrectable_count <= '0;
     end else begin
-      stale_reads             <= (clear ? '0 : stale_reads) + 32'(count_stale);
-      bad_access              <= (clear ? '0 : bad_access) + 32'(count_bad_access) + 32'(bad_write);
-      ecc_corrected_count     <= (clear ? '0 : ecc_corrected_count) + 16'(ones(16'(ecc_corrected)));
-      ecc_uncorrectable_count <= (clear ? '0 : ecc_uncorrectable_count) + 16'(ones(16'(ecc_uncorrectable)));
+      stale_reads             <= stale_reads + 32'(count_stale);
+      bad_access              <= bad_access + 32'(count_bad_access) + 32'(bad_write);
+      ecc_corrected_count     <= ecc_corrected_count + 16'(ones(16'(ecc_corrected)));
+      ecc_uncorrectable_count <= ecc_uncorrectable_count + 16'(ones(16'(ecc_uncorrectable)));
     end
 
   // PORT COUNTERS
   // port_strobe bits: 0 frame good, 1 frame bad, 2 replay, 3 exchange opened,
   // 4 exchange failed, 5 to 7 dropped (command unit, write stream, unknown kind).
   // Counter index i is at 0x104 + 4i in the port's space.
-  logic [31:0] port_counter [2][7];
+  logic [31:0] port_counter [2][8];
   logic [1:0]  clock_loss;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk)
+    if (counter_clear) begin
       for (int p = 0; p < 2; p++)
-        for (int i = 0; i < 7; i++)
+        for (int i = 0; i < 8; i++)
           port_counter[p][i] <= '0;
     end else
       for (int p = 0; p < 2; p++) begin
         for (int i = 0; i < 5; i++)
-          port_counter[p][i] <= (clear ? '0 : port_counter[p][i]) + 32'(port_strobe[p][i]);
-        port_counter[p][5] <= (clear ? '0 : port_counter[p][5]) + 32'(clock_loss[p]);
-        port_counter[p][6] <= (clear ? '0 : port_counter[p][6]) + 32'(ones(16'(port_strobe[p][7:5])));
+          port_counter[p][i] <= port_counter[p][i] + 32'(port_strobe[p][i]);
+        port_counter[p][5] <= port_counter[p][5] + 32'(clock_loss[p]);
+        port_counter[p][6] <= port_counter[p][6] + 32'(ones(16'(port_strobe[p][7:5])));
+        port_counter[p][7] <= port_counter[p][7] + 32'(count_read_timeout[p]);
       end
+
+  // CLOCK LOSSES
+  logic [31:0] bei_losses;
+  logic        bei_seen;
+  logic [7:0]  pll_losses [4];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      bei_seen <= 1'b0;
+    else
+      bei_seen <= bei_clock_present;
+
+  always_ff @(posedge clk)
+    if (counter_clear)
+      bei_losses <= '0;
+    else
+      bei_losses <= bei_losses + 32'(bei_seen && !bei_clock_present);
+
+  // A loss of PLL C, R or B resets the core, so these count on through it.
+  always_ff @(posedge clk)
+    if (pll_clear) begin
+      for (int i = 0; i < 4; i++)
+        pll_losses[i] <= '0;
+    end else
+      for (int i = 0; i < 4; i++)
+        pll_losses[i] <= pll_losses[i] + 8'(pll_lock_lost[i]);
 
   // ERROR LOG
   // Sixteen newest failures. Each source has a holding register, and one entry
@@ -245,21 +320,27 @@ module register_unit
         8'h20: value = {23'd0, log_overflow, 3'd0, log_count};
         8'h24: value = (log_count != '0) ? log_word0 : '0;
         8'h28: value = (log_count != '0) ? log_head[31:0] : '0;
+        8'h2C: value = {24'd0, pll_locked, 3'd0, bei_clock_present};
+        8'h30: value = bei_losses;
+        8'h34: value = {pll_losses[3], pll_losses[2], pll_losses[1], pll_losses[0]};
         default: decoded = 1'b0;
       endcase
     else if (port_decoded)
-      if (offset == 3'd0)
+      if (offset == 4'd0)
         value = {16'd0, pairs_aligned[port_index], 4'd0, port_core_reset[port_index],
                  rx_clock_present[port_index], link_state[port_index]};
       else
-        value = port_counter[port_index][offset - 3'd1];
+        value = port_counter[port_index][3'(offset - 4'd1)];
     else
       decoded = 1'b0;
   end
 
   assign read_only_write = decoded && !(address == 16'h0004 || address == 16'h0008);
   assign undecoded       = !decoded;
-  assign bad_write       = write && (read_only_write || undecoded);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) bad_write <= 1'b0;
+    else     bad_write <= write && (read_only_write || undecoded);
   assign log_pop_read    = read && address == 16'h0024;
   assign log_data_read   = read && address == 16'h0028;
   assign log_status_read = read && address == 16'h0020;

@@ -27,6 +27,13 @@ module clock_reset #(
     output logic       rst_tx_a,
     output logic       rst_rx_b,
     output logic       rst_tx_b,
+    output logic       rst_bei_bus,              // bus side of bei, also while bei_clk is absent
+    output logic       rst_core_pin,             // core domain, from the reset pin alone
+
+    // clock state, in the core domain
+    output logic       bei_clock_present,
+    output logic [3:0] pll_locked,               // PLL C, L, R, B
+    output logic [3:0] pll_lock_lost,            // one cycle per loss of lock
 
     // port hooks, index 0 is port A, all in the core domain
     input  logic [1:0] port_reset_request,
@@ -152,6 +159,46 @@ module clock_reset #(
     io_reset_sync sram_reset_sync (.clk(clk_sram), .async_reset(adapter_fault), .rst(rst_sram));
     io_reset_sync beo_reset_sync  (.clk(clk_beo),  .async_reset(adapter_fault), .rst(rst_beo));
     io_reset_sync bei_reset_sync  (.clk(clk_bei),  .async_reset(adapter_fault), .rst(rst_bei));
+
+    // BEI CLOCK WATCHDOG
+    // Only the bus side of the bei domain follows the watchdog: the I/O stages
+    // and bei_stop. The back-end unit's bei state and its crossings keep their
+    // values while the clock is absent and go on when it returns, so no
+    // pointer moves on one side of a crossing alone.
+    clock_monitor bei_monitor (
+        .clk_monitored(clk_bei),
+        .clk_core     (clk_core),
+        .rst_core     (rst_core),
+        .present      (bei_clock_present)
+    );
+
+    io_reset_sync bei_bus_reset_sync (.clk(clk_bei), .async_reset(adapter_fault | ~bei_clock_present), .rst(rst_bei_bus));
+
+    // PLL LOCK
+    // The loss count must outlive the adapter reset that a loss of PLL C, R or B
+    // causes, so this part is reset by the pin alone. Lock is seen through a
+    // reset synchronizer, which holds the unlocked state while the core clock
+    // itself is stopped; the loss is counted on the first core edge after that.
+    logic [3:0] lock_all, unlocked, unlocked_seen;
+
+    assign lock_all = {lock_bottom, lock_right, lock_left, lock_core};
+
+    io_reset_sync pin_reset_sync (.clk(clk_core), .async_reset(~reset_n), .rst(rst_core_pin));
+
+    for (genvar pll = 0; pll < 4; pll++) begin : lock_watch
+        io_reset_sync unlocked_sync (.clk(clk_core), .async_reset(~lock_all[pll]), .rst(unlocked[pll]));
+    end
+
+    always_ff @(posedge clk_core or posedge rst_core_pin)
+        if (rst_core_pin) begin
+            unlocked_seen <= '1;
+            pll_lock_lost <= '0;
+        end else begin
+            unlocked_seen <= unlocked;
+            pll_lock_lost <= unlocked & ~unlocked_seen;
+        end
+
+    assign pll_locked = ~unlocked;
 
     // PORT DOMAINS
     logic [1:0] clk_rx, clk_tx, rst_rx, rst_tx;

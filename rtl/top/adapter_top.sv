@@ -44,6 +44,8 @@ module adapter_top
   logic clk_core, clk_tx_a_edge, clk_tx_b_edge, clk_sram, clk_sram_forward, clk_beo, clk_beo_forward;
   logic clk_rx_a, clk_tx_a, clk_rx_b, clk_tx_b;
   logic rst_core, rst_sram, rst_beo, rst_bei, rst_rx_a, rst_tx_a, rst_rx_b, rst_tx_b;
+  logic rst_bei_bus, rst_core_pin, bei_clock_present;
+  logic [3:0] pll_locked, pll_lock_lost;
   logic [1:0] port_reset_request, port_core_reset, port_ready, rx_clock_present;
   logic [1:0] rx_eclk_stop, rx_divider_reset, tx_eclk_stop, tx_divider_reset;
 
@@ -52,6 +54,7 @@ module adapter_top
     .clk_core, .clk_tx_a_edge, .clk_tx_b_edge, .clk_sram, .clk_sram_forward, .clk_beo, .clk_beo_forward,
     .clk_rx_a, .clk_tx_a, .clk_rx_b, .clk_tx_b, .clk_bei(bei_clk),
     .rst_core, .rst_sram, .rst_beo, .rst_bei, .rst_rx_a, .rst_tx_a, .rst_rx_b, .rst_tx_b,
+    .rst_bei_bus, .rst_core_pin, .bei_clock_present, .pll_locked, .pll_lock_lost,
     .port_reset_request, .port_core_reset, .port_ready, .port_rx_clock_present(rx_clock_present),
     .rx_eclk_stop, .rx_divider_reset, .tx_eclk_stop, .tx_divider_reset
   );
@@ -561,8 +564,10 @@ module adapter_top
     .bei_valid(bei_valid_core), .bei_header(bei_header_core), .bei_stop(bei_stop_core)
   );
 
+  // The pins and bei_stop follow the bei clock watchdog; the unit's bei side
+  // and its crossings are reset with the adapter only.
   backend_io backend_pins (
-    .clk_bei(bei_clk), .rst_bei,
+    .clk_bei(bei_clk), .rst_bei(rst_bei_bus),
     .bei_data_pad(bei_data), .bei_parity_pad(bei_parity), .bei_valid_pad(bei_valid),
     .bei_header_pad(bei_header), .bei_stop_pad(bei_stop),
     .bei_data(bei_data_core), .bei_parity(bei_parity_core), .bei_valid(bei_valid_core),
@@ -575,17 +580,19 @@ module adapter_top
   );
 
   // REGISTERS AND LINK SUPERVISOR
+  // The port streams give no read timeout count yet, so its input is tied off.
   register_unit registers (
-    .clk(clk_core), .rst(rst_core),
+    .clk(clk_core), .rst(rst_core), .rst_pin(rst_core_pin),
     .access_valid, .access_ready, .access_write, .access_address, .access_value,
     .reply_valid, .reply_ready, .reply_data,
     .status_all, .exch_timeout_us,
     .count_stale, .count_bad_access,
     .ecc_corrected({ctx_ecc_corrected, 4'd0, lane_ecc_corrected}),
     .ecc_uncorrectable({ctx_ecc_uncorrectable, 4'd0, lane_ecc_uncorrectable}),
-    .port_strobe, .pool_free,
+    .port_strobe, .count_read_timeout(2'b00), .pool_free,
     .log_valid, .log_status, .log_ctx, .log_command,
     .link_state, .pairs_aligned,
+    .bei_clock_present, .pll_locked, .pll_lock_lost,
     .frame_boundary(2'b11), .scan_busy, .rx_clock_present, .port_core_reset(port_core_reset),
     .port_ready, .port_reset_request
   );

@@ -66,6 +66,10 @@ module EHXPLLL #(
     assign REFCLK = CLKI;
     assign CLKINTFB = 1'b0;
 
+    // A testbench sets this to take lock away, as a reference or supply fault
+    // would; lock returns LOCK_CYCLES reference cycles after it is cleared.
+    logic lock_fault = 1'b0;
+
     realtime input_period = 0;
     realtime last_edge = 0;
     realtime vco_period = 0;
@@ -73,7 +77,7 @@ module EHXPLLL #(
 
     // REFERENCE MEASUREMENT
     always @(posedge CLKI or posedge RST) begin
-        if (RST) begin
+        if (RST || lock_fault) begin
             stable_edges <= 0;
             LOCK <= 1'b0;
         end else begin

@@ -6,10 +6,14 @@ module tb_backend;
   // CLOCKS
   logic ref_clk = 1'b0, clk_bei = 1'b0, clk_rx_a = 1'b0, clk_rx_b = 1'b0, clk_tx_a = 1'b0, clk_tx_b = 1'b0;
   logic reset_n;
-  logic rx_a_running = 1'b1;
+  logic rx_a_running = 1'b1, bei_running = 1'b1;
 
   initial forever #(5000) ref_clk = ~ref_clk;
-  initial forever #(3759) clk_bei = ~clk_bei;          // 133 MHz
+  initial forever begin                                // 133 MHz
+    #(3759);
+    if (bei_running)
+      clk_bei = ~clk_bei;
+  end
   initial forever #(4000) clk_rx_b = ~clk_rx_b;
   initial forever begin
     #(4003);
@@ -21,6 +25,8 @@ module tb_backend;
   logic rst_core, rst_sram, rst_beo, rst_bei, rst_rx_a, rst_tx_a, rst_rx_b, rst_tx_b;
   logic [1:0] port_reset_request, port_core_reset, port_ready, port_rx_clock_present;
   logic [1:0] rx_eclk_stop, rx_divider_reset, tx_eclk_stop, tx_divider_reset;
+  logic rst_bei_bus, rst_core_pin, bei_clock_present;
+  logic [3:0] pll_locked, pll_lock_lost;
 
   always @(posedge clk_tx_a_edge) clk_tx_a <= ~clk_tx_a;
   always @(posedge clk_tx_b_edge) clk_tx_b <= ~clk_tx_b;
@@ -81,7 +87,7 @@ module tb_backend;
   );
 
   backend_io io (
-    .clk_bei, .rst_bei, .bei_data_pad, .bei_parity_pad, .bei_valid_pad, .bei_header_pad, .bei_stop_pad,
+    .clk_bei, .rst_bei(rst_bei_bus), .bei_data_pad, .bei_parity_pad, .bei_valid_pad, .bei_header_pad, .bei_stop_pad,
     .bei_data, .bei_parity, .bei_valid, .bei_header, .bei_stop,
     .clk_beo, .clk_beo_forward, .rst_beo, .beo_data, .beo_parity, .beo_valid, .beo_header, .beo_stop,
     .beo_clk_pad, .beo_data_pad, .beo_parity_pad, .beo_valid_pad, .beo_header_pad, .beo_stop_pad
@@ -98,6 +104,7 @@ module tb_backend;
   logic        status_all;
   logic [19:0] exch_timeout_us;
   logic [8:0]  ecc_corrected = '0, ecc_uncorrectable = '0;
+  logic [1:0]  count_read_timeout = '0;
 
   initial
     for (int p = 0; p < 2; p++) begin
@@ -106,14 +113,15 @@ module tb_backend;
     end
 
   register_unit registers (
-    .clk(clk_core), .rst(rst_core),
+    .clk(clk_core), .rst(rst_core), .rst_pin(rst_core_pin),
     .access_valid, .access_ready, .access_write, .access_address, .access_value,
     .reply_valid, .reply_ready, .reply_data,
     .status_all, .exch_timeout_us,
     .count_stale, .count_bad_access, .ecc_corrected, .ecc_uncorrectable, .port_strobe,
-    .pool_free(15'd27000),
+    .count_read_timeout, .pool_free(15'd27000),
     .log_valid, .log_status, .log_ctx, .log_command,
     .link_state, .pairs_aligned,
+    .bei_clock_present, .pll_locked, .pll_lock_lost,
     .frame_boundary, .scan_busy,
     .rx_clock_present(port_rx_clock_present), .port_core_reset, .port_ready, .port_reset_request
   );
@@ -149,7 +157,7 @@ module tb_backend;
   // CYCLE COUNTS AND ERRORS
   longint core_cycle = 0, beo_cycle = 0;
   int errors = 0;
-  bit plant = 0;
+  bit plant = 0, plant_bei = 0, plant_pll = 0;
 
   always @(posedge clk_core) core_cycle++;
   always @(posedge clk_beo) beo_cycle++;
@@ -266,6 +274,64 @@ module tb_backend;
       frames[p].push_back(frame);
     end
   endfunction
+
+  // WRITES AND VERDICTS IN ONE CYCLE
+  // The write stream never presents both, but the staging must place a beat
+  // taken with a verdict in the next frame. Called while the port's write
+  // stream model is idle.
+  task automatic present_beat(int p, Message m, int index);
+    bw_valid[p]  = 1'b1;
+    bw_data[p]   = m.beats[index];
+    bw_header[p] = index == 0;
+    bw_end[p]    = index == m.beats.size() - 1;
+  endtask
+
+  task automatic send_rest(int p, Message m, int first);
+    for (int i = first; i < m.beats.size(); i++) begin
+      present_beat(p, m, i);
+      settle();
+      while (!bw_ready[p]) begin @(negedge clk_core); settle(); end
+      @(negedge clk_core);
+    end
+    bw_valid[p] = 1'b0;
+  endtask
+
+  task automatic beat_with_verdict(int p, Message m, bit good);
+    present_beat(p, m, 0);
+    bw_verdict_valid[p] = 1'b1;
+    bw_verdict_good[p]  = good;
+    settle();
+    while (!(bw_ready[p] && bw_verdict_ready[p])) begin @(negedge clk_core); settle(); end
+    @(negedge clk_core);
+    bw_valid[p]         = 1'b0;
+    bw_verdict_valid[p] = 1'b0;
+  endtask
+
+  task automatic verdict_alone(int p, bit good);
+    bw_verdict_valid[p] = 1'b1;
+    bw_verdict_good[p]  = good;
+    settle();
+    while (!bw_verdict_ready[p]) begin @(negedge clk_core); settle(); end
+    @(negedge clk_core);
+    bw_verdict_valid[p] = 1'b0;
+  endtask
+
+  task automatic writes_with_verdicts(int p);
+    Message dropped = make_write(p, 900, 0, 5, 36'h3_0000);
+    Message second  = make_write(p, 901, 0, 5, 36'h3_1000);
+    Message third   = make_write(p, 902, 0, 5, 36'h3_2000);
+    @(negedge clk_core);
+    send_rest(p, dropped, 0);
+    beat_with_verdict(p, second, 1'b0);
+    send_rest(p, second, 1);
+    beat_with_verdict(p, third, 1'b1);
+    second.stamp = core_cycle;
+    expected[p].push_back(second);
+    send_rest(p, third, 1);
+    verdict_alone(p, 1'b1);
+    third.stamp = core_cycle;
+    expected[p].push_back(third);
+  endtask
 
   // STATUS RECORD SOURCE
   int status_posted [2] = '{0, 0};
@@ -660,7 +726,10 @@ module tb_backend;
     realtime started, stopped_at;
     int messages_before;
 
-    plant = $test$plusargs("plant");
+    // $test$plusargs matches a prefix, so +plant is told apart from the others.
+    plant_bei = $test$plusargs("plant_bei");
+    plant_pll = $test$plusargs("plant_pll");
+    plant = $test$plusargs("plant") && !plant_bei && !plant_pll;
     #(1) reset_n = 1'b0;
     #(200ns) reset_n = 1'b1;
 
@@ -694,9 +763,15 @@ module tb_backend;
     register_write(16'h0040, 32'h1);                             // undecoded
     register_read_expect(16'h0040, 32'h0, 1'b1);
     register_read_expect(16'h0102, 32'h0, 1'b1);
-    register_read_expect(16'h0018, 32'd2);                       // BAD_ACCESS
+    register_write(16'h002C, 32'h1);                             // read-only
+    register_read_expect(16'h0018, 32'd3);                       // BAD_ACCESS
     register_read_expect(16'h0100, {16'd0, 8'hA5, 4'd0, 1'b0, 1'b1, 2'd1});
     register_read_expect(16'h0200, {16'd0, 8'hA6, 4'd0, 1'b0, 1'b1, 2'd2});
+    register_read_expect(16'h002C, 32'h0000_00F1);                // CLOCK_STATE
+    register_read_expect(16'h0030, 32'd0);                        // BEI_CLOCK_LOSSES
+    register_read_expect(16'h0034, 32'd0);                        // PLL_LOSSES
+    register_read_expect(16'h0220, 32'd0);                        // port B READ_TIMEOUTS
+    register_read_expect(16'h0124, 32'h0, 1'b1);
     drained("registers");
     if (!status_all || exch_timeout_us != 20'd2000)
       fail("CTRL or EXCH_TIMEOUT outputs do not follow the writes");
@@ -717,6 +792,11 @@ module tb_backend;
              max_beats_after_stop, max_stop_latency);
     if (max_stop_latency > 8 || max_beats_after_stop > 16)
       fail("the sender does not stop within 8 beo cycles");
+
+    $display("writes presented with verdicts");
+    writes_with_verdicts(0);
+    writes_with_verdicts(1);
+    drained("writes with verdicts");
 
     // READS: OUT-OF-ORDER RESPONSES
     $display("reads, responses in reverse order");
@@ -743,7 +823,7 @@ module tb_backend;
     issue_read(0, 2, 12'h020, 3'd3, 64, 36'h77_0000);
     check_slot(0, 2, 64, 36'h77_0000, 1'b1);
     drained("parity error");
-    expect_register(16'h0018, 32'd3, "BAD_ACCESS");
+    expect_register(16'h0018, 32'd4, "BAD_ACCESS");
 
     // A register read with a parity error is dropped and gets no reply.
     begin
@@ -752,7 +832,7 @@ module tb_backend;
       queue_message(beats, 0, 0);
     end
     #(1us);                                                       // the count crosses from bei
-    expect_register(16'h0018, 32'd4, "BAD_ACCESS after a register read with bad parity");
+    expect_register(16'h0018, 32'd5, "BAD_ACCESS after a register read with bad parity");
 
     // A response whose length differs from its request fills the slot with an error.
     $display("read response with the wrong length");
@@ -805,12 +885,16 @@ module tb_backend;
       port_strobe[1] = 8'b0001_0110;
       ecc_corrected = 9'b1_0000_0011;
       ecc_uncorrectable = 9'b0_0000_0001;
+      count_read_timeout = 2'(1 + i % 2);
       @(negedge clk_core);
       port_strobe[0] = '0;
       port_strobe[1] = '0;
       ecc_corrected = '0;
       ecc_uncorrectable = '0;
+      count_read_timeout = '0;
     end
+    expect_register(16'h0120, 32'd3, "port A READ_TIMEOUTS");
+    expect_register(16'h0220, 32'd2, "port B READ_TIMEOUTS");
     expect_register(16'h0104, 32'd5, "port A FRAMES_GOOD");
     expect_register(16'h011C, 32'd15, "port A DROPPED");
     expect_register(16'h0208, 32'd5, "port B FRAMES_BAD");
@@ -846,6 +930,7 @@ module tb_backend;
     expect_register(16'h0020, {23'd0, 1'b0, 8'd15}, "LOG_STATUS after a pop");
     register_write(16'h0004, 32'hF);                               // clear counters
     expect_register(16'h0104, 32'd0, "port A FRAMES_GOOD after clear");
+    expect_register(16'h0120, 32'd0, "port A READ_TIMEOUTS after clear");
     expect_register(16'h0004, 32'h7, "CTRL after clear");
     drained("counters");
 
@@ -896,6 +981,61 @@ module tb_backend;
     if (real'(valid_cycles) / real'(busy_cycles) < 0.97)
       fail("the output bus was idle with work waiting");
     drained("rate", 400.0e6);
+
+    // INPUT BUS CLOCK LOSS
+    // The cache chip's clock stops for 6 us in the middle of a long response
+    // while both ports write. The rest of that response is never sent, so the
+    // next response's header ends it with its error bit. The plant holds the
+    // watchdog's flag high.
+    $display("input bus clock stopped in the middle of a response, both ports writing");
+    if (plant_bei)
+      force clocks.bei_monitor.present = 1'b1;
+    hold_responses = 1;
+    reverse_responses = 0;
+    issue_read(0, 0, 12'h050, 3'd1, 256, 36'h20_0000);
+    issue_read(1, 1, 12'h850, 3'd2, 64, 36'h21_0000);
+    wait (held_headers.size() == 2);
+    queue_frames(0, 30, 600, 4, 40, 0);
+    queue_frames(1, 30, 600, 4, 40, 0);
+    hold_responses = 0;
+    release_held();
+    wait (dut.receiver.mode == 2'd1 && dut.receiver.current == 3'd0 && dut.receiver.beat_index > 7'd20);
+    @(negedge clk_bei);
+    bei_running = 1'b0;
+    stopped_at = $realtime;
+    #(100);                                                       // after the driver's last beat
+    bei_valid_pad = 1'b0;
+    while (bus_queue.size() != 0 && !bus_header_flags[0]) begin
+      void'(bus_queue.pop_front());
+      void'(bus_header_flags.pop_front());
+      void'(bus_bad_parity.pop_front());
+    end
+    messages_before = received_writes;
+    while (!bei_stop_pad && $realtime - stopped_at < 3.0e6)
+      #(1000);
+    if (!bei_stop_pad || $realtime - stopped_at > 1.0e6)
+      fail("bei_stop not raised within 1 us of the input bus clock stopping");
+    else
+      $display("  bei_stop raised %0.0f ns after the input bus clock stopped", ($realtime - stopped_at) / 1000.0);
+    #(6.0e6 - ($realtime - stopped_at));
+    if (received_writes == messages_before)
+      fail("no write left while the input bus clock was stopped");
+    if (port_ready !== 2'b11)
+      fail("a port was reset by the input bus clock loss");
+    $display("  %0d writes left during the stop", received_writes - messages_before);
+    stop_history = '1;
+    bei_running = 1'b1;
+    started = $realtime;
+    while (bei_stop_pad && $realtime - started < 5.0e6)
+      @(negedge clk_core);
+    $display("  bei_stop released %0.2f us after the clock returned", ($realtime - started) / 1e6);
+    check_slot(0, 0, 256, 36'h20_0000, 1'b1);
+    check_slot(1, 1, 64, 36'h21_0000);
+    drained("input bus clock loss");
+    expect_register(16'h002C, 32'h0000_00F1, "CLOCK_STATE after the input bus clock returned");
+    expect_register(16'h0030, 32'd1, "BEI_CLOCK_LOSSES");
+    if (plant_bei)
+      release clocks.bei_monitor.present;
 
     // PORT RESET BEHIND A STOPPED OUTPUT BUS
     // The cache holds the bus off for 5 us, from the middle of a message.
@@ -957,7 +1097,71 @@ module tb_backend;
     drained("first frames after the port reset");
     expect_register(16'h0118, 32'd1, "port A CLOCK_LOSSES");
     expect_register(16'h0218, 32'd0, "port B CLOCK_LOSSES");
+
+    // PLL L LOSES LOCK
+    // PLL L gives port A its transmit clock, so port A alone is reset and
+    // comes back once lock returns.
+    // The plant keeps the loss strobes low.
+    $display("PLL L loses lock with both ports writing");
+    if (plant_pll)
+      force clocks.pll_lock_lost = '0;
+    queue_fixed_frames(0, 10, 700, 3, 30);
+    queue_frames(1, 10, 700, 3, 30, 0);
+    wait (bw_valid[0]);
+    clocks.pll_left.lock_fault = 1'b1;
+    stopped_at = $realtime;
+    wait (port_core_reset[0] === 1'b1);
+    frames[0].delete();
+    $display("  port A reset %0.0f ns after the lock fault", ($realtime - stopped_at) / 1000.0);
+    #(5us);
+    clocks.pll_left.lock_fault = 1'b0;
+    started = $realtime;
+    while (port_ready[0] !== 1'b1 && $realtime - started < 80.0e6)
+      @(negedge clk_core);
+    if (port_ready[0] !== 1'b1)
+      fail("port A did not come back after PLL L locked again");
+    else
+      $display("  port A ready again %0.1f us after lock returned", ($realtime - started) / 1e6);
+    queue_frames(0, 3, 720, 3, 20, 0);
+    drained("PLL L");
+    expect_register(16'h0034, 32'h0000_0100, "PLL_LOSSES after PLL L");
+    expect_register(16'h0118, 32'd1, "port A CLOCK_LOSSES after PLL L");
     watch_port_b = 0;
+
+    // PLL C, R AND B LOSE LOCK
+    // Each resets the adapter. CTRL returns to its reset value, and the loss
+    // counts outlive the reset.
+    for (int pll = 0; pll < 3; pll++) begin
+      bit [31:0] losses;
+      $display("PLL %s loses lock", pll == 0 ? "C" : (pll == 1 ? "R" : "B"));
+      register_write(16'h0004, 32'h7);
+      expect_register(16'h0004, 32'h7, "CTRL before the loss");
+      drained("before the loss of lock");
+      case (pll)
+        0: clocks.pll_core.lock_fault = 1'b1;
+        1: clocks.pll_right.lock_fault = 1'b1;
+        default: clocks.pll_bottom.lock_fault = 1'b1;
+      endcase
+      wait (rst_core === 1'b1);
+      #(3us);
+      clocks.pll_core.lock_fault = 1'b0;
+      clocks.pll_right.lock_fault = 1'b0;
+      clocks.pll_bottom.lock_fault = 1'b0;
+      started = $realtime;
+      while (port_ready !== 2'b11 && $realtime - started < 100.0e6)
+        @(negedge clk_core);
+      if (port_ready !== 2'b11)
+        fail("the ports did not come back after the adapter reset");
+      else
+        $display("  ports ready again %0.1f us after lock returned", ($realtime - started) / 1e6);
+      expect_register(16'h0004, 32'h3, "CTRL after the adapter reset");
+      losses = (pll == 0) ? 32'h0000_0101 : ((pll == 1) ? 32'h0001_0101 : 32'h0101_0101);
+      expect_register(16'h0034, losses, "PLL_LOSSES");
+      expect_register(16'h002C, 32'h0000_00F1, "CLOCK_STATE");
+      queue_frames(0, 2, 800 + pll * 10, 2, 10, 0);
+      queue_frames(1, 2, 800 + pll * 10, 2, 10, 0);
+      drained("first frames after the adapter reset");
+    end
 
     if (received_writes == 0 || received_reads == 0)
       fail("no traffic checked");

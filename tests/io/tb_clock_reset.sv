@@ -8,6 +8,8 @@ module tb_clock_reset;
     logic rst_core, rst_sram, rst_beo, rst_bei, rst_rx_a, rst_tx_a, rst_rx_b, rst_tx_b;
     logic [1:0] port_reset_request, port_core_reset, port_ready, port_rx_clock_present;
     logic [1:0] rx_eclk_stop, rx_divider_reset, tx_eclk_stop, tx_divider_reset;
+    logic rst_bei_bus, rst_core_pin, bei_clock_present;
+    logic [3:0] pll_locked, pll_lock_lost;
 
     clock_reset dut (.*);
 

@@ -54,8 +54,9 @@ Met:
 - The top-level testbench passes `smoke_mixed` (CI) against the reference model, at the pins, with both ports, drifting clocks, stalls, replays and errors, and 27 of the 28 scenarios of `make test-top` (commit 5515fde, with the R11 scenario as amended in 4ada747), among them the review findings R2, R3 (latency under 4 us), R4, R5, R7, R8 (idle port) and R11 (2,048 status records out 54.3 us after the clock stops, against 100 us).
 - Whole-design synthesis and packing for the device complete; `make test` runs them in CI (a dry run of `.ci/run` on a clean clone with an empty HOME took 13.4 minutes, commit 4ada747).
 - The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan, and its bitstream packs (`runs/2026-12-21-first-full`, seeds 1 to 3); timing is not closed.
+- The back-end testbench stops the cache chip's clock in mid-response and takes the lock of each PLL away in turn, and is seen to fail on three planted faults (base commit 0c6d0d1 with the changes of the back-end unit note).
 - All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
-- Out of context on grade 8, at a third above their clocks: link rx 181.9, tx 184.2 and core side 178.3 MHz (167/167/120 wanted), context unit 125.4 MHz and SRAM controller 182.6 MHz, write tracker 129.8 MHz, read CRC 134.4 MHz, command unit 125.8 MHz, back-end 143.1/183.5/197.8 MHz (core/beo/bei), register unit 151.5 MHz.
+- Out of context on grade 8, at a third above their clocks: link rx 181.9, tx 184.2 and core side 178.3 MHz (167/167/120 wanted), context unit 125.4 MHz and SRAM controller 182.6 MHz, write tracker 129.8 MHz, read CRC 134.4 MHz, command unit 125.8 MHz, back-end 137.5/195.3/181.7 MHz (core/beo/bei, the lower of seeds 1 and 2, base commit 0c6d0d1 with the back-end changes of its unit note), register unit 149.8 MHz (same runs).
 
 Open: everything in the known-issues list below.
 
@@ -76,8 +77,10 @@ Open: everything in the known-issues list below.
 | An aborted read's response does not name its last bulk frame | the read stream does not report the sequence number of the last frame sent for a stopped exchange |
 | The context cache keeps no SEC-DED on chip | decoding on the response path did not fit 120 MHz; an upset in a cached item is not detected |
 | A read response whose tag bytes have a parity error can't be routed and its read waits for ever | there is no read timeout |
-| A stop of the cache chip's clock (bei domain) is not detected | no watchdog on the input bus clock |
+| While the cache chip's clock is stopped, read requests wait, and a read exchange whose next request was not yet sent ends only when the clock returns | each request needs the input side's acknowledgement of its reservation; the watchdog holds `bei_stop` and counts the stop, but nothing fails those exchanges early |
+| The input bus receiver's tag lookup (`bei_data` to `beat_match`) is still 8 LUT levels, and the back-end unit meets its 178 MHz bei target out of context by only 2 to 4 % (seeds 1 and 2) | a one-hot select did not cut the depth; splitting the lookup over two stages belongs with the read staging's new tag table |
+| `READ_TIMEOUTS` reads 0 at the top level | the register and its input `count_read_timeout` are in the register unit, but the port streams do not give the count yet, so the input is tied off |
 | Pin timing is budgeted on paper with assumed figures; no crossing is bounded in a routed design; hold is not reported by nextpnr for ECP5 | nextpnr times each clock alone |
-| Line coverage of the RTL by the testbench is not measured, and the four-state reset run in Icarus does not build | Icarus 13 rejects named struct assignment patterns used in several units |
-| Only one seed was used for each unit's out-of-context timing | time |
+| Line coverage of the RTL by the testbench is not measured, and the four-state reset run in Icarus does not build | Icarus 13 rejects named struct assignment patterns and packed array parameters used in several units; the back-end unit, register unit, top-level helpers and `clock_reset` compile under `iverilog -g2012`, and `make xcheck-backend` runs the four-state reset check on the first two |
+| Only one seed was used for each unit's out-of-context timing, except the back-end and register units (seeds 1 and 2) | time |
 | The grade-7 image is not started | the grade-8 image is not closed |
