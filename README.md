@@ -57,8 +57,9 @@ Met:
 - Line coverage of the RTL by the smoke and full scenarios is 95.5 % (`make test-top-coverage`, RTL at 0c6d0d1), against 90 %; every unit is above 90 %.
 - Whole-design synthesis and packing for the device complete; `make test` runs them in CI (a dry run of `.ci/run` on a clean clone with an empty HOME took 13.4 minutes, commit 4ada747).
 - The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan, and its bitstream packs (`runs/2026-12-21-first-full`, seeds 1 to 3); timing is not closed.
+- The back-end testbench stops the cache chip's clock in mid-response and takes the lock of each PLL away in turn, and is seen to fail on three planted faults (base commit 0c6d0d1 with the changes of the back-end unit note).
 - All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
-- Out of context on grade 8, at a third above their clocks: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz on seeds 1/2 (167/167/120 wanted), context unit core side 128.5/123.5 MHz and sram side 213.0/216.0 MHz with its crossing FIFOs (120/167 wanted), receive alignment 177.0/176.3 MHz (167 wanted), write tracker 131.5 MHz and read CRC 128.0 MHz (the lowest of seeds 1 and 2, bare and in their shells), command unit 125.8 MHz, back-end 143.1/183.5/197.8 MHz (core/beo/bei), register unit 151.5 MHz.
+- Out of context on grade 8, at a third above their clocks: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz on seeds 1/2 (167/167/120 wanted), context unit core side 128.5/123.5 MHz and sram side 213.0/216.0 MHz with its crossing FIFOs (120/167 wanted), receive alignment 177.0/176.3 MHz (167 wanted), write tracker 131.5 MHz and read CRC 128.0 MHz (the lowest of seeds 1 and 2, bare and in their shells), command unit 125.8 MHz, back-end 137.5/195.3/181.7 MHz (core/beo/bei, the lower of seeds 1 and 2) and register unit 149.8 MHz.
 
 Open: everything in the known-issues list below.
 
@@ -83,13 +84,14 @@ Open: everything in the known-issues list below.
 | A read stopped by an abort or a failure after sending data gives a response that does not name its last bulk frame (`read_abort_names_frame`, `read_parity_error` fail) | the read stream does not report the sequence number of the last frame sent for a stopped exchange |
 | The context cache keeps no SEC-DED on chip | one pipeline stage is not enough, because the read response, the victim write-back and the close's change of item 0 would each need a decode, and the change an encode after it. By our count of the pipeline that costs every read hit a cycle (one every four cycles instead of three) and every close two. Not attempted, so an upset in a cached item is not detected |
 | A read whose response never arrives, or whose tag bytes have a parity error, waits for ever (`read_response_lost`, `read_tag_parity` fail) | there is no read timeout; the interface specification does not yet give its time, status or counter, so the scenarios accept any failing status |
-| A stop of the cache chip's clock (bei domain) is not detected (`reset_bei_clock` fails) | no watchdog on the input bus clock; the register map does not yet say where it is seen |
+| While the cache chip's clock is stopped, read requests wait, and a read exchange whose next request was not yet sent ends only when the clock returns | each request needs the input side's acknowledgement of its reservation; the watchdog holds `bei_stop` and counts the stop, but nothing fails those exchanges early |
+| The input bus receiver's tag lookup (`bei_data` to `beat_match`) is still 8 LUT levels, and the back-end unit meets its 178 MHz bei target out of context by only 2 to 4 % (seeds 1 and 2) | a one-hot select did not cut the depth; splitting the lookup over two stages belongs with the read staging's new tag table |
+| `READ_TIMEOUTS` reads 0 at the top level | the register and its input `count_read_timeout` are in the register unit, but the port streams do not give the count yet, so the input is tied off |
 | Pin timing is budgeted on paper with assumed figures; no crossing is bounded in a routed design; hold is not reported by nextpnr for ECP5 | nextpnr times each clock alone |
 | The four-state reset run in Icarus does not build | Icarus 13 rejects named assignment patterns (backend_receiver, read_stream, write_stream, walker_lane), a packed array parameter (link_pkg) and a bit select of a function call (secded72_pkg, so the context unit does not build either); the verification note lists the lines; the link's constructs are rewritten |
-| A port in reset sends all-zero words instead of training with `NOLOCK`, so every scenario with a port or adapter reset in mid-run fails the testbench's reset check (`r7_clock_stop_mid_frame`, `reset_global`, `reset_port_disable` and the other reset scenarios) | the transmit phy clears its word register in reset |
 | Context item 1 is not cleared when a tag opens again (`context_covered_count`), and at 4,096 open exchanges good exchanges end with `DESCRIPTOR_ECC` and reads request addresses outside their lists (`sram_corner`) | a context evicted before its first frame is filled with item 1 from SRAM that nothing wrote; the open appears to write item 0 only |
 | `PORT_STATE` reports the link down while a released port trains without alignment, and training with all pairs aligned while the port is in reset after its clock stopped (`supervisor_states`, `supervisor_states_b` fail) | the link state field follows the receiver's alignment rather than the link state machine |
 | The interface specification does not say how the cache chip learns of an adapter reset caused by a PLL or the input bus watchdog; such a reset can cut a message on the output bus, which the testbench accepts as cut | not specified |
-| Only one seed was used for the out-of-context timing of the units other than the link layer, the context unit, the receive alignment and the block CRC units (seeds 1 and 2) | time |
+| Only one seed was used for the out-of-context timing of the walker, the port streams and the command unit | time |
 | The top level still forms the link's core reset as `rst_core \| port_rst` and resets the link's counter-event synchronizers with that OR | the link registers it on entry and keeps its ports, so the top level's instance stays as it is, and the synchronizers belong to the top level |
 | The grade-7 image is not started | the grade-8 image is not closed |
