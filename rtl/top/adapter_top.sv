@@ -182,6 +182,13 @@ module adapter_top
     // The port's core side of the link is reset with the port, asserted before and released after its rx and tx.
     assign link_rst_core = rst_core | port_rst[p];
 
+    // The counter-event synchronizers take the port reset from a flop of their own.
+    logic link_event_reset;
+
+    always_ff @(posedge clk_core or posedge link_rst_core)
+      if (link_rst_core) link_event_reset <= 1'b1;
+      else               link_event_reset <= 1'b0;
+
     link_port link (
       .clk(clk_core), .rst_core(link_rst_core),
       .rx_bulk_valid, .rx_bulk_ready, .rx_bulk_data, .rx_bulk_words, .rx_bulk_sof, .rx_bulk_eof,
@@ -201,11 +208,11 @@ module adapter_top
     logic frame_good_core, frame_bad_core, replay_core;
 
     event_sync good_sync (.clk_source(clk_rx[p]), .rst_source(rst_rx[p]), .event_in(rx_frame_good),
-                          .clk(clk_core), .rst(link_rst_core), .event_out(frame_good_core));
+                          .clk(clk_core), .rst(link_event_reset), .event_out(frame_good_core));
     event_sync bad_sync (.clk_source(clk_rx[p]), .rst_source(rst_rx[p]), .event_in(rx_frame_bad),
-                         .clk(clk_core), .rst(link_rst_core), .event_out(frame_bad_core));
+                         .clk(clk_core), .rst(link_event_reset), .event_out(frame_bad_core));
     event_sync replay_sync (.clk_source(clk_tx[p]), .rst_source(rst_tx[p]), .event_in(tx_replay_started),
-                            .clk(clk_core), .rst(link_rst_core), .event_out(replay_core));
+                            .clk(clk_core), .rst(link_event_reset), .event_out(replay_core));
 
     assign link_state[p] = link_up ? 2'd2 : (rx_locked[p] ? 2'd1 : 2'd0);
 
