@@ -343,9 +343,43 @@ Results, RTL at 0c6d0d1 with the testbench of this note (``TOP_SEED=1``). Wall t
 
 The 4 KB run shows that the testbench and the design carry both directions of both ports at full rate when blocks are large, so the shortfalls at 64 and 128 bytes are per-block and per-exchange costs in the design. At 64-byte blocks the design writes about 1.7 M and reads about 2.2 M blocks/s per port, against the 6.62 M of the specification's bus arithmetic. That arithmetic takes 450 MB/s of write data on each port, which the link can't carry together with the command blocks: in ``r1_rate_64`` the write data is 75 % of the inbound payload, because the reads' command blocks travel inbound as well. With this mix, a run at the full payload rate would load the output bus to about 78 % (89 M write beats, 13 M read request beats and about 1 M split headers per second), not 99.9 %.
 
-The read runs are limited by the staging, whose four 1,024-byte slots each hold one request: with scattered 64-byte blocks and 2 us of cache latency, four requests per port are in flight, 128 MB/s at most. A one-block exchange takes about 100 core cycles to open and complete even without reads. A write's response then waits, most likely behind the command blocks queued ahead of its own, for the 34 to 48 us measured.
+The profile below, with the RTL at 21f0daa and the testbench changes of this note (``TOP_SEED=1``, port A, each run's own window), places every shortfall in one unit:
 
-In ``sram_corner`` the failures appear to come from contexts whose second item is read from the SRAM before anything wrote it: an exchange evicted before its first frame is filled back with item 1 from uninitialized SRAM, which the SEC-DED check flags. ``context_covered_count`` shows the same item left over from the tag's previous exchange.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 40
+
+   * - Run
+     - Limiting handshake
+     - Measured
+     - Cause
+   * - ``r1_rate_64``, ``r1_rate_128``
+     - command unit to read stream start, valid without ready 65 % and 46 % of cycles
+     - 48 and 57 cycles per read request
+     - The open engine waits in ``O_START`` until the read scheduler is idle and has a free exchange entry, so write command blocks queue behind it and the link's inbound path stalls 78 % and 60 % of cycles. The scheduler spends about 12 cycles on each of two descriptor lookups per request (the merge probe's descriptor is not kept for the next request) and about 10 cycles on the back end's reservation round trip.
+   * - ``small_io_rate``
+     - open engine in ``O_WAIT`` 53 % of cycles
+     - 90 cycles per exchange
+     - An open waits for every acknowledgement close to finish. A close takes about 61 cycles, of which 36 are the walker lane's drop (its manager clears all 32 sets) and 14 the SRAM read of the index entry to free the chunk. The open itself takes about 28.
+   * - ``r6_short_reversed``
+     - write stream to tracker verdict, valid without ready 60 %
+     - 41 cycles per 160-byte frame, 37 needed
+     - The tracker's commit sequencer is busy about 37 cycles per frame, 15 of them in ``RECORD_READ``, which reads the eight ways of a record set one per cycle.
+   * - ``read_scattered_64``
+     - read scheduler idle with no free slot 41 %
+     - 62 cycles per 64-byte request
+     - Four slots of one request each, held about 250 cycles with the 2 us latency.
+   * - ``sram_corner``
+     - walker lane in ``MISS_WAIT`` 39 %
+     - about 170 cycles per chunk miss
+     - Every miss reads the chunk from the SRAM and takes a victim line, whose 32 sets are cleared one per cycle.
+
+The ``sram_corner`` errors come from the chunk reader, not from the context cache: the SRAM model sees no read of an unwritten word in that run. The chunk reader takes a new read once the walker has emptied its buffer, while descriptor reads of the previous chunk are still in flight, and its ``ENTRY_WAIT`` then takes the first of those returns as the new index entry. The walker receives the right index entry followed by the descriptors of whichever chunk that stale descriptor's low bits name, or 16 flagged items when they name no chunk. With the reader's ready held low until nothing is outstanding, in a scratch copy of the RTL, ``sram_corner`` keeps only its four rate misses (201.1 and 188.3 MB/s on port A) and every write and read lands in its list. In ``context_covered_count`` the 12 uncorrectable errors are the 12 descriptors past the end of a four-descriptor chunk, which the reader reads although nothing wrote them, and the item 1 check after the tag reopens reads the SRAM before the context has been evicted a second time: the exchanges opened after the reopen install 1,008 contexts, fewer than the cache's 1,024 slots.
+
+Handshake profile
+-----------------
+
+For a rate run that misses, ``make test-top-profile TOP_PROFILE="name ..."`` runs the scenario with ``--profile``, which counts port A's unit boundaries on every falling edge of the core clock and takes a snapshot at every mark. Each boundary is counted as transfers (valid and ready), stalled cycles (valid without ready), starved cycles (ready without valid) and idle cycles. The dispatch's queue pushes are counted against their room signals instead. The state machines of the command unit (open, end, close, send), the write and read streams, the write tracker, both walker lanes, the context cache's miss engine and the chunk reader are counted per state. At the end the SRAM model adds the reads of words never written, per region. ``tests/top/profile.py`` turns the snapshots into a table over the window from ``begin`` to ``end`` (``--from`` and ``--to`` choose other marks), with cycles per transfer and state occupancy. The nets are made public in ``tb/dut_signals.vlt``, and a run whose nets can't all be found stops before it starts. The profile is off unless asked for.
 
 Resets
 ------

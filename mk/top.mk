@@ -8,7 +8,7 @@ VERILATOR    ?= verilator
 TOP_SOURCES  := $(sort $(shell find rtl sim/primitives -name '*.sv' -o -name '*.v' 2>/dev/null))
 TOP_RTL      ?= rtl/pkg/zhpf_pkg.sv $(filter-out rtl/pkg/zhpf_pkg.sv,$(filter %_pkg.sv,$(TOP_SOURCES))) \
                 $(filter-out %_pkg.sv,$(TOP_SOURCES))
-TB_SOURCES   := tb/sim_main.cpp tb/link_end.cpp tb/front_end.cpp tb/cache_model.cpp tb/stand_in.cpp
+TB_SOURCES   := tb/sim_main.cpp tb/link_end.cpp tb/front_end.cpp tb/cache_model.cpp tb/stand_in.cpp tb/profile.cpp
 TB_HEADERS   := $(wildcard tb/*.h)
 VERILATOR_FLAGS := --cc --exe --build --timing -j $(TOP_JOBS) --prefix Vdut --pins-inout-enables \
                    -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
@@ -19,7 +19,7 @@ TOP_SMOKE    := smoke_mixed
 TOP_FULL     := $(shell $(PYTHON) tests/top/generate.py --list full 2>/dev/null)
 TOP_LONG     := $(shell $(PYTHON) tests/top/generate.py --list long 2>/dev/null)
 
-.PHONY: test-model test-tb-loopback test-top-smoke test-top test-top-long test-top-coverage test-top-plant test-top-xcheck test-top-xcheck-plant
+.PHONY: test-model test-tb-loopback test-top-smoke test-top test-top-long test-top-profile test-top-coverage test-top-plant test-top-xcheck test-top-xcheck-plant
 
 # REFERENCE MODEL
 test-model:
@@ -83,6 +83,21 @@ test-top-long: $(TOP_BUILD)/dut/Vdut
 	done; \
 	echo; echo "Figures ($(TOP_BUILD)/dut/figures.txt):"; column -t $(TOP_BUILD)/dut/figures.txt; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
+
+# HANDSHAKE PROFILE
+# Port A's unit boundaries and state machines over each scenario's measuring window. The
+# scenario's own result is reported but does not stop the profile.
+TOP_PROFILE ?= r1_rate_64
+
+test-top-profile: $(TOP_BUILD)/dut/Vdut
+	$(TOP_GENERATE) --out $(TOP_BUILD)/dut/cases $(TOP_PROFILE)
+	for name in $(TOP_PROFILE); do \
+	  timeout 3600 $(TOP_BUILD)/dut/Vdut --seed $(TOP_SEED) --scenario $(TOP_BUILD)/dut/cases/$$name.script \
+	    --out $(TOP_BUILD)/dut/cases/$$name.observed --profile $(TOP_BUILD)/dut/cases/$$name.profile \
+	    || echo "$$name: the scenario reports errors"; \
+	  $(PYTHON) tests/top/profile.py $(TOP_BUILD)/dut/cases/$$name.profile \
+	    | tee $(TOP_BUILD)/dut/cases/$$name.profile.txt; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 
 # Each reset check, fed a planted fault in what it sees, must fail its run.
 test-top-plant: $(TOP_BUILD)/dut/Vdut

@@ -163,6 +163,7 @@ class Record {
     Scheduler* scheduler = nullptr;
     std::map<std::string, Time> marks;
     std::function<std::string()> counters;   // traffic counts, logged with every mark
+    std::function<void(const std::string&)> marked;
 
     void line(const char* format, ...) __attribute__((format(printf, 2, 3)));
     void error(const std::string& actor, const std::string& message);
@@ -170,6 +171,7 @@ class Record {
         if (!marks.count(name)) marks[name] = scheduler->now;
         line("mark %s %lld", name.c_str(), (long long)scheduler->now);
         if (counters) line("count %s %lld %s", name.c_str(), (long long)scheduler->now, counters().c_str());
+        if (marked) marked(name);
     }
 };
 

@@ -5,6 +5,7 @@
 #include "Vdut.h"
 #include "cache_model.h"
 #include "front_end.h"
+#include "profile.h"
 #include "sram_model.h"
 #include "stand_in.h"
 #include "verilated.h"
@@ -283,7 +284,7 @@ static void load(const std::string& path, std::map<char, Actor*>& actors, Record
 }
 
 int main(int argc, char** argv) {
-    std::string scenario, output = "observed.txt", coverage, plant;
+    std::string scenario, output = "observed.txt", coverage, plant, profile_path;
     bool loopback = false;
     uint32_t seed = 1;
     for (int i = 1; i < argc; i++) {
@@ -294,9 +295,10 @@ int main(int argc, char** argv) {
         else if (a == "--loopback") loopback = true;
         else if (a == "--coverage" && i + 1 < argc) coverage = argv[++i];
         else if (a == "--plant" && i + 1 < argc) plant = argv[++i];
+        else if (a == "--profile" && i + 1 < argc) profile_path = argv[++i];
     }
     if (scenario.empty()) {
-        fprintf(stderr, "usage: %s --scenario FILE [--out FILE] [--seed N] [--loopback]\n", argv[0]);
+        fprintf(stderr, "usage: %s --scenario FILE [--out FILE] [--seed N] [--loopback] [--profile FILE]\n", argv[0]);
         return 2;
     }
 
@@ -360,6 +362,24 @@ int main(int argc, char** argv) {
         return std::string(text);
     };
 
+    // HANDSHAKE PROFILE
+    // A snapshot is taken at every mark and at the end. A net that can't be found stops the run.
+    Profile profile;
+    FILE* profile_file = nullptr;
+#ifdef TB_DUT
+    if (!profile_path.empty()) {
+        std::string missing;
+        profile_file = fopen(profile_path.c_str(), "w");
+        if (!profile_file || !profile.attach(context.get(), dut->name(), missing)) {
+            fprintf(stderr, "profile: cannot write %s or find%s\n", profile_path.c_str(), missing.c_str());
+            return 2;
+        }
+        record.marked = [&](const std::string& name) { profile.snapshot(profile_file, name, scheduler.now); };
+        sram.log_unwritten = true;
+    }
+#endif
+    bool core_clock = false;
+
     supervisor.ref_clock.start(0);
     front_a.phy.clock.start(1234);
     if (front_b) front_b->phy.clock.start(2345);
@@ -401,6 +421,11 @@ int main(int argc, char** argv) {
         from_dut(dut.get(), pins, loopback);
 #ifdef TB_DUT
         watch.check(dut->rootp, pins, before);
+        if (profile_file) {
+            bool level = dut->rootp->adapter_top__DOT__clk_core;
+            if (core_clock && !level) profile.sample();
+            core_clock = level;
+        }
 #endif
 
         // edges seen at the pins, handled with the values before them
@@ -424,6 +449,13 @@ int main(int argc, char** argv) {
         record.line("linkstats %s %d %d %d %d", link->name.c_str(), link->replays, link->bad_frames_seen,
                     link->naks_sent, link->retrains);
     record.line("end %lld %s %llu", (long long)scheduler.now, outcome.c_str(), (unsigned long long)evaluations);
+    if (profile_file) {
+        profile.snapshot(profile_file, "finish", scheduler.now);
+        fprintf(profile_file, "sram_unwritten_reads context %llu index %llu pool %llu\n",
+                (unsigned long long)sram.unwritten_reads[0], (unsigned long long)sram.unwritten_reads[1],
+                (unsigned long long)sram.unwritten_reads[2]);
+        fclose(profile_file);
+    }
     fclose(record.file);
     dut->final();
 #if VM_COVERAGE

@@ -14,6 +14,9 @@ class SramModel {
     // single-bit errors: the next flip_count reads of even words in [flip_first, flip_last]
     // return bit 0 inverted, so that each 72-bit item has at most one bad bit
     uint32_t flip_first = 0, flip_last = 0, flip_count = 0;
+    // reads of words never written since power-up, by region: contexts, list index, pool
+    uint64_t unwritten_reads[3] = {0, 0, 0};
+    bool log_unwritten = false;
 
     uint64_t word(uint32_t address) const {
         auto found = array_.find(address);
@@ -55,6 +58,7 @@ class SramModel {
         if (read.active && !read.write) {
             uint64_t value = word(read.address);
             reads++;
+            if (!array_.count(read.address)) unwritten(read.address);
             if (flip_count && !(read.address & 1) && read.address >= flip_first && read.address <= flip_last) {
                 value ^= 1;
                 flip_count--;
@@ -91,6 +95,16 @@ class SramModel {
     }
 
   private:
+    void unwritten(uint32_t address) {
+        int region = address < 0x8000 ? 0 : address < 0x28000 ? 1 : 2;
+        if (log_unwritten && unwritten_reads[0] + unwritten_reads[1] + unwritten_reads[2] < 20) {
+            static const char* const NAMES[3] = {"context", "index", "pool"};
+            record_.line("note SRAM read of unwritten word %05x (%s) at %lld", address, NAMES[region],
+                         (long long)scheduler_.now);
+        }
+        unwritten_reads[region]++;
+    }
+
     struct Access {
         bool active = false, write = false;
         uint32_t address = 0;

@@ -35,6 +35,7 @@ Outside CI:
 | `make model` | both Murphi models (link replay and credits; context cache pipeline) |
 | `make test-top` | every top-level scenario |
 | `make test-top-long` | the rate runs, with their figures in `build/top/dut/figures.txt` |
+| `make test-top-profile TOP_PROFILE=name` | a scenario with port A's handshake and state counters, as a table over its measuring window |
 | `make test-top-coverage` | line coverage of the RTL by the smoke and full scenarios, per unit and module |
 | `make test-top-plant` | the testbench's reset checks on planted faults |
 | `make time-<unit>` | a unit alone, out of context, at a third above its clock |
@@ -74,9 +75,9 @@ Open: everything in the known-issues list below.
 | The write tracker keeps up with frames in any order at 64-byte blocks only from about 210-byte frames; 160-byte frames reach 0.81 of the port rate in its `rate_160` case | the commit sequencer spends about 24 cycles per frame on two record read-modify-writes; the walker note's worst case of 160-byte frames is not met by the tracker |
 | Top-level scenario `gap_frames` fails: a gap that starts exactly on a block boundary names the previous command | the write tracker now takes `seg_command_end` and names the next command (its `gap_command` case passes), but the walker's `seg_command_end` output and its path through the write stream are not yet in this tree |
 | Read rate with scattered 64-byte blocks is 0.87 Gb/s per port at the top level with the cache latency of 2 us (`read_scattered_64`), and 2.53 Gb/s in the streams' own testbench, against 3.6 | each 1,024-byte slot holds one read request, so four slots of 64-byte reads can't cover the cache latency; more, smaller slots need a wider tag or shorter addresses |
-| One-block exchanges complete at 1.0 M/s per port with writes and reads in turn (`small_io_rate`) and 0.89 M/s with writes alone (`small_io_writes`), against 3.85 M/s, and responses leave up to 48 us after their last byte, against 4 us | the open engine serializes the duplicate lookup, chunk allocation, list write and lane fill |
-| At the SRAM corner of 4,096 open exchanges (`sram_corner`) each port carries 196 MB/s in and 185 MB/s out, against 450, at 56.7 M SRAM accesses/s (45 % of the SRAM's cycles) | the per-exchange and per-block costs above; the arithmetic gives 120.9 M accesses/s (96.7 %) at the full rate |
-| The rate runs miss: `r1_rate_64` 159 MB/s in and 149 MB/s out per port (output bus 26 % loaded), `r1_rate_128` 272 and 228 MB/s (47 %), `r6_short_reversed` 316 MB/s of data against 391; with 4 KB blocks (`rate_4k_contiguous`) all four streams reach 480 to 491 MB/s and the output bus 92 % | the design writes about 1.7 M and reads 2.2 M 64-byte blocks/s per port against 6.62 M; the 99.9 % bus arithmetic also needs more write data than the link carries with the command blocks, so the bus would be about 78 % loaded at full payload rate with the run's mix (R1) |
+| One-block exchanges complete at 1.0 M/s per port with writes and reads in turn (`small_io_rate`) and 0.89 M/s with writes alone (`small_io_writes`), against 3.85 M/s, and responses leave up to 48 us after their last byte, against 4 us | an open waits for every acknowledgement close, and a close takes about 61 core cycles (36 in the walker lane's drop, which clears all 32 sets, and 14 in the SRAM read of the index entry); the open takes about 28 more, 90 per exchange; the responses wait behind the command blocks held in the link |
+| At the SRAM corner of 4,096 open exchanges (`sram_corner`) each port carries 196 MB/s in and 185 MB/s out, against 450, at 56.7 M SRAM accesses/s (45 % of the SRAM's cycles) | the per-exchange and per-block costs above, and walker lane misses of about 170 core cycles per chunk (the chunk's SRAM read and a 32-set clear of the victim line); the arithmetic gives 120.9 M accesses/s (96.7 %) at the full rate |
+| The rate runs miss: `r1_rate_64` 159 MB/s in and 149 MB/s out per port (output bus 26 % loaded), `r1_rate_128` 272 and 228 MB/s (47 %), `r6_short_reversed` 316 MB/s of data against 391; with 4 KB blocks (`rate_4k_contiguous`) all four streams reach 480 to 491 MB/s and the output bus 92 % | in the R1 runs the open engine waits for the read scheduler to take each read start, so write command blocks and then the link's inbound path stall; the scheduler spends 48 core cycles per 64-byte request (two walker descriptor lookups of about 12 cycles, the back end's reservation round trip of about 10); in `r6_short_reversed` the write tracker's commit sequencer needs about 37 cycles per 160-byte frame, 15 of them reading a record set's eight ways one at a time; the 99.9 % bus arithmetic also needs more write data than the link carries with the command blocks, so the bus would be about 78 % loaded at full payload rate with the run's mix (R1) |
 | A read stopped by an abort or a failure after sending data gives a response that does not name its last bulk frame (`read_abort_names_frame`, `read_parity_error` fail) | the read stream does not report the sequence number of the last frame sent for a stopped exchange |
 | The context cache keeps no SEC-DED on chip | decoding on the response path did not fit 120 MHz; an upset in a cached item is not detected |
 | A read whose response never arrives, or whose tag bytes have a parity error, waits for ever (`read_response_lost`, `read_tag_parity` fail) | there is no read timeout; the interface specification does not yet give its time, status or counter, so the scenarios accept any failing status |
@@ -84,7 +85,7 @@ Open: everything in the known-issues list below.
 | Pin timing is budgeted on paper with assumed figures; no crossing is bounded in a routed design; hold is not reported by nextpnr for ECP5 | nextpnr times each clock alone |
 | The four-state reset run in Icarus does not build | Icarus 13 rejects named assignment patterns (backend_receiver, read_stream, write_stream, walker_lane), a packed array parameter (link_pkg) and a bit select of a function call (secded72_pkg); the verification note lists the lines |
 | A port in reset sends all-zero words instead of training with `NOLOCK`, so every scenario with a port or adapter reset in mid-run fails the testbench's reset check (`r7_clock_stop_mid_frame`, `reset_global`, `reset_port_disable` and the other reset scenarios) | the transmit phy clears its word register in reset |
-| Context item 1 is not cleared when a tag opens again (`context_covered_count`), and at 4,096 open exchanges good exchanges end with `DESCRIPTOR_ECC` and reads request addresses outside their lists (`sram_corner`) | a context evicted before its first frame is filled with item 1 from SRAM that nothing wrote; the open appears to write item 0 only |
+| At 4,096 open exchanges good exchanges end with `DESCRIPTOR_ECC` and writes and reads go to addresses outside their lists (`sram_corner`); `context_covered_count` counts 12 uncorrectable errors and reads item 1 unchanged after the tag reopens | the chunk reader takes a new read while descriptor reads of the previous chunk are still returning, and takes the first of them as the new index entry (its ready must also wait for nothing outstanding); it also reads all 16 descriptors of a chunk, past the end of a shorter list; the item 1 check in `context_covered_count` runs before the context is evicted a second time (1,008 installs after the reopen, 1,024 slots) |
 | `PORT_STATE` reports the link down while a released port trains without alignment, and training with all pairs aligned while the port is in reset after its clock stopped (`supervisor_states`, `supervisor_states_b` fail) | the link state field follows the receiver's alignment rather than the link state machine |
 | The interface specification does not say how the cache chip learns of an adapter reset caused by a PLL or the input bus watchdog; such a reset can cut a message on the output bus, which the testbench accepts as cut | not specified |
 | Only one seed was used for each unit's out-of-context timing, except the block CRC units (seeds 1 and 2) | time |
