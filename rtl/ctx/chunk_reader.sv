@@ -29,12 +29,13 @@ module chunk_reader #(
   localparam logic [18:0] INDEX_ITEM_BASE = 19'h04000;
   localparam logic [18:0] POOL_ITEM_BASE  = 19'h14000;
 
-  typedef enum logic [2:0] { IDLE, ENTRY, ENTRY_WAIT, DESCRIPTORS, BAD_CHUNK, DRAIN } state_t;
+  typedef enum logic [2:0] { IDLE, ENTRY, ENTRY_WAIT, DESCRIPTORS, BAD_CHUNK, FILL, DRAIN } state_t;
   state_t      state;
   logic [11:0] ctx;
   logic [3:0]  entry;
   logic [14:0] chunk;
   logic [3:0]  issued;
+  logic [3:0]  last_descriptor;       // count_minus_1 of the index entry
   logic [4:0]  outstanding;
   logic        discard;
 
@@ -54,6 +55,11 @@ module chunk_reader #(
   logic [4:0]  beats_out;
 
 
+  // Descriptors past the end of a shorter list were never written, so they are not read.
+  // Zero items stand in for them once the reads of the chunk have all returned.
+  logic fill_push;
+  assign fill_push = state == FILL && outstanding == 0 && !return_valid;
+
   logic bad_entry;
   assign bad_entry = return_error || return_data[14:0] >= 15'(POOL_CHUNKS);
 
@@ -65,6 +71,9 @@ module chunk_reader #(
     else if (state == BAD_CHUNK) begin
       push = 1'b1;
       push_item = {1'b1, 64'd0};
+    end else if (fill_push) begin
+      push = 1'b1;
+      push_item = '0;
     end
   end
 
@@ -91,6 +100,11 @@ module chunk_reader #(
   // they depend on, so that both leave the unit straight from flops.
   logic drain_done, discard_next, head_valid_next;
   logic [5:0] count_next;
+  logic [4:0] outstanding_next;
+
+  // A new chunk is taken only when every read of the last one has returned, because the
+  // first return after the entry read is taken as the new index entry.
+  assign outstanding_next = outstanding + 5'(sram_valid && sram_ready) - 5'(return_valid);
 
   assign drain_done = (state == DRAIN || (discard && state == IDLE)) && outstanding == 0 && !return_valid;
   assign count_next = drain_done ? 6'd0 : count + 6'(push) - 6'(pop);
@@ -115,7 +129,8 @@ module chunk_reader #(
       read_ready <= 1'b0;
       data_valid <= 1'b0;
     end else begin
-      read_ready <= state == IDLE && !(read_valid && read_ready) && count_next == 0 && !port_rst_next;
+      read_ready <= state == IDLE && !(read_valid && read_ready) && count_next == 0 && outstanding_next == 0
+                    && !port_rst_next;
       data_valid <= head_valid_next && !discard_next && !port_rst_next;
     end
 
@@ -148,7 +163,7 @@ module chunk_reader #(
         head_valid <= 1'b1;
       else if (pop)
         head_valid <= 1'b0;
-      outstanding <= outstanding + 5'(sram_valid && sram_ready) - 5'(return_valid);
+      outstanding <= outstanding_next;
       if (pop)
         beats_out <= data_last ? 5'd0 : beats_out + 1'b1;
 
@@ -167,6 +182,7 @@ module chunk_reader #(
           if (return_valid) begin
             issued <= '0;
             chunk <= return_data[14:0];
+            last_descriptor <= return_data[54:51];
             if (port_rst)
               state <= DRAIN;
             else
@@ -178,6 +194,17 @@ module chunk_reader #(
           if (port_rst)
             state <= DRAIN;
           else if (sram_ready) begin
+            issued <= issued + 1'b1;
+            if (issued == 4'd15)
+              state <= IDLE;
+            else if (issued == last_descriptor)
+              state <= FILL;
+          end
+
+        FILL:
+          if (port_rst)
+            state <= DRAIN;
+          else if (fill_push) begin
             issued <= issued + 1'b1;
             if (issued == 4'd15)
               state <= IDLE;

@@ -400,10 +400,12 @@ module tb_context_unit;
     return 19'h14000 + {chunk, 4'(k)};
   endfunction
 
-  task automatic write_chunk(input int p, input logic [11:0] c, input int entry, input logic [14:0] chunk);
-    for (int k = 0; k < 16; k++)
+  // a chunk of count descriptors; the rest of its items are never written
+  task automatic write_chunk(input int p, input logic [11:0] c, input int entry, input logic [14:0] chunk,
+                             input int count);
+    for (int k = 0; k < count; k++)
       list_write(p, pool_item(chunk, k), {$urandom, $urandom});
-    list_write(p, index_item(c, entry), {49'd0, chunk});
+    list_write(p, index_item(c, entry), {8'd0, 5'(count - 1), 36'd0, chunk});
   endtask
 
   // a chunk read checked beat by beat; corrupt names a descriptor expected in error
@@ -424,7 +426,9 @@ module tb_context_unit;
       // back-pressure in one cycle of three, so the buffer head is held
       chunk_data_ready[p] = $urandom_range(2) != 0;
       if (chunk_data_valid[p] && chunk_data_ready[p]) begin
-        logic [63:0] want = beat == 0 ? entry_value : sram_ghost[pool_item(chunk, beat - 1)];
+        // descriptors past the entry's count come as zero items, and are not read
+        logic [63:0] want = beat == 0 ? entry_value
+                          : beat - 1 > int'(entry_value[55:51]) ? 64'd0 : sram_ghost[pool_item(chunk, beat - 1)];
         bit want_error = beat == corrupt;
         checks++;
         if (chunk_data_error[p] !== want_error || (!want_error && chunk_data[p] !== want))
@@ -690,8 +694,8 @@ module tb_context_unit;
 
     // CHUNK READS, list writes, and errors in descriptors
     scenario = "chunk reads";
-    write_chunk(0, 12'd10, 0, 15'd0);
-    write_chunk(1, 12'd2058, 3, 15'd27647);
+    write_chunk(0, 12'd10, 0, 15'd0, 16);
+    write_chunk(1, 12'd2058, 3, 15'd27647, 12);
     chunk_read_check(0, 12'd10, 0, -1);
     chunk_read_check(1, 12'd2058, 3, -1);
     sram.flip(20'h28000 + 20'(32 * 27647 + 2 * 5), 7);
@@ -703,7 +707,7 @@ module tb_context_unit;
     // model counterexample 1: a list write taken in the cycle before a chunk
     // read of the same item must be seen by it
     scenario = "counterexample 1";
-    write_chunk(0, 12'd11, 1, 15'd500);
+    write_chunk(0, 12'd11, 1, 15'd500, 1);
     fork
       list_write(0, pool_item(15'd500, 0), 64'h1111_2222_3333_4444);
       begin
@@ -715,7 +719,7 @@ module tb_context_unit;
     // model counterexample 2: a list write taken while a chunk read of the
     // same chunk waits for its index entry is seen by that chunk read
     scenario = "counterexample 2";
-    write_chunk(1, 12'd12, 2, 15'd501);
+    write_chunk(1, 12'd12, 2, 15'd501, 5);
     fork
       chunk_read_check(1, 12'd12, 2, -1);
       begin
