@@ -145,10 +145,14 @@ Walker port and lanes
      - last segment of the request
    * - ``error[1:0]``
      - 0 none, 1 uncorrectable descriptor ECC, 2 offset beyond the list (count mismatch)
+   * - ``command_end``
+     - the segment is the trailer of the last block of its command (the next descriptor starts a command, or the list ends)
    * - ``hint_desc``, ``hint_offset``
      - with ``last``: the updated hint
 
 The read stream uses ``next`` requests, ``{ctx, lane, block}``, and gets one descriptor back with its start offset and command index.
+
+The walker port registers its port reset and passes every request and response through a boundary buffer, so a request is seen a cycle after it is taken, a segment or descriptor leaves two cycles after the walker makes it, and ``lane_room`` follows the walkers' room a cycle late (see the walker note, Boundary).
 
 The command unit writes lists through with ``lane_fill`` (context, chunk index entry and its 16 descriptors as 72-bit items) when ``lane_room`` is high for the chosen lane, and frees an exchange's chunks with ``lane_drop(ctx)``. A lane that misses a chunk reads it through the context unit's chunk port.
 

@@ -21,30 +21,32 @@ Each walker holds 128 chunk slots of 16 descriptors in two memories of 2,048 x 7
      - the 72-bit descriptor item exactly as filled, with its SEC-DED check bits
    * - search store, lower half
      - ``{0, slot, pair}``
-     - start records of descriptors ``2 pair`` and ``2 pair + 1``, SEC-DED encoded by the lane
+     - start records of descriptors ``2 pair`` and ``2 pair + 1`` in bits [51:0], their command-end bits in [52] and [53], SEC-DED encoded by the lane
    * - search store, upper half
      - ``{1, 0, line, entry}``
      - the exchange's chunk index entries, 72-bit items as filled (a quarter of the half is used)
 
 A start record is 26 bits: the start offset relative to the chunk's first descriptor (19 bits, enough for 16 blocks of 64 KB with trailers), the absolute command index (6 bits) and a poison bit. The lane builds the records when a chunk is loaded. The first descriptor starts at 0, every further one at the previous start plus its length plus one trailer word, and the command index is the index entry's command plus the first-of-command flags seen after the first descriptor. Absolute stream offsets are the index entry's offset plus the relative start.
 
+Each start record also has a command-end bit, set when the next descriptor of the chunk starts a command or when the descriptor is the list's last. The lane holds each record until the next descriptor arrives, so a start pair is written one descriptor later than it is complete. The chunk's first descriptor's first-of-command flag goes into the slot record (``head``), which gives the command end of a chunk's last descriptor from the following chunk.
+
 A descriptor whose item is uncorrectable on load has unknown length, so its start record and every later one in that chunk are poisoned. A poisoned record stores the largest start offset, which keeps the start sequence sorted for the search, and a frame that needs a poisoned record ends with ``error = 1``.
 
 The tables are kept in LUT RAM wherever they have a single writer:
 
-- 128 slot records (valid, end of list, line, descriptor count), one LUT RAM per way indexed by set. Only the store manager writes them, and a line clear writes the four ways of a set in one cycle.
-- 32 line records: the context (flip-flops, because every line is compared at once, with a LUT RAM copy for the line hand), the number of index entries stored without a gap from entry 0 (``known``), the entry of the list's last chunk when seen, and the pinned slot.
+- 128 slot records (valid, end of list, head, line, descriptor count), one LUT RAM per way indexed by set. Only the store manager writes them, and a line clear writes the four ways of a set in one cycle.
+- 32 line records: the context (flip-flops, because every line is compared at once, with a LUT RAM copy for the line hand), the number of index entries stored without a gap from entry 0 (``known``), the entry of the list's last chunk when seen, and the pinned slot. Only the valid bits of the lines and of their pins are flip-flops.
 
 LUT RAM has no reset. After a reset the store manager clears the slot records one set per cycle (32 cycles) before it takes a chunk, and ``lane_room`` stays low meanwhile. Requests are taken from the first cycle, because every line is invalid and a request can only miss.
 
 ``known`` has one write port. A new line and a completed chunk have it first, and an advance from the loop that meets one of them is dropped. That is safe, because a short count only makes a later search walk forward chunk by chunk.
 
-A slot is pinned when its line's pin names it. The store manager works this out in its own cycle (``M_PIN``) from the line records of the four ways, so no per-slot pinned bit is kept.
+A slot is pinned when its line's pin names it. The store manager works this out from the line records of the four ways, one way per cycle (``M_PIN``, four cycles), so the pin table needs one read port and no per-slot pinned bit is kept.
 
 Chunk tags and replacement
 --------------------------
 
-A line stands for one exchange in the walker and is found by comparing the context with all 32 lines. The loop and the store manager share this compare. The manager has it in the cycle it looks up a fill's or a drop's context, and the loop takes no request in that cycle. A chunk is tagged by its line and its entry in the exchange's index, and it lives in set ``(line + entry) mod 32`` with four ways. A lookup therefore compares four tags, and a long list spreads over 16 sets.
+A line stands for one exchange in the walker and is found by comparing the context with all 32 lines. The loop and the store manager share this compare. The manager has it in the cycle it looks up a fill's or a drop's context, and the loop takes no request in that cycle. The compare's key is a register, loaded a cycle ahead with the manager's context, the loop's own context while it returns from a miss, or else the request the loop would take next. The loop takes a request only when the key loaded for it is its own, which costs nothing in steady operation because a waiting request leaves only when its walker takes it. A chunk is tagged by its line and its entry in the exchange's index, and it lives in set ``(line + entry) mod 32`` with four ways. A lookup therefore compares four tags, and a long list spreads over 16 sets.
 
 A fill takes, in this order:
 
@@ -69,9 +71,11 @@ At the end of every map the lane pins the chunk in which the frame ended, one pi
 The map loop
 ------------
 
-The loop runs in two-cycle iterations. In the issue cycle the EBR takes the address. In the following wait cycle the data appears at the EBR's output, and the iteration's compares are made on it there and registered as one-bit results, together with the data. This EBR mapping has no output register, so the data is registered in the fabric. The evaluation cycle then acts only on registers. It updates the walk state and presents the next address, and the compare results only select between addresses prepared from registers, in the last logic level before the EBR. A step therefore takes two core cycles. It produces up to two segment records (the data part and the trailer), and the output stage sends them one per cycle.
+The loop runs in two-cycle iterations. In the issue cycle the EBR takes the address. In the following wait cycle the data appears at the EBR's output, and the iteration's compares are made on it there and registered as one-bit results, together with the data. This EBR mapping has no output register, so the data is registered in the fabric, in the wait cycle only, and kept while an evaluation stalls. The evaluation cycle then acts only on registers. It updates the walk state and presents the next address, and the compare results only select between addresses prepared from registers, in the last logic level before the EBR. A step therefore takes two core cycles. It produces up to two segment records (the data part and the trailer), and the output stage sends them one per cycle.
 
-Each compare is a single carry chain. The walk state keeps ``u2 = remain + inblk - 2``, where ``remain`` is the number of frame words still to map and ``inblk`` is the position inside the current block. The frame continues past this block when ``u2`` exceeds the block length minus 1, ends exactly with the trailer when the two are equal, and reaches the trailer when ``u2`` is at least the block length minus 1. After the block, ``u2`` minus the block length minus 1 is the new ``remain``. Values that need an extra constant (``start + 2``, ``inblk - 1``, ``u2 - 2``) are derived in the wait cycle.
+Both stores are read in every cycle, so no read enable waits for the loop's decisions, and a state that may or may not need a read simply reads. Only the reads whose data an evaluation takes count as reads for the collision rule below. Every step reads the descriptor's start pair along with the descriptor, for its command-end bit.
+
+Each compare is a single carry chain, and only its borrow is registered, straight from the chain, so that the evaluation combines it with the other registered terms. The walk state keeps ``u2 = remain + inblk - 2``, where ``remain`` is the number of frame words still to map and ``inblk`` is the position inside the current block. The frame continues past this block when ``u2`` exceeds the block length minus 1, ends exactly with the trailer when the two are equal, and reaches the trailer when ``u2`` is at least the block length minus 1. After the block, ``u2`` minus the block length minus 1 is the new ``remain``. Values that need an extra constant (``start + 2``, ``inblk - 1``, ``u2 - 2``) are derived in the wait cycle.
 
 The hint names the descriptor that holds the first word after the frame, with that descriptor's start offset. When a frame ends exactly at the end of a trailer, the hint is the next descriptor, except at the end of the list.
 
@@ -89,17 +93,24 @@ The bound is eight probe reads before the first step, each of two cycles. The ne
 
 If the offset lies beyond the last stored entry, the loop moves forward one chunk at a time from the chunk the search found, reading chunks that are missing. This happens only for lines whose index was not written through, and at most 15 chunks are passed. A line with no entries starts with a read of entry 0, or of the hint's chunk when the offset can lie in the hint descriptor.
 
+Command ends
+------------
+
+A trailer segment carries ``seg_command_end`` when its block is the last of its command, that is when the next descriptor has its first-of-command flag set or the block is the list's last. Only a trailer segment ends exactly at a block's end, so data and error segments never carry it. Within a chunk the bit comes from the descriptor's start record. For a chunk's last descriptor it comes from the next chunk's ``head`` bit, through the lookup of the next chunk that the loop makes anyway. If that chunk is not present, the loop reads it and starts the request again, skipping the records already sent, as after a corrected error. The prefetch at the end of every map makes this rare (2 to 15 times in a testbench run).
+
+An uncorrectable descriptor counts as the start of a command, because its flag cannot be trusted. The frame that reaches it ends with ``error = 1`` in any case.
+
 Errors
 ------
 
-Every descriptor and search store read is checked alongside the compare, and the check does not gate the loop. On a nonzero syndrome the request stops, and the item is decoded over three cycles (register, syndrome, correction). A single error is corrected in the store, counted once on ``ecc_corrected``, and the request starts again. Records already sent are counted and skipped on the second pass. A double error counts on ``ecc_uncorrectable`` and ends the request with a segment of ``error = 1``. Items loaded from a ``chunk_read`` with the error flag set are stored with two check bits inverted, so they read back as uncorrectable.
+Every descriptor and search store read is checked alongside the compare, and the check does not gate the loop. The syndromes of the evaluation cycle are registered, and a nonzero one acts in the following cycle: it overrides whatever the loop went on to and sends it to the scrub. The loop therefore writes its records and responses into their queues in the evaluation cycle but marks them present only a cycle later, when the check has passed, and a pin waits a cycle as well. The scrub takes the item, its address and the registered syndrome in that cycle, before the loop's next read replaces them, and corrects it two cycles later. A single error is corrected in the store, counted once on ``ecc_corrected``, and the request starts again. Records already sent are counted and skipped on the second pass, and a second restart never lowers that count. A double error counts on ``ecc_uncorrectable`` and ends the request with a segment of ``error = 1``. Items loaded from a ``chunk_read`` with the error flag set are stored with two check bits inverted, so they read back as uncorrectable.
 
 A frame running past the list's last descriptor gives its segments up to the end of the list, then a last segment with ``error = 2`` whose ``words`` is the part of the frame beyond the list. A frame that starts beyond the list gives only that segment. Error segments carry the request's own hint.
 
 The ``next`` request
 --------------------
 
-The read stream asks for descriptors in order with ``next``. The lane reads the descriptor and the index entry of its chunk together, then the start pair, and returns the descriptor with its absolute start and command index. A block beyond the list returns ``error = 2``.
+The read stream asks for descriptors in order with ``next``. The lane reads the descriptor and the index entry of its chunk together, then the start pair, and returns the descriptor with its absolute start and command index. A block beyond the list returns ``error = 2``. The lane takes a ``next`` while its previous response still waits at the port, and the new response waits for room where it is made.
 
 Rates
 -----
@@ -113,27 +124,27 @@ A frame that searches costs at most 32 cycles: 3 to take the request and route i
 
 The testbench's rate run measures this case on four exchanges in four lanes, with the read stream working four more exchanges in the same lanes. It fails when either rate is below the need (2.8125 M frames/s and 6.62 M descriptors/s). ``walker-rate-plant`` runs it once with the frame need raised to 4.0 M and expects that failure.
 
-.. list-table:: Rate run (Verilator, 90 MHz clock)
+.. list-table:: Rate run (Verilator, 90 MHz clock, testbench seeds 1 and 2)
    :header-rows: 1
 
    * - Case
-     - Four lanes of one walker each
-     - Two walkers, this design
+     - Base commit 0c6d0d1
+     - With the changes described here
      - Needed per port
    * - reversed 160-byte frames, four lanes
-     - 6.91 M frames/s
      - 3.10 M frames/s
+     - 2.96 and 2.99 M frames/s
      - 2.81 M frames/s
    * - in-order descriptor reads, same lanes at once
-     - 16.4 M descriptors/s
      - 7.36 M descriptors/s
+     - 7.02 and 7.08 M descriptors/s
      - 6.62 M descriptors/s
    * - reversed 160-byte frames, one walker alone
      - 29.1 cycles per frame
      - 29.1 cycles per frame
      - 
 
-The margin is now 10 % on frames and 11 % on descriptors. The rate run measures the case with the exchanges spread evenly, which is what the least-loaded lane choice aims at but does not guarantee.
+The margin is now 5 % on frames and 6 % on descriptors, down from 10 % and 11 %. The loop itself is as fast as before (29.1 cycles per frame). What was lost is latency outside the loop: a response now waits a cycle for its check and another in the boundary buffer, and the port's order queues, which allow four requests of each kind in flight, fill sooner. Taking a ``next`` while the previous response still waits, and a waiting-request register per walker for ``next``, won back part of it (from 6.33 to 7.02 M descriptors/s in the first run with buffers). The descriptor reads finish last in the run, so both figures are limited by them. The rate run measures the case with the exchanges spread evenly, which is what the least-loaded lane choice aims at but does not guarantee.
 
 Interfaces
 ----------
@@ -143,11 +154,52 @@ Interfaces
 - ``lane_fill`` carries one chunk as beats: first the index entry, then its descriptors in order, each a 72-bit item as stored in the SRAM. ``lane_fill_entry`` is the chunk's place in the exchange's index, and ``lane_fill_last`` marks the last beat. Descriptors past the entry's count are ignored.
 - ``chunk_read`` returns the index entry and then the 16 descriptor items of the chunk, with ``chunk_data_last`` on the last beat.
 - ``lane_drop`` has no lane field. Both walkers drop the context, and ready answers when both have.
-- ``lane_room`` of a lane is the room of its walker, so lanes 0 and 1 always show the same value, as do lanes 2 and 3. It is low for the 32 cycles after a reset.
+- ``lane_room`` of a lane is the room of its walker, so lanes 0 and 1 always show the same value, as do lanes 2 and 3. It is low for the 32 cycles after a reset. It is registered, so it falls a cycle after the walker's room does, and a chunk started in that cycle waits at the port until the walker takes it.
 - ``seg_address`` of a trailer segment is the block's address plus ``L`` and is not meaningful.
-- ``ecc_corrected`` and ``ecc_uncorrectable`` give the number of events in the cycle, 0 to 2.
+- ``seg_command_end`` is valid with ``seg_valid`` and is set on the trailer segment of a block that is the last of its command (see Command ends). The write stream passes it to the write tracker as ``tk_seg_command_end``.
+- ``ecc_corrected`` and ``ecc_uncorrectable`` give the number of events in the cycle, 0 to 2, a cycle after the events.
 
 The SEC-DED code is the Hsiao (72, 64) code of the SRAM layout. Check bit ``r`` covers the data bits whose column has bit ``r`` set. Data bits 0 to 55 take the 56 eight-bit values of weight 3 in increasing order, and bits 56 to 63 take ``0x1F`` rotated left by 0 to 7. Every row then covers 26 data bits. The package ``secded72_pkg`` holds the rule and its functions (check bits, syndrome, correction), and the module ``secded72`` is a combinational encoder and decoder built on them for other units to reuse. The walker calls the functions directly, so that it can register the syndrome before correcting.
+
+Boundary
+~~~~~~~~
+
+The port reset is registered once in ``walker_port`` and fans out from that flip-flop, so the port answers it a cycle after it arrives. Every request and response crosses the boundary through a buffer (``walker_skid``) whose valid, data and ready are flip-flops, and every ready arriving from another unit goes only into such a buffer. The valid/ready rules of the interface are unchanged. A buffer that passes a transfer every cycle needs a spare register and a multiplexer, so only the segment output and ``lane_fill`` have one, the latter so that the command unit's list write is not slowed. The others hold one transfer and take the next a cycle after it leaves, which their rates allow.
+
+.. list-table:: Boundary buffers and added latency
+   :header-rows: 1
+
+   * - Interface
+     - Buffer
+     - Added latency
+   * - ``map``, ``next``
+     - one register, a transfer every other cycle
+     - 1 cycle
+   * - ``lane_fill``
+     - two registers, a transfer every cycle
+     - 1 cycle
+   * - ``lane_drop``, ``chunk_data``
+     - one register, a transfer every other cycle
+     - 1 cycle, and a 17-beat chunk read takes 34 cycles
+   * - ``segment``
+     - two registers, a transfer every cycle
+     - 2 cycles (1 for the check, 1 for the buffer)
+   * - ``desc``
+     - one register, a transfer every other cycle
+     - 2 cycles (1 for the check, 1 for the buffer)
+   * - ``chunk_read``
+     - one register, a transfer every other cycle
+     - 1 cycle
+   * - ``lane_room``, ``ecc_corrected``, ``ecc_uncorrectable``
+     - flip-flop
+     - 1 cycle
+   * - ``port_rst``
+     - flip-flop
+     - 1 cycle; a request offered in the first cycle after the reset is taken at the second clock edge
+
+Behind the ``next`` buffer each walker has a register of its own for a waiting request, so that a ``next`` for a busy walker does not hold up one for the other. A map request waits at the head of its buffer, because a register per walker for maps gave the loop to the maps at the cost of the descriptor reads in the rate run.
+
+The syndrome of a fill item and the check bits of a chunk read are worked out once in the port for both walkers.
 
 Verification
 ------------
@@ -163,134 +215,148 @@ Verification
   - 48 exchanges on one lane, more than its walker's 32 lines, with data for the oldest first;
   - a drop with a prefetch outstanding, then the context reopened with a new list;
   - 60 random epochs of up to 24 new exchanges of 1 to 256 descriptors and blocks of 64 B to 64 KB, with frames in order, reversed in windows of 16, at random offsets, starting in trailers and running past the list, stale hints, back-pressure, drops, skipped write-through and injected single and double errors;
-  - a port reset in traffic, with a request taken in the first cycle after it.
+  - a port reset in traffic, with a request offered in the first cycle after it, which must be taken at the second clock edge (the port registers its reset and its ready).
 
 - A copy of the walker with a planted bug in the start offset rebuild, which the testbench must fail.
+- A copy of the walker that ignores the next chunk's ``head`` bit (``walker-end-plant``), which the testbench must fail on ``seg_command_end``.
 - The rate run with the frame need raised above what the walkers reach, which must fail.
 
-The testbench waits for ``lane_room`` after the first reset before it fills, and fails if that takes more than 40 cycles. It has been run with seeds 1 to 8 on this design, all passing.
+The testbench checks ``seg_command_end`` on every trailer segment against the model's first-of-command flags. Where the next descriptor is uncorrectable in one of its two sources (the fill or the chunk read), either value is accepted, because the testbench does not know which source the walker loaded. It counts the command ends, those at a chunk's last block, and the chunk reads made for one, and fails if any of them is zero.
 
-The testbench also checks that no store address is read and written in the same cycle, which is what allows the block RAMs to be built without collision logic.
+The testbench waits for ``lane_room`` after the first reset before it fills, and fails if that takes more than 40 cycles. It has been run with seeds 1 to 5 on this design, all passing. Icarus 13 compiles the walker's RTL, with warnings only, which took a temporary variable in ``secded72_pkg``, packed arrays for the ways' slot records and ``if`` statements in place of conditional expressions between enumeration values.
+
+The testbench also checks that no store address is read and written in the same cycle by a read whose data an evaluation takes, which is what allows the block RAMs to be built without collision logic. The other reads may meet a write, and their data is then undefined and unused. It also checks that the chunk lookup key never moves in the cycle before a step's evaluation, because that evaluation uses the registered lookup result without comparing its key.
 
 A single list (at most 256 descriptors, 16 chunks) always fits in one walker. Misses therefore come from many exchanges sharing a walker, not from one long list.
 
 Timing and size
 ---------------
 
-``walker_port`` is synthesized alone and placed and routed out of context on the LFE5U-85F, grade 8, at 120 MHz (4/3 of the core clock), with the static placer and nextpnr's default seed (``make time-walker``). The check fails below the 90 MHz core clock and reports the 120 MHz goal as met or missed. No other seed was run.
+``walker_port`` is synthesized alone and placed and routed out of context on the LFE5U-85F, grade 8, at 120 MHz (4/3 of the core clock), with the static placer (``make -f mk/walker.mk time-walker SEED=n``). The check fails below the 90 MHz core clock and reports the 120 MHz goal as met or missed. ``pack-walker`` gives the cell counts after packing.
 
-Where the area went
-~~~~~~~~~~~~~~~~~~~
+Area
+~~~~
 
-The lane of the previous release was 7,445 LUT4s, four times the resource table's share. We attributed every LUT4 of the synthesized netlist to the registers and block RAM inputs that its logic feeds, shared equally where it feeds several. The tables of slots and lines, not the loop, held most of it: every table entry was a set of flip-flops with several writers, each with its own decoder, and read through several wide multiplexers. The loop and its 30-bit arithmetic were about a sixth.
-
-.. list-table:: LUT4s per port by function (synthesis, before packing)
+.. list-table:: Cells per walker port after packing (nextpnr ``--pack-only``)
    :header-rows: 1
 
-   * - Function
-     - Four lanes
-     - Two walkers
-   * - line table, line compare, free line and line hand
-     - 9,740
-     - 1,949
-   * - slot table, lookup, victim choice and pins
-     - 8,124
-     - 1,076
-   * - SEC-DED checks, scrub, fill pipeline and store write paths
-     - 5,128
-     - 2,152
-   * - loop control and arithmetic
-     - 4,996
-     - 2,020
-   * - record queues, segment and descriptor outputs, port routing
-     - 1,792
-     - 1,284
-   * - total
-     - 29,780
-     - 8,482
+   * - Run
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - TRELLIS_RAMW
+     - DP16KD
+   * - base commit 0c6d0d1
+     - 11,620
+     - 5,449
+     - 156
+     - 32
+   * - with the changes described here
+     - 11,313
+     - 6,499
+     - 132
+     - 32
 
-The "four lanes" column is four times the lane's own figures. The split is approximate, but the totals are the synthesis counts.
+The aim was 7,500 logic cells per port, and it is not met. Each step below was run through the testbench, packed and placed on both seeds. The cell counts of one design move by about 100 between syntheses, so small differences are noise.
 
-The changes, each run through the testbench and synthesized:
-
-.. list-table:: Port area by step (yosys ``synth_ecp5 -nowidelut``)
+.. list-table:: Steps (cells after packing, fmax on seeds 1 and 2)
    :header-rows: 1
 
    * - Step
-     - LUT4
-     - LUT RAM (16 x 4)
-     - FF
-     - EBR
-   * - four lanes (previous release, port run)
-     - 30,181
-     - 247
-     - 12,046
-     - 32
-   * - two walkers of two lanes' stores each
-     - 18,274
-     - 154
-     - 7,174
-     - 32
-   * - slot records and ``known`` in LUT RAM, clear after reset
-     - 10,557
-     - 206
-     - 5,079
-     - 32
-   * - pins worked out from the line records
-     - 9,407
-     - 230
-     - 4,865
-     - 32
-   * - one line compare for loop and manager
-     - 8,482
-     - 230
-     - 4,865
-     - 32
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - Seed 1
+     - Seed 2
+   * - base commit 0c6d0d1
+     - 11,620
+     - 5,449
+     - 100.2 MHz
+     - 94.7 MHz
+   * - command-end bits, check registered
+     - 11,687
+     - 5,577
+     - 98.7 MHz
+     - 96.1 MHz
+   * - every boundary through a two-register buffer
+     - 12,266
+     - 6,754
+     - 93.6 MHz
+     - 97.4 MHz
+   * - pins and last chunks in LUT RAM, narrower state, one-register buffers, scrub on the loop's syndrome, queue write enables
+     - 11,286
+     - 6,310
+     - 98.9 MHz
+     - 95.5 MHz
+   * - fill check shared, stores read in every cycle
+     - 11,251
+     - 6,305
+     - 101.1 MHz
+     - 95.8 MHz
+   * - one-hot loop state, eviction checked on ``ch_slot``
+     - 11,274
+     - 6,353
+     - 100.4 MHz
+     - 103.5 MHz
+   * - manager's compare flags and set hand registered
+     - 11,396
+     - 6,361
+     - 106.2 MHz
+     - 103.0 MHz
+   * - request kind chosen a cycle ahead
+     - 11,279
+     - 6,363
+     - 106.5 MHz
+     - 101.9 MHz
+   * - compare key and victim line registered, ``lane_fill`` back to two registers
+     - 11,382
+     - 6,492
+     - 110.0 MHz
+     - 110.0 MHz
+   * - last-chunk record read a cycle ahead, wait-cycle borrows registered alone
+     - 11,342
+     - 6,497
+     - 110.6 MHz
+     - 111.5 MHz
+   * - chunk's end registered in the wait cycle, rewrites for Icarus (this design)
+     - 11,313
+     - 6,499
+     - 105.3 MHz
+     - 115.1 MHz
 
-Halving the lines (the other proposal) was not needed, and each walker keeps 32 lines, which is 16 per lane. The SEC-DED decoders were not shared between walkers. They are now about a quarter of the port, and sharing the fill decoder and the scrub between the two walkers is the next step if more area is needed.
+The boundary buffers cost about 600 cells, and the LUT RAM tables, narrower state and one-register buffers won back about 900. No count, width, table size or check was cut, and no EBR was added.
+
+The tables were not moved into block RAM. Each has 32 entries and is read in the cycle its address is known, by the loop or the store manager, so a block RAM would add a cycle to the loop or the manager. The biggest remaining piece is the line compare (32 contexts of 12 bits, about 300 cells per walker with its encoders). A context-indexed table of 4,096 entries in two EBRs per walker would replace it, but a table that is not cleared by a port reset needs each hit checked against the line's own context, and that check lies on the route cycle. It is the next step for area, with about 8 EBRs for the design.
 
 Timing
 ~~~~~~
 
-.. list-table:: Out-of-context results, grade 8, default seed
+.. list-table:: Out-of-context fmax, grade 8, static placer
    :header-rows: 1
 
    * - Run
-     - LUT sites (comb)
-     - FF
-     - EBR
-     - fmax
-   * - four lanes (previous release)
-     - 
-     - 12,046
-     - 32
-     - 95.7 MHz
-   * - two walkers, pins worked out, two line compares
-     - 12,655
-     - 4,865
-     - 32
-     - 101.0 MHz
-   * - two walkers, one line compare
-     - 11,730
-     - 4,865
-     - 32
-     - 93.8 MHz
-   * - record queue in flip-flops (this design)
-     - 11,620
-     - 5,449
-     - 32
-     - 96.3 MHz
+     - Seed 1
+     - Seed 2
+   * - base commit 0c6d0d1
+     - 100.2 MHz
+     - 94.7 MHz
+   * - with the changes described here
+     - 105.3 MHz
+     - 115.1 MHz
 
-The LUT site count from nextpnr includes the carry chains (two per ``CCU2C``) and the LUT RAM (four per 16 x 4 block).
+The goal of 120 MHz is not met. The changes that moved the worst path, each measured on both seeds:
 
-Both runs are above the 90 MHz core clock and miss the 120 MHz goal, and the one-line-compare run has only 4 % in hand. Both worst paths are of the kind the lane already had: they start at a loop data register (``descriptor_q`` in the last run, ``search_q`` in the one before) and run through the SEC-DED syndrome and the error gating into a register enable of the record or response queue (10.7 ns and 9.9 ns, eleven logic levels). The line compare is not on either. The two runs differ by 7 MHz on one seed each, which we take as placement spread rather than a cost of the shared compare, but that was not checked with other seeds.
+- The check of an evaluation is registered and acts a cycle later (the path the base run named, from ``descriptor_q`` through the syndrome into the queue enables).
+- Records and responses are written into their queues in every cycle that can make one, and marked present by the late check, so the wide write enables no longer wait for the evaluation's decisions.
+- The stores read in every cycle, and the loop registers their data in the wait cycle only, so the read enables left the path.
+- The loop state is one-hot (``fsm_encoding``), the manager's compare and retire flags are flip-flops, and the victim line and the set's hand are registered a cycle before use.
+- The line compare's key is a register chosen a cycle ahead (see Chunk tags and replacement).
+- The last-chunk record of a request's line is read a cycle ahead, as ``known`` already was.
+- The wait-cycle compares register only their borrows, and whether the step is at the chunk's end is registered in the wait cycle.
 
-The output record queue has two entries of 146 bits. yosys had put it into 37 LUT RAMs per walker, which cost more logic cells than a two-way multiplexer on flip-flops, so it is now kept in flip-flops (``ram_style = "logic"``). That saves 110 logic cells per port for 584 flip-flops. The latest run is 2.5 MHz faster on the same seed, which we again take as placement spread.
+On the last run the worst paths are of two kinds. On seed 1 it starts at the walk state (``st_inblk_big``) and runs through the step's decision (inside the block, then the chunk's end and the error cases) into the register enables of the walk state (9.5 ns, eight logic levels, 7.7 ns of it routing). On seed 2 it is the eviction check, from the manager's state through the comparison with the loop's chunks into a slot record's write enable (8.7 ns, eight levels, 6.6 ns routing). In the run before the borrows were registered alone, the worst path was a wait-cycle compare on the EBR output (8.85 ns), of which the EBR's clock to output was 4.26 ns. The two seeds differ by 10 MHz on one netlist, and the steps above moved the result by as much in either direction, so a single run of a step says little.
 
-The other walker tables stay in LUT RAM. Each has 32 entries and is read combinationally by the loop or the store manager, several of them through up to four read ports, so a block RAM would need a copy per read port and an extra cycle in the loop or the manager.
+The next steps for timing:
 
-The next steps for timing are unchanged from the lane:
-
+- Check the eviction against the loop with a registered result, which needs the lookup to drop a result read from a way written in the same cycle.
 - Place each walker next to its EBRs with a region, because routing is most of every worst path.
 - Use the EBR's own output register (``REGMODE = OUTREG``), which yosys does not infer for this device. It needs the block RAM instantiated directly, with a simulation model of our own.
-- Interleave two requests in the loop, as planned for grade 7, which also restores the rate margin that two walkers gave up.
+- Interleave two requests in the loop, as planned for grade 7, which also restores the rate margin.

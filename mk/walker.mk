@@ -1,13 +1,13 @@
 WALKER_BUILD := build/walker
-WALKER_RTL := rtl/pkg/zhpf_pkg.sv rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv rtl/walker/walker_lane.sv rtl/walker/walker_port.sv
+WALKER_RTL := rtl/pkg/zhpf_pkg.sv rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv rtl/walker/walker_skid.sv rtl/walker/walker_lane.sv rtl/walker/walker_port.sv
 WALKER_VLT := rtl/walker/walker.vlt
-WALKER_SIM_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY -Itests/walker
+WALKER_SIM_FLAGS := --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY -Itests/walker
 WALKER_EPOCHS ?= 60
 WALKER_SEED ?= 1
 
-.PHONY: test-walker lint-walker walker-plant walker-rate-plant time-walker
+.PHONY: test-walker lint-walker walker-plant walker-end-plant walker-rate-plant pack-walker time-walker
 
-test-walker: lint-walker walker-plant
+test-walker: lint-walker walker-plant walker-end-plant
 	mkdir -p $(WALKER_BUILD)
 	verilator $(WALKER_SIM_FLAGS) --top-module secded72_tb -Mdir $(WALKER_BUILD)/secded -o secded72_tb \
 	  rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv tests/walker/secded72_tb.sv
@@ -29,13 +29,32 @@ walker-plant:
 	  > $(WALKER_BUILD)/plant/walker_lane.sv
 	! cmp -s rtl/walker/walker_lane.sv $(WALKER_BUILD)/plant/walker_lane.sv || { echo "plant did not apply"; exit 1; }
 	verilator $(WALKER_SIM_FLAGS) --top-module walker_tb -Mdir $(WALKER_BUILD)/plant/obj -o walker_tb \
-	  $(WALKER_VLT) rtl/pkg/zhpf_pkg.sv rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv $(WALKER_BUILD)/plant/walker_lane.sv \
+	  $(WALKER_VLT) rtl/pkg/zhpf_pkg.sv rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv rtl/walker/walker_skid.sv $(WALKER_BUILD)/plant/walker_lane.sv \
 	  rtl/walker/walker_port.sv tests/walker/walker_tb.sv > $(WALKER_BUILD)/plant/build.log 2>&1 \
 	  || { cat $(WALKER_BUILD)/plant/build.log; exit 1; }
 	if $(WALKER_BUILD)/plant/obj/walker_tb +epochs=5 > $(WALKER_BUILD)/plant/run.log 2>&1; then \
 	  echo "planted start-offset bug was not detected"; exit 1; \
 	else \
 	  grep FAIL $(WALKER_BUILD)/plant/run.log | head -3; echo "planted start-offset bug detected"; \
+	fi
+
+# The testbench must fail on a copy of the walker that never looks at the next
+# chunk's first descriptor, so a command ending at a chunk's end goes unmarked.
+walker-end-plant:
+	mkdir -p $(WALKER_BUILD)/end_plant
+	sed 's/(ev_at_end \&\& ev_next_known \&\& found_head)/1'"'"'b0/' rtl/walker/walker_lane.sv \
+	  > $(WALKER_BUILD)/end_plant/walker_lane.sv
+	! cmp -s rtl/walker/walker_lane.sv $(WALKER_BUILD)/end_plant/walker_lane.sv || { echo "plant did not apply"; exit 1; }
+	verilator $(WALKER_SIM_FLAGS) --top-module walker_tb -Mdir $(WALKER_BUILD)/end_plant/obj -o walker_tb \
+	  $(WALKER_VLT) rtl/pkg/zhpf_pkg.sv rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv rtl/walker/walker_skid.sv \
+	  $(WALKER_BUILD)/end_plant/walker_lane.sv rtl/walker/walker_port.sv tests/walker/walker_tb.sv \
+	  > $(WALKER_BUILD)/end_plant/build.log 2>&1 || { cat $(WALKER_BUILD)/end_plant/build.log; exit 1; }
+	if $(WALKER_BUILD)/end_plant/obj/walker_tb +epochs=5 > $(WALKER_BUILD)/end_plant/run.log 2>&1; then \
+	  echo "planted command-end bug was not detected"; exit 1; \
+	elif grep -q "FAIL ctx" $(WALKER_BUILD)/end_plant/run.log; then \
+	  grep "FAIL ctx" $(WALKER_BUILD)/end_plant/run.log | head -3; echo "planted command-end bug detected"; \
+	else \
+	  cat $(WALKER_BUILD)/end_plant/run.log; exit 1; \
 	fi
 
 # The rate check must fail when the needed frame rate is set above what the walkers reach.
@@ -48,14 +67,27 @@ walker-rate-plant:
 	  cat $(WALKER_BUILD)/rate_plant.log; exit 1; \
 	fi
 
-# nextpnr exits non-zero when it misses the 120 MHz goal. The report is removed
-# first, so the check fails on a run that wrote none.
-time-walker:
+# The netlist is shared by the seeds, so two seeds can be placed at once once it exists.
+$(WALKER_BUILD)/walker_port.json: $(WALKER_RTL)
 	mkdir -p $(WALKER_BUILD)
 	TMPDIR=/tmp yosys -q -l $(WALKER_BUILD)/walker_port_synth.log \
-	  -p "read_slang $(WALKER_RTL) --top walker_port; synth_ecp5 -nowidelut -top walker_port -json $(WALKER_BUILD)/walker_port.json; tee -o $(WALKER_BUILD)/walker_port_stat.txt stat"
-	rm -f $(WALKER_BUILD)/walker_port_report.json
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $(WALKER_BUILD)/walker_port.json \
-	  --freq 120 --placer static --report $(WALKER_BUILD)/walker_port_report.json --log $(WALKER_BUILD)/walker_port_pnr.log \
+	  -p "read_slang $(WALKER_RTL) --top walker_port; synth_ecp5 -nowidelut -top walker_port -json $@.tmp; tee -o $(WALKER_BUILD)/walker_port_stat.txt stat"
+	mv $@.tmp $@
+
+# cells after packing, before placement
+pack-walker: $(WALKER_BUILD)/walker_port.json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $< --pack-only \
+	  --log $(WALKER_BUILD)/walker_port_pack.log > /dev/null 2>&1
+	grep -E "TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD" $(WALKER_BUILD)/walker_port_pack.log
+
+# nextpnr exits non-zero when it misses the 120 MHz goal. The report is removed
+# first, so the check fails on a run that wrote none.
+SEED ?= 1
+
+time-walker: $(WALKER_BUILD)/walker_port.json
+	rm -f $(WALKER_BUILD)/walker_port_report_seed$(SEED).json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $< \
+	  --freq 120 --placer static --seed $(SEED) --report $(WALKER_BUILD)/walker_port_report_seed$(SEED).json \
+	  --log $(WALKER_BUILD)/walker_port_pnr_seed$(SEED).log \
 	  || echo "nextpnr failed or missed 120 MHz; the report decides"
-	python3 tests/walker/timing_check.py $(WALKER_BUILD)/walker_port_report.json walker_port 120 90
+	python3 tests/walker/timing_check.py $(WALKER_BUILD)/walker_port_report_seed$(SEED).json walker_port 120 90

@@ -20,10 +20,13 @@ package secded72_pkg;
 
   function automatic logic [511:0] row_masks();
     logic [511:0] masks;
+    logic [7:0]   bit_column;
     masks = '0;
-    for (int b = 0; b < 64; b++)
+    for (int b = 0; b < 64; b++) begin
+      bit_column = column(b);
       for (int r = 0; r < 8; r++)
-        masks[r*64 + b] = column(b)[r];
+        masks[r*64 + b] = bit_column[r];
+    end
     return masks;
   endfunction
 

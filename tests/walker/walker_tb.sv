@@ -25,7 +25,7 @@ module walker_tb;
   logic [37:2] seg_address;
   logic [14:0] seg_block_words, seg_start;
   logic [9:0]  seg_words;
-  logic        seg_trailer, seg_last;
+  logic        seg_trailer, seg_last, seg_command_end;
   logic [1:0]  seg_error;
   logic [7:0]  seg_hint_desc;
   logic [29:0] seg_hint_offset;
@@ -166,10 +166,34 @@ module walker_tb;
     int        words;
     bit        trailer;
     bit        last;
+    bit        command_end;
+    bit        command_end_free;  // the next descriptor is bad in one of its sources, so either value is right
     int        error;
     int        hint_desc;
     int        hint_offset;
   } segment_t;
+
+  function automatic segment_t make_segment(input int ctx, input int block, input int command,
+                                           input bit [35:0] address, input int block_words, input int start,
+                                           input int words, input bit trailer, input bit command_end,
+                                           input int error, input int hint_desc, input int hint_offset);
+    segment_t s;
+    s.ctx = ctx;
+    s.block = block;
+    s.command = command;
+    s.address = address;
+    s.block_words = block_words;
+    s.start = start;
+    s.words = words;
+    s.trailer = trailer;
+    s.last = error != 0;
+    s.command_end = command_end;
+    s.command_end_free = 0;
+    s.error = error;
+    s.hint_desc = hint_desc;
+    s.hint_offset = hint_offset;
+    return s;
+  endfunction
 
   class Expect;
     Exchange  x;
@@ -199,8 +223,7 @@ module walker_tb;
       if (x.start[k] <= position && position < x.start[k] + x.words[k] + 1)
         d = k;
     if (d < 0) begin
-      s = '{ctx: x.ctx, block: 0, command: 0, address: 0, block_words: 0, start: 0, words: words,
-            trailer: 0, last: 1, error: 2, hint_desc: x.hint_desc, hint_offset: x.hint_offset};
+      s = make_segment(x.ctx, 0, 0, 0, 0, 0, words, 0, 0, 2, x.hint_desc, x.hint_offset);
       want.segments.push_back(s);
       return want;
     end
@@ -211,15 +234,15 @@ module walker_tb;
       if (inblk < x.words[d]) begin
         int n;
         n = (finish - position < x.words[d] - inblk) ? finish - position : x.words[d] - inblk;
-        s = '{ctx: x.ctx, block: d, command: x.command[d], address: x.address[d] + 36'(inblk),
-              block_words: x.words[d], start: inblk, words: n, trailer: 0, last: 0, error: 0,
-              hint_desc: 0, hint_offset: 0};
+        s = make_segment(x.ctx, d, x.command[d], x.address[d] + 36'(inblk), x.words[d], inblk, n, 0, 0, 0, 0, 0);
         want.segments.push_back(s);
         position += n;
       end
       if (position < finish && position == x.start[d] + x.words[d]) begin
-        s = '{ctx: x.ctx, block: d, command: x.command[d], address: 0, block_words: x.words[d],
-              start: x.words[d], words: 1, trailer: 1, last: 0, error: 0, hint_desc: 0, hint_offset: 0};
+        // the trailer closes the command when the next block starts one or the list ends
+        s = make_segment(x.ctx, d, x.command[d], 0, x.words[d], x.words[d], 1, 1,
+                         d == x.count - 1 || x.first[d + 1], 0, 0, 0);
+        s.command_end_free = d != x.count - 1 && descriptor_bad(x, d + 1);
         want.segments.push_back(s);
         position += 1;
       end
@@ -236,9 +259,7 @@ module walker_tb;
         return want;
       end
       if (d == x.count - 1) begin
-        s = '{ctx: x.ctx, block: 0, command: 0, address: 0, block_words: 0, start: 0,
-              words: finish - position, trailer: 0, last: 1, error: 2,
-              hint_desc: x.hint_desc, hint_offset: x.hint_offset};
+        s = make_segment(x.ctx, 0, 0, 0, 0, 0, finish - position, 0, 0, 2, x.hint_desc, x.hint_offset);
         want.segments.push_back(s);
         return want;
       end
@@ -371,13 +392,14 @@ module walker_tb;
             if (seg_error != 0 || seg_ctx != 12'(s.ctx) || seg_block != 8'(s.block)
                 || seg_command != 6'(s.command) || seg_block_words != 15'(s.block_words)
                 || seg_start != 15'(s.start) || seg_words != 10'(s.words) || seg_trailer != s.trailer
-                || seg_last != s.last || (!s.trailer && seg_address != s.address)
+                || seg_last != s.last || (seg_command_end != s.command_end && !s.command_end_free)
+                || (!s.trailer && seg_address != s.address)
                 || (s.last && (seg_hint_desc != 8'(s.hint_desc) || seg_hint_offset != 30'(s.hint_offset))))
-              fail($sformatf("ctx %0d offset %0d words %0d: expected block %0d cmd %0d L %0d start %0d words %0d trailer %0d last %0d hint %0d/%0d addr %h, got error %0d block %0d cmd %0d L %0d start %0d words %0d trailer %0d last %0d hint %0d/%0d addr %h",
+              fail($sformatf("ctx %0d offset %0d words %0d: expected block %0d cmd %0d L %0d start %0d words %0d trailer %0d last %0d end %0d hint %0d/%0d addr %h, got error %0d block %0d cmd %0d L %0d start %0d words %0d trailer %0d last %0d end %0d hint %0d/%0d addr %h",
                              want.x.ctx, want.offset, want.words, s.block, s.command, s.block_words, s.start, s.words,
-                             s.trailer, s.last, s.hint_desc, s.hint_offset, s.address,
+                             s.trailer, s.last, s.command_end, s.hint_desc, s.hint_offset, s.address,
                              seg_error, seg_block, seg_command, seg_block_words, seg_start, seg_words,
-                             seg_trailer, seg_last, seg_hint_desc, seg_hint_offset, seg_address));
+                             seg_trailer, seg_last, seg_command_end, seg_hint_desc, seg_hint_offset, seg_address));
           end
           if (seg_last) begin
             if (want.segments.size() != 0)
@@ -577,8 +599,10 @@ module walker_tb;
   // State encodings of the walker, by position in its enumerations. Verilator
   // cannot refer to the enumeration items of a parameterized instance.
   localparam int M_IDLE = 0, M_LINE_USE = 2, M_VICTIM = 5, M_EVICT = 6;
-  localparam int L_HINT_USE = 4, L_CHUNK = 6, L_PREFETCH = 28;
+  localparam int L_HINT_USE = 4, L_CHUNK = 6, L_EVAL = 13, L_MISS = 20, L_PREFETCH = 28;
+  localparam int E_STEP = 0;
   int line_evictions = 0, duplicate_fills = 0, cancelled_reads = 0, prefetches = 0;
+  int command_ends = 0, chunk_command_ends = 0, next_chunk_reads = 0;
   int search_scrubs = 0, chunk_advances = 0, hint_steps = 0, evictions_refused = 0;
 
   always @(negedge clk) begin
@@ -600,6 +624,29 @@ module walker_tb;
       chunk_advances++;
     if (int'(dut.walker[0].u_lane.state) == L_HINT_USE && dut.walker[0].u_lane.found_hit)
       hint_steps++;
+    // a step that needs the next chunk's first flag and reads the chunk first
+    if (int'(dut.walker[0].u_lane.state) == L_EVAL && int'(dut.walker[0].u_lane.eval) == E_STEP
+        && int'(dut.walker[0].u_lane.state_n) == L_MISS)
+      next_chunk_reads++;
+    if (seg_valid && seg_ready && seg_command_end) begin
+      command_ends++;
+      if (seg_block[3:0] == 4'hF)
+        chunk_command_ends++;
+    end
+  end
+
+  // A step's evaluation takes the registered chunk lookup without checking
+  // its key, which is right only if the key held since the cycle before.
+  logic [8:0] lookup_key_before [2];
+  always @(negedge clk) begin
+    if (int'(dut.walker[0].u_lane.state) == L_EVAL && int'(dut.walker[0].u_lane.eval) == E_STEP
+        && {dut.walker[0].u_lane.lookup_line, dut.walker[0].u_lane.lookup_entry} != lookup_key_before[0])
+      fail("walker 0: lookup key moved before a step's evaluation");
+    if (int'(dut.walker[1].u_lane.state) == L_EVAL && int'(dut.walker[1].u_lane.eval) == E_STEP
+        && {dut.walker[1].u_lane.lookup_line, dut.walker[1].u_lane.lookup_entry} != lookup_key_before[1])
+      fail("walker 1: lookup key moved before a step's evaluation");
+    lookup_key_before[0] = {dut.walker[0].u_lane.lookup_line, dut.walker[0].u_lane.lookup_entry};
+    lookup_key_before[1] = {dut.walker[1].u_lane.lookup_line, dut.walker[1].u_lane.lookup_entry};
   end
 
   // The stores have no collision logic, so no address may be read and
@@ -928,11 +975,13 @@ module walker_tb;
     repeat (3) @(negedge clk);
     if (!map_valid || map_ready)
       fail("request not held off during the port reset");
+    // The port registers its reset and its ready, so the request offered in
+    // the first cycle after the reset is taken at the second clock edge.
     @(negedge clk);
     port_rst = 1'b0;
-    #1;
+    repeat (2) @(negedge clk);
     if (!map_ready)
-      fail("request not taken in the first cycle after the port reset");
+      fail("request not taken at the second clock edge after the port reset");
     wait_idle(301, 301);
     fill_skip_percent = 10;
   endtask
@@ -966,8 +1015,11 @@ module walker_tb;
     $display("lanes: %0d line evictions, %0d duplicate fills, %0d cancelled reads, %0d prefetches, %0d search-store scrubs, %0d chunk advances, %0d hint starts, %0d evictions refused",
              line_evictions, duplicate_fills, cancelled_reads, prefetches, search_scrubs, chunk_advances, hint_steps,
              evictions_refused);
+    $display("command ends: %0d segments, %0d at a chunk's last block, %0d next-chunk reads for one",
+             command_ends, chunk_command_ends, next_chunk_reads);
     if (line_evictions == 0 || duplicate_fills == 0 || cancelled_reads == 0 || prefetches == 0
-        || search_scrubs == 0 || chunk_advances == 0 || hint_steps == 0)
+        || search_scrubs == 0 || chunk_advances == 0 || hint_steps == 0 || command_ends == 0
+        || chunk_command_ends == 0 || next_chunk_reads == 0)
       fail("a lane path was not exercised");
     $display("walker_tb: %0d maps (%0d ended by ECC, %0d beyond the list), %0d segments, %0d nexts, %0d chunk reads, %0d fills, %0d corrected, %0d uncorrectable, %0d cycles",
              maps_checked, error_maps, beyond_maps, segments_checked, nexts_checked, chunk_reads, fills_sent,

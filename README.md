@@ -66,8 +66,9 @@ Open: everything in the known-issues list below.
 | The design fills about 97 % of the device's logic cells (about 80,800 of 83,640 after synthesis, against the requirements' estimate of 48,000 LUTs), so the full-size run is congested and timing far from closed | every unit came out larger than its estimate; the walker lanes were restructured from 60,000 to about 23,000 logic cells, and large distributed RAMs moved to block RAM, but the port streams (about 15,000 cells, a unit the estimate does not list), the trackers and the walkers' small tables remain large |
 | The first full-size run (`runs/2026-12-21-first-full`, exploratory, commit b470d48) places and routes with the committed pins and the bitstream packs, but at 99.6 % of the logic cells, and the core reaches 61 to 66 MHz against 90; rx_a, rx_b, tx_a and sram miss by 2 to 18 % on some seeds | congestion (most of each worst path is routing) and port-reset and handshake paths that cross units combinationally; the record lists the fixes that follow |
 | Port streams time at 90.9 MHz out of context, short of the 120 MHz goal | the read stream's slot choice and the realignment buffer need further register stages |
-| Walker port times at 96.3 MHz out of context, short of the 120 MHz goal, with a 10 % rate margin | the SEC-DED syndrome and error gating feed a queue enable in the walk loop; the loop is shared by two lanes |
-| Top-level scenario `gap_frames` fails: a gap that starts exactly on a block boundary names the previous command | the tracker does not know command boundaries; a descriptor bit for "last block of its command" passed through the walker would settle it |
+| Walker port times at 105.3 and 115.1 MHz out of context (seeds 1 and 2), short of the 120 MHz goal, with a 5 % rate margin on frames and 6 % on descriptor reads | the worst paths run through a step's decision into the walk state's enables and through the eviction check into a slot record's write enable, three quarters routing; the wait-cycle compares start at the EBR's 4.3 ns clock to output; the registered checks and boundary buffers took half the rate margin |
+| Walker port is 11,313 logic cells per port after packing, against an aim of 7,500 | the line compare, the four-way slot lookups and the 30-bit walk arithmetic remain in logic; a context-indexed line table in block RAM is the next step |
+| Top-level scenario `gap_frames` fails: a gap that starts exactly on a block boundary names the previous command | the walker now gives `seg_command_end` on the trailer segment of a command's last block; the write stream, the tracker and the top level do not pass it on yet |
 | Read rate with scattered 64-byte blocks is 2.53 Gb/s in the streams' own testbench, against 3.6 | each 1,024-byte slot holds one read request, so four slots of 64-byte reads can't cover the cache latency; more, smaller slots need a wider tag or shorter addresses |
 | Opening a one-block exchange takes 39 to 52 core cycles at the top level, against 23.4 for the fastest one-block rate | the open engine serializes the duplicate lookup, chunk allocation, list write and lane fill |
 | SRAM load at the worst corner is 122.3 M of 125 M accesses/s (97.8 %) on arithmetic | two-word descriptors and two-item contexts bring it within the SRAM, with little margin; not measured |
