@@ -5,3 +5,5 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/io/*.sv"
 // because their clock can run while no reset reaches them.
 lint_off -rule PROCASSINIT -file "*rtl/io/clock_monitor.sv"
 lint_off -rule PROCASSINIT -file "*rtl/io/io_reset_sync.sv"
+// The transmit phy's training counter runs freely from its configuration value, with no reset.
+lint_off -rule PROCASSINIT -file "*rtl/io/port_tx_phy.sv" -match "*'training_word'*"

@@ -10,5 +10,3 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/walker/walker_port.sv" -match "*'map_byt
 lint_off -rule UNUSEDSIGNAL -file "*rtl/walker/walker_lane.sv" -match "*'f0_data'*"
 // Each wait-cycle compare is a subtraction of which only the borrow is used.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/walker/walker_lane.sv" -match "*'*_borrow'*"
-// seg_command_end is new; the top level leaves it open until the write stream passes it to the tracker.
-lint_off -rule PINMISSING -file "*rtl/top/adapter_top.sv" -match "*'seg_command_end'*"
