@@ -298,6 +298,9 @@ module register_unit
 
   // READ MUX
   logic [31:0] value;
+  logic [1:0]  port_down;                        // DOWN in PORT_STATE: in reset or no receive clock
+
+  assign port_down = port_core_reset | ~rx_clock_present;
   logic        decoded;
   logic [31:0] log_word0;
 
@@ -327,8 +330,9 @@ module register_unit
       endcase
     else if (port_decoded)
       if (offset == 4'd0)
-        value = {16'd0, pairs_aligned[port_index], 4'd0, port_core_reset[port_index],
-                 rx_clock_present[port_index], link_state[port_index]};
+        value = {16'd0, port_down[port_index] ? 8'd0 : pairs_aligned[port_index], 4'd0,
+                 port_core_reset[port_index], rx_clock_present[port_index],
+                 port_down[port_index] ? 2'd0 : link_state[port_index]};
       else
         value = port_counter[port_index][3'(offset - 4'd1)];
     else

@@ -214,7 +214,8 @@ module adapter_top
     event_sync replay_sync (.clk_source(clk_tx[p]), .rst_source(rst_tx[p]), .event_in(tx_replay_started),
                             .clk(clk_core), .rst(link_event_reset), .event_out(replay_core));
 
-    assign link_state[p] = link_up ? 2'd2 : (rx_locked[p] ? 2'd1 : 2'd0);
+    // The register unit shows DOWN while the port is in reset or has no receive clock.
+    assign link_state[p] = link_up ? 2'd2 : 2'd1;
 
     // PORT STREAMS
     logic        cmd_rx_valid, cmd_rx_ready, cmd_rx_sof, cmd_rx_eof;
