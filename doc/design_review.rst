@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each finding below has a failing case, and the fix is in the architecture and in the specification. A second set of cases, S1 to S6, was found later by reading the plan against the requirements and was settled the same way. Tests are named as they are in the verification note, with their result on the design at the last full run of the scenario list. A row whose test has not yet been run says so.
+The plan was reviewed before design work by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each finding below has a failing case, and the fix is in the architecture and in the specification. A second set of cases, S1 to S6, was found later by reading the plan against the requirements and was settled the same way. S7 to S11 come from the review of the read staging change (32 read entries per port, a 4 KB staging ring, the read timeout and the stop answer), which was reviewed before its RTL. Tests are named as they are in the verification note, with their result on the design at the last full run of the scenario list. A row whose test has not yet been run says so.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +80,8 @@ The plan was reviewed before design work by working concrete cases through it: r
    * - S3
      - serious
      - A read's last data frame is corrupted and replayed, while its response on the priority channel arrives intact, so the front end completes the I/O without the last 1,024 bytes
-     - The response carries the bulk sequence number of the exchange's last data frame, and the front end holds the response until it has accepted that frame
-     - link model (property checked); ``read_last_frame_corrupted`` (passes at the top level)
+     - The response carries the bulk sequence number of the exchange's last data frame, and the front end holds the response until it has accepted that frame. An aborted or failed read's response names its last frame too: the read stream answers every stop, and reports every failure, with that number
+     - link model (property checked); ``read_last_frame_corrupted`` (passes at the top level); streams testbench, a stop while a frame of the exchange moves on ``tx_bulk`` and the read timeout case (pass; the top level does not yet carry the stop answer to the response)
    * - S4
      - serious
      - A response waiting in the priority queue is lost when the port clock stops, and the abort reports only open exchanges, so an exchange gets no outcome or a wrong one
@@ -97,3 +97,28 @@ The plan was reviewed before design work by working concrete cases through it: r
      - With 4,096 open exchanges of 16 64-byte blocks, 3-word descriptors and 8-word context moves need 157 M SRAM accesses/s of 125 M
      - Two-word descriptors with start offsets and command indexes rebuilt from the chunk index on load, and contexts of two items moved as four words, come to 120.9 M (96.7 %)
      - specification, SRAM bandwidth; rate run ``r1_rate_64`` (not yet run)
+   * - S7
+     - serious
+     - The cache holds ``beo_stop`` for 25 us, which the interface allows, or takes longer than 12 us for one read. Reads queued behind the stop pass the 39.8 us timeout, their exchanges fail with ``GAP`` and the data arrives as stale
+     - The read timers count only while the output bus is not stopped. The interface states an assumed 10 us maximum cache response time, and the timeout (45.5 to 57.2 us) is derived from it with the output order and input bus ahead (36 us)
+     - back-end testbench, a read behind a 60 us ``beo_stop`` completes and a held read times out after 55.5 us (pass)
+   * - S8
+     - serious
+     - A timed-out entry is freed and reused, the tag is reopened eight times so the 3-bit generation wraps, and the late response matches the new reservation. Wrong data goes out with a freshly generated good CRC
+     - A timed-out entry is quarantined at the receiver. It is freed only by the late response itself, which is discarded, or by a port reset. A lost response holds its entry until the port resets (listed)
+     - back-end testbench, late response releases the entry, then the entry is reused (pass); streams testbench, the model fails any request into an entry not yet released (pass)
+   * - S9
+     - medium
+     - Both ports write and read scattered 64-byte blocks at line rate. Two coinciding 2,048-byte write verdicts put 542 beats ahead of the next read request, the round trip grows to 6.4 us, and 32 entries carry only 320 MB/s
+     - None in this change: no tag bit is free without shortening the request length, which would raise the output load (S11). Listed as a known issue with this arithmetic. The ring, at 431 of 512 beats for the rate the entries allow, is not the limit
+     - ``r1_rate_64`` (long run, not yet run); the streams testbench has one port and no output order
+   * - S10
+     - medium
+     - A stop arrives while the exchange's frame waits for the link, which is replaying or has no credit. The stop answer waits for that frame's sequence number, and every later stop and response of the port waits behind it
+     - The read stream is the link's only source of bulk frames, so it numbers its frame in flight itself (the link's last number plus one). A stop is answered three cycles after it is taken
+     - streams testbench, a stop while a frame of its exchange moves on ``tx_bulk``, sequence number checked against the link model (pass)
+   * - S11
+     - medium
+     - Both ports write 64-byte blocks at line rate and read contiguous data. Requests of at most 128 B put 7.0 M request beats/s on the output bus instead of 0.9 M, 127.0 M beats/s in all, above the 128-byte row of R1
+     - Stated in the back-end note's bus budget: 95.3 % of the output bus, 6.3 M beats/s left for status records and replies. The worst case over all loads stays R1's 133.2 M (64-byte writes and scattered 64-byte reads)
+     - ``r1_rate_64``, ``r1_rate_128`` (long runs, not yet run)

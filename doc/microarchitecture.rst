@@ -103,7 +103,7 @@ Write stream, per data frame:
 4. Passes the frame's verdict to the tracker and to the staging, in frame order.
 5. Writes the hint and coverage back to context item 1 after a good verdict.
 
-Read stream, per open read exchange (up to 64 per port): walks the exchange's descriptors in order through the walker port (``next`` requests), reserves one of the port's four 1,024-byte staging slots, issues a read request of at most 1,024 bytes into it, and when the slot is full and it is that slot's turn, sends its data in a data frame of at most 1,024 bytes with trailers from ``read_crc`` inserted after each block's last word. When the last frame has been accepted on ``tx_bulk``, it reports ``read_done`` to the command unit with the frame's sequence number.
+Read stream, per open read exchange (up to 64 per port): walks the exchange's descriptors in order through the walker port (``next`` requests), plans data frames of at most 1,024 bytes, issues read requests of at most 128 bytes for them, each under one of the port's 32 read entries and into the port's 4 KB staging ring, and sends the frames in the order planned once all their reads are over, with trailers from ``read_crc`` inserted after each block's last word. A request reaches the output order about 12 core cycles after it is issued, once its reservation is acknowledged. When the last frame has been accepted on ``tx_bulk``, it reports ``read_done`` to the command unit with the frame's sequence number.
 
 Walker port and lanes
 ---------------------
@@ -186,4 +186,4 @@ Per port: parses command blocks from ``cmd_rx`` (committing only at ``cmd_verdic
 Back-end unit
 -------------
 
-The back-end unit holds, per port, the write staging of frames without a verdict (cleared by ``port_rst``), the released write FIFO shared by both ports (not cleared by a port reset), and the four read staging slots with their reservations (cleared by ``port_rst``). It arbitrates the output bus between released writes, read requests, status records and register replies, frames messages into the beo domain through an async FIFO, and receives the input bus from the bei domain, routing read responses into slots and register accesses to the register unit. The register unit holds the register map, counters and error log, and the link supervisor: clock-loss watchdogs, port reset sequencing and the edge-clock restart.
+The back-end unit holds, per port, the write staging of frames without a verdict (cleared by ``port_rst``), the released write FIFO shared by both ports (not cleared by a port reset), and the read entries with their reservations, timeouts and staging ring (the entries are freed by ``port_rst`` and the receiver's reservations are flushed after it). It arbitrates the output bus between released writes, read requests, status records and register replies, frames messages into the beo domain through an async FIFO, and receives the input bus from the bei domain, routing read responses into slots and register accesses to the register unit. The register unit holds the register map, counters and error log, and the link supervisor: clock-loss watchdogs, port reset sequencing and the edge-clock restart.

@@ -18,7 +18,7 @@ lint-backend:
 
 $(BACKEND_BUILD)/sim/tb_backend: $(BACKEND_RTL) $(REGISTER_RTL) $(BACKEND_RING) $(BACKEND_TB)
 	mkdir -p $(BACKEND_BUILD)/sim
-	verilator --binary --timing --timescale 1ps/1ps -j 4 -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-ZERODLY -Irtl/pkg \
+	verilator --binary --timing --timescale 1ps/1ps -j 3 -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-ZERODLY -Irtl/pkg \
 	  -Mdir $(BACKEND_BUILD)/sim --top-module tb_backend -o tb_backend \
 	  $(BACKEND_RTL) $(filter-out rtl/pkg/%,$(REGISTER_RTL)) $(BACKEND_RING) $(BACKEND_TB) > $(BACKEND_BUILD)/sim.build.log 2>&1 \
 	  || (tail -40 $(BACKEND_BUILD)/sim.build.log; exit 1)
@@ -34,6 +34,7 @@ test-backend-plant: $(BACKEND_BUILD)/sim/tb_backend
 
 # TIMING
 # One run with each clock at 4/3 of its rate: core 120 MHz, beo and bei 178 MHz.
+SEED ?= 1
 $(BACKEND_BUILD)/%.netlist.json: $(BACKEND_RTL) $(REGISTER_RTL)
 	mkdir -p $(BACKEND_BUILD)
 	TMPDIR=/tmp yosys -q -l $(BACKEND_BUILD)/$*.synth.log -p "read_slang -Irtl/pkg \
@@ -42,7 +43,7 @@ $(BACKEND_BUILD)/%.netlist.json: $(BACKEND_RTL) $(REGISTER_RTL)
 
 $(BACKEND_BUILD)/%.report.json: $(BACKEND_BUILD)/%.netlist.json tests/backend/clocks_%.py
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $< \
-	  --pre-pack tests/backend/clocks_$*.py --placer static --seed 1 --report $@ \
+	  --pre-pack tests/backend/clocks_$*.py --placer static --seed $(SEED) --report $@ \
 	  -l $(BACKEND_BUILD)/$*.pnr.log > /dev/null 2>&1 || (grep -E 'ERROR|Max frequency' $(BACKEND_BUILD)/$*.pnr.log; rm -f $@; exit 1)
 
 time-backend: $(BACKEND_BUILD)/backend_unit.report.json $(BACKEND_BUILD)/register_unit.report.json

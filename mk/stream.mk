@@ -15,7 +15,7 @@ lint-stream:
 
 $(STREAM_BUILD)/obj/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/stream/tb_port_streams.sv
 	mkdir -p $(STREAM_BUILD)
-	verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_streams \
+	verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_streams \
 	  -Mdir $(STREAM_BUILD)/obj rtl/stream/stream.vlt $(STREAM_RTL) tests/stream/tb_port_streams.sv -o tb
 
 test-stream: lint-stream $(STREAM_BUILD)/obj/tb
@@ -26,14 +26,17 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb
 	grep -q "ERROR .*word .* is .*, expected" $(STREAM_BUILD)/plant.log
 	@echo "test-stream: all seeds passed, planted trailer error caught"
 
+SEED ?= 1
+TIME_BUILD = $(STREAM_BUILD)/seed$(SEED)
+
 time-stream:
-	mkdir -p $(STREAM_BUILD)
-	TMPDIR=/tmp yosys -q -l $(STREAM_BUILD)/port_streams_synth.log \
-	  -p "read_slang $(STREAM_RTL) --top port_streams; synth_ecp5 -nowidelut -top port_streams -json $(STREAM_BUILD)/port_streams.json; stat"
-	rm -f $(STREAM_BUILD)/port_streams_report.json
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-	  --json $(STREAM_BUILD)/port_streams.json --freq $(STREAM_FREQ) \
-	  --report $(STREAM_BUILD)/port_streams_report.json --detailed-timing-report \
-	  --log $(STREAM_BUILD)/port_streams_pnr.log; \
-	status=$$?; python3 tests/stream/check_timing.py $(STREAM_BUILD)/port_streams_report.json \
-	  $(STREAM_BUILD)/port_streams_synth.log $(STREAM_FREQ) && exit $$status
+	mkdir -p $(TIME_BUILD)
+	TMPDIR=/tmp yosys -q -l $(TIME_BUILD)/port_streams_synth.log \
+	  -p "read_slang $(STREAM_RTL) --top port_streams; synth_ecp5 -nowidelut -top port_streams -json $(TIME_BUILD)/port_streams.json; stat"
+	rm -f $(TIME_BUILD)/port_streams_report.json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $(SEED) \
+	  --json $(TIME_BUILD)/port_streams.json --freq $(STREAM_FREQ) \
+	  --report $(TIME_BUILD)/port_streams_report.json --detailed-timing-report \
+	  --log $(TIME_BUILD)/port_streams_pnr.log; \
+	status=$$?; python3 tests/stream/check_timing.py $(TIME_BUILD)/port_streams_report.json \
+	  $(TIME_BUILD)/port_streams_synth.log $(STREAM_FREQ) && exit $$status

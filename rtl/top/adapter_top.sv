@@ -96,13 +96,16 @@ module adapter_top
   logic [1:0]  bw_valid, bw_ready, bw_header, bw_end, bw_verdict_valid, bw_verdict_ready, bw_verdict_good;
   logic [63:0] bw_data [2];
   logic [1:0]  rd_req_valid, rd_req_ready;
-  logic [16:0] rd_req_tag [2];
+  logic [19:0] rd_req_tag [2];
   logic [35:0] rd_req_address [2];
-  logic [7:0]  rd_req_words_minus_1 [2];
-  logic [3:0]  slot_full [2], slot_error [2], slot_release [2];
+  logic [4:0]  rd_req_words_minus_1 [2];
+  logic [8:0]  rd_req_ring [2];
+  logic [1:0]  rd_done_valid, rd_done_finished, rd_done_error, rd_done_timeout, rd_done_free;
+  logic [4:0]  rd_done_entry [2];
+  logic [1:0]  rd_cancel_valid;
+  logic [4:0]  rd_cancel_entry [2];
   logic [1:0]  slot_rd_valid, slot_rd_ready, slot_rd_data_valid;
-  logic [1:0]  slot_rd_slot [2];
-  logic [6:0]  slot_rd_beat [2];
+  logic [8:0]  slot_rd_address [2];
   logic [63:0] slot_rd_data [2];
   logic [1:0]  status_valid, status_ready;
   logic [63:0] status_data [2];
@@ -294,9 +297,11 @@ module adapter_top
       .stop_valid(read_stop_valid), .stop_ready(read_stop_ready), .stop_ctx(read_stop_ctx),
       .read_done_valid, .read_done_ready, .read_done_ctx, .read_done_seq,
       .read_fail_valid, .read_fail_ready, .read_fail_ctx, .read_fail_status, .read_fail_command,
+      .read_fail_seq(), .read_fail_seq_valid(),
+      .read_stopped_valid(), .read_stopped_seq(), .read_stopped_seq_valid(),
       .write_fail_valid, .write_fail_ready, .write_fail_ctx, .write_fail_status, .write_fail_command,
       .activity_valid, .activity_ready(1'b1), .activity_ctx,
-      .count_dropped(count_stream_dropped), .count_kind_dropped,
+      .count_dropped(count_stream_dropped), .count_kind_dropped, .count_read_timeout(),
       .wctx_req_valid(ctx_req_valid[3*p+1]), .wctx_req_ready(ctx_req_ready[3*p+1]),
       .wctx_req_ctx(ctx_req_ctx[3*p+1]), .wctx_req_write(ctx_req_write[3*p+1]),
       .wctx_req_item_mask(ctx_req_item_mask[3*p+1]), .wctx_req_wdata(ctx_req_wdata[3*p+1]),
@@ -326,10 +331,12 @@ module adapter_top
       .bw_verdict_good(bw_verdict_good[p]),
       .rd_req_valid(rd_req_valid[p]), .rd_req_ready(rd_req_ready[p]), .rd_req_tag(rd_req_tag[p]),
       .rd_req_address(rd_req_address[p]), .rd_req_words_minus_1(rd_req_words_minus_1[p]),
-      .slot_full(slot_full[p]), .slot_error(slot_error[p]), .slot_release(slot_release[p]),
-      .slot_rd_valid(slot_rd_valid[p]), .slot_rd_ready(slot_rd_ready[p]), .slot_rd_slot(slot_rd_slot[p]),
-      .slot_rd_beat(slot_rd_beat[p]), .slot_rd_data_valid(slot_rd_data_valid[p]),
-      .slot_rd_data(slot_rd_data[p])
+      .rd_req_ring(rd_req_ring[p]),
+      .rd_done_valid(rd_done_valid[p]), .rd_done_entry(rd_done_entry[p]), .rd_done_finished(rd_done_finished[p]),
+      .rd_done_error(rd_done_error[p]), .rd_done_timeout(rd_done_timeout[p]), .rd_done_free(rd_done_free[p]),
+      .rd_cancel_valid(rd_cancel_valid[p]), .rd_cancel_entry(rd_cancel_entry[p]),
+      .slot_rd_valid(slot_rd_valid[p]), .slot_rd_ready(slot_rd_ready[p]), .slot_rd_address(slot_rd_address[p]),
+      .slot_rd_data_valid(slot_rd_data_valid[p]), .slot_rd_data(slot_rd_data[p])
     );
 
     // WALKER LANES
@@ -549,9 +556,10 @@ module adapter_top
   backend_unit backend (
     .clk(clk_core), .rst(rst_core), .port_rst,
     .bw_valid, .bw_ready, .bw_data, .bw_header, .bw_end, .bw_verdict_valid, .bw_verdict_ready, .bw_verdict_good,
-    .rd_req_valid, .rd_req_ready, .rd_req_tag, .rd_req_address, .rd_req_words_minus_1,
-    .slot_full, .slot_error, .slot_release, .slot_rd_valid, .slot_rd_ready, .slot_rd_slot, .slot_rd_beat,
-    .slot_rd_data_valid, .slot_rd_data,
+    .rd_req_valid, .rd_req_ready, .rd_req_tag, .rd_req_address, .rd_req_words_minus_1, .rd_req_ring,
+    .rd_done_valid, .rd_done_entry, .rd_done_finished, .rd_done_error, .rd_done_timeout, .rd_done_free,
+    .rd_cancel_valid, .rd_cancel_entry,
+    .slot_rd_valid, .slot_rd_ready, .slot_rd_address, .slot_rd_data_valid, .slot_rd_data,
     .status_valid, .status_ready, .status_data,
     .access_valid, .access_ready, .access_write, .access_address, .access_value,
     .reply_valid, .reply_ready, .reply_data, .count_stale, .count_bad_access,

@@ -92,13 +92,13 @@ def smoke_mixed(b):
         b.open(1, spec)
     b.frames(1, b.interleave(1, [s.frames([68]) for s in shorts]))
 
-    # port A: a read aborted while its one read request is outstanding
+    # port A: a read aborted while its read requests are outstanding
     b.open(0, b.read_spec(40, [[512]]), read_completes=False)
     b.emit("C", "wait_readreq", ctx(0, 40))
     b.mark("C", "read40_issued")
     b.wait_mark("A", "read40_issued")
     b.abort(0, 40)
-    b.finish(stale=(1, 1))
+    b.finish(stale=(1, 4))
 
 
 # FULL LIST
@@ -309,7 +309,7 @@ def count_mismatch(b):
     b.mark("C", "read9_issued")
     b.wait_mark("B", "read9_issued")
     b.frame(1, f.data_frame(9, 0, bytes(64)))
-    b.finish(stale=(1, 1))
+    b.finish(stale=(1, 4))
 
 
 @scenario("full", 3000)
@@ -445,7 +445,7 @@ def r2_abort_reuse(b):
     b.wait_response(0, 7)
     b.open(0, b.read_spec(7, [[2048, 2048]]))
     b.open(0, b.read_spec(8, [[1024]], base=first.blocks[0].address))
-    b.finish(stale=(1, 8))
+    b.finish(stale=(1, 32))
 
 
 @scenario("full", 3000)
