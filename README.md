@@ -70,22 +70,22 @@ Open: everything in the known-issues list below.
 |---|---|
 | The design fills about 97 % of the device's logic cells (about 80,800 of 83,640 after synthesis, against the requirements' estimate of 48,000 LUTs), so the full-size run is congested and timing far from closed. After packing, base commit 0c6d0d1 takes 81,205 logic cells and 40,579 flip-flops, and with the register stages in the link, I/O and context units 81,408 and 41,721 | every unit came out larger than its estimate; the walker lanes were restructured from 60,000 to about 23,000 logic cells, and large distributed RAMs moved to block RAM, but the port streams (about 15,000 cells, a unit the estimate does not list), the trackers and the walkers' small tables remain large |
 | The first full-size run (`runs/2026-12-21-first-full`, exploratory, commit b470d48) places and routes with the committed pins and the bitstream packs, but at 99.6 % of the logic cells, and the core reaches 61 to 66 MHz against 90; rx_a, rx_b, tx_a and sram miss by 2 to 18 % on some seeds | congestion (most of each worst path is routing) and port-reset and handshake paths that cross units combinationally; the record lists the fixes that follow. The link layer, the receive alignment, the SRAM controller and the context unit have since been restructured for their paths of that run (see their unit notes), and are measured out of context only |
-| Port streams time at 98.2 and 97.4 MHz out of context (seeds 1 and 2), short of the 120 MHz goal; the write side's area did not come down | the read stream's slot choice and pick of the next exchange are the worst paths on both seeds (the write stream alone reaches 123.2 and 121.1 MHz); on the write side the boundary buffers, the exact-coverage fragment table and the timing registers outweigh the move of the data queue into block RAM |
+| Port streams time at 101.2 and 105.5 MHz out of context (seeds 1 and 2), short of the 120 MHz goal | the worst paths are now in the write side (dispatch class queue, result queue into the inbound ready); the read side was re-registered with its staging change |
+| The back-end's bei clock times at 161.7 and 156.7 MHz out of context (seeds 1 and 2), short of the 178 MHz goal (its rate is 133 MHz) | the receiver's decode, the apply decision of a held reservation or cancel and the live and quarantine bits of 64 read entries are two logic levels too deep |
 | Context item 1 is not cleared when a context is reopened | the rule (interface specification, context item 1) needs the command unit's open to write item 1 as zero with item 0; the write stream's own state is qualified by the generation |
 | The write stream's fragment search can hold its commits for up to about 370 cycles in the worst arrival order | three-cycle probes over candidates filtered by four tag bits; not measured in a testbench run |
 | Walker port times at 105.3 and 115.1 MHz out of context (seeds 1 and 2), short of the 120 MHz goal, with a 5 % rate margin on frames and 6 % on descriptor reads | the worst paths run through a step's decision into the walk state's enables and through the eviction check into a slot record's write enable, three quarters routing; the wait-cycle compares start at the EBR's 4.3 ns clock to output; the registered checks and boundary buffers took half the rate margin |
 | Walker port is 11,313 logic cells per port after packing, against an aim of 7,500 | the line compare, the four-way slot lookups and the 30-bit walk arithmetic remain in logic; a context-indexed line table in block RAM is the next step |
 | The write tracker keeps up with frames in any order at 64-byte blocks only from about 210-byte frames; 160-byte frames reach 0.81 of the port rate in its `rate_160` case | the commit sequencer spends about 24 cycles per frame on two record read-modify-writes; the walker note's worst case of 160-byte frames is not met by the tracker |
-| Top-level scenario `gap_frames` fails: a gap that starts exactly on a block boundary names the previous command | the write tracker now takes `seg_command_end` and names the next command (its `gap_command` case passes), but the walker's `seg_command_end` output and its path through the write stream are not yet in this tree |
-| Read rate with scattered 64-byte blocks is 0.87 Gb/s per port at the top level with the cache latency of 2 us (`read_scattered_64`), and 2.53 Gb/s in the streams' own testbench, against 3.6 | each 1,024-byte slot holds one read request, so four slots of 64-byte reads can't cover the cache latency; more, smaller slots need a wider tag or shorter addresses |
+| Read rate with scattered 64-byte blocks was 0.87 Gb/s per port at the top level with the cache latency of 2 us (`read_scattered_64`, RTL at 0c6d0d1); the new read staging reaches 4.08 Gb/s in the streams' own testbench, and the top-level run is not yet repeated | four 1,024-byte slots held one read request each; 32 read entries and a ring now share the staging |
+| With both ports writing and reading scattered 64-byte blocks (the R1 corner), 32 read entries per port carry 320 MB/s of reads while a write backlog of 542 beats lasts in the output order (arithmetic, not run) | the backlog stretches a read's round trip to 6.4 us; no tag bit is free for more entries without shortening the request length, which would raise the output bus load |
 | One-block exchanges complete at 1.0 M/s per port with writes and reads in turn (`small_io_rate`) and 0.89 M/s with writes alone (`small_io_writes`), against 3.85 M/s, and responses leave up to 48 us after their last byte, against 4 us | an open waits for every acknowledgement close, and a close takes about 61 core cycles (36 in the walker lane's drop, which clears all 32 sets, and 14 in the SRAM read of the index entry); the open takes about 28 more, 90 per exchange; the responses wait behind the command blocks held in the link |
 | At the SRAM corner of 4,096 open exchanges (`sram_corner`) each port carries 196 MB/s in and 185 MB/s out, against 450, at 56.7 M SRAM accesses/s (45 % of the SRAM's cycles) | the per-exchange and per-block costs above, and walker lane misses of about 170 core cycles per chunk (the chunk's SRAM read and a 32-set clear of the victim line); the arithmetic gives 120.9 M accesses/s (96.7 %) at the full rate |
 | The rate runs miss: `r1_rate_64` 159 MB/s in and 149 MB/s out per port (output bus 26 % loaded), `r1_rate_128` 272 and 228 MB/s (47 %), `r6_short_reversed` 316 MB/s of data against 391; with 4 KB blocks (`rate_4k_contiguous`) all four streams reach 480 to 491 MB/s and the output bus 92 % | in the R1 runs the open engine waits for the read scheduler to take each read start, so write command blocks and then the link's inbound path stall; the scheduler spends 48 core cycles per 64-byte request (two walker descriptor lookups of about 12 cycles, the back end's reservation round trip of about 10); in `r6_short_reversed` the write tracker's commit sequencer needs about 37 cycles per 160-byte frame, 15 of them reading a record set's eight ways one at a time; the 99.9 % bus arithmetic also needs more write data than the link carries with the command blocks, so the bus would be about 78 % loaded at full payload rate with the run's mix (R1) |
-| A read stopped by an abort or a failure after sending data gives a response that does not name its last bulk frame (`read_abort_names_frame`, `read_parity_error` fail) | the read stream does not report the sequence number of the last frame sent for a stopped exchange |
+| The read stream answers each stop and failure with the last frame's sequence number (`read_stopped_*`, `read_fail_seq*`) and pulses `count_read_timeout`, but the top level does not yet carry them to the command unit and to a `READ_TIMEOUTS` register, so an aborted read's response still lacks its last bulk frame | those connections are in the top level, the command unit's wiring and the register unit |
 | The context cache keeps no SEC-DED on chip | one pipeline stage is not enough, because the read response, the victim write-back and the close's change of item 0 would each need a decode, and the change an encode after it. By our count of the pipeline that costs every read hit a cycle (one every four cycles instead of three) and every close two. Not attempted, so an upset in a cached item is not detected |
-| A read whose response never arrives, or whose tag bytes have a parity error, waits for ever (`read_response_lost`, `read_tag_parity` fail) | there is no read timeout; the interface specification does not yet give its time, status or counter, so the scenarios accept any failing status |
+| A read whose response never comes, or comes with a parity error in its tag, keeps its read entry until the port is reset; more than 16 such entries take scattered 64-byte reads below line rate | a timed-out entry is quarantined so that no later reservation can match its late response after the generation wraps |
 | While the cache chip's clock is stopped, read requests wait, and a read exchange whose next request was not yet sent ends only when the clock returns | each request needs the input side's acknowledgement of its reservation; the watchdog holds `bei_stop` and counts the stop, but nothing fails those exchanges early |
-| The input bus receiver's tag lookup (`bei_data` to `beat_match`) is still 8 LUT levels, and the back-end unit meets its 178 MHz bei target out of context by only 2 to 4 % (seeds 1 and 2) | a one-hot select did not cut the depth; splitting the lookup over two stages belongs with the read staging's new tag table |
 | `READ_TIMEOUTS` reads 0 at the top level | the register and its input `count_read_timeout` are in the register unit, but the port streams do not give the count yet, so the input is tied off |
 | Pin timing is budgeted on paper with assumed figures; no crossing is bounded in a routed design; hold is not reported by nextpnr for ECP5 | nextpnr times each clock alone |
 | The four-state reset run in Icarus does not build | Icarus 13 rejects named assignment patterns (backend_receiver, read_stream, write_stream, walker_lane), a packed array parameter (link_pkg) and a bit select of a function call (secded72_pkg, so the context unit does not build either); the verification note lists the lines; the link's constructs are rewritten |
