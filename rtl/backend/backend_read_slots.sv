@@ -326,8 +326,12 @@ module backend_read_slots
               else if (state[n] == ENTRY_CANCELLING)
                 state[n] <= ENTRY_CANCEL_DONE;
             EVENT_CANCELLED:
-              if (state[n] == ENTRY_CANCELLING)
-                state[n] <= event_flag_q ? ENTRY_FREE : ENTRY_QUARANTINE;
+              if (state[n] == ENTRY_CANCELLING) begin
+                if (event_flag_q)
+                  state[n] <= ENTRY_FREE;
+                else
+                  state[n] <= ENTRY_QUARANTINE;
+              end
               else if (state[n] == ENTRY_CANCEL_DONE)
                 state[n] <= ENTRY_FREE;
             EVENT_RELEASED:

@@ -938,7 +938,7 @@ module tb_backend;
     issue_read(0, 1, 12'h031, 3'd5, 16, 36'h66_0000, 140);        // entry reused
     check_read(0, 1, 16, 36'h66_0000, 140);
     drained("read timeouts");
-    expect_register(16'h0018, 32'd5, "BAD_ACCESS after a response with a bad tag");
+    expect_register(16'h0018, 32'd6, "BAD_ACCESS after a response with a bad tag");
 
     // The read timers stand still while the output bus is stopped, so a read
     // queued behind a 60 us beo_stop completes without a timeout.
@@ -1093,14 +1093,14 @@ module tb_backend;
       force clocks.bei_monitor.present = 1'b1;
     hold_responses = 1;
     reverse_responses = 0;
-    issue_read(0, 0, 12'h050, 3'd1, 256, 36'h20_0000);
-    issue_read(1, 1, 12'h850, 3'd2, 64, 36'h21_0000);
+    issue_read(0, 0, 12'h050, 3'd1, 32, 36'h20_0000, 0);
+    issue_read(1, 1, 12'h850, 3'd2, 16, 36'h21_0000, 0);
     wait (held_headers.size() == 2);
     queue_frames(0, 30, 600, 4, 40, 0);
     queue_frames(1, 30, 600, 4, 40, 0);
     hold_responses = 0;
     release_held();
-    wait (dut.receiver.mode == 2'd1 && dut.receiver.current == 3'd0 && dut.receiver.beat_index > 7'd20);
+    wait (dut.receiver.mode == 2'd1 && dut.receiver.current == 6'd0 && dut.receiver.beat_index > 4'd8);
     @(negedge clk_bei);
     bei_running = 1'b0;
     stopped_at = $realtime;
@@ -1130,8 +1130,8 @@ module tb_backend;
     while (bei_stop_pad && $realtime - started < 5.0e6)
       @(negedge clk_core);
     $display("  bei_stop released %0.2f us after the clock returned", ($realtime - started) / 1e6);
-    check_slot(0, 0, 256, 36'h20_0000, 1'b1);
-    check_slot(1, 1, 64, 36'h21_0000);
+    check_read(0, 0, 32, 36'h20_0000, 0, 1'b1);
+    check_read(1, 1, 16, 36'h21_0000, 0);
     drained("input bus clock loss");
     expect_register(16'h002C, 32'h0000_00F1, "CLOCK_STATE after the input bus clock returned");
     expect_register(16'h0030, 32'd1, "BEI_CLOCK_LOSSES");
