@@ -3,10 +3,10 @@ Command unit
 
 Each port has one ``command_unit`` in the core domain. It opens exchanges from command blocks, supervises them while they run, builds their transport responses and closes them when the peer acknowledges the response. On a port reset it reports every exchange of the port on the back-end bus before the port is released.
 
-The unit is built from four engines around two on-chip tables:
+The unit is built from four engines around its on-chip tables:
 
 - the parser checks a block as it arrives and turns its descriptors into SRAM items in a buffer;
-- the open engine, after a good verdict, allocates chunks, writes the list, opens the context and starts the exchange;
+- the open engine runs beside the parse of the same block: it looks the tag up, allocates chunks, writes the list, opens the context and the tracker entry, and takes the block's verdict once the exchange is open, failed or dropped;
 - the end engine takes the first end event of each exchange and queues its response;
 - the close engine posts the status record and releases the exchange once the response is acknowledged.
 
@@ -17,7 +17,7 @@ Files: ``rtl/cmd/command_unit.sv`` (engines and tables), ``command_parser.sv``, 
 Ports
 -----
 
-Every stream is valid/ready unless it says ``pulse``. A context index is ``{PORT, tag}``. Inputs that carry a context index use only its tag bits.
+Every stream is valid/ready unless it says ``pulse``. A context index is ``{PORT, tag}``. Inputs that carry a context index use only its tag bits. Every valid and ready of the unit is a flip-flop or a gate of its own flip-flops, with no input of another unit in its logic, and ``port_rst`` is registered once on entry. The end event inputs (``event``, ``read_done``, ``read_fail``, ``stream_fail``) each land in a register of the unit, and none is taken while another is held, so events of different cycles keep their order.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,7 @@ Every stream is valid/ready unless it says ``pulse``. A context index is ``{PORT
      - ``ctx_req`` {``ctx``, ``write``, ``item_mask[7:0]``, ``wdata[255:0]``}, ``ctx_resp_valid`` pulse with ``rdata[255:0]``, ``error``
      - context unit
    * - context open and close
-     - ``ctx_open`` {``ctx``}, ``ctx_close`` {``ctx``}
+     - ``ctx_open`` {``ctx``} (not driven, see below), ``ctx_close`` {``ctx``}
      - context unit
    * - pool
      - ``chunk_alloc`` (request, no fields), ``chunk_grant_valid`` pulse with ``chunk[14:0]``, ``empty``, one per request in order; ``chunk_free`` {``chunk[14:0]``}
@@ -80,12 +80,12 @@ The block arrives cut-through, two words a beat. Word ``3 + 2e`` starts entry ``
 2. entry stage: a command entry goes into a 64-entry table (descriptor count and byte count); a descriptor entry is mapped onto its command, checked, and written as a 64-bit SRAM descriptor (``first`` and ``last`` flags set) into the descriptor buffer, and every sixteenth one records its chunk's command index and stream offset;
 3. check stage: when a command's last descriptor has passed, its summed block words are compared with its byte count.
 
-The result is taken three cycles after the last beat. The buffer holds the 256 descriptors of the largest legal block, ready to write, so the raw 643 words need not be kept.
+The result is taken three cycles after the last beat. The buffer holds the 256 descriptors of the largest legal block, ready to write, so the raw 643 words need not be kept. The parser tells the open engine when beat 0 (tag, direction, commands, byte count) and beat 1 (descriptor count) are in, and how many descriptors are in the buffer, so that the list can follow it cut through.
 
 Checks
 ~~~~~~
 
-The checks run in the order of the interface specification, and the first that fails decides the status. The duplicate tag is checked by the open engine against the record table after the verdict.
+The checks run in the order of the interface specification, and the first that fails decides the status. The duplicate tag is checked by the open engine against the record table as soon as beat 0 is in. An empty chunk grant gives ``RESOURCE`` only when the parser's checks pass, so the parser's status always goes first, as in the table.
 
 .. list-table::
    :header-rows: 1
@@ -117,23 +117,150 @@ The checks run in the order of the interface specification, and the first that f
 
 A block longer than 64 KB can't be expressed in the 14-bit length field, and the descriptor count field can't exceed 256, so the list limit can't be broken by a well-formed block. A failed block still opens its tag, because the interface counts the exchange open from the good verdict until its response is acknowledged. It gets no context, no chunks and no lane, and its residual count is its exchange byte count.
 
-A block with a bad verdict is dropped by clearing the parser. Nothing was allocated or written for it, because allocation starts only after a good verdict.
+A block with a bad verdict is dropped by clearing the parser, after the open engine has undone what it made ahead of the verdict (see below).
+
+Open ahead of the verdict
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The open engine starts with beat 0 of a block and works beside the parser. Only the record makes an exchange visible to the end, close and scan engines, so it is written last, and everything before it can be undone.
+
+1. Look-up. The record of the tag is read in the cycle after beat 0 is in. A tag that is open with its response queued is read again (see Closing), a stale tag waits for its release, and an open tag drops the block. No look-up is made while the close engine or the release holds the tag.
+2. Chunks. The first chunk is asked for in the cycle beat 0 is taken, since every list has one. The others are asked for only after a good verdict and good checks, so that a block that will not open holds at most one chunk of the pool that both ports share.
+3. List. After a look-up that lets the block open, each chunk goes out as its index entry and then its descriptors, on the list port and, when the lane has room at the chunk's first beat, on the lane. A chunk waits up to 15 cycles for room in its lane, which is busy while it drops a list or loads a chunk, and then goes to the SRAM only. A beat goes as soon as its chunk is granted and its descriptor is in the buffer. The index entry of chunk 0 names command 0 at offset 0 and goes before the first descriptor is parsed.
+4. Context and tracker. One context write of items 0 and 1 opens the context (item 1 all zero). That is what ``ctx_open`` does before an item-0 write, so ``ctx_open`` is not driven and the open takes one pass of the context pipeline instead of two. A write exchange also opens its tracker entry.
+5. Commit. With the verdict good, the checks passed, every chunk granted and every request above accepted by its neighbour, a write's record is written and its timeout armed in the cycle the last list beat leaves. A read is started on the read stream first and recorded in the next cycle, so that a stop can never reach the read stream before its start. The verdict ready flip-flop is set in the same cycle.
+
+"Accepted" means the neighbour's ready was seen with the unit's valid, not that the request entered the unit's output register. A data frame behind the block waits for the verdict in the port streams, so its context read always finds the context written.
+
+.. list-table:: Undo before the verdict is taken
+   :header-rows: 1
+
+   * - Case
+     - What is undone
+     - Then
+   * - bad verdict
+     - ``ctx_close`` if the context was written, ``lane_drop`` if a lane beat went out, ``tracker_abort`` if the tracker was opened, every granted chunk freed
+     - verdict taken, nothing counted
+   * - good verdict, a check failed
+     - the same
+     - failed-open record and end event, as for any failed block
+   * - empty chunk grant
+     - the same, started at once
+     - ``RESOURCE`` if the verdict and checks are good
+   * - duplicate tag
+     - the first chunk freed
+     - verdict taken, counted in ``DROPPED`` if good
+   * - port reset before the record
+     - ``ctx_close`` and the frees (the lane and the tracker are cleared by the same port reset)
+     - engine idle, the parser cleared
+
+Work already in flight is waited for first: outstanding chunk grants, list beats in the pipeline, a context write in the output register and a tracker open. A lane takes a chunk from its index entry to its last descriptor and serves no drop in between, so a chunk that has started on the lane is finished, with whatever the descriptor buffer holds, before the drop. A port reset after the record is written leaves the exchange to the scan, like any open exchange.
+
+.. list-table:: Hazards of the open ahead of the verdict
+   :header-rows: 1
+
+   * - Hazard
+     - Guard
+     - Test
+   * - a data frame behind the block reads a context not yet written
+     - the verdict waits for the context write to be accepted by the context unit
+     - context unit holds the write off 20 cycles
+   * - a reused tag meets its old exchange's ``ctx_close``, ``lane_drop`` or ``tracker_abort`` after the new open
+     - no look-up while the close engine holds the tag, which it does until each of the three was accepted
+     - each neighbour in turn holds the close request off 40 cycles while the reused block waits
+   * - a reused tag's index entries are written before the old close has read them
+     - the same
+     - the same, with the pool model's double-free check
+   * - a stale tag after a port reset
+     - a stale record sends the block to wait for the tag's release
+     - block for tag 2,047 right after the reset
+   * - a block that will not open holds chunks another exchange needs
+     - one chunk ahead of the verdict, undo at the first empty grant
+     - pool of 2 chunks, a 3-chunk block with a bad verdict never holds more than 1
+   * - an empty pool hides a malformed block
+     - the parser's status goes first
+     - empty pool and a count mismatch in one block
+   * - an abort or end event for the tag while it opens
+     - the record is written last, so the end engine finds the tag closed and an abort is counted in ``DROPPED``
+     - abort sent while the context write is held off
+   * - a lane drop while the lane is part way through a chunk of the block, which the lane never finishes
+     - the undo finishes the chunk on the lane first
+     - bad verdict while the last chunk is still being written, with a lane model that fails a drop in the middle of a chunk
+   * - a port reset in the middle of an open
+     - the undo runs under the port reset and waits for a context write in flight
+     - port reset 2, 5, 9, 14, 40 and 150 cycles after beat 0
+
+``make -f mk/cmd.mk test-cmd-guards`` removes each guard above in turn from a copy of the unit and checks that the testbench then fails with the message of its hazard.
 
 List writing and its SRAM cost
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After a good verdict the open engine requests all chunks of the list (one per 16 descriptors) back to back. If any grant is empty, the granted chunks are freed and the exchange fails with ``RESOURCE``. Nothing waits for pool space.
+Per exchange of ``D`` descriptors in ``C = ceil(D / 16)`` chunks the SRAM sees ``2D + 2C`` word writes for the list and 4 for the context, and ``2(C - 1)`` word reads when the exchange is closed, because the first chunk's number is kept on chip. A one-block write costs 8 words written and none read. At 64-byte blocks the descriptor writes are 2 words per block, as in the SRAM budget of the specification.
 
-The list is then written chunk by chunk: the chunk's descriptors, then its index entry. The list port and the lane see the same beats in the same order, one beat a cycle, each from its own output register. Then the context is opened, items 0, 2 and 3 are written (item 3 holds the exchange byte count as the initial residual), the record is written, the exchange is armed for the timeout if it is a write, and ``tracker_open`` or ``read_start`` is issued. Only then is the verdict taken.
+Rate
+~~~~
 
-Per exchange of ``D`` descriptors in ``C = ceil(D / 16)`` chunks the SRAM sees ``2D + 2C`` word writes for the list and 6 for the context items, and ``2C`` word reads when the exchange is closed. A one-block write costs 10 words written and 2 read. At 64-byte blocks the descriptor writes are 2 words per block, as in the SRAM budget of the specification. The index reads at close are the only SRAM reads the unit needs in normal operation, besides the context read for the residual of a failed exchange.
+The specification's status budget has one-block exchanges arriving every 0.26 us, 23.4 core cycles. For a write that is the link time of a 40-byte command block and a 92-byte data frame, 14 beats at the core. The port streams hold the data frame until the block's verdict is taken, and the link holds each frame's successor until the frame's verdict is taken, so block ``n + 1`` reaches the parser 13 cycles after verdict ``n`` (1 for the dispatch count, 10 data beats, 1 for the data frame's verdict, 1 for the ``cmd_rx`` register). The loop per write is 13 cycles plus the time from the block's first beat to its verdict.
 
-The verdict is held until the exchange is open so that a data frame behind the block can't read a context that is not yet written. This requires that port streams start no frame behind a command block before that block's verdict has been taken. The open engine is busy 18 cycles for a one-block exchange with every neighbour ready (measured), and the parser adds the block's 4 beats and 3 cycles for its result. That is 25 cycles per exchange against the 23.4 cycles between one-block exchanges at the highest rate in the specification's status budget, a shortfall of about 7 %. The duplicate lookup and the chunk request can be moved ahead of the verdict to recover it.
+.. list-table:: Measured in the unit testbench, 200 one-block exchanges each, with the changes described here on base commit 0c6d0d1
+   :header-rows: 1
+
+   * - Case
+     - First beat to verdict
+     - Per exchange
+   * - writes, next block 13 cycles after each verdict, neighbours ready
+     - 9.0 cycles
+     - 22.0 cycles (limit 23)
+   * - reads back to back, neighbours ready
+     - 11.0 cycles
+     - 12.0 cycles (limit 20)
+   * - writes, 25 % random stalls on every neighbour
+     - 10.6 cycles
+     - 23.6 cycles
+   * - reads, 25 % random stalls
+     - 13.2 cycles
+     - 14.2 cycles
+
+At commit 0c6d0d1 the open engine alone took 18 cycles after the parser's result, 25 from the first beat. Reads are two cycles slower than writes because a read is started before it is recorded. The chunk grant is taken as one cycle after the request with the neighbours ready, as the pool allocator gives it.
+
+At the top level, ``make test-top TOP_FULL=one_block_exchanges`` sends 300 one-block writes and then 300 one-block reads (64-byte blocks) back to back on port A, and notes the rate from the first block to the last response. The front end sends at the link rate until the receive buffer's credits run out, so the figures are what the port drains. The cycles spent waiting on each neighbour were counted with a temporary probe in the unit, not kept in the repository.
+
+.. list-table:: Top-level testbench, core cycles per one-block exchange
+   :header-rows: 1
+
+   * - Figure
+     - Commit 0c6d0d1
+     - With the changes described here
+   * - writes, first block to last response
+     - 91.5
+     - 42.9
+   * - reads, first block to last response
+     - 91.6
+     - 52.0
+   * - per write: command unit idle, waiting for the next block behind the data frame
+     - not measured
+     - 16.1
+   * - per write: tracker open waiting for the tracker
+     - not measured
+     - 7.9
+   * - per write: lane fill waiting for the lane
+     - not measured
+     - 7.9
+   * - per write: context write, chunk grant, list port
+     - not measured
+     - 3.3
+   * - per read: ``read_start`` waiting for the read stream
+     - not measured
+     - 20.6
+
+So the command unit's own path is now a small part of the top-level figure. The write rate is set by the tracker and the lane taking their requests and by the port streams' loop below, the read rate by the read stream. The scenario also reads about 3,000 uncorrectable errors in ``ECC_COUNT``: a third of the lists found their lane busy with a drop or a chunk load for the 15 cycles the unit waits, went to the SRAM only, and the walker's chunk read counts the unwritten items past each chunk's count. That is listed as an open issue. The last closes of the run also finished more than 25 us after the last response (the pool count was 2 chunks short when read then, and whole when read 105 us after), so the scenario waits 100 us before the registers are read. Why those closes take so long was not found.
+
+The loop above still serialises the engine with the port's stream. With the mix of one-block reads and writes that fills both links (2.65 writes and 3.76 reads per us), it needs 2.65 x 22 + 3.76 x 12 = 103 cycles per us of 90, so the port falls behind its link in that corner. The engine itself would need 2.65 x 10 + 3.76 x 12 = 72 cycles per us if the port streams let a data frame's beats pass while only its context read waits for the verdicts ahead of it. That change belongs to the port streams and is listed as an open issue.
 
 Lane choice
 ~~~~~~~~~~~
 
-The unit keeps the chunks held by each of its port's four lanes in four 16-bit counters, raised when an exchange opens and lowered when it closes. The lane with the fewest chunks is chosen, the lowest number on a tie, and is written into context item 0. ``lane_room`` of the chosen lane is sampled at the first beat of each chunk. A chunk that finds no room is written only to the SRAM, and the lane loads it on its first miss.
+The unit keeps the chunks held by each of its port's four lanes in four 16-bit counters, raised when an exchange opens and lowered when it closes. The lane with the fewest chunks is chosen, the lowest number on a tie, and is written into context item 0. ``lane_room`` of the chosen lane is sampled at the first beat of each chunk, after the wait of up to 15 cycles described above. A chunk that finds no room is written only to the SRAM, and the lane loads it on its first miss.
 
 Supervising exchanges
 ---------------------
@@ -141,7 +268,7 @@ Supervising exchanges
 Exchange record table
 ~~~~~~~~~~~~~~~~~~~~~
 
-A 2,048 x 15-bit table (two EBRs) holds, per tag: ``open``, ``ended``, ``queued``, ``live`` (context, list and lane in use), direction, generation, lane, chunk count and the reset period (``epoch``) in which the tag was opened. The ``open`` and ``queued`` columns are the open-exchange and response-queued bitmaps. The generation is kept here, so a new one is made without an SRAM read. The table has one port, granted per cycle to initialization, the reset scan or the release, the close engine, the end engine and the open engine in that order. Its output is registered once more before any engine looks at it, because the block RAM's clock-to-output time (4.1 ns) followed by the arbiter did not fit at 120 MHz. After ``rst`` the unit clears the table in 2,048 cycles, with ``scan_busy`` high.
+A 2,048 x 15-bit table (two EBRs) holds, per tag: ``open``, ``ended``, ``queued``, ``live`` (context, list and lane in use), direction, generation, lane, chunk count and the reset period (``epoch``) in which the tag was opened. The ``open`` and ``queued`` columns are the open-exchange and response-queued bitmaps. Beside it, on the same port, a 2,048 x 15-bit table (two EBRs) holds the first chunk of each live exchange. Only the open writes it, so the other engines keep the narrow record. The generation is kept here, so a new one is made without an SRAM read. The table has one port, granted per cycle to initialization, the reset scan or the release, the close engine, the end engine and the open engine in that order. Its output is registered once more before any engine looks at it, because the block RAM's clock-to-output time (4.1 ns) followed by the arbiter did not fit at 120 MHz. After ``rst`` the unit clears the table in 2,048 cycles, with ``scan_busy`` high.
 
 Ending an exchange
 ~~~~~~~~~~~~~~~~~~
@@ -163,7 +290,7 @@ In steady state an exchange is expired between ``EXCH_TIMEOUT`` and ``EXCH_TIMEO
 
 A register write that changes the tick makes every stored stamp meaningless. Rather than re-stamp 2,048 entries against the activity traffic, the unit holds off every expiry for the new timeout plus 24 us. An exchange expired on an old stamp after that has been idle for at least the new timeout, so no expiry comes early. It can come up to 256 ticks late, once. A write that keeps the tick (the limit alone changes) applies at the next visit of each entry.
 
-.. list-table:: Measured in the unit testbench
+.. list-table:: Measured in the unit testbench, with the changes described here on base commit 0c6d0d1
    :header-rows: 1
 
    * - ``EXCH_TIMEOUT``
@@ -171,10 +298,12 @@ A register write that changes the tick makes every stored stamp meaningless. Rat
      - Expired after
    * - 16 us, four other exchanges active every 7 cycles
      - 1 us
-     - 19.8 us
+     - 17.5 to 38.3 us over the runs of this change
    * - 300 us, set from 16 us while the exchanges were open
      - 4 us
-     - 355.3 us
+     - 355.3 to 514.5 us over the runs of this change
+
+The second figure depends on the phase of the old stamps against the new tick, which moves whenever the testbench's opens take a different number of cycles. The testbench checks it against the bound above, 300 us to 300 + 24 + 1,024 us and one lap.
 
 Responses and the response queue
 --------------------------------
@@ -184,19 +313,19 @@ The end engine pushes each response into a 512-entry queue (67 bits wide): tag, 
 Closing
 ~~~~~~~
 
-For each acknowledgement the close engine takes the oldest entry, posts its status record with bit 38 set if its status is not ``GOOD`` or ``STATUS_ALL`` is set at that moment, clears the record (keeping the generation), and for an exchange with a context issues ``ctx_close``, ``lane_drop``, ``tracker_abort`` for a write, then reads each chunk index entry of the list and frees the chunk it names. The open engine waits while an acknowledgement is pending or an acknowledgement close is in progress, so a tag is free again exactly when its acknowledgement has been processed, and a reopened tag never meets its own old close. A release close after a port reset (below) holds back only a block for its own tag. Acknowledgements go ahead of release closes in the close engine, because a pending acknowledgement stops the open engine.
+For each acknowledgement the close engine takes the oldest entry, posts its status record with bit 38 set if its status is not ``GOOD`` or ``STATUS_ALL`` is set at that moment, and clears the record (keeping the generation). For an exchange with a context it then requests ``ctx_close``, ``lane_drop`` and, for a write, ``tracker_abort`` in the same cycle, waits until each has been accepted by its neighbour, frees the first chunk, whose number it read with the record, and reads the index entry of each further chunk and frees the chunk it names. A one-chunk exchange needs no SRAM read at close. The release after a port reset, which skips the queue entry and the record read, closed 2,048 one-chunk exchanges in 18,000 cycles (8.8 each) with 25 % random stalls on the neighbours, and an acknowledgement close takes five cycles more for its queue entry and record. Acknowledgements go ahead of release closes in the close engine.
 
-The front end may reuse a tag as soon as it has accepted the response, and the acknowledgement can reach the unit up to 1 us after the block that reuses the tag. A block whose tag is open with a response queued is therefore looked up again, for up to 90 cycles, before it is dropped as a duplicate. A block for a tag that is open with no response is dropped at once.
+The open engine does not look a tag up while the close engine holds it, so a reopened tag never meets its own old close. Closes of other tags do not hold an open back. The front end may reuse a tag as soon as it has accepted the response, and the acknowledgement can reach the unit up to 1 us after the block that reuses the tag. Acknowledgements can also come in a batch of up to 32, which the close engine takes one at a time. A block whose tag is open with a response queued is therefore looked up again while any acknowledgement is waiting or being closed, and for 90 cycles after the last one, before it is dropped as a duplicate. A batch of 32 one-chunk closes holds such a block for about 32 x 14 = 450 cycles (5 us). A block for a tag that is open with no response is dropped at once.
 
 Port reset and clock loss
 -------------------------
 
-``port_rst`` is a level in the core domain. The unit does not clear itself when it rises. It stops taking inputs, lets its engines finish their current work with the context unit (the port's own neighbours are in reset and are not waited for), processes acknowledgements that had already arrived, and then scans:
+``port_rst`` is a level in the core domain, registered once on entry to the unit. The unit does not clear itself when it rises. It stops taking inputs, lets its engines finish their current work with the context unit (the port's own neighbours are in reset and are not waited for), processes acknowledgements that had already arrived, and then scans:
 
 1. the response queue from the oldest unacknowledged entry: one record each, with the response's status, command, residual and direction, bit 38 clear;
 2. the record table, one tag a cycle: every tag that is open in the current period with no queued response gets a ``LINK_LOST`` record (command 0, residual all ones, since the covered count would need an SRAM read), and is counted and logged.
 
-Both passes read only on-chip memory. When the last record has been accepted on ``status``, the queue, the lane counters and the acknowledgement count are cleared, the period bit (``epoch``) toggles and ``scan_busy`` falls. ``scan_busy`` is high from the cycle ``port_rst`` rises until then, and the supervisor holds the port in reset while it is high.
+Both passes read only on-chip memory. When the last record has been accepted on ``status``, the queue, the lane counters and the acknowledgement count are cleared, the period bit (``epoch``) toggles and ``scan_busy`` falls. ``scan_busy`` comes from a flip-flop. It is high from the second cycle after ``port_rst`` rises until then, and the supervisor holds the port in reset while it is high. The port reset sequencer passes through several states before it can release the core side, so the two cycles are covered.
 
 Every record still open from the earlier period is now stale. It has been reported but its exchange is not closed yet. A release then walks the table in tag order in the background, with the port running again. Each stale record is cleared and, if it has a context, handed to the close engine, which closes it like an acknowledgement (``ctx_close``, ``lane_drop``, ``tracker_abort`` for a write, index reads, chunk frees) without touching the lane counters. ``lane_drop`` and ``tracker_abort`` are skipped while ``port_rst`` is still high, since those neighbours are in reset.
 
@@ -227,27 +356,27 @@ With the other port at full rate at 64-byte blocks, its writes, read requests an
 
 The records need their share of one beat in two. Had they been held to the register replies' one beat in 16, 2,048 records would take 2,048 x 16 / 133.33 MHz = 245.8 us and miss 100 us, as the last row below shows.
 
-.. list-table:: Measured in the unit testbench, 2,048 open exchanges
+.. list-table:: Measured in the unit testbench, 2,048 open exchanges, with the changes described here on base commit 0c6d0d1
    :header-rows: 1
 
    * - Records accepted
      - Last record after ``port_rst``
      - ``scan_busy`` high for
-     - Before the release ran in the background
+     - Every context and chunk released after the reset ended
    * - every cycle
-     - 2,054 cycles, 22.8 us
-     - 2,056 cycles, 22.8 us
-     - 445 us
+     - 2,055 cycles, 22.8 us
+     - 2,058 cycles, 22.9 us
+     - 199.6 us
    * - every 2nd cycle (45 M/s, slower than one beat in two)
-     - 4,101 cycles, 45.6 us
      - 4,103 cycles, 45.6 us
-     - 468 us
+     - 4,106 cycles, 45.6 us
+     - 200.7 us
    * - every 11th cycle (8.2 M/s, about one beat in 16)
-     - 22,525 cycles, 250.3 us
-     - 22,527 cycles, 250.3 us
-     - 671 us
+     - 22,533 cycles, 250.4 us
+     - 22,536 cycles, 250.4 us
+     - 200.1 us
 
-``scan_busy`` falls two cycles after the last record is accepted, so the port can relock as soon as its records are out. The release that follows took 33,900 cycles (377 us) for 2,048 one-chunk exchanges in every run, with index reads of 3 to 10 cycles' latency and 25 % random stalls on the neighbours. A block for tag 2,047 (the last in release order), sent as soon as ``port_rst`` fell, was held until its tag was released out of turn and taken 120 to 133 cycles after the reset ended. The release time has no bound in the specification.
+``scan_busy`` falls a cycle after the last record has left the unit's record FIFO, so the port can relock as soon as its records are out. The release that follows took about 18,000 cycles (200 us) for 2,048 one-chunk exchanges in every run, with 25 % random stalls on the neighbours. At commit 0c6d0d1 it took 33,900 cycles, when each close still read its index entry. A block for tag 2,047 (the last in release order), sent as soon as ``port_rst`` fell, was held until its tag was released out of turn and taken 61 to 65 cycles after the reset ended. The release time has no bound in the specification.
 
 Block RAM and timing
 --------------------
@@ -259,7 +388,10 @@ Block RAM and timing
      - Size
      - Mapped to
    * - exchange record table
-     - 2,048 x 14
+     - 2,048 x 15
+     - 2 DP16KD
+   * - first chunk of each exchange
+     - 2,048 x 15
      - 2 DP16KD
    * - timeout stamps
      - 2,048 x 9
@@ -270,35 +402,48 @@ Block RAM and timing
    * - response queue
      - 512 x 67
      - 2 DP16KD
-   * - command table, chunk table
-     - 64 x 40, 16 x 36
+   * - command table, chunk table, chunk numbers
+     - 64 x 40, 16 x 36, 16 x 15
      - LUT RAM
 
-The run below is ``make -f mk/cmd.mk time-cmd``: yosys ``synth_ecp5 -nowidelut``, then nextpnr-ecp5 out of context on the LFE5U-85F-8BG756 at 120 MHz (4/3 of the core clock), static placer, seed 1.
+No user of the block RAMs reads an address in the cycle it writes it, except the timeout sweep, which discards such a read because the entry was just restarted. The RAMs are therefore marked ``no_rw_check``, so that yosys builds no read-first logic around them. That logic had cost about 220 logic cells and 290 flip-flops.
 
-.. list-table::
+The runs below are ``make -f mk/cmd.mk area-cmd`` (yosys ``synth_ecp5 -nowidelut``, then ``nextpnr-ecp5 --pack-only``) and ``make -f mk/cmd.mk time-cmd SEED=n`` (nextpnr-ecp5 out of context on the LFE5U-85F-8BG756 at 120 MHz, static placer).
+
+.. list-table:: Cells after packing and fmax of ``clk``
    :header-rows: 1
 
    * - Figure
-     - Result
-   * - LUT4 after synthesis (4,018 logic cells after packing, with carry and LUT RAM)
-     - 2,582
-   * - flip-flops
+     - Commit 0c6d0d1
+     - With the changes described here
+   * - TRELLIS_COMB
+     - 4,018
+     - 4,139
+   * - TRELLIS_FF
      - 1,875
-   * - EBR (DP16KD)
-     - 7
-   * - LUT RAM (DPR16X4)
+     - 1,809
+   * - TRELLIS_RAMW
      - 82
-   * - fmax, ``clk``
-     - 121.7 MHz against 120 MHz
+     - 86
+   * - DP16KD
+     - 7
+     - 9
+   * - fmax, seed 1
+     - 121.7 MHz
+     - 125.7 MHz
+   * - fmax, seed 2
+     - 122.4 MHz
+     - 121.9 MHz
 
-The margin is 1.4 %. Three paths were cut to get there, each a block RAM output (4.1 ns clock-to-output without its output register) feeding logic in the same cycle: the record table output is registered before the engines use it, the descriptor buffer output is registered before the SEC-DED encoder, and the command table moved to LUT RAM. The run before the last change, on the end-of-block checks, reached 119.95 MHz. The background release first reached 119.2 MHz (a stale check in front of the table arbiter), then 118.0 and 119.7 MHz (the response queue full flag in front of it), and 121.7 MHz once the restamp, the release's table address and the full flag were taken from registers. Only seed 1 was run.
+The two new EBRs hold the first chunk numbers. The open engine's new state, the registers of the end event inputs and the output flip-flops of the handshakes take what ``no_rw_check`` saved. Two paths set the margin on the way: the commit decision into the record table's write enable (the chunk count compare is now registered) and the descriptor-present compare into the descriptor buffer's read enable (now a count of descriptors ahead of the list writer). Before those two changes seed 2 reached 118.6 MHz.
 
 Tests
 -----
 
-``make -f mk/cmd.mk test-cmd`` lints the unit, builds the Verilator testbench ``tests/cmd/tb_command_unit.sv`` and runs it. The neighbours are behavioural models with random stalls: the context unit (contexts, SRAM items, pool with double-free check), the walker port (lane fills checked through the SEC-DED decoder), the tracker, the read stream, the link's priority channel (acknowledgements in order, 32 outstanding) and the back-end's status input. The testbench checks every response and status record field against its own expectation, the SRAM list and index items and the lane fills item by item, the context items, and after each test that every context is closed and every chunk is back in the pool.
+``make -f mk/cmd.mk test-cmd`` lints the unit, builds the Verilator testbench ``tests/cmd/tb_command_unit.sv`` and runs it. The neighbours are behavioural models with random stalls: the context unit (contexts, SRAM items, pool with double-free check), the walker port (lane fills checked through the SEC-DED decoder), the tracker, the read stream, the link's priority channel (acknowledgements in order, 32 outstanding) and the back-end's status input. The testbench checks every response and status record field against its own expectation, the SRAM list and index items and the lane fills item by item, the context items, and after each test that every context is closed and every chunk is back in the pool. At each verdict it checks that the context write, every list write and lane fill, and the tracker open of the block had already been accepted. The models fail on an open of a context or tracker entry that is already open, and on a lane fill of a context whose old list was not dropped.
 
-The scenarios are: good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag; a bad verdict, then the same block good; pool exhaustion for a write and a read; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates; and a second port reset while 197 of 200 exchanges of the first are still waiting for their release. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell. ``test-cmd-plant`` runs the testbench with a corrupted command byte count that it still expects to succeed, and passes only if the run fails on that response.
+The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates; and a second port reset while most of 200 exchanges of the first are still waiting for their release. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
 
-Not covered here: the neighbours' real RTL, an SRAM error on an index read at close, a port reset in the middle of an open (the state machine handles it, but no test places the reset there), and a data frame or abort for a stale tag after the relock.
+``test-cmd-plant`` runs the testbench with a corrupted command byte count that it still expects to succeed, and passes only if the run fails on that response. ``test-cmd-guards`` (about 10 minutes, not part of ``test-cmd``) removes each guard of the open engine in turn from a copy of the unit, as listed in ``tests/cmd/guards.tsv``, and passes only if the testbench then fails with the message of the guard's hazard.
+
+Not covered here: the neighbours' real RTL, an SRAM error on an index read at close, a data frame or abort for a stale tag after the relock, and two ports sharing the pool.

@@ -97,3 +97,63 @@ The plan was reviewed before design work by working concrete cases through it: r
      - With 4,096 open exchanges of 16 64-byte blocks, 3-word descriptors and 8-word context moves need 157 M SRAM accesses/s of 125 M
      - Two-word descriptors with start offsets and command indexes rebuilt from the chunk index on load, and contexts of two items moved as four words, come to 120.9 M (96.7 %)
      - specification, SRAM bandwidth; rate run ``r1_rate_64`` (not yet run)
+
+Open engine of the command unit
+-------------------------------
+
+The change that opens an exchange beside the parse of its block, ahead of its verdict, was reviewed the same way before its RTL was written. Rows O1 to O9 are its findings. Their tests are in the command unit testbench (``make -f mk/cmd.mk test-cmd``), and ``make -f mk/cmd.mk test-cmd-guards`` checks that each guard named here is needed: with the guard removed, its test fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - O1
+     - serious
+     - One-block reads and writes mixed so that both links are full (2.65 writes and 3.76 reads per us on a port). The port streams hold a data frame until the block ahead of it has its verdict, so each write costs its data frame, the next block and the open in series: 2.65 x 22 + 3.76 x 12 = 103 cycles per us of 90, and the receive buffer fills
+     - Not fixed in the command unit, which now takes 9 cycles from a block's first beat to its verdict. The fix is in the port streams: a data frame's beats pass while only its context read waits for the verdicts ahead of it. The engine then needs 72 cycles per us. Listed as an open issue
+     - unit rate tests (writes 22.0, reads 12.0 cycles per exchange); the mixed corner is not run
+   * - O2
+     - serious
+     - The context unit takes one request per two cycles. With the response builder's context read counted for every exchange, one-block writes on both ports load it to 85 %, and the mixed corner of O1 to 109 %
+     - The response of a good exchange needs no context read, and the open now writes items 0 and 1 in one request instead of ``ctx_open`` and a write. The mixed corner still comes to about 97 %, so the context unit's rate is listed as an open issue
+     - arithmetic in the command unit note; not measured
+   * - O3
+     - serious
+     - The peer acknowledges 17 or more responses in one H1, together with a block that reuses the last tag. The close engine takes the acknowledgements one at a time, the tag is still open after 90 cycles, and the block is dropped as a duplicate
+     - A block for a tag with a queued response is looked up again while any acknowledgement waits or is being closed, and for 90 cycles after. The wait is bounded by the window of 32 closes, about 5 us; the interface specification's 1 us bound needs the same change
+     - 24 acknowledgements in one burst with the reused tag last (guard H9)
+   * - O4
+     - serious
+     - A 256-descriptor block with a bad frame CRC holds all its chunks for 330 cycles ahead of its verdict, so the other port's block finds the pool empty and fails ``RESOURCE``
+     - Only the first chunk is taken ahead of the verdict. The others wait for a good verdict and good checks, and an empty grant starts the undo at once. A block that will not open holds at most one chunk of the shared pool
+     - pool of 2 chunks, a 3-chunk block with a bad verdict holds at most 1 (guard H4); the two-port case is not run
+   * - O5
+     - serious
+     - The old exchange's ``tracker_abort`` or ``lane_drop`` waits in the unit's output register while the reused tag's ``tracker_open`` or lane fill goes out first, and the abort clears the new exchange
+     - The close engine holds the tag until ``ctx_close``, ``lane_drop`` and ``tracker_abort`` have each been accepted by the neighbour, and the tag is not looked up meanwhile
+     - each neighbour in turn holds the close request off 40 cycles while the reused block waits (guards H2a to H2d)
+   * - O6
+     - minor
+     - The unit rate test modelled 10 cycles from a verdict to the next block, 3 fewer than the port streams and the link take
+     - The test uses 13 cycles: the dispatch count, 10 data beats, the data frame's verdict and the ``cmd_rx`` register
+     - unit rate test
+   * - O7
+     - minor
+     - An empty pool and a malformed block in one exchange: ``RESOURCE`` and the parser's status compete
+     - The parser's status goes first, as in serial order
+     - empty pool and a count mismatch in one block (guard H5)
+   * - O8
+     - minor
+     - The first chunk numbers add 2 EBRs to each copy of the unit
+     - Taken: 9 EBRs per copy, 18 of the 24 budgeted for both. The growth limit of a tenth is the requirements' rule for the grade-7 restructure and is not applied here
+     - synthesis and packing of the unit
+   * - O9
+     - minor
+     - The receive buffer was said to hold 139 one-block command blocks
+     - It holds 87, one 64-byte credit unit each
+     - none needed

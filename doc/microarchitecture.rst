@@ -168,7 +168,7 @@ Each client has a context port: a request ``{ctx, write, item_mask[7:0], wdata[4
    * - Client
      - Ports
    * - command unit, per port
-     - context port; ``chunk_alloc`` (returns a chunk number or empty); ``list_write`` (item address, 64-bit data) for descriptors and index entries; ``ctx_open(ctx)``, ``ctx_close(ctx)``
+     - context port (the open is a write of items 0 and 1, so ``ctx_open(ctx)`` is not driven); ``chunk_alloc`` (returns a chunk number or empty); ``list_write`` (item address, 64-bit data) for descriptors and index entries; ``ctx_close(ctx)``
    * - write stream, per port
      - context port
    * - read stream, per port
@@ -181,7 +181,7 @@ The SRAM controller runs in the sram domain behind an async FIFO pair. It adds a
 Command unit
 ------------
 
-Per port: parses command blocks from ``cmd_rx`` (committing only at ``cmd_verdict`` good), checks them, allocates chunks and writes the list, opens the context (new generation), chooses a lane (least loaded), writes the list through to it, starts read exchanges on the read stream (``read_start``), keeps the open-exchange bitmap, the response-queued bitmap and the exchange timeout, takes ``exchange_event`` from the tracker and ``read_done`` or ``read_fail`` from the read stream, builds responses on ``tx_prio``, keeps a copy of each response until ``tx_prio_acked``, then closes the exchange (``ctx_close``, ``lane_drop``, tracker ``abort``, chunk free). It posts status records to the back-end. On a port reset it scans the bitmap and posts a status record for every open exchange (within the 100 us budget) before it releases the port.
+Per port: parses command blocks from ``cmd_rx`` and, beside the parse, looks the tag up, allocates chunks and writes the list, opens the context (new generation), chooses a lane (least loaded), writes the list through to it, and takes ``cmd_verdict`` once the exchange is open (9 cycles after the first beat of a one-block block with the neighbours ready), undoing that work for a bad verdict; it starts read exchanges on the read stream (``read_start``), keeps the open-exchange bitmap, the response-queued bitmap and the exchange timeout, takes ``exchange_event`` from the tracker and ``read_done`` or ``read_fail`` from the read stream, builds responses on ``tx_prio``, keeps a copy of each response until ``tx_prio_acked``, then closes the exchange (``ctx_close``, ``lane_drop``, tracker ``abort``, chunk free). It posts status records to the back-end. On a port reset it scans the bitmap and posts a status record for every open exchange (within the 100 us budget) before it releases the port.
 
 Back-end unit
 -------------

@@ -1,21 +1,32 @@
 import json
 import sys
 
-if len(sys.argv) != 3:
-    sys.exit("usage: check_timing.py REPORT FREQUENCY_MHZ")
+CELLS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
-with open(sys.argv[1]) as report_file:
+arguments = sys.argv[1:]
+cells_only = arguments[:1] == ["--cells"]
+if cells_only:
+    arguments = arguments[1:]
+if len(arguments) != (1 if cells_only else 2):
+    sys.exit("usage: check_timing.py REPORT FREQUENCY_MHZ | check_timing.py --cells REPORT")
+
+with open(arguments[0]) as report_file:
     report = json.load(report_file)
-target = float(sys.argv[2])
 
+cells = report.get("utilization", {})
+missing = [name for name in CELLS if name not in cells]
+if missing:
+    sys.exit("FAIL: no utilization figure for " + ", ".join(missing))
+for name in CELLS:
+    print(f"{name:14s} {cells[name]['used']:6d} of {cells[name]['available']}")
+if cells_only:
+    print("PASS")
+    sys.exit(0)
+
+target = float(arguments[1])
 clocks = report.get("fmax", {})
 if not clocks:
     sys.exit("FAIL: no clock in the report")
-
-cells = report.get("utilization", {})
-for name in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_RAMW"):
-    if name in cells:
-        print(f"{name:14s} {cells[name]['used']:6d} of {cells[name]['available']}")
 
 failed = False
 for clock, figures in clocks.items():

@@ -121,6 +121,10 @@ module tb_command_unit;
   grant_t          grants [$];
   int              ctx_opens, ctx_closes, list_writes, index_reads, allocations, frees;
   longint          ctx_close_cycle [4096];
+  longint          ctx_open_cycle [4096];
+  int              ctx_hold_off;         // cycles the command unit's context requests wait, once
+  int              close_hold_off, drop_hold_off, abort_hold_off;
+  int              chunks_held, chunks_held_most;
   bit              index_error_inject;
   int              stall_percent = 25;
 
@@ -136,17 +140,24 @@ module tb_command_unit;
     pool_size = size;
   endtask
 
+  // A write of items 0 and 1 is the open, exactly as ctx_open with item 0 then written.
   always @(posedge clk) begin
     if (ctx_req_valid && ctx_req_ready) begin
       if (ctx_req_write) begin
-        for (int slot = 0; slot < 4; slot++) begin
-          if (ctx_req_item_mask[slot])
-            ctx_mem[ctx_req_ctx][slot] = ctx_req_wdata[slot*64 +: 64];
-          if (ctx_req_item_mask[slot + 4])
-            ctx_mem[ctx_req_ctx][slot + 4] = ctx_req_wdata[slot*64 +: 64];
-        end
-        if (ctx_req_item_mask[1] || ctx_req_item_mask[7:4] != 0)
+        if (ctx_req_item_mask == 8'b0000_0011) begin
+          if (ctx_is_open[ctx_req_ctx])
+            fail($sformatf("context %03x opened twice", ctx_req_ctx));
+          if (ctx_req_wdata[255:64] != 0)
+            fail($sformatf("context %03x opened with item 1 not zero", ctx_req_ctx));
+          ctx_is_open[ctx_req_ctx] = 1'b1;
+          ctx_open_cycle[ctx_req_ctx] = cycle;
+          ctx_mem[ctx_req_ctx][1] = '0;
+          ctx_mem[ctx_req_ctx][4] = '0;
+          ctx_mem[ctx_req_ctx][5] = '0;
+          ctx_opens++;
+        end else if (ctx_req_item_mask != 8'b0000_0001)
           fail($sformatf("command unit wrote a context item it does not own, mask %b", ctx_req_item_mask));
+        ctx_mem[ctx_req_ctx][0] = ctx_req_wdata[63:0];
       end else begin
         ctx_response_t r;
         r.due = cycle + 2 + ($urandom % 6);
@@ -163,15 +174,8 @@ module tb_command_unit;
         ctx_responses.push_back(r);
       end
     end
-    if (ctx_open_valid && ctx_open_ready) begin
-      if (ctx_is_open[ctx_open_ctx])
-        fail($sformatf("context %03x opened twice", ctx_open_ctx));
-      ctx_is_open[ctx_open_ctx] = 1'b1;
-      ctx_mem[ctx_open_ctx][1] = '0;
-      ctx_mem[ctx_open_ctx][4] = '0;
-      ctx_mem[ctx_open_ctx][5] = '0;
-      ctx_opens++;
-    end
+    if (ctx_open_valid)
+      fail("ctx_open used");
     if (ctx_close_valid && ctx_close_ready) begin
       if (!ctx_is_open[ctx_close_ctx])
         fail($sformatf("context %03x closed while not open", ctx_close_ctx));
@@ -182,7 +186,7 @@ module tb_command_unit;
     end
     if (chunk_alloc_valid && chunk_alloc_ready) begin
       grant_t g;
-      g.due = cycle + 1 + ($urandom % 3);
+      g.due = cycle + 1 + (stall() ? $urandom % 3 : 0);
       if (grants.size() != 0 && grants[$].due > g.due)
         g.due = grants[$].due;
       grants.push_back(g);
@@ -216,8 +220,16 @@ module tb_command_unit;
 
   always @(negedge clk) begin
     ctx_req_ready    = !stall();
+    if (ctx_req_valid && ctx_hold_off != 0) begin
+      ctx_req_ready = 1'b0;
+      ctx_hold_off--;
+    end
     ctx_open_ready   = !stall();
     ctx_close_ready  = !stall();
+    if (ctx_close_valid && close_hold_off != 0) begin
+      ctx_close_ready = 1'b0;
+      close_hold_off--;
+    end
     chunk_alloc_ready = !stall();
     chunk_free_ready = !stall();
     list_write_ready = !stall();
@@ -252,9 +264,18 @@ module tb_command_unit;
     end
   end
 
+  always @(posedge clk) begin
+    chunks_held = pool_size - free_chunks.size();
+    if (chunks_held > chunks_held_most)
+      chunks_held_most = chunks_held;
+  end
+
   // WALKER PORT MODEL
   typedef struct { logic [1:0] lane; logic [3:0] entry; logic sof, eof; logic [71:0] data; } fill_t;
   fill_t fills [int][$];
+  int    fills_seen;
+  bit    lane_holds [4096];
+  bit    fill_open [4096];
   int    lane_drops;
   bit    lane_dropped [4096];
   logic [7:0]  fill_syndrome;
@@ -279,28 +300,52 @@ module tb_command_unit;
       f.sof = lane_fill_sof;
       f.eof = lane_fill_eof;
       f.data = lane_fill_data;
+      if (lane_fill_sof && lane_fill_entry == 4'd0 && lane_holds[lane_fill_ctx])
+        fail($sformatf("lane filled for %03x before the drop of its old list", lane_fill_ctx));
+      lane_holds[lane_fill_ctx] = 1'b1;
+      fill_open[lane_fill_ctx] = !lane_fill_eof;
       fills[lane_fill_ctx].push_back(f);
+      fills_seen++;
       if (fill_syndrome != 8'd0)
         fail($sformatf("lane fill item with bad check bits, syndrome %02x", fill_syndrome));
     end
+    // a port reset clears the port's lanes and tracker entries
+    if (port_rst) begin
+      lane_holds = '{default: 1'b0};
+      fill_open = '{default: 1'b0};
+      tracker_is_open = '{default: 1'b0};
+    end
     if (lane_drop_valid && lane_drop_ready) begin
+      if (fill_open[lane_drop_ctx])
+        fail($sformatf("lane drop for %03x in the middle of a chunk fill", lane_drop_ctx));
       lane_drops++;
       lane_dropped[lane_drop_ctx] = 1'b1;
+      lane_holds[lane_drop_ctx] = 1'b0;
+      if (fills.exists(lane_drop_ctx))
+        fills.delete(lane_drop_ctx);
     end
   end
 
   always @(negedge clk) begin
     lane_fill_ready = !stall();
     lane_drop_ready = !stall();
+    if (lane_drop_valid && drop_hold_off != 0) begin
+      lane_drop_ready = 1'b0;
+      drop_hold_off--;
+    end
   end
 
   // TRACKER MODEL
   bit tracker_is_open [4096];
+  longint tracker_open_cycle [4096];
   int tracker_aborts;
   bit tracker_aborted [4096];
 
   always @(posedge clk) begin
     if (tracker_open_valid && tracker_open_ready) begin
+      if (tracker_is_open[tracker_open_ctx])
+        fail($sformatf("tracker entry %03x opened twice", tracker_open_ctx));
+      tracker_open_cycle[tracker_open_ctx] = cycle;
       tracker_is_open[tracker_open_ctx] = 1'b1;
       tracker_aborted[tracker_open_ctx] = 1'b0;
     end
@@ -314,6 +359,10 @@ module tb_command_unit;
   always @(negedge clk) begin
     tracker_open_ready  = !stall();
     tracker_abort_ready = !stall();
+    if (tracker_abort_valid && abort_hold_off != 0) begin
+      tracker_abort_ready = 1'b0;
+      abort_hold_off--;
+    end
   end
 
   // READ STREAM MODEL
@@ -574,6 +623,9 @@ module tb_command_unit;
     end
   endfunction
 
+  longint verdict_cycle;
+  int     verdict_list_writes, verdict_fills;
+
   task automatic send_words(input int unsigned words [$], input bit good);
     int beats;
     beats = (words.size() + 1) / 2;
@@ -587,9 +639,13 @@ module tb_command_unit;
       cmd_rx_words = (2 * i + 1 < words.size()) ? 2'd2 : 2'd1;
       cmd_rx_data  = {(2 * i + 1 < words.size()) ? words[2 * i + 1] : 32'd0, words[2 * i]};
       #1;
-      while (!cmd_rx_ready) begin
+      while (!cmd_rx_ready && !port_rst) begin
         @(negedge clk);
         #1;
+      end
+      if (port_rst) begin
+        cmd_rx_valid = 1'b0;
+        return;
       end
       @(posedge clk);
     end
@@ -599,11 +655,18 @@ module tb_command_unit;
     cmd_verdict_valid = 1'b1;
     cmd_verdict_good  = good;
     #1;
-    while (!cmd_verdict_ready) begin
+    while (!cmd_verdict_ready && !port_rst) begin
       @(negedge clk);
       #1;
     end
+    if (port_rst) begin
+      cmd_verdict_valid = 1'b0;
+      return;
+    end
     @(posedge clk);
+    verdict_cycle = cycle;
+    verdict_list_writes = list_writes;
+    verdict_fills = fills_seen;
     @(negedge clk);
     cmd_verdict_valid = 1'b0;
   endtask
@@ -627,6 +690,12 @@ module tb_command_unit;
     generation[b.tag] = generation[b.tag] + 3'd1;
     if (!ctx_is_open[ctx])
       fail($sformatf("tag %0d: context not opened", b.tag));
+    else if (ctx_open_cycle[ctx] >= verdict_cycle)
+      fail($sformatf("tag %0d: verdict taken at %0d, context written at %0d", b.tag, verdict_cycle, ctx_open_cycle[ctx]));
+    if (list_writes != verdict_list_writes || fills_seen != verdict_fills)
+      fail($sformatf("tag %0d: list written after the verdict", b.tag));
+    if (!b.direction && tracker_is_open[ctx] && tracker_open_cycle[ctx] >= verdict_cycle)
+      fail($sformatf("tag %0d: tracker opened after the verdict", b.tag));
     if (item0[0] != 1'b1 || item0[1] != b.direction || item0[4:2] != generation[b.tag]
         || item0[10:5] != 6'(b.commands - 1) || item0[18:11] != 8'(b.descriptors - 1)
         || item0[24:21] != 4'(chunks - 1) || item0[49:25] != b.total[24:0] || item0[63:50] != 0)
@@ -815,9 +884,10 @@ module tb_command_unit;
     @(negedge clk);
     port_rst = 1'b1;
     start = cycle;
+    repeat (2) @(negedge clk);
     #1;
     if (!scan_busy)
-      fail("scan_busy not raised with the port reset");
+      fail("scan_busy not raised two cycles after the port reset");
     while (scan_busy) @(negedge clk);
     busy_cycles = cycle - start;
     repeat (3) @(negedge clk);
@@ -893,7 +963,6 @@ module tb_command_unit;
       int unsigned words [$];
       logic [3:0] status;
       logic [5:0] command;
-      int allocations_before;
       b = random_block(300 + kind, kind % 2, 5, 20);
       status = ST_FORMAT;
       command = 0;
@@ -921,13 +990,12 @@ module tb_command_unit;
         void'(words.pop_back());
       if (malformed_t'(kind) == BAD_LONG)
         words.push_back(32'h1234_5678);
-      allocations_before = allocations;
       expect_response(b.tag, status, command, b.total);
       expect_record(b.tag, status, command, 1'b1, b.direction, b.total);
       send_words(words, 1'b1);
       wait_quiet($sformatf("malformed %0d", kind));
-      if (allocations != allocations_before || ctx_is_open[b.tag])
-        fail($sformatf("malformed %0d: resources taken", kind));
+      if (free_chunks.size() != pool_size || ctx_is_open[b.tag] || tracker_is_open[b.tag])
+        fail($sformatf("malformed %0d: resources kept", kind));
     end
     check_released("malformed");
   endtask
@@ -941,22 +1009,22 @@ module tb_command_unit;
     repeat (4) @(posedge clk);
     check_list(b);
     dropped_before = dropped;
-    allocations_before = allocations;
+    allocations_before = free_chunks.size();
+    writes_before = ctx_opens;
     again = random_block(500, 1'b0, 4, 9);
     send_block(again);
     repeat (10) @(posedge clk);
-    if (dropped != dropped_before + 1 || allocations != allocations_before)
+    if (dropped != dropped_before + 1 || free_chunks.size() != allocations_before || ctx_opens != writes_before)
       fail("duplicate open tag not dropped");
     if (ctx_mem[500][0] != {14'd0, b.total[24:0], 4'd0, item_lane(500), 8'd2, 6'd1, generation[500], 1'b0, 1'b1})
       fail("duplicate block changed the open exchange");
 
-    // bad verdict leaves no trace
+    // a bad verdict undoes what was made ahead of it
     b = random_block(501, 1'b0, 8, 40);
-    allocations_before = allocations;
-    writes_before = list_writes;
+    writes_before = free_chunks.size();
     send_block(b, 1'b0);
-    repeat (20) @(posedge clk);
-    if (allocations != allocations_before || list_writes != writes_before || ctx_is_open[501])
+    if (free_chunks.size() != writes_before || ctx_is_open[501] || tracker_is_open[501]
+        || (fills.exists(501) && fills[501].size() != 0))
       fail("bad verdict left a trace");
     send_block(b);
     repeat (4) @(posedge clk);
@@ -1134,8 +1202,9 @@ module tb_command_unit;
     while (expected_responses.size() != 0 && cycle - opened_at < 2000 * CLOCK_MHZ)
       @(posedge clk);
     $display("  timeout of 300 us after a scale change seen after %.1f us", real'(cycle - opened_at) / CLOCK_MHZ);
-    if (cycle - opened_at < 300 * CLOCK_MHZ || cycle - opened_at > 400 * CLOCK_MHZ)
-      fail("second timeout outside 300 to 400 us");
+    // old stamps are read in new ticks, so the expiry can come up to 256 ticks (1,024 us) late, once
+    if (cycle - opened_at < 300 * CLOCK_MHZ || cycle - opened_at > (324 + 1024 + 23) * CLOCK_MHZ)
+      fail("second timeout outside 300 to 1,371 us");
     wait_quiet("timeout");
     exch_timeout_us = 20'd1000;
     check_released("timeout");
@@ -1269,6 +1338,227 @@ module tb_command_unit;
       read_starts.delete(i);
   endtask
 
+
+  // RATE
+  // Beats go one a cycle and the verdict follows the last beat by two cycles.
+  // A write's next block comes 12 cycles after its verdict is taken, the time
+  // the port streams need to pass the data frame of 10 beats behind it.
+  longint first_beat_cycle;
+
+  task automatic send_fast(input block_t b, input int gap);
+    int unsigned words [$];
+    int beats;
+    block_words(b, words);
+    beats = (words.size() + 1) / 2;
+    repeat (gap - 1) @(negedge clk);
+    for (int i = 0; i < beats; i++) begin
+      cmd_rx_valid = 1'b1;
+      cmd_rx_sof   = i == 0;
+      cmd_rx_eof   = i == beats - 1;
+      cmd_rx_words = (2 * i + 1 < words.size()) ? 2'd2 : 2'd1;
+      cmd_rx_data  = {(2 * i + 1 < words.size()) ? words[2 * i + 1] : 32'd0, words[2 * i]};
+      #1;
+      while (!cmd_rx_ready) begin
+        @(negedge clk);
+        #1;
+      end
+      @(posedge clk);
+      if (i == 0)
+        first_beat_cycle = cycle;
+      @(negedge clk);
+    end
+    cmd_rx_valid = 1'b0;
+    @(negedge clk);
+    cmd_verdict_valid = 1'b1;
+    cmd_verdict_good  = 1'b1;
+    #1;
+    while (!cmd_verdict_ready) begin
+      @(negedge clk);
+      #1;
+    end
+    @(posedge clk);
+    verdict_cycle = cycle;
+    verdict_list_writes = list_writes;
+    verdict_fills = fills_seen;
+    @(negedge clk);
+    cmd_verdict_valid = 1'b0;
+  endtask
+
+  task automatic test_rate(input bit direction, input int gap, input int stalls, input real limit);
+    longint first, latency;
+    real period;
+    block_t b [200];
+    $display("test: rate of one-block %s exchanges, %0d %% stalls", direction ? "read" : "write", stalls);
+    stall_percent = stalls;
+    latency = 0;
+    for (int i = 0; i < 200; i++) begin
+      b[i] = random_block(1200 + i, direction, 1, 1);
+      b[i].words_m1[0] = 15;
+      b[i].command_bytes[0] = 68;
+      b[i].total = 68;
+      send_fast(b[i], i == 0 ? 1 : gap);
+      if (i == 0)
+        first = verdict_cycle;
+      latency += verdict_cycle - first_beat_cycle;
+      check_list(b[i]);
+    end
+    period = real'(verdict_cycle - first) / 199.0;
+    $display("  %.1f cycles per exchange, %.1f cycles from first beat to verdict", period, real'(latency) / 200.0);
+    if (limit > 0.0 && period > limit)
+      fail($sformatf("one-block %s rate %.1f cycles, limit %.1f", direction ? "read" : "write", period, limit));
+    stall_percent = 25;
+    for (int i = 0; i < 200; i++)
+      if (direction) begin
+        expect_response(b[i].tag, ST_GOOD, 0, 0, 1'b1, 12'(i));
+        read_done(b[i].tag, 12'(i));
+      end else begin
+        expect_response(b[i].tag, ST_GOOD, 0, 0);
+        tracker_event(b[i].tag, 1'b0, 0, 0);
+      end
+    wait_quiet("rate");
+    wait_released("rate");
+  endtask
+
+
+  // HAZARDS OF THE OPEN AHEAD OF THE VERDICT
+  bit sender_busy;
+
+  task automatic send_background(input block_t b);
+    sender_busy = 1'b1;
+    fork
+      begin
+        send_block(b);
+        sender_busy = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic wait_sender();
+    while (sender_busy) @(posedge clk);
+  endtask
+
+  task automatic test_hazards();
+    block_t a, b, c;
+    int dropped_before;
+    int wait_cycles [6];
+    longint reset_busy;
+    $display("test: hazards of the open ahead of the verdict");
+    wait_cycles = '{2, 5, 9, 14, 40, 150};
+
+    // the verdict waits for the context write to leave the unit
+    a = random_block(520, 1'b0, 1, 1);
+    ctx_hold_off = 20;
+    send_block(a);
+    check_list(a);
+
+    // a reused tag waits for each close request of its old exchange, held off in turn
+    for (int j = 0; j < 3; j++) begin
+      acks_enabled = 1'b0;
+      expect_response(520, ST_GOOD, 0, 0);
+      tracker_event(520, 1'b0, 0, 0);
+      while (expected_responses.exists(520)) @(posedge clk);
+      b = random_block(520, 1'b0, 1, 3);
+      close_hold_off = j == 0 ? 40 : 0;
+      drop_hold_off  = j == 1 ? 40 : 0;
+      abort_hold_off = j == 2 ? 40 : 0;
+      send_background(b);
+      repeat (20) @(posedge clk);
+      acks_enabled = 1'b1;
+      wait_sender();
+      check_list(b);
+    end
+    expect_response(520, ST_GOOD, 0, 0);
+    tracker_event(520, 1'b0, 0, 0);
+    wait_quiet("reuse behind a slow close");
+
+    // a batch of acknowledgements closed one by one, the reused tag last
+    acks_enabled = 1'b0;
+    for (int i = 0; i < 24; i++) begin
+      a = random_block(530 + i, 1'b1, 1, 1);
+      send_block(a);
+      check_list(a);
+      expect_response(530 + i, ST_GOOD, 0, 0, 1'b1, 12'(i));
+      read_done(530 + i, 12'(i));
+    end
+    while (expected_responses.size() != 0) @(posedge clk);
+    dropped_before = dropped;
+    b = random_block(553, 1'b0, 1, 1);
+    send_background(b);
+    repeat (10) @(posedge clk);
+    foreach (unacked[i])
+      unacked[i] = cycle;
+    acks_enabled = 1'b1;
+    wait_sender();
+    repeat (4) @(posedge clk);
+    if (dropped != dropped_before)
+      fail("reused tag dropped behind a batch of acknowledgements");
+    else
+      check_list(b);
+    expect_response(553, ST_GOOD, 0, 0);
+    tracker_event(553, 1'b0, 0, 0);
+    wait_quiet("acknowledgement batch");
+
+    // a block that will not open holds at most one chunk
+    reset_pool(2);
+    a = random_block(560, 1'b0, 3, 40);
+    chunks_held_most = 0;
+    send_block(a, 1'b0);
+    if (chunks_held_most > 1)
+      fail($sformatf("%0d chunks taken ahead of the verdict", chunks_held_most));
+    expect_response(560, ST_RESOURCE, 0, a.total);
+    expect_record(560, ST_RESOURCE, 0, 1'b1, 1'b0, a.total);
+    send_block(a);
+    wait_quiet("pool of 2");
+    check_released("pool of 2");
+
+    // the parser's checks go ahead of an empty pool
+    reset_pool(0);
+    a = random_block(561, 1'b1, 5, 20);
+    a.command_bytes[3] += 4;
+    a.total += 4;
+    expect_response(561, ST_COUNT_MISMATCH, 3, a.total);
+    expect_record(561, ST_COUNT_MISMATCH, 3, 1'b1, 1'b1, a.total);
+    send_block(a);
+    wait_quiet("empty pool and a count mismatch");
+    reset_pool(POOL);
+
+    // an abort for the tag while it opens is not for this exchange
+    a = random_block(562, 1'b0, 1, 1);
+    ctx_hold_off = 40;
+    dropped_before = dropped;
+    send_background(a);
+    repeat (8) @(posedge clk);
+    abort_request(562);
+    wait_sender();
+    check_list(a);
+    if (dropped != dropped_before + 1)
+      fail("abort during the open not counted as dropped");
+    expect_response(562, ST_GOOD, 0, 0);
+    tracker_event(562, 1'b0, 0, 0);
+    wait_quiet("abort during the open");
+    check_released("hazards");
+
+    // a port reset at each point of an open
+    for (int k = 0; k < 6; k++) begin
+      c = random_block(570 + k, k % 2, 8, 60);
+      ctx_hold_off = (k == 3) ? 30 : 0;
+      send_background(c);
+      repeat (wait_cycles[k]) @(posedge clk);
+      @(negedge clk);
+      if (dut.open_recorded) begin
+        generation[570 + k] = generation[570 + k] + 3'd1;
+        expect_record(570 + k, ST_LINK_LOST, 0, 1'b0, k % 2, 32'hFFFF_FFFF);
+      end
+      port_reset(reset_busy);
+      wait_sender();
+      wait_quiet($sformatf("port reset %0d cycles into an open", wait_cycles[k]));
+      wait_released($sformatf("port reset %0d cycles into an open", wait_cycles[k]));
+      fills.delete();
+      foreach (read_starts[i])
+        read_starts.delete(i);
+    end
+  endtask
+
   // a second reset while the first one's release is still running
   task automatic test_reset_during_release();
     longint busy;
@@ -1319,10 +1609,15 @@ module tb_command_unit;
       fail("scan_busy low during initialization");
     while (scan_busy) @(negedge clk);
 
+    test_rate(1'b0, 13, 0, 23.0);
+    test_rate(1'b1, 1, 0, 20.0);
+    test_rate(1'b0, 13, 25, 0.0);
+    test_rate(1'b1, 1, 25, 0.0);
     test_good_blocks();
     test_malformed();
     test_duplicate_and_bad_verdict();
     test_pool_exhaustion();
+    test_hazards();
     test_failures();
     test_timeout();
     test_reset_unacknowledged();

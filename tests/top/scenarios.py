@@ -689,6 +689,35 @@ def clock_loss_response_unacked(b):
     b.finish()
 
 
+# DIRECTED MEASUREMENT
+# Not in any list: run it by name. The notes give the time per exchange.
+
+@scenario("measure", 4000)
+def one_block_exchanges(b):
+    # back-to-back one-block writes, then one-block reads, on port A alone
+    b.setup(ports=(0,), read_delay=(100, 100))
+    actor = b.port_actor(0)
+    count = 300
+    b.mark(actor, "writes_start")
+    for tag in range(count):
+        spec = b.write_spec(tag, [[64]])
+        b.open(0, spec)
+        b.frames(0, spec.frames([2048]))
+    b.wait_all(0)
+    b.mark(actor, "writes_stop")
+    b.rates.append(("writes_start", "writes_stop", count * 68, 0.0))
+    b.mark(actor, "reads_start")
+    for tag in range(count, 2 * count):
+        b.open(0, b.read_spec(tag, [[64]]))
+    b.wait_all(0)
+    b.mark(actor, "reads_stop")
+    b.rates.append(("reads_start", "reads_stop", count * 68, 0.0))
+    # The last closes can take more than the 5 us that finish allows before the
+    # pool count is read (25 us was not enough), so the port waits 100 us more.
+    b.emit(actor, "wait_us", 100)
+    b.finish()
+
+
 # LONG RATE RUNS
 
 def rate_run(b, block, megabytes):

@@ -55,7 +55,7 @@ Met:
 - Whole-design synthesis and packing for the device complete; `make test` runs them in CI (a dry run of `.ci/run` on a clean clone with an empty HOME took 13.4 minutes, commit 4ada747).
 - The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan, and its bitstream packs (`runs/2026-12-21-first-full`, seeds 1 to 3); timing is not closed.
 - All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
-- Out of context on grade 8, at a third above their clocks: link rx 181.9, tx 184.2 and core side 178.3 MHz (167/167/120 wanted), context unit 125.4 MHz and SRAM controller 182.6 MHz, write tracker 129.8 MHz, read CRC 134.4 MHz, command unit 125.8 MHz, back-end 143.1/183.5/197.8 MHz (core/beo/bei), register unit 151.5 MHz.
+- Out of context on grade 8, at a third above their clocks: link rx 181.9, tx 184.2 and core side 178.3 MHz (167/167/120 wanted), context unit 125.4 MHz and SRAM controller 182.6 MHz, write tracker 129.8 MHz, read CRC 134.4 MHz, command unit 125.7 and 121.9 MHz (seeds 1 and 2, with the pipelined open engine), back-end 143.1/183.5/197.8 MHz (core/beo/bei), register unit 151.5 MHz.
 
 Open: everything in the known-issues list below.
 
@@ -69,7 +69,12 @@ Open: everything in the known-issues list below.
 | Walker port times at 96.3 MHz out of context, short of the 120 MHz goal, with a 10 % rate margin | the SEC-DED syndrome and error gating feed a queue enable in the walk loop; the loop is shared by two lanes |
 | Top-level scenario `gap_frames` fails: a gap that starts exactly on a block boundary names the previous command | the tracker does not know command boundaries; a descriptor bit for "last block of its command" passed through the walker would settle it |
 | Read rate with scattered 64-byte blocks is 2.53 Gb/s in the streams' own testbench, against 3.6 | each 1,024-byte slot holds one read request, so four slots of 64-byte reads can't cover the cache latency; more, smaller slots need a wider tag or shorter addresses |
-| Opening a one-block exchange takes 39 to 52 core cycles at the top level, against 23.4 for the fastest one-block rate | the open engine serializes the duplicate lookup, chunk allocation, list write and lane fill |
+| Back-to-back one-block exchanges on one port take about 43 core cycles each for writes and 52 for reads at the top level (`one_block_exchanges`, run by name), against 23.4 for the fastest one-block rate, and about 91 for both at commit 0c6d0d1 | the command unit takes 9 cycles from a block's first beat to its verdict in its own testbench (22 per write with the data frame's 13-cycle gap); at the top level a write also waits about 8 cycles for the tracker to take its open and 8 for the lane to take its fill, and a read about 21 for the read stream to take `read_start` |
+| One-block reads and writes mixed so that both links are full need about 103 core cycles per us of 90 on a port | the port streams hold a data frame's beats until the verdict of the block ahead of it, so each write's data frame, the next block and the open run in series; letting the beats pass and holding only the frame's context read would bring the command unit to about 72 cycles per us |
+| The context unit's one request per two cycles is about 97 % used by one-block reads and writes that fill both links on both ports | arithmetic only; the open already uses one request instead of two (``ctx_open`` is no longer driven by the command unit) |
+| The interface specification still says a reused tag is held at most 1 us, and does not say that `RESOURCE` can be returned while the other port's block in flight holds one chunk | the command unit now holds such a block while any acknowledgement waits or is being closed (up to about 5 us for a batch of 32), and takes one chunk of a block ahead of its verdict |
+| In `one_block_exchanges` the last closes finish more than 25 us after the last response (`POOL_FREE` 2 chunks short when read then), so the scenario waits 100 us before reading the registers | not found; possibly lane drops waiting behind the lanes' chunk loads |
+| `one_block_exchanges` reads `ECC_COUNT` as about 3,000 uncorrectable errors | about a third of the lists find their lane busy (a drop or a chunk load) for the 15 cycles the command unit waits, go to the SRAM only, and the walker's chunk read counts the unwritten descriptor items past the chunk's count as uncorrectable |
 | SRAM load at the worst corner is 122.3 M of 125 M accesses/s (97.8 %) on arithmetic | two-word descriptors and two-item contexts bring it within the SRAM, with little margin; not measured |
 | Back-end output bus at 64-byte blocks on all four streams is 99.9 % loaded on arithmetic (R1) | bus and port figures are both external; the rate runs are not yet run |
 | Rate runs R1 (`r1_rate_64`, `r1_rate_128`) and R6 (`r6_short_reversed`) are not run | they are long runs outside CI, not yet attempted |
