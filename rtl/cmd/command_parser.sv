@@ -14,6 +14,9 @@ module command_parser
   input  logic        in_eof,
 
   output logic        done,
+  output logic        header_seen,      // beat 0 taken: tag, direction, commands, byte count
+  output logic        count_seen,       // beat 1 taken: descriptor count
+  output logic [8:0]  descriptors_written,
   output logic [10:0] tag,
   output logic        direction,
   output logic [5:0]  commands_m1,
@@ -50,13 +53,21 @@ module command_parser
       beat_index  <= '0;
       words_total <= '0;
       entry_valid <= 1'b0;
+      header_seen <= 1'b0;
+      count_seen  <= 1'b0;
     end else if (clear) begin
       eof_seen    <= 1'b0;
       beat_index  <= '0;
       words_total <= '0;
       entry_valid <= 1'b0;
+      header_seen <= 1'b0;
+      count_seen  <= 1'b0;
     end else begin
       entry_valid <= take && index_now >= 9'd2;
+      if (take && index_now == 9'd0)
+        header_seen <= 1'b1;
+      if (take && index_now == 9'd1)
+        count_seen <= 1'b1;
       if (take) begin
         beat_index  <= index_now + 9'd1;
         words_total <= {1'b0, index_now, 1'b0} + {9'd0, in_words};
@@ -102,6 +113,7 @@ module command_parser
   logic [5:0]  chunk_commands [16];
   logic [29:0] chunk_offsets [16];
 
+  assign descriptors_written = descriptors_seen;
   assign command_count    = {1'b0, commands_m1} + 7'd1;
   assign descriptor_count = {1'b0, descriptors_m1} + 9'd1;
 

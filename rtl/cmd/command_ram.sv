@@ -12,7 +12,9 @@ module command_ram #(
   output logic [WIDTH-1:0]         read_data
 );
 
-  logic [WIDTH-1:0] memory [DEPTH];
+  // No user reads an address in the cycle it is written, or it discards that
+  // read (the timeout sweep), so no read-first logic is built around the block RAM.
+  (* no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
 
   always_ff @(posedge clk) begin
     if (write)

@@ -186,12 +186,23 @@ module command_unit
             entry.direction, 5'd0, entry.residual};
   endfunction
 
+  // PORT RESET
+  // The port reset is registered once here, and everything below uses this
+  // copy, so it reaches no output through logic.
+  logic port_reset;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      port_reset <= 1'b0;
+    else
+      port_reset <= port_rst;
+
   logic init_busy;
   logic scan_active;       // port reset seen, records not all posted
   logic accepting;         // inputs of the port may be taken
   logic epoch;             // toggles when a port reset has posted its records
 
-  assign accepting = !port_rst && !init_busy && !scan_active;
+  assign accepting = !port_reset && !init_busy && !scan_active;
 
   // An open record from before the last port reset is reported but not yet
   // released. It is not open to the end and open engines.
@@ -260,6 +271,26 @@ module command_unit
     .read_data     (table_q)
   );
 
+  // FIRST CHUNKS
+  // The first chunk of each live exchange, beside its record and on the same
+  // port, so that a one-chunk list is closed without reading its index. Only
+  // the open writes it, so the other engines keep the narrow record.
+  logic        first_write;
+  logic [14:0] first_chunk, first_q, first_r;
+
+  always_ff @(posedge clk)
+    first_r <= first_q;
+
+  command_ram #(.WIDTH(15), .DEPTH(2048)) first_chunks (
+    .clk           (clk),
+    .write         (first_write),
+    .write_address (table_address),
+    .write_data    (first_chunk),
+    .read          (table_read),
+    .read_address  (table_address),
+    .read_data     (first_q)
+  );
+
   // INITIALIZATION
   logic [11:0] init_count;
   logic        init_arm, init_arm_ready;
@@ -297,7 +328,7 @@ module command_unit
     .clk            (clk),
     .rst            (rst),
     .timeout_us     (exch_timeout_us),
-    .activity_valid (activity_valid && !port_rst),
+    .activity_valid (activity_valid && !port_reset),
     .activity_tag   (activity_ctx[10:0]),
     .arm_valid      (arm_valid),
     .arm_ready      (arm_ready),
@@ -345,66 +376,132 @@ module command_unit
     end
 
   // SHARED OUTPUTS
-  logic        open_ctx_request, end_ctx_request, open_ctx_taken, end_ctx_taken;
-  logic [7:0]  end_ctx_mask;
-  logic        end_ctx_write;
-  logic [255:0] end_ctx_wdata;
-  logic [63:0] end_item0;
-  logic [11:0] open_ctx_ctx, end_ctx_ctx;
-  logic [255:0] open_ctx_wdata;
-  logic [276:0] ctx_payload;
+  // The open writes items 0 and 1 in one request. That is what ctx_open does
+  // with zeros, so the context opens with it and saves a pipeline pass.
+  // Item 1 is written only by that open, always with zeros.
+  logic         open_ctx_request, end_ctx_request, open_ctx_taken, end_ctx_taken;
+  logic         open_ctx_accepted;
+  logic [7:0]   end_ctx_mask;
+  logic         end_ctx_write;
+  logic [63:0]  end_ctx_item0;
+  logic [63:0]  end_item0;
+  logic [11:0]  open_ctx_ctx, end_ctx_ctx;
+  logic [63:0]  open_ctx_item0;
+  logic [84:0]  ctx_payload;
 
-  command_hold #(.WIDTH(277)) ctx_hold (
-    .clk            (clk),
-    .rst            (rst),
-    .flush          (1'b0),
-    .first_request  (end_ctx_request),
-    .first_payload  ({end_ctx_ctx, end_ctx_write, end_ctx_mask, end_ctx_wdata}),
-    .first_taken    (end_ctx_taken),
-    .second_request (open_ctx_request),
-    .second_payload ({open_ctx_ctx, 1'b1, 8'b0000_0001, open_ctx_wdata}),
-    .second_taken   (open_ctx_taken),
-    .out_valid      (ctx_req_valid),
-    .out_ready      (ctx_req_ready),
-    .out_payload    (ctx_payload)
+  command_hold #(.WIDTH(85)) ctx_hold (
+    .clk             (clk),
+    .rst             (rst),
+    .flush           (1'b0),
+    .first_request   (end_ctx_request),
+    .first_payload   ({end_ctx_ctx, end_ctx_write, end_ctx_mask, end_ctx_item0}),
+    .first_taken     (end_ctx_taken),
+    .first_accepted  (),
+    .second_request  (open_ctx_request),
+    .second_payload  ({open_ctx_ctx, 1'b1, 8'b0000_0011, open_ctx_item0}),
+    .second_taken    (open_ctx_taken),
+    .second_accepted (open_ctx_accepted),
+    .out_valid       (ctx_req_valid),
+    .out_ready       (ctx_req_ready),
+    .out_payload     (ctx_payload)
   );
 
-  assign {ctx_req_ctx, ctx_req_write, ctx_req_item_mask, ctx_req_wdata} = ctx_payload;
+  assign {ctx_req_ctx, ctx_req_write, ctx_req_item_mask, ctx_req_wdata[63:0]} = ctx_payload;
+  assign ctx_req_wdata[255:64] = '0;
+  assign ctx_open_valid = 1'b0;
+  assign ctx_open_ctx   = '0;
 
-  logic        end_abort_request, close_abort_request, end_abort_taken, close_abort_taken;
+  logic        close_ctx_request, undo_ctx_request, close_ctx_taken, undo_ctx_taken;
+  logic        close_ctx_accepted, undo_ctx_accepted;
+  logic [11:0] close_ctx_ctx;
+
+  command_hold #(.WIDTH(12)) close_hold (
+    .clk             (clk),
+    .rst             (rst),
+    .flush           (1'b0),
+    .first_request   (close_ctx_request),
+    .first_payload   (close_ctx_ctx),
+    .first_taken     (close_ctx_taken),
+    .first_accepted  (close_ctx_accepted),
+    .second_request  (undo_ctx_request),
+    .second_payload  (open_ctx_ctx),
+    .second_taken    (undo_ctx_taken),
+    .second_accepted (undo_ctx_accepted),
+    .out_valid       (ctx_close_valid),
+    .out_ready       (ctx_close_ready),
+    .out_payload     (ctx_close_ctx)
+  );
+
+  logic        close_drop_request, undo_drop_request, close_drop_taken, undo_drop_taken;
+  logic        close_drop_accepted, undo_drop_accepted;
+  logic [13:0] close_drop_payload, undo_drop_payload;
+
+  command_hold #(.WIDTH(14)) drop_hold (
+    .clk             (clk),
+    .rst             (rst),
+    .flush           (port_reset),
+    .first_request   (close_drop_request),
+    .first_payload   (close_drop_payload),
+    .first_taken     (close_drop_taken),
+    .first_accepted  (close_drop_accepted),
+    .second_request  (undo_drop_request),
+    .second_payload  (undo_drop_payload),
+    .second_taken    (undo_drop_taken),
+    .second_accepted (undo_drop_accepted),
+    .out_valid       (lane_drop_valid),
+    .out_ready       (lane_drop_ready),
+    .out_payload     ({lane_drop_lane, lane_drop_ctx})
+  );
+
+  // The close engine and the open engine's undo share the second place of
+  // the tracker abort register. Bit 12 of the payload names the undo.
+  logic        end_abort_request, close_abort_request, undo_abort_request;
+  logic        end_abort_taken, close_abort_taken, undo_abort_taken, later_abort_taken;
+  logic        close_abort_accepted, undo_abort_accepted, later_abort_accepted;
   logic [11:0] end_abort_ctx, close_abort_ctx;
+  logic [12:0] abort_payload;
 
-  command_hold #(.WIDTH(12)) abort_hold (
-    .clk            (clk),
-    .rst            (rst),
-    .flush          (port_rst),
-    .first_request  (end_abort_request),
-    .first_payload  (end_abort_ctx),
-    .first_taken    (end_abort_taken),
-    .second_request (close_abort_request),
-    .second_payload (close_abort_ctx),
-    .second_taken   (close_abort_taken),
-    .out_valid      (tracker_abort_valid),
-    .out_ready      (tracker_abort_ready),
-    .out_payload    (tracker_abort_ctx)
+  command_hold #(.WIDTH(13)) abort_hold (
+    .clk             (clk),
+    .rst             (rst),
+    .flush           (port_reset),
+    .first_request   (end_abort_request),
+    .first_payload   ({1'b0, end_abort_ctx}),
+    .first_taken     (end_abort_taken),
+    .first_accepted  (),
+    .second_request  (close_abort_request || undo_abort_request),
+    .second_payload  (close_abort_request ? {1'b0, close_abort_ctx} : {1'b1, open_ctx_ctx}),
+    .second_taken    (later_abort_taken),
+    .second_accepted (later_abort_accepted),
+    .out_valid       (tracker_abort_valid),
+    .out_ready       (tracker_abort_ready),
+    .out_payload     (abort_payload)
   );
+
+  assign tracker_abort_ctx    = abort_payload[11:0];
+  assign close_abort_taken    = later_abort_taken && close_abort_request;
+  assign undo_abort_taken     = later_abort_taken && !close_abort_request;
+  assign close_abort_accepted = later_abort_accepted && !abort_payload[12];
+  assign undo_abort_accepted  = later_abort_accepted && abort_payload[12];
 
   logic        open_free_request, close_free_request, open_free_taken, close_free_taken;
   logic [14:0] open_free_chunk, close_free_chunk;
 
   command_hold #(.WIDTH(15)) free_hold (
-    .clk            (clk),
-    .rst            (rst),
-    .flush          (1'b0),
-    .first_request  (open_free_request),
-    .first_payload  (open_free_chunk),
-    .first_taken    (open_free_taken),
-    .second_request (close_free_request),
-    .second_payload (close_free_chunk),
-    .second_taken   (close_free_taken),
-    .out_valid      (chunk_free_valid),
-    .out_ready      (chunk_free_ready),
-    .out_payload    (chunk_free_chunk)
+    .clk             (clk),
+    .rst             (rst),
+    .flush           (1'b0),
+    .first_request   (open_free_request),
+    .first_payload   (open_free_chunk),
+    .first_taken     (open_free_taken),
+    .first_accepted  (),
+    .second_request  (close_free_request),
+    .second_payload  (close_free_chunk),
+    .second_taken    (close_free_taken),
+    .second_accepted (),
+    .out_valid       (chunk_free_valid),
+    .out_ready       (chunk_free_ready),
+    .out_payload     (chunk_free_chunk)
   );
 
   // STATUS RECORD FIFO
@@ -485,7 +582,7 @@ module command_unit
   response_t   send_entry;
 
   assign send_queue    = send_state == T_IDLE && accepting && queue_send != queue_write && !close_queue && !scan_queue;
-  assign tx_prio_valid = !port_rst && (send_state == T_WORD0 || send_state == T_WORD1 || send_state == T_WORD2);
+  assign tx_prio_valid = !port_reset && (send_state == T_WORD0 || send_state == T_WORD1 || send_state == T_WORD2);
   assign tx_prio_sof   = send_state == T_WORD0;
   assign tx_prio_eof   = send_state == T_WORD2;
   assign tx_prio_len   = 4'd3;
@@ -504,7 +601,7 @@ module command_unit
     end else if (queue_clear) begin
       send_state <= T_IDLE;
       queue_send <= '0;
-    end else if (port_rst)
+    end else if (port_reset)
       send_state <= T_IDLE;
     else
       case (send_state)
@@ -538,6 +635,8 @@ module command_unit
   // PARSER
   logic        parser_clear;
   logic        parsed;
+  logic        header_seen, count_seen;
+  logic [8:0]  descriptors_written;
   logic [10:0] block_tag;
   logic        block_direction;
   logic [5:0]  block_commands_m1;
@@ -556,85 +655,119 @@ module command_unit
   assign cmd_rx_ready = parser_ready && accepting;
 
   command_parser parser (
-    .clk            (clk),
-    .rst            (rst),
-    .clear          (parser_clear),
-    .in_valid       (cmd_rx_valid && accepting),
-    .in_ready       (parser_ready),
-    .in_data        (cmd_rx_data),
-    .in_words       (cmd_rx_words),
-    .in_sof         (cmd_rx_sof),
-    .in_eof         (cmd_rx_eof),
-    .done           (parsed),
-    .tag            (block_tag),
-    .direction      (block_direction),
-    .commands_m1    (block_commands_m1),
-    .descriptors_m1 (block_descriptors_m1),
-    .byte_count     (block_bytes),
-    .status         (block_status),
-    .fail_command   (block_fail_command),
-    .item_read      (item_read),
-    .item_index     (item_index),
-    .item_data      (item_data),
-    .chunk_select   (chunk_select),
-    .chunk_command  (chunk_command),
-    .chunk_offset   (chunk_offset)
+    .clk                 (clk),
+    .rst                 (rst),
+    .clear               (parser_clear),
+    .in_valid            (cmd_rx_valid && accepting),
+    .in_ready            (parser_ready),
+    .in_data             (cmd_rx_data),
+    .in_words            (cmd_rx_words),
+    .in_sof              (cmd_rx_sof),
+    .in_eof              (cmd_rx_eof),
+    .done                (parsed),
+    .header_seen         (header_seen),
+    .count_seen          (count_seen),
+    .descriptors_written (descriptors_written),
+    .tag                 (block_tag),
+    .direction           (block_direction),
+    .commands_m1         (block_commands_m1),
+    .descriptors_m1      (block_descriptors_m1),
+    .byte_count          (block_bytes),
+    .status              (block_status),
+    .fail_command        (block_fail_command),
+    .item_read           (item_read),
+    .item_index          (item_index),
+    .item_data           (item_data),
+    .chunk_select        (chunk_select),
+    .chunk_command       (chunk_command),
+    .chunk_offset        (chunk_offset)
   );
 
   // OPEN ENGINE
-  typedef enum logic [4:0] {
-    O_IDLE, O_WAIT, O_READ, O_LOOK, O_FAIL_RECORD, O_FAIL_EVENT, O_ALLOC, O_ROLLBACK,
-    O_LIST, O_CTX_OPEN, O_CTX_WRITE, O_RECORD, O_ARM, O_START, O_DONE
+  // The open runs beside the parse of its own block. The chunks, the list,
+  // the lane fill, the context and the tracker entry are made ahead of the
+  // verdict and undone if the verdict, the block's checks or the pool fail.
+  // Only the record makes the exchange visible, so it is written last.
+  typedef enum logic [3:0] {
+    O_IDLE, O_LOOK, O_LOOK_WAIT, O_LOOK_CHECK, O_RUN, O_UNDO, O_DECIDE, O_FAIL_RECORD, O_FAIL_EVENT,
+    O_COMMIT, O_SETTLE
   } open_state_t;
   open_state_t open_state;
+
+  typedef enum logic [2:0] {U_WAIT, U_CONTEXT, U_DROP, U_ABORT, U_FREE, U_DONE} undo_step_t;
+  undo_step_t undo_step;
 
   logic        close_busy;
   logic [10:0] close_tag;
   logic        close_release;      // the close is a port reset's release, not an acknowledgement
   logic        release_valid, release_taken;
   record_t     release_record;
+  logic [14:0] release_first;
   logic [10:0] release_tag;
-  logic        release_jump;       // the release takes the held block's tag out of turn
+  logic        release_jump;       // the release takes the block's tag out of turn
   logic        open_fail_valid, open_fail_taken;
   status_t     open_fail_status;
   logic [5:0]  open_fail_command;
   logic [2:0]  open_generation;
   logic [1:0]  open_lane;
   logic [3:0]  open_chunks_m1;
+  logic [4:0]  open_chunks;
   logic [14:0] chunk_numbers [16];
   logic [15:0] chunk_granted;
   logic [4:0]  alloc_requested, alloc_received;
   logic        alloc_empty;
+  logic        alloc_fire;
   logic [3:0]  rollback_index;
-  logic        open_aborting;
   logic        open_dropped;
-  logic        list_finished;
   logic        open_count;
   logic [6:0]  hold_cycles;
   logic        open_waits_release;  // asks the release to take the block's tag next
+  logic        verdict_valid, verdict_good;
+  logic        verdict_taken;
+  logic        open_failing;
+  logic        ctx_sent, ctx_written;
+  logic        tracker_sent, tracker_opened;
+  logic        lane_filled;
+  logic        open_armed, open_recorded, read_started;
+  logic        list_issue_done, list_drained;
+  logic        lane_chunk_open;      // a chunk is part way through the lane
+  logic        work_done, undo_quiet, undo_sent;
+  logic        commit_now, commit_done;
+  logic        list_finishing;
+  logic        tag_in_close;
+  logic        alloc_allowed;
+  logic [4:0]  alloc_limit;
+  logic        header_arriving;
 
-  assign open_address = block_tag;
-  assign open_arm_tag = block_tag;
-  assign open_ctx_ctx = context_of(block_tag);
+  assign open_address   = block_tag;
+  assign open_arm_tag   = block_tag;
+  assign open_ctx_ctx   = context_of(block_tag);
+  assign open_chunks_m1 = block_descriptors_m1[7:4];
+  assign open_chunks    = {1'b0, open_chunks_m1} + 5'd1;
+
+  // A tag whose old exchange is still being closed or handed to the close
+  // engine is not looked up: its record is already clear, but its context,
+  // lane entry, tracker entry and index are still in use.
+  assign tag_in_close = (close_busy && close_tag == block_tag) || (release_valid && release_tag == block_tag);
 
   always_comb begin
     open_table       = 1'b0;
     open_table_write = 1'b0;
     open_record      = '0;
     case (open_state)
-      // a background release blocks only its own tag, an acknowledgement close every tag
-      O_WAIT: open_table = acks_pending == '0 && !(close_busy && (!close_release || close_tag == block_tag))
-                        && !(release_valid && release_tag == block_tag);
+      O_IDLE: open_table = accepting && header_seen && !tag_in_close;
+      O_LOOK: open_table = !tag_in_close;
       O_FAIL_RECORD: begin
-        open_table            = 1'b1;
-        open_table_write      = 1'b1;
-        open_record.open      = 1'b1;
-        open_record.direction = block_direction;
+        open_table             = 1'b1;
+        open_table_write       = 1'b1;
+        open_record.open       = 1'b1;
+        open_record.direction  = block_direction;
         open_record.generation = open_generation;
         open_record.epoch      = epoch;
       end
-      O_RECORD: begin
-        open_table             = 1'b1;
+      O_RUN, O_COMMIT: begin
+        open_table             = open_state == O_RUN ? commit_now && !block_direction
+                                                     : !open_recorded && (!block_direction || read_started);
         open_table_write       = 1'b1;
         open_record.open       = 1'b1;
         open_record.live       = 1'b1;
@@ -648,108 +781,276 @@ module command_unit
     endcase
   end
 
-  assign open_arm        = open_state == O_ARM;
-  assign open_arm_enable = !block_direction;
-
-  // context item 0; item 1 belongs to the port's streams
-  always_comb begin
-    open_ctx_wdata          = '0;
-    open_ctx_wdata[0]       = 1'b1;
-    open_ctx_wdata[1]       = block_direction;
-    open_ctx_wdata[4:2]     = open_generation;
-    open_ctx_wdata[10:5]    = block_commands_m1;
-    open_ctx_wdata[18:11]   = block_descriptors_m1;
-    open_ctx_wdata[20:19]   = open_lane;
-    open_ctx_wdata[24:21]   = open_chunks_m1;
-    open_ctx_wdata[49:25]   = block_bytes[24:0];
-  end
-  assign open_ctx_request = open_state == O_CTX_WRITE;
-
-  assign chunk_alloc_valid = open_state == O_ALLOC && !open_aborting && !port_rst
-                          && alloc_requested != {1'b0, open_chunks_m1} + 5'd1;
-  assign open_free_request = open_state == O_ROLLBACK && chunk_granted[rollback_index];
-  assign open_free_chunk   = chunk_numbers[rollback_index];
-
-  assign ctx_open_valid  = open_state == O_CTX_OPEN;
-  assign ctx_open_ctx    = context_of(block_tag);
-
-  assign tracker_open_valid        = open_state == O_START && !port_rst && !block_direction;
   assign tracker_open_ctx          = context_of(block_tag);
-  assign read_start_valid          = open_state == O_START && !port_rst && block_direction;
   assign read_start_ctx            = context_of(block_tag);
   assign read_start_lane           = open_lane;
   assign read_start_bytes          = block_bytes;
   assign read_start_descriptors_m1 = block_descriptors_m1;
   assign read_start_generation     = open_generation;
 
-  assign cmd_verdict_ready = accepting && parsed && cmd_verdict_valid
-                          && ((open_state == O_IDLE && !cmd_verdict_good) || open_state == O_DONE);
+  assign open_arm        = (open_state == O_COMMIT || (open_state == O_RUN && commit_now)) && !block_direction
+                        && !open_armed;
+  assign open_arm_enable = 1'b1;
+
+  // context item 0; item 1 belongs to the port's streams
+  always_comb begin
+    open_ctx_item0        = '0;
+    open_ctx_item0[0]     = 1'b1;
+    open_ctx_item0[1]     = block_direction;
+    open_ctx_item0[4:2]   = open_generation;
+    open_ctx_item0[10:5]  = block_commands_m1;
+    open_ctx_item0[18:11] = block_descriptors_m1;
+    open_ctx_item0[20:19] = open_lane;
+    open_ctx_item0[24:21] = open_chunks_m1;
+    open_ctx_item0[49:25] = block_bytes[24:0];
+  end
+  assign open_ctx_request = open_state == O_RUN && count_seen && !ctx_sent;
+
+  // VERDICT
+  // The verdict is registered on its way in. It is taken through a ready
+  // flip-flop, set only once the block is open, failed or dropped.
+  assign verdict_taken = cmd_verdict_valid && cmd_verdict_ready;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      open_state      <= O_IDLE;
-      open_fail_valid <= 1'b0;
-      open_generation <= '0;
-      open_lane       <= '0;
-      open_chunks_m1  <= '0;
-      alloc_requested <= '0;
-      alloc_received  <= '0;
-      alloc_empty     <= 1'b0;
-      chunk_granted   <= '0;
-      rollback_index  <= '0;
-      open_aborting   <= 1'b0;
-      hold_cycles     <= '0;
-      open_waits_release <= 1'b0;
+      verdict_valid <= 1'b0;
+      verdict_good  <= 1'b0;
     end else begin
-      if (port_rst && open_state != O_IDLE)
-        open_aborting <= 1'b1;
+      verdict_valid <= cmd_verdict_valid && !verdict_taken && !port_reset;
+      verdict_good  <= cmd_verdict_good;
+    end
+
+  assign open_failing = port_reset || alloc_empty || (parsed && block_status != ST_GOOD)
+                     || (verdict_valid && !verdict_good);
+  assign work_done    = count_seen && alloc_received == open_chunks && !alloc_empty && list_finishing
+                     && ctx_written && (block_direction || tracker_opened);
+  // A write is recorded in the cycle its last list beat leaves. A read is
+  // started first, so that a stop can never reach the read stream before it.
+  assign commit_now   = !open_failing && parsed && verdict_valid && work_done;
+
+  // everything started ahead of the verdict has left or been answered
+  assign undo_quiet = alloc_received == alloc_requested && !chunk_alloc_valid && list_drained && !lane_chunk_open
+                   && !(ctx_sent && !ctx_written) && !tracker_open_valid;
+
+  assign alloc_fire        = chunk_alloc_valid && chunk_alloc_ready;
+  // The first chunk is asked for as soon as the header is in, while the tag
+  // is still being looked up, since every list has one. The others wait for
+  // a good verdict and good checks, so that a block that will not open holds
+  // at most one chunk of the pool that both ports share.
+  assign alloc_limit = (count_seen && parsed && verdict_valid && verdict_good && block_status == ST_GOOD)
+                     ? open_chunks : 5'd1;
+  assign header_arriving   = cmd_rx_valid && cmd_rx_ready && cmd_rx_sof;
+  assign alloc_allowed     = ((open_state == O_IDLE && accepting && (header_seen || header_arriving)) || open_state == O_LOOK
+                              || open_state == O_LOOK_WAIT || open_state == O_LOOK_CHECK || open_state == O_RUN)
+                          && !open_failing;
+  assign commit_done       = (open_recorded || (open_table && open_granted))
+                          && (block_direction || open_armed || (open_arm && arm_ready && !init_arm));
+  assign undo_ctx_request  = open_state == O_UNDO && undo_step == U_CONTEXT && !undo_sent;
+  assign undo_drop_request = open_state == O_UNDO && undo_step == U_DROP && !undo_sent && !port_reset;
+  assign undo_drop_payload = {open_lane, context_of(block_tag)};
+  assign undo_abort_request = open_state == O_UNDO && undo_step == U_ABORT && !undo_sent && !port_reset
+                           && !close_abort_request;
+  assign open_free_request = open_state == O_UNDO && undo_step == U_FREE && chunk_granted[rollback_index];
+  assign open_free_chunk   = chunk_numbers[rollback_index];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      open_state         <= O_IDLE;
+      undo_step          <= U_WAIT;
+      undo_sent          <= 1'b0;
+      open_fail_valid    <= 1'b0;
+      open_fail_status   <= ST_GOOD;
+      open_fail_command  <= '0;
+      open_generation    <= '0;
+      open_lane          <= '0;
+      alloc_requested    <= '0;
+      alloc_received     <= '0;
+      alloc_empty        <= 1'b0;
+      chunk_granted      <= '0;
+      chunk_alloc_valid  <= 1'b0;
+      rollback_index     <= '0;
+      hold_cycles        <= '0;
+      open_waits_release <= 1'b0;
+      open_dropped       <= 1'b0;
+      ctx_sent           <= 1'b0;
+      ctx_written        <= 1'b0;
+      tracker_sent       <= 1'b0;
+      tracker_opened     <= 1'b0;
+      tracker_open_valid <= 1'b0;
+      read_start_valid   <= 1'b0;
+      read_started       <= 1'b0;
+      open_armed         <= 1'b0;
+      open_recorded      <= 1'b0;
+      cmd_verdict_ready  <= 1'b0;
+    end else begin
+      // CHUNK REQUESTS
+      if (chunk_alloc_valid && !chunk_alloc_ready)
+        chunk_alloc_valid <= 1'b1;
+      else
+        chunk_alloc_valid <= alloc_allowed && alloc_requested + 5'(alloc_fire) + 5'd1 <= alloc_limit;
+      if (alloc_fire)
+        alloc_requested <= alloc_requested + 5'd1;
+      if (chunk_grant_valid) begin
+        alloc_received <= alloc_received + 5'd1;
+        if (chunk_grant_empty)
+          alloc_empty <= 1'b1;
+        else begin
+          chunk_granted[alloc_received[3:0]] <= 1'b1;
+          chunk_numbers[alloc_received[3:0]] <= chunk_grant_chunk;
+        end
+      end
+
+      // CONTEXT, TRACKER AND READ STREAM
+      if (open_ctx_taken)
+        ctx_sent <= 1'b1;
+      if (open_ctx_accepted)
+        ctx_written <= 1'b1;
+
+      if (tracker_open_valid && (tracker_open_ready || port_reset)) begin
+        tracker_open_valid <= 1'b0;
+        tracker_opened     <= !port_reset;
+      end else if (open_state == O_RUN && !open_failing && !block_direction && !tracker_sent) begin
+        tracker_open_valid <= 1'b1;
+        tracker_sent       <= 1'b1;
+      end
+
+      if (read_start_valid && (read_start_ready || port_reset)) begin
+        read_start_valid <= 1'b0;
+        read_started     <= !port_reset;
+      end else if (((open_state == O_RUN && commit_now) || open_state == O_COMMIT) && !port_reset
+                   && block_direction && !read_started)
+        read_start_valid <= 1'b1;
+
+      if (open_arm && arm_ready && !init_arm)
+        open_armed <= 1'b1;
+      if ((open_state == O_RUN || open_state == O_COMMIT) && open_table && open_granted)
+        open_recorded <= 1'b1;
+
+      if (verdict_taken || port_reset)
+        cmd_verdict_ready <= 1'b0;
+      else if ((open_state == O_SETTLE || ((open_state == O_RUN || open_state == O_COMMIT) && commit_done)) && parsed)
+        cmd_verdict_ready <= 1'b1;
 
       case (open_state)
-        O_IDLE:
-          if (accepting && parsed && cmd_verdict_valid && cmd_verdict_good)
-            open_state <= O_WAIT;
+        // the first chunk request may already go out in the cycle the header is seen
+        O_IDLE: begin
+          if (!header_seen) begin
+            alloc_requested <= '0;
+            alloc_received  <= '0;
+            alloc_empty     <= 1'b0;
+            chunk_granted   <= '0;
+          end
+          ctx_sent        <= 1'b0;
+          ctx_written     <= 1'b0;
+          tracker_sent    <= 1'b0;
+          tracker_opened  <= 1'b0;
+          read_started    <= 1'b0;
+          open_armed      <= 1'b0;
+          open_recorded   <= 1'b0;
+          open_dropped    <= 1'b0;
+          if (open_granted)
+            open_state <= O_LOOK_WAIT;
+        end
 
-        O_WAIT:
-          if (port_rst)
-            open_state <= O_IDLE;
-          else if (open_granted)
-            open_state <= O_READ;
+        O_LOOK:
+          if (port_reset) begin
+            undo_step  <= U_WAIT;
+            undo_sent  <= 1'b0;
+            open_state <= O_UNDO;
+          end else if (open_granted)
+            open_state <= O_LOOK_WAIT;
 
-        O_READ:
-          open_state <= O_LOOK;
+        O_LOOK_WAIT:
+          open_state <= O_LOOK_CHECK;
 
-        O_LOOK: begin
+        O_LOOK_CHECK: begin
           open_generation <= table_r.generation + 3'd1;
           open_lane       <= best_lane;
-          open_chunks_m1  <= block_descriptors_m1[7:4];
-          alloc_requested <= '0;
-          alloc_received  <= '0;
-          alloc_empty     <= 1'b0;
-          chunk_granted   <= '0;
-          if (port_rst)
-            open_state <= O_IDLE;
+          undo_step       <= U_WAIT;
+          undo_sent       <= 1'b0;
+          if (port_reset)
+            open_state <= O_UNDO;
           // a tag still held by the release after a port reset waits for its close
           else if (stale(table_r)) begin
             open_waits_release <= 1'b1;
-            open_state         <= O_WAIT;
+            open_state         <= O_LOOK;
           end
           // The acknowledgement that frees a reused tag can trail the block
-          // by up to 1 us, so a block for a tag whose response is queued is
-          // looked up again until then.
+          // by up to 1 us, and a batch of acknowledgements is closed one by
+          // one. A block for a tag whose response is queued is looked up
+          // again while any acknowledgement waits and for 90 cycles after.
           else if (table_r.open && table_r.queued && hold_cycles != 7'd90)
-            open_state <= O_WAIT;
-          else if (table_r.open)
-            open_state <= O_DONE;
-          else if (block_status != ST_GOOD) begin
-            open_fail_status  <= block_status;
-            open_fail_command <= block_fail_command;
-            open_state        <= O_FAIL_RECORD;
+            open_state <= O_LOOK;
+          // chunks asked for ahead of the lookup are returned
+          else if (table_r.open) begin
+            open_dropped <= 1'b1;
+            open_state   <= O_UNDO;
           end else
-            open_state <= O_ALLOC;
+            open_state <= O_RUN;
         end
 
+        O_RUN:
+          if (open_failing) begin
+            undo_step  <= U_WAIT;
+            undo_sent  <= 1'b0;
+            open_state <= O_UNDO;
+          end else if (commit_now)
+            open_state <= commit_done ? O_SETTLE : O_COMMIT;
+
+        O_UNDO:
+          case (undo_step)
+            U_WAIT:
+              if (undo_quiet) begin
+                rollback_index <= '0;
+                undo_step      <= ctx_written ? U_CONTEXT : U_DROP;
+              end
+            U_CONTEXT:
+              if (undo_ctx_taken)
+                undo_sent <= 1'b1;
+              else if (undo_ctx_accepted) begin
+                undo_sent <= 1'b0;
+                undo_step <= U_DROP;
+              end
+            U_DROP:
+              if (!lane_filled || port_reset || undo_drop_accepted) begin
+                undo_sent <= 1'b0;
+                undo_step <= U_ABORT;
+              end else if (undo_drop_taken)
+                undo_sent <= 1'b1;
+            U_ABORT:
+              if (!tracker_opened || port_reset || undo_abort_accepted) begin
+                undo_sent <= 1'b0;
+                undo_step <= U_FREE;
+              end else if (undo_abort_taken)
+                undo_sent <= 1'b1;
+            U_FREE:
+              if (!chunk_granted[rollback_index] || open_free_taken) begin
+                rollback_index <= rollback_index + 4'd1;
+                if (rollback_index == 4'd15)
+                  undo_step <= U_DONE;
+              end
+            default: begin
+              undo_step  <= U_WAIT;
+              open_state <= port_reset ? O_IDLE : open_dropped ? O_SETTLE : O_DECIDE;
+            end
+          endcase
+
+        // the block's verdict and checks decide what the undone open becomes
+        O_DECIDE:
+          if (port_reset)
+            open_state <= O_IDLE;
+          else if (parsed && verdict_valid) begin
+            if (!verdict_good)
+              open_state <= O_SETTLE;
+            else begin
+              open_fail_status  <= block_status != ST_GOOD ? block_status : ST_RESOURCE;
+              open_fail_command <= block_status != ST_GOOD ? block_fail_command : 6'd0;
+              open_state        <= O_FAIL_RECORD;
+            end
+          end
+
         O_FAIL_RECORD:
-          if (port_rst)
+          if (port_reset)
             open_state <= O_IDLE;
           else if (open_granted) begin
             open_fail_valid <= 1'b1;
@@ -757,118 +1058,61 @@ module command_unit
           end
 
         O_FAIL_EVENT:
-          if (port_rst) begin
+          if (port_reset) begin
             open_fail_valid <= 1'b0;
             open_state      <= O_IDLE;
           end else if (open_fail_taken) begin
             open_fail_valid <= 1'b0;
-            open_state      <= O_DONE;
+            open_state      <= O_SETTLE;
           end
 
-        O_ALLOC: begin
-          if (chunk_alloc_valid && chunk_alloc_ready)
-            alloc_requested <= alloc_requested + 5'd1;
-          if (chunk_grant_valid) begin
-            alloc_received <= alloc_received + 5'd1;
-            if (chunk_grant_empty)
-              alloc_empty <= 1'b1;
-            else begin
-              chunk_granted[alloc_received[3:0]] <= 1'b1;
-              chunk_numbers[alloc_received[3:0]] <= chunk_grant_chunk;
-            end
-          end
-          if (alloc_received == alloc_requested && (open_aborting || port_rst || alloc_empty)
-              && !(chunk_alloc_valid && chunk_alloc_ready)) begin
-            rollback_index <= '0;
-            open_state     <= O_ROLLBACK;
-          end else if (alloc_received == {1'b0, open_chunks_m1} + 5'd1 && !alloc_empty && !chunk_grant_valid)
-            open_state <= O_LIST;
-        end
+        // a port reset after the record is written leaves the exchange to the scan
+        O_COMMIT:
+          if (port_reset) begin
+            undo_step  <= U_WAIT;
+            undo_sent  <= 1'b0;
+            open_state <= (open_recorded || (open_table && open_granted)) ? O_IDLE : O_UNDO;
+          end else if (commit_done)
+            open_state <= O_SETTLE;
 
-        O_ROLLBACK:
-          if (!chunk_granted[rollback_index] || open_free_taken) begin
-            rollback_index <= rollback_index + 4'd1;
-            if (rollback_index == open_chunks_m1) begin
-              if (open_aborting || port_rst)
-                open_state <= O_IDLE;
-              else begin
-                open_fail_status  <= ST_RESOURCE;
-                open_fail_command <= '0;
-                open_state        <= O_FAIL_RECORD;
-              end
-            end
-          end
-
-        O_LIST:
-          if (list_finished)
-            open_state <= (open_aborting || port_rst) ? O_ROLLBACK : O_CTX_OPEN;
-
-        O_CTX_OPEN:
-          if (ctx_open_ready)
-            open_state <= O_CTX_WRITE;
-
-        O_CTX_WRITE:
-          if (open_ctx_taken)
-            open_state <= O_RECORD;
-
-        O_RECORD:
-          if (open_granted)
-            open_state <= O_ARM;
-
-        O_ARM:
-          if (arm_ready && !init_arm)
-            open_state <= O_START;
-
-        O_START:
-          if (port_rst || open_aborting)
-            open_state <= O_IDLE;
-          else if ((tracker_open_valid && tracker_open_ready) || (read_start_valid && read_start_ready))
-            open_state <= O_DONE;
-
-        O_DONE:
-          if (port_rst || open_aborting || cmd_verdict_ready)
+        O_SETTLE:
+          if (port_reset || verdict_taken)
             open_state <= O_IDLE;
 
         default: open_state <= O_IDLE;
       endcase
 
-      if (open_state == O_IDLE) begin
-        open_aborting <= 1'b0;
-        hold_cycles   <= '0;
-      end else if (hold_cycles != 7'd90)
+      if (open_state == O_IDLE || acks_pending != '0 || (close_busy && !close_release))
+        hold_cycles <= '0;
+      else if (hold_cycles != 7'd90)
         hold_cycles <= hold_cycles + 7'd1;
-      if (open_state == O_LIST && list_finished)
-        rollback_index <= '0;
       if (open_state == O_IDLE || release_jump)
         open_waits_release <= 1'b0;
     end
 
   // the open and the drop of a duplicate are counted when the verdict is taken
-  assign open_count   = cmd_verdict_ready && open_state == O_DONE && !open_dropped;
-  assign parser_clear = port_rst || cmd_verdict_ready;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      open_dropped <= 1'b0;
-    else if (open_state == O_LOOK)
-      open_dropped <= table_r.open;
+  assign open_count   = verdict_taken && cmd_verdict_good && !open_dropped;
+  assign parser_clear = port_reset || verdict_taken;
 
   // lane load follows the chunks of every opened exchange
   always_ff @(posedge clk or posedge rst)
     if (rst)
       load_add <= 1'b0;
     else
-      load_add <= open_state == O_RECORD && open_granted;
+      load_add <= (open_state == O_RUN || open_state == O_COMMIT) && open_table && open_granted;
 
+  assign first_chunk     = chunk_numbers[0];
+  assign first_write     = (open_state == O_RUN || open_state == O_COMMIT) && open_table && open_granted;
   assign load_add_lane   = open_lane;
-  assign load_add_chunks = {1'b0, open_chunks_m1} + 5'd1;
+  assign load_add_chunks = open_chunks;
 
   // LIST WRITER
-  // Each chunk goes out as its descriptors and then its index entry, on the
+  // Each chunk goes out as its index entry and then its descriptors, on the
   // list port and, when the lane had room at the chunk's start, on the lane.
+  // It follows the parser: a beat is issued once its chunk is granted and its
+  // descriptor, or for the index entry the chunk's first one, is in the buffer.
   logic [3:0]  list_chunk;
   logic [4:0]  list_beat;
-  logic        list_issue_done;
   logic        stage_valid;
   logic        stage_index, stage_last, coded_last;
   logic [3:0]  stage_chunk;
@@ -878,6 +1122,8 @@ module command_unit
   logic [4:0]  chunk_size;
   logic        outputs_free;
   logic        issue;
+  logic        beat_present;
+  logic [8:0]  beat_descriptor;
   logic        list_out_valid, fill_out_valid;
   logic [63:0] stage_data;
   index_entry_t stage_entry;
@@ -895,22 +1141,34 @@ module command_unit
   localparam logic [18:0] INDEX_ITEMS = SRAM_INDEX_BASE[19:1];
   localparam logic [18:0] POOL_ITEMS  = SRAM_POOL_BASE[19:1];
 
-  assign chunk_size   = (list_chunk == open_chunks_m1) ? {1'b0, block_descriptors_m1[3:0]} + 5'd1 : 5'd16;
-  assign outputs_free = (!list_out_valid || list_write_ready) && (!fill_out_valid || lane_fill_ready || port_rst);
-  assign stage_moves  = stage_valid && (!coded_valid || outputs_free);
-  assign issue        = open_state == O_LIST && !list_issue_done && !open_aborting && !port_rst
-                     && (!stage_valid || stage_moves);
+  assign chunk_size      = (list_chunk == open_chunks_m1) ? {1'b0, block_descriptors_m1[3:0]} + 5'd1 : 5'd16;
+  assign beat_descriptor = {1'b0, list_chunk, list_beat == 5'd0 ? 4'd0 : 4'(list_beat - 5'd1)};
+  // The index entry of chunk 0 names command 0 at offset 0 whatever the
+  // descriptors say, so it goes out before the first descriptor is parsed.
+  assign beat_present    = chunk_granted[list_chunk]
+                        && (descriptors_written > beat_descriptor || (list_chunk == 4'd0 && list_beat == 5'd0));
+  assign outputs_free    = (!list_out_valid || list_write_ready) && (!fill_out_valid || lane_fill_ready || port_reset);
+  assign stage_moves     = stage_valid && (!coded_valid || outputs_free);
+  // A lane takes a chunk from its index entry to its last descriptor and
+  // serves no drop in between, so an undo finishes the chunk it started on
+  // the lane, with whatever the buffer holds, before it drops it.
+  assign lane_chunk_open = list_beat != 5'd0 && chunk_through;
+  assign issue           = ((open_state == O_RUN && count_seen && beat_present) || (open_state == O_UNDO && lane_chunk_open))
+                        && !list_issue_done && (!stage_valid || stage_moves);
   // each chunk goes out as its index entry (beat 0) then its descriptors, the order the lanes load in
-  assign item_read    = issue && list_beat != 5'd0;
-  assign item_index   = {list_chunk, 4'(list_beat - 5'd1)};
-  assign chunk_select = stage_chunk;
-  assign list_finished = list_issue_done && !stage_valid && !coded_valid && !list_out_valid && !fill_out_valid;
+  assign item_read     = issue && list_beat != 5'd0;
+  assign item_index    = beat_descriptor[7:0];
+  assign chunk_select  = stage_chunk;
+  assign list_drained  = !stage_valid && !coded_valid && !list_out_valid && !fill_out_valid;
+  // the last beat leaves in this cycle
+  assign list_finishing = list_issue_done && !stage_valid && !coded_valid && (!list_out_valid || list_write_ready)
+                       && (!fill_out_valid || lane_fill_ready || port_reset);
 
   assign stage_size          = (stage_chunk == open_chunks_m1) ? {1'b0, block_descriptors_m1[3:0]} + 5'd1 : 5'd16;
   assign stage_entry.reserved      = '0;
   assign stage_entry.count_minus_1 = stage_size - 5'd1;
-  assign stage_entry.offset_words  = chunk_offset;
-  assign stage_entry.command       = chunk_command;
+  assign stage_entry.offset_words  = stage_chunk == 4'd0 ? 30'd0 : chunk_offset;
+  assign stage_entry.command       = stage_chunk == 4'd0 ? 6'd0 : chunk_command;
   assign stage_entry.chunk         = chunk_numbers[stage_chunk];
   assign stage_data = stage_index ? stage_entry : item_data;
 
@@ -926,8 +1184,8 @@ module command_unit
   );
 
   assign list_write_valid = list_out_valid;
-  assign lane_fill_valid  = fill_out_valid && !port_rst;
-  assign fill_keep        = fill_out_valid && !lane_fill_ready && !port_rst;
+  assign lane_fill_valid  = fill_out_valid;
+  assign fill_keep        = fill_out_valid && !lane_fill_ready && !port_reset;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -939,14 +1197,14 @@ module command_unit
       list_out_valid  <= 1'b0;
       fill_out_valid  <= 1'b0;
       chunk_through   <= 1'b0;
+      lane_filled     <= 1'b0;
     end else begin
-      if (open_state != O_LIST) begin
+      if (open_state == O_IDLE) begin
         list_chunk      <= '0;
         list_beat       <= '0;
         list_issue_done <= 1'b0;
-      end else if (open_aborting || port_rst)
-        list_issue_done <= 1'b1;
-      else if (issue) begin
+        lane_filled     <= 1'b0;
+      end else if (issue) begin
         if (list_beat == chunk_size) begin
           list_beat <= '0;
           if (list_chunk == open_chunks_m1)
@@ -958,6 +1216,8 @@ module command_unit
         if (list_beat == 5'd0)
           chunk_through <= lane_room[open_lane];
       end
+      if (lane_fill_valid && lane_fill_ready)
+        lane_filled <= 1'b1;
 
       if (issue) begin
         stage_valid   <= 1'b1;
@@ -976,7 +1236,7 @@ module command_unit
 
       if (coded_valid && outputs_free) begin
         list_out_valid <= 1'b1;
-        fill_out_valid <= coded_through && !port_rst;
+        fill_out_valid <= coded_through && !port_reset;
       end else begin
         if (list_write_ready)
           list_out_valid <= 1'b0;
@@ -1019,7 +1279,7 @@ module command_unit
     if (rst) begin
       abort_valid <= 1'b0;
       abort_tag   <= '0;
-    end else if (port_rst)
+    end else if (port_reset)
       abort_valid <= 1'b0;
     else if (abort_taken)
       abort_valid <= 1'b0;
@@ -1052,19 +1312,94 @@ module command_unit
   logic        end_dropped;
   logic        end_count_failed;
 
+  // END EVENT INPUTS
+  // Each source lands in a register of its own, so that no ready of this
+  // unit depends on another source's valid. Nothing more is taken while any
+  // is held, so events of different cycles keep their order and the first
+  // end still wins.
+  logic        event_held, done_held, fail_held, stream_held, any_held;
+  logic        event_taken, done_taken, fail_taken, stream_taken;
+  logic [10:0] event_tag, done_tag, fail_tag, stream_tag;
+  logic        event_failed;
+  status_t     event_code, fail_code, stream_code;
+  logic [5:0]  event_index, fail_index, stream_index;
+  logic [11:0] done_seq, fail_seq;
+  logic        fail_seq_valid;
+
+  assign any_held          = event_held || done_held || fail_held || stream_held;
+  assign event_ready       = accepting && !any_held;
+  assign read_done_ready   = accepting && !any_held;
+  assign read_fail_ready   = accepting && !any_held;
+  assign stream_fail_ready = accepting && !any_held;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      event_held  <= 1'b0;
+      done_held   <= 1'b0;
+      fail_held   <= 1'b0;
+      stream_held <= 1'b0;
+    end else if (port_reset) begin
+      event_held  <= 1'b0;
+      done_held   <= 1'b0;
+      fail_held   <= 1'b0;
+      stream_held <= 1'b0;
+    end else begin
+      if (event_valid && event_ready)
+        event_held <= 1'b1;
+      else if (event_taken)
+        event_held <= 1'b0;
+      if (read_done_valid && read_done_ready)
+        done_held <= 1'b1;
+      else if (done_taken)
+        done_held <= 1'b0;
+      if (read_fail_valid && read_fail_ready)
+        fail_held <= 1'b1;
+      else if (fail_taken)
+        fail_held <= 1'b0;
+      if (stream_fail_valid && stream_fail_ready)
+        stream_held <= 1'b1;
+      else if (stream_taken)
+        stream_held <= 1'b0;
+    end
+
+  always_ff @(posedge clk) begin
+    if (event_valid && event_ready) begin
+      event_tag    <= event_ctx[10:0];
+      event_failed <= event_fail;
+      event_code   <= status_t'(event_status);
+      event_index  <= event_command;
+    end
+    if (read_done_valid && read_done_ready) begin
+      done_tag <= read_done_ctx[10:0];
+      done_seq <= read_done_seq;
+    end
+    if (read_fail_valid && read_fail_ready) begin
+      fail_tag       <= read_fail_ctx[10:0];
+      fail_code      <= status_t'(read_fail_status);
+      fail_index     <= read_fail_command;
+      fail_seq       <= read_fail_seq;
+      fail_seq_valid <= read_fail_seq_valid;
+    end
+    if (stream_fail_valid && stream_fail_ready) begin
+      stream_tag   <= stream_fail_ctx[10:0];
+      stream_code  <= status_t'(stream_fail_status);
+      stream_index <= stream_fail_command;
+    end
+  end
+
   assign end_pick = end_state == E_IDLE && accepting;
 
   // An open failure moves only when the end engine picks it, so one that
   // comes while another exchange is ending waits instead of being lost.
-  assign open_fail_taken   = end_pick && open_fail_valid && open_state == O_FAIL_EVENT;
-  assign event_ready       = end_pick && !open_fail_valid;
-  assign read_done_ready   = end_pick && !open_fail_valid && !event_valid;
-  assign read_fail_ready   = end_pick && !open_fail_valid && !event_valid && !read_done_valid;
-  assign stream_fail_ready = end_pick && !open_fail_valid && !event_valid && !read_done_valid && !read_fail_valid;
-  assign abort_taken       = end_pick && !open_fail_valid && !event_valid && !read_done_valid && !read_fail_valid
-                          && !stream_fail_valid && abort_valid;
-  assign expired_ready     = end_pick && !open_fail_valid && !event_valid && !read_done_valid && !read_fail_valid
-                          && !stream_fail_valid && !abort_valid;
+  assign open_fail_taken = end_pick && open_fail_valid && open_state == O_FAIL_EVENT;
+  assign event_taken     = end_pick && !open_fail_valid && event_held;
+  assign done_taken      = end_pick && !open_fail_valid && !event_held && done_held;
+  assign fail_taken      = end_pick && !open_fail_valid && !event_held && !done_held && fail_held;
+  assign stream_taken    = end_pick && !open_fail_valid && !event_held && !done_held && !fail_held && stream_held;
+  assign abort_taken     = end_pick && !open_fail_valid && !event_held && !done_held && !fail_held && !stream_held
+                        && abort_valid;
+  assign expired_ready   = end_pick && !open_fail_valid && !event_held && !done_held && !fail_held && !stream_held
+                        && !abort_valid;
 
   assign end_failing = end_status != ST_GOOD;
   assign end_address = end_tag;
@@ -1081,7 +1416,7 @@ module command_unit
         end_record.ended = 1'b1;
       end
       E_PUSH: begin
-        end_table         = !port_rst && !queue_full;
+        end_table         = !port_reset && !queue_full;
         end_table_write   = 1'b1;
         end_record.ended  = 1'b1;
         end_record.queued = 1'b1;
@@ -1090,9 +1425,9 @@ module command_unit
     endcase
   end
 
-  assign end_abort_request = end_state == E_TRACKER && !port_rst;
+  assign end_abort_request = end_state == E_TRACKER && !port_reset;
   assign end_abort_ctx     = context_of(end_tag);
-  assign read_stop_valid   = end_state == E_STOP && !port_rst;
+  assign read_stop_valid   = end_state == E_STOP && !port_reset;
   assign read_stop_ctx     = context_of(end_tag);
 
   assign end_ctx_request = end_state == E_CONTEXT || end_state == E_SENT;
@@ -1101,11 +1436,10 @@ module command_unit
   assign end_ctx_write   = end_state == E_SENT;
   assign end_ctx_mask    = end_state == E_SENT ? 8'b0000_0001 : 8'b0000_0011;
   always_comb begin
-    end_ctx_wdata         = '0;
-    end_ctx_wdata[63:0]   = end_item0;
-    end_ctx_wdata[53:50]  = end_status;
-    end_ctx_wdata[59:54]  = end_command;
-    end_ctx_wdata[60]     = 1'b1;
+    end_ctx_item0        = end_item0;
+    end_ctx_item0[53:50] = end_status;
+    end_ctx_item0[59:54] = end_command;
+    end_ctx_item0[60]    = 1'b1;
   end
 
   assign queue_push = end_state == E_PUSH && end_granted;
@@ -1150,33 +1484,33 @@ module command_unit
               end_command  <= open_fail_command;
               end_residual <= block_bytes;
               end_state    <= E_READ;
-            end else if (event_valid) begin
+            end else if (event_held) begin
               end_source  <= FROM_TRACKER;
-              end_tag     <= event_ctx[10:0];
-              end_status  <= event_fail ? status_t'(event_status) : ST_GOOD;
-              end_command <= event_fail ? event_command : 6'd0;
+              end_tag     <= event_tag;
+              end_status  <= event_failed ? event_code : ST_GOOD;
+              end_command <= event_failed ? event_index : 6'd0;
               end_state   <= E_READ;
-            end else if (read_done_valid) begin
+            end else if (done_held) begin
               end_source    <= FROM_READ_DONE;
-              end_tag       <= read_done_ctx[10:0];
+              end_tag       <= done_tag;
               end_status    <= ST_GOOD;
               end_command   <= '0;
-              end_seq       <= read_done_seq;
+              end_seq       <= done_seq;
               end_seq_valid <= 1'b1;
               end_state     <= E_READ;
-            end else if (read_fail_valid) begin
+            end else if (fail_held) begin
               end_source    <= FROM_READ_FAIL;
-              end_tag       <= read_fail_ctx[10:0];
-              end_status    <= status_t'(read_fail_status);
-              end_command   <= read_fail_command;
-              end_seq       <= read_fail_seq;
-              end_seq_valid <= read_fail_seq_valid;
+              end_tag       <= fail_tag;
+              end_status    <= fail_code;
+              end_command   <= fail_index;
+              end_seq       <= fail_seq;
+              end_seq_valid <= fail_seq_valid;
               end_state     <= E_READ;
-            end else if (stream_fail_valid) begin
+            end else if (stream_held) begin
               end_source  <= FROM_STREAM;
-              end_tag     <= stream_fail_ctx[10:0];
-              end_status  <= status_t'(stream_fail_status);
-              end_command <= stream_fail_command;
+              end_tag     <= stream_tag;
+              end_status  <= stream_code;
+              end_command <= stream_index;
               end_state   <= E_READ;
             end else if (abort_valid) begin
               end_source  <= FROM_ABORT;
@@ -1204,8 +1538,8 @@ module command_unit
         E_CHECK: begin
           end_current <= table_r;
           // first end wins; an abort that ends nothing is counted
-          if (!table_r.open || table_r.ended || stale(table_r) || port_rst) begin
-            end_dropped <= end_source == FROM_ABORT && !port_rst;
+          if (!table_r.open || table_r.ended || stale(table_r) || port_reset) begin
+            end_dropped <= end_source == FROM_ABORT && !port_reset;
             end_state   <= E_IDLE;
           end else
             end_state <= E_MARK;
@@ -1214,7 +1548,7 @@ module command_unit
         E_MARK:
           if (end_granted) begin
             end_count_failed <= end_failing;
-            if (port_rst)
+            if (port_reset)
               end_state <= E_IDLE;
             else if (end_failing && end_current.live && !end_current.direction)
               end_state <= E_TRACKER;
@@ -1229,19 +1563,19 @@ module command_unit
           end
 
         E_TRACKER:
-          if (port_rst)
+          if (port_reset)
             end_state <= E_IDLE;
           else if (end_abort_taken)
             end_state <= E_CONTEXT;
 
         E_STOP:
-          if (port_rst)
+          if (port_reset)
             end_state <= E_IDLE;
           else if (read_stop_ready)
             end_state <= E_STOPPED;
 
         E_STOPPED:
-          if (port_rst)
+          if (port_reset)
             end_state <= E_IDLE;
           else if (read_stopped_valid) begin
             end_seq       <= read_stopped_seq;
@@ -1260,17 +1594,17 @@ module command_unit
             // item 1 holds the bytes covered (write) or sent (read) in order
             end_residual <= ctx_resp_error ? '1 : {7'd0, ctx_resp_rdata[49:25]} - {7'd0, ctx_resp_rdata[88:64]};
             end_item0    <= ctx_resp_rdata[63:0];
-            end_state    <= port_rst ? E_IDLE : (ctx_resp_error ? E_PUSH : E_SENT);
+            end_state    <= port_reset ? E_IDLE : (ctx_resp_error ? E_PUSH : E_SENT);
           end
 
         E_SENT:
-          if (port_rst)
+          if (port_reset)
             end_state <= E_IDLE;
           else if (end_ctx_taken)
             end_state <= E_PUSH;
 
         E_PUSH:
-          if (port_rst)
+          if (port_reset)
             end_state <= E_IDLE;
           else if (end_granted)
             end_state <= E_IDLE;
@@ -1288,17 +1622,21 @@ module command_unit
       queue_write <= queue_write + 1'b1;
 
   // CLOSE ENGINE
-  typedef enum logic [4:0] {
-    C_IDLE, C_ENTRY, C_POST, C_READ, C_WAIT, C_HOLD, C_CLEAR, C_RELEASE, C_CTX_CLOSE, C_DROP, C_TRACKER,
-    C_INDEX, C_DONE
+  typedef enum logic [3:0] {
+    C_IDLE, C_ENTRY, C_POST, C_READ, C_WAIT, C_HOLD, C_CLEAR, C_RELEASE, C_OUTPUTS, C_INDEX, C_DONE
   } close_state_t;
   close_state_t close_state;
 
   response_t   close_entry;
   record_t     close_current;
+  logic [14:0] close_first;
   logic        close_post;
+  logic        close_ctx_sent, close_ctx_done;
+  logic        close_drop_sent, close_drop_done;
+  logic        close_abort_sent, close_abort_done;
 
-  // chunk free: index reads issued back to back, returns queued in order
+  // Chunk 0 is named by the record. The index entries of the others are read
+  // back to back and their returns queued in order.
   logic [4:0]  close_issued, close_returned, close_freed, close_chunks;
   logic [14:0] close_chunk [16];
   logic [15:0] close_chunk_good;
@@ -1318,20 +1656,21 @@ module command_unit
     close_record.generation = close_current.generation;
   end
 
-  assign ctx_close_valid     = close_state == C_CTX_CLOSE;
-  assign ctx_close_ctx       = context_of(close_tag);
-  assign lane_drop_valid     = close_state == C_DROP && !port_rst;
-  assign lane_drop_lane      = close_current.lane;
-  assign lane_drop_ctx       = context_of(close_tag);
-  assign close_abort_request = close_state == C_TRACKER && !port_rst;
+  // context close, lane drop and tracker abort go out together
+  assign close_ctx_request   = close_state == C_OUTPUTS && !close_ctx_sent;
+  assign close_ctx_ctx       = context_of(close_tag);
+  assign close_drop_request  = close_state == C_OUTPUTS && !close_drop_sent && !port_reset;
+  assign close_drop_payload  = {close_current.lane, context_of(close_tag)};
+  assign close_abort_request = close_state == C_OUTPUTS && !close_abort_sent && !port_reset
+                            && !close_current.direction;
   assign close_abort_ctx     = context_of(close_tag);
   assign close_chunks        = {1'b0, close_current.chunks_m1} + 5'd1;
   assign index_read_valid    = close_state == C_INDEX && close_issued != close_chunks;
   assign index_read_ctx      = context_of(close_tag);
   assign index_read_entry    = close_issued[3:0];
   assign close_free_request  = close_state == C_INDEX && close_freed != close_returned
-                            && close_chunk_good[close_freed[3:0]];
-  assign close_free_chunk    = close_chunk[close_freed[3:0]];
+                            && (close_freed == 5'd0 || close_chunk_good[close_freed[3:0]]);
+  assign close_free_chunk    = close_freed == 5'd0 ? close_first : close_chunk[close_freed[3:0]];
 
   // an entry that can't be read leaves its chunk out of the pool
   always_ff @(posedge clk)
@@ -1340,20 +1679,27 @@ module command_unit
       close_chunk_good[close_returned[3:0]] <= !index_data_error;
     end
 
-  assign load_subtract        = close_state == C_DONE && !port_rst && !close_release;
+  assign load_subtract        = close_state == C_DONE && !port_reset && !close_release;
   assign load_subtract_lane   = close_current.lane;
   assign load_subtract_chunks = {1'b0, close_current.chunks_m1} + 5'd1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      close_state   <= C_IDLE;
-      close_tag     <= '0;
-      close_current <= '0;
-      close_issued   <= '0;
-      close_returned <= '0;
-      close_freed    <= '0;
-      close_release  <= 1'b0;
-      queue_ack     <= '0;
+      close_state      <= C_IDLE;
+      close_tag        <= '0;
+      close_current    <= '0;
+      close_first      <= '0;
+      close_issued     <= '0;
+      close_returned   <= '0;
+      close_freed      <= '0;
+      close_release    <= 1'b0;
+      close_ctx_sent   <= 1'b0;
+      close_ctx_done   <= 1'b0;
+      close_drop_sent  <= 1'b0;
+      close_drop_done  <= 1'b0;
+      close_abort_sent <= 1'b0;
+      close_abort_done <= 1'b0;
+      queue_ack        <= '0;
     end else begin
       case (close_state)
         C_IDLE:
@@ -1364,6 +1710,7 @@ module command_unit
             close_release <= 1'b1;
             close_tag     <= release_tag;
             close_current <= release_record;
+            close_first   <= release_first;
             close_state   <= C_RELEASE;
           end
 
@@ -1374,13 +1721,13 @@ module command_unit
           if (queue_q.status != ST_GOOD || status_all)
             close_state <= C_POST;
           else
-            close_state <= port_rst ? C_IDLE : C_READ;
+            close_state <= port_reset ? C_IDLE : C_READ;
         end
 
         // the exchange is released by the scan when its port is in reset
         C_POST:
           if (close_post)
-            close_state <= port_rst ? C_IDLE : C_READ;
+            close_state <= port_reset ? C_IDLE : C_READ;
 
         C_READ:
           if (close_granted)
@@ -1391,6 +1738,7 @@ module command_unit
 
         C_HOLD: begin
           close_current <= table_r;
+          close_first   <= first_r;
           close_state   <= C_CLEAR;
         end
 
@@ -1399,30 +1747,45 @@ module command_unit
             close_state <= C_RELEASE;
 
         C_RELEASE: begin
-          close_issued   <= '0;
-          close_returned <= '0;
-          close_freed    <= '0;
-          close_state    <= close_current.live ? C_CTX_CLOSE : C_IDLE;
+          close_issued     <= 5'd1;
+          close_returned   <= 5'd1;
+          close_freed      <= '0;
+          close_ctx_sent   <= 1'b0;
+          close_ctx_done   <= 1'b0;
+          close_drop_sent  <= 1'b0;
+          close_drop_done  <= 1'b0;
+          close_abort_sent <= 1'b0;
+          close_abort_done <= 1'b0;
+          close_state      <= close_current.live ? C_OUTPUTS : C_IDLE;
         end
 
-        C_CTX_CLOSE:
-          if (ctx_close_ready)
-            close_state <= C_DROP;
-
-        C_DROP:
-          if (port_rst || lane_drop_ready)
-            close_state <= C_TRACKER;
-
-        C_TRACKER:
-          if (port_rst || close_current.direction || close_abort_taken)
+        // Each request must have left the unit before the tag can be opened
+        // again, so that its neighbour never sees the new open first.
+        C_OUTPUTS: begin
+          if (close_ctx_taken)
+            close_ctx_sent <= 1'b1;
+          if (close_ctx_accepted)
+            close_ctx_done <= 1'b1;
+          if (close_drop_taken)
+            close_drop_sent <= 1'b1;
+          if (close_drop_accepted)
+            close_drop_done <= 1'b1;
+          if (close_abort_taken)
+            close_abort_sent <= 1'b1;
+          if (close_abort_accepted)
+            close_abort_done <= 1'b1;
+          if (close_ctx_done && (close_drop_done || port_reset)
+              && (close_abort_done || close_current.direction || port_reset))
             close_state <= C_INDEX;
+        end
 
         C_INDEX: begin
           if (index_read_valid && index_read_ready)
             close_issued <= close_issued + 5'd1;
           if (index_data_valid)
             close_returned <= close_returned + 5'd1;
-          if (close_freed != close_returned && (close_free_taken || !close_chunk_good[close_freed[3:0]]))
+          if (close_freed != close_returned
+              && (close_free_taken || (close_freed != 5'd0 && !close_chunk_good[close_freed[3:0]])))
             close_freed <= close_freed + 5'd1;
           if (close_freed == close_chunks)
             close_state <= C_DONE;
@@ -1466,9 +1829,16 @@ module command_unit
   logic [10:0] release_address, release_read_tag;
   logic [10:0] release_tag_held;
   record_t     release_record_held;
+  logic [14:0] release_first_held;
 
   assign scan_active = scan_state != S_IDLE;
-  assign scan_busy   = init_busy || (port_rst && scan_state != S_DONE) || (scan_state != S_IDLE && scan_state != S_DONE);
+  // scan_busy rises two cycles after port_rst, well inside the reset
+  // sequencer's own states, and falls a cycle after the last record.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      scan_busy <= 1'b1;
+    else
+      scan_busy <= init_busy || (port_reset && scan_state != S_DONE) || (scan_state != S_IDLE && scan_state != S_DONE);
 
   // a read is started only when its record is sure to find room
   assign scan_room = record_count + {2'd0, scan_queue_result} + {2'd0, scan_table_read}
@@ -1539,7 +1909,7 @@ module command_unit
 
       case (scan_state)
         S_IDLE:
-          if (port_rst && !init_busy)
+          if (port_reset && !init_busy)
             scan_state <= S_DRAIN;
 
         S_DRAIN:
@@ -1570,7 +1940,7 @@ module command_unit
         S_CLEAR: scan_state <= S_DONE;
 
         S_DONE:
-          if (!port_rst)
+          if (!port_reset)
             scan_state <= S_IDLE;
 
         default: scan_state <= S_IDLE;
@@ -1592,6 +1962,7 @@ module command_unit
   assign release_clear   = release_state == R_CHECK && stale(table_r);
   assign release_tag     = release_tag_held;
   assign release_record  = release_record_held;
+  assign release_first   = release_first_held;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1603,6 +1974,7 @@ module command_unit
       release_valid       <= 1'b0;
       release_tag_held    <= '0;
       release_record_held <= '0;
+      release_first_held  <= '0;
     end else begin
       case (release_state)
         R_IDLE:
@@ -1622,6 +1994,7 @@ module command_unit
             release_valid       <= release_clear && table_r.live;
             release_tag_held    <= release_read_tag;
             release_record_held <= table_r;
+            release_first_held  <= first_r;
             release_state       <= R_IDLE;
           end
 
@@ -1691,7 +2064,7 @@ module command_unit
   // UNUSED INPUT FIELDS
   // The port bit of a context index is this unit's own and is not checked.
   logic unused_fields;
-  assign unused_fields = ^{rx_prio_data[27:11], rx_prio_eof, ctx_resp_rdata[255:89], ctx_resp_rdata[63:50], ctx_resp_rdata[24:0],
+  assign unused_fields = ^{ctx_open_ready, rx_prio_data[27:11], rx_prio_eof, ctx_resp_rdata[255:89], ctx_resp_rdata[63:50], ctx_resp_rdata[24:0],
                            index_data[63:15], event_ctx[11], activity_ctx[11], stream_fail_ctx[11],
                            read_done_ctx[11], read_fail_ctx[11], send_entry.direction,
                            close_current.queued, close_current.ended, close_current.open,

@@ -7,10 +7,9 @@ package crc32c_pkg;
   localparam logic [31:0] RESIDUE   = 32'hB798B438;  // INIT * x^32: a good block's syndrome
   localparam logic [31:0] PRE_IMAGE = 32'h641F6454;  // becomes INIT after one zero word
 
-  localparam int DIGIT_BITS = 5;  // advance distance in words, three digits
-  localparam int DIGITS     = 3;
-
-  typedef logic [31:0][31:0] advance_table_t;
+  // advance distance in words: a low digit of 8 bits and a high digit of 7
+  localparam int LOW_DIGIT_BITS = 8;
+  localparam int SERIAL_BITS    = 8;   // factor bits taken per multiply cycle
 
   // BIT-SERIAL REFERENCE
   // These loops give the constants below. Written into logic directly they
@@ -48,82 +47,76 @@ package crc32c_pkg;
     return result;
   endfunction
 
-  // x^(32 * d * 32^digit) for d = 0 to 31
-  function automatic advance_table_t advance_table(int digit);
-    advance_table_t table_out;
-    logic [31:0] base = x_pow(32 << (DIGIT_BITS * digit));
+  // Entry d, in bits [32 d +: 32], is x^(32 d) below 256 and
+  // x^(32 * 256 * (d - 256)) from 256 to 320. Each entry is built from the one
+  // before, because evaluating x_pow for every entry exceeds the step limit of
+  // constant evaluation in synthesis.
+  typedef logic [512*32-1:0] power_table_t;
+
+  function automatic power_table_t power_table();
+    power_table_t table_out;
     logic [31:0] power = ONE;
-    for (int d = 0; d < 32; d++) begin
-      table_out[d] = power;
-      power = gf_mul(power, base);
+    logic [31:0] high_base = x_pow(32 * 256);
+    for (int d = 0; d < 512; d++) table_out[32 * d +: 32] = '0;
+    for (int d = 0; d < 256; d++) begin
+      table_out[32 * d +: 32] = power;
+      power = serial_step(power, 64'h0, 32);
+    end
+    power = ONE;
+    for (int d = 256; d <= 320; d++) begin
+      table_out[32 * d +: 32] = power;
+      power = gf_mul(power, high_base);
     end
     return table_out;
   endfunction
 
   // FLATTENED MATRICES
-  // Row i lists the input bits whose XOR gives output bit i.
+  // Row i, in bits [96 i +: 96], lists the input bits whose XOR gives output bit i.
 
-  typedef logic [31:0][95:0] step_matrix_t;
-  typedef logic [31:0][62:0] reduce_matrix_t;
+  typedef logic [32*96-1:0] step_matrix_t;
 
   function automatic step_matrix_t step_matrix(int bits);
-    step_matrix_t matrix;
+    step_matrix_t matrix = '0;
     for (int k = 0; k < 96; k++) begin
       logic [95:0] unit = 96'(1) << k;
       logic [31:0] column = serial_step(unit[31:0], unit[95:32], bits);
-      for (int i = 0; i < 32; i++) matrix[i][k] = column[i];
-    end
-    return matrix;
-  endfunction
-
-  // x^n for n = 0 to 62, reduced and reflected
-  function automatic reduce_matrix_t reduce_matrix();
-    reduce_matrix_t matrix;
-    for (int n = 0; n < 63; n++) begin
-      logic [31:0] column = x_pow(n);
-      for (int i = 0; i < 32; i++) matrix[i][n] = column[i];
+      for (int i = 0; i < 32; i++) matrix[96 * i + k] = column[i];
     end
     return matrix;
   endfunction
 
   localparam step_matrix_t   STEP32 = step_matrix(32);
   localparam step_matrix_t   STEP64 = step_matrix(64);
-  localparam reduce_matrix_t REDUCE = reduce_matrix();
 
   // STEP FUNCTIONS, word 0 in [31:0] goes first
 
   function automatic logic [31:0] step32(logic [31:0] state, logic [31:0] data);
     logic [95:0] inputs = {32'h0, data, state};
     logic [31:0] result;
-    for (int i = 0; i < 32; i++) result[i] = ^(inputs & STEP32[i]);
+    for (int i = 0; i < 32; i++) result[i] = ^(inputs & STEP32[96 * i +: 96]);
     return result;
   endfunction
 
   function automatic logic [31:0] step64(logic [31:0] state, logic [63:0] data);
     logic [95:0] inputs = {data, state};
     logic [31:0] result;
-    for (int i = 0; i < 32; i++) result[i] = ^(inputs & STEP64[i]);
+    for (int i = 0; i < 32; i++) result[i] = ^(inputs & STEP64[96 * i +: 96]);
     return result;
   endfunction
 
-  // CARRY-LESS PRODUCT AND REDUCTION
-  // Operands are reflected, so bit 31 - i holds the coefficient of x^i.
+  // DIGIT-SERIAL PRODUCT
+  // Horner's rule over the factor, highest power first. In the reflected form
+  // that is factor bit 0 first.
 
-  function automatic logic [62:0] clmul(logic [31:0] a, logic [31:0] b);
-    logic [62:0] product;
-    for (int n = 0; n < 63; n++) begin
-      logic [31:0] terms = '0;
-      for (int i = 0; i < 32; i++)
-        if (n - i >= 0 && n - i < 32) terms[i] = a[31 - i] & b[31 - (n - i)];
-      product[n] = ^terms;
-    end
-    return product;  // bit n holds the coefficient of x^n
+  function automatic logic [31:0] times_x(logic [31:0] value);
+    return value[0] ? (value >> 1) ^ POLY : value >> 1;
   endfunction
 
-  function automatic logic [31:0] reduce(logic [62:0] product);
-    logic [31:0] result;
-    for (int i = 0; i < 32; i++) result[i] = ^(product & REDUCE[i]);
-    return result;
+  function automatic logic [31:0] multiply_step(logic [31:0] product, logic [31:0] multiplicand,
+                                                logic [SERIAL_BITS-1:0] digit);
+    for (int j = 0; j < SERIAL_BITS; j++)
+      product = times_x(product) ^ (digit[j] ? multiplicand : 32'h0);
+    return product;
   endfunction
 
 endpackage

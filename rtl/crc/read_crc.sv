@@ -21,8 +21,13 @@ module read_crc
   output logic [31:0] trailer
 );
 
+  // The port reset is registered here and fans out from this flop.
   logic        reset;
-  assign reset = rst | port_rst;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) reset <= 1'b1;
+    else     reset <= port_rst;
+  end
 
   // Distributed RAM keeps the saved state close to the CRC logic; a block RAM
   // would add its slow clock-to-output to the loop.
@@ -30,31 +35,41 @@ module read_crc
   logic [31:0] running [64];
 
   // INPUT STAGE
+  // The slot's saved state is read here, a cycle ahead of the CRC step, to
+  // keep the distributed RAM's read out of the loop. The slot compare and
+  // the zero test are the only other logic on the inputs.
   logic        stage_valid;
   logic [5:0]  stage_slot;
   logic [63:0] stage_data;
   logic [1:0]  stage_mask;
+  logic [14:0] stage_position;
+  logic [14:0] stage_block_words;
   logic        stage_first;
-  logic        stage_last;
   logic        stage_follows;     // same slot as the beat in the CRC stage
   logic [31:0] saved;
 
-  // CRC STAGE
-  logic [31:0] crc_state;
-  logic [31:0] state_in;
-  logic [31:0] state_next;
-
   always_ff @(posedge clk) begin
     if (beat_valid && beat_ready) begin
-      stage_slot    <= beat_slot;
-      stage_data    <= beat_data;
-      stage_mask    <= beat_mask;
-      stage_first   <= beat_position == '0;
-      stage_last    <= beat_position + (beat_mask == 2'b11 ? 15'd2 : 15'd1) == beat_block_words;
-      stage_follows <= stage_valid && beat_slot == stage_slot;
-      saved         <= running[beat_slot];
+      stage_slot        <= beat_slot;
+      stage_data        <= beat_data;
+      stage_mask        <= beat_mask;
+      stage_position    <= beat_position;
+      stage_block_words <= beat_block_words;
+      stage_first       <= beat_position == '0;
+      stage_follows     <= stage_valid && beat_slot == stage_slot;
+      saved             <= running[beat_slot];
     end
   end
+
+  // CRC STAGE
+  // The step is linear, so the state part and the data part are formed apart.
+  // A single word goes to the data part as the second word behind a zero
+  // word, which from a zero state gives the one-word step.
+  logic        stage_last;
+  logic [31:0] crc_state;
+  logic [31:0] state_in;
+  logic [63:0] data_in;
+  logic [31:0] state_next;
 
   // The beat just ahead writes its state at the same edge as this beat reads
   // the RAM, so that case takes the state from the CRC register instead.
@@ -62,9 +77,13 @@ module read_crc
     if (stage_first)        state_in = INIT;
     else if (stage_follows) state_in = crc_state;
     else                    state_in = saved;
-    state_next = stage_mask == 2'b11
-               ? step64(state_in, stage_data)
-               : step32(state_in, stage_mask[0] ? stage_data[31:0] : stage_data[63:32]);
+    if (stage_mask == 2'b11)
+      data_in = stage_data;
+    else
+      data_in = {stage_mask[0] ? stage_data[31:0] : stage_data[63:32], 32'h0};
+    state_next = (stage_mask == 2'b11 ? step64(state_in, 64'h0) : step32(state_in, 32'h0))
+               ^ step64(32'h0, data_in);
+    stage_last = stage_position + (stage_mask == 2'b11 ? 15'd2 : 15'd1) == stage_block_words;
   end
 
   always_ff @(posedge clk) begin

@@ -20,6 +20,7 @@ module write_tracker
   output logic        seg_ready,
   input  logic [7:0]  seg_block,
   input  logic [5:0]  seg_command,
+  input  logic        seg_command_end, // the segment ends the last block of its command
   input  logic [14:0] seg_block_words,
   input  logic [14:0] seg_start,
   input  logic [9:0]  seg_words,
@@ -88,7 +89,7 @@ module write_tracker
     logic [9:0]  entries;         // excluding the last entry when it took a new place
     logic        last_new;
     logic [5:0]  first_command;
-    logic [5:0]  last_command;
+    logic [5:0]  last_command;    // command holding the word after the frame
   } frame_t;
 
   typedef struct packed {
@@ -132,8 +133,14 @@ module write_tracker
     offset_t     covered;
   } commit_t;
 
+  // The port reset is registered here and fans out from this flop. It takes
+  // effect one cycle after port_rst and ends one cycle after it.
   logic reset;
-  assign reset = rst | port_rst;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) reset <= 1'b1;
+    else     reset <= port_rst;
+  end
 
   function automatic logic [5:0] record_set(logic [11:0] ctx, logic [7:0] block);
     return block[5:0] ^ ctx[5:0] ^ {1'b0, ctx[10:6]};
@@ -158,6 +165,7 @@ module write_tracker
   logic        done_valid;
   logic [7:0]  done_block;
   logic [5:0]  done_command;
+  logic        done_command_end;
   logic [14:0] done_block_words;
   logic [9:0]  done_words;
   logic [14:0] done_distance;
@@ -171,6 +179,7 @@ module write_tracker
   logic        advance_pending;
   logic [7:0]  pending_block;
   logic [5:0]  pending_command;
+  logic        pending_command_end;
   logic [14:0] pending_block_words;
   logic [9:0]  pending_words;
 
@@ -181,6 +190,7 @@ module write_tracker
   logic [31:0] beat_term;          // the step's data and start-state part
   logic [7:0]  beat_block;
   logic [5:0]  beat_command;
+  logic        beat_command_end;
   logic [14:0] beat_block_words;
   logic [9:0]  beat_words;
   logic [14:0] beat_distance;
@@ -188,19 +198,113 @@ module write_tracker
   logic        beat_end;
   logic        beat_frame_end;
 
-  assign frame_ready = !init_busy && !current_valid && !frame_full;
-  assign beat_take   = beat_valid && current_valid && !current_beats_done && staging_room
-                    && !advance_start && !advance_pending;
-  assign seg_ready   = !init_busy && (!beat_valid || beat_take);
-
-  // frame begin
+  // FRAME BEGIN INPUT
+  // A frame begin waits here until the frame before it has all its beats
+  // staged. Ready is registered and drops for a cycle after each transfer,
+  // which one begin per frame easily allows, so no skid register is needed.
+  logic        frame_in_valid;
+  logic        frame_start;
+  logic [11:0] frame_in_ctx;
+  logic [31:0] frame_in_offset;
+  logic [11:0] frame_in_bytes;
+  logic        frame_in_last;
+  logic [31:0] frame_in_total;
   logic [32:0] frame_stop;
   logic        frame_mismatch;
 
-  assign frame_stop     = {1'b0, frame_offset} + 33'(frame_bytes);
-  assign frame_mismatch = frame_stop > {1'b0, frame_total}
-                       || (frame_last != (frame_stop == {1'b0, frame_total}))
-                       || frame_total[31:25] != '0;
+  assign frame_start = frame_in_valid && !current_valid && !frame_full;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      frame_ready    <= 1'b0;
+      frame_in_valid <= 1'b0;
+    end else begin
+      if (frame_valid && frame_ready) frame_in_valid <= 1'b1;
+      else if (frame_start) frame_in_valid <= 1'b0;
+      frame_ready <= !init_busy && !frame_in_valid && !(frame_valid && frame_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_valid && frame_ready) begin
+      frame_in_ctx    <= frame_ctx;
+      frame_in_offset <= frame_offset;
+      frame_in_bytes  <= frame_bytes;
+      frame_in_last   <= frame_last;
+      frame_in_total  <= frame_total;
+    end
+  end
+
+  assign frame_stop     = {1'b0, frame_in_offset} + 33'(frame_in_bytes);
+  assign frame_mismatch = frame_stop > {1'b0, frame_in_total}
+                       || (frame_in_last != (frame_stop == {1'b0, frame_in_total}))
+                       || frame_in_total[31:25] != '0;
+
+  // SEGMENT BEAT INPUT, skid buffer
+  typedef struct packed {
+    logic [7:0]  block;
+    logic [5:0]  command;
+    logic        command_end;
+    logic [14:0] block_words;
+    logic [14:0] start;
+    logic [9:0]  words;
+    logic        trailer;
+    logic [63:0] data;
+    logic [1:0]  mask;
+    logic        segment_end;
+    logic        frame_end;
+  } beat_in_t;
+
+  beat_in_t    seg_in;
+  beat_in_t    seg_main;
+  beat_in_t    seg_skid;
+  logic        seg_main_valid;
+  logic        seg_skid_valid;
+  logic        seg_fire;
+  logic        seg_take;
+  logic        seg_main_free;
+
+  always_comb begin
+    seg_in.block       = seg_block;
+    seg_in.command     = seg_command;
+    seg_in.command_end = seg_command_end;
+    seg_in.block_words = seg_block_words;
+    seg_in.start       = seg_start;
+    seg_in.words       = seg_words;
+    seg_in.trailer     = seg_trailer;
+    seg_in.data        = seg_data;
+    seg_in.mask        = seg_mask;
+    seg_in.segment_end = seg_end;
+    seg_in.frame_end   = seg_frame_end;
+  end
+
+  assign beat_take     = beat_valid && current_valid && !current_beats_done && staging_room
+                      && !advance_start && !advance_pending;
+  assign seg_fire      = seg_valid && seg_ready;
+  assign seg_take      = seg_main_valid && !init_busy && (!beat_valid || beat_take);
+  assign seg_main_free = !seg_main_valid || seg_take;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      seg_ready      <= 1'b0;
+      seg_main_valid <= 1'b0;
+      seg_skid_valid <= 1'b0;
+    end else begin
+      if (seg_main_free) begin
+        seg_main_valid <= seg_skid_valid || seg_fire;
+        seg_skid_valid <= 1'b0;
+      end else if (seg_fire) begin
+        seg_skid_valid <= 1'b1;
+      end
+      seg_ready <= !init_busy && !(seg_skid_valid && !seg_main_free)
+                && !(seg_fire && !seg_main_free);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seg_main_free) seg_main <= seg_skid_valid ? seg_skid : seg_in;
+    if (seg_fire && !seg_main_free) seg_skid <= seg_in;
+  end
 
   // INPUT BEAT
   // The step is linear, so the part that depends only on the beat is computed
@@ -221,38 +325,39 @@ module write_tracker
 
   always_comb begin
     input_first  = !in_segment;
-    input_single = input_first && seg_mask != 2'b11;
-    input_word0  = seg_mask[0] && !input_single ? seg_data[31:0] : 32'h0;
+    input_single = input_first && seg_main.mask != 2'b11;
+    input_word0  = seg_main.mask[0] && !input_single ? seg_main.data[31:0] : 32'h0;
     if (input_single)
-      input_word1 = seg_mask[0] ? seg_data[31:0] : seg_data[63:32];
+      input_word1 = seg_main.mask[0] ? seg_main.data[31:0] : seg_main.data[63:32];
     else
-      input_word1 = seg_mask[1] ? seg_data[63:32] : 32'h0;
+      input_word1 = seg_main.mask[1] ? seg_main.data[63:32] : 32'h0;
 
     // A block's first segment starts from INIT. When its first word is alone it
     // is preceded by a zero word, so it starts from the state one word earlier.
     input_term = step64(32'h0, {input_word1, input_word0});
-    if (input_first && seg_start == '0 && !seg_trailer)
+    if (input_first && seg_main.start == '0 && !seg_main.trailer)
       input_term ^= input_single ? TERM_PRE_IMAGE : TERM_INIT;
 
     // A last beat holding only word 0 is padded with a zero word, which the
     // advance takes back by going one word less.
-    input_pad       = !input_first && seg_mask == 2'b01;
-    input_remaining = seg_block_words - seg_start;
-    input_consumed  = 15'(seg_words) + 15'(input_pad);
+    input_pad       = !input_first && seg_main.mask == 2'b01;
+    input_remaining = seg_main.block_words - seg_main.start;
+    input_consumed  = 15'(seg_main.words) + 15'(input_pad);
   end
 
   always_ff @(posedge clk) begin
-    if (seg_valid && seg_ready) begin
+    if (seg_take) begin
       beat_continue    <= !input_first;
       beat_term        <= input_term;
-      beat_block       <= seg_block;
-      beat_command     <= seg_command;
-      beat_block_words <= seg_block_words;
-      beat_words       <= seg_words;
+      beat_block       <= seg_main.block;
+      beat_command     <= seg_main.command;
+      beat_command_end <= seg_main.command_end;
+      beat_block_words <= seg_main.block_words;
+      beat_words       <= seg_main.words;
       beat_distance    <= input_remaining + 15'd1 - input_consumed;
       beat_long        <= input_remaining > input_consumed;
-      beat_end         <= seg_end;
-      beat_frame_end   <= seg_frame_end;
+      beat_end         <= seg_main.segment_end;
+      beat_frame_end   <= seg_main.frame_end;
     end
   end
 
@@ -263,6 +368,7 @@ module write_tracker
       if (beat_end) begin
         done_block       <= beat_block;
         done_command     <= beat_command;
+        done_command_end <= beat_command_end;
         done_block_words <= beat_block_words;
         done_words       <= beat_words;
         done_distance    <= beat_distance;
@@ -273,6 +379,7 @@ module write_tracker
     if (advance_start) begin
       pending_block       <= done_block;
       pending_command     <= done_command;
+      pending_command_end <= done_command_end;
       pending_block_words <= done_block_words;
       pending_words       <= done_words;
     end
@@ -296,9 +403,17 @@ module write_tracker
   // ENTRY MERGE
   // Consecutive results of one block within a frame (its data and its
   // trailer) are folded into one staging entry by rewriting the last one.
+  // Each result is registered first, with the words it still lacks for a
+  // complete block, so that the merge only adds, compares and selects.
 
+  logic        result_valid;
+  entry_t      result;
+  logic        result_command_end;
+  logic        result_frame_end;
   logic        entry_valid;
   entry_t      entry;
+  logic [14:0] entry_needed;      // words missing from a complete block
+  logic        entry_command_end;
   logic        entry_frame_end;
   logic        last_valid;
   entry_t      last_entry;
@@ -313,28 +428,42 @@ module write_tracker
   entry_t      staging_write_data;
 
   always_comb begin
-    entry_valid     = 1'b0;
-    entry           = '0;
-    entry_frame_end = 1'b0;
+    result_valid       = 1'b0;
+    result             = '0;
+    result_command_end = 1'b0;
+    result_frame_end   = 1'b0;
     if (done_valid && !done_long) begin
-      entry_valid     = 1'b1;
-      entry           = '{1'b0, done_block, done_command, done_block_words, done_words,
-                          done_distance[0] ? step32(crc_value, 32'h0) : crc_value};
-      entry_frame_end = done_frame_end;
+      result_valid       = 1'b1;
+      result_command_end = done_command_end;
+      result             = '{1'b0, done_block, done_command, done_block_words, done_words,
+                             done_distance[0] ? step32(crc_value, 32'h0) : crc_value};
+      result_frame_end   = done_frame_end;
     end else if (advance_done) begin
-      entry_valid     = 1'b1;
-      entry           = '{1'b0, pending_block, pending_command, pending_block_words,
-                          pending_words, advance_result};
-      entry_frame_end = 1'b1;
+      result_valid       = 1'b1;
+      result_command_end = pending_command_end;
+      result             = '{1'b0, pending_block, pending_command, pending_block_words,
+                             pending_words, advance_result};
+      result_frame_end   = 1'b1;
     end
+  end
 
+  always_ff @(posedge clk) begin
+    entry             <= result;
+    entry_needed      <= result.block_words + 15'd1 - 15'(result.words);
+    entry_command_end <= result_command_end;
+    entry_frame_end   <= result_frame_end;
+  end
+
+  always_comb begin
     entry_merge   = last_valid && last_entry.block == entry.block;
     entry_written = entry;
     if (entry_merge) begin
-      entry_written.words = last_entry.words + entry.words;
-      entry_written.value = last_entry.value ^ entry.value;
+      entry_written.words    = last_entry.words + entry.words;
+      entry_written.value    = last_entry.value ^ entry.value;
+      entry_written.complete = 15'(last_entry.words) == entry_needed;
+    end else begin
+      entry_written.complete = entry_needed == '0;
     end
-    entry_written.complete = 15'(entry_written.words) == entry_written.block_words + 15'd1;
 
     staging_write         = entry_valid;
     staging_write_address = entry_merge ? last_address[8:0] : staging_write_pointer[8:0];
@@ -356,13 +485,16 @@ module write_tracker
   logic                frame_pop;
   frame_t              frame_pushed;
 
-  assign frame_full = frame_count == 3'(FRAMES);
+  frame_t              frame_head_item;
+
+  assign frame_full      = frame_count == 3'(FRAMES);
+  assign frame_head_item = frames[frame_head];
 
   always_comb begin
     frame_push   = entry_valid && entry_frame_end;
     frame_pushed = current;
     frame_pushed.last_new = !entry_merge;
-    frame_pushed.last_command = entry.command;
+    frame_pushed.last_command = entry.command + 6'(entry_command_end);
     if (!current_have_first) frame_pushed.first_command = entry.command;
   end
 
@@ -375,6 +507,7 @@ module write_tracker
       in_segment            <= 1'b0;
       beat_valid            <= 1'b0;
       done_valid            <= 1'b0;
+      entry_valid           <= 1'b0;
       advance_pending       <= 1'b0;
       last_valid            <= 1'b0;
       last_entry            <= '0;
@@ -382,26 +515,27 @@ module write_tracker
       staging_write_pointer <= '0;
       frame_tail            <= '0;
     end else begin
-      if (frame_valid && frame_ready) begin
+      if (frame_start) begin
         current_valid      <= 1'b1;
         current_beats_done <= 1'b0;
         current_have_first <= 1'b0;
-        current.ctx        <= frame_ctx;
-        current.start      <= frame_offset[24:2];
+        current.ctx        <= frame_in_ctx;
+        current.start      <= frame_in_offset[24:2];
         current.stop       <= frame_stop[24:2];
-        current.total      <= frame_total[24:2];
+        current.total      <= frame_in_total[24:2];
         current.mismatch   <= frame_mismatch;
         current.entries    <= '0;
       end
 
-      if (seg_valid && seg_ready) begin
+      if (seg_take) begin
         beat_valid <= 1'b1;
-        in_segment <= !seg_end;
+        in_segment <= !seg_main.segment_end;
       end else if (beat_take) begin
         beat_valid <= 1'b0;
       end
 
-      done_valid <= beat_take && beat_end;
+      done_valid  <= beat_take && beat_end;
+      entry_valid <= result_valid;
       if (beat_take && beat_frame_end) current_beats_done <= 1'b1;
 
       if (advance_start) advance_pending <= 1'b1;
@@ -548,6 +682,12 @@ module write_tracker
   logic [11:0] victim_ctx;
   logic [11:0] control_target;
   logic        control_is_open;
+  logic        control_held;
+  logic        control_take;
+  logic        control_done;
+  logic        verdict_held;
+  logic        verdict_held_good;
+  logic        verdict_pop;
   epoch_t      control_epoch;
   logic        control_dirty;
   logic [9:0]  scan_index;
@@ -663,7 +803,8 @@ module write_tracker
     end
 
     // The rest of a frame is dropped once its exchange has failed.
-    entry_next = entry_last || judge_bad ? COVER : ENTRY_READ;
+    if (entry_last || judge_bad) entry_next = COVER;
+    else                         entry_next = ENTRY_READ;
   end
 
   // memory ports by state
@@ -739,15 +880,15 @@ module write_tracker
     commit_push   = 1'b0;
     commit_pushed = '{1'b1, work_exchange.state == OPEN && !work_failed, work_exchange.mark};
     frame_pop     = 1'b0;
-    verdict_ready = 1'b0;
-    control_ready = 1'b0;
+    verdict_pop   = 1'b0;
+    control_done  = 1'b0;
 
     case (state)
       IDLE: begin
-        if (!control_valid && verdict_valid && frame_count != '0 && output_room) begin
+        if (!control_held && verdict_held && frame_count != '0 && output_room) begin
           frame_pop     = 1'b1;
-          verdict_ready = 1'b1;
-          if (!verdict_good) begin
+          verdict_pop   = 1'b1;
+          if (!verdict_held_good) begin
             commit_push   = 1'b1;
             commit_pushed = '{1'b0, 1'b0, '0};
           end
@@ -769,10 +910,38 @@ module write_tracker
         event_pushed = '{victim_ctx, 1'b1, STATUS_GAP, exchange_taken.command,
                          exchange_taken.mark};
       end
-      CONTROL_WRITE: control_ready = 1'b1;
+      CONTROL_WRITE: control_done = 1'b1;
       default: ;
     endcase
   end
+
+  // VERDICT AND CONTROL INPUTS
+  // Each is held in a register until served. Ready comes from a flop, so it
+  // stays low for a cycle after each transfer. A control request is
+  // acknowledged by a one-cycle ready when it has been carried out, as before.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      verdict_ready     <= 1'b0;
+      verdict_held      <= 1'b0;
+      verdict_held_good <= 1'b0;
+      control_ready     <= 1'b0;
+      control_held      <= 1'b0;
+    end else begin
+      if (verdict_valid && verdict_ready) begin
+        verdict_held      <= 1'b1;
+        verdict_held_good <= verdict_good;
+      end else if (verdict_pop) begin
+        verdict_held <= 1'b0;
+      end
+      verdict_ready <= !init_busy && !verdict_held && !(verdict_valid && verdict_ready);
+
+      if (control_take) control_held <= 1'b1;
+      else if (control_done) control_held <= 1'b0;
+      control_ready <= control_done;
+    end
+  end
+
+  assign control_take = control_valid && !control_held && !control_ready && !init_busy;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -820,6 +989,10 @@ module write_tracker
     end else begin
       block_good <= judge_now && !judge_bad;
       block_bad  <= judge_bad;
+      if (control_take) begin
+        control_target  <= control_ctx;
+        control_is_open <= control_open;
+      end
       if (fail_now && !work_failed) begin
         work_failed       <= 1'b1;
         work_status       <= fail_status;
@@ -840,21 +1013,19 @@ module write_tracker
           work_index  <= '0;
           work_failed <= 1'b0;
           work_insert <= 1'b0;
-          if (control_valid) begin
-            control_target  <= control_ctx;
-            control_is_open <= control_open;
-            state           <= CONTROL_READ;
-          end else if (verdict_valid && frame_count != '0 && output_room) begin
-            work         <= frames[frame_head];
-            work.entries <= frames[frame_head].entries + 10'(frames[frame_head].last_new);
+          if (control_held) begin
+            state <= CONTROL_READ;
+          end else if (verdict_held && frame_count != '0 && output_room) begin
+            work         <= frame_head_item;
+            work.entries <= frame_head_item.entries + 10'(frame_head_item.last_new);
             frame_head <= frame_head + 2'd1;
-            if (verdict_good) begin
+            if (verdict_held_good) begin
               work_slot     <= commit_number;
               commit_number <= commit_number + 4'd1;
               state         <= EXCHANGE_READ;
             end else begin
-              staging_read_pointer <= staging_read_pointer + frames[frame_head].entries
-                                    + 10'(frames[frame_head].last_new);
+              staging_read_pointer <= staging_read_pointer + frame_head_item.entries
+                                    + 10'(frame_head_item.last_new);
             end
           end
         end
@@ -867,7 +1038,8 @@ module write_tracker
         end
         CHECK: begin
           work_exchange <= exchange_taken;
-          state <= !exchange_open || fail_now ? FINISH : ENTRY_READ;
+          if (!exchange_open || fail_now) state <= FINISH;
+          else                            state <= ENTRY_READ;
         end
 
         // STAGED ENTRIES
@@ -988,7 +1160,8 @@ module write_tracker
         // GAP: a fragment still held 16 good frames after it arrived
         EXPIRE_READ: begin
           victim_ctx <= fragment_ctx[work_slot];
-          state      <= fragment_valid[work_slot] ? EXPIRE_WAIT : INSERT;
+          if (fragment_valid[work_slot]) state <= EXPIRE_WAIT;
+          else                           state <= INSERT;
         end
         EXPIRE_WAIT: state <= EXPIRE_TAKE;
         EXPIRE_TAKE: state <= EXPIRE;
@@ -1015,9 +1188,11 @@ module write_tracker
           control_epoch <= control_is_open ? exchange_taken.epoch + 4'd1 : exchange_taken.epoch;
           control_dirty <= exchange_taken.dirty || exchange_taken.state == OPEN
                         || exchange_taken.state == FAILED;
-          state <= control_is_open && exchange_taken.epoch == '1 && (exchange_taken.dirty
-                   || exchange_taken.state == OPEN || exchange_taken.state == FAILED)
-                 ? SCAN : CONTROL_WRITE;
+          if (control_is_open && exchange_taken.epoch == '1 && (exchange_taken.dirty
+              || exchange_taken.state == OPEN || exchange_taken.state == FAILED))
+            state <= SCAN;
+          else
+            state <= CONTROL_WRITE;
         end
         SCAN: begin
           scan_index <= scan_index + 10'd1;
@@ -1050,9 +1225,22 @@ module write_tracker
   // OUTPUT QUEUES
   // ==========================================================================
 
+  // Each queue's head moves into an output register, so the outputs come
+  // from flops. The room check counts the queues alone, which leaves the
+  // output registers as spare places.
+  event_t      event_out;
+  commit_t     commit_out;
+  logic        event_load;
+  logic        commit_load;
+
+  assign event_load  = event_count != '0 && (!event_valid || event_ready);
+  assign commit_load = commit_count != '0 && (!commit_valid || commit_ready);
+
   always_ff @(posedge clk) begin
     if (event_push) events[event_tail] <= event_pushed;
     if (commit_push) commits[commit_tail] <= commit_pushed;
+    if (event_load) event_out <= events[event_head];
+    if (commit_load) commit_out <= commits[commit_head];
   end
 
   always_ff @(posedge clk or posedge reset) begin
@@ -1060,34 +1248,38 @@ module write_tracker
       event_head   <= '0;
       event_tail   <= '0;
       event_count  <= '0;
+      event_valid  <= 1'b0;
       commit_head  <= '0;
       commit_tail  <= '0;
       commit_count <= '0;
+      commit_valid <= 1'b0;
       frame_count  <= '0;
     end else begin
       if (event_push) event_tail <= event_tail + 2'd1;
-      if (event_valid && event_ready) event_head <= event_head + 2'd1;
-      event_count <= event_count + 3'(event_push) - 3'(event_valid && event_ready);
+      if (event_load) event_head <= event_head + 2'd1;
+      event_count <= event_count + 3'(event_push) - 3'(event_load);
+      if (event_load) event_valid <= 1'b1;
+      else if (event_ready) event_valid <= 1'b0;
 
       if (commit_push) commit_tail <= !commit_tail;
-      if (commit_valid && commit_ready) commit_head <= !commit_head;
-      commit_count <= commit_count + 2'(commit_push) - 2'(commit_valid && commit_ready);
+      if (commit_load) commit_head <= !commit_head;
+      commit_count <= commit_count + 2'(commit_push) - 2'(commit_load);
+      if (commit_load) commit_valid <= 1'b1;
+      else if (commit_ready) commit_valid <= 1'b0;
 
       frame_count <= frame_count + 3'(frame_push) - 3'(frame_pop);
     end
   end
 
-  assign event_valid     = event_count != '0;
-  assign event_ctx       = events[event_head].ctx;
-  assign event_fail      = events[event_head].fail;
-  assign event_status    = events[event_head].status;
-  assign event_command   = events[event_head].command;
-  assign event_covered   = {7'h0, events[event_head].covered, 2'b00};
+  assign event_ctx       = event_out.ctx;
+  assign event_fail      = event_out.fail;
+  assign event_status    = event_out.status;
+  assign event_command   = event_out.command;
+  assign event_covered   = {7'h0, event_out.covered, 2'b00};
 
-  assign commit_valid    = commit_count != '0;
-  assign commit_good     = commits[commit_head].good;
-  assign commit_accepted = commits[commit_head].accepted;
-  assign commit_covered  = {7'h0, commits[commit_head].covered, 2'b00};
+  assign commit_good     = commit_out.good;
+  assign commit_accepted = commit_out.accepted;
+  assign commit_covered  = {7'h0, commit_out.covered, 2'b00};
 
   // ==========================================================================
   // SIMULATION CHECKS

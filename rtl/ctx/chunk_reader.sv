@@ -5,6 +5,7 @@ module chunk_reader #(
   input  logic        clk,
   input  logic        rst,
   input  logic        port_rst,
+  input  logic        port_rst_next,     // port_rst a cycle ahead, for the ready and valid flops
 
   input  logic        read_valid,
   output logic        read_ready,
@@ -52,7 +53,6 @@ module chunk_reader #(
   logic        fetched_valid, head_valid;
   logic [4:0]  beats_out;
 
-  assign read_ready = state == IDLE && count == 0 && !port_rst;
 
   logic bad_entry;
   assign bad_entry = return_error || return_data[14:0] >= 15'(POOL_CHUNKS);
@@ -71,7 +71,6 @@ module chunk_reader #(
   assign pop = data_valid && data_ready;
   assign advance = fetched_valid && (!head_valid || pop);
   assign fetch = write_pointer != read_pointer && (!fetched_valid || advance);
-  assign data_valid = head_valid && !discard && !port_rst;
   assign {data_error, data} = head;
   assign data_last = beats_out == 5'd16;
 
@@ -86,6 +85,39 @@ module chunk_reader #(
   always_ff @(posedge clk)
     if (advance)
       head <= fetched;
+
+  // HANDSHAKE FLOPS
+  // read_ready and data_valid are registered from the next values of what
+  // they depend on, so that both leave the unit straight from flops.
+  logic drain_done, discard_next, head_valid_next;
+  logic [5:0] count_next;
+
+  assign drain_done = (state == DRAIN || (discard && state == IDLE)) && outstanding == 0 && !return_valid;
+  assign count_next = drain_done ? 6'd0 : count + 6'(push) - 6'(pop);
+
+  always_comb begin
+    discard_next = discard;
+    if (port_rst && state != DRAIN && (state != IDLE || count != 0))
+      discard_next = 1'b1;
+    if (drain_done)
+      discard_next = 1'b0;
+    head_valid_next = head_valid;
+    if (advance)
+      head_valid_next = 1'b1;
+    else if (pop)
+      head_valid_next = 1'b0;
+    if (drain_done)
+      head_valid_next = 1'b0;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      read_ready <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      read_ready <= state == IDLE && !(read_valid && read_ready) && count_next == 0 && !port_rst_next;
+      data_valid <= head_valid_next && !discard_next && !port_rst_next;
+    end
 
   // SRAM REQUESTS
   assign sram_valid = state == ENTRY || state == DESCRIPTORS;

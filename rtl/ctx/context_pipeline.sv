@@ -5,14 +5,17 @@ module context_pipeline #(
   input  logic                        clk,
   input  logic                        rst,
   input  logic [CLIENTS-1:0]          client_blocked,
+  input  logic [CLIENTS-1:0]          client_blocked_next,   // the same a cycle ahead
 
-  // REQUESTS: op 0 read, 1 write, 2 close
-  input  logic [CLIENTS-1:0]          req_valid,
-  output logic [CLIENTS-1:0]          req_ready,
-  input  logic [CLIENTS-1:0][1:0]     req_op,
-  input  logic [CLIENTS-1:0][11:0]    req_ctx,
-  input  logic [CLIENTS-1:0][1:0]     req_mask,
-  input  logic [CLIENTS-1:0][127:0]   req_wdata,
+  // REQUESTS in the order they were taken: op 0 read, 1 write, 2 close
+  input  logic                        req_valid,
+  output logic                        req_ready,
+  input  logic [$clog2(CLIENTS)-1:0]  req_client,
+  input  logic [1:0]                  req_op,
+  input  logic [11:0]                 req_ctx,
+  input  logic [1:0]                  req_mask,
+  input  logic [127:0]                req_wdata,
+  input  logic                        req_drop,
 
   // RESPONSES share one data bus, one at a time
   output logic [CLIENTS-1:0]          rsp_valid,
@@ -39,7 +42,9 @@ module context_pipeline #(
   localparam int CW = $clog2(CLIENTS);
 
   // INDEX TABLE: {cached, slot[9:0]}, written only by the miss engine and the sweep
-  logic [10:0] index_ram [4096];
+  // A read that meets a write of its address is corrected by the forwarding
+  // below, so the block RAM needs no read-first logic.
+  (* no_rw_check *) logic [10:0] index_ram [4096];
   logic [11:0] index_read_address;
   logic [10:0] index_out;
   logic        index_write;
@@ -53,6 +58,8 @@ module context_pipeline #(
   end
 
   // ITEM STORE: per item {poison, data[63:0]}
+  // No slot is read and written in one cycle: a slot is read only for a hit or a
+  // victim, and written only by a hit, a close or a fill, each in a cycle of its own.
   logic        data_read;
   logic [9:0]  data_read_slot;
   logic [1:0]  data_write;
@@ -61,7 +68,7 @@ module context_pipeline #(
   logic [1:0][64:0] data_out;
 
   for (genvar i = 0; i < 2; i++) begin : item_ram
-    logic [64:0] ram [SLOTS];
+    (* no_rw_check *) logic [64:0] ram [SLOTS];
     always_ff @(posedge clk) begin
       if (data_write[i])
         ram[data_write_slot] <= data_write_item[i];
@@ -74,7 +81,7 @@ module context_pipeline #(
   logic        tag_write;
   logic [9:0]  tag_write_slot;
   logic [12:0] tag_write_data;
-  logic [12:0] tag_ram [SLOTS];
+  (* no_rw_check *) logic [12:0] tag_ram [SLOTS];
   logic [12:0] tag_out;
 
   always_ff @(posedge clk) begin
@@ -147,58 +154,25 @@ module context_pipeline #(
   assign c_modify    = c_valid && c_phase == MODIFY;
   assign c_done = c_read_hit || c_write_hit || c_modify;
 
-  // ARBITER
-  // Round robin: the lowest eligible client at or above the turn, else the
-  // lowest eligible one. The turn is kept as a mask so that no index arithmetic
-  // lies between the request inputs and Q.
-  logic               accept, q_moves, b_moves;
-  logic [CLIENTS-1:0] eligible, upper, grant;
-  logic [CLIENTS-1:0] turn_mask;            // clients at or above the turn
-  logic [CW-1:0]      winner;
-  logic [1:0]         grant_op;
-  logic [11:0]        grant_ctx;
-  logic [1:0]         grant_mask;
-  logic [127:0]       grant_wdata;
+  // INTAKE
+  // A request taken from a blocked client is still served, because its client
+  // saw it taken. Its read gets no response.
+  logic accept, q_moves, b_moves;
 
-  assign eligible = req_valid & ~client_blocked;
-  assign upper = eligible & turn_mask;
   assign q_moves = q_valid && !b_valid;
   assign b_moves = b_valid && !c_valid;
-  assign accept = |eligible && !q_valid && !init_busy;
-
-  always_comb begin
-    if (|upper)
-      grant = upper & (~upper + 1'b1);
-    else
-      grant = eligible & (~eligible + 1'b1);
-    winner = '0;
-    grant_op = '0;
-    grant_ctx = '0;
-    grant_mask = '0;
-    grant_wdata = '0;
-    for (int k = 0; k < CLIENTS; k++)
-      if (grant[k]) begin
-        winner = winner | CW'(k);
-        grant_op = grant_op | req_op[k];
-        grant_ctx = grant_ctx | req_ctx[k];
-        grant_mask = grant_mask | req_mask[k];
-        grant_wdata = grant_wdata | req_wdata[k];
-      end
-  end
-
-  assign req_ready = accept ? grant : '0;
+  assign accept = req_valid && !q_valid && !init_busy;
+  assign req_ready = accept;
 
   // Q STAGE
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      turn_mask <= '1;
       q_valid <= 1'b0;
       q_drop <= 1'b0;
     end else begin
       if (accept) begin
-        turn_mask <= ~((grant << 1) - 1'b1);
         q_valid <= 1'b1;
-        q_drop <= 1'b0;
+        q_drop <= req_drop;
       end else begin
         if (q_moves)
           q_valid <= 1'b0;
@@ -209,11 +183,11 @@ module context_pipeline #(
 
   always_ff @(posedge clk)
     if (accept) begin
-      q_op <= grant_op;
-      q_client <= winner;
-      q_ctx <= grant_ctx;
-      q_mask <= grant_mask;
-      q_wdata <= grant_wdata;
+      q_op <= req_op;
+      q_client <= req_client;
+      q_ctx <= req_ctx;
+      q_mask <= req_mask;
+      q_wdata <= req_wdata;
     end
 
   // The index entry of Q is read in the cycle Q moves to B.
@@ -331,8 +305,8 @@ module context_pipeline #(
       rsp_held <= '0;
     end else begin
       rsp_loading <= c_read_hit && !c_drop && !client_blocked[c_client];
-      rsp_held <= rsp_held & ~rsp_ready & ~client_blocked;
-      if (rsp_loading && !client_blocked[rsp_load_client])
+      rsp_held <= rsp_held & ~rsp_ready & ~client_blocked_next;
+      if (rsp_loading && !client_blocked_next[rsp_load_client])
         rsp_held[rsp_load_client] <= 1'b1;
     end
 
@@ -347,7 +321,8 @@ module context_pipeline #(
     end
   end
 
-  assign rsp_valid = rsp_held & ~client_blocked;
+  // A response is dropped in the cycle its client's reset arrives, so valid comes from the flop.
+  assign rsp_valid = rsp_held;
 
   // MISS ENGINE
   always_ff @(posedge clk or posedge rst)

@@ -23,11 +23,11 @@ module ctx_async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // each bit the parity of the gray bits at and above it, a tree rather than a chain
   function automatic logic [DEPTH_LOG2:0] from_gray(input logic [DEPTH_LOG2:0] gray);
     logic [DEPTH_LOG2:0] value;
-    value[DEPTH_LOG2] = gray[DEPTH_LOG2];
-    for (int i = DEPTH_LOG2 - 1; i >= 0; i--)
-      value[i] = value[i+1] ^ gray[i];
+    for (int i = 0; i <= DEPTH_LOG2; i++)
+      value[i] = ^(gray >> i);
     return value;
   endfunction
 
@@ -39,9 +39,10 @@ module ctx_async_fifo #(
   (* ASYNC_REG = "TRUE" *) logic [1:0][DEPTH_LOG2:0] read_gray_sync;
   logic [DEPTH_LOG2:0] read_pointer_seen;
 
-  assign read_pointer_seen = from_gray(read_gray_sync[1]);
+  // The read pointer is decoded into a register, and ready is registered with
+  // one entry in hand, because one write can land in the cycle after the count
+  // was taken. Both only make the write side more cautious.
   assign write_used = write_pointer - read_pointer_seen;
-  assign write_ready = write_used != DEPTH[DEPTH_LOG2:0];
 
   always_ff @(posedge write_clk)
     if (write_valid && write_ready)
@@ -52,8 +53,12 @@ module ctx_async_fifo #(
       write_pointer <= '0;
       write_gray <= '0;
       read_gray_sync <= '0;
+      read_pointer_seen <= '0;
+      write_ready <= 1'b0;
     end else begin
       read_gray_sync <= {read_gray_sync[0], read_gray};
+      read_pointer_seen <= from_gray(read_gray_sync[1]);
+      write_ready <= write_used < (DEPTH_LOG2 + 1)'(DEPTH - 1);
       if (write_valid && write_ready) begin
         write_pointer <= write_pointer + 1'b1;
         write_gray <= to_gray(write_pointer + 1'b1);

@@ -34,13 +34,16 @@ module sram_controller #(
   logic        hold_write;
   logic [18:0] hold_item;
   logic [63:0] hold_data;
+  logic        hold_poison;
   logic [7:0]  hold_check;
   logic [2:0]  hold_tag;
   logic        second_word;
   logic [7:0]  encode_check;
 
+  // The check bits are made from the hold register, so that the request FIFO's
+  // LUT RAM output goes straight into flops.
   secded72 encoder (
-    .encode_data      (request[66:3]),
+    .encode_data      (hold_data),
     .encode_check     (encode_check),
     .decode_data      (64'd0),
     .decode_check     (8'd0),
@@ -53,12 +56,15 @@ module sram_controller #(
   // READ CREDITS
   // A read is issued only when the return FIFO has room for it and for every
   // read still in flight, so the return path never pushes into a full FIFO.
+  // The FIFO count is registered, so an item leaves in_flight a cycle after
+  // its push, when the registered count first includes it. The credit is
+  // registered too, with one place in hand, because the sum grows by at most
+  // one item in the cycle between.
   logic [5:0] in_flight;
+  logic [4:0] used;
   logic       credit;
   logic       start_item;
   logic       pushed;
-
-  assign credit = ({1'b0, return_used} + in_flight) < 6'(RETURN_DEPTH);
   assign start_item = hold_valid && !second_word && (hold_write || credit);
   assign request_ready = !hold_valid || second_word;
 
@@ -82,8 +88,7 @@ module sram_controller #(
       hold_write <= request[86];
       hold_item <= request[85:67];
       hold_data <= request[66:3];
-      // A poisoned item is stored with two check bits inverted, so it reads back uncorrectable.
-      hold_check <= encode_check ^ {6'd0, {2{request[86] && request[0]}}};
+      hold_poison <= request[86] && request[0];
       hold_tag <= request[2:0];
     end
 
@@ -94,6 +99,8 @@ module sram_controller #(
 
   assign word_active = start_item || second_word;
   assign word_write = hold_write;
+  // A poisoned item is stored with two check bits inverted, so it reads back uncorrectable.
+  assign hold_check = encode_check ^ {6'd0, {2{hold_poison}}};
   assign word_data = second_word ? {hold_check[7:4], hold_data[63:32]} : {hold_check[3:0], hold_data[31:0]};
 
   always_ff @(posedge clk_sram or posedge rst_sram)
@@ -151,15 +158,18 @@ module sram_controller #(
   end
 
   // DECODE
-  // The syndrome and the correction take a cycle each, to meet 167 MHz.
+  // The syndrome, the flip mask and the correction take a cycle each, so that
+  // no stage has more than a few LUT levels.
   logic [35:0] low_word;
-  logic        syndrome_valid;
-  logic [63:0] syndrome_data;
+  logic        syndrome_valid, flip_valid;
+  logic [63:0] syndrome_data, flip_data;
   logic [7:0]  syndrome;
   logic [7:0]  syndrome_next;
-  logic [2:0]  syndrome_tag;
-  logic [63:0] flip;
-  logic        single, double;
+  logic [2:0]  syndrome_tag, flip_tag;
+  logic [63:0] flip_next, flip;
+  logic [7:0]  flip_groups;
+  logic        syndrome_odd, syndrome_one, syndrome_zero;
+  logic        single;
 
   always_ff @(posedge clk_sram)
     if (track_valid[READ_DELAY] && !track_second[READ_DELAY])
@@ -183,35 +193,56 @@ module sram_controller #(
     .encode_check     (),
     .decode_data      (64'd0),
     .decode_check     (syndrome),
-    .decode_corrected (flip),
+    .decode_corrected (flip_next),
     .decode_syndrome  (),
-    .decode_single    (single),
-    .decode_double    (double)
+    .decode_single    (),
+    .decode_double    ()
   );
+
+  // A syndrome of odd weight is a single error if it names a column or a check
+  // bit, and three or more flipped bits otherwise.
+  assign single = syndrome_odd && (|flip_groups || syndrome_one);
 
   always_ff @(posedge clk_sram or posedge rst_sram)
     if (rst_sram) begin
       syndrome_valid <= 1'b0;
+      flip_valid <= 1'b0;
       return_valid <= 1'b0;
     end else begin
       syndrome_valid <= track_valid[READ_DELAY] && track_second[READ_DELAY];
-      return_valid <= syndrome_valid;
+      flip_valid <= syndrome_valid;
+      return_valid <= flip_valid;
     end
 
   always_ff @(posedge clk_sram) begin
     syndrome_data <= {sram_read_data[31:0], low_word[31:0]};
     syndrome <= syndrome_next;
     syndrome_tag <= track_tag[READ_DELAY];
-    return_data <= {syndrome_tag, double, single, syndrome_data ^ flip};
+
+    flip_data <= syndrome_data;
+    flip <= flip_next;
+    for (int group = 0; group < 8; group++)
+      flip_groups[group] <= |flip_next[8*group +: 8];
+    syndrome_odd <= ^syndrome;
+    syndrome_one <= $countones(syndrome) == 1;
+    syndrome_zero <= syndrome == 8'd0;
+    flip_tag <= syndrome_tag;
+
+    return_data <= {flip_tag, !syndrome_zero && !single, single, flip_data ^ flip};
   end
 
-  // in flight from the first word's issue until the item is pushed
-  assign pushed = return_valid;
-
+  // in flight from the first word's issue until the registered count holds it
   always_ff @(posedge clk_sram or posedge rst_sram)
-    if (rst_sram)
+    if (rst_sram) begin
       in_flight <= '0;
-    else
+      pushed <= 1'b0;
+      used <= '0;
+      credit <= 1'b0;
+    end else begin
+      credit <= ({1'b0, used} + in_flight) < 6'(RETURN_DEPTH - 1);
+      pushed <= return_valid;
+      used <= return_used;
       in_flight <= in_flight + 6'(start_item && !hold_write) - 6'(pushed);
+    end
 
 endmodule

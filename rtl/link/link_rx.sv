@@ -388,7 +388,7 @@ module link_rx
             candidate_valid <= 1'b0;
           end else if (header_pass) begin
             // unit start: candidate is H0, this word H1
-            parse_state      <= length_field != 0 ? BODY : CHECK;
+            parse_state      <= parse_t'(length_field != 0 ? BODY : CHECK);
             hunting          <= 1'b0;
             garbage_run      <= '0;
             candidate_valid  <= 1'b0;

@@ -52,8 +52,10 @@ module link_tx
   logic        bulk_replay_pending, prio_replay_pending;
 
   // BULK REPLAY BUFFER
-  logic [63:0] buffer_memory [BUFFER_BEATS];
-  logic [27:0] table_memory [TABLE_FRAMES];      // {start beat, length, units through this frame}
+  // A frame is read only after it is stored whole, and a table entry only two
+  // cycles after it is written, so these block RAMs need no read-first logic.
+  (* no_rw_check *) logic [63:0] buffer_memory [BUFFER_BEATS];
+  (* no_rw_check *) logic [27:0] table_memory [TABLE_FRAMES];      // {start beat, length, units through this frame}
   (* no_rw_check *) logic [10:0] start_memory [TABLE_FRAMES];
   logic [10:0] start_at_ack;     // start beat of the frame the checked ACK makes the base
 
@@ -70,29 +72,39 @@ module link_tx
   logic        table_room;
   logic        start_ok;
 
-  // The start test is registered from the FIFO head. It cannot be stale when used:
-  // the head changes only while loading or when a stray beat is dropped, and a start
+  // The FIFO head's length, beats and credit cost are registered first, and the
+  // start test is registered from them. It is taken only when the head did not
+  // move in the cycle before, so it always describes the head that starts. The
+  // head changes only while loading or when a stray beat is dropped, and a start
   // waits two cycles after the last beat so that the free space and table room seen
   // include that frame.
-  wire [9:0]  head_length = bulk_data[75:66];
-  wire [10:0] head_beats  = ({1'b0, head_length} + 11'd1) >> 1;
-  wire        load_start  = !loading && load_hold == 0 && start_ok;
+  logic [9:0]  head_length;
+  logic [10:0] head_beats;
+  logic [6:0]  head_cost;
+  logic        head_steady;
+  wire         load_start = !loading && load_hold == 0 && start_ok;
 
   assign bulk_ready = loading || (bulk_valid && !bulk_data[64]);
+
+  always_ff @(posedge clk) begin
+    head_length <= bulk_data[75:66];
+    head_beats  <= ({1'b0, bulk_data[75:66]} + 11'd1) >> 1;
+    head_cost   <= frame_cost(bulk_data[75:66]);
+  end
 
   always_ff @(posedge clk) begin
     if (loading && bulk_valid)
       buffer_memory[load_pointer[9:0]] <= bulk_data[63:0];
     if (load_start) begin
-      table_memory[bulk_loaded[7:0]] <= {load_pointer[9:0], head_length,
-                                         load_units + {1'b0, frame_cost(head_length)}};
+      table_memory[bulk_loaded[7:0]] <= {load_pointer[9:0], head_length, load_units + {1'b0, head_cost}};
       start_memory[bulk_loaded[7:0]] <= load_pointer;
     end
   end
 
   // PRIORITY QUEUE
-  // One slot of 8 words per frame of the window.
-  logic [31:0] prio_memory [PRIO_SLOTS * 8];
+  // One slot of 8 words per frame of the window. The slot being written is never
+  // one of the unacknowledged frames that are read, so no read-first logic is needed.
+  (* no_rw_check *) logic [31:0] prio_memory [PRIO_SLOTS * 8];
   logic [3:0]  prio_length [PRIO_SLOTS];
   logic [7:0]  prio_queued, prio_base, prio_next, prio_sent;
   logic [2:0]  prio_word;
@@ -230,6 +242,7 @@ module link_tx
       buffer_free         <= 11'(BUFFER_BEATS);
       table_room          <= 1'b1;
       start_ok            <= 1'b0;
+      head_steady         <= 1'b0;
       prio_queued         <= '0;
       prio_base           <= '0;
       prio_next           <= '0;
@@ -373,11 +386,12 @@ module link_tx
       // BULK LOADER
       buffer_free <= 11'(BUFFER_BEATS) - (load_pointer - base_pointer);
       table_room  <= (bulk_loaded - bulk_base) < 12'(TABLE_FRAMES - 1);
-      start_ok    <= bulk_valid && bulk_data[64] && head_beats <= buffer_free && table_room;
+      head_steady <= bulk_valid && !bulk_ready;
+      start_ok    <= bulk_valid && bulk_data[64] && head_steady && head_beats <= buffer_free && table_room;
       if (load_hold != 0) load_hold <= load_hold - 1'b1;
       if (load_start) begin
         loading    <= 1'b1;
-        load_units <= load_units + {1'b0, frame_cost(head_length)};
+        load_units <= load_units + {1'b0, head_cost};
         table_wait <= 2'd2;
       end
       if (loading && bulk_valid) begin
@@ -504,7 +518,7 @@ module link_tx
         H1: begin
           out_word   <= unit_h1;
           out_body   <= 1'b1;
-          emit_state <= unit_length != 0 ? PAYLOAD : CHECKSUM;
+          emit_state <= emit_t'(unit_length != 0 ? PAYLOAD : CHECKSUM);
         end
 
         PAYLOAD: begin

@@ -113,6 +113,7 @@ module port_streams
   input  logic         seg_trailer,
   input  logic         seg_last,
   input  logic [1:0]   seg_error,
+  input  logic         seg_command_end,
   input  logic [7:0]   seg_hint_desc,
   input  logic [29:0]  seg_hint_offset,
   output logic         next_valid,
@@ -142,6 +143,7 @@ module port_streams
   output logic [11:0]  tk_seg_ctx,
   output logic [7:0]   tk_seg_block,
   output logic [5:0]   tk_seg_command,
+  output logic         tk_seg_command_end,
   output logic [14:0]  tk_seg_block_words,
   output logic [14:0]  tk_seg_start,
   output logic [9:0]   tk_seg_words,
@@ -207,30 +209,38 @@ module port_streams
   logic        verdict_push, verdict_room, verdict_good;
   logic        frame_retired;
 
-  // Every handshake is masked during a reset. The port reset clears the
-  // registers one cycle after it is asserted, so their outputs are masked too.
-  logic        cmd_rx_valid_q, cmd_verdict_valid_q;
+  // The read stream's handshakes are masked during a reset. The port reset
+  // clears its registers one cycle after it is asserted, so they are masked too.
   logic        tx_bulk_valid_q;
-  logic        read_done_valid_q, read_fail_valid_q, write_fail_valid_q, activity_valid_q;
-  logic        wctx_req_valid_q, rctx_req_valid_q;
-  logic        map_valid_q, next_valid_q;
-  logic        tk_begin_valid_q, tk_seg_valid_q, tk_verdict_valid_q;
+  logic        read_done_valid_q, read_fail_valid_q;
+  logic        rctx_req_valid_q;
+  logic        next_valid_q;
   logic        rc_valid_q;
-  logic        bw_valid_q, bw_verdict_valid_q;
   logic        rd_req_valid_q;
   logic [3:0]  slot_release_q;
   logic        slot_rd_valid_q;
-  logic        rx_bulk_ready_q, rx_verdict_ready_q, read_start_ready_q, stop_ready_q;
-  logic        wctx_rsp_ready_q, rctx_rsp_ready_q, seg_ready_q, desc_ready_q, rc_trailer_ready_q;
+  logic        read_start_ready_q, stop_ready_q;
+  logic        rctx_rsp_ready_q, desc_ready_q, rc_trailer_ready_q;
   logic        hold;
 
+  // PORT RESET
+  // The dispatch and the write stream take the port reset from this register.
+  // Their handshake outputs are registers cleared by it, one cycle after it.
+  logic        port_reset;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      port_reset <= 1'b1;
+    else
+      port_reset <= port_rst;
+
   stream_dispatch dispatch (
-    .clk, .rst, .port_rst,
-    .rx_bulk_valid, .rx_bulk_ready(rx_bulk_ready_q), .rx_bulk_data, .rx_bulk_words, .rx_bulk_sof, .rx_bulk_eof,
-    .rx_verdict_valid, .rx_verdict_ready(rx_verdict_ready_q), .rx_verdict_good,
-    .cmd_rx_valid(cmd_rx_valid_q), .cmd_rx_ready, .cmd_rx_data, .cmd_rx_words,
+    .clk, .rst, .port_rst(port_reset),
+    .rx_bulk_valid, .rx_bulk_ready, .rx_bulk_data, .rx_bulk_words, .rx_bulk_sof, .rx_bulk_eof,
+    .rx_verdict_valid, .rx_verdict_ready, .rx_verdict_good,
+    .cmd_rx_valid, .cmd_rx_ready, .cmd_rx_data, .cmd_rx_words,
     .cmd_rx_sof, .cmd_rx_eof,
-    .cmd_verdict_valid(cmd_verdict_valid_q), .cmd_verdict_ready, .cmd_verdict_good,
+    .cmd_verdict_valid, .cmd_verdict_ready, .cmd_verdict_good,
     .header_push, .header_room, .header_tag, .header_last, .header_offset, .header_bytes,
     .header_short,
     .data_push, .data_room, .data_data, .data_words, .data_end,
@@ -239,33 +249,34 @@ module port_streams
   );
 
   write_stream #(.PORT(PORT)) writer (
-    .clk, .rst, .port_rst,
+    .clk, .rst, .port_rst(port_reset),
     .header_push, .header_room, .header_tag, .header_last, .header_offset, .header_bytes,
     .header_short,
     .data_push, .data_room, .data_data, .data_words, .data_end,
     .verdict_push, .verdict_room, .verdict_good, .frame_retired,
-    .wctx_req_valid(wctx_req_valid_q), .wctx_req_ready, .wctx_req_ctx, .wctx_req_write,
+    .wctx_req_valid, .wctx_req_ready, .wctx_req_ctx, .wctx_req_write,
     .wctx_req_item_mask, .wctx_req_wdata,
-    .wctx_rsp_valid, .wctx_rsp_ready(wctx_rsp_ready_q), .wctx_rsp_rdata, .wctx_rsp_error,
-    .map_valid(map_valid_q), .map_ready, .map_ctx, .map_lane, .map_offset, .map_bytes,
+    .wctx_rsp_valid, .wctx_rsp_ready, .wctx_rsp_rdata, .wctx_rsp_error,
+    .map_valid, .map_ready, .map_ctx, .map_lane, .map_offset, .map_bytes,
     .map_hint_desc, .map_hint_offset,
-    .walker_seg_valid(seg_valid), .walker_seg_ready(seg_ready_q), .walker_seg_block(seg_block),
+    .walker_seg_valid(seg_valid), .walker_seg_ready(seg_ready), .walker_seg_block(seg_block),
     .walker_seg_command(seg_command), .walker_seg_address(seg_address),
     .walker_seg_block_words(seg_block_words), .walker_seg_start(seg_start),
     .walker_seg_words(seg_words), .walker_seg_trailer(seg_trailer), .walker_seg_last(seg_last),
-    .walker_seg_error(seg_error), .walker_seg_hint_desc(seg_hint_desc),
+    .walker_seg_error(seg_error), .walker_seg_command_end(seg_command_end),
+    .walker_seg_hint_desc(seg_hint_desc),
     .walker_seg_hint_offset(seg_hint_offset),
-    .tk_begin_valid(tk_begin_valid_q), .tk_begin_ready, .tk_begin_ctx, .tk_begin_offset,
+    .tk_begin_valid, .tk_begin_ready, .tk_begin_ctx, .tk_begin_offset,
     .tk_begin_bytes, .tk_begin_last, .tk_begin_total,
-    .tk_seg_valid(tk_seg_valid_q), .tk_seg_ready, .tk_seg_ctx, .tk_seg_block, .tk_seg_command,
+    .tk_seg_valid, .tk_seg_ready, .tk_seg_ctx, .tk_seg_block, .tk_seg_command, .tk_seg_command_end,
     .tk_seg_block_words, .tk_seg_start, .tk_seg_words, .tk_seg_trailer, .tk_seg_data,
     .tk_seg_beat_words, .tk_seg_end, .tk_seg_frame_end,
-    .tk_verdict_valid(tk_verdict_valid_q), .tk_verdict_ready, .tk_verdict_good,
-    .bw_valid(bw_valid_q), .bw_ready, .bw_data, .bw_header, .bw_end,
-    .bw_verdict_valid(bw_verdict_valid_q), .bw_verdict_ready, .bw_verdict_good,
-    .write_fail_valid(write_fail_valid_q), .write_fail_ready, .write_fail_ctx,
+    .tk_verdict_valid, .tk_verdict_ready, .tk_verdict_good,
+    .bw_valid, .bw_ready, .bw_data, .bw_header, .bw_end,
+    .bw_verdict_valid, .bw_verdict_ready, .bw_verdict_good,
+    .write_fail_valid, .write_fail_ready, .write_fail_ctx,
     .write_fail_status, .write_fail_command,
-    .activity_valid(activity_valid_q), .activity_ready, .activity_ctx,
+    .activity_valid, .activity_ready, .activity_ctx,
     .frame_dropped(count_dropped)
   );
 
@@ -296,33 +307,18 @@ module port_streams
 
   // RESET MASKING
   assign hold = rst || port_rst;
-  assign cmd_rx_valid      = cmd_rx_valid_q      && !hold;
-  assign cmd_verdict_valid = cmd_verdict_valid_q && !hold;
   assign tx_bulk_valid     = tx_bulk_valid_q     && !hold;
   assign read_done_valid   = read_done_valid_q   && !hold;
   assign read_fail_valid   = read_fail_valid_q   && !hold;
-  assign write_fail_valid  = write_fail_valid_q  && !hold;
-  assign activity_valid    = activity_valid_q    && !hold;
-  assign wctx_req_valid    = wctx_req_valid_q    && !hold;
   assign rctx_req_valid    = rctx_req_valid_q    && !hold;
-  assign map_valid         = map_valid_q         && !hold;
   assign next_valid        = next_valid_q        && !hold;
-  assign tk_begin_valid    = tk_begin_valid_q    && !hold;
-  assign tk_seg_valid      = tk_seg_valid_q      && !hold;
-  assign tk_verdict_valid  = tk_verdict_valid_q  && !hold;
   assign rc_valid          = rc_valid_q          && !hold;
-  assign bw_valid          = bw_valid_q          && !hold;
-  assign bw_verdict_valid  = bw_verdict_valid_q  && !hold;
   assign rd_req_valid      = rd_req_valid_q      && !hold;
   assign slot_release      = slot_release_q      & {4{!hold}};
   assign slot_rd_valid     = slot_rd_valid_q     && !hold;
-  assign rx_bulk_ready     = rx_bulk_ready_q    && !hold;
-  assign rx_verdict_ready  = rx_verdict_ready_q && !hold;
   assign read_start_ready  = read_start_ready_q && !hold;
   assign stop_ready        = stop_ready_q       && !hold;
-  assign wctx_rsp_ready    = wctx_rsp_ready_q   && !hold;
   assign rctx_rsp_ready    = rctx_rsp_ready_q   && !hold;
-  assign seg_ready         = seg_ready_q        && !hold;
   assign desc_ready        = desc_ready_q       && !hold;
   assign rc_trailer_ready  = rc_trailer_ready_q && !hold;
 

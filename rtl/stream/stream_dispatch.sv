@@ -55,6 +55,83 @@ module stream_dispatch
 
   typedef enum logic [1:0] {CLASS_COMMAND, CLASS_DATA, CLASS_OTHER} frame_class_t;
 
+  // INPUT BUFFER
+  // Beats enter a two-register buffer whose front register also drives
+  // cmd_rx. The class of a beat is found on entry, so the buffer has one valid
+  // register for command beats and one for the rest, and cmd_rx_ready reaches
+  // only the buffer.
+  logic        beat_valid, beat_ready;
+  logic [63:0] beat_data;
+  logic [1:0]  beat_words;
+  logic        beat_sof, beat_eof;
+  logic        link_verdict_valid, link_verdict_ready, link_verdict_good;
+
+  logic        input_accept;
+  logic        input_command;            // the beat being taken belongs to a command block
+  logic        receiving_command;        // a command block is being received
+  logic [67:0] input_beat;
+  logic        class_room;               // the class queue has two entries free
+  logic        spare_valid;
+  logic        spare_command;
+  logic [67:0] spare_beat;
+  logic [67:0] front_beat;
+  logic        front_free;
+
+  assign input_accept  = rx_bulk_valid && rx_bulk_ready;
+  assign input_command = rx_bulk_sof ? rx_bulk_data[31:28] == KIND_COMMAND : receiving_command;
+  assign input_beat    = {rx_bulk_sof, rx_bulk_eof, rx_bulk_words, rx_bulk_data};
+  assign front_free    = !(cmd_rx_valid || beat_valid) || (cmd_rx_valid && cmd_rx_ready) ||
+                         (beat_valid && beat_ready);
+
+  always_ff @(posedge clk) begin
+    if (!spare_valid) begin
+      spare_beat    <= input_beat;
+      spare_command <= input_command;
+    end
+    if (front_free)
+      front_beat <= spare_valid ? spare_beat : input_beat;
+  end
+
+  // The ready is held low while the class queue is nearly full. It lags the
+  // queue's spare flag by a cycle, which the second free entry covers.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cmd_rx_valid  <= 1'b0;
+      beat_valid    <= 1'b0;
+      spare_valid   <= 1'b0;
+      rx_bulk_ready <= 1'b0;
+    end else if (port_rst) begin
+      cmd_rx_valid  <= 1'b0;
+      beat_valid    <= 1'b0;
+      spare_valid   <= 1'b0;
+      rx_bulk_ready <= 1'b0;
+    end else if (front_free) begin
+      cmd_rx_valid  <= spare_valid ? spare_command : input_accept && input_command;
+      beat_valid    <= spare_valid ? !spare_command : input_accept && !input_command;
+      spare_valid   <= 1'b0;
+      rx_bulk_ready <= class_room;
+    end else if (input_accept) begin
+      spare_valid   <= 1'b1;
+      rx_bulk_ready <= 1'b0;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      receiving_command <= 1'b0;
+    else if (port_rst)
+      receiving_command <= 1'b0;
+    else if (input_accept)
+      receiving_command <= input_command && !rx_bulk_eof;
+
+  assign {beat_sof, beat_eof, beat_words, beat_data} = front_beat;
+  assign {cmd_rx_sof, cmd_rx_eof, cmd_rx_words, cmd_rx_data} = front_beat;
+
+  stream_skid #(.WIDTH(1)) verdict_input (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(rx_verdict_valid), .in_ready(rx_verdict_ready), .in_data(rx_verdict_good),
+    .out_valid(link_verdict_valid), .out_ready(link_verdict_ready), .out_data(link_verdict_good)
+  );
+
   // FRAME STATE
   logic         in_frame;
   frame_class_t frame_class;
@@ -66,7 +143,6 @@ module stream_dispatch
   // CLASS QUEUE FOR VERDICT ROUTING
   logic         class_push;
   logic         class_push_ready;
-  logic         class_room;
   frame_class_t class_push_value;
   logic         class_head_valid;
   logic         class_pop;
@@ -85,16 +161,24 @@ module stream_dispatch
   logic [3:0]   sof_kind;
   frame_class_t sof_class;
   frame_class_t beat_class;
-  logic         command_room;
   logic         data_frame_room;
   logic         entry_room;
   logic         beat_ok;
   logic         beat_move;
 
-  assign sof_kind  = rx_bulk_data[31:28];
-  assign sof_class = (sof_kind == KIND_COMMAND) ? CLASS_COMMAND :
-                     (sof_kind == KIND_DATA)    ? CLASS_DATA : CLASS_OTHER;
-  assign beat_class = rx_bulk_sof ? sof_class : frame_class;
+  assign sof_kind  = beat_data[31:28];
+  always_comb begin
+    if (sof_kind == KIND_COMMAND)
+      sof_class = CLASS_COMMAND;
+    else if (sof_kind == KIND_DATA)
+      sof_class = CLASS_DATA;
+    else
+      sof_class = CLASS_OTHER;
+    if (beat_sof)
+      beat_class = sof_class;
+    else
+      beat_class = frame_class;
+  end
 
   // COMMAND BLOCKS NOT YET OPENED
   // The command unit takes a block's verdict only after it has opened the
@@ -108,90 +192,70 @@ module stream_dispatch
     else if (port_rst)
       commands_pending <= '0;
     else
-      commands_pending <= commands_pending + 5'(beat_move && rx_bulk_sof && sof_class == CLASS_COMMAND)
+      commands_pending <= commands_pending + 5'(input_accept && rx_bulk_sof && input_command)
                                            - 5'(cmd_verdict_valid && cmd_verdict_ready);
 
-  assign command_room    = !cmd_rx_valid || cmd_rx_ready;
   assign data_frame_room = 32'(data_frames) < FRAMES_IN_FLIGHT && commands_pending == 5'd0;
   assign entry_room      = header_room && data_room;
 
+  // Command beats never reach this side of the buffer
   always_comb begin
     beat_ok = 1'b1;
-    if (rx_bulk_sof) begin
-      beat_ok = class_room;
-      case (sof_class)
-        CLASS_COMMAND: beat_ok = beat_ok && command_room;
-        CLASS_DATA:    beat_ok = beat_ok && data_frame_room && (!rx_bulk_eof || entry_room);
-        default:       ;
-      endcase
-    end else if (in_frame) begin
-      case (frame_class)
-        CLASS_COMMAND: beat_ok = command_room;
-        CLASS_DATA:    beat_ok = header_beat ? entry_room : data_room;
-        default:       ;
-      endcase
+    if (beat_sof) begin
+      if (sof_class == CLASS_DATA)
+        beat_ok = data_frame_room && (!beat_eof || entry_room);
+    end else if (in_frame && frame_class == CLASS_DATA) begin
+      beat_ok = header_beat ? entry_room : data_room;
     end
   end
 
-  assign rx_bulk_ready = beat_ok && !port_rst;
-  assign beat_move     = rx_bulk_valid && rx_bulk_ready;
+  assign beat_ready = beat_ok && !port_rst;
+  assign beat_move  = beat_valid && beat_ready;
 
-  assign class_push       = beat_move && rx_bulk_sof;
-  assign class_push_value = sof_class;
+  // Every frame's class is queued as its first beat enters
+  assign class_push       = input_accept && rx_bulk_sof;
+  always_comb
+    if (rx_bulk_data[31:28] == KIND_COMMAND)
+      class_push_value = CLASS_COMMAND;
+    else if (rx_bulk_data[31:28] == KIND_DATA)
+      class_push_value = CLASS_DATA;
+    else
+      class_push_value = CLASS_OTHER;
 
   // HEADER AND DATA ENTRIES
   logic data_beat;
-  assign data_beat = beat_move && (beat_class == CLASS_DATA) && (rx_bulk_sof ? rx_bulk_eof : in_frame);
+  assign data_beat = beat_move && (beat_class == CLASS_DATA) && (beat_sof ? beat_eof : in_frame);
 
   // A frame that ends in its first beat has no byte count and is passed on as short.
   always_comb begin
-    if (rx_bulk_sof) begin
-      header_tag    = rx_bulk_data[10:0];
-      header_last   = rx_bulk_data[27];
-      header_offset = rx_bulk_data[63:32];
+    if (beat_sof) begin
+      header_tag    = beat_data[10:0];
+      header_last   = beat_data[27];
+      header_offset = beat_data[63:32];
       header_bytes  = '0;
     end else begin
       header_tag    = word0_hold[10:0];
       header_last   = word0_hold[27];
       header_offset = word1_hold;
-      header_bytes  = rx_bulk_data[11:0];
+      header_bytes  = beat_data[11:0];
     end
   end
 
-  assign header_short = rx_bulk_sof;
-  assign header_push  = data_beat && (rx_bulk_sof || header_beat);
+  assign header_short = beat_sof;
+  assign header_push  = data_beat && (beat_sof || header_beat);
   assign data_push    = data_beat;
 
   always_comb begin
-    data_data  = rx_bulk_data;
-    data_words = rx_bulk_words;
-    data_end   = rx_bulk_eof;
-    if (rx_bulk_sof) begin
+    data_data  = beat_data;
+    data_words = beat_words;
+    data_end   = beat_eof;
+    if (beat_sof) begin
       data_words = 2'd0;
     end else if (header_beat) begin
-      data_data  = {32'h0, rx_bulk_data[63:32]};
-      data_words = (rx_bulk_words == 2'd2) ? 2'd1 : 2'd0;
+      data_data  = {32'h0, beat_data[63:32]};
+      data_words = (beat_words == 2'd2) ? 2'd1 : 2'd0;
     end
   end
-
-  // COMMAND PASS-THROUGH
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      cmd_rx_valid <= 1'b0;
-    else if (port_rst)
-      cmd_rx_valid <= 1'b0;
-    else if (beat_move && beat_class == CLASS_COMMAND && (rx_bulk_sof || in_frame))
-      cmd_rx_valid <= 1'b1;
-    else if (cmd_rx_ready)
-      cmd_rx_valid <= 1'b0;
-
-  always_ff @(posedge clk)
-    if (beat_move && beat_class == CLASS_COMMAND) begin
-      cmd_rx_data  <= rx_bulk_data;
-      cmd_rx_words <= rx_bulk_words;
-      cmd_rx_sof   <= rx_bulk_sof;
-      cmd_rx_eof   <= rx_bulk_eof;
-    end
 
   // FRAME TRACKING
   always_ff @(posedge clk or posedge rst)
@@ -204,21 +268,21 @@ module stream_dispatch
       frame_class <= CLASS_OTHER;
       header_beat <= 1'b0;
     end else if (beat_move) begin
-      if (rx_bulk_sof) begin
-        in_frame    <= !rx_bulk_eof;
+      if (beat_sof) begin
+        in_frame    <= !beat_eof;
         frame_class <= sof_class;
         header_beat <= 1'b1;
       end else begin
         header_beat <= 1'b0;
-        if (rx_bulk_eof)
+        if (beat_eof)
           in_frame <= 1'b0;
       end
     end
 
   always_ff @(posedge clk)
-    if (beat_move && rx_bulk_sof) begin
-      word0_hold <= rx_bulk_data[31:0];
-      word1_hold <= rx_bulk_data[63:32];
+    if (beat_move && beat_sof) begin
+      word0_hold <= beat_data[31:0];
+      word1_hold <= beat_data[63:32];
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -227,7 +291,7 @@ module stream_dispatch
     else if (port_rst)
       data_frames <= '0;
     else
-      data_frames <= data_frames + $bits(data_frames)'(beat_move && rx_bulk_sof && sof_class == CLASS_DATA)
+      data_frames <= data_frames + $bits(data_frames)'(beat_move && beat_sof && sof_class == CLASS_DATA)
                                  - $bits(data_frames)'(frame_retired);
 
   // VERDICT ROUTING
@@ -237,16 +301,16 @@ module stream_dispatch
     verdict_ok = 1'b0;
     if (class_head_valid)
       case (class_head)
-        CLASS_COMMAND: verdict_ok = !cmd_verdict_valid || cmd_verdict_ready;
+        CLASS_COMMAND: verdict_ok = !cmd_verdict_valid;
         CLASS_DATA:    verdict_ok = verdict_room;
         default:       verdict_ok = 1'b1;
       endcase
   end
 
-  assign rx_verdict_ready = verdict_ok && !port_rst;
-  assign class_pop        = rx_verdict_valid && rx_verdict_ready;
-  assign verdict_push     = class_pop && class_head == CLASS_DATA;
-  assign verdict_good     = rx_verdict_good;
+  assign link_verdict_ready = verdict_ok && !port_rst;
+  assign class_pop          = link_verdict_valid && link_verdict_ready;
+  assign verdict_push       = class_pop && class_head == CLASS_DATA;
+  assign verdict_good       = link_verdict_good;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -260,11 +324,11 @@ module stream_dispatch
     end else begin
       if (class_pop && class_head == CLASS_COMMAND) begin
         cmd_verdict_valid <= 1'b1;
-        cmd_verdict_good  <= rx_verdict_good;
+        cmd_verdict_good  <= link_verdict_good;
       end else if (cmd_verdict_ready) begin
         cmd_verdict_valid <= 1'b0;
       end
-      kind_dropped <= class_pop && class_head == CLASS_OTHER && rx_verdict_good;
+      kind_dropped <= class_pop && class_head == CLASS_OTHER && link_verdict_good;
     end
 
 endmodule

@@ -15,7 +15,7 @@ module stream_fifo #(
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data,
 
-  output logic             spare      // registered: two or more entries free
+  output logic             spare      // registered: two or more entries free, one cycle late on a pop
 );
 
   localparam int AW = $clog2(DEPTH);
@@ -34,9 +34,14 @@ module stream_fifo #(
       memory[write_pointer[AW-1:0]] <= in_data;
 
   // SPARE ROOM
-  logic [AW:0] count_next;
-  assign count_next = (write_pointer - read_pointer) + (AW+1)'(in_valid && in_ready)
-                                                     - (AW+1)'(out_valid && out_ready);
+  // This cycle's pop is left out, so that the consumer's ready does not reach
+  // the flag, which may then report one entry less than is free. The push
+  // only selects between two compares made from the pointers.
+  logic [AW:0] count;
+  logic        room_after_push, room_without_push;
+  assign count             = write_pointer - read_pointer;
+  assign room_after_push   = 32'(count) + 3 <= DEPTH;
+  assign room_without_push = 32'(count) + 2 <= DEPTH;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -44,7 +49,7 @@ module stream_fifo #(
     else if (clear)
       spare <= 1'b0;
     else
-      spare <= 32'(count_next) + 2 <= DEPTH;
+      spare <= (in_valid && in_ready) ? room_after_push : room_without_push;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

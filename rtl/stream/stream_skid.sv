@@ -17,8 +17,9 @@ module stream_skid #(
 
   logic             spare_valid;
   logic [WIDTH-1:0] spare;
+  logic             accept;
 
-  assign in_ready = !spare_valid;
+  assign accept = in_valid && in_ready;
 
   always_ff @(posedge clk) begin
     if (!spare_valid)
@@ -27,18 +28,24 @@ module stream_skid #(
       out_data <= spare_valid ? spare : in_data;
   end
 
+  // The ready is a register cleared with the buffer, so that nothing is taken
+  // while the logic behind it is in reset.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       out_valid   <= 1'b0;
       spare_valid <= 1'b0;
+      in_ready    <= 1'b0;
     end else if (clear) begin
       out_valid   <= 1'b0;
       spare_valid <= 1'b0;
+      in_ready    <= 1'b0;
     end else if (!out_valid || out_ready) begin
-      out_valid   <= spare_valid || in_valid;
+      out_valid   <= spare_valid || accept;
       spare_valid <= 1'b0;
-    end else if (in_valid && !spare_valid) begin
+      in_ready    <= 1'b1;
+    end else if (accept) begin
       spare_valid <= 1'b1;
+      in_ready    <= 1'b0;
     end
 
 endmodule

@@ -18,8 +18,8 @@ module word_buffer (
 );
 
   logic [31:0] words [4];
-  logic [31:0] shifted [4];
-  logic [31:0] next_words [4];
+  logic [31:0] next_words [3][4];          // the next contents for a take of 0, 1 and 2
+  logic [2:0]  next_count [3];
   logic [2:0]  remain;
   logic        accept;
 
@@ -32,27 +32,29 @@ module word_buffer (
   assign accept   = in_valid && in_ready;
 
   // SHIFT AND APPEND
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      case (take)
-        2'd1:    shifted[i] = (i + 1 < 4) ? words[(i + 1) % 4] : 32'h0;
-        2'd2:    shifted[i] = (i + 2 < 4) ? words[(i + 2) % 4] : 32'h0;
-        default: shifted[i] = words[i];
-      endcase
+  // The three outcomes are built from registers alone, and the take, which
+  // comes late from the consumer's decision, only selects among them.
+  logic [2:0]  left [3];
+  logic        taken [3];
+
+  always_comb
+    for (int k = 0; k < 3; k++) begin
+      left[k]  = count - 3'(k);
+      taken[k] = in_valid && !ended && left[k] <= 3'd2;
+      for (int i = 0; i < 4; i++) begin
+        if (i < 32'(left[k]))
+          next_words[k][i] = (i + k < 4) ? words[(i + k) % 4] : 32'h0;
+        else if (i == 32'(left[k]))
+          next_words[k][i] = in_data[31:0];
+        else
+          next_words[k][i] = in_data[63:32];
+      end
+      next_count[k] = left[k] + (taken[k] ? {1'b0, in_words} : 3'd0);
     end
-    for (int i = 0; i < 4; i++) begin
-      if (i < 32'(remain))
-        next_words[i] = shifted[i];
-      else if (i == 32'(remain))
-        next_words[i] = in_data[31:0];
-      else
-        next_words[i] = in_data[63:32];
-    end
-  end
 
   always_ff @(posedge clk)
     for (int i = 0; i < 4; i++)
-      words[i] <= next_words[i];
+      words[i] <= next_words[take == 2'd3 ? 2'd2 : take][i];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -62,7 +64,7 @@ module word_buffer (
       count <= '0;
       ended <= 1'b0;
     end else begin
-      count <= remain + (accept ? {1'b0, in_words} : 3'd0);
+      count <= next_count[take == 2'd3 ? 2'd2 : take];
       if (accept && in_end)
         ended <= 1'b1;
     end

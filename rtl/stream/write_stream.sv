@@ -4,7 +4,8 @@ module write_stream
 #(
   parameter logic PORT           = 1'b0,
   parameter int   MERGE_SEGMENTS = 4,       // data segments per merged write
-  parameter int   FRAME_WINDOW   = 4        // frames between context read and commit
+  parameter int   FRAME_WINDOW   = 4,       // frames between context read and commit
+  parameter int   FRAGMENTS      = 16       // good frames in the arrival window
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -60,6 +61,7 @@ module write_stream
   input  logic         walker_seg_trailer,
   input  logic         walker_seg_last,
   input  logic [1:0]   walker_seg_error,
+  input  logic         walker_seg_command_end,
   input  logic [7:0]   walker_seg_hint_desc,
   input  logic [29:0]  walker_seg_hint_offset,
 
@@ -76,6 +78,7 @@ module write_stream
   output logic [11:0]  tk_seg_ctx,
   output logic [7:0]   tk_seg_block,
   output logic [5:0]   tk_seg_command,
+  output logic         tk_seg_command_end,
   output logic [14:0]  tk_seg_block_words,
   output logic [14:0]  tk_seg_start,
   output logic [9:0]   tk_seg_words,
@@ -127,13 +130,15 @@ module write_stream
     logic [31:0] offset;
     logic [11:0] bytes;
     logic        last;
-    logic [31:0] total;
-    logic [31:0] covered;
+    logic [24:0] total;
+    logic [24:0] covered;
+    logic [2:0]  generation;
   } job_t;
 
   typedef struct packed {
     logic [7:0]  block;
     logic [5:0]  command;
+    logic        command_end;
     logic [14:0] block_words;
     logic [14:0] start;
     logic [9:0]  words;        // zero marks the end of a map cut short by an error
@@ -162,7 +167,8 @@ module write_stream
     logic [10:0] tag;
     logic [31:0] offset;
     logic [11:0] bytes;
-    logic [31:0] covered;
+    logic [24:0] covered;
+    logic [2:0]  generation;
     logic [7:0]  hint_desc;
     logic [29:0] hint_offset;
   } commit_t;
@@ -175,8 +181,11 @@ module write_stream
   logic    header_head_valid, header_pop;
   logic    header_in_ready;
 
-  assign header_in = '{tag: header_tag, last: header_last, offset: header_offset,
-                       bytes: header_bytes, short_frame: header_short};
+  assign header_in.tag         = header_tag;
+  assign header_in.last        = header_last;
+  assign header_in.offset      = header_offset;
+  assign header_in.bytes       = header_bytes;
+  assign header_in.short_frame = header_short;
 
   stream_fifo #(.WIDTH($bits(header_t)), .DEPTH(4)) header_queue (
     .clk, .rst, .clear(port_rst),
@@ -185,17 +194,56 @@ module write_stream
     .spare(header_room)
   );
 
+  // The data queue is a block RAM. Its output goes straight into a two-register
+  // buffer, because the RAM's clock-to-output time leaves no room for logic
+  // behind it. No address is read while it is written, because the dispatch
+  // keeps two entries free.
+  localparam int DATA_DEPTH = 64;
+
+  (* ram_style = "block" *)
+  logic [66:0] data_memory [DATA_DEPTH];
+  logic [6:0]  data_write_pointer, data_read_pointer;
+  logic [6:0]  data_count;
   logic [66:0] data_head, data_stored;
   logic        data_head_valid, data_pop;
   logic        data_stored_valid, data_stored_ready;
-  logic        data_in_ready;
+  logic        data_fetch;
 
-  stream_fifo #(.WIDTH(67), .DEPTH(64)) data_queue (
-    .clk, .rst, .clear(port_rst),
-    .in_valid(data_push), .in_ready(data_in_ready), .in_data({data_end, data_words, data_data}),
-    .out_valid(data_stored_valid), .out_ready(data_stored_ready), .out_data(data_stored),
-    .spare(data_room)
-  );
+  assign data_fetch      = data_write_pointer != data_read_pointer && (!data_stored_valid || data_stored_ready);
+  // The room flag ignores this cycle's fetch and so may report one entry less
+  // than is free. The push only selects between two compares.
+  assign data_count = data_write_pointer - data_read_pointer;
+
+  always_ff @(posedge clk)
+    if (data_push)
+      data_memory[data_write_pointer[5:0]] <= {data_end, data_words, data_data};
+
+  always_ff @(posedge clk)
+    if (data_fetch)
+      data_stored <= data_memory[data_read_pointer[5:0]];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      data_write_pointer <= '0;
+      data_read_pointer  <= '0;
+      data_stored_valid  <= 1'b0;
+      data_room          <= 1'b0;
+    end else if (port_rst) begin
+      data_write_pointer <= '0;
+      data_read_pointer  <= '0;
+      data_stored_valid  <= 1'b0;
+      data_room          <= 1'b0;
+    end else begin
+      if (data_push)
+        data_write_pointer <= data_write_pointer + 1'b1;
+      if (data_fetch)
+        data_read_pointer <= data_read_pointer + 1'b1;
+      if (data_fetch)
+        data_stored_valid <= 1'b1;
+      else if (data_stored_ready)
+        data_stored_valid <= 1'b0;
+      data_room <= data_push ? 32'(data_count) + 3 <= DATA_DEPTH : 32'(data_count) + 2 <= DATA_DEPTH;
+    end
 
   stream_skid #(.WIDTH(67)) data_output (
     .clk, .rst, .clear(port_rst),
@@ -222,9 +270,11 @@ module write_stream
   front_state_t front_state;
   logic [$clog2(FRAME_WINDOW):0] window_frames;
   logic        window_open;
-  logic        commit_pending;
+  logic        commit_pending;               // a commit may write the context port
   logic        context_free;
   logic        front_read;
+  logic        context_waiting;              // a context read is waiting for its response
+  logic        context_asked, context_taken;
   logic        commit_write;
   logic [255:0] commit_wdata;
   logic [11:0] commit_ctx;
@@ -232,7 +282,8 @@ module write_stream
   job_t        job_next;
   logic        job_push, job_push_ready;
   job_t        job_head;
-  logic        job_head_valid, job_pop;
+  logic        job_head_valid, job_start;
+  logic        commit_push;                  // the cutter has finished the head job
 
   logic        map_busy;
   logic        map_done;
@@ -251,8 +302,24 @@ module write_stream
   assign window_open  = 32'(window_frames) < FRAME_WINDOW;
   assign context_free = !wctx_req_valid;
   assign front_read   = front_state == F_IDLE && header_head_valid && window_open &&
-                        context_free && !commit_pending && !port_rst;
-  assign wctx_rsp_ready = front_state == F_READ && !port_rst;
+                        context_free && !context_waiting && !commit_pending && !port_rst;
+  assign context_asked = wctx_req_valid && wctx_req_ready && !wctx_req_write;
+  assign context_taken = wctx_rsp_valid && wctx_rsp_ready;
+
+  // The context unit answers every read it has taken, also across a port
+  // reset, so a read is waited for until its response arrives. A response
+  // that finds the stage idle after a reset is dropped.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      context_waiting <= 1'b0;
+      wctx_rsp_ready  <= 1'b0;
+    end else begin
+      if (context_asked)
+        context_waiting <= 1'b1;
+      else if (context_taken)
+        context_waiting <= 1'b0;
+      wctx_rsp_ready <= !port_rst && (context_asked || (context_waiting && !context_taken));
+    end
 
   // Context items 0 to 2
   logic [63:0] item0, item1;
@@ -270,24 +337,25 @@ module write_stream
     end else begin
       case (front_state)
         F_IDLE:   if (front_read) front_state <= F_READ;
-        F_READ:   if (wctx_rsp_valid) front_state <= F_DECIDE;
+        F_READ:   if (context_taken) front_state <= F_DECIDE;
         default:  if (job_push) front_state <= F_IDLE;
       endcase
     end
 
   // Classify on the response
   always_ff @(posedge clk)
-    if (front_state == F_READ && wctx_rsp_valid) begin
+    if (front_state == F_READ && context_taken) begin
       job_next.tag     <= header_head.tag;
       job_next.offset  <= header_head.offset;
       job_next.bytes   <= header_head.bytes;
       job_next.last    <= header_head.last;
-      job_next.total   <= {7'd0, item0[49:25]};
-      job_next.covered <= {7'd0, item1[24:0]};
+      job_next.total   <= item0[49:25];
+      job_next.covered <= item1[24:0];
       item_hint_desc   <= item1[32:25];
       item_hint_offset <= {8'd0, item1[54:33]};
       context_lane     <= item0[20:19];
       context_generation <= item0[4:2];
+      job_next.generation <= item0[4:2];
       job_next.status  <= ST_GOOD;
       if (wctx_rsp_error) begin
         job_next.action <= ACT_FAIL;
@@ -305,7 +373,7 @@ module write_stream
   // A mapped frame goes to the walker only after the previous map has ended, so
   // the hint of the previous frame of the same exchange can be passed on.
   logic map_free;
-  assign map_free = (!map_valid || map_ready) && !map_busy;
+  assign map_free = !map_busy;
   assign job_push = front_state == F_DECIDE && job_push_ready &&
                     (job_next.action != ACT_MAP || map_free) && !port_rst;
   assign header_pop = job_push;
@@ -313,7 +381,7 @@ module write_stream
   stream_fifo #(.WIDTH($bits(job_t)), .DEPTH(4)) job_queue (
     .clk, .rst, .clear(port_rst),
     .in_valid(job_push), .in_ready(job_push_ready), .in_data(job_next),
-    .out_valid(job_head_valid), .out_ready(job_pop), .out_data(job_head),
+    .out_valid(job_head_valid), .out_ready(commit_push), .out_data(job_head),
     .spare()
   );
 
@@ -388,7 +456,7 @@ module write_stream
   // SEGMENT PLANNER
   // ==========================================================================
 
-  // Segments pass a two-entry queue before the planner
+  // Walker segments
   logic        seg_valid;
   logic        seg_ready;
   logic [7:0] seg_block;
@@ -400,45 +468,54 @@ module write_stream
   logic        seg_trailer;
   logic        seg_last;
   logic [1:0] seg_error;
+  logic        seg_command_end;
   logic [7:0] seg_hint_desc;
   logic [29:0] seg_hint_offset;
-  logic [131:0] seg_entry;
+  logic [132:0] seg_entry;
 
-  stream_skid #(.WIDTH(132)) walker_queue (
+  logic         walker_in_ready;
+
+  // Segments enter a queue in distributed RAM. The walker's ready is its
+  // registered spare-room flag, so it comes from a flip-flop and is low
+  // through a port reset.
+  stream_fifo #(.WIDTH(133), .DEPTH(16)) walker_queue (
     .clk, .rst, .clear(port_rst),
-    .in_valid(walker_seg_valid), .in_ready(walker_seg_ready),
-    .in_data({walker_seg_block, walker_seg_command, walker_seg_address, walker_seg_block_words, walker_seg_start, walker_seg_words, walker_seg_trailer, walker_seg_last, walker_seg_error, walker_seg_hint_desc, walker_seg_hint_offset}),
-    .out_valid(seg_valid), .out_ready(seg_ready), .out_data(seg_entry)
+    .in_valid(walker_seg_valid && walker_seg_ready), .in_ready(walker_in_ready),
+    .in_data({walker_seg_block, walker_seg_command, walker_seg_command_end, walker_seg_address,
+              walker_seg_block_words, walker_seg_start, walker_seg_words, walker_seg_trailer,
+              walker_seg_last, walker_seg_error, walker_seg_hint_desc, walker_seg_hint_offset}),
+    .out_valid(seg_valid), .out_ready(seg_ready), .out_data(seg_entry),
+    .spare(walker_seg_ready)
   );
-  assign {seg_block, seg_command, seg_address, seg_block_words, seg_start, seg_words, seg_trailer, seg_last, seg_error, seg_hint_desc, seg_hint_offset} = seg_entry;
+  assign {seg_block, seg_command, seg_command_end, seg_address, seg_block_words, seg_start, seg_words, seg_trailer, seg_last, seg_error, seg_hint_desc, seg_hint_offset} = seg_entry;
 
 
   segment_t      segment_in, segment_head;
-  logic          segment_push, segment_push_ready, segment_head_valid, segment_pop;
+  logic          segment_push, segment_in_ready, segment_head_valid, segment_pop, segment_room;
   write_header_t write_in, write_head;
-  logic          write_push, write_push_ready, write_head_valid, write_pop;
+  logic          write_push, write_in_ready, write_head_valid, write_pop, write_room;
   map_result_t   result_in, result_head;
-  logic          result_push, result_push_ready, result_head_valid, result_pop;
+  logic          result_push, result_in_ready, result_head_valid, result_pop, result_room;
 
-  stream_fifo #(.WIDTH($bits(segment_t)), .DEPTH(32)) segment_queue (
+  stream_fifo #(.WIDTH($bits(segment_t)), .DEPTH(16)) segment_queue (
     .clk, .rst, .clear(port_rst),
-    .in_valid(segment_push), .in_ready(segment_push_ready), .in_data(segment_in),
+    .in_valid(segment_push), .in_ready(segment_in_ready), .in_data(segment_in),
     .out_valid(segment_head_valid), .out_ready(segment_pop), .out_data(segment_head),
-    .spare()
+    .spare(segment_room)
   );
 
   stream_fifo #(.WIDTH($bits(write_header_t)), .DEPTH(16)) write_queue (
     .clk, .rst, .clear(port_rst),
-    .in_valid(write_push), .in_ready(write_push_ready), .in_data(write_in),
+    .in_valid(write_push), .in_ready(write_in_ready), .in_data(write_in),
     .out_valid(write_head_valid), .out_ready(write_pop), .out_data(write_head),
-    .spare()
+    .spare(write_room)
   );
 
-  stream_fifo #(.WIDTH($bits(map_result_t)), .DEPTH(4)) result_queue (
+  stream_fifo #(.WIDTH($bits(map_result_t)), .DEPTH(8)) result_queue (
     .clk, .rst, .clear(port_rst),
-    .in_valid(result_push), .in_ready(result_push_ready), .in_data(result_in),
+    .in_valid(result_push), .in_ready(result_in_ready), .in_data(result_in),
     .out_valid(result_head_valid), .out_ready(result_pop), .out_data(result_head),
-    .spare()
+    .spare(result_room)
   );
 
   logic        discarding;
@@ -453,16 +530,18 @@ module write_stream
   logic        seg_move;
   logic [9:0]  merged_words;
   logic        close_now;
-  logic [3:0]  error_status;
 
-  // Each segment takes two cycles: the merge decision is registered in the
-  // first, and the queues are written in the second. The walker delivers at
+  // Each segment takes two cycles: the merge decision and the segment's flags
+  // are registered in the first, and the queues are written in the second. The walker delivers at
   // most one segment every second cycle, so this costs no rate.
   logic        decided;
+  logic        plan_error, plan_trailer, plan_last;   // the segment's flags, registered with the decision
+  logic [3:0]  plan_status;
   logic        merge_next;
   logic [9:0]  merged_words_next;
 
-  assign planner_room = segment_push_ready && write_push_ready && result_push_ready;
+  // The planner pushes into its queues on their registered spare-room flags
+  assign planner_room = segment_room && write_room && result_room;
   assign merge_next = open_write && !seg_trailer && seg_address == open_end &&
                       !open_words[0] && 32'(open_segments) < MERGE_SEGMENTS;
   assign merged_words_next = merge_next ? open_words + seg_words : seg_words;
@@ -483,44 +562,57 @@ module write_stream
       merged_words <= merged_words_next;
       close_now    <= seg_last || merged_words_next[0] ||
                       (merge_next ? 32'(open_segments) + 1 : 1) >= MERGE_SEGMENTS;
+      plan_error   <= seg_error != 2'd0;
+      plan_status  <= seg_error == 2'd2 ? 4'(ST_COUNT_MISMATCH) : 4'(ST_DESCRIPTOR_ECC);
+      plan_trailer <= seg_trailer;
+      plan_last    <= seg_last;
     end
 
   // A data segment that cannot join the open write closes it first.
-  assign split = decided && !discarding && seg_error == 2'd0 && !seg_trailer && open_write && !merge;
+  assign split = decided && !discarding && !plan_error && !plan_trailer && open_write && !merge;
   assign seg_ready = decided && planner_room && !split && !port_rst;
   assign seg_move  = seg_valid && seg_ready;
-  assign map_done  = seg_move && seg_last;
-  assign error_status = (seg_error == 2'd2) ? ST_COUNT_MISMATCH : ST_DESCRIPTOR_ECC;
+  assign map_done  = seg_move && plan_last;
 
   always_comb begin
     segment_push = 1'b0;
     write_push   = 1'b0;
     result_push  = 1'b0;
-    segment_in   = '{block: seg_block, command: seg_command, block_words: seg_block_words,
-                     start: seg_start, words: seg_words, trailer: seg_trailer,
-                     last: seg_last, new_write: !seg_trailer && !merge};
-    write_in     = '{address: open_address, words: open_words};
-    result_in    = '{hint_desc: seg_hint_desc, hint_offset: seg_hint_offset,
-                     status: ST_GOOD, command: seg_command};
+    segment_in.block       = seg_block;
+    segment_in.command     = seg_command;
+    segment_in.command_end = seg_command_end;
+    segment_in.block_words = seg_block_words;
+    segment_in.start       = seg_start;
+    segment_in.words       = seg_words;
+    segment_in.trailer     = seg_trailer;
+    segment_in.last        = seg_last;
+    segment_in.new_write   = !seg_trailer && !merge;
+    write_in.address       = open_address;
+    write_in.words         = open_words;
+    result_in.hint_desc    = seg_hint_desc;
+    result_in.hint_offset  = seg_hint_offset;
+    result_in.status       = ST_GOOD;
+    result_in.command      = seg_command;
     if (seg_valid && split && planner_room && !port_rst) begin
       write_push = 1'b1;
     end else if (seg_move && !discarding) begin
-      if (seg_error != 2'd0) begin
+      if (plan_error) begin
         segment_push     = 1'b1;
         segment_in.words = '0;
         segment_in.last  = 1'b1;
         write_push       = open_write;
         result_push      = 1'b1;
-        result_in.status = error_status;
-      end else if (seg_trailer) begin
+        result_in.status = plan_status;
+      end else if (plan_trailer) begin
         segment_push = 1'b1;
-        write_push   = open_write && seg_last;
-        result_push  = seg_last;
+        write_push   = open_write && plan_last;
+        result_push  = plan_last;
       end else begin
         segment_push = 1'b1;
         write_push   = close_now;
-        write_in     = '{address: merge ? open_address : seg_address, words: merged_words};
-        result_push  = seg_last;
+        write_in.address = merge ? open_address : seg_address;
+        write_in.words   = merged_words;
+        result_push  = plan_last;
       end
     end
   end
@@ -539,24 +631,24 @@ module write_stream
         open_write <= 1'b0;
       end else if (seg_move) begin
         if (discarding) begin
-          if (seg_last)
+          if (plan_last)
             discarding <= 1'b0;
-        end else if (seg_error != 2'd0) begin
+        end else if (plan_error) begin
           open_write <= 1'b0;
-          discarding <= !seg_last;
-        end else if (seg_trailer) begin
-          if (seg_last)
+          discarding <= !plan_last;
+        end else if (plan_trailer) begin
+          if (plan_last)
             open_write <= 1'b0;
         end else begin
           open_write <= !close_now;
         end
-        if (seg_last && seg_error == 2'd0 && !discarding)
+        if (plan_last && !plan_error && !discarding)
           hint_valid <= 1'b1;
       end
     end
 
   always_ff @(posedge clk)
-    if (seg_move && !discarding && seg_error == 2'd0 && !seg_trailer) begin
+    if (seg_move && !discarding && !plan_error && !plan_trailer) begin
       if (!merge) begin
         open_address  <= seg_address;
         open_segments <= $bits(open_segments)'(1);
@@ -568,7 +660,7 @@ module write_stream
     end
 
   always_ff @(posedge clk)
-    if (map_done && seg_error == 2'd0 && !discarding) begin
+    if (map_done && !plan_error && !discarding) begin
       hint_tag        <= map_ctx[10:0];
       hint_generation <= map_generation;
       hint_desc   <= seg_hint_desc;
@@ -582,7 +674,7 @@ module write_stream
   typedef enum logic [2:0] {C_IDLE, C_BEGIN, C_SEGMENT, C_DRAIN, C_DONE} cut_state_t;
 
   cut_state_t  cut_state;
-  job_t        job;
+  job_t        job;                        // head of the job queue, taken at the commit
   logic [31:0] buffer_word0, buffer_word1;
   logic [2:0]  buffer_count;
   logic        buffer_ended;
@@ -593,6 +685,7 @@ module write_stream
   logic [9:0]  current_remain;
   logic        current_two;                // at least two words left
   logic        current_closing;            // at most two words left
+  logic        current_marker;             // the end marker of a map cut short
   logic        current_load;
   logic [9:0]  remain_after;
   logic [1:0]  beat_words;
@@ -616,29 +709,27 @@ module write_stream
     .ended(buffer_ended), .take(buffer_take)
   );
 
-  assign tk_begin_free = !tk_begin_valid || tk_begin_ready;
+  assign tk_begin_free = !tk_begin_valid;
 
   assign beat_words      = current_two ? 2'd2 : 2'd1;
   assign beat_have       = buffer_count >= 3'd2 || (buffer_count != 3'd0 && !current_two) || buffer_ended;
   assign segment_is_data = !current.trailer;
   assign header_due      = segment_is_data && current.new_write && !write_open;
 
-  // A frame's writes reach the staging only after the previous frame's verdict,
-  // so that each staging verdict covers exactly the writes since the one before.
-  assign staging_open = unstaged == '0 && !bw_verdict_valid;
-  assign header_move = cut_state == C_SEGMENT && current_valid && current.words != 0 &&
+  assign header_move = cut_state == C_SEGMENT && current_valid && !current_marker &&
                        header_due && write_head_valid && bw_free && staging_open && !port_rst;
-  assign beat_move   = cut_state == C_SEGMENT && current_valid && current.words != 0 &&
+  assign beat_move   = cut_state == C_SEGMENT && current_valid && !current_marker &&
                        !header_due && beat_have && tk_seg_free && !tk_begin_valid &&
                        (!segment_is_data || (bw_free && staging_open)) && !port_rst;
 
   assign write_pop  = header_move;
-  assign job_pop    = cut_state == C_IDLE && job_head_valid && !port_rst;
+  assign job_start  = cut_state == C_IDLE && job_head_valid && !port_rst;
+  assign job        = job_head;
 
   logic segment_done;
   logic terminator_done;
   assign segment_done    = beat_move && current_closing;
-  assign terminator_done = cut_state == C_SEGMENT && current_valid && current.words == 0 && tk_seg_free &&
+  assign terminator_done = cut_state == C_SEGMENT && current_valid && current_marker && tk_seg_free &&
                            !tk_begin_valid && !port_rst;
   assign current_load    = segment_head_valid && (!current_valid || segment_done || terminator_done) &&
                            !port_rst;
@@ -661,6 +752,7 @@ module write_stream
       current_remain  <= segment_head.words;
       current_two     <= segment_head.words >= 10'd2;
       current_closing <= segment_head.words <= 10'd2;
+      current_marker  <= segment_head.words == 10'd0;
     end else if (beat_move) begin
       current_remain  <= remain_after;
       current_two     <= remain_after >= 10'd2;
@@ -677,7 +769,7 @@ module write_stream
 
   // Commit entry
   commit_t commit_in;
-  logic    commit_push, commit_push_ready;
+  logic    commit_push_ready;
   commit_t commit_head;
   logic    commit_head_valid, commit_pop;
 
@@ -690,6 +782,7 @@ module write_stream
     commit_in.offset      = job.offset;
     commit_in.bytes       = job.bytes;
     commit_in.covered     = job.covered;
+    commit_in.generation  = job.generation;
     commit_in.hint_desc   = result_head.hint_desc;
     commit_in.hint_offset = result_head.hint_offset;
     if (job.action == ACT_MAP) begin
@@ -733,8 +826,11 @@ module write_stream
     end else begin
       case (cut_state)
         C_IDLE:
-          if (job_pop) begin
-            cut_state <= (job_head.action == ACT_MAP) ? C_BEGIN : C_DRAIN;
+          if (job_start) begin
+            if (job_head.action == ACT_MAP)
+              cut_state <= C_BEGIN;
+            else
+              cut_state <= C_DRAIN;
             padded    <= 1'b0;
             extra     <= 1'b0;
           end
@@ -770,10 +866,6 @@ module write_stream
     end
 
   always_ff @(posedge clk)
-    if (job_pop)
-      job <= job_head;
-
-  always_ff @(posedge clk)
     if (header_move)
       write_remain <= write_head.words;
     else if (beat_move && segment_is_data)
@@ -796,7 +888,7 @@ module write_stream
       tk_begin_offset <= job.offset;
       tk_begin_bytes  <= job.bytes;
       tk_begin_last   <= job.last;
-      tk_begin_total  <= job.total;
+      tk_begin_total  <= {7'd0, job.total};
     end
 
   // Tracker segment beats, each segment packed from its first word
@@ -811,31 +903,31 @@ module write_stream
 
   // A map cut short by a walker error still ends its tracker frame: the end
   // marker becomes a one-word trailer beat, which the frame's bad verdict discards.
-  logic [134:0] tk_seg_in;
+  logic [135:0] tk_seg_in;
 
   always_comb
     if (terminator_done)
-      tk_seg_in = {PORT, job.tag, current.block, current.command, 15'd0, 15'd0, 10'd1, 1'b1, 64'd0,
+      tk_seg_in = {PORT, job.tag, current.block, current.command, 1'b0, 15'd0, 15'd0, 10'd1, 1'b1, 64'd0,
                    2'd1, 1'b1, 1'b1};
     else
-      tk_seg_in = {PORT, job.tag, current.block, current.command, current.block_words, current.start,
+      tk_seg_in = {PORT, job.tag, current.block, current.command, current.command_end, current.block_words, current.start,
                    current.words, current.trailer, beat_data, beat_words, segment_done,
                    segment_done && current.last};
 
   // Both outputs go through two-entry queues, so that a ready from outside
   // never reaches the cutter in the same cycle.
-  logic [134:0] tk_seg_beat;
+  logic [135:0] tk_seg_beat;
   logic [65:0]  bw_beat;
   logic         bw_push;
   logic [63:0]  bw_push_data;
 
-  stream_skid #(.WIDTH(135)) tk_seg_queue (
+  stream_skid #(.WIDTH(136)) tk_seg_queue (
     .clk, .rst, .clear(port_rst),
     .in_valid(beat_move || terminator_done), .in_ready(tk_seg_free),
     .in_data(tk_seg_in),
     .out_valid(tk_seg_valid), .out_ready(tk_seg_ready), .out_data(tk_seg_beat)
   );
-  assign {tk_seg_ctx, tk_seg_block, tk_seg_command, tk_seg_block_words, tk_seg_start, tk_seg_words,
+  assign {tk_seg_ctx, tk_seg_block, tk_seg_command, tk_seg_command_end, tk_seg_block_words, tk_seg_start, tk_seg_words,
           tk_seg_trailer, tk_seg_data, tk_seg_beat_words, tk_seg_end, tk_seg_frame_end} = tk_seg_beat;
 
   // Staging beats: a header beat, then the write's data packed from its first word
@@ -856,13 +948,19 @@ module write_stream
   // VERDICTS AND COMMIT
   // ==========================================================================
 
-  // The commit takes two cycles: the entry is held with its coverage base, then
-  // it fires. This keeps the history lookup and the 32-bit compares apart.
+  // A commit is held for at least two cycles. The first finds its coverage
+  // base, the second compares the frame with it, and when the frame joins the
+  // covered bytes, the fragments of its exchange that now follow on are
+  // absorbed before it fires.
+  typedef enum logic [1:0] {P_CHECK, P_ABSORB, P_FIRE} phase_t;
+
   logic        held_valid;
-  commit_t     held;
+  commit_t     held;                        // head of the commit queue, taken when it fires
   logic        held_good;
   logic [31:0] held_base;
+  logic [31:0] held_offset;
   logic [32:0] held_end;
+  phase_t      phase;
   logic        commit_load;
   logic        commit_ready;
   logic        link_good;
@@ -870,14 +968,19 @@ module write_stream
   logic        is_mapped;
   logic        reports_fail;
   logic [31:0] covered_base;
-  logic [31:0] covered_new;
+  logic        joins;
+  logic        ahead;                       // the frame lies beyond the covered bytes
+  logic [24:0] covered_run;                 // bytes covered in order so far
 
   logic        history_valid [FRAME_WINDOW];
-  logic [10:0] history_tag     [FRAME_WINDOW];
-  logic [31:0] history_covered [FRAME_WINDOW];
+  logic [10:0] history_tag        [FRAME_WINDOW];
+  logic [2:0]  history_generation [FRAME_WINDOW];
+  logic [24:0] history_covered    [FRAME_WINDOW];
 
   assign commit_load    = !held_valid && commit_head_valid && verdict_head_valid && !port_rst;
-  assign commit_pending = held_valid;
+  // A context read may go out while a commit is held, but not in the phase
+  // in which the commit can write item 1 on the same port.
+  assign commit_pending = held_valid && phase == P_FIRE;
   assign link_good      = held_good;
   assign is_mapped      = held.action == ACT_MAP;
   assign final_good     = link_good && is_mapped && !held.forced_bad;
@@ -885,17 +988,18 @@ module write_stream
 
   // Most recent commit of the same exchange wins over the context read
   always_comb begin
-    covered_base = commit_head.covered;
+    covered_base = {7'd0, commit_head.covered};
     for (int i = FRAME_WINDOW - 1; i >= 0; i--)
-      if (history_valid[i] && history_tag[i] == commit_head.tag)
-        covered_base = history_covered[i];
+      if (history_valid[i] && history_tag[i] == commit_head.tag &&
+          history_generation[i] == commit_head.generation)
+        covered_base = {7'd0, history_covered[i]};
   end
 
   always_ff @(posedge clk)
     if (commit_load) begin
-      held      <= commit_head;
       held_good <= verdict_head_good;
-      held_base <= covered_base;
+      held_base   <= covered_base;
+      held_offset <= commit_head.offset;
       held_end  <= {1'b0, commit_head.offset} + {21'd0, commit_head.bytes};
     end
 
@@ -909,30 +1013,163 @@ module write_stream
     else if (commit_ready)
       held_valid <= 1'b0;
 
-  assign covered_new = (held.offset <= held_base && held_end > {1'b0, held_base}) ?
-                       held_end[31:0] : held_base;
+  assign joins = held_offset <= held_base && held_end > {1'b0, held_base};
 
-  assign commit_ready = held_valid &&
+  // FRAGMENTS
+  // Good frames that lie beyond the covered bytes are kept as fragments. Slot
+  // n mod 16 belongs to the n-th good frame, as in the write tracker: a
+  // fragment still held when its slot comes round again has a hole behind it
+  // that no frame of the window can fill, and its exchange fails with GAP.
+  typedef struct packed {
+    logic [10:0] tag;
+    logic [2:0]  generation;
+    logic [24:0] start;
+    logic [24:0] finish;
+  } fragment_t;
+
+  fragment_t           fragment_memory [FRAGMENTS];
+  logic [FRAGMENTS-1:0] fragment_valid;
+  logic [3:0]          fragment_key [FRAGMENTS];   // low tag bits, a filter for the search
+  logic [FRAGMENTS-1:0] candidates;
+  logic [FRAGMENTS-1:0] pending;
+  logic [3:0]          good_slot;
+  logic [3:0]          probe;
+  logic                probe_valid;          // a slot is chosen
+  logic                probe_read;           // and its entry is registered
+  logic [3:0]          probe_next;
+  fragment_t           probe_entry;
+  logic                probe_hit;
+  logic                store_fragment;
+
+  always_comb
+    for (int i = 0; i < FRAGMENTS; i++)
+      candidates[i] = fragment_valid[i] && fragment_key[i] == held.tag[3:0];
+
+  // Highest slot first: in a window that arrived reversed, the fragment next
+  // to the count is the newest one.
+  always_comb begin
+    probe_next = '0;
+    for (int i = 0; i < FRAGMENTS; i++)
+      if (pending[i])
+        probe_next = 4'(i);
+  end
+
+  always_ff @(posedge clk)
+    probe_entry <= fragment_memory[probe];
+
+  assign probe_hit   = probe_read && probe_entry.tag == held.tag &&
+                       probe_entry.generation == held.generation && probe_entry.start == covered_run;
+  assign store_fragment = ahead && held_offset[31:25] == 7'd0 && held_end[32:25] == 8'd0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      phase          <= P_CHECK;
+      probe_valid    <= 1'b0;
+      probe_read     <= 1'b0;
+      fragment_valid <= '0;
+      good_slot      <= '0;
+    end else if (port_rst) begin
+      phase          <= P_CHECK;
+      probe_valid    <= 1'b0;
+      probe_read     <= 1'b0;
+      fragment_valid <= '0;
+      good_slot      <= '0;
+    end else begin
+      if (commit_load) begin
+        phase <= P_CHECK;
+      end else if (held_valid) begin
+        case (phase)
+          P_CHECK:
+            if (final_good && joins && candidates != '0)
+              phase <= P_ABSORB;
+            else
+              phase <= P_FIRE;
+          P_ABSORB:
+            if (probe_read) begin
+              probe_valid <= 1'b0;
+              probe_read  <= 1'b0;
+              if (probe_hit)
+                fragment_valid[probe] <= 1'b0;
+            end else if (probe_valid) begin
+              probe_read <= 1'b1;
+            end else if (pending == '0) begin
+              phase <= P_FIRE;
+            end else begin
+              probe_valid <= 1'b1;
+            end
+          default:
+            ;
+        endcase
+      end
+      if (commit_write) begin
+        fragment_valid[good_slot] <= store_fragment;
+        good_slot <= good_slot + 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (held_valid)
+      case (phase)
+        P_CHECK: begin
+          covered_run <= joins ? held_end[24:0] : held_base[24:0];
+          ahead       <= held_offset > held_base;
+          pending     <= candidates;
+        end
+        P_ABSORB:
+          if (probe_read) begin
+            if (probe_hit) begin
+              covered_run <= probe_entry.finish;
+              pending     <= candidates & ~(FRAGMENTS'(1) << probe);
+            end
+          end else if (!probe_valid && pending != '0) begin
+            probe <= probe_next;
+            pending[probe_next] <= 1'b0;
+          end
+        default:
+          ;
+      endcase
+
+  always_ff @(posedge clk)
+    if (commit_write) begin
+      fragment_memory[good_slot] <= {held.tag, held.generation, held_offset[24:0], held_end[24:0]};
+      fragment_key[good_slot]    <= held.tag[3:0];
+    end
+
+  assign commit_ready = held_valid && phase == P_FIRE &&
                         (!is_mapped || (!tk_verdict_valid && !bw_verdict_valid)) &&
                         (!final_good || (context_free && !activity_valid)) &&
                         (!reports_fail || !write_fail_valid) &&
                         !port_rst;
 
-  assign commit_pop    = commit_load;
+  assign commit_pop    = commit_ready;
+  assign held          = commit_head;
   assign verdict_pop   = commit_load;
   assign frame_retire  = commit_ready;
   assign commit_write  = commit_ready && final_good;
   assign commit_ctx    = {PORT, held.tag};
-  assign commit_wdata  = {128'h0, 9'd0, held.hint_offset[21:0], held.hint_desc, covered_new[24:0], 64'h0};
+  assign commit_wdata  = {128'h0, 9'd0, held.hint_offset[21:0], held.hint_desc, covered_run, 64'h0};
+
+  // A frame's writes reach the staging only after the previous frame's verdict,
+  // so that each staging verdict covers exactly the writes since the one before.
+  // The flag is registered from the next state of both terms.
+  logic [$clog2(FRAME_WINDOW):0] unstaged_next;
+  logic                          staging_verdict_next;
+
+  assign unstaged_next        = unstaged + $bits(unstaged)'(commit_push && job.action == ACT_MAP)
+                                         - $bits(unstaged)'(commit_ready && is_mapped);
+  assign staging_verdict_next = (commit_ready && is_mapped) || (bw_verdict_valid && !bw_verdict_ready);
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      unstaged <= '0;
-    else if (port_rst)
-      unstaged <= '0;
-    else
-      unstaged <= unstaged + $bits(unstaged)'(commit_push && job.action == ACT_MAP)
-                           - $bits(unstaged)'(commit_ready && is_mapped);
+    if (rst) begin
+      unstaged     <= '0;
+      staging_open <= 1'b1;
+    end else if (port_rst) begin
+      unstaged     <= '0;
+      staging_open <= 1'b1;
+    end else begin
+      unstaged     <= unstaged_next;
+      staging_open <= unstaged_next == '0 && !staging_verdict_next;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -961,11 +1198,13 @@ module write_stream
 
   always_ff @(posedge clk)
     if (commit_write) begin
-      history_tag[0]     <= held.tag;
-      history_covered[0] <= covered_new;
+      history_tag[0]        <= held.tag;
+      history_generation[0] <= held.generation;
+      history_covered[0]    <= covered_run;
       for (int i = 1; i < FRAME_WINDOW; i++) begin
-        history_tag[i]     <= history_tag[i-1];
-        history_covered[i] <= history_covered[i-1];
+        history_tag[i]        <= history_tag[i-1];
+        history_generation[i] <= history_generation[i-1];
+        history_covered[i]    <= history_covered[i-1];
       end
     end
 

@@ -240,7 +240,7 @@ module adapter_top
     logic [11:0] map_bytes;
     logic [7:0]  map_hint_desc;
     logic [29:0] map_hint_offset;
-    logic        seg_valid, seg_ready, seg_trailer, seg_last;
+    logic        seg_valid, seg_ready, seg_trailer, seg_last, seg_command_end;
     logic [11:0] seg_ctx;
     logic [7:0]  seg_block, seg_hint_desc;
     logic [5:0]  seg_command;
@@ -265,7 +265,7 @@ module adapter_top
     logic        tk_begin_valid, tk_begin_ready, tk_begin_last;
     logic [11:0] tk_begin_ctx, tk_begin_bytes;
     logic [31:0] tk_begin_offset, tk_begin_total;
-    logic        tk_seg_valid, tk_seg_ready, tk_seg_trailer, tk_seg_end, tk_seg_frame_end;
+    logic        tk_seg_valid, tk_seg_ready, tk_seg_trailer, tk_seg_end, tk_seg_frame_end, tk_seg_command_end;
     logic [11:0] tk_seg_ctx;
     logic [7:0]  tk_seg_block;
     logic [5:0]  tk_seg_command;
@@ -309,13 +309,13 @@ module adapter_top
       .rctx_rsp_rdata(ctx_rsp_rdata), .rctx_rsp_error(ctx_rsp_error),
       .map_valid, .map_ready, .map_ctx, .map_lane, .map_offset, .map_bytes, .map_hint_desc, .map_hint_offset,
       .seg_valid, .seg_ready, .seg_block, .seg_command, .seg_address, .seg_block_words, .seg_start,
-      .seg_words, .seg_trailer, .seg_last, .seg_error, .seg_hint_desc, .seg_hint_offset,
+      .seg_words, .seg_trailer, .seg_last, .seg_error, .seg_hint_desc, .seg_hint_offset, .seg_command_end,
       .next_valid, .next_ready, .next_ctx, .next_lane, .next_block,
       .desc_valid, .desc_ready, .desc_address, .desc_block_words, .desc_offset(desc_start),
       .desc_command, .desc_last, .desc_error,
       .tk_begin_valid, .tk_begin_ready, .tk_begin_ctx, .tk_begin_offset, .tk_begin_bytes,
       .tk_begin_last, .tk_begin_total,
-      .tk_seg_valid, .tk_seg_ready, .tk_seg_ctx, .tk_seg_block, .tk_seg_command, .tk_seg_block_words,
+      .tk_seg_valid, .tk_seg_ready, .tk_seg_ctx, .tk_seg_block, .tk_seg_command, .tk_seg_command_end, .tk_seg_block_words,
       .tk_seg_start, .tk_seg_words, .tk_seg_trailer, .tk_seg_data, .tk_seg_beat_words, .tk_seg_end,
       .tk_seg_frame_end,
       .tk_verdict_valid, .tk_verdict_ready, .tk_verdict_good,
@@ -346,7 +346,7 @@ module adapter_top
       .clk(clk_core), .rst(rst_core), .port_rst(port_rst[p]),
       .map_valid, .map_ready, .map_ctx, .map_lane, .map_offset, .map_bytes, .map_hint_desc, .map_hint_offset,
       .seg_valid, .seg_ready, .seg_ctx, .seg_block, .seg_command, .seg_address, .seg_block_words,
-      .seg_start, .seg_words, .seg_trailer, .seg_last, .seg_error, .seg_hint_desc, .seg_hint_offset,
+      .seg_start, .seg_words, .seg_trailer, .seg_last, .seg_error, .seg_hint_desc, .seg_hint_offset, .seg_command_end,
       .next_valid, .next_ready, .next_ctx, .next_lane, .next_block,
       .desc_valid, .desc_ready, .desc_ctx, .desc_block, .desc_address, .desc_block_words, .desc_first,
       .desc_last, .desc_start, .desc_command, .desc_error,
@@ -405,7 +405,7 @@ module adapter_top
       .frame_offset(tk_begin_offset), .frame_bytes(tk_begin_bytes), .frame_last(tk_begin_last),
       .frame_total(tk_begin_total),
       .seg_valid(tk_seg_valid), .seg_ready(tk_seg_ready), .seg_block(tk_seg_block),
-      .seg_command(tk_seg_command), .seg_block_words(tk_seg_block_words), .seg_start(tk_seg_start),
+      .seg_command(tk_seg_command), .seg_command_end(tk_seg_command_end), .seg_block_words(tk_seg_block_words), .seg_start(tk_seg_start),
       .seg_words(tk_seg_words), .seg_trailer(tk_seg_trailer), .seg_data(tk_seg_data),
       .seg_mask(tk_seg_beat_words == 2'd2 ? 2'b11 : 2'b01), .seg_end(tk_seg_end),
       .seg_frame_end(tk_seg_frame_end),

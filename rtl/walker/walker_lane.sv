@@ -28,6 +28,7 @@ module walker_lane
   output logic [9:0]  seg_words,
   output logic        seg_trailer,
   output logic        seg_last,
+  output logic        seg_command_end,
   output logic [1:0]  seg_error,
   output logic [7:0]  seg_hint_desc,
   output logic [29:0] seg_hint_offset,
@@ -56,6 +57,7 @@ module walker_lane
   input  logic [11:0] lane_fill_ctx,
   input  logic [3:0]  lane_fill_entry,
   input  logic [71:0] lane_fill_item,
+  input  logic [7:0]  lane_fill_syndrome,  // of lane_fill_item, worked out once for the port
   input  logic        lane_fill_last,
 
   // LANE DROP
@@ -71,6 +73,7 @@ module walker_lane
   input  logic        chunk_data_valid,
   output logic        chunk_data_ready,
   input  logic [63:0] chunk_data,
+  input  logic [7:0]  chunk_data_check,    // check bits of chunk_data, worked out once for the port
   input  logic        chunk_data_error,
   input  logic        chunk_data_last,
 
@@ -94,7 +97,8 @@ module walker_lane
   // ITEM FIELDS
   // Descriptor: address [35:0], length in words minus 1 [49:36], first of command [50], last [51].
   // Index entry: command [20:15], stream offset [50:21], descriptors minus 1 [54:51].
-  // Start pair: two 26-bit records {poison, command[5:0], start[18:0]}, even descriptor low.
+  // Start pair: two 26-bit records {poison, command[5:0], start[18:0]}, even descriptor low,
+  // and at [52] and [53] their command-end bits, even first.
 
   // A chunk of line l and entry e lives in set l + e, so one list spreads over all sets.
   function automatic set_t set_of(input line_t line, input logic [3:0] entry);
@@ -140,23 +144,18 @@ module walker_lane
     if (descriptor_write)
       descriptor_store[descriptor_write_address] <= descriptor_write_item;
 
+  // Both stores read in every cycle, so that no read enable waits for the
+  // loop's decisions. descriptor_read and search_read only mark the reads whose
+  // data an evaluation takes, and only those must not meet a write.
   always_ff @(posedge clk)
-    if (descriptor_read)
-      descriptor_read_item <= descriptor_store[descriptor_read_address];
+    descriptor_read_item <= descriptor_store[descriptor_read_address];
 
   always_ff @(posedge clk)
     if (search_write)
       search_store[search_write_address] <= search_write_item;
 
   always_ff @(posedge clk)
-    if (search_read)
-      search_read_item <= search_store[search_read_address];
-
-  // The block RAM has no output register here, so the loop registers its data in the fabric.
-  always_ff @(posedge clk) begin
-    descriptor_q <= descriptor_read_item;
-    search_q     <= search_read_item;
-  end
+    search_read_item <= search_store[search_read_address];
 
   // CHUNK AND LINE TABLES
   // Every table with a single writer is an unpacked array and maps to LUT RAM.
@@ -165,6 +164,7 @@ module walker_lane
   typedef struct packed {
     logic       valid;
     logic       last;                 // holds the list's last descriptor, or a bad one
+    logic       head;                 // descriptor 0 starts a command
     line_t      line;
     logic [3:0] count;                // descriptors minus 1
   } slot_record_t;
@@ -183,8 +183,9 @@ module walker_lane
   logic                    known_write;
   line_t                   known_write_line;
   logic [4:0]              known_write_value;
-  logic                    line_end_valid [LINES];
-  logic [3:0]              line_end [LINES];  // entry of the list's last chunk
+  logic [4:0]              line_last [LINES];  // {seen, entry of the list's last chunk}
+  logic                    last_write;
+  logic [4:0]              last_write_value;
   logic        [LINES-1:0] line_pin_valid;
   slot_t                   line_pin [LINES];
   line_t                   line_hand;
@@ -206,7 +207,8 @@ module walker_lane
   typedef enum logic [2:0] {E_STEP, E_DIR, E_PAIR, E_PAIR0, E_NEXT_A, E_NEXT_B} eval_t;
   typedef enum logic [2:0] {R_START, R_HINT, R_DIR, R_CHUNK, R_CROSS, R_NEXT} resume_t;
 
-  loop_state_t state, state_n;
+  (* fsm_encoding = "one-hot" *) loop_state_t state;
+  loop_state_t state_n;
   eval_t       eval, eval_n;
   resume_t     resume, resume_n;
   logic        accept_map, accept_next, pick_next, loop_busy;
@@ -215,7 +217,7 @@ module walker_lane
   logic        rq_next, rq_next_n;
   logic [11:0] rq_ctx, rq_ctx_n;
   logic [29:0] rq_offset, rq_offset_n;
-  logic [29:0] rq_end2, rq_end2_n;             // offset + words - 2
+  logic [16:0] rq_end2, rq_end2_n;             // offset + words - 2, low bits, as only a chunk-relative difference is used
   logic [9:0]  rq_words, rq_words_n;
   logic [7:0]  rq_hint_desc, rq_hint_desc_n;
   logic [29:0] rq_hint_offset, rq_hint_offset_n;
@@ -237,7 +239,7 @@ module walker_lane
   // search
   logic [1:0]  dir_bit, dir_bit_n;
   logic [29:0] rel, rel_n;                     // offset from the chunk's first descriptor
-  logic [29:0] rel_end2, rel_end2_n;           // rel + words - 2
+  logic [16:0] rel_end2, rel_end2_n;           // rel + words - 2, low bits
   logic [2:0]  pair_k, pair_k_n;
   logic [1:0]  pair_bit, pair_bit_n;
   logic        pair_have, pair_have_n;
@@ -257,7 +259,7 @@ module walker_lane
   // derived in the wait cycle of every iteration, so the evaluation needs one carry chain each
   logic [14:0] st_inblk_m1, st_inblk_m1_n;     // inblk - 1, set with inblk
   logic        st_inblk_zero, st_inblk_zero_n;
-  logic [29:0] rel_m1, rel_m1_n;               // rel - 1
+  logic [14:0] rel_m1, rel_m1_n;               // rel - 1, low bits
   logic [14:0] rq_hint_inblk_m1, rq_hint_inblk_m1_n;
   // The compares of an iteration are made in its wait cycle, straight on the
   // block RAM output, so the evaluation cycle only acts on their results. Each
@@ -297,8 +299,7 @@ module walker_lane
   slot_t       found_slot;
   logic [3:0]  found_count;
   logic        found_end;
-  line_t       found_line;
-  logic [3:0]  found_entry;
+  logic        found_head;
 
   // chunk read, shared with the store manager
   logic        cr_busy, cr_cancel, cr_fresh_valid;
@@ -315,24 +316,49 @@ module walker_lane
 
   // record and response queues
   logic         record_push, record_room;
-  logic [145:0] record_in;
+  logic [146:0] record_in;
   logic         response_push, response_room;
   logic [110:0] response_in;
 
   // manager writes, which a scrub gives way to
   logic        manager_descriptor_write, manager_search_write;
 
+  // The block RAM has no output register here, so the loop registers its data
+  // in the fabric, in the wait cycle only, and keeps it while an evaluation stalls.
+  always_ff @(posedge clk)
+    if (state == L_WAIT) begin
+      descriptor_q <= descriptor_read_item;
+      search_q     <= search_read_item;
+    end
+
   // MEMORY CHECK
-  // The loop acts on raw data and checks it alongside. An error stops the
-  // request, the item is corrected in the store over three cycles, and the
-  // request starts again.
-  logic        descriptor_bad, search_bad, loop_error;
+  // The loop acts on raw data and checks it alongside. The check of an
+  // evaluation is registered and acts in the cycle after it, which is why
+  // records and responses are taken a cycle after they are written. An error
+  // stops the request, the item is corrected in the store, and the request
+  // starts again.
+  logic        late_descriptor_bad, late_search_bad, late_error;
+  logic [7:0]  late_descriptor_syndrome, late_search_syndrome;
   logic [71:0] scrub_raw;
   logic [7:0]  scrub_syndrome;
+  store_address_t scrub_address;
+  logic [5:0]  eval_emitted;                   // records made before the checked evaluation
 
-  assign descriptor_bad = ev_descriptor && syndrome_of(descriptor_q) != 8'h00;
-  assign search_bad     = ev_search && syndrome_of(search_q) != 8'h00;
-  assign loop_error     = state == L_EVAL && (descriptor_bad || search_bad);
+  always_ff @(posedge clk) begin
+    late_descriptor_syndrome <= syndrome_of(descriptor_q);
+    late_search_syndrome     <= syndrome_of(search_q);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      late_descriptor_bad <= 1'b0;
+      late_search_bad <= 1'b0;
+    end else begin
+      late_descriptor_bad <= state == L_EVAL && ev_descriptor && syndrome_of(descriptor_q) != 8'h00;
+      late_search_bad     <= state == L_EVAL && ev_search && syndrome_of(search_q) != 8'h00;
+    end
+
+  assign late_error = late_descriptor_bad || late_search_bad;
 
   // REQUEST ACCEPT
   assign loop_busy = state != L_IDLE;
@@ -344,13 +370,15 @@ module walker_lane
     else if (accept_map || accept_next)
       rr_next <= accept_map;
 
-  assign pick_next   = next_valid && response_room && (!map_valid || rr_next);
+  // A next request is taken while the previous response still waits, and its
+  // own response waits for room where it is made.
+  assign pick_next   = next_valid && (!map_valid || rr_next);
   // No request is taken in the cycle the store manager retires a line, so the
   // manager need only compare against the context of a request in progress.
   // Nor is one taken while the manager holds the line compare.
   logic line_retiring, manager_compare;
-  assign accept_next = state == L_IDLE && !line_retiring && !manager_compare && pick_next;
-  assign accept_map  = state == L_IDLE && !line_retiring && !manager_compare && map_valid && !pick_next;
+  assign accept_next = state == L_IDLE && !late_error && !line_retiring && !manager_compare && pick_next;
+  assign accept_map  = state == L_IDLE && !late_error && !line_retiring && !manager_compare && map_valid && !pick_next;
   assign map_ready   = accept_map;
   assign next_ready  = accept_next;
 
@@ -390,10 +418,12 @@ module walker_lane
 
   logic [3:0] way_count [WAYS];
   logic       way_end   [WAYS];
+  logic       way_head  [WAYS];
   always_comb
     for (int w = 0; w < WAYS; w++) begin
       way_count[w] = way_lookup[w].count;
       way_end[w]   = way_lookup[w].last;
+      way_head[w]  = way_lookup[w].head;
     end
 
   always_ff @(posedge clk) begin
@@ -401,12 +431,9 @@ module walker_lane
     found_slot  <= {lookup_set, lookup_way};
     found_count <= way_count[lookup_way];
     found_end   <= way_end[lookup_way];
-    found_line  <= lookup_line;
-    found_entry <= lookup_entry;
+    found_head  <= way_head[lookup_way];
   end
 
-  logic found_current;    // the registered result answers the present key
-  assign found_current = found_line == lookup_line && found_entry == lookup_entry;
 
   // STEP EVALUATION
   logic [13:0] d_length;
@@ -420,7 +447,7 @@ module walker_lane
   assign hint_pair = st_index[0] ? search_q[51:45] : search_q[25:19];
   assign next_pair = rq_block[0] ? search_q[51:26] : search_q[25:0];
 
-  logic        ev_inside, ev_cont, ev_trailer, ev_exact, ev_at_end;
+  logic        ev_inside, ev_cont, ev_trailer, ev_exact, ev_at_end, ev_next_known, ev_command_end, ev_need_next;
   logic [5:0]  ev_cmd;
   logic [14:0] ev_room;
   logic [9:0]  ev_data_words;
@@ -432,32 +459,44 @@ module walker_lane
   assign ev_trailer    = wait_trailer;
   assign ev_exact      = wait_exact;
   assign ev_at_end     = st_index == ch_count;
+  // The wait cycle before every evaluation leaves the lookup key alone, so the
+  // registered result always answers the present key here.
+  assign ev_next_known = found_hit;
   assign ev_cmd        = !st_first ? st_cmd + 6'(d_first) : st_from_hint ? hint_pair[24:19] : st_cmd;
   assign ev_room       = {1'b0, d_length} - st_inblk_m1;
   assign ev_data_words = ev_trailer ? ev_room[9:0] : st_remain;
   assign ev_next_start = st_start_p2 + 30'(d_length);
   assign ev_block      = {ch_entry, st_index};
 
+  // COMMAND END
+  // The start pair read with every step holds whether the descriptor ends its
+  // command within the chunk. At the chunk's end the next chunk's slot record
+  // tells, and if that chunk is absent it is read and the request starts again.
+  assign ev_command_end = (st_index[0] ? search_q[53] : search_q[52]) || (ev_at_end && ev_next_known && found_head);
+  assign ev_need_next   = ev_trailer && ev_at_end && !d_last && !ev_next_known && ch_entry != 4'd15
+                       && emitted >= skip;
+
   // RECORD FIELDS
   // {error, code, ctx, block, command, address, block words, inblk, data words,
-  //  has data, has trailer, final, hint desc, hint offset}
-  function automatic logic [145:0] make_record(
+  //  has data, has trailer, final, command end, hint desc, hint offset}
+  function automatic logic [146:0] make_record(
       input logic is_error, input logic [1:0] code, input logic [11:0] ctx, input logic [7:0] block,
       input logic [5:0] command, input logic [35:0] address, input logic [14:0] block_words,
       input logic [14:0] inblk, input logic [9:0] data_words, input logic has_data, input logic has_trailer,
-      input logic final_record, input logic [7:0] hint_desc, input logic [29:0] hint_offset);
+      input logic final_record, input logic command_end, input logic [7:0] hint_desc,
+      input logic [29:0] hint_offset);
     return {is_error, code, ctx, block, command, address, block_words, inblk, data_words,
-            has_data, has_trailer, final_record, hint_desc, hint_offset};
+            has_data, has_trailer, final_record, command_end, hint_desc, hint_offset};
   endfunction
 
-  logic [145:0] step_record, error_record;
+  logic [146:0] step_record, error_record;
   assign step_record  = make_record(1'b0, 2'd0, rq_ctx, ev_block, ev_cmd, descriptor_q[35:0],
                                     {1'b0, d_length} + 15'd1, st_inblk, ev_data_words, ev_room != 15'd0,
-                                    ev_trailer, !ev_cont,
+                                    ev_trailer, !ev_cont, ev_trailer && ev_command_end,
                                     (ev_exact && !d_last) ? ev_block + 8'd1 : ev_block,
                                     (ev_exact && !d_last) ? ev_next_start : st_start);
   assign error_record = make_record(1'b1, err_code, rq_ctx, 8'd0, 6'd0, 36'd0, 15'd0, 15'd0,
-                                    st_remain, 1'b0, 1'b0, 1'b1, rq_hint_desc, rq_hint_offset);
+                                    st_remain, 1'b0, 1'b0, 1'b1, 1'b0, rq_hint_desc, rq_hint_offset);
 
   // SEARCH PROBES
   // The next probe is worked out for both outcomes of the compare, which then only selects.
@@ -523,7 +562,6 @@ module walker_lane
   assign odd_take = {pair_k, 1'b1} <= ch_count && (rel[29:19] != '0 || rel[18:0] >= pair_saved[44:26]);
   assign chosen   = odd_take ? pair_saved[51:26] : pair_saved[25:0];
 
-  localparam logic [110:0] BEYOND_RESPONSE = 111'd2;
   localparam logic [110:0] ECC_RESPONSE    = 111'd1;
 
   // LOOP
@@ -581,9 +619,9 @@ module walker_lane
     lookup_set_n = lookup_set;
 
     descriptor_read_other = 1'b0;
-    descriptor_address_other = rd_descriptor_address;
+    descriptor_address_other = {ch_slot, st_index};
     search_read_other = 1'b0;
-    search_address_other = rd_search_address;
+    search_address_other = {1'b0, ch_slot, st_index[3:1]};
     scrub_write_descriptor = 1'b0;
     scrub_write_search = 1'b0;
     record_push = 1'b0;
@@ -604,7 +642,7 @@ module walker_lane
           rq_next_n = 1'b0;
           rq_ctx_n = map_ctx;
           rq_offset_n = map_offset[31:2];
-          rq_end2_n = map_offset[31:2] + 30'(map_bytes[11:2]) - 30'd2;
+          rq_end2_n = map_offset[18:2] + 17'(map_bytes[11:2]) - 17'd2;
           rq_words_n = map_bytes[11:2];
           rq_hint_desc_n = map_hint_desc;
           rq_hint_offset_n = map_hint_offset;
@@ -733,8 +771,8 @@ module walker_lane
           ch_count_n = found_count;
           ch_end_n = found_end;
           rel_n = rq_offset - ch_base;
-          rel_m1_n = rq_offset + ~ch_base;
-          rel_end2_n = rq_end2 - ch_base;
+          rel_m1_n = rq_offset[14:0] + ~ch_base[14:0];
+          rel_end2_n = rq_end2 - ch_base[16:0];
           known_advance = 1'b1;
           lookup_entry_n = ch_entry + 4'd1;
           lookup_set_n = set_of(rq_line, ch_entry + 4'd1);
@@ -774,24 +812,25 @@ module walker_lane
         st_start_n = ch_base + 30'(chosen_q[18:0]);
         {st_inblk_big_n, st_inblk_n} = (rel - 30'(chosen_q[18:0])) > 30'h7FFF ? {1'b1, 15'h7FFF}
                                                                                : {1'b0, 15'(rel - 30'(chosen_q[18:0]))};
-        st_inblk_m1_n = 15'(rel_m1 - 30'(chosen_q[18:0]));
+        st_inblk_m1_n = rel_m1 - chosen_q[14:0];
         st_inblk_zero_n = rel == 30'(chosen_q[18:0]);
-        st_u2_n = 17'(rel_end2 - 30'(chosen_q[18:0]));
+        st_u2_n = rel_end2 - chosen_q[16:0];
         st_cmd_n = chosen_q[24:19];
         st_first_n = 1'b1;
         st_from_hint_n = 1'b0;
         descriptor_read_other = 1'b1;
         descriptor_address_other = {ch_slot, st_index};
+        search_read_other = 1'b1;
+        search_address_other = {1'b0, ch_slot, st_index[3:1]};
         eval_n = E_STEP;
         state_n = L_WAIT;
       end
 
       // NEXT REQUEST
       L_NEXT_LOOK: begin
-        if (line_end_valid[rq_line] && rq_block[7:4] > line_end[rq_line]) begin
-          response_push = 1'b1;
-          response_in = {rq_ctx, rq_block, 91'd0} | BEYOND_RESPONSE;
-          state_n = L_IDLE;
+        if (line_last[rq_line][4] && rq_block[7:4] > line_last[rq_line][3:0]) begin
+          err_code_n = 2'd2;
+          state_n = L_ERROR;
         end else begin
           lookup_line_n = rq_line;
           lookup_entry_n = rq_block[7:4];
@@ -810,9 +849,8 @@ module walker_lane
           resume_n = R_NEXT;
           state_n = L_MISS;
         end else if (rq_block[3:0] > found_count) begin
-          response_push = 1'b1;
-          response_in = {rq_ctx, rq_block, 91'd0} | BEYOND_RESPONSE;
-          state_n = L_IDLE;
+          err_code_n = 2'd2;
+          state_n = L_ERROR;
         end else begin
           ch_entry_n = rq_block[7:4];
           ch_slot_n = found_slot;
@@ -875,7 +913,7 @@ module walker_lane
             state_n = L_WAIT;
           end
 
-          E_NEXT_B: begin
+          E_NEXT_B: if (response_room) begin
             response_push = 1'b1;
             if (next_pair[25])
               response_in = {rq_ctx, rq_block, 91'd0} | ECC_RESPONSE;
@@ -910,6 +948,14 @@ module walker_lane
                   ch_base_n = ev_next_start;
                   state_n = L_CHUNK;
                 end
+              end else if (ev_need_next) begin
+                miss_entry_n = ch_entry + 4'd1;
+                skip_n = (emitted > skip) ? emitted : skip;
+                emitted_n = '0;
+                st_remain_n = rq_words;
+                rq_hint_tried_n = 1'b0;
+                resume_n = R_START;
+                state_n = L_MISS;
               end else begin
                 record_push = emitted >= skip;
                 emitted_n = emitted + 6'd1;
@@ -925,14 +971,14 @@ module walker_lane
                 st_u2_n = st_u2_m2 - 17'(d_length);
                 if (!ev_cont) begin
                   pin_set = 1'b1;
-                  state_n = (!ch_end && found_current && !found_hit && !cr_busy) ? L_PREFETCH : L_IDLE;
+                  state_n = (!ch_end && !found_hit && !cr_busy) ? L_PREFETCH : L_IDLE;
                 end else if (d_last) begin
                   err_code_n = 2'd2;
                   state_n = L_ERROR;
                 end else if (!ev_at_end) begin
                   st_index_n = st_index + 4'd1;
                   state_n = L_WAIT;
-                end else if (found_current && found_hit) begin
+                end else if (found_hit) begin
                   ch_entry_n = ch_entry + 4'd1;
                   ch_slot_n = found_slot;
                   ch_count_n = found_count;
@@ -951,13 +997,6 @@ module walker_lane
           end
         endcase
 
-        // An error found while evaluating overrides everything above it. The
-        // queues' memories may still be written, but their entries are not taken.
-        if (loop_error) begin
-          scrub_descriptor_n = descriptor_bad;
-          emitted_n = emitted;
-          state_n = L_SCRUB;
-        end
       end
 
       // CHUNK CROSSING
@@ -972,6 +1011,7 @@ module walker_lane
 
       L_CROSS_USE: begin
         descriptor_address_other = {found_slot, 4'd0};
+        search_address_other = {1'b0, found_slot, 3'd0};
         if (found_hit) begin
           ch_slot_n = found_slot;
           ch_count_n = found_count;
@@ -979,6 +1019,7 @@ module walker_lane
           lookup_entry_n = ch_entry + 4'd1;
           lookup_set_n = set_of(rq_line, ch_entry + 4'd1);
           descriptor_read_other = 1'b1;
+          search_read_other = 1'b1;
           eval_n = E_STEP;
           state_n = L_WAIT;
         end else begin
@@ -1004,12 +1045,7 @@ module walker_lane
         if (scrub_double) begin
           ecc_uncorrectable = 1'b1;
           err_code_n = 2'd1;
-          if (rq_next) begin
-            response_push = 1'b1;
-            response_in = {rq_ctx, rq_block, 91'd0} | ECC_RESPONSE;
-            state_n = L_IDLE;
-          end else
-            state_n = L_ERROR;
+          state_n = L_ERROR;
         end else begin
           scrub_write_descriptor = scrub_descriptor && !manager_descriptor_write;
           scrub_write_search = !scrub_descriptor && !manager_search_write;
@@ -1022,7 +1058,7 @@ module walker_lane
 
       // The request starts again, and records sent before the error are skipped.
       L_RESTART: begin
-        skip_n = emitted;
+        skip_n = (emitted > skip) ? emitted : skip;
         emitted_n = '0;
         st_remain_n = rq_words;
         rq_hint_tried_n = 1'b0;
@@ -1030,9 +1066,15 @@ module walker_lane
         state_n = L_LINE;
       end
 
-      // END OF A MAP
+      // END OF A MAP OR A NEXT WITH AN ERROR
       L_ERROR: begin
-        if (record_room) begin
+        if (rq_next) begin
+          if (response_room) begin
+            response_push = 1'b1;
+            response_in = {rq_ctx, rq_block, 89'd0, err_code};
+            state_n = L_IDLE;
+          end
+        end else if (record_room) begin
           record_push = 1'b1;
           state_n = L_IDLE;
         end
@@ -1043,29 +1085,47 @@ module walker_lane
 
       default: state_n = L_IDLE;
     endcase
+
+    // An error in the last evaluation overrides whatever the loop went on to.
+    // The records and responses of that evaluation are not taken.
+    if (late_error) begin
+      scrub_descriptor_n = late_descriptor_bad;
+      emitted_n = eval_emitted;
+      skip_n = skip;
+      record_push = 1'b0;
+      response_push = 1'b0;
+      pin_set = 1'b0;
+      known_advance = 1'b0;
+      descriptor_read_other = 1'b0;
+      search_read_other = 1'b0;
+      state_n = L_SCRUB;
+    end
   end
 
   // READ ISSUE
   // In an evaluation the compare only picks between addresses made from
   // registers, in the last level before the block RAM.
   logic       eval_dir, eval_pair, eval_step, step_read_ok;
-  store_address_t step_address;
+  store_address_t step_address, step_pair_address;
 
   assign eval_dir     = state == L_EVAL && eval == E_DIR;
   assign eval_pair    = state == L_EVAL && eval == E_PAIR;
   assign eval_step    = state == L_EVAL && eval == E_STEP;
   assign step_address = ev_at_end ? {found_slot, 4'd0} : {ch_slot, st_index + 4'd1};
-  assign step_read_ok = record_room && (!ev_at_end || (found_current && found_hit));
+  assign step_pair_address = ev_at_end ? {1'b0, found_slot, 3'd0} : {1'b0, ch_slot, 3'((st_index + 4'd1) >> 1)};
+  assign step_read_ok = record_room && (!ev_at_end || found_hit);
 
   assign descriptor_read         = eval_step ? ev_cont && step_read_ok : descriptor_read_other;
   assign descriptor_read_address = eval_step ? step_address : descriptor_address_other;
   assign search_read             = eval_dir ? !dir_probe_next[2]
                                  : eval_pair ? !pair_probe_next[2] || !(pair_have || pair_take)
+                                 : eval_step ? ev_cont && step_read_ok
                                  : search_read_other;
-  assign search_read_address     = eval_dir ? dir_address_next : eval_pair ? pair_address_next : search_address_other;
+  assign search_read_address     = eval_dir ? dir_address_next : eval_pair ? pair_address_next
+                                 : eval_step ? step_pair_address : search_address_other;
 
   // CHUNK READ REQUEST
-  assign chunk_read_valid = (state == L_MISS && !cr_busy) || state == L_PREFETCH;
+  assign chunk_read_valid = !late_error && ((state == L_MISS && !cr_busy) || state == L_PREFETCH);
   assign chunk_read_ctx   = rq_ctx;
   assign chunk_read_entry = (state == L_PREFETCH) ? ch_entry + 4'd1 : miss_entry;
   assign cr_issue         = chunk_read_valid && chunk_read_ready;
@@ -1171,10 +1231,14 @@ module walker_lane
       st_u2_m2 <= st_u2 - 17'd2;
     end
     chosen_q <= chosen[24:0];
-    if (state == L_SCRUB)
-      scrub_raw <= scrub_descriptor ? descriptor_q : search_q;
-    if (state == L_SCRUB_SYNDROME)
-      scrub_syndrome <= syndrome_of(scrub_raw);
+    if (state == L_EVAL)
+      eval_emitted <= emitted;
+    // The item and its address are taken before the loop's next read replaces them.
+    if (late_error) begin
+      scrub_raw <= late_descriptor_bad ? descriptor_q : search_q;
+      scrub_syndrome <= late_descriptor_bad ? late_descriptor_syndrome : late_search_syndrome;
+      scrub_address <= late_descriptor_bad ? ev_descriptor_address : ev_search_address;
+    end
     if (state == L_SCRUB_FIX) begin
       scrub_item <= corrected_of(scrub_raw, scrub_syndrome);
       scrub_double <= double_of(scrub_syndrome);
@@ -1204,6 +1268,9 @@ module walker_lane
   logic [WAYS-1:0] m_way_valid, m_way_pinned;
   line_t [WAYS-1:0] m_way_line;
   logic [1:0]  m_way_q;
+  logic [1:0]  m_pin_way;
+  logic [1:0]  m_hand;           // the set's hand, which only the manager moves
+  logic        m_compare, m_retiring;  // the manager holds the line compare, and acts on it
   line_t       m_chosen_line;    // the chosen way's line, valid and pinned bits
   logic        m_chosen_valid, m_chosen_pinned;
   logic        m_entry_new;      // the index entry is not stored yet
@@ -1225,8 +1292,8 @@ module walker_lane
     hand_ctx_q   <= line_hand_ctx[line_hand];
   end
 
-  assign line_retiring   = m_state == M_LINE_USE || m_state == M_DROP_USE;
-  assign manager_compare = m_state == M_LINE || m_state == M_DROP;
+  assign line_retiring   = m_retiring;
+  assign manager_compare = m_compare;
   assign compare_key     = manager_compare ? m_ctx : loop_key;
 
   logic  m_hit_now;
@@ -1250,18 +1317,19 @@ module walker_lane
     for (int w = 0; w < WAYS; w++)
       if (m_way_valid[w] && m_way_line[w] == m_line)
         m_dup = 1'b1;
-    m_way = set_hand[m_set];
+    m_way = m_hand;
     if (!m_retry)
       for (int k = WAYS - 1; k >= 0; k--)
-        if (!m_way_pinned[2'(set_hand[m_set] + 2'(k))]) m_way = set_hand[m_set] + 2'(k);
+        if (!m_way_pinned[2'(m_hand + 2'(k))]) m_way = m_hand + 2'(k);
     for (int k = WAYS - 1; k >= 0; k--)
       if (!m_way_valid[k]) m_way = 2'(k);
   end
 
+  // The loop holds its current chunk, named by ch_slot, and the chunk of its
+  // lookup. A stale ch_slot only refuses a way that needed no protection.
   logic evict_held;
   assign evict_held = m_chosen_valid
-                   && ((loop_busy && ((m_chosen_line == rq_line && m_set == set_of(rq_line, ch_entry))
-                                   || (m_chosen_line == lookup_line && m_set == lookup_set)))
+                   && ((loop_busy && (m_slot == ch_slot || (m_chosen_line == lookup_line && m_set == lookup_set)))
                     || (cr_fresh_valid && m_slot == cr_fresh_slot));
 
   // beats
@@ -1297,13 +1365,21 @@ module walker_lane
 
   logic        f2_valid;
   logic [2:0]  f2_pair_index;
-  logic [51:0] f2_pair;
+  logic [53:0] f2_pair;
+
+  // A start record is held until the next descriptor shows whether it ends a command.
+  logic        held_valid, held_flush, held_final;
+  logic [25:0] held_record;
+  logic [3:0]  held_index;
+  logic        emit, emit_end, emit_pair;
+  logic [26:0] emit_record;
+  logic        m_head;
 
   logic [3:0]  m_limit;          // descriptors minus 1 from the index entry
   logic        m_poison;
   logic [18:0] m_start;
   logic [5:0]  m_cmd;
-  logic [25:0] m_even;
+  logic [26:0] m_even;
   logic        m_seen_last, m_seen_bad;
   logic [4:0]  m_used;           // descriptors stored
 
@@ -1318,9 +1394,9 @@ module walker_lane
   // flipped, so every later read of it reports it uncorrectable as well.
   always_ff @(posedge clk)
     if (beat_take) begin
-      f0_item     <= m_from_read ? {check_of(chunk_data) ^ (chunk_data_error ? 8'h03 : 8'h00), chunk_data}
+      f0_item     <= m_from_read ? {chunk_data_check ^ (chunk_data_error ? 8'h03 : 8'h00), chunk_data}
                                  : lane_fill_item;
-      f0_syndrome <= m_from_read ? 8'h00 : syndrome_of(lane_fill_item);
+      f0_syndrome <= m_from_read ? 8'h00 : lane_fill_syndrome;
       f0_error    <= m_from_read && chunk_data_error;
       f0_entry <= m_beat == 5'd0;
       f0_index <= m_beat - 5'd1;
@@ -1364,11 +1440,27 @@ module walker_lane
   assign f1_record  = {f1_poison, f1_cmd_now, f1_poison ? 19'h7FFFF : m_start};
   assign f1_pair    = f1_use && (f1_index[0] || f1_index[3:0] == m_limit || f1_last);
 
+  assign emit        = (f1_use && held_valid) || held_flush;
+  // An uncorrectable descriptor counts as a command start, because its flag cannot be trusted.
+  assign emit_end    = held_flush ? held_final : f1_first || f1_bad;
+  assign emit_record = {emit_end, held_record};
+  assign emit_pair   = emit && (held_index[0] || held_flush);
+
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+    if (rst) begin
       f2_valid <= 1'b0;
-    else
-      f2_valid <= f1_pair;
+      held_valid <= 1'b0;
+      held_flush <= 1'b0;
+    end else begin
+      f2_valid <= emit_pair;
+      if (f1_valid && f1_entry)
+        held_valid <= 1'b0;
+      else if (f1_use)
+        held_valid <= 1'b1;
+      else if (held_flush)
+        held_valid <= 1'b0;
+      held_flush <= f1_pair && (f1_index[3:0] == m_limit || f1_last);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1385,16 +1477,22 @@ module walker_lane
       m_cmd <= f1_cmd_now;
       m_poison <= f1_poison;
       m_used <= f1_index + 5'd1;
-      if (!f1_index[0])
-        m_even <= f1_record;
+      held_record <= f1_record;
+      held_index <= f1_index[3:0];
+      held_final <= f1_final && !f1_bad;
+      if (f1_index == 5'd0)
+        m_head <= f1_first || f1_bad;
       if (f1_final && !f1_bad)
         m_seen_last <= 1'b1;
       if (f1_bad)
         m_seen_bad <= 1'b1;
     end
-    if (f1_pair) begin
-      f2_pair_index <= f1_index[3:1];
-      f2_pair <= f1_index[0] ? {f1_record, m_even} : {26'd0, f1_record};
+    if (emit && !held_index[0])
+      m_even <= emit_record;
+    if (emit_pair) begin
+      f2_pair_index <= held_index[3:1];
+      f2_pair <= held_index[0] ? {emit_record[26], m_even[26], emit_record[25:0], m_even[25:0]}
+                               : {1'b0, emit_record[26], 26'd0, emit_record[25:0]};
     end
   end
 
@@ -1407,19 +1505,19 @@ module walker_lane
 
   always_comb begin
     descriptor_write = f1_use || scrub_write_descriptor;
-    descriptor_write_address = scrub_write_descriptor ? ev_descriptor_address : {m_slot, f1_index[3:0]};
+    descriptor_write_address = scrub_write_descriptor ? scrub_address : {m_slot, f1_index[3:0]};
     descriptor_write_item = scrub_write_descriptor ? scrub_item : f1_item;
 
     search_write = f1_entry_write || f2_valid || scrub_write_search;
     if (scrub_write_search) begin
-      search_write_address = ev_search_address;
+      search_write_address = scrub_address;
       search_write_item = scrub_item;
     end else if (f1_entry_write) begin
       search_write_address = entry_address(m_line, m_entry);
       search_write_item = f1_item;
     end else begin
       search_write_address = {1'b0, m_slot, f2_pair_index};
-      search_write_item = {check_of({12'd0, f2_pair}), 12'd0, f2_pair};
+      search_write_item = {check_of({10'd0, f2_pair}), 10'd0, f2_pair};
     end
   end
 
@@ -1432,7 +1530,11 @@ module walker_lane
       m_drop <= 1'b0;
       m_discard <= 1'b0;
       m_retry <= 1'b0;
+      m_compare <= 1'b0;
+      m_retiring <= 1'b0;
     end else begin
+      m_compare <= 1'b0;
+      m_retiring <= m_compare;
       unique case (m_state)
         M_IDLE: begin
           m_discard <= 1'b0;
@@ -1447,16 +1549,19 @@ module walker_lane
             m_ctx <= cr_ctx;
             m_entry <= cr_entry;
             m_discard <= cr_cancel;
+            m_compare <= 1'b1;
             m_state <= M_LINE;
           end else if (lane_drop_valid && !drop_blocked) begin
             m_drop <= 1'b1;
             m_ctx <= lane_drop_ctx;
+            m_compare <= 1'b1;
             m_state <= M_DROP;
           end else if (lane_fill_valid) begin
             m_from_read <= 1'b0;
             m_drop <= 1'b0;
             m_ctx <= lane_fill_ctx;
             m_entry <= lane_fill_entry;
+            m_compare <= 1'b1;
             m_state <= M_LINE;
           end
         end
@@ -1485,15 +1590,20 @@ module walker_lane
             m_way_valid[w] <= way_manager[w].valid;
             m_way_line[w] <= way_manager[w].line;
           end
+          m_pin_way <= '0;
           m_state <= M_PIN;
         end
 
-        // A way is pinned when its line's pin names it. Pins only steer the
-        // choice, so a pin that moves in this cycle does no harm.
+        // A way is pinned when its line's pin names it, one way per cycle so
+        // that the pins need one read port. Pins only steer the choice, so a
+        // pin that moves meanwhile does no harm.
         M_PIN: begin
-          for (int w = 0; w < WAYS; w++)
-            m_way_pinned[w] <= line_pin_valid[m_way_line[w]] && line_pin[m_way_line[w]] == {m_set, 2'(w)};
-          m_state <= M_VICTIM;
+          m_hand <= set_hand[m_set];
+          m_way_pinned[m_pin_way] <= line_pin_valid[m_way_line[m_pin_way]]
+                                  && line_pin[m_way_line[m_pin_way]] == {m_set, m_pin_way};
+          m_pin_way <= m_pin_way + 2'd1;
+          if (m_pin_way == 2'(WAYS - 1))
+            m_state <= M_VICTIM;
         end
 
         M_VICTIM: begin
@@ -1524,7 +1634,7 @@ module walker_lane
         // move the line's known count while the manager drains.
         M_DRAIN: begin
           m_entry_next <= {1'b0, m_entry} == line_known[m_line];
-          if (!f0_valid && !f1_valid && !f2_valid)
+          if (!f0_valid && !f1_valid && !held_flush && !f2_valid)
             m_state <= M_DONE;
         end
 
@@ -1560,16 +1670,22 @@ module walker_lane
   end
 
   // DELAYED TABLE REQUESTS
+  // A pin waits for the check of the evaluation that set it.
+  logic pin_checked;
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
+      pin_checked <= 1'b0;
       pin_pending <= 1'b0;
-    else
-      pin_pending <= pin_set && !loop_error;
+    end else begin
+      pin_checked <= pin_set;
+      pin_pending <= pin_checked && !late_error;
+    end
 
-  always_ff @(posedge clk) begin
-    pin_line <= rq_line;
-    pin_slot <= ch_slot;
-  end
+  always_ff @(posedge clk)
+    if (pin_set) begin
+      pin_line <= rq_line;
+      pin_slot <= ch_slot;
+    end
 
   // known advance, checked a cycle later and applied the cycle after; a count
   // that moved in between can only have reached the same value
@@ -1612,8 +1728,11 @@ module walker_lane
       M_DONE: begin
         slot_write[m_way_q] = !m_discard && m_used != 5'd0;
         // A chunk with an uncorrectable item counts as the end, so nothing past it is prefetched.
-        slot_write_record = '{valid: 1'b1, last: m_seen_last || m_seen_bad, line: m_line,
-                              count: 4'(m_used - 5'd1)};
+        slot_write_record.valid = 1'b1;
+        slot_write_record.last  = m_seen_last || m_seen_bad;
+        slot_write_record.head  = m_head;
+        slot_write_record.line  = m_line;
+        slot_write_record.count = 4'(m_used - 5'd1);
       end
       default: ;
     endcase
@@ -1656,6 +1775,26 @@ module walker_lane
     if (known_write)
       line_known[known_write_line] <= known_write_value;
 
+  always_ff @(posedge clk)
+    if (pin_pending)
+      line_pin[pin_line] <= pin_slot;
+
+  // LINE LAST CHUNKS
+  // A new line forgets its list's end, and a chunk holding the last descriptor
+  // records it. Both write at the manager's line, so the table is LUT RAM.
+  always_comb begin
+    last_write = m_state == M_SET && !m_line_hit && !m_discard;
+    last_write_value = '0;
+    if (m_state == M_DONE && !m_discard && m_used != 5'd0 && m_seen_last) begin
+      last_write = 1'b1;
+      last_write_value = {1'b1, m_entry};
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (last_write)
+      line_last[m_line] <= last_write_value;
+
   // SHARED TABLES
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -1682,7 +1821,6 @@ module walker_lane
         line_valid[m_line] <= 1'b1;
         line_ctx[m_line] <= m_ctx;
         line_hand_ctx[m_line] <= m_ctx;
-        line_end_valid[m_line] <= 1'b0;
         line_pin_valid[m_line] <= 1'b0;
         if (!free_found_q)
           line_hand <= m_line + 5'd1;
@@ -1697,19 +1835,10 @@ module walker_lane
         set_hand[m_set] <= m_way_q + 2'd1;
       end
 
-      // chunk complete; a chunk without descriptors is not kept
-      if (m_state == M_DONE && !m_discard && m_used != 5'd0) begin
-        if (m_seen_last) begin
-          line_end_valid[m_line] <= 1'b1;
-          line_end[m_line] <= m_entry;
-        end
-      end
 
       // pin of the loop's chunk, a cycle after the step that ends the map
-      if (pin_pending) begin
+      if (pin_pending)
         line_pin_valid[pin_line] <= 1'b1;
-        line_pin[pin_line] <= pin_slot;
-      end
 
       // chunk read bookkeeping
       if (cr_issue) begin
@@ -1734,10 +1863,11 @@ module walker_lane
 
 
   // RECORD QUEUE AND SEGMENT OUTPUT
-  (* ram_style = "logic" *) logic [145:0] record_q [2];  // two entries, cheaper in flip-flops than in LUT RAM
+  (* ram_style = "logic" *) logic [146:0] record_q [2];  // two entries, cheaper in flip-flops than in LUT RAM
   logic         record_full [2];
   logic         record_wr, record_rd;
   logic         record_pop;
+  logic         record_check, record_check_slot;   // written last cycle, full unless the check failed
 
   assign record_room = !record_full[record_wr];
 
@@ -1747,11 +1877,15 @@ module walker_lane
       record_full[1] <= 1'b0;
       record_wr <= 1'b0;
       record_rd <= 1'b0;
+      record_check <= 1'b0;
     end else begin
-      if (record_push && !loop_error) begin
-        record_full[record_wr] <= 1'b1;
+      record_check <= record_push;
+      if (record_push)
         record_wr <= !record_wr;
-      end
+      if (record_check && !late_error)
+        record_full[record_check_slot] <= 1'b1;
+      if (record_check && late_error)
+        record_wr <= record_check_slot;
       if (record_pop) begin
         record_full[record_rd] <= 1'b0;
         record_rd <= !record_rd;
@@ -1759,9 +1893,17 @@ module walker_lane
     end
   end
 
-  always_ff @(posedge clk)
-    if (record_push)
+  // The free entry is written in every cycle that can make a record, so that
+  // the wide enable does not wait for the evaluation's decision.
+  logic record_write;
+  assign record_write = (state == L_EVAL || state == L_ERROR) && record_room;
+
+  always_ff @(posedge clk) begin
+    if (record_write)
       record_q[record_wr] <= record_in;
+    if (record_push)
+      record_check_slot <= record_wr;
+  end
 
   // head record
   logic        h_error;
@@ -1773,12 +1915,12 @@ module walker_lane
   logic [14:0] h_block_words;
   logic [14:0] h_inblk;
   logic [9:0]  h_data_words;
-  logic        h_has_data, h_has_trailer, h_final;
+  logic        h_has_data, h_has_trailer, h_final, h_command_end;
   logic [7:0]  h_hint_desc;
   logic [29:0] h_hint_offset;
 
   assign {h_error, h_code, h_ctx, h_block, h_command, h_address, h_block_words, h_inblk, h_data_words,
-          h_has_data, h_has_trailer, h_final, h_hint_desc, h_hint_offset} = record_q[record_rd];
+          h_has_data, h_has_trailer, h_final, h_command_end, h_hint_desc, h_hint_offset} = record_q[record_rd];
 
   logic phase;      // 1: the data segment of the head record has gone out
   logic out_load, out_trailer;
@@ -1815,25 +1957,35 @@ module walker_lane
       seg_words <= (h_error || !out_trailer) ? h_data_words : 10'd1;
       seg_trailer <= !h_error && out_trailer;
       seg_last <= h_final && (h_error || out_trailer || !h_has_trailer);
+      seg_command_end <= h_command_end && out_trailer;
     end
   end
 
   // DESCRIPTOR RESPONSE
   logic [110:0] response_q;
 
-  assign response_room = !desc_valid;
+  logic response_check;
+
+  assign response_room = !desc_valid && !response_check;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+    if (rst) begin
+      response_check <= 1'b0;
       desc_valid <= 1'b0;
-    else if (response_push && !loop_error)
-      desc_valid <= 1'b1;
-    else if (desc_ready)
-      desc_valid <= 1'b0;
+    end else begin
+      response_check <= response_push;
+      if (response_check && !late_error)
+        desc_valid <= 1'b1;
+      else if (desc_ready)
+        desc_valid <= 1'b0;
+    end
   end
 
+  logic response_write;
+  assign response_write = (state == L_EVAL || state == L_ERROR) && response_room;
+
   always_ff @(posedge clk)
-    if (response_push)
+    if (response_write)
       response_q <= response_in;
 
   assign {desc_ctx, desc_block, desc_address, desc_block_words, desc_first, desc_last,
