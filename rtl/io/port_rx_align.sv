@@ -76,6 +76,7 @@ module port_rx_align #(
         logic        run_phase;
         logic [6:0]  best_start;
         logic [7:0]  best_length;
+        logic        run_longer;         // run_length >= best_length, a cycle old
         logic [6:0]  center;             // registered, read only a cycle after the eye is final
 
         assign bits = pair_bits[pair];
@@ -127,6 +128,11 @@ module port_rx_align #(
             end
         end
 
+        // The lengths change only in a move, and a move is never the cycle
+        // after another, so the compare is taken from a register.
+        always_ff @(posedge clk_rx)
+            run_longer <= run_length >= best_length;
+
         always_ff @(posedge clk_rx)
             if (rst_rx || state == SCAN_LOAD) begin
                 even_count <= '0;
@@ -145,7 +151,7 @@ module port_rx_align #(
             end else if (state == SCAN_MOVE || (state == CENTER_LOAD && tap == 7'(TAPS - 1))) begin
                 if (good && run_length != 0 && good_phase == run_phase) begin
                     run_length <= run_length + 1'b1;
-                    if (run_length + 1'b1 > best_length) begin
+                    if (run_longer) begin
                         best_start <= run_start;
                         best_length <= run_length + 1'b1;
                     end
