@@ -23,7 +23,7 @@ FLOW_LPF := constraints/adapter.lpf
 # EXPLORE=1 lets a first run finish with failing timing. Its results go to their own folders.
 FLOW_PLACER := --placer static
 # Region constraints, applied before placement when set (see doc/flow.rst, floorplan).
-FLOW_FLOORPLAN ?=
+FLOW_FLOORPLAN ?= flow/floorplan.py
 FLOW_PREPLACE := $(if $(FLOW_FLOORPLAN),--pre-place $(FLOW_FLOORPLAN))
 SEED ?= 1
 SEEDS ?= 1 2 3 4

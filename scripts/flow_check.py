@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fails if the flow's device, package, speed grade, LPF, top, mapping or placer differ from the plan."""
+"""Fails if the flow's device, package, speed grade, LPF, top, mapping, placer or floorplan differ from the plan."""
 import os
 import re
 import shlex
@@ -12,12 +12,14 @@ PLAN = {
     "speed": "8",
     "lpf": "constraints/adapter.lpf",
     "placer": "static",
+    "floorplan": "flow/floorplan.py",
     "top": "adapter_top",
     "script": "flow/synth.tcl",
 }
 FORBIDDEN = ["--timing-allow-fail", "--lpf-allow-unconstrained", "--out-of-context", "--freq", "--no-tmdriv",
              "--ignore-loops", "--force", "-f"]
-CLEARED = ["MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES", "EXPLORE", "FLOW_TOP", "SEED", "SEEDS"]
+CLEARED = ["MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES", "EXPLORE", "FLOW_TOP", "SEED", "SEEDS",
+           "FLOW_FLOORPLAN"]
 
 problems = []
 
@@ -98,6 +100,8 @@ def main():
     for tokens in pnr:
         check_nextpnr(tokens, "pnr")
         check(values(tokens, "--placer") == [PLAN["placer"]], f"pnr: placer {values(tokens, '--placer')} is {PLAN['placer']}")
+        check(values(tokens, "--pre-place") == [PLAN["floorplan"]],
+              f"pnr: floorplan {values(tokens, '--pre-place')} is {PLAN['floorplan']}")
         check(values(tokens, "--seed") == ["3"], "pnr: SEED reaches --seed")
         check("--pack-only" not in tokens, "pnr: places and routes")
         check(all("explore" not in value for value in values(tokens, "--report")), "pnr: release results stay out of explore folders")
