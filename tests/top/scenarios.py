@@ -898,8 +898,9 @@ def read_response_lost(b):
 @scenario("full", 4000)
 def read_tag_parity(b):
     read_lost(b, "tag_parity")
-    # each discarded header counts as a parity error on the input bus
-    b.model.bad_access += 2
+    # each discarded header counts as a parity error on the input bus; the 512-byte
+    # read goes out as four requests of 128 bytes on each port
+    b.model.bad_access += 2 * 4
     b.finish()
 
 
@@ -916,7 +917,7 @@ def read_parity_error(b):
         b.model.read_parity_error(port, 6, 1)
         b.wait_response(port, 6)
         b.open(port, b.read_spec(7, [[2048]]))
-    b.finish(stale=(0, 8))
+    b.finish(stale=(0, 64))
 
 
 @scenario("full", 3000)
@@ -930,7 +931,7 @@ def read_abort_names_frame(b):
         b.abort(port, 3)
         b.wait_response(port, 3)
         b.open(port, b.read_spec(4, [[1024]]))
-    b.finish(stale=(0, 8))
+    b.finish(stale=(0, 64))
 
 
 @scenario("full", 6000)
@@ -1018,7 +1019,7 @@ def port_reset_run(b, port, trigger):
         b.open(other, spec)
         b.frames(other, spec.frames([2048]))
         b.open(other, b.read_spec(40 + i, [[1024, 1024]]))
-    b.finish(stale=(1, 4))
+    b.finish(stale=(1, 32))
 
 
 def clock_stop(b, port, lost):
