@@ -42,6 +42,7 @@ synthesis       ``synth_ecp5 -nowidelut -top adapter_top``
 device          ``--85k --package CABGA756 --speed 8``
 constraints     ``--lpf constraints/adapter.lpf``, nothing else
 placement       ``--placer static``, seed from ``SEED``
+floorplan       ``--pre-place flow/floorplan.py``
 =============== ==================================================
 
 ``-nowidelut`` keeps every LUT a LUT4, so the LUT counts compare directly with
@@ -96,6 +97,27 @@ adds ``--timing-allow-fail`` for a first exploratory run, which then also
 packs a bitstream. Its results go to ``build/flow/seed<n>-explore/``, its
 failures are printed but do not fail make, and its record says that it was
 exploratory. No release result may come from such a run.
+
+Floorplan
+---------
+
+Port A's pins are on the left edge and port B's on the right, and each port's
+logic talks to the other only through the context unit, the back-end and the
+registers. ``flow/floorplan.py`` therefore keeps each port's logic (its phy,
+link, command unit, walker, trackers and port streams) in its own region:
+columns 0 to 72 for port A and 54 to 126 for port B, full height, with an
+overlap in the middle where the shared units are placed freely. nextpnr runs
+it before placement (``--pre-place``), and it fails if either region matches
+no cell. ``make check-flow`` fails if the option is missing.
+
+In the second full-size run (``runs/2026-12-21-second-full``) the same
+netlist and seed placed with 10 % less estimated wire with the regions than
+without, and only the floorplanned seed finished routing, in 43 minutes; the
+seeds without regions were still far from a legal route after 52 and 60
+minutes. The record's picture shows the split.
+
+The walkers' block RAMs and the context unit are not placed by hand. The
+device's EBR rows span its whole width, so each region holds enough of them.
 
 What the flow does not check
 ----------------------------
