@@ -5,9 +5,10 @@ WALKER_SIM_FLAGS := --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-
 WALKER_EPOCHS ?= 60
 WALKER_SEED ?= 1
 
-.PHONY: test-walker lint-walker walker-plant walker-end-plant walker-rate-plant pack-walker time-walker
+.PHONY: test-walker lint-walker walker-plant walker-end-plant walker-rate-plant walker-drop-plant walker-chunk-plant \
+  walker-context-plant pack-walker time-walker
 
-test-walker: lint-walker walker-plant walker-end-plant
+test-walker: lint-walker walker-plant walker-end-plant walker-drop-plant walker-chunk-plant walker-context-plant
 	mkdir -p $(WALKER_BUILD)
 	verilator $(WALKER_SIM_FLAGS) --top-module secded72_tb -Mdir $(WALKER_BUILD)/secded -o secded72_tb \
 	  rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv tests/walker/secded72_tb.sv
@@ -55,6 +56,63 @@ walker-end-plant:
 	  grep "FAIL ctx" $(WALKER_BUILD)/end_plant/run.log | head -3; echo "planted command-end bug detected"; \
 	else \
 	  cat $(WALKER_BUILD)/end_plant/run.log; exit 1; \
+	fi
+
+# The testbench must fail on a copy of the walker that clears all 16 entries'
+# sets of a dropped line, however few chunks it has.
+walker-drop-plant:
+	mkdir -p $(WALKER_BUILD)/drop_plant
+	sed 's/assign entries_read = line_entries.*;/assign entries_read = 16'"'"'hFFFF;/' rtl/walker/walker_lane.sv \
+	  > $(WALKER_BUILD)/drop_plant/walker_lane.sv
+	! cmp -s rtl/walker/walker_lane.sv $(WALKER_BUILD)/drop_plant/walker_lane.sv || { echo "plant did not apply"; exit 1; }
+	verilator $(WALKER_SIM_FLAGS) --top-module walker_tb -Mdir $(WALKER_BUILD)/drop_plant/obj -o walker_tb \
+	  $(WALKER_VLT) rtl/pkg/zhpf_pkg.sv rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv rtl/walker/walker_skid.sv \
+	  $(WALKER_BUILD)/drop_plant/walker_lane.sv rtl/walker/walker_port.sv tests/walker/walker_tb.sv \
+	  > $(WALKER_BUILD)/drop_plant/build.log 2>&1 || { cat $(WALKER_BUILD)/drop_plant/build.log; exit 1; }
+	if $(WALKER_BUILD)/drop_plant/obj/walker_tb +epochs=0 > $(WALKER_BUILD)/drop_plant/run.log 2>&1; then \
+	  echo "planted slow drop was not detected"; exit 1; \
+	elif grep -q "FAIL drop of ctx" $(WALKER_BUILD)/drop_plant/run.log; then \
+	  grep "FAIL drop of ctx" $(WALKER_BUILD)/drop_plant/run.log | head -3; echo "planted slow drop detected"; \
+	else \
+	  cat $(WALKER_BUILD)/drop_plant/run.log; exit 1; \
+	fi
+
+# The testbench must fail on a copy of the port whose chunk data buffer takes
+# a beat every other cycle.
+walker-chunk-plant:
+	mkdir -p $(WALKER_BUILD)/chunk_plant
+	sed 's/walker_skid #(.WIDTH(66)) u_data_skid/walker_skid #(.WIDTH(66), .FULL_RATE(1'"'"'b0)) u_data_skid/' \
+	  rtl/walker/walker_port.sv > $(WALKER_BUILD)/chunk_plant/walker_port.sv
+	! cmp -s rtl/walker/walker_port.sv $(WALKER_BUILD)/chunk_plant/walker_port.sv || { echo "plant did not apply"; exit 1; }
+	verilator $(WALKER_SIM_FLAGS) --top-module walker_tb -Mdir $(WALKER_BUILD)/chunk_plant/obj -o walker_tb \
+	  $(WALKER_VLT) rtl/pkg/zhpf_pkg.sv rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv rtl/walker/walker_skid.sv \
+	  rtl/walker/walker_lane.sv $(WALKER_BUILD)/chunk_plant/walker_port.sv tests/walker/walker_tb.sv \
+	  > $(WALKER_BUILD)/chunk_plant/build.log 2>&1 || { cat $(WALKER_BUILD)/chunk_plant/build.log; exit 1; }
+	if $(WALKER_BUILD)/chunk_plant/obj/walker_tb +epochs=0 > $(WALKER_BUILD)/chunk_plant/run.log 2>&1; then \
+	  echo "planted half-rate chunk input was not detected"; exit 1; \
+	elif grep -q "FAIL chunk beats" $(WALKER_BUILD)/chunk_plant/run.log; then \
+	  grep "FAIL chunk beats" $(WALKER_BUILD)/chunk_plant/run.log | head -3; echo "planted half-rate chunk input detected"; \
+	else \
+	  cat $(WALKER_BUILD)/chunk_plant/run.log; exit 1; \
+	fi
+
+# The testbench must fail on a copy of the walker that trusts the context
+# table without checking the line's own context.
+walker-context-plant:
+	mkdir -p $(WALKER_BUILD)/context_plant
+	sed 's/assign route_hit = line_valid.line_match. .. line_ctx.line_match. == rq_ctx;/assign route_hit = line_valid[line_match];/' \
+	  rtl/walker/walker_lane.sv > $(WALKER_BUILD)/context_plant/walker_lane.sv
+	! cmp -s rtl/walker/walker_lane.sv $(WALKER_BUILD)/context_plant/walker_lane.sv || { echo "plant did not apply"; exit 1; }
+	verilator $(WALKER_SIM_FLAGS) --top-module walker_tb -Mdir $(WALKER_BUILD)/context_plant/obj -o walker_tb \
+	  $(WALKER_VLT) rtl/pkg/zhpf_pkg.sv rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv rtl/walker/walker_skid.sv \
+	  $(WALKER_BUILD)/context_plant/walker_lane.sv rtl/walker/walker_port.sv tests/walker/walker_tb.sv \
+	  > $(WALKER_BUILD)/context_plant/build.log 2>&1 || { cat $(WALKER_BUILD)/context_plant/build.log; exit 1; }
+	if $(WALKER_BUILD)/context_plant/obj/walker_tb +epochs=5 > $(WALKER_BUILD)/context_plant/run.log 2>&1; then \
+	  echo "planted unchecked context table was not detected"; exit 1; \
+	elif grep -q "FAIL" $(WALKER_BUILD)/context_plant/run.log; then \
+	  grep "FAIL" $(WALKER_BUILD)/context_plant/run.log | head -3; echo "planted unchecked context table detected"; \
+	else \
+	  cat $(WALKER_BUILD)/context_plant/run.log; exit 1; \
 	fi
 
 # The rate check must fail when the needed frame rate is set above what the walkers reach.

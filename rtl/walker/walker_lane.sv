@@ -116,13 +116,6 @@ module walker_lane
       if (bits[l]) first_one = line_t'(l);
   endfunction
 
-  // A context has one line at most, so its match vector is one-hot.
-  function automatic line_t encode_one(input logic [LINES-1:0] bits);
-    encode_one = '0;
-    for (int l = 0; l < LINES; l++)
-      if (bits[l]) encode_one = encode_one | line_t'(l);
-  endfunction
-
   // STORE
   // The descriptor store holds 16 items per slot at {slot, index}. The search
   // store holds start pairs at {0, slot, pair} and index entries at {1, line, entry}.
@@ -177,8 +170,7 @@ module walker_lane
   logic  [SETS-1:0] [1:0] set_hand;
 
   logic        [LINES-1:0] line_valid;
-  logic [LINES-1:0] [11:0] line_ctx;
-  logic [11:0]             line_hand_ctx [LINES];  // a copy of line_ctx for the line hand
+  logic [11:0]             line_ctx [LINES];
   logic [4:0]              line_known [LINES];  // index entries 0 to known-1 are stored
   logic                    known_write;
   line_t                   known_write_line;
@@ -187,6 +179,8 @@ module walker_lane
   logic                    last_write;
   logic [4:0]              last_write_value;
   logic        [LINES-1:0] line_pin_valid;
+  logic [15:0]             line_entries [LINES];  // entries that may have a chunk stored
+  logic [15:0]             entries_read;
   slot_t                   line_pin [LINES];
   line_t                   line_hand;
 
@@ -226,7 +220,7 @@ module walker_lane
   logic        rq_hint_tried, rq_hint_tried_n;
   logic [14:0] rq_hint_inblk, rq_hint_inblk_n;
   line_t       rq_line, rq_line_n;
-  logic [LINES-1:0] line_match, line_match_n;
+  line_t       line_match, line_match_n;       // the context table's line, checked in L_ROUTE
   logic [4:0]  known_q;                        // known entries of the request's line, one cycle old
   logic [4:0]  last_q;                         // last chunk of the request's line, one cycle old
 
@@ -270,6 +264,7 @@ module walker_lane
   // evaluation combines them with the other registered terms.
   logic        wait_inside_borrow, wait_cont_borrow, wait_trailer_borrow;
   logic        wait_dir_borrow, wait_pair_borrow, wait_rel_far, wait_at_end;
+  logic        wait_sending;                   // emitted >= skip, the step's record goes out
   logic [15:0] inside_borrow;                  // length - 1 - (inblk - 1)
   logic [17:0] cont_borrow, trailer_borrow;    // u2 - length - 1, u2 - length, signed
   logic [30:0] dir_borrow;                     // offset - index entry offset
@@ -391,18 +386,32 @@ module walker_lane
   logic [30:0] hint_delta;
   assign hint_delta = {1'b0, map_offset[31:2]} - {1'b0, map_hint_offset};
 
-  // LINE COMPARE
-  // One compare of all lines serves the loop and the store manager. The
-  // manager has it in the cycles it looks a context up, and the loop waits.
-  // The key is registered, chosen in the cycle before: the manager's context
-  // when it starts a lookup, the request's own context while the loop returns
-  // from a miss or a restart, and otherwise the request the loop would take
-  // next. A waiting request leaves only when its walker takes it, so a key
-  // chosen for one is still right in the following cycle.
+  // CONTEXT TABLE
+  // A block RAM indexed by context gives the line a context was last given.
+  // One read serves the loop and the store manager. The manager has it in the
+  // cycles it looks a context up, and the loop waits. The key is chosen a
+  // cycle ahead: the manager's context when it starts a lookup, the request's
+  // own context while the loop returns from a miss or a restart, and otherwise
+  // the request the loop would take next. A waiting request leaves only when
+  // its walker takes it, so a key chosen for one is still right a cycle later.
+  //
+  // Entries are never cleared, not even by a reset, so a line read here is a
+  // hit only if it is valid and holds the context. That check is made a cycle
+  // later, on registers. The same check makes a read that meets the write of
+  // its own address harmless: only the line just written can pass it, so
+  // undefined data gives a hit that is right or a miss that reads again.
   logic [11:0]      compare_key;
-  logic [LINES-1:0] compare_match;
+  line_t            compare_line;
   logic             manager_start, loop_own_key;
   logic [11:0]      manager_start_ctx;
+  logic             context_write;
+
+  (* no_rw_check *) line_t context_line [4096];
+
+  // zero on configuration, which keeps four-state simulation free of unknowns
+  for (genvar c = 0; c < 4096; c++) begin : context_zero
+    initial context_line[c] = '0;
+  end
 
   assign loop_own_key = state == L_MISS_WAIT || state == L_RESTART || state == L_LINE;
 
@@ -415,12 +424,13 @@ module walker_lane
       key_map  <= !manager_start && !loop_own_key && map_valid && !pick_next;
     end
 
-  always_ff @(posedge clk)
-    compare_key <= manager_start ? manager_start_ctx : loop_own_key ? rq_ctx : pick_next ? next_ctx : map_ctx;
+  assign compare_key = manager_start ? manager_start_ctx : loop_own_key ? rq_ctx : pick_next ? next_ctx : map_ctx;
 
-  always_comb
-    for (int l = 0; l < LINES; l++)
-      compare_match[l] = line_valid[l] && line_ctx[l] == compare_key;
+  always_ff @(posedge clk)
+    compare_line <= context_line[compare_key];
+
+  logic route_hit;
+  assign route_hit = line_valid[line_match] && line_ctx[line_match] == rq_ctx;
 
   assign inside_borrow  = {2'b00, descriptor_read_item[49:36]} - {1'b0, st_inblk_m1};
   assign trailer_borrow = {st_u2[16], st_u2} - {4'b0000, descriptor_read_item[49:36]};
@@ -500,7 +510,7 @@ module walker_lane
   // tells, and if that chunk is absent it is read and the request starts again.
   assign ev_command_end = (st_index[0] ? search_q[53] : search_q[52]) || (ev_at_end && ev_next_known && found_head);
   assign ev_need_next   = ev_trailer && ev_at_end && !d_last && !ev_next_known && ch_entry != 4'd15
-                       && emitted >= skip;
+                       && wait_sending;
 
   // RECORD FIELDS
   // {error, code, ctx, block, command, address, block words, inblk, data words,
@@ -661,7 +671,7 @@ module walker_lane
 
     unique case (state)
       L_IDLE: begin
-        line_match_n = compare_match;
+        line_match_n = compare_line;
         emitted_n = '0;
         skip_n = '0;
         if (accept_map) begin
@@ -689,17 +699,17 @@ module walker_lane
       end
 
       L_LINE: begin
-        line_match_n = compare_match;
+        line_match_n = compare_line;
         if (!manager_compare)
           state_n = L_ROUTE;
       end
 
       L_ROUTE: begin
-        rq_line_n = encode_one(line_match);
-        lookup_line_n = encode_one(line_match);
+        rq_line_n = line_match;
+        lookup_line_n = line_match;
         lookup_entry_n = rq_hint_desc[7:4];
-        lookup_set_n = set_of(encode_one(line_match), rq_hint_desc[7:4]);
-        if (line_match == '0) begin
+        lookup_set_n = set_of(line_match, rq_hint_desc[7:4]);
+        if (!route_hit) begin
           if (rq_next) begin
             miss_entry_n = rq_block[7:4];
             resume_n = R_NEXT;
@@ -989,7 +999,7 @@ module walker_lane
                 resume_n = R_START;
                 state_n = L_MISS;
               end else begin
-                record_push = emitted >= skip;
+                record_push = wait_sending;
                 emitted_n = emitted + 6'd1;
                 st_cmd_n = ev_cmd;
                 st_first_n = 1'b0;
@@ -1203,8 +1213,8 @@ module walker_lane
     rq_hint_inblk <= rq_hint_inblk_n;
     rq_line <= rq_line_n;
     line_match <= line_match_n;
-    known_q <= line_known[(state == L_ROUTE) ? encode_one(line_match) : rq_line];
-    last_q <= line_last[(state == L_ROUTE) ? encode_one(line_match) : rq_line];
+    known_q <= line_known[(state == L_ROUTE) ? line_match : rq_line];
+    last_q <= line_last[(state == L_ROUTE) ? line_match : rq_line];
     ch_entry <= ch_entry_n;
     ch_slot <= ch_slot_n;
     ch_count <= ch_count_n;
@@ -1263,6 +1273,7 @@ module walker_lane
       pair_address_keep_q <= pair_address_keep;
       wait_pair_borrow <= pair_borrow[19];
       wait_at_end <= st_index == ch_count;
+      wait_sending <= emitted >= skip;
       wait_rel_far <= rel[29:19] != '0;
       st_start_p2 <= st_start + 30'd2;
       st_u2_m2 <= st_u2 - 17'd2;
@@ -1284,9 +1295,9 @@ module walker_lane
 
   // STORE MANAGER
   // Takes chunk fills from either source and lane drops, and keeps the tables.
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     M_IDLE, M_LINE, M_LINE_USE, M_CLEAR, M_SET, M_VICTIM, M_EVICT, M_BEATS, M_DRAIN, M_DONE,
-    M_DROP, M_DROP_USE, M_DROP_DONE, M_SWEEP, M_PIN, M_SETUP
+    M_DROP, M_DROP_USE, M_DROP_DONE, M_SWEEP, M_PIN, M_SETUP, M_PICK
   } manager_state_t;
 
   manager_state_t m_state;
@@ -1296,11 +1307,13 @@ module walker_lane
   logic [3:0]  m_entry;
   line_t       m_line;
   logic        m_line_hit;
-  logic [LINES-1:0] m_match;
+  line_t       m_match;          // the context table's line, checked in the cycle after
   logic        m_discard;
   set_t        m_set;
   slot_t       m_slot;
   set_t        m_clear_set;
+  logic [15:0] m_clear_entries;  // entries of the line still to clear
+  logic [3:0]  m_clear_entry;
   logic [4:0]  m_beat;           // beats taken, the index entry first
   logic [WAYS-1:0] m_way_valid, m_way_pinned;
   line_t [WAYS-1:0] m_way_line;
@@ -1312,6 +1325,12 @@ module walker_lane
   logic        m_chosen_valid, m_chosen_pinned;
   logic        m_entry_new;      // the index entry is not stored yet
   logic        m_entry_next;     // the chunk extends the stored index entries
+
+  always_comb begin
+    m_clear_entry = '0;
+    for (int e = 15; e >= 0; e--)
+      if (m_clear_entries[e]) m_clear_entry = 4'(e);
+  end
 
   // free line and the hand's context, registered for the victim choice
   logic        free_found_q;
@@ -1326,7 +1345,7 @@ module walker_lane
   always_ff @(posedge clk) begin
     free_found_q <= line_free != '0;
     free_line_q  <= first_one(line_free);
-    hand_ctx_q   <= line_hand_ctx[line_hand];
+    hand_ctx_q   <= line_ctx[line_hand];
   end
 
   assign line_retiring   = m_retiring;
@@ -1334,8 +1353,8 @@ module walker_lane
 
   logic  m_hit_now;
   line_t m_found_line, victim_line, victim_q;
-  assign m_hit_now    = m_match != '0;
-  assign m_found_line = encode_one(m_match);
+  assign m_hit_now    = line_valid[m_match] && line_ctx[m_match] == m_ctx;
+  assign m_found_line = m_match;
   assign victim_line  = free_found_q ? free_line_q
                       : (loop_busy && hand_ctx_q == rq_ctx) ? line_hand + 5'd1 : line_hand;
 
@@ -1621,7 +1640,7 @@ module walker_lane
         // The loop takes no request in this cycle or the next, so the victim
         // chosen here still skips the line of a request in progress.
         M_LINE: begin
-          m_match <= compare_match;
+          m_match <= compare_line;
           victim_q <= victim_line;
           m_state <= M_LINE_USE;
         end
@@ -1630,20 +1649,24 @@ module walker_lane
         M_LINE_USE: begin
           m_line_hit <= m_hit_now;
           m_line <= m_hit_now ? m_found_line : victim_q;
+          m_clear_entries <= entries_read;
           if (!m_hit_now && !free_found_q && !m_discard)
-            m_state <= M_CLEAR;
+            m_state <= M_PICK;
           else
             m_state <= M_SETUP;
         end
 
-        M_CLEAR: begin
-          m_clear_set <= m_clear_set + set_t'(1);
-          if (m_clear_set == set_t'(SETS - 1)) begin
-            if (m_drop)
-              m_state <= M_DROP_DONE;
-            else
-              m_state <= M_SETUP;
-          end
+        // Only the sets that can hold one of the line's chunks are cleared, one
+        // per cycle, each chosen a cycle ahead of its write.
+        M_PICK, M_CLEAR: begin
+          m_clear_set <= set_of(m_line, m_clear_entry);
+          m_clear_entries <= m_clear_entries & (m_clear_entries - 16'd1);
+          if (m_clear_entries != '0)
+            m_state <= M_CLEAR;
+          else if (m_drop)
+            m_state <= M_IDLE;
+          else
+            m_state <= M_SETUP;
         end
 
         // The set is worked out a cycle after the line, off the compare's path.
@@ -1711,22 +1734,30 @@ module walker_lane
         M_DONE: m_state <= M_IDLE;
 
         M_DROP: begin
-          m_match <= compare_match;
+          m_match <= compare_line;
           m_state <= M_DROP_USE;
         end
 
         // A request for the context taken this very cycle defers the drop.
         M_DROP_USE: begin
           m_line <= m_found_line;
+          m_line_hit <= m_hit_now;
           if (drop_blocked)
             m_state <= M_IDLE;
-          else if (m_hit_now)
-            m_state <= M_CLEAR;
           else
             m_state <= M_DROP_DONE;
         end
 
-        M_DROP_DONE: m_state <= M_IDLE;
+        // The drop is answered before the line's chunks are cleared. The line
+        // is already invalid, so no lookup can reach them, and the clear ends
+        // before the manager takes a fill that could reuse the line.
+        M_DROP_DONE: begin
+          m_clear_entries <= entries_read;
+          if (m_line_hit)
+            m_state <= M_PICK;
+          else
+            m_state <= M_IDLE;
+        end
 
         M_SWEEP: begin
           m_clear_set <= m_clear_set + set_t'(1);
@@ -1849,6 +1880,36 @@ module walker_lane
     if (pin_pending)
       line_pin[pin_line] <= pin_slot;
 
+  // A new line takes its context here and in the context table.
+  assign context_write = m_state == M_SET && !m_line_hit && !m_discard;
+
+  always_ff @(posedge clk)
+    if (context_write) begin
+      line_ctx[m_line] <= m_ctx;
+      context_line[m_ctx] <= m_line;
+    end
+
+  // LINE ENTRIES
+  // A bit per index entry that may have a chunk stored, so that a line clear
+  // visits only those sets. A bit is not removed when its chunk is evicted,
+  // which costs at most a clear cycle that finds nothing.
+  logic entries_write;
+  logic [15:0] entries_write_value;
+  assign entries_read = line_entries[(m_state == M_LINE_USE) ? victim_q : m_line];
+
+  always_comb begin
+    entries_write = m_state == M_SET && !m_line_hit && !m_discard;
+    entries_write_value = '0;
+    if (m_state == M_DONE && !m_discard && m_used != 5'd0) begin
+      entries_write = 1'b1;
+      entries_write_value = entries_read | (16'd1 << m_entry);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (entries_write)
+      line_entries[m_line] <= entries_write_value;
+
   // LINE LAST CHUNKS
   // A new line forgets its list's end, and a chunk holding the last descriptor
   // records it. Both write at the manager's line, so the table is LUT RAM.
@@ -1882,15 +1943,13 @@ module walker_lane
       if (m_state == M_DROP_USE && m_hit_now && !drop_blocked)
         line_valid[m_found_line] <= 1'b0;
 
-      // line clear, one set per cycle
-      if (m_state == M_CLEAR)
+      // line clear
+      if (m_state == M_PICK)
         line_pin_valid[m_line] <= 1'b0;
 
       // new line
       if (m_state == M_SET && !m_line_hit && !m_discard) begin
         line_valid[m_line] <= 1'b1;
-        line_ctx[m_line] <= m_ctx;
-        line_hand_ctx[m_line] <= m_ctx;
         line_pin_valid[m_line] <= 1'b0;
         if (!free_found_q)
           line_hand <= m_line + 5'd1;

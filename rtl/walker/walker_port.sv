@@ -108,8 +108,8 @@ module walker_port
 
   // BOUNDARY BUFFERS
   // Every request and response crosses the boundary through a buffer, so valid,
-  // ready and data at the port all come from flip-flops. Only segments need a
-  // transfer every cycle; the others take one every other cycle at most.
+  // ready and data at the port all come from flip-flops. Segments, fills and
+  // chunk data pass a transfer every cycle, the others one every other cycle.
   logic        map_in_valid, map_in_ready;
   logic [11:0] map_in_ctx;
   logic [1:0]  map_in_lane;
@@ -163,7 +163,7 @@ module walker_port
   logic        data_in_valid, data_in_ready, data_in_error, data_in_last;
   logic [63:0] data_in;
 
-  walker_skid #(.WIDTH(66), .FULL_RATE(1'b0)) u_data_skid (
+  walker_skid #(.WIDTH(66)) u_data_skid (
     .clk, .rst(lane_rst),
     .in_valid(chunk_data_valid), .in_ready(chunk_data_ready),
     .in_data({chunk_data, chunk_data_error, chunk_data_last}),

@@ -552,11 +552,16 @@ module walker_tb;
       chunk_reads++;
     end
 
+  // Once the walker takes a chunk's beats, it must take one every cycle: beats
+  // 2 to 16 in 14 cycles.
+  int slow_chunks = 0, timed_chunks = 0;
+
   initial begin : context_unit
     @(negedge rst);
     forever begin
       read_job_t job;
       int generation;
+      longint beat2_cycle;
       while (read_jobs.size() == 0) @(posedge clk);
       generation = reset_generation;
       job = read_jobs.pop_front();
@@ -579,6 +584,15 @@ module walker_tb;
           chunk_data_error = 1'b0;
         end
         do @(negedge clk); while (!chunk_data_ready && generation == reset_generation);
+        if (beat == 2)
+          beat2_cycle = cycle;
+        if (beat == 16 && generation == reset_generation) begin
+          timed_chunks++;
+          if (cycle - beat2_cycle > 14) begin
+            slow_chunks++;
+            fail($sformatf("chunk beats 2 to 16 took %0d cycles", cycle - beat2_cycle));
+          end
+        end
         @(posedge clk) #1;
         if (generation != reset_generation) break;
       end
@@ -693,6 +707,51 @@ module walker_tb;
     @(posedge clk) #1;
     lane_drop_valid = 1'b0;
     exchange_of[ctx] = null;
+  endtask
+
+  // A drop on idle walkers, timed from its offer until the port can take the
+  // next one, and until both walkers are idle again after clearing the line.
+  // Both loops and managers must be idle at the start, with no chunk read
+  // outstanding, because a prefetch, a chunk or a clear in progress rightly
+  // delays it. The lines here have at most three chunks.
+  localparam int DROP_CYCLES = 8, DROP_IDLE_CYCLES = 12;
+  int timed_drops = 0, drop_cycles_max = 0, drop_idle_max = 0;
+
+  task automatic timed_drop(input int ctx);
+    int cycles;
+    while (read_jobs.size() != 0 || chunk_data_valid || chunk_read_valid
+           || int'(dut.walker[0].u_lane.m_state) != M_IDLE || int'(dut.walker[1].u_lane.m_state) != M_IDLE
+           || dut.walker[0].u_lane.loop_busy || dut.walker[1].u_lane.loop_busy
+           || dut.walker[0].u_lane.cr_busy || dut.walker[1].u_lane.cr_busy)
+      @(posedge clk);
+    @(posedge clk) #1;
+    lane_drop_valid = 1'b1;
+    lane_drop_ctx = 12'(ctx);
+    cycles = 0;
+    do begin
+      @(negedge clk);
+      cycles++;
+    end while (!lane_drop_ready);
+    @(posedge clk) #1;
+    lane_drop_valid = 1'b0;
+    exchange_of[ctx] = null;
+    do begin
+      @(negedge clk);
+      cycles++;
+    end while (!lane_drop_ready);
+    timed_drops++;
+    if (cycles > drop_cycles_max)
+      drop_cycles_max = cycles;
+    if (cycles > DROP_CYCLES)
+      fail($sformatf("drop of ctx %0d kept the port busy for %0d cycles", ctx, cycles));
+    while (int'(dut.walker[0].u_lane.m_state) != M_IDLE || int'(dut.walker[1].u_lane.m_state) != M_IDLE) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (cycles > drop_idle_max)
+      drop_idle_max = cycles;
+    if (cycles > DROP_IDLE_CYCLES)
+      fail($sformatf("drop of ctx %0d kept a walker busy for %0d cycles", ctx, cycles));
   endtask
 
   task automatic open(input Exchange x);
@@ -868,7 +927,7 @@ module walker_tb;
     end
     wait_idle(400, 447);
     for (int c = 0; c < 48; c++)
-      drop(400 + c);
+      timed_drop(400 + c);
     fill_skip_percent = 10;
   endtask
 
@@ -1017,6 +1076,11 @@ module walker_tb;
              evictions_refused);
     $display("command ends: %0d segments, %0d at a chunk's last block, %0d next-chunk reads for one",
              command_ends, chunk_command_ends, next_chunk_reads);
+    $display("drops: %0d timed on idle walkers, port busy at most %0d cycles (limit %0d), walkers at most %0d (limit %0d)",
+             timed_drops, drop_cycles_max, DROP_CYCLES, drop_idle_max, DROP_IDLE_CYCLES);
+    $display("chunk reads: %0d timed, %0d slower than a beat a cycle", timed_chunks, slow_chunks);
+    if (timed_drops == 0 || timed_chunks == 0)
+      fail("drop or chunk read cost was not measured");
     if (line_evictions == 0 || duplicate_fills == 0 || cancelled_reads == 0 || prefetches == 0
         || search_scrubs == 0 || chunk_advances == 0 || hint_steps == 0 || command_ends == 0
         || chunk_command_ends == 0 || next_chunk_reads == 0)

@@ -73,13 +73,13 @@ Open: everything in the known-issues list below.
 | Port streams time at 98.2 and 97.4 MHz out of context (seeds 1 and 2), short of the 120 MHz goal; the write side's area did not come down | the read stream's slot choice and pick of the next exchange are the worst paths on both seeds (the write stream alone reaches 123.2 and 121.1 MHz); on the write side the boundary buffers, the exact-coverage fragment table and the timing registers outweigh the move of the data queue into block RAM |
 | Context item 1 is not cleared when a context is reopened | the rule (interface specification, context item 1) needs the command unit's open to write item 1 as zero with item 0; the write stream's own state is qualified by the generation |
 | The write stream's fragment search can hold its commits for up to about 370 cycles in the worst arrival order | three-cycle probes over candidates filtered by four tag bits; not measured in a testbench run |
-| Walker port times at 105.3 and 115.1 MHz out of context (seeds 1 and 2), short of the 120 MHz goal, with a 5 % rate margin on frames and 6 % on descriptor reads | the worst paths run through a step's decision into the walk state's enables and through the eviction check into a slot record's write enable, three quarters routing; the wait-cycle compares start at the EBR's 4.3 ns clock to output; the registered checks and boundary buffers took half the rate margin |
-| Walker port is 11,313 logic cells per port after packing, against an aim of 7,500 | the line compare, the four-way slot lookups and the 30-bit walk arithmetic remain in logic; a context-indexed line table in block RAM is the next step |
+| Walker port times at 113.6 and 109.8 MHz out of context (seeds 1 and 2), short of the 120 MHz goal (base commit 43cae00 with the changes of the walker note; the rate margin is 19 % on frames and 20 % on descriptor reads) | on both seeds the worst path runs from the loop state through the choice of the next search store address into that store's eight EBRs, about three quarters routing, 3.1 ns of it on the last hop |
+| Walker port is 10,940 logic cells per port after packing (36 EBRs), against an aim of 7,500 | the line compare is now a context table in block RAM; the four-way slot lookups, the 30-bit walk arithmetic and the boundary buffers remain in logic |
 | The write tracker keeps up with frames in any order at 64-byte blocks only from about 210-byte frames; 160-byte frames reach 0.81 of the port rate in its `rate_160` case | the commit sequencer spends about 24 cycles per frame on two record read-modify-writes; the walker note's worst case of 160-byte frames is not met by the tracker |
 | Top-level scenario `gap_frames` fails: a gap that starts exactly on a block boundary names the previous command | the write tracker now takes `seg_command_end` and names the next command (its `gap_command` case passes), but the walker's `seg_command_end` output and its path through the write stream are not yet in this tree |
 | Read rate with scattered 64-byte blocks is 0.87 Gb/s per port at the top level with the cache latency of 2 us (`read_scattered_64`), and 2.53 Gb/s in the streams' own testbench, against 3.6 | each 1,024-byte slot holds one read request, so four slots of 64-byte reads can't cover the cache latency; more, smaller slots need a wider tag or shorter addresses |
-| One-block exchanges complete at 1.0 M/s per port with writes and reads in turn (`small_io_rate`) and 0.89 M/s with writes alone (`small_io_writes`), against 3.85 M/s, and responses leave up to 48 us after their last byte, against 4 us | an open waits for every acknowledgement close, and a close takes about 61 core cycles (36 in the walker lane's drop, which clears all 32 sets, and 14 in the SRAM read of the index entry); the open takes about 28 more, 90 per exchange; the responses wait behind the command blocks held in the link |
-| At the SRAM corner of 4,096 open exchanges (`sram_corner`) each port carries 196 MB/s in and 185 MB/s out, against 450, at 56.7 M SRAM accesses/s (45 % of the SRAM's cycles) | the per-exchange and per-block costs above, and walker lane misses of about 170 core cycles per chunk (the chunk's SRAM read and a 32-set clear of the victim line); the arithmetic gives 120.9 M accesses/s (96.7 %) at the full rate |
+| One-block exchanges complete at 1.72 M/s per port with writes and reads in turn (`small_io_rate`) and 1.61 M/s with writes alone (`small_io_writes`), against 3.85 M/s, and responses leave up to 29.5 us after their last byte, against 4 us (base commit 43cae00 with the changes of the walker note; 1.28 and 1.14 M/s, 39.6 us without them) | an open waits for every acknowledgement close, and the close's SRAM read of the index entry is now its longest part; the walker answers a drop in three cycles and no longer misses in this run; the responses wait behind the command blocks held in the link |
+| At the SRAM corner of 4,096 open exchanges (`sram_corner`) port A carries 173.7 MB/s in and 157.2 MB/s out, against 450, at 53.2 M SRAM accesses/s (43 % of the SRAM's cycles) (base commit 43cae00 with the changes of the walker note; 145.9 and 133.8 MB/s without them) | the per-exchange and per-block costs above, and walker lane misses (walker 0 waits for chunks 42 % of the time); the chunk reader now sets the pace of a miss, the victim line's clear having shrunk to its few chunks; the arithmetic gives 120.9 M accesses/s (96.7 %) at the full rate |
 | The rate runs miss: `r1_rate_64` 159 MB/s in and 149 MB/s out per port (output bus 26 % loaded), `r1_rate_128` 272 and 228 MB/s (47 %), `r6_short_reversed` 316 MB/s of data against 391; with 4 KB blocks (`rate_4k_contiguous`) all four streams reach 480 to 491 MB/s and the output bus 92 % | in the R1 runs the open engine waits for the read scheduler to take each read start, so write command blocks and then the link's inbound path stall; the scheduler spends 48 core cycles per 64-byte request (two walker descriptor lookups of about 12 cycles, the back end's reservation round trip of about 10); in `r6_short_reversed` the write tracker's commit sequencer needs about 37 cycles per 160-byte frame, 15 of them reading a record set's eight ways one at a time; the 99.9 % bus arithmetic also needs more write data than the link carries with the command blocks, so the bus would be about 78 % loaded at full payload rate with the run's mix (R1) |
 | A read stopped by an abort or a failure after sending data gives a response that does not name its last bulk frame (`read_abort_names_frame`, `read_parity_error` fail) | the read stream does not report the sequence number of the last frame sent for a stopped exchange |
 | The context cache keeps no SEC-DED on chip | one pipeline stage is not enough, because the read response, the victim write-back and the close's change of item 0 would each need a decode, and the change an encode after it. By our count of the pipeline that costs every read hit a cycle (one every four cycles instead of three) and every close two. Not attempted, so an upset in a cached item is not detected |
@@ -92,6 +92,6 @@ Open: everything in the known-issues list below.
 | At 4,096 open exchanges good exchanges end with `DESCRIPTOR_ECC` and writes and reads go to addresses outside their lists (`sram_corner`); `context_covered_count` counts 12 uncorrectable errors and reads item 1 unchanged after the tag reopens | the chunk reader takes a new read while descriptor reads of the previous chunk are still returning, and takes the first of them as the new index entry (its ready must also wait for nothing outstanding); it also reads all 16 descriptors of a chunk, past the end of a shorter list; the item 1 check in `context_covered_count` runs before the context is evicted a second time (1,008 installs after the reopen, 1,024 slots) |
 | `PORT_STATE` reports the link down while a released port trains without alignment, and training with all pairs aligned while the port is in reset after its clock stopped (`supervisor_states`, `supervisor_states_b` fail) | the link state field follows the receiver's alignment rather than the link state machine |
 | The interface specification does not say how the cache chip learns of an adapter reset caused by a PLL or the input bus watchdog; such a reset can cut a message on the output bus, which the testbench accepts as cut | not specified |
-| Only one seed was used for the out-of-context timing of the walker, the port streams and the command unit | time |
+| Only one seed was used for the out-of-context timing of the port streams and the command unit | time |
 | The top level still forms the link's core reset as `rst_core \| port_rst` and resets the link's counter-event synchronizers with that OR | the link registers it on entry and keeps its ports, so the top level's instance stays as it is, and the synchronizers belong to the top level |
 | The grade-7 image is not started | the grade-8 image is not closed |
