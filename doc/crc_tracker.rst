@@ -69,7 +69,7 @@ Segment engine and staging
 
 The engine accepts a frame begin, then the frame's beats, one per cycle. A frame begin waits in the input register until the frame before it has staged its last entry. Each beat leaves the skid buffer into the beat register, where its words are normalized and its data term is computed, and the CRC step takes it from there in the next cycle. At each segment's end the result is registered, together with the number of words its block still lacks, and then merged. Consecutive results of one block within a frame (its data and its trailer) are folded into one staging entry by rewriting the entry just written, so a block that lies wholly in one frame costs one entry and no record. A staging entry holds a flag that it is complete (all ``L + 1`` words), the block number, command, ``L``, the word count and the folded syndrome (72 bits, 512 entries in two EBRs). When the frame's last entry is written, the frame's checks are pushed into a four-deep frame queue: context, start, end and total in words, a count-mismatch flag computed from the full 32-bit fields, the entry count, and the first and last command index.
 
-The engine stalls for the advance unit (6 cycles, or 10 for ``k >= 256``) and between frames (three cycles, from the frame's last beat to the next frame's first).
+The engine stalls between frames for three cycles, from the frame's last beat to the next frame's first. The advance does not stall it. A segment that needs the advance ends its frame in the middle of a block, so it is the only segment of that block in the frame and its entry is never merged. The entry is written at once with the value not yet advanced, which ends the frame and lets the next frame begin, and it is written again with the advanced value when the advance ends (6 cycles after its start, or 10 for ``k >= 256``). Until then the next frame's beats are taken, but none that ends a segment. This keeps the staging write port free for the advanced value, and it keeps the waiting frame the newest one in the frame queue, where the sequencer does not take it until the advance has ended.
 
 Commit sequencer
 ~~~~~~~~~~~~~~~~
@@ -78,7 +78,7 @@ The sequencer takes the head of the frame queue together with the next verdict. 
 
 #. Read the exchange entry. An exchange that is not open (closed, failed or complete) is ignored: no entries are applied and no event is sent, but the frame still counts for the gap rule.
 #. Check the frame: count mismatch, then overlap (start below the mark, or any intersection with a fragment of the same exchange). Either fails the exchange with the frame's first command index.
-#. Apply the entries in stream order. An entry that holds all ``L + 1`` words is judged at once. Any other entry reads, updates and writes its record, and the block is judged when the record reaches ``L + 1`` words, which frees the record. A bad block fails the exchange with ``BLOCK_CRC``, and a missing record with ``RESOURCE``. After the first failure the rest of the frame is dropped. The staging reads run two entries ahead, so complete entries are judged one per cycle. An entry that needs its record stops the run, and the reads restart behind it (two cycles).
+#. Apply the entries in stream order. An entry that holds all ``L + 1`` words is judged at once. Any other entry reads, updates and writes its record, and the block is judged when the record reaches ``L + 1`` words, which frees the record. A bad block fails the exchange with ``BLOCK_CRC``, and a missing record with ``RESOURCE``. After the first failure the rest of the frame is dropped. The staging reads run two entries ahead, so complete entries are judged one per cycle. The first entry is read while the exchange entry is, so ``CHECK`` takes it. An entry that needs its record holds the next entry's read until the record is written, and takes four cycles more than a complete one.
 #. Update coverage. A frame starting at the mark moves the mark to its end, then fragments starting at the mark are merged one at a time. Any other frame becomes a fragment.
 #. Write the exchange entry, complete it if the mark has reached the total, and send the commit and at most one event for this exchange.
 #. Apply the gap rule to the fragment slot of this commit (below), then store this frame's fragment in that slot.
@@ -86,9 +86,31 @@ The sequencer takes the head of the frame queue together with the next verdict. 
 Record table
 ~~~~~~~~~~~~
 
-Records are kept only for blocks split across frames. The table has 512 records in 64 sets of 8 ways, in one pseudo-dual-port copy of two EBRs (68 of 72 bits used: valid, key ``{ctx, block}``, syndrome, word count). The set is ``block[5:0] ^ ctx[5:0] ^ ctx[10:6]``. The table has one read port and one write port. A lookup reads one way per cycle and compares it two cycles later. A hit in way ``w`` ends the search after ``w + 3`` cycles, and a miss takes 10 cycles because every way must be seen. The read-modify-write then completes in three more cycles. New records take the lowest free way, so a record is usually found in way 0 or 1.
+Records are kept only for blocks split across frames. The table has 512 records in 64 sets of 8 ways. The set is ``block[5:0] ^ ctx[5:0] ^ ctx[10:6]``. Each record is split in two tables:
 
-We serialize the record read-modify-write instead of pipelining it, so no two updates of one record are ever in flight and the EBR needs no bypass. The case of two segments of one block in consecutive cycles is taken by the staging merge register, which is a one-cycle register loop. This works because at most two entries per frame need records (the blocks cut by the frame's two ends). Across back-to-back frames those two updates are a few cycles apart, and each one writes its result before the next update reads.
+.. list-table:: Record tables
+   :header-rows: 1
+
+   * - Table
+     - Contents
+     - Layout
+   * - tags
+     - valid, epoch, key ``{ctx, block}`` (25 bits per way)
+     - 64 rows of 8 ways, each way padded to 27 bits (three EBR bytes), 216 bits in six EBRs
+   * - sums
+     - syndrome and word count (47 bits)
+     - 512 entries, addressed by set and way, in two EBRs
+
+Each way of a row has its own byte enables, so a write changes only its way. A lookup takes four cycles after the entry's own:
+
+#. ``ENTRY`` reads the set's row of tags.
+#. ``RECORD_READ`` compares the eight ways with the key, the context and the exchange's epoch, and registers the results, because the row comes straight from the EBR output.
+#. ``RECORD_PICK`` combines the flags, chooses the hit way, or else the lowest way known to be free, and reads the hit way's sum.
+#. ``RECORD_DECIDE`` adds the entry to the sum and compares the words and the syndrome, and ``RECORD_WRITE`` writes the tag and the sum, judges the block when it is complete, and takes the next entry.
+
+A way is known to be free when it is not valid, or when it holds the frame's own context with an old epoch. A way that holds another context is free when that context is no longer open or has been opened again since, which needs its exchange entry. Only when no way is known to be free does the sequencer look up the eight ways' exchanges, one per cycle, and the lowest free way found ends the search. That search takes up to 10 cycles, and a set without any free way fails the frame with ``RESOURCE``.
+
+We serialize the record read-modify-write instead of pipelining it, so no two updates of one set are ever in flight and the EBRs need no bypass. The next record's row is read in the cycle after the write. The case of two segments of one block in consecutive cycles is taken by the staging merge register, which is a one-cycle register loop. This works because at most two entries per frame need records (the blocks cut by the frame's two ends).
 
 At most one open block per active exchange sits at its mark, plus at most two per fragment. That makes 64 + 2 x 16 = 96 blocks on a port at the limits. With 96 random keys the chance that more than 8 fall in one of the 64 sets is about 0.2 %. The set function spreads the consecutive blocks of one exchange and the low tag bits of different exchanges, so ordinary traffic should do better than random keys. This figure was computed, not measured.
 
@@ -106,7 +128,7 @@ Fragments are held in 16 slots, and slot ``n mod 16`` belongs to the ``n``-th go
 Open, abort and reset
 ~~~~~~~~~~~~~~~~~~~~~
 
-``open`` and ``abort`` are served between frames. Both free the exchange's fragments. Each exchange entry and each record carry a 4-bit epoch. Abort only closes the entry, in about 5 cycles, and its records go stale: a record search counts a way whose context is not open, or whose epoch is old, as free. Open starts a new epoch with mark 0, and scans the 512 records (514 cycles) only when the epoch wraps on a context that may still hold records, once in 16 opens of a context that failed or was aborted.
+``open`` and ``abort`` are served between frames. Both free the exchange's fragments. Each exchange entry and each record carry a 4-bit epoch. Abort only closes the entry, in about 5 cycles, and its records go stale: a record search counts a way whose context is not open, or whose epoch is old, as free. Open starts a new epoch with mark 0, and scans the 64 rows of tags (66 cycles) only when the epoch wraps on a context that may still hold records, once in 16 opens of a context that failed or was aborted. The scan clears every valid way of that context.
 
 ``rst`` and ``port_rst`` act alike, except that ``port_rst`` takes effect one cycle after it is asserted and ends one cycle after it is released, because it is registered. Either one drops the staged frames, the frame in progress, the input registers, the beat register, the queued commits and events, and the fragments. From the second cycle of the reset until the tables are clear every input ready and every output valid is low. After the reset ends the tracker clears the exchange table and the record valid bits in 2,048 cycles. A frame begin offered from the first cycle after ``port_rst`` is released is taken in cycle 2,051. Every exchange is closed afterwards, so the command unit must open an exchange again before its frames are accepted. A frame of an exchange that was not opened again is committed with ``accepted`` low.
 
@@ -136,8 +158,8 @@ Rates
 
 The tracker must keep up with 450 MB/s of payload per port, with 64-byte blocks (68 bytes with the trailer) and frames in any order within a window of 16. That is 5 bytes per core cycle, so a frame of ``N`` bytes arrives every ``N / 5`` cycles on average. The engine and the commit sequencer are decoupled by the staging buffer and the four-deep frame queue, so each of them must take fewer than ``N / 5`` cycles per frame on average.
 
-- Engine: one beat per cycle, ``N / 8`` beats plus one for each beat shared by two segments (about one per block boundary), plus three cycles per frame, plus the advance for a frame that ends inside a block. At 64-byte blocks ``k`` is at most 16, so the advance is one pass of 6 cycles.
-- Commit: about 15 cycles per good frame and one per staging entry, plus 8 to 15 for each entry that updates a record. Out of order, nearly every frame cuts a block at each end, so two record updates of about 12 cycles each are the normal case.
+- Engine: one beat per cycle, ``N / 8`` beats plus one for each beat shared by two segments (about one per block boundary), plus three cycles per frame. The advance of a frame that ends inside a block runs while the next frame's beats are taken, and it stalls the engine only when the next frame's first segment ends within the advance's 6 cycles.
+- Commit: 10 cycles per good frame, one per staging entry and four more for each entry that updates a record. Out of order, nearly every frame cuts a block at each end, so two record updates are the normal case. A merged fragment adds two cycles, and a fragment that expires adds three.
 
 .. list-table:: Cycles per frame at 64-byte blocks, from the counts above
    :header-rows: 1
@@ -148,18 +170,18 @@ The tracker must keep up with 450 MB/s of payload per port, with 64-byte blocks 
      - Commit
    * - 160 B
      - 32
-     - 20 + 3 + 3 + 6 = 32
-     - 15 + 3 + 24 = 42
+     - 20 + 3 + 3 = 26
+     - 10 + 3 + 8 = 21
    * - 256 B
      - 51
-     - 32 + 4 + 3 + 6 = 45
-     - 15 + 5 + 24 = 44
+     - 32 + 4 + 3 = 39
+     - 10 + 5 + 8 = 23
    * - 2,048 B
      - 410
-     - 256 + 30 + 3 + 6 = 295
-     - 15 + 31 + 24 = 70
+     - 256 + 30 + 3 = 289
+     - 10 + 31 + 8 = 49
 
-The engine and the commit sequencer take about the same time for 256-byte frames, and below that the commit sequencer sets the rate. This is why the advance takes 8 factor bits per cycle: at 4 bits per cycle it would save about 130 LUT4 but take 10 cycles, and the engine would then set the rate from 256-byte frames down (49 cycles against 51 on the link), with less margin. Frames shorter than about 210 bytes out of order are slowed down through backpressure, as they were before the advance was changed.
+Both parts now keep up at 160 bytes, and the engine sets the rate. By the same counts the commit sequencer keeps up down to frames of about 110 bytes. This figure was computed, not measured. The advance takes 8 factor bits per cycle. Overlapped with the next frame, a slower advance would cost less than before, but we did not try one.
 
 The testbench's rate cases measure this: eight exchanges of 60 blocks of 64 bytes (32,640 bytes, 6,528 cycles at 450 MB/s) in frames of one size, shuffled within a window of 16, with no stalls. The figure is the number of cycles from the first frame begin to the last commit. It is printed, not checked against a limit.
 
@@ -167,25 +189,33 @@ The testbench's rate cases measure this: eight exchanges of 60 blocks of 64 byte
    :header-rows: 1
 
    * - Case
-     - Cycles, base commit 0c6d0d1
+     - Cycles, base commit a6b82fd
      - Cycles, with the changes described here
-     - Needed (6,528) over measured
+     - Needed (6,528) over measured, base / changed
    * - ``rate_160``
-     - 8,048
      - 8,044
-     - 0.81
+     - 5,588
+     - 0.81 / 1.17
    * - ``rate_256``
-     - 5,912
      - 5,707
-     - 1.14
+     - 5,195
+     - 1.14 / 1.26
    * - ``rate_2048``
-     - 4,730
      - 4,717
-     - 1.38
+     - 4,661
+     - 1.38 / 1.40
 
-With the changes described here the verdict and the next frame begin are taken into registers as soon as they arrive, which overlaps them with the work ahead, so the 256-byte case became faster although every input now passes a register.
+At the base commit ``rate_160`` took 38.7 cycles per frame (208 frames), set by the commit sequencer reading record ways one at a time. The changed tracker takes 26.9, close to the engine's count above. Seeds 2 to 4 of the cases give 5,569 to 5,582 cycles.
 
-The testbench also measures the commit latency, from the first cycle a verdict is offered (right after its frame's last beat) to its commit entering the output queue. For the status budget's case, the last 2,048-byte frame of an exchange at 64-byte blocks (31 entries, the first of which completes a record), it is 65 cycles (0.72 us), against 66 cycles at the base commit 0c6d0d1 measured the same way.
+At the top level (``make test-top-long TOP_LONG=r6_short_reversed``, seed 1) the data rate rose from 300.1 and 299.6 MB/s on ports A and B at the base commit a6b82fd to 306.1 and 305.3 MB/s with the changes described here, against 391.3 MB/s, so the run still fails. Its handshake profile (``make test-top-profile TOP_PROFILE=r6_short_reversed``) shows that the tracker is no longer what limits it:
+
+- the commit sequencer is idle 54.5 % of the window, against 17.5 % at the base commit, where it spent 33.5 % in ``RECORD_READ``;
+- the tracker's verdict, frame and segment inputs never wait for the tracker, and its segment input is empty 54 % of cycles;
+- the link's inbound bulk stream is stalled 44.5 % of cycles ahead of the tracker, as at the base commit (45.5 %).
+
+The profile's state names for the tracker still follow the base commit's state list, so only its ``IDLE`` figure is read here.
+
+The testbench also measures the commit latency, from the first cycle a verdict is offered (right after its frame's last beat) to its commit entering the output queue. For the status budget's case, the last 2,048-byte frame of an exchange at 64-byte blocks (31 entries, the first of which completes a record), it is 51 cycles (0.43 us), against 65 cycles at the base commit a6b82fd measured the same way.
 
 Sizes and timing
 ----------------
@@ -202,35 +232,29 @@ Each unit is synthesized alone (``synth_ecp5 -nowidelut``). Cells are counted af
      - TRELLIS_RAMW
      - DP16KD
    * - ``write_tracker``
-     - base commit 0c6d0d1
-     - 6,119
-     - 2,426
-     - 48
-     - 8
-   * - ``write_tracker``
-     - with the changes described here
+     - base commit a6b82fd
      - 5,274
      - 2,740
      - 48
      - 9
-   * - ``read_crc``
-     - base commit 0c6d0d1
-     - 1,174
-     - 180
-     - 32
-     - 0
-   * - ``read_crc``
+   * - ``write_tracker``
      - with the changes described here
+     - 5,725
+     - 2,614
+     - 48
+     - 15
+   * - ``read_crc``
+     - base commit a6b82fd, unchanged here
      - 1,060
      - 210
      - 32
      - 0
 
-The tracker lost 845 logic cells. The advance unit saved about 1,020 cells and 196 flip-flops. The registered inputs and outputs (frame, verdict and control registers, the beat skid buffer, the entry register and the two output registers) cost about 180 cells and 510 flip-flops back, so the flip-flop count rose by 314. The power table takes one more EBR. The generator lost 114 logic cells by splitting its step, and gained 30 flip-flops by registering the position and length instead of flags. Two trackers and two generators now use 18 EBRs and 12,668 logic cells, against the four units' estimate of 16 EBRs and 10,400 LUTs.
+The tracker gained 451 logic cells and six EBRs, and lost 126 flip-flops. The tag rows take six EBRs and the sums two, against two EBRs for the single record table before. The eight-way compares, the choice of the way, the slow search's selection of a way's context and epoch, and the second staging write for the advanced entry account for the added cells. The four-stage record pipeline of the one-way search and the advance's holding registers are gone, and the copy of the tag row takes their place, so the flip-flop count fell. A first version wrote the tag row whole, from the copy taken at the lookup, and took about 320 logic cells more than the byte enables need. Two trackers and two generators now use 30 EBRs.
 
 Each unit is placed and routed by nextpnr-ecp5 on the LFE5U-85F, CABGA756, grade 8, out of context, at 120 MHz with the static placer (``make -f mk/crc.mk time-crc SEED=n``). Out of context, the paths from a bare unit's input ports are not timed, so each unit is also run inside a shell that registers every port.
 
-.. list-table:: Out-of-context fmax in MHz at 120 MHz, base commit 0c6d0d1 and with the changes described here
+.. list-table:: Out-of-context fmax in MHz at 120 MHz, base commit a6b82fd and with the changes described here
    :header-rows: 1
 
    * - Run
@@ -239,30 +263,19 @@ Each unit is placed and routed by nextpnr-ecp5 on the LFE5U-85F, CABGA756, grade
      - Seed 2, base
      - Seed 2, changed
    * - ``write_tracker``
-     - 126.5
      - 134.9
-     - 126.7
+     - 130.4
      - 131.5
+     - 124.0
    * - ``write_tracker_shell``
-     - 131.2
      - 137.8
-     - 123.9
+     - 127.8
      - 133.9
-   * - ``read_crc``
-     - 130.2
-     - 135.7
-     - 130.7
-     - 128.0
-   * - ``read_crc_shell``
-     - 126.2
-     - 133.5
-     - 123.4
-     - 129.3
+     - 126.6
 
-The base figures were run with the same tools and flow as the changed ones. They differ from those of the closure runs below, which also describe the base RTL (6,067 logic cells and 2,259 flip-flops there, against 6,119 and 2,426 now). The cause of the difference was not investigated.
+The base figures come from the same flow, run on the tracker RTL of a6b82fd. The read CRC generator is not changed here. From this tree it reaches 135.7 and 128.0 MHz bare and 133.5 and 129.3 MHz in its shell on seeds 1 and 2.
 
-- An intermediate version of the tracker missed in its shell on seed 2, at 119.2 MHz. Its worst path ran from the selection of the segment result through the merge add and the complete test into the staging EBR input (8.39 ns). The result is now registered with the words it still lacks, so the merge compares the last entry's count with that figure and the add is off the path. The engine gains one cycle of latency, which is also one more cycle between frames.
-- An intermediate version of the generator read the distributed RAM in the CRC stage, which removes the bypass, and reached 105.4 MHz on both seeds. The read was moved back into the input stage.
+The tracker's worst paths start at EBR outputs. On seed 2 the path runs from the sum table through the word-count compare into ``update_complete`` (8.07 ns), and on seed 1 from the staging buffer through the subtraction for ``work_needed`` (7.67 ns). An intermediate version combined the tag compares into hit and free flags in the same cycle and reached 119.4 and 118.0 MHz on seeds 1 and 2, with five LUT levels behind the 4.26 ns clock-to-output of the EBR. The flags are now formed from the registered compares in ``RECORD_PICK``, which costs no cycle because the sum is read there anyway.
 
 Hold time is not reported by the out-of-context flow.
 
@@ -319,10 +332,11 @@ Verification
 
 - Python model: bitwise CRC-32C against the check value 0xE3069283, and the merge of random splits in random order against the in-order CRC (300 blocks, one in five with a bad trailer).
 - Package testbench: the check value, the residue and pre-image constants, the flattened steps against the bit-serial ones, the digit-serial product against the serial multiply, and the advance unit against repeated zero-word steps up to 16,384 words, including 255 to 257 words and multiples of 256, where the high digit's pass starts.
-- Tracker testbench: seventeen generated cases are run against a Python reference model, which judges blocks by their real CRC. The cases are random interleaved exchanges in a shuffled window with bad verdicts, 64 KB blocks, trailer first, a 4 KB block in two reversed frames with its trailer in a third, one- to seven-word frames (segments of one block in consecutive cycles), bad verdicts over partial blocks, bad block CRC, overlap, gap at the 16th frame and a fill in time, the gap's command index, count mismatch, record exhaustion, abort with re-open, a port reset in mid-traffic, the status budget's long last frame, and the three rate cases. Inputs and outputs are stalled at random, except in the consecutive-cycle and rate cases.
-- Gap command case: four exchanges of blocks in commands 4, 4, 5 and 6 get a hole at a command boundary, at a block boundary inside command 4, at the trailer of command 4's last block, and at a command boundary reached by merging a held fragment. The events must name commands 5, 4, 4 and 5. The tracker of the base commit 0c6d0d1 fails this case (it names command 4 twice where 5 is expected), and so does the ``gap`` case, whose hole also starts at a command boundary. Every commit and event is compared in order, and the judged-block totals at the end. Simulation assertions in the RTL check the registered fragment match and that at most one fragment starts at the mark.
+- Tracker testbench: eighteen generated cases are run against a Python reference model, which judges blocks by their real CRC. The cases are random interleaved exchanges in a shuffled window with bad verdicts, 64 KB blocks, trailer first, a 4 KB block in two reversed frames with its trailer in a third, one- to seven-word frames (segments of one block in consecutive cycles), bad verdicts over partial blocks, bad block CRC, overlap, gap at the 16th frame and a fill in time, the gap's command index, count mismatch, record exhaustion, abort with re-open, a port reset in mid-traffic, the status budget's long last frame, the three rate cases and stale records. Inputs and outputs are stalled at random, except in the consecutive-cycle and rate cases.
+- Gap command case: four exchanges of blocks in commands 4, 4, 5 and 6 get a hole at a command boundary, at a block boundary inside command 4, at the trailer of command 4's last block, and at a command boundary reached by merging a held fragment. The events must name commands 5, 4, 4 and 5. The tracker of the base commit 0c6d0d1 fails this case (it names command 4 twice where 5 is expected), and so does the ``gap`` case, whose hole also starts at a command boundary. Every commit and event is compared in order, and the judged-block totals at the end. Simulation assertions in the RTL check the registered fragment match, that at most one fragment starts at the mark, that a key is live in at most one way, and that an advanced entry is never merged and never written together with another entry. They are armed when the reset is first released.
 - Port reset case: records and a fragment are held, three frames are staged without verdicts and a fourth is cut after two beats when ``port_rst`` is asserted for five cycles. From its second cycle every ready and valid must be low. A frame begin and an open are offered from the first cycle after the release, and the frame must be taken when the table clearing ends. The same blocks then come in again with new data, and a frame of an exchange that was open before the reset must be ignored.
-- Planted faults: the random case with one trailer bit flipped and the expected results unchanged must fail, and the port reset case must fail on a copy of the tracker whose table clearing leaves the record valid bits set.
+- Stale record case: eight exchanges hold records in all ways of one set. Two are aborted and one is aborted and opened again, so three further exchanges must find those ways through the slow search, and a fourth fails with ``RESOURCE``. Then a context is opened and aborted sixteen times with a record left from its first life, so that the epoch comes round again and the scan must clear the record. All blocks are completed afterwards. The rate and random cases never reach the slow search, which is why this case exists.
+- Planted faults: the random case with one trailer bit flipped and the expected results unchanged must fail, the port reset case must fail on a copy of the tracker whose table clearing leaves the record valid bits set, and the stale record case must fail on a copy whose slow search never finds a free way.
 - Read testbench: 64 interleaved slots in 1,024-byte frames, every trailer compared in order.
 
 The testbenches do not cover a reset asserted while a commit is in progress or while the output queues hold entries, and no formal proof was run. The tracker testbench drives ``seg_command_end`` from its own model of the walker's rule. The walker's output and the write stream's pass-through are tested in their own units, and the whole path only by the top-level ``gap_frames`` scenario. Icarus compiles both units, but their testbenches are run in Verilator only.

@@ -9,9 +9,9 @@ CRC_SEED     ?= 1
 CRC_FREQ     ?= 120
 
 .PHONY: test-crc lint-crc time-crc area-crc crc-model crc-package crc-tracker crc-read crc-plant \
-        crc-plant-reset
+        crc-plant-reset crc-plant-stale
 
-test-crc: lint-crc crc-model crc-package crc-tracker crc-read crc-plant crc-plant-reset
+test-crc: lint-crc crc-model crc-package crc-tracker crc-read crc-plant crc-plant-reset crc-plant-stale
 
 # LINT
 lint-crc:
@@ -82,6 +82,24 @@ crc-plant-reset: $(CRC_TRACKER) tests/crc/tb_write_tracker.sv | $(CRC_BUILD)
 	  echo "records left by a port reset were not detected"; exit 1; \
 	else \
 	  grep FAIL $(CRC_BUILD)/plant_reset/run.log | head -3; echo "records left by a port reset detected"; \
+	fi
+
+# The stale case must fail on a tracker whose slow record search never finds a free way.
+crc-plant-stale: $(CRC_TRACKER) tests/crc/tb_write_tracker.sv | $(CRC_BUILD)
+	mkdir -p $(CRC_BUILD)/plant_stale
+	sed "s/slow_free = exchange_taken.state != OPEN/slow_free = 1'b0 \&\& exchange_taken.state != OPEN/" \
+	  rtl/crc/write_tracker.sv > $(CRC_BUILD)/plant_stale/write_tracker.sv
+	! cmp -s rtl/crc/write_tracker.sv $(CRC_BUILD)/plant_stale/write_tracker.sv \
+	  || { echo "slow search not found, nothing planted"; exit 1; }
+	$(CRC_VERILATE) --top-module tb_write_tracker -Mdir $(CRC_BUILD)/plant_stale -o tb \
+	  $(CRC_PACKAGE) rtl/crc/crc_advance.sv $(CRC_BUILD)/plant_stale/write_tracker.sv \
+	  tests/crc/tb_write_tracker.sv > $(CRC_BUILD)/plant_stale/build.log 2>&1 \
+	  || (cat $(CRC_BUILD)/plant_stale/build.log; exit 1)
+	python3 tests/crc/tracker_cases.py $(CRC_BUILD)/plant_stale --seed $(CRC_SEED) > /dev/null
+	if $(CRC_BUILD)/plant_stale/tb +case=stale +dir=$(CRC_BUILD)/plant_stale > $(CRC_BUILD)/plant_stale/run.log 2>&1; then \
+	  echo "stale ways not taken were not detected"; exit 1; \
+	else \
+	  grep FAIL $(CRC_BUILD)/plant_stale/run.log | head -3; echo "stale ways not taken detected"; \
 	fi
 
 # TIMING, each unit alone

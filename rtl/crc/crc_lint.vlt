@@ -8,7 +8,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/crc/write_tracker.sv" -match "*'block'\[
 lint_off -rule UNUSEDSIGNAL -file "*rtl/crc/write_tracker.sv" -match "*'last_entry'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/crc/write_tracker.sv" -match "*'work'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/crc/write_tracker.sv" -match "*'work_entry'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/crc/write_tracker.sv" -match "*'search_hit_record'*"
 
 // The staging pointers carry a wrap bit that the RAM address does not use.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/crc/write_tracker.sv" -match "*'last_address'*"

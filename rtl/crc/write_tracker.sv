@@ -107,9 +107,18 @@ module write_tracker
     logic        valid;
     epoch_t      epoch;
     logic [19:0] key;
+  } record_tag_t;
+
+  typedef struct packed {
     logic [31:0] syndrome;
     logic [14:0] words;
-  } record_t;
+  } record_sum_t;
+
+  localparam int WAYS     = 8;
+  localparam int TAG_BITS = $bits(record_tag_t);
+  localparam int WAY_BITS = 27;   // three 9-bit EBR bytes, so each way has its own write enables
+
+  typedef logic [WAYS*WAY_BITS-1:0] tag_row_t;
 
   typedef struct packed {
     logic [1:0]  state;
@@ -177,11 +186,6 @@ module write_tracker
   logic        advance_done;
   logic [31:0] advance_result;
   logic        advance_pending;
-  logic [7:0]  pending_block;
-  logic [5:0]  pending_command;
-  logic        pending_command_end;
-  logic [14:0] pending_block_words;
-  logic [9:0]  pending_words;
 
   // beat register between the input and the CRC step
   logic        beat_valid;
@@ -278,8 +282,11 @@ module write_tracker
     seg_in.frame_end   = seg_frame_end;
   end
 
+  // While an advance runs, beats go on but no segment may end, so that no
+  // other entry is written when the advance result is, and the frame that
+  // waits for the result stays the newest one in the frame queue.
   assign beat_take     = beat_valid && current_valid && !current_beats_done && staging_room
-                      && !advance_start && !advance_pending;
+                      && !(beat_end && (advance_start || advance_pending));
   assign seg_fire      = seg_valid && seg_ready;
   assign seg_take      = seg_main_valid && !init_busy && (!beat_valid || beat_take);
   assign seg_main_free = !seg_main_valid || seg_take;
@@ -376,13 +383,6 @@ module write_tracker
         done_frame_end   <= beat_frame_end;
       end
     end
-    if (advance_start) begin
-      pending_block       <= done_block;
-      pending_command     <= done_command;
-      pending_command_end <= done_command_end;
-      pending_block_words <= done_block_words;
-      pending_words       <= done_words;
-    end
   end
 
   // A segment that ends exactly at its block's data end needs one zero word,
@@ -405,6 +405,10 @@ module write_tracker
   // trailer) are folded into one staging entry by rewriting the last one.
   // Each result is registered first, with the words it still lacks for a
   // complete block, so that the merge only adds, compares and selects.
+  // A segment that needs the advance ends its frame in the middle of a block,
+  // so it is alone in its entry and never merged. Its entry is written at
+  // once with the value still unadvanced, which ends the frame and lets the
+  // next one begin, and is written again with the advanced value.
 
   logic        result_valid;
   entry_t      result;
@@ -415,6 +419,9 @@ module write_tracker
   logic [14:0] entry_needed;      // words missing from a complete block
   logic        entry_command_end;
   logic        entry_frame_end;
+  logic        entry_advanced;    // written again when the advance ends
+  entry_t      advance_entry;
+  logic [8:0]  advance_address;
   logic        last_valid;
   entry_t      last_entry;
   logic [9:0]  last_address;
@@ -432,18 +439,12 @@ module write_tracker
     result             = '0;
     result_command_end = 1'b0;
     result_frame_end   = 1'b0;
-    if (done_valid && !done_long) begin
+    if (done_valid) begin
       result_valid       = 1'b1;
       result_command_end = done_command_end;
       result             = '{1'b0, done_block, done_command, done_block_words, done_words,
                              done_distance[0] ? step32(crc_value, 32'h0) : crc_value};
       result_frame_end   = done_frame_end;
-    end else if (advance_done) begin
-      result_valid       = 1'b1;
-      result_command_end = pending_command_end;
-      result             = '{1'b0, pending_block, pending_command, pending_block_words,
-                             pending_words, advance_result};
-      result_frame_end   = 1'b1;
     end
   end
 
@@ -452,6 +453,11 @@ module write_tracker
     entry_needed      <= result.block_words + 15'd1 - 15'(result.words);
     entry_command_end <= result_command_end;
     entry_frame_end   <= result_frame_end;
+    entry_advanced    <= done_long;
+    if (entry_valid && entry_advanced) begin
+      advance_entry   <= entry_written;
+      advance_address <= staging_write_pointer[8:0];
+    end
   end
 
   always_comb begin
@@ -465,9 +471,14 @@ module write_tracker
       entry_written.complete = entry_needed == '0;
     end
 
-    staging_write         = entry_valid;
+    staging_write         = entry_valid || advance_done;
     staging_write_address = entry_merge ? last_address[8:0] : staging_write_pointer[8:0];
     staging_write_data    = entry_written;
+    if (advance_done) begin
+      staging_write_address    = advance_address;
+      staging_write_data       = advance_entry;
+      staging_write_data.value = advance_result;
+    end
   end
 
   // Registered, so it lags by a cycle; the margin covers entries still in flight.
@@ -487,7 +498,11 @@ module write_tracker
 
   frame_t              frame_head_item;
 
-  assign frame_full      = frame_count == 3'(FRAMES);
+  logic                frame_ready_to_commit;
+
+  // The newest frame may still wait for its advanced entry.
+  assign frame_full            = frame_count == 3'(FRAMES);
+  assign frame_ready_to_commit = frame_count > 3'(advance_pending);
   assign frame_head_item = frames[frame_head];
 
   always_comb begin
@@ -588,12 +603,11 @@ module write_tracker
     EXCHANGE_READ,
     EXCHANGE_WAIT,
     CHECK,
-    ENTRY_READ,
-    ENTRY_TAKE,
     ENTRY,
     RECORD_READ,
+    RECORD_PICK,
+    RECORD_SEARCH,
     RECORD_DECIDE,
-    RECORD_UPDATE,
     RECORD_WRITE,
     COVER,
     MERGE_LOOK,
@@ -637,28 +651,38 @@ module write_tracker
   end
 
   // record table, 64 sets of 8 ways
-  // One read port only, so that the table is a single pseudo-dual-port copy
-  // (two EBRs). A search reads the ways one per cycle.
-  // Records are not cleared when their exchange ends. A search looks up each
-  // way's context in the exchange table and takes a record whose context is
-  // no longer open, or was opened again since, as a free way.
-  (* no_rw_check *) record_t records [512];
+  // The tags of a set's eight ways share one row, so a lookup compares them
+  // all at once. Each way is padded to three EBR bytes and written alone. The
+  // syndromes and word counts are read by way once the way is known.
+  // Records are not cleared when their exchange ends. A way whose context is
+  // no longer open, or was opened again since, counts as free.
+  (* no_rw_check *) tag_row_t    record_tags [64];
+  (* no_rw_check *) record_sum_t record_sums [512];
   logic        record_write;
-  logic [8:0]  record_write_address;
-  logic [8:0]  record_read_address;
-  record_t     record_write_data;
-  record_t     record_data;
-  record_t     record_taken;
-  record_t     record_late;
-  record_t     record_check;
+  logic [7:0]  record_write_ways;
+  logic [5:0]  record_write_set;
+  logic [5:0]  record_read_set;
+  record_tag_t record_write_tag;
+  tag_row_t    record_row;
+  tag_row_t    record_row_taken;
+  logic        record_sum_write;
+  logic [8:0]  record_sum_write_address;
+  logic [8:0]  record_sum_read_address;
+  record_sum_t record_sum_write_data;
+  record_sum_t record_sum;
 
   always_ff @(posedge clk) begin
-    if (record_write) records[record_write_address] <= record_write_data;
-    record_data  <= records[record_read_address];
-    record_taken <= record_data;
-    record_late  <= record_taken;
-    record_check <= record_late;
+    for (int way = 0; way < WAYS; way++)
+      if (record_write && record_write_ways[way])
+        record_tags[record_write_set][way*WAY_BITS +: WAY_BITS] <= WAY_BITS'(record_write_tag);
+    record_row <= record_tags[record_read_set];
+    if (record_sum_write) record_sums[record_sum_write_address] <= record_sum_write_data;
+    record_sum <= record_sums[record_sum_read_address];
   end
+
+  function automatic record_tag_t row_way(tag_row_t row, int way);
+    return row[way*WAY_BITS +: TAG_BITS];
+  endfunction
 
   // fragments, one slot per good frame modulo 16
   logic [15:0] fragment_valid;
@@ -697,15 +721,22 @@ module write_tracker
 
   // record search
   logic [3:0]  search_step;
+  logic [7:0]  way_valid;
+  logic [7:0]  way_context;        // context matches, except its top bit
+  logic [7:0]  way_block;          // block and the top context bit match
+  logic [7:0]  way_epoch;
+  logic [7:0]  way_hit;
+  logic [7:0]  way_free;           // known free without a look at the exchange table
+  logic [2:0]  hit_way;
+  logic [2:0]  free_way;
   logic        search_hit;
-  logic [2:0]  search_hit_way;
-  record_t     search_hit_record;
   logic        search_free;
-  logic [2:0]  search_free_way;
-  logic        update_hit;
   logic [2:0]  update_way;
-  record_t     update_record;
+  logic [14:0] work_needed;        // words the entry lacks for a complete block
+  logic [31:0] update_syndrome;
+  logic [14:0] update_words;
   logic        update_complete;
+  record_tag_t update_tag;
 
   // output queues
   event_t      events [EVENTS];
@@ -754,23 +785,66 @@ module write_tracker
     end
   end
 
-  // search step: the way read four cycles earlier, with its context's entry
-  logic [2:0]  taken_way;
-  logic        taken_live;
-  logic        taken_hit;
-  logic        taken_free;
+  // WAY FLAGS
+  // The compares with the tag row are registered in RECORD_READ, because the
+  // row comes straight from the EBR output. A record of the frame's own
+  // exchange is live exactly when its epoch is the exchange's current one,
+  // as the exchange is open. Whether a way of another context is free needs
+  // that context's exchange entry, which the slow search below reads only
+  // when no way is known to be free.
+  always_ff @(posedge clk) begin
+    for (int way = 0; way < WAYS; way++) begin
+      record_tag_t tag;
+      tag = row_way(record_row, way);
+      way_valid[way]   <= tag.valid;
+      way_context[way] <= tag.key[18:8] == work.ctx[10:0];
+      way_block[way]   <= {tag.key[19], tag.key[7:0]} == {work.ctx[11], work_key[7:0]};
+      way_epoch[way]   <= tag.epoch == work_exchange.epoch;
+    end
+  end
+
+  assign way_hit  = way_valid & way_context & way_block & way_epoch;
+  assign way_free = ~way_valid | (way_context & ~way_epoch);
+
+  // A key is live in at most one way, so the hit index is an OR of the flags.
+  always_comb begin
+    hit_way  = '0;
+    free_way = '0;
+    for (int way = 0; way < WAYS; way++) hit_way |= way_hit[way] ? 3'(way) : 3'd0;
+    for (int way = WAYS - 1; way >= 0; way--) if (way_free[way]) free_way = 3'(way);
+  end
+
+  assign update_tag = {!update_complete, work_exchange.epoch, work_key};
+
+  // The row read stays on the set of the entry in hand, so this copy holds
+  // its tags from RECORD_PICK to RECORD_WRITE. SCAN writes each row back two
+  // cycles after reading it.
+  always_ff @(posedge clk) record_row_taken <= record_row;
+
+  // slow search step: the way whose exchange entry was read two cycles earlier
+  logic [2:0]  slow_way;
+  logic        slow_free;
+
+  logic        taken_valid [WAYS];
+  epoch_t      taken_epoch [WAYS];
+  logic [11:0] taken_ctx   [WAYS];
 
   always_comb begin
-    taken_way  = 3'(search_step - 4'd4);
-    taken_live = record_check.valid && exchange_taken.state == OPEN
-              && exchange_taken.epoch == record_check.epoch;
-    taken_hit  = taken_live && record_check.key == work_key;
-    taken_free = !taken_live;
+    for (int way = 0; way < WAYS; way++) begin
+      record_tag_t tag;
+      tag              = row_way(record_row_taken, way);
+      taken_valid[way] = tag.valid;
+      taken_epoch[way] = tag.epoch;
+      taken_ctx[way]   = tag.key[19:8];
+    end
+    slow_way  = 3'(search_step - 4'd2);
+    slow_free = exchange_taken.state != OPEN || exchange_taken.epoch != taken_epoch[slow_way];
   end
 
   // judgments and failures
   logic        entry_good;        // syndrome equals the residue
   logic        entry_last;
+  logic        entry_load;        // take the next staged entry into work_entry
   logic        update_good;
   logic        judge_now;
   logic        judge_bad;
@@ -797,32 +871,39 @@ module write_tracker
         fail_status = STATUS_OVERLAP;
       end
     end
-    if (state == RECORD_DECIDE && !search_hit && !search_free) begin
+    if (state == RECORD_WRITE && !search_hit && !search_free) begin
       fail_now    = 1'b1;
       fail_status = STATUS_RESOURCE;
     end
 
     // The rest of a frame is dropped once its exchange has failed.
-    if (entry_last || judge_bad) entry_next = COVER;
-    else                         entry_next = ENTRY_READ;
+    if (entry_last || fail_now) entry_next = COVER;
+    else                        entry_next = ENTRY;
+
+    entry_load = (state == CHECK && exchange_open && !fail_now)
+              || (state == ENTRY && work_entry.complete && entry_next == ENTRY)
+              || (state == RECORD_WRITE && entry_next == ENTRY);
   end
 
   // memory ports by state
   always_comb begin
     exchange_read_address = work.ctx[10:0];
-    if (state == RECORD_READ) exchange_read_address = record_taken.key[18:8];
+    if (state == RECORD_SEARCH)
+      exchange_read_address = taken_ctx[search_step[2:0]][10:0];
     if (state == EXPIRE_WAIT) exchange_read_address = victim_ctx[10:0];
     if (state == CONTROL_READ) exchange_read_address = control_target[10:0];
 
     staging_read_address = 9'(staging_read_pointer + work_index);
 
-    record_read_address  = {work_set, search_step[2:0]};
-    record_write_address = {work_set, update_way};
+    record_read_set          = work_set;
+    record_write_set         = work_set;
+    record_sum_read_address  = {work_set, hit_way};
+    record_sum_write_address = {work_set, update_way};
     if (state == SCAN) begin
-      record_read_address  = scan_index[8:0];
-      record_write_address = 9'(scan_index - 10'd2);
+      record_read_set  = scan_index[5:0];
+      record_write_set = 6'(scan_index - 10'd2);
     end
-    if (state == INIT_TABLES) record_write_address = scan_index[8:0];
+    if (state == INIT_TABLES) record_write_set = scan_index[5:0];
   end
 
   logic [10:0] init_index;
@@ -832,7 +913,10 @@ module write_tracker
     exchange_write_address = work.ctx[10:0];
     exchange_write_data    = work_exchange;
     record_write           = 1'b0;
-    record_write_data      = update_record;
+    record_write_ways      = 8'(1) << update_way;
+    record_write_tag       = update_tag;
+    record_sum_write       = 1'b0;
+    record_sum_write_data  = {update_syndrome, update_words};
 
     case (state)
       INIT_TABLES: begin
@@ -840,7 +924,8 @@ module write_tracker
         exchange_write_address = init_index;
         exchange_write_data    = '0;
         record_write           = 1'b1;
-        record_write_data      = '0;
+        record_write_ways      = '1;
+        record_write_tag       = '0;
       end
       FINISH: begin
         exchange_write = work_exchange.state == OPEN;
@@ -854,13 +939,14 @@ module write_tracker
         exchange_write_data.state   = FAILED;
       end
       RECORD_WRITE: begin
-        record_write = update_hit || search_free;
-        if (update_complete) record_write_data.valid = 1'b0;
+        record_write     = search_hit || search_free;
+        record_sum_write = search_hit || search_free;
       end
       SCAN: begin
-        record_write      = scan_index >= 10'd2 && record_taken.valid
-                         && record_taken.key[19:8] == control_target;
-        record_write_data = '0;
+        record_write_tag = '0;
+        for (int way = 0; way < WAYS; way++)
+          record_write_ways[way] = taken_valid[way] && taken_ctx[way] == control_target;
+        record_write = scan_index >= 10'd2 && record_write_ways != '0;
       end
       CONTROL_WRITE: begin
         exchange_write         = 1'b1;
@@ -885,7 +971,7 @@ module write_tracker
 
     case (state)
       IDLE: begin
-        if (!control_held && verdict_held && frame_count != '0 && output_room) begin
+        if (!control_held && verdict_held && frame_ready_to_commit && output_room) begin
           frame_pop     = 1'b1;
           verdict_pop   = 1'b1;
           if (!verdict_held_good) begin
@@ -973,13 +1059,11 @@ module write_tracker
       control_dirty        <= 1'b0;
       search_step          <= '0;
       search_hit           <= 1'b0;
-      search_hit_way       <= '0;
-      search_hit_record    <= '0;
       search_free          <= 1'b0;
-      search_free_way      <= '0;
-      update_hit           <= 1'b0;
       update_way           <= '0;
-      update_record        <= '0;
+      work_needed          <= '0;
+      update_syndrome      <= '0;
+      update_words         <= '0;
       update_complete      <= 1'b0;
       update_good          <= 1'b0;
       entry_good           <= 1'b0;
@@ -998,6 +1082,15 @@ module write_tracker
         work_status       <= fail_status;
         work_fail_command <= fail_command;
       end
+      if (entry_load) begin
+        work_entry  <= staging_read_data;
+        entry_good  <= staging_read_data.value == RESIDUE;
+        entry_last  <= work_index == work.entries;
+        work_key    <= {work.ctx, staging_read_data.block};
+        work_set    <= record_set(work.ctx, staging_read_data.block);
+        work_needed <= staging_read_data.block_words + 15'd1 - 15'(staging_read_data.words);
+        work_index  <= work_index + 10'd1;
+      end
 
       case (state)
         INIT_TABLES: begin
@@ -1015,7 +1108,7 @@ module write_tracker
           work_insert <= 1'b0;
           if (control_held) begin
             state <= CONTROL_READ;
-          end else if (verdict_held && frame_count != '0 && output_room) begin
+          end else if (verdict_held && frame_ready_to_commit && output_room) begin
             work         <= frame_head_item;
             work.entries <= frame_head_item.entries + 10'(frame_head_item.last_new);
             frame_head <= frame_head + 2'd1;
@@ -1031,90 +1124,64 @@ module write_tracker
         end
 
         // EXCHANGE STATE AND FRAME CHECKS
+        // The staging read of the first entry is issued from EXCHANGE_WAIT on,
+        // so CHECK can take it.
         EXCHANGE_READ: state <= EXCHANGE_WAIT;
         EXCHANGE_WAIT: begin
           overlap_found <= |fragment_overlap;
+          work_index    <= 10'd1;
           state         <= CHECK;
         end
         CHECK: begin
           work_exchange <= exchange_taken;
           if (!exchange_open || fail_now) state <= FINISH;
-          else                            state <= ENTRY_READ;
+          else                            state <= ENTRY;
         end
 
         // STAGED ENTRIES
         // The staging reads run two entries ahead of ENTRY, so a run of whole
         // blocks is judged at one entry per cycle. An entry that needs its
-        // record stops the run, and the reads restart behind it.
-        ENTRY_READ: begin
-          work_index <= work_index + 10'd1;
-          state      <= ENTRY_TAKE;
-        end
-        ENTRY_TAKE: begin
-          work_entry <= staging_read_data;
-          entry_good <= staging_read_data.value == RESIDUE;
-          entry_last <= work_index == work.entries;
-          work_key   <= {work.ctx, staging_read_data.block};
-          work_set   <= record_set(work.ctx, staging_read_data.block);
-          work_index <= work_index + 10'd1;
-          state      <= ENTRY;
-        end
+        // record holds the read of the entry after it until RECORD_WRITE.
         ENTRY: begin
           if (!work_entry.complete) begin
-            search_step <= '0;
-            search_hit  <= 1'b0;
-            search_free <= 1'b0;
-            work_index  <= work_index - 10'd1;
-            state       <= RECORD_READ;
-          end else if (entry_last || judge_bad) begin
+            work_index <= work_index - 10'd1;
+            state      <= RECORD_READ;
+          end else if (entry_next == COVER) begin
             state <= COVER;
-          end else begin
-            work_entry <= staging_read_data;
-            entry_good <= staging_read_data.value == RESIDUE;
-            entry_last <= work_index == work.entries;
-            work_key   <= {work.ctx, staging_read_data.block};
-            work_set   <= record_set(work.ctx, staging_read_data.block);
-            work_index <= work_index + 10'd1;
           end
         end
 
-        // RECORD SEARCH: ways 0 to 7 are read in steps 0 to 7 and compared four
-        // steps later. A hit ends the search, a miss needs all eight ways.
+        // RECORD LOOKUP
+        // The set's row of tags arrives in RECORD_READ and all eight ways are
+        // compared there. The hit way's syndrome is read in RECORD_PICK. Only
+        // when no way is known to be free does RECORD_SEARCH look up the
+        // exchange of each way in turn.
         RECORD_READ: begin
+          state <= RECORD_PICK;
+        end
+        RECORD_PICK: begin
+          search_hit  <= |way_hit;
+          search_free <= |way_free;
+          update_way  <= |way_hit ? hit_way : free_way;
+          search_step <= '0;
+          if (|way_hit || |way_free) state <= RECORD_DECIDE;
+          else                       state <= RECORD_SEARCH;
+        end
+        RECORD_SEARCH: begin
           search_step <= search_step + 4'd1;
-          if (search_step >= 4'd4) begin
-            if (taken_hit) begin
-              search_hit        <= 1'b1;
-              search_hit_way    <= taken_way;
-              search_hit_record <= record_check;
-              state             <= RECORD_DECIDE;
-            end
-            if (taken_free && !search_free) begin
-              search_free     <= 1'b1;
-              search_free_way <= taken_way;
-            end
+          if (search_step >= 4'd2 && slow_free) begin
+            search_free <= 1'b1;
+            update_way  <= slow_way;
+            state       <= RECORD_DECIDE;
           end
-          if (search_step == 4'd11) state <= RECORD_DECIDE;
+          if (search_step == 4'd9) state <= RECORD_DECIDE;
         end
         RECORD_DECIDE: begin
-          update_hit <= search_hit;
-          update_way <= search_hit ? search_hit_way : search_free_way;
-          update_record.valid    <= 1'b1;
-          update_record.epoch    <= work_exchange.epoch;
-          update_record.key      <= work_key;
-          update_record.syndrome <= (search_hit ? search_hit_record.syndrome : 32'h0)
-                                  ^ work_entry.value;
-          update_record.words    <= (search_hit ? search_hit_record.words : 15'h0)
-                                  + 15'(work_entry.words);
-          if (!search_hit && !search_free) begin
-            state <= COVER;
-          end else begin
-            state <= RECORD_UPDATE;
-          end
-        end
-        RECORD_UPDATE: begin
-          update_complete <= update_record.words == work_entry.block_words + 15'd1;
-          update_good     <= update_record.syndrome == RESIDUE;
+          update_syndrome <= (search_hit ? record_sum.syndrome : 32'h0) ^ work_entry.value;
+          update_words    <= (search_hit ? record_sum.words : 15'h0) + 15'(work_entry.words);
+          update_complete <= search_hit && record_sum.words == work_needed;
+          update_good     <= search_hit && record_sum.syndrome == (work_entry.value ^ RESIDUE);
+          work_index      <= work_index + 10'd1;
           state           <= RECORD_WRITE;
         end
         RECORD_WRITE: state <= entry_next;
@@ -1286,14 +1353,28 @@ module write_tracker
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  // The checks start when the reset is first released. Before that the state
+  // is whatever power-up left, which is never used because the reset is
+  // asserted from the first clock edge.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+  always @(negedge reset) checks_armed <= 1'b1;
+
   // The registered context match must equal the live one wherever it is used.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (checks_armed) begin
     if (state == EXCHANGE_WAIT || state == MERGE_LOOK || state == FINISH) begin
       for (int i = 0; i < 16; i++)
         assert (fragment_of_work[i] == (fragment_ctx[i] == work.ctx))
           else $error("stale fragment match in slot %0d", i);
       assert ($onehot0(fragment_next)) else $error("two fragments start at the mark");
     end
+    if (entry_valid && entry_advanced)
+      assert (!entry_merge) else $error("advanced entry merged into the one before it");
+    if (advance_done)
+      assert (!entry_valid) else $error("advance result and entry written together");
+    if (state == RECORD_PICK)
+      assert ($onehot0(way_hit)) else $error("record key live in two ways of set %0d", work_set);
   end
 `endif
 

@@ -545,6 +545,42 @@ def case_resource(rng):
     return script
 
 
+def case_stale(rng):
+    script = Script(rng)
+    # Eight exchanges hold records in every way of set 5. Three of them go stale
+    # (two aborted, one aborted and opened again), so three more exchanges must
+    # find those ways through the exchange table, and a fourth runs out.
+    exchanges = []
+    for high in range(WAYS + 4):
+        ctx = high << 6 | (high ^ 5)
+        exchanges.append(Exchange(rng, ctx, [64, 16], [high, high]))
+    for exchange in exchanges:
+        script.open(exchange.ctx)
+    for exchange in exchanges[:WAYS]:
+        script.send(exchange.cut([0, 30])[0])
+    script.abort(exchanges[1].ctx)
+    script.abort(exchanges[3].ctx)
+    script.abort(exchanges[5].ctx)
+    script.open(exchanges[5].ctx)
+    for exchange in exchanges[WAYS:]:
+        script.send(exchange.cut([0, 30])[0])
+    for exchange in exchanges:
+        script.send(exchange.cut([30, 82])[0])
+
+    # A record left by an aborted life must be gone when the epoch of its
+    # context comes round again after sixteen opens.
+    reused = Exchange(rng, 0x5C3, [64, 16], [0, 0])
+    script.open(reused.ctx)
+    script.send(reused.cut([0, 30])[0])
+    for _ in range(16):
+        script.abort(reused.ctx)
+        script.open(reused.ctx)
+    again = Exchange(rng, 0x5C3, [64, 16], [1, 1])
+    for frame in again.cut([0, 30, 82]):
+        script.send(frame)
+    return script
+
+
 def case_abort(rng):
     script = Script(rng)
     used = {0x900}
@@ -650,6 +686,7 @@ CASES = {
     "rate_160": rate_case(40),
     "rate_256": rate_case(64),
     "rate_2048": rate_case(512),
+    "stale": case_stale,
 }
 
 

@@ -60,7 +60,7 @@ Met:
 - The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan, and its bitstream packs (`runs/2026-12-21-first-full`, seeds 1 to 3); timing is not closed.
 - The back-end testbench stops the cache chip's clock in mid-response and takes the lock of each PLL away in turn, and is seen to fail on three planted faults (base commit 0c6d0d1 with the changes of the back-end unit note).
 - All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
-- Out of context on grade 8, at a third above their clocks: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz on seeds 1/2 (167/167/120 wanted), context unit core side 128.5/123.5 MHz and sram side 213.0/216.0 MHz with its crossing FIFOs (120/167 wanted), receive alignment 177.0/176.3 MHz (167 wanted), write tracker 131.5 MHz and read CRC 128.0 MHz (the lowest of seeds 1 and 2, bare and in their shells), command unit 125.8 MHz, back-end 137.5/195.3/181.7 MHz (core/beo/bei, the lower of seeds 1 and 2) and register unit 149.8 MHz.
+- Out of context on grade 8, at a third above their clocks: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz on seeds 1/2 (167/167/120 wanted), context unit core side 128.5/123.5 MHz and sram side 213.0/216.0 MHz with its crossing FIFOs (120/167 wanted), receive alignment 177.0/176.3 MHz (167 wanted), write tracker 124.0 MHz and read CRC 128.0 MHz (the lowest of seeds 1 and 2, bare and in their shells), command unit 125.8 MHz, back-end 137.5/195.3/181.7 MHz (core/beo/bei, the lower of seeds 1 and 2) and register unit 149.8 MHz.
 
 Open: everything in the known-issues list below.
 
@@ -75,12 +75,12 @@ Open: everything in the known-issues list below.
 | The write stream's fragment search can hold its commits for up to about 370 cycles in the worst arrival order | three-cycle probes over candidates filtered by four tag bits; not measured in a testbench run |
 | Walker port times at 105.3 and 115.1 MHz out of context (seeds 1 and 2), short of the 120 MHz goal, with a 5 % rate margin on frames and 6 % on descriptor reads | the worst paths run through a step's decision into the walk state's enables and through the eviction check into a slot record's write enable, three quarters routing; the wait-cycle compares start at the EBR's 4.3 ns clock to output; the registered checks and boundary buffers took half the rate margin |
 | Walker port is 11,313 logic cells per port after packing, against an aim of 7,500 | the line compare, the four-way slot lookups and the 30-bit walk arithmetic remain in logic; a context-indexed line table in block RAM is the next step |
-| The write tracker keeps up with frames in any order at 64-byte blocks only from about 210-byte frames; 160-byte frames reach 0.81 of the port rate in its `rate_160` case | the commit sequencer spends about 24 cycles per frame on two record read-modify-writes; the walker note's worst case of 160-byte frames is not met by the tracker |
+| The write tracker reads a record set's eight ways at once, which costs each tracker 451 logic cells and six EBRs more than base commit a6b82fd (5,725 logic cells and 15 EBRs after packing); two trackers and two read CRC generators now take about 13,570 logic cells against a budget of 10,000 | the lookup needs the eight tag compares and a second record table for the sums; it lets 160-byte frames in any order reach 1.17 of the port rate in the tracker's `rate_160` case, against 0.81 before |
 | Top-level scenario `gap_frames` fails: a gap that starts exactly on a block boundary names the previous command | the write tracker now takes `seg_command_end` and names the next command (its `gap_command` case passes), but the walker's `seg_command_end` output and its path through the write stream are not yet in this tree |
 | Read rate with scattered 64-byte blocks is 0.87 Gb/s per port at the top level with the cache latency of 2 us (`read_scattered_64`), and 2.53 Gb/s in the streams' own testbench, against 3.6 | each 1,024-byte slot holds one read request, so four slots of 64-byte reads can't cover the cache latency; more, smaller slots need a wider tag or shorter addresses |
 | One-block exchanges complete at 1.0 M/s per port with writes and reads in turn (`small_io_rate`) and 0.89 M/s with writes alone (`small_io_writes`), against 3.85 M/s, and responses leave up to 48 us after their last byte, against 4 us | an open waits for every acknowledgement close, and a close takes about 61 core cycles (36 in the walker lane's drop, which clears all 32 sets, and 14 in the SRAM read of the index entry); the open takes about 28 more, 90 per exchange; the responses wait behind the command blocks held in the link |
 | At the SRAM corner of 4,096 open exchanges (`sram_corner`) each port carries 196 MB/s in and 185 MB/s out, against 450, at 56.7 M SRAM accesses/s (45 % of the SRAM's cycles) | the per-exchange and per-block costs above, and walker lane misses of about 170 core cycles per chunk (the chunk's SRAM read and a 32-set clear of the victim line); the arithmetic gives 120.9 M accesses/s (96.7 %) at the full rate |
-| The rate runs miss: `r1_rate_64` 159 MB/s in and 149 MB/s out per port (output bus 26 % loaded), `r1_rate_128` 272 and 228 MB/s (47 %), `r6_short_reversed` 316 MB/s of data against 391; with 4 KB blocks (`rate_4k_contiguous`) all four streams reach 480 to 491 MB/s and the output bus 92 % | in the R1 runs the open engine waits for the read scheduler to take each read start, so write command blocks and then the link's inbound path stall; the scheduler spends 48 core cycles per 64-byte request (two walker descriptor lookups of about 12 cycles, the back end's reservation round trip of about 10); in `r6_short_reversed` the write tracker's commit sequencer needs about 37 cycles per 160-byte frame, 15 of them reading a record set's eight ways one at a time; the 99.9 % bus arithmetic also needs more write data than the link carries with the command blocks, so the bus would be about 78 % loaded at full payload rate with the run's mix (R1) |
+| The rate runs miss: `r1_rate_64` 159 MB/s in and 149 MB/s out per port (output bus 26 % loaded), `r1_rate_128` 272 and 228 MB/s (47 %), `r6_short_reversed` 306 MB/s of data against 391 (300 MB/s at base commit a6b82fd, the tracker no longer limits it); with 4 KB blocks (`rate_4k_contiguous`) all four streams reach 480 to 491 MB/s and the output bus 92 % | in the R1 runs the open engine waits for the read scheduler to take each read start, so write command blocks and then the link's inbound path stall; the scheduler spends 48 core cycles per 64-byte request (two walker descriptor lookups of about 12 cycles, the back end's reservation round trip of about 10); in `r6_short_reversed` the tracker's commit sequencer is idle 54 % of the window and the link's inbound bulk stream is stalled 45 % of cycles ahead of it; the 99.9 % bus arithmetic also needs more write data than the link carries with the command blocks, so the bus would be about 78 % loaded at full payload rate with the run's mix (R1) |
 | A read stopped by an abort or a failure after sending data gives a response that does not name its last bulk frame (`read_abort_names_frame`, `read_parity_error` fail) | the read stream does not report the sequence number of the last frame sent for a stopped exchange |
 | The context cache keeps no SEC-DED on chip | one pipeline stage is not enough, because the read response, the victim write-back and the close's change of item 0 would each need a decode, and the change an encode after it. By our count of the pipeline that costs every read hit a cycle (one every four cycles instead of three) and every close two. Not attempted, so an upset in a cached item is not detected |
 | A read whose response never arrives, or whose tag bytes have a parity error, waits for ever (`read_response_lost`, `read_tag_parity` fail) | there is no read timeout; the interface specification does not yet give its time, status or counter, so the scenarios accept any failing status |
