@@ -60,7 +60,7 @@ Met:
 - The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan, and its bitstream packs (`runs/2026-12-21-first-full`, seeds 1 to 3); timing is not closed.
 - The back-end testbench stops the cache chip's clock in mid-response and takes the lock of each PLL away in turn, and is seen to fail on three planted faults (base commit 0c6d0d1 with the changes of the back-end unit note).
 - All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
-- Out of context on grade 8, at a third above their clocks: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz on seeds 1/2 (167/167/120 wanted), context unit core side 128.5/123.5 MHz and sram side 213.0/216.0 MHz with its crossing FIFOs (120/167 wanted), receive alignment 177.0/176.3 MHz (167 wanted), write tracker 131.5 MHz and read CRC 128.0 MHz (the lowest of seeds 1 and 2, bare and in their shells), command unit 125.7/121.9 MHz (seeds 1/2), back-end 137.5/195.3/181.7 MHz (core/beo/bei, the lower of seeds 1 and 2) and register unit 149.8 MHz.
+- Out of context on grade 8, at a third above their clocks: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz on seeds 1/2 (167/167/120 wanted), context unit core side 128.5/123.5 MHz and sram side 213.0/216.0 MHz with its crossing FIFOs (120/167 wanted), receive alignment 177.0/176.3 MHz (167 wanted), write tracker 124.0 MHz and read CRC 128.0 MHz (the lowest of seeds 1 and 2, bare and in their shells), command unit 125.8 MHz, back-end 137.5/195.3/181.7 MHz (core/beo/bei, the lower of seeds 1 and 2) and register unit 149.8 MHz.
 
 Open: everything in the known-issues list below.
 
@@ -75,7 +75,7 @@ Open: everything in the known-issues list below.
 | The write stream's fragment search can hold its commits for up to about 370 cycles in the worst arrival order | three-cycle probes over candidates filtered by four tag bits; not measured in a testbench run |
 | Walker port times at 113.6 and 109.8 MHz out of context (seeds 1 and 2), short of the 120 MHz goal (base commit 43cae00 with the changes of the walker note; the rate margin is 19 % on frames and 20 % on descriptor reads) | on both seeds the worst path runs from the loop state through the choice of the next search store address into that store's eight EBRs, about three quarters routing, 3.1 ns of it on the last hop |
 | Walker port is 10,940 logic cells per port after packing (36 EBRs), against an aim of 7,500 | the line compare is now a context table in block RAM; the four-way slot lookups, the 30-bit walk arithmetic and the boundary buffers remain in logic |
-| The write tracker keeps up with frames in any order at 64-byte blocks only from about 210-byte frames; 160-byte frames reach 0.81 of the port rate in its `rate_160` case | the commit sequencer spends about 24 cycles per frame on two record read-modify-writes; the walker note's worst case of 160-byte frames is not met by the tracker |
+| The write tracker reads a record set's eight ways at once, which costs each tracker 451 logic cells and six EBRs more than base commit a6b82fd (5,725 logic cells and 15 EBRs after packing); two trackers and two read CRC generators now take about 13,570 logic cells against a budget of 10,000 | the lookup needs the eight tag compares and a second record table for the sums; it lets 160-byte frames in any order reach 1.17 of the port rate in the tracker's `rate_160` case, against 0.81 before |
 | Read rate with scattered 64-byte blocks was 0.87 Gb/s per port at the top level with the cache latency of 2 us (`read_scattered_64`, RTL at 0c6d0d1); the new read staging reaches 4.08 Gb/s in the streams' own testbench, and the top-level run is not yet repeated | four 1,024-byte slots held one read request each; 32 read entries and a ring now share the staging |
 | With both ports writing and reading scattered 64-byte blocks (the R1 corner), 32 read entries per port carry 320 MB/s of reads while a write backlog of 542 beats lasts in the output order (arithmetic, not run) | the backlog stretches a read's round trip to 6.4 us; no tag bit is free for more entries without shortening the request length, which would raise the output bus load |
 | One-block exchanges complete at 1.72 M/s per port with writes and reads in turn (`small_io_rate`) and 1.61 M/s with writes alone (`small_io_writes`), against 3.85 M/s, and responses leave up to 29.5 us after their last byte, against 4 us (base commit 43cae00 with the changes of the walker note; 1.28 and 1.14 M/s, 39.6 us without them) | an open waits for every acknowledgement close, and the close's SRAM read of the index entry is now its longest part; the walker answers a drop in three cycles and no longer misses in this run; the responses wait behind the command blocks held in the link |
@@ -86,7 +86,7 @@ Open: everything in the known-issues list below.
 | In `one_block_exchanges` the last closes finish more than 25 us after the last response (`POOL_FREE` 2 chunks short when read then), so the scenario waits 100 us before reading the registers | not found; possibly lane drops waiting behind the lanes' chunk loads |
 | `one_block_exchanges` reads `ECC_COUNT` as about 3,000 uncorrectable errors | about a third of the lists find their lane busy (a drop or a chunk load) for the 15 cycles the command unit waits, go to the SRAM only, and the walker's chunk read counts the unwritten descriptor items past the chunk's count as uncorrectable |
 | At the SRAM corner of 4,096 open exchanges (`sram_corner`) port A carries 173.7 MB/s in and 157.2 MB/s out, against 450, at 53.2 M SRAM accesses/s (43 % of the SRAM's cycles) (base commit 43cae00 with the changes of the walker note; 145.9 and 133.8 MB/s without them) | the per-exchange and per-block costs above, and walker lane misses (walker 0 waits for chunks 42 % of the time); the chunk reader now sets the pace of a miss, the victim line's clear having shrunk to its few chunks; the arithmetic gives 120.9 M accesses/s (96.7 %) at the full rate |
-| The rate runs miss: `r1_rate_64` 159 MB/s in and 149 MB/s out per port (output bus 26 % loaded), `r1_rate_128` 272 and 228 MB/s (47 %), `r6_short_reversed` 316 MB/s of data against 391; with 4 KB blocks (`rate_4k_contiguous`) all four streams reach 480 to 491 MB/s and the output bus 92 % | in the R1 runs the open engine waits for the read scheduler to take each read start, so write command blocks and then the link's inbound path stall; the scheduler spends 48 core cycles per 64-byte request (two walker descriptor lookups of about 12 cycles, the back end's reservation round trip of about 10); in `r6_short_reversed` the write tracker's commit sequencer needs about 37 cycles per 160-byte frame, 15 of them reading a record set's eight ways one at a time; the 99.9 % bus arithmetic also needs more write data than the link carries with the command blocks, so the bus would be about 78 % loaded at full payload rate with the run's mix (R1) |
+| The rate runs miss: `r1_rate_64` 159 MB/s in and 149 MB/s out per port (output bus 26 % loaded), `r1_rate_128` 272 and 228 MB/s (47 %), `r6_short_reversed` 306 MB/s of data against 391 (300 MB/s at base commit a6b82fd, the tracker no longer limits it); with 4 KB blocks (`rate_4k_contiguous`) all four streams reach 480 to 491 MB/s and the output bus 92 % | in the R1 runs the open engine waits for the read scheduler to take each read start, so write command blocks and then the link's inbound path stall; the scheduler spends 48 core cycles per 64-byte request (two walker descriptor lookups of about 12 cycles, the back end's reservation round trip of about 10); in `r6_short_reversed` the tracker's commit sequencer is idle 54 % of the window and the link's inbound bulk stream is stalled 45 % of cycles ahead of it; the 99.9 % bus arithmetic also needs more write data than the link carries with the command blocks, so the bus would be about 78 % loaded at full payload rate with the run's mix (R1) |
 | The context cache keeps no SEC-DED on chip | one pipeline stage is not enough, because the read response, the victim write-back and the close's change of item 0 would each need a decode, and the change an encode after it. By our count of the pipeline that costs every read hit a cycle (one every four cycles instead of three) and every close two. Not attempted, so an upset in a cached item is not detected |
 | A read whose response never comes, or comes with a parity error in its tag, keeps its read entry until the port is reset; more than 16 such entries take scattered 64-byte reads below line rate | a timed-out entry is quarantined so that no later reservation can match its late response after the generation wraps |
 | While the cache chip's clock is stopped, read requests wait, and a read exchange whose next request was not yet sent ends only when the clock returns | each request needs the input side's acknowledgement of its reservation; the watchdog holds `bei_stop` and counts the stop, but nothing fails those exchanges early |
