@@ -81,7 +81,7 @@ The timeout has to pass every legal response and still end a read that can't com
 - 10 us in the cache, the interface's assumed maximum;
 - 8.2 us on the input bus behind both ports' other responses (2 x (512 + 32) beats at 133 M beats/s).
 
-That is 36 us. The timer counts ticks of 1,024 unstopped core cycles (11.38 us) in 3 bits, each entry keeps the tick of its acknowledgement, and a sweep reads one entry a cycle. An entry whose age reaches 5 ticks is expired, which happens 45.5 to 57.2 us after its acknowledgement, with a margin of 26 % over the legal case. A lost response holds the frames queued behind it for at most that time, because frames leave in order.
+That is 36 us. The timer counts ticks of 1,024 unstopped core cycles (11.38 us) in 3 bits, each entry keeps the tick of its acknowledgement in LUT RAM, and a sweep reads one entry a cycle. Whether an entry's cancel was a timeout is kept in LUT RAM as well, because it is written only by the cancel and read only by the entry's event. An entry whose age reaches 5 ticks is expired, which happens 45.5 to 57.2 us after its acknowledgement, with a margin of 26 % over the legal case. A lost response holds the frames queued behind it for at most that time, because frames leave in order.
 
 An expired entry is cancelled through the reservation queue, and so is every outstanding entry of an exchange that has ended, when the read stream asks for it on ``rd_cancel``. Such an asked cancel is not a timeout and is not counted. The receiver then clears the entry's live bit and answers ``cancelled``:
 
@@ -523,6 +523,38 @@ Read staging, with the changes of this note
 The core and beo clocks meet their targets on both seeds. The bei clock does not: 161.7 and 156.7 MHz against 178 MHz, which is above its 133 MHz rate but without the margin. The worst paths run from the decode stage (the header flag and the response's completion) through the apply decision of a held reservation or cancel into the live and quarantine bits. Runs between the steps below moved between 156 and 174 MHz with the placement, so the remaining gap is one or two logic levels.
 
 The growth is the read entries' state, timers and cancels in the core (32 entries per port) and, in the receiver, the 64-entry reservation table, the live and quarantine bits with their one-hot masks, and the bypass that keeps the decode's view of them current. The receiver reached its figure in these steps: the reservation table moved from a block RAM (4.3 ns clock-to-out in front of the compare) to LUT RAM, the live and quarantine bits are read as a beat enters and brought up to date on the way, the test that holds a reservation, cancel or flush back is made a cycle ahead, the table is written a cycle after the reservation is applied, and the entry masks are registered one-hot.
+
+The read entries' state was then made smaller. Each entry used to work out its own next state from its event, which repeated the event decode 32 times per port. The named entry's state is now read once as the event enters, with the writes of that cycle (the event before, a cancel, a reservation, a port reset) applied in their order, and the next state is decided once from that register and written to the one entry. The acknowledgement ticks and the timeout flags of the cancels moved into LUT RAM, because each has one writer and one reader. Reading the state straight from the entry named by the registered event (without the entry stage) took the core clock to 111.1 MHz, so the read was moved a stage ahead. With these changes, ``backend_unit`` takes the following (``time-backend SEED=n``).
+
+.. list-table:: ``backend_unit``, read entry state decided once
+   :header-rows: 1
+
+   * - Run
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - TRELLIS_RAMW
+     - DP16KD
+     - fmax ``clk``
+     - fmax ``clk_beo``
+     - fmax ``clk_bei``
+   * - seed 1
+     - 4,469
+     - 2,832
+     - 151
+     - 10
+     - 129.4 MHz
+     - 195.2 MHz
+     - 157.7 MHz (missed)
+   * - seed 2
+     - 4,469
+     - 2,832
+     - 151
+     - 10
+     - 123.4 MHz
+     - 190.7 MHz
+     - 182.5 MHz
+
+That is 989 logic cells fewer than before. The bei clock still misses on seed 1, on the receiver's paths described above, which this change does not touch.
 
 Tests
 -----

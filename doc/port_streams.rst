@@ -133,7 +133,7 @@ Queue depths
 Read stream
 -----------
 
-``read_start`` allocates one of 64 exchange entries and reads context item 0 for the generation. The entries are held in distributed RAM. A 2,048 x 6 owner map in one block RAM gives the entry of each tag for the stop match, and only the valid, requesting, referenced and failure bits of the 64 entries are flip-flops. The free entry is searched one cycle ahead, and no start is taken in the cycle after an allocation or a frame push. An entry is free when no exchange holds it, none of its frames is queued and no failure of it waits to be reported. The entry keeps the tag, generation, lane, descriptor count, total stream words, the next descriptor and the words of it already requested. The read stream writes no context items; items 4 and 5 stay unused because the 64 active exchanges live on chip and the running CRC lives in ``read_crc``.
+``read_start`` allocates one of 64 exchange entries and reads context item 0 for the generation. The entries are held in block RAM (two EBR). The picked entry is read in the pick state and loaded into registers in the cycle after, which adds one cycle to the planning of each frame. No entry is written in either state, so the RAM needs no bypass. A 2,048 x 6 owner map in one block RAM gives the entry of each tag for the stop match, and only the valid, requesting, referenced and failure bits of the 64 entries are flip-flops. The free entry is searched one cycle ahead, and no start is taken in the cycle after an allocation or a frame push. An entry is free when no exchange holds it, none of its frames is queued and no failure of it waits to be reported. The entry keeps the tag, generation, lane, descriptor count, total stream words, the next descriptor and the words of it already requested. The read stream writes no context items; items 4 and 5 stay unused because the 64 active exchanges live on chip and the running CRC lives in ``read_crc``.
 
 Read staging
 ~~~~~~~~~~~~
@@ -410,6 +410,33 @@ On both seeds the worst path now lies in the write side (seed 1: the dispatch's 
 - the search for the next failure to report, the cancel sweep and the test whether a leaving frame is its exchange's last are each registered a cycle ahead.
 
 The read side grew by about 2,300 logic cells, 100 flip-flops and 165 LUT RAM cells. The staging needs queues of frames, pieces and requests, a record per read entry, the stop and failure sequence numbers per exchange and the cancel sweep. Moving the 64 tags of the stop match (704 flip-flops and their compares) into a 2,048-entry owner map in one EBR paid for part of it. The memories that are read and written in the same cycle are written and read in separate processes, so none is given a read-first bypass.
+
+The redesign left the whole image at 86,799 logic cells of the device's 83,640, so we moved the widest read-side table, the 64 exchange entries (82 bits each), out of distributed RAM. Synthesized on its own (``synth_ecp5 -nowidelut``, nextpnr ``--pack-only``), the read stream took the following on base commit a659552 and with the changes of this note:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read stream
+     - Logic cells
+     - Flip-flops
+     - LUT RAM cells
+     - EBR
+   * - base a659552
+     - 7,678
+     - 2,753
+     - 254
+     - 1
+   * - exchange table in block RAM
+     - 7,019
+     - 2,748
+     - 182
+     - 3
+
+The entry was first read at the picked index as it was chosen, which saved a cycle per frame (6,988 logic cells), but then the priority search over 64 exchanges ran into the block RAM's address (9.9 ns, 100.6 MHz on seed 1). The read now starts from the registered index in the pick state. ``time-stream`` then reaches 110.4 MHz on seed 1 and 111.3 MHz on seed 2 (101.2 and 105.5 MHz in the table above), still short of 120 MHz. The worst path of seed 1 is in the write stream (the commit queue's read pointer into ``final_good``), and that of seed 2 runs from the open request's word count into the request buffer. The extra cycle per frame does not show in the rate runs of ``test-stream``, which read at 4.07, 4.08 and 4.07 Gb/s as before.
+
+The frame queue was tried in block RAM as well (6,826 logic cells, 5 EBR). It was put back into distributed RAM, because the head frame then comes out of the RAM (4.3 ns clock to output) into the sender's pointer logic, and the seed 1 run fell to 83.2 MHz. The read stream is therefore only 659 logic cells smaller, and stays well above the roughly 4,000 logic cells of the read stream before the redesign. Most of the rest scales with the 64 exchanges (at the base, a build with 32 exchanges takes 2,100 logic cells less): the valid, requesting, referenced, failure and sent bitmaps, their priority searches and the 64-way multiplexers that read them.
+
+With these changes and the smaller read entry state of the back-end (see the back-end note), ``make area`` on base commit a659552 gives 84,241 logic cells for the whole image, 2,558 fewer than before but still 601 above the device.
 
 Interfaces
 ----------

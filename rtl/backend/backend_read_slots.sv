@@ -162,6 +162,7 @@ module backend_read_slots
 
   // ENTRY STATES
   entry_state_t state [32];
+  (* ram_style = "distributed" *)
   logic [2:0]   stamp [32];
   logic [2:0]   now;
   logic [$clog2(TICK)-1:0] tick_count;
@@ -188,7 +189,8 @@ module backend_read_slots
   logic        cancel_request_timed;
   logic [4:0]  cancel_entry;
   logic [31:0] cancel_wanted;
-  logic [31:0] cancel_timed;
+  (* ram_style = "distributed" *)
+  logic        cancel_timed [32];
   logic        cancel_hit, cancel_hit_last;        // an event names the cancel's entry
   logic        expire_hit, expire_hit_last;
   logic        cancel_sent;                        // a cancel left last cycle
@@ -262,8 +264,52 @@ module backend_read_slots
 
   assign live_events = event_valid_q && flushes == '0 && !flush_request && !port_reset;
 
+  // The named entry's state is read as the event enters, with this cycle's
+  // writes applied in their order, so that the decision below starts from a
+  // register.
   entry_state_t event_state;
-  assign event_state = state[event_entry_q];
+  entry_state_t event_next;
+  logic         event_moves;
+
+  always_ff @(posedge clk)
+    if (port_reset)
+      event_state <= ENTRY_FREE;
+    else if (event_moves && event_entry_q == event_entry)
+      event_state <= event_next;
+    else if (send_cancel && cancel_entry == event_entry)
+      event_state <= ENTRY_CANCELLING;
+    else if (send_reserve && held_tag[4:0] == event_entry)
+      event_state <= ENTRY_RESERVING;
+    else
+      event_state <= state[event_entry];
+
+  // The event's next state is worked out once, on the named entry's state
+  always_comb begin
+    event_next = event_state;
+    case (event_kind_q)
+      EVENT_ACK:
+        if (event_state == ENTRY_RESERVING)
+          event_next = ENTRY_LIVE;
+      EVENT_FULL:
+        if (event_state == ENTRY_LIVE)
+          event_next = ENTRY_FREE;
+        else if (event_state == ENTRY_CANCELLING)
+          event_next = ENTRY_CANCEL_DONE;
+      EVENT_CANCELLED:
+        if (event_state == ENTRY_CANCELLING && event_flag_q)
+          event_next = ENTRY_FREE;
+        else if (event_state == ENTRY_CANCELLING)
+          event_next = ENTRY_QUARANTINE;
+        else if (event_state == ENTRY_CANCEL_DONE)
+          event_next = ENTRY_FREE;
+      EVENT_RELEASED:
+        if (event_state == ENTRY_QUARANTINE)
+          event_next = ENTRY_FREE;
+      default: ;
+    endcase
+  end
+
+  assign event_moves = live_events && event_next != event_state;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -301,9 +347,8 @@ module backend_read_slots
       // The sweep judged its entry live a cycle ago. Only a full event can end
       // a live entry, so a cancel is dropped when an event names its entry.
       if (send_cancel) begin
-        cancel_request             <= 1'b0;
-        state[cancel_entry]        <= ENTRY_CANCELLING;
-        cancel_timed[cancel_entry] <= cancel_request_timed;
+        cancel_request      <= 1'b0;
+        state[cancel_entry] <= ENTRY_CANCELLING;
       end else if (cancel_request && (cancel_hit || cancel_hit_last)) begin
         cancel_request <= 1'b0;
       end else if (!cancel_request && expire_valid && !expire_hit && !expire_hit_last &&
@@ -313,32 +358,8 @@ module backend_read_slots
         cancel_entry         <= expire_entry;
       end
 
-      // Each entry takes its own event, so no entry's state is selected first
-      for (int n = 0; n < 32; n++)
-        if (live_events && event_entry_q == 5'(n))
-          case (event_kind_q)
-            EVENT_ACK:
-              if (state[n] == ENTRY_RESERVING)
-                state[n] <= ENTRY_LIVE;
-            EVENT_FULL:
-              if (state[n] == ENTRY_LIVE)
-                state[n] <= ENTRY_FREE;
-              else if (state[n] == ENTRY_CANCELLING)
-                state[n] <= ENTRY_CANCEL_DONE;
-            EVENT_CANCELLED:
-              if (state[n] == ENTRY_CANCELLING) begin
-                if (event_flag_q)
-                  state[n] <= ENTRY_FREE;
-                else
-                  state[n] <= ENTRY_QUARANTINE;
-              end
-              else if (state[n] == ENTRY_CANCEL_DONE)
-                state[n] <= ENTRY_FREE;
-            EVENT_RELEASED:
-              if (state[n] == ENTRY_QUARANTINE)
-                state[n] <= ENTRY_FREE;
-            default: ;
-          endcase
+      if (event_moves)
+        state[event_entry_q] <= event_next;
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -358,6 +379,10 @@ module backend_read_slots
   always_ff @(posedge clk)
     if (live_events && event_kind_q == EVENT_ACK)
       stamp[event_entry_q] <= now;
+
+  always_ff @(posedge clk)
+    if (send_cancel && !port_reset)
+      cancel_timed[cancel_entry] <= cancel_request_timed;
 
   // A response completed between a port reset and the receiver's flush is
   // dropped here, and counted as the receiver counts the ones after it.

@@ -248,8 +248,9 @@ module read_stream
   logic [EXCHANGES-1:0] fail_pending;          // failure not yet reported
   logic [EXCHANGES-1:0] sent_any;
   logic [EXCHANGES-1:0] allocated;
-  (* ram_style = "distributed" *)
-  exchange_t            table_memory [EXCHANGES];  // kept out of block RAM, which the walker lanes need
+  (* ram_style = "block" *)
+  exchange_t            table_memory [EXCHANGES];
+  exchange_t            table_read;
   logic [10:0]          tag_copy [EXCHANGES];      // read by the stop match
   logic [FW-1:0]        last_frame [EXCHANGES];
   logic [20:0]          fail_info [EXCHANGES];     // {tag, status, command}
@@ -436,7 +437,7 @@ module read_stream
   // ==========================================================================
 
   typedef enum logic [3:0] {
-    S_IDLE, S_START_READ, S_START_WAIT, S_START_ALLOC, S_PICK, S_NEXT, S_DESC, S_DESC_USE,
+    S_IDLE, S_START_READ, S_START_WAIT, S_START_ALLOC, S_PICK, S_LOAD, S_NEXT, S_DESC, S_DESC_USE,
     S_CUT, S_MERGE_NEXT, S_MERGE_DESC, S_MERGE_USE, S_CLOSE, S_FAIL
   } sched_state_t;
 
@@ -511,6 +512,12 @@ module read_stream
     pick_found = pick_any[6];
     pick_index = pick_upper[6] ? pick_upper[EW-1:0] : pick_any[EW-1:0];
   end
+
+  // The picked entry is read from block RAM in the pick state and loaded in
+  // the next. No table write is made in either.
+  always_ff @(posedge clk)
+    if (sched_state == S_PICK)
+      table_read <= table_memory[exchange_index];
 
   // A table entry is free when no exchange holds it, none of its frames is
   // queued and no failure of it waits to be reported. The free entry is found
@@ -666,6 +673,8 @@ module read_stream
         S_START_ALLOC:
           sched_state <= start_error ? S_FAIL : S_IDLE;
         S_PICK:
+          sched_state <= S_LOAD;
+        S_LOAD:
           sched_state <= S_NEXT;
         S_NEXT:
           if (!next_valid || next_ready)
@@ -781,10 +790,10 @@ module read_stream
 
   // Frame construction
   always_ff @(posedge clk) begin
-    if (sched_state == S_PICK) begin
-      entry            <= table_memory[exchange_index];
-      chunk_next_block <= table_memory[exchange_index].next_block;
-      chunk_position   <= table_memory[exchange_index].position;
+    if (sched_state == S_LOAD) begin
+      entry            <= table_read;
+      chunk_next_block <= table_read.next_block;
+      chunk_position   <= table_read.position;
       frame_pieces     <= '0;
     end
     if (sched_state == S_DESC_USE) begin

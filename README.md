@@ -69,9 +69,10 @@ Open: everything in the known-issues list below.
 | Issue | Reason |
 |---|---|
 | The design fills about 97 % of the device's logic cells (about 80,800 of 83,640 after synthesis, against the requirements' estimate of 48,000 LUTs), so the full-size run is congested and timing far from closed. After packing, base commit 0c6d0d1 takes 81,205 logic cells and 40,579 flip-flops, and with the register stages in the link, I/O and context units 81,408 and 41,721 | every unit came out larger than its estimate; the walker lanes were restructured from 60,000 to about 23,000 logic cells, and large distributed RAMs moved to block RAM, but the port streams (about 15,000 cells, a unit the estimate does not list), the trackers and the walkers' small tables remain large |
+| The whole image does not fit: `make area` gives 84,241 logic cells after packing against the device's 83,640 (base a659552 with the exchange table of the read stream in block RAM and the back-end's read entry state decided once) | the read staging redesign added about 2,800 logic cells to each port's read stream; the read stream is still about 7,000 logic cells out of context, most of it the 64-exchange bitmaps, their searches and multiplexers |
 | The first full-size run (`runs/2026-12-21-first-full`, exploratory, commit b470d48) places and routes with the committed pins and the bitstream packs, but at 99.6 % of the logic cells, and the core reaches 61 to 66 MHz against 90; rx_a, rx_b, tx_a and sram miss by 2 to 18 % on some seeds | congestion (most of each worst path is routing) and port-reset and handshake paths that cross units combinationally; the record lists the fixes that follow. The link layer, the receive alignment, the SRAM controller and the context unit have since been restructured for their paths of that run (see their unit notes), and are measured out of context only |
-| Port streams time at 101.2 and 105.5 MHz out of context (seeds 1 and 2), short of the 120 MHz goal | the worst paths are now in the write side (dispatch class queue, result queue into the inbound ready); the read side was re-registered with its staging change |
-| The back-end's bei clock times at 161.7 and 156.7 MHz out of context (seeds 1 and 2), short of the 178 MHz goal (its rate is 133 MHz) | the receiver's decode, the apply decision of a held reservation or cancel and the live and quarantine bits of 64 read entries are two logic levels too deep |
+| Port streams time at 110.4 and 111.3 MHz out of context (seeds 1 and 2, with the exchange table in block RAM), short of the 120 MHz goal | the worst path of seed 1 is in the write side (commit queue read pointer into the final verdict), that of seed 2 in the read stream (the open request's word count into the request buffer) |
+| The back-end's bei clock times at 157.7 MHz out of context on seed 1 (182.5 MHz on seed 2), short of the 178 MHz goal (its rate is 133 MHz) | the receiver's decode, the apply decision of a held reservation or cancel and the live and quarantine bits of 64 read entries are two logic levels too deep |
 | The write stream's fragment search can hold its commits for up to about 370 cycles in the worst arrival order | three-cycle probes over candidates filtered by four tag bits; not measured in a testbench run |
 | Walker port times at 105.3 and 115.1 MHz out of context (seeds 1 and 2), short of the 120 MHz goal, with a 5 % rate margin on frames and 6 % on descriptor reads | the worst paths run through a step's decision into the walk state's enables and through the eviction check into a slot record's write enable, three quarters routing; the wait-cycle compares start at the EBR's 4.3 ns clock to output; the registered checks and boundary buffers took half the rate margin |
 | Walker port is 11,313 logic cells per port after packing, against an aim of 7,500 | the line compare, the four-way slot lookups and the 30-bit walk arithmetic remain in logic; a context-indexed line table in block RAM is the next step |
