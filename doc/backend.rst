@@ -1,13 +1,13 @@
 Back-end unit and register unit
 ===============================
 
-The back-end unit stands between the two ports' streams and the 64-bit back-end bus. It stages each port's writes until their frame's verdict, puts released writes and read requests of both ports into one output order, inserts status records and register replies into that order, and drives the output bus in the beo domain. On the input bus it routes read responses by tag straight into each port's read staging ring in the bei domain and passes register accesses to the register unit. The register unit holds the register map, the counters, the error log and the link supervisor.
+The back-end unit stands between the two ports' streams and the 64-bit back-end bus. It stages each port's writes until their frame's verdict, puts released writes and read requests of both ports into one output order, inserts status records and register replies into that order, and drives the output bus in the beo domain. On the input bus it routes read responses by tag straight into the read staging slots in the bei domain and passes register accesses to the register unit. The register unit holds the register map, the counters, the error log and the link supervisor.
 
 Files, all in ``rtl/backend``:
 
 - ``backend_unit.sv``: the unit, with the output order and the crossings;
 - ``backend_write_staging.sv``: one port's write ring;
-- ``backend_read_slots.sv``: one port's read entries, their reservations and timeouts, and the staging ring;
+- ``backend_read_slots.sv``: one port's read slots and reservations;
 - ``backend_sender.sv``: the output bus sender (beo domain);
 - ``backend_receiver.sv``: the input bus receiver (bei domain);
 - ``backend_fifo.sv``, ``backend_sync.sv``: gray-pointer async FIFO and two-flop synchronizer;
@@ -63,54 +63,31 @@ Flow control on the output bus
 Read staging
 ------------
 
-Each port has a staging ring of 512 beats (4 KB) in one 512 x 64 memory (two EBRs) and 32 read entries. The receiver writes the ring in the bei domain, and the read stream reads it in the core domain with a latency of two cycles. The read stream chooses the entry and the ring space of each request (see the port streams note). ``slot_rd_ready`` is a flip-flop, high except in a port reset.
+Each port has four slots of 1,024 bytes (128 beats) in one 512 x 64 memory (two EBRs). The receiver writes it in the bei domain, and the read stream reads it in the core domain with a latency of two cycles. ``slot_rd_ready`` is high except in a port reset.
 
 Reservations
 ~~~~~~~~~~~~
 
-A read request from the read stream carries its tag ``{ctx, generation, entry}``, its length and its ring address. It is held in one register (``rd_req_ready`` is a flip-flop), and its reservation ``{entry, ctx, generation, words, ring}`` goes to the receiver through the reservation queue (async FIFO, core to bei) while the header waits in an 8-entry header queue. The receiver writes the reservation into its table and returns an acknowledgement through the event queue (async FIFO, bei to core). Each acknowledged header goes into the output order, which is the request's place in the order. The response can therefore never reach the receiver before its reservation. Up to eight reservations per port are in flight, so the handshake adds about 12 core cycles of latency but does not limit the request rate.
+A read request from the read stream names its slot in its tag ``{ctx, generation, slot}``. The slot's reservation ``{ctx, generation, words}`` is first sent to the receiver through the reservation queue (async FIFO, core to bei). The receiver writes it into its table of eight entries and returns an acknowledgement through the event queue (async FIFO, bei to core). Only then does the request go into the output order and is ``rd_req_ready`` given. The response can therefore never reach the receiver before its reservation. Each port has one reservation in flight. The handshake adds about 10 core cycles to a request that covers up to 128 beats.
 
-Each entry is free, reserving, live, cancelling or quarantined in the core. The receiver reports a complete response with a full event ``{port, entry, error}`` and frees the entry. The core passes every event on to the read stream as a one-cycle ``rd_done`` with the flags ``finished`` (the request is over), ``error``, ``timeout`` and ``free`` (the entry may be reserved again).
+Each slot is free, pending, live or full in the core. The receiver reports each complete response with a full event ``{port, slot, error}``. Events arrive in the order the receiver made them, so a full event for a slot always arrives before the acknowledgement of that slot's next reservation. A full event that finds its slot live makes it full. In any other state the response is stale and is counted in ``STALE_READS``. ``slot_full`` and ``slot_error`` are levels, cleared by ``slot_release`` or by the port reset.
 
-Read timeout
-~~~~~~~~~~~~
-
-The timeout has to pass every legal response and still end a read that can't complete well inside the specification's 100 us. A read is timed from its placement in the output order, and the time runs only while ``beo_stop``, synchronized into the core, is low. Without stops, a legal response can take:
-
-- 17.8 us in the output order behind both ports' released writes (2 x 511 beats) at 7/16 of the bus, because status records take at most half and replies one beat in 16;
-- 10 us in the cache, the interface's assumed maximum;
-- 8.2 us on the input bus behind both ports' other responses (2 x (512 + 32) beats at 133 M beats/s).
-
-That is 36 us. The timer counts ticks of 1,024 unstopped core cycles (11.38 us) in 3 bits, each entry keeps the tick of its acknowledgement in LUT RAM, and a sweep reads one entry a cycle. Whether an entry's cancel was a timeout is kept in LUT RAM as well, because it is written only by the cancel and read only by the entry's event. An entry whose age reaches 5 ticks is expired, which happens 45.5 to 57.2 us after its acknowledgement, with a margin of 26 % over the legal case. A lost response holds the frames queued behind it for at most that time, because frames leave in order.
-
-An expired entry is cancelled through the reservation queue, and so is every outstanding entry of an exchange that has ended, when the read stream asks for it on ``rd_cancel``. Such an asked cancel is not a timeout and is not counted. The receiver then clears the entry's live bit and answers ``cancelled``:
-
-- if the response was complete before the cancel, its full event came first and the data is used;
-- if the response was being written, it is cut and discarded, and the entry is free again;
-- otherwise the entry is quarantined. Its tag stays in the table, so that the late response, when it comes, is discarded, counted in ``STALE_READS`` and frees the entry. No later reservation can match it, whatever the generation has done meanwhile.
-
-A response whose tag bytes have a parity error is never routed and its entry stays quarantined until the port is reset. A port therefore loses one entry for each such response, and the read rate with scattered 64-byte blocks falls below line rate once more than 16 entries are lost.
-
-Port reset
-~~~~~~~~~~
-
-A port reset sets the port's entries free and clears the header queue. The back-end then sends a flush through the reservation queue, drops the port's events until the receiver answers it, and holds ``rd_req_ready`` low until then. The flush clears the port's live and quarantine bits and cuts a response being written to the port. A response completed between the port reset and the flush is counted stale in the core, and one arriving after the flush is stale at the receiver, so no late response is written into the ring once the read stream uses it again.
+A port reset sets the port's slots free. Their responses, when they come, are counted as stale and discarded. The receiver's table is not cleared by a port reset, since it is in the bei domain. A late response may still be written into its old slot memory, but no full event can make that slot full, so nothing reads it.
 
 Receiver
 ~~~~~~~~
 
-The receiver registers each beat, checks its parity and reads the table entry named by the tag's port and entry bits (LUT RAM, 64 entries), with the entry's live and quarantine bits. It compares context, generation and length in the next stage, and decodes in the third. The live and quarantine bits are brought up to date on the way with the updates of the two cycles in between, so the decode sees them as they stand. No reservation, cancel or flush is applied while a header it names is in the compare or decode stage, so a cancel that meets its response cuts it after the header:
+The receiver registers each beat, checks its parity and looks its tag up in the table, then decodes it:
 
-- a read response whose tag bytes (4 to 7) have good parity and match a live entry is written into the ring from the entry's ring address, one beat a bei cycle. Beats past the reservation's length are not written. A parity error in its other header bytes or in any data beat, a length different from the reservation, or a response cut short by the next header sets the full event's error bit, which the read stream reports as ``BLOCK_CRC``;
-- a read response that matches a quarantined entry is discarded, counted stale and frees the entry;
-- any other read response is stale. It is counted and its beats are discarded;
-- a read response with a parity error in its tag bytes is discarded and counted in ``BAD_ACCESS``, because its entry can't be known;
+- a read response whose tag bytes (4 to 7) have good parity and match a live table entry is written into its slot, one beat a bei cycle. A parity error in its other header bytes or in any data beat, a length different from the reservation, or a response cut short by the next header sets the full event's error bit, which the read stream reports as ``BLOCK_CRC``;
+- a read response that matches no entry is stale. It is counted and its beats are discarded. A reservation that arrives for a slot while a response is being written into it turns that response stale;
+- a read response with a parity error in its tag bytes is discarded and counted in ``BAD_ACCESS``, because its slot can't be known;
 - a register write or read with good parity goes into the register queue. One with a parity error is dropped and counted in ``BAD_ACCESS``;
 - any other class on the input bus is counted in ``BAD_ACCESS`` and discarded.
 
-Responses need no queue space, so ``bei_stop`` is raised only for register traffic and for the event queue. It is registered and asserted when the register queue (32 entries) has 21 or fewer free entries, or the event queue (16 entries) 8 or fewer. The 21 covers the interface's 16 beats and the five beats in the capture pipeline. From the stop decision, the receiver's register and the I/O-cell flop take 2 cycles to the pin, the cache chip up to 8 more, and 6 beats are between the pins and the register queue, so at most 16 further beats can arrive. With register reads flooding in while replies were held back by ``beo_stop`` and the driver reacting 8 cycles late, the testbench saw at least 9 of the 32 entries free. In reset ``backend_io`` holds ``bei_stop`` high.
+Responses need no queue space, so ``bei_stop`` is raised only for register traffic and for the event queue. It is registered and asserted when the register queue (32 entries) has 20 or fewer free entries, or the event queue (16 entries) 8 or fewer. The 20 covers the interface's 16 beats and the beats in the capture pipeline. From the stop decision, the receiver's register and the I/O-cell flop take 2 cycles to the pin, the cache chip up to 8 more, and 5 beats are between the pins and the register queue, so at most 15 further beats can arrive. With register reads flooding in while replies were held back by ``beo_stop`` and the driver reacting 8 cycles late, the testbench saw at least 12 of the 32 entries free. In reset ``backend_io`` holds ``bei_stop`` high.
 
-The core takes one event a cycle, 90 M/s. A response of at least two beats ends at most every second bei cycle (66.5 M/s), and acknowledgements, cancels and flushes are answered only in cycles without a full event or a release.
+The core takes one event a cycle, 90 M/s. A response of at least two beats ends at most every second bei cycle (66.5 M/s), and acknowledgements are sent only in cycles without a full event.
 
 Clock-domain crossings
 ----------------------
@@ -144,12 +121,12 @@ Clock-domain crossings
      - staging ring head, for the ring's free space
    * - core
      - bei
-     - async FIFO, 4 x 37
-     - reservations, cancels and flushes
+     - async FIFO, 4 x 26
+     - reservations
    * - bei
      - core
-     - async FIFO, 16 x 10
-     - acknowledgements, full events, cancel and flush answers, releases
+     - async FIFO, 16 x 5
+     - acknowledgements and full events
    * - bei
      - core
      - async FIFO, 32 x 49, dual-clock EBR
@@ -157,11 +134,7 @@ Clock-domain crossings
    * - bei
      - core
      - dual-clock EBR, 2 x 512 x 64
-     - staging rings; a beat is read only after the full event of its request has crossed
-   * - beo
-     - core
-     - two flops
-     - ``beo_stop`` level, which holds the read timers
+     - slot data; a slot is read only after its full event has crossed
    * - bei
      - core
      - gray counters, 4 bits each, two flops
@@ -207,9 +180,7 @@ At 128-byte blocks we keep the split headers at 0.9 M, which gives 0.4 M more th
 
 The abort budget assumes that records can take half of the bus. With both ports writing 64-byte blocks as fast as the staging takes them (more than the line rate), 2,048 status records posted back to back reached the bus in 30.7 us, 4,096 beats at one record in two beats, and the bus was 100 % busy over that window. The specification's abort budget is 100 us.
 
-Read requests are at most 128 B, so contiguous data costs one request per 128 B instead of one per 1,024-byte frame, 3.5 M requests/s per port. With both ports writing 64-byte blocks and reading contiguous data, the output bus carries 119.1 M write beats, 0.9 M split headers and 7.0 M read requests, 127.0 M beats/s (95.3 %), which leaves 6.3 M beats/s for status records and replies. That is above the 128-byte column but below the 64-byte one, which stays the worst case.
-
-The input bus carries read responses, a header and 8 data beats per 64-byte block unless merged, 119.1 M beats/s of 133 M (89.5 %). Contiguous data needs a header per 128 B, 119.5 M beats/s (89.6 %) for both ports. The receiver takes a beat every bei cycle, so it adds no limit.
+The input bus carries read responses, a header and 8 data beats per 64-byte block unless merged, 119.1 M beats/s of 133 M (89.5 %). The receiver takes a beat every bei cycle, so it adds no limit.
 
 Register unit
 -------------
@@ -329,7 +300,7 @@ Ports
      - ``bw_valid[p]``, ``bw_ready[p]``, ``bw_data[p][63:0]``, ``bw_header[p]``, ``bw_end[p]``; ``bw_verdict_valid[p]``, ``bw_verdict_ready[p]``, ``bw_verdict_good[p]``
      - write stream
    * - read staging
-     - ``rd_req_valid[p]``, ``rd_req_ready[p]``, ``rd_req_tag[p][19:0]``, ``rd_req_address[p][35:0]``, ``rd_req_words_minus_1[p][4:0]``, ``rd_req_ring[p][8:0]``; ``rd_done_valid[p]``, ``rd_done_entry[p][4:0]``, ``rd_done_finished[p]``, ``rd_done_error[p]``, ``rd_done_timeout[p]``, ``rd_done_free[p]``; ``rd_cancel_valid[p]``, ``rd_cancel_entry[p][4:0]``; ``slot_rd_valid[p]``, ``slot_rd_ready[p]``, ``slot_rd_address[p][8:0]``, ``slot_rd_data_valid[p]``, ``slot_rd_data[p][63:0]``
+     - ``rd_req_valid[p]``, ``rd_req_ready[p]``, ``rd_req_tag[p][16:0]``, ``rd_req_address[p][35:0]``, ``rd_req_words_minus_1[p][7:0]``; ``slot_full[p][3:0]``, ``slot_error[p][3:0]``, ``slot_release[p][3:0]``; ``slot_rd_valid[p]``, ``slot_rd_ready[p]``, ``slot_rd_slot[p][1:0]``, ``slot_rd_beat[p][6:0]``, ``slot_rd_data_valid[p]``, ``slot_rd_data[p][63:0]``
      - read stream
    * - status records
      - ``status_valid[p]``, ``status_ready[p]``, ``status_data[p][63:0]``
@@ -479,83 +450,6 @@ The register access queue (32 x 49) was later moved from LUT RAM to a dual-clock
      - 183.5 MHz
      - 197.8 MHz
 
-Read staging, with the changes of this note
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``time-backend`` takes ``SEED=n``. Cells are nextpnr's counts after packing. The base figures are those above, of commit 0c6d0d1 on seed 1:
-
-.. list-table:: ``backend_unit`` with 32 read entries per port
-   :header-rows: 1
-
-   * - Run
-     - TRELLIS_COMB
-     - TRELLIS_FF
-     - TRELLIS_RAMW
-     - DP16KD
-     - fmax ``clk``
-     - fmax ``clk_beo``
-     - fmax ``clk_bei``
-   * - 0c6d0d1, seed 1
-     - 2,047
-     - 1,867
-     - 75
-     - 10
-     - 143.1 MHz
-     - 183.5 MHz
-     - 197.8 MHz
-   * - with these changes, seed 1
-     - 5,458
-     - 2,885
-     - 147
-     - 10
-     - 137.3 MHz
-     - 195.7 MHz
-     - 161.7 MHz (missed)
-   * - with these changes, seed 2
-     - 5,458
-     - 2,885
-     - 147
-     - 10
-     - 126.9 MHz
-     - 191.0 MHz
-     - 156.7 MHz (missed)
-
-The core and beo clocks meet their targets on both seeds. The bei clock does not: 161.7 and 156.7 MHz against 178 MHz, which is above its 133 MHz rate but without the margin. The worst paths run from the decode stage (the header flag and the response's completion) through the apply decision of a held reservation or cancel into the live and quarantine bits. Runs between the steps below moved between 156 and 174 MHz with the placement, so the remaining gap is one or two logic levels.
-
-The growth is the read entries' state, timers and cancels in the core (32 entries per port) and, in the receiver, the 64-entry reservation table, the live and quarantine bits with their one-hot masks, and the bypass that keeps the decode's view of them current. The receiver reached its figure in these steps: the reservation table moved from a block RAM (4.3 ns clock-to-out in front of the compare) to LUT RAM, the live and quarantine bits are read as a beat enters and brought up to date on the way, the test that holds a reservation, cancel or flush back is made a cycle ahead, the table is written a cycle after the reservation is applied, and the entry masks are registered one-hot.
-
-The read entries' state was then made smaller. Each entry used to work out its own next state from its event, which repeated the event decode 32 times per port. The named entry's state is now read once as the event enters, with the writes of that cycle (the event before, a cancel, a reservation, a port reset) applied in their order, and the next state is decided once from that register and written to the one entry. The acknowledgement ticks and the timeout flags of the cancels moved into LUT RAM, because each has one writer and one reader. Reading the state straight from the entry named by the registered event (without the entry stage) took the core clock to 111.1 MHz, so the read was moved a stage ahead. With these changes, ``backend_unit`` takes the following (``time-backend SEED=n``).
-
-.. list-table:: ``backend_unit``, read entry state decided once
-   :header-rows: 1
-
-   * - Run
-     - TRELLIS_COMB
-     - TRELLIS_FF
-     - TRELLIS_RAMW
-     - DP16KD
-     - fmax ``clk``
-     - fmax ``clk_beo``
-     - fmax ``clk_bei``
-   * - seed 1
-     - 4,469
-     - 2,832
-     - 151
-     - 10
-     - 129.4 MHz
-     - 195.2 MHz
-     - 157.7 MHz (missed)
-   * - seed 2
-     - 4,469
-     - 2,832
-     - 151
-     - 10
-     - 123.4 MHz
-     - 190.7 MHz
-     - 182.5 MHz
-
-That is 989 logic cells fewer than before. The bei clock still misses on seed 1, on the receiver's paths described above, which this change does not touch.
-
 Tests
 -----
 
@@ -566,10 +460,9 @@ The scenarios are:
 - register reads and writes, clamping, read-only and undecoded accesses;
 - writes of both ports with good and bad verdicts, status records from both command units, ``beo_stop`` toggled at random;
 - on each port, the first beat of a frame presented with a bad verdict and with a good verdict in the same cycle;
-- eight reads per port answered in reverse order, with a write released behind them, each checked in the staging ring;
-- a response with a parity error, a register read with a parity error, and a response longer than its reservation, whose extra beats must not reach the next request's ring space;
-- a read held past the timeout (45.5 to 57.2 us), its late response freeing the quarantined entry, which is then reused; a response with a parity error in its tag, which times out; a read queued behind a 60 us ``beo_stop``, which must not time out;
-- a port disabled with a read outstanding, whose response is stale, and the entry reused after the flush;
+- four reads per port answered in reverse order, with a write released behind them;
+- a response with a parity error, a register read with a parity error, and a response longer than its request;
+- a slot released before its response and reused, and a port disabled with a read outstanding, both stale;
 - a disable held back until the frame boundary;
 - counters, clear, and the error log past overflow;
 - register reads flooding the input bus against a stopped output bus, with the driver reacting 8 cycles late;
@@ -585,7 +478,3 @@ The scenarios are:
 ``make test-backend-plant`` runs the testbench three times, each with one planted fault, and passes only if each run fails on its own fault: an expected write beat flipped, the input clock watchdog's flag forced high, and the PLL loss strobes forced low.
 
 Not covered here: the neighbours' real RTL, the event queue near full, a response with a parity error in its tag bytes, a reset of the beo or bei domain alone (the specification widens it to the adapter), and a timing bound on the crossings from the routed design.
-
-The removal of the timer's stop hold was checked on a copy: the read behind the 60 us stop then timed out and the test failed.
-
-Not covered here: the neighbours' real RTL, a response cut short, the event queue near full, a cancel asked by the read stream (the streams testbench's model covers the read stream's side), a reset of the beo or bei domain alone (the specification widens it to the adapter), and a timing bound on the crossings from the routed design.

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each finding below has a failing case, and the fix is in the architecture and in the specification. A second set of cases, S1 to S6, was found later by reading the plan against the requirements and was settled the same way. S7 to S11 come from the review of the read staging change (32 read entries per port, a 4 KB staging ring, the read timeout and the stop answer), which was reviewed before its RTL. Tests are named as they are in the verification note, with their result on the design at the last full run of the scenario list. A row whose test has not yet been run says so.
+The plan was reviewed before design work by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each finding below has a failing case, and the fix is in the architecture and in the specification. A second set of cases, S1 to S6, was found later by reading the plan against the requirements and was settled the same way. Tests are named as they are in the verification note, with their result on the design at the last full run of the scenario list. A row whose test has not yet been run says so.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +80,8 @@ The plan was reviewed before design work by working concrete cases through it: r
    * - S3
      - serious
      - A read's last data frame is corrupted and replayed, while its response on the priority channel arrives intact, so the front end completes the I/O without the last 1,024 bytes
-     - The response carries the bulk sequence number of the exchange's last data frame, and the front end holds the response until it has accepted that frame. An aborted or failed read's response names its last frame too: the read stream answers every stop, and reports every failure, with that number
-     - link model (property checked); ``read_last_frame_corrupted`` (passes at the top level); streams testbench, a stop while a frame of the exchange moves on ``tx_bulk`` and the read timeout case (pass; the top level does not yet carry the stop answer to the response)
+     - The response carries the bulk sequence number of the exchange's last data frame, and the front end holds the response until it has accepted that frame
+     - link model (property checked); ``read_last_frame_corrupted`` (passes at the top level)
    * - S4
      - serious
      - A response waiting in the priority queue is lost when the port clock stops, and the abort reports only open exchanges, so an exchange gets no outcome or a wrong one
@@ -122,6 +122,8 @@ The plan was reviewed before design work by working concrete cases through it: r
      - Both ports write 64-byte blocks at line rate and read contiguous data. Requests of at most 128 B put 7.0 M request beats/s on the output bus instead of 0.9 M, 127.0 M beats/s in all, above the 128-byte row of R1
      - Stated in the back-end note's bus budget: 95.3 % of the output bus, 6.3 M beats/s left for status records and replies. The worst case over all loads stays R1's 133.2 M (64-byte writes and scattered 64-byte reads)
      - ``r1_rate_64``, ``r1_rate_128`` (long runs, not yet run)
+
+Rows S7 to S11 are the review of the read staging change with 32 read entries per port, a staging ring and a read timeout. That change was built and passed its unit testbenches (commits ``d5c84a1`` and ``6f319e9``), but with it the image took 84,241 logic cells of the device's 83,640, so it was taken out again before the third full-size run. The design keeps the four 1,024-byte read slots, and the findings stand for the next attempt.
 
 Open engine of the command unit
 -------------------------------

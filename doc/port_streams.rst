@@ -1,7 +1,7 @@
 Port streams
 ============
 
-Each port has one ``port_streams`` unit in the core domain (90 MHz). It holds three parts: the ingress dispatch, which splits inbound bulk frames by payload kind, the write stream, which turns data frames into tracker segments and back-end writes, and the read stream, which fetches read data into the port's staging ring and sends it out in data frames. The unit has no clock crossing of its own. Every interface is a valid/ready stream in the core domain, except the read completions and the stop answers, which are one-cycle pulses.
+Each port has one ``port_streams`` unit in the core domain (90 MHz). It holds three parts: the ingress dispatch, which splits inbound bulk frames by payload kind, the write stream, which turns data frames into tracker segments and back-end writes, and the read stream, which fetches read data into the port's staging slots and sends it out in data frames. The unit has no clock crossing of its own. Every interface is a valid/ready stream in the core domain, except the slot levels and release pulses of the read staging.
 
 The dispatch and the write stream take the port reset from one register in ``port_streams``, and every handshake output of theirs comes from a register that this reset clears. Their valids and readies are therefore low from the third cycle of ``port_rst`` until at least the second cycle after it ends. Inputs from the link, the walker and the context unit enter a two-register buffer, a queue or a register before any deep logic.
 
@@ -34,15 +34,9 @@ We built the unit with these sizes:
    * - active read exchanges
      - 64
      - the specification's interleave limit
-   * - read entries (tags in flight)
-     - 32
-     - cover the round trip of scattered 64-byte reads at line rate (see Read staging)
-   * - staging ring
-     - 512 beats (4 KB)
-     - owned by the back-end, reserved per request in order
-   * - frames, pieces and requests queued
-     - 32, 64, 64
-     - a frame has at most 16 pieces and 24 requests
+   * - staging slots
+     - 4 of 1,024 bytes
+     - owned by the back-end, one read each
 
 Ingress dispatch
 ----------------
@@ -133,119 +127,67 @@ Queue depths
 Read stream
 -----------
 
-``read_start`` allocates one of 64 exchange entries and reads context item 0 for the generation. The entries are held in block RAM (two EBR). The picked entry is read in the pick state and loaded into registers in the cycle after, which adds one cycle to the planning of each frame. No entry is written in either state, so the RAM needs no bypass. A 2,048 x 6 owner map in one block RAM gives the entry of each tag for the stop match, and only the valid, requesting, referenced and failure bits of the 64 entries are flip-flops. The free entry is searched one cycle ahead, and no start is taken in the cycle after an allocation or a frame push. An entry is free when no exchange holds it, none of its frames is queued and no failure of it waits to be reported. The entry keeps the tag, generation, lane, descriptor count, total stream words, the next descriptor and the words of it already requested. The read stream writes no context items; items 4 and 5 stay unused because the 64 active exchanges live on chip and the running CRC lives in ``read_crc``.
-
-Read staging
-~~~~~~~~~~~~
-
-Three things are kept apart: the read entry, which is the tag the cache echoes, the staging ring, where the data lands, and the frame, which is what the sender sends.
-
-- A read entry (32 per port) is bound to one read request from its issue until the back-end reports the request over. Entries turn over once per cache round trip, not once per frame sent.
-- The staging ring holds 512 beats. A request of ``w`` words takes ``ceil(w / 2)`` beats at the ring's write pointer. The ring is freed in order as frames leave.
-- Frames leave in the order they were planned, which keeps every exchange in offset order with no age matrix.
-
-The round trip of one read is the reservation and its acknowledgement (about 12 cycles), the output order and bus (0.1 us), the cache (2 us, the specification's assumption) and the input bus with the completion's crossing (0.1 us), so L = 2.33 us. The sizes follow from it:
-
-.. list-table:: Read staging sizes, one port at 450 MB/s
-   :header-rows: 1
-
-   * - Resource
-     - Needed
-     - Provided
-     - Covers a round trip of
-   * - entries, scattered 64-byte blocks
-     - 6.62 M reads/s x 2.33 us = 15.4
-     - 32
-     - 4.8 us
-   * - entries, contiguous data in 128-byte requests
-     - 3.5 M reads/s x 2.33 us = 8.2
-     - 32
-     - 9.1 us
-   * - ring beats
-     - the frame being sent (128) + 450 MB/s x (L + 0.7 us to plan a frame of 15 blocks) / 8 B = 299
-     - 512
-     - 6.1 us
-
-With both ports writing at the R1 corner, released writes ahead in the output order can stretch the round trip to 6.4 us. The 32 entries then carry 320 MB/s of scattered 64-byte reads while the backlog lasts (see Open points).
+``read_start`` allocates one of 64 exchange entries and reads context item 0 for the generation. The entries are held in distributed RAM (the per-entry valid and tag bits in flip-flops for the stop match), which keeps the unit out of the block RAM that the walker lanes need. The free entry is searched one cycle ahead, and no start is taken in the cycle after an allocation. The entry keeps the tag, generation, lane, descriptor count, total stream words, the next descriptor and the words of it already requested. The read stream writes no context items; items 4 and 5 stay unused because the 64 active exchanges live on chip and the running CRC lives in ``read_crc``.
 
 Scheduler
 ~~~~~~~~~
 
-When a frame record, 136 ring beats, 24 request slots and 16 piece slots are free, the scheduler picks the next requesting exchange after the one served last (round robin over the 64), fetches its next descriptor with a walker ``next`` request and plans one frame:
+When a slot is free, the scheduler picks the next requesting exchange after the one served last (round robin over the 64), fetches its next descriptor with a walker ``next`` request and builds one read:
 
 - The frame budget is 256 words (1,024 bytes) of data and trailers.
-- The first piece is the rest of the current block with its trailer if it fits. Otherwise 256 data words are taken, or 255 when exactly 256 remain, because a frame never ends between a block's last data word and its trailer.
-- After a whole block, the next descriptor is fetched and added as a whole block when it fits with its trailer. It need not continue the cache address. A descriptor that does not fit is fetched again for the next frame.
-- Each piece is cut into read requests of at most 32 words (128 B). A piece whose cache address continues the open request joins it, so contiguous 64-byte blocks share a request.
-- A request takes the free read entry found one cycle ahead (no two requests in consecutive cycles) and carries the tag ``{ctx, generation, entry}``, the cache address, the length in words minus 1 and its ring address.
+- The rest of the current block is taken with its trailer if it fits. Otherwise 256 data words are taken, or 255 when exactly 256 remain, because a frame never ends between a block's last data word and its trailer.
+- After a whole block, the next descriptor is fetched. It is merged when its cache address continues the read, its length equals that of the blocks merged before, and it fits whole with its trailer. A descriptor that does not merge is fetched again for the next read.
+- The read request carries the tag ``{ctx, generation, slot}``, the cache address and the data length in words minus 1.
 
-Descriptors and context responses are taken into registers as they arrive, because only one of each is outstanding. At the last descriptor the stream offset where it ends must equal the exchange byte count, and the walker's last flag must agree with the descriptor count. Either mismatch ends the exchange with ``read_fail`` ``COUNT_MISMATCH``, and a descriptor ECC error with ``DESCRIPTOR_ECC``.
-
-Completions
-~~~~~~~~~~~
-
-The back-end reports each request with a one-cycle ``rd_done`` event: ``finished`` when the request is over (its data, a parity error or a timeout) and ``free`` when the entry may be used again. The two come apart only for a timed-out request, whose entry stays with the back-end until the late response or a port reset. A finished request counts down its frame's outstanding requests. A parity error fails its exchange at once with ``BLOCK_CRC`` and a timeout with ``GAP``, and each timeout pulses ``count_read_timeout``.
+At the last descriptor the stream offset where it ends must equal the exchange byte count, and the walker's last flag must agree with the descriptor count. Either mismatch ends the exchange with ``read_fail`` ``COUNT_MISMATCH``, and a descriptor ECC error with ``DESCRIPTOR_ECC``.
 
 Sender
 ~~~~~~
 
-The oldest frame is sent when all its requests are over. A frame of an exchange that has ended (stopped, failed or completed) is skipped: its pieces, requests and ring beats are released in one cycle without being read. Otherwise the sender builds one data frame:
+A slot can be sent when the back-end reports it full and no older slot of the same exchange is still reserved. An age matrix over the four slots keeps that order, so the data of each exchange leaves in offset order whatever order the responses return in. The sender takes sendable slots round robin and builds one data frame per slot:
 
 1. Header words: kind 2, last flag, tag, offset in bytes and byte count, with ``len`` = 3 + the frame's words.
-2. Data read from the ring request by request (up to eight beats in flight or buffered), realigned through a four-word buffer and passed at two words a cycle to ``tx_bulk`` and to ``read_crc``. A request of an odd word count ends in a beat of one word. A beat to ``read_crc`` never spans two blocks, and it carries ``first`` and ``last`` flags for the block.
+2. Data read from the slot (up to four beats in flight), realigned through a four-word buffer and passed at two words a cycle to ``tx_bulk`` and to ``read_crc``. A beat to ``read_crc`` never spans two blocks, and it carries ``first`` and ``last`` flags for the block.
 3. After the last data word of a block the sender waits for ``rc_trailer`` and inserts it as the next word.
 
-The outputs to ``tx_bulk`` and ``read_crc`` pass through two-register buffers, so that no ready from outside reaches the sender's logic in the same cycle. The frame's ring beats are released when it leaves. When the frame's last beat has moved on ``tx_bulk`` and the frame ends the exchange, ``read_done`` reports the bulk sequence number taken when its first beat moved.
+The choice of slot is registered and used in the following cycle. The outputs to ``tx_bulk`` and ``read_crc`` pass through two-register buffers, so that no ready from outside reaches the sender's logic in the same cycle. The slot is released as soon as its data has been read. When the frame's last beat has moved on ``tx_bulk`` and the frame ends the exchange, ``read_done`` reports the bulk sequence number taken when its first beat moved.
 
 Stop and failures
 ~~~~~~~~~~~~~~~~~
 
-``stop(ctx)`` reads the owner map as it is taken. The map's output is registered once more, the tag is matched in the cycle after, and the stop is applied in the next. No frame starts while a stop is in these stages. A frame already taken by the sender finishes, and no ``read_done`` follows. Requests of the exchange that are still outstanding stay with their entries until they are over, and the exchange's frames are then skipped. A stop for an exchange whose start is still waiting cancels that start.
-
-Every stop is answered three cycles after it is taken with ``read_stopped_valid``, ``read_stopped_seq`` and ``read_stopped_seq_valid``, one answer per stop and in order. Every failure is reported on ``read_fail`` with ``read_fail_seq`` and ``read_fail_seq_valid`` in the same way. The number is that of the exchange's last frame on ``tx_bulk``. For a frame that the sender has taken but whose number the link has not yet returned, it is the link's last number plus one, because this stream is the link's only source of bulk frames. A stop or a failure is therefore never held up by a link that replays or has no credit. The numbers are kept per exchange entry in distributed RAM, and valid bits in flip-flops say whether the exchange has sent a frame.
-
-Reset and handshakes
-~~~~~~~~~~~~~~~~~~~~
-
-The read stream registers ``port_rst`` once and clears itself from that register, so its state clears two cycles after ``port_rst`` rises. Every handshake output of the read stream comes from a flip-flop and is not masked by the reset: ``read_start_ready``, ``stop_ready``, ``rctx_rsp_ready``, ``desc_ready`` and ``rc_trailer_ready`` are registered, and the starts, trailers, context responses and descriptors are taken into holding registers. ``rd_req``, ``tx_bulk`` and ``rc`` leave through two-register buffers, and ``slot_rd_valid`` is registered. Inputs from the back-end (``rd_done``, ring data) are registered before use. This costs a cycle on each start, descriptor and trailer, which the rate runs include.
+``stop(ctx)`` is matched against the 64 tags in one cycle and applied in the next. It clears the entry, and every slot still waiting for that exchange is released within two further cycles, so the back-end treats late responses as stale. The sender checks the table once more before it takes a slot, so no frame of a stopped exchange starts after the stop has been applied. A frame already on ``tx_bulk`` finishes, and no ``read_done`` follows. A stop for an exchange whose start is still waiting cancels that start. A response flagged with a parity error ends its exchange with ``read_fail`` ``BLOCK_CRC`` when the slot comes up for sending.
 
 Line rate
 ---------
 
-At 64-byte blocks a block with its trailer is 68 bytes, and 3.6 Gb/s carries one every 151 ns, which is 13.6 core cycles. The cutter spends 8 cycles on the data, 1 on the trailer and 1 on the write header, so 10 cycles a block. The walker produces two segments a block at one step per two cycles, which is 4 cycles. The read scheduler spends about 8 cycles a scattered block (walker request, descriptor, use, cut and issue) and the read sender 8 cycles on the data and 1 on the trailer.
+At 64-byte blocks a block with its trailer is 68 bytes, and 3.6 Gb/s carries one every 151 ns, which is 13.6 core cycles. The cutter spends 8 cycles on the data, 1 on the trailer and 1 on the write header, so 10 cycles a block. The walker produces two segments a block at one step per two cycles, which is 4 cycles. The read sender spends 8 cycles on the data and 1 on the trailer.
 
-The testbench's rate runs measured these figures, with every neighbour ready and the walker model stepping every second cycle. The back-end model answers each read request in 180 cycles, the specification's 2 us. The figures at base commit 0c6d0d1 were taken with the four-slot staging and a 40-cycle answer; those with the changes of this note come from the staging described above:
+The testbench's rate runs measured these figures, with every neighbour ready and the walker model stepping every second cycle (write stream with the changes described under Timing, read stream at 0c6d0d1):
 
 .. list-table:: Rate runs (``tb_port_streams +rate=N``)
    :header-rows: 1
 
    * - Run
      - Write stream
-     - Read stream at 0c6d0d1 (40 cycles)
-     - Read stream with these changes (180 cycles)
+     - Read stream
    * - 1: 2,048-byte frames, contiguous 64-byte read blocks
      - 6.61 bytes a cycle (4.76 Gb/s)
      - 6.46 bytes a cycle (4.65 Gb/s)
-     - 5.65 bytes a cycle (4.07 Gb/s)
    * - 2: 160-byte frames, scattered 64-byte read blocks
      - 5.02 bytes a cycle (3.61 Gb/s)
      - 3.51 bytes a cycle (2.53 Gb/s)
-     - 5.66 bytes a cycle (4.08 Gb/s)
    * - 3: run 1 with the inbound beats paced at the link's 4 Gb/s
      - 5.50 bytes a cycle, source-limited
      - 6.46 bytes a cycle
-     - 5.65 bytes a cycle
 
 The write stream keeps up with 160-byte frames, whose payload the link delivers at 3.48 Gb/s. At 0c6d0d1 it moved 5.35 bytes a cycle in run 2. The registered boundaries and the longer commit (held for three cycles at least, against one) cost about 6 % of that, because each frame's staging waits for the previous frame's commit. The read stream does not reach line rate with scattered 64-byte blocks: each block is a read of its own into one of four slots, and with the model's 40-cycle response time the slots turn over too slowly. The link's framing of 68-byte frames would limit that case anyway.
-
-Both read runs pass the 5.0 bytes a cycle (3.6 Gb/s) that the testbench requires. Scattered blocks now share frames of up to 15 blocks, so the link carries 1,020-byte frames instead of 68-byte ones. Contiguous reads lost 0.8 bytes a cycle against the base because the answer now takes 2 us and the trailer waits one cycle in its input register.
 
 Status budget
 -------------
 
 For review finding R3 the write stream's share of the path from a last frame's final byte to its response is the time from the frame's last beat on ``rx_bulk`` to its verdicts on ``tk_verdict`` and ``bw_verdict``. In rate run 3 (2,048-byte frames of 64-byte blocks, paced at link rate) the longest such time was 13 cycles (144 ns), provided the link's verdict is present when the cutter finishes the frame. The cutter stays ahead of the link, because it moves 6.61 bytes a cycle against the link's 5.56. The fragment search adds to this time only for a last frame that closes a hole (see Verdict path).
 
-A 1,024-byte read frame in progress delays the response only on the link's transmitter. The sender starts a frame only when all its requests are over, and then moves two words a cycle with at most one cycle of waiting for each trailer, which is faster than the link takes them. The frame therefore occupies the transmitter for the link's own 2.1 us and no longer. A status record or response never waits on the read stream itself.
+A 1,024-byte read frame in progress delays the response only on the link's transmitter. The sender starts a frame only when its slot is full, and then moves two words a cycle with at most one cycle of waiting for each trailer, which is faster than the link takes them. The frame therefore occupies the transmitter for the link's own 2.1 us and no longer. A status record or response never waits on the read stream itself.
 
 Timing
 ------
@@ -370,78 +312,10 @@ The unit started at 39.9 MHz. Each run below fixed the worst path that nextpnr r
 
 The paths that start at a port (``tx_bulk_ready``, ``rx_verdict_valid``) are partly an artefact of timing the unit out of context, where the ports have no placement. The realignment buffer path is real: it runs from the buffer count through the take decision to the shifted words.
 
-Read side, with the changes of this note
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``time-stream`` takes ``SEED=n`` and keeps each seed's files apart. Cells are nextpnr's counts after packing. The base runs are of commit 0c6d0d1 with the same tools and settings:
-
-.. list-table:: ``port_streams``, one port, out of context at 120 MHz
-   :header-rows: 1
-
-   * - Design
-     - TRELLIS_COMB
-     - TRELLIS_FF
-     - TRELLIS_RAMW
-     - DP16KD
-     - fmax seed 1
-     - fmax seed 2
-   * - 0c6d0d1
-     - 9,056
-     - 4,927
-     - 290
-     - 0
-     - 99.3 MHz
-     - 95.7 MHz
-   * - with the changes of this note
-     - 11,386
-     - 5,029
-     - 455
-     - 1
-     - 101.2 MHz
-     - 105.5 MHz
-
-On both seeds the worst path now lies in the write side (seed 1: the dispatch's class queue into the write stream's verdict queue; seed 2: the write stream's result queue into the inbound ready), so the read side's own paths are faster than these figures. The 120 MHz goal is not met. The read side got there in these steps, each fixing the worst path of the run before:
-
-- the port reset is registered, handshake outputs come from flip-flops and inputs are registered (as in Reset and handshakes);
-- the stop match reads the owner map in block RAM and registers its output once more, so the 4.3 ns clock-to-out of the block RAM is not in front of the tag compare;
-- the head frame and its first piece are read from the queues into registers every cycle, and the next piece a cycle ahead;
-- a completion's record is read into a second register stage, and a failed request's exchange is killed from registers a cycle later;
-- the descriptor's judgements (piece length, merge, fit, whether it continues the open request) are registered in the cycle the descriptor is waited for, and used in the next;
-- the search for the next failure to report, the cancel sweep and the test whether a leaving frame is its exchange's last are each registered a cycle ahead.
-
-The read side grew by about 2,300 logic cells, 100 flip-flops and 165 LUT RAM cells. The staging needs queues of frames, pieces and requests, a record per read entry, the stop and failure sequence numbers per exchange and the cancel sweep. Moving the 64 tags of the stop match (704 flip-flops and their compares) into a 2,048-entry owner map in one EBR paid for part of it. The memories that are read and written in the same cycle are written and read in separate processes, so none is given a read-first bypass.
-
-The redesign left the whole image at 86,799 logic cells of the device's 83,640, so we moved the widest read-side table, the 64 exchange entries (82 bits each), out of distributed RAM. Synthesized on its own (``synth_ecp5 -nowidelut``, nextpnr ``--pack-only``), the read stream took the following on base commit a659552 and with the changes of this note:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Read stream
-     - Logic cells
-     - Flip-flops
-     - LUT RAM cells
-     - EBR
-   * - base a659552
-     - 7,678
-     - 2,753
-     - 254
-     - 1
-   * - exchange table in block RAM
-     - 7,019
-     - 2,748
-     - 182
-     - 3
-
-The entry was first read at the picked index as it was chosen, which saved a cycle per frame (6,988 logic cells), but then the priority search over 64 exchanges ran into the block RAM's address (9.9 ns, 100.6 MHz on seed 1). The read now starts from the registered index in the pick state. ``time-stream`` then reaches 110.4 MHz on seed 1 and 111.3 MHz on seed 2 (101.2 and 105.5 MHz in the table above), still short of 120 MHz. The worst path of seed 1 is in the write stream (the commit queue's read pointer into ``final_good``), and that of seed 2 runs from the open request's word count into the request buffer. The extra cycle per frame does not show in the rate runs of ``test-stream``, which read at 4.07, 4.08 and 4.07 Gb/s as before.
-
-The frame queue was tried in block RAM as well (6,826 logic cells, 5 EBR). It was put back into distributed RAM, because the head frame then comes out of the RAM (4.3 ns clock to output) into the sender's pointer logic, and the seed 1 run fell to 83.2 MHz. The read stream is therefore only 659 logic cells smaller, and stays well above the roughly 4,000 logic cells of the read stream before the redesign. Most of the rest scales with the 64 exchanges (at the base, a build with 32 exchanges takes 2,100 logic cells less): the valid, requesting, referenced, failure and sent bitmaps, their priority searches and the 64-way multiplexers that read them.
-
-With these changes and the smaller read entry state of the back-end (see the back-end note), ``make area`` on base commit a659552 gives 84,241 logic cells for the whole image, 2,558 fewer than before but still 601 above the device.
-
 Interfaces
 ----------
 
-Signal names are those of ``rtl/stream/port_streams.sv``. Every stream has ``*_valid`` and ``*_ready``. The read completions ``rd_done``, the cancels ``rd_cancel``, the stop answers ``read_stopped`` and ``count_read_timeout`` are one-cycle pulses without a handshake, and ``slot_rd_data_valid`` returns ring reads in order without backpressure. The unit limits ring reads in flight to eight.
+Signal names are those of ``rtl/stream/port_streams.sv``. Every stream has ``*_valid`` and ``*_ready``. The read staging signals ``slot_full``, ``slot_error`` (levels, one bit a slot) and ``slot_release`` (a one-cycle pulse a slot) have no handshake, and ``slot_rd_data_valid`` returns slot reads in order without backpressure. The unit limits slot reads in flight to four.
 
 .. list-table::
    :header-rows: 1
@@ -466,14 +340,11 @@ Signal names are those of ``rtl/stream/port_streams.sv``. Every stream has ``*_v
      - ``ctx[11:0]``
    * - ``read_done``, ``read_fail``
      - to the command unit
-     - ``ctx[11:0]``, ``seq[11:0]``; ``ctx[11:0]``, ``status[3:0]``, ``command[5:0]``, ``seq[11:0]``, ``seq_valid``
-   * - ``read_stopped``
-     - to the command unit
-     - ``valid`` (one per stop taken, three cycles after it), ``seq[11:0]``, ``seq_valid``
+     - ``ctx[11:0]``, ``seq[11:0]``; ``ctx[11:0]``, ``status[3:0]``, ``command[5:0]``
    * - ``write_fail``, ``activity``
      - to the command unit
      - ``ctx[11:0]``, ``status[3:0]``, ``command[5:0]``; ``ctx[11:0]``
-   * - ``count_dropped``, ``count_kind_dropped``, ``count_read_timeout``
+   * - ``count_dropped``, ``count_kind_dropped``
      - to the register unit
      - one-cycle strobes
    * - ``wctx_req``, ``wctx_rsp``; ``rctx_req``, ``rctx_rsp``
@@ -505,29 +376,17 @@ Signal names are those of ``rtl/stream/port_streams.sv``. Every stream has ``*_v
      - ``data[63:0]``, ``header``, ``end``; ``good``
    * - ``rd_req``
      - to the back-end
-     - ``tag[19:0]`` (``{ctx, generation, entry}``), ``address[35:0]``, ``words_minus_1[4:0]``, ``ring[8:0]``
-   * - ``rd_done``
-     - from the back-end
-     - ``entry[4:0]``, ``finished``, ``error``, ``timeout``, ``free``
-   * - ``rd_cancel``
-     - to the back-end
-     - ``entry[4:0]``: the entry's exchange has ended
+     - ``tag[16:0]``, ``address[35:0]``, ``words_minus_1[7:0]``
    * - ``slot_rd``, ``slot_rd_data``
-     - back-end staging ring
-     - ``address[8:0]``; ``data[63:0]``
+     - back-end read staging
+     - ``slot[1:0]``, ``beat[6:0]``; ``data[63:0]``
 
-The back-end binds an entry to the tag when it takes ``rd_req``, and reports the request over with ``finished`` and the entry reusable with ``free``. The read stream never issues a request into an entry before its ``free``, and reads a request's ring beats only after its ``finished`` without ``error`` or ``timeout``. It asks for a cancel of every outstanding request of an exchange that has ended, so that the responses are stale when they come (the back-end note gives the cancel).
+The back-end binds a slot to the tag when it accepts ``rd_req``, clears the slot's reservation and fill state on ``slot_release`` (a fill in progress becomes stale), and drops ``slot_full`` in the cycle after a release.
 
 What was run
 ------------
 
 ``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, the three rate runs, and three runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, and one exchange's final covered count stored short by the context model. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, the slot releases, and that from the third cycle of the port reset no input is ready and no output valid. It also fails when the scenario did not produce a merged write, a merged read, a frame starting in a trailer, a response returned ahead of an earlier one, a stop with a read outstanding, or 64 read exchanges active at once.
-
-``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, the three rate runs, and a run with one wrong trailer planted in the ``read_crc`` model, which must fail. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the events and counters, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, and that during the port reset no input is ready and no output valid (from the third cycle for the read stream, whose reset and handshakes are registered).
-
-Its back-end model keeps the 32 entries and the staging ring as the back-end does. It fails a request into an entry that is not free or onto ring beats still reserved, and a ring read of a beat that holds no response. One planned response per scenario is lost: the model times it out after 400 cycles and frees its entry only when the late data comes 500 cycles later, which must end the exchange with ``read_fail`` ``GAP`` and one ``count_read_timeout``. One exchange is stopped as its first frame moves on ``tx_bulk``, and every stop answer and every ``read_fail`` must name the exchange's last frame as the link model numbered it. Rate run 2 must reach 5.0 bytes a cycle. The scenario fails when it did not produce a merged write, a merged read, a frame starting in a trailer, a response returned ahead of an earlier one of its exchange, a stop with a read outstanding, a stop with a frame moving, a read timeout with a late response, or 64 read exchanges active at once.
-
-Each of the three read-side fixes was checked against a copy with the fix taken out, in the streams testbench at seed 1: without the timeout's failure the ring is read where a lost response left no data, and without the stop answer's number the check on ``read_stopped_seq`` fails. The rate check fails at base commit 0c6d0d1, which measured 3.51 bytes a cycle with a shorter answer time.
 
 The covered-count checks were seen to fail with the fix taken out of a copy of the write stream: without the fragment absorption four out-of-order exchanges end short on seeds 1 and 2, and without the generation in the commit history the reopen run fails on seeds 1 to 6. The reopened exchanges are one block shorter than before, so that a count carried over from the previous exchange cannot end equal to the new total. The reset run with an open context read fails (wrong totals and hints at the tracker) when the stale response is left for the next read to take, as it was at 0c6d0d1.
 
@@ -539,10 +398,9 @@ Open points
 - The command unit's open writes item 0 only. Item 1 must be cleared with it (item mask ``0x03``, item 1 zero) for a reopened context to start from no coverage. The write stream's own history and fragments carry the generation and are safe, and the testbench's context model clears item 1 at the open.
 - The fragment search can hold the commit for up to about 370 cycles in the worst arrival order, which would use most of the status budget's margin. A search over the candidates in one cycle would need the starts in flip-flops.
 - The write side did not come down in area (see Timing, Write side). The boundary buffers, the fragment table and the timing registers outweigh what the moves into RAM saved.
+- ``seg_command_end`` and ``tk_seg_command_end`` are not yet connected at the top level, so ``make lint`` reports them as missing pins of ``adapter_top``.
 - The reopen run checks the generation rule only through the final count of each exchange.
 - A command verdict is taken only into an empty ``cmd_verdict`` register, so two command verdicts leave at least two cycles apart.
-- With both ports writing at the R1 corner, released writes ahead of a read request stretch its round trip to 6.4 us, and the 32 read entries then carry 320 MB/s of scattered 64-byte reads. No tag bit is free for more entries without shortening the request length, which would raise the output bus load.
-- A read whose response never arrives, or arrives with a bad tag parity, keeps its entry until the port is reset. More than 16 such entries take scattered 64-byte reads below line rate.
-- The top level does not yet carry ``read_stopped`` and ``read_fail_seq`` to the command unit, nor ``count_read_timeout`` to the register unit.
-- The unit closes at 101.2 and 105.5 MHz (seeds 1 and 2), not at the 120 MHz target, and its worst paths are now in the write side. The next step is a registered take count for the realignment buffer (the buffer would then move at most two words behind the decision), and timing it inside the top level, where the ports have real drivers.
-- One port's unit takes about 7,100 LUT4 (11,400 logic cells after packing) and 5,000 flip-flops. The requirements' unit table has no line for the port streams, so the two copies are not in the 48,000-LUT estimate.
+- Scattered 64-byte read blocks do not reach line rate (rate run 2).
+- The unit does not close at the 120 MHz target because of the read stream (see Timing). The write stream closes at 120 MHz on its own with little margin (123.2 and 121.1 MHz), and has not been timed inside the top level, where the ports have real drivers.
+- One port's unit takes about 6,300 LUT4 and 5,000 flip-flops. The requirements' unit table has no line for the port streams, so the two copies are not in the 48,000-LUT estimate.

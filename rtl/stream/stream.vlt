@@ -11,7 +11,10 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/stream_dispatch.sv" -match "*word
 // The list limit keeps byte counts and stream offsets below 2^26 bytes.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*read_start_bytes*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*desc_offset*"
-// Ring reads are credited, so the read buffer has no frame end.
+// Slot records keep their context for reports; the frame needs only the tag bits.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*'send'*"
+// Slot reads are credited, so the response queue is never full and the read buffer has no frame end.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*response_in_ready*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*buffer_ended*"
 // The held commit is the commit queue's head; its offset, count and coverage are registered when it is taken.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/write_stream.sv" -match "*'held'*"

@@ -39,16 +39,13 @@ module tb_backend;
   logic [63:0] bw_data [2];
   logic [1:0]  bw_verdict_valid = '0, bw_verdict_ready, bw_verdict_good = '0;
   logic [1:0]  rd_req_valid = '0, rd_req_ready;
-  logic [19:0] rd_req_tag [2];
+  logic [16:0] rd_req_tag [2];
   logic [35:0] rd_req_address [2];
-  logic [4:0]  rd_req_words_minus_1 [2];
-  logic [8:0]  rd_req_ring [2];
-  logic [1:0]  rd_done_valid, rd_done_finished, rd_done_error, rd_done_timeout, rd_done_free;
-  logic [4:0]  rd_done_entry [2];
-  logic [1:0]  rd_cancel_valid = '0;
-  logic [4:0]  rd_cancel_entry [2];
+  logic [7:0]  rd_req_words_minus_1 [2];
+  logic [3:0]  slot_full [2], slot_error [2], slot_release [2];
   logic [1:0]  slot_rd_valid = '0, slot_rd_ready, slot_rd_data_valid;
-  logic [8:0]  slot_rd_address [2];
+  logic [1:0]  slot_rd_slot [2];
+  logic [6:0]  slot_rd_beat [2];
   logic [63:0] slot_rd_data [2];
   logic [1:0]  status_valid = '0, status_ready;
   logic [63:0] status_data [2];
@@ -73,16 +70,15 @@ module tb_backend;
   initial
     for (int p = 0; p < 2; p++) begin
       bw_data[p] = '0; rd_req_tag[p] = '0; rd_req_address[p] = '0; rd_req_words_minus_1[p] = '0;
-      rd_req_ring[p] = '0; slot_rd_address[p] = '0; status_data[p] = '0; rd_cancel_entry[p] = '0;
+      slot_release[p] = '0; slot_rd_slot[p] = '0; slot_rd_beat[p] = '0; status_data[p] = '0;
     end
 
   backend_unit dut (
     .clk(clk_core), .rst(rst_core), .port_rst,
     .bw_valid, .bw_ready, .bw_data, .bw_header, .bw_end, .bw_verdict_valid, .bw_verdict_ready, .bw_verdict_good,
-    .rd_req_valid, .rd_req_ready, .rd_req_tag, .rd_req_address, .rd_req_words_minus_1, .rd_req_ring,
-    .rd_done_valid, .rd_done_entry, .rd_done_finished, .rd_done_error, .rd_done_timeout, .rd_done_free,
-    .rd_cancel_valid, .rd_cancel_entry,
-    .slot_rd_valid, .slot_rd_ready, .slot_rd_address, .slot_rd_data_valid, .slot_rd_data,
+    .rd_req_valid, .rd_req_ready, .rd_req_tag, .rd_req_address, .rd_req_words_minus_1,
+    .slot_full, .slot_error, .slot_release, .slot_rd_valid, .slot_rd_ready, .slot_rd_slot, .slot_rd_beat,
+    .slot_rd_data_valid, .slot_rd_data,
     .status_valid, .status_ready, .status_data,
     .access_valid, .access_ready, .access_write, .access_address, .access_value,
     .reply_valid, .reply_ready, .reply_data, .count_stale, .count_bad_access,
@@ -369,7 +365,7 @@ module tb_backend;
   function automatic void check_message(Message m);
     int p;
     Message e;
-    if (m.is_read) p = m.beats[0][55];
+    if (m.is_read) p = m.beats[0][52];
     else p = m.beats[0][48];
     if (expected[p].size() == 0) begin
       fail($sformatf("unexpected %s on the output bus from port %0d: %h", m.is_read ? "read request" : "write", p, m.beats[0]));
@@ -495,7 +491,6 @@ module tb_backend;
   bit [63:0] bus_queue [$];                            // messages, header then data beats
   bit        bus_header_flags [$];
   bit        bus_bad_parity [$];
-  int        bus_bad_byte [$];
   bit        hold_responses = 0;
   bit        reverse_responses = 0;
   bit        corrupt_next_response = 0;
@@ -506,29 +501,25 @@ module tb_backend;
     return {address[31:0] ^ 32'(beat * 32'h0101_0101), 32'(beat) ^ ~address[31:0]};
   endfunction
 
-  function automatic void queue_message(bit [63:0] beats[$], bit bad_beat_index = 0, int bad_index = -1,
-                                        int bad_byte = 1);
+  function automatic void queue_message(bit [63:0] beats[$], bit bad_beat_index = 0, int bad_index = -1);
     foreach (beats[i]) begin
       bus_queue.push_back(beats[i]);
       bus_header_flags.push_back(i == 0);
       bus_bad_parity.push_back(i == bad_index);
-      bus_bad_byte.push_back(bad_byte);
     end
   endfunction
 
   int length_change = 0;                                // added to the next response's length
 
-  function automatic void send_response(bit [63:0] request, int bad_index = -1, int bad_byte = 1);
+  function automatic void send_response(bit [63:0] request, int bad_index = -1);
     bit [63:0] beats[$];
-    request[60:56] = request[60:56] + 5'(length_change);
+    request[60:53] = request[60:53] + 8'(length_change);
     length_change = 0;
     beats.push_back({MSG_READ_RESPONSE, request[60:0]});
-    for (int i = 0; i < (int'(request[60:56]) + 2) / 2; i++)
+    for (int i = 0; i < (int'(request[60:53]) + 2) / 2; i++)
       beats.push_back(read_pattern(request[35:0], i));
-    queue_message(beats, 0, bad_index, bad_byte);
+    queue_message(beats, 0, bad_index);
   endfunction
-
-  bit corrupt_next_tag = 0;
 
   function automatic void cache_read(bit [63:0] request);
     if (hold_responses)
@@ -536,9 +527,6 @@ module tb_backend;
     else if (corrupt_next_response) begin
       corrupt_next_response = 0;
       send_response(request, 2);
-    end else if (corrupt_next_tag) begin
-      corrupt_next_tag = 0;
-      send_response(request, 0, 5);
     end else
       send_response(request);
   endfunction
@@ -571,15 +559,13 @@ module tb_backend;
     if (bus_queue.size() != 0 && !stop_history[stop_reaction - 1] && $urandom_range(9) != 0) begin
       bit [63:0] beat;
       bit bad;
-      int bad_byte;
       beat = bus_queue.pop_front();
       bad  = bus_bad_parity.pop_front();
-      bad_byte = bus_bad_byte.pop_front();
       bei_valid_pad  <= 1'b1;
       bei_header_pad <= bus_header_flags.pop_front();
       bei_data_pad   <= beat;
       for (int i = 0; i < 8; i++)
-        bei_parity_pad[i] <= !(^beat[8*i +: 8]) ^ (bad && i == bad_byte);
+        bei_parity_pad[i] <= !(^beat[8*i +: 8]) ^ (bad && i == 1);
     end else
       bei_valid_pad <= 1'b0;
   end
@@ -629,113 +615,64 @@ module tb_backend;
   endtask
 
   // READ STREAM MODEL
-  typedef struct { int entry; bit finished; bit error; bit timeout; bit free; realtime at; } done_t;
-  done_t done_seen [2][$];
-
-  for (genvar p = 0; p < 2; p++)
-    always @(posedge clk_core)
-      if (rd_done_valid[p]) begin
-        done_t d;
-        d.entry = rd_done_entry[p]; d.finished = rd_done_finished[p]; d.error = rd_done_error[p];
-        d.timeout = rd_done_timeout[p]; d.free = rd_done_free[p]; d.at = $realtime;
-        done_seen[p].push_back(d);
-      end
-
-  realtime issued_at [2][32];
-  Message  accepted_reads [2][$];
-
-  task automatic issue_read(int p, int entry, bit [11:0] ctx, bit [2:0] generation, int words, bit [35:0] address,
-                            int ring);
+  task automatic issue_read(int p, int slot, bit [11:0] ctx, bit [2:0] generation, int words, bit [35:0] address);
     Message m = new;
     @(negedge clk_core);
     rd_req_valid[p]         = 1'b1;
-    rd_req_tag[p]           = {ctx, generation, 5'(entry)};
+    rd_req_tag[p]           = {ctx, generation, 2'(slot)};
     rd_req_address[p]       = address;
-    rd_req_words_minus_1[p] = 5'(words - 1);
-    rd_req_ring[p]          = 9'(ring);
-    m.beats.push_back({MSG_READ_REQUEST, 5'(words - 1), rd_req_tag[p], address});
+    rd_req_words_minus_1[p] = 8'(words - 1);
+    m.beats.push_back({MSG_READ_REQUEST, 8'(words - 1), rd_req_tag[p][16:13], rd_req_tag[p][12:0], address});
     m.is_read = 1;
     settle();
     while (!rd_req_ready[p]) begin @(negedge clk_core); settle(); end
-    issued_at[p][entry] = $realtime;
-    accepted_reads[p].push_back(m);
+    m.stamp = core_cycle;
+    expected[p].push_back(m);
     @(negedge clk_core);
     rd_req_valid[p] = 1'b0;
   endtask
 
-  // A read request takes its place in the output order when the back-end puts
-  // it there, after the receiver has acknowledged its reservation.
-  for (genvar p = 0; p < 2; p++)
-    always @(negedge clk_core)
-      if (dut.request_valid[p] && dut.request_take[p]) begin
-        if (accepted_reads[p].size() == 0)
-          fail($sformatf("port %0d placed a read request that was not issued", p));
-        else begin
-          Message m;
-          m = accepted_reads[p].pop_front();
-          m.stamp = core_cycle;
-          expected[p].push_back(m);
-        end
-      end
-
-  // Waits for the completion of an entry and returns it
-  task automatic wait_done(int p, int entry, output done_t d, input realtime limit = 20.0e6);
-    realtime start = $realtime;
-    forever begin
-      foreach (done_seen[p][i])
-        if (done_seen[p][i].entry == entry) begin
-          d = done_seen[p][i];
-          done_seen[p].delete(i);
-          return;
-        end
-      if ($realtime - start > limit) begin
-        d.entry = -1;
-        return;
-      end
-      @(negedge clk_core);
-    end
-  endtask
-
-  task automatic check_ring(int p, int ring, bit [35:0] address, int beats, string what);
+  task automatic check_slot(int p, int slot, int words, bit [35:0] address, bit expect_error = 0);
+    int beats = (words + 1) / 2;
     int asked = 0, got = 0;
+    for (int i = 0; i < 4000 && !slot_full[p][slot]; i++)
+      @(negedge clk_core);
+    if (!slot_full[p][slot]) begin
+      fail($sformatf("port %0d slot %0d never filled", p, slot));
+      return;
+    end
+    if (slot_error[p][slot] !== expect_error)
+      fail($sformatf("port %0d slot %0d error flag %0b, expected %0b", p, slot, slot_error[p][slot], expect_error));
     @(negedge clk_core);
     while (got < beats) begin
-      slot_rd_valid[p]   = asked < beats;
-      slot_rd_address[p] = 9'(ring + asked);
+      slot_rd_valid[p] = asked < beats;
+      slot_rd_slot[p]  = 2'(slot);
+      slot_rd_beat[p]  = 7'(asked);
       if (slot_rd_valid[p] && slot_rd_ready[p]) asked++;
       @(posedge clk_core);
       #1;
       if (slot_rd_data_valid[p]) begin
-        if (slot_rd_data[p] !== read_pattern(address, got))
-          fail($sformatf("%s: port %0d ring beat %0d: %h, expected %h", what, p, ring + got, slot_rd_data[p],
-                         read_pattern(address, got)));
+        if (!expect_error && slot_rd_data[p] !== read_pattern(address, got))
+          fail($sformatf("port %0d slot %0d beat %0d: %h, expected %h", p, slot, got, slot_rd_data[p], read_pattern(address, got)));
         got++;
       end
       @(negedge clk_core);
     end
     slot_rd_valid[p] = 1'b0;
+    release_slot(p, slot);
   endtask
 
-  task automatic check_read(int p, int entry, int words, bit [35:0] address, int ring, bit expect_error = 0);
-    done_t d;
-    wait_done(p, entry, d);
-    if (d.entry < 0) begin
-      fail($sformatf("port %0d entry %0d never completed", p, entry));
-      return;
-    end
-    if (!d.finished || !d.free || d.timeout)
-      fail($sformatf("port %0d entry %0d completion flags %0b%0b%0b", p, entry, d.finished, d.free, d.timeout));
-    if (d.error !== expect_error)
-      fail($sformatf("port %0d entry %0d error flag %0b, expected %0b", p, entry, d.error, expect_error));
-    if (expect_error) return;
-    check_ring(p, ring, address, (words + 1) / 2, $sformatf("entry %0d", entry));
+  task automatic release_slot(int p, int slot);
+    @(negedge clk_core);
+    slot_release[p][slot] = 1'b1;
+    @(negedge clk_core);
+    slot_release[p][slot] = 1'b0;
   endtask
 
   // HELPERS
   function automatic bit all_out();
     return frames[0].size() == 0 && frames[1].size() == 0 && bw_valid == '0 && bw_verdict_valid == '0 &&
            expected[0].size() == 0 && expected[1].size() == 0 && expected_status.size() == 0 &&
-           accepted_reads[0].size() == 0 && accepted_reads[1].size() == 0 &&
            expected_reply.size() == 0 && bus_queue.size() == 0 && current == null;
   endfunction
 
@@ -865,26 +802,26 @@ module tb_backend;
     $display("reads, responses in reverse order");
     hold_responses = 1;
     reverse_responses = 1;
-    for (int n = 0; n < 8; n++) begin
-      issue_read(0, n, 12'h010 + 12'(n), 3'd1, 32 - n * 3, 36'h1_0000 * 36'(n + 1), 16 * n);
-      issue_read(1, 31 - n, 12'h810 + 12'(n), 3'd2, 1 + n * 4, 36'h9_0000 * 36'(n + 1), 500 + 16 * n);
+    for (int s = 0; s < 4; s++) begin
+      issue_read(0, s, 12'h010 + 12'(s), 3'd1, 256 - s * 50, 36'h1_0000 * 36'(s + 1));
+      issue_read(1, s, 12'h810 + 12'(s), 3'd2, 1 + s * 3, 36'h9_0000 * 36'(s + 1));
     end
     // A write released after the reads were issued
     queue_frames(0, 2, 100, 2, 8, 0);
-    wait (held_headers.size() == 16);
+    wait (held_headers.size() == 8);
     hold_responses = 0;
     release_held();
-    for (int n = 7; n >= 0; n--) begin
-      check_read(0, n, 32 - n * 3, 36'h1_0000 * 36'(n + 1), 16 * n);
-      check_read(1, 31 - n, 1 + n * 4, 36'h9_0000 * 36'(n + 1), (500 + 16 * n) % 512);
+    for (int s = 3; s >= 0; s--) begin
+      check_slot(0, s, 256 - s * 50, 36'h1_0000 * 36'(s + 1));
+      check_slot(1, s, 1 + s * 3, 36'h9_0000 * 36'(s + 1));
     end
     drained("reads");
 
     // A RESPONSE WITH A PARITY ERROR
     $display("read response with a parity error");
     corrupt_next_response = 1;
-    issue_read(0, 2, 12'h020, 3'd3, 32, 36'h77_0000, 200);
-    check_read(0, 2, 32, 36'h77_0000, 200, 1'b1);
+    issue_read(0, 2, 12'h020, 3'd3, 64, 36'h77_0000);
+    check_slot(0, 2, 64, 36'h77_0000, 1'b1);
     drained("parity error");
     expect_register(16'h0018, 32'd4, "BAD_ACCESS");
 
@@ -897,63 +834,29 @@ module tb_backend;
     #(1us);                                                       // the count crosses from bei
     expect_register(16'h0018, 32'd5, "BAD_ACCESS after a register read with bad parity");
 
-    // A response longer than its request is cut at the reservation and flagged.
+    // A response whose length differs from its request fills the slot with an error.
     $display("read response with the wrong length");
-    issue_read(1, 3, 12'h8A1, 3'd1, 4, 36'h13_0000, 104);
-    check_read(1, 3, 4, 36'h13_0000, 104);
-    length_change = 4;
-    issue_read(1, 0, 12'h8A0, 3'd1, 20, 36'h12_0000, 94);
-    check_read(1, 0, 24, 36'h12_0000, 94, 1'b1);
-    check_ring(1, 104, 36'h13_0000, 2, "the ring after a long response");
+    length_change = 2;
+    issue_read(1, 0, 12'h8A0, 3'd1, 40, 36'h12_0000);
+    check_slot(1, 0, 42, 36'h12_0000, 1'b1);
     drained("wrong length");
 
-    // READ TIMEOUTS
-    // One response is held past the timeout and then arrives late; another
-    // arrives with a parity error in its tag and is never routed.
-    $display("read timeouts: a late response and a response with a bad tag");
+    // STALE RESPONSES: SLOT RELEASED BEFORE ITS RESPONSE, THEN REUSED
+    $display("stale responses after a release and after a port reset");
     hold_responses = 1;
     reverse_responses = 0;
-    issue_read(0, 1, 12'h030, 3'd4, 32, 36'h55_0000, 100);
+    issue_read(0, 1, 12'h030, 3'd4, 32, 36'h55_0000);
     wait (held_headers.size() == 1);
+    release_slot(0, 1);                                           // exchange aborted
+    issue_read(0, 1, 12'h031, 3'd5, 16, 36'h66_0000);             // slot reused
+    wait (held_headers.size() == 2);
     hold_responses = 0;
-    corrupt_next_tag = 1;
-    issue_read(0, 4, 12'h032, 3'd4, 16, 36'h57_0000, 120);
-    begin
-      done_t d;
-      wait_done(0, 1, d, 80.0e6);
-      if (d.entry < 0 || !d.timeout || !d.finished || d.free)
-        fail("the held read did not time out into quarantine");
-      else if (d.at - issued_at[0][1] < 45.0e6 || d.at - issued_at[0][1] > 58.0e6)
-        fail($sformatf("read timeout after %0.1f us, expected 45.5 to 57.2", (d.at - issued_at[0][1]) / 1e6));
-      else
-        $display("  read timed out %0.1f us after its request", (d.at - issued_at[0][1]) / 1e6);
-      wait_done(0, 4, d, 20.0e6);
-      if (d.entry < 0 || !d.timeout || d.free)
-        fail("the read with a bad tag did not time out into quarantine");
-      release_held();                                             // the late response
-      wait_done(0, 1, d, 20.0e6);
-      if (d.entry < 0 || d.finished || !d.free)
-        fail("the late response did not release its entry");
-    end
-    issue_read(0, 1, 12'h031, 3'd5, 16, 36'h66_0000, 140);        // entry reused
-    check_read(0, 1, 16, 36'h66_0000, 140);
-    drained("read timeouts");
-    expect_register(16'h0018, 32'd6, "BAD_ACCESS after a response with a bad tag");
-
-    // The read timers stand still while the output bus is stopped, so a read
-    // queued behind a 60 us beo_stop completes without a timeout.
-    $display("a read queued behind a 60 us beo_stop");
-    beo_stop_pad = 1'b1;
-    issue_read(0, 5, 12'h033, 3'd1, 16, 36'h58_0000, 160);
-    #(60us);
-    beo_stop_pad = 1'b0;
-    check_read(0, 5, 16, 36'h58_0000, 160);
-    drained("read behind a long stop");
+    release_held();                                               // old response first
+    check_slot(0, 1, 16, 36'h66_0000);
 
     // Port B is disabled with a read outstanding, so its reservation goes.
-    $display("stale response after a port reset");
     hold_responses = 1;
-    issue_read(1, 3, 12'h840, 3'd6, 8, 36'h44_0000, 300);
+    issue_read(1, 3, 12'h840, 3'd6, 8, 36'h44_0000);
     wait (held_headers.size() == 1);
     frame_boundary[1] = 1'b0;
     register_write(16'h0004, 32'h5);
@@ -962,21 +865,17 @@ module tb_backend;
       fail("port B disabled inside a frame");
     frame_boundary[1] = 1'b1;
     wait (port_core_reset[1] === 1'b1);
-    done_seen[1] = {};
     hold_responses = 0;
     release_held();
     drained("stale responses");
     repeat (20) @(negedge clk_core);
-    if (done_seen[1].size() != 0)
-      fail("a stale response completed a read of the disabled port");
+    if (slot_full[1] != 4'b0000)
+      fail("a stale response filled a slot of the disabled port");
     expect_register(16'h0014, 32'd2, "STALE_READS");
     register_write(16'h0004, 32'h7);
     wait (port_ready[1] === 1'b1);
     $display("  port B enabled again at %0.2f us", $realtime / 1e6);
     expect_register(16'h0218, 32'd0, "port B CLOCK_LOSSES after a disable");
-    issue_read(1, 3, 12'h841, 3'd7, 8, 36'h45_0000, 300);           // entry reused after the flush
-    check_read(1, 3, 8, 36'h45_0000, 300);
-    drained("read after the port reset");
 
     // COUNTERS AND THE ERROR LOG
     $display("counters and error log");
@@ -1093,14 +992,14 @@ module tb_backend;
       force clocks.bei_monitor.present = 1'b1;
     hold_responses = 1;
     reverse_responses = 0;
-    issue_read(0, 0, 12'h050, 3'd1, 32, 36'h20_0000, 0);
-    issue_read(1, 1, 12'h850, 3'd2, 16, 36'h21_0000, 0);
+    issue_read(0, 0, 12'h050, 3'd1, 256, 36'h20_0000);
+    issue_read(1, 1, 12'h850, 3'd2, 64, 36'h21_0000);
     wait (held_headers.size() == 2);
     queue_frames(0, 30, 600, 4, 40, 0);
     queue_frames(1, 30, 600, 4, 40, 0);
     hold_responses = 0;
     release_held();
-    wait (dut.receiver.mode == 2'd1 && dut.receiver.current == 6'd0 && dut.receiver.beat_index > 4'd8);
+    wait (dut.receiver.mode == 2'd1 && dut.receiver.current == 3'd0 && dut.receiver.beat_index > 7'd20);
     @(negedge clk_bei);
     bei_running = 1'b0;
     stopped_at = $realtime;
@@ -1130,8 +1029,8 @@ module tb_backend;
     while (bei_stop_pad && $realtime - started < 5.0e6)
       @(negedge clk_core);
     $display("  bei_stop released %0.2f us after the clock returned", ($realtime - started) / 1e6);
-    check_read(0, 0, 32, 36'h20_0000, 0, 1'b1);
-    check_read(1, 1, 16, 36'h21_0000, 0);
+    check_slot(0, 0, 256, 36'h20_0000, 1'b1);
+    check_slot(1, 1, 64, 36'h21_0000);
     drained("input bus clock loss");
     expect_register(16'h002C, 32'h0000_00F1, "CLOCK_STATE after the input bus clock returned");
     expect_register(16'h0030, 32'd1, "BEI_CLOCK_LOSSES");

@@ -165,25 +165,15 @@ module tb_port_streams;
   logic         bw_header, bw_end;
   logic         bw_verdict_valid, bw_verdict_ready = 0, bw_verdict_good;
   logic         rd_req_valid, rd_req_ready = 0;
-  logic [19:0]  rd_req_tag;
+  logic [16:0]  rd_req_tag;
   logic [35:0]  rd_req_address;
-  logic [4:0]   rd_req_words_minus_1;
-  logic [8:0]   rd_req_ring;
-  logic         rd_done_valid = 0;
-  logic [4:0]   rd_done_entry = 0;
-  logic         rd_done_finished = 0, rd_done_error = 0, rd_done_timeout = 0, rd_done_free = 0;
-  logic         rd_cancel_valid;
-  logic [4:0]   rd_cancel_entry;
+  logic [7:0]   rd_req_words_minus_1;
+  logic [3:0]   slot_full = 0, slot_error = 0, slot_release;
   logic         slot_rd_valid, slot_rd_ready = 0;
-  logic [8:0]   slot_rd_address;
+  logic [1:0]   slot_rd_slot;
+  logic [6:0]   slot_rd_beat;
   logic         slot_rd_data_valid = 0;
   logic [63:0]  slot_rd_data = 0;
-  logic         count_read_timeout;
-  logic         read_stopped_valid;
-  logic [11:0]  read_stopped_seq;
-  logic         read_stopped_seq_valid;
-  logic [11:0]  read_fail_seq;
-  logic         read_fail_seq_valid;
 
   port_streams #(.PORT(1'b0)) dut (.*);
 
@@ -762,16 +752,6 @@ module tb_port_streams;
   int        done_seq [int];
   int        rfail_seen [int];
   int        stop_q [$];
-  int        stop_answer_q [$];
-  int        stop_answer_seq [int];  // ctx -> sequence number in the stop answer, -1 without
-  int        fail_answer_seq [int];
-  bit        timeout_plan [int];     // ctx -> one response never arrives
-  bit        stop_on_frame [int];    // ctx -> stopped as its first frame moves
-  int        stops_with_reads = 0;
-  int        tx_open_ctx = -1;       // exchange of the frame moving on tx_bulk
-  bit        stop_on_frame_sent [int];
-  int        stops_in_flight = 0;
-  int        timeouts_counted = 0;
   int        active_reads = 0;
   int        started_reads = 0;
   int        max_active_reads = 0;
@@ -797,21 +777,11 @@ module tb_port_streams;
     if (stop_valid && stop_ready) begin
       stop_valid <= 1'b0;
       stopped[int'(stop_ctx)] = 1;
-      stop_answer_q.push_back(int'(stop_ctx));
-      if (outstanding_of(int'(stop_ctx)) > 0) stops_with_reads++;
-      if (tx_open_ctx == int'(stop_ctx)) stops_in_flight++;
       active_reads--;
       void'(stop_q.pop_front());
     end else if (!stop_valid && stop_q.size() > 0) begin
       stop_valid <= 1'b1;
       stop_ctx   <= 12'(stop_q[0]);
-    end
-    if (read_stopped_valid) begin
-      if (stop_answer_q.size() == 0) fail("stop answer without a stop");
-      else begin
-        automatic int c = stop_answer_q.pop_front();
-        stop_answer_seq[c] = read_stopped_seq_valid ? int'(read_stopped_seq) : -1;
-      end
     end
     if (read_done_valid && read_done_ready) begin
       active_reads--;
@@ -822,189 +792,97 @@ module tb_port_streams;
       if (!done_seq.exists(int'(read_done_ctx))) fail("read_done before the last frame");
     end
     if (read_fail_valid && read_fail_ready) begin
-      automatic int c = int'(read_fail_ctx);
       active_reads--;
-      rfail_seen[c]++;
-      fail_answer_seq[c] = read_fail_seq_valid ? int'(read_fail_seq) : -1;
-      if (parity_plan.exists(c)) begin
-        if (read_fail_status != ST_BLOCK_CRC) fail("read_fail status after a parity error");
-      end else if (timeout_plan.exists(c)) begin
-        if (read_fail_status != ST_GAP) fail("read_fail status after a read timeout");
-      end else
-        fail("unexpected read_fail");
+      rfail_seen[int'(read_fail_ctx)]++;
+      if (read_fail_status != ST_BLOCK_CRC) fail("read_fail status");
+      if (!parity_plan.exists(int'(read_fail_ctx))) fail("unexpected read_fail");
     end
-    if (count_read_timeout) timeouts_counted++;
   end
 
   // ==========================================================================
   // BACK-END READ STAGING MODEL
   // ==========================================================================
 
-  // Entries and the staging ring as the back-end keeps them. A response is
-  // written into the ring when it is due and reported on rd_done. A planned
-  // lost response times out, and its entry is freed only when the late data
-  // comes, as the back-end's quarantine does.
-  typedef enum {E_FREE, E_WAIT, E_QUARANTINE} entry_state_t;
-  typedef struct { bit [2:0] kind; int entry; bit error; } done_event_t;   // kind 1 done, 2 timeout, 3 release, 4 cancelled
-
-  entry_state_t entry_state [32];
-  int        entry_ctx [32];
-  longint    entry_address [32];
-  int        entry_words [32];
-  int        entry_ring [32];
-  longint    entry_due [32];
-  bit        entry_bad [32];
-  bit        entry_lost [32];
-  int        entry_order [32];         // request number within its exchange
-  int        ring_state [512];         // 0 free, 1 reserved, 2 written
-  bit [63:0] ring_data [512];
-  done_event_t done_q [$];
+  bit        slot_reserved [4];
+  bit [16:0] slot_tag [4];
+  longint    slot_address [4];
+  int        slot_words [4];
+  longint    slot_due [4];
+  bit        slot_bad [4];
+  int        stale_fills = 0;
   int        read_requests = 0;
   typedef struct { bit [63:0] data; int delay; } rd_pipe_t;
   rd_pipe_t  rd_pipe [$];
   bit        parity_used [int];
-  bit        timeout_used [int];
   int        requests_of [int];
   int        early_fills = 0;
+  int        twin_requests = 0;
   int        merged_reads = 0;
-  int        late_releases = 0;
-  int        cancels_asked = 0;
-  int        stops_waiting [$];
-  bit        responses_open = 0;
-  int        response_time = 0;        // cycles from request to response in the rate runs
-
-  function automatic int outstanding_of(input int ctx);
-    automatic int n = 0;
-    for (int e = 0; e < 32; e++) if (entry_state[e] == E_WAIT && entry_ctx[e] == ctx) n++;
-    return n;
-  endfunction
 
   always @(posedge clk) begin
     if (rst || port_rst) begin
-      for (int e = 0; e < 32; e++) entry_state[e] = E_FREE;
-      for (int r = 0; r < 512; r++) ring_state[r] = 0;
-      done_q = {};
-      rd_pipe = {};
-      rd_done_valid <= 1'b0;
+      for (int s = 0; s < 4; s++) slot_reserved[s] = 0;
+      slot_full  <= '0;
+      slot_error <= '0;
       slot_rd_data_valid <= 1'b0;
     end else begin
       rd_req_ready  <= flow(60);
-      slot_rd_ready <= 1'b1;
+      slot_rd_ready <= flow(80);
+      for (int s = 0; s < 4; s++)
+        if (slot_release[s]) begin
+          if (slot_reserved[s] && !slot_full[s]) stale_fills++;
+          slot_reserved[s] = 0;
+        end
       if (rd_req_valid && rd_req_ready) begin
-        automatic int e = rd_req_tag[4:0];
-        automatic int c = rd_req_tag[19:8];
+        automatic int s = rd_req_tag[1:0];
+        automatic int c = rd_req_tag[16:5];
         automatic int words = int'(rd_req_words_minus_1) + 1;
         read_requests++;
-        if (entry_state[e] != E_FREE) fail($sformatf("read request into entry %0d, which is not free", e));
+        if (slot_reserved[s]) fail("read request into a reserved slot");
         if (!ex_read.exists(c) || !ex_read[c]) fail("read request for a non-read exchange");
-        else if (rd_req_tag[7:5] != ex_gen[c]) fail("read tag generation");
+        else if (rd_req_tag[4:2] != ex_gen[c]) fail("read tag generation");
         if (ex_read.exists(c) && find_block(c, 0) >= 0) begin
           automatic int b = 0;
           while (b + 1 < int'(ex_blocks[c]) && longint'(blk_addr[c*256+b+1]) <= longint'(rd_req_address)) b++;
           if (longint'(rd_req_address) + words > longint'(blk_addr[c*256+b]) + blk_len[c*256+b]) merged_reads++;
         end
-        for (int k = 0; k < (words + 1) / 2; k++) begin
-          automatic int r = (int'(rd_req_ring) + k) % 512;
-          if (ring_state[r] == 1) fail($sformatf("ring beat %0d reserved twice", r));
-          ring_state[r] = 1;
-        end
-        entry_state[e]   = E_WAIT;
-        entry_ctx[e]     = c;
-        entry_address[e] = rd_req_address;
-        entry_words[e]   = words;
-        entry_ring[e]    = rd_req_ring;
+        slot_reserved[s] = 1;
+        slot_tag[s] = rd_req_tag;
+        slot_address[s] = rd_req_address;
+        slot_words[s] = words;
+        slot_due[s] = cycle + (rate != 0 ? 40 : 5 + $urandom_range(chance(50) ? 40 : 250));
         requests_of[c]++;
-        entry_order[e]   = requests_of[c];
-        entry_due[e]     = cycle + (rate != 0 ? response_time : 5 + $urandom_range(chance(50) ? 40 : 250));
-        entry_lost[e]    = 0;
-        if (c % 8 == 5 && requests_of[c] == 1) entry_due[e] = cycle + 600;
-        // a later request of the same exchange returns first
-        for (int t = 0; t < 32; t++)
-          if (t != e && entry_state[t] == E_WAIT && entry_ctx[t] == c && entry_due[t] > cycle + 10)
-            entry_due[e] = cycle + 3;
+        if (c % 8 == 5 && requests_of[c] == 1) slot_due[s] = cycle + 600;
         if (stop_plan.exists(c) && requests_of[c] == 2) begin
-          entry_due[e] = cycle + 3000;
-          stops_waiting.push_back(c);
+          slot_due[s] = cycle + 3000;
+          stop_q.push_back(c);
         end
-        entry_bad[e] = parity_plan.exists(c) && !parity_used.exists(c);
-        if (entry_bad[e]) parity_used[c] = 1;
-        if (timeout_plan.exists(c) && !timeout_used.exists(c) && requests_of[c] == 3) begin
-          timeout_used[c] = 1;
-          entry_lost[e]   = 1;
-          entry_due[e]    = cycle + 400;
-        end
+        // a later chunk of the same exchange returns first
+        for (int t = 0; t < 4; t++) if (t != s && slot_reserved[t] && slot_tag[t][16:5] == c) twin_requests++;
+        for (int t = 0; t < 4; t++)
+          if (t != s && slot_reserved[t] && slot_tag[t][16:5] == c && slot_due[t] > cycle + 10)
+            slot_due[s] = cycle + 3;
+        slot_bad[s] = parity_plan.exists(c) && !parity_used.exists(c);
+        if (slot_bad[s]) parity_used[c] = 1;
       end
-      // Responses and stops wait until every exchange has started, so that all
-      // interleave, or until every entry is taken, since the stream then has
-      // to wait for a response before it can take the next start.
-      if (started_reads >= read_count)
-        while (stops_waiting.size() > 0) stop_q.push_back(stops_waiting.pop_front());
-      begin
-        automatic int busy = 0;
-        for (int e = 0; e < 32; e++) if (entry_state[e] != E_FREE) busy++;
-        responses_open = started_reads >= read_count || busy == 32;
-      end
-      for (int e = 0; e < 32; e++)
-        if (entry_state[e] == E_WAIT && cycle >= entry_due[e] && responses_open) begin
-          done_event_t d;
-          d.entry = e; d.error = entry_bad[e];
-          if (entry_lost[e]) begin
-            d.kind = 2;
-            entry_state[e] = E_QUARANTINE;
-            entry_due[e] = cycle + 500;
-          end else begin
-            d.kind = 1;
-            entry_state[e] = E_FREE;
-            for (int t = 0; t < 32; t++)
-              if (t != e && entry_state[t] == E_WAIT && entry_ctx[t] == entry_ctx[e] && entry_order[t] < entry_order[e])
-                early_fills++;
-            for (int k = 0; k < (entry_words[e] + 1) / 2; k++) begin
-              automatic longint a = entry_address[e] + 2 * k;
-              automatic int r = (entry_ring[e] + k) % 512;
-              ring_data[r]  = {2 * k + 1 < entry_words[e] ? mem_word(a + 1) : 32'h0, mem_word(a)};
-              ring_state[r] = 2;
-            end
-          end
-          for (int k = 0; k < (entry_words[e] + 1) / 2 && entry_lost[e]; k++)
-            ring_state[(entry_ring[e] + k) % 512] = 0;
-          done_q.push_back(d);
-        end else if (entry_state[e] == E_QUARANTINE && cycle >= entry_due[e]) begin
-          done_event_t d;
-          d.kind = 3; d.entry = e; d.error = 0;
-          entry_state[e] = E_FREE;
-          late_releases++;
-          done_q.push_back(d);
-        end
-      // A cancel of a request still waiting leaves it quarantined until its
-      // response comes, which then only frees the entry.
-      if (rd_cancel_valid) begin
-        automatic int e = rd_cancel_entry;
-        cancels_asked++;
-        if (entry_state[e] == E_WAIT) begin
-          done_event_t d;
-          d.kind = 4; d.entry = e; d.error = 0;
-          entry_state[e] = E_QUARANTINE;
-          entry_due[e] = cycle + 20 + $urandom_range(200);
-          for (int k = 0; k < (entry_words[e] + 1) / 2; k++)
-            ring_state[(entry_ring[e] + k) % 512] = 0;
-          done_q.push_back(d);
-        end
-      end
-      rd_done_valid <= 1'b0;
-      if (done_q.size() > 0) begin
-        automatic done_event_t d = done_q.pop_front();
-        rd_done_valid    <= 1'b1;
-        rd_done_entry    <= 5'(d.entry);
-        rd_done_finished <= d.kind != 3;
-        rd_done_error    <= d.kind == 1 && d.error;
-        rd_done_timeout  <= d.kind == 2;
-        rd_done_free     <= d.kind == 1 || d.kind == 3;
+      for (int s = 0; s < 4; s++) begin
+        if (slot_reserved[s] && cycle == slot_due[s] && started_reads >= read_count)
+          for (int t = 0; t < 4; t++)
+            if (t != s && slot_reserved[t] && slot_tag[t][16:5] == slot_tag[s][16:5] &&
+                slot_address[t] < slot_address[s] && !slot_full[t])
+              early_fills++;
+        // responses wait until every exchange has started, so that all interleave
+        slot_full[s]  <= slot_reserved[s] && cycle >= slot_due[s] && started_reads >= read_count;
+        slot_error[s] <= slot_reserved[s] && slot_bad[s];
       end
       if (slot_rd_valid && slot_rd_ready) begin
         rd_pipe_t p;
-        if (ring_state[slot_rd_address] != 2) fail($sformatf("ring read of beat %0d, which holds no response", slot_rd_address));
-        p.data = ring_data[slot_rd_address];
-        p.delay = rate != 0 ? 2 : 2 + $urandom_range(1);
+        automatic int s = slot_rd_slot;
+        automatic longint a = slot_address[s] + 2 * slot_rd_beat;
+        if (!slot_reserved[s] || !slot_full[s]) fail("slot read of a slot that is not full");
+        if (2 * int'(slot_rd_beat) >= slot_words[s]) fail("slot read beyond the response");
+        p.data = {2 * int'(slot_rd_beat) + 1 < slot_words[s] ? mem_word(a + 1) : 32'h0, mem_word(a)};
+        p.delay = rate != 0 ? 2 : 1 + $urandom_range(1);
         rd_pipe.push_back(p);
       end
       slot_rd_data_valid <= 1'b0;
@@ -1059,8 +937,6 @@ module tb_port_streams;
   int        tx_next [int];          // ctx -> next expected stream word
   int        tx_frames = 0;
   int        tx_after_stop [int];
-  int        last_seq_of [int];      // ctx -> sequence number of its last frame
-  int        tx_frame_seq = 0;
   bit [11:0] seq_counter = 0;
 
   assign tx_bulk_seq_valid = tx_bulk_valid && tx_bulk_ready && tx_bulk_sof;
@@ -1073,13 +949,7 @@ module tb_port_streams;
         if (tx_words_q.size() != 0) fail("sof inside a frame");
         tx_words_q = {};
         tx_len = tx_bulk_len;
-        tx_frame_seq = seq_counter;
-        tx_open_ctx = int'(tx_bulk_data[10:0]);
         seq_counter <= seq_counter + 1;
-        if (stop_on_frame.exists(tx_open_ctx) && !stop_on_frame_sent.exists(tx_open_ctx)) begin
-          stop_on_frame_sent[tx_open_ctx] = 1;
-          stop_q.push_back(tx_open_ctx);
-        end
       end
       tx_words_q.push_back(tx_bulk_data[31:0]);
       if (tx_bulk_words == 2'd2) tx_words_q.push_back(tx_bulk_data[63:32]);
@@ -1104,8 +974,6 @@ module tb_port_streams;
             fail($sformatf("ctx %0d word %0d is %08x, expected %08x", ctx, offset + i,
                            tx_words_q[3+i], stream_word(ctx, offset + i)));
         tx_next[ctx] = offset + words;
-        last_seq_of[ctx] = tx_frame_seq;
-        tx_open_ctx = -1;
         if (last != (offset + words == int'(ex_total[ctx]))) fail("outbound last flag");
         if (last) done_seq[ctx] = seq_counter - 1;
         tx_words_q = {};
@@ -1256,8 +1124,6 @@ module tb_port_streams;
     stop_plan[base + 150] = 1;
     parity_plan[base + 109] = 1;
     parity_plan[base + 140] = 1;
-    timeout_plan[base + 113] = 1;
-    stop_on_frame[base + 107] = 1;
   endtask
 
 
@@ -1301,7 +1167,6 @@ module tb_port_streams;
     end
     read_count = 4;
     late_started = 1;
-    response_time = 180;                 // the specification's 2 us cache latency
   endtask
 
   longint rate_first_rx = -1, rate_last_verdict = 0, rate_first_tx = -1, rate_last_tx = 0;
@@ -1339,7 +1204,6 @@ module tb_port_streams;
              rate, rate_latency);
     if (write_rate < write_need) fail("write stream below the line rate");
     if (rate == 1 && read_rate < 5.0) fail("read stream below the line rate with contiguous blocks");
-    if (rate == 2 && read_rate < 5.0) fail("read stream below the line rate with scattered blocks");
     if (rate == 3 && rate_latency > 20) fail("write stream adds more than 20 cycles after a frame's last beat");
   endtask
 
@@ -1358,13 +1222,10 @@ module tb_port_streams;
     write_messages = 0; merged_writes = 0;
     seen_fail.delete(); seen_activity = 0; seen_dropped = 0; seen_kind_dropped = 0;
     read_ctxs = {}; start_q = {}; stop_plan.delete(); stopped.delete(); parity_plan.delete();
-    done_seen.delete(); done_seq.delete(); rfail_seen.delete(); stop_q = {}; stops_waiting = {};
+    done_seen.delete(); done_seq.delete(); rfail_seen.delete(); stop_q = {};
     active_reads = 0; max_active_reads = 0; started_reads = 0;
     rd_pipe = {}; parity_used.delete(); requests_of.delete();
-    read_requests = 0; merged_reads = 0; early_fills = 0; late_releases = 0; done_q = {};
-    timeout_plan.delete(); timeout_used.delete(); stop_on_frame.delete(); stop_on_frame_sent.delete();
-    stop_answer_q = {}; stop_answer_seq.delete(); fail_answer_seq.delete(); last_seq_of.delete();
-    stops_with_reads = 0; stops_in_flight = 0; timeouts_counted = 0; tx_open_ctx = -1;
+    read_requests = 0; merged_reads = 0; early_fills = 0; twin_requests = 0; stale_fills = 0;
     trailer_q = {}; tx_words_q = {}; tx_next.delete(); tx_after_stop.delete(); tx_frames = 0;
     write_ctxs = {}; inorder_ctxs = {}; late_started = 0;
     rctx_rsp_valid <= 1'b0; seg_valid <= 1'b0; desc_valid <= 1'b0;
@@ -1372,31 +1233,26 @@ module tb_port_streams;
   endtask
 
   // Nothing is ready and nothing is valid while the port is in reset. The unit
-  // registers the port reset and drives its handshakes from flip-flops, so its
-  // signals are checked from the third cycle of the reset. The models are in
-  // reset with the port, so they ignore what moves meanwhile.
+  // registers the port reset, and its handshake registers clear one cycle later.
+  // The models are in reset with the port, so they ignore what moves meanwhile.
   int reset_age = 0;
   int reset_reads = 0;                 // write-port context reads open as the reset began
   always @(posedge clk)
     if (!port_rst || rst) begin
       reset_age = 0;
-    end else begin
-      reset_age++;
-      if (reset_age == 1)
-        reset_reads = wctx_q.size();
-      if (reset_age > 2) begin
-        reset_cycles++;
-        if (rx_bulk_ready || rx_verdict_ready || wctx_rsp_ready || seg_ready)
-          fail("an input is ready during the port reset");
-        if (cmd_rx_valid || cmd_verdict_valid || write_fail_valid || activity_valid || wctx_req_valid ||
-            map_valid || tk_begin_valid || tk_seg_valid || tk_verdict_valid || bw_valid || bw_verdict_valid)
-          fail("an output is valid during the port reset");
-        if (read_start_ready || stop_ready || rctx_rsp_ready || desc_ready || rc_trailer_ready)
-          fail("a read stream input is ready during the port reset");
-        if (tx_bulk_valid || read_done_valid || read_fail_valid || rctx_req_valid ||
-            next_valid || rc_valid || rd_req_valid || slot_rd_valid)
-          fail("a read stream output is valid during the port reset");
-      end
+    end else if (reset_age == 0) begin
+      reset_age = 1;
+      reset_reads = wctx_q.size();
+    end else if (++reset_age > 2) begin
+      reset_cycles++;
+      if (rx_bulk_ready || rx_verdict_ready || read_start_ready || stop_ready || wctx_rsp_ready ||
+          rctx_rsp_ready || seg_ready || desc_ready || rc_trailer_ready)
+        fail("an input is ready during the port reset");
+      if (tx_bulk_valid || cmd_rx_valid || cmd_verdict_valid || read_done_valid || read_fail_valid ||
+          write_fail_valid || activity_valid || wctx_req_valid || rctx_req_valid || map_valid ||
+          next_valid || tk_begin_valid || tk_seg_valid || tk_verdict_valid || rc_valid || bw_valid ||
+          bw_verdict_valid || rd_req_valid || slot_release != 0 || slot_rd_valid)
+        fail("an output is valid during the port reset");
     end
 
   // ==========================================================================
@@ -1458,30 +1314,21 @@ module tb_port_streams;
     // Read exchanges
     foreach (read_ctxs[i]) begin
       automatic int c = read_ctxs[i];
-      automatic int last_seq = last_seq_of.exists(c) ? last_seq_of[c] : -1;
-      if (parity_plan.exists(c) || timeout_plan.exists(c)) begin
+      if (parity_plan.exists(c)) begin
         if (!rfail_seen.exists(c) || rfail_seen[c] != 1) fail($sformatf("ctx %0d: no read_fail", c));
-        else if (fail_answer_seq[c] != last_seq)
-          fail($sformatf("ctx %0d: read_fail names frame %0d, its last frame was %0d", c, fail_answer_seq[c], last_seq));
-        if (done_seen.exists(c)) fail($sformatf("ctx %0d: read_done after a failure", c));
+        if (done_seen.exists(c)) fail($sformatf("ctx %0d: read_done after a parity error", c));
       end else if (stopped.exists(c)) begin
         if (tx_after_stop.exists(c) && tx_after_stop[c] > 1)
           fail($sformatf("ctx %0d: %0d frames after stop", c, tx_after_stop[c]));
         if (done_seen.exists(c)) fail($sformatf("ctx %0d: read_done after stop", c));
-        if (!stop_answer_seq.exists(c)) fail($sformatf("ctx %0d: stop not answered", c));
-        else if (stop_answer_seq[c] != last_seq)
-          fail($sformatf("ctx %0d: stop answer names frame %0d, its last frame was %0d", c, stop_answer_seq[c], last_seq));
       end else begin
         if (!done_seen.exists(c) || done_seen[c] != 1) fail($sformatf("ctx %0d: read_done count", c));
         if (!tx_next.exists(c) || tx_next[c] != int'(ex_total[c]))
           fail($sformatf("ctx %0d: sent %0d of %0d words", c, tx_next.exists(c) ? tx_next[c] : 0, ex_total[c]));
       end
     end
-    for (int e = 0; e < 32; e++)
-      if (entry_state[e] != E_FREE) fail($sformatf("entry %0d still busy", e));
-    if (stop_answer_q.size() != 0) fail("a stop was not answered");
-    if (timeouts_counted != timeout_used.size())
-      fail($sformatf("%0d read timeouts counted, %0d planned", timeouts_counted, timeout_used.size()));
+    for (int s = 0; s < 4; s++)
+      if (slot_reserved[s]) fail($sformatf("slot %0d still reserved", s));
 
     // The scenario must have exercised what it is for
     if (rate != 0) return;
@@ -1489,9 +1336,7 @@ module tb_port_streams;
     if (merged_reads == 0) fail("no merged read");
     if (trailer_starts == 0) fail("no frame started in a trailer");
     if (early_fills == 0) fail("no read response returned ahead of an earlier one");
-    if (stops_with_reads == 0) fail("no stop found a read outstanding");
-    if (stops_in_flight == 0) fail("no stop came while a frame of its exchange was on tx_bulk");
-    if (timeout_used.size() == 0 || late_releases == 0) fail("no read timed out and came back late");
+    if (stale_fills < stopped.size()) fail("a stop found no read outstanding");
     if (stopped.size() == 0) fail("no stop");
     if (max_active_reads < read_count) fail($sformatf("at most %0d read exchanges were active", max_active_reads));
   endtask
@@ -1515,9 +1360,9 @@ module tb_port_streams;
   function automatic bit read_side_done();
     foreach (read_ctxs[i]) begin
       automatic int c = read_ctxs[i];
-      if (parity_plan.exists(c) || timeout_plan.exists(c)) begin
+      if (parity_plan.exists(c)) begin
         if (!rfail_seen.exists(c)) return 0;
-      end else if (stop_plan.exists(c) || stop_on_frame.exists(c)) begin
+      end else if (stop_plan.exists(c)) begin
         if (!stopped.exists(c) && !done_seen.exists(c)) return 0;
       end else if (!done_seen.exists(c)) return 0;
     end
@@ -1572,19 +1417,13 @@ module tb_port_streams;
                cycle, rx_frames.size(), read_ctxs.size());
     end
     run_to_end();
-    if (cycle >= max_cycles) begin
-      fail("time-out");
-      $display("read stream: sched %0d send %0d frames %0d..%0d head_ready %0d open %08x ring %0d..%0d entries %08x",
-               dut.reader.sched_state, dut.reader.send_state, dut.reader.frame_head, dut.reader.frame_tail,
-               dut.reader.head_ready, dut.reader.head_open, dut.reader.ring_head,
-               dut.reader.ring_tail, dut.reader.entry_busy);
-    end
+    if (cycle >= max_cycles) fail("time-out");
     final_checks();
     if (rate != 0) rate_report();
     $display("cycles %0d, write messages %0d (merged %0d), read requests %0d (merged %0d), outbound frames %0d",
              cycle, write_messages, merged_writes, read_requests, merged_reads, tx_frames);
-    $display("frames from a trailer %0d, early read responses %0d, stops %0d (%0d with reads out, %0d with a frame moving), read timeouts %0d, most active reads %0d",
-             trailer_starts, early_fills, stopped.size(), stops_with_reads, stops_in_flight, timeouts_counted, max_active_reads);
+    $display("frames from a trailer %0d, early read responses %0d (twins %0d), stops %0d, stale fills %0d, most active reads %0d",
+             trailer_starts, early_fills, twin_requests, stopped.size(), stale_fills, max_active_reads);
     if (reset_test && reset_cycles < 30) fail("the port reset was not checked");
     if (errors == 0) begin
       $display("PASS");

@@ -69,10 +69,9 @@ Open: everything in the known-issues list below.
 | Issue | Reason |
 |---|---|
 | The design fills about 97 % of the device's logic cells (about 80,800 of 83,640 after synthesis, against the requirements' estimate of 48,000 LUTs), so the full-size run is congested and timing far from closed. After packing, base commit 0c6d0d1 takes 81,205 logic cells and 40,579 flip-flops, and with the register stages in the link, I/O and context units 81,408 and 41,721 | every unit came out larger than its estimate; the walker lanes were restructured from 60,000 to about 23,000 logic cells, and large distributed RAMs moved to block RAM, but the port streams (about 15,000 cells, a unit the estimate does not list), the trackers and the walkers' small tables remain large |
-| The whole image does not fit: `make area` gives 84,241 logic cells after packing against the device's 83,640 (base a659552 with the exchange table of the read stream in block RAM and the back-end's read entry state decided once) | the read staging redesign added about 2,800 logic cells to each port's read stream; the read stream is still about 7,000 logic cells out of context, most of it the 64-exchange bitmaps, their searches and multiplexers |
 | The first full-size run (`runs/2026-12-21-first-full`, exploratory, commit b470d48) places and routes with the committed pins and the bitstream packs, but at 99.6 % of the logic cells, and the core reaches 61 to 66 MHz against 90; rx_a, rx_b, tx_a and sram miss by 2 to 18 % on some seeds | congestion (most of each worst path is routing) and port-reset and handshake paths that cross units combinationally; the record lists the fixes that follow. The link layer, the receive alignment, the SRAM controller and the context unit have since been restructured for their paths of that run (see their unit notes), and are measured out of context only |
-| Port streams time at 110.4 and 111.3 MHz out of context (seeds 1 and 2, with the exchange table in block RAM), short of the 120 MHz goal | the worst path of seed 1 is in the write side (commit queue read pointer into the final verdict), that of seed 2 in the read stream (the open request's word count into the request buffer) |
-| The back-end's bei clock times at 157.7 MHz out of context on seed 1 (182.5 MHz on seed 2), short of the 178 MHz goal (its rate is 133 MHz) | the receiver's decode, the apply decision of a held reservation or cancel and the live and quarantine bits of 64 read entries are two logic levels too deep |
+| Port streams time at 101.2 and 105.5 MHz out of context (seeds 1 and 2), short of the 120 MHz goal | the worst paths are now in the write side (dispatch class queue, result queue into the inbound ready); the read side was re-registered with its staging change |
+| The back-end's bei clock times at 161.7 and 156.7 MHz out of context (seeds 1 and 2), short of the 178 MHz goal (its rate is 133 MHz) | the receiver's decode, the apply decision of a held reservation or cancel and the live and quarantine bits of 64 read entries are two logic levels too deep |
 | The write stream's fragment search can hold its commits for up to about 370 cycles in the worst arrival order | three-cycle probes over candidates filtered by four tag bits; not measured in a testbench run |
 | Walker port times at 113.6 and 109.8 MHz out of context (seeds 1 and 2), short of the 120 MHz goal (base commit 43cae00 with the changes of the walker note; the rate margin is 19 % on frames and 20 % on descriptor reads) | on both seeds the worst path runs from the loop state through the choice of the next search store address into that store's eight EBRs, about three quarters routing, 3.1 ns of it on the last hop |
 | Walker port is 10,940 logic cells per port after packing (36 EBRs), against an aim of 7,500 | the line compare is now a context table in block RAM; the four-way slot lookups, the 30-bit walk arithmetic and the boundary buffers remain in logic |
@@ -89,7 +88,7 @@ Open: everything in the known-issues list below.
 | At the SRAM corner of 4,096 open exchanges (`sram_corner`) port A carries 173.7 MB/s in and 157.2 MB/s out, against 450, at 53.2 M SRAM accesses/s (43 % of the SRAM's cycles) (base commit 43cae00 with the changes of the walker note; 145.9 and 133.8 MB/s without them) | the per-exchange and per-block costs above, and walker lane misses (walker 0 waits for chunks 42 % of the time); the chunk reader now sets the pace of a miss, the victim line's clear having shrunk to its few chunks; the arithmetic gives 120.9 M accesses/s (96.7 %) at the full rate |
 | The rate runs miss: `r1_rate_64` 159 MB/s in and 149 MB/s out per port (output bus 26 % loaded), `r1_rate_128` 272 and 228 MB/s (47 %), `r6_short_reversed` 306 MB/s of data against 391 (300 MB/s at base commit a6b82fd, the tracker no longer limits it); with 4 KB blocks (`rate_4k_contiguous`) all four streams reach 480 to 491 MB/s and the output bus 92 % | in the R1 runs the open engine waits for the read scheduler to take each read start, so write command blocks and then the link's inbound path stall; the scheduler spends 48 core cycles per 64-byte request (two walker descriptor lookups of about 12 cycles, the back end's reservation round trip of about 10); in `r6_short_reversed` the tracker's commit sequencer is idle 54 % of the window and the link's inbound bulk stream is stalled 45 % of cycles ahead of it; the 99.9 % bus arithmetic also needs more write data than the link carries with the command blocks, so the bus would be about 78 % loaded at full payload rate with the run's mix (R1) |
 | The context cache keeps no SEC-DED on chip | one pipeline stage is not enough, because the read response, the victim write-back and the close's change of item 0 would each need a decode, and the change an encode after it. By our count of the pipeline that costs every read hit a cycle (one every four cycles instead of three) and every close two. Not attempted, so an upset in a cached item is not detected |
-| A read whose response never comes, or comes with a parity error in its tag, keeps its read entry until the port is reset; more than 16 such entries take scattered 64-byte reads below line rate | a timed-out entry is quarantined so that no later reservation can match its late response after the generation wraps |
+| A read whose response never arrives, or whose tag bytes have a parity error, waits for ever (`read_response_lost`, `read_tag_parity` fail) | there is no read timeout; the interface specification does not yet give its time, status or counter, so the scenarios accept any failing status |
 | While the cache chip's clock is stopped, read requests wait, and a read exchange whose next request was not yet sent ends only when the clock returns | each request needs the input side's acknowledgement of its reservation; the watchdog holds `bei_stop` and counts the stop, but nothing fails those exchanges early |
 | Pin timing is budgeted on paper with assumed figures; no crossing is bounded in a routed design; hold is not reported by nextpnr for ECP5 | nextpnr times each clock alone |
 | The four-state reset run in Icarus does not build | Icarus 13 rejects named assignment patterns (backend_receiver, read_stream, write_stream, walker_lane), a packed array parameter (link_pkg) and a bit select of a function call (secded72_pkg, so the context unit does not build either); the verification note lists the lines; the link's constructs are rewritten |
