@@ -189,6 +189,9 @@ Work already in flight is waited for first: outstanding chunk grants, list beats
    * - a port reset in the middle of an open
      - the undo runs under the port reset and waits for a context write in flight
      - port reset 2, 5, 9, 14, 40 and 150 cycles after beat 0
+   * - a duplicate's undo reaches the open exchange, which has the same context
+     - the undo sends ``lane_drop`` only if the block filled the lane and ``tracker_abort`` only if it opened the tracker entry
+     - the block sent again as soon as its verdict is taken, with one and 20 descriptors and with no lane room, then the first exchange ended ``GOOD``
 
 ``make -f mk/cmd.mk test-cmd-guards`` removes each guard above in turn from a copy of the unit and checks that the testbench then fails with the message of its hazard.
 
@@ -253,7 +256,7 @@ At the top level, ``make test-top TOP_FULL=one_block_exchanges`` sends 300 one-b
      - not measured
      - 20.6
 
-So the command unit's own path is now a small part of the top-level figure. The write rate is set by the tracker and the lane taking their requests and by the port streams' loop below, the read rate by the read stream. The scenario also reads about 3,000 uncorrectable errors in ``ECC_COUNT``: a third of the lists found their lane busy with a drop or a chunk load for the 15 cycles the unit waits, went to the SRAM only, and the walker's chunk read counts the unwritten items past each chunk's count. That is listed as an open issue. The last closes of the run also finished more than 25 us after the last response (the pool count was 2 chunks short when read then, and whole when read 105 us after), so the scenario waits 100 us before the registers are read. Why those closes take so long was not found.
+So the command unit's own path is now a small part of the top-level figure. The write rate is set by the tracker and the lane taking their requests and by the port streams' loop below, the read rate by the read stream. At base commit a3c0eca, with the changes of this note, the scenario reads no uncorrectable errors in ``ECC_COUNT``. The 3,000 it read before came from lists written past a busy lane, whose unwritten items past each chunk's count the chunk reader used to read, and it now reads only the descriptors an index entry counts. The closes no longer trail either: a temporary probe in the unit saw the last chunk freed 0.4 us after the last response, and the run also passes when the 100 us wait before the registers are read is taken out of a scratch copy of the scenario. The same run took 66.5 core cycles per write and 70.8 per read from the first block to the last response, against the 42.9 and 52.0 of the table, because the responses now trail the blocks (the last write response came 28 us after the last write block was sent, the last read response 67 us after the last read block). That run was not profiled.
 
 The loop above still serialises the engine with the port's stream. With the mix of one-block reads and writes that fills both links (2.65 writes and 3.76 reads per us), it needs 2.65 x 22 + 3.76 x 12 = 103 cycles per us of 90, so the port falls behind its link in that corner. The engine itself would need 2.65 x 10 + 3.76 x 12 = 72 cycles per us if the port streams let a data frame's beats pass while only its context read waits for the verdicts ahead of it. That change belongs to the port streams and is listed as an open issue.
 
@@ -376,7 +379,7 @@ The records need their share of one beat in two. Had they been held to the regis
      - 22,536 cycles, 250.4 us
      - 200.1 us
 
-``scan_busy`` falls a cycle after the last record has left the unit's record FIFO, so the port can relock as soon as its records are out. The release that follows took about 18,000 cycles (200 us) for 2,048 one-chunk exchanges in every run, with 25 % random stalls on the neighbours. At commit 0c6d0d1 it took 33,900 cycles, when each close still read its index entry. A block for tag 2,047 (the last in release order), sent as soon as ``port_rst`` fell, was held until its tag was released out of turn and taken 61 to 65 cycles after the reset ended. The release time has no bound in the specification.
+``scan_busy`` falls a cycle after the last record has left the unit's record FIFO, so the port can relock as soon as its records are out. The release that follows took about 18,000 cycles (200 us) for 2,048 one-chunk exchanges in every run, with 25 % random stalls on the neighbours. At commit 0c6d0d1 it took 33,900 cycles, when each close still read its index entry. A block for tag 2,047 (the last in release order), sent as soon as ``port_rst`` fell, was held until its tag was released out of turn and taken 61 to 65 cycles after the reset ended. The release time has no bound in the specification. At the top level it is longer: in ``r11_clock_loss_2048`` at base a3c0eca, with the other port writing at full rate, a release close took 29.4 cycles, about 23 of them waiting for the context unit to take ``ctx_close``, so 2,048 closes took 669 us and were not finished when the scenario reads ``POOL_FREE`` 600 us after the relock. This was counted with a temporary probe in the unit.
 
 Block RAM and timing
 --------------------
@@ -437,12 +440,14 @@ The runs below are ``make -f mk/cmd.mk area-cmd`` (yosys ``synth_ecp5 -nowidelut
 
 The two new EBRs hold the first chunk numbers. The open engine's new state, the registers of the end event inputs and the output flip-flops of the handshakes take what ``no_rw_check`` saved. Two paths set the margin on the way: the commit decision into the record table's write enable (the chunk count compare is now registered) and the descriptor-present compare into the descriptor buffer's read enable (now a count of descriptors ahead of the list writer). Before those two changes seed 2 reached 118.6 MHz.
 
+With the gates on the undo's drop and abort requests (see Open ahead of the verdict), on base a3c0eca, the unit packs into 4,134 TRELLIS_COMB (4,139 at the base), 1,809 TRELLIS_FF, 86 TRELLIS_RAMW and 9 DP16KD, and reaches 122.8 MHz on seed 1 and 118.98 MHz on seed 2, against 125.68 and 121.88 MHz for the base. On both seeds the worst path runs from the table arbiter's scan and close requests through the end engine's grant into the response queue's write pointer enable, 76 % routing, and does not pass through the new gates.
+
 Tests
 -----
 
 ``make -f mk/cmd.mk test-cmd`` lints the unit, builds the Verilator testbench ``tests/cmd/tb_command_unit.sv`` and runs it. The neighbours are behavioural models with random stalls: the context unit (contexts, SRAM items, pool with double-free check), the walker port (lane fills checked through the SEC-DED decoder), the tracker, the read stream, the link's priority channel (acknowledgements in order, 32 outstanding) and the back-end's status input. The testbench checks every response and status record field against its own expectation, the SRAM list and index items and the lane fills item by item, the context items, and after each test that every context is closed and every chunk is back in the pool. At each verdict it checks that the context write, every list write and lane fill, and the tracker open of the block had already been accepted. The models fail on an open of a context or tracker entry that is already open, and on a lane fill of a context whose old list was not dropped.
 
-The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates; and a second port reset while most of 200 exchanges of the first are still waiting for their release. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
+The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates; and a second port reset while most of 200 exchanges of the first are still waiting for their release. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
 
 ``test-cmd-plant`` runs the testbench with a corrupted command byte count that it still expects to succeed, and passes only if the run fails on that response. ``test-cmd-guards`` (about 10 minutes, not part of ``test-cmd``) removes each guard of the open engine in turn from a copy of the unit, as listed in ``tests/cmd/guards.tsv``, and passes only if the testbench then fails with the message of the guard's hazard.
 

@@ -846,10 +846,12 @@ module command_unit
   assign commit_done       = (open_recorded || (open_table && open_granted))
                           && (block_direction || open_armed || (open_arm && arm_ready && !init_arm));
   assign undo_ctx_request  = open_state == O_UNDO && undo_step == U_CONTEXT && !undo_sent;
-  assign undo_drop_request = open_state == O_UNDO && undo_step == U_DROP && !undo_sent && !port_reset;
+  // The drop and the abort go out only for what this block made, because a
+  // duplicate shares its context with the open exchange it must leave alone.
+  assign undo_drop_request = open_state == O_UNDO && undo_step == U_DROP && !undo_sent && !port_reset && lane_filled;
   assign undo_drop_payload = {open_lane, context_of(block_tag)};
   assign undo_abort_request = open_state == O_UNDO && undo_step == U_ABORT && !undo_sent && !port_reset
-                           && !close_abort_request;
+                           && tracker_opened && !close_abort_request;
   assign open_free_request = open_state == O_UNDO && undo_step == U_FREE && chunk_granted[rollback_index];
   assign open_free_chunk   = chunk_numbers[rollback_index];
 

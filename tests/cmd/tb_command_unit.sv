@@ -1011,11 +1011,14 @@ module tb_command_unit;
     dropped_before = dropped;
     allocations_before = free_chunks.size();
     writes_before = ctx_opens;
+    lane_dropped[500] = 1'b0;
     again = random_block(500, 1'b0, 4, 9);
     send_block(again);
     repeat (10) @(posedge clk);
     if (dropped != dropped_before + 1 || free_chunks.size() != allocations_before || ctx_opens != writes_before)
       fail("duplicate open tag not dropped");
+    if (lane_dropped[500] || tracker_aborted[500])
+      fail("duplicate block dropped the open exchange's lane list or tracker entry");
     if (ctx_mem[500][0] != {14'd0, b.total[24:0], 4'd0, item_lane(500), 8'd2, 6'd1, generation[500], 1'b0, 1'b1})
       fail("duplicate block changed the open exchange");
 
@@ -1059,6 +1062,34 @@ module tb_command_unit;
     tracker_event(501, 1'b0, 0, 0);
     wait_quiet("duplicate");
     check_released("duplicate");
+  endtask
+
+  // The block is sent again as soon as its verdict is taken, as the link does
+  // with a repeated block, and the first exchange must still end GOOD.
+  task automatic test_duplicate_behind_block();
+    block_t b;
+    int dropped_before;
+    $display("test: duplicate right behind its block");
+    for (int i = 0; i < 4; i++) begin
+      b = random_block(505 + i, 1'b0, 1, i == 3 ? 20 : 1);
+      lane_room = i == 2 ? 4'h0 : 4'hF;
+      dropped_before = dropped;
+      lane_dropped[b.tag] = 1'b0;
+      send_block(b);
+      send_block(b);
+      repeat (10) @(posedge clk);
+      check_list(b);
+      if (dropped != dropped_before + 1)
+        fail($sformatf("tag %0d: duplicate behind its block not dropped", b.tag));
+      if (lane_dropped[b.tag] || tracker_aborted[b.tag] || !tracker_is_open[b.tag])
+        fail($sformatf("tag %0d: duplicate behind its block dropped the open exchange's lane list or tracker entry",
+                       b.tag));
+      expect_response(b.tag, ST_GOOD, 0, 0);
+      tracker_event(b.tag, 1'b0, 0, 0);
+    end
+    lane_room = 4'hF;
+    wait_quiet("duplicate behind its block");
+    check_released("duplicate behind its block");
   endtask
 
   function automatic logic [1:0] item_lane(input int ctx);
@@ -1616,6 +1647,7 @@ module tb_command_unit;
     test_good_blocks();
     test_malformed();
     test_duplicate_and_bad_verdict();
+    test_duplicate_behind_block();
     test_pool_exhaustion();
     test_hazards();
     test_failures();

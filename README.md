@@ -79,12 +79,10 @@ Open: everything in the known-issues list below.
 | Read rate with scattered 64-byte blocks was 0.87 Gb/s per port at the top level with the cache latency of 2 us (`read_scattered_64`, RTL at 0c6d0d1); the new read staging reaches 4.08 Gb/s in the streams' own testbench, and the top-level run is not yet repeated | four 1,024-byte slots held one read request each; 32 read entries and a ring now share the staging |
 | With both ports writing and reading scattered 64-byte blocks (the R1 corner), 32 read entries per port carry 320 MB/s of reads while a write backlog of 542 beats lasts in the output order (arithmetic, not run) | the backlog stretches a read's round trip to 6.4 us; no tag bit is free for more entries without shortening the request length, which would raise the output bus load |
 | One-block exchanges complete at 1.0 M/s per port with writes and reads in turn (`small_io_rate`) and 0.89 M/s with writes alone (`small_io_writes`), against 3.85 M/s, and responses leave up to 48 us after their last byte, against 4 us | an open waits for every acknowledgement close, and a close takes about 61 core cycles (36 in the walker lane's drop, which clears all 32 sets, and 14 in the SRAM read of the index entry); the open takes about 28 more, 90 per exchange; the responses wait behind the command blocks held in the link |
-| Back-to-back one-block exchanges on one port take about 43 core cycles each for writes and 52 for reads at the top level (`one_block_exchanges`, run by name), against 23.4 for the fastest one-block rate, and about 91 for both at commit 0c6d0d1 | the command unit takes 9 cycles from a block's first beat to its verdict in its own testbench (22 per write with the data frame's 13-cycle gap); at the top level a write also waits about 8 cycles for the tracker to take its open and 8 for the lane to take its fill, and a read about 21 for the read stream to take `read_start` |
+| Back-to-back one-block exchanges on one port take 66.5 core cycles each for writes and 70.8 for reads at the top level at base a3c0eca (`one_block_exchanges`, run by name), against 23.4 for the fastest one-block rate; the command unit note measured 42.9 and 52.0 when the open engine was reworked, and about 91 for both at commit 0c6d0d1 | the command unit takes 9 cycles from a block's first beat to its verdict in its own testbench (22 per write with the data frame's 13-cycle gap); at the top level a write also waits about 8 cycles for the tracker to take its open and 8 for the lane to take its fill, and a read about 21 for the read stream to take `read_start`; at a3c0eca the responses trail the blocks (the last write response 28 us after the last write block, the last read response 67 us after the last read block), which was not profiled. The scenario's 100 us wait before the registers are read is no longer needed (a run without it passed) and is still in place |
 | One-block reads and writes mixed so that both links are full need about 103 core cycles per us of 90 on a port | the port streams hold a data frame's beats until the verdict of the block ahead of it, so each write's data frame, the next block and the open run in series; letting the beats pass and holding only the frame's context read would bring the command unit to about 72 cycles per us |
 | The context unit's one request per two cycles is about 97 % used by one-block reads and writes that fill both links on both ports | arithmetic only; the open already uses one request instead of two (``ctx_open`` is no longer driven by the command unit) |
 | The interface specification still says a reused tag is held at most 1 us, and does not say that `RESOURCE` can be returned while the other port's block in flight holds one chunk | the command unit now holds such a block while any acknowledgement waits or is being closed (up to about 5 us for a batch of 32), and takes one chunk of a block ahead of its verdict |
-| In `one_block_exchanges` the last closes finish more than 25 us after the last response (`POOL_FREE` 2 chunks short when read then), so the scenario waits 100 us before reading the registers | not found; possibly lane drops waiting behind the lanes' chunk loads |
-| `one_block_exchanges` reads `ECC_COUNT` as about 3,000 uncorrectable errors | about a third of the lists find their lane busy (a drop or a chunk load) for the 15 cycles the command unit waits, go to the SRAM only, and the walker's chunk read counts the unwritten descriptor items past the chunk's count as uncorrectable |
 | At the SRAM corner of 4,096 open exchanges (`sram_corner`) each port carries 196 MB/s in and 185 MB/s out, against 450, at 56.7 M SRAM accesses/s (45 % of the SRAM's cycles) | the per-exchange and per-block costs above, and walker lane misses of about 170 core cycles per chunk (the chunk's SRAM read and a 32-set clear of the victim line); the arithmetic gives 120.9 M accesses/s (96.7 %) at the full rate |
 | The rate runs miss: `r1_rate_64` 159 MB/s in and 149 MB/s out per port (output bus 26 % loaded), `r1_rate_128` 272 and 228 MB/s (47 %), `r6_short_reversed` 316 MB/s of data against 391; with 4 KB blocks (`rate_4k_contiguous`) all four streams reach 480 to 491 MB/s and the output bus 92 % | in the R1 runs the open engine waits for the read scheduler to take each read start, so write command blocks and then the link's inbound path stall; the scheduler spends 48 core cycles per 64-byte request (two walker descriptor lookups of about 12 cycles, the back end's reservation round trip of about 10); in `r6_short_reversed` the write tracker's commit sequencer needs about 37 cycles per 160-byte frame, 15 of them reading a record set's eight ways one at a time; the 99.9 % bus arithmetic also needs more write data than the link carries with the command blocks, so the bus would be about 78 % loaded at full payload rate with the run's mix (R1) |
 | The context cache keeps no SEC-DED on chip | one pipeline stage is not enough, because the read response, the victim write-back and the close's change of item 0 would each need a decode, and the change an encode after it. By our count of the pipeline that costs every read hit a cycle (one every four cycles instead of three) and every close two. Not attempted, so an upset in a cached item is not detected |
@@ -95,6 +93,8 @@ Open: everything in the known-issues list below.
 | At 4,096 open exchanges good exchanges end with `DESCRIPTOR_ECC` and writes and reads go to addresses outside their lists (`sram_corner`); `context_covered_count` counts 12 uncorrectable errors and reads item 1 unchanged after the tag reopens | the chunk reader takes a new read while descriptor reads of the previous chunk are still returning, and takes the first of them as the new index entry (its ready must also wait for nothing outstanding); it also reads all 16 descriptors of a chunk, past the end of a shorter list; the item 1 check in `context_covered_count` runs before the context is evicted a second time (1,008 installs after the reopen, 1,024 slots) |
 | `PORT_STATE` reports the link down while a released port trains without alignment, and training with all pairs aligned while the port is in reset after its clock stopped (`supervisor_states`, `supervisor_states_b` fail) | the link state field follows the receiver's alignment rather than the link state machine |
 | The interface specification does not say how the cache chip learns of an adapter reset caused by a PLL or the input bus watchdog; such a reset can cut a message on the output bus, which the testbench accepts as cut | not specified |
+| `r11_clock_loss_2048` fails at base a3c0eca, with and without the duplicate fix of the command unit: `POOL_FREE` reads 0x6B51, 175 chunks short of 0x6C00, 600 us after the relock | the background release of the 2,048 exchanges is not finished by then, and with the wait made 1,500 us in a scratch copy of the scenario the run passes. A temporary probe in the command unit counted 29.4 core cycles per release close (669 us for 2,048), about 23 of them waiting for the context unit to accept `ctx_close` while the other port writes at full rate; in the unit testbench a whole release close takes 8.8 cycles |
+| The command unit times at 122.8 and 118.98 MHz out of context (seeds 1 and 2) with the duplicate fix, short of 120 MHz on seed 2; base a3c0eca reaches 125.68 and 121.88 MHz | on both seeds the worst path runs from the table arbiter's scan and close requests through the end engine's grant into the response queue's write pointer enable, 76 % routing; the fix adds two gates on the undo's drop and abort requests, off that path, so the loss is a placement difference |
 | Only one seed was used for the out-of-context timing of the walker, the port streams and the command unit | time |
 | The top level still forms the link's core reset as `rst_core \| port_rst` and resets the link's counter-event synchronizers with that OR | the link registers it on entry and keeps its ports, so the top level's instance stays as it is, and the synchronizers belong to the top level |
 | The grade-7 image is not started | the grade-8 image is not closed |
