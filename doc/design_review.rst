@@ -16,7 +16,7 @@ The plan was reviewed before design work by working concrete cases through it: r
      - serious
      - Both ports writing and reading at 64-byte blocks need 133.2 M output beats/s of 133.3 M, before status and register traffic
      - Trailers count as payload, contiguous descriptors merge, status records go out for failed exchanges only by default. Both bus and port figures are external, so both are kept and the arithmetic is recorded in the specification. A shortfall is a known issue with its measured figure
-     - ``r1_rate_64``, ``r1_rate_128`` (long runs, not yet run)
+     - ``r1_rate_64``, ``r1_rate_128`` (long runs at cf41f65: miss, 132 and 237 MB/s in per port, output bus 22 % and 41 % loaded; the read scheduler and the open engine limit them); ``rate_4k_contiguous`` (483 to 493 MB/s on all four streams, output bus 92.7 %)
    * - R2
      - serious
      - Port B's stalled transmitter fills the read staging, the single flow-control pin stops the input bus and port A's reads stop with it. Stale responses after an abort reach a reopened tag with fresh CRCs
@@ -41,7 +41,7 @@ The plan was reviewed before design work by working concrete cases through it: r
      - serious
      - Without start offsets, an out-of-order frame in a 124-descriptor list needs 123 steps; short reversed frames need 118 % of a lane
      - Descriptors' start offsets are rebuilt on load, each list has a chunk index, a miss costs a bounded number of probes, each port has four lanes
-     - ``r6_short_reversed`` (long run, not yet run); walker unit tests
+     - ``r6_short_reversed`` (long run at cf41f65: the links deliver 421 MB/s of frames, but 346 MB/s of data is written against 391; the write stream's front end limits it); walker unit tests
    * - R7
      - serious
      - Resetting only the rx domain of a stopped port corrupts the FIFO pointers, releases a cut frame's writes after relock and makes the ACK toggle see a false event
@@ -51,7 +51,7 @@ The plan was reviewed before design work by working concrete cases through it: r
      - serious
      - An exchange with a missing frame never completes and never fails
      - Gap after 16 further data frames, plus the per-exchange timeout (see S5)
-     - ``gap_idle_port`` (passes at the top level); ``gap_frames`` (fails: a gap starting on a block boundary names the previous command, listed)
+     - ``gap_idle_port`` and ``gap_frames`` (pass at the top level; a gap starting on a command boundary names the next command from the walker's command-end bit)
    * - R9
      - minor
      - The context cache and index table need 19 EBRs, not 16
@@ -66,7 +66,7 @@ The plan was reviewed before design work by working concrete cases through it: r
      - minor
      - Reading 1,024 uncached contexts for the abort takes 65 us
      - Aborts scan the on-chip open-exchange bitmap and post one-beat status records, with no SRAM read
-     - ``r11_clock_loss_2048`` (passes at the top level: the last of 2,048 records 54.3 us after the clock stops)
+     - ``r11_clock_loss_2048`` (the last of 2,048 records left 54.3 us after the clock stopped at 4ada747; at cf41f65 the scenario fails because the background release of the 2,048 exchanges is not finished 600 us after the relock, listed)
    * - S1
      - serious
      - The cache holds the output bus off while port A's clock stops. The port reset clears staged writes that a good verdict had released and whose response had already gone out, so the host has good status for data that never reaches the cache
@@ -96,7 +96,7 @@ The plan was reviewed before design work by working concrete cases through it: r
      - serious
      - With 4,096 open exchanges of 16 64-byte blocks, 3-word descriptors and 8-word context moves need 157 M SRAM accesses/s of 125 M
      - Two-word descriptors with start offsets and command indexes rebuilt from the chunk index on load, and contexts of two items moved as four words, come to 120.9 M (96.7 %)
-     - specification, SRAM bandwidth; rate run ``r1_rate_64`` (not yet run)
+     - specification, SRAM bandwidth; ``sram_corner`` (long run at cf41f65: 52.1 M accesses/s at 175 MB/s per port, so the corner's full rate is not reached and the 125 M bound is not yet measured)
    * - S7
      - serious
      - The cache holds ``beo_stop`` for 25 us, which the interface allows, or takes longer than 12 us for one read. Reads queued behind the stop pass the 39.8 us timeout, their exchanges fail with ``GAP`` and the data arrives as stale

@@ -210,7 +210,7 @@ module backend_sender #(
     end
 
   always_ff @(posedge clk_beo) begin
-    out_header <= pick_status || pick_reply || queue_head[64];
+    out_header <= pick_status || pick_reply || (pick_queue && queue_head[64]);
     out_data   <= pick_status ? status_data : (pick_reply ? reply_data : queue_head[63:0]);
   end
 

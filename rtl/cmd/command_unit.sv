@@ -999,14 +999,14 @@ module command_unit
             undo_sent  <= 1'b0;
             open_state <= O_UNDO;
           end else if (commit_now)
-            open_state <= commit_done ? O_SETTLE : O_COMMIT;
+            open_state <= open_state_t'(open_state_t'(commit_done ? O_SETTLE : O_COMMIT));
 
         O_UNDO:
           case (undo_step)
             U_WAIT:
               if (undo_quiet) begin
                 rollback_index <= '0;
-                undo_step      <= ctx_written ? U_CONTEXT : U_DROP;
+                undo_step <= undo_step_t'(undo_step_t'(ctx_written ? U_CONTEXT : U_DROP));
               end
             U_CONTEXT:
               if (undo_ctx_taken)
@@ -1035,7 +1035,7 @@ module command_unit
               end
             default: begin
               undo_step  <= U_WAIT;
-              open_state <= port_reset ? O_IDLE : open_dropped ? O_SETTLE : O_DECIDE;
+              open_state <= open_state_t'(open_state_t'(port_reset ? O_IDLE : open_dropped ? O_SETTLE : O_DECIDE));
             end
           endcase
 
@@ -1047,7 +1047,7 @@ module command_unit
             if (!verdict_good)
               open_state <= O_SETTLE;
             else begin
-              open_fail_status  <= block_status != ST_GOOD ? block_status : ST_RESOURCE;
+              open_fail_status <= status_t'(status_t'(block_status != ST_GOOD ? block_status : ST_RESOURCE));
               open_fail_command <= block_status != ST_GOOD ? block_fail_command : 6'd0;
               open_state        <= O_FAIL_RECORD;
             end
@@ -1075,7 +1075,7 @@ module command_unit
           if (port_reset) begin
             undo_step  <= U_WAIT;
             undo_sent  <= 1'b0;
-            open_state <= (open_recorded || (open_table && open_granted)) ? O_IDLE : O_UNDO;
+            open_state <= open_state_t'(open_state_t'((open_recorded || (open_table && open_granted)) ? O_IDLE : O_UNDO));
           end else if (commit_done)
             open_state <= O_SETTLE;
 
@@ -1514,7 +1514,7 @@ module command_unit
             end else if (event_held) begin
               end_source  <= FROM_TRACKER;
               end_tag     <= event_tag;
-              end_status  <= event_failed ? event_code : ST_GOOD;
+              end_status <= status_t'(status_t'(event_failed ? event_code : ST_GOOD));
               end_command <= event_failed ? event_index : 6'd0;
               end_state   <= E_READ;
             end else if (done_held) begin
@@ -1582,7 +1582,7 @@ module command_unit
             else if (end_failing && end_current.live && end_source != FROM_READ_FAIL)
               end_state <= E_STOP;
             else if (end_failing && end_source != FROM_OPEN)
-              end_state <= end_current.live ? E_CONTEXT : E_PUSH;
+              end_state <= end_state_t'(end_state_t'(end_current.live ? E_CONTEXT : E_PUSH));
             else
               end_state <= E_PUSH;
             if (end_failing && !end_current.live && end_source != FROM_OPEN)
@@ -1621,7 +1621,7 @@ module command_unit
             // item 1 holds the bytes covered (write) or sent (read) in order
             end_residual <= ctx_resp_error ? '1 : {7'd0, ctx_resp_rdata[49:25]} - {7'd0, ctx_resp_rdata[88:64]};
             end_item0    <= ctx_resp_rdata[63:0];
-            end_state    <= port_reset ? E_IDLE : (ctx_resp_error ? E_PUSH : E_SENT);
+            end_state <= end_state_t'(end_state_t'(port_reset ? E_IDLE : (ctx_resp_error ? E_PUSH : E_SENT)));
           end
 
         E_SENT:
@@ -1748,13 +1748,13 @@ module command_unit
           if (queue_q.status != ST_GOOD || status_all)
             close_state <= C_POST;
           else
-            close_state <= port_reset ? C_IDLE : C_READ;
+            close_state <= close_state_t'(close_state_t'(port_reset ? C_IDLE : C_READ));
         end
 
         // the exchange is released by the scan when its port is in reset
         C_POST:
           if (close_post)
-            close_state <= port_reset ? C_IDLE : C_READ;
+            close_state <= close_state_t'(close_state_t'(port_reset ? C_IDLE : C_READ));
 
         C_READ:
           if (close_granted)
@@ -1783,7 +1783,7 @@ module command_unit
           close_drop_done  <= 1'b0;
           close_abort_sent <= 1'b0;
           close_abort_done <= 1'b0;
-          close_state      <= close_current.live ? C_OUTPUTS : C_IDLE;
+          close_state <= close_state_t'(close_state_t'(close_current.live ? C_OUTPUTS : C_IDLE));
         end
 
         // Each request must have left the unit before the tag can be opened

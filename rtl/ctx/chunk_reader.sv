@@ -186,7 +186,7 @@ module chunk_reader #(
             if (port_rst)
               state <= DRAIN;
             else
-              state <= bad_entry ? BAD_CHUNK : DESCRIPTORS;
+              state <= state_t'(state_t'(bad_entry ? BAD_CHUNK : DESCRIPTORS));
           end else if (port_rst)
             state <= DRAIN;
 

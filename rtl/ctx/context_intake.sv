@@ -94,26 +94,34 @@ module context_intake (
       drop <= held_next & ((drop & held) | blocked_next);
     end
 
-  always_ff @(posedge clk)
-    for (int s = 0; s < SOURCES; s++)
-      if (take[s]) begin
-        if (s < 6) begin
+  // One block per source, so that every index is a constant (Icarus needs that here).
+  for (genvar s = 0; s < SOURCES; s++) begin : source_registers
+    if (s < 6) begin : port_source
+      always_ff @(posedge clk)
+        if (take[s]) begin
           source_op[s] <= ctx_req_write[s] ? 2'd1 : 2'd0;
           source_ctx[s] <= ctx_req_ctx[s];
           source_mask[s] <= ctx_req_item_mask[s][1:0];
           source_wdata[s] <= ctx_req_wdata[s][127:0];
-        end else if (s < 8) begin
+        end
+    end else if (s < 8) begin : open_source
+      always_ff @(posedge clk)
+        if (take[s]) begin
           source_op[s] <= 2'd1;
           source_ctx[s] <= ctx_open_ctx[s-6];
           source_mask[s] <= 2'b11;
           source_wdata[s] <= '0;
-        end else begin
+        end
+    end else begin : close_source
+      always_ff @(posedge clk)
+        if (take[s]) begin
           source_op[s] <= 2'd2;
           source_ctx[s] <= ctx_close_ctx[s-8];
           source_mask[s] <= 2'b00;
           source_wdata[s] <= '0;
         end
-      end
+    end
+  end
 
   // AGE ORDER
   // older[i][j] is set while both are held and i was taken first, or in the
@@ -122,24 +130,27 @@ module context_intake (
   // taken before it.
   logic [SOURCES-1:0][SOURCES-1:0] older;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      older <= '0;
-    else
-      for (int i = 0; i < SOURCES; i++)
-        for (int j = 0; j < SOURCES; j++)
-          if (take[j] && i != j)
-            older[i][j] <= (held[i] && !(pick[i] && request_ready)) || (take[i] && i < j);
-          else if (take[i])
-            older[i][j] <= 1'b0;
-
-  always_comb
-    for (int i = 0; i < SOURCES; i++) begin
-      pick[i] = held[i];
-      for (int j = 0; j < SOURCES; j++)
-        if (j != i && held[j] && older[j][i])
-          pick[i] = 1'b0;
+  for (genvar i = 0; i < SOURCES; i++) begin : age_rows
+    for (genvar j = 0; j < SOURCES; j++) begin : age_columns
+      always_ff @(posedge clk or posedge rst)
+        if (rst)
+          older[i][j] <= 1'b0;
+        else if (take[j] && i != j)
+          older[i][j] <= (held[i] && !(pick[i] && request_ready)) || (take[i] && i < j);
+        else if (take[i])
+          older[i][j] <= 1'b0;
     end
+  end
+
+  // the column of older[][i] gathered as a vector, which Icarus takes with a variable index
+  logic [SOURCES-1:0] older_than [SOURCES];
+
+  for (genvar i = 0; i < SOURCES; i++) begin : age_picks
+    for (genvar j = 0; j < SOURCES; j++) begin : age_bits
+      assign older_than[i][j] = older[j][i];
+    end
+    assign pick[i] = held[i] && (older_than[i] & held & ~(SOURCES'(1) << i)) == '0;
+  end
 
   // CHOSEN REQUEST
   always_comb begin

@@ -344,7 +344,7 @@ module context_pipeline #(
             if (!slots_used[10]) begin
               miss_slot <= slots_used[9:0];
               slots_used <= slots_used + 1'b1;
-              miss <= full_write ? M_INSTALL : M_FILL;
+              miss <= miss_t'(full_write ? M_INSTALL : M_FILL);
             end else begin
               miss_slot <= hand;
               hand <= hand + 1'b1;
@@ -366,13 +366,13 @@ module context_pipeline #(
           if (miss_dirty)
             miss <= M_WRITE_BACK;
           else
-            miss <= full_write ? M_INSTALL : M_FILL;
+            miss <= miss_t'(full_write ? M_INSTALL : M_FILL);
 
         M_WRITE_BACK:
           if (sram_ready) begin
             miss_issued <= !miss_issued;
             if (miss_issued)
-              miss <= full_write ? M_INSTALL : M_FILL;
+              miss <= miss_t'(full_write ? M_INSTALL : M_FILL);
           end
 
         M_FILL:
@@ -398,11 +398,14 @@ module context_pipeline #(
   assign sram_valid = miss == M_WRITE_BACK || miss == M_FILL;
   assign sram_write = miss == M_WRITE_BACK;
 
+  logic [64:0] miss_item_now;
+  assign miss_item_now = miss_items[miss_issued];
+
   always_comb begin
     if (miss == M_WRITE_BACK) begin
       sram_item = {5'd0, miss_victim, 1'b0, miss_issued};
-      sram_data = miss_items[miss_issued][63:0];
-      sram_poison = miss_items[miss_issued][64];
+      sram_data = miss_item_now[63:0];
+      sram_poison = miss_item_now[64];
     end else begin
       sram_item = {5'd0, c_ctx, 1'b0, miss_issued};
       sram_data = '0;

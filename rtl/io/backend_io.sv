@@ -77,25 +77,23 @@ module backend_io (
     // drive two pins and fit in neither cell.
     logic [63:0] beo_data_stage;
     logic [7:0]  beo_parity_stage;
-    logic        beo_valid_stage;
+    logic        beo_valid_stage = 1'b0;    // the configuration's value, as for the select of the SRAM
     logic        beo_header_stage;
 
     (* syn_useioff = 1 *) logic [63:0] beo_data_q;
     (* syn_useioff = 1 *) logic [7:0]  beo_parity_q;
-    (* syn_useioff = 1 *) logic        beo_valid_q;
+    (* syn_useioff = 1 *) logic        beo_valid_q = 1'b0;
     (* syn_useioff = 1 *) logic        beo_header_q;
 
     always_ff @(posedge clk_beo) begin
         beo_data_stage <= beo_data;
         beo_parity_stage <= beo_parity;
-        beo_header_stage <= beo_header;
     end
 
     (* keep = 1 *)
     always_ff @(posedge clk_beo) begin
         beo_data_q <= beo_data_stage;
         beo_parity_q <= beo_parity_stage;
-        beo_header_q <= beo_header_stage;
     end
 
     (* keep = 1 *)
@@ -103,9 +101,13 @@ module backend_io (
         if (rst_beo) begin
             beo_valid_stage <= 1'b0;
             beo_valid_q <= 1'b0;
+            beo_header_stage <= 1'b0;
+            beo_header_q <= 1'b0;
         end else begin
             beo_valid_stage <= beo_valid;
             beo_valid_q <= beo_valid_stage;
+            beo_header_stage <= beo_header;
+            beo_header_q <= beo_header_stage;
         end
 
     assign beo_data_pad = beo_data_q;

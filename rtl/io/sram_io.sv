@@ -26,9 +26,11 @@ module sram_io (
     inout  wire  [35:0] sram_dq
 );
     // ADDRESS AND CONTROL
+    // The select starts deselected, as the configuration leaves it, because the
+    // asynchronous reset may be asserted before the first edge of its clock.
     (* syn_useioff = 1 *) logic [19:0] addr_q;
     (* syn_useioff = 1 *) logic [3:0]  bw_n_q;
-    (* syn_useioff = 1 *) logic        ce_n_q;
+    (* syn_useioff = 1 *) logic        ce_n_q = 1'b1;
     (* syn_useioff = 1 *) logic        we_n_q;
     (* syn_useioff = 1 *) logic        adv_ld_n_q;
     (* syn_useioff = 1 *) logic        oe_n_q;

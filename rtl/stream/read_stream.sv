@@ -184,11 +184,20 @@ module read_stream
       scrub[s] = slot_state[s] == SLOT_WAIT && !slot_alive[s];
     end
 
+  // Icarus can't select a field of an unpacked array element, so each record is viewed whole.
+  logic [EW-1:0] slot_exchange [SLOTS];
+
+  for (genvar v = 0; v < SLOTS; v++) begin : slot_views
+    slot_t view;
+    assign view             = slot[v];
+    assign slot_exchange[v] = view.exchange;
+  end
+
   always_comb
     for (int s = 0; s < SLOTS; s++) begin
       sendable[s] = slot_state[s] == SLOT_WAIT && slot_full[s] && slot_alive[s];
       for (int t = 0; t < SLOTS; t++)
-        if (t != s && slot_busy[t] && slot[t].exchange == slot[s].exchange && older[t][s])
+        if (t != s && slot_busy[t] && slot_exchange[t] == slot_exchange[s] && older[t][s])
           sendable[s] = 1'b0;
     end
 
@@ -459,7 +468,7 @@ module read_stream
           if (rctx_rsp_valid)
             sched_state <= S_START_ALLOC;
         S_START_ALLOC:
-          sched_state <= start_error ? S_FAIL : S_IDLE;
+          sched_state <= sched_state_t'(sched_state_t'(start_error ? S_FAIL : S_IDLE));
         S_PICK:
           sched_state <= S_NEXT;
         S_NEXT:
@@ -487,7 +496,7 @@ module read_stream
           else
             sched_state <= S_ISSUE;
         S_ISSUE:
-          sched_state <= valid[exchange_index] ? S_ISSUE_WAIT : S_IDLE;
+          sched_state <= sched_state_t'(sched_state_t'(valid[exchange_index] ? S_ISSUE_WAIT : S_IDLE));
         S_ISSUE_WAIT:
           if (rd_req_ready)
             sched_state <= S_ISSUE_DONE;
@@ -546,11 +555,14 @@ module read_stream
     end
 
   // Chunk construction
+  exchange_t picked_entry;
+  assign picked_entry = table_memory[exchange_index];
+
   always_ff @(posedge clk) begin
     if (sched_state == S_PICK) begin
-      entry            <= table_memory[exchange_index];
-      chunk_next_block <= table_memory[exchange_index].next_block;
-      chunk_position   <= table_memory[exchange_index].position;
+      entry            <= picked_entry;
+      chunk_next_block <= picked_entry.next_block;
+      chunk_position   <= picked_entry.position;
       chunk_slot       <= free_slot;
     end
     if (sched_state == S_DESC_USE) begin
@@ -629,9 +641,13 @@ module read_stream
         !(stop_miss && stop_missed_ctx == start_ctx)) begin
       table_write       = 1'b1;
       table_write_index = start_index;
-      table_write_data  = '{tag: start_ctx[10:0], generation: context_generation, lane: start_lane,
-                            last_block: start_last_block, next_block: 8'd0,
-                            position: 15'd0, total_words: start_total};
+      table_write_data.tag         = start_ctx[10:0];
+      table_write_data.generation  = context_generation;
+      table_write_data.lane        = start_lane;
+      table_write_data.last_block  = start_last_block;
+      table_write_data.next_block  = 8'd0;
+      table_write_data.position    = 15'd0;
+      table_write_data.total_words = start_total;
       requesting_write  = 1'b1;
       requesting_value  = 1'b1;
       valid_set[start_index] = 1'b1;
@@ -692,8 +708,11 @@ module read_stream
   always_ff @(posedge clk)
     chosen_slot <= pick_slot;
 
+  slot_t chosen_record;
+  assign chosen_record = slot[chosen_slot];
+
   assign chosen_ok = chosen_valid && slot_state[chosen_slot] == SLOT_WAIT &&
-                     valid[slot[chosen_slot].exchange];
+                     valid[slot_exchange[chosen_slot]];
 
   assign sender_active   = send_state != T_IDLE;
 
@@ -898,7 +917,7 @@ module read_stream
         T_IDLE:
           if (chosen_ok) begin
             slot_round_robin <= chosen_slot;
-            send_state       <= slot_error[chosen_slot] ? T_FAIL : T_HEAD0;
+            send_state <= send_state_t'(send_state_t'(slot_error[chosen_slot] ? T_FAIL : T_HEAD0));
             send_killed      <= 1'b0;
             frame_sent       <= 1'b0;
           end
@@ -910,10 +929,10 @@ module read_stream
             send_state <= T_DATA;
         T_DATA:
           if (data_move && piece_closes)
-            send_state <= send.first_end || pieces_left != send.merged ? T_TRAILER : T_END;
+            send_state <= send_state_t'(send_state_t'(send.first_end || pieces_left != send.merged ? T_TRAILER : T_END));
         T_TRAILER:
           if (trailer_move)
-            send_state <= pieces_left == 4'd0 ? T_END : T_DATA;
+            send_state <= send_state_t'(send_state_t'(pieces_left == 4'd0 ? T_END : T_DATA));
         T_END:
           if (frame_sent && !reading && (send_killed || !send.last || !read_done_valid && seq_ready))
             send_state <= T_IDLE;
@@ -927,12 +946,12 @@ module read_stream
   always_ff @(posedge clk)
     if (send_state == T_IDLE && chosen_ok) begin
       send_slot     <= chosen_slot;
-      send          <= slot[chosen_slot];
-      piece_remain  <= slot[chosen_slot].first_words;
-      piece_two     <= slot[chosen_slot].first_words >= 9'd2;
-      piece_closing <= slot[chosen_slot].first_words <= 9'd2;
-      piece_first   <= slot[chosen_slot].first_start;
-      pieces_left   <= slot[chosen_slot].merged;
+      send          <= chosen_record;
+      piece_remain  <= chosen_record.first_words;
+      piece_two     <= chosen_record.first_words >= 9'd2;
+      piece_closing <= chosen_record.first_words <= 9'd2;
+      piece_first   <= chosen_record.first_start;
+      pieces_left   <= chosen_record.merged;
     end else if (data_move) begin
       piece_remain  <= piece_after;
       piece_two     <= piece_after >= 9'd2;
@@ -1038,14 +1057,26 @@ module read_stream
       end
     end
 
+  slot_t slot_in;
+
+  always_comb begin
+    slot_in.exchange     = exchange_index;
+    slot_in.ctx          = {PORT, entry.tag};
+    slot_in.command      = chunk_command;
+    slot_in.offset       = chunk_offset;
+    slot_in.first_words  = chunk_first_words;
+    slot_in.first_start  = chunk_first_start;
+    slot_in.first_end    = chunk_first_end;
+    slot_in.merged       = chunk_merged;
+    slot_in.merged_words = chunk_merged_words;
+    slot_in.data_words   = chunk_data_words;
+    slot_in.frame_words  = chunk_frame_words;
+    slot_in.last         = chunk_last;
+  end
+
   always_ff @(posedge clk)
     if (issue_fire)
-      slot[chunk_slot] <= '{exchange: exchange_index, ctx: {PORT, entry.tag},
-                            command: chunk_command, offset: chunk_offset,
-                            first_words: chunk_first_words, first_start: chunk_first_start,
-                            first_end: chunk_first_end, merged: chunk_merged,
-                            merged_words: chunk_merged_words, data_words: chunk_data_words,
-                            frame_words: chunk_frame_words, last: chunk_last};
+      slot[chunk_slot] <= slot_in;
 
   // Slot liveness, registered
   always_ff @(posedge clk)
@@ -1053,7 +1084,7 @@ module read_stream
       if (issue_fire && chunk_slot == 2'(s))
         slot_alive[s] <= valid[exchange_index];
       else
-        slot_alive[s] <= valid[slot[s].exchange];
+        slot_alive[s] <= valid[slot_exchange[s]];
 
   // Reports to the command unit
   always_ff @(posedge clk or posedge rst)
