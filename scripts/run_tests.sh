@@ -24,6 +24,8 @@ long=(
   test-backend
   test-io
   test-top-smoke
+  test-top-xcheck
+  test-top-xcheck-plant
   test-mutations
 )
 if [ $# -gt 0 ]; then quick=("$@"); long=(); fi
