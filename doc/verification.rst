@@ -242,7 +242,7 @@ Tests
 Results of the full list
 ------------------------
 
-RTL at 0c6d0d1 with the testbench of this note, ``TOP_SEED=1``. 25 of the 46 smoke and full scenarios pass, and ``TOP_SEED=2`` gives the same results:
+RTL at cf41f65 with the testbench of this note, ``TOP_SEED=1``. 38 of the 46 smoke and full scenarios pass:
 
 .. list-table::
    :header-rows: 1
@@ -250,22 +250,22 @@ RTL at 0c6d0d1 with the testbench of this note, ``TOP_SEED=1``. 25 of the 46 smo
 
    * - Scenarios
      - Result
-   * - ``smoke_mixed``, ``short_frames``, ``out_of_order_window``, ``interleave_64``, ``backend_stalls``, ``frame_crc_replay``, ``block_crc``, ``gap_idle_port``, ``gap_last_frame_never``, ``overlap``, ``count_mismatch``, ``clock_drift``, ``r2_credits_withheld`` (468.9 MB/s), ``r2_abort_reuse``, ``r3_latency_read_frame`` (2.50 us), ``r3_latency_replay`` (2.54 us), ``r4_lanes_oldest_last``, ``r4_max_block``, ``r4_pool_exhaustion``, ``r5_trailer``, ``reads_out_of_order_4k``, ``read_last_frame_corrupted``, ``registers_map``, ``error_log_overflow``, ``sram_single_bit_errors`` (400 errors corrected)
+   * - ``smoke_mixed``, ``short_frames``, ``out_of_order_window``, ``interleave_64``, ``backend_stalls``, ``frame_crc_replay``, ``block_crc``, ``gap_frames``, ``gap_idle_port``, ``gap_last_frame_never``, ``overlap``, ``reset_global``, ``reset_port_disable``, ``clock_drift``, ``r2_credits_withheld``, ``r2_abort_reuse``, ``r3_latency_read_frame``, ``r3_latency_replay``, ``r4_lanes_oldest_last``, ``sram_single_bit_errors``, ``r4_max_block``, ``r4_pool_exhaustion``, ``r5_trailer``, ``r7_clock_stop_mid_frame``, ``clock_loss_backend_stalled``, ``reads_out_of_order_4k``, ``read_last_frame_corrupted``, ``clock_loss_response_unacked``, ``registers_map``, ``error_log_overflow``, ``supervisor_states``, ``supervisor_states_b``, ``reset_port_b_clock``, ``reset_port_a_disable``, ``reset_pll_left``, ``reset_pll_core``, ``reset_pll_right``, ``reset_pll_bottom``
      - pass
-   * - ``r7_clock_stop_mid_frame``, ``r11_clock_loss_2048`` (last record 54.3 us after the clock stopped), ``clock_loss_backend_stalled``, ``clock_loss_response_unacked``, ``reset_global``, ``reset_port_disable``, ``reset_port_b_clock``, ``reset_port_a_disable``, ``reset_pll_left``, ``reset_pll_core``, ``reset_pll_right``, ``reset_pll_bottom``
-     - fail only on the reset check of the transmit pins: a port in reset sends all-zero words, not training with ``NOLOCK``
-   * - ``supervisor_states``, ``supervisor_states_b``
-     - fail on the same check, and ``PORT_STATE`` reads 0x4 (down) 30 us after the enable returns, where the link state machine is in ``TRAIN``, and 0xFF09 (training, all pairs aligned) 5 us after the clock stopped, where the port is in reset and down
-   * - ``gap_frames``
-     - fails: a gap that starts exactly on a block boundary names the previous command
+   * - ``count_mismatch``
+     - fails at cf41f65: the undo of a duplicate block dropped the open exchange's lane list and tracker entry; passes with the command unit fix of 72a5d97
+   * - ``r11_clock_loss_2048``
+     - fails: ``POOL_FREE`` is 175 chunks short 600 us after the relock, because the background release is still running (it passes with a 1,500 us wait in a scratch copy)
    * - ``read_response_lost``, ``read_tag_parity``
      - fail: there is no read timeout, so the exchange never ends
    * - ``read_abort_names_frame``, ``read_parity_error``
-     - fail: a read stopped after sending data gives a response without its last frame's number; everything else in ``read_parity_error`` matches
+     - fail: a read stopped after sending data gives a response without its last frame's number
    * - ``context_covered_count``
-     - fails: item 1 holds the 516 bytes covered out of order, but still holds them after the tag is reopened, and 12 uncorrectable errors are counted
+     - fails: item 1 of the reopened context 7 still reads its old value in the SRAM model; the check may come before the context is written back a second time (not traced)
    * - ``reset_bei_clock``
-     - fails: no watchdog sees the cache chip's clock stop, so the adapter is not reset
+     - fails: the run ends in a time-out with protocol errors after the cache chip's clock stops (not analysed)
+
+The read staging with 32 read entries (commits d5c84a1 and 6f319e9, taken out again for area) passed ``read_response_lost`` and the reset scenarios with wider stale-read ranges.
 
 Rate runs
 ---------
@@ -340,6 +340,42 @@ Results, RTL at 0c6d0d1 with the testbench of this note (``TOP_SEED=1``). Wall t
      - inbound 196.2 / 195.3 MB/s, outbound 187.8 / 181.6 MB/s; SRAM 56.7 M accesses/s, 45.3 % of its cycles; three good exchanges end with ``DESCRIPTOR_ECC`` and two reads request addresses outside their lists (``ECC_COUNT`` 51 uncorrectable)
      - fails
      - 50 s
+
+Results at cf41f65 (the register stages, the open engine beside the parse, the walker's set tracking, the tracker's parallel record compare and the chunk reader fix are in; the read staging is the four-slot one). Port A / port B:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Run
+     - Figures
+     - Result
+   * - ``r1_rate_64``
+     - inbound 132.3 / 132.3 MB/s, outbound 124.7 / 124.9 MB/s; output bus 22.1 %
+     - fails
+   * - ``r1_rate_128``
+     - inbound 236.9 / 235.6 MB/s, outbound 203.7 / 202.7 MB/s; output bus 41.2 %
+     - fails
+   * - ``rate_4k_contiguous``
+     - inbound 492.5 / 492.5 MB/s, outbound 483.1 / 484.1 MB/s; output bus 92.7 %, input bus 90.8 %
+     - passes
+   * - ``r6_short_reversed``
+     - data 346.0 / 345.8 MB/s against 391.3; inbound payload 421.1 / 421.1 MB/s against 420.7
+     - fails on data
+   * - ``read_scattered_64``
+     - outbound 104.9 / 104.9 MB/s
+     - fails
+   * - ``small_io_rate``
+     - 2.707 / 2.688 M exchanges/s; worst response 18.5 / 19.2 us after its last byte
+     - fails
+   * - ``small_io_writes``
+     - 2.679 / 2.665 M writes/s; worst response 15.8 / 16.2 us
+     - fails
+   * - ``sram_corner``
+     - inbound 175.0 / 169.7 MB/s, outbound 163.7 / 154.2 MB/s; SRAM 52.1 M accesses/s, 41.7 % of its cycles; no functional error
+     - fails on rate
+
+With the 32-entry read staging (at a3d578f, before it was taken out) ``r1_rate_64`` reached 326 / 322 MB/s in and 250 / 247 MB/s out, ``r1_rate_128`` 480 / 482 in and 440 / 443 out (output bus 84.3 %), and ``read_scattered_64`` 270 MB/s per port, which shows how much of the R1 shortfall is the read scheduler's.
 
 The 4 KB run shows that the testbench and the design carry both directions of both ports at full rate when blocks are large, so the shortfalls at 64 and 128 bytes are per-block and per-exchange costs in the design. At 64-byte blocks the design writes about 1.7 M and reads about 2.2 M blocks/s per port, against the 6.62 M of the specification's bus arithmetic. That arithmetic takes 450 MB/s of write data on each port, which the link can't carry together with the command blocks: in ``r1_rate_64`` the write data is 75 % of the inbound payload, because the reads' command blocks travel inbound as well. With this mix, a run at the full payload rate would load the output bus to about 78 % (89 M write beats, 13 M read request beats and about 1 M split headers per second), not 99.9 %.
 
@@ -452,25 +488,7 @@ Four-state run
 
 ``tb/xcheck_tb.sv`` drives the reset pin, free-running port and input bus clocks and a toggling pattern on the receive pairs, holds the SRAM data bus weakly low, and checks every 1 ns that no control output (valid, header, stop, SRAM control and byte writes, forwarded clocks, transmit pairs) is unknown from 2 us after each of two resets, and that the adapter keeps ``beo_valid`` low, ``bei_stop`` high and the SRAM deselected while the reset pin is low. ``test-top-xcheck-plant`` runs the same harness on a stand-in whose ``beo_valid`` comes from an unreset flop, and passes only if the harness fails.
 
-On the RTL at 0c6d0d1, Icarus 13 does not build the design:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Place
-     - Construct
-   * - ``rtl/link/link_pkg.sv`` lines 52 and 53
-     - packed array parameter (``localparam logic [31:0][31:0]``)
-   * - ``rtl/walker/secded72_pkg.sv`` line 26
-     - bit select of a function call (``column(b)[r]``)
-   * - ``rtl/backend/backend_receiver.sv`` line 186
-     - named assignment pattern (``'{live: ...}``)
-   * - ``rtl/stream/read_stream.sv`` lines 632 and 1043
-     - named assignment patterns
-   * - ``rtl/stream/write_stream.sv`` lines 178, 499 and 522
-     - named assignment patterns, one in a continuous assignment
-   * - ``rtl/walker/walker_lane.sv`` line 1615
-     - named assignment pattern
+Icarus 13 builds the whole design from 6df91b9 on, and the run passes: no control output is unknown after either reset, and the reset-time values hold. The constructs that Icarus rejected (named assignment patterns, a packed array parameter, a bit select of a function call, enumerations chosen by a conditional without a cast, fields of unpacked array elements, and array indexes that are loop variables in places where it needs constants) were rewritten in each unit. Two outputs needed a change of design: the SRAM select and the output bus valid start from their configuration values, and the output bus header is taken from the order queue only when the queue is picked, so an empty queue's unwritten head no longer reaches the pin. ``make test`` runs the check and its plant.
 
 Models
 ------
