@@ -194,7 +194,7 @@ Tests
      - PLL C, R or B out of lock for 2 us in mid-traffic: an adapter reset, then register and link accesses in the first cycle allowed
      - R7
    * - ``reset_bei_clock``
-     - the cache chip's forwarded clock stopped for 5 us: its watchdog resets the adapter
+     - the cache chip's forwarded clock stopped for 5 us in mid-traffic: both links and the output bus run on, then ``BEI_CLOCK_LOSSES`` and ``CLOCK_STATE[0]`` are read and each port writes and reads
      - R7
    * - ``registers_map``
      - every register read three times during traffic, ``CTRL`` and ``EXCH_TIMEOUT`` written and read back, every read-only register written and counted in ``BAD_ACCESS``, counters cleared by ``CTRL[3]``
@@ -255,15 +255,13 @@ RTL at cf41f65 with the testbench of this note, ``TOP_SEED=1``. 38 of the 46 smo
    * - ``count_mismatch``
      - fails at cf41f65: the undo of a duplicate block dropped the open exchange's lane list and tracker entry; passes with the command unit fix of 72a5d97
    * - ``r11_clock_loss_2048``
-     - fails: ``POOL_FREE`` is 175 chunks short 600 us after the relock, because the background release is still running (it passes with a 1,500 us wait in a scratch copy)
+     - fails: ``POOL_FREE`` is 175 chunks short 600 us after the relock, because the background release is still running (it passes with a 1,500 us wait in a scratch copy); every release close misses in the context cache
    * - ``read_response_lost``, ``read_tag_parity``
      - fail: there is no read timeout, so the exchange never ends
    * - ``read_abort_names_frame``, ``read_parity_error``
      - fail: a read stopped after sending data gives a response without its last frame's number
-   * - ``context_covered_count``
-     - fails: item 1 of the reopened context 7 still reads its old value in the SRAM model; the check may come before the context is written back a second time (not traced)
-   * - ``reset_bei_clock``
-     - fails: the run ends in a time-out with protocol errors after the cache chip's clock stops (not analysed)
+   * - ``context_covered_count``, ``reset_bei_clock``
+     - failed at cf41f65 on testbench errors; both pass at base 5314a27 with the scenario changes described under Rate runs (``context_covered_count``) and Resets (``reset_bei_clock``)
 
 The read staging with 32 read entries (commits d5c84a1 and 6f319e9, taken out again for area) passed ``read_response_lost`` and the reset scenarios with wider stale-read ranges.
 
@@ -410,7 +408,24 @@ The profile below, with the RTL at 21f0daa and the testbench changes of this not
      - about 170 cycles per chunk miss
      - Every miss reads the chunk from the SRAM and takes a victim line, whose 32 sets are cleared one per cycle.
 
-The ``sram_corner`` errors come from the chunk reader, not from the context cache: the SRAM model sees no read of an unwritten word in that run. The chunk reader takes a new read once the walker has emptied its buffer, while descriptor reads of the previous chunk are still in flight, and its ``ENTRY_WAIT`` then takes the first of those returns as the new index entry. The walker receives the right index entry followed by the descriptors of whichever chunk that stale descriptor's low bits name, or 16 flagged items when they name no chunk. With the reader's ready held low until nothing is outstanding, in a scratch copy of the RTL, ``sram_corner`` keeps only its four rate misses (201.1 and 188.3 MB/s on port A) and every write and read lands in its list. In ``context_covered_count`` the 12 uncorrectable errors are the 12 descriptors past the end of a four-descriptor chunk, which the reader reads although nothing wrote them, and the item 1 check after the tag reopens reads the SRAM before the context has been evicted a second time: the exchanges opened after the reopen install 1,008 contexts, fewer than the cache's 1,024 slots.
+The ``sram_corner`` errors come from the chunk reader, not from the context cache: the SRAM model sees no read of an unwritten word in that run. The chunk reader takes a new read once the walker has emptied its buffer, while descriptor reads of the previous chunk are still in flight, and its ``ENTRY_WAIT`` then takes the first of those returns as the new index entry. The walker receives the right index entry followed by the descriptors of whichever chunk that stale descriptor's low bits name, or 16 flagged items when they name no chunk. With the reader's ready held low until nothing is outstanding, in a scratch copy of the RTL, ``sram_corner`` keeps only its four rate misses (201.1 and 188.3 MB/s on port A) and every write and read lands in its list. In ``context_covered_count`` the 12 uncorrectable errors are the 12 descriptors past the end of a four-descriptor chunk, which the reader reads although nothing wrote them, The item 1 check after the tag reopened read the SRAM while context 7 was still cached, because the scenario let port B open its second 1,008 exchanges, and abort all its exchanges, without waiting for the reopen. They were all done before the first check, so nothing evicted the reopened context. Port B now waits for the reopen and port A opens 32 more, 1,040 installs against the cache's 1,024 slots, and port B's aborts wait for the second check. Item 1 then reads 0 after the eviction and the scenario passes (base 5314a27 with these changes). The interface specification moves the context's four words only on a fill or an eviction (SRAM layout), so the SRAM copy of a cached context is not expected to follow it.
+
+``r11_clock_loss_2048`` was profiled from the clock's return to the register reads (base 5314a27). The release closes 2,048 exchanges in tag order, and the cache, which replaces its slots in turn, holds only the last 1,024 opened, so every close misses and each miss evicts the context that a later close needs. The miss engine is busy 77 % of the window, half of it in ``FILL_WAIT``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Closes
+     - Core cycles per close
+   * - port B writing at full rate
+     - 917
+     - 36.3
+   * - port B idle
+     - 936
+     - 29.2
+
+The specification gives no bound on the release, so the scenario's 600 us is its own figure. With port B idle the release alone would take about 2,048 x 29.2 cycles, 665 us.
 
 Handshake profile
 -----------------
@@ -420,9 +435,9 @@ For a rate run that misses, ``make test-top-profile TOP_PROFILE="name ..."`` run
 Resets
 ------
 
-Every reset of the specification's reset table is run alone, in mid-traffic, with an access in the first cycle after it: a command block as soon as the link is active again for a port reset, and a register write and read queued at the cache chip for the first cycle ``bei_stop`` allows after an adapter reset. A port reset is caused by the port's clock stopping (``r7_clock_stop_mid_frame`` for port A, ``reset_port_b_clock``), by its enable (``reset_port_disable`` for port B, ``reset_port_a_disable``) and by PLL L losing lock (``reset_pll_left``). An adapter reset is caused by the reset pin (``reset_global``), by PLL C, R or B losing lock, and by the cache chip's clock stopping. The supervisor takes a PLL out of lock by holding its lock output and its lock counter at zero for the given time, through nets the build makes public (``tb/dut_signals.vlt``). The PLL then relocks after its 64 reference cycles.
+Every reset of the specification's reset table is run alone, in mid-traffic, with an access in the first cycle after it: a command block as soon as the link is active again for a port reset, and a register write and read queued at the cache chip for the first cycle ``bei_stop`` allows after an adapter reset. A port reset is caused by the port's clock stopping (``r7_clock_stop_mid_frame`` for port A, ``reset_port_b_clock``), by its enable (``reset_port_disable`` for port B, ``reset_port_a_disable``) and by PLL L losing lock (``reset_pll_left``). An adapter reset is caused by the reset pin (``reset_global``) and by PLL C, R or B losing lock. A stop of the cache chip's clock is not a reset: the interface specification raises only ``bei_stop`` and resets nothing else (Resets and clock loss), so ``reset_bei_clock`` keeps both links running through it. An earlier version reset the front ends' links at the stop, and the adapter, rightly running on, then acknowledged frames the front ends had forgotten. The supervisor takes a PLL out of lock by holding its lock output and its lock counter at zero for the given time, through nets the build makes public (``tb/dut_signals.vlt``). The PLL then relocks after its 64 reference cycles.
 
-The cache chip learns of an adapter reset only through the shared reset pin. A reset from a PLL or the input bus watchdog can cut a message on the output bus, which the cache model then accepts once as cut. The interface specification does not say how the cache chip learns of such a reset.
+The cache chip learns of an adapter reset only through the shared reset pin. A reset from a PLL can cut a message on the output bus, which the cache model then accepts once as cut. The interface specification does not say how the cache chip learns of such a reset.
 
 These checks run in every scenario, in the testbench's C++:
 
@@ -509,7 +524,8 @@ What the models leave out:
 - The error log's second word (time since reset) is read but not checked, and the tracker's open-block limit is not modelled.
 - The list limit of 256 descriptors cannot be exceeded through the command-block format (its count field has 8 bits), so only pool exhaustion produces ``RESOURCE``.
 - The reset pin, a port's clock loss and its disable are the resets reachable from the pins. PLL loss of lock is forced inside the design's PLL models, and a stop of the cache chip's clock is driven by the cache model. The sram, beo and bei domains have no reset of their own that the testbench can reach alone: each comes from a PLL or the input bus clock, and the specification widens all of them to an adapter reset.
-- The interface specification does not yet define the read timeout, its status or its counter, nor where the input bus watchdog is seen in the registers. ``read_response_lost`` and ``read_tag_parity`` accept any failing status and check ``EXCH_FAILED``, and ``reset_bei_clock`` checks the adapter reset through the links and the counters.
+- The interface specification does not yet define the read timeout, its status or its counter. ``read_response_lost`` and ``read_tag_parity`` accept any failing status and check ``EXCH_FAILED``.
+- ``bei_stop`` during a stop of the cache chip's clock is checked only in the back-end testbench. The top level sees the stop through ``BEI_CLOCK_LOSSES`` and ``CLOCK_STATE[0]``.
 - The exchange timeout is predicted from the link time that the generator estimates. The timeout scenarios keep a margin of at least two against it.
 
 Readings of the interface specification

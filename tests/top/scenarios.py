@@ -962,10 +962,15 @@ def context_covered_count(b):
     b.wait_response(0, 7)
     again = b.write_spec(7, [[512] * 4])
     b.open(0, again)
+    b.emit("A", "wait_sent")
+    b.mark("A", "reopened")
+
+    # The cache replaces slots in turn, so the reopened context is written back only after
+    # 1,024 further installs. Port B has 1,008 tags left and port A gives the rest, and port B
+    # must wait for the reopen or its opens land before it.
+    b.wait_mark("B", "reopened")
     for i in range(1040):
-        port, tag = 1, 1040 + i
-        if tag >= 2048:
-            break
+        port, tag = (1, 1040 + i) if i < 1008 else (0, i)
         parked.append((port, tag))
         b.open(port, b.write_spec(tag, [[64]], with_data=False))
     b.emit("A", "wait_sent")
@@ -979,6 +984,7 @@ def context_covered_count(b):
     b.mark("S", "checked2")
     b.wait_mark("A", "checked2")
     b.frames(0, again.frames([516]))
+    b.wait_mark("B", "checked2")
     for port, tag in parked:
         b.abort(port, tag)
     b.finish()
@@ -1145,18 +1151,44 @@ def reset_pll_bottom(b):
     adapter_reset_run(b, pll_loss("bottom"))
 
 
-def bei_stop(b):
+@scenario("full", 3000)
+def reset_bei_clock(b):
+    # The cache chip's forwarded clock stops for 5 us in mid-traffic. Only the input bus is
+    # held off, so both links, the writes and the output bus run on through the stop.
+    b.setup(stop_latency=1)
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        specs = [b.write_spec(1 + i, [[1024] * 4]) for i in range(6)]
+        for spec in specs:
+            b.open(port, spec)
+        b.frames(port, b.interleave(port, [s.frames([1024]) for s in specs]))
+        b.mark(actor, "%s_queued" % actor)
+    b.wait_mark("C", "A_queued")
+    b.wait_mark("C", "B_queued")
+    b.emit("C", "wait_us", 8)
     b.emit("C", "bei_clock", "stop")
     b.emit("C", "wait_us", 5)
     b.emit("C", "bei_clock", "start")
+
+    # Beats sent before the cache chip sees bei_stop again after the return may be discarded,
+    # so the accesses wait until bei_stop has fallen.
+    b.emit("C", "wait_us", 2)
+    b.reg_read("BEI_CLOCK_LOSSES", 1)
+    b.reg_read("CLOCK_STATE", 1, mask=0x1)
+    b.reg_write("CTRL", 0x3)
+    b.reg_read("CTRL", 0x3)
+    b.emit("C", "wait_replies")
     b.mark("C", "bei_back")
-    b.wait_mark("S", "bei_back")
 
-
-@scenario("full", 3000)
-def reset_bei_clock(b):
-    # the cache chip's forwarded clock stops for 5 us; its watchdog resets the adapter
-    adapter_reset_run(b, bei_stop)
+    # reads need the input bus, so they follow its return
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        b.wait_mark(actor, "bei_back")
+        spec = b.write_spec(7, [[512, 512]])
+        b.open(port, spec)
+        b.frames(port, spec.frames([1024]))
+        b.open(port, b.read_spec(8, [[1024]]))
+    b.finish()
 
 
 # LONG RATE RUNS

@@ -90,10 +90,10 @@ Open: everything in the known-issues list below.
 | While the cache chip's clock is stopped, read requests wait, and a read exchange whose next request was not yet sent ends only when the clock returns | each request needs the input side's acknowledgement of its reservation; the watchdog holds `bei_stop` and counts the stop, but nothing fails those exchanges early |
 | Pin timing is budgeted on paper with assumed figures; no crossing is bounded in a routed design; hold is not reported by nextpnr for ECP5 | nextpnr times each clock alone |
 | The four-state reset run in Icarus does not build | Icarus 13 rejects named assignment patterns (backend_receiver, read_stream, write_stream, walker_lane), a packed array parameter (link_pkg) and a bit select of a function call (secded72_pkg, so the context unit does not build either); the verification note lists the lines; the link's constructs are rewritten |
-| At 4,096 open exchanges good exchanges end with `DESCRIPTOR_ECC` and writes and reads go to addresses outside their lists (`sram_corner`); `context_covered_count` counts 12 uncorrectable errors and reads item 1 unchanged after the tag reopens | the chunk reader takes a new read while descriptor reads of the previous chunk are still returning, and takes the first of them as the new index entry (its ready must also wait for nothing outstanding); it also reads all 16 descriptors of a chunk, past the end of a shorter list; the item 1 check in `context_covered_count` runs before the context is evicted a second time (1,008 installs after the reopen, 1,024 slots) |
+| At 4,096 open exchanges good exchanges end with `DESCRIPTOR_ECC` and writes and reads go to addresses outside their lists (`sram_corner`) | the chunk reader takes a new read while descriptor reads of the previous chunk are still returning, and takes the first of them as the new index entry (its ready must also wait for nothing outstanding); it also reads all 16 descriptors of a chunk, past the end of a shorter list |
 | `PORT_STATE` reports the link down while a released port trains without alignment, and training with all pairs aligned while the port is in reset after its clock stopped (`supervisor_states`, `supervisor_states_b` fail) | the link state field follows the receiver's alignment rather than the link state machine |
-| The interface specification does not say how the cache chip learns of an adapter reset caused by a PLL or the input bus watchdog; such a reset can cut a message on the output bus, which the testbench accepts as cut | not specified |
-| `r11_clock_loss_2048` fails at base a3c0eca, with and without the duplicate fix of the command unit: `POOL_FREE` reads 0x6B51, 175 chunks short of 0x6C00, 600 us after the relock | the background release of the 2,048 exchanges is not finished by then, and with the wait made 1,500 us in a scratch copy of the scenario the run passes. A temporary probe in the command unit counted 29.4 core cycles per release close (669 us for 2,048), about 23 of them waiting for the context unit to accept `ctx_close` while the other port writes at full rate; in the unit testbench a whole release close takes 8.8 cycles |
+| The interface specification does not say how the cache chip learns of an adapter reset caused by a PLL; such a reset can cut a message on the output bus, which the testbench accepts as cut | not specified |
+| `r11_clock_loss_2048` fails at base a3c0eca, with and without the duplicate fix of the command unit: `POOL_FREE` reads 0x6B51, 175 chunks short of 0x6C00, 600 us after the relock | the background release of the 2,048 exchanges is not finished by then, and with the wait made 1,500 us in a scratch copy of the scenario the run passes. A temporary probe in the command unit counted 29.4 core cycles per release close (669 us for 2,048), about 23 of them waiting for the context unit to accept `ctx_close` while the other port writes at full rate; in the unit testbench a whole release close takes 8.8 cycles. The release walks the tags in order and the context cache holds only the last 1,024 opened, replacing slots in turn, so every close misses and fills (29.2 cycles per close with the other port idle, 36.3 with it writing, base 5314a27). The specification gives no bound on the release |
 | The command unit times at 122.8 and 118.98 MHz out of context (seeds 1 and 2) with the duplicate fix, short of 120 MHz on seed 2; base a3c0eca reaches 125.68 and 121.88 MHz | on both seeds the worst path runs from the table arbiter's scan and close requests through the end engine's grant into the response queue's write pointer enable, 76 % routing; the fix adds two gates on the undo's drop and abort requests, off that path, so the loss is a placement difference |
 | Only one seed was used for the out-of-context timing of the port streams | time |
 | The top level still forms the link's core reset as `rst_core \| port_rst` and resets the link's counter-event synchronizers with that OR | the link registers it on entry and keeps its ports, so the top level's instance stays as it is, and the synchronizers belong to the top level |
