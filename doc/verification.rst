@@ -242,7 +242,7 @@ Tests
 Results of the full list
 ------------------------
 
-RTL at cf41f65 with the testbench of this note, ``TOP_SEED=1``. 38 of the 46 smoke and full scenarios pass:
+Commit f4cafca, ``TOP_SEED=1``: 41 of the 46 smoke and full scenarios pass. At cf41f65 38 passed; the rows below say what changed since:
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +253,7 @@ RTL at cf41f65 with the testbench of this note, ``TOP_SEED=1``. 38 of the 46 smo
    * - ``smoke_mixed``, ``short_frames``, ``out_of_order_window``, ``interleave_64``, ``backend_stalls``, ``frame_crc_replay``, ``block_crc``, ``gap_frames``, ``gap_idle_port``, ``gap_last_frame_never``, ``overlap``, ``reset_global``, ``reset_port_disable``, ``clock_drift``, ``r2_credits_withheld``, ``r2_abort_reuse``, ``r3_latency_read_frame``, ``r3_latency_replay``, ``r4_lanes_oldest_last``, ``sram_single_bit_errors``, ``r4_max_block``, ``r4_pool_exhaustion``, ``r5_trailer``, ``r7_clock_stop_mid_frame``, ``clock_loss_backend_stalled``, ``reads_out_of_order_4k``, ``read_last_frame_corrupted``, ``clock_loss_response_unacked``, ``registers_map``, ``error_log_overflow``, ``supervisor_states``, ``supervisor_states_b``, ``reset_port_b_clock``, ``reset_port_a_disable``, ``reset_pll_left``, ``reset_pll_core``, ``reset_pll_right``, ``reset_pll_bottom``
      - pass
    * - ``count_mismatch``
-     - fails at cf41f65: the undo of a duplicate block dropped the open exchange's lane list and tracker entry; passes with the command unit fix of 72a5d97
+     - failed at cf41f65: the undo of a duplicate block dropped the open exchange's lane list and tracker entry; passes at f4cafca with the command unit fix of 72a5d97
    * - ``r11_clock_loss_2048``
      - fails: ``POOL_FREE`` is 175 chunks short 600 us after the relock, because the background release is still running (it passes with a 1,500 us wait in a scratch copy); every release close misses in the context cache
    * - ``read_response_lost``, ``read_tag_parity``
@@ -261,7 +261,7 @@ RTL at cf41f65 with the testbench of this note, ``TOP_SEED=1``. 38 of the 46 smo
    * - ``read_abort_names_frame``, ``read_parity_error``
      - fail: a read stopped after sending data gives a response without its last frame's number
    * - ``context_covered_count``, ``reset_bei_clock``
-     - failed at cf41f65 on testbench errors; both pass at base 5314a27 with the scenario changes described under Rate runs (``context_covered_count``) and Resets (``reset_bei_clock``)
+     - failed at cf41f65 on testbench errors; both pass at f4cafca with the scenario changes described under Rate runs (``context_covered_count``) and Resets (``reset_bei_clock``)
 
 The read staging with 32 read entries (commits d5c84a1 and 6f319e9, taken out again for area) passed ``read_response_lost`` and the reset scenarios with wider stale-read ranges.
 
