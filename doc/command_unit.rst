@@ -379,7 +379,7 @@ The records need their share of one beat in two. Had they been held to the regis
      - 22,536 cycles, 250.4 us
      - 200.1 us
 
-``scan_busy`` falls a cycle after the last record has left the unit's record FIFO, so the port can relock as soon as its records are out. The release that follows took about 18,000 cycles (200 us) for 2,048 one-chunk exchanges in every run, with 25 % random stalls on the neighbours. At commit 0c6d0d1 it took 33,900 cycles, when each close still read its index entry. A block for tag 2,047 (the last in release order), sent as soon as ``port_rst`` fell, was held until its tag was released out of turn and taken 61 to 65 cycles after the reset ended. The release time has no bound in the specification. At the top level it is longer: in ``r11_clock_loss_2048`` at base a3c0eca, with the other port writing at full rate, a release close took 29.4 cycles, about 23 of them waiting for the context unit to take ``ctx_close``, so 2,048 closes took 669 us and were not finished when the scenario reads ``POOL_FREE`` 600 us after the relock. This was counted with a temporary probe in the unit.
+``scan_busy`` falls a cycle after the last record has left the unit's record FIFO, so the port can relock as soon as its records are out. The release that follows took about 18,000 cycles (200 us) for 2,048 one-chunk exchanges in every run, with 25 % random stalls on the neighbours. At commit 0c6d0d1 it took 33,900 cycles, when each close still read its index entry. A block for tag 2,047 (the last in release order), sent as soon as ``port_rst`` fell, was held until its tag was released out of turn and taken 61 to 65 cycles after the reset ended. The release time has no bound in the specification. At the top level it is longer: in ``r11_clock_loss_2048`` at base a3c0eca, with the other port writing at full rate, a release close took 29.4 cycles, about 23 of them waiting for the context unit to take ``ctx_close``, so 2,048 closes took 669 us and were not finished when the scenario reads ``POOL_FREE`` 600 us after the relock. This was counted with a temporary probe in the unit. A later profile showed that the other port's traffic is not the main cause: the release closes tags in order while the cache holds only the last 1,024 contexts opened, so every close misses and goes through a write-back and a fill (29.2 cycles a close with the other port idle, 36.3 with it writing).
 
 Block RAM and timing
 --------------------

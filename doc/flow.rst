@@ -114,7 +114,9 @@ In the second full-size run (``runs/2026-12-21-second-full``) the same
 netlist and seed placed with 10 % less estimated wire with the regions than
 without, and only the floorplanned seed finished routing, in 43 minutes; the
 seeds without regions were still far from a legal route after 52 and 60
-minutes. The record's picture shows the split.
+minutes. The record's picture shows the split. In the third run
+(``runs/2026-12-21-third-full``), the first of the release flow, seeds 1 and 3
+met every clock with the floorplan.
 
 The walkers' block RAMs and the context unit are not placed by hand. The
 device's EBR rows span its whole width, so each region holds enough of them.
