@@ -45,22 +45,25 @@ Build products go to `build/`, which may be a link to a folder elsewhere.
 
 ## Status
 
-Figures are from the commits and runs named in the unit notes, `doc/verification.rst` and `runs/`.
+Figures name the commit or run that made them. The unit notes, `doc/verification.rst` and `runs/` have the detail.
 
 Met:
 
-- Interface specification, specification with derived budgets, and the review table (findings R1 to R11 and cases S1 to S6).
+- Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S11 and the open engine's rows O1 to O9 (S7 to S11 belong to a read staging change that was taken out again, see below).
 - Pin plan of 292 pins on CABGA756 sites, checked against the Trellis database by `make check-pins`, which rejects four bad LPFs.
-- Both protocol models run clean: link replay and credits (1.85 M states), context cache pipeline cut down to 3 contexts and 2 slots (0.95 M states in about 2 minutes). Their counterexamples are directed tests.
-- Every unit is written at full width and size and passes its own testbench, and each testbench is seen to fail on a planted fault.
-- The reference model passes its own 28 tests, including the CRC-32C check value 0xE3069283 and the out-of-order merge on 200 random splits.
-- The top-level testbench passes `smoke_mixed` (CI) against the reference model, at the pins, with both ports, drifting clocks, stalls, replays and errors. Of the 45 scenarios of `make test-top`, 24 pass (RTL at 0c6d0d1 with the testbench changes that add the reset scenarios and checks), among them the review findings R2 (468.9 MB/s), R3 (latency 2.54 us, under 4 us), R4, R5 and R8 (idle port). The R7 and R11 scenarios (R11: 2,048 status records out 54.3 us after the clock stops, against 100 us) now fail only on the new check that a port in reset sends training, and the rest are listed below; `doc/verification.rst` has the table.
-- Line coverage of the RTL by the smoke and full scenarios is 95.5 % (`make test-top-coverage`, RTL at 0c6d0d1), against 90 %; every unit is above 90 %.
-- Whole-design synthesis and packing for the device complete; `make test` runs them in CI (a dry run of `.ci/run` on a clean clone with an empty HOME took 13.4 minutes, commit 4ada747).
-- The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan, and its bitstream packs (`runs/2026-12-21-first-full`, seeds 1 to 3); timing is not closed.
-- The back-end testbench stops the cache chip's clock in mid-response and takes the lock of each PLL away in turn, and is seen to fail on three planted faults (base commit 0c6d0d1 with the changes of the back-end unit note).
+- Both protocol models run clean: link replay and credits (1.85 M states), context cache pipeline cut down to 3 contexts and 2 slots (0.95 M states). Their counterexamples are directed tests. The context unit's new request registers are not in the model.
+- Every unit is written at full width and size and passes its own testbench, each seen to fail on its planted faults.
+- The top-level testbench passes `smoke_mixed` (CI) against the reference model. Of the 46 scenarios of `make test-top`, 41 pass at commit f4cafca, among them the review findings R2, R3, R4, R5, R7 and R8, `gap_frames`, every reset alone (each port's clock and enable, each PLL's lock, the reset pin) and the stop of the cache chip's clock, the register map, the error log past 16 entries, both ports' supervisor states and item 1's exact covered count after a reopen. The testbench checks at the pins that no port accepts a transfer while the logic behind it is in reset.
+- Line coverage of the RTL by the smoke and full scenarios is 95.8 % (`make test-top-coverage`, commit 5314a27), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 90.8 %).
+- Rate runs (`make test-top-long`, commit cf41f65): with 4 KB blocks all four streams reach 483 to 493 MB/s against 450 and the output bus carries 92.7 %; in `r6_short_reversed` the links deliver 421 MB/s of frames (needed 420.7).
+- Loss of each PLL's lock and of the cache chip's clock is detected, counted and shown in `CLOCK_STATE`, `PLL_LOSSES` and `BEI_CLOCK_LOSSES`, as the specification's reset table says.
+- A port in reset sends training sequences with `NOLOCK`; `PORT_STATE` follows the link state machine.
+- Context item 1 holds the bytes covered in order from offset 0 also when frames arrive out of order (streams testbench), and the open writes items 0 and 1 together.
+- The second full-size run (`runs/2026-12-21-second-full`, a snapshot of the unit work) showed the two-region floorplan: its seed routed with every clock met except the core (87.4 MHz against 90) and the receive clocks (117.4 and 121.1 against 125). The floorplan is now part of the flow.
+- The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan and floorplan, and meets every clock on the committed seed 1 and on seed 3 of four (`runs/2026-12-21-third-full`, commit 72a5d97, the release flow without `--timing-allow-fail`): the core at 90.93 and 91.34 MHz against 90, and every other clock at least 23 % above its target on those seeds. Both bitstreams pack.
+- Whole-design synthesis and packing complete in CI. A dry run of `.ci/run` on a clean clone with an empty HOME took 11.7 minutes (commit 847c360).
 - All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
-- Out of context on grade 8, at a third above their clocks: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz on seeds 1/2 (167/167/120 wanted), context unit core side 128.5/123.5 MHz and sram side 213.0/216.0 MHz with its crossing FIFOs (120/167 wanted), receive alignment 177.0/176.3 MHz (167 wanted), write tracker 124.0 MHz and read CRC 128.0 MHz (the lowest of seeds 1 and 2, bare and in their shells), command unit 125.8 MHz, back-end 137.5/195.3/181.7 MHz (core/beo/bei, the lower of seeds 1 and 2) and register unit 149.8 MHz.
+- Out of context on grade 8 (the goal is a third above each clock: 120 MHz core, 167 link and SRAM sides, 178 back-end), on seeds 1 and 2: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz; receive alignment 177.0/176.3; context unit core side 128.5/123.5 and SRAM side 213.0/216.0; write tracker 130.4/124.0 and read CRC 135.7/128.0; back-end 137.5 (core), 195.3 (beo) and 181.7 (bei) at the lower seed; register unit 149.8. These figures come from each unit's own note and the commit it names.
 
 Open: everything in the known-issues list below.
 
@@ -68,33 +71,21 @@ Open: everything in the known-issues list below.
 
 | Issue | Reason |
 |---|---|
-| The design fills about 97 % of the device's logic cells (about 80,800 of 83,640 after synthesis, against the requirements' estimate of 48,000 LUTs), so the full-size run is congested and timing far from closed. After packing, base commit 0c6d0d1 takes 81,205 logic cells and 40,579 flip-flops, and with the register stages in the link, I/O and context units 81,408 and 41,721 | every unit came out larger than its estimate; the walker lanes were restructured from 60,000 to about 23,000 logic cells, and large distributed RAMs moved to block RAM, but the port streams (about 15,000 cells, a unit the estimate does not list), the trackers and the walkers' small tables remain large |
-| The first full-size run (`runs/2026-12-21-first-full`, exploratory, commit b470d48) places and routes with the committed pins and the bitstream packs, but at 99.6 % of the logic cells, and the core reaches 61 to 66 MHz against 90; rx_a, rx_b, tx_a and sram miss by 2 to 18 % on some seeds | congestion (most of each worst path is routing) and port-reset and handshake paths that cross units combinationally; the record lists the fixes that follow. The link layer, the receive alignment, the SRAM controller and the context unit have since been restructured for their paths of that run (see their unit notes), and are measured out of context only |
-| Port streams time at 101.2 and 105.5 MHz out of context (seeds 1 and 2), short of the 120 MHz goal | the worst paths are now in the write side (dispatch class queue, result queue into the inbound ready); the read side was re-registered with its staging change |
-| The back-end's bei clock times at 161.7 and 156.7 MHz out of context (seeds 1 and 2), short of the 178 MHz goal (its rate is 133 MHz) | the receiver's decode, the apply decision of a held reservation or cancel and the live and quarantine bits of 64 read entries are two logic levels too deep |
+| Seeds 2 and 4 of the third full-size run miss the core clock (85.36 and 89.62 MHz against 90); hold is not reported by nextpnr for ECP5, so the release criterion is met for setup only, on seeds 1 and 3 | on every seed the core's worst path starts at a port's read stream start and runs through its slot and sender logic, about ten levels and 80 % routing; the read stream is the unit furthest from its 120 MHz goal out of context |
+| The design takes 79,334 logic cells of 83,640 (94.9 %) after packing (commit cf41f65), against the requirements' estimate of 48,000 LUTs and a plan of 63,000 | every unit is above its estimate; the register stages at unit boundaries, the faster open engine, the tracker's parallel record compare and the walker's set tracking added about as much as the moves into block RAM saved (table in the microarchitecture note) |
+| The read staging with 32 read entries, a ring and a read timeout (commits d5c84a1 and 6f319e9) was built and passed its unit testbenches, with scattered 64-byte reads at 4.08 Gb/s in the streams testbench, but was taken out again | with it the image needs 84,241 logic cells of the device's 83,640; the read stream's state grows with its 64 exchanges |
+| Scattered 64-byte reads reach 105 MB/s per port at the top level against 450 (`read_scattered_64`, cf41f65) | four 1,024-byte slots hold one read request each, and the read scheduler spends about 48 cycles on each request |
+| A read whose response never arrives, or whose tag bytes have a parity error, waits for ever (`read_response_lost`, `read_tag_parity` fail) | there is no read timeout in the design as it stands |
+| A read stopped by an abort or a failure after sending data gives a response that names no last bulk frame (`read_parity_error`, `read_abort_names_frame` fail) | the read stream does not report the sequence number of a stopped exchange's last frame |
+| The rate runs miss (cf41f65): `r1_rate_64` 132 MB/s in and 125 out per port (output bus 22 %), `r1_rate_128` 237 and 204 (41 %), `r6_short_reversed` 346 MB/s of data against 391, `sram_corner` 175 and 164 MB/s at 52.1 M SRAM accesses/s | the read scheduler holds each read start for about 48 cycles (two walker lookups and the back end's reservation round trip), the open engine waits for it, and the inbound link then stalls; in `r6_short_reversed` the write stream's front end is the limit; the SRAM corner is not reached |
+| One-block exchanges complete at 2.7 M/s per port (`small_io_rate`, cf41f65) against 3.85 M/s, and responses leave up to 19.2 us after their last byte against 4 us | the open waits for the read stream to take each read start, a write's data frame waits for the verdict of the block ahead of it, and the context unit is about 97 % used in the mixed corner (arithmetic) |
+| `r11_clock_loss_2048` fails: `POOL_FREE` is 175 chunks short 600 us after the relock (the 2,048 status records themselves leave within the 100 us bound) | the background release closes each exchange through a context cache miss, about 29 cycles each (665 us for 2,048); the specification bounds only the status records, so the scenario should poll `POOL_FREE` to the end of the release, which the cache model can't do yet; a close that writes both items without a fill would take about 11 cycles (arithmetic) |
+| Out of context, units short of a third above their clock: port streams 98.2/97.4 MHz (seeds 1/2, the write side of 848a21a with the four-slot read side) and walker port 113.6/109.8 MHz against 120, and the command unit at 118.98 MHz on seed 2; the back-end's bei side is only 2 to 4 % above 178 MHz | the read stream's slot choice and exchange pick, the walker's loop state into its search-store address and the command unit's table arbiter into the response queue are mostly routing |
+| The context cache keeps no SEC-DED on chip | the read response, the victim write-back and the close's change of item 0 would each need a decode; by our count of the pipeline that costs every read hit a cycle; not attempted |
+| While the cache chip's clock is stopped, a read exchange whose next request was not yet sent ends only when the clock returns | each request needs the input side's acknowledgement of its reservation; nothing fails those exchanges early |
 | The write stream's fragment search can hold its commits for up to about 370 cycles in the worst arrival order | three-cycle probes over candidates filtered by four tag bits; not measured in a testbench run |
-| Walker port times at 113.6 and 109.8 MHz out of context (seeds 1 and 2), short of the 120 MHz goal (base commit 43cae00 with the changes of the walker note; the rate margin is 19 % on frames and 20 % on descriptor reads) | on both seeds the worst path runs from the loop state through the choice of the next search store address into that store's eight EBRs, about three quarters routing, 3.1 ns of it on the last hop |
-| Walker port is 10,940 logic cells per port after packing (36 EBRs), against an aim of 7,500 | the line compare is now a context table in block RAM; the four-way slot lookups, the 30-bit walk arithmetic and the boundary buffers remain in logic |
-| The write tracker reads a record set's eight ways at once, which costs each tracker 451 logic cells and six EBRs more than base commit a6b82fd (5,725 logic cells and 15 EBRs after packing); two trackers and two read CRC generators now take about 13,570 logic cells against a budget of 10,000 | the lookup needs the eight tag compares and a second record table for the sums; it lets 160-byte frames in any order reach 1.17 of the port rate in the tracker's `rate_160` case, against 0.81 before |
-| Read rate with scattered 64-byte blocks was 0.87 Gb/s per port at the top level with the cache latency of 2 us (`read_scattered_64`, RTL at 0c6d0d1); the new read staging reaches 4.08 Gb/s in the streams' own testbench, and the top-level run is not yet repeated | four 1,024-byte slots held one read request each; 32 read entries and a ring now share the staging |
-| With both ports writing and reading scattered 64-byte blocks (the R1 corner), 32 read entries per port carry 320 MB/s of reads while a write backlog of 542 beats lasts in the output order (arithmetic, not run) | the backlog stretches a read's round trip to 6.4 us; no tag bit is free for more entries without shortening the request length, which would raise the output bus load |
-| One-block exchanges complete at 1.72 M/s per port with writes and reads in turn (`small_io_rate`) and 1.61 M/s with writes alone (`small_io_writes`), against 3.85 M/s, and responses leave up to 29.5 us after their last byte, against 4 us (base commit 43cae00 with the changes of the walker note; 1.28 and 1.14 M/s, 39.6 us without them) | an open waits for every acknowledgement close, and the close's SRAM read of the index entry is now its longest part; the walker answers a drop in three cycles and no longer misses in this run; the responses wait behind the command blocks held in the link |
-| Back-to-back one-block exchanges on one port take 66.5 core cycles each for writes and 70.8 for reads at the top level at base a3c0eca (`one_block_exchanges`, run by name), against 23.4 for the fastest one-block rate; the command unit note measured 42.9 and 52.0 when the open engine was reworked, and about 91 for both at commit 0c6d0d1 | the command unit takes 9 cycles from a block's first beat to its verdict in its own testbench (22 per write with the data frame's 13-cycle gap); at the top level a write also waits about 8 cycles for the tracker to take its open and 8 for the lane to take its fill, and a read about 21 for the read stream to take `read_start`; at a3c0eca the responses trail the blocks (the last write response 28 us after the last write block, the last read response 67 us after the last read block), which was not profiled. The scenario's 100 us wait before the registers are read is no longer needed (a run without it passed) and is still in place |
-| One-block reads and writes mixed so that both links are full need about 103 core cycles per us of 90 on a port | the port streams hold a data frame's beats until the verdict of the block ahead of it, so each write's data frame, the next block and the open run in series; letting the beats pass and holding only the frame's context read would bring the command unit to about 72 cycles per us |
-| The context unit's one request per two cycles is about 97 % used by one-block reads and writes that fill both links on both ports | arithmetic only; the open already uses one request instead of two (``ctx_open`` is no longer driven by the command unit) |
-| The interface specification still says a reused tag is held at most 1 us, and does not say that `RESOURCE` can be returned while the other port's block in flight holds one chunk | the command unit now holds such a block while any acknowledgement waits or is being closed (up to about 5 us for a batch of 32), and takes one chunk of a block ahead of its verdict |
-| At the SRAM corner of 4,096 open exchanges (`sram_corner`) port A carries 173.7 MB/s in and 157.2 MB/s out, against 450, at 53.2 M SRAM accesses/s (43 % of the SRAM's cycles) (base commit 43cae00 with the changes of the walker note; 145.9 and 133.8 MB/s without them) | the per-exchange and per-block costs above, and walker lane misses (walker 0 waits for chunks 42 % of the time); the chunk reader now sets the pace of a miss, the victim line's clear having shrunk to its few chunks; the arithmetic gives 120.9 M accesses/s (96.7 %) at the full rate |
-| The rate runs miss: `r1_rate_64` 159 MB/s in and 149 MB/s out per port (output bus 26 % loaded), `r1_rate_128` 272 and 228 MB/s (47 %), `r6_short_reversed` 306 MB/s of data against 391 (300 MB/s at base commit a6b82fd, the tracker no longer limits it); with 4 KB blocks (`rate_4k_contiguous`) all four streams reach 480 to 491 MB/s and the output bus 92 % | in the R1 runs the open engine waits for the read scheduler to take each read start, so write command blocks and then the link's inbound path stall; the scheduler spends 48 core cycles per 64-byte request (two walker descriptor lookups of about 12 cycles, the back end's reservation round trip of about 10); in `r6_short_reversed` the tracker's commit sequencer is idle 54 % of the window and the link's inbound bulk stream is stalled 45 % of cycles ahead of it; the 99.9 % bus arithmetic also needs more write data than the link carries with the command blocks, so the bus would be about 78 % loaded at full payload rate with the run's mix (R1) |
-| The context cache keeps no SEC-DED on chip | one pipeline stage is not enough, because the read response, the victim write-back and the close's change of item 0 would each need a decode, and the change an encode after it. By our count of the pipeline that costs every read hit a cycle (one every four cycles instead of three) and every close two. Not attempted, so an upset in a cached item is not detected |
-| A read whose response never arrives, or whose tag bytes have a parity error, waits for ever (`read_response_lost`, `read_tag_parity` fail) | there is no read timeout; the interface specification does not yet give its time, status or counter, so the scenarios accept any failing status |
-| While the cache chip's clock is stopped, read requests wait, and a read exchange whose next request was not yet sent ends only when the clock returns | each request needs the input side's acknowledgement of its reservation; the watchdog holds `bei_stop` and counts the stop, but nothing fails those exchanges early |
+| The interface specification still says a reused tag is held at most 1 us, does not say that `RESOURCE` can be returned while the other port's block in flight holds one chunk, and does not say how the cache chip learns of an adapter reset caused by a PLL or the input bus watchdog | the command unit now holds such a block up to about 5 us; a reset can cut a message on the output bus, which the testbench accepts as cut |
+| The four-state reset run in Icarus (`make test-top-xcheck`) does not build for the whole design | the back-end, register unit, clock and reset, link, walker and trackers compile; the verification note lists the constructs Icarus still rejects |
 | Pin timing is budgeted on paper with assumed figures; no crossing is bounded in a routed design; hold is not reported by nextpnr for ECP5 | nextpnr times each clock alone |
-| The four-state reset run in Icarus does not build | Icarus 13 rejects named assignment patterns (backend_receiver, read_stream, write_stream, walker_lane), a packed array parameter (link_pkg) and a bit select of a function call (secded72_pkg, so the context unit does not build either); the verification note lists the lines; the link's constructs are rewritten |
-| At 4,096 open exchanges good exchanges end with `DESCRIPTOR_ECC` and writes and reads go to addresses outside their lists (`sram_corner`) | the chunk reader takes a new read while descriptor reads of the previous chunk are still returning, and takes the first of them as the new index entry (its ready must also wait for nothing outstanding); it also reads all 16 descriptors of a chunk, past the end of a shorter list |
-| `PORT_STATE` reports the link down while a released port trains without alignment, and training with all pairs aligned while the port is in reset after its clock stopped (`supervisor_states`, `supervisor_states_b` fail) | the link state field follows the receiver's alignment rather than the link state machine |
-| The interface specification does not say how the cache chip learns of an adapter reset caused by a PLL; such a reset can cut a message on the output bus, which the testbench accepts as cut | not specified |
-| `r11_clock_loss_2048` fails at base a3c0eca, with and without the duplicate fix of the command unit: `POOL_FREE` reads 0x6B51, 175 chunks short of 0x6C00, 600 us after the relock | the background release of the 2,048 exchanges is not finished by then, and with the wait made 1,500 us in a scratch copy of the scenario the run passes. A temporary probe in the command unit counted 29.4 core cycles per release close (669 us for 2,048), about 23 of them waiting for the context unit to accept `ctx_close` while the other port writes at full rate; in the unit testbench a whole release close takes 8.8 cycles. The release walks the tags in order and the context cache holds only the last 1,024 opened, replacing slots in turn, so every close misses and fills (29.2 cycles per close with the other port idle, 36.3 with it writing, base 5314a27). The specification gives no bound on the release |
-| The command unit times at 122.8 and 118.98 MHz out of context (seeds 1 and 2) with the duplicate fix, short of 120 MHz on seed 2; base a3c0eca reaches 125.68 and 121.88 MHz | on both seeds the worst path runs from the table arbiter's scan and close requests through the end engine's grant into the response queue's write pointer enable, 76 % routing; the fix adds two gates on the undo's drop and abort requests, off that path, so the loss is a placement difference |
 | Only one seed was used for the out-of-context timing of the port streams | time |
-| The top level still forms the link's core reset as `rst_core \| port_rst` and resets the link's counter-event synchronizers with that OR | the link registers it on entry and keeps its ports, so the top level's instance stays as it is, and the synchronizers belong to the top level |
 | The grade-7 image is not started | the grade-8 image is not closed |
