@@ -62,6 +62,7 @@ Met:
 - The second full-size run (`runs/2026-12-21-second-full`, a snapshot of the unit work) showed the two-region floorplan: its seed routed with every clock met except the core (87.4 MHz against 90) and the receive clocks (117.4 and 121.1 against 125). The floorplan is now part of the flow.
 - The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan and floorplan, and meets every clock on the committed seed 1 and on seed 3 of four (`runs/2026-12-21-third-full`, commit 72a5d97, the release flow without `--timing-allow-fail`): the core at 90.93 and 91.34 MHz against 90, and every other clock at least 23 % above its target on those seeds. Both bitstreams pack.
 - Whole-design synthesis and packing complete in CI. A dry run of `.ci/run` on a clean clone with an empty HOME took 11.7 minutes (commit 847c360).
+- The four-state run of the whole design in Icarus (`make test-top-xcheck`) builds and shows no unknown control output after either of two resets, and the reset-time values of `beo_valid`, `bei_stop` and the SRAM select hold (commit 6df91b9); CI runs it with its planted unknown.
 - All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
 - Out of context on grade 8 (the goal is a third above each clock: 120 MHz core, 167 link and SRAM sides, 178 back-end), on seeds 1 and 2: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz; receive alignment 177.0/176.3; context unit core side 128.5/123.5 and SRAM side 213.0/216.0; write tracker 130.4/124.0 and read CRC 135.7/128.0; back-end 137.5 (core), 195.3 (beo) and 181.7 (bei) at the lower seed; register unit 149.8. These figures come from each unit's own note and the commit it names.
 
@@ -85,7 +86,6 @@ Open: everything in the known-issues list below.
 | While the cache chip's clock is stopped, a read exchange whose next request was not yet sent ends only when the clock returns | each request needs the input side's acknowledgement of its reservation; nothing fails those exchanges early |
 | The write stream's fragment search can hold its commits for up to about 370 cycles in the worst arrival order | three-cycle probes over candidates filtered by four tag bits; not measured in a testbench run |
 | The interface specification still says a reused tag is held at most 1 us, does not say that `RESOURCE` can be returned while the other port's block in flight holds one chunk, and does not say how the cache chip learns of an adapter reset caused by a PLL or the input bus watchdog | the command unit now holds such a block up to about 5 us; a reset can cut a message on the output bus, which the testbench accepts as cut |
-| The four-state reset run in Icarus (`make test-top-xcheck`) does not build for the whole design | the back-end, register unit, clock and reset, link, walker and trackers compile; the verification note lists the constructs Icarus still rejects |
 | Pin timing is budgeted on paper with assumed figures; no crossing is bounded in a routed design; hold is not reported by nextpnr for ECP5 | nextpnr times each clock alone |
 | Only one seed was used for the out-of-context timing of the port streams | time |
-| The grade-7 image is not started | the grade-8 image is not closed |
+| The grade-7 image is not started | the grade-8 image is not released: its rates, the read timeout and hold are open |
