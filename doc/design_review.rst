@@ -123,7 +123,7 @@ The plan was reviewed before design work by working concrete cases through it: r
      - Stated in the back-end note's bus budget: 95.3 % of the output bus, 6.3 M beats/s left for status records and replies. The worst case over all loads stays R1's 133.2 M (64-byte writes and scattered 64-byte reads)
      - ``r1_rate_64``, ``r1_rate_128`` (long runs, not yet run)
 
-Rows S7 to S11 are the review of the read staging change with 32 read entries per port, a staging ring and a read timeout. That change was built and passed its unit testbenches (commits ``d5c84a1`` and ``6f319e9``), but with it the image took 84,241 logic cells of the device's 83,640, so it was taken out again before the third full-size run. The design keeps the four 1,024-byte read slots, and the findings stand for the next attempt.
+Rows S7 to S11 are the review of the read staging change with 32 read entries per port, the read timeout and the stop answer, made before its first RTL. That first build (commits ``d5c84a1`` and ``6f319e9``, with a 4 KB staging ring) passed its unit testbenches, but the image took 84,241 logic cells of the device's 83,640, so it was taken out again before the third full-size run. The interface of the change is in the interface specification again, and the rows apply to every implementation of it. Their test results are those of the first build until the tests are run on the present design.
 
 Open engine of the command unit
 -------------------------------

@@ -350,7 +350,7 @@ Every exchange that was opened ends with exactly one transport response on its p
      - [31:13]
      - reserved
 
-A read exchange's response is queued on the priority channel after its last data frame has been queued on the bulk channel, and the priority channel can still overtake it during a bulk replay. The front end therefore holds a response whose bit [12] is set until it has accepted the bulk frame named in word 2, and only then completes the exchange and may reuse the tag.
+A read exchange's response is queued on the priority channel after its last data frame has been queued on the bulk channel, and the priority channel can still overtake it during a bulk replay. The front end therefore holds a response whose bit [12] is set until it has accepted the bulk frame named in word 2, and only then completes the exchange and may reuse the tag. A read exchange that fails or is aborted after some of its data frames went out names the last of them in the same way, including a frame that was already moving on the bulk channel when the exchange ended, because that frame is still sent.
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -366,7 +366,7 @@ A read exchange's response is queued on the priority channel after its last data
      - a block's trailer did not match its data (write), or a read response had a parity error
    * - 2
      - ``GAP``
-     - data is missing: the exchange was not covered after 16 further good data frames on its port following its last frame, or no frame of it passed its verdict within the exchange timeout
+     - data is missing: the exchange was not covered after 16 further good data frames on its port following its last frame, no frame of it passed its verdict within the exchange timeout, or (read) a cache read response did not arrive within the read timeout
    * - 3
      - ``OVERLAP``
      - a data frame repeated bytes already received
@@ -389,7 +389,7 @@ A read exchange's response is queued on the priority channel after its last data
      - ``LINK_LOST``
      - status records only: the port was reset before the exchange had a response
 
-The failing command index is the command of the block that failed, or for a gap found by the 16-frame rule, the command holding the lowest missing offset. A gap found by the exchange timeout names command 0, and so does ``RESOURCE``. A ``COUNT_MISMATCH`` found on a data frame names the command holding the frame's first byte, or the last command if the frame starts at or past the exchange byte count.
+The failing command index is the command of the block that failed, or for a gap found by the 16-frame rule, the command holding the lowest missing offset. A gap found by the exchange timeout names command 0, and so does ``RESOURCE``. A gap found by the read timeout names the command of the first block that the timed-out read request covers. A ``COUNT_MISMATCH`` found on a data frame names the command holding the frame's first byte, or the last command if the frame starts at or past the exchange byte count.
 
 Abort request
 ~~~~~~~~~~~~~
@@ -488,7 +488,7 @@ Flow control: the receiver asserts ``stop`` when it can take no more than 16 fur
      - 2
    * - [60:49]
      - length in words, minus 1 (up to 16 KB)
-     - [60:53] length in words minus 1 (up to 1 KB); [52:49] tag bits [16:13]
+     - [60:56] length in words minus 1 (1 to 32 words, up to 128 B); [55:49] tag bits [19:13]
    * - [48:36]
      - [48:37] context index, [36] reserved
      - tag bits [12:0]
@@ -498,7 +498,14 @@ Flow control: the receiver asserts ``stop`` when it can take no more than 16 fur
 
 Data beats are packed from the first byte of the message: beat ``k`` holds bytes ``8k`` to ``8k + 7`` of the transfer, whatever the address alignment. Bytes past the end of the last beat are zero and ignored.
 
-The read tag is 17 bits: context index [16:5], generation [4:2] and staging slot [1:0]. The generation changes each time the context is opened. The slot names the 1,024-byte staging slot of the port that the read fills. A read response carries the tag of its request, with the same length, in the same header layout (class 3). Responses may return in any order, but the beats of one response are contiguous. The adapter stores each response in its slot and sends the slots in offset order. A response whose context, generation or slot does not match a live reservation is stale: it is counted and discarded.
+The read tag is 20 bits: context index [19:8], generation [7:5] and read entry [4:0]. The generation changes each time the context is opened. The entry names one of the port's 32 read entries. An entry is bound to one read request from the moment the request is placed in the output order until its response has arrived, so at most 32 reads per port are outstanding. A read response carries the tag of its request, with the same length, in the same header layout (class 3). Responses may return in any order, but the beats of one response are contiguous. The adapter writes each response into staging space reserved for its request and sends the data of each exchange in offset order. A response whose context, generation or entry does not match a live entry is stale: it is counted in ``STALE_READS`` and discarded.
+
+The cache chip answers every read request within 10 us of taking its header from the bus (assumed). The read timeout is derived from that figure. A read request whose response has not arrived after 45.5 to 57.2 us, counted from its placement in the output order and only over time in which the adapter sees ``beo_stop`` low, is timed out:
+
+- its exchange ends with ``GAP``, and the read is counted in the port's ``READ_TIMEOUTS``;
+- a response with its tag that arrives later is stale, and only its arrival frees the entry for another request. An entry whose response never arrives stays out of use until the port is reset.
+
+A response whose tag bytes have a parity error can't be routed. It is counted in ``BAD_ACCESS`` and discarded, and its read then times out.
 
 The output bus is strictly ordered: the cache chip must perform every write and read request in the order received, so a read never passes an earlier write. This lets a write exchange's response leave before its writes reach the cache.
 
@@ -550,7 +557,7 @@ Register writes and reads are performed in arrival order, and each read gets exa
 
 A status record is posted when an exchange closes, at the acknowledgement of its response (bit [38] set), for every exchange that ended with a status other than ``GOOD``, and for good ones too when ``CTRL.STATUS_ALL`` is set at that moment. On a port reset it is the only report of each exchange that was still open, with bit [38] clear (see Resets and clock loss).
 
-Writes and read requests of both ports leave in one order: the order in which writes were released by their frames' good verdicts and read requests were issued. Status records and register replies are inserted at message boundaries ahead of them, status records in at most every second beat and register replies in at most one beat in 16, so 2,048 status records take at most 4,096 beats (31 us) while writes and reads keep at least half of the bus.
+Writes and read requests of both ports leave in one order: the order in which writes were released by their frames' good verdicts and read requests were placed. A read request is placed once its staging space is reserved at the input bus receiver. Status records and register replies are inserted at message boundaries ahead of them, status records in at most every second beat and register replies in at most one beat in 16, so 2,048 status records take at most 4,096 beats (31 us) while writes and reads keep at least half of the bus.
 
 Registers
 ---------
@@ -644,6 +651,10 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. Reserved b
      - ``CLOCK_LOSSES``
      - RO
      - resets of this port caused by its receive clock stopping
+   * - 0x0120 + 0x100x
+     - ``READ_TIMEOUTS``
+     - RO
+     - read requests of this port whose response did not arrive within the read timeout
    * - 0x011C + 0x100x
      - ``DROPPED``
      - RO
@@ -822,6 +833,8 @@ Where requests meet
    * - a register write during traffic
      - applies as the register map says; counters count every event once
    * - a read response and the abort of its exchange
-     - the response is stale if it arrives after the abort, otherwise its data is sent or discarded with the exchange
+     - the response is stale if it arrives after the abort, otherwise its data is discarded with the exchange; a frame of the exchange already moving on the bulk channel is finished, and the response names it
+   * - a read response and the read timeout of its request
+     - a response complete before the timeout is used; otherwise the read times out and the response, when it comes, is stale
    * - a command block for a tag whose response is queued but not yet acknowledged
      - the tag is still open: the block is discarded and counted

@@ -44,7 +44,7 @@ Each data frame of a write exchange is mapped by its lane onto segments, each ly
 
 A write exchange ends good when its bytes are covered in order up to the exchange byte count, every block has been judged good, and every write is released. Its response is queued at that moment, because the output bus is strictly ordered and the exchange can no longer fail. It does not wait for the writes to leave on the bus.
 
-A read exchange issues reads of at most 1,024 bytes, each into a staging slot reserved for its port. The slots are sent in offset order, with trailers generated in stream order and inserted after each block. The response is queued after the last data frame has been given to the link, and carries that frame's bulk sequence number, so that the front end does not act on it before the data it covers (see Read status and replay).
+A read exchange issues reads of at most 128 bytes, each into staging space reserved for its port, and each of its data frames of up to 1,024 bytes gathers the reads of several blocks. The frames are sent in offset order, with trailers generated in stream order and inserted after each block. The response is queued after the last data frame has been given to the link, and carries that frame's bulk sequence number, so that the front end does not act on it before the data it covers (see Read status and replay).
 
 The exchange stays open until its response is acknowledged on the priority channel. The adapter keeps a copy of every response until then. Closing frees the context, the chunks, the lane space and any tracker records, and the tag can be reused.
 
@@ -344,9 +344,9 @@ Buffers against round trips
      - as above at one response per 0.26 us
      - 18 frames
    * - read staging per port
-     - 4 slots of 1 KB
-     - cache read latency (2 us, assumed) at 450 MB/s, plus the slot being sent
-     - 1,924 B
+     - 32 read entries, 4 KB of staging
+     - cache read latency (2 us, assumed) and the reservation at 450 MB/s, plus the frame being sent and the one being planned
+     - 16 entries (64-byte reads), 2,392 B
 
 Review cases
 ------------
@@ -354,7 +354,7 @@ Review cases
 The review table in the design review note lists every finding with its fix and test. The cases found later on the plan are settled here:
 
 - A port reset discards only writes still waiting for their frame's verdict. Released writes and their pointers are outside the port reset and drain to the bus.
-- Read tags carry a staging slot number, echoed in the response. Responses may return in any order and are sent in offset order.
+- Read tags carry a read entry number, echoed in the response. Responses may return in any order and are sent in offset order. A read that is not answered within the read timeout fails its exchange, and its entry is kept from reuse until the late response or a port reset.
 - A read's response names its last bulk frame, and the front end holds the response until it has accepted that frame.
 - A response is kept on the core side until it is acknowledged. On clock loss, exchanges with a queued response are reported with its status, and only those without one are reported ``LINK_LOST``.
 - The exchange timeout fails an exchange whose last frame never arrives, however busy the port is.
