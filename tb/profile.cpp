@@ -80,11 +80,11 @@ struct StateSpec {
 
 const StateSpec STATES[] = {
     {"command.open", "ports[0].command", "open_state",
-     "IDLE,WAIT,READ,LOOK,FAIL_RECORD,FAIL_EVENT,ALLOC,ROLLBACK,LIST,CTX_OPEN,CTX_WRITE,RECORD,ARM,START,DONE"},
+     "IDLE,LOOK,LOOK_WAIT,LOOK_CHECK,RUN,UNDO,DECIDE,FAIL_RECORD,FAIL_EVENT,COMMIT,SETTLE"},
     {"command.end", "ports[0].command", "end_state",
      "IDLE,READ,WAIT,CHECK,MARK,TRACKER,STOP,STOPPED,CONTEXT,CONTEXT_WAIT,SENT,SENT_WAIT,PUSH"},
     {"command.close", "ports[0].command", "close_state",
-     "IDLE,ENTRY,POST,READ,WAIT,HOLD,CLEAR,RELEASE,CTX_CLOSE,DROP,TRACKER,INDEX,DONE"},
+     "IDLE,ENTRY,POST,READ,WAIT,HOLD,CLEAR,RELEASE,OUTPUTS,INDEX,DONE"},
     {"command.send", "ports[0].command", "send_state", "IDLE,WAIT,WORD0,WORD1,WORD2"},
     {"write.front", "ports[0].streams.writer", "front_state", "IDLE,READ,DECIDE"},
     {"write.cut", "ports[0].streams.writer", "cut_state", "IDLE,BEGIN,SEGMENT,DRAIN,DONE"},
@@ -111,7 +111,7 @@ const StateSpec STATES[] = {
     {"context.miss", "contexts.core.pipeline", "miss",
      "IDLE,VICTIM_READ,VICTIM_TAG,VICTIM_CLEAR,WRITE_BACK,FILL,FILL_WAIT,INSTALL"},
     {"context.chunk_reader", "contexts.core.reader[0].chunk_read", "state",
-     "IDLE,ENTRY,ENTRY_WAIT,DESCRIPTORS,BAD_CHUNK,DRAIN"},
+     "IDLE,ENTRY,ENTRY_WAIT,DESCRIPTORS,BAD_CHUNK,FILL,DRAIN"},
 };
 
 std::vector<std::string> split(const std::string& text) {
