@@ -795,6 +795,7 @@ A port reset, seen from outside:
 - Writes that a good frame verdict released before the reset still reach the cache. Writes of frames without a verdict are dropped.
 - Outstanding reads of the port are orphaned. Their responses are counted as stale and discarded.
 - Sequence numbers restart at 0 on both channels and the credit count restarts, when the link trains again after the clock returns. The other port runs undisturbed.
+- The contexts, chunks and lane space of the exchanges that were open are freed in the background once the port is released, and every one of them is free within 1 ms of the release, with the other port at full rate. ``POOL_FREE`` shows the chunks coming back. A command block for a tag still waiting for this is held until the tag is freed.
 
 The same port reset follows a loss of lock of the port's transmit PLL (PLL L for port A). The port comes back when lock returns and its receive clock is present. A loss of lock of PLL C, R or B is an adapter reset, held until lock returns. ``PLL_LOSSES`` counts each loss, and ``CLOCK_STATE`` shows the lock state.
 
