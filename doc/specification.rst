@@ -147,7 +147,7 @@ A watchdog in the core domain samples a toggle divided down from each port's rec
 
 Frames still in the port's receive buffer are discarded, acknowledged or not. A command block discarded this way never opened its exchange, so no status record is posted for it; the front end sees the same link loss and ends every exchange it has no response for. Writes that a good verdict released before the reset stay in the output order and reach the cache. The port reset rolls back only the writes of frames that had no verdict. Outstanding reads are orphaned: the port's read reservations are released, so their responses are stale. When the clock returns, the edge clock is restarted and the link trains again from sequence 0.
 
-The exchanges that were open keep their contexts and chunks until the release after the reset closes them in the background, with the port already running. The release must free 2,048 exchanges within 1 ms of the port's release, with the other port at full rate. The bound keeps a front end that reopens its tags at once from meeting ``RESOURCE`` for more than a short time after a clock loss. It needs a close of a context that is not cached to take no more than about 40 core cycles (2,048 closes in 0.9 ms), so such a close must not wait for a fill.
+The exchanges that were open keep their contexts and chunks until the release after the reset closes them in the background, with the port already running. The release must free 2,048 exchanges within 1 ms of the port's release, with the other port at full rate. The bound keeps a front end that reopens its tags at once from meeting ``RESOURCE`` for more than a short time after a clock loss. It allows about 40 core cycles a close on average (2,048 closes in 0.9 ms).
 
 Sizes and margins
 -----------------
