@@ -399,7 +399,7 @@ Word 0 has kind 4 in [31:28] and the tag in [10:0]. If the tag is open and has n
 Exchange life cycle
 ~~~~~~~~~~~~~~~~~~~
 
-An exchange is open from the good verdict of its command block until its response is acknowledged on the priority channel. A command block that fails its checks still opens its exchange, which ends at once with the failing status. A tag may be reused once the front end has accepted the response. The acknowledgement then travels in H1 of the same frame as a command block that reuses the tag, or of an earlier unit. The adapter holds such a command block until that acknowledgement has closed the exchange (at most 1 us) before it checks the tag. The adapter ends an exchange with a response when:
+An exchange is open from the good verdict of its command block until its response is acknowledged on the priority channel. A command block that fails its checks still opens its exchange, which ends at once with the failing status. A tag may be reused once the front end has accepted the response. The acknowledgement then travels in H1 of the same frame as a command block that reuses the tag, or of an earlier unit. The adapter holds such a command block until that acknowledgement has closed the exchange before it checks the tag. The acknowledgement can arrive up to 1 us after the block, and up to 31 earlier acknowledgements may be closed ahead of it, so the block can be held for about 5 us. The adapter ends an exchange with a response when:
 
 - write: every byte up to the exchange byte count has arrived in good frames, every block has been judged good, and every write is in the ordered output staging;
 - read: the last data frame has been queued for the link;
