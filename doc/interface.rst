@@ -273,7 +273,7 @@ The parser checks a command block before it opens the exchange. Each check that 
 - each command's byte count equals its blocks' lengths plus 4 bytes per block (otherwise ``COUNT_MISMATCH``, naming that command);
 - the command byte counts add up to the exchange byte count (otherwise ``COUNT_MISMATCH``, naming the last command).
 
-A list longer than the limit of 256 descriptors, or one that the descriptor pool cannot hold, fails with ``RESOURCE``. Nothing waits for pool space.
+A list longer than the limit of 256 descriptors, or one that the descriptor pool cannot hold, fails with ``RESOURCE``. Nothing waits for pool space. Both ports draw on one pool, and a command block being received holds its first chunk before its verdict, so a list can fail with ``RESOURCE`` while ``POOL_FREE``, read a moment before, showed one chunk more than it needs.
 
 Data frame
 ~~~~~~~~~~
@@ -438,6 +438,8 @@ The back-end bus has one 64-bit source-synchronous bus in each direction at 133.
      - flow control from the receiving side, running against the data
 
 A message is one header beat followed by its data beats. Valid may drop between beats of a message. Beats of two messages never interleave.
+
+A receiver that sees a header beat while a message still lacks data beats discards the unfinished message. This happens only when the sender was reset in the middle of a message.
 
 Flow control: the receiver asserts ``stop`` when it can take no more than 16 further beats. The sender sees ``stop`` within 8 of its clock cycles and sends no valid beat while it sees it. The receiver therefore keeps at least 16 beats of space behind ``stop``. The adapter asserts ``bei_stop`` only for register traffic, in reset and around a stop of ``bei_clk`` (see Resets and clock loss), because every read it issues has staging space reserved before it is sent.
 
@@ -787,6 +789,8 @@ Resets and clock loss
 The adapter has eight clock domains: core, sram, beo, bei, and the receive and transmit domains of each port. The reset pin resets all of them. A port whose receive clock stops, or whose ``CTRL`` enable is cleared, is reset on its own. A reset of any other single domain is widened to all of them, because the state in the core, the SRAM controller and the back-end staging can't be rebuilt piecemeal. The specification gives the sequencing.
 
 While a port is in reset, its transmitter sends training sequences with ``NOLOCK`` (if its transmit clock runs) and it accepts nothing. While the whole adapter is in reset, ``beo_valid`` is low, ``bei_stop`` is high and the SRAM is deselected. The reset pin is shared with the cache chip on the board, so a back-end message cut by it is discarded by its receiver on either bus.
+
+An adapter reset after a loss of lock of PLL C, R or B is not signalled on the back-end bus as a message. The cache chip sees ``bei_stop`` high and ``beo_valid`` low for the length of the reset, a message cut by it ends with the next header beat, and ``PLL_LOSSES`` counts the loss. Read responses to requests issued before the reset find no live entry and are counted as stale. A cache chip that must know of every adapter reset reads ``PLL_LOSSES`` after a long ``bei_stop``.
 
 A port reset, seen from outside:
 
