@@ -653,10 +653,6 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. Reserved b
      - ``CLOCK_LOSSES``
      - RO
      - resets of this port caused by its receive clock stopping
-   * - 0x0120 + 0x100x
-     - ``READ_TIMEOUTS``
-     - RO
-     - read requests of this port whose response did not arrive within the read timeout
    * - 0x011C + 0x100x
      - ``DROPPED``
      - RO
