@@ -25,11 +25,14 @@ Flow
 Every scenario is built from a seed (``TOP_SEED``, default 1), so a run can be repeated exactly. The comparison is exact where the interface fixes the order and free where it does not:
 
 - Read data: for each exchange the frames must arrive in offset order, at most 1,024 bytes each, with the generated trailers and the last flag on the final frame only. Frame boundaries are free.
-- Responses: matched per tag in order of use. Status, failing command, residual and the sequence-valid bit are compared, and a read's response must name the bulk sequence number of its last data frame, also when the read failed or was aborted after sending data. Where the interface specification does not yet give a status (the read timeout), any failing status is accepted.
+- Responses: matched per tag in order of use. Status, failing command, residual and the sequence-valid bit are compared, and a read's response must name the bulk sequence number of its last data frame, also when the read failed or was aborted after sending data. A read that the model ends by the read timeout is accepted with any failing status here, and the read timeout check below requires ``GAP``.
 - Writes: compared per 4-byte word and port, in the model's verdict order. Writes of a good exchange must arrive exactly once. Order across ports is free.
 - Read requests: each lies inside its exchange's descriptors and is at most 1,024 bytes. A completed read has requested every byte. One exchange uses one generation, and the next exchange on the context uses another.
 - Status records: matched per context. A port reset must post all of its records within 100 us of the clock stopping.
-- Registers: every counter is read at the end of a run and compared with the model. A reply can be checked under a mask, where only some fields are known.
+- Registers: every counter is read at the end of a run and compared with the model. A reply can be checked under a mask, where only some fields are known. ``READ_TIMEOUTS`` must be 0 in every scenario that declares no timed-out read.
+- Read timeout: for each read that a scenario declares timed out, the exchange's response must be ``GAP``, naming the command of the block that its first request covers, and must reach the front end between 45.5 us and 61.2 us (the timeout's 57.2 us plus the 4 us status path) after the exchange's first read request reached the cache. ``READ_TIMEOUTS`` must equal the number of read requests of those exchanges.
+- Reads behind a stop: the requests of a read that a scenario holds behind ``beo_stop`` must spread over at least 57.2 us, or the run did not test the timer.
+- Release bound: after a port reset, ``POOL_FREE`` is polled with the port's ``PORT_STATE``. The time from the last poll that saw the port in reset to the first poll at which ``POOL_FREE`` is back at its value from before the opens is printed as a ``FIGURE`` line and must not pass 1 ms.
 - Figures: rates and loads from the traffic counts logged at marks, and the time from every exchange's last byte to its response, each against its target (see Rate runs).
 
 A run fails on any difference, on a timeout of any actor, on a protocol error seen by a model or a reset check (see Resets), on an unparsed result line, and when the simulation ends without its end line.
@@ -54,10 +57,13 @@ Running
      - 2 minutes with the build, 5 s of simulation
    * - ``make -f mk/top.mk test-top``
      - the full list below
-     - 10 minutes
+     - 11 minutes on the shared machine
    * - ``make -f mk/top.mk test-top-long``
      - the rate runs, outside CI, with every figure collected in ``build/top/dut/figures.txt``
      - 10.4 minutes
+   * - ``make -f mk/top.mk test-profile-states``
+     - the handshake profile's state lists against the RTL enumerations, and two planted lists that must fail (CI)
+     - a second
    * - ``make -f mk/top.mk test-top-plant``
      - each reset check run on a planted fault, which it must catch
      - under a minute
@@ -167,7 +173,7 @@ Tests
      - port A's clock stopped in mid-frame, the cut frame's writes dropped, relock and a new exchange, port B running
      - R7
    * - ``r11_clock_loss_2048``
-     - clock loss with 2,048 open exchanges while port B writes at full rate, every record within 100 us
+     - clock loss with 2,048 open exchanges while port B writes 640 KB at full rate, every record within 100 us, and ``POOL_FREE`` polled every 10 us until the background release has freed every chunk, within 1 ms of the port's release
      - R11
    * - ``clock_loss_backend_stalled``
      - clock loss while the output bus is held off, released writes still reach the cache
@@ -206,11 +212,14 @@ Tests
      - each port's ``PORT_STATE`` in active, disabled, training with the peer silent, clock lost, and active again
      -
    * - ``read_response_lost``
-     - a read's only response never returns: the exchange fails after the read timeout and 8 further reads use all four slots
-     -
+     - on each port, the responses of one read never return and those of a second are held until its exchange has closed: both end with ``GAP`` inside the timeout window, ``READ_TIMEOUTS`` counts their 8 requests, the 4 late responses count in ``STALE_READS``, and 8 further reads use the remaining entries
+     - S8
    * - ``read_tag_parity``
-     - the same with a parity error in the response's tag bytes, also counted in ``BAD_ACCESS``
-     -
+     - the same with a parity error in the tag bytes of the first read's responses, also counted in ``BAD_ACCESS``
+     - S8
+   * - ``s7_reads_behind_stop``
+     - the cache holds ``beo_stop`` for 60 us from the first request of a 4 KB read, so requests already placed wait behind it longer than the timeout; the read completes good with ``READ_TIMEOUTS`` 0, on each port in turn
+     - S7
    * - ``read_parity_error``
      - a data parity error in one read response: ``BLOCK_CRC`` naming the block's command, ``BAD_ACCESS`` counted, and the response names the last data frame sent
      -
@@ -242,7 +251,7 @@ Tests
 Results of the full list
 ------------------------
 
-Commit f4cafca, ``TOP_SEED=1``: 41 of the 46 smoke and full scenarios pass. At cf41f65 38 passed; the rows below say what changed since:
+Base commit 81d8716 with the changes of this note, ``TOP_SEED=1``: 42 of the 47 smoke and full scenarios pass. At f4cafca 41 of 46 passed and at cf41f65 38. The rows below say what changed since:
 
 .. list-table::
    :header-rows: 1
@@ -250,18 +259,18 @@ Commit f4cafca, ``TOP_SEED=1``: 41 of the 46 smoke and full scenarios pass. At c
 
    * - Scenarios
      - Result
-   * - ``smoke_mixed``, ``short_frames``, ``out_of_order_window``, ``interleave_64``, ``backend_stalls``, ``frame_crc_replay``, ``block_crc``, ``gap_frames``, ``gap_idle_port``, ``gap_last_frame_never``, ``overlap``, ``reset_global``, ``reset_port_disable``, ``clock_drift``, ``r2_credits_withheld``, ``r2_abort_reuse``, ``r3_latency_read_frame``, ``r3_latency_replay``, ``r4_lanes_oldest_last``, ``sram_single_bit_errors``, ``r4_max_block``, ``r4_pool_exhaustion``, ``r5_trailer``, ``r7_clock_stop_mid_frame``, ``clock_loss_backend_stalled``, ``reads_out_of_order_4k``, ``read_last_frame_corrupted``, ``clock_loss_response_unacked``, ``registers_map``, ``error_log_overflow``, ``supervisor_states``, ``supervisor_states_b``, ``reset_port_b_clock``, ``reset_port_a_disable``, ``reset_pll_left``, ``reset_pll_core``, ``reset_pll_right``, ``reset_pll_bottom``
-     - pass
-   * - ``count_mismatch``
-     - failed at cf41f65: the undo of a duplicate block dropped the open exchange's lane list and tracker entry; passes at f4cafca with the command unit fix of 72a5d97
+   * - ``smoke_mixed``, ``short_frames``, ``out_of_order_window``, ``interleave_64``, ``backend_stalls``, ``frame_crc_replay``, ``block_crc``, ``gap_frames``, ``gap_idle_port``, ``gap_last_frame_never``, ``overlap``, ``count_mismatch``, ``reset_global``, ``reset_port_disable``, ``clock_drift``, ``r2_credits_withheld``, ``r2_abort_reuse``, ``r3_latency_read_frame``, ``r3_latency_replay``, ``r4_lanes_oldest_last``, ``sram_single_bit_errors``, ``r4_max_block``, ``r4_pool_exhaustion``, ``r5_trailer``, ``r7_clock_stop_mid_frame``, ``clock_loss_backend_stalled``, ``reads_out_of_order_4k``, ``read_last_frame_corrupted``, ``clock_loss_response_unacked``, ``registers_map``, ``error_log_overflow``, ``supervisor_states``, ``supervisor_states_b``, ``context_covered_count``, ``reset_port_b_clock``, ``reset_port_a_disable``, ``reset_pll_left``, ``reset_pll_core``, ``reset_pll_right``, ``reset_pll_bottom``, ``reset_bei_clock``
+     - pass, with ``READ_TIMEOUTS`` read as 0 on both ports in each
    * - ``r11_clock_loss_2048``
-     - fails: ``POOL_FREE`` is 175 chunks short 600 us after the relock, because the background release is still running (it passes with a 1,500 us wait in a scratch copy); every release close misses in the context cache
+     - passes: ``POOL_FREE`` is back 697.9 us after the last poll that saw port A in reset, with port B writing at full rate through the whole window (``FIGURE r11_clock_loss_2048 release_time 697.9 us max=1000 met``). It failed at f4cafca, when the scenario read ``POOL_FREE`` once 600 us after the relock
    * - ``read_response_lost``, ``read_tag_parity``
-     - fail: there is no read timeout, so the exchange never ends
+     - fail: there is no read timeout, so the first exchange never ends and the run times out
+   * - ``s7_reads_behind_stop``
+     - fails on the tag format only. The comparator reads the 20-bit read tag of the interface specification, and the design and cache model here still use the 17-bit tag, so no request is matched to the read. Matched by the 17-bit context field, the requests of each port's read spread over 60.1 and 60.2 us and the run passes. The read timeout itself is not in this design
    * - ``read_abort_names_frame``, ``read_parity_error``
      - fail: a read stopped after sending data gives a response without its last frame's number
-   * - ``context_covered_count``, ``reset_bei_clock``
-     - failed at cf41f65 on testbench errors; both pass at f4cafca with the scenario changes described under Rate runs (``context_covered_count``) and Resets (``reset_bei_clock``)
+
+``read_response_lost``, ``read_tag_parity`` and ``s7_reads_behind_stop`` are written for the read side of the interface specification (32 read entries, 20-bit tags, requests of at most 128 bytes, the read timeout). The expected ``STALE_READS`` of the two timeout scenarios assumes four 128-byte requests for each 512-byte read, and ``read_tag_parity`` still expects ``BAD_ACCESS`` for one response per port, as with the 1,024-byte requests here. The three can pass only with that read side in the design. The full list was run before and after the front end learned to drop duplicates without a NAK, with the same results; only the NAK counts changed (port B's priority channel in ``r11_clock_loss_2048``, where its withheld ACKs let the adapter replay, went from 19 NAKs to none).
 
 The read staging with 32 read entries (commits d5c84a1 and 6f319e9, taken out again for area) passed ``read_response_lost`` and the reset scenarios with wider stale-read ranges.
 
@@ -425,12 +434,14 @@ The ``sram_corner`` errors come from the chunk reader, not from the context cach
      - 936
      - 29.2
 
-The specification gives no bound on the release, so the scenario's 600 us is its own figure. With port B idle the release alone would take about 2,048 x 29.2 cycles, 665 us.
+With port B idle the release alone would take about 2,048 x 29.2 cycles, 665 us. The interface specification now bounds it: every context, chunk and lane space is free within 1 ms of the port's release, with the other port at full rate. The scenario therefore polls ``POOL_FREE`` and ``PORT_STATE_A`` every 10 us from the clock loss for 1.2 ms. Port B opens its 20 exchanges of 32 KB before the baseline read and withholds its priority ACKs until the polls end, so its exchanges keep their chunks and ``POOL_FREE`` moves with port A's release alone, while its 640 KB of data (about 1.3 ms of link time) keep it at full rate through the whole window. The figure counts from the last poll that saw the port in reset, so it can overstate the release by up to one poll period. At 81d8716 it is 697.9 us.
 
 Handshake profile
 -----------------
 
 For a rate run that misses, ``make test-top-profile TOP_PROFILE="name ..."`` runs the scenario with ``--profile``, which counts port A's unit boundaries on every falling edge of the core clock and takes a snapshot at every mark. Each boundary is counted as transfers (valid and ready), stalled cycles (valid without ready), starved cycles (ready without valid) and idle cycles. The dispatch's queue pushes are counted against their room signals instead. The state machines of the command unit (open, end, close, send), the write and read streams, the write tracker, both walker lanes, the context cache's miss engine and the chunk reader are counted per state. At the end the SRAM model adds the reads of words never written, per region. ``tests/top/profile.py`` turns the snapshots into a table over the window from ``begin`` to ``end`` (``--from`` and ``--to`` choose other marks), with cycles per transfer and state occupancy. The nets are made public in ``tb/dut_signals.vlt``, and a run whose nets can't all be found stops before it starts. The profile is off unless asked for.
+
+A state is counted by its enumeration value, so a name list that no longer follows the RTL labels the counts wrongly without any error. Three lists (open engine, close engine, chunk reader) were stale in this way until 31359d0. ``test-profile-states``, a CI step of about a second, checks every list. ``tests/top/profile_states.py`` follows each list's scope from ``adapter_top`` through the instances and generate blocks of the RTL files, finds the net's declaration in that module and its enumeration (in the module or a package), and compares the member names in value order, without a prefix that all members share (``O_``, ``T_``). It fails on any difference, on a scope, net or enumeration it can't find, and on a table it can't parse. Two planted tables in ``tests/cases/top`` must fail: the three stale lists as they stood before 31359d0, and a list whose net the RTL does not have. At 81d8716 all 15 lists match.
 
 Resets
 ------
@@ -510,7 +521,7 @@ Models
 
 The models are C++ classes driven by one event scheduler in picoseconds. Clocks accumulate their half periods in femtoseconds, so an offset of a few ppm and a sinusoidal wander are kept exactly. When the adapter's own clock models need time slots, the scheduler steps to them as well.
 
-- Front-end chip (``tb/link_end.cpp``, ``tb/front_end.cpp``): a full link end. It trains, aligns words on ``MARK``, checks headers and frame CRCs, hunts after a bad header, runs go-back-N on both channels with the credit rule, repeats NAKs and replays on the timers. Errors can be injected: a bad frame CRC, a bad header check, a dropped word, credits or priority ACKs withheld, an outbound frame discarded as bad, and the forwarded clock stopped (also in mid-frame) and restarted. It holds a read's response until it has accepted the named bulk frame.
+- Front-end chip (``tb/link_end.cpp``, ``tb/front_end.cpp``): a full link end. It trains, aligns words on ``MARK``, checks headers and frame CRCs, hunts after a bad header, runs go-back-N on both channels with the credit rule, drops duplicates from a replay without a NAK (2,048 numbers behind on the bulk channel, 128 on the priority channel), repeats NAKs and replays on the timers. Errors can be injected: a bad frame CRC, a bad header check, a dropped word, credits or priority ACKs withheld, an outbound frame discarded as bad, and the forwarded clock stopped (also in mid-frame) and restarted. It holds a read's response until it has accepted the named bulk frame.
 - Cache chip (``tb/cache_model.cpp``): checks parity and message framing on the output bus, asserts ``beo_stop`` by script or at random and checks that no more than 16 beats follow it, answers reads from a sparse memory after a delay drawn from a range that each scenario sets (``read_delay``, in reverse order, held back, or never on request), corrupts data or tag parity on request, stops its forwarded clock on request, and runs the register script.
 - SRAM (``tb/sram_model.h``): 1Mx36 pipelined no-turnaround part. Address, control and byte writes are registered on a rising edge, and write data is taken two edges later. Read data is driven 3 ns after the next edge, so it is sampled two edges after its address. It checks for bus contention and undriven write bytes. Linear bursts of four are supported.
 - Stand-in (``tb/stand_in.cpp``, ``tb/loopback_top.sv``): a behavioural adapter for good traffic, used only to test the testbench without the design.
@@ -524,7 +535,7 @@ What the models leave out:
 - The error log's second word (time since reset) is read but not checked, and the tracker's open-block limit is not modelled.
 - The list limit of 256 descriptors cannot be exceeded through the command-block format (its count field has 8 bits), so only pool exhaustion produces ``RESOURCE``.
 - The reset pin, a port's clock loss and its disable are the resets reachable from the pins. PLL loss of lock is forced inside the design's PLL models, and a stop of the cache chip's clock is driven by the cache model. The sram, beo and bei domains have no reset of their own that the testbench can reach alone: each comes from a PLL or the input bus clock, and the specification widens all of them to an adapter reset.
-- The interface specification does not yet define the read timeout, its status or its counter. ``read_response_lost`` and ``read_tag_parity`` accept any failing status and check ``EXCH_FAILED``.
+- The read timeout runs from a request's placement in the output order, which the pins don't show, so the comparator times it from the request's arrival at the cache. In the timeout scenarios the output bus is otherwise idle, so the two differ by well under a microsecond, less than the status path that the low end leaves out. The reference model ends a timed-out read with any failing status, and the comparator's read timeout check requires ``GAP``.
 - ``bei_stop`` during a stop of the cache chip's clock is checked only in the back-end testbench. The top level sees the stop through ``BEI_CLOCK_LOSSES`` and ``CLOCK_STATE[0]``.
 - The exchange timeout is predicted from the link time that the generator estimates. The timeout scenarios keep a margin of at least two against it.
 

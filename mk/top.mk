@@ -19,7 +19,7 @@ TOP_SMOKE    := smoke_mixed
 TOP_FULL     := $(shell $(PYTHON) tests/top/generate.py --list full 2>/dev/null)
 TOP_LONG     := $(shell $(PYTHON) tests/top/generate.py --list long 2>/dev/null)
 
-.PHONY: test-model test-tb-loopback test-top-smoke test-top test-top-long test-top-profile test-top-coverage test-top-plant test-top-xcheck test-top-xcheck-plant
+.PHONY: test-model test-tb-loopback test-top-smoke test-top test-top-long test-top-profile test-top-coverage test-top-plant test-top-xcheck test-top-xcheck-plant test-profile-states
 
 # REFERENCE MODEL
 test-model:
@@ -97,6 +97,21 @@ test-top-profile: $(TOP_BUILD)/dut/Vdut
 	    || echo "$$name: the scenario reports errors"; \
 	  $(PYTHON) tests/top/profile.py $(TOP_BUILD)/dut/cases/$$name.profile \
 	    | tee $(TOP_BUILD)/dut/cases/$$name.profile.txt; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+# The profile's state lists against the RTL enumerations. The planted lists must fail: three
+# stale ones (the open engine, close engine and chunk reader before their rewrite) and a net
+# that the RTL does not have.
+test-profile-states:
+	$(PYTHON) tests/top/profile_states.py tb/profile.cpp
+	@mkdir -p $(TOP_BUILD)
+	@for plant in stale_states:differs unknown_net:'no declaration'; do \
+	  name=$${plant%%:*}; message=$${plant#*:}; \
+	  if $(PYTHON) tests/top/profile_states.py tests/cases/top/profile_$$name.cpp > $(TOP_BUILD)/profile_$$name.log 2>&1; then \
+	    cat $(TOP_BUILD)/profile_$$name.log; echo "FAIL: planted profile_$$name passed"; exit 1; fi; \
+	  grep -q "$$message" $(TOP_BUILD)/profile_$$name.log \
+	    || { cat $(TOP_BUILD)/profile_$$name.log; echo "FAIL: planted profile_$$name failed for another reason"; exit 1; }; \
+	  echo "planted profile_$$name caught"; \
 	done
 
 # Each reset check, fed a planted fault in what it sees, must fail its run.

@@ -12,6 +12,7 @@ quick=(
   test-pins-bad
   lint
   test-model
+  test-profile-states
 )
 long=(
   synth-pack

@@ -305,6 +305,8 @@ void LinkEnd::process_unit() {
     std::vector<uint32_t> payload(rx_unit_.begin() + 2, rx_unit_.begin() + 2 + length);
     if (bulk) {
         uint16_t seq = h0 & 0xFFF;
+        // A duplicate from a replay is dropped without a NAK, or both ends keep replaying.
+        if (((rx_bulk_last_ - seq) & 0xFFF) < 2048) return;
         if (seq != ((rx_bulk_last_ + 1) & 0xFFF)) {
             request_nak(true);
             return;
@@ -322,6 +324,7 @@ void LinkEnd::process_unit() {
         uint8_t seq = h0 & 0xFF;
         if ((h0 & 0xF00) != 0) protocol_error("priority sequence bits [11:8] not zero");
         if (length > 8) protocol_error("priority payload longer than 8 words");
+        if ((uint8_t)(rx_priority_last_ - seq) < 128) return;
         if (seq != (uint8_t)(rx_priority_last_ + 1)) {
             request_nak(false);
             return;

@@ -17,7 +17,8 @@ REGISTERS = {"ID": 0x0, "CTRL": 0x4, "EXCH_TIMEOUT": 0x8, "POOL_FREE": 0xC, "ECC
              "STALE_READS": 0x14, "BAD_ACCESS": 0x18, "LOG_STATUS": 0x20, "LOG_POP": 0x24, "LOG_DATA": 0x28,
              "CLOCK_STATE": 0x2C, "BEI_CLOCK_LOSSES": 0x30}
 PORT_REGISTERS = {"PORT_STATE": 0x100, "FRAMES_GOOD": 0x104, "FRAMES_BAD": 0x108, "REPLAYS": 0x10C,
-                  "EXCH_OPENED": 0x110, "EXCH_FAILED": 0x114, "CLOCK_LOSSES": 0x118, "DROPPED": 0x11C}
+                  "EXCH_OPENED": 0x110, "EXCH_FAILED": 0x114, "CLOCK_LOSSES": 0x118, "DROPPED": 0x11C,
+                  "READ_TIMEOUTS": 0x120}
 
 
 def hex_words(words):
@@ -61,6 +62,10 @@ class Builder:
         self.link_minimum = {}     # link end name -> {statistic: minimum}
         self.rejects = [0, 0]
         self.status_expected = 0
+        self.stale = (0, 0)            # STALE_READS range when finish is given none
+        self.read_timeouts = []        # (port, tag, earliest and latest response in us after its first request)
+        self.stopped_reads = []        # (port, tag, least spread of its requests in us)
+        self.release_bound = None      # polls of POOL_FREE after a port's release, and its limit in us
         self.emit("S", "limit_us", limit_us)
         self.seed = seed
 
@@ -242,6 +247,23 @@ class Builder:
                                   per=per if per == "time" else list(per), scale=scale, unit=unit,
                                   minimum=minimum, maximum=maximum, reference=reference))
 
+    def poll_release(self, port, start_mark, count, period_us=10, limit_us=1000):
+        """POOL_FREE and the port's PORT_STATE read every period from the mark on. The comparator
+        times the pool's return to its baseline read from the last poll that saw the port in reset."""
+        self.wait_mark("C", start_mark)
+        for _ in range(count):
+            self.reg_read("POOL_FREE")
+            self.expect_replies[-1]["poll"] = "pool"
+            self.reg_read("PORT_STATE_" + "AB"[port])
+            self.expect_replies[-1]["poll"] = "state"
+            self.emit("C", "wait_us", period_us)
+        self.emit("C", "wait_replies")
+        self.release_bound = dict(port=port, limit_us=limit_us, period_us=period_us)
+
+    def pool_baseline(self):
+        self.reg_read("POOL_FREE", self.model.pool_free)
+        self.expect_replies[-1]["poll"] = "baseline"
+
     def restart_expectations(self, mark):
         """Compare only what is seen after the mark, against a fresh model."""
         self.model = Adapter()
@@ -264,8 +286,9 @@ class Builder:
 
     # FINISH
 
-    def finish(self, ports=None, stale=(0, 0), extra_status=0):
+    def finish(self, ports=None, stale=None, extra_status=0):
         ports = ports if ports is not None else self.ports
+        stale = stale if stale is not None else self.stale
         if self.loopback:
             for port in ports:
                 self.wait_all(port)
@@ -295,6 +318,10 @@ class Builder:
             if name.startswith("PORT_STATE"):
                 port = "AB".index(name[-1])
                 expected = 0xFF06 if port in self.ports and values["CTRL"] & (1 << port) else None
+            elif name.startswith("READ_TIMEOUTS"):
+                # the comparator counts the requests of the timed-out reads
+                port = "AB".index(name[-1])
+                expected = None if any(t[0] == port for t in self.read_timeouts) else 0
             else:
                 expected = values.get(name)
             self.reg_read(name, expected)
@@ -327,6 +354,8 @@ class Builder:
         expected.update(name=self.name, loopback=self.loopback, latency=self.latency,
                         deadlines=self.deadlines, link_minimum=self.link_minimum, rates=self.rates,
                         measures=self.measures, latency_all=self.latency_all, ignore_before=self.ignore_before,
-                        record_deadline=self.record_deadline, replies=self.expect_replies)
+                        record_deadline=self.record_deadline, replies=self.expect_replies,
+                        read_timeouts=self.read_timeouts, stopped_reads=self.stopped_reads,
+                        release_bound=self.release_bound)
         with open(os.path.join(directory, self.name + ".expected.json"), "w") as out:
             json.dump(expected, out, indent=0)

@@ -6,9 +6,14 @@ from collections import defaultdict
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
-from zhpf.formats import STATUS_NAMES, parse_status_record  # noqa: E402
+from zhpf.formats import GAP, STATUS_NAMES, parse_status_record  # noqa: E402
 
 PS_PER_US = 1e6
+
+
+def read_context(tag):
+    """Context index of a 20-bit read tag {context, generation, entry}."""
+    return tag >> 8
 
 
 class Observed:
@@ -334,6 +339,85 @@ class Compare:
             elif r["value"] is not None and value != r["value"]:
                 self.fail("registers", "%s = %#x, expected %#x" % (r["name"], value, r["value"]))
 
+    # READ TIMEOUT, READS BEHIND A STOP AND THE RELEASE BOUND
+
+    def requests_of(self, port, tag):
+        context = port << 11 | tag
+        return sorted(int(f[0]) for f in self.after("readreq", 0) if read_context(int(f[1])) == context)
+
+    def reply_value(self, name):
+        for r, f in zip(self.e["replies"], self.after("reply", 0)):
+            if r["name"] == name:
+                return int(f[2])
+        return None
+
+    def read_timeouts(self):
+        timed_out = defaultdict(int)
+        for port, tag, earliest, latest, command in self.e.get("read_timeouts", []):
+            where = "port %s tag %d" % ("AB"[port], tag)
+            requests = self.requests_of(port, tag)
+            responses = [f for f in self.after("resp", 2) if int(f[0]) == port and int(f[3]) == tag]
+            if not requests or len(responses) != 1:
+                self.fail("read timeout", "%s: %d read requests and %d responses, nothing to time" % (
+                    where, len(requests), len(responses)))
+                continue
+            status, failing = int(responses[0][4]), int(responses[0][5])
+            elapsed = (int(responses[0][1]) - requests[0]) / PS_PER_US
+            timed_out[port] += len(requests)
+            self.notes.append("%s: GAP response %.2f us after the first of its %d read requests" % (
+                where, elapsed, len(requests)))
+            if status != GAP:
+                self.fail("read timeout", "%s: status %s, expected GAP" % (
+                    where, STATUS_NAMES[status] if status < len(STATUS_NAMES) else status))
+            elif failing != command:
+                self.fail("read timeout", "%s: failing command %d, expected %d" % (where, failing, command))
+            if not earliest <= elapsed <= latest:
+                self.fail("read timeout", "%s: response %.2f us after the first read request, expected %.1f to %.1f" % (
+                    where, elapsed, earliest, latest))
+        for port in sorted(timed_out):
+            name = "READ_TIMEOUTS_" + "AB"[port]
+            value = self.reply_value(name)
+            if value != timed_out[port]:
+                self.fail("read timeout", "%s = %s, but %d requests of the timed-out reads were seen" % (
+                    name, value, timed_out[port]))
+
+    def stopped_reads(self):
+        for port, tag, spread in self.e.get("stopped_reads", []):
+            requests = self.requests_of(port, tag)
+            seen = (requests[-1] - requests[0]) / PS_PER_US if requests else 0.0
+            self.notes.append("port %s tag %d: %d read requests over %.1f us" % ("AB"[port], tag, len(requests), seen))
+            if seen < spread:
+                self.fail("stopped reads", "port %s tag %d: requests spread over %.1f us, less than the %.1f us "
+                          "the stop must hold one back" % ("AB"[port], tag, seen, spread))
+
+    def release_time(self):
+        bound = self.e.get("release_bound")
+        if not bound:
+            return
+        observed = self.after("reply", 0)
+        if len(observed) != len(self.e["replies"]):
+            self.fail("release", "replies do not match the reads, so the polls can't be timed")
+            return
+        pairs = list(zip(self.e["replies"], observed))
+        baseline = [int(f[2]) for r, f in pairs if r.get("poll") == "baseline"]
+        polls = [(r["poll"], int(f[0]), int(f[2])) for r, f in pairs if r.get("poll") in ("pool", "state")]
+        in_reset = [t for kind, t, value in polls if kind == "state" and value & 0x8]
+        if len(baseline) != 1 or not in_reset:
+            self.fail("release", "no baseline POOL_FREE, or no poll saw port %s in reset" % "AB"[bound["port"]])
+            return
+        released = max(in_reset)
+        back = [t for kind, t, value in polls if kind == "pool" and t > released and value == baseline[0]]
+        if not back:
+            last = [value for kind, _, value in polls if kind == "pool"][-1]
+            self.fail("release", "POOL_FREE %d at the last poll, %.1f us after the release, baseline %d" % (
+                last, (polls[-1][1] - released) / PS_PER_US, baseline[0]))
+            return
+        elapsed = (back[0] - released) / PS_PER_US
+        self.notes.append("port %s: POOL_FREE back at %d %.1f us after the last poll that saw the port in reset" % (
+            "AB"[bound["port"]], baseline[0], elapsed))
+        if not self.figure("release_time", elapsed, "us", None, bound["limit_us"], None):
+            self.fail("release", "the release took %.1f us, limit %d us" % (elapsed, bound["limit_us"]))
+
     # TIMING
 
     def timing(self):
@@ -470,6 +554,10 @@ class Compare:
             self.status_records()
             self.registers()
         self.timing()
+        if not self.e["loopback"]:
+            self.read_timeouts()
+            self.stopped_reads()
+            self.release_time()
         return self.failures
 
 

@@ -599,9 +599,25 @@ def r7_clock_stop_mid_frame(b):
 
 @scenario("full", 3000)
 def r11_clock_loss_2048(b):
-    # clock loss with 2,048 open exchanges while the other port runs at full rate;
+    # clock loss with 2,048 open exchanges while the other port writes at full rate;
     # the exchange timeout is set to its maximum so that all stay open until the loss
     b.setup(timeout_us=1048575)
+
+    # Port B's exchanges open first and their responses stay unacknowledged until the polls
+    # are over, so that they keep their chunks and POOL_FREE moves with port A's release only.
+    b.emit("B", "prio_ack", "hold")
+    busy = [b.write_spec(1 + i, [[2048] * 16]) for i in range(20)]
+    for spec in busy:
+        b.open(1, spec)
+    b.emit("B", "wait_sent")
+    b.wait_us(1, 20)
+    b.mark("B", "B_opened")
+    b.wait_mark("C", "B_opened")
+    b.pool_baseline()
+    b.emit("C", "wait_replies")
+    b.mark("C", "baseline")
+
+    b.wait_mark("A", "baseline")
     for tag in range(2048):
         b.open(0, b.write_spec(tag, [[64]], with_data=False))
     b.emit("A", "wait_sent")
@@ -609,19 +625,23 @@ def r11_clock_loss_2048(b):
     # reset discards them unopened; give the adapter time to open them all.
     b.wait_us(0, 200)
     b.mark("A", "A_loaded")
+
+    # 640 KB on port B, about 1.3 ms of link time, so that it runs through the whole release
     b.wait_mark("B", "A_loaded")
-    for i in range(24):
-        spec = b.write_spec(1 + i, [[2048] * 4])
-        b.open(1, spec)
+    for i, spec in enumerate(busy):
         b.frames(1, spec.frames([2048]))
-        if i == 2:
+        if i == 1:
             b.mark("B", "B_busy")
     b.wait_mark("A", "B_busy")
     b.clock_loss(0)
-    # the clock returns, and the reset's 2,048 exchanges are closed in the background
-    # (about 380 us) before the counters and POOL_FREE are read
+    b.mark("A", "A_lost")
     b.relock(0)
-    b.wait_us(0, 600)
+
+    # the release must free everything within 1 ms of the port's release
+    b.poll_release(0, "A_lost", 120)
+    b.mark("C", "polled")
+    b.wait_mark("B", "polled")
+    b.emit("B", "prio_ack", "release")
     b.finish()
 
 
@@ -737,7 +757,7 @@ def one_block_exchanges(b):
 
 READ_ONLY = ["ID", "POOL_FREE", "ECC_COUNT", "STALE_READS", "BAD_ACCESS", "LOG_STATUS", "LOG_POP", "LOG_DATA"]
 PORT_READ_ONLY = ["PORT_STATE", "FRAMES_GOOD", "FRAMES_BAD", "REPLAYS", "EXCH_OPENED", "EXCH_FAILED",
-                  "CLOCK_LOSSES", "DROPPED"]
+                  "CLOCK_LOSSES", "DROPPED", "READ_TIMEOUTS"]
 
 
 @scenario("full", 3000)
@@ -871,21 +891,32 @@ def supervisor_states_b(b):
 
 # READ TIMEOUT, STOPPED READS AND CONTEXT ITEM 1
 
+READ_TIMEOUT = (45.5, 57.2)     # us of beo_stop low from a request's placement
+STATUS_PATH = 4.0
+
+
 def read_lost(b, step):
-    # a read whose one response is lost fails after the read timeout, frees its staging, and
-    # the port then reads on through all four slots
+    # Tag 5's responses are lost or can't be routed, tag 6's are held until its exchange has
+    # closed. Both fail with GAP after the read timeout, tag 6's late responses count as stale,
+    # and the port then reads on with its remaining entries.
     b.setup(timeout_us=100000)
     for port in (0, 1):
         actor = b.port_actor(port)
         b.emit("C", step, ctx(port, 5))
-        b.open(port, b.read_spec(5, [[512]]), read_completes=False)
-        b.model.read_timeout(port, 5)
+        b.emit("C", "hold_reads", ctx(port, 6))
+        for tag in (5, 6):
+            b.open(port, b.read_spec(tag, [[512]]), read_completes=False)
+            b.model.read_timeout(port, tag)
+            b.read_timeouts.append((port, tag, READ_TIMEOUT[0], READ_TIMEOUT[1] + STATUS_PATH, 0))
         b.wait_response(port, 5)
+        b.wait_response(port, 6)
         b.mark(actor, "%s_timed_out" % actor)
         for i in range(8):
             b.open(port, b.read_spec(10 + i, [[1024] * 2]))
     b.wait_mark("C", "A_timed_out")
     b.wait_mark("C", "B_timed_out")
+    # four 128-byte requests of tag 6 on each port
+    b.stale = (8, 8)
     return b
 
 
@@ -900,6 +931,27 @@ def read_tag_parity(b):
     read_lost(b, "tag_parity")
     # each discarded header counts as a parity error on the input bus
     b.model.bad_access += 2
+    b.finish()
+
+
+@scenario("full", 3000)
+def s7_reads_behind_stop(b):
+    # The cache holds beo_stop for 60 us just after a read's first request has reached it, so
+    # that requests placed before the stop wait behind it longer than the read timeout. The
+    # timers count only while beo_stop is low, so the read completes good.
+    b.setup()
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        b.open(port, b.read_spec(1, [[4096]]))
+        b.emit("C", "wait_readreq", ctx(port, 1))
+        b.emit("C", "stall", 60)
+        b.stopped_reads.append((port, 1, READ_TIMEOUT[1]))
+        b.wait_all(port)
+        b.mark(actor, "%s_stopped_read" % actor)
+        b.wait_mark("C", "%s_stopped_read" % actor)
+        b.open(port, b.read_spec(2, [[1024] * 4]))
+        if port == 0:
+            b.wait_mark("B", "A_stopped_read")
     b.finish()
 
 

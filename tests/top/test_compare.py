@@ -166,6 +166,71 @@ class CompareTest(unittest.TestCase):
         lines = [t for t in self.lines if not t.startswith("reply")] + ["reply 5 256 4 0"]
         self.assertTrue(any("under mask" in x for x in self.failures(lines)))
 
+    # read timeout and release bound, each checked on its own
+
+    def single_check(self, method, lines):
+        observed = compare.Observed.__new__(compare.Observed)
+        observed.lines = compare.defaultdict(list)
+        observed.marks, observed.counts, observed.unparsed = {}, {}, []
+        for text in lines:
+            fields = text.split()
+            observed.lines[fields[0]].append(fields[1:])
+        check = compare.Compare(self.expected_json, observed)
+        getattr(check, method)()
+        return check
+
+    def timed_out_read(self, after_us, status=f.GAP, counted=2):
+        self.expected_json["read_timeouts"] = [[0, 40, 45.5, 61.2, 0]]
+        self.expected_json["replies"] = [dict(name="READ_TIMEOUTS_A", address=0x120, value=None)]
+        tag = 40 << 8 | 3 << 5
+        first = 10 ** 6
+        lines = ["readreq %d %d 4096 128" % (first, tag | 1), "readreq %d %d 4224 128" % (first + 7500, tag | 2)]
+        arrived = first + int(after_us * 10 ** 6)
+        lines.append("resp 0 %d %d 40 %d 0 0 0 0" % (arrived, arrived, status))
+        lines.append("reply %d 288 %d 0" % (arrived + 10 ** 6, counted))
+        return self.single_check("read_timeouts", lines).failures
+
+    def test_read_timeout_in_window_passes(self):
+        self.assertEqual(self.timed_out_read(50.0), [])
+
+    def test_read_timeout_too_early_fails(self):
+        failures = self.timed_out_read(44.0)
+        self.assertTrue(any("expected 45.5 to 61.2" in x for x in failures), failures)
+
+    def test_read_timeout_wrong_status_fails(self):
+        failures = self.timed_out_read(50.0, status=f.BLOCK_CRC)
+        self.assertTrue(any("expected GAP" in x for x in failures), failures)
+
+    def test_read_timeout_count_fails(self):
+        failures = self.timed_out_read(50.0, counted=1)
+        self.assertTrue(any("READ_TIMEOUTS_A = 1" in x for x in failures), failures)
+
+    def release(self, back_us):
+        self.expected_json["release_bound"] = dict(port=0, limit_us=1000, period_us=10)
+        replies = [dict(name="POOL_FREE", address=0xC, value=None, poll="baseline")]
+        lines = ["reply 0 12 27628 0"]
+        for step in range(130):
+            time = (step * 10 + 5) * 10 ** 6
+            released = step >= 3
+            pool = 27628 if released and (step - 3) * 10 >= back_us else 25580
+            replies += [dict(name="POOL_FREE", address=0xC, value=None, poll="pool"),
+                        dict(name="PORT_STATE_A", address=0x100, value=None, poll="state")]
+            lines += ["reply %d 12 %d 0" % (time, pool), "reply %d 256 %d 0" % (time + 1, 6 if released else 8)]
+        self.expected_json["replies"] = replies
+        self.expected_json["name"] = "release"
+        return self.single_check("release_time", lines)
+
+    def test_release_within_bound_passes(self):
+        check = self.release(700)
+        self.assertEqual(check.failures, [])
+        self.assertTrue(any(x.startswith("FIGURE release release_time 710 us") for x in check.figures), check.figures)
+
+    def test_release_past_bound_fails(self):
+        self.assertTrue(any("limit 1000 us" in x for x in self.release(1100).failures))
+
+    def test_release_never_done_fails(self):
+        self.assertTrue(any("at the last poll" in x for x in self.release(5000).failures))
+
 
 if __name__ == "__main__":
     unittest.main()
