@@ -121,7 +121,7 @@ pnr-seed-%: synth
 record:
 	@test -n "$(RUN_NAME)" || { echo "FAIL: RUN_NAME is not set"; exit 1; }
 	python3 scripts/flow_record.py --name $(RUN_NAME) --runs runs \
-	    --settings "$(FLOW_DEVICE) --lpf $(FLOW_LPF) $(FLOW_PLACER) $(FLOW_EXPLORE)" --clocks flow/clocks.tsv \
+	    --settings "$(FLOW_DEVICE) --lpf $(FLOW_LPF) $(FLOW_PLACER) $(FLOW_PREPLACE) $(FLOW_EXPLORE)" --clocks flow/clocks.tsv \
 	    --committed $(SEED) $(if $(RUN_NOTE),--note $(RUN_NOTE)) $(if $(filter 1,$(EXPLORE)),--explore) \
 	    $(foreach seed,$(SEEDS),--seed $(seed)=$(call flow_run,$(seed)))
 
