@@ -51,9 +51,9 @@ Write stream
 The write stream is a pipeline of four stages joined by queues.
 
 1. The context stage reads context items 0 to 3 for ``{port, tag}`` and decides what happens to the frame (table below). ``wctx_rsp_ready`` is a register, set when the context unit takes the read and cleared by its response. The context unit answers every read it has taken, also across a port reset, so a read taken just before the reset is waited for after it and its response is dropped.
-2. A mapped frame goes to the walker port as a ``map`` request. Only one map is outstanding, so that the next frame of the same exchange can take the hint where the previous one ended. The next map waits for the last segment of the previous one, never for ``map_ready``.
+2. A mapped frame goes to the walker port as a ``map`` request as soon as the walker port has taken the previous map, and the walker port returns the segments in map order. A frame of the same exchange and generation whose offset continues the newest map waits for that map's last segment instead, so that it starts from the hint where that map ended. The test compares the tag and the low 16 bits of the offset and the end, because a false match only holds the frame until the map ends. Any other frame takes the hint of item 1, or that of the last map to end when it is of the same exchange. A map that ends while a later one is open leaves no hint, because its tag is not kept.
 3. The planner takes the segments, decides which data segments merge into one write, and queues the segments and the write headers.
-4. The cutter sends ``frame_begin`` to the tracker, then cuts the frame's data along the segments into tracker beats and staging beats. The commit stage pairs each frame with its link verdict.
+4. The cutter sends ``frame_begin`` to the tracker in the cycle it takes the frame, then cuts the frame's data along the segments into tracker beats and staging beats. The commit stage pairs each frame with its link verdict.
 
 .. list-table:: Context stage decisions (the event is reported only if the link verdict is good)
    :header-rows: 1
@@ -96,7 +96,7 @@ Verdict path
 
 Nothing of a frame is committed before its link verdict. The commit stage takes the frames in order and applies these rules:
 
-- The verdict goes to the tracker and to the staging for every mapped frame. It is good only if the link verdict is good and the frame was not forced bad. A frame is forced bad by a walker error, or when its data ends before or after its byte count (``COUNT_MISMATCH``).
+- The verdict goes to the tracker and to the staging for every mapped frame. It is good only if the link verdict is good and the frame was not forced bad. A frame is forced bad by a walker error, or when its data ends before or after its byte count (``COUNT_MISMATCH``). The staging verdict leaves in the cycle the commit entry is taken, or as soon as the staging has taken the previous one, and the tracker verdict leaves when the commit fires.
 - The tracker gets ``frame_begin`` before the frame's segments (the next ``frame_begin`` is loaded once the register is empty, so ``tk_begin_ready`` only clears it), and the frame's verdict only after its last beat has been taken. Segments of the next frame can pass the verdict, as the tracker allows.
 - A frame's first staging beat waits until the staging verdict of the previous mapped frame has been taken. A staging verdict therefore applies to every write received since the previous one, and the staging needs no frame numbers.
 - After a good verdict the stage writes context item 1 and sends ``activity(ctx)``.
@@ -104,13 +104,13 @@ Nothing of a frame is committed before its link verdict. The commit stage takes 
 
 Item 1 holds the hint (descriptor and its stream offset in words, 24 bits, enough for the 256-descriptor list limit) and the bytes covered in order from offset 0, exact in every arrival order (the rule is in the interface specification, context item 1). The base of the count is the newest of the last four commits of the same exchange and generation, or the value read at the context stage. The commit then runs in phases:
 
-1. Hold. The entry is taken at the head of the commit queue with its link verdict, and its matches against the commit history are registered.
+1. Hold. The entry is taken at the head of the commit queue with its link verdict, its staging verdict is sent, and its matches against the commit history are registered.
 2. Base. The base is selected from the matches. The history cannot move in the meantime, because only the held commit can shift it.
 3. Check. The 32-bit compares of the frame's offset and end with the base are registered. A frame that starts at or below the base and ends beyond it joins the count, and one that starts beyond it is ahead.
 4. Absorb, only when a good frame joins and the fragment table holds a candidate of the exchange. Each probe takes three cycles: the highest pending slot is chosen, its entry is read into a register, and then compared. A fragment that starts exactly at the count extends the count to its end and is freed, and the search starts again over the remaining candidates.
-5. Fire. The verdicts, the events and the item 1 write go out. A good frame that is ahead is stored as a fragment.
+5. Fire. The tracker verdict, the events and the item 1 write go out. A good frame that is ahead is stored as a fragment. A mapped frame fires only after its staging verdict has left.
 
-A context read can go out in every phase but the last, in which the commit may write item 1 on the same port. The next frame's first staging beat waits for this commit to fire, so every cycle of the commit is a cycle of the frame rate (see Line rate).
+A context read can go out in every phase but the last, in which the commit may write item 1 on the same port. The next frame's first staging beat waits only for the staging verdict, which is valid two cycles after the cutter hands the frame to the commit queue, so the coverage phases, the fragment search and a busy context port no longer add to the frame rate (see Line rate).
 
 The fragment table has 16 slots, and slot ``n mod 16`` belongs to the ``n``-th good frame of the port, as in the write tracker. A good frame that stores no fragment frees its slot, so a fragment lives for 16 good frames at most. The entries (tag, generation, start and end in bytes, 64 bits) are in distributed RAM. Only the valid bits and the low four tag bits, which select the candidates, are in flip-flops. Fragments and the commit history carry the context's generation, so the frames of a reopened exchange never meet the state of the previous one.
 
@@ -162,7 +162,7 @@ Line rate
 
 At 64-byte blocks a block with its trailer is 68 bytes, and 3.6 Gb/s carries one every 151 ns, which is 13.6 core cycles. The cutter spends 8 cycles on the data, 1 on the trailer and 1 on the write header, so 10 cycles a block. The walker produces two segments a block at one step per two cycles, which is 4 cycles. The read sender spends 8 cycles on the data and 1 on the trailer.
 
-The testbench's rate runs measured these figures, with every neighbour ready and the walker model stepping every second cycle (write stream with the changes described under Timing, read stream at 0c6d0d1):
+The testbench's rate runs measured these figures, with every neighbour ready and the walker model stepping every second cycle (write stream at base commit 31359d0 with the changes of the Short frames section below, read stream at 0c6d0d1):
 
 .. list-table:: Rate runs (``tb_port_streams +rate=N``)
    :header-rows: 1
@@ -171,21 +171,99 @@ The testbench's rate runs measured these figures, with every neighbour ready and
      - Write stream
      - Read stream
    * - 1: 2,048-byte frames, contiguous 64-byte read blocks
-     - 6.61 bytes a cycle (4.76 Gb/s)
+     - 6.68 bytes a cycle (4.81 Gb/s)
      - 6.46 bytes a cycle (4.65 Gb/s)
    * - 2: 160-byte frames, scattered 64-byte read blocks
-     - 5.02 bytes a cycle (3.61 Gb/s)
+     - 5.53 bytes a cycle (3.98 Gb/s)
      - 3.51 bytes a cycle (2.53 Gb/s)
    * - 3: run 1 with the inbound beats paced at the link's 4 Gb/s
      - 5.50 bytes a cycle, source-limited
      - 6.46 bytes a cycle
 
-The write stream keeps up with 160-byte frames, whose payload the link delivers at 3.48 Gb/s. At 0c6d0d1 it moved 5.35 bytes a cycle in run 2. The registered boundaries and the longer commit (held for three cycles at least, against one) cost about 6 % of that, because each frame's staging waits for the previous frame's commit. The read stream does not reach line rate with scattered 64-byte blocks: each block is a read of its own into one of four slots, and with the model's 40-cycle response time the slots turn over too slowly. The link's framing of 68-byte frames would limit that case anyway.
+The write stream keeps up with 160-byte frames, whose payload the link delivers at 3.48 Gb/s. At 31359d0 it moved 6.61 and 5.02 bytes a cycle in runs 1 and 2. The read stream does not reach line rate with scattered 64-byte blocks: each block is a read of its own into one of four slots, and with the model's 40-cycle response time the slots turn over too slowly. The link's framing of 68-byte frames would limit that case anyway.
+
+Short frames
+~~~~~~~~~~~~
+
+At 31359d0 the top-level run ``r6_short_reversed`` (160-byte frames, two exchanges interleaved and reversed in windows of 16) moved 346 MB/s of data a port against 391 MB/s. Its handshake profile on port A showed one map every 39.1 cycles with the walker idle most of the time:
+
+.. code-block:: text
+
+   walker.map       1621   2.6 busy   92.3 starve   39.1 cyc/xfer
+   tracker.seg     32961  52.0 busy   48.0 starve    1.9 cyc/xfer
+   write.front      DECIDE 66.8, READ 18.2, IDLE 15.1
+   write.cut        SEGMENT 89.3, IDLE 3.1, DRAIN 2.6, DONE 2.6, BEGIN 2.6
+
+Two waits set the frame rate:
+
+- The context stage held each decided frame until the previous map's last segment had been planned, so the walker took one map at a time and the next frame's segments started only after the previous map and its walk were through. In this run consecutive frames belong to different exchanges, or run backwards, and no frame used the hint it waited for.
+- A frame's first staging beat waited for the previous frame's commit to fire, which took the hold, base and check phases, plus any cycles in which a context read held the port. Counters added to the cutter for one run, with the maps already overlapped, showed 8 cycles a frame of this wait inside the segment state.
+
+We now send a map as soon as the walker port has taken the previous one, except for a frame that continues the newest map (see Write stream), and send the staging verdict as the commit entry is taken. The cutter also loads ``frame_begin`` in the cycle it takes a job, without a cycle in the begin state. With the same counters the staging wait fell to 4 cycles a frame, and the cutter now waits for jobs 16 % of the time.
+
+.. list-table:: ``r6_short_reversed``, data per port (FIGURE lines of the run's comparison)
+   :header-rows: 1
+
+   * - 
+     - A_start to A_stop
+     - B_start to B_stop
+     - inbound payload
+     - cycles a map
+   * - 31359d0
+     - 346.0 MB/s
+     - 345.8 MB/s
+     - 421.1 MB/s
+     - 39.1
+   * - with the changes of this section
+     - 383.7 MB/s
+     - 383.7 MB/s
+     - 466 MB/s
+     - 35.4
+
+The run still misses its 391.3 MB/s, now because the inbound link is full. Each group of two exchanges carries 2,720 stream bytes in 16 frames of 160 bytes and 2 of 80, each with 12 header bytes and 12 bytes of link overhead, and two 184-byte command blocks. That is 16 x 184 + 2 x 104 + 2 x 196 = 3,544 link bytes, so 500 MB/s of link bytes carry at most 500 x 2,720 / 3,544 = 383.7 MB/s of data, and 466 MB/s of payload, which is what the run measures. The minimum of 391.3 MB/s is 90 % of the link for 160-byte frames alone and leaves out the command blocks, which take 11 % of the link here.
+
+One-block writes
+~~~~~~~~~~~~~~~~
+
+The one-block runs are set outside the write stream, and the changes above leave them about where they were:
+
+.. list-table:: One-block exchanges per port (FIGURE lines of the runs' comparisons)
+   :header-rows: 1
+
+   * - Run
+     - 31359d0, A / B
+     - with the changes of Short frames, A / B
+     - need
+   * - ``small_io_writes`` rate
+     - 2.679 / 2.665 M/s
+     - 2.681 / 2.681 M/s
+     - 3.712 M/s
+   * - ``small_io_writes`` worst response time
+     - 15.84 / 16.15 us
+     - 15.8 / 16.8 us
+     - 4 us
+   * - ``small_io_rate`` rate
+     - 2.707 / 2.688 M/s
+     - 2.708 / 2.656 M/s
+     - 3.846 M/s
+   * - ``small_io_rate`` worst response time
+     - 18.51 / 19.19 us
+     - 19.76 / 19.34 us
+     - 4 us
+
+In ``small_io_writes`` at 31359d0 an exchange completed every 33.5 cycles. The profile of port A shows what holds it:
+
+- A data frame waits at the dispatch for the open of its command block (``dispatch.header`` stalled 34 %, ``command.tracker_open`` stalled 29 % and ``tracker.control`` 51 % of the time).
+- Each request of the write stream waits about 4 cycles before the context unit takes it (``context.req_write`` stalled 26 %, two requests a frame), and a read's response follows about 17 cycles after that, while the context cache misses and writes back (``context.miss`` busy 31 %).
+
+The write stream's share is its context stage, which keeps one read open at a time. It was in the read state 70.6 % of the time, 24 cycles a frame, so with every other unit ready it would still allow only about 27 cycles an exchange against 23.4. The staging wait was below one cycle a frame, and the cutter waits about 12 cycles a frame for the walker's first segment, which is latency, not rate. The responses leave 16 to 20 us after their last byte because the exchanges queue at the rate the open allows. The write stream's own share of that time, from a frame's last beat to its verdicts, is the 13 cycles of the Status budget. In ``small_io_rate`` the open waits for the read stream as well (``dispatch.cmd_verdict`` stalled 64 %), and the write stream's context stage is idle about half of the time.
+
+We tried a context stage with two reads open, which takes the second read's tag from a copy of the header queue's tag field. It passed the streams testbench and ``smoke_mixed``, but did not change ``small_io_writes`` (2.70 and 2.68 M/s), because the context unit then held its requests 58 % of the time. It was taken out again. The context unit keeps a read response in its one response register until the client takes it and decides no read hit meanwhile, so a second response that waited for the stage's decision register would hold up every client of both ports. A second read needs a response buffer of its own in the stage (about 90 flip-flops), and it pays only once the context unit takes requests faster.
 
 Status budget
 -------------
 
-For review finding R3 the write stream's share of the path from a last frame's final byte to its response is the time from the frame's last beat on ``rx_bulk`` to its verdicts on ``tk_verdict`` and ``bw_verdict``. In rate run 3 (2,048-byte frames of 64-byte blocks, paced at link rate) the longest such time was 13 cycles (144 ns), provided the link's verdict is present when the cutter finishes the frame. The cutter stays ahead of the link, because it moves 6.61 bytes a cycle against the link's 5.56. The fragment search adds to this time only for a last frame that closes a hole (see Verdict path).
+For review finding R3 the write stream's share of the path from a last frame's final byte to its response is the time from the frame's last beat on ``rx_bulk`` to its verdicts on ``tk_verdict`` and ``bw_verdict``. In rate run 3 (2,048-byte frames of 64-byte blocks, paced at link rate) the longest such time was 13 cycles (144 ns), provided the link's verdict is present when the cutter finishes the frame. The cutter stays ahead of the link, because it moves 6.68 bytes a cycle against the link's 5.56. The fragment search adds to this time only for a last frame that closes a hole (see Verdict path).
 
 A 1,024-byte read frame in progress delays the response only on the link's transmitter. The sender starts a frame only when its slot is full, and then moves two words a cycle with at most one cycle of waiting for each trailer, which is faster than the link takes them. The frame therefore occupies the transmitter for the link's own 2.1 us and no longer. A status record or response never waits on the read stream itself.
 
@@ -261,6 +339,41 @@ On the way there the runs showed these write-side paths, each fixed as listed:
 - The planner's second cycle, from the distributed RAM through the segment's flags into the queue pointers (8.6 ns). The flags are registered with the merge decision, and the planner pushes on the queues' spare-room flags.
 - The commit's history lookup from the commit queue's head into the coverage base (8.1 ns), and after a first fix the base into the 32-bit compares (9.1 ns). The matches are registered when the entry is taken and the base is selected in a cycle of its own.
 - The cutter's move decision. The staging gate (no writes before the previous frame's staging verdict) and the end-marker test are registered flags.
+
+The changes of the Short frames section were measured against base commit 31359d0 with the same tools, the write stream and the dispatch each synthesized and packed alone (``make -f mk/stream.mk pack-stream STREAM_TOP=...``) and the write stream placed and routed alone on seeds 1 and 2:
+
+.. list-table:: Write side alone, cells after packing and out-of-context timing at 120 MHz
+   :header-rows: 1
+
+   * - 
+     - ``write_stream`` TRELLIS_COMB
+     - TRELLIS_FF
+     - TRELLIS_RAMW
+     - DP16KD
+     - ``stream_dispatch`` TRELLIS_COMB / FF / RAMW
+     - ``write_stream`` seed 1
+     - seed 2
+   * - 31359d0
+     - 3,354
+     - 2,085
+     - 167
+     - 2
+     - 353 / 219 / 1
+     - 123.2 MHz
+     - 121.1 MHz
+   * - with the changes of Short frames
+     - 3,406
+     - 2,120
+     - 167
+     - 2
+     - 353 / 219 / 1
+     - 120.7 MHz
+     - 121.9 MHz
+
+The map count, the low bits of the newest map's end, the staging-sent flag and the copies of the held commit's tag and generation account for the 35 flip-flops. The copies keep the commit queue's distributed RAM out of the fragment compares, which was the worst path (8.34 ns) of one intermediate run. The worst paths of the final runs lie in logic these changes did not touch:
+
+- Seed 1 (8.28 ns): the walker queue's read pointer, the spare-room compare, the planner's decision, the enable of the write header queue's pointer.
+- Seed 2 (8.21 ns): the end-marker flag of the segment being cut, the take decision, the realignment buffer's words.
 
 History
 ~~~~~~~
@@ -390,6 +503,8 @@ What was run
 
 The covered-count checks were seen to fail with the fix taken out of a copy of the write stream: without the fragment absorption four out-of-order exchanges end short on seeds 1 and 2, and without the generation in the commit history the reopen run fails on seeds 1 to 6. The reopened exchanges are one block shorter than before, so that a count carried over from the previous exchange cannot end equal to the new total. The reset run with an open context read fails (wrong totals and hints at the tracker) when the stale response is left for the next read to take, as it was at 0c6d0d1.
 
+For the changes of the Short frames section the streams testbench was run as ``make -f mk/stream.mk test-stream``, and two faults were planted by hand in a copy of the write stream to see that the existing checks still guard the staging verdict now that it leaves early: a staging gate that is always open fails seeds 1 to 3 with a staging verdict inside a write, and a staging verdict taken from the previous commit's link verdict fails them with cache words written 0 or 2 times. At the top level ``make test-top-smoke``, ``make test-top-xcheck`` and ``make lint`` pass, and 16 scenarios of the full list that carry write traffic pass as they do at 31359d0 (``short_frames``, ``out_of_order_window``, ``gap_frames``, ``gap_idle_port``, ``gap_last_frame_never``, ``overlap``, ``count_mismatch``, ``context_covered_count``, ``r5_trailer``, ``frame_crc_replay``, ``block_crc``, ``interleave_64``, ``backend_stalls``, ``r2_abort_reuse``, ``reset_port_disable``, ``reset_port_b_clock``). ``r6_short_reversed``, ``small_io_writes`` and ``small_io_rate`` were profiled (see Line rate). The rest of the full list was not run with these changes.
+
 The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level only in ``make test-top-smoke`` (``smoke_mixed`` passes with the changes described here, the two new ports left unconnected), and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
 
 Open points
@@ -403,4 +518,6 @@ Open points
 - A command verdict is taken only into an empty ``cmd_verdict`` register, so two command verdicts leave at least two cycles apart.
 - Scattered 64-byte read blocks do not reach line rate (rate run 2).
 - The unit does not close at the 120 MHz target because of the read stream (see Timing). The write stream closes at 120 MHz on its own with little margin (123.2 and 121.1 MHz), and has not been timed inside the top level, where the ports have real drivers.
+- The write stream waits for the response of every context read it has taken, also across a port reset, and the streams testbench's context model answers every such read. The context unit's note says that a stream's read taken before a port reset gets no response. If both hold, a port reset with a write-stream read open leaves the context stage waiting for ever. No top-level run was made to show it.
+- ``r6_short_reversed`` misses 391.3 MB/s because its command blocks share the link with the data frames (see Short frames), and ``small_io_writes`` and ``small_io_rate`` are set by the open, the tracker's control port and the context unit (see One-block writes).
 - One port's unit takes about 6,300 LUT4 and 5,000 flip-flops. The requirements' unit table has no line for the port streams, so the two copies are not in the 48,000-LUT estimate.

@@ -285,8 +285,10 @@ module write_stream
   logic        job_head_valid, job_start;
   logic        commit_push;                  // the cutter has finished the head job
 
-  logic        map_busy;
+  logic [2:0]  maps_open;                    // maps sent whose last segment is not planned
   logic        map_done;
+  logic        map_follows;                  // the decided frame continues the newest map
+  logic [15:0] map_end;                      // low bits of the newest map's end
   logic [1:0]  context_lane;
   logic [2:0]  context_generation;
   logic [2:0]  map_generation;
@@ -357,6 +359,9 @@ module write_stream
       context_generation <= item0[4:2];
       job_next.generation <= item0[4:2];
       job_next.status  <= ST_GOOD;
+      // A false match on the low offset bits only holds the frame until the map ends
+      map_follows      <= header_head.tag == map_ctx[10:0] && header_head.offset[15:0] == map_end &&
+                          item0[4:2] == map_generation;
       if (wctx_rsp_error) begin
         job_next.action <= ACT_FAIL;
         job_next.status <= ST_DESCRIPTOR_ECC;
@@ -370,10 +375,11 @@ module write_stream
       end
     end
 
-  // A mapped frame goes to the walker only after the previous map has ended, so
-  // the hint of the previous frame of the same exchange can be passed on.
+  // Maps follow each other as soon as the walker has taken the previous one. A
+  // frame that continues the newest map waits for that map's last segment
+  // instead, so that it starts from the hint where the map ended.
   logic map_free;
-  assign map_free = !map_busy;
+  assign map_free = !map_valid && !(map_follows && maps_open != 3'd0);
   assign job_push = front_state == F_DECIDE && job_push_ready &&
                     (job_next.action != ACT_MAP || map_free) && !port_rst;
   assign header_pop = job_push;
@@ -388,20 +394,16 @@ module write_stream
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       map_valid <= 1'b0;
-      map_busy  <= 1'b0;
+      maps_open <= '0;
     end else if (port_rst) begin
       map_valid <= 1'b0;
-      map_busy  <= 1'b0;
+      maps_open <= '0;
     end else begin
-      if (job_push && job_next.action == ACT_MAP) begin
+      if (job_push && job_next.action == ACT_MAP)
         map_valid <= 1'b1;
-        map_busy  <= 1'b1;
-      end else begin
-        if (map_ready)
-          map_valid <= 1'b0;
-        if (map_done)
-          map_busy <= 1'b0;
-      end
+      else if (map_ready)
+        map_valid <= 1'b0;
+      maps_open <= maps_open + 3'(job_push && job_next.action == ACT_MAP) - 3'(map_done);
     end
 
   always_ff @(posedge clk)
@@ -410,6 +412,7 @@ module write_stream
       map_lane   <= context_lane;
       map_offset <= job_next.offset;
       map_bytes  <= job_next.bytes;
+      map_end    <= job_next.offset[15:0] + 16'(job_next.bytes);
       map_generation <= context_generation;
       if (hint_valid && hint_tag == job_next.tag && hint_generation == context_generation) begin
         map_hint_desc   <= hint_desc;
@@ -644,8 +647,9 @@ module write_stream
         end else begin
           open_write <= !close_now;
         end
+        // The tag of the map that ends is known only when no later map is open
         if (plan_last && !plan_error && !discarding)
-          hint_valid <= 1'b1;
+          hint_valid <= maps_open == 3'd1;
       end
     end
 
@@ -697,6 +701,7 @@ module write_stream
   logic        write_open;
   logic [9:0]  write_remain;
   logic        tk_seg_free, bw_free, tk_begin_free;
+  logic        begin_load;                 // frame_begin is loaded for the head job
   logic        beat_move;
   logic        header_move;
   logic        padded, extra;
@@ -726,6 +731,7 @@ module write_stream
 
   assign write_pop  = header_move;
   assign job_start  = cut_state == C_IDLE && job_head_valid && !port_rst;
+  assign begin_load = job_head.action == ACT_MAP && tk_begin_free && (job_start || cut_state == C_BEGIN);
   assign job        = job_head;
 
   logic segment_done;
@@ -829,7 +835,9 @@ module write_stream
       case (cut_state)
         C_IDLE:
           if (job_start) begin
-            if (job_head.action == ACT_MAP)
+            if (begin_load)
+              cut_state <= C_SEGMENT;
+            else if (job_head.action == ACT_MAP)
               cut_state <= C_BEGIN;
             else
               cut_state <= C_DRAIN;
@@ -879,13 +887,13 @@ module write_stream
       tk_begin_valid <= 1'b0;
     else if (port_rst)
       tk_begin_valid <= 1'b0;
-    else if (cut_state == C_BEGIN && tk_begin_free)
+    else if (begin_load)
       tk_begin_valid <= 1'b1;
     else if (tk_begin_ready)
       tk_begin_valid <= 1'b0;
 
   always_ff @(posedge clk)
-    if (cut_state == C_BEGIN && tk_begin_free) begin
+    if (begin_load) begin
       tk_begin_ctx    <= {PORT, job.tag};
       tk_begin_offset <= job.offset;
       tk_begin_bytes  <= job.bytes;
@@ -962,10 +970,15 @@ module write_stream
   logic        held_good;
   logic [31:0] held_base;
   logic [31:0] held_offset;
+  logic [10:0] held_tag;
+  logic [2:0]  held_generation;
   logic [32:0] held_end;
   phase_t      phase;
   logic        commit_load;
   logic        commit_ready;
+  logic        staging_send;                // the staging verdict of the head commit goes out
+  logic        staging_sent;
+  logic        staging_good;
   logic        link_good;
   logic        final_good;
   logic        is_mapped;
@@ -998,6 +1011,8 @@ module write_stream
       held_good    <= verdict_head_good;
       held_covered <= commit_head.covered;
       held_offset  <= commit_head.offset;
+      held_tag     <= commit_head.tag;
+      held_generation <= commit_head.generation;
       held_end     <= {1'b0, commit_head.offset} + {21'd0, commit_head.bytes};
       for (int i = 0; i < FRAME_WINDOW; i++)
         history_hit[i] <= history_valid[i] && history_tag[i] == commit_head.tag &&
@@ -1052,7 +1067,7 @@ module write_stream
 
   always_comb
     for (int i = 0; i < FRAGMENTS; i++)
-      candidates[i] = fragment_valid[i] && fragment_key[i] == held.tag[3:0];
+      candidates[i] = fragment_valid[i] && fragment_key[i] == held_tag[3:0];
 
   // Highest slot first: in a window that arrived reversed, the fragment next
   // to the count is the newest one.
@@ -1066,8 +1081,8 @@ module write_stream
   always_ff @(posedge clk)
     probe_entry <= fragment_memory[probe];
 
-  assign probe_hit   = probe_read && probe_entry.tag == held.tag &&
-                       probe_entry.generation == held.generation && probe_entry.start == covered_run;
+  assign probe_hit   = probe_read && probe_entry.tag == held_tag &&
+                       probe_entry.generation == held_generation && probe_entry.start == covered_run;
   assign store_fragment = ahead && held_offset[31:25] == 7'd0 && held_end[32:25] == 8'd0;
 
   always_ff @(posedge clk or posedge rst)
@@ -1142,12 +1157,19 @@ module write_stream
 
   always_ff @(posedge clk)
     if (commit_write) begin
-      fragment_memory[good_slot] <= {held.tag, held.generation, held_offset[24:0], held_end[24:0]};
-      fragment_key[good_slot]    <= held.tag[3:0];
+      fragment_memory[good_slot] <= {held_tag, held_generation, held_offset[24:0], held_end[24:0]};
+      fragment_key[good_slot]    <= held_tag[3:0];
     end
 
+  // The staging verdict needs only the link verdict and the forced-bad flag, so
+  // it leaves as the entry is taken, ahead of the coverage phases, to open the
+  // next frame's staging early.
+  assign staging_send = (commit_load || (held_valid && !staging_sent)) && commit_head.action == ACT_MAP &&
+                        !bw_verdict_valid && !port_rst;
+  assign staging_good = (held_valid ? held_good : verdict_head_good) && !commit_head.forced_bad;
+
   assign commit_ready = held_valid && phase == P_FIRE &&
-                        (!is_mapped || (!tk_verdict_valid && !bw_verdict_valid)) &&
+                        (!is_mapped || (!tk_verdict_valid && staging_sent)) &&
                         (!final_good || (context_free && !activity_valid)) &&
                         (!reports_fail || !write_fail_valid) &&
                         !port_rst;
@@ -1167,8 +1189,8 @@ module write_stream
   logic                          staging_verdict_next;
 
   assign unstaged_next        = unstaged + $bits(unstaged)'(commit_push && job.action == ACT_MAP)
-                                         - $bits(unstaged)'(commit_ready && is_mapped);
-  assign staging_verdict_next = (commit_ready && is_mapped) || (bw_verdict_valid && !bw_verdict_ready);
+                                         - $bits(unstaged)'(staging_send);
+  assign staging_verdict_next = staging_send || (bw_verdict_valid && !bw_verdict_ready);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1209,8 +1231,8 @@ module write_stream
 
   always_ff @(posedge clk)
     if (commit_write) begin
-      history_tag[0]        <= held.tag;
-      history_generation[0] <= held.generation;
+      history_tag[0]        <= held_tag;
+      history_generation[0] <= held_generation;
       history_covered[0]    <= covered_run;
       for (int i = 1; i < FRAME_WINDOW; i++) begin
         history_tag[i]        <= history_tag[i-1];
@@ -1224,11 +1246,13 @@ module write_stream
     if (rst) begin
       tk_verdict_valid <= 1'b0;
       bw_verdict_valid <= 1'b0;
+      staging_sent     <= 1'b0;
       activity_valid   <= 1'b0;
       write_fail_valid <= 1'b0;
     end else if (port_rst) begin
       tk_verdict_valid <= 1'b0;
       bw_verdict_valid <= 1'b0;
+      staging_sent     <= 1'b0;
       activity_valid   <= 1'b0;
       write_fail_valid <= 1'b0;
     end else begin
@@ -1236,10 +1260,14 @@ module write_stream
         tk_verdict_valid <= 1'b1;
       else if (tk_verdict_ready)
         tk_verdict_valid <= 1'b0;
-      if (commit_ready && is_mapped)
+      if (staging_send)
         bw_verdict_valid <= 1'b1;
       else if (bw_verdict_ready)
         bw_verdict_valid <= 1'b0;
+      if (staging_send)
+        staging_sent <= 1'b1;
+      else if (commit_ready)
+        staging_sent <= 1'b0;
       if (commit_write)
         activity_valid <= 1'b1;
       else if (activity_ready)
@@ -1251,11 +1279,13 @@ module write_stream
     end
 
   always_ff @(posedge clk)
+    if (staging_send)
+      bw_verdict_good <= staging_good;
+
+  always_ff @(posedge clk)
     if (commit_ready) begin
-      if (is_mapped) begin
+      if (is_mapped)
         tk_verdict_good <= final_good;
-        bw_verdict_good <= final_good;
-      end
       if (commit_write)
         activity_ctx <= {PORT, held.tag};
       if (reports_fail) begin
