@@ -50,7 +50,7 @@ Write stream
 
 The write stream is a pipeline of four stages joined by queues.
 
-1. The context stage reads context items 0 to 3 for ``{port, tag}`` and decides what happens to the frame (table below). ``wctx_rsp_ready`` is a register, set when the context unit takes the read and cleared by its response. The context unit answers every read it has taken, also across a port reset, so a read taken just before the reset is waited for after it and its response is dropped.
+1. The context stage reads context items 0 to 3 for ``{port, tag}`` and decides what happens to the frame (table below). ``wctx_rsp_ready`` is a register, set when the context unit takes the read and cleared by its response. The context unit drops the response of every read of the port that it holds when the port reset arrives, and answers none of them afterwards, so the port reset also ends the wait. The streams testbench's context model drops them in the same way, and its reset case with an open read fails when the wait is kept across the reset.
 2. A mapped frame goes to the walker port as a ``map`` request as soon as the walker port has taken the previous map, and the walker port returns the segments in map order. A frame of the same exchange and generation whose offset continues the newest map waits for that map's last segment instead, so that it starts from the hint where that map ended. The test compares the tag and the low 16 bits of the offset and the end, because a false match only holds the frame until the map ends. Any other frame takes the hint of item 1, or that of the last map to end when it is of the same exchange. A map that ends while a later one is open leaves no hint, because its tag is not kept.
 3. The planner takes the segments, decides which data segments merge into one write, and queues the segments and the write headers.
 4. The cutter sends ``frame_begin`` to the tracker in the cycle it takes the frame, then cuts the frame's data along the segments into tracker beats and staging beats. The commit stage pairs each frame with its link verdict.

@@ -308,15 +308,17 @@ module write_stream
   assign context_asked = wctx_req_valid && wctx_req_ready && !wctx_req_write;
   assign context_taken = wctx_rsp_valid && wctx_rsp_ready;
 
-  // The context unit answers every read it has taken, also across a port
-  // reset, so a read is waited for until its response arrives. A response
-  // that finds the stage idle after a reset is dropped.
+  // The context unit drops the response of every read of this port that it
+  // holds when the port reset arrives, and answers none of them after it, so
+  // the reset ends the wait.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       context_waiting <= 1'b0;
       wctx_rsp_ready  <= 1'b0;
     end else begin
-      if (context_asked)
+      if (port_rst)
+        context_waiting <= 1'b0;
+      else if (context_asked)
         context_waiting <= 1'b1;
       else if (context_taken)
         context_waiting <= 1'b0;

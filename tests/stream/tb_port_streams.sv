@@ -428,8 +428,8 @@ module tb_port_streams;
 
   // ==========================================================================
   // CONTEXT MODEL (both client ports, in order per port)
-  // The write port's reads are answered across a port reset, as the context
-  // unit does.
+  // Reads of either port that are open when the port reset begins get no
+  // response, during the reset or after it, as in the context unit.
   // ==========================================================================
 
   typedef struct { bit [255:0] data; longint due; } ctx_rsp_t;
@@ -470,20 +470,27 @@ module tb_port_streams;
         rctx_q.push_back(r);
       end
     end
-    if (wctx_rsp_valid && wctx_rsp_ready) void'(wctx_q.pop_front());
-    if (!wctx_rsp_valid || wctx_rsp_ready) begin
+    if (port_rst) begin
+      wctx_q.delete();
+      rctx_q.delete();
       wctx_rsp_valid <= 1'b0;
-      if (wctx_q.size() > 0 && wctx_q[0].due <= cycle && !(wctx_rsp_valid && wctx_rsp_ready)) begin
-        wctx_rsp_valid <= 1'b1;
-        wctx_rsp_rdata <= wctx_q[0].data;
-      end
-    end
-    if (rctx_rsp_valid && rctx_rsp_ready) void'(rctx_q.pop_front());
-    if (!rctx_rsp_valid || rctx_rsp_ready) begin
       rctx_rsp_valid <= 1'b0;
-      if (rctx_q.size() > 0 && rctx_q[0].due <= cycle && !(rctx_rsp_valid && rctx_rsp_ready)) begin
-        rctx_rsp_valid <= 1'b1;
-        rctx_rsp_rdata <= rctx_q[0].data;
+    end else begin
+      if (wctx_rsp_valid && wctx_rsp_ready) void'(wctx_q.pop_front());
+      if (!wctx_rsp_valid || wctx_rsp_ready) begin
+        wctx_rsp_valid <= 1'b0;
+        if (wctx_q.size() > 0 && wctx_q[0].due <= cycle && !(wctx_rsp_valid && wctx_rsp_ready)) begin
+          wctx_rsp_valid <= 1'b1;
+          wctx_rsp_rdata <= wctx_q[0].data;
+        end
+      end
+      if (rctx_rsp_valid && rctx_rsp_ready) void'(rctx_q.pop_front());
+      if (!rctx_rsp_valid || rctx_rsp_ready) begin
+        rctx_rsp_valid <= 1'b0;
+        if (rctx_q.size() > 0 && rctx_q[0].due <= cycle && !(rctx_rsp_valid && rctx_rsp_ready)) begin
+          rctx_rsp_valid <= 1'b1;
+          rctx_rsp_rdata <= rctx_q[0].data;
+        end
       end
     end
   end
