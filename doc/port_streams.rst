@@ -513,11 +513,9 @@ Open points
 - The command unit's open writes item 0 only. Item 1 must be cleared with it (item mask ``0x03``, item 1 zero) for a reopened context to start from no coverage. The write stream's own history and fragments carry the generation and are safe, and the testbench's context model clears item 1 at the open.
 - The fragment search can hold the commit for up to about 370 cycles in the worst arrival order, which would use most of the status budget's margin. A search over the candidates in one cycle would need the starts in flip-flops.
 - The write side did not come down in area (see Timing, Write side). The boundary buffers, the fragment table and the timing registers outweigh what the moves into RAM saved.
-- ``seg_command_end`` and ``tk_seg_command_end`` are not yet connected at the top level, so ``make lint`` reports them as missing pins of ``adapter_top``.
 - The reopen run checks the generation rule only through the final count of each exchange.
 - A command verdict is taken only into an empty ``cmd_verdict`` register, so two command verdicts leave at least two cycles apart.
 - Scattered 64-byte read blocks do not reach line rate (rate run 2).
-- The unit does not close at the 120 MHz target because of the read stream (see Timing). The write stream closes at 120 MHz on its own with little margin (123.2 and 121.1 MHz), and has not been timed inside the top level, where the ports have real drivers.
-- The write stream waits for the response of every context read it has taken, also across a port reset, and the streams testbench's context model answers every such read. The context unit's note says that a stream's read taken before a port reset gets no response. If both hold, a port reset with a write-stream read open leaves the context stage waiting for ever. No top-level run was made to show it.
+- The unit does not close at the 120 MHz target because of the read stream (see Timing). The write stream closes at 120 MHz on its own with little margin (120.7 and 121.9 MHz on seeds 1 and 2, see Timing), and has not been timed inside the top level, where the ports have real drivers.
 - ``r6_short_reversed`` misses 391.3 MB/s because its command blocks share the link with the data frames (see Short frames), and ``small_io_writes`` and ``small_io_rate`` are set by the open, the tracker's control port and the context unit (see One-block writes).
 - One port's unit takes about 6,300 LUT4 and 5,000 flip-flops. The requirements' unit table has no line for the port streams, so the two copies are not in the 48,000-LUT estimate.
