@@ -258,6 +258,56 @@ At the top level, ``make test-top TOP_FULL=one_block_exchanges`` sends 300 one-b
 
 So the command unit's own path is now a small part of the top-level figure. The write rate is set by the tracker and the lane taking their requests and by the port streams' loop below, the read rate by the read stream. At base commit a3c0eca, with the changes of this note, the scenario reads no uncorrectable errors in ``ECC_COUNT``. The 3,000 it read before came from lists written past a busy lane, whose unwritten items past each chunk's count the chunk reader used to read, and it now reads only the descriptors an index entry counts. The closes no longer trail either: a temporary probe in the unit saw the last chunk freed 0.4 us after the last response, and the run also passes when the 100 us wait before the registers are read is taken out of a scratch copy of the scenario. The same run took 66.5 core cycles per write and 70.8 per read from the first block to the last response, against the 42.9 and 52.0 of the table, because the responses now trail the blocks (the last write response came 28 us after the last write block was sent, the last read response 67 us after the last read block). That run was not profiled.
 
+We profiled the one-block scenarios again at base 31359d0 with the changes of the context cache note, first with the close without a fill alone and then with the two cycles taken out of an open that misses, in a scratch copy that put a 64-entry FIFO between ``read_start`` and the port streams (not kept). The FIFO filled in both runs, because the read stream itself took one start per 77 cycles.
+
+.. list-table:: Top-level profile, port A, core cycles or share of the measuring window
+   :header-rows: 1
+
+   * - Figure
+     - Close change alone
+     - Both context changes
+   * - ``small_io_writes``, cycles per exchange
+     - 32.1
+     - 32.1
+   * - ``small_io_writes``, write stream waiting for its context read
+     - 70.9 %
+     - 25.5 %
+   * - ``small_io_writes``, write stream's context requests stalled
+     - 23.5 %
+     - 0.0 %
+   * - ``small_io_writes``, ``tracker_open`` stalled
+     - 31.2 %
+     - 43.9 %
+   * - ``small_io_rate``, cycles per exchange
+     - 35.3
+     - 35.1
+   * - ``small_io_rate``, ``read_start`` stalled at the FIFO output
+     - 97.4 %
+     - 94.8 %
+
+In the design itself, without the FIFO, the scenarios' own figures moved as follows (``make test-top``'s recipe, seed 1, port A and port B):
+
+.. list-table:: One-block exchanges at the top level, base 31359d0 and with the changes of the context cache note
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - With the changes
+   * - ``small_io_writes``, exchanges per port (target 3.712 M/s)
+     - 2.679 and 2.665 M/s
+     - 2.947 and 3.009 M/s
+   * - ``small_io_writes``, latest response after its last byte (4 us)
+     - 15.8 and 16.2 us
+     - 14.4 and 12.4 us
+   * - ``small_io_rate``, exchanges per port (target 3.846 M/s)
+     - 2.707 and 2.688 M/s
+     - 2.768 and 2.785 M/s
+   * - ``small_io_rate``, latest response after its last byte (4 us)
+     - 18.5 and 19.2 us
+     - 20.2 and 19.8 us
+
+With the context unit out of the way, a write's loop is set by the tracker. The tracker serves one control at a time, between frames, and raises ready only when the control is done. The open of block ``n + 1`` therefore waits for the tracker to finish the data frame of exchange ``n``, whose processing starts only after that frame's verdict, and then for its own control. That gives 13 cycles for the data frame to pass, about 10 for the tracker's frame, about 5 for the open and 3 to commit, or 30 to 32. Two trials in the scratch copy changed nothing: raising ``tracker_open`` a cycle earlier, from the look-up (32.0 cycles), and leaving out the close's ``tracker_abort`` (32.1 cycles, ``tracker_open`` still stalled 25.5 %). The second looks safe, because a write exchange's tracker entry is complete, or aborted by the end engine, before its response is queued, but we did not check it further. Neither was kept. The unit's own path, 9 cycles from the first beat to the verdict, is not the limit, and the rest belongs to the port streams (see the next paragraph) and the tracker.
+
 The loop above still serialises the engine with the port's stream. With the mix of one-block reads and writes that fills both links (2.65 writes and 3.76 reads per us), it needs 2.65 x 22 + 3.76 x 12 = 103 cycles per us of 90, so the port falls behind its link in that corner. The engine itself would need 2.65 x 10 + 3.76 x 12 = 72 cycles per us if the port streams let a data frame's beats pass while only its context read waits for the verdicts ahead of it. That change belongs to the port streams and is listed as an open issue.
 
 Lane choice
@@ -316,7 +366,7 @@ The end engine pushes each response into a 512-entry queue (67 bits wide): tag, 
 Closing
 ~~~~~~~
 
-For each acknowledgement the close engine takes the oldest entry, posts its status record with bit 38 set if its status is not ``GOOD`` or ``STATUS_ALL`` is set at that moment, and clears the record (keeping the generation). For an exchange with a context it then requests ``ctx_close``, ``lane_drop`` and, for a write, ``tracker_abort`` in the same cycle, waits until each has been accepted by its neighbour, frees the first chunk, whose number it read with the record, and reads the index entry of each further chunk and frees the chunk it names. A one-chunk exchange needs no SRAM read at close. The release after a port reset, which skips the queue entry and the record read, closed 2,048 one-chunk exchanges in 18,000 cycles (8.8 each) with 25 % random stalls on the neighbours, and an acknowledgement close takes five cycles more for its queue entry and record. Acknowledgements go ahead of release closes in the close engine.
+For each acknowledgement the close engine takes the oldest entry, posts its status record with bit 38 set if its status is not ``GOOD`` or ``STATUS_ALL`` is set at that moment, and clears the record (keeping the generation). For an exchange with a context it then requests ``ctx_close``, ``lane_drop`` and, for a write, ``tracker_abort`` in the same cycle, waits until each has been accepted by its neighbour, frees the first chunk, whose number it read with the record, and reads the index entry of each further chunk and frees the chunk it names. A one-chunk exchange needs no SRAM read at close. The release after a port reset, which skips the queue entry and the record read, closed 2,048 one-chunk exchanges in 18,000 cycles (8.8 each) with 25 % random stalls on the neighbours and in 16,400 cycles (8.0 each) with none, and an acknowledgement close takes five cycles more for its queue entry and record. Acknowledgements go ahead of release closes in the close engine.
 
 The open engine does not look a tag up while the close engine holds it, so a reopened tag never meets its own old close. Closes of other tags do not hold an open back. The front end may reuse a tag as soon as it has accepted the response, and the acknowledgement can reach the unit up to 1 us after the block that reuses the tag. Acknowledgements can also come in a batch of up to 32, which the close engine takes one at a time. A block whose tag is open with a response queued is therefore looked up again while any acknowledgement is waiting or being closed, and for 90 cycles after the last one, before it is dropped as a duplicate. A batch of 32 one-chunk closes holds such a block for about 32 x 14 = 450 cycles (5 us). A block for a tag that is open with no response is dropped at once.
 
@@ -379,7 +429,9 @@ The records need their share of one beat in two. Had they been held to the regis
      - 22,536 cycles, 250.4 us
      - 200.1 us
 
-``scan_busy`` falls a cycle after the last record has left the unit's record FIFO, so the port can relock as soon as its records are out. The release that follows took about 18,000 cycles (200 us) for 2,048 one-chunk exchanges in every run, with 25 % random stalls on the neighbours. At commit 0c6d0d1 it took 33,900 cycles, when each close still read its index entry. A block for tag 2,047 (the last in release order), sent as soon as ``port_rst`` fell, was held until its tag was released out of turn and taken 61 to 65 cycles after the reset ended. The release time has no bound in the specification. At the top level it is longer: in ``r11_clock_loss_2048`` at base a3c0eca, with the other port writing at full rate, a release close took 29.4 cycles, about 23 of them waiting for the context unit to take ``ctx_close``, so 2,048 closes took 669 us and were not finished when the scenario reads ``POOL_FREE`` 600 us after the relock. This was counted with a temporary probe in the unit. A later profile showed that the other port's traffic is not the main cause: the release closes tags in order while the cache holds only the last 1,024 contexts opened, so every close misses and goes through a write-back and a fill (29.2 cycles a close with the other port idle, 36.3 with it writing).
+``scan_busy`` falls a cycle after the last record has left the unit's record FIFO, so the port can relock as soon as its records are out. The release that follows took about 18,000 cycles (200 us) for 2,048 one-chunk exchanges in every run, with 25 % random stalls on the neighbours (8.8 cycles a close). At base 31359d0 the second run has no stalls during the release and takes 16,404 cycles (182.3 us, 8.0 a close). At commit 0c6d0d1 it took 33,900 cycles, when each close still read its index entry. A block for tag 2,047 (the last in release order), sent as soon as ``port_rst`` fell, was held until its tag was released out of turn and taken 61 to 65 cycles after the reset ended. The release time has no bound in the specification. At the top level it is longer: in ``r11_clock_loss_2048`` at base a3c0eca, with the other port writing at full rate, a release close took 29.4 cycles, about 23 of them waiting for the context unit to take ``ctx_close``, so 2,048 closes took 669 us and were not finished when the scenario reads ``POOL_FREE`` 600 us after the relock. This was counted with a temporary probe in the unit. A later profile showed that the other port's traffic is not the main cause: the release closes tags in order while the cache holds only the last 1,024 contexts opened, so every close misses and goes through a write-back and a fill (29.2 cycles a close with the other port idle, 36.3 with it writing).
+
+The context unit now closes a context that is not cached with one item write and no fill (see the context cache note, Close). At base 31359d0 with that change, ``r11_clock_loss_2048`` passes: the release closed its 2,048 exchanges in 30,590 core cycles (340 us) after ``port_rst`` fell, 14.0 cycles a close in steady state, with port B writing. That is within the bound of 1 ms for 2,048 exchanges with the other port at full rate. The figure was read from a temporary probe in a scratch copy, not kept in the repository. The close engine waits for ``ctx_close``, ``lane_drop`` and ``tracker_abort`` to be accepted in turn, which costs more than in the unit testbench (8.0 to 8.8 cycles a close), where the neighbours answer at once or after random stalls. An acknowledgement close takes the same path. A one-block exchange's context is nearly always still cached when it is acknowledged, so its close now takes one cycle of the context pipeline's decision stage instead of two, and a close that misses no longer evicts the context of an exchange still running.
 
 Block RAM and timing
 --------------------
@@ -447,7 +499,7 @@ Tests
 
 ``make -f mk/cmd.mk test-cmd`` lints the unit, builds the Verilator testbench ``tests/cmd/tb_command_unit.sv`` and runs it. The neighbours are behavioural models with random stalls: the context unit (contexts, SRAM items, pool with double-free check), the walker port (lane fills checked through the SEC-DED decoder), the tracker, the read stream, the link's priority channel (acknowledgements in order, 32 outstanding) and the back-end's status input. The testbench checks every response and status record field against its own expectation, the SRAM list and index items and the lane fills item by item, the context items, and after each test that every context is closed and every chunk is back in the pool. At each verdict it checks that the context write, every list write and lane fill, and the tracker open of the block had already been accepted. The models fail on an open of a context or tracker entry that is already open, and on a lane fill of a context whose old list was not dropped.
 
-The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates; and a second port reset while most of 200 exchanges of the first are still waiting for their release. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
+The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates, the second one with no stalls on the neighbours during the release; and a second port reset while most of 200 exchanges of the first are still waiting for their release. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
 
 ``test-cmd-plant`` runs the testbench with a corrupted command byte count that it still expects to succeed, and passes only if the run fails on that response. ``test-cmd-guards`` (about 10 minutes, not part of ``test-cmd``) removes each guard of the open engine in turn from a copy of the unit, as listed in ``tests/cmd/guards.tsv``, and passes only if the testbench then fails with the message of the guard's hazard.
 

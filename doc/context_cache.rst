@@ -26,11 +26,11 @@ Tables
      - 1 EBR
      - dirty, and the context that owns the slot
 
-A context is two 72-bit items in the SRAM, words ``8c`` to ``8c+3``. Words ``8c+4`` to ``8c+7`` are reserved and never accessed. Every fill and every write-back moves exactly those four words. The client ports keep their four 64-bit data slots and 8-bit item masks. Only items 0 and 1 exist, so a read returns the items its mask selects in slots 0 and 1 and zero everywhere else, and a write to items 2 to 7 is ignored.
+A context is two 72-bit items in the SRAM, words ``8c`` to ``8c+3``. Words ``8c+4`` to ``8c+7`` are reserved and never accessed. Every fill and every write-back moves exactly those four words. A close of a context that is not cached writes item 0 alone (see Close). The client ports keep their four 64-bit data slots and 8-bit item masks. Only items 0 and 1 exist, so a read returns the items its mask selects in slots 0 and 1 and zero everywhere else, and a write to items 2 to 7 is ignored.
 
 An item's poison bit is set when its fill met an uncorrectable error. A read whose mask selects a poisoned item is answered with ``error``. Writing the item clears the bit. A poisoned item is written back with two of its check bits inverted, so the SRAM copy reads back uncorrectable and the next fill poisons it again. No reserved bit is needed for the flag.
 
-The item store is 130 bits wide, which fills the same 8 EBRs as a 144-bit slot of data and check bits. The check bits are made and checked in the SRAM controller only, so an upset in a cached item is not detected. A check on chip would fit the same 8 EBRs (72 bits per item, the poison flag kept as two inverted check bits), but the read response, the victim write-back and the close's change of item 0 would each need a decode, the last one followed by an encode. By our count that costs every read hit a cycle (one every four cycles instead of three) and every close two, so it does not fit with a single stage and was not attempted.
+The item store is 130 bits wide, which fills the same 8 EBRs as a 144-bit slot of data and check bits. The check bits are made and checked in the SRAM controller only, so an upset in a cached item is not detected. A check on chip would fit the same 8 EBRs (72 bits per item, the poison flag kept as two inverted check bits), but the read response and the victim write-back would each need a decode. By our count that costs every read hit a cycle (one every four cycles instead of three), so it does not fit with a single stage and was not attempted.
 
 The index table is written only by the miss engine and the reset sweep. The dirty bit lives in the slot tag store, which a write hit writes without reading it first. The cache takes 12 EBRs and the two chunk reader buffers 4 more, so the unit's 16 stay inside the 19 of the architecture.
 
@@ -44,7 +44,7 @@ Every request is first taken into a request register of its own, then passes thr
 0. Intake. Each of the ten request sources (six context ports, two ``ctx_open`` and two ``ctx_close``) has one register and a ready flop, which is high while the register will be empty in the next cycle. A request is taken when its valid meets that ready, and it is served later, so no ready at the unit's boundary depends on a valid. The registers are handed to Q oldest first, from an age matrix, so the pipeline serves requests in the order they were taken. Requests taken in the same cycle go in the order context ports (client number), opens, closes. A source can take a new request one cycle after its register is handed on.
 1. Q. Q takes the oldest waiting request when Q is empty. The index table is read at Q's context in the cycle Q moves to B.
 2. B. The index entry is registered here. The table read misses a write made in its own cycle, and B can wait while the miss engine installs and evicts. Every index write is therefore also applied to the entry B holds and to the one C holds (the only bypass).
-3. C. The hit is decided from the registered entry. On a hit, a read starts the item store read, a write stores the masked items and sets the slot dirty, and a close reads the slot and writes item 0 with the open bit cleared in the next cycle. On a miss, C holds the request and the miss engine starts.
+3. C. The hit is decided from the registered entry. On a hit, a read starts the item store read, and a write or a close stores its items and sets the slot dirty. On a miss, C holds the request and the miss engine starts, except for a close (see Close).
 
 Responses share one 256-bit bus. A read hit loads the response register a cycle after the item store read, and the response is held there until its client takes it. ``ctx_rsp_valid`` is that register's flag. No read hit is decided while a response is loading or held, and C waits meanwhile. The command units take every response at once (their ports have no ready). A write needs no response.
 
@@ -58,11 +58,27 @@ Miss engine
 -----------
 
 1. Slot choice. Slots are used in order after reset. Once all are used, a hand walks them round (FIFO replacement).
-2. Victim. The slot's items and tag are read, and the victim's index entry is cleared. A dirty victim is written back, items 0 and 1, into the SRAM request queue.
+2. Victim. The slot's items and tag are read, and the victim's index entry is cleared. A dirty victim is written back, items 0 and 1, into the SRAM request queue. Its first item can be granted in the cycle the index entry is cleared.
 3. Fill. Unless the request writes both items, items 0 and 1 are read and written into the slot as they return, each with its poison bit.
-4. Install. The index entry and the slot tag are written, clean. The entry in C is updated by the same write, so C decides again in the next cycle, as a hit.
+4. Install. The index entry and the slot tag are written. A write of both items (an open) is stored in the slot in the same cycle, with the slot dirty, and leaves C. Any other request installs the slot clean, and the entry in C is updated by the same write, so C decides again in the next cycle, as a hit.
 
 A context evicted while a request for it waits in Q or B is found missing in C and is filled again. Its write-back is in the SRAM queue ahead of that fill, so the fill reads the written-back data.
+
+Close
+-----
+
+A close writes item 0 as zero, which clears the open bit and every other field, and leaves item 1 alone. The intake gives it mask 01 and zero data. A closed context is read only to find it closed, and its next open writes both items, so the close needs no copy of the old item 0. It therefore needs no slot either.
+
+- A close that hits is a write hit of item 0.
+- A close that misses takes no slot and starts no miss. C offers item 0, all zero, to the SRAM request queue as one item write from the cache's source, and the close leaves C in the cycle that write is granted. The miss engine is idle whenever C decides, so the two never compete for the source.
+
+The order of the SRAM accesses of the context is kept as follows:
+
+- a write-back of the context made before the close entered the request FIFO before it, because the miss engine blocks C;
+- a request for the context taken after the close reaches C only when the close has left it, so the fill it needs enters the FIFO behind the write and reads the zero item;
+- the context is not cached, so no write-back of it can enter the FIFO before its next fill.
+
+A close that misses costs C one cycle and a grant, and the SRAM two words, where it used to cost a victim read, a write-back of a dirty victim and a fill of both items. The release after a port reset closes up to 2,048 exchanges in tag order while the cache holds the last 1,024 contexts opened, so its first closes all miss. Before the change each of them took about 29 core cycles at the top level.
 
 SRAM queue and return path
 --------------------------
@@ -147,16 +163,16 @@ We take the specification's worst case: 4,096 open exchanges of 16 blocks of 64 
 
 The specification's table comes to 120.9 M (96.7 %). The difference is the allocator line: a free-list link is a whole 72-bit item, two words, where the table counts one. While allocations and frees balance the stack absorbs both and that line is zero, which gives 119.4 M. The context moves are four words, as the table assumes, so the context share drops from 24 to 12 words per exchange.
 
-The figure holds while each exchange's context misses at most at its open and its first frame. If every context access of an exchange missed (open, frame read, verdict write, end read, close), the context share would be 36 words and the total 157 M, beyond the SRAM. The controller reaches 125 M words/s only with a full queue. Neither the hit rate nor the queueing is measured here.
+The figure holds while each exchange's context misses at most at its open and its first frame. A close that misses adds two words, a quarter of the eight a write-back and a fill would cost. If every context access of an exchange missed (open, frame read, verdict write, end read, close), the context share would be 36 words and the total 157 M, beyond the SRAM. The controller reaches 125 M words/s only with a full queue. Neither the hit rate nor the queueing is measured here.
 
 Model
 -----
 
-``make -f mk/model_context.mk model-context`` checks the pipeline above cycle by cycle in Murphi (``models/context.m``), outside CI. It fails if the verifier reports an error or runs past five minutes. The model has the Q, B and C stages, the index read port and its forwarding, the item and tag stores, the response register with a client that takes a response or not in any cycle, the miss engine, an SRAM request queue and return FIFO of one entry each, and a one-stage SRAM pipe whose pace is chosen freely every cycle. It checks:
+``make -f mk/model_context.mk model-context`` checks the pipeline above cycle by cycle in Murphi (``models/context.m``), outside CI. It fails if the verifier reports an error or runs past five minutes. The model has the Q, B and C stages, the index read port and its forwarding, the item and tag stores, the response register with a client that takes a response or not in any cycle, the miss engine with its write-back offered from the cycle the victim's entry is cleared and an open stored at its install, the close that misses with its item write from C, an SRAM request queue and return FIFO of one entry each, and a one-stage SRAM pipe whose pace is chosen freely every cycle. It checks:
 
 - ownership: no two contexts in one slot, every cached context owns its slot's tag, every slot's tag names a context cached there unless the slot is being refilled, the victim's index entry names the victim's slot, no hit while a miss is served;
 - the bypass: the entry C decides on, and the entry B holds after its first cycle, equal the table;
-- data: every read returns the last write accepted before it, from any client, across evictions and fills (a ghost copy), and every chunk read returns the last list write that entered the queue before its read;
+- data: every read returns the last write or close accepted before it, from any client, across evictions, fills and closes written straight to the SRAM (a ghost copy), and every chunk read returns the last list write that entered the queue before its read;
 - order: read responses leave in acceptance order;
 - deadlock: from every state, a state with nothing in flight is reachable.
 
@@ -164,9 +180,9 @@ To finish within five minutes the model is cut down as follows, and it leaves ou
 
 - 3 contexts, 2 slots, one item per context with two values. A run starts with both slots in use (contexts 0 and 1, clean) and context 2 uncached, so two contexts collide on the slot the hand points at and the third sits in the other.
 - At most 4 requests per run, of any kind, one per cycle: read, write, open or close of any context, a chunk read of the one pool item, or a list write to it. After that only idle cycles follow, in which the pipeline must drain.
-- Left out: the intake registers (the model takes each request into Q in the cycle it is accepted, which the age order reproduces), more than one item and the fill order, masks other than all items, the slot ramp after reset and the reset sweep, port resets and dropped requests, ECC and poison, the allocator, more than one client per kind and the clients' fairness, the SRAM's two words per item, and queues deeper than one.
+- Left out: that a close leaves item 1 alone (the model's one item stands for item 0), the intake registers (the model takes each request into Q in the cycle it is accepted, which the age order reproduces), more than one item and the fill order, masks other than all items, the slot ramp after reset and the reset sweep, port resets and dropped requests, ECC and poison, the allocator, more than one client per kind and the clients' fairness, the SRAM's two words per item, and queues deeper than one.
 
-The cut run explores 946,848 states in about 2 minutes (two threads) and finds no error.
+The cut run explores 784,751 states in 89 s (two threads) and finds no error. It explored 946,848 before the close stopped taking a slot on a miss and an open was stored as it is installed.
 
 .. list-table:: Counterexamples
    :header-rows: 1
@@ -181,7 +197,7 @@ The cut run explores 946,848 states in about 2 minutes (two threads) and finds n
      - the order point of chunk reads is their entry into the FIFO, stated above
      - ``counterexample 2`` in the unit testbench
 
-Each fix can be removed by a switch at the top of the model (``LIST_WRITE_HELD``, ``CHUNK_EXPECT_AT_REQUEST``). ``make -f mk/model_context.mk model-context-counterexamples`` sets each in turn and passes only if the verifier then fails on the chunk-read data check. Both fail within a second.
+Each fix can be removed by a switch at the top of the model (``LIST_WRITE_HELD``, ``CHUNK_EXPECT_AT_REQUEST``). A third switch, ``CLOSE_WRITE_UNGRANTED``, plants a fault in the close: a close that misses leaves C before its SRAM write is granted, so the write is lost. ``make -f mk/model_context.mk model-context-counterexamples`` sets each in turn and passes only if the verifier then fails on the data check named with the switch, the chunk-read check for the first two and the context read check for the third. Each fails within a second.
 
 Tests
 -----
@@ -195,12 +211,13 @@ The random phase runs all six clients on eight colliding contexts and a sweep th
 - a port reset with the streams' requests in flight: port A's streams have a read and a write taken, and port B's write stream a read, when port A's reset starts 0 to 11 cycles later, with the context cached or evicted. Each stream must be neither ready nor valid from the cycle after ``port_rst`` rises to the cycle after it falls, port B's read must be answered, and when the reset ends both of port A's streams present a read in the first cycle. One of them must be taken in the first cycle after the unit's copy of the reset ends, and both must be answered with the written data;
 - single and double errors in a context item: corrected, then poisoned, an error only for a mask that selects the poisoned item, poison carried through a write-back and cleared by a write;
 - chunk reads with single and double errors in descriptors, the two model counterexamples, the list-write guard, each with the walker side holding ready low in one cycle of three;
+- closes without a fill: context 450 is written and evicted, 2,048 contexts are opened so that the cache holds the last 1,024, and all 2,048 are closed in open order from port A with the request held valid. No context word may be read at the SRAM pins during the closes, and context 450, closed after them, and two closed contexts, one cached and one not, must read back with item 0 zero and item 1 as written;
 - pool exhaustion with spill and fetch through the SRAM list, each allocation waiting for its grant;
 - an adapter reset in mid-traffic followed by an access in the first cycle after the sweep.
 
 The testbench also fails on any access to a reserved context word at the SRAM pins.
 
-``make -f mk/ctx.mk ctx-plant`` runs the testbench (20,000 cycles) on three copies of the unit, each with one bug planted, and passes only if all three fail. One lets the slot tag leak into item 1 bits [63:52] of every response. Another leaves a slot clean on a write hit, so an eviction drops the write. The third lets a chunk reader refill its buffer head while the walker holds it, so a descriptor is lost under back-pressure. Each is also a target of its own, ``sim-ctx-plant-tag``, ``sim-ctx-plant-writeback`` and ``sim-ctx-plant-head``, which must fail.
+``make -f mk/ctx.mk ctx-plant`` runs the testbench (20,000 cycles) on four copies of the unit, each with one bug planted, and passes only if all four fail. One lets the slot tag leak into item 1 bits [63:52] of every response. Another leaves a slot clean on a write hit, so an eviction drops the write. The third lets a chunk reader refill its buffer head while the walker holds it, so a descriptor is lost under back-pressure. The fourth sends a close that misses through the miss engine, as before the change, which the closes without a fill must catch. Each is also a target of its own, ``sim-ctx-plant-tag``, ``sim-ctx-plant-writeback``, ``sim-ctx-plant-head`` and ``sim-ctx-plant-closefill``, which must fail.
 
 Results
 -------
@@ -317,3 +334,39 @@ The figures are for base commit 0c6d0d1, before and with the changes described h
      - 586
 
 The new registers add about 1,300 flip-flops, most of them the write data of the six context ports' request registers (768), and the read-first logic that ``no_rw_check`` removed was about 190 logic cells and 330 flip-flops. With the changes the unit's testbench makes 34,425 checks in 300,000 cycles with seed 1, and all three planted bugs are caught. Fewer checks than before are made in the same cycles because each client now waits a cycle in its request register. The crossing itself is not timed, and the paths in the full design are measured only in the next full-size run.
+
+Close without a fill and shorter opens
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A close that missed used to take a slot like any other request: a victim read, a write-back of the dirty victim, a fill of both items and a pass through C to clear the open bit. The release after a port reset misses on its first 1,024 closes or more, so in ``r11_clock_loss_2048`` it spent about 29 core cycles a close in the context unit. A close now writes item 0 as zero (see Close). We also took two cycles out of every open that misses: the first item of a dirty victim can be granted while the victim's entry is cleared, and an open is stored in its slot as it is installed instead of deciding again in C.
+
+The figures are for base commit 31359d0, before and with the changes of this note. The close figures are the unit testbench's closes without a fill, seed 1. The timing runs are ``make -f mk/ctx.mk time-ctx-unit SEED=n``, and the cells are from ``nextpnr-ecp5 --pack-only`` on the same netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - 2,048 closes in open order, 1,024 of them not cached
+     - 57,126 cycles (27.9 a close)
+     - 4,116 cycles (2.0 a close)
+   * - context words read at the SRAM pins during those closes
+     - 8,176
+     - 0
+   * - core clock, seed 1 and seed 2 (120 MHz)
+     - 136.6 and 128.3 MHz
+     - 131.5 and 135.0 MHz
+   * - sram clock, seed 1 and seed 2 (167 MHz)
+     - 211.1 and 200.6 MHz
+     - 211.6 and 214.2 MHz
+   * - logic cells (TRELLIS_COMB)
+     - 3,502
+     - 3,474
+   * - flip-flops, LUT RAM, EBR
+     - 3,372, 44, 16
+     - 3,371, 44, 16
+
+The close change alone reached 117.6 MHz on seed 2, on a path from the allocation registers through the pool allocator's stack room check, an add and compare behind the pop decision, into the stack's LUT RAM write address. The check now picks one of two sums made from flops, and on both seeds the worst path is again the index table's output into the entry of C.
+
+With the changes, the 300,000-cycle run with seed 1 makes 37,280 checks with no error, seeds 2, 3 and 7 pass at 100,000 cycles, and all four planted bugs are caught. Seed 2 first failed on a response the testbench had not asked for: a stream's response was taken in the cycle ``port_rst`` rose, which the unit allows, but the testbench had already cleared its expectations at that edge. It now clears them from the next edge. At the top level we profiled ``small_io_writes`` in a scratch copy that had a 64-entry FIFO in front of the read stream's start input (not kept). The write stream's wait for its context reads fell from 70.9 % to 25.5 % of the window, its context requests stopped stalling (23.5 % before), and the miss engine's busy share fell from 32.0 % to 27.7 %. The exchange rate stayed at 32.1 core cycles, since the loop is now set by the tracker (see the command unit note, Rate).

@@ -723,7 +723,7 @@ The SRAM holds 1M words of 36 bits. Each 72-bit item (two consecutive words, the
 
 The parser writes each list once: the descriptors into chunks taken from the pool, then the index entries, then the context. Start offsets and command indexes are not stored per descriptor. The walker rebuilds them from the index entry when it loads a chunk. A list has at most 16 chunks, which gives the list limit of 256 descriptors.
 
-The context holds the exchange state in two 72-bit items, four words, which are moved on every fill and eviction. Words 4 to 7 of each context are reserved. Keeping the moved state to four words is what lets the SRAM carry the context traffic of 64-byte blocks (see the specification's SRAM budget).
+The context holds the exchange state in two 72-bit items, four words, which are moved together on every fill and eviction. A close writes item 0 as zero, and when the context is not cached it writes the two words of item 0 straight to the SRAM. Words 4 to 7 of each context are reserved. Keeping the moved state to four words is what lets the SRAM carry the context traffic of 64-byte blocks (see the specification's SRAM budget).
 
 .. list-table:: Context item 0, written by the command unit
    :header-rows: 1

@@ -4,7 +4,7 @@ CTX_RTL := rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv rtl/ctx/ctx_async_f
 CTX_VLT := rtl/ctx/ctx.vlt
 CTX_TB := sim/primitives/BB.sv sim/primitives/ODDRX1F.sv rtl/io/sram_io.sv tests/ctx/zbt_sram_model.sv \
   tests/ctx/tb_context_unit.sv
-CTX_SIM_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
+CTX_SIM_FLAGS := --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
   -Wno-INITIALDLY --top-module tb_context_unit
 CTX_CYCLES ?= 300000
 CTX_SEED ?= 1
@@ -28,11 +28,13 @@ sim-ctx:
 #   tag: the slot tag leaks into item 1 bits [63:52] of every response
 #   writeback: a write hit leaves the slot clean, so evictions drop the write
 #   head: the chunk reader refills its buffer head while the walker holds it
-CTX_PLANTS := tag writeback head
+#   closefill: a close of an uncached context goes through the miss engine
+CTX_PLANTS := tag writeback head closefill
 CTX_PLANT_tag := s/data_out\[1\]\[63:0\] & {64{rsp_load_mask\[1\]}}/{tag_out[11:0], data_out[1][51:0]} \& {64{rsp_load_mask[1]}}/
 CTX_PLANT_writeback := s/tag_write_data = {1'b1, c_ctx};/tag_write_data = {1'b0, c_ctx};/
 CTX_PLANT_head := s/assign fetch = write_pointer != read_pointer && (!fetched_valid || advance);/assign fetch = write_pointer != read_pointer;/
 CTX_PLANT_FILE_head := rtl/ctx/chunk_reader.sv
+CTX_PLANT_closefill := s/!hit \&\& c_op == OP_CLOSE;/!hit \&\& 1'b0;/;s/!hit \&\& c_op != OP_CLOSE;/!hit;/
 
 ctx_plant_file = $(or $(CTX_PLANT_FILE_$*),rtl/ctx/context_pipeline.sv)
 

@@ -16,17 +16,25 @@ model-context:
 	grep -q "No error found" $(MODEL_CONTEXT_BUILD)/context.log
 
 # Each switch removes one rule of the design. The target passes only if the
-# verifier then fails on the chunk-read data check, which is the counterexample.
+# verifier then fails on the data check named with the switch: the chunk-read
+# check for the two counterexamples, the context read check for the close.
+MODEL_CONTEXT_SWITCHES := LIST_WRITE_HELD:chunk CHUNK_EXPECT_AT_REQUEST:chunk CLOSE_WRITE_UNGRANTED:read
+model_context_message_chunk := chunk read did not return the last list write
+model_context_message_read := read did not return the last write
+
 model-context-counterexamples:
 	mkdir -p $(MODEL_CONTEXT_BUILD)
-	@for switch in LIST_WRITE_HELD CHUNK_EXPECT_AT_REQUEST; do \
+	@for pair in $(MODEL_CONTEXT_SWITCHES); do \
+	  switch=$${pair%%:*}; \
+	  if [ $${pair#*:} = chunk ]; then message="$(model_context_message_chunk)"; \
+	  else message="$(model_context_message_read)"; fi; \
 	  sed "s/^  $$switch: false;/  $$switch: true;/" models/context.m > $(MODEL_CONTEXT_BUILD)/$$switch.m; \
 	  cmp -s models/context.m $(MODEL_CONTEXT_BUILD)/$$switch.m && { echo "switch $$switch not found"; exit 1; }; \
 	  rumur --threads 2 --deadlock-detection stuck $(MODEL_CONTEXT_BUILD)/$$switch.m -o $(MODEL_CONTEXT_BUILD)/$$switch.c \
 	    > /dev/null || exit 1; \
 	  gcc -std=c11 -O2 -mcx16 -o $(MODEL_CONTEXT_BUILD)/$$switch $(MODEL_CONTEXT_BUILD)/$$switch.c -lpthread || exit 1; \
 	  timeout $(MODEL_CONTEXT_LIMIT) $(MODEL_CONTEXT_BUILD)/$$switch > $(MODEL_CONTEXT_BUILD)/$$switch.log 2>&1; \
-	  if grep -q "chunk read did not return the last list write" $(MODEL_CONTEXT_BUILD)/$$switch.log; then \
+	  if grep -q "$$message" $(MODEL_CONTEXT_BUILD)/$$switch.log; then \
 	    echo "$$switch: counterexample reproduced"; \
 	  else echo "$$switch: counterexample NOT reproduced"; exit 1; fi; \
 	done

@@ -17,6 +17,7 @@ const
   -- of the counterexamples found before the rule was made.
   LIST_WRITE_HELD: false;          -- 1: a list write is taken into a source register and waits there
   CHUNK_EXPECT_AT_REQUEST: false;  -- 2: a chunk read is ordered where it is taken, not where it enters the FIFO
+  CLOSE_WRITE_UNGRANTED: false;    -- planted: a close that misses leaves C before its SRAM write is granted
 
 type
   ctx_t: 0..CONTEXTS-1;
@@ -29,7 +30,7 @@ type
   source_t: 0..SOURCES-1;
   items_t: array [item_t] of value_t;
   op_t: enum { READ, WRITE, OPEN, CLOSE };
-  phase_t: enum { LOOKUP, MISS, MODIFY };
+  phase_t: enum { LOOKUP, MISS };
   miss_t: enum { IDLE, VICTIM_READ, VICTIM_TAG, VICTIM_CLEAR, WRITE_BACK, FILL, FILL_WAIT, INSTALL };
   tag_kind_t: enum { FILL_DATA, CHUNK_DATA };
   walker_t: enum { W_IDLE, W_REQUEST, W_WAIT, W_HAVE };
@@ -214,6 +215,8 @@ var
   q_start: request_t;
   q_valid_start: boolean;
   miss_start: miss_t;
+  close_miss: boolean;
+  close_granted: boolean;
 begin
   miss_start := miss;
   index_next := index;
@@ -228,6 +231,9 @@ begin
   rsp_busy := rsp_loading | rsp_held;
   q_valid_start := q_valid;
   if q_valid then q_start := q; else undefine q_start; endif;
+  -- a close of an uncached context writes item 0 from C and takes no slot
+  close_miss := c_valid & c_phase = LOOKUP & c.op = CLOSE & !c_entry.cached;
+  close_granted := false;
   if miss = FILL | miss = FILL_WAIT then
     returned_before := miss_returned;
   else
@@ -283,7 +289,7 @@ begin
     want[k] := false;
     undefine offer[k];
   endfor;
-  if miss = WRITE_BACK then
+  if miss = WRITE_BACK | (miss = VICTIM_CLEAR & miss_dirty) then
     want[0] := true;
     offer[0].write := true;
     offer[0].address := miss_victim * ITEMS + miss_issued;
@@ -293,6 +299,12 @@ begin
     want[0] := true;
     offer[0].write := false;
     offer[0].address := c.ctx * ITEMS + miss_issued;
+    offer[0].value := 0;
+    offer[0].kind := FILL_DATA;
+  elsif close_miss then
+    want[0] := true;
+    offer[0].write := true;
+    offer[0].address := c.ctx * ITEMS;
     offer[0].value := 0;
     offer[0].kind := FILL_DATA;
   endif;
@@ -331,7 +343,9 @@ begin
   if granted then
     queue_push(offer[grant]);
     rr := (grant + 1) % SOURCES;
-    if grant = 0 then
+    if grant = 0 & close_miss then
+      close_granted := true;
+    elsif grant = 0 then
       miss_issued := miss_issued + 1;
       if miss_issued = ITEMS then
         miss_issued := 0;
@@ -368,6 +382,7 @@ begin
     miss_dirty := tags[miss_slot].dirty;
     miss := VICTIM_TAG;
   case VICTIM_TAG:
+    miss_issued := 0;
     miss := VICTIM_CLEAR;
   case VICTIM_CLEAR:
     assert index[miss_victim].cached & index[miss_victim].slot = miss_slot "victim tag does not own its slot";
@@ -375,9 +390,11 @@ begin
     write_address := miss_victim;
     write_data.cached := false;
     undefine write_data.slot;
-    miss_issued := 0;
+    -- a dirty victim's write-back may be granted in this cycle already
     if miss_dirty then
-      miss := WRITE_BACK;
+      if miss = VICTIM_CLEAR then
+        miss := WRITE_BACK;
+      endif;
     elsif full_write(c) then
       miss := INSTALL;
     else
@@ -396,6 +413,12 @@ begin
     tags_next[miss_slot].ctx := c.ctx;
     tags_next[miss_slot].dirty := false;
     c_phase_next := LOOKUP;
+    -- an open is stored as it is installed and leaves C
+    if full_write(c) then
+      for k: item_t do data_next[miss_slot][k] := 0; endfor;
+      tags_next[miss_slot].dirty := true;
+      c_done := true;
+    endif;
     miss_reset();
   else
   endswitch;
@@ -432,8 +455,13 @@ begin
           tags_next[s].dirty := true;
           c_done := true;
         case CLOSE:
-          c_phase_next := MODIFY;
+          data_next[s][0] := 0;
+          tags_next[s].dirty := true;
+          c_done := true;
         endswitch;
+      elsif c.op = CLOSE then
+        assert miss_start = IDLE "close miss while the miss engine is busy";
+        c_done := close_granted | CLOSE_WRITE_UNGRANTED;
       else
         -- the slot cache is full in every run, so a miss always has a victim
         assert miss_start = IDLE "miss while the miss engine is busy";
@@ -442,12 +470,6 @@ begin
         hand := (hand + 1) % SLOTS;
         miss := VICTIM_READ;
       endif;
-    case MODIFY:
-      -- close: the slot was read last cycle, item 0 is written cleared
-      s := c_entry.slot;
-      data_next[s][0] := 0;
-      tags_next[s].dirty := true;
-      c_done := true;
     case MISS:
     endswitch;
   endif;

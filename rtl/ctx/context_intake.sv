@@ -117,7 +117,7 @@ module context_intake (
         if (take[s]) begin
           source_op[s] <= 2'd2;
           source_ctx[s] <= ctx_close_ctx[s-8];
-          source_mask[s] <= 2'b00;
+          source_mask[s] <= 2'b01;
           source_wdata[s] <= '0;
         end
     end

@@ -58,8 +58,9 @@ module context_pipeline #(
   end
 
   // ITEM STORE: per item {poison, data[63:0]}
-  // No slot is read and written in one cycle: a slot is read only for a hit or a
-  // victim, and written only by a hit, a close or a fill, each in a cycle of its own.
+  // No slot is read and written in one cycle: a slot is read only for a read hit
+  // or a victim, and written only by a write hit, a fill or an install, each in a
+  // cycle of its own.
   logic        data_read;
   logic [9:0]  data_read_slot;
   logic [1:0]  data_write;
@@ -105,7 +106,7 @@ module context_pipeline #(
   // Q takes one request, B holds it while its index entry is read, C decides.
   // Each stage moves on only into an empty stage, so every enable comes from a
   // register and the pipeline takes a request every two cycles.
-  typedef enum logic [1:0] { LOOKUP, MISS, MODIFY } phase_t;
+  typedef enum logic { LOOKUP, MISS } phase_t;
 
   logic          q_valid, b_valid, c_valid;
   logic [1:0]    q_op, b_op, c_op;
@@ -139,7 +140,7 @@ module context_pipeline #(
   logic       hit;
   logic [9:0] hit_slot;
   logic       full_write;
-  logic       c_read_hit, c_write_hit, c_close_hit, c_miss, c_modify;
+  logic       c_read_hit, c_write_hit, c_close_miss, c_miss;
   logic       c_done;
 
   assign rsp_busy = rsp_loading || |rsp_held;
@@ -147,12 +148,14 @@ module context_pipeline #(
   assign hit_slot = c_entry[9:0];
   assign full_write = c_op == OP_WRITE && c_mask == 2'b11;
 
-  assign c_read_hit  = c_valid && c_phase == LOOKUP && hit && c_op == OP_READ && !rsp_busy;
-  assign c_write_hit = c_valid && c_phase == LOOKUP && hit && c_op == OP_WRITE;
-  assign c_close_hit = c_valid && c_phase == LOOKUP && hit && c_op == OP_CLOSE;
-  assign c_miss      = c_valid && c_phase == LOOKUP && !hit;
-  assign c_modify    = c_valid && c_phase == MODIFY;
-  assign c_done = c_read_hit || c_write_hit || c_modify;
+  // A close writes item 0 as zero, with mask 01 from the intake. On a miss it
+  // goes to the SRAM from C and takes no slot, because a closed context is not
+  // read again before its next open writes both items.
+  assign c_read_hit   = c_valid && c_phase == LOOKUP && hit && c_op == OP_READ && !rsp_busy;
+  assign c_write_hit  = c_valid && c_phase == LOOKUP && hit && c_op != OP_READ;
+  assign c_close_miss = c_valid && c_phase == LOOKUP && !hit && c_op == OP_CLOSE;
+  assign c_miss       = c_valid && c_phase == LOOKUP && !hit && c_op != OP_CLOSE;
+  assign c_done = c_read_hit || c_write_hit || (c_close_miss && sram_ready) || (miss == M_INSTALL && full_write);
 
   // INTAKE
   // A request taken from a blocked client is still served, because its client
@@ -272,9 +275,7 @@ module context_pipeline #(
           c_valid <= 1'b0;
         if (c_valid && client_blocked[c_client])
           c_drop <= 1'b1;
-        if (c_close_hit)
-          c_phase <= MODIFY;
-        else if (c_miss)
+        if (c_miss)
           c_phase <= MISS;
         else if (miss == M_INSTALL)
           c_phase <= LOOKUP;
@@ -362,10 +363,12 @@ module context_pipeline #(
           miss <= M_VICTIM_CLEAR;
         end
 
+        // the first item of a dirty victim may already be granted here
         M_VICTIM_CLEAR:
-          if (miss_dirty)
+          if (miss_dirty) begin
+            miss_issued <= sram_ready;
             miss <= M_WRITE_BACK;
-          else
+          end else
             miss <= miss_t'(full_write ? M_INSTALL : M_FILL);
 
         M_WRITE_BACK:
@@ -395,19 +398,22 @@ module context_pipeline #(
     end
 
   // SRAM REQUESTS: item 4c + k holds item k of context c, words 8c + 2k and 8c + 2k + 1
-  assign sram_valid = miss == M_WRITE_BACK || miss == M_FILL;
-  assign sram_write = miss == M_WRITE_BACK;
+  // The miss engine is idle while C holds a close miss, so the two never compete.
+  logic write_back;
+  assign write_back = miss == M_WRITE_BACK || (miss == M_VICTIM_CLEAR && miss_dirty);
+  assign sram_valid = write_back || miss == M_FILL || c_close_miss;
+  assign sram_write = write_back || c_close_miss;
 
   logic [64:0] miss_item_now;
   assign miss_item_now = miss_items[miss_issued];
 
   always_comb begin
-    if (miss == M_WRITE_BACK) begin
+    if (write_back) begin
       sram_item = {5'd0, miss_victim, 1'b0, miss_issued};
       sram_data = miss_item_now[63:0];
       sram_poison = miss_item_now[64];
     end else begin
-      sram_item = {5'd0, c_ctx, 1'b0, miss_issued};
+      sram_item = {5'd0, c_ctx, 1'b0, miss_issued && !c_close_miss};
       sram_data = '0;
       sram_poison = 1'b0;
     end
@@ -437,7 +443,7 @@ module context_pipeline #(
     if (miss == M_VICTIM_READ) begin
       data_read = 1'b1;
       data_read_slot = miss_slot;
-    end else if (c_read_hit || c_close_hit)
+    end else if (c_read_hit)
       data_read = 1'b1;
 
     data_write = '0;
@@ -455,15 +461,16 @@ module context_pipeline #(
     end else if (c_write_hit) begin
       data_write = c_mask;
       tag_write = 1'b1;
-    end else if (c_modify) begin
-      data_write = 2'b01;
-      data_write_item[0] = {data_out[0][64:1], 1'b0};
-      tag_write = 1'b1;
     end
+    // A write of both items is stored as it is installed, and leaves C at once.
     if (miss == M_INSTALL) begin
       tag_write = 1'b1;
       tag_write_slot = miss_slot;
-      tag_write_data = {1'b0, c_ctx};
+      tag_write_data = {full_write, c_ctx};
+      if (full_write) begin
+        data_write = 2'b11;
+        data_write_slot = miss_slot;
+      end
     end
   end
 

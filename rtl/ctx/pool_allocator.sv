@@ -70,7 +70,11 @@ module pool_allocator #(
 
   assign free_port = (free_valid == 2'b11) ? free_turn : free_valid[1];
   assign freed = free_chunk[free_port];
-  assign stack_room = 32'(stack_count) + 32'(fetching) + (alloc_any && from_stack ? 0 : 1) <= STACK_DEPTH;
+  // Both sums come from flops, so that the pop only selects between them.
+  logic room_after_pop, room_without_pop;
+  assign room_after_pop   = 32'(stack_count) + 32'(fetching) <= STACK_DEPTH;
+  assign room_without_pop = 32'(stack_count) + 32'(fetching) < STACK_DEPTH;
+  assign stack_room = (alloc_any && from_stack) ? room_after_pop : room_without_pop;
   // Frees wait in the cycle a fetched link returns, which pushes its own chunk,
   // and no spill moves the list head while a fetch of it is in flight.
   assign free_push = |free_valid && !link_valid && stack_room;

@@ -879,6 +879,14 @@ module tb_command_unit;
 
   longint port_rst_fall;
 
+  // the open engine's record write for one tag
+  logic [10:0] record_watch_tag = '1;
+  bit          record_watched = 1'b0;
+
+  always @(posedge clk)
+    if (dut.first_write && dut.block_tag == record_watch_tag)
+      record_watched = 1'b1;
+
   task automatic port_reset(output longint busy_cycles);
     longint start;
     @(negedge clk);
@@ -1288,7 +1296,7 @@ module tb_command_unit;
   // 99 us from port_rst, the watchdog taking the first of the 100 us
   localparam longint RECORD_BUDGET = 99 * CLOCK_MHZ;
 
-  task automatic test_reset_full(input int interval, input bit budget_checked);
+  task automatic test_reset_full(input int interval, input bit budget_checked, input int release_stalls);
     longint busy, start, last_record, held_sent, held_taken, released;
     int lanes [4];
     int pool_before, late_drops;
@@ -1332,7 +1340,7 @@ module tb_command_unit;
     if (busy > last_record + 4)
       fail($sformatf("scan_busy fell %0d cycles after the last status record", busy - last_record));
     status_interval = 1;
-    stall_percent = 25;
+    stall_percent = release_stalls;
 
     // a block for the last tag, still waiting for its release, right after the reset
     held = random_block(2047, 1'b0, 2, 20);
@@ -1362,8 +1370,9 @@ module tb_command_unit;
         if (!lane_dropped[tag] || (tag % 5 != 0 && !tracker_aborted[tag]))
           fail($sformatf("tag %0d released after the reset without its lane drop or tracker abort", tag));
       end
-    $display("  all contexts and chunks released %0d cycles (%.1f us) after the port reset ended, %0d with lane drops",
-             released, real'(released) / CLOCK_MHZ, late_drops);
+    $display("  all contexts and chunks released %0d cycles (%.1f us, %.1f a close) after the port reset ended, %0d with lane drops, %0d %% stalls",
+             released, real'(released) / CLOCK_MHZ, real'(released) / 2048.0, late_drops, release_stalls);
+    stall_percent = 25;
     exch_timeout_us = 20'd1000;
     foreach (read_starts[i])
       read_starts.delete(i);
@@ -1570,17 +1579,26 @@ module tb_command_unit;
     check_released("hazards");
 
     // a port reset at each point of an open
+    // The record can still be written in the cycles before the unit's copy of
+    // the reset rises, so the expectation is set from the record write itself.
     for (int k = 0; k < 6; k++) begin
       c = random_block(570 + k, k % 2, 8, 60);
       ctx_hold_off = (k == 3) ? 30 : 0;
+      record_watch_tag = 11'(570 + k);
+      record_watched = 1'b0;
       send_background(c);
       repeat (wait_cycles[k]) @(posedge clk);
-      @(negedge clk);
-      if (dut.open_recorded) begin
-        generation[570 + k] = generation[570 + k] + 3'd1;
-        expect_record(570 + k, ST_LINK_LOST, 0, 1'b0, k % 2, 32'hFFFF_FFFF);
-      end
-      port_reset(reset_busy);
+      fork
+        port_reset(reset_busy);
+        begin
+          wait (dut.port_reset === 1'b1);
+          repeat (3) @(negedge clk);
+          if (record_watched) begin
+            generation[570 + k] = generation[570 + k] + 3'd1;
+            expect_record(570 + k, ST_LINK_LOST, 0, 1'b0, k % 2, 32'hFFFF_FFFF);
+          end
+        end
+      join
       wait_sender();
       wait_quiet($sformatf("port reset %0d cycles into an open", wait_cycles[k]));
       wait_released($sformatf("port reset %0d cycles into an open", wait_cycles[k]));
@@ -1653,9 +1671,9 @@ module tb_command_unit;
     test_failures();
     test_timeout();
     test_reset_unacknowledged();
-    test_reset_full(1, 1'b1);
-    test_reset_full(2, 1'b1);
-    test_reset_full(11, 1'b0);
+    test_reset_full(1, 1'b1, 25);
+    test_reset_full(2, 1'b1, 0);
+    test_reset_full(11, 1'b0, 25);
     test_reset_during_release();
 
     $display("opened %0d, failed %0d, dropped %0d, log entries %0d, responses %0d, records %0d",

@@ -172,7 +172,8 @@ module tb_context_unit;
   endfunction
 
   function automatic void accept_close(input logic [11:0] c);
-    ghost[c][0][0] = 1'b0;
+    ghost[c][0] = '0;
+    poisoned[c][0] = 0;
   endfunction
 
   // a response against the oldest read of its client
@@ -255,6 +256,8 @@ module tb_context_unit;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  bit [1:0] port_rst_booked = '0;     // port_rst as the last edge's bookkeeping saw it
+
   // One process does all the bookkeeping of an edge, responses first.
   always @(posedge clk) begin
     #1;
@@ -280,13 +283,18 @@ module tb_context_unit;
       end
     end
 
-    // a port reset drops the streams' requests and the responses they wait for
-    for (int p = 0; p < 2; p++)
+    // A port reset drops the streams' requests and the responses they wait
+    // for. A response can still be taken in the cycle port_rst rises, and it
+    // is checked at the next edge, so the expectations are cleared only then.
+    for (int p = 0; p < 2; p++) begin
       if (port_rst[p])
         for (int role = 1; role < 3; role++) begin
           ctx_req_valid[3*p+role] = 1'b0;
-          expect_clear(3*p + role);
+          if (port_rst_booked[p])
+            expect_clear(3*p + role);
         end
+      port_rst_booked[p] = port_rst[p];
+    end
 
     // new requests
     if (traffic != 0)
@@ -364,6 +372,13 @@ module tb_context_unit;
     ctx_open_valid[p] = 1'b1;
     ctx_open_ctx[p] = c;
     do step(); while (ctx_open_valid[p] === 1'b1);
+  endtask
+
+  task automatic context_close(input int p, input logic [11:0] c);
+    step();
+    ctx_close_valid[p] = 1'b1;
+    ctx_close_ctx[p] = c;
+    do step(); while (ctx_close_valid[p] === 1'b1);
   endtask
 
   task automatic drain(input int client);
@@ -739,6 +754,44 @@ module tb_context_unit;
       evict_all(2048);
       context_read(4, 12'd20);
       drain(4);
+    end
+
+    // CLOSES OF UNCACHED CONTEXTS: 2,048 closes in open order, the first 1,024
+    // of them evicted, back to back from port A. An evicted context is closed
+    // in the SRAM with no fill, and reads back with item 0 clear and item 1 kept.
+    scenario = "close without fill";
+    begin
+      automatic logic [255:0] value = random_data();
+      automatic int words_before;
+      automatic longint start;
+      context_open(0, 12'd450);
+      context_write(0, 12'd450, 8'h03, value);
+      evict_all(0);
+      words_before = context_words_read;
+      start = cycle;
+      @(posedge clk);
+      #2;
+      ctx_close_valid[0] = 1'b1;
+      ctx_close_ctx[0] = 12'd512;
+      for (int k = 1; k <= 2048; k++) begin
+        do begin
+          @(posedge clk);
+          #2;
+        end while (ctx_close_valid[0] === 1'b1);
+        if (k < 2048) begin
+          ctx_close_valid[0] = 1'b1;
+          ctx_close_ctx[0] = 12'(512 + k);
+        end
+      end
+      $display("2048 closes, 1024 of them uncached, in %0d cycles", cycle - start);
+      if (context_words_read != words_before)
+        fail($sformatf("closes of uncached contexts read %0d context words", context_words_read - words_before));
+      context_close(0, 12'd450);
+      context_read(1, 12'd450);
+      context_read(1, 12'd1000);
+      context_read(2, 12'd2000);
+      drain(1);
+      drain(2);
     end
 
     // POOL: exhaustion, spill to and fetch from the SRAM free list

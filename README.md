@@ -79,10 +79,9 @@ Open: everything in the known-issues list below.
 | A read whose response never arrives, or whose tag bytes have a parity error, waits for ever (`read_response_lost`, `read_tag_parity` fail) | there is no read timeout in the design as it stands |
 | A read stopped by an abort or a failure after sending data gives a response that names no last bulk frame (`read_parity_error`, `read_abort_names_frame` fail) | the read stream does not report the sequence number of a stopped exchange's last frame |
 | The rate runs miss (cf41f65): `r1_rate_64` 132 MB/s in and 125 out per port (output bus 22 %), `r1_rate_128` 237 and 204 (41 %), `r6_short_reversed` 346 MB/s of data against 391, `sram_corner` 175 and 164 MB/s at 52.1 M SRAM accesses/s | the read scheduler holds each read start for about 48 cycles (two walker lookups and the back end's reservation round trip), the open engine waits for it, and the inbound link then stalls; in `r6_short_reversed` the write stream's front end is the limit; the SRAM corner is not reached |
-| One-block exchanges complete at 2.7 M/s per port (`small_io_rate`, cf41f65) against 3.85 M/s, and responses leave up to 19.2 us after their last byte against 4 us | the open waits for the read stream to take each read start, a write's data frame waits for the verdict of the block ahead of it, and the context unit is about 97 % used in the mixed corner (arithmetic) |
-| `r11_clock_loss_2048` fails: `POOL_FREE` is 175 chunks short 600 us after the relock (the 2,048 status records themselves leave within the 100 us bound) | the background release closes each exchange through a context cache miss, about 29 cycles each (665 us for 2,048); the specification bounds only the status records, so the scenario should poll `POOL_FREE` to the end of the release, which the cache model can't do yet; a close that writes both items without a fill would take about 11 cycles (arithmetic) |
+| One-block exchanges complete at 2.77 M/s per port (`small_io_rate`, 31359d0 with the changes of the context cache note; 2.7 M/s at cf41f65) against 3.85 M/s, and responses leave up to 20.2 us after their last byte against 4 us; writes alone reach 2.95 M/s against 3.71 | the open waits for the read stream to take each read start, and a write's data frame waits for the verdict of the block ahead of it; with a deep start queue in a scratch copy and the shorter context misses (31359d0 with the changes of the context cache note), one-block writes alone still take 32.1 cycles each, because the tracker takes the next open only after the previous data frame and acknowledges it when done |
 | Out of context, units short of a third above their clock: port streams 98.2/97.4 MHz (seeds 1/2, the write side of 848a21a with the four-slot read side) and walker port 113.6/109.8 MHz against 120, and the command unit at 118.98 MHz on seed 2; the back-end's bei side is only 2 to 4 % above 178 MHz | the read stream's slot choice and exchange pick, the walker's loop state into its search-store address and the command unit's table arbiter into the response queue are mostly routing |
-| The context cache keeps no SEC-DED on chip | the read response, the victim write-back and the close's change of item 0 would each need a decode; by our count of the pipeline that costs every read hit a cycle; not attempted |
+| The context cache keeps no SEC-DED on chip | the read response and the victim write-back would each need a decode; by our count of the pipeline that costs every read hit a cycle; not attempted |
 | While the cache chip's clock is stopped, a read exchange whose next request was not yet sent ends only when the clock returns | each request needs the input side's acknowledgement of its reservation; nothing fails those exchanges early |
 | The write stream's fragment search can hold its commits for up to about 370 cycles in the worst arrival order | three-cycle probes over candidates filtered by four tag bits; not measured in a testbench run |
 | The interface specification still says a reused tag is held at most 1 us, does not say that `RESOURCE` can be returned while the other port's block in flight holds one chunk, and does not say how the cache chip learns of an adapter reset caused by a PLL or the input bus watchdog | the command unit now holds such a block up to about 5 us; a reset can cut a message on the output bus, which the testbench accepts as cut |
