@@ -81,6 +81,8 @@ A chunk reader's ``chunk_read_ready`` and ``chunk_data_valid`` are flops, loaded
 
 A chunk read is the index entry (item ``0x4000 + 16c + e``), then the 16 descriptors of the chunk it names (``0x14000 + 16n + i``). An entry with an uncorrectable error, or one that names a chunk beyond the pool, gives 16 descriptors flagged in error.
 
+A port reset discards the reader's returns while any read is outstanding. The reader is back in ``IDLE`` once the last descriptor read has entered the FIFO, and the walker may by then have taken every item returned, so the outstanding count, not the buffer count, says whether returns are still due.
+
 Pool allocator
 --------------
 

@@ -61,14 +61,14 @@ A fill takes, in this order:
 - the first unpinned way from the set's hand on that the loop is not using;
 - any way the loop is not using.
 
-A new exchange takes a free line, or else the line at the line hand, skipping the line of a request in progress. Evicting or dropping a line clears its chunks. Each line record has a bit per index entry that is set when a chunk of that entry is stored, and the clear visits only the sets of those entries, one per cycle after a cycle to choose the first (``M_PICK``, then ``M_CLEAR``). The bits are not cleared when a single chunk is evicted, which costs at most a clear cycle that finds nothing. A line with one chunk is therefore cleared in 2 cycles, and one with 16 in 17, against 32 before. Index entries of a line are kept as long as the line, so a chunk evicted and read again costs no search knowledge.
+A new exchange takes a free line, or else the line at the line hand, skipping the line of a request in progress. The hand moves past the line it evicts, in the cycle the eviction is decided (``M_LINE_USE``), so the lines are replaced in turn. Evicting or dropping a line clears its chunks. Each line record has a bit per index entry that is set when a chunk of that entry is stored, and the clear visits only the sets of those entries, one per cycle after a cycle to choose the first (``M_PICK``, then ``M_CLEAR``). The bits are not cleared when a single chunk is evicted, which costs at most a clear cycle that finds nothing. A line with one chunk is therefore cleared in 2 cycles, and one with 16 in 17, against 32 before. Index entries of a line are kept as long as the line, so a chunk evicted and read again costs no search knowledge.
 
 A drop is answered as soon as the line is invalid (``M_DROP_DONE``, three cycles after the manager takes it), and the clear follows. The manager takes nothing else until the clear ends, so no new line can reuse the dropped one before its chunks are gone, and no lookup reaches them meanwhile because the line is invalid.
 
 Chunks arrive from two sources, with the same pipeline for both:
 
 - ``lane_fill`` from the command unit, which writes lists through. The command unit starts a chunk only while ``lane_room`` is high and never waits for it. Once a chunk has started, ready may drop for up to about 30 cycles while a line is cleared and a way chosen.
-- ``chunk_read`` from the context unit, on a miss or a prefetch. One read per walker is outstanding. A miss waits for an outstanding prefetch first.
+- ``chunk_read`` from the context unit, on a miss or a prefetch. One read per walker is outstanding. A miss waits for an outstanding read first.
 
 A chunk that is already present is taken and discarded. A chunk read still outstanding when its exchange is dropped is discarded when it returns, so a context reopened with a new list never sees the old one.
 
@@ -76,6 +76,13 @@ Pinning and prefetch
 --------------------
 
 At the end of every map the lane pins the chunk in which the frame ended, one pinned chunk per line. If the following chunk is neither present nor the end of the list, it is read at once. Pins only steer replacement. A set whose four ways are pinned still gives one up, so a lane can never fill with pinned chunks and stall.
+
+Parked requests
+---------------
+
+A map and a ``next`` use separate output queues, so neither has to wait for a miss of the other kind. A request that misses before it has stepped, or that starts again for the next chunk's ``head`` bit, is parked once its chunk read is issued (``park`` is ``P_MAP`` or ``P_NEXT``). The loop then takes only requests of the other kind. When the read has completed and the loop is idle, the parked request returns as from a miss, through ``L_MISS_WAIT`` and the context table, and starts again from its line.
+
+A parked request keeps its context, its resume point, its skip count and whether its hint was tried. Every other field it needs (offset, words, hint) is written only by maps, and ``rq_block`` only by ``next`` requests, so the other kind leaves them alone. A miss in the middle of a walk (``R_CHUNK``, ``R_CROSS``) still waits in ``L_MISS_WAIT``, as does a miss of the other kind while a request is parked, because one read per walker is outstanding. Every drop waits while a request is parked, which saves a context compare and lasts one chunk read at most. The line hand does not skip the parked request's line, so a new exchange can evict it, and the request then misses again when it returns.
 
 The map loop
 ------------
@@ -129,7 +136,7 @@ One step every two cycles gives 45 M steps/s per walker at 90 MHz. The worst cas
 - Write stream: 160-byte frames (40 words) over 64-byte blocks (17 words with the trailer). At 3.6 Gb/s that is 2.81 M frames/s. A frame touches 40/17 + 16/17 = 3.29 descriptors on average and four at most. Reversed within every window of 16 frames, nearly every frame searches.
 - Read stream: 64-byte blocks at 3.6 Gb/s, so 6.62 M descriptors/s, each one ``next`` of two reads.
 
-A frame that searches costs at most 32 cycles: 3 to take the request and route it, 8 x 2 for the probes, 2 to look up the chunk, 3 to start and end the chunk search, and 4 x 2 for the steps. A ``next`` costs 9 cycles. Per port that is 2.81 M x 32 = 90 M cycles/s for maps and 6.62 M x 9 = 60 M cycles/s for descriptor reads, 150 M cycles/s against the 180 M of two walkers (83 %), when the exchanges are spread over both walkers. One walker alone cannot carry a whole port in this case. The spread relies on the command unit's least-loaded lane choice over the four lanes, and on each stream keeping requests for both walkers in flight: the walker port takes up to four map and four ``next`` requests before it blocks.
+A frame that searches costs at most 32 cycles: 3 to take the request and route it, 8 x 2 for the probes, 2 to look up the chunk, 3 to start and end the chunk search, and 4 x 2 for the steps. A ``next`` costs 8 cycles, because its chunk lookup starts in ``L_ROUTE``. Per port that is 2.81 M x 32 = 90 M cycles/s for maps and 6.62 M x 8 = 53 M cycles/s for descriptor reads, 143 M cycles/s against the 180 M of two walkers (79 %), when the exchanges are spread over both walkers. One walker alone cannot carry a whole port in this case. The spread relies on the command unit's least-loaded lane choice over the four lanes, and on each stream keeping requests for both walkers in flight: the walker port takes up to four map and four ``next`` requests before it blocks.
 
 The testbench's rate run measures this case on four exchanges in four lanes, with the read stream working four more exchanges in the same lanes. It fails when either rate is below the need (2.8125 M frames/s and 6.62 M descriptors/s). ``walker-rate-plant`` runs it once with the frame need raised to 4.0 M and expects that failure.
 
@@ -139,25 +146,29 @@ The testbench's rate run measures this case on four exchanges in four lanes, wit
    * - Case
      - Base commit 0c6d0d1
      - Base commit 43cae00
+     - Commit 98abad9
      - With the changes described here
      - Needed per port
    * - reversed 160-byte frames, four lanes
      - 3.10 M frames/s
      - 2.96 and 2.99 M frames/s
      - 3.34 and 3.35 M frames/s
+     - 3.52 and 3.52 M frames/s
      - 2.81 M frames/s
    * - in-order descriptor reads, same lanes at once
      - 7.36 M descriptors/s
      - 7.02 and 7.08 M descriptors/s
      - 7.92 and 7.94 M descriptors/s
+     - 8.35 and 8.34 M descriptors/s
      - 6.62 M descriptors/s
    * - reversed 160-byte frames, one walker alone
      - 29.1 cycles per frame
      - 29.1 cycles per frame
      - 29.1 cycles per frame
+     - 29.1 cycles per frame
      - 
 
-The margin is now 19 % on frames and 20 % on descriptors, up from 5 % and 6 % at 43cae00. The loop itself is as fast as before (29.1 cycles per frame). The boundary buffers of 43cae00 cost latency outside the loop: a response waits a cycle for its check and another in the buffer, and the port's order queues, which allow four requests of each kind in flight, fill sooner. We have not traced where the rate run gains it back. With seed 1, the copy that clears all 16 entries' sets of a line (``walker-drop-plant``) reaches 3.18 M frames/s and the copy with the half-rate chunk buffer (``walker-chunk-plant``) 3.33 M, so most of the gain comes with the shorter line clears. The descriptor reads finish last in the run, so both figures are limited by them. The rate run measures the case with the exchanges spread evenly, which is what the least-loaded lane choice aims at but does not guarantee.
+With the changes described here the margin is 25 % on frames and 26 % on descriptors, from 19 % and 20 % at 98abad9. The ``next`` lookup saves a cycle per descriptor, and parked requests let one kind go on while the other waits for a chunk. We have not separated their shares. At 98abad9 the margin was up from 5 % and 6 % at 43cae00. The loop itself is as fast as before (29.1 cycles per frame). The boundary buffers of 43cae00 cost latency outside the loop: a response waits a cycle for its check and another in the buffer, and the port's order queues, which allow four requests of each kind in flight, fill sooner. We have not traced where the rate run gains it back. With seed 1, the copy that clears all 16 entries' sets of a line (``walker-drop-plant``) reaches 3.18 M frames/s and the copy with the half-rate chunk buffer (``walker-chunk-plant``) 3.33 M, so most of the gain comes with the shorter line clears. The descriptor reads finish last in the run, so both figures are limited by them. The rate run measures the case with the exchanges spread evenly, which is what the least-loaded lane choice aims at but does not guarantee.
 
 At the top level the drop and the chunk input matter more than the loop. Both top-level builds below differ only in the walker's RTL, and both runs miss their targets in the command unit and the context unit as well (``make test-top-long``, seed 1, and ``make test-top-profile`` on port A):
 
@@ -166,7 +177,7 @@ At the top level the drop and the chunk input matter more than the loop. Both to
 
    * - Scenario and figure
      - Base commit 43cae00
-     - With the changes described here
+     - Commit 98abad9
    * - ``small_io_rate``, exchanges per port
      - 1.29 and 1.28 M/s
      - 1.72 and 1.72 M/s
@@ -187,6 +198,71 @@ At the top level the drop and the chunk input matter more than the loop. Both to
      - 0.1 %
 
 In ``small_io_rate`` the walker no longer misses at all. At 43cae00 its manager spent 27 % of the time clearing lines for drops, during which ``lane_room`` is low, and we take it that the command unit then skipped the list's write-through, so the loop read those chunks back from the SRAM. In ``sram_corner`` the chunk reader, not the walker, now sets the pace of a miss.
+
+Chunk misses in ``sram_corner``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sram_corner`` parks 1,920 exchanges per port, then sends the data of every 20th in two halves while reads of 16 64-byte blocks run. Every data frame meets a context and a lane line that are cold. We profiled it on port A at base commit 31359d0, with the walker's ``park`` state added to the profile (``make test-top-profile TOP_PROFILE=sram_corner``, seed 1), and found three causes in the walker:
+
+- The line hand never moved. It was advanced when the new line became valid, and only if no line was free then, but the evicted line itself is free at that point. So whenever no line was free, a new exchange evicted the line given out last. Drops free a line now and then, so the lines kept their old exchanges while new ones displaced each other. A read list written through at open was often evicted before its first ``next`` (in one traced case 356 cycles after it was stored), and read back from the SRAM. The hand now moves past the line it evicts, in ``M_LINE_USE``.
+- A map that missed held its walker's loop in ``L_MISS_WAIT`` for the whole chunk read, about 85 cycles, and every ``next`` for that walker waited behind it. Requests are now parked (see Parked requests).
+- A ``next`` looked its chunk up a cycle later than a map looks up its hint's chunk. ``L_ROUTE`` now starts the lookup for both, and ``L_NEXT_LOOK`` is gone.
+
+Walker 1 is almost idle in both runs. We take it that the command unit's lane choice puts the busy exchanges of this run on lane 0, because the parked exchanges filled the lanes in turn and the 96 chosen tags are multiples of 20. A port-level hash of the tag spread them over both walkers in a scratch build, but ``lane_room`` then has to be the room of both walkers, which cut the write-through of the walker testbench from 1,324 to 483 chunks, and the run gained only 3 % with the other changes in. It is not part of this change.
+
+.. list-table:: ``sram_corner``, measuring window (seed 1)
+   :header-rows: 1
+
+   * - Figure
+     - Base commit 31359d0
+     - With the changes described here
+   * - payload in and out, port A
+     - 175.0 and 163.7 MB/s
+     - 283.7 and 272.3 MB/s
+   * - payload in and out, port B
+     - 169.7 and 154.2 MB/s
+     - 291.3 and 283.5 MB/s
+   * - SRAM accesses (load)
+     - 52.1 M/s (41.7 %)
+     - 56.5 M/s (45.2 %)
+   * - chunk reads, port A
+     - 349 in 63,642 cycles
+     - 172 in 38,066 cycles
+   * - core cycles per ``next`` (``walker.next``)
+     - 37.5
+     - 22.6
+   * - core cycles per map (``walker.map``)
+     - 342.2
+     - 211.5
+   * - walker 0 loop in ``L_MISS_WAIT`` or ``L_MISS``
+     - 46.5 %
+     - under 1 %
+   * - walker 0 with a parked map
+     - 
+     - 33.9 %
+
+No ``next`` is parked in the new run, so nearly every chunk read is for a map, and both runs make nearly all of them in walker 0. Per chunk read, from the profile's state counts, a miss spends its cycles as follows (port A, cycles per read; the store manager's ``M_BEATS`` also counts write-through chunks, so it is left out):
+
+.. list-table:: Where a chunk miss goes
+   :header-rows: 1
+
+   * - Step
+     - Base commit 31359d0
+     - With the changes described here
+   * - chunk reader waits for the SRAM grant of the index entry (``ENTRY``)
+     - 3.1
+     - 3.5
+   * - index entry round trip (``ENTRY_WAIT``)
+     - 13.9
+     - 14.2
+   * - 16 descriptor reads issued (``DESCRIPTORS``)
+     - 34.6
+     - 24.6
+   * - the request waits for its chunk (``L_MISS_WAIT``, or parked)
+     - 85
+     - 75
+
+The rest of a miss is the return of the last descriptors through the SRAM crossing (about 16 cycles), the reader's buffer and head and the port's buffer (4), the store manager's pipeline (about 7) and the return of the request to its line (3). We have not traced why the descriptor reads issue faster in the new run. Two dependent SRAM round trips and 17 items at 1.44 core cycles each (two SRAM words per item) are most of a miss, so it cannot get much shorter in the walker. What limits the run now lies outside it: the write stream maps one frame at a time, so each 544-byte frame waits a whole miss and a context fill before its data moves, and the read scheduler sends one ``next`` at a time and waits about 23 cycles for each.
 
 Interfaces
 ----------
@@ -267,6 +343,7 @@ Verification
 - A copy of the walker that clears all 16 entries' sets of a line, however few chunks it has (``walker-drop-plant``), which the drop check below must fail.
 - A copy of the port whose ``chunk_data`` buffer takes a beat every other cycle (``walker-chunk-plant``), which the chunk read check below must fail.
 - A copy of the walker that takes the context table's line without checking the line's context (``walker-context-plant``), which the testbench must fail.
+- A copy of the walker whose line hand stays where it is (``walker-hand-plant``), which the line hand check below must fail.
 - The rate run with the frame need raised above what the walkers reach, which must fail.
 
 Two checks bound the cost of drops and chunk reads:
@@ -274,9 +351,11 @@ Two checks bound the cost of drops and chunk reads:
 - Each of the 48 drops after the line pressure phase waits until the loops and store managers of both walkers are idle and no chunk read is outstanding, then is timed from its offer. The port must be able to take the next drop within 8 cycles (6 are measured), and both walkers must be idle again within 12 (at most 10 are measured, for lines of up to three chunks). The design before the entry bits took 38 cycles for both.
 - For every chunk read, the context unit model offers a beat in every cycle, and beats 2 to 16 must be taken in 14 cycles. The first two beats are left out, because they wait in the buffer while the store manager chooses a way. The design with a one-register buffer took 28.
 
+While the line pressure phase opens and maps its 48 exchanges in lane 3, the testbench records the lines walker 1 evicts. There must be at least two evictions, and they must take as many different lines as there are evictions, up to 16, because the hand moves past every line it evicts. ``walker-hand-plant`` makes 20 evictions there, all of one line.
+
 The testbench checks ``seg_command_end`` on every trailer segment against the model's first-of-command flags. Where the next descriptor is uncorrectable in one of its two sources (the fill or the chunk read), either value is accepted, because the testbench does not know which source the walker loaded. It counts the command ends, those at a chunk's last block, and the chunk reads made for one, and fails if any of them is zero.
 
-The testbench waits for ``lane_room`` after the first reset before it fills, and fails if that takes more than 40 cycles. It has been run with seeds 1 to 5 on this design, all passing. A first version of the drop check, which waited only for the managers, failed once on seed 4 with 38 cycles. We did not trace that drop, and the check now also waits for the loops and for outstanding chunk reads. Icarus 13 compiles the walker's RTL, with warnings only, which took a temporary variable in ``secded72_pkg``, packed arrays for the ways' slot records and ``if`` statements in place of conditional expressions between enumeration values.
+The testbench waits for ``lane_room`` after the first reset before it fills, and fails if that takes more than 40 cycles. It has been run with seeds 1 to 5 at 98abad9, and with seeds 1 to 3 with the changes described here, all passing. A first version of the drop check, which waited only for the managers, failed once on seed 4 with 38 cycles. We did not trace that drop, and the check now also waits for the loops and for outstanding chunk reads. Icarus 13 compiles the walker's RTL, with warnings only, which took a temporary variable in ``secded72_pkg``, packed arrays for the ways' slot records and ``if`` statements in place of conditional expressions between enumeration values.
 
 The testbench also checks that no store address is read and written in the same cycle by a read whose data an evaluation takes, which is what allows the block RAMs to be built without collision logic. The other reads may meet a write, and their data is then undefined and unused. It also checks that the chunk lookup key never moves in the cycle before a step's evaluation, because that evaluation uses the registered lookup result without comparing its key.
 
@@ -308,13 +387,18 @@ Area
      - 6,499
      - 132
      - 32
-   * - with the changes described here
+   * - base commit 31359d0
      - 10,940
      - 5,722
      - 172
      - 36
+   * - with the changes described here
+     - 10,951
+     - 5,764
+     - 172
+     - 36
 
-The aim was 7,500 logic cells per port, and it is not met. Each step below was run through the testbench, packed and placed on both seeds. The cell counts of one design move by about 100 between syntheses, so small differences are noise.
+The changes described here add 11 logic cells and 42 flip-flops per port, mostly the parked request's context, resume point and skip count in each walker. Intermediate versions, with a context compare in the drop check and the line hand skipping the parked request's line, gave 11,070 to 11,161 logic cells. We left both out, because the count moves by about 100 between syntheses and the growth allowed for this change was 150 logic cells per port. The aim was 7,500 logic cells per port, and it is not met. Each step below was run through the testbench, packed and placed on both seeds. The cell counts of one design move by about 100 between syntheses, so small differences are noise.
 
 .. list-table:: Steps (cells after packing, fmax on seeds 1 and 2)
    :header-rows: 1
@@ -389,11 +473,16 @@ The aim was 7,500 logic cells per port, and it is not met. Each step below was r
      - 5,720
      - 114.1 MHz
      - 109.5 MHz
-   * - whether a step's record goes out registered in the wait cycle (this design)
+   * - whether a step's record goes out registered in the wait cycle (base commit 31359d0)
      - 10,940
      - 5,722
      - 113.6 MHz
      - 109.8 MHz
+   * - line hand, parked requests, ``next`` lookup started in ``L_ROUTE`` (this design)
+     - 10,951
+     - 5,764
+     - 108.4 MHz
+     - 107.3 MHz
 
 The boundary buffers cost about 600 cells, and the LUT RAM tables, narrower state and one-register buffers won back about 900. The full-rate ``chunk_data`` buffer, the entry bits and their clear logic added about 400 cells, and the context table took out about 740 logic cells and 880 flip-flops (the 32 contexts of 12 bits, their compare and its encoders) for four EBRs per port. No count, width, table size or check was cut. The design now uses 8 more EBRs than before, about 154 of the device's 208.
 
@@ -414,9 +503,12 @@ Timing
    * - base commit 43cae00
      - 105.3 MHz
      - 115.1 MHz
-   * - with the changes described here
+   * - base commit 31359d0
      - 113.6 MHz
      - 109.8 MHz
+   * - with the changes described here
+     - 108.4 MHz
+     - 107.3 MHz
 
 The goal of 120 MHz is not met. The changes that moved the worst path, each measured on both seeds:
 
@@ -431,6 +523,8 @@ The goal of 120 MHz is not met. The changes that moved the worst path, each meas
 - Whether a step's record goes out (``emitted >= skip``) is registered in the wait cycle. With the full-rate chunk buffer and the entry bits alone, that compare headed the worst path on both seeds, through the step's decision into the walk state (99.6 MHz on seed 2).
 
 On the last run both seeds end at the search store's read address. The path starts at the loop's state, runs through the choice of the next read (``search_read_address``, the probe and step addresses) and takes 3.1 ns of routing on its last hop to the EBR's address pins (8.8 ns on seed 1 with seven logic levels, 9.1 ns on seed 2 with eight, of which 1.8 and 2.0 ns are logic). On seed 1 of the run with the context table alone, the worst path ran from the loop state through the context table's read address (the key choice) into that EBR (8.8 ns). The two seeds differ by 4 to 10 MHz on one netlist, so a single run of a step says little.
+
+The changes described here cost about 2 MHz. On four seeds the walker port reaches 108.4, 107.3, 108.7 and 112.2 MHz, against 113.6, 109.8, 109.4 and 111.8 MHz for the netlist of base commit 31359d0 (seeds 3 and 4 were placed for this comparison only). The worst paths are of the kinds the base runs show: from the loop state through the eviction check into a slot record's write enable (seeds 1 and 3, and seed 3 of the base), through the choice of the next read into the search store's address (seed 2), through the choice of the context table's key into that EBR's address (seed 4), and from the line record through the route check into the loop's decisions (seed 4 of the base). The parked request adds terms to the request accept and the drop check, and to ``pick_next``, which chooses the context table's key, so it lies on the seed 4 path.
 
 The next steps for timing:
 

@@ -6,9 +6,10 @@ WALKER_EPOCHS ?= 60
 WALKER_SEED ?= 1
 
 .PHONY: test-walker lint-walker walker-plant walker-end-plant walker-rate-plant walker-drop-plant walker-chunk-plant \
-  walker-context-plant pack-walker time-walker
+  walker-context-plant walker-hand-plant pack-walker time-walker
 
-test-walker: lint-walker walker-plant walker-end-plant walker-drop-plant walker-chunk-plant walker-context-plant
+test-walker: lint-walker walker-plant walker-end-plant walker-drop-plant walker-chunk-plant walker-context-plant \
+  walker-hand-plant
 	mkdir -p $(WALKER_BUILD)
 	verilator $(WALKER_SIM_FLAGS) --top-module secded72_tb -Mdir $(WALKER_BUILD)/secded -o secded72_tb \
 	  rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv tests/walker/secded72_tb.sv
@@ -113,6 +114,25 @@ walker-context-plant:
 	  grep "FAIL" $(WALKER_BUILD)/context_plant/run.log | head -3; echo "planted unchecked context table detected"; \
 	else \
 	  cat $(WALKER_BUILD)/context_plant/run.log; exit 1; \
+	fi
+
+# The testbench must fail on a copy of the walker whose line hand stays where it is,
+# so that every eviction takes the same line.
+walker-hand-plant:
+	mkdir -p $(WALKER_BUILD)/hand_plant
+	sed 's/line_hand <= victim_q + 5.d1;/line_hand <= line_hand;/' rtl/walker/walker_lane.sv \
+	  > $(WALKER_BUILD)/hand_plant/walker_lane.sv
+	! cmp -s rtl/walker/walker_lane.sv $(WALKER_BUILD)/hand_plant/walker_lane.sv || { echo "plant did not apply"; exit 1; }
+	verilator $(WALKER_SIM_FLAGS) --top-module walker_tb -Mdir $(WALKER_BUILD)/hand_plant/obj -o walker_tb \
+	  $(WALKER_VLT) rtl/pkg/zhpf_pkg.sv rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv rtl/walker/walker_skid.sv \
+	  $(WALKER_BUILD)/hand_plant/walker_lane.sv rtl/walker/walker_port.sv tests/walker/walker_tb.sv \
+	  > $(WALKER_BUILD)/hand_plant/build.log 2>&1 || { cat $(WALKER_BUILD)/hand_plant/build.log; exit 1; }
+	if $(WALKER_BUILD)/hand_plant/obj/walker_tb +epochs=0 > $(WALKER_BUILD)/hand_plant/run.log 2>&1; then \
+	  echo "planted still line hand was not detected"; exit 1; \
+	elif grep -q "FAIL line hand" $(WALKER_BUILD)/hand_plant/run.log; then \
+	  grep "FAIL line hand" $(WALKER_BUILD)/hand_plant/run.log | head -3; echo "planted still line hand detected"; \
+	else \
+	  cat $(WALKER_BUILD)/hand_plant/run.log; exit 1; \
 	fi
 
 # The rate check must fail when the needed frame rate is set above what the walkers reach.

@@ -97,6 +97,7 @@ public_flat_rd -module "port_streams" -var "verdict_room"
 public_flat_rd -module "read_stream" -var "sched_state"
 public_flat_rd -module "read_stream" -var "send_state"
 public_flat_rd -module "walker_lane" -var "m_state"
+public_flat_rd -module "walker_lane" -var "park"
 public_flat_rd -module "walker_lane" -var "state"
 public_flat_rd -module "write_stream" -var "cut_state"
 public_flat_rd -module "write_stream" -var "front_state"

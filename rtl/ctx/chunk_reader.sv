@@ -111,7 +111,7 @@ module chunk_reader #(
 
   always_comb begin
     discard_next = discard;
-    if (port_rst && state != DRAIN && (state != IDLE || count != 0))
+    if (port_rst && state != DRAIN && (state != IDLE || count != 0 || outstanding != 0))
       discard_next = 1'b1;
     if (drain_done)
       discard_next = 1'b0;
@@ -221,7 +221,9 @@ module chunk_reader #(
       endcase
 
       // A port reset lets the reads already issued return, then empties the buffer.
-      if (port_rst && state != DRAIN && (state != IDLE || count != 0))
+      // The last descriptors of a chunk are still due in IDLE, after the walker
+      // may have taken every item returned so far.
+      if (port_rst && state != DRAIN && (state != IDLE || count != 0 || outstanding != 0))
         discard <= 1'b1;
       if (state == DRAIN || (discard && state == IDLE)) begin
         if (outstanding == 0 && !(return_valid)) begin

@@ -192,7 +192,7 @@ module walker_lane
     L_PAIR_START, L_PAIR_END, L_PAIR_GO,
     L_WAIT, L_EVAL,
     L_CROSS, L_CROSS_LOOK, L_CROSS_USE,
-    L_NEXT_LOOK, L_NEXT_WAIT, L_NEXT_USE,
+    L_NEXT_WAIT, L_NEXT_USE,
     L_MISS, L_MISS_WAIT,
     L_SCRUB, L_SCRUB_SYNDROME, L_SCRUB_FIX, L_SCRUB_WRITE, L_RESTART,
     L_ERROR, L_PREFETCH
@@ -277,6 +277,16 @@ module walker_lane
   // next request
   logic [29:0] nx_base, nx_base_n;
   logic [51:0] nx_desc, nx_desc_n;
+
+  // A request that misses at its start is parked while its chunk is read, and
+  // the loop serves the other kind meanwhile.
+  typedef enum logic [1:0] {P_NONE, P_MAP, P_NEXT} park_t;
+  park_t       park;
+  logic        parked, park_now, unpark, map_blocked, next_blocked;
+  logic [11:0] park_ctx;
+  resume_t     park_resume;
+  logic [5:0]  park_skip;
+  logic        park_hint_tried;
 
   // miss, error, scrub
   logic [3:0]  miss_entry, miss_entry_n;
@@ -371,19 +381,27 @@ module walker_lane
 
   // A next request is taken while the previous response still waits, and its
   // own response waits for room where it is made.
-  assign pick_next = next_valid && (!map_valid || rr_next);
+  assign parked       = park != P_NONE;
+  assign map_blocked  = park == P_MAP;
+  assign next_blocked = park == P_NEXT;
+  assign pick_next    = next_valid && !next_blocked && (!map_valid || map_blocked || rr_next);
 
   // No request is taken in the cycle the store manager retires a line, so the
   // manager need only compare against the context of a request in progress.
   // Nor is one taken while the manager holds the line compare. A request is
   // taken only when the compare key registered in the cycle before is its own.
   logic line_retiring, manager_compare, key_next, key_map;
-  assign accept_next = state == L_IDLE && !late_error && !line_retiring && !manager_compare && key_next;
-  assign accept_map  = state == L_IDLE && !late_error && !line_retiring && !manager_compare && key_map;
+  assign unpark      = state == L_IDLE && parked && !cr_busy && !late_error;
+  assign accept_next = state == L_IDLE && !late_error && !line_retiring && !manager_compare && key_next
+                    && !next_blocked && !unpark;
+  assign accept_map  = state == L_IDLE && !late_error && !line_retiring && !manager_compare && key_map
+                    && !map_blocked && !unpark;
   assign map_ready   = accept_map;
   assign next_ready  = accept_next;
 
   logic [30:0] hint_delta;
+  logic [3:0]  route_entry;
+  assign route_entry = rq_next ? rq_block[7:4] : rq_hint_desc[7:4];
   assign hint_delta = {1'b0, map_offset[31:2]} - {1'b0, map_hint_offset};
 
   // CONTEXT TABLE
@@ -421,7 +439,7 @@ module walker_lane
       key_map <= 1'b0;
     end else begin
       key_next <= !manager_start && !loop_own_key && pick_next;
-      key_map  <= !manager_start && !loop_own_key && map_valid && !pick_next;
+      key_map  <= !manager_start && !loop_own_key && map_valid && !map_blocked && !pick_next;
     end
 
   assign compare_key = manager_start ? manager_start_ctx : loop_own_key ? rq_ctx : pick_next ? next_ctx : map_ctx;
@@ -674,7 +692,16 @@ module walker_lane
         line_match_n = compare_line;
         emitted_n = '0;
         skip_n = '0;
-        if (accept_map) begin
+        // The parked request returns as from a miss, so the context table
+        // is read for it in L_MISS_WAIT.
+        if (unpark) begin
+          rq_next_n = park == P_NEXT;
+          rq_ctx_n = park_ctx;
+          resume_n = park_resume;
+          skip_n = park_skip;
+          rq_hint_tried_n = park_hint_tried;
+          state_n = L_MISS_WAIT;
+        end else if (accept_map) begin
           rq_next_n = 1'b0;
           rq_ctx_n = map_ctx;
           rq_offset_n = map_offset[31:2];
@@ -704,29 +731,28 @@ module walker_lane
           state_n = L_ROUTE;
       end
 
+      // The lookup of the hint's chunk, or of a next request's, starts here.
       L_ROUTE: begin
         rq_line_n = line_match;
         lookup_line_n = line_match;
-        lookup_entry_n = rq_hint_desc[7:4];
-        lookup_set_n = set_of(line_match, rq_hint_desc[7:4]);
+        lookup_entry_n = route_entry;
+        lookup_set_n = set_of(line_match, route_entry);
+        // set on a hit too, which keeps the compare out of the register's enable
+        miss_entry_n = (rq_next || (rq_hint_ok && !rq_hint_tried)) ? route_entry : 4'd0;
         if (!route_hit) begin
-          if (rq_next) begin
-            miss_entry_n = rq_block[7:4];
+          if (rq_next)
             resume_n = R_NEXT;
-          end else if (rq_hint_ok && !rq_hint_tried) begin
-            miss_entry_n = rq_hint_desc[7:4];
+          else if (rq_hint_ok && !rq_hint_tried) begin
             rq_hint_tried_n = 1'b1;
             resume_n = R_HINT;
-          end else begin
-            miss_entry_n = 4'd0;
+          end else
             resume_n = R_DIR;
-          end
           state_n = L_MISS;
         end else begin
           unique case (resume)
             R_START:
               if (rq_next)
-                state_n = L_NEXT_LOOK;
+                state_n = L_NEXT_WAIT;
               else if (rq_hint_ok)
                 state_n = L_HINT_LOOK;
               else
@@ -735,7 +761,7 @@ module walker_lane
             R_DIR:    state_n = L_DIR_START;
             R_CHUNK:  state_n = L_CHUNK;
             R_CROSS:  state_n = L_CROSS;
-            R_NEXT:   state_n = L_NEXT_LOOK;
+            R_NEXT:   state_n = L_NEXT_WAIT;
             default:  state_n = L_DIR_START;
           endcase
         end
@@ -869,19 +895,12 @@ module walker_lane
       end
 
       // NEXT REQUEST
-      L_NEXT_LOOK: begin
+      L_NEXT_WAIT:
         if (last_q[4] && rq_block[7:4] > last_q[3:0]) begin
           err_code_n = 2'd2;
           state_n = L_ERROR;
-        end else begin
-          lookup_line_n = rq_line;
-          lookup_entry_n = rq_block[7:4];
-          lookup_set_n = set_of(rq_line, rq_block[7:4]);
-          state_n = L_NEXT_WAIT;
-        end
-      end
-
-      L_NEXT_WAIT: state_n = L_NEXT_USE;
+        end else
+          state_n = L_NEXT_USE;
 
       L_NEXT_USE: begin
         descriptor_address_other = {found_slot, rq_block[3:0]};
@@ -1075,7 +1094,11 @@ module walker_lane
       end
 
       // MISS
-      L_MISS: if (cr_issue) state_n = L_MISS_WAIT;
+      L_MISS:
+        if (cr_issue && park_now)
+          state_n = L_IDLE;
+        else if (cr_issue)
+          state_n = L_MISS_WAIT;
 
       L_MISS_WAIT: if (!cr_busy) state_n = L_LINE;
 
@@ -1174,6 +1197,32 @@ module walker_lane
   assign chunk_read_ctx   = rq_ctx;
   assign chunk_read_entry = (state == L_PREFETCH) ? ch_entry + 4'd1 : miss_entry;
   assign cr_issue         = chunk_read_valid && chunk_read_ready;
+
+  // PARKED REQUEST
+  // Only a request that starts again from its line is parked, so that its
+  // request fields and hint are all it needs, and its words still to map are
+  // all of them. The other kind leaves those alone, and a restart of the other
+  // kind sets the words back to the map's own.
+  assign park_now = state == L_MISS && !parked
+                 && (resume == R_START || resume == R_HINT || resume == R_DIR || resume == R_NEXT);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      park <= P_NONE;
+    else if (cr_issue && park_now && rq_next)
+      park <= P_NEXT;
+    else if (cr_issue && park_now)
+      park <= P_MAP;
+    else if (unpark)
+      park <= P_NONE;
+
+  always_ff @(posedge clk)
+    if (cr_issue && park_now) begin
+      park_ctx <= rq_ctx;
+      park_resume <= resume;
+      park_skip <= skip;
+      park_hint_tried <= rq_hint_tried;
+    end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -1358,8 +1407,9 @@ module walker_lane
   assign victim_line  = free_found_q ? free_line_q
                       : (loop_busy && hand_ctx_q == rq_ctx) ? line_hand + 5'd1 : line_hand;
 
+  // Any drop waits while a request is parked, which is short and saves a compare.
   logic drop_blocked;
-  assign drop_blocked = loop_busy && rq_ctx == (m_state == M_IDLE ? lane_drop_ctx : m_ctx);
+  assign drop_blocked = (loop_busy && rq_ctx == (m_state == M_IDLE ? lane_drop_ctx : m_ctx)) || parked;
 
   // victim way: a free one, else the first unpinned from the hand on, else the
   // hand's. Whether the loop holds it is checked in the cycle that evicts; after
@@ -1937,9 +1987,11 @@ module walker_lane
       cr_cancel <= 1'b0;
       cr_fresh_valid <= 1'b0;
     end else begin
-      // lines leaving
+      // lines leaving; the hand passes a line it evicts
       if (m_state == M_LINE_USE && !m_hit_now && !m_discard)
         line_valid[victim_q] <= 1'b0;
+      if (m_state == M_LINE_USE && !m_hit_now && !free_found_q && !m_discard)
+        line_hand <= victim_q + 5'd1;
       if (m_state == M_DROP_USE && m_hit_now && !drop_blocked)
         line_valid[m_found_line] <= 1'b0;
 
@@ -1951,8 +2003,6 @@ module walker_lane
       if (m_state == M_SET && !m_line_hit && !m_discard) begin
         line_valid[m_line] <= 1'b1;
         line_pin_valid[m_line] <= 1'b0;
-        if (!free_found_q)
-          line_hand <= m_line + 5'd1;
       end
 
       // victim way; a way the loop holds is passed over by moving the hand
@@ -1983,7 +2033,7 @@ module walker_lane
       if (cr_done && !m_discard) begin
         cr_fresh_valid <= 1'b1;
         cr_fresh_slot <= m_slot;
-      end else if (state == L_IDLE)
+      end else if (state == L_IDLE && !parked)
         cr_fresh_valid <= 1'b0;
     end
   end

@@ -613,7 +613,7 @@ module walker_tb;
   // State encodings of the walker, by position in its enumerations. Verilator
   // cannot refer to the enumeration items of a parameterized instance.
   localparam int M_IDLE = 0, M_LINE_USE = 2, M_VICTIM = 5, M_EVICT = 6;
-  localparam int L_HINT_USE = 4, L_CHUNK = 6, L_EVAL = 13, L_MISS = 20, L_PREFETCH = 28;
+  localparam int L_HINT_USE = 4, L_CHUNK = 6, L_EVAL = 13, L_MISS = 19, L_PREFETCH = 27;
   localparam int E_STEP = 0;
   int line_evictions = 0, duplicate_fills = 0, cancelled_reads = 0, prefetches = 0;
   int command_ends = 0, chunk_command_ends = 0, next_chunk_reads = 0;
@@ -916,8 +916,24 @@ module walker_tb;
   // MORE EXCHANGES THAN LINES (review finding R4)
   // Forty-eight exchanges are written through to lane 3, which has 32 lines,
   // and data arrives for the oldest first, so their lines have been evicted.
+  // LINE HAND
+  // The hand moves past every line it evicts, so evictions in a row take
+  // different lines, up to 16 of them here. Walker 1 holds lane 3, which the
+  // line pressure fills and maps.
+  bit          pressure_watch = 0;
+  logic [31:0] pressure_lines = '0;
+  int          pressure_evictions = 0;
+
+  always @(negedge clk)
+    if (pressure_watch && int'(dut.walker[1].u_lane.m_state) == M_LINE_USE && !dut.walker[1].u_lane.m_hit_now
+        && !dut.walker[1].u_lane.free_found_q && !dut.walker[1].u_lane.m_discard) begin
+      pressure_lines[dut.walker[1].u_lane.victim_q] = 1'b1;
+      pressure_evictions++;
+    end
+
   task automatic line_pressure();
     fill_skip_percent = 0;
+    pressure_watch = 1;
     for (int c = 0; c < 48; c++)
       open(make_exchange(400 + c, 3, $urandom_range(40, 1), 0, 0));
     wait_idle(400, 447);
@@ -926,6 +942,12 @@ module walker_tb;
       add_frames(exchange_of[400 + c], 2, 2);
     end
     wait_idle(400, 447);
+    pressure_watch = 0;
+    $display("line hand: %0d evictions under line pressure took %0d lines", pressure_evictions,
+             $countones(pressure_lines));
+    if (pressure_evictions < 2
+        || $countones(pressure_lines) < ((pressure_evictions < 16) ? pressure_evictions : 16))
+      fail($sformatf("line hand: %0d evictions took %0d lines", pressure_evictions, $countones(pressure_lines)));
     for (int c = 0; c < 48; c++)
       timed_drop(400 + c);
     fill_skip_percent = 10;

@@ -78,10 +78,11 @@ Open: everything in the known-issues list below.
 | Scattered 64-byte reads reach 105 MB/s per port at the top level against 450 (`read_scattered_64`, cf41f65) | four 1,024-byte slots hold one read request each, and the read scheduler spends about 48 cycles on each request |
 | A read whose response never arrives, or whose tag bytes have a parity error, waits for ever (`read_response_lost`, `read_tag_parity` fail) | there is no read timeout in the design as it stands |
 | A read stopped by an abort or a failure after sending data gives a response that names no last bulk frame (`read_parity_error`, `read_abort_names_frame` fail) | the read stream does not report the sequence number of a stopped exchange's last frame |
-| The rate runs miss (cf41f65): `r1_rate_64` 132 MB/s in and 125 out per port (output bus 22 %), `r1_rate_128` 237 and 204 (41 %), `r6_short_reversed` 346 MB/s of data against 391, `sram_corner` 175 and 164 MB/s at 52.1 M SRAM accesses/s | the read scheduler holds each read start for about 48 cycles (two walker lookups and the back end's reservation round trip), the open engine waits for it, and the inbound link then stalls; in `r6_short_reversed` the write stream's front end is the limit; the SRAM corner is not reached |
+| The rate runs miss (cf41f65): `r1_rate_64` 132 MB/s in and 125 out per port (output bus 22 %), `r1_rate_128` 237 and 204 (41 %), `r6_short_reversed` 346 MB/s of data against 391 | the read scheduler holds each read start for about 48 cycles (two walker lookups and the back end's reservation round trip), the open engine waits for it, and the inbound link then stalls; in `r6_short_reversed` the write stream's front end is the limit |
+| `sram_corner` misses 450 MB/s: 283.7 and 272.3 MB/s in and out on port A, 291.3 and 283.5 on port B, at 56.5 M SRAM accesses/s (base 31359d0 with the walker's line hand fix and parked requests; 175 and 164 MB/s at 31359d0), so the 125 M bound is not reached | every 544-byte data frame meets a cold lane line, and the write stream maps one frame at a time, so each frame waits a whole chunk miss (about 75 cycles, two dependent SRAM round trips) and a context fill; the read scheduler sends one `next` at a time and waits about 23 cycles for each; the command unit's lane choice puts all busy exchanges of this run on lane 0, so one walker carries the port |
 | One-block exchanges complete at 2.7 M/s per port (`small_io_rate`, cf41f65) against 3.85 M/s, and responses leave up to 19.2 us after their last byte against 4 us | the open waits for the read stream to take each read start, a write's data frame waits for the verdict of the block ahead of it, and the context unit is about 97 % used in the mixed corner (arithmetic) |
 | `r11_clock_loss_2048` fails: `POOL_FREE` is 175 chunks short 600 us after the relock (the 2,048 status records themselves leave within the 100 us bound) | the background release closes each exchange through a context cache miss, about 29 cycles each (665 us for 2,048); the specification bounds only the status records, so the scenario should poll `POOL_FREE` to the end of the release, which the cache model can't do yet; a close that writes both items without a fill would take about 11 cycles (arithmetic) |
-| Out of context, units short of a third above their clock: port streams 98.2/97.4 MHz (seeds 1/2, the write side of 848a21a with the four-slot read side) and walker port 113.6/109.8 MHz against 120, and the command unit at 118.98 MHz on seed 2; the back-end's bei side is only 2 to 4 % above 178 MHz | the read stream's slot choice and exchange pick, the walker's loop state into its search-store address and the command unit's table arbiter into the response queue are mostly routing |
+| Out of context, units short of a third above their clock: port streams 98.2/97.4 MHz (seeds 1/2, the write side of 848a21a with the four-slot read side) and walker port 108.4/107.3 MHz against 120 (113.6/109.8 at 31359d0, before the line hand fix and the parked requests), and the command unit at 118.98 MHz on seed 2; the back-end's bei side is only 2 to 4 % above 178 MHz | the read stream's slot choice and exchange pick, the walker's loop state into its search-store address and the command unit's table arbiter into the response queue are mostly routing |
 | The context cache keeps no SEC-DED on chip | the read response, the victim write-back and the close's change of item 0 would each need a decode; by our count of the pipeline that costs every read hit a cycle; not attempted |
 | While the cache chip's clock is stopped, a read exchange whose next request was not yet sent ends only when the clock returns | each request needs the input side's acknowledgement of its reservation; nothing fails those exchanges early |
 | The write stream's fragment search can hold its commits for up to about 370 cycles in the worst arrival order | three-cycle probes over candidates filtered by four tag bits; not measured in a testbench run |
