@@ -313,7 +313,7 @@ The loop above still serialises the engine with the port's stream. With the mix 
 Lane choice
 ~~~~~~~~~~~
 
-The unit keeps the chunks held by each of its port's four lanes in four 16-bit counters, raised when an exchange opens and lowered when it closes. The lane with the fewest chunks is chosen, the lowest number on a tie, and is written into context item 0. ``lane_room`` of the chosen lane is sampled at the first beat of each chunk, after the wait of up to 15 cycles described above. A chunk that finds no room is written only to the SRAM, and the lane loads it on its first miss.
+The unit keeps the chunks held by each of its port's four lanes in four 16-bit counters, raised when an exchange opens and lowered when it closes. The lane with the fewest chunks is chosen, and on a tie the first of lanes 0, 2, 1 and 3, so that exchanges alternate between the port's two walkers. The choice is written into context item 0. ``lane_room`` of the chosen lane is sampled at the first beat of each chunk, after the wait of up to 15 cycles described above. A chunk that finds no room is written only to the SRAM, and the lane loads it on its first miss.
 
 Supervising exchanges
 ---------------------

@@ -340,6 +340,10 @@ module command_unit
   );
 
   // LANE LOAD
+  function automatic int tie_rank(input int lane);
+    return ((lane & 1) << 1) | (lane >> 1);
+  endfunction
+
   logic [15:0] lane_load [4];
   logic [1:0]  best_lane;
   logic        load_add, load_subtract;
@@ -361,14 +365,16 @@ module command_unit
         lane_load[i] <= lane_load[i]
                       + ((load_add && load_add_lane == 2'(i)) ? {11'd0, load_add_chunks} : 16'd0)
                       - ((load_subtract && load_subtract_lane == 2'(i)) ? {11'd0, load_subtract_chunks} : 16'd0);
+      // Ties go to lanes 0, 2, 1, 3 in that order, so that two busy exchanges
+      // land on different walkers (lanes 0 and 1 share one).
       best_lane <= 2'd0;
-      for (int i = 3; i >= 1; i--) begin
+      for (int i = 1; i < 4; i++) begin
         logic smallest;
         smallest = 1'b1;
         for (int j = 0; j < 4; j++)
-          if (j < i && lane_load[j] <= lane_load[i])
+          if (tie_rank(j) < tie_rank(i) && lane_load[j] <= lane_load[i])
             smallest = 1'b0;
-          else if (j > i && lane_load[j] < lane_load[i])
+          else if (tie_rank(j) > tie_rank(i) && lane_load[j] < lane_load[i])
             smallest = 1'b0;
         if (smallest)
           best_lane <= 2'(i);
