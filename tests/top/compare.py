@@ -194,8 +194,8 @@ class Compare:
     def read_requests(self, by_tag, all_serials):
         requests = defaultdict(list)
         for f in self.after("readreq", 0):
-            tag17, address, length = int(f[1]), int(f[2]), int(f[3])
-            requests[tag17 >> 5].append((int(f[0]), (tag17 >> 2) & 7, address, length))
+            tag, address, length = int(f[1]), int(f[2]), int(f[3])
+            requests[tag >> 8].append((int(f[0]), (tag >> 5) & 7, address, length))
             if length > 1024:
                 self.fail("read requests", "request of %d bytes" % length)
         for ctx, reqs in requests.items():

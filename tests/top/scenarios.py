@@ -92,13 +92,13 @@ def smoke_mixed(b):
         b.open(1, spec)
     b.frames(1, b.interleave(1, [s.frames([68]) for s in shorts]))
 
-    # port A: a read aborted while its one read request is outstanding
+    # port A: a read aborted while its read requests are outstanding
     b.open(0, b.read_spec(40, [[512]]), read_completes=False)
     b.emit("C", "wait_readreq", ctx(0, 40))
     b.mark("C", "read40_issued")
     b.wait_mark("A", "read40_issued")
     b.abort(0, 40)
-    b.finish(stale=(1, 1))
+    b.finish(stale=(1, 4))
 
 
 # FULL LIST
@@ -309,7 +309,7 @@ def count_mismatch(b):
     b.mark("C", "read9_issued")
     b.wait_mark("B", "read9_issued")
     b.frame(1, f.data_frame(9, 0, bytes(64)))
-    b.finish(stale=(1, 1))
+    b.finish(stale=(1, 4))
 
 
 @scenario("full", 3000)
@@ -445,7 +445,7 @@ def r2_abort_reuse(b):
     b.wait_response(0, 7)
     b.open(0, b.read_spec(7, [[2048, 2048]]))
     b.open(0, b.read_spec(8, [[1024]], base=first.blocks[0].address))
-    b.finish(stale=(1, 8))
+    b.finish(stale=(1, 32))
 
 
 @scenario("full", 3000)
@@ -898,8 +898,9 @@ def read_response_lost(b):
 @scenario("full", 4000)
 def read_tag_parity(b):
     read_lost(b, "tag_parity")
-    # each discarded header counts as a parity error on the input bus
-    b.model.bad_access += 2
+    # each discarded header counts as a parity error on the input bus; the 512-byte
+    # read goes out as four requests of 128 bytes on each port
+    b.model.bad_access += 2 * 4
     b.finish()
 
 
@@ -916,7 +917,7 @@ def read_parity_error(b):
         b.model.read_parity_error(port, 6, 1)
         b.wait_response(port, 6)
         b.open(port, b.read_spec(7, [[2048]]))
-    b.finish(stale=(0, 8))
+    b.finish(stale=(0, 64))
 
 
 @scenario("full", 3000)
@@ -930,7 +931,7 @@ def read_abort_names_frame(b):
         b.abort(port, 3)
         b.wait_response(port, 3)
         b.open(port, b.read_spec(4, [[1024]]))
-    b.finish(stale=(0, 8))
+    b.finish(stale=(0, 64))
 
 
 @scenario("full", 6000)
@@ -1024,7 +1025,7 @@ def port_reset_run(b, port, trigger):
         b.open(other, spec)
         b.frames(other, spec.frames([2048]))
         b.open(other, b.read_spec(40 + i, [[1024, 1024]]))
-    b.finish(stale=(1, 4))
+    b.finish(stale=(1, 32))
 
 
 def clock_stop(b, port, lost):

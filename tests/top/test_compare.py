@@ -34,8 +34,8 @@ def perfect_run(builder):
                     time += 10
                 for address, length in read["ranges"]:
                     for low in range(0, length, 1024):
-                        tag17 = (r["ctx"] << 5) | (generation << 2)
-                        lines.append("readreq %d %d %d %d" % (time, tag17, address + low, min(1024, length - low)))
+                        tag = (r["ctx"] << 8) | (generation << 5)
+                        lines.append("readreq %d %d %d %d" % (time, tag, address + low, min(1024, length - low)))
             residual = r["residual"][0] if r["residual"] else 0
             command = r["command"] if r["command"] is not None else 0
             lines.append("resp %d %d %d %d %d %d %d %d %d" % (
