@@ -1,13 +1,13 @@
 Back-end unit and register unit
 ===============================
 
-The back-end unit stands between the two ports' streams and the 64-bit back-end bus. It stages each port's writes until their frame's verdict, puts released writes and read requests of both ports into one output order, inserts status records and register replies into that order, and drives the output bus in the beo domain. On the input bus it routes read responses by tag straight into the read staging slots in the bei domain and passes register accesses to the register unit. The register unit holds the register map, the counters, the error log and the link supervisor.
+The back-end unit stands between the two ports' streams and the 64-bit back-end bus. It stages each port's writes until their frame's verdict, puts released writes and read requests of both ports into one output order, inserts status records and register replies into that order, and drives the output bus in the beo domain. On the input bus it routes read responses by tag straight into the read staging in the bei domain and passes register accesses to the register unit. The register unit holds the register map, the counters, the error log and the link supervisor.
 
 Files, all in ``rtl/backend``:
 
 - ``backend_unit.sv``: the unit, with the output order and the crossings;
 - ``backend_write_staging.sv``: one port's write ring;
-- ``backend_read_slots.sv``: one port's read slots and reservations;
+- ``backend_read_slots.sv``: one port's read entries, reservations, read timeout and staging memory;
 - ``backend_sender.sv``: the output bus sender (beo domain);
 - ``backend_receiver.sv``: the input bus receiver (bei domain);
 - ``backend_fifo.sv``, ``backend_sync.sv``: gray-pointer async FIFO and two-flop synchronizer;
@@ -63,31 +63,48 @@ Flow control on the output bus
 Read staging
 ------------
 
-Each port has four slots of 1,024 bytes (128 beats) in one 512 x 64 memory (two EBRs). The receiver writes it in the bei domain, and the read stream reads it in the core domain with a latency of two cycles. ``slot_rd_ready`` is high except in a port reset.
+Each port has a staging memory of 512 beats (4 KB) in two EBRs, which the read stream uses as four slots of 128 beats. The receiver writes it in the bei domain, and the read stream reads it in the core domain with a latency of two cycles. ``slot_rd_ready`` is high except in a port reset.
 
 Reservations
 ~~~~~~~~~~~~
 
-A read request from the read stream names its slot in its tag ``{ctx, generation, slot}``. The slot's reservation ``{ctx, generation, words}`` is first sent to the receiver through the reservation queue (async FIFO, core to bei). The receiver writes it into its table of eight entries and returns an acknowledgement through the event queue (async FIFO, bei to core). Only then does the request go into the output order and is ``rd_req_ready`` given. The response can therefore never reach the receiver before its reservation. Each port has one reservation in flight. The handshake adds about 10 core cycles to a request that covers up to 128 beats.
+A read request from the read stream names one of the port's 32 read entries in its tag ``{ctx, generation, entry}`` and the staging beat its response fills. The request is held in a register while its reservation ``{entry, ctx, generation, words, beat}`` goes to the receiver through the reservation queue (async FIFO, core to bei), and its header waits in a header queue of 8. The receiver writes the reservation into its table and returns an acknowledgement through the event queue (async FIFO, bei to core). Acknowledgements come in reservation order, and a header goes into the output order only after its own. The response can therefore never reach the receiver before its reservation. Reservations of several requests are in flight at once, so the round trip of about 10 core cycles is not on the read stream's path, and ``rd_req_ready`` is a register that is high whenever the holding register is free.
 
-Each slot is free, pending, live or full in the core. The receiver reports each complete response with a full event ``{port, slot, error}``. Events arrive in the order the receiver made them, so a full event for a slot always arrives before the acknowledgement of that slot's next reservation. A full event that finds its slot live makes it full. In any other state the response is stale and is counted in ``STALE_READS``. ``slot_full`` and ``slot_error`` are levels, cleared by ``slot_release`` or by the port reset.
+The core keeps per entry ``{live, cancelling, timed}`` in distributed RAM, with one write a cycle. An entry is live from its acknowledgement until its response or a cancel that quarantined it. Each completion goes to the read stream on ``rd_done``:
 
-A port reset sets the port's slots free. Their responses, when they come, are counted as stale and discarded. The receiver's table is not cleared by a port reset, since it is in the bei domain. A late response may still be written into its old slot memory, but no full event can make that slot full, so nothing reads it.
+- a response ``{entry, error}``, which frees the entry;
+- a cancel that found the entry live and quarantined it, with ``timeout`` set when the read timeout made it;
+- the release of a quarantined entry by its late response, which frees the entry.
+
+A cancel comes from the read stream (``rd_cancel``, for the entries of an exchange that has ended) or from the read timeout. It goes to the receiver through the reservation queue ahead of waiting requests, and an entry is cancelled at most once. A cancel that finds the entry no longer live is answered, but the answer is dropped, because the response that overtook it has been reported already.
+
+Read timeout
+~~~~~~~~~~~~
+
+A time base counts core cycles only while ``beo_stop``, taken through a two-flop synchronizer, is low, and advances a 3-bit tick every 1,024 of them (11.38 us at 90 MHz). Each entry's tick is stamped at its acknowledgement, and a sweep judges one entry a cycle. An entry live for 5 ticks is cancelled, which is 45.5 to 56.9 us of unstopped output bus after its reservation, plus at most 32 cycles of sweep and the cancel's round trip, within the interface's 45.5 to 57.2 us. The header leaves within a few cycles of the acknowledgement unless the output order is busy, so the time is counted from about its placement in the output order.
+
+Flush after a port reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port reset clears the port's requests, headers and entry flags (the flags over 32 cycles) and sends a flush to the receiver. The port takes no request until the flush is answered, and events of the port that arrive before the answer belong to the old reservations. A response completed in that time is counted as stale here. The receiver clears the port's 32 entries one a cycle, and every response of the port that arrives meanwhile is stale. No response of before the reset can therefore be written into the staging once it is used again. At the adapter reset the same flush clears the receiver's entries before any request is sent.
 
 Receiver
 ~~~~~~~~
 
-The receiver registers each beat, checks its parity and looks its tag up in the table, then decodes it:
+The receiver registers each beat, checks its parity and reads the tag's entry from its table (64 entries ``{ctx, generation, words, beat}`` and their states ``{live, quarantined}``, both in distributed RAM), then decodes it:
 
-- a read response whose tag bytes (4 to 7) have good parity and match a live table entry is written into its slot, one beat a bei cycle. A parity error in its other header bytes or in any data beat, a length different from the reservation, or a response cut short by the next header sets the full event's error bit, which the read stream reports as ``BLOCK_CRC``;
-- a read response that matches no entry is stale. It is counted and its beats are discarded. A reservation that arrives for a slot while a response is being written into it turns that response stale;
-- a read response with a parity error in its tag bytes is discarded and counted in ``BAD_ACCESS``, because its slot can't be known;
+- a read response whose tag bytes (4 to 7) have good parity and match a live entry is written into the staging from the entry's beat on, one beat a bei cycle, for the length of the reservation. A parity error in its other header bytes or in any data beat, a length different from the reservation, or a response cut short by the next header sets the completion's error bit, which the read stream reports as ``BLOCK_CRC``;
+- a read response that matches a quarantined entry releases it. It is counted in ``STALE_READS`` and its beats are discarded;
+- any other read response is stale. It is counted and its beats are discarded;
+- a read response with a parity error in its tag bytes is discarded and counted in ``BAD_ACCESS``, because its entry can't be known. Its read then times out;
 - a register write or read with good parity goes into the register queue. One with a parity error is dropped and counted in ``BAD_ACCESS``;
 - any other class on the input bus is counted in ``BAD_ACCESS`` and discarded.
 
+The entry states take one write a cycle: a completion first, then a release, then a step of the held reservation, cancel or flush. A reservation, cancel or flush is applied only when no header is in the lookup or decode stage, so the state read at the lookup needs a bypass only for the write of that same cycle. A cancel also waits while its entry's response is being written, and then finds the entry no longer live.
+
 Responses need no queue space, so ``bei_stop`` is raised only for register traffic and for the event queue. It is registered and asserted when the register queue (32 entries) has 20 or fewer free entries, or the event queue (16 entries) 8 or fewer. The 20 covers the interface's 16 beats and the beats in the capture pipeline. From the stop decision, the receiver's register and the I/O-cell flop take 2 cycles to the pin, the cache chip up to 8 more, and 5 beats are between the pins and the register queue, so at most 15 further beats can arrive. With register reads flooding in while replies were held back by ``beo_stop`` and the driver reacting 8 cycles late, the testbench saw at least 12 of the 32 entries free. In reset ``backend_io`` holds ``bei_stop`` high.
 
-The core takes one event a cycle, 90 M/s. A response of at least two beats ends at most every second bei cycle (66.5 M/s), and acknowledgements are sent only in cycles without a full event.
+The core takes one event a cycle, 90 M/s. A response of at least two beats ends at most every second bei cycle (66.5 M/s), and the answers to reservations, cancels and flushes are sent only in cycles without a completion or release.
 
 Clock-domain crossings
 ----------------------
@@ -300,7 +317,7 @@ Ports
      - ``bw_valid[p]``, ``bw_ready[p]``, ``bw_data[p][63:0]``, ``bw_header[p]``, ``bw_end[p]``; ``bw_verdict_valid[p]``, ``bw_verdict_ready[p]``, ``bw_verdict_good[p]``
      - write stream
    * - read staging
-     - ``rd_req_valid[p]``, ``rd_req_ready[p]``, ``rd_req_tag[p][16:0]``, ``rd_req_address[p][35:0]``, ``rd_req_words_minus_1[p][7:0]``; ``slot_full[p][3:0]``, ``slot_error[p][3:0]``, ``slot_release[p][3:0]``; ``slot_rd_valid[p]``, ``slot_rd_ready[p]``, ``slot_rd_slot[p][1:0]``, ``slot_rd_beat[p][6:0]``, ``slot_rd_data_valid[p]``, ``slot_rd_data[p][63:0]``
+     - ``rd_req_valid[p]``, ``rd_req_ready[p]``, ``rd_req_tag[p][19:0]``, ``rd_req_address[p][35:0]``, ``rd_req_words_minus_1[p][4:0]``, ``rd_req_beat[p][8:0]``; ``rd_done_valid[p]``, ``rd_done_entry[p][4:0]``, ``rd_done_error[p]``, ``rd_done_cancelled[p]``, ``rd_done_timeout[p]``, ``rd_done_release[p]``; ``rd_cancel_valid[p]``, ``rd_cancel_ready[p]``, ``rd_cancel_entry[p][4:0]``; ``slot_rd_valid[p]``, ``slot_rd_ready[p]``, ``slot_rd_slot[p][1:0]``, ``slot_rd_beat[p][6:0]``, ``slot_rd_data_valid[p]``, ``slot_rd_data[p][63:0]``
      - read stream
    * - status records
      - ``status_valid[p]``, ``status_ready[p]``, ``status_data[p][63:0]``
@@ -450,10 +467,53 @@ The register access queue (32 x 49) was later moved from LUT RAM to a dual-clock
      - 183.5 MHz
      - 197.8 MHz
 
+Read entries
+~~~~~~~~~~~~
+
+The read staging with 32 read entries per port, the cancels and the read timeout changed ``backend_unit`` as follows (base commit 8e6cf3b, and that commit with the changes described in this note; both ports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``TRELLIS_COMB``
+     - ``TRELLIS_FF``
+     - ``TRELLIS_RAMW``
+     - ``DP16KD``
+     - ``clk`` seed 1, 2
+     - ``clk_beo`` seed 1, 2
+     - ``clk_bei`` seed 1, 2
+   * - 8e6cf3b
+     - 2,103
+     - 1,872
+     - 75
+     - 10
+     - not run
+     - not run
+     - not run
+   * - with the read entries
+     - 2,887
+     - 2,127
+     - 171
+     - 10
+     - 119.6, 131.1 MHz
+     - 176.9, 194.1 MHz
+     - 160.7, 170.0 MHz
+
+The receiver's table of 64 entries and their states are in distributed RAM, and so are the core side's per-entry flags and stamps. An earlier build of this change kept the states and flags in flip-flops and took 3,901 ``TRELLIS_COMB``.
+
+The bei clock misses its 178 MHz target on both seeds, and seed 1 also misses the core and beo targets by less than 1 %. The runs on the way showed these bei paths:
+
+- The apply decision of the held reservation into the table's write enable (155.6 MHz on seed 1). The table is written a cycle after the reservation is applied.
+- The decode's compare with the state write of the lookup cycle, and the release index chosen from the decode's own release (152.5 and 149.6 MHz). The compares with the completion and the release of the lookup cycle are made as the beat enters, each against its own index, and a reservation, cancel or flush is never written while a header enters.
+- The tag and length compares and the tag parity moved to the lookup stage (169.4 and 161.9 MHz before).
+
+The worst bei paths of the runs in the table are the decode of a header into the staging write enable (seed 1, 9 LUT levels, 70 % routing) and the event queue's space flag (seed 2). Splitting the decode over two stages would need one more beat of room behind ``bei_stop``, with ``REGISTER_STOP`` at 21, and was not tried. The unit was timed before this change only at 0c6d0d1 (table above).
+
 Tests
 -----
 
-``make test-backend`` lints both units, builds ``tests/backend/tb_backend.sv`` with Verilator and runs it. The testbench holds the back-end unit, the register unit, the I/O ring's ``clock_reset`` (with the PLL models) and ``backend_io``, and checks at the bus pins. The write stream, the read stream, the command units' status records and scans, and the cache chip are behavioural models. It checks every write and read request against the expected order (per port in order, and no read request passing an earlier write or read of either port), every status record and register reply, parity, message framing, that inserted beats fall only between messages, the status share and the reply spacing, and the beats after ``beo_stop``.
+``make test-backend`` lints both units, builds ``tests/backend/tb_backend.sv`` with Verilator and runs it. The testbench holds the back-end unit, the register unit, the I/O ring's ``clock_reset`` (with the PLL models) and ``backend_io``, and checks at the bus pins. The write stream, the read stream, the command units' status records and scans, and the cache chip are behavioural models. It checks every write and read request against the expected order (writes in order per port, read requests in order per port, and no read request passing an earlier write or read of either port, a read request counting from its placement in the output order), every status record and register reply, parity, message framing, that inserted beats fall only between messages, the status share and the reply spacing, and the beats after ``beo_stop``.
 
 The scenarios are:
 
@@ -462,7 +522,8 @@ The scenarios are:
 - on each port, the first beat of a frame presented with a bad verdict and with a good verdict in the same cycle;
 - four reads per port answered in reverse order, with a write released behind them;
 - a response with a parity error, a register read with a parity error, and a response longer than its request;
-- a slot released before its response and reused, and a port disabled with a read outstanding, both stale;
+- a second response for one request, and a port disabled with a read outstanding, both stale;
+- a read behind a 60 us ``beo_stop``, which completes; a held read, which times out between 45.5 and 57.2 us, whose late response then releases the entry for a read that completes; and a response with a parity error in its tag bytes, whose read times out;
 - a disable held back until the frame boundary;
 - counters, clear, and the error log past overflow;
 - register reads flooding the input bus against a stopped output bus, with the driver reacting 8 cycles late;
@@ -475,6 +536,6 @@ The scenarios are:
 
 ``make xcheck-backend``, part of ``make test-backend``, builds both units in Icarus with every input known and checks that no control output is unknown in the 200 core cycles after reset. Its plant feeds an unknown valid on the input bus and must fail.
 
-``make test-backend-plant`` runs the testbench three times, each with one planted fault, and passes only if each run fails on its own fault: an expected write beat flipped, the input clock watchdog's flag forced high, and the PLL loss strobes forced low.
+``make test-backend-plant`` runs the testbench four times, each with one planted fault, and passes only if each run fails on its own fault: an expected write beat flipped, the input clock watchdog's flag forced high, the PLL loss strobes forced low, and the read timers left running while the output bus is stopped.
 
-Not covered here: the neighbours' real RTL, the event queue near full, a response with a parity error in its tag bytes, a reset of the beo or bei domain alone (the specification widens it to the adapter), and a timing bound on the crossings from the routed design.
+Not covered here: the neighbours' real RTL, the event queue near full, a cancel meeting its response in the receiver, a reset of the beo or bei domain alone (the specification widens it to the adapter), and a timing bound on the crossings from the routed design.

@@ -1,7 +1,7 @@
 Port streams
 ============
 
-Each port has one ``port_streams`` unit in the core domain (90 MHz). It holds three parts: the ingress dispatch, which splits inbound bulk frames by payload kind, the write stream, which turns data frames into tracker segments and back-end writes, and the read stream, which fetches read data into the port's staging slots and sends it out in data frames. The unit has no clock crossing of its own. Every interface is a valid/ready stream in the core domain, except the slot levels and release pulses of the read staging.
+Each port has one ``port_streams`` unit in the core domain (90 MHz). It holds three parts: the ingress dispatch, which splits inbound bulk frames by payload kind, the write stream, which turns data frames into tracker segments and back-end writes, and the read stream, which fetches read data into the port's staging slots and sends it out in data frames. The unit has no clock crossing of its own. Every interface is a valid/ready stream in the core domain, except the read staging's completions and read data, which have no backpressure.
 
 The dispatch and the write stream take the port reset from one register in ``port_streams``, and every handshake output of theirs comes from a register that this reset clears. Their valids and readies are therefore low from the third cycle of ``port_rst`` until at least the second cycle after it ends. Inputs from the link, the walker and the context unit enter a two-register buffer, a queue or a register before any deep logic.
 
@@ -34,9 +34,15 @@ We built the unit with these sizes:
    * - active read exchanges
      - 64
      - the specification's interleave limit
+   * - read starts queued
+     - 2
+     - the open never waits on the scheduler while there is room
    * - staging slots
      - 4 of 1,024 bytes
-     - owned by the back-end, one read each
+     - in the back-end's staging memory, several reads each
+   * - read entries
+     - 32
+     - the interface's limit of reads outstanding per port
 
 Ingress dispatch
 ----------------
@@ -127,42 +133,56 @@ Queue depths
 Read stream
 -----------
 
-``read_start`` allocates one of 64 exchange entries and reads context item 0 for the generation. The entries are held in distributed RAM (the per-entry valid and tag bits in flip-flops for the stop match), which keeps the unit out of the block RAM that the walker lanes need. The free entry is searched one cycle ahead, and no start is taken in the cycle after an allocation. The entry keeps the tag, generation, lane, descriptor count, total stream words, the next descriptor and the words of it already requested. The read stream writes no context items; items 4 and 5 stay unused because the 64 active exchanges live on chip and the running CRC lives in ``read_crc``.
+``read_start`` enters a queue of two registers whose ready is itself a register, so the command unit's open waits only when both are taken and no path runs from the command unit into the table. The scheduler takes a start from the queue, allocates one of 64 exchange entries and reads context item 0 for the generation. The entries are held in block RAM and read in the pick state. The valid and requesting bits of each entry stay in flip-flops. The free entry is searched one cycle ahead, and no start is taken in the cycle after an allocation. The entry keeps the tag, generation, lane, descriptor count, total stream words, the next descriptor and the words of it already requested. The read stream writes no context items. Items 4 and 5 stay unused because the 64 active exchanges live on chip and the running CRC lives in ``read_crc``.
 
 Scheduler
 ~~~~~~~~~
 
-When a slot is free, the scheduler picks the next requesting exchange after the one served last (round robin over the 64), fetches its next descriptor with a walker ``next`` request and builds one read:
+When a slot is free, the scheduler picks the next requesting exchange after the one served last (round robin over the 64), fetches its next descriptor with a walker ``next`` request and fills the slot:
 
 - The frame budget is 256 words (1,024 bytes) of data and trailers.
 - The rest of the current block is taken with its trailer if it fits. Otherwise 256 data words are taken, or 255 when exactly 256 remain, because a frame never ends between a block's last data word and its trailer.
-- After a whole block, the next descriptor is fetched. It is merged when its cache address continues the read, its length equals that of the blocks merged before, and it fits whole with its trailer. A descriptor that does not merge is fetched again for the next read.
-- The read request carries the tag ``{ctx, generation, slot}``, the cache address and the data length in words minus 1.
+- After a whole block, the next descriptor is fetched. It is merged when its length equals that of the blocks merged before and it fits whole with its trailer. A block that continues the cache address extends the current run of contiguous words. One that does not starts a new run at the next beat of the slot, so the data so far must end on a beat boundary, which 64-byte blocks always do. A descriptor that does not merge is fetched again for the next read.
+- Each run is cut into read requests of at most 32 words (128 bytes), each into the next 16 beats of the slot. A request takes a read entry from a queue of the 32 free entries in distributed RAM and carries the tag ``{ctx, generation, entry}``, the cache address, the length in words minus 1 and the slot beat ``{slot, beat}`` that its response fills. The requests of a run are made when the next block does not continue it and when the slot is closed.
+- Once a slot has made its first request it is always closed and waited on, whatever becomes of its exchange, so that it is freed only after every response.
+
+A slot of 15 scattered 64-byte blocks (1,020 bytes) takes 15 requests, so the four slots could hold 60. The 32 entries, not the slots, bound the reads in flight.
 
 At the last descriptor the stream offset where it ends must equal the exchange byte count, and the walker's last flag must agree with the descriptor count. Either mismatch ends the exchange with ``read_fail`` ``COUNT_MISMATCH``, and a descriptor ECC error with ``DESCRIPTOR_ECC``.
+
+Read entries
+~~~~~~~~~~~~
+
+The back-end reports the end of each entry on ``rd_done``: its response arrived (with an error flag), a cancel quarantined it (with a flag when the read timeout made the cancel), or the late response of a quarantined entry arrived. Completions are registered before use. The stream keeps per slot the number of requests outstanding and an error and a timeout flag. An entry goes back into the free queue on its response or its release, never on a cancel, so a quarantined entry stays out of use until its late response or a port reset. After a reset the queue is filled with the 32 entries, one a cycle, and completions are ignored meanwhile; the back-end drops the port's events until its flush is answered.
+
+The entries still outstanding for a slot whose exchange has ended are cancelled on ``rd_cancel``, one step of a sweep over the 32 entries a cycle, so that their responses arrive as stale.
 
 Sender
 ~~~~~~
 
-A slot can be sent when the back-end reports it full and no older slot of the same exchange is still reserved. An age matrix over the four slots keeps that order, so the data of each exchange leaves in offset order whatever order the responses return in. The sender takes sendable slots round robin and builds one data frame per slot:
+A slot can be sent when all its requests have completed and no older slot of the same exchange is still reserved. An age matrix over the four slots keeps that order, so the data of each exchange leaves in offset order whatever order the responses return in. The sender takes sendable slots round robin and builds one data frame per slot:
 
 1. Header words: kind 2, last flag, tag, offset in bytes and byte count, with ``len`` = 3 + the frame's words.
 2. Data read from the slot (up to four beats in flight), realigned through a four-word buffer and passed at two words a cycle to ``tx_bulk`` and to ``read_crc``. A beat to ``read_crc`` never spans two blocks, and it carries ``first`` and ``last`` flags for the block.
 3. After the last data word of a block the sender waits for ``rc_trailer`` and inserts it as the next word.
 
-The choice of slot is registered and used in the following cycle. The outputs to ``tx_bulk`` and ``read_crc`` pass through two-register buffers, so that no ready from outside reaches the sender's logic in the same cycle. The slot is released as soon as its data has been read. When the frame's last beat has moved on ``tx_bulk`` and the frame ends the exchange, ``read_done`` reports the bulk sequence number taken when its first beat moved.
+The choice of slot is registered and used in the following cycle. The outputs to ``tx_bulk`` and ``read_crc`` pass through two-register buffers, so that no ready from outside reaches the sender's logic in the same cycle. The slot is freed as soon as its data has been read. When the frame's last beat has moved on ``tx_bulk`` and the frame ends the exchange, ``read_done`` reports the bulk sequence number taken when its first beat moved.
+
+A slot with a response error ends its exchange with ``read_fail`` ``BLOCK_CRC`` when it comes up for sending, and one with a timed-out request with ``GAP``. Each timed-out request gives one pulse on ``count_read_timeout``.
 
 Stop and failures
 ~~~~~~~~~~~~~~~~~
 
-``stop(ctx)`` is matched against the 64 tags in one cycle and applied in the next. It clears the entry, and every slot still waiting for that exchange is released within two further cycles, so the back-end treats late responses as stale. The sender checks the table once more before it takes a slot, so no frame of a stopped exchange starts after the stop has been applied. A frame already on ``tx_bulk`` finishes, and no ``read_done`` follows. A stop for an exchange whose start is still waiting cancels that start. A response flagged with a parity error ends its exchange with ``read_fail`` ``BLOCK_CRC`` when the slot comes up for sending.
+``stop(ctx)`` reads the owner map (2,048 entries of a table index, one EBR) as it is taken, and the tag copy (one EBR) a cycle later. The tag compare is registered out of the block RAM, the index is checked against the valid bit in the next cycle, and the entry is cleared in the cycle after that. An allocation in the cycle of the map read is caught by a register of the last allocation. No slot is taken by the sender while a stop is checked or applied, so no frame of a stopped exchange starts after its answer. A frame already in the sender finishes, and no ``read_done`` follows. A stop for a start still in the queue or in progress cancels that start.
+
+Every stop taken is answered on ``read_stopped`` four cycles later, in order, with the bulk sequence number of the exchange's last data frame (``read_stopped_seq_valid`` is low when none went out). ``read_fail`` carries the same number. The read stream is the link's only source of bulk frames, so the frame in the sender whose number the link has not yet returned is numbered as the link's last number plus one, and an answer never waits for the link. Each exchange keeps the number of its last frame in block RAM, which is read a cycle ahead for the stop being looked up or the failure being reported. A stop has the read port first, so a failure waits while a stop is answered.
 
 Line rate
 ---------
 
 At 64-byte blocks a block with its trailer is 68 bytes, and 3.6 Gb/s carries one every 151 ns, which is 13.6 core cycles. The cutter spends 8 cycles on the data, 1 on the trailer and 1 on the write header, so 10 cycles a block. The walker produces two segments a block at one step per two cycles, which is 4 cycles. The read sender spends 8 cycles on the data and 1 on the trailer.
 
-The testbench's rate runs measured these figures, with every neighbour ready and the walker model stepping every second cycle (write stream with the changes described under Timing, read stream at 0c6d0d1):
+The testbench's rate runs measured these figures, with every neighbour ready and the walker model stepping every second cycle (write stream with the changes described under Timing, read stream at base commit 8e6cf3b with the changes described here, each read answered 180 cycles, 2 us, after its request):
 
 .. list-table:: Rate runs (``tb_port_streams +rate=N``)
    :header-rows: 1
@@ -172,15 +192,15 @@ The testbench's rate runs measured these figures, with every neighbour ready and
      - Read stream
    * - 1: 2,048-byte frames, contiguous 64-byte read blocks
      - 6.61 bytes a cycle (4.76 Gb/s)
-     - 6.46 bytes a cycle (4.65 Gb/s)
+     - 6.40 bytes a cycle (4.61 Gb/s)
    * - 2: 160-byte frames, scattered 64-byte read blocks
      - 5.02 bytes a cycle (3.61 Gb/s)
-     - 3.51 bytes a cycle (2.53 Gb/s)
+     - 6.39 bytes a cycle (4.60 Gb/s)
    * - 3: run 1 with the inbound beats paced at the link's 4 Gb/s
      - 5.50 bytes a cycle, source-limited
-     - 6.46 bytes a cycle
+     - 6.40 bytes a cycle
 
-The write stream keeps up with 160-byte frames, whose payload the link delivers at 3.48 Gb/s. At 0c6d0d1 it moved 5.35 bytes a cycle in run 2. The registered boundaries and the longer commit (held for three cycles at least, against one) cost about 6 % of that, because each frame's staging waits for the previous frame's commit. The read stream does not reach line rate with scattered 64-byte blocks: each block is a read of its own into one of four slots, and with the model's 40-cycle response time the slots turn over too slowly. The link's framing of 68-byte frames would limit that case anyway.
+The write stream keeps up with 160-byte frames, whose payload the link delivers at 3.48 Gb/s. At 0c6d0d1 it moved 5.35 bytes a cycle in run 2. The registered boundaries and the longer commit (held for three cycles at least, against one) cost about 6 % of that, because each frame's staging waits for the previous frame's commit. The read stream fails a rate run below 5.6 bytes a cycle in run 1 and below 5.0 (3.6 Gb/s) in run 2. With scattered 64-byte blocks a slot gathers 15 blocks, one request each, and 16 requests cover the 2 us answer at the link's rate, well within the 32 entries. At base commit 8e6cf3b each scattered block was a read of its own into one of four slots, and run 2 reached 3.51 bytes a cycle with the 40-cycle answer the testbench then used. The testbench's walker answers in 3 cycles, so these runs do not show the top level's walker round trips of about 12 cycles.
 
 Status budget
 -------------
@@ -262,6 +282,46 @@ On the way there the runs showed these write-side paths, each fixed as listed:
 - The commit's history lookup from the commit queue's head into the coverage base (8.1 ns), and after a first fix the base into the 32-bit compares (9.1 ns). The matches are registered when the entry is taken and the base is selected in a cycle of its own.
 - The cutter's move decision. The staging gate (no writes before the previous frame's staging verdict) and the end-marker test are registered flags.
 
+Read side
+~~~~~~~~~
+
+These figures are from base commit 8e6cf3b and from that commit with the read-side changes described in this note (nextpnr 0.11.1, yosys 0.69, ``--placer static``, cells after ``make -f mk/stream.mk pack-stream``). The back-end's share of the read path is in the back-end note.
+
+.. list-table:: ``port_streams``, one port
+   :header-rows: 1
+
+   * - Run
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - TRELLIS_RAMW
+     - DP16KD
+     - Seed 1
+     - Seed 2
+   * - 8e6cf3b
+     - 9,059
+     - 4,955
+     - 257
+     - 2
+     - 91.2 MHz
+     - 97.8 MHz
+   * - with the read-side changes
+     - 8,962
+     - 4,739
+     - 191
+     - 7
+     - 104.4 MHz, write stream
+     - 104.1 MHz, write stream
+
+The read stream pays for its new work (read entries, the gathering of scattered blocks, cancels, frame numbers and the stop answer) by moving its tables into block RAM: the 64-entry exchange table (2 EBR), the owner map, the tag copy and the frame number of each exchange (one EBR each). The 64 tag registers and their 64 compares for the stop, and the exchange table's distributed RAM, are gone. The start queue takes the path from the command unit's start into the table, which was the worst core path of the third full-size run.
+
+On both seeds the worst path now lies in the write stream (its write queue's distributed RAM through the realignment buffer into the data memory's output register), so every read-stream path is faster than 104 MHz. On the way the runs showed these read-stream paths, each fixed as listed:
+
+- The stop's tag compare straight out of the tag copy's block RAM (4.3 ns clock to output) into the stop decision (103.7 MHz). The compare is registered, and the stop is applied a cycle later.
+- The sender's take, from the chosen slot through the slot's exchange, its valid bit and the pending ends into the enables of the frame registers (102.1 MHz). The slot's liveness is registered with the ends applied in that cycle, and no slot is taken in a cycle in which an end is applied.
+- Moving the frame numbers into block RAM saved 118 cells but cost 13 MHz on both seeds (93.6 and 96.8 MHz) until the sender's take was registered.
+
+The base was timed again for this table. Its 91.2 and 97.8 MHz, against the 98.2 and 97.4 MHz of the table above, show how far a seed's figure moves with small changes elsewhere in the unit.
+
 History
 ~~~~~~~
 
@@ -315,7 +375,7 @@ The paths that start at a port (``tx_bulk_ready``, ``rx_verdict_valid``) are par
 Interfaces
 ----------
 
-Signal names are those of ``rtl/stream/port_streams.sv``. Every stream has ``*_valid`` and ``*_ready``. The read staging signals ``slot_full``, ``slot_error`` (levels, one bit a slot) and ``slot_release`` (a one-cycle pulse a slot) have no handshake, and ``slot_rd_data_valid`` returns slot reads in order without backpressure. The unit limits slot reads in flight to four.
+Signal names are those of ``rtl/stream/port_streams.sv``. Every stream has ``*_valid`` and ``*_ready``. ``rd_done`` (one completion a cycle at most), ``read_stopped`` and ``slot_rd_data`` have no backpressure, and ``slot_rd_data_valid`` returns slot reads in order. The unit limits slot reads in flight to four.
 
 .. list-table::
    :header-rows: 1
@@ -340,11 +400,14 @@ Signal names are those of ``rtl/stream/port_streams.sv``. Every stream has ``*_v
      - ``ctx[11:0]``
    * - ``read_done``, ``read_fail``
      - to the command unit
-     - ``ctx[11:0]``, ``seq[11:0]``; ``ctx[11:0]``, ``status[3:0]``, ``command[5:0]``
+     - ``ctx[11:0]``, ``seq[11:0]``; ``ctx[11:0]``, ``status[3:0]``, ``command[5:0]``, ``seq[11:0]``, ``seq_valid``
+   * - ``read_stopped``
+     - to the command unit
+     - ``seq[11:0]``, ``seq_valid``, one answer per stop taken, in order
    * - ``write_fail``, ``activity``
      - to the command unit
      - ``ctx[11:0]``, ``status[3:0]``, ``command[5:0]``; ``ctx[11:0]``
-   * - ``count_dropped``, ``count_kind_dropped``
+   * - ``count_dropped``, ``count_kind_dropped``, ``count_read_timeout``
      - to the register unit
      - one-cycle strobes
    * - ``wctx_req``, ``wctx_rsp``; ``rctx_req``, ``rctx_rsp``
@@ -376,21 +439,27 @@ Signal names are those of ``rtl/stream/port_streams.sv``. Every stream has ``*_v
      - ``data[63:0]``, ``header``, ``end``; ``good``
    * - ``rd_req``
      - to the back-end
-     - ``tag[16:0]``, ``address[35:0]``, ``words_minus_1[7:0]``
+     - ``tag[19:0]`` ``{ctx, generation, entry}``, ``address[35:0]``, ``words_minus_1[4:0]``, ``beat[8:0]`` ``{slot, beat}``
+   * - ``rd_done``
+     - from the back-end
+     - ``entry[4:0]``, ``error``, ``cancelled``, ``timeout``, ``release``
+   * - ``rd_cancel``
+     - to the back-end
+     - ``entry[4:0]``
    * - ``slot_rd``, ``slot_rd_data``
      - back-end read staging
      - ``slot[1:0]``, ``beat[6:0]``; ``data[63:0]``
 
-The back-end binds a slot to the tag when it accepts ``rd_req``, clears the slot's reservation and fill state on ``slot_release`` (a fill in progress becomes stale), and drops ``slot_full`` in the cycle after a release.
+The back-end reports exactly one completion for each request (``rd_done`` with neither ``cancelled`` nor ``release``), or one cancel and later one release for a request whose entry it quarantined. A cancel of an entry that is no longer live has no answer.
 
 What was run
 ------------
 
-``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, the three rate runs, and three runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, and one exchange's final covered count stored short by the context model. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, the slot releases, and that from the third cycle of the port reset no input is ready and no output valid. It also fails when the scenario did not produce a merged write, a merged read, a frame starting in a trailer, a response returned ahead of an earlier one, a stop with a read outstanding, or 64 read exchanges active at once.
+``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, the three rate runs, and six runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, and one reported as a completion with an error, which frees the quarantined entry. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP`` and ``count_read_timeout`` for a read that times out, and that from the third cycle of the port reset no input is ready and no output valid. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and one read of ``ctx 113`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
 
 The covered-count checks were seen to fail with the fix taken out of a copy of the write stream: without the fragment absorption four out-of-order exchanges end short on seeds 1 and 2, and without the generation in the commit history the reopen run fails on seeds 1 to 6. The reopened exchanges are one block shorter than before, so that a count carried over from the previous exchange cannot end equal to the new total. The reset run with an open context read fails (wrong totals and hints at the tracker) when the stale response is left for the next read to take, as it was at 0c6d0d1.
 
-The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level only in ``make test-top-smoke`` (``smoke_mixed`` passes with the changes described here, the two new ports left unconnected), and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
+The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level in ``make test-top-smoke`` (``smoke_mixed`` passes at base commit 8e6cf3b with the changes described here) and in the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error`` and ``read_abort_names_frame``, which pass, and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
 
 Open points
 -----------
@@ -401,6 +470,7 @@ Open points
 - ``seg_command_end`` and ``tk_seg_command_end`` are not yet connected at the top level, so ``make lint`` reports them as missing pins of ``adapter_top``.
 - The reopen run checks the generation rule only through the final count of each exchange.
 - A command verdict is taken only into an empty ``cmd_verdict`` register, so two command verdicts leave at least two cycles apart.
-- Scattered 64-byte read blocks do not reach line rate (rate run 2).
-- The unit does not close at the 120 MHz target because of the read stream (see Timing). The write stream closes at 120 MHz on its own with little margin (123.2 and 121.1 MHz), and has not been timed inside the top level, where the ports have real drivers.
+- A read that times out fails its exchange with ``GAP`` naming the command of the first block of its slot, which is the command of the first block the timed-out request covers only when that request is the slot's first.
+- The testbench's walker answers in 3 cycles. The read scheduler still waits for each descriptor, so at the top level, with about 12 cycles a walker round trip, the request rate for scattered blocks has not been measured.
+- The unit does not close at the 120 MHz target because of the read stream (see Timing, Read side). The write stream closes at 120 MHz on its own with little margin (123.2 and 121.1 MHz), and has not been timed inside the top level, where the ports have real drivers.
 - One port's unit takes about 6,300 LUT4 and 5,000 flip-flops. The requirements' unit table has no line for the port streams, so the two copies are not in the 48,000-LUT estimate.

@@ -28,7 +28,8 @@ test-backend: lint-backend $(BACKEND_BUILD)/sim/tb_backend test-backend-plant xc
 	grep -q '^PASS' $(BACKEND_BUILD)/test.log
 
 # Each run must fail on its own plant: one expected write beat flipped, the
-# input bus clock watchdog's flag held high, and the PLL loss strobes held low.
+# input bus clock watchdog's flag held high, the PLL loss strobes held low, and
+# the read timers left running while the output bus is stopped.
 test-backend-plant: $(BACKEND_BUILD)/sim/tb_backend
 	! $(BACKEND_BUILD)/sim/tb_backend +plant > $(BACKEND_BUILD)/plant.log 2>&1
 	grep -m1 'write mismatch' $(BACKEND_BUILD)/plant.log
@@ -36,6 +37,8 @@ test-backend-plant: $(BACKEND_BUILD)/sim/tb_backend
 	grep -m1 'bei_stop not raised' $(BACKEND_BUILD)/plant_bei.log
 	! $(BACKEND_BUILD)/sim/tb_backend +plant_pll > $(BACKEND_BUILD)/plant_pll.log 2>&1
 	grep -m1 'PLL_LOSSES after PLL L reads' $(BACKEND_BUILD)/plant_pll.log
+	! $(BACKEND_BUILD)/sim/tb_backend +plant_timer > $(BACKEND_BUILD)/plant_timer.log 2>&1
+	grep -m1 'entry 5 completed as 5' $(BACKEND_BUILD)/plant_timer.log
 
 # FOUR-STATE RESET CHECK
 # Icarus, with every input known; the plant feeds an unknown valid on the input bus.

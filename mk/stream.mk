@@ -32,7 +32,15 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb
 	grep -q "ERROR .*command end" $(STREAM_BUILD)/plant_command_end.log
 	! $(STREAM_BUILD)/obj/tb +seed=1 +plant=3 > $(STREAM_BUILD)/plant_covered.log 2>&1
 	grep -q "ERROR .*covered bytes" $(STREAM_BUILD)/plant_covered.log
-	@echo "test-stream: all seeds passed, planted trailer, command end and coverage errors caught"
+	! $(STREAM_BUILD)/obj/tb +seed=1 +plant=4 > $(STREAM_BUILD)/plant_stop_answer.log 2>&1
+	grep -q "ERROR .*stop answer names frame" $(STREAM_BUILD)/plant_stop_answer.log
+	! $(STREAM_BUILD)/obj/tb +seed=1 +plant=5 > $(STREAM_BUILD)/plant_timeout.log 2>&1
+	grep -q "ERROR .*staging read of beat .*, which holds no response" $(STREAM_BUILD)/plant_timeout.log
+	! $(STREAM_BUILD)/obj/tb +seed=1 +plant=6 > $(STREAM_BUILD)/plant_quarantine.log 2>&1
+	grep -q "ERROR .*read request with entry .* still in use" $(STREAM_BUILD)/plant_quarantine.log
+	grep -q "ERROR .*read timeouts counted" $(STREAM_BUILD)/plant_quarantine.log
+	grep -q "ERROR .*read_fail status" $(STREAM_BUILD)/plant_quarantine.log
+	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout and quarantine errors caught"
 
 time-stream: $(STREAM_BUILD)/$(STREAM_TOP).json
 	rm -f $(STREAM_BUILD)/$(STREAM_TOP)_report_$(SEED).json

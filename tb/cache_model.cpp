@@ -127,8 +127,8 @@ void CacheModel::message_done() {
 }
 
 void CacheModel::read_request(uint64_t header) {
-    size_t words = ((header >> 53) & 0xFF) + 1;
-    uint32_t tag = (uint32_t)(((header >> 49) & 0xF) << 13 | ((header >> 36) & 0x1FFF));
+    size_t words = ((header >> 56) & 0x1F) + 1;
+    uint32_t tag = (uint32_t)((header >> 36) & 0xFFFFF);
     uint64_t word_address = header & 0xFFFFFFFFFull;
     record_.line("readreq %lld %u %llu %zu", (long long)scheduler_.now, tag,
                  (unsigned long long)(word_address << 2), words * 4);
@@ -146,7 +146,7 @@ void CacheModel::read_request(uint64_t header) {
             parity_ranges_.erase(parity_ranges_.begin() + i);
             break;
         }
-    m.ctx = tag >> 5;
+    m.ctx = tag >> 8;
     read_contexts_.insert(m.ctx);
     if (dropped_contexts_.count(m.ctx)) {
         record_.line("note read %u dropped at %lld", tag, (long long)scheduler_.now);

@@ -1,7 +1,10 @@
-// Read staging of one port: four 1,024-byte slots, their reservations and the slot read port.
+// Read staging of one port: read entries, their reservations and read timeout, and the staging memory.
 module backend_read_slots
   import zhpf_pkg::*;
-(
+#(
+  parameter int TICK   = 1024,                   // core cycles of unstopped output bus per tick
+  parameter int EXPIRY = 5                       // ticks after which a live entry is cancelled
+) (
   // CORE SIDE
   input  logic        clk,
   input  logic        rst,
@@ -10,12 +13,19 @@ module backend_read_slots
   // read stream
   input  logic        rd_req_valid,
   output logic        rd_req_ready,
-  input  logic [16:0] rd_req_tag,
+  input  logic [19:0] rd_req_tag,                // {ctx, generation, entry}
   input  logic [35:0] rd_req_address,
-  input  logic [7:0]  rd_req_words_minus_1,
-  output logic [3:0]  slot_full,
-  output logic [3:0]  slot_error,
-  input  logic [3:0]  slot_release,
+  input  logic [4:0]  rd_req_words_minus_1,
+  input  logic [8:0]  rd_req_beat,
+  output logic        rd_done_valid,
+  output logic [4:0]  rd_done_entry,
+  output logic        rd_done_error,
+  output logic        rd_done_cancelled,         // the entry is quarantined until its late response
+  output logic        rd_done_timeout,           // cancelled by the read timeout
+  output logic        rd_done_release,
+  input  logic        rd_cancel_valid,
+  output logic        rd_cancel_ready,
+  input  logic [4:0]  rd_cancel_entry,
   input  logic        slot_rd_valid,
   output logic        slot_rd_ready,
   input  logic [1:0]  slot_rd_slot,
@@ -23,16 +33,19 @@ module backend_read_slots
   output logic        slot_rd_data_valid,
   output logic [63:0] slot_rd_data,
 
-  // reservation toward the receiver: {slot, ctx, generation, words_minus_1}
+  // output bus stopped, in the core domain
+  input  logic        bus_stopped,
+
+  // toward the receiver: {kind, entry, ctx, generation, words_minus_1, beat}
   output logic        reserve_valid,
   input  logic        reserve_ready,
-  output logic [24:0] reserve_data,
+  output logic [35:0] reserve_data,
 
-  // receiver events
-  input  logic        ack_valid,
-  input  logic        full_valid,
-  input  logic [1:0]  full_slot,
-  input  logic        full_error,
+  // receiver events of this port
+  input  logic        event_valid,
+  input  logic [2:0]  event_kind,
+  input  logic [4:0]  event_entry,
+  input  logic        event_flag,
 
   // read request toward the output order
   output logic        request_valid,
@@ -47,97 +60,308 @@ module backend_read_slots
   input  logic [8:0]  slot_write_address,
   input  logic [63:0] slot_write_data
 );
-  // RESERVATION SEQUENCE
-  // One reservation per port is in flight. The request is sent only after the
-  // receiver has acknowledged the reservation, so no response can arrive
-  // before the receiver knows its tag.
-  typedef enum logic [1:0] {R_IDLE, R_RESERVE, R_WAIT_ACK, R_ISSUE} reserve_state_t;
-  typedef enum logic [1:0] {SLOT_FREE, SLOT_PENDING, SLOT_LIVE, SLOT_FULL} slot_state_t;
+  localparam logic [1:0] RESERVE = 2'd0;
+  localparam logic [1:0] CANCEL  = 2'd1;
+  localparam logic [1:0] FLUSH   = 2'd2;
 
-  reserve_state_t state;
-  slot_state_t    slot_state [4];
-  logic [3:0]     slot_bad;
-  logic           ack_outstanding;                 // survives the port reset until the ack returns
-  logic [1:0]     request_slot;
+  localparam logic [2:0] EVENT_ACK       = 3'd0;
+  localparam logic [2:0] EVENT_FULL      = 3'd1;
+  localparam logic [2:0] EVENT_CANCELLED = 3'd2;
+  localparam logic [2:0] EVENT_RELEASED  = 3'd3;
+  localparam logic [2:0] EVENT_FLUSHED   = 3'd4;
 
-  assign request_slot   = rd_req_tag[1:0];
-  assign reserve_valid  = state == R_RESERVE && !port_rst;
-  assign reserve_data   = {request_slot, rd_req_tag[16:5], rd_req_tag[4:2], rd_req_words_minus_1};
-  assign request_valid  = state == R_ISSUE && !port_rst;
-  assign request_header = {MSG_READ_REQUEST, rd_req_words_minus_1, rd_req_tag[16:13], rd_req_tag[12:0], rd_req_address};
-  assign rd_req_ready   = request_valid && request_take;
+  // PORT RESET
+  logic port_reset, port_reset_seen;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state           <= R_IDLE;
-      ack_outstanding <= 1'b0;
+      port_reset      <= 1'b1;
+      port_reset_seen <= 1'b0;
     end else begin
-      if (reserve_valid && reserve_ready)
-        ack_outstanding <= 1'b1;
-      else if (ack_valid)
-        ack_outstanding <= 1'b0;
-
-      if (port_rst)
-        state <= R_IDLE;
-      else
-        case (state)
-          R_IDLE:
-            if (rd_req_valid && !ack_outstanding)
-              state <= R_RESERVE;
-          R_RESERVE:
-            if (reserve_ready)
-              state <= R_WAIT_ACK;
-          R_WAIT_ACK:
-            if (ack_valid)
-              state <= R_ISSUE;
-          R_ISSUE:
-            if (request_take)
-              state <= R_IDLE;
-          default: state <= R_IDLE;
-        endcase
+      port_reset      <= port_rst;
+      port_reset_seen <= port_reset;
     end
 
-  // SLOT STATES
-  // Receiver events arrive in the order the receiver made them, so a full
-  // event reaches a slot before the acknowledgement of its next reservation.
-  // A full event that finds its slot anything but live is a stale response.
-  logic full_live;
+  // REQUEST INTAKE
+  // One request is held at a time. Its reservation goes to the receiver and
+  // its header into the header queue. A header leaves for the output order
+  // only once the receiver has acknowledged its reservation, so no response
+  // can arrive before the receiver knows its tag. Acknowledgements come in
+  // reservation order, and several reservations can be in flight, which
+  // takes the round trip off the read stream's path.
+  logic        held_valid;
+  logic [19:0] held_tag;
+  logic [35:0] held_address;
+  logic [4:0]  held_words_minus_1;
+  logic [8:0]  held_beat;
+  logic        held_take;
 
-  assign full_live = full_valid && slot_state[full_slot] == SLOT_LIVE && !slot_release[full_slot];
+  logic [63:0] header_memory [8];
+  logic [3:0]  header_tail, header_head;
+  logic [3:0]  acked;                            // headers at the head already acknowledged
+  logic [1:0]  flushes;                          // flushes not yet answered
+  logic        flush_request;
+  logic        header_room;
+
+  assign header_room = 4'(header_tail - header_head) < 4'd8;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      for (int s = 0; s < 4; s++)
-        slot_state[s] <= SLOT_FREE;
-      slot_bad    <= '0;
+      held_valid   <= 1'b0;
+      rd_req_ready <= 1'b0;
+    end else if (port_reset) begin
+      held_valid   <= 1'b0;
+      rd_req_ready <= 1'b0;
+    end else begin
+      held_valid   <= held_valid && !held_take || rd_req_valid && rd_req_ready;
+      rd_req_ready <= !(held_valid && !held_take || rd_req_valid && rd_req_ready) && flushes == '0 &&
+                      !flush_request;
+    end
+
+  always_ff @(posedge clk)
+    if (rd_req_valid && rd_req_ready) begin
+      held_tag           <= rd_req_tag;
+      held_address       <= rd_req_address;
+      held_words_minus_1 <= rd_req_words_minus_1;
+      held_beat          <= rd_req_beat;
+    end
+
+  // CANCELS
+  // The read stream cancels the entries of an exchange that has ended, and
+  // the timer those whose response is overdue. The receiver quarantines a
+  // cancelled entry that is still live and answers either way; only a
+  // quarantined entry is reported. Each entry is cancelled at most once.
+  logic        cancel_held;                      // asked by the read stream
+  logic [4:0]  cancel_held_entry;
+  logic        timer_held;                       // asked by the timer
+  logic [4:0]  timer_held_entry;
+  logic        flags_busy;                       // an event writes the flags this cycle
+  logic        clearing;                         // the flags are cleared after a reset
+  logic [5:0]  clear_step;
+  logic [2:0]  flags [32];                       // {live, cancelling, timed}
+  logic [2:1]  sweep_flags, timer_flags, cancel_flags;
+  logic        event_timed;
+  logic        send_cancel, send_timer;
+  logic [4:0]  cancel_entry;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cancel_held     <= 1'b0;
+      rd_cancel_ready <= 1'b0;
+    end else if (port_reset) begin
+      cancel_held     <= 1'b0;
+      rd_cancel_ready <= 1'b0;
+    end else begin
+      cancel_held     <= cancel_held && !send_cancel || rd_cancel_valid && rd_cancel_ready;
+      rd_cancel_ready <= !(cancel_held && !send_cancel || rd_cancel_valid && rd_cancel_ready);
+    end
+
+  always_ff @(posedge clk)
+    if (rd_cancel_valid && rd_cancel_ready)
+      cancel_held_entry <= rd_cancel_entry;
+
+  // Time runs only while the output bus moves, so that a cache holding the
+  // bus stopped does not time out the reads queued behind the stop.
+  logic [$clog2(TICK)-1:0] tick_count;
+  logic [2:0]  now;
+  logic [2:0]  stamp [32];
+  logic [4:0]  sweep;
+  logic        expired;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      tick_count <= '0;
+      now        <= '0;
+    end else if (!bus_stopped) begin
+      tick_count <= tick_count + 1'b1;
+      if (tick_count == '1)
+        now <= now + 3'd1;
+    end
+
+  // One entry a cycle is judged; an overdue one waits in the timer register
+  // until the reservation output takes it.
+  assign expired = sweep_flags[2] && !sweep_flags[1] && 3'(now - stamp[sweep]) >= 3'(EXPIRY);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sweep      <= '0;
+      timer_held <= 1'b0;
+    end else if (port_reset) begin
+      sweep      <= '0;
+      timer_held <= 1'b0;
+    end else begin
+      if (!timer_held)
+        sweep <= sweep + 5'd1;
+      if (send_timer || timer_held && (timer_flags[1] || !timer_flags[2]))
+        timer_held <= 1'b0;
+      else if (!timer_held && expired && !(send_cancel && cancel_held_entry == sweep))
+        timer_held <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (!timer_held)
+      timer_held_entry <= sweep;
+
+  // Reservation output: a flush first, then a cancel, then the held request.
+  // A cancel of an entry already cancelled or ended is dropped.
+  logic send_flush, send_reserve, drop_cancel;
+
+  assign drop_cancel  = cancel_held && !flags_busy && (cancel_flags[1] || !cancel_flags[2]);
+  assign send_flush   = (!reserve_valid || reserve_ready) && flush_request;
+  assign send_timer   = (!reserve_valid || reserve_ready) && !flush_request && timer_held && !port_reset &&
+                        flushes == '0 && !flags_busy && !timer_flags[1] && timer_flags[2];
+  assign send_cancel  = cancel_held && (drop_cancel || (!reserve_valid || reserve_ready) && !flush_request &&
+                                        !send_timer && !port_reset && flushes == '0 && !flags_busy);
+  assign send_reserve = (!reserve_valid || reserve_ready) && !flush_request && !send_timer &&
+                        !(cancel_held && !drop_cancel) && held_valid && header_room && !port_reset && flushes == '0 &&
+                        !clearing;
+  assign held_take    = send_reserve;
+  assign cancel_entry = send_timer ? timer_held_entry : cancel_held_entry;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      reserve_valid <= 1'b0;
+    else if (send_flush || send_reserve || send_timer || send_cancel && !drop_cancel)
+      reserve_valid <= 1'b1;
+    else if (reserve_ready)
+      reserve_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (send_flush)
+      reserve_data <= {FLUSH, 34'd0};
+    else if (send_timer || send_cancel)
+      reserve_data <= {CANCEL, cancel_entry, 29'd0};
+    else if (send_reserve)
+      reserve_data <= {RESERVE, held_tag[4:0], held_tag[19:5], held_words_minus_1, held_beat};
+
+  // A flush follows every port reset. The port takes no request until the
+  // receiver has answered it, so no response of before the reset can be
+  // written into the staging once it is used again.
+  logic       event_valid_q;
+  logic [2:0] event_kind_q;
+  logic [4:0] event_entry_q;
+  logic       event_flag_q;
+  logic       live_events;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      flush_request <= 1'b1;
+      flushes       <= '0;
+    end else begin
+      if (port_reset && !port_reset_seen)
+        flush_request <= 1'b1;
+      else if (send_flush)
+        flush_request <= 1'b0;
+      flushes <= flushes + 2'(send_flush) - 2'(event_valid_q && event_kind_q == EVENT_FLUSHED);
+    end
+
+  // Header queue
+  always_ff @(posedge clk)
+    if (send_reserve)
+      header_memory[header_tail[2:0]] <= {MSG_READ_REQUEST, held_words_minus_1, held_tag, held_address};
+
+  logic take_header;
+
+  assign request_valid  = acked != '0;
+  assign request_header = header_memory[header_head[2:0]];
+  assign take_header    = request_valid && request_take;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      header_tail <= '0;
+      header_head <= '0;
+      acked       <= '0;
+    end else if (port_reset) begin
+      header_tail <= '0;
+      header_head <= '0;
+      acked       <= '0;
+    end else begin
+      if (send_reserve)
+        header_tail <= header_tail + 4'd1;
+      if (take_header)
+        header_head <= header_head + 4'd1;
+      acked <= acked + 4'(live_events && event_kind_q == EVENT_ACK) - 4'(take_header);
+    end
+
+  // EVENTS
+  // Events are registered before use. Until the flush after a port reset is
+  // answered, every event of the port belongs to the old reservations.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      event_valid_q <= 1'b0;
+    else
+      event_valid_q <= event_valid;
+
+  always_ff @(posedge clk) begin
+    event_kind_q  <= event_kind;
+    event_entry_q <= event_entry;
+    event_flag_q  <= event_flag;
+  end
+
+  assign live_events = event_valid_q && flushes == '0 && !flush_request && !port_reset;
+
+  // A response completed between a port reset and the receiver's flush is
+  // dropped here, and counted as the receiver counts the ones after it.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
       count_stale <= 1'b0;
-    end else begin
-      count_stale <= full_valid && !full_live;
-      for (int s = 0; s < 4; s++) begin
-        if (port_rst)
-          slot_state[s] <= SLOT_FREE;
-        else if (reserve_valid && reserve_ready && request_slot == 2'(s))
-          slot_state[s] <= SLOT_PENDING;
-        else if (ack_valid && state == R_WAIT_ACK && request_slot == 2'(s))
-          slot_state[s] <= SLOT_LIVE;
-        else if (slot_release[s])
-          slot_state[s] <= SLOT_FREE;
-        else if (full_live && full_slot == 2'(s)) begin
-          slot_state[s] <= SLOT_FULL;
-          slot_bad[s]   <= full_error;
-        end
-      end
-    end
+    else
+      count_stale <= event_valid_q && event_kind_q == EVENT_FULL && !live_events;
 
-  always_comb
-    for (int s = 0; s < 4; s++) begin
-      slot_full[s]  = slot_state[s] == SLOT_FULL;
-      slot_error[s] = slot_state[s] == SLOT_FULL && slot_bad[s];
-    end
+  // ENTRY FLAGS
+  // An entry is live from its acknowledgement until its response or a
+  // cancel that quarantined it. A cancel the receiver found too late was
+  // overtaken by the response, which has been reported already. The flags
+  // {live, cancelling, timed} are in LUT RAM with one write a cycle: the
+  // clearing after a reset, then an event, then a cancel sent, which waits
+  // for a cycle without an event write.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      clear_step <= '0;
+    else if (port_reset)
+      clear_step <= '0;
+    else if (clearing)
+      clear_step <= clear_step + 6'd1;
 
-  // SLOT MEMORY
-  // Written by the receiver in the bei domain. A slot is read only after its
-  // full event has crossed, well after the last beat was written.
+  assign clearing   = clear_step != 6'd32;
+  assign flags_busy = clearing || live_events && event_kind_q != EVENT_RELEASED && event_kind_q != EVENT_FLUSHED;
+
+  always_ff @(posedge clk)
+    if (clearing)
+      flags[clear_step[4:0]] <= 3'b000;
+    else if (flags_busy)
+      flags[event_entry_q] <= {event_kind_q == EVENT_ACK, 2'b00};
+    else if (send_timer || send_cancel && !drop_cancel)
+      flags[cancel_entry] <= {1'b1, 1'b1, send_timer};
+
+  assign sweep_flags  = flags[sweep][2:1];
+  assign timer_flags  = flags[timer_held_entry][2:1];
+  assign cancel_flags = flags[cancel_held_entry][2:1];
+  assign event_timed  = flags[event_entry_q][0];
+
+  always_ff @(posedge clk)
+    if (live_events && event_kind_q == EVENT_ACK)
+      stamp[event_entry_q] <= now;
+
+  // Completions to the read stream
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      rd_done_valid <= 1'b0;
+    else
+      rd_done_valid <= live_events && (event_kind_q == EVENT_FULL || event_kind_q == EVENT_RELEASED ||
+                                       event_kind_q == EVENT_CANCELLED && event_flag_q);
+
+  always_ff @(posedge clk) begin
+    rd_done_entry     <= event_entry_q;
+    rd_done_error     <= event_kind_q == EVENT_FULL && event_flag_q;
+    rd_done_cancelled <= event_kind_q == EVENT_CANCELLED;
+    rd_done_timeout   <= event_kind_q == EVENT_CANCELLED && event_timed;
+    rd_done_release   <= event_kind_q == EVENT_RELEASED;
+  end
+
+  // STAGING MEMORY
+  // Written by the receiver in the bei domain. A beat is read only after the
+  // completion of its request has crossed, well after it was written.
   logic [63:0] memory [512];
   logic [63:0] read_word;
   logic        read_pending;

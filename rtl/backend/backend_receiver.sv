@@ -15,14 +15,14 @@ module backend_receiver
   input  logic        bei_header,
   output logic        bei_stop,
 
-  // RESERVATIONS: {port, slot, ctx, generation, words_minus_1}
+  // RESERVATIONS: {port, kind, entry, ctx, generation, words_minus_1, beat}
   input  logic        reserve_valid,
   output logic        reserve_ready,
-  input  logic [25:0] reserve_data,
+  input  logic [36:0] reserve_data,
 
-  // EVENTS TO THE CORE: {full, port, slot, error}, full = 0 is an acknowledgement
+  // EVENTS TO THE CORE: {kind, port, entry, flag}
   output logic        event_valid,
-  output logic [4:0]  event_data,
+  output logic [9:0]  event_data,
   input  logic [4:0]  event_space,
 
   // REGISTER ACCESSES: {write, address, value}
@@ -39,33 +39,51 @@ module backend_receiver
   output logic [3:0]  stale_gray,
   output logic [3:0]  bad_gray
 );
+  localparam logic [1:0] RESERVE = 2'd0;
+  localparam logic [1:0] CANCEL  = 2'd1;
+  localparam logic [1:0] FLUSH   = 2'd2;
+
+  localparam logic [2:0] EVENT_ACK       = 3'd0;
+  localparam logic [2:0] EVENT_FULL      = 3'd1;
+  localparam logic [2:0] EVENT_CANCELLED = 3'd2;
+  localparam logic [2:0] EVENT_RELEASED  = 3'd3;
+  localparam logic [2:0] EVENT_FLUSHED   = 3'd4;
+
   // RESERVATION TABLE
+  // Tag, length and staging beat per {port, entry} in LUT RAM, read as a
+  // beat enters. The entry states {live, quarantined} are in LUT RAM as well,
+  // with one write a cycle: a completion first, then a release, then a step
+  // of the held reservation, cancel or flush. A flush clears its port's
+  // entries one a cycle, after the reset too, before any request is sent.
   typedef struct packed {
-    logic        live;
     logic [11:0] ctx;
     logic [2:0]  generation;
-    logic [7:0]  words_minus_1;
+    logic [4:0]  words_minus_1;
+    logic [8:0]  beat;
   } entry_t;
 
-  entry_t table_entry [8];
+  (* ram_style = "distributed" *)
+  entry_t      table_entry [64];
+  (* ram_style = "distributed" *)
+  logic [1:0]  entry_state [64];
 
   // PARITY AND LOOKUP STAGE
-  // The tag is looked up here, a cycle before the decode, against the table
-  // as it stood. A reservation written meanwhile is caught in the decode.
-  logic        beat_valid, beat_header, beat_match, beat_length_ok;
+  logic        beat_valid, beat_header;
   logic [63:0] beat_data;
   logic [7:0]  beat_bad;
-  logic [7:0]  entry_match, entry_length, entry_select;
+  entry_t      bei_entry;
+  logic [8:0]  beat_staging;                     // the entry's staging beat
+  logic [3:0]  beat_last;                        // the reservation's last data beat
+  logic        beat_match, beat_length_ok;       // the tag and length compares, made at the lookup
+  logic        beat_routable;                    // a read response whose tag bytes have good parity
+  logic        beat_ended, beat_released;        // this cycle's completion or release names the entry
+  logic        beat_names_current, beat_names_header, beat_names_release;
+  logic        last_release;
+  logic        beat_live, beat_quarantine;
+  logic [5:0]  bei_index;
 
-  // Every entry is compared before the tag selects one, and the select is
-  // one-hot, to keep the table select out of the compare. Icarus can't
-  // select a field of an unpacked array element, so the entries are sliced:
-  // [23] live, [22:11] ctx, [10:8] generation, [7:0] words_minus_1.
-  for (genvar e = 0; e < 8; e++) begin : tag_compare
-    assign entry_match[e]  = table_entry[e][23:8] == {1'b1, bei_data[52:38]};
-    assign entry_length[e] = table_entry[e][7:0] == bei_data[60:53];
-    assign entry_select[e] = {bei_data[52], bei_data[37:36]} == 3'(e);
-  end
+  assign bei_index = {bei_data[55], bei_data[40:36]};
+  assign bei_entry = table_entry[bei_index];
 
   always_ff @(posedge clk_bei or posedge rst_bei)
     if (rst_bei)
@@ -74,42 +92,75 @@ module backend_receiver
       beat_valid <= bei_valid;
 
   always_ff @(posedge clk_bei) begin
-    beat_header    <= bei_header;
-    beat_data      <= bei_data;
-    beat_match     <= |(entry_match & entry_select);
-    beat_length_ok <= |(entry_length & entry_select);
+    beat_header     <= bei_header;
+    beat_data       <= bei_data;
+    beat_staging       <= bei_entry.beat;
+    beat_last          <= bei_entry.words_minus_1[4:1];
+    beat_match      <= bei_entry.ctx == bei_data[55:44] && bei_entry.generation == bei_data[43:41];
+    beat_length_ok  <= bei_entry.words_minus_1 == bei_data[60:56];
+    {beat_live, beat_quarantine} <= entry_state[bei_index];
     for (int i = 0; i < 8; i++)
       beat_bad[i] <= !(^{bei_parity[i], bei_data[8*i +: 8]});
+    beat_routable <= bei_data[63:61] == MSG_READ_RESPONSE &&
+                     &{^{bei_parity[7], bei_data[63:56]}, ^{bei_parity[6], bei_data[55:48]},
+                       ^{bei_parity[5], bei_data[47:40]}, ^{bei_parity[4], bei_data[39:32]}};
   end
 
   // HEADER DECODE
   typedef enum logic [1:0] {M_NONE, M_SLOT, M_DISCARD} mode_t;
 
   logic [2:0]  class_code;
-  logic [2:0]  header_index;
+  logic [5:0]  header_index;                      // {port, entry}
   logic        tag_bad;
+  logic        header_match, header_length_ok;
 
-  assign class_code   = beat_data[63:61];
-  assign header_index = {beat_data[52], beat_data[37:36]};
-  assign tag_bad      = |beat_bad[7:4];
+  assign class_code       = beat_data[63:61];
+  assign header_index     = {beat_data[55], beat_data[40:36]};
+  assign tag_bad          = |beat_bad[7:4];
+  assign header_match     = beat_match;
+  assign header_length_ok = beat_length_ok;
 
   // RESPONSE STATE
+  // The beats written are those of the reservation, so a response longer
+  // than its request can't reach the staging of another entry; its length
+  // mismatch marks it bad.
   mode_t       mode;
-  logic [2:0]  current;                          // {port, slot}
-  logic [6:0]  beat_index, beats_left;            // data beats after this one
+  logic [5:0]  current;                          // {port, entry}
+  logic [8:0]  staging_base;
+  logic [3:0]  beat_index, last_beat;
   logic        at_last;                          // the next data beat ends the response
   logic        response_bad;
 
   // EVENT AND RESERVATION
-  // A reservation is taken from its queue into a holding register, so that
-  // the queue's read side does not wait on the decode of the current beat.
+  // A reservation, cancel or flush is taken from its queue into a holding
+  // register, so that the queue's read side does not wait on the decode of
+  // the current beat. It is applied only when no header is in the lookup or
+  // decode stage, so the live bits read at the lookup need no bypass for it.
+  // A cancel also waits while any response is being written, so it finds an
+  // entry whose response it met no longer live.
   logic        header_beat, data_beat, last_data, cut_short;
   logic        full_push, apply, kill;
-  logic [2:0]  reserve_index;
   logic        held_valid;
-  logic [25:0] held;
+  logic [36:0] held;
+  logic        held_port;
+  logic [1:0]  held_kind;
+  logic [5:0]  held_index;
+  logic        release_pending;
+  logic [5:0]  release_index;
+  logic        apply_step;
+  logic [4:0]  flush_step;
+  logic [1:0]  held_state;
+  logic        state_write;
+  logic [5:0]  state_index;
+  logic [1:0]  state_value;
+  logic        header_flushing;
+  logic        header_live, header_quarantined;
+  logic        header_stale, header_slot, header_release, header_register, header_other;
 
   assign reserve_ready = !held_valid;
+  assign held_port     = held[36];
+  assign held_kind     = held[35:34];
+  assign held_index    = {held[36], held[33:29]};
 
   always_ff @(posedge clk_bei or posedge rst_bei)
     if (rst_bei)
@@ -122,34 +173,83 @@ module backend_receiver
   always_ff @(posedge clk_bei)
     if (reserve_valid && reserve_ready)
       held <= reserve_data;
-  logic        header_stale, header_slot, header_register, header_other;
 
-  assign header_beat     = beat_valid && beat_header;
-  assign data_beat       = beat_valid && !beat_header;
-  assign last_data       = data_beat && mode == M_SLOT && at_last;
-  assign cut_short       = header_beat && mode == M_SLOT;
-  assign full_push       = last_data || cut_short;
-  assign reserve_index   = held[25:23];
-  assign apply           = held_valid && !full_push;
-  assign kill            = apply && mode == M_SLOT && current == reserve_index && !header_beat;
+  assign header_beat = beat_valid && beat_header;
+  assign data_beat   = beat_valid && !beat_header;
+  assign last_data   = data_beat && mode == M_SLOT && at_last;
+  assign cut_short   = header_beat && mode == M_SLOT;
+  assign full_push   = last_data || cut_short;
+  assign apply_step  = held_valid && !full_push && !release_pending && !header_beat && !(bei_valid && bei_header) &&
+                       !(held_kind == CANCEL && mode == M_SLOT);
+  assign apply       = apply_step && (held_kind != FLUSH || flush_step == 5'd31);
+  assign held_state  = entry_state[held_index];
 
-  // A response for a slot whose reservation is being written, or was written
-  // a cycle ago, is an old one: its new request has not been sent yet.
-  logic       applied;
-  logic [2:0] applied_index;
+  // A flush that meets a response of its port being written cuts it
+  assign kill = apply_step && held_kind == FLUSH && mode == M_SLOT && current[5] == held_port;
+
+  always_comb begin
+    state_write = 1'b1;
+    state_index = current;
+    state_value = 2'b00;
+    if (full_push)
+      state_index = current;
+    else if (release_pending)
+      state_index = release_index;
+    else if (apply_step && held_kind == RESERVE) begin
+      state_index = held_index;
+      state_value = 2'b10;
+    end else if (apply_step && held_kind == CANCEL) begin
+      state_index = held_index;
+      state_value = {1'b0, held_state[1] || held_state[0]};
+    end else if (apply_step)
+      state_index = {held_port, flush_step};
+    else
+      state_write = 1'b0;
+  end
+
+  always_ff @(posedge clk_bei)
+    if (state_write)
+      entry_state[state_index] <= state_value;
 
   always_ff @(posedge clk_bei or posedge rst_bei)
     if (rst_bei) begin
-      applied       <= 1'b0;
-      applied_index <= '0;
+      flush_step <= '0;
     end else begin
-      applied       <= apply;
-      applied_index <= reserve_index;
+      if (apply_step && held_kind == FLUSH)
+        flush_step <= flush_step + 5'd1;
     end
 
-  assign header_slot     = header_beat && class_code == MSG_READ_RESPONSE && !tag_bad && beat_match &&
-                           !(apply && reserve_index == header_index) &&
-                           !(applied && applied_index == header_index);
+  // The compares with this cycle's completion and release, the response
+  // being written and the release waiting are made as the beat enters. A
+  // reservation, cancel or flush step is never written while a header
+  // enters, so it needs no compare.
+  always_ff @(posedge clk_bei) begin
+    beat_ended         <= full_push && current == bei_index;
+    beat_released      <= release_pending && !full_push && release_index == bei_index;
+    beat_names_current <= bei_index == (header_beat ? header_index : current);
+    beat_names_header  <= bei_index == header_index;
+    beat_names_release <= bei_index == release_index;
+  end
+
+  always_ff @(posedge clk_bei or posedge rst_bei)
+    if (rst_bei)
+      last_release <= 1'b0;
+    else
+      last_release <= header_release;
+
+  // The state was read a cycle ago; a completion or release written in that
+  // cycle is applied here. A header for the entry whose response ends in this very cycle is a
+  // second response for one request, and so is one for the entry whose
+  // release is still to be written. Every response of a port whose flush is
+  // waiting or under way is stale.
+  assign header_live        = beat_live && !beat_ended && !(mode == M_SLOT && beat_names_current);
+  assign header_quarantined = beat_quarantine && !beat_released &&
+                              !(release_pending && (last_release ? beat_names_header : beat_names_release));
+  assign header_flushing    = held_valid && held_kind == FLUSH && held_port == header_index[5];
+
+  assign header_slot     = header_beat && beat_routable && header_match && header_live && !header_flushing;
+  assign header_release  = header_beat && beat_routable && header_match && !header_live && header_quarantined &&
+                           !header_flushing;
   assign header_stale    = header_beat && class_code == MSG_READ_RESPONSE && !tag_bad && !header_slot;
   assign header_register = header_beat && (class_code == MSG_REGISTER_WRITE || class_code == MSG_REGISTER_READ);
   assign header_other    = header_beat && !header_register && class_code != MSG_READ_RESPONSE;
@@ -158,12 +258,11 @@ module backend_receiver
     if (rst_bei) begin
       mode         <= M_NONE;
       current      <= '0;
+      staging_base <= '0;
       beat_index   <= '0;
-      beats_left   <= '0;
+      last_beat    <= '0;
       at_last      <= 1'b0;
       response_bad <= 1'b0;
-      for (int i = 0; i < 8; i++)
-        table_entry[i] <= '0;
     end else begin
       if (header_beat) begin
         if (header_slot)
@@ -173,49 +272,86 @@ module backend_receiver
         else
           mode <= M_DISCARD;
         current      <= header_index;
+        staging_base <= beat_staging;
         beat_index   <= '0;
-        beats_left   <= beat_data[60:54];
-        at_last      <= beat_data[60:54] == '0;
-        response_bad <= |beat_bad[3:0] || !beat_length_ok;
+        last_beat    <= beat_last;
+        at_last      <= beat_last == '0;
+        response_bad <= |beat_bad[3:0] || !header_length_ok;
       end else if (data_beat && mode == M_SLOT) begin
-        beat_index   <= beat_index + 1'b1;
-        beats_left   <= beats_left - 1'b1;
-        at_last      <= beats_left == 7'd1;
+        beat_index   <= beat_index + 4'd1;
+        at_last      <= beat_index + 4'd1 == last_beat;
         response_bad <= response_bad || |beat_bad;
         if (last_data)
           mode <= M_NONE;
       end
       if (kill)
         mode <= M_DISCARD;
-
-      if (apply)
-        table_entry[reserve_index] <= {1'b1, held[22:0]};      // live, ctx, generation, words_minus_1
     end
 
+  // The table is written a cycle after the reservation is applied. No
+  // response for it can come that early, because its request is sent only
+  // after the acknowledgement.
+  logic        table_write;
+  logic [5:0]  table_write_index;
+  entry_t      table_write_data;
+
+  always_ff @(posedge clk_bei or posedge rst_bei)
+    if (rst_bei)
+      table_write <= 1'b0;
+    else
+      table_write <= apply && held_kind == RESERVE;
+
+  always_ff @(posedge clk_bei) begin
+    table_write_index <= held_index;
+    table_write_data  <= held[28:0];                 // ctx, generation, words_minus_1, beat
+    if (table_write)
+      table_entry[table_write_index] <= table_write_data;
+  end
+
+  always_ff @(posedge clk_bei or posedge rst_bei)
+    if (rst_bei)
+      release_pending <= 1'b0;
+    else begin
+      if (header_release)
+        release_pending <= 1'b1;
+      else if (!full_push)
+        release_pending <= 1'b0;
+    end
+
+  always_ff @(posedge clk_bei)
+    if (header_release)
+      release_index <= header_index;
+
   // EVENTS
-  // The core takes one event a cycle at 90 MHz, faster than responses of two
-  // beats or more can end at 133 MHz; the stop threshold covers the rest.
+  // The core takes one event a cycle at 90 MHz. A completion goes first, then
+  // a release held from a header beat, then the held reservation's answer.
   always_ff @(posedge clk_bei or posedge rst_bei)
     if (rst_bei) begin
       event_valid <= 1'b0;
       event_data  <= '0;
     end else begin
-      event_valid <= full_push || apply;
+      event_valid <= full_push || release_pending || apply;
       if (full_push)
-        event_data <= {1'b1, current, cut_short || response_bad || (data_beat && |beat_bad)};
+        event_data <= {EVENT_FULL, current, cut_short || response_bad || (data_beat && |beat_bad)};
+      else if (release_pending)
+        event_data <= {EVENT_RELEASED, release_index, 1'b0};
+      else if (held_kind == RESERVE)
+        event_data <= {EVENT_ACK, held_index, 1'b0};
+      else if (held_kind == CANCEL)
+        event_data <= {EVENT_CANCELLED, held_index, held_state[1]};
       else
-        event_data <= {1'b0, reserve_index, 1'b0};
+        event_data <= {EVENT_FLUSHED, held_port, 5'd0, 1'b0};
     end
 
-  // SLOT WRITES
+  // STAGING WRITES
   always_ff @(posedge clk_bei or posedge rst_bei)
     if (rst_bei)
       slot_write <= '0;
     else
-      slot_write <= {2{data_beat && mode == M_SLOT && !kill}} & {current[2], !current[2]};
+      slot_write <= {2{data_beat && mode == M_SLOT && !kill}} & {current[5], !current[5]};
 
   always_ff @(posedge clk_bei) begin
-    slot_write_address <= {current[1:0], beat_index};
+    slot_write_address <= staging_base + 9'(beat_index);
     slot_write_data    <= beat_data;
   end
 

@@ -22,12 +22,19 @@ module backend_unit
   // READ STAGING, per port
   input  logic [1:0]  rd_req_valid,
   output logic [1:0]  rd_req_ready,
-  input  logic [16:0] rd_req_tag [2],
+  input  logic [19:0] rd_req_tag [2],
   input  logic [35:0] rd_req_address [2],
-  input  logic [7:0]  rd_req_words_minus_1 [2],
-  output logic [3:0]  slot_full [2],
-  output logic [3:0]  slot_error [2],
-  input  logic [3:0]  slot_release [2],
+  input  logic [4:0]  rd_req_words_minus_1 [2],
+  input  logic [8:0]  rd_req_beat [2],
+  output logic [1:0]  rd_done_valid,
+  output logic [4:0]  rd_done_entry [2],
+  output logic [1:0]  rd_done_error,
+  output logic [1:0]  rd_done_cancelled,
+  output logic [1:0]  rd_done_timeout,
+  output logic [1:0]  rd_done_release,
+  input  logic [1:0]  rd_cancel_valid,
+  output logic [1:0]  rd_cancel_ready,
+  input  logic [4:0]  rd_cancel_entry [2],
   input  logic [1:0]  slot_rd_valid,
   output logic [1:0]  slot_rd_ready,
   input  logic [1:0]  slot_rd_slot [2],
@@ -111,12 +118,16 @@ module backend_unit
 
   // READ STAGING
   logic [1:0]  reserve_valid, reserve_ready;
-  logic [24:0] reserve_data [2];
+  logic [35:0] reserve_data [2];
   logic [1:0]  request_valid, request_take;
   logic [63:0] request_header [2];
-  logic [1:0]  ack_valid, full_valid, stale_core;
-  logic [1:0]  full_slot;
-  logic        full_error;
+  logic [1:0]  stale_core;
+  logic        event_valid;
+  logic [9:0]  event_data;
+  logic        bus_stopped;
+
+  // The read timers run only while the output bus is not stopped
+  backend_sync #(.WIDTH(1)) stop_sync (.clk, .rst(reset), .d(beo_stop), .q(bus_stopped));
   logic [1:0]  slot_write;
   logic [8:0]  slot_write_address;
   logic [63:0] slot_write_data;
@@ -126,11 +137,17 @@ module backend_unit
       .clk, .rst, .port_rst(port_rst[p]),
       .rd_req_valid(rd_req_valid[p]), .rd_req_ready(rd_req_ready[p]), .rd_req_tag(rd_req_tag[p]),
       .rd_req_address(rd_req_address[p]), .rd_req_words_minus_1(rd_req_words_minus_1[p]),
-      .slot_full(slot_full[p]), .slot_error(slot_error[p]), .slot_release(slot_release[p]),
+      .rd_req_beat(rd_req_beat[p]),
+      .rd_done_valid(rd_done_valid[p]), .rd_done_entry(rd_done_entry[p]), .rd_done_error(rd_done_error[p]),
+      .rd_done_cancelled(rd_done_cancelled[p]), .rd_done_timeout(rd_done_timeout[p]),
+      .rd_done_release(rd_done_release[p]),
+      .rd_cancel_valid(rd_cancel_valid[p]), .rd_cancel_ready(rd_cancel_ready[p]),
+      .rd_cancel_entry(rd_cancel_entry[p]), .bus_stopped,
       .slot_rd_valid(slot_rd_valid[p]), .slot_rd_ready(slot_rd_ready[p]), .slot_rd_slot(slot_rd_slot[p]),
       .slot_rd_beat(slot_rd_beat[p]), .slot_rd_data_valid(slot_rd_data_valid[p]), .slot_rd_data(slot_rd_data[p]),
       .reserve_valid(reserve_valid[p]), .reserve_ready(reserve_ready[p]), .reserve_data(reserve_data[p]),
-      .ack_valid(ack_valid[p]), .full_valid(full_valid[p]), .full_slot, .full_error,
+      .event_valid(event_valid && event_data[6] == 1'(p)), .event_kind(event_data[9:7]),
+      .event_entry(event_data[5:1]), .event_flag(event_data[0]),
       .request_valid(request_valid[p]), .request_header(request_header[p]), .request_take(request_take[p]),
       .count_stale(stale_core[p]),
       .clk_bei, .slot_write(slot_write[p]), .slot_write_address, .slot_write_data
@@ -225,7 +242,7 @@ module backend_unit
   // RESERVATIONS
   logic        reserve_last, reserve_port, reserve_in_ready;
   logic        reserve_out_valid, reserve_out_ready;
-  logic [25:0] reserve_out_data;
+  logic [36:0] reserve_out_data;
 
   assign reserve_port  = (reserve_valid == 2'b11) ? !reserve_last : reserve_valid[1];
   assign reserve_ready = reserve_in_ready ? {reserve_port, !reserve_port} & reserve_valid : 2'b00;
@@ -236,7 +253,7 @@ module backend_unit
     else if (reserve_valid != '0 && reserve_in_ready)
       reserve_last <= reserve_port;
 
-  backend_fifo #(.WIDTH(26), .DEPTH(4)) reserve_queue (
+  backend_fifo #(.WIDTH(37), .DEPTH(4)) reserve_queue (
     .in_clk(clk), .in_rst(reset), .in_valid(reserve_valid != '0), .in_ready(reserve_in_ready),
     .in_data({reserve_port, reserve_data[reserve_port]}), .in_space(),
     .out_clk(clk_bei), .out_rst(reset_bei), .out_valid(reserve_out_valid), .out_ready(reserve_out_ready),
@@ -245,7 +262,7 @@ module backend_unit
 
   // RECEIVER
   logic        event_in_valid;
-  logic [4:0]  event_in_data;
+  logic [9:0]  event_in_data;
   logic [4:0]  event_space;
   logic        register_in_valid;
   logic [48:0] register_in_data;
@@ -264,20 +281,12 @@ module backend_unit
   );
 
   // RECEIVER EVENTS
-  logic        event_valid;
-  logic [4:0]  event_data;
-
-  backend_fifo #(.WIDTH(5), .DEPTH(16)) event_queue (
+  backend_fifo #(.WIDTH(10), .DEPTH(16)) event_queue (
     .in_clk(clk_bei), .in_rst(reset_bei), .in_valid(event_in_valid), .in_ready(),
     .in_data(event_in_data), .in_space(event_space),
     .out_clk(clk), .out_rst(reset), .out_valid(event_valid), .out_ready(1'b1),
     .out_data(event_data)
   );
-
-  assign full_slot  = event_data[2:1];
-  assign full_error = event_data[0];
-  assign ack_valid  = {2{event_valid && !event_data[4]}} & {event_data[3], !event_data[3]};
-  assign full_valid = {2{event_valid && event_data[4]}} & {event_data[3], !event_data[3]};
 
   // REGISTER ACCESSES
   logic [48:0] register_out_data;

@@ -49,6 +49,7 @@ package zhpf_pkg;
   localparam int CACHE_SLOTS      = 1024;
   localparam int LANES_PER_PORT   = 4;
   localparam int READ_SLOTS       = 4;      // 1,024-byte read staging slots per port
+  localparam int READ_ENTRIES     = 32;     // read requests outstanding per port
   localparam int CHUNK_DESCRIPTORS = 16;
   localparam int LIST_CHUNKS      = 16;     // list limit 256 descriptors
   localparam int POOL_CHUNKS      = 27648;
@@ -65,7 +66,7 @@ package zhpf_pkg;
   typedef struct packed {
     logic [11:0] ctx;
     logic [2:0]  generation;
-    logic [1:0]  slot;
+    logic [4:0]  entry;
   } read_tag_t;
 
   // DESCRIPTOR (64 data bits of a 72-bit SRAM item)

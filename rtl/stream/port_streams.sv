@@ -58,6 +58,11 @@ module port_streams
   output logic [11:0]  read_fail_ctx,
   output logic [3:0]   read_fail_status,
   output logic [5:0]   read_fail_command,
+  output logic [11:0]  read_fail_seq,
+  output logic         read_fail_seq_valid,
+  output logic         read_stopped_valid,
+  output logic [11:0]  read_stopped_seq,
+  output logic         read_stopped_seq_valid,
   output logic         write_fail_valid,
   input  logic         write_fail_ready,
   output logic [11:0]  write_fail_ctx,
@@ -70,6 +75,7 @@ module port_streams
   // COUNTER STROBES
   output logic         count_dropped,       // data frame for a closed or failed exchange
   output logic         count_kind_dropped,  // frame of an unknown payload kind
+  output logic         count_read_timeout,  // read response not back within the read timeout
 
   // CONTEXT PORTS
   output logic         wctx_req_valid,
@@ -181,12 +187,19 @@ module port_streams
   // BACK-END READ STAGING
   output logic         rd_req_valid,
   input  logic         rd_req_ready,
-  output logic [16:0]  rd_req_tag,
+  output logic [19:0]  rd_req_tag,
   output logic [35:0]  rd_req_address,
-  output logic [7:0]   rd_req_words_minus_1,
-  input  logic [3:0]   slot_full,
-  input  logic [3:0]   slot_error,
-  output logic [3:0]   slot_release,
+  output logic [4:0]   rd_req_words_minus_1,
+  output logic [8:0]   rd_req_beat,
+  input  logic         rd_done_valid,
+  input  logic [4:0]   rd_done_entry,
+  input  logic         rd_done_error,
+  input  logic         rd_done_cancelled,
+  input  logic         rd_done_timeout,
+  input  logic         rd_done_release,
+  output logic         rd_cancel_valid,
+  input  logic         rd_cancel_ready,
+  output logic [4:0]   rd_cancel_entry,
   output logic         slot_rd_valid,
   input  logic         slot_rd_ready,
   output logic [1:0]   slot_rd_slot,
@@ -212,12 +225,11 @@ module port_streams
   // The read stream's handshakes are masked during a reset. The port reset
   // clears its registers one cycle after it is asserted, so they are masked too.
   logic        tx_bulk_valid_q;
-  logic        read_done_valid_q, read_fail_valid_q;
+  logic        read_done_valid_q, read_fail_valid_q, read_stopped_valid_q;
   logic        rctx_req_valid_q;
   logic        next_valid_q;
   logic        rc_valid_q;
-  logic        rd_req_valid_q;
-  logic [3:0]  slot_release_q;
+  logic        rd_req_valid_q, rd_cancel_valid_q;
   logic        slot_rd_valid_q;
   logic        read_start_ready_q, stop_ready_q;
   logic        rctx_rsp_ready_q, desc_ready_q, rc_trailer_ready_q;
@@ -287,7 +299,8 @@ module port_streams
     .stop_valid, .stop_ready(stop_ready_q), .stop_ctx,
     .read_done_valid(read_done_valid_q), .read_done_ready, .read_done_ctx, .read_done_seq,
     .read_fail_valid(read_fail_valid_q), .read_fail_ready, .read_fail_ctx, .read_fail_status,
-    .read_fail_command,
+    .read_fail_command, .read_fail_seq, .read_fail_seq_valid,
+    .read_stopped_valid(read_stopped_valid_q), .read_stopped_seq, .read_stopped_seq_valid,
     .rctx_req_valid(rctx_req_valid_q), .rctx_req_ready, .rctx_req_ctx, .rctx_req_write,
     .rctx_req_item_mask, .rctx_req_wdata,
     .rctx_rsp_valid, .rctx_rsp_ready(rctx_rsp_ready_q), .rctx_rsp_rdata, .rctx_rsp_error,
@@ -295,8 +308,9 @@ module port_streams
     .desc_valid, .desc_ready(desc_ready_q), .desc_address, .desc_block_words, .desc_offset, .desc_command,
     .desc_last, .desc_error,
     .rd_req_valid(rd_req_valid_q), .rd_req_ready, .rd_req_tag, .rd_req_address,
-    .rd_req_words_minus_1,
-    .slot_full, .slot_error, .slot_release(slot_release_q),
+    .rd_req_words_minus_1, .rd_req_beat,
+    .rd_done_valid, .rd_done_entry, .rd_done_error, .rd_done_cancelled, .rd_done_timeout, .rd_done_release,
+    .rd_cancel_valid(rd_cancel_valid_q), .rd_cancel_ready, .rd_cancel_entry, .count_read_timeout,
     .slot_rd_valid(slot_rd_valid_q), .slot_rd_ready, .slot_rd_slot, .slot_rd_beat,
     .slot_rd_data_valid, .slot_rd_data,
     .rc_valid(rc_valid_q), .rc_ready, .rc_exchange, .rc_data, .rc_words, .rc_first, .rc_last,
@@ -310,11 +324,12 @@ module port_streams
   assign tx_bulk_valid     = tx_bulk_valid_q     && !hold;
   assign read_done_valid   = read_done_valid_q   && !hold;
   assign read_fail_valid   = read_fail_valid_q   && !hold;
+  assign read_stopped_valid = read_stopped_valid_q && !hold;
   assign rctx_req_valid    = rctx_req_valid_q    && !hold;
   assign next_valid        = next_valid_q        && !hold;
   assign rc_valid          = rc_valid_q          && !hold;
   assign rd_req_valid      = rd_req_valid_q      && !hold;
-  assign slot_release      = slot_release_q      & {4{!hold}};
+  assign rd_cancel_valid   = rd_cancel_valid_q   && !hold;
   assign slot_rd_valid     = slot_rd_valid_q     && !hold;
   assign read_start_ready  = read_start_ready_q && !hold;
   assign stop_ready        = stop_ready_q       && !hold;

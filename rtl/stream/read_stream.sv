@@ -28,6 +28,11 @@ module read_stream
   output logic [11:0]  read_fail_ctx,
   output logic [3:0]   read_fail_status,
   output logic [5:0]   read_fail_command,
+  output logic [11:0]  read_fail_seq,
+  output logic         read_fail_seq_valid,
+  output logic         read_stopped_valid,       // one per stop taken, in order
+  output logic [11:0]  read_stopped_seq,
+  output logic         read_stopped_seq_valid,
 
   // CONTEXT PORT
   output logic         rctx_req_valid,
@@ -59,12 +64,20 @@ module read_stream
   // BACK-END READ STAGING
   output logic         rd_req_valid,
   input  logic         rd_req_ready,
-  output logic [16:0]  rd_req_tag,
+  output logic [19:0]  rd_req_tag,               // {ctx, generation, entry}
   output logic [35:0]  rd_req_address,
-  output logic [7:0]   rd_req_words_minus_1,
-  input  logic [3:0]   slot_full,
-  input  logic [3:0]   slot_error,
-  output logic [3:0]   slot_release,
+  output logic [4:0]   rd_req_words_minus_1,
+  output logic [8:0]   rd_req_beat,              // {slot, beat}
+  input  logic         rd_done_valid,
+  input  logic [4:0]   rd_done_entry,
+  input  logic         rd_done_error,
+  input  logic         rd_done_cancelled,        // quarantined until its late response
+  input  logic         rd_done_timeout,          // cancelled by the read timeout
+  input  logic         rd_done_release,          // a late response freed a quarantined entry
+  output logic         rd_cancel_valid,
+  input  logic         rd_cancel_ready,
+  output logic [4:0]   rd_cancel_entry,
+  output logic         count_read_timeout,
   output logic         slot_rd_valid,
   input  logic         slot_rd_ready,
   output logic [1:0]   slot_rd_slot,
@@ -133,11 +146,18 @@ module read_stream
 
   logic [EXCHANGES-1:0] valid;
   logic [EXCHANGES-1:0] requesting;
-  logic [10:0]          tags [EXCHANGES];
-  (* ram_style = "distributed" *)
-  exchange_t            table_memory [EXCHANGES];  // kept out of block RAM, which the walker lanes need
+  (* ram_style = "block" *)
+  exchange_t            table_memory [EXCHANGES];
+  exchange_t            table_read;
 
   logic [EXCHANGES-1:0] valid_set, valid_clear;
+  logic                 sched_clear, send_clear, clear_busy;
+  logic [EW-1:0]        sched_clear_index, send_clear_index;
+
+  function automatic logic ending(input logic [EW-1:0] index, input logic sched_end, input logic [EW-1:0] sched_index,
+                                  input logic send_end, input logic [EW-1:0] send_index);
+    return sched_end && sched_index == index || send_end && send_index == index;
+  endfunction
   logic                 table_write;
   logic [EW-1:0]        table_write_index;
   exchange_t            table_write_data;
@@ -170,18 +190,20 @@ module read_stream
   logic [SLOTS-1:0] older [SLOTS];             // older[a][b]: slot a was issued before slot b
   logic [SLOTS-1:0] slot_busy;
   logic [SLOTS-1:0] scrub;
+  logic [4:0]       outstanding [SLOTS];       // requests whose response has not arrived
+  logic [SLOTS-1:0] slot_bad;                  // a response had an error
+  logic [SLOTS-1:0] slot_gap;                  // a request timed out
   logic [SLOTS-1:0] sendable;
   logic [SLOTS-1:0] sender_release;
 
-  // Whether each slot's exchange is still valid, registered; the sender checks
-  // the table directly before it takes a slot.
+  // Whether each slot's exchange is still valid, registered
   logic [SLOTS-1:0] slot_alive;
 
   always_comb
     for (int s = 0; s < SLOTS; s++) begin
       slot_busy[s] = slot_state[s] != SLOT_FREE;
       // A waiting slot whose exchange has ended is released.
-      scrub[s] = slot_state[s] == SLOT_WAIT && !slot_alive[s];
+      scrub[s] = slot_state[s] == SLOT_WAIT && !slot_alive[s] && outstanding[s] == '0;
     end
 
   // Icarus can't select a field of an unpacked array element, so each record is viewed whole.
@@ -195,7 +217,7 @@ module read_stream
 
   always_comb
     for (int s = 0; s < SLOTS; s++) begin
-      sendable[s] = slot_state[s] == SLOT_WAIT && slot_full[s] && slot_alive[s];
+      sendable[s] = slot_state[s] == SLOT_WAIT && outstanding[s] == '0 && slot_alive[s];
       for (int t = 0; t < SLOTS; t++)
         if (t != s && slot_busy[t] && slot_exchange[t] == slot_exchange[s] && older[t][s])
           sendable[s] = 1'b0;
@@ -205,48 +227,149 @@ module read_stream
   // STOP
   // ==========================================================================
 
-  logic          stop_pending;
-  logic [11:0]   stop_held;
-  logic [EXCHANGES-1:0] stop_hit;
-  logic [EXCHANGES-1:0] stop_kill;
-  logic          stop_miss;
-  logic [11:0]   stop_missed_ctx;
-  logic          cancel_valid;
-  logic [11:0]   cancel_ctx;
+  // The owner map gives the table index of a tag. It is read as the stop is
+  // taken, and the tag copy is read with the index a cycle later. The tag
+  // compare is registered out of the block RAM, the stop is checked against
+  // the valid bit in the cycle after, and applied in the next. An allocation
+  // made as the map is read is not in the map's output, so it is caught by
+  // the recent-allocation registers, and an allocation of the index as the
+  // tag copy is read means the tag is not there.
+  (* ram_style = "block" *)
+  logic [EW-1:0] owner [2048];
+  (* ram_style = "block" *)
+  logic [10:0]   tag_copy [EXCHANGES];
+  logic [10:0]   tag_read;
+  logic          tag_fresh;
+  logic [EW-1:0] check_entry_next;
+  logic          stop_known, lookup_known;
+  logic          stop_pending, stop_lookup, stop_check;
+  logic [11:0]   stop_held, stop_lookup_ctx;
+  logic [EW-1:0] stop_entry, stop_lookup_entry, stop_check_entry;
+  logic          alloc_recent;
+  logic [10:0]   alloc_recent_tag;
+  logic [EW-1:0] alloc_recent_index;
+  logic          stop_found;
+  logic          stop_kill;
+  logic [EW-1:0] stop_kill_index;
 
   assign stop_ready = !port_rst;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      stop_pending <= 1'b0;
-    else if (port_rst)
-      stop_pending <= 1'b0;
-    else
-      stop_pending <= stop_valid;
-
-  always_ff @(posedge clk)
-    if (stop_valid)
-      stop_held <= stop_ctx;
-
-  // The stop is matched against the table in one cycle and applied in the next
-  always_comb
-    for (int e = 0; e < EXCHANGES; e++)
-      stop_hit[e] = stop_pending && valid[e] && tags[e] == stop_held[10:0] && stop_held[11] == PORT;
-
-  always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      stop_kill <= '0;
-      stop_miss <= 1'b0;
+      stop_pending <= 1'b0;
+      stop_lookup  <= 1'b0;
+      stop_check   <= 1'b0;
+      stop_kill    <= 1'b0;
     end else if (port_rst) begin
-      stop_kill <= '0;
-      stop_miss <= 1'b0;
+      stop_pending <= 1'b0;
+      stop_lookup  <= 1'b0;
+      stop_check   <= 1'b0;
+      stop_kill    <= 1'b0;
     end else begin
-      stop_kill <= stop_hit;
-      stop_miss <= stop_pending && stop_hit == '0;
+      stop_pending <= stop_valid;
+      stop_lookup  <= stop_pending;
+      stop_check   <= stop_lookup;
+      stop_kill    <= stop_found;
     end
 
   always_ff @(posedge clk)
-    stop_missed_ctx <= stop_held;
+    if (stop_valid) begin
+      stop_held  <= stop_ctx;
+      stop_entry <= owner[stop_ctx[10:0]];
+    end
+
+  assign check_entry_next = alloc_recent && alloc_recent_tag == stop_held[10:0] ? alloc_recent_index : stop_entry;
+
+  always_ff @(posedge clk) begin
+    stop_lookup_ctx   <= stop_held;
+    stop_lookup_entry <= check_entry_next;
+    tag_read          <= tag_copy[check_entry_next];
+    lookup_known      <= stop_lookup_ctx[11] == PORT && !tag_fresh && tag_read == stop_lookup_ctx[10:0];
+    stop_check_entry  <= stop_lookup_entry;
+    stop_kill_index   <= stop_check_entry;
+  end
+
+  assign stop_known = lookup_known;
+  assign stop_found = stop_check && stop_known && valid[stop_check_entry];
+
+  // ==========================================================================
+  // START QUEUE
+  // ==========================================================================
+
+  // Two starts are held in registers, so that the command unit waits only
+  // when both are taken and no path runs from its outputs into the table. A
+  // stop for a start that is queued, or still offered, marks it cancelled.
+  typedef struct packed {
+    logic [11:0] ctx;
+    logic [1:0]  lane;
+    logic [7:0]  last_block;
+    logic [23:0] total;
+    logic        cancelled;
+  } start_t;
+
+  start_t        queue_head, queue_next, offered;
+  logic          head_valid, next_valid_start;
+  logic          queue_push, queue_pop;
+  logic          offer_cancelled;
+  logic          head_cancel;
+  logic [1:0]    queue_count;
+
+  function automatic start_t marked(input start_t held, input logic pending, input logic [11:0] ctx);
+    start_t result;
+    result = held;
+    if (pending && ctx == held.ctx)
+      result.cancelled = 1'b1;
+    return result;
+  endfunction
+
+  assign offered.ctx        = read_start_ctx;
+  assign offered.lane       = read_start_lane;
+  assign offered.last_block = read_start_descriptors;
+  assign offered.total      = read_start_bytes[25:2];
+  assign offered.cancelled  = offer_cancelled || stop_pending && stop_held == read_start_ctx;
+
+  assign queue_push  = read_start_valid && read_start_ready;
+  assign head_cancel = queue_head.cancelled || stop_pending && stop_held == queue_head.ctx;
+  assign queue_count = 2'(head_valid) + 2'(next_valid_start) + 2'(queue_push) - 2'(queue_pop);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      head_valid       <= 1'b0;
+      next_valid_start <= 1'b0;
+      read_start_ready <= 1'b0;
+      offer_cancelled  <= 1'b0;
+    end else if (port_rst) begin
+      head_valid       <= 1'b0;
+      next_valid_start <= 1'b0;
+      read_start_ready <= 1'b0;
+      offer_cancelled  <= 1'b0;
+    end else begin
+      if (queue_pop) begin
+        head_valid       <= next_valid_start || queue_push;
+        next_valid_start <= next_valid_start && queue_push;
+      end else if (queue_push) begin
+        head_valid       <= 1'b1;
+        next_valid_start <= head_valid;
+      end
+      read_start_ready <= queue_count < 2'd2;
+      if (queue_push)
+        offer_cancelled <= 1'b0;
+      else if (read_start_valid && stop_pending && stop_held == read_start_ctx)
+        offer_cancelled <= 1'b1;
+    end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop && next_valid_start)
+      queue_head <= marked(queue_next, stop_pending, stop_held);
+    else if (queue_pop || !head_valid)
+      queue_head <= offered;
+    else
+      queue_head <= marked(queue_head, stop_pending, stop_held);
+    if (!next_valid_start || queue_pop)
+      queue_next <= offered;
+    else
+      queue_next <= marked(queue_next, stop_pending, stop_held);
+  end
 
   // ==========================================================================
   // SCHEDULER
@@ -254,7 +377,7 @@ module read_stream
 
   typedef enum logic [3:0] {
     S_IDLE, S_START_READ, S_START_WAIT, S_START_ALLOC, S_PICK, S_NEXT, S_DESC, S_DESC_USE,
-    S_MERGE_NEXT, S_MERGE_DESC, S_MERGE_USE, S_ISSUE, S_ISSUE_WAIT, S_ISSUE_DONE, S_FAIL
+    S_MERGE_NEXT, S_MERGE_DESC, S_MERGE_USE, S_ISSUE, S_REQUEST, S_ISSUE_DONE, S_FAIL
   } sched_state_t;
 
   sched_state_t  sched_state;
@@ -276,10 +399,10 @@ module read_stream
   logic [23:0]   start_total;
   logic          start_cancel;
   logic          start_error;
+  logic          start_go;                     // the start is allocated, decided a cycle ahead
   logic [2:0]    context_generation;
 
   // Chunk under construction
-  logic [35:0]   chunk_address;
   logic [35:0]   chunk_end_address;
   logic [23:0]   chunk_offset;
   logic [5:0]    chunk_command;
@@ -303,6 +426,21 @@ module read_stream
   logic          fail_from_start;
 
   logic          sender_active;
+
+  // Requests of the chunk
+  logic [35:0]   next_address;                 // run of a block that does not continue the last
+  logic [8:0]    next_left;
+  logic [6:0]    next_beat;
+  logic          flush_final;                  // the run's requests end the chunk
+  logic          flush_more;                   // merging goes on after them
+  logic          chunk_requested;
+  logic [35:0]   request_address;
+  logic [8:0]    request_left;                 // words still to request
+  logic [6:0]    request_beat;
+  logic          request_go;
+  logic          request_last;
+  logic          free_any;
+  logic [4:0]    free_entry;
 
   // Lowest set bit of 64, as a two-level tree so that it does not become a chain
   function automatic logic [EW:0] first_set(input logic [EXCHANGES-1:0] bits);
@@ -369,7 +507,7 @@ module read_stream
     free_slot_found = 1'b0;
     free_slot       = '0;
     for (int s = SLOTS - 1; s >= 0; s--)
-      if (!slot_busy[s]) begin
+      if (!slot_busy[s] && outstanding[s] == '0) begin
         free_slot_found = 1'b1;
         free_slot       = 2'(s);
       end
@@ -411,53 +549,49 @@ module read_stream
   assign total_ok         = block_end_offset == {1'b0, entry.total_words};
   assign last_ok          = d_last == (chunk_next_block == entry.last_block);
 
-  // Contiguous block of the same length that fits
+  // Next block of the same length that fits. A block that does not continue
+  // the cache address starts a new request at the next beat of the slot, so
+  // the data so far must end on a beat boundary.
   logic        merge_fits;
   logic        merge_ok;
   logic        merge_last;
+  logic        merge_contiguous;
+  logic        merge_more;
   logic [9:0]  merge_frame_words;
   assign merge_frame_words = 10'(chunk_frame_words) + 10'(d_block_words) + 10'd1;
-  assign merge_fits = d_block_words <= 15'd255 && merge_frame_words <= 10'(BUDGET);
-  assign merge_last = chunk_next_block == entry.last_block;
-  assign merge_ok   = d_error == 2'd0 && d_address == chunk_end_address && merge_fits &&
-                      (chunk_merged == 4'd0 || d_block_words[7:0] == chunk_merged_words) &&
-                      (d_last == merge_last) && (!merge_last || total_ok);
+  assign merge_fits       = d_block_words <= 15'd255 && merge_frame_words <= 10'(BUDGET);
+  assign merge_last       = chunk_next_block == entry.last_block;
+  assign merge_contiguous = d_address == chunk_end_address;
+  assign merge_ok         = d_error == 2'd0 && (merge_contiguous || !chunk_data_words[0]) && merge_fits &&
+                            (chunk_merged == 4'd0 || d_block_words[7:0] == chunk_merged_words) &&
+                            (d_last == merge_last) && (!merge_last || total_ok);
+  assign merge_more       = merge_ok && !merge_last && merge_frame_words + 10'd17 <= 10'(BUDGET);
 
-  assign read_start_ready = sched_state == S_IDLE && read_start_valid && !port_rst &&
-                            (cancel_valid && read_start_ctx == cancel_ctx || alloc_found && !just_allocated);
+  assign queue_pop = sched_state == S_IDLE && head_valid && (head_cancel || alloc_found && !just_allocated);
   assign rctx_rsp_ready   = sched_state == S_START_WAIT && !port_rst;
   assign desc_ready       = (sched_state == S_DESC || sched_state == S_MERGE_DESC) && !port_rst;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       sched_state  <= S_IDLE;
-      cancel_valid <= 1'b0;
       start_cancel <= 1'b0;
     end else if (port_rst) begin
       sched_state  <= S_IDLE;
-      cancel_valid <= 1'b0;
       start_cancel <= 1'b0;
     end else begin
-      // A stop for an exchange that is not yet started cancels its start
-      if (stop_miss && (sched_state == S_START_READ || sched_state == S_START_WAIT ||
-                        sched_state == S_START_ALLOC) &&
-          stop_missed_ctx == start_ctx)
+      // A stop for the start in progress cancels it. The table is not
+      // written for it, so the stop also misses there.
+      if (stop_pending && stop_held == start_ctx && sched_state != S_IDLE)
         start_cancel <= 1'b1;
-      else if (stop_miss && read_start_valid && read_start_ctx == stop_missed_ctx)
-        cancel_valid <= 1'b1;
-      if (stop_miss)
-        cancel_ctx <= stop_missed_ctx;
 
       case (sched_state)
         S_IDLE:
-          if (read_start_ready) begin
-            if (cancel_valid && read_start_ctx == cancel_ctx) begin
-              cancel_valid <= 1'b0;
-            end else begin
+          if (queue_pop) begin
+            if (!head_cancel) begin
               sched_state  <= S_START_READ;
               start_cancel <= 1'b0;
             end
-          end else if (pick_found && free_slot_found) begin
+          end else if (pick_found && free_slot_found && !clear_busy) begin
             sched_state    <= S_PICK;
             exchange_index <= pick_index;
           end
@@ -490,16 +624,29 @@ module read_stream
         S_MERGE_DESC:
           if (desc_valid)
             sched_state <= S_MERGE_USE;
-        S_MERGE_USE:
-          if (merge_ok && !merge_last && merge_frame_words + 10'd17 <= 10'(BUDGET))
+        S_MERGE_USE: begin
+          flush_final <= 1'b0;
+          flush_more  <= merge_more;
+          if (merge_ok && !merge_contiguous)
+            sched_state <= S_REQUEST;
+          else if (merge_more)
             sched_state <= S_MERGE_NEXT;
           else
             sched_state <= S_ISSUE;
-        S_ISSUE:
-          sched_state <= sched_state_t'(sched_state_t'(valid[exchange_index] ? S_ISSUE_WAIT : S_IDLE));
-        S_ISSUE_WAIT:
-          if (rd_req_ready)
-            sched_state <= S_ISSUE_DONE;
+        end
+        // A chunk that has sent requests is finished whatever becomes of
+        // its exchange, so that its slot is released after the responses.
+        S_ISSUE: begin
+          flush_final <= 1'b1;
+          sched_state <= sched_state_t'(sched_state_t'(chunk_requested || valid[exchange_index] &&
+                                                       !ending(exchange_index, sched_clear, sched_clear_index,
+                                                               send_clear, send_clear_index) ?
+                                                       S_REQUEST : S_IDLE));
+        end
+        S_REQUEST:
+          if (request_go && request_last)
+            sched_state <= sched_state_t'(sched_state_t'(flush_final ? S_ISSUE_DONE :
+                                                         flush_more ? S_MERGE_NEXT : S_ISSUE));
         S_ISSUE_DONE:
           sched_state <= S_IDLE;
         default:
@@ -510,11 +657,11 @@ module read_stream
 
   // Start: latch the request, then read context item 0 for the generation
   always_ff @(posedge clk)
-    if (sched_state == S_IDLE && read_start_ready) begin
-      start_ctx        <= read_start_ctx;
-      start_lane       <= read_start_lane;
-      start_last_block <= read_start_descriptors;
-      start_total      <= read_start_bytes[25:2];
+    if (queue_pop) begin
+      start_ctx        <= queue_head.ctx;
+      start_lane       <= queue_head.lane;
+      start_last_block <= queue_head.last_block;
+      start_total      <= queue_head.total;
       start_index      <= alloc_index;
     end
 
@@ -549,24 +696,27 @@ module read_stream
 
   always_ff @(posedge clk)
     if ((sched_state == S_NEXT || sched_state == S_MERGE_NEXT) && (!next_valid || next_ready)) begin
-      next_ctx   <= {PORT, entry.tag};
-      next_lane  <= entry.lane;
-      next_block <= chunk_next_block;
+      next_ctx   <= {PORT, sched_state == S_NEXT ? table_read.tag : entry.tag};
+      next_lane  <= sched_state == S_NEXT ? table_read.lane : entry.lane;
+      next_block <= sched_state == S_NEXT ? table_read.next_block : chunk_next_block;
     end
 
-  // Chunk construction
-  exchange_t picked_entry;
-  assign picked_entry = table_memory[exchange_index];
+  // Chunk construction. The picked entry is read from block RAM in the pick
+  // state and loaded while the walker request goes out; no table write is
+  // made in either state.
+  always_ff @(posedge clk)
+    if (sched_state == S_PICK)
+      table_read <= table_memory[exchange_index];
 
   always_ff @(posedge clk) begin
-    if (sched_state == S_PICK) begin
-      entry            <= picked_entry;
-      chunk_next_block <= picked_entry.next_block;
-      chunk_position   <= picked_entry.position;
-      chunk_slot       <= free_slot;
+    if (sched_state == S_PICK)
+      chunk_slot <= free_slot;
+    if (sched_state == S_NEXT) begin
+      entry            <= table_read;
+      chunk_next_block <= table_read.next_block;
+      chunk_position   <= table_read.position;
     end
     if (sched_state == S_DESC_USE) begin
-      chunk_address      <= d_address + 36'(entry.position);
       chunk_end_address  <= d_address + 36'(d_block_words);
       chunk_offset       <= d_offset + 24'(entry.position);
       chunk_command      <= d_command;
@@ -602,23 +752,209 @@ module read_stream
     end
   end
 
-  // Read request into the reserved slot
+  // READ REQUESTS
+  // Each run of contiguous words is cut into requests of at most 32 words,
+  // each into the next 16 beats of the slot and each with a read entry of
+  // its own. Once the first request of a slot has gone, its chunk is
+  // finished whole, so that the slot is released only after every response.
+
+  assign request_last = request_left <= 9'd32;
+  assign request_go   = sched_state == S_REQUEST && free_any && (!rd_req_valid || rd_req_ready) && !port_rst;
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       rd_req_valid <= 1'b0;
     else if (port_rst)
       rd_req_valid <= 1'b0;
-    else if (sched_state == S_ISSUE && valid[exchange_index])
+    else if (request_go)
       rd_req_valid <= 1'b1;
     else if (rd_req_ready)
       rd_req_valid <= 1'b0;
 
-  always_ff @(posedge clk)
-    if (sched_state == S_ISSUE) begin
-      rd_req_tag           <= {PORT, entry.tag, entry.generation, chunk_slot};
-      rd_req_address       <= chunk_address;
-      rd_req_words_minus_1 <= 8'(chunk_data_words - 9'd1);
+  // The run of contiguous words not yet requested
+  always_ff @(posedge clk) begin
+    if (sched_state == S_DESC_USE) begin
+      request_address <= d_address + 36'(entry.position);
+      request_left    <= piece_take;
+      request_beat    <= '0;
+    end else if (sched_state == S_MERGE_USE && merge_ok && merge_contiguous) begin
+      request_left    <= request_left + 9'(d_block_words);
+    end else if (request_go && request_last) begin
+      request_address <= next_address;
+      request_left    <= next_left;
+      request_beat    <= next_beat;
+    end else if (request_go) begin
+      request_address <= request_address + 36'd32;
+      request_left    <= request_left - 9'd32;
+      request_beat    <= request_beat + 7'd16;
     end
+    if (sched_state == S_MERGE_USE) begin
+      next_address <= d_address;
+      next_left    <= 9'(d_block_words);
+      next_beat    <= chunk_data_words[7:1];
+    end
+    if (sched_state == S_DESC_USE)
+      chunk_requested <= 1'b0;
+    else if (request_go)
+      chunk_requested <= 1'b1;
+    if (request_go) begin
+      rd_req_tag           <= {PORT, entry.tag, entry.generation, free_entry};
+      rd_req_address       <= request_address;
+      rd_req_words_minus_1 <= request_last ? 5'(request_left - 9'd1) : 5'd31;
+      rd_req_beat          <= {chunk_slot, request_beat};
+    end
+  end
+
+  // READ ENTRIES
+  // The free entries are kept in a queue, filled with all 32 after a reset.
+  // Completions are registered before use; a completion frees its entry and
+  // counts down its slot's outstanding requests. Completions are ignored
+  // while the queue fills, because the back-end drops the port's events until
+  // its flush after a port reset is answered.
+  logic [4:0]  free_memory [32];
+  logic [5:0]  free_head, free_tail;
+  logic [5:0]  fill;
+  logic        filling;
+  logic        free_push;
+  logic [4:0]  free_push_entry;
+  logic [1:0]  entry_slot [32];
+  logic        done_valid, done_error, done_cancelled, done_timeout, done_release;
+  logic [4:0]  done_entry;
+  logic        done_finished;
+  logic [1:0]  done_slot;
+
+  assign filling    = fill != 6'd32;
+  assign free_any   = free_tail != free_head && !filling;
+  assign free_entry = free_memory[free_head[4:0]];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      done_valid <= 1'b0;
+    else
+      done_valid <= rd_done_valid && !port_rst;
+
+  always_ff @(posedge clk) begin
+    done_entry     <= rd_done_entry;
+    done_error     <= rd_done_error;
+    done_cancelled <= rd_done_cancelled;
+    done_timeout   <= rd_done_timeout;
+    done_release   <= rd_done_release;
+  end
+
+  // A cancelled entry counts down its slot but stays out of the queue
+  assign done_finished   = done_valid && !done_release && !filling;
+  assign done_slot       = entry_slot[done_entry];
+  assign free_push       = filling || done_valid && !done_cancelled && !filling;
+  assign free_push_entry = filling ? fill[4:0] : done_entry;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fill      <= '0;
+      free_head <= '0;
+      free_tail <= '0;
+    end else if (port_rst) begin
+      fill      <= '0;
+      free_head <= '0;
+      free_tail <= '0;
+    end else begin
+      if (filling)
+        fill <= fill + 6'd1;
+      if (free_push)
+        free_tail <= free_tail + 6'd1;
+      if (request_go)
+        free_head <= free_head + 6'd1;
+    end
+
+  always_ff @(posedge clk) begin
+    if (free_push)
+      free_memory[free_tail[4:0]] <= free_push_entry;
+    if (request_go)
+      entry_slot[free_entry] <= chunk_slot;
+  end
+
+  // Requests outstanding per slot, and whether a response had an error or
+  // timed out
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      for (int s = 0; s < SLOTS; s++)
+        outstanding[s] <= '0;
+      slot_bad           <= '0;
+      slot_gap           <= '0;
+      count_read_timeout <= 1'b0;
+    end else if (port_rst) begin
+      for (int s = 0; s < SLOTS; s++)
+        outstanding[s] <= '0;
+      slot_bad           <= '0;
+      slot_gap           <= '0;
+      count_read_timeout <= 1'b0;
+    end else begin
+      count_read_timeout <= done_finished && done_cancelled && done_timeout;
+      for (int s = 0; s < SLOTS; s++) begin
+        outstanding[s] <= outstanding[s] + 5'(request_go && chunk_slot == 2'(s)) -
+                          5'(done_finished && done_slot == 2'(s));
+        if (sched_state == S_DESC_USE && chunk_slot == 2'(s)) begin
+          slot_bad[s] <= 1'b0;
+          slot_gap[s] <= 1'b0;
+        end else if (done_finished && done_slot == 2'(s)) begin
+          if (done_error || done_cancelled && done_timeout)
+            slot_bad[s] <= 1'b1;
+          if (done_cancelled && done_timeout)
+            slot_gap[s] <= 1'b1;
+        end
+      end
+    end
+
+  // CANCELS
+  // The entries still outstanding for a slot whose exchange has ended are
+  // cancelled, one sweep step a cycle, so that their responses arrive as
+  // stale. Each entry is cancelled once.
+  logic [31:0] entry_out;                      // request made, not yet ended
+  logic [31:0] cancel_sent;
+  logic [1:0]  sweep_slot [32];                // copy of the entry's slot for the sweep
+  logic [4:0]  cancel_sweep;
+  logic [SLOTS-1:0] slot_dead;
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++)
+      slot_dead[s] = slot_state[s] == SLOT_WAIT && !slot_alive[s];
+
+  always_ff @(posedge clk)
+    if (request_go)
+      sweep_slot[free_entry] <= chunk_slot;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      entry_out       <= '0;
+      cancel_sent     <= '0;
+      cancel_sweep    <= '0;
+      rd_cancel_valid <= 1'b0;
+    end else if (port_rst) begin
+      entry_out       <= '0;
+      cancel_sent     <= '0;
+      cancel_sweep    <= '0;
+      rd_cancel_valid <= 1'b0;
+    end else begin
+      if (!rd_cancel_valid || rd_cancel_ready)
+        cancel_sweep <= cancel_sweep + 5'd1;
+      if (!rd_cancel_valid || rd_cancel_ready)
+        rd_cancel_valid <= entry_out[cancel_sweep] && !cancel_sent[cancel_sweep] &&
+                           slot_dead[sweep_slot[cancel_sweep]];
+      for (int n = 0; n < 32; n++) begin
+        if (request_go && free_entry == 5'(n))
+          entry_out[n] <= 1'b1;
+        else if (done_finished && done_entry == 5'(n))
+          entry_out[n] <= 1'b0;
+        if (request_go && free_entry == 5'(n))
+          cancel_sent[n] <= 1'b0;
+        else if ((!rd_cancel_valid || rd_cancel_ready) && cancel_sweep == 5'(n) && entry_out[n] &&
+                 slot_dead[sweep_slot[n]])
+          cancel_sent[n] <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (!rd_cancel_valid || rd_cancel_ready)
+      rd_cancel_entry <= cancel_sweep;
 
   logic issue_fire;
   assign issue_fire = sched_state == S_ISSUE_DONE;
@@ -628,6 +964,7 @@ module read_stream
     if (sched_state == S_START_WAIT && rctx_rsp_valid) begin
       context_generation <= rctx_rsp_rdata[4:2];
       start_error        <= rctx_rsp_error;
+      start_go           <= !rctx_rsp_error && !start_cancel && !(stop_pending && stop_held == start_ctx);
     end
 
   always_comb begin
@@ -637,8 +974,7 @@ module read_stream
     requesting_write  = 1'b0;
     requesting_value  = 1'b0;
     valid_set         = '0;
-    if (sched_state == S_START_ALLOC && !start_error && !start_cancel &&
-        !(stop_miss && stop_missed_ctx == start_ctx)) begin
+    if (sched_state == S_START_ALLOC && start_go && !(stop_pending && stop_held == start_ctx)) begin
       table_write       = 1'b1;
       table_write_index = start_index;
       table_write_data.tag         = start_ctx[10:0];
@@ -660,9 +996,26 @@ module read_stream
     end
   end
 
-  always_ff @(posedge clk)
-    if (table_write && sched_state == S_START_ALLOC)
-      tags[start_index] <= start_ctx[10:0];
+  always_ff @(posedge clk) begin
+    if (table_write && sched_state == S_START_ALLOC) begin
+      tag_copy[start_index]   <= start_ctx[10:0];
+      owner[start_ctx[10:0]] <= start_index;
+    end
+    tag_fresh <= table_write && sched_state == S_START_ALLOC && start_index == check_entry_next;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      alloc_recent <= 1'b0;
+    else if (port_rst)
+      alloc_recent <= 1'b0;
+    else
+      alloc_recent <= table_write && sched_state == S_START_ALLOC;
+
+  always_ff @(posedge clk) begin
+    alloc_recent_tag   <= start_ctx[10:0];
+    alloc_recent_index <= start_index;
+  end
 
   // ==========================================================================
   // SENDER
@@ -672,6 +1025,8 @@ module read_stream
 
   send_state_t   send_state;
   logic [1:0]    send_slot;
+  logic          send_gap;                     // the slot failed by a read timeout
+  logic [EW-1:0] seq_index;                    // exchange whose frame number was read last
   slot_t         send;
   logic          send_killed;
   logic [1:0]    slot_round_robin;
@@ -690,7 +1045,8 @@ module read_stream
   end
 
   // The choice is registered and used in the next cycle; a slot released in
-  // between is no longer waiting and is not taken.
+  // between is no longer waiting and is not taken. No slot is taken while a
+  // stop is checked or applied, so that its answer names the last frame.
   logic [1:0] chosen_slot;
   logic       chosen_valid;
   logic       chosen_ok;
@@ -711,8 +1067,10 @@ module read_stream
   slot_t chosen_record;
   assign chosen_record = slot[chosen_slot];
 
-  assign chosen_ok = chosen_valid && slot_state[chosen_slot] == SLOT_WAIT &&
-                     valid[slot_exchange[chosen_slot]];
+  // The slot's liveness is registered, and no slot is taken in a cycle in
+  // which an end is applied, because that end is not in it yet.
+  assign chosen_ok = chosen_valid && slot_state[chosen_slot] == SLOT_WAIT && slot_alive[chosen_slot] &&
+                     !clear_busy && !stop_check && !stop_kill;
 
   assign sender_active   = send_state != T_IDLE;
 
@@ -765,7 +1123,7 @@ module read_stream
       reading       <= 1'b0;
       read_credits  <= 3'd4;
     end else begin
-      if (send_state == T_IDLE && chosen_ok && !slot_error[chosen_slot])
+      if (send_state == T_IDLE && chosen_ok && !slot_bad[chosen_slot])
         reading <= 1'b1;
       else if (read_finished)
         reading <= 1'b0;
@@ -891,11 +1249,15 @@ module read_stream
   );
   assign {rc_exchange, rc_data, rc_words, rc_first, rc_last} = rc_beat;
 
-  assign send_fire = send_state == T_IDLE && chosen_ok && !port_rst && !slot_error[chosen_slot];
-  assign sender_take_fail = send_state == T_IDLE && chosen_ok && !port_rst && slot_error[chosen_slot];
-  assign sender_fail_fire = send_state == T_FAIL && !read_fail_valid && !port_rst;
-  assign sched_fail_fire  = sched_state == S_FAIL && !read_fail_valid &&
-                            !sender_fail_fire && !port_rst;
+  assign send_fire = send_state == T_IDLE && chosen_ok && !port_rst && !slot_bad[chosen_slot];
+  assign sender_take_fail = send_state == T_IDLE && chosen_ok && !port_rst && slot_bad[chosen_slot];
+  // A failure is reported once the frame number memory has been read for
+  // its exchange, and not while a stop is answered, which reads the same
+  // memory.
+  assign sender_fail_fire = send_state == T_FAIL && !read_fail_valid && !stop_check && seq_index == send.exchange &&
+                            !port_rst;
+  assign sched_fail_fire  = sched_state == S_FAIL && !read_fail_valid && !stop_check &&
+                            seq_index == exchange_index && !sender_fail_fire && !port_rst;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -917,7 +1279,7 @@ module read_stream
         T_IDLE:
           if (chosen_ok) begin
             slot_round_robin <= chosen_slot;
-            send_state <= send_state_t'(send_state_t'(slot_error[chosen_slot] ? T_FAIL : T_HEAD0));
+            send_state <= send_state_t'(send_state_t'(slot_bad[chosen_slot] ? T_FAIL : T_HEAD0));
             send_killed      <= 1'b0;
             frame_sent       <= 1'b0;
           end
@@ -946,6 +1308,7 @@ module read_stream
   always_ff @(posedge clk)
     if (send_state == T_IDLE && chosen_ok) begin
       send_slot     <= chosen_slot;
+      send_gap      <= slot_gap[chosen_slot];
       send          <= chosen_record;
       piece_remain  <= chosen_record.first_words;
       piece_two     <= chosen_record.first_words >= 9'd2;
@@ -989,6 +1352,51 @@ module read_stream
     if ((sof_moved || seq_waiting) && tx_bulk_seq_valid)
       seq_captured <= tx_bulk_seq;
 
+  // FRAME NUMBERS
+  // This stream is the link's only source of bulk frames, so the frame in
+  // the sender whose number has not come back is the link's last number plus
+  // one. A stop or a failure is then answered at once and never waits for
+  // the link. Each exchange keeps the number of its last frame.
+  logic [11:0]          last_number;
+  logic [EXCHANGES-1:0] sent_any;
+  (* ram_style = "block" *)
+  logic [11:0]          last_seq [EXCHANGES];
+  logic [11:0]          stored_seq;
+  logic [EW-1:0]        seq_address;
+  logic                 number_write;
+  logic                 sender_numbering;
+
+  assign number_write     = (sof_moved || seq_waiting) && tx_bulk_seq_valid;
+  assign sender_numbering = send_state != T_IDLE && send_state != T_FAIL;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      last_number <= 12'hFFF;
+      sent_any    <= '0;
+    end else if (port_rst) begin
+      last_number <= 12'hFFF;
+      sent_any    <= '0;
+    end else begin
+      if (tx_bulk_seq_valid)
+        last_number <= tx_bulk_seq;
+      for (int e = 0; e < EXCHANGES; e++)
+        if (valid_set[e])
+          sent_any[e] <= 1'b0;
+        else if (number_write && send.exchange == EW'(e))
+          sent_any[e] <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (number_write) begin
+      last_seq[send.exchange] <= tx_bulk_seq;
+    end
+
+  function automatic logic [12:0] number_of(input logic [EW-1:0] index, input logic [11:0] stored, input logic known);
+    if (sender_numbering && send.exchange == index)
+      return {known, seq_ready ? seq_captured : last_number + 12'd1};
+    return {known && sent_any[index], stored};
+  endfunction
+
   assign done_pending = send.last && !send_killed;
 
   // ==========================================================================
@@ -999,14 +1407,37 @@ module read_stream
   assign send_done = send_state == T_END && frame_sent && !reading &&
                      (send_killed || !send.last || !read_done_valid && seq_ready);
 
+  // Ends decided by the scheduler and the sender are registered and applied
+  // a cycle later, to keep the fail and done decisions off the table's
+  // paths. The scheduler picks nothing in that cycle, and neither side takes
+  // an exchange whose end is on its way.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sched_clear <= 1'b0;
+      send_clear  <= 1'b0;
+    end else if (port_rst) begin
+      sched_clear <= 1'b0;
+      send_clear  <= 1'b0;
+    end else begin
+      sched_clear <= sched_fail_fire && exchange_valid_for_fail;
+      send_clear  <= sender_fail_fire && !send_killed || send_done && send.last && !send_killed;
+    end
+
+  always_ff @(posedge clk) begin
+    sched_clear_index <= exchange_index;
+    send_clear_index  <= send.exchange;
+  end
+
+  assign clear_busy = sched_clear || send_clear;
+
   always_comb begin
-    valid_clear = stop_kill & ~valid_set;
-    if (sched_fail_fire && sched_state == S_FAIL && exchange_valid_for_fail)
-      valid_clear[exchange_index] = 1'b1;
-    if (sender_fail_fire && !send_killed)
-      valid_clear[send.exchange] = 1'b1;
-    if (send_done && send.last && !send_killed)
-      valid_clear[send.exchange] = 1'b1;
+    valid_clear = '0;
+    if (stop_kill)
+      valid_clear[stop_kill_index] = 1'b1;
+    if (sched_clear)
+      valid_clear[sched_clear_index] = 1'b1;
+    if (send_clear)
+      valid_clear[send_clear_index] = 1'b1;
   end
 
   // A failed start has no table entry to clear
@@ -1033,15 +1464,12 @@ module read_stream
         slot_state[s] <= SLOT_FREE;
         older[s]      <= '0;
       end
-      slot_release <= '0;
     end else if (port_rst) begin
       for (int s = 0; s < SLOTS; s++) begin
         slot_state[s] <= SLOT_FREE;
         older[s]      <= '0;
       end
-      slot_release <= '0;
     end else begin
-      slot_release <= scrub | sender_release;
       for (int s = 0; s < SLOTS; s++) begin
         if (scrub[s] || sender_release[s])
           slot_state[s] <= SLOT_FREE;
@@ -1078,23 +1506,33 @@ module read_stream
     if (issue_fire)
       slot[chunk_slot] <= slot_in;
 
-  // Slot liveness, registered
+  // Slot liveness, registered. An exchange whose end is applied in this
+  // cycle is dead from the next, as its valid bit will be.
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++)
       if (issue_fire && chunk_slot == 2'(s))
-        slot_alive[s] <= valid[exchange_index];
+        slot_alive[s] <= valid[exchange_index] &&
+                         !ending(exchange_index, sched_clear, sched_clear_index, send_clear, send_clear_index) &&
+                         !(stop_kill && stop_kill_index == exchange_index);
       else
-        slot_alive[s] <= valid[slot_exchange[s]];
+        slot_alive[s] <= valid[slot_exchange[s]] &&
+                         !ending(slot_exchange[s], sched_clear, sched_clear_index, send_clear, send_clear_index) &&
+                         !(stop_kill && stop_kill_index == slot_exchange[s]);
 
   // Reports to the command unit
+  logic [EW-1:0] fail_index;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      read_done_valid <= 1'b0;
-      read_fail_valid <= 1'b0;
+      read_done_valid    <= 1'b0;
+      read_fail_valid    <= 1'b0;
+      read_stopped_valid <= 1'b0;
     end else if (port_rst) begin
-      read_done_valid <= 1'b0;
-      read_fail_valid <= 1'b0;
+      read_done_valid    <= 1'b0;
+      read_fail_valid    <= 1'b0;
+      read_stopped_valid <= 1'b0;
     end else begin
+      read_stopped_valid <= stop_check;
       if (send_done && send.last && !send_killed)
         read_done_valid <= 1'b1;
       else if (read_done_ready)
@@ -1105,20 +1543,36 @@ module read_stream
         read_fail_valid <= 1'b0;
     end
 
+  assign fail_index  = sender_fail_fire ? send.exchange : exchange_index;
+  assign seq_address = stop_lookup ? stop_lookup_entry : send_state == T_FAIL ? send.exchange : exchange_index;
+
+  // The memory is read a cycle ahead, for the stop being looked up or the
+  // failure being reported. A frame number written in the same cycle is
+  // that of the frame in the sender, which number_of takes instead.
+  always_ff @(posedge clk) begin
+    stored_seq <= last_seq[seq_address];
+    seq_index  <= seq_address;
+  end
+
   always_ff @(posedge clk) begin
     if (send_done && send.last && !send_killed) begin
       read_done_ctx <= send.ctx;
       read_done_seq <= seq_captured;
     end
     if (sender_fail_fire) begin
-      read_fail_ctx     <= send.ctx;
-      read_fail_status  <= ST_BLOCK_CRC;
-      read_fail_command <= send.command;
+      read_fail_ctx       <= send.ctx;
+      read_fail_status    <= send_gap ? ST_GAP : ST_BLOCK_CRC;
+      read_fail_command   <= send.command;
+      {read_fail_seq_valid, read_fail_seq} <= number_of(fail_index, stored_seq, 1'b1);
     end else if (sched_fail_fire) begin
-      read_fail_ctx     <= fail_from_start ? start_ctx : {PORT, entry.tag};
-      read_fail_status  <= sched_fail_status;
-      read_fail_command <= sched_fail_command;
+      read_fail_ctx       <= fail_from_start ? start_ctx : {PORT, entry.tag};
+      read_fail_status    <= sched_fail_status;
+      read_fail_command   <= sched_fail_command;
+      {read_fail_seq_valid, read_fail_seq} <= number_of(fail_index, stored_seq, !fail_from_start);
     end
+    {read_stopped_seq_valid, read_stopped_seq} <=
+      number_of(stop_check_entry, stored_seq,
+                stop_known);
   end
 
 endmodule

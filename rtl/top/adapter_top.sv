@@ -99,10 +99,15 @@ module adapter_top
   logic [1:0]  bw_valid, bw_ready, bw_header, bw_end, bw_verdict_valid, bw_verdict_ready, bw_verdict_good;
   logic [63:0] bw_data [2];
   logic [1:0]  rd_req_valid, rd_req_ready;
-  logic [16:0] rd_req_tag [2];
+  logic [19:0] rd_req_tag [2];
   logic [35:0] rd_req_address [2];
-  logic [7:0]  rd_req_words_minus_1 [2];
-  logic [3:0]  slot_full [2], slot_error [2], slot_release [2];
+  logic [4:0]  rd_req_words_minus_1 [2];
+  logic [8:0]  rd_req_beat [2];
+  logic [1:0]  rd_done_valid, rd_done_error, rd_done_cancelled, rd_done_timeout, rd_done_release;
+  logic [4:0]  rd_done_entry [2];
+  logic [1:0]  rd_cancel_valid, rd_cancel_ready;
+  logic [4:0]  rd_cancel_entry [2];
+  logic [1:0]  count_read_timeout;
   logic [1:0]  slot_rd_valid, slot_rd_ready, slot_rd_data_valid;
   logic [1:0]  slot_rd_slot [2];
   logic [6:0]  slot_rd_beat [2];
@@ -236,6 +241,8 @@ module adapter_top
     logic [11:0] read_fail_ctx;
     logic [3:0]  read_fail_status;
     logic [5:0]  read_fail_command;
+    logic [11:0] read_fail_seq, read_stopped_seq;
+    logic        read_fail_seq_valid, read_stopped_valid, read_stopped_seq_valid;
     logic        write_fail_valid, write_fail_ready;
     logic [11:0] write_fail_ctx;
     logic [3:0]  write_fail_status;
@@ -305,9 +312,10 @@ module adapter_top
       .stop_valid(read_stop_valid), .stop_ready(read_stop_ready), .stop_ctx(read_stop_ctx),
       .read_done_valid, .read_done_ready, .read_done_ctx, .read_done_seq,
       .read_fail_valid, .read_fail_ready, .read_fail_ctx, .read_fail_status, .read_fail_command,
+      .read_fail_seq, .read_fail_seq_valid, .read_stopped_valid, .read_stopped_seq, .read_stopped_seq_valid,
       .write_fail_valid, .write_fail_ready, .write_fail_ctx, .write_fail_status, .write_fail_command,
       .activity_valid, .activity_ready(1'b1), .activity_ctx,
-      .count_dropped(count_stream_dropped), .count_kind_dropped,
+      .count_dropped(count_stream_dropped), .count_kind_dropped, .count_read_timeout(count_read_timeout[p]),
       .wctx_req_valid(ctx_req_valid[3*p+1]), .wctx_req_ready(ctx_req_ready[3*p+1]),
       .wctx_req_ctx(ctx_req_ctx[3*p+1]), .wctx_req_write(ctx_req_write[3*p+1]),
       .wctx_req_item_mask(ctx_req_item_mask[3*p+1]), .wctx_req_wdata(ctx_req_wdata[3*p+1]),
@@ -337,7 +345,11 @@ module adapter_top
       .bw_verdict_good(bw_verdict_good[p]),
       .rd_req_valid(rd_req_valid[p]), .rd_req_ready(rd_req_ready[p]), .rd_req_tag(rd_req_tag[p]),
       .rd_req_address(rd_req_address[p]), .rd_req_words_minus_1(rd_req_words_minus_1[p]),
-      .slot_full(slot_full[p]), .slot_error(slot_error[p]), .slot_release(slot_release[p]),
+      .rd_req_beat(rd_req_beat[p]), .rd_done_valid(rd_done_valid[p]), .rd_done_entry(rd_done_entry[p]),
+      .rd_done_error(rd_done_error[p]), .rd_done_cancelled(rd_done_cancelled[p]),
+      .rd_done_timeout(rd_done_timeout[p]), .rd_done_release(rd_done_release[p]),
+      .rd_cancel_valid(rd_cancel_valid[p]), .rd_cancel_ready(rd_cancel_ready[p]),
+      .rd_cancel_entry(rd_cancel_entry[p]),
       .slot_rd_valid(slot_rd_valid[p]), .slot_rd_ready(slot_rd_ready[p]), .slot_rd_slot(slot_rd_slot[p]),
       .slot_rd_beat(slot_rd_beat[p]), .slot_rd_data_valid(slot_rd_data_valid[p]),
       .slot_rd_data(slot_rd_data[p])
@@ -452,7 +464,6 @@ module adapter_top
 
     // COMMAND UNIT
     logic count_opened, count_failed, count_dropped;
-    logic read_stopped_valid;
 
     command_unit #(.PORT(1'(p))) command (
       .clk(clk_core), .rst(rst_core), .port_rst(port_rst[p]), .scan_busy(scan_busy[p]),
@@ -494,16 +505,11 @@ module adapter_top
       .read_start_descriptors_m1, .read_start_generation,
       .read_done_valid, .read_done_ready, .read_done_ctx, .read_done_seq,
       .read_fail_valid, .read_fail_ready, .read_fail_ctx, .read_fail_status, .read_fail_command,
-      .read_fail_seq(12'd0), .read_fail_seq_valid(1'b0),
+      .read_fail_seq, .read_fail_seq_valid,
       .read_stop_valid, .read_stop_ready, .read_stop_ctx,
-      .read_stopped_valid, .read_stopped_seq(12'd0), .read_stopped_seq_valid(1'b0),
+      .read_stopped_valid, .read_stopped_seq, .read_stopped_seq_valid,
       .status_valid(status_valid[p]), .status_ready(status_ready[p]), .status_data(status_data[p])
     );
-
-    // The read stream ends a stopped exchange in the cycle it takes the stop.
-    always_ff @(posedge clk_core or posedge rst_core)
-      if (rst_core) read_stopped_valid <= 1'b0;
-      else          read_stopped_valid <= read_stop_valid && read_stop_ready;
 
     assign ctx_rsp_ready[3*p] = 1'b1;
 
@@ -560,8 +566,9 @@ module adapter_top
   backend_unit backend (
     .clk(clk_core), .rst(rst_core), .port_rst,
     .bw_valid, .bw_ready, .bw_data, .bw_header, .bw_end, .bw_verdict_valid, .bw_verdict_ready, .bw_verdict_good,
-    .rd_req_valid, .rd_req_ready, .rd_req_tag, .rd_req_address, .rd_req_words_minus_1,
-    .slot_full, .slot_error, .slot_release, .slot_rd_valid, .slot_rd_ready, .slot_rd_slot, .slot_rd_beat,
+    .rd_req_valid, .rd_req_ready, .rd_req_tag, .rd_req_address, .rd_req_words_minus_1, .rd_req_beat,
+    .rd_done_valid, .rd_done_entry, .rd_done_error, .rd_done_cancelled, .rd_done_timeout, .rd_done_release,
+    .rd_cancel_valid, .rd_cancel_ready, .rd_cancel_entry, .slot_rd_valid, .slot_rd_ready, .slot_rd_slot, .slot_rd_beat,
     .slot_rd_data_valid, .slot_rd_data,
     .status_valid, .status_ready, .status_data,
     .access_valid, .access_ready, .access_write, .access_address, .access_value,
@@ -597,7 +604,7 @@ module adapter_top
     .count_stale, .count_bad_access,
     .ecc_corrected({ctx_ecc_corrected, 4'd0, lane_ecc_corrected}),
     .ecc_uncorrectable({ctx_ecc_uncorrectable, 4'd0, lane_ecc_uncorrectable}),
-    .port_strobe, .count_read_timeout(2'b00), .pool_free,
+    .port_strobe, .count_read_timeout, .pool_free,
     .log_valid, .log_status, .log_ctx, .log_command,
     .link_state, .pairs_aligned,
     .bei_clock_present, .pll_locked, .pll_lock_lost,

@@ -39,10 +39,14 @@ module tb_backend;
   logic [63:0] bw_data [2];
   logic [1:0]  bw_verdict_valid = '0, bw_verdict_ready, bw_verdict_good = '0;
   logic [1:0]  rd_req_valid = '0, rd_req_ready;
-  logic [16:0] rd_req_tag [2];
+  logic [19:0] rd_req_tag [2];
   logic [35:0] rd_req_address [2];
-  logic [7:0]  rd_req_words_minus_1 [2];
-  logic [3:0]  slot_full [2], slot_error [2], slot_release [2];
+  logic [4:0]  rd_req_words_minus_1 [2];
+  logic [8:0]  rd_req_beat [2];
+  logic [1:0]  rd_done_valid, rd_done_error, rd_done_cancelled, rd_done_timeout, rd_done_release;
+  logic [4:0]  rd_done_entry [2];
+  logic [1:0]  rd_cancel_valid = '0, rd_cancel_ready;
+  logic [4:0]  rd_cancel_entry [2];
   logic [1:0]  slot_rd_valid = '0, slot_rd_ready, slot_rd_data_valid;
   logic [1:0]  slot_rd_slot [2];
   logic [6:0]  slot_rd_beat [2];
@@ -70,14 +74,16 @@ module tb_backend;
   initial
     for (int p = 0; p < 2; p++) begin
       bw_data[p] = '0; rd_req_tag[p] = '0; rd_req_address[p] = '0; rd_req_words_minus_1[p] = '0;
-      slot_release[p] = '0; slot_rd_slot[p] = '0; slot_rd_beat[p] = '0; status_data[p] = '0;
+      rd_req_beat[p] = '0; rd_cancel_entry[p] = '0; slot_rd_slot[p] = '0; slot_rd_beat[p] = '0; status_data[p] = '0;
     end
 
   backend_unit dut (
     .clk(clk_core), .rst(rst_core), .port_rst,
     .bw_valid, .bw_ready, .bw_data, .bw_header, .bw_end, .bw_verdict_valid, .bw_verdict_ready, .bw_verdict_good,
-    .rd_req_valid, .rd_req_ready, .rd_req_tag, .rd_req_address, .rd_req_words_minus_1,
-    .slot_full, .slot_error, .slot_release, .slot_rd_valid, .slot_rd_ready, .slot_rd_slot, .slot_rd_beat,
+    .rd_req_valid, .rd_req_ready, .rd_req_tag, .rd_req_address, .rd_req_words_minus_1, .rd_req_beat,
+    .rd_done_valid, .rd_done_entry, .rd_done_error, .rd_done_cancelled, .rd_done_timeout,
+    .rd_done_release, .rd_cancel_valid, .rd_cancel_ready, .rd_cancel_entry,
+    .slot_rd_valid, .slot_rd_ready, .slot_rd_slot, .slot_rd_beat,
     .slot_rd_data_valid, .slot_rd_data,
     .status_valid, .status_ready, .status_data,
     .access_valid, .access_ready, .access_write, .access_address, .access_value,
@@ -157,7 +163,7 @@ module tb_backend;
   // CYCLE COUNTS AND ERRORS
   longint core_cycle = 0, beo_cycle = 0;
   int errors = 0;
-  bit plant = 0, plant_bei = 0, plant_pll = 0;
+  bit plant = 0, plant_bei = 0, plant_pll = 0, plant_timer = 0;
 
   always @(posedge clk_core) core_cycle++;
   always @(posedge clk_beo) beo_cycle++;
@@ -365,13 +371,20 @@ module tb_backend;
   function automatic void check_message(Message m);
     int p;
     Message e;
-    if (m.is_read) p = m.beats[0][52];
+    if (m.is_read) p = m.beats[0][55];
     else p = m.beats[0][48];
-    if (expected[p].size() == 0) begin
+    // Writes leave in order, and so do read requests. A read request enters
+    // the output order only at its placement, so a later write of its port
+    // may pass it; the stamps below check the order against the placement.
+    foreach (expected[p][i])
+      if (e == null && expected[p][i].is_read == m.is_read) begin
+        e = expected[p][i];
+        expected[p].delete(i);
+      end
+    if (e == null) begin
       fail($sformatf("unexpected %s on the output bus from port %0d: %h", m.is_read ? "read request" : "write", p, m.beats[0]));
       return;
     end
-    e = expected[p].pop_front();
     if (plant && received_writes == 5 && !m.is_read)
       e.beats[1] = e.beats[1] ^ 64'h1;
     if (e.beats.size() != m.beats.size())
@@ -490,7 +503,7 @@ module tb_backend;
   bit [63:0] held_headers [$];
   bit [63:0] bus_queue [$];                            // messages, header then data beats
   bit        bus_header_flags [$];
-  bit        bus_bad_parity [$];
+  int        bus_bad_parity [$];                       // byte with a parity error plus 1, or 0
   bit        hold_responses = 0;
   bit        reverse_responses = 0;
   bit        corrupt_next_response = 0;
@@ -501,28 +514,34 @@ module tb_backend;
     return {address[31:0] ^ 32'(beat * 32'h0101_0101), 32'(beat) ^ ~address[31:0]};
   endfunction
 
-  function automatic void queue_message(bit [63:0] beats[$], bit bad_beat_index = 0, int bad_index = -1);
+  function automatic void queue_message(bit [63:0] beats[$], bit bad_beat_index = 0, int bad_index = -1,
+                                        int bad_byte = 1);
     foreach (beats[i]) begin
       bus_queue.push_back(beats[i]);
       bus_header_flags.push_back(i == 0);
-      bus_bad_parity.push_back(i == bad_index);
+      bus_bad_parity.push_back(i == bad_index ? bad_byte + 1 : 0);
     end
   endfunction
 
   int length_change = 0;                                // added to the next response's length
 
-  function automatic void send_response(bit [63:0] request, int bad_index = -1);
+  function automatic void send_response(bit [63:0] request, int bad_index = -1, int bad_byte = 1);
     bit [63:0] beats[$];
-    request[60:53] = request[60:53] + 8'(length_change);
+    request[60:56] = request[60:56] + 5'(length_change);
     length_change = 0;
     beats.push_back({MSG_READ_RESPONSE, request[60:0]});
-    for (int i = 0; i < (int'(request[60:53]) + 2) / 2; i++)
+    for (int i = 0; i < (int'(request[60:56]) + 2) / 2; i++)
       beats.push_back(read_pattern(request[35:0], i));
-    queue_message(beats, 0, bad_index);
+    queue_message(beats, 0, bad_index, bad_byte);
   endfunction
 
+  bit corrupt_next_tag = 0;
+
   function automatic void cache_read(bit [63:0] request);
-    if (hold_responses)
+    if (corrupt_next_tag) begin
+      corrupt_next_tag = 0;
+      send_response(request, 0, 5);                           // byte 5 holds tag bits [11:4]
+    end else if (hold_responses)
       held_headers.push_back(request);
     else if (corrupt_next_response) begin
       corrupt_next_response = 0;
@@ -558,14 +577,14 @@ module tb_backend;
     end
     if (bus_queue.size() != 0 && !stop_history[stop_reaction - 1] && $urandom_range(9) != 0) begin
       bit [63:0] beat;
-      bit bad;
+      int bad;
       beat = bus_queue.pop_front();
       bad  = bus_bad_parity.pop_front();
       bei_valid_pad  <= 1'b1;
       bei_header_pad <= bus_header_flags.pop_front();
       bei_data_pad   <= beat;
       for (int i = 0; i < 8; i++)
-        bei_parity_pad[i] <= !(^beat[8*i +: 8]) ^ (bad && i == 1);
+        bei_parity_pad[i] <= !(^beat[8*i +: 8]) ^ (bad == i + 1);
     end else
       bei_valid_pad <= 1'b0;
   end
@@ -615,58 +634,91 @@ module tb_backend;
   endtask
 
   // READ STREAM MODEL
-  task automatic issue_read(int p, int slot, bit [11:0] ctx, bit [2:0] generation, int words, bit [35:0] address);
+  // A read request enters the output order when its header is taken, after
+  // the receiver has acknowledged its reservation; it is stamped then.
+  localparam longint UNPLACED = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  for (genvar p = 0; p < 2; p++)
+    always @(posedge clk_core)
+      if (dut.read_ports[p].slots.take_header) begin : place
+        automatic bit found = 0;
+        foreach (expected[p][i])
+          if (!found && expected[p][i].is_read && expected[p][i].stamp == UNPLACED) begin
+            expected[p][i].stamp = core_cycle;
+            found = 1;
+          end
+      end
+
+  task automatic issue_read(int p, int entry, bit [11:0] ctx, bit [2:0] generation, int words, bit [35:0] address,
+                            int beat);
     Message m = new;
     @(negedge clk_core);
     rd_req_valid[p]         = 1'b1;
-    rd_req_tag[p]           = {ctx, generation, 2'(slot)};
+    rd_req_tag[p]           = {ctx, generation, 5'(entry)};
     rd_req_address[p]       = address;
-    rd_req_words_minus_1[p] = 8'(words - 1);
-    m.beats.push_back({MSG_READ_REQUEST, 8'(words - 1), rd_req_tag[p][16:13], rd_req_tag[p][12:0], address});
+    rd_req_words_minus_1[p] = 5'(words - 1);
+    rd_req_beat[p]          = 9'(beat);
+    m.beats.push_back({MSG_READ_REQUEST, 5'(words - 1), rd_req_tag[p], address});
     m.is_read = 1;
     settle();
     while (!rd_req_ready[p]) begin @(negedge clk_core); settle(); end
-    m.stamp = core_cycle;
+    m.stamp = UNPLACED;
     expected[p].push_back(m);
     @(negedge clk_core);
     rd_req_valid[p] = 1'b0;
   endtask
 
-  task automatic check_slot(int p, int slot, int words, bit [35:0] address, bit expect_error = 0);
+  // Completions seen per port and entry: 1 good, 2 with an error, 3 released
+  // from quarantine, 4 cancelled, 5 timed out
+  int done_seen [2][int];
+
+  always @(posedge clk_core)
+    for (int p = 0; p < 2; p++)
+      if (rd_done_valid[p]) begin
+        if (done_seen[p].exists(int'(rd_done_entry[p])))
+          fail($sformatf("port %0d entry %0d completed twice", p, rd_done_entry[p]));
+        done_seen[p][int'(rd_done_entry[p])] = rd_done_release[p] ? 3 : rd_done_timeout[p] ? 5 :
+                                               rd_done_cancelled[p] ? 4 : rd_done_error[p] ? 2 : 1;
+      end
+
+  // Waits up to limit for a completion of the entry and returns its kind, or 0
+  task automatic wait_done(int p, int entry, realtime limit, output int kind);
+    realtime start = $realtime;
+    while (!done_seen[p].exists(entry) && $realtime - start < limit)
+      @(negedge clk_core);
+    kind = done_seen[p].exists(entry) ? done_seen[p][entry] : 0;
+    done_seen[p].delete(entry);
+  endtask
+
+  task automatic check_entry(int p, int entry, int words, bit [35:0] address, int beat, bit expect_error = 0);
     int beats = (words + 1) / 2;
     int asked = 0, got = 0;
-    for (int i = 0; i < 4000 && !slot_full[p][slot]; i++)
+    for (int i = 0; i < 4000 && !done_seen[p].exists(entry); i++)
       @(negedge clk_core);
-    if (!slot_full[p][slot]) begin
-      fail($sformatf("port %0d slot %0d never filled", p, slot));
+    if (!done_seen[p].exists(entry)) begin
+      fail($sformatf("port %0d entry %0d never completed", p, entry));
       return;
     end
-    if (slot_error[p][slot] !== expect_error)
-      fail($sformatf("port %0d slot %0d error flag %0b, expected %0b", p, slot, slot_error[p][slot], expect_error));
+    if (done_seen[p][entry] != (expect_error ? 2 : 1))
+      fail($sformatf("port %0d entry %0d completed as %0d, expected %0d", p, entry, done_seen[p][entry],
+                     expect_error ? 2 : 1));
+    done_seen[p].delete(entry);
     @(negedge clk_core);
     while (got < beats) begin
       slot_rd_valid[p] = asked < beats;
-      slot_rd_slot[p]  = 2'(slot);
-      slot_rd_beat[p]  = 7'(asked);
+      {slot_rd_slot[p], slot_rd_beat[p]} = 9'(beat + asked);
       if (slot_rd_valid[p] && slot_rd_ready[p]) asked++;
       @(posedge clk_core);
       #1;
       if (slot_rd_data_valid[p]) begin
         if (!expect_error && slot_rd_data[p] !== read_pattern(address, got))
-          fail($sformatf("port %0d slot %0d beat %0d: %h, expected %h", p, slot, got, slot_rd_data[p], read_pattern(address, got)));
+          fail($sformatf("port %0d entry %0d beat %0d: %h, expected %h", p, entry, got, slot_rd_data[p],
+                         read_pattern(address, got)));
         got++;
       end
       @(negedge clk_core);
     end
     slot_rd_valid[p] = 1'b0;
-    release_slot(p, slot);
-  endtask
-
-  task automatic release_slot(int p, int slot);
-    @(negedge clk_core);
-    slot_release[p][slot] = 1'b1;
-    @(negedge clk_core);
-    slot_release[p][slot] = 1'b0;
   endtask
 
   // HELPERS
@@ -729,7 +781,8 @@ module tb_backend;
     // $test$plusargs matches a prefix, so +plant is told apart from the others.
     plant_bei = $test$plusargs("plant_bei");
     plant_pll = $test$plusargs("plant_pll");
-    plant = $test$plusargs("plant") && !plant_bei && !plant_pll;
+    plant_timer = $test$plusargs("plant_timer");
+    plant = $test$plusargs("plant") && !plant_bei && !plant_pll && !plant_timer;
     #(1) reset_n = 1'b0;
     #(200ns) reset_n = 1'b1;
 
@@ -803,8 +856,8 @@ module tb_backend;
     hold_responses = 1;
     reverse_responses = 1;
     for (int s = 0; s < 4; s++) begin
-      issue_read(0, s, 12'h010 + 12'(s), 3'd1, 256 - s * 50, 36'h1_0000 * 36'(s + 1));
-      issue_read(1, s, 12'h810 + 12'(s), 3'd2, 1 + s * 3, 36'h9_0000 * 36'(s + 1));
+      issue_read(0, 3 * s, 12'h010 + 12'(s), 3'd1, 32 - s * 7, 36'h1_0000 * 36'(s + 1), 16 * s);
+      issue_read(1, 31 - s, 12'h810 + 12'(s), 3'd2, 1 + s * 3, 36'h9_0000 * 36'(s + 1), 500 - 8 * s);
     end
     // A write released after the reads were issued
     queue_frames(0, 2, 100, 2, 8, 0);
@@ -812,16 +865,16 @@ module tb_backend;
     hold_responses = 0;
     release_held();
     for (int s = 3; s >= 0; s--) begin
-      check_slot(0, s, 256 - s * 50, 36'h1_0000 * 36'(s + 1));
-      check_slot(1, s, 1 + s * 3, 36'h9_0000 * 36'(s + 1));
+      check_entry(0, 3 * s, 32 - s * 7, 36'h1_0000 * 36'(s + 1), 16 * s);
+      check_entry(1, 31 - s, 1 + s * 3, 36'h9_0000 * 36'(s + 1), 500 - 8 * s);
     end
     drained("reads");
 
     // A RESPONSE WITH A PARITY ERROR
     $display("read response with a parity error");
     corrupt_next_response = 1;
-    issue_read(0, 2, 12'h020, 3'd3, 64, 36'h77_0000);
-    check_slot(0, 2, 64, 36'h77_0000, 1'b1);
+    issue_read(0, 2, 12'h020, 3'd3, 32, 36'h77_0000, 200);
+    check_entry(0, 2, 32, 36'h77_0000, 200, 1'b1);
     drained("parity error");
     expect_register(16'h0018, 32'd4, "BAD_ACCESS");
 
@@ -834,29 +887,28 @@ module tb_backend;
     #(1us);                                                       // the count crosses from bei
     expect_register(16'h0018, 32'd5, "BAD_ACCESS after a register read with bad parity");
 
-    // A response whose length differs from its request fills the slot with an error.
+    // A response whose length differs from its request completes with an
+    // error, and only the request's beats are written.
     $display("read response with the wrong length");
     length_change = 2;
-    issue_read(1, 0, 12'h8A0, 3'd1, 40, 36'h12_0000);
-    check_slot(1, 0, 42, 36'h12_0000, 1'b1);
+    issue_read(1, 0, 12'h8A0, 3'd1, 20, 36'h12_0000, 128);
+    check_entry(1, 0, 20, 36'h12_0000, 128, 1'b1);
     drained("wrong length");
 
-    // STALE RESPONSES: SLOT RELEASED BEFORE ITS RESPONSE, THEN REUSED
-    $display("stale responses after a release and after a port reset");
+    // STALE RESPONSES: A SECOND RESPONSE FOR ONE REQUEST, THEN A PORT RESET
+    $display("stale responses after a completion and after a port reset");
     hold_responses = 1;
     reverse_responses = 0;
-    issue_read(0, 1, 12'h030, 3'd4, 32, 36'h55_0000);
+    issue_read(0, 1, 12'h031, 3'd5, 16, 36'h66_0000, 300);
     wait (held_headers.size() == 1);
-    release_slot(0, 1);                                           // exchange aborted
-    issue_read(0, 1, 12'h031, 3'd5, 16, 36'h66_0000);             // slot reused
-    wait (held_headers.size() == 2);
+    send_response(held_headers[0]);                               // the same response twice
     hold_responses = 0;
-    release_held();                                               // old response first
-    check_slot(0, 1, 16, 36'h66_0000);
+    release_held();
+    check_entry(0, 1, 16, 36'h66_0000, 300);
 
     // Port B is disabled with a read outstanding, so its reservation goes.
     hold_responses = 1;
-    issue_read(1, 3, 12'h840, 3'd6, 8, 36'h44_0000);
+    issue_read(1, 3, 12'h840, 3'd6, 8, 36'h44_0000, 48);
     wait (held_headers.size() == 1);
     frame_boundary[1] = 1'b0;
     register_write(16'h0004, 32'h5);
@@ -869,13 +921,63 @@ module tb_backend;
     release_held();
     drained("stale responses");
     repeat (20) @(negedge clk_core);
-    if (slot_full[1] != 4'b0000)
-      fail("a stale response filled a slot of the disabled port");
+    if (done_seen[1].size() != 0)
+      fail("a stale response completed a read entry of the disabled port");
     expect_register(16'h0014, 32'd2, "STALE_READS");
     register_write(16'h0004, 32'h7);
     wait (port_ready[1] === 1'b1);
     $display("  port B enabled again at %0.2f us", $realtime / 1e6);
     expect_register(16'h0218, 32'd0, "port B CLOCK_LOSSES after a disable");
+
+    // READ TIMEOUT
+    // A read behind a 60 us beo_stop is not timed out, because the timers
+    // count only while the output bus moves. A held response times the read
+    // out between 45.5 and 57.2 us; the entry stays quarantined until the late
+    // response frees it, and is then reused. A response with a tag parity
+    // error is dropped, and its read times out.
+    $display("read timeout, quarantine and the late response");
+    begin
+      int kind;
+      realtime issued;
+      // The plant lets the read timers run during the stop
+      if (plant_timer)
+        force dut.bus_stopped = 1'b0;
+      beo_stop_pad = 1'b1;
+      issue_read(0, 5, 12'h061, 3'd1, 8, 36'h30_0000, 64);
+      #(60us);
+      beo_stop_pad = 1'b0;
+      check_entry(0, 5, 8, 36'h30_0000, 64);
+      if (plant_timer)
+        release dut.bus_stopped;
+
+      hold_responses = 1;
+      issue_read(0, 6, 12'h062, 3'd1, 8, 36'h31_0000, 80);
+      issued = $realtime;
+      wait_done(0, 6, 70us, kind);
+      if (kind != 5)
+        fail($sformatf("held read completed as %0d, expected a timeout", kind));
+      else if ($realtime - issued < 45.5e6 || $realtime - issued > 57.2e6)
+        fail($sformatf("held read timed out after %0.1f us", ($realtime - issued) / 1e6));
+      else
+        $display("  held read timed out after %0.1f us", ($realtime - issued) / 1e6);
+      hold_responses = 0;
+      release_held();
+      wait_done(0, 6, 20us, kind);
+      if (kind != 3)
+        fail($sformatf("late response completed entry 6 as %0d, expected its release", kind));
+      issue_read(0, 6, 12'h064, 3'd2, 12, 36'h33_0000, 80);
+      check_entry(0, 6, 12, 36'h33_0000, 80);
+
+      corrupt_next_tag = 1;
+      issue_read(1, 7, 12'h863, 3'd1, 8, 36'h32_0000, 96);
+      issued = $realtime;
+      wait_done(1, 7, 70us, kind);
+      if (kind != 5)
+        fail($sformatf("read with a tag parity error completed as %0d, expected a timeout", kind));
+      else
+        $display("  read with a tag parity error timed out after %0.1f us", ($realtime - issued) / 1e6);
+    end
+    drained("read timeout");
 
     // COUNTERS AND THE ERROR LOG
     $display("counters and error log");
@@ -992,14 +1094,14 @@ module tb_backend;
       force clocks.bei_monitor.present = 1'b1;
     hold_responses = 1;
     reverse_responses = 0;
-    issue_read(0, 0, 12'h050, 3'd1, 256, 36'h20_0000);
-    issue_read(1, 1, 12'h850, 3'd2, 64, 36'h21_0000);
+    issue_read(0, 0, 12'h050, 3'd1, 32, 36'h20_0000, 0);
+    issue_read(1, 1, 12'h850, 3'd2, 32, 36'h21_0000, 16);
     wait (held_headers.size() == 2);
     queue_frames(0, 30, 600, 4, 40, 0);
     queue_frames(1, 30, 600, 4, 40, 0);
     hold_responses = 0;
     release_held();
-    wait (dut.receiver.mode == 2'd1 && dut.receiver.current == 3'd0 && dut.receiver.beat_index > 7'd20);
+    wait (dut.receiver.mode == 2'd1 && dut.receiver.current == 6'd0 && dut.receiver.beat_index > 4'd8);
     @(negedge clk_bei);
     bei_running = 1'b0;
     stopped_at = $realtime;
@@ -1029,8 +1131,8 @@ module tb_backend;
     while (bei_stop_pad && $realtime - started < 5.0e6)
       @(negedge clk_core);
     $display("  bei_stop released %0.2f us after the clock returned", ($realtime - started) / 1e6);
-    check_slot(0, 0, 256, 36'h20_0000, 1'b1);
-    check_slot(1, 1, 64, 36'h21_0000);
+    check_entry(0, 0, 32, 36'h20_0000, 0, 1'b1);
+    check_entry(1, 1, 32, 36'h21_0000, 16);
     drained("input bus clock loss");
     expect_register(16'h002C, 32'h0000_00F1, "CLOCK_STATE after the input bus clock returned");
     expect_register(16'h0030, 32'd1, "BEI_CLOCK_LOSSES");

@@ -18,10 +18,12 @@ module xcheck_backend;
   logic [1:0]  bw_valid = '0, bw_header = '0, bw_end = '0, bw_verdict_valid = '0, bw_verdict_good = '0;
   logic [63:0] bw_data [2];
   logic [1:0]  rd_req_valid = '0, slot_rd_valid = '0;
-  logic [16:0] rd_req_tag [2];
+  logic [19:0] rd_req_tag [2];
   logic [35:0] rd_req_address [2];
-  logic [7:0]  rd_req_words_minus_1 [2];
-  logic [3:0]  slot_release [2];
+  logic [4:0]  rd_req_words_minus_1 [2];
+  logic [8:0]  rd_req_beat [2];
+  logic [1:0]  rd_cancel_valid = '0;
+  logic [4:0]  rd_cancel_entry [2];
   logic [1:0]  slot_rd_slot [2];
   logic [6:0]  slot_rd_beat [2];
   logic [1:0]  status_valid = '0;
@@ -33,7 +35,7 @@ module xcheck_backend;
   initial begin
     for (int p = 0; p < 2; p++) begin
       bw_data[p] = '0; rd_req_tag[p] = '0; rd_req_address[p] = '0; rd_req_words_minus_1[p] = '0;
-      slot_release[p] = '0; slot_rd_slot[p] = '0; slot_rd_beat[p] = '0; status_data[p] = '0;
+      rd_req_beat[p] = '0; rd_cancel_entry[p] = '0; slot_rd_slot[p] = '0; slot_rd_beat[p] = '0; status_data[p] = '0;
     end
     if ($test$plusargs("plant")) begin
       bei_data[63:61] = MSG_REGISTER_READ;
@@ -44,7 +46,9 @@ module xcheck_backend;
 
   // OUTPUTS
   logic [1:0]  bw_ready, bw_verdict_ready, rd_req_ready, slot_rd_ready, slot_rd_data_valid, status_ready;
-  logic [3:0]  slot_full [2], slot_error [2];
+  logic [1:0]  rd_done_valid, rd_done_error, rd_done_cancelled, rd_done_timeout, rd_done_release;
+  logic [4:0]  rd_done_entry [2];
+  logic [1:0]  rd_cancel_ready;
   logic [63:0] slot_rd_data [2];
   logic        access_valid, access_ready, access_write, reply_valid, reply_ready;
   logic [15:0] access_address;
@@ -58,8 +62,9 @@ module xcheck_backend;
   backend_unit backend (
     .clk, .rst, .port_rst,
     .bw_valid, .bw_ready, .bw_data, .bw_header, .bw_end, .bw_verdict_valid, .bw_verdict_ready, .bw_verdict_good,
-    .rd_req_valid, .rd_req_ready, .rd_req_tag, .rd_req_address, .rd_req_words_minus_1,
-    .slot_full, .slot_error, .slot_release, .slot_rd_valid, .slot_rd_ready, .slot_rd_slot, .slot_rd_beat,
+    .rd_req_valid, .rd_req_ready, .rd_req_tag, .rd_req_address, .rd_req_words_minus_1, .rd_req_beat,
+    .rd_done_valid, .rd_done_entry, .rd_done_error, .rd_done_cancelled, .rd_done_timeout,
+    .rd_done_release, .rd_cancel_valid, .rd_cancel_ready, .rd_cancel_entry, .slot_rd_valid, .slot_rd_ready, .slot_rd_slot, .slot_rd_beat,
     .slot_rd_data_valid, .slot_rd_data,
     .status_valid, .status_ready, .status_data,
     .access_valid, .access_ready, .access_write, .access_address, .access_value,
@@ -126,7 +131,7 @@ module xcheck_backend;
       check("rd_req_ready", {6'd0, rd_req_ready});
       check("slot_rd_ready", {6'd0, slot_rd_ready});
       check("slot_rd_data_valid", {6'd0, slot_rd_data_valid});
-      check("slot_full", {slot_full[1], slot_full[0]});
+      check("rd_done_valid", {6'd0, rd_done_valid});
       check("status_ready", {6'd0, status_ready});
       check("access_valid", {7'd0, access_valid});
       check("access_ready", {7'd0, access_ready});

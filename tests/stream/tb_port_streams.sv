@@ -15,7 +15,10 @@ module tb_port_streams;
   int unsigned seed = 1;
   int          plant = 0;            // 1: the read CRC model returns one wrong trailer, 2: the walker
                                      // model flips the command end of one map, 3: the context model
-                                     // stores one exchange's final covered count short
+                                     // stores one exchange's final covered count short, 4: the link
+                                     // model returns frame numbers one ahead, 5: the back-end model
+                                     // reports a read timeout as a plain cancel, 6: as a completion
+                                     // with an error, which frees the quarantined entry
   int          reset_test = 0;       // 1: a port reset in mid-traffic, then a second scenario
   int          reset_at = 15000;     // cycles from the start to the port reset
   int          reset_on_read = 0;    // 1: the reset waits for an open write-port context read
@@ -34,6 +37,7 @@ module tb_port_streams;
 
   // Handshake randomness of the models; the rate runs hold every model ready
   int rate = 0;                    // 1, 2: rate runs with 2,048-byte and 160-byte frames
+  int answer = 180;                // cycles from a read request to its response in the rate runs (2 us)
   function automatic bit flow(int percent);
     return rate != 0 || chance(percent);
   endfunction
@@ -80,6 +84,11 @@ module tb_port_streams;
   logic [11:0]  read_fail_ctx;
   logic [3:0]   read_fail_status;
   logic [5:0]   read_fail_command;
+  logic [11:0]  read_fail_seq;
+  logic         read_fail_seq_valid;
+  logic         read_stopped_valid;
+  logic [11:0]  read_stopped_seq;
+  logic         read_stopped_seq_valid;
   logic         write_fail_valid, write_fail_ready = 0;
   logic [11:0]  write_fail_ctx;
   logic [3:0]   write_fail_status;
@@ -165,10 +174,16 @@ module tb_port_streams;
   logic         bw_header, bw_end;
   logic         bw_verdict_valid, bw_verdict_ready = 0, bw_verdict_good;
   logic         rd_req_valid, rd_req_ready = 0;
-  logic [16:0]  rd_req_tag;
+  logic [19:0]  rd_req_tag;
   logic [35:0]  rd_req_address;
-  logic [7:0]   rd_req_words_minus_1;
-  logic [3:0]   slot_full = 0, slot_error = 0, slot_release;
+  logic [4:0]   rd_req_words_minus_1;
+  logic [8:0]   rd_req_beat;
+  logic         rd_done_valid = 0;
+  logic [4:0]   rd_done_entry = 0;
+  logic         rd_done_error = 0, rd_done_cancelled = 0, rd_done_timeout = 0, rd_done_release = 0;
+  logic         rd_cancel_valid, rd_cancel_ready = 0;
+  logic [4:0]   rd_cancel_entry;
+  logic         count_read_timeout;
   logic         slot_rd_valid, slot_rd_ready = 0;
   logic [1:0]   slot_rd_slot;
   logic [6:0]   slot_rd_beat;
@@ -746,14 +761,21 @@ module tb_port_streams;
   int        read_ctxs [$];
   int        start_q [$];
   bit        stop_plan [int];        // ctx -> stop once a frame of it has been sent
+  bit        stop_on_frame [int];    // ctx -> stop while its second frame is offered to the link
+  int        stop_answers [$];       // stops taken, waiting for their answer
+  int        stop_answer_seq [int];  // ctx -> number named by the stop answer, -1 for none
+  int        fail_answer_seq [int];  // ctx -> number named by read_fail, -1 for none
   bit        stopped [int];
   bit        parity_plan [int];      // ctx -> first response has a parity error
+  bit        timeout_plan [int];     // ctx -> its third request times out, its response comes late
+  int        timeouts_counted = 0;
   int        done_seen [int];
   int        done_seq [int];
   int        rfail_seen [int];
   int        stop_q [$];
   int        active_reads = 0;
   int        started_reads = 0;
+  int        stops_in_flight = 0;
   int        max_active_reads = 0;
 
   always @(posedge clk) begin
@@ -774,19 +796,28 @@ module tb_port_streams;
       read_start_bytes       <= 32'(ex_total[c] * 4);
       read_start_descriptors <= 8'(ex_blocks[c] - 1);
     end
+    if (read_stopped_valid) begin
+      if (stop_answers.size() == 0) fail("stop answer without a stop");
+      else begin
+        automatic int c = stop_answers.pop_front();
+        stop_answer_seq[c] = read_stopped_seq_valid ? int'(read_stopped_seq) : -1;
+      end
+    end
     if (stop_valid && stop_ready) begin
       stop_valid <= 1'b0;
       stopped[int'(stop_ctx)] = 1;
+      stop_answers.push_back(int'(stop_ctx));
       active_reads--;
       void'(stop_q.pop_front());
     end else if (!stop_valid && stop_q.size() > 0) begin
       stop_valid <= 1'b1;
       stop_ctx   <= 12'(stop_q[0]);
     end
+    if (count_read_timeout && !port_rst) timeouts_counted++;
     if (read_done_valid && read_done_ready) begin
       active_reads--;
       done_seen[int'(read_done_ctx)]++;
-      if (done_seq.exists(int'(read_done_ctx)) && done_seq[int'(read_done_ctx)] != int'(read_done_seq))
+      if (done_seq.exists(int'(read_done_ctx)) && done_seq[int'(read_done_ctx)] != int'(read_done_seq) && plant != 4)
         fail($sformatf("read_done ctx %0d seq %0d, last frame had %0d", read_done_ctx, read_done_seq,
                        done_seq[int'(read_done_ctx)]));
       if (!done_seq.exists(int'(read_done_ctx))) fail("read_done before the last frame");
@@ -794,8 +825,11 @@ module tb_port_streams;
     if (read_fail_valid && read_fail_ready) begin
       active_reads--;
       rfail_seen[int'(read_fail_ctx)]++;
-      if (read_fail_status != ST_BLOCK_CRC) fail("read_fail status");
-      if (!parity_plan.exists(int'(read_fail_ctx))) fail("unexpected read_fail");
+      fail_answer_seq[int'(read_fail_ctx)] = read_fail_seq_valid ? int'(read_fail_seq) : -1;
+      if (read_fail_status != (timeout_plan.exists(int'(read_fail_ctx)) ? ST_GAP : ST_BLOCK_CRC))
+        fail($sformatf("read_fail status %0d for ctx %0d", read_fail_status, read_fail_ctx));
+      if (!parity_plan.exists(int'(read_fail_ctx)) && !timeout_plan.exists(int'(read_fail_ctx)))
+        fail("unexpected read_fail");
     end
   end
 
@@ -803,85 +837,171 @@ module tb_port_streams;
   // BACK-END READ STAGING MODEL
   // ==========================================================================
 
-  bit        slot_reserved [4];
-  bit [16:0] slot_tag [4];
-  longint    slot_address [4];
-  int        slot_words [4];
-  longint    slot_due [4];
-  bit        slot_bad [4];
-  int        stale_fills = 0;
+  // Each request holds its read entry until its response is written into the
+  // staging and its completion reported. Responses come in any order.
+  bit        entry_busy [32];
+  bit [19:0] entry_tag [32];
+  longint    entry_address [32];
+  int        entry_words [32];
+  int        entry_beat [32];
+  longint    entry_due [32];
+  bit        entry_bad [32];
+  bit        entry_quarantined [32]; // cancelled or timed out, waiting for its late response
+  longint    entry_timeout [32];     // cycle the back-end times the entry out, 0 for never
+  int        timeouts_made = 0;
+  int        cancels_taken = 0;
+
+  // A quarantined entry's late response is not written, so its beats are free
+  function automatic void free_beats(int e);
+    for (int k = 0; k < (entry_words[e] + 1) / 2; k++)
+      if (beat_owner[(entry_beat[e] + k) % 512] == e) beat_owner[(entry_beat[e] + k) % 512] = -1;
+  endfunction
+  bit        beat_written [512];
+  int        beat_owner [512];
+  int        done_q [$];             // {error, entry}
+  int        stale_fills = 0;        // stops that found reads outstanding
+  bit        stop_held_read [int];   // ctx -> a read of it is held back and the stop issued
   int        read_requests = 0;
   typedef struct { bit [63:0] data; int delay; } rd_pipe_t;
   rd_pipe_t  rd_pipe [$];
+  bit [63:0] staging [512];
   bit        parity_used [int];
   int        requests_of [int];
   int        early_fills = 0;
   int        twin_requests = 0;
   int        merged_reads = 0;
+  int        gathered_reads = 0;
+  int        busy_entries;  // requests into a slot after a block that they do not continue
+  longint    slot_request_end [4];
 
   always @(posedge clk) begin
     if (rst || port_rst) begin
-      for (int s = 0; s < 4; s++) slot_reserved[s] = 0;
-      slot_full  <= '0;
-      slot_error <= '0;
+      for (int e = 0; e < 32; e++) begin entry_busy[e] = 0; entry_quarantined[e] = 0; end
+      for (int b = 0; b < 512; b++) begin beat_written[b] = 0; beat_owner[b] = -1; end
+      done_q = {};
+      rd_done_valid <= 1'b0;
       slot_rd_data_valid <= 1'b0;
     end else begin
-      rd_req_ready  <= flow(60);
-      slot_rd_ready <= flow(80);
-      for (int s = 0; s < 4; s++)
-        if (slot_release[s]) begin
-          if (slot_reserved[s] && !slot_full[s]) stale_fills++;
-          slot_reserved[s] = 0;
+      rd_req_ready    <= flow(60);
+      slot_rd_ready   <= flow(80);
+      rd_cancel_ready <= flow(80);
+      if (rd_cancel_valid && rd_cancel_ready) begin
+        automatic int e = rd_cancel_entry;
+        if (entry_busy[e] && !entry_quarantined[e]) begin
+          entry_quarantined[e] = 1;
+          cancels_taken++;
+          free_beats(e);
+          done_q.push_back(2 << 6 | e);
         end
+      end
+      for (int e = 0; e < 32; e++)
+        if (entry_busy[e] && !entry_quarantined[e] && entry_timeout[e] != 0 && cycle >= entry_timeout[e]) begin
+          entry_quarantined[e] = 1;
+          timeouts_made++;
+          free_beats(e);
+          done_q.push_back(3 << 6 | e);
+        end
+      if (stop_valid && stop_ready)
+        for (int e = 0; e < 32; e++)
+          if (entry_busy[e] && int'(entry_tag[e][19:8]) == int'(stop_ctx)) begin
+            stale_fills++;
+            break;
+          end
       if (rd_req_valid && rd_req_ready) begin
-        automatic int s = rd_req_tag[1:0];
-        automatic int c = rd_req_tag[16:5];
+        automatic int e = rd_req_tag[4:0];
+        automatic int c = rd_req_tag[19:8];
         automatic int words = int'(rd_req_words_minus_1) + 1;
+        automatic int beats = (words + 1) / 2;
         read_requests++;
-        if (slot_reserved[s]) fail("read request into a reserved slot");
+        if (entry_busy[e]) fail($sformatf("read request with entry %0d still in use", e));
         if (!ex_read.exists(c) || !ex_read[c]) fail("read request for a non-read exchange");
-        else if (rd_req_tag[4:2] != ex_gen[c]) fail("read tag generation");
+        else if (rd_req_tag[7:5] != ex_gen[c]) fail("read tag generation");
+        if (int'(rd_req_beat[6:0]) + beats > 128) fail("read request beyond its slot");
+        for (int k = 0; k < beats; k++)
+          if (beat_owner[(int'(rd_req_beat) + k) % 512] >= 0)
+            fail($sformatf("read request into staging beat %0d of entry %0d", int'(rd_req_beat) + k,
+                           beat_owner[(int'(rd_req_beat) + k) % 512]));
         if (ex_read.exists(c) && find_block(c, 0) >= 0) begin
           automatic int b = 0;
           while (b + 1 < int'(ex_blocks[c]) && longint'(blk_addr[c*256+b+1]) <= longint'(rd_req_address)) b++;
           if (longint'(rd_req_address) + words > longint'(blk_addr[c*256+b]) + blk_len[c*256+b]) merged_reads++;
         end
-        slot_reserved[s] = 1;
-        slot_tag[s] = rd_req_tag;
-        slot_address[s] = rd_req_address;
-        slot_words[s] = words;
-        slot_due[s] = cycle + (rate != 0 ? 40 : 5 + $urandom_range(chance(50) ? 40 : 250));
+        if (rd_req_beat[6:0] != 0 && longint'(rd_req_address) != slot_request_end[rd_req_beat[8:7]]) gathered_reads++;
+        slot_request_end[rd_req_beat[8:7]] = longint'(rd_req_address) + words;
+        entry_busy[e]    = 1;
+        entry_tag[e]     = rd_req_tag;
+        entry_address[e] = rd_req_address;
+        entry_words[e]   = words;
+        entry_beat[e]    = rd_req_beat;
+        entry_due[e]     = cycle + (rate != 0 ? answer : 5 + $urandom_range(chance(50) ? 40 : 250));
+        for (int k = 0; k < beats; k++) begin
+          beat_owner[(int'(rd_req_beat) + k) % 512] = e;
+          beat_written[(int'(rd_req_beat) + k) % 512] = 0;
+        end
         requests_of[c]++;
-        if (c % 8 == 5 && requests_of[c] == 1) slot_due[s] = cycle + 600;
-        if (stop_plan.exists(c) && requests_of[c] == 2) begin
-          slot_due[s] = cycle + 3000;
+        if (c % 8 == 5 && requests_of[c] == 1) entry_due[e] = cycle + 600;
+        if (stop_plan.exists(c) && !stop_held_read.exists(c) && requests_of[c] >= 2 &&
+            started_reads >= read_count) begin
+          stop_held_read[c] = 1;
+          entry_due[e] = cycle + 3000;
           stop_q.push_back(c);
         end
-        // a later chunk of the same exchange returns first
-        for (int t = 0; t < 4; t++) if (t != s && slot_reserved[t] && slot_tag[t][16:5] == c) twin_requests++;
-        for (int t = 0; t < 4; t++)
-          if (t != s && slot_reserved[t] && slot_tag[t][16:5] == c && slot_due[t] > cycle + 10)
-            slot_due[s] = cycle + 3;
-        slot_bad[s] = parity_plan.exists(c) && !parity_used.exists(c);
-        if (slot_bad[s]) parity_used[c] = 1;
+        // a later request of the same exchange returns first
+        for (int t = 0; t < 32; t++) if (t != e && entry_busy[t] && entry_tag[t][19:8] == c) twin_requests++;
+        for (int t = 0; t < 32; t++)
+          if (t != e && entry_busy[t] && entry_tag[t][19:8] == c && entry_due[t] > cycle + 10 && rate == 0)
+            entry_due[e] = cycle + 3;
+        entry_bad[e] = parity_plan.exists(c) && !parity_used.exists(c);
+        if (entry_bad[e]) parity_used[c] = 1;
+        entry_quarantined[e] = 0;
+        entry_timeout[e] = 0;
+        if (timeout_plan.exists(c) && requests_of[c] == 3) begin
+          entry_timeout[e] = cycle + 400;
+          entry_due[e]     = cycle + 900;
+        end
       end
-      for (int s = 0; s < 4; s++) begin
-        if (slot_reserved[s] && cycle == slot_due[s] && started_reads >= read_count)
-          for (int t = 0; t < 4; t++)
-            if (t != s && slot_reserved[t] && slot_tag[t][16:5] == slot_tag[s][16:5] &&
-                slot_address[t] < slot_address[s] && !slot_full[t])
+      // Responses wait until every exchange has started, so that all
+      // interleave, or until every entry is in use.
+      busy_entries = 0;
+      for (int e = 0; e < 32; e++) busy_entries += int'(entry_busy[e]);
+      for (int e = 0; e < 32; e++)
+        if (entry_busy[e] && cycle >= entry_due[e] && (started_reads >= read_count || busy_entries == 32)) begin
+          automatic int beats = (entry_words[e] + 1) / 2;
+          for (int t = 0; t < 32; t++)
+            if (t != e && entry_busy[t] && entry_tag[t][19:8] == entry_tag[e][19:8] &&
+                entry_address[t] < entry_address[e])
               early_fills++;
-        // responses wait until every exchange has started, so that all interleave
-        slot_full[s]  <= slot_reserved[s] && cycle >= slot_due[s] && started_reads >= read_count;
-        slot_error[s] <= slot_reserved[s] && slot_bad[s];
+          // a late response of a quarantined entry is stale and only frees it
+          for (int k = 0; k < beats; k++) begin
+            automatic longint a = entry_address[e] + 2 * k;
+            automatic int b = (entry_beat[e] + k) % 512;
+            if (!entry_quarantined[e]) begin
+              staging[b] = {2 * k + 1 < entry_words[e] ? mem_word(a + 1) : 32'h0, mem_word(a)};
+              beat_written[b] = 1;
+              beat_owner[b] = -1;
+            end
+          end
+          entry_busy[e] = 0;
+          if (entry_quarantined[e]) done_q.push_back(4 << 6 | e);
+          else done_q.push_back(1 << 6 | 32'(entry_bad[e]) << 5 | e);
+          entry_quarantined[e] = 0;
+        end
+      rd_done_valid <= 1'b0;
+      if (done_q.size() > 0 && flow(70)) begin
+        rd_done_valid     <= 1'b1;
+        rd_done_entry     <= 5'(done_q[0]);
+        rd_done_error     <= done_q[0][5];
+        rd_done_cancelled <= done_q[0][8:6] == 2 || done_q[0][8:6] == 3 && plant != 6;
+        rd_done_timeout   <= done_q[0][8:6] == 3 && plant != 5;
+        if (done_q[0][8:6] == 3 && plant == 6) rd_done_error <= 1'b1;
+        rd_done_release   <= done_q[0][8:6] == 4;
+        void'(done_q.pop_front());
       end
       if (slot_rd_valid && slot_rd_ready) begin
         rd_pipe_t p;
-        automatic int s = slot_rd_slot;
-        automatic longint a = slot_address[s] + 2 * slot_rd_beat;
-        if (!slot_reserved[s] || !slot_full[s]) fail("slot read of a slot that is not full");
-        if (2 * int'(slot_rd_beat) >= slot_words[s]) fail("slot read beyond the response");
-        p.data = {2 * int'(slot_rd_beat) + 1 < slot_words[s] ? mem_word(a + 1) : 32'h0, mem_word(a)};
+        automatic int b = {slot_rd_slot, slot_rd_beat};
+        if (!beat_written[b]) fail($sformatf("staging read of beat %0d, which holds no response", b));
+        p.data = staging[b];
         p.delay = rate != 0 ? 2 : 1 + $urandom_range(1);
         rd_pipe.push_back(p);
       end
@@ -937,15 +1057,28 @@ module tb_port_streams;
   int        tx_next [int];          // ctx -> next expected stream word
   int        tx_frames = 0;
   int        tx_after_stop [int];
+  int        tx_frames_of [int];     // ctx -> frames whose first beat has been taken
+  int        last_seq_of [int];      // ctx -> number of its last frame taken
   bit [11:0] seq_counter = 0;
 
+  // plant 4: the numbers returned to the stream run one ahead of the frames,
+  // and the read_done number is not checked
   assign tx_bulk_seq_valid = tx_bulk_valid && tx_bulk_ready && tx_bulk_sof;
-  assign tx_bulk_seq       = seq_counter;
+  assign tx_bulk_seq       = seq_counter + 12'(plant == 4);
 
   always @(posedge clk) begin
     tx_bulk_ready <= flow(75);
+    if (tx_bulk_valid && tx_bulk_sof && !stopped.exists(int'(tx_bulk_data[10:0])) &&
+        stop_on_frame.exists(int'(tx_bulk_data[10:0])) && tx_frames_of.exists(int'(tx_bulk_data[10:0])) &&
+        !tx_bulk_data[27] && stop_q.size() == 0 && !stop_valid) begin
+      stop_q.push_back(int'(tx_bulk_data[10:0]));
+      stop_on_frame.delete(int'(tx_bulk_data[10:0]));
+      stops_in_flight++;
+    end
     if (tx_bulk_valid && tx_bulk_ready) begin
       if (tx_bulk_sof) begin
+        tx_frames_of[int'(tx_bulk_data[10:0])]++;
+        last_seq_of[int'(tx_bulk_data[10:0])] = int'(seq_counter);
         if (tx_words_q.size() != 0) fail("sof inside a frame");
         tx_words_q = {};
         tx_len = tx_bulk_len;
@@ -1122,8 +1255,12 @@ module tb_port_streams;
     stop_plan[base + 102] = 1;
     stop_plan[base + 117] = 1;
     stop_plan[base + 150] = 1;
+    stop_on_frame[base + 106] = 1;
+    stop_on_frame[base + 126] = 1;
+    stop_on_frame[base + 138] = 1;
     parity_plan[base + 109] = 1;
     parity_plan[base + 140] = 1;
+    timeout_plan[base + 113] = 1;
   endtask
 
 
@@ -1203,7 +1340,8 @@ module tb_port_streams;
     $display("rate %0d: longest time from a frame's last beat in to its tracker verdict out: %0d cycles",
              rate, rate_latency);
     if (write_rate < write_need) fail("write stream below the line rate");
-    if (rate == 1 && read_rate < 5.0) fail("read stream below the line rate with contiguous blocks");
+    if (rate == 1 && read_rate < 5.6) fail("read stream below 5.6 bytes a cycle with contiguous blocks");
+    if (rate == 2 && read_rate < 5.0) fail("read stream below 5.0 bytes a cycle with scattered blocks");
     if (rate == 3 && rate_latency > 20) fail("write stream adds more than 20 cycles after a frame's last beat");
   endtask
 
@@ -1222,10 +1360,14 @@ module tb_port_streams;
     write_messages = 0; merged_writes = 0;
     seen_fail.delete(); seen_activity = 0; seen_dropped = 0; seen_kind_dropped = 0;
     read_ctxs = {}; start_q = {}; stop_plan.delete(); stopped.delete(); parity_plan.delete();
+    timeout_plan.delete(); timeouts_made = 0; timeouts_counted = 0; cancels_taken = 0;
     done_seen.delete(); done_seq.delete(); rfail_seen.delete(); stop_q = {};
+    stop_on_frame.delete(); stop_answers = {}; stop_answer_seq.delete(); fail_answer_seq.delete();
+    tx_frames_of.delete(); last_seq_of.delete(); stops_in_flight = 0; seq_counter = 0;
     active_reads = 0; max_active_reads = 0; started_reads = 0;
     rd_pipe = {}; parity_used.delete(); requests_of.delete();
-    read_requests = 0; merged_reads = 0; early_fills = 0; twin_requests = 0; stale_fills = 0;
+    stop_held_read.delete();
+    read_requests = 0; merged_reads = 0; gathered_reads = 0; early_fills = 0; twin_requests = 0; stale_fills = 0;
     trailer_q = {}; tx_words_q = {}; tx_next.delete(); tx_after_stop.delete(); tx_frames = 0;
     write_ctxs = {}; inorder_ctxs = {}; late_started = 0;
     rctx_rsp_valid <= 1'b0; seg_valid <= 1'b0; desc_valid <= 1'b0;
@@ -1251,7 +1393,7 @@ module tb_port_streams;
       if (tx_bulk_valid || cmd_rx_valid || cmd_verdict_valid || read_done_valid || read_fail_valid ||
           write_fail_valid || activity_valid || wctx_req_valid || rctx_req_valid || map_valid ||
           next_valid || tk_begin_valid || tk_seg_valid || tk_verdict_valid || rc_valid || bw_valid ||
-          bw_verdict_valid || rd_req_valid || slot_release != 0 || slot_rd_valid)
+          bw_verdict_valid || rd_req_valid || slot_rd_valid)
         fail("an output is valid during the port reset");
     end
 
@@ -1314,29 +1456,48 @@ module tb_port_streams;
     // Read exchanges
     foreach (read_ctxs[i]) begin
       automatic int c = read_ctxs[i];
-      if (parity_plan.exists(c)) begin
+      if (parity_plan.exists(c) || timeout_plan.exists(c)) begin
         if (!rfail_seen.exists(c) || rfail_seen[c] != 1) fail($sformatf("ctx %0d: no read_fail", c));
-        if (done_seen.exists(c)) fail($sformatf("ctx %0d: read_done after a parity error", c));
+        if (done_seen.exists(c)) fail($sformatf("ctx %0d: read_done after a parity error or read timeout", c));
+        if (fail_answer_seq.exists(c) && fail_answer_seq[c] != (last_seq_of.exists(c) ? last_seq_of[c] : -1))
+          fail($sformatf("ctx %0d: read_fail names frame %0d, its last frame was %0d", c, fail_answer_seq[c],
+                         last_seq_of.exists(c) ? last_seq_of[c] : -1));
       end else if (stopped.exists(c)) begin
         if (tx_after_stop.exists(c) && tx_after_stop[c] > 1)
           fail($sformatf("ctx %0d: %0d frames after stop", c, tx_after_stop[c]));
         if (done_seen.exists(c)) fail($sformatf("ctx %0d: read_done after stop", c));
+        if (!stop_answer_seq.exists(c))
+          fail($sformatf("ctx %0d: no stop answer", c));
+        else if (stop_answer_seq[c] != (last_seq_of.exists(c) ? last_seq_of[c] : -1))
+          fail($sformatf("ctx %0d: stop answer names frame %0d, its last frame was %0d", c, stop_answer_seq[c],
+                         last_seq_of.exists(c) ? last_seq_of[c] : -1));
       end else begin
         if (!done_seen.exists(c) || done_seen[c] != 1) fail($sformatf("ctx %0d: read_done count", c));
         if (!tx_next.exists(c) || tx_next[c] != int'(ex_total[c]))
           fail($sformatf("ctx %0d: sent %0d of %0d words", c, tx_next.exists(c) ? tx_next[c] : 0, ex_total[c]));
       end
     end
-    for (int s = 0; s < 4; s++)
-      if (slot_reserved[s]) fail($sformatf("slot %0d still reserved", s));
+    if (stop_answers.size() != 0) fail($sformatf("%0d stops without an answer", stop_answers.size()));
+    if (timeouts_counted != timeouts_made)
+      fail($sformatf("%0d read timeouts counted, %0d made", timeouts_counted, timeouts_made));
+    for (int e = 0; e < 32; e++)
+      if (entry_busy[e]) fail($sformatf("read entry %0d still in use", e));
 
     // The scenario must have exercised what it is for
     if (rate != 0) return;
     if (merged_writes == 0) fail("no merged write");
+    if (reset_test == 0 && stops_in_flight == 0) fail("no stop while a frame of its exchange was offered");
     if (merged_reads == 0) fail("no merged read");
+    if (gathered_reads == 0) fail("no slot gathered blocks that are not contiguous");
+    if (timeouts_made == 0) fail("no read timed out");
+    if (cancels_taken == 0) fail("no read of an ended exchange was cancelled");
     if (trailer_starts == 0) fail("no frame started in a trailer");
     if (early_fills == 0) fail("no read response returned ahead of an earlier one");
-    if (stale_fills < stopped.size()) fail("a stop found no read outstanding");
+    begin
+      automatic int planned_stops = 0;
+      foreach (stop_plan[c]) if (stopped.exists(c)) planned_stops++;
+      if (stale_fills < planned_stops) fail("a planned stop found no read outstanding");
+    end
     if (stopped.size() == 0) fail("no stop");
     if (max_active_reads < read_count) fail($sformatf("at most %0d read exchanges were active", max_active_reads));
   endtask
@@ -1360,9 +1521,9 @@ module tb_port_streams;
   function automatic bit read_side_done();
     foreach (read_ctxs[i]) begin
       automatic int c = read_ctxs[i];
-      if (parity_plan.exists(c)) begin
+      if (parity_plan.exists(c) || timeout_plan.exists(c)) begin
         if (!rfail_seen.exists(c)) return 0;
-      end else if (stop_plan.exists(c)) begin
+      end else if (stop_plan.exists(c) || stopped.exists(c)) begin
         if (!stopped.exists(c) && !done_seen.exists(c)) return 0;
       end else if (!done_seen.exists(c)) return 0;
     end
@@ -1377,6 +1538,7 @@ module tb_port_streams;
     void'($value$plusargs("reset_on_read=%d", reset_on_read));
     void'($value$plusargs("reopen_test=%d", reopen_test));
     void'($value$plusargs("rate=%d", rate));
+    void'($value$plusargs("answer=%d", answer));
     void'($urandom(seed));
     if (rate != 0) build_rate_scenario(); else build_scenario();
     $display("scenario: seed %0d, %0d inbound frames, %0d read exchanges", seed, rx_frames.size(), read_ctxs.size());
@@ -1420,8 +1582,8 @@ module tb_port_streams;
     if (cycle >= max_cycles) fail("time-out");
     final_checks();
     if (rate != 0) rate_report();
-    $display("cycles %0d, write messages %0d (merged %0d), read requests %0d (merged %0d), outbound frames %0d",
-             cycle, write_messages, merged_writes, read_requests, merged_reads, tx_frames);
+    $display("cycles %0d, write messages %0d (merged %0d), read requests %0d (merged %0d, gathered %0d), outbound frames %0d",
+             cycle, write_messages, merged_writes, read_requests, merged_reads, gathered_reads, tx_frames);
     $display("frames from a trailer %0d, early read responses %0d (twins %0d), stops %0d, stale fills %0d, most active reads %0d",
              trailer_starts, early_fills, twin_requests, stopped.size(), stale_fills, max_active_reads);
     if (reset_test && reset_cycles < 30) fail("the port reset was not checked");

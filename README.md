@@ -64,7 +64,7 @@ Met:
 - Whole-design synthesis and packing complete in CI. A dry run of `.ci/run` on a clean clone with an empty HOME took 11.7 minutes (commit 847c360).
 - The four-state run of the whole design in Icarus (`make test-top-xcheck`) builds and shows no unknown control output after either of two resets, and the reset-time values of `beo_valid`, `bei_stop` and the SRAM select hold (commit 6df91b9); CI runs it with its planted unknown.
 - All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
-- Out of context on grade 8 (the goal is a third above each clock: 120 MHz core, 167 link and SRAM sides, 178 back-end), on seeds 1 and 2: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz; receive alignment 177.0/176.3; context unit core side 128.5/123.5 and SRAM side 213.0/216.0; write tracker 130.4/124.0 and read CRC 135.7/128.0; back-end 137.5 (core), 195.3 (beo) and 181.7 (bei) at the lower seed; register unit 149.8. These figures come from each unit's own note and the commit it names.
+- Out of context on grade 8 (the goal is a third above each clock: 120 MHz core, 167 link and SRAM sides, 178 back-end), on seeds 1 and 2: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz; receive alignment 177.0/176.3; context unit core side 128.5/123.5 and SRAM side 213.0/216.0; write tracker 130.4/124.0 and read CRC 135.7/128.0; back-end 137.5 (core), 195.3 (beo) and 181.7 (bei) at the lower seed before the read entries went in (see known issues); register unit 149.8. These figures come from each unit's own note and the commit it names.
 
 Open: everything in the known-issues list below.
 
@@ -72,16 +72,16 @@ Open: everything in the known-issues list below.
 
 | Issue | Reason |
 |---|---|
-| Seeds 2 and 4 of the third full-size run miss the core clock (85.36 and 89.62 MHz against 90); hold is not reported by nextpnr for ECP5, so the release criterion is met for setup only, on seeds 1 and 3 | on every seed the core's worst path starts at a port's read stream start and runs through its slot and sender logic, about ten levels and 80 % routing; the read stream is the unit furthest from its 120 MHz goal out of context |
+| Seeds 2 and 4 of the third full-size run miss the core clock (85.36 and 89.62 MHz against 90); hold is not reported by nextpnr for ECP5, so the release criterion is met for setup only, on seeds 1 and 3 | on every seed the core's worst path started at a port's read stream start and ran through its slot and sender logic, about ten levels and 80 % routing; the start now enters a queue of registers, and no full-size run has been made since |
 | The design takes 79,334 logic cells of 83,640 (94.9 %) after packing (commit cf41f65), against the requirements' estimate of 48,000 LUTs and a plan of 63,000 | every unit is above its estimate; the register stages at unit boundaries, the faster open engine, the tracker's parallel record compare and the walker's set tracking added about as much as the moves into block RAM saved (table in the microarchitecture note) |
-| The read staging with 32 read entries, a ring and a read timeout (commits d5c84a1 and 6f319e9) was built and passed its unit testbenches, with scattered 64-byte reads at 4.08 Gb/s in the streams testbench, but was taken out again | with it the image needs 84,241 logic cells of the device's 83,640; the read stream's state grows with its 64 exchanges |
-| Scattered 64-byte reads reach 105 MB/s per port at the top level against 450 (`read_scattered_64`, cf41f65) | four 1,024-byte slots hold one read request each, and the read scheduler spends about 48 cycles on each request |
-| A read whose response never arrives, or whose tag bytes have a parity error, waits for ever (`read_response_lost`, `read_tag_parity` fail) | there is no read timeout in the design as it stands |
-| A read stopped by an abort or a failure after sending data gives a response that names no last bulk frame (`read_parity_error`, `read_abort_names_frame` fail) | the read stream does not report the sequence number of a stopped exchange's last frame |
-| The rate runs miss (cf41f65): `r1_rate_64` 132 MB/s in and 125 out per port (output bus 22 %), `r1_rate_128` 237 and 204 (41 %), `r6_short_reversed` 346 MB/s of data against 391, `sram_corner` 175 and 164 MB/s at 52.1 M SRAM accesses/s | the read scheduler holds each read start for about 48 cycles (two walker lookups and the back end's reservation round trip), the open engine waits for it, and the inbound link then stalls; in `r6_short_reversed` the write stream's front end is the limit; the SRAM corner is not reached |
+| The read staging with 32 read entries per port, the read timeout and the stop answer grow the whole image from 79,294 to 79,748 logic cells of 83,640 (95.3 %, 227 more per port) and from 176 to 186 EBR (base 8e6cf3b and that commit with the changes of the port streams and back-end notes, `make synth-pack`); out of context `port_streams` is 97 logic cells smaller and `backend_unit` 784 larger (both ports) | the back-end's per-entry state, cancels and timers, the receiver's 64-entry table and the header queue; the read stream paid for its own part by moving its tables into block RAM |
+| The read timeout is stamped when the receiver acknowledges a reservation, a few cycles before its header enters the output order; a header held behind a full output order starts its timeout early by that wait | the header queue's placement would need a second write port on the entry flags |
+| Scattered 64-byte reads at the top level (`read_scattered_64`) have not been run since the read entries went in; the streams testbench reaches 6.39 bytes a cycle with a 2 us answer | the scheduler still fetches each descriptor with a walker round trip of about 12 cycles, and does not keep the probed descriptor of a block that did not merge |
+| A read that times out fails its exchange with `GAP` naming the command of the first block of its slot, which is the command of the first block the timed-out request covers only when that request is the slot's first | the read stream keeps the command per slot, not per read entry |
+| The rate runs miss (cf41f65): `r1_rate_64` 132 MB/s in and 125 out per port (output bus 22 %), `r1_rate_128` 237 and 204 (41 %), `r6_short_reversed` 346 MB/s of data against 391, `sram_corner` 175 and 164 MB/s at 52.1 M SRAM accesses/s; not run since the read start queue and the early reservations went in | at cf41f65 the read scheduler held each read start for about 48 cycles (two walker lookups and the back end's reservation round trip), the open engine waited for it, and the inbound link then stalled; the start now enters a two-entry queue and reservations run ahead of the requests, but the two walker lookups remain; in `r6_short_reversed` the write stream's front end is the limit; the SRAM corner is not reached |
 | One-block exchanges complete at 2.7 M/s per port (`small_io_rate`, cf41f65) against 3.85 M/s, and responses leave up to 19.2 us after their last byte against 4 us | the open waits for the read stream to take each read start, a write's data frame waits for the verdict of the block ahead of it, and the context unit is about 97 % used in the mixed corner (arithmetic) |
 | `r11_clock_loss_2048` fails: `POOL_FREE` is 175 chunks short 600 us after the relock (the 2,048 status records themselves leave within the 100 us bound) | the background release closes each exchange through a context cache miss, about 29 cycles each (665 us for 2,048); the specification bounds only the status records, so the scenario should poll `POOL_FREE` to the end of the release, which the cache model can't do yet; a close that writes both items without a fill would take about 11 cycles (arithmetic) |
-| Out of context, units short of a third above their clock: port streams 98.2/97.4 MHz (seeds 1/2, the write side of 848a21a with the four-slot read side) and walker port 113.6/109.8 MHz against 120, and the command unit at 118.98 MHz on seed 2; the back-end's bei side is only 2 to 4 % above 178 MHz | the read stream's slot choice and exchange pick, the walker's loop state into its search-store address and the command unit's table arbiter into the response queue are mostly routing |
+| Out of context, units short of a third above their clock: port streams 104.4/104.1 MHz (seeds 1/2, base 8e6cf3b with the read-side changes; the worst path is now in the write stream) and walker port 113.6/109.8 MHz against 120, and the command unit at 118.98 MHz on seed 2; the back-end misses its bei target with the read entries, 160.7/170.0 MHz against 178, and on seed 1 its core (119.6) and beo (176.9) targets by less than 1 % | the write stream's queue into its data memory output, the walker's loop state into its search-store address and the command unit's table arbiter into the response queue are mostly routing; the back-end receiver's header decode, with its 64-entry table and entry states, is nine LUT levels into the staging write enable |
 | The context cache keeps no SEC-DED on chip | the read response, the victim write-back and the close's change of item 0 would each need a decode; by our count of the pipeline that costs every read hit a cycle; not attempted |
 | While the cache chip's clock is stopped, a read exchange whose next request was not yet sent ends only when the clock returns | each request needs the input side's acknowledgement of its reservation; nothing fails those exchanges early |
 | The write stream's fragment search can hold its commits for up to about 370 cycles in the worst arrival order | three-cycle probes over candidates filtered by four tag bits; not measured in a testbench run |
