@@ -308,6 +308,8 @@ In the design itself, without the FIFO, the scenarios' own figures moved as foll
 
 With the context unit out of the way, a write's loop is set by the tracker. The tracker serves one control at a time, between frames, and raises ready only when the control is done. The open of block ``n + 1`` therefore waits for the tracker to finish the data frame of exchange ``n``, whose processing starts only after that frame's verdict, and then for its own control. That gives 13 cycles for the data frame to pass, about 10 for the tracker's frame, about 5 for the open and 3 to commit, or 30 to 32. Two trials in the scratch copy changed nothing: raising ``tracker_open`` a cycle earlier, from the look-up (32.0 cycles), and leaving out the close's ``tracker_abort`` (32.1 cycles, ``tracker_open`` still stalled 25.5 %). The second looks safe, because a write exchange's tracker entry is complete, or aborted by the end engine, before its response is queued, but we did not check it further. Neither was kept. The unit's own path, 9 cycles from the first beat to the verdict, is not the limit, and the rest belongs to the port streams (see the next paragraph) and the tracker.
 
+The tracker now accepts a control as soon as its control register is empty and carries it out before its next frame, in three cycles (see the block CRC units note, "Open and abort at the one-block rate"). ``tracker_open`` is then stalled 2.7 % of the window instead of 42.0 %, and ``small_io_writes`` takes 28.6 cycles an exchange instead of 33.0 (base c8337f6, seed 1, port A). The command unit is unchanged, and the close still sends ``tracker_abort`` for every write exchange, which costs the tracker three cycles. The loop is now set by the write stream's context read.
+
 The loop above still serialises the engine with the port's stream. With the mix of one-block reads and writes that fills both links (2.65 writes and 3.76 reads per us), it needs 2.65 x 22 + 3.76 x 12 = 103 cycles per us of 90, so the port falls behind its link in that corner. The engine itself would need 2.65 x 10 + 3.76 x 12 = 72 cycles per us if the port streams let a data frame's beats pass while only its context read waits for the verdicts ahead of it. That change belongs to the port streams and is listed as an open issue.
 
 Lane choice

@@ -49,7 +49,7 @@ The tracker has three parts: the segment CRC engine, the staging buffer and the 
      - one per frame, in frame order, at any time after the frame's last beat
    * - ``control``
      - ``open``, ``ctx[11:0]``
-     - ``open = 1`` opens, ``0`` aborts; ready marks completion
+     - ``open = 1`` opens, ``0`` aborts; accepted when the tracker holds no other control
    * - ``commit``
      - ``good``, ``accepted``, ``covered[31:0]``
      - one per verdict, in order; ``accepted`` is low if the frame was ignored or failed its exchange
@@ -128,7 +128,7 @@ Fragments are held in 16 slots, and slot ``n mod 16`` belongs to the ``n``-th go
 Open, abort and reset
 ~~~~~~~~~~~~~~~~~~~~~
 
-``open`` and ``abort`` are served between frames. Both free the exchange's fragments. Each exchange entry and each record carry a 4-bit epoch. Abort only closes the entry, in about 5 cycles, and its records go stale: a record search counts a way whose context is not open, or whose epoch is old, as free. Open starts a new epoch with mark 0, and scans the 64 rows of tags (66 cycles) only when the epoch wraps on a context that may still hold records, once in 16 opens of a context that failed or was aborted. The scan clears every valid way of that context.
+``open`` and ``abort`` are served between frames. A control is taken into its input register whenever that register is empty, and the transfer is its acknowledgement. The sequencer serves a held control in ``IDLE`` before it takes the next frame. A commit that is already running when the control is accepted finishes first, and may still send an event for the context after the acknowledgement, as its event could before through the event queue. Every frame committed later sees the control applied, which covers every frame whose verdict follows the acknowledgement. The next control is not taken until the held one has been carried out, so controls are applied in the order they were accepted. ``IDLE`` reads the exchange entry, and ``CONTROL_TAKE`` writes it two cycles later, so a control keeps the sequencer for three cycles. Both free the exchange's fragments. Each exchange entry and each record carry a 4-bit epoch. Abort only closes the entry, and its records go stale: a record search counts a way whose context is not open, or whose epoch is old, as free. Open starts a new epoch with mark 0, and scans the 64 rows of tags (66 cycles) only when the epoch wraps on a context that may still hold records, once in 16 opens of a context that failed or was aborted. The scan clears every valid way of that context, and ``CONTROL_WRITE`` then writes the entry.
 
 ``rst`` and ``port_rst`` act alike, except that ``port_rst`` takes effect one cycle after it is asserted and ends one cycle after it is released, because it is registered. Either one drops the staged frames, the frame in progress, the input registers, the beat register, the queued commits and events, and the fragments. From the second cycle of the reset until the tables are clear every input ready and every output valid is low. After the reset ends the tracker clears the exchange table and the record valid bits in 2,048 cycles. A frame begin offered from the first cycle after ``port_rst`` is released is taken in cycle 2,051. Every exchange is closed afterwards, so the command unit must open an exchange again before its frames are accepted. A frame of an exchange that was not opened again is committed with ``accepted`` low.
 
@@ -217,6 +217,73 @@ The profile's state names for the tracker still follow the base commit's state l
 
 The testbench also measures the commit latency, from the first cycle a verdict is offered (right after its frame's last beat) to its commit entering the output queue. For the status budget's case, the last 2,048-byte frame of an exchange at 64-byte blocks (31 entries, the first of which completes a record), it is 51 cycles (0.43 us), against 65 cycles at the base commit a6b82fd measured the same way.
 
+Open and abort at the one-block rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's status budget has one-block write exchanges arriving every 23.4 core cycles on a port. Each one costs the sequencer the commit of its data frame, the command unit's open and the abort sent when the exchange is closed. The commit of a one-block frame takes 11 cycles (``IDLE`` to ``INSERT`` with one complete entry and no fragment), and each control takes 3, so the sequencer is busy for 17 of the 23.4 cycles.
+
+At base c8337f6 a control took 5 cycles (``CONTROL_READ`` to ``CONTROL_WRITE``, then ``IDLE``), and its ready was raised only when it had been carried out. The command unit takes a block's verdict only after ``tracker_open`` is acknowledged, and the port streams hold the block's data frame until that verdict. The open of block ``n + 1`` therefore waited for the commit of exchange ``n``'s data frame, which can only start after that frame's verdict, and then for its own control. The sequencer itself was idle 45.5 % of the time.
+
+We changed two things:
+
+- A control is accepted as soon as the control register is empty, and the transfer is its acknowledgement (see Open, abort and reset). Order is kept because the sequencer serves the held control before the next frame and takes no second control until the first is done.
+- ``IDLE`` issues the exchange read of a held control, and ``CONTROL_TAKE`` writes the entry, so ``CONTROL_READ`` is gone and the separate ``CONTROL_WRITE`` remains only after a scan.
+
+The close still sends its abort for every write exchange. An abort of a completed exchange has no effect that a later frame or open can see, but at 3 cycles it does not set the rate, so the command unit is unchanged. With the changes the profile shows the sequencer in ``IDLE`` 51.2 % of the window, 14 cycles an exchange in other states plus the three ``IDLE`` cycles that start the frame and the two controls.
+
+The handshake profile (``make test-top-profile TOP_PROFILE=small_io_writes``, seed 1, port A) shows the effect:
+
+.. list-table:: ``small_io_writes`` profile, port A, share of the measuring window
+   :header-rows: 1
+
+   * - Figure
+     - Base c8337f6
+     - With the control changes
+   * - core cycles per exchange
+     - 33.0
+     - 28.6
+   * - ``command.tracker_open`` stalled
+     - 42.0 %
+     - 2.7 %
+   * - ``tracker.control`` stalled
+     - 58.9 %
+     - 7.2 %
+   * - ``dispatch.cmd_verdict`` stalled
+     - 48.5 %
+     - 35.9 %
+   * - ``write.front`` in ``READ`` (waiting for its context read)
+     - 25.7 %
+     - 67.3 %
+   * - ``context.req_write`` stalled
+     - 0.0 %
+     - 24.5 %
+   * - ``walker0.loop`` in ``MISS_WAIT``
+     - 0.0 %
+     - 21.2 %
+
+The tracker no longer limits the loop. The next limit is the write stream's context read. At the higher rate the lanes run out of room more often, so lane fills are skipped (2,142 fills for 2,443 list writes, against 2,392 for 2,400), the walker misses and the chunk reader fills from the SRAM, and the context unit then stalls the write stream's reads. These units are outside this note.
+
+.. list-table:: One-block exchanges at the top level (``make test-top`` recipe, seed 1, ports A and B)
+   :header-rows: 1
+
+   * - Figure
+     - Base c8337f6
+     - With the control changes
+   * - ``small_io_writes``, exchanges per port (target 3.712 M/s)
+     - 2.727 and 2.734 M/s
+     - 3.137 and 3.083 M/s
+   * - ``small_io_writes``, latest response after its last byte (4 us)
+     - 12.48 and 12.28 us
+     - 13.82 and 13.60 us
+   * - ``small_io_rate``, exchanges per port (target 3.846 M/s)
+     - 2.686 and 2.703 M/s
+     - 2.723 and 2.679 M/s
+   * - ``small_io_rate``, latest response after its last byte (4 us)
+     - 21.11 and 19.43 us
+     - 19.71 and 20.30 us
+
+Both scenarios still fail. ``small_io_rate`` moves within the spread between ports, because its reads are limited by the read stream. The worst response latency of ``small_io_writes`` rose, and we did not examine why. The tracker testbench gives the same figures as before for every case, including the three rate cases (5,588, 5,195 and 4,661 cycles). The top-level scenarios that carry writes through aborts, gaps and resets pass with the changes (``r2_abort_reuse``, ``gap_frames``, ``gap_idle_port``, ``gap_last_frame_never``, ``reset_port_disable``, ``reset_port_a_disable``, ``reset_port_b_clock``, ``r11_clock_loss_2048`` and ``smoke_mixed``, seed 1).
+
 Sizes and timing
 ----------------
 
@@ -276,6 +343,28 @@ Each unit is placed and routed by nextpnr-ecp5 on the LFE5U-85F, CABGA756, grade
 The base figures come from the same flow, run on the tracker RTL of a6b82fd. The read CRC generator is not changed here. From this tree it reaches 135.7 and 128.0 MHz bare and 133.5 and 129.3 MHz in its shell on seeds 1 and 2.
 
 The tracker's worst paths start at EBR outputs. On seed 2 the path runs from the sum table through the word-count compare into ``update_complete`` (8.07 ns), and on seed 1 from the staging buffer through the subtraction for ``work_needed`` (7.67 ns). An intermediate version combined the tag compares into hit and free flags in the same cycle and reached 119.4 and 118.0 MHz on seeds 1 and 2, with five LUT levels behind the 4.26 ns clock-to-output of the EBR. The flags are now formed from the registered compares in ``RECORD_PICK``, which costs no cycle because the sum is read there anyway.
+
+The control changes of the one-block rate section were measured against base c8337f6 with the same flow:
+
+.. list-table:: Write tracker, base c8337f6 and with the control changes
+   :header-rows: 1
+
+   * - Figure
+     - Base c8337f6
+     - With the control changes
+   * - ``TRELLIS_COMB``, ``TRELLIS_FF``, ``TRELLIS_RAMW``, ``DP16KD``
+     - 5,725, 2,614, 48, 15
+     - 5,727, 2,613, 48, 15
+   * - fmax, seeds 1 and 2 (MHz)
+     - 130.4 and 124.0
+     - 128.8 and 129.1
+   * - fmax in the registered shell, seeds 1 and 2 (MHz)
+     - 127.8 and 126.6
+     - 122.1 and 132.8
+
+The base figures are those of the table above, because the tracker RTL did not change between that table's changes and c8337f6.
+
+A first version with only the control changes took 5,754 logic cells and reached 117.4 and 118.1 MHz. On both seeds its worst path ran from the sum table through the compares in ``RECORD_DECIDE``, five LUT levels behind the EBR (8.52 ns on seed 1), the path that was already the worst on seed 2 at the base. ``RECORD_DECIDE`` now registers the word-count compare and the syndrome compare in two 16-bit halves, and ``update_complete`` and ``update_good`` are formed from those flags in ``RECORD_WRITE``, without a cycle more. The worst paths are now a fragment compare into the exchange check on seed 1 (7.77 ns) and the tag row into ``way_context`` on seed 2 (7.74 ns).
 
 Hold time is not reported by the out-of-context flow.
 
@@ -339,4 +428,4 @@ Verification
 - Planted faults: the random case with one trailer bit flipped and the expected results unchanged must fail, the port reset case must fail on a copy of the tracker whose table clearing leaves the record valid bits set, and the stale record case must fail on a copy whose slow search never finds a free way.
 - Read testbench: 64 interleaved slots in 1,024-byte frames, every trailer compared in order.
 
-The testbenches do not cover a reset asserted while a commit is in progress or while the output queues hold entries, and no formal proof was run. The tracker testbench drives ``seg_command_end`` from its own model of the walker's rule. The walker's output and the write stream's pass-through are tested in their own units, and the whole path only by the top-level ``gap_frames`` scenario. Icarus compiles both units, but their testbenches are run in Verilator only.
+The testbenches do not cover a reset asserted while a commit is in progress or while the output queues hold entries, and no formal proof was run. The tracker testbench offers a control only when every earlier verdict has been committed, so a control accepted during a frame commit is exercised only by the top-level scenarios (``small_io_writes``, ``r2_abort_reuse``, the ``gap_`` and ``reset_port_`` scenarios and ``r11_clock_loss_2048``). The tracker testbench drives ``seg_command_end`` from its own model of the walker's rule. The walker's output and the write stream's pass-through are tested in their own units, and the whole path only by the top-level ``gap_frames`` scenario. Icarus compiles both units, but their testbenches are run in Verilator only.

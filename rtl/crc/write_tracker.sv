@@ -618,7 +618,6 @@ module write_tracker
     EXPIRE_TAKE,
     EXPIRE,
     INSERT,
-    CONTROL_READ,
     CONTROL_WAIT,
     CONTROL_TAKE,
     SCAN,
@@ -714,6 +713,8 @@ module write_tracker
   logic        verdict_pop;
   epoch_t      control_epoch;
   logic        control_dirty;
+  logic        control_scan;
+  exchange_t   control_entry;
   logic [9:0]  scan_index;
   logic        merge_found;
   logic [3:0]  merge_index;
@@ -736,6 +737,10 @@ module write_tracker
   logic [31:0] update_syndrome;
   logic [14:0] update_words;
   logic        update_complete;
+  logic        update_good;
+  logic        update_words_equal;
+  logic        update_low_equal;   // halves of the syndrome check
+  logic        update_high_equal;
   record_tag_t update_tag;
 
   // output queues
@@ -814,7 +819,13 @@ module write_tracker
     for (int way = WAYS - 1; way >= 0; way--) if (way_free[way]) free_way = 3'(way);
   end
 
-  assign update_tag = {!update_complete, work_exchange.epoch, work_key};
+  // The sum comes straight from the EBR output in RECORD_DECIDE, so only the
+  // compares are registered there, the syndrome in two halves, and they are
+  // combined in RECORD_WRITE. That takes the AND of the halves and the hit off
+  // the path behind the EBR. update_good is only read with update_complete.
+  assign update_complete = search_hit && update_words_equal;
+  assign update_good     = update_low_equal && update_high_equal;
+  assign update_tag      = {!update_complete, work_exchange.epoch, work_key};
 
   // The row read stays on the set of the entry in hand, so this copy holds
   // its tags from RECORD_PICK to RECORD_WRITE. SCAN writes each row back two
@@ -845,7 +856,6 @@ module write_tracker
   logic        entry_good;        // syndrome equals the residue
   logic        entry_last;
   logic        entry_load;        // take the next staged entry into work_entry
-  logic        update_good;
   logic        judge_now;
   logic        judge_bad;
   logic        fail_now;
@@ -885,13 +895,30 @@ module write_tracker
               || (state == RECORD_WRITE && entry_next == ENTRY);
   end
 
+  // OPEN AND ABORT ENTRY
+  // The entry is written in CONTROL_TAKE straight from the exchange read,
+  // unless an open must first scan for records of an earlier life.
+  always_comb begin
+    control_dirty = exchange_taken.dirty || exchange_taken.state == OPEN
+                 || exchange_taken.state == FAILED;
+    control_scan  = control_is_open && exchange_taken.epoch == '1 && control_dirty;
+    control_entry = '0;
+    control_entry.state = control_is_open ? OPEN : CLOSED;
+    control_entry.epoch = control_is_open ? exchange_taken.epoch + 4'd1 : exchange_taken.epoch;
+    control_entry.dirty = control_dirty;
+    if (state == CONTROL_WRITE) begin
+      control_entry.epoch = control_epoch;
+      control_entry.dirty = 1'b0;
+    end
+  end
+
   // memory ports by state
   always_comb begin
     exchange_read_address = work.ctx[10:0];
     if (state == RECORD_SEARCH)
       exchange_read_address = taken_ctx[search_step[2:0]][10:0];
     if (state == EXPIRE_WAIT) exchange_read_address = victim_ctx[10:0];
-    if (state == CONTROL_READ) exchange_read_address = control_target[10:0];
+    if (state == IDLE && control_held) exchange_read_address = control_target[10:0];
 
     staging_read_address = 9'(staging_read_pointer + work_index);
 
@@ -948,10 +975,15 @@ module write_tracker
           record_write_ways[way] = taken_valid[way] && taken_ctx[way] == control_target;
         record_write = scan_index >= 10'd2 && record_write_ways != '0;
       end
+      CONTROL_TAKE: begin
+        exchange_write         = !control_scan;
+        exchange_write_address = control_target[10:0];
+        exchange_write_data    = control_entry;
+      end
       CONTROL_WRITE: begin
         exchange_write         = 1'b1;
         exchange_write_address = control_target[10:0];
-        exchange_write_data    = '{control_is_open ? OPEN : CLOSED, '0, '0, control_epoch, control_dirty};
+        exchange_write_data    = control_entry;
       end
       default: ;
     endcase
@@ -996,6 +1028,7 @@ module write_tracker
         event_pushed = '{victim_ctx, 1'b1, STATUS_GAP, exchange_taken.command,
                          exchange_taken.mark};
       end
+      CONTROL_TAKE:  control_done = !control_scan;
       CONTROL_WRITE: control_done = 1'b1;
       default: ;
     endcase
@@ -1003,8 +1036,9 @@ module write_tracker
 
   // VERDICT AND CONTROL INPUTS
   // Each is held in a register until served. Ready comes from a flop, so it
-  // stays low for a cycle after each transfer. A control request is
-  // acknowledged by a one-cycle ready when it has been carried out, as before.
+  // stays low for a cycle after each transfer. A control is accepted when the
+  // register is free, ahead of its table work. IDLE serves it before any
+  // frame, so every frame whose verdict comes after the acceptance sees it.
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       verdict_ready     <= 1'b0;
@@ -1023,11 +1057,11 @@ module write_tracker
 
       if (control_take) control_held <= 1'b1;
       else if (control_done) control_held <= 1'b0;
-      control_ready <= control_done;
+      control_ready <= !init_busy && !control_take && !(control_held && !control_done);
     end
   end
 
-  assign control_take = control_valid && !control_held && !control_ready && !init_busy;
+  assign control_take = control_valid && control_ready;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -1056,7 +1090,6 @@ module write_tracker
       control_target       <= '0;
       control_is_open      <= 1'b0;
       control_epoch        <= '0;
-      control_dirty        <= 1'b0;
       search_step          <= '0;
       search_hit           <= 1'b0;
       search_free          <= 1'b0;
@@ -1064,8 +1097,9 @@ module write_tracker
       work_needed          <= '0;
       update_syndrome      <= '0;
       update_words         <= '0;
-      update_complete      <= 1'b0;
-      update_good          <= 1'b0;
+      update_words_equal   <= 1'b0;
+      update_low_equal     <= 1'b0;
+      update_high_equal    <= 1'b0;
       entry_good           <= 1'b0;
       entry_last           <= 1'b0;
       block_good           <= 1'b0;
@@ -1107,7 +1141,7 @@ module write_tracker
           work_failed <= 1'b0;
           work_insert <= 1'b0;
           if (control_held) begin
-            state <= CONTROL_READ;
+            state <= CONTROL_WAIT;
           end else if (verdict_held && frame_ready_to_commit && output_room) begin
             work         <= frame_head_item;
             work.entries <= frame_head_item.entries + 10'(frame_head_item.last_new);
@@ -1177,12 +1211,13 @@ module write_tracker
           if (search_step == 4'd9) state <= RECORD_DECIDE;
         end
         RECORD_DECIDE: begin
-          update_syndrome <= (search_hit ? record_sum.syndrome : 32'h0) ^ work_entry.value;
-          update_words    <= (search_hit ? record_sum.words : 15'h0) + 15'(work_entry.words);
-          update_complete <= search_hit && record_sum.words == work_needed;
-          update_good     <= search_hit && record_sum.syndrome == (work_entry.value ^ RESIDUE);
-          work_index      <= work_index + 10'd1;
-          state           <= RECORD_WRITE;
+          update_syndrome    <= (search_hit ? record_sum.syndrome : 32'h0) ^ work_entry.value;
+          update_words       <= (search_hit ? record_sum.words : 15'h0) + 15'(work_entry.words);
+          update_words_equal <= record_sum.words == work_needed;
+          update_low_equal   <= record_sum.syndrome[15:0] == (work_entry.value[15:0] ^ RESIDUE[15:0]);
+          update_high_equal  <= record_sum.syndrome[31:16] == (work_entry.value[31:16] ^ RESIDUE[31:16]);
+          work_index         <= work_index + 10'd1;
+          state              <= RECORD_WRITE;
         end
         RECORD_WRITE: state <= entry_next;
 
@@ -1245,28 +1280,24 @@ module write_tracker
         end
 
         // OPEN AND ABORT
-        CONTROL_READ: state <= CONTROL_WAIT;
+        // IDLE reads the exchange entry. An abort only closes the entry, and
+        // its records go stale. An open starts a new epoch. Only when that
+        // epoch comes round again on a context that may hold old records is
+        // the table scanned for them before the entry is written.
         CONTROL_WAIT: state <= CONTROL_TAKE;
-        // An abort only closes the entry, and its records go stale. An open
-        // starts a new epoch. Only when that epoch comes round again on a
-        // context that may hold old records is the table scanned for them.
         CONTROL_TAKE: begin
           scan_index    <= '0;
-          control_epoch <= control_is_open ? exchange_taken.epoch + 4'd1 : exchange_taken.epoch;
-          control_dirty <= exchange_taken.dirty || exchange_taken.state == OPEN
-                        || exchange_taken.state == FAILED;
-          if (control_is_open && exchange_taken.epoch == '1 && (exchange_taken.dirty
-              || exchange_taken.state == OPEN || exchange_taken.state == FAILED))
+          control_epoch <= control_entry.epoch;
+          if (control_scan) begin
             state <= SCAN;
-          else
-            state <= CONTROL_WRITE;
+          end else begin
+            fragment_valid <= fragment_valid & ~fragment_of_control;
+            state          <= IDLE;
+          end
         end
         SCAN: begin
           scan_index <= scan_index + 10'd1;
-          if (scan_index == 10'd513) begin
-            control_dirty <= 1'b0;
-            state         <= CONTROL_WRITE;
-          end
+          if (scan_index == 10'd513) state <= CONTROL_WRITE;
         end
         CONTROL_WRITE: begin
           fragment_valid <= fragment_valid & ~fragment_of_control;

@@ -64,7 +64,7 @@ Met:
 - Whole-design synthesis and packing complete in CI. A dry run of `.ci/run` on a clean clone with an empty HOME took 11.7 minutes (commit 847c360).
 - The four-state run of the whole design in Icarus (`make test-top-xcheck`) builds and shows no unknown control output after either of two resets, and the reset-time values of `beo_valid`, `bei_stop` and the SRAM select hold (commit 6df91b9); CI runs it with its planted unknown.
 - All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
-- Out of context on grade 8 (the goal is a third above each clock: 120 MHz core, 167 link and SRAM sides, 178 back-end), on seeds 1 and 2: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz; receive alignment 177.0/176.3; context unit core side 128.5/123.5 and SRAM side 213.0/216.0; write tracker 130.4/124.0 and read CRC 135.7/128.0; back-end 137.5 (core), 195.3 (beo) and 181.7 (bei) at the lower seed; register unit 149.8. These figures come from each unit's own note and the commit it names.
+- Out of context on grade 8 (the goal is a third above each clock: 120 MHz core, 167 link and SRAM sides, 178 back-end), on seeds 1 and 2: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz; receive alignment 177.0/176.3; context unit core side 128.5/123.5 and SRAM side 213.0/216.0; write tracker 128.8/129.1 and read CRC 135.7/128.0; back-end 137.5 (core), 195.3 (beo) and 181.7 (bei) at the lower seed; register unit 149.8. These figures come from each unit's own note and the commit it names.
 
 Open: everything in the known-issues list below.
 
@@ -79,7 +79,7 @@ Open: everything in the known-issues list below.
 | A read whose response never arrives, or whose tag bytes have a parity error, waits for ever (`read_response_lost`, `read_tag_parity` fail); `s7_reads_behind_stop` fails too | there is no read timeout in the design as it stands; the three scenarios are written for the read side of the interface specification (20-bit read tags, 128-byte requests), and `s7_reads_behind_stop` otherwise passes on the 17-bit tags |
 | A read stopped by an abort or a failure after sending data gives a response that names no last bulk frame (`read_parity_error`, `read_abort_names_frame` fail) | the read stream does not report the sequence number of a stopped exchange's last frame |
 | The rate runs miss (cf41f65): `r1_rate_64` 132 MB/s in and 125 out per port (output bus 22 %), `r1_rate_128` 237 and 204 (41 %), `r6_short_reversed` 383.7 MB/s of data against 391 (31359d0 with the write stream changes of the port streams note, Short frames), `sram_corner` 175 and 164 MB/s at 52.1 M SRAM accesses/s | the read scheduler holds each read start for about 48 cycles (two walker lookups and the back end's reservation round trip), the open engine waits for it, and the inbound link then stalls; in `r6_short_reversed` the inbound link is full, because its command blocks take 11 % of it while its minimum counts 160-byte data frames alone, and the link carries at most 383.7 MB/s of data in that mix (arithmetic); the SRAM corner is not reached |
-| One-block exchanges complete at 2.77 M/s per port (`small_io_rate`, 31359d0 with the changes of the context cache note; 2.7 M/s at cf41f65) against 3.85 M/s, and responses leave up to 20.2 us after their last byte against 4 us; writes alone reach 2.95 M/s against 3.71 | the open waits for the read stream to take each read start, and a write's data frame waits for the verdict of the block ahead of it; with a deep start queue in a scratch copy and the shorter context misses (31359d0 with the changes of the context cache note), one-block writes alone still take 32.1 cycles each, because the tracker takes the next open only after the previous data frame and acknowledges it when done; the write stream's context stage keeps one read open, which would allow about 27 cycles an exchange against 23.4 |
+| One-block exchanges complete at 2.77 M/s per port (`small_io_rate`, 31359d0 with the changes of the context cache note; 2.7 M/s at cf41f65) against 3.85 M/s, and responses leave up to 20.2 us after their last byte against 4 us; writes alone reach 3.14 and 3.08 M/s against 3.71 (`small_io_writes`, c8337f6 with the tracker's control changes), with responses up to 13.8 us late | the open waits for the read stream to take each read start, and a write's data frame waits for the verdict of the block ahead of it; with a deep start queue in a scratch copy and the shorter context misses (31359d0 with the changes of the context cache note), one-block writes alone took 32.1 cycles each, because the tracker acknowledged an open only when done. The tracker now accepts an open at once (Block CRC units, "Open and abort at the one-block rate"), and writes take 28.6 cycles. The next limit is the write stream's context read, which waits behind lane misses and chunk-reader fills at that rate; the write stream's context stage keeps one read open, which would allow about 27 cycles an exchange against 23.4 |
 | Out of context, units short of a third above their clock: port streams 98.2/97.4 MHz (seeds 1/2, the write side of 848a21a with the four-slot read side) and walker port 113.6/109.8 MHz against 120, and the command unit at 118.98 MHz on seed 2; the back-end's bei side is only 2 to 4 % above 178 MHz | the read stream's slot choice and exchange pick, the walker's loop state into its search-store address and the command unit's table arbiter into the response queue are mostly routing |
 | The context cache keeps no SEC-DED on chip | the read response and the victim write-back would each need a decode; by our count of the pipeline that costs every read hit a cycle; not attempted |
 | While the cache chip's clock is stopped, a read exchange whose next request was not yet sent ends only when the clock returns | each request needs the input side's acknowledgement of its reservation; nothing fails those exchanges early |
