@@ -64,7 +64,7 @@ Met:
 - Whole-design synthesis and packing complete in CI. A dry run of `.ci/run` on a clean clone with an empty HOME took 11.7 minutes (commit 847c360).
 - The four-state run of the whole design in Icarus (`make test-top-xcheck`) builds and shows no unknown control output after either of two resets, and the reset-time values of `beo_valid`, `bei_stop` and the SRAM select hold (commit 6df91b9); CI runs it with its planted unknown.
 - All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
-- Out of context on grade 8 (the goal is a third above each clock: 120 MHz core, 167 link and SRAM sides, 178 back-end), on seeds 1 and 2: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz; receive alignment 177.0/176.3; context unit core side 128.5/123.5 and SRAM side 213.0/216.0; write tracker 130.4/124.0 and read CRC 135.7/128.0; back-end 137.5 (core), 195.3 (beo) and 181.7 (bei) at the lower seed before the read entries went in (see known issues); register unit 149.8. These figures come from each unit's own note and the commit it names.
+- Out of context on grade 8 (the goal is a third above each clock: 120 MHz core, 167 link and SRAM sides, 178 back-end), on seeds 1 and 2: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz; receive alignment 177.0/176.3; context unit core side 128.5/123.5 and SRAM side 213.0/216.0; write tracker 128.8/129.1 and read CRC 135.7/128.0; back-end 137.5 (core), 195.3 (beo) and 181.7 (bei) at the lower seed before the read entries went in (see known issues); register unit 149.8. These figures come from each unit's own note and the commit it names.
 
 Open: everything in the known-issues list below.
 
@@ -80,7 +80,7 @@ Open: everything in the known-issues list below.
 | A read that times out fails its exchange with `GAP` naming the command of the first block of its slot, which is the command of the first block the timed-out request covers only when that request is the slot's first | the read stream keeps the command per slot, not per read entry |
 | The rate runs miss (cf41f65): `r1_rate_64` 132 MB/s in and 125 out per port (output bus 22 %), `r1_rate_128` 237 and 204 (41 %), `r6_short_reversed` 383.7 MB/s of data against 391 (31359d0 with the write stream changes of the port streams note, Short frames) | the read scheduler holds each read start for about 48 cycles (two walker lookups and the back end's reservation round trip), the open engine waits for it, and the inbound link then stalls; in `r6_short_reversed` the inbound link is full, because its command blocks take 11 % of it while its minimum counts 160-byte data frames alone, and the link carries at most 383.7 MB/s of data in that mix (arithmetic) |
 | `sram_corner` misses 450 MB/s: 283.7 and 272.3 MB/s in and out on port A, 291.3 and 283.5 on port B, at 56.5 M SRAM accesses/s (base 31359d0 with the walker's line hand fix and parked requests; 175 and 164 MB/s at 31359d0), so the 125 M bound is not reached | every 544-byte data frame meets a cold lane line, and the write stream maps one frame at a time, so each frame waits a whole chunk miss (about 75 cycles, two dependent SRAM round trips) and a context fill; the read scheduler sends one `next` at a time and waits about 23 cycles for each; the command unit's lane choice puts all busy exchanges of this run on lane 0, so one walker carries the port |
-| One-block exchanges complete at 2.77 M/s per port (`small_io_rate`, 31359d0 with the changes of the context cache note; 2.7 M/s at cf41f65) against 3.85 M/s, and responses leave up to 20.2 us after their last byte against 4 us; writes alone reach 2.95 M/s against 3.71 | the open waits for the read stream to take each read start, and a write's data frame waits for the verdict of the block ahead of it; with a deep start queue in a scratch copy and the shorter context misses (31359d0 with the changes of the context cache note), one-block writes alone still take 32.1 cycles each, because the tracker takes the next open only after the previous data frame and acknowledges it when done; the write stream's context stage keeps one read open, which would allow about 27 cycles an exchange against 23.4 |
+| One-block exchanges complete at 2.77 M/s per port (`small_io_rate`, 31359d0 with the changes of the context cache note; 2.7 M/s at cf41f65) against 3.85 M/s, and responses leave up to 20.2 us after their last byte against 4 us; writes alone reach 3.14 and 3.08 M/s against 3.71 (`small_io_writes`, c8337f6 with the tracker's control changes), with responses up to 13.8 us late | the open waits for the read stream to take each read start, and a write's data frame waits for the verdict of the block ahead of it; with a deep start queue in a scratch copy and the shorter context misses (31359d0 with the changes of the context cache note), one-block writes alone took 32.1 cycles each, because the tracker acknowledged an open only when done. The tracker now accepts an open at once (Block CRC units, "Open and abort at the one-block rate"), and writes take 28.6 cycles. The next limit is the write stream's context read, which waits behind lane misses and chunk-reader fills at that rate; the write stream's context stage keeps one read open, which would allow about 27 cycles an exchange against 23.4 |
 | Out of context, units short of a third above their clock: port streams 104.4/104.1 MHz (seeds 1/2, base 8e6cf3b with the read-side changes; the worst path is now in the write stream) and walker port 108.4/107.3 MHz against 120 (113.6/109.8 at 31359d0, before the line hand fix and the parked requests), and the command unit at 118.98 MHz on seed 2; the back-end misses its bei target with the read entries, 160.7/170.0 MHz against 178, and on seed 1 its core (119.6) and beo (176.9) targets by less than 1 % | the write stream's queue into its data memory output, the walker's loop state into its search-store address and the command unit's table arbiter into the response queue are mostly routing; the back-end receiver's header decode, with its 64-entry table and entry states, is nine LUT levels into the staging write enable |
 | The context cache keeps no SEC-DED on chip | the read response and the victim write-back would each need a decode; by our count of the pipeline that costs every read hit a cycle; not attempted |
 | While the cache chip's clock is stopped, a read exchange whose next request was not yet sent ends only when the clock returns | each request needs the input side's acknowledgement of its reservation; nothing fails those exchanges early |
