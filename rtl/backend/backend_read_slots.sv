@@ -226,10 +226,12 @@ module backend_read_slots
     else if (reserve_ready)
       reserve_valid <= 1'b0;
 
+  // A dropped cancel must leave the data alone, because a reservation may
+  // still wait in it for the receiver or go out in the same cycle.
   always_ff @(posedge clk)
     if (send_flush)
       reserve_data <= {FLUSH, 34'd0};
-    else if (send_timer || send_cancel)
+    else if (send_timer || send_cancel && !drop_cancel)
       reserve_data <= {CANCEL, cancel_entry, 29'd0};
     else if (send_reserve)
       reserve_data <= {RESERVE, held_tag[4:0], held_tag[19:5], held_words_minus_1, held_beat};

@@ -1507,7 +1507,9 @@ module read_stream
       slot[chunk_slot] <= slot_in;
 
   // Slot liveness, registered. An exchange whose end is applied in this
-  // cycle is dead from the next, as its valid bit will be.
+  // cycle is dead from the next, as its valid bit will be. A dead slot stays
+  // dead until it is issued again, because a new exchange can take the same
+  // table index while the slot still waits for its responses.
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++)
       if (issue_fire && chunk_slot == 2'(s))
@@ -1515,7 +1517,7 @@ module read_stream
                          !ending(exchange_index, sched_clear, sched_clear_index, send_clear, send_clear_index) &&
                          !(stop_kill && stop_kill_index == exchange_index);
       else
-        slot_alive[s] <= valid[slot_exchange[s]] &&
+        slot_alive[s] <= slot_alive[s] && valid[slot_exchange[s]] &&
                          !ending(slot_exchange[s], sched_clear, sched_clear_index, send_clear, send_clear_index) &&
                          !(stop_kill && stop_kill_index == slot_exchange[s]);
 
