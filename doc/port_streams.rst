@@ -138,11 +138,11 @@ Read stream
 Scheduler
 ~~~~~~~~~
 
-When a slot is free, the scheduler picks the next requesting exchange after the one served last (round robin over the 64), fetches its next descriptor with a walker ``next`` request and fills the slot:
+When a slot is free, the scheduler picks the next requesting exchange after the one served last (round robin over the 64), takes its next descriptor from the prefetch (see Descriptor prefetch) and fills the slot:
 
 - The frame budget is 256 words (1,024 bytes) of data and trailers.
 - The rest of the current block is taken with its trailer if it fits. Otherwise 256 data words are taken, or 255 when exactly 256 remain, because a frame never ends between a block's last data word and its trailer.
-- After a whole block, the next descriptor is fetched. It is merged when its length equals that of the blocks merged before and it fits whole with its trailer. A block that continues the cache address extends the current run of contiguous words. One that does not starts a new run at the next beat of the slot, so the data so far must end on a beat boundary, which 64-byte blocks always do. A descriptor that does not merge is fetched again for the next read.
+- After a whole block, the next descriptor is taken. It is merged when its length equals that of the blocks merged before and it fits whole with its trailer. A block that continues the cache address and has the command of the current run extends that run of contiguous words. Any other block starts a new run at the next beat of the slot, so the data so far must end on a beat boundary, which 64-byte blocks always do. A descriptor that does not merge is kept for the exchange's next slot.
 - Each run is cut into read requests of at most 32 words (128 bytes), each into the next 16 beats of the slot. A request takes a read entry from a queue of the 32 free entries in distributed RAM and carries the tag ``{ctx, generation, entry}``, the cache address, the length in words minus 1 and the slot beat ``{slot, beat}`` that its response fills. The requests of a run are made when the next block does not continue it and when the slot is closed.
 - Once a slot has made its first request it is always closed and waited on, whatever becomes of its exchange, so that it is freed only after every response.
 
@@ -150,10 +150,23 @@ A slot of 15 scattered 64-byte blocks (1,020 bytes) takes 15 requests, so the fo
 
 At the last descriptor the stream offset where it ends must equal the exchange byte count, and the walker's last flag must agree with the descriptor count. Either mismatch ends the exchange with ``read_fail`` ``COUNT_MISMATCH``, and a descriptor ECC error with ``DESCRIPTOR_ECC``.
 
+Descriptor prefetch
+~~~~~~~~~~~~~~~~~~~
+
+At the top level the walker answers a ``next`` about 18 cycles after it is sent, while the line rate needs one scattered 64-byte block every 13.6 cycles. The scheduler therefore does not wait for each lookup. A prefetch stream asks the walker for the blocks of the exchange being planned, in order, with at most three lookups unanswered. The walker port keeps four in flight for ``next``, and at the top level two, three and four lookups ahead gave the same rate in ``read_scattered_64``, so we took three and waste fewer lookups when a slot of another exchange drops the stream. The walker holds the answers in request order until they are taken.
+
+The descriptor register is a one-entry buffer in front of the scheduler. ``desc_ready`` is a register, high while the buffer is free, and the buffer is released only when its block is used. A probed block that did not merge, or a block cut over several slots, therefore stays in it and starts the exchange's next slot without a second lookup.
+
+The stream belongs to one exchange entry. When the scheduler starts a slot for another entry, the stream is dropped and started again at the block needed. The lookups of the dropped stream that are still unanswered are counted, and their answers are taken and discarded. A slot of the stream's own exchange always starts at the stream's head, because the exchange's entry is written with the blocks its last slot used, and a slot that ends without that write leaves the exchange ended. Such an exchange is not picked again before its entry is reallocated, and a start at the entry drops the stream, so a new exchange never meets the blocks of the old one. An exchange that ends while its stream runs costs at most three lookups, which are discarded at the next drop. A port reset clears the stream, and the walker clears its lookups with the same registered port reset, so no answer to an earlier lookup arrives after it.
+
+The merge is decided in the cycle the scheduler waits for the descriptor register, on the held descriptor, and acted on in the next. With the answers waiting, a scattered block takes three scheduler cycles (decide, merge, request). A slot of another exchange waits once for the walker's latency.
+
 Read entries
 ~~~~~~~~~~~~
 
 The back-end reports the end of each entry on ``rd_done``: its response arrived (with an error flag), a cancel quarantined it (with a flag when the read timeout made the cancel), or the late response of a quarantined entry arrived. Completions are registered before use. The stream keeps per slot the number of requests outstanding and an error and a timeout flag. An entry goes back into the free queue on its response or its release, never on a cancel, so a quarantined entry stays out of use until its late response or a port reset. After a reset the queue is filled with the 32 entries, one a cycle, and completions are ignored meanwhile; the back-end drops the port's events until its flush is answered.
+
+Each entry keeps the command of its request (32 by 6 bits in distributed RAM). A run never crosses a change of command, so this is the command of every block the request covers. The first timeout of a slot keeps its entry's command for the slot's report.
 
 The entries still outstanding for a slot whose exchange has ended are cancelled on ``rd_cancel``, one step of a sweep over the 32 entries a cycle, so that their responses arrive as stale.
 
@@ -168,7 +181,7 @@ A slot can be sent when all its requests have completed and no older slot of the
 
 The choice of slot is registered and used in the following cycle. The outputs to ``tx_bulk`` and ``read_crc`` pass through two-register buffers, so that no ready from outside reaches the sender's logic in the same cycle. The slot is freed as soon as its data has been read. When the frame's last beat has moved on ``tx_bulk`` and the frame ends the exchange, ``read_done`` reports the bulk sequence number taken when its first beat moved.
 
-A slot with a response error ends its exchange with ``read_fail`` ``BLOCK_CRC`` when it comes up for sending, and one with a timed-out request with ``GAP``. Each timed-out request gives one pulse on ``count_read_timeout``.
+A slot with a response error ends its exchange with ``read_fail`` ``BLOCK_CRC`` when it comes up for sending, and one with a timed-out request with ``GAP``. The ``GAP`` report names the command of the first request of the slot that timed out, and ``BLOCK_CRC`` the command of the slot's first block. Each timed-out request gives one pulse on ``count_read_timeout``.
 
 Stop and failures
 ~~~~~~~~~~~~~~~~~
@@ -182,7 +195,7 @@ Line rate
 
 At 64-byte blocks a block with its trailer is 68 bytes, and 3.6 Gb/s carries one every 151 ns, which is 13.6 core cycles. The cutter spends 8 cycles on the data, 1 on the trailer and 1 on the write header, so 10 cycles a block. The walker produces two segments a block at one step per two cycles, which is 4 cycles. The read sender spends 8 cycles on the data and 1 on the trailer.
 
-The testbench's rate runs measured these figures, with every neighbour ready and the walker model stepping every second cycle (write stream at base commit 31359d0 with the changes of the Short frames section below, read stream at base commit 8e6cf3b with the read-side changes described here, each read answered 180 cycles, 2 us, after its request):
+The testbench's rate runs measured these figures, with every neighbour ready and the walker model stepping every second cycle (write stream at base commit 31359d0 with the changes of the Short frames section below, read stream at base commit f06d0e1 with the descriptor prefetch, each read answered 180 cycles, 2 us, after its request, and each ``next`` 12 cycles after it):
 
 .. list-table:: Rate runs (``tb_port_streams +rate=N``)
    :header-rows: 1
@@ -192,15 +205,15 @@ The testbench's rate runs measured these figures, with every neighbour ready and
      - Read stream
    * - 1: 2,048-byte frames, contiguous 64-byte read blocks
      - 6.68 bytes a cycle (4.81 Gb/s)
-     - 6.40 bytes a cycle (4.61 Gb/s)
+     - 6.45 bytes a cycle (4.64 Gb/s)
    * - 2: 160-byte frames, scattered 64-byte read blocks
      - 5.53 bytes a cycle (3.98 Gb/s)
-     - 6.39 bytes a cycle (4.60 Gb/s)
+     - 6.44 bytes a cycle (4.64 Gb/s)
    * - 3: run 1 with the inbound beats paced at the link's 4 Gb/s
      - 5.50 bytes a cycle, source-limited
-     - 6.40 bytes a cycle
+     - 6.45 bytes a cycle
 
-The write stream keeps up with 160-byte frames, whose payload the link delivers at 3.48 Gb/s. At 31359d0 it moved 6.61 and 5.02 bytes a cycle in runs 1 and 2. The read stream fails a rate run below 5.6 bytes a cycle in run 1 and below 5.0 (3.6 Gb/s) in run 2. With scattered 64-byte blocks a slot gathers 15 blocks, one request each, and 16 requests cover the 2 us answer at the link's rate, well within the 32 entries. At base commit 8e6cf3b each scattered block was a read of its own into one of four slots, and run 2 reached 3.51 bytes a cycle with the 40-cycle answer the testbench then used. The testbench's walker answers in 3 cycles, so these runs do not show the top level's walker round trips of about 12 cycles.
+The write stream keeps up with 160-byte frames, whose payload the link delivers at 3.48 Gb/s. At 31359d0 it moved 6.61 and 5.02 bytes a cycle in runs 1 and 2. The read stream fails a rate run below 5.6 bytes a cycle in run 1 and below 5.0 (3.6 Gb/s) in run 2. With scattered 64-byte blocks a slot gathers 15 blocks, one request each, and 16 requests cover the 2 us answer at the link's rate, well within the 32 entries. At base commit 8e6cf3b each scattered block was a read of its own into one of four slots, and run 2 reached 3.51 bytes a cycle with the 40-cycle answer the testbench then used. The walker model answers ``next`` after ``+next_latency`` cycles (12 unless given) in the rate runs, close to the top level's round trip. With that model, f06d0e1 (one lookup at a time) moved 4.07, 3.96 and 4.07 bytes a cycle in runs 1 to 3. With the 3-cycle answer the testbench used before, it moved 6.40, 6.39 and 6.40, and the prefetch 6.46, 6.44 and 6.46.
 
 Short frames
 ~~~~~~~~~~~~
@@ -435,6 +448,45 @@ On both seeds the worst path now lies in the write stream (its write queue's dis
 
 The base was timed again for this table. Its 91.2 and 97.8 MHz, against the 98.2 and 97.4 MHz of the table above, show how far a seed's figure moves with small changes elsewhere in the unit.
 
+Descriptor prefetch results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We measured the prefetch and the per-entry command against base commit f06d0e1, with the same tools and targets as above. The base was packed again for this table.
+
+.. list-table:: ``port_streams``, one port
+   :header-rows: 1
+
+   * - Run
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - TRELLIS_RAMW
+     - DP16KD
+     - Seed 1
+     - Seed 2
+   * - f06d0e1
+     - 9,019
+     - 4,774
+     - 191
+     - 7
+     - 104.4 MHz, write stream
+     - 104.1 MHz, write stream
+   * - with the descriptor prefetch
+     - 9,094
+     - 4,839
+     - 195
+     - 7
+     - 111.4 MHz, read stream
+     - 110.6 MHz, dispatch
+
+The prefetch adds 27 flip-flops with the registered merge decision, and the commands of the read entries add 36 (the slots' gap commands and the run's command) and 4 distributed RAMs. The cell counts moved by up to 75 between logically equal versions of the read stream on the way, so the difference of 75 cells is only good to that margin.
+
+On seed 1 the worst path runs from the held descriptor's length through the adders of the count checks (8.98 ns, of it 3.04 ns logic), so a read-stream path is the worst there, at a higher figure than the write stream's path at the base. Two paths of the new logic limited intermediate runs and were changed:
+
+- The merge decision into the descriptor register's release and ``desc_ready`` (105.9 MHz). The merge is now decided while the scheduler waits for the descriptor and registered.
+- The stop compare of an allocation into the stream's drop (103.0 MHz). The stream is now dropped on any start at its entry.
+
+At the top level ``read_scattered_64`` moved 446.5 MB/s per port against 450, from 313 MB/s at f06d0e1 (``make test-top-profile TOP_PROFILE=read_scattered_64``, seed 1). Port A's profile shows the walker's ``next`` at one transfer every 10.1 cycles and the scheduler waiting for a free slot 23 % of the time. The read sender is the limit now: it spends 60.3 % of the window on data and 29.6 % waiting for trailers, about four cycles a block for the round trip through the CRC port's buffer, the read CRC's stage and its trailer hold. A 64-byte block takes 12.7 cycles against the 12.6 that 450 MB/s needs. Two, three and four lookups ahead gave the same 446.5 MB/s in a version without the registered merge decision.
+
 History
 ~~~~~~~
 
@@ -568,11 +620,13 @@ The back-end reports exactly one completion for each request (``rd_done`` with n
 What was run
 ------------
 
-``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, the three rate runs, and six runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, and one reported as a completion with an error, which frees the quarantined entry. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP`` and ``count_read_timeout`` for a read that times out, and that from the third cycle of the port reset no input is ready and no output valid. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and one read of ``ctx 113`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
+``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, the three rate runs, and seven runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, one reported as a completion with an error, which frees the quarantined entry, and the first block's command given by the walker model to every block of an exchange whose read times out. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP``, its command and ``count_read_timeout`` for a read that times out, and that from the third cycle of the port reset no input is ready and no output valid. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and the third read of ``ctx 113`` and of ``ctx 116`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. The third read of ``ctx 116`` covers blocks of the exchange's second command, while its slot starts with the first, so a report of the slot's first block fails. The walker model answers ``next`` 1 to 17 cycles after the request in the random runs. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
 
 The covered-count checks were seen to fail with the fix taken out of a copy of the write stream: without the fragment absorption four out-of-order exchanges end short on seeds 1 and 2, and without the generation in the commit history the reopen run fails on seeds 1 to 6. The reopened exchanges are one block shorter than before, so that a count carried over from the previous exchange cannot end equal to the new total. The reset run with an open context read fails (wrong totals and hints at the tracker) when the stale response is left for the next read to take, as it was at 0c6d0d1.
 
 For the changes of the Short frames section the streams testbench was run as ``make -f mk/stream.mk test-stream``, and two faults were planted by hand in a copy of the write stream to see that the existing checks still guard the staging verdict now that it leaves early: a staging gate that is always open fails seeds 1 to 3 with a staging verdict inside a write, and a staging verdict taken from the previous commit's link verdict fails them with cache words written 0 or 2 times. At the top level ``make test-top-smoke``, ``make test-top-xcheck`` and ``make lint`` pass, and 16 scenarios of the full list that carry write traffic pass as they do at 31359d0 (``short_frames``, ``out_of_order_window``, ``gap_frames``, ``gap_idle_port``, ``gap_last_frame_never``, ``overlap``, ``count_mismatch``, ``context_covered_count``, ``r5_trailer``, ``frame_crc_replay``, ``block_crc``, ``interleave_64``, ``backend_stalls``, ``r2_abort_reuse``, ``reset_port_disable``, ``reset_port_b_clock``). ``r6_short_reversed``, ``small_io_writes`` and ``small_io_rate`` were profiled (see Line rate). The rest of the full list was not run with these changes.
+
+For the descriptor prefetch and the per-entry command (base f06d0e1 with the changes of the Descriptor prefetch section) we ran ``make -f mk/stream.mk test-stream``, which passes, ``make lint``, ``make test-top-smoke`` and the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error``, ``read_abort_names_frame``, ``s7_reads_behind_stop`` and ``reads_out_of_order_4k``, which pass, and the profile of ``read_scattered_64``, which misses 450 MB/s (see Descriptor prefetch results). The new check of the ``GAP`` command failed on the read stream of f06d0e1 (``ctx 116``, command 0 named, command 1 covered) before it was fixed. Icarus 13 compiles the read stream with warnings only. The full and long top-level runs were not made.
 
 The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level in ``make test-top-smoke`` (``smoke_mixed`` passes at base commit 8e6cf3b with the changes described here) and in the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error`` and ``read_abort_names_frame``, which pass, and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
 

@@ -40,7 +40,9 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb
 	grep -q "ERROR .*read request with entry .* still in use" $(STREAM_BUILD)/plant_quarantine.log
 	grep -q "ERROR .*read timeouts counted" $(STREAM_BUILD)/plant_quarantine.log
 	grep -q "ERROR .*read_fail status" $(STREAM_BUILD)/plant_quarantine.log
-	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout and quarantine errors caught"
+	! $(STREAM_BUILD)/obj/tb +seed=1 +plant=7 > $(STREAM_BUILD)/plant_gap_command.log 2>&1
+	grep -q "ERROR .*read_fail command .*, its timed-out request covers command" $(STREAM_BUILD)/plant_gap_command.log
+	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine and gap command errors caught"
 
 time-stream: $(STREAM_BUILD)/$(STREAM_TOP).json
 	rm -f $(STREAM_BUILD)/$(STREAM_TOP)_report_$(SEED).json

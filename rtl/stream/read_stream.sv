@@ -112,6 +112,7 @@ module read_stream
   localparam int EW     = $clog2(EXCHANGES);
   localparam int SLOTS  = 4;
   localparam int BUDGET = 256;                 // frame payload words, trailers included
+  localparam int AHEAD  = 3;                   // walker lookups unanswered
 
   typedef struct packed {
     logic [10:0] tag;
@@ -193,6 +194,7 @@ module read_stream
   logic [4:0]       outstanding [SLOTS];       // requests whose response has not arrived
   logic [SLOTS-1:0] slot_bad;                  // a response had an error
   logic [SLOTS-1:0] slot_gap;                  // a request timed out
+  logic [5:0]       gap_command [SLOTS];       // command of the first request that timed out
   logic [SLOTS-1:0] sendable;
   logic [SLOTS-1:0] sender_release;
 
@@ -377,7 +379,7 @@ module read_stream
 
   typedef enum logic [3:0] {
     S_IDLE, S_START_READ, S_START_WAIT, S_START_ALLOC, S_PICK, S_NEXT, S_DESC, S_DESC_USE,
-    S_MERGE_NEXT, S_MERGE_DESC, S_MERGE_USE, S_ISSUE, S_REQUEST, S_ISSUE_DONE, S_FAIL
+    S_MERGE_DESC, S_MERGE_USE, S_ISSUE, S_REQUEST, S_ISSUE_DONE, S_FAIL
   } sched_state_t;
 
   sched_state_t  sched_state;
@@ -431,12 +433,14 @@ module read_stream
   logic [35:0]   next_address;                 // run of a block that does not continue the last
   logic [8:0]    next_left;
   logic [6:0]    next_beat;
+  logic [5:0]    next_command;
   logic          flush_final;                  // the run's requests end the chunk
   logic          flush_more;                   // merging goes on after them
   logic          chunk_requested;
   logic [35:0]   request_address;
   logic [8:0]    request_left;                 // words still to request
   logic [6:0]    request_beat;
+  logic [5:0]    request_command;              // command of every block of the run
   logic          request_go;
   logic          request_last;
   logic          free_any;
@@ -513,6 +517,100 @@ module read_stream
       end
   end
 
+  // DESCRIPTOR PREFETCH
+  // The walker is asked for the blocks of one exchange ahead of their use,
+  // up to three lookups unanswered, and keeps the answers in request order
+  // until they are taken. The descriptor register holds the next block the
+  // scheduler needs and is released only when that block is used, so a
+  // probed block that did not merge, or a block cut over several slots,
+  // starts the exchange's next chunk. A chunk of another exchange drops the
+  // stream, and the answers still due for it are counted, taken and
+  // discarded. The walker clears its lookups with the same registered port
+  // reset.
+  //
+  // A chunk of the stream's own exchange always starts at the stream's head
+  // block, so the block is not compared. Its table entry is written with the
+  // blocks its last chunk used, and a chunk that ends without that write
+  // leaves the exchange ended, so it is not picked again before the entry is
+  // reallocated, which drops the stream.
+  logic          fetch_active;
+  logic [EW-1:0] fetch_exchange;
+  logic [7:0]    fetch_block;                  // next block to look up
+  logic          fetch_more;
+  logic          held;                         // the descriptor register holds it
+  logic [2:0]    fetch_pending;                // lookups of the stream not yet answered
+  logic [2:0]    fetch_stale;                  // answers still due for a dropped stream
+  logic          fetch_hit, fetch_ready;
+  logic          fetch_retarget, fetch_issue, fetch_pop;
+  logic          desc_take, desc_keep;
+  logic          held_after;
+  logic [2:0]    stale_after;
+
+  // The issue uses the chunk's entry, which is the stream's exchange
+  // whenever no retarget is due.
+  assign fetch_hit      = fetch_active && fetch_exchange == exchange_index;
+  assign fetch_ready    = fetch_hit && held;
+  assign fetch_retarget = sched_state == S_DESC && !fetch_hit;
+  assign fetch_issue    = fetch_active && fetch_more && 3'(fetch_pending + fetch_stale) < 3'(AHEAD) && !fetch_retarget &&
+                          (!next_valid || next_ready) && !port_rst;
+
+  assign desc_take   = desc_valid && desc_ready && !port_rst;
+  assign desc_keep   = desc_take && fetch_stale == 3'd0 && !fetch_retarget;
+  assign held_after  = !fetch_retarget && (held && !fetch_pop || desc_keep);
+  assign stale_after = fetch_stale - 3'(desc_take && fetch_stale != 3'd0) +
+                       (fetch_retarget ? fetch_pending - 3'(desc_take && fetch_stale == 3'd0) : 3'd0);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fetch_active  <= 1'b0;
+      held          <= 1'b0;
+      fetch_pending <= '0;
+      fetch_stale   <= '0;
+      next_valid    <= 1'b0;
+      desc_ready    <= 1'b0;
+    end else if (port_rst) begin
+      fetch_active  <= 1'b0;
+      held          <= 1'b0;
+      fetch_pending <= '0;
+      fetch_stale   <= '0;
+      next_valid    <= 1'b0;
+      desc_ready    <= 1'b0;
+    end else begin
+      if (fetch_issue)
+        next_valid <= 1'b1;
+      else if (next_ready)
+        next_valid <= 1'b0;
+
+      // A new exchange in the entry must not meet the old one's blocks. The
+      // stream is dropped on any start at the entry, allocated or not, to
+      // keep the stop compare of the allocation off this path.
+      if (fetch_retarget)
+        fetch_active <= 1'b1;
+      else if (sched_state == S_START_ALLOC && start_index == fetch_exchange)
+        fetch_active <= 1'b0;
+
+      held          <= held_after;
+      fetch_stale   <= stale_after;
+      fetch_pending <= fetch_retarget ? 3'd0 : fetch_pending + 3'(fetch_issue) - 3'(desc_take && fetch_stale == 3'd0);
+      desc_ready    <= stale_after != 3'd0 || !held_after;
+    end
+
+  always_ff @(posedge clk) begin
+    if (fetch_retarget) begin
+      fetch_exchange <= exchange_index;
+      fetch_block    <= chunk_next_block;
+      fetch_more     <= 1'b1;
+    end else if (fetch_issue) begin
+      fetch_block <= fetch_block + 8'd1;
+      fetch_more  <= fetch_block != entry.last_block;
+    end
+    if (fetch_issue) begin
+      next_ctx   <= {PORT, entry.tag};
+      next_lane  <= entry.lane;
+      next_block <= fetch_block;
+    end
+  end
+
   // Descriptor, registered before use
   logic [35:0] d_address;
   logic [14:0] d_block_words;
@@ -522,7 +620,7 @@ module read_stream
   logic [1:0]  d_error;
 
   always_ff @(posedge clk)
-    if ((sched_state == S_DESC || sched_state == S_MERGE_DESC) && desc_valid) begin
+    if (desc_keep) begin
       d_address     <= desc_address;
       d_block_words <= desc_block_words;
       d_offset      <= desc_offset[23:0];
@@ -556,20 +654,35 @@ module read_stream
   logic        merge_ok;
   logic        merge_last;
   logic        merge_contiguous;
+  logic        merge_joins;                  // continues the run, which keeps one command
   logic        merge_more;
   logic [9:0]  merge_frame_words;
   assign merge_frame_words = 10'(chunk_frame_words) + 10'(d_block_words) + 10'd1;
   assign merge_fits       = d_block_words <= 15'd255 && merge_frame_words <= 10'(BUDGET);
   assign merge_last       = chunk_next_block == entry.last_block;
   assign merge_contiguous = d_address == chunk_end_address;
-  assign merge_ok         = d_error == 2'd0 && (merge_contiguous || !chunk_data_words[0]) && merge_fits &&
+  assign merge_joins      = merge_contiguous && d_command == request_command;
+  assign merge_ok         = d_error == 2'd0 && (merge_joins || !chunk_data_words[0]) && merge_fits &&
                             (chunk_merged == 4'd0 || d_block_words[7:0] == chunk_merged_words) &&
                             (d_last == merge_last) && (!merge_last || total_ok);
   assign merge_more       = merge_ok && !merge_last && merge_frame_words + 10'd17 <= 10'(BUDGET);
 
+  // The merge is decided on the held descriptor as it waits and acted on in
+  // the next state, which keeps the compares off the scheduler's controls.
+  logic        merge_take;
+  logic        merge_again;
+  logic        merge_extends;
+
+  always_ff @(posedge clk)
+    if (sched_state == S_MERGE_DESC) begin
+      merge_take    <= merge_ok;
+      merge_again   <= merge_more;
+      merge_extends <= merge_ok && merge_joins;
+    end
+
   assign queue_pop = sched_state == S_IDLE && head_valid && (head_cancel || alloc_found && !just_allocated);
   assign rctx_rsp_ready   = sched_state == S_START_WAIT && !port_rst;
-  assign desc_ready       = (sched_state == S_DESC || sched_state == S_MERGE_DESC) && !port_rst;
+  assign fetch_pop        = sched_state == S_DESC_USE && piece_ends || sched_state == S_MERGE_USE && merge_take;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -606,31 +719,27 @@ module read_stream
         S_PICK:
           sched_state <= S_NEXT;
         S_NEXT:
-          if (!next_valid || next_ready)
-            sched_state <= S_DESC;
+          sched_state <= S_DESC;
         S_DESC:
-          if (desc_valid)
+          if (fetch_ready)
             sched_state <= S_DESC_USE;
         S_DESC_USE:
           if (d_error != 2'd0 || !last_ok || (piece_last && !total_ok))
             sched_state <= S_FAIL;
           else if (piece_ends && !piece_last && 10'(piece_take) + 10'd18 <= 10'(BUDGET))
-            sched_state <= S_MERGE_NEXT;
+            sched_state <= S_MERGE_DESC;
           else
             sched_state <= S_ISSUE;
-        S_MERGE_NEXT:
-          if (!next_valid || next_ready)
-            sched_state <= S_MERGE_DESC;
         S_MERGE_DESC:
-          if (desc_valid)
+          if (fetch_ready)
             sched_state <= S_MERGE_USE;
         S_MERGE_USE: begin
           flush_final <= 1'b0;
-          flush_more  <= merge_more;
-          if (merge_ok && !merge_contiguous)
+          flush_more  <= merge_again;
+          if (merge_take && !merge_extends)
             sched_state <= S_REQUEST;
-          else if (merge_more)
-            sched_state <= S_MERGE_NEXT;
+          else if (merge_again)
+            sched_state <= S_MERGE_DESC;
           else
             sched_state <= S_ISSUE;
         end
@@ -646,7 +755,7 @@ module read_stream
         S_REQUEST:
           if (request_go && request_last)
             sched_state <= sched_state_t'(sched_state_t'(flush_final ? S_ISSUE_DONE :
-                                                         flush_more ? S_MERGE_NEXT : S_ISSUE));
+                                                         flush_more ? S_MERGE_DESC : S_ISSUE));
         S_ISSUE_DONE:
           sched_state <= S_IDLE;
         default:
@@ -683,27 +792,8 @@ module read_stream
   assign rctx_req_item_mask = 8'h01;
   assign rctx_req_wdata     = '0;
 
-  // Walker requests
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      next_valid <= 1'b0;
-    else if (port_rst)
-      next_valid <= 1'b0;
-    else if ((sched_state == S_NEXT || sched_state == S_MERGE_NEXT) && (!next_valid || next_ready))
-      next_valid <= 1'b1;
-    else if (next_ready)
-      next_valid <= 1'b0;
-
-  always_ff @(posedge clk)
-    if ((sched_state == S_NEXT || sched_state == S_MERGE_NEXT) && (!next_valid || next_ready)) begin
-      next_ctx   <= {PORT, sched_state == S_NEXT ? table_read.tag : entry.tag};
-      next_lane  <= sched_state == S_NEXT ? table_read.lane : entry.lane;
-      next_block <= sched_state == S_NEXT ? table_read.next_block : chunk_next_block;
-    end
-
   // Chunk construction. The picked entry is read from block RAM in the pick
-  // state and loaded while the walker request goes out; no table write is
-  // made in either state.
+  // state and loaded in the next; no table write is made in either state.
   always_ff @(posedge clk)
     if (sched_state == S_PICK)
       table_read <= table_memory[exchange_index];
@@ -737,7 +827,7 @@ module read_stream
       sched_fail_command <= d_command;
       sched_fail_status  <= (d_error == 2'd1 || d_error == 2'd3) ? ST_DESCRIPTOR_ECC : ST_COUNT_MISMATCH;
     end
-    if (sched_state == S_MERGE_USE && merge_ok) begin
+    if (sched_state == S_MERGE_USE && merge_take) begin
       chunk_end_address  <= d_address + 36'(d_block_words);
       chunk_merged       <= chunk_merged + 4'd1;
       chunk_merged_words <= d_block_words[7:0];
@@ -777,7 +867,7 @@ module read_stream
       request_address <= d_address + 36'(entry.position);
       request_left    <= piece_take;
       request_beat    <= '0;
-    end else if (sched_state == S_MERGE_USE && merge_ok && merge_contiguous) begin
+    end else if (sched_state == S_MERGE_USE && merge_extends) begin
       request_left    <= request_left + 9'(d_block_words);
     end else if (request_go && request_last) begin
       request_address <= next_address;
@@ -788,10 +878,15 @@ module read_stream
       request_left    <= request_left - 9'd32;
       request_beat    <= request_beat + 7'd16;
     end
+    if (sched_state == S_DESC_USE)
+      request_command <= d_command;
+    else if (request_go && request_last)
+      request_command <= next_command;
     if (sched_state == S_MERGE_USE) begin
       next_address <= d_address;
       next_left    <= 9'(d_block_words);
       next_beat    <= chunk_data_words[7:1];
+      next_command <= d_command;
     end
     if (sched_state == S_DESC_USE)
       chunk_requested <= 1'b0;
@@ -818,6 +913,7 @@ module read_stream
   logic        free_push;
   logic [4:0]  free_push_entry;
   logic [1:0]  entry_slot [32];
+  logic [5:0]  entry_command [32];             // command of the request's blocks
   logic        done_valid, done_error, done_cancelled, done_timeout, done_release;
   logic [4:0]  done_entry;
   logic        done_finished;
@@ -868,8 +964,10 @@ module read_stream
   always_ff @(posedge clk) begin
     if (free_push)
       free_memory[free_tail[4:0]] <= free_push_entry;
-    if (request_go)
-      entry_slot[free_entry] <= chunk_slot;
+    if (request_go) begin
+      entry_slot[free_entry]    <= chunk_slot;
+      entry_command[free_entry] <= request_command;
+    end
   end
 
   // Requests outstanding per slot, and whether a response had an error or
@@ -903,6 +1001,11 @@ module read_stream
         end
       end
     end
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < SLOTS; s++)
+      if (done_finished && done_slot == 2'(s) && done_cancelled && done_timeout && !slot_gap[s])
+        gap_command[s] <= entry_command[done_entry];
 
   // CANCELS
   // The entries still outstanding for a slot whose exchange has ended are
@@ -1520,8 +1623,6 @@ module read_stream
                          !(stop_kill && stop_kill_index == slot_exchange[s]);
 
   // Reports to the command unit
-  logic [EW-1:0] fail_index;
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       read_done_valid    <= 1'b0;
@@ -1543,7 +1644,6 @@ module read_stream
         read_fail_valid <= 1'b0;
     end
 
-  assign fail_index  = sender_fail_fire ? send.exchange : exchange_index;
   assign seq_address = stop_lookup ? stop_lookup_entry : send_state == T_FAIL ? send.exchange : exchange_index;
 
   // The memory is read a cycle ahead, for the stop being looked up or the
@@ -1562,13 +1662,13 @@ module read_stream
     if (sender_fail_fire) begin
       read_fail_ctx       <= send.ctx;
       read_fail_status    <= send_gap ? ST_GAP : ST_BLOCK_CRC;
-      read_fail_command   <= send.command;
-      {read_fail_seq_valid, read_fail_seq} <= number_of(fail_index, stored_seq, 1'b1);
+      read_fail_command   <= send_gap ? gap_command[send_slot] : send.command;
+      {read_fail_seq_valid, read_fail_seq} <= number_of(send.exchange, stored_seq, 1'b1);
     end else if (sched_fail_fire) begin
       read_fail_ctx       <= fail_from_start ? start_ctx : {PORT, entry.tag};
       read_fail_status    <= sched_fail_status;
       read_fail_command   <= sched_fail_command;
-      {read_fail_seq_valid, read_fail_seq} <= number_of(fail_index, stored_seq, !fail_from_start);
+      {read_fail_seq_valid, read_fail_seq} <= number_of(exchange_index, stored_seq, !fail_from_start);
     end
     {read_stopped_seq_valid, read_stopped_seq} <=
       number_of(stop_check_entry, stored_seq,

@@ -18,7 +18,9 @@ module tb_port_streams;
                                      // stores one exchange's final covered count short, 4: the link
                                      // model returns frame numbers one ahead, 5: the back-end model
                                      // reports a read timeout as a plain cancel, 6: as a completion
-                                     // with an error, which frees the quarantined entry
+                                     // with an error, which frees the quarantined entry, 7: the
+                                     // walker model gives every block of a timed-out exchange the
+                                     // first block's command
   int          reset_test = 0;       // 1: a port reset in mid-traffic, then a second scenario
   int          reset_at = 15000;     // cycles from the start to the port reset
   int          reset_on_read = 0;    // 1: the reset waits for an open write-port context read
@@ -38,6 +40,7 @@ module tb_port_streams;
   // Handshake randomness of the models; the rate runs hold every model ready
   int rate = 0;                    // 1, 2: rate runs with 2,048-byte and 160-byte frames
   int answer = 180;                // cycles from a read request to its response in the rate runs (2 us)
+  int next_latency = 12;           // cycles from a next request to its descriptor in the rate runs, as at the top level
   function automatic bit flow(int percent);
     return rate != 0 || chance(percent);
   endfunction
@@ -592,7 +595,7 @@ module tb_port_streams;
     next_ready <= flow(70);
     if (next_valid && next_ready) begin
       next_t n;
-      n.ctx = next_ctx; n.block = next_block; n.due = cycle + (rate != 0 ? 3 : 1 + $urandom_range(5));
+      n.ctx = next_ctx; n.block = next_block; n.due = cycle + (rate != 0 ? next_latency : 1 + $urandom_range(16));
       if (!ex_blocks.exists(int'(next_ctx)) || next_block >= ex_blocks[int'(next_ctx)]) fail($sformatf("next request beyond the list ctx %0d block %0d", next_ctx, next_block));
       next_q.push_back(n);
     end
@@ -606,7 +609,7 @@ module tb_port_streams;
         desc_address <= blk_addr[k];
         desc_block_words <= 15'(blk_len[k]);
         desc_offset <= 30'(blk_start[k]);
-        desc_command <= blk_cmd[k];
+        desc_command <= plant == 7 && timeout_plan.exists(next_q[head].ctx) ? blk_cmd[k - next_q[head].block] : blk_cmd[k];
         desc_last <= next_q[head].block == int'(ex_blocks[next_q[head].ctx]) - 1;
         desc_error <= 2'd0;
       end
@@ -775,6 +778,7 @@ module tb_port_streams;
   bit        stopped [int];
   bit        parity_plan [int];      // ctx -> first response has a parity error
   bit        timeout_plan [int];     // ctx -> its third request times out, its response comes late
+  int        gap_command [int];      // ctx -> command of the first block its timed-out request covers
   int        timeouts_counted = 0;
   int        done_seen [int];
   int        done_seq [int];
@@ -835,6 +839,10 @@ module tb_port_streams;
       fail_answer_seq[int'(read_fail_ctx)] = read_fail_seq_valid ? int'(read_fail_seq) : -1;
       if (read_fail_status != (timeout_plan.exists(int'(read_fail_ctx)) ? ST_GAP : ST_BLOCK_CRC))
         fail($sformatf("read_fail status %0d for ctx %0d", read_fail_status, read_fail_ctx));
+      else if (read_fail_status == ST_GAP && gap_command.exists(int'(read_fail_ctx)) &&
+               int'(read_fail_command) != gap_command[int'(read_fail_ctx)])
+        fail($sformatf("read_fail command %0d for ctx %0d, its timed-out request covers command %0d first",
+                       read_fail_command, read_fail_ctx, gap_command[int'(read_fail_ctx)]));
       if (!parity_plan.exists(int'(read_fail_ctx)) && !timeout_plan.exists(int'(read_fail_ctx)))
         fail("unexpected read_fail");
     end
@@ -963,6 +971,9 @@ module tb_port_streams;
         entry_quarantined[e] = 0;
         entry_timeout[e] = 0;
         if (timeout_plan.exists(c) && requests_of[c] == 3) begin
+          automatic int b = 0;
+          while (b + 1 < int'(ex_blocks[c]) && longint'(blk_addr[c*256+b+1]) <= longint'(rd_req_address)) b++;
+          gap_command[c]   = int'(blk_cmd[c*256+b]);
           entry_timeout[e] = cycle + 400;
           entry_due[e]     = cycle + 900;
         end
@@ -1268,6 +1279,7 @@ module tb_port_streams;
     parity_plan[base + 109] = 1;
     parity_plan[base + 140] = 1;
     timeout_plan[base + 113] = 1;
+    timeout_plan[base + 116] = 1;
   endtask
 
 
@@ -1367,7 +1379,7 @@ module tb_port_streams;
     write_messages = 0; merged_writes = 0;
     seen_fail.delete(); seen_activity = 0; seen_dropped = 0; seen_kind_dropped = 0;
     read_ctxs = {}; start_q = {}; stop_plan.delete(); stopped.delete(); parity_plan.delete();
-    timeout_plan.delete(); timeouts_made = 0; timeouts_counted = 0; cancels_taken = 0;
+    timeout_plan.delete(); gap_command.delete(); timeouts_made = 0; timeouts_counted = 0; cancels_taken = 0;
     done_seen.delete(); done_seq.delete(); rfail_seen.delete(); stop_q = {};
     stop_on_frame.delete(); stop_answers = {}; stop_answer_seq.delete(); fail_answer_seq.delete();
     tx_frames_of.delete(); last_seq_of.delete(); stops_in_flight = 0; seq_counter = 0;
@@ -1461,6 +1473,8 @@ module tb_port_streams;
     if (cmd_expect.size() != 0 || cmd_verdict_expect.size() != 0) fail("command blocks not delivered");
 
     // Read exchanges
+    if (timeouts_counted != timeouts_made)
+      fail($sformatf("%0d read timeouts counted, %0d made", timeouts_counted, timeouts_made));
     foreach (read_ctxs[i]) begin
       automatic int c = read_ctxs[i];
       if (parity_plan.exists(c) || timeout_plan.exists(c)) begin
@@ -1485,8 +1499,6 @@ module tb_port_streams;
       end
     end
     if (stop_answers.size() != 0) fail($sformatf("%0d stops without an answer", stop_answers.size()));
-    if (timeouts_counted != timeouts_made)
-      fail($sformatf("%0d read timeouts counted, %0d made", timeouts_counted, timeouts_made));
     for (int e = 0; e < 32; e++)
       if (entry_busy[e]) fail($sformatf("read entry %0d still in use", e));
 
@@ -1546,6 +1558,7 @@ module tb_port_streams;
     void'($value$plusargs("reopen_test=%d", reopen_test));
     void'($value$plusargs("rate=%d", rate));
     void'($value$plusargs("answer=%d", answer));
+    void'($value$plusargs("next_latency=%d", next_latency));
     void'($urandom(seed));
     if (rate != 0) build_rate_scenario(); else build_scenario();
     $display("scenario: seed %0d, %0d inbound frames, %0d read exchanges", seed, rx_frames.size(), read_ctxs.size());

@@ -76,12 +76,12 @@ Open: everything in the known-issues list below.
 | The design takes 79,334 logic cells of 83,640 (94.9 %) after packing (commit cf41f65), against the requirements' estimate of 48,000 LUTs and a plan of 63,000 | every unit is above its estimate; the register stages at unit boundaries, the faster open engine, the tracker's parallel record compare and the walker's set tracking added about as much as the moves into block RAM saved (table in the microarchitecture note) |
 | The read staging with 32 read entries per port, the read timeout and the stop answer grow the whole image from 79,294 to 79,748 logic cells of 83,640 (95.3 %, 227 more per port) and from 176 to 186 EBR (base 8e6cf3b and that commit with the changes of the port streams and back-end notes, `make synth-pack`); out of context `port_streams` is 97 logic cells smaller and `backend_unit` 784 larger (both ports) | the back-end's per-entry state, cancels and timers, the receiver's 64-entry table and the header queue; the read stream paid for its own part by moving its tables into block RAM |
 | The read timeout is stamped when the receiver acknowledges a reservation, a few cycles before its header enters the output order; a header held behind a full output order starts its timeout early by that wait | the header queue's placement would need a second write port on the entry flags |
-| Scattered 64-byte reads at the top level (`read_scattered_64`) have not been run since the read entries went in; the streams testbench reaches 6.39 bytes a cycle with a 2 us answer | the scheduler still fetches each descriptor with a walker round trip of about 12 cycles, and does not keep the probed descriptor of a block that did not merge |
-| A read that times out fails its exchange with `GAP` naming the command of the first block of its slot, which is the command of the first block the timed-out request covers only when that request is the slot's first | the read stream keeps the command per slot, not per read entry |
+| Scattered 64-byte reads at the top level (`read_scattered_64`) reach 446.5 MB/s per port against 450 (base f06d0e1 with the descriptor prefetch of the port streams note) | the read sender waits about four cycles for each block's trailer from the read CRC (29.6 % of the window on port A), so a 64-byte block takes 12.7 cycles against the 12.6 needed; two, three and four lookups ahead give the same figure |
 | The rate runs miss (cf41f65): `r1_rate_64` 132 MB/s in and 125 out per port (output bus 22 %), `r1_rate_128` 237 and 204 (41 %), `r6_short_reversed` 383.7 MB/s of data against 391 (31359d0 with the write stream changes of the port streams note, Short frames) | the read scheduler holds each read start for about 48 cycles (two walker lookups and the back end's reservation round trip), the open engine waits for it, and the inbound link then stalls; in `r6_short_reversed` the inbound link is full, because its command blocks take 11 % of it while its minimum counts 160-byte data frames alone, and the link carries at most 383.7 MB/s of data in that mix (arithmetic) |
 | `sram_corner` misses 450 MB/s: 283.7 and 272.3 MB/s in and out on port A, 291.3 and 283.5 on port B, at 56.5 M SRAM accesses/s (base 31359d0 with the walker's line hand fix and parked requests; 175 and 164 MB/s at 31359d0), so the 125 M bound is not reached | every 544-byte data frame meets a cold lane line, and the write stream maps one frame at a time, so each frame waits a whole chunk miss (about 75 cycles, two dependent SRAM round trips) and a context fill; the read scheduler sends one `next` at a time and waits about 23 cycles for each; the command unit's lane choice puts all busy exchanges of this run on lane 0, so one walker carries the port |
 | One-block exchanges complete at 2.77 M/s per port (`small_io_rate`, 31359d0 with the changes of the context cache note; 2.7 M/s at cf41f65) against 3.85 M/s, and responses leave up to 20.2 us after their last byte against 4 us; writes alone reach 2.95 M/s against 3.71 | the open waits for the read stream to take each read start, and a write's data frame waits for the verdict of the block ahead of it; with a deep start queue in a scratch copy and the shorter context misses (31359d0 with the changes of the context cache note), one-block writes alone still take 32.1 cycles each, because the tracker takes the next open only after the previous data frame and acknowledges it when done; the write stream's context stage keeps one read open, which would allow about 27 cycles an exchange against 23.4 |
-| Out of context, units short of a third above their clock: port streams 104.4/104.1 MHz (seeds 1/2, base 8e6cf3b with the read-side changes; the worst path is now in the write stream) and walker port 108.4/107.3 MHz against 120 (113.6/109.8 at 31359d0, before the line hand fix and the parked requests), and the command unit at 118.98 MHz on seed 2; the back-end misses its bei target with the read entries, 160.7/170.0 MHz against 178, and on seed 1 its core (119.6) and beo (176.9) targets by less than 1 % | the write stream's queue into its data memory output, the walker's loop state into its search-store address and the command unit's table arbiter into the response queue are mostly routing; the back-end receiver's header decode, with its 64-entry table and entry states, is nine LUT levels into the staging write enable |
+| Out of context, units short of a third above their clock: port streams 111.4/110.6 MHz (seeds 1/2, base f06d0e1 with the descriptor prefetch; the worst path of seed 1 is in the read stream's count checks, that of seed 2 in the dispatch) and walker port 108.4/107.3 MHz against 120 (113.6/109.8 at 31359d0, before the line hand fix and the parked requests), and the command unit at 118.98 MHz on seed 2; the back-end misses its bei target with the read entries, 160.7/170.0 MHz against 178, and on seed 1 its core (119.6) and beo (176.9) targets by less than 1 % | the write stream's queue into its data memory output, the walker's loop state into its search-store address and the command unit's table arbiter into the response queue are mostly routing; the back-end receiver's header decode, with its 64-entry table and entry states, is nine LUT levels into the staging write enable |
+| `make test-profile-states` fails on `read.sched`: the profile's list of the read scheduler's states is that of the scheduler before the read entries, so the state names in the `read.sched` line of a profile are shifted from `DESC_USE` on | the read scheduler's states are now `IDLE, START_READ, START_WAIT, START_ALLOC, PICK, NEXT, DESC, DESC_USE, MERGE_DESC, MERGE_USE, ISSUE, REQUEST, ISSUE_DONE, FAIL`; the profile's table belongs to the top-level testbench and was not changed with the read stream |
 | The context cache keeps no SEC-DED on chip | the read response and the victim write-back would each need a decode; by our count of the pipeline that costs every read hit a cycle; not attempted |
 | While the cache chip's clock is stopped, a read exchange whose next request was not yet sent ends only when the clock returns | each request needs the input side's acknowledgement of its reservation; nothing fails those exchanges early |
 | The write stream's fragment search can hold its commits for up to about 370 cycles in the worst arrival order | three-cycle probes over candidates filtered by four tag bits; not measured in a testbench run |
