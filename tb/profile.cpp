@@ -89,8 +89,7 @@ const StateSpec STATES[] = {
     {"write.front", "ports[0].streams.writer", "front_state", "IDLE,READ,DECIDE"},
     {"write.cut", "ports[0].streams.writer", "cut_state", "IDLE,BEGIN,SEGMENT,DRAIN,DONE"},
     {"read.sched", "ports[0].streams.reader", "sched_state",
-     "IDLE,START_READ,START_WAIT,START_ALLOC,PICK,NEXT,DESC,DESC_USE,MERGE_NEXT,MERGE_DESC,MERGE_USE,ISSUE,"
-     "ISSUE_WAIT,ISSUE_DONE,FAIL"},
+     "IDLE,START_READ,START_WAIT,START_ALLOC,PICK,NEXT,DESC,DESC_USE,MERGE_DESC,MERGE_USE,ISSUE,REQUEST,ISSUE_DONE,FAIL"},
     {"read.send", "ports[0].streams.reader", "send_state", "IDLE,HEAD0,HEAD1,DATA,TRAILER,END,FAIL"},
     {"tracker.commit", "ports[0].tracker", "state",
      "INIT_TABLES,IDLE,EXCHANGE_READ,EXCHANGE_WAIT,CHECK,ENTRY,RECORD_READ,RECORD_PICK,RECORD_SEARCH,RECORD_DECIDE,"
