@@ -78,6 +78,14 @@ The core keeps per entry ``{live, cancelling, timed}`` in distributed RAM, with 
 
 A cancel comes from the read stream (``rd_cancel``, for the entries of an exchange that has ended) or from the read timeout. It goes to the receiver through the reservation queue ahead of waiting requests, and an entry is cancelled at most once. A cancel that finds the entry no longer live is answered, but the answer is dropped, because the response that overtook it has been reported already.
 
+The reservation register's next content is chosen from registers only, because the choice drives the register's enable and took the worst core path of the full-size run. We keep it short in three ways:
+
+- An event is judged live in the cycle after it is taken from the event queue and acts in the next one. Its flag write is therefore known from a register, and an acknowledgement frees its header one cycle later than before.
+- The flags of the held cancel and of the timer's overdue entry are read into registers a cycle ahead. They are used only when no flag write came in the cycle between, so a cancel takes at least one more cycle. A held request waits while a cancel is held.
+- The register loads without a clear. A flush and a cancel carry the held request's fields in the bits the receiver ignores for them.
+
+The registered port reset clears valids and counters only and stays out of the reservation data.
+
 Read timeout
 ~~~~~~~~~~~~
 
@@ -510,10 +518,45 @@ The bei clock misses its 178 MHz target on both seeds, and seed 1 also misses th
 
 The worst bei paths of the runs in the table are the decode of a header into the staging write enable (seed 1, 9 LUT levels, 70 % routing) and the event queue's space flag (seed 2). Splitting the decode over two stages would need one more beat of room behind ``bei_stop``, with ``REGISTER_STOP`` at 21, and was not tried. The unit was timed before this change only at 0c6d0d1 (table above).
 
+Reservation choice
+~~~~~~~~~~~~~~~~~~
+
+In the full-size run of f06d0e1 the core clock's worst path was in the read slots of port B on three of four seeds (10.9 to 12.3 ns against 11.1 ns). It ran from the registered port reset through the event decode, the flag lookup in LUT RAM and the reservation choice into the clear of ``reserve_data``, about 9 LUT levels with 8 to 10 ns of routing. The choice now starts from registers only, as described under Reservations. ``backend_unit`` out of context, base 429639a and that commit with the changes of this note (``time-backend``, both ports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``TRELLIS_COMB``
+     - ``TRELLIS_FF``
+     - ``TRELLIS_RAMW``
+     - ``DP16KD``
+     - ``clk`` seed 1, 2
+     - ``clk_beo`` seed 1, 2
+     - ``clk_bei`` seed 1, 2
+   * - 429639a
+     - 2,882
+     - 2,127
+     - 171
+     - 10
+     - 128.1, 123.9 MHz
+     - 191.2, 190.6 MHz
+     - 168.7, 177.4 MHz
+   * - registered choice
+     - 2,844
+     - 2,136
+     - 171
+     - 10
+     - 146.5, 140.0 MHz
+     - 191.5, 190.6 MHz
+     - 175.2, 190.1 MHz
+
+The base's seed 1 figures come from an earlier run of 429639a. Its seed 2 and both seeds with the changes were run for this note, and the cell counts are from ``nextpnr-ecp5 --pack-only`` on both netlists. The worst core path of seed 1 is now the reservation choice of port A into the enable of ``reserve_data``, 6 LUT levels and 6.8 ns. On seed 2 it is the output order's choice from a write staging's release pointer into the header queue's counters of port A, 7.1 ns. The bei clock still misses 178 MHz on seed 1, as it did on both seeds of the base, so ``time-backend`` SEED=1 ends with an error.
+
 Tests
 -----
 
-``make test-backend`` lints both units, builds ``tests/backend/tb_backend.sv`` with Verilator and runs it. The testbench holds the back-end unit, the register unit, the I/O ring's ``clock_reset`` (with the PLL models) and ``backend_io``, and checks at the bus pins. The write stream, the read stream, the command units' status records and scans, and the cache chip are behavioural models. It checks every write and read request against the expected order (writes in order per port, read requests in order per port, and no read request passing an earlier write or read of either port, a read request counting from its placement in the output order), every status record and register reply, parity, message framing, that inserted beats fall only between messages, the status share and the reply spacing, and the beats after ``beo_stop``.
+``make test-backend`` lints both units, builds ``tests/backend/tb_backend.sv`` with Verilator and runs it. The testbench holds the back-end unit, the register unit, the I/O ring's ``clock_reset`` (with the PLL models) and ``backend_io``, and checks at the bus pins. The write stream, the read stream, the command units' status records and scans, and the cache chip are behavioural models. It checks every write and read request against the expected order (writes in order per port, read requests in order per port, and no read request passing an earlier write or read of either port, a read request counting from its placement in the output order and stamped before the edge that places it, as a write is at its verdict), every status record and register reply, parity, message framing, that inserted beats fall only between messages, the status share and the reply spacing, and the beats after ``beo_stop``.
 
 The scenarios are:
 
@@ -521,6 +564,7 @@ The scenarios are:
 - writes of both ports with good and bad verdicts, status records from both command units, ``beo_stop`` toggled at random;
 - on each port, the first beat of a frame presented with a bad verdict and with a good verdict in the same cycle;
 - four reads per port answered in reverse order, with a write released behind them;
+- a read placed while 24 released writes of the other port wait behind ``beo_stop`` for the output order, which they must leave ahead of;
 - a response with a parity error, a register read with a parity error, and a response longer than its request;
 - a second response for one request, and a port disabled with a read outstanding, both stale;
 - a read behind a 60 us ``beo_stop``, which completes; a held read, which times out between 45.5 and 57.2 us, whose late response then releases the entry for a read that completes; and a response with a parity error in its tag bytes, whose read times out;

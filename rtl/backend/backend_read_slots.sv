@@ -99,11 +99,12 @@ module backend_read_slots
   logic [63:0] header_memory [8];
   logic [3:0]  header_tail, header_head;
   logic [3:0]  acked;                            // headers at the head already acknowledged
+  logic [3:0]  headers;                          // headers queued
   logic [1:0]  flushes;                          // flushes not yet answered
   logic        flush_request;
   logic        header_room;
 
-  assign header_room = 4'(header_tail - header_head) < 4'd8;
+  assign header_room = !headers[3];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -136,10 +137,12 @@ module backend_read_slots
   logic        timer_held;                       // asked by the timer
   logic [4:0]  timer_held_entry;
   logic        flags_busy;                       // an event writes the flags this cycle
+  logic        flags_write;                      // any write of the flags this cycle
   logic        clearing;                         // the flags are cleared after a reset
-  logic [5:0]  clear_step;
+  logic [4:0]  clear_step;
   logic [2:0]  flags [32];                       // {live, cancelling, timed}
   logic [2:1]  sweep_flags, timer_flags, cancel_flags;
+  logic        timer_fresh, cancel_fresh;        // registered flags match the memory
   logic        event_timed;
   logic        send_cancel, send_timer;
   logic [4:0]  cancel_entry;
@@ -192,7 +195,7 @@ module backend_read_slots
     end else begin
       if (!timer_held)
         sweep <= sweep + 5'd1;
-      if (send_timer || timer_held && (timer_flags[1] || !timer_flags[2]))
+      if (send_timer || timer_fresh && (timer_flags[1] || !timer_flags[2]))
         timer_held <= 1'b0;
       else if (!timer_held && expired && !(send_cancel && cancel_held_entry == sweep))
         timer_held <= 1'b1;
@@ -203,17 +206,19 @@ module backend_read_slots
       timer_held_entry <= sweep;
 
   // Reservation output: a flush first, then a cancel, then the held request.
-  // A cancel of an entry already cancelled or ended is dropped.
-  logic send_flush, send_reserve, drop_cancel;
+  // A cancel of an entry already cancelled or ended is dropped. The choice
+  // takes only registers, and the flags of the timer and cancel registers
+  // are read a cycle ahead. They are used once no flag write came between,
+  // which costs a cancel one cycle.
+  logic send_flush, send_reserve, drop_cancel, output_free, quiet;
 
-  assign drop_cancel  = cancel_held && !flags_busy && (cancel_flags[1] || !cancel_flags[2]);
-  assign send_flush   = (!reserve_valid || reserve_ready) && flush_request;
-  assign send_timer   = (!reserve_valid || reserve_ready) && !flush_request && timer_held && !port_reset &&
-                        flushes == '0 && !flags_busy && !timer_flags[1] && timer_flags[2];
-  assign send_cancel  = cancel_held && (drop_cancel || (!reserve_valid || reserve_ready) && !flush_request &&
-                                        !send_timer && !port_reset && flushes == '0 && !flags_busy);
-  assign send_reserve = (!reserve_valid || reserve_ready) && !flush_request && !send_timer &&
-                        !(cancel_held && !drop_cancel) && held_valid && header_room && !port_reset && flushes == '0 &&
+  assign output_free  = !reserve_valid || reserve_ready;
+  assign quiet        = !flush_request && !port_reset && flushes == '0;
+  assign drop_cancel  = cancel_fresh && !flags_busy && (cancel_flags[1] || !cancel_flags[2]);
+  assign send_flush   = output_free && flush_request;
+  assign send_timer   = output_free && quiet && timer_fresh && !flags_busy && !timer_flags[1] && timer_flags[2];
+  assign send_cancel  = drop_cancel || output_free && quiet && cancel_fresh && !flags_busy && !send_timer;
+  assign send_reserve = output_free && quiet && !send_timer && !cancel_held && held_valid && header_room &&
                         !clearing;
   assign held_take    = send_reserve;
   assign cancel_entry = send_timer ? timer_held_entry : cancel_held_entry;
@@ -227,14 +232,19 @@ module backend_read_slots
       reserve_valid <= 1'b0;
 
   // A dropped cancel must leave the data alone, because a reservation may
-  // still wait in it for the receiver or go out in the same cycle.
+  // still wait in it for the receiver. The receiver reads the entry of a
+  // cancel and the kind of a flush only, so the other fields load the held
+  // request every time and the data needs no clear.
+  logic send_any;
+
+  assign send_any = send_flush || send_timer || send_cancel && !drop_cancel || send_reserve;
+
   always_ff @(posedge clk)
-    if (send_flush)
-      reserve_data <= {FLUSH, 34'd0};
-    else if (send_timer || send_cancel && !drop_cancel)
-      reserve_data <= {CANCEL, cancel_entry, 29'd0};
-    else if (send_reserve)
-      reserve_data <= {RESERVE, held_tag[4:0], held_tag[19:5], held_words_minus_1, held_beat};
+    if (send_any) begin
+      reserve_data[35:34] <= send_flush ? FLUSH : send_reserve ? RESERVE : CANCEL;
+      reserve_data[33:29] <= send_reserve ? held_tag[4:0] : cancel_entry;
+      reserve_data[28:0]  <= {held_tag[19:5], held_words_minus_1, held_beat};
+    end
 
   // A flush follows every port reset. The port takes no request until the
   // receiver has answered it, so no response of before the reset can be
@@ -243,7 +253,12 @@ module backend_read_slots
   logic [2:0] event_kind_q;
   logic [4:0] event_entry_q;
   logic       event_flag_q;
-  logic       live_events;
+  logic       event_live;
+  logic       live_events;                       // a live event in the second stage
+  logic [2:0] live_kind;
+  logic [4:0] live_entry;
+  logic       live_flag;
+  logic       live_flag_write;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -272,22 +287,27 @@ module backend_read_slots
     if (rst) begin
       header_tail <= '0;
       header_head <= '0;
+      headers     <= '0;
       acked       <= '0;
     end else if (port_reset) begin
       header_tail <= '0;
       header_head <= '0;
+      headers     <= '0;
       acked       <= '0;
     end else begin
       if (send_reserve)
         header_tail <= header_tail + 4'd1;
       if (take_header)
         header_head <= header_head + 4'd1;
-      acked <= acked + 4'(live_events && event_kind_q == EVENT_ACK) - 4'(take_header);
+      headers <= headers + 4'(send_reserve) - 4'(take_header);
+      acked   <= acked + 4'(live_events && live_kind == EVENT_ACK) - 4'(take_header);
     end
 
   // EVENTS
   // Events are registered before use. Until the flush after a port reset is
-  // answered, every event of the port belongs to the old reservations.
+  // answered, every event of the port belongs to the old reservations. An
+  // event is judged live in the first stage and acts from the second, so
+  // the reservation choice sees the flag write as a register.
   always_ff @(posedge clk or posedge rst)
     if (rst)
       event_valid_q <= 1'b0;
@@ -300,7 +320,22 @@ module backend_read_slots
     event_flag_q  <= event_flag;
   end
 
-  assign live_events = event_valid_q && flushes == '0 && !flush_request && !port_reset;
+  assign event_live = event_valid_q && flushes == '0 && !flush_request && !port_reset;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      live_events     <= 1'b0;
+      live_flag_write <= 1'b0;
+    end else begin
+      live_events     <= event_live;
+      live_flag_write <= event_live && event_kind_q != EVENT_RELEASED && event_kind_q != EVENT_FLUSHED;
+    end
+
+  always_ff @(posedge clk) begin
+    live_kind  <= event_kind_q;
+    live_entry <= event_entry_q;
+    live_flag  <= event_flag_q;
+  end
 
   // A response completed between a port reset and the receiver's flush is
   // dropped here, and counted as the receiver counts the ones after it.
@@ -308,7 +343,7 @@ module backend_read_slots
     if (rst)
       count_stale <= 1'b0;
     else
-      count_stale <= event_valid_q && event_kind_q == EVENT_FULL && !live_events;
+      count_stale <= event_valid_q && event_kind_q == EVENT_FULL && !event_live;
 
   // ENTRY FLAGS
   // An entry is live from its acknowledgement until its response or a
@@ -318,47 +353,70 @@ module backend_read_slots
   // clearing after a reset, then an event, then a cancel sent, which waits
   // for a cycle without an event write.
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
       clear_step <= '0;
-    else if (port_reset)
+      clearing   <= 1'b1;
+    end else if (port_reset) begin
       clear_step <= '0;
-    else if (clearing)
-      clear_step <= clear_step + 6'd1;
+      clearing   <= 1'b1;
+    end else if (clearing) begin
+      clear_step <= clear_step + 5'd1;
+      clearing   <= clear_step != 5'd31;
+    end
 
-  assign clearing   = clear_step != 6'd32;
-  assign flags_busy = clearing || live_events && event_kind_q != EVENT_RELEASED && event_kind_q != EVENT_FLUSHED;
+  // An event of the second stage writes its flags even in the first cycle
+  // of a port reset, because the clearing follows.
+  assign flags_busy  = clearing || live_flag_write;
+  assign flags_write = flags_busy || send_timer || send_cancel && !drop_cancel;
 
   always_ff @(posedge clk)
     if (clearing)
-      flags[clear_step[4:0]] <= 3'b000;
+      flags[clear_step] <= 3'b000;
     else if (flags_busy)
-      flags[event_entry_q] <= {event_kind_q == EVENT_ACK, 2'b00};
+      flags[live_entry] <= {live_kind == EVENT_ACK, 2'b00};
     else if (send_timer || send_cancel && !drop_cancel)
       flags[cancel_entry] <= {1'b1, 1'b1, send_timer};
 
-  assign sweep_flags  = flags[sweep][2:1];
-  assign timer_flags  = flags[timer_held_entry][2:1];
-  assign cancel_flags = flags[cancel_held_entry][2:1];
-  assign event_timed  = flags[event_entry_q][0];
+  assign sweep_flags = flags[sweep][2:1];
+  assign event_timed = flags[live_entry][0];
+
+  // Flags of the timer and cancel registers
+  always_ff @(posedge clk) begin
+    timer_flags  <= flags[timer_held_entry][2:1];
+    cancel_flags <= flags[cancel_held_entry][2:1];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      timer_fresh  <= 1'b0;
+      cancel_fresh <= 1'b0;
+    end else if (port_reset) begin
+      timer_fresh  <= 1'b0;
+      cancel_fresh <= 1'b0;
+    end else begin
+      timer_fresh  <= timer_held && !send_timer && !(timer_fresh && (timer_flags[1] || !timer_flags[2])) &&
+                      !flags_write;
+      cancel_fresh <= cancel_held && !send_cancel && !flags_write;
+    end
 
   always_ff @(posedge clk)
-    if (live_events && event_kind_q == EVENT_ACK)
-      stamp[event_entry_q] <= now;
+    if (live_events && live_kind == EVENT_ACK)
+      stamp[live_entry] <= now;
 
   // Completions to the read stream
   always_ff @(posedge clk or posedge rst)
     if (rst)
       rd_done_valid <= 1'b0;
     else
-      rd_done_valid <= live_events && (event_kind_q == EVENT_FULL || event_kind_q == EVENT_RELEASED ||
-                                       event_kind_q == EVENT_CANCELLED && event_flag_q);
+      rd_done_valid <= live_events && !port_reset && (live_kind == EVENT_FULL || live_kind == EVENT_RELEASED ||
+                                                      live_kind == EVENT_CANCELLED && live_flag);
 
   always_ff @(posedge clk) begin
-    rd_done_entry     <= event_entry_q;
-    rd_done_error     <= event_kind_q == EVENT_FULL && event_flag_q;
-    rd_done_cancelled <= event_kind_q == EVENT_CANCELLED;
-    rd_done_timeout   <= event_kind_q == EVENT_CANCELLED && event_timed;
-    rd_done_release   <= event_kind_q == EVENT_RELEASED;
+    rd_done_entry     <= live_entry;
+    rd_done_error     <= live_kind == EVENT_FULL && live_flag;
+    rd_done_cancelled <= live_kind == EVENT_CANCELLED;
+    rd_done_timeout   <= live_kind == EVENT_CANCELLED && event_timed;
+    rd_done_release   <= live_kind == EVENT_RELEASED;
   end
 
   // STAGING MEMORY

@@ -635,11 +635,14 @@ module tb_backend;
 
   // READ STREAM MODEL
   // A read request enters the output order when its header is taken, after
-  // the receiver has acknowledged its reservation; it is stamped then.
+  // the receiver has acknowledged its reservation; it is stamped then. The
+  // stamp is taken before the edge, as a write's is at its verdict, so a
+  // read placed in the cycle a write is released counts as simultaneous
+  // rather than as later.
   localparam longint UNPLACED = 64'h7FFF_FFFF_FFFF_FFFF;
 
   for (genvar p = 0; p < 2; p++)
-    always @(posedge clk_core)
+    always @(negedge clk_core)
       if (dut.read_ports[p].slots.take_header) begin : place
         automatic bit found = 0;
         foreach (expected[p][i])
@@ -869,6 +872,20 @@ module tb_backend;
       check_entry(1, 31 - s, 1 + s * 3, 36'h9_0000 * 36'(s + 1), 500 - 8 * s);
     end
     drained("reads");
+
+    // A READ PLACED BEHIND WAITING WRITES
+    // The output order is held full by beo_stop, so the writes' runs still
+    // wait when the read is placed, and they must leave ahead of it.
+    $display("read placed behind released writes");
+    beo_stop_pad = 1'b1;
+    queue_fixed_frames(0, 24, 300, 1, 2);
+    wait (frames[0].size() == 0);
+    #(1us);
+    issue_read(1, 6, 12'h8C0, 3'd1, 4, 36'h20_0000, 64);
+    #(2us);
+    beo_stop_pad = 1'b0;
+    check_entry(1, 6, 4, 36'h20_0000, 64);
+    drained("read behind writes");
 
     // A RESPONSE WITH A PARITY ERROR
     $display("read response with a parity error");
