@@ -251,28 +251,24 @@ Tests
 Results of the full list
 ------------------------
 
-Base commit 81d8716 with the changes of this note, ``TOP_SEED=1``: 42 of the 47 smoke and full scenarios pass. At f4cafca 41 of 46 passed and at cf41f65 38. The rows below say what changed since:
+At commit 255509c, with ``TOP_SEED=1``, all 47 smoke and full scenarios pass, ``READ_TIMEOUTS`` read as 0 in every scenario that does not time a read out. At 81d8716 42 of 47 passed, at f4cafca 41 of 46 and at cf41f65 38. The scenarios that passed since 81d8716 are these:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Scenarios
-     - Result
-   * - ``smoke_mixed``, ``short_frames``, ``out_of_order_window``, ``interleave_64``, ``backend_stalls``, ``frame_crc_replay``, ``block_crc``, ``gap_frames``, ``gap_idle_port``, ``gap_last_frame_never``, ``overlap``, ``count_mismatch``, ``reset_global``, ``reset_port_disable``, ``clock_drift``, ``r2_credits_withheld``, ``r2_abort_reuse``, ``r3_latency_read_frame``, ``r3_latency_replay``, ``r4_lanes_oldest_last``, ``sram_single_bit_errors``, ``r4_max_block``, ``r4_pool_exhaustion``, ``r5_trailer``, ``r7_clock_stop_mid_frame``, ``clock_loss_backend_stalled``, ``reads_out_of_order_4k``, ``read_last_frame_corrupted``, ``clock_loss_response_unacked``, ``registers_map``, ``error_log_overflow``, ``supervisor_states``, ``supervisor_states_b``, ``context_covered_count``, ``reset_port_b_clock``, ``reset_port_a_disable``, ``reset_pll_left``, ``reset_pll_core``, ``reset_pll_right``, ``reset_pll_bottom``, ``reset_bei_clock``
-     - pass, with ``READ_TIMEOUTS`` read as 0 on both ports in each
-   * - ``r11_clock_loss_2048``
-     - passes: ``POOL_FREE`` is back 697.9 us after the last poll that saw port A in reset, with port B writing at full rate through the whole window (``FIGURE r11_clock_loss_2048 release_time 697.9 us max=1000 met``). It failed at f4cafca, when the scenario read ``POOL_FREE`` once 600 us after the relock
+     - What made them pass
    * - ``read_response_lost``, ``read_tag_parity``
-     - fail: there is no read timeout, so the first exchange never ends and the run times out
+     - the read timeout with its quarantine: both reads of each port end with ``GAP`` naming command 0 between 45.5 and 61.2 us after their first request reached the cache, ``READ_TIMEOUTS`` counts every timed-out request, and the held read's late responses count as stale
    * - ``s7_reads_behind_stop``
-     - fails on the tag format only. The comparator reads the 20-bit read tag of the interface specification, and the design and cache model here still use the 17-bit tag, so no request is matched to the read. Matched by the 17-bit context field, the requests of each port's read spread over 60.1 and 60.2 us and the run passes. The read timeout itself is not in this design
+     - the 20-bit read tag; the read timers count only while ``beo_stop`` is low, so a 4 KB read whose requests spread over more than 57.2 us behind a 60 us stop completes good
    * - ``read_abort_names_frame``, ``read_parity_error``
-     - fail: a read stopped after sending data gives a response without its last frame's number
+     - the read stream answers every stop and reports every failure with the number of the exchange's last bulk frame. ``read_parity_error`` also found two bugs of the read path at f06d0e1, fixed in 429639a: a dropped cancel overwrote a reservation waiting for the receiver, so port A's read headers went out one acknowledgement late, and a dead read slot came back to life when a new exchange took its table index. With them the run hung on seeds 1 and 3
+   * - ``r11_clock_loss_2048``
+     - passes at every commit since the scenario polls ``POOL_FREE`` against the specification's 1 ms bound. At 255509c ``POOL_FREE`` is back 207.9 us after the last poll that saw port A in reset (697.9 us at 81d8716), because a close of an uncached context no longer waits for a fill (context cache note, Close)
 
-``read_response_lost``, ``read_tag_parity`` and ``s7_reads_behind_stop`` are written for the read side of the interface specification (32 read entries, 20-bit tags, requests of at most 128 bytes, the read timeout). The expected ``STALE_READS`` of the two timeout scenarios assumes four 128-byte requests for each 512-byte read, and ``read_tag_parity`` still expects ``BAD_ACCESS`` for one response per port, as with the 1,024-byte requests here. The three can pass only with that read side in the design. The full list was run before and after the front end learned to drop duplicates without a NAK, with the same results; only the NAK counts changed (port B's priority channel in ``r11_clock_loss_2048``, where its withheld ACKs let the adapter replay, went from 19 NAKs to none).
-
-The read staging with 32 read entries (commits d5c84a1 and 6f319e9, taken out again for area) passed ``read_response_lost`` and the reset scenarios with wider stale-read ranges.
+The front-end model drops duplicate frames of a replay without a NAK, as the interface specification says. The full list gave the same results with either behaviour at 81d8716; only the NAK counts changed.
 
 Rate runs
 ---------
