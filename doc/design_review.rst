@@ -16,7 +16,7 @@ The plan was reviewed before design work by working concrete cases through it: r
      - serious
      - Both ports writing and reading at 64-byte blocks need 133.2 M output beats/s of 133.3 M, before status and register traffic
      - Trailers count as payload, contiguous descriptors merge, status records go out for failed exchanges only by default. Both bus and port figures are external, so both are kept and the arithmetic is recorded in the specification. A shortfall is a known issue with its measured figure
-     - ``r1_rate_64``, ``r1_rate_128`` (long runs at cf41f65: miss, 132 and 237 MB/s in per port, output bus 22 % and 41 % loaded; the read scheduler and the open engine limit them); ``rate_4k_contiguous`` (483 to 493 MB/s on all four streams, output bus 92.7 %)
+     - ``r1_rate_128`` (long run at 255509c: passes, 480 to 482 MB/s in and 466 to 468 MB/s out per port, output bus 84.6 %); ``r1_rate_64`` (misses: 419 and 426 MB/s in, 303 and 307 MB/s out, output bus 69.5 %; one-block and short-exchange costs in the open and the walker lanes limit it, listed); ``rate_4k_contiguous`` (461 to 493 MB/s on all four streams, output bus 97.4 %)
    * - R2
      - serious
      - Port B's stalled transmitter fills the read staging, the single flow-control pin stops the input bus and port A's reads stop with it. Stale responses after an abort reach a reopened tag with fresh CRCs
@@ -41,7 +41,7 @@ The plan was reviewed before design work by working concrete cases through it: r
      - serious
      - Without start offsets, an out-of-order frame in a 124-descriptor list needs 123 steps; short reversed frames need 118 % of a lane
      - Descriptors' start offsets are rebuilt on load, each list has a chunk index, a miss costs a bounded number of probes, each port has four lanes
-     - ``r6_short_reversed`` (long run at cf41f65: the links deliver 421 MB/s of frames, but 346 MB/s of data is written against 391; the write stream's front end limits it); walker unit tests
+     - ``r6_short_reversed`` (long run at 255509c: the links deliver 466 MB/s of payload, their limit, and 383.7 MB/s of data is written against the scenario's 391, which counts 160-byte data frames alone while the scenario's command blocks take 11 % of the link; listed); walker unit tests
    * - R7
      - serious
      - Resetting only the rx domain of a stopped port corrupts the FIFO pointers, releases a cut frame's writes after relock and makes the ACK toggle see a false event
@@ -66,7 +66,7 @@ The plan was reviewed before design work by working concrete cases through it: r
      - minor
      - Reading 1,024 uncached contexts for the abort takes 65 us
      - Aborts scan the on-chip open-exchange bitmap and post one-beat status records, with no SRAM read
-     - ``r11_clock_loss_2048`` (the last of 2,048 records left 54.3 us after the clock stopped at 4ada747; at cf41f65 the scenario fails because the background release of the 2,048 exchanges is not finished 600 us after the relock, listed)
+     - ``r11_clock_loss_2048`` (the last of 2,048 records left 54.3 us after the clock stopped at 4ada747; at 255509c it passes, and the background release frees every context and chunk 207.9 us after the port's release, against the specification's 1 ms)
    * - S1
      - serious
      - The cache holds the output bus off while port A's clock stops. The port reset clears staged writes that a good verdict had released and whose response had already gone out, so the host has good status for data that never reaches the cache
@@ -80,8 +80,8 @@ The plan was reviewed before design work by working concrete cases through it: r
    * - S3
      - serious
      - A read's last data frame is corrupted and replayed, while its response on the priority channel arrives intact, so the front end completes the I/O without the last 1,024 bytes
-     - The response carries the bulk sequence number of the exchange's last data frame, and the front end holds the response until it has accepted that frame
-     - link model (property checked); ``read_last_frame_corrupted`` (passes at the top level)
+     - The response carries the bulk sequence number of the exchange's last data frame, and the front end holds the response until it has accepted that frame. An aborted or failed read's response names its last frame too: the read stream answers every stop, and reports every failure, with that number
+     - link model (property checked); ``read_last_frame_corrupted``, ``read_abort_names_frame`` and ``read_parity_error`` (pass at the top level at 255509c); streams testbench, a stop while a frame of the exchange moves on ``tx_bulk`` (passes)
    * - S4
      - serious
      - A response waiting in the priority queue is lost when the port clock stops, and the abort reports only open exchanges, so an exchange gets no outcome or a wrong one
@@ -96,22 +96,22 @@ The plan was reviewed before design work by working concrete cases through it: r
      - serious
      - With 4,096 open exchanges of 16 64-byte blocks, 3-word descriptors and 8-word context moves need 157 M SRAM accesses/s of 125 M
      - Two-word descriptors with start offsets and command indexes rebuilt from the chunk index on load, and contexts of two items moved as four words, come to 120.9 M (96.7 %)
-     - specification, SRAM bandwidth; ``sram_corner`` (long run at cf41f65: 52.1 M accesses/s at 175 MB/s per port, so the corner's full rate is not reached and the 125 M bound is not yet measured)
+     - specification, SRAM bandwidth; ``sram_corner`` (long run at 255509c: 72.8 M accesses/s counted at 364 to 367 MB/s in and 338 to 346 MB/s out per port, so the corner's full rate is not reached and the 125 M bound is not measured at it; listed)
    * - S7
      - serious
      - The cache holds ``beo_stop`` for 25 us, which the interface allows, or takes longer than 12 us for one read. Reads queued behind the stop pass the 39.8 us timeout, their exchanges fail with ``GAP`` and the data arrives as stale
      - The read timers count only while the output bus is not stopped. The interface states an assumed 10 us maximum cache response time, and the timeout (45.5 to 57.2 us) is derived from it with the output order and input bus ahead (36 us)
-     - back-end testbench, a read behind a 60 us ``beo_stop`` completes and a held read times out after 55.5 us (pass)
+     - back-end testbench, a read behind a 60 us ``beo_stop`` completes and a held read times out after 52.3 us (pass); ``s7_reads_behind_stop`` (passes at the top level at 255509c)
    * - S8
      - serious
      - A timed-out entry is freed and reused, the tag is reopened eight times so the 3-bit generation wraps, and the late response matches the new reservation. Wrong data goes out with a freshly generated good CRC
      - A timed-out entry is quarantined at the receiver. It is freed only by the late response itself, which is discarded, or by a port reset. A lost response holds its entry until the port resets (listed)
-     - back-end testbench, late response releases the entry, then the entry is reused (pass); streams testbench, the model fails any request into an entry not yet released (pass)
+     - back-end testbench, late response releases the entry, then the entry is reused (pass); streams testbench, the model fails any request into an entry not yet released (pass); ``read_response_lost`` and ``read_tag_parity`` (pass at the top level at 255509c, late responses counted as stale)
    * - S9
      - medium
      - Both ports write and read scattered 64-byte blocks at line rate. Two coinciding 2,048-byte write verdicts put 542 beats ahead of the next read request, the round trip grows to 6.4 us, and 32 entries carry only 320 MB/s
-     - None in this change: no tag bit is free without shortening the request length, which would raise the output load (S11). Listed as a known issue with this arithmetic. The ring, at 431 of 512 beats for the rate the entries allow, is not the limit
-     - ``r1_rate_64`` (long run, not yet run); the streams testbench has one port and no output order
+     - None in this change: no tag bit is free without shortening the request length, which would raise the output load (S11). Listed as a known issue with this arithmetic. The staging, four slots of 1,024 bytes that each gather up to 15 blocks, is not the limit
+     - ``r1_rate_64`` (long run at 255509c: reads leave at 303 and 307 MB/s per port, limited elsewhere before the entries; listed); the streams testbench has one port and no output order
    * - S10
      - medium
      - A stop arrives while the exchange's frame waits for the link, which is replaying or has no credit. The stop answer waits for that frame's sequence number, and every later stop and response of the port waits behind it
@@ -121,9 +121,9 @@ The plan was reviewed before design work by working concrete cases through it: r
      - medium
      - Both ports write 64-byte blocks at line rate and read contiguous data. Requests of at most 128 B put 7.0 M request beats/s on the output bus instead of 0.9 M, 127.0 M beats/s in all, above the 128-byte row of R1
      - Stated in the back-end note's bus budget: 95.3 % of the output bus, 6.3 M beats/s left for status records and replies. The worst case over all loads stays R1's 133.2 M (64-byte writes and scattered 64-byte reads)
-     - ``r1_rate_64``, ``r1_rate_128`` (long runs, not yet run)
+     - ``r1_rate_128`` (long run at 255509c: output bus 84.6 %, 7.0 M read request beats/s); ``r1_rate_64`` (69.5 %)
 
-Rows S7 to S11 are the review of the read staging change with 32 read entries per port, the read timeout and the stop answer, made before its first RTL. That first build (commits ``d5c84a1`` and ``6f319e9``, with a 4 KB staging ring) passed its unit testbenches, but the image took 84,241 logic cells of the device's 83,640, so it was taken out again before the third full-size run. The interface of the change is in the interface specification again, and the rows apply to every implementation of it. Their test results are those of the first build until the tests are run on the present design.
+Rows S7 to S11 are the review of the read staging change with 32 read entries per port, the read timeout and the stop answer, made before its first RTL. That first build (commits ``d5c84a1`` and ``6f319e9``, with a 4 KB staging ring) passed its unit testbenches, but the image took 84,241 logic cells of the device's 83,640, so it was taken out again before the third full-size run. The interface of the change is in the interface specification again, and the rows apply to every implementation of it. The present design gathers the requests into the four 1,024-byte slots instead of a ring (port streams note, Read stream), and the test results above are those of this design at 255509c.
 
 Open engine of the command unit
 -------------------------------
