@@ -378,6 +378,49 @@ Results at cf41f65 (the register stages, the open engine beside the parse, the w
      - inbound 175.0 / 169.7 MB/s, outbound 163.7 / 154.2 MB/s; SRAM 52.1 M accesses/s, 41.7 % of its cycles; no functional error
      - fails on rate
 
+Results at 255509c (the read entries with the read timeout and the stop answer, the scheduler's descriptor prefetch, the write stream's earlier maps, the context unit's close without a fill, the walker's parked misses and line hand, and the tracker's early control acceptance). Port A / port B, wall times from one ``make test-top-long``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Run
+     - Figures
+     - Result
+   * - ``r1_rate_64``
+     - inbound 418.8 / 426.0 MB/s, outbound 303.2 / 307.0 MB/s; output bus 69.5 % (83.9 M write beats/s, 8.9 M read request beats/s), input bus 59.8 %
+     - fails
+   * - ``r1_rate_128``
+     - inbound 479.9 / 481.6 MB/s, outbound 465.9 / 468.1 MB/s; output bus 84.6 % (105.8 M write beats/s, 7.0 M read request beats/s), input bus 89.2 %
+     - passes
+   * - ``rate_4k_contiguous``
+     - inbound 493.0 / 493.0 MB/s, outbound 460.9 / 460.9 MB/s; output bus 97.4 %, input bus 90.8 %
+     - passes
+   * - ``r6_short_reversed``
+     - data 383.7 / 383.7 MB/s against 391.3; inbound payload 466.0 / 466.0 MB/s, the link's limit
+     - fails on data
+   * - ``read_scattered_64``
+     - outbound 446.5 / 446.5 MB/s
+     - fails
+   * - ``small_io_rate``
+     - 2.232 / 2.285 M exchanges/s; worst response 33.4 / 29.7 us after its last byte
+     - fails
+   * - ``small_io_writes``
+     - 2.989 / 2.902 M writes/s; worst response 15.8 / 17.5 us
+     - fails
+   * - ``sram_corner``
+     - inbound 367.4 / 363.6 MB/s, outbound 346.4 / 338.4 MB/s; SRAM 72.8 M accesses/s, 58.3 % of its cycles; no functional error
+     - fails on rate
+
+The causes at 255509c, from the handshake profile of port A and the notes of the units:
+
+- ``read_scattered_64``: the read sender waits about four cycles for each block's trailer from the read CRC, so a 64-byte block takes 12.7 cycles against the 12.6 needed. The scheduler keeps up to three descriptor lookups ahead and is no longer the limit.
+- ``r6_short_reversed``: the inbound link is full. Each group of two exchanges sends 16 frames of 160 data bytes, 2 of 80 and two command blocks, 3,544 link bytes for 2,720 data bytes, so the link carries at most 383.7 MB/s of data in this mix. The scenario's minimum counts the data frames alone.
+- ``small_io_rate`` (38.6 core cycles an exchange against 23.4): 29 % of the list chunks find no room in their lane (``lane_fill`` 1,706 of 2,400 list items), so the walker misses on them (walker park states 35 to 38 %, chunk reader in ``FILL`` 30 %). The read scheduler then waits about 50 cycles for each one-block read's descriptor (``DESC`` 61 %) and the open waits for the read start (``read_start`` stalled 37 %). The close waits for its neighbours 54 % of the time, because a lane drop waits while a request of that walker is parked. The run was 2.7 M/s at cf41f65, before the walker parked its misses.
+- ``small_io_writes``: the tracker no longer holds the open (``tracker.control`` stalled 7 %). The write stream's context read, which waits behind lane misses and chunk-reader fills at this rate, is next.
+- ``sram_corner``: every 544-byte frame meets a cold lane line and waits a chunk miss, two dependent SRAM round trips, and a context fill, and the write stream maps one frame at a time.
+- ``r1_rate_64``: both ports' command blocks, 64-byte data frames and read frames at once; it carries the costs of the runs above together.
+
 With the 32-entry read staging (at a3d578f, before it was taken out) ``r1_rate_64`` reached 326 / 322 MB/s in and 250 / 247 MB/s out, ``r1_rate_128`` 480 / 482 in and 440 / 443 out (output bus 84.3 %), and ``read_scattered_64`` 270 MB/s per port, which shows how much of the R1 shortfall is the read scheduler's.
 
 The 4 KB run shows that the testbench and the design carry both directions of both ports at full rate when blocks are large, so the shortfalls at 64 and 128 bytes are per-block and per-exchange costs in the design. At 64-byte blocks the design writes about 1.7 M and reads about 2.2 M blocks/s per port, against the 6.62 M of the specification's bus arithmetic. That arithmetic takes 450 MB/s of write data on each port, which the link can't carry together with the command blocks: in ``r1_rate_64`` the write data is 75 % of the inbound payload, because the reads' command blocks travel inbound as well. With this mix, a run at the full payload rate would load the output bus to about 78 % (89 M write beats, 13 M read request beats and about 1 M split headers per second), not 99.9 %.
