@@ -378,7 +378,7 @@ Results at cf41f65 (the register stages, the open engine beside the parse, the w
      - inbound 175.0 / 169.7 MB/s, outbound 163.7 / 154.2 MB/s; SRAM 52.1 M accesses/s, 41.7 % of its cycles; no functional error
      - fails on rate
 
-Results at 255509c (the read entries with the read timeout and the stop answer, the scheduler's descriptor prefetch, the write stream's earlier maps, the context unit's close without a fill, the walker's parked misses and line hand, and the tracker's early control acceptance). Port A / port B, wall times from one ``make test-top-long``:
+Results at 255509c (the read entries with the read timeout and the stop answer, the scheduler's descriptor prefetch, the write stream's earlier maps, the context unit's close without a fill, the walker's parked misses and line hand, and the tracker's early control acceptance). Port A / port B, from one ``make test-top-long`` with ``TOP_SEED=1``:
 
 .. list-table::
    :header-rows: 1
