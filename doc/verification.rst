@@ -502,6 +502,44 @@ Coverage
 
 ``test-top-coverage`` builds the adapter with ``--coverage-line``, runs the smoke and full scenarios, merges the coverage files with ``verilator_coverage`` and reports lines hit per module and per ``rtl/`` folder. It fails below 90 % and when any scenario leaves no coverage file. The uncovered lines are listed in ``build/top/cov/uncovered.txt``.
 
+At commit 255509c the 47 smoke and full scenarios hit 7,086 of 7,382 lines, 96.0 %, and every scenario passes on the coverage build too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Lines
+     - Hit
+   * - ``rtl/backend``
+     - 766
+     - 99.3 %
+   * - ``rtl/cmd``
+     - 1,172
+     - 96.5 %
+   * - ``rtl/crc``
+     - 672
+     - 95.1 %
+   * - ``rtl/ctx``
+     - 732
+     - 93.9 %
+   * - ``rtl/io``
+     - 371
+     - 97.0 %
+   * - ``rtl/link``
+     - 777
+     - 97.0 %
+   * - ``rtl/stream``
+     - 1,607
+     - 98.1 %
+   * - ``rtl/top``
+     - 50
+     - 100.0 %
+   * - ``rtl/walker``
+     - 1,235
+     - 91.3 %
+
+The lowest file is the chunk reader (80.3 %): its bad-chunk and port-reset branches are reached only by the context unit's own testbench. The earlier measurement follows.
+
 With the RTL at 0c6d0d1 and the 46 smoke and full scenarios of this note (4 minutes with ``TOP_JOBS=3``), 5,681 of 5,947 lines are hit, 95.5 %:
 
 .. list-table::
