@@ -538,7 +538,7 @@ At commit 255509c the 47 smoke and full scenarios hit 7,086 of 7,382 lines, 96.0
      - 1,235
      - 91.3 %
 
-The lowest file is the chunk reader (80.3 %): its bad-chunk and port-reset branches are reached only by the context unit's own testbench. The earlier measurement follows.
+The lowest file is the chunk reader (80.3 %). Its 25 lines not hit are the port-reset drain and the bad-chunk branch, which no top-level scenario reaches. The earlier measurement follows.
 
 With the RTL at 0c6d0d1 and the 46 smoke and full scenarios of this note (4 minutes with ``TOP_JOBS=3``), 5,681 of 5,947 lines are hit, 95.5 %:
 
