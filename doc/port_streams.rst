@@ -477,6 +477,13 @@ We measured the prefetch and the per-entry command against base commit f06d0e1, 
      - 7
      - 111.4 MHz, read stream
      - 110.6 MHz, dispatch
+   * - 255509c (the prefetch with the two read-path fixes of 429639a)
+     - 
+     - 
+     - 
+     - 
+     - 112.1 MHz
+     - 115.5 MHz
 
 The prefetch adds 27 flip-flops with the registered merge decision, and the commands of the read entries add 36 (the slots' gap commands and the run's command) and 4 distributed RAMs. The cell counts moved by up to 75 between logically equal versions of the read stream on the way, so the difference of 75 cells is only good to that margin.
 
