@@ -112,7 +112,7 @@ The committed seed is 1, which meets every check. Of the other seeds, 2, 3, 4 me
 
 This is the fifth full-size run, made with the release flow on commit ``255509c``, the commit that closes the line-rate and function work. Against the fourth run it adds the read scheduler's descriptor prefetch, the two read-path fixes of ``429639a`` and the back-end read slots' registered reservation choice, which took the fourth run's worst core path (from the read slots' port reset through the event decode and the per-entry flags into the clear of ``reserve_data``) out of the list. The image is 80,000 logic cells (95.7 %) and 186 block RAMs.
 
-Every seed meets every clock, and every bitstream packs. The core reaches 98.63, 95.88, 94.89 and 100.12 MHz on seeds 1 to 4 against 90, 5 to 11 % in hand, where the fourth run had only seed 1 above 90 MHz. The receive clocks reach 146.1 to 157.8 MHz against 125, and every other clock is at least 15 % above its target.
+Every seed meets every clock, and every bitstream packs. The core reaches 98.63, 95.88, 94.89 and 100.12 MHz on seeds 1 to 4 against 90, 5 to 11 % in hand, where the fourth run had only seed 1 above 90 MHz. The receive clocks reach 146.1 to 157.8 MHz against 125, and every clock is at least 9 % above its target (the input bus clock at 146.0 MHz on seed 3 is the closest).
 
 With the back-end path gone, the core's worst paths on seeds 1 and 2 end at port B's ``link_active`` crossing register, from a walker line register on seed 1 and from the register unit's port enable on seed 2, about 2.2 to 2.5 ns of logic and 7.9 ns of routing across the two regions. They are the next candidates for a register stage.
 
