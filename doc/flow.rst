@@ -116,7 +116,16 @@ without, and only the floorplanned seed finished routing, in 43 minutes; the
 seeds without regions were still far from a legal route after 52 and 60
 minutes. The record's picture shows the split. In the third run
 (``runs/2026-12-21-third-full``), the first of the release flow, seeds 1 and 3
-met every clock with the floorplan.
+met every clock with the floorplan. The fourth run (``runs/2026-12-21-fourth-full``)
+put the core's worst path into the back-end's read slots, which sit between the
+regions. After that path was registered, every seed of the fifth run
+(``runs/2026-12-21-fifth-full``, 95.7 % of the logic cells) met every clock, the
+core at 94.9 to 100.1 MHz, and each seed routed in about 70 minutes with four
+seeds side by side.
+
+A first grade-7 run (``runs/2026-12-21-grade7-explore``) took the fifth run's
+netlist with ``--speed 7`` and ``--timing-allow-fail`` on two seeds. Only the
+core missed, at 87.3 and 81.4 MHz against 90.
 
 The walkers' block RAMs and the context unit are not placed by hand. The
 device's EBR rows span its whole width, so each region holds enough of them.

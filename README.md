@@ -49,22 +49,19 @@ Figures name the commit or run that made them. The unit notes, `doc/verification
 
 Met:
 
-- Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S11 and the open engine's rows O1 to O9 (S7 to S11 belong to a read staging change that was taken out again, see below).
+- Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S11 and the open engine's rows O1 to O9, each with its fix and its test's result at commit 255509c where one was run.
 - Pin plan of 292 pins on CABGA756 sites, checked against the Trellis database by `make check-pins`, which rejects four bad LPFs.
-- Both protocol models run clean: link replay and credits (1.85 M states), context cache pipeline cut down to 3 contexts and 2 slots (0.95 M states). Their counterexamples are directed tests. The context unit's new request registers are not in the model.
+- Both protocol models run clean: link replay and credits (1.85 M states), and the context cache pipeline cut down to 3 contexts and 2 slots, now with the close that writes an uncached context without a fill (784,751 states). Their counterexamples are directed tests. The context unit's request registers are not in the model.
 - Every unit is written at full width and size and passes its own testbench, each seen to fail on its planted faults.
-- The top-level testbench passes `smoke_mixed` (CI) against the reference model. Of the 46 scenarios of `make test-top`, 41 pass at commit f4cafca, among them the review findings R2, R3, R4, R5, R7 and R8, `gap_frames`, every reset alone (each port's clock and enable, each PLL's lock, the reset pin) and the stop of the cache chip's clock, the register map, the error log past 16 entries, both ports' supervisor states and item 1's exact covered count after a reopen. The testbench checks at the pins that no port accepts a transfer while the logic behind it is in reset.
-- Line coverage of the RTL by the smoke and full scenarios is 95.8 % (`make test-top-coverage`, commit 5314a27), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 90.8 %).
-- Rate runs (`make test-top-long`, commit cf41f65): with 4 KB blocks all four streams reach 483 to 493 MB/s against 450 and the output bus carries 92.7 %; in `r6_short_reversed` the links deliver 421 MB/s of frames (needed 420.7).
-- Loss of each PLL's lock and of the cache chip's clock is detected, counted and shown in `CLOCK_STATE`, `PLL_LOSSES` and `BEI_CLOCK_LOSSES`, as the specification's reset table says.
-- A port in reset sends training sequences with `NOLOCK`; `PORT_STATE` follows the link state machine.
-- Context item 1 holds the bytes covered in order from offset 0 also when frames arrive out of order (streams testbench), and the open writes items 0 and 1 together.
-- The second full-size run (`runs/2026-12-21-second-full`, a snapshot of the unit work) showed the two-region floorplan: its seed routed with every clock met except the core (87.4 MHz against 90) and the receive clocks (117.4 and 121.1 against 125). The floorplan is now part of the flow.
-- The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan and floorplan, and meets every clock on the committed seed 1 and on seed 3 of four (`runs/2026-12-21-third-full`, commit 72a5d97, the release flow without `--timing-allow-fail`): the core at 90.93 and 91.34 MHz against 90, and every other clock at least 23 % above its target on those seeds. Both bitstreams pack.
-- Whole-design synthesis and packing complete in CI. A dry run of `.ci/run` on a clean clone with an empty HOME took 11.7 minutes (commit 847c360).
-- The four-state run of the whole design in Icarus (`make test-top-xcheck`) builds and shows no unknown control output after either of two resets, and the reset-time values of `beo_valid`, `bei_stop` and the SRAM select hold (commit 6df91b9); CI runs it with its planted unknown.
+- The top-level testbench passes all 47 smoke and full scenarios against the reference model at commit 255509c (`make test-top`; `smoke_mixed` runs in CI). Among them are the review findings R2 to R5, R7, R8 and R11, the review cases S1 to S5, S7, S8 and S10, every reset alone in mid-traffic (each port's clock and enable, each PLL's lock, the reset pin, the cache chip's clock), the read timeout with its quarantine (`read_response_lost`, `read_tag_parity`, `s7_reads_behind_stop`), the last frame named by a stopped or failed read (`read_abort_names_frame`, `read_parity_error`), `gap_frames`, the register map, the error log past 16 entries, both ports' supervisor states, item 1's exact covered count after a reopen, and the background release after a clock loss within the specification's 1 ms (207.9 us in `r11_clock_loss_2048`). The testbench checks at the pins that no port accepts a transfer while the logic behind it is in reset.
+- Loss of each PLL's lock and of the cache chip's clock is detected, counted and shown in `CLOCK_STATE`, `PLL_LOSSES` and `BEI_CLOCK_LOSSES`, as the specification's reset table says. A port in reset sends training sequences with `NOLOCK`, and `PORT_STATE` follows the link state machine.
+- Rate runs at commit 255509c (`make test-top-long`): `r1_rate_128` carries 480 to 482 MB/s into and 466 to 468 MB/s out of each port with the output bus at 84.6 %, and `rate_4k_contiguous` 461 to 493 MB/s on all four streams with the output bus at 97.4 %.
+- Line coverage of the RTL by the smoke and full scenarios is 96.0 % at commit 255509c (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 91.3 %).
+- The four-state run of the whole design in Icarus (`make test-top-xcheck`) builds and shows no unknown control output after either of two resets (commit 6df91b9); CI runs it with its planted unknown.
+- The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan and floorplan, with the release flow (no `--timing-allow-fail`): in the fifth full-size run (`runs/2026-12-21-fifth-full`, commit 255509c) every one of four seeds meets every clock, the core at 98.63, 95.88, 94.89 and 100.12 MHz against 90 and every other clock at least 9 % above its target, and every bitstream packs. The committed seed is 1.
+- Whole-design synthesis and packing complete in CI. A dry run of `.ci/run` on a clean clone with an empty HOME took CI_MINUTES minutes (commit 4310954).
 - All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
-- Out of context on grade 8 (the goal is a third above each clock: 120 MHz core, 167 link and SRAM sides, 178 back-end), on seeds 1 and 2: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz; receive alignment 177.0/176.3; context unit core side 128.5/123.5 and SRAM side 213.0/216.0; write tracker 128.8/129.1 and read CRC 135.7/128.0; back-end 137.5 (core), 195.3 (beo) and 181.7 (bei) at the lower seed before the read entries went in (see known issues); register unit 149.8. These figures come from each unit's own note and the commit it names.
+- Out of context on grade 8 (the goal is a third above each clock: 120 MHz core, 167 link and SRAM sides, 178 back-end), on seeds 1 and 2: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz; receive alignment 177.0/176.3; context unit core side 131.5/135.0 and SRAM side 211.6/214.2; write tracker 128.8/129.1 and read CRC 135.7/128.0; back-end core side 146.5/140.0 and beo side 191.5/190.6; register unit 149.8. These figures come from each unit's own note and the commit it names.
 
 Open: everything in the known-issues list below.
 
@@ -72,19 +69,20 @@ Open: everything in the known-issues list below.
 
 | Issue | Reason |
 |---|---|
-| Seeds 2 and 4 of the third full-size run miss the core clock (85.36 and 89.62 MHz against 90); hold is not reported by nextpnr for ECP5, so the release criterion is met for setup only, on seeds 1 and 3 | on every seed the core's worst path started at a port's read stream start and ran through its slot and sender logic, about ten levels and 80 % routing; the start now enters a queue of registers, and no full-size run has been made since |
-| The design takes 79,334 logic cells of 83,640 (94.9 %) after packing (commit cf41f65), against the requirements' estimate of 48,000 LUTs and a plan of 63,000 | every unit is above its estimate; the register stages at unit boundaries, the faster open engine, the tracker's parallel record compare and the walker's set tracking added about as much as the moves into block RAM saved (table in the microarchitecture note) |
-| The read staging with 32 read entries per port, the read timeout and the stop answer grow the whole image from 79,294 to 79,748 logic cells of 83,640 (95.3 %, 227 more per port) and from 176 to 186 EBR (base 8e6cf3b and that commit with the changes of the port streams and back-end notes, `make synth-pack`); out of context `port_streams` is 97 logic cells smaller and `backend_unit` 784 larger (both ports) | the back-end's per-entry state, cancels and timers, the receiver's 64-entry table and the header queue; the read stream paid for its own part by moving its tables into block RAM |
-| The read timeout is stamped when the receiver acknowledges a reservation, a few cycles before its header enters the output order; a header held behind a full output order starts its timeout early by that wait | the header queue's placement would need a second write port on the entry flags |
-| Scattered 64-byte reads at the top level (`read_scattered_64`) reach 446.5 MB/s per port against 450 (base f06d0e1 with the descriptor prefetch of the port streams note) | the read sender waits about four cycles for each block's trailer from the read CRC (29.6 % of the window on port A), so a 64-byte block takes 12.7 cycles against the 12.6 needed; two, three and four lookups ahead give the same figure |
-| The rate runs miss (cf41f65): `r1_rate_64` 132 MB/s in and 125 out per port (output bus 22 %), `r1_rate_128` 237 and 204 (41 %), `r6_short_reversed` 383.7 MB/s of data against 391 (31359d0 with the write stream changes of the port streams note, Short frames) | the read scheduler holds each read start for about 48 cycles (two walker lookups and the back end's reservation round trip), the open engine waits for it, and the inbound link then stalls; in `r6_short_reversed` the inbound link is full, because its command blocks take 11 % of it while its minimum counts 160-byte data frames alone, and the link carries at most 383.7 MB/s of data in that mix (arithmetic) |
-| `sram_corner` misses 450 MB/s: 283.7 and 272.3 MB/s in and out on port A, 291.3 and 283.5 on port B, at 56.5 M SRAM accesses/s (base 31359d0 with the walker's line hand fix and parked requests; 175 and 164 MB/s at 31359d0), so the 125 M bound is not reached | every 544-byte data frame meets a cold lane line, and the write stream maps one frame at a time, so each frame waits a whole chunk miss (about 75 cycles, two dependent SRAM round trips) and a context fill; the read scheduler sends one `next` at a time and waits about 23 cycles for each; the command unit's lane choice puts all busy exchanges of this run on lane 0, so one walker carries the port |
-| One-block exchanges complete at 2.77 M/s per port (`small_io_rate`, 31359d0 with the changes of the context cache note; 2.7 M/s at cf41f65) against 3.85 M/s, and responses leave up to 20.2 us after their last byte against 4 us; writes alone reach 3.14 and 3.08 M/s against 3.71 (`small_io_writes`, c8337f6 with the tracker's control changes), with responses up to 13.8 us late | the open waits for the read stream to take each read start, and a write's data frame waits for the verdict of the block ahead of it; with a deep start queue in a scratch copy and the shorter context misses (31359d0 with the changes of the context cache note), one-block writes alone took 32.1 cycles each, because the tracker acknowledged an open only when done. The tracker now accepts an open at once (Block CRC units, "Open and abort at the one-block rate"), and writes take 28.6 cycles. The next limit is the write stream's context read, which waits behind lane misses and chunk-reader fills at that rate; the write stream's context stage keeps one read open, which would allow about 27 cycles an exchange against 23.4 |
-| Out of context, units short of a third above their clock: port streams 111.4/110.6 MHz (seeds 1/2, base f06d0e1 with the descriptor prefetch; the worst path of seed 1 is in the read stream's count checks, that of seed 2 in the dispatch) and walker port 108.4/107.3 MHz against 120 (113.6/109.8 at 31359d0, before the line hand fix and the parked requests), and the command unit at 118.98 MHz on seed 2; the back-end misses its bei target with the read entries, 160.7/170.0 MHz against 178, and on seed 1 its core (119.6) and beo (176.9) targets by less than 1 % | the write stream's queue into its data memory output, the walker's loop state into its search-store address and the command unit's table arbiter into the response queue are mostly routing; the back-end receiver's header decode, with its 64-entry table and entry states, is nine LUT levels into the staging write enable |
+| Hold, the clock-domain crossings and the I/O timing are not checked in the routed design, so the fifth run meets the release criterion for setup only; pin timing is budgeted on paper with assumed figures | nextpnr 0.11.1 reports no hold for ECP5 and times each clock alone; the record lists the longest path between each pair of clocks as a first bound, compared with nothing |
+| The design takes 80,000 logic cells of 83,640 (95.7 %) and 186 of 208 EBR after packing (commit 255509c), against the requirements' estimate of 48,000 LUTs and 146 EBR and a plan of 63,000 cells | every unit but the context unit is above its estimate; the register stages at unit boundaries, the faster open engine, the tracker's parallel record compare, the walker's set tracking and the back-end's per-entry read state added about as much as the moves into block RAM saved (table in the microarchitecture note) |
+| `read_scattered_64` reaches 446.5 MB/s per port against 450 (commit 255509c) | the read sender waits about four cycles for each block's trailer from the read CRC, so a 64-byte block takes 12.7 cycles against the 12.6 needed; the scheduler's three lookups ahead are not the limit |
+| `r1_rate_64` misses: 419 and 426 MB/s in, 303 and 307 MB/s out per port, output bus 69.5 % (commit 255509c) | it carries the per-block and per-exchange costs listed in the rows below at once; the 64-byte rate is not reached on any one of the paths it uses |
+| `r6_short_reversed` writes 383.7 MB/s of data per port against the scenario's 391.3 (commit 255509c) | the inbound link is full (466 MB/s of payload): with the scenario's command blocks and 80-byte tail frames, 2,720 of every 3,544 link bytes are data, so the link carries at most 383.7 MB/s of data, while the minimum assumes 160-byte data frames alone; the write stream keeps up with the link |
+| `sram_corner` misses 450 MB/s: 364 to 367 MB/s in and 338 to 346 MB/s out per port at 72.8 M SRAM accesses/s (commit 255509c), so the 125 M bound is not measured at the corner's full rate | every 544-byte data frame meets a cold lane line and waits a chunk miss (two dependent SRAM round trips, about 75 cycles) and a context fill, and the write stream maps one frame at a time |
+| One-block exchanges complete at 2.23 and 2.29 M/s per port (`small_io_rate`, commit 255509c) against 3.85 M/s, with responses up to 33.4 us after their last byte against 4 us; writes alone reach 2.99 and 2.90 M/s against 3.71, with responses up to 17.5 us late (`small_io_writes`). `small_io_rate` was 2.7 M/s at cf41f65 | 29 % of the list chunks find no room in their lane, so the walker misses on them; each one-block read then waits about 50 cycles for its descriptor, the open waits for the read start, and the close waits for its lane drop, which waits while a request of that walker is parked on a miss (a change that doubled the SRAM corner's rate); the write stream's context read is the next limit for writes |
+| Out of context, units short of a third above their clock: port streams 112.1/115.5 MHz (seeds 1/2, commit 255509c), walker port 108.4/107.3 MHz against 120, the command unit at 118.98 MHz on seed 2, and the back-end's bei side at 175.2 MHz on seed 1 against 178 | the read stream's count checks and the dispatch, the walker's loop state into its search-store address and the command unit's table arbiter into the response queue are mostly routing; the back-end receiver's header decode is seven to nine LUT levels into the staging write enable |
+| The read timeout is stamped when the receiver acknowledges a reservation, which the interface specification calls its placement; a header then held behind a full output order starts its timeout early by that wait | stamping at the header's entry into the output order would need a second write port on the entry flags |
+| A cancel for a read entry whose reservation is not yet acknowledged is dropped, so that entry finishes with its normal response and is not counted as stale | the cancel is sent only for entries the receiver holds |
+| The two read-path bugs fixed in 429639a (a dropped cancel overwriting a waiting reservation, a dead read slot revived by a new exchange on its table index) are shown only by the top-level `read_parity_error` on seeds 1 and 3 | no back-end or streams testbench case reaches either order of events yet |
+| The back-end testbench's check that a read request never passes released writes in the output order was seen to fail on a read-first copy of the RTL only once, by hand | the case is kept as a scenario of the testbench, but not as a planted fault |
+| The write tracker can send an event for a context after it has accepted that context's abort, when a commit of the context was already running | the control is now accepted into a register at once; a frame of an exchange whose response was acknowledged is not expected, and the command unit's guard against late tracker events is not proven for a reopened tag |
 | The context cache keeps no SEC-DED on chip | the read response and the victim write-back would each need a decode; by our count of the pipeline that costs every read hit a cycle; not attempted |
 | While the cache chip's clock is stopped, a read exchange whose next request was not yet sent ends only when the clock returns | each request needs the input side's acknowledgement of its reservation; nothing fails those exchanges early |
 | The write stream's fragment search can hold its commits for up to about 370 cycles in the worst arrival order | three-cycle probes over candidates filtered by four tag bits; not measured in a testbench run |
-| The interface specification still says a reused tag is held at most 1 us, does not say that `RESOURCE` can be returned while the other port's block in flight holds one chunk, and does not say how the cache chip learns of an adapter reset caused by a PLL or the input bus watchdog | the command unit now holds such a block up to about 5 us; a reset can cut a message on the output bus, which the testbench accepts as cut |
-| Pin timing is budgeted on paper with assumed figures; no crossing is bounded in a routed design; hold is not reported by nextpnr for ECP5 | nextpnr times each clock alone |
-| Only one seed was used for the out-of-context timing of the port streams | time |
-| The grade-7 image is not started | the grade-8 image is not released: its rates, the read timeout and hold are open |
+| The grade-7 image misses the core clock: 87.27 and 81.39 MHz against 90 in a first exploratory run of two seeds on the fifth run's netlist (`runs/2026-12-21-grade7-explore`); every other clock meets its target | the grade-8 image has 5 to 11 % in hand on the core, less than grade 7 takes away; its worst paths (the read stream's count checks, the cross-region paths into port B's link) need another register stage, not attempted |
