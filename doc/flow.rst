@@ -120,7 +120,7 @@ met every clock with the floorplan. The fourth run (``runs/2026-12-21-fourth-ful
 put the core's worst path into the back-end's read slots, which sit between the
 regions. After that path was registered, every seed of the fifth run
 (``runs/2026-12-21-fifth-full``, 95.7 % of the logic cells) met every clock, the
-core at 94.9 to 100.1 MHz, and each seed routed in about 70 minutes with four
+core at 94.9 to 100.1 MHz, and each seed placed and routed in 47 to 63 minutes with four
 seeds side by side.
 
 A first grade-7 run (``runs/2026-12-21-grade7-explore``) took the fifth run's
