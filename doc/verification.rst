@@ -419,7 +419,7 @@ The causes at 255509c, from the handshake profile of port A and the notes of the
 - ``small_io_rate`` (38.6 core cycles an exchange against 23.4): 29 % of the list chunks find no room in their lane (``lane_fill`` 1,706 of 2,400 list items), so the walker misses on them (walker park states 35 to 38 %, chunk reader in ``FILL`` 30 %). The read scheduler then waits about 50 cycles for each one-block read's descriptor (``DESC`` 61 %) and the open waits for the read start (``read_start`` stalled 37 %). The close waits for its neighbours 54 % of the time, because a lane drop waits while a request of that walker is parked. The run was 2.7 M/s at cf41f65, before the walker parked its misses.
 - ``small_io_writes``: the tracker no longer holds the open (``tracker.control`` stalled 7 %). The write stream's context read, which waits behind lane misses and chunk-reader fills at this rate, is next.
 - ``sram_corner``: every 544-byte frame meets a cold lane line and waits a chunk miss, two dependent SRAM round trips, and a context fill, and the write stream maps one frame at a time.
-- ``r1_rate_64``: both ports' command blocks, 64-byte data frames and read frames at once; it carries the costs of the runs above together.
+- ``r1_rate_64``: outbound, the read scheduler waits 31 % of the window for the back end to take its read requests (``backend.read_request`` stalled 27 %, through the reservations and the header room), and the sender waits for trailers 20 %. Inbound, the link is held 41 % of the window, because the command unit's list writes to the lanes stall 18 % while the walkers map 64-byte write frames (loops evaluating 26 to 31 %).
 
 With the 32-entry read staging (at a3d578f, before it was taken out) ``r1_rate_64`` reached 326 / 322 MB/s in and 250 / 247 MB/s out, ``r1_rate_128`` 480 / 482 in and 440 / 443 out (output bus 84.3 %), and ``read_scattered_64`` 270 MB/s per port, which shows how much of the R1 shortfall is the read scheduler's.
 
