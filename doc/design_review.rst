@@ -110,7 +110,7 @@ The plan was reviewed before design work by working concrete cases through it: r
    * - S9
      - medium
      - Both ports write and read scattered 64-byte blocks at line rate. Two coinciding 2,048-byte write verdicts put 542 beats ahead of the next read request, the round trip grows to 6.4 us, and 32 entries carry only 320 MB/s
-     - None in this change: no tag bit is free without shortening the request length, which would raise the output load (S11). Listed as a known issue with this arithmetic. The staging, four slots of 1,024 bytes that each gather up to 15 blocks, is not the limit
+     - None in this change: no tag bit is free without shortening the request length, which would raise the output load (S11). Listed as a known issue with this arithmetic. The staging, four slots of 1,024 bytes that each gather up to 15 blocks, was taken not to be the limit, which S13 shows wrong at this round trip
      - ``r1_rate_64`` (long run at 255509c: reads leave at 303 and 307 MB/s per port, limited elsewhere before the entries; listed); the streams testbench has one port and no output order
    * - S10
      - medium
@@ -122,8 +122,38 @@ The plan was reviewed before design work by working concrete cases through it: r
      - Both ports write 64-byte blocks at line rate and read contiguous data. Requests of at most 128 B put 7.0 M request beats/s on the output bus instead of 0.9 M, 127.0 M beats/s in all, above the 128-byte row of R1
      - Stated in the back-end note's bus budget: 95.3 % of the output bus, 6.3 M beats/s left for status records and replies. The worst case over all loads stays R1's 133.2 M (64-byte writes and scattered 64-byte reads)
      - ``r1_rate_128`` (long run at 255509c: output bus 84.6 %, 7.0 M read request beats/s); ``r1_rate_64`` (69.5 %)
+   * - S12
+     - serious
+     - One-block reads each take a slot of their own for about 250 cycles (the 2 us answer and the send), so four slots carry at most 1.44 M frames/s per port, against the 1.92 M reads/s of ``small_io_rate``; scattered blocks of alternating lengths end a slot at every block and fall to about 144 MB/s
+     - None in this build; listed. The staging would need about 11 frames in flight, for example 16 slots of 256 bytes chained into long frames
+     - ``small_io_rate`` (long run at 255509c: 2.23 and 2.29 M exchanges/s per port, read starts waiting 37 % of the window)
+   * - S13
+     - medium
+     - The buffer row counts bytes, but a slot is held whole from its fill to its send: scattered 64-byte reads need 2.8 of the 4 slots at a 2 us answer, keep 450 MB/s only while the answer stays under about 5.3 us, and carry about 401 MB/s with S9's 6.4 us round trip, so S9's remark that the staging is not the limit is wrong
+     - None in this build; listed. The row is to be derived in slot lifetimes
+     - ``read_scattered_64`` (446.5 MB/s at a 2 us answer); no run at a longer answer
+   * - S14
+     - serious
+     - A port reset flushes the receiver's entries while read headers of the port from before the reset still wait in the output order behind a stopped bus. The tag is reopened seven times as one-block writes, which need no bus, and the eighth open is a read with the same generation and entry 0 again; the old response then matches the new entry and its data leaves with a good trailer and ``GOOD``
+     - None in this build; listed. Entries live or quarantined at a port reset should stay quarantined until their own response arrives
+     - none yet
+   * - S15
+     - medium
+     - The read timeout falls outside 45.5 to 57.2 us at both ends: the tick and the 32-cycle sweep come to 57.24 us, more when cancels queue, and the stamp at the reservation's acknowledgement comes before a placement that can wait about 2.2 us for room in the output order, so a timeout can come 43.3 us after placement
+     - None in this build; listed. The window is to be restated from the stamp point, or the stamp moved to the placement
+     - back-end testbench measures 52.3 and 56.4 us on its cases; neither end is tested
+   * - S16
+     - medium
+     - Two timed-out requests in one slot are judged in entry order, so the ``GAP`` can name the later command while an earlier block of another command is missing too; the interface has no rule for two such requests
+     - None in this build; listed. Name the timed-out request with the lowest offset, and say so in the interface
+     - none yet
+   * - S17
+     - minor
+     - The read stream's note does not say what happens to a scattered block after a block of an odd number of words (a hole word the sender skips, or a new slot); in the second case scattered 68-byte reads fall to about 104 MB/s
+     - None in this build; listed
+     - none yet
 
-Rows S7 to S11 are the review of the read staging change with 32 read entries per port, the read timeout and the stop answer, made before its first RTL. That first build (commits ``d5c84a1`` and ``6f319e9``, with a 4 KB staging ring) passed its unit testbenches, but the image took 84,241 logic cells of the device's 83,640, so it was taken out again before the third full-size run. The interface of the change is in the interface specification again, and the rows apply to every implementation of it. The present design gathers the requests into the four 1,024-byte slots instead of a ring (port streams note, Read stream), and the test results above are those of this design at 255509c.
+Rows S12 to S17 come from a review of the read staging as built, made from the documents after its RTL had landed, so they are not yet fixed. Rows S7 to S11 are the review of the read staging change with 32 read entries per port, the read timeout and the stop answer, made before its first RTL. That first build (commits ``d5c84a1`` and ``6f319e9``, with a 4 KB staging ring) passed its unit testbenches, but the image took 84,241 logic cells of the device's 83,640, so it was taken out again before the third full-size run. The interface of the change is in the interface specification again, and the rows apply to every implementation of it. The present design gathers the requests into the four 1,024-byte slots instead of a ring (port streams note, Read stream), and the test results above are those of this design at 255509c.
 
 Open engine of the command unit
 -------------------------------

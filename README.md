@@ -75,9 +75,12 @@ Open: everything in the known-issues list below.
 | `r1_rate_64` misses: 419 and 426 MB/s in, 303 and 307 MB/s out per port, output bus 69.5 % (commit 255509c) | port A's profile: outbound, the read scheduler waits 31 % of the window for the back end to take its read requests (`read_request` stalled 27 %) and the sender waits for trailers 20 %; inbound, the link is held 41 % of the window while the command unit's list writes to the lanes stall 18 % behind walkers busy mapping 64-byte write frames (their loops evaluating 26 to 31 %) |
 | `r6_short_reversed` writes 383.7 MB/s of data per port against the scenario's 391.3 (commit 255509c) | the inbound link is full (466 MB/s of payload): with the scenario's command blocks and 80-byte tail frames, 2,720 of every 3,544 link bytes are data, so the link carries at most 383.7 MB/s of data, while the minimum assumes 160-byte data frames alone; the write stream keeps up with the link |
 | `sram_corner` misses 450 MB/s: 364 to 367 MB/s in and 338 to 346 MB/s out per port at 72.8 M SRAM accesses/s (commit 255509c), so the 125 M bound is not measured at the corner's full rate | every 544-byte data frame meets a cold lane line and waits a chunk miss (two dependent SRAM round trips, about 75 cycles) and a context fill, and the write stream maps one frame at a time |
-| One-block exchanges complete at 2.23 and 2.29 M/s per port (`small_io_rate`, commit 255509c) against 3.85 M/s, with responses up to 33.4 us after their last byte against 4 us; writes alone reach 2.99 and 2.90 M/s against 3.71, with responses up to 17.5 us late (`small_io_writes`). `small_io_rate` was 2.7 M/s at cf41f65 | 29 % of the list chunks find no room in their lane, so the walker misses on them; each one-block read then waits about 50 cycles for its descriptor, the open waits for the read start, and the close waits for its lane drop, which waits while a request of that walker is parked on a miss (a change that doubled the SRAM corner's rate); the write stream's context read is the next limit for writes |
+| One-block exchanges complete at 2.23 and 2.29 M/s per port (`small_io_rate`, commit 255509c) against 3.85 M/s, with responses up to 33.4 us after their last byte against 4 us; writes alone reach 2.99 and 2.90 M/s against 3.71, with responses up to 17.5 us late (`small_io_writes`). `small_io_rate` was 2.7 M/s at cf41f65 | each one-block read holds one of the four read slots for about 250 cycles, so the slots carry at most 1.44 M reads/s per port against the 1.92 M this run needs (review row S12); 29 % of the list chunks find no room in their lane, so the walker misses on them; each one-block read then waits about 50 cycles for its descriptor, the open waits for the read start, and the close waits for its lane drop, which waits while a request of that walker is parked on a miss (a change that doubled the SRAM corner's rate); the write stream's context read is the next limit for writes |
 | Out of context, units short of a third above their clock: port streams 112.1/115.5 MHz (seeds 1/2, commit 255509c), walker port 108.4/107.3 MHz against 120, the command unit at 118.98 MHz on seed 2, and the back-end's bei side at 175.2 MHz on seed 1 against 178 | the read stream's count checks and the dispatch, the walker's loop state into its search-store address and the command unit's table arbiter into the response queue are mostly routing; the back-end receiver's header decode is seven to nine LUT levels into the staging write enable |
-| The read timeout is stamped when the receiver acknowledges a reservation, which the interface specification calls its placement; a header then held behind a full output order starts its timeout early by that wait | stamping at the header's entry into the output order would need a second write port on the entry flags |
+| The read timeout can fall outside the interface's 45.5 to 57.2 us: up to 57.6 us when cancels queue behind the sweep, and about 43.3 us after placement when a header waits about 2.2 us for room in the output order (review row S15) | the timer is stamped at the reservation's acknowledgement and judged by a 32-cycle sweep; stamping at placement would need a second write port on the entry flags |
+| A port reset can let a read response from before the reset land in a new read of the same tag, generation and entry, with a good trailer and `GOOD`: it needs the output bus stopped across the reset with the old header queued, and the tag reopened seven times as writes before the read (review row S14) | the reset flushes the receiver's entries while old read headers stay in the output order; entries should stay quarantined until their own response; not fixed, no test yet |
+| The read staging's budget row counts bytes, but a slot is held whole from fill to send: scattered 64-byte reads keep 450 MB/s only while the cache answers within about 5.3 us, and about 401 MB/s at S9's 6.4 us round trip (review row S13) | four 1,024-byte slots; the row is to be derived in slot lifetimes |
+| A `GAP` from two timed-out requests in one slot names the command of whichever entry the sweep reaches first, and the read stream's note does not say what follows a scattered block of an odd number of words (review rows S16, S17) | the sweep goes in entry order; the interface has no rule for two timed-out requests in one slot |
 | A cancel for a read entry whose reservation is not yet acknowledged is dropped, so that entry finishes with its normal response and is not counted as stale | the cancel is sent only for entries the receiver holds |
 | The two read-path bugs fixed in 429639a (a dropped cancel overwriting a waiting reservation, a dead read slot revived by a new exchange on its table index) are shown only by the top-level `read_parity_error` on seeds 1 and 3 | no back-end or streams testbench case reaches either order of events yet |
 | The back-end testbench's check that a read request never passes released writes in the output order was seen to fail on a read-first copy of the RTL only once, by hand | the case is kept as a scenario of the testbench, but not as a planted fault |
