@@ -59,7 +59,7 @@ Met:
 - Line coverage of the RTL by the smoke and full scenarios is 96.0 % at commit 255509c (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 91.3 %).
 - The four-state run of the whole design in Icarus (`make test-top-xcheck`) builds and shows no unknown control output after either of two resets (commit 6df91b9); CI runs it with its planted unknown.
 - The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan and floorplan, with the release flow (no `--timing-allow-fail`): in the fifth full-size run (`runs/2026-12-21-fifth-full`, commit 255509c) every one of four seeds meets every clock, the core at 98.63, 95.88, 94.89 and 100.12 MHz against 90 and every other clock at least 9 % above its target, and every bitstream packs. The committed seed is 1.
-- Whole-design synthesis and packing complete in CI. A dry run of `.ci/run` on a clean clone with an empty HOME took CI_MINUTES minutes (commit 4310954).
+- Whole-design synthesis and packing complete in CI. A dry run of `.ci/run` on a clean clone with an empty HOME took 13.0 minutes (commit 4310954; later commits change documents only).
 - All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
 - Out of context on grade 8 (the goal is a third above each clock: 120 MHz core, 167 link and SRAM sides, 178 back-end), on seeds 1 and 2: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz; receive alignment 177.0/176.3; context unit core side 131.5/135.0 and SRAM side 211.6/214.2; write tracker 128.8/129.1 and read CRC 135.7/128.0; back-end core side 146.5/140.0 and beo side 191.5/190.6; register unit 149.8. These figures come from each unit's own note and the commit it names.
 
