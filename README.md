@@ -81,6 +81,7 @@ Open: everything in the known-issues list below.
 | A port reset can let a read response from before the reset land in a new read of the same tag, generation and entry, with a good trailer and `GOOD`: it needs the output bus stopped across the reset with the old header queued, and the tag reopened seven times as writes before the read (review row S14) | the reset flushes the receiver's entries while old read headers stay in the output order; entries should stay quarantined until their own response; not fixed, no test yet |
 | The read staging's budget row counts bytes, but a slot is held whole from fill to send: scattered 64-byte reads keep 450 MB/s only while the cache answers within about 5.3 us, and about 401 MB/s at S9's 6.4 us round trip (review row S13) | four 1,024-byte slots; the row is to be derived in slot lifetimes |
 | A `GAP` from two timed-out requests in one slot names the command of whichever entry the sweep reaches first, and the read stream's note does not say what follows a scattered block of an odd number of words (review rows S16, S17) | the sweep goes in entry order; the interface has no rule for two timed-out requests in one slot |
+| The read staging as built, with requests gathered into the four slots, was reviewed from its documents only after its RTL had landed; the rows S12 to S17 that the review found are open | the reviewed plan (rows S7 to S11) was the ring of the first build, and the slot design replaced it to fit the device |
 | A cancel for a read entry whose reservation is not yet acknowledged is dropped, so that entry finishes with its normal response and is not counted as stale | the cancel is sent only for entries the receiver holds |
 | The two read-path bugs fixed in 429639a (a dropped cancel overwriting a waiting reservation, a dead read slot revived by a new exchange on its table index) are shown only by the top-level `read_parity_error` on seeds 1 and 3 | no back-end or streams testbench case reaches either order of events yet |
 | The back-end testbench's check that a read request never passes released writes in the output order was seen to fail on a read-first copy of the RTL only once, by hand | the case is kept as a scenario of the testbench, but not as a planted fault |
