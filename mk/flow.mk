@@ -103,12 +103,14 @@ pnr-seed-%: synth
 	@echo $(FLOW_TOP) > $(call flow_run,$*)/top.txt
 	$(FLOW_STAGE) --stamp $(call flow_run,$*)/pnr.stamp \
 	    --inputs $(FLOW_BUILD)/adapter.json $(FLOW_LPF) $(FLOW_FLOORPLAN) $(call flow_run,$*)/nextpnr.version \
-	    --outputs $(call flow_run,$*)/report.json $(call flow_run,$*)/adapter.config $(call flow_run,$*)/routed.json -- \
-	    "rm -f $(call flow_run,$*)/report.json $(call flow_run,$*)/adapter.config $(call flow_run,$*)/routed.json && \
+	    --outputs $(call flow_run,$*)/report.json $(call flow_run,$*)/adapter.config $(call flow_run,$*)/routed.json \
+	    $(call flow_run,$*)/routed.sdf -- \
+	    "rm -f $(call flow_run,$*)/report.json $(call flow_run,$*)/adapter.config $(call flow_run,$*)/routed.json \
+	    $(call flow_run,$*)/routed.sdf && \
 	    nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $(FLOW_BUILD)/adapter.json \
 	    $(FLOW_PLACER) $(FLOW_PREPLACE) --seed $* $(FLOW_EXPLORE) --report $(call flow_run,$*)/report.json \
 	    --textcfg $(call flow_run,$*)/adapter.config --write $(call flow_run,$*)/routed.json \
-	    -q -l $(call flow_run,$*)/nextpnr.log"
+	    --sdf $(call flow_run,$*)/routed.sdf -q -l $(call flow_run,$*)/nextpnr.log"
 	$(FLOW_STAGE) --stamp $(call flow_run,$*)/pack.stamp \
 	    --inputs $(call flow_run,$*)/adapter.config --outputs $(call flow_run,$*)/adapter.bit -- \
 	    "ecppack $(call flow_run,$*)/adapter.config $(call flow_run,$*)/adapter.bit"
