@@ -810,32 +810,160 @@ The cache chip's clock on the input bus (``bei_clk``) is watched from the core c
 Where requests meet
 -------------------
 
-.. list-table:: Outcomes where requests meet on one address or resource
+Two requests meet when they name one exchange tag, one cache address or one shared resource (the output bus, the input bus, the SRAM, the descriptor pool) at about the same time. The adapter settles every such meeting in one of two ways. Either it serializes the requests in an order stated below, or the order is free, and then each outcome listed is allowed and a peer must not depend on which one it sees. The scenario named in each row is a top-level testbench run, and the verification note gives its result.
+
+.. list-table:: Exchange tags
    :header-rows: 1
+   :widths: 32 46 22
 
    * - Case
-     - Outcome
-   * - two segments of one block in consecutive cycles, or in frames of either order
-     - both are merged into the block's record; the result does not depend on the order
-   * - a data frame for a context that is being evicted from the context cache
-     - the frame waits for the write-back and the fill; it sees the evicted state
-   * - the walker and both ports' streams on one context
-     - the context cache serializes them in arrival order at its pipeline; each sees the updates of those before it
-   * - reads of both ports for the same cache address
-     - the order is free; each port gets its own response in its own staging
-   * - a write and a later read of the same cache address, from either port
-     - the read returns the written data, because the output bus is ordered
-   * - two writes to one cache address from two exchanges
-     - they reach the cache in the order of their frames' good verdicts; across ports the order is free
+     - Outcome at the ports and registers
+     - Scenario
+   * - a command block for a tag whose response is queued but not yet acknowledged
+     - the block is held until the acknowledgement closes the exchange (see Exchange life cycle) and is then checked; if no acknowledgement comes, the tag is still open, and the block is discarded and counted in ``DROPPED``
+     - ``count_mismatch``; the rate runs reuse each tag as soon as its response is accepted
+   * - an abort request and the exchange's last frame
+     - whichever is processed first ends the exchange, and the response has that status
+     - none, because either outcome is allowed; ``smoke_mixed`` aborts a read with requests outstanding
+   * - an abort taken while a commit of the exchange's frame is running, and the tag reopened at once
+     - the old exchange ends ``ABORTED``, with a residual that may or may not count that frame; nothing of it reaches the new exchange, whose response, covered count and writes are its own
+     - ``tracker_abort_reopen``
+   * - a tag reopened after an abort or a failure while read responses of the old exchange are outstanding
+     - the responses are stale: counted in ``STALE_READS`` and discarded; the new exchange gets only its own data
+     - ``r2_abort_reuse``
+   * - a tag reopened after a port reset while read request headers of its old exchange wait in the output order behind ``beo_stop``
+     - the headers may still leave, because the output order is outside the port reset; a response to them is stale, also when the tag has been opened a multiple of eight times since, so that the generation and the read entry repeat
+     - ``s14_reset_stale_read``
+   * - a tag reused until the generation wraps while one of its read entries is quarantined after a timeout
+     - the late response only releases the quarantined entry and is counted as stale
+     - ``read_response_lost``, ``read_tag_parity``
    * - a frame for an exchange that has just failed or been aborted
      - discarded and counted in ``DROPPED``
-   * - an abort request and the exchange's last frame
-     - whichever is processed first ends the exchange; the response has that status
-   * - a register write during traffic
-     - applies as the register map says; counters count every event once
-   * - a read response and the abort of its exchange
-     - the response is stale if it arrives after the abort, otherwise its data is discarded with the exchange; a frame of the exchange already moving on the bulk channel is finished, and the response names it
+     - ``count_mismatch``, ``overlap``
+
+.. list-table:: One cache address
+   :header-rows: 1
+   :widths: 32 46 22
+
+   * - Case
+     - Outcome at the ports and registers
+     - Scenario
+   * - a write released by a good verdict and a later read of the same address, from either port
+     - the read returns the written data, because a read request is placed in the output order after every write released before it; this holds although the write's response can leave before the write reaches the cache
+     - ``contention_same_address``
+   * - writes to one address from two exchanges of one port
+     - they reach the cache in the order of their frames' good verdicts
+     - ``contention_same_address``
+   * - writes to one address from both ports at once
+     - the order is free, so the cache ends with either port's data
+     - none, because any order is allowed; every run checks each port's own order
+   * - reads of one address from both ports
+     - the order is free; each port gets its own response in its own staging, with the same data
+     - ``contention_same_address``
+   * - a read and a write of one address from different ports, both in flight
+     - the order is free: the read returns the data from before or after the write
+     - none, because either outcome is allowed
+   * - two segments of one block in consecutive cycles, or in frames of either order
+     - both are merged into the block's record, and the result does not depend on the order
+     - ``r5_trailer``, ``block_crc``, ``out_of_order_window``
+
+.. list-table:: Register accesses during traffic
+   :header-rows: 1
+   :widths: 32 46 22
+
+   * - Case
+     - Outcome at the ports and registers
+     - Scenario
+   * - a change of the ``CTRL`` port enables
+     - takes effect at the next frame boundary; disabling a port resets it as a clock loss would
+     - ``reset_port_disable``, ``reset_port_a_disable``, ``supervisor_states``
+   * - ``CTRL.STATUS_ALL`` set while exchanges are open
+     - applies to exchanges that end after the write; a good exchange that closed before it posts no status record
+     - ``contention_register_writes``
+   * - ``EXCH_TIMEOUT`` written
+     - applies from the next timeout check of each exchange
+     - ``registers_map`` writes it and reads it back during traffic; its effect on a running exchange is not timed
+   * - a counter read while it counts
+     - returns the value before or after that event, and every event is counted once
+     - ``registers_map``
+   * - ``CTRL[3]`` written while counters count
+     - each event is counted before or after the clear, never on both sides and never lost
+     - ``contention_register_writes``
+   * - a register access while ``bei_clk`` is stopped
+     - it waits behind ``bei_stop`` and is performed after the clock returns
+     - ``reset_bei_clock``
+
+.. list-table:: Port reset across a queued message
+   :header-rows: 1
+   :widths: 32 46 22
+
+   * - Case
+     - Outcome at the ports and registers
+     - Scenario
+   * - writes released before the reset and still in the staging or the output order, one of them half sent
+     - they reach the cache, and the message is finished from the staging
+     - ``clock_loss_backend_stalled``
+   * - writes of a frame without a verdict
+     - dropped
+     - ``r7_clock_stop_mid_frame``
+   * - read request headers of the port waiting in the output order
+     - sent or dropped; any response to them is stale and counted, and never lands in a read of the port after the reset
+     - ``s14_reset_stale_read``
+   * - read responses of the port arriving during the reset
+     - stale and counted
+     - ``reset_port_b_clock``, ``reset_port_a_disable``, ``reset_pll_left``
+   * - a transport response queued on the priority channel and not acknowledged
+     - its exchange is reported by a status record with the response's status and bit [38] clear
+     - ``clock_loss_response_unacked``
+   * - a command block acknowledged on the link but still in the receive buffer
+     - discarded unopened, with no status record
+     - none: the front end cannot place a block in the buffer at the moment of the loss, so ``r11_clock_loss_2048`` waits until all its blocks are opened
+
+.. list-table:: Shared resources
+   :header-rows: 1
+   :widths: 32 46 22
+
+   * - Case
+     - Outcome at the ports and registers
+     - Scenario
+   * - write runs and read requests of both ports on the output bus
+     - one order; while both ports have work the order alternates between them, so each port gets at least half of the bus that status records and register replies leave, less one message
+     - ``contention_bus_share``
+   * - status records and register replies against traffic
+     - inserted at message boundaries, status records in at most every second beat and replies in at most one beat in 16
+     - ``r11_clock_loss_2048``
+   * - read responses of both ports on the input bus
+     - the order is free; each response goes to the staging of its own port, and a port whose link is stalled never holds up the other port's reads
+     - ``r2_credits_withheld``
+   * - the walker and both ports' streams on one context
+     - the context cache serializes them in arrival order at its pipeline; each sees the updates of those before it
+     - ``context_covered_count``
+   * - a data frame for a context that is being evicted from the context cache
+     - the frame waits for the write-back and the fill, and sees the evicted state
+     - ``context_covered_count``, ``r4_lanes_oldest_last``
+   * - context fills, list writes and chunk loads of both ports on the SRAM
+     - served in arrival order; nothing is seen at the pins but the rate
+     - ``sram_corner`` (long run)
+   * - lists of both ports on the descriptor pool
+     - one pool; a list that finds too few chunks fails with ``RESOURCE`` and nothing waits, while the other port's exchanges go on
+     - ``r4_pool_exhaustion``
+
+.. list-table:: Read completions
+   :header-rows: 1
+   :widths: 32 46 22
+
+   * - Case
+     - Outcome at the ports and registers
+     - Scenario
    * - a read response and the read timeout of its request
      - a response complete before the timeout is used; otherwise the read times out and the response, when it comes, is stale
-   * - a command block for a tag whose response is queued but not yet acknowledged
-     - the tag is still open: the block is discarded and counted
+     - ``read_response_lost``, ``s15_timeout_late``, ``s15_timeout_early``
+   * - several requests of one read outstanding when the first of them times out
+     - the exchange ends with ``GAP``; ``READ_TIMEOUTS`` counts the requests that the timer judged, and every other request of the exchange is cancelled, so all their responses are stale
+     - ``s15_timeout_late``
+   * - a read response and the abort or failure of its exchange
+     - stale if it arrives after the abort, otherwise its data is discarded with the exchange; a frame of the exchange already moving on the bulk channel is finished, and the response names it
+     - ``read_abort_names_frame``, ``read_parity_error``
+   * - a read whose next request waits for the input side's acknowledgement when ``bei_clk`` stops
+     - the exchange ends with ``GAP`` after the read timeout, counted from the time the request could have been placed, without waiting for the clock to return
+     - ``bei_stop_read_waiting``

@@ -30,7 +30,11 @@ Every scenario is built from a seed (``TOP_SEED``, default 1), so a run can be r
 - Read requests: each lies inside its exchange's descriptors and is at most 1,024 bytes. A completed read has requested every byte. One exchange uses one generation, and the next exchange on the context uses another.
 - Status records: matched per context. A port reset must post all of its records within 100 us of the clock stopping.
 - Registers: every counter is read at the end of a run and compared with the model. A reply can be checked under a mask, where only some fields are known. ``READ_TIMEOUTS`` must be 0 in every scenario that declares no timed-out read.
-- Read timeout: for each read that a scenario declares timed out, the exchange's response must be ``GAP``, naming the command of the block that its first request covers, and must reach the front end between 45.5 us and 61.2 us (the timeout's 57.2 us plus the 4 us status path) after the exchange's first read request reached the cache. ``READ_TIMEOUTS`` must equal the number of read requests of those exchanges.
+- Read timeout: for each read that a scenario declares timed out, the exchange's response must be ``GAP``, naming the command of the block that its first request covers, and must reach the front end between 45.5 us and 61.2 us (the timeout's 57.2 us plus the 4 us status path) after the exchange's first read request reached the cache. ``READ_TIMEOUTS`` must equal the number of read requests of those exchanges, or, where the read timer is probed, the number of requests the timer cancelled.
+- Read timer: where a scenario probes it, every request cancelled by the read timer must have been placed in the output order 45.5 to 57.2 us of unstopped output bus before its cancel completed. The shortest and longest are printed as ``FIGURE`` lines.
+- Reads orphaned by a port reset: a scenario can name reads whose headers are still queued at the reset. Their requests are matched by address instead of time, and their data must never appear. Any read request that falls in no read exchange of its context fails the run.
+- Responses timed from a mark, and the longest commit hold of a write stream, each printed as a ``FIGURE`` line.
+- Counter clear: a counter read just before ``CTRL[3]`` and at the end of the run must add up to the events of the run, less the few that can fall between the read and the clear.
 - Reads behind a stop: the requests of a read that a scenario holds behind ``beo_stop`` must spread over at least 57.2 us, or the run did not test the timer.
 - Release bound: after a port reset, ``POOL_FREE`` is polled with the port's ``PORT_STATE``. The time from the last poll that saw the port in reset to the first poll at which ``POOL_FREE`` is back at its value from before the opens is printed as a ``FIGURE`` line and must not pass 1 ms.
 - Figures: rates and loads from the traffic counts logged at marks, and the time from every exchange's last byte to its response, each against its target (see Rate runs).
@@ -57,7 +61,7 @@ Running
      - 2 minutes with the build, 5 s of simulation
    * - ``make -f mk/top.mk test-top``
      - the full list below
-     - 11 minutes on the shared machine
+     - 10 minutes on the shared machine for 56 scenarios
    * - ``make -f mk/top.mk test-top-long``
      - the rate runs, outside CI, with every figure collected in ``build/top/dut/figures.txt``
      - 10.4 minutes
@@ -236,7 +240,7 @@ Tests
      - the same with 4 KB contiguous blocks, as a reference for the testbench and the design
      - R1
    * - ``r6_short_reversed`` (long)
-     - 160-byte frames reversed in each window of 16 on both ports, 90 % of the link's rate for that frame size
+     - 160-byte frames reversed in each window of 16 on both ports, 90 % of the link's rate for that frame size; the front ends must never wait for credit in the measuring window
      - R6
    * - ``read_scattered_64`` (long)
      - scattered 64-byte reads on both ports with a cache latency of 2 us
@@ -247,6 +251,36 @@ Tests
    * - ``sram_corner`` (long)
      - 3,840 parked write exchanges and 256 reads of 16 64-byte blocks, data for every 20th parked exchange in halves while reads run
      - S6
+   * - ``s14_reset_stale_read``
+     - port A's read headers queued behind a held ``beo_stop`` across a clock loss; the tag reopened seven times as one-block writes and then as a read with the same generation and entries; the new read must get only its own data, and any response to the old requests counts as stale
+     - S14
+   * - ``s15_timeout_late``
+     - 24 reads of eight held scattered blocks placed at eight points of a timer tick in each of three rounds, so that cancels queue behind the sweep; every timed-out request is probed from placement to cancel against 45.5 to 57.2 us
+     - S15
+   * - ``s15_timeout_early``
+     - twelve one-block held reads, each acknowledged while ``beo_stop`` is held and the other port fills the output order with 20 write runs, so that the header waits about 2 us for room after the stop; probed as above
+     - S15
+   * - ``bei_stop_read_waiting``
+     - port A's peer withholds credit while a 32 KB read fills the link and the slots; ``bei_clk`` stops for 150 us and credit returns, so the read's next request waits for the input side; the read must end with ``GAP`` 45.5 to 110 us after the credit returns, before the clock does
+     -
+   * - ``fragment_search_worst``
+     - frames 1 to 15 of one exchange in order and frame 0 last, the fragment search's worst order; the longest commit hold is probed and the response must leave within 4 us of the last byte
+     - R3
+   * - ``tracker_abort_reopen``
+     - on each port, 16 aborts taken 0 to 1.2 us after a 2,040-byte frame of 30 blocks, half of them with a bad last block, and four aborts during the fragment search of a bad frame that closes a hole behind 15 fragments; each abort is followed by the tag reopened at once as a new write, which must end good. A probe counts the tracker's events for the context after its abort, and its failure events after the reopen
+     -
+   * - ``credit_withheld_seen``
+     - the output bus held for 40 us while port A writes, so that credit runs out; the credit figure of ``r6_short_reversed`` must read at least 20 % here
+     -
+   * - ``contention_same_address``
+     - a write and a later read of one address across ports, two exchanges of one port writing one address, both ports reading one address at once
+     -
+   * - ``contention_register_writes``
+     - ``STATUS_ALL`` set between two groups of good writes, so that only the later group posts status records; then ``CTRL[3]`` written while port B's 24 frames arrive, where a read of ``FRAMES_GOOD_B`` and ``EXCH_OPENED_B`` just before the clear and the read at the end must add up to every event, less at most one between the two register messages
+     -
+   * - ``contention_bus_share``
+     - both ports write 2,048-byte frames while the cache stops the output bus at random about 40 % of the time; each port must get at least 45 % of the write beats
+     -
 
 Results of the full list
 ------------------------
@@ -269,6 +303,56 @@ At commit 255509c, with ``TOP_SEED=1``, all 47 smoke and full scenarios pass, ``
      - passes at every commit since the scenario polls ``POOL_FREE`` against the specification's 1 ms bound. At 255509c ``POOL_FREE`` is back 207.9 us after the last poll that saw port A in reset (697.9 us at 81d8716), because a close of an uncached context no longer waits for a fill (context cache note, Close)
 
 The front-end model drops duplicate frames of a replay without a NAK, as the interface specification says. The full list gave the same results with either behaviour at 81d8716; only the NAK counts changed.
+
+Review rows S14 and S15, and where requests meet
+-------------------------------------------------
+
+These scenarios were added for the open review rows S14 and S15, the stopped cache clock, the fragment search, the tracker's late event and the interface's table of meetings. They run against the RTL without the fixes for those rows, so several are listed misses. Results with ``TOP_SEED=1``, on the RTL of commit 4dc3e68 with the testbench of this note:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Scenario
+     - Result
+     - Figures, and the cause of a miss
+   * - ``s14_reset_stale_read``
+     - fails
+     - the new read's data differs from offset 0. The four old headers (context 5, generation 1, entries 0 to 3) leave when the stop ends, after the reopen, and their responses fill the new read's entries (row S14)
+   * - ``s15_timeout_late``
+     - fails
+     - 120 timer cancels probed, from 45.67 to 57.42 us after placement; five are past 57.2 us, all entries the sweep reaches late in a tick where eight or more expire together (row S15). ``STALE_READS`` reads 120 against 192: the late responses of the requests that the read stream cancelled, not the timer, are not counted as stale
+   * - ``s15_timeout_early``
+     - fails
+     - twelve cancels from 44.10 to 54.50 us after placement; two are below 45.5 us. Each header waited about 2.0 us for room after the stop, and was stamped at its acknowledgement before that (row S15)
+   * - ``bei_stop_read_waiting``
+     - fails
+     - the read ends ``GOOD`` 183.7 us after credit returned, once the clock is back, instead of ``GAP`` within 110 us; the missing status record then holds the run to its time limit
+   * - ``fragment_search_worst``
+     - fails
+     - the longest commit hold is 364 core cycles (4.04 us, the note's estimate is about 370), and the response leaves 5.36 us after the last byte, against 4 us
+   * - ``tracker_abort_reopen``
+     - fails
+     - after the aborts during a tracker commit, seven failure events arrive 0.11 to 0.37 us after the abort and before the reopen, and those reopened exchanges end good. After the aborts during the fragment search, the old frame's commit fires 0.8 to 3.7 us after the abort, when the tag has opened again, and all eight reopened exchanges end ``BLOCK_CRC`` (command 0, residual 788) with their writes dropped
+   * - ``credit_withheld_seen``
+     - passes
+     - credit withheld 57.2 % of the 40 us stop
+   * - ``contention_same_address``
+     - passes
+     -
+   * - ``contention_register_writes``
+     - passes
+     - ``FRAMES_GOOD_B`` 3 before the clear and 21 after, of 24; ``EXCH_OPENED_B`` 1 and 7, of 8
+   * - ``contention_bus_share``
+     - passes
+     - write beats 50.0 % for each port, output bus 58.3 % loaded
+   * - ``r6_short_reversed`` (long)
+     - fails on data, as before
+     - 383.7 MB/s of data per port against 391.3. With the scenario's command blocks and tail frames, 2,720 of every 3,536 link bytes are data, so a full link carries 384.6 MB/s of data. Credit withheld 0.0 % of the window on both ports, so the walker lanes keep up with reversed short frames at link rate
+
+The probes show why pin timing was not enough for S15: from the cache's side every read of ``s15_timeout_late`` ended between 47.8 and 58.3 us after its first request arrived, inside the 45.5 to 61.2 us that the pin check allows, while the interface's own figure, from placement, was missed at both ends.
+
+The comparator changes made with these scenarios were run on the whole full list, where all earlier scenarios still pass. A read request that falls in no read exchange of its context now fails a run, except within 1 us after a read's response: ``read_parity_error`` shows the read stream placing one more request of a read that has just failed, 0.34 us after its response reached the front end. The generation check between two reads of one context now applies only when no other exchange opened the context between them, because eight opens bring the same generation back.
 
 Rate runs
 ---------
@@ -538,6 +622,8 @@ At commit 255509c the 47 smoke and full scenarios hit 7,086 of 7,382 lines, 96.0
      - 1,235
      - 91.3 %
 
+With the 57 smoke and full scenarios now in the lists (RTL of 4dc3e68), 7,087 of 7,382 lines are hit, 96.0 %, with the same per-unit figures, in 9 minutes for the build and the runs with ``TOP_JOBS=2``. The six scenarios that fail on that RTL fail on the coverage build too, and still count.
+
 The lowest file is the chunk reader (80.3 %). Its 25 lines not hit are the port-reset drain and the bad-chunk branch, which no top-level scenario reaches. The earlier measurement follows.
 
 With the RTL at 0c6d0d1 and the 46 smoke and full scenarios of this note (4 minutes with ``TOP_JOBS=3``), 5,681 of 5,947 lines are hit, 95.5 %:
@@ -612,7 +698,9 @@ What the models leave out:
 - The error log's second word (time since reset) is read but not checked, and the tracker's open-block limit is not modelled.
 - The list limit of 256 descriptors cannot be exceeded through the command-block format (its count field has 8 bits), so only pool exhaustion produces ``RESOURCE``.
 - The reset pin, a port's clock loss and its disable are the resets reachable from the pins. PLL loss of lock is forced inside the design's PLL models, and a stop of the cache chip's clock is driven by the cache model. The sram, beo and bei domains have no reset of their own that the testbench can reach alone: each comes from a PLL or the input bus clock, and the specification widens all of them to an adapter reset.
-- The read timeout runs from a request's placement in the output order, which the pins don't show, so the comparator times it from the request's arrival at the cache. In the timeout scenarios the output bus is otherwise idle, so the two differ by well under a microsecond, less than the status path that the low end leaves out. The reference model ends a timed-out read with any failing status, and the comparator's read timeout check requires ``GAP``.
+- The read timeout runs from a request's placement in the output order, which the pins don't show, so the comparator times it from the request's arrival at the cache. In the timeout scenarios the output bus is otherwise idle, so the two differ by well under a microsecond, less than the status path that the low end leaves out. The reference model ends a timed-out read with any failing status, and the comparator's read timeout check requires ``GAP``. ``s15_timeout_late`` and ``s15_timeout_early`` measure the interface's own figure instead, through the probes below.
+- The probes (``Probes`` in ``tb/profile.cpp``) are the only checks that look inside the design. A scenario turns one on with a supervisor step, and a net that can't be found fails the run. ``read_timer`` takes each read request's placement from the back-end unit's ``request_valid`` and ``request_take`` and its timer cancel from ``rd_done_timeout``, and counts the time between them with ``beo_stop`` low at the pin. ``commit_hold`` takes the longest run of cycles with a write stream's ``held_valid`` high. Both depend on the back-end unit's and the write stream's internal names, so a change there must be followed in ``tb/dut_signals.vlt`` and the probe.
+- The front end counts the link words in which it had a bulk frame ready but no credit for it (``credit_wait`` in the traffic counts). ``credit_withheld_seen`` shows the count rising when the adapter's buffers fill.
 - ``bei_stop`` during a stop of the cache chip's clock is checked only in the back-end testbench. The top level sees the stop through ``BEI_CLOCK_LOSSES`` and ``CLOCK_STATE[0]``.
 - The exchange timeout is predicted from the link time that the generator estimates. The timeout scenarios keep a margin of at least two against it.
 

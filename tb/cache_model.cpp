@@ -89,6 +89,7 @@ void CacheModel::message_done() {
         uint32_t ctx = (header_ >> 37) & 0xFFF;
         uint64_t word_address = header_ & 0xFFFFFFFFFull;
         size_t words = ((header_ >> 49) & 0xFFF) + 1;
+        port_write_beats[ctx >> 11] += 1 + beats_.size();
         std::vector<uint32_t> data;
         for (size_t i = 0; i < words; i++) {
             uint32_t word = (uint32_t)(beats_[i / 2] >> (32 * (i % 2)));

@@ -27,6 +27,7 @@ class CacheModel : public Actor {
     uint64_t beo_cycles = 0, beo_beats = 0, bei_cycles = 0, bei_beats = 0;
     uint64_t class_beats[8] = {0, 0, 0, 0, 0, 0, 0, 0};
     uint64_t reads_returned = 0;
+    uint64_t port_write_beats[2] = {0, 0};
 
   protected:
     bool run(const Step& step) override;

@@ -102,3 +102,18 @@ public_flat_rd -module "walker_lane" -var "state"
 public_flat_rd -module "write_stream" -var "cut_state"
 public_flat_rd -module "write_stream" -var "front_state"
 public_flat_rd -module "write_tracker" -var "state"
+
+// PROBED NETS
+public_flat_rd -module "adapter_top" -var "rd_done_valid"
+public_flat_rd -module "adapter_top" -var "rd_done_timeout"
+public_flat_rd -module "adapter_top" -var "rd_done_entry"
+public_flat_rd -module "backend_unit" -var "request_take"
+public_flat_rd -module "backend_unit" -var "request_valid"
+public_flat_rd -module "backend_unit" -var "request_header"
+public_flat_rd -module "write_stream" -var "held_valid"
+public_flat_rd -module "adapter_top" -var "tracker_abort_valid"
+public_flat_rd -module "adapter_top" -var "tracker_abort_ready"
+public_flat_rd -module "adapter_top" -var "tracker_abort_ctx"
+public_flat_rd -module "adapter_top" -var "tracker_open_ctx"
+public_flat_rd -module "adapter_top" -var "event_ctx"
+public_flat_rd -module "adapter_top" -var "event_fail"

@@ -105,6 +105,7 @@ bool FrontEnd::run(const Step& step) {
     if (c == "wait_rframe") return frame_tags_.erase((int)step.number(0)) > 0;
     if (c == "wait_all") return open_tags_.empty() && link.bulk_idle();
     if (c == "wait_sent") return link.bulk_idle();
+    if (c == "wait_bulk_out") return link.bulk_queue.empty() && !link.bulk_busy();
     if (c == "forget") {       // an exchange that the adapter is expected to lose in a port reset
         open_tags_.erase((int)step.number(0));
         return true;

@@ -213,6 +213,7 @@ uint32_t LinkEnd::next_word() {
         start_unit(UNIT_BULK, frame, replay);
         return unit_[unit_position_++];
     }
+    if (frame) credit_wait_words++;
 
     // link control or idle
     if (h1_dirty_ || nak_send_[0] || nak_send_[1] || cycle_ - last_h1_ >= 256) {

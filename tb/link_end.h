@@ -44,6 +44,7 @@ class LinkEnd {
 
     // statistics
     int replays = 0, bad_frames_seen = 0, naks_sent = 0, retrains = 0;
+    uint64_t credit_wait_words = 0;    // words in which a bulk frame was ready but had no credit
 
     uint32_t next_word();
     void receive_word(uint32_t word);

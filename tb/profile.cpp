@@ -136,8 +136,8 @@ uint64_t Profile::Net::read() const {
     return bit < 0 ? value : (value >> bit) & 1;
 }
 
-bool Profile::find(VerilatedContext* context, const std::string& top, const std::string& scope, const std::string& spec, Net& net,
-                   std::string& missing) {
+bool Profile::find(VerilatedContext* context, const std::string& top, const std::string& scope, const std::string& spec,
+                   Net& net, std::string& missing) {
     std::string name = spec;
     net.bit = -1;
     size_t bracket = spec.find('[');
@@ -216,4 +216,123 @@ void Profile::snapshot(FILE* file, const std::string& label, long long now) cons
                         (unsigned long long)s.cycles[i]);
         fputc('\n', file);
     }
+}
+
+// PROBES
+
+static Profile::Net element(Profile::Net net, int index) {
+    net.data = (const uint8_t*)net.data + index * net.width;
+    return net;
+}
+
+bool Probes::enable(VerilatedContext* context, const std::string& top, const std::string& which, std::string& missing) {
+    bool ok = true;
+    if (which == "read_timer") {
+        Net header, entry;
+        ok &= Profile::find(context, top, "backend", "request_valid", request_, missing);
+        ok &= Profile::find(context, top, "backend", "request_take", take_, missing);
+        ok &= Profile::find(context, top, "backend", "request_header", header, missing);
+        ok &= Profile::find(context, top, "", "rd_done_valid", done_valid_, missing);
+        ok &= Profile::find(context, top, "", "rd_done_timeout", done_timeout_, missing);
+        ok &= Profile::find(context, top, "", "rd_done_entry", entry, missing);
+        for (int p = 0; p < 2; p++) {
+            header_[p] = element(header, p);
+            done_entry_[p] = element(entry, p);
+        }
+        read_timer_ = ok;
+    } else if (which == "commit_hold") {
+        for (int p = 0; p < 2; p++)
+            ok &= Profile::find(context, top, p ? "ports[1].streams.writer" : "ports[0].streams.writer", "held_valid",
+                                held_[p], missing);
+        commit_hold_ = ok;
+    } else if (which == "late_event") {
+        for (int p = 0; p < 2; p++) {
+            std::string scope = p ? "ports[1]" : "ports[0]";
+            ok &= Profile::find(context, top, scope, "tracker_abort_valid", abort_valid_[p], missing);
+            ok &= Profile::find(context, top, scope, "tracker_abort_ready", abort_ready_[p], missing);
+            ok &= Profile::find(context, top, scope, "tracker_abort_ctx", abort_ctx_[p], missing);
+            ok &= Profile::find(context, top, scope, "tracker_open_valid", open_valid_[p], missing);
+            ok &= Profile::find(context, top, scope, "tracker_open_ready", open_ready_[p], missing);
+            ok &= Profile::find(context, top, scope, "tracker_open_ctx", open_ctx_[p], missing);
+            ok &= Profile::find(context, top, scope, "event_valid", event_valid_[p], missing);
+            ok &= Profile::find(context, top, scope, "event_ready", event_ready_[p], missing);
+            ok &= Profile::find(context, top, scope, "event_ctx", event_ctx_[p], missing);
+            ok &= Profile::find(context, top, scope, "event_fail", event_fail_[p], missing);
+        }
+        late_event_ = ok;
+    } else {
+        missing += " (no probe named " + which + ")";
+        ok = false;
+    }
+    return ok;
+}
+
+void Probes::sample(long long now, long long unstopped, FILE* out) {
+    if (read_timer_) {
+        uint64_t take = take_.read() & request_.read(), valid = done_valid_.read(), timeout = done_timeout_.read();
+        for (int p = 0; p < 2; p++) {
+            if ((take >> p) & 1) {
+                int entry = (int)((header_[p].read() >> 36) & 0x1F);
+                placed_[p][entry] = now;
+                placed_unstopped_[p][entry] = unstopped;
+            }
+            if (!((valid >> p) & 1)) continue;
+            int entry = (int)(done_entry_[p].read() & 0x1F);
+            if ((timeout >> p) & 1 && placed_[p][entry])
+                fprintf(out, "rtimer %d %d %lld %lld %lld\n", p, entry, placed_[p][entry], now,
+                        unstopped - placed_unstopped_[p][entry]);
+            placed_[p][entry] = 0;
+        }
+    }
+    // Tracker events for a context after its abort was taken: before the context opens again,
+    // and failures after it opens again, which a new exchange with no frames yet can't have caused.
+    if (late_event_) {
+        for (int p = 0; p < 2; p++) {
+            if (event_valid_[p].read() && event_ready_[p].read()) {
+                int ctx = (int)event_ctx_[p].read();
+                auto found = aborted_[p].find(ctx);
+                auto again = reopened_[p].find(ctx);
+                if (found != aborted_[p].end()) {
+                    late_events_[p]++;
+                    fprintf(out, "late %d %d %lld %lld 0\n", p, ctx, found->second, now);
+                } else if (again != reopened_[p].end()) {
+                    if (event_fail_[p].read()) {
+                        late_events_[p]++;
+                        fprintf(out, "late %d %d %lld %lld 1\n", p, ctx, again->second, now);
+                    }
+                    reopened_[p].erase(again);
+                }
+            }
+            if (abort_valid_[p].read() && abort_ready_[p].read()) aborted_[p][(int)abort_ctx_[p].read()] = now;
+            if (open_valid_[p].read() && open_ready_[p].read()) {
+                int ctx = (int)open_ctx_[p].read();
+                auto found = aborted_[p].find(ctx);
+                if (found != aborted_[p].end()) {
+                    reopened_[p][ctx] = found->second;
+                    aborted_[p].erase(found);
+                }
+            }
+        }
+    }
+    if (commit_hold_) {
+        for (int p = 0; p < 2; p++) {
+            if (held_[p].read()) {
+                if (!hold_cycles_[p]) hold_start_[p] = now;
+                hold_cycles_[p]++;
+                if (hold_cycles_[p] > hold_max_[p]) {
+                    hold_max_[p] = hold_cycles_[p];
+                    hold_max_start_[p] = hold_start_[p];
+                }
+            } else {
+                hold_cycles_[p] = 0;
+            }
+        }
+    }
+}
+
+void Probes::finish(FILE* out) const {
+    for (int p = 0; p < 2 && commit_hold_; p++)
+        fprintf(out, "hold %d %lld %llu\n", p, hold_max_start_[p], (unsigned long long)hold_max_[p]);
+    for (int p = 0; p < 2 && late_event_; p++)
+        fprintf(out, "latetotal %d %llu\n", p, (unsigned long long)late_events_[p]);
 }

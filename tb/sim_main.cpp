@@ -62,6 +62,10 @@ class Supervisor : public Actor {
     Clock ref_clock;
     double limit_us = 1000;
     SramModel* sram = nullptr;
+    Probes* probes = nullptr;
+    VerilatedContext* context = nullptr;
+    std::string top;
+    bool probing = false;
 
   protected:
     bool run(const Step& step) override {
@@ -113,6 +117,14 @@ class Supervisor : public Actor {
                 sram->flip_last = (uint32_t)step.number(1);
                 sram->flip_count = (uint32_t)step.number(2);
             }
+            return true;
+        }
+        if (step.command == "probe") {
+            std::string missing;
+            if (!probes || !probes->enable(context, top, step.args.at(0), missing))
+                record_.error(name, "probe " + step.args.at(0) + " can't find" + missing);
+            else
+                probing = true;
             return true;
         }
         if (step.command == "ref_ppm") {
@@ -343,22 +355,25 @@ int main(int argc, char** argv) {
 
     // traffic counts, logged with every mark
     record.counters = [&]() {
-        char text[640];
+        char text[896];
         int used = snprintf(text, sizeof text,
                             "beo_cycles=%llu beo_beats=%llu write_beats=%llu readreq_beats=%llu reply_beats=%llu "
                             "status_beats=%llu bei_cycles=%llu bei_beats=%llu reads_returned=%llu sram_cycles=%llu "
-                            "sram_accesses=%llu sent_A=%llu received_A=%llu responses_A=%d",
+                            "sram_accesses=%llu sent_A=%llu received_A=%llu responses_A=%d write_beats_A=%llu "
+                            "write_beats_B=%llu credit_wait_A=%llu",
                             (unsigned long long)cache.beo_cycles, (unsigned long long)cache.beo_beats,
                             (unsigned long long)cache.class_beats[1], (unsigned long long)cache.class_beats[2],
                             (unsigned long long)cache.class_beats[6], (unsigned long long)cache.class_beats[7],
                             (unsigned long long)cache.bei_cycles, (unsigned long long)cache.bei_beats,
                             (unsigned long long)cache.reads_returned, (unsigned long long)sram.cycles,
                             (unsigned long long)(sram.reads + sram.writes), (unsigned long long)front_a.payload_sent,
-                            (unsigned long long)front_a.payload_received, front_a.responses);
+                            (unsigned long long)front_a.payload_received, front_a.responses,
+                            (unsigned long long)cache.port_write_beats[0], (unsigned long long)cache.port_write_beats[1],
+                            (unsigned long long)front_a.link.credit_wait_words);
         if (front_b)
-            snprintf(text + used, sizeof text - used, " sent_B=%llu received_B=%llu responses_B=%d",
+            snprintf(text + used, sizeof text - used, " sent_B=%llu received_B=%llu responses_B=%d credit_wait_B=%llu",
                      (unsigned long long)front_b->payload_sent, (unsigned long long)front_b->payload_received,
-                     front_b->responses);
+                     front_b->responses, (unsigned long long)front_b->link.credit_wait_words);
         return std::string(text);
     };
 
@@ -379,6 +394,11 @@ int main(int argc, char** argv) {
     }
 #endif
     bool core_clock = false;
+    Probes probes;
+    supervisor.probes = &probes;
+    supervisor.context = context.get();
+    supervisor.top = dut->name();
+    long long unstopped = 0;
 
     supervisor.ref_clock.start(0);
     front_a.phy.clock.start(1234);
@@ -410,6 +430,8 @@ int main(int argc, char** argv) {
                                                          " (" + actor.second->waiting_on() + ")");
             break;
         }
+        // time with the output bus not stopped, which the read timer counts
+        if (!pins.beo_stop) unstopped += t - scheduler.now;
         scheduler.run_due(t);
         context->time((uint64_t)t);
         to_dut(dut.get(), pins);
@@ -421,9 +443,12 @@ int main(int argc, char** argv) {
         from_dut(dut.get(), pins, loopback);
 #ifdef TB_DUT
         watch.check(dut->rootp, pins, before);
-        if (profile_file) {
+        if (profile_file || supervisor.probing) {
             bool level = dut->rootp->adapter_top__DOT__clk_core;
-            if (core_clock && !level) profile.sample();
+            if (core_clock && !level) {
+                if (profile_file) profile.sample();
+                if (supervisor.probing) probes.sample((long long)t, unstopped, record.file);
+            }
             core_clock = level;
         }
 #endif
@@ -448,6 +473,7 @@ int main(int argc, char** argv) {
     for (LinkEnd* link : links)
         record.line("linkstats %s %d %d %d %d", link->name.c_str(), link->replays, link->bad_frames_seen,
                     link->naks_sent, link->retrains);
+    probes.finish(record.file);
     record.line("end %lld %s %llu", (long long)scheduler.now, outcome.c_str(), (unsigned long long)evaluations);
     if (profile_file) {
         profile.snapshot(profile_file, "finish", scheduler.now);

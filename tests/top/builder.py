@@ -66,6 +66,13 @@ class Builder:
         self.read_timeouts = []        # (port, tag, earliest and latest response in us after its first request)
         self.stopped_reads = []        # (port, tag, least spread of its requests in us)
         self.release_bound = None      # polls of POOL_FREE after a port's release, and its limit in us
+        self.orphaned = []             # serials of reads ended by a port reset with requests still queued
+        self.read_timer = None         # probed window from placement to timeout, and the requests expected
+        self.commit_hold = None
+        self.response_windows = []     # (port, tag, mark, earliest and latest response in us after it)
+        self.figures = []              # (label, value, unit, reference) worked out by the scenario
+        self.counter_splits = []       # (register, events in all, events that may fall between reads)
+        self.late_events = False       # tracker events after an abort, probed and counted
         self.emit("S", "limit_us", limit_us)
         self.seed = seed
 
@@ -356,6 +363,8 @@ class Builder:
                         measures=self.measures, latency_all=self.latency_all, ignore_before=self.ignore_before,
                         record_deadline=self.record_deadline, replies=self.expect_replies,
                         read_timeouts=self.read_timeouts, stopped_reads=self.stopped_reads,
-                        release_bound=self.release_bound)
+                        release_bound=self.release_bound, orphaned=self.orphaned, read_timer=self.read_timer,
+                        commit_hold=self.commit_hold, response_windows=self.response_windows,
+                        figures=self.figures, counter_splits=self.counter_splits, late_events=self.late_events)
         with open(os.path.join(directory, self.name + ".expected.json"), "w") as out:
             json.dump(expected, out, indent=0)

@@ -44,7 +44,7 @@ class Observed:
 
 
 KNOWN = {"count", "linkstats", "resp", "rframe", "sent", "sentcmd", "write", "readreq", "readresp", "status", "reply",
-         "error", "clockstop", "reset", "release", "note", "end"}
+         "error", "clockstop", "reset", "release", "note", "end", "rtimer", "hold", "late", "latetotal"}
 
 
 class Compare:
@@ -125,10 +125,15 @@ class Compare:
     # READ DATA FRAMES AND READ REQUESTS
 
     def windows(self, serials):
-        """Time window of each exchange on one tag: up to the completion of its response."""
+        """Time window of each exchange on one tag: up to the completion of its response. A read
+        orphaned by a port reset gets an empty window, and its requests are matched by address."""
         out = {}
         previous = self.start
+        orphaned = set(self.e.get("orphaned", []))
         for serial in serials:
+            if serial in orphaned:
+                out[serial] = (previous, previous)
+                continue
             done = self.completion.get(serial, (None, None))[1]
             out[serial] = (previous, done if done is not None else float("inf"))
             if done is not None:
@@ -203,23 +208,35 @@ class Compare:
             requests[tag >> 8].append((int(f[0]), (tag >> 5) & 7, address, length))
             if length > 1024:
                 self.fail("read requests", "request of %d bytes" % length)
+        orphaned = set(self.e.get("orphaned", []))
         for ctx, reqs in requests.items():
             key = (ctx >> 11, ctx & 0x7FF)
             if key not in by_tag:
                 self.fail("read requests", "requests for context %d, which has no read exchange" % ctx)
                 continue
             windows = self.windows(all_serials[key])
-            previous_generation = None
+            opens = all_serials[key]
+            for read in by_tag[key]:
+                if read["serial"] not in orphaned:
+                    continue
+                ranges = merge(read["ranges"])
+                inside = [r for r in reqs if any(a <= r[2] and r[2] + r[3] <= a + n for a, n in ranges)]
+                reqs = [r for r in reqs if r not in inside]
+            previous = None
+            placed = set()
             for read in by_tag[key]:
                 low, high = windows[read["serial"]]
                 mine = [r for r in reqs if low <= r[0] <= high]
+                placed.update(mine)
                 generations = {r[1] for r in mine}
                 if len(generations) > 1:
                     self.fail("read requests", "context %d: generations %s within one exchange" % (ctx, sorted(generations)))
-                if generations and previous_generation is not None and generations == {previous_generation}:
-                    self.fail("read requests", "context %d: generation %d reused by the next exchange" % (ctx, previous_generation))
+                # the generation must change at the next open of the context; eight opens later it may repeat
+                if generations and previous is not None and generations == {previous[1]} \
+                        and opens.index(read["serial"]) - opens.index(previous[0]) == 1:
+                    self.fail("read requests", "context %d: generation %d reused by the next exchange" % (ctx, previous[1]))
                 if generations:
-                    previous_generation = generations.pop()
+                    previous = (read["serial"], generations.pop())
                 covered = []
                 for _, _, address, length in mine:
                     inside = any(a <= address and address + length <= a + n for a, n in merge(read["ranges"]))
@@ -231,6 +248,13 @@ class Compare:
                     if missing:
                         self.fail("read requests", "context %d: %d bytes never requested, first at %#x" % (
                             ctx, sum(n for _, n in missing), missing[0][0]))
+            # The read stream can place one more request of a read that has just failed, which then
+            # reaches the cache a little after the response (0.34 us in read_parity_error).
+            ends = [windows[read["serial"]][1] for read in by_tag[key]]
+            stray = [r for r in reqs if r not in placed and not any(0 <= r[0] - end <= PS_PER_US for end in ends)]
+            if stray:
+                self.fail("read requests", "context %d: %d requests in no read exchange, the first at %.3f us" % (
+                    ctx, len(stray), stray[0][0] / PS_PER_US))
 
     # WRITES
 
@@ -371,15 +395,104 @@ class Compare:
                     where, STATUS_NAMES[status] if status < len(STATUS_NAMES) else status))
             elif failing != command:
                 self.fail("read timeout", "%s: failing command %d, expected %d" % (where, failing, command))
-            if not earliest <= elapsed <= latest:
+            if earliest is not None and not earliest <= elapsed <= latest:
                 self.fail("read timeout", "%s: response %.2f us after the first read request, expected %.1f to %.1f" % (
                     where, elapsed, earliest, latest))
+        # Where the timer is probed, the count must equal the requests it cancelled: the others of
+        # an exchange that has already failed are cancelled by the read stream.
+        probed = defaultdict(int)
+        for f in self.o.lines["rtimer"]:
+            probed[int(f[0])] += 1
         for port in sorted(timed_out):
             name = "READ_TIMEOUTS_" + "AB"[port]
             value = self.reply_value(name)
-            if value != timed_out[port]:
+            if self.e.get("read_timer"):
+                if value != probed[port]:
+                    self.fail("read timeout", "%s = %s, but the timer cancelled %d requests" % (name, value, probed[port]))
+            elif value != timed_out[port]:
                 self.fail("read timeout", "%s = %s, but %d requests of the timed-out reads were seen" % (
                     name, value, timed_out[port]))
+
+    def read_timer(self):
+        """Each timed-out read request from its placement in the output order to its timeout,
+        counted over time with beo_stop low, against the interface's window."""
+        bound = self.e.get("read_timer")
+        if not bound:
+            return
+        times = [int(f[4]) / PS_PER_US for f in self.o.lines["rtimer"]]
+        if len(times) < bound["count"]:
+            self.fail("read timer", "%d timed-out requests probed, expected at least %d" % (len(times), bound["count"]))
+        if not times:
+            return
+        low, high = bound["window"]
+        self.figure("read_timeout_shortest", min(times), "us", low, None, None)
+        self.figure("read_timeout_longest", max(times), "us", None, high, None)
+        outside = [t for t in times if not low <= t <= high]
+        if outside:
+            self.fail("read timer", "%d of %d requests timed out outside %.1f to %.1f us after placement, "
+                      "from %.2f to %.2f us" % (len(outside), len(times), low, high, min(times), max(times)))
+
+    def commit_hold(self):
+        bound = self.e.get("commit_hold")
+        if not bound:
+            return
+        holds = [f for f in self.o.lines["hold"] if int(f[0]) == bound["port"]]
+        if not holds:
+            self.fail("commit hold", "no commit hold probed on port %s" % "AB"[bound["port"]])
+            return
+        cycles = int(holds[-1][2])
+        self.notes.append("port %s: longest commit hold %d core cycles from %.3f us" % (
+            "AB"[bound["port"]], cycles, int(holds[-1][1]) / PS_PER_US))
+        self.figure("commit_hold_%s" % "AB"[bound["port"]], cycles / 90.0, "us", None, None, bound.get("reference"))
+
+    def late_events(self):
+        """Tracker events for a context after its abort was taken: how often the race was hit."""
+        if not self.e.get("late_events"):
+            return
+        totals = {int(f[0]): int(f[1]) for f in self.o.lines["latetotal"]}
+        for port in (0, 1):
+            if port not in totals:
+                self.fail("late events", "no tracker events probed on port %s" % "AB"[port])
+                continue
+            self.figure("late_events_%s" % "AB"[port], totals[port], "-", None, None, None)
+        for f in self.o.lines["late"][:12]:
+            self.notes.append("port %s context %s: tracker event %.3f us after its abort was taken%s" % (
+                "AB"[int(f[0])], f[1], (int(f[3]) - int(f[2])) / PS_PER_US,
+                ", after the context opened again" if f[4] == "1" else ""))
+
+    def response_windows(self):
+        """Responses timed from a mark: the time of the response's arrival at the front end."""
+        for port, tag, mark, earliest, latest in self.e.get("response_windows", []):
+            where = "port %s tag %d" % ("AB"[port], tag)
+            responses = [f for f in self.after("resp", 2) if int(f[0]) == port and int(f[3]) == tag]
+            if mark not in self.o.marks or len(responses) != 1:
+                self.fail("response time", "%s: mark %s reached %s, %d responses" % (
+                    where, mark, mark in self.o.marks, len(responses)))
+                continue
+            elapsed = (int(responses[0][1]) - self.o.marks[mark]) / PS_PER_US
+            self.notes.append("%s: response %.2f us after %s" % (where, elapsed, mark))
+            if not self.figure("response_after_%s_%s" % (mark, "AB"[port]), elapsed, "us", earliest, latest, None):
+                self.fail("response time", "%s: response %.2f us after %s, expected %.1f to %.1f" % (
+                    where, elapsed, mark, earliest, latest))
+
+    def counter_splits(self):
+        """A counter read just before a clear and at the end of the run: the two add up to every
+        event, less those that may fall between the read and the clear."""
+        for name, total, slack in self.e.get("counter_splits", []):
+            values = [int(f[2]) for r, f in zip(self.e["replies"], self.after("reply", 0)) if r["name"] == name]
+            if len(values) < 2:
+                self.fail("counter clear", "%s read %d times, expected a read before the clear and one at the end" % (
+                    name, len(values)))
+                continue
+            seen = values[0] + values[-1]
+            self.notes.append("%s: %d before the clear and %d after, of %d" % (name, values[0], values[-1], total))
+            if not total - slack <= seen <= total:
+                self.fail("counter clear", "%s: %d before the clear and %d after, expected %d to %d in all" % (
+                    name, values[0], values[-1], total - slack, total))
+
+    def fixed_figures(self):
+        for label, value, unit, reference in self.e.get("figures", []):
+            self.figure(label, value, unit, None, None, reference)
 
     def stopped_reads(self):
         for port, tag, spread in self.e.get("stopped_reads", []):
@@ -558,6 +671,12 @@ class Compare:
             self.read_timeouts()
             self.stopped_reads()
             self.release_time()
+            self.read_timer()
+            self.commit_hold()
+            self.response_windows()
+            self.counter_splits()
+            self.late_events()
+            self.fixed_figures()
         return self.failures
 
 

@@ -1,4 +1,4 @@
-from builder import Builder, f, hex_words, window_order
+from builder import Builder, ExchangeSpec, f, hex_words, window_order
 
 SCENARIOS = {}
 
@@ -1043,6 +1043,384 @@ def context_covered_count(b):
     b.finish()
 
 
+# READ ENTRIES ACROSS A PORT RESET, THE READ TIMEOUT'S ENDS AND A STOPPED CACHE CLOCK
+
+@scenario("full", 3000)
+def s14_reset_stale_read(b):
+    # Port A's read headers wait behind a stopped output bus across a port reset. The tag is then
+    # reopened seven times as one-block writes, so that the next read has the generation and the
+    # entries of the first one, and it must get only its own data. A fixed cache delay keeps the
+    # old responses ahead of the new ones.
+    b.setup(read_delay=(300, 300))
+    tag = 5
+    b.emit("C", "stall", "on")
+    b.mark("C", "stopped")
+    b.wait_mark("A", "stopped")
+    old = b.open(0, b.read_spec(tag, [[512]]), read_completes=False)
+    b.orphaned.append(old.serial)
+    b.emit("A", "wait_sent")
+    b.wait_us(0, 5)
+    b.clock_loss(0)
+    b.relock(0)
+    for _ in range(7):
+        spec = b.write_spec(tag, [[64]])
+        b.open(0, spec)
+        b.frames(0, spec.frames())
+        b.wait_response(0, tag)
+    b.open(0, b.read_spec(tag, [[512]]))
+    b.emit("A", "wait_sent")
+    b.wait_us(0, 5)
+    b.mark("A", "reopened")
+    b.wait_mark("C", "reopened")
+    b.mark("C", "released")
+    b.emit("C", "stall", "off")
+
+    # The cache holds the records back with the bus, so their 100 us are counted from the release.
+    # The old headers may leave or be dropped, and any response to them is stale.
+    b.record_deadline[-1] = (0, 100, "released")
+    b.finish(stale=(0, 4))
+
+
+def timed_reads(b, port, tag, blocks):
+    b.emit("C", "hold_reads", ctx(port, tag))
+    b.open(port, b.read_spec(tag, [[64] * blocks], scatter=True), read_completes=False)
+    b.model.read_timeout(port, tag)
+
+
+@scenario("full", 3000)
+def s15_timeout_late(b):
+    # Reads of eight scattered blocks whose responses are held, placed at eight points of a timer
+    # tick in each of three rounds, so that some are stamped just after a tick begins and several
+    # entries expire together and queue their cancels behind the sweep.
+    b.setup(timeout_us=100000, read_delay=(200, 200))
+    b.emit("S", "probe", "read_timer")
+    tick = 1024 / 90.0                  # us of unstopped output bus per timer tick
+    tries, blocks, requests, reads = 8, 8, 0, 0
+    b.wait_mark("C", "A_active")
+    b.wait_mark("C", "B_active")
+    for round_, offset in enumerate((0.0, tick / 24, tick / 12)):
+        b.emit("C", "wait_us", offset)
+        for k in range(tries):
+            port, tag = k % 2, 10 + round_ * tries + k
+            b.mark("C", "r%dt%d" % (round_, k))
+            b.emit("C", "wait_us", tick / tries)
+            b.wait_mark(b.port_actor(port), "r%dt%d" % (round_, k))
+            timed_reads(b, port, tag, blocks)
+            b.read_timeouts.append((port, tag, READ_TIMEOUT[0], READ_TIMEOUT[1] + STATUS_PATH, 0))
+            requests += blocks
+            reads += 1
+        for port in (0, 1):
+            for k in range(port, tries, 2):
+                b.wait_response(port, 10 + round_ * tries + k)
+            b.mark(b.port_actor(port), "%s_round%d" % (b.port_actor(port), round_))
+            b.wait_mark("C", "%s_round%d" % (b.port_actor(port), round_))
+        b.emit("C", "wait_us", 5)
+    # every request of a failed read is stale when its held response comes back
+    b.read_timer = dict(window=READ_TIMEOUT, count=reads)
+    b.stale = (requests, requests)
+    b.finish()
+
+
+@scenario("full", 3000)
+def s15_timeout_early(b):
+    # The cache stops the output bus while the other port fills the output order with 20 write
+    # runs, the first one of 257 beats, which is more than the order and the sender hold. A
+    # one-block read is then acknowledged, and its header waits for room after the stop ends. The timer is frozen during each stop, so the twelve
+    # tries fall at twelve points of a tick.
+    b.setup(timeout_us=100000, read_delay=(200, 200))
+    b.emit("S", "probe", "read_timer")
+    tick = 1024 / 90.0                  # us of unstopped output bus per timer tick
+    tries, requests, write_tag = 4, 0, 200
+    for round_, offset in enumerate((0.0, tick / 12, tick / 6)):
+        b.emit("C", "wait_us", offset)
+        for k in range(tries):
+            reader, filler = k % 2, 1 - k % 2
+            tag = 10 + round_ * tries + k
+            name = "r%dt%d" % (round_, k)
+            b.emit("C", "stall", "on")
+            b.mark("C", name + "_stop")
+            b.wait_mark(b.port_actor(filler), name + "_stop")
+            specs = [b.write_spec(write_tag, [[2044]])] + [b.write_spec(write_tag + 1 + i, [[64]]) for i in range(19)]
+            write_tag += 20
+            for spec in specs:
+                b.open(filler, spec)
+                b.frames(filler, spec.frames())
+            b.emit(b.port_actor(filler), "wait_sent")
+            b.wait_us(filler, 3)
+            b.mark(b.port_actor(filler), name + "_full")
+            b.wait_mark(b.port_actor(reader), name + "_full")
+            timed_reads(b, reader, tag, 1)
+            b.read_timeouts.append((reader, tag, None, None, 0))
+            requests += 1
+            b.emit(b.port_actor(reader), "wait_sent")
+            b.wait_us(reader, 3)
+            b.mark(b.port_actor(reader), name + "_read")
+            b.wait_mark("C", name + "_read")
+            b.emit("C", "stall", "off")
+            # the fill drains in about 3 us, and each try moves the tick's phase by the gap
+            b.emit("C", "wait_us", 4.5)
+        for port in (0, 1):
+            for k in range(port, tries, 2):
+                b.wait_response(port, 10 + round_ * tries + k)
+            for spec_tag in range(write_tag - 20 * tries, write_tag):
+                if spec_tag in b.model.open[port]:
+                    b.wait_response(port, spec_tag)
+            b.mark(b.port_actor(port), "%s_round%d" % (b.port_actor(port), round_))
+            b.wait_mark("C", "%s_round%d" % (b.port_actor(port), round_))
+        b.emit("C", "wait_us", 5)
+    b.read_timer = dict(window=READ_TIMEOUT, count=requests)
+    b.stale = (requests, requests)
+    b.finish()
+
+
+@scenario("full", 3000)
+def bei_stop_read_waiting(b):
+    # Port A's peer withholds credit, so a 32 KB read fills the link's buffer and the four slots
+    # and waits. The cache chip's clock stops, credit returns, and the read's next request is left
+    # waiting for the input side. The read must fail with GAP after the read timeout, before the
+    # clock returns.
+    b.setup(timeout_us=100000, read_delay=(200, 300))
+    b.emit("A", "credits", "hold")
+    b.open(0, b.read_spec(3, [[1024] * 32]), read_completes=False)
+    b.model.read_timeout(0, 3)
+    b.model.responses[0][-1]["status"] = f.GAP
+    b.wait_us(0, 30)
+    b.mark("A", "slots_full")
+    b.wait_mark("C", "slots_full")
+    b.emit("C", "bei_clock", "stop")
+    b.emit("C", "wait_us", 2)
+    b.mark("C", "bei_stopped")
+    b.emit("C", "wait_us", 150)
+    b.emit("C", "bei_clock", "start")
+    b.emit("C", "wait_us", 2)
+    b.wait_mark("A", "bei_stopped")
+    b.mark("A", "credits_back")
+    b.emit("A", "credits", "release")
+    # The link drains its 8 KB before a slot frees, so the waiting request is ready within about
+    # 20 us of the credit; the clock stays stopped well past that and the read timeout.
+    b.response_windows.append((0, 3, "credits_back", READ_TIMEOUT[0], 110.0))
+    b.lower["READ_TIMEOUTS_A"], b.upper["READ_TIMEOUTS_A"] = 0, 32
+    b.finish(stale=(0, 32))
+
+
+@scenario("full", 3000)
+def credit_withheld_seen(b):
+    # The credit figure of r6_short_reversed must see credit run out: port A writes while the
+    # cache holds the output bus for 40 us, so the staging, the streams and the receive buffer fill.
+    b.setup()
+    specs = [b.write_spec(1 + i, [[2044] * 4]) for i in range(12)]
+    b.wait_mark("C", "A_active")
+    b.emit("C", "stall", "on")
+    b.mark("C", "held")
+    b.wait_mark("A", "held")
+    for spec in specs:
+        b.open(0, spec)
+        b.frames(0, spec.frames([2048]))
+    b.emit("C", "wait_us", 40)
+    b.mark("C", "freed")
+    b.emit("C", "stall", "off")
+    b.measure("credit_withheld_A", "held", "freed", ["credit_wait_A"], scale=8e-7, unit="%", minimum=20.0)
+    b.finish()
+
+
+# WRITE STREAM AND TRACKER ORDERS
+
+@scenario("full")
+def fragment_search_worst(b):
+    # Frames 1 to 15 of one exchange arrive in order and frame 0 last, so each of the fifteen
+    # passes of the fragment search finds its fragment in the last slot it probes
+    b.setup()
+    b.emit("S", "probe", "commit_hold")
+    spec = b.write_spec(1, [[124] * 16])
+    b.open(0, spec)
+    frames = spec.frames([128])
+    b.frames(0, frames[1:] + frames[:1])
+    b.latency.append((0, 1, 4.0))
+    b.commit_hold = dict(port=0, reference="4.1us")
+    b.finish()
+
+
+@scenario("full", 3000)
+def tracker_abort_reopen(b):
+    # An abort arriving while the tracker commits a 2,040-byte frame of 30 blocks of the exchange,
+    # at several delays, then the tag reopened at once. The new exchange must end good. In the
+    # second half the frame's last block is bad, so the commit ends with a failure event that can
+    # reach the command unit after the abort. The probe counts the tracker's events for a context
+    # between its abort and its next open.
+    b.setup()
+    b.emit("S", "probe", "late_event")
+    b.late_events = True
+    delays = (0, 0.1, 0.2, 0.3, 0.4, 0.6, 0.8, 1.2)
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        for k, (bad, delay) in enumerate([(False, d) for d in delays] + [(True, d) for d in delays]):
+            tag = 20 + k
+            spec = b.write_spec(tag, [[64] * 30, [1024]], corrupt_blocks=(29,) if bad else ())
+            ex = b.open(port, spec)
+            b.frame(port, spec.frames([2040])[0])
+            # the priority channel would otherwise overtake the frame at the next boundary
+            b.emit(actor, "wait_bulk_out")
+            if delay:
+                b.emit(actor, "wait_us", delay)
+            b.abort(port, tag)
+            if bad:
+                # BLOCK_CRC or ABORTED, whichever the command unit takes first; the abort that
+                # loses is counted in DROPPED
+                ex.response.update(status=None, command=None, residual=None)
+            else:
+                # the abort may be taken before or after the frame's covered count is written
+                ex.response["residual"] = (ex.response["residual"][0], spec.byte_count)
+            b.wait_response(port, tag)
+            again = b.write_spec(tag, [[64] * 8, [512]])
+            b.open(port, again)
+            b.frames(port, again.frames([272]))
+            b.wait_response(port, tag)
+
+        # Frames 1 to 15 in order and a bad frame 0 last, so that the fragment search holds the
+        # commit about 4 us and its failure event can come after the tag has opened again
+        for k in range(4):
+            tag = 40 + k
+            spec = b.write_spec(tag, [[124] * 16], corrupt_blocks=(0,))
+            ex = b.open(port, spec)
+            frames = spec.frames([128])
+            b.frames(port, frames[1:])
+            b.emit(actor, "wait_bulk_out")
+            b.frame(port, frames[0])
+            b.emit(actor, "wait_bulk_out")
+            b.emit(actor, "wait_us", 0.5 * k)
+            b.abort(port, tag)
+            ex.response.update(status=None, command=None, residual=None)
+            b.wait_response(port, tag)
+            again = b.write_spec(tag, [[64] * 8, [512]])
+            b.open(port, again)
+            b.frames(port, again.frames([272]))
+            b.wait_response(port, tag)
+    values = b.model.register_values()
+    for port in "AB":
+        b.lower["DROPPED_" + port] = values["DROPPED_" + port] - len(delays) - 4
+        b.upper["DROPPED_" + port] = values["DROPPED_" + port]
+    b.finish()
+
+
+# WHERE REQUESTS MEET
+
+@scenario("full", 3000)
+def contention_same_address(b):
+    # one cache address written and read from two exchanges and from both ports
+    b.setup(read_delay=(200, 600))
+    shared = b.allocate(4096)
+
+    def write_at(tag, address, length):
+        return ExchangeSpec(tag, f.WRITE, b.commands([[length]], base=address), seed=b.rng.randrange(1 << 30))
+
+    # a write from one port, then a read of the same address from the other
+    for writer, reader, tag in ((0, 1, 1), (1, 0, 2)):
+        spec = write_at(tag, shared, 512)
+        b.open(writer, spec)
+        b.frames(writer, spec.frames())
+        b.wait_response(writer, tag)
+        b.mark(b.port_actor(writer), "written%d" % tag)
+        b.wait_mark(b.port_actor(reader), "written%d" % tag)
+        b.open(reader, b.read_spec(10 + tag, [[512]], base=shared))
+        b.wait_all(reader)
+        b.mark(b.port_actor(reader), "read%d" % tag)
+        b.wait_mark(b.port_actor(writer), "read%d" % tag)
+
+    # two exchanges of one port on the same address, in verdict order
+    first, second = write_at(3, shared + 1024, 256), write_at(4, shared + 1024, 256)
+    b.open(0, first)
+    b.open(0, second)
+    b.frames(0, first.frames())
+    b.frames(0, second.frames())
+    b.wait_response(0, 3)
+    b.wait_response(0, 4)
+    b.open(0, b.read_spec(13, [[256]], base=shared + 1024))
+    b.wait_all(0)
+    b.mark("A", "ordered")
+
+    # both ports read one address at once
+    b.wait_mark("B", "ordered")
+    for port in (0, 1):
+        b.open(port, b.read_spec(20 + port, [[1024]], base=shared))
+    b.finish()
+
+
+@scenario("full", 3000)
+def contention_register_writes(b):
+    # STATUS_ALL set between port A's exchanges: those that close after the write post a status
+    # record although they are good, those that closed before do not. Then the counters are
+    # cleared while port B's frames arrive.
+    b.setup()
+    first = [b.write_spec(1 + i, [[512, 512]]) for i in range(4)]
+    later = [b.write_spec(10 + i, [[512, 512]]) for i in range(4)]
+    for spec in first:
+        b.open(0, spec)
+        b.frames(0, spec.frames([1028]))
+    for spec in first:
+        b.wait_response(0, spec.tag)
+    b.wait_us(0, 5)
+    b.mark("A", "closed")
+    b.wait_mark("C", "closed")
+    b.reg_write("CTRL", 0x7)
+    b.reg_read("CTRL", 0x7)
+    b.emit("C", "wait_replies")
+    b.mark("C", "status_all")
+    b.wait_mark("A", "status_all")
+    for spec in later:
+        b.open(0, spec)
+        b.frames(0, spec.frames([1028]))
+    for spec in later:
+        b.wait_response(0, spec.tag)
+    b.wait_us(0, 5)
+    b.mark("A", "closed_later")
+
+    # Port B's frames keep arriving while the counters are cleared. A read just before the clear
+    # and the read at the end must add up to every event, less at most one between the two
+    # register messages, so that no event is lost or counted on both sides.
+    b.wait_mark("B", "closed_later")
+    busy = [b.write_spec(20 + i, [[2044] * 2]) for i in range(8)]
+    for i, spec in enumerate(busy):
+        b.open(1, spec)
+        b.frames(1, spec.frames([2048]))
+        if i == 3:
+            b.mark("B", "B_half")
+    b.wait_mark("C", "B_half")
+    for name in ("FRAMES_GOOD_B", "EXCH_OPENED_B"):
+        b.reg_read(name)
+    b.reg_write("CTRL", 0xF)
+    b.reg_read("CTRL", 0x7)
+    b.emit("C", "wait_replies")
+    b.counter_splits = [("FRAMES_GOOD_B", 24, 1), ("EXCH_OPENED_B", 8, 1)]
+    for name, total, _ in b.counter_splits:
+        b.lower[name], b.upper[name] = 0, total
+    b.finish()
+
+
+@scenario("full", 3000)
+def contention_bus_share(b):
+    # Both ports write 2,048-byte frames at their link rate while the cache stops the output bus
+    # about a third of the time, so the bus is the limit. Each port must get a fair share.
+    b.setup(timeout_us=100000)
+    b.emit("C", "random_stall", 20, 6)
+    exchanges = 24
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        for i in range(exchanges):
+            if i == exchanges // 8:
+                b.mark(actor, "%s_begin" % actor)
+            if i == exchanges - exchanges // 8:
+                b.mark(actor, "%s_end" % actor)
+            spec = b.write_spec(1 + i, [[2044] * 4])
+            b.open(port, spec)
+            b.frames(port, spec.frames([2048]))
+    window(b, "begin", "end")
+    for port in "AB":
+        b.measure("write_share_%s" % port, "begin", "end", ["write_beats_" + port],
+                  per=["write_beats_A", "write_beats_B"], scale=100.0, unit="%", minimum=45.0)
+    b.measure("output_bus_load", "begin", "end", ["beo_beats"], per=["beo_cycles"], scale=100.0, unit="%")
+    b.finish()
+
+
 # EVERY RESET ALONE
 
 def port_reset_run(b, port, trigger):
@@ -1346,7 +1724,7 @@ def r6_short_reversed(b):
     for port in (0, 1):
         actor = b.port_actor(port)
         b.mark(actor, "%s_start" % actor)
-        total = 0
+        total = link = 0
         for group in range(groups):
             if group == groups // 8:
                 b.mark(actor, "%s_begin" % actor)
@@ -1355,20 +1733,29 @@ def r6_short_reversed(b):
             specs = [b.write_spec(group * 2 + i, [[64] * 20]) for i in range(2)]
             for spec in specs:
                 b.open(port, spec)
+                link += 4 * len(spec.words()) + 12
             frames = b.interleave(port, [s.frames([160]) for s in specs], window=0)
             order = []
             for start in range(0, len(frames), 16):
                 order += list(reversed(range(start, min(start + 16, len(frames)))))
             b.frames(port, [frames[i] for i in order])
+            link += sum(4 * len(frame) + 12 for frame in frames)
             total += sum(s.byte_count for s in specs)
         b.wait_all(port)
         b.mark(actor, "%s_stop" % actor)
         # 160 data bytes in a frame of 172 payload bytes and 12 of link overhead
         b.rates.append(("%s_start" % actor, "%s_stop" % actor, total, 0.9 * 500 * 160 / 184))
+        # The command blocks and the 80-byte tail frames share the link, so a full link carries
+        # this much data and no more. The target above counts the data frames alone.
+        b.figures.append(("data_ceiling_%s" % actor, 500.0 * total / link, "MB/s",
+                          "%d/%dB" % (total // groups, link // groups)))
     window(b, "begin", "end")
     for port in "AB":
         b.measure("inbound_%s" % port, "begin", "end", ["sent_" + port], scale=1e-6, unit="MB/s",
                   minimum=0.9 * 500 * 172 / 184)
+        # share of link words in which the front end had a frame ready and no credit for it
+        b.measure("credit_withheld_%s" % port, "begin", "end", ["credit_wait_" + port], scale=8e-7, unit="%",
+                  maximum=0.0)
     b.finish()
 
 

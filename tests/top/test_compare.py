@@ -8,6 +8,8 @@ import compare       # noqa: E402
 import scenarios     # noqa: E402
 from builder import f  # noqa: E402
 
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases", "top")
+
 
 def perfect_run(builder):
     """Result lines that a correct adapter could give for the builder's scenario."""
@@ -230,6 +232,84 @@ class CompareTest(unittest.TestCase):
 
     def test_release_never_done_fails(self):
         self.assertTrue(any("at the last poll" in x for x in self.release(5000).failures))
+
+    # probed read timer, commit hold and responses timed from a mark
+
+    def case_lines(self, name):
+        with open(os.path.join(CASES, name)) as source:
+            return [line for line in source.read().splitlines() if line]
+
+    def test_read_timer_in_window_passes(self):
+        self.expected_json["read_timer"] = dict(window=[45.5, 57.2], count=1)
+        check = self.single_check("read_timer", self.case_lines("read_timer_outside.observed")[:1])
+        self.assertEqual(check.failures, [])
+
+    def test_read_timer_outside_fails(self):
+        self.expected_json["read_timer"] = dict(window=[45.5, 57.2], count=3)
+        failures = self.single_check("read_timer", self.case_lines("read_timer_outside.observed")).failures
+        self.assertTrue(any("2 of 3 requests timed out outside" in x for x in failures), failures)
+
+    def test_read_timer_without_probe_fails(self):
+        self.expected_json["read_timer"] = dict(window=[45.5, 57.2], count=1)
+        failures = self.single_check("read_timer", []).failures
+        self.assertTrue(any("0 timed-out requests probed" in x for x in failures), failures)
+
+    def test_commit_hold_without_probe_fails(self):
+        self.expected_json["commit_hold"] = dict(port=0)
+        self.assertTrue(any("no commit hold" in x for x in self.single_check("commit_hold", []).failures))
+
+    def test_response_after_mark_late_fails(self):
+        self.expected_json["response_windows"] = [[0, 3, "credits_back", 45.5, 110.0]]
+        check = self.single_check("response_windows", ["resp 0 190000000 190000000 3 0 0 0 0 0"])
+        self.assertTrue(any("mark credits_back reached False" in x for x in check.failures), check.failures)
+        check.o.marks["credits_back"] = 10 ** 7
+        check.failures = []
+        check.response_windows()
+        self.assertTrue(any("180.00 us after credits_back" in x for x in check.failures), check.failures)
+
+    def test_counter_counted_twice_fails(self):
+        self.expected_json["counter_splits"] = [["FRAMES_GOOD_B", 24, 1]]
+        self.expected_json["replies"] = [dict(name="FRAMES_GOOD_B", address=0x204, value=None)] * 2
+        lines = self.case_lines("counter_clear_twice.observed")
+        failures = self.single_check("counter_splits", lines).failures
+        self.assertTrue(any("13 before the clear and 12 after" in x for x in failures), failures)
+        self.assertEqual(self.single_check("counter_splits", lines[:1] + ["reply 9 516 11 0"]).failures, [])
+
+
+class OrphanedReadTest(CompareTest):
+    """A read ended by a port reset while its headers wait behind a stopped bus: its requests
+    may reach the cache after the tag has been reopened, but its data must never appear."""
+
+    def setUp(self):
+        self.builder = scenarios.build("s14_reset_stale_read")
+        self.expected = self.builder.model.expected()
+        import json
+        self.expected_json = json.loads(json.dumps(self.serializable()))
+        self.expected_json["orphaned"] = self.builder.orphaned
+        self.lines = perfect_run(self.builder)
+        old = next(r for r in self.expected_json["reads"] if r["serial"] in self.builder.orphaned)
+        new = [r for r in self.expected_json["reads"] if r["serial"] not in self.builder.orphaned][-1]
+        self.old, self.new = old, new
+        # the old requests leave after the reopen, with the generation the new read has again
+        time = int(next(t for t in self.lines if t.startswith("readreq")).split()[1]) - 1
+        tag = (old["ctx"] << 8) | ((new["generation"] & 7) << 5)
+        self.lines = ["readreq %d %d %d 128" % (time, tag, old["ranges"][0][0] + 128 * i) for i in range(4)] + self.lines
+
+    def test_stopped_read_must_name_its_frame(self):
+        # the orphaned read has no response; a request of the context after every exchange is caught
+        tag = (self.old["ctx"] << 8) | ((self.new["generation"] & 7) << 5)
+        lines = self.lines + ["readreq %d %d %d 128" % (10 ** 9, tag, 0x7F000000)]
+        self.assertTrue(any("requests in no read exchange" in x for x in self.failures(lines)))
+
+    def test_old_data_in_new_read_fails(self):
+        stream = bytes.fromhex(self.old["stream"])
+        index = next(i for i, t in enumerate(self.lines) if t.startswith("rframe"))
+        fields = self.lines[index].split()
+        count = int(fields[6])
+        fields[8] = "".join(stream[i:i + 4][::-1].hex() for i in range(0, count, 4))
+        lines = list(self.lines)
+        lines[index] = " ".join(fields)
+        self.assertTrue(any("data differs at offset 0" in x for x in self.failures(lines)), self.failures(lines))
 
 
 if __name__ == "__main__":
