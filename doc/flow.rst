@@ -21,11 +21,17 @@ Target                         What it does
 ``make pnr-seeds SEEDS="..."`` several seeds in parallel, ``FLOW_JOBS`` at a time
 ``make record RUN_NAME=x``     run record of the seeds in ``SEEDS`` under ``runs/``
 ``make check-flow``            the flow settings against the plan
-``make flow-full``             check-flow, synth-pack, every seed, and the record if named
+``make signoff-seed-n``        hold, setup, crossings and I/O figures of seed n, routed delays
+``make signoff SEEDS="..."``   the same for several seeds
+``make test-signoff``          the sign-off checks on a small design and on planted faults
+``make io-timing-doc SEED=n``  the generated tables of the I/O timing note, from seed n
+``make flow-full``             check-flow, synth-pack, every seed, its sign-off, and the record
 ============================== ============================================================
 
 Each seed has its own folder, ``build/flow/seed<n>/``, with the nextpnr log,
-``report.json``, the routed design, the text configuration and the bitstream.
+``report.json``, the routed design and its delays (``routed.json``,
+``routed.sdf``), the text configuration, the bitstream and the sign-off results
+in ``signoff/``.
 nextpnr is single-threaded, so ``pnr-seeds`` runs ``FLOW_JOBS`` seeds side by
 side (one per seed unless set).
 
@@ -130,15 +136,246 @@ core missed, at 87.3 and 81.4 MHz against 90.
 The walkers' block RAMs and the context unit are not placed by hand. The
 device's EBR rows span its whole width, so each region holds enough of them.
 
-What the flow does not check
-----------------------------
+Sign-off with routed delays
+---------------------------
 
-- nextpnr times each clock alone. The longest routed path between each pair of
-  clocks is printed and copied into the run record as a first bound for the
-  crossings, and is not compared with anything.
-- nextpnr 0.11.1 reports no hold analysis for ECP5, so hold is not checked.
-- I/O timing is outside the router's view and is budgeted in the I/O timing
-  note.
+nextpnr 0.11.1 times each clock alone and has no hold analysis for ECP5. Each
+seed's routing therefore writes its delays as SDF (``--sdf``), and
+``make signoff-seed-n`` times the routed seed again with OpenSTA. ``flow-full``
+runs it on every seed after routing, and the run record takes the worst hold
+and setup slack of each clock from it. The check fails if any step fails or
+cannot run.
+
+The steps are these:
+
+1. ``scripts/signoff/prepare.py`` reads ``routed.json`` and writes a flat
+   Verilog netlist with the routed cell names, a Liberty library of the cells
+   it holds, the clocks, a copy of the SDF that OpenSTA can read and the list of
+   crossing paths.
+2. OpenSTA reads them (``scripts/signoff/signoff.tcl``) and reports the
+   annotation, the paths it cannot time, every endpoint's hold and setup slack,
+   the half-cycle paths and each crossing path.
+3. ``scripts/signoff/report.py`` writes the tables below and fails on any gap,
+   and ``scripts/signoff/io_timing.py`` writes the I/O figures.
+
+Results go to ``build/flow/seed<n>/signoff/``, or to ``$(SIGNOFF_OUT)/seed<n>``
+when that is set, for a run folder that must not be written.
+
+======================== ================================================================
+File                     Contents
+======================== ================================================================
+``summary.txt``          worst hold and setup slack per clock, with nextpnr's own figure
+``hold.tsv``             per clock: endpoints, hold violations, worst slack and its path
+``crossings.tsv``        every path between two clocks, with its routed delays
+``clock_insertion.tsv``  clock insertion of each cell on a crossing
+``io.rst``, ``io.json``  routed I/O figures and budgets of each external interface
+``hold_worst.txt``       the worst hold path of each clock, clock paths expanded
+``setup_worst.txt``      the worst setup path of each clock, clock paths expanded
+======================== ================================================================
+
+Clocks
+~~~~~~
+
+Every clock is defined at its real source, found by tracing the clock net of
+each domain in ``flow/clocks.tsv`` back through the global buffer:
+
+- a PLL output, with the frequency and phase that its parameters give from the
+  reference frequency in the LPF;
+- a clock pin, with its LPF frequency (the forwarded receive clocks and
+  bei_clk);
+- a CLKDIVF output, as a clock generated from its edge clock and divided by its
+  ``DIV``.
+
+A clock that is not a domain of the table is named after its source pin. These
+are the forwarded SRAM and back-end clocks, which clock only their ODDRX1F
+cells, and the edge clocks, which are the masters of the dividers. Every clock
+is propagated, so each register sees the routed delay of its own clock path. Outputs of one PLL keep their phase
+relation and are timed together. Every other pair of clocks is asynchronous for
+the hold and setup check. A divider starts in any phase of its edge clock, so
+its output is asynchronous to the other outputs of the same PLL.
+
+Library
+~~~~~~~
+
+The library is written for each design from ``scripts/signoff/fabric.py``. It
+holds the arcs and checks that nextpnr writes for each cell type, and each cell
+of the netlist takes a variant with the arcs of its connected pins alone, so
+that an arc to an open pin is never counted as missing. A variant also carries
+the clock edge of each clock pin that the cell inverts (``CLKMUX``,
+``CLKIMUX``, ``WCKMUX``, ``CLKAMUX`` and the like). Every delay and check in the
+library is 500 ns, so an arc that the SDF does not annotate stands out in any
+path through it, and the annotation report counts it.
+
+========================================== ==============================================
+Cell type                                  Arcs and checks
+========================================== ==============================================
+TRELLIS_COMB                               LUT inputs to F and OFX, carry to FCO and F
+TRELLIS_COMB in DPRAM mode                 read address to F, write port checks to WCK,
+                                           WCK to F
+TRELLIS_FF                                 CLK to Q, DI, M, CE and LSR checks
+TRELLIS_RAMW                               write address and data through to the RAM
+                                           cells
+DP16KD                                     each port's clock to its outputs, and its
+                                           inputs checked against that clock. At 36
+                                           bits the write port also takes DIB and the
+                                           read port also drives DOA
+IOLOGIC, SIOLOGIC                          CLK to INFF, INDD and RXDATA, and the TXDATA,
+                                           TSDATA, LSR, CE, DI and delay-control checks
+DCCA, ECLKSYNCB, TRELLIS_ECLKBUF, CLKDIVF  clock input to clock output
+TRELLIS_IO                                 pad to O, for the clock pins
+EHXPLLL                                    none, its outputs are clock sources
+========================================== ==============================================
+
+A cell type that is not in this table fails the check. Two kinds of arc have
+no delay in nextpnr's SDF, and the check adds them in a second SDF
+(``supplement.sdf``):
+
+- The LUT RAM read from the write clock (WCK to F) takes the figure of the
+  Trellis speed-8 timing database (``SDPRAME``), because it is a real path into
+  the read side of every LUT RAM FIFO.
+- ECLKSYNCB, TRELLIS_ECLKBUF, CLKDIVF and the pad input buffer are taken as
+  zero. They sit on clock paths only, and every register of the clock shares
+  them, so they cancel in every path of one clock. The clock insertion
+  therefore leaves them out, and the I/O figures take the pad buffer's
+  database figure instead.
+
+OpenSTA's SDF reader takes a ".0" inside a name for a number, and nextpnr names
+block RAM cells ``name.0.0``, so the copy of the SDF escapes every dot of a
+name. It also gives each cell its variant's name. nextpnr writes arcs from the
+open clock pin of an unused RAM port as well, and these carry no signal, so the
+copy drops every arc and check that names an open pin and counts them. The
+delays are copied unchanged, and an instance of the SDF that is not in the
+netlist, or has another type there, fails the check.
+
+What fails the check
+~~~~~~~~~~~~~~~~~~~~
+
+- an unknown cell type, a clock net with no source that the check knows, or a
+  clock pin whose frequency the LPF does not give;
+- any cell arc, net arc or check that the SDF leaves unannotated;
+- any warning or error from OpenSTA, which includes an SDF statement that
+  matches no arc;
+- any register clock pin without a clock, a combinational loop or a generated
+  clock without its master (``check_setup``);
+- a negative hold or setup slack on any clock;
+- a crossing pair for which OpenSTA finds no path, or a crossing endpoint of
+  OpenSTA's that the list of pairs misses;
+- a negative margin in the I/O budgets.
+
+Paths that start at a constant, at a clock pin of the device or at a PLL's lock
+output have no launching clock and are not timed. The asynchronous assertion
+of a reset (LSR) is not timed either, and its release is timed as the LSR
+setup and hold that nextpnr writes.
+
+Crossing paths
+~~~~~~~~~~~~~~
+
+``prepare.py`` follows the launching clocks through the netlist and lists
+every pair of a start cell and an end cell whose launch and capture clocks
+differ. For each pair, OpenSTA times the longest and the shortest path with a
+path delay constraint in place of the clock relation, because the clocks are
+asynchronous and some have no common period. A path through a block RAM ends at
+its write port, because no arc crosses from the write clock to the read side.
+OpenSTA then lists the endpoints of every pair of clocks by itself, and the
+check fails on any endpoint that the list of pairs misses.
+
+``crossings.tsv`` has a header and one line per start and end cell, with these
+tab-separated columns:
+
+================= ==================================================================
+Column            Contents
+================= ==================================================================
+launch_clock      clock of the start cell
+capture_clock     clock of the end cell
+startpoint        start cell, named as in ``routed.json``
+endpoint          end cell, named as in ``routed.json``
+max_ns            longest data path from the start cell's clock pin to a data pin
+                  of the end cell, in ns, clock insertion excluded
+min_ns            shortest such path, in ns
+================= ==================================================================
+
+A bus whose end cell has several start cells has a line for each.
+``clock_insertion.tsv`` has the columns ``cell clock insertion_ns``. It gives
+each cell of a crossing the routed delay from its clock's source (the PLL
+output or the clock pin's buffer) to its clock pin, the larger of the SDF's
+two figures. The clock nets of nextpnr's model have equal minimum and maximum
+delays.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures are nextpnr's timing model, and what it leaves out the check
+cannot see either:
+
+- The global network has zero delay from each DCCA to every load, so the skew
+  within a global clock is zero, and the insertion covers only the path into
+  the DCCA.
+- An input flop of an I/O cell has no setup or hold against its pad, and an
+  output flop no delay to its pad. The I/O timing note budgets these paths
+  with the database figures.
+- nextpnr checks the data input of an IDDRX2F against the slow clock (CLK)
+  rather than the edge clock, and gives it a 0.5 ns path from CLK through INDD.
+  The check keeps these arcs as nextpnr writes them.
+- The STOP input of ECLKSYNCB and the reset of CLKDIVF have no checks. They
+  come from core-domain flops in the restart sequence of the clock plan.
+
+First run
+~~~~~~~~~
+
+We ran ``make signoff-seed-1`` and ``signoff-seed-2`` on the two seeds of the
+sixth full-size run (commit 4dc3e68), reading its folders and writing the
+results elsewhere with ``SIGNOFF_OUT``. Each took about three minutes. Every
+arc and check of both seeds was annotated, 144 arcs of open RAM clock pins
+were dropped from the copy of each SDF, and OpenSTA found no path it could not
+time. Hold and setup are met on every clock:
+
+======= ========= ============ ============ ============= =============
+Clock   Endpoints Seed 1 hold  Seed 2 hold  Seed 1 setup  Seed 2 setup
+======= ========= ============ ============ ============= =============
+core    105,878   0.359        0.359        0.972         0.681
+rx_a    4,294     0.359        0.359        1.155         1.522
+rx_b    4,294     0.359        0.359        1.663         1.288
+tx_a    2,687     0.359        0.317        1.744         2.289
+tx_b    2,687     0.317        0.317        2.241         2.620
+sram    1,463     0.359        0.359        0.656         0.428
+beo     1,788     0.359        0.359        1.294         1.720
+bei     2,029     0.359        0.359        1.544         1.314
+======= ========= ============ ============ ============= =============
+
+Slacks are in ns. The setup slack equals nextpnr's own figure (the period less
+one over its frequency) to the picosecond on every clock but sram, where the
+worst path is the half-cycle path of the SRAM read capture that nextpnr does
+not time as such (see the I/O timing note). The worst hold paths run directly
+from one flop to another, or from a flop to a block RAM address, with no clock
+skew in the model. Each seed has 1,238 crossing pairs in 18 pairs of clocks.
+
+Both seeds fail the sign-off on the I/O budgets alone: the SRAM read setup
+margin at the falling edge is negative, as the I/O timing note explains.
+
+Self-test
+~~~~~~~~~
+
+``make test-signoff`` synthesizes, places and routes
+``tests/cases/signoff/signoff_case.sv``, a design with one PLL, both kinds of
+edge-clock divider, a forwarded receive clock, a clock pin on the primary
+network, I/O cell registers on both clock edges, a block RAM, a LUT RAM across
+two clocks and three synchronized crossings. The design must pass, and the
+check must then fail on each planted fault of
+``tests/cases/signoff/plants.tsv`` with the message listed there:
+
+================== ======================================================================
+Plant              Fault
+================== ======================================================================
+hold_violation     the clock net delay to one capture flop raised by 4 ns in the SDF
+missing_delay      one net's delay deleted from the SDF
+unknown_cell       one cell of the routed netlist given a type outside the library
+no_frequency       the frequency of a clock pin deleted from the LPF
+foreign_instance   one cell of the SDF renamed to a cell that the netlist does not hold
+================== ======================================================================
+
+The small design also captures SRAM read data on the falling edge of its
+clock as the adapter does, and the I/O budget must fail on its read setup
+margin. The whole test takes about 15 s.
 
 Run records
 -----------

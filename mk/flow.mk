@@ -128,10 +128,11 @@ record:
 	    $(foreach seed,$(SEEDS),--seed $(seed)=$(call flow_run,$(seed)))
 
 # FULL-SIZE RUN
-# Every seed is routed even when one fails, and the record is written from whatever they left.
+# Every seed is routed and signed off even when one fails, and the record is written from whatever they left.
 flow-full:
 	$(MAKE) --no-print-directory check-flow synth-pack
 	status=0; $(MAKE) --no-print-directory -k pnr-seeds || status=1; \
+	$(MAKE) --no-print-directory -k signoff || status=1; \
 	if [ -n "$(RUN_NAME)" ]; then $(MAKE) --no-print-directory record || status=1; fi; exit $$status
 
 # FLOW SETTINGS

@@ -58,10 +58,31 @@ def read_seed(seed, folder, clocks):
         if verdict != "pass":
             achieved = "" if row["achieved"] is None else f", {row['achieved']:.2f} MHz against {row['target']:g} MHz"
             run["failed"].append(f"clock {row['domain']}: {verdict}{achieved}")
+    run["signoff"] = None
+    signoff_path = os.path.join(folder, "signoff", "summary.json")
+    if os.path.exists(signoff_path) and os.path.getmtime(signoff_path) >= os.path.getmtime(report_path):
+        run["signoff"] = reports.load_json(signoff_path)
+        run["failed"] += [f"sign-off: {line}" for line in run["signoff"]["failed"][:10]]
+        io_path = os.path.join(folder, "signoff", "io.json")
+        if os.path.exists(io_path):
+            run["failed"] += [f"I/O budget, {title}: {name} {value:.3f} ns"
+                              for title, result in reports.load_json(io_path).items()
+                              for name, value in result.items() if name not in ("skew", "range") and value < 0]
+        else:
+            run["failed"].append("no I/O figures from the routed delays")
+    else:
+        run["failed"].append("hold and crossings not checked (no sign-off of this routing)")
     run["utilization"] = reports.packed_figures(run["report"])
     run["paths"] = [summary for summary in map(reports.path_summary, run["report"].get("critical_paths", []))
                     if summary]
     return run
+
+
+def signoff_slack(run, domain, kind):
+    if not run.get("signoff"):
+        return "-"
+    row = next((row for row in run["signoff"]["clocks"] if row["clock"] == domain), None)
+    return "-" if row is None or row[kind] is None else f"{row[kind]:.3f}"
 
 
 def clock_label(name):
@@ -140,7 +161,8 @@ def main():
         out += [f"Seed {first['seed']} left no report.", ""]
 
     out += ["Timing", "------", ""]
-    header = ["Domain", "Target MHz", "nextpnr MHz"] + [f"Seed {run['seed']}" for run in runs]
+    header = ["Domain", "Target MHz", "nextpnr MHz"] + [label for run in runs
+                                                        for label in (f"Seed {run['seed']}", "hold ns")]
     rows = []
     for index, (domain, target, _) in enumerate(clocks):
         constraint = next((f"{run['clocks'][index]['constraint']:.2f}" for run in runs
@@ -148,16 +170,30 @@ def main():
         cells = []
         for run in runs:
             if run["report"] is None:
-                cells.append("no report")
+                cells += ["no report", "-"]
                 continue
             row = run["clocks"][index]
             verdict = reports.clock_verdict(row)
             cells.append("no clock" if row["clock"] is None else
                          f"{row['achieved']:.2f}" + ("" if verdict == "pass" else f" {verdict}"))
+            cells.append(signoff_slack(run, domain, "hold_ns"))
         rows.append([domain, f"{target:g}", constraint] + cells)
-    out += ["Achieved frequency per clock domain against the target. nextpnr times each clock alone, "
-            "so the crossings, the I/O timing and hold are not covered here.", ""]
+    out += ["Achieved frequency per clock domain against the target, and the worst hold slack that OpenSTA "
+            "finds with the seed's routed delays (``make signoff``). nextpnr times each clock alone, so the "
+            "crossings and the I/O timing are not covered here.", ""]
     out += table(header, rows)
+
+    out += ["Setup with routed delays", "------------------------", ""]
+    signed = [run for run in runs if run["report"] is not None and run["signoff"]]
+    if signed:
+        rows = [[domain] + [signoff_slack(run, domain, "setup_ns") for run in signed] for domain, _, _ in clocks]
+        out += ["Worst setup slack in ns per clock domain from OpenSTA, as a cross-check of nextpnr's figures. "
+                "The paths between clocks are in each seed's ``signoff/crossings.tsv``.", ""]
+        out += table(["Domain"] + [f"Seed {run['seed']}" for run in signed], rows)
+        out += [", ".join(f"seed {run['seed']}: {run['signoff']['crossing_paths']} crossing paths" for run in signed)
+                + ".", ""]
+    else:
+        out += ["No seed was signed off with its routed delays.", ""]
 
     out += ["Worst paths", "-----------", ""]
     if first["report"] is not None:
@@ -180,8 +216,8 @@ def main():
         out += ["So this run does not meet the release criteria."
                 + (" It was exploratory, so its figures only guide the next step." if args.explore else ""), ""]
     else:
-        out += ["Every clock met its target on every seed listed. Hold, crossings and I/O timing were not "
-                "checked by this run.", ""]
+        out += ["Every clock met its target on every seed listed, and hold and setup were met with the routed "
+                "delays. The crossings are bounded against the crossing table separately.", ""]
     if args.committed:
         clean = [str(run["seed"]) for run in runs if not run["failed"]]
         committed_ok = args.committed in clean

@@ -1,0 +1,79 @@
+SIGNOFF_BUILD := build/signoff
+SIGNOFF_CASE := tests/cases/signoff
+SIGNOFF_PLANTS := $(shell sed -n '2,$$s/\t.*//p' $(SIGNOFF_CASE)/plants.tsv 2>/dev/null)
+SIGNOFF_TOOL := sta -no_init -no_splash -exit scripts/signoff/signoff.tcl
+
+# SIGNOFF_OUT puts the results of seed n in $(SIGNOFF_OUT)/seed<n> instead of the seed's own folder,
+# for a run folder that must not be written.
+signoff_out = $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/seed$(1),$(call flow_run,$(1))/signoff)
+
+# One routed design: $(1) routed folder, $(2) SDF, $(3) LPF, $(4) clock table, $(5) results, $(6) label
+signoff_check = rm -rf $(5) && mkdir -p $(5) && \
+    python3 scripts/signoff/prepare.py --routed $(1)/routed.json --sdf $(2) --lpf $(3) --clocks $(4) --out $(5) && \
+    { SIGNOFF_DIR=$(5) $(SIGNOFF_TOOL) > $(5)/sta.log 2>&1; \
+      python3 scripts/signoff/report.py --folder $(5) --clocks $(4) --label "$(6)" \
+        $(if $(wildcard $(1)/report.json),--report $(1)/report.json); }
+
+.PHONY: signoff test-signoff io-timing-doc
+
+# ROUTED SEEDS
+signoff-seed-%:
+	@test -f $(call flow_run,$*)/routed.json -a -f $(call flow_run,$*)/routed.sdf || \
+	    { echo "signoff: FAIL: $(call flow_run,$*) has no routed.json and routed.sdf"; exit 1; }
+	status=0; \
+	( $(call signoff_check,$(call flow_run,$*),$(call flow_run,$*)/routed.sdf,$(FLOW_LPF),flow/clocks.tsv,$(call signoff_out,$*),seed $*) ) \
+	    || status=1; \
+	python3 scripts/signoff/io_timing.py --folder $(call signoff_out,$*) --label "seed $*" || status=1; \
+	exit $$status
+
+signoff:
+	$(MAKE) --no-print-directory -k $(addprefix signoff-seed-,$(SEEDS))
+
+# The I/O timing note takes its routed figures from one checked seed, by default the committed one.
+io-timing-doc:
+	python3 scripts/signoff/io_timing.py --folder $(call signoff_out,$(SEED)) \
+	    --label "seed $(SEED) at commit $$(git rev-parse --short=7 HEAD)" \
+	    --document doc/io_timing.rst
+
+# SELF-TEST
+# A small design with every clock source and I/O register kind is placed and routed, must pass, and
+# must then fail on each planted fault of plants.tsv with its own message. Its SRAM read capture is
+# the adapter's falling-edge capture, which the database pad figures make too late, so the I/O budget
+# must fail on it.
+$(SIGNOFF_BUILD)/case/case.json: $(SIGNOFF_CASE)/signoff_case.sv
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -l $(SIGNOFF_BUILD)/case/synth.log -p "read_verilog -lib +/ecp5/cells_io.vh; \
+	    read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v $< --top signoff_case; \
+	    synth_ecp5 -nowidelut -top signoff_case -json $@"
+
+$(SIGNOFF_BUILD)/case/routed.sdf: $(SIGNOFF_BUILD)/case/case.json $(SIGNOFF_CASE)/signoff_case.lpf
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --lpf $(SIGNOFF_CASE)/signoff_case.lpf --seed 1 \
+	    --report $(SIGNOFF_BUILD)/case/report.json --write $(SIGNOFF_BUILD)/case/routed.json --sdf $@ \
+	    -q -l $(SIGNOFF_BUILD)/case/nextpnr.log
+
+test-signoff: $(SIGNOFF_BUILD)/case/routed.sdf
+	$(call signoff_check,$(SIGNOFF_BUILD)/case,$<,$(SIGNOFF_CASE)/signoff_case.lpf,$(SIGNOFF_CASE)/clocks.tsv,$(SIGNOFF_BUILD)/case/signoff,small design)
+	@failed=0; for plant in $(SIGNOFF_PLANTS); do \
+	    folder=$(SIGNOFF_BUILD)/plant/$$plant; rm -rf $$folder; \
+	    expect=$$(python3 scripts/signoff/plant.py --plants $(SIGNOFF_CASE)/plants.tsv --name $$plant \
+	        --routed $(SIGNOFF_BUILD)/case --lpf $(SIGNOFF_CASE)/signoff_case.lpf --clocks $(SIGNOFF_CASE)/clocks.tsv \
+	        --out $$folder/inputs) || { echo "test-signoff: FAIL: $$plant could not be planted"; failed=1; continue; }; \
+	    if ( $(call signoff_check,$$folder/inputs,$$folder/inputs/routed.sdf,$$folder/inputs/case.lpf,$$folder/inputs/clocks.tsv,$$folder/check,$$plant) ) \
+	            > $$folder/check.log 2>&1; then \
+	        echo "test-signoff: FAIL: $$plant passed the check"; failed=1; \
+	    elif grep -qF "$$expect" $$folder/check.log; then \
+	        echo "test-signoff: $$plant rejected: $$(grep -F -m1 "$$expect" $$folder/check.log)"; \
+	    else \
+	        echo "test-signoff: FAIL: $$plant rejected without '$$expect'"; tail -5 $$folder/check.log; failed=1; \
+	    fi; \
+	done; \
+	if python3 scripts/signoff/io_timing.py --folder $(SIGNOFF_BUILD)/case/signoff --label "small design" \
+	        > $(SIGNOFF_BUILD)/case/io.log 2>&1; then \
+	    echo "test-signoff: FAIL: the small design's SRAM read budget passed"; failed=1; \
+	elif grep -q "FAIL: SRAM: read_setup" $(SIGNOFF_BUILD)/case/io.log; then \
+	    echo "test-signoff: SRAM read budget rejected: $$(grep -m1 'FAIL: SRAM' $(SIGNOFF_BUILD)/case/io.log)"; \
+	else \
+	    echo "test-signoff: FAIL: the I/O budgets failed without the SRAM read setup"; cat $(SIGNOFF_BUILD)/case/io.log; failed=1; \
+	fi; \
+	if [ $$failed -ne 0 ]; then exit 1; fi; \
+	echo "test-signoff: the small design passes, $(words $(SIGNOFF_PLANTS)) planted faults and its SRAM read budget are rejected"

@@ -39,7 +39,8 @@ Outside CI:
 | `make test-top-coverage` | line coverage of the RTL by the smoke and full scenarios, per unit and module |
 | `make test-top-plant` | the testbench's reset checks on planted faults |
 | `make time-<unit>` | a unit alone, out of context, at a third above its clock |
-| `make flow-full SEEDS="1 2 3 4" RUN_NAME=name` | the full-size run with four seeds side by side, and its record in `runs/` |
+| `make flow-full SEEDS="1 2 3 4" RUN_NAME=name` | the full-size run with four seeds side by side, their sign-off, and its record in `runs/` |
+| `make signoff SEEDS="1 2"` | hold, setup, crossing delays and I/O budgets of routed seeds with OpenSTA and the routed SDF (`doc/flow.rst`) |
 
 Build products go to `build/`, which may be a link to a folder elsewhere.
 
@@ -69,7 +70,8 @@ Open: everything in the known-issues list below.
 
 | Issue | Reason |
 |---|---|
-| Hold, the clock-domain crossings and the I/O timing are not checked in the routed design, so the fifth run meets the release criterion for setup only; pin timing is budgeted on paper with assumed figures | nextpnr 0.11.1 reports no hold for ECP5 and times each clock alone; the record lists the longest path between each pair of clocks as a first bound, compared with nothing |
+| The SRAM read capture misses setup at its falling edge with the Trellis database's pad figures, so `make signoff` fails on both seeds of the sixth full-size run (commit 4dc3e68); every other I/O budget has positive margins | sram_clk's ODDRX1F and output buffer and the data input buffer take about 2 ns more than the earlier hand budget assumed; capturing on the rising edge three cycles after the address would leave both margins positive, but that changes the SRAM I/O and the controller's read latency and has not been done |
+| Hold is met on every clock of both seeds of the sixth run, but only within nextpnr's timing model | nextpnr gives the global clock network zero delay and skew, has no pad-side figures for the I/O cell flops, checks IDDRX2F data against the slow clock and has no checks on ECLKSYNCB STOP or the CLKDIVF reset; the sign-off adds no uncertainty for these |
 | The design takes 80,000 logic cells of 83,640 (95.7 %) and 186 of 208 EBR after packing (commit 255509c), against the requirements' estimate of 48,000 LUTs and 146 EBR and a plan of 63,000 cells | every unit but the context unit is above its estimate; the register stages at unit boundaries, the faster open engine, the tracker's parallel record compare, the walker's set tracking and the back-end's per-entry read state added about as much as the moves into block RAM saved (table in the microarchitecture note) |
 | `read_scattered_64` reaches 446.5 MB/s per port against 450 (commit 255509c) | the read sender waits about four cycles for each block's trailer from the read CRC, so a 64-byte block takes 12.7 cycles against the 12.6 needed; the scheduler's three lookups ahead are not the limit |
 | `r1_rate_64` misses: 419 and 426 MB/s in, 303 and 307 MB/s out per port, output bus 69.5 % (commit 255509c) | port A's profile: outbound, the read scheduler waits 31 % of the window for the back end to take its read requests (`read_request` stalled 27 %) and the sender waits for trailers 20 %; inbound, the link is held 41 % of the window while the command unit's list writes to the lanes stall 18 % behind walkers busy mapping 64-byte write frames (their loops evaluating 26 to 31 %) |
