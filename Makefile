@@ -16,7 +16,7 @@ clean-build:
 # TOOLS
 .PHONY: check-tools
 check-tools:
-	@for tool in python3 verilator iverilog yosys nextpnr-ecp5 ecppack; do \
+	@for tool in python3 verilator iverilog yosys nextpnr-ecp5 ecppack sta; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	@yosys -p 'help read_slang' >/dev/null 2>&1 || { echo "yosys has no read_slang"; exit 1; }
 	@test -f /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json || test -f /usr/share/trellis/database/ECP5/LFE5U-85F/iodb.json || { echo "missing Trellis database"; exit 1; }

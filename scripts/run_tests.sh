@@ -10,6 +10,7 @@ quick=(
   check-pins
   check-flow
   test-pins-bad
+  test-signoff
   lint
   test-model
   test-profile-states
