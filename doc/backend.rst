@@ -366,7 +366,7 @@ Ports
      - command units
    * - port state
      - ``link_state[p][1:0]``, ``pairs_aligned[p][7:0]``
-     - link
+     - link (``link_up``), and the receive phy's alignment flags through a handshake in the top level (``alignment_crossing``)
    * - supervisor
      - ``frame_boundary[1:0]``, ``scan_busy[1:0]``; ``rx_clock_present[1:0]``, ``port_core_reset[1:0]``, ``port_ready[1:0]``, ``port_reset_request[1:0]``
      - port streams, command units, ``clock_reset``

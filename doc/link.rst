@@ -159,6 +159,8 @@ Crossings
      - two-flop synchronizer
      - link active (units received outside ``ACTIVE`` are discarded)
 
+Each row is also a set of rows of the crossing table in the clock and reset plan, which ``make check-crossings`` holds against the synthesized netlist. yosys names some ``target_data`` flops of the status handshake after transmitter nets that they drive (``transmitter.ack_check_*``, ``transmitter.peer_bulk_next_*``), so routed reports show an rx to tx path into the transmitter. Each of these flops takes ``held_data`` alone, with no logic in between, which the check requires of every handshake data path.
+
 The FIFO pointers that leave a write side step by one per cycle, including after a commit, so that only one gray bit changes at a time. The gray-to-binary decode on the far side is registered, so every count is one cycle older than the pointer, which is safe on both sides. A FIFO's ``write_ready`` is registered with one entry in hand. Both sides of every crossing are reset by the port's resets (``rst_core``, ``rst_rx``, ``rst_tx``). The supervisor must assert them with the core side first and release the core side last. The core side holds ``tx_bulk_ready`` and ``tx_prio_ready`` low in reset and for one cycle after it.
 
 Core side boundary

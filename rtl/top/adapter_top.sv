@@ -124,7 +124,7 @@ module adapter_top
   logic [11:0] log_ctx [2];
   logic [5:0]  log_command [2];
   logic [1:0]  link_state [2];
-  logic [7:0]  pairs_aligned [2];
+  logic [7:0]  pairs_aligned [2], pairs_aligned_rx [2];
   logic [3:0]  lane_ecc_corrected, lane_ecc_uncorrectable;
 
   // I/O RING: PORTS
@@ -151,7 +151,7 @@ module adapter_top
       .rx_clk_pad(rx_pad_clk[p]), .rx_data_pad(rx_pad_data[p]),
       .eclk_stop(rx_eclk_stop[p]), .divider_reset(rx_divider_reset[p]),
       .clk_rx(clk_rx_out[p]), .rst_rx(rst_rx[p]), .retrain(1'b0),
-      .link_word(rx_word[p]), .locked(rx_locked[p]), .pair_aligned(pairs_aligned[p])
+      .link_word(rx_word[p]), .locked(rx_locked[p]), .pair_aligned(pairs_aligned_rx[p])
     );
 
     port_tx_phy tx (
@@ -221,6 +221,16 @@ module adapter_top
 
     // The register unit shows DOWN while the port is in reset or has no receive clock.
     assign link_state[p] = link_up ? 2'd2 : 2'd1;
+
+    // PAIR ALIGNMENT INTO THE CORE
+    // The eight flags cross as one snapshot, so that a PORT_STATE read never
+    // mixes two states of the aligner. A new snapshot leaves as soon as the
+    // last one is acknowledged, so the flags are at most about 100 ns old.
+    link_handshake #(.WIDTH(8)) alignment_crossing (
+      .source_clk(clk_rx[p]), .source_rst(rst_rx[p]),
+      .source_ready(), .source_valid(1'b1), .source_data(pairs_aligned_rx[p]),
+      .target_clk(clk_core), .target_rst(link_event_reset),
+      .target_valid(), .target_data(pairs_aligned[p]));
 
     // PORT STREAMS
     logic        cmd_rx_valid, cmd_rx_ready, cmd_rx_sof, cmd_rx_eof;

@@ -39,6 +39,8 @@ Outside CI:
 | `make test-top-coverage` | line coverage of the RTL by the smoke and full scenarios, per unit and module |
 | `make test-top-plant` | the testbench's reset checks on planted faults |
 | `make time-<unit>` | a unit alone, out of context, at a third above its clock |
+| `make check-crossings` | every path between two clocks of the synthesized netlist, each matched to a row of `flow/crossings.tsv` (after `make test-crossings`, the check's own bad cases) |
+| `make check-crossings-routed SEED=n` | the same on a routed seed, then each row's bound on the sign-off's routed crossing delays |
 | `make flow-full SEEDS="1 2 3 4" RUN_NAME=name` | the full-size run with four seeds side by side, and its record in `runs/` |
 
 Build products go to `build/`, which may be a link to a folder elsewhere.
@@ -51,6 +53,7 @@ Met:
 
 - Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S11 and the open engine's rows O1 to O9, each with its fix and its test's result at commit 255509c where one was run.
 - Pin plan of 292 pins on CABGA756 sites, checked against the Trellis database by `make check-pins`, which rejects four bad LPFs.
+- Every path between two clocks of the synthesized netlist, 1,307 of them, matches one of the 116 rows of `flow/crossings.tsv`, each with its synchronizer and bound (`make check-crossings`, 6.6 s on the netlist of commit 4dc3e68 with the alignment handshake). The check rejects nine bad cases of its own. On the netlist of 4dc3e68 it found the receive aligner's flags read into the register unit's reply with no synchronizer (160 paths), which now cross through a handshake.
 - Both protocol models run clean: link replay and credits (1.85 M states), and the context cache pipeline cut down to 3 contexts and 2 slots, now with the close that writes an uncached context without a fill (784,751 states). Their counterexamples are directed tests. The context unit's request registers are not in the model.
 - Every unit is written at full width and size and passes its own testbench, each seen to fail on its planted faults.
 - The top-level testbench passes all 47 smoke and full scenarios against the reference model at commit 255509c (`make test-top`; `smoke_mixed` runs in CI). Among them are the review findings R2 to R5, R7, R8 and R11, the review cases S1 to S5, S7, S8 and S10, every reset alone in mid-traffic (each port's clock and enable, each PLL's lock, the reset pin, the cache chip's clock), the read timeout with its quarantine (`read_response_lost`, `read_tag_parity`, `s7_reads_behind_stop`), the last frame named by a stopped or failed read (`read_abort_names_frame`, `read_parity_error`), `gap_frames`, the register map, the error log past 16 entries, both ports' supervisor states, item 1's exact covered count after a reopen, and the background release after a clock loss within the specification's 1 ms (207.9 us in `r11_clock_loss_2048`). The testbench checks at the pins that no port accepts a transfer while the logic behind it is in reset.
@@ -69,7 +72,8 @@ Open: everything in the known-issues list below.
 
 | Issue | Reason |
 |---|---|
-| Hold, the clock-domain crossings and the I/O timing are not checked in the routed design, so the fifth run meets the release criterion for setup only; pin timing is budgeted on paper with assumed figures | nextpnr 0.11.1 reports no hold for ECP5 and times each clock alone; the record lists the longest path between each pair of clocks as a first bound, compared with nothing |
+| Hold and the I/O timing are not checked in the routed design, so the fifth run meets the release criterion for setup only; pin timing is budgeted on paper with assumed figures | nextpnr 0.11.1 reports no hold for ECP5 and times each clock alone |
+| The crossing bounds hold on the sixth run (commit 4dc3e68, seeds 1 and 2, all 81 timed rows), but that run predates the alignment handshake, so its 160 unsynchronized paths into `registers.reply_data` (up to 7.62 ns) fail the check and the handshake's rows are not yet bounded; the eight paths into ECLKSYNCB STOP and CLKDIVF RST have no routed delay | the fix came after the run's netlist; the sign-off has no timing check on those two primitive pins, and `make check-crossings-routed` fails until it has |
 | The design takes 80,000 logic cells of 83,640 (95.7 %) and 186 of 208 EBR after packing (commit 255509c), against the requirements' estimate of 48,000 LUTs and 146 EBR and a plan of 63,000 cells | every unit but the context unit is above its estimate; the register stages at unit boundaries, the faster open engine, the tracker's parallel record compare, the walker's set tracking and the back-end's per-entry read state added about as much as the moves into block RAM saved (table in the microarchitecture note) |
 | `read_scattered_64` reaches 446.5 MB/s per port against 450 (commit 255509c) | the read sender waits about four cycles for each block's trailer from the read CRC, so a 64-byte block takes 12.7 cycles against the 12.6 needed; the scheduler's three lookups ahead are not the limit |
 | `r1_rate_64` misses: 419 and 426 MB/s in, 303 and 307 MB/s out per port, output bus 69.5 % (commit 255509c) | port A's profile: outbound, the read scheduler waits 31 % of the window for the back end to take its read requests (`read_request` stalled 27 %) and the sender waits for trailers 20 %; inbound, the link is held 41 % of the window while the command unit's list writes to the lanes stall 18 % behind walkers busy mapping 64-byte write frames (their loops evaluating 26 to 31 %) |
