@@ -18,28 +18,30 @@ The bus I/O cells are the I/O ring's ``backend_io``. The back-end unit connects 
 Write staging
 -------------
 
-Each port has a ring of 512 beats of 66 bits (data, header flag, end flag) in two EBRs. It is written in the core domain by the write stream, one beat a cycle, and read in the beo domain by the sender. The ring has four pointers:
+Each port has a ring of 512 beats of 66 bits (data, header flag, end flag) in two EBRs. It is written in the core domain by the write stream, one beat a cycle, and read in the beo domain by the sender. The ring has three pointers and a flag:
 
 - ``tail``: the next beat to write;
 - ``release``: the end of the writes released by good verdicts;
-- ``referenced``: the end of the released writes already placed in the output order;
-- ``head``: the next beat to send, kept in the beo domain.
+- ``head``: the next beat to send, kept in the beo domain;
+- ``run_valid``: released writes wait to be placed in the output order.
 
 A good verdict moves ``release`` to ``tail``. A bad verdict moves ``tail`` back to ``release``. Neither copies data, so a 2,048-byte frame of up to 320 beats is released in one cycle, which is what the 4 us status budget needs. The write stream stages a frame's writes only after the previous frame's verdict, so at most one frame in the ring is without a verdict.
 
-Whenever ``release`` differs from ``referenced``, the unit places a reference ``{port, release}`` in the output order and moves ``referenced`` up. References are placed ahead of read requests, so a read request never passes a write released before it. If the output order is full, further verdicts of the port are still accepted, and their writes join the pending reference. The verdict is therefore never held back, and the tracker and the staging always see the same verdicts.
+While ``run_valid`` is set, the unit places a reference ``{port, release}`` in the output order and clears the flag, unless a good verdict of the same cycle released more writes. The flag is a flop set by a good verdict of a non-empty frame, so the output order's choice starts from flops (it was a compare of ``release`` with a fourth pointer, at the head of the worst core path). References are placed ahead of read requests, so a read request never passes a write released before it. If the output order is full, further verdicts of the port are still accepted, and their writes join the pending reference. The verdict is therefore never held back, and the tracker and the staging always see the same verdicts.
 
 The ring holds 511 beats. ``bw_ready`` and ``bw_verdict_ready`` are flops. ``bw_ready`` is decided from the tail before the current cycle's write, so it is high only when both that write and the next fit. A beat taken in the cycle of a verdict belongs to the next frame. After a good verdict it follows the released ones, and after a bad verdict it is written where the dropped frame began. The write stream does not present both at once, and the staging takes them correctly if it does.
 
 Port reset
 ~~~~~~~~~~
 
-``port_rst`` is registered once in the staging, and both ready flops fall in the same edge as that register, so nothing is taken while the registered reset is high. A verdict presented in the cycle the reset arrives is still taken. The registered reset moves ``tail`` back to ``release`` and holds both readies low. It touches nothing else: ``head``, ``release``, ``referenced``, the released beats and the output order are outside every port reset. Released writes therefore always drain to the bus, and a message half sent when the port reset comes is finished from the same ring. The beats of a frame without a verdict are dropped, as the specification requires.
+``port_rst`` is registered once in the staging, and both ready flops fall in the same edge as that register, so nothing is taken while the registered reset is high. A verdict presented in the cycle the reset arrives is still taken. The registered reset moves ``tail`` back to ``release`` and holds both readies low. It touches nothing else: ``head``, ``release``, ``run_valid``, the released beats and the output order are outside every port reset. Released writes therefore always drain to the bus, and a message half sent when the port reset comes is finished from the same ring. The beats of a frame without a verdict are dropped, as the specification requires.
 
 Output order and sender
 -----------------------
 
-The output order is an async FIFO of 16 entries from the core to the beo domain. An entry is either a read request header (64 bits) or a write run ``{port, end}``. When both ports have a reference pending in the same cycle, or both a read request, the ports alternate. Across ports two writes may leave in either order, which the interface allows.
+The output order is an async FIFO of 32 entries from the core to the beo domain. An entry is either a read request header (64 bits) or a write run ``{port, end}``. When both ports have a reference pending in the same cycle, or both a read request, the ports alternate. Across ports two writes may leave in either order, which the interface allows.
+
+The depth is set by read requests waiting behind a write run. The sender takes no entry while a run is on the bus, and at 64-byte blocks each port places a read request about every 13.6 core cycles. With 16 entries, the full-size ``r1_rate_64`` run found the output order full 31 % of the time, nearly always with read headers of both ports behind a run. The header queues then filled, the read streams stalled on ``rd_req_ready``, and verdicts that arrived meanwhile joined the pending reference, which made the runs longer still (784 runs in that run). Both ports together place about 0.1 read requests per beat of a run (2 in 13.6 core cycles, a beat being 0.675 core cycles), so 16 entries hold a run of about 160 beats and 32 entries one of about 320, before the header queues of 8 take the rest. With 32 entries the same run stalls ``rd_req_ready`` 15.7 % of the time and moves 349.8 and 361.7 MB/s out per port, against 303 and 307.
 
 The sender follows the output order one beat a cycle into an 8-entry prefetch queue, on credits so that reads in flight never overflow it. For a run it reads the port's ring from ``head`` up to the run's end, with a read latency of two cycles. Reading ahead lets the output stage see each beat's header and end flags before it decides, so status records and register replies are inserted only at message boundaries, ahead of the next message:
 
@@ -70,31 +72,55 @@ Reservations
 
 A read request from the read stream names one of the port's 32 read entries in its tag ``{ctx, generation, entry}`` and the staging beat its response fills. The request is held in a register while its reservation ``{entry, ctx, generation, words, beat}`` goes to the receiver through the reservation queue (async FIFO, core to bei), and its header waits in a header queue of 8. The receiver writes the reservation into its table and returns an acknowledgement through the event queue (async FIFO, bei to core). Acknowledgements come in reservation order, and a header goes into the output order only after its own. The response can therefore never reach the receiver before its reservation. Reservations of several requests are in flight at once, so the round trip of about 10 core cycles is not on the read stream's path, and ``rd_req_ready`` is a register that is high whenever the holding register is free.
 
-The core keeps per entry ``{live, cancelling, timed}`` in distributed RAM, with one write a cycle. An entry is live from its acknowledgement until its response or a cancel that quarantined it. Each completion goes to the read stream on ``rd_done``:
+The core keeps the state of each entry in three places:
 
-- a response ``{entry, error}``, which frees the entry;
-- a cancel that found the entry live and quarantined it, with ``timeout`` set when the read timeout made it;
-- the release of a quarantined entry by its late response, which frees the entry.
+.. list-table::
+   :header-rows: 1
 
-A cancel comes from the read stream (``rd_cancel``, for the entries of an exchange that has ended) or from the read timeout. It goes to the receiver through the reservation queue ahead of waiting requests, and an entry is cancelled at most once. A cancel that finds the entry no longer live is answered, but the answer is dropped, because the response that overtook it has been reported already.
+   * - State
+     - Kept in
+     - Set
+     - Cleared
+   * - reserved
+     - flip-flop per entry
+     - request taken from the read stream
+     - acknowledgement, port reset
+   * - in flight
+     - flip-flop per entry
+     - header placed in the output order
+     - response or release event, end of the fence
+   * - ``{live, owed, quarantining}``
+     - LUT RAM, one write a cycle
+     - see below
+     - response, release or cancel answer, clearing after a reset
+
+An entry is live from its acknowledgement until its response. It is owed once a cancel or the read timeout has been reported for it. Completions go to the read stream on ``rd_done``:
+
+- a response ``{entry, error}`` of an entry that is not owed, which frees the entry;
+- a cancel, with ``timeout`` set when the read timeout made it. It is reported at once from the core's own state, for a live entry and for one whose reservation is not yet acknowledged;
+- a release, which frees the entry. It is sent for the late response of an owed entry, whether the receiver had quarantined the entry already (release event) or not (a response event of an owed entry, counted in ``STALE_READS`` by the core).
+
+A cancel comes from the read stream (``rd_cancel``, for the entries of an exchange that has ended) or from the read timeout. A cancel that finds the entry neither live nor reserved, or owed already, is dropped, because the response that overtook it has been reported. Reporting in the core rather than at the receiver's answer keeps cancels and timeouts going while the cache chip's clock is stopped, and it keeps a cancel of an entry whose reservation is still on its way from being lost. The receiver is told to quarantine an owed entry by a cancel on the reservation queue, sent once the entry is live and the queue is free. Its answer is not reported. The sweep finds owed live entries for this, and a quarantine that waits for the queue does not stop the sweep.
 
 The reservation register's next content is chosen from registers only, because the choice drives the register's enable and took the worst core path of the full-size run. We keep it short in three ways:
 
-- An event is judged live in the cycle after it is taken from the event queue and acts in the next one. Its flag write is therefore known from a register, and an acknowledgement frees its header one cycle later than before.
-- The flags of the held cancel and of the timer's overdue entry are read into registers a cycle ahead. They are used only when no flag write came in the cycle between, so a cancel takes at least one more cycle. A held request waits while a cancel is held.
-- The register loads without a clear. A flush and a cancel carry the held request's fields in the bits the receiver ignores for them.
+- An event is judged live in the cycle after it is taken from the event queue and acts in the next one. Its flag write is therefore known from a register.
+- The timer report, the read stream's cancel and the quarantine each have a register that reads its entry's flags a cycle ahead. They act only when no flag write came in the cycle between, so each takes at least one more cycle.
+- The register loads without a clear. A flush and a quarantine carry the held request's fields in the bits the receiver ignores for them.
 
 The registered port reset clears valids and counters only and stays out of the reservation data.
 
 Read timeout
 ~~~~~~~~~~~~
 
-A time base counts core cycles only while ``beo_stop``, taken through a two-flop synchronizer, is low, and advances a 3-bit tick every 1,024 of them (11.38 us at 90 MHz). Each entry's tick is stamped at its acknowledgement, and a sweep judges one entry a cycle. An entry live for 5 ticks is cancelled, which is 45.5 to 56.9 us of unstopped output bus after its reservation, plus at most 32 cycles of sweep and the cancel's round trip, within the interface's 45.5 to 57.2 us. The header leaves within a few cycles of the acknowledgement unless the output order is busy, so the time is counted from about its placement in the output order.
+A time base counts core cycles only while ``beo_stop``, taken through a two-flop synchronizer, is low, and advances a 4-bit tick every 512 of them (5.69 us at 90 MHz). Each entry is stamped with the tick of its placement in the output order, a cycle after the placement, and the sweep judges one entry a cycle. A live entry that has been placed and whose stamp is 9 ticks old is timed out, which is 45.52 to 51.2 us of unstopped output bus after its placement. The sweep runs freely in three registered stages (reads, judgment, timer register), so an entry that expires while the timer register is busy is judged again 32 cycles later, and each report waits for a cycle without a flag write. The reports need no answer from the receiver. In the testbench, 24 reads that time out together were reported 51.4 to 52.4 us after their placement, against the interface's 57.2 us. A second stamp is written at the request's acceptance. An entry whose reservation is not acknowledged 9 ticks after its acceptance is timed out the same way, which ends the reads that wait while the cache chip's clock is stopped. Its header is still placed once the clock returns, and the response releases the entry.
 
-Flush after a port reset
-~~~~~~~~~~~~~~~~~~~~~~~~
+Flush and fence after a port reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A port reset clears the port's requests, headers and entry flags (the flags over 32 cycles) and sends a flush to the receiver. The port takes no request until the flush is answered, and events of the port that arrive before the answer belong to the old reservations. A response completed in that time is counted as stale here. The receiver clears the port's 32 entries one a cycle, and every response of the port that arrives meanwhile is stale. No response of before the reset can therefore be written into the staging once it is used again. At the adapter reset the same flush clears the receiver's entries before any request is sent.
+A port reset clears the port's requests, headers and entry flags (the flags over 32 cycles) and sends a flush to the receiver, which quarantines every live entry of the port. A read header of the port can still wait in the output order behind a stopped bus, and its response would otherwise match a new read of the same tag, generation and entry. The port therefore takes no request while an entry placed before the reset is in flight. This fence ends when all those responses have arrived, each counted as stale, or after 9 ticks counted from the reset, whichever comes first. A clear then frees every entry of the port at the receiver, and the port takes requests again once the clear is answered. Events of the port until then belong to the old reservations and are not reported. A response completed in that time is counted as stale in the core, and a release in the receiver.
+
+A read of the port can therefore wait up to about 51 us of unstopped output bus after a port reset, when a response from before the reset is lost. The interface's assumption that the cache answers within 10 us is what makes the timed end safe, as for the read timeout itself. At the adapter reset the clear alone is sent, before any request.
 
 Receiver
 ~~~~~~~~
@@ -108,7 +134,7 @@ The receiver registers each beat, checks its parity and reads the tag's entry fr
 - a register write or read with good parity goes into the register queue. One with a parity error is dropped and counted in ``BAD_ACCESS``;
 - any other class on the input bus is counted in ``BAD_ACCESS`` and discarded.
 
-The entry states take one write a cycle: a completion first, then a release, then a step of the held reservation, cancel or flush. A reservation, cancel or flush is applied only when no header is in the lookup or decode stage, so the state read at the lookup needs a bypass only for the write of that same cycle. A cancel also waits while its entry's response is being written, and then finds the entry no longer live.
+The entry states take one write a cycle: a completion first, then a release, then a step of the held reservation, cancel, flush or clear. A reservation sets its entry live. A cancel quarantines a live entry and leaves any other as it is. A flush steps through the port's 32 entries one a cycle and does the same to each, so a response from before a port reset releases its entry and is counted as stale. A clear frees the port's entries the same way. A response of the port that is being written when its flush comes is finished normally, because the core counts it as stale. The flush and the clear step through the entry field of the held register. A reservation, cancel, flush or clear is applied only when no header is in the lookup or decode stage, so the state read at the lookup needs a bypass only for the write of that same cycle. A cancel also waits while its entry's response is being written, and then finds the entry no longer live.
 
 Responses need no queue space, so ``bei_stop`` is raised only for register traffic and for the event queue. It is registered and asserted when the register queue (32 entries) has 20 or fewer free entries, or the event queue (16 entries) 8 or fewer. The 20 covers the interface's 16 beats and the beats in the capture pipeline. From the stop decision, the receiver's register and the I/O-cell flop take 2 cycles to the pin, the cache chip up to 8 more, and 5 beats are between the pins and the register queue, so at most 15 further beats can arrive. With register reads flooding in while replies were held back by ``beo_stop`` and the driver reacting 8 cycles late, the testbench saw at least 12 of the 32 entries free. In reset ``backend_io`` holds ``bei_stop`` high.
 
@@ -126,7 +152,7 @@ Clock-domain crossings
      - What crosses
    * - core
      - beo
-     - async FIFO, 16 x 66, LUT RAM
+     - async FIFO, 32 x 66, LUT RAM
      - output order: write runs and read request headers
    * - core
      - beo
@@ -433,7 +459,7 @@ The changes, and what they did:
 
 Three changes were needed to reach the beo and bei targets: a flop straight after the staging block RAM output (its clock-to-out is 4.1 ns), the sender's data multiplexer chosen without ``beo_stop``, and the receiver's tag lookup moved one stage ahead of the decode.
 
-The register access queue (32 x 49) was later moved from LUT RAM to a dual-clock block RAM to free logic cells for the full device. The block RAM output is registered once more before the queue's output, so the register unit's decode does not start at the block RAM's clock-to-out, and an access reaches the register unit one cycle later than before. Every queue of 16 entries or fewer stays in LUT RAM. The first run after that move missed beo (162.3 MHz) and, once the sender was fixed, bei (170.5 MHz), on paths whose logic had not changed, because the new block RAMs moved the placement. Both paths were a table select followed by an equality compare, eight LUT levels. The sender now compares both ports' staging heads before the port is chosen, and the receiver compares all eight reservation entries before the tag selects one.
+The register access queue (32 x 49) was later moved from LUT RAM to a dual-clock block RAM to free logic cells for the full device. The block RAM output is registered once more before the queue's output, so the register unit's decode does not start at the block RAM's clock-to-out, and an access reaches the register unit one cycle later than before. Every queue of 16 entries or fewer stays in LUT RAM, and so does the output order of 32. The first run after that move missed beo (162.3 MHz) and, once the sender was fixed, bei (170.5 MHz), on paths whose logic had not changed, because the new block RAMs moved the placement. Both paths were a table select followed by an equality compare, eight LUT levels. The sender now compares both ports' staging heads before the port is chosen, and the receiver compares all eight reservation entries before the tag selects one.
 
 .. list-table:: ``backend_unit`` before and after the queue move (seed 1)
    :header-rows: 1
@@ -553,6 +579,47 @@ In the full-size run of f06d0e1 the core clock's worst path was in the read slot
 
 The base's seed 1 figures come from an earlier run of 429639a. Its seed 2 and both seeds with the changes were run for this note, and the cell counts are from ``nextpnr-ecp5 --pack-only`` on both netlists. The worst core path of seed 1 is now the reservation choice of port A into the enable of ``reserve_data``, 6 LUT levels and 6.8 ns. On seed 2 it is the output order's choice from a write staging's release pointer into the header queue's counters of port A, 7.1 ns. The bei clock still misses 178 MHz on seed 1, as it did on both seeds of the base, so ``time-backend`` SEED=1 ends with an error.
 
+Entry fixes and output order depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fence after a port reset, the placement stamp, the reports from the core's own state, the 32-entry output order and the flop for ``run_valid`` changed ``backend_unit`` as follows (``make time-backend``, seeds 1 and 2; the first row is the registered choice above, which is base commit 4dc3e68, not run again for this table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``TRELLIS_COMB``
+     - ``TRELLIS_FF``
+     - ``TRELLIS_RAMW``
+     - ``DP16KD``
+     - ``clk`` seed 1, 2
+     - ``clk_beo`` seed 1, 2
+     - ``clk_bei`` seed 1, 2
+   * - 4dc3e68
+     - 2,844
+     - 2,136
+     - 171
+     - 10
+     - 146.5, 140.0 MHz
+     - 191.5, 190.6 MHz
+     - 175.2, 190.1 MHz
+   * - with these changes
+     - 3,498
+     - 2,327
+     - 196
+     - 10
+     - 161.2, 151.4 MHz
+     - 193.9, 195.3 MHz
+     - 180.6, 199.0 MHz
+
+Every clock meets its target on both seeds. The unit grew by 654 LUTs and 191 flip-flops, none of it offset. Each port's read staging accounts for about 200 LUTs (the header queue searches, the stamps and the extra flag read ports), and the output order of 32 in LUT RAM for about 250. We tried the cheaper alternatives:
+
+- The output order of 32 in block RAM (2 EBRs, about 250 LUTs fewer) cost the beo clock 2 to 7 MHz (189.3 and 183.1 MHz), because the sender's choice starts at its output.
+- Header queues of 16 with an output order of 16 hold as many requests, but the searches over 16 headers took 4,178 LUTs in all and the core clock fell to 132.9 MHz on seed 1.
+- An earlier build with flip-flop vectors for the reserved and in-flight states of every entry, and the output order of 16, took 3,601 LUTs.
+
+The runs on the way showed these core paths, now cut: the sweep's stamp read and compare into the timer register (now three registered stages), the timer report into the quarantine choice and on to ``rd_req_ready`` (the quarantine now waits for an empty output register), and the write staging's pointer compare at the head of the output order's choice (now the ``run_valid`` flop). The receiver's state write index and value no longer wait on the apply decision, which was the worst bei path of two runs. The figures moved by up to 7 % between runs with small changes elsewhere, so the margins above are placement as much as logic.
+
 Tests
 -----
 
@@ -568,6 +635,12 @@ The scenarios are:
 - a response with a parity error, a register read with a parity error, and a response longer than its request;
 - a second response for one request, and a port disabled with a read outstanding, both stale;
 - a read behind a 60 us ``beo_stop``, which completes; a held read, which times out between 45.5 and 57.2 us, whose late response then releases the entry for a read that completes; and a response with a parity error in its tag bytes, whose read times out;
+- the read timeout at both ends, measured from each read's placement: a read placed about 1.8 us after a stop ended behind a full output order, stamped just short of a tick (at least 45.5 us), and 24 reads placed just after a tick that time out together while 1,500 stale one-word responses keep the input bus busy and the read stream cancels two other entries (at most 57.2 us);
+- a cancel in the cycles after the request was taken, before its acknowledgement: reported as a cancel, its response counted in ``STALE_READS`` and reported as a release, and the entry read again;
+- with the cache chip's clock stopped for 4 us, five reservations waiting and a cancel of an idle entry dropped beside them, after which all five reads complete;
+- with the cache chip's clock stopped, a read that times out within 45.5 to 57.2 us of being taken, whose response releases the entry after the clock returns;
+- a port reset while the header of a read on entry 0 waits in the output order behind ``beo_stop``, then a read of the same tag, generation and entry, which must get its own data;
+- a write run of 481 beats on the bus while both ports offer 24 read requests each, all of which must be taken within 1.5 us (0.77 us measured, 4.2 us with an output order of 16 entries);
 - a disable held back until the frame boundary;
 - counters, clear, and the error log past overflow;
 - register reads flooding the input bus against a stopped output bus, with the driver reacting 8 cycles late;
@@ -582,4 +655,6 @@ The scenarios are:
 
 ``make test-backend-plant`` runs the testbench four times, each with one planted fault, and passes only if each run fails on its own fault: an expected write beat flipped, the input clock watchdog's flag forced high, the PLL loss strobes forced low, and the read timers left running while the output bus is stopped.
 
-Not covered here: the neighbours' real RTL, the event queue near full, a cancel meeting its response in the receiver, a reset of the beo or bei domain alone (the specification widens it to the adapter), and a timing bound on the crossings from the routed design.
+The new cases of the read timeout, the early cancel, the clock stop, the port reset and the requests behind a write run fail on the RTL before this change (base commit 4dc3e68), and the dropped cancel case fails on the read staging of the commit before 429639a (entry 15 never completes).
+
+Not covered here: the neighbours' real RTL, the event queue near full, a cancel meeting its response in the receiver, a response of an owed entry overtaking its quarantine, a reset of the beo or bei domain alone (the specification widens it to the adapter), and a timing bound on the crossings from the routed design.

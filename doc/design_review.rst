@@ -135,13 +135,13 @@ The plan was reviewed before design work by working concrete cases through it: r
    * - S14
      - serious
      - A port reset flushes the receiver's entries while read headers of the port from before the reset still wait in the output order behind a stopped bus. The tag is reopened seven times as one-block writes, which need no bus, and the eighth open is a read with the same generation and entry 0 again; the old response then matches the new entry and its data leaves with a good trailer and ``GOOD``
-     - None in this build; listed. Entries live or quarantined at a port reset should stay quarantined until their own response arrives
-     - none yet
+     - The flush after a port reset quarantines the port's entries at the receiver, and the port takes no read request while an entry placed before the reset is in flight. The fence ends when those responses have arrived or after the read timeout counted from the reset, and a clear then frees the entries. A response that never comes therefore holds the port's reads for up to about 51 us after a reset
+     - back-end testbench, a port reset with the read header of entry 0 waiting behind ``beo_stop``, then a read of the same tag, generation and entry (fails before the fix: the new read gets the old data)
    * - S15
      - medium
      - The read timeout falls outside 45.5 to 57.2 us at both ends: the tick and the 32-cycle sweep come to 57.24 us, more when cancels queue, and the stamp at the reservation's acknowledgement comes before a placement that can wait about 2.2 us for room in the output order, so a timeout can come 43.3 us after placement
-     - None in this build; listed. The window is to be restated from the stamp point, or the stamp moved to the placement
-     - back-end testbench measures 52.3 and 56.4 us on its cases; neither end is tested
+     - The stamp is moved to the placement (a flip-flop per entry marks it placed), and the tick is 512 cycles with a 4-bit stamp and 9 ticks, 45.5 to 51.2 us. Timeouts are reported from the core's own state at once, so neither queued cancels nor a busy input bus delay them
+     - back-end testbench, both ends measured from the placement: 47.8 us for a read placed about 1.8 us after a stop behind a full output order (44.2 us before the fix), and 51.4 to 52.4 us for 24 reads timing out together with the input bus busy (up to 58.6 us before the fix)
    * - S16
      - medium
      - Two timed-out requests in one slot are judged in entry order, so the ``GAP`` can name the later command while an earlier block of another command is missing too; the interface has no rule for two such requests
@@ -153,7 +153,7 @@ The plan was reviewed before design work by working concrete cases through it: r
      - None in this build; listed
      - none yet
 
-Rows S12 to S17 come from a review of the read staging as built, made from the documents after its RTL had landed, so they are not yet fixed. Rows S7 to S11 are the review of the read staging change with 32 read entries per port, the read timeout and the stop answer, made before its first RTL. That first build (commits ``d5c84a1`` and ``6f319e9``, with a 4 KB staging ring) passed its unit testbenches, but the image took 84,241 logic cells of the device's 83,640, so it was taken out again before the third full-size run. The interface of the change is in the interface specification again, and the rows apply to every implementation of it. The present design gathers the requests into the four 1,024-byte slots instead of a ring (port streams note, Read stream), and the test results above are those of this design at 255509c.
+Rows S12 to S17 come from a review of the read staging as built, made from the documents after its RTL had landed. S14 and S15 are fixed, the others are not. Rows S7 to S11 are the review of the read staging change with 32 read entries per port, the read timeout and the stop answer, made before its first RTL. That first build (commits ``d5c84a1`` and ``6f319e9``, with a 4 KB staging ring) passed its unit testbenches, but the image took 84,241 logic cells of the device's 83,640, so it was taken out again before the third full-size run. The interface of the change is in the interface specification again, and the rows apply to every implementation of it. The present design gathers the requests into the four 1,024-byte slots instead of a ring (port streams note, Read stream), and the test results above are those of this design at 255509c.
 
 Open engine of the command unit
 -------------------------------

@@ -1,7 +1,8 @@
 // Gray-pointer asynchronous FIFO with a registered output.
 module backend_fifo #(
   parameter int WIDTH = 64,
-  parameter int DEPTH = 16
+  parameter int DEPTH = 16,
+  parameter bit BLOCK = DEPTH > 16                // block RAM rather than LUT RAM
 ) (
   // WRITE SIDE
   input  logic             in_clk,
@@ -89,10 +90,11 @@ module backend_fifo #(
     end
 
   // MEMORY
-  // Queues deeper than 16 go to block RAM, and an entry is read only after its
-  // pointer has crossed. The block RAM output is registered once more before it
-  // leaves, so that its clock-to-out (about 4 ns) does not start the reader's paths.
-  if (DEPTH > 16) begin : block_memory
+  // Queues deeper than 16 go to block RAM unless told otherwise, and an entry
+  // is read only after its pointer has crossed. The block RAM output is
+  // registered once more before it leaves, so that its clock-to-out (about
+  // 4 ns) does not start the reader's paths.
+  if (BLOCK) begin : block_memory
     (* ram_style = "block" *) logic [WIDTH-1:0] memory [DEPTH];
     logic [WIDTH-1:0] fetched;
     logic             fetched_valid;

@@ -2,8 +2,8 @@
 module backend_read_slots
   import zhpf_pkg::*;
 #(
-  parameter int TICK   = 1024,                   // core cycles of unstopped output bus per tick
-  parameter int EXPIRY = 5                       // ticks after which a live entry is cancelled
+  parameter int TICK   = 512,                    // core cycles of unstopped output bus per tick
+  parameter int EXPIRY = 9                       // ticks after which a read is timed out
 ) (
   // CORE SIDE
   input  logic        clk,
@@ -20,7 +20,7 @@ module backend_read_slots
   output logic        rd_done_valid,
   output logic [4:0]  rd_done_entry,
   output logic        rd_done_error,
-  output logic        rd_done_cancelled,         // the entry is quarantined until its late response
+  output logic        rd_done_cancelled,         // the entry is held until its response is released
   output logic        rd_done_timeout,           // cancelled by the read timeout
   output logic        rd_done_release,
   input  logic        rd_cancel_valid,
@@ -63,10 +63,10 @@ module backend_read_slots
   localparam logic [1:0] RESERVE = 2'd0;
   localparam logic [1:0] CANCEL  = 2'd1;
   localparam logic [1:0] FLUSH   = 2'd2;
+  localparam logic [1:0] CLEAR   = 2'd3;
 
   localparam logic [2:0] EVENT_ACK       = 3'd0;
   localparam logic [2:0] EVENT_FULL      = 3'd1;
-  localparam logic [2:0] EVENT_CANCELLED = 3'd2;
   localparam logic [2:0] EVENT_RELEASED  = 3'd3;
   localparam logic [2:0] EVENT_FLUSHED   = 3'd4;
 
@@ -76,7 +76,7 @@ module backend_read_slots
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       port_reset      <= 1'b1;
-      port_reset_seen <= 1'b0;
+      port_reset_seen <= 1'b1;
     end else begin
       port_reset      <= port_rst;
       port_reset_seen <= port_reset;
@@ -102,6 +102,8 @@ module backend_read_slots
   logic [3:0]  headers;                          // headers queued
   logic [1:0]  flushes;                          // flushes not yet answered
   logic        flush_request;
+  logic        flush_clear;                      // the next flush frees every entry
+  logic        fence;                            // entries of before a port reset may still be answered
   logic        header_room;
 
   assign header_room = !headers[3];
@@ -116,7 +118,7 @@ module backend_read_slots
     end else begin
       held_valid   <= held_valid && !held_take || rd_req_valid && rd_req_ready;
       rd_req_ready <= !(held_valid && !held_take || rd_req_valid && rd_req_ready) && flushes == '0 &&
-                      !flush_request;
+                      !flush_request && !fence;
     end
 
   always_ff @(posedge clk)
@@ -127,49 +129,13 @@ module backend_read_slots
       held_beat          <= rd_req_beat;
     end
 
-  // CANCELS
-  // The read stream cancels the entries of an exchange that has ended, and
-  // the timer those whose response is overdue. The receiver quarantines a
-  // cancelled entry that is still live and answers either way; only a
-  // quarantined entry is reported. Each entry is cancelled at most once.
-  logic        cancel_held;                      // asked by the read stream
-  logic [4:0]  cancel_held_entry;
-  logic        timer_held;                       // asked by the timer
-  logic [4:0]  timer_held_entry;
-  logic        flags_busy;                       // an event writes the flags this cycle
-  logic        flags_write;                      // any write of the flags this cycle
-  logic        clearing;                         // the flags are cleared after a reset
-  logic [4:0]  clear_step;
-  logic [2:0]  flags [32];                       // {live, cancelling, timed}
-  logic [2:1]  sweep_flags, timer_flags, cancel_flags;
-  logic        timer_fresh, cancel_fresh;        // registered flags match the memory
-  logic        event_timed;
-  logic        send_cancel, send_timer;
-  logic [4:0]  cancel_entry;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      cancel_held     <= 1'b0;
-      rd_cancel_ready <= 1'b0;
-    end else if (port_reset) begin
-      cancel_held     <= 1'b0;
-      rd_cancel_ready <= 1'b0;
-    end else begin
-      cancel_held     <= cancel_held && !send_cancel || rd_cancel_valid && rd_cancel_ready;
-      rd_cancel_ready <= !(cancel_held && !send_cancel || rd_cancel_valid && rd_cancel_ready);
-    end
-
-  always_ff @(posedge clk)
-    if (rd_cancel_valid && rd_cancel_ready)
-      cancel_held_entry <= rd_cancel_entry;
-
+  // TIME BASE
   // Time runs only while the output bus moves, so that a cache holding the
-  // bus stopped does not time out the reads queued behind the stop.
+  // bus stopped does not time out the reads queued behind the stop. A read
+  // placed in the output order is timed out after 8 to 9 ticks of 512
+  // cycles, 45.5 to 51.2 us at 90 MHz.
   logic [$clog2(TICK)-1:0] tick_count;
-  logic [2:0]  now;
-  logic [2:0]  stamp [32];
-  logic [4:0]  sweep;
-  logic        expired;
+  logic [3:0]  now;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -178,77 +144,254 @@ module backend_read_slots
     end else if (!bus_stopped) begin
       tick_count <= tick_count + 1'b1;
       if (tick_count == '1)
-        now <= now + 3'd1;
+        now <= now + 4'd1;
     end
 
-  // One entry a cycle is judged; an overdue one waits in the timer register
-  // until the reservation output takes it.
-  assign expired = sweep_flags[2] && !sweep_flags[1] && 3'(now - stamp[sweep]) >= 3'(EXPIRY);
+  // ENTRY STATE
+  // An entry is owed once a cancel or the read timeout has been reported
+  // for it, and its response is then reported as a release and counted
+  // stale. Reporting here rather than at the receiver's answer keeps cancels
+  // and timeouts going while the cache chip's clock is stopped. An entry
+  // waiting for its acknowledgement or its placement is found by searching
+  // the header queue, which holds every such entry but the held one.
+  localparam int LIVE = 2;
+  localparam int OWED = 1;
+
+  logic [2:0]  flags [32];                       // {live, owed, quarantining}, one write a cycle
+  logic [3:0]  stamp [32];                       // tick of the placement in the output order
+  logic [3:0]  accept_stamp [32];                // tick of the request's acceptance
+  logic [4:0]  header_entry [8];                 // entries of the header queue
+  logic [7:0]  header_unplaced;                  // acknowledged, not yet placed
+  logic [7:0]  header_unacked;                   // not yet acknowledged
+  logic [5:0]  in_flight;                        // placed, not yet answered
+  logic        take_header;
+  logic        placed;
+  logic [4:0]  placed_entry;
+  logic        flags_busy;                       // the clearing or an event writes the flags
+  logic        flags_write;                      // any write of the flags this cycle
+  logic        clearing;
+  logic [4:0]  clear_step;
+  logic [2:0]  sweep_flags, event_flags;
+  logic [4:0]  sweep;
+
+  // Placement is registered before it stamps the entry
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      placed <= 1'b0;
+    else
+      placed <= take_header;
+
+  always_ff @(posedge clk)
+    placed_entry <= request_header[40:36];
+
+  always_ff @(posedge clk)
+    if (placed)
+      stamp[placed_entry] <= now;
+
+  always_ff @(posedge clk)
+    if (rd_req_valid && rd_req_ready)
+      accept_stamp[rd_req_tag[4:0]] <= now;
+
+  always_comb
+    for (int k = 0; k < 8; k++) begin
+      header_unplaced[k] = {1'b0, 3'(3'(k) - header_head[2:0])} < acked;
+      header_unacked[k]  = !header_unplaced[k] && {1'b0, 3'(3'(k) - header_head[2:0])} < headers;
+    end
+
+  // CANCELS AND READ TIMEOUT
+  // Three registers take work from the flags, each reading its entry's
+  // flags a cycle ahead and acting only when no flag write came between:
+  // the timer report, the read stream's cancel and the quarantine sent to
+  // the receiver. The sweep judges one entry a cycle. A quarantine goes out
+  // only when the reservation output register is empty.
+  logic        timer_held, timer_fresh, timer_kind_waiting;
+  logic [4:0]  timer_held_entry;
+  logic [2:0]  timer_flags;
+  logic        cancel_held, cancel_fresh, cancel_unacked;
+  logic [4:0]  cancel_held_entry;
+  logic [2:0]  cancel_flags;
+  logic        quarantine_held, quarantine_fresh;
+  logic [4:0]  quarantine_entry;
+  logic [2:0]  quarantine_flags;
+  logic        sweep_unplaced, sweep_unacked, expired_live, expired_waiting;
+  logic        expired, expired_kind_waiting;     // the judgment of the previous sweep step
+  logic [4:0]  expired_entry;
+  logic        timer_live, timer_waiting, report_timer, timer_stale;
+  logic        cancel_live, cancel_waiting, report_cancel, drop_cancel;
+  logic        send_quarantine, quarantine_stale, quarantine_pending, cancel_waits;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      sweep      <= '0;
-      timer_held <= 1'b0;
+      cancel_held     <= 1'b0;
+      rd_cancel_ready <= 1'b0;
     end else if (port_reset) begin
-      sweep      <= '0;
-      timer_held <= 1'b0;
+      cancel_held     <= 1'b0;
+      rd_cancel_ready <= 1'b0;
     end else begin
-      if (!timer_held)
-        sweep <= sweep + 5'd1;
-      if (send_timer || timer_fresh && (timer_flags[1] || !timer_flags[2]))
-        timer_held <= 1'b0;
-      else if (!timer_held && expired && !(send_cancel && cancel_held_entry == sweep))
-        timer_held <= 1'b1;
+      cancel_held     <= cancel_held && !report_cancel && !drop_cancel || rd_cancel_valid && rd_cancel_ready;
+      rd_cancel_ready <= !(cancel_held && !report_cancel && !drop_cancel || rd_cancel_valid && rd_cancel_ready);
     end
 
   always_ff @(posedge clk)
-    if (!timer_held)
-      timer_held_entry <= sweep;
+    if (rd_cancel_valid && rd_cancel_ready)
+      cancel_held_entry <= rd_cancel_entry;
 
-  // Reservation output: a flush first, then a cancel, then the held request.
-  // A cancel of an entry already cancelled or ended is dropped. The choice
-  // takes only registers, and the flags of the timer and cancel registers
-  // are read a cycle ahead. They are used once no flag write came between,
-  // which costs a cancel one cycle.
-  logic send_flush, send_reserve, drop_cancel, output_free, quiet;
+  // Header queue search. An entry placed in the previous cycle is stamped
+  // only now, so it still counts as unplaced.
+  always_comb begin
+    sweep_unplaced = placed && placed_entry == sweep;
+    sweep_unacked  = held_valid && held_tag[4:0] == sweep;
+    for (int k = 0; k < 8; k++) begin
+      sweep_unplaced = sweep_unplaced || header_unplaced[k] && header_entry[k] == sweep;
+      sweep_unacked  = sweep_unacked || header_unacked[k] && header_entry[k] == sweep;
+    end
+  end
 
-  assign output_free  = !reserve_valid || reserve_ready;
-  assign quiet        = !flush_request && !port_reset && flushes == '0;
-  assign drop_cancel  = cancel_fresh && !flags_busy && (cancel_flags[1] || !cancel_flags[2]);
-  assign send_flush   = output_free && flush_request;
-  assign send_timer   = output_free && quiet && timer_fresh && !flags_busy && !timer_flags[1] && timer_flags[2];
-  assign send_cancel  = drop_cancel || output_free && quiet && cancel_fresh && !flags_busy && !send_timer;
-  assign send_reserve = output_free && quiet && !send_timer && !cancel_held && held_valid && header_room &&
-                        !clearing;
-  assign held_take    = send_reserve;
-  assign cancel_entry = send_timer ? timer_held_entry : cancel_held_entry;
+  // The sweep runs freely in three stages: the reads and the header queue
+  // search, the judgment, and the timer register. Each stage is registered
+  // because the stamp read and compare took the worst core path. An entry
+  // that expires while the timer register is busy is judged again 32 cycles
+  // later. A stamp written in the cycle of its read belongs to an entry that
+  // the search finds unplaced or not yet taken, so the stale value is never
+  // judged.
+  logic [2:0] swept_flags;
+  logic [3:0] swept_stamp, swept_accept_stamp;
+  logic       swept_unplaced, swept_unacked;
+  logic [4:0] swept_entry;
+
+  assign sweep_flags = flags[sweep];
+
+  always_ff @(posedge clk) begin
+    swept_flags        <= sweep_flags;
+    swept_stamp        <= stamp[sweep];
+    swept_accept_stamp <= accept_stamp[sweep];
+    swept_unplaced     <= sweep_unplaced;
+    swept_unacked      <= sweep_unacked;
+    swept_entry        <= sweep;
+  end
+
+  assign expired_live    = swept_flags == 3'b100 && !swept_unplaced && 4'(now - swept_stamp) >= 4'(EXPIRY);
+  assign expired_waiting = swept_flags == 3'b000 && swept_unacked && 4'(now - swept_accept_stamp) >= 4'(EXPIRY);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sweep           <= '0;
+      expired         <= 1'b0;
+      timer_held      <= 1'b0;
+      quarantine_held <= 1'b0;
+    end else if (port_reset) begin
+      sweep           <= '0;
+      expired         <= 1'b0;
+      timer_held      <= 1'b0;
+      quarantine_held <= 1'b0;
+    end else begin
+      sweep   <= sweep + 5'd1;
+      expired <= expired_live || expired_waiting;
+      if (report_timer || timer_stale)
+        timer_held <= 1'b0;
+      else if (!timer_held && expired)
+        timer_held <= 1'b1;
+      if (send_quarantine || quarantine_stale)
+        quarantine_held <= 1'b0;
+      else if (!quarantine_held && sweep_flags == 3'b110)
+        quarantine_held <= 1'b1;
+    end
+
+  always_ff @(posedge clk) begin
+    expired_entry        <= swept_entry;
+    expired_kind_waiting <= !expired_live;
+    if (!timer_held) begin
+      timer_held_entry   <= expired_entry;
+      timer_kind_waiting <= expired_kind_waiting;
+    end
+    if (!quarantine_held)
+      quarantine_entry <= sweep;
+  end
+
+  // Flags a cycle ahead
+  always_ff @(posedge clk) begin
+    timer_flags      <= flags[timer_held_entry];
+    cancel_flags     <= flags[cancel_held_entry];
+    quarantine_flags <= flags[quarantine_entry];
+  end
+
+  always_comb begin
+    cancel_waits = held_valid && held_tag[4:0] == cancel_held_entry;
+    for (int k = 0; k < 8; k++)
+      cancel_waits = cancel_waits || header_unacked[k] && header_entry[k] == cancel_held_entry;
+  end
+
+  always_ff @(posedge clk)
+    cancel_unacked <= cancel_waits;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      timer_fresh      <= 1'b0;
+      cancel_fresh     <= 1'b0;
+      quarantine_fresh <= 1'b0;
+    end else if (port_reset) begin
+      timer_fresh      <= 1'b0;
+      cancel_fresh     <= 1'b0;
+      quarantine_fresh <= 1'b0;
+    end else begin
+      timer_fresh      <= timer_held && !report_timer && !timer_stale && !flags_write;
+      cancel_fresh     <= cancel_held && !report_cancel && !drop_cancel && !flags_write;
+      quarantine_fresh <= quarantine_held && !send_quarantine && !quarantine_stale && !flags_write;
+    end
+
+  // Decisions, from registers only. A live entry or one still waiting for
+  // its acknowledgement is reported at once. Any other was answered or
+  // reported already, and its cancel is dropped.
+  assign timer_live     = timer_flags == 3'b100;
+  assign timer_waiting  = timer_flags == 3'b000 && timer_kind_waiting;
+  assign report_timer   = timer_fresh && !flags_busy && !port_reset && (timer_live || timer_waiting);
+  assign timer_stale    = timer_fresh && !(timer_live || timer_waiting);
+
+  assign cancel_live    = cancel_flags == 3'b100;
+  assign cancel_waiting = cancel_flags == 3'b000 && cancel_unacked;
+  assign report_cancel  = cancel_fresh && !flags_busy && !port_reset && !report_timer && (cancel_live || cancel_waiting);
+  assign drop_cancel    = cancel_fresh && !(cancel_live || cancel_waiting);
+
+  // RESERVATION OUTPUT
+  // A flush first, then a quarantine, then the held request.
+  logic send_flush, send_reserve, output_free, quiet, send_any;
+
+  assign output_free      = !reserve_valid || reserve_ready;
+  assign quiet            = !flush_request && !port_reset && flushes == '0;
+  assign send_flush       = output_free && flush_request;
+  assign quarantine_pending = quarantine_fresh && quarantine_flags == 3'b110;
+  assign send_quarantine    = !reserve_valid && quiet && quarantine_pending && !flags_busy && !report_timer &&
+                              !report_cancel;
+  assign quarantine_stale   = quarantine_fresh && quarantine_flags != 3'b110;
+  assign send_reserve       = output_free && quiet && !quarantine_pending && held_valid && header_room && !clearing;
+  assign held_take        = send_reserve;
+  assign send_any         = send_flush || send_quarantine || send_reserve;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       reserve_valid <= 1'b0;
-    else if (send_flush || send_reserve || send_timer || send_cancel && !drop_cancel)
+    else if (send_any)
       reserve_valid <= 1'b1;
     else if (reserve_ready)
       reserve_valid <= 1'b0;
 
-  // A dropped cancel must leave the data alone, because a reservation may
-  // still wait in it for the receiver. The receiver reads the entry of a
-  // cancel and the kind of a flush only, so the other fields load the held
-  // request every time and the data needs no clear.
-  logic send_any;
-
-  assign send_any = send_flush || send_timer || send_cancel && !drop_cancel || send_reserve;
-
+  // The receiver reads the entry of a cancel and the kind of a flush only,
+  // so the other fields load the held request every time and need no clear.
   always_ff @(posedge clk)
     if (send_any) begin
-      reserve_data[35:34] <= send_flush ? FLUSH : send_reserve ? RESERVE : CANCEL;
-      reserve_data[33:29] <= send_reserve ? held_tag[4:0] : cancel_entry;
+      reserve_data[35:34] <= send_flush ? (flush_clear ? CLEAR : FLUSH) : send_reserve ? RESERVE : CANCEL;
+      reserve_data[33:29] <= send_reserve ? held_tag[4:0] : quarantine_entry;
       reserve_data[28:0]  <= {held_tag[19:5], held_words_minus_1, held_beat};
     end
 
-  // A flush follows every port reset. The port takes no request until the
-  // receiver has answered it, so no response of before the reset can be
-  // written into the staging once it is used again.
+  // FLUSHES AND THE FENCE
+  // A port reset sends a flush that quarantines every entry at the
+  // receiver, and the port takes no request while an entry placed before
+  // the reset waits for its response. A header can still sit in the output
+  // order behind a stopped bus, and its response would otherwise match a
+  // new read of the same tag. The fence ends when those responses are in,
+  // or after the read timeout counted from the reset. A second flush then
+  // frees every entry of the port. The adapter reset sends that one only.
   logic       event_valid_q;
   logic [2:0] event_kind_q;
   logic [4:0] event_entry_q;
@@ -259,25 +402,49 @@ module backend_read_slots
   logic [4:0] live_entry;
   logic       live_flag;
   logic       live_flag_write;
+  logic       live_stale;
+  logic [3:0] fence_stamp;
+  logic       fence_expired, fence_end;
+
+  assign fence_end = fence && !port_reset && flushes == '0 && !flush_request && (in_flight == '0 || fence_expired);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       flush_request <= 1'b1;
+      flush_clear   <= 1'b1;
       flushes       <= '0;
+      fence         <= 1'b0;
+      fence_expired <= 1'b0;
     end else begin
-      if (port_reset && !port_reset_seen)
+      if (port_reset && !port_reset_seen) begin
         flush_request <= 1'b1;
-      else if (send_flush)
+        flush_clear   <= 1'b0;
+      end else if (fence_end) begin
+        flush_request <= 1'b1;
+        flush_clear   <= 1'b1;
+      end else if (send_flush)
         flush_request <= 1'b0;
       flushes <= flushes + 2'(send_flush) - 2'(event_valid_q && event_kind_q == EVENT_FLUSHED);
+
+      if (port_reset && !port_reset_seen) begin
+        fence         <= 1'b1;
+        fence_expired <= 1'b0;
+      end else if (fence_end)
+        fence <= 1'b0;
+      else if (4'(now - fence_stamp) >= 4'(EXPIRY))
+        fence_expired <= 1'b1;
     end
+
+  always_ff @(posedge clk)
+    if (port_reset && !port_reset_seen)
+      fence_stamp <= now;
 
   // Header queue
   always_ff @(posedge clk)
-    if (send_reserve)
+    if (send_reserve) begin
       header_memory[header_tail[2:0]] <= {MSG_READ_REQUEST, held_words_minus_1, held_tag, held_address};
-
-  logic take_header;
+      header_entry[header_tail[2:0]]  <= held_tag[4:0];
+    end
 
   assign request_valid  = acked != '0;
   assign request_header = header_memory[header_head[2:0]];
@@ -304,10 +471,11 @@ module backend_read_slots
     end
 
   // EVENTS
-  // Events are registered before use. Until the flush after a port reset is
-  // answered, every event of the port belongs to the old reservations. An
-  // event is judged live in the first stage and acts from the second, so
-  // the reservation choice sees the flag write as a register.
+  // Events are registered before use. Until the fence and the flushes after
+  // a port reset are over, every event of the port belongs to the old
+  // reservations.
+  // An event is judged live in the first stage and acts from the second,
+  // so the choices above see the flag write as a register.
   always_ff @(posedge clk or posedge rst)
     if (rst)
       event_valid_q <= 1'b0;
@@ -320,15 +488,17 @@ module backend_read_slots
     event_flag_q  <= event_flag;
   end
 
-  assign event_live = event_valid_q && flushes == '0 && !flush_request && !port_reset;
+  assign event_live = event_valid_q && flushes == '0 && !flush_request && !port_reset && !fence;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       live_events     <= 1'b0;
       live_flag_write <= 1'b0;
+      live_stale      <= 1'b0;
     end else begin
       live_events     <= event_live;
-      live_flag_write <= event_live && event_kind_q != EVENT_RELEASED && event_kind_q != EVENT_FLUSHED;
+      live_flag_write <= event_live && event_kind_q != EVENT_FLUSHED;
+      live_stale      <= event_valid_q && event_kind_q == EVENT_FULL && !event_live;
     end
 
   always_ff @(posedge clk) begin
@@ -337,21 +507,27 @@ module backend_read_slots
     live_flag  <= event_flag_q;
   end
 
-  // A response completed between a port reset and the receiver's flush is
-  // dropped here, and counted as the receiver counts the ones after it.
+  // Entries placed and not yet answered, for the fence
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      in_flight <= '0;
+    else if (fence_end)
+      in_flight <= '0;
+    else
+      in_flight <= in_flight + 6'(placed) -
+                   6'(event_valid_q && (event_kind_q == EVENT_FULL || event_kind_q == EVENT_RELEASED) && in_flight != '0);
+
+  // A response completed between a port reset and the end of its fence,
+  // and one that arrives for an owed entry, is counted here as the receiver
+  // counts the ones it discards.
   always_ff @(posedge clk or posedge rst)
     if (rst)
       count_stale <= 1'b0;
     else
-      count_stale <= event_valid_q && event_kind_q == EVENT_FULL && !event_live;
+      count_stale <= live_stale || live_events && live_kind == EVENT_FULL && event_flags[OWED];
 
-  // ENTRY FLAGS
-  // An entry is live from its acknowledgement until its response or a
-  // cancel that quarantined it. A cancel the receiver found too late was
-  // overtaken by the response, which has been reported already. The flags
-  // {live, cancelling, timed} are in LUT RAM with one write a cycle: the
-  // clearing after a reset, then an event, then a cancel sent, which waits
-  // for a cycle without an event write.
+  // Flag writes: the clearing after a reset, then an event, then a timer
+  // report, a cancel report and a quarantine sent.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       clear_step <= '0;
@@ -367,56 +543,40 @@ module backend_read_slots
   // An event of the second stage writes its flags even in the first cycle
   // of a port reset, because the clearing follows.
   assign flags_busy  = clearing || live_flag_write;
-  assign flags_write = flags_busy || send_timer || send_cancel && !drop_cancel;
+  assign flags_write = flags_busy || report_timer || report_cancel || send_quarantine;
+  assign event_flags = flags[live_entry];
 
   always_ff @(posedge clk)
     if (clearing)
       flags[clear_step] <= 3'b000;
     else if (flags_busy)
-      flags[live_entry] <= {live_kind == EVENT_ACK, 2'b00};
-    else if (send_timer || send_cancel && !drop_cancel)
-      flags[cancel_entry] <= {1'b1, 1'b1, send_timer};
+      flags[live_entry] <= {live_kind == EVENT_ACK, live_kind == EVENT_ACK && event_flags[OWED], 1'b0};
+    else if (report_timer)
+      flags[timer_held_entry] <= {timer_flags[LIVE], 2'b10};
+    else if (report_cancel)
+      flags[cancel_held_entry] <= {cancel_flags[LIVE], 2'b10};
+    else if (send_quarantine)
+      flags[quarantine_entry] <= 3'b111;
 
-  assign sweep_flags = flags[sweep][2:1];
-  assign event_timed = flags[live_entry][0];
+  // Completions to the read stream. Every event that reports writes the
+  // flags, so it never meets a report of the timer or a cancel.
+  logic report_local;
 
-  // Flags of the timer and cancel registers
-  always_ff @(posedge clk) begin
-    timer_flags  <= flags[timer_held_entry][2:1];
-    cancel_flags <= flags[cancel_held_entry][2:1];
-  end
+  assign report_local = report_timer || report_cancel;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      timer_fresh  <= 1'b0;
-      cancel_fresh <= 1'b0;
-    end else if (port_reset) begin
-      timer_fresh  <= 1'b0;
-      cancel_fresh <= 1'b0;
-    end else begin
-      timer_fresh  <= timer_held && !send_timer && !(timer_fresh && (timer_flags[1] || !timer_flags[2])) &&
-                      !flags_write;
-      cancel_fresh <= cancel_held && !send_cancel && !flags_write;
-    end
-
-  always_ff @(posedge clk)
-    if (live_events && live_kind == EVENT_ACK)
-      stamp[live_entry] <= now;
-
-  // Completions to the read stream
   always_ff @(posedge clk or posedge rst)
     if (rst)
       rd_done_valid <= 1'b0;
     else
-      rd_done_valid <= live_events && !port_reset && (live_kind == EVENT_FULL || live_kind == EVENT_RELEASED ||
-                                                      live_kind == EVENT_CANCELLED && live_flag);
+      rd_done_valid <= report_local ||
+                       live_events && !port_reset && (live_kind == EVENT_FULL || live_kind == EVENT_RELEASED);
 
   always_ff @(posedge clk) begin
-    rd_done_entry     <= live_entry;
-    rd_done_error     <= live_kind == EVENT_FULL && live_flag;
-    rd_done_cancelled <= live_kind == EVENT_CANCELLED;
-    rd_done_timeout   <= live_kind == EVENT_CANCELLED && event_timed;
-    rd_done_release   <= live_kind == EVENT_RELEASED;
+    rd_done_entry     <= report_timer ? timer_held_entry : report_cancel ? cancel_held_entry : live_entry;
+    rd_done_error     <= !report_local && live_kind == EVENT_FULL && live_flag && !event_flags[OWED];
+    rd_done_cancelled <= report_local;
+    rd_done_timeout   <= report_timer;
+    rd_done_release   <= !report_local && (live_kind == EVENT_RELEASED || live_kind == EVENT_FULL && event_flags[OWED]);
   end
 
   // STAGING MEMORY

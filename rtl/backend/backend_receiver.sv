@@ -41,7 +41,7 @@ module backend_receiver
 );
   localparam logic [1:0] RESERVE = 2'd0;
   localparam logic [1:0] CANCEL  = 2'd1;
-  localparam logic [1:0] FLUSH   = 2'd2;
+  localparam logic [1:0] CLEAR   = 2'd3;           // a flush is 2, so bit 1 marks both
 
   localparam logic [2:0] EVENT_ACK       = 3'd0;
   localparam logic [2:0] EVENT_FULL      = 3'd1;
@@ -53,8 +53,9 @@ module backend_receiver
   // Tag, length and staging beat per {port, entry} in LUT RAM, read as a
   // beat enters. The entry states {live, quarantined} are in LUT RAM as well,
   // with one write a cycle: a completion first, then a release, then a step
-  // of the held reservation, cancel or flush. A flush clears its port's
-  // entries one a cycle, after the reset too, before any request is sent.
+  // of the held reservation, cancel or flush. A flush after a port reset
+  // quarantines its port's entries one a cycle, as a cancel of each, and a
+  // clear frees them. The adapter reset is followed by a clear.
   typedef struct packed {
     logic [11:0] ctx;
     logic [2:0]  generation;
@@ -137,9 +138,10 @@ module backend_receiver
   // the current beat. It is applied only when no header is in the lookup or
   // decode stage, so the live bits read at the lookup need no bypass for it.
   // A cancel also waits while any response is being written, so it finds an
-  // entry whose response it met no longer live.
+  // entry whose response it met no longer live. A flush or clear steps
+  // through its port's entries in the held entry field.
   logic        header_beat, data_beat, last_data, cut_short;
-  logic        full_push, apply, kill;
+  logic        full_push, apply;
   logic        held_valid;
   logic [36:0] held;
   logic        held_port;
@@ -153,7 +155,6 @@ module backend_receiver
   logic        state_write;
   logic [5:0]  state_index;
   logic [1:0]  state_value;
-  logic        header_flushing;
   logic        header_live, header_quarantined;
   logic        header_stale, header_slot, header_release, header_register, header_other;
 
@@ -173,6 +174,8 @@ module backend_receiver
   always_ff @(posedge clk_bei)
     if (reserve_valid && reserve_ready)
       held <= reserve_data;
+    else if (apply_step && held_kind[1])
+      held[33:29] <= held[33:29] + 5'd1;
 
   assign header_beat = beat_valid && beat_header;
   assign data_beat   = beat_valid && !beat_header;
@@ -181,31 +184,14 @@ module backend_receiver
   assign full_push   = last_data || cut_short;
   assign apply_step  = held_valid && !full_push && !release_pending && !header_beat && !(bei_valid && bei_header) &&
                        !(held_kind == CANCEL && mode == M_SLOT);
-  assign apply       = apply_step && (held_kind != FLUSH || flush_step == 5'd31);
+  assign apply       = apply_step && (!held_kind[1] || flush_step == 5'd31);
   assign held_state  = entry_state[held_index];
 
-  // A flush that meets a response of its port being written cuts it
-  assign kill = apply_step && held_kind == FLUSH && mode == M_SLOT && current[5] == held_port;
-
-  always_comb begin
-    state_write = 1'b1;
-    state_index = current;
-    state_value = 2'b00;
-    if (full_push)
-      state_index = current;
-    else if (release_pending)
-      state_index = release_index;
-    else if (apply_step && held_kind == RESERVE) begin
-      state_index = held_index;
-      state_value = 2'b10;
-    end else if (apply_step && held_kind == CANCEL) begin
-      state_index = held_index;
-      state_value = {1'b0, held_state[1] || held_state[0]};
-    end else if (apply_step)
-      state_index = {held_port, flush_step};
-    else
-      state_write = 1'b0;
-  end
+  // The index and value do not wait on apply_step, which only enables the write
+  assign state_write = full_push || release_pending || apply_step;
+  assign state_index = full_push ? current : release_pending ? release_index : held_index;
+  assign state_value = (full_push || release_pending) ? 2'b00 :
+                       held_kind == RESERVE ? 2'b10 : {1'b0, held_kind != CLEAR && (held_state[1] || held_state[0])};
 
   always_ff @(posedge clk_bei)
     if (state_write)
@@ -215,7 +201,7 @@ module backend_receiver
     if (rst_bei) begin
       flush_step <= '0;
     end else begin
-      if (apply_step && held_kind == FLUSH)
+      if (apply_step && held_kind[1])
         flush_step <= flush_step + 5'd1;
     end
 
@@ -240,16 +226,13 @@ module backend_receiver
   // The state was read a cycle ago; a completion or release written in that
   // cycle is applied here. A header for the entry whose response ends in this very cycle is a
   // second response for one request, and so is one for the entry whose
-  // release is still to be written. Every response of a port whose flush is
-  // waiting or under way is stale.
+  // release is still to be written.
   assign header_live        = beat_live && !beat_ended && !(mode == M_SLOT && beat_names_current);
   assign header_quarantined = beat_quarantine && !beat_released &&
                               !(release_pending && (last_release ? beat_names_header : beat_names_release));
-  assign header_flushing    = held_valid && held_kind == FLUSH && held_port == header_index[5];
 
-  assign header_slot     = header_beat && beat_routable && header_match && header_live && !header_flushing;
-  assign header_release  = header_beat && beat_routable && header_match && !header_live && header_quarantined &&
-                           !header_flushing;
+  assign header_slot     = header_beat && beat_routable && header_match && header_live;
+  assign header_release  = header_beat && beat_routable && header_match && !header_live && header_quarantined;
   assign header_stale    = header_beat && class_code == MSG_READ_RESPONSE && !tag_bad && !header_slot;
   assign header_register = header_beat && (class_code == MSG_REGISTER_WRITE || class_code == MSG_REGISTER_READ);
   assign header_other    = header_beat && !header_register && class_code != MSG_READ_RESPONSE;
@@ -284,8 +267,6 @@ module backend_receiver
         if (last_data)
           mode <= M_NONE;
       end
-      if (kill)
-        mode <= M_DISCARD;
     end
 
   // The table is written a cycle after the reservation is applied. No
@@ -348,7 +329,7 @@ module backend_receiver
     if (rst_bei)
       slot_write <= '0;
     else
-      slot_write <= {2{data_beat && mode == M_SLOT && !kill}} & {current[5], !current[5]};
+      slot_write <= {2{data_beat && mode == M_SLOT}} & {current[5], !current[5]};
 
   always_ff @(posedge clk_bei) begin
     slot_write_address <= staging_base + 9'(beat_index);
@@ -390,7 +371,7 @@ module backend_receiver
       stale_gray  <= '0;
       bad_gray    <= '0;
     end else begin
-      stale_step  <= header_stale || kill;
+      stale_step  <= header_stale;
       bad_step    <= (header_beat && (tag_bad && class_code == MSG_READ_RESPONSE)) ||
                      (header_register && |beat_bad) || header_other ||
                      (data_beat && mode == M_SLOT && |beat_bad);

@@ -157,7 +157,11 @@ module backend_unit
   // OUTPUT ORDER
   // Released writes go in ahead of read requests, so a read request never
   // passes a write released before it from either port. Ties between the
-  // ports alternate.
+  // ports alternate. The queue holds 32 entries so that both ports' read
+  // requests can wait behind a long write run without backing up into the
+  // read streams. With 16 it filled, and verdicts arriving meanwhile merged
+  // into ever longer runs. It stays in LUT RAM, because the sender's choice
+  // starts at its output, and in block RAM it lost 2 to 7 MHz of beo.
   logic        order_in_valid, order_in_ready;
   logic [65:0] order_in_data;
   logic        order_last;
@@ -181,7 +185,7 @@ module backend_unit
   logic        order_valid, order_ready;
   logic [65:0] order_data;
 
-  backend_fifo #(.WIDTH(66), .DEPTH(16)) order_queue (
+  backend_fifo #(.WIDTH(66), .DEPTH(32), .BLOCK(1'b0)) order_queue (
     .in_clk(clk), .in_rst(reset), .in_valid(order_in_valid), .in_ready(order_in_ready),
     .in_data(order_in_data), .in_space(),
     .out_clk(clk_beo), .out_rst(reset_beo), .out_valid(order_valid), .out_ready(order_ready),

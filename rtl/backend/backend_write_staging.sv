@@ -44,9 +44,9 @@ module backend_write_staging #(
   logic [65:0] memory [DEPTH];
 
   // POINTERS
-  // head <= release <= tail around the ring. The release pointer and the
-  // referenced pointer belong to released writes, so the port reset leaves them.
-  logic [AW:0] tail, release_pointer, referenced;
+  // head <= release <= tail around the ring. The release pointer and
+  // run_valid belong to released writes, so the port reset leaves them.
+  logic [AW:0] tail, release_pointer;
   logic [AW-1:0] head;
   logic [AW:0]   head_gray, head_gray_core, head_core;
   logic [AW:0]   release_next, write_address;
@@ -82,19 +82,21 @@ module backend_write_staging #(
       bw_verdict_ready <= !port_rst;
     end
 
-  assign run_valid = release_pointer != referenced;
-  assign run_end   = release_pointer;
+  assign run_end = release_pointer;
 
+  // run_valid marks released beats not yet covered by an output order
+  // entry. It is a flop rather than a compare of the release pointer with a
+  // referenced pointer, because that compare stood at the head of the
+  // output order's choice.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       tail            <= '0;
       release_pointer <= '0;
-      referenced      <= '0;
+      run_valid       <= 1'b0;
     end else begin
+      run_valid       <= run_valid && !run_take || verdict && bw_verdict_good && tail != release_pointer;
       tail            <= port_reset ? release_pointer : write_address + (AW + 1)'(write);
       release_pointer <= release_next;
-      if (run_take)
-        referenced <= release_pointer;
     end
 
   always_ff @(posedge clk)

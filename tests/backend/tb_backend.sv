@@ -641,10 +641,13 @@ module tb_backend;
   // rather than as later.
   localparam longint UNPLACED = 64'h7FFF_FFFF_FFFF_FFFF;
 
+  realtime placed_at [2][32];
+
   for (genvar p = 0; p < 2; p++)
     always @(negedge clk_core)
       if (dut.read_ports[p].slots.take_header) begin : place
         automatic bit found = 0;
+        placed_at[p][int'(dut.read_ports[p].slots.request_header[40:36])] = $realtime;
         foreach (expected[p][i])
           if (!found && expected[p][i].is_read && expected[p][i].stamp == UNPLACED) begin
             expected[p][i].stamp = core_cycle;
@@ -722,6 +725,37 @@ module tb_backend;
       @(negedge clk_core);
     end
     slot_rd_valid[p] = 1'b0;
+  endtask
+
+  task automatic cancel_entry(int p, int entry);
+    @(negedge clk_core);
+    rd_cancel_valid[p] = 1'b1;
+    rd_cancel_entry[p] = 5'(entry);
+    settle();
+    while (!rd_cancel_ready[p]) begin @(negedge clk_core); settle(); end
+    @(negedge clk_core);
+    rd_cancel_valid[p] = 1'b0;
+  endtask
+
+  // A timed-out read is checked against the interface's window, counted from its placement
+  task automatic expect_timeout(int p, int entry, string what);
+    int kind;
+    realtime waited;
+    wait_done(p, entry, 70us, kind);
+    waited = ($realtime - placed_at[p][entry]) / 1e6;
+    if (kind != 5)
+      fail($sformatf("%s: entry %0d completed as %0d, expected a timeout", what, entry, kind));
+    else if (waited < 45.5 || waited > 57.2)
+      fail($sformatf("%s: entry %0d timed out %0.2f us after its placement", what, entry, waited));
+    else
+      $display("  %s: entry %0d timed out %0.2f us after its placement", what, entry, waited);
+  endtask
+
+  // Waits until port A's read time base is the given number of cycles short of its next tick
+  task automatic before_tick(int cycles);
+    int tick = 1 << $bits(dut.read_ports[0].slots.tick_count);
+    while (int'(dut.read_ports[0].slots.tick_count) != tick - cycles)
+      @(negedge clk_core);
   endtask
 
   // HELPERS
@@ -995,6 +1029,207 @@ module tb_backend;
         $display("  read with a tag parity error timed out after %0.1f us", ($realtime - issued) / 1e6);
     end
     drained("read timeout");
+
+    // READ TIMEOUT AT BOTH ENDS OF ITS WINDOW
+    // Lower end: the output bus stops just short of a tick, a long write run
+    // and thirty short ones fill the output order, and a read is acknowledged
+    // behind them. It is placed only once the long run has left, about 1.8 us
+    // after the stop ends, and must not time out before 45.5 us after that.
+    $display("read timeout at both ends of its window");
+    begin
+      bit [31:0] timeouts_before;
+      before_tick(30);
+      beo_stop_pad = 1'b1;
+      queue_fixed_frames(1, 1, 960, 1, 480);
+      wait (frames[1].size() == 0);
+      #(4us);
+      queue_fixed_frames(0, 30, 961, 1, 2);
+      wait (frames[0].size() == 0);
+      #(4us);
+      hold_responses = 1;
+      issue_read(0, 12, 12'h0A1, 3'd1, 8, 36'h34_0000, 96);
+      #(2us);
+      beo_stop_pad = 1'b0;
+      expect_timeout(0, 12, "read placed behind a full output order");
+
+      // Upper end: 24 reads placed just after a tick, so that all time out
+      // together, with the read stream cancelling two other entries
+      // meanwhile and stale one-word responses keeping the input bus busy
+      // through the timeouts. Entry 12 still waits for its late response.
+      begin
+        int late [$], cancelled [$];
+        bit [3:0] tick_now;
+        tick_now = 4'(dut.read_ports[0].slots.now);
+        while (4'(dut.read_ports[0].slots.now) == tick_now) @(negedge clk_core);
+        for (int i = 20; late.size() < 24; i++)
+          if ((int'(dut.read_ports[0].slots.sweep) + i) % 32 != 12)
+            late.push_back((int'(dut.read_ports[0].slots.sweep) + i) % 32);
+        for (int e = 0; cancelled.size() < 2; e++)
+          if (e != 12 && !(e inside {late}))
+            cancelled.push_back(e);
+        foreach (late[i])
+          issue_read(0, late[i], 12'h0B0 + 12'(i), 3'd1, 2, 36'h35_0000 + 36'(i * 64), 4 * i);
+        #(40us);
+        foreach (cancelled[i])
+          issue_read(0, cancelled[i], 12'h0D0 + 12'(i), 3'd1, 2, 36'h36_0000 + 36'(i * 64), 96 + 4 * i);
+        #(1us);
+        foreach (cancelled[i])
+          cancel_entry(0, cancelled[i]);
+        for (int i = 0; i < 1500; i++)
+          send_response({MSG_READ_REQUEST, 5'd0, 20'hF_FFFF, 36'(i * 4)});
+        foreach (late[i])
+          expect_timeout(0, late[i], "24 reads at once");
+        foreach (cancelled[i]) begin
+          int kind;
+          wait_done(0, cancelled[i], 1us, kind);
+          if (kind != 4)
+            fail($sformatf("cancelled entry %0d completed as %0d", cancelled[i], kind));
+        end
+        hold_responses = 0;
+        release_held();
+        late.push_back(12);
+        foreach (cancelled[i])
+          late.push_back(cancelled[i]);
+        foreach (late[i]) begin
+          int kind;
+          wait_done(0, late[i], 50us, kind);
+          if (kind != 3)
+            fail($sformatf("late response completed entry %0d as %0d, expected its release", late[i], kind));
+        end
+      end
+    end
+    drained("read timeout window");
+
+    // A CANCEL BEFORE THE ACKNOWLEDGEMENT
+    // The read stream cancels an entry in the cycles after its request was
+    // taken, before the receiver can have acknowledged it. The cancel is
+    // reported, and the response counts as stale and releases the entry.
+    $display("cancel before the reservation is acknowledged");
+    begin
+      int kind;
+      bit [31:0] stale_before, stale_after;
+      register_read(16'h0014, stale_before);
+      hold_responses = 1;
+      issue_read(0, 13, 12'h0C1, 3'd2, 8, 36'h37_0000, 128);
+      cancel_entry(0, 13);
+      wait_done(0, 13, 5us, kind);
+      if (kind != 4)
+        fail($sformatf("entry cancelled before its acknowledgement completed as %0d, expected a cancel", kind));
+      wait (held_headers.size() == 1);
+      hold_responses = 0;
+      release_held();
+      wait_done(0, 13, 10us, kind);
+      if (kind != 3)
+        fail($sformatf("response of the early cancel completed entry 13 as %0d, expected its release", kind));
+      #(1us);
+      register_read(16'h0014, stale_after);
+      if (stale_after != stale_before + 1)
+        fail($sformatf("STALE_READS went from %0d to %0d for the early cancel", stale_before, stale_after));
+      issue_read(0, 13, 12'h0C2, 3'd2, 8, 36'h38_0000, 128);
+      check_entry(0, 13, 8, 36'h38_0000, 128);
+    end
+    drained("early cancel");
+
+    // A DROPPED CANCEL BESIDE A WAITING RESERVATION
+    // With the cache chip's clock stopped for 4 us, five reservations fill
+    // the reservation queue and its output register. A cancel of an idle
+    // entry is dropped then and must leave the waiting reservation alone.
+    $display("dropped cancel beside a waiting reservation");
+    @(negedge clk_bei);
+    bei_running = 1'b0;
+    stopped_at = $realtime;
+    wait (bei_stop_pad === 1'b1);
+    for (int i = 0; i < 5; i++)
+      issue_read(1, 11 + i, 12'h8D0 + 12'(i), 3'd1, 4, 36'h39_0000 + 36'(i * 64), 16 * i);
+    cancel_entry(1, 30);
+    #(4.0e6 - ($realtime - stopped_at));
+    stop_history = '1;
+    bei_running = 1'b1;
+    for (int i = 0; i < 5; i++)
+      check_entry(1, 11 + i, 4, 36'h39_0000 + 36'(i * 64), 16 * i);
+    drained("dropped cancel");
+
+    // READS WHILE THE CACHE CHIP'S CLOCK IS STOPPED
+    // A request that can't be acknowledged times out within the read
+    // timeout of its acceptance. When the clock returns, its response
+    // releases the entry.
+    $display("read timeout while the input bus clock is stopped");
+    begin
+      int kind;
+      realtime issued, waited;
+      @(negedge clk_bei);
+      bei_running = 1'b0;
+      wait (bei_stop_pad === 1'b1);
+      issue_read(1, 17, 12'h8E1, 3'd3, 8, 36'h3A_0000, 192);
+      issued = $realtime;
+      wait_done(1, 17, 70us, kind);
+      waited = ($realtime - issued) / 1e6;
+      if (kind != 5)
+        fail($sformatf("read without acknowledgement completed as %0d, expected a timeout", kind));
+      else if (waited < 45.5 || waited > 57.2)
+        fail($sformatf("read without acknowledgement timed out after %0.2f us", waited));
+      else
+        $display("  read without acknowledgement timed out %0.2f us after it was taken", waited);
+      stop_history = '1;
+      bei_running = 1'b1;
+      wait_done(1, 17, 20us, kind);
+      if (kind != 3)
+        fail($sformatf("response after the clock returned completed entry 17 as %0d, expected its release", kind));
+      issue_read(1, 17, 12'h8E2, 3'd3, 8, 36'h3B_0000, 192);
+      check_entry(1, 17, 8, 36'h3B_0000, 192);
+    end
+    drained("reads during input bus clock loss");
+
+    // PORT RESET WITH A READ HEADER STILL IN THE OUTPUT ORDER
+    // The output bus is stopped, so the header of port A's read on entry 0
+    // waits in the output order across a port reset. The same tag is then
+    // read again. The old response must not land in the new read.
+    $display("port reset with a read header waiting behind a stopped output bus");
+    beo_stop_pad = 1'b1;
+    issue_read(0, 0, 12'h070, 3'd4, 8, 36'h50_0000, 0);
+    #(2us);
+    register_write(16'h0004, 32'h6);
+    wait (port_core_reset[0] === 1'b1);
+    register_write(16'h0004, 32'h7);
+    wait (port_ready[0] === 1'b1);
+    fork
+      issue_read(0, 0, 12'h070, 3'd4, 8, 36'h51_0000, 0);
+    join_none
+    #(3us);
+    beo_stop_pad = 1'b0;
+    check_entry(0, 0, 8, 36'h51_0000, 0);
+    drained("read after a port reset");
+
+    // READ REQUESTS BEHIND A LONG WRITE RUN
+    // Port B releases a write run of 481 beats, 3.6 us on the bus, and both
+    // ports then offer 24 read requests each. The output order must take
+    // them all behind the run, so every request is taken well before the run
+    // has left the bus.
+    $display("read requests behind a long write run");
+    begin
+      realtime started, taken;
+      int frames_before;
+      frames_before = frames_done[1];
+      queue_fixed_frames(1, 1, 980, 1, 960);
+      wait (frames_done[1] == frames_before + 1);
+      started = $realtime;
+      fork
+        for (int i = 0; i < 24; i++)
+          issue_read(0, i, 12'h0E0 + 12'(i), 3'd5, 2, 36'h60_0000 + 36'(i * 64), 4 * i);
+        for (int i = 0; i < 24; i++)
+          issue_read(1, i, 12'h8E0 + 12'(i), 3'd5, 2, 36'h61_0000 + 36'(i * 64), 4 * i);
+      join
+      taken = $realtime - started;
+      if (taken > 1.5e6)
+        fail($sformatf("48 read requests behind a long write run took %0.2f us to be taken", taken / 1e6));
+      else
+        $display("  48 read requests taken in %0.2f us behind the run", taken / 1e6);
+      for (int i = 0; i < 24; i++) begin
+        check_entry(0, i, 2, 36'h60_0000 + 36'(i * 64), 4 * i);
+        check_entry(1, i, 2, 36'h61_0000 + 36'(i * 64), 4 * i);
+      end
+    end
+    drained("read requests behind a write run");
 
     // COUNTERS AND THE ERROR LOG
     $display("counters and error log");
