@@ -240,9 +240,7 @@ core    edge    ECLKSYNCB and CLKDIVF inputs     STOP and divider reset, from fl
 ======= ======= ================================ =========================================
 
 Every crossing must also get a bound from the routed design, because nextpnr
-times each clock alone. The SRAM read data passes from a falling-edge capture
-flop to a rising-edge flop of the same clock, which nextpnr times as a
-half-cycle path.
+times each clock alone.
 
 What was run
 ------------

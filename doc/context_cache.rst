@@ -113,7 +113,7 @@ A freed chunk goes on the stack while it has room, else it is written to the hea
 SRAM controller
 ---------------
 
-The controller drives the SRAM I/O cells (``sram_io``), which register the address, control and write data and capture read data on the falling edge of ``clk_sram``. Each item is two words, the lower address first. The controller takes an item every two cycles. Write data leaves two cycles after its address, as the SRAM expects. Read data reaches the controller four cycles after the address register (``READ_DELAY``), which the testbench checks against the SRAM model. The check bits of a write are made from the hold register, not from the request FIFO's output. The SEC-DED decode takes three cycles: the syndrome, then the flip mask with the error class, then the corrected item. A write whose tag field has bit 0 set is a poisoned context item, and its check bits 0 and 1 are inverted. A read is issued only when the return FIFO has room for it and for every read in flight. The FIFO's count is registered in the controller, so an item stays counted in flight until the cycle after its push. The credit is registered with one place in hand, because the sum of the count and the items in flight grows by at most one in a cycle, so at most 15 items are queued or in flight. The SRAM is deselected in reset.
+The controller drives the SRAM I/O cells (``sram_io``), which register the address, control and write data and capture read data on the rising edge of ``clk_sram``, three cycles after the address leaves. Each item is two words, the lower address first. The controller takes an item every two cycles. Write data leaves two cycles after its address, as the SRAM expects. Read data reaches the controller four cycles after the address register (``READ_DELAY``), which the testbench checks against the SRAM model. The check bits of a write are made from the hold register, not from the request FIFO's output. The SEC-DED decode takes three cycles: the syndrome, then the flip mask with the error class, then the corrected item. A write whose tag field has bit 0 set is a poisoned context item, and its check bits 0 and 1 are inverted. A read is issued only when the return FIFO has room for it and for every read in flight. The FIFO's count is registered in the controller, so an item stays counted in flight until the cycle after its push. The credit is registered with one place in hand, because the sum of the count and the items in flight grows by at most one in a cycle, so at most 15 items are queued or in flight. The SRAM is deselected in reset.
 
 Both crossing FIFOs decode the far side's gray pointer as a parity tree into a register. The request FIFO's ``write_ready`` is registered with one entry in hand, so it holds 15 items, not 16.
 
@@ -204,7 +204,7 @@ Each fix can be removed by a switch at the top of the model (``LIST_WRITE_HELD``
 Tests
 -----
 
-``make -f mk/ctx.mk test-ctx`` lints the unit, runs the Verilator testbench ``tests/ctx/tb_context_unit.sv`` for 300,000 cycles of random traffic, and runs the planted-bug check. The testbench drives ``context_unit`` with ``sram_io`` and a pipelined SRAM model (``tests/ctx/zbt_sram_model.sv``, latency 2, with bit flips on demand).
+``make -f mk/ctx.mk test-ctx`` lints the unit, runs the Verilator testbench ``tests/ctx/tb_context_unit.sv`` for 300,000 cycles of random traffic, and runs the planted-bug check. The testbench drives ``context_unit`` with ``sram_io`` and a pipelined SRAM model (``tests/ctx/zbt_sram_model.sv``, latency 2, with bit flips on demand). The model delays sram_clk and the read data by the late figures of the SRAM budget in the I/O timing note, so a capture half a cycle too early fails the testbench.
 
 Every request is serialized in a model when it is accepted, and every read response is compared with the model's result for the oldest read of its client. The expected results are kept per client in plain arrays, because under Verilator 5.046 a push onto one queue of an array of queues can replace its contents instead of appending. That fault made the earlier testbench compare almost nothing and report a response nobody had asked for.
 

@@ -153,8 +153,8 @@ The steps are these:
    it holds, the clocks, a copy of the SDF that OpenSTA can read and the list of
    crossing paths.
 2. OpenSTA reads them (``scripts/signoff/signoff.tcl``) and reports the
-   annotation, the paths it cannot time, every endpoint's hold and setup slack,
-   the half-cycle paths and each crossing path.
+   annotation, the paths it cannot time, every endpoint's hold and setup slack
+   and each crossing path.
 3. ``scripts/signoff/report.py`` writes the tables below and fails on any gap,
    and ``scripts/signoff/io_timing.py`` writes the I/O figures.
 
@@ -350,7 +350,10 @@ from one flop to another, or from a flop to a block RAM address, with no clock
 skew in the model. Each seed has 1,238 crossing pairs in 18 pairs of clocks.
 
 Both seeds fail the sign-off on the I/O budgets alone: the SRAM read setup
-margin at the falling edge is negative, as the I/O timing note explains.
+margin at the falling edge is negative, as the I/O timing note explains. The
+capture has since moved to the rising edge three cycles after the address,
+which removes the half-cycle path and its report. No full-size run has been
+signed off with that change yet.
 
 Self-test
 ~~~~~~~~~
@@ -358,9 +361,9 @@ Self-test
 ``make test-signoff`` synthesizes, places and routes
 ``tests/cases/signoff/signoff_case.sv``, a design with one PLL, both kinds of
 edge-clock divider, a forwarded receive clock, a clock pin on the primary
-network, I/O cell registers on both clock edges, a block RAM, a LUT RAM across
-two clocks and three synchronized crossings. The design must pass, and the
-check must then fail on each planted fault of
+network, I/O cell registers, a falling-edge fabric flop, a block RAM, a LUT
+RAM across two clocks and three synchronized crossings. The design must pass,
+and the check must then fail on each planted fault of
 ``tests/cases/signoff/plants.tsv`` with the message listed there:
 
 ================== ======================================================================
@@ -371,11 +374,14 @@ missing_delay      one net's delay deleted from the SDF
 unknown_cell       one cell of the routed netlist given a type outside the library
 no_frequency       the frequency of a clock pin deleted from the LPF
 foreign_instance   one cell of the SDF renamed to a cell that the netlist does not hold
+falling_capture    the SRAM read capture moved to the falling edge in the design's source
 ================== ======================================================================
 
-The small design also captures SRAM read data on the falling edge of its
-clock as the adapter does, and the I/O budget must fail on its read setup
-margin. The whole test takes about 15 s.
+The small design captures SRAM read data on the rising edge as the adapter
+does, and its I/O budgets must pass (read setup 3.127 ns, hold 1.871 ns).
+``falling_capture`` is planted in the source, so that design is placed and
+routed again. It must pass the timing checks and fail the SRAM read setup
+margin of its I/O budget (-0.873 ns). The whole test takes about 25 s.
 
 Run records
 -----------

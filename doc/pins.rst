@@ -146,8 +146,8 @@ accepted by the tool; none of them has been seen on silicon.
   accepted on the transmit clock output, where it is set as an output delay.
 * The flops of one pin share one clock and one LSR in its I/O cell. An input
   register on a different clock from the output register of the same pin is
-  rejected, which is why SRAM read data is captured on the falling edge of
-  clk_sram and not on a separate capture clock.
+  rejected, which is why SRAM read data is captured on clk_sram and not on a
+  separate capture clock.
 * An I/O cell flop must drive its pin alone. Synthesis merges equal flops
   (for example two enables with the same input), so the RTL marks I/O cell
   flops with ``keep``.

@@ -1,6 +1,7 @@
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_CASE := tests/cases/signoff
-SIGNOFF_PLANTS := $(shell sed -n '2,$$s/\t.*//p' $(SIGNOFF_CASE)/plants.tsv 2>/dev/null)
+SIGNOFF_PLANTS := $(shell awk -F'\t' 'NR > 1 && $$2 != "source" {print $$1}' $(SIGNOFF_CASE)/plants.tsv 2>/dev/null)
+SIGNOFF_DESIGN_PLANTS := $(shell awk -F'\t' 'NR > 1 && $$2 == "source" {print $$1}' $(SIGNOFF_CASE)/plants.tsv 2>/dev/null)
 SIGNOFF_TOOL := sta -no_init -no_splash -exit scripts/signoff/signoff.tcl
 
 # SIGNOFF_OUT puts the results of seed n in $(SIGNOFF_OUT)/seed<n> instead of the seed's own folder,
@@ -37,22 +38,22 @@ io-timing-doc:
 
 # SELF-TEST
 # A small design with every clock source and I/O register kind is placed and routed, must pass, and
-# must then fail on each planted fault of plants.tsv with its own message. Its SRAM read capture is
-# the adapter's falling-edge capture, which the database pad figures make too late, so the I/O budget
-# must fail on it.
-$(SIGNOFF_BUILD)/case/case.json: $(SIGNOFF_CASE)/signoff_case.sv
-	@mkdir -p $(dir $@)
-	TMPDIR=/tmp yosys -q -l $(SIGNOFF_BUILD)/case/synth.log -p "read_verilog -lib +/ecp5/cells_io.vh; \
-	    read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v $< --top signoff_case; \
-	    synth_ecp5 -nowidelut -top signoff_case -json $@"
+# must then fail on each planted fault of plants.tsv with its own message. A plant in the design's
+# source is placed and routed again, must pass the timing checks and must fail its I/O budget.
+# $(1) source, $(2) LPF, $(3) folder
+signoff_case_build = mkdir -p $(3) && \
+    TMPDIR=/tmp yosys -q -l $(3)/synth.log -p "read_verilog -lib +/ecp5/cells_io.vh; \
+        read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v $(1) --top signoff_case; \
+        synth_ecp5 -nowidelut -top signoff_case -json $(3)/case.json" && \
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(3)/case.json --lpf $(2) --seed 1 \
+        --report $(3)/report.json --write $(3)/routed.json --sdf $(3)/routed.sdf -q -l $(3)/nextpnr.log
 
-$(SIGNOFF_BUILD)/case/routed.sdf: $(SIGNOFF_BUILD)/case/case.json $(SIGNOFF_CASE)/signoff_case.lpf
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --lpf $(SIGNOFF_CASE)/signoff_case.lpf --seed 1 \
-	    --report $(SIGNOFF_BUILD)/case/report.json --write $(SIGNOFF_BUILD)/case/routed.json --sdf $@ \
-	    -q -l $(SIGNOFF_BUILD)/case/nextpnr.log
+$(SIGNOFF_BUILD)/case/routed.sdf: $(SIGNOFF_CASE)/signoff_case.sv $(SIGNOFF_CASE)/signoff_case.lpf
+	$(call signoff_case_build,$<,$(SIGNOFF_CASE)/signoff_case.lpf,$(SIGNOFF_BUILD)/case)
 
 test-signoff: $(SIGNOFF_BUILD)/case/routed.sdf
 	$(call signoff_check,$(SIGNOFF_BUILD)/case,$<,$(SIGNOFF_CASE)/signoff_case.lpf,$(SIGNOFF_CASE)/clocks.tsv,$(SIGNOFF_BUILD)/case/signoff,small design)
+	python3 scripts/signoff/io_timing.py --folder $(SIGNOFF_BUILD)/case/signoff --label "small design"
 	@failed=0; for plant in $(SIGNOFF_PLANTS); do \
 	    folder=$(SIGNOFF_BUILD)/plant/$$plant; rm -rf $$folder; \
 	    expect=$$(python3 scripts/signoff/plant.py --plants $(SIGNOFF_CASE)/plants.tsv --name $$plant \
@@ -67,13 +68,23 @@ test-signoff: $(SIGNOFF_BUILD)/case/routed.sdf
 	        echo "test-signoff: FAIL: $$plant rejected without '$$expect'"; tail -5 $$folder/check.log; failed=1; \
 	    fi; \
 	done; \
-	if python3 scripts/signoff/io_timing.py --folder $(SIGNOFF_BUILD)/case/signoff --label "small design" \
-	        > $(SIGNOFF_BUILD)/case/io.log 2>&1; then \
-	    echo "test-signoff: FAIL: the small design's SRAM read budget passed"; failed=1; \
-	elif grep -q "FAIL: SRAM: read_setup" $(SIGNOFF_BUILD)/case/io.log; then \
-	    echo "test-signoff: SRAM read budget rejected: $$(grep -m1 'FAIL: SRAM' $(SIGNOFF_BUILD)/case/io.log)"; \
-	else \
-	    echo "test-signoff: FAIL: the I/O budgets failed without the SRAM read setup"; cat $(SIGNOFF_BUILD)/case/io.log; failed=1; \
-	fi; \
+	for plant in $(SIGNOFF_DESIGN_PLANTS); do \
+	    folder=$(SIGNOFF_BUILD)/plant/$$plant; rm -rf $$folder; \
+	    expect=$$(python3 scripts/signoff/plant.py --plants $(SIGNOFF_CASE)/plants.tsv --name $$plant \
+	        --routed $(SIGNOFF_BUILD)/case --lpf $(SIGNOFF_CASE)/signoff_case.lpf --clocks $(SIGNOFF_CASE)/clocks.tsv \
+	        --source $(SIGNOFF_CASE)/signoff_case.sv --out $$folder/inputs) \
+	        || { echo "test-signoff: FAIL: $$plant could not be planted"; failed=1; continue; }; \
+	    if ! ( $(call signoff_case_build,$$folder/inputs/case.sv,$$folder/inputs/case.lpf,$$folder/inputs) && \
+	           $(call signoff_check,$$folder/inputs,$$folder/inputs/routed.sdf,$$folder/inputs/case.lpf,$$folder/inputs/clocks.tsv,$$folder/check,$$plant) ) \
+	            > $$folder/check.log 2>&1; then \
+	        echo "test-signoff: FAIL: $$plant did not build or failed the timing checks"; tail -5 $$folder/check.log; failed=1; \
+	    elif python3 scripts/signoff/io_timing.py --folder $$folder/check --label $$plant > $$folder/io.log 2>&1; then \
+	        echo "test-signoff: FAIL: $$plant passed the I/O budgets"; failed=1; \
+	    elif grep -qF "$$expect" $$folder/io.log; then \
+	        echo "test-signoff: $$plant rejected: $$(grep -F -m1 "$$expect" $$folder/io.log)"; \
+	    else \
+	        echo "test-signoff: FAIL: $$plant rejected without '$$expect'"; cat $$folder/io.log; failed=1; \
+	    fi; \
+	done; \
 	if [ $$failed -ne 0 ]; then exit 1; fi; \
-	echo "test-signoff: the small design passes, $(words $(SIGNOFF_PLANTS)) planted faults and its SRAM read budget are rejected"
+	echo "test-signoff: the small design passes, and $(words $(SIGNOFF_PLANTS) $(SIGNOFF_DESIGN_PLANTS)) planted faults are rejected"

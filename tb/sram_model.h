@@ -8,8 +8,15 @@ class SramModel {
   public:
     SramModel(Scheduler& scheduler, Pins& pins, Record& record)
         : scheduler_(scheduler), pins_(pins), record_(record) {}
-    Time clock_to_output = 3000;       // tCO, assumed device figure
-    Time output_hold = 1000;           // tDOH after the next edge
+    // BOARD AND PAD DELAYS
+    // The late figures of the SRAM timing budget. The pad figures are the Trellis speed-8
+    // database's, the SRAM and trace figures are assumed.
+    Time clock_output = 3036;          // sram_clk ODDRX1F, wire and LVCMOS33 output buffer
+    Time clock_trace = 500;            // sram_clk to the SRAM, assumed
+    Time clock_to_output = 3500;       // tCO, assumed
+    Time output_hold = 1500;           // tDOH after the next edge, assumed
+    Time data_trace = 500;             // read data back to the FPGA, assumed
+    Time data_input = 1020;            // LVCMOS33 input buffer and wire to the I/O cell flop
     uint64_t reads = 0, writes = 0, cycles = 0;
     // single-bit errors: the next flip_count reads of even words in [flip_first, flip_last]
     // return bit 0 inverted, so that each 72-bit item has at most one bad bit
@@ -25,15 +32,29 @@ class SramModel {
         return value & 0xFFFFFFFFFull;
     }
 
-    // rising edge of sram_clk, with the pin values before it
+    // rising edge of sram_clk at the adapter's pin, seen by the SRAM after the clock's output path
+    void clock_pin_rose() {
+        scheduler_.after(clock_output + clock_trace, [this]() {
+            Pins before = pins_;
+            edge(before);
+        });
+    }
+
+    // rising edge of sram_clk at the SRAM, with the pin values before it
     void edge(const Pins& before) {
         cycles++;
         if (driving_ && before.sram_dq_en)
             record_.error("sram", "adapter drives DQ while the SRAM drives read data");
+
+        // The word read out before this edge is unknown from tDOH until the next word or the
+        // end of the drive. The adapter sees it inverted, so a late capture takes a bad word.
         if (driving_until_edge_) {
             driving_until_edge_ = false;
             scheduler_.after(output_hold, [this, serial = drive_serial_]() {
                 if (serial == drive_serial_) driving_ = false;
+            });
+            scheduler_.after(output_hold + data_trace + data_input, [this]() {
+                if (!pins_.sram_oe_n) pins_.sram_dq_in = ~pins_.sram_dq_in & 0xFFFFFFFFFull;
             });
         }
         if (before.sram_cke_n) return;
@@ -64,11 +85,13 @@ class SramModel {
                 flip_count--;
             }
             unsigned serial = ++drive_serial_;
-            scheduler_.after(clock_to_output, [this, value, serial]() {
+            scheduler_.after(clock_to_output, [this, serial]() {
                 if (serial != drive_serial_) return;
-                if (!pins_.sram_oe_n) pins_.sram_dq_in = value;
                 driving_ = !pins_.sram_oe_n;
                 driving_until_edge_ = true;
+            });
+            scheduler_.after(clock_to_output + data_trace + data_input, [this, value]() {
+                if (!pins_.sram_oe_n) pins_.sram_dq_in = value;
             });
         }
         pipe_[1] = pipe_[0];

@@ -76,11 +76,11 @@ module sram_io (
 
     // DATA BUS
     // The three flops of one pin share the I/O cell's clock and LSR, so all
-    // are reset by rst_sram and clocked by clk_sram, the capture flop on the
-    // falling edge. The enable is held as a tristate flag and drives the
-    // buffer directly.
-    logic [35:0] read_capture;
-
+    // are reset by rst_sram and clocked on the rising edge of clk_sram. The
+    // enable is held as a tristate flag and drives the buffer directly.
+    // Read data is captured three cycles after its address left. Half a cycle
+    // earlier is too soon, because sram_clk's output path and the input buffer
+    // bring the word to the capture flops about 20.7 ns after the address.
     for (genvar bit_index = 0; bit_index < 36; bit_index++) begin : dq
         (* syn_useioff = 1 *) logic out_q;
         (* syn_useioff = 1 *) logic tristate_q;
@@ -101,7 +101,7 @@ module sram_io (
             else
                 tristate_q <= ~write_drive;
 
-        always_ff @(negedge clk_sram or posedge rst_sram)
+        always_ff @(posedge clk_sram or posedge rst_sram)
             if (rst_sram)
                 capture_q <= 1'b0;
             else
@@ -114,12 +114,8 @@ module sram_io (
             .B(sram_dq[bit_index])
         );
 
-        assign read_capture[bit_index] = capture_q;
+        assign read_data[bit_index] = capture_q;
     end
-
-    // Half a cycle from the falling-edge capture to the next rising edge.
-    always_ff @(posedge clk_sram)
-        read_data <= read_capture;
 
     // FORWARDED CLOCK
     // clk_sram_forward trails clk_sram by half a period, so the SRAM samples

@@ -56,8 +56,6 @@ class Figures:
         self.insertion = design["insertion"]
         self.nets = {load: (low, high) for _, load, low, high in design["pad_nets"]}
         self.clocks = {clock["name"]: clock for clock in design["clocks"].values()}
-        with open(os.path.join(folder, "summary.json")) as handle:
-            self.half_cycle = json.load(handle)["half_cycle"]
         if not os.path.exists(database):
             fail(f"the Trellis timing database is missing: {database}")
         with open(database) as handle:
@@ -293,30 +291,30 @@ def sram(figures, title, ports):
     budget.add("address and write data setup margin at the SRAM", address_setup, source="derived")
     budget.add("address and write data hold margin at the SRAM", address_hold, source="derived")
 
-    # Read data for an address launched at 0 leaves the SRAM after its next clock edge and is captured
-    # by the falling edge two and a half cycles after launch.
+    # Read data for an address launched at 0 leaves the SRAM after its next clock edge. The controller
+    # takes it at the rising edge three cycles after launch. A capture flop on the inverted clock would
+    # take it half a cycle earlier.
     valid_from = clock_at[1] + period + assumed("sram_access") + assumed("sram_data_trace") + pad_in[1] + paddi[1]
     valid_to = clock_at[0] + 2 * period + assumed("sram_output_hold") + assumed("sram_data_trace") + pad_in[0] + paddi[0]
+    bare = sorted(f"{pad['port']}[{pad['index']}]" for pad in data if pad["mode"]["FF.INREGMODE"] != "FF")
+    if bare:
+        fail(f"SRAM read data not captured in the I/O cell: {', '.join(bare)}")
+    edges = {pad["mode"]["CLKIMUX"] for pad in data}
+    if edges == {"CLK"}:
+        edge, name = 3 * period, "rising edge"
+    elif edges == {"INV"}:
+        edge, name = 2.5 * period, "falling edge"
+    else:
+        fail(f"the SRAM read capture flops have clock selects {sorted(edges)}, expected all CLK or all INV")
     capture = span([figures.clock_at(pad) for pad in data])
-    edge = 2.5 * period
     read_setup = edge + capture[0] - setup - valid_from
     read_hold = valid_to - edge - capture[1] - hold
     budget.add("read data valid at the I/O cell flops", valid_from, valid_to, "derived")
-    budget.add("read setup margin at the falling edge", read_setup, source="derived")
-    budget.add("read hold margin at the falling edge", read_hold, source="derived")
+    budget.add(f"read capture, {name}", edge, source="I/O cell clock select")
+    budget.add("read setup margin", read_setup, source="derived")
+    budget.add("read hold margin", read_hold, source="derived")
     result = {"address_setup": address_setup, "address_hold": address_hold, "read_setup": read_setup,
               "read_hold": read_hold}
-    capture_cells = {pad["iologic"] for pad in data}
-    for path in figures.half_cycle:
-        if path["startpoint"] in capture_cells:
-            kind = "setup" if path["type"] == "max" else "hold"
-            if f"half_{kind}" not in result or path["slack_ns"] < result[f"half_{kind}"]:
-                result[f"half_{kind}"] = path["slack_ns"]
-    for kind in ("setup", "hold"):
-        if f"half_{kind}" not in result:
-            fail(f"OpenSTA reported no half-cycle {kind} path from the SRAM capture flops")
-        budget.add(f"capture flop to rising-edge flop, half cycle, {kind} slack", result[f"half_{kind}"],
-                   source="routed, OpenSTA")
     return budget, result
 
 

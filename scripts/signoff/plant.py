@@ -5,7 +5,7 @@ import os
 import shutil
 import sys
 
-INPUTS = {"json": "routed.json", "sdf": "routed.sdf", "lpf": "case.lpf", "clocks": "clocks.tsv"}
+INPUTS = {"json": "routed.json", "sdf": "routed.sdf", "lpf": "case.lpf", "clocks": "clocks.tsv", "source": "case.sv"}
 
 
 def main():
@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--routed", required=True, help="folder with routed.json and routed.sdf")
     parser.add_argument("--lpf", required=True)
     parser.add_argument("--clocks", required=True)
+    parser.add_argument("--source", help="the design's source, for a plant in it")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -25,6 +26,10 @@ def main():
     plant = rows[args.name]
     sources = {"json": os.path.join(args.routed, "routed.json"), "sdf": os.path.join(args.routed, "routed.sdf"),
                "lpf": args.lpf, "clocks": args.clocks}
+    if plant["file"] == "source":
+        if not args.source:
+            raise SystemExit(f"plant {args.name}: a plant in the source needs --source")
+        sources["source"] = args.source
     os.makedirs(args.out, exist_ok=True)
     for kind, source in sources.items():
         target = os.path.join(args.out, INPUTS[kind])

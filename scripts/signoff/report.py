@@ -198,16 +198,9 @@ def main():
     table(os.path.join(folder, "clock_insertion.tsv"), ["cell", "clock", "insertion_ns"],
           [(cell, clock, f"{value:.3f}") for (cell, clock), value in sorted(insertion.items())])
 
-    half_cycle = []
-    for block in json_stream(read(os.path.join(folder, "half_cycle.json"))):
-        for check in block["checks"]:
-            half_cycle.append({"clock": check["source_clock"], "type": check["path_type"],
-                               "startpoint": cell_of(check["startpoint"]), "endpoint": cell_of(check["endpoint"]),
-                               "slack_ns": check["slack"] * 1e9})
-
     with open(os.path.join(folder, "summary.json"), "w") as handle:
         json.dump({"label": args.label, "clocks": summary, "crossing_paths": len(crossing_rows), "arcs": counts,
-                   "half_cycle": half_cycle, "failed": failures}, handle, indent=1)
+                   "failed": failures}, handle, indent=1)
     lines = [f"{'clock':28} {'endpoints':>9} {'hold ns':>8} {'setup ns':>9} {'nextpnr MHz':>12} {'nextpnr slack':>14}"]
     for row in summary:
         def show(value, width):
@@ -215,9 +208,6 @@ def main():
         lines.append(f"{row['clock']:28} {row['endpoints']:9d} {show(row['hold_ns'], 8)} {show(row['setup_ns'], 9)} "
                      f"{show(row['nextpnr_mhz'], 12)} {show(row['nextpnr_slack_ns'], 14)}")
     lines.append(f"crossing paths: {len(crossing_rows)}")
-    for path in half_cycle:
-        lines.append(f"half cycle, {path['clock']} falling to rising, {path['type']}: {path['slack_ns']:.3f} ns "
-                     f"({path['startpoint']} -> {path['endpoint']})")
     with open(os.path.join(folder, "summary.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(f"signoff: {line}" for line in lines))

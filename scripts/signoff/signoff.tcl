@@ -31,13 +31,6 @@ report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -d
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 3 > $folder/setup_worst.txt
 puts "signoff: hold and setup reported"
 
-# HALF-CYCLE PATHS
-set half_cycle $folder/half_cycle.json
-file delete $half_cycle
-foreach clock [all_clocks] {
-  report_checks -fall_from $clock -rise_to $clock -path_delay min_max -group_path_count 1 -format json >> $half_cycle
-}
-
 # CROSSINGS
 # The domains are asynchronous, so each pair of clocks gets a path delay far outside any period. That
 # times every crossing whatever the two periods, and the delays are read from the paths.

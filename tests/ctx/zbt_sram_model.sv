@@ -1,7 +1,13 @@
 // Pipelined no-turnaround SRAM, 1M x 36, read latency 2, with error injection.
 module zbt_sram_model #(
-  parameter realtime CLOCK_TO_OUT = 3.5ns,
-  parameter realtime OUTPUT_HOLD = 1.5ns
+  // The late figures of the SRAM timing budget. The pad figures are the Trellis
+  // speed-8 database's, the SRAM and trace figures are assumed.
+  parameter realtime CLOCK_OUTPUT = 3.036ns,  // sram_clk ODDRX1F, wire and LVCMOS33 output buffer
+  parameter realtime CLOCK_TRACE = 0.5ns,     // assumed
+  parameter realtime CLOCK_TO_OUT = 3.5ns,    // assumed
+  parameter realtime OUTPUT_HOLD = 1.5ns,     // assumed
+  parameter realtime DATA_TRACE = 0.5ns,      // assumed
+  parameter realtime DATA_INPUT = 1.02ns      // LVCMOS33 input buffer and wire to the I/O cell flop
 ) (
   input  logic        sram_clk,
   input  logic [19:0] sram_addr,
@@ -26,9 +32,23 @@ module zbt_sram_model #(
   logic [35:0] drive;
   int          deselected_cycles;
 
-  assign sram_dq = (driving && !sram_oe_n) ? drive : 'z;
+  // BOARD DELAYS
+  // sram_dq carries the word as the adapter's capture flops see it.
+  logic sram_clock = 1'b0;
+  logic data_enable = 1'b0;
+  logic [35:0] data_word;
 
-  always @(posedge sram_clk)
+  always @(sram_clk)
+    sram_clock <= #(CLOCK_OUTPUT + CLOCK_TRACE) sram_clk;
+
+  always @(driving, drive, sram_oe_n) begin
+    data_enable <= #(DATA_TRACE + DATA_INPUT) driving && !sram_oe_n;
+    data_word <= #(DATA_TRACE + DATA_INPUT) drive;
+  end
+
+  assign sram_dq = data_enable ? data_word : 'z;
+
+  always @(posedge sram_clock)
     if (!sram_cke_n) begin
       if (second_valid && second_write)
         for (int lane = 0; lane < 4; lane++)
@@ -47,17 +67,20 @@ module zbt_sram_model #(
       deselected_cycles <= sram_ce_n ? deselected_cycles + 1 : 0;
     end
 
-  // output register: the old word is held for OUTPUT_HOLD, the new one comes
-  // CLOCK_TO_OUT after the edge
-  always @(posedge sram_clk) begin
+  // OUTPUT REGISTER
+  // The old word is held for OUTPUT_HOLD and the new one comes CLOCK_TO_OUT
+  // after the edge. In between the output is unknown, and it is driven
+  // inverted so that a two-state simulator sees a bad word there too.
+  always @(posedge sram_clock) begin
     #(OUTPUT_HOLD);
-    if (!read_due)
-      driving = 1'b0;
+    if (driving)
+      drive = ~drive;
     #(CLOCK_TO_OUT - OUTPUT_HOLD);
     if (read_due) begin
       drive = memory[read_due_address];
       driving = 1'b1;
-    end
+    end else
+      driving = 1'b0;
   end
 
   initial begin

@@ -141,7 +141,7 @@ module signoff_case (
     (* syn_useioff = 1 *) logic we_n_q;
     logic [1:0] rx_toggle_sync, bei_fold_sync;
     logic [3:0] lut_sample;
-    logic [1:0] read_capture, read_data;
+    logic [1:0] read_data;
     logic       hold_first, hold_second;
 
     always_ff @(posedge clk_sram) begin
@@ -180,17 +180,12 @@ module signoff_case (
             if (rst_sram) tristate_q <= 1'b1;
             else tristate_q <= read_data[1];
 
-        always_ff @(negedge clk_sram or posedge rst_sram)
-            if (rst_sram) capture_q <= 1'b0;
-            else capture_q <= pin_in;
+        always_ff @(posedge clk_sram or posedge rst_sram) if (rst_sram) capture_q <= 1'b0; else capture_q <= pin_in;
 
         BB buffer (.I(out_q), .T(tristate_q), .O(pin_in), .B(sram_dq[bit_index]));
 
-        assign read_capture[bit_index] = capture_q;
+        assign read_data[bit_index] = capture_q;
     end
-
-    always_ff @(posedge clk_sram)
-        read_data <= read_capture;
 
     // A falling-edge fabric flop, which nextpnr writes with its own clock edge.
     logic falling_sample;

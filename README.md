@@ -70,7 +70,7 @@ Open: everything in the known-issues list below. Of the ten top-level scenarios 
 
 | Issue | Reason |
 |---|---|
-| The SRAM read capture misses setup at its falling edge with the Trellis database's pad figures, so `make signoff` fails on both seeds of the sixth full-size run (commit 4dc3e68); every other I/O budget has positive margins | sram_clk's ODDRX1F and output buffer and the data input buffer take about 2 ns more than the earlier hand budget assumed; capturing on the rising edge three cycles after the address would leave both margins positive, but that changes the SRAM I/O and the controller's read latency and has not been done |
+| The SRAM read capture has not been signed off with routed delays since it moved from the falling edge two and a half cycles after the address to the rising edge three cycles after it. The sixth full-size run (commit 4dc3e68, falling edge) fails `make signoff` on both seeds with a read setup margin of -0.873 ns; the same figures give +3.127 ns setup and +1.871 ns hold at the rising edge | sram_clk's ODDRX1F and output buffer and the data input buffer take about 2 ns more than the earlier hand budget assumed; the RTL fix keeps the controller's read latency, both testbenches' SRAM models now carry the budget's delays and fail the old capture, and the next full-size run checks the new one |
 | Hold is met on every clock of both seeds of the sixth run, but only within nextpnr's timing model | nextpnr gives the global clock network zero delay and skew, has no pad-side figures for the I/O cell flops, checks IDDRX2F data against the slow clock and has no checks on ECLKSYNCB STOP or the CLKDIVF reset; the sign-off adds no uncertainty for these |
 | The design takes 80,000 logic cells of 83,640 (95.7 %) and 186 of 208 EBR after packing (commit 255509c), against the requirements' estimate of 48,000 LUTs and 146 EBR and a plan of 63,000 cells | every unit but the context unit is above its estimate; the register stages at unit boundaries, the faster open engine, the tracker's parallel record compare, the walker's set tracking and the back-end's per-entry read state added about as much as the moves into block RAM saved (table in the microarchitecture note) |
 | `read_scattered_64` reaches 446.5 MB/s per port against 450 (commit 255509c) | the read sender waits about four cycles for each block's trailer from the read CRC, so a 64-byte block takes 12.7 cycles against the 12.6 needed; the scheduler's three lookups ahead are not the limit |
