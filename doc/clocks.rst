@@ -388,7 +388,7 @@ request_fifo_data                 core     sram fifo_data         skew <= T(to) 
 return_fifo_write_pointer         sram     core gray_pointer      skew <= T(to)  SRAM read data, write pointer
 return_fifo_read_pointer          core     sram gray_pointer      skew <= T(to)  read pointer
 return_fifo_data                  sram     core fifo_data         skew <= T(to)  SRAM read data, LUT RAM
-sram_read_pins                    pin      sram source_sync       I/O budget     SRAM read data, captured on the shifted clock
+sram_read_pins                    pin      sram source_sync       I/O budget     SRAM read data, captured in the I/O cells on clk_sram
 ================================= ======== ==== ================= ============== =================================================
 
 The back-end and context unit rows describe logic that the
