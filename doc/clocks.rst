@@ -270,9 +270,9 @@ bound for the clock-control paths.
 Table
 ~~~~~
 
-================================= ======== ==== ================= ============== =================================================
+================================= ======== ==== ================= ============== =====================================================
 Row                               From     To   Synchronizer      Bound          Crossing
-================================= ======== ==== ================= ============== =================================================
+================================= ======== ==== ================= ============== =====================================================
 a_receive_write_pointer           rx_a     core gray_pointer      skew <= T(to)  port A receive buffer, write pointer
 a_receive_read_pointer            core     rx_a gray_pointer      skew <= T(to)  read pointer, for buffer room and credits
 a_receive_memory                  rx_a     core fifo_memory       in the EBR     bulk beats, 1,024 x 68 in 4 EBR
@@ -389,7 +389,7 @@ return_fifo_write_pointer         sram     core gray_pointer      skew <= T(to) 
 return_fifo_read_pointer          core     sram gray_pointer      skew <= T(to)  read pointer
 return_fifo_data                  sram     core fifo_data         skew <= T(to)  SRAM read data, LUT RAM
 sram_read_pins                    pin      sram source_sync       I/O budget     SRAM read data, captured in the I/O cells on clk_sram
-================================= ======== ==== ================= ============== =================================================
+================================= ======== ==== ================= ============== =====================================================
 
 The back-end and context unit rows describe logic that the
 microarchitecture note assigns to other units. The rows are kept here so that
