@@ -85,7 +85,7 @@ SRAM queue and return path
 
 Eight sources feed the request FIFO through a round robin and a request register, up to one item a cycle: the miss engine, the allocator, two chunk readers, two list writers and two index readers. The grant is the order point of every SRAM access, because the register passes the granted items to the FIFO in grant order. In the text below, entering the FIFO means being granted. The round robin chooses a source a cycle ahead and registers the choice. A chosen source that is no longer valid gets no grant, and the cycle is lost. The source just granted is left out of the next choice unless it is the only one valid, so a chunk reader alone still issues an item every cycle.
 
-A list write and an index read are each taken into a register of their own, with a ready flop, and enter the FIFO from there. No chunk read and no index read is granted while a list write waits in its register, so a read sees every list write taken before it entered the FIFO. A chunk read returns each item as of the cycle its read entered the FIFO, and an index read returns the entry as of its own entry into the FIFO, which can include list writes taken after the index read. A walker learns of a chunk only after the command unit's list writes for it were taken, so it always sees them (model counterexamples 1 and 2 below). A list write below item 0x4000 would bypass the cache and is dropped from its register.
+A list write and an index read are each taken into a register of their own, with a ready flop, and enter the FIFO from there. A list write has a spare register behind its own, and the spare moves up when the first is granted, so the source stays valid while the command unit sends its next item. With the single register a port's list writes entered the FIFO at one every three cycles at best (take, choice a cycle ahead, grant), below the SRAM's item rate, and the command unit's list issue stalled behind them (``command.list_write`` stalled 17.5 % of the window in ``r1_rate_64``). No chunk read and no index read is granted while a list write waits in either register, so a read sees every list write taken before it entered the FIFO. A chunk read returns each item as of the cycle its read entered the FIFO, and an index read returns the entry as of its own entry into the FIFO, which can include list writes taken after the index read. A walker learns of a chunk only after the command unit's list writes for it were taken, so it always sees them (model counterexamples 1 and 2 below). A list write below item 0x4000 would bypass the cache and is dropped from its register.
 
 The returns are registered once on the core side, with the consumer decoded from the tag, before any consumer uses them. ``index_data_valid``, ``index_data``, ``ecc_corrected`` and ``ecc_uncorrectable`` come from these flops.
 
@@ -182,7 +182,7 @@ To finish within five minutes the model is cut down as follows, and it leaves ou
 
 - 3 contexts, 2 slots, one item per context with two values. A run starts with both slots in use (contexts 0 and 1, clean) and context 2 uncached, so two contexts collide on the slot the hand points at and the third sits in the other.
 - At most 4 requests per run, of any kind, one per cycle: read, write, open or close of any context, a chunk read of the one pool item, or a list write to it. After that only idle cycles follow, in which the pipeline must drain.
-- Left out: that a close leaves item 1 alone (the model's one item stands for item 0), the intake registers (the model takes each request into Q in the cycle it is accepted, which the age order reproduces), more than one item and the fill order, masks other than all items, the slot ramp after reset and the reset sweep, port resets and dropped requests, ECC and poison, the allocator, more than one client per kind and the clients' fairness, the SRAM's two words per item, and queues deeper than one.
+- Left out: that a close leaves item 1 alone (the model's one item stands for item 0), the intake registers (the model takes each request into Q in the cycle it is accepted, which the age order reproduces), more than one item and the fill order, masks other than all items, the slot ramp after reset and the reset sweep, port resets and dropped requests, ECC and poison, the allocator, more than one client per kind and the clients' fairness, the SRAM's two words per item, and queues deeper than one. The spare list-write register is one of those deeper queues. It passes list writes on in the order taken, and the read gate counts it, but the model has not been run with it.
 
 The cut run explores 784,751 states in 89 s (two threads) and finds no error. It explored 946,848 before the close stopped taking a slot on a miss and an open was stored as it is installed.
 
@@ -213,6 +213,7 @@ The random phase runs all six clients on eight colliding contexts and a sweep th
 - a port reset with the streams' requests in flight: port A's streams have a read and a write taken, and port B's write stream a read, when port A's reset starts 0 to 11 cycles later, with the context cached or evicted. Each stream must be neither ready nor valid from the cycle after ``port_rst`` rises to the cycle after it falls, port B's read must be answered, and when the reset ends both of port A's streams present a read in the first cycle. One of them must be taken in the first cycle after the unit's copy of the reset ends, and both must be answered with the written data;
 - single and double errors in a context item: corrected, then poisoned, an error only for a mask that selects the poisoned item, poison carried through a write-back and cleared by a write;
 - chunk reads with single and double errors in descriptors, the two model counterexamples, the list-write guard, each with the walker side holding ready low in one cycle of three;
+- the list write rate: 16 descriptors and their index entry offered back to back from port A must all be taken within 30 cycles and read back by a chunk read. The unit takes them in 18 cycles, and took 34 with a single register. Then both ports write four chunks each back to back, which fills the request FIFO, and every chunk must read back. A first version of the spare register, which let a waiting spare go when the first register was not granted, lost list writes there and in the top-level rate runs, and passed every other case;
 - closes without a fill: context 450 is written and evicted, 2,048 contexts are opened so that the cache holds the last 1,024, and all 2,048 are closed in open order from port A with the request held valid. No context word may be read at the SRAM pins during the closes, and context 450, closed after them, and two closed contexts, one cached and one not, must read back with item 0 zero and item 1 as written;
 - pool exhaustion with spill and fetch through the SRAM list, each allocation waiting for its grant;
 - an adapter reset in mid-traffic followed by an access in the first cycle after the sweep.
@@ -372,3 +373,48 @@ The figures are for base commit 31359d0, before and with the changes of this not
 The close change alone reached 117.6 MHz on seed 2, on a path from the allocation registers through the pool allocator's stack room check, an add and compare behind the pop decision, into the stack's LUT RAM write address. The check now picks one of two sums made from flops, and on both seeds the worst path is again the index table's output into the entry of C.
 
 With the changes, the 300,000-cycle run with seed 1 makes 37,280 checks with no error, seeds 2, 3 and 7 pass at 100,000 cycles, and all four planted bugs are caught. Seed 2 first failed on a response the testbench had not asked for: a stream's response was taken in the cycle ``port_rst`` rose, which the unit allows, but the testbench had already cleared its expectations at that edge. It now clears them from the next edge. At the top level we profiled ``small_io_writes`` in a scratch copy that had a 64-entry FIFO in front of the read stream's start input (not kept). The write stream's wait for its context reads fell from 70.9 % to 25.5 % of the window, its context requests stopped stalling (23.5 % before), and the miss engine's busy share fell from 32.0 % to 27.7 %. The exchange rate stayed at 32.1 core cycles, since the loop is now set by the tracker (see the command unit note, Rate).
+
+Spare list-write register
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``r1_rate_64`` port A's profile showed the command unit's list writes stalled 17.5 % of the window (``command.list_write``) against 5.7 % for its lane fills, and the open engine writing lists (``RUN``) 43 %. The single list-write register took a write only when it would be empty in the next cycle, and the source round robin chooses a cycle ahead, so a port wrote one item every three cycles at best. The spare register (see SRAM queue and return path) lets a port write an item every cycle until the request FIFO fills. Two paths that the new placement brought up were cut at the same time: the pool allocator's stack room sums are kept to the count's width plus one bit, and a chunk reader's ready flop no longer waits for the SRAM grant, since no read is issued in ``IDLE``.
+
+The figures are for base commit 4dc3e68 and with these changes, ``make -f mk/ctx.mk time-ctx-unit SEED=n``, and ``make test-top-long`` with seed 1 (the walker's lane room changes are in both top-level columns of the second table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base commit 4dc3e68
+     - With the spare register
+   * - core clock, seed 1 and seed 2 (120 MHz)
+     - 131.5 and 135.0 MHz
+     - 135.2 and 134.9 MHz
+   * - sram clock, seed 1 and seed 2 (167 MHz)
+     - 211.6 and 214.2 MHz
+     - 214.7 and 214.5 MHz
+   * - logic cells, flip-flops (``TRELLIS_COMB``, ``TRELLIS_FF``)
+     - 3,474 and 3,371
+     - 3,638 and 3,541
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (port A / port B)
+     - Walker changes only
+     - With the spare register
+   * - ``r1_rate_64`` in
+     - 422.5 / 422.5 MB/s
+     - 458.5 / 466.4 MB/s
+   * - ``r1_rate_64`` out, output bus
+     - 313.4 / 311.8 MB/s, 69.7 %
+     - 335.9 / 349.2 MB/s, 76.3 %
+   * - ``sram_corner`` in and out
+     - 365.3 and 343.8 / 365.3 and 337.5 MB/s
+     - 384.3 and 348.3 / 384.3 and 351.3 MB/s
+   * - ``small_io_writes``
+     - 3.202 / 3.231 M/s
+     - 3.319 / 3.306 M/s
+
+The spare register adds 170 flip-flops and about 160 logic cells, the two 83-bit registers and the multiplexer in front of the first. Seed 2's core clock is 0.1 MHz below the base figure, on a path from the hit decision in C through the SRAM source's grant into the round robin's turn register, whose logic this change does not alter. The model was not run again (see Model). The first version of the spare register lost a waiting list write when the first register was not granted in that cycle. It passed the unit testbench as it then stood and made good exchanges fail with ``DESCRIPTOR_ECC`` and reads outside their lists in ``sram_corner``, ``small_io_rate`` and ``r1_rate_64``. The testbench's case with both ports writing four chunks back to back now catches it, and ``ctx-plant`` keeps that fault as ``sparehold``.
+

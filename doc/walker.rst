@@ -44,7 +44,7 @@ LUT RAM has no reset. After a reset the store manager clears the slot records on
 
 ``known`` has one write port. A new line and a completed chunk have it first, and an advance from the loop that meets one of them is dropped. That is safe, because a short count only makes a later search walk forward chunk by chunk.
 
-A slot is pinned when its line's pin names it. The store manager works this out from the line records of the four ways, one way per cycle (``M_PIN``, four cycles), so the pin table needs one read port and no per-slot pinned bit is kept.
+A slot is pinned when its line's pin names it. The store manager works this out from the line records of the four ways, one way per cycle (``M_PIN``, four cycles), so the pin table needs one read port and no per-slot pinned bit is kept. A set with a free way takes that way whatever the pins say, so the manager leaves ``M_PIN`` after its first cycle there.
 
 Chunk tags and replacement
 --------------------------
@@ -70,6 +70,10 @@ Chunks arrive from two sources, with the same pipeline for both:
 - ``lane_fill`` from the command unit, which writes lists through. The command unit starts a chunk only while ``lane_room`` is high and never waits for it. Once a chunk has started, ready may drop for up to about 30 cycles while a line is cleared and a way chosen.
 - ``chunk_read`` from the context unit, on a miss or a prefetch. One read per walker is outstanding. A miss waits for an outstanding read first.
 
+The manager takes a drop first, then a lane fill, then chunk data. Chunk data waits in the chunk reader meanwhile, so it does not lower ``lane_room``, and a list written through at open is not skipped because a chunk read of another exchange has just returned. A drop that finds chunk data of its own context waiting cancels that read, so the data is discarded when it is taken.
+
+A request that misses while the command unit writes its own list through (the manager is filling a chunk of that context from ``lane_fill``, or a fill beat of it waits at the input) reads nothing. It waits in ``L_MISS_WAIT`` until the fill ends and looks its line up again. Before this, a ``next`` sent right after the open met a line that was not yet valid, read the chunk from the SRAM and waited about 75 cycles, and the chunk then arrived twice. The flag that detects the fill is registered, so it is a cycle late, which costs at most a wait cycle or a read that was not needed.
+
 A chunk that is already present is taken and discarded. A chunk read still outstanding when its exchange is dropped is discarded when it returns, so a context reopened with a new list never sees the old one.
 
 Pinning and prefetch
@@ -82,7 +86,7 @@ Parked requests
 
 A map and a ``next`` use separate output queues, so neither has to wait for a miss of the other kind. A request that misses before it has stepped, or that starts again for the next chunk's ``head`` bit, is parked once its chunk read is issued (``park`` is ``P_MAP`` or ``P_NEXT``). The loop then takes only requests of the other kind. When the read has completed and the loop is idle, the parked request returns as from a miss, through ``L_MISS_WAIT`` and the context table, and starts again from its line.
 
-A parked request keeps its context, its resume point, its skip count and whether its hint was tried. Every other field it needs (offset, words, hint) is written only by maps, and ``rq_block`` only by ``next`` requests, so the other kind leaves them alone. A miss in the middle of a walk (``R_CHUNK``, ``R_CROSS``) still waits in ``L_MISS_WAIT``, as does a miss of the other kind while a request is parked, because one read per walker is outstanding. Every drop waits while a request is parked, which saves a context compare and lasts one chunk read at most. The line hand does not skip the parked request's line, so a new exchange can evict it, and the request then misses again when it returns.
+A parked request keeps its context, its resume point, its skip count and whether its hint was tried. Every other field it needs (offset, words, hint) is written only by maps, and ``rq_block`` only by ``next`` requests, so the other kind leaves them alone. A miss in the middle of a walk (``R_CHUNK``, ``R_CROSS``) still waits in ``L_MISS_WAIT``, as does a miss of the other kind while a request is parked, because one read per walker is outstanding. A drop waits only for a request of its own context, in the loop or parked. Drops used to wait for any parked request. A close then waited a whole chunk read, and the pending drop held ``lane_room`` low meanwhile, so the lists opened in that time skipped the lane and missed in turn. The line hand does not skip the parked request's line, so a new exchange can evict it, and the request then misses again when it returns.
 
 The map loop
 ------------
@@ -168,7 +172,7 @@ The testbench's rate run measures this case on four exchanges in four lanes, wit
      - 29.1 cycles per frame
      - 
 
-With the changes described here the margin is 25 % on frames and 26 % on descriptors, from 19 % and 20 % at 98abad9. The ``next`` lookup saves a cycle per descriptor, and parked requests let one kind go on while the other waits for a chunk. We have not separated their shares. At 98abad9 the margin was up from 5 % and 6 % at 43cae00. The loop itself is as fast as before (29.1 cycles per frame). The boundary buffers of 43cae00 cost latency outside the loop: a response waits a cycle for its check and another in the buffer, and the port's order queues, which allow four requests of each kind in flight, fill sooner. We have not traced where the rate run gains it back. With seed 1, the copy that clears all 16 entries' sets of a line (``walker-drop-plant``) reaches 3.18 M frames/s and the copy with the half-rate chunk buffer (``walker-chunk-plant``) 3.33 M, so most of the gain comes with the shorter line clears. The descriptor reads finish last in the run, so both figures are limited by them. The rate run measures the case with the exchanges spread evenly, which is what the least-loaded lane choice aims at but does not guarantee.
+With the changes described here the margin is 25 % on frames and 26 % on descriptors, from 19 % and 20 % at 98abad9. The ``next`` lookup saves a cycle per descriptor, and parked requests let one kind go on while the other waits for a chunk. We have not separated their shares. At 98abad9 the margin was up from 5 % and 6 % at 43cae00. The loop itself is as fast as before (29.1 cycles per frame). The boundary buffers of 43cae00 cost latency outside the loop: a response waits a cycle for its check and another in the buffer, and the port's order queues, which allow four requests of each kind in flight, fill sooner. We have not traced where the rate run gains it back. With seed 1, the copy that clears all 16 entries' sets of a line (``walker-drop-plant``) reaches 3.18 M frames/s and the copy with the half-rate chunk buffer (``walker-chunk-plant``) 3.33 M, so most of the gain comes with the shorter line clears. The descriptor reads finish last in the run, so both figures are limited by them. The rate run measures the case with the exchanges spread evenly, which is what the least-loaded lane choice aims at but does not guarantee. With the lane room changes it gives 3.51 and 3.50 M frames/s and 8.33 and 8.29 M descriptors/s on seeds 1 and 2, and 29.1 cycles per frame for one walker alone.
 
 At the top level the drop and the chunk input matter more than the loop. Both top-level builds below differ only in the walker's RTL, and both runs miss their targets in the command unit and the context unit as well (``make test-top-long``, seed 1, and ``make test-top-profile`` on port A):
 
@@ -264,6 +268,100 @@ No ``next`` is parked in the new run, so nearly every chunk read is for a map, a
 
 The rest of a miss is the return of the last descriptors through the SRAM crossing (about 16 cycles), the reader's buffer and head and the port's buffer (4), the store manager's pipeline (about 7) and the return of the request to its line (3). We have not traced why the descriptor reads issue faster in the new run. Two dependent SRAM round trips and 17 items at 1.44 core cycles each (two SRAM words per item) are most of a miss, so it cannot get much shorter in the walker. What limits the run now lies outside it: the write stream maps one frame at a time, so each 544-byte frame waits a whole miss and a context fill before its data moves, and the read scheduler sends one ``next`` at a time and waits about 23 cycles for each.
 
+Lane room and drops in ``small_io_rate``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``small_io_rate`` every exchange has a one-chunk list, which the command unit writes through at open. The exchange is mapped or read once and dropped at its close. We profiled port A at base commit 4dc3e68 (``make test-top-profile TOP_PROFILE=small_io_rate``, seed 1). Only 1,706 of the 2,400 list items went to a lane, so 29 % of the chunks were written to the SRAM alone, and the walkers made 484 chunk reads. Three causes in the walker fed each other:
+
+- Both walkers took every drop, so a close lowered the room of all four lanes while its drop waited and was served.
+- A drop waited while any request of its walker was parked, which lasts a chunk read of about 75 cycles. The drop waiting at the input held ``lane_room`` low all that time, and the command unit gives up on a lane after 15 cycles. The lists opened meanwhile missed and parked in turn. Each walker had a request parked 35 to 38 % of the window, and the close engine waited on its outputs 53.6 % of it.
+- A ``next`` or a map that reached the walker while its own list was still being written through found no line or no chunk, read the chunk and parked, and the chunk then arrived twice.
+
+Chunk data that had just returned lowered the room as well, because the manager took it ahead of a waiting fill. The fixes are those described above: the drop names its lane, it waits only for a request of its own context, a request that meets its own fill waits for it, and drops and fills go ahead of chunk data. A set with a free way also skips the pin reads, which takes three cycles off such a fill.
+
+.. list-table:: ``small_io_rate`` and ``small_io_writes`` (seed 1; profile of port A over its window)
+   :header-rows: 1
+
+   * - Figure
+     - Base commit 4dc3e68
+     - With the lane room changes
+   * - core cycles per exchange in the window
+     - 38.6 (46,365 for 1,200)
+     - 32.7 (38,310 for 1,171)
+   * - list items written to a lane (``command.lane_fill``)
+     - 1,706 of 2,400 (71 %)
+     - 2,244 of 2,342 (96 %)
+   * - chunk reads (``context.chunk_read``)
+     - 484
+     - 156
+   * - walker 0 with a request parked
+     - 37.7 %
+     - 15.2 %
+   * - close engine waiting on its outputs (``OUTPUTS``)
+     - 53.6 %
+     - 10.1 %
+   * - read scheduler waiting for a descriptor (``DESC``)
+     - 60.8 %
+     - 43.0 %
+   * - ``small_io_rate``, exchanges per port (``make test-top-long``, base figures from commit 255509c)
+     - 2.232 and 2.285 M/s
+     - 2.654 and 2.664 M/s
+   * - ``small_io_rate``, worst response after the last byte
+     - 33.4 and 29.7 us
+     - 20.56 and 20.86 us
+   * - ``small_io_writes``, writes per port
+     - 2.989 and 2.902 M/s
+     - 3.319 and 3.306 M/s
+   * - ``small_io_writes``, worst response
+     - 15.8 and 17.5 us
+     - 13.12 and 12.78 us
+
+The rate figures include the context unit's spare list-write register (see the context cache note), which this table does not separate. The walker changes alone gave 2.655 and 2.658 M/s in ``small_io_rate`` and 3.202 and 3.231 M/s in ``small_io_writes``.
+
+The next cause lies outside the walker. The open waits for the read stream to take its start (``command.read_start`` stalled 42.7 % of the window), and the read scheduler spends 43 % of the window waiting for descriptors, one read at a time, while each one-block read also holds a read slot for about 250 cycles (review row S12). Of the 156 chunk reads left, 49 are for the chunks (98 list items) that still found no room, while the manager loaded a chunk read or served a drop. We have not traced the others.
+
+No chunk ahead of its frame in ``sram_corner``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The walker learns of a frame only from its map. In ``sram_corner`` the write stream takes a frame's header only once the previous frame's data has left its buffer, so while a miss is served the next map does not exist yet: with the walker's drop and fill changes in, port A's ``dispatch.header`` is starved 99.4 % of the window, ``walker.map`` 97.6 %, and the write stream's cutter waits for segments 89.5 %. The frames alternate between 96 exchanges per port, three times a walker's 32 lines, so by a frame's second half its line has gone, and the prefetch at the end of a map has nothing to read, because each list is one chunk. A frame therefore costs its data (68 beats), its context fill and a whole chunk miss in turn, about 163 core cycles against the 108 that 450 MB/s needs. To fetch the chunk ahead, the walker needs the next frame's context, lane and offset while the current frame's data is still moving, which the write stream does not give it. We made no change for this in the walker.
+
+``make test-top-long`` (seed 1) gives 384.3 MB/s into both ports and 348.3 and 351.3 MB/s out, with 77.2 M SRAM accesses/s (61.8 % of the SRAM's cycles), against 367.4 and 363.6 in, 346.4 and 338.4 out and 72.8 M/s at commit 255509c, whose RTL base commit 4dc3e68 keeps. Most of the gain comes from the spare list-write register in the context unit. The 125 M/s bound is therefore still not measured at the corner's full rate.
+
+List writes in ``r1_rate_64``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The inbound shortfall of ``r1_rate_64`` was put down to the walkers holding the command unit's list writes while they map 64-byte write frames. Port A's profile with the walker's drop and fill changes in does not bear that out: the list writes stalled 17.5 % of the window in the context unit's single list-write register, and the lane fills 5.7 %, while the loops evaluated 28 % of the window and their maps were never refused (``walker.map`` stalled 0 %). The fill stall is the store manager's setup before a chunk's first beat (line, set, way), which the port's two-register buffer covers only in part. The context unit now has a spare list-write register (see the context cache note), and a set with a free way skips its pin reads. We did not change the map loop for small frames.
+
+.. list-table:: ``r1_rate_64``, port A (seed 1)
+   :header-rows: 1
+
+   * - Figure
+     - Walker changes only
+     - With the spare list-write register
+   * - list writes stalled (``command.list_write``)
+     - 17.5 %
+     - 3.2 %
+   * - lane fills stalled (``command.lane_fill``)
+     - 5.7 %
+     - 6.6 %
+   * - inbound link held (``link.rx_bulk`` stalled)
+     - 41.6 %
+     - 30.1 %
+   * - open engine writing lists (``RUN``)
+     - 43.0 %
+     - 37.6 %
+   * - walker loops evaluating
+     - 28.3 and 29.2 %
+     - 28.2 and 27.8 %
+   * - payload in, ports A and B (``make test-top-long``)
+     - 422.5 and 422.5 MB/s
+     - 458.5 and 466.4 MB/s
+   * - payload out, ports A and B
+     - 313.4 and 311.8 MB/s
+     - 335.9 and 349.2 MB/s
+
+The inbound target of 450 MB/s is met. The lane fill stall is now the larger of the two, and a deeper fill buffer in the port or a way chosen before the chunk's first beat would shorten it. The walkers' segments wait for the write stream 21.7 % of the window. Outbound, the read scheduler waits for the back end (``backend.read_request`` stalled 22.9 %) and for merge descriptors (``MERGE_DESC`` 37.7 %).
+
 Interfaces
 ----------
 
@@ -271,8 +369,8 @@ Interfaces
 
 - ``lane_fill`` carries one chunk as beats: first the index entry, then its descriptors in order, each a 72-bit item as stored in the SRAM. ``lane_fill_entry`` is the chunk's place in the exchange's index, and ``lane_fill_last`` marks the last beat. Descriptors past the entry's count are ignored.
 - ``chunk_read`` returns the index entry and then the 16 descriptor items of the chunk, with ``chunk_data_last`` on the last beat.
-- ``lane_drop`` has no lane field. Both walkers drop the context, and ready answers when both have.
-- ``lane_room`` of a lane is the room of its walker, so lanes 0 and 1 always show the same value, as do lanes 2 and 3. It is low for the 32 cycles after a reset. It is registered, so it falls a cycle after the walker's room does, and a chunk started in that cycle waits at the port until the walker takes it.
+- ``lane_drop`` carries the lane the exchange was opened in. Only the walker of that lane drops the context, because fills, maps and ``next`` requests all carry the lane and no other walker can hold it. A drop therefore leaves the other walker's manager and room alone.
+- ``lane_room`` of a lane is the room of its walker, so lanes 0 and 1 always show the same value, as do lanes 2 and 3. It is low for the 32 cycles after a reset, while a drop of the walker waits or is served, and while the manager loads a chunk read. It is registered, so it falls a cycle after the walker's room does, and a chunk started in that cycle waits at the port until the walker takes it.
 - ``seg_address`` of a trailer segment is the block's address plus ``L`` and is not meaningful.
 - ``seg_command_end`` is valid with ``seg_valid`` and is set on the trailer segment of a block that is the last of its command (see Command ends). The write stream passes it to the write tracker as ``tk_seg_command_end``.
 - ``ecc_corrected`` and ``ecc_uncorrectable`` give the number of events in the cycle, 0 to 2, a cycle after the events.
@@ -335,6 +433,8 @@ Verification
   - the rate run;
   - 48 exchanges on one lane, more than its walker's 32 lines, with data for the oldest first;
   - a drop with a prefetch outstanding, then the context reopened with a new list;
+  - drops beside a parked miss: walker 1 parks a map whose chunk read takes 300 cycles, then a drop for lane 0 and a drop of another context of walker 1 are each timed from offer until the port can take the next drop (at most 8 cycles), and ``lane_room`` of lanes 2 and 3 must stay high through the lane 0 drop;
+  - requests during their own fill: a map and a ``next`` reach walker 0 while their list is being written through, and no chunk may be read for them;
   - 60 random epochs of up to 24 new exchanges of 1 to 256 descriptors and blocks of 64 B to 64 KB, with frames in order, reversed in windows of 16, at random offsets, starting in trailers and running past the list, stale hints, back-pressure, drops, skipped write-through and injected single and double errors;
   - a port reset in traffic, with a request offered in the first cycle after it, which must be taken at the second clock edge (the port registers its reset and its ready).
 
@@ -345,6 +445,7 @@ Verification
 - A copy of the walker that takes the context table's line without checking the line's context (``walker-context-plant``), which the testbench must fail.
 - A copy of the walker whose line hand stays where it is (``walker-hand-plant``), which the line hand check below must fail.
 - The rate run with the frame need raised above what the walkers reach, which must fail.
+- Three copies for the lane room (``walker-room-plant``): a port that gives every drop to both walkers, a walker whose drops wait for any parked request, and a walker whose requests read the chunk while their own fill runs. The two directed phases above must fail on each, with the message the make file names.
 
 Two checks bound the cost of drops and chunk reads:
 
@@ -355,7 +456,7 @@ While the line pressure phase opens and maps its 48 exchanges in lane 3, the tes
 
 The testbench checks ``seg_command_end`` on every trailer segment against the model's first-of-command flags. Where the next descriptor is uncorrectable in one of its two sources (the fill or the chunk read), either value is accepted, because the testbench does not know which source the walker loaded. It counts the command ends, those at a chunk's last block, and the chunk reads made for one, and fails if any of them is zero.
 
-The testbench waits for ``lane_room`` after the first reset before it fills, and fails if that takes more than 40 cycles. It has been run with seeds 1 to 5 at 98abad9, and with seeds 1 to 3 with the changes described here, all passing. A first version of the drop check, which waited only for the managers, failed once on seed 4 with 38 cycles. We did not trace that drop, and the check now also waits for the loops and for outstanding chunk reads. Icarus 13 compiles the walker's RTL, with warnings only, which took a temporary variable in ``secded72_pkg``, packed arrays for the ways' slot records and ``if`` statements in place of conditional expressions between enumeration values.
+The testbench waits for ``lane_room`` after the first reset before it fills, and fails if that takes more than 40 cycles. It has been run with seeds 1 to 5 at 98abad9, and with seeds 1 to 3 at base commit 4dc3e68 and with the lane room changes, all passing. The context unit model now drops a chunk read whose latency spans a port reset, as the context unit does. Without that, the new directed phases moved the timing so that a stale beat reached the walker after the reset and the reset case failed. The testbench stops with a failure after 5,000,000 cycles (``+cycle_limit``), because the first version of the broadcast plant hung it. A first version of the drop check, which waited only for the managers, failed once on seed 4 with 38 cycles. We did not trace that drop, and the check now also waits for the loops and for outstanding chunk reads. Icarus 13 compiles the walker's RTL, with warnings only, which took a temporary variable in ``secded72_pkg``, packed arrays for the ways' slot records and ``if`` statements in place of conditional expressions between enumeration values.
 
 The testbench also checks that no store address is read and written in the same cycle by a read whose data an evaluation takes, which is what allows the block RAMs to be built without collision logic. The other reads may meet a write, and their data is then undefined and unused. It also checks that the chunk lookup key never moves in the cycle before a step's evaluation, because that evaluation uses the registered lookup result without comparing its key.
 
@@ -392,13 +493,18 @@ Area
      - 5,722
      - 172
      - 36
-   * - with the changes described here
+   * - base commit 4dc3e68
      - 10,951
      - 5,764
      - 172
      - 36
+   * - lane room changes
+     - 11,115
+     - 5,745
+     - 172
+     - 36
 
-The changes described here add 11 logic cells and 42 flip-flops per port, mostly the parked request's context, resume point and skip count in each walker. Intermediate versions, with a context compare in the drop check and the line hand skipping the parked request's line, gave 11,070 to 11,161 logic cells. We left both out, because the count moves by about 100 between syntheses and the growth allowed for this change was 150 logic cells per port. The aim was 7,500 logic cells per port, and it is not met. Each step below was run through the testbench, packed and placed on both seeds. The cell counts of one design move by about 100 between syntheses, so small differences are noise.
+The lane room changes add 164 logic cells and take out 19 flip-flops per port against base commit 4dc3e68, packed again with the same tools. We take most of them to be the context compares of the drop check and the fill wait. No offset was found inside the walker. The changes of base commit 4dc3e68 added 11 logic cells and 42 flip-flops per port, mostly the parked request's context, resume point and skip count in each walker. Intermediate versions, with a context compare in the drop check and the line hand skipping the parked request's line, gave 11,070 to 11,161 logic cells. We left both out, because the count moves by about 100 between syntheses and the growth allowed for this change was 150 logic cells per port. The aim was 7,500 logic cells per port, and it is not met. Each step below was run through the testbench, packed and placed on both seeds. The cell counts of one design move by about 100 between syntheses, so small differences are noise.
 
 .. list-table:: Steps (cells after packing, fmax on seeds 1 and 2)
    :header-rows: 1
@@ -478,11 +584,16 @@ The changes described here add 11 logic cells and 42 flip-flops per port, mostly
      - 5,722
      - 113.6 MHz
      - 109.8 MHz
-   * - line hand, parked requests, ``next`` lookup started in ``L_ROUTE`` (this design)
+   * - line hand, parked requests, ``next`` lookup started in ``L_ROUTE`` (base commit 4dc3e68)
      - 10,951
      - 5,764
      - 108.4 MHz
      - 107.3 MHz
+   * - drops routed by lane and blocked only by their own context, fill wait, fills ahead of chunk data, pin reads skipped for a free way, the clear set steered by a flop, ``late_error`` a flop of its own (this design)
+     - 11,115
+     - 5,745
+     - 111.3 MHz
+     - 114.5 MHz
 
 The boundary buffers cost about 600 cells, and the LUT RAM tables, narrower state and one-register buffers won back about 900. The full-rate ``chunk_data`` buffer, the entry bits and their clear logic added about 400 cells, and the context table took out about 740 logic cells and 880 flip-flops (the 32 contexts of 12 bits, their compare and its encoders) for four EBRs per port. No count, width, table size or check was cut. The design now uses 8 more EBRs than before, about 154 of the device's 208.
 
@@ -506,9 +617,12 @@ Timing
    * - base commit 31359d0
      - 113.6 MHz
      - 109.8 MHz
-   * - with the changes described here
+   * - base commit 4dc3e68
      - 108.4 MHz
      - 107.3 MHz
+   * - lane room changes
+     - 111.3 MHz
+     - 114.5 MHz
 
 The goal of 120 MHz is not met. The changes that moved the worst path, each measured on both seeds:
 
@@ -525,6 +639,14 @@ The goal of 120 MHz is not met. The changes that moved the worst path, each meas
 On the last run both seeds end at the search store's read address. The path starts at the loop's state, runs through the choice of the next read (``search_read_address``, the probe and step addresses) and takes 3.1 ns of routing on its last hop to the EBR's address pins (8.8 ns on seed 1 with seven logic levels, 9.1 ns on seed 2 with eight, of which 1.8 and 2.0 ns are logic). On seed 1 of the run with the context table alone, the worst path ran from the loop state through the context table's read address (the key choice) into that EBR (8.8 ns). The two seeds differ by 4 to 10 MHz on one netlist, so a single run of a step says little.
 
 The changes described here cost about 2 MHz. On four seeds the walker port reaches 108.4, 107.3, 108.7 and 112.2 MHz, against 113.6, 109.8, 109.4 and 111.8 MHz for the netlist of base commit 31359d0 (seeds 3 and 4 were placed for this comparison only). The worst paths are of the kinds the base runs show: from the loop state through the eviction check into a slot record's write enable (seeds 1 and 3, and seed 3 of the base), through the choice of the next read into the search store's address (seed 2), through the choice of the context table's key into that EBR's address (seed 4), and from the line record through the route check into the loop's decisions (seed 4 of the base). The parked request adds terms to the request accept and the drop check, and to ``pick_next``, which chooses the context table's key, so it lies on the seed 4 path.
+
+With the lane room changes the port reaches 111.3 and 114.5 MHz on seeds 1 and 2. Intermediate netlists fell to 98.3 to 105.3 MHz on three kinds of path, and each was cut:
+
+- The manager's state decode chose the set that the slot records are read at, and the read ran through the line compare of ``M_CLEAR`` into the records' write enables. The set is now chosen by a flop (``m_clearing``) that follows ``M_SWEEP`` and ``M_CLEAR``.
+- The drop check compared contexts chosen by the manager's state and fed the context table's key. The check that lets a waiting drop start is now a flop (``drop_waits``), a cycle late, and ``M_DROP_USE`` checks again on the drop's own context before the line goes.
+- The late check's two flags were combined in front of every request accept. ``late_error`` is now a flop of its own.
+
+On the final netlist seed 1 ends at a loop register's enable, from the line record through the route check (8.98 ns, 2.19 ns of it logic), and seed 2 at a slot record's write enable from the manager's set (8.74 ns, 2.10 ns of logic). Seeds 3 and 4 were not placed.
 
 The next steps for timing:
 

@@ -29,12 +29,19 @@ sim-ctx:
 #   writeback: a write hit leaves the slot clean, so evictions drop the write
 #   head: the chunk reader refills its buffer head while the walker holds it
 #   closefill: a close of an uncached context goes through the miss engine
-CTX_PLANTS := tag writeback head closefill
+#   listspare: a list write is taken only while its first register will be empty
+#   sparehold: a list write waiting in the spare register is lost when the first is not granted
+CTX_PLANTS := tag writeback head closefill listspare sparehold
 CTX_PLANT_tag := s/data_out\[1\]\[63:0\] & {64{rsp_load_mask\[1\]}}/{tag_out[11:0], data_out[1][51:0]} \& {64{rsp_load_mask[1]}}/
 CTX_PLANT_writeback := s/tag_write_data = {1'b1, c_ctx};/tag_write_data = {1'b0, c_ctx};/
 CTX_PLANT_head := s/assign fetch = write_pointer != read_pointer && (!fetched_valid || advance);/assign fetch = write_pointer != read_pointer;/
 CTX_PLANT_FILE_head := rtl/ctx/chunk_reader.sv
 CTX_PLANT_closefill := s/!hit \&\& c_op == OP_CLOSE;/!hit \&\& 1'b0;/;s/!hit \&\& c_op != OP_CLOSE;/!hit;/
+
+CTX_PLANT_listspare := s/list_write_ready <= ~(list_held_next \& list_spare_next);/list_write_ready <= ~list_held_next;/
+CTX_PLANT_FILE_listspare := rtl/ctx/context_core.sv
+CTX_PLANT_sparehold := s/list_spare_next\[p\] = (list_spare\[p\] \&\& !list_head_free\[p\]) || list_to_spare\[p\];/list_spare_next[p] = list_to_spare[p];/
+CTX_PLANT_FILE_sparehold := rtl/ctx/context_core.sv
 
 ctx_plant_file = $(or $(CTX_PLANT_FILE_$*),rtl/ctx/context_pipeline.sv)
 

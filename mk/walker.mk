@@ -6,10 +6,10 @@ WALKER_EPOCHS ?= 60
 WALKER_SEED ?= 1
 
 .PHONY: test-walker lint-walker walker-plant walker-end-plant walker-rate-plant walker-drop-plant walker-chunk-plant \
-  walker-context-plant walker-hand-plant pack-walker time-walker
+  walker-context-plant walker-hand-plant walker-room-plant pack-walker time-walker
 
 test-walker: lint-walker walker-plant walker-end-plant walker-drop-plant walker-chunk-plant walker-context-plant \
-  walker-hand-plant
+  walker-hand-plant walker-room-plant
 	mkdir -p $(WALKER_BUILD)
 	verilator $(WALKER_SIM_FLAGS) --top-module secded72_tb -Mdir $(WALKER_BUILD)/secded -o secded72_tb \
 	  rtl/walker/secded72_pkg.sv rtl/walker/secded72.sv tests/walker/secded72_tb.sv
@@ -133,6 +133,41 @@ walker-hand-plant:
 	  grep "FAIL line hand" $(WALKER_BUILD)/hand_plant/run.log | head -3; echo "planted still line hand detected"; \
 	else \
 	  cat $(WALKER_BUILD)/hand_plant/run.log; exit 1; \
+	fi
+
+# Three copies that bring back what used to empty a lane's room, each of which the
+# directed phases must catch with the message given:
+#   broadcast: every walker takes every drop, whatever its lane
+#   parkdrop: any parked request holds every drop of its walker
+#   fillwait: a request that meets its own list's fill reads the chunk anyway
+WALKER_ROOM_PLANTS := broadcast parkdrop fillwait
+WALKER_PLANT_broadcast := s/l_drop_valid\[k\] = drop_in_valid \&\& walker_of(drop_in_lane) == walker_t'(k);/l_drop_valid[k] = drop_in_valid;/
+WALKER_PLANT_FILE_broadcast := rtl/walker/walker_port.sv
+WALKER_PLANT_MESSAGE_broadcast := lowered the room of lanes 2 and 3
+WALKER_PLANT_parkdrop := s/(parked \&\& park_ctx == [a-z_]*)/parked/g
+WALKER_PLANT_MESSAGE_parkdrop := beside a parked miss took
+WALKER_PLANT_fillwait := s/fill_for_request <= (m_state/fill_for_request <= 1'b0 \&\& (m_state/
+WALKER_PLANT_MESSAGE_fillwait := met their own fill
+
+walker_plant_file = $(or $(WALKER_PLANT_FILE_$*),rtl/walker/walker_lane.sv)
+
+walker-room-plant: $(addprefix walker-room-plant-,$(WALKER_ROOM_PLANTS))
+
+walker-room-plant-%:
+	mkdir -p $(WALKER_BUILD)/room_plant_$*
+	sed "$(WALKER_PLANT_$*)" $(walker_plant_file) > $(WALKER_BUILD)/room_plant_$*/$(notdir $(walker_plant_file))
+	! cmp -s $(walker_plant_file) $(WALKER_BUILD)/room_plant_$*/$(notdir $(walker_plant_file)) \
+	  || { echo "plant $* did not apply"; exit 1; }
+	verilator $(WALKER_SIM_FLAGS) --top-module walker_tb -Mdir $(WALKER_BUILD)/room_plant_$*/obj -o walker_tb \
+	  $(WALKER_VLT) $(filter-out $(walker_plant_file),$(WALKER_RTL)) $(WALKER_BUILD)/room_plant_$*/$(notdir $(walker_plant_file)) \
+	  tests/walker/walker_tb.sv > $(WALKER_BUILD)/room_plant_$*/build.log 2>&1 \
+	  || { cat $(WALKER_BUILD)/room_plant_$*/build.log; exit 1; }
+	if $(WALKER_BUILD)/room_plant_$*/obj/walker_tb +epochs=0 > $(WALKER_BUILD)/room_plant_$*/run.log 2>&1; then \
+	  echo "planted $* was not detected"; exit 1; \
+	elif grep -q "FAIL.*$(WALKER_PLANT_MESSAGE_$*)" $(WALKER_BUILD)/room_plant_$*/run.log; then \
+	  grep "FAIL.*$(WALKER_PLANT_MESSAGE_$*)" $(WALKER_BUILD)/room_plant_$*/run.log | head -2; echo "planted $* detected"; \
+	else \
+	  cat $(WALKER_BUILD)/room_plant_$*/run.log; exit 1; \
 	fi
 
 # The rate check must fail when the needed frame rate is set above what the walkers reach.

@@ -106,6 +106,11 @@ module chunk_reader #(
   // first return after the entry read is taken as the new index entry.
   assign outstanding_next = outstanding + 5'(sram_valid && sram_ready) - 5'(return_valid);
 
+  // No read is issued in IDLE, so there the outstanding count can only fall,
+  // and the ready flop need not wait for the SRAM grant.
+  logic idle_settled;
+  assign idle_settled = return_valid ? outstanding == 5'd1 : outstanding == 5'd0;
+
   assign drain_done = (state == DRAIN || (discard && state == IDLE)) && outstanding == 0 && !return_valid;
   assign count_next = drain_done ? 6'd0 : count + 6'(push) - 6'(pop);
 
@@ -129,7 +134,7 @@ module chunk_reader #(
       read_ready <= 1'b0;
       data_valid <= 1'b0;
     end else begin
-      read_ready <= state == IDLE && !(read_valid && read_ready) && count_next == 0 && outstanding_next == 0
+      read_ready <= state == IDLE && !(read_valid && read_ready) && count_next == 0 && idle_settled
                     && !port_rst_next;
       data_valid <= head_valid_next && !discard_next && !port_rst_next;
     end

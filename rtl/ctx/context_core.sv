@@ -280,42 +280,70 @@ module context_core (
   // read is granted while a list write waits, so a read that enters the FIFO
   // sees every list write taken before it. A list write into the context region
   // would bypass the cache, so it is dropped.
+  //
+  // A list write has a spare register behind the one the arbiter sees, so that
+  // the source stays valid while the next item arrives. With one register a
+  // port wrote at most one item every three cycles, below the SRAM's rate.
   logic [1:0]       list_held, list_taken, index_held, index_taken, list_dropped;
   logic [1:0][18:0] list_held_address;
   logic [1:0][63:0] list_held_data;
+  logic [1:0]       list_spare, list_spare_dropped;
+  logic [1:0][18:0] list_spare_address;
+  logic [1:0][63:0] list_spare_data;
   logic [1:0][15:0] index_held_entry;
-  logic [1:0]       list_held_next, list_dropped_next;
+  logic [1:0]       list_take, list_head_free, list_to_spare;
+  logic [1:0]       list_held_next, list_dropped_next, list_spare_next, list_spare_dropped_next;
   logic             list_waiting;          // a list write that will enter the FIFO waits
 
   always_comb
     for (int p = 0; p < 2; p++) begin
-      list_held_next[p] = (list_held[p] && !list_taken[p]) || (list_write_valid[p] && list_write_ready[p]);
-      list_dropped_next[p] = (list_write_valid[p] && list_write_ready[p]) ? list_write_address[p] < INDEX_ITEM_BASE
-                                                                          : list_dropped[p];
+      list_take[p] = list_write_valid[p] && list_write_ready[p];
+      list_head_free[p] = !list_held[p] || list_taken[p];
+
+      list_to_spare[p] = list_take[p] && (!list_head_free[p] || list_spare[p]);
+      list_held_next[p] = !list_head_free[p] || list_spare[p] || list_take[p];
+      list_spare_next[p] = (list_spare[p] && !list_head_free[p]) || list_to_spare[p];
+
+      list_dropped_next[p] = !list_head_free[p] ? list_dropped[p]
+                           : list_spare[p] ? list_spare_dropped[p]
+                           : list_write_address[p] < INDEX_ITEM_BASE;
+      list_spare_dropped_next[p] = list_to_spare[p] ? list_write_address[p] < INDEX_ITEM_BASE
+                                                    : list_spare_dropped[p];
     end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       list_held <= '0;
+      list_spare <= '0;
       index_held <= '0;
       list_write_ready <= '0;
       index_read_ready <= '0;
       list_waiting <= 1'b0;
       list_dropped <= '0;
+      list_spare_dropped <= '0;
     end else begin
       list_held <= list_held_next;
+      list_spare <= list_spare_next;
       index_held <= (index_held & ~index_taken) | (index_read_valid & index_read_ready);
-      list_write_ready <= ~list_held_next;
+      list_write_ready <= ~(list_held_next & list_spare_next);
       index_read_ready <= ~((index_held & ~index_taken) | (index_read_valid & index_read_ready));
-      list_waiting <= |(list_held_next & ~list_dropped_next);
+      list_waiting <= |((list_held_next & ~list_dropped_next) | (list_spare_next & ~list_spare_dropped_next));
       list_dropped <= list_dropped_next;
+      list_spare_dropped <= list_spare_dropped_next;
     end
 
   always_ff @(posedge clk)
     for (int p = 0; p < 2; p++) begin
-      if (list_write_valid[p] && list_write_ready[p]) begin
+      if (list_head_free[p] && list_spare[p]) begin
+        list_held_address[p] <= list_spare_address[p];
+        list_held_data[p] <= list_spare_data[p];
+      end else if (list_head_free[p] && list_take[p]) begin
         list_held_address[p] <= list_write_address[p];
         list_held_data[p] <= list_write_data[p];
+      end
+      if (list_to_spare[p]) begin
+        list_spare_address[p] <= list_write_address[p];
+        list_spare_data[p] <= list_write_data[p];
       end
       if (index_read_valid[p] && index_read_ready[p])
         index_held_entry[p] <= {index_read_ctx[p], index_read_entry[p]};

@@ -70,10 +70,13 @@ module pool_allocator #(
 
   assign free_port = (free_valid == 2'b11) ? free_turn : free_valid[1];
   assign freed = free_chunk[free_port];
-  // Both sums come from flops, so that the pop only selects between them.
+  // Both sums come from flops, so that the pop only selects between them. They
+  // are kept to the count's width plus one bit, so each is a short carry chain.
   logic room_after_pop, room_without_pop;
-  assign room_after_pop   = 32'(stack_count) + 32'(fetching) <= STACK_DEPTH;
-  assign room_without_pop = 32'(stack_count) + 32'(fetching) < STACK_DEPTH;
+  logic [STACK_LOG2+1:0] stack_fill;
+  assign stack_fill       = (STACK_LOG2+2)'(stack_count) + (STACK_LOG2+2)'(fetching);
+  assign room_after_pop   = stack_fill <= (STACK_LOG2+2)'(STACK_DEPTH);
+  assign room_without_pop = stack_fill < (STACK_LOG2+2)'(STACK_DEPTH);
   assign stack_room = (alloc_any && from_stack) ? room_after_pop : room_without_pop;
   // Frees wait in the cycle a fetched link returns, which pushes its own chunk,
   // and no spill moves the list head while a fetch of it is in flight.
@@ -85,7 +88,7 @@ module pool_allocator #(
   // FETCH
   logic start_fetch;
   assign start_fetch = !fetching && !sram_busy && !free_spill && list_count != 0 && !fresh_left
-                       && 32'(stack_count) <= STACK_DEPTH / 2;
+                       && stack_count <= (STACK_LOG2+1)'(STACK_DEPTH / 2);
 
   // SRAM REQUEST REGISTER
   // One request at a time keeps a spill ahead of any later fetch of the same link.

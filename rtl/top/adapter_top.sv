@@ -375,7 +375,7 @@ module adapter_top
       .desc_last, .desc_start, .desc_command, .desc_error,
       .lane_room, .lane_fill_valid, .lane_fill_ready, .lane_fill_lane, .lane_fill_ctx, .lane_fill_entry,
       .lane_fill_item(lane_fill_data), .lane_fill_last(lane_fill_eof),
-      .lane_drop_valid, .lane_drop_ready, .lane_drop_ctx,
+      .lane_drop_valid, .lane_drop_ready, .lane_drop_lane, .lane_drop_ctx,
       .chunk_read_valid(chunk_read_valid[p]), .chunk_read_ready(chunk_read_ready[p]),
       .chunk_read_ctx(chunk_read_ctx[p]), .chunk_read_entry(chunk_read_entry[p]),
       .chunk_data_valid(chunk_data_valid[p]), .chunk_data_ready(chunk_data_ready[p]),

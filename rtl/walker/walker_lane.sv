@@ -311,6 +311,7 @@ module walker_lane
   logic        found_head;
 
   // chunk read, shared with the store manager
+  logic        fill_for_request;               // the request's own list is being written through
   logic        cr_busy, cr_cancel, cr_fresh_valid;
   logic [11:0] cr_ctx;
   logic [3:0]  cr_entry;
@@ -346,7 +347,7 @@ module walker_lane
   // records and responses are taken a cycle after they are written. An error
   // stops the request, the item is corrected in the store, and the request
   // starts again.
-  logic        late_descriptor_bad, late_search_bad, late_error;
+  logic        late_descriptor_bad, late_error;
   logic [7:0]  late_descriptor_syndrome, late_search_syndrome;
   logic [71:0] scrub_raw;
   logic [7:0]  scrub_syndrome;
@@ -358,16 +359,16 @@ module walker_lane
     late_search_syndrome     <= syndrome_of(search_q);
   end
 
+  // late_error is a flop of its own, because it gates every request accept.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       late_descriptor_bad <= 1'b0;
-      late_search_bad <= 1'b0;
+      late_error <= 1'b0;
     end else begin
       late_descriptor_bad <= state == L_EVAL && ev_descriptor && syndrome_of(descriptor_q) != 8'h00;
-      late_search_bad     <= state == L_EVAL && ev_search && syndrome_of(search_q) != 8'h00;
+      late_error          <= state == L_EVAL && ((ev_descriptor && syndrome_of(descriptor_q) != 8'h00)
+                                              || (ev_search && syndrome_of(search_q) != 8'h00));
     end
-
-  assign late_error = late_descriptor_bad || late_search_bad;
 
   // REQUEST ACCEPT
   assign loop_busy = state != L_IDLE;
@@ -1095,12 +1096,14 @@ module walker_lane
 
       // MISS
       L_MISS:
-        if (cr_issue && park_now)
+        if (fill_for_request)
+          state_n = L_MISS_WAIT;
+        else if (cr_issue && park_now)
           state_n = L_IDLE;
         else if (cr_issue)
           state_n = L_MISS_WAIT;
 
-      L_MISS_WAIT: if (!cr_busy) state_n = L_LINE;
+      L_MISS_WAIT: if (!cr_busy && !fill_for_request) state_n = L_LINE;
 
       // SCRUB
       L_SCRUB: state_n = L_SCRUB_SYNDROME;
@@ -1193,7 +1196,7 @@ module walker_lane
                                  : eval_step ? step_pair_address : search_address_other;
 
   // CHUNK READ REQUEST
-  assign chunk_read_valid = !late_error && ((state == L_MISS && !cr_busy) || state == L_PREFETCH);
+  assign chunk_read_valid = !late_error && ((state == L_MISS && !cr_busy && !fill_for_request) || state == L_PREFETCH);
   assign chunk_read_ctx   = rq_ctx;
   assign chunk_read_entry = (state == L_PREFETCH) ? ch_entry + 4'd1 : miss_entry;
   assign cr_issue         = chunk_read_valid && chunk_read_ready;
@@ -1407,9 +1410,20 @@ module walker_lane
   assign victim_line  = free_found_q ? free_line_q
                       : (loop_busy && hand_ctx_q == rq_ctx) ? line_hand + 5'd1 : line_hand;
 
-  // Any drop waits while a request is parked, which is short and saves a compare.
-  logic drop_blocked;
-  assign drop_blocked = (loop_busy && rq_ctx == (m_state == M_IDLE ? lane_drop_ctx : m_ctx)) || parked;
+  // A drop waits for a request of its own context, in the loop or parked.
+  // Drops of other contexts go ahead of a parked miss, because a close held
+  // behind one also holds the lane's room for new lists. The check that lets
+  // a waiting drop start is registered and may be a cycle late, because
+  // M_DROP_USE checks again on the drop's own context before the line goes.
+  logic drop_waits, drop_blocked;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      drop_waits <= 1'b0;
+    else
+      drop_waits <= (loop_busy && rq_ctx == lane_drop_ctx) || (parked && park_ctx == lane_drop_ctx);
+
+  assign drop_blocked = (loop_busy && rq_ctx == m_ctx) || (parked && park_ctx == m_ctx);
 
   // victim way: a free one, else the first unpinned from the hand on, else the
   // hand's. Whether the loop holds it is checked in the cycle that evicts; after
@@ -1445,7 +1459,7 @@ module walker_lane
 
   assign lane_fill_ready  = !m_from_read && beat_take;
   assign chunk_data_ready = m_from_read && beat_take;
-  assign lane_room        = !chunk_data_valid && !lane_drop_valid && m_state != M_SWEEP
+  assign lane_room        = !lane_drop_valid && m_state != M_SWEEP
                          && (m_state == M_IDLE || !(m_from_read || m_drop));
   assign lane_drop_ready  = m_state == M_DROP_DONE;
 
@@ -1458,14 +1472,15 @@ module walker_lane
     manager_start = 1'b0;
     manager_start_ctx = lane_fill_ctx;
     if (m_state == M_IDLE && !loop_scrubbing) begin
-      if (chunk_data_valid) begin
-        manager_start = 1'b1;
-        manager_start_ctx = cr_ctx;
-      end else if (lane_drop_valid && !drop_blocked) begin
+      if (lane_drop_valid && !drop_waits) begin
         manager_start = 1'b1;
         manager_start_ctx = lane_drop_ctx;
       end else if (lane_fill_valid)
         manager_start = 1'b1;
+      else if (chunk_data_valid) begin
+        manager_start = 1'b1;
+        manager_start_ctx = cr_ctx;
+      end
     end
   end
 
@@ -1662,17 +1677,11 @@ module walker_lane
           m_retry <= 1'b0;
           m_clear_set <= '0;
           m_beat <= 5'd0;
+          // Drops and lane fills go ahead of chunk data, which waits in the
+          // chunk reader, so that the lane keeps its room for new lists.
           if (loop_scrubbing) begin
             // the scrub takes the write ports first
-          end else if (chunk_data_valid) begin
-            m_from_read <= 1'b1;
-            m_drop <= 1'b0;
-            m_ctx <= cr_ctx;
-            m_entry <= cr_entry;
-            m_discard <= cr_cancel;
-            m_compare <= 1'b1;
-            m_state <= M_LINE;
-          end else if (lane_drop_valid && !drop_blocked) begin
+          end else if (lane_drop_valid && !drop_waits) begin
             m_drop <= 1'b1;
             m_ctx <= lane_drop_ctx;
             m_compare <= 1'b1;
@@ -1682,6 +1691,14 @@ module walker_lane
             m_drop <= 1'b0;
             m_ctx <= lane_fill_ctx;
             m_entry <= lane_fill_entry;
+            m_compare <= 1'b1;
+            m_state <= M_LINE;
+          end else if (chunk_data_valid) begin
+            m_from_read <= 1'b1;
+            m_drop <= 1'b0;
+            m_ctx <= cr_ctx;
+            m_entry <= cr_entry;
+            m_discard <= cr_cancel;
             m_compare <= 1'b1;
             m_state <= M_LINE;
           end
@@ -1736,13 +1753,14 @@ module walker_lane
 
         // A way is pinned when its line's pin names it, one way per cycle so
         // that the pins need one read port. Pins only steer the choice, so a
-        // pin that moves meanwhile does no harm.
+        // pin that moves meanwhile does no harm. A set with a free way takes
+        // it, so its pins are not read past the first.
         M_PIN: begin
           m_hand <= set_hand[m_set];
           m_way_pinned[m_pin_way] <= line_pin_valid[m_way_line[m_pin_way]]
                                   && line_pin[m_way_line[m_pin_way]] == {m_set, m_pin_way};
           m_pin_way <= m_pin_way + 2'd1;
-          if (m_pin_way == 2'(WAYS - 1))
+          if (m_pin_way == 2'(WAYS - 1) || !(&m_way_valid))
             m_state <= M_VICTIM;
         end
 
@@ -1889,8 +1907,19 @@ module walker_lane
     endcase
   end
 
+  // The set multiplexer is steered by a flop that follows M_SWEEP and M_CLEAR,
+  // so that the state decode stays out of the slot records' write enables.
   set_t manager_set;
-  assign manager_set = (m_state == M_SWEEP || m_state == M_CLEAR) ? m_clear_set : m_set;
+  logic m_clearing;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      m_clearing <= 1'b1;
+    else
+      m_clearing <= (m_state == M_SWEEP && m_clear_set != set_t'(SETS - 1))
+                 || ((m_state == M_PICK || m_state == M_CLEAR) && m_clear_entries != '0);
+
+  assign manager_set = m_clearing ? m_clear_set : m_set;
 
   for (genvar w = 0; w < WAYS; w++) begin : way
     slot_record_t record [SETS];
@@ -2039,6 +2068,18 @@ module walker_lane
   end
 
   assign cr_done = m_state == M_DONE && m_from_read;
+
+  // A request that misses while the command unit writes its list through
+  // waits for that fill and looks again. Reading the chunk from the SRAM
+  // instead costs about 75 cycles, and the read's data is then discarded as a
+  // duplicate. The flag is a cycle late, which at worst costs a wait cycle or
+  // a read that is not needed.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      fill_for_request <= 1'b0;
+    else
+      fill_for_request <= (m_state != M_IDLE && m_state != M_SWEEP && !m_from_read && !m_drop && m_ctx == rq_ctx)
+                       || (lane_fill_valid && lane_fill_ctx == rq_ctx);
 
 
   // RECORD QUEUE AND SEGMENT OUTPUT

@@ -64,6 +64,7 @@ module walker_port
   // LANE DROP
   input  logic        lane_drop_valid,
   output logic        lane_drop_ready,
+  input  logic [1:0]  lane_drop_lane,
   input  logic [11:0] lane_drop_ctx,
 
   // CHUNK READ
@@ -152,12 +153,13 @@ module walker_port
   );
 
   logic        drop_in_valid, drop_in_ready;
+  logic [1:0]  drop_in_lane;
   logic [11:0] drop_in_ctx;
 
-  walker_skid #(.WIDTH(12), .FULL_RATE(1'b0)) u_drop_skid (
+  walker_skid #(.WIDTH(14), .FULL_RATE(1'b0)) u_drop_skid (
     .clk, .rst(lane_rst),
-    .in_valid(lane_drop_valid), .in_ready(lane_drop_ready), .in_data(lane_drop_ctx),
-    .out_valid(drop_in_valid), .out_ready(drop_in_ready), .out_data(drop_in_ctx)
+    .in_valid(lane_drop_valid), .in_ready(lane_drop_ready), .in_data({lane_drop_lane, lane_drop_ctx}),
+    .out_valid(drop_in_valid), .out_ready(drop_in_ready), .out_data({drop_in_lane, drop_in_ctx})
   );
 
   logic        data_in_valid, data_in_ready, data_in_error, data_in_last;
@@ -437,20 +439,14 @@ module walker_port
   assign fill_in_ready = l_fill_ready[walker_of(fill_in_lane)];
 
   // LANE DROP
-  // Every walker drops the context; the request completes when all have.
-  logic [WALKERS-1:0] drop_done;
+  // A context lives only in the walker of its lane, since fills, maps and next
+  // requests all carry the lane, so only that walker drops it. The other walker
+  // keeps its room and its manager while the drop waits.
+  always_comb
+    for (int k = 0; k < WALKERS; k++)
+      l_drop_valid[k] = drop_in_valid && walker_of(drop_in_lane) == walker_t'(k);
 
-  assign l_drop_valid  = {WALKERS{drop_in_valid}} & ~drop_done;
-  assign drop_in_ready = drop_in_valid && &(drop_done | l_drop_ready);
-
-  always_ff @(posedge clk or posedge lane_rst) begin
-    if (lane_rst)
-      drop_done <= '0;
-    else if (drop_in_ready)
-      drop_done <= '0;
-    else
-      drop_done <= drop_done | l_drop_ready;
-  end
+  assign drop_in_ready = l_drop_ready[walker_of(drop_in_lane)];
 
   // CHUNK READS
   // One read per walker is outstanding at most. Data returns in request order.

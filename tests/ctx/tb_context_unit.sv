@@ -225,6 +225,8 @@ module tb_context_unit;
     sampled_error = ctx_rsp_error;
   end
 
+  int list_ports_done;              // ports through their list write burst
+
   task automatic step();
     @(posedge clk);
     #1;
@@ -754,6 +756,63 @@ module tb_context_unit;
       evict_all(2048);
       context_read(4, 12'd20);
       drain(4);
+    end
+
+    // LIST WRITE RATE: a chunk of 16 descriptors and its index entry offered
+    // back to back from port A must all be taken within 30 cycles, which the
+    // SRAM's item rate and the request FIFO allow, and must read back.
+    scenario = "list write rate";
+    begin
+      automatic longint start;
+      @(posedge clk);
+      #2;
+      start = cycle;
+      for (int k = 0; k <= 16; k++) begin
+        list_write_valid[0] = 1'b1;
+        list_write_address[0] = (k < 16) ? pool_item(15'd502, k) : index_item(12'd13, 0);
+        list_write_data[0] = (k < 16) ? {$urandom, $urandom} : {8'd0, 5'd15, 36'd0, 15'd502};
+        do begin
+          @(posedge clk);
+          #2;
+        end while (list_write_valid[0] === 1'b1);
+      end
+      $display("17 list writes back to back taken in %0d cycles", cycle - start);
+      if (cycle - start > 30)
+        fail($sformatf("17 list writes back to back took %0d cycles", cycle - start));
+      chunk_read_check(0, 12'd13, 0, -1);
+    end
+
+    // Both ports write four chunks each back to back, which fills the request
+    // FIFO, and every chunk must read back.
+    scenario = "list writes from both ports";
+    begin
+      list_ports_done = 0;
+      for (int q = 0; q < 2; q++) begin
+        automatic int p = q;
+        fork
+          begin
+            @(posedge clk);
+            #2;
+            for (int k = 0; k < 4 * 17; k++) begin
+              list_write_valid[p] = 1'b1;
+              list_write_address[p] = (k % 17 < 16) ? pool_item(15'(510 + 8 * p + k / 17), k % 17)
+                                                    : index_item(12'(14 + 2048 * p), k / 17);
+              list_write_data[p] = (k % 17 < 16) ? {$urandom, $urandom}
+                                                 : {8'd0, 5'd15, 36'd0, 15'(510 + 8 * p + k / 17)};
+              do begin
+                @(posedge clk);
+                #2;
+              end while (list_write_valid[p] === 1'b1);
+            end
+            list_ports_done++;
+          end
+        join_none
+      end
+      wait (list_ports_done == 2);
+    end
+    for (int e = 0; e < 4; e++) begin
+      chunk_read_check(0, 12'd14, e, -1);
+      chunk_read_check(1, 12'd2062, e, -1);
     end
 
     // CLOSES OF UNCACHED CONTEXTS: 2,048 closes in open order, the first 1,024

@@ -50,6 +50,7 @@ module walker_tb;
   logic [71:0] lane_fill_item;
   logic        lane_fill_last;
   logic        lane_drop_valid = 0, lane_drop_ready;
+  logic [1:0]  lane_drop_lane;
   logic [11:0] lane_drop_ctx;
   logic        chunk_read_valid, chunk_read_ready = 1;
   logic [11:0] chunk_read_ctx;
@@ -567,6 +568,8 @@ module walker_tb;
       job = read_jobs.pop_front();
       repeat ($urandom_range(read_latency_max, read_latency_min)) @(posedge clk);
       #1;
+      // the context unit discards the returns of a read made before a port reset
+      if (generation != reset_generation) continue;
       // the context unit returns the entry and all 16 descriptor items of the chunk
       for (int beat = 0; beat <= 16; beat++) begin
         int d;
@@ -702,6 +705,7 @@ module walker_tb;
   task automatic drop(input int ctx);
     @(posedge clk) #1;
     lane_drop_valid = 1'b1;
+    lane_drop_lane = 2'(exchange_of[ctx].lane);
     lane_drop_ctx = 12'(ctx);
     do @(negedge clk); while (!lane_drop_ready);
     @(posedge clk) #1;
@@ -726,6 +730,7 @@ module walker_tb;
       @(posedge clk);
     @(posedge clk) #1;
     lane_drop_valid = 1'b1;
+    lane_drop_lane = 2'(exchange_of[ctx].lane);
     lane_drop_ctx = 12'(ctx);
     cycles = 0;
     do begin
@@ -985,6 +990,95 @@ module walker_tb;
     fill_skip_percent = 10;
   endtask
 
+  // DROPS BESIDE A PARKED MISS
+  // Walker 1 parks a map while its chunk read takes 300 cycles. A drop for
+  // lane 0 must leave walker 1 and its room alone, and a drop of another
+  // context of walker 1 must not wait for the parked request.
+  int parked_drops = 0;
+
+  task automatic parked_drop(input int ctx);
+    int cycles;
+    bit room_fell;
+    @(posedge clk) #1;
+    lane_drop_valid = 1'b1;
+    lane_drop_lane = 2'(exchange_of[ctx].lane);
+    lane_drop_ctx = 12'(ctx);
+    cycles = 0;
+    room_fell = 0;
+    do begin
+      @(negedge clk);
+      cycles++;
+      if (lane_drop_lane < 2 && lane_room[3:2] != 2'b11)
+        room_fell = 1;
+    end while (!lane_drop_ready);
+    @(posedge clk) #1;
+    lane_drop_valid = 1'b0;
+    exchange_of[ctx] = null;
+    do begin
+      @(negedge clk);
+      cycles++;
+      if (lane_drop_lane < 2 && lane_room[3:2] != 2'b11)
+        room_fell = 1;
+    end while (!lane_drop_ready);
+    repeat (4) begin
+      @(negedge clk);
+      if (lane_drop_lane < 2 && lane_room[3:2] != 2'b11)
+        room_fell = 1;
+    end
+    parked_drops++;
+    $display("[%0d] drop of ctx %0d beside a parked miss: %0d cycles", cycle, ctx, cycles);
+    if (cycles > DROP_CYCLES)
+      fail($sformatf("drop of ctx %0d beside a parked miss took %0d cycles", ctx, cycles));
+    if (room_fell)
+      fail($sformatf("drop of ctx %0d in lane 0 lowered the room of lanes 2 and 3", ctx));
+  endtask
+
+  task automatic drops_beside_park();
+    fill_skip_percent = 0;
+    open(make_exchange(600, 0, 20, 1, 0));
+    open(make_exchange(601, 3, 20, 1, 0));
+    wait_idle(600, 601);
+    fill_skip_percent = 100;
+    open(make_exchange(602, 2, 20, 1, 0));
+    wait_idle(602, 602);
+    read_latency_min = 300;
+    read_latency_max = 300;
+    add_map(602, 0, 8, 0);
+    while (int'(dut.walker[1].u_lane.park) == 0) @(posedge clk);
+    repeat (4) @(posedge clk);
+    parked_drop(600);
+    parked_drop(601);
+    if (int'(dut.walker[1].u_lane.park) == 0)
+      fail("the map of ctx 602 left its park before the drops were timed");
+    wait_idle(602, 602);
+    read_latency_min = 4;
+    read_latency_max = 40;
+    drop(602);
+    fill_skip_percent = 10;
+  endtask
+
+  // REQUESTS DURING THEIR OWN FILL
+  // A map and a next that reach walker 0 while their list is being written
+  // through must wait for the fill, and no chunk may be read for them.
+  task automatic requests_during_fill();
+    int reads_before;
+    next_job_t job;
+    fill_skip_percent = 0;
+    reads_before = chunk_reads;
+    open(make_exchange(610, 0, 12, 1, 0));
+    while (int'(dut.walker[0].u_lane.m_state) == M_IDLE || dut.walker[0].u_lane.m_ctx != 12'd610)
+      @(posedge clk);
+    add_map(610, 0, 20, 0);
+    job.ctx = 610;
+    job.block = 5;
+    next_jobs.push_back(job);
+    wait_idle(610, 610);
+    if (chunk_reads != reads_before)
+      fail($sformatf("%0d chunks read for requests that met their own fill", chunk_reads - reads_before));
+    drop(610);
+    fill_skip_percent = 10;
+  endtask
+
   // RANDOM EPOCHS
   // Half of the exchanges go to lane 0, which then holds more exchanges than
   // it has lines and more chunks than it has slots.
@@ -1067,6 +1161,17 @@ module walker_tb;
     fill_skip_percent = 10;
   endtask
 
+  // A run that stops making progress ends here, so that a planted fault
+  // cannot hang the check that expects it to fail.
+  longint cycle_limit = 5000000;
+
+  initial begin
+    void'($value$plusargs("cycle_limit=%d", cycle_limit));
+    wait (cycle > cycle_limit);
+    $display("walker_tb: FAILED, time-out after %0d cycles with %0d errors", cycle, failures);
+    $fatal(1);
+  end
+
   // SEQUENCE
   int epochs;
 
@@ -1087,7 +1192,9 @@ module walker_tb;
     rate_run();
     line_pressure();
     stale_prefetch();
-    $display("[%0d] directed phases done", cycle);
+    drops_beside_park();
+    requests_during_fill();
+    $display("[%0d] directed phases done: %0d drops beside a parked miss", cycle, parked_drops);
     random_epochs(epochs);
     reset_in_traffic();
 
