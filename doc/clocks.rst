@@ -178,12 +178,27 @@ the port clock cannot be trusted at that point:
 3. RST is released while the edge clock is still stopped.
 4. STOP is released.
 
-These four signals come from flops of the sequencer and change only 8 core
-cycles apart. RST changes only while the edge clock and its divided clock are
-stopped, so the gearbox and divider resets are not synchronized in their own
-domain. The receive edge clock is restarted on every port reset. The transmit
-edge clock is restarted only after power-up or after its PLL has lost lock, so
-that a receive-side fault does not stop the clock the peer receives.
+These signals come from flops of the sequencer (``rx_eclk_stop``,
+``rx_divider_reset``, ``tx_eclk_stop``, ``tx_divider_reset``). Each of the four
+steps is a sequencer state that lasts ``STEP_CYCLES`` + 1 core cycles, the
+eight counted cycles and the cycle of the transition, so one change of STOP or
+RST leaves the sequencer 9 core cycles (100 ns) after the one before. RST
+changes only while the edge clock and its divided clock are stopped, so the
+gearbox and divider resets are not synchronized in their own domain. The
+receive edge clock is restarted on every port reset. The transmit edge clock
+is restarted only after power-up or after its PLL has lost lock, so that a
+receive-side fault does not stop the clock the peer receives.
+
+A reset request, a lost receive clock or a lost transmit lock during step 2
+sends the sequencer back to step 1 of the port reset, and STOP and RST then
+fall on the same core edge. The link reset stays asserted, so the domain is
+still in reset, and the receive edge clock is restarted again in full before
+the link is released. The transmit edge clock is restarted again only after a
+lost lock, because its restart flag was cleared when step 1 began. After a
+request or a lost receive clock its divider and ODDRX2F reset are released
+with STOP, and their order at the primitives rests on the routed delays and
+on the stop latency of ECLKSYNCB, for which we have no figure. This is in the
+known issues.
 
 Loss of lock
 ~~~~~~~~~~~~
@@ -263,9 +278,17 @@ a handshake the held data is stable from the request toggle until the
 acknowledge returns, and the target loads it no earlier than two target
 edges after the toggle is seen, so its path must be shorter than two periods.
 A first stage whose input mixes two registers can capture a value that
-neither source ever held, which the single-register rule excludes. The
-sequencer holds each step for 8 core cycles, so one core period is a loose
-bound for the clock-control paths.
+neither source ever held, which the single-register rule excludes.
+
+The sequencer launches each change of STOP and RST 9 core cycles after the
+one before (see the edge-clock restart above). The steps keep their order at
+the primitives if every path arrives well before the next change is
+launched, with time left for ECLKSYNCB to stop or restart the edge clock. We
+bound each sequenced path at one core period (11.11 ns, clock insertion of
+both ends included). That leaves 8 core periods (88.9 ns, 22 cycles of the
+250 MHz edge clock) for the stop to take effect before RST moves. The stop
+latency of ECLKSYNCB is not in the Trellis database, and we assume it is a
+few edge-clock cycles.
 
 Table
 ~~~~~
@@ -412,10 +435,12 @@ that.
 Command                          What it does
 ================================ ====================================================================================
 ``make check-crossings``         the check on ``build/flow/adapter.json`` after synthesis, paths in
-                                 ``build/crossings/paths.tsv``
+                                 ``build/crossings/paths.tsv`` and the log in ``build/crossings/check.log``
 ``make check-crossings-routed``  the check on ``build/flow/seed<n>/routed.json`` (``SEED=n``), then the bounds on the
-                                 sign-off's ``signoff/crossings.tsv`` and ``signoff/clock_insertion.tsv`` of that seed
-``make check-crossings-seeds``   the same for every seed in ``SEEDS``
+                                 sign-off's ``crossings.tsv`` and ``clock_insertion.tsv`` of that seed (in its
+                                 ``signoff/``, or in ``$(SIGNOFF_OUT)/seed<n>``), paths and log in
+                                 ``build/crossings/seed<n>/``
+``make check-crossings-seeds``   the same for every seed in ``SEEDS`` (``make flow-full`` runs it after the sign-off)
 ``make test-crossings``          the check's own test on the designs in ``tests/cases/crossings``
 ================================ ====================================================================================
 
@@ -423,13 +448,20 @@ With the routed delays every timed path must be one that the extraction
 finds, and every extracted path that starts at a register must be timed.
 Paths from pins and PLL LOCK outputs need no timed path.
 
+The sign-off times a path into ECLKSYNCB STOP against the edge clock at ECLKI,
+and a path into CLKDIVF RST against CLKI, with zero setup and hold. It names
+these clocks after their source (a receive clock pin or a transmit PLL output),
+and the check takes such a name as the domain that ``flow/clock_sources.tsv``
+gives for that source.
+
 The own test synthesizes four small two-clock designs. The good one passes
 with its rows and with a hand-made set of timed paths. The check must reject
 a register read through logic in another domain, a first stage fed by two
 registers, a flop reset straight from another domain, a stale row, a gray
 count with 8.4 ns of skew at 125 MHz, a first stage of 8.4 ns, handshake data
-of 16.4 ns, a timed path that the netlist lacks and a crossing without a
-timed path, each with its own message (``tests/cases/crossings/expected.tsv``).
+of 16.4 ns, a timed path that the netlist lacks, a crossing without a
+timed path and a timed path given the wrong capture clock, each with its own
+message (``tests/cases/crossings/expected.tsv``).
 
 The check reads structure only. It does not prove that a pointer is
 gray-coded, that held data stays still until the acknowledge returns, or
@@ -513,9 +545,10 @@ sixth full-size run, fails with 160 paths into ``registers.reply_data``
 without a row and the six alignment rows stale. On that run's routed netlists
 the check finds 1,453 paths and the same 160 failures, so the rows' name
 patterns fit the routed names as well as the synthesized ones. The
-sign-off's own extraction of crossing pairs from the routed netlists gives
-1,238 pairs on each seed, every one of them among ours. Ours has eight more, the
-clock-control paths below.
+sign-off's own extraction of crossing pairs from the routed netlists gave
+1,238 pairs on each seed, every one of them among ours, and ours had eight
+more, the clock-control paths below. With the checks on those pins the
+sign-off gives 1,246 pairs, and the two lists agree.
 
 ============================ ============ ============ ===============
 Netlist                      Paths        Without row  Stale rows
@@ -540,17 +573,38 @@ two_flop          12   b_rx_released                   2.61 / 11.11  b_rx_releas
 handshake_control 4    b_status_request                0.88 / 8.00   b_status_request                1.02 / 8.00
 handshake_data    2    b_status_data                   1.26 / 16.00  b_status_data                   1.23 / 16.00
 reset_sync        5    b_tx_reset                      1.75 / 8.00   a_rx_reset                      1.49 / 8.00
-sequenced         4    a_tx_edge_clock                 1.21 / 11.11  a_tx_edge_clock                 2.08 / 11.11
+sequenced         4    a_rx_edge_clock                 2.54 / 11.11  a_rx_edge_clock                 2.82 / 11.11
 ================= ==== =============================== ============= =============================== =============
 
-Each figure is the skew or maximum against the bound, in ns. The run still fails on three counts, none of them a broken
-bound:
+Each figure is the skew or maximum against the bound, in ns. The sequenced
+rows include the eight paths into ECLKSYNCB STOP and CLKDIVF RST. We ran the
+sign-off again on the same routed seeds once those pins had their checks, and
+then the bounds. The arrival of each path at its pin, with the clock insertion
+of both ends, is:
+
+=============================================== ====================== ====== ======
+Path                                            Edge clock             Seed 1 Seed 2
+=============================================== ====================== ====== ======
+``ports[0].sequencer.rx_eclk_stop``, STOP       port_a_rx_clk          2.54   2.82
+``ports[0].sequencer.rx_divider_reset``, RST    port_a_rx_clk          1.54   1.74
+``ports[1].sequencer.rx_eclk_stop``, STOP       port_b_rx_clk          1.76   1.83
+``ports[1].sequencer.rx_divider_reset``, RST    port_b_rx_clk          1.43   1.29
+``ports[0].sequencer.tx_eclk_stop``, STOP       PLL L CLKOP            2.22   2.42
+``ports[0].sequencer.tx_divider_reset``, RST    PLL L CLKOP            1.31   2.00
+``ports[1].sequencer.tx_eclk_stop``, STOP       PLL R CLKOP            2.08   1.94
+``ports[1].sequencer.tx_divider_reset``, RST    PLL R CLKOP            1.46   1.70
+=============================================== ====================== ====== ======
+
+Every one is below its 11.11 ns bound with at least 8.29 ns to spare. On both
+seeds each transmit divider reset reaches its pin 0.24 to 0.91 ns before the
+STOP of the same edge clock, which is the order that the restart after an
+interrupted step 2 relies on.
+
+The check still fails on this run, though no bound is broken, and one kind of
+path is not checked:
 
 * The 160 paths into ``registers.reply_data``, up to 7.62 ns on seed 1 and
   7.27 ns on seed 2, have no row, and the six alignment rows are stale,
   because the run predates the alignment handshake.
-* The sign-off has no timing check on ECLKSYNCB STOP and CLKDIVF RST, so the
-  eight paths from the sequencers to those pins have no routed delay. The
-  check fails on them until the sign-off times them.
 * Paths from pins and PLL LOCK outputs are not timed by the sign-off, and the
   check does not ask for them.

@@ -25,7 +25,8 @@ Target                         What it does
 ``make signoff SEEDS="..."``   the same for several seeds
 ``make test-signoff``          the sign-off checks on a small design and on planted faults
 ``make io-timing-doc SEED=n``  the generated tables of the I/O timing note, from seed n
-``make flow-full``             check-flow, synth-pack, every seed, its sign-off, and the record
+``make flow-full``             check-flow, synth-pack, the crossing check, every seed, its sign-off
+                               and routed crossing check, and the record
 ============================== ============================================================
 
 Each seed has its own folder, ``build/flow/seed<n>/``, with the nextpnr log,
@@ -221,12 +222,15 @@ DP16KD                                     each port's clock to its outputs, and
                                            read port also drives DOA
 IOLOGIC, SIOLOGIC                          CLK to INFF, INDD and RXDATA, and the TXDATA,
                                            TSDATA, LSR, CE, DI and delay-control checks
-DCCA, ECLKSYNCB, TRELLIS_ECLKBUF, CLKDIVF  clock input to clock output
+DCCA, TRELLIS_ECLKBUF                      clock input to clock output
+ECLKSYNCB                                  ECLKI to ECLKO, and STOP checked against ECLKI
+CLKDIVF                                    CLKI to CDIVX, and RST and ALIGNWD checked
+                                           against CLKI
 TRELLIS_IO                                 pad to O, for the clock pins
 EHXPLLL                                    none, its outputs are clock sources
 ========================================== ==============================================
 
-A cell type that is not in this table fails the check. Two kinds of arc have
+A cell type that is not in this table fails the check. These arcs and checks have
 no delay in nextpnr's SDF, and the check adds them in a second SDF
 (``supplement.sdf``):
 
@@ -238,6 +242,11 @@ no delay in nextpnr's SDF, and the check adds them in a second SDF
   them, so they cancel in every path of one clock. The clock insertion
   therefore leaves them out, and the I/O figures take the pad buffer's
   database figure instead.
+- The setup and hold of ECLKSYNCB STOP and of CLKDIVF RST and ALIGNWD are
+  zero. Neither nextpnr nor the Trellis database has a figure for them. The
+  checks are there so that OpenSTA times the paths from the port reset
+  sequencer into these pins, and the crossing check bounds them (see the
+  clock and reset plan, kinds and bounds).
 
 OpenSTA's SDF reader takes a ".0" inside a name for a number, and nextpnr names
 block RAM cells ``name.0.0``, so the copy of the SDF escapes every dot of a
@@ -316,8 +325,8 @@ cannot see either:
 - nextpnr checks the data input of an IDDRX2F against the slow clock (CLK)
   rather than the edge clock, and gives it a 0.5 ns path from CLK through INDD.
   The check keeps these arcs as nextpnr writes them.
-- The STOP input of ECLKSYNCB and the reset of CLKDIVF have no checks. They
-  come from core-domain flops in the restart sequence of the clock plan.
+- The STOP input of ECLKSYNCB and the reset of CLKDIVF have zero setup and
+  hold, so their figures are the routed data paths alone.
 
 First run
 ~~~~~~~~~
@@ -347,7 +356,13 @@ one over its frequency) to the picosecond on every clock but sram, where the
 worst path is the half-cycle path of the SRAM read capture that nextpnr does
 not time as such (see the I/O timing note). The worst hold paths run directly
 from one flop to another, or from a flop to a block RAM address, with no clock
-skew in the model. Each seed has 1,238 crossing pairs in 18 pairs of clocks.
+skew in the model. Each seed had 1,238 crossing pairs in 18 pairs of clocks.
+
+We ran the sign-off of both seeds again once ECLKSYNCB STOP and CLKDIVF RST
+had their checks. Hold and setup are unchanged, and each seed now has 1,246
+crossing pairs in 22 pairs of clocks. The eight new pairs run from the two
+sequencers into the four edge clocks, and their routed delays are in the clock
+and reset plan.
 
 Both seeds fail the sign-off on the I/O budgets alone: the SRAM read setup
 margin at the falling edge is negative, as the I/O timing note explains.
@@ -359,8 +374,11 @@ Self-test
 ``tests/cases/signoff/signoff_case.sv``, a design with one PLL, both kinds of
 edge-clock divider, a forwarded receive clock, a clock pin on the primary
 network, I/O cell registers on both clock edges, a block RAM, a LUT RAM across
-two clocks and three synchronized crossings. The design must pass, and the
-check must then fail on each planted fault of
+two clocks and three synchronized crossings. Flops of the sram clock stop its
+receive edge clock and reset the divider behind it, as the port reset
+sequencer does from the core clock. The design must pass, both of those paths
+must be in its ``crossings.tsv`` against the receive clock pin, and the check
+must then fail on each planted fault of
 ``tests/cases/signoff/plants.tsv`` with the message listed there:
 
 ================== ======================================================================
@@ -382,3 +400,11 @@ Run records
 
 ``make record`` writes ``runs/<date>-<name>/`` from the reports of the seeds
 in ``SEEDS``. ``runs/README.rst`` describes what a record holds.
+
+The record also takes the crossing checks from their logs: the check of the
+synthesized netlist (``build/crossings/check.log``) and the routed check of
+each seed (``build/crossings/seed<n>/check.log``). For each it gives the
+paths, the rows matched and the number of failures, and for each seed the
+worst margin of every kind of row. A failing check, a log that is missing or
+older than its netlist, or a check that did not finish puts the run among
+those that do not meet the release criteria, as a sign-off failure does.

@@ -679,6 +679,53 @@ Four-state run
 
 Icarus 13 builds the whole design from 6df91b9 on, and the run passes: no control output is unknown after either reset, and the reset-time values hold. The constructs that Icarus rejected (named assignment patterns, a packed array parameter, a bit select of a function call, enumerations chosen by a conditional without a cast, fields of unpacked array elements, and array indexes that are loop variables in places where it needs constants) were rewritten in each unit. Two outputs needed a change of design: the SRAM select and the output bus valid start from their configuration values, and the output bus header is taken from the order queue only when the queue is picked, so an empty queue's unwritten head no longer reaches the pin. ``make test`` runs the check and its plant.
 
+Planted faults
+--------------
+
+CI plants faults in copies of the tree and fails unless the check named for
+each one fails (``make test-mutations``, which runs ``scripts/mutate.py run``).
+The faults are the rows of ``tests/mutations.tsv``. ``scripts/mutate.py draw``
+adds rows: from a seed it picks a line of each named file that one of a
+group's operators can change, and the operator for that line. Rows are never
+written by hand, and a row whose line has moved is found again by its text.
+
+=========== ============== ==========================================================================================
+Operator    Drawn with     Change to the line
+=========== ============== ==========================================================================================
+eq_swap     ``--rtl``      the first ``==`` becomes ``!=``
+ne_swap     ``--rtl``      the first ``!=`` becomes ``==``
+and_or      ``--rtl``      the first ``&&`` becomes ``||``
+cond_invert ``--rtl``      the condition of an ``if`` is negated
+const_inc   ``--rtl``      the first sized constant is raised by one, wrapping at its width
+xor_to_or   ``--rtl``      the first ``^`` becomes ``|``
+lpf_site    ``--lpf``      a pin is moved to the next ball of its row
+lpf_iotype  ``--lpf``      an I/O standard is changed
+flow_speed  ``--flow``     the speed grade becomes 6
+sync_bypass ``--crossing`` a synchronizer instance on one line, with ports ``d`` and ``q``, becomes ``assign q = d;``
+=========== ============== ==========================================================================================
+
+``sync_bypass`` removes a synchronizer and leaves its input read directly in
+the capturing domain. The RTL operators change expressions only, so it has its
+own group, drawn for the crossing check. The check, ``check-crossings``,
+synthesizes the whole mutant, which takes about ten minutes.
+
+Row 8 was drawn with ``--seed 20261223 --crossing
+rtl/io/clock_reset.sv:check-crossings``. It replaces ``lock_left_sync``, the
+two-flop synchronizer of PLL L's lock into port A's sequencer (line 213), with
+``assign tx_lock_core[0] = lock_left;``.
+
+With the tree at commit ddfa15a and the changes of this note, ``make
+test-mutations`` caught all six rows that it runs (rows 1 and 3 are listed as
+equivalent) in 944 s on the shared machine. Row 8 alone, run from a copy of the
+table that holds only that row (``scripts/mutate.py run --table``), took 613 s
+and failed as intended, with the lock read straight into port A's reset
+logic:
+
+.. code-block:: text
+
+   fault 8: rtl/io/clock_reset.sv:213 sync_bypass -> check-crossings: caught
+   fault 8: crossings: FAIL: no row for pll_lock -> core: clocks.pll_left.LOCK -> clocks.ports[0].rx_reset_sync.async_reset_LUT4_Z_D_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_C_Z_TRELLIS_FF_DI.CE
+
 Models
 ------
 

@@ -10,18 +10,22 @@ CROSS_DESIGNS := crossing_good crossing_unsynchronized crossing_logic crossing_r
 .PHONY: check-crossings test-crossings check-crossings-routed check-crossings-seeds crossings-table
 
 # SYNTHESIZED NETLIST
+# The log is kept for the run record.
 check-crossings: synth test-crossings
 	@mkdir -p $(CROSS_BUILD)
 	$(CROSS_CHECK) extract --netlist $(FLOW_BUILD)/adapter.json --clocks $(CROSS_SOURCES) --table $(CROSS_TABLE) \
-	    --report $(CROSS_BUILD)/paths.tsv
+	    --report $(CROSS_BUILD)/paths.tsv > $(CROSS_BUILD)/check.log 2>&1; status=$$?; cat $(CROSS_BUILD)/check.log; \
+	    exit $$status
 
 # ROUTED SEEDS
-# The timing sign-off writes each seed's routed crossing delays and clock insertion into signoff/.
+# The timing sign-off writes each seed's routed crossing delays and clock insertion into signoff/, or into
+# $(SIGNOFF_OUT)/seed<n> when that is set.
 check-crossings-routed:
 	@mkdir -p $(CROSS_BUILD)/seed$(SEED)
-	$(CROSS_CHECK) bounds --netlist $(FLOW_BUILD)/seed$(SEED)/routed.json --clocks $(CROSS_SOURCES) \
-	    --table $(CROSS_TABLE) --periods flow/clocks.tsv --paths $(FLOW_BUILD)/seed$(SEED)/signoff/crossings.tsv \
-	    --insertion $(FLOW_BUILD)/seed$(SEED)/signoff/clock_insertion.tsv --report $(CROSS_BUILD)/seed$(SEED)/paths.tsv
+	$(CROSS_CHECK) bounds --netlist $(call flow_run,$(SEED))/routed.json --clocks $(CROSS_SOURCES) \
+	    --table $(CROSS_TABLE) --periods flow/clocks.tsv --paths $(call signoff_out,$(SEED))/crossings.tsv \
+	    --insertion $(call signoff_out,$(SEED))/clock_insertion.tsv --report $(CROSS_BUILD)/seed$(SEED)/paths.tsv \
+	    > $(CROSS_BUILD)/seed$(SEED)/check.log 2>&1; status=$$?; cat $(CROSS_BUILD)/seed$(SEED)/check.log; exit $$status
 
 check-crossings-seeds:
 	@failed=0; for seed in $(SEEDS); do \

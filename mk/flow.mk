@@ -125,14 +125,18 @@ record:
 	python3 scripts/flow_record.py --name $(RUN_NAME) --runs runs \
 	    --settings "$(FLOW_DEVICE) --lpf $(FLOW_LPF) $(FLOW_PLACER) $(FLOW_PREPLACE) $(FLOW_EXPLORE)" --clocks flow/clocks.tsv \
 	    --committed $(SEED) $(if $(RUN_NOTE),--note $(RUN_NOTE)) $(if $(filter 1,$(EXPLORE)),--explore) \
-	    $(foreach seed,$(SEEDS),--seed $(seed)=$(call flow_run,$(seed)))
+	    --crossings-netlist $(CROSS_BUILD)/check.log=$(FLOW_BUILD)/adapter.json \
+	    $(foreach seed,$(SEEDS),--seed $(seed)=$(call flow_run,$(seed)) --crossings $(seed)=$(CROSS_BUILD)/seed$(seed)/check.log)
 
 # FULL-SIZE RUN
-# Every seed is routed and signed off even when one fails, and the record is written from whatever they left.
+# Every seed is routed, signed off and its crossings bounded even when a check fails, and the record is
+# written from whatever they left.
 flow-full:
 	$(MAKE) --no-print-directory check-flow synth-pack
-	status=0; $(MAKE) --no-print-directory -k pnr-seeds || status=1; \
+	status=0; $(MAKE) --no-print-directory check-crossings || status=1; \
+	$(MAKE) --no-print-directory -k pnr-seeds || status=1; \
 	$(MAKE) --no-print-directory -k signoff || status=1; \
+	$(MAKE) --no-print-directory -k check-crossings-seeds || status=1; \
 	if [ -n "$(RUN_NAME)" ]; then $(MAKE) --no-print-directory record || status=1; fi; exit $$status
 
 # FLOW SETTINGS

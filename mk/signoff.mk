@@ -36,10 +36,10 @@ io-timing-doc:
 	    --document doc/io_timing.rst
 
 # SELF-TEST
-# A small design with every clock source and I/O register kind is placed and routed, must pass, and
-# must then fail on each planted fault of plants.tsv with its own message. Its SRAM read capture is
-# the adapter's falling-edge capture, which the database pad figures make too late, so the I/O budget
-# must fail on it.
+# A small design with every clock source and I/O register kind is placed and routed, must pass with its
+# edge-clock stop and divider reset timed, and must then fail on each planted fault of plants.tsv with
+# its own message. Its SRAM read capture is the adapter's falling-edge capture, which the database pad
+# figures make too late, so the I/O budget must fail on it.
 $(SIGNOFF_BUILD)/case/case.json: $(SIGNOFF_CASE)/signoff_case.sv
 	@mkdir -p $(dir $@)
 	TMPDIR=/tmp yosys -q -l $(SIGNOFF_BUILD)/case/synth.log -p "read_verilog -lib +/ecp5/cells_io.vh; \
@@ -53,6 +53,11 @@ $(SIGNOFF_BUILD)/case/routed.sdf: $(SIGNOFF_BUILD)/case/case.json $(SIGNOFF_CASE
 
 test-signoff: $(SIGNOFF_BUILD)/case/routed.sdf
 	$(call signoff_check,$(SIGNOFF_BUILD)/case,$<,$(SIGNOFF_CASE)/signoff_case.lpf,$(SIGNOFF_CASE)/clocks.tsv,$(SIGNOFF_BUILD)/case/signoff,small design)
+	@for end in rx_eclk_sync rx_divider; do \
+	    awk -F'\t' -v end=$$end '$$1 == "sram" && $$2 == "port_b_rx_clk" && $$4 == end' \
+	        $(SIGNOFF_BUILD)/case/signoff/crossings.tsv | grep -q . || \
+	        { echo "test-signoff: FAIL: no timed path from sram into $$end"; exit 1; }; \
+	done; echo "test-signoff: the edge-clock stop and the divider reset are timed against the edge clock"
 	@failed=0; for plant in $(SIGNOFF_PLANTS); do \
 	    folder=$(SIGNOFF_BUILD)/plant/$$plant; rm -rf $$folder; \
 	    expect=$$(python3 scripts/signoff/plant.py --plants $(SIGNOFF_CASE)/plants.tsv --name $$plant \

@@ -8,7 +8,9 @@ named ``<date>-<name>`` holding three files:
 - ``record.rst`` says what was run, at which commit and with which settings,
   gives utilization, the achieved frequency of every clock domain against
   its target on every seed, the worst path of each clock and the longest
-  path between each pair of clocks, and lists what failed.
+  path between each pair of clocks, the crossing checks of the synthesized
+  netlist and of each routed seed (paths, rows matched, failures and the
+  worst margin of each kind of row), and lists what failed.
 - ``placement.png`` shows where the first seed placed each top-level
   instance. It must stay under 200 KB.
 - ``excerpts.txt`` holds the lines of each nextpnr log that the record rests

@@ -552,6 +552,9 @@ def bounds(args):
     insertion = read_insertion(args.insertion) if args.insertion else {}
     rows = {row["id"]: row for row in read_table(args.table)}
 
+    # The sign-off names an edge clock after its source, and it counts as the domain that its divider drives.
+    sources = read_clock_sources(args.clocks)
+
     # Each timed path must be one that the extraction found, and the other way round.
     extracted = {(p["start"], p["end"]): p for p in paths if p["role"] != "memory"}
     seen = set()
@@ -564,7 +567,7 @@ def bounds(args):
             failures.append(f"timed path {path['start']} -> {path['end']} (line {path['line']}) is not a crossing "
                             f"of the netlist")
             continue
-        capture = nets.get(path["capture"], path["capture"])
+        capture = nets.get(path["capture"]) or sources.get(path["capture"], path["capture"])
         if capture != found["capture"]:
             failures.append(f"timed path {path['start']} -> {path['end']}: capture clock {path['capture']}, "
                             f"the netlist gives {found['capture']}")

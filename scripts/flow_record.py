@@ -36,6 +36,55 @@ def table(header, rows):
     return lines + [rule, ""]
 
 
+# CROSSINGS
+ROW_LINE = re.compile(r"^crossings: (\S+)\s+(\S+) -> (\S+)\s+(\S+)\s+(\d+) paths$")
+TOTAL_LINE = re.compile(r"^crossings: (\d+) paths between clocks, (\d+) rows")
+BOUND_LINE = re.compile(r"^bounds: (\S+)\s+(\S+)\s+(\d+) paths\s+(max|skew)\s+(-?[\d.]+) ns against\s+(-?[\d.]+) ns\s+(ok|BROKEN)$")
+FAILURES_SHOWN = 8
+
+
+def read_crossings(log, reference):
+    """Paths, rows matched, worst margin per kind and failures of one crossing check, from its log."""
+    result = {"paths": None, "rows": None, "matched": 0, "margins": {}, "failed": []}
+    if not log or not os.path.exists(log):
+        result["failed"].append("crossings not checked" + (f" (no {log})" if log else ""))
+        return result
+    if os.path.exists(reference) and os.path.getmtime(log) < os.path.getmtime(reference):
+        result["failed"].append(f"crossings not checked on this netlist ({log} is older than {reference})")
+        return result
+    failures, passed = [], False
+    for line in read_text(log).splitlines():
+        row, total, bound = ROW_LINE.match(line), TOTAL_LINE.match(line), BOUND_LINE.match(line)
+        if row:
+            result["matched"] += 1
+        elif total:
+            result["paths"], result["rows"] = int(total.group(1)), int(total.group(2))
+        elif bound:
+            kind, margin = bound.group(2), float(bound.group(6)) - float(bound.group(5))
+            if kind not in result["margins"] or margin < result["margins"][kind][0]:
+                result["margins"][kind] = (margin, bound.group(1))
+        elif line.startswith("crossings: FAIL: "):
+            failures.append(line[len("crossings: FAIL: "):])
+        elif line == "crossings: pass":
+            passed = True
+    if result["paths"] is None or not (passed or failures):
+        failures.append(f"the crossing check did not finish ({log})")
+    # Paths without a row come in hundreds, so they are counted per pair of clocks.
+    unmatched, shown = {}, []
+    for line in failures:
+        match = re.match(r"no row for (\S+ -> \S+): (.*)$", line)
+        if match:
+            unmatched.setdefault(match.group(1), []).append(match.group(2))
+        else:
+            shown.append(line)
+    shown = [f"{len(paths)} paths {pair} without a row, such as {paths[0]}" for pair, paths in sorted(unmatched.items())] + shown
+    result["count"] = len(failures)
+    result["failed"] = [f"crossings: {line}" for line in shown[:FAILURES_SHOWN]]
+    if len(shown) > FAILURES_SHOWN:
+        result["failed"].append(f"crossings: {len(shown) - FAILURES_SHOWN} more failures in {log}")
+    return result
+
+
 def read_seed(seed, folder, clocks):
     run = {"seed": seed, "folder": folder, "failed": []}
     log_path = os.path.join(folder, "nextpnr.log")
@@ -98,6 +147,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--clocks", required=True)
     parser.add_argument("--seed", action="append", required=True, help="seed=folder")
+    parser.add_argument("--crossings", action="append", default=[], help="seed=log of the routed crossing check")
+    parser.add_argument("--crossings-netlist", help="log=netlist of the crossing check before placement")
     parser.add_argument("--committed", help="the seed that the release is built with")
     parser.add_argument("--note")
     parser.add_argument("--explore", action="store_true")
@@ -109,6 +160,15 @@ def main():
     clocks = reports.read_clocks(args.clocks)
     runs = [read_seed(*item.split("=", 1), clocks) for item in args.seed]
     first = runs[0]
+    crossing_logs = dict(item.split("=", 1) for item in args.crossings)
+    for run in runs:
+        run["crossings"] = read_crossings(crossing_logs.get(run["seed"]), os.path.join(run["folder"], "routed.json"))
+        run["failed"] += run["crossings"]["failed"]
+    if args.crossings_netlist:
+        synthesized = read_crossings(*args.crossings_netlist.split("=", 1))
+    else:
+        synthesized = {"paths": None, "rows": None, "matched": 0, "margins": {}, "count": 1,
+                       "failed": ["crossings not checked before placement"]}
     netlists = {read_text(os.path.join(run["folder"], "synth.stamp"))[:16] for run in runs}
     tops = {read_text(os.path.join(run["folder"], "top.txt")) for run in runs}
     if len(netlists) != 1 or len(tops) != 1:
@@ -195,6 +255,27 @@ def main():
     else:
         out += ["No seed was signed off with its routed delays.", ""]
 
+    out += ["Crossings", "---------", ""]
+    out += ["Every path between two clocks is matched to a row of ``flow/crossings.tsv``, on the synthesized "
+            "netlist before placement (``make check-crossings``) and on each seed's routed netlist, where each "
+            "row is also held to its bound with the sign-off's routed delays (``make check-crossings-routed``).", ""]
+
+    def count(value):
+        return "-" if value is None else f"{value:,}"
+
+    checks = [("synthesized", synthesized)] + [(f"seed {run['seed']}, routed", run["crossings"]) for run in runs]
+    out += table(["Netlist", "Paths", "Rows matched", "Failures"],
+                 [[label, count(result["paths"]),
+                   "-" if result["rows"] is None else f"{result['matched']} of {result['rows']}",
+                   result.get("count", len(result["failed"]))] for label, result in checks])
+    kinds = sorted({kind for run in runs for kind in run["crossings"]["margins"]})
+    if kinds:
+        rows = [[kind] + [("-" if kind not in run["crossings"]["margins"] else
+                           "{0:.2f} ({1})".format(*run["crossings"]["margins"][kind])) for run in runs]
+                for kind in kinds]
+        out += ["Worst margin per kind in ns (bound less skew or delay), with its row:", ""]
+        out += table(["Kind"] + [f"Seed {run['seed']}" for run in runs], rows)
+
     out += ["Worst paths", "-----------", ""]
     if first["report"] is not None:
         inside = [path for path in first["paths"] if path["from"] == path["to"]]
@@ -210,14 +291,15 @@ def main():
         out += table(["From clock", "To clock", "ns", "Endpoint"], rows)
 
     out += ["Result", "------", ""]
-    failures = [(run["seed"], line) for run in runs for line in run["failed"]]
+    failures = [("synthesized netlist", line) for line in synthesized["failed"]]
+    failures += [(f"seed {run['seed']}", line) for run in runs for line in run["failed"]]
     if failures:
-        out += ["These checks failed:", ""] + [f"* seed {seed}: {line}" for seed, line in failures] + [""]
+        out += ["These checks failed:", ""] + [f"* {where}: {line}" for where, line in failures] + [""]
         out += ["So this run does not meet the release criteria."
                 + (" It was exploratory, so its figures only guide the next step." if args.explore else ""), ""]
     else:
-        out += ["Every clock met its target on every seed listed, and hold and setup were met with the routed "
-                "delays. The crossings are bounded against the crossing table separately.", ""]
+        out += ["Every clock met its target on every seed listed, hold and setup were met with the routed "
+                "delays, and every crossing matched its row and kept its bound.", ""]
     if args.committed:
         clean = [str(run["seed"]) for run in runs if not run["failed"]]
         committed_ok = args.committed in clean
@@ -252,8 +334,8 @@ def main():
     with open(os.path.join(folder, "excerpts.txt"), "w") as handle:
         handle.write("\n".join(excerpt))
     print(f"record: wrote {folder}")
-    for seed, line in failures:
-        print(f"record: seed {seed}: {line}")
+    for where, line in failures:
+        print(f"record: {where}: {line}")
     return 0
 
 

@@ -62,6 +62,32 @@ def op_xor_to_or(text):
     return text[:m.start()] + "|" + text[m.end():]
 
 
+def port_expression(text, port):
+    start = text.find(f".{port}(")
+    if start < 0:
+        return None
+    depth = 0
+    for index in range(start + len(port) + 1, len(text)):
+        if text[index] == "(":
+            depth += 1
+        elif text[index] == ")":
+            depth -= 1
+            if depth == 0:
+                return text[start + len(port) + 2:index].strip()
+    return None
+
+
+def op_sync_bypass(text):
+    # A one-line synchronizer instance with ports d and q becomes a plain wire from d to q.
+    m = re.match(r"(\s*)[A-Za-z_]\w*\s+(?:#\(.*?\)\s*)?[A-Za-z_]\w*\s*\((.*)\);\s*(?://.*)?$", text)
+    if not m:
+        return None
+    source, target = port_expression(m.group(2), "d"), port_expression(m.group(2), "q")
+    if not source or not target:
+        return None
+    return f"{m.group(1)}assign {target} = {source};"
+
+
 def op_lpf_site(text):
     m = re.match(r'(\s*LOCATE COMP "[^"]+" SITE ")([A-Z]+)(\d+)(";.*)', text)
     if not m:
@@ -94,16 +120,18 @@ OPERATORS = {
     "lpf_site": op_lpf_site,
     "lpf_iotype": op_lpf_iotype,
     "flow_speed": op_flow_speed,
+    "sync_bypass": op_sync_bypass,
 }
 RTL_OPERATORS = ["eq_swap", "ne_swap", "and_or", "cond_invert", "const_inc", "xor_to_or"]
 LPF_OPERATORS = ["lpf_site", "lpf_iotype"]
 FLOW_OPERATORS = ["flow_speed"]
+CROSSING_OPERATORS = ["sync_bypass"]
 
 
-def read_table():
-    if not os.path.exists(TABLE):
+def read_table(path=TABLE):
+    if not os.path.exists(path):
         return []
-    with open(TABLE, newline="") as handle:
+    with open(path, newline="") as handle:
         return list(csv.DictReader(handle, delimiter="\t"))
 
 
@@ -131,7 +159,8 @@ def candidates(path, operators):
 def draw(args):
     rows = read_table()
     rng = random.Random(args.seed)
-    groups = [(args.rtl, RTL_OPERATORS), (args.lpf, LPF_OPERATORS), (args.flow, FLOW_OPERATORS)]
+    groups = [(args.rtl, RTL_OPERATORS), (args.lpf, LPF_OPERATORS), (args.flow, FLOW_OPERATORS),
+              (args.crossing, CROSSING_OPERATORS)]
     for files_and_checks, operators in groups:
         for item in files_and_checks or []:
             path, check = item.split(":", 1)
@@ -155,7 +184,7 @@ def locate(lines, row):
 
 
 def run(args):
-    rows = read_table()
+    rows = read_table(args.table)
     if not rows:
         sys.exit("fault table is empty")
     tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
@@ -185,6 +214,9 @@ def run(args):
                                     capture_output=True, text=True, timeout=args.timeout)
             verdict = "caught" if result.returncode != 0 else "SURVIVED"
             print(f"fault {row['id']}: {row['file']}:{index + 1} {row['operator']} -> {row['check']}: {verdict}")
+            reasons = [line for line in (result.stdout + result.stderr).splitlines() if "FAIL" in line]
+            if result.returncode != 0:
+                print(f"fault {row['id']}: " + (reasons[0][:200] if reasons else "the check stopped without a FAIL line"))
             if result.returncode == 0:
                 survivors.append(row["id"])
     if survivors:
@@ -200,8 +232,10 @@ def main():
     drawing.add_argument("--rtl", nargs="*", help="file:check pairs")
     drawing.add_argument("--lpf", nargs="*", help="file:check pairs")
     drawing.add_argument("--flow", nargs="*", help="file:check pairs")
+    drawing.add_argument("--crossing", nargs="*", help="file:check pairs, for the synchronizer operator")
     running = sub.add_parser("run")
-    running.add_argument("--timeout", type=int, default=900)
+    running.add_argument("--timeout", type=int, default=1800)
+    running.add_argument("--table", default=TABLE, help="a copy of the fault table, to run some rows alone")
     args = parser.parse_args()
     draw(args) if args.command == "draw" else run(args)
 

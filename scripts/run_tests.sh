@@ -5,12 +5,15 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
 # Quick checks run in order; the long ones then run side by side, each with its own log.
+# The crossing check runs last, on the netlist that synth-pack leaves, so that no second
+# synthesis runs beside it.
 quick=(
   check-tools
   check-pins
   check-flow
   test-pins-bad
   test-signoff
+  test-crossings
   lint
   test-model
   test-profile-states
@@ -30,7 +33,10 @@ long=(
   test-top-xcheck-plant
   test-mutations
 )
-if [ $# -gt 0 ]; then quick=("$@"); long=(); fi
+after=(
+  check-crossings
+)
+if [ $# -gt 0 ]; then quick=("$@"); long=(); after=(); fi
 
 logs=build/ci
 mkdir -p "$logs"
@@ -52,16 +58,21 @@ run_step() {
   return $status
 }
 
-for step in "${quick[@]}"; do
-  echo "=== $step"
-  if run_step "$step"; then
-    tail -n 3 "$logs/$step.log"
-  else
-    tail -n 30 "$logs/$step.log"
-    echo "=== $step FAILED"
-    failed+=("$step")
-  fi
-done
+run_in_order() {
+  local step
+  for step in "$@"; do
+    echo "=== $step"
+    if run_step "$step"; then
+      tail -n 3 "$logs/$step.log"
+    else
+      tail -n 30 "$logs/$step.log"
+      echo "=== $step FAILED"
+      failed+=("$step")
+    fi
+  done
+}
+
+run_in_order "${quick[@]}"
 
 declare -A pids
 for step in "${long[@]}"; do
@@ -79,8 +90,10 @@ for step in "${long[@]}"; do
   fi
 done
 
+run_in_order "${after[@]}"
+
 if [ ${#failed[@]} -ne 0 ]; then
   echo "FAILED: ${failed[*]}"
   exit 1
 fi
-echo "all $(( ${#quick[@]} + ${#long[@]} )) steps passed"
+echo "all $(( ${#quick[@]} + ${#long[@]} + ${#after[@]} )) steps passed"

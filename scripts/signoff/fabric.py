@@ -60,9 +60,11 @@ CELLS = {
         "checks": [("CLK", "CLKOMUX", IOL_OUTPUT_CHECKS), ("CLK", "CLKIMUX", IOL_INPUT_CHECKS)],
     },
     "DCCA": {"arcs": [], "clocks": [], "clock_arcs": [("CLKI", "CLKO")]},
-    "ECLKSYNCB": {"arcs": [], "clocks": [], "clock_arcs": [("ECLKI", "ECLKO")]},
+    "ECLKSYNCB": {"arcs": [], "clocks": ["ECLKI"], "clock_arcs": [("ECLKI", "ECLKO")],
+                  "checks": [("ECLKI", None, ["STOP"])]},
     "TRELLIS_ECLKBUF": {"arcs": [], "clocks": [], "clock_arcs": [("ECLKI", "ECLKO")]},
-    "CLKDIVF": {"arcs": [], "clocks": [], "clock_arcs": [("CLKI", "CDIVX")]},
+    "CLKDIVF": {"arcs": [], "clocks": ["CLKI"], "clock_arcs": [("CLKI", "CDIVX")],
+                "checks": [("CLKI", None, ["RST", "ALIGNWD"])]},
     "TRELLIS_IO": {"arcs": [], "clocks": [], "clock_arcs": [("B", "O")]},
     "EHXPLLL": {"arcs": [], "clocks": []},
 }
@@ -75,6 +77,13 @@ CELLS["SIOLOGIC"] = CELLS["IOLOGIC"]
 DATABASE_ARCS = {("TRELLIS_COMB_DPRAM", "WCK", "F"): ("SDPRAME", "WCK", "F0")}
 ZERO_ARCS = {(kind, *arc) for kind, spec in CELLS.items() for arc in spec.get("clock_arcs", []) if kind != "DCCA"}
 
+# CHECKS WITHOUT AN SDF FIGURE
+# The edge-clock stop and the divider reset get zero setup and hold against their own clock input, because
+# neither nextpnr nor the Trellis database has a figure. The check is there so that OpenSTA times the
+# path from the port reset sequencer, and the crossing check bounds it.
+ZERO_CHECKS = {(kind, clock, data) for kind in ("ECLKSYNCB", "CLKDIVF")
+               for clock, _, inputs in CELLS[kind]["checks"] for data in inputs}
+
 
 def base_type(cell):
     kind = cell["type"]
@@ -84,7 +93,7 @@ def base_type(cell):
 
 
 def inverted(cell, parameter):
-    return cell["parameters"].get(parameter, "").strip() == "INV"
+    return parameter is not None and cell["parameters"].get(parameter, "").strip() == "INV"
 
 
 def wide_ports(cell):

@@ -272,7 +272,8 @@ def triple(low, high):
 
 
 def write_supplement(design, variants, figures, path):
-    """SDF for the arcs that nextpnr leaves out: database figures and zero-delay clock buffers."""
+    """SDF for the arcs that nextpnr leaves out: database figures, zero-delay clock buffers and the zero
+    checks of the clock-control pins."""
     entries = []
     for name, cell in design.cells.items():
         kind = fabric.base_type(cell)
@@ -280,11 +281,19 @@ def write_supplement(design, variants, figures, path):
                 if owner == kind]
         arcs += [(source, sink, (0.0, 0.0)) for (owner, source, sink) in fabric.ZERO_ARCS if owner == kind]
         arcs = [arc for arc in arcs if design.bit(name, arc[0]) is not None and design.bit(name, arc[1]) is not None]
-        if not arcs:
+        checks = [(clock, data) for (owner, clock, data) in sorted(fabric.ZERO_CHECKS)
+                  if owner == kind and design.bit(name, clock) is not None and design.bit(name, data) is not None]
+        if not arcs and not checks:
             continue
-        paths = " ".join(f"(IOPATH {source} {sink} {triple(low, high)} {triple(low, high)})" for source, sink, (low, high) in arcs)
+        body = ""
+        if arcs:
+            body += " (DELAY (ABSOLUTE " + " ".join(f"(IOPATH {source} {sink} {triple(low, high)} {triple(low, high)})"
+                                                   for source, sink, (low, high) in arcs) + "))"
+        if checks:
+            body += " (TIMINGCHECK " + " ".join(f"(SETUPHOLD ({edge} {data}) (posedge {clock}) (0:0:0) (0:0:0))"
+                                                for clock, data in checks for edge in ("posedge", "negedge")) + ")"
         sdf_name = re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
-        entries.append(f'(CELL (CELLTYPE "{variants[name]}") (INSTANCE {sdf_name}) (DELAY (ABSOLUTE {paths})))')
+        entries.append(f'(CELL (CELLTYPE "{variants[name]}") (INSTANCE {sdf_name}){body})')
     with open(path, "w") as handle:
         handle.write('(DELAYFILE (SDFVERSION "3.0") (DESIGN "' + design.top + '") (DIVIDER /) (TIMESCALE 1ps)\n')
         handle.write("\n".join(entries) + "\n)\n")

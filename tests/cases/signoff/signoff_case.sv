@@ -46,12 +46,13 @@ module signoff_case (
     );
 
     logic tx_eclk, clk_tx, rx_eclk, clk_rx;
+    logic rx_eclk_stop, rx_divider_reset;
 
     ECLKSYNCB tx_eclk_sync (.ECLKI(clk_tx_edge), .STOP(1'b0), .ECLKO(tx_eclk));
     CLKDIVF #(.DIV("2.0")) tx_divider (.CLKI(tx_eclk), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(clk_tx));
 
-    ECLKSYNCB rx_eclk_sync (.ECLKI(port_b_rx_clk), .STOP(1'b0), .ECLKO(rx_eclk));
-    CLKDIVF #(.DIV("2.0")) rx_divider (.CLKI(rx_eclk), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(clk_rx));
+    ECLKSYNCB rx_eclk_sync (.ECLKI(port_b_rx_clk), .STOP(rx_eclk_stop), .ECLKO(rx_eclk));
+    CLKDIVF #(.DIV("2.0")) rx_divider (.CLKI(rx_eclk), .RST(rx_divider_reset), .ALIGNWD(1'b0), .CDIVX(clk_rx));
 
     // RESETS
     logic [1:0] sram_reset_stages = 2'b11;
@@ -62,6 +63,22 @@ module signoff_case (
         else sram_reset_stages <= {sram_reset_stages[0], 1'b0};
 
     assign rst_sram = sram_reset_stages[1];
+
+    // EDGE-CLOCK RESTART, SRAM DOMAIN
+    // The receive edge clock is stopped and its divider reset from flops of another clock, as the
+    // adapter's port reset sequencer does from the core clock.
+    logic [3:0] restart_step;
+
+    always_ff @(posedge clk_sram or posedge rst_sram)
+        if (rst_sram) begin
+            restart_step <= 4'd0;
+            rx_eclk_stop <= 1'b1;
+            rx_divider_reset <= 1'b1;
+        end else begin
+            restart_step <= restart_step + {3'd0, restart_step != 4'd15};
+            rx_eclk_stop <= restart_step < 4'd12;
+            rx_divider_reset <= restart_step < 4'd8;
+        end
 
     // RECEIVE, RX DOMAIN
     logic [3:0] rx_bits [2];

@@ -26,7 +26,7 @@ The test command, which CI runs:
 make test
 ```
 
-It runs, in order and failing on any step that fails or can't run: the tool check, lint of the whole RTL, the pin check against the Trellis database and its bad-input cases, the reference model's tests, the check of the handshake profile's state names against the RTL, every unit's testbench, the I/O ring tests, the top-level smoke scenario against the reference model, the four-state run after reset in Icarus with its planted unknown, synthesis and packing of the whole design for the device, and the planted-fault check (`scripts/run_tests.sh` lists the steps).
+It runs, in order and failing on any step that fails or can't run: the tool check, lint of the whole RTL, the pin check against the Trellis database and its bad-input cases, the sign-off's and the crossing check's own tests, the reference model's tests, the check of the handshake profile's state names against the RTL, every unit's testbench, the I/O ring tests, the top-level smoke scenario against the reference model, the four-state run after reset in Icarus with its planted unknown, synthesis and packing of the whole design for the device, the planted-fault check, and last the crossing check on the synthesized netlist, which reuses the synthesis of the packing step (`scripts/run_tests.sh` lists the steps).
 
 Outside CI:
 
@@ -39,9 +39,8 @@ Outside CI:
 | `make test-top-coverage` | line coverage of the RTL by the smoke and full scenarios, per unit and module |
 | `make test-top-plant` | the testbench's reset checks on planted faults |
 | `make time-<unit>` | a unit alone, out of context, at a third above its clock |
-| `make check-crossings` | every path between two clocks of the synthesized netlist, each matched to a row of `flow/crossings.tsv` (after `make test-crossings`, the check's own bad cases) |
 | `make check-crossings-routed SEED=n` | the same on a routed seed, then each row's bound on the sign-off's routed crossing delays |
-| `make flow-full SEEDS="1 2 3 4" RUN_NAME=name` | the full-size run with four seeds side by side, their sign-off, and its record in `runs/` |
+| `make flow-full SEEDS="1 2 3 4" RUN_NAME=name` | the full-size run: the crossing check before placement, four seeds side by side, their sign-off and routed crossing check, and its record in `runs/` |
 | `make signoff SEEDS="1 2"` | hold, setup, crossing delays and I/O budgets of routed seeds with OpenSTA and the routed SDF (`doc/flow.rst`) |
 
 Build products go to `build/`, which may be a link to a folder elsewhere.
@@ -54,7 +53,7 @@ Met:
 
 - Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S11 and the open engine's rows O1 to O9, each with its fix and its test's result at commit 255509c where one was run.
 - Pin plan of 292 pins on CABGA756 sites, checked against the Trellis database by `make check-pins`, which rejects four bad LPFs.
-- Every path between two clocks of the synthesized netlist, 1,307 of them, matches one of the 116 rows of `flow/crossings.tsv`, each with its synchronizer and bound (`make check-crossings`, 6.6 s on the netlist of commit 4dc3e68 with the alignment handshake). The check rejects nine bad cases of its own. On the netlist of 4dc3e68 it found the receive aligner's flags read into the register unit's reply with no synchronizer (160 paths), which now cross through a handshake.
+- Every path between two clocks of the synthesized netlist, 1,307 of them, matches one of the 116 rows of `flow/crossings.tsv`, each with its synchronizer and bound (`make check-crossings`, 6.6 s on the netlist of commit 4dc3e68 with the alignment handshake). CI runs it after synthesis and packing, on the same netlist. The check rejects ten bad cases of its own. On the netlist of 4dc3e68 it found the receive aligner's flags read into the register unit's reply with no synchronizer (160 paths), which now cross through a handshake.
 - Both protocol models run clean: link replay and credits (1.85 M states), and the context cache pipeline cut down to 3 contexts and 2 slots, now with the close that writes an uncached context without a fill (784,751 states). Their counterexamples are directed tests. The context unit's request registers are not in the model.
 - Every unit is written at full width and size and passes its own testbench, each seen to fail on its planted faults.
 - The top-level testbench passes all 47 smoke and full scenarios against the reference model at commit 255509c (`make test-top`; `smoke_mixed` runs in CI). Among them are the review findings R2 to R5, R7, R8 and R11, the review cases S1 to S5, S7, S8 and S10, every reset alone in mid-traffic (each port's clock and enable, each PLL's lock, the reset pin, the cache chip's clock), the read timeout with its quarantine (`read_response_lost`, `read_tag_parity`, `s7_reads_behind_stop`), the last frame named by a stopped or failed read (`read_abort_names_frame`, `read_parity_error`), `gap_frames`, the register map, the error log past 16 entries, both ports' supervisor states, item 1's exact covered count after a reopen, and the background release after a clock loss within the specification's 1 ms (207.9 us in `r11_clock_loss_2048`). The testbench checks at the pins that no port accepts a transfer while the logic behind it is in reset.
@@ -63,8 +62,8 @@ Met:
 - Line coverage of the RTL by the smoke and full scenarios is 96.0 % at commit 255509c (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 91.3 %).
 - The four-state run of the whole design in Icarus (`make test-top-xcheck`) builds and shows no unknown control output after either of two resets (commit 6df91b9); CI runs it with its planted unknown.
 - The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan and floorplan, with the release flow (no `--timing-allow-fail`): in the fifth full-size run (`runs/2026-12-21-fifth-full`, commit 255509c) every one of four seeds meets every clock, the core at 98.63, 95.88, 94.89 and 100.12 MHz against 90 and every other clock at least 9 % above its target, and every bitstream packs. The committed seed is 1.
-- Whole-design synthesis and packing complete in CI. A dry run of `.ci/run` on a clean clone with an empty HOME took 13.0 minutes (commit 4310954; later commits change documents only).
-- All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
+- Whole-design synthesis and packing complete in CI. A dry run of `.ci/run` on a clean clone with an empty HOME took 13.0 minutes (commit 4310954; later commits change documents only). The crossing check now follows in CI on the same netlist: `bash scripts/run_tests.sh check-crossings test-crossings` took 662 s from an empty build folder, nearly all of it synthesis, and `make check-crossings` takes 12 s once synthesis is done. `make test-mutations` took 944 s with its eight rows, because row 8 synthesizes the whole mutant, and it runs beside `synth-pack`; the whole of CI has not been timed since (commit ddfa15a with local changes).
+- All eight planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason), among them a synchronizer removed by the `sync_bypass` operator and caught by the crossing check.
 - Out of context on grade 8 (the goal is a third above each clock: 120 MHz core, 167 link and SRAM sides, 178 back-end), on seeds 1 and 2: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz; receive alignment 177.0/176.3; context unit core side 131.5/135.0 and SRAM side 211.6/214.2; write tracker 128.8/129.1 and read CRC 135.7/128.0; back-end core side 146.5/140.0 and beo side 191.5/190.6; register unit 149.8. These figures come from each unit's own note and the commit it names.
 
 Open: everything in the known-issues list below. Of the ten top-level scenarios added for review rows S14 and S15, the stopped cache clock, the fragment search, the tracker's late event and the interface's table of meetings, six fail on the RTL of 4dc3e68 (`s14_reset_stale_read`, `s15_timeout_late`, `s15_timeout_early`, `bei_stop_read_waiting`, `fragment_search_worst`, `tracker_abort_reopen`), each with its known issue; the other 50 full scenarios and `smoke_mixed` pass, and line coverage stays at 96.0 %.
@@ -74,8 +73,9 @@ Open: everything in the known-issues list below. Of the ten top-level scenarios 
 | Issue | Reason |
 |---|---|
 | The SRAM read capture misses setup at its falling edge with the Trellis database's pad figures, so `make signoff` fails on both seeds of the sixth full-size run (commit 4dc3e68); every other I/O budget has positive margins | sram_clk's ODDRX1F and output buffer and the data input buffer take about 2 ns more than the earlier hand budget assumed; capturing on the rising edge three cycles after the address would leave both margins positive, but that changes the SRAM I/O and the controller's read latency and has not been done |
-| Hold is met on every clock of both seeds of the sixth run, but only within nextpnr's timing model | nextpnr gives the global clock network zero delay and skew, has no pad-side figures for the I/O cell flops, checks IDDRX2F data against the slow clock and has no checks on ECLKSYNCB STOP or the CLKDIVF reset; the sign-off adds no uncertainty for these |
-| The crossing bounds hold on the sixth run (commit 4dc3e68, seeds 1 and 2, all 81 timed rows), but that run predates the alignment handshake, so its 160 unsynchronized paths into `registers.reply_data` (up to 7.62 ns) fail the check and the handshake's rows are not yet bounded; the eight paths into ECLKSYNCB STOP and CLKDIVF RST have no routed delay | the fix came after the run's netlist; the sign-off has no timing check on those two primitive pins, and `make check-crossings-routed` fails until it has |
+| Hold is met on every clock of both seeds of the sixth run, but only within nextpnr's timing model | nextpnr gives the global clock network zero delay and skew, has no pad-side figures for the I/O cell flops, checks IDDRX2F data against the slow clock and has no checks on ECLKSYNCB STOP or the CLKDIVF reset, which the sign-off takes as zero setup and hold; the sign-off adds no uncertainty for these |
+| The crossing bounds hold on the sixth run (commit 4dc3e68, seeds 1 and 2, all 81 timed rows), but that run predates the alignment handshake, so its 160 unsynchronized paths into `registers.reply_data` (up to 7.62 ns) fail `make check-crossings-routed` and the handshake's rows are not yet bounded. The eight paths into ECLKSYNCB STOP and CLKDIVF RST are now timed, at most 2.82 ns against 11.11 | the fix came after the run's netlist, and no full-size run has been made since; the STOP and RST checks are zero because neither nextpnr nor the Trellis database has a figure, and the stop latency of ECLKSYNCB that the bound leaves room for is assumed |
+| In a transmit edge-clock restart (after power-up or a lost lock), a port reset request or a lost receive clock during the 9 core cycles in which the divider is held in reset releases the divider and ODDRX2F reset on the same core edge as STOP, and the transmit edge clock is not restarted again | the sequencer clears its transmit restart flag when the restart begins; the order at the pins then rests on the routing (RST arrives 0.24 to 0.91 ns before STOP on both seeds of the sixth run) and on the stop latency of ECLKSYNCB; found by reading `port_reset_sequencer`, not fixed and not tested |
 | The design takes 80,000 logic cells of 83,640 (95.7 %) and 186 of 208 EBR after packing (commit 255509c), against the requirements' estimate of 48,000 LUTs and 146 EBR and a plan of 63,000 cells | every unit but the context unit is above its estimate; the register stages at unit boundaries, the faster open engine, the tracker's parallel record compare, the walker's set tracking and the back-end's per-entry read state added about as much as the moves into block RAM saved (table in the microarchitecture note) |
 | `read_scattered_64` reaches 446.5 MB/s per port against 450 (commit 255509c) | the read sender waits about four cycles for each block's trailer from the read CRC, so a 64-byte block takes 12.7 cycles against the 12.6 needed; the scheduler's three lookups ahead are not the limit |
 | `r1_rate_64` misses: 419 and 426 MB/s in, 303 and 307 MB/s out per port, output bus 69.5 % (commit 255509c) | port A's profile: outbound, the read scheduler waits 31 % of the window for the back end to take its read requests (`read_request` stalled 27 %) and the sender waits for trailers 20 %; inbound, the link is held 41 % of the window while the command unit's list writes to the lanes stall 18 % behind walkers busy mapping 64-byte write frames (their loops evaluating 26 to 31 %) |
