@@ -38,7 +38,8 @@ io-timing-doc:
 
 # SELF-TEST
 # A small design with every clock source and I/O register kind is placed and routed, must pass, and
-# must then fail on each planted fault of plants.tsv with its own message. A plant in the design's
+# must then fail on each planted fault of plants.tsv with its own message. Its edge-clock stop and
+# divider reset must be timed against the edge clock. A plant in the design's
 # source is placed and routed again, must pass the timing checks and must fail its I/O budget.
 # $(1) source, $(2) LPF, $(3) folder
 signoff_case_build = mkdir -p $(3) && \
@@ -54,6 +55,11 @@ $(SIGNOFF_BUILD)/case/routed.sdf: $(SIGNOFF_CASE)/signoff_case.sv $(SIGNOFF_CASE
 test-signoff: $(SIGNOFF_BUILD)/case/routed.sdf
 	$(call signoff_check,$(SIGNOFF_BUILD)/case,$<,$(SIGNOFF_CASE)/signoff_case.lpf,$(SIGNOFF_CASE)/clocks.tsv,$(SIGNOFF_BUILD)/case/signoff,small design)
 	python3 scripts/signoff/io_timing.py --folder $(SIGNOFF_BUILD)/case/signoff --label "small design"
+	@for end in rx_eclk_sync rx_divider; do \
+	    awk -F'\t' -v end=$$end '$$1 == "sram" && $$2 == "port_b_rx_clk" && $$4 == end' \
+	        $(SIGNOFF_BUILD)/case/signoff/crossings.tsv | grep -q . || \
+	        { echo "test-signoff: FAIL: no timed path from sram into $$end"; exit 1; }; \
+	done; echo "test-signoff: the edge-clock stop and the divider reset are timed against the edge clock"
 	@failed=0; for plant in $(SIGNOFF_PLANTS); do \
 	    folder=$(SIGNOFF_BUILD)/plant/$$plant; rm -rf $$folder; \
 	    expect=$$(python3 scripts/signoff/plant.py --plants $(SIGNOFF_CASE)/plants.tsv --name $$plant \
