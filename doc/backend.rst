@@ -98,7 +98,9 @@ An entry is live from its acknowledgement until its response. It is owed once a 
 
 - a response ``{entry, error}`` of an entry that is not owed, which frees the entry;
 - a cancel, with ``timeout`` set when the read timeout made it. It is reported at once from the core's own state, for a live entry and for one whose reservation is not yet acknowledged;
-- a release, which frees the entry. It is sent for the late response of an owed entry, whether the receiver had quarantined the entry already (release event) or not (a response event of an owed entry, counted in ``STALE_READS`` by the core).
+- a release, which frees the entry. It is sent for the late response of an owed entry, whether the receiver had quarantined the entry already (release event) or not (a response event of an owed entry, counted in ``STALE_READS`` by the core). It is also sent for an entry that was owed before its header could leave, as described below.
+
+An entry that is owed when its acknowledgement arrives, while no acknowledged header waits ahead of it, has its header at the head of the header queue. That header is removed unsent and the acknowledgement releases the entry, so a read cancelled or timed out before its acknowledgement never reaches the cache and leaves no stale response. If acknowledged headers wait ahead of it, the header is placed as before and its response is counted as stale.
 
 A cancel comes from the read stream (``rd_cancel``, for the entries of an exchange that has ended) or from the read timeout. A cancel that finds the entry neither live nor reserved, or owed already, is dropped, because the response that overtook it has been reported. Reporting in the core rather than at the receiver's answer keeps cancels and timeouts going while the cache chip's clock is stopped, and it keeps a cancel of an entry whose reservation is still on its way from being lost. The receiver is told to quarantine an owed entry by a cancel on the reservation queue, sent once the entry is live and the queue is free. Its answer is not reported. The sweep finds owed live entries for this, and a quarantine that waits for the queue does not stop the sweep.
 
@@ -113,7 +115,14 @@ The registered port reset clears valids and counters only and stays out of the r
 Read timeout
 ~~~~~~~~~~~~
 
-A time base counts core cycles only while ``beo_stop``, taken through a two-flop synchronizer, is low, and advances a 4-bit tick every 512 of them (5.69 us at 90 MHz). Each entry is stamped with the tick of its placement in the output order, a cycle after the placement, and the sweep judges one entry a cycle. A live entry that has been placed and whose stamp is 9 ticks old is timed out, which is 45.52 to 51.2 us of unstopped output bus after its placement. The sweep runs freely in three registered stages (reads, judgment, timer register), so an entry that expires while the timer register is busy is judged again 32 cycles later, and each report waits for a cycle without a flag write. The reports need no answer from the receiver. In the testbench, 24 reads that time out together were reported 51.4 to 52.4 us after their placement, against the interface's 57.2 us. A second stamp is written at the request's acceptance. An entry whose reservation is not acknowledged 9 ticks after its acceptance is timed out the same way, which ends the reads that wait while the cache chip's clock is stopped. Its header is still placed once the clock returns, and the response releases the entry.
+A time base counts core cycles only while ``beo_stop``, taken through a two-flop synchronizer, is low, and advances a 4-bit tick every 512 of them (5.69 us at 90 MHz). Each entry is stamped with the tick of its placement in the output order, a cycle after the placement, and the sweep judges one entry a cycle. A live entry that has been placed and whose stamp is 9 ticks old is timed out, which is 45.52 to 51.2 us of unstopped output bus after its placement. The sweep runs freely in three registered stages (reads, judgment, timer register), so an entry that expires while the timer register is busy is judged again 32 cycles later, and each report waits for a cycle without a flag write. The reports need no answer from the receiver. In the testbench, 24 reads that time out together were reported 51.4 to 52.4 us after their placement, against the interface's 57.2 us. A second stamp is written at the request's acceptance. An entry whose reservation is not acknowledged 9 ticks after its acceptance is timed out the same way, which ends the reads that wait while the cache chip's clock is stopped. Once the clock returns, its acknowledgement normally finds the header at the head and releases the entry without sending it.
+
+While the clock is stopped, the reservation queue and its output register take five reservations of both ports, and the next request waits in the holding register. The read stream can't make the rest of its slot's requests behind it, so the slot would complete only when the clock returns. We therefore drop a held request once the timer or a cancel has reported it:
+
+- it is never reserved, so no header and no response will follow, and its entry is released at once through the event stage, in a cycle without a receiver event;
+- the requests that the read stream offers back to back after it are timed out as soon as the sweep finds them held, because they waited behind the same stop. A reservation that leaves, or a cycle in which the holding register is empty and no request is offered, ends this.
+
+The read stream then makes its remaining requests, and the slot ends with ``GAP`` within the read timeout of the first request that could not be reserved. The timer report checks that a waiting entry still waits, so a judgment made before the drop is not reported a second time after the release.
 
 Flush and fence after a port reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -620,6 +629,41 @@ Every clock meets its target on both seeds. The unit grew by 654 LUTs and 191 fl
 
 The runs on the way showed these core paths, now cut: the sweep's stamp read and compare into the timer register (now three registered stages), the timer report into the quarantine choice and on to ``rd_req_ready`` (the quarantine now waits for an empty output register), and the write staging's pointer compare at the head of the output order's choice (now the ``run_valid`` flop). The receiver's state write index and value no longer wait on the apply decision, which was the worst bei path of two runs. The figures moved by up to 7 % between runs with small changes elsewhere, so the margins above are placement as much as logic.
 
+Held requests and skipped headers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dropping a held request once it is reported, skipping the header of an entry owed at its acknowledgement, and checking that a waiting entry still waits before the timer reports it changed ``backend_unit`` as follows (``make time-backend``, seeds 1 and 2; the first row is the previous table's, base commit f38d430, not run again):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``TRELLIS_COMB``
+     - ``TRELLIS_FF``
+     - ``TRELLIS_RAMW``
+     - ``DP16KD``
+     - ``clk`` seed 1, 2
+     - ``clk_beo`` seed 1, 2
+     - ``clk_bei`` seed 1, 2
+   * - f38d430
+     - 3,498
+     - 2,327
+     - 196
+     - 10
+     - 161.2, 151.4 MHz
+     - 193.9, 195.3 MHz
+     - 180.6, 199.0 MHz
+   * - with these changes
+     - 3,631
+     - 2,359
+     - 196
+     - 10
+     - 140.9, 156.7 MHz
+     - 192.2, 192.6 MHz
+     - 194.7, 187.1 MHz
+
+Every clock meets its target on both seeds. The unit grew by 133 LUTs and 32 flip-flops over both ports, none of it offset. About a third is the search of the header queue for the timer's entry, which keeps a judgment made before a drop from being reported after the release. The worst core path of seed 1 runs from the output order's choice through ``take_header`` into the header queue's counters of port B (7.1 ns, mostly routing), and that of seed 2 from the timer's flags through the report into the flag memory's write enable (6.4 ns). The beo and bei logic did not change, so their movement is placement. Two equivalent builds that only regrouped the header queue's updates reached 154.3 and 151.2 MHz on seed 1, and the second missed beo on both seeds (158.0 and 163.0 MHz), so the core figure of seed 1 is within the spread of placement and we kept the form above.
+
 Tests
 -----
 
@@ -636,9 +680,10 @@ The scenarios are:
 - a second response for one request, and a port disabled with a read outstanding, both stale;
 - a read behind a 60 us ``beo_stop``, which completes; a held read, which times out between 45.5 and 57.2 us, whose late response then releases the entry for a read that completes; and a response with a parity error in its tag bytes, whose read times out;
 - the read timeout at both ends, measured from each read's placement: a read placed about 1.8 us after a stop ended behind a full output order, stamped just short of a tick (at least 45.5 us), and 24 reads placed just after a tick that time out together while 1,500 stale one-word responses keep the input bus busy and the read stream cancels two other entries (at most 57.2 us);
-- a cancel in the cycles after the request was taken, before its acknowledgement: reported as a cancel, its response counted in ``STALE_READS`` and reported as a release, and the entry read again;
+- a cancel in the cycles after the request was taken, before its acknowledgement: reported as a cancel, then released by the acknowledgement with no header sent and ``STALE_READS`` unchanged, and the entry read again;
 - with the cache chip's clock stopped for 4 us, five reservations waiting and a cancel of an idle entry dropped beside them, after which all five reads complete;
-- with the cache chip's clock stopped, a read that times out within 45.5 to 57.2 us of being taken, whose response releases the entry after the clock returns;
+- with the cache chip's clock stopped, a read that times out within 45.5 to 57.2 us of being taken, whose acknowledgement releases the entry after the clock returns, with no header sent;
+- with the cache chip's clock stopped, eight requests of one port, the last two blocked behind the held one: all time out within 45.5 to 57.2 us of the first offer, the three never reserved are released before the clock returns, and the five reserved are released by their acknowledgements after it, with no header sent;
 - a port reset while the header of a read on entry 0 waits in the output order behind ``beo_stop``, then a read of the same tag, generation and entry, which must get its own data;
 - a write run of 481 beats on the bus while both ports offer 24 read requests each, all of which must be taken within 1.5 us (0.77 us measured, 4.2 us with an output order of 16 entries);
 - a disable held back until the frame boundary;

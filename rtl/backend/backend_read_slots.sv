@@ -105,6 +105,12 @@ module backend_read_slots
   logic        flush_clear;                      // the next flush frees every entry
   logic        fence;                            // entries of before a port reset may still be answered
   logic        header_room;
+  logic        held_reported;                    // the held request was reported and is dropped unsent
+  logic        held_drop;
+  logic        intake_expired;                   // a held request timed out before its reservation left
+  logic        release_pending;
+  logic [4:0]  release_entry;
+  logic        skip_header;                      // an owed entry's acknowledgement, its header at the head
 
   assign header_room = !headers[3];
 
@@ -116,8 +122,8 @@ module backend_read_slots
       held_valid   <= 1'b0;
       rd_req_ready <= 1'b0;
     end else begin
-      held_valid   <= held_valid && !held_take || rd_req_valid && rd_req_ready;
-      rd_req_ready <= !(held_valid && !held_take || rd_req_valid && rd_req_ready) && flushes == '0 &&
+      held_valid   <= held_valid && !held_take && !held_drop || rd_req_valid && rd_req_ready;
+      rd_req_ready <= !(held_valid && !held_take && !held_drop || rd_req_valid && rd_req_ready) && flushes == '0 &&
                       !flush_request && !fence;
     end
 
@@ -213,10 +219,11 @@ module backend_read_slots
   logic        quarantine_held, quarantine_fresh;
   logic [4:0]  quarantine_entry;
   logic [2:0]  quarantine_flags;
-  logic        sweep_unplaced, sweep_unacked, expired_live, expired_waiting;
+  logic        sweep_unplaced, sweep_unacked, sweep_held, expired_live, expired_waiting;
   logic        expired, expired_kind_waiting;     // the judgment of the previous sweep step
   logic [4:0]  expired_entry;
   logic        timer_live, timer_waiting, report_timer, timer_stale;
+  logic        timer_waits, timer_unacked, timer_is_held, cancel_is_held;
   logic        cancel_live, cancel_waiting, report_cancel, drop_cancel;
   logic        send_quarantine, quarantine_stale, quarantine_pending, cancel_waits;
 
@@ -240,7 +247,8 @@ module backend_read_slots
   // only now, so it still counts as unplaced.
   always_comb begin
     sweep_unplaced = placed && placed_entry == sweep;
-    sweep_unacked  = held_valid && held_tag[4:0] == sweep;
+    sweep_held     = held_valid && held_tag[4:0] == sweep;
+    sweep_unacked  = sweep_held;
     for (int k = 0; k < 8; k++) begin
       sweep_unplaced = sweep_unplaced || header_unplaced[k] && header_entry[k] == sweep;
       sweep_unacked  = sweep_unacked || header_unacked[k] && header_entry[k] == sweep;
@@ -256,7 +264,7 @@ module backend_read_slots
   // judged.
   logic [2:0] swept_flags;
   logic [3:0] swept_stamp, swept_accept_stamp;
-  logic       swept_unplaced, swept_unacked;
+  logic       swept_unplaced, swept_unacked, swept_held;
   logic [4:0] swept_entry;
 
   assign sweep_flags = flags[sweep];
@@ -267,11 +275,13 @@ module backend_read_slots
     swept_accept_stamp <= accept_stamp[sweep];
     swept_unplaced     <= sweep_unplaced;
     swept_unacked      <= sweep_unacked;
+    swept_held         <= sweep_held;
     swept_entry        <= sweep;
   end
 
   assign expired_live    = swept_flags == 3'b100 && !swept_unplaced && 4'(now - swept_stamp) >= 4'(EXPIRY);
-  assign expired_waiting = swept_flags == 3'b000 && swept_unacked && 4'(now - swept_accept_stamp) >= 4'(EXPIRY);
+  assign expired_waiting = swept_flags == 3'b000 && swept_unacked &&
+                           (4'(now - swept_accept_stamp) >= 4'(EXPIRY) || swept_held && intake_expired);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -317,12 +327,19 @@ module backend_read_slots
 
   always_comb begin
     cancel_waits = held_valid && held_tag[4:0] == cancel_held_entry;
-    for (int k = 0; k < 8; k++)
+    timer_waits  = held_valid && held_tag[4:0] == timer_held_entry;
+    for (int k = 0; k < 8; k++) begin
       cancel_waits = cancel_waits || header_unacked[k] && header_entry[k] == cancel_held_entry;
+      timer_waits  = timer_waits || header_unacked[k] && header_entry[k] == timer_held_entry;
+    end
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     cancel_unacked <= cancel_waits;
+    timer_unacked  <= timer_waits;
+    cancel_is_held <= held_valid && !held_take && held_tag[4:0] == cancel_held_entry;
+    timer_is_held  <= held_valid && !held_take && held_tag[4:0] == timer_held_entry;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -343,7 +360,7 @@ module backend_read_slots
   // its acknowledgement is reported at once. Any other was answered or
   // reported already, and its cancel is dropped.
   assign timer_live     = timer_flags == 3'b100;
-  assign timer_waiting  = timer_flags == 3'b000 && timer_kind_waiting;
+  assign timer_waiting  = timer_flags == 3'b000 && timer_kind_waiting && timer_unacked;
   assign report_timer   = timer_fresh && !flags_busy && !port_reset && (timer_live || timer_waiting);
   assign timer_stale    = timer_fresh && !(timer_live || timer_waiting);
 
@@ -363,7 +380,8 @@ module backend_read_slots
   assign send_quarantine    = !reserve_valid && quiet && quarantine_pending && !flags_busy && !report_timer &&
                               !report_cancel;
   assign quarantine_stale   = quarantine_fresh && quarantine_flags != 3'b110;
-  assign send_reserve       = output_free && quiet && !quarantine_pending && held_valid && header_room && !clearing;
+  assign send_reserve       = output_free && quiet && !quarantine_pending && held_valid && header_room && !clearing &&
+                              !held_reported;
   assign held_take        = send_reserve;
   assign send_any         = send_flush || send_quarantine || send_reserve;
 
@@ -464,10 +482,10 @@ module backend_read_slots
     end else begin
       if (send_reserve)
         header_tail <= header_tail + 4'd1;
-      if (take_header)
+      if (take_header || skip_header)
         header_head <= header_head + 4'd1;
-      headers <= headers + 4'(send_reserve) - 4'(take_header);
-      acked   <= acked + 4'(live_events && live_kind == EVENT_ACK) - 4'(take_header);
+      headers <= headers + 4'(send_reserve) - 4'(take_header || skip_header);
+      acked   <= acked + 4'(live_events && live_kind == EVENT_ACK && !skip_header) - 4'(take_header);
     end
 
   // EVENTS
@@ -496,16 +514,56 @@ module backend_read_slots
       live_flag_write <= 1'b0;
       live_stale      <= 1'b0;
     end else begin
-      live_events     <= event_live;
-      live_flag_write <= event_live && event_kind_q != EVENT_FLUSHED;
+      live_events     <= event_live || release_pending && !event_valid_q;
+      live_flag_write <= event_live && event_kind_q != EVENT_FLUSHED || release_pending && !event_valid_q;
       live_stale      <= event_valid_q && event_kind_q == EVENT_FULL && !event_live;
     end
 
+  // The release of a dropped request takes a cycle without an event
   always_ff @(posedge clk) begin
-    live_kind  <= event_kind_q;
-    live_entry <= event_entry_q;
+    live_kind  <= event_valid_q ? event_kind_q : EVENT_RELEASED;
+    live_entry <= event_valid_q ? event_entry_q : release_entry;
     live_flag  <= event_flag_q;
   end
+
+  // HELD REQUEST DROPPED
+  // A held request that is reported timed out or cancelled before its
+  // reservation leaves is dropped, and its entry is released at once,
+  // because no response can come for it. This keeps the read stream's
+  // requests moving while the cache chip's clock is stopped. The requests
+  // that the read stream offers back to back after a timed-out one are
+  // timed out as soon as the sweep finds them held, since they waited
+  // behind the same stop. A reservation that leaves, or a cycle without a
+  // request, ends this.
+  assign held_drop = held_reported && !release_pending;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      held_reported   <= 1'b0;
+      intake_expired  <= 1'b0;
+      release_pending <= 1'b0;
+    end else if (port_reset) begin
+      held_reported   <= 1'b0;
+      intake_expired  <= 1'b0;
+      release_pending <= 1'b0;
+    end else begin
+      if (held_drop)
+        held_reported <= 1'b0;
+      else if (held_valid && !held_take && (report_timer && timer_is_held || report_cancel && cancel_is_held))
+        held_reported <= 1'b1;
+      if (send_reserve || !held_valid && !rd_req_valid)
+        intake_expired <= 1'b0;
+      else if (held_valid && report_timer && timer_is_held)
+        intake_expired <= 1'b1;
+      if (held_drop)
+        release_pending <= 1'b1;
+      else if (!event_valid_q)
+        release_pending <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (held_drop)
+      release_entry <= held_tag[4:0];
 
   // Entries placed and not yet answered, for the fence
   always_ff @(posedge clk or posedge rst)
@@ -546,11 +604,18 @@ module backend_read_slots
   assign flags_write = flags_busy || report_timer || report_cancel || send_quarantine;
   assign event_flags = flags[live_entry];
 
+  // An entry reported before its acknowledgement is not sent when its
+  // header is at the head, and the acknowledgement releases it instead.
+  // Acknowledgements come in reservation order, so with no acknowledged
+  // header waiting, the acknowledged one is at the head.
+  assign skip_header = live_events && live_kind == EVENT_ACK && event_flags[OWED] && acked == '0;
+
   always_ff @(posedge clk)
     if (clearing)
       flags[clear_step] <= 3'b000;
     else if (flags_busy)
-      flags[live_entry] <= {live_kind == EVENT_ACK, live_kind == EVENT_ACK && event_flags[OWED], 1'b0};
+      flags[live_entry] <= {live_kind == EVENT_ACK && !skip_header, live_kind == EVENT_ACK && event_flags[OWED] && !skip_header,
+                            1'b0};
     else if (report_timer)
       flags[timer_held_entry] <= {timer_flags[LIVE], 2'b10};
     else if (report_cancel)
@@ -569,14 +634,15 @@ module backend_read_slots
       rd_done_valid <= 1'b0;
     else
       rd_done_valid <= report_local ||
-                       live_events && !port_reset && (live_kind == EVENT_FULL || live_kind == EVENT_RELEASED);
+                       live_events && !port_reset && (live_kind == EVENT_FULL || live_kind == EVENT_RELEASED || skip_header);
 
   always_ff @(posedge clk) begin
     rd_done_entry     <= report_timer ? timer_held_entry : report_cancel ? cancel_held_entry : live_entry;
     rd_done_error     <= !report_local && live_kind == EVENT_FULL && live_flag && !event_flags[OWED];
     rd_done_cancelled <= report_local;
     rd_done_timeout   <= report_timer;
-    rd_done_release   <= !report_local && (live_kind == EVENT_RELEASED || live_kind == EVENT_FULL && event_flags[OWED]);
+    rd_done_release   <= !report_local && (live_kind == EVENT_RELEASED || live_kind == EVENT_FULL && event_flags[OWED] ||
+                                           skip_header);
   end
 
   // STAGING MEMORY

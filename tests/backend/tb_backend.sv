@@ -675,16 +675,23 @@ module tb_backend;
   endtask
 
   // Completions seen per port and entry: 1 good, 2 with an error, 3 released
-  // from quarantine, 4 cancelled, 5 timed out
+  // from quarantine, 4 cancelled, 5 timed out. A release that follows its
+  // own cancel or timeout before the test has taken that is kept apart.
   int done_seen [2][int];
+  bit released_early [2][int];
 
   always @(posedge clk_core)
     for (int p = 0; p < 2; p++)
       if (rd_done_valid[p]) begin
-        if (done_seen[p].exists(int'(rd_done_entry[p])))
-          fail($sformatf("port %0d entry %0d completed twice", p, rd_done_entry[p]));
-        done_seen[p][int'(rd_done_entry[p])] = rd_done_release[p] ? 3 : rd_done_timeout[p] ? 5 :
-                                               rd_done_cancelled[p] ? 4 : rd_done_error[p] ? 2 : 1;
+        if (done_seen[p].exists(int'(rd_done_entry[p])) && rd_done_release[p] &&
+            done_seen[p][int'(rd_done_entry[p])] inside {4, 5})
+          released_early[p][int'(rd_done_entry[p])] = 1;
+        else begin
+          if (done_seen[p].exists(int'(rd_done_entry[p])))
+            fail($sformatf("port %0d entry %0d completed twice", p, rd_done_entry[p]));
+          done_seen[p][int'(rd_done_entry[p])] = rd_done_release[p] ? 3 : rd_done_timeout[p] ? 5 :
+                                                 rd_done_cancelled[p] ? 4 : rd_done_error[p] ? 2 : 1;
+        end
       end
 
   // Waits up to limit for a completion of the entry and returns its kind, or 0
@@ -736,6 +743,15 @@ module tb_backend;
     @(negedge clk_core);
     rd_cancel_valid[p] = 1'b0;
   endtask
+
+  // A request reported before its acknowledgement never reaches the bus
+  function automatic void forget_request(int p, int entry);
+    foreach (expected[p][k])
+      if (expected[p][k].is_read && expected[p][k].beats[0][40:36] == 5'(entry)) begin
+        expected[p].delete(k);
+        return;
+      end
+  endfunction
 
   // A timed-out read is checked against the interface's window, counted from its placement
   task automatic expect_timeout(int p, int entry, string what);
@@ -1103,7 +1119,8 @@ module tb_backend;
     // A CANCEL BEFORE THE ACKNOWLEDGEMENT
     // The read stream cancels an entry in the cycles after its request was
     // taken, before the receiver can have acknowledged it. The cancel is
-    // reported, and the response counts as stale and releases the entry.
+    // reported, the header never leaves, and the acknowledgement releases
+    // the entry.
     $display("cancel before the reservation is acknowledged");
     begin
       int kind;
@@ -1115,15 +1132,21 @@ module tb_backend;
       wait_done(0, 13, 5us, kind);
       if (kind != 4)
         fail($sformatf("entry cancelled before its acknowledgement completed as %0d, expected a cancel", kind));
-      wait (held_headers.size() == 1);
+      if (!released_early[0].exists(13))
+        wait_done(0, 13, 10us, kind);
+      else
+        kind = 3;
+      released_early[0].delete(13);
+      if (kind != 3)
+        fail($sformatf("early cancel completed entry 13 as %0d, expected its release", kind));
+      forget_request(0, 13);
+      #(2us);
+      if (held_headers.size() != 0)
+        fail($sformatf("%0d headers sent for the early cancel", held_headers.size()));
       hold_responses = 0;
       release_held();
-      wait_done(0, 13, 10us, kind);
-      if (kind != 3)
-        fail($sformatf("response of the early cancel completed entry 13 as %0d, expected its release", kind));
-      #(1us);
       register_read(16'h0014, stale_after);
-      if (stale_after != stale_before + 1)
+      if (stale_after != stale_before)
         fail($sformatf("STALE_READS went from %0d to %0d for the early cancel", stale_before, stale_after));
       issue_read(0, 13, 12'h0C2, 3'd2, 8, 36'h38_0000, 128);
       check_entry(0, 13, 8, 36'h38_0000, 128);
@@ -1151,8 +1174,8 @@ module tb_backend;
 
     // READS WHILE THE CACHE CHIP'S CLOCK IS STOPPED
     // A request that can't be acknowledged times out within the read
-    // timeout of its acceptance. When the clock returns, its response
-    // releases the entry.
+    // timeout of its acceptance. When the clock returns, its
+    // acknowledgement releases the entry and its header never leaves.
     $display("read timeout while the input bus clock is stopped");
     begin
       int kind;
@@ -1174,11 +1197,72 @@ module tb_backend;
       bei_running = 1'b1;
       wait_done(1, 17, 20us, kind);
       if (kind != 3)
-        fail($sformatf("response after the clock returned completed entry 17 as %0d, expected its release", kind));
+        fail($sformatf("acknowledgement after the clock returned completed entry 17 as %0d, expected its release",
+                       kind));
+      forget_request(1, 17);
       issue_read(1, 17, 12'h8E2, 3'd3, 8, 36'h3B_0000, 192);
       check_entry(1, 17, 8, 36'h3B_0000, 192);
     end
     drained("reads during input bus clock loss");
+
+    // A READ STREAM BLOCKED BY A STOPPED CACHE CLOCK
+    // Eight requests are offered while the cache chip's clock is stopped.
+    // Five reservations fill the queue and one waits in the held register,
+    // so the last two can't be taken until the held one is dropped. Every
+    // request must time out within the read timeout of the first offer. The
+    // three never reserved are released before the clock returns, the five
+    // reserved by their acknowledgements after it, and no header leaves.
+    $display("read requests blocked behind a stopped input bus clock");
+    begin
+      int kind;
+      realtime offered, waited;
+      realtime finished [8];
+      @(negedge clk_bei);
+      bei_running = 1'b0;
+      wait (bei_stop_pad === 1'b1);
+      offered = $realtime;
+      fork
+        for (int i = 0; i < 8; i++)
+          issue_read(1, 20 + i, 12'h8F0 + 12'(i), 3'd4, 4, 36'h3C_0000 + 36'(i * 64), 256 + 16 * i);
+      join_none
+      for (int i = 0; i < 8; i++) begin
+        wait_done(1, 20 + i, 70us - ($realtime - offered), kind);
+        finished[i] = $realtime;
+        waited = (finished[i] - offered) / 1e6;
+        if (kind != 5)
+          fail($sformatf("blocked request on entry %0d completed as %0d, expected a timeout", 20 + i, kind));
+        else if (waited < 45.5 || waited > 57.2)
+          fail($sformatf("blocked request on entry %0d timed out %0.2f us after the first offer", 20 + i, waited));
+      end
+      $display("  eight blocked requests timed out %0.2f to %0.2f us after the first offer",
+               (finished[0] - offered) / 1e6, (finished[7] - offered) / 1e6);
+      for (int i = 5; i < 8; i++) begin
+        if (!released_early[1].exists(20 + i)) begin
+          wait_done(1, 20 + i, 2us, kind);
+          if (kind != 3)
+            fail($sformatf("dropped request on entry %0d completed as %0d, expected its release", 20 + i, kind));
+        end
+        released_early[1].delete(20 + i);
+        forget_request(1, 20 + i);
+      end
+      stop_history = '1;
+      bei_running = 1'b1;
+      for (int i = 0; i < 5; i++) begin
+        if (released_early[1].exists(20 + i)) begin
+          fail($sformatf("reserved request on entry %0d released before the clock returned", 20 + i));
+          released_early[1].delete(20 + i);
+          continue;
+        end
+        wait_done(1, 20 + i, 20us, kind);
+        if (kind != 3)
+          fail($sformatf("acknowledgement after the clock returned completed entry %0d as %0d, expected its release",
+                         20 + i, kind));
+        forget_request(1, 20 + i);
+      end
+      issue_read(1, 27, 12'h8F8, 3'd4, 4, 36'h3D_0000, 256);
+      check_entry(1, 27, 4, 36'h3D_0000, 256);
+    end
+    drained("reads blocked behind input bus clock loss");
 
     // PORT RESET WITH A READ HEADER STILL IN THE OUTPUT ORDER
     // The output bus is stopped, so the header of port A's read on entry 0

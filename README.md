@@ -85,15 +85,14 @@ Open: everything in the known-issues list below. Of the ten top-level scenarios 
 | Out of context, units short of a third above their clock: port streams 112.1/115.5 MHz (seeds 1/2, commit 255509c), walker port 108.4/107.3 MHz against 120, the command unit at 118.98 MHz on seed 2, and the back-end's bei side at 175.2 MHz on seed 1 against 178 | the read stream's count checks and the dispatch, the walker's loop state into its search-store address and the command unit's table arbiter into the response queue are mostly routing; the back-end receiver's header decode is seven to nine LUT levels into the staging write enable |
 | The read timeout can fall outside the interface's 45.5 to 57.2 us: up to 57.6 us when cancels queue behind the sweep, and about 43.3 us after placement when a header waits about 2.2 us for room in the output order (review row S15); probed from placement, `s15_timeout_late` reaches 57.42 us and `s15_timeout_early` 44.10 us, and both fail | the timer is stamped at the reservation's acknowledgement and judged by a 32-cycle sweep; stamping at placement would need a second write port on the entry flags |
 | A port reset can let a read response from before the reset land in a new read of the same tag, generation and entry, with a good trailer and `GOOD`: it needs the output bus stopped across the reset with the old header queued, and the tag reopened seven times as writes before the read (review row S14) | the reset flushes the receiver's entries while old read headers stay in the output order; entries should stay quarantined until their own response; not fixed, and `s14_reset_stale_read` fails on it (the new read's data differs from offset 0) |
-| After a read timeout, the late responses of the exchange's other requests, which the read stream cancelled rather than the timer, are not counted in `STALE_READS`: 120 of 192 in `s15_timeout_late`, which fails on it | not diagnosed; every request of a failed read should be stale when its response arrives |
+| `s15_timeout_late` fails with `STALE_READS` = 120 against its expected 192, although the design counts as the interface requires | the scenario's `hold_reads` step follows a 1.42 us wait on the cache actor, so the hold begins about 1.5 us after the read is opened and the first three of each read's eight requests reach the cache before the hold and are answered within 0.2 us, while their read is live; the interface uses such a response and makes only responses of requests outstanding at the timeout stale, and the 120 counted are exactly the five timed-out requests of each of the 24 reads; the scenario is left as written |
 | The read staging's budget row counts bytes, but a slot is held whole from fill to send: scattered 64-byte reads keep 450 MB/s only while the cache answers within about 5.3 us, and about 401 MB/s at S9's 6.4 us round trip (review row S13) | four 1,024-byte slots; the row is to be derived in slot lifetimes |
 | A `GAP` from two timed-out requests in one slot names the command of whichever entry the sweep reaches first, and the read stream's note does not say what follows a scattered block of an odd number of words (review rows S16, S17) | the sweep goes in entry order; the interface has no rule for two timed-out requests in one slot |
 | The read staging as built, with requests gathered into the four slots, was reviewed from its documents only after its RTL had landed; the rows S12 to S17 that the review found are open | the reviewed plan (rows S7 to S11) was the ring of the first build, and the slot design replaced it to fit the device |
-| A cancel for a read entry whose reservation is not yet acknowledged is dropped, so that entry finishes with its normal response and is not counted as stale | the cancel is sent only for entries the receiver holds |
 | The two read-path bugs fixed in 429639a (a dropped cancel overwriting a waiting reservation, a dead read slot revived by a new exchange on its table index) are shown only by the top-level `read_parity_error` on seeds 1 and 3 | no back-end or streams testbench case reaches either order of events yet |
 | The back-end testbench's check that a read request never passes released writes in the output order was seen to fail on a read-first copy of the RTL only once, by hand | the case is kept as a scenario of the testbench, but not as a planted fault |
 | A frame's commit that runs across its exchange's abort can fail the exchange that reopens the tag: in `tracker_abort_reopen` an abort taken during the fragment search of a bad frame is answered at once, the tag reopens, and the old frame's failure reaches the tracker 0.8 to 3.7 us after the abort and ends all eight new exchanges with `BLOCK_CRC`, their writes dropped. Late events from aborts during a tracker commit (seven, before the reopen) do no harm | not diagnosed; the timing points at the write stream's held commit, which gives the tracker the old frame's verdict only after the search, when the context belongs to the new exchange |
 | The context cache keeps no SEC-DED on chip | the read response and the victim write-back would each need a decode; by our count of the pipeline that costs every read hit a cycle; not attempted |
-| While the cache chip's clock is stopped, a read exchange whose next request was not yet sent ends only when the clock returns (`bei_stop_read_waiting` fails: the read ends `GOOD` 183.7 us after credit returned, once the clock is back, instead of `GAP` after the read timeout) | each request needs the input side's acknowledgement of its reservation; nothing fails those exchanges early |
+| While the cache chip's clock is stopped, a request that the read stream offers back to back after a timed-out request is timed out as soon as the back end's sweep finds it, without a read timeout of its own; this can also end a read of another exchange that starts during the stop before its read timeout | the read stream offers a slot's later requests only after the earlier ones are taken, so they must fail together for the slot to end with `GAP` before the clock returns; the back end can't tell which exchange a request belongs to |
 | The write stream's fragment search holds its commits for 364 core cycles (4.04 us) in the worst arrival order, and that exchange's response leaves 5.36 us after its last byte against 4 us (`fragment_search_worst`) | three-cycle probes over candidates filtered by four tag bits |
 | The grade-7 image misses the core clock: 87.27 and 81.39 MHz against 90 in a first exploratory run of two seeds on the fifth run's netlist (`runs/2026-12-21-grade7-explore`); every other clock meets its target | the grade-8 image has 5 to 11 % in hand on the core, less than grade 7 takes away; its worst paths (the read stream's count checks, the cross-region paths into port B's link) need another register stage, not attempted |
