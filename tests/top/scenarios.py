@@ -1081,8 +1081,9 @@ def s14_reset_stale_read(b):
     b.finish(stale=(0, 4))
 
 
-def timed_reads(b, port, tag, blocks):
-    b.emit("C", "hold_reads", ctx(port, tag))
+def timed_reads(b, port, tag, blocks, held=False):
+    if not held:
+        b.emit("C", "hold_reads", ctx(port, tag))
     b.open(port, b.read_spec(tag, [[64] * blocks], scatter=True), read_completes=False)
     b.model.read_timeout(port, tag)
 
@@ -1102,10 +1103,12 @@ def s15_timeout_late(b):
         b.emit("C", "wait_us", offset)
         for k in range(tries):
             port, tag = k % 2, 10 + round_ * tries + k
+            # the hold goes ahead of the mark, so that no request of the read is answered
+            b.emit("C", "hold_reads", ctx(port, tag))
             b.mark("C", "r%dt%d" % (round_, k))
             b.emit("C", "wait_us", tick / tries)
             b.wait_mark(b.port_actor(port), "r%dt%d" % (round_, k))
-            timed_reads(b, port, tag, blocks)
+            timed_reads(b, port, tag, blocks, held=True)
             b.read_timeouts.append((port, tag, READ_TIMEOUT[0], READ_TIMEOUT[1] + STATUS_PATH, 0))
             requests += blocks
             reads += 1
