@@ -189,16 +189,38 @@ receive edge clock is restarted on every port reset. The transmit edge clock
 is restarted only after power-up or after its PLL has lost lock, so that a
 receive-side fault does not stop the clock the peer receives.
 
-A reset request, a lost receive clock or a lost transmit lock during step 2
-sends the sequencer back to step 1 of the port reset, and STOP and RST then
-fall on the same core edge. The link reset stays asserted, so the domain is
-still in reset, and the receive edge clock is restarted again in full before
-the link is released. The transmit edge clock is restarted again only after a
-lost lock, because its restart flag was cleared when step 1 began. After a
-request or a lost receive clock its divider and ODDRX2F reset are released
-with STOP, and their order at the primitives rests on the routed delays and
-on the stop latency of ECLKSYNCB, for which we have no figure. This is in the
-known issues.
+A reset request, a lost receive clock or a lost transmit lock during a
+restart sends the sequencer back to step 1 of the port reset. We keep the
+restart's order at the pins in that case too:
+
+* RST is released on the first core edge of step 1, while STOP stays asserted
+  until step 1 ends 8 core cycles later. The divider and the gearboxes
+  therefore leave reset with their edge clock stopped, and RST and STOP never
+  fall on the same core edge.
+* The transmit restart flag is set at power-up and whenever the transmit PLL
+  is unlocked, and it is cleared only when the STOP release of a transmit
+  restart has run its full step. A transmit restart that was cut short,
+  including one cut short after STOP had already fallen, is run again in full
+  on the next pass. The receive edge clock is restarted on every pass anyway.
+
+The link reset stays asserted throughout, so the domains behind the edge
+clocks are in reset until the restart has completed. RST rises at least 8 core
+cycles after STOP, and STOP falls at least 8 core cycles after RST, on the
+normal path and after an interruption alike.
+
+An adapter reset (rst_core) is the exception. It clears both flops
+asynchronously, so STOP and RST fall together and their order at the pins
+rests on the routed delays. The sequencer leaves that reset with the transmit
+restart flag set, and both edge clocks are restarted in full before the link
+is released.
+
+``tb_clock_reset`` (``make test-io``) cuts a transmit restart of port A short
+in each of the four steps, once by a reset request, once by a stopped receive
+clock and once by a lost PLL L lock. It checks both gaps of 8 core cycles for
+every restart, at the STOP and RST pins of the primitive models for port A's
+transmitter and at the sequencer outputs for the other three edge clocks, and
+it checks that a port is ready again only after a completed restart. Port B's
+lock (PLL R) is not taken away there, because its loss is an adapter reset.
 
 Loss of lock
 ~~~~~~~~~~~~
@@ -280,8 +302,9 @@ edges after the toggle is seen, so its path must be shorter than two periods.
 A first stage whose input mixes two registers can capture a value that
 neither source ever held, which the single-register rule excludes.
 
-The sequencer launches each change of STOP and RST 9 core cycles after the
-one before (see the edge-clock restart above). The steps keep their order at
+The sequencer asserts RST 9 core cycles after STOP, and it launches every
+other change of STOP or RST at least 8 core cycles after the last change of
+the other signal (see the edge-clock restart above). The steps keep their order at
 the primitives if every path arrives well before the next change is
 launched, with time left for ECLKSYNCB to stop or restart the edge clock. We
 bound each sequenced path at one core period (11.11 ns, clock insertion of
@@ -597,8 +620,9 @@ Path                                            Edge clock             Seed 1 Se
 
 Every one is below its 11.11 ns bound with at least 8.29 ns to spare. On both
 seeds each transmit divider reset reaches its pin 0.24 to 0.91 ns before the
-STOP of the same edge clock, which is the order that the restart after an
-interrupted step 2 relies on.
+STOP of the same edge clock. The sequencer releases the two together only
+under an adapter reset, which is followed by a full restart (see the
+edge-clock restart above).
 
 The check still fails on this run, though no bound is broken, and one kind of
 path is not checked:

@@ -48,10 +48,6 @@ module port_reset_sequencer #(
         end else begin
             step <= step_done ? step : step + 1'b1;
 
-            // A lost tx PLL lock forces a tx edge-clock restart on the next pass.
-            if (!tx_pll_locked)
-                tx_restart_pending <= 1'b1;
-
             case (state)
                 CORE_RESET:
                     if (step_done) begin
@@ -68,7 +64,6 @@ module port_reset_sequencer #(
                         state <= CLOCK_STOP;
                         step <= '0;
                         tx_restart <= tx_restart_pending;
-                        tx_restart_pending <= 1'b0;
                     end
                 CLOCK_STOP:
                     if (step_done) begin
@@ -90,6 +85,7 @@ module port_reset_sequencer #(
                         state <= RELEASE_LINK;
                         step <= '0;
                         tx_restart <= 1'b0;
+                        tx_restart_pending <= 1'b0;
                     end
                 RELEASE_LINK:
                     if (rx_released && tx_released) begin
@@ -111,9 +107,23 @@ module port_reset_sequencer #(
                 state <= CORE_RESET;
                 step <= '0;
             end
+
+            // The restart flag is cleared only when CLOCK_START ends, so a tx
+            // restart cut short by any of the above is run again in full.
+            if (!tx_pll_locked)
+                tx_restart_pending <= 1'b1;
         end
 
     // OUTPUTS
+    // A restart cut short drops RST on the first CORE_RESET edge but keeps STOP
+    // until CORE_RESET ends, so the divider and gearboxes leave reset with the
+    // edge clock still stopped and never on the same edge as STOP.
+    logic restart_stop;
+    logic stop_hold;
+
+    assign restart_stop = (state == CLOCK_STOP || state == DIVIDER_RESET || state == DIVIDER_RELEASE);
+    assign stop_hold = (state == CORE_RESET) && !step_done;
+
     // Registered, because link_reset, the clock stop and the divider reset act
     // asynchronously in other domains and must not glitch. The link stays in
     // reset through CORE_RESET after power-up, and is held there only from
@@ -131,9 +141,9 @@ module port_reset_sequencer #(
             core_reset <= (state != RUN);
             link_reset <= (state == CORE_RESET) ? link_reset :
                           (state != RELEASE_LINK && state != RELEASE_CORE && state != RUN);
-            rx_eclk_stop <= (state == CLOCK_STOP || state == DIVIDER_RESET || state == DIVIDER_RELEASE);
+            rx_eclk_stop <= restart_stop || (stop_hold && rx_eclk_stop);
             rx_divider_reset <= (state == DIVIDER_RESET);
-            tx_eclk_stop <= tx_restart && (state == CLOCK_STOP || state == DIVIDER_RESET || state == DIVIDER_RELEASE);
+            tx_eclk_stop <= (tx_restart && restart_stop) || (stop_hold && tx_eclk_stop);
             tx_divider_reset <= tx_restart && (state == DIVIDER_RESET);
             ready <= (state == RUN);
         end
