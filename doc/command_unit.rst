@@ -310,7 +310,11 @@ With the context unit out of the way, a write's loop is set by the tracker. The 
 
 The tracker now accepts a control as soon as its control register is empty and carries it out before its next frame, in three cycles (see the block CRC units note, "Open and abort at the one-block rate"). ``tracker_open`` is then stalled 2.7 % of the window instead of 42.0 %, and ``small_io_writes`` takes 28.6 cycles an exchange instead of 33.0 (base c8337f6, seed 1, port A). The command unit is unchanged, and the close still sends ``tracker_abort`` for every write exchange, which costs the tracker three cycles. The loop is now set by the write stream's context read.
 
-The loop above still serialises the engine with the port's stream. With the mix of one-block reads and writes that fills both links (2.65 writes and 3.76 reads per us), it needs 2.65 x 22 + 3.76 x 12 = 103 cycles per us of 90, so the port falls behind its link in that corner. The engine itself would need 2.65 x 10 + 3.76 x 12 = 72 cycles per us if the port streams let a data frame's beats pass while only its context read waits for the verdicts ahead of it. That change belongs to the port streams and is listed as an open issue.
+The loop above still serialises the engine with the port's stream. With the mix of one-block reads and writes that fills both links (2.65 writes and 3.76 reads per us), it needs 2.65 x 22 + 3.76 x 12 = 103 cycles per us of 90, so the port falls behind its link in that corner. The engine itself would need 2.65 x 10 + 3.76 x 12 = 72 cycles per us if the port streams let a data frame's beats pass while only its context read waits for the verdicts ahead of it.
+
+We built that change in the port streams, with the stage keeping two context reads open, and took both out again. In the streams testbench's run 5, with each verdict held 10 cycles as the open takes it, 120 one-block writes took 15.3 cycles each against 29.3, but at the top level ``small_io_writes`` moved only from 30.1 to 29.6 cycles an exchange, because the context unit then held the write stream's reads, and ``r1_rate_128`` lost 13 % of its outbound rate at seed 1 (see the port streams note, One-block writes). The serialisation above therefore stays.
+
+In ``r1_rate_64`` (64-byte blocks on all four streams) the inbound link is held 40.7 % of the window on port A at base 4dc3e68 with the changes of this note (418.8 and 426.0 MB/s against 450, ``make test-top-profile TOP_PROFILE=r1_rate_64``, seed 1). For 23.0 % of the window a command beat waits at the dispatch for the parser, which holds the next block until the current block's verdict, and a data frame behind a block waits for that verdict too (``dispatch.cmd_verdict`` is held 36.0 %). The open is in ``RUN`` 43.5 % of the window and writes 68 list items a block. Its list writes wait for the context unit's list port 17.9 % of the window and for the lane 5.7 %, so on the unit's side the list port, not the walkers, is the larger wait. The walkers' loops evaluate 26 to 31 % of the window, and the write stream holds their segments 19.5 %. Letting the parser take the next block while the list of the current one is written would need a second descriptor buffer (two EBR). It was not tried.
 
 Lane choice
 ~~~~~~~~~~~
@@ -333,6 +337,17 @@ End events come from the tracker (``event``), the read stream (``read_done``, ``
 For a failure the engine then counts it, logs ``{status, ctx, command}``, and stops the exchange: ``tracker_abort`` for a write, ``read_stop`` for a read unless the read stream reported the failure itself. The read stream answers every stop with the sequence number of the exchange's last bulk frame, which goes into word 2 of the response, so the front end holds an aborted read's response behind its data as it does a good one's.
 
 The residual count is 0 for a good end. For a failure it is the exchange byte count (item 0) minus the bytes covered in order (item 1 for a write, item 4 bits [63:32] for a read), read through the context port. It is all ones when the exchange has no context or the read reports an error.
+
+Stale tracker events
+~~~~~~~~~~~~~~~~~~~~
+
+An event from the tracker that belongs to an earlier life of a tag must never reach the exchange that reopened it, because the end engine would take it as the new exchange's end. Such an event can exist when a commit of the context is running as the tracker accepts an abort (from a failure, a close or an undo). The tracker makes no event of the context valid after the acceptance, but one can already be in its output register, and one can wait in the unit's own input register while the end engine is busy. In the cycle ``tracker_abort`` is accepted the unit therefore:
+
+- clears its input register if it holds an event of the aborted tag;
+- drops an event of the aborted tag that it takes from the tracker in that cycle;
+- marks an event of the aborted tag that the tracker offers but the unit does not take, and drops it when it is taken.
+
+Every event dropped this way would have been ignored by the end engine at the time of the abort, since its exchange had already ended or was never recorded. Without the drop, such an event waiting in the input register while the end engine was held up was taken as the end of the reopened exchange (the testbench case below).
 
 Exchange timeout
 ~~~~~~~~~~~~~~~~
@@ -496,12 +511,14 @@ The two new EBRs hold the first chunk numbers. The open engine's new state, the 
 
 With the gates on the undo's drop and abort requests (see Open ahead of the verdict), on base a3c0eca, the unit packs into 4,134 TRELLIS_COMB (4,139 at the base), 1,809 TRELLIS_FF, 86 TRELLIS_RAMW and 9 DP16KD, and reaches 122.8 MHz on seed 1 and 118.98 MHz on seed 2, against 125.68 and 121.88 MHz for the base. On both seeds the worst path runs from the table arbiter's scan and close requests through the end engine's grant into the response queue's write pointer enable, 76 % routing, and does not pass through the new gates.
 
+With the drop of stale tracker events (see Stale tracker events), on base 4dc3e68, the unit packs into 4,197 TRELLIS_COMB, 1,821 TRELLIS_FF, 86 TRELLIS_RAMW and 9 DP16KD, against 4,164 and 1,809 for the base, and reaches 113.87 MHz on seed 1 and 120.8 MHz on seed 2. The base, synthesized and placed again with the same tools, reaches 123.26 and 125.52 MHz. On both seeds the worst path is again the table arbiter's scan request through the record table's write decision and the response queue's read address into the queue's write pointer or the record table's write data, with no cell of the new logic on it. A first version of the drop, which also looked at the cycle after the acceptance, reached 123.3 and 116.0 MHz. The figures of this unit move by up to 10 MHz with a change of a few cells, so the change is placement on that path and not a path of its own.
+
 Tests
 -----
 
 ``make -f mk/cmd.mk test-cmd`` lints the unit, builds the Verilator testbench ``tests/cmd/tb_command_unit.sv`` and runs it. The neighbours are behavioural models with random stalls: the context unit (contexts, SRAM items, pool with double-free check), the walker port (lane fills checked through the SEC-DED decoder), the tracker, the read stream, the link's priority channel (acknowledgements in order, 32 outstanding) and the back-end's status input. The testbench checks every response and status record field against its own expectation, the SRAM list and index items and the lane fills item by item, the context items, and after each test that every context is closed and every chunk is back in the pool. At each verdict it checks that the context write, every list write and lane fill, and the tracker open of the block had already been accepted. The models fail on an open of a context or tracker entry that is already open, and on a lane fill of a context whose old list was not dropped.
 
-The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates, the second one with no stalls on the neighbours during the release; and a second port reset while most of 200 exchanges of the first are still waiting for their release. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
+The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; a tracker event of a write ended by an abort request, taken while the end engine waits 1,500 cycles for a read's stop answer, during which the write is acknowledged, closed and its tag opened again (the new exchange must end only on its own event); read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates, the second one with no stalls on the neighbours during the release; and a second port reset while most of 200 exchanges of the first are still waiting for their release. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
 
 ``test-cmd-plant`` runs the testbench with a corrupted command byte count that it still expects to succeed, and passes only if the run fails on that response. ``test-cmd-guards`` (about 10 minutes, not part of ``test-cmd``) removes each guard of the open engine in turn from a copy of the unit, as listed in ``tests/cmd/guards.tsv``, and passes only if the testbench then fails with the message of the guard's hazard.
 

@@ -128,7 +128,9 @@ Fragments are held in 16 slots, and slot ``n mod 16`` belongs to the ``n``-th go
 Open, abort and reset
 ~~~~~~~~~~~~~~~~~~~~~
 
-``open`` and ``abort`` are served between frames. A control is taken into its input register whenever that register is empty, and the transfer is its acknowledgement. The sequencer serves a held control in ``IDLE`` before it takes the next frame. A commit that is already running when the control is accepted finishes first, and may still send an event for the context after the acknowledgement, as its event could before through the event queue. Every frame committed later sees the control applied, which covers every frame whose verdict follows the acknowledgement. The next control is not taken until the held one has been carried out, so controls are applied in the order they were accepted. ``IDLE`` reads the exchange entry, and ``CONTROL_TAKE`` writes it two cycles later, so a control keeps the sequencer for three cycles. Both free the exchange's fragments. Each exchange entry and each record carry a 4-bit epoch. Abort only closes the entry, and its records go stale: a record search counts a way whose context is not open, or whose epoch is old, as free. Open starts a new epoch with mark 0, and scans the 64 rows of tags (66 cycles) only when the epoch wraps on a context that may still hold records, once in 16 opens of a context that failed or was aborted. The scan clears every valid way of that context, and ``CONTROL_WRITE`` then writes the entry.
+``open`` and ``abort`` are served between frames. A control is taken into its input register whenever that register is empty, and the transfer is its acknowledgement. The sequencer serves a held control in ``IDLE`` before it takes the next frame. A commit that is already running when the control is accepted finishes first. Every frame committed later sees the control applied, which covers every frame whose verdict follows the acknowledgement.
+
+No event of a context leaves the tracker after its abort has been accepted, because the command unit may reopen the tag as soon as the abort is accepted, and an event of the old life would then end the new exchange. While an abort is held, the running commit pushes no event for its context (neither its own nor a ``GAP`` of an expiring fragment), and events of that context already in the event queue are marked and leave without ``event_valid``. The head that would move into the output register in the cycle of the acceptance is compared with the control inputs themselves, the one use of those inputs before their register. An event already in the output register when the abort is accepted has been offered and is not withdrawn. The command unit drops that one itself (see the command unit note, Stale tracker events). The next control is not taken until the held one has been carried out, so controls are applied in the order they were accepted. ``IDLE`` reads the exchange entry, and ``CONTROL_TAKE`` writes it two cycles later, so a control keeps the sequencer for three cycles. Both free the exchange's fragments. Each exchange entry and each record carry a 4-bit epoch. Abort only closes the entry, and its records go stale: a record search counts a way whose context is not open, or whose epoch is old, as free. Open starts a new epoch with mark 0, and scans the 64 rows of tags (66 cycles) only when the epoch wraps on a context that may still hold records, once in 16 opens of a context that failed or was aborted. The scan clears every valid way of that context, and ``CONTROL_WRITE`` then writes the entry.
 
 ``rst`` and ``port_rst`` act alike, except that ``port_rst`` takes effect one cycle after it is asserted and ends one cycle after it is released, because it is registered. Either one drops the staged frames, the frame in progress, the input registers, the beat register, the queued commits and events, and the fragments. From the second cycle of the reset until the tables are clear every input ready and every output valid is low. After the reset ends the tracker clears the exchange table and the record valid bits in 2,048 cycles. A frame begin offered from the first cycle after ``port_rst`` is released is taken in cycle 2,051. Every exchange is closed afterwards, so the command unit must open an exchange again before its frames are accepted. A frame of an exchange that was not opened again is committed with ``accepted`` low.
 
@@ -364,6 +366,26 @@ The control changes of the one-block rate section were measured against base c83
 
 The base figures are those of the table above, because the tracker RTL did not change between that table's changes and c8337f6.
 
+The drop of an aborted context's events (see Open, abort and reset) was measured against base 4dc3e68 with the same flow. The base figures are those of the control changes in the table above, because that tracker RTL is the one of 4dc3e68, and the base was not placed again.
+
+.. list-table:: Write tracker, base 4dc3e68 and with the event drop
+   :header-rows: 1
+
+   * - Figure
+     - Base 4dc3e68
+     - With the event drop
+   * - ``TRELLIS_COMB``, ``TRELLIS_FF``, ``TRELLIS_RAMW``, ``DP16KD``
+     - 5,727, 2,613, 48, 15
+     - 5,896, 2,665, 48, 15
+   * - fmax, seeds 1 and 2 (MHz)
+     - 128.8 and 129.1
+     - 125.4 and 121.6
+   * - fmax in the registered shell, seeds 1 and 2 (MHz)
+     - 122.1 and 132.8
+     - 134.6 and 127.4
+
+On both seeds the worst path runs from the tag rows' EBR output into ``way_context``, the path that was the worst on seed 2 before, and has no cell of the new logic on it. A version that read the contexts of the event queue in place, without the copy of 48 flip-flops, forced the queue out of LUT RAM and took 5,884 logic cells and 2,796 flip-flops.
+
 A first version with only the control changes took 5,754 logic cells and reached 117.4 and 118.1 MHz. On both seeds its worst path ran from the sum table through the compares in ``RECORD_DECIDE``, five LUT levels behind the EBR (8.52 ns on seed 1), the path that was already the worst on seed 2 at the base. ``RECORD_DECIDE`` now registers the word-count compare and the syndrome compare in two 16-bit halves, and ``update_complete`` and ``update_good`` are formed from those flags in ``RECORD_WRITE``, without a cycle more. The worst paths are now a fragment compare into the exchange check on seed 1 (7.77 ns) and the tag row into ``way_context`` on seed 2 (7.74 ns).
 
 Hold time is not reported by the out-of-context flow.
@@ -421,11 +443,12 @@ Verification
 
 - Python model: bitwise CRC-32C against the check value 0xE3069283, and the merge of random splits in random order against the in-order CRC (300 blocks, one in five with a bad trailer).
 - Package testbench: the check value, the residue and pre-image constants, the flattened steps against the bit-serial ones, the digit-serial product against the serial multiply, and the advance unit against repeated zero-word steps up to 16,384 words, including 255 to 257 words and multiples of 256, where the high digit's pass starts.
-- Tracker testbench: eighteen generated cases are run against a Python reference model, which judges blocks by their real CRC. The cases are random interleaved exchanges in a shuffled window with bad verdicts, 64 KB blocks, trailer first, a 4 KB block in two reversed frames with its trailer in a third, one- to seven-word frames (segments of one block in consecutive cycles), bad verdicts over partial blocks, bad block CRC, overlap, gap at the 16th frame and a fill in time, the gap's command index, count mismatch, record exhaustion, abort with re-open, a port reset in mid-traffic, the status budget's long last frame, the three rate cases and stale records. Inputs and outputs are stalled at random, except in the consecutive-cycle and rate cases.
+- Tracker testbench: nineteen generated cases are run against a Python reference model, which judges blocks by their real CRC. The cases are random interleaved exchanges in a shuffled window with bad verdicts, 64 KB blocks, trailer first, a 4 KB block in two reversed frames with its trailer in a third, one- to seven-word frames (segments of one block in consecutive cycles), bad verdicts over partial blocks, bad block CRC, overlap, gap at the 16th frame and a fill in time, the gap's command index, count mismatch, record exhaustion, abort with re-open, a port reset in mid-traffic, the status budget's long last frame, the three rate cases, stale records and an abort during a commit. Inputs and outputs are stalled at random, except in the consecutive-cycle and rate cases.
 - Gap command case: four exchanges of blocks in commands 4, 4, 5 and 6 get a hole at a command boundary, at a block boundary inside command 4, at the trailer of command 4's last block, and at a command boundary reached by merging a held fragment. The events must name commands 5, 4, 4 and 5. The tracker of the base commit 0c6d0d1 fails this case (it names command 4 twice where 5 is expected), and so does the ``gap`` case, whose hole also starts at a command boundary. Every commit and event is compared in order, and the judged-block totals at the end. Simulation assertions in the RTL check the registered fragment match, that at most one fragment starts at the mark, that a key is live in at most one way, and that an advanced entry is never merged and never written together with another entry. They are armed when the reset is first released.
 - Port reset case: records and a fragment are held, three frames are staged without verdicts and a fourth is cut after two beats when ``port_rst`` is asserted for five cycles. From its second cycle every ready and valid must be low. A frame begin and an open are offered from the first cycle after the release, and the frame must be taken when the table clearing ends. The same blocks then come in again with new data, and a frame of an exchange that was open before the reset must be ignored.
 - Stale record case: eight exchanges hold records in all ways of one set. Two are aborted and one is aborted and opened again, so three further exchanges must find those ways through the slow search, and a fourth fails with ``RESOURCE``. Then a context is opened and aborted sixteen times with a record left from its first life, so that the epoch comes round again and the scan must clear the record. All blocks are completed afterwards. The rate and random cases never reach the slow search, which is why this case exists.
+- Abort during a commit case: the abort of an exchange is offered once the commit of its last frame has read the exchange entry, and must be accepted before that commit finishes. The commit completes the exchange, but its complete event must not follow, and the tag then opens again and completes normally. The tracker of base 4dc3e68 fails this case with the complete event of the aborted life.
 - Planted faults: the random case with one trailer bit flipped and the expected results unchanged must fail, the port reset case must fail on a copy of the tracker whose table clearing leaves the record valid bits set, and the stale record case must fail on a copy whose slow search never finds a free way.
 - Read testbench: 64 interleaved slots in 1,024-byte frames, every trailer compared in order.
 
-The testbenches do not cover a reset asserted while a commit is in progress or while the output queues hold entries, and no formal proof was run. The tracker testbench offers a control only when every earlier verdict has been committed, so a control accepted during a frame commit is exercised only by the top-level scenarios (``small_io_writes``, ``r2_abort_reuse``, the ``gap_`` and ``reset_port_`` scenarios and ``r11_clock_loss_2048``). The tracker testbench drives ``seg_command_end`` from its own model of the walker's rule. The walker's output and the write stream's pass-through are tested in their own units, and the whole path only by the top-level ``gap_frames`` scenario. Icarus compiles both units, but their testbenches are run in Verilator only.
+The testbenches do not cover a reset asserted while a commit is in progress or while the output queues hold entries, and no formal proof was run. Apart from the abort during a commit case, the tracker testbench offers a control only when every earlier verdict has been committed, so a control accepted during a frame commit is otherwise exercised only by the top-level scenarios (``small_io_writes``, ``r2_abort_reuse``, the ``gap_`` and ``reset_port_`` scenarios and ``r11_clock_loss_2048``). The tracker testbench drives ``seg_command_end`` from its own model of the walker's rule. The walker's output and the write stream's pass-through are tested in their own units, and the whole path only by the top-level ``gap_frames`` scenario. Icarus compiles both units, but their testbenches are run in Verilator only.

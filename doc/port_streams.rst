@@ -113,14 +113,28 @@ Item 1 holds the hint (descriptor and its stream offset in words, 24 bits, enoug
 1. Hold. The entry is taken at the head of the commit queue with its link verdict, its staging verdict is sent, and its matches against the commit history are registered.
 2. Base. The base is selected from the matches. The history cannot move in the meantime, because only the held commit can shift it.
 3. Check. The 32-bit compares of the frame's offset and end with the base are registered. A frame that starts at or below the base and ends beyond it joins the count, and one that starts beyond it is ahead.
-4. Absorb, only when a good frame joins and the fragment table holds a candidate of the exchange. Each probe takes three cycles: the highest pending slot is chosen, its entry is read into a register, and then compared. A fragment that starts exactly at the count extends the count to its end and is freed, and the search starts again over the remaining candidates.
+4. Absorb, only when a good frame joins and the fragment table holds a candidate of the exchange. Each probe takes three cycles. The low 15 bits of every pending candidate's start are compared with the count at once and the hits are registered, the first hit's entry is read into a register, and then its exchange and whole start are compared. A fragment that starts exactly at the count extends the count to its end and is freed. A hit of another exchange leaves the candidates. A pass without a hit ends the phase.
 5. Fire. The tracker verdict, the events and the item 1 write go out. A good frame that is ahead is stored as a fragment. A mapped frame fires only after its staging verdict has left.
 
 A context read can go out in every phase but the last, in which the commit may write item 1 on the same port. The next frame's first staging beat waits only for the staging verdict, which is valid two cycles after the cutter hands the frame to the commit queue, so the coverage phases, the fragment search and a busy context port no longer add to the frame rate (see Line rate).
 
-The fragment table has 16 slots, and slot ``n mod 16`` belongs to the ``n``-th good frame of the port, as in the write tracker. A good frame that stores no fragment frees its slot, so a fragment lives for 16 good frames at most. The entries (tag, generation, start and end in bytes, 64 bits) are in distributed RAM. Only the valid bits and the low four tag bits, which select the candidates, are in flip-flops. Fragments and the commit history carry the context's generation, so the frames of a reopened exchange never meet the state of the previous one.
+The fragment table has 16 slots, and slot ``n mod 16`` belongs to the ``n``-th good frame of the port, as in the write tracker. A good frame that stores no fragment frees its slot, so a fragment lives for 16 good frames at most. The entries (tag, generation, start and end in bytes, 64 bits) are in distributed RAM. The valid bits, the low four tag bits, which select the candidates, and the low 15 bits of each start are in flip-flops. The fragments of one exchange lie within the arrival window of 16 frames of at most 2,048 bytes, less than 2^15 bytes beyond the count, so those bits tell them apart. A fragment of the same exchange whose low bits match but whose start does not (possible only when a peer breaks the window) is set aside until the count moves. Fragments and the commit history carry the context's generation, so the frames of a reopened exchange never meet the state of the previous one.
 
-The probes cost nothing while frames arrive in order. For a frame that closes a hole, the search takes three cycles a candidate and a pass for each fragment absorbed. With the 16 slots spread over the exchanges by four tag bits this is usually a few passes over a few candidates. Slots are probed from the highest down, so that a window that arrived reversed finds its next fragment first, unless the slot numbers wrap within it. The worst case, 15 fragments of one exchange absorbed in the least favourable order, is 15 passes over 15 to 1 candidates, about 370 cycles (4.1 us), during which no commit leaves. No testbench run measured it.
+The search costs nothing while frames arrive in order. For a frame that closes a hole it takes three cycles for each fragment absorbed or hit by another exchange and two for the last pass, whatever the arrival order. While the peer keeps to the window every slot is probed at most once, so 15 fragments of one exchange take at most 47 cycles (0.52 us). No commit leaves meanwhile.
+
+Before this change each probe took three cycles for one candidate, read from distributed RAM, slots were probed from the highest down and the search started again after every hit. Frames 2 to 16 of an exchange arriving in offset order, followed by frame 1, is the least favourable order for it, 15 passes over 15 to 1 candidates. Rate run 4 of the streams testbench builds that case (16 frames of 16 bytes, the last one 32, arriving as the only traffic after the reset, so that the fragments fill slots 0 to 14). It sends frame 1 once the other 15 have their verdicts and measures the time from its last beat to its tracker verdict:
+
+.. list-table:: Rate run 4, frame 1 closing the hole behind 15 fragments
+   :header-rows: 1
+
+   * - Version
+     - Last beat to tracker verdict
+   * - base 4dc3e68 (three-cycle probes)
+     - 384 cycles (4.27 us)
+   * - with the compare of the low start bits
+     - 70 cycles (0.78 us)
+
+The run fails above 75 cycles. The 70 cycles are the frame's own path through the stage, the walker model, the cutter and the commit (about 21) and the search (49, from the hold to the fire). A version that kept every start, tag and generation in flip-flops and compared them whole took two cycles a fragment (58 cycles in the run with the two-read context stage that was taken out, against 73 for this search there), but it cost about 610 LUT4 and 520 flip-flops per port against about 340 and 290 for this one (write stream synthesized alone). The specification's status budget has no line for this search, nor for the tracker's own merge of the same fragments (two cycles each, see the block CRC units note). For a 2,048-byte last frame that closes a hole behind 15 fragments the two add 0.52 and 0.33 us to the 3.81 us of the budget's case, 4.66 us in all, so that case still misses 4 us (listed in the README).
 
 Queue depths
 ~~~~~~~~~~~~
@@ -213,6 +227,8 @@ The testbench's rate runs measured these figures, with every neighbour ready and
      - 5.50 bytes a cycle, source-limited
      - 6.45 bytes a cycle
 
+Two more runs check the write side alone. Run 4 is the fragment search's least favourable order (see Verdict path) and fails when the frame that closes the hole takes more than 75 cycles from its last beat to its tracker verdict. Run 5 sends 120 one-block writes, each a 40-byte command block and a 92-byte data frame, with the command model holding each verdict 10 cycles and the context model opening each exchange only when its verdict is taken. It fails on a context read of an exchange whose verdict has not been taken, and when the writes take more than 23.4 cycles each. Run 5 fails on this tree (29.3 cycles a write, see One-block writes) and is therefore not part of ``test-stream``. ``+plant=8`` makes the context model open each exchange 30 cycles after its verdict, and ``test-stream`` requires that run to fail with the message of the early context read.
+
 The write stream keeps up with 160-byte frames, whose payload the link delivers at 3.48 Gb/s. At 31359d0 it moved 6.61 and 5.02 bytes a cycle in runs 1 and 2. The read stream fails a rate run below 5.6 bytes a cycle in run 1 and below 5.0 (3.6 Gb/s) in run 2. With scattered 64-byte blocks a slot gathers 15 blocks, one request each, and 16 requests cover the 2 us answer at the link's rate, well within the 32 entries. At base commit 8e6cf3b each scattered block was a read of its own into one of four slots, and run 2 reached 3.51 bytes a cycle with the 40-cycle answer the testbench then used. The walker model answers ``next`` after ``+next_latency`` cycles (12 unless given) in the rate runs, close to the top level's round trip. With that model, f06d0e1 (one lookup at a time) moved 4.07, 3.96 and 4.07 bytes a cycle in runs 1 to 3. With the 3-cycle answer the testbench used before, it moved 6.40, 6.39 and 6.40, and the prefetch 6.46, 6.44 and 6.46.
 
 Short frames
@@ -292,6 +308,31 @@ In ``small_io_writes`` at 31359d0 an exchange completed every 33.5 cycles. The p
 The write stream's share is its context stage, which keeps one read open at a time. It was in the read state 70.6 % of the time, 24 cycles a frame, so with every other unit ready it would still allow only about 27 cycles an exchange against 23.4. The staging wait was below one cycle a frame, and the cutter waits about 12 cycles a frame for the walker's first segment, which is latency, not rate. The responses leave 16 to 20 us after their last byte because the exchanges queue at the rate the open allows. The write stream's own share of that time, from a frame's last beat to its verdicts, is the 13 cycles of the Status budget. In ``small_io_rate`` the open waits for the read stream as well (``dispatch.cmd_verdict`` stalled 64 %), and the write stream's context stage is idle about half of the time.
 
 We tried a context stage with two reads open, which takes the second read's tag from a copy of the header queue's tag field. It passed the streams testbench and ``smoke_mixed``, but did not change ``small_io_writes`` (2.70 and 2.68 M/s), because the context unit then held its requests 58 % of the time. It was taken out again. The context unit keeps a read response in its one response register until the client takes it and decides no read hit meanwhile, so a second response that waited for the stage's decision register would hold up every client of both ports. A second read needs a response buffer of its own in the stage (about 90 flip-flops), and it pays only once the context unit takes requests faster.
+
+We then built both changes that this section and the command unit note name, and took them out again:
+
+- The dispatch let a data frame's beats pass the command blocks ahead of it and held only its context read. It stamped each data frame with the number of command blocks that had left on ``cmd_rx`` ahead of it, and cleared the frame for its read once that many command verdicts had been taken (a 16-entry stamp queue and two 6-bit counters).
+- The context stage kept two reads open, with the 89-bit response buffer and a copy of the header queue's tags.
+
+In the streams testbench's run 5 the two changes took 15.3 cycles a write, against 29.3 without them. At the top level they did not help. Port A's profile of ``small_io_writes`` (seed 1) went from 30.1 to 29.6 cycles an exchange (3.04 and 3.01 M/s), because the data frames then queued in the write stream instead of the dispatch while the context unit held the stage's requests 44.7 % of the window instead of 18.2 % (its miss engine busy 31 %, a third of it writing back victims). They also cost ``r1_rate_128`` its outbound rate at seed 1:
+
+.. list-table:: ``r1_rate_128``, outbound per port (FIGURE lines, ports A and B)
+   :header-rows: 1
+
+   * - Version
+     - Seed 1
+     - Seed 2
+   * - base 4dc3e68
+     - 465.9 and 468.1 MB/s
+     - 458.1 and 458.1 MB/s
+   * - context stage only
+     - 444.1 and 442.0 MB/s
+     - not run
+   * - dispatch and context stage
+     - 408.2 and 409.7 MB/s
+     - 452.2 and 450.7 MB/s
+
+Limiting the stage to one read open gave the same 408.2 and 409.7 MB/s, so the loss comes from when the write side moves, not from the second read itself. We did not find the mechanism before taking both changes out. The one-block write rate stays with the context unit and the stage's single read.
 
 Status budget
 -------------
@@ -494,6 +535,61 @@ On seed 1 the worst path runs from the held descriptor's length through the adde
 
 At the top level ``read_scattered_64`` moved 446.5 MB/s per port against 450, from 313 MB/s at f06d0e1 (``make test-top-profile TOP_PROFILE=read_scattered_64``, seed 1). Port A's profile shows the walker's ``next`` at one transfer every 10.1 cycles and the scheduler waiting for a free slot 23 % of the time. The read sender is the limit now: it spends 60.3 % of the window on data and 29.6 % waiting for trailers, about four cycles a block for the round trip through the CRC port's buffer, the read CRC's stage and its trailer hold. A 64-byte block takes 12.7 cycles against the 12.6 that 450 MB/s needs. Two, three and four lookups ahead gave the same 446.5 MB/s in a version without the registered merge decision.
 
+Fragment search
+~~~~~~~~~~~~~~~
+
+The fragment search of this note, and on the way the dispatch and context stage changes that were taken out again (see One-block writes), were measured against base 4dc3e68, which was synthesized and placed again for this table with the same tools (``make -f mk/stream.mk time-stream``, ``SEED=1`` and ``2``, cells from the synthesis log).
+
+.. list-table:: ``port_streams``, one port
+   :header-rows: 1
+
+   * - Run
+     - LUT4
+     - TRELLIS_FF
+     - TRELLIS_DPR16X4
+     - CCU2C
+     - Seed 1
+     - Seed 2
+   * - 4dc3e68
+     - 6,510
+     - 4,839
+     - 195
+     - 489
+     - 112.1 MHz
+     - 115.5 MHz
+   * - dispatch and context stage changes (taken out)
+     - 6,579
+     - 4,980
+     - 200
+     - 507
+     - 110.4 MHz
+     - 110.9 MHz
+   * - the same with the whole-start compare (not kept)
+     - 7,251
+     - 5,487
+     - 191
+     - 507
+     - 109.1 MHz
+     - 111.7 MHz
+   * - the same with the low-bit compare
+     - 6,861
+     - 5,253
+     - 200
+     - 511
+     - 107.3 MHz
+     - 104.6 MHz
+   * - the low-bit compare alone (this tree)
+     - 6,797
+     - 5,112
+     - 195
+     - 496
+     - 107.6 MHz
+     - 108.1 MHz
+
+In every run after the base the worst path lies in the read stream, which these changes do not touch: the read scheduler's allocation and pick of an exchange entry, or an entry's count through the piece adder into the context response register's enable. The figures move by several MHz with any change of the write side, because the read stream's paths are long and depend on where the placer puts its neighbours, so the drop is placement and not a path of the new logic. The write stream timed alone (``STREAM_TOP=write_stream``) reached 125.7 and 123.4 MHz with the dispatch and context stage changes and the low-bit compare, and was not timed alone in its final form. Two paths of the dispatch and context stage changes limited intermediate runs and were changed before those changes were taken out: the beat decision into the stamp queue's write pointer (103.4 MHz) and into the tag copy's write pointer in the write stream (97.1 MHz, 2.5 ns of routing across the unit), both by registering the push.
+
+After packing (``make -f mk/stream.mk pack-stream``) the unit takes 9,401 TRELLIS_COMB, 5,112 TRELLIS_FF, 195 TRELLIS_RAMW and 7 DP16KD, against 9,092, 4,839, 195 and 7 at the base, so the fragment search costs the two ports about 620 logic cells and 550 flip-flops. Nothing in the unit was found to offset them.
+
 History
 ~~~~~~~
 
@@ -635,18 +731,20 @@ For the changes of the Short frames section the streams testbench was run as ``m
 
 For the descriptor prefetch and the per-entry command (base f06d0e1 with the changes of the Descriptor prefetch section) we ran ``make -f mk/stream.mk test-stream``, which passes, ``make lint``, ``make test-top-smoke`` and the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error``, ``read_abort_names_frame``, ``s7_reads_behind_stop`` and ``reads_out_of_order_4k``, which pass, and the profile of ``read_scattered_64``, which misses 450 MB/s (see Descriptor prefetch results). The new check of the ``GAP`` command failed on the read stream of f06d0e1 (``ctx 116``, command 0 named, command 1 covered) before it was fixed. Icarus 13 compiles the read stream with warnings only. The full and long top-level runs were not made.
 
+For the fragment search (base 4dc3e68) we ran ``make -f mk/stream.mk test-stream``, which passes with the new run 4 and the planted fault 8, ``make lint``, ``make test-top-smoke``, ``make test-top-xcheck``, every scenario of the full list at seed 1, which pass, and every rate run of ``make test-top-long`` at seed 1, one at a time, which give the figures of the README (``r1_rate_128`` and ``rate_4k_contiguous`` met, the others missing as listed there). Run 4 fails on the search of the base (384 cycles against 75). The runs with the dispatch and context stage changes, which were taken out, are in One-block writes. The top level was not run on other seeds except ``r1_rate_128`` at seed 2.
+
 The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level in ``make test-top-smoke`` (``smoke_mixed`` passes at base commit 8e6cf3b with the changes described here) and in the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error`` and ``read_abort_names_frame``, which pass, and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
 
 Open points
 -----------
 
 - The command unit's open writes item 0 only. Item 1 must be cleared with it (item mask ``0x03``, item 1 zero) for a reopened context to start from no coverage. The write stream's own history and fragments carry the generation and are safe, and the testbench's context model clears item 1 at the open.
-- The fragment search can hold the commit for up to about 370 cycles in the worst arrival order, which would use most of the status budget's margin. A search over the candidates in one cycle would need the starts in flip-flops.
+- The fragment search holds the commit for up to 47 cycles (three a probe), and the status budget has no line for it. A compare of whole starts in flip-flops would take two cycles a fragment at about 270 LUT4 and 230 flip-flops more per port.
 - The write side did not come down in area (see Timing, Write side). The boundary buffers, the fragment table and the timing registers outweigh what the moves into RAM saved.
 - The reopen run checks the generation rule only through the final count of each exchange.
 - A command verdict is taken only into an empty ``cmd_verdict`` register, so two command verdicts leave at least two cycles apart.
 - A read that times out fails its exchange with ``GAP`` naming the command of the first block of its slot, which is the command of the first block the timed-out request covers only when that request is the slot's first.
 - The testbench's walker answers in 3 cycles. The read scheduler still waits for each descriptor, so at the top level, with about 12 cycles a walker round trip, the request rate for scattered blocks has not been measured.
 - The unit does not close at the 120 MHz target because of the read stream (see Timing, Read side). The write stream closes at 120 MHz on its own with little margin (120.7 and 121.9 MHz on seeds 1 and 2, see Timing), and has not been timed inside the top level, where the ports have real drivers.
-- ``r6_short_reversed`` misses 391.3 MB/s because its command blocks share the link with the data frames (see Short frames), and ``small_io_writes`` and ``small_io_rate`` are set by the open, the tracker's control port and the context unit (see One-block writes).
+- ``r6_short_reversed`` misses 391.3 MB/s because its command blocks share the link with the data frames (see Short frames), and ``small_io_writes`` and ``small_io_rate`` are set by the open, the context unit and the stage's single context read (see One-block writes, which also records the dispatch and stage changes that were tried and taken out).
 - One port's unit takes about 6,300 LUT4 and 5,000 flip-flops. The requirements' unit table has no line for the port streams, so the two copies are not in the 48,000-LUT estimate.

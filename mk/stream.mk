@@ -25,7 +25,7 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb
 	$(STREAM_BUILD)/obj/tb +seed=101 +reset_test=1
 	$(STREAM_BUILD)/obj/tb +seed=102 +reset_test=1 +reset_at=3000 +reset_on_read=1
 	$(STREAM_BUILD)/obj/tb +seed=1 +reopen_test=1
-	for rate in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=1 +rate=$$rate || exit 1; done
+	for rate in 1 2 3 4; do $(STREAM_BUILD)/obj/tb +seed=1 +rate=$$rate || exit 1; done
 	! $(STREAM_BUILD)/obj/tb +seed=1 +plant=1 > $(STREAM_BUILD)/plant.log 2>&1
 	grep -q "ERROR .*word .* is .*, expected" $(STREAM_BUILD)/plant.log
 	! $(STREAM_BUILD)/obj/tb +seed=1 +plant=2 > $(STREAM_BUILD)/plant_command_end.log 2>&1
@@ -42,7 +42,9 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb
 	grep -q "ERROR .*read_fail status" $(STREAM_BUILD)/plant_quarantine.log
 	! $(STREAM_BUILD)/obj/tb +seed=1 +plant=7 > $(STREAM_BUILD)/plant_gap_command.log 2>&1
 	grep -q "ERROR .*read_fail command .*, its timed-out request covers command" $(STREAM_BUILD)/plant_gap_command.log
-	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine and gap command errors caught"
+	! $(STREAM_BUILD)/obj/tb +seed=1 +rate=5 +plant=8 > $(STREAM_BUILD)/plant_open_order.log 2>&1
+	grep -q "ERROR .*context read of ctx .* before its command block's verdict" $(STREAM_BUILD)/plant_open_order.log
+	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine, gap command and open order errors caught"
 
 time-stream: $(STREAM_BUILD)/$(STREAM_TOP).json
 	rm -f $(STREAM_BUILD)/$(STREAM_TOP)_report_$(SEED).json

@@ -1359,6 +1359,36 @@ module command_unit
   logic [11:0] done_seq, fail_seq;
   logic        fail_seq_valid;
 
+  // STALE TRACKER EVENTS
+  // An event of a context whose tracker entry is aborted belongs to the life
+  // that ended, and must never reach a reopened tag. The tracker makes none of
+  // them valid after it accepts the abort, but one can sit in its output
+  // register or in this unit's input register at the acceptance. Both are
+  // dropped: the offered one when it is taken, the held one at once.
+  logic        abort_accepted;
+  logic        stale_valid;
+  logic [10:0] stale_tag;
+  logic        event_offered_stale, event_held_stale, event_stale;
+
+  assign abort_accepted      = tracker_abort_valid && tracker_abort_ready;
+  assign event_offered_stale = abort_accepted && event_ctx[10:0] == tracker_abort_ctx[10:0];
+  assign event_held_stale    = abort_accepted && event_tag == tracker_abort_ctx[10:0];
+  assign event_stale         = event_offered_stale || (stale_valid && event_ctx[10:0] == stale_tag);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      stale_valid <= 1'b0;
+    else if (port_reset)
+      stale_valid <= 1'b0;
+    else if (event_valid && event_ready)
+      stale_valid <= 1'b0;
+    else if (event_valid && event_offered_stale)
+      stale_valid <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (!(event_valid && event_ready) && event_valid && event_offered_stale)
+      stale_tag <= event_ctx[10:0];
+
   assign any_held          = event_held || done_held || fail_held || stream_held;
   assign event_ready       = accepting && !any_held;
   assign read_done_ready   = accepting && !any_held;
@@ -1378,8 +1408,8 @@ module command_unit
       stream_held <= 1'b0;
     end else begin
       if (event_valid && event_ready)
-        event_held <= 1'b1;
-      else if (event_taken)
+        event_held <= !event_stale;
+      else if (event_taken || event_held_stale)
         event_held <= 1'b0;
       if (read_done_valid && read_done_ready)
         done_held <= 1'b1;

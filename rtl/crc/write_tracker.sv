@@ -760,6 +760,14 @@ module write_tracker
   logic        output_room;
   assign output_room = event_count <= 3'(EVENTS - 2) && commit_count < 2'(COMMITS);
 
+  // An abort accepted while a commit of its context runs is served after that
+  // commit. No event of the context may leave after the acceptance, because
+  // the command unit can reopen the tag as soon as the abort is accepted, so
+  // the commit's event is not pushed and queued ones are dropped.
+  function automatic logic aborting(input logic [11:0] ctx);
+    return control_held && !control_is_open && control_target == ctx;
+  endfunction
+
   // fragment searches
   logic [15:0] fragment_overlap;
   logic [15:0] fragment_next;
@@ -1014,7 +1022,7 @@ module write_tracker
       end
       FINISH: begin
         commit_push = 1'b1;
-        if (work_exchange.state == OPEN) begin
+        if (work_exchange.state == OPEN && !aborting(work.ctx)) begin
           if (work_failed) begin
             event_push = 1'b1;
           end else if (work_exchange.mark == work.total) begin
@@ -1024,7 +1032,7 @@ module write_tracker
         end
       end
       EXPIRE: begin
-        event_push   = exchange_taken.state == OPEN;
+        event_push   = exchange_taken.state == OPEN && !aborting(victim_ctx);
         event_pushed = '{victim_ctx, 1'b1, STATUS_GAP, exchange_taken.command,
                          exchange_taken.mark};
       end
@@ -1334,6 +1342,26 @@ module write_tracker
   assign event_load  = event_count != '0 && (!event_valid || event_ready);
   assign commit_load = commit_count != '0 && (!commit_valid || commit_ready);
 
+  // Queued events of an aborted context are marked and leave no valid. The
+  // contexts are copied beside the queue, which stays in LUT RAM.
+  logic [11:0]       event_target [EVENTS];
+  logic [EVENTS-1:0] event_killed;
+  logic              event_drop;
+
+  // An abort accepted in this cycle also stops the head from becoming valid
+  assign event_drop = event_killed[event_head] || aborting(event_target[event_head]) ||
+                      (control_take && !control_open && control_ctx == event_target[event_head]);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < EVENTS; i++)
+      if (aborting(event_target[i]))
+        event_killed[i] <= 1'b1;
+    if (event_push) begin
+      event_target[event_tail] <= event_pushed.ctx;
+      event_killed[event_tail] <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (event_push) events[event_tail] <= event_pushed;
     if (commit_push) commits[commit_tail] <= commit_pushed;
@@ -1356,7 +1384,7 @@ module write_tracker
       if (event_push) event_tail <= event_tail + 2'd1;
       if (event_load) event_head <= event_head + 2'd1;
       event_count <= event_count + 3'(event_push) - 3'(event_load);
-      if (event_load) event_valid <= 1'b1;
+      if (event_load) event_valid <= !event_drop;
       else if (event_ready) event_valid <= 1'b0;
 
       if (commit_push) commit_tail <= !commit_tail;

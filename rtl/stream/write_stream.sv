@@ -1046,6 +1046,11 @@ module write_stream
   // n mod 16 belongs to the n-th good frame, as in the write tracker: a
   // fragment still held when its slot comes round again has a hole behind it
   // that no frame of the window can fill, and its exchange fails with GAP.
+  // The low 15 bits of every start are kept in flip-flops and compared with
+  // the count at once. The fragments of one exchange lie within the arrival
+  // window of 16 frames of at most 2,048 bytes, so these bits tell them apart,
+  // and a hit needs one read of its entry to confirm the exchange and the
+  // whole start. A probe takes three cycles: compare, read, confirm.
   typedef struct packed {
     logic [10:0] tag;
     logic [2:0]  generation;
@@ -1053,51 +1058,49 @@ module write_stream
     logic [24:0] finish;
   } fragment_t;
 
-  fragment_t           fragment_memory [FRAGMENTS];
-  logic [FRAGMENTS-1:0] fragment_valid;
-  logic [3:0]          fragment_key [FRAGMENTS];   // low tag bits, a filter for the search
-  logic [FRAGMENTS-1:0] candidates;
-  logic [FRAGMENTS-1:0] pending;
-  logic [3:0]          good_slot;
-  logic [3:0]          probe;
-  logic                probe_valid;          // a slot is chosen
-  logic                probe_read;           // and its entry is registered
-  logic [3:0]          probe_next;
-  fragment_t           probe_entry;
-  logic                probe_hit;
-  logic                store_fragment;
+  localparam int LOW_BITS = 15;
+
+  fragment_t             fragment_memory [FRAGMENTS];
+  logic [FRAGMENTS-1:0]  fragment_valid;
+  logic [3:0]            fragment_key [FRAGMENTS];      // low tag bits, a filter for the search
+  logic [LOW_BITS-1:0]   fragment_low [FRAGMENTS];      // low start bits
+  logic [FRAGMENTS-1:0]  candidates;
+  logic [FRAGMENTS-1:0]  pending;
+  logic [FRAGMENTS-1:0]  deferred;          // same exchange, start differs above the low bits
+  logic [FRAGMENTS-1:0]  hits;
+  logic [3:0]            good_slot;
+  logic [1:0]            probe_step;
+  logic [3:0]            probe;
+  logic [3:0]            probe_next;
+  fragment_t             probe_entry;
+  logic                  probe_owner;       // the entry is of the held exchange
+  logic                  probe_hit;
+  logic                  store_fragment;
 
   always_comb
     for (int i = 0; i < FRAGMENTS; i++)
       candidates[i] = fragment_valid[i] && fragment_key[i] == held_tag[3:0];
 
-  // Highest slot first: in a window that arrived reversed, the fragment next
-  // to the count is the newest one.
   always_comb begin
     probe_next = '0;
-    for (int i = 0; i < FRAGMENTS; i++)
-      if (pending[i])
+    for (int i = FRAGMENTS - 1; i >= 0; i--)
+      if (hits[i])
         probe_next = 4'(i);
   end
 
-  always_ff @(posedge clk)
-    probe_entry <= fragment_memory[probe];
-
-  assign probe_hit   = probe_read && probe_entry.tag == held_tag &&
-                       probe_entry.generation == held_generation && probe_entry.start == covered_run;
+  assign probe_owner    = probe_entry.tag == held_tag && probe_entry.generation == held_generation;
+  assign probe_hit      = probe_owner && probe_entry.start == covered_run;
   assign store_fragment = ahead && held_offset[31:25] == 7'd0 && held_end[32:25] == 8'd0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       phase          <= P_BASE;
-      probe_valid    <= 1'b0;
-      probe_read     <= 1'b0;
+      probe_step     <= '0;
       fragment_valid <= '0;
       good_slot      <= '0;
     end else if (port_rst) begin
       phase          <= P_BASE;
-      probe_valid    <= 1'b0;
-      probe_read     <= 1'b0;
+      probe_step     <= '0;
       fragment_valid <= '0;
       good_slot      <= '0;
     end else begin
@@ -1113,18 +1116,22 @@ module write_stream
             else
               phase <= P_FIRE;
           P_ABSORB:
-            if (probe_read) begin
-              probe_valid <= 1'b0;
-              probe_read  <= 1'b0;
-              if (probe_hit)
-                fragment_valid[probe] <= 1'b0;
-            end else if (probe_valid) begin
-              probe_read <= 1'b1;
-            end else if (pending == '0) begin
-              phase <= P_FIRE;
-            end else begin
-              probe_valid <= 1'b1;
-            end
+            case (probe_step)
+              2'd0:
+                probe_step <= 2'd1;
+              2'd1:
+                if (hits == '0) begin
+                  phase      <= P_FIRE;
+                  probe_step <= 2'd0;
+                end else begin
+                  probe_step <= 2'd2;
+                end
+              default: begin
+                probe_step <= 2'd0;
+                if (probe_hit)
+                  fragment_valid[probe] <= 1'b0;
+              end
+            endcase
           default:
             ;
         endcase
@@ -1142,17 +1149,28 @@ module write_stream
           covered_run <= joins ? held_end[24:0] : held_base[24:0];
           ahead       <= held_offset > held_base;
           pending     <= candidates;
+          deferred    <= '0;
         end
         P_ABSORB:
-          if (probe_read) begin
-            if (probe_hit) begin
-              covered_run <= probe_entry.finish;
-              pending     <= candidates & ~(FRAGMENTS'(1) << probe);
+          case (probe_step)
+            2'd0:
+              for (int i = 0; i < FRAGMENTS; i++)
+                hits[i] <= pending[i] && !deferred[i] && fragment_low[i] == covered_run[LOW_BITS-1:0];
+            2'd1: begin
+              probe       <= probe_next;
+              probe_entry <= fragment_memory[probe_next];
             end
-          end else if (!probe_valid && pending != '0) begin
-            probe <= probe_next;
-            pending[probe_next] <= 1'b0;
-          end
+            default:
+              if (probe_hit) begin
+                covered_run    <= probe_entry.finish;
+                pending[probe] <= 1'b0;
+                deferred       <= '0;
+              end else if (!probe_owner) begin
+                pending[probe] <= 1'b0;
+              end else begin
+                deferred[probe] <= 1'b1;
+              end
+          endcase
         default:
           ;
       endcase
@@ -1161,6 +1179,7 @@ module write_stream
     if (commit_write) begin
       fragment_memory[good_slot] <= {held_tag, held_generation, held_offset[24:0], held_end[24:0]};
       fragment_key[good_slot]    <= held_tag[3:0];
+      fragment_low[good_slot]    <= held_offset[LOW_BITS-1:0];
     end
 
   // The staging verdict needs only the link verdict and the forced-bad flag, so

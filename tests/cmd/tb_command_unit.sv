@@ -124,6 +124,7 @@ module tb_command_unit;
   longint          ctx_open_cycle [4096];
   int              ctx_hold_off;         // cycles the command unit's context requests wait, once
   int              close_hold_off, drop_hold_off, abort_hold_off;
+  int              stop_delay;           // cycles the read stream's next stop answer waits, once
   int              chunks_held, chunks_held_most;
   bit              index_error_inject;
   int              stall_percent = 25;
@@ -388,7 +389,8 @@ module tb_command_unit;
     end
     if (read_stop_valid && read_stop_ready) begin
       stop_t s;
-      s.due = cycle + 2 + ($urandom % 4);
+      s.due = cycle + 2 + ($urandom % 4) + stop_delay;
+      stop_delay = 0;
       s.seq = stop_seq(read_stop_ctx);
       stops.push_back(s);
       read_stopped_ctx[read_stop_ctx] = 1'b1;
@@ -1202,6 +1204,57 @@ module tb_command_unit;
     check_released("failures");
   endtask
 
+  // A tracker event of a write that has already ended waits in the unit while
+  // the end engine is held up by a read's stop. Meanwhile the write's response
+  // is acknowledged, the exchange is closed and its tag opened again. The old
+  // event must not end the new exchange.
+  task automatic test_late_tracker_event();
+    block_t w, r, again;
+    longint deadline;
+    int aborts_before;
+    $display("test: tracker event of an ended write, held while its tag is closed and opened again");
+    w = random_block(720, 1'b0, 1, 1);
+    r = random_block(721, 1'b1, 1, 1);
+    send_block(w);
+    repeat (4) @(posedge clk);
+    check_list(w);
+    send_block(r);
+    repeat (4) @(posedge clk);
+    check_list(r);
+
+    ctx_mem[720][1] = '0;
+    expect_response(720, ST_ABORTED, 0, w.total);
+    expect_record(720, ST_ABORTED, 0, 1'b1, 1'b0, w.total);
+    abort_request(720);
+    repeat (30) @(posedge clk);
+
+    ctx_mem[721][1] = '0;
+    expect_response(721, ST_ABORTED, 0, r.total, 1'b1, stop_seq(721));
+    expect_record(721, ST_ABORTED, 0, 1'b1, 1'b1, r.total);
+    stop_delay = 1500;
+    aborts_before = tracker_aborts;
+    abort_request(721);
+    repeat (10) @(posedge clk);
+    tracker_event(720, 1'b0, 0, 0);
+
+    // the close sends its own tracker abort, then the tag opens again
+    deadline = cycle + 1000;
+    while (tracker_aborts == aborts_before && cycle < deadline) @(posedge clk);
+    if (tracker_aborts == aborts_before)
+      fail("late tracker event: the write was not closed while the read's stop was held");
+    again = random_block(720, 1'b0, 1, 1);
+    send_block(again);
+    repeat (4) @(posedge clk);
+    check_list(again);
+    if (stops.size() == 0)
+      fail("late tracker event: the stop answer came before the tag was opened again");
+    wait_quiet("late tracker event, first exchanges");
+    expect_response(720, ST_GOOD, 0, 0);
+    tracker_event(720, 1'b0, 0, 0);
+    wait_quiet("late tracker event");
+    check_released("late tracker event");
+  endtask
+
   task automatic test_timeout();
     block_t b [5];
     longint opened_at, seen_at;
@@ -1669,6 +1722,7 @@ module tb_command_unit;
     test_pool_exhaustion();
     test_hazards();
     test_failures();
+    test_late_tracker_event();
     test_timeout();
     test_reset_unacknowledged();
     test_reset_full(1, 1'b1, 25);

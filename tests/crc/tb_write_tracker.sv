@@ -83,7 +83,7 @@ module tb_write_tracker;
   } beat_item_t;
 
   typedef struct {
-    byte         kind;   // "V", "O", "A" or "R"
+    byte         kind;   // "V", "O", "A", "a" (abort during the last commit) or "R"
     logic        good;
     logic [11:0] ctx;
     int          frame;  // the verdict's frame, or the first frame after a reset
@@ -136,9 +136,9 @@ module tb_write_tracker;
     while ($fscanf(file, "%s", kind) == 1) begin
       case (kind)
         "S": void'($fscanf(file, "%d", stall_percent));
-        "O", "A": begin
+        "O", "A", "a": begin
           step_item_t step;
-          step.kind = kind == "O" ? "O" : "A";
+          step.kind = kind == "O" ? "O" : kind == "A" ? "A" : "a";
           void'($fscanf(file, "%h", step.ctx));
           steps.push_back(step);
         end
@@ -293,6 +293,19 @@ module tb_write_tracker;
         do @(negedge clk); while (!verdict_fire);
         verdict_valid = 1'b0;
         verdicts_sent++;
+      end else if (steps[s].kind == "a") begin
+        // The abort is offered once the last frame's commit has read its
+        // exchange entry, and must be accepted before the commit finishes.
+        while (!(dut.state > 2 && dut.state < 14 && dut.work.ctx == steps[s].ctx)) @(negedge clk);
+        control_valid = 1'b1;
+        control_open  = 1'b0;
+        control_ctx   = steps[s].ctx;
+        do @(negedge clk); while (!control_fire);
+        control_valid = 1'b0;
+        if (commits_seen >= verdicts_sent) begin
+          errors++;
+          $display("FAIL abort of %03x accepted after the commit it was meant to overlap", steps[s].ctx);
+        end
       end else begin
         while (commits_seen < verdicts_sent) @(negedge clk);
         control_valid = 1'b1;

@@ -249,6 +249,15 @@ class Script:
         self.lines.append(f"A {ctx:x}")
         self.model.control(ctx, False)
 
+    def abort_during_commit(self, ctx):
+        """Abort accepted while the last frame of ctx commits. The commit finishes,
+        but no event of ctx may leave after the abort's acceptance."""
+        self.lines.append(f"a {ctx:x}")
+        model = self.model
+        model.events[self.events_before:] = [event for event in model.events[self.events_before:]
+                                             if event[0] != ctx]
+        model.control(ctx, False)
+
     def port_reset(self):
         """Port reset after every earlier commit and event is out. Staged frames are lost."""
         model = self.model
@@ -294,6 +303,7 @@ class Script:
             del self.lines[first_beat + cut_after:]
         elif verdict:
             self.lines.append(f"V {int(frame.good)}")
+            self.events_before = len(self.model.events)
             self.model.commit(frame)
 
     def write(self, directory, name, stall):
@@ -607,6 +617,24 @@ def case_abort(rng):
     return script
 
 
+def case_abort_commit(rng):
+    # The abort is accepted while the frame that completes the exchange commits,
+    # so the exchange's complete event must not follow. The tag then opens again
+    # and completes normally.
+    script = Script(rng)
+    first = Exchange(rng, 0x2c0, [64, 64, 64], [0, 1, 2])
+    script.open(first.ctx)
+    frames = first.cut([0, 30, 195])
+    script.send(frames[0])
+    script.send(frames[1])
+    script.abort_during_commit(first.ctx)
+    second = Exchange(rng, 0x2c0, [64, 64], [0, 0])
+    script.open(second.ctx)
+    for frame in second.cut([0, 70, 130]):
+        script.send(frame)
+    return script
+
+
 def case_port_reset(rng):
     script = Script(rng)
     kept = Exchange(rng, 0xA10, [64, 64, 64], [0, 1, 2])
@@ -687,6 +715,7 @@ CASES = {
     "rate_256": rate_case(64),
     "rate_2048": rate_case(512),
     "stale": case_stale,
+    "abort_commit": case_abort_commit,
 }
 
 

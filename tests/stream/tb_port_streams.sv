@@ -20,7 +20,8 @@ module tb_port_streams;
                                      // reports a read timeout as a plain cancel, 6: as a completion
                                      // with an error, which frees the quarantined entry, 7: the
                                      // walker model gives every block of a timed-out exchange the
-                                     // first block's command
+                                     // first block's command, 8: in run 5 the context model opens each
+                                     // exchange 30 cycles after its command verdict is taken
   int          reset_test = 0;       // 1: a port reset in mid-traffic, then a second scenario
   int          reset_at = 15000;     // cycles from the start to the port reset
   int          reset_on_read = 0;    // 1: the reset waits for an open write-port context read
@@ -38,7 +39,10 @@ module tb_port_streams;
   endfunction
 
   // Handshake randomness of the models; the rate runs hold every model ready
-  int rate = 0;                    // 1, 2: rate runs with 2,048-byte and 160-byte frames
+  int rate = 0;                    // 1, 2: rate runs with 2,048-byte and 160-byte frames, 3: run 1
+                                   // paced at the link rate, 4: fragments in the search's worst order,
+                                   // 5: one-block writes behind their command blocks
+  int open_delay = 10;             // cycles the command model holds each verdict in run 5
   int answer = 180;                // cycles from a read request to its response in the rate runs (2 us)
   int next_latency = 12;           // cycles from a next request to its descriptor in the rate runs, as at the top level
   function automatic bit flow(int percent);
@@ -306,6 +310,7 @@ module tb_port_streams;
   int          rx_beat_index = 0;
   int          rx_frames_sent = 0;
   real         link_credit = 0.0;
+  int          rate_verdicts = 0;          // tracker verdicts given in a rate run
 
   typedef struct { bit good; longint due; } verdict_t;
   verdict_t    verdict_q [$];
@@ -389,8 +394,10 @@ module tb_port_streams;
       end
       // rate 3 paces the beats at the link's 4 Gb/s, 0.694 beats a core cycle
       if (rate == 3) link_credit = link_credit + 0.694 > 2.0 ? 2.0 : link_credit + 0.694;
+      // run 4 sends its last frame once the others have their verdicts, so that
+      // its time to the verdict holds no queueing behind them
       if ((moved || !rx_bulk_valid) && rx_frame_index < rx_frames.size() && (fresh || flow(85)) &&
-          (rate != 3 || link_credit >= 1.0)) begin
+          (rate != 3 || link_credit >= 1.0) && (rate != 4 || rx_frame_index < 15 || rate_verdicts >= 15)) begin
         automatic rx_frame_t f = rx_frames[rx_frame_index];
         automatic int remaining = f.count - rx_beat_index;
         if (rate == 3) link_credit -= 1.0;
@@ -424,10 +431,30 @@ module tb_port_streams;
     end
   end
 
-  // Command unit side of the command blocks
+  // Command unit side of the command blocks. In run 5 each verdict is held as
+  // long as the open of its exchange takes, and the exchange is opened in the
+  // context model only when its verdict is taken.
+  int verdict_age = 0;
+  int opening_q [$];                        // run 5: the exchange of each command block, in order
+  bit opening [int];                        // run 5: exchanges whose command verdict is not yet taken
+  int open_late_q [$];
+  longint open_late_due [$];
+
   always @(posedge clk) begin
+    verdict_age = cmd_verdict_valid && !(cmd_verdict_ready && !port_rst) ? verdict_age + 1 : 0;
     cmd_rx_ready      <= flow(80);
-    cmd_verdict_ready <= flow(80);
+    cmd_verdict_ready <= rate == 5 ? verdict_age + 1 >= open_delay : flow(80);
+    if (rate == 5 && cmd_verdict_valid && cmd_verdict_ready && !port_rst && opening_q.size() > 0) begin
+      open_late_q.push_back(opening_q.pop_front());
+      open_late_due.push_back(cycle + (plant == 8 ? 30 : 0));
+      small_opened++;
+    end
+    while (open_late_q.size() > 0 && open_late_due[0] <= cycle) begin
+      automatic int c = open_late_q.pop_front();
+      void'(open_late_due.pop_front());
+      ctx_mem[c*8+0][0] = 1'b1;
+      opening.delete(c);
+    end
     if (cmd_rx_valid && cmd_rx_ready && !port_rst) begin
       for (int i = 0; i < int'(cmd_rx_words); i++) begin
         automatic bit [31:0] w = i == 0 ? cmd_rx_data[31:0] : cmd_rx_data[63:32];
@@ -474,6 +501,8 @@ module tb_port_streams;
           ctx_mem[int'(wctx_req_ctx)*8+1][24:0] -= 25'd4;
       end else begin
         ctx_rsp_t r;
+        if (opening.exists(int'(wctx_req_ctx)))
+          fail($sformatf("context read of ctx %0d before its command block's verdict", wctx_req_ctx));
         r.data = ctx_read(wctx_req_ctx, wctx_req_item_mask);
         r.due  = cycle + (rate != 0 ? 4 : 1 + $urandom_range(8));
         wctx_q.push_back(r);
@@ -1325,21 +1354,81 @@ module tb_port_streams;
     late_started = 1;
   endtask
 
+  // Run 4: one exchange of 16 frames, the first arriving last. The others are
+  // stored as fragments in slots 0 to 14 in offset order, which the search meets
+  // from the highest slot down, so it absorbs them one pass at a time.
+  task automatic build_fragment_scenario();
+    bit [31:0] words [$];
+    make_exchange(base + 1, 4, 16, 16, 1'b0, 0, 1, 0);
+    write_ctxs.push_back(base + 1);
+    for (int f = 1; f <= 16; f++) begin
+      automatic int n = f == 16 ? 0 : f;
+      automatic int offset = 4 * n;
+      automatic int length = n == 15 ? ex_total[base + 1] - 60 : 4;
+      data_frame_words(base + 1, offset, length, length, words);
+      add_frame(words, 1, base + 1, offset, length, 0);
+      map_inject.push_back(0);
+      expect_activity++;
+      rate_write_words += length;
+    end
+    read_count = 0;
+    late_started = 1;
+  endtask
+
+  // Run 5: one-block write exchanges as in the specification's status budget,
+  // each a 40-byte command block followed by a 92-byte data frame.
+  int small_exchanges = 120;
+  int small_opened = 0;
+
+  task automatic build_small_scenario();
+    bit [31:0] words [$];
+    for (int x = 1; x <= small_exchanges; x++) begin
+      automatic int c = base + x;
+      make_exchange(c, 1, 16, 16, 1'b0, 0, 0, 0);
+      write_ctxs.push_back(c);
+      opening[c] = 1;
+      opening_q.push_back(c);
+      words = {};
+      words.push_back({4'd1, 17'd0, 11'(c)});
+      for (int k = 1; k < 10; k++) words.push_back($urandom);
+      add_frame(words, 1, 0, 0, 0, 0);
+      foreach (words[k]) cmd_expect.push_back(words[k]);
+      cmd_verdict_expect.push_back(1'b1);
+      data_frame_words(c, 0, ex_total[c], ex_total[c], words);
+      add_frame(words, 1, c, 0, ex_total[c], 0);
+      map_inject.push_back(0);
+      expect_activity++;
+      rate_write_words += ex_total[c];
+    end
+    read_count = 0;
+    late_started = 1;
+  endtask
+
   longint rate_first_rx = -1, rate_last_verdict = 0, rate_first_tx = -1, rate_last_tx = 0;
   longint rate_eof_cycles [$];
   longint rate_latency = 0;
+  longint rate_last_latency = 0;
+  int     fragment_limit = 75;            // run 4: cycles from the last frame's last beat to its verdict
   int     rate_write_words = 0, rate_read_words = 0;
+
+  bit rx_command = 0;                       // the beat on rx_bulk belongs to a command block
+  bit rx_command_frame = 0;
+  always_comb rx_command = rx_bulk_sof ? rx_bulk_data[31:28] == 4'd1 : rx_command_frame;
+  always @(posedge clk)
+    if (rx_bulk_valid && rx_bulk_ready) rx_command_frame <= rx_command && !rx_bulk_eof;
 
   always @(posedge clk) begin
     if (rx_bulk_valid && rx_bulk_ready) begin
       if (rate_first_rx < 0) rate_first_rx = cycle;
-      if (rx_bulk_eof) rate_eof_cycles.push_back(cycle);
+      if (rx_bulk_eof && !rx_command) rate_eof_cycles.push_back(cycle);
     end
     if (tk_verdict_valid && tk_verdict_ready) begin
       rate_last_verdict = cycle;
+      rate_verdicts++;
       if (rate_eof_cycles.size() > 0) begin
         automatic longint l = cycle - rate_eof_cycles.pop_front();
         if (l > rate_latency) rate_latency = l;
+        rate_last_latency = l;
       end
     end
     if (tx_bulk_valid && tx_bulk_ready) begin
@@ -1347,6 +1436,22 @@ module tb_port_streams;
       rate_last_tx = cycle;
     end
   end
+
+  task automatic case_report();
+    if (rate == 4) begin
+      $display("rate 4: last frame, which closes the hole behind 15 fragments: %0d cycles from its last beat in to its tracker verdict out",
+               rate_last_latency);
+      if (rate_last_latency > fragment_limit)
+        fail($sformatf("fragment search holds the last frame's verdict %0d cycles, limit %0d",
+                       rate_last_latency, fragment_limit));
+    end else begin
+      automatic real per_exchange = real'(rate_last_verdict - rate_first_rx + 1) / small_exchanges;
+      $display("rate 5: %0d one-block writes in %0d cycles, %.1f cycles each, verdicts held %0d cycles",
+               small_exchanges, rate_last_verdict - rate_first_rx + 1, per_exchange, open_delay);
+      if (small_opened != small_exchanges) fail($sformatf("%0d of %0d command verdicts taken", small_opened, small_exchanges));
+      if (per_exchange > 23.4) fail("one-block writes slower than one every 23.4 cycles");
+    end
+  endtask
 
   task automatic rate_report();
     real write_rate = 4.0 * rate_write_words / (rate_last_verdict - rate_first_rx + 1);
@@ -1560,7 +1665,12 @@ module tb_port_streams;
     void'($value$plusargs("answer=%d", answer));
     void'($value$plusargs("next_latency=%d", next_latency));
     void'($urandom(seed));
-    if (rate != 0) build_rate_scenario(); else build_scenario();
+    void'($value$plusargs("open_delay=%d", open_delay));
+    void'($value$plusargs("fragment_limit=%d", fragment_limit));
+    if (rate == 4) build_fragment_scenario();
+    else if (rate == 5) build_small_scenario();
+    else if (rate != 0) build_rate_scenario();
+    else build_scenario();
     $display("scenario: seed %0d, %0d inbound frames, %0d read exchanges", seed, rx_frames.size(), read_ctxs.size());
     repeat (5) @(posedge clk);
     rst <= 1'b0;
@@ -1601,7 +1711,7 @@ module tb_port_streams;
     run_to_end();
     if (cycle >= max_cycles) fail("time-out");
     final_checks();
-    if (rate != 0) rate_report();
+    if (rate >= 4) case_report(); else if (rate != 0) rate_report();
     $display("cycles %0d, write messages %0d (merged %0d), read requests %0d (merged %0d, gathered %0d), outbound frames %0d",
              cycle, write_messages, merged_writes, read_requests, merged_reads, gathered_reads, tx_frames);
     $display("frames from a trailer %0d, early read responses %0d (twins %0d), stops %0d, stale fills %0d, most active reads %0d",
