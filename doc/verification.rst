@@ -76,6 +76,9 @@ Running
    * - ``make -f mk/top.mk test-top-xcheck-plant``
      - the same harness on a stand-in with an unreset flop, which must fail
      - seconds
+   * - ``make test-netlist-smoke``
+     - ``smoke_mixed`` on the synthesized netlist, after a copy with one LUT inverted has failed it (release run, see Netlist smoke test)
+     - 35 minutes after synthesis
 
 One scenario can be run by hand:
 
@@ -592,6 +595,119 @@ Four-state run
 ``tb/xcheck_tb.sv`` drives the reset pin, free-running port and input bus clocks and a toggling pattern on the receive pairs, holds the SRAM data bus weakly low, and checks every 1 ns that no control output (valid, header, stop, SRAM control and byte writes, forwarded clocks, transmit pairs) is unknown from 2 us after each of two resets, and that the adapter keeps ``beo_valid`` low, ``bei_stop`` high and the SRAM deselected while the reset pin is low. ``test-top-xcheck-plant`` runs the same harness on a stand-in whose ``beo_valid`` comes from an unreset flop, and passes only if the harness fails.
 
 Icarus 13 builds the whole design from 6df91b9 on, and the run passes: no control output is unknown after either reset, and the reset-time values hold. The constructs that Icarus rejected (named assignment patterns, a packed array parameter, a bit select of a function call, enumerations chosen by a conditional without a cast, fields of unpacked array elements, and array indexes that are loop variables in places where it needs constants) were rewritten in each unit. Two outputs needed a change of design: the SRAM select and the output bus valid start from their configuration values, and the output bus header is taken from the order queue only when the queue is picked, so an empty queue's unwritten head no longer reaches the pin. ``make test`` runs the check and its plant.
+
+Netlist smoke test
+------------------
+
+``make test-netlist-smoke`` runs ``smoke_mixed`` on the synthesized netlist with the same generator, testbench and comparator as the RTL run. It first brings ``make synth`` up to date, so the netlist it reads (``build/flow/adapter.json``, from ``synth_ecp5 -nowidelut``) always follows the RTL. ``flow/netlist.tcl`` writes the netlist as Verilog, and Verilator builds it with the testbench's C++ compiled with ``TB_NETLIST``. The run is zero-delay, so it checks what synthesis made of the RTL and says nothing about timing.
+
+The cells are simulated with these models:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cells
+     - Count at 4dc3e68
+     - Model
+   * - ``LUT4``, ``CCU2C``, ``TRELLIS_FF``, ``TRELLIS_DPR16X4``
+     - 55,276, 6,196, 43,043, 1,325
+     - Yosys's own, ``common_sim.vh`` and ``ccu2c_sim.vh`` read from ``yosys-config --datdir``/ecp5
+   * - ``DP16KD``
+     - 186
+     - ``sim/netlist/DP16KD.sv``
+   * - ``EHXPLLL``, ``CLKDIVF``, ``ECLKSYNCB``, ``IDDRX2F``, ``ODDRX2F``, ``ODDRX1F``, ``DELAYF``, ``DELAYG``
+     - 4, 4, 4, 16, 18, 2, 16, 2
+     - ``sim/primitives``, as in the RTL run
+   * - ``TRELLIS_IO`` (SRAM data pins)
+     - 36
+     - ``sim/primitives/BB.sv``
+
+Three of these needed care:
+
+- ``cells_sim.v`` declares ``DP16KD`` only as a black box, so the build reads the two files of models that it includes and not ``cells_sim.v`` itself. ``NO_INCLUDES`` is defined to leave out the Diamond wrappers, because their ``BB`` would clash with the project's model.
+- ``sim/netlist/DP16KD.sv`` models the configurations that synthesis writes: true dual port at 4, 9 and 18 bits (also 9 against 18) and the 36-bit pseudo dual port, in each write mode and reset mode, without output registers. It stops at time zero on any other width or on output registers. Its contents follow the ``INITVAL`` layout of Yosys's block RAM mapping (``lattice/brams_map_16kd.v``), in which a 36-bit word takes two 18-bit rows. The write trackers' CRC advance tables are the only initialized block RAMs, and ``smoke_mixed``'s block CRCs depend on them.
+- Every ``TRELLIS_IO`` is a bidirectional SRAM data pin that synthesis mapped from ``BB``, with the same ports. Verilator rejects the tristate test in Yosys's ``TRELLIS_IO`` model at a top-level pin, so ``flow/netlist.tcl`` turns them back into ``BB``. The script stops if a ``TRELLIS_IO`` of another direction appears.
+
+Note that every flop starts at its set or reset value and every RAM at its ``INITVAL``, as after configuration, while the RTL run starts unreset flops at random values.
+
+The testbench reads a few nets inside the adapter. Synthesis keeps some of them under their names and merges others away, so the netlist run keeps these checks and leaves out the rest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Check
+     - Netlist run
+     - Reason
+   * - comparison with the reference model, and the protocol checks of the front-end, cache and SRAM models
+     - kept
+     - pins only
+   * - the transmit pins of a port whose tx domain is in reset send only ``EYE`` and ``MARK``
+     - kept
+     - ``rst_tx_a`` and ``rst_tx_b`` keep their names
+   * - ``beo_valid`` low, ``bei_stop`` high and the SRAM deselected in an adapter reset
+     - kept
+     - ``rst_beo``, ``rst_bei`` and ``rst_sram`` keep their names
+   * - no link word and no write beat or read request at a port's core side while it is in reset
+     - left out
+     - ``rx_bulk_valid``, ``rx_prio_valid``, ``bw_valid`` and ``rd_req_valid`` are merged into the logic around them, and the netlist has no net of those names
+   * - PLL loss of lock
+     - left out
+     - the supervisor forces the lock through the RTL's names. The netlist keeps ``clocks.lock_*`` and the PLL models, but the testbench does not reach them, so a ``pll`` step fails the run. ``smoke_mixed`` has none
+   * - handshake profile
+     - left out
+     - its valid, ready and state nets are mostly gone, so ``--profile`` stops the run
+
+The check must fail on a bad netlist. ``scripts/netlist_plant.py`` inverts the ``INIT`` of the ``LUT4`` that drives bit 6 of ``backend.order_in_data``, the input of the back-end's output order queue, which carries every write run's end and every read request header. ``flow/netlist.tcl`` writes that copy as well, and ``test-netlist-plant`` runs ``smoke_mixed`` on it and passes only if the run completes and the comparison fails. ``test-netlist-smoke`` runs the plant first. The script fails if the net is gone or is not driven by exactly one ``LUT4``, so a later synthesis that renames it stops the target instead of passing it.
+
+At 4dc3e68 that LUT is ``backend.order_queue.in_data_LUT4_Z``, whose ``INIT`` of 0xfc30 becomes 0x03cf, and the two Verilog netlists differ in that line only. The planted run goes on to the scenario's 800 us limit and fails with 42 problems, among them:
+
+.. code-block:: text
+
+   FAIL smoke_mixed (42 problems)
+     run: ended with timeout at 800.000 us
+     responses: port B tag 30: 1 responses expected, 0 seen (none)
+     read data: port B tag 20: data differs at offset 0
+     read requests: context 2068: request 0x140500+128 outside its descriptors
+     protocol: cache at 78.616 us: data beat outside a message
+
+We also ran the netlist with the ``bei_stop`` reset check planted (``--plant bei_stop``), and it failed as the RTL does, so the kept reset nets are read. The other planted reset checks were not run on the netlist, because ``smoke_mixed`` does not reach them on the RTL either.
+
+Results and times
+~~~~~~~~~~~~~~~~~
+
+The netlist is the one that ``make synth`` wrote at 4dc3e68. The times are from one run of ``make test-netlist-smoke`` from an empty ``build/netsim`` on the shared machine, with ``NETSIM_JOBS=3``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Step
+     - Time
+     - Result
+   * - planted copy of the JSON
+     - 13 s
+     -
+   * - Verilog netlist from the JSON, each copy
+     - 10 s
+     -
+   * - Verilator, each copy (27 s elaboration, 7 minutes conversion, 4.6 to 4.9 minutes C++ at ``-O0``)
+     - 12.5 to 13 minutes
+     - 273 MB of C++, 4.8 GB of memory
+   * - ``smoke_mixed`` on the planted copy
+     - 7.5 minutes
+     - fails, as it must
+   * - ``smoke_mixed`` on the netlist
+     - 1 minute
+     - passes, at 95.3 us after 429,185 evaluations like the RTL run
+   * - whole target, synthesis already up to date
+     - 35 minutes
+     -
+
+The C++ is compiled at ``-O0`` because gcc needed about 13 minutes for it at ``-O1`` and had not finished one of its four units after 13 minutes at ``-O2``. At ``-O1`` the netlist run takes 16 s instead of 52 s.
+
+The target takes far longer than the 5 minutes that a CI step may add after synthesis, so it is one of the release runs and not part of ``make test``.
 
 Models
 ------

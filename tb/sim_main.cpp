@@ -9,7 +9,7 @@
 #include "sram_model.h"
 #include "stand_in.h"
 #include "verilated.h"
-#ifdef TB_DUT
+#if defined(TB_DUT) || defined(TB_NETLIST)
 #include "Vdut___024root.h"
 #endif
 
@@ -88,6 +88,10 @@ class Supervisor : public Actor {
                 record_.error(name, "no PLL named " + step.args.at(0));
                 return true;
             }
+#ifdef TB_NETLIST
+            record_.error(name, "the netlist build can't force a PLL out of lock");
+            return true;
+#endif
             pll_loss.index = index;
             pll_loss.until = scheduler_.now + (Time)(step.real(1) * US);
             record_.line("note PLL %s out of lock at %lld", PLL_NAMES[index], (long long)scheduler_.now);
@@ -204,11 +208,16 @@ class ResetWatch {
             root->adapter_top__DOT__clocks__DOT__pll_bottom__DOT__stable_edges = 0;
         }
     }
+#endif
 
+#if defined(TB_DUT) || defined(TB_NETLIST)
     void check(Vdut___024root* root, const Pins& pins, const Pins& before) {
         tx_reset[0] = root->adapter_top__DOT__rst_tx_a;
         tx_reset[1] = root->adapter_top__DOT__rst_tx_b;
 
+        // Synthesis merges away the valid nets between the units, so the netlist build
+        // checks the port resets at the transmit pins only.
+#ifndef TB_NETLIST
         // core side of each port
         bool core = root->adapter_top__DOT__clk_core;
         if (core && !core_level_) {
@@ -230,6 +239,7 @@ class ResetWatch {
             previous_port_reset_ = port_reset;
         }
         core_level_ = core;
+#endif
 
         // whole-adapter reset at the back-end and SRAM pins
         if (pins.beo_clk && !before.beo_clk) {
@@ -378,6 +388,12 @@ int main(int argc, char** argv) {
         sram.log_unwritten = true;
     }
 #endif
+#ifdef TB_NETLIST
+    if (!profile_path.empty()) {
+        fprintf(stderr, "profile: the netlist build has no unit boundaries to count\n");
+        return 2;
+    }
+#endif
     bool core_clock = false;
 
     supervisor.ref_clock.start(0);
@@ -419,8 +435,10 @@ int main(int argc, char** argv) {
         dut->eval();
         evaluations++;
         from_dut(dut.get(), pins, loopback);
-#ifdef TB_DUT
+#if defined(TB_DUT) || defined(TB_NETLIST)
         watch.check(dut->rootp, pins, before);
+#endif
+#ifdef TB_DUT
         if (profile_file) {
             bool level = dut->rootp->adapter_top__DOT__clk_core;
             if (core_clock && !level) profile.sample();

@@ -38,6 +38,7 @@ Outside CI:
 | `make test-top-profile TOP_PROFILE=name` | a scenario with port A's handshake and state counters, as a table over its measuring window |
 | `make test-top-coverage` | line coverage of the RTL by the smoke and full scenarios, per unit and module |
 | `make test-top-plant` | the testbench's reset checks on planted faults |
+| `make test-netlist-smoke` | after `make synth`, `smoke_mixed` on the synthesized netlist, once a copy with one LUT inverted has failed it (release run) |
 | `make time-<unit>` | a unit alone, out of context, at a third above its clock |
 | `make flow-full SEEDS="1 2 3 4" RUN_NAME=name` | the full-size run with four seeds side by side, and its record in `runs/` |
 
@@ -58,6 +59,7 @@ Met:
 - Rate runs at commit 255509c (`make test-top-long`): `r1_rate_128` carries 480 to 482 MB/s into and 466 to 468 MB/s out of each port with the output bus at 84.6 %, and `rate_4k_contiguous` 461 to 493 MB/s on all four streams with the output bus at 97.4 %.
 - Line coverage of the RTL by the smoke and full scenarios is 96.0 % at commit 255509c (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 91.3 %).
 - The four-state run of the whole design in Icarus (`make test-top-xcheck`) builds and shows no unknown control output after either of two resets (commit 6df91b9); CI runs it with its planted unknown.
+- `smoke_mixed` passes on the netlist synthesized from commit 4dc3e68 and fails on a copy with one LUT inverted (`make test-netlist-smoke`, a release run of 35 minutes). The netlist run leaves out the testbench's checks at each port's core side during a port reset, because synthesis merges their nets away (verification note, Netlist smoke test).
 - The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan and floorplan, with the release flow (no `--timing-allow-fail`): in the fifth full-size run (`runs/2026-12-21-fifth-full`, commit 255509c) every one of four seeds meets every clock, the core at 98.63, 95.88, 94.89 and 100.12 MHz against 90 and every other clock at least 9 % above its target, and every bitstream packs. The committed seed is 1.
 - Whole-design synthesis and packing complete in CI. A dry run of `.ci/run` on a clean clone with an empty HOME took 13.0 minutes (commit 4310954; later commits change documents only).
 - All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
