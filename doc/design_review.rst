@@ -16,7 +16,7 @@ The plan was reviewed before design work by working concrete cases through it: r
      - serious
      - Both ports writing and reading at 64-byte blocks need 133.2 M output beats/s of 133.3 M, before status and register traffic
      - Trailers count as payload, contiguous descriptors merge, status records go out for failed exchanges only by default. Both bus and port figures are external, so both are kept and the arithmetic is recorded in the specification. A shortfall is a known issue with its measured figure
-     - ``r1_rate_128`` (long run at 255509c: passes, 480 to 482 MB/s in and 466 to 468 MB/s out per port, output bus 84.6 %); ``r1_rate_64`` (misses: 419 and 426 MB/s in, 303 and 307 MB/s out, output bus 69.5 %; one-block and short-exchange costs in the open and the walker lanes limit it, listed); ``rate_4k_contiguous`` (461 to 493 MB/s on all four streams, output bus 97.4 %)
+     - ``r1_rate_128`` (long run at 255509c: passes, 480 to 482 MB/s in and 466 to 468 MB/s out per port, output bus 84.6 %; with the paged read staging of rows S12 and S13 it misses at 420 and 422 MB/s out, listed); ``r1_rate_64`` (misses: 419 and 426 MB/s in, 303 and 307 MB/s out, output bus 69.5 %; one-block and short-exchange costs in the open and the walker lanes limit it, listed); ``rate_4k_contiguous`` (461 to 493 MB/s on all four streams, output bus 97.4 %)
    * - R2
      - serious
      - Port B's stalled transmitter fills the read staging, the single flow-control pin stops the input bus and port A's reads stop with it. Stale responses after an abort reach a reopened tag with fresh CRCs
@@ -125,13 +125,13 @@ The plan was reviewed before design work by working concrete cases through it: r
    * - S12
      - serious
      - One-block reads each take a slot of their own for about 250 cycles (the 2 us answer and the send), so four slots carry at most 1.44 M frames/s per port, against the 1.92 M reads/s of ``small_io_rate``; scattered blocks of alternating lengths end a slot at every block and fall to about 144 MB/s
-     - None in this build; listed. The staging would need about 11 frames in flight, for example 16 slots of 256 bytes chained into long frames
-     - ``small_io_rate`` (long run at 255509c: 2.23 and 2.29 M exchanges/s per port, read starts waiting 37 % of the window)
+     - The staging is 16 pages of 256 bytes with 16 frame records. A one-block read holds one page and one record, so 16 are in flight: 5.7 M/s at a 2.3 us round trip and 2.32 M/s at 6.4 us (port streams note, Staging budget)
+     - streams testbench rate run 4, one-block reads answered after 576 cycles: 2.23 M/s (0.58 M/s on the four slots of 255509c, which fails); ``small_io_rate``: 2.47 and 2.54 M exchanges/s per port (2.23 and 2.29 at 255509c), now limited by the wait for each one-block read's descriptor (listed)
    * - S13
      - medium
      - The buffer row counts bytes, but a slot is held whole from its fill to its send: scattered 64-byte reads need 2.8 of the 4 slots at a 2 us answer, keep 450 MB/s only while the answer stays under about 5.3 us, and carry about 401 MB/s with S9's 6.4 us round trip, so S9's remark that the staging is not the limit is wrong
-     - None in this build; listed. The row is to be derived in slot lifetimes
-     - ``read_scattered_64`` (446.5 MB/s at a 2 us answer); no run at a longer answer
+     - Derived in slot lifetimes in the port streams note (Staging budget). A page is taken by a frame's first request into it and freed as the sender reads its last beat. The staging keeps scattered 64-byte reads at 450 MB/s up to a 5.8 us round trip, where the 32 entries already stop at 4.8 us
+     - streams testbench rate run 5, scattered 128-byte blocks answered after 576 cycles: 5.54 bytes a cycle against 5.0 (4.74 on the four slots of 255509c, which fails); ``read_scattered_64``: 449 MB/s per port at a 2 us answer, limited by the scheduler (listed)
    * - S14
      - serious
      - A port reset flushes the receiver's entries while read headers of the port from before the reset still wait in the output order behind a stopped bus. The tag is reopened seven times as one-block writes, which need no bus, and the eighth open is a read with the same generation and entry 0 again; the old response then matches the new entry and its data leaves with a good trailer and ``GOOD``
@@ -145,15 +145,45 @@ The plan was reviewed before design work by working concrete cases through it: r
    * - S16
      - medium
      - Two timed-out requests in one slot are judged in entry order, so the ``GAP`` can name the later command while an earlier block of another command is missing too; the interface has no rule for two such requests
-     - None in this build; listed. Name the timed-out request with the lowest offset, and say so in the interface
-     - none yet
+     - The failed request with the lowest offset in the frame names the status and the command, for timeouts and response errors alike (interface specification, Transport response)
+     - streams testbench, ``ctx 201``: the fourth request of a frame times out before the third, and ``GAP`` must name the third's command (fails on 255509c); ``ctx 140``: a bad response on the fourth request, ``BLOCK_CRC`` must name its command (fails on 255509c)
    * - S17
      - minor
      - The read stream's note does not say what happens to a scattered block after a block of an odd number of words (a hole word the sender skips, or a new slot); in the second case scattered 68-byte reads fall to about 104 MB/s
-     - None in this build; listed
-     - none yet
+     - A block that does not continue the run after an odd word starts the exchange's next frame, and the interface specification says so (Data frame). With 16 frame records, scattered 68-byte reads are limited by the link's frame overhead to about 375 MB/s
+     - streams testbench, ``ctx 202``: eight scattered 17-word blocks must go out in eight frames
+   * - S18
+     - serious
+     - A frame waits behind its exchange's newest frame through a successor pointer. The record of that newest frame is taken, freed and reused by another exchange before the next frame of the first is issued, or the sender takes it in the cycle the next frame is issued, and the waiting frame is never released
+     - Each frame keeps in flip-flops the number of the frame it waits behind, found at issue among waiting, live frames of the same exchange marked newest. A take releases the frames waiting behind it a cycle later, which also covers a frame issued in the cycle of the take, and a port reset clears all
+     - streams testbench, at every cycle a live frame waits only behind a waiting frame of its own exchange (8 seeds, reset and reopen runs pass)
+   * - S19
+     - serious
+     - A dropped frame frees every page with its record number, among them pages of an older frame with the same number that the sender is still reading, and the page is then taken twice
+     - The pages of a frame are marked as taken a cycle after the sender takes it, before its first read, and only the sender frees them. A dropped frame frees only its pages not taken
+     - streams testbench, no page is freed while free, and every staging read is checked against the beats written (8 seeds pass)
+   * - S20
+     - serious
+     - Pages are taken as requests reach them. If several frames filled at once, all could hold part of their pages and none could finish
+     - Not a fault of this design: the scheduler builds one frame at a time, and now lets it use only the pages free when it picked the exchange, so a request never waits for a page. That rule also keeps the scheduler free to take read starts when the staging is full
+     - streams testbench, all runs finish within their time-out
+   * - S21
+     - medium
+     - Requests are cut at page ends, so scattered 72-byte blocks on all four streams need 16 requests a frame instead of 13 and 133.9 M output beats/s, 100.4 % of the bus
+     - Kept, with the arithmetic in the specification (Back-end bus). Letting a request cross into the frame's next page would need the bus receiver to follow the page list. Listed as a known issue
+     - arithmetic only; no rate run at 72-byte blocks
+   * - S22
+     - medium
+     - A frame is judged only when all its requests have ended, so a response error in a frame with a lost request is reported only at the read timeout, up to 57.2 us later, and the exchange stays open meanwhile
+     - Kept, because naming the lowest offset needs every request of the frame to have ended. The rule and its outcome are in the interface specification's table of meeting requests. Listed as a known issue
+     - none for the combination; each failure alone is covered by S16's tests
+   * - S23
+     - minor
+     - The planned sender check asked for 10 cycles a 64-byte block with the link paced at 4 Gb/s, which carries one every 12.5 cycles
+     - The check runs with the link unpaced and the read CRC model answering 4 cycles after a block's last beat
+     - streams testbench rate run 2 with ``+trailer_delay=4``: 6.86 bytes a cycle against 6.0 (5.03 on 255509c, which fails)
 
-Rows S12 to S17 come from a review of the read staging as built, made from the documents after its RTL had landed, so they are not yet fixed. Rows S7 to S11 are the review of the read staging change with 32 read entries per port, the read timeout and the stop answer, made before its first RTL. That first build (commits ``d5c84a1`` and ``6f319e9``, with a 4 KB staging ring) passed its unit testbenches, but the image took 84,241 logic cells of the device's 83,640, so it was taken out again before the third full-size run. The interface of the change is in the interface specification again, and the rows apply to every implementation of it. The present design gathers the requests into the four 1,024-byte slots instead of a ring (port streams note, Read stream), and the test results above are those of this design at 255509c.
+Rows S12 to S17 come from a review of the read staging as built, made from the documents after its RTL had landed. S12, S13, S16 and S17 are settled by the paged staging described in the port streams note, and S14 and S15 are still open. Rows S18 to S23 are the review of that paged staging, made on its plan before its RTL was written. Rows S7 to S11 are the review of the read staging change with 32 read entries per port, the read timeout and the stop answer, made before its first RTL. That first build (commits ``d5c84a1`` and ``6f319e9``, with a 4 KB staging ring) passed its unit testbenches, but the image took 84,241 logic cells of the device's 83,640, so it was taken out again before the third full-size run. The interface of the change is in the interface specification again, and the rows apply to every implementation of it. The present design gathers the requests into the four 1,024-byte slots instead of a ring (port streams note, Read stream), and the test results above are those of this design at 255509c.
 
 Open engine of the command unit
 -------------------------------

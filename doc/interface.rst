@@ -309,7 +309,7 @@ Data frame
      -
      - data: byte count / 4 words
 
-Inbound, the frames of an exchange may arrive in any order within a window of 16 bulk frames on the port, and up to 64 exchanges per port may have frames in flight at once. A frame may carry data of several blocks and their trailers, and may start or end anywhere in a block or trailer on a 4-byte boundary. Outbound, the adapter sends each exchange's data in increasing offset order, in frames of at most 1,024 bytes, and interleaves up to 64 exchanges per port.
+Inbound, the frames of an exchange may arrive in any order within a window of 16 bulk frames on the port, and up to 64 exchanges per port may have frames in flight at once. A frame may carry data of several blocks and their trailers, and may start or end anywhere in a block or trailer on a 4-byte boundary. Outbound, the adapter sends each exchange's data in increasing offset order, in frames of at most 1,024 bytes, and interleaves up to 64 exchanges per port. After a block that ends on an odd number of 4-byte words, a block that does not continue it in the cache with the same command starts a new frame, so scattered blocks of an odd word count go out one block a frame.
 
 Transport response
 ~~~~~~~~~~~~~~~~~~
@@ -389,7 +389,7 @@ A read exchange's response is queued on the priority channel after its last data
      - ``LINK_LOST``
      - status records only: the port was reset before the exchange had a response
 
-The failing command index is the command of the block that failed, or for a gap found by the 16-frame rule, the command holding the lowest missing offset. A gap found by the exchange timeout names command 0, and so does ``RESOURCE``. A gap found by the read timeout names the command of the first block that the timed-out read request covers. A ``COUNT_MISMATCH`` found on a data frame names the command holding the frame's first byte, or the last command if the frame starts at or past the exchange byte count.
+The failing command index is the command of the block that failed, or for a gap found by the 16-frame rule, the command holding the lowest missing offset. A gap found by the exchange timeout names command 0, and so does ``RESOURCE``. A read exchange is failed by the first of its data frames, in offset order, that holds a read request with a response error or a read timeout, once every read request of that frame has ended. Of these requests, the one with the lowest offset decides: a response error gives ``BLOCK_CRC``, a timeout gives ``GAP``, and the command named is that of the first block the request covers. Two requests of one frame that both time out therefore name the one with the lower offset, whichever the adapter times out first. A ``COUNT_MISMATCH`` found on a data frame names the command holding the frame's first byte, or the last command if the frame starts at or past the exchange byte count.
 
 Abort request
 ~~~~~~~~~~~~~
@@ -501,6 +501,8 @@ Flow control: the receiver asserts ``stop`` when it can take no more than 16 fur
 Data beats are packed from the first byte of the message: beat ``k`` holds bytes ``8k`` to ``8k + 7`` of the transfer, whatever the address alignment. Bytes past the end of the last beat are zero and ignored.
 
 The read tag is 20 bits: context index [19:8], generation [7:5] and read entry [4:0]. The generation changes each time the context is opened. The entry names one of the port's 32 read entries. An entry is bound to one read request from the moment the request is placed in the output order until its response has arrived, so at most 32 reads per port are outstanding. A read response carries the tag of its request, with the same length, in the same header layout (class 3). Responses may return in any order, but the beats of one response are contiguous. The adapter writes each response into staging space reserved for its request and sends the data of each exchange in offset order. A response whose context, generation or entry does not match a live entry is stale: it is counted in ``STALE_READS`` and discarded.
+
+A read request covers at most 128 bytes of one outbound data frame's data, and never crosses a 256-byte boundary counted from the start of that data, because the adapter stages read data in pages of that size. A run of contiguous cache words that crosses such a boundary takes one more request.
 
 The cache chip answers every read request within 10 us of taking its header from the bus (assumed). The read timeout is derived from that figure. A read request whose response has not arrived after 45.5 to 57.2 us, counted from its placement in the output order and only over time in which the adapter sees ``beo_stop`` low, is timed out:
 
@@ -837,5 +839,7 @@ Where requests meet
      - the response is stale if it arrives after the abort, otherwise its data is discarded with the exchange; a frame of the exchange already moving on the bulk channel is finished, and the response names it
    * - a read response and the read timeout of its request
      - a response complete before the timeout is used; otherwise the read times out and the response, when it comes, is stale
+   * - a response error and a read timeout in one outbound data frame of an exchange
+     - the frame fails the exchange once its last request has ended, up to the read timeout after the error; the request with the lower offset decides the status and the command. An abort request meanwhile ends the exchange ``ABORTED``
    * - a command block for a tag whose response is queued but not yet acknowledged
      - the tag is still open: the block is discarded and counted

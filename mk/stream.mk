@@ -26,6 +26,8 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb
 	$(STREAM_BUILD)/obj/tb +seed=102 +reset_test=1 +reset_at=3000 +reset_on_read=1
 	$(STREAM_BUILD)/obj/tb +seed=1 +reopen_test=1
 	for rate in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=1 +rate=$$rate || exit 1; done
+	$(STREAM_BUILD)/obj/tb +seed=1 +rate=2 +trailer_delay=4
+	for rate in 4 5; do $(STREAM_BUILD)/obj/tb +seed=1 +rate=$$rate +answer=576 || exit 1; done
 	! $(STREAM_BUILD)/obj/tb +seed=1 +plant=1 > $(STREAM_BUILD)/plant.log 2>&1
 	grep -q "ERROR .*word .* is .*, expected" $(STREAM_BUILD)/plant.log
 	! $(STREAM_BUILD)/obj/tb +seed=1 +plant=2 > $(STREAM_BUILD)/plant_command_end.log 2>&1

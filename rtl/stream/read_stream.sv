@@ -1,4 +1,4 @@
-// Read stream of one port: chunk scheduler, staging slots and in-order frame send.
+// Read stream of one port: chunk scheduler, staging pages and in-order frame send.
 module read_stream
   import zhpf_pkg::*;
 #(
@@ -67,7 +67,7 @@ module read_stream
   output logic [19:0]  rd_req_tag,               // {ctx, generation, entry}
   output logic [35:0]  rd_req_address,
   output logic [4:0]   rd_req_words_minus_1,
-  output logic [8:0]   rd_req_beat,              // {slot, beat}
+  output logic [8:0]   rd_req_beat,              // {page, beat}
   input  logic         rd_done_valid,
   input  logic [4:0]   rd_done_entry,
   input  logic         rd_done_error,
@@ -110,7 +110,7 @@ module read_stream
 );
 
   localparam int EW     = $clog2(EXCHANGES);
-  localparam int SLOTS  = 4;
+  localparam int FRAMES = 16;                  // frame records, one per staging page
   localparam int BUDGET = 256;                 // frame payload words, trailers included
   localparam int AHEAD  = 3;                   // walker lookups unanswered
 
@@ -123,8 +123,6 @@ module read_stream
     logic [14:0] position;                     // words of the next block already requested
     logic [23:0] total_words;
   } exchange_t;
-
-  typedef enum logic [1:0] {SLOT_FREE, SLOT_WAIT, SLOT_SENDING} slot_state_t;
 
   typedef struct packed {
     logic [EW-1:0] exchange;
@@ -139,6 +137,9 @@ module read_stream
     logic [8:0]    data_words;
     logic [8:0]    frame_words;
     logic          last;
+    logic [2:0][3:0] pages;                    // staging pages after the first
+    logic [7:0]    beats;                      // staging beats of the data
+    logic [6:0]    last_beat;
   } slot_t;
 
   // ==========================================================================
@@ -183,46 +184,77 @@ module read_stream
     end
 
   // ==========================================================================
-  // SLOTS
+  // FRAMES AND PAGES
   // ==========================================================================
 
-  slot_state_t slot_state [SLOTS];
-  slot_t       slot       [SLOTS];
-  logic [SLOTS-1:0] older [SLOTS];             // older[a][b]: slot a was issued before slot b
-  logic [SLOTS-1:0] slot_busy;
-  logic [SLOTS-1:0] scrub;
-  logic [4:0]       outstanding [SLOTS];       // requests whose response has not arrived
-  logic [SLOTS-1:0] slot_bad;                  // a response had an error
-  logic [SLOTS-1:0] slot_gap;                  // a request timed out
-  logic [5:0]       gap_command [SLOTS];       // command of the first request that timed out
-  logic [SLOTS-1:0] sendable;
-  logic [SLOTS-1:0] sender_release;
+  // The staging is 16 pages of 32 beats. A frame takes pages as its requests
+  // reach them, and its record takes the number of its first page. The record
+  // is freed when the sender takes the frame, and each page when the sender
+  // has issued the read of its last beat.
+  (* ram_style = "distributed" *)
+  slot_t             slot [FRAMES];
+  logic [FRAMES-1:0] waiting;                  // issued, not yet taken
+  logic [FRAMES-1:0] scrub;
+  logic [4:0]        outstanding [FRAMES];     // requests whose response has not arrived
+  logic [FRAMES-1:0] slot_bad;                 // a request failed
+  logic [FRAMES-1:0] slot_gap;                 // the lowest failed request timed out
+  logic [FRAMES-1:0] sendable;
+  logic [FRAMES-1:0] slot_alive;               // the frame's exchange has not ended, registered
+  logic [EW-1:0]     slot_exchange [FRAMES];
 
-  // Whether each slot's exchange is still valid, registered
-  logic [SLOTS-1:0] slot_alive;
-
-  always_comb
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_busy[s] = slot_state[s] != SLOT_FREE;
-      // A waiting slot whose exchange has ended is released.
-      scrub[s] = slot_state[s] == SLOT_WAIT && !slot_alive[s] && outstanding[s] == '0;
+  // Lowest set bit of 16, as a two-level tree
+  function automatic logic [4:0] first16(input logic [15:0] bits);
+    logic [3:0] group_any;
+    logic [1:0] group_low [4];
+    logic [1:0] group;
+    for (int g = 0; g < 4; g++) begin
+      group_any[g] = |bits[4*g +: 4];
+      group_low[g] = bits[4*g] ? 2'd0 : bits[4*g + 1] ? 2'd1 : bits[4*g + 2] ? 2'd2 : 2'd3;
     end
+    group = group_any[0] ? 2'd0 : group_any[1] ? 2'd1 : group_any[2] ? 2'd2 : 2'd3;
+    return {|group_any, group, group_low[group]};
+  endfunction
 
-  // Icarus can't select a field of an unpacked array element, so each record is viewed whole.
-  logic [EW-1:0] slot_exchange [SLOTS];
+  // Order within an exchange
+  logic [FRAMES-1:0] newest;                   // newest frame of its exchange
+  logic [FRAMES-1:0] blocked;
+  logic [3:0]        predecessor [FRAMES];
+  logic [FRAMES-1:0] same_exchange;
+  logic [FRAMES-1:0] ahead;
+  logic [4:0]        ahead_first;
 
-  for (genvar v = 0; v < SLOTS; v++) begin : slot_views
-    slot_t view;
-    assign view             = slot[v];
-    assign slot_exchange[v] = view.exchange;
-  end
+  // Pages
+  logic [15:0]       page_used;
+  logic [15:0]       page_sending;
+  logic [3:0]        page_owner [16];
+  logic [3:0]        spare_page;
+  logic              spare_found;
+  logic              page_taken;               // a page was taken one or two cycles ago
+  logic              page_taken_before;
+  logic              take_page;
+  logic [3:0]        take_index;
+  logic              take_valid;               // the take, registered on its way to the page table
+  logic [3:0]        take_page_index;
+  logic [3:0]        take_owner;
+  logic [15:0]       page_freed;               // read out by the sender
+  logic [4:0]        spare_first;
+
+  // Used ahead of their own sections
+  logic [3:0]        chosen_slot;
+  logic              send_fire;
+  logic              drop_valid;               // a dropped frame's pages and record are freed
+  logic [3:0]        drop_index;
+  logic              taken_valid;              // the sender took a frame last cycle
+  logic [3:0]        taken_slot;
+  logic [EW-1:0]     exchange_index;
+  logic              issue_fire;
+  logic [3:0]        chunk_slot;               // record and first page, chosen at the pick
 
   always_comb
-    for (int s = 0; s < SLOTS; s++) begin
-      sendable[s] = slot_state[s] == SLOT_WAIT && outstanding[s] == '0 && slot_alive[s];
-      for (int t = 0; t < SLOTS; t++)
-        if (t != s && slot_busy[t] && slot_exchange[t] == slot_exchange[s] && older[t][s])
-          sendable[s] = 1'b0;
+    for (int s = 0; s < FRAMES; s++) begin
+      // A waiting frame whose exchange has ended is dropped once its requests have.
+      scrub[s]    = waiting[s] && !slot_alive[s] && outstanding[s] == '0;
+      sendable[s] = waiting[s] && outstanding[s] == '0 && slot_alive[s] && !blocked[s];
     end
 
   // ==========================================================================
@@ -383,10 +415,7 @@ module read_stream
   } sched_state_t;
 
   sched_state_t  sched_state;
-  logic [EW-1:0] exchange_index;
   exchange_t     entry;
-  logic [1:0]    free_slot;
-  logic          free_slot_found;
   logic [EW-1:0] pick_index;
   logic          pick_found;
   logic [EW-1:0] alloc_index;
@@ -418,7 +447,17 @@ module read_stream
   logic          chunk_last;
   logic [7:0]    chunk_next_block;
   logic [14:0]   chunk_position;
-  logic [1:0]    chunk_slot;
+  logic [1:0]    chunk_pages;                  // pages taken after the first
+  logic [8:0]    chunk_capacity;               // data words of the pages free at the pick
+  logic [7:0]    chunk_beats;
+  logic [4:0]    pages_free;
+  logic          pick_room;                    // pages for a chunk
+  logic [3:0]    chunk_page [3];
+  logic [3:0]    request_page;
+  logic          request_new_page;
+  logic [5:0]    request_room;                 // words to the end of the page, at most 32
+  logic [5:0]    room_now;
+  logic          request_settled;
 
   logic [3:0]    sched_fail_status;
   logic [5:0]    sched_fail_command;
@@ -507,22 +546,12 @@ module read_stream
   always_ff @(posedge clk)
     alloc_index <= alloc_first[EW-1:0];
 
-  always_comb begin
-    free_slot_found = 1'b0;
-    free_slot       = '0;
-    for (int s = SLOTS - 1; s >= 0; s--)
-      if (!slot_busy[s] && outstanding[s] == '0) begin
-        free_slot_found = 1'b1;
-        free_slot       = 2'(s);
-      end
-  end
-
   // DESCRIPTOR PREFETCH
   // The walker is asked for the blocks of one exchange ahead of their use,
   // up to three lookups unanswered, and keeps the answers in request order
   // until they are taken. The descriptor register holds the next block the
   // scheduler needs and is released only when that block is used, so a
-  // probed block that did not merge, or a block cut over several slots,
+  // probed block that did not merge, or a block cut over several frames,
   // starts the exchange's next chunk. A chunk of another exchange drops the
   // stream, and the answers still due for it are counted, taken and
   // discarded. The walker clears its lookups with the same registered port
@@ -638,17 +667,24 @@ module read_stream
   logic        last_ok;
   logic [24:0] block_end_offset;
 
-  assign block_remain     = d_block_words - entry.position;
-  assign piece_ends       = block_remain <= 15'd255;
+  // A chunk uses at most the pages free when it was picked, so that its
+  // requests never wait for a page and the scheduler returns to take starts.
+  // The rest of the block is registered, which is safe because the held
+  // descriptor and the table entry are loaded at least a cycle before they
+  // are used.
+  always_ff @(posedge clk)
+    block_remain <= d_block_words - entry.position;
+
+  assign piece_ends       = block_remain <= 15'd255 && block_remain <= 15'(chunk_capacity);
   assign piece_take       = piece_ends ? block_remain[8:0] :
-                            (block_remain == 15'd256) ? 9'd255 : 9'd256;
+                            (block_remain == 15'd256 && chunk_capacity == 9'd256) ? 9'd255 : chunk_capacity;
   assign piece_last       = piece_ends && chunk_next_block == entry.last_block;
   assign block_end_offset = {1'b0, d_offset} + 25'(d_block_words) + 25'd1;
   assign total_ok         = block_end_offset == {1'b0, entry.total_words};
   assign last_ok          = d_last == (chunk_next_block == entry.last_block);
 
   // Next block of the same length that fits. A block that does not continue
-  // the cache address starts a new request at the next beat of the slot, so
+  // the cache address starts a new request at the next beat of the frame, so
   // the data so far must end on a beat boundary.
   logic        merge_fits;
   logic        merge_ok;
@@ -657,8 +693,11 @@ module read_stream
   logic        merge_joins;                  // continues the run, which keeps one command
   logic        merge_more;
   logic [9:0]  merge_frame_words;
+  logic [9:0]  merge_data_words;
   assign merge_frame_words = 10'(chunk_frame_words) + 10'(d_block_words) + 10'd1;
-  assign merge_fits       = d_block_words <= 15'd255 && merge_frame_words <= 10'(BUDGET);
+  assign merge_data_words = 10'(chunk_data_words) + 10'(d_block_words);
+  assign merge_fits       = d_block_words <= 15'd255 && merge_frame_words <= 10'(BUDGET) &&
+                            merge_data_words <= 10'(chunk_capacity);
   assign merge_last       = chunk_next_block == entry.last_block;
   assign merge_contiguous = d_address == chunk_end_address;
   assign merge_joins      = merge_contiguous && d_command == request_command;
@@ -704,7 +743,7 @@ module read_stream
               sched_state  <= S_START_READ;
               start_cancel <= 1'b0;
             end
-          end else if (pick_found && free_slot_found && !clear_busy) begin
+          end else if (pick_found && pick_room && !clear_busy) begin
             sched_state    <= S_PICK;
             exchange_index <= pick_index;
           end
@@ -744,7 +783,7 @@ module read_stream
             sched_state <= S_ISSUE;
         end
         // A chunk that has sent requests is finished whatever becomes of
-        // its exchange, so that its slot is released after the responses.
+        // its exchange, so that its pages are released after the responses.
         S_ISSUE: begin
           flush_final <= 1'b1;
           sched_state <= sched_state_t'(sched_state_t'(chunk_requested || valid[exchange_index] &&
@@ -799,8 +838,6 @@ module read_stream
       table_read <= table_memory[exchange_index];
 
   always_ff @(posedge clk) begin
-    if (sched_state == S_PICK)
-      chunk_slot <= free_slot;
     if (sched_state == S_NEXT) begin
       entry            <= table_read;
       chunk_next_block <= table_read.next_block;
@@ -843,13 +880,48 @@ module read_stream
   end
 
   // READ REQUESTS
-  // Each run of contiguous words is cut into requests of at most 32 words,
-  // each into the next 16 beats of the slot and each with a read entry of
-  // its own. Once the first request of a slot has gone, its chunk is
-  // finished whole, so that the slot is released only after every response.
+  // Each run of contiguous words is cut into requests of at most 32 words
+  // that never cross a page end, each with a read entry of its own. The
+  // first request takes the page chosen at the pick, which also numbers the
+  // frame's record, and a request that starts a page takes the next. Once
+  // the first request has gone, the chunk is finished whole, so that its
+  // pages are freed only after every response.
+  assign chunk_beats      = 8'((10'(chunk_data_words) + 10'd1) >> 1);
+  assign room_now         = request_beat[4:0] > 5'd16 ? 6'(7'd64 - {request_beat[4:0], 1'b0}) : 6'd32;
+  assign request_new_page = !chunk_requested || request_beat[6:5] > chunk_pages;
+  assign take_index       = chunk_requested ? spare_page : chunk_slot;
+  assign request_go       = sched_state == S_REQUEST && free_any && (!rd_req_valid || rd_req_ready) && !port_rst &&
+                            request_settled &&
+                            (!request_new_page || !chunk_requested || spare_found && !page_taken && !page_taken_before);
+  assign take_page        = request_go && request_new_page;
 
-  assign request_last = request_left <= 9'd32;
-  assign request_go   = sched_state == S_REQUEST && free_any && (!rd_req_valid || rd_req_ready) && !port_rst;
+  always_comb
+    case (request_beat[6:5])
+      2'd0:    request_page = chunk_slot;
+      2'd1:    request_page = chunk_pages >= 2'd1 ? chunk_page[0] : spare_page;
+      2'd2:    request_page = chunk_pages >= 2'd2 ? chunk_page[1] : spare_page;
+      default: request_page = chunk_pages == 2'd3 ? chunk_page[2] : spare_page;
+    endcase
+
+  always_ff @(posedge clk) begin
+    pages_free <= 5'($countones(~page_used));
+
+    // A chunk waits for four free pages while the sender has frames to send,
+    // so that frames stay long when the staging is full. With nothing to
+    // send, any free page will do, so short frames are never held back.
+    pick_room <= (pages_free >= 5'd4 || spare_found && sendable == '0) && !take_page && !page_taken &&
+                 !page_taken_before;
+    if (sched_state == S_PICK)
+      chunk_capacity <= pages_free >= 5'd4 ? 9'd256 : {1'b0, pages_free[1:0], 6'd0};
+    if (sched_state == S_DESC_USE)
+      chunk_pages <= '0;
+    else if (take_page && chunk_requested)
+      chunk_pages <= chunk_pages + 2'd1;
+    if (take_page && chunk_requested)
+      chunk_page[chunk_pages] <= spare_page;
+    if (sched_state == S_PICK)
+      chunk_slot <= spare_page;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -860,6 +932,19 @@ module read_stream
       rd_req_valid <= 1'b1;
     else if (rd_req_ready)
       rd_req_valid <= 1'b0;
+
+  // The room to the page end and the last flag are registered, so a request
+  // waits a cycle after the run changes.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      request_settled <= 1'b0;
+    else
+      request_settled <= !(sched_state == S_DESC_USE || sched_state == S_MERGE_USE && merge_extends || request_go);
+
+  always_ff @(posedge clk) begin
+    request_room <= room_now;
+    request_last <= request_left <= 9'(room_now);
+  end
 
   // The run of contiguous words not yet requested
   always_ff @(posedge clk) begin
@@ -874,9 +959,9 @@ module read_stream
       request_left    <= next_left;
       request_beat    <= next_beat;
     end else if (request_go) begin
-      request_address <= request_address + 36'd32;
-      request_left    <= request_left - 9'd32;
-      request_beat    <= request_beat + 7'd16;
+      request_address <= request_address + 36'(request_room);
+      request_left    <= request_left - 9'(request_room);
+      request_beat    <= request_beat + 7'(request_room[5:1]);
     end
     if (sched_state == S_DESC_USE)
       request_command <= d_command;
@@ -895,15 +980,15 @@ module read_stream
     if (request_go) begin
       rd_req_tag           <= {PORT, entry.tag, entry.generation, free_entry};
       rd_req_address       <= request_address;
-      rd_req_words_minus_1 <= request_last ? 5'(request_left - 9'd1) : 5'd31;
-      rd_req_beat          <= {chunk_slot, request_beat};
+      rd_req_words_minus_1 <= request_last ? 5'(request_left - 9'd1) : 5'(request_room - 6'd1);
+      rd_req_beat          <= {request_page, request_beat[4:0]};
     end
   end
 
   // READ ENTRIES
   // The free entries are kept in a queue, filled with all 32 after a reset.
   // Completions are registered before use; a completion frees its entry and
-  // counts down its slot's outstanding requests. Completions are ignored
+  // counts down its frame's outstanding requests. Completions are ignored
   // while the queue fills, because the back-end drops the port's events until
   // its flush after a port reset is answered.
   logic [4:0]  free_memory [32];
@@ -912,12 +997,13 @@ module read_stream
   logic        filling;
   logic        free_push;
   logic [4:0]  free_push_entry;
-  logic [1:0]  entry_slot [32];
+  logic [3:0]  entry_slot [32];
   logic [5:0]  entry_command [32];             // command of the request's blocks
+  logic [6:0]  entry_beat    [32];             // first beat of the request in its frame
   logic        done_valid, done_error, done_cancelled, done_timeout, done_release;
   logic [4:0]  done_entry;
   logic        done_finished;
-  logic [1:0]  done_slot;
+  logic [3:0]  done_slot;
 
   assign filling    = fill != 6'd32;
   assign free_any   = free_tail != free_head && !filling;
@@ -937,7 +1023,7 @@ module read_stream
     done_release   <= rd_done_release;
   end
 
-  // A cancelled entry counts down its slot but stays out of the queue
+  // A cancelled entry counts down its frame but stays out of the queue
   assign done_finished   = done_valid && !done_release && !filling;
   assign done_slot       = entry_slot[done_entry];
   assign free_push       = filling || done_valid && !done_cancelled && !filling;
@@ -967,59 +1053,109 @@ module read_stream
     if (request_go) begin
       entry_slot[free_entry]    <= chunk_slot;
       entry_command[free_entry] <= request_command;
+      entry_beat[free_entry]    <= request_beat;
     end
   end
 
-  // Requests outstanding per slot, and whether a response had an error or
-  // timed out
+  // Requests outstanding per frame, and whether a request failed
+  logic done_failed;
+
+  assign done_failed = done_finished && (done_error || done_cancelled && done_timeout);
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      for (int s = 0; s < SLOTS; s++)
+      for (int s = 0; s < FRAMES; s++)
         outstanding[s] <= '0;
       slot_bad           <= '0;
-      slot_gap           <= '0;
       count_read_timeout <= 1'b0;
     end else if (port_rst) begin
-      for (int s = 0; s < SLOTS; s++)
+      for (int s = 0; s < FRAMES; s++)
         outstanding[s] <= '0;
       slot_bad           <= '0;
-      slot_gap           <= '0;
       count_read_timeout <= 1'b0;
     end else begin
       count_read_timeout <= done_finished && done_cancelled && done_timeout;
-      for (int s = 0; s < SLOTS; s++) begin
-        outstanding[s] <= outstanding[s] + 5'(request_go && chunk_slot == 2'(s)) -
-                          5'(done_finished && done_slot == 2'(s));
-        if (sched_state == S_DESC_USE && chunk_slot == 2'(s)) begin
-          slot_bad[s] <= 1'b0;
-          slot_gap[s] <= 1'b0;
-        end else if (done_finished && done_slot == 2'(s)) begin
-          if (done_error || done_cancelled && done_timeout)
-            slot_bad[s] <= 1'b1;
-          if (done_cancelled && done_timeout)
-            slot_gap[s] <= 1'b1;
+      for (int s = 0; s < FRAMES; s++) begin
+        begin
+          logic up, down;
+          up   = request_go && chunk_slot == 4'(s);
+          down = done_finished && done_slot == 4'(s);
+          if (up != down)
+            outstanding[s] <= outstanding[s] + (up ? 5'd1 : 5'h1F);
         end
+        if (take_page && !chunk_requested && chunk_slot == 4'(s))
+          slot_bad[s] <= 1'b0;
+        else if (done_failed && done_slot == 4'(s))
+          slot_bad[s] <= 1'b1;
       end
     end
 
+  // FAILURE RECORD
+  // The failed request with the lowest offset names the status and the
+  // command. Requests of a frame are made in offset order, so its beat in the
+  // frame decides. The record is kept a cycle behind the completion, which
+  // is still ahead of the sender's take.
+  (* ram_style = "distributed" *)
+  logic [6:0]        failure_beat [FRAMES];
+  (* ram_style = "distributed" *)
+  logic [5:0]        failure_command [FRAMES];
+  logic [FRAMES-1:0] failure_held;
+  logic              failed_valid;
+  logic [3:0]        failed_slot;
+  logic [5:0]        failed_command;
+  logic [6:0]        failed_beat;
+  logic              failed_timeout;
+  logic              failure_lower;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      failed_valid <= 1'b0;
+    else
+      failed_valid <= done_failed && !port_rst;
+
+  always_ff @(posedge clk) begin
+    failed_slot    <= done_slot;
+    failed_command <= entry_command[done_entry];
+    failed_beat    <= entry_beat[done_entry];
+    failed_timeout <= done_cancelled && done_timeout;
+  end
+
+  assign failure_lower = failed_valid && (!failure_held[failed_slot] || failed_beat < failure_beat[failed_slot]);
+
   always_ff @(posedge clk)
-    for (int s = 0; s < SLOTS; s++)
-      if (done_finished && done_slot == 2'(s) && done_cancelled && done_timeout && !slot_gap[s])
-        gap_command[s] <= entry_command[done_entry];
+    if (failure_lower) begin
+      failure_beat[failed_slot]    <= failed_beat;
+      failure_command[failed_slot] <= failed_command;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      failure_held <= '0;
+      slot_gap     <= '0;
+    end else if (port_rst) begin
+      failure_held <= '0;
+      slot_gap     <= '0;
+    end else
+      for (int s = 0; s < FRAMES; s++)
+        if (take_page && !chunk_requested && chunk_slot == 4'(s)) begin
+          failure_held[s] <= 1'b0;
+          slot_gap[s]     <= 1'b0;
+        end else if (failure_lower && failed_slot == 4'(s)) begin
+          failure_held[s] <= 1'b1;
+          slot_gap[s]     <= failed_timeout;
+        end
 
   // CANCELS
-  // The entries still outstanding for a slot whose exchange has ended are
+  // The entries still outstanding for a frame whose exchange has ended are
   // cancelled, one sweep step a cycle, so that their responses arrive as
   // stale. Each entry is cancelled once.
   logic [31:0] entry_out;                      // request made, not yet ended
   logic [31:0] cancel_sent;
-  logic [1:0]  sweep_slot [32];                // copy of the entry's slot for the sweep
+  logic [3:0]  sweep_slot [32];                // copy of the entry's frame for the sweep
   logic [4:0]  cancel_sweep;
-  logic [SLOTS-1:0] slot_dead;
+  logic [FRAMES-1:0] slot_dead;
 
-  always_comb
-    for (int s = 0; s < SLOTS; s++)
-      slot_dead[s] = slot_state[s] == SLOT_WAIT && !slot_alive[s];
+  assign slot_dead = waiting & ~slot_alive;
 
   always_ff @(posedge clk)
     if (request_go)
@@ -1059,7 +1195,6 @@ module read_stream
     if (!rd_cancel_valid || rd_cancel_ready)
       rd_cancel_entry <= cancel_sweep;
 
-  logic issue_fire;
   assign issue_fire = sched_state == S_ISSUE_DONE;
 
   // Table writes: allocation on start, progress on issue
@@ -1124,60 +1259,69 @@ module read_stream
   // SENDER
   // ==========================================================================
 
-  typedef enum logic [2:0] {T_IDLE, T_HEAD0, T_HEAD1, T_DATA, T_TRAILER, T_END, T_FAIL} send_state_t;
+  typedef enum logic [2:0] {T_IDLE, T_HEAD0, T_HEAD1, T_DATA, T_END, T_FAIL} send_state_t;
 
   send_state_t   send_state;
-  logic [1:0]    send_slot;
-  logic          send_gap;                     // the slot failed by a read timeout
+  logic [3:0]    send_slot;
+  logic          send_gap;                     // the frame failed by a read timeout
   logic [EW-1:0] seq_index;                    // exchange whose frame number was read last
   slot_t         send;
   logic          send_killed;
-  logic [1:0]    slot_round_robin;
-  logic [1:0]    pick_slot;
+  logic [FRAMES-1:0] after_taken;              // records after the one taken last
+  logic [4:0]    pick_upper_slot, pick_any_slot;
+  logic [3:0]    pick_slot;
   logic          pick_slot_found;
 
-  always_comb begin
-    pick_slot_found = sendable != '0;
-    pick_slot       = '0;
-    for (int i = SLOTS; i >= 1; i--) begin
-      logic [1:0] s;
-      s = slot_round_robin + 2'(i);
-      if (sendable[s])
-        pick_slot = s;
-    end
-  end
+  // The choice is made from the sendable frames of the cycle before, less the
+  // frame taken then, and registered for use in the next cycle. A frame stays
+  // sendable until it is taken or its exchange ends, so no choice is made in
+  // a cycle in which an end is applied or in the cycle after, and no frame is
+  // taken in a cycle in which an end is applied, because the liveness is not
+  // yet in it. No frame is taken while a stop is checked or applied, so that
+  // its answer names the last frame.
+  logic [FRAMES-1:0] ready_frames;
+  logic              ended_before;
+  logic              chosen_valid;
+  logic              chosen_bad;
+  logic              chosen_ok;
+  logic              sender_take_fail;
 
-  // The choice is registered and used in the next cycle; a slot released in
-  // between is no longer waiting and is not taken. No slot is taken while a
-  // stop is checked or applied, so that its answer names the last frame.
-  logic [1:0] chosen_slot;
-  logic       chosen_valid;
-  logic       chosen_ok;
-  logic       send_fire;
-  logic       sender_take_fail;
+  assign pick_upper_slot = first16(ready_frames & after_taken);
+  assign pick_any_slot   = first16(ready_frames);
+  assign pick_slot_found = pick_any_slot[4];
+  assign pick_slot       = pick_upper_slot[4] ? pick_upper_slot[3:0] : pick_any_slot[3:0];
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
+      ready_frames <= '0;
+      ended_before <= 1'b0;
       chosen_valid <= 1'b0;
-    else if (port_rst)
+    end else if (port_rst) begin
+      ready_frames <= '0;
+      ended_before <= 1'b0;
       chosen_valid <= 1'b0;
-    else
-      chosen_valid <= pick_slot_found && !send_fire && !sender_take_fail;
+    end else begin
+      ready_frames <= sendable;
+      if (send_fire || sender_take_fail)
+        ready_frames[chosen_slot] <= 1'b0;
+      ended_before <= clear_busy || stop_kill;
+      chosen_valid <= pick_slot_found && !send_fire && !sender_take_fail && !clear_busy && !stop_kill &&
+                      !ended_before;
+    end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     chosen_slot <= pick_slot;
+    chosen_bad  <= slot_bad[pick_slot];
+  end
 
   slot_t chosen_record;
   assign chosen_record = slot[chosen_slot];
 
-  // The slot's liveness is registered, and no slot is taken in a cycle in
-  // which an end is applied, because that end is not in it yet.
-  assign chosen_ok = chosen_valid && slot_state[chosen_slot] == SLOT_WAIT && slot_alive[chosen_slot] &&
-                     !clear_busy && !stop_check && !stop_kill;
+  assign chosen_ok = chosen_valid && !clear_busy && !stop_check && !stop_kill;
 
   assign sender_active   = send_state != T_IDLE;
 
-  // Slot read-out, at most four beats in flight or buffered
+  // Frame read-out, at most four beats in flight or buffered
   logic [7:0]  read_beat;
   logic [7:0]  read_beats;
   logic [7:0]  response_beat;
@@ -1190,17 +1334,53 @@ module read_stream
   logic        response_in_ready;
   logic        read_finished;
 
-  assign read_beats    = 8'((10'(send.data_words) + 10'd1) >> 1);
+  assign read_beats    = send.beats;
   assign read_issue    = reading && read_beat != read_beats && read_credits != 3'd0 && !port_rst;
-  assign slot_rd_valid = read_issue;
-  assign slot_rd_slot  = send_slot;
-  assign slot_rd_beat  = read_beat[6:0];
   assign read_finished = reading && read_beat == read_beats && response_beat == read_beats;
+
+  // The staging address is {page, beat}. A page is freed as the read of its
+  // last beat is issued. Its data comes out two cycles later, long before a
+  // new response can be written there, because a new request must first have
+  // its reservation acknowledged by the bus receiver.
+  logic [3:0] read_page;
+
+  always_comb
+    case (read_beat[6:5])
+      2'd0:    read_page = send_slot;
+      2'd1:    read_page = send.pages[0];
+      2'd2:    read_page = send.pages[1];
+      default: read_page = send.pages[2];
+    endcase
+
+  assign slot_rd_valid = read_issue;
+  assign slot_rd_slot  = read_page[3:2];
+  assign slot_rd_beat  = {read_page[1:0], read_beat[4:0]};
+
+  // The free is registered and takes effect a cycle later.
+  logic       free_valid;
+  logic [3:0] free_page;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      free_valid <= 1'b0;
+    else if (port_rst)
+      free_valid <= 1'b0;
+    else
+      free_valid <= read_issue && slot_rd_ready && (read_beat[4:0] == 5'd31 || read_beat[6:0] == send.last_beat);
+
+  always_ff @(posedge clk)
+    free_page <= read_page;
+
+  always_comb begin
+    page_freed = '0;
+    if (free_valid)
+      page_freed[free_page] = 1'b1;
+  end
 
   stream_fifo #(.WIDTH(65), .DEPTH(4)) response_queue (
     .clk, .rst, .clear(port_rst),
     .in_valid(slot_rd_data_valid && !port_rst), .in_ready(response_in_ready),
-    .in_data({response_beat == read_beats - 8'd1 && send.data_words[0], slot_rd_data}),
+    .in_data({response_beat[6:0] == send.last_beat && send.data_words[0], slot_rd_data}),
     .out_valid(response_valid), .out_ready(response_pop), .out_data(response_head),
     .spare()
   );
@@ -1226,7 +1406,7 @@ module read_stream
       reading       <= 1'b0;
       read_credits  <= 3'd4;
     end else begin
-      if (send_state == T_IDLE && chosen_ok && !slot_bad[chosen_slot])
+      if (send_state == T_IDLE && chosen_ok && !chosen_bad)
         reading <= 1'b1;
       else if (read_finished)
         reading <= 1'b0;
@@ -1261,6 +1441,14 @@ module read_stream
   logic        rc_free;
   logic        rc_in_ready;
   logic        data_move;
+  logic        piece_trailer;              // the piece ends its block, so a trailer follows it
+  logic        outgoing_valid, outgoing_ready;  // room for a beat, from a register
+  logic        outgoing_in_ready;
+  logic        outgoing_push;
+  logic [69:0] outgoing_head;
+  logic        outgoing_pop;
+  logic        trailer_due;                // the beat just passed on ended a block
+  logic        trailer_last;               // and its trailer ends the frame
   logic        trailer_move;
   logic        frame_sent;
   logic        done_pending;
@@ -1278,10 +1466,48 @@ module read_stream
   logic [9:0]  packed_len;
   logic        packer_sof_unused, packer_eof_unused;
 
+  // SEND QUEUE
+  // Beats go to the read CRC as they leave the sender and wait here on their
+  // way to the link, so the CRC's latency is spent while the next block moves.
+  // A beat that ends a block is followed by its trailer at the queue's output.
+  logic        send_sof, send_eof;
+  logic [63:0] send_data;
+  logic [1:0]  send_words;
+
+  stream_fifo #(.WIDTH(70), .DEPTH(8)) send_queue (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(outgoing_push), .in_ready(outgoing_in_ready),
+    .in_data({piece_trailer && send_state == T_DATA, pieces_left == 4'd0, pack_sof, pack_eof, pack_words, pack_data}),
+    .out_valid(outgoing_valid), .out_ready(outgoing_pop), .out_data(outgoing_head),
+    .spare(outgoing_ready)
+  );
+
+  assign trailer_move     = trailer_due && rc_trailer_valid && pack_ready && !port_rst;
+  assign rc_trailer_ready = trailer_move;
+  assign outgoing_pop        = outgoing_valid && !trailer_due && pack_ready && !port_rst;
+  assign send_sof         = !trailer_due && outgoing_head[67];
+  assign send_eof         = trailer_due ? trailer_last : outgoing_head[66];
+  assign send_words       = trailer_due ? 2'd1 : outgoing_head[65:64];
+  assign send_data        = trailer_due ? {32'h0, rc_trailer} : outgoing_head[63:0];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      trailer_due <= 1'b0;
+    else if (port_rst)
+      trailer_due <= 1'b0;
+    else if (outgoing_pop && outgoing_head[69])
+      trailer_due <= 1'b1;
+    else if (trailer_move)
+      trailer_due <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (outgoing_pop)
+      trailer_last <= outgoing_head[68];
+
   frame_packer packer (
     .clk, .rst, .clear(port_rst),
-    .in_valid(pack_valid), .in_ready(pack_ready), .in_data(pack_data), .in_words(pack_words),
-    .in_sof(pack_sof), .in_eof(pack_eof), .in_len(10'(send.frame_words) + 10'd3),
+    .in_valid(trailer_due ? trailer_move : outgoing_pop), .in_ready(pack_ready), .in_data(send_data),
+    .in_words(send_words), .in_sof(send_sof), .in_eof(send_eof), .in_len(10'(send.frame_words) + 10'd3),
     .tx_valid(packed_valid), .tx_ready(packed_ready), .tx_data(packed_data),
     .tx_words(packed_words), .tx_sof(packed_sof), .tx_eof(packed_eof), .tx_len(packed_len),
     .sof_moved(packer_sof_unused), .eof_moved(packer_eof_unused)
@@ -1300,12 +1526,12 @@ module read_stream
   assign rc_free        = rc_in_ready;
   assign data_words_now = piece_two ? 2'd2 : 2'd1;
   assign data_move      = send_state == T_DATA && (buffer_count >= 3'd2 || buffer_count != 3'd0 && !piece_two) &&
-                          pack_ready && rc_free && !port_rst;
-  assign trailer_move   = send_state == T_TRAILER && rc_trailer_valid && pack_ready && !port_rst;
+                          outgoing_ready && rc_free && !port_rst;
+  assign outgoing_push     = pack_valid;
   assign piece_closes   = piece_closing;
+  assign piece_trailer  = piece_closes && (send.first_end || pieces_left != send.merged);
   assign piece_after    = piece_remain - 9'(data_words_now);
   assign buffer_take    = data_move ? data_words_now : 2'd0;
-  assign rc_trailer_ready = trailer_move;
 
   always_comb begin
     pack_valid = 1'b0;
@@ -1315,12 +1541,12 @@ module read_stream
     pack_eof   = 1'b0;
     case (send_state)
       T_HEAD0: begin
-        pack_valid = !port_rst;
+        pack_valid = outgoing_ready && !port_rst;
         pack_data  = {6'd0, send.offset, 2'b00, KIND_DATA, send.last, 16'd0, send.ctx[10:0]};
         pack_sof   = 1'b1;
       end
       T_HEAD1: begin
-        pack_valid = !port_rst;
+        pack_valid = outgoing_ready && !port_rst;
         pack_data  = {32'h0, 21'd0, send.frame_words, 2'b00};
         pack_words = 2'd1;
       end
@@ -1330,12 +1556,6 @@ module read_stream
         if (data_words_now == 2'd1)
           pack_data[63:32] = 32'h0;
         pack_eof   = piece_closes && !send.first_end;
-      end
-      T_TRAILER: begin
-        pack_valid = trailer_move;
-        pack_data  = {32'h0, rc_trailer};
-        pack_words = 2'd1;
-        pack_eof   = pieces_left == 4'd0;
       end
       default: ;
     endcase
@@ -1347,13 +1567,13 @@ module read_stream
     .clk, .rst, .clear(port_rst),
     .in_valid(data_move), .in_ready(rc_in_ready),
     .in_data({send.exchange, pack_data, data_words_now,
-              piece_first, piece_closes && (send.first_end || pieces_left != send.merged)}),
+              piece_first, piece_trailer}),
     .out_valid(rc_valid), .out_ready(rc_ready), .out_data(rc_beat)
   );
   assign {rc_exchange, rc_data, rc_words, rc_first, rc_last} = rc_beat;
 
-  assign send_fire = send_state == T_IDLE && chosen_ok && !port_rst && !slot_bad[chosen_slot];
-  assign sender_take_fail = send_state == T_IDLE && chosen_ok && !port_rst && slot_bad[chosen_slot];
+  assign send_fire = send_state == T_IDLE && chosen_ok && !port_rst && !chosen_bad;
+  assign sender_take_fail = send_state == T_IDLE && chosen_ok && !port_rst && chosen_bad;
   // A failure is reported once the frame number memory has been read for
   // its exchange, and not while a stop is answered, which reads the same
   // memory.
@@ -1365,12 +1585,10 @@ module read_stream
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       send_state       <= T_IDLE;
-      slot_round_robin <= '0;
       send_killed      <= 1'b0;
       frame_sent       <= 1'b0;
     end else if (port_rst) begin
       send_state       <= T_IDLE;
-      slot_round_robin <= '0;
       send_killed      <= 1'b0;
       frame_sent       <= 1'b0;
     end else begin
@@ -1381,23 +1599,19 @@ module read_stream
       case (send_state)
         T_IDLE:
           if (chosen_ok) begin
-            slot_round_robin <= chosen_slot;
-            send_state <= send_state_t'(send_state_t'(slot_bad[chosen_slot] ? T_FAIL : T_HEAD0));
+            send_state <= send_state_t'(send_state_t'(chosen_bad ? T_FAIL : T_HEAD0));
             send_killed      <= 1'b0;
             frame_sent       <= 1'b0;
           end
         T_HEAD0:
-          if (pack_ready)
+          if (outgoing_ready)
             send_state <= T_HEAD1;
         T_HEAD1:
-          if (pack_ready)
+          if (outgoing_ready)
             send_state <= T_DATA;
         T_DATA:
-          if (data_move && piece_closes)
-            send_state <= send_state_t'(send_state_t'(send.first_end || pieces_left != send.merged ? T_TRAILER : T_END));
-        T_TRAILER:
-          if (trailer_move)
-            send_state <= send_state_t'(send_state_t'(pieces_left == 4'd0 ? T_END : T_DATA));
+          if (data_move && piece_closes && (!piece_trailer || pieces_left == 4'd0))
+            send_state <= T_END;
         T_END:
           if (frame_sent && !reading && (send_killed || !send.last || !read_done_valid && seq_ready))
             send_state <= T_IDLE;
@@ -1407,7 +1621,7 @@ module read_stream
       endcase
     end
 
-  // The first piece is the slot's head block; merged blocks follow whole.
+  // The first piece is the frame's head block; merged blocks follow whole.
   always_ff @(posedge clk)
     if (send_state == T_IDLE && chosen_ok) begin
       send_slot     <= chosen_slot;
@@ -1418,17 +1632,17 @@ module read_stream
       piece_closing <= chosen_record.first_words <= 9'd2;
       piece_first   <= chosen_record.first_start;
       pieces_left   <= chosen_record.merged;
-    end else if (data_move) begin
-      piece_remain  <= piece_after;
-      piece_two     <= piece_after >= 9'd2;
-      piece_closing <= piece_after <= 9'd2;
-      piece_first   <= 1'b0;
-    end else if (trailer_move && pieces_left != 4'd0) begin
+    end else if (data_move && piece_trailer && pieces_left != 4'd0) begin
       piece_remain  <= 9'(send.merged_words);
       piece_two     <= send.merged_words >= 8'd2;
       piece_closing <= send.merged_words <= 8'd2;
       piece_first   <= 1'b1;
       pieces_left   <= pieces_left - 4'd1;
+    end else if (data_move) begin
+      piece_remain  <= piece_after;
+      piece_two     <= piece_after >= 9'd2;
+      piece_closing <= piece_after <= 9'd2;
+      piece_first   <= 1'b0;
     end
 
   // Bulk sequence number of the frame in flight
@@ -1555,37 +1769,48 @@ module read_stream
       fail_from_start <= 1'b0;
   assign exchange_valid_for_fail = !fail_from_start;
 
+  // A frame's record is freed when the sender takes it, and a dropped frame's
+  // when its last request has ended. Frames are dropped one a cycle, the
+  // choice registered, and the frame in hand is left out of the next choice.
+  logic [FRAMES-1:0] drop_pending;
+  logic [4:0]        drop_first;
+
   always_comb begin
-    sender_release = '0;
-    if (read_finished)
-      sender_release[send_slot] = 1'b1;
+    drop_pending = scrub;
+    if (drop_valid)
+      drop_pending[drop_index] = 1'b0;
   end
+
+  assign drop_first = first16(drop_pending);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      drop_valid <= 1'b0;
+    else if (port_rst)
+      drop_valid <= 1'b0;
+    else
+      drop_valid <= drop_first[4];
+
+  always_ff @(posedge clk)
+    drop_index <= drop_first[3:0];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        slot_state[s] <= SLOT_FREE;
-        older[s]      <= '0;
-      end
+      waiting     <= '0;
+      after_taken <= '1;
     end else if (port_rst) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        slot_state[s] <= SLOT_FREE;
-        older[s]      <= '0;
-      end
+      waiting     <= '0;
+      after_taken <= '1;
     end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (scrub[s] || sender_release[s])
-          slot_state[s] <= SLOT_FREE;
-      end
+      if (drop_valid)
+        waiting[drop_index] <= 1'b0;
       if (send_fire)
-        slot_state[chosen_slot] <= SLOT_SENDING;
-      if (issue_fire) begin
-        slot_state[chunk_slot] <= SLOT_WAIT;
-        for (int t = 0; t < SLOTS; t++) begin
-          older[t][chunk_slot] <= slot_busy[t] && t != 32'(chunk_slot);
-          older[chunk_slot][t] <= 1'b0;
-        end
-      end
+        waiting[chosen_slot] <= 1'b0;
+      if (issue_fire)
+        waiting[chunk_slot] <= 1'b1;
+      if (send_fire || sender_take_fail)
+        for (int s = 0; s < FRAMES; s++)
+          after_taken[s] <= s > 32'(chosen_slot);
     end
 
   slot_t slot_in;
@@ -1603,24 +1828,29 @@ module read_stream
     slot_in.data_words   = chunk_data_words;
     slot_in.frame_words  = chunk_frame_words;
     slot_in.last         = chunk_last;
+    slot_in.pages        = {chunk_page[2], chunk_page[1], chunk_page[0]};
+    slot_in.beats        = chunk_beats;
+    slot_in.last_beat    = 7'(chunk_beats - 8'd1);
   end
 
   always_ff @(posedge clk)
     if (issue_fire)
       slot[chunk_slot] <= slot_in;
 
-  // Slot liveness, registered. An exchange whose end is applied in this
-  // cycle is dead from the next, as its valid bit will be. A dead slot stays
-  // dead until it is issued again, because a new exchange can take the same
-  // table index while the slot still waits for its responses.
+  // Frame liveness, registered. An exchange whose end is applied in this
+  // cycle is dead from the next, as its valid bit will be. An exchange ends
+  // only through these three ends or a port reset, so a frame alive at its
+  // issue needs no further look at the valid bits. A dead frame stays dead
+  // until its record is issued again, because a new exchange can take the
+  // same table index while the frame still waits for its responses.
   always_ff @(posedge clk)
-    for (int s = 0; s < SLOTS; s++)
-      if (issue_fire && chunk_slot == 2'(s))
+    for (int s = 0; s < FRAMES; s++)
+      if (issue_fire && chunk_slot == 4'(s))
         slot_alive[s] <= valid[exchange_index] &&
                          !ending(exchange_index, sched_clear, sched_clear_index, send_clear, send_clear_index) &&
                          !(stop_kill && stop_kill_index == exchange_index);
       else
-        slot_alive[s] <= slot_alive[s] && valid[slot_exchange[s]] &&
+        slot_alive[s] <= slot_alive[s] &&
                          !ending(slot_exchange[s], sched_clear, sched_clear_index, send_clear, send_clear_index) &&
                          !(stop_kill && stop_kill_index == slot_exchange[s]);
 
@@ -1664,7 +1894,7 @@ module read_stream
     if (sender_fail_fire) begin
       read_fail_ctx       <= send.ctx;
       read_fail_status    <= send_gap ? ST_GAP : ST_BLOCK_CRC;
-      read_fail_command   <= send_gap ? gap_command[send_slot] : send.command;
+      read_fail_command   <= failure_command[send_slot];
       {read_fail_seq_valid, read_fail_seq} <= number_of(send.exchange, stored_seq, 1'b1);
     end else if (sched_fail_fire) begin
       read_fail_ctx       <= fail_from_start ? start_ctx : {PORT, entry.tag};
@@ -1675,6 +1905,105 @@ module read_stream
     {read_stopped_seq_valid, read_stopped_seq} <=
       number_of(stop_check_entry, stored_seq,
                 stop_known);
+  end
+
+  // ORDER WITHIN AN EXCHANGE
+  // A new frame waits behind the newest waiting frame of its exchange. A take
+  // releases every frame that waits behind it a cycle later, which also
+  // releases a frame issued in the cycle of its predecessor's take. The
+  // exchange compare is registered, because the scheduler holds its exchange
+  // for many cycles before it issues a frame.
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < FRAMES; s++)
+      same_exchange[s] <= slot_exchange[s] == exchange_index;
+
+  assign ahead = same_exchange & newest & waiting & slot_alive;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      taken_valid <= 1'b0;
+    else if (port_rst)
+      taken_valid <= 1'b0;
+    else
+      taken_valid <= send_fire;
+
+  always_ff @(posedge clk)
+    taken_slot <= chosen_slot;
+
+  assign ahead_first = first16(ahead);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      newest  <= '0;
+      blocked <= '0;
+    end else if (port_rst) begin
+      newest  <= '0;
+      blocked <= '0;
+    end else begin
+      for (int s = 0; s < FRAMES; s++)
+        if (taken_valid && predecessor[s] == taken_slot)
+          blocked[s] <= 1'b0;
+      if (issue_fire) begin
+        newest                <= newest & ~same_exchange;
+        newest[chunk_slot]    <= 1'b1;
+        blocked[chunk_slot]   <= ahead_first[4];
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (issue_fire) begin
+      predecessor[chunk_slot]   <= ahead_first[3:0];
+      slot_exchange[chunk_slot] <= exchange_index;
+    end
+
+  // PAGES
+  // A take reaches the page table a cycle late, and the lowest free page
+  // and the free count are registered from the table, so no page is taken
+  // within two cycles of a take and no exchange is picked within three. A
+  // dropped frame frees only its pages that the sender has not taken,
+  // because its record number may belong to a frame still in read-out.
+
+  assign spare_first = first16(~page_used);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      page_used    <= '0;
+      page_sending <= '0;
+      spare_found  <= 1'b0;
+      page_taken   <= 1'b0;
+      page_taken_before <= 1'b0;
+      take_valid   <= 1'b0;
+    end else if (port_rst) begin
+      page_used    <= '0;
+      page_sending <= '0;
+      spare_found  <= 1'b0;
+      page_taken   <= 1'b0;
+      page_taken_before <= 1'b0;
+      take_valid   <= 1'b0;
+    end else begin
+      for (int q = 0; q < 16; q++)
+        if (take_valid && take_page_index == 4'(q)) begin
+          page_used[q]    <= 1'b1;
+          page_sending[q] <= 1'b0;
+        end else if (page_freed[q] || page_used[q] && !page_sending[q] && drop_valid && page_owner[q] == drop_index) begin
+          page_used[q]    <= 1'b0;
+          page_sending[q] <= 1'b0;
+        end else if (taken_valid && page_used[q] && page_owner[q] == taken_slot) begin
+          page_sending[q] <= 1'b1;
+        end
+      spare_found <= spare_first[4];
+      take_valid  <= take_page;
+      page_taken  <= take_page;
+      page_taken_before <= page_taken;
+    end
+
+  always_ff @(posedge clk) begin
+    spare_page      <= spare_first[3:0];
+    take_page_index <= take_index;
+    take_owner      <= chunk_slot;
+    if (take_valid)
+      page_owner[take_page_index] <= take_owner;
   end
 
 endmodule

@@ -41,6 +41,7 @@ module tb_port_streams;
   int rate = 0;                    // 1, 2: rate runs with 2,048-byte and 160-byte frames
   int answer = 180;                // cycles from a read request to its response in the rate runs (2 us)
   int next_latency = 12;           // cycles from a next request to its descriptor in the rate runs, as at the top level
+  int trailer_delay = 1;           // cycles from a block's last beat at the CRC model to its trailer
   function automatic bit flow(int percent);
     return rate != 0 || chance(percent);
   endfunction
@@ -777,8 +778,11 @@ module tb_port_streams;
   int        fail_answer_seq [int];  // ctx -> number named by read_fail, -1 for none
   bit        stopped [int];
   bit        parity_plan [int];      // ctx -> first response has a parity error
-  bit        timeout_plan [int];     // ctx -> its third request times out, its response comes late
-  int        gap_command [int];      // ctx -> command of the first block its timed-out request covers
+  int        timeout_plan [int];     // ctx -> 1: its third request times out, its response comes late;
+                                     //        2: its third and fourth do, the fourth first
+  int        gap_command [int];      // ctx -> command of the first block of the lowest timed-out request
+  int        odd_scattered = -1;     // exchange of scattered blocks of an odd word count
+  int        bad_command [int];      // ctx -> command of the first block of its bad response
   int        timeouts_counted = 0;
   int        done_seen [int];
   int        done_seq [int];
@@ -843,6 +847,10 @@ module tb_port_streams;
                int'(read_fail_command) != gap_command[int'(read_fail_ctx)])
         fail($sformatf("read_fail command %0d for ctx %0d, its timed-out request covers command %0d first",
                        read_fail_command, read_fail_ctx, gap_command[int'(read_fail_ctx)]));
+      else if (read_fail_status == ST_BLOCK_CRC && bad_command.exists(int'(read_fail_ctx)) &&
+               int'(read_fail_command) != bad_command[int'(read_fail_ctx)])
+        fail($sformatf("read_fail command %0d for ctx %0d, its bad response covers command %0d first",
+                       read_fail_command, read_fail_ctx, bad_command[int'(read_fail_ctx)]));
       if (!parity_plan.exists(int'(read_fail_ctx)) && !timeout_plan.exists(int'(read_fail_ctx)))
         fail("unexpected read_fail");
     end
@@ -887,7 +895,7 @@ module tb_port_streams;
   int        merged_reads = 0;
   int        gathered_reads = 0;
   int        busy_entries;  // requests into a slot after a block that they do not continue
-  longint    slot_request_end [4];
+  longint    page_request_end [16];
 
   always @(posedge clk) begin
     if (rst || port_rst) begin
@@ -931,7 +939,7 @@ module tb_port_streams;
         if (entry_busy[e]) fail($sformatf("read request with entry %0d still in use", e));
         if (!ex_read.exists(c) || !ex_read[c]) fail("read request for a non-read exchange");
         else if (rd_req_tag[7:5] != ex_gen[c]) fail("read tag generation");
-        if (int'(rd_req_beat[6:0]) + beats > 128) fail("read request beyond its slot");
+        if (int'(rd_req_beat[4:0]) + beats > 32) fail("read request beyond its staging page");
         for (int k = 0; k < beats; k++)
           if (beat_owner[(int'(rd_req_beat) + k) % 512] >= 0)
             fail($sformatf("read request into staging beat %0d of entry %0d", int'(rd_req_beat) + k,
@@ -941,8 +949,8 @@ module tb_port_streams;
           while (b + 1 < int'(ex_blocks[c]) && longint'(blk_addr[c*256+b+1]) <= longint'(rd_req_address)) b++;
           if (longint'(rd_req_address) + words > longint'(blk_addr[c*256+b]) + blk_len[c*256+b]) merged_reads++;
         end
-        if (rd_req_beat[6:0] != 0 && longint'(rd_req_address) != slot_request_end[rd_req_beat[8:7]]) gathered_reads++;
-        slot_request_end[rd_req_beat[8:7]] = longint'(rd_req_address) + words;
+        if (rd_req_beat[4:0] != 0 && longint'(rd_req_address) != page_request_end[rd_req_beat[8:5]]) gathered_reads++;
+        page_request_end[rd_req_beat[8:5]] = longint'(rd_req_address) + words;
         entry_busy[e]    = 1;
         entry_tag[e]     = rd_req_tag;
         entry_address[e] = rd_req_address;
@@ -966,15 +974,21 @@ module tb_port_streams;
         for (int t = 0; t < 32; t++)
           if (t != e && entry_busy[t] && entry_tag[t][19:8] == c && entry_due[t] > cycle + 10 && rate == 0)
             entry_due[e] = cycle + 3;
-        entry_bad[e] = parity_plan.exists(c) && !parity_used.exists(c);
-        if (entry_bad[e]) parity_used[c] = 1;
-        entry_quarantined[e] = 0;
-        entry_timeout[e] = 0;
-        if (timeout_plan.exists(c) && requests_of[c] == 3) begin
+        // the fourth request, so that its command differs from the frame's first block
+        entry_bad[e] = parity_plan.exists(c) && !parity_used.exists(c) && requests_of[c] == (ex_blocks[c] >= 8 ? 4 : 1);
+        if (entry_bad[e]) begin
           automatic int b = 0;
           while (b + 1 < int'(ex_blocks[c]) && longint'(blk_addr[c*256+b+1]) <= longint'(rd_req_address)) b++;
-          gap_command[c]   = int'(blk_cmd[c*256+b]);
-          entry_timeout[e] = cycle + 400;
+          parity_used[c] = 1;
+          bad_command[c] = int'(blk_cmd[c*256+b]);
+        end
+        entry_quarantined[e] = 0;
+        entry_timeout[e] = 0;
+        if (timeout_plan.exists(c) && (requests_of[c] == 3 || timeout_plan[c] == 2 && requests_of[c] == 4)) begin
+          automatic int b = 0;
+          while (b + 1 < int'(ex_blocks[c]) && longint'(blk_addr[c*256+b+1]) <= longint'(rd_req_address)) b++;
+          if (requests_of[c] == 3) gap_command[c] = int'(blk_cmd[c*256+b]);
+          entry_timeout[e] = cycle + (requests_of[c] == 4 ? 250 : 400);
           entry_due[e]     = cycle + 900;
         end
       end
@@ -1036,11 +1050,35 @@ module tb_port_streams;
   end
 
   // ==========================================================================
+  // STAGING PAGES AND FRAME ORDER, INSIDE THE READ STREAM
+  // ==========================================================================
+
+  // A live frame waits only behind a waiting frame of its own exchange, or
+  // one taken in the cycle before, and a page is freed only while in use.
+  int held_back = 0;                   // cycles in which a frame waited behind an older one
+
+  always @(posedge clk)
+    if (!rst && !port_rst) begin
+      if ((dut.reader.waiting & dut.reader.blocked) != 0) held_back++;
+      for (int f = 0; f < 16; f++)
+        if (dut.reader.waiting[f] && dut.reader.blocked[f] && dut.reader.slot_alive[f]) begin
+          automatic int p = dut.reader.predecessor[f];
+          if ((!dut.reader.waiting[p] || dut.reader.slot_exchange[p] != dut.reader.slot_exchange[f]) &&
+              !(dut.reader.taken_valid && dut.reader.taken_slot == p))
+            fail($sformatf("frame %0d waits behind frame %0d, which is not a waiting frame of its exchange", f, p));
+        end
+      for (int q = 0; q < 16; q++)
+        if (dut.reader.page_freed[q] && !dut.reader.page_used[q])
+          fail($sformatf("staging page %0d freed while free", q));
+    end
+
+  // ==========================================================================
   // READ CRC MODEL
   // ==========================================================================
 
   bit [31:0] rc_state [64];
   bit [31:0] trailer_q [$];
+  longint    trailer_due_q [$];
   int        trailers_made = 0;
 
   always @(posedge clk) begin
@@ -1053,13 +1091,17 @@ module tb_port_streams;
       if (rc_last) begin
         trailers_made++;
         trailer_q.push_back(plant == 1 && trailers_made == 3 ? ~c ^ 32'h1 : ~c);
+        trailer_due_q.push_back(cycle + trailer_delay - 1);
       end
     end
-    if (rc_trailer_valid && rc_trailer_ready) void'(trailer_q.pop_front());
+    if (rc_trailer_valid && rc_trailer_ready) begin
+      void'(trailer_q.pop_front());
+      void'(trailer_due_q.pop_front());
+    end
     if (!rc_trailer_valid || rc_trailer_ready) begin
       automatic int head = 0;
       rc_trailer_valid <= 1'b0;
-      if (trailer_q.size() > head) begin
+      if (trailer_q.size() > head && trailer_due_q[head] <= cycle) begin
         rc_trailer_valid <= 1'b1;
         rc_trailer <= trailer_q[head];
       end
@@ -1270,6 +1312,16 @@ module tb_port_streams;
     // A last exchange runs alone over all four slots, so that its responses
     // return out of order.
     make_exchange(base + 200, 4, 1024, 1024, 1'b1, 1, 1, 0);
+    // Scattered blocks of one length gather into frames. Two requests of one
+    // frame of the first exchange time out, the later one first. The second
+    // has blocks of an odd word count, so every block makes a frame of its own.
+    make_exchange(base + 201, 12, 16, 16, 1'b0, 1, 1, 0);
+    make_exchange(base + 202, 8, 17, 17, 1'b0, 1, 1, 0);
+    for (int c = base + 201; c <= base + 202; c++) begin
+      read_ctxs.push_back(c);
+      start_q.push_back(c);
+    end
+    odd_scattered = base + 202;
     stop_plan[base + 102] = 1;
     stop_plan[base + 117] = 1;
     stop_plan[base + 150] = 1;
@@ -1280,6 +1332,7 @@ module tb_port_streams;
     parity_plan[base + 140] = 1;
     timeout_plan[base + 113] = 1;
     timeout_plan[base + 116] = 1;
+    timeout_plan[base + 201] = 2;
   endtask
 
 
@@ -1325,6 +1378,22 @@ module tb_port_streams;
     late_started = 1;
   endtask
 
+  // Read side alone: one-block exchanges (rate 4) or scattered 128-byte
+  // blocks (rate 5), each request answered after +answer cycles.
+  task automatic build_read_rate_scenario();
+    automatic int count = rate == 4 ? 400 : 4;
+    for (int x = 0; x < count; x++) begin
+      automatic int c = base + 100 + x;
+      if (rate == 4) make_exchange(c, 1, 16, 16, 1'b0, 1, 1, 0);
+      else make_exchange(c, 120, 32, 32, 1'b0, 1, 1, 0);
+      read_ctxs.push_back(c);
+      start_q.push_back(c);
+      rate_read_words += ex_total[c];
+    end
+    read_count = 1;
+    late_started = 1;
+  endtask
+
   longint rate_first_rx = -1, rate_last_verdict = 0, rate_first_tx = -1, rate_last_tx = 0;
   longint rate_eof_cycles [$];
   longint rate_latency = 0;
@@ -1361,6 +1430,15 @@ module tb_port_streams;
     if (write_rate < write_need) fail("write stream below the line rate");
     if (rate == 1 && read_rate < 5.6) fail("read stream below 5.6 bytes a cycle with contiguous blocks");
     if (rate == 2 && read_rate < 5.0) fail("read stream below 5.0 bytes a cycle with scattered blocks");
+    if (rate == 4) begin
+      real reads = 90.0 * read_ctxs.size() / (rate_last_tx - rate_first_tx + 1);
+      $display("rate 4: %0d one-block reads in %0d cycles, %.2f M/s at 90 MHz, answer %0d cycles",
+               read_ctxs.size(), rate_last_tx - rate_first_tx + 1, reads, answer);
+      if (reads < 1.92) fail("one-block reads below 1.92 M/s");
+    end
+    if (rate == 5 && read_rate < 5.0) fail("read stream below 5.0 bytes a cycle with scattered 128-byte blocks");
+    if (rate == 2 && trailer_delay >= 4 && read_rate < 6.0)
+      fail("read sender below 6.0 bytes a cycle with scattered blocks and trailers 4 cycles behind their data");
     if (rate == 3 && rate_latency > 20) fail("write stream adds more than 20 cycles after a frame's last beat");
   endtask
 
@@ -1379,7 +1457,7 @@ module tb_port_streams;
     write_messages = 0; merged_writes = 0;
     seen_fail.delete(); seen_activity = 0; seen_dropped = 0; seen_kind_dropped = 0;
     read_ctxs = {}; start_q = {}; stop_plan.delete(); stopped.delete(); parity_plan.delete();
-    timeout_plan.delete(); gap_command.delete(); timeouts_made = 0; timeouts_counted = 0; cancels_taken = 0;
+    timeout_plan.delete(); gap_command.delete(); bad_command.delete(); timeouts_made = 0; timeouts_counted = 0; cancels_taken = 0;
     done_seen.delete(); done_seq.delete(); rfail_seen.delete(); stop_q = {};
     stop_on_frame.delete(); stop_answers = {}; stop_answer_seq.delete(); fail_answer_seq.delete();
     tx_frames_of.delete(); last_seq_of.delete(); stops_in_flight = 0; seq_counter = 0;
@@ -1387,7 +1465,7 @@ module tb_port_streams;
     rd_pipe = {}; parity_used.delete(); requests_of.delete();
     stop_held_read.delete();
     read_requests = 0; merged_reads = 0; gathered_reads = 0; early_fills = 0; twin_requests = 0; stale_fills = 0;
-    trailer_q = {}; tx_words_q = {}; tx_next.delete(); tx_after_stop.delete(); tx_frames = 0;
+    trailer_q = {}; trailer_due_q = {}; tx_words_q = {}; tx_next.delete(); tx_after_stop.delete(); tx_frames = 0;
     write_ctxs = {}; inorder_ctxs = {}; late_started = 0;
     rctx_rsp_valid <= 1'b0; seg_valid <= 1'b0; desc_valid <= 1'b0;
     read_start_valid <= 1'b0; stop_valid <= 1'b0; rc_trailer_valid <= 1'b0;
@@ -1457,7 +1535,7 @@ module tb_port_streams;
       if (ctx_mem[write_ctxs[i]*8+1][24:0] != 25'(ex_total[write_ctxs[i]] * 4))
         fail($sformatf("ctx %0d covered bytes %0d of %0d", write_ctxs[i],
                        ctx_mem[write_ctxs[i]*8+1][24:0], ex_total[write_ctxs[i]] * 4));
-    if (cache_writes.size() == 0) fail("no writes");
+    if (rate < 4 && cache_writes.size() == 0) fail("no writes");
 
     // Exchange events and counters
     foreach (expect_fail[k])
@@ -1507,7 +1585,11 @@ module tb_port_streams;
     if (merged_writes == 0) fail("no merged write");
     if (reset_test == 0 && stops_in_flight == 0) fail("no stop while a frame of its exchange was offered");
     if (merged_reads == 0) fail("no merged read");
-    if (gathered_reads == 0) fail("no slot gathered blocks that are not contiguous");
+    if (gathered_reads == 0) fail("no frame gathered blocks that are not contiguous");
+    if (held_back == 0) fail("no frame waited behind an older frame of its exchange");
+    if (!tx_frames_of.exists(odd_scattered) || tx_frames_of[odd_scattered] != int'(ex_blocks[odd_scattered]))
+      fail($sformatf("ctx %0d: %0d frames for %0d scattered blocks of an odd word count", odd_scattered,
+                     tx_frames_of.exists(odd_scattered) ? tx_frames_of[odd_scattered] : 0, ex_blocks[odd_scattered]));
     if (timeouts_made == 0) fail("no read timed out");
     if (cancels_taken == 0) fail("no read of an ended exchange was cancelled");
     if (trailer_starts == 0) fail("no frame started in a trailer");
@@ -1559,8 +1641,9 @@ module tb_port_streams;
     void'($value$plusargs("rate=%d", rate));
     void'($value$plusargs("answer=%d", answer));
     void'($value$plusargs("next_latency=%d", next_latency));
+    void'($value$plusargs("trailer_delay=%d", trailer_delay));
     void'($urandom(seed));
-    if (rate != 0) build_rate_scenario(); else build_scenario();
+    if (rate >= 4) build_read_rate_scenario(); else if (rate != 0) build_rate_scenario(); else build_scenario();
     $display("scenario: seed %0d, %0d inbound frames, %0d read exchanges", seed, rx_frames.size(), read_ctxs.size());
     repeat (5) @(posedge clk);
     rst <= 1'b0;
