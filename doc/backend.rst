@@ -63,7 +63,7 @@ Flow control on the output bus
 Read staging
 ------------
 
-Each port has a staging memory of 512 beats (4 KB) in two EBRs, which the read stream uses as 16 pages of 32 beats (port streams note, Staging pages). The receiver writes it in the bei domain from the beat a request names, and the read stream reads it in the core domain with a latency of two cycles, at the 9-bit beat ``{slot_rd_slot, slot_rd_beat}``, which is ``{page, beat}``. ``slot_rd_ready`` is high except in a port reset.
+Each port has a staging memory of 512 beats (4 KB) in two EBRs, which the read stream uses as four slots of 128 beats. The receiver writes it in the bei domain, and the read stream reads it in the core domain with a latency of two cycles. ``slot_rd_ready`` is high except in a port reset.
 
 Reservations
 ~~~~~~~~~~~~

@@ -16,7 +16,7 @@ The plan was reviewed before design work by working concrete cases through it: r
      - serious
      - Both ports writing and reading at 64-byte blocks need 133.2 M output beats/s of 133.3 M, before status and register traffic
      - Trailers count as payload, contiguous descriptors merge, status records go out for failed exchanges only by default. Both bus and port figures are external, so both are kept and the arithmetic is recorded in the specification. A shortfall is a known issue with its measured figure
-     - ``r1_rate_128`` (long run at 255509c: passes, 480 to 482 MB/s in and 466 to 468 MB/s out per port, output bus 84.6 %; with the paged read staging of rows S12 and S13 it misses at 420 and 422 MB/s out, listed); ``r1_rate_64`` (misses: 419 and 426 MB/s in, 303 and 307 MB/s out, output bus 69.5 %; one-block and short-exchange costs in the open and the walker lanes limit it, listed); ``rate_4k_contiguous`` (461 to 493 MB/s on all four streams, output bus 97.4 %)
+     - ``r1_rate_128`` (long run at 255509c: passes, 480 to 482 MB/s in and 466 to 468 MB/s out per port, output bus 84.6 %; with the send queue of this build, in a single run, 451.3 and 452.1 MB/s out; the paged read staging tried for rows S12 and S13 missed at 420 and 422 MB/s out); ``r1_rate_64`` (misses: 419 and 426 MB/s in, 303 and 307 MB/s out, output bus 69.5 %; one-block and short-exchange costs in the open and the walker lanes limit it, listed); ``rate_4k_contiguous`` (461 to 493 MB/s on all four streams, output bus 97.4 %)
    * - R2
      - serious
      - Port B's stalled transmitter fills the read staging, the single flow-control pin stops the input bus and port A's reads stop with it. Stale responses after an abort reach a reopened tag with fresh CRCs
@@ -125,13 +125,13 @@ The plan was reviewed before design work by working concrete cases through it: r
    * - S12
      - serious
      - One-block reads each take a slot of their own for about 250 cycles (the 2 us answer and the send), so four slots carry at most 1.44 M frames/s per port, against the 1.92 M reads/s of ``small_io_rate``; scattered blocks of alternating lengths end a slot at every block and fall to about 144 MB/s
-     - The staging is 16 pages of 256 bytes with 16 frame records. A one-block read holds one page and one record, so 16 are in flight: 5.7 M/s at a 2.3 us round trip and 2.32 M/s at 6.4 us (port streams note, Staging budget)
-     - streams testbench rate run 4, one-block reads answered after 576 cycles: 2.23 M/s (0.58 M/s on the four slots of 255509c, which fails); ``small_io_rate``: 2.47 and 2.54 M exchanges/s per port (2.23 and 2.29 at 255509c), now limited by the wait for each one-block read's descriptor (listed)
+     - Not fixed in this build; listed. A paged staging of 16 pages of 256 bytes with 16 frame records (commit ``0f3f596``) carried 2.23 M one-block reads/s, but it made each port's streams unit 1,735 logic cells larger (10,827 against 9,092 packed), so the image no longer fit the device, and ``r1_rate_128`` fell to 420 and 422 MB/s out. It was taken out again (port streams note, Paged staging attempt)
+     - streams testbench rate run 4, one-block reads answered after 576 cycles: 0.58 M/s against 1.92, printed as a listed miss (2.23 M/s with the paged staging); ``small_io_rate`` (long run at 255509c: 2.23 and 2.29 M exchanges/s per port)
    * - S13
      - medium
      - The buffer row counts bytes, but a slot is held whole from its fill to its send: scattered 64-byte reads need 2.8 of the 4 slots at a 2 us answer, keep 450 MB/s only while the answer stays under about 5.3 us, and carry about 401 MB/s with S9's 6.4 us round trip, so S9's remark that the staging is not the limit is wrong
-     - Derived in slot lifetimes in the port streams note (Staging budget). A page is taken by a frame's first request into it and freed as the sender reads its last beat. The staging keeps scattered 64-byte reads at 450 MB/s up to a 5.8 us round trip, where the 32 entries already stop at 4.8 us
-     - streams testbench rate run 5, scattered 128-byte blocks answered after 576 cycles: 5.54 bytes a cycle against 5.0 (4.74 on the four slots of 255509c, which fails); ``read_scattered_64``: 449 MB/s per port at a 2 us answer, limited by the scheduler (listed)
+     - The row is derived in slot lifetimes in the port streams note (Staging budget) and in the specification. The shortfall is not fixed in this build; listed. The paged staging of S12 kept scattered 64-byte reads at 450 MB/s up to a 5.8 us round trip in its arithmetic, at the area cost given there
+     - streams testbench rate run 5, scattered 128-byte blocks answered after 576 cycles: 4.80 bytes a cycle against 5.0, printed as a listed miss (5.54 with the paged staging)
    * - S14
      - serious
      - A port reset flushes the receiver's entries while read headers of the port from before the reset still wait in the output order behind a stopped bus. The tag is reopened seven times as one-block writes, which need no bus, and the eighth open is a read with the same generation and entry 0 again; the old response then matches the new entry and its data leaves with a good trailer and ``GOOD``
@@ -146,11 +146,11 @@ The plan was reviewed before design work by working concrete cases through it: r
      - medium
      - Two timed-out requests in one slot are judged in entry order, so the ``GAP`` can name the later command while an earlier block of another command is missing too; the interface has no rule for two such requests
      - The failed request with the lowest offset in the frame names the status and the command, for timeouts and response errors alike (interface specification, Transport response)
-     - streams testbench, ``ctx 201``: the fourth request of a frame times out before the third, and ``GAP`` must name the third's command (fails on 255509c); ``ctx 140``: a bad response on the fourth request, ``BLOCK_CRC`` must name its command (fails on 255509c)
+     - streams testbench, ``ctx 201``: the fourth request of a slot times out before the third, and ``GAP`` must name the third's command; ``ctx 140``: a bad response on the fourth request, ``BLOCK_CRC`` must name its command (both pass, and both fail on the read stream of 4dc3e68)
    * - S17
      - minor
      - The read stream's note does not say what happens to a scattered block after a block of an odd number of words (a hole word the sender skips, or a new slot); in the second case scattered 68-byte reads fall to about 104 MB/s
-     - A block that does not continue the run after an odd word starts the exchange's next frame, and the interface specification says so (Data frame). With 16 frame records, scattered 68-byte reads are limited by the link's frame overhead to about 375 MB/s
+     - A block that does not continue the run after an odd word starts the exchange's next slot, as the read stream already did, and the interface specification now says so (Data frame). Each such block holds a slot of its own, so scattered 68-byte reads stay at about 104 MB/s by this arithmetic; listed. With the 16 frame records of the paged attempt the link's frame overhead would have limited them to about 375 MB/s
      - streams testbench, ``ctx 202``: eight scattered 17-word blocks must go out in eight frames
    * - S18
      - serious
@@ -181,9 +181,9 @@ The plan was reviewed before design work by working concrete cases through it: r
      - minor
      - The planned sender check asked for 10 cycles a 64-byte block with the link paced at 4 Gb/s, which carries one every 12.5 cycles
      - The check runs with the link unpaced and the read CRC model answering 4 cycles after a block's last beat
-     - streams testbench rate run 2 with ``+trailer_delay=4``: 6.86 bytes a cycle against 6.0 (5.03 on 255509c, which fails)
+     - streams testbench rate run 2 with ``+trailer_delay=4``: 6.90 bytes a cycle against 6.0 with the four slots and the send queue (6.86 with the paged staging; 5.03 on 4dc3e68, which fails)
 
-Rows S12 to S17 come from a review of the read staging as built, made from the documents after its RTL had landed. S12, S13, S16 and S17 are settled by the paged staging described in the port streams note, and S14 and S15 are still open. Rows S18 to S23 are the review of that paged staging, made on its plan before its RTL was written. Rows S7 to S11 are the review of the read staging change with 32 read entries per port, the read timeout and the stop answer, made before its first RTL. That first build (commits ``d5c84a1`` and ``6f319e9``, with a 4 KB staging ring) passed its unit testbenches, but the image took 84,241 logic cells of the device's 83,640, so it was taken out again before the third full-size run. The interface of the change is in the interface specification again, and the rows apply to every implementation of it. The present design gathers the requests into the four 1,024-byte slots instead of a ring (port streams note, Read stream), and the test results above are those of this design at 255509c.
+Rows S12 to S17 come from a review of the read staging as built, made from the documents after its RTL had landed. S16 and S17 are settled in the four-slot design, and S12 to S15 are still open. Rows S18 to S23 are the review of the paged staging attempt (commit ``0f3f596``), made on its plan before its RTL was written. S18 to S21 apply to the paged design only, which is not in this build, and their tests were run on it. S22 holds for the four slots too, because a slot is also judged only when all its requests have ended, and S23's trailer run is kept in the streams testbench. Rows S7 to S11 are the review of the read staging change with 32 read entries per port, the read timeout and the stop answer, made before its first RTL. That first build (commits ``d5c84a1`` and ``6f319e9``, with a 4 KB staging ring) passed its unit testbenches, but the image took 84,241 logic cells of the device's 83,640, so it was taken out again before the third full-size run. The interface of the change is in the interface specification again, and the rows apply to every implementation of it. The present design gathers the requests into the four 1,024-byte slots instead of a ring (port streams note, Read stream), and the test results above are those of this design at 255509c.
 
 Open engine of the command unit
 -------------------------------

@@ -200,30 +200,22 @@ The bus moves 64 bits at 133.33 MHz, 133.3 M beats/s in each direction.
 
    * - Traffic
      - 64-byte blocks
-     - 72-byte blocks
      - 128-byte blocks
    * - blocks per second, per port and direction
      - 6.62 M
-     - 5.92 M
      - 3.41 M
    * - writes, header and data beats, both ports
      - 119.1 M (9 beats a block)
-     - 118.4 M (10 beats a block)
      - 115.9 M (17 beats a block)
    * - read requests, both ports
      - 13.2 M
-     - 14.6 M (16 requests for 13 blocks)
      - 6.8 M
    * - extra headers for blocks split by frame ends, both ports
-     - 0.9 M
      - 0.9 M
      - 0.5 M
    * - total
      - 133.2 M (99.9 %)
-     - 133.9 M (100.4 %)
      - 123.2 M (92.4 %)
-
-Read requests never cross a 256-byte page of the port's read staging. A frame of 13 scattered 72-byte blocks crosses three page ends inside a block, so it takes 16 requests, and that corner needs 0.4 % more than the bus carries. Blocks of 64 and 128 bytes never cross a page end inside a request.
 
 The bus rate and the port rate are both external figures, so we keep both and record this arithmetic. Two things lower the 64-byte figure in practice: contiguous descriptors merge into one write or read request, and status records go out only for failed exchanges unless ``STATUS_ALL`` is set. With all four streams at 64-byte blocks and no contiguous addresses the bus has no room left for status records, and the rate run measures what is achieved. A shortfall there is listed as a known issue with this arithmetic.
 
@@ -354,9 +346,9 @@ Buffers against round trips
      - as above at one response per 0.26 us
      - 18 frames
    * - read staging per port
-     - 32 read entries, 4 KB of staging in 16 pages of 256 B, 16 frame records
-     - the round trip from a read request to its completion, 2.3 us with the cache's assumed 2 us and 6.4 us behind two 2,048-byte write verdicts (review row S9), for one-block reads at 1.92 M/s and scattered 64-byte reads at 450 MB/s, each page held until it is read out (port streams note, Staging budget)
-     - 14 records for one-block reads at 6.4 us; 10.2 pages for scattered 64-byte reads at 2.3 us and 16.9 at 6.4 us, where the 32 entries carry only 340 MB/s
+     - 32 read entries, 4 KB of staging in four slots of 1,024 B
+     - the round trip from a read request to its completion, 2.3 us with the cache's assumed 2 us and 6.4 us behind two 2,048-byte write verdicts (review row S9), for one-block reads at 1.92 M/s and scattered 64-byte reads at 450 MB/s, each slot held from its first request until it is read out (port streams note, Staging budget)
+     - 5.3 slots for one-block reads and 2.9 for scattered 64-byte reads at 2.3 us; at 6.4 us the four slots carry 0.58 M reads/s and 379 MB/s, and the 32 entries 340 MB/s (review rows S12 and S13, listed)
 
 Review cases
 ------------

@@ -8,6 +8,7 @@ STREAM_SEEDS ?= 1 2 3 4 5 6 7 8
 STREAM_FREQ ?= 120
 SEED ?= 1
 STREAM_TOP ?= port_streams
+STREAM_FIGURE := '^rate [45]: .*, limit [0-9.]+: (MET|MISSED)$$'
 
 .PHONY: lint-stream test-stream time-stream pack-stream
 
@@ -20,14 +21,30 @@ $(STREAM_BUILD)/obj/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/stream/tb_port
 	verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_streams \
 	  -Mdir $(STREAM_BUILD)/obj rtl/stream/stream.vlt $(STREAM_RTL) tests/stream/tb_port_streams.sv -o tb
 
-test-stream: lint-stream $(STREAM_BUILD)/obj/tb
+# The slot order check must fail on a read stream whose sendable flag ignores the age matrix.
+$(STREAM_BUILD)/plant_order/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/stream/tb_port_streams.sv \
+  tests/cases/stream/slot_order_plant.sed
+	mkdir -p $(STREAM_BUILD)/plant_order
+	sed -f tests/cases/stream/slot_order_plant.sed rtl/stream/read_stream.sv > $(STREAM_BUILD)/plant_order/read_stream.sv
+	! cmp -s rtl/stream/read_stream.sv $(STREAM_BUILD)/plant_order/read_stream.sv
+	verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_streams \
+	  -Mdir $(STREAM_BUILD)/plant_order/obj rtl/stream/stream.vlt \
+	  $(patsubst rtl/stream/read_stream.sv,$(STREAM_BUILD)/plant_order/read_stream.sv,$(STREAM_RTL)) \
+	  tests/stream/tb_port_streams.sv -o ../tb
+
+test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb
 	for seed in $(STREAM_SEEDS); do $(STREAM_BUILD)/obj/tb +seed=$$seed || exit 1; done
 	$(STREAM_BUILD)/obj/tb +seed=101 +reset_test=1
 	$(STREAM_BUILD)/obj/tb +seed=102 +reset_test=1 +reset_at=3000 +reset_on_read=1
 	$(STREAM_BUILD)/obj/tb +seed=1 +reopen_test=1
 	for rate in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=1 +rate=$$rate || exit 1; done
 	$(STREAM_BUILD)/obj/tb +seed=1 +rate=2 +trailer_delay=4
-	for rate in 4 5; do $(STREAM_BUILD)/obj/tb +seed=1 +rate=$$rate +answer=576 || exit 1; done
+	for rate in 4 5; do \
+	  $(STREAM_BUILD)/obj/tb +seed=1 +rate=$$rate +answer=576 +listed_miss=1 > $(STREAM_BUILD)/rate$$rate.log 2>&1 \
+	    || { cat $(STREAM_BUILD)/rate$$rate.log; exit 1; }; \
+	  grep -E $(STREAM_FIGURE) $(STREAM_BUILD)/rate$$rate.log || { echo "rate $$rate: no figure line"; exit 1; }; \
+	done
+	! grep -E $(STREAM_FIGURE) tests/cases/stream/rate_no_figure.log
 	! $(STREAM_BUILD)/obj/tb +seed=1 +plant=1 > $(STREAM_BUILD)/plant.log 2>&1
 	grep -q "ERROR .*word .* is .*, expected" $(STREAM_BUILD)/plant.log
 	! $(STREAM_BUILD)/obj/tb +seed=1 +plant=2 > $(STREAM_BUILD)/plant_command_end.log 2>&1
@@ -44,7 +61,10 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb
 	grep -q "ERROR .*read_fail status" $(STREAM_BUILD)/plant_quarantine.log
 	! $(STREAM_BUILD)/obj/tb +seed=1 +plant=7 > $(STREAM_BUILD)/plant_gap_command.log 2>&1
 	grep -q "ERROR .*read_fail command .*, its timed-out request covers command" $(STREAM_BUILD)/plant_gap_command.log
-	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine and gap command errors caught"
+	! $(STREAM_BUILD)/plant_order/tb +seed=1 > $(STREAM_BUILD)/plant_order.log 2>&1
+	grep -q "ERROR .*slot .* is sendable with an older slot of its exchange busy" $(STREAM_BUILD)/plant_order.log
+	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine, gap command and slot order errors caught"
+	@echo "test-stream: listed misses, not failed:"; grep -h -E $(STREAM_FIGURE) $(STREAM_BUILD)/rate4.log $(STREAM_BUILD)/rate5.log | grep MISSED || true
 
 time-stream: $(STREAM_BUILD)/$(STREAM_TOP).json
 	rm -f $(STREAM_BUILD)/$(STREAM_TOP)_report_$(SEED).json

@@ -1,4 +1,4 @@
-// Read stream of one port: chunk scheduler, staging pages and in-order frame send.
+// Read stream of one port: chunk scheduler, staging slots and in-order frame send.
 module read_stream
   import zhpf_pkg::*;
 #(
@@ -67,7 +67,7 @@ module read_stream
   output logic [19:0]  rd_req_tag,               // {ctx, generation, entry}
   output logic [35:0]  rd_req_address,
   output logic [4:0]   rd_req_words_minus_1,
-  output logic [8:0]   rd_req_beat,              // {page, beat}
+  output logic [8:0]   rd_req_beat,              // {slot, beat}
   input  logic         rd_done_valid,
   input  logic [4:0]   rd_done_entry,
   input  logic         rd_done_error,
@@ -110,7 +110,7 @@ module read_stream
 );
 
   localparam int EW     = $clog2(EXCHANGES);
-  localparam int FRAMES = 16;                  // frame records, one per staging page
+  localparam int SLOTS  = 4;
   localparam int BUDGET = 256;                 // frame payload words, trailers included
   localparam int AHEAD  = 3;                   // walker lookups unanswered
 
@@ -123,6 +123,8 @@ module read_stream
     logic [14:0] position;                     // words of the next block already requested
     logic [23:0] total_words;
   } exchange_t;
+
+  typedef enum logic [1:0] {SLOT_FREE, SLOT_WAIT, SLOT_SENDING} slot_state_t;
 
   typedef struct packed {
     logic [EW-1:0] exchange;
@@ -137,9 +139,6 @@ module read_stream
     logic [8:0]    data_words;
     logic [8:0]    frame_words;
     logic          last;
-    logic [2:0][3:0] pages;                    // staging pages after the first
-    logic [7:0]    beats;                      // staging beats of the data
-    logic [6:0]    last_beat;
   } slot_t;
 
   // ==========================================================================
@@ -184,77 +183,45 @@ module read_stream
     end
 
   // ==========================================================================
-  // FRAMES AND PAGES
+  // SLOTS
   // ==========================================================================
 
-  // The staging is 16 pages of 32 beats. A frame takes pages as its requests
-  // reach them, and its record takes the number of its first page. The record
-  // is freed when the sender takes the frame, and each page when the sender
-  // has issued the read of its last beat.
-  (* ram_style = "distributed" *)
-  slot_t             slot [FRAMES];
-  logic [FRAMES-1:0] waiting;                  // issued, not yet taken
-  logic [FRAMES-1:0] scrub;
-  logic [4:0]        outstanding [FRAMES];     // requests whose response has not arrived
-  logic [FRAMES-1:0] slot_bad;                 // a request failed
-  logic [FRAMES-1:0] slot_gap;                 // the lowest failed request timed out
-  logic [FRAMES-1:0] sendable;
-  logic [FRAMES-1:0] slot_alive;               // the frame's exchange has not ended, registered
-  logic [EW-1:0]     slot_exchange [FRAMES];
+  slot_state_t slot_state [SLOTS];
+  slot_t       slot       [SLOTS];
+  logic [SLOTS-1:0] older [SLOTS];             // older[a][b]: slot a was issued before slot b
+  logic [SLOTS-1:0] slot_busy;
+  logic [SLOTS-1:0] scrub;
+  logic [4:0]       outstanding [SLOTS];       // requests whose response has not arrived
+  logic [SLOTS-1:0] slot_bad;                  // a request failed
+  logic [SLOTS-1:0] slot_gap;                  // the lowest failed request timed out
+  logic [SLOTS-1:0] sendable;
+  logic [SLOTS-1:0] sender_release;
 
-  // Lowest set bit of 16, as a two-level tree
-  function automatic logic [4:0] first16(input logic [15:0] bits);
-    logic [3:0] group_any;
-    logic [1:0] group_low [4];
-    logic [1:0] group;
-    for (int g = 0; g < 4; g++) begin
-      group_any[g] = |bits[4*g +: 4];
-      group_low[g] = bits[4*g] ? 2'd0 : bits[4*g + 1] ? 2'd1 : bits[4*g + 2] ? 2'd2 : 2'd3;
-    end
-    group = group_any[0] ? 2'd0 : group_any[1] ? 2'd1 : group_any[2] ? 2'd2 : 2'd3;
-    return {|group_any, group, group_low[group]};
-  endfunction
-
-  // Order within an exchange
-  logic [FRAMES-1:0] newest;                   // newest frame of its exchange
-  logic [FRAMES-1:0] blocked;
-  logic [3:0]        predecessor [FRAMES];
-  logic [FRAMES-1:0] same_exchange;
-  logic [FRAMES-1:0] ahead;
-  logic [4:0]        ahead_first;
-
-  // Pages
-  logic [15:0]       page_used;
-  logic [15:0]       page_sending;
-  logic [3:0]        page_owner [16];
-  logic [3:0]        spare_page;
-  logic              spare_found;
-  logic              page_taken;               // a page was taken one or two cycles ago
-  logic              page_taken_before;
-  logic              take_page;
-  logic [3:0]        take_index;
-  logic              take_valid;               // the take, registered on its way to the page table
-  logic [3:0]        take_page_index;
-  logic [3:0]        take_owner;
-  logic [15:0]       page_freed;               // read out by the sender
-  logic [4:0]        spare_first;
-
-  // Used ahead of their own sections
-  logic [3:0]        chosen_slot;
-  logic              send_fire;
-  logic              drop_valid;               // a dropped frame's pages and record are freed
-  logic [3:0]        drop_index;
-  logic              taken_valid;              // the sender took a frame last cycle
-  logic [3:0]        taken_slot;
-  logic [EW-1:0]     exchange_index;
-  logic              issue_fire;
-  logic [3:0]        chunk_slot;               // record and first page, chosen at the pick
+  // Whether each slot's exchange is still valid, registered
+  logic [SLOTS-1:0] slot_alive;
 
   always_comb
-    for (int s = 0; s < FRAMES; s++) begin
-      // A waiting frame whose exchange has ended is dropped once its requests have.
-      scrub[s]    = waiting[s] && !slot_alive[s] && outstanding[s] == '0;
-      sendable[s] = waiting[s] && outstanding[s] == '0 && slot_alive[s] && !blocked[s];
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_busy[s] = slot_state[s] != SLOT_FREE;
+      // A waiting slot whose exchange has ended is released.
+      scrub[s] = slot_state[s] == SLOT_WAIT && !slot_alive[s] && outstanding[s] == '0;
+    end
+
+  // Icarus can't select a field of an unpacked array element, so each record is viewed whole.
+  logic [EW-1:0] slot_exchange [SLOTS];
+
+  for (genvar v = 0; v < SLOTS; v++) begin : slot_views
+    slot_t view;
+    assign view             = slot[v];
+    assign slot_exchange[v] = view.exchange;
+  end
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++) begin
+      sendable[s] = slot_state[s] == SLOT_WAIT && outstanding[s] == '0 && slot_alive[s];
+      for (int t = 0; t < SLOTS; t++)
+        if (t != s && slot_busy[t] && slot_exchange[t] == slot_exchange[s] && older[t][s])
+          sendable[s] = 1'b0;
     end
 
   // ==========================================================================
@@ -415,7 +382,10 @@ module read_stream
   } sched_state_t;
 
   sched_state_t  sched_state;
+  logic [EW-1:0] exchange_index;
   exchange_t     entry;
+  logic [1:0]    free_slot;
+  logic          free_slot_found;
   logic [EW-1:0] pick_index;
   logic          pick_found;
   logic [EW-1:0] alloc_index;
@@ -447,17 +417,7 @@ module read_stream
   logic          chunk_last;
   logic [7:0]    chunk_next_block;
   logic [14:0]   chunk_position;
-  logic [1:0]    chunk_pages;                  // pages taken after the first
-  logic [8:0]    chunk_capacity;               // data words of the pages free at the pick
-  logic [7:0]    chunk_beats;
-  logic [4:0]    pages_free;
-  logic          pick_room;                    // pages for a chunk
-  logic [3:0]    chunk_page [3];
-  logic [3:0]    request_page;
-  logic          request_new_page;
-  logic [5:0]    request_room;                 // words to the end of the page, at most 32
-  logic [5:0]    room_now;
-  logic          request_settled;
+  logic [1:0]    chunk_slot;
 
   logic [3:0]    sched_fail_status;
   logic [5:0]    sched_fail_command;
@@ -546,12 +506,22 @@ module read_stream
   always_ff @(posedge clk)
     alloc_index <= alloc_first[EW-1:0];
 
+  always_comb begin
+    free_slot_found = 1'b0;
+    free_slot       = '0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (!slot_busy[s] && outstanding[s] == '0) begin
+        free_slot_found = 1'b1;
+        free_slot       = 2'(s);
+      end
+  end
+
   // DESCRIPTOR PREFETCH
   // The walker is asked for the blocks of one exchange ahead of their use,
   // up to three lookups unanswered, and keeps the answers in request order
   // until they are taken. The descriptor register holds the next block the
   // scheduler needs and is released only when that block is used, so a
-  // probed block that did not merge, or a block cut over several frames,
+  // probed block that did not merge, or a block cut over several slots,
   // starts the exchange's next chunk. A chunk of another exchange drops the
   // stream, and the answers still due for it are counted, taken and
   // discarded. The walker clears its lookups with the same registered port
@@ -667,24 +637,22 @@ module read_stream
   logic        last_ok;
   logic [24:0] block_end_offset;
 
-  // A chunk uses at most the pages free when it was picked, so that its
-  // requests never wait for a page and the scheduler returns to take starts.
-  // The rest of the block is registered, which is safe because the held
-  // descriptor and the table entry are loaded at least a cycle before they
-  // are used.
+  // The rest of the block is registered, off the count checks' path. The
+  // held descriptor and the table entry are loaded at least a cycle before
+  // the descriptor is used, so the register is current by then.
   always_ff @(posedge clk)
     block_remain <= d_block_words - entry.position;
 
-  assign piece_ends       = block_remain <= 15'd255 && block_remain <= 15'(chunk_capacity);
+  assign piece_ends       = block_remain <= 15'd255;
   assign piece_take       = piece_ends ? block_remain[8:0] :
-                            (block_remain == 15'd256 && chunk_capacity == 9'd256) ? 9'd255 : chunk_capacity;
+                            (block_remain == 15'd256) ? 9'd255 : 9'd256;
   assign piece_last       = piece_ends && chunk_next_block == entry.last_block;
   assign block_end_offset = {1'b0, d_offset} + 25'(d_block_words) + 25'd1;
   assign total_ok         = block_end_offset == {1'b0, entry.total_words};
   assign last_ok          = d_last == (chunk_next_block == entry.last_block);
 
   // Next block of the same length that fits. A block that does not continue
-  // the cache address starts a new request at the next beat of the frame, so
+  // the cache address starts a new request at the next beat of the slot, so
   // the data so far must end on a beat boundary.
   logic        merge_fits;
   logic        merge_ok;
@@ -693,11 +661,8 @@ module read_stream
   logic        merge_joins;                  // continues the run, which keeps one command
   logic        merge_more;
   logic [9:0]  merge_frame_words;
-  logic [9:0]  merge_data_words;
   assign merge_frame_words = 10'(chunk_frame_words) + 10'(d_block_words) + 10'd1;
-  assign merge_data_words = 10'(chunk_data_words) + 10'(d_block_words);
-  assign merge_fits       = d_block_words <= 15'd255 && merge_frame_words <= 10'(BUDGET) &&
-                            merge_data_words <= 10'(chunk_capacity);
+  assign merge_fits       = d_block_words <= 15'd255 && merge_frame_words <= 10'(BUDGET);
   assign merge_last       = chunk_next_block == entry.last_block;
   assign merge_contiguous = d_address == chunk_end_address;
   assign merge_joins      = merge_contiguous && d_command == request_command;
@@ -743,7 +708,7 @@ module read_stream
               sched_state  <= S_START_READ;
               start_cancel <= 1'b0;
             end
-          end else if (pick_found && pick_room && !clear_busy) begin
+          end else if (pick_found && free_slot_found && !clear_busy) begin
             sched_state    <= S_PICK;
             exchange_index <= pick_index;
           end
@@ -783,7 +748,7 @@ module read_stream
             sched_state <= S_ISSUE;
         end
         // A chunk that has sent requests is finished whatever becomes of
-        // its exchange, so that its pages are released after the responses.
+        // its exchange, so that its slot is released after the responses.
         S_ISSUE: begin
           flush_final <= 1'b1;
           sched_state <= sched_state_t'(sched_state_t'(chunk_requested || valid[exchange_index] &&
@@ -838,6 +803,8 @@ module read_stream
       table_read <= table_memory[exchange_index];
 
   always_ff @(posedge clk) begin
+    if (sched_state == S_PICK)
+      chunk_slot <= free_slot;
     if (sched_state == S_NEXT) begin
       entry            <= table_read;
       chunk_next_block <= table_read.next_block;
@@ -880,48 +847,13 @@ module read_stream
   end
 
   // READ REQUESTS
-  // Each run of contiguous words is cut into requests of at most 32 words
-  // that never cross a page end, each with a read entry of its own. The
-  // first request takes the page chosen at the pick, which also numbers the
-  // frame's record, and a request that starts a page takes the next. Once
-  // the first request has gone, the chunk is finished whole, so that its
-  // pages are freed only after every response.
-  assign chunk_beats      = 8'((10'(chunk_data_words) + 10'd1) >> 1);
-  assign room_now         = request_beat[4:0] > 5'd16 ? 6'(7'd64 - {request_beat[4:0], 1'b0}) : 6'd32;
-  assign request_new_page = !chunk_requested || request_beat[6:5] > chunk_pages;
-  assign take_index       = chunk_requested ? spare_page : chunk_slot;
-  assign request_go       = sched_state == S_REQUEST && free_any && (!rd_req_valid || rd_req_ready) && !port_rst &&
-                            request_settled &&
-                            (!request_new_page || !chunk_requested || spare_found && !page_taken && !page_taken_before);
-  assign take_page        = request_go && request_new_page;
+  // Each run of contiguous words is cut into requests of at most 32 words,
+  // each into the next 16 beats of the slot and each with a read entry of
+  // its own. Once the first request of a slot has gone, its chunk is
+  // finished whole, so that the slot is released only after every response.
 
-  always_comb
-    case (request_beat[6:5])
-      2'd0:    request_page = chunk_slot;
-      2'd1:    request_page = chunk_pages >= 2'd1 ? chunk_page[0] : spare_page;
-      2'd2:    request_page = chunk_pages >= 2'd2 ? chunk_page[1] : spare_page;
-      default: request_page = chunk_pages == 2'd3 ? chunk_page[2] : spare_page;
-    endcase
-
-  always_ff @(posedge clk) begin
-    pages_free <= 5'($countones(~page_used));
-
-    // A chunk waits for four free pages while the sender has frames to send,
-    // so that frames stay long when the staging is full. With nothing to
-    // send, any free page will do, so short frames are never held back.
-    pick_room <= (pages_free >= 5'd4 || spare_found && sendable == '0) && !take_page && !page_taken &&
-                 !page_taken_before;
-    if (sched_state == S_PICK)
-      chunk_capacity <= pages_free >= 5'd4 ? 9'd256 : {1'b0, pages_free[1:0], 6'd0};
-    if (sched_state == S_DESC_USE)
-      chunk_pages <= '0;
-    else if (take_page && chunk_requested)
-      chunk_pages <= chunk_pages + 2'd1;
-    if (take_page && chunk_requested)
-      chunk_page[chunk_pages] <= spare_page;
-    if (sched_state == S_PICK)
-      chunk_slot <= spare_page;
-  end
+  assign request_last = request_left <= 9'd32;
+  assign request_go   = sched_state == S_REQUEST && free_any && (!rd_req_valid || rd_req_ready) && !port_rst;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -932,19 +864,6 @@ module read_stream
       rd_req_valid <= 1'b1;
     else if (rd_req_ready)
       rd_req_valid <= 1'b0;
-
-  // The room to the page end and the last flag are registered, so a request
-  // waits a cycle after the run changes.
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      request_settled <= 1'b0;
-    else
-      request_settled <= !(sched_state == S_DESC_USE || sched_state == S_MERGE_USE && merge_extends || request_go);
-
-  always_ff @(posedge clk) begin
-    request_room <= room_now;
-    request_last <= request_left <= 9'(room_now);
-  end
 
   // The run of contiguous words not yet requested
   always_ff @(posedge clk) begin
@@ -959,9 +878,9 @@ module read_stream
       request_left    <= next_left;
       request_beat    <= next_beat;
     end else if (request_go) begin
-      request_address <= request_address + 36'(request_room);
-      request_left    <= request_left - 9'(request_room);
-      request_beat    <= request_beat + 7'(request_room[5:1]);
+      request_address <= request_address + 36'd32;
+      request_left    <= request_left - 9'd32;
+      request_beat    <= request_beat + 7'd16;
     end
     if (sched_state == S_DESC_USE)
       request_command <= d_command;
@@ -980,15 +899,15 @@ module read_stream
     if (request_go) begin
       rd_req_tag           <= {PORT, entry.tag, entry.generation, free_entry};
       rd_req_address       <= request_address;
-      rd_req_words_minus_1 <= request_last ? 5'(request_left - 9'd1) : 5'(request_room - 6'd1);
-      rd_req_beat          <= {request_page, request_beat[4:0]};
+      rd_req_words_minus_1 <= request_last ? 5'(request_left - 9'd1) : 5'd31;
+      rd_req_beat          <= {chunk_slot, request_beat};
     end
   end
 
   // READ ENTRIES
   // The free entries are kept in a queue, filled with all 32 after a reset.
   // Completions are registered before use; a completion frees its entry and
-  // counts down its frame's outstanding requests. Completions are ignored
+  // counts down its slot's outstanding requests. Completions are ignored
   // while the queue fills, because the back-end drops the port's events until
   // its flush after a port reset is answered.
   logic [4:0]  free_memory [32];
@@ -997,13 +916,13 @@ module read_stream
   logic        filling;
   logic        free_push;
   logic [4:0]  free_push_entry;
-  logic [3:0]  entry_slot [32];
+  logic [1:0]  entry_slot [32];
   logic [5:0]  entry_command [32];             // command of the request's blocks
-  logic [6:0]  entry_beat    [32];             // first beat of the request in its frame
+  logic [6:0]  entry_beat    [32];             // first beat of the request in its slot
   logic        done_valid, done_error, done_cancelled, done_timeout, done_release;
   logic [4:0]  done_entry;
   logic        done_finished;
-  logic [3:0]  done_slot;
+  logic [1:0]  done_slot;
 
   assign filling    = fill != 6'd32;
   assign free_any   = free_tail != free_head && !filling;
@@ -1023,7 +942,7 @@ module read_stream
     done_release   <= rd_done_release;
   end
 
-  // A cancelled entry counts down its frame but stays out of the queue
+  // A cancelled entry counts down its slot but stays out of the queue
   assign done_finished   = done_valid && !done_release && !filling;
   assign done_slot       = entry_slot[done_entry];
   assign free_push       = filling || done_valid && !done_cancelled && !filling;
@@ -1057,55 +976,48 @@ module read_stream
     end
   end
 
-  // Requests outstanding per frame, and whether a request failed
+  // Requests outstanding per slot, and whether a request failed
   logic done_failed;
 
   assign done_failed = done_finished && (done_error || done_cancelled && done_timeout);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      for (int s = 0; s < FRAMES; s++)
+      for (int s = 0; s < SLOTS; s++)
         outstanding[s] <= '0;
       slot_bad           <= '0;
       count_read_timeout <= 1'b0;
     end else if (port_rst) begin
-      for (int s = 0; s < FRAMES; s++)
+      for (int s = 0; s < SLOTS; s++)
         outstanding[s] <= '0;
       slot_bad           <= '0;
       count_read_timeout <= 1'b0;
     end else begin
       count_read_timeout <= done_finished && done_cancelled && done_timeout;
-      for (int s = 0; s < FRAMES; s++) begin
-        begin
-          logic up, down;
-          up   = request_go && chunk_slot == 4'(s);
-          down = done_finished && done_slot == 4'(s);
-          if (up != down)
-            outstanding[s] <= outstanding[s] + (up ? 5'd1 : 5'h1F);
-        end
-        if (take_page && !chunk_requested && chunk_slot == 4'(s))
+      for (int s = 0; s < SLOTS; s++) begin
+        outstanding[s] <= outstanding[s] + 5'(request_go && chunk_slot == 2'(s)) -
+                          5'(done_finished && done_slot == 2'(s));
+        if (sched_state == S_DESC_USE && chunk_slot == 2'(s))
           slot_bad[s] <= 1'b0;
-        else if (done_failed && done_slot == 4'(s))
+        else if (done_failed && done_slot == 2'(s))
           slot_bad[s] <= 1'b1;
       end
     end
 
   // FAILURE RECORD
   // The failed request with the lowest offset names the status and the
-  // command. Requests of a frame are made in offset order, so its beat in the
-  // frame decides. The record is kept a cycle behind the completion, which
-  // is still ahead of the sender's take.
-  (* ram_style = "distributed" *)
-  logic [6:0]        failure_beat [FRAMES];
-  (* ram_style = "distributed" *)
-  logic [5:0]        failure_command [FRAMES];
-  logic [FRAMES-1:0] failure_held;
-  logic              failed_valid;
-  logic [3:0]        failed_slot;
-  logic [5:0]        failed_command;
-  logic [6:0]        failed_beat;
-  logic              failed_timeout;
-  logic              failure_lower;
+  // command. Requests of a slot are made in offset order, so their beat in
+  // the slot decides. The record is kept a cycle behind the completion,
+  // which is still ahead of the sender's take.
+  logic [6:0]       failure_beat [SLOTS];
+  logic [5:0]       failure_command [SLOTS];
+  logic [SLOTS-1:0] failure_held;
+  logic             failed_valid;
+  logic [1:0]       failed_slot;
+  logic [5:0]       failed_command;
+  logic [6:0]       failed_beat;
+  logic             failed_timeout;
+  logic             failure_lower;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -1136,26 +1048,28 @@ module read_stream
       failure_held <= '0;
       slot_gap     <= '0;
     end else
-      for (int s = 0; s < FRAMES; s++)
-        if (take_page && !chunk_requested && chunk_slot == 4'(s)) begin
+      for (int s = 0; s < SLOTS; s++)
+        if (sched_state == S_DESC_USE && chunk_slot == 2'(s)) begin
           failure_held[s] <= 1'b0;
           slot_gap[s]     <= 1'b0;
-        end else if (failure_lower && failed_slot == 4'(s)) begin
+        end else if (failure_lower && failed_slot == 2'(s)) begin
           failure_held[s] <= 1'b1;
           slot_gap[s]     <= failed_timeout;
         end
 
   // CANCELS
-  // The entries still outstanding for a frame whose exchange has ended are
+  // The entries still outstanding for a slot whose exchange has ended are
   // cancelled, one sweep step a cycle, so that their responses arrive as
   // stale. Each entry is cancelled once.
   logic [31:0] entry_out;                      // request made, not yet ended
   logic [31:0] cancel_sent;
-  logic [3:0]  sweep_slot [32];                // copy of the entry's frame for the sweep
+  logic [1:0]  sweep_slot [32];                // copy of the entry's slot for the sweep
   logic [4:0]  cancel_sweep;
-  logic [FRAMES-1:0] slot_dead;
+  logic [SLOTS-1:0] slot_dead;
 
-  assign slot_dead = waiting & ~slot_alive;
+  always_comb
+    for (int s = 0; s < SLOTS; s++)
+      slot_dead[s] = slot_state[s] == SLOT_WAIT && !slot_alive[s];
 
   always_ff @(posedge clk)
     if (request_go)
@@ -1195,6 +1109,7 @@ module read_stream
     if (!rd_cancel_valid || rd_cancel_ready)
       rd_cancel_entry <= cancel_sweep;
 
+  logic issue_fire;
   assign issue_fire = sched_state == S_ISSUE_DONE;
 
   // Table writes: allocation on start, progress on issue
@@ -1205,6 +1120,14 @@ module read_stream
       start_go           <= !rctx_rsp_error && !start_cancel && !(stop_pending && stop_held == start_ctx);
     end
 
+  // A stop taken as the start is allocated is compared a cycle ahead, to keep
+  // the compare off the table's write enables. The start does not change
+  // between the wait for its context and the allocation.
+  logic stop_hits_start;
+
+  always_ff @(posedge clk)
+    stop_hits_start <= stop_valid && stop_ctx == start_ctx;
+
   always_comb begin
     table_write       = 1'b0;
     table_write_index = exchange_index;
@@ -1212,7 +1135,7 @@ module read_stream
     requesting_write  = 1'b0;
     requesting_value  = 1'b0;
     valid_set         = '0;
-    if (sched_state == S_START_ALLOC && start_go && !(stop_pending && stop_held == start_ctx)) begin
+    if (sched_state == S_START_ALLOC && start_go && !stop_hits_start) begin
       table_write       = 1'b1;
       table_write_index = start_index;
       table_write_data.tag         = start_ctx[10:0];
@@ -1262,66 +1185,57 @@ module read_stream
   typedef enum logic [2:0] {T_IDLE, T_HEAD0, T_HEAD1, T_DATA, T_END, T_FAIL} send_state_t;
 
   send_state_t   send_state;
-  logic [3:0]    send_slot;
-  logic          send_gap;                     // the frame failed by a read timeout
+  logic [1:0]    send_slot;
+  logic          send_gap;                     // the slot's lowest failed request timed out
   logic [EW-1:0] seq_index;                    // exchange whose frame number was read last
   slot_t         send;
   logic          send_killed;
-  logic [FRAMES-1:0] after_taken;              // records after the one taken last
-  logic [4:0]    pick_upper_slot, pick_any_slot;
-  logic [3:0]    pick_slot;
+  logic [1:0]    slot_round_robin;
+  logic [1:0]    pick_slot;
   logic          pick_slot_found;
 
-  // The choice is made from the sendable frames of the cycle before, less the
-  // frame taken then, and registered for use in the next cycle. A frame stays
-  // sendable until it is taken or its exchange ends, so no choice is made in
-  // a cycle in which an end is applied or in the cycle after, and no frame is
-  // taken in a cycle in which an end is applied, because the liveness is not
-  // yet in it. No frame is taken while a stop is checked or applied, so that
-  // its answer names the last frame.
-  logic [FRAMES-1:0] ready_frames;
-  logic              ended_before;
-  logic              chosen_valid;
-  logic              chosen_bad;
-  logic              chosen_ok;
-  logic              sender_take_fail;
+  always_comb begin
+    pick_slot_found = sendable != '0;
+    pick_slot       = '0;
+    for (int i = SLOTS; i >= 1; i--) begin
+      logic [1:0] s;
+      s = slot_round_robin + 2'(i);
+      if (sendable[s])
+        pick_slot = s;
+    end
+  end
 
-  assign pick_upper_slot = first16(ready_frames & after_taken);
-  assign pick_any_slot   = first16(ready_frames);
-  assign pick_slot_found = pick_any_slot[4];
-  assign pick_slot       = pick_upper_slot[4] ? pick_upper_slot[3:0] : pick_any_slot[3:0];
+  // The choice is registered and used in the next cycle; a slot released in
+  // between is no longer waiting and is not taken. No slot is taken while a
+  // stop is checked or applied, so that its answer names the last frame.
+  logic [1:0] chosen_slot;
+  logic       chosen_valid;
+  logic       chosen_ok;
+  logic       send_fire;
+  logic       sender_take_fail;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      ready_frames <= '0;
-      ended_before <= 1'b0;
+    if (rst)
       chosen_valid <= 1'b0;
-    end else if (port_rst) begin
-      ready_frames <= '0;
-      ended_before <= 1'b0;
+    else if (port_rst)
       chosen_valid <= 1'b0;
-    end else begin
-      ready_frames <= sendable;
-      if (send_fire || sender_take_fail)
-        ready_frames[chosen_slot] <= 1'b0;
-      ended_before <= clear_busy || stop_kill;
-      chosen_valid <= pick_slot_found && !send_fire && !sender_take_fail && !clear_busy && !stop_kill &&
-                      !ended_before;
-    end
+    else
+      chosen_valid <= pick_slot_found && !send_fire && !sender_take_fail;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     chosen_slot <= pick_slot;
-    chosen_bad  <= slot_bad[pick_slot];
-  end
 
   slot_t chosen_record;
   assign chosen_record = slot[chosen_slot];
 
-  assign chosen_ok = chosen_valid && !clear_busy && !stop_check && !stop_kill;
+  // The slot's liveness is registered, and no slot is taken in a cycle in
+  // which an end is applied, because that end is not in it yet.
+  assign chosen_ok = chosen_valid && slot_state[chosen_slot] == SLOT_WAIT && slot_alive[chosen_slot] &&
+                     !clear_busy && !stop_check && !stop_kill;
 
   assign sender_active   = send_state != T_IDLE;
 
-  // Frame read-out, at most four beats in flight or buffered
+  // Slot read-out, at most four beats in flight or buffered
   logic [7:0]  read_beat;
   logic [7:0]  read_beats;
   logic [7:0]  response_beat;
@@ -1334,53 +1248,17 @@ module read_stream
   logic        response_in_ready;
   logic        read_finished;
 
-  assign read_beats    = send.beats;
+  assign read_beats    = 8'((10'(send.data_words) + 10'd1) >> 1);
   assign read_issue    = reading && read_beat != read_beats && read_credits != 3'd0 && !port_rst;
-  assign read_finished = reading && read_beat == read_beats && response_beat == read_beats;
-
-  // The staging address is {page, beat}. A page is freed as the read of its
-  // last beat is issued. Its data comes out two cycles later, long before a
-  // new response can be written there, because a new request must first have
-  // its reservation acknowledged by the bus receiver.
-  logic [3:0] read_page;
-
-  always_comb
-    case (read_beat[6:5])
-      2'd0:    read_page = send_slot;
-      2'd1:    read_page = send.pages[0];
-      2'd2:    read_page = send.pages[1];
-      default: read_page = send.pages[2];
-    endcase
-
   assign slot_rd_valid = read_issue;
-  assign slot_rd_slot  = read_page[3:2];
-  assign slot_rd_beat  = {read_page[1:0], read_beat[4:0]};
-
-  // The free is registered and takes effect a cycle later.
-  logic       free_valid;
-  logic [3:0] free_page;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      free_valid <= 1'b0;
-    else if (port_rst)
-      free_valid <= 1'b0;
-    else
-      free_valid <= read_issue && slot_rd_ready && (read_beat[4:0] == 5'd31 || read_beat[6:0] == send.last_beat);
-
-  always_ff @(posedge clk)
-    free_page <= read_page;
-
-  always_comb begin
-    page_freed = '0;
-    if (free_valid)
-      page_freed[free_page] = 1'b1;
-  end
+  assign slot_rd_slot  = send_slot;
+  assign slot_rd_beat  = read_beat[6:0];
+  assign read_finished = reading && read_beat == read_beats && response_beat == read_beats;
 
   stream_fifo #(.WIDTH(65), .DEPTH(4)) response_queue (
     .clk, .rst, .clear(port_rst),
     .in_valid(slot_rd_data_valid && !port_rst), .in_ready(response_in_ready),
-    .in_data({response_beat[6:0] == send.last_beat && send.data_words[0], slot_rd_data}),
+    .in_data({response_beat == read_beats - 8'd1 && send.data_words[0], slot_rd_data}),
     .out_valid(response_valid), .out_ready(response_pop), .out_data(response_head),
     .spare()
   );
@@ -1406,7 +1284,7 @@ module read_stream
       reading       <= 1'b0;
       read_credits  <= 3'd4;
     end else begin
-      if (send_state == T_IDLE && chosen_ok && !chosen_bad)
+      if (send_state == T_IDLE && chosen_ok && !slot_bad[chosen_slot])
         reading <= 1'b1;
       else if (read_finished)
         reading <= 1'b0;
@@ -1484,7 +1362,7 @@ module read_stream
 
   assign trailer_move     = trailer_due && rc_trailer_valid && pack_ready && !port_rst;
   assign rc_trailer_ready = trailer_move;
-  assign outgoing_pop        = outgoing_valid && !trailer_due && pack_ready && !port_rst;
+  assign outgoing_pop     = outgoing_valid && !trailer_due && pack_ready && !port_rst;
   assign send_sof         = !trailer_due && outgoing_head[67];
   assign send_eof         = trailer_due ? trailer_last : outgoing_head[66];
   assign send_words       = trailer_due ? 2'd1 : outgoing_head[65:64];
@@ -1527,7 +1405,7 @@ module read_stream
   assign data_words_now = piece_two ? 2'd2 : 2'd1;
   assign data_move      = send_state == T_DATA && (buffer_count >= 3'd2 || buffer_count != 3'd0 && !piece_two) &&
                           outgoing_ready && rc_free && !port_rst;
-  assign outgoing_push     = pack_valid;
+  assign outgoing_push  = pack_valid;
   assign piece_closes   = piece_closing;
   assign piece_trailer  = piece_closes && (send.first_end || pieces_left != send.merged);
   assign piece_after    = piece_remain - 9'(data_words_now);
@@ -1572,8 +1450,8 @@ module read_stream
   );
   assign {rc_exchange, rc_data, rc_words, rc_first, rc_last} = rc_beat;
 
-  assign send_fire = send_state == T_IDLE && chosen_ok && !port_rst && !chosen_bad;
-  assign sender_take_fail = send_state == T_IDLE && chosen_ok && !port_rst && chosen_bad;
+  assign send_fire = send_state == T_IDLE && chosen_ok && !port_rst && !slot_bad[chosen_slot];
+  assign sender_take_fail = send_state == T_IDLE && chosen_ok && !port_rst && slot_bad[chosen_slot];
   // A failure is reported once the frame number memory has been read for
   // its exchange, and not while a stop is answered, which reads the same
   // memory.
@@ -1585,10 +1463,12 @@ module read_stream
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       send_state       <= T_IDLE;
+      slot_round_robin <= '0;
       send_killed      <= 1'b0;
       frame_sent       <= 1'b0;
     end else if (port_rst) begin
       send_state       <= T_IDLE;
+      slot_round_robin <= '0;
       send_killed      <= 1'b0;
       frame_sent       <= 1'b0;
     end else begin
@@ -1599,7 +1479,8 @@ module read_stream
       case (send_state)
         T_IDLE:
           if (chosen_ok) begin
-            send_state <= send_state_t'(send_state_t'(chosen_bad ? T_FAIL : T_HEAD0));
+            slot_round_robin <= chosen_slot;
+            send_state <= send_state_t'(send_state_t'(slot_bad[chosen_slot] ? T_FAIL : T_HEAD0));
             send_killed      <= 1'b0;
             frame_sent       <= 1'b0;
           end
@@ -1621,7 +1502,7 @@ module read_stream
       endcase
     end
 
-  // The first piece is the frame's head block; merged blocks follow whole.
+  // The first piece is the slot's head block; merged blocks follow whole.
   always_ff @(posedge clk)
     if (send_state == T_IDLE && chosen_ok) begin
       send_slot     <= chosen_slot;
@@ -1769,48 +1650,37 @@ module read_stream
       fail_from_start <= 1'b0;
   assign exchange_valid_for_fail = !fail_from_start;
 
-  // A frame's record is freed when the sender takes it, and a dropped frame's
-  // when its last request has ended. Frames are dropped one a cycle, the
-  // choice registered, and the frame in hand is left out of the next choice.
-  logic [FRAMES-1:0] drop_pending;
-  logic [4:0]        drop_first;
-
   always_comb begin
-    drop_pending = scrub;
-    if (drop_valid)
-      drop_pending[drop_index] = 1'b0;
+    sender_release = '0;
+    if (read_finished)
+      sender_release[send_slot] = 1'b1;
   end
-
-  assign drop_first = first16(drop_pending);
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      drop_valid <= 1'b0;
-    else if (port_rst)
-      drop_valid <= 1'b0;
-    else
-      drop_valid <= drop_first[4];
-
-  always_ff @(posedge clk)
-    drop_index <= drop_first[3:0];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      waiting     <= '0;
-      after_taken <= '1;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_state[s] <= SLOT_FREE;
+        older[s]      <= '0;
+      end
     end else if (port_rst) begin
-      waiting     <= '0;
-      after_taken <= '1;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_state[s] <= SLOT_FREE;
+        older[s]      <= '0;
+      end
     end else begin
-      if (drop_valid)
-        waiting[drop_index] <= 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (scrub[s] || sender_release[s])
+          slot_state[s] <= SLOT_FREE;
+      end
       if (send_fire)
-        waiting[chosen_slot] <= 1'b0;
-      if (issue_fire)
-        waiting[chunk_slot] <= 1'b1;
-      if (send_fire || sender_take_fail)
-        for (int s = 0; s < FRAMES; s++)
-          after_taken[s] <= s > 32'(chosen_slot);
+        slot_state[chosen_slot] <= SLOT_SENDING;
+      if (issue_fire) begin
+        slot_state[chunk_slot] <= SLOT_WAIT;
+        for (int t = 0; t < SLOTS; t++) begin
+          older[t][chunk_slot] <= slot_busy[t] && t != 32'(chunk_slot);
+          older[chunk_slot][t] <= 1'b0;
+        end
+      end
     end
 
   slot_t slot_in;
@@ -1828,29 +1698,24 @@ module read_stream
     slot_in.data_words   = chunk_data_words;
     slot_in.frame_words  = chunk_frame_words;
     slot_in.last         = chunk_last;
-    slot_in.pages        = {chunk_page[2], chunk_page[1], chunk_page[0]};
-    slot_in.beats        = chunk_beats;
-    slot_in.last_beat    = 7'(chunk_beats - 8'd1);
   end
 
   always_ff @(posedge clk)
     if (issue_fire)
       slot[chunk_slot] <= slot_in;
 
-  // Frame liveness, registered. An exchange whose end is applied in this
-  // cycle is dead from the next, as its valid bit will be. An exchange ends
-  // only through these three ends or a port reset, so a frame alive at its
-  // issue needs no further look at the valid bits. A dead frame stays dead
-  // until its record is issued again, because a new exchange can take the
-  // same table index while the frame still waits for its responses.
+  // Slot liveness, registered. An exchange whose end is applied in this
+  // cycle is dead from the next, as its valid bit will be. A dead slot stays
+  // dead until it is issued again, because a new exchange can take the same
+  // table index while the slot still waits for its responses.
   always_ff @(posedge clk)
-    for (int s = 0; s < FRAMES; s++)
-      if (issue_fire && chunk_slot == 4'(s))
+    for (int s = 0; s < SLOTS; s++)
+      if (issue_fire && chunk_slot == 2'(s))
         slot_alive[s] <= valid[exchange_index] &&
                          !ending(exchange_index, sched_clear, sched_clear_index, send_clear, send_clear_index) &&
                          !(stop_kill && stop_kill_index == exchange_index);
       else
-        slot_alive[s] <= slot_alive[s] &&
+        slot_alive[s] <= slot_alive[s] && valid[slot_exchange[s]] &&
                          !ending(slot_exchange[s], sched_clear, sched_clear_index, send_clear, send_clear_index) &&
                          !(stop_kill && stop_kill_index == slot_exchange[s]);
 
@@ -1905,105 +1770,6 @@ module read_stream
     {read_stopped_seq_valid, read_stopped_seq} <=
       number_of(stop_check_entry, stored_seq,
                 stop_known);
-  end
-
-  // ORDER WITHIN AN EXCHANGE
-  // A new frame waits behind the newest waiting frame of its exchange. A take
-  // releases every frame that waits behind it a cycle later, which also
-  // releases a frame issued in the cycle of its predecessor's take. The
-  // exchange compare is registered, because the scheduler holds its exchange
-  // for many cycles before it issues a frame.
-
-  always_ff @(posedge clk)
-    for (int s = 0; s < FRAMES; s++)
-      same_exchange[s] <= slot_exchange[s] == exchange_index;
-
-  assign ahead = same_exchange & newest & waiting & slot_alive;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      taken_valid <= 1'b0;
-    else if (port_rst)
-      taken_valid <= 1'b0;
-    else
-      taken_valid <= send_fire;
-
-  always_ff @(posedge clk)
-    taken_slot <= chosen_slot;
-
-  assign ahead_first = first16(ahead);
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      newest  <= '0;
-      blocked <= '0;
-    end else if (port_rst) begin
-      newest  <= '0;
-      blocked <= '0;
-    end else begin
-      for (int s = 0; s < FRAMES; s++)
-        if (taken_valid && predecessor[s] == taken_slot)
-          blocked[s] <= 1'b0;
-      if (issue_fire) begin
-        newest                <= newest & ~same_exchange;
-        newest[chunk_slot]    <= 1'b1;
-        blocked[chunk_slot]   <= ahead_first[4];
-      end
-    end
-
-  always_ff @(posedge clk)
-    if (issue_fire) begin
-      predecessor[chunk_slot]   <= ahead_first[3:0];
-      slot_exchange[chunk_slot] <= exchange_index;
-    end
-
-  // PAGES
-  // A take reaches the page table a cycle late, and the lowest free page
-  // and the free count are registered from the table, so no page is taken
-  // within two cycles of a take and no exchange is picked within three. A
-  // dropped frame frees only its pages that the sender has not taken,
-  // because its record number may belong to a frame still in read-out.
-
-  assign spare_first = first16(~page_used);
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      page_used    <= '0;
-      page_sending <= '0;
-      spare_found  <= 1'b0;
-      page_taken   <= 1'b0;
-      page_taken_before <= 1'b0;
-      take_valid   <= 1'b0;
-    end else if (port_rst) begin
-      page_used    <= '0;
-      page_sending <= '0;
-      spare_found  <= 1'b0;
-      page_taken   <= 1'b0;
-      page_taken_before <= 1'b0;
-      take_valid   <= 1'b0;
-    end else begin
-      for (int q = 0; q < 16; q++)
-        if (take_valid && take_page_index == 4'(q)) begin
-          page_used[q]    <= 1'b1;
-          page_sending[q] <= 1'b0;
-        end else if (page_freed[q] || page_used[q] && !page_sending[q] && drop_valid && page_owner[q] == drop_index) begin
-          page_used[q]    <= 1'b0;
-          page_sending[q] <= 1'b0;
-        end else if (taken_valid && page_used[q] && page_owner[q] == taken_slot) begin
-          page_sending[q] <= 1'b1;
-        end
-      spare_found <= spare_first[4];
-      take_valid  <= take_page;
-      page_taken  <= take_page;
-      page_taken_before <= page_taken;
-    end
-
-  always_ff @(posedge clk) begin
-    spare_page      <= spare_first[3:0];
-    take_page_index <= take_index;
-    take_owner      <= chunk_slot;
-    if (take_valid)
-      page_owner[take_page_index] <= take_owner;
   end
 
 endmodule

@@ -11,7 +11,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/stream_dispatch.sv" -match "*word
 // The list limit keeps byte counts and stream offsets below 2^26 bytes.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*read_start_bytes*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*desc_offset*"
-// Frame records keep their context for reports; the frame needs only the tag bits.
+// Slot records keep their context for reports; the frame needs only the tag bits.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*'send'*"
 // Slot reads are credited, so the response queue is never full and the read buffer has no frame end.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*response_in_ready*"
@@ -23,3 +23,5 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/stream/*.sv" -match "*'spare'*"
 // Producers that check the spare-room flag never push into a full queue, so in_ready is not needed.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/*.sv" -match "*_in_ready'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/stream_dispatch.sv" -match "*class_push_ready*"
+// The slot views exist for the exchange field alone.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*'view'*"

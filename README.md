@@ -49,13 +49,13 @@ Figures name the commit or run that made them. The unit notes, `doc/verification
 
 Met:
 
-- Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S11 and the open engine's rows O1 to O9, each with its fix and its test's result at commit 255509c where one was run, and rows S12, S13 and S16 to S23 with the paged read staging, whose tests are in the streams testbench.
+- Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S11 and the open engine's rows O1 to O9, each with its fix and its test's result at commit 255509c where one was run. Rows S16 and S17 are settled in the four-slot read staging, with their tests in the streams testbench, and rows S18 to S23 review the paged read staging that was tried and taken out again.
 - Pin plan of 292 pins on CABGA756 sites, checked against the Trellis database by `make check-pins`, which rejects four bad LPFs.
 - Both protocol models run clean: link replay and credits (1.85 M states), and the context cache pipeline cut down to 3 contexts and 2 slots, now with the close that writes an uncached context without a fill (784,751 states). Their counterexamples are directed tests. The context unit's request registers are not in the model.
 - Every unit is written at full width and size and passes its own testbench, each seen to fail on its planted faults.
 - The top-level testbench passes all 47 smoke and full scenarios against the reference model at commit 255509c (`make test-top`; `smoke_mixed` runs in CI). Among them are the review findings R2 to R5, R7, R8 and R11, the review cases S1 to S5, S7, S8 and S10, every reset alone in mid-traffic (each port's clock and enable, each PLL's lock, the reset pin, the cache chip's clock), the read timeout with its quarantine (`read_response_lost`, `read_tag_parity`, `s7_reads_behind_stop`), the last frame named by a stopped or failed read (`read_abort_names_frame`, `read_parity_error`), `gap_frames`, the register map, the error log past 16 entries, both ports' supervisor states, item 1's exact covered count after a reopen, and the background release after a clock loss within the specification's 1 ms (207.9 us in `r11_clock_loss_2048`). The testbench checks at the pins that no port accepts a transfer while the logic behind it is in reset.
 - Loss of each PLL's lock and of the cache chip's clock is detected, counted and shown in `CLOCK_STATE`, `PLL_LOSSES` and `BEI_CLOCK_LOSSES`, as the specification's reset table says. A port in reset sends training sequences with `NOLOCK`, and `PORT_STATE` follows the link state machine.
-- Rate runs at commit 255509c (`make test-top-long`): `r1_rate_128` carries 480 to 482 MB/s into and 466 to 468 MB/s out of each port with the output bus at 84.6 %, and `rate_4k_contiguous` 461 to 493 MB/s on all four streams with the output bus at 97.4 %. With the paged read staging in this worktree `rate_4k_contiguous` still carries 480 to 496 MB/s, but `r1_rate_128` misses (see Known issues).
+- Rate runs at commit 255509c (`make test-top-long`): `r1_rate_128` carries 480 to 482 MB/s into and 466 to 468 MB/s out of each port with the output bus at 84.6 %, and `rate_4k_contiguous` 461 to 493 MB/s on all four streams with the output bus at 97.4 %. With the send queue and the failure record in this worktree (on 4dc3e68), `r1_rate_128` carries 474 to 476 MB/s in and 451 to 452 MB/s out (single runs of the scenario, seed 1); `rate_4k_contiguous` was not run on it.
 - Line coverage of the RTL by the smoke and full scenarios is 96.0 % at commit 255509c (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 91.3 %).
 - The four-state run of the whole design in Icarus (`make test-top-xcheck`) builds and shows no unknown control output after either of two resets (commit 6df91b9); CI runs it with its planted unknown.
 - The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan and floorplan, with the release flow (no `--timing-allow-fail`): in the fifth full-size run (`runs/2026-12-21-fifth-full`, commit 255509c) every one of four seeds meets every clock, the core at 98.63, 95.88, 94.89 and 100.12 MHz against 90 and every other clock at least 9 % above its target, and every bitstream packs. The committed seed is 1.
@@ -70,19 +70,20 @@ Open: everything in the known-issues list below.
 | Issue | Reason |
 |---|---|
 | Hold, the clock-domain crossings and the I/O timing are not checked in the routed design, so the fifth run meets the release criterion for setup only; pin timing is budgeted on paper with assumed figures | nextpnr 0.11.1 reports no hold for ECP5 and times each clock alone; the record lists the longest path between each pair of clocks as a first bound, compared with nothing |
-| The design takes 80,000 logic cells of 83,640 (95.7 %) and 186 of 208 EBR after packing (commit 255509c), against the requirements' estimate of 48,000 LUTs and 146 EBR and a plan of 63,000 cells | every unit but the context unit is above its estimate; the register stages at unit boundaries, the faster open engine, the tracker's parallel record compare, the walker's set tracking and the back-end's per-entry read state added about as much as the moves into block RAM saved (table in the microarchitecture note) |
-| The paged read staging makes each port's streams unit 1,735 logic cells larger (10,827 against 9,092 `TRELLIS_COMB` after packing, 254 more flip-flops and 54 more distributed RAMs; worktree on 4dc3e68), so both ports add about 3,470 cells to an image at 80,000 of 83,640; the whole design was not synthesized with it, and no offset was found inside the unit | the state of 16 frames and 16 pages is kept in flip-flops with parallel logic per frame (requests outstanding, liveness compares against three end indices, order compares, page owners); the plan estimated 250 to 450 cells. Cheaper forms not tried: frame liveness from a per-entry epoch read at the take instead of per-frame compares, and the outstanding counts in distributed RAM with one completion flag per frame |
-| `read_scattered_64` reaches 449 MB/s per port against 450 (worktree with the paged read staging, on 4dc3e68; 446.5 at 255509c) | the sender no longer waits for trailers (one cycle a trailer, in the stream testbench 6.86 bytes a cycle with trailers 4 cycles late) and is idle 26 % of the window for want of a complete frame; the read scheduler needs about 12.3 cycles a block, 40 % of the window in its request state with `read_request` offered only 8 % of cycles, and 33 % waiting for the walker's descriptors |
-| `r1_rate_64` misses: 446 and 415 MB/s in, 330 and 302 MB/s out per port, output bus 70.9 % (worktree with the paged read staging, on 4dc3e68; 419, 426, 303 and 307 MB/s and 69.5 % at 255509c; port B's figures moved by up to 20 MB/s between runs of intermediate versions) | port A's profile: outbound, the sender no longer waits for trailers and is idle 48 % of the window; the read scheduler spends 33 % in its request state with `read_request` stalled 29 % by the back end, and 59 % waiting for walker descriptors, the walkers being busy mapping 64-byte write frames (`next` stalled 19 %); the bus, at 71 %, is not yet what limits. Inbound, the link is held 37 % of the window behind the command unit's list writes (stalled 19 %) |
-| `r1_rate_128` misses with the paged read staging: 484 and 483 MB/s in, 420 and 422 MB/s out per port, output bus 84.5 % (`make test-top-long`, worktree on 4dc3e68), where 255509c carried 466 to 468 out, and the four slots with only the send queue and the lowest-offset rule 464.5 and 462.8 | cause not found: against that four-slot run, port A's profile shows the read scheduler 28 % of the window in its request state (8 % there) with `read_request` stalled 29 % by the back end, 22 % idle, and the sender idle 32.5 % (28.5 % there). A variant that picks an exchange with more than one block left only when four pages are free reached 431 and 433 MB/s but failed the streams testbench's 128-byte run at a 6.4 us answer (4.88 bytes a cycle), so it was not kept |
+| The design takes 80,000 logic cells of 83,640 (95.7 %) and 186 of 208 EBR after packing (commit 255509c), against the requirements' estimate of 48,000 LUTs and 146 EBR and a plan of 63,000 cells. The send queue and the failure record of this worktree make each port's streams unit 283 cells larger (9,375 against 9,092 `TRELLIS_COMB` after packing, on 4dc3e68), about 570 for both ports; the whole design was not synthesized with them | every unit but the context unit is above its estimate; the register stages at unit boundaries, the faster open engine, the tracker's parallel record compare, the walker's set tracking and the back-end's per-entry read state added about as much as the moves into block RAM saved (table in the microarchitecture note) |
+| `read_scattered_64` reaches 449.2 MB/s per port against 450 (worktree with the send queue, on 4dc3e68; 446.5 at 255509c) | the sender no longer waits for trailers (6.90 bytes a cycle in the streams testbench with trailers 4 cycles late); not profiled on this worktree. With the paged staging, which also reached 449, the read scheduler took about 12.3 cycles a block and the sender was idle 26 % of the window for want of a complete frame |
+| `r1_rate_64` misses: 427.9 and 424.4 MB/s in, 314.8 and 310.7 MB/s out per port, output bus 70.3 % (worktree with the send queue, on 4dc3e68; 419, 426, 303 and 307 MB/s and 69.5 % at 255509c) | not profiled on this worktree. Port A's profile at 255509c: outbound, the read scheduler waits 31 % of the window for the back end to take its read requests (`read_request` stalled 27 %) and the sender waits for trailers 20 %; inbound, the link is held 41 % of the window while the command unit's list writes to the lanes stall 18 % behind walkers busy mapping 64-byte write frames (their loops evaluating 26 to 31 %) |
+| `r1_rate_128` meets 450 MB/s by a small margin: 476.4 and 474.4 MB/s in, 451.3 and 452.1 MB/s out per port, output bus 83.6 % (worktree with the send queue, on 4dc3e68), where 255509c carried 466 to 468 out; the paged read staging gave 420 and 422 | cause not found. Against the read stream of 4dc3e68 in an otherwise identical build and the same run (465.9 and 468.1 MB/s out), port A's profile shows the sender idle 30.4 % of the window for want of a complete slot (18.2 % there, where it also waited 15.5 % for trailers), 5.1 % waiting for its frame's end to leave on the link (1.8 %), and `read_request` stalled 7.4 % by the back end (2.9 %). A four-slot build with the send queue that was not kept was recorded at 464.5 and 462.8 MB/s; this one does not reach that |
 | `r6_short_reversed` writes 383.7 MB/s of data per port against the scenario's 391.3 (commit 255509c) | the inbound link is full (466 MB/s of payload): with the scenario's command blocks and 80-byte tail frames, 2,720 of every 3,544 link bytes are data, so the link carries at most 383.7 MB/s of data, while the minimum assumes 160-byte data frames alone; the write stream keeps up with the link |
 | `sram_corner` misses 450 MB/s: 364 to 367 MB/s in and 338 to 346 MB/s out per port at 72.8 M SRAM accesses/s (commit 255509c), so the 125 M bound is not measured at the corner's full rate | every 544-byte data frame meets a cold lane line and waits a chunk miss (two dependent SRAM round trips, about 75 cycles) and a context fill, and the write stream maps one frame at a time |
-| One-block exchanges complete at 2.47 and 2.54 M/s per port (`small_io_rate`, worktree with the paged read staging, on 4dc3e68; 2.23 and 2.29 at 255509c) against 3.85 M/s, with responses up to 27.2 us after their last byte against 4 us; writes alone reach 2.99 and 2.90 M/s against 3.71, with responses up to 17.5 us late (`small_io_writes`, 255509c). `small_io_rate` was 2.7 M/s at cf41f65 | the read staging is no longer the limit (16 frames in flight, the sender idle 74 % of the window); the read scheduler waits for the walker's descriptor 69 % of the window, about 50 cycles for each one-block read, because the descriptor prefetch runs within one exchange and every one-block read is an exchange of its own, so `read_start` is stalled 32 %; 29 % of the list chunks find no room in their lane, so the walker misses on them; the close waits for its lane drop, which waits while a request of that walker is parked on a miss; the write stream's context read is the next limit for writes |
-| Out of context, units short of a third above their clock: port streams 116.3/115.9 MHz (seeds 1/2, worktree with the paged read staging, on 4dc3e68; 112.1/115.5 at 255509c), walker port 108.4/107.3 MHz against 120, the command unit at 118.98 MHz on seed 2, and the back-end's bei side at 175.2 MHz on seed 1 against 178 | the read stream's pick of the next exchange over 64 entries, the walker's loop state into its search-store address and the command unit's table arbiter into the response queue are mostly routing; the back-end receiver's header decode is seven to nine LUT levels into the staging write enable |
+| One-block exchanges complete at 2.23 and 2.29 M/s per port (`small_io_rate`, worktree with the send queue, on 4dc3e68, as at 255509c) against 3.85 M/s, with responses up to 33.4 us after their last byte against 4 us; writes alone reach 2.99 and 2.90 M/s against 3.71, with responses up to 17.5 us late (`small_io_writes`, 255509c). `small_io_rate` was 2.7 M/s at cf41f65. The paged read staging reached 2.47 and 2.54 M/s | each one-block read holds one of the four read slots for about 250 cycles, so the slots carry at most 1.44 M reads/s per port against the 1.92 M this run needs (review row S12); 29 % of the list chunks find no room in their lane, so the walker misses on them; each one-block read then waits about 50 cycles for its descriptor, because the descriptor prefetch runs within one exchange; the close waits for its lane drop, which waits while a request of that walker is parked on a miss; the write stream's context read is the next limit for writes |
+| Out of context, units short of a third above their clock: port streams 119.0 MHz on seed 2 (122.0 on seed 1, worktree with the send queue, on 4dc3e68; 112.1/115.5 at 255509c), walker port 108.4/107.3 MHz against 120, the command unit at 118.98 MHz on seed 2, and the back-end's bei side at 175.2 MHz on seed 1 against 178 | the port streams' worst path on seed 2 is the write stream's commit into its verdict output, the walker's loop state into its search-store address and the command unit's table arbiter into the response queue; all are mostly routing; the back-end receiver's header decode is seven to nine LUT levels into the staging write enable |
 | The read timeout can fall outside the interface's 45.5 to 57.2 us: up to 57.6 us when cancels queue behind the sweep, and about 43.3 us after placement when a header waits about 2.2 us for room in the output order (review row S15) | the timer is stamped at the reservation's acknowledgement and judged by a 32-cycle sweep; stamping at placement would need a second write port on the entry flags |
 | A port reset can let a read response from before the reset land in a new read of the same tag, generation and entry, with a good trailer and `GOOD`: it needs the output bus stopped across the reset with the old header queued, and the tag reopened seven times as writes before the read (review row S14) | the reset flushes the receiver's entries while old read headers stay in the output order; entries should stay quarantined until their own response; not fixed, no test yet |
-| The read staging as built with four slots was reviewed from its documents only after its RTL had landed. Of the rows S12 to S17 that review found, S14 and S15 are still open | the paged staging that settles S12, S13, S16 and S17 was reviewed on its plan before its RTL was written (rows S18 to S23) |
-| Scattered 72-byte reads with 72-byte writes on all four streams would need 133.9 M output beats/s, 100.4 % of the bus, against 133.2 M at 64-byte blocks (review row S21) | read requests never cross a 256-byte page of the read staging, so a frame of 13 such blocks takes 16 requests; crossing into the frame's next page would need the bus receiver to follow the page list. Arithmetic only, no rate run at 72-byte blocks |
+| One-block reads are limited by the four read slots: at the 6.4 us round trip of review row S9 they carry 0.58 M reads/s per port against 1.92 M, and 1.44 M at a 2 us answer (review row S12). The streams testbench's run 4 (one-block reads, 576-cycle answer) measures 0.58 M/s against 1.92 and is printed by `make test-stream` as a listed miss | each one-block read holds a 1,024-byte slot for about 250 cycles at a 2 us answer, so four are in flight. The paged staging of 16 pages of 256 bytes with 16 frame records (commit 0f3f596) measured 2.23 M/s in run 4 but made each port's streams unit 1,735 cells larger (10,827 against 9,092 packed), so the image no longer fit the device, and `r1_rate_128` fell to 420 and 422 MB/s out; it was taken out |
+| Scattered reads lose rate when the cache answers late: a slot is held whole from its first request to the end of its read-out, so the four slots keep scattered 64-byte reads at 450 MB/s only while the round trip stays below 4.7 us, and carry 379 MB/s at 6.4 us (review row S13). The streams testbench's run 5 (scattered 128-byte blocks, 576-cycle answer) measures 4.80 bytes a cycle against 5.0 and is printed by `make test-stream` as a listed miss | four 1,024-byte slots, each about 2.27 us of 64-byte blocks at line rate; the paged staging of 0f3f596 measured 5.54 bytes a cycle in run 5, at the cost given in the row above. The 32 read entries alone stop at 340 MB/s at 6.4 us (review row S9) |
+| Scattered blocks of an odd word count go out one block a frame, each in a slot of its own, so scattered 68-byte reads are limited to about 104 MB/s per port (review row S17, arithmetic only, no rate run) | a block that does not continue the run after an odd word starts the next slot, because a slot's beats are filled from the first word and the sender skips no word |
+| The read staging as built with four slots was reviewed from its documents only after its RTL had landed. Of the rows S12 to S17 that review found, S12 to S15 are still open | the paged staging that settled S12 and S13 was reviewed on its plan (rows S18 to S23), built and taken out again because it does not fit the device |
 | A read exchange whose outbound frame holds a response error and a request that never returns is failed only at that request's read timeout, up to 57.2 us later, and stays open meanwhile (review row S22) | a frame is judged when all its requests have ended, because the failed request with the lowest offset names the status and command |
 | A cancel for a read entry whose reservation is not yet acknowledged is dropped, so that entry finishes with its normal response and is not counted as stale | the cancel is sent only for entries the receiver holds |
 | The two read-path bugs fixed in 429639a (a dropped cancel overwriting a waiting reservation, a dead read slot revived by a new exchange on its table index) are shown only by the top-level `read_parity_error` on seeds 1 and 3 | no back-end or streams testbench case reaches either order of events yet |
