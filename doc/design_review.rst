@@ -16,7 +16,7 @@ The plan was reviewed before design work by working concrete cases through it: r
      - serious
      - Both ports writing and reading at 64-byte blocks need 133.2 M output beats/s of 133.3 M, before status and register traffic
      - Trailers count as payload, contiguous descriptors merge, status records go out for failed exchanges only by default. Both bus and port figures are external, so both are kept and the arithmetic is recorded in the specification. A shortfall is a known issue with its measured figure
-     - ``r1_rate_128`` (long run at 255509c: passes, 480 to 482 MB/s in and 466 to 468 MB/s out per port, output bus 84.6 %; with the send queue of this build, in a single run, 451.3 and 452.1 MB/s out; the paged read staging tried for rows S12 and S13 missed at 420 and 422 MB/s out); ``r1_rate_64`` (misses: 419 and 426 MB/s in, 303 and 307 MB/s out, output bus 69.5 %; one-block and short-exchange costs in the open and the walker lanes limit it, listed); ``rate_4k_contiguous`` (461 to 493 MB/s on all four streams, output bus 97.4 %)
+     - ``r1_rate_128`` (long run at 255509c: passes, 480 to 482 MB/s in and 466 to 468 MB/s out per port, output bus 84.6 %; 465.9 and 468.1 MB/s out in a single run of this build; with the send queue that was tried and taken out, 451.3 and 452.1 MB/s out; the paged read staging tried for rows S12 and S13 missed at 420 and 422 MB/s out); ``r1_rate_64`` (misses: 419 and 426 MB/s in, 303 and 307 MB/s out, output bus 69.5 %; one-block and short-exchange costs in the open and the walker lanes limit it, listed); ``rate_4k_contiguous`` (461 to 493 MB/s on all four streams, output bus 97.4 %)
    * - R2
      - serious
      - Port B's stalled transmitter fills the read staging, the single flow-control pin stops the input bus and port A's reads stop with it. Stale responses after an abort reach a reopened tag with fresh CRCs
@@ -181,9 +181,9 @@ The plan was reviewed before design work by working concrete cases through it: r
      - minor
      - The planned sender check asked for 10 cycles a 64-byte block with the link paced at 4 Gb/s, which carries one every 12.5 cycles
      - The check runs with the link unpaced and the read CRC model answering 4 cycles after a block's last beat
-     - streams testbench rate run 2 with ``+trailer_delay=4``: 6.90 bytes a cycle against 6.0 with the four slots and the send queue (6.86 with the paged staging; 5.03 on 4dc3e68, which fails)
+     - streams testbench rate run 2 with ``+trailer_delay=4``: 5.03 bytes a cycle against 6.0 in this build, whose sender waits for each trailer, printed as a listed miss (6.90 with the send queue that was taken out, 6.86 with the paged staging)
 
-Rows S12 to S17 come from a review of the read staging as built, made from the documents after its RTL had landed. S16 and S17 are settled in the four-slot design, and S12 to S15 are still open. Rows S18 to S23 are the review of the paged staging attempt (commit ``0f3f596``), made on its plan before its RTL was written. S18 to S21 apply to the paged design only, which is not in this build, and their tests were run on it. S22 holds for the four slots too, because a slot is also judged only when all its requests have ended, and S23's trailer run is kept in the streams testbench. Rows S7 to S11 are the review of the read staging change with 32 read entries per port, the read timeout and the stop answer, made before its first RTL. That first build (commits ``d5c84a1`` and ``6f319e9``, with a 4 KB staging ring) passed its unit testbenches, but the image took 84,241 logic cells of the device's 83,640, so it was taken out again before the third full-size run. The interface of the change is in the interface specification again, and the rows apply to every implementation of it. The present design gathers the requests into the four 1,024-byte slots instead of a ring (port streams note, Read stream), and the test results above are those of this design at 255509c.
+Rows S12 to S17 come from a review of the read staging as built, made from the documents after its RTL had landed. S16 and S17 are settled in the four-slot design, and S12 to S15 are still open. Rows S18 to S23 are the review of the paged staging attempt (commit ``0f3f596``), made on its plan before its RTL was written. S18 to S21 apply to the paged design only, which is not in this build, and their tests were run on it. S22 holds for the four slots too, because a slot is also judged only when all its requests have ended, and S23's trailer run is kept in the streams testbench as a listed miss of the four-slot sender. Rows S7 to S11 are the review of the read staging change with 32 read entries per port, the read timeout and the stop answer, made before its first RTL. That first build (commits ``d5c84a1`` and ``6f319e9``, with a 4 KB staging ring) passed its unit testbenches, but the image took 84,241 logic cells of the device's 83,640, so it was taken out again before the third full-size run. The interface of the change is in the interface specification again, and the rows apply to every implementation of it. The present design gathers the requests into the four 1,024-byte slots instead of a ring (port streams note, Read stream), and the test results above are those of this design at 255509c.
 
 Open engine of the command unit
 -------------------------------

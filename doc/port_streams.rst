@@ -40,9 +40,6 @@ We built the unit with these sizes:
    * - staging slots
      - 4 of 1,024 bytes
      - in the back-end's staging memory, several reads each (see Staging budget)
-   * - send queue
-     - 8 beats
-     - the read CRC's four cycles to a trailer pass while the next block moves
    * - read entries
      - 32
      - the interface's limit of reads outstanding per port
@@ -181,10 +178,10 @@ Sender
 A slot can be sent when all its requests have ended and no older slot of the same exchange is still reserved. An age matrix over the four slots keeps that order, so the data of each exchange leaves in offset order whatever order the responses return in. The sender takes sendable slots round robin and builds one data frame per slot:
 
 1. Header words: kind 2, last flag, tag, offset in bytes and byte count, with ``len`` = 3 + the frame's words.
-2. Data read from the slot (up to four beats in flight), realigned through a four-word buffer and passed at two words a cycle to ``read_crc`` and into an 8-beat queue toward ``tx_bulk``. A beat to ``read_crc`` never spans two blocks, and it carries ``first`` and ``last`` flags for the block.
-3. At the queue's output, the beat that ends a block is followed by the block's ``rc_trailer``.
+2. Data read from the slot (up to four beats in flight), realigned through a four-word buffer and passed at two words a cycle to ``tx_bulk`` and to ``read_crc``. A beat to ``read_crc`` never spans two blocks, and it carries ``first`` and ``last`` flags for the block.
+3. After the last data word of a block the sender waits in its trailer state for ``rc_trailer`` and inserts it as the next word.
 
-The sender goes on to the next block as soon as a block's last beat is in the queue, so the read CRC's four cycles to a trailer pass while the next block moves. Between the read CRC and the stream the trailers wait in a queue of four, and the CRC takes beats only while that queue holds at most one, because three more can still come out of its pipeline. The choice of slot is registered and used in the following cycle. No slot is taken in a cycle in which an exchange's end is applied, because the slot's registered liveness does not show it yet. The outputs to ``tx_bulk`` and ``read_crc`` pass through two-register buffers, so that no ready from outside reaches the sender's logic in the same cycle. The slot is freed as soon as its data has been read. When the frame's last beat has moved on ``tx_bulk`` and the frame ends the exchange, ``read_done`` reports the bulk sequence number taken when its first beat moved.
+The trailer wait is about four cycles a block at the top level (the CRC port's buffer, the read CRC's stage and the one-entry trailer hold between them), and nothing else moves meanwhile. This is what holds ``read_scattered_64`` just below 450 MB/s (see Descriptor prefetch results). The choice of slot is registered and used in the following cycle. No slot is taken in a cycle in which an exchange's end is applied, because the slot's registered liveness does not show it yet. The outputs to ``tx_bulk`` and ``read_crc`` pass through two-register buffers, so that no ready from outside reaches the sender's logic in the same cycle. The slot is freed as soon as its data has been read. When the frame's last beat has moved on ``tx_bulk`` and the frame ends the exchange, ``read_done`` reports the bulk sequence number taken when its first beat moved.
 
 A slot with a failed request ends its exchange when it comes up for sending, which is after all its requests have ended. Its failed request with the lowest offset decides: ``BLOCK_CRC`` for a response error and ``GAP`` for a timeout, with the command of that request's first block. Each timed-out request gives one pulse on ``count_read_timeout``.
 
@@ -252,14 +249,14 @@ The testbench's rate runs measured these figures, with every neighbour ready and
 
 The write stream keeps up with 160-byte frames, whose payload the link delivers at 3.48 Gb/s. At 31359d0 it moved 6.61 and 5.02 bytes a cycle in runs 1 and 2. The read stream fails a rate run below 5.6 bytes a cycle in run 1 and below 5.0 (3.6 Gb/s) in run 2. With scattered 64-byte blocks a slot gathers 15 blocks, one request each, and 16 requests cover the 2 us answer at the link's rate, well within the 32 entries. At base commit 8e6cf3b each scattered block was a read of its own into one of four slots, and run 2 reached 3.51 bytes a cycle with the 40-cycle answer the testbench then used. The walker model answers ``next`` after ``+next_latency`` cycles (12 unless given) in the rate runs, close to the top level's round trip. With that model, f06d0e1 (one lookup at a time) moved 4.07, 3.96 and 4.07 bytes a cycle in runs 1 to 3. With the 3-cycle answer the testbench used before, it moved 6.40, 6.39 and 6.40, and the prefetch 6.46, 6.44 and 6.46.
 
-The send queue and the failure record were measured with the same testbench. Runs 4 and 5 have no write traffic, and their reads are answered after 576 cycles (6.4 us). The trailer run answers each trailer 4 cycles after the block's last beat, about as the read CRC does at the top level, while the other runs answer in 1. The paged staging's column is that of the attempt described under Timing.
+Runs 4 and 5 have no write traffic, and their reads are answered after 576 cycles (6.4 us). The trailer run answers each trailer 4 cycles after the block's last beat, about as the read CRC does at the top level, while the other runs answer in 1. This build gives the figures of 255509c in every run. The send queue and paged staging columns are those of the attempts described under Timing.
 
 .. list-table:: Read rate runs
    :header-rows: 1
 
    * - Run
-     - 255509c
      - This build
+     - Send queue
      - Paged staging
      - Fails below
    * - 1: contiguous 64-byte blocks
@@ -273,22 +270,22 @@ The send queue and the failure record were measured with the same testbench. Run
      - 7.01 bytes a cycle
      - 5.0
    * - 2 with ``+trailer_delay=4``
-     - 5.03 bytes a cycle
+     - 5.03 bytes a cycle (missed)
      - 6.90 bytes a cycle
      - 6.86 bytes a cycle
      - 6.0
    * - 4: 400 one-block reads, ``+answer=576``
-     - 0.58 M reads/s
      - 0.58 M reads/s (missed)
+     - 0.58 M reads/s
      - 2.23 M reads/s
      - 1.92 M/s
    * - 5: scattered 128-byte blocks, ``+answer=576``
-     - 4.74 bytes a cycle
-     - 4.80 bytes a cycle (missed)
+     - 4.74 bytes a cycle (missed)
+     - 4.80 bytes a cycle
      - 5.54 bytes a cycle
      - 5.0
 
-Runs 4 and 5 are listed misses of the four slots. ``make -f mk/stream.mk test-stream`` runs them with ``+listed_miss=1``, which prints each figure with ``MET`` or ``MISSED`` against its limit instead of failing the run, and the target fails when a figure line is missing. Run 4 matches the four-slot arithmetic of the Staging budget (0.58 M/s). The testbench's link takes a beat every cycle, so the send time is shorter than on the real link, and run 5 is kinder to the four slots than the arithmetic.
+Runs 4 and 5 are listed misses of the four slots, and the trailer run is a listed miss of the sender. ``make -f mk/stream.mk test-stream`` runs all three with ``+listed_miss=1``, which prints each figure with ``MET`` or ``MISSED`` against its limit instead of failing the run, and the target fails when a figure line is missing. Run 4 matches the four-slot arithmetic of the Staging budget (0.58 M/s). The testbench's link takes a beat every cycle, so the send time is shorter than on the real link, and run 5 is kinder to the four slots than the arithmetic. In the trailer run the sender stands in its trailer state for about four cycles after every block, so a 64-byte block takes about 13 cycles instead of 9.
 
 Short frames
 ~~~~~~~~~~~~
@@ -569,10 +566,10 @@ On seed 1 the worst path runs from the held descriptor's length through the adde
 
 At the top level ``read_scattered_64`` moved 446.5 MB/s per port against 450, from 313 MB/s at f06d0e1 (``make test-top-profile TOP_PROFILE=read_scattered_64``, seed 1). Port A's profile shows the walker's ``next`` at one transfer every 10.1 cycles and the scheduler waiting for a free slot 23 % of the time. The read sender is the limit now: it spends 60.3 % of the window on data and 29.6 % waiting for trailers, about four cycles a block for the round trip through the CRC port's buffer, the read CRC's stage and its trailer hold. A 64-byte block takes 12.7 cycles against the 12.6 that 450 MB/s needs. Two, three and four lookups ahead gave the same 446.5 MB/s in a version without the registered merge decision.
 
-Send queue and failure record results
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Failure record results
+~~~~~~~~~~~~~~~~~~~~~~
 
-We measured the send queue and the failure record on the four slots against base commit 4dc3e68, whose streams unit is that of 255509c, with the same tools (``make -f mk/stream.mk time-stream``, seeds 1 and 2, cells from ``make -f mk/stream.mk pack-stream``). The base was synthesized and packed again for this table but not timed again, so its MHz are those of 255509c.
+This build keeps the sender of 4dc3e68 with its trailer wait, adds the failure record of the lowest offset (review row S16) and two register stages for timing. We measured it against base commit 4dc3e68, whose streams unit is that of 255509c, and against the send queue attempt of 03239b1 described below, with the same tools (``make -f mk/stream.mk time-stream``, seeds 1 and 2, cells from ``make -f mk/stream.mk pack-stream``). The base was synthesized and packed again but not timed again, so its MHz are those of 255509c.
 
 .. list-table:: ``port_streams``, one port
    :header-rows: 1
@@ -591,7 +588,14 @@ We measured the send queue and the failure record on the four slots against base
      - 7
      - 112.1 MHz
      - 115.5 MHz
-   * - with the send queue and the failure record
+   * - this build
+     - 9,207
+     - 4,816
+     - 203
+     - 7
+     - 116.1 MHz, read stream stop
+     - 112.4 MHz, write stream
+   * - send queue attempt (03239b1)
      - 9,375
      - 4,827
      - 221
@@ -606,23 +610,37 @@ We measured the send queue and the failure record on the four slots against base
      - 116.3 MHz
      - 115.9 MHz
 
-In synthesis the change adds 95 LUT4 and 10 carry cells. The send queue (8 beats of 70 bits), the entries' first beats and the per-slot failure record take 26 distributed RAMs, and the per-slot gap command goes, so the flip-flops fall by 12. After packing the unit is 283 logic cells larger, about 570 for the two ports. The whole design was not synthesized with it.
+After packing this build is 115 logic cells larger than the base, about 230 for the two ports. The entries' first beats and the per-slot failure record take 8 distributed RAMs more, and the per-slot gap command goes. The whole design was not synthesized with it.
 
-The first runs gave 108.1 and 107.5 MHz. Neither worst path was new logic, but both moved with the placement:
+The two register stages came from the first runs of the send queue attempt, at 108.1 and 107.5 MHz. Neither worst path there was new logic, but both moved with the placement:
 
 - The rest of the current block, a subtractor behind the table entry's position, into the piece length and the count checks (108.1 MHz on seed 1). The rest is now registered. The held descriptor and the table entry are loaded at least a cycle before the descriptor is used, so the register is current by then.
 - The compare of a stop just taken with the start being allocated, into the write enables of the 64 requesting flags (111.1 MHz on seed 1). The compare is now made a cycle ahead from ``stop_ctx``, because the start does not change between the wait for its context and the allocation.
 
-With both changes the read stream no longer holds the worst path on either seed. Seed 1 ends in the dispatch's command verdict path and seed 2 in the write stream's commit path.
+This build is slower than the attempt on both seeds and slower than the base on seed 2, although neither worst path lies in logic it changes:
 
-At the top level the send queue costs ``r1_rate_128`` about 15 MB/s. With the read stream and read CRC link of 4dc3e68 in an otherwise identical build, the same run on seed 1 carries 465.9 and 468.1 MB/s out per port, and this build 451.3 and 452.1, which still meets 450. We have not found the cause. Port A's profiles differ in these figures:
+- Seed 1 (8.61 ns): the stop lookup, from the owner map's block RAM output (4.26 ns clock to output, then 1.51 ns of routing) through the next check entry into a register beside the tag copy. It is the only failing endpoint of the run.
+- Seed 2 (8.90 ns, 6.88 ns of it routing): the write stream's cutter, from the segment being cut through the write queue's flags into the enables of the realignment buffer.
+
+At the top level ``r1_rate_128`` carries 479.9 and 481.6 MB/s in and 465.9 and 468.1 MB/s out per port on seed 1 with the output bus at 84.6 %, as the read stream of 4dc3e68 did. ``read_scattered_64`` moves 446.5 MB/s per port, as at 255509c, because the sender again waits about four cycles a block for each trailer (see Descriptor prefetch results).
+
+Send queue attempt
+~~~~~~~~~~~~~~~~~~
+
+Commit 03239b1 put an 8-beat queue between the sender and the link. Beats went to the read CRC as they left the sender and waited in the queue on their way to ``tx_bulk``, and the beat that ended a block was followed by its trailer at the queue's output. The read CRC link held up to four trailers, and the CRC took beats only while at most one was held. The sender therefore went on to the next block while the CRC worked, and the trailer run of the streams testbench reached 6.90 bytes a cycle. We took it out again for these reasons:
+
+- ``r1_rate_128`` fell to 451.3 and 452.1 MB/s out per port against 465.9 and 468.1 with the sender of 4dc3e68 in an otherwise identical build. The sender could not start a frame until the previous frame's end had left on the link, so the queue ran empty between frames.
+- ``read_scattered_64`` reached only 449.2 MB/s per port against 450.
+- Each port's unit grew by 283 logic cells (9,375 against 9,092 packed), about 570 for both ports, on a device that is about 98 % full.
+
+Port A's profiles of ``r1_rate_128`` on seed 1 differed in these figures:
 
 .. list-table:: ``r1_rate_128``, port A, share of the window
    :header-rows: 1
 
    * - Figure
      - 4dc3e68
-     - This build
+     - Send queue
    * - sender idle, no complete slot
      - 18.2 %
      - 30.4 %
@@ -641,8 +659,6 @@ At the top level the send queue costs ``r1_rate_128`` about 15 MB/s. With the re
    * - ``tx_bulk`` busy
      - 64.8 %
      - 62.8 %
-
-``read_scattered_64`` moves 449.2 MB/s per port, from 446.5 at 255509c, and was not profiled on this build.
 
 Paged staging attempt
 ~~~~~~~~~~~~~~~~~~~~~
@@ -795,7 +811,9 @@ For the changes of the Short frames section the streams testbench was run as ``m
 
 For the descriptor prefetch and the per-entry command (base f06d0e1 with the changes of the Descriptor prefetch section) we ran ``make -f mk/stream.mk test-stream``, which passes, ``make lint``, ``make test-top-smoke`` and the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error``, ``read_abort_names_frame``, ``s7_reads_behind_stop`` and ``reads_out_of_order_4k``, which pass, and the profile of ``read_scattered_64``, which misses 450 MB/s (see Descriptor prefetch results). The new check of the ``GAP`` command failed on the read stream of f06d0e1 (``ctx 116``, command 0 named, command 1 covered) before it was fixed. Icarus 13 compiles the read stream with warnings only. The full and long top-level runs were not made.
 
-For the send queue and the failure record on the four slots (base 4dc3e68 with these changes) we ran ``make -f mk/stream.mk test-stream``, which passes and prints runs 4 and 5 as listed misses, ``make lint``, ``make test-profile-states``, ``make test-top-xcheck``, and the top-level scenarios ``smoke_mixed``, ``read_response_lost``, ``read_tag_parity``, ``s7_reads_behind_stop``, ``read_abort_names_frame``, ``read_parity_error`` and ``reads_out_of_order_4k``, which pass on seed 1. The testbench's cases ``ctx 201`` (the fourth request of a slot times out before the third), ``ctx 140`` (a bad response on the fourth request) and the trailer run fail on the read stream of 4dc3e68. The case ``ctx 202`` (eight scattered 17-word blocks in eight frames) passes there too, because the rule of review row S17 was already in that RTL. The slot order check runs at every cycle: a complete slot of a live exchange must be sendable exactly when no older busy slot of its exchange exists, and the sender must never take a slot behind one. ``test-stream`` also runs it on a copy of the read stream whose sendable flag ignores the age matrix (``tests/cases/stream/slot_order_plant.sed``), where it must fail. ``r1_rate_128``, ``read_scattered_64``, ``small_io_rate`` and ``r1_rate_64`` were run one at a time on seed 1 (figures in the README). ``make test-top``, ``make test-top-long``, the coverage run and the whole-design synthesis were not run on this change.
+For the send queue attempt (base 4dc3e68 with the send queue and the failure record) we ran ``make -f mk/stream.mk test-stream``, ``make lint``, ``make test-profile-states``, ``make test-top-xcheck`` and the top-level read scenarios listed below, which passed on seed 1. The testbench's cases ``ctx 201`` (the fourth request of a slot times out before the third), ``ctx 140`` (a bad response on the fourth request) and the trailer run failed on the read stream of 4dc3e68. The case ``ctx 202`` (eight scattered 17-word blocks in eight frames) passes there too, because the rule of review row S17 was already in that RTL. The slot order check runs at every cycle: a complete slot of a live exchange must be sendable exactly when no older busy slot of its exchange exists, and the sender must never take a slot behind one. ``test-stream`` also runs it on a copy of the read stream whose sendable flag ignores the age matrix (``tests/cases/stream/slot_order_plant.sed``), where it must fail.
+
+For this build (4dc3e68's sender with the failure record and the two register stages) we ran ``make -f mk/stream.mk test-stream``, which passes and prints the trailer run and runs 4 and 5 as listed misses, with ``ctx 201``, ``ctx 140``, ``ctx 202`` and the planted slot order fault as above. We also ran ``make lint``, ``make test-profile-states``, ``make test-top-xcheck``, ``make test-top-smoke``, and on seed 1 the scenarios ``read_response_lost``, ``read_tag_parity``, ``s7_reads_behind_stop``, ``read_abort_names_frame``, ``read_parity_error`` and ``reads_out_of_order_4k`` (``make -f mk/top.mk test-top TOP_FULL=...``), and ``r1_rate_128``, ``read_scattered_64``, ``r1_rate_64`` and ``small_io_rate`` one at a time with ``test-top-long``. ``make test-top``, the whole long list, the profiles, the coverage run and the whole-design synthesis were not run on this build.
 
 The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level in ``make test-top-smoke`` (``smoke_mixed`` passes at base commit 8e6cf3b with the changes described here) and in the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error`` and ``read_abort_names_frame``, which pass, and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
 
@@ -808,7 +826,7 @@ Open points
 - The reopen run checks the generation rule only through the final count of each exchange.
 - A command verdict is taken only into an empty ``cmd_verdict`` register, so two command verdicts leave at least two cycles apart.
 - The four slots miss runs 4 and 5 of the Line rate table (one-block reads and scattered 128-byte reads with a 6.4 us answer), which ``test-stream`` prints as listed misses. The paged staging that carried both does not fit the device (see Paged staging attempt).
-- The send queue lowers ``r1_rate_128`` from 466 to 468 MB/s out to 451 and 452, for a cause not found (see Send queue and failure record results).
+- The sender waits about four cycles for each block's trailer, so ``read_scattered_64`` stays at 446.5 MB/s and the streams testbench's trailer run at 5.03 bytes a cycle, both listed misses. The send queue that removed the wait cost ``r1_rate_128`` about 15 MB/s and 283 cells a port (see Send queue attempt).
 - The testbench's walker answers in 3 cycles. The read scheduler still waits for each descriptor, so at the top level, with about 12 cycles a walker round trip, the request rate for scattered blocks has not been measured.
 - The unit does not close at the 120 MHz target because of the read stream (see Timing, Read side). The write stream closes at 120 MHz on its own with little margin (120.7 and 121.9 MHz on seeds 1 and 2, see Timing), and has not been timed inside the top level, where the ports have real drivers.
 - ``r6_short_reversed`` misses 391.3 MB/s because its command blocks share the link with the data frames (see Short frames), and ``small_io_writes`` and ``small_io_rate`` are set by the open, the tracker's control port and the context unit (see One-block writes).

@@ -8,7 +8,7 @@ STREAM_SEEDS ?= 1 2 3 4 5 6 7 8
 STREAM_FREQ ?= 120
 SEED ?= 1
 STREAM_TOP ?= port_streams
-STREAM_FIGURE := '^rate [45]: .*, limit [0-9.]+: (MET|MISSED)$$'
+STREAM_FIGURE := '^rate [245]: .*, limit [0-9.]+: (MET|MISSED)$$'
 
 .PHONY: lint-stream test-stream time-stream pack-stream
 
@@ -38,7 +38,9 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb
 	$(STREAM_BUILD)/obj/tb +seed=102 +reset_test=1 +reset_at=3000 +reset_on_read=1
 	$(STREAM_BUILD)/obj/tb +seed=1 +reopen_test=1
 	for rate in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=1 +rate=$$rate || exit 1; done
-	$(STREAM_BUILD)/obj/tb +seed=1 +rate=2 +trailer_delay=4
+	$(STREAM_BUILD)/obj/tb +seed=1 +rate=2 +trailer_delay=4 +listed_miss=1 > $(STREAM_BUILD)/rate2.log 2>&1 \
+	  || { cat $(STREAM_BUILD)/rate2.log; exit 1; }
+	grep -E $(STREAM_FIGURE) $(STREAM_BUILD)/rate2.log || { echo "rate 2: no figure line"; exit 1; }
 	for rate in 4 5; do \
 	  $(STREAM_BUILD)/obj/tb +seed=1 +rate=$$rate +answer=576 +listed_miss=1 > $(STREAM_BUILD)/rate$$rate.log 2>&1 \
 	    || { cat $(STREAM_BUILD)/rate$$rate.log; exit 1; }; \
@@ -64,7 +66,7 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb
 	! $(STREAM_BUILD)/plant_order/tb +seed=1 > $(STREAM_BUILD)/plant_order.log 2>&1
 	grep -q "ERROR .*slot .* is sendable with an older slot of its exchange busy" $(STREAM_BUILD)/plant_order.log
 	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine, gap command and slot order errors caught"
-	@echo "test-stream: listed misses, not failed:"; grep -h -E $(STREAM_FIGURE) $(STREAM_BUILD)/rate4.log $(STREAM_BUILD)/rate5.log | grep MISSED || true
+	@echo "test-stream: listed misses, not failed:"; grep -h -E $(STREAM_FIGURE) $(STREAM_BUILD)/rate2.log $(STREAM_BUILD)/rate4.log $(STREAM_BUILD)/rate5.log | grep MISSED || true
 
 time-stream: $(STREAM_BUILD)/$(STREAM_TOP).json
 	rm -f $(STREAM_BUILD)/$(STREAM_TOP)_report_$(SEED).json

@@ -90,7 +90,7 @@ const StateSpec STATES[] = {
     {"write.cut", "ports[0].streams.writer", "cut_state", "IDLE,BEGIN,SEGMENT,DRAIN,DONE"},
     {"read.sched", "ports[0].streams.reader", "sched_state",
      "IDLE,START_READ,START_WAIT,START_ALLOC,PICK,NEXT,DESC,DESC_USE,MERGE_DESC,MERGE_USE,ISSUE,REQUEST,ISSUE_DONE,FAIL"},
-    {"read.send", "ports[0].streams.reader", "send_state", "IDLE,HEAD0,HEAD1,DATA,END,FAIL"},
+    {"read.send", "ports[0].streams.reader", "send_state", "IDLE,HEAD0,HEAD1,DATA,TRAILER,END,FAIL"},
     {"tracker.commit", "ports[0].tracker", "state",
      "INIT_TABLES,IDLE,EXCHANGE_READ,EXCHANGE_WAIT,CHECK,ENTRY,RECORD_READ,RECORD_PICK,RECORD_SEARCH,RECORD_DECIDE,"
      "RECORD_WRITE,COVER,MERGE_LOOK,MERGE,FINISH,EXPIRE_READ,EXPIRE_WAIT,EXPIRE_TAKE,EXPIRE,INSERT,"

@@ -1182,7 +1182,7 @@ module read_stream
   // SENDER
   // ==========================================================================
 
-  typedef enum logic [2:0] {T_IDLE, T_HEAD0, T_HEAD1, T_DATA, T_END, T_FAIL} send_state_t;
+  typedef enum logic [2:0] {T_IDLE, T_HEAD0, T_HEAD1, T_DATA, T_TRAILER, T_END, T_FAIL} send_state_t;
 
   send_state_t   send_state;
   logic [1:0]    send_slot;
@@ -1319,14 +1319,6 @@ module read_stream
   logic        rc_free;
   logic        rc_in_ready;
   logic        data_move;
-  logic        piece_trailer;              // the piece ends its block, so a trailer follows it
-  logic        outgoing_valid, outgoing_ready;  // room for a beat, from a register
-  logic        outgoing_in_ready;
-  logic        outgoing_push;
-  logic [69:0] outgoing_head;
-  logic        outgoing_pop;
-  logic        trailer_due;                // the beat just passed on ended a block
-  logic        trailer_last;               // and its trailer ends the frame
   logic        trailer_move;
   logic        frame_sent;
   logic        done_pending;
@@ -1344,48 +1336,10 @@ module read_stream
   logic [9:0]  packed_len;
   logic        packer_sof_unused, packer_eof_unused;
 
-  // SEND QUEUE
-  // Beats go to the read CRC as they leave the sender and wait here on their
-  // way to the link, so the CRC's latency is spent while the next block moves.
-  // A beat that ends a block is followed by its trailer at the queue's output.
-  logic        send_sof, send_eof;
-  logic [63:0] send_data;
-  logic [1:0]  send_words;
-
-  stream_fifo #(.WIDTH(70), .DEPTH(8)) send_queue (
-    .clk, .rst, .clear(port_rst),
-    .in_valid(outgoing_push), .in_ready(outgoing_in_ready),
-    .in_data({piece_trailer && send_state == T_DATA, pieces_left == 4'd0, pack_sof, pack_eof, pack_words, pack_data}),
-    .out_valid(outgoing_valid), .out_ready(outgoing_pop), .out_data(outgoing_head),
-    .spare(outgoing_ready)
-  );
-
-  assign trailer_move     = trailer_due && rc_trailer_valid && pack_ready && !port_rst;
-  assign rc_trailer_ready = trailer_move;
-  assign outgoing_pop     = outgoing_valid && !trailer_due && pack_ready && !port_rst;
-  assign send_sof         = !trailer_due && outgoing_head[67];
-  assign send_eof         = trailer_due ? trailer_last : outgoing_head[66];
-  assign send_words       = trailer_due ? 2'd1 : outgoing_head[65:64];
-  assign send_data        = trailer_due ? {32'h0, rc_trailer} : outgoing_head[63:0];
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      trailer_due <= 1'b0;
-    else if (port_rst)
-      trailer_due <= 1'b0;
-    else if (outgoing_pop && outgoing_head[69])
-      trailer_due <= 1'b1;
-    else if (trailer_move)
-      trailer_due <= 1'b0;
-
-  always_ff @(posedge clk)
-    if (outgoing_pop)
-      trailer_last <= outgoing_head[68];
-
   frame_packer packer (
     .clk, .rst, .clear(port_rst),
-    .in_valid(trailer_due ? trailer_move : outgoing_pop), .in_ready(pack_ready), .in_data(send_data),
-    .in_words(send_words), .in_sof(send_sof), .in_eof(send_eof), .in_len(10'(send.frame_words) + 10'd3),
+    .in_valid(pack_valid), .in_ready(pack_ready), .in_data(pack_data), .in_words(pack_words),
+    .in_sof(pack_sof), .in_eof(pack_eof), .in_len(10'(send.frame_words) + 10'd3),
     .tx_valid(packed_valid), .tx_ready(packed_ready), .tx_data(packed_data),
     .tx_words(packed_words), .tx_sof(packed_sof), .tx_eof(packed_eof), .tx_len(packed_len),
     .sof_moved(packer_sof_unused), .eof_moved(packer_eof_unused)
@@ -1404,12 +1358,12 @@ module read_stream
   assign rc_free        = rc_in_ready;
   assign data_words_now = piece_two ? 2'd2 : 2'd1;
   assign data_move      = send_state == T_DATA && (buffer_count >= 3'd2 || buffer_count != 3'd0 && !piece_two) &&
-                          outgoing_ready && rc_free && !port_rst;
-  assign outgoing_push  = pack_valid;
+                          pack_ready && rc_free && !port_rst;
+  assign trailer_move   = send_state == T_TRAILER && rc_trailer_valid && pack_ready && !port_rst;
   assign piece_closes   = piece_closing;
-  assign piece_trailer  = piece_closes && (send.first_end || pieces_left != send.merged);
   assign piece_after    = piece_remain - 9'(data_words_now);
   assign buffer_take    = data_move ? data_words_now : 2'd0;
+  assign rc_trailer_ready = trailer_move;
 
   always_comb begin
     pack_valid = 1'b0;
@@ -1419,12 +1373,12 @@ module read_stream
     pack_eof   = 1'b0;
     case (send_state)
       T_HEAD0: begin
-        pack_valid = outgoing_ready && !port_rst;
+        pack_valid = !port_rst;
         pack_data  = {6'd0, send.offset, 2'b00, KIND_DATA, send.last, 16'd0, send.ctx[10:0]};
         pack_sof   = 1'b1;
       end
       T_HEAD1: begin
-        pack_valid = outgoing_ready && !port_rst;
+        pack_valid = !port_rst;
         pack_data  = {32'h0, 21'd0, send.frame_words, 2'b00};
         pack_words = 2'd1;
       end
@@ -1434,6 +1388,12 @@ module read_stream
         if (data_words_now == 2'd1)
           pack_data[63:32] = 32'h0;
         pack_eof   = piece_closes && !send.first_end;
+      end
+      T_TRAILER: begin
+        pack_valid = trailer_move;
+        pack_data  = {32'h0, rc_trailer};
+        pack_words = 2'd1;
+        pack_eof   = pieces_left == 4'd0;
       end
       default: ;
     endcase
@@ -1445,7 +1405,7 @@ module read_stream
     .clk, .rst, .clear(port_rst),
     .in_valid(data_move), .in_ready(rc_in_ready),
     .in_data({send.exchange, pack_data, data_words_now,
-              piece_first, piece_trailer}),
+              piece_first, piece_closes && (send.first_end || pieces_left != send.merged)}),
     .out_valid(rc_valid), .out_ready(rc_ready), .out_data(rc_beat)
   );
   assign {rc_exchange, rc_data, rc_words, rc_first, rc_last} = rc_beat;
@@ -1485,14 +1445,17 @@ module read_stream
             frame_sent       <= 1'b0;
           end
         T_HEAD0:
-          if (outgoing_ready)
+          if (pack_ready)
             send_state <= T_HEAD1;
         T_HEAD1:
-          if (outgoing_ready)
+          if (pack_ready)
             send_state <= T_DATA;
         T_DATA:
-          if (data_move && piece_closes && (!piece_trailer || pieces_left == 4'd0))
-            send_state <= T_END;
+          if (data_move && piece_closes)
+            send_state <= send_state_t'(send_state_t'(send.first_end || pieces_left != send.merged ? T_TRAILER : T_END));
+        T_TRAILER:
+          if (trailer_move)
+            send_state <= send_state_t'(send_state_t'(pieces_left == 4'd0 ? T_END : T_DATA));
         T_END:
           if (frame_sent && !reading && (send_killed || !send.last || !read_done_valid && seq_ready))
             send_state <= T_IDLE;
@@ -1513,17 +1476,17 @@ module read_stream
       piece_closing <= chosen_record.first_words <= 9'd2;
       piece_first   <= chosen_record.first_start;
       pieces_left   <= chosen_record.merged;
-    end else if (data_move && piece_trailer && pieces_left != 4'd0) begin
-      piece_remain  <= 9'(send.merged_words);
-      piece_two     <= send.merged_words >= 8'd2;
-      piece_closing <= send.merged_words <= 8'd2;
-      piece_first   <= 1'b1;
-      pieces_left   <= pieces_left - 4'd1;
     end else if (data_move) begin
       piece_remain  <= piece_after;
       piece_two     <= piece_after >= 9'd2;
       piece_closing <= piece_after <= 9'd2;
       piece_first   <= 1'b0;
+    end else if (trailer_move && pieces_left != 4'd0) begin
+      piece_remain  <= 9'(send.merged_words);
+      piece_two     <= send.merged_words >= 8'd2;
+      piece_closing <= send.merged_words <= 8'd2;
+      piece_first   <= 1'b1;
+      pieces_left   <= pieces_left - 4'd1;
     end
 
   // Bulk sequence number of the frame in flight

@@ -32,10 +32,9 @@ module read_crc_link (
   // the block length, so a first beat is placed at 0, any other at 1, and the
   // block length is made to end at the last beat.
   logic [14:0] beat_end;
-  logic        room;
 
-  assign beat_valid       = rc_valid && room;
-  assign rc_ready         = beat_ready && room;
+  assign beat_valid       = rc_valid && !rc_trailer_valid;
+  assign rc_ready         = beat_ready && !rc_trailer_valid;
   assign beat_slot        = rc_exchange;
   assign beat_data        = rc_data;
   assign beat_mask        = rc_words == 2'd2 ? 2'b11 : 2'b01;
@@ -43,40 +42,19 @@ module read_crc_link (
   assign beat_end         = beat_position + (rc_words == 2'd2 ? 15'd2 : 15'd1);
   assign beat_block_words = rc_last ? beat_end : 15'h7FFF;
 
-  // TRAILER QUEUE
-  // The generator gives each trailer as a pulse, and the stream takes it when
-  // the block's last beat reaches the link. Beats are taken only while the
-  // queue holds at most one trailer, because up to three more can still come
-  // out of the generator's pipeline.
-  logic [31:0] queue [4];
-  logic [2:0]  write_pointer, read_pointer;
-  logic [2:0]  count_next;
-
-  assign count_next = 3'(write_pointer - read_pointer + 3'(trailer_valid) - 3'(rc_trailer_valid && rc_trailer_ready));
-  assign rc_trailer = queue[read_pointer[1:0]];
-
-  always_ff @(posedge clk)
-    if (trailer_valid)
-      queue[write_pointer[1:0]] <= trailer;
-
+  // TRAILER HOLD
+  // The generator gives its trailer as a pulse; the stream may take it later.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      write_pointer    <= '0;
-      read_pointer     <= '0;
       rc_trailer_valid <= 1'b0;
-      room             <= 1'b0;
+      rc_trailer       <= '0;
     end else if (port_rst) begin
-      write_pointer    <= '0;
-      read_pointer     <= '0;
       rc_trailer_valid <= 1'b0;
-      room             <= 1'b0;
-    end else begin
-      if (trailer_valid)
-        write_pointer <= write_pointer + 3'd1;
-      if (rc_trailer_valid && rc_trailer_ready)
-        read_pointer <= read_pointer + 3'd1;
-      rc_trailer_valid <= count_next != 3'd0;
-      room             <= count_next <= 3'd1;
+    end else if (trailer_valid) begin
+      rc_trailer_valid <= 1'b1;
+      rc_trailer       <= trailer;
+    end else if (rc_trailer_ready) begin
+      rc_trailer_valid <= 1'b0;
     end
 
 endmodule

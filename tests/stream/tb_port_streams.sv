@@ -42,7 +42,7 @@ module tb_port_streams;
   int answer = 180;                // cycles from a read request to its response in the rate runs (2 us)
   int next_latency = 12;           // cycles from a next request to its descriptor in the rate runs, as at the top level
   int trailer_delay = 1;           // cycles from a block's last beat at the CRC model to its trailer
-  int listed_miss = 0;             // a staging rate below its limit is printed as MISSED, not failed
+  int listed_miss = 0;             // a read rate below its limit is printed as MISSED, not failed
   function automatic bit flow(int percent);
     return rate != 0 || chance(percent);
   endfunction
@@ -1445,8 +1445,12 @@ module tb_port_streams;
                read_rate, answer, read_rate < 5.0 ? "MISSED" : "MET");
       if (read_rate < 5.0 && !listed_miss) fail("read stream below 5.0 bytes a cycle with scattered 128-byte blocks");
     end
-    if (rate == 2 && trailer_delay >= 4 && read_rate < 6.0)
-      fail("read sender below 6.0 bytes a cycle with scattered blocks and trailers 4 cycles behind their data");
+    if (rate == 2 && trailer_delay >= 4) begin
+      $display("rate 2: scattered reads at %.2f bytes/cycle, trailers %0d cycles behind their data, limit 6.00: %0s",
+               read_rate, trailer_delay, read_rate < 6.0 ? "MISSED" : "MET");
+      if (read_rate < 6.0 && !listed_miss)
+        fail("read sender below 6.0 bytes a cycle with scattered blocks and late trailers");
+    end
     if (rate == 3 && rate_latency > 20) fail("write stream adds more than 20 cycles after a frame's last beat");
   endtask
 

@@ -55,7 +55,7 @@ Met:
 - Every unit is written at full width and size and passes its own testbench, each seen to fail on its planted faults.
 - The top-level testbench passes all 47 smoke and full scenarios against the reference model at commit 255509c (`make test-top`; `smoke_mixed` runs in CI). Among them are the review findings R2 to R5, R7, R8 and R11, the review cases S1 to S5, S7, S8 and S10, every reset alone in mid-traffic (each port's clock and enable, each PLL's lock, the reset pin, the cache chip's clock), the read timeout with its quarantine (`read_response_lost`, `read_tag_parity`, `s7_reads_behind_stop`), the last frame named by a stopped or failed read (`read_abort_names_frame`, `read_parity_error`), `gap_frames`, the register map, the error log past 16 entries, both ports' supervisor states, item 1's exact covered count after a reopen, and the background release after a clock loss within the specification's 1 ms (207.9 us in `r11_clock_loss_2048`). The testbench checks at the pins that no port accepts a transfer while the logic behind it is in reset.
 - Loss of each PLL's lock and of the cache chip's clock is detected, counted and shown in `CLOCK_STATE`, `PLL_LOSSES` and `BEI_CLOCK_LOSSES`, as the specification's reset table says. A port in reset sends training sequences with `NOLOCK`, and `PORT_STATE` follows the link state machine.
-- Rate runs at commit 255509c (`make test-top-long`): `r1_rate_128` carries 480 to 482 MB/s into and 466 to 468 MB/s out of each port with the output bus at 84.6 %, and `rate_4k_contiguous` 461 to 493 MB/s on all four streams with the output bus at 97.4 %. With the send queue and the failure record in this worktree (on 4dc3e68), `r1_rate_128` carries 474 to 476 MB/s in and 451 to 452 MB/s out (single runs of the scenario, seed 1); `rate_4k_contiguous` was not run on it.
+- Rate runs at commit 255509c (`make test-top-long`): `r1_rate_128` carries 480 to 482 MB/s into and 466 to 468 MB/s out of each port with the output bus at 84.6 %, and `rate_4k_contiguous` 461 to 493 MB/s on all four streams with the output bus at 97.4 %. With the failure record of this worktree (on 4dc3e68), `r1_rate_128` carries 479.9 and 481.6 MB/s in and 465.9 and 468.1 MB/s out, output bus 84.6 % (a single run of the scenario, seed 1); `rate_4k_contiguous` was not run on it.
 - Line coverage of the RTL by the smoke and full scenarios is 96.0 % at commit 255509c (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 91.3 %).
 - The four-state run of the whole design in Icarus (`make test-top-xcheck`) builds and shows no unknown control output after either of two resets (commit 6df91b9); CI runs it with its planted unknown.
 - The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan and floorplan, with the release flow (no `--timing-allow-fail`): in the fifth full-size run (`runs/2026-12-21-fifth-full`, commit 255509c) every one of four seeds meets every clock, the core at 98.63, 95.88, 94.89 and 100.12 MHz against 90 and every other clock at least 9 % above its target, and every bitstream packs. The committed seed is 1.
@@ -70,14 +70,13 @@ Open: everything in the known-issues list below.
 | Issue | Reason |
 |---|---|
 | Hold, the clock-domain crossings and the I/O timing are not checked in the routed design, so the fifth run meets the release criterion for setup only; pin timing is budgeted on paper with assumed figures | nextpnr 0.11.1 reports no hold for ECP5 and times each clock alone; the record lists the longest path between each pair of clocks as a first bound, compared with nothing |
-| The design takes 80,000 logic cells of 83,640 (95.7 %) and 186 of 208 EBR after packing (commit 255509c), against the requirements' estimate of 48,000 LUTs and 146 EBR and a plan of 63,000 cells. The send queue and the failure record of this worktree make each port's streams unit 283 cells larger (9,375 against 9,092 `TRELLIS_COMB` after packing, on 4dc3e68), about 570 for both ports; the whole design was not synthesized with them | every unit but the context unit is above its estimate; the register stages at unit boundaries, the faster open engine, the tracker's parallel record compare, the walker's set tracking and the back-end's per-entry read state added about as much as the moves into block RAM saved (table in the microarchitecture note) |
-| `read_scattered_64` reaches 449.2 MB/s per port against 450 (worktree with the send queue, on 4dc3e68; 446.5 at 255509c) | the sender no longer waits for trailers (6.90 bytes a cycle in the streams testbench with trailers 4 cycles late); not profiled on this worktree. With the paged staging, which also reached 449, the read scheduler took about 12.3 cycles a block and the sender was idle 26 % of the window for want of a complete frame |
-| `r1_rate_64` misses: 427.9 and 424.4 MB/s in, 314.8 and 310.7 MB/s out per port, output bus 70.3 % (worktree with the send queue, on 4dc3e68; 419, 426, 303 and 307 MB/s and 69.5 % at 255509c) | not profiled on this worktree. Port A's profile at 255509c: outbound, the read scheduler waits 31 % of the window for the back end to take its read requests (`read_request` stalled 27 %) and the sender waits for trailers 20 %; inbound, the link is held 41 % of the window while the command unit's list writes to the lanes stall 18 % behind walkers busy mapping 64-byte write frames (their loops evaluating 26 to 31 %) |
-| `r1_rate_128` meets 450 MB/s by a small margin: 476.4 and 474.4 MB/s in, 451.3 and 452.1 MB/s out per port, output bus 83.6 % (worktree with the send queue, on 4dc3e68), where 255509c carried 466 to 468 out; the paged read staging gave 420 and 422 | cause not found. Against the read stream of 4dc3e68 in an otherwise identical build and the same run (465.9 and 468.1 MB/s out), port A's profile shows the sender idle 30.4 % of the window for want of a complete slot (18.2 % there, where it also waited 15.5 % for trailers), 5.1 % waiting for its frame's end to leave on the link (1.8 %), and `read_request` stalled 7.4 % by the back end (2.9 %). A four-slot build with the send queue that was not kept was recorded at 464.5 and 462.8 MB/s; this one does not reach that |
+| The design takes 80,000 logic cells of 83,640 (95.7 %) and 186 of 208 EBR after packing (commit 255509c), against the requirements' estimate of 48,000 LUTs and 146 EBR and a plan of 63,000 cells. The failure record and the two timing registers of this worktree make each port's streams unit 115 cells larger (9,207 against 9,092 `TRELLIS_COMB` after packing, on 4dc3e68), about 230 for both ports; the whole design was not synthesized with them | every unit but the context unit is above its estimate; the register stages at unit boundaries, the faster open engine, the tracker's parallel record compare, the walker's set tracking and the back-end's per-entry read state added about as much as the moves into block RAM saved (table in the microarchitecture note) |
+| `read_scattered_64` reaches 446.5 MB/s per port against 450 (worktree on 4dc3e68, as at 255509c, seed 1). The streams testbench's trailer run (scattered 64-byte blocks, trailers 4 cycles after the block's last beat) measures 5.03 bytes a cycle against 6.0 and is printed by `make test-stream` as a listed miss | the sender waits for each block's trailer, about four cycles a block through the CRC port's buffer, the read CRC's stage and its trailer hold, so a 64-byte block takes 12.7 cycles against the 12.6 that 450 MB/s needs (profile at 255509c: 29.6 % of the window waiting for trailers). An 8-beat send queue ahead of the link (commit 03239b1) removed the wait and reached 449.2 MB/s and 6.90 bytes a cycle, but it cost `r1_rate_128` about 15 MB/s out and 283 cells a port, so it was taken out |
+| `r1_rate_64` misses: 418.8 and 426.0 MB/s in, 303.2 and 307.0 MB/s out per port, output bus 69.5 % (worktree on 4dc3e68, as at 255509c, seed 1) | Port A's profile at 255509c: outbound, the read scheduler waits 31 % of the window for the back end to take its read requests (`read_request` stalled 27 %) and the sender waits for trailers 20 %; inbound, the link is held 41 % of the window while the command unit's list writes to the lanes stall 18 % behind walkers busy mapping 64-byte write frames (their loops evaluating 26 to 31 %) |
 | `r6_short_reversed` writes 383.7 MB/s of data per port against the scenario's 391.3 (commit 255509c) | the inbound link is full (466 MB/s of payload): with the scenario's command blocks and 80-byte tail frames, 2,720 of every 3,544 link bytes are data, so the link carries at most 383.7 MB/s of data, while the minimum assumes 160-byte data frames alone; the write stream keeps up with the link |
 | `sram_corner` misses 450 MB/s: 364 to 367 MB/s in and 338 to 346 MB/s out per port at 72.8 M SRAM accesses/s (commit 255509c), so the 125 M bound is not measured at the corner's full rate | every 544-byte data frame meets a cold lane line and waits a chunk miss (two dependent SRAM round trips, about 75 cycles) and a context fill, and the write stream maps one frame at a time |
-| One-block exchanges complete at 2.23 and 2.29 M/s per port (`small_io_rate`, worktree with the send queue, on 4dc3e68, as at 255509c) against 3.85 M/s, with responses up to 33.4 us after their last byte against 4 us; writes alone reach 2.99 and 2.90 M/s against 3.71, with responses up to 17.5 us late (`small_io_writes`, 255509c). `small_io_rate` was 2.7 M/s at cf41f65. The paged read staging reached 2.47 and 2.54 M/s | each one-block read holds one of the four read slots for about 250 cycles, so the slots carry at most 1.44 M reads/s per port against the 1.92 M this run needs (review row S12); 29 % of the list chunks find no room in their lane, so the walker misses on them; each one-block read then waits about 50 cycles for its descriptor, because the descriptor prefetch runs within one exchange; the close waits for its lane drop, which waits while a request of that walker is parked on a miss; the write stream's context read is the next limit for writes |
-| Out of context, units short of a third above their clock: port streams 119.0 MHz on seed 2 (122.0 on seed 1, worktree with the send queue, on 4dc3e68; 112.1/115.5 at 255509c), walker port 108.4/107.3 MHz against 120, the command unit at 118.98 MHz on seed 2, and the back-end's bei side at 175.2 MHz on seed 1 against 178 | the port streams' worst path on seed 2 is the write stream's commit into its verdict output, the walker's loop state into its search-store address and the command unit's table arbiter into the response queue; all are mostly routing; the back-end receiver's header decode is seven to nine LUT levels into the staging write enable |
+| One-block exchanges complete at 2.23 and 2.29 M/s per port (`small_io_rate`, worktree on 4dc3e68, seed 1, as at 255509c) against 3.85 M/s, with responses up to 33.4 us after their last byte against 4 us; writes alone reach 2.99 and 2.90 M/s against 3.71, with responses up to 17.5 us late (`small_io_writes`, 255509c). `small_io_rate` was 2.7 M/s at cf41f65. The paged read staging reached 2.47 and 2.54 M/s | each one-block read holds one of the four read slots for about 250 cycles, so the slots carry at most 1.44 M reads/s per port against the 1.92 M this run needs (review row S12); 29 % of the list chunks find no room in their lane, so the walker misses on them; each one-block read then waits about 50 cycles for its descriptor, because the descriptor prefetch runs within one exchange; the close waits for its lane drop, which waits while a request of that walker is parked on a miss; the write stream's context read is the next limit for writes |
+| Out of context, units short of a third above their clock: port streams 116.1/112.4 MHz on seeds 1 and 2 (worktree on 4dc3e68; 112.1/115.5 at 255509c, and 122.0/119.0 with the send queue that was taken out), walker port 108.4/107.3 MHz against 120, the command unit at 118.98 MHz on seed 2, and the back-end's bei side at 175.2 MHz on seed 1 against 178 | the port streams' worst paths are the read stream's stop lookup from the owner map's block RAM output (seed 1) and the write stream's cutter into its realignment buffer enables (seed 2), neither in logic this worktree changes; the walker's loop state into its search-store address and the command unit's table arbiter into the response queue; all are mostly routing; the back-end receiver's header decode is seven to nine LUT levels into the staging write enable |
 | The read timeout can fall outside the interface's 45.5 to 57.2 us: up to 57.6 us when cancels queue behind the sweep, and about 43.3 us after placement when a header waits about 2.2 us for room in the output order (review row S15) | the timer is stamped at the reservation's acknowledgement and judged by a 32-cycle sweep; stamping at placement would need a second write port on the entry flags |
 | A port reset can let a read response from before the reset land in a new read of the same tag, generation and entry, with a good trailer and `GOOD`: it needs the output bus stopped across the reset with the old header queued, and the tag reopened seven times as writes before the read (review row S14) | the reset flushes the receiver's entries while old read headers stay in the output order; entries should stay quarantined until their own response; not fixed, no test yet |
 | One-block reads are limited by the four read slots: at the 6.4 us round trip of review row S9 they carry 0.58 M reads/s per port against 1.92 M, and 1.44 M at a 2 us answer (review row S12). The streams testbench's run 4 (one-block reads, 576-cycle answer) measures 0.58 M/s against 1.92 and is printed by `make test-stream` as a listed miss | each one-block read holds a 1,024-byte slot for about 250 cycles at a 2 us answer, so four are in flight. The paged staging of 16 pages of 256 bytes with 16 frame records (commit 0f3f596) measured 2.23 M/s in run 4 but made each port's streams unit 1,735 cells larger (10,827 against 9,092 packed), so the image no longer fit the device, and `r1_rate_128` fell to 420 and 422 MB/s out; it was taken out |
