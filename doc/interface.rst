@@ -309,7 +309,7 @@ Data frame
      -
      - data: byte count / 4 words
 
-Inbound, the frames of an exchange may arrive in any order within a window of 16 bulk frames on the port, and up to 64 exchanges per port may have frames in flight at once. A frame may carry data of several blocks and their trailers, and may start or end anywhere in a block or trailer on a 4-byte boundary. Outbound, the adapter sends each exchange's data in increasing offset order, in frames of at most 1,024 bytes, and interleaves up to 64 exchanges per port.
+Inbound, the frames of an exchange may arrive in any order within a window of 16 bulk frames on the port, and up to 64 exchanges per port may have frames in flight at once. A frame may carry data of several blocks and their trailers, and may start or end anywhere in a block or trailer on a 4-byte boundary. Outbound, the adapter sends each exchange's data in increasing offset order, in frames of at most 1,024 bytes, and interleaves up to 64 exchanges per port. After a block that ends on an odd number of 4-byte words, a block that does not continue it in the cache with the same command starts a new frame, so scattered blocks of an odd word count go out one block a frame.
 
 Transport response
 ~~~~~~~~~~~~~~~~~~
@@ -389,7 +389,7 @@ A read exchange's response is queued on the priority channel after its last data
      - ``LINK_LOST``
      - status records only: the port was reset before the exchange had a response
 
-The failing command index is the command of the block that failed, or for a gap found by the 16-frame rule, the command holding the lowest missing offset. A gap found by the exchange timeout names command 0, and so does ``RESOURCE``. A gap found by the read timeout names the command of the first block that the timed-out read request covers. A ``COUNT_MISMATCH`` found on a data frame names the command holding the frame's first byte, or the last command if the frame starts at or past the exchange byte count.
+The failing command index is the command of the block that failed, or for a gap found by the 16-frame rule, the command holding the lowest missing offset. A gap found by the exchange timeout names command 0, and so does ``RESOURCE``. A read exchange is failed by the first of its data frames, in offset order, that holds a read request with a response error or a read timeout, once every read request of that frame has ended. Of these requests, the one with the lowest offset decides: a response error gives ``BLOCK_CRC``, a timeout gives ``GAP``, and the command named is that of the first block the request covers. Two requests of one frame that both time out therefore name the one with the lower offset, whichever the adapter times out first. A ``COUNT_MISMATCH`` found on a data frame names the command holding the frame's first byte, or the last command if the frame starts at or past the exchange byte count.
 
 Abort request
 ~~~~~~~~~~~~~
@@ -967,3 +967,7 @@ Two requests meet when they name one exchange tag, one cache address or one shar
    * - a read whose next request waits for the input side's acknowledgement when ``bei_clk`` stops
      - the exchange ends with ``GAP`` after the read timeout, counted from the time the request could have been placed, without waiting for the clock to return
      - ``bei_stop_read_waiting``
+   * - a response error and a read timeout in one outbound data frame of an exchange
+     - the frame fails the exchange once its last request has ended, up to the read timeout after the error; the request with the lower offset decides the status and the command. An abort request meanwhile ends the exchange ``ABORTED``
+   * - a command block for a tag whose response is queued but not yet acknowledged
+     - the tag is still open: the block is discarded and counted

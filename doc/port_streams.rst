@@ -39,7 +39,7 @@ We built the unit with these sizes:
      - the open never waits on the scheduler while there is room
    * - staging slots
      - 4 of 1,024 bytes
-     - in the back-end's staging memory, several reads each
+     - in the back-end's staging memory, several reads each (see Staging budget)
    * - read entries
      - 32
      - the interface's limit of reads outstanding per port
@@ -160,6 +160,8 @@ When a slot is free, the scheduler picks the next requesting exchange after the 
 - Each run is cut into read requests of at most 32 words (128 bytes), each into the next 16 beats of the slot. A request takes a read entry from a queue of the 32 free entries in distributed RAM and carries the tag ``{ctx, generation, entry}``, the cache address, the length in words minus 1 and the slot beat ``{slot, beat}`` that its response fills. The requests of a run are made when the next block does not continue it and when the slot is closed.
 - Once a slot has made its first request it is always closed and waited on, whatever becomes of its exchange, so that it is freed only after every response.
 
+After a block that ends on an odd word, a block that does not continue the run starts the exchange's next slot, so no word of a slot is ever left empty inside a frame. Scattered blocks of an odd word count (68 bytes, for example) therefore go out one block a frame, and each takes a slot of its own.
+
 A slot of 15 scattered 64-byte blocks (1,020 bytes) takes 15 requests, so the four slots could hold 60. The 32 entries, not the slots, bound the reads in flight.
 
 At the last descriptor the stream offset where it ends must equal the exchange byte count, and the walker's last flag must agree with the descriptor count. Either mismatch ends the exchange with ``read_fail`` ``COUNT_MISMATCH``, and a descriptor ECC error with ``DESCRIPTOR_ECC``.
@@ -178,24 +180,24 @@ The merge is decided in the cycle the scheduler waits for the descriptor registe
 Read entries
 ~~~~~~~~~~~~
 
-The back-end reports the end of each entry on ``rd_done``: its response arrived (with an error flag), a cancel quarantined it (with a flag when the read timeout made the cancel), or the late response of a quarantined entry arrived. Completions are registered before use. The stream keeps per slot the number of requests outstanding and an error and a timeout flag. An entry goes back into the free queue on its response or its release, never on a cancel, so a quarantined entry stays out of use until its late response or a port reset. After a reset the queue is filled with the 32 entries, one a cycle, and completions are ignored meanwhile; the back-end drops the port's events until its flush is answered.
+The back-end reports the end of each entry on ``rd_done``: its response arrived (with an error flag), a cancel quarantined it (with a flag when the read timeout made the cancel), or the late response of a quarantined entry arrived. Completions are registered before use. The stream keeps per slot the number of requests outstanding and whether a request failed. A late response only frees its entry and never counts against a slot. An entry goes back into the free queue on its response or its release, never on a cancel, so a quarantined entry stays out of use until its late response or a port reset. After a reset the queue is filled with the 32 entries, one a cycle, and completions are ignored meanwhile; the back-end drops the port's events until its flush is answered.
 
-Each entry keeps the command of its request (32 by 6 bits in distributed RAM). A run never crosses a change of command, so this is the command of every block the request covers. The first timeout of a slot keeps its entry's command for the slot's report.
+Each entry keeps the command of its request and its first beat in the slot (32 by 13 bits in distributed RAM). A run never crosses a change of command, so this is the command of every block the request covers. Requests of a slot are made in offset order, so the beat orders them by offset. A slot keeps the beat, command and kind of its failed request with the lowest offset, updated a cycle after each failed completion and cleared when the slot's next chunk starts.
 
 The entries still outstanding for a slot whose exchange has ended are cancelled on ``rd_cancel``, one step of a sweep over the 32 entries a cycle, so that their responses arrive as stale.
 
 Sender
 ~~~~~~
 
-A slot can be sent when all its requests have completed and no older slot of the same exchange is still reserved. An age matrix over the four slots keeps that order, so the data of each exchange leaves in offset order whatever order the responses return in. The sender takes sendable slots round robin and builds one data frame per slot:
+A slot can be sent when all its requests have ended and no older slot of the same exchange is still reserved. An age matrix over the four slots keeps that order, so the data of each exchange leaves in offset order whatever order the responses return in. The sender takes sendable slots round robin and builds one data frame per slot:
 
 1. Header words: kind 2, last flag, tag, offset in bytes and byte count, with ``len`` = 3 + the frame's words.
 2. Data read from the slot (up to four beats in flight), realigned through a four-word buffer and passed at two words a cycle to ``tx_bulk`` and to ``read_crc``. A beat to ``read_crc`` never spans two blocks, and it carries ``first`` and ``last`` flags for the block.
-3. After the last data word of a block the sender waits for ``rc_trailer`` and inserts it as the next word.
+3. After the last data word of a block the sender waits in its trailer state for ``rc_trailer`` and inserts it as the next word.
 
-The choice of slot is registered and used in the following cycle. The outputs to ``tx_bulk`` and ``read_crc`` pass through two-register buffers, so that no ready from outside reaches the sender's logic in the same cycle. The slot is freed as soon as its data has been read. When the frame's last beat has moved on ``tx_bulk`` and the frame ends the exchange, ``read_done`` reports the bulk sequence number taken when its first beat moved.
+The trailer wait is about four cycles a block at the top level (the CRC port's buffer, the read CRC's stage and the one-entry trailer hold between them), and nothing else moves meanwhile. This is what holds ``read_scattered_64`` just below 450 MB/s (see Descriptor prefetch results). The choice of slot is registered and used in the following cycle. No slot is taken in a cycle in which an exchange's end is applied, because the slot's registered liveness does not show it yet. The outputs to ``tx_bulk`` and ``read_crc`` pass through two-register buffers, so that no ready from outside reaches the sender's logic in the same cycle. The slot is freed as soon as its data has been read. When the frame's last beat has moved on ``tx_bulk`` and the frame ends the exchange, ``read_done`` reports the bulk sequence number taken when its first beat moved.
 
-A slot with a response error ends its exchange with ``read_fail`` ``BLOCK_CRC`` when it comes up for sending, and one with a timed-out request with ``GAP``. The ``GAP`` report names the command of the first request of the slot that timed out, and ``BLOCK_CRC`` the command of the slot's first block. Each timed-out request gives one pulse on ``count_read_timeout``.
+A slot with a failed request ends its exchange when it comes up for sending, which is after all its requests have ended. Its failed request with the lowest offset decides: ``BLOCK_CRC`` for a response error and ``GAP`` for a timeout, with the command of that request's first block. Each timed-out request gives one pulse on ``count_read_timeout``.
 
 Stop and failures
 ~~~~~~~~~~~~~~~~~
@@ -203,6 +205,38 @@ Stop and failures
 ``stop(ctx)`` reads the owner map (2,048 entries of a table index, one EBR) as it is taken, and the tag copy (one EBR) a cycle later. The tag compare is registered out of the block RAM, the index is checked against the valid bit in the next cycle, and the entry is cleared in the cycle after that. An allocation in the cycle of the map read is caught by a register of the last allocation. No slot is taken by the sender while a stop is checked or applied, so no frame of a stopped exchange starts after its answer. A frame already in the sender finishes, and no ``read_done`` follows. A stop for a start still in the queue or in progress cancels that start.
 
 Every stop taken is answered on ``read_stopped`` four cycles later, in order, with the bulk sequence number of the exchange's last data frame (``read_stopped_seq_valid`` is low when none went out). ``read_fail`` carries the same number. The read stream is the link's only source of bulk frames, so the frame in the sender whose number the link has not yet returned is numbered as the link's last number plus one, and an answer never waits for the link. Each exchange keeps the number of its last frame in block RAM, which is read a cycle ahead for the stop being looked up or the failure being reported. A stop has the read port first, so a failure waits while a stop is answered.
+
+Staging budget
+--------------
+
+The staging is sized by how long its room is held, not by the bytes in flight. We count from a read request leaving the stream to its completion coming back (the round trip R), and add the time the room is held before the request and after the response.
+
+- R is about 2.3 us with the specification's assumed cache latency of 2 us. The reservation at the bus receiver, the output order, the bus and the completion crossing add about 0.3 us.
+- Review row S9 puts 542 beats of released writes ahead of a read request, and R grows to 6.4 us. The staging is sized for that case too.
+- A one-block read holds its room for R + 0.5 us. The 250 cycles (2.78 us) measured with a 2 us answer are the figure this is taken from.
+- At 64-byte blocks, 450 MB/s of payload is 6.62 M blocks/s, one every 151 ns, and 423.5 MB/s of data into the staging, because trailers are never staged. A frame of 15 such blocks is 1,020 payload bytes and 1,044 bytes on the link, which takes 2.09 us at 500 MB/s. Its requests are spread over 15 block times (2.27 us), and the sender reads it out at the link's pace.
+
+With four slots of 1,024 bytes, each held whole from its first request to the end of its read-out, the slot count limits one-block reads and the whole-slot hold limits scattered ones:
+
+.. list-table:: Four whole slots
+   :header-rows: 1
+
+   * - Load
+     - Slot lifetime at R = 2.3 us
+     - Slots needed
+     - At R = 6.4 us
+   * - one-block reads, 1.92 M/s
+     - 2.78 us
+     - 5.3
+     - 0.58 M/s carried
+   * - scattered 64-byte blocks at 450 MB/s
+     - 2.27 + 2.3 + 2.09 = 6.66 us
+     - 2.9
+     - 379 MB/s carried
+
+Four slots keep the scattered load at 450 MB/s only while R stays below 4.7 us (4 x 2.27 us of frames, less the fill and the send).
+
+The four slots therefore miss both loads at S9's round trip (review rows S12 and S13, listed in the README). A paged staging of 16 pages and 16 frame records carries both, but it does not fit the device (see Paged staging attempt), so this build keeps the four slots.
 
 Line rate
 ---------
@@ -230,6 +264,44 @@ The testbench's rate runs measured these figures, with every neighbour ready and
 Two more runs check the write side alone. Run 4 is the fragment search's least favourable order (see Verdict path) and fails when the frame that closes the hole takes more than 75 cycles from its last beat to its tracker verdict. Run 5 sends 120 one-block writes, each a 40-byte command block and a 92-byte data frame, with the command model holding each verdict 10 cycles and the context model opening each exchange only when its verdict is taken. It fails on a context read of an exchange whose verdict has not been taken, and when the writes take more than 23.4 cycles each. Run 5 fails on this tree (29.3 cycles a write, see One-block writes) and is therefore not part of ``test-stream``. ``+plant=8`` makes the context model open each exchange 30 cycles after its verdict, and ``test-stream`` requires that run to fail with the message of the early context read.
 
 The write stream keeps up with 160-byte frames, whose payload the link delivers at 3.48 Gb/s. At 31359d0 it moved 6.61 and 5.02 bytes a cycle in runs 1 and 2. The read stream fails a rate run below 5.6 bytes a cycle in run 1 and below 5.0 (3.6 Gb/s) in run 2. With scattered 64-byte blocks a slot gathers 15 blocks, one request each, and 16 requests cover the 2 us answer at the link's rate, well within the 32 entries. At base commit 8e6cf3b each scattered block was a read of its own into one of four slots, and run 2 reached 3.51 bytes a cycle with the 40-cycle answer the testbench then used. The walker model answers ``next`` after ``+next_latency`` cycles (12 unless given) in the rate runs, close to the top level's round trip. With that model, f06d0e1 (one lookup at a time) moved 4.07, 3.96 and 4.07 bytes a cycle in runs 1 to 3. With the 3-cycle answer the testbench used before, it moved 6.40, 6.39 and 6.40, and the prefetch 6.46, 6.44 and 6.46.
+
+Runs 4 and 5 have no write traffic, and their reads are answered after 576 cycles (6.4 us). The trailer run answers each trailer 4 cycles after the block's last beat, about as the read CRC does at the top level, while the other runs answer in 1. This build gives the figures of 255509c in every run. The send queue and paged staging columns are those of the attempts described under Timing.
+
+.. list-table:: Read rate runs
+   :header-rows: 1
+
+   * - Run
+     - This build
+     - Send queue
+     - Paged staging
+     - Fails below
+   * - 1: contiguous 64-byte blocks
+     - 6.43 bytes a cycle
+     - 7.04 bytes a cycle
+     - 7.01 bytes a cycle
+     - 5.6
+   * - 2: scattered 64-byte blocks
+     - 6.43 bytes a cycle
+     - 7.04 bytes a cycle
+     - 7.01 bytes a cycle
+     - 5.0
+   * - 2 with ``+trailer_delay=4``
+     - 5.03 bytes a cycle (missed)
+     - 6.90 bytes a cycle
+     - 6.86 bytes a cycle
+     - 6.0
+   * - 4: 400 one-block reads, ``+answer=576``
+     - 0.58 M reads/s (missed)
+     - 0.58 M reads/s
+     - 2.23 M reads/s
+     - 1.92 M/s
+   * - 5: scattered 128-byte blocks, ``+answer=576``
+     - 4.74 bytes a cycle (missed)
+     - 4.80 bytes a cycle
+     - 5.54 bytes a cycle
+     - 5.0
+
+Runs 4 and 5 are listed misses of the four slots, and the trailer run is a listed miss of the sender. ``make -f mk/stream.mk test-stream`` runs all three with ``+listed_miss=1``, which prints each figure with ``MET`` or ``MISSED`` against its limit instead of failing the run, and the target fails when a figure line is missing. Run 4 matches the four-slot arithmetic of the Staging budget (0.58 M/s). The testbench's link takes a beat every cycle, so the send time is shorter than on the real link, and run 5 is kinder to the four slots than the arithmetic. In the trailer run the sender stands in its trailer state for about four cycles after every block, so a 64-byte block takes about 13 cycles instead of 9.
 
 Short frames
 ~~~~~~~~~~~~
@@ -339,7 +411,7 @@ Status budget
 
 For review finding R3 the write stream's share of the path from a last frame's final byte to its response is the time from the frame's last beat on ``rx_bulk`` to its verdicts on ``tk_verdict`` and ``bw_verdict``. In rate run 3 (2,048-byte frames of 64-byte blocks, paced at link rate) the longest such time was 13 cycles (144 ns), provided the link's verdict is present when the cutter finishes the frame. The cutter stays ahead of the link, because it moves 6.68 bytes a cycle against the link's 5.56. The fragment search adds to this time only for a last frame that closes a hole (see Verdict path).
 
-A 1,024-byte read frame in progress delays the response only on the link's transmitter. The sender starts a frame only when its slot is full, and then moves two words a cycle with at most one cycle of waiting for each trailer, which is faster than the link takes them. The frame therefore occupies the transmitter for the link's own 2.1 us and no longer. A status record or response never waits on the read stream itself.
+A 1,024-byte read frame in progress delays the response only on the link's transmitter. The sender starts a frame only when all its requests have ended, and then moves two words a cycle and one cycle for each trailer, which is faster than the link takes them. The frame therefore occupies the transmitter for the link's own 2.1 us and no longer. A status record or response never waits on the read stream itself.
 
 Timing
 ------
@@ -590,6 +662,110 @@ In every run after the base the worst path lies in the read stream, which these 
 
 After packing (``make -f mk/stream.mk pack-stream``) the unit takes 9,401 TRELLIS_COMB, 5,112 TRELLIS_FF, 195 TRELLIS_RAMW and 7 DP16KD, against 9,092, 4,839, 195 and 7 at the base, so the fragment search costs the two ports about 620 logic cells and 550 flip-flops. Nothing in the unit was found to offset them.
 
+Failure record results
+~~~~~~~~~~~~~~~~~~~~~~
+
+This build keeps the sender of 4dc3e68 with its trailer wait, adds the failure record of the lowest offset (review row S16) and two register stages for timing. We measured it against base commit 4dc3e68, whose streams unit is that of 255509c, and against the send queue attempt of 03239b1 described below, with the same tools (``make -f mk/stream.mk time-stream``, seeds 1 and 2, cells from ``make -f mk/stream.mk pack-stream``). The base was synthesized and packed again but not timed again, so its MHz are those of 255509c.
+
+.. list-table:: ``port_streams``, one port
+   :header-rows: 1
+
+   * - Run
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - TRELLIS_RAMW
+     - DP16KD
+     - Seed 1
+     - Seed 2
+   * - 4dc3e68
+     - 9,092
+     - 4,839
+     - 195
+     - 7
+     - 112.1 MHz
+     - 115.5 MHz
+   * - this build
+     - 9,207
+     - 4,816
+     - 203
+     - 7
+     - 116.1 MHz, read stream stop
+     - 112.4 MHz, write stream
+   * - send queue attempt (03239b1)
+     - 9,375
+     - 4,827
+     - 221
+     - 7
+     - 122.0 MHz, dispatch
+     - 119.0 MHz, write stream
+   * - paged staging attempt (``0f3f596``)
+     - 10,827
+     - 5,093
+     - 249
+     - 7
+     - 116.3 MHz
+     - 115.9 MHz
+
+After packing this build is 115 logic cells larger than the base, about 230 for the two ports. The entries' first beats and the per-slot failure record take 8 distributed RAMs more, and the per-slot gap command goes. The whole design was not synthesized with it.
+
+The two register stages came from the first runs of the send queue attempt, at 108.1 and 107.5 MHz. Neither worst path there was new logic, but both moved with the placement:
+
+- The rest of the current block, a subtractor behind the table entry's position, into the piece length and the count checks (108.1 MHz on seed 1). The rest is now registered. The held descriptor and the table entry are loaded at least a cycle before the descriptor is used, so the register is current by then.
+- The compare of a stop just taken with the start being allocated, into the write enables of the 64 requesting flags (111.1 MHz on seed 1). The compare is now made a cycle ahead from ``stop_ctx``, because the start does not change between the wait for its context and the allocation.
+
+This build is slower than the attempt on both seeds and slower than the base on seed 2, although neither worst path lies in logic it changes:
+
+- Seed 1 (8.61 ns): the stop lookup, from the owner map's block RAM output (4.26 ns clock to output, then 1.51 ns of routing) through the next check entry into a register beside the tag copy. It is the only failing endpoint of the run.
+- Seed 2 (8.90 ns, 6.88 ns of it routing): the write stream's cutter, from the segment being cut through the write queue's flags into the enables of the realignment buffer.
+
+At the top level ``r1_rate_128`` carries 479.9 and 481.6 MB/s in and 465.9 and 468.1 MB/s out per port on seed 1 with the output bus at 84.6 %, as the read stream of 4dc3e68 did. ``read_scattered_64`` moves 446.5 MB/s per port, as at 255509c, because the sender again waits about four cycles a block for each trailer (see Descriptor prefetch results).
+
+Send queue attempt
+~~~~~~~~~~~~~~~~~~
+
+Commit 03239b1 put an 8-beat queue between the sender and the link. Beats went to the read CRC as they left the sender and waited in the queue on their way to ``tx_bulk``, and the beat that ended a block was followed by its trailer at the queue's output. The read CRC link held up to four trailers, and the CRC took beats only while at most one was held. The sender therefore went on to the next block while the CRC worked, and the trailer run of the streams testbench reached 6.90 bytes a cycle. We took it out again for these reasons:
+
+- ``r1_rate_128`` fell to 451.3 and 452.1 MB/s out per port against 465.9 and 468.1 with the sender of 4dc3e68 in an otherwise identical build. The sender could not start a frame until the previous frame's end had left on the link, so the queue ran empty between frames.
+- ``read_scattered_64`` reached only 449.2 MB/s per port against 450.
+- Each port's unit grew by 283 logic cells (9,375 against 9,092 packed), about 570 for both ports, on a device that is about 98 % full.
+
+Port A's profiles of ``r1_rate_128`` on seed 1 differed in these figures:
+
+.. list-table:: ``r1_rate_128``, port A, share of the window
+   :header-rows: 1
+
+   * - Figure
+     - 4dc3e68
+     - Send queue
+   * - sender idle, no complete slot
+     - 18.2 %
+     - 30.4 %
+   * - sender waiting for trailers
+     - 15.5 %
+     - none
+   * - sender waiting for its frame's end on the link
+     - 1.8 %
+     - 5.1 %
+   * - scheduler in its request state
+     - 5.6 %
+     - 8.9 %
+   * - ``read_request`` stalled by the back end
+     - 2.9 %
+     - 7.4 %
+   * - ``tx_bulk`` busy
+     - 64.8 %
+     - 62.8 %
+
+Paged staging attempt
+~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``0f3f596`` replaced the four slots with 16 pages of 256 bytes and 16 frame records. A frame took a page with its first request into it, up to four, and the sender freed each page as it read the page's last beat. Requests never crossed a page end, and each frame held the number of the frame of its exchange that it waited behind. With the same send queue and failure record, it carried runs 4 and 5 of the Line rate table (2.23 M one-block reads/s and 5.54 bytes a cycle), which settles review rows S12 and S13 in the streams testbench. Rows S18 to S23 are its own review. We took it out again for these reasons:
+
+- Each port's unit grew to 10,827 logic cells, 1,735 more than the base, where its plan estimated 250 to 450. The state of 16 frames and 16 pages was kept in flip-flops with parallel logic per frame (requests outstanding, liveness compares against the three end indices, order compares, page owners). The two ports would add about 3,470 cells to an image at about 80,800 of 83,640 with other fixes, so the image no longer fits the device.
+- ``r1_rate_128`` fell to 420 and 422 MB/s out per port, against 466 to 468 at 255509c, for a cause not found. Port A's profile showed the read scheduler 28 % of the window in its request state with ``read_request`` stalled 29 % by the back end.
+
+Two cheaper forms were not tried: frame liveness from a per-entry epoch read at the take instead of per-frame compares, and the outstanding counts in distributed RAM with one completion flag per frame.
+
 History
 ~~~~~~~
 
@@ -733,6 +909,10 @@ For the descriptor prefetch and the per-entry command (base f06d0e1 with the cha
 
 For the fragment search (base 4dc3e68) we ran ``make -f mk/stream.mk test-stream``, which passes with the new run 4 and the planted fault 8, ``make lint``, ``make test-top-smoke``, ``make test-top-xcheck``, every scenario of the full list at seed 1, which pass, and every rate run of ``make test-top-long`` at seed 1, one at a time, which give the figures of the README (``r1_rate_128`` and ``rate_4k_contiguous`` met, the others missing as listed there). Run 4 fails on the search of the base (384 cycles against 75). The runs with the dispatch and context stage changes, which were taken out, are in One-block writes. The top level was not run on other seeds except ``r1_rate_128`` at seed 2.
 
+For the send queue attempt (base 4dc3e68 with the send queue and the failure record) we ran ``make -f mk/stream.mk test-stream``, ``make lint``, ``make test-profile-states``, ``make test-top-xcheck`` and the top-level read scenarios listed below, which passed on seed 1. The testbench's cases ``ctx 201`` (the fourth request of a slot times out before the third), ``ctx 140`` (a bad response on the fourth request) and the trailer run failed on the read stream of 4dc3e68. The case ``ctx 202`` (eight scattered 17-word blocks in eight frames) passes there too, because the rule of review row S17 was already in that RTL. The slot order check runs at every cycle: a complete slot of a live exchange must be sendable exactly when no older busy slot of its exchange exists, and the sender must never take a slot behind one. ``test-stream`` also runs it on a copy of the read stream whose sendable flag ignores the age matrix (``tests/cases/stream/slot_order_plant.sed``), where it must fail.
+
+For this build (4dc3e68's sender with the failure record and the two register stages) we ran ``make -f mk/stream.mk test-stream``, which passes and prints the trailer run and runs 4 and 5 as listed misses, with ``ctx 201``, ``ctx 140``, ``ctx 202`` and the planted slot order fault as above. We also ran ``make lint``, ``make test-profile-states``, ``make test-top-xcheck``, ``make test-top-smoke``, and on seed 1 the scenarios ``read_response_lost``, ``read_tag_parity``, ``s7_reads_behind_stop``, ``read_abort_names_frame``, ``read_parity_error`` and ``reads_out_of_order_4k`` (``make -f mk/top.mk test-top TOP_FULL=...``), and ``r1_rate_128``, ``read_scattered_64``, ``r1_rate_64`` and ``small_io_rate`` one at a time with ``test-top-long``. ``make test-top``, the whole long list, the profiles, the coverage run and the whole-design synthesis were not run on this build.
+
 The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level in ``make test-top-smoke`` (``smoke_mixed`` passes at base commit 8e6cf3b with the changes described here) and in the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error`` and ``read_abort_names_frame``, which pass, and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
 
 Open points
@@ -743,7 +923,8 @@ Open points
 - The write side did not come down in area (see Timing, Write side). The boundary buffers, the fragment table and the timing registers outweigh what the moves into RAM saved.
 - The reopen run checks the generation rule only through the final count of each exchange.
 - A command verdict is taken only into an empty ``cmd_verdict`` register, so two command verdicts leave at least two cycles apart.
-- A read that times out fails its exchange with ``GAP`` naming the command of the first block of its slot, which is the command of the first block the timed-out request covers only when that request is the slot's first.
+- The four slots miss runs 4 and 5 of the Line rate table (one-block reads and scattered 128-byte reads with a 6.4 us answer), which ``test-stream`` prints as listed misses. The paged staging that carried both does not fit the device (see Paged staging attempt).
+- The sender waits about four cycles for each block's trailer, so ``read_scattered_64`` stays at 446.5 MB/s and the streams testbench's trailer run at 5.03 bytes a cycle, both listed misses. The send queue that removed the wait cost ``r1_rate_128`` about 15 MB/s and 283 cells a port (see Send queue attempt).
 - The testbench's walker answers in 3 cycles. The read scheduler still waits for each descriptor, so at the top level, with about 12 cycles a walker round trip, the request rate for scattered blocks has not been measured.
 - The unit does not close at the 120 MHz target because of the read stream (see Timing, Read side). The write stream closes at 120 MHz on its own with little margin (120.7 and 121.9 MHz on seeds 1 and 2, see Timing), and has not been timed inside the top level, where the ports have real drivers.
 - ``r6_short_reversed`` misses 391.3 MB/s because its command blocks share the link with the data frames (see Short frames), and ``small_io_writes`` and ``small_io_rate`` are set by the open, the context unit and the stage's single context read (see One-block writes, which also records the dispatch and stage changes that were tried and taken out).

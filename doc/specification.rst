@@ -346,9 +346,9 @@ Buffers against round trips
      - as above at one response per 0.26 us
      - 18 frames
    * - read staging per port
-     - 32 read entries, 4 KB of staging
-     - cache read latency (2 us, assumed) and the reservation at 450 MB/s, plus the frame being sent and the one being planned
-     - 16 entries (64-byte reads), 2,392 B
+     - 32 read entries, 4 KB of staging in four slots of 1,024 B
+     - the round trip from a read request to its completion, 2.3 us with the cache's assumed 2 us and 6.4 us behind two 2,048-byte write verdicts (review row S9), for one-block reads at 1.92 M/s and scattered 64-byte reads at 450 MB/s, each slot held from its first request until it is read out (port streams note, Staging budget)
+     - 5.3 slots for one-block reads and 2.9 for scattered 64-byte reads at 2.3 us; at 6.4 us the four slots carry 0.58 M reads/s and 379 MB/s, and the 32 entries 340 MB/s (review rows S12 and S13, listed)
 
 Review cases
 ------------

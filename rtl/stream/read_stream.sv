@@ -192,9 +192,8 @@ module read_stream
   logic [SLOTS-1:0] slot_busy;
   logic [SLOTS-1:0] scrub;
   logic [4:0]       outstanding [SLOTS];       // requests whose response has not arrived
-  logic [SLOTS-1:0] slot_bad;                  // a response had an error
-  logic [SLOTS-1:0] slot_gap;                  // a request timed out
-  logic [5:0]       gap_command [SLOTS];       // command of the first request that timed out
+  logic [SLOTS-1:0] slot_bad;                  // a request failed
+  logic [SLOTS-1:0] slot_gap;                  // the lowest failed request timed out
   logic [SLOTS-1:0] sendable;
   logic [SLOTS-1:0] sender_release;
 
@@ -638,7 +637,12 @@ module read_stream
   logic        last_ok;
   logic [24:0] block_end_offset;
 
-  assign block_remain     = d_block_words - entry.position;
+  // The rest of the block is registered, off the count checks' path. The
+  // held descriptor and the table entry are loaded at least a cycle before
+  // the descriptor is used, so the register is current by then.
+  always_ff @(posedge clk)
+    block_remain <= d_block_words - entry.position;
+
   assign piece_ends       = block_remain <= 15'd255;
   assign piece_take       = piece_ends ? block_remain[8:0] :
                             (block_remain == 15'd256) ? 9'd255 : 9'd256;
@@ -914,6 +918,7 @@ module read_stream
   logic [4:0]  free_push_entry;
   logic [1:0]  entry_slot [32];
   logic [5:0]  entry_command [32];             // command of the request's blocks
+  logic [6:0]  entry_beat    [32];             // first beat of the request in its slot
   logic        done_valid, done_error, done_cancelled, done_timeout, done_release;
   logic [4:0]  done_entry;
   logic        done_finished;
@@ -967,45 +972,90 @@ module read_stream
     if (request_go) begin
       entry_slot[free_entry]    <= chunk_slot;
       entry_command[free_entry] <= request_command;
+      entry_beat[free_entry]    <= request_beat;
     end
   end
 
-  // Requests outstanding per slot, and whether a response had an error or
-  // timed out
+  // Requests outstanding per slot, and whether a request failed
+  logic done_failed;
+
+  assign done_failed = done_finished && (done_error || done_cancelled && done_timeout);
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       for (int s = 0; s < SLOTS; s++)
         outstanding[s] <= '0;
       slot_bad           <= '0;
-      slot_gap           <= '0;
       count_read_timeout <= 1'b0;
     end else if (port_rst) begin
       for (int s = 0; s < SLOTS; s++)
         outstanding[s] <= '0;
       slot_bad           <= '0;
-      slot_gap           <= '0;
       count_read_timeout <= 1'b0;
     end else begin
       count_read_timeout <= done_finished && done_cancelled && done_timeout;
       for (int s = 0; s < SLOTS; s++) begin
         outstanding[s] <= outstanding[s] + 5'(request_go && chunk_slot == 2'(s)) -
                           5'(done_finished && done_slot == 2'(s));
-        if (sched_state == S_DESC_USE && chunk_slot == 2'(s)) begin
+        if (sched_state == S_DESC_USE && chunk_slot == 2'(s))
           slot_bad[s] <= 1'b0;
-          slot_gap[s] <= 1'b0;
-        end else if (done_finished && done_slot == 2'(s)) begin
-          if (done_error || done_cancelled && done_timeout)
-            slot_bad[s] <= 1'b1;
-          if (done_cancelled && done_timeout)
-            slot_gap[s] <= 1'b1;
-        end
+        else if (done_failed && done_slot == 2'(s))
+          slot_bad[s] <= 1'b1;
       end
     end
 
+  // FAILURE RECORD
+  // The failed request with the lowest offset names the status and the
+  // command. Requests of a slot are made in offset order, so their beat in
+  // the slot decides. The record is kept a cycle behind the completion,
+  // which is still ahead of the sender's take.
+  logic [6:0]       failure_beat [SLOTS];
+  logic [5:0]       failure_command [SLOTS];
+  logic [SLOTS-1:0] failure_held;
+  logic             failed_valid;
+  logic [1:0]       failed_slot;
+  logic [5:0]       failed_command;
+  logic [6:0]       failed_beat;
+  logic             failed_timeout;
+  logic             failure_lower;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      failed_valid <= 1'b0;
+    else
+      failed_valid <= done_failed && !port_rst;
+
+  always_ff @(posedge clk) begin
+    failed_slot    <= done_slot;
+    failed_command <= entry_command[done_entry];
+    failed_beat    <= entry_beat[done_entry];
+    failed_timeout <= done_cancelled && done_timeout;
+  end
+
+  assign failure_lower = failed_valid && (!failure_held[failed_slot] || failed_beat < failure_beat[failed_slot]);
+
   always_ff @(posedge clk)
-    for (int s = 0; s < SLOTS; s++)
-      if (done_finished && done_slot == 2'(s) && done_cancelled && done_timeout && !slot_gap[s])
-        gap_command[s] <= entry_command[done_entry];
+    if (failure_lower) begin
+      failure_beat[failed_slot]    <= failed_beat;
+      failure_command[failed_slot] <= failed_command;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      failure_held <= '0;
+      slot_gap     <= '0;
+    end else if (port_rst) begin
+      failure_held <= '0;
+      slot_gap     <= '0;
+    end else
+      for (int s = 0; s < SLOTS; s++)
+        if (sched_state == S_DESC_USE && chunk_slot == 2'(s)) begin
+          failure_held[s] <= 1'b0;
+          slot_gap[s]     <= 1'b0;
+        end else if (failure_lower && failed_slot == 2'(s)) begin
+          failure_held[s] <= 1'b1;
+          slot_gap[s]     <= failed_timeout;
+        end
 
   // CANCELS
   // The entries still outstanding for a slot whose exchange has ended are
@@ -1070,6 +1120,14 @@ module read_stream
       start_go           <= !rctx_rsp_error && !start_cancel && !(stop_pending && stop_held == start_ctx);
     end
 
+  // A stop taken as the start is allocated is compared a cycle ahead, to keep
+  // the compare off the table's write enables. The start does not change
+  // between the wait for its context and the allocation.
+  logic stop_hits_start;
+
+  always_ff @(posedge clk)
+    stop_hits_start <= stop_valid && stop_ctx == start_ctx;
+
   always_comb begin
     table_write       = 1'b0;
     table_write_index = exchange_index;
@@ -1077,7 +1135,7 @@ module read_stream
     requesting_write  = 1'b0;
     requesting_value  = 1'b0;
     valid_set         = '0;
-    if (sched_state == S_START_ALLOC && start_go && !(stop_pending && stop_held == start_ctx)) begin
+    if (sched_state == S_START_ALLOC && start_go && !stop_hits_start) begin
       table_write       = 1'b1;
       table_write_index = start_index;
       table_write_data.tag         = start_ctx[10:0];
@@ -1128,7 +1186,7 @@ module read_stream
 
   send_state_t   send_state;
   logic [1:0]    send_slot;
-  logic          send_gap;                     // the slot failed by a read timeout
+  logic          send_gap;                     // the slot's lowest failed request timed out
   logic [EW-1:0] seq_index;                    // exchange whose frame number was read last
   slot_t         send;
   logic          send_killed;
@@ -1664,7 +1722,7 @@ module read_stream
     if (sender_fail_fire) begin
       read_fail_ctx       <= send.ctx;
       read_fail_status    <= send_gap ? ST_GAP : ST_BLOCK_CRC;
-      read_fail_command   <= send_gap ? gap_command[send_slot] : send.command;
+      read_fail_command   <= failure_command[send_slot];
       {read_fail_seq_valid, read_fail_seq} <= number_of(send.exchange, stored_seq, 1'b1);
     end else if (sched_fail_fire) begin
       read_fail_ctx       <= fail_from_start ? start_ctx : {PORT, entry.tag};

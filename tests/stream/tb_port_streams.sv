@@ -45,6 +45,8 @@ module tb_port_streams;
   int open_delay = 10;             // cycles the command model holds each verdict in run 5
   int answer = 180;                // cycles from a read request to its response in the rate runs (2 us)
   int next_latency = 12;           // cycles from a next request to its descriptor in the rate runs, as at the top level
+  int trailer_delay = 1;           // cycles from a block's last beat at the CRC model to its trailer
+  int listed_miss = 0;             // a read rate below its limit is printed as MISSED, not failed
   function automatic bit flow(int percent);
     return rate != 0 || chance(percent);
   endfunction
@@ -806,8 +808,11 @@ module tb_port_streams;
   int        fail_answer_seq [int];  // ctx -> number named by read_fail, -1 for none
   bit        stopped [int];
   bit        parity_plan [int];      // ctx -> first response has a parity error
-  bit        timeout_plan [int];     // ctx -> its third request times out, its response comes late
-  int        gap_command [int];      // ctx -> command of the first block its timed-out request covers
+  int        timeout_plan [int];     // ctx -> 1: its third request times out, its response comes late;
+                                     //        2: its third and fourth do, the fourth first
+  int        gap_command [int];      // ctx -> command of the first block of the lowest timed-out request
+  int        odd_scattered = -1;     // exchange of scattered blocks of an odd word count
+  int        bad_command [int];      // ctx -> command of the first block of its bad response
   int        timeouts_counted = 0;
   int        done_seen [int];
   int        done_seq [int];
@@ -872,6 +877,10 @@ module tb_port_streams;
                int'(read_fail_command) != gap_command[int'(read_fail_ctx)])
         fail($sformatf("read_fail command %0d for ctx %0d, its timed-out request covers command %0d first",
                        read_fail_command, read_fail_ctx, gap_command[int'(read_fail_ctx)]));
+      else if (read_fail_status == ST_BLOCK_CRC && bad_command.exists(int'(read_fail_ctx)) &&
+               int'(read_fail_command) != bad_command[int'(read_fail_ctx)])
+        fail($sformatf("read_fail command %0d for ctx %0d, its bad response covers command %0d first",
+                       read_fail_command, read_fail_ctx, bad_command[int'(read_fail_ctx)]));
       if (!parity_plan.exists(int'(read_fail_ctx)) && !timeout_plan.exists(int'(read_fail_ctx)))
         fail("unexpected read_fail");
     end
@@ -995,15 +1004,21 @@ module tb_port_streams;
         for (int t = 0; t < 32; t++)
           if (t != e && entry_busy[t] && entry_tag[t][19:8] == c && entry_due[t] > cycle + 10 && rate == 0)
             entry_due[e] = cycle + 3;
-        entry_bad[e] = parity_plan.exists(c) && !parity_used.exists(c);
-        if (entry_bad[e]) parity_used[c] = 1;
-        entry_quarantined[e] = 0;
-        entry_timeout[e] = 0;
-        if (timeout_plan.exists(c) && requests_of[c] == 3) begin
+        // the fourth request, so that its command differs from the frame's first block
+        entry_bad[e] = parity_plan.exists(c) && !parity_used.exists(c) && requests_of[c] == (ex_blocks[c] >= 8 ? 4 : 1);
+        if (entry_bad[e]) begin
           automatic int b = 0;
           while (b + 1 < int'(ex_blocks[c]) && longint'(blk_addr[c*256+b+1]) <= longint'(rd_req_address)) b++;
-          gap_command[c]   = int'(blk_cmd[c*256+b]);
-          entry_timeout[e] = cycle + 400;
+          parity_used[c] = 1;
+          bad_command[c] = int'(blk_cmd[c*256+b]);
+        end
+        entry_quarantined[e] = 0;
+        entry_timeout[e] = 0;
+        if (timeout_plan.exists(c) && (requests_of[c] == 3 || timeout_plan[c] == 2 && requests_of[c] == 4)) begin
+          automatic int b = 0;
+          while (b + 1 < int'(ex_blocks[c]) && longint'(blk_addr[c*256+b+1]) <= longint'(rd_req_address)) b++;
+          if (requests_of[c] == 3) gap_command[c] = int'(blk_cmd[c*256+b]);
+          entry_timeout[e] = cycle + (requests_of[c] == 4 ? 250 : 400);
           entry_due[e]     = cycle + 900;
         end
       end
@@ -1065,11 +1080,38 @@ module tb_port_streams;
   end
 
   // ==========================================================================
+  // SLOT ORDER, INSIDE THE READ STREAM
+  // ==========================================================================
+
+  // A complete slot of a live exchange waits only behind an older busy slot
+  // of its own exchange, and the sender never takes a slot while one waits.
+  int held_back = 0;                   // cycles in which a slot waited behind an older one
+
+  always @(posedge clk)
+    if (!rst && !port_rst) begin
+      for (int s = 0; s < 4; s++) begin
+        automatic bit behind = 0;
+        for (int t = 0; t < 4; t++)
+          if (t != s && dut.reader.slot_busy[t] && dut.reader.older[t][s] &&
+              dut.reader.slot_exchange[t] == dut.reader.slot_exchange[s])
+            behind = 1;
+        if (dut.reader.slot_state[s] == dut.reader.SLOT_WAIT && dut.reader.outstanding[s] == 0 &&
+            dut.reader.slot_alive[s] && dut.reader.sendable[s] == behind)
+          fail($sformatf("slot %0d %0s sendable with %0s older slot of its exchange busy", s,
+                         behind ? "is" : "is not", behind ? "an" : "no"));
+        if (dut.reader.send_fire && dut.reader.chosen_slot == 2'(s) && behind)
+          fail($sformatf("slot %0d taken while an older slot of its exchange is busy", s));
+        if (behind && dut.reader.slot_state[s] == dut.reader.SLOT_WAIT && dut.reader.outstanding[s] == 0) held_back++;
+      end
+    end
+
+  // ==========================================================================
   // READ CRC MODEL
   // ==========================================================================
 
   bit [31:0] rc_state [64];
   bit [31:0] trailer_q [$];
+  longint    trailer_due_q [$];
   int        trailers_made = 0;
 
   always @(posedge clk) begin
@@ -1082,13 +1124,17 @@ module tb_port_streams;
       if (rc_last) begin
         trailers_made++;
         trailer_q.push_back(plant == 1 && trailers_made == 3 ? ~c ^ 32'h1 : ~c);
+        trailer_due_q.push_back(cycle + trailer_delay - 1);
       end
     end
-    if (rc_trailer_valid && rc_trailer_ready) void'(trailer_q.pop_front());
+    if (rc_trailer_valid && rc_trailer_ready) begin
+      void'(trailer_q.pop_front());
+      void'(trailer_due_q.pop_front());
+    end
     if (!rc_trailer_valid || rc_trailer_ready) begin
       automatic int head = 0;
       rc_trailer_valid <= 1'b0;
-      if (trailer_q.size() > head) begin
+      if (trailer_q.size() > head && trailer_due_q[head] <= cycle) begin
         rc_trailer_valid <= 1'b1;
         rc_trailer <= trailer_q[head];
       end
@@ -1299,6 +1345,16 @@ module tb_port_streams;
     // A last exchange runs alone over all four slots, so that its responses
     // return out of order.
     make_exchange(base + 200, 4, 1024, 1024, 1'b1, 1, 1, 0);
+    // Scattered blocks of one length gather into frames. Two requests of one
+    // frame of the first exchange time out, the later one first. The second
+    // has blocks of an odd word count, so every block makes a frame of its own.
+    make_exchange(base + 201, 12, 16, 16, 1'b0, 1, 1, 0);
+    make_exchange(base + 202, 8, 17, 17, 1'b0, 1, 1, 0);
+    for (int c = base + 201; c <= base + 202; c++) begin
+      read_ctxs.push_back(c);
+      start_q.push_back(c);
+    end
+    odd_scattered = base + 202;
     stop_plan[base + 102] = 1;
     stop_plan[base + 117] = 1;
     stop_plan[base + 150] = 1;
@@ -1309,6 +1365,7 @@ module tb_port_streams;
     parity_plan[base + 140] = 1;
     timeout_plan[base + 113] = 1;
     timeout_plan[base + 116] = 1;
+    timeout_plan[base + 201] = 2;
   endtask
 
 
@@ -1401,6 +1458,20 @@ module tb_port_streams;
       rate_write_words += ex_total[c];
     end
     read_count = 0;
+
+  // Read side alone: one-block exchanges (rate 4) or scattered 128-byte
+  // blocks (rate 5), each request answered after +answer cycles.
+  task automatic build_read_rate_scenario();
+    automatic int count = rate == 6 ? 400 : 4;
+    for (int x = 0; x < count; x++) begin
+      automatic int c = base + 100 + x;
+      if (rate == 6) make_exchange(c, 1, 16, 16, 1'b0, 1, 1, 0);
+      else make_exchange(c, 120, 32, 32, 1'b0, 1, 1, 0);
+      read_ctxs.push_back(c);
+      start_q.push_back(c);
+      rate_read_words += ex_total[c];
+    end
+    read_count = 1;
     late_started = 1;
   endtask
 
@@ -1466,6 +1537,23 @@ module tb_port_streams;
     if (write_rate < write_need) fail("write stream below the line rate");
     if (rate == 1 && read_rate < 5.6) fail("read stream below 5.6 bytes a cycle with contiguous blocks");
     if (rate == 2 && read_rate < 5.0) fail("read stream below 5.0 bytes a cycle with scattered blocks");
+    if (rate == 6) begin
+      real reads = 90.0 * read_ctxs.size() / (rate_last_tx - rate_first_tx + 1);
+      $display("rate 6: %0d one-block reads in %0d cycles, %.2f M/s at 90 MHz, answer %0d cycles, limit 1.92: %0s",
+               read_ctxs.size(), rate_last_tx - rate_first_tx + 1, reads, answer, reads < 1.92 ? "MISSED" : "MET");
+      if (reads < 1.92 && !listed_miss) fail("one-block reads below 1.92 M/s");
+    end
+    if (rate == 7) begin
+      $display("rate 7: scattered 128-byte reads at %.2f bytes/cycle, answer %0d cycles, limit 5.00: %0s",
+               read_rate, answer, read_rate < 5.0 ? "MISSED" : "MET");
+      if (read_rate < 5.0 && !listed_miss) fail("read stream below 5.0 bytes a cycle with scattered 128-byte blocks");
+    end
+    if (rate == 2 && trailer_delay >= 4) begin
+      $display("rate 2: scattered reads at %.2f bytes/cycle, trailers %0d cycles behind their data, limit 6.00: %0s",
+               read_rate, trailer_delay, read_rate < 6.0 ? "MISSED" : "MET");
+      if (read_rate < 6.0 && !listed_miss)
+        fail("read sender below 6.0 bytes a cycle with scattered blocks and late trailers");
+    end
     if (rate == 3 && rate_latency > 20) fail("write stream adds more than 20 cycles after a frame's last beat");
   endtask
 
@@ -1484,7 +1572,7 @@ module tb_port_streams;
     write_messages = 0; merged_writes = 0;
     seen_fail.delete(); seen_activity = 0; seen_dropped = 0; seen_kind_dropped = 0;
     read_ctxs = {}; start_q = {}; stop_plan.delete(); stopped.delete(); parity_plan.delete();
-    timeout_plan.delete(); gap_command.delete(); timeouts_made = 0; timeouts_counted = 0; cancels_taken = 0;
+    timeout_plan.delete(); gap_command.delete(); bad_command.delete(); timeouts_made = 0; timeouts_counted = 0; cancels_taken = 0;
     done_seen.delete(); done_seq.delete(); rfail_seen.delete(); stop_q = {};
     stop_on_frame.delete(); stop_answers = {}; stop_answer_seq.delete(); fail_answer_seq.delete();
     tx_frames_of.delete(); last_seq_of.delete(); stops_in_flight = 0; seq_counter = 0;
@@ -1492,7 +1580,7 @@ module tb_port_streams;
     rd_pipe = {}; parity_used.delete(); requests_of.delete();
     stop_held_read.delete();
     read_requests = 0; merged_reads = 0; gathered_reads = 0; early_fills = 0; twin_requests = 0; stale_fills = 0;
-    trailer_q = {}; tx_words_q = {}; tx_next.delete(); tx_after_stop.delete(); tx_frames = 0;
+    trailer_q = {}; trailer_due_q = {}; tx_words_q = {}; tx_next.delete(); tx_after_stop.delete(); tx_frames = 0;
     write_ctxs = {}; inorder_ctxs = {}; late_started = 0;
     rctx_rsp_valid <= 1'b0; seg_valid <= 1'b0; desc_valid <= 1'b0;
     read_start_valid <= 1'b0; stop_valid <= 1'b0; rc_trailer_valid <= 1'b0;
@@ -1562,7 +1650,7 @@ module tb_port_streams;
       if (ctx_mem[write_ctxs[i]*8+1][24:0] != 25'(ex_total[write_ctxs[i]] * 4))
         fail($sformatf("ctx %0d covered bytes %0d of %0d", write_ctxs[i],
                        ctx_mem[write_ctxs[i]*8+1][24:0], ex_total[write_ctxs[i]] * 4));
-    if (cache_writes.size() == 0) fail("no writes");
+    if (rate < 6 && cache_writes.size() == 0) fail("no writes");
 
     // Exchange events and counters
     foreach (expect_fail[k])
@@ -1612,7 +1700,11 @@ module tb_port_streams;
     if (merged_writes == 0) fail("no merged write");
     if (reset_test == 0 && stops_in_flight == 0) fail("no stop while a frame of its exchange was offered");
     if (merged_reads == 0) fail("no merged read");
-    if (gathered_reads == 0) fail("no slot gathered blocks that are not contiguous");
+    if (gathered_reads == 0) fail("no frame gathered blocks that are not contiguous");
+    if (held_back == 0) fail("no slot waited behind an older slot of its exchange");
+    if (!tx_frames_of.exists(odd_scattered) || tx_frames_of[odd_scattered] != int'(ex_blocks[odd_scattered]))
+      fail($sformatf("ctx %0d: %0d frames for %0d scattered blocks of an odd word count", odd_scattered,
+                     tx_frames_of.exists(odd_scattered) ? tx_frames_of[odd_scattered] : 0, ex_blocks[odd_scattered]));
     if (timeouts_made == 0) fail("no read timed out");
     if (cancels_taken == 0) fail("no read of an ended exchange was cancelled");
     if (trailer_starts == 0) fail("no frame started in a trailer");
@@ -1664,11 +1756,14 @@ module tb_port_streams;
     void'($value$plusargs("rate=%d", rate));
     void'($value$plusargs("answer=%d", answer));
     void'($value$plusargs("next_latency=%d", next_latency));
+    void'($value$plusargs("trailer_delay=%d", trailer_delay));
+    void'($value$plusargs("listed_miss=%d", listed_miss));
     void'($urandom(seed));
     void'($value$plusargs("open_delay=%d", open_delay));
     void'($value$plusargs("fragment_limit=%d", fragment_limit));
     if (rate == 4) build_fragment_scenario();
     else if (rate == 5) build_small_scenario();
+    else if (rate >= 6) build_read_rate_scenario();
     else if (rate != 0) build_rate_scenario();
     else build_scenario();
     $display("scenario: seed %0d, %0d inbound frames, %0d read exchanges", seed, rx_frames.size(), read_ctxs.size());
@@ -1711,7 +1806,7 @@ module tb_port_streams;
     run_to_end();
     if (cycle >= max_cycles) fail("time-out");
     final_checks();
-    if (rate >= 4) case_report(); else if (rate != 0) rate_report();
+    if (rate == 4 || rate == 5) case_report(); else if (rate != 0) rate_report();
     $display("cycles %0d, write messages %0d (merged %0d), read requests %0d (merged %0d, gathered %0d), outbound frames %0d",
              cycle, write_messages, merged_writes, read_requests, merged_reads, gathered_reads, tx_frames);
     $display("frames from a trailer %0d, early read responses %0d (twins %0d), stops %0d, stale fills %0d, most active reads %0d",
