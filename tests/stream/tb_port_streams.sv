@@ -1458,9 +1458,10 @@ module tb_port_streams;
       rate_write_words += ex_total[c];
     end
     read_count = 0;
+  endtask
 
-  // Read side alone: one-block exchanges (rate 4) or scattered 128-byte
-  // blocks (rate 5), each request answered after +answer cycles.
+  // Read side alone: one-block exchanges (rate 6) or scattered 128-byte
+  // blocks (rate 7), each request answered after +answer cycles.
   task automatic build_read_rate_scenario();
     automatic int count = rate == 6 ? 400 : 4;
     for (int x = 0; x < count; x++) begin
