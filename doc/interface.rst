@@ -803,7 +803,7 @@ The cache chip's clock on the input bus (``bei_clk``) is watched from the core c
 
 - Both ports and the output bus run on, and released writes keep leaving.
 - A read response cut by the stop is ended by the next message header and its exchange fails with ``BLOCK_CRC``, as for any response cut short. A read whose response never comes is ended by the read timeout.
-- Read requests wait for the clock, because each needs the input side's acknowledgement of its reservation first.
+- A read request waits for the input side's acknowledgement of its reservation, so no new read header leaves while the clock is stopped. A request that is not acknowledged within the read timeout of being taken is timed out like a placed one, and its exchange ends with ``GAP`` without waiting for the clock to return. Its header is then never sent.
 - Register accesses resume with the clock. Beats that the cache chip sends before it sees ``bei_stop`` after its clock returns are discarded.
 - ``BEI_CLOCK_LOSSES`` counts the stop, and ``CLOCK_STATE[0]`` shows the clock present again.
 
