@@ -293,17 +293,24 @@ def main():
     out += ["Result", "------", ""]
     failures = [("synthesized netlist", line) for line in synthesized["failed"]]
     failures += [(f"seed {run['seed']}", line) for run in runs for line in run["failed"]]
+    clean = [str(run["seed"]) for run in runs if not run["failed"]]
+    committed_ok = bool(args.committed) and args.committed in clean
+    others = [seed for seed in clean if seed != args.committed]
+    # The release asks for the committed seed and at least one of three others, all four reported.
+    release = (not args.explore and not synthesized["failed"] and committed_ok and others
+               and len(runs) >= 4)
     if failures:
         out += ["These checks failed:", ""] + [f"* {where}: {line}" for where, line in failures] + [""]
-        out += ["So this run does not meet the release criteria."
-                + (" It was exploratory, so its figures only guide the next step." if args.explore else ""), ""]
     else:
         out += ["Every clock met its target on every seed listed, hold and setup were met with the routed "
                 "delays, and every crossing matched its row and kept its bound.", ""]
+    if release:
+        out += ["The committed seed and at least one of the three others meet every check, with all four "
+                "seeds reported, so this run meets the release criterion for the full-size runs.", ""]
+    else:
+        out += ["So this run does not meet the release criteria."
+                + (" It was exploratory, so its figures only guide the next step." if args.explore else ""), ""]
     if args.committed:
-        clean = [str(run["seed"]) for run in runs if not run["failed"]]
-        committed_ok = args.committed in clean
-        others = [seed for seed in clean if seed != args.committed]
         out += [f"The committed seed is {args.committed}, which "
                 + ("meets" if committed_ok else "does not meet") + " every check. "
                 + (f"Of the other seeds, {', '.join(others)} " + ("meets" if len(others) == 1 else "meet")

@@ -7,18 +7,19 @@ FPGA image for a mainframe storage adapter on the LFE5U-85F (CABGA756, grade 8 f
 | Document | Contents |
 |---|---|
 | `doc/specification.rst` | life cycle, failure rules, resets, clock loss, derived budgets |
-| `doc/interface.rst` | everything seen at the pins and registers |
+| `doc/interface.rst` | everything seen at the pins and registers, including where requests meet |
 | `doc/design_review.rst` | review findings and cases, fixes and tests |
-| `doc/microarchitecture.rst` | units, files and the interfaces between them |
-| `doc/pins.rst`, `doc/clocks.rst`, `doc/io_timing.rst` | pin and bank plan, clock and reset plan, I/O timing budgets |
+| `doc/microarchitecture.rst` | units, files, the interfaces between them and the area by unit |
+| `doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst` | hand-off: pin and bank plan, clock and reset plan with the crossing list, floorplan |
+| `doc/io_timing.rst` | timing budget of each external interface, routed figures beside device and assumed board figures |
 | `doc/link.rst`, `doc/context_cache.rst`, `doc/walker.rst`, `doc/crc_tracker.rst`, `doc/command_unit.rst`, `doc/port_streams.rst`, `doc/backend.rst` | one note per unit, with its out-of-context timing |
-| `doc/verification.rst` | reference model, testbench, test plan |
-| `doc/flow.rst` | synthesis and place-and-route flow |
+| `doc/verification.rst` | reference model, testbench, test plan, planted faults, netlist smoke test |
+| `doc/flow.rst` | synthesis, place-and-route and sign-off flow |
 | `runs/` | records of full-size runs |
 
 ## Build and test
 
-The tools are those of this machine: Yosys with `read_slang`, nextpnr-ecp5 and ecppack with the Trellis database, Verilator 5, Icarus Verilog, Python 3, and rumur for the protocol models. `.ci/run` installs any that are missing from Debian's packages.
+The tools are those of this machine: Yosys with `read_slang`, nextpnr-ecp5 and ecppack with the Trellis database, OpenSTA (`sta`), Verilator 5, Icarus Verilog, Python 3, and rumur for the protocol models. `.ci/run` installs any that are missing from Debian's packages (OpenSTA as `opensta`).
 
 The test command, which CI runs:
 
@@ -26,7 +27,7 @@ The test command, which CI runs:
 make test
 ```
 
-It runs, in order and failing on any step that fails or can't run: the tool check, lint of the whole RTL, the pin check against the Trellis database and its bad-input cases, the reference model's tests, the check of the handshake profile's state names against the RTL, every unit's testbench, the I/O ring tests, the top-level smoke scenario against the reference model, the four-state run after reset in Icarus with its planted unknown, synthesis and packing of the whole design for the device, and the planted-fault check (`scripts/run_tests.sh` lists the steps).
+It runs, in order and failing on any step that fails or can't run: the tool check, lint of the whole RTL, the pin check against the Trellis database and its bad-input cases, the sign-off's and the crossing check's own tests, the reference model's tests, the check of the handshake profile's state names against the RTL, every unit's testbench, the I/O ring tests, the top-level smoke scenario against the reference model, the four-state run after reset in Icarus with its planted unknown, synthesis and packing of the whole design for the device, the planted-fault check, and the crossing check on the synthesized netlist (`scripts/run_tests.sh` lists the steps).
 
 Outside CI:
 
@@ -38,63 +39,94 @@ Outside CI:
 | `make test-top-profile TOP_PROFILE=name` | a scenario with port A's handshake and state counters, as a table over its measuring window |
 | `make test-top-coverage` | line coverage of the RTL by the smoke and full scenarios, per unit and module |
 | `make test-top-plant` | the testbench's reset checks on planted faults |
-| `make test-netlist-smoke` | after `make synth`, `smoke_mixed` on the synthesized netlist, once a copy with one LUT inverted has failed it (release run) |
+| `make test-netlist-smoke` | after `make synth`, `smoke_mixed` on the synthesized netlist, once a copy with one LUT inverted has failed it (about 35 minutes) |
 | `make time-<unit>` | a unit alone, out of context, at a third above its clock |
-| `make check-crossings` | every path between two clocks of the synthesized netlist, each matched to a row of `flow/crossings.tsv` (after `make test-crossings`, the check's own bad cases) |
-| `make check-crossings-routed SEED=n` | the same on a routed seed, then each row's bound on the sign-off's routed crossing delays |
-| `make flow-full SEEDS="1 2 3 4" RUN_NAME=name` | the full-size run with four seeds side by side, their sign-off, and its record in `runs/` |
-| `make signoff SEEDS="1 2"` | hold, setup, crossing delays and I/O budgets of routed seeds with OpenSTA and the routed SDF (`doc/flow.rst`) |
+| `make area` | logic cells, flip-flops and RAMs by unit after packing |
+| `make check-crossings` | every path between two clocks of the synthesized netlist, each matched to a row of `flow/crossings.tsv` |
+| `make flow-full SEEDS="1 2 3 4"` | the full-size run: the crossing check, four seeds side by side, their sign-off and routed crossing check; `make record RUN_NAME=name` then writes its record in `runs/` |
+| `make signoff SEEDS="1 2"` | hold, setup, crossing delays and I/O budgets of routed seeds with OpenSTA and the routed SDF |
+| `make check-crossings-seeds SEEDS="1 2"` | the crossing check on routed seeds, and each row's bound on the sign-off's routed delays |
 
 Build products go to `build/`, which may be a link to a folder elsewhere.
 
+## Release 1.0
+
+Release 1.0 is commit `414e1dc` on grade 8. Every check below was run from clean checkouts of that commit (run record `runs/2026-12-22-release-1-0`). Later commits change documents and run records only. Grade 7 is the next step and is not part of this release.
+
+| Release criterion | Result at `414e1dc` |
+|---|---|
+| Full-length Verilator runs show the stated rates | missed: `r1_rate_128` and `rate_4k_contiguous` meet 450 MB/s on every stream and `r1_rate_64` meets it inbound; `r1_rate_64` outbound (421/419 MB/s), `read_scattered_64` (442), `sram_corner` (384 in, 348/351 out), and the one-block runs (2.65/2.66 and 3.32/3.31 M/s against 3.85 and 3.71) miss, each after at least three fixes at its named cause (known issues), so they are stated here as not met and the release goes on. `r6_short_reversed` writes 384 MB/s against the scenario's 391.3, at the link's own ceiling of 384.6 MB/s for the scenario's frames |
+| Status within 4 us of an exchange's last byte | missed under one-block load (responses up to 20.9 us late in `small_io_rate`); met in every other scenario that checks it, including the fragment search's worst order (1.88 us) |
+| A port's exchanges aborted with status within 100 us of its clock stopping, the other port undisturbed | met (`r7_clock_stop_mid_frame`, `r11_clock_loss_2048`) |
+| nextpnr meets every clock on the committed seed and at least one of three others, all four reported, no allow-fail or allow-unconstrained option | met: seeds 1 (committed), 3 and 4 meet every clock, the core at 98.65, 92.43 and 93.84 MHz against 90 and every other clock above its target (least margin rx_a at 125.66 MHz on seed 1); seed 2 misses the core at 86.21 MHz; all four reported, no allow-fail or allow-unconstrained option |
+| Hold met | met within nextpnr's timing model: OpenSTA with each seed's routed SDF finds hold slack of 0.263 ns or more on every clock of every seed; the model gives the global clock network no delay or skew (known issues) |
+| Every port has its pin and I/O standard | met (`make check-pins`, 292 pins) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met: all 1,375 paths between clocks of the synthesized netlist and 1,381 of each routed netlist match one of the 116 rows of the crossing table in the clock and reset plan, with their synchronizers, and every row keeps its bound on every seed (least margin 5.44 ns) |
+| Each external interface has a timing budget with its assumed figures marked | met: the I/O timing note gives each interface the release run's routed figures beside the database figures and the marked assumed figures, every margin positive (port receive eye 1.256 ns, back-end input bus 2.884/2.543 ns setup/hold, output bus 1.897/2.951, SRAM address 1.647/3.201 and SRAM read 3.127/1.871 at its rising-edge capture); every bus bit leaves or enters through an I/O cell register, except two SRAM control pins tied to constants |
+| The testbench covers 90 % of the RTL's lines | met, 96.0 % |
+| The smoke test passes on the synthesized netlist | met: `smoke_mixed` passes on the synthesized netlist with Yosys's cell models, and the copy with one LUT inverted fails it (`make test-netlist-smoke`) |
+| A short four-state run shows no unknown control output after reset | met (`make test-top-xcheck`) |
+| The bitstream packs | met for seeds 1, 3 and 4; seed 2 stops before packing on its timing failure |
+| CI lints, runs the top-level testbench against the reference model, synthesizes and packs, and catches at least three planted faults, one in constraints or flow settings | met: `.ci/run` passed in 19.7 minutes with an empty HOME; eight planted faults, two of them in the LPF and the flow settings |
+| Hand-off: pin and bank plan, clock and reset plan, floorplan | met: `doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst` |
+| What is seen at the ports and registers is specified wherever requests meet | met: interface specification, Where requests meet, each row with its scenario or reason |
+
 ## Status
 
-Figures name the commit or run that made them. The unit notes, `doc/verification.rst` and `runs/` have the detail.
+Figures name the commit or run that made them. Release 1.0 is commit `414e1dc`; later commits change documents and run records only. The unit notes, `doc/verification.rst` and `runs/` have the detail.
 
 Met:
 
-- Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S11 and the open engine's rows O1 to O9, each with its fix and its test's result at commit 255509c where one was run.
-- Pin plan of 292 pins on CABGA756 sites, checked against the Trellis database by `make check-pins`, which rejects four bad LPFs.
-- Every path between two clocks of the synthesized netlist, 1,307 of them, matches one of the 116 rows of `flow/crossings.tsv`, each with its synchronizer and bound (`make check-crossings`, 6.6 s on the netlist of commit 4dc3e68 with the alignment handshake). The check rejects nine bad cases of its own. On the netlist of 4dc3e68 it found the receive aligner's flags read into the register unit's reply with no synchronizer (160 paths), which now cross through a handshake.
-- Both protocol models run clean: link replay and credits (1.85 M states), and the context cache pipeline cut down to 3 contexts and 2 slots, now with the close that writes an uncached context without a fill (784,751 states). Their counterexamples are directed tests. The context unit's request registers are not in the model.
+- Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S23 and the open engine's rows O1 to O9, each with its fix or the reason for none, and its test. S14 (an old read response landing in a new read after a port reset) and S15 (the read timeout window) are fixed, S16 (the command named by a `GAP` from two timed-out requests) and S17 (blocks of an odd word count) are settled in the four-slot design, and S18 to S23 are the review of the paged staging attempt, made on its plan before its RTL.
+- The interface specification says, wherever two requests can meet on one address or resource, what is seen at the ports and registers or that the order is free: the same tag reused, one cache address from two exchanges or two ports, register writes in traffic, a port reset across a queued message, both ports on the SRAM and the output bus, and read completions (section Where requests meet). Each row names its scenario or the reason for none.
+- Pin plan of 292 pins on CABGA756 sites, every port with its site and I/O standard, checked against the Trellis database by `make check-pins`, which rejects four bad LPFs.
+- Every path between two clocks of the synthesized netlist matches one of the rows of `flow/crossings.tsv`, with its synchronizer's structure (`make check-crossings`, in CI). On the netlist of commit 4dc3e68 the check found the receive aligners' pair flags read into the register unit's reply with no synchronizer (160 paths); they now cross as one snapshot through a handshake. The check rejects ten bad cases of its own, and a synchronizer removed by the mutation script is caught.
+- Both protocol models run clean at the release commit (`make model`): link replay and credits, and the context cache pipeline cut down to 3 contexts and 2 slots (784,751 states). Their counterexamples are directed tests.
 - Every unit is written at full width and size and passes its own testbench, each seen to fail on its planted faults.
-- The top-level testbench passes all 47 smoke and full scenarios against the reference model at commit 255509c (`make test-top`; `smoke_mixed` runs in CI). Among them are the review findings R2 to R5, R7, R8 and R11, the review cases S1 to S5, S7, S8 and S10, every reset alone in mid-traffic (each port's clock and enable, each PLL's lock, the reset pin, the cache chip's clock), the read timeout with its quarantine (`read_response_lost`, `read_tag_parity`, `s7_reads_behind_stop`), the last frame named by a stopped or failed read (`read_abort_names_frame`, `read_parity_error`), `gap_frames`, the register map, the error log past 16 entries, both ports' supervisor states, item 1's exact covered count after a reopen, and the background release after a clock loss within the specification's 1 ms (207.9 us in `r11_clock_loss_2048`). The testbench checks at the pins that no port accepts a transfer while the logic behind it is in reset.
-- Loss of each PLL's lock and of the cache chip's clock is detected, counted and shown in `CLOCK_STATE`, `PLL_LOSSES` and `BEI_CLOCK_LOSSES`, as the specification's reset table says. A port in reset sends training sequences with `NOLOCK`, and `PORT_STATE` follows the link state machine.
-- Rate runs at commit 255509c (`make test-top-long`): `r1_rate_128` carries 480 to 482 MB/s into and 466 to 468 MB/s out of each port with the output bus at 84.6 %, and `rate_4k_contiguous` 461 to 493 MB/s on all four streams with the output bus at 97.4 %.
-- Line coverage of the RTL by the smoke and full scenarios is 96.0 % at commit 255509c (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 91.3 %).
-- The four-state run of the whole design in Icarus (`make test-top-xcheck`) builds and shows no unknown control output after either of two resets (commit 6df91b9); CI runs it with its planted unknown.
-- `smoke_mixed` passes on the netlist synthesized from commit 4dc3e68 and fails on a copy with one LUT inverted (`make test-netlist-smoke`, a release run of 35 minutes). The netlist run leaves out the testbench's checks at each port's core side during a port reset, because synthesis merges their nets away (verification note, Netlist smoke test).
-- The whole design places and routes on the LFE5U-85F grade 8 with the committed pin plan and floorplan, with the release flow (no `--timing-allow-fail`): in the fifth full-size run (`runs/2026-12-21-fifth-full`, commit 255509c) every one of four seeds meets every clock, the core at 98.63, 95.88, 94.89 and 100.12 MHz against 90 and every other clock at least 9 % above its target, and every bitstream packs. The committed seed is 1.
-- Whole-design synthesis and packing complete in CI. A dry run of `.ci/run` on a clean clone with an empty HOME took 13.0 minutes (commit 4310954; later commits change documents only).
-- All seven planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason).
-- Out of context on grade 8 (the goal is a third above each clock: 120 MHz core, 167 link and SRAM sides, 178 back-end), on seeds 1 and 2: link rx 203.7/192.9, tx 181.3/185.9 and core side 179.6/178.5 MHz; receive alignment 177.0/176.3; context unit core side 131.5/135.0 and SRAM side 211.6/214.2; write tracker 128.8/129.1 and read CRC 135.7/128.0; back-end core side 146.5/140.0 and beo side 191.5/190.6; register unit 149.8. These figures come from each unit's own note and the commit it names.
+- The top-level testbench passes 55 of the 56 full scenarios and `smoke_mixed` against the reference model at the release commit (`make test-top`). Among them are every reset alone in mid-traffic, the review cases S1 to S5, S7, S8, S10, S14 and S15 (`s14_reset_stale_read`; the read timeout at 45.84 to 52.06 us in `s15_timeout_late` and 46.04 to 50.75 us in `s15_timeout_early` against 45.5 to 57.2), a read behind a stopped cache clock ending `GAP` 54 us after credit returned (`bei_stop_read_waiting`), the write stream's fragment search in its worst arrival order (commit held 0.56 us, response 1.88 us after the last byte), the contention scenarios, a port's clock stopping in mid-frame and with 2,048 exchanges open (`r7_clock_stop_mid_frame`, `r11_clock_loss_2048`, aborts with status within the specification's bound) and the background release after a clock loss within 1 ms (207.9 us). The testbench checks at the pins that no port accepts a transfer while the logic behind it is in reset. `tracker_abort_reopen` fails (known issues).
+- Rate runs at the release commit (`make test-top-long`, seed 1): `r1_rate_128` carries 488.5 and 490.7 MB/s into and 471.9 and 469.4 MB/s out of the ports with the output bus at 86.2 %, `rate_4k_contiguous` 468.8 to 493.8 MB/s on all four streams with the output bus at 97.4 %, and `r1_rate_64` 491.8 and 490.2 MB/s inbound. The other rate runs miss (known issues).
+- Line coverage of the RTL by the smoke and full scenarios is 96.0 % at the release commit (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 91.4 %).
+- The four-state run of the whole design in Icarus (`make test-top-xcheck`) shows no unknown control output after either of two resets at the release commit; CI runs it with its planted unknown.
+- `smoke_mixed` passes on the synthesized netlist of the release commit with Yosys's models of the ECP5 cells, and a copy with one LUT inverted fails it (`make test-netlist-smoke`, about 35 minutes, run with the release and not in CI). The netlist run leaves out the testbench's checks at each port's core side during a port reset, whose nets synthesis merges away.
+- The whole design places and routes on the LFE5U-85F grade 8 at 98.5 % of its logic cells (82,375 after packing, 186 EBR) with the committed pin plan and floorplan and the release flow: in the release run (`runs/2026-12-22-release-1-0`) seeds 1, 3 and 4 meet every clock, the core at 98.65, 92.43 and 93.84 MHz against 90, and their bitstreams pack. Seed 2 misses the core at 86.21 MHz. The committed seed is 1.
+- The routed-delay sign-off (`make signoff`, OpenSTA over each seed's routed SDF) finds hold met on every clock of every seed, at 0.263 ns or more, and setup met on seeds 1, 3 and 4 in agreement with nextpnr; every external interface's budget has positive margins, and every crossing keeps its bound on every seed.
+- Whole-design synthesis and packing complete in CI. A dry run of `.ci/run` on a clean checkout of the release commit with an empty HOME passed in 1,181 s (19.7 minutes).
+- All eight planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason), one in the constraints, one in the flow settings and one a synchronizer removed by the `sync_bypass` operator and caught by the crossing check.
+- Hand-off documents: the pin and bank plan (`doc/pins.rst`), the clock and reset plan with the full crossing list and its bounds (`doc/clocks.rst`), and the floorplan with its picture (`doc/floorplan.rst`).
 
-Open: everything in the known-issues list below. Of the ten top-level scenarios added for review rows S14 and S15, the stopped cache clock, the fragment search, the tracker's late event and the interface's table of meetings, six fail on the RTL of 4dc3e68 (`s14_reset_stale_read`, `s15_timeout_late`, `s15_timeout_early`, `bei_stop_read_waiting`, `fragment_search_worst`, `tracker_abort_reopen`), each with its known issue; the other 50 full scenarios and `smoke_mixed` pass, and line coverage stays at 96.0 %.
+Open: everything in the known-issues list below.
 
 ## Known issues
 
+Missed targets, failing tests, parts not built and weaknesses found, each with its reason. Figures are from the release run at commit `414e1dc` unless another commit or run is named.
+
 | Issue | Reason |
 |---|---|
-| The SRAM read capture has not been signed off with routed delays since it moved from the falling edge two and a half cycles after the address to the rising edge three cycles after it. The sixth full-size run (commit 4dc3e68, falling edge) fails `make signoff` on both seeds with a read setup margin of -0.873 ns; the same figures give +3.127 ns setup and +1.871 ns hold at the rising edge | sram_clk's ODDRX1F and output buffer and the data input buffer take about 2 ns more than the earlier hand budget assumed; the RTL fix keeps the controller's read latency, both testbenches' SRAM models now carry the budget's delays and fail the old capture, and the next full-size run checks the new one |
-| Hold is met on every clock of both seeds of the sixth run, but only within nextpnr's timing model | nextpnr gives the global clock network zero delay and skew, has no pad-side figures for the I/O cell flops, checks IDDRX2F data against the slow clock and has no checks on ECLKSYNCB STOP or the CLKDIVF reset; the sign-off adds no uncertainty for these |
-| The crossing bounds hold on the sixth run (commit 4dc3e68, seeds 1 and 2, all 81 timed rows), but that run predates the alignment handshake, so its 160 unsynchronized paths into `registers.reply_data` (up to 7.62 ns) fail the check and the handshake's rows are not yet bounded; the eight paths into ECLKSYNCB STOP and CLKDIVF RST have no routed delay | the fix came after the run's netlist; the sign-off has no timing check on those two primitive pins, and `make check-crossings-routed` fails until it has |
-| The design takes 80,000 logic cells of 83,640 (95.7 %) and 186 of 208 EBR after packing (commit 255509c), against the requirements' estimate of 48,000 LUTs and 146 EBR and a plan of 63,000 cells | every unit but the context unit is above its estimate; the register stages at unit boundaries, the faster open engine, the tracker's parallel record compare, the walker's set tracking and the back-end's per-entry read state added about as much as the moves into block RAM saved (table in the microarchitecture note) |
-| `read_scattered_64` reaches 446.5 MB/s per port against 450 (commit 255509c) | the read sender waits about four cycles for each block's trailer from the read CRC, so a 64-byte block takes 12.7 cycles against the 12.6 needed; the scheduler's three lookups ahead are not the limit |
-| `r1_rate_64` misses: 419 and 426 MB/s in, 303 and 307 MB/s out per port, output bus 69.5 % (commit 255509c) | port A's profile: outbound, the read scheduler waits 31 % of the window for the back end to take its read requests (`read_request` stalled 27 %) and the sender waits for trailers 20 %; inbound, the link is held 41 % of the window while the command unit's list writes to the lanes stall 18 % behind walkers busy mapping 64-byte write frames (their loops evaluating 26 to 31 %) |
-| `r6_short_reversed` writes 383.7 MB/s of data per port against the scenario's 391.3 (commit 255509c) | the inbound link is full (466 MB/s of payload): with the scenario's command blocks and 80-byte tail frames, 2,720 of every 3,536 link bytes are data, so the link carries at most 384.6 MB/s of data, while the minimum assumes 160-byte data frames alone; the write stream keeps up with the link, and the front ends never wait for credit in the measuring window |
-| `sram_corner` misses 450 MB/s: 364 to 367 MB/s in and 338 to 346 MB/s out per port at 72.8 M SRAM accesses/s (commit 255509c), so the 125 M bound is not measured at the corner's full rate | every 544-byte data frame meets a cold lane line and waits a chunk miss (two dependent SRAM round trips, about 75 cycles) and a context fill, and the write stream maps one frame at a time |
-| One-block exchanges complete at 2.23 and 2.29 M/s per port (`small_io_rate`, commit 255509c) against 3.85 M/s, with responses up to 33.4 us after their last byte against 4 us; writes alone reach 2.99 and 2.90 M/s against 3.71, with responses up to 17.5 us late (`small_io_writes`). `small_io_rate` was 2.7 M/s at cf41f65 | each one-block read holds one of the four read slots for about 250 cycles, so the slots carry at most 1.44 M reads/s per port against the 1.92 M this run needs (review row S12); 29 % of the list chunks find no room in their lane, so the walker misses on them; each one-block read then waits about 50 cycles for its descriptor, the open waits for the read start, and the close waits for its lane drop, which waits while a request of that walker is parked on a miss (a change that doubled the SRAM corner's rate); the write stream's context read is the next limit for writes |
-| Out of context, units short of a third above their clock: port streams 112.1/115.5 MHz (seeds 1/2, commit 255509c), walker port 108.4/107.3 MHz against 120, the command unit at 118.98 MHz on seed 2, and the back-end's bei side at 175.2 MHz on seed 1 against 178 | the read stream's count checks and the dispatch, the walker's loop state into its search-store address and the command unit's table arbiter into the response queue are mostly routing; the back-end receiver's header decode is seven to nine LUT levels into the staging write enable |
-| The read timeout can fall outside the interface's 45.5 to 57.2 us: up to 57.6 us when cancels queue behind the sweep, and about 43.3 us after placement when a header waits about 2.2 us for room in the output order (review row S15); probed from placement, `s15_timeout_late` reaches 57.42 us and `s15_timeout_early` 44.10 us, and both fail | the timer is stamped at the reservation's acknowledgement and judged by a 32-cycle sweep; stamping at placement would need a second write port on the entry flags |
-| A port reset can let a read response from before the reset land in a new read of the same tag, generation and entry, with a good trailer and `GOOD`: it needs the output bus stopped across the reset with the old header queued, and the tag reopened seven times as writes before the read (review row S14) | the reset flushes the receiver's entries while old read headers stay in the output order; entries should stay quarantined until their own response; not fixed, and `s14_reset_stale_read` fails on it (the new read's data differs from offset 0) |
-| `s15_timeout_late` fails with `STALE_READS` = 120 against its expected 192, although the design counts as the interface requires | the scenario's `hold_reads` step follows a 1.42 us wait on the cache actor, so the hold begins about 1.5 us after the read is opened and the first three of each read's eight requests reach the cache before the hold and are answered within 0.2 us, while their read is live; the interface uses such a response and makes only responses of requests outstanding at the timeout stale, and the 120 counted are exactly the five timed-out requests of each of the 24 reads; the scenario is left as written |
-| The read staging's budget row counts bytes, but a slot is held whole from fill to send: scattered 64-byte reads keep 450 MB/s only while the cache answers within about 5.3 us, and about 401 MB/s at S9's 6.4 us round trip (review row S13) | four 1,024-byte slots; the row is to be derived in slot lifetimes |
-| A `GAP` from two timed-out requests in one slot names the command of whichever entry the sweep reaches first, and the read stream's note does not say what follows a scattered block of an odd number of words (review rows S16, S17) | the sweep goes in entry order; the interface has no rule for two timed-out requests in one slot |
-| The read staging as built, with requests gathered into the four slots, was reviewed from its documents only after its RTL had landed; the rows S12 to S17 that the review found are open | the reviewed plan (rows S7 to S11) was the ring of the first build, and the slot design replaced it to fit the device |
-| The two read-path bugs fixed in 429639a (a dropped cancel overwriting a waiting reservation, a dead read slot revived by a new exchange on its table index) are shown only by the top-level `read_parity_error` on seeds 1 and 3 | no back-end or streams testbench case reaches either order of events yet |
-| The back-end testbench's check that a read request never passes released writes in the output order was seen to fail on a read-first copy of the RTL only once, by hand | the case is kept as a scenario of the testbench, but not as a planted fault |
-| A frame's commit that runs across its exchange's abort can fail the exchange that reopens the tag: in `tracker_abort_reopen` an abort taken during the fragment search of a bad frame is answered at once, the tag reopens, and the old frame's failure reaches the tracker 0.8 to 3.7 us after the abort and ends all eight new exchanges with `BLOCK_CRC`, their writes dropped. Late events from aborts during a tracker commit (seven, before the reopen) do no harm | not diagnosed; the timing points at the write stream's held commit, which gives the tracker the old frame's verdict only after the search, when the context belongs to the new exchange |
-| The context cache keeps no SEC-DED on chip | the read response and the victim write-back would each need a decode; by our count of the pipeline that costs every read hit a cycle; not attempted |
-| While the cache chip's clock is stopped, a request that the read stream offers back to back after a timed-out request is timed out as soon as the back end's sweep finds it, without a read timeout of its own; this can also end a read of another exchange that starts during the stop before its read timeout | the read stream offers a slot's later requests only after the earlier ones are taken, so they must fail together for the slot to end with `GAP` before the clock returns; the back end can't tell which exchange a request belongs to |
-| The write stream's fragment search holds its commits for 364 core cycles (4.04 us) in the worst arrival order, and that exchange's response leaves 5.36 us after its last byte against 4 us (`fragment_search_worst`) | three-cycle probes over candidates filtered by four tag bits |
-| The grade-7 image misses the core clock: 87.27 and 81.39 MHz against 90 in a first exploratory run of two seeds on the fifth run's netlist (`runs/2026-12-21-grade7-explore`); every other clock meets its target | the grade-8 image has 5 to 11 % in hand on the core, less than grade 7 takes away; its worst paths (the read stream's count checks, the cross-region paths into port B's link) need another register stage, not attempted |
+| One-block exchanges miss line rate and the status bound: `small_io_rate` completes 2.654 and 2.664 M/s per port against 3.846, with responses up to 20.9 us after their last byte against 4 us; `small_io_writes` 3.319 and 3.306 M/s against 3.712, responses up to 13.1 us late. At 255509c they were 2.23/2.29 and 2.99/2.90 M/s. Not met after these attempts: the tracker taking opens at once, drops to their own lane without waiting for other walkers' parked misses (list items reaching a lane 71 to 96 %), the paged read staging (`0f3f596`, taken out for area), and a dispatch and context-stage change for writes (taken out, it cut `r1_rate_128` to 408 MB/s) | port A's profiles at the release RTL: reads, the open waits for the read stream to take its start (`read_start` stalled 42.7 % of the window, the open engine in COMMIT 46.3 %) while the scheduler waits for one read's descriptor at a time (DESC 43.0 %), and the four read slots carry at most 1.44 M one-block reads/s against the 1.92 M needed (review row S12); writes, the context unit holds the write stream's context requests (`req_write` stalled 29.6 %), its miss engine writing back a victim on nearly every open of a new tag |
+| `r1_rate_64` misses outbound: 421.0 and 418.9 MB/s per port against 450, output bus 82.2 % against the specification's 99.9 %; inbound meets at 491.8 and 490.2 MB/s (at 255509c 419/426 in and 303/307 out) | port A's profile at the release RTL: the read scheduler merges and fetches descriptors (MERGE_DESC 44.7 %, DESC 22.3 % of the window) and the sender waits for trailers (27.1 %); the back end now stalls read requests only 1.6 % (27.3 % at 255509c, before the 32-entry output order), so the external bus limit is not yet what sets the figure |
+| `read_scattered_64` reaches 442 MB/s per port against 450 (446.5 at 255509c); the streams testbench's late-trailer run gives 5.03 bytes a cycle against 6.0 (listed miss) | the read sender waits about four cycles for each block's trailer (TRAILER 29.4 % of port A's window) and is idle 8.2 % for want of a complete slot; an 8-beat send queue (`03239b1`) reached 449.2 MB/s but drained between frames and cut `r1_rate_128` to 451 MB/s, so it was taken out |
+| `sram_corner` misses 450 MB/s: 384.3 MB/s in and 348.3 and 351.3 MB/s out per port, at 77.2 M SRAM accesses/s (61.8 % of 125 M), so the specification's 125 M bound is not measured at the corner's full rate | the write stream takes a frame's header only after the previous frame's data has left its buffer, so no map exists to fetch a chunk for while a miss is served; the data goes to 96 exchanges in turn, three times a walker's 32 lines, so every 544-byte frame waits a context fill and a whole chunk miss (two dependent SRAM round trips) |
+| `r6_short_reversed` writes 384.0 and 383.9 MB/s of data per port against the scenario's 391.3 | the inbound link is full (466 MB/s of payload, credit withheld 0 % of the window): with the scenario's command blocks and 80-byte tail frames 2,720 of every 3,536 link bytes are data, a ceiling of 384.6 MB/s, while the minimum assumes 160-byte data frames alone |
+| The read staging is not sized by slot lifetime (review rows S12, S13): the streams testbench's runs 6 and 7 (listed misses) give 0.58 M one-block reads/s against 1.92 and 4.74 bytes a cycle of scattered 128-byte reads against 5.0 with a 6.4 us cache answer | four 1,024-byte slots, each held whole from its first request to the end of its read-out; the paged staging of `0f3f596` (16 pages of 256 bytes, reviewed before its RTL, rows S18 to S23) met both in that testbench but added 1,735 logic cells a port, which the device does not have, and cut `r1_rate_128` to 420 MB/s |
+| Scattered blocks of an odd word count go out one block a frame, so scattered 68-byte reads are limited to about 104 MB/s per port (review row S17, arithmetic only) | the interface keeps frames to whole words, and a block that does not continue the run starts a new frame; the streams testbench's case ctx 202 checks the behaviour, and no top-level scenario runs the pattern |
+| A frame with a response error and a request that never returns fails its exchange only at that request's read timeout (review row S22) | a slot is judged only when all its requests have ended |
+| `tracker_abort_reopen` fails: an exchange aborted while its frame waits in the write stream's fragment search, and reopened at once, can receive that frame's failure event 0.29 us after the reopen and end `GAP` instead of `GOOD` | the write stream sends the tracker a frame's verdict only when the commit is released, after the fragment search and a free context write; the tracker places a frame against opens and aborts by its verdict, so a verdict after the reopen is judged in the new life. The tracker's and the command unit's guards cover only events in flight when the abort is accepted. A fix needs the tag's generation carried with the frame into the tracker, or the reopen held until no frame of the tag is in flight; a tracker-only attempt broke the tracker's own stale-frame case and was not kept |
+| A write whose last frame closes a hole behind 15 fragments can take about 4.66 us from its last byte to its response against 4 us, by arithmetic (2,048-byte last frame); the scenario's worst order takes 1.88 us | the fragment search now takes at most 47 cycles (70 in the streams testbench's run 4, 384 before), but the tracker's own fragment merges add about 0.33 us, and the specification's status budget has no line for them |
+| The streams testbench's one-block write run 5 gives 29.3 cycles a write against 23.4 and is not part of `make test-stream` | the same causes as `small_io_writes` |
+| While the cache chip's clock is stopped, a read request offered right after a timed-out one is timed out as soon as the back end's sweep finds it, without a read timeout of its own, so a read of another exchange can end `GAP` early during a long stop | the intake drops held requests in this mode so that the read stream is never blocked behind a stopped clock |
+| After a port reset, the port takes no read request while a read placed before the reset is unanswered, for up to one read timeout (about 51 us) if a response is lost | the fence keeps an old response from landing in a new read of the same tag (S14); its timed end relies on the interface's 10 us cache answer |
+| The design takes 82,375 logic cells of 83,640 (98.5 %) and 186 of 208 EBR after packing at the release; the requirements estimate 48,000 LUTs and 146 EBR | every unit but the context unit is above its estimate (table in the microarchitecture note); this session's fixes added about 2,300 cells, none offset |
+| The release run has thin timing margins: seed 2 misses the core at 86.21 MHz, and the committed seed 1 meets rx_a with 0.042 ns of setup slack (125.66 MHz). The core's worst path on seeds 1 and 2 runs from the write stream's commit queue read pointer into its `ahead` register (10.14 and 11.6 ns) | the device is 98.5 % full, and the path (the held frame's offset against the covered base, 11 levels) has not been restaged |
+| Out of context, units short of a third above their clock: port streams 116.1/112.4 MHz (seeds 1/2), walker port 111.3/114.5 MHz, the command unit 113.9 MHz on seed 1, against 120 | mostly routing in paths these changes did not touch: the read stream's stop lookup and the write stream's cutter, the walker's line record into a loop register, the command unit's table arbiter into the response queue |
+| Hold is met on every seed, but only within nextpnr's timing model | nextpnr gives the global clock network zero delay and skew, has no pad-side figures for the I/O cell flops, checks IDDRX2F data against the slow clock, and has no figures for ECLKSYNCB STOP and the CLKDIVF reset, which the sign-off checks with zero setup and hold; the sign-off adds no uncertainty for these |
+| The SRAM read hold margin (1.87 ns) rests on the assumed SRAM output hold of 1.5 ns, and the simulation SRAM models use the late figures only | no device figure is confirmed; the models test setup, not the early hold corner |
+| The crossing check reads structure only | it does not prove that a pointer is gray-coded, that held data stays still until the acknowledge returns, or the reset release order; the link and I/O testbenches and the reset scenarios cover those, and synchronizer MTBF is not computed |
+| An adapter reset clears the edge-clock STOP and divider reset together and asynchronously | both edge clocks are restarted in full before the link is released; not covered by the clock-reset testbench |
+| The netlist smoke test leaves out the testbench's checks at each port's core side during a port reset, and takes about 35 minutes, so it runs with the release and not in CI | synthesis merges the nets those checks read; the build of the flattened netlist in Verilator takes about 13 minutes a model |
+| The second read-path bug fixed in 429639a (a dead read slot revived by a new exchange on its table index) is shown only by the top-level `read_parity_error`; the first has a back-end testbench case | no streams testbench case reaches its order of events |
+| The back-end testbench's check that a read request never passes released writes is not a planted fault | no operator of the mutation script's list turns a line of the output order's choice into a read-first order |
+| `scripts/mutate.py` counts any failing exit of a row's check as caught, a build error included | it prints each caught row's first FAIL line, which shows the cause, but does not stop on a build error |
+| The context cache keeps no SEC-DED on chip | the read response and the victim write-back would each need a decode, a cycle on every read hit by our count; not attempted |
+| The context cache model leaves out the context unit's request registers and the spare list-write register | the model keeps queues one deep to stay under five minutes |
+| `make test-tb-loopback`, the testbench against its own models, fails (`loopback_good` times out at 400 us) | not in CI and not diagnosed |
+| The grade-7 image misses the core clock: 87.27 and 81.39 MHz against 90 in an exploratory run on the fifth run's netlist (`runs/2026-12-21-grade7-explore`); not run on the release netlist | the grade-8 image has about 5 to 13 % in hand on the core, less than grade 7 takes away; its worst paths need another register stage |
