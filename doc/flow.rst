@@ -367,8 +367,14 @@ and reset plan.
 Both seeds fail the sign-off on the I/O budgets alone: the SRAM read setup
 margin at the falling edge is negative, as the I/O timing note explains. The
 capture has since moved to the rising edge three cycles after the address,
-which removes the half-cycle path and its report. No full-size run has been
-signed off with that change yet.
+which removes the half-cycle path and its report.
+
+The release run (``runs/2026-12-22-release-1-0``, commit ``414e1dc``) is the
+first with the whole sign-off in the flow. Seeds 1, 3 and 4 pass it: hold at
+0.263 ns or more on every clock, setup in agreement with nextpnr, every I/O
+budget positive (the SRAM read at 3.127 ns of setup and 1.871 ns of hold) and
+every crossing within its bound. Seed 2 fails on the core's setup (-0.489 ns),
+as nextpnr reports. Each seed has 1,174 timed crossing pairs.
 
 Self-test
 ~~~~~~~~~

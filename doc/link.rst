@@ -409,4 +409,4 @@ The figures below are for base commit 0c6d0d1, before and with the changes descr
      - 13
      - 
 
-The four two-register buffers cost about 200 logic cells and 470 flip-flops, and ``no_rw_check`` gives back about 70 logic cells and 270 flip-flops. These out-of-context figures do not show the full-device paths, which are measured only in the next full-size run.
+The four two-register buffers cost about 200 logic cells and 470 flip-flops, and ``no_rw_check`` gives back about 70 logic cells and 270 flip-flops. These out-of-context figures do not show the full-device paths, which are in the full-size run records.
