@@ -117,7 +117,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | After a port reset, the port takes no read request while a read placed before the reset is unanswered, for up to one read timeout (about 51 us) if a response is lost | the fence keeps an old response from landing in a new read of the same tag (S14); its timed end relies on the interface's 10 us cache answer |
 | The design takes 82,375 logic cells of 83,640 (98.5 %) and 186 of 208 EBR after packing at the release; the requirements estimate 48,000 LUTs and 146 EBR | every unit but the context unit is above its estimate (table in the microarchitecture note); this session's fixes added about 2,300 cells, none offset |
 | The release run has thin timing margins: seed 2 misses the core at 86.21 MHz, and the committed seed 1 meets rx_a with 0.042 ns of setup slack (125.66 MHz). The core's worst path on seeds 1 and 2 runs from the write stream's commit queue read pointer into its `ahead` register (10.14 and 11.6 ns) | the device is 98.5 % full, and the path (the held frame's offset against the covered base, 11 levels) has not been restaged |
-| Out of context, units short of a third above their clock: port streams 116.1/112.4 MHz (seeds 1/2), walker port 111.3/114.5 MHz, the command unit 113.9 MHz on seed 1, against 120 | mostly routing in paths these changes did not touch: the read stream's stop lookup and the write stream's cutter, the walker's line record into a loop register, the command unit's table arbiter into the response queue |
+| Out of context, units short of a third above their clock: port streams 118.5/115.7 MHz (seeds 1/2, release RTL; 112.1/115.5 at 255509c), walker port 111.3/114.5 MHz, the command unit 113.9 MHz on seed 1, against 120 | mostly routing in paths these changes did not touch: the read stream's count checks and stop lookup and the write stream's cutter, the walker's line record into a loop register, the command unit's table arbiter into the response queue |
 | Hold is met on every seed, but only within nextpnr's timing model | nextpnr gives the global clock network zero delay and skew, has no pad-side figures for the I/O cell flops, checks IDDRX2F data against the slow clock, and has no figures for ECLKSYNCB STOP and the CLKDIVF reset, which the sign-off checks with zero setup and hold; the sign-off adds no uncertainty for these |
 | The SRAM read hold margin (1.87 ns) rests on the assumed SRAM output hold of 1.5 ns, and the simulation SRAM models use the late figures only | no device figure is confirmed; the models test setup, not the early hold corner |
 | The crossing check reads structure only | it does not prove that a pointer is gray-coded, that held data stays still until the acknowledge returns, or the reset release order; the link and I/O testbenches and the reset scenarios cover those, and synchronizer MTBF is not computed |
