@@ -90,7 +90,7 @@ Met:
 - `smoke_mixed` passes on the synthesized netlist of the release commit with Yosys's models of the ECP5 cells, and a copy with one LUT inverted fails it (`make test-netlist-smoke`, about 35 minutes, run with the release and not in CI). The netlist run leaves out the testbench's checks at each port's core side during a port reset, whose nets synthesis merges away.
 - The whole design places and routes on the LFE5U-85F grade 8 at 98.5 % of its logic cells (82,375 after packing, 186 EBR) with the committed pin plan and floorplan and the release flow: in the release run (`runs/2026-12-22-release-1-0`) seeds 1, 3 and 4 meet every clock, the core at 98.65, 92.43 and 93.84 MHz against 90, and their bitstreams pack. Seed 2 misses the core at 86.21 MHz. The committed seed is 1.
 - The routed-delay sign-off (`make signoff`, OpenSTA over each seed's routed SDF) finds hold met on every clock of every seed, at 0.263 ns or more, and setup met on seeds 1, 3 and 4 in agreement with nextpnr; every external interface's budget has positive margins, and every crossing keeps its bound on every seed.
-- Whole-design synthesis and packing complete in CI. A dry run of `.ci/run` on a clean checkout of the release commit with an empty HOME passed in 1,181 s (19.7 minutes).
+- Whole-design synthesis and packing complete in CI. A dry run of `.ci/run` on a clean checkout of the release commit with an empty HOME passed in 1,181 s (19.7 minutes), beside the release run's other jobs, and on a clean clone of commit 7fe3ae8 in 1,020 s (17.0 minutes).
 - All eight planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason), one in the constraints, one in the flow settings and one a synchronizer removed by the `sync_bypass` operator and caught by the crossing check.
 - Hand-off documents: the pin and bank plan (`doc/pins.rst`), the clock and reset plan with the full crossing list and its bounds (`doc/clocks.rst`), and the floorplan with its picture (`doc/floorplan.rst`).
 
