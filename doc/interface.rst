@@ -309,7 +309,7 @@ Data frame
      -
      - data: byte count / 4 words
 
-Inbound, the frames of an exchange may arrive in any order within a window of 16 bulk frames on the port, and up to 64 exchanges per port may have frames in flight at once. A frame may carry data of several blocks and their trailers, and may start or end anywhere in a block or trailer on a 4-byte boundary. Outbound, the adapter sends each exchange's data in increasing offset order, in frames of at most 1,024 bytes, and interleaves up to 64 exchanges per port. After a block that ends on an odd number of 4-byte words, a block that does not continue it in the cache with the same command starts a new frame, so scattered blocks of an odd word count go out one block a frame.
+Inbound, the frames of an exchange may arrive in any order within a window of 16 bulk frames on the port, and up to 64 exchanges per port may have frames in flight at once. A frame may carry data of several blocks and their trailers, and may start or end anywhere in a block or trailer on a 4-byte boundary. Outbound, the adapter sends each exchange's data in increasing offset order, in frames of at most 1,024 bytes, and interleaves up to 64 exchanges per port. After a block that leaves the frame's data on an odd number of 4-byte words, a block that does not continue it in the cache with the same command starts a new frame, so scattered blocks of an odd word count go out one block a frame.
 
 Transport response
 ~~~~~~~~~~~~~~~~~~
@@ -389,17 +389,17 @@ A read exchange's response is queued on the priority channel after its last data
      - ``LINK_LOST``
      - status records only: the port was reset before the exchange had a response
 
-The failing command index is the command of the block that failed, or for a gap found by the 16-frame rule, the command holding the lowest missing offset. A gap found by the exchange timeout names command 0, and so does ``RESOURCE``. A read exchange is failed by the first of its data frames, in offset order, that holds a read request with a response error or a read timeout, once every read request of that frame has ended. Of these requests, the one with the lowest offset decides: a response error gives ``BLOCK_CRC``, a timeout gives ``GAP``, and the command named is that of the first block the request covers. Two requests of one frame that both time out therefore name the one with the lower offset, whichever the adapter times out first. A ``COUNT_MISMATCH`` found on a data frame names the command holding the frame's first byte, or the last command if the frame starts at or past the exchange byte count.
+The failing command index is the command of the block that failed, or for a gap found by the 16-frame rule, the command holding the lowest missing offset. A gap found by the exchange timeout names command 0, and so do ``RESOURCE`` and ``ABORTED``. ``OVERLAP`` names the command holding the failing frame's first byte. A read exchange is failed by the first of its data frames, in offset order, that holds a read request with a response error or a read timeout, once every read request of that frame has ended. Of these requests, the one with the lowest offset decides: a response error gives ``BLOCK_CRC``, a timeout gives ``GAP``, and the command named is that of the first block the request covers. Two requests of one frame that both time out therefore name the one with the lower offset, whichever the adapter times out first. A ``COUNT_MISMATCH`` found on a data frame names the command holding the frame's first byte, or the last command if the frame starts at or past the exchange byte count.
 
 Abort request
 ~~~~~~~~~~~~~
 
-Word 0 has kind 4 in [31:28] and the tag in [10:0]. If the tag is open and has no response queued, the exchange ends at once with status ``ABORTED``: its further frames are discarded and its outstanding reads are orphaned. Writes already released by a good frame verdict still reach the cache. An abort for a tag that is not open, or whose response is already queued, is counted in ``DROPPED`` and ignored.
+Word 0 has kind 4 in [31:28] and the tag in [10:0]. If the tag is open and has no response queued, the exchange ends at once with status ``ABORTED``: its further frames are discarded and its outstanding reads are orphaned. Writes already released by a good frame verdict still reach the cache. An abort for a tag that is not open, or whose response is already queued, is counted in ``DROPPED`` and ignored. This includes an abort that arrives before its exchange opens (see Exchange life cycle), so a front end that has no response 4 us after an abort sends it again.
 
 Exchange life cycle
 ~~~~~~~~~~~~~~~~~~~
 
-An exchange is open from the good verdict of its command block until its response is acknowledged on the priority channel. A command block that fails its checks still opens its exchange, which ends at once with the failing status. A tag may be reused once the front end has accepted the response. The acknowledgement then travels in H1 of the same frame as a command block that reuses the tag, or of an earlier unit. The adapter holds such a command block until that acknowledgement has closed the exchange before it checks the tag. The acknowledgement can arrive up to 1 us after the block, and up to 31 earlier acknowledgements may be closed ahead of it, so the block can be held for about 5 us. The adapter ends an exchange with a response when:
+An exchange is open from the check of its command block until its response is acknowledged on the priority channel. The block is checked after it leaves the receive buffer, which can be well after its link ACK, because acknowledged frames wait there behind earlier ones. The front end sees no sign of the open itself. A command block that fails its checks still opens its exchange, which ends at once with the failing status. A tag may be reused once the front end has accepted the response. The acknowledgement then travels in H1 of the same frame as a command block that reuses the tag, or of an earlier unit. The adapter holds such a command block while any acknowledgement it has received waits to be closed, and for 90 core cycles (1 us) after the last one has closed, and then checks the tag. An acknowledgement that reaches the receive pins no later than 1 us after the block's last byte therefore always frees the tag in time. Up to 31 earlier acknowledgements may be closed ahead of it, so the block can be held for about 5 us. If the tag is still open when the hold ends, the block is discarded and counted in ``DROPPED``. The adapter ends an exchange with a response when:
 
 - write: every byte up to the exchange byte count has arrived in good frames, every block has been judged good, and every write is in the ordered output staging;
 - read: the last data frame has been queued for the link;
@@ -592,7 +592,7 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. Reserved b
    * - 0x0010
      - ``ECC_COUNT``
      - RO
-     - [15:0] corrected errors, [31:16] uncorrectable errors
+     - [15:0] SRAM words read with a corrected error, [31:16] SRAM words read with an uncorrectable error; every read counts, so an item read again is counted again
    * - 0x0014
      - ``STALE_READS``
      - RO
@@ -600,7 +600,7 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. Reserved b
    * - 0x0018
      - ``BAD_ACCESS``
      - RO
-     - writes to read-only or undecoded addresses, parity errors on the input bus
+     - writes to read-only or undecoded addresses; on the input bus, register access headers with a parity error, read response headers with a parity error in the tag bytes (4 to 7), each data beat with a parity error of a read response taken into staging, and headers of other classes. A parity error in bytes 0 to 3 of a read response header is not counted here and fails the read with ``BLOCK_CRC``
    * - 0x0020
      - ``LOG_STATUS``
      - RO
@@ -636,7 +636,7 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. Reserved b
    * - 0x0108 + 0x100x
      - ``FRAMES_BAD``
      - RO
-     - frames received with a bad header check or frame CRC
+     - frames received with a bad header check or frame CRC, also those that arrive while an earlier bad frame still occupies the receive buffer
    * - 0x010C + 0x100x
      - ``REPLAYS``
      - RO
@@ -664,7 +664,7 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. Reserved b
 
 Counters are 32 bits, wrap, and clear on ``CTRL[3]``, except the 8-bit fields of ``PLL_LOSSES``, which also wrap. The other counters and ``CTRL`` return to their reset values in an adapter reset, whatever caused it. A counter read while it counts returns the value before or after that event. The error log keeps the 16 newest failures: word 0 is ``{status[31:28], context index [27:16], failing command [13:8]}`` and word 1 the time in microseconds since reset.
 
-Register traffic during exchanges: a change of ``CTRL`` port enables takes effect at the next frame boundary, and disabling a port resets it as a clock loss would. A change of ``EXCH_TIMEOUT`` applies from the next timeout check of each exchange. ``STATUS_ALL`` applies to exchanges that end after the write.
+Register traffic during exchanges: a change of ``CTRL`` port enables takes effect at once, without waiting for a frame boundary in either direction, and disabling a port resets it as a clock loss would. An inbound frame in progress is discarded, and an outbound frame in progress is cut, so the front end sees it with a bad frame CRC. The port sends ``NOLOCK`` while it is disabled, as in a retrain. The front end tells the two apart by the first H1 after training: after a port reset it carries bulk ACK 0xFFF, priority ACK 0xFF and the credit limit 87, while after a retrain each ACK lies between the last one received before it and the last frame sent. The two look alike only when bulk frame 0xFFF or priority frame 0xFF was unacknowledged at the retrain. A change of ``EXCH_TIMEOUT`` applies from the next timeout check of each exchange. ``STATUS_ALL`` applies to exchanges that end after the write.
 
 SRAM layout
 -----------
@@ -875,7 +875,7 @@ Two requests meet when they name one exchange tag, one cache address or one shar
      - Outcome at the ports and registers
      - Scenario
    * - a change of the ``CTRL`` port enables
-     - takes effect at the next frame boundary; disabling a port resets it as a clock loss would
+     - takes effect at once, cutting frames in progress in both directions (see Register map); disabling a port resets it as a clock loss would
      - ``reset_port_disable``, ``reset_port_a_disable``, ``supervisor_states``
    * - ``CTRL.STATUS_ALL`` set while exchanges are open
      - applies to exchanges that end after the write; a good exchange that closed before it posts no status record
@@ -969,5 +969,4 @@ Two requests meet when they name one exchange tag, one cache address or one shar
      - ``bei_stop_read_waiting``
    * - a response error and a read timeout in one outbound data frame of an exchange
      - the frame fails the exchange once its last request has ended, up to the read timeout after the error; the request with the lower offset decides the status and the command. An abort request meanwhile ends the exchange ``ABORTED``
-   * - a command block for a tag whose response is queued but not yet acknowledged
-     - the tag is still open: the block is discarded and counted
+     - none: no scenario puts both in one frame; ``read_parity_error`` and ``read_response_lost`` cover each alone

@@ -18,13 +18,33 @@ These targets are fixed and are never eased.
    * - Line rate
      - both ports, both directions at once, 3.6 Gb/s of payload per port and direction
    * - Status latency
-     - a transport response leaves within 4 us of its exchange's last byte
+     - a transport response leaves within 4 us of its exchange's last byte (the points are in the table below)
    * - Clock loss
      - a port whose forwarded clock stops reports all its exchanges within 100 us and relocks when the clock returns, while the other port runs undisturbed
    * - Clocks
      - core 90 MHz, link 125 MHz per port and direction, SRAM 125 MHz, back-end 133.33 MHz out and 133 MHz in
    * - Device
      - LFE5U-85F-8BG756 closed first, then LFE5U-85F-7BG756 with every rate, latency and pin unchanged
+
+The status latency runs to the last byte of the transport response at the transmit pins, from the point that ends the exchange:
+
+.. list-table:: Status latency, start points
+   :header-rows: 1
+
+   * - Exchange
+     - Timed from
+   * - write ending good
+     - the last byte of its last frame at the receive pins
+   * - read ending good
+     - the last byte of its last data frame at the transmit pins
+   * - failed by a frame (``OVERLAP``, ``COUNT_MISMATCH``, ``BLOCK_CRC``, ``RESOURCE``, ``DESCRIPTOR_ECC``)
+     - the last byte of that frame at the receive pins
+   * - read failed by a response error
+     - the last beat of that response at the input bus pins, or the end of the last request of the same outbound frame if that comes later
+   * - ``GAP``
+     - the last byte, at the receive pins, of the 16th further good data frame of the port after the exchange's last frame, or the expiry of ``EXCH_TIMEOUT`` or of the read timeout
+   * - ``ABORTED``
+     - the last byte of the abort request at the receive pins
 
 Invariants
 ----------
@@ -38,7 +58,7 @@ Invariants
 Exchange life cycle
 -------------------
 
-An exchange opens at the good verdict of its command block. The parser checks the block, writes the descriptor list into chunks of the SRAM pool with their index, writes it through to one of the port's four walker lanes when that lane has room, and opens the context with a new generation number. A write exchange then waits for data frames. A read exchange goes to the read stream.
+An exchange opens when the parser checks its command block, after the block has passed its link verdict and left the receive buffer. The parser writes the descriptor list into chunks of the SRAM pool with their index, writes it through to one of the port's four walker lanes when that lane has room, and opens the context with a new generation number. A write exchange then waits for data frames. A read exchange goes to the read stream.
 
 Each data frame of a write exchange is mapped by its lane onto segments, each lying in one block and being either data or trailer. The segments go to the write tracker, and the data segments become writes in the port's staging. At the frame's good verdict the staging releases its writes into the output order and the tracker merges the segments' CRCs into the open-block records. A block is judged when all its data bytes and its 4 trailer bytes are present.
 
