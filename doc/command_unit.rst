@@ -334,7 +334,7 @@ Ending an exchange
 
 End events come from the tracker (``event``), the read stream (``read_done``, ``read_fail``), the write stream (``stream_fail``, for a descriptor ECC error or data on a read exchange), abort requests (kind 4 on ``rx_prio``), the timeout sweep, and the open engine for failed blocks. One event is taken at a time, in that priority. The end engine reads the tag's record and ignores the event unless the exchange is open, not yet ended and not stale (see Port reset and clock loss), so the first end wins. An abort that ends nothing (the tag is not open, or its response is already queued) is counted in ``DROPPED``.
 
-For a failure the engine then counts it, logs ``{status, ctx, command}``, and stops the exchange: ``tracker_abort`` for a write, ``read_stop`` for a read unless the read stream reported the failure itself. The read stream answers every stop with the sequence number of the exchange's last bulk frame, which goes into word 2 of the response, so the front end holds an aborted read's response behind its data as it does a good one's.
+For a failure the engine then stops the exchange: ``tracker_abort`` for a write, ``read_stop`` for a read unless the read stream reported the failure itself. The read stream answers every stop with the sequence number of the exchange's last bulk frame, which goes into word 2 of the response, so the front end holds an aborted read's response behind its data as it does a good one's. The failure is counted and logged (``{status, ctx, command}``) in the cycle its response is queued. A port reset can stop the engine after it has marked the exchange ended and before that cycle, and the reset scan then reports, counts and logs the exchange as ``LINK_LOST``.
 
 The residual count is 0 for a good end. For a failure it is the exchange byte count (item 0) minus the bytes covered in order (item 1 for a write, item 4 bits [63:32] for a read), read through the context port. It is all ones when the exchange has no context or the read reports an error.
 
@@ -393,7 +393,7 @@ Port reset and clock loss
 ``port_rst`` is a level in the core domain, registered once on entry to the unit. The unit does not clear itself when it rises. It stops taking inputs, lets its engines finish their current work with the context unit (the port's own neighbours are in reset and are not waited for), processes acknowledgements that had already arrived, and then scans:
 
 1. the response queue from the oldest unacknowledged entry: one record each, with the response's status, command, residual and direction, bit 38 clear;
-2. the record table, one tag a cycle: every tag that is open in the current period with no queued response gets a ``LINK_LOST`` record (command 0, residual all ones, since the covered count would need an SRAM read), and is counted and logged.
+2. the record table, one tag a cycle: every tag that is open in the current period with no queued response, ended or not, gets a ``LINK_LOST`` record (command 0, residual all ones, since the covered count would need an SRAM read), and is counted and logged.
 
 Both passes read only on-chip memory. When the last record has been accepted on ``status``, the queue, the lane counters and the acknowledgement count are cleared, the period bit (``epoch``) toggles and ``scan_busy`` falls. ``scan_busy`` comes from a flip-flop. It is high from the second cycle after ``port_rst`` rises until then, and the supervisor holds the port in reset while it is high. The port reset sequencer passes through several states before it can release the core side, so the two cycles are covered.
 
@@ -518,7 +518,7 @@ Tests
 
 ``make -f mk/cmd.mk test-cmd`` lints the unit, builds the Verilator testbench ``tests/cmd/tb_command_unit.sv`` and runs it. The neighbours are behavioural models with random stalls: the context unit (contexts, SRAM items, pool with double-free check), the walker port (lane fills checked through the SEC-DED decoder), the tracker, the read stream, the link's priority channel (acknowledgements in order, 32 outstanding) and the back-end's status input. The testbench checks every response and status record field against its own expectation, the SRAM list and index items and the lane fills item by item, the context items, and after each test that every context is closed and every chunk is back in the pool. At each verdict it checks that the context write, every list write and lane fill, and the tracker open of the block had already been accepted. The models fail on an open of a context or tracker entry that is already open, and on a lane fill of a context whose old list was not dropped.
 
-The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; a tracker event of a write ended by an abort request, taken while the end engine waits 1,500 cycles for a read's stop answer, during which the write is acknowledged, closed and its tag opened again (the new exchange must end only on its own event); read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates, the second one with no stalls on the neighbours during the release; and a second port reset while most of 200 exchanges of the first are still waiting for their release. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
+The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; a tracker event of a write ended by an abort request, taken while the end engine waits 1,500 cycles for a read's stop answer, during which the write is acknowledged, closed and its tag opened again (the new exchange must end only on its own event); read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates, the second one with no stalls on the neighbours during the release; a second port reset while most of 200 exchanges of the first are still waiting for their release; and a port reset that reaches the end engine as it marks a good write's end, and another while it reads the context for a read failure, each of which must be reported, counted and logged once as ``LINK_LOST``. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
 
 ``test-cmd-plant`` runs the testbench with a corrupted command byte count that it still expects to succeed, and passes only if the run fails on that response. ``test-cmd-guards`` (about 10 minutes, not part of ``test-cmd``) removes each guard of the open engine in turn from a copy of the unit, as listed in ``tests/cmd/guards.tsv``, and passes only if the testbench then fails with the message of the guard's hazard.
 

@@ -1532,7 +1532,7 @@ module command_unit
       end_count_failed <= 1'b0;
     end else begin
       end_dropped      <= 1'b0;
-      end_count_failed <= 1'b0;
+      end_count_failed <= queue_push && end_failing;
 
       case (end_state)
         E_IDLE: begin
@@ -1610,7 +1610,6 @@ module command_unit
 
         E_MARK:
           if (end_granted) begin
-            end_count_failed <= end_failing;
             if (port_reset)
               end_state <= E_IDLE;
             else if (end_failing && end_current.live && !end_current.direction)
@@ -1943,7 +1942,10 @@ module command_unit
     scan_entry.direction = table_r.direction;
   end
 
-  assign scan_log = scan_table_result && table_r.open && !table_r.queued && !table_r.ended && !stale(table_r);
+  // An exchange that the end engine had marked ended but not queued is reported
+  // LINK_LOST here as well, so it is counted and logged with its record. The end
+  // engine counts a failure only when it queues the response.
+  assign scan_log = scan_table_result && table_r.open && !table_r.queued && !stale(table_r);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -2084,7 +2086,7 @@ module command_unit
     else if (scan_queue_result) begin
       record_push = 1'b1;
       record_in   = status_record(queue_q, 1'b0);
-    end else if (scan_table_result && table_r.open && !table_r.queued && !stale(table_r)) begin
+    end else if (scan_log) begin
       record_push = 1'b1;
       record_in   = status_record(scan_entry, 1'b0);
     end

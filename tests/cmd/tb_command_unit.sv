@@ -545,6 +545,16 @@ module tb_command_unit;
     logged  += int'(log_valid);
   end
 
+  // error log entries by tag
+  int         log_entries [int];
+  logic [3:0] log_last_status [int];
+
+  always @(posedge clk)
+    if (log_valid) begin
+      log_entries[int'(log_ctx[10:0])] = log_entries.exists(int'(log_ctx[10:0])) ? log_entries[int'(log_ctx[10:0])] + 1 : 1;
+      log_last_status[int'(log_ctx[10:0])] = log_status;
+    end
+
   // ACTIVITY
   int activity_tags [$];
   bit activity_on;
@@ -889,9 +899,10 @@ module tb_command_unit;
     if (dut.first_write && dut.block_tag == record_watch_tag)
       record_watched = 1'b1;
 
-  task automatic port_reset(output longint busy_cycles);
+  task automatic port_reset(output longint busy_cycles, input bit at_once = 1'b0);
     longint start;
-    @(negedge clk);
+    if (!at_once)
+      @(negedge clk);
     port_rst = 1'b1;
     start = cycle;
     repeat (2) @(negedge clk);
@@ -1697,6 +1708,54 @@ module tb_command_unit;
       read_starts.delete(i);
   endtask
 
+  // A port reset that reaches the end engine after it has marked an exchange
+  // ended and before the response is queued: a good write's end as it is
+  // marked, then a read failure while its context is read. Each exchange is
+  // reported LINK_LOST and must be counted and logged once, as LINK_LOST.
+  task automatic expect_cut_end(input block_t b, input string stop_state, input string name);
+    longint busy;
+    int failed_before, logged_before;
+    failed_before = failed;
+    logged_before = logged;
+    log_entries.delete();
+    expect_record(b.tag, ST_LINK_LOST, 0, 1'b0, b.direction, 32'hFFFF_FFFF);
+    while (dut.end_state.name() != stop_state)
+      @(negedge clk);
+    port_reset(busy, 1'b1);
+    wait_quiet(name);
+    wait_released(name);
+    if (failed - failed_before != 1 || logged - logged_before != 1)
+      fail($sformatf("%s: %0d failures counted and %0d logged, expected one each", name,
+                     failed - failed_before, logged - logged_before));
+    if (!log_entries.exists(b.tag) || log_entries[b.tag] != 1 || log_last_status[b.tag] != ST_LINK_LOST)
+      fail($sformatf("%s: tag %0d not logged once as LINK_LOST", name, b.tag));
+  endtask
+
+  task automatic test_reset_during_end();
+    block_t w, r;
+    $display("test: port reset while the end engine holds an exchange it has marked ended");
+    stall_percent = 0;
+    w = random_block(1500, 1'b0, 1, 2);
+    send_block(w);
+    repeat (4) @(posedge clk);
+    check_list(w);
+    fork
+      tracker_event(1500, 1'b0, 0, 0);
+    join_none
+    // raised in E_CHECK, port_reset is seen in E_MARK
+    expect_cut_end(w, "E_CHECK", "good end cut as it is marked");
+
+    r = random_block(1501, 1'b1, 2, 3);
+    send_block(r);
+    repeat (4) @(posedge clk);
+    check_list(r);
+    fork
+      read_fail(1501, ST_BLOCK_CRC, 1, 12'h321);
+    join_none
+    expect_cut_end(r, "E_MARK", "read failure cut at its context read");
+    stall_percent = 25;
+  endtask
+
   initial begin
     int failed_expected;
     plant = $test$plusargs("plant");
@@ -1729,6 +1788,7 @@ module tb_command_unit;
     test_reset_full(2, 1'b1, 0);
     test_reset_full(11, 1'b0, 25);
     test_reset_during_release();
+    test_reset_during_end();
 
     $display("opened %0d, failed %0d, dropped %0d, log entries %0d, responses %0d, records %0d",
              opened, failed, dropped, logged, responses_seen, records_seen);
