@@ -109,7 +109,7 @@ Replays start on a NAK from the peer or when frames are outstanding and no ACK h
 
 The loader starts a frame from a start test registered from the head of the transmit FIFO. The head's length, its beat count and its credit cost are registered first, and the test is taken from them one cycle later, only if the head did not move in the cycle before. The head changes only while a frame loads or when a stray beat is dropped, and a start waits two cycles after a frame's last beat, so the test is never stale when used. The table entry and the unit count of a starting frame use the registered cost. The priority queue takes a new frame only if fewer than 32 are unacknowledged, and not in the cycle after one was queued, which keeps its window test exact.
 
-Training follows the interface. A side goes to ``ACTIVE`` at the end of a training sequence after it has sent two ``LOCKED`` status words, this one included, and has seen the peer ready: two ``LOCKED`` status words, an ``IDLE``, or a unit with a good frame CRC, received while aligned. In ``ACTIVE``, a ``MARK`` followed by ``NOLOCK`` retrains, and one followed by ``LOCKED`` (the peer finishing its last sequence) is ignored. 32 consecutive words that are neither fill words nor part of a unit also retrain the link.
+Training follows the interface. A side goes to ``ACTIVE`` at the end of a training sequence after it has sent two ``LOCKED`` status words, this one included, and has seen the peer ready: two ``LOCKED`` status words, an ``IDLE``, or a unit with a good frame CRC, received while aligned. In ``ACTIVE``, a ``MARK`` followed by ``NOLOCK`` retrains, and one followed by ``LOCKED`` (the peer finishing its last sequence) is ignored. 32 consecutive words that are neither fill words nor part of a unit also retrain the link, and ``rx_realign`` then sends the receive aligner (``port_rx_align``) back to its scan. Its lock falls, so the transmitter sends ``NOLOCK`` and the peer trains again until the word boundary is found. A ``NOLOCK`` from the peer retrains only the transmitter, so that two ends never send each other back to the scan.
 
 CRC logic
 ---------
@@ -228,6 +228,10 @@ Ports
      - 1
      - rx
      - counter events (good bulk frame, bad header or frame CRC)
+   * - ``rx_realign``
+     - 1
+     - rx
+     - to ``port_rx_phy``: a pulse after 32 words that are neither fill words nor part of a unit
    * - ``tx_clk``, ``rst_tx``, ``tx_word``
      - 1, 1, 32
      - tx
@@ -240,7 +244,7 @@ Ports
 Verification
 ------------
 
-``make test-link`` lints the unit and runs the testbench ``tests/link/link_tb.sv``: two ``link_port`` instances back to back, on transmit clocks 1,000 ppm apart, through channels that flip bits, lose words and insert ``IDLE`` words. Frame lengths and payloads follow from a hash of the sender, the frame index and the reset epoch, so each receiver checks every good frame's length and words against the next expected frame, and checks that every frame and every priority frame arrives and is acknowledged. Bulk lengths run from 1 to 643 words, with 2 % at 643. The testbench also flags any write into a full receive FIFO, any ACK outside the sent range, an acknowledgement before its priority frame was sent and more than 32 priority frames outstanding. Before traffic starts it checks the parity-form CRC functions against the bit-serial package functions. Each case runs with seeds 1 to 3.
+``make test-link`` lints the unit and runs the testbench ``tests/link/link_tb.sv``: two ``link_port`` instances back to back, on transmit clocks 1,000 ppm apart, through channels that flip bits, lose words and insert ``IDLE`` words. Frame lengths and payloads follow from a hash of the sender, the frame index and the reset epoch, so each receiver checks every good frame's length and words against the next expected frame, and checks that every frame and every priority frame arrives and is acknowledged. Bulk lengths run from 1 to 643 words, with 2 % at 643. The testbench also flags any write into a full receive FIFO, any ACK outside the sent range, an acknowledgement before its priority frame was sent and more than 32 priority frames outstanding. Before traffic starts it checks the parity-form CRC functions against the bit-serial package functions. Each receiver's lock comes from a model of the aligner: on ``rx_realign`` it drops lock for a scan of 3,200 cycles, then takes the boundary again and locks after 48 fill words in a row with ``MARK`` every 16, so it locks again only while the peer trains. Each case runs with seeds 1 to 3.
 
 .. list-table::
    :header-rows: 1
@@ -259,12 +263,14 @@ Verification
      - 200 priority frames offered back to back while end 1 stops reading them, so its store fills and later frames are refused; end 0 must reach and never pass 32 outstanding
    * - ``port_reset``
      - port reset in mid-traffic, once end 1's core side has taken part of a frame: ``rst_core`` asserted, then ``rst_rx`` and ``rst_tx``; these released, then ``rst_core``. Each end offers a new frame while still in reset, so it is offered in the first core cycle after the release, and the peer's frames are inbound as soon as the link is up
+   * - ``realign``
+     - a stray byte on end 0's transmit side in mid-traffic, so end 1 receives every later word rotated by a byte; end 1 must realign and send ``NOLOCK``, and every frame must still arrive once
    * - ``plant_data_error``
      - planted: one delivered word is altered after the frame check, and the run must fail
 
 In ``port_reset`` both ends are reset together, as the interface requires both sides to restart from sequence 0. The case checks that no handshake signal is active in reset, that the offered frame is not taken in the first cycle and is numbered 0, that the frame cut by the reset gets no verdict (the scoreboard flags a verdict without a frame), and that every frame delivered afterwards belongs to the new epoch, so no word from before the reset crosses. It also requires that a frame was cut and that both ends deliver frames after the reset.
 
-Not covered yet: loss of lock without a reset in mid-traffic, retraining after a ``NOLOCK`` in ``ACTIVE``, a reset of one end alone, a peer that violates credits, zero-length frames, the NAK repeat timer in isolation, and a check that units received outside ``ACTIVE`` are discarded (this happens at start-up but is not asserted).
+Not covered yet: a reset of one end alone, a peer that violates credits, zero-length frames, the NAK repeat timer in isolation, and a check that units received outside ``ACTIVE`` are discarded (this happens at start-up but is not asserted).
 
 Timing and size
 ---------------

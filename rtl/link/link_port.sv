@@ -49,6 +49,7 @@ module link_port
   input  logic        rx_locked,
   output logic        rx_frame_good,
   output logic        rx_frame_bad,
+  output logic        rx_realign,
 
   // TX DOMAIN
   input  logic        tx_clk,
@@ -84,7 +85,7 @@ module link_port
     .bulk_write_valid, .bulk_write_data, .bulk_write_count,
     .prio_write_valid, .prio_write_data, .prio_write_count, .prio_commit, .prio_discard,
     .status_ready, .status_valid, .status(status_rx),
-    .frame_good(rx_frame_good), .frame_bad(rx_frame_bad));
+    .frame_good(rx_frame_good), .frame_bad(rx_frame_bad), .realign(rx_realign));
 
   // TRANSMITTER TO RECEIVER
   link_sync link_active_crossing (.clk(rx_clk), .rst(rst_rx), .d(link_active), .q(link_active_rx));

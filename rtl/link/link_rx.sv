@@ -28,7 +28,9 @@ module link_rx
 
   // frame events for the counters
   output logic        frame_good,
-  output logic        frame_bad
+  output logic        frame_bad,
+
+  output logic        realign             // to the word aligner: the word boundary is lost
 );
 
   localparam int BUFFER_BEATS  = 1024;
@@ -334,6 +336,7 @@ module link_rx
       peer_bulk_nak    <= 1'b0;
       peer_prio_nak    <= 1'b0;
       retrain_event    <= 1'b0;
+      realign          <= 1'b0;
       garbage_run      <= '0;
       beat_pointer     <= '0;
       beat_after       <= 11'd1;
@@ -368,6 +371,9 @@ module link_rx
         prio_nak_timer <= '0;
       end
 
+      // Only garbage sends the aligner back to its scan. The peer's NOLOCK retrains
+      // the transmitter alone, so that two ends never send each other back to it.
+      realign <= garbage_run == 6'(GARBAGE_LIMIT);
       if (peer_unaligned || garbage_run == 6'(GARBAGE_LIMIT)) begin
         retrain_event <= 1'b1;
         garbage_run   <= '0;

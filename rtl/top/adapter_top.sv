@@ -129,7 +129,7 @@ module adapter_top
 
   // I/O RING: PORTS
   logic [31:0] rx_word [2], tx_word [2];
-  logic [1:0]  rx_locked;
+  logic [1:0]  rx_locked, rx_realign;
   logic [1:0]  rx_pad_clk, tx_pad_clk;
   logic [7:0]  rx_pad_data [2], tx_pad_data [2];
   logic [1:0]  tx_clk_edge;
@@ -150,7 +150,7 @@ module adapter_top
     port_rx_phy rx (
       .rx_clk_pad(rx_pad_clk[p]), .rx_data_pad(rx_pad_data[p]),
       .eclk_stop(rx_eclk_stop[p]), .divider_reset(rx_divider_reset[p]),
-      .clk_rx(clk_rx_out[p]), .rst_rx(rst_rx[p]), .retrain(1'b0),
+      .clk_rx(clk_rx_out[p]), .rst_rx(rst_rx[p]), .retrain(rx_realign[p]),
       .link_word(rx_word[p]), .locked(rx_locked[p]), .pair_aligned(pairs_aligned_rx[p])
     );
 
@@ -204,7 +204,7 @@ module adapter_top
       .tx_prio_valid, .tx_prio_ready, .tx_prio_data, .tx_prio_sof, .tx_prio_eof, .tx_prio_len,
       .tx_prio_acked, .link_up,
       .rx_clk(clk_rx[p]), .rst_rx(rst_rx[p]), .rx_word(rx_word[p]), .rx_locked(rx_locked[p]),
-      .rx_frame_good, .rx_frame_bad,
+      .rx_frame_good, .rx_frame_bad, .rx_realign(rx_realign[p]),
       .tx_clk(clk_tx[p]), .rst_tx(rst_tx[p]), .tx_word(tx_word[p]),
       .tx_replay_started, .tx_protocol_error
     );

@@ -4,7 +4,7 @@ module link_tb;
 
   // TEST SELECTION
   // +test=random (default), bad_frame_held, credit_replay, priority_replay, priority_window,
-  // port_reset, plant_data_error
+  // port_reset, realign, plant_data_error
   string test_name;
   int    bulk_frames;
   int    prio_frames;
@@ -45,6 +45,7 @@ module link_tb;
   logic [3:0]  tx_prio_len [2];
   logic [31:0] tx_word [2], rx_word [2];
   logic        replay [2], protocol_error [2], frame_good [2], frame_bad [2];
+  logic        realign [2], rx_locked [2];
   wire         core_clk [2] = '{clk_a, clk_b};
 
   link_port a (
@@ -65,8 +66,8 @@ module link_tb;
     .tx_prio_data(tx_prio_data[0]), .tx_prio_sof(tx_prio_sof[0]), .tx_prio_eof(tx_prio_eof[0]),
     .tx_prio_len(tx_prio_len[0]), .tx_prio_acked(out[0].tx_prio_acked),
     .link_up(out[0].link_up),
-    .rx_clk(tx_clk_b), .rst_rx, .rx_word(rx_word[0]), .rx_locked(!rst_rx),
-    .rx_frame_good(frame_good[0]), .rx_frame_bad(frame_bad[0]),
+    .rx_clk(tx_clk_b), .rst_rx, .rx_word(rx_word[0]), .rx_locked(rx_locked[0]),
+    .rx_frame_good(frame_good[0]), .rx_frame_bad(frame_bad[0]), .rx_realign(realign[0]),
     .tx_clk(tx_clk_a), .rst_tx, .tx_word(tx_word[0]),
     .tx_replay_started(replay[0]), .tx_protocol_error(protocol_error[0]));
 
@@ -88,8 +89,8 @@ module link_tb;
     .tx_prio_data(tx_prio_data[1]), .tx_prio_sof(tx_prio_sof[1]), .tx_prio_eof(tx_prio_eof[1]),
     .tx_prio_len(tx_prio_len[1]), .tx_prio_acked(out[1].tx_prio_acked),
     .link_up(out[1].link_up),
-    .rx_clk(tx_clk_a), .rst_rx, .rx_word(rx_word[1]), .rx_locked(!rst_rx),
-    .rx_frame_good(frame_good[1]), .rx_frame_bad(frame_bad[1]),
+    .rx_clk(tx_clk_a), .rst_rx, .rx_word(rx_word[1]), .rx_locked(rx_locked[1]),
+    .rx_frame_good(frame_good[1]), .rx_frame_bad(frame_bad[1]), .rx_realign(realign[1]),
     .tx_clk(tx_clk_b), .rst_tx, .tx_word(tx_word[1]),
     .tx_replay_started(replay[1]), .tx_protocol_error(protocol_error[1]));
 
@@ -256,9 +257,22 @@ module link_tb;
 
   // CHANNELS
   // Each direction delays words in its transmit clock, with bit flips and slips
-  // (a word lost, or an IDLE inserted).
+  // (a word lost, or an IDLE inserted). A stray byte rotates every later word
+  // of the direction by a byte until the receiver's aligner finds the boundary.
   int flips [2] = '{0, 0};
   int slips [2] = '{0, 0};
+  bit stray_byte [2] = '{0, 0};
+  bit rotated [2] = '{0, 0};
+  int nolock_sent [2] = '{0, 0};     // training sequences with NOLOCK, counted while stray_seen
+  bit stray_seen = 0;
+
+  // RECEIVE ALIGNERS
+  // Each receiver's aligner, as port_rx_align behaves: on realign it drops lock
+  // for a scan of 128 taps, takes the word boundary from the peer's MARK and
+  // locks after 48 fill words in a row with MARK every 16. It can therefore
+  // lock again only while the peer sends training sequences.
+  localparam int SCAN_CYCLES = 3200;
+  int realigns [2] = '{0, 0};
 
   for (genvar e = 0; e < 2; e++) begin : channels
     logic [31:0] line [$];
@@ -266,6 +280,10 @@ module link_tb;
 
     bit [2:0] payload_state;
     bit       payload_word;
+    logic [31:0] last_out = 32'h1C1C1C1C, last_sent = 32'h1C1C1C1C;
+    int       align_state = 0;         // receiver 1 - e: 0 locked, 1 scanning, 2 verifying
+    int       align_count = 0;
+    int       marks = 0;
 
     always @(posedge tx_clock) begin
       automatic logic [31:0] word = tx_word[e];
@@ -290,7 +308,48 @@ module link_tb;
         else line.push_front(32'h1C1C1C1C);
       end
       while (line.size() > 6) void'(line.pop_front());
-      rx_word[1 - e] <= line.size() > 4 ? line.pop_front() : 32'h1C1C1C1C;
+      if (stray_seen && last_sent == 32'h0000_00FF && tx_word[e] == 32'h00FF_00FF)
+        nolock_sent[e]++;
+      last_sent = tx_word[e];
+
+      begin
+        automatic logic [31:0] out = line.size() > 4 ? line.pop_front() : 32'h1C1C1C1C;
+        automatic logic [31:0] seen;
+        if (stray_byte[e]) begin
+          rotated[e] = 1;
+          stray_byte[e] = 0;
+        end
+        seen = rotated[e] ? {out[23:0], last_out[31:24]} : out;
+        last_out = out;
+        rx_word[1 - e] <= seen;
+
+        case (align_state)
+          0: if (realign[1 - e]) begin
+            realigns[1 - e]++;
+            align_state = 1;
+            align_count = 0;
+          end
+          1: begin
+            align_count++;
+            if (align_count == SCAN_CYCLES) begin
+              rotated[e] = 0;
+              align_state = 2;
+              align_count = 0;
+              marks = 0;
+            end
+          end
+          default:
+            if (seen != 32'h00FF00FF && seen != 32'h0000_00FF && seen != 32'h0F0F0F0F) begin
+              align_count = 0;
+              marks = 0;
+            end else begin
+              align_count++;
+              if (seen == 32'h0000_00FF) marks++;
+              if (align_count == 48 && marks >= 3) align_state = 0;
+            end
+        endcase
+        rx_locked[1 - e] <= !rst_rx && align_state == 0;
+      end
     end
   end
 
@@ -650,6 +709,15 @@ module link_tb;
         wait (out[0].link_up && out[1].link_up);
         $display("link up %0.1f ns after the core reset ended", $realtime - reset_released);
       end
+      "realign": begin
+        // A stray byte on end 0's transmit side in mid-traffic: end 1's receiver must
+        // realign and send NOLOCK, which brings end 0 back to training, and every
+        // frame must still arrive once.
+        bulk_frames = 200;
+        wait_core(5000);
+        stray_seen = 1;
+        stray_byte[0] = 1;
+      end
       "plant_data_error": begin
         // Planted fault after the frame check: the scoreboard must catch it.
         plant_beat = 500;
@@ -690,6 +758,14 @@ module link_tb;
     if (test_name == "priority_window" && prio_outstanding_max[0] != 32) begin
       $display("ERROR: the priority window was not filled");
       errors++;
+    end
+    if (test_name == "realign") begin
+      $display("realigns: end 0 %0d, end 1 %0d; NOLOCK sequences sent by end 1 after the stray byte: %0d",
+               realigns[0], realigns[1], nolock_sent[1]);
+      if (realigns[1] == 0 || nolock_sent[1] == 0) begin
+        $display("ERROR: end 1 did not realign after the stray byte");
+        errors++;
+      end
     end
     if (test_name == "port_reset") begin
       $display("reset cut %0d frame(s) at end 1; first good frame after reset at end 0 %0.1f ns, end 1 %0.1f ns after release",
