@@ -1,7 +1,9 @@
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_CASE := tests/cases/signoff
-SIGNOFF_PLANTS := $(shell awk -F'\t' 'NR > 1 && $$2 != "source" {print $$1}' $(SIGNOFF_CASE)/plants.tsv 2>/dev/null)
+SIGNOFF_PLANTS := $(shell awk -F'\t' 'NR > 1 && $$2 != "source" && $$2 != "controller" {print $$1}' $(SIGNOFF_CASE)/plants.tsv 2>/dev/null)
 SIGNOFF_DESIGN_PLANTS := $(shell awk -F'\t' 'NR > 1 && $$2 == "source" {print $$1}' $(SIGNOFF_CASE)/plants.tsv 2>/dev/null)
+SIGNOFF_CONTROLLER_PLANTS := $(shell awk -F'\t' 'NR > 1 && $$2 == "controller" {print $$1}' $(SIGNOFF_CASE)/plants.tsv 2>/dev/null)
+SIGNOFF_CONTROLLER := rtl/ctx/sram_controller.sv
 SIGNOFF_TOOL := sta -no_init -no_splash -exit scripts/signoff/signoff.tcl
 
 # SIGNOFF_OUT puts the results of seed n in $(SIGNOFF_OUT)/seed<n> instead of the seed's own folder,
@@ -24,7 +26,8 @@ signoff-seed-%:
 	status=0; \
 	( $(call signoff_check,$(call flow_run,$*),$(call flow_run,$*)/routed.sdf,$(FLOW_LPF),flow/clocks.tsv,$(call signoff_out,$*),seed $*) ) \
 	    || status=1; \
-	python3 scripts/signoff/io_timing.py --folder $(call signoff_out,$*) --label "seed $*" || status=1; \
+	python3 scripts/signoff/io_timing.py --folder $(call signoff_out,$*) --label "seed $*" \
+	    --controller $(SIGNOFF_CONTROLLER) || status=1; \
 	exit $$status
 
 signoff:
@@ -34,7 +37,7 @@ signoff:
 io-timing-doc:
 	python3 scripts/signoff/io_timing.py --folder $(call signoff_out,$(SEED)) \
 	    --label "seed $(SEED) at commit $$(git rev-parse --short=7 HEAD)" \
-	    --document doc/io_timing.rst
+	    --controller $(SIGNOFF_CONTROLLER) --document doc/io_timing.rst
 
 # SELF-TEST
 # A small design with every clock source and I/O register kind is placed and routed, must pass, and
@@ -54,7 +57,8 @@ $(SIGNOFF_BUILD)/case/routed.sdf: $(SIGNOFF_CASE)/signoff_case.sv $(SIGNOFF_CASE
 
 test-signoff: $(SIGNOFF_BUILD)/case/routed.sdf
 	$(call signoff_check,$(SIGNOFF_BUILD)/case,$<,$(SIGNOFF_CASE)/signoff_case.lpf,$(SIGNOFF_CASE)/clocks.tsv,$(SIGNOFF_BUILD)/case/signoff,small design)
-	python3 scripts/signoff/io_timing.py --folder $(SIGNOFF_BUILD)/case/signoff --label "small design"
+	python3 scripts/signoff/io_timing.py --folder $(SIGNOFF_BUILD)/case/signoff --label "small design" \
+	    --controller $(SIGNOFF_CONTROLLER)
 	@for end in rx_eclk_sync rx_divider; do \
 	    awk -F'\t' -v end=$$end '$$1 == "sram" && $$2 == "port_b_rx_clk" && $$4 == end' \
 	        $(SIGNOFF_BUILD)/case/signoff/crossings.tsv | grep -q . || \
@@ -84,7 +88,24 @@ test-signoff: $(SIGNOFF_BUILD)/case/routed.sdf
 	           $(call signoff_check,$$folder/inputs,$$folder/inputs/routed.sdf,$$folder/inputs/case.lpf,$$folder/inputs/clocks.tsv,$$folder/check,$$plant) ) \
 	            > $$folder/check.log 2>&1; then \
 	        echo "test-signoff: FAIL: $$plant did not build or failed the timing checks"; tail -5 $$folder/check.log; failed=1; \
-	    elif python3 scripts/signoff/io_timing.py --folder $$folder/check --label $$plant > $$folder/io.log 2>&1; then \
+	    elif python3 scripts/signoff/io_timing.py --folder $$folder/check --label $$plant \
+	            --controller $(SIGNOFF_CONTROLLER) > $$folder/io.log 2>&1; then \
+	        echo "test-signoff: FAIL: $$plant passed the I/O budgets"; failed=1; \
+	    elif grep -qF "$$expect" $$folder/io.log; then \
+	        echo "test-signoff: $$plant rejected: $$(grep -F -m1 "$$expect" $$folder/io.log)"; \
+	    else \
+	        echo "test-signoff: FAIL: $$plant rejected without '$$expect'"; cat $$folder/io.log; failed=1; \
+	    fi; \
+	done; \
+	for plant in $(SIGNOFF_CONTROLLER_PLANTS); do \
+	    folder=$(SIGNOFF_BUILD)/plant/$$plant; rm -rf $$folder; \
+	    expect=$$(python3 scripts/signoff/plant.py --plants $(SIGNOFF_CASE)/plants.tsv --name $$plant \
+	        --routed $(SIGNOFF_BUILD)/case --lpf $(SIGNOFF_CASE)/signoff_case.lpf --clocks $(SIGNOFF_CASE)/clocks.tsv \
+	        --controller $(SIGNOFF_CONTROLLER) --out $$folder/inputs) \
+	        || { echo "test-signoff: FAIL: $$plant could not be planted"; failed=1; continue; }; \
+	    mkdir -p $$folder/check && cp $(SIGNOFF_BUILD)/case/signoff/design.json $$folder/check/; \
+	    if python3 scripts/signoff/io_timing.py --folder $$folder/check --label $$plant \
+	            --controller $$folder/inputs/sram_controller.sv > $$folder/io.log 2>&1; then \
 	        echo "test-signoff: FAIL: $$plant passed the I/O budgets"; failed=1; \
 	    elif grep -qF "$$expect" $$folder/io.log; then \
 	        echo "test-signoff: $$plant rejected: $$(grep -F -m1 "$$expect" $$folder/io.log)"; \
@@ -93,4 +114,4 @@ test-signoff: $(SIGNOFF_BUILD)/case/routed.sdf
 	    fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then exit 1; fi; \
-	echo "test-signoff: the small design passes, and $(words $(SIGNOFF_PLANTS) $(SIGNOFF_DESIGN_PLANTS)) planted faults are rejected"
+	echo "test-signoff: the small design passes, and $(words $(SIGNOFF_PLANTS) $(SIGNOFF_DESIGN_PLANTS) $(SIGNOFF_CONTROLLER_PLANTS)) planted faults are rejected"

@@ -65,8 +65,23 @@ module sram_controller #(
   logic       credit;
   logic       start_item;
   logic       pushed;
-  assign start_item = hold_valid && !second_word && (hold_write || credit);
+
+  // BUS TURNAROUND
+  // A read word never follows a write word at once. The SRAM turns its outputs
+  // on about 1 ns after the edge that takes the last write data, and the I/O
+  // cells release the data pins only about 4 ns after it (I/O timing budgets,
+  // SRAM). The I/O budget reads WRITE_READ_IDLE from this line.
+  localparam int WRITE_READ_IDLE = 1;
+  logic [WRITE_READ_IDLE-1:0] after_write;
+
+  assign start_item = hold_valid && !second_word && (hold_write || (credit && after_write == '0));
   assign request_ready = !hold_valid || second_word;
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram)
+      after_write <= '0;
+    else
+      after_write <= (after_write << 1) | WRITE_READ_IDLE'(second_word && hold_write);
 
   always_ff @(posedge clk_sram or posedge rst_sram)
     if (rst_sram) begin

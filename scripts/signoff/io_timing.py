@@ -2,6 +2,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 import textwrap
 
@@ -26,6 +27,8 @@ ASSUMED = {
     "sram_hold": (0.5, "SRAM hold"),
     "sram_access": (3.5, "SRAM clock to output"),
     "sram_output_hold": (1.5, "SRAM output hold"),
+    "sram_turn_on": (1.0, "SRAM clock to output on, least"),
+    "sram_turn_off": (3.5, "SRAM clock to output off, most"),
     "sram_clock_trace": (0.5, "trace delay of sram_clk to the SRAM"),
     "sram_data_trace": (0.5, "trace delay of read data back to the FPGA"),
 }
@@ -313,9 +316,53 @@ def sram(figures, title, ports):
     budget.add(f"read capture, {name}", edge, source="I/O cell clock select")
     budget.add("read setup margin", read_setup, source="derived")
     budget.add("read hold margin", read_hold, source="derived")
+
+    # BUS TURNAROUND
+    # The data enable flop turns the drive on with the first write word's data and off a cycle after
+    # the last. The SRAM takes that word at its clock edge S, and for a read taken right after the
+    # write it turns on at S plus its turn-on time, so the controller leaves idle cycles between the
+    # two. After a read the SRAM turns off a cycle before the edge that takes the next write's data.
+    bare = sorted(f"{pad['port']}[{pad['index']}]" for pad in data
+                  if pad["mode"]["TSREG.OUTREGMODE"] != "FF" or pad["mode"]["CLKOMUX"] != "CLK")
+    if bare:
+        fail(f"SRAM data enable not in a rising-edge I/O cell flop: {', '.join(bare)}")
+    enable = figures.device("IOLOGIC:MODE=TSREG", "path", "CLK", "IOLTO")
+    pad_enable = figures.device("PIO:IOTYPE=LVCMOS33", "path", "PADDT", "PAD")
+    enable_net = span([figures.net(f"{pad['cell']}/IOLTO") for pad in data])
+    idle = figures.controller_idle * period
+    budget.add("enable register to pad buffer", *enable, "Trellis database")
+    budget.add("enable, I/O cell to pad buffer", *enable_net)
+    budget.add("pad buffer enable to output, LVCMOS33", *pad_enable, "Trellis database")
+    cycles = f"{figures.controller_idle} cycle" + ("" if figures.controller_idle == 1 else "s")
+    budget.add(f"controller idle time from a write to a read, {cycles}", idle,
+               source="SRAM controller")
+    for key in ("sram_turn_on", "sram_turn_off"):
+        budget.add(ASSUMED[key][1], assumed(key), source="assumed")
+    driven = (insertion[0] + enable[0] + enable_net[0] + pad_enable[0] + assumed("sram_clock_trace"),
+              insertion[1] + enable[1] + enable_net[1] + pad_enable[1] + assumed("sram_clock_trace"))
+    write_release = (period + driven[0] - clock_at[1], period + driven[1] - clock_at[0])
+    write_to_read = idle + assumed("sram_turn_on") - write_release[1] - assumed("board_match")
+    release_hold = write_release[0] - assumed("board_match") - assumed("sram_hold")
+    read_to_write = period - clock_at[1] + driven[0] - assumed("sram_turn_off") - assumed("board_match")
+    budget.add("write data released at the SRAM after its clock edge", *write_release, "derived")
+    budget.add("write to read margin, release before the SRAM turns on", write_to_read, source="derived")
+    budget.add("write data hold margin to the release", release_hold, source="derived")
+    budget.add("read to write margin, SRAM off before the drive turns on", read_to_write, source="derived")
     result = {"address_setup": address_setup, "address_hold": address_hold, "read_setup": read_setup,
-              "read_hold": read_hold}
+              "read_hold": read_hold, "write_to_read": write_to_read, "release_hold": release_hold,
+              "read_to_write": read_to_write}
     return budget, result
+
+
+def controller_idle(path):
+    """Idle cycles that the SRAM controller leaves between a write word and a read word."""
+    if not os.path.exists(path):
+        fail(f"the SRAM controller source is missing: {path}")
+    with open(path) as handle:
+        found = re.findall(r"localparam\s+int\s+WRITE_READ_IDLE\s*=\s*(\d+)\s*;", handle.read())
+    if len(found) != 1:
+        fail(f"{path} has {len(found)} WRITE_READ_IDLE settings, expected one")
+    return int(found[0])
 
 
 def main():
@@ -324,9 +371,11 @@ def main():
     parser.add_argument("--label", required=True)
     parser.add_argument("--document", help="rewrite the generated part of this note")
     parser.add_argument("--database", default=TRELLIS_TIMING)
+    parser.add_argument("--controller", required=True, help="the SRAM controller's source, for its turnaround")
     args = parser.parse_args()
 
     figures = Figures(args.folder, args.database)
+    figures.controller_idle = controller_idle(args.controller)
     with open(os.path.join(args.folder, "design.json")) as handle:
         design = json.load(handle)
     figures.registers, figures.clock_table = design["registers"], design["clocks"]

@@ -5,7 +5,8 @@ import os
 import shutil
 import sys
 
-INPUTS = {"json": "routed.json", "sdf": "routed.sdf", "lpf": "case.lpf", "clocks": "clocks.tsv", "source": "case.sv"}
+INPUTS = {"json": "routed.json", "sdf": "routed.sdf", "lpf": "case.lpf", "clocks": "clocks.tsv", "source": "case.sv",
+          "controller": "sram_controller.sv"}
 
 
 def main():
@@ -16,6 +17,7 @@ def main():
     parser.add_argument("--lpf", required=True)
     parser.add_argument("--clocks", required=True)
     parser.add_argument("--source", help="the design's source, for a plant in it")
+    parser.add_argument("--controller", help="the SRAM controller's source, for a plant in it")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -30,6 +32,10 @@ def main():
         if not args.source:
             raise SystemExit(f"plant {args.name}: a plant in the source needs --source")
         sources["source"] = args.source
+    if plant["file"] == "controller":
+        if not args.controller:
+            raise SystemExit(f"plant {args.name}: a plant in the SRAM controller needs --controller")
+        sources["controller"] = args.controller
     os.makedirs(args.out, exist_ok=True)
     for kind, source in sources.items():
         target = os.path.join(args.out, INPUTS[kind])

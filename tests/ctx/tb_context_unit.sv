@@ -102,6 +102,20 @@ module tb_context_unit;
     if (sram.driving && !sram_oe_n && io_write_drive === 1'b1 && io.dq[0].tristate_q === 1'b0)
       fail("SRAM data bus driven from both sides");
 
+  // BUS TURNAROUND
+  // No read is taken in the SRAM cycle after a write, because the SRAM would turn
+  // its outputs on while the adapter still drives the write data.
+  bit sram_wrote = 1'b0;
+  int turnarounds = 0;
+
+  always @(posedge sram_clk) begin
+    if (!sram_ce_n && !sram_adv_ld_n && sram_we_n && sram_wrote)
+      fail("SRAM read in the cycle after a write");
+    if (sram_ce_n && sram_wrote)
+      turnarounds++;
+    sram_wrote <= !sram_ce_n && !sram_adv_ld_n && !sram_we_n;
+  end
+
   // BEHAVIOURAL MODEL
   // Every request is serialized when it is accepted. Expected read results are
   // kept per client in request order, in plain arrays: under Verilator 5.046 a
@@ -910,6 +924,9 @@ module tb_context_unit;
              corrected_count, uncorrectable_count);
     $display("%0d responses, %0d write-backs and %0d fills of contexts", responses,
              context_words_written / 4, context_words_read / 4);
+    $display("%0d idle SRAM cycles after a write", turnarounds);
+    if (turnarounds == 0)
+      fail("no write was followed by an idle cycle, so the turnaround check saw nothing");
     if (errors == 0 && checks > 1000)
       $display("PASS");
     else begin
