@@ -481,6 +481,7 @@ int main(int argc, char** argv) {
         if (!pins.reset_n) cache.reset_pin();
         if (pins.beo_clk && !before.beo_clk) cache.beo_edge(before);
         if (pins.sram_clk && !before.sram_clk) sram.clock_pin_rose();
+        if ((pins.sram_dq_en != 0) != (before.sram_dq_en != 0)) sram.enable_changed(pins.sram_dq_en);
         if (backend && pins.bei_clk && !before.bei_clk) backend->bei_edge(before);
         before = pins;
     }

@@ -17,6 +17,12 @@ class SramModel {
     Time output_hold = 1500;           // tDOH after the next edge, assumed
     Time data_trace = 500;             // read data back to the FPGA, assumed
     Time data_input = 1020;            // LVCMOS33 input buffer and wire to the I/O cell flop
+    // DQ turnaround: the adapter's enable reaches the SRAM pin after its I/O cell flop and
+    // output buffer (0.150 + 1.018 + 0.100 + 2.193) and the trace, and the SRAM leaves high-Z
+    // tCLZ after its edge, well before its data is valid.
+    Time data_output = 3461;           // clk_sram to DQ pad, enable as data
+    Time data_trace_out = 500;         // write data to the SRAM, assumed
+    Time clock_low_z = 1000;           // tCLZ, assumed
     uint64_t reads = 0, writes = 0, cycles = 0;
     // single-bit errors: the next flip_count reads of even words in [flip_first, flip_last]
     // return bit 0 inverted, so that each 72-bit item has at most one bad bit
@@ -40,6 +46,14 @@ class SramModel {
         });
     }
 
+    // The adapter's DQ enable changed at its pin; it reaches the SRAM after the output path.
+    void enable_changed(uint64_t enable) {
+        scheduler_.after(data_output + data_trace_out, [this, on = enable != 0]() {
+            adapter_drives_ = on;
+            check_turnaround();
+        });
+    }
+
     // rising edge of sram_clk at the SRAM, with the pin values before it
     void edge(const Pins& before) {
         cycles++;
@@ -51,7 +65,10 @@ class SramModel {
         if (driving_until_edge_) {
             driving_until_edge_ = false;
             scheduler_.after(output_hold, [this, serial = drive_serial_]() {
-                if (serial == drive_serial_) driving_ = false;
+                if (serial != drive_serial_) return;
+                driving_ = false;
+                low_z_ = false;
+                check_turnaround();
             });
             scheduler_.after(output_hold + data_trace + data_input, [this]() {
                 if (!pins_.sram_oe_n) pins_.sram_dq_in = ~pins_.sram_dq_in & 0xFFFFFFFFFull;
@@ -85,6 +102,11 @@ class SramModel {
                 flip_count--;
             }
             unsigned serial = ++drive_serial_;
+            scheduler_.after(clock_low_z, [this, serial]() {
+                if (serial != drive_serial_ || pins_.sram_oe_n) return;
+                low_z_ = true;
+                check_turnaround();
+            });
             scheduler_.after(clock_to_output, [this, serial]() {
                 if (serial != drive_serial_) return;
                 driving_ = !pins_.sram_oe_n;
@@ -118,6 +140,21 @@ class SramModel {
     }
 
   private:
+    void check_turnaround() {
+        bool both = adapter_drives_ && low_z_;
+        if (both && overlap_start_ < 0) overlap_start_ = scheduler_.now;
+        if (both || overlap_start_ < 0) return;
+        overlaps_++;
+        if (overlaps_ <= 10) {
+            char text[160];
+            snprintf(text, sizeof text, "adapter and SRAM both drive DQ for %.3f ns from %.3f us%s",
+                     (scheduler_.now - overlap_start_) / 1000.0, overlap_start_ / 1e6,
+                     overlaps_ == 10 ? ", further overlaps not reported" : "");
+            record_.error("sram", text);
+        }
+        overlap_start_ = -1;
+    }
+
     void unwritten(uint32_t address) {
         int region = address < 0x8000 ? 0 : address < 0x28000 ? 1 : 2;
         if (log_unwritten && unwritten_reads[0] + unwritten_reads[1] + unwritten_reads[2] < 20) {
@@ -139,5 +176,8 @@ class SramModel {
     std::unordered_map<uint32_t, uint64_t> array_;
     Access pipe_[2], last_;
     bool driving_ = false, driving_until_edge_ = false;
+    bool adapter_drives_ = false, low_z_ = false;
+    Time overlap_start_ = -1;
+    uint64_t overlaps_ = 0;
     unsigned drive_serial_ = 0;
 };

@@ -82,7 +82,7 @@ module tb_context_unit;
   );
 
   zbt_sram_model sram (
-    .sram_clk, .sram_addr, .sram_dq, .sram_bw_n, .sram_ce_n, .sram_we_n, .sram_adv_ld_n, .sram_oe_n,
+    .adapter_drive (io.dq[0].tristate_q === 1'b0), .sram_clk, .sram_addr, .sram_dq, .sram_bw_n, .sram_ce_n, .sram_we_n, .sram_adv_ld_n, .sram_oe_n,
     .sram_cke_n
   );
 
@@ -906,6 +906,8 @@ module tb_context_unit;
       fail("POOL_FREE not restored by reset");
 
     wait_cycles(100);
+    if (sram.overlaps != 0)
+      fail($sformatf("adapter and SRAM drove DQ together %0d times", sram.overlaps));
     $display("%0d checks, %0d errors, %0d corrected, %0d uncorrectable", checks, errors,
              corrected_count, uncorrectable_count);
     $display("%0d responses, %0d write-backs and %0d fills of contexts", responses,

@@ -7,8 +7,12 @@ module zbt_sram_model #(
   parameter realtime CLOCK_TO_OUT = 3.5ns,    // assumed
   parameter realtime OUTPUT_HOLD = 1.5ns,     // assumed
   parameter realtime DATA_TRACE = 0.5ns,      // assumed
-  parameter realtime DATA_INPUT = 1.02ns      // LVCMOS33 input buffer and wire to the I/O cell flop
+  parameter realtime DATA_INPUT = 1.02ns,     // LVCMOS33 input buffer and wire to the I/O cell flop
+  parameter realtime DATA_OUTPUT = 3.461ns,   // clk_sram to DQ pad: I/O cell flop, wire and output buffer
+  parameter realtime DATA_TRACE_OUT = 0.5ns,  // assumed
+  parameter realtime CLOCK_LOW_Z = 1.0ns      // tCLZ, assumed
 ) (
+  input  logic        adapter_drive,          // the adapter's DQ enable at its I/O cell
   input  logic        sram_clk,
   input  logic [19:0] sram_addr,
   inout  wire  [35:0] sram_dq,
@@ -71,20 +75,53 @@ module zbt_sram_model #(
   // The old word is held for OUTPUT_HOLD and the new one comes CLOCK_TO_OUT
   // after the edge. In between the output is unknown, and it is driven
   // inverted so that a two-state simulator sees a bad word there too.
+  // The outputs leave high-Z at CLOCK_LOW_Z, long before the data is valid.
+  logic low_z;
+
   always @(posedge sram_clock) begin
-    #(OUTPUT_HOLD);
+    #(CLOCK_LOW_Z);
+    if (read_due)
+      low_z = 1'b1;
+    #(OUTPUT_HOLD - CLOCK_LOW_Z);
     if (driving)
       drive = ~drive;
     #(CLOCK_TO_OUT - OUTPUT_HOLD);
     if (read_due) begin
       drive = memory[read_due_address];
       driving = 1'b1;
-    end else
+    end else begin
       driving = 1'b0;
+      low_z = 1'b0;
+    end
   end
+
+  // TURNAROUND
+  // The adapter's enable is seen at the SRAM pin after its output path, so a
+  // write followed at once by a read meets the read's turn-on here.
+  logic    adapter_at_pin = 1'b0;
+  logic    overlapping = 1'b0;
+  realtime overlap_start;
+  int      overlaps = 0;
+
+  always @(adapter_drive)
+    adapter_at_pin <= #(DATA_OUTPUT + DATA_TRACE_OUT) adapter_drive;
+
+  always @(adapter_at_pin, low_z, sram_oe_n)
+    if (adapter_at_pin && low_z && !sram_oe_n) begin
+      if (!overlapping)
+        overlap_start = $realtime;
+      overlapping = 1'b1;
+    end else if (overlapping) begin
+      overlapping = 1'b0;
+      overlaps++;
+      if (overlaps <= 10)
+        $display("FAIL: adapter and SRAM both drive DQ for %0.3f ns from %0.3f ns",
+                 ($realtime - overlap_start) / 1ns, overlap_start / 1ns);
+    end
 
   initial begin
     driving = 1'b0;
+    low_z = 1'b0;
     first_valid = 1'b0;
     second_valid = 1'b0;
     read_due = 1'b0;
