@@ -73,6 +73,7 @@ class Builder:
         self.figures = []              # (label, value, unit, reference) worked out by the scenario
         self.counter_splits = []       # (register, events in all, events that may fall between reads)
         self.late_events = False       # tracker events after an abort, probed and counted
+        self.failures_counted = []     # ports whose EXCH_FAILED and error log must match their failing records
         self.emit("S", "limit_us", limit_us)
         self.seed = seed
 
@@ -365,6 +366,7 @@ class Builder:
                         read_timeouts=self.read_timeouts, stopped_reads=self.stopped_reads,
                         release_bound=self.release_bound, orphaned=self.orphaned, read_timer=self.read_timer,
                         commit_hold=self.commit_hold, response_windows=self.response_windows,
-                        figures=self.figures, counter_splits=self.counter_splits, late_events=self.late_events)
+                        figures=self.figures, counter_splits=self.counter_splits, late_events=self.late_events,
+                        failures_counted=self.failures_counted)
         with open(os.path.join(directory, self.name + ".expected.json"), "w") as out:
             json.dump(expected, out, indent=0)

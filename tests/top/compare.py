@@ -303,6 +303,8 @@ class Compare:
                 self.fail("status records", "context %d: %d expected, %d seen" % (ctx, len(exp), len(obs)))
             for r, o in zip(exp, obs):
                 for field in ("status", "acked", "direction"):
+                    if field == "status" and r[field] == "any":
+                        continue
                     if field == "status" and r[field] is None:
                         if o[field] == 0:
                             self.fail("status records", "context %d: status GOOD, expected a failure" % ctx)
@@ -364,6 +366,27 @@ class Compare:
                 self.fail("registers", "%s = %#x, expected %#x" % (r["name"], value, r["value"]))
 
     # READ TIMEOUT, READS BEHIND A STOP AND THE RELEASE BOUND
+
+    def failures_counted(self):
+        """With STATUS_ALL clear, every exchange that ends with a status other than GOOD posts one
+        status record, at its acknowledgement or in a port reset. EXCH_FAILED must count them all,
+        and the error log, popped at the end of the run, must hold an entry for each."""
+        records = [parse_status_record(int(f[1], 16)) for f in self.after("status", 0)]
+        popped = [int(f[2]) for r, f in zip(self.e["replies"], self.after("reply", 0)) if r["name"] == "LOG_POP"]
+        for port in self.e.get("failures_counted", []):
+            failing = [(r["status"], r["ctx"]) for r in records if r["ctx"] >> 11 == port and r["status"] != 0]
+            name = "EXCH_FAILED_" + "AB"[port]
+            value = self.reply_value(name)
+            if value != len(failing):
+                self.fail("failure count", "%s = %s, but %d failing status records were seen" % (
+                    name, value, len(failing)))
+            logged = [(word >> 28, (word >> 16) & 0xFFF) for word in popped if word]
+            for status, ctx in failing:
+                if (status, ctx) in logged:
+                    logged.remove((status, ctx))
+                else:
+                    self.fail("error log", "context %d: no log entry for its %s record" % (
+                        ctx, STATUS_NAMES[status] if status < len(STATUS_NAMES) else status))
 
     def requests_of(self, port, tag):
         context = port << 11 | tag
@@ -676,6 +699,7 @@ class Compare:
             self.response_windows()
             self.counter_splits()
             self.late_events()
+            self.failures_counted()
             self.fixed_figures()
         return self.failures
 

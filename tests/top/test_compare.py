@@ -275,6 +275,26 @@ class CompareTest(unittest.TestCase):
         self.assertTrue(any("13 before the clear and 12 after" in x for x in failures), failures)
         self.assertEqual(self.single_check("counter_splits", lines[:1] + ["reply 9 516 11 0"]).failures, [])
 
+    def failures_counted(self, counted, logged):
+        self.expected_json["failures_counted"] = [0]
+        self.expected_json["replies"] = ([dict(name="EXCH_FAILED_A", address=0x114, value=None)]
+                                         + [dict(name="LOG_POP", address=0x24, value=None)] * 3)
+        ctx = 1707
+        lost = (7 << 61) | (f.LINK_LOST << 57) | (ctx << 45) | (1 << 37) | 0xFFFFFFFF
+        crc = (7 << 61) | (f.BLOCK_CRC << 57) | (12 << 45) | (1 << 38) | (1 << 37) | 64
+        lines = ["status 10 %016x" % lost, "status 11 %016x" % crc, "reply 20 276 %d 0" % counted]
+        words = [f.BLOCK_CRC << 28 | 12 << 16] + ([f.LINK_LOST << 28 | ctx << 16] if logged else []) + [0, 0]
+        lines += ["reply %d 36 %d 0" % (21 + i, word) for i, word in enumerate(words[:3])]
+        return self.single_check("failures_counted", lines).failures
+
+    def test_failures_counted_passes(self):
+        self.assertEqual(self.failures_counted(2, True), [])
+
+    def test_link_lost_not_counted_fails(self):
+        failures = self.failures_counted(1, False)
+        self.assertTrue(any("EXCH_FAILED_A = 1, but 2 failing status records" in x for x in failures), failures)
+        self.assertTrue(any("context 1707: no log entry for its LINK_LOST record" in x for x in failures), failures)
+
 
 class OrphanedReadTest(CompareTest):
     """A read ended by a port reset while its headers wait behind a stopped bus: its requests
