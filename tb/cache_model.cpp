@@ -207,6 +207,10 @@ void CacheModel::bei_edge(bool rising) {
         reset_seen_ = false;
         stop_pipe_.assign(stop_latency_, 1);
     }
+    if (stop_countdown_ > 0 && --stop_countdown_ == 0) {
+        stop_bei_clock();
+        return;
+    }
     bool stopped = stop_pipe_.empty() || stop_pipe_.front();
     if (!sending_) {
         if (outgoing_.empty()) release_reads();
@@ -235,6 +239,31 @@ void CacheModel::bei_edge(bool rising) {
     if (current_.bad_tag_parity && current_beat_ == 0) flip |= 0x20;     // byte 5 carries tag bits [11:4]
     pins_.bei_parity = odd_parity(beat) ^ flip;
     if (++current_beat_ == current_.beats.size()) sending_ = false;
+
+    // The beat launched here is taken at the next rising edge, so the stop comes at the falling edge after.
+    if (stop_ctx_ >= 0 && (current_.beats[0] >> 61) == 3 && current_.ctx == (uint32_t)stop_ctx_) {
+        if (stop_beats_ > 0 && (int)current_beat_ == stop_beats_) {
+            stop_countdown_ = 1;
+            stop_ctx_ = -1;
+        } else if (stop_beats_ == 0 && !sending_) {
+            stop_countdown_ = 1 + stop_after_;
+            stop_ctx_ = -1;
+        }
+    }
+}
+
+void CacheModel::stop_bei_clock() {
+    bei_clock.stop();
+    pins_.bei_clk = 0;
+    pins_.bei_valid = 0;
+    sending_ = false;
+    record_.line("note bei clock stopped at %lld", (long long)scheduler_.now);
+    scheduler_.after(stop_length_, [this]() {
+        // Until bei_stop has been seen again, the cache chip sends nothing.
+        stop_pipe_.assign(stop_latency_, 1);
+        bei_clock.restart(scheduler_.now + 1000);
+        stops_done_++;
+    });
 }
 
 // SCRIPT
@@ -306,6 +335,15 @@ bool CacheModel::run(const Step& step) {
         }
         return true;
     }
+    if (c == "bei_stop_after" || c == "bei_cut") {
+        // context, then cycles after the response or beats of it sent, then the stop's length in us
+        stop_ctx_ = step.number(0);
+        stop_beats_ = c == "bei_cut" ? std::max(1, (int)step.number(1)) : 0;
+        stop_after_ = c == "bei_cut" ? 0 : (int)step.number(1);
+        stop_length_ = (Time)(step.real(2) * US);
+        return true;
+    }
+    if (c == "wait_bei_stops") return stops_done_ >= step.number(0);
     record_.error(name, "unknown step " + c);
     return true;
 }

@@ -45,6 +45,7 @@ class CacheModel : public Actor {
     void message_done();
     void read_request(uint64_t header);
     void release_reads();
+    void stop_bei_clock();
 
     Pins& pins_;
     std::mt19937 random_;
@@ -81,4 +82,12 @@ class CacheModel : public Actor {
     bool reset_seen_ = false;
     int status_records_ = 0;
     std::set<uint32_t> read_contexts_;
+
+    // bei_clk stopped at a chosen beat of the next read response of one context
+    int64_t stop_ctx_ = -1;
+    int stop_beats_ = 0;                         // beats sent before the stop, 0 for the whole response
+    int stop_after_ = 0;                         // cycles after the last beat of a whole response
+    int stop_countdown_ = 0;
+    Time stop_length_ = 0;
+    int stops_done_ = 0;
 };

@@ -165,6 +165,7 @@ bool FrontEnd::run(const Step& step) {
         return true;
     }
     if (c == "skew") { phy.pair_skew_mask = (uint8_t)step.number(0); return true; }
+    if (c == "stray_byte") { phy.stray_bytes = (int)step.number(0); return true; }
     record_.error(name, "unknown step " + c);
     return true;
 }

@@ -428,11 +428,17 @@ void LinkPhy::edge(bool rising) {
     // Data changes a quarter period after each clock edge, so the clock sits in the eye centre.
     scheduler_.after(1000, [this]() {
         if (!clock.running) return;
-        if (tx_byte_ == 4) {
-            tx_word_ = link_.next_word();
-            tx_byte_ = 0;
+        uint8_t byte;
+        if (stray_bytes > 0) {
+            stray_bytes--;
+            byte = 0x5A;
+        } else {
+            if (tx_byte_ == 4) {
+                tx_word_ = link_.next_word();
+                tx_byte_ = 0;
+            }
+            byte = (uint8_t)(tx_word_ >> (8 * tx_byte_++));
         }
-        uint8_t byte = (uint8_t)(tx_word_ >> (8 * tx_byte_++));
         pins_.rx_data[port_] = (uint8_t)((byte & ~pair_skew_mask) | (previous_byte_ & pair_skew_mask));
         previous_byte_ = byte;
     });

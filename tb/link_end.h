@@ -122,6 +122,7 @@ class LinkPhy {
     }
     Clock clock;                          // forwarded clock toward the adapter, 250 MHz
     uint8_t pair_skew_mask = 0;           // pairs sent one UI late
+    int stray_bytes = 0;                  // bytes to insert into the stream, which rotates every later word
     const uint8_t* port_reset = nullptr;  // the adapter's port reset, where the testbench can see it
     bool aligned() const { return aligned_; }
     void sample(uint8_t byte);            // one UI from the adapter's transmitter
