@@ -35,6 +35,7 @@ Every scenario is built from a seed (``TOP_SEED``, default 1), so a run can be r
 - Reads orphaned by a port reset: a scenario can name reads whose headers are still queued at the reset. Their requests are matched by address instead of time, and their data must never appear. Any read request that falls in no read exchange of its context fails the run.
 - Responses timed from a mark, and the longest commit hold of a write stream, each printed as a ``FIGURE`` line.
 - Counter clear: a counter read just before ``CTRL[3]`` and at the end of the run must add up to the events of the run, less the few that can fall between the read and the clear.
+- Failure count: where a scenario names a port whose every failing exchange posts a status record (``STATUS_ALL`` clear, no counter clear, at most 16 failures), ``EXCH_FAILED`` must equal the number of its records with a status other than ``GOOD``, and the error log popped at the end must hold an entry for each. The status of a record that a port reset posts can be left free, because whether a response had entered the queue is a matter of timing.
 - Reads behind a stop: the requests of a read that a scenario holds behind ``beo_stop`` must spread over at least 57.2 us, or the run did not test the timer.
 - Release bound: after a port reset, ``POOL_FREE`` is polled with the port's ``PORT_STATE``. The time from the last poll that saw the port in reset to the first poll at which ``POOL_FREE`` is back at its value from before the opens is printed as a ``FIGURE`` line and must not pass 1 ms.
 - Figures: rates and loads from the traffic counts logged at marks, and the time from every exchange's last byte to its response, each against its target (see Rate runs).
@@ -283,6 +284,33 @@ Tests
      -
    * - ``contention_bus_share``
      - both ports write 2,048-byte frames while the cache stops the output bus at random about 40 % of the time; each port must get at least 45 % of the write beats
+     -
+   * - ``read_abort_walker_maps``
+     - a read of four 4 KB blocks aborted 1 us after its command block's link ACK, with the cache answering in 2 us; a write on the port 50 us later must end good within 4 us of its last byte
+     -
+   * - ``read_write_abort_pairs``
+     - a read and a half-sent write aborted together, four times on each port; then a write failed by a bad block must post its record, and each aborted write's tag must open again and end good
+     -
+   * - ``mixed_write_latency``
+     - seven rounds of eight mixed exchanges on both ports (40 % reads, 1 to 6 commands of one or two blocks of 64 bytes to 4 KB, write frames of 4 to 2,048 bytes in windows of 16); every write's response within 4 us of its last byte
+     - R3
+   * - ``bei_stop_whole_response``
+     - ``bei_clk`` stopped for 4 us 0 and 1 cycles after the last beat of a one-request read's response, then a register read: the read ends good; the same with nothing sent after the stop, then reads on both ports
+     -
+   * - ``bei_stop_cut_response``
+     - a read response cut by a 4 us stop after its header and one data beat, and after its header alone: the register read's header after the stop ends it with ``BLOCK_CRC``
+     -
+   * - ``bei_stop_cut_silent``
+     - a one-request read's response cut after its header and four data beats, nothing sent afterwards: ``GAP`` at the read timeout, then reads on both ports end good
+     -
+   * - ``read_tag_parity_all_entries``
+     - 32 one-request reads on port B whose responses carry a tag parity error, each ending ``GAP`` at its read timeout; a read of two blocks after them must be answered
+     - S8
+   * - ``rx_word_slip_retrain``
+     - a stray byte in port A's lane stream on a quiet link and again in mid-traffic: the adapter must retrain with ``NOLOCK`` and the writes must end good
+     -
+   * - ``port_disable_link_lost_count``
+     - port A's peer withholds priority ACKs until the response queue is full, three writes are held open, then port A is disabled for 30 us; every ``LINK_LOST`` record must be counted in ``EXCH_FAILED`` and logged
      -
 
 Results of the full list
@@ -847,9 +875,11 @@ Models
 
 The models are C++ classes driven by one event scheduler in picoseconds. Clocks accumulate their half periods in femtoseconds, so an offset of a few ppm and a sinusoidal wander are kept exactly. When the adapter's own clock models need time slots, the scheduler steps to them as well.
 
-- Front-end chip (``tb/link_end.cpp``, ``tb/front_end.cpp``): a full link end. It trains, aligns words on ``MARK``, checks headers and frame CRCs, hunts after a bad header, runs go-back-N on both channels with the credit rule, drops duplicates from a replay without a NAK (2,048 numbers behind on the bulk channel, 128 on the priority channel), repeats NAKs and replays on the timers. Errors can be injected: a bad frame CRC, a bad header check, a dropped word, credits or priority ACKs withheld, an outbound frame discarded as bad, and the forwarded clock stopped (also in mid-frame) and restarted. It holds a read's response until it has accepted the named bulk frame.
-- Cache chip (``tb/cache_model.cpp``): checks parity and message framing on the output bus, asserts ``beo_stop`` by script or at random and checks that no more than 16 beats follow it, answers reads from a sparse memory after a delay drawn from a range that each scenario sets (``read_delay``, in reverse order, held back, or never on request), corrupts data or tag parity on request, stops its forwarded clock on request, and runs the register script.
+- Front-end chip (``tb/link_end.cpp``, ``tb/front_end.cpp``): a full link end. It trains, aligns words on ``MARK``, checks headers and frame CRCs, hunts after a bad header, runs go-back-N on both channels with the credit rule, drops duplicates from a replay without a NAK (2,048 numbers behind on the bulk channel, 128 on the priority channel), repeats NAKs and replays on the timers. Errors can be injected: a bad frame CRC, a bad header check, a dropped word, credits or priority ACKs withheld, an outbound frame discarded as bad, a stray byte in the lane stream (every later word arrives rotated by a byte), and the forwarded clock stopped (also in mid-frame) and restarted. It holds a read's response until it has accepted the named bulk frame.
+- Cache chip (``tb/cache_model.cpp``): checks parity and message framing on the output bus, asserts ``beo_stop`` by script or at random and checks that no more than 16 beats follow it, answers reads from a sparse memory after a delay drawn from a range that each scenario sets (``read_delay``, in reverse order, held back, or never on request), corrupts data or tag parity on request, stops its forwarded clock on request (also a chosen number of cycles after the last beat of a read response, or after a chosen number of its beats, the rest being dropped), and runs the register script. After its clock returns it sends nothing until it has seen ``bei_stop`` again.
 - SRAM (``tb/sram_model.h``): 1Mx36 pipelined no-turnaround part. Address, control and byte writes are registered on a rising edge, and write data is taken two edges later. The model sees sram_clk 3.536 ns after the adapter's pin, drives read data 3.5 ns after the next edge and holds it 1.5 ns after the one after, with the inverted word in between. The adapter sees each change 1.52 ns later. These are the late figures of the SRAM budget in the I/O timing note, so a capture half a cycle early fails. It checks for bus contention and undriven write bytes. Linear bursts of four are supported.
+
+  Contention is also checked at the SRAM's pins. The adapter's DQ enable reaches them 3.961 ns after its change at the adapter's I/O cell (0.150 ns clock insertion, 1.018 ns output register, 0.100 ns wire, 2.193 ns LVCMOS33 output buffer, and a 0.5 ns trace, assumed), and the SRAM leaves high-Z 1.0 ns after its edge (tCLZ, assumed; such parts give 1.0 to 1.5 ns). Any time that both drive is reported with its length. The context unit's SRAM model (``tests/ctx/zbt_sram_model.sv``) makes the same check with the same figures as parameters.
 - Stand-in (``tb/stand_in.cpp``, ``tb/loopback_top.sv``): a behavioural adapter for good traffic, used only to test the testbench without the design.
 
 The reference model (``model/zhpf``) is transaction-level Python. It takes command blocks, data frames with their verdicts, aborts, acknowledgements, register writes, read completions, parity errors and clock losses. It gives the responses, read streams, cache writes, read ranges, status records and counters.

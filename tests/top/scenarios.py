@@ -1865,3 +1865,269 @@ def sram_corner(b):
     b.measure("sram_load", "begin", "end", ["sram_accesses"], per=["sram_cycles"], scale=100.0, unit="%",
               reference="96.7%")
     b.finish()
+
+
+# WALKER STALLS, BEI_CLK STOPS, READ ENTRIES, LINK REALIGNMENT AND FAILURE COUNTS
+
+@scenario("full", 600)
+def read_abort_walker_maps(b):
+    # A read of four 4 KB blocks is aborted 1 us after its command block's link ACK, while its
+    # descriptor look-ups wait for the cache's 2 us answers. A write on the same port 50 us later
+    # must still get its map and its response within the status bound.
+    b.setup(timeout_us=100, read_delay=(2000, 2000))
+    b.open(0, b.read_spec(1, [[4096] * 4]), read_completes=False)
+    b.emit("A", "wait_sent")
+    b.wait_us(0, 1)
+    b.abort(0, 1)
+    b.wait_response(0, 1)
+    b.wait_us(0, 50)
+    spec = b.write_spec(2, [[512, 512]])
+    b.open(0, spec)
+    b.frames(0, spec.frames([1032]))
+    b.latency.append((0, 2, 4.0))
+    b.finish(stale=(0, 32))
+
+
+@scenario("full", 600)
+def read_write_abort_pairs(b):
+    # A read and a half-sent write aborted together, four times on each port. Every abort posts its
+    # record and frees its chunks, a later write failed by a bad block posts its own record, and
+    # each aborted write's tag opens again and ends good.
+    b.setup(timeout_us=100, read_delay=(2000, 2000))
+    for round_ in range(4):
+        for port in (0, 1):
+            actor = b.port_actor(port)
+            read_tag, write_tag = 10 + round_, 20 + round_
+            write = b.write_spec(write_tag, [[512], [512]])
+            b.open(port, b.read_spec(read_tag, [[4096] * 4]), read_completes=False)
+            ex = b.open(port, write)
+            b.frames(port, write.frames([516])[:1])
+            b.emit(actor, "wait_sent")
+            b.wait_us(port, 1)
+            b.abort(port, read_tag)
+            b.abort(port, write_tag)
+            # the abort may be taken before or after the first frame's covered count is written
+            ex.response["residual"] = (516, 1032)
+            b.wait_response(port, read_tag)
+            b.wait_response(port, write_tag)
+    for port in (0, 1):
+        b.wait_us(port, 50)
+        bad = b.write_spec(30, [[512]], corrupt_blocks=(0,))
+        b.open(port, bad)
+        b.frames(port, bad.frames())
+        b.wait_response(port, 30)
+        for round_ in range(4):
+            again = b.write_spec(20 + round_, [[256]])
+            b.open(port, again)
+            b.frames(port, again.frames())
+    b.finish(stale=(0, 256))
+
+
+@scenario("full", 1200)
+def mixed_write_latency(b):
+    # Rounds of eight mixed exchanges on both ports, below line rate: 40 % reads, 1 to 6 commands
+    # of one or two blocks of 64 bytes to 4 KB, write frames of 4 to 2,048 bytes shuffled in
+    # windows of 16. Every write's response must leave within 4 us of its last byte.
+    b.setup(timeout_us=100000, read_delay=(200, 2000))
+    sizes = [4, 64, 132, 516, 1024, 2048]
+    for round_ in range(7):
+        for port in (0, 1):
+            writes = []
+            for i in range(8):
+                tag = 8 * round_ + i
+                read = b.rng.random() < 0.4
+                blocks = [[4 * int(16 * 2 ** b.rng.uniform(0, 6)) for _ in range(b.rng.randint(1, 2))]
+                          for _ in range(b.rng.randint(1, 6))]
+                if read:
+                    b.open(port, b.read_spec(tag, blocks))
+                    continue
+                spec = b.write_spec(tag, blocks)
+                b.open(port, spec)
+                writes.append(spec.frames([b.rng.choice(sizes) for _ in range(6)]))
+                b.latency.append((port, tag, 4.0))
+            b.frames(port, b.interleave(port, writes))
+        for port in (0, 1):
+            b.wait_all(port)
+    b.finish()
+
+
+@scenario("full", 600)
+def bei_stop_whole_response(b):
+    # The cache stops bei_clk for 4 us 0 or 1 cycles after the last beat of a one-request read's
+    # response, then sends a register read. The response was whole, so the read ends good. Then
+    # the same with nothing sent after the clock returns, and reads of both ports 10 us later.
+    b.setup(timeout_us=100000)
+    for tag, cycles in ((1, 0), (2, 1)):
+        b.emit("C", "bei_stop_after", ctx(0, tag), cycles, 4)
+        b.mark("C", "armed%d" % tag)
+        b.wait_mark("A", "armed%d" % tag)
+        b.open(0, b.read_spec(tag, [[128]]))
+        b.emit("C", "wait_bei_stops", tag)
+        b.emit("C", "wait_us", 2)
+        b.reg_read("ID", 0x7A480001)
+        b.emit("C", "wait_replies")
+        b.wait_response(0, tag)
+
+    b.emit("C", "bei_stop_after", ctx(0, 3), 0, 4)
+    b.mark("C", "armed3")
+    b.wait_mark("A", "armed3")
+    b.open(0, b.read_spec(3, [[128]]))
+    b.wait_response(0, 3)
+    b.wait_us(0, 10)
+    b.mark("A", "silent_done")
+    b.wait_mark("B", "silent_done")
+    for port in (0, 1):
+        b.open(port, b.read_spec(10, [[1024, 1024]]))
+    b.finish()
+
+
+@scenario("full", 600)
+def bei_stop_cut_response(b):
+    # A read response cut by a 4 us stop of bei_clk after its header and one data beat, then after
+    # its header alone. The next header, a register read sent after the clock returns, must end
+    # it, and the read fails with BLOCK_CRC before any read timeout.
+    b.setup(timeout_us=100000)
+    for tag, beats in ((1, 2), (2, 1)):
+        b.emit("C", "bei_cut", ctx(0, tag), beats, 4)
+        b.mark("C", "armed%d" % tag)
+        b.wait_mark("A", "armed%d" % tag)
+        ex = b.open(0, b.read_spec(tag, [[512, 512]]), read_completes=False)
+        b.model.read_timeout(0, tag)
+        ex.response.update(status=f.BLOCK_CRC, command=0)
+        b.emit("C", "wait_bei_stops", tag)
+        b.emit("C", "wait_us", 2)
+        b.reg_read("ID", 0x7A480001)
+        b.emit("C", "wait_replies")
+        b.wait_response(0, tag)
+    b.open(0, b.read_spec(3, [[1024]]))
+    b.finish(stale=(0, 32))
+
+
+@scenario("full", 400)
+def bei_stop_cut_silent(b):
+    # A one-request read's response cut after its header and four data beats, and nothing sent
+    # after the clock returns. The read ends GAP at its read timeout, and reads of both ports
+    # must then be placed and end good.
+    b.setup(timeout_us=100000)
+    b.emit("C", "bei_cut", ctx(0, 1), 5, 4)
+    b.mark("C", "armed")
+    b.wait_mark("A", "armed")
+    ex = b.open(0, b.read_spec(1, [[128]]), read_completes=False)
+    b.model.read_timeout(0, 1)
+    ex.response["status"] = f.GAP
+    b.read_timeouts.append((0, 1, READ_TIMEOUT[0], READ_TIMEOUT[1] + STATUS_PATH, 0))
+    b.wait_response(0, 1)
+    b.mark("A", "timed_out")
+    b.wait_mark("B", "timed_out")
+    for port in (0, 1):
+        b.open(port, b.read_spec(10, [[1024, 1024]]))
+    # the rest of the cut response may be counted as stale when the timeout ends it
+    b.finish(stale=(0, 1))
+
+
+@scenario("full", 1000)
+def read_tag_parity_all_entries(b):
+    # 32 one-request reads on port B whose responses carry a tag parity error: each is discarded
+    # and counted, and each read ends GAP at its read timeout. A read of two blocks after them
+    # must still be answered.
+    b.setup(timeout_us=100000)
+    for tag in range(1, 33):
+        b.emit("C", "tag_parity", ctx(1, tag))
+    b.mark("C", "parity_set")
+    b.wait_mark("B", "parity_set")
+    for tag in range(1, 33):
+        ex = b.open(1, b.read_spec(tag, [[64]]), read_completes=False)
+        b.model.read_timeout(1, tag)
+        ex.response["status"] = f.GAP
+        b.read_timeouts.append((1, tag, READ_TIMEOUT[0], READ_TIMEOUT[1] + STATUS_PATH, 0))
+    b.model.bad_access += 32
+    for tag in range(1, 33):
+        b.wait_response(1, tag)
+    b.open(1, b.read_spec(40, [[1024], [1024]]))
+    b.finish()
+
+
+@scenario("full", 600)
+def rx_word_slip_retrain(b):
+    # Port A's transmitter inserts one stray byte, on a quiet link and then in mid-traffic, so that
+    # every later word reaches the adapter rotated by a byte. The adapter must leave ACTIVE, retrain
+    # with NOLOCK and take the writes.
+    b.setup()
+    b.emit("A", "stray_byte", 1)
+    b.wait_us(0, 2)
+    spec = b.write_spec(1, [[256]])
+    b.open(0, spec)
+    b.frames(0, spec.frames())
+    b.wait_response(0, 1)
+    specs = [b.write_spec(2 + i, [[8188]]) for i in range(4)]
+    for i, spec in enumerate(specs):
+        b.open(0, spec)
+        b.frames(0, spec.frames([2048]))
+        if i == 1:
+            b.emit("A", "stray_byte", 1)
+    b.finish()
+
+
+@scenario("full", 1500)
+def port_disable_link_lost_count(b):
+    # Port A's peer withholds priority ACKs, so the port's 511 response queue entries fill and the
+    # next write to end waits with its response not queued. Three more writes are held open. Port A
+    # is then disabled for 30 us: every exchange reported LINK_LOST must be counted in EXCH_FAILED
+    # and logged.
+    b.setup(timeout_us=100000)
+    held = [b.write_spec(1000 + i, [[512], [512]]) for i in range(3)]
+    for spec in held:
+        b.open(0, spec)
+        b.frames(0, spec.frames([516])[:1])
+    b.emit("A", "prio_ack", "hold")
+    for tag in range(513):
+        spec = b.write_spec(tag, [[64]])
+        b.open(0, spec)
+        b.frames(0, spec.frames())
+    b.emit("A", "wait_sent")
+    b.wait_us(0, 20)
+    b.mark("A", "queued")
+    b.wait_mark("C", "queued")
+    b.reg_write("CTRL", 0x2)
+    b.reg_read("CTRL", 0x2)
+    b.emit("C", "wait_replies")
+    b.mark("C", "disabled")
+    b.record_deadline.append((0, 100, "queued"))
+    b.wait_mark("A", "disabled")
+    b.emit("A", "link_reset")
+    b.emit("A", "forget_all")
+    b.emit("A", "prio_ack", "release")
+    b.emit("C", "wait_us", 30)
+    b.reg_write("CTRL", 0x3)
+    b.emit("C", "wait_replies")
+    b.mark("C", "enabled")
+    b.wait_mark("A", "enabled")
+    b.emit("A", "enable")
+    b.emit("A", "wait_active")
+    spec = b.write_spec(1, [[256]])
+    b.open(0, spec)
+    b.frames(0, spec.frames())
+    b.wait_response(0, 1)
+    b.wait_us(0, 5)
+    b.mark("A", "relinked")
+
+    # Only the responses inside the priority channel's window leave before the reset. One that had
+    # not entered the queue is LINK_LOST, which timing alone decides, so the records of the written
+    # exchanges may carry either status. The count must match the records. The background release
+    # of the port's chunks can take up to 1 ms, longer than the run.
+    for response in b.model.responses[0]:
+        if response["tag"] < 513:
+            response["may_be_lost"] = True
+    for record in b.model.status_records:
+        if record["ctx"] >> 11 == 0 and record["status"] == f.GOOD:
+            record.update(status="any", residual=None)
+    b.failures_counted = [0]
+    b.lower["EXCH_FAILED_A"], b.upper["EXCH_FAILED_A"] = 0, None
+    b.lower["POOL_FREE"], b.upper["POOL_FREE"] = 0, None
+    b.wait_mark("C", "relinked")
+    b.reg_read("LOG_STATUS")
+    for _ in range(16):
+        b.reg_read("LOG_POP")
+        b.reg_read("LOG_DATA")
+    b.emit("C", "wait_replies")
+    b.finish()
