@@ -25,7 +25,7 @@ Flow
 Every scenario is built from a seed (``TOP_SEED``, default 1), so a run can be repeated exactly. The comparison is exact where the interface fixes the order and free where it does not:
 
 - Read data: for each exchange the frames must arrive in offset order, at most 1,024 bytes each, with the generated trailers and the last flag on the final frame only. Frame boundaries are free.
-- Responses: matched per tag in order of use. Status, failing command, residual and the sequence-valid bit are compared, and a read's response must name the bulk sequence number of its last data frame, also when the read failed or was aborted after sending data. A read that the model ends by the read timeout is accepted with any failing status here, and the read timeout check below requires ``GAP``.
+- Responses: matched per tag in order of use. Status, failing command, residual and the sequence-valid bit are compared, and a read's response must name the bulk sequence number of its last data frame, also when the read failed or was aborted after sending data. A read that the model ends by the read timeout is accepted with any failing status here, and the read timeout check below requires ``GAP``. A response that may still have been queued at a port reset, where the front end withholds priority ACKs, can be marked as possibly lost, and is then not required.
 - Writes: compared per 4-byte word and port, in the model's verdict order. Writes of a good exchange must arrive exactly once. Order across ports is free.
 - Read requests: each lies inside its exchange's descriptors and is at most 1,024 bytes. A completed read has requested every byte. One exchange uses one generation, and the next exchange on the context uses another.
 - Status records: matched per context. A port reset must post all of its records within 100 us of the clock stopping.

@@ -95,6 +95,9 @@ class Compare:
                     observed[int(f[3])].append(f)
             for tag in sorted(set(expected) | set(observed)):
                 exp, obs = expected[tag], observed[tag]
+                # a response still queued at a port reset is reported by its status record alone
+                if len(obs) < len(exp):
+                    exp = exp[:len(obs)] + [r for r in exp[len(obs):] if not r.get("may_be_lost")]
                 if len(exp) != len(obs):
                     self.fail("responses", "port %s tag %d: %d responses expected, %d seen (%s)" % (
                         "AB"[port], tag, len(exp), len(obs),

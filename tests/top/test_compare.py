@@ -275,6 +275,17 @@ class CompareTest(unittest.TestCase):
         self.assertTrue(any("13 before the clear and 12 after" in x for x in failures), failures)
         self.assertEqual(self.single_check("counter_splits", lines[:1] + ["reply 9 516 11 0"]).failures, [])
 
+    def test_response_lost_in_reset_only_where_allowed(self):
+        index = next(i for i, t in enumerate(self.lines) if t.startswith("resp 0 "))
+        tag = int(self.lines[index].split()[4])
+        lines = self.lines[:index] + self.lines[index + 1:]
+        missing = "port A tag %d: " % tag
+        self.assertTrue(any(missing in x and "responses expected" in x for x in self.failures(lines)))
+        for response in self.expected_json["responses"][0]:
+            if response["tag"] == tag:
+                response["may_be_lost"] = True
+        self.assertFalse(any(missing in x and "responses expected" in x for x in self.failures(lines)))
+
     def failures_counted(self, counted, logged):
         self.expected_json["failures_counted"] = [0]
         self.expected_json["replies"] = ([dict(name="EXCH_FAILED_A", address=0x114, value=None)]
