@@ -17,7 +17,7 @@ class SramModel {
     Time output_hold = 1500;           // tDOH after the next edge, assumed
     Time data_trace = 500;             // read data back to the FPGA, assumed
     Time data_input = 1020;            // LVCMOS33 input buffer and wire to the I/O cell flop
-    // DQ turnaround: the adapter's enable reaches the SRAM pin after its I/O cell flop and
+    // The adapter's DQ enable reaches the SRAM pin after its I/O cell flop and
     // output buffer (0.150 + 1.018 + 0.100 + 2.193) and the trace, and the SRAM leaves high-Z
     // tCLZ after its edge, well before its data is valid.
     Time data_output = 3461;           // clk_sram to DQ pad, enable as data
