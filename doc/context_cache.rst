@@ -113,7 +113,7 @@ A freed chunk goes on the stack while it has room, else it is written to the hea
 SRAM controller
 ---------------
 
-The controller drives the SRAM I/O cells (``sram_io``), which register the address, control and write data and capture read data on the rising edge of ``clk_sram``, three cycles after the address leaves. Each item is two words, the lower address first. The controller takes an item every two cycles. Write data leaves two cycles after its address, as the SRAM expects. Read data reaches the controller four cycles after the address register (``READ_DELAY``), which the testbench checks against the SRAM model. The check bits of a write are made from the hold register, not from the request FIFO's output. The SEC-DED decode takes three cycles: the syndrome, then the flip mask with the error class, then the corrected item. A write whose tag field has bit 0 set is a poisoned context item, and its check bits 0 and 1 are inverted. A read is issued only when the return FIFO has room for it and for every read in flight. The FIFO's count is registered in the controller, so an item stays counted in flight until the cycle after its push. The credit is registered with one place in hand, because the sum of the count and the items in flight grows by at most one in a cycle, so at most 15 items are queued or in flight. The SRAM is deselected in reset.
+The controller drives the SRAM I/O cells (``sram_io``), which register the address, control and write data and capture read data on the rising edge of ``clk_sram``, three cycles after the address leaves. Each item is two words, the lower address first. The controller takes an item every two cycles, except that a read never starts in the cycle after a write's second word. That idle cycle (``WRITE_READ_IDLE``) is the bus turnaround of the I/O timing budgets (SRAM), and the testbench checks at the SRAM pins that no read follows a write at once. Write data leaves two cycles after its address, as the SRAM expects. Read data reaches the controller four cycles after the address register (``READ_DELAY``), which the testbench checks against the SRAM model. The check bits of a write are made from the hold register, not from the request FIFO's output. The SEC-DED decode takes three cycles: the syndrome, then the flip mask with the error class, then the corrected item. A write whose tag field has bit 0 set is a poisoned context item, and its check bits 0 and 1 are inverted. A read is issued only when the return FIFO has room for it and for every read in flight. The FIFO's count is registered in the controller, so an item stays counted in flight until the cycle after its push. The credit is registered with one place in hand, because the sum of the count and the items in flight grows by at most one in a cycle, so at most 15 items are queued or in flight. The SRAM is deselected in reset.
 
 Both crossing FIFOs decode the far side's gray pointer as a parity tree into a register. The request FIFO's ``write_ready`` is registered with one entry in hand, so it holds 15 items, not 16.
 
@@ -165,7 +165,7 @@ We take the specification's worst case: 4,096 open exchanges of 16 blocks of 64 
 
 The specification's table comes to 120.9 M (96.7 %). The difference is the allocator line: a free-list link is a whole 72-bit item, two words, where the table counts one. While allocations and frees balance the stack absorbs both and that line is zero, which gives 119.4 M. The context moves are four words, as the table assumes, so the context share drops from 24 to 12 words per exchange.
 
-The figure holds while each exchange's context misses at most at its open and its first frame. A close that misses adds two words, a quarter of the eight a write-back and a fill would cost. If every context access of an exchange missed (open, frame read, verdict write, end read, close), the context share would be 36 words and the total 157 M, beyond the SRAM. The controller reaches 125 M words/s only with a full queue. Neither the hit rate nor the queueing is measured here.
+The figure holds while each exchange's context misses at most at its open and its first frame. A close that misses adds two words, a quarter of the eight a write-back and a fill would cost. If every context access of an exchange missed (open, frame read, verdict write, end read, close), the context share would be 36 words and the total 157 M, beyond the SRAM. The controller reaches 125 M words/s only with a full queue and no read item right behind a write item, since each such read waits an idle cycle (specification, SRAM bandwidth and pool). Neither the hit rate nor the queueing is measured here.
 
 Model
 -----

@@ -262,17 +262,17 @@ The walker note derives the worst case: short frames reversed within each 16-fra
 SRAM bandwidth and pool
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The SRAM gives 125 M accesses per second, reads and writes alike, with no turnaround cycles. The worst case is 4,096 open exchanges of 16 blocks of 64 bytes, with the lanes and the context cache full, both ports reading 450 MB/s and writing what is left of their inbound payload.
+The SRAM takes one access a cycle, 125 M per second, reads and writes alike. A read item that follows a write item at once waits one idle cycle for the bus turnaround, because the SRAM turns its outputs on about 1 ns after the edge that takes the last write data and the adapter's I/O cells release the data pins about 4 ns after it (I/O timing budgets, SRAM). A write that follows a read needs no idle cycle. The worst case is 4,096 open exchanges of 16 blocks of 64 bytes, with the lanes and the context cache full, both ports reading 450 MB/s and writing what is left of their inbound payload.
 
 Per port, a read block costs 9.25 B of inbound payload (its descriptor and its share of the command block), so 6.62 M read blocks take 61 MB/s and leave 389 MB/s for writes at 77.25 B each, 5.03 M write blocks per second. Both ports together carry 23.3 M descriptors per second.
 
-.. list-table:: SRAM accesses per second
+.. list-table:: SRAM cycles per second
    :header-rows: 1
 
    * - Traffic
      - Words per item
      - Rate
-     - Accesses
+     - Cycles
    * - descriptors written by the parser
      - 2
      - 23.3 M
@@ -293,12 +293,22 @@ Per port, a read block costs 9.25 B of inbound payload (its descriptor and its s
      - 1
      - 1.46 M
      - 1.5 M
-   * - total
+   * - accesses
      -
      -
      - 120.9 M (96.7 %)
+   * - idle cycles, at most one before each read item: descriptor loads (23.3 M), index reads (2.9 M), context fills (2.9 M) and free-list fetches (1.5 M)
+     -
+     -
+     - 30.6 M
+   * - total, every read item behind a write
+     -
+     -
+     - 151.5 M (121 %)
 
-The review's case, with 3-word descriptors and 8-word context moves, came to 157 M. Two-word descriptors, start offsets and command indexes rebuilt from the chunk index on load, and contexts of two items moved as four words bring it within the SRAM, but with little margin: the controller must keep its queue full in this corner, and the rate run measures it. A shortfall there is a known issue with this arithmetic.
+The review's case, with 3-word descriptors and 8-word context moves, came to 157 M accesses. Two-word descriptors, start offsets and command indexes rebuilt from the chunk index on load, and contexts of two items moved as four words bring the accesses within the SRAM, but with little margin: the controller must keep its queue full in this corner. The idle cycles then fit only if at most 4.1 M read items a second follow a write at once. The SRAM arbiter takes its sources in turn and does not group reads and writes, so this arithmetic does not assure the corner's full rate. The rate run (``sram_corner``) measures it, and a shortfall there is a known issue with this arithmetic.
+
+The idle cycle is the only turnaround that meets the SRAM's figures. Releasing the data pins earlier in the cycle would have to fall after the SRAM's write data hold (0.5 ns, assumed) and before its turn-on (1.0 ns, assumed), a window narrower than the spread of the adapter's enable and clock output paths and the board matching.
 
 The pool has 27,648 chunks of 16 descriptors, 442,368 descriptors, 108 per exchange on average with all 4,096 open. The list limit is 16 chunks, 256 descriptors per exchange, so a 64-command block of two blocks per command fits (review finding R4). A list the pool can't hold fails its exchange with ``RESOURCE`` and nothing waits.
 

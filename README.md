@@ -106,6 +106,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | `r1_rate_64` misses outbound: 421.0 and 418.9 MB/s per port against 450, output bus 82.2 % against the specification's 99.9 %; inbound meets at 491.8 and 490.2 MB/s (at 255509c 419/426 in and 303/307 out) | port A's profile at the release RTL: the read scheduler merges and fetches descriptors (MERGE_DESC 44.7 %, DESC 22.3 % of the window) and the sender waits for trailers (27.1 %); the back end now stalls read requests only 1.6 % (27.3 % at 255509c, before the 32-entry output order), so the external bus limit is not yet what sets the figure |
 | `read_scattered_64` reaches 442 MB/s per port against 450 (446.5 at 255509c); the streams testbench's late-trailer run gives 5.03 bytes a cycle against 6.0 (listed miss) | the read sender waits about four cycles for each block's trailer (TRAILER 29.4 % of port A's window) and is idle 8.2 % for want of a complete slot; an 8-beat send queue (`03239b1`) reached 449.2 MB/s but drained between frames and cut `r1_rate_128` to 451 MB/s, so it was taken out |
 | `sram_corner` misses 450 MB/s: 384.3 MB/s in and 348.3 and 351.3 MB/s out per port, at 77.2 M SRAM accesses/s (61.8 % of 125 M), so the specification's 125 M bound is not measured at the corner's full rate | the write stream takes a frame's header only after the previous frame's data has left its buffer, so no map exists to fetch a chunk for while a miss is served; the data goes to 96 exchanges in turn, three times a walker's 32 lines, so every 544-byte frame waits a context fill and a whole chunk miss (two dependent SRAM round trips) |
+| The SRAM's derived worst case (specification, SRAM bandwidth and pool) needs up to 151.5 M cycles a second, 121 % of the SRAM, if every read item follows a write item at once; without idle cycles it is 120.9 M | a read that follows a write waits one idle cycle for the bus turnaround (I/O timing budgets, SRAM), and the SRAM arbiter takes its sources in turn without grouping reads and writes; at the load `sram_corner` made at the release (77.2 M accesses/s, 38.6 M items) the idle cycles add at most 19.3 M, 96.5 M in all; no rate run has been made with the idle cycle |
 | `r6_short_reversed` writes 384.0 and 383.9 MB/s of data per port against the scenario's 391.3 | the inbound link is full (466 MB/s of payload, credit withheld 0 % of the window): with the scenario's command blocks and 80-byte tail frames 2,720 of every 3,536 link bytes are data, a ceiling of 384.6 MB/s, while the minimum assumes 160-byte data frames alone |
 | The read staging is not sized by slot lifetime (review rows S12, S13): the streams testbench's runs 6 and 7 (listed misses) give 0.58 M one-block reads/s against 1.92 and 4.74 bytes a cycle of scattered 128-byte reads against 5.0 with a 6.4 us cache answer | four 1,024-byte slots, each held whole from its first request to the end of its read-out; the paged staging of `0f3f596` (16 pages of 256 bytes, reviewed before its RTL, rows S18 to S23) met both in that testbench but added 1,735 logic cells a port, which the device does not have, and cut `r1_rate_128` to 420 MB/s |
 | Scattered blocks of an odd word count go out one block a frame, so scattered 68-byte reads are limited to about 104 MB/s per port (review row S17, arithmetic only) | the interface keeps frames to whole words, and a block that does not continue the run starts a new frame; the streams testbench's case ctx 202 checks the behaviour, and no top-level scenario runs the pattern |
