@@ -399,13 +399,17 @@ unknown_cell       one cell of the routed netlist given a type outside the libra
 no_frequency       the frequency of a clock pin deleted from the LPF
 foreign_instance   one cell of the SDF renamed to a cell that the netlist does not hold
 falling_capture    the SRAM read capture moved to the falling edge in the design's source
+no_turnaround      the SRAM controller's idle cycle between a write and a read set to 0
 ================== ======================================================================
 
 The small design captures SRAM read data on the rising edge as the adapter
 does, and its I/O budgets must pass (read setup 3.127 ns, hold 1.871 ns).
 ``falling_capture`` is planted in the source, so that design is placed and
 routed again. It must pass the timing checks and fail the SRAM read setup
-margin of its I/O budget (-0.873 ns). The whole test takes about 25 s.
+margin of its I/O budget (-0.873 ns). ``no_turnaround`` is planted in a copy
+of ``rtl/ctx/sram_controller.sv``, from which the I/O budget reads the idle
+cycle, and must fail the SRAM write to read margin (-3.897 ns). The whole
+test takes about 25 s.
 
 Run records
 -----------
