@@ -185,6 +185,40 @@ class FailureTest(unittest.TestCase):
         self.assertEqual(responses(model), [(1, "COUNT_MISMATCH", 0), (2, "COUNT_MISMATCH", 0),
                                             (3, "COUNT_MISMATCH", 0)])
 
+    def test_failing_frame_writes_nothing(self):
+        model = enabled()
+        repeat = write_exchange(1, [[512]], 0, seed=16)
+        early = write_exchange(2, [[64]], 0x1000, seed=17)
+        model.command_block(0, repeat.words())
+        model.command_block(0, early.words())
+        model.data_frame(0, f.data_frame(1, 0, repeat.stream[:256]))
+        model.data_frame(0, f.data_frame(1, 128, repeat.stream[128:256]))
+        model.data_frame(0, f.data_frame(1, 256, repeat.stream[256:], last=True))
+        model.data_frame(0, f.data_frame(2, 0, early.stream[:56], last=True))
+        self.assertEqual(responses(model), [(1, "OVERLAP", 0), (2, "COUNT_MISMATCH", 0)])
+        self.assertEqual([r["residual"] for r in model.responses[0]], [(260, 260), (68, 68)])
+        self.assertEqual([(w["serial"], w["address"], len(w["data"])) for w in model.writes], [(1, 0, 256)])
+        self.assertEqual(model.counters[0]["DROPPED"], 1)
+
+    def test_forced_failure_names_command_0(self):
+        model = enabled()
+        ex = write_exchange(1, [[64], [4096]], 0, seed=18)
+        model.command_block(0, ex.words())
+        model.data_frame(0, f.data_frame(1, 68, ex.stream[68:2116]), fail=f.RESOURCE)
+        self.assertEqual(responses(model), [(1, "RESOURCE", 0)])
+        self.assertEqual(model.responses[0][0]["residual"], (ex.byte_count,) * 2)
+        self.assertEqual(model.writes, [])
+
+    def test_count_mismatch_names_command_of_first_byte(self):
+        model = enabled()
+        beyond = write_exchange(1, [[256], [256], [256]], 0, seed=19)
+        read = read_exchange(2, [[256], [256], [256]], 0x1000)
+        model.command_block(0, beyond.words())
+        model.command_block(0, read.words(), read_completes=False)
+        model.data_frame(0, f.data_frame(1, 520, beyond.stream[520:] + bytes(8), last=True))
+        model.data_frame(0, f.data_frame(2, 300, bytes(64)))
+        self.assertEqual(responses(model), [(1, "COUNT_MISMATCH", 2), (2, "COUNT_MISMATCH", 1)])
+
     def test_format(self):
         model = enabled()
         length = write_exchange(1, [[64]], 0)

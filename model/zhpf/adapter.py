@@ -44,17 +44,6 @@ class Coverage:
     def prefix(self):
         return self.ends[0] if self.starts and self.starts[0] == 0 else 0
 
-    def prefix_with(self, start, end):
-        """Prefix if [start, end) were added as well."""
-        prefix = self.prefix()
-        if start > prefix or end <= prefix:
-            return prefix
-        index = bisect.bisect_left(self.starts, end)
-        while index < len(self.starts) and self.starts[index] == end:
-            end = self.ends[index]
-            index += 1
-        return max(prefix, end)
-
     def complete(self, total):
         return self.prefix() >= total
 
@@ -285,7 +274,9 @@ class Adapter:
         self._gap_check(port)
         return ex
 
-    def data_frame(self, port, words, good=True, time=None):
+    def data_frame(self, port, words, good=True, time=None, fail=None):
+        """fail: a status that fails the exchange at this frame for a reason the model does not
+        track, such as a full set of the tracker's open-block records."""
         self.advance(time)
         if not good or not self._port_enabled(port):
             return
@@ -300,19 +291,18 @@ class Adapter:
         start, data = frame["offset"], frame["data"]
         end = start + len(data)
         before = ex.byte_count - ex.coverage.prefix()
-        counted = ex.byte_count - ex.coverage.prefix_with(start, min(end, ex.byte_count))
+        # the command holding the frame's first byte, or the last one past the byte count
+        command = ex.command_at(start) if start < ex.byte_count else len(ex.commands) - 1
 
+        # A frame that fails its exchange releases no write and leaves the covered count alone.
         if ex.direction == READ:
-            self._fail(ex, COUNT_MISMATCH, len(ex.commands) - 1)
+            self._fail(ex, COUNT_MISMATCH, command)
+        elif fail is not None:
+            self._fail(ex, fail, 0)
         elif end > ex.byte_count or (frame["last"] and end != ex.byte_count):
-            self._frame_writes(ex, start, data, must=False)
-            # the command holding the frame's first byte, or the last one past the byte count
-            command = ex.command_at(start) if start < ex.byte_count else len(ex.commands) - 1
-            self._fail(ex, COUNT_MISMATCH, command, counted)
+            self._fail(ex, COUNT_MISMATCH, command)
         elif ex.coverage.overlap(start, end) is not None:
-            first = ex.coverage.overlap(start, end)
-            self._frame_writes(ex, start, data, must=False)
-            self._fail(ex, OVERLAP, ex.command_at(first), counted)
+            self._fail(ex, OVERLAP, ex.command_at(ex.coverage.overlap(start, end)))
         else:
             ex.coverage.add(start, end)
             bad = self._track(ex, start, data)

@@ -175,12 +175,12 @@ class Builder:
     def read_spec(self, tag, block_lengths, base=None, scatter=False):
         return ExchangeSpec(tag, f.READ, self.commands(block_lengths, base, scatter))
 
-    def bulk(self, port, words, kind):
+    def bulk(self, port, words, kind, fail=None):
         self.emit(self.port_actor(port), "bulk", hex_words(words))
         time = self.clock(port, 4 * len(words) + 12)
         if kind == "command":
             return self.model.command_block(port, words, time=time, read_completes=self.read_completes)
-        return self.model.data_frame(port, words, time=time)
+        return self.model.data_frame(port, words, time=time, fail=fail)
 
     read_completes = True
 
@@ -190,8 +190,8 @@ class Builder:
         self.read_completes = True
         return ex
 
-    def frame(self, port, words):
-        self.bulk(port, words, "data")
+    def frame(self, port, words, fail=None):
+        self.bulk(port, words, "data", fail)
 
     def frames(self, port, frames):
         for words in frames:

@@ -85,6 +85,7 @@ class Compare:
         self.completion = {}
         self.response_seq = {}
         self.seq_from_frames = {}
+        self.residual_seen = {}
         for port in (0, 1):
             expected = defaultdict(list)
             for r in self.e["responses"][port]:
@@ -103,6 +104,7 @@ class Compare:
                     status, command, residual, seq, seq_valid = (int(x) for x in f[4:9])
                     where = "port %s tag %d" % ("AB"[port], tag)
                     self.completion[r["serial"]] = (int(f[1]), int(f[2]))
+                    self.residual_seen[r["serial"]] = residual
                     if r["status"] is None:
                         if status == 0:
                             self.fail("responses", "%s: status GOOD, expected a failure" % where)
@@ -194,6 +196,11 @@ class Compare:
                     where, "no frame" if not seq_valid else "frame %d" % seq, last_seq))
             if last_seq is None and seq_valid:
                 self.fail("responses", "%s: stopped read with no data frame names frame %d" % (where, seq))
+        # A read's residual is the byte count less the bytes sent in order, whatever its status.
+        residual = self.residual_seen.get(read["serial"])
+        if residual is not None and residual != len(stream) - position:
+            self.fail("responses", "%s: residual %d, expected %d with %d bytes sent in order" % (
+                where, residual, len(stream) - position, position))
         if read["complete"] and position != len(stream):
             self.fail("read data", "%s: %d of %d bytes delivered" % (where, position, len(stream)))
         if read["complete"] and read["serial"] in self.response_seq and last_seq is not None:

@@ -39,6 +39,8 @@ def perfect_run(builder):
                         tag = (r["ctx"] << 8) | (generation << 5)
                         lines.append("readreq %d %d %d %d" % (time, tag, address + low, min(1024, length - low)))
             residual = r["residual"][0] if r["residual"] else 0
+            if read is not None and not read["complete"]:
+                residual = len(read["stream"])
             command = r["command"] if r["command"] is not None else 0
             lines.append("resp %d %d %d %d %d %d %d %d %d" % (
                 port, time, time, r["tag"], r["status"], command, residual, last_seq, int(bool(r["seq_valid"]))))
@@ -162,6 +164,28 @@ class CompareTest(unittest.TestCase):
         frame = "rframe %d %d 77 %d 0 64 0 %s" % (read["port"], time, read["tag"], words)
         failures = self.failures(self.lines[:index] + [frame] + self.lines[index:])
         self.assertTrue(any("stopped read's response names no frame" in x for x in failures), failures)
+
+    def stopped_read_with_frame(self, residual):
+        orphaned = self.expected_json.get("orphaned", [])
+        reads = [r for r in self.expected_json["reads"] if not r["complete"] and r["serial"] not in orphaned]
+        if not reads:
+            self.skipTest("no stopped read with a response")
+        read = reads[0]
+        stream = bytes.fromhex(read["stream"])[:64]
+        words = "".join(stream[i:i + 4][::-1].hex() for i in range(0, 64, 4))
+        index = next(i for i, t in enumerate(self.lines)
+                     if t.startswith("resp %d " % read["port"]) and t.split()[4] == str(read["tag"]))
+        fields = self.lines[index].split()
+        fields[7:10] = [str(residual(len(bytes.fromhex(read["stream"])))), "77", "1"]
+        frame = "rframe %d %d 77 %d 0 64 0 %s" % (read["port"], int(fields[2]) - 1, read["tag"], words)
+        return self.failures(self.lines[:index] + [frame, " ".join(fields)] + self.lines[index + 1:])
+
+    def test_stopped_read_residual_counts_bytes_sent(self):
+        self.assertEqual(self.stopped_read_with_frame(lambda count: count - 64), [])
+
+    def test_stopped_read_residual_of_whole_count_fails(self):
+        failures = self.stopped_read_with_frame(lambda count: count)
+        self.assertTrue(any("with 64 bytes sent in order" in x for x in failures), failures)
 
     def test_masked_register_mismatch_fails(self):
         self.expected_json["replies"] = [dict(name="PORT_STATE_A", address=0x100, value=0x5, mask=0xF)]
