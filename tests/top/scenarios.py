@@ -1865,3 +1865,183 @@ def sram_corner(b):
     b.measure("sram_load", "begin", "end", ["sram_accesses"], per=["sram_cycles"], scale=100.0, unit="%",
               reference="96.7%")
     b.finish()
+
+
+# FRAMES AFTER A FAILURE, AND RESPONSE FIELDS
+
+@scenario("full", 400)
+def write_overlap_no_rewrite(b):
+    # A repeated frame, and a frame reaching into a held fragment: OVERLAP, and no byte is
+    # written a second time, nor any byte of the failing frame
+    b.setup()
+    repeat = b.write_spec(1, [[512]])
+    b.open(0, repeat)
+    b.frame(0, f.data_frame(1, 0, repeat.stream[:256]))
+    b.frame(0, f.data_frame(1, 128, repeat.stream[128:256]))
+    b.frame(0, f.data_frame(1, 256, repeat.stream[256:], last=True))
+    b.wait_response(0, 1)
+
+    held = b.write_spec(2, [[512]])
+    b.open(0, held)
+    b.frame(0, f.data_frame(2, 256, held.stream[256:], last=True))
+    b.frame(0, f.data_frame(2, 0, held.stream[:128]))
+    b.frame(0, f.data_frame(2, 192, held.stream[192:320]))
+    b.wait_response(0, 2)
+    b.finish()
+
+
+@scenario("full", 400)
+def write_early_last_residual(b):
+    # a last flag short of the byte count: COUNT_MISMATCH with nothing covered and nothing written
+    b.setup()
+    spec = b.write_spec(1, [[68]])
+    b.open(0, spec)
+    b.frame(0, f.data_frame(1, 0, spec.stream[:56], last=True))
+    b.frame(0, f.data_frame(1, 56, spec.stream[56:], last=True))
+    b.wait_response(0, 1)
+    b.finish()
+
+
+@scenario("full", 600)
+def write_resource_residual(b):
+    # Block 0 of tags 0, 65, ... 520 of port A falls in one set of the tracker's open-block
+    # records, which has eight ways, so the ninth split block finds no record
+    b.setup()
+    specs = [b.write_spec(65 * k, [[4096]]) for k in range(9)]
+    for spec in specs:
+        b.open(0, spec)
+    frames = [spec.frames([2048]) for spec in specs]
+    for k, pieces in enumerate(frames):
+        b.frame(0, pieces[0], fail=f.RESOURCE if k == 8 else None)
+    for pieces in frames:
+        b.frames(0, pieces[1:])
+    b.finish()
+
+
+@scenario("full", 600)
+def write_frames_after_failure(b):
+    # Two blocks of 772 and 512 bytes in the order below, with reads and other writes of port A
+    # running. The sixth frame repeats bytes of the fifth, and no frame behind it may be written.
+    b.setup()
+    target = b.write_spec(1, [[772, 512]])
+    others = [b.write_spec(2 + i, [[512] * 4]) for i in range(3)]
+    b.open(0, target)
+    for spec in others:
+        b.open(0, spec)
+    for i in range(2):
+        b.open(0, b.read_spec(10 + i, [[1024, 1024]]))
+    order = [(632, 164), (796, 252), (1288, 4), (1096, 192), (512, 120), (512, 28),
+             (0, 184), (1048, 48), (184, 208), (392, 120)]
+    background = b.interleave(0, [s.frames([516]) for s in others], window=0)
+    for start, size in order:
+        last = start + size == target.byte_count
+        b.frame(0, f.data_frame(1, start, target.stream[start:start + size], last=last))
+        b.frame(0, background.pop(0))
+    b.frames(0, background)
+    b.finish()
+
+
+@scenario("full", 1000)
+def write_timeout_frames_late(b):
+    # The output bus is held while the second frame of an exchange waits in the write stream
+    # behind a full staging ring, so the exchange timeout (16 us) expires before that frame's
+    # verdict is taken. The frame must not be written, and the tag's next exchange writes its own block.
+    b.timing = True
+    b.setup(timeout_us=16)
+    late = b.write_spec(1, [[4092]])
+    filler = b.write_spec(2, [[2044], [2044]])
+    b.open(0, late)
+    b.open(0, filler)
+    first, second = late.frames([2048])
+    b.frame(0, first)
+    b.emit("A", "wait_sent")
+    b.mark("A", "first_sent")
+    b.wait_mark("C", "first_sent")
+    b.emit("C", "wait_us", 5)
+    b.emit("C", "stall", "on")
+    b.mark("C", "stalled")
+    b.wait_mark("A", "stalled")
+
+    # the filler fills the ring, so the late frame stalls after its classification
+    b.frames(0, filler.frames([2048]))
+    b.emit("A", "bulk", hex_words(second))
+    b.clock(0, 4 * len(second) + 12)
+    b.mark("A", "late_sent")
+    b.wait_mark("C", "late_sent")
+    b.emit("C", "wait_us", 80)
+    b.emit("C", "stall", "off")
+    b.mark("C", "released")
+    b.now += 80
+    b.model.data_frame(0, second, time=b.now)
+    b.wait_response(0, 1)
+
+    b.wait_mark("A", "released")
+    again = b.write_spec(1, [[1024]])
+    b.open(0, again)
+    b.frames(0, again.frames([1028]))
+    b.finish()
+
+
+@scenario("full", 800)
+def write_late_repeat_reuse(b):
+    # A 4-byte frame repeating bytes of a completed exchange, 0 to 4 us after its last byte, then
+    # the tag opened again 20 us later: the repeat is dropped and the new write lands in its own block
+    b.setup()
+    for tag, delay in enumerate((0, 0.5, 1, 1.5, 2, 3, 4), 5):
+        spec = b.write_spec(tag, [[796] * 3])
+        b.open(0, spec)
+        b.frames(0, spec.frames([832]))
+        b.emit("A", "wait_bulk_out")
+        if delay:
+            b.emit("A", "wait_us", delay)
+        b.frame(0, f.data_frame(tag, 1000, spec.stream[1000:1004]))
+        b.emit("A", "wait_us", 20)
+        b.wait_response(0, tag)
+        again = b.write_spec(tag, [[68]])
+        b.open(0, again)
+        b.frames(0, again.frames())
+        b.wait_response(0, tag)
+    b.finish()
+
+
+@scenario("full", 600)
+def count_mismatch_command(b):
+    # COUNT_MISMATCH on a data frame names the command holding the frame's first byte
+    b.setup()
+    beyond = b.write_spec(1, [[256], [256], [256]])
+    b.open(0, beyond)
+    b.frame(0, f.data_frame(1, 0, beyond.stream[:260]))
+    b.frame(0, f.data_frame(1, 260, beyond.stream[260:520]))
+    b.frame(0, f.data_frame(1, 520, beyond.stream[520:] + bytes(8), last=True))
+
+    early = b.write_spec(2, [[256], [256], [256]])
+    b.open(0, early)
+    b.frame(0, f.data_frame(2, 0, early.stream[:260]))
+    b.frame(0, f.data_frame(2, 260, early.stream[260:400], last=True))
+
+    b.emit("C", "hold_reads", ctx(0, 3))
+    b.open(0, b.read_spec(3, [[256], [256], [256]]), read_completes=False)
+    b.emit("C", "wait_readreq", ctx(0, 3))
+    b.mark("C", "read3_issued")
+    b.wait_mark("A", "read3_issued")
+    b.frame(0, f.data_frame(3, 300, bytes(64)))
+    b.finish(stale=(1, 8))
+
+
+@scenario("full", 1000)
+def read_abort_residual(b):
+    # Reads of eight 1,020-byte blocks stopped after some of their data went out, by aborts 4 to
+    # 12 us after the command block and by a data frame: the residual counts the bytes sent
+    b.setup(read_delay=(1000, 1000))
+    for k, delay in enumerate((4, 8, 12)):
+        tag = 10 + k
+        b.open(0, b.read_spec(tag, [[1020] * 8]), read_completes=False)
+        b.emit("A", "wait_bulk_out")
+        b.emit("A", "wait_us", delay)
+        b.abort(0, tag)
+        b.wait_response(0, tag)
+    b.open(0, b.read_spec(20, [[1020] * 8]), read_completes=False)
+    b.emit("A", "wait_rframe", 20)
+    b.frame(0, f.data_frame(20, 0, bytes(64)))
+    b.wait_response(0, 20)
+    b.finish(stale=(0, 64))
