@@ -123,6 +123,20 @@ class Supervisor : public Actor {
             }
             return true;
         }
+        if (step.command == "sram_watch") {
+            // a read of a word never written since power-up fails the run, in the regions named
+            static const char* const REGIONS[3] = {"context", "index", "pool"};
+            for (const std::string& region : step.args) {
+                int index = -1;
+                for (int i = 0; i < 3; i++)
+                    if (region == REGIONS[i]) index = i;
+                if (index < 0 || !sram)
+                    record_.error(name, "no SRAM region " + region);
+                else
+                    sram->unwritten_error[index] = true;
+            }
+            return true;
+        }
         if (step.command == "probe") {
             std::string missing;
             if (!probes || !probes->enable(context, top, step.args.at(0), missing))

@@ -24,6 +24,7 @@ class SramModel {
     // reads of words never written since power-up, by region: contexts, list index, pool
     uint64_t unwritten_reads[3] = {0, 0, 0};
     bool log_unwritten = false;
+    bool unwritten_error[3] = {false, false, false};   // such a read fails the run, by region
 
     uint64_t word(uint32_t address) const {
         auto found = array_.find(address);
@@ -119,9 +120,14 @@ class SramModel {
 
   private:
     void unwritten(uint32_t address) {
+        static const char* const NAMES[3] = {"context", "index", "pool"};
         int region = address < 0x8000 ? 0 : address < 0x28000 ? 1 : 2;
+        if (unwritten_error[region]) {
+            char text[96];
+            snprintf(text, sizeof text, "read of unwritten word %05x (%s)", address, NAMES[region]);
+            record_.error("sram", text);
+        }
         if (log_unwritten && unwritten_reads[0] + unwritten_reads[1] + unwritten_reads[2] < 20) {
-            static const char* const NAMES[3] = {"context", "index", "pool"};
             record_.line("note SRAM read of unwritten word %05x (%s) at %lld", address, NAMES[region],
                          (long long)scheduler_.now);
         }

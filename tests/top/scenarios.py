@@ -1943,17 +1943,19 @@ def write_frames_after_failure(b):
 
 @scenario("full", 1000)
 def write_timeout_frames_late(b):
-    # The output bus is held while the second frame of an exchange waits in the write stream
-    # behind a full staging ring, so the exchange timeout (16 us) expires before that frame's
-    # verdict is taken. The frame must not be written, and the tag's next exchange writes its own block.
+    # The output bus is held while two exchanges send frames. The third frame of one stalls in
+    # the write stream behind the full staging ring, and the rest of a one-chunk exchange is
+    # classified and mapped behind it. Both exchange timeouts (16 us) expire and both exchanges
+    # close before the bus is released. Neither frame may then be written, no SRAM read may
+    # touch an index or pool word never written, and the tags' next exchanges write their own blocks.
     b.timing = True
     b.setup(timeout_us=16)
-    late = b.write_spec(1, [[4092]])
-    filler = b.write_spec(2, [[2044], [2044]])
-    b.open(0, late)
-    b.open(0, filler)
-    first, second = late.frames([2048])
-    b.frame(0, first)
+    b.emit("S", "sram_watch", "index", "pool")
+    behind = b.write_spec(1, [[124] * 16])
+    stalled = b.write_spec(2, [[2044] * 3])
+    b.open(0, behind)
+    b.open(0, stalled)
+    b.frame(0, f.data_frame(1, 0, behind.stream[:128]))
     b.emit("A", "wait_sent")
     b.mark("A", "first_sent")
     b.wait_mark("C", "first_sent")
@@ -1962,23 +1964,29 @@ def write_timeout_frames_late(b):
     b.mark("C", "stalled")
     b.wait_mark("A", "stalled")
 
-    # the filler fills the ring, so the late frame stalls after its classification
-    b.frames(0, filler.frames([2048]))
-    b.emit("A", "bulk", hex_words(second))
-    b.clock(0, 4 * len(second) + 12)
+    # the model takes the last two frames after the timeouts, where the adapter takes their verdicts
+    frames = stalled.frames([2048])
+    b.frames(0, frames[:2])
+    late = [frames[2], f.data_frame(1, 128, behind.stream[128:], last=True)]
+    for words in late:
+        b.emit("A", "bulk", hex_words(words))
+        b.clock(0, 4 * len(words) + 12)
     b.mark("A", "late_sent")
     b.wait_mark("C", "late_sent")
     b.emit("C", "wait_us", 80)
     b.emit("C", "stall", "off")
     b.mark("C", "released")
     b.now += 80
-    b.model.data_frame(0, second, time=b.now)
+    for words in late:
+        b.model.data_frame(0, words, time=b.now)
     b.wait_response(0, 1)
+    b.wait_response(0, 2)
 
     b.wait_mark("A", "released")
-    again = b.write_spec(1, [[1024]])
-    b.open(0, again)
-    b.frames(0, again.frames([1028]))
+    for tag in (1, 2):
+        again = b.write_spec(tag, [[1024]])
+        b.open(0, again)
+        b.frames(0, again.frames([1028]))
     b.finish()
 
 
