@@ -1921,7 +1921,8 @@ def write_resource_residual(b):
 @scenario("full", 600)
 def write_frames_after_failure(b):
     # Two blocks of 772 and 512 bytes in the order below, with reads and other writes of port A
-    # running. The sixth frame repeats bytes of the fifth, and no frame behind it may be written.
+    # running. The sixth frame repeats bytes of the fifth, and none of it nor of the four frames
+    # sent right behind it may be written.
     b.setup()
     target = b.write_spec(1, [[772, 512]])
     others = [b.write_spec(2 + i, [[512] * 4]) for i in range(3)]
@@ -1929,14 +1930,15 @@ def write_frames_after_failure(b):
     for spec in others:
         b.open(0, spec)
     for i in range(2):
-        b.open(0, b.read_spec(10 + i, [[1024, 1024]]))
+        b.open(0, b.read_spec(10 + i, [[2048] * 4]))
     order = [(632, 164), (796, 252), (1288, 4), (1096, 192), (512, 120), (512, 28),
              (0, 184), (1048, 48), (184, 208), (392, 120)]
     background = b.interleave(0, [s.frames([516]) for s in others], window=0)
-    for start, size in order:
+    for index, (start, size) in enumerate(order):
         last = start + size == target.byte_count
         b.frame(0, f.data_frame(1, start, target.stream[start:start + size], last=last))
-        b.frame(0, background.pop(0))
+        if index < 5:
+            b.frame(0, background.pop(0))
     b.frames(0, background)
     b.finish()
 
