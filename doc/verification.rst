@@ -25,8 +25,8 @@ Flow
 Every scenario is built from a seed (``TOP_SEED``, default 1), so a run can be repeated exactly. The comparison is exact where the interface fixes the order and free where it does not:
 
 - Read data: for each exchange the frames must arrive in offset order, at most 1,024 bytes each, with the generated trailers and the last flag on the final frame only. Frame boundaries are free.
-- Responses: matched per tag in order of use. Status, failing command, residual and the sequence-valid bit are compared, and a read's response must name the bulk sequence number of its last data frame, also when the read failed or was aborted after sending data. A read that the model ends by the read timeout is accepted with any failing status here, and the read timeout check below requires ``GAP``.
-- Writes: compared per 4-byte word and port, in the model's verdict order. Writes of a good exchange must arrive exactly once. Order across ports is free.
+- Responses: matched per tag in order of use. Status, failing command, residual and the sequence-valid bit are compared, and a read's response must name the bulk sequence number of its last data frame, also when the read failed or was aborted after sending data. A read's residual must be its byte count less the bytes of the data frames it sent in order. A read that the model ends by the read timeout is accepted with any failing status here, and the read timeout check below requires ``GAP``.
+- Writes: compared per 4-byte word and port, in the model's verdict order. Writes of a good exchange must arrive exactly once. Order across ports is free. A frame that fails its exchange with ``OVERLAP``, ``COUNT_MISMATCH`` or ``RESOURCE``, and every later frame of a failed exchange, must write nothing, and the residual leaves them out.
 - Read requests: each lies inside its exchange's descriptors and is at most 1,024 bytes. A completed read has requested every byte. One exchange uses one generation, and the next exchange on the context uses another.
 - Status records: matched per context. A port reset must post all of its records within 100 us of the clock stopping.
 - Registers: every counter is read at the end of a run and compared with the model. A reply can be checked under a mask, where only some fields are known. ``READ_TIMEOUTS`` must be 0 in every scenario that declares no timed-out read.
@@ -284,6 +284,30 @@ Tests
    * - ``contention_bus_share``
      - both ports write 2,048-byte frames while the cache stops the output bus at random about 40 % of the time; each port must get at least 45 % of the write beats
      -
+   * - ``write_overlap_no_rewrite``
+     - a 512-byte block as [0,256), [128,256) again and [256,516) last, then a frame reaching into a held fragment: ``OVERLAP``, and neither the failing frame nor the one after it is written
+     -
+   * - ``write_early_last_residual``
+     - a 68-byte block as 0+56 with the last flag, then 56+16: ``COUNT_MISMATCH`` with residual 72, nothing written
+     -
+   * - ``write_resource_residual``
+     - nine 4 KB writes on tags 0, 65, ... 520, whose block 0 falls in one set of the tracker's open-block records, half of each sent in turn: the ninth ends ``RESOURCE`` with residual 4,100 and none of its bytes written, the other eight complete
+     -
+   * - ``write_frames_after_failure``
+     - a write of 772 and 512-byte blocks in ten frames out of order among other writes and reads of port A, the sixth repeating bytes of the fifth and four more right behind it: nothing from the repeat on is written
+     -
+   * - ``write_timeout_frames_late``
+     - the output bus held for 80 us while a frame stalls behind the full staging ring and a one-chunk exchange's frame is mapped behind it; both exchanges end ``GAP`` by the 16 us timeout and close, neither frame is written afterwards, no SRAM index or pool word is read unwritten, and both tags then write their own blocks
+     -
+   * - ``write_late_repeat_reuse``
+     - a 4-byte frame repeating bytes of a completed three-block write 0 to 4 us after its last byte, then the tag reused for a 68-byte block 20 us later: the repeat is dropped and counted, the new block lands at its own address
+     -
+   * - ``count_mismatch_command``
+     - a frame past the byte count in command 2 of three, a last flag in command 1, and a data frame at offset 300 of a read: each ``COUNT_MISMATCH`` names the command holding the frame's first byte, and the failing frame is not written
+     -
+   * - ``read_abort_residual``
+     - reads of eight 1,020-byte blocks with a cache answering in 1 us, aborted 4, 8 and 12 us after the command block, or failed by a data frame after their first data frame: each residual is 8,192 less the bytes sent in order
+     -
 
 Results of the full list
 ------------------------
@@ -356,6 +380,36 @@ These scenarios were added for the open review rows S14 and S15, the stopped cac
 The probes show why pin timing was not enough for S15: from the cache's side every read of ``s15_timeout_late`` ended between 47.8 and 58.3 us after its first request arrived, inside the 45.5 to 61.2 us that the pin check allows, while the interface's own figure, from placement, was missed at both ends.
 
 The comparator changes made with these scenarios were run on the whole full list, where all earlier scenarios still pass. A read request that falls in no read exchange of its context now fails a run, except within 1 us after a read's response: ``read_parity_error`` shows the read stream placing one more request of a read that has just failed, 0.34 us after its response reached the front end. The generation check between two reads of one context now applies only when no other exchange opened the context between them, because eight opens bring the same generation back.
+
+Frames after a failure
+----------------------
+
+These scenarios hold the write path to the failure rules: a frame that fails its exchange, and every later frame of that exchange, releases no write and changes no count, and nothing of an exchange is written after it has ended. They also check the failing command of a count mismatch on a data frame and the residual of a read stopped after sending data. With ``TOP_SEED=1`` on the RTL of commit 86e8b2f, every one of them fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Scenario
+     - What the comparator reports
+   * - ``write_overlap_no_rewrite``
+     - the repeated frame and the last frame behind it written (offsets 128 to 511 of tag 1), the frame reaching into the held fragment written (offsets 192 to 319 of tag 2), ``DROPPED_A`` 0 against 1
+   * - ``write_early_last_residual``
+     - residual 0 against 72, both frames written
+   * - ``write_resource_residual``
+     - residual 2,052 against 4,100, the 2,048 bytes of the failing frame written
+   * - ``write_frames_after_failure``
+     - the repeat and three of the four frames behind it written (offsets 0 to 391, 512 to 539 and 1,048 to 1,095)
+   * - ``write_timeout_frames_late``
+     - both exchanges end ``GAP`` with the right residuals, but the 2,044 bytes of the stalled frame are written 52 us after its exchange's response, ``DROPPED_A`` 1 against 2. The mapped frame behind it is not written, and no SRAM word is read unwritten
+   * - ``write_late_repeat_reuse``
+     - the repeats sent 0 and 0.5 us after the last byte are written a second time, ``DROPPED_A`` 5 against 7. The reused tags write their own blocks
+   * - ``count_mismatch_command``
+     - failing command 0 against 2 and against 1 for the frame past the count and the data frame on the read, residual 380 against 520 and the frame written for the early last flag
+   * - ``read_abort_residual``
+     - residual 8,192 on all four reads, against 7,168, 5,120, 2,048 and 5,120 for the bytes they sent
+
+The same model and comparator rules turn five earlier scenarios from pass to fail on that RTL, each on the same causes: ``overlap`` (the overlapping frame of tag 2 written and counted, residual 0 against 516), ``count_mismatch`` (the early last frame of tag 4 written, residual 260 against 520), and ``read_parity_error``, ``read_abort_names_frame`` and ``bei_stop_read_waiting``, whose failed reads report their whole byte count as the residual. ``smoke_mixed`` and every other scenario keep their verdicts.
 
 Rate runs
 ---------
@@ -849,7 +903,7 @@ The models are C++ classes driven by one event scheduler in picoseconds. Clocks 
 
 - Front-end chip (``tb/link_end.cpp``, ``tb/front_end.cpp``): a full link end. It trains, aligns words on ``MARK``, checks headers and frame CRCs, hunts after a bad header, runs go-back-N on both channels with the credit rule, drops duplicates from a replay without a NAK (2,048 numbers behind on the bulk channel, 128 on the priority channel), repeats NAKs and replays on the timers. Errors can be injected: a bad frame CRC, a bad header check, a dropped word, credits or priority ACKs withheld, an outbound frame discarded as bad, and the forwarded clock stopped (also in mid-frame) and restarted. It holds a read's response until it has accepted the named bulk frame.
 - Cache chip (``tb/cache_model.cpp``): checks parity and message framing on the output bus, asserts ``beo_stop`` by script or at random and checks that no more than 16 beats follow it, answers reads from a sparse memory after a delay drawn from a range that each scenario sets (``read_delay``, in reverse order, held back, or never on request), corrupts data or tag parity on request, stops its forwarded clock on request, and runs the register script.
-- SRAM (``tb/sram_model.h``): 1Mx36 pipelined no-turnaround part. Address, control and byte writes are registered on a rising edge, and write data is taken two edges later. The model sees sram_clk 3.536 ns after the adapter's pin, drives read data 3.5 ns after the next edge and holds it 1.5 ns after the one after, with the inverted word in between. The adapter sees each change 1.52 ns later. These are the late figures of the SRAM budget in the I/O timing note, so a capture half a cycle early fails. It checks for bus contention and undriven write bytes. Linear bursts of four are supported.
+- SRAM (``tb/sram_model.h``): 1Mx36 pipelined no-turnaround part. Address, control and byte writes are registered on a rising edge, and write data is taken two edges later. The model sees sram_clk 3.536 ns after the adapter's pin, drives read data 3.5 ns after the next edge and holds it 1.5 ns after the one after, with the inverted word in between. The adapter sees each change 1.52 ns later. These are the late figures of the SRAM budget in the I/O timing note, so a capture half a cycle early fails. It checks for bus contention and undriven write bytes. Linear bursts of four are supported. A supervisor step (``sram_watch`` with the regions ``context``, ``index`` or ``pool``) makes any read of a word of those regions that was never written since power-up fail the run.
 - Stand-in (``tb/stand_in.cpp``, ``tb/loopback_top.sv``): a behavioural adapter for good traffic, used only to test the testbench without the design.
 
 The reference model (``model/zhpf``) is transaction-level Python. It takes command blocks, data frames with their verdicts, aborts, acknowledgements, register writes, read completions, parity errors and clock losses. It gives the responses, read streams, cache writes, read ranges, status records and counters.
@@ -858,8 +912,8 @@ What the models leave out:
 
 - Pair skew is modelled in whole UIs only, and the eye and sub-UI delays are not modelled.
 - Single-bit errors are injected on SRAM reads (``sram_single_bit_errors``), and each must be corrected and counted. Double-bit errors are not injected, because which exchange fails would depend on timing, so ``DESCRIPTOR_ECC`` is checked only where it must not appear.
-- The error log's second word (time since reset) is read but not checked, and the tracker's open-block limit is not modelled.
-- The list limit of 256 descriptors cannot be exceeded through the command-block format (its count field has 8 bits), so only pool exhaustion produces ``RESOURCE``.
+- The error log's second word (time since reset) is read but not checked. The tracker's open-block limit is not modelled, so a scenario that fills a set of records names the frame that must fail with ``RESOURCE``.
+- The list limit of 256 descriptors cannot be exceeded through the command-block format (its count field has 8 bits), so a list fails with ``RESOURCE`` only on pool exhaustion.
 - The reset pin, a port's clock loss and its disable are the resets reachable from the pins. PLL loss of lock is forced inside the design's PLL models, and a stop of the cache chip's clock is driven by the cache model. The sram, beo and bei domains have no reset of their own that the testbench can reach alone: each comes from a PLL or the input bus clock, and the specification widens all of them to an adapter reset.
 - The read timeout runs from a request's placement in the output order, which the pins don't show, so the comparator times it from the request's arrival at the cache. In the timeout scenarios the output bus is otherwise idle, so the two differ by well under a microsecond, less than the status path that the low end leaves out. The reference model ends a timed-out read with any failing status, and the comparator's read timeout check requires ``GAP``. ``s15_timeout_late`` and ``s15_timeout_early`` measure the interface's own figure instead, through the probes below.
 - The probes (``Probes`` in ``tb/profile.cpp``) are the only checks that look inside the design. A scenario turns one on with a supervisor step, and a net that can't be found fails the run. ``read_timer`` takes each read request's placement from the back-end unit's ``request_valid`` and ``request_take`` and its timer cancel from ``rd_done_timeout``, and counts the time between them with ``beo_stop`` low at the pin. ``commit_hold`` takes the longest run of cycles with a write stream's ``held_valid`` high. Both depend on the back-end unit's and the write stream's internal names, so a change there must be followed in ``tb/dut_signals.vlt`` and the probe.
@@ -884,5 +938,5 @@ The model and comparator were written while the interface specification was stil
 These remain readings of the comparator, where the interface leaves the outcome free:
 
 - The failing command is not checked for ``ABORTED`` and ``LINK_LOST``.
-- A failed write's residual may count the failing frame's bytes or not. Writes of the failing frame may reach the cache, writes of earlier good frames must reach it, and later frames are dropped.
+- A frame that completes a bad block may still reach the cache, and the ``BLOCK_CRC`` residual may count it or not. Writes of earlier good frames must reach the cache.
 - ``FRAMES_GOOD`` counts frames accepted in sequence. ``FRAMES_BAD`` and ``REPLAYS`` are checked as lower bounds, because a dropped word can make further frames fail.
