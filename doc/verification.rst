@@ -300,7 +300,7 @@ Tests
      - the output bus held for 80 us while a frame stalls behind the full staging ring and a one-chunk exchange's frame is mapped behind it; both exchanges end ``GAP`` by the 16 us timeout and close, neither frame is written afterwards, no SRAM index or pool word is read unwritten, and both tags then write their own blocks
      -
    * - ``write_late_repeat_reuse``
-     - a 4-byte frame repeating bytes of a completed three-block write 0 to 4 us after its last byte, then the tag reused for a 68-byte block 20 us later: the repeat is dropped and counted, the new block lands at its own address
+     - a 4-byte frame repeating bytes of a completed three-block write 0 to 3 us (in steps of 0.25 us) and 4 us after its last byte, then the tag reused for a 68-byte block 20 us later: the repeat is dropped and counted, the new block lands at its own address
      -
    * - ``count_mismatch_command``
      - a frame past the byte count in command 2 of three, a last flag in command 1, and a data frame at offset 300 of a read: each ``COUNT_MISMATCH`` names the command holding the frame's first byte, and the failing frame is not written
@@ -403,7 +403,7 @@ These scenarios hold the write path to the failure rules: a frame that fails its
    * - ``write_timeout_frames_late``
      - both exchanges end ``GAP`` with the right residuals, but the 2,044 bytes of the stalled frame are written 52 us after its exchange's response, ``DROPPED_A`` 1 against 2. The mapped frame behind it is not written, and no SRAM word is read unwritten
    * - ``write_late_repeat_reuse``
-     - the repeats sent 0 and 0.5 us after the last byte are written a second time, ``DROPPED_A`` 5 against 7. The reused tags write their own blocks
+     - the repeats sent 0, 0.25 and 0.5 us after the last byte, before the response, are written a second time, ``DROPPED_A`` 11 against 14. The reused tags write their own blocks
    * - ``count_mismatch_command``
      - failing command 0 against 2 and against 1 for the frame past the count and the data frame on the read, residual 380 against 520 and the frame written for the early last flag
    * - ``read_abort_residual``

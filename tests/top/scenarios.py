@@ -1994,10 +1994,10 @@ def write_timeout_frames_late(b):
 
 @scenario("full", 800)
 def write_late_repeat_reuse(b):
-    # A 4-byte frame repeating bytes of a completed exchange, 0 to 4 us after its last byte, then
+    # A 4-byte frame repeating bytes of a completed exchange, 0 to 3 us and 4 us after its last byte, then
     # the tag opened again 20 us later: the repeat is dropped and the new write lands in its own block
     b.setup()
-    for tag, delay in enumerate((0, 0.5, 1, 1.5, 2, 3, 4), 5):
+    for tag, delay in enumerate([0.25 * k for k in range(13)] + [4], 5):
         spec = b.write_spec(tag, [[796] * 3])
         b.open(0, spec)
         b.frames(0, spec.frames([832]))
