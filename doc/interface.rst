@@ -839,7 +839,7 @@ Two requests meet when they name one exchange tag, one cache address or one shar
      - ``read_response_lost``, ``read_tag_parity``
    * - a frame for an exchange that has just failed or been aborted
      - discarded and counted in ``DROPPED``
-     - ``count_mismatch``, ``overlap``
+     - ``count_mismatch``, ``overlap``, ``write_frames_after_failure``, ``write_timeout_frames_late``
 
 .. list-table:: One cache address
    :header-rows: 1
