@@ -297,7 +297,7 @@ Tests
      - a write of 772 and 512-byte blocks in ten frames out of order among other writes and reads of port A, the sixth repeating bytes of the fifth and four more right behind it: nothing from the repeat on is written
      -
    * - ``write_timeout_frames_late``
-     - the output bus held for 80 us while a frame stalls behind the full staging ring and a one-chunk exchange's frame is mapped behind it; both exchanges end ``GAP`` by the 16 us timeout and close, neither frame is written afterwards, no SRAM index or pool word is read unwritten, and both tags then write their own blocks
+     - the output bus held for 150 us while a frame stalls behind the full staging ring and the last frames of four one-chunk exchanges are classified and mapped behind it; all five exchanges end ``GAP`` by the 16 us timeout and close, none of those frames is written afterwards, no SRAM index or pool word is read unwritten, and every tag then writes its own block
      -
    * - ``write_late_repeat_reuse``
      - a 4-byte frame repeating bytes of a completed three-block write 0 to 3 us (in steps of 0.25 us) and 4 us after its last byte, then the tag reused for a 68-byte block 20 us later: the repeat is dropped and counted, the new block lands at its own address
@@ -401,7 +401,7 @@ These scenarios hold the write path to the failure rules: a frame that fails its
    * - ``write_frames_after_failure``
      - the repeat and three of the four frames behind it written (offsets 0 to 391, 512 to 539 and 1,048 to 1,095)
    * - ``write_timeout_frames_late``
-     - both exchanges end ``GAP`` with the right residuals, but the 2,044 bytes of the stalled frame are written 52 us after its exchange's response, ``DROPPED_A`` 1 against 2. The mapped frame behind it is not written, and no SRAM word is read unwritten
+     - every exchange ends ``GAP`` with the right residual, but the 2,044 bytes of the stalled frame are written 120 us after its exchange's response, ``DROPPED_A`` 4 against 5. The frames mapped behind it are not written, and no SRAM word is read unwritten
    * - ``write_late_repeat_reuse``
      - the repeats sent 0, 0.25 and 0.5 us after the last byte, before the response, are written a second time, ``DROPPED_A`` 11 against 14. The reused tags write their own blocks
    * - ``count_mismatch_command``

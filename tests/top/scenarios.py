@@ -1945,19 +1945,20 @@ def write_frames_after_failure(b):
 
 @scenario("full", 1000)
 def write_timeout_frames_late(b):
-    # The output bus is held while two exchanges send frames. The third frame of one stalls in
-    # the write stream behind the full staging ring, and the rest of a one-chunk exchange is
-    # classified and mapped behind it. Both exchange timeouts (16 us) expire and both exchanges
-    # close before the bus is released. Neither frame may then be written, no SRAM read may
-    # touch an index or pool word never written, and the tags' next exchanges write their own blocks.
+    # The output bus is held while five exchanges send frames. The third frame of one stalls in
+    # the write stream behind the full staging ring, and the rest of four one-chunk exchanges is
+    # classified and mapped behind it. Every exchange timeout (16 us) expires and every exchange
+    # closes before the bus is released. None of those frames may then be written, no SRAM read
+    # may touch an index or pool word never written, and the tags' next exchanges write their own blocks.
     b.timing = True
     b.setup(timeout_us=16)
     b.emit("S", "sram_watch", "index", "pool")
-    behind = b.write_spec(1, [[124] * 16])
+    behind = [b.write_spec(tag, [[64] * 16]) for tag in (1, 3, 4, 5)]
     stalled = b.write_spec(2, [[2044] * 3])
-    b.open(0, behind)
-    b.open(0, stalled)
-    b.frame(0, f.data_frame(1, 0, behind.stream[:128]))
+    for spec in behind + [stalled]:
+        b.open(0, spec)
+    for spec in behind:
+        b.frame(0, f.data_frame(spec.tag, 0, spec.stream[:68]))
     b.emit("A", "wait_sent")
     b.mark("A", "first_sent")
     b.wait_mark("C", "first_sent")
@@ -1966,27 +1967,27 @@ def write_timeout_frames_late(b):
     b.mark("C", "stalled")
     b.wait_mark("A", "stalled")
 
-    # the model takes the last two frames after the timeouts, where the adapter takes their verdicts
+    # the model takes the late frames after the timeouts, where the adapter takes their verdicts
     frames = stalled.frames([2048])
     b.frames(0, frames[:2])
-    late = [frames[2], f.data_frame(1, 128, behind.stream[128:], last=True)]
+    late = [frames[2]] + [f.data_frame(spec.tag, 68, spec.stream[68:], last=True) for spec in behind]
     for words in late:
         b.emit("A", "bulk", hex_words(words))
         b.clock(0, 4 * len(words) + 12)
     b.mark("A", "late_sent")
     b.wait_mark("C", "late_sent")
-    b.emit("C", "wait_us", 80)
+    b.emit("C", "wait_us", 150)
     b.emit("C", "stall", "off")
     b.mark("C", "released")
-    b.now += 80
+    b.now += 150
     for words in late:
         b.model.data_frame(0, words, time=b.now)
-    b.wait_response(0, 1)
-    b.wait_response(0, 2)
+    for spec in behind + [stalled]:
+        b.wait_response(0, spec.tag)
 
     b.wait_mark("A", "released")
-    for tag in (1, 2):
-        again = b.write_spec(tag, [[1024]])
+    for spec in behind + [stalled]:
+        again = b.write_spec(spec.tag, [[1024]])
         b.open(0, again)
         b.frames(0, again.frames([1028]))
     b.finish()
