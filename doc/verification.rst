@@ -401,7 +401,7 @@ These scenarios hold the write path to the failure rules: a frame that fails its
    * - ``write_frames_after_failure``
      - the repeat and three of the four frames behind it written (offsets 0 to 391, 512 to 539 and 1,048 to 1,095)
    * - ``write_timeout_frames_late``
-     - every exchange ends ``GAP`` with the right residual, but the 2,044 bytes of the stalled frame are written 120 us after its exchange's response, ``DROPPED_A`` 4 against 5. The frames mapped behind it are not written, and no SRAM word is read unwritten
+     - every exchange ends ``GAP`` with the right residual, but the 2,044 bytes of the stalled frame are written 124 us after its exchange's response, ``DROPPED_A`` 4 against 5. The frames mapped behind it are not written, and no SRAM word is read unwritten
    * - ``write_late_repeat_reuse``
      - the repeats sent 0, 0.25 and 0.5 us after the last byte, before the response, are written a second time, ``DROPPED_A`` 11 against 14. The reused tags write their own blocks
    * - ``count_mismatch_command``
