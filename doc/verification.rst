@@ -810,7 +810,7 @@ logic:
 
    fault 8: rtl/io/clock_reset.sv:213 sync_bypass -> check-crossings: caught
    fault 8: crossings: FAIL: no row for pll_lock -> core: clocks.pll_left.LOCK -> clocks.ports[0].rx_reset_sync.async_reset_LUT4_Z_D_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_C_Z_TRELLIS_FF_DI.CE
-=======
+
 Netlist smoke test
 ------------------
 
