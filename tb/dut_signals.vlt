@@ -110,7 +110,7 @@ public_flat_rd -module "adapter_top" -var "rd_done_entry"
 public_flat_rd -module "backend_unit" -var "request_take"
 public_flat_rd -module "backend_unit" -var "request_valid"
 public_flat_rd -module "backend_unit" -var "request_header"
-public_flat_rd -module "write_stream" -var "held_valid"
+public_flat_rd -module "write_stream" -var "decision_valid"
 public_flat_rd -module "adapter_top" -var "tracker_abort_valid"
 public_flat_rd -module "adapter_top" -var "tracker_abort_ready"
 public_flat_rd -module "adapter_top" -var "tracker_abort_ctx"

@@ -242,7 +242,7 @@ bool Probes::enable(VerilatedContext* context, const std::string& top, const std
         read_timer_ = ok;
     } else if (which == "commit_hold") {
         for (int p = 0; p < 2; p++)
-            ok &= Profile::find(context, top, p ? "ports[1].streams.writer" : "ports[0].streams.writer", "held_valid",
+            ok &= Profile::find(context, top, p ? "ports[1].streams.writer" : "ports[0].streams.writer", "decision_valid",
                                 held_[p], missing);
         commit_hold_ = ok;
     } else if (which == "late_event") {

@@ -34,6 +34,9 @@ module write_tracker
   input  logic        verdict_valid,
   output logic        verdict_ready,
   input  logic        verdict_good,
+  input  logic        verdict_fail,    // the stream found the frame bad; fail its exchange
+  input  logic [3:0]  verdict_status,
+  input  logic [5:0]  verdict_command,
 
   // OPEN AND ABORT
   input  logic        control_valid,
@@ -44,8 +47,8 @@ module write_tracker
   // COMMITS
   output logic        commit_valid,
   input  logic        commit_ready,
-  output logic        commit_good,
   output logic        commit_accepted,
+  output logic        commit_dropped,  // the frame's exchange was not open
   output logic [31:0] commit_covered,
 
   // EXCHANGE EVENTS
@@ -137,8 +140,8 @@ module write_tracker
   } event_t;
 
   typedef struct packed {
-    logic        good;
     logic        accepted;
+    logic        dropped;
     offset_t     covered;
   } commit_t;
 
@@ -710,6 +713,10 @@ module write_tracker
   logic        control_done;
   logic        verdict_held;
   logic        verdict_held_good;
+  logic        verdict_held_fail;
+  logic [3:0]  verdict_held_status;
+  logic [5:0]  verdict_held_command;
+  logic        work_forced;        // the stream's own failure, not a good frame
   logic        verdict_pop;
   epoch_t      control_epoch;
   logic        control_dirty;
@@ -881,7 +888,12 @@ module write_tracker
     fail_command = work_entry.command;
     if (state == CHECK && exchange_open) begin
       fail_command = work.first_command;
-      if (work.mismatch) begin
+      if (work_forced) begin
+        fail_now    = 1'b1;
+        fail_status = verdict_held_status;
+        if (verdict_held_status != STATUS_COUNT || work.start >= work.total)
+          fail_command = verdict_held_command;
+      end else if (work.mismatch) begin
         fail_now    = 1'b1;
         fail_status = STATUS_COUNT;
       end else if (exchange_behind || overlap_found) begin
@@ -1004,7 +1016,8 @@ module write_tracker
     event_push    = 1'b0;
     event_pushed  = '{work.ctx, 1'b1, work_status, work_fail_command, work_exchange.mark};
     commit_push   = 1'b0;
-    commit_pushed = '{1'b1, work_exchange.state == OPEN && !work_failed, work_exchange.mark};
+    commit_pushed = '{work_exchange.state == OPEN && !work_failed, work_exchange.state != OPEN,
+                      work_exchange.mark};
     frame_pop     = 1'b0;
     verdict_pop   = 1'b0;
     control_done  = 1'b0;
@@ -1014,7 +1027,7 @@ module write_tracker
         if (!control_held && verdict_held && frame_ready_to_commit && output_room) begin
           frame_pop     = 1'b1;
           verdict_pop   = 1'b1;
-          if (!verdict_held_good) begin
+          if (!verdict_held_good && !verdict_held_fail) begin
             commit_push   = 1'b1;
             commit_pushed = '{1'b0, 1'b0, '0};
           end
@@ -1052,12 +1065,14 @@ module write_tracker
       verdict_ready     <= 1'b0;
       verdict_held      <= 1'b0;
       verdict_held_good <= 1'b0;
+      verdict_held_fail <= 1'b0;
       control_ready     <= 1'b0;
       control_held      <= 1'b0;
     end else begin
       if (verdict_valid && verdict_ready) begin
         verdict_held      <= 1'b1;
         verdict_held_good <= verdict_good;
+        verdict_held_fail <= verdict_fail;
       end else if (verdict_pop) begin
         verdict_held <= 1'b0;
       end
@@ -1070,6 +1085,12 @@ module write_tracker
   end
 
   assign control_take = control_valid && control_ready;
+
+  always_ff @(posedge clk)
+    if (verdict_valid && verdict_ready) begin
+      verdict_held_status  <= verdict_status;
+      verdict_held_command <= verdict_command;
+    end
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -1087,6 +1108,7 @@ module write_tracker
       work_index           <= '0;
       work_slot            <= '0;
       work_failed          <= 1'b0;
+      work_forced          <= 1'b0;
       work_status          <= '0;
       work_fail_command    <= '0;
       work_insert          <= 1'b0;
@@ -1154,9 +1176,12 @@ module write_tracker
             work         <= frame_head_item;
             work.entries <= frame_head_item.entries + 10'(frame_head_item.last_new);
             frame_head <= frame_head + 2'd1;
+            work_forced <= verdict_held_fail;
             if (verdict_held_good) begin
               work_slot     <= commit_number;
               commit_number <= commit_number + 4'd1;
+              state         <= EXCHANGE_READ;
+            end else if (verdict_held_fail) begin
               state         <= EXCHANGE_READ;
             end else begin
               staging_read_pointer <= staging_read_pointer + frame_head_item.entries
@@ -1264,7 +1289,8 @@ module write_tracker
           if (work_failed && work_exchange.state == OPEN)
             fragment_valid <= fragment_valid & ~fragment_of_work;
           staging_read_pointer <= staging_read_pointer + work.entries;
-          state                <= EXPIRE_READ;
+          // A forced-bad frame has no slot among the good frames
+          state                <= work_forced ? IDLE : EXPIRE_READ;
         end
 
         // GAP: a fragment still held 16 good frames after it arrived
@@ -1339,7 +1365,18 @@ module write_tracker
   logic        event_load;
   logic        commit_load;
 
-  assign event_load  = event_count != '0 && (!event_valid || event_ready);
+  // An event leaves only once the commits pushed with or before it have been
+  // taken, because the stream releases a frame's writes as it takes its commit
+  // and a GOOD response must never overtake them.
+  logic [1:0] event_wait [EVENTS];          // commits still to be taken
+  logic [1:0] commits_left;
+  logic       commit_taken;
+  logic       event_due;
+
+  assign commit_taken = commit_valid && commit_ready;
+  assign commits_left = 2'(commit_count) + 2'(commit_valid) + 2'(commit_push) - 2'(commit_taken);
+  assign event_due    = event_wait[event_head] == 2'd0;
+  assign event_load  = event_count != '0 && (!event_valid || event_ready) && event_due;
   assign commit_load = commit_count != '0 && (!commit_valid || commit_ready);
 
   // Queued events of an aborted context are marked and leave no valid. The
@@ -1360,6 +1397,11 @@ module write_tracker
       event_target[event_tail] <= event_pushed.ctx;
       event_killed[event_tail] <= 1'b0;
     end
+    for (int i = 0; i < EVENTS; i++)
+      if (commit_taken && event_wait[i] != 2'd0)
+        event_wait[i] <= event_wait[i] - 2'd1;
+    if (event_push)
+      event_wait[event_tail] <= commits_left;
   end
 
   always_ff @(posedge clk) begin
@@ -1403,8 +1445,8 @@ module write_tracker
   assign event_command   = event_out.command;
   assign event_covered   = {7'h0, event_out.covered, 2'b00};
 
-  assign commit_good     = commit_out.good;
   assign commit_accepted = commit_out.accepted;
+  assign commit_dropped  = commit_out.dropped;
   assign commit_covered  = {7'h0, commit_out.covered, 2'b00};
 
   // ==========================================================================

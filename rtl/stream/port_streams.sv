@@ -161,6 +161,14 @@ module port_streams
   output logic         tk_verdict_valid,
   input  logic         tk_verdict_ready,
   output logic         tk_verdict_good,
+  output logic         tk_verdict_fail,
+  output logic [3:0]   tk_verdict_status,
+  output logic [5:0]   tk_verdict_command,
+  input  logic         tk_commit_valid,
+  output logic         tk_commit_ready,
+  input  logic         tk_commit_accepted,
+  input  logic         tk_commit_dropped,
+  input  logic [24:0]  tk_commit_covered,
 
   // READ CRC
   output logic         rc_valid,
@@ -284,6 +292,8 @@ module port_streams
     .tk_seg_block_words, .tk_seg_start, .tk_seg_words, .tk_seg_trailer, .tk_seg_data,
     .tk_seg_beat_words, .tk_seg_end, .tk_seg_frame_end,
     .tk_verdict_valid, .tk_verdict_ready, .tk_verdict_good,
+    .tk_verdict_fail, .tk_verdict_status, .tk_verdict_command,
+    .tk_commit_valid, .tk_commit_ready, .tk_commit_accepted, .tk_commit_dropped, .tk_commit_covered,
     .bw_valid, .bw_ready, .bw_data, .bw_header, .bw_end,
     .bw_verdict_valid, .bw_verdict_ready, .bw_verdict_good,
     .write_fail_valid, .write_fail_ready, .write_fail_ctx,

@@ -4,6 +4,7 @@ lint_off -rule UNUSEDPARAM -file "*rtl/pkg/zhpf_pkg.sv"
 // Context responses carry four items; each stream reads only its own fields.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/write_stream.sv" -match "*wctx_rsp_rdata*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/write_stream.sv" -match "*item0*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/write_stream.sv" -match "*item1*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/write_stream.sv" -match "*item2*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*rctx_rsp_rdata*"
 // Only the tag, kind and last flag of payload word 0 are used.
@@ -16,8 +17,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*'send'*"
 // Slot reads are credited, so the response queue is never full and the read buffer has no frame end.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*response_in_ready*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*buffer_ended*"
-// The held commit is the commit queue's head; its offset, count and coverage are registered when it is taken.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/write_stream.sv" -match "*'held'*"
 // Only producers that must not wait on a queue's pointers use its spare-room flag.
 lint_off -rule PINCONNECTEMPTY -file "*rtl/stream/*.sv" -match "*'spare'*"
 // Producers that check the spare-room flag never push into a full queue, so in_ready is not needed.

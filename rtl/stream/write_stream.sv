@@ -5,7 +5,7 @@ module write_stream
   parameter logic PORT           = 1'b0,
   parameter int   MERGE_SEGMENTS = 4,       // data segments per merged write
   parameter int   FRAME_WINDOW   = 4,       // frames between context read and commit
-  parameter int   FRAGMENTS      = 16       // good frames in the arrival window
+  parameter int   STAGE_DEPTH    = 512      // staging beats held for the tracker's decision
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -90,6 +90,14 @@ module write_stream
   output logic         tk_verdict_valid,
   input  logic         tk_verdict_ready,
   output logic         tk_verdict_good,
+  output logic         tk_verdict_fail,
+  output logic [3:0]   tk_verdict_status,
+  output logic [5:0]   tk_verdict_command,
+  input  logic         tk_commit_valid,
+  output logic         tk_commit_ready,
+  input  logic         tk_commit_accepted,
+  input  logic         tk_commit_dropped,
+  input  logic [24:0]  tk_commit_covered,
 
   // BACK-END WRITE STAGING
   output logic         bw_valid,
@@ -131,8 +139,7 @@ module write_stream
     logic [11:0] bytes;
     logic        last;
     logic [24:0] total;
-    logic [24:0] covered;
-    logic [2:0]  generation;
+    logic [5:0]  last_command;
   } job_t;
 
   typedef struct packed {
@@ -165,13 +172,19 @@ module write_stream
     logic [5:0]  command;
     logic        forced_bad;
     logic [10:0] tag;
-    logic [31:0] offset;
-    logic [11:0] bytes;
-    logic [24:0] covered;
-    logic [2:0]  generation;
     logic [7:0]  hint_desc;
     logic [29:0] hint_offset;
   } commit_t;
+
+  typedef struct packed {
+    action_t     action;
+    logic [3:0]  status;
+    logic [5:0]  command;
+    logic        link_good;
+    logic [10:0] tag;
+    logic [7:0]  hint_desc;
+    logic [29:0] hint_offset;
+  } decision_t;
 
   // ==========================================================================
   // INPUT QUEUES
@@ -354,12 +367,11 @@ module write_stream
       job_next.bytes   <= header_head.bytes;
       job_next.last    <= header_head.last;
       job_next.total   <= item0[49:25];
-      job_next.covered <= item1[24:0];
+      job_next.last_command <= item0[10:5];
       item_hint_desc   <= item1[32:25];
       item_hint_offset <= {8'd0, item1[54:33]};
       context_lane     <= item0[20:19];
       context_generation <= item0[4:2];
-      job_next.generation <= item0[4:2];
       job_next.status  <= ST_GOOD;
       // A false match on the low offset bits only holds the frame until the map ends
       map_follows      <= header_head.tag == map_ctx[10:0] && header_head.offset[15:0] == map_end &&
@@ -707,8 +719,6 @@ module write_stream
   logic        beat_move;
   logic        header_move;
   logic        padded, extra;
-  logic [$clog2(FRAME_WINDOW):0] unstaged;   // mapped frames cut whose staging verdict is not out
-  logic        staging_open;
 
   word_buffer buffer (
     .clk, .rst, .clear(buffer_clear),
@@ -726,10 +736,10 @@ module write_stream
   assign header_due      = segment_is_data && current.new_write && !write_open;
 
   assign header_move = cut_state == C_SEGMENT && current_valid && !current_marker &&
-                       header_due && write_head_valid && bw_free && staging_open && !port_rst;
+                       header_due && write_head_valid && bw_free && !port_rst;
   assign beat_move   = cut_state == C_SEGMENT && current_valid && !current_marker &&
                        !header_due && beat_have && tk_seg_free && !tk_begin_valid &&
-                       (!segment_is_data || (bw_free && staging_open)) && !port_rst;
+                       (!segment_is_data || bw_free) && !port_rst;
 
   assign write_pop  = header_move;
   assign job_start  = cut_state == C_IDLE && job_head_valid && !port_rst;
@@ -783,34 +793,38 @@ module write_stream
   commit_t commit_head;
   logic    commit_head_valid, commit_pop;
 
+  // A count mismatch names the command of the frame's first byte, which the
+  // tracker knows from the frame's segments, or the last command when the
+  // frame starts at or past the byte count.
+  logic [5:0] count_command;
+  assign count_command = job.offset >= {7'd0, job.total} ? job.last_command : 6'd0;
+
   always_comb begin
     commit_in.action      = job.action;
     commit_in.status      = job.status;
-    commit_in.command     = '0;
+    commit_in.command     = job.status == ST_COUNT_MISMATCH ? count_command : 6'd0;
     commit_in.forced_bad  = 1'b0;
     commit_in.tag         = job.tag;
-    commit_in.offset      = job.offset;
-    commit_in.bytes       = job.bytes;
-    commit_in.covered     = job.covered;
-    commit_in.generation  = job.generation;
     commit_in.hint_desc   = result_head.hint_desc;
     commit_in.hint_offset = result_head.hint_offset;
     if (job.action == ACT_MAP) begin
       if (result_head.status != ST_GOOD) begin
         commit_in.status     = result_head.status;
-        commit_in.command    = result_head.command;
+        commit_in.command    = result_head.status == ST_COUNT_MISMATCH ? count_command : result_head.command;
         commit_in.forced_bad = 1'b1;
       end else if (padded || extra) begin
         commit_in.status     = ST_COUNT_MISMATCH;
+        commit_in.command    = count_command;
         commit_in.forced_bad = 1'b1;
       end
     end
   end
 
   // The commit waits until the frame's last beats have been taken, so that its
-  // verdicts can never overtake them.
+  // verdicts can never overtake them. A mapped frame also closes its staging
+  // beats with a marker.
   assign commit_push  = cut_state == C_DONE && commit_push_ready &&
-                        !tk_begin_valid && !tk_seg_valid && !bw_valid &&
+                        !tk_begin_valid && !tk_seg_valid && (job.action != ACT_MAP || bw_free) &&
                         (job.action != ACT_MAP || result_head_valid) && !port_rst;
   assign buffer_clear = port_rst || commit_push;
   assign result_pop   = commit_push && job.action == ACT_MAP;
@@ -926,10 +940,10 @@ module write_stream
                    current.block_words, current.start, current.words, current.trailer, beat_data,
                    beat_words, segment_done, segment_done && current.last};
 
-  // Both outputs go through two-entry queues, so that a ready from outside
-  // never reaches the cutter in the same cycle.
+  // The tracker beats go through a two-entry queue and the staging beats
+  // through the staging hold, so that a ready from outside never reaches the
+  // cutter in the same cycle.
   logic [135:0] tk_seg_beat;
-  logic [65:0]  bw_beat;
   logic         bw_push;
   logic [63:0]  bw_push_data;
 
@@ -949,281 +963,185 @@ module write_stream
                         {MSG_WRITE, 12'(write_head.words - 1'b1), PORT, job.tag, 1'b0, write_head.address} :
                         beat_data;
 
+  // ==========================================================================
+  // STAGING HOLD
+  // ==========================================================================
+
+  // Staging beats wait in block RAM until the tracker has decided the frame
+  // before them, because the back-end staging holds one undecided frame. The
+  // cutter goes on meanwhile, and each mapped frame leaves its beat count in
+  // a queue beside the RAM. The RAM output goes straight into a two-register
+  // buffer, as for the data queue, so the fetch depends on registers only.
+  localparam int STAGE_BITS = $clog2(STAGE_DEPTH);
+
+  (* ram_style = "block" *)
+  logic [65:0]         stage_memory [STAGE_DEPTH];
+  logic [STAGE_BITS:0] stage_write_pointer, stage_read_pointer, stage_count;
+  logic [65:0]         stage_stored, bw_beat;
+  logic                stage_stored_valid, stage_stored_ready, stage_fetch;
+  logic [9:0]          frame_beats;              // beats of the frame being cut
+  logic [9:0]          drain_left;               // beats of the draining frame still in the RAM
+  logic                drain_loaded;             // a frame is draining, or waits for its verdict
+  logic                count_valid, count_room, count_in_ready;
+  logic [9:0]          count_head;
+  logic                count_pop;
+  logic                staging_reached;          // every beat of the oldest undecided frame is staged
+  logic                staging_send;             // its staging verdict goes out
+  logic                marker_push;
+
+  assign marker_push  = commit_push && job.action == ACT_MAP;
+  assign stage_count  = stage_write_pointer - stage_read_pointer;
+  assign stage_fetch  = stage_write_pointer != stage_read_pointer && drain_loaded && drain_left != '0 &&
+                        (!stage_stored_valid || stage_stored_ready);
+  assign count_pop    = !drain_loaded && count_valid && !bw_verdict_valid && !port_rst;
+
+  always_ff @(posedge clk)
+    if (bw_push)
+      stage_memory[stage_write_pointer[STAGE_BITS-1:0]] <=
+        {header_move, !header_move && write_remain == 10'(beat_words), bw_push_data};
+
+  always_ff @(posedge clk)
+    if (stage_fetch)
+      stage_stored <= stage_memory[stage_read_pointer[STAGE_BITS-1:0]];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stage_write_pointer <= '0;
+      stage_read_pointer  <= '0;
+      stage_stored_valid  <= 1'b0;
+      bw_free             <= 1'b0;
+      frame_beats         <= '0;
+      drain_loaded        <= 1'b0;
+    end else if (port_rst) begin
+      stage_write_pointer <= '0;
+      stage_read_pointer  <= '0;
+      stage_stored_valid  <= 1'b0;
+      bw_free             <= 1'b0;
+      frame_beats         <= '0;
+      drain_loaded        <= 1'b0;
+    end else begin
+      if (bw_push)
+        stage_write_pointer <= stage_write_pointer + 1'b1;
+      if (stage_fetch)
+        stage_read_pointer <= stage_read_pointer + 1'b1;
+      if (stage_fetch)
+        stage_stored_valid <= 1'b1;
+      else if (stage_stored_ready)
+        stage_stored_valid <= 1'b0;
+      bw_free <= count_room && (bw_push ? 32'(stage_count) + 3 <= STAGE_DEPTH
+                                        : 32'(stage_count) + 2 <= STAGE_DEPTH);
+      if (marker_push)
+        frame_beats <= '0;
+      else if (bw_push)
+        frame_beats <= frame_beats + 1'b1;
+      if (count_pop)
+        drain_loaded <= 1'b1;
+      else if (staging_send)
+        drain_loaded <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (count_pop)
+      drain_left <= count_head;
+    else if (stage_fetch)
+      drain_left <= drain_left - 1'b1;
+
+  stream_fifo #(.WIDTH(10), .DEPTH(16)) count_queue (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(marker_push), .in_ready(count_in_ready), .in_data(frame_beats),
+    .out_valid(count_valid), .out_ready(count_pop), .out_data(count_head),
+    .spare(count_room)
+  );
+
   stream_skid #(.WIDTH(66)) bw_queue (
     .clk, .rst, .clear(port_rst),
-    .in_valid(bw_push), .in_ready(bw_free),
-    .in_data({header_move, !header_move && write_remain == 10'(beat_words), bw_push_data}),
+    .in_valid(stage_stored_valid), .in_ready(stage_stored_ready), .in_data(stage_stored),
     .out_valid(bw_valid), .out_ready(bw_ready), .out_data(bw_beat)
   );
   assign {bw_header, bw_end, bw_data} = bw_beat;
+
+  // The staging verdict covers exactly the writes since the one before, so it
+  // waits until the frame's last beat has been taken.
+  assign staging_reached = drain_loaded && drain_left == '0 && !stage_stored_valid && !bw_valid;
 
   // ==========================================================================
   // VERDICTS AND COMMIT
   // ==========================================================================
 
-  // A commit is held for at least three cycles. The first two find its
-  // coverage base, the third compares the frame with it, and when the frame
-  // joins the covered bytes, the fragments of its exchange that now follow on
-  // are absorbed before it fires.
-  typedef enum logic [1:0] {P_BASE, P_CHECK, P_ABSORB, P_FIRE} phase_t;
-
-  logic        held_valid;
-  commit_t     held;                        // head of the commit queue, taken when it fires
-  logic        held_good;
-  logic [31:0] held_base;
-  logic [31:0] held_offset;
-  logic [10:0] held_tag;
-  logic [2:0]  held_generation;
-  logic [32:0] held_end;
-  phase_t      phase;
+  // The tracker decides every mapped frame: its coverage, overlap and count
+  // checks, its open-block records and block CRCs, and whether its exchange
+  // is still open. A frame's writes are released and its covered count is
+  // written only when the tracker accepts it. The link verdict and the
+  // stream's own failures go to the tracker as the commit entry is taken, and
+  // the decisions come back in the same order.
   logic        commit_load;
   logic        commit_ready;
-  logic        staging_send;                // the staging verdict of the head commit goes out
-  logic        staging_sent;
-  logic        staging_good;
   logic        link_good;
-  logic        final_good;
+  logic        forced_bad;
   logic        is_mapped;
+  decision_t   decision_in, decision_head;
+  logic        decision_room, decision_valid, decision_in_ready;
+
+  logic        decided_valid, decided_ready, decided_accepted, decided_dropped;
+  logic [24:0] decided_covered;
+  logic        accepted;
   logic        reports_fail;
-  logic [24:0] held_covered;
-  logic [FRAME_WINDOW-1:0] history_hit;
-  logic        joins;
-  logic        ahead;                       // the frame lies beyond the covered bytes
-  logic [24:0] covered_run;                 // bytes covered in order so far
 
-  logic        history_valid [FRAME_WINDOW];
-  logic [10:0] history_tag        [FRAME_WINDOW];
-  logic [2:0]  history_generation [FRAME_WINDOW];
-  logic [24:0] history_covered    [FRAME_WINDOW];
-
-  assign commit_load    = !held_valid && commit_head_valid && verdict_head_valid && !port_rst;
-  // A context read may go out while a commit is held, but not in the phase
-  // in which the commit can write item 1 on the same port.
-  assign commit_pending = held_valid && phase == P_FIRE;
-  assign link_good      = held_good;
-  assign is_mapped      = held.action == ACT_MAP;
-  assign final_good     = link_good && is_mapped && !held.forced_bad;
-  assign reports_fail   = link_good && held.status != ST_GOOD;
-
-  // The history matches are registered as the entry is taken, and the most
-  // recent commit of the same exchange wins over the context read. The history
-  // does not move while a commit is held, because only that commit can shift it.
-  always_ff @(posedge clk)
-    if (commit_load) begin
-      held_good    <= verdict_head_good;
-      held_covered <= commit_head.covered;
-      held_offset  <= commit_head.offset;
-      held_tag     <= commit_head.tag;
-      held_generation <= commit_head.generation;
-      held_end     <= {1'b0, commit_head.offset} + {21'd0, commit_head.bytes};
-      for (int i = 0; i < FRAME_WINDOW; i++)
-        history_hit[i] <= history_valid[i] && history_tag[i] == commit_head.tag &&
-                          history_generation[i] == commit_head.generation;
-    end
-
-  always_ff @(posedge clk)
-    if (held_valid && phase == P_BASE) begin
-      held_base <= {7'd0, held_covered};
-      for (int i = FRAME_WINDOW - 1; i >= 0; i--)
-        if (history_hit[i])
-          held_base <= {7'd0, history_covered[i]};
-    end
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      held_valid <= 1'b0;
-    else if (port_rst)
-      held_valid <= 1'b0;
-    else if (commit_load)
-      held_valid <= 1'b1;
-    else if (commit_ready)
-      held_valid <= 1'b0;
-
-  assign joins = held_offset <= held_base && held_end > {1'b0, held_base};
-
-  // FRAGMENTS
-  // Good frames that lie beyond the covered bytes are kept as fragments. Slot
-  // n mod 16 belongs to the n-th good frame, as in the write tracker: a
-  // fragment still held when its slot comes round again has a hole behind it
-  // that no frame of the window can fill, and its exchange fails with GAP.
-  // The low 15 bits of every start are kept in flip-flops and compared with
-  // the count at once. The fragments of one exchange lie within the arrival
-  // window of 16 frames of at most 2,048 bytes, so these bits tell them apart,
-  // and a hit needs one read of its entry to confirm the exchange and the
-  // whole start. A probe takes three cycles: compare, read, confirm.
-  typedef struct packed {
-    logic [10:0] tag;
-    logic [2:0]  generation;
-    logic [24:0] start;
-    logic [24:0] finish;
-  } fragment_t;
-
-  localparam int LOW_BITS = 15;
-
-  fragment_t             fragment_memory [FRAGMENTS];
-  logic [FRAGMENTS-1:0]  fragment_valid;
-  logic [3:0]            fragment_key [FRAGMENTS];      // low tag bits, a filter for the search
-  logic [LOW_BITS-1:0]   fragment_low [FRAGMENTS];      // low start bits
-  logic [FRAGMENTS-1:0]  candidates;
-  logic [FRAGMENTS-1:0]  pending;
-  logic [FRAGMENTS-1:0]  deferred;          // same exchange, start differs above the low bits
-  logic [FRAGMENTS-1:0]  hits;
-  logic [3:0]            good_slot;
-  logic [1:0]            probe_step;
-  logic [3:0]            probe;
-  logic [3:0]            probe_next;
-  fragment_t             probe_entry;
-  logic                  probe_owner;       // the entry is of the held exchange
-  logic                  probe_hit;
-  logic                  store_fragment;
-
-  always_comb
-    for (int i = 0; i < FRAGMENTS; i++)
-      candidates[i] = fragment_valid[i] && fragment_key[i] == held_tag[3:0];
+  assign link_good   = verdict_head_good;
+  assign forced_bad  = commit_head.forced_bad;
+  assign commit_load = commit_head_valid && verdict_head_valid && decision_room &&
+                       (commit_head.action != ACT_MAP || !tk_verdict_valid) && !port_rst;
+  assign commit_pop   = commit_load;
+  assign verdict_pop  = commit_load;
+  assign frame_retire = commit_load;
 
   always_comb begin
-    probe_next = '0;
-    for (int i = FRAGMENTS - 1; i >= 0; i--)
-      if (hits[i])
-        probe_next = 4'(i);
+    decision_in.action      = commit_head.action;
+    decision_in.status      = commit_head.status;
+    decision_in.command     = commit_head.command;
+    decision_in.link_good   = link_good;
+    decision_in.tag         = commit_head.tag;
+    decision_in.hint_desc   = commit_head.hint_desc;
+    decision_in.hint_offset = commit_head.hint_offset;
   end
 
-  assign probe_owner    = probe_entry.tag == held_tag && probe_entry.generation == held_generation;
-  assign probe_hit      = probe_owner && probe_entry.start == covered_run;
-  assign store_fragment = ahead && held_offset[31:25] == 7'd0 && held_end[32:25] == 8'd0;
+  stream_fifo #(.WIDTH($bits(decision_t)), .DEPTH(8)) decision_queue (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(commit_load), .in_ready(decision_in_ready), .in_data(decision_in),
+    .out_valid(decision_valid), .out_ready(commit_ready), .out_data(decision_head),
+    .spare(decision_room)
+  );
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      phase          <= P_BASE;
-      probe_step     <= '0;
-      fragment_valid <= '0;
-      good_slot      <= '0;
-    end else if (port_rst) begin
-      phase          <= P_BASE;
-      probe_step     <= '0;
-      fragment_valid <= '0;
-      good_slot      <= '0;
-    end else begin
-      if (commit_load) begin
-        phase <= P_BASE;
-      end else if (held_valid) begin
-        case (phase)
-          P_BASE:
-            phase <= P_CHECK;
-          P_CHECK:
-            if (final_good && joins && candidates != '0)
-              phase <= P_ABSORB;
-            else
-              phase <= P_FIRE;
-          P_ABSORB:
-            case (probe_step)
-              2'd0:
-                probe_step <= 2'd1;
-              2'd1:
-                if (hits == '0) begin
-                  phase      <= P_FIRE;
-                  probe_step <= 2'd0;
-                end else begin
-                  probe_step <= 2'd2;
-                end
-              default: begin
-                probe_step <= 2'd0;
-                if (probe_hit)
-                  fragment_valid[probe] <= 1'b0;
-              end
-            endcase
-          default:
-            ;
-        endcase
-      end
-      if (commit_write) begin
-        fragment_valid[good_slot] <= store_fragment;
-        good_slot <= good_slot + 1'b1;
-      end
-    end
+  // The tracker's decisions enter a two-register buffer before any logic
+  stream_skid #(.WIDTH(27)) decided_queue (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(tk_commit_valid), .in_ready(tk_commit_ready),
+    .in_data({tk_commit_accepted, tk_commit_dropped, tk_commit_covered}),
+    .out_valid(decided_valid), .out_ready(decided_ready),
+    .out_data({decided_accepted, decided_dropped, decided_covered})
+  );
 
-  always_ff @(posedge clk)
-    if (held_valid)
-      case (phase)
-        P_CHECK: begin
-          covered_run <= joins ? held_end[24:0] : held_base[24:0];
-          ahead       <= held_offset > held_base;
-          pending     <= candidates;
-          deferred    <= '0;
-        end
-        P_ABSORB:
-          case (probe_step)
-            2'd0:
-              for (int i = 0; i < FRAGMENTS; i++)
-                hits[i] <= pending[i] && !deferred[i] && fragment_low[i] == covered_run[LOW_BITS-1:0];
-            2'd1: begin
-              probe       <= probe_next;
-              probe_entry <= fragment_memory[probe_next];
-            end
-            default:
-              if (probe_hit) begin
-                covered_run    <= probe_entry.finish;
-                pending[probe] <= 1'b0;
-                deferred       <= '0;
-              end else if (!probe_owner) begin
-                pending[probe] <= 1'b0;
-              end else begin
-                deferred[probe] <= 1'b1;
-              end
-          endcase
-        default:
-          ;
-      endcase
+  // RESULT
+  assign is_mapped    = decision_head.action == ACT_MAP;
+  assign accepted     = is_mapped && decided_accepted;
+  assign reports_fail = decision_head.action == ACT_FAIL && decision_head.link_good;
 
-  always_ff @(posedge clk)
-    if (commit_write) begin
-      fragment_memory[good_slot] <= {held_tag, held_generation, held_offset[24:0], held_end[24:0]};
-      fragment_key[good_slot]    <= held_tag[3:0];
-      fragment_low[good_slot]    <= held_offset[LOW_BITS-1:0];
-    end
+  // A context read may go out meanwhile, but not in a cycle in which the
+  // result can write item 1 on the same port.
+  assign commit_pending = decision_valid && is_mapped && decided_valid && decided_accepted;
 
-  // The staging verdict needs only the link verdict and the forced-bad flag, so
-  // it leaves as the entry is taken, ahead of the coverage phases, to open the
-  // next frame's staging early.
-  assign staging_send = (commit_load || (held_valid && !staging_sent)) && commit_head.action == ACT_MAP &&
-                        !bw_verdict_valid && !port_rst;
-  assign staging_good = (held_valid ? held_good : verdict_head_good) && !commit_head.forced_bad;
-
-  assign commit_ready = held_valid && phase == P_FIRE &&
-                        (!is_mapped || (!tk_verdict_valid && staging_sent)) &&
-                        (!final_good || (context_free && !activity_valid)) &&
+  assign commit_ready = decision_valid &&
+                        (!is_mapped || (decided_valid && staging_reached && !bw_verdict_valid)) &&
+                        (!accepted || (context_free && !activity_valid)) &&
                         (!reports_fail || !write_fail_valid) &&
                         !port_rst;
 
-  assign commit_pop    = commit_ready;
-  assign held          = commit_head;
-  assign verdict_pop   = commit_load;
-  assign frame_retire  = commit_ready;
-  assign commit_write  = commit_ready && final_good;
-  assign commit_ctx    = {PORT, held.tag};
-  assign commit_wdata  = {128'h0, 9'd0, held.hint_offset[21:0], held.hint_desc, covered_run, 64'h0};
-
-  // A frame's writes reach the staging only after the previous frame's verdict,
-  // so that each staging verdict covers exactly the writes since the one before.
-  // The flag is registered from the next state of both terms.
-  logic [$clog2(FRAME_WINDOW):0] unstaged_next;
-  logic                          staging_verdict_next;
-
-  assign unstaged_next        = unstaged + $bits(unstaged)'(commit_push && job.action == ACT_MAP)
-                                         - $bits(unstaged)'(staging_send);
-  assign staging_verdict_next = staging_send || (bw_verdict_valid && !bw_verdict_ready);
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      unstaged     <= '0;
-      staging_open <= 1'b1;
-    end else if (port_rst) begin
-      unstaged     <= '0;
-      staging_open <= 1'b1;
-    end else begin
-      unstaged     <= unstaged_next;
-      staging_open <= unstaged_next == '0 && !staging_verdict_next;
-    end
+  assign decided_ready = commit_ready && is_mapped;
+  assign staging_send  = commit_ready && is_mapped;
+  assign commit_write  = commit_ready && accepted;
+  assign commit_ctx    = {PORT, decision_head.tag};
+  assign commit_wdata  = {128'h0, 9'd0, decision_head.hint_offset[21:0], decision_head.hint_desc,
+                          decided_covered, 64'h0};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1234,32 +1152,8 @@ module write_stream
       frame_dropped <= 1'b0;
     end else begin
       frame_retired <= frame_retire;
-      frame_dropped <= commit_ready && link_good && held.action == ACT_DROP;
-    end
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      for (int i = 0; i < FRAME_WINDOW; i++)
-        history_valid[i] <= 1'b0;
-    end else if (port_rst) begin
-      for (int i = 0; i < FRAME_WINDOW; i++)
-        history_valid[i] <= 1'b0;
-    end else if (commit_write) begin
-      history_valid[0] <= 1'b1;
-      for (int i = 1; i < FRAME_WINDOW; i++)
-        history_valid[i] <= history_valid[i-1];
-    end
-
-  always_ff @(posedge clk)
-    if (commit_write) begin
-      history_tag[0]        <= held_tag;
-      history_generation[0] <= held_generation;
-      history_covered[0]    <= covered_run;
-      for (int i = 1; i < FRAME_WINDOW; i++) begin
-        history_tag[i]        <= history_tag[i-1];
-        history_generation[i] <= history_generation[i-1];
-        history_covered[i]    <= history_covered[i-1];
-      end
+      frame_dropped <= commit_ready && (is_mapped ? decided_dropped :
+                                        decision_head.action == ACT_DROP && decision_head.link_good);
     end
 
   // Verdict outputs
@@ -1267,17 +1161,15 @@ module write_stream
     if (rst) begin
       tk_verdict_valid <= 1'b0;
       bw_verdict_valid <= 1'b0;
-      staging_sent     <= 1'b0;
       activity_valid   <= 1'b0;
       write_fail_valid <= 1'b0;
     end else if (port_rst) begin
       tk_verdict_valid <= 1'b0;
       bw_verdict_valid <= 1'b0;
-      staging_sent     <= 1'b0;
       activity_valid   <= 1'b0;
       write_fail_valid <= 1'b0;
     end else begin
-      if (commit_ready && is_mapped)
+      if (commit_load && commit_head.action == ACT_MAP)
         tk_verdict_valid <= 1'b1;
       else if (tk_verdict_ready)
         tk_verdict_valid <= 1'b0;
@@ -1285,10 +1177,6 @@ module write_stream
         bw_verdict_valid <= 1'b1;
       else if (bw_verdict_ready)
         bw_verdict_valid <= 1'b0;
-      if (staging_send)
-        staging_sent <= 1'b1;
-      else if (commit_ready)
-        staging_sent <= 1'b0;
       if (commit_write)
         activity_valid <= 1'b1;
       else if (activity_ready)
@@ -1300,19 +1188,25 @@ module write_stream
     end
 
   always_ff @(posedge clk)
+    if (commit_load) begin
+      tk_verdict_good    <= link_good && !forced_bad;
+      tk_verdict_fail    <= link_good && forced_bad;
+      tk_verdict_status  <= commit_head.status;
+      tk_verdict_command <= commit_head.command;
+    end
+
+  always_ff @(posedge clk)
     if (staging_send)
-      bw_verdict_good <= staging_good;
+      bw_verdict_good <= decided_accepted;
 
   always_ff @(posedge clk)
     if (commit_ready) begin
-      if (is_mapped)
-        tk_verdict_good <= final_good;
       if (commit_write)
-        activity_ctx <= {PORT, held.tag};
+        activity_ctx <= {PORT, decision_head.tag};
       if (reports_fail) begin
-        write_fail_ctx     <= {PORT, held.tag};
-        write_fail_status  <= held.status;
-        write_fail_command <= held.command;
+        write_fail_ctx     <= {PORT, decision_head.tag};
+        write_fail_status  <= decision_head.status;
+        write_fail_command <= decision_head.command;
       end
     end
 

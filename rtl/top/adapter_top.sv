@@ -301,7 +301,11 @@ module adapter_top
     logic [9:0]  tk_seg_words;
     logic [63:0] tk_seg_data;
     logic [1:0]  tk_seg_beat_words;
-    logic        tk_verdict_valid, tk_verdict_ready, tk_verdict_good;
+    logic        tk_verdict_valid, tk_verdict_ready, tk_verdict_good, tk_verdict_fail;
+    logic [3:0]  tk_verdict_status;
+    logic [5:0]  tk_verdict_command;
+    logic        tk_commit_valid, tk_commit_ready, tk_commit_accepted, tk_commit_dropped;
+    logic [31:0] tk_commit_covered;
 
     logic        rc_valid, rc_ready, rc_first, rc_last, rc_trailer_valid, rc_trailer_ready;
     logic [5:0]  rc_exchange;
@@ -348,6 +352,9 @@ module adapter_top
       .tk_seg_start, .tk_seg_words, .tk_seg_trailer, .tk_seg_data, .tk_seg_beat_words, .tk_seg_end,
       .tk_seg_frame_end,
       .tk_verdict_valid, .tk_verdict_ready, .tk_verdict_good,
+      .tk_verdict_fail, .tk_verdict_status, .tk_verdict_command,
+      .tk_commit_valid, .tk_commit_ready, .tk_commit_accepted, .tk_commit_dropped,
+      .tk_commit_covered(tk_commit_covered[24:0]),
       .rc_valid, .rc_ready, .rc_exchange, .rc_data, .rc_words, .rc_first, .rc_last,
       .rc_trailer_valid, .rc_trailer_ready, .rc_trailer,
       .bw_valid(bw_valid[p]), .bw_ready(bw_ready[p]), .bw_data(bw_data[p]), .bw_header(bw_header[p]),
@@ -443,8 +450,10 @@ module adapter_top
       .seg_mask(tk_seg_beat_words == 2'd2 ? 2'b11 : 2'b01), .seg_end(tk_seg_end),
       .seg_frame_end(tk_seg_frame_end),
       .verdict_valid(tk_verdict_valid), .verdict_ready(tk_verdict_ready), .verdict_good(tk_verdict_good),
+      .verdict_fail(tk_verdict_fail), .verdict_status(tk_verdict_status), .verdict_command(tk_verdict_command),
       .control_valid, .control_ready, .control_open, .control_ctx,
-      .commit_valid(), .commit_ready(1'b1), .commit_good(), .commit_accepted(), .commit_covered(),
+      .commit_valid(tk_commit_valid), .commit_ready(tk_commit_ready), .commit_accepted(tk_commit_accepted),
+      .commit_dropped(tk_commit_dropped), .commit_covered(tk_commit_covered),
       .event_valid, .event_ready, .event_ctx, .event_fail, .event_status, .event_command,
       .event_covered(),
       .block_good, .block_bad

@@ -30,6 +30,9 @@ module tb_write_tracker;
   logic        verdict_valid = 1'b0;
   logic        verdict_ready;
   logic        verdict_good;
+  logic        verdict_fail;
+  logic [3:0]  verdict_status;
+  logic [5:0]  verdict_command;
 
   logic        control_valid = 1'b0;
   logic        control_ready;
@@ -38,8 +41,8 @@ module tb_write_tracker;
 
   logic        commit_valid;
   logic        commit_ready = 1'b0;
-  logic        commit_good;
   logic        commit_accepted;
+  logic        commit_dropped;
   logic [31:0] commit_covered;
 
   logic        event_valid;
@@ -85,6 +88,9 @@ module tb_write_tracker;
   typedef struct {
     byte         kind;   // "V", "O", "A", "a" (abort during the last commit) or "R"
     logic        good;
+    logic        fail;
+    logic [3:0]  status;
+    logic [5:0]  command;
     logic [11:0] ctx;
     int          frame;  // the verdict's frame, or the first frame after a reset
     int          commits;
@@ -92,7 +98,7 @@ module tb_write_tracker;
   } step_item_t;
 
   typedef struct {
-    logic        good;
+    logic        dropped;
     logic        accepted;
     logic [31:0] covered;
     logic        check_covered;
@@ -104,6 +110,7 @@ module tb_write_tracker;
     logic [3:0]  status;
     logic [5:0]  command;
     logic [31:0] covered;
+    int          after;  // commits taken before the event may leave
   } event_item_t;
 
   frame_item_t  frames [$];
@@ -162,7 +169,7 @@ module tb_write_tracker;
         "V": begin
           step_item_t step;
           step.kind = "V";
-          void'($fscanf(file, "%h", step.good));
+          void'($fscanf(file, "%h %h %h %h", step.good, step.fail, step.status, step.command));
           step.frame = frames.size() - 1;
           steps.push_back(step);
         end
@@ -189,14 +196,14 @@ module tb_write_tracker;
       case (kind)
         "C": begin
           commit_item_t item;
-          void'($fscanf(file, "%h %h %h %h", item.good, item.accepted, item.covered,
+          void'($fscanf(file, "%h %h %h %h", item.dropped, item.accepted, item.covered,
                         item.check_covered));
           expected_commits.push_back(item);
         end
         "X": begin
           event_item_t item;
-          void'($fscanf(file, "%h %h %h %h %h", item.ctx, item.fail, item.status,
-                        item.command, item.covered));
+          void'($fscanf(file, "%h %h %h %h %h %d", item.ctx, item.fail, item.status,
+                        item.command, item.covered, item.after));
           expected_events.push_back(item);
         end
         "T": void'($fscanf(file, "%h %h", expected_good, expected_bad));
@@ -290,6 +297,9 @@ module tb_write_tracker;
         while (stall()) @(negedge clk);
         verdict_valid = 1'b1;
         verdict_good  = steps[s].good;
+        verdict_fail  = steps[s].fail;
+        verdict_status  = steps[s].status;
+        verdict_command = steps[s].command;
         do @(negedge clk); while (!verdict_fire);
         verdict_valid = 1'b0;
         verdicts_sent++;
@@ -307,7 +317,8 @@ module tb_write_tracker;
           $display("FAIL abort of %03x accepted after the commit it was meant to overlap", steps[s].ctx);
         end
       end else begin
-        while (commits_seen < verdicts_sent) @(negedge clk);
+        // Events leave a cycle after their commits, and an abort would drop them.
+        while (commits_seen < verdicts_sent || dut.event_count != 0 || event_valid) @(negedge clk);
         control_valid = 1'b1;
         control_open  = steps[s].kind == "O";
         control_ctx   = steps[s].ctx;
@@ -401,16 +412,16 @@ module tb_write_tracker;
       if (commit_valid && commit_ready) begin
         if (commits_seen >= expected_commits.size()) begin
           errors++;
-          $display("FAIL unexpected commit %0d: good %0d accepted %0d", commits_seen,
-                   commit_good, commit_accepted);
+          $display("FAIL unexpected commit %0d: dropped %0d accepted %0d", commits_seen,
+                   commit_dropped, commit_accepted);
         end else begin
           commit_item_t want;
           want = expected_commits[commits_seen];
-          if (commit_good !== want.good || commit_accepted !== want.accepted
+          if (commit_dropped !== want.dropped || commit_accepted !== want.accepted
               || (want.check_covered && want.accepted && commit_covered !== want.covered)) begin
             errors++;
-            $display("FAIL commit %0d: got good %0d accepted %0d covered %0h, expected %0d %0d %0h",
-                     commits_seen, commit_good, commit_accepted, commit_covered, want.good,
+            $display("FAIL commit %0d: got dropped %0d accepted %0d covered %0h, expected %0d %0d %0h",
+                     commits_seen, commit_dropped, commit_accepted, commit_covered, want.dropped,
                      want.accepted, want.covered);
           end
         end
@@ -425,6 +436,11 @@ module tb_write_tracker;
         end else begin
           event_item_t want;
           want = expected_events[events_seen];
+          if (commits_seen < want.after) begin
+            errors++;
+            $display("FAIL event %0d of ctx %0h left after %0d commits were taken, before its own commit %0d",
+                     events_seen, event_ctx, commits_seen, want.after);
+          end
           if (event_ctx !== want.ctx || event_fail !== want.fail || event_status !== want.status
               || event_command !== want.command || event_covered !== want.covered) begin
             errors++;

@@ -2,11 +2,11 @@
 module write_tracker_shell (
   input  logic         clk,
   input  logic         rst,
-  input  logic [303:0] in_bits,
+  input  logic [314:0] in_bits,
   output logic [94:0]  out_bits
 );
 
-  logic [303:0] in_q;
+  logic [314:0] in_q;
   logic [94:0]  out_d;
 
   always_ff @(posedge clk) begin
@@ -41,14 +41,17 @@ module write_tracker_shell (
     .verdict_valid   (in_q[215]),
     .verdict_ready   (out_d[2]),
     .verdict_good    (in_q[216]),
+    .verdict_fail    (in_q[304]),
+    .verdict_status  (in_q[308:305]),
+    .verdict_command (in_q[314:309]),
     .control_valid   (in_q[217]),
     .control_ready   (out_d[3]),
     .control_open    (in_q[218]),
     .control_ctx     (in_q[230:219]),
     .commit_valid    (out_d[4]),
     .commit_ready    (in_q[231]),
-    .commit_good     (out_d[5]),
-    .commit_accepted (out_d[6]),
+    .commit_accepted (out_d[5]),
+    .commit_dropped  (out_d[6]),
     .commit_covered  (out_d[38:7]),
     .event_valid     (out_d[39]),
     .event_ready     (in_q[232]),

@@ -144,7 +144,34 @@ class Tracker:
             self.bad_blocks += 1
         return good
 
-    def commit(self, frame):
+    def commit(self, frame, fail=None):
+        events_before = len(self.events)
+        self.judge_frame(frame, fail)
+        # An event leaves only after the commit of its own frame has been taken.
+        for index in range(events_before, len(self.events)):
+            self.events[index] = self.events[index][:5] + (len(self.commits),)
+
+    def forced(self, frame, fail):
+        """A frame the stream found bad fails its exchange, if that is still open. A
+        COUNT_MISMATCH names the command of the frame's first word unless the frame
+        starts at or past the byte count, where the stream's command stands."""
+        ctx = frame.exchange.ctx
+        entry = self.exchange(ctx)
+        if entry["state"] != "open":
+            self.commits.append((1, 0, None))
+            return
+        status, command = fail
+        if status == COUNT and frame.offset < frame.total:
+            command = frame.segments()[0][1]
+        self.fragments = [f if f is None or f[0] != ctx else None for f in self.fragments]
+        entry["state"] = "failed"
+        self.events.append((ctx, 1, status, command, entry["mark"]))
+        self.commits.append((2, 0, entry["mark"]))
+
+    def judge_frame(self, frame, fail):
+        if fail is not None:
+            self.forced(frame, fail)
+            return
         if not frame.good:
             self.commits.append((0, 0, 0))
             return
@@ -264,7 +291,7 @@ class Script:
         self.lines.append(f"R {len(model.commits):x} {len(model.events):x}")
         model.reset()
 
-    def send(self, frame, verdict=True, cut_after=None):
+    def send(self, frame, verdict=True, cut_after=None, fail=None):
         """Frame begin and beats, then the verdict. Without a verdict the frame stays
         staged, and with cut_after it ends after that many beats."""
         rng = self.rng
@@ -302,9 +329,12 @@ class Script:
             assert cut_after < len(self.lines) - first_beat
             del self.lines[first_beat + cut_after:]
         elif verdict:
-            self.lines.append(f"V {int(frame.good)}")
+            if fail is None:
+                self.lines.append(f"V {int(frame.good)} 0 0 0")
+            else:
+                self.lines.append(f"V 0 1 {fail[0]:x} {fail[1]:x}")
             self.events_before = len(self.model.events)
-            self.model.commit(frame)
+            self.model.commit(frame, fail)
 
     def write(self, directory, name, stall):
         with open(os.path.join(directory, name + ".in"), "w") as handle:
@@ -313,9 +343,10 @@ class Script:
         model = self.model
         with open(os.path.join(directory, name + ".exp"), "w") as handle:
             for good, accepted, covered in model.commits:
-                handle.write(f"C {good} {accepted} {(covered or 0) * 4:x} {int(covered is not None)}\n")
-            for ctx, fail, status, command, covered in model.events:
-                handle.write(f"X {ctx:x} {fail} {status:x} {command:x} {covered * 4:x}\n")
+                dropped = int(good != 0 and covered is None)
+                handle.write(f"C {dropped} {accepted} {(covered or 0) * 4:x} {int(covered is not None)}\n")
+            for ctx, fail, status, command, covered, after in model.events:
+                handle.write(f"X {ctx:x} {fail} {status:x} {command:x} {covered * 4:x} {after}\n")
             handle.write(f"T {model.good_blocks:x} {model.bad_blocks:x}\n")
         return model
 
@@ -540,6 +571,34 @@ def case_count(rng):
     return script
 
 
+def case_stream_fail(rng):
+    # Frames the stream fails: the exchange fails with the stream's status, and its
+    # later frames are dropped even with good verdicts, while another exchange goes on.
+    script = Script(rng)
+    failing = Exchange(rng, 0x611, [64, 64, 64], [0, 1, 2])
+    other = Exchange(rng, 0x612, [32, 32], [0, 1])
+    script.open(failing.ctx)
+    script.open(other.ctx)
+    frames = failing.cut([0, 40, 90, 150, 195])
+    script.send(frames[0])
+    script.send(other.cut([0, 33])[0])
+    script.send(frames[1], fail=(COUNT, 0))
+    script.send(frames[2])
+    script.send(other.cut([33, 66])[0])
+    script.send(frames[3])
+    # a frame past the byte count keeps the stream's command, the last one
+    beyond = Exchange(rng, 0x613, [16, 16], [3, 4])
+    script.open(beyond.ctx)
+    script.send(beyond.cut([0, 17])[0])
+    script.send(beyond.cut([17, 34])[0].copy(total=17), fail=(COUNT, 4))
+    # a walker error names its own command
+    broken = Exchange(rng, 0x614, [16, 16], [5, 6])
+    script.open(broken.ctx)
+    script.send(broken.cut([0, 34])[0], fail=(5, 6))
+    script.send(broken.cut([0, 34])[0])
+    return script
+
+
 def case_resource(rng):
     script = Script(rng)
     exchanges = []
@@ -708,6 +767,7 @@ CASES = {
     "gap_command": case_gap_command,
     "count": case_count,
     "resource": case_resource,
+    "stream_fail": case_stream_fail,
     "abort": case_abort,
     "port_reset": case_port_reset,
     "long_frame": case_long_frame,
@@ -737,7 +797,8 @@ def main():
         kinds = {}
         for event in model.events:
             label = "COMPLETE" if not event[1] else {1: "BLOCK_CRC", 2: "GAP", 3: "OVERLAP",
-                                                    4: "COUNT_MISMATCH", 6: "RESOURCE"}[event[2]]
+                                                    4: "COUNT_MISMATCH", 5: "DESCRIPTOR_ECC",
+                                                    6: "RESOURCE"}[event[2]]
             kinds[label] = kinds.get(label, 0) + 1
         print(f"{name}: {len(model.commits)} frames, events {kinds}, "
               f"blocks good {model.good_blocks} bad {model.bad_blocks}")

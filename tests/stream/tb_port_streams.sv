@@ -26,6 +26,7 @@ module tb_port_streams;
   int          reset_at = 15000;     // cycles from the start to the port reset
   int          reset_on_read = 0;    // 1: the reset waits for an open write-port context read
   int          reopen_test = 0;      // 1: the scenario again on reopened contexts, without a reset
+  int          fail_test = 0;        // 1: the scenario with three write exchanges that fail on a frame
   bit          fresh = 0;            // first cycle after the port reset ends
   int          reset_cycles = 0;
   int          errors = 0;
@@ -170,7 +171,12 @@ module tb_port_streams;
   logic [1:0]   tk_seg_beat_words;
   logic         tk_seg_end;
   logic         tk_seg_frame_end;
-  logic         tk_verdict_valid, tk_verdict_ready = 0, tk_verdict_good;
+  logic         tk_verdict_valid, tk_verdict_ready = 0, tk_verdict_good, tk_verdict_fail;
+  logic [3:0]   tk_verdict_status;
+  logic [5:0]   tk_verdict_command;
+  logic         tk_commit_valid = 0, tk_commit_ready;
+  logic         tk_commit_accepted = 0, tk_commit_dropped = 0;
+  logic [24:0]  tk_commit_covered = 0;
   logic         rc_valid, rc_ready = 0;
   logic [5:0]   rc_exchange;
   logic [63:0]  rc_data;
@@ -326,6 +332,7 @@ module tb_port_streams;
   bit [31:0]   cmd_expect [$];
   bit          cmd_verdict_expect [$];
   bit          map_inject [$];              // per map request, in order
+  bit          last_plan [int];             // contexts sent a frame with a wrong last flag
 
   task automatic add_frame(input bit [31:0] words[$], input bit good, input int ctx,
                            input int offset, input int data_words, input bit map_error);
@@ -351,6 +358,13 @@ module tb_port_streams;
     for (int i = 0; i < sent_words; i++)
       words.push_back(stream_word(ctx, offset + i));
   endfunction
+
+  task automatic add_data_frame(input int ctx, input int offset, input int data_words, input bit last);
+    bit [31:0] words [$];
+    data_frame_words(ctx, offset, data_words, data_words, words);
+    words[0][27] = last;
+    add_frame(words, 1, ctx, offset, data_words, 0);
+  endtask
 
   // Frames of one write exchange, cut at random sizes, some ending at a block's
   // data end so that the next one starts in the trailer.
@@ -651,12 +665,80 @@ module tb_port_streams;
   // WRITE TRACKER MODEL
   // ==========================================================================
 
-  typedef struct { int ctx; int offset; int words; int seen; bit ok; bit ended; } tk_frame_t;
-  tk_frame_t tk_frames [$];
-  int        tk_covered [longint];       // ctx << 32 | stream word -> good commits
-  int        tk_seg_word = 0;
-  int        tk_verdicts = 0;
-  int        trailer_starts = 0;
+  // The model decides each frame as the tracker does: a good frame that starts
+  // below the covered mark, overlaps a held fragment, runs past the byte count
+  // or has a wrong last flag fails its exchange, and the exchange's later frames
+  // are dropped. Failures the stream found are counted as its events, but leave
+  // the exchange open, so that the scenario's frames sent again complete it.
+  typedef struct { int ctx; int offset; int words; int seen; bit ok; bit ended; bit last; } tk_frame_t;
+  typedef struct { longint due; bit accepted; bit dropped; int covered; } tk_commit_t;
+  typedef struct { int start; int stop; } tk_piece_t;
+  tk_frame_t  tk_frames [$];
+  tk_commit_t tk_commits [$];
+  int         tk_covered [longint];       // ctx << 32 | stream word -> accepted commits
+  int         tk_mark [int];              // words covered in order, by context
+  tk_piece_t  tk_pieces [int][$];         // accepted frames beyond the mark, by context
+  bit         tk_failed [int];
+  int         tk_seg_word = 0;
+  int         tk_verdicts = 0;
+  int         trailer_starts = 0;
+  int         tk_latency = 24;            // cycles from a verdict to its decision, about the tracker's
+  longint     tk_last_due = 0;
+
+  function automatic tk_commit_t tk_decide(tk_frame_t f);
+    tk_commit_t d;
+    automatic int stop = f.offset + f.words;
+    automatic bit overlap = f.offset < tk_mark[f.ctx];
+    d.accepted = 1'b0;
+    d.dropped  = 1'b0;
+    d.covered  = tk_mark[f.ctx];
+    foreach (tk_pieces[f.ctx][i])
+      if (f.offset < tk_pieces[f.ctx][i].stop && tk_pieces[f.ctx][i].start < stop) overlap = 1'b1;
+    if (tk_failed[f.ctx]) begin
+      d.dropped = 1'b1;
+    end else if (stop > int'(ex_total[f.ctx]) || f.last != (stop == int'(ex_total[f.ctx]))) begin
+      tk_failed[f.ctx] = 1'b1;
+      seen_fail[f.ctx*16 + ST_COUNT_MISMATCH]++;
+    end else if (overlap) begin
+      tk_failed[f.ctx] = 1'b1;
+      seen_fail[f.ctx*16 + ST_OVERLAP]++;
+    end else begin
+      automatic bit moved = 1'b1;
+      d.accepted = 1'b1;
+      if (f.offset == tk_mark[f.ctx]) tk_mark[f.ctx] = stop;
+      else tk_pieces[f.ctx].push_back('{f.offset, stop});
+      while (moved) begin
+        moved = 1'b0;
+        foreach (tk_pieces[f.ctx][i])
+          if (tk_pieces[f.ctx][i].start == tk_mark[f.ctx]) begin
+            tk_mark[f.ctx] = tk_pieces[f.ctx][i].stop;
+            tk_pieces[f.ctx].delete(i);
+            moved = 1'b1;
+            break;
+          end
+      end
+      d.covered = tk_mark[f.ctx];
+      for (int i = 0; i < f.words; i++)
+        tk_covered[(longint'(f.ctx) << 32) | (f.offset + i)]++;
+    end
+    return d;
+  endfunction
+
+  always @(posedge clk) begin
+    if (port_rst) begin
+      tk_commit_valid <= 1'b0;
+    end else begin
+      if (tk_commit_valid && tk_commit_ready) tk_commit_valid <= 1'b0;
+      if ((!tk_commit_valid || tk_commit_ready) && tk_commits.size() != 0 &&
+          tk_commits[0].due <= cycle && flow(80)) begin
+        automatic tk_commit_t d = tk_commits.pop_front();
+        tk_commit_valid    <= 1'b1;
+        tk_commit_accepted <= d.accepted;
+        tk_commit_dropped  <= d.dropped;
+        tk_commit_covered  <= 25'(d.covered * 4);
+      end
+    end
+  end
 
   always @(posedge clk) begin
     tk_begin_ready   <= flow(80);
@@ -665,14 +747,15 @@ module tb_port_streams;
     if (tk_begin_valid && tk_begin_ready && !port_rst) begin
       tk_frame_t f;
       f.ctx = tk_begin_ctx; f.offset = tk_begin_offset / 4; f.words = tk_begin_bytes / 4;
-      f.seen = 0; f.ok = 1; f.ended = 0;
+      f.seen = 0; f.ok = 1; f.ended = 0; f.last = tk_begin_last;
       if (tk_frames.size() != 0 && !tk_frames[$].ended) fail("tracker frame begin before the previous frame's end");
       begin
         automatic int b = find_block(f.ctx, f.offset);
         if (b >= 0 && f.offset == int'(blk_start[f.ctx*256+b] + blk_len[f.ctx*256+b])) trailer_starts++;
       end
       if (tk_begin_total != ex_total[f.ctx] * 4) fail("tracker begin total");
-      if (tk_begin_last != (f.offset + f.words == int'(ex_total[f.ctx]))) fail("tracker begin last flag");
+      if (tk_begin_last != (f.offset + f.words == int'(ex_total[f.ctx])) && !last_plan.exists(f.ctx))
+        fail("tracker begin last flag");
       tk_frames.push_back(f);
     end
     if (tk_seg_valid && tk_seg_ready && !port_rst) begin
@@ -706,17 +789,25 @@ module tb_port_streams;
     end
     if (tk_verdict_valid && tk_verdict_ready && !port_rst) begin
       tk_frame_t f;
+      tk_commit_t d;
       tk_verdicts++;
       if (tk_frames.size() == 0) fail("tracker verdict without a frame");
       else begin
         f = tk_frames.pop_front();
         if (!f.ended) fail($sformatf("tracker verdict for ctx %0d offset %0d before its frame end", f.ctx, f.offset));
+        if (tk_verdict_good && tk_verdict_fail) fail("tracker verdict both good and failed");
+        d = '{0, 1'b0, 1'b0, 0};
         if (tk_verdict_good) begin
           if (!f.ok || f.seen != f.words)
             fail($sformatf("good frame ctx %0d offset %0d with wrong segments", f.ctx, f.offset));
-          for (int i = 0; i < f.words; i++)
-            tk_covered[(longint'(f.ctx) << 32) | (f.offset + i)]++;
+          d = tk_decide(f);
+        end else if (tk_verdict_fail) begin
+          if (tk_failed[f.ctx]) d.dropped = 1'b1;
+          else seen_fail[f.ctx*16 + int'(tk_verdict_status)]++;
         end
+        d.due = cycle + tk_latency > tk_last_due + 8 ? cycle + tk_latency : tk_last_due + 8;
+        tk_last_due = d.due;
+        tk_commits.push_back(d);
       end
     end
   end
@@ -1217,6 +1308,54 @@ module tb_port_streams;
   int base = 0;            // context numbers of the scenario start here
   int read_count = 64;
 
+  // Exchanges that fail on a frame, sent back to back behind the scenario's
+  // frames: a repeated frame (OVERLAP), an early last flag (COUNT_MISMATCH),
+  // and a repeat of bytes of the frame just before it. The failing frame and
+  // every later frame of its exchange must release no write and leave the
+  // covered count where it was.
+  task automatic build_fail_frames();
+    make_exchange(base + 10, 2, 31, 31, 1'b0, 0, 1, 0);
+    add_data_frame(base + 10, 0, 32, 1'b0);
+    add_data_frame(base + 10, 16, 16, 1'b0);
+    add_data_frame(base + 10, 32, 32, 1'b1);
+    expect_activity++;
+    expect_fail[(base + 10)*16 + ST_OVERLAP]++;
+    expect_dropped++;
+
+    make_exchange(base + 11, 1, 17, 17, 1'b0, 0, 1, 0);
+    last_plan[base + 11] = 1'b1;
+    add_data_frame(base + 11, 0, 14, 1'b1);
+    add_data_frame(base + 11, 14, 4, 1'b1);
+    expect_fail[(base + 11)*16 + ST_COUNT_MISMATCH]++;
+    expect_dropped++;
+
+    make_exchange(base + 12, 4, 31, 31, 1'b0, 0, 1, 0);
+    add_data_frame(base + 12, 0, 40, 1'b0);
+    add_data_frame(base + 12, 40, 40, 1'b0);
+    add_data_frame(base + 12, 60, 10, 1'b0);
+    add_data_frame(base + 12, 80, 48, 1'b1);
+    expect_activity += 2;
+    expect_fail[(base + 12)*16 + ST_OVERLAP]++;
+    expect_dropped++;
+  endtask
+
+  // Cache words of a failing exchange: written once below its covered end, never above
+  task automatic check_failed_exchange(input int ctx, input int covered);
+    for (int b = 0; b < int'(ex_blocks[ctx]); b++)
+      for (int w = 0; w < int'(blk_len[ctx*256+b]); w++) begin
+        automatic longint a = longint'(blk_addr[ctx*256+b]) + w;
+        automatic int want = int'(blk_start[ctx*256+b]) + w < covered ? 1 : 0;
+        automatic int got = cache_writes.exists(a) ? cache_writes[a] : 0;
+        if (got != want) begin
+          fail($sformatf("failed ctx %0d stream word %0d written %0d times, expected %0d", ctx,
+                         int'(blk_start[ctx*256+b]) + w, got, want));
+          return;
+        end
+      end
+    if (ctx_mem[ctx*8+1][24:0] != 25'(covered * 4))
+      fail($sformatf("failed ctx %0d covered bytes %0d, expected %0d", ctx, ctx_mem[ctx*8+1][24:0], covered * 4));
+  endtask
+
   task automatic build_scenario();
     piece_t pieces [$];
     piece_t window [$];
@@ -1320,10 +1459,13 @@ module tb_port_streams;
       end
     end
 
+    if (fail_test) build_fail_frames();
+
     // A walker error fails the exchange; the frame then arrives again. Every
     // data frame of an open write exchange is mapped, in arrival order.
     foreach (rx_frames[i])
-      if (rx_frames[i].ctx >= base + 1 && rx_frames[i].ctx <= base + 6) begin
+      if ((rx_frames[i].ctx >= base + 1 && rx_frames[i].ctx <= base + 6) ||
+          (rx_frames[i].ctx >= base + 10 && rx_frames[i].ctx <= base + 12)) begin
         map_inject.push_back(rx_frames[i].map_error);
         if (rx_frames[i].map_error)
           expect_fail[rx_frames[i].ctx*16 + ST_DESCRIPTOR_ECC]++;
@@ -1569,6 +1711,8 @@ module tb_port_streams;
     cmd_expect = {}; cmd_verdict_expect = {}; map_inject = {};
     rctx_q = {}; seg_q = {}; next_q = {};
     tk_frames = {}; tk_covered.delete(); tk_seg_word = 0; trailer_starts = 0;
+    tk_commits = {}; tk_mark.delete(); tk_pieces.delete(); tk_failed.delete(); tk_last_due = 0;
+    tk_commit_valid <= 1'b0; last_plan.delete();
     staged = {}; cache_writes.delete(); cache_value.delete(); bw_remaining = 0;
     write_messages = 0; merged_writes = 0;
     seen_fail.delete(); seen_activity = 0; seen_dropped = 0; seen_kind_dropped = 0;
@@ -1615,6 +1759,11 @@ module tb_port_streams;
   // ==========================================================================
 
   task automatic final_checks();
+    if (fail_test) begin
+      check_failed_exchange(base + 10, 32);
+      check_failed_exchange(base + 11, 0);
+      check_failed_exchange(base + 12, 80);
+    end
     // Every stream word of the write exchanges committed exactly once
     foreach (write_ctxs[i]) begin
       automatic int c = write_ctxs[i];
@@ -1722,6 +1871,7 @@ module tb_port_streams;
   task automatic run_to_end();
     while (cycle < max_cycles &&
            !(rx_frames_sent == rx_frames.size() && verdict_q.size() == 0 && tk_frames.size() == 0 &&
+             tk_commits.size() == 0 && !tk_commit_valid && !dut.writer.decision_valid &&
              late_started && read_side_done() && cycle > 2000 && !bw_verdict_valid && !tk_verdict_valid))
       @(posedge clk);
     repeat (200) @(posedge clk);
@@ -1754,6 +1904,7 @@ module tb_port_streams;
     void'($value$plusargs("reset_at=%d", reset_at));
     void'($value$plusargs("reset_on_read=%d", reset_on_read));
     void'($value$plusargs("reopen_test=%d", reopen_test));
+    void'($value$plusargs("fail_test=%d", fail_test));
     void'($value$plusargs("rate=%d", rate));
     void'($value$plusargs("answer=%d", answer));
     void'($value$plusargs("next_latency=%d", next_latency));
