@@ -45,17 +45,17 @@ The tracker has three parts: the segment CRC engine, the staging buffer and the 
      - ``block[7:0]``, ``command[5:0]``, ``command_end``, ``block_words[14:0]``, ``start[14:0]``, ``words[9:0]``, ``trailer``, ``data[63:0]``, ``mask[1:0]``, ``end``, ``frame_end``
      - one beat per cycle; segment fields held on every beat of the segment; ``command_end`` marks a segment that ends exactly at the end of the last block of its command
    * - ``verdict``
-     - ``good``
-     - one per frame, in frame order, at any time after the frame's last beat
+     - ``good``, ``fail``, ``status[3:0]``, ``command[5:0]``
+     - one per frame, in frame order, at any time after the frame's last beat; ``fail`` marks a frame the port streams forced bad, which fails its exchange with that status
    * - ``control``
      - ``open``, ``ctx[11:0]``
      - ``open = 1`` opens, ``0`` aborts; accepted when the tracker holds no other control
    * - ``commit``
-     - ``good``, ``accepted``, ``covered[31:0]``
-     - one per verdict, in order; ``accepted`` is low if the frame was ignored or failed its exchange
+     - ``accepted``, ``dropped``, ``covered[31:0]``
+     - one per verdict, in order; ``accepted`` is high only for a good frame that leaves its exchange open, ``dropped`` for a good or failing frame whose exchange was not open; the port streams release the frame's writes and write its covered count when they take an accepted commit
    * - ``event``
      - ``ctx``, ``fail``, ``status[3:0]``, ``command[5:0]``, ``covered[31:0]``
-     - complete (``fail = 0``) or the first failure of an exchange
+     - complete (``fail = 0``) or the first failure of an exchange; leaves only after the commits pushed with it or before it have been taken
    * - ``block_good``, ``block_bad``
      - pulse
      - one per judged block
@@ -74,13 +74,13 @@ The engine stalls between frames for three cycles, from the frame's last beat to
 Commit sequencer
 ~~~~~~~~~~~~~~~~
 
-The sequencer takes the head of the frame queue together with the next verdict. A verdict is taken into its input register when it arrives and waits there until its frame is fully staged. For a bad verdict the frame's entries are dropped in one cycle and nothing else changes. A good frame goes through these steps in order:
+The sequencer takes the head of the frame queue together with the next verdict. A verdict is taken into its input register when it arrives and waits there until its frame is fully staged. For a bad verdict the frame's entries are dropped in one cycle and nothing else changes. A fail verdict reads the exchange entry, and if the exchange is open it fails it with the verdict's status, drops the frame's entries and pushes the failure event. A ``COUNT_MISMATCH`` then names the frame's first command, unless the frame starts at or past its total, where the verdict's command stands. A fail verdict does not count as a good frame for the gap rule. A good frame goes through these steps in order:
 
 #. Read the exchange entry. An exchange that is not open (closed, failed or complete) is ignored: no entries are applied and no event is sent, but the frame still counts for the gap rule.
 #. Check the frame: count mismatch, then overlap (start below the mark, or any intersection with a fragment of the same exchange). Either fails the exchange with the frame's first command index.
 #. Apply the entries in stream order. An entry that holds all ``L + 1`` words is judged at once. Any other entry reads, updates and writes its record, and the block is judged when the record reaches ``L + 1`` words, which frees the record. A bad block fails the exchange with ``BLOCK_CRC``, and a missing record with ``RESOURCE``. After the first failure the rest of the frame is dropped. The staging reads run two entries ahead, so complete entries are judged one per cycle. The first entry is read while the exchange entry is, so ``CHECK`` takes it. An entry that needs its record holds the next entry's read until the record is written, and takes four cycles more than a complete one.
 #. Update coverage. A frame starting at the mark moves the mark to its end, then fragments starting at the mark are merged one at a time. Any other frame becomes a fragment.
-#. Write the exchange entry, complete it if the mark has reached the total, and send the commit and at most one event for this exchange.
+#. Write the exchange entry, complete it if the mark has reached the total, and send the commit and at most one event for this exchange. The event waits in its queue until the commit has been taken, because the port streams release the frame's writes as they take the commit.
 #. Apply the gap rule to the fragment slot of this commit (below), then store this frame's fragment in that slot.
 
 Record table
@@ -443,12 +443,13 @@ Verification
 
 - Python model: bitwise CRC-32C against the check value 0xE3069283, and the merge of random splits in random order against the in-order CRC (300 blocks, one in five with a bad trailer).
 - Package testbench: the check value, the residue and pre-image constants, the flattened steps against the bit-serial ones, the digit-serial product against the serial multiply, and the advance unit against repeated zero-word steps up to 16,384 words, including 255 to 257 words and multiples of 256, where the high digit's pass starts.
-- Tracker testbench: nineteen generated cases are run against a Python reference model, which judges blocks by their real CRC. The cases are random interleaved exchanges in a shuffled window with bad verdicts, 64 KB blocks, trailer first, a 4 KB block in two reversed frames with its trailer in a third, one- to seven-word frames (segments of one block in consecutive cycles), bad verdicts over partial blocks, bad block CRC, overlap, gap at the 16th frame and a fill in time, the gap's command index, count mismatch, record exhaustion, abort with re-open, a port reset in mid-traffic, the status budget's long last frame, the three rate cases, stale records and an abort during a commit. Inputs and outputs are stalled at random, except in the consecutive-cycle and rate cases.
+- Tracker testbench: twenty generated cases are run against a Python reference model, which judges blocks by their real CRC. The cases are random interleaved exchanges in a shuffled window with bad verdicts, 64 KB blocks, trailer first, a 4 KB block in two reversed frames with its trailer in a third, one- to seven-word frames (segments of one block in consecutive cycles), bad verdicts over partial blocks, bad block CRC, overlap, gap at the 16th frame and a fill in time, the gap's command index, count mismatch, record exhaustion, fail verdicts, abort with re-open, a port reset in mid-traffic, the status budget's long last frame, the three rate cases, stale records and an abort during a commit. Inputs and outputs are stalled at random, except in the consecutive-cycle and rate cases. Every event must leave after the commit of its own frame has been taken.
+- Fail verdict case: an exchange gets a fail verdict with ``COUNT_MISMATCH`` on a frame in its second command, between good frames of another exchange, and its later good frames must be dropped (``dropped`` set, no event) while the other exchange completes. A frame that starts at its total keeps the verdict's command, and a ``DESCRIPTOR_ECC`` fail verdict names its own command.
 - Gap command case: four exchanges of blocks in commands 4, 4, 5 and 6 get a hole at a command boundary, at a block boundary inside command 4, at the trailer of command 4's last block, and at a command boundary reached by merging a held fragment. The events must name commands 5, 4, 4 and 5. The tracker of the base commit 0c6d0d1 fails this case (it names command 4 twice where 5 is expected), and so does the ``gap`` case, whose hole also starts at a command boundary. Every commit and event is compared in order, and the judged-block totals at the end. Simulation assertions in the RTL check the registered fragment match, that at most one fragment starts at the mark, that a key is live in at most one way, and that an advanced entry is never merged and never written together with another entry. They are armed when the reset is first released.
 - Port reset case: records and a fragment are held, three frames are staged without verdicts and a fourth is cut after two beats when ``port_rst`` is asserted for five cycles. From its second cycle every ready and valid must be low. A frame begin and an open are offered from the first cycle after the release, and the frame must be taken when the table clearing ends. The same blocks then come in again with new data, and a frame of an exchange that was open before the reset must be ignored.
 - Stale record case: eight exchanges hold records in all ways of one set. Two are aborted and one is aborted and opened again, so three further exchanges must find those ways through the slow search, and a fourth fails with ``RESOURCE``. Then a context is opened and aborted sixteen times with a record left from its first life, so that the epoch comes round again and the scan must clear the record. All blocks are completed afterwards. The rate and random cases never reach the slow search, which is why this case exists.
 - Abort during a commit case: the abort of an exchange is offered once the commit of its last frame has read the exchange entry, and must be accepted before that commit finishes. The commit completes the exchange, but its complete event must not follow, and the tag then opens again and completes normally. The tracker of base 4dc3e68 fails this case with the complete event of the aborted life.
-- Planted faults: the random case with one trailer bit flipped and the expected results unchanged must fail, the port reset case must fail on a copy of the tracker whose table clearing leaves the record valid bits set, and the stale record case must fail on a copy whose slow search never finds a free way.
+- Planted faults: the random case with one trailer bit flipped and the expected results unchanged must fail, the port reset case must fail on a copy of the tracker whose table clearing leaves the record valid bits set, the stale record case must fail on a copy whose slow search never finds a free way, and the random case must fail on a copy whose events leave without waiting for their commits.
 - Read testbench: 64 interleaved slots in 1,024-byte frames, every trailer compared in order.
 
 The testbenches do not cover a reset asserted while a commit is in progress or while the output queues hold entries, and no formal proof was run. Apart from the abort during a commit case, the tracker testbench offers a control only when every earlier verdict has been committed, so a control accepted during a frame commit is otherwise exercised only by the top-level scenarios (``small_io_writes``, ``r2_abort_reuse``, the ``gap_`` and ``reset_port_`` scenarios and ``r11_clock_loss_2048``). The tracker testbench drives ``seg_command_end`` from its own model of the walker's rule. The walker's output and the write stream's pass-through are tested in their own units, and the whole path only by the top-level ``gap_frames`` scenario. Icarus compiles both units, but their testbenches are run in Verilator only.

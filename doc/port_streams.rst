@@ -18,16 +18,19 @@ We built the unit with these sizes:
      - one link window of frames
    * - frames between context read and commit
      - 4
-     - bounds the coverage history
+     - the depth of the job and commit queues
+   * - frames waiting for the tracker's decision
+     - 8
+     - more than the tracker holds undecided (see Queue depths)
+   * - staging hold
+     - 512 beats, two EBR
+     - the beats cut while the tracker decides the frames ahead of them (see Verdict path)
    * - inbound data queue
      - 64 beats, two EBR
      - lets the context read and map of the next frame overlap the cut of the current one (see Queue depths)
    * - segment queue, write header queue
      - 16, 16
      - an open write spans at most 7 segments (see Queue depths)
-   * - fragments of good frames beyond the covered count
-     - 16
-     - the tracker's window of 16 good frames
    * - merged write
      - at most 4 data segments
      - keeps the cutter close behind the walker (see Merging)
@@ -59,7 +62,7 @@ The write stream is a pipeline of four stages joined by queues.
 1. The context stage reads context items 0 to 3 for ``{port, tag}`` and decides what happens to the frame (table below). ``wctx_rsp_ready`` is a register, set when the context unit takes the read and cleared by its response. The context unit drops the response of every read of the port that it holds when the port reset arrives, and answers none of them afterwards, so the port reset also ends the wait. The streams testbench's context model drops them in the same way, and its reset case with an open read fails when the wait is kept across the reset.
 2. A mapped frame goes to the walker port as a ``map`` request as soon as the walker port has taken the previous map, and the walker port returns the segments in map order. A frame of the same exchange and generation whose offset continues the newest map waits for that map's last segment instead, so that it starts from the hint where that map ended. The test compares the tag and the low 16 bits of the offset and the end, because a false match only holds the frame until the map ends. Any other frame takes the hint of item 1, or that of the last map to end when it is of the same exchange. A map that ends while a later one is open leaves no hint, because its tag is not kept.
 3. The planner takes the segments, decides which data segments merge into one write, and queues the segments and the write headers.
-4. The cutter sends ``frame_begin`` to the tracker in the cycle it takes the frame, then cuts the frame's data along the segments into tracker beats and staging beats. The commit stage pairs each frame with its link verdict.
+4. The cutter sends ``frame_begin`` to the tracker in the cycle it takes the frame, then cuts the frame's data along the segments into tracker beats and staging beats. The commit stage pairs each frame with its link verdict and then with the tracker's decision.
 
 .. list-table:: Context stage decisions (the event is reported only if the link verdict is good)
    :header-rows: 1
@@ -100,41 +103,27 @@ Segments from the walker enter a 16-entry queue in distributed RAM, and ``seg_re
 Verdict path
 ~~~~~~~~~~~~
 
-Nothing of a frame is committed before its link verdict. The commit stage takes the frames in order and applies these rules:
+Nothing of a frame is committed before its link verdict, and nothing before the tracker has decided it. Only the tracker knows whether a frame fails its exchange: it checks the count and the overlap with the covered mark and the held fragments, finds the open-block record of every split block and judges the complete blocks. The write stream therefore releases a frame's writes and writes its covered count only when the tracker accepts the frame. The commit stage takes the frames in order in two steps:
 
-- The verdict goes to the tracker and to the staging for every mapped frame. It is good only if the link verdict is good and the frame was not forced bad. A frame is forced bad by a walker error, or when its data ends before or after its byte count (``COUNT_MISMATCH``). The staging verdict leaves in the cycle the commit entry is taken, or as soon as the staging has taken the previous one, and the tracker verdict leaves when the commit fires.
+1. Load. The head of the commit queue is taken with its link verdict, and the tracker verdict leaves at once. It is ``good`` if the link verdict is good and the frame was not forced bad, and ``fail`` if the link verdict is good and the frame was forced bad, with the stream's status and command. A frame is forced bad by a walker error, or when its data ends before or after its byte count (``COUNT_MISMATCH``). The frame then waits in the decision queue. Frames dropped or failed at the context stage send no tracker verdict.
+2. Decide. The tracker's commit for the head frame (``accepted``, ``dropped``, ``covered``) enters a two-register buffer. Once every staging beat of the frame has been taken by the back-end staging, the staging verdict leaves with ``good = accepted``. An accepted frame writes context item 1 (the tracker's covered count and the map's hint) and sends ``activity(ctx)``. A frame whose exchange was no longer open in the tracker pulses ``count_dropped``, as does a frame dropped at the context stage. A failure found at the context stage leaves on ``write_fail``.
+
+The tracker reports every failure of a mapped frame, those of fail verdicts included, so the first failure of an exchange is settled in one place and in frame order. A frame that fails its exchange is not accepted, and every later frame of the exchange finds it failed in the tracker's exchange table and is dropped, also when it was already past the context stage.
+
 - The tracker gets ``frame_begin`` before the frame's segments (the next ``frame_begin`` is loaded once the register is empty, so ``tk_begin_ready`` only clears it), and the frame's verdict only after its last beat has been taken. Segments of the next frame can pass the verdict, as the tracker allows.
-- A frame's first staging beat waits until the staging verdict of the previous mapped frame has been taken. A staging verdict therefore applies to every write received since the previous one, and the staging needs no frame numbers.
-- After a good verdict the stage writes context item 1 and sends ``activity(ctx)``.
-- The tracker and staging outputs pass through two-register buffers, and the commit waits on registered valid flags only, so a ready from outside never reaches the cutter or the commit in the same cycle.
+- The tracker's events leave only after the commits pushed with them have been taken (see the block CRC units note), so a ``GOOD`` response never overtakes the release of its exchange's last writes.
+- The tracker and staging outputs come from registers, and the commit waits on registered valid flags only, so a ready from outside never reaches the cutter or the commit in the same cycle.
 
-Item 1 holds the hint (descriptor and its stream offset in words, 24 bits, enough for the 256-descriptor list limit) and the bytes covered in order from offset 0, exact in every arrival order (the rule is in the interface specification, context item 1). The base of the count is the newest of the last four commits of the same exchange and generation, or the value read at the context stage. The commit then runs in phases:
+The context port is shared with the context stage, and a context read may go out in any cycle but one in which the decide step can write item 1. Item 1 holds the hint (descriptor and its stream offset in words, 24 bits, enough for the 256-descriptor list limit) and the bytes covered in order from offset 0, exact in every arrival order (the rule is in the interface specification, context item 1). The stream takes the count from the tracker's mark and keeps no coverage of its own.
 
-1. Hold. The entry is taken at the head of the commit queue with its link verdict, its staging verdict is sent, and its matches against the commit history are registered.
-2. Base. The base is selected from the matches. The history cannot move in the meantime, because only the held commit can shift it.
-3. Check. The 32-bit compares of the frame's offset and end with the base are registered. A frame that starts at or below the base and ends beyond it joins the count, and one that starts beyond it is ahead.
-4. Absorb, only when a good frame joins and the fragment table holds a candidate of the exchange. Each probe takes three cycles. The low 15 bits of every pending candidate's start are compared with the count at once and the hits are registered, the first hit's entry is read into a register, and then its exchange and whole start are compared. A fragment that starts exactly at the count extends the count to its end and is freed. A hit of another exchange leaves the candidates. A pass without a hit ends the phase.
-5. Fire. The tracker verdict, the events and the item 1 write go out. A good frame that is ahead is stored as a fragment. A mapped frame fires only after its staging verdict has left.
+A ``COUNT_MISMATCH`` names the command holding the frame's first byte. The stream sends the last command of the exchange (item 0) with a frame that starts at or past the byte count, and command 0 otherwise, and the tracker replaces the latter with the command of the frame's first segment. A frame failed at the context stage has no map, so a read exchange's data frame, or a frame with a bad byte count, that starts below the byte count names command 0.
 
-A context read can go out in every phase but the last, in which the commit may write item 1 on the same port. The next frame's first staging beat waits only for the staging verdict, which is valid two cycles after the cutter hands the frame to the commit queue, so the coverage phases, the fragment search and a busy context port no longer add to the frame rate (see Line rate).
+Staging hold
+~~~~~~~~~~~~
 
-The fragment table has 16 slots, and slot ``n mod 16`` belongs to the ``n``-th good frame of the port, as in the write tracker. A good frame that stores no fragment frees its slot, so a fragment lives for 16 good frames at most. The entries (tag, generation, start and end in bytes, 64 bits) are in distributed RAM. The valid bits, the low four tag bits, which select the candidates, and the low 15 bits of each start are in flip-flops. The fragments of one exchange lie within the arrival window of 16 frames of at most 2,048 bytes, less than 2^15 bytes beyond the count, so those bits tell them apart. A fragment of the same exchange whose low bits match but whose start does not (possible only when a peer breaks the window) is set aside until the count moves. Fragments and the commit history carry the context's generation, so the frames of a reopened exchange never meet the state of the previous one.
+The back-end staging holds the writes of one undecided frame, because a verdict applies to every write received since the previous one. The tracker's decision comes about 20 to 30 cycles after the tracker verdict (the tracker testbench's commit latency), longer than a short frame takes to cut, so the cutter must not wait for it. Its staging beats enter a hold of 512 beats in two EBR instead, and each mapped frame leaves its beat count in a 16-entry queue as its commit entry is pushed. The drain loads the oldest count, passes that many beats to the staging through a two-register buffer, and waits for that frame's staging verdict to be taken before it loads the next count. The RAM output goes straight into the buffer, as for the data queue, so the fetch depends on registers only. The hold's room flag is registered from its pointers, like the queues' spare-room flags, and the cutter stops on it. A 2,048-byte frame takes at most 256 data beats and one header beat per write, so the hold keeps more than one whole frame while the back end stalls.
 
-The search costs nothing while frames arrive in order. For a frame that closes a hole it takes three cycles for each fragment absorbed or hit by another exchange and two for the last pass, whatever the arrival order. While the peer keeps to the window every slot is probed at most once, so 15 fragments of one exchange take at most 47 cycles (0.52 us). No commit leaves meanwhile.
-
-Before this change each probe took three cycles for one candidate, read from distributed RAM, slots were probed from the highest down and the search started again after every hit. Frames 2 to 16 of an exchange arriving in offset order, followed by frame 1, is the least favourable order for it, 15 passes over 15 to 1 candidates. Rate run 4 of the streams testbench builds that case (16 frames of 16 bytes, the last one 32, arriving as the only traffic after the reset, so that the fragments fill slots 0 to 14). It sends frame 1 once the other 15 have their verdicts and measures the time from its last beat to its tracker verdict:
-
-.. list-table:: Rate run 4, frame 1 closing the hole behind 15 fragments
-   :header-rows: 1
-
-   * - Version
-     - Last beat to tracker verdict
-   * - base 4dc3e68 (three-cycle probes)
-     - 384 cycles (4.27 us)
-   * - with the compare of the low start bits
-     - 70 cycles (0.78 us)
-
-The run fails above 75 cycles. The 70 cycles are the frame's own path through the stage, the walker model, the cutter and the commit (about 21) and the search (49, from the hold to the fire). A version that kept every start, tag and generation in flip-flops and compared them whole took two cycles a fragment (58 cycles in the run with the two-read context stage that was taken out, against 73 for this search there), but it cost about 610 LUT4 and 520 flip-flops per port against about 340 and 290 for this one (write stream synthesized alone). The specification's status budget has no line for this search, nor for the tracker's own merge of the same fragments (two cycles each, see the block CRC units note). For a 2,048-byte last frame that closes a hole behind 15 fragments the two add 0.52 and 0.33 us to the 3.81 us of the budget's case, 4.66 us in all, so that case still misses 4 us (listed in the README).
+Rate run 4 of the streams testbench sends frames 2 to 16 of one exchange in offset order and frame 1 last, the least favourable order for a fragment search. The frame that closes the hole now reaches its tracker verdict 19 cycles after its last beat, because the stream no longer searches, and the run fails above 75 cycles. The tracker's merge of the 15 fragments (two cycles each, see the block CRC units note) remains, and the specification's status budget has no line for it.
 
 Queue depths
 ~~~~~~~~~~~~
@@ -142,7 +131,7 @@ Queue depths
 - Data queue. The cut of a frame can start when its context has been read, its map sent and its first segment planned. With the model's context latency of up to 9 cycles, 4 cycles for the stage's own registers, one walker step and the planner's 2 cycles, that is about 20 cycles, in which the link delivers at most 14 beats at 0.69 beats a cycle. The queue also has to cover the tail of the frame being cut. We keep 64 beats, which the two EBR hold with room to spare (they would hold 512), because a deeper queue in block RAM costs nothing.
 - Segment queue. A merged write spans at most 7 segments (4 data segments and the 3 trailers between them), and its header can leave only when the write closes. The planner must therefore be 7 segments ahead of the cutter, so 8 entries suffice and 16 fill one distributed RAM without a read multiplexer.
 - Write header queue. Every queued write has at least one data segment in the segment queue, so 16 headers never wait.
-- Job and commit queues keep 4 entries, the window of frames between context read and commit. The result queue has 8, because the planner fills its queues on their registered spare-room flags, which keep two entries in hand and see a pop one cycle late. Depths up to 16 cost no more distributed RAM.
+- Job and commit queues keep 4 entries, the window of frames between context read and commit. The decision queue has 8 entries, more than the six places a loaded frame can wait in on its way through the tracker and back: the tracker's verdict register, the commit in progress, two queued commits, the commit output register and the stream's two-register buffer. The result queue has 8, because the planner fills its queues on their registered spare-room flags, which keep two entries in hand and see a pop one cycle late. Depths up to 16 cost no more distributed RAM.
 
 Read stream
 -----------
@@ -243,7 +232,7 @@ Line rate
 
 At 64-byte blocks a block with its trailer is 68 bytes, and 3.6 Gb/s carries one every 151 ns, which is 13.6 core cycles. The cutter spends 8 cycles on the data, 1 on the trailer and 1 on the write header, so 10 cycles a block. The walker produces two segments a block at one step per two cycles, which is 4 cycles. The read sender spends 8 cycles on the data and 1 on the trailer.
 
-The testbench's rate runs measured these figures, with every neighbour ready and the walker model stepping every second cycle (write stream at base commit 31359d0 with the changes of the Short frames section below, read stream at base commit f06d0e1 with the descriptor prefetch, each read answered 180 cycles, 2 us, after its request, and each ``next`` 12 cycles after it):
+The testbench's rate runs measured these figures, with every neighbour ready and the walker model stepping every second cycle (write stream of this tree, read stream at base commit f06d0e1 with the descriptor prefetch, each read answered 180 cycles, 2 us, after its request, and each ``next`` 12 cycles after it):
 
 .. list-table:: Rate runs (``tb_port_streams +rate=N``)
    :header-rows: 1
@@ -252,10 +241,10 @@ The testbench's rate runs measured these figures, with every neighbour ready and
      - Write stream
      - Read stream
    * - 1: 2,048-byte frames, contiguous 64-byte read blocks
-     - 6.68 bytes a cycle (4.81 Gb/s)
+     - 6.70 bytes a cycle (4.82 Gb/s)
      - 6.45 bytes a cycle (4.64 Gb/s)
    * - 2: 160-byte frames, scattered 64-byte read blocks
-     - 5.53 bytes a cycle (3.98 Gb/s)
+     - 5.72 bytes a cycle (4.12 Gb/s)
      - 6.44 bytes a cycle (4.64 Gb/s)
    * - 3: run 1 with the inbound beats paced at the link's 4 Gb/s
      - 5.50 bytes a cycle, source-limited
@@ -263,7 +252,7 @@ The testbench's rate runs measured these figures, with every neighbour ready and
 
 Two more runs check the write side alone. Run 4 is the fragment search's least favourable order (see Verdict path) and fails when the frame that closes the hole takes more than 75 cycles from its last beat to its tracker verdict. Run 5 sends 120 one-block writes, each a 40-byte command block and a 92-byte data frame, with the command model holding each verdict 10 cycles and the context model opening each exchange only when its verdict is taken. It fails on a context read of an exchange whose verdict has not been taken, and when the writes take more than 23.4 cycles each. Run 5 fails on this tree (29.3 cycles a write, see One-block writes) and is therefore not part of ``test-stream``. ``+plant=8`` makes the context model open each exchange 30 cycles after its verdict, and ``test-stream`` requires that run to fail with the message of the early context read.
 
-The write stream keeps up with 160-byte frames, whose payload the link delivers at 3.48 Gb/s. At 31359d0 it moved 6.61 and 5.02 bytes a cycle in runs 1 and 2. The read stream fails a rate run below 5.6 bytes a cycle in run 1 and below 5.0 (3.6 Gb/s) in run 2. With scattered 64-byte blocks a slot gathers 15 blocks, one request each, and 16 requests cover the 2 us answer at the link's rate, well within the 32 entries. At base commit 8e6cf3b each scattered block was a read of its own into one of four slots, and run 2 reached 3.51 bytes a cycle with the 40-cycle answer the testbench then used. The walker model answers ``next`` after ``+next_latency`` cycles (12 unless given) in the rate runs, close to the top level's round trip. With that model, f06d0e1 (one lookup at a time) moved 4.07, 3.96 and 4.07 bytes a cycle in runs 1 to 3. With the 3-cycle answer the testbench used before, it moved 6.40, 6.39 and 6.40, and the prefetch 6.46, 6.44 and 6.46.
+The write stream keeps up with 160-byte frames, whose payload the link delivers at 3.48 Gb/s. The testbench's tracker model decides each frame 24 cycles after its tracker verdict, or 8 cycles after the previous decision if that is later. At 31359d0 the stream moved 6.61 and 5.02 bytes a cycle in runs 1 and 2, and 6.68 and 5.53 with the changes of Short frames, when the staging verdict left as the commit entry was taken. The read stream fails a rate run below 5.6 bytes a cycle in run 1 and below 5.0 (3.6 Gb/s) in run 2. With scattered 64-byte blocks a slot gathers 15 blocks, one request each, and 16 requests cover the 2 us answer at the link's rate, well within the 32 entries. At base commit 8e6cf3b each scattered block was a read of its own into one of four slots, and run 2 reached 3.51 bytes a cycle with the 40-cycle answer the testbench then used. The walker model answers ``next`` after ``+next_latency`` cycles (12 unless given) in the rate runs, close to the top level's round trip. With that model, f06d0e1 (one lookup at a time) moved 4.07, 3.96 and 4.07 bytes a cycle in runs 1 to 3. With the 3-cycle answer the testbench used before, it moved 6.40, 6.39 and 6.40, and the prefetch 6.46, 6.44 and 6.46.
 
 Runs 4 and 5 have no write traffic, and their reads are answered after 576 cycles (6.4 us). The trailer run answers each trailer 4 cycles after the block's last beat, about as the read CRC does at the top level, while the other runs answer in 1. This build gives the figures of 255509c in every run. The send queue and paged staging columns are those of the attempts described under Timing.
 
@@ -320,7 +309,7 @@ Two waits set the frame rate:
 - The context stage held each decided frame until the previous map's last segment had been planned, so the walker took one map at a time and the next frame's segments started only after the previous map and its walk were through. In this run consecutive frames belong to different exchanges, or run backwards, and no frame used the hint it waited for.
 - A frame's first staging beat waited for the previous frame's commit to fire, which took the hold, base and check phases, plus any cycles in which a context read held the port. Counters added to the cutter for one run, with the maps already overlapped, showed 8 cycles a frame of this wait inside the segment state.
 
-We now send a map as soon as the walker port has taken the previous one, except for a frame that continues the newest map (see Write stream), and send the staging verdict as the commit entry is taken. The cutter also loads ``frame_begin`` in the cycle it takes a job, without a cycle in the begin state. With the same counters the staging wait fell to 4 cycles a frame, and the cutter now waits for jobs 16 % of the time.
+We now send a map as soon as the walker port has taken the previous one, except for a frame that continues the newest map (see Write stream), and the staging beats of a frame no longer wait for the previous frame's commit (see Staging hold). The cutter also loads ``frame_begin`` in the cycle it takes a job, without a cycle in the begin state. With the same counters the staging wait fell to 4 cycles a frame, and the cutter now waits for jobs 16 % of the time.
 
 .. list-table:: ``r6_short_reversed``, data per port (FIGURE lines of the run's comparison)
    :header-rows: 1
@@ -409,7 +398,7 @@ Limiting the stage to one read open gave the same 408.2 and 409.7 MB/s, so the l
 Status budget
 -------------
 
-For review finding R3 the write stream's share of the path from a last frame's final byte to its response is the time from the frame's last beat on ``rx_bulk`` to its verdicts on ``tk_verdict`` and ``bw_verdict``. In rate run 3 (2,048-byte frames of 64-byte blocks, paced at link rate) the longest such time was 13 cycles (144 ns), provided the link's verdict is present when the cutter finishes the frame. The cutter stays ahead of the link, because it moves 6.68 bytes a cycle against the link's 5.56. The fragment search adds to this time only for a last frame that closes a hole (see Verdict path).
+For review finding R3 the write stream's share of the path from a last frame's final byte to its response is the time from the frame's last beat on ``rx_bulk`` to its verdicts on ``tk_verdict`` and ``bw_verdict``. In rate run 3 (2,048-byte frames of 64-byte blocks, paced at link rate) the longest time to the tracker verdict was 10 cycles (111 ns), provided the link's verdict is present when the cutter finishes the frame. The cutter stays ahead of the link, because it moves 6.70 bytes a cycle against the link's 5.56. The tracker's decision follows, and the staging verdict leaves as soon as the frame's last staging beat has been taken, and with it the tracker's event for the exchange (see Verdict path).
 
 A 1,024-byte read frame in progress delays the response only on the link's transmitter. The sender starts a frame only when all its requests have ended, and then moves two words a cycle and one cycle for each trailer, which is faster than the link takes them. The frame therefore occupies the transmitter for the link's own 2.1 us and no longer. A status record or response never waits on the read stream itself.
 
@@ -610,7 +599,7 @@ At the top level ``read_scattered_64`` moved 446.5 MB/s per port against 450, fr
 Fragment search
 ~~~~~~~~~~~~~~~
 
-The fragment search of this note, and on the way the dispatch and context stage changes that were taken out again (see One-block writes), were measured against base 4dc3e68, which was synthesized and placed again for this table with the same tools (``make -f mk/stream.mk time-stream``, ``SEED=1`` and ``2``, cells from the synthesis log).
+The write stream's own fragment search was taken out when the tracker's decision took over the covered count (see Verdict path). The figures below are the record of that search, and of the dispatch and context stage changes that were taken out again (see One-block writes). They were measured against base 4dc3e68, which was synthesized and placed again for this table with the same tools (``make -f mk/stream.mk time-stream``, ``SEED=1`` and ``2``, cells from the synthesis log).
 
 .. list-table:: ``port_streams``, one port
    :header-rows: 1
@@ -874,7 +863,10 @@ Signal names are those of ``rtl/stream/port_streams.sv``. Every stream has ``*_v
      - segment fields as ``seg`` plus ``ctx[11:0]``, then ``data[63:0]``, ``beat_words[1:0]``, ``end`` (last beat of the segment); ``command_end`` is the walker's bit on every beat of its segment, and zero on the end marker of a map cut short
    * - ``tk_verdict``
      - to the write tracker
-     - ``good``
+     - ``good``, ``fail``, ``status[3:0]``, ``command[5:0]``
+   * - ``tk_commit``
+     - from the write tracker
+     - ``accepted``, ``dropped``, ``covered[24:0]``, one per ``tk_verdict``, in order
    * - ``rc``, ``rc_trailer``
      - read CRC
      - ``exchange[5:0]``, ``data[63:0]``, ``words[1:0]``, ``first``, ``last``; ``trailer[31:0]`` back, one per ``last`` beat, in order
@@ -918,9 +910,9 @@ The neighbours are behavioural models written from the microarchitecture. The un
 Open points
 -----------
 
-- The command unit's open writes item 0 only. Item 1 must be cleared with it (item mask ``0x03``, item 1 zero) for a reopened context to start from no coverage. The write stream's own history and fragments carry the generation and are safe, and the testbench's context model clears item 1 at the open.
-- The fragment search holds the commit for up to 47 cycles (three a probe), and the status budget has no line for it. A compare of whole starts in flip-flops would take two cycles a fragment at about 270 LUT4 and 230 flip-flops more per port.
-- The write side did not come down in area (see Timing, Write side). The boundary buffers, the fragment table and the timing registers outweigh what the moves into RAM saved.
+- The command unit's open writes item 0 only. Item 1 must be cleared with it (item mask ``0x03``, item 1 zero) for a reopened context to start from no coverage. The covered count comes from the tracker, whose exchange entry starts at mark 0 at every open, and the testbench's context model clears item 1 at the open.
+- The streams testbench models the tracker's decision. It fails a good frame that overlaps or breaks the byte count, as the tracker does, but leaves an exchange open after a failure the stream found, so that the scenario's frames sent again complete it. The tracker's own handling of fail verdicts is tested in its testbench.
+- The write side did not come down in area (see Timing, Write side). The boundary buffers and the timing registers outweigh what the moves into RAM saved.
 - The reopen run checks the generation rule only through the final count of each exchange.
 - A command verdict is taken only into an empty ``cmd_verdict`` register, so two command verdicts leave at least two cycles apart.
 - The four slots miss runs 4 and 5 of the Line rate table (one-block reads and scattered 128-byte reads with a 6.4 us answer), which ``test-stream`` prints as listed misses. The paged staging that carried both does not fit the device (see Paged staging attempt).

@@ -9,9 +9,9 @@ CRC_SEED     ?= 1
 CRC_FREQ     ?= 120
 
 .PHONY: test-crc lint-crc time-crc area-crc crc-model crc-package crc-tracker crc-read crc-plant \
-        crc-plant-reset crc-plant-stale
+        crc-plant-reset crc-plant-stale crc-plant-event
 
-test-crc: lint-crc crc-model crc-package crc-tracker crc-read crc-plant crc-plant-reset crc-plant-stale
+test-crc: lint-crc crc-model crc-package crc-tracker crc-read crc-plant crc-plant-reset crc-plant-stale crc-plant-event
 
 # LINT
 lint-crc:
@@ -100,6 +100,24 @@ crc-plant-stale: $(CRC_TRACKER) tests/crc/tb_write_tracker.sv | $(CRC_BUILD)
 	  echo "stale ways not taken were not detected"; exit 1; \
 	else \
 	  grep FAIL $(CRC_BUILD)/plant_stale/run.log | head -3; echo "stale ways not taken detected"; \
+	fi
+
+# The random case must fail on a tracker whose events leave before their commits are taken.
+crc-plant-event: $(CRC_TRACKER) tests/crc/tb_write_tracker.sv | $(CRC_BUILD)
+	mkdir -p $(CRC_BUILD)/plant_event
+	sed "s/assign event_due    = event_wait\[event_head\] == 2'd0;/assign event_due    = 1'b1;/" \
+	  rtl/crc/write_tracker.sv > $(CRC_BUILD)/plant_event/write_tracker.sv
+	! cmp -s rtl/crc/write_tracker.sv $(CRC_BUILD)/plant_event/write_tracker.sv \
+	  || { echo "event hold not found, nothing planted"; exit 1; }
+	$(CRC_VERILATE) --top-module tb_write_tracker -Mdir $(CRC_BUILD)/plant_event -o tb \
+	  $(CRC_PACKAGE) rtl/crc/crc_advance.sv $(CRC_BUILD)/plant_event/write_tracker.sv \
+	  tests/crc/tb_write_tracker.sv > $(CRC_BUILD)/plant_event/build.log 2>&1 \
+	  || (cat $(CRC_BUILD)/plant_event/build.log; exit 1)
+	python3 tests/crc/tracker_cases.py $(CRC_BUILD)/plant_event --seed $(CRC_SEED) > /dev/null
+	if $(CRC_BUILD)/plant_event/tb +case=random +dir=$(CRC_BUILD)/plant_event > $(CRC_BUILD)/plant_event/run.log 2>&1; then \
+	  echo "events ahead of their commits were not detected"; exit 1; \
+	else \
+	  grep FAIL $(CRC_BUILD)/plant_event/run.log | head -3; echo "events ahead of their commits detected"; \
 	fi
 
 # TIMING, each unit alone
