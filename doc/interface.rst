@@ -826,7 +826,7 @@ Two requests meet when they name one exchange tag, one cache address or one shar
      - whichever is processed first ends the exchange, and the response has that status
      - none, because either outcome is allowed; ``smoke_mixed`` aborts a read with requests outstanding
    * - an abort taken while a commit of the exchange's frame is running, and the tag reopened at once
-     - the old exchange ends ``ABORTED``, with a residual that may or may not count that frame; nothing of it reaches the new exchange, whose response, covered count and writes are its own
+     - the old exchange ends ``ABORTED``, with a residual that may or may not count that frame, and the frame's writes may or may not reach the cache; nothing of it reaches the new exchange, whose response, covered count and writes are its own
      - ``tracker_abort_reopen``
    * - a tag reopened after an abort or a failure while read responses of the old exchange are outstanding
      - the responses are stale: counted in ``STALE_READS`` and discarded; the new exchange gets only its own data

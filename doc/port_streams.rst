@@ -510,6 +510,35 @@ The map count, the low bits of the newest map's end, the staging-sent flag and t
 - Seed 1 (8.28 ns): the walker queue's read pointer, the spare-room compare, the planner's decision, the enable of the write header queue's pointer.
 - Seed 2 (8.21 ns): the end-marker flag of the segment being cut, the take decision, the realignment buffer's words.
 
+With the tracker's decision and the staging hold (see Verdict path) the write stream loses its coverage phases, commit history and fragment table, the commit queue's read pointer into ``ahead`` among them, which was the core's worst routed path at the release. ``make -f mk/stream.mk time-stream SEED=1`` on this tree and on the release RTL gives:
+
+.. list-table:: ``port_streams``, one port, from the synthesis log, and out of context at 120 MHz, seed 1
+   :header-rows: 1
+
+   * - 
+     - LUT4
+     - TRELLIS_FF
+     - TRELLIS_DPR16X4
+     - CCU2C
+     - DP16KD
+     - fmax
+   * - release RTL
+     - 6,868
+     - 5,089
+     - 203
+     - 499
+     - 7
+     - 118.5 MHz
+   * - with the tracker's decision
+     - 6,254
+     - 4,571
+     - 181
+     - 508
+     - 9
+     - 123.9 MHz
+
+The two EBR are the staging hold. The worst path now lies in the read stream (its pick of the next exchange into the queue head's enable, 8.07 ns).
+
 Read side
 ~~~~~~~~~
 
@@ -918,6 +947,6 @@ Open points
 - The four slots miss runs 4 and 5 of the Line rate table (one-block reads and scattered 128-byte reads with a 6.4 us answer), which ``test-stream`` prints as listed misses. The paged staging that carried both does not fit the device (see Paged staging attempt).
 - The sender waits about four cycles for each block's trailer, so ``read_scattered_64`` stays at 446.5 MB/s and the streams testbench's trailer run at 5.03 bytes a cycle, both listed misses. The send queue that removed the wait cost ``r1_rate_128`` about 15 MB/s and 283 cells a port (see Send queue attempt).
 - The testbench's walker answers in 3 cycles. The read scheduler still waits for each descriptor, so at the top level, with about 12 cycles a walker round trip, the request rate for scattered blocks has not been measured.
-- The unit does not close at the 120 MHz target because of the read stream (see Timing, Read side). The write stream closes at 120 MHz on its own with little margin (120.7 and 121.9 MHz on seeds 1 and 2, see Timing), and has not been timed inside the top level, where the ports have real drivers.
+- The unit closes at the 120 MHz target on seed 1 (123.9 MHz, see Timing, Write side), with its worst path in the read stream. Seed 2 was not run on this tree, and the write stream has not been timed inside the top level, where the ports have real drivers.
 - ``r6_short_reversed`` misses 391.3 MB/s because its command blocks share the link with the data frames (see Short frames), and ``small_io_writes`` and ``small_io_rate`` are set by the open, the context unit and the stage's single context read (see One-block writes, which also records the dispatch and stage changes that were tried and taken out).
 - One port's unit takes about 6,300 LUT4 and 5,000 flip-flops. The requirements' unit table has no line for the port streams, so the two copies are not in the 48,000-LUT estimate.

@@ -1271,8 +1271,12 @@ def tracker_abort_reopen(b):
                 # loses is counted in DROPPED
                 ex.response.update(status=None, command=None, residual=None)
             else:
-                # the abort may be taken before or after the frame's covered count is written
+                # the abort may be taken before or after the tracker accepts the frame, which
+                # writes its covered count and releases its writes
                 ex.response["residual"] = (ex.response["residual"][0], spec.byte_count)
+                for write in b.model.writes:
+                    if write["serial"] == ex.serial:
+                        write["must"] = False
             b.wait_response(port, tag)
             again = b.write_spec(tag, [[64] * 8, [512]])
             b.open(port, again)
