@@ -1053,16 +1053,23 @@ module write_stream
     .spare(count_room)
   );
 
+  logic bw_beat_valid;
+
   stream_skid #(.WIDTH(66)) bw_queue (
     .clk, .rst, .clear(port_rst),
     .in_valid(stage_stored_valid), .in_ready(stage_stored_ready), .in_data(stage_stored),
-    .out_valid(bw_valid), .out_ready(bw_ready), .out_data(bw_beat)
+    .out_valid(bw_beat_valid), .out_ready(bw_ready), .out_data(bw_beat)
   );
   assign {bw_header, bw_end, bw_data} = bw_beat;
 
+  // The drain moves a beat in most cycles, so one fetched in the cycle before
+  // the port reset arrives would still be offered in its first cycle. The
+  // reset masks it, because the buffer clears only a cycle later.
+  assign bw_valid = bw_beat_valid && !port_rst;
+
   // The staging verdict covers exactly the writes since the one before, so it
   // waits until the frame's last beat has been taken.
-  assign staging_reached = drain_loaded && drain_left == '0 && !stage_stored_valid && !bw_valid;
+  assign staging_reached = drain_loaded && drain_left == '0 && !stage_stored_valid && !bw_beat_valid;
 
   // ==========================================================================
   // VERDICTS AND COMMIT

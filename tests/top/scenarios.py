@@ -364,10 +364,14 @@ def reset_port_disable(b):
     b.open(0, b.read_spec(20, [[4096] * 8]))
 
     lost = [b.write_spec(1 + i, [[512] * 4]) for i in range(4)]
-    for spec in lost:
-        b.open(1, spec)
+    opened = [b.open(1, spec) for spec in lost]
     for spec in lost:
         b.frames(1, spec.frames([516])[:2])
+    # The last frame reaches the port about 0.4 us before the disable, and its writes are released
+    # only once the tracker has accepted it, so they may be dropped with the port's staging.
+    for write in b.model.writes:
+        if write["serial"] == opened[-1].serial and write["address"] >= opened[-1].blocks[1].address:
+            write["must"] = False
     b.emit("B", "wait_sent")
     b.mark("B", "B_partial")
     b.wait_mark("C", "B_partial")
