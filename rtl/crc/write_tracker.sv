@@ -1404,11 +1404,36 @@ module write_tracker
       event_wait[event_tail] <= commits_left;
   end
 
+  // A commit that the port streams have not taken when its context is aborted
+  // loses its acceptance, because they release a frame's writes and count its
+  // bytes only as they take it, and an ended exchange's unreleased writes are
+  // dropped. Its context is copied beside the queue, as for the events.
+  logic [11:0]        commit_target [COMMITS];
+  logic [COMMITS-1:0] commit_killed;
+  logic [11:0]        commit_out_target;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < COMMITS; i++)
+      if (aborting(commit_target[i]))
+        commit_killed[i] <= 1'b1;
+    if (commit_push) begin
+      commit_target[commit_tail] <= work.ctx;
+      commit_killed[commit_tail] <= aborting(work.ctx);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (event_push) events[event_tail] <= event_pushed;
     if (commit_push) commits[commit_tail] <= commit_pushed;
     if (event_load) event_out <= events[event_head];
-    if (commit_load) commit_out <= commits[commit_head];
+    if (commit_load) begin
+      commit_out          <= commits[commit_head];
+      commit_out.accepted <= commits[commit_head].accepted && !commit_killed[commit_head] &&
+                             !aborting(commit_target[commit_head]);
+      commit_out_target   <= commit_target[commit_head];
+    end else if (aborting(commit_out_target)) begin
+      commit_out.accepted <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk or posedge reset) begin

@@ -1119,14 +1119,15 @@ module write_stream
     .spare(decision_room)
   );
 
-  // The tracker's decisions enter a two-register buffer before any logic
-  stream_skid #(.WIDTH(27)) decided_queue (
-    .clk, .rst, .clear(port_rst),
-    .in_valid(tk_commit_valid), .in_ready(tk_commit_ready),
-    .in_data({tk_commit_accepted, tk_commit_dropped, tk_commit_covered}),
-    .out_valid(decided_valid), .out_ready(decided_ready),
-    .out_data({decided_accepted, decided_dropped, decided_covered})
-  );
+  // The tracker's commit is taken only as the stream acts on it, so its ready
+  // is not a register. The tracker counts a taken commit as released, holds
+  // the frame's events until then, and withdraws the acceptance of a commit
+  // not yet taken when its exchange is aborted.
+  assign decided_valid    = tk_commit_valid;
+  assign decided_accepted = tk_commit_accepted;
+  assign decided_dropped  = tk_commit_dropped;
+  assign decided_covered  = tk_commit_covered;
+  assign tk_commit_ready  = decided_ready;
 
   // RESULT
   assign is_mapped    = decision_head.action == ACT_MAP;

@@ -278,11 +278,14 @@ class Script:
 
     def abort_during_commit(self, ctx):
         """Abort accepted while the last frame of ctx commits. The commit finishes,
-        but no event of ctx may leave after the abort's acceptance."""
+        but is not accepted, and no event of ctx may leave after the abort's acceptance."""
         self.lines.append(f"a {ctx:x}")
         model = self.model
         model.events[self.events_before:] = [event for event in model.events[self.events_before:]
                                              if event[0] != ctx]
+        # the commit, not yet taken, loses its acceptance
+        good, _, covered = model.commits[-1]
+        model.commits[-1] = (good, 0, covered)
         model.control(ctx, False)
 
     def port_reset(self):
