@@ -130,7 +130,7 @@ Open, abort and reset
 
 ``open`` and ``abort`` are served between frames. A control is taken into its input register whenever that register is empty, and the transfer is its acknowledgement. The sequencer serves a held control in ``IDLE`` before it takes the next frame. A commit that is already running when the control is accepted finishes first. Every frame committed later sees the control applied, which covers every frame whose verdict follows the acknowledgement.
 
-No event of a context leaves the tracker after its abort has been accepted, because the command unit may reopen the tag as soon as the abort is accepted, and an event of the old life would then end the new exchange. While an abort is held, the running commit pushes no event for its context (neither its own nor a ``GAP`` of an expiring fragment), and events of that context already in the event queue are marked and leave without ``event_valid``. The head that would move into the output register in the cycle of the acceptance is compared with the control inputs themselves, the one use of those inputs before their register. An event already in the output register when the abort is accepted has been offered and is not withdrawn. The command unit drops that one itself (see the command unit note, Stale tracker events). Commits of that context still in the commit queue or its output register lose ``accepted`` in the same way, because the port streams release a frame's writes only as they take its commit. The next control is not taken until the held one has been carried out, so controls are applied in the order they were accepted. ``IDLE`` reads the exchange entry, and ``CONTROL_TAKE`` writes it two cycles later, so a control keeps the sequencer for three cycles. Both free the exchange's fragments. Each exchange entry and each record carry a 4-bit epoch. Abort only closes the entry, and its records go stale: a record search counts a way whose context is not open, or whose epoch is old, as free. Open starts a new epoch with mark 0, and scans the 64 rows of tags (66 cycles) only when the epoch wraps on a context that may still hold records, once in 16 opens of a context that failed or was aborted. The scan clears every valid way of that context, and ``CONTROL_WRITE`` then writes the entry.
+No event of a context leaves the tracker after its abort has been accepted, because the command unit may reopen the tag as soon as the abort is accepted, and an event of the old life would then end the new exchange. While an abort is held, the running commit pushes no event for its context (neither its own nor a ``GAP`` of an expiring fragment), and events of that context already in the event queue are marked and leave without ``event_valid``. The head that would move into the output register in the cycle of the acceptance is compared with the control inputs themselves, the one use of those inputs before their register. An event already in the output register when the abort is accepted has been offered and is not withdrawn. The command unit drops that one itself (see the command unit note, Stale tracker events). Commits of that context still in the commit queue or its output register lose ``accepted`` in the same way, and an accepted one then leaves with ``dropped`` set, because the port streams release a frame's writes only as they take its commit. The next control is not taken until the held one has been carried out, so controls are applied in the order they were accepted. ``IDLE`` reads the exchange entry, and ``CONTROL_TAKE`` writes it two cycles later, so a control keeps the sequencer for three cycles. Both free the exchange's fragments. Each exchange entry and each record carry a 4-bit epoch. Abort only closes the entry, and its records go stale: a record search counts a way whose context is not open, or whose epoch is old, as free. Open starts a new epoch with mark 0, and scans the 64 rows of tags (66 cycles) only when the epoch wraps on a context that may still hold records, once in 16 opens of a context that failed or was aborted. The scan clears every valid way of that context, and ``CONTROL_WRITE`` then writes the entry.
 
 ``rst`` and ``port_rst`` act alike, except that ``port_rst`` takes effect one cycle after it is asserted and ends one cycle after it is released, because it is registered. Either one drops the staged frames, the frame in progress, the input registers, the beat register, the queued commits and events, and the fragments. From the second cycle of the reset until the tables are clear every input ready and every output valid is low. After the reset ends the tracker clears the exchange table and the record valid bits in 2,048 cycles. A frame begin offered from the first cycle after ``port_rst`` is released is taken in cycle 2,051. Every exchange is closed afterwards, so the command unit must open an exchange again before its frames are accepted. A frame of an exchange that was not opened again is committed with ``accepted`` low.
 
@@ -448,7 +448,7 @@ Verification
 - Gap command case: four exchanges of blocks in commands 4, 4, 5 and 6 get a hole at a command boundary, at a block boundary inside command 4, at the trailer of command 4's last block, and at a command boundary reached by merging a held fragment. The events must name commands 5, 4, 4 and 5. The tracker of the base commit 0c6d0d1 fails this case (it names command 4 twice where 5 is expected), and so does the ``gap`` case, whose hole also starts at a command boundary. Every commit and event is compared in order, and the judged-block totals at the end. Simulation assertions in the RTL check the registered fragment match, that at most one fragment starts at the mark, that a key is live in at most one way, and that an advanced entry is never merged and never written together with another entry. They are armed when the reset is first released.
 - Port reset case: records and a fragment are held, three frames are staged without verdicts and a fourth is cut after two beats when ``port_rst`` is asserted for five cycles. From its second cycle every ready and valid must be low. A frame begin and an open are offered from the first cycle after the release, and the frame must be taken when the table clearing ends. The same blocks then come in again with new data, and a frame of an exchange that was open before the reset must be ignored.
 - Stale record case: eight exchanges hold records in all ways of one set. Two are aborted and one is aborted and opened again, so three further exchanges must find those ways through the slow search, and a fourth fails with ``RESOURCE``. Then a context is opened and aborted sixteen times with a record left from its first life, so that the epoch comes round again and the scan must clear the record. All blocks are completed afterwards. The rate and random cases never reach the slow search, which is why this case exists.
-- Abort during a commit case: the abort of an exchange is offered once the commit of its last frame has read the exchange entry, and must be accepted before that commit finishes. The commit completes the exchange, but it must leave with ``accepted`` low and its complete event must not follow, and the tag then opens again and completes normally. The tracker without the withdrawal fails the case with the commit accepted. The tracker of base 4dc3e68 fails this case with the complete event of the aborted life.
+- Abort during a commit case: the abort of an exchange is offered once the commit of its last frame has read the exchange entry, and must be accepted before that commit finishes. The commit completes the exchange, but it must leave with ``accepted`` low and ``dropped`` set, its complete event must not follow, and the tag then opens again and completes normally. The tracker without the withdrawal fails the case with the commit accepted. The tracker of base 4dc3e68 fails this case with the complete event of the aborted life.
 - Planted faults: the random case with one trailer bit flipped and the expected results unchanged must fail, the port reset case must fail on a copy of the tracker whose table clearing leaves the record valid bits set, the stale record case must fail on a copy whose slow search never finds a free way, and the random case must fail on a copy whose events leave without waiting for their commits.
 - Read testbench: 64 interleaved slots in 1,024-byte frames, every trailer compared in order.
 

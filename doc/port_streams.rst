@@ -106,7 +106,7 @@ Verdict path
 Nothing of a frame is committed before its link verdict, and nothing before the tracker has decided it. Only the tracker knows whether a frame fails its exchange: it checks the count and the overlap with the covered mark and the held fragments, finds the open-block record of every split block and judges the complete blocks. The write stream therefore releases a frame's writes and writes its covered count only when the tracker accepts the frame. The commit stage takes the frames in order in two steps:
 
 1. Load. The head of the commit queue is taken with its link verdict, and the tracker verdict leaves at once. It is ``good`` if the link verdict is good and the frame was not forced bad, and ``fail`` if the link verdict is good and the frame was forced bad, with the stream's status and command. A frame is forced bad by a walker error, or when its data ends before or after its byte count (``COUNT_MISMATCH``). The frame then waits in the decision queue. Frames dropped or failed at the context stage send no tracker verdict.
-2. Decide. Once every staging beat of the head frame has been taken by the back-end staging, the stream takes the tracker's commit for it (``accepted``, ``dropped``, ``covered``) and the staging verdict leaves with ``good = accepted``. The commit is taken only in that cycle, so ``tk_commit_ready`` is not a register: the tracker holds the frame's events until its commit is taken, and withdraws the acceptance of a commit not yet taken when the exchange is aborted, so that an exchange that ends by abort or timeout has its unreleased writes dropped. An accepted frame writes context item 1 (the tracker's covered count and the map's hint) and sends ``activity(ctx)``. A frame whose exchange was no longer open in the tracker pulses ``count_dropped``, as does a frame dropped at the context stage. A failure found at the context stage leaves on ``write_fail``.
+2. Decide. Once every staging beat of the head frame has been taken by the back-end staging, the stream takes the tracker's commit for it (``accepted``, ``dropped``, ``covered``) and the staging verdict leaves with ``good = accepted``. The commit is taken only in that cycle, so ``tk_commit_ready`` is not a register: the tracker holds the frame's events until its commit is taken, and turns a commit not yet taken into a dropped one when the exchange is aborted, so that an exchange that ends by abort or timeout has its unreleased writes dropped and its late frames counted. An accepted frame writes context item 1 (the tracker's covered count and the map's hint) and sends ``activity(ctx)``. A frame whose exchange was no longer open in the tracker pulses ``count_dropped``, as does a frame dropped at the context stage. A failure found at the context stage leaves on ``write_fail``.
 
 The tracker reports every failure of a mapped frame, those of fail verdicts included, so the first failure of an exchange is settled in one place and in frame order. A frame that fails its exchange is not accepted, and every later frame of the exchange finds it failed in the tracker's exchange table and is dropped, also when it was already past the context stage.
 

@@ -1405,9 +1405,10 @@ module write_tracker
   end
 
   // A commit that the port streams have not taken when its context is aborted
-  // loses its acceptance, because they release a frame's writes and count its
-  // bytes only as they take it, and an ended exchange's unreleased writes are
-  // dropped. Its context is copied beside the queue, as for the events.
+  // loses its acceptance and counts as dropped, because they release a frame's
+  // writes and count its bytes only as they take it, and an ended exchange's
+  // unreleased writes are dropped. Its context is copied beside the queue, as
+  // for the events.
   logic [11:0]        commit_target [COMMITS];
   logic [COMMITS-1:0] commit_killed;
   logic [11:0]        commit_out_target;
@@ -1427,12 +1428,15 @@ module write_tracker
     if (commit_push) commits[commit_tail] <= commit_pushed;
     if (event_load) event_out <= events[event_head];
     if (commit_load) begin
-      commit_out          <= commits[commit_head];
-      commit_out.accepted <= commits[commit_head].accepted && !commit_killed[commit_head] &&
-                             !aborting(commit_target[commit_head]);
-      commit_out_target   <= commit_target[commit_head];
+      commit_out        <= commits[commit_head];
+      commit_out_target <= commit_target[commit_head];
+      if (commit_killed[commit_head] || aborting(commit_target[commit_head])) begin
+        commit_out.accepted <= 1'b0;
+        commit_out.dropped  <= commits[commit_head].dropped || commits[commit_head].accepted;
+      end
     end else if (aborting(commit_out_target)) begin
       commit_out.accepted <= 1'b0;
+      commit_out.dropped  <= commit_out.dropped || commit_out.accepted;
     end
   end
 

@@ -283,9 +283,9 @@ class Script:
         model = self.model
         model.events[self.events_before:] = [event for event in model.events[self.events_before:]
                                              if event[0] != ctx]
-        # the commit, not yet taken, loses its acceptance
-        good, _, covered = model.commits[-1]
-        model.commits[-1] = (good, 0, covered)
+        # the commit, not yet taken, loses its acceptance and counts as dropped
+        good, accepted, covered = model.commits[-1]
+        model.commits[-1] = (good, 0, None if accepted else covered)
         model.control(ctx, False)
 
     def port_reset(self):

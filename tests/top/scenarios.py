@@ -1301,15 +1301,22 @@ def tracker_abort_reopen(b):
             b.emit(actor, "wait_us", 0.5 * k)
             b.abort(port, tag)
             ex.response.update(status=None, command=None, residual=None)
+            # the last good frames may still wait for the tracker when the abort is taken, and
+            # then lose their writes with their count
+            for write in b.model.writes:
+                if write["serial"] == ex.serial and write["address"] >= ex.blocks[14].address:
+                    write["must"] = False
             b.wait_response(port, tag)
             again = b.write_spec(tag, [[64] * 8, [512]])
             b.open(port, again)
             b.frames(port, again.frames([272]))
             b.wait_response(port, tag)
+    # An abort counts in DROPPED when it loses to the failure, and a frame it overtakes in the
+    # tracker counts there when it is dropped with its writes.
     values = b.model.register_values()
     for port in "AB":
         b.lower["DROPPED_" + port] = values["DROPPED_" + port] - len(delays) - 4
-        b.upper["DROPPED_" + port] = values["DROPPED_" + port]
+        b.upper["DROPPED_" + port] = values["DROPPED_" + port] + 2 * len(delays) + 8
     b.finish()
 
 
