@@ -436,6 +436,26 @@ The first version missed 120 MHz. We read the critical path of each nextpnr run 
 
 Only the default seed was run. Hold time is not reported by the out-of-context flow.
 
+The fail verdict, the ``dropped`` flag, the event hold and the withdrawal of aborted commits were timed against the release RTL with ``make -f mk/crc.mk time-crc`` (seed 1):
+
+.. list-table:: Write tracker, bare unit and registered shell, seed 1
+   :header-rows: 1
+
+   * - 
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - fmax, bare / shell
+   * - release RTL
+     - 5,896
+     - 2,665
+     - 125.4 / 134.6 MHz
+   * - with the fail verdict and the commit changes
+     - 6,014
+     - 2,724
+     - 130.7 / 128.0 MHz
+
+Both worst paths start at the staging EBR's output (7.65 ns bare, 7.82 ns in the shell) and have no cell of the new logic on them.
+
 Verification
 ------------
 
