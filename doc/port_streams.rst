@@ -537,7 +537,7 @@ With the tracker's decision and the staging hold (see Verdict path) the write st
      - 9
      - 115.8 MHz
 
-The two EBR are the staging hold. The worst path lies in the read stream, which this change does not touch: its pick of the next exchange into the exchange index register (8.64 ns, of which 6.6 ns routing). An intermediate version of this change, with a two-register buffer on the tracker's commits, placed at 123.9 MHz with its worst path in the same pick.
+The two EBR are the staging hold. The worst path lies in the read stream, which this change does not touch: its pick of the next exchange into the exchange index register (8.64 ns, of which 6.6 ns routing). An intermediate version of this change, with a two-register buffer on the tracker's commits, placed at 123.9 MHz with its worst path in the same pick. The write stream alone (``STREAM_TOP=write_stream``, seed 1) reaches 134.7 MHz and takes 1,591 LUT4, 1,818 flip-flops, 145 DPR16X4, 177 CCU2C and 4 DP16KD, against 2,260, 2,393, 167, 168 and 2 at the release RTL (synthesis log).
 
 Read side
 ~~~~~~~~~
@@ -934,7 +934,7 @@ For the send queue attempt (base 4dc3e68 with the send queue and the failure rec
 
 For this build (4dc3e68's sender with the failure record and the two register stages) we ran ``make -f mk/stream.mk test-stream``, which passes and prints the trailer run and runs 4 and 5 as listed misses, with ``ctx 201``, ``ctx 140``, ``ctx 202`` and the planted slot order fault as above. We also ran ``make lint``, ``make test-profile-states``, ``make test-top-xcheck``, ``make test-top-smoke``, and on seed 1 the scenarios ``read_response_lost``, ``read_tag_parity``, ``s7_reads_behind_stop``, ``read_abort_names_frame``, ``read_parity_error`` and ``reads_out_of_order_4k`` (``make -f mk/top.mk test-top TOP_FULL=...``), and ``r1_rate_128``, ``read_scattered_64``, ``r1_rate_64`` and ``small_io_rate`` one at a time with ``test-top-long``. ``make test-top``, the whole long list, the profiles, the coverage run and the whole-design synthesis were not run on this build.
 
-For the tracker's decision and the staging hold we ran ``make -f mk/stream.mk test-stream``, which passes. Its new runs are the scenario with three failing write exchanges (``+fail_test=1``, seeds 1 to 3): a repeated frame, an early last flag and a repeat behind frames still in flight. Each must end with no cache word of the failing frame or a later one written, no second write of a word, item 1 at the count before the failure, its ``OVERLAP`` or ``COUNT_MISMATCH`` from the tracker model and its later frame in ``count_dropped``. A copy of the write stream whose staging verdict ignores the tracker (``tests/cases/stream/release_plant.sed``) fails these runs, and ``test-stream`` requires it to. We also ran ``make -f mk/crc.mk test-crc`` and ``make lint``, which pass, and at the top level (``make test-top TOP_FULL=...``, seed 1) ``smoke_mixed``, ``overlap``, ``count_mismatch``, ``block_crc``, ``context_covered_count``, ``gap_frames``, ``gap_idle_port``, ``gap_last_frame_never``, ``fragment_search_worst``, ``r2_abort_reuse``, ``tracker_abort_reopen``, ``short_frames``, ``out_of_order_window``, ``r5_trailer``, ``frame_crc_replay``, ``interleave_64``, ``backend_stalls``, ``reset_port_disable``, ``reset_port_b_clock`` and the failure scenarios ``write_overlap_no_rewrite``, ``write_early_last_residual``, ``write_resource_residual``, ``write_frames_after_failure``, ``write_timeout_frames_late`` and ``write_late_repeat_reuse``, which pass. ``count_mismatch_command`` fails on its data frame for a read exchange, which names command 0 (see Verdict path). ``r1_rate_128`` and ``r6_short_reversed`` were run with ``test-top-long`` (figures in the README). The rest of the full list, the other rate runs and seeds other than 1 were not run.
+For the tracker's decision and the staging hold we ran ``make -f mk/stream.mk test-stream``, which passes. Its new runs are the scenario with three failing write exchanges (``+fail_test=1``, seeds 1 to 3): a repeated frame, an early last flag and a repeat behind frames still in flight. Each must end with no cache word of the failing frame or a later one written, no second write of a word, item 1 at the count before the failure, its ``OVERLAP`` or ``COUNT_MISMATCH`` from the tracker model and its later frame in ``count_dropped``. A copy of the write stream whose staging verdict ignores the tracker (``tests/cases/stream/release_plant.sed``) fails these runs, and ``test-stream`` requires it to. We also ran ``make -f mk/crc.mk test-crc`` and ``make lint``, which pass, and at the top level (``make test-top TOP_FULL=...``, seed 1) ``smoke_mixed``, ``overlap``, ``count_mismatch``, ``block_crc``, ``context_covered_count``, ``gap_frames``, ``gap_idle_port``, ``gap_last_frame_never``, ``fragment_search_worst``, ``r2_abort_reuse``, ``tracker_abort_reopen``, ``short_frames``, ``out_of_order_window``, ``r5_trailer``, ``frame_crc_replay``, ``interleave_64``, ``backend_stalls``, ``reset_port_disable``, ``reset_port_b_clock`` and the failure scenarios ``write_overlap_no_rewrite``, ``write_early_last_residual``, ``write_resource_residual``, ``write_frames_after_failure``, ``write_timeout_frames_late`` and ``write_late_repeat_reuse``, which pass. ``count_mismatch_command`` fails on its data frame for a read exchange, which names command 0 (see Verdict path). With ``test-top-long`` (seed 1) ``r1_rate_128`` carries 490.1 and 487.4 MB/s into and 465.2 and 469.2 MB/s out of ports A and B, against 488.5, 490.7, 471.9 and 469.4 at the release, and ``r6_short_reversed`` writes 384 MB/s of data on each port, as at the release, at the link's ceiling of 384.6 MB/s for its frames (a listed miss of its 391.3). The rest of the full list, the other rate runs and seeds other than 1 were not run.
 
 The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level in ``make test-top-smoke`` (``smoke_mixed`` passes at base commit 8e6cf3b with the changes described here) and in the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error`` and ``read_abort_names_frame``, which pass, and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
 
