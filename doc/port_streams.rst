@@ -3,7 +3,7 @@ Port streams
 
 Each port has one ``port_streams`` unit in the core domain (90 MHz). It holds three parts: the ingress dispatch, which splits inbound bulk frames by payload kind, the write stream, which turns data frames into tracker segments and back-end writes, and the read stream, which fetches read data into the port's staging slots and sends it out in data frames. The unit has no clock crossing of its own. Every interface is a valid/ready stream in the core domain, except the read staging's completions and read data, which have no backpressure.
 
-The dispatch and the write stream take the port reset from one register in ``port_streams``, and every handshake output of theirs comes from a register that this reset clears. Their valids and readies are therefore low from the third cycle of ``port_rst`` until at least the second cycle after it ends. Inputs from the link, the walker and the context unit enter a two-register buffer, a queue or a register before any deep logic.
+The dispatch and the write stream take the port reset from one register in ``port_streams``, and every handshake output of theirs comes from a register that this reset clears, except the two named under Verdict path. Their valids and readies are therefore low from the third cycle of ``port_rst`` until at least the second cycle after it ends. Inputs from the link, the walker and the context unit enter a two-register buffer, a queue or a register before any deep logic.
 
 We built the unit with these sizes:
 
@@ -112,7 +112,7 @@ The tracker reports every failure of a mapped frame, those of fail verdicts incl
 
 - The tracker gets ``frame_begin`` before the frame's segments (the next ``frame_begin`` is loaded once the register is empty, so ``tk_begin_ready`` only clears it), and the frame's verdict only after its last beat has been taken. Segments of the next frame can pass the verdict, as the tracker allows.
 - The tracker's events leave only after the commits pushed with them have been taken (see the block CRC units note), so a ``GOOD`` response never overtakes the release of its exchange's last writes.
-- The tracker and staging outputs come from registers, except ``tk_commit_ready``, and the commit waits on registered valid flags only, so a ready from outside never reaches the cutter or the commit in the same cycle.
+- The tracker and staging outputs come from registers, except ``tk_commit_ready`` and ``bw_valid``, which the port reset masks in its first cycle because the staging hold moves a beat in most cycles. The commit waits on registered valid flags only, so a ready from outside never reaches the cutter or the commit in the same cycle.
 
 The context port is shared with the context stage, and a context read may go out in any cycle but one in which the decide step can write item 1. Item 1 holds the hint (descriptor and its stream offset in words, 24 bits, enough for the 256-descriptor list limit) and the bytes covered in order from offset 0, exact in every arrival order (the rule is in the interface specification, context item 1). The stream takes the count from the tracker's mark and keeps no coverage of its own.
 
