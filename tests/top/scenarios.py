@@ -364,10 +364,14 @@ def reset_port_disable(b):
     b.open(0, b.read_spec(20, [[4096] * 8]))
 
     lost = [b.write_spec(1 + i, [[512] * 4]) for i in range(4)]
-    for spec in lost:
-        b.open(1, spec)
+    opened = [b.open(1, spec) for spec in lost]
     for spec in lost:
         b.frames(1, spec.frames([516])[:2])
+    # The last frame reaches the port about 0.4 us before the disable, and its writes are released
+    # only once the tracker has accepted it, so they may be dropped with the port's staging.
+    for write in b.model.writes:
+        if write["serial"] == opened[-1].serial and write["address"] >= opened[-1].blocks[1].address:
+            write["must"] = False
     b.emit("B", "wait_sent")
     b.mark("B", "B_partial")
     b.wait_mark("C", "B_partial")
@@ -1271,8 +1275,12 @@ def tracker_abort_reopen(b):
                 # loses is counted in DROPPED
                 ex.response.update(status=None, command=None, residual=None)
             else:
-                # the abort may be taken before or after the frame's covered count is written
+                # the abort may be taken before or after the tracker accepts the frame, which
+                # writes its covered count and releases its writes
                 ex.response["residual"] = (ex.response["residual"][0], spec.byte_count)
+                for write in b.model.writes:
+                    if write["serial"] == ex.serial:
+                        write["must"] = False
             b.wait_response(port, tag)
             again = b.write_spec(tag, [[64] * 8, [512]])
             b.open(port, again)
@@ -1293,15 +1301,22 @@ def tracker_abort_reopen(b):
             b.emit(actor, "wait_us", 0.5 * k)
             b.abort(port, tag)
             ex.response.update(status=None, command=None, residual=None)
+            # the last good frames may still wait for the tracker when the abort is taken, and
+            # then lose their writes with their count
+            for write in b.model.writes:
+                if write["serial"] == ex.serial and write["address"] >= ex.blocks[14].address:
+                    write["must"] = False
             b.wait_response(port, tag)
             again = b.write_spec(tag, [[64] * 8, [512]])
             b.open(port, again)
             b.frames(port, again.frames([272]))
             b.wait_response(port, tag)
+    # An abort counts in DROPPED when it loses to the failure, and a frame it overtakes in the
+    # tracker counts there when it is dropped with its writes.
     values = b.model.register_values()
     for port in "AB":
         b.lower["DROPPED_" + port] = values["DROPPED_" + port] - len(delays) - 4
-        b.upper["DROPPED_" + port] = values["DROPPED_" + port]
+        b.upper["DROPPED_" + port] = values["DROPPED_" + port] + 2 * len(delays) + 8
     b.finish()
 
 
