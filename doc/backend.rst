@@ -92,17 +92,17 @@ The core keeps the state of each entry in three places:
    * - ``{live, owed, quarantining}``
      - LUT RAM, one write a cycle
      - see below
-     - response, release or cancel answer, clearing after a reset
+     - response or release event, clearing after a reset
 
 An entry is live from its acknowledgement until its response. It is owed once a cancel or the read timeout has been reported for it. Completions go to the read stream on ``rd_done``:
 
 - a response ``{entry, error}`` of an entry that is not owed, which frees the entry;
 - a cancel, with ``timeout`` set when the read timeout made it. It is reported at once from the core's own state, for a live entry and for one whose reservation is not yet acknowledged;
-- a release, which frees the entry. It is sent for the late response of an owed entry, whether the receiver had quarantined the entry already (release event) or not (a response event of an owed entry, counted in ``STALE_READS`` by the core). It is also sent for an entry that was owed before its header could leave, as described below.
+- a release, which frees the entry. It is sent for the late response of an owed entry, whether the receiver had quarantined the entry already (release event) or not (a response event of an owed entry, counted in ``STALE_READS`` by the core). It is also sent for an entry that was owed before its header could leave, as described below, and for a quarantine that has run its time.
 
 An entry that is owed when its acknowledgement arrives, while no acknowledged header waits ahead of it, has its header at the head of the header queue. That header is removed unsent and the acknowledgement releases the entry, so a read cancelled or timed out before its acknowledgement never reaches the cache and leaves no stale response. If acknowledged headers wait ahead of it, the header is placed as before and its response is counted as stale.
 
-A cancel comes from the read stream (``rd_cancel``, for the entries of an exchange that has ended) or from the read timeout. A cancel that finds the entry neither live nor reserved, or owed already, is dropped, because the response that overtook it has been reported. Reporting in the core rather than at the receiver's answer keeps cancels and timeouts going while the cache chip's clock is stopped, and it keeps a cancel of an entry whose reservation is still on its way from being lost. The receiver is told to quarantine an owed entry by a cancel on the reservation queue, sent once the entry is live and the queue is free. Its answer is not reported. The sweep finds owed live entries for this, and a quarantine that waits for the queue does not stop the sweep.
+A cancel comes from the read stream (``rd_cancel``, for the entries of an exchange that has ended) or from the read timeout. A cancel that finds the entry neither live nor reserved, or owed already, is dropped, because the response that overtook it has been reported. Reporting in the core rather than at the receiver's answer keeps cancels and timeouts going while the cache chip's clock is stopped, and it keeps a cancel of an entry whose reservation is still on its way from being lost. The receiver is told to quarantine an owed entry by a cancel on the reservation queue, sent once the entry is live and the queue is free. Its answer is not reported and leaves the flags as they are. The entry's stamp is written again when the quarantine is sent. Once the quarantine has lasted 9 ticks, counted from that stamp or from the placement if the header left later, a second cancel frees the entry at the receiver, which answers it with a release. A response lost to a tag parity error therefore holds its entry for 45.5 to 51.2 us of unstopped output bus after the quarantine, and a late response that comes first releases the entry as before. The sweep finds owed live entries and expired quarantines for this, and a quarantine that waits for the queue does not stop the sweep. The freed entry can be reused by a read of the same tag, generation and entry only if the tag has been opened a multiple of eight times meanwhile, and a response more than 90 us after its placement is outside the interface's 10 us.
 
 The reservation register's next content is chosen from registers only, because the choice drives the register's enable and took the worst core path of the full-size run. We keep it short in three ways:
 
@@ -143,7 +143,7 @@ The receiver registers each beat, checks its parity and reads the tag's entry fr
 - a register write or read with good parity goes into the register queue. One with a parity error is dropped and counted in ``BAD_ACCESS``;
 - any other class on the input bus is counted in ``BAD_ACCESS`` and discarded.
 
-The entry states take one write a cycle: a completion first, then a release, then a step of the held reservation, cancel, flush or clear. A reservation sets its entry live. A cancel quarantines a live entry and leaves any other as it is. A flush steps through the port's 32 entries one a cycle and does the same to each, so a response from before a port reset releases its entry and is counted as stale. A clear frees the port's entries the same way. A response of the port that is being written when its flush comes is finished normally, because the core counts it as stale. The flush and the clear step through the entry field of the held register. A reservation, cancel, flush or clear is applied only when no header is in the lookup or decode stage, so the state read at the lookup needs a bypass only for the write of that same cycle. A cancel also waits while its entry's response is being written, and then finds the entry no longer live.
+The entry states take one write a cycle: a completion first, then a release, then a step of the held reservation, cancel, flush or clear. A reservation sets its entry live. A cancel quarantines a live entry, frees a quarantined one and answers that with a release, and leaves a free one as it is. A flush steps through the port's 32 entries one a cycle and does the same to each, so a response from before a port reset releases its entry and is counted as stale. A clear frees the port's entries the same way. A response of the port that is being written when its flush comes is finished normally, because the core counts it as stale. The flush and the clear step through the entry field of the held register. A reservation, cancel, flush or clear is applied only when no header is in the lookup or decode stage, so the state read at the lookup needs a bypass only for the write of that same cycle. A cancel or clear that reaches the entry whose response is being written first ends that response as cut short, with its error bit, and then finds the entry free. This ends a response cut by a stop of ``bei_clk`` that no header follows, at its read timeout or at the clear after a port reset. The compare with the response's entry is registered, so a cancel, and each step of a clear, waits a cycle after the held register changes.
 
 Responses need no queue space, so ``bei_stop`` is raised only for register traffic and for the event queue. It is registered and asserted when the register queue (32 entries) has 20 or fewer free entries, or the event queue (16 entries) 8 or fewer. The 20 covers the interface's 16 beats and the beats in the capture pipeline. From the stop decision, the receiver's register and the I/O-cell flop take 2 cycles to the pin, the cache chip up to 8 more, and 5 beats are between the pins and the register queue, so at most 15 further beats can arrive. With register reads flooding in while replies were held back by ``beo_stop`` and the driver reacting 8 cycles late, the testbench saw at least 12 of the 32 entries free. In reset ``backend_io`` holds ``bei_stop`` high.
 
@@ -335,7 +335,7 @@ Watchdog
 Input bus clock
 ~~~~~~~~~~~~~~~
 
-The cache chip's clock has its own ``clock_monitor`` in ``clock_reset``, run from the core clock. While it reports the clock absent, ``rst_bei_bus`` holds ``backend_io``'s input stages in reset and ``bei_stop`` high at the pin. The back-end unit is left alone: its receiver state, the reservation table and the bei side of every crossing stop with the clock and go on when it returns, so no crossing is reset on one side only. Resetting that side alone would move the write pointers of the event and register queues back to 0 while the core side holds their old values. A response cut by the stop is ended by the next header with its error bit, as for any response cut short. Both ports and the output bus are untouched. The register unit counts each fall of ``bei_clock_present`` in ``BEI_CLOCK_LOSSES``.
+The cache chip's clock has its own ``clock_monitor`` in ``clock_reset``, run from the core clock. While it reports the clock absent, ``rst_bei_bus`` holds ``bei_stop`` high at the pin. The input stages of ``backend_io`` are reset with the adapter only, so the beats they hold when the clock stops (the last beats of a whole response, or a header) reach the receiver when it returns. Beats that the cache chip sends after the return, before it sees ``bei_stop``, are taken as usual. The back-end unit is left alone: its receiver state, the reservation table and the bei side of every crossing stop with the clock and go on when it returns, so no crossing is reset on one side only. Resetting that side alone would move the write pointers of the event and register queues back to 0 while the core side holds their old values. A response cut by the stop is ended by the next header with its error bit, as for any response cut short, or by its read timeout's cancel if no header follows. Both ports and the output bus are untouched. The register unit counts each fall of ``bei_clock_present`` in ``BEI_CLOCK_LOSSES``.
 
 Port reset sequence
 ~~~~~~~~~~~~~~~~~~~
@@ -678,7 +678,8 @@ The scenarios are:
 - a read placed while 24 released writes of the other port wait behind ``beo_stop`` for the output order, which they must leave ahead of;
 - a response with a parity error, a register read with a parity error, and a response longer than its request;
 - a second response for one request, and a port disabled with a read outstanding, both stale;
-- a read behind a 60 us ``beo_stop``, which completes; a held read, which times out between 45.5 and 57.2 us, whose late response then releases the entry for a read that completes; and a response with a parity error in its tag bytes, whose read times out;
+- a read behind a 60 us ``beo_stop``, which completes; a held read, which times out between 45.5 and 57.2 us, whose late response then releases the entry for a read that completes; and a response with a parity error in its tag bytes, whose read times out and whose entry is released 45.5 to 57.2 us after the timeout;
+- responses of all 32 entries of port B lost to tag parity errors: every read times out, every entry is released 45.5 to 57.2 us after its timeout, and two reads of port B then complete;
 - the read timeout at both ends, measured from each read's placement: a read placed about 1.8 us after a stop ended behind a full output order, stamped just short of a tick (at least 45.5 us), and 24 reads placed just after a tick that time out together while 1,500 stale one-word responses keep the input bus busy and the read stream cancels two other entries (at most 57.2 us);
 - a cancel in the cycles after the request was taken, before its acknowledgement: reported as a cancel, then released by the acknowledgement with no header sent and ``STALE_READS`` unchanged, and the entry read again;
 - with the cache chip's clock stopped for 4 us, five reservations waiting and a cancel of an idle entry dropped beside them, after which all five reads complete;
@@ -692,6 +693,9 @@ The scenarios are:
 - both ports writing 64-byte blocks flat out while 2,048 status records are posted;
 - port A's clock stopped 2 us into a 5 us ``beo_stop`` that began in the middle of a port A message, with released writes waiting and one frame without a verdict, then the clock returned during the scan, and frames in the first cycles after the port reset ended;
 - the cache chip's clock stopped for 6 us about 20 beats into a 128-beat response, with both ports writing: ``bei_stop`` at the pin within 1 us, writes leaving during the stop, no port reset, the cut response ended with its error bit by the next header, the next response good, and ``CLOCK_STATE`` and ``BEI_CLOCK_LOSSES`` after the return;
+- the cache chip's clock stopped for 4 us with the last beat of a whole 16-beat response in the input cells, and again with it in the fabric stage, nothing sent afterwards: each response completes good within 5 us of the return;
+- the clock stopped for 4 us with a response's header alone in the input stages, and with the header and one data beat: the register read sent after the return ends each response with its error bit;
+- the clock stopped for 4 us after a response's header and four data beats, nothing sent afterwards: the read times out within 45.5 to 57.2 us, its entry is released, and reads of both ports then complete;
 - PLL L losing lock with both ports writing: port A reset and back, port B ready throughout;
 - PLL C, R and B losing lock in turn: each an adapter reset, ``CTRL`` back at its reset value, ``PLL_LOSSES`` counting across the resets, and frames in the first cycles after each;
 - ``READ_TIMEOUTS`` of both ports, and the new registers' read-only and undecoded neighbours.
@@ -702,4 +706,4 @@ The scenarios are:
 
 The new cases of the read timeout, the early cancel, the clock stop, the port reset and the requests behind a write run fail on the RTL before this change (base commit 4dc3e68), and the dropped cancel case fails on the read staging of the commit before 429639a (entry 15 never completes).
 
-Not covered here: the neighbours' real RTL, the event queue near full, a cancel meeting its response in the receiver, a response of an owed entry overtaking its quarantine, a reset of the beo or bei domain alone (the specification widens it to the adapter), and a timing bound on the crossings from the routed design.
+Not covered here: the neighbours' real RTL, the event queue near full, a cancel meeting a response that is still arriving, a response of an owed entry overtaking its quarantine, a reset of the beo or bei domain alone (the specification widens it to the adapter), and a timing bound on the crossings from the routed design.

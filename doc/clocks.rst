@@ -134,8 +134,8 @@ port reset   core    a flop, ``port_core_reset``            the port's sequencer
 
 All four PLLs are reset while reset_n is low. After reset_n rises the free
 domains leave reset independently, each on its own clock, while the port
-domains wait for their sequencers. rst_bei_bus resets only the input bus
-stages of ``backend_io``, which hold bei_stop high. rst_core_pin resets only
+domains wait for their sequencers. rst_bei_bus resets only the bei_stop
+output flop of ``backend_io``, which holds bei_stop high. rst_core_pin resets only
 the PLL loss counts in the register unit, so that they outlive the adapter
 reset a loss causes. The back-end unit keeps its own bei reset (rst_bei),
 because resetting one side of its crossings while the core side runs would

@@ -105,8 +105,8 @@ The plan was reviewed before design work by working concrete cases through it: r
    * - S8
      - serious
      - A timed-out entry is freed and reused, the tag is reopened eight times so the 3-bit generation wraps, and the late response matches the new reservation. Wrong data goes out with a freshly generated good CRC
-     - A timed-out entry is quarantined at the receiver. It is freed only by the late response itself, which is discarded, or by a port reset. A lost response holds its entry until the port resets (listed)
-     - back-end testbench, late response releases the entry, then the entry is reused (pass); streams testbench, the model fails any request into an entry not yet released (pass); ``read_response_lost`` and ``read_tag_parity`` (pass at the top level at 255509c, late responses counted as stale)
+     - A timed-out entry is quarantined at the receiver. It is freed by the late response itself, which is discarded, by a port reset, or when the quarantine has lasted as long as the read timeout, when the response is more than 90 us late against the interface's 10 us. A response later still can land only if the tag has also been opened a multiple of eight times and the entry reused, which the interface excludes by its 10 us
+     - back-end testbench, late response releases the entry, then the entry is reused (pass), and tag parity errors on all 32 entries of a port, each entry freed 45.5 to 57.2 us after its timeout, then reads on the port (pass); streams testbench, the model fails any request into an entry not yet released (pass); ``read_response_lost`` and ``read_tag_parity`` (pass at the top level at 255509c, late responses counted as stale)
    * - S9
      - medium
      - Both ports write and read scattered 64-byte blocks at line rate. Two coinciding 2,048-byte write verdicts put 542 beats ahead of the next read request, the round trip grows to 6.4 us, and 32 entries carry only 320 MB/s

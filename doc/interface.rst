@@ -505,7 +505,7 @@ The read tag is 20 bits: context index [19:8], generation [7:5] and read entry [
 The cache chip answers every read request within 10 us of taking its header from the bus (assumed). The read timeout is derived from that figure. A read request whose response has not arrived after 45.5 to 57.2 us, counted from its placement in the output order and only over time in which the adapter sees ``beo_stop`` low, is timed out:
 
 - its exchange ends with ``GAP``, and the read is counted in the port's ``READ_TIMEOUTS``;
-- a response with its tag that arrives later is stale, and only its arrival frees the entry for another request. An entry whose response never arrives stays out of use until the port is reset.
+- a response with its tag that arrives later is stale and frees the entry for another request. If none has arrived, the entry is freed 45.5 to 57.2 us of unstopped output bus after the timeout, or when ``bei_clk`` runs again if it is stopped then. A response must not come later than that, because the entry may then be in use by a read with the same tag, generation and entry.
 
 A response whose tag bytes have a parity error can't be routed. It is counted in ``BAD_ACCESS`` and discarded, and its read then times out.
 
@@ -802,9 +802,9 @@ The same port reset follows a loss of lock of the port's transmit PLL (PLL L for
 The cache chip's clock on the input bus (``bei_clk``) is watched from the core clock. Within 1 us of it stopping, ``bei_stop`` is raised and held, and it is held until the clock has run again for about 0.5 us. Nothing else is reset:
 
 - Both ports and the output bus run on, and released writes keep leaving.
-- A read response cut by the stop is ended by the next message header and its exchange fails with ``BLOCK_CRC``, as for any response cut short. A read whose response never comes is ended by the read timeout.
+- A read response sent whole before the stop is used. One cut by the stop is ended by the next message header and its exchange fails with ``BLOCK_CRC``, as for any response cut short. A read whose response never comes, or whose cut response no header follows, is ended by the read timeout, and reads of both ports go on.
 - A read request waits for the input side's acknowledgement of its reservation, so no new read header leaves while the clock is stopped. A request that is not acknowledged within the read timeout of being taken is timed out like a placed one, and its exchange ends with ``GAP`` without waiting for the clock to return. Its header is then never sent.
-- Register accesses resume with the clock. Beats that the cache chip sends before it sees ``bei_stop`` after its clock returns are discarded.
+- Register accesses resume with the clock. Beats that the cache chip sends after its clock returns, before it sees ``bei_stop``, are taken as usual.
 - ``BEI_CLOCK_LOSSES`` counts the stop, and ``CLOCK_STATE[0]`` shows the clock present again.
 
 Where requests meet
@@ -835,7 +835,7 @@ Two requests meet when they name one exchange tag, one cache address or one shar
      - the headers may still leave, because the output order is outside the port reset; a response to them is stale, also when the tag has been opened a multiple of eight times since, so that the generation and the read entry repeat
      - ``s14_reset_stale_read``
    * - a tag reused until the generation wraps while one of its read entries is quarantined after a timeout
-     - the late response only releases the quarantined entry and is counted as stale
+     - the late response only releases the quarantined entry and is counted as stale, because it comes within the cache chip's 10 us and the entry is held until 45.5 us after the timeout
      - ``read_response_lost``, ``read_tag_parity``
    * - a frame for an exchange that has just failed or been aborted
      - discarded and counted in ``DROPPED``

@@ -180,7 +180,7 @@ The merge is decided in the cycle the scheduler waits for the descriptor registe
 Read entries
 ~~~~~~~~~~~~
 
-The back-end reports the end of each entry on ``rd_done``: its response arrived (with an error flag), a cancel quarantined it (with a flag when the read timeout made the cancel), or the late response of a quarantined entry arrived. Completions are registered before use. The stream keeps per slot the number of requests outstanding and whether a request failed. A late response only frees its entry and never counts against a slot. An entry goes back into the free queue on its response or its release, never on a cancel, so a quarantined entry stays out of use until its late response or a port reset. After a reset the queue is filled with the 32 entries, one a cycle, and completions are ignored meanwhile; the back-end drops the port's events until its flush is answered.
+The back-end reports the end of each entry on ``rd_done``: its response arrived (with an error flag), a cancel quarantined it (with a flag when the read timeout made the cancel), or the late response of a quarantined entry arrived. Completions are registered before use. The stream keeps per slot the number of requests outstanding and whether a request failed. A late response only frees its entry and never counts against a slot. An entry goes back into the free queue on its response or its release, never on a cancel, so a quarantined entry stays out of use until the back-end releases it. After a reset the queue is filled with the 32 entries, one a cycle, and completions are ignored meanwhile; the back-end drops the port's events until its flush is answered.
 
 Each entry keeps the command of its request and its first beat in the slot (32 by 13 bits in distributed RAM). A run never crosses a change of command, so this is the command of every block the request covers. Requests of a slot are made in offset order, so the beat orders them by offset. A slot keeps the beat, command and kind of its failed request with the lowest offset, updated a cycle after each failed completion and cleared when the slot's next chunk starts.
 

@@ -127,7 +127,7 @@ The adapter has eight clock domains. Every domain has its own reset, asserted as
      - as a clock loss of port A; the port is released when lock returns and its transmit edge clock is restarted; counted in ``PLL_LOSSES``
    * - ``bei_clk`` stops (the cache chip's clock)
      - the input bus pins only
-     - ``bei_stop`` is held high from the watchdog's detection (1 us) until the clock has run for 0.5 us; the back-end unit's ``bei`` state and crossings keep their values and go on with the clock, so neither side of a crossing moves alone; a response cut by the stop ends at the next header with its error bit (``BLOCK_CRC``), and one that never comes is ended by the read timeout; both ports keep running; counted in ``BEI_CLOCK_LOSSES``
+     - ``bei_stop`` is held high from the watchdog's detection (1 us) until the clock has run for 0.5 us; the back-end unit's ``bei`` state and crossings keep their values and go on with the clock, so neither side of a crossing moves alone; a response sent whole before the stop is used, one cut by the stop ends at the next header with its error bit (``BLOCK_CRC``), and one that never comes, or a cut one that no header follows, is ended by the read timeout; both ports keep running; counted in ``BEI_CLOCK_LOSSES``
    * - reset pin
      - all domains
      - adapter reset
@@ -356,7 +356,7 @@ Review cases
 The review table in the design review note lists every finding with its fix and test. The cases found later on the plan are settled here:
 
 - A port reset discards only writes still waiting for their frame's verdict. Released writes and their pointers are outside the port reset and drain to the bus.
-- Read tags carry a read entry number, echoed in the response. Responses may return in any order and are sent in offset order. A read that is not answered within the read timeout fails its exchange, and its entry is kept from reuse until the late response or a port reset.
+- Read tags carry a read entry number, echoed in the response. Responses may return in any order and are sent in offset order. A read that is not answered within the read timeout fails its exchange, and its entry is kept from reuse until the late response, a port reset, or a second read timeout after the first.
 - A read's response names its last bulk frame, and the front end holds the response until it has accepted that frame.
 - A response is kept on the core side until it is acknowledged. On clock loss, exchanges with a queued response are reported with its status, and only those without one are reported ``LINK_LOST``.
 - The exchange timeout fails an exchange whose last frame never arrives, however busy the port is.

@@ -67,6 +67,7 @@ module backend_read_slots
 
   localparam logic [2:0] EVENT_ACK       = 3'd0;
   localparam logic [2:0] EVENT_FULL      = 3'd1;
+  localparam logic [2:0] EVENT_CANCELLED = 3'd2;
   localparam logic [2:0] EVENT_RELEASED  = 3'd3;
   localparam logic [2:0] EVENT_FLUSHED   = 3'd4;
 
@@ -191,10 +192,6 @@ module backend_read_slots
     placed_entry <= request_header[40:36];
 
   always_ff @(posedge clk)
-    if (placed)
-      stamp[placed_entry] <= now;
-
-  always_ff @(posedge clk)
     if (rd_req_valid && rd_req_ready)
       accept_stamp[rd_req_tag[4:0]] <= now;
 
@@ -217,15 +214,23 @@ module backend_read_slots
   logic [4:0]  cancel_held_entry;
   logic [2:0]  cancel_flags;
   logic        quarantine_held, quarantine_fresh;
+  logic        quarantine_ending;                // the held quarantine frees its entry
   logic [4:0]  quarantine_entry;
   logic [2:0]  quarantine_flags;
-  logic        sweep_unplaced, sweep_unacked, sweep_held, expired_live, expired_waiting;
+  logic        sweep_unplaced, sweep_unacked, sweep_held, expired_live, expired_waiting, quarantine_due;
   logic        expired, expired_kind_waiting;     // the judgment of the previous sweep step
   logic [4:0]  expired_entry;
   logic        timer_live, timer_waiting, report_timer, timer_stale;
   logic        timer_waits, timer_unacked, timer_is_held, cancel_is_held;
   logic        cancel_live, cancel_waiting, report_cancel, drop_cancel;
   logic        send_quarantine, quarantine_stale, quarantine_pending, cancel_waits;
+
+  // A quarantine sent restamps its entry, and a placement after it again
+  always_ff @(posedge clk)
+    if (placed)
+      stamp[placed_entry] <= now;
+    else if (send_quarantine)
+      stamp[quarantine_entry] <= now;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -264,7 +269,7 @@ module backend_read_slots
   // judged.
   logic [2:0] swept_flags;
   logic [3:0] swept_stamp, swept_accept_stamp;
-  logic       swept_unplaced, swept_unacked, swept_held;
+  logic       swept_unplaced, swept_unacked, swept_held, swept_old;
   logic [4:0] swept_entry;
 
   assign sweep_flags = flags[sweep];
@@ -279,9 +284,17 @@ module backend_read_slots
     swept_entry        <= sweep;
   end
 
-  assign expired_live    = swept_flags == 3'b100 && !swept_unplaced && 4'(now - swept_stamp) >= 4'(EXPIRY);
+  assign swept_old       = 4'(now - swept_stamp) >= 4'(EXPIRY);
+  assign expired_live    = swept_flags == 3'b100 && !swept_unplaced && swept_old;
   assign expired_waiting = swept_flags == 3'b000 && swept_unacked &&
                            (4'(now - swept_accept_stamp) >= 4'(EXPIRY) || swept_held && intake_expired);
+
+  // A quarantine is sent for an owed live entry. Once it has lasted as long
+  // as the read timeout, counted from the later of the quarantine and the
+  // placement, a second cancel frees the entry at the receiver, and the
+  // receiver's release frees it here. A response lost to a tag parity error
+  // would otherwise hold the entry for good.
+  assign quarantine_due  = swept_flags == 3'b110 || swept_flags == 3'b111 && !swept_unplaced && swept_old;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -303,7 +316,7 @@ module backend_read_slots
         timer_held <= 1'b1;
       if (send_quarantine || quarantine_stale)
         quarantine_held <= 1'b0;
-      else if (!quarantine_held && sweep_flags == 3'b110)
+      else if (!quarantine_held && quarantine_due)
         quarantine_held <= 1'b1;
     end
 
@@ -314,8 +327,10 @@ module backend_read_slots
       timer_held_entry   <= expired_entry;
       timer_kind_waiting <= expired_kind_waiting;
     end
-    if (!quarantine_held)
-      quarantine_entry <= sweep;
+    if (!quarantine_held) begin
+      quarantine_entry  <= swept_entry;
+      quarantine_ending <= swept_flags[0];
+    end
   end
 
   // Flags a cycle ahead
@@ -376,10 +391,10 @@ module backend_read_slots
   assign output_free      = !reserve_valid || reserve_ready;
   assign quiet            = !flush_request && !port_reset && flushes == '0;
   assign send_flush       = output_free && flush_request;
-  assign quarantine_pending = quarantine_fresh && quarantine_flags == 3'b110;
+  assign quarantine_pending = quarantine_fresh && quarantine_flags == {2'b11, quarantine_ending};
   assign send_quarantine    = !reserve_valid && quiet && quarantine_pending && !flags_busy && !report_timer &&
-                              !report_cancel;
-  assign quarantine_stale   = quarantine_fresh && quarantine_flags != 3'b110;
+                              !report_cancel && !placed;
+  assign quarantine_stale   = quarantine_fresh && quarantine_flags != {2'b11, quarantine_ending};
   assign send_reserve       = output_free && quiet && !quarantine_pending && held_valid && header_room && !clearing &&
                               !held_reported;
   assign held_take        = send_reserve;
@@ -515,7 +530,8 @@ module backend_read_slots
       live_stale      <= 1'b0;
     end else begin
       live_events     <= event_live || release_pending && !event_valid_q;
-      live_flag_write <= event_live && event_kind_q != EVENT_FLUSHED || release_pending && !event_valid_q;
+      live_flag_write <= event_live && event_kind_q != EVENT_FLUSHED && event_kind_q != EVENT_CANCELLED ||
+                         release_pending && !event_valid_q;
       live_stale      <= event_valid_q && event_kind_q == EVENT_FULL && !event_live;
     end
 
@@ -621,7 +637,7 @@ module backend_read_slots
     else if (report_cancel)
       flags[cancel_held_entry] <= {cancel_flags[LIVE], 2'b10};
     else if (send_quarantine)
-      flags[quarantine_entry] <= 3'b111;
+      flags[quarantine_entry] <= {!quarantine_ending, 2'b11};
 
   // Completions to the read stream. Every event that reports writes the
   // flags, so it never meets a report of the timer or a cancel.

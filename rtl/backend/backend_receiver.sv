@@ -41,7 +41,8 @@ module backend_receiver
 );
   localparam logic [1:0] RESERVE = 2'd0;
   localparam logic [1:0] CANCEL  = 2'd1;
-  localparam logic [1:0] CLEAR   = 2'd3;           // a flush is 2, so bit 1 marks both
+  localparam logic [1:0] FLUSH   = 2'd2;
+  localparam logic [1:0] CLEAR   = 2'd3;           // bit 1 marks a flush or a clear, bit 0 a cancel or a clear
 
   localparam logic [2:0] EVENT_ACK       = 3'd0;
   localparam logic [2:0] EVENT_FULL      = 3'd1;
@@ -53,9 +54,10 @@ module backend_receiver
   // Tag, length and staging beat per {port, entry} in LUT RAM, read as a
   // beat enters. The entry states {live, quarantined} are in LUT RAM as well,
   // with one write a cycle: a completion first, then a release, then a step
-  // of the held reservation, cancel or flush. A flush after a port reset
-  // quarantines its port's entries one a cycle, as a cancel of each, and a
-  // clear frees them. The adapter reset is followed by a clear.
+  // of the held reservation, cancel or flush. A cancel quarantines a live
+  // entry and frees a quarantined one. A flush after a port reset
+  // quarantines its port's entries one a cycle, and a clear frees them. The
+  // adapter reset is followed by a clear.
   typedef struct packed {
     logic [11:0] ctx;
     logic [2:0]  generation;
@@ -137,12 +139,16 @@ module backend_receiver
   // register, so that the queue's read side does not wait on the decode of
   // the current beat. It is applied only when no header is in the lookup or
   // decode stage, so the live bits read at the lookup need no bypass for it.
-  // A cancel also waits while any response is being written, so it finds an
-  // entry whose response it met no longer live. A flush or clear steps
-  // through its port's entries in the held entry field.
-  logic        header_beat, data_beat, last_data, cut_short;
+  // A flush or clear steps through its port's entries in the held entry
+  // field. A cancel or clear that reaches the entry whose response is being
+  // written first ends that response as cut short, because after a stop of
+  // bei_clk no further header may come to end it. The compare with the
+  // response's entry and the cut itself are registered, so a cancel or
+  // clear step waits a cycle after the held register changes, and a cut
+  // ends the response a cycle after it is found.
+  logic        header_beat, data_beat, last_data, cut_short, cut_by_cancel, cut_wait;
   logic        full_push, apply;
-  logic        held_valid;
+  logic        held_valid, held_settled, held_names_current;
   logic [36:0] held;
   logic        held_port;
   logic [1:0]  held_kind;
@@ -177,13 +183,27 @@ module backend_receiver
     else if (apply_step && held_kind[1])
       held[33:29] <= held[33:29] + 5'd1;
 
+  always_ff @(posedge clk_bei or posedge rst_bei)
+    if (rst_bei) begin
+      held_settled  <= 1'b0;
+      cut_by_cancel <= 1'b0;
+    end else begin
+      held_settled  <= held_valid && !(apply_step && held_kind[1]);
+      cut_by_cancel <= held_valid && held_settled && held_kind[0] && mode == M_SLOT && held_names_current &&
+                       !header_beat && !last_data && !cut_by_cancel;
+    end
+
+  always_ff @(posedge clk_bei)
+    held_names_current <= held_index == (header_beat ? header_index : current);
+
   assign header_beat = beat_valid && beat_header;
   assign data_beat   = beat_valid && !beat_header;
   assign last_data   = data_beat && mode == M_SLOT && at_last;
   assign cut_short   = header_beat && mode == M_SLOT;
-  assign full_push   = last_data || cut_short;
-  assign apply_step  = held_valid && !full_push && !release_pending && !header_beat && !(bei_valid && bei_header) &&
-                       !(held_kind == CANCEL && mode == M_SLOT);
+  assign full_push   = last_data || cut_short || cut_by_cancel;
+  assign cut_wait    = held_kind[0] && (!held_settled || mode == M_SLOT && held_names_current);
+  assign apply_step  = held_valid && !cut_wait && !full_push && !release_pending && !header_beat &&
+                       !(bei_valid && bei_header);
   assign apply       = apply_step && (!held_kind[1] || flush_step == 5'd31);
   assign held_state  = entry_state[held_index];
 
@@ -191,7 +211,8 @@ module backend_receiver
   assign state_write = full_push || release_pending || apply_step;
   assign state_index = full_push ? current : release_pending ? release_index : held_index;
   assign state_value = (full_push || release_pending) ? 2'b00 :
-                       held_kind == RESERVE ? 2'b10 : {1'b0, held_kind != CLEAR && (held_state[1] || held_state[0])};
+                       held_kind == RESERVE ? 2'b10 : held_kind == CLEAR ? 2'b00 :
+                       {1'b0, held_state[1] || held_kind == FLUSH && held_state[0]};
 
   always_ff @(posedge clk_bei)
     if (state_write)
@@ -267,6 +288,8 @@ module backend_receiver
         if (last_data)
           mode <= M_NONE;
       end
+      if (!header_beat && cut_by_cancel)
+        mode <= M_DISCARD;
     end
 
   // The table is written a cycle after the reservation is applied. No
@@ -313,11 +336,13 @@ module backend_receiver
     end else begin
       event_valid <= full_push || release_pending || apply;
       if (full_push)
-        event_data <= {EVENT_FULL, current, cut_short || response_bad || (data_beat && |beat_bad)};
+        event_data <= {EVENT_FULL, current, cut_short || cut_by_cancel || response_bad || (data_beat && |beat_bad)};
       else if (release_pending)
         event_data <= {EVENT_RELEASED, release_index, 1'b0};
       else if (held_kind == RESERVE)
         event_data <= {EVENT_ACK, held_index, 1'b0};
+      else if (held_kind == CANCEL && held_state == 2'b01)
+        event_data <= {EVENT_RELEASED, held_index, 1'b0};
       else if (held_kind == CANCEL)
         event_data <= {EVENT_CANCELLED, held_index, held_state[1]};
       else

@@ -3,6 +3,7 @@ module backend_io (
     // INPUT BUS, bei domain
     input  logic        clk_bei,
     input  logic        rst_bei,
+    input  logic        rst_bei_bus,                // also while bei_clk is absent
     input  logic [63:0] bei_data_pad,
     input  logic [7:0]  bei_parity_pad,
     input  logic        bei_valid_pad,
@@ -46,16 +47,18 @@ module backend_io (
         bei_header_q <= bei_header_pad;
     end
 
-    // The sender is held off while the bei domain is in reset.
+    // The sender is held off while the bei domain is in reset or its clock is absent.
     (* keep = 1 *)
-    always_ff @(posedge clk_bei or posedge rst_bei)
-        if (rst_bei)
+    always_ff @(posedge clk_bei or posedge rst_bei_bus)
+        if (rst_bei_bus)
             bei_stop_q <= 1'b1;
         else
             bei_stop_q <= bei_stop;
 
     // One fabric stage after the I/O cells, so the bus can reach logic placed
-    // away from the top edge within a cycle.
+    // away from the top edge within a cycle. Its valid is kept while bei_clk
+    // is stopped, because a beat captured before the stop belongs to a message
+    // the receiver has partly taken.
     always_ff @(posedge clk_bei) begin
         bei_data <= bei_data_q;
         bei_parity <= bei_parity_q;

@@ -161,10 +161,10 @@ module clock_reset #(
     io_reset_sync bei_reset_sync  (.clk(clk_bei),  .async_reset(adapter_fault), .rst(rst_bei));
 
     // BEI CLOCK WATCHDOG
-    // Only the bus side of the bei domain follows the watchdog: the I/O stages
-    // and bei_stop. The back-end unit's bei state and its crossings keep their
-    // values while the clock is absent and go on when it returns, so no
-    // pointer moves on one side of a crossing alone.
+    // Only bei_stop's output flop follows the watchdog. The input stages, the
+    // back-end unit's bei state and its crossings keep their values while the
+    // clock is absent and go on when it returns, so no beat captured before
+    // the stop is lost and no pointer moves on one side of a crossing alone.
     clock_monitor bei_monitor (
         .clk_monitored(clk_bei),
         .clk_core     (clk_core),

@@ -589,10 +589,10 @@ module adapter_top
     .bei_valid(bei_valid_core), .bei_header(bei_header_core), .bei_stop(bei_stop_core)
   );
 
-  // The pins and bei_stop follow the bei clock watchdog; the unit's bei side
-  // and its crossings are reset with the adapter only.
+  // bei_stop follows the bei clock watchdog. The input stages, the unit's bei
+  // side and its crossings are reset with the adapter only.
   backend_io backend_pins (
-    .clk_bei(bei_clk), .rst_bei(rst_bei_bus),
+    .clk_bei(bei_clk), .rst_bei, .rst_bei_bus,
     .bei_data_pad(bei_data), .bei_parity_pad(bei_parity), .bei_valid_pad(bei_valid),
     .bei_header_pad(bei_header), .bei_stop_pad(bei_stop),
     .bei_data(bei_data_core), .bei_parity(bei_parity_core), .bei_valid(bei_valid_core),

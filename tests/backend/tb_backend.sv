@@ -93,7 +93,7 @@ module tb_backend;
   );
 
   backend_io io (
-    .clk_bei, .rst_bei(rst_bei_bus), .bei_data_pad, .bei_parity_pad, .bei_valid_pad, .bei_header_pad, .bei_stop_pad,
+    .clk_bei, .rst_bei, .rst_bei_bus, .bei_data_pad, .bei_parity_pad, .bei_valid_pad, .bei_header_pad, .bei_stop_pad,
     .bei_data, .bei_parity, .bei_valid, .bei_header, .bei_stop,
     .clk_beo, .clk_beo_forward, .rst_beo, .beo_data, .beo_parity, .beo_valid, .beo_header, .beo_stop,
     .beo_clk_pad, .beo_data_pad, .beo_parity_pad, .beo_valid_pad, .beo_header_pad, .beo_stop_pad
@@ -535,10 +535,10 @@ module tb_backend;
     queue_message(beats, 0, bad_index, bad_byte);
   endfunction
 
-  bit corrupt_next_tag = 0;
+  bit corrupt_next_tag = 0, corrupt_tags = 0;
 
   function automatic void cache_read(bit [63:0] request);
-    if (corrupt_next_tag) begin
+    if (corrupt_next_tag || corrupt_tags) begin
       corrupt_next_tag = 0;
       send_response(request, 0, 5);                           // byte 5 holds tag bits [11:4]
     end else if (hold_responses)
@@ -679,6 +679,7 @@ module tb_backend;
   // own cancel or timeout before the test has taken that is kept apart.
   int done_seen [2][int];
   bit released_early [2][int];
+  realtime done_at [2][32];
 
   always @(posedge clk_core)
     for (int p = 0; p < 2; p++)
@@ -691,6 +692,7 @@ module tb_backend;
             fail($sformatf("port %0d entry %0d completed twice", p, rd_done_entry[p]));
           done_seen[p][int'(rd_done_entry[p])] = rd_done_release[p] ? 3 : rd_done_timeout[p] ? 5 :
                                                  rd_done_cancelled[p] ? 4 : rd_done_error[p] ? 2 : 1;
+          done_at[p][int'(rd_done_entry[p])] = $realtime;
         end
       end
 
@@ -773,6 +775,42 @@ module tb_backend;
     while (int'(dut.read_ports[0].slots.tick_count) != tick - cycles)
       @(negedge clk_core);
   endtask
+
+  // A freed entry is checked against the read timeout's window, counted from its timeout
+  task automatic expect_release(int p, int entry, realtime timed_out, string what);
+    int kind;
+    realtime waited;
+    wait_done(p, entry, 70us - ($realtime - timed_out), kind);
+    waited = (done_at[p][entry] - timed_out) / 1e6;
+    if (kind != 3)
+      fail($sformatf("%s: entry %0d completed as %0d, expected its release", what, entry, kind));
+    else if (waited < 45.5 || waited > 57.2)
+      fail($sformatf("%s: entry %0d released %0.2f us after its timeout", what, entry, waited));
+    else
+      $display("  %s: entry %0d released %0.2f us after its timeout", what, entry, waited);
+  endtask
+
+  // Stops bei_clk the given number of cycles after the last queued beat has
+  // reached the input cells, and starts it again after the given time.
+  task automatic stop_bei_after_queue(int cycles, realtime length);
+    wait (bus_queue.size() == 0);
+    @(posedge clk_bei);
+    repeat (cycles) @(posedge clk_bei);
+    #1;
+    bei_running = 1'b0;
+    #(length);
+    stop_history = '1;
+    bei_running = 1'b1;
+  endtask
+
+  // Queues the header and the first beats of a held request's response
+  function automatic void send_partial(bit [63:0] request, int beats);
+    bit [63:0] message[$];
+    message.push_back({MSG_READ_RESPONSE, request[60:0]});
+    for (int i = 0; i < beats; i++)
+      message.push_back(read_pattern(request[35:0], i));
+    queue_message(message);
+  endfunction
 
   // HELPERS
   function automatic bit all_out();
@@ -1043,8 +1081,34 @@ module tb_backend;
         fail($sformatf("read with a tag parity error completed as %0d, expected a timeout", kind));
       else
         $display("  read with a tag parity error timed out after %0.1f us", ($realtime - issued) / 1e6);
+      expect_release(1, 7, done_at[1][7], "tag parity error");
     end
     drained("read timeout");
+
+    // TAG PARITY ERRORS ON EVERY ENTRY
+    // Responses of all 32 entries of port B are lost to tag parity errors.
+    // Each read times out, its entry is freed a read timeout later, and the
+    // port reads on.
+    $display("tag parity errors on every read entry of port B");
+    begin
+      realtime timed_out [32];
+      int kind;
+      corrupt_tags = 1;
+      for (int e = 0; e < 32; e++)
+        issue_read(1, e, 12'h870 + 12'(e), 3'd2, 2, 36'h38_0000 + 36'(e * 64), e * 2);
+      for (int e = 0; e < 32; e++) begin
+        expect_timeout(1, e, "tag parity error");
+        timed_out[e] = done_at[1][e];
+      end
+      corrupt_tags = 0;
+      for (int e = 0; e < 32; e++)
+        expect_release(1, e, timed_out[e], "tag parity error on every entry");
+      issue_read(1, 0, 12'h8F0, 3'd3, 16, 36'h39_0000, 0);
+      issue_read(1, 31, 12'h8F1, 3'd3, 16, 36'h3A_0000, 8);
+      check_entry(1, 0, 16, 36'h39_0000, 0);
+      check_entry(1, 31, 16, 36'h3A_0000, 8);
+    end
+    drained("tag parity errors on every entry");
 
     // READ TIMEOUT AT BOTH ENDS OF ITS WINDOW
     // Lower end: the output bus stops just short of a tick, a long write run
@@ -1475,6 +1539,79 @@ module tb_backend;
     if (plant_bei)
       release clocks.bei_monitor.present;
 
+    // BEI_CLK STOPS AT THE END OF A RESPONSE
+    // A response sent whole is used when the clock stops with its last beat
+    // in the input cells or the fabric stage, with nothing sent afterwards.
+    $display("input bus clock stopped with a whole response in the input stages");
+    for (int cycles = 0; cycles < 2; cycles++) begin
+      int entry;
+      realtime returned;
+      entry = 8 + cycles;
+      hold_responses = 1;
+      issue_read(0, entry, 12'h0A0 + 12'(cycles), 3'd1, 32, 36'h24_0000 + 36'(cycles * 256), 32 * cycles);
+      wait (held_headers.size() == 1);
+      hold_responses = 0;
+      send_response(held_headers.pop_front());
+      stop_bei_after_queue(cycles, 4us);
+      returned = $realtime;
+      while (!done_seen[0].exists(entry) && $realtime - returned < 5us)
+        @(negedge clk_core);
+      if (!done_seen[0].exists(entry))
+        fail($sformatf("whole response stopped %0d cycles after its last beat: not used within 5 us", cycles));
+      else
+        check_entry(0, entry, 32, 36'h24_0000 + 36'(cycles * 256), 32 * cycles);
+    end
+    drained("whole responses across a clock stop");
+
+    // BEI_CLK STOPS AFTER A HEADER
+    // The stop comes with the header alone, or the header and a data beat, in
+    // the input stages. The register read sent after the clock returns ends
+    // the cut response with its error bit.
+    $display("input bus clock stopped after a response header");
+    for (int beats = 0; beats < 2; beats++) begin
+      int entry;
+      realtime returned;
+      entry = 10 + beats;
+      hold_responses = 1;
+      issue_read(0, entry, 12'h0B0 + 12'(beats), 3'd1, 32, 36'h25_0000 + 36'(beats * 256), 32 * beats);
+      wait (held_headers.size() == 1);
+      hold_responses = 0;
+      send_partial(held_headers.pop_front(), beats);
+      stop_bei_after_queue(0, 4us);
+      returned = $realtime;
+      register_read_expect(16'h0000, 32'h7A48_0001);
+      while (!done_seen[0].exists(entry) && $realtime - returned < 5us)
+        @(negedge clk_core);
+      if (!done_seen[0].exists(entry))
+        fail($sformatf("response cut after its header and %0d beats: not ended by the next header", beats));
+      else
+        check_entry(0, entry, 32, 36'h25_0000 + 36'(beats * 256), 32 * beats, 1'b1);
+    end
+    drained("cut responses across a clock stop");
+
+    // BEI_CLK STOPS INSIDE A RESPONSE FOR GOOD
+    // The cut response is never ended by a header. The read timeout ends it,
+    // and reads of both ports go on.
+    $display("input bus clock stopped inside a response that is never ended");
+    hold_responses = 1;
+    issue_read(0, 12, 12'h0C0, 3'd1, 32, 36'h26_0000, 64);
+    wait (held_headers.size() == 1);
+    hold_responses = 0;
+    send_partial(held_headers.pop_front(), 4);
+    stop_bei_after_queue(0, 4us);
+    expect_timeout(0, 12, "response cut for good");
+    begin
+      int kind;
+      wait_done(0, 12, 5us, kind);
+      if (kind != 3)
+        fail($sformatf("response cut for good: entry 12 completed as %0d after its timeout, expected its release", kind));
+    end
+    issue_read(0, 12, 12'h0C1, 3'd2, 32, 36'h27_0000, 64);
+    issue_read(1, 12, 12'h8C1, 3'd2, 32, 36'h28_0000, 64);
+    check_entry(0, 12, 32, 36'h27_0000, 64);
+    check_entry(1, 12, 32, 36'h28_0000, 64);
+    drained("reads after a response cut for good");
+
     // PORT RESET BEHIND A STOPPED OUTPUT BUS
     // The cache holds the bus off for 5 us, from the middle of a message.
     // Port A's clock stops at 2 us. Released writes must all come out.
@@ -1611,7 +1748,7 @@ module tb_backend;
   end
 
   initial begin
-    #(2ms);
+    #(3ms);
     $fatal(1, "FAIL: time-out");
   end
 endmodule

@@ -41,6 +41,7 @@ module io_ring_top (
     logic clk_core, clk_tx_a_edge, clk_tx_b_edge, clk_sram, clk_sram_forward, clk_beo, clk_beo_forward;
     logic clk_rx_a, clk_tx_a, clk_rx_b, clk_tx_b;
     logic rst_core, rst_sram, rst_beo, rst_bei, rst_rx_a, rst_tx_a, rst_rx_b, rst_tx_b;
+    logic rst_bei_bus;
     logic [1:0] port_reset_request, port_core_reset, port_ready, port_rx_clock_present;
     logic [1:0] rx_eclk_stop, rx_divider_reset, tx_eclk_stop, tx_divider_reset;
 
@@ -48,7 +49,7 @@ module io_ring_top (
         .ref_clk, .reset_n,
         .clk_core, .clk_tx_a_edge, .clk_tx_b_edge, .clk_sram, .clk_sram_forward, .clk_beo, .clk_beo_forward,
         .clk_rx_a, .clk_tx_a, .clk_rx_b, .clk_tx_b, .clk_bei(bei_clk),
-        .rst_core, .rst_sram, .rst_beo, .rst_bei, .rst_rx_a, .rst_tx_a, .rst_rx_b, .rst_tx_b,
+        .rst_core, .rst_sram, .rst_beo, .rst_bei, .rst_rx_a, .rst_tx_a, .rst_rx_b, .rst_tx_b, .rst_bei_bus,
         .port_reset_request, .port_core_reset, .port_ready, .port_rx_clock_present,
         .rx_eclk_stop, .rx_divider_reset, .tx_eclk_stop, .tx_divider_reset
     );
@@ -112,7 +113,7 @@ module io_ring_top (
     logic bei_valid_q, bei_header_q, beo_stop_sync, bei_fold, bei_fold_at_beo;
 
     backend_io backend (
-        .clk_bei(bei_clk), .rst_bei,
+        .clk_bei(bei_clk), .rst_bei, .rst_bei_bus,
         .bei_data_pad(bei_data), .bei_parity_pad(bei_parity), .bei_valid_pad(bei_valid),
         .bei_header_pad(bei_header), .bei_stop_pad(bei_stop),
         .bei_data(bei_data_q), .bei_parity(bei_parity_q), .bei_valid(bei_valid_q),
