@@ -500,7 +500,7 @@ Flow control: the receiver asserts ``stop`` when it can take no more than 16 fur
 
 Data beats are packed from the first byte of the message: beat ``k`` holds bytes ``8k`` to ``8k + 7`` of the transfer, whatever the address alignment. Bytes past the end of the last beat are zero and ignored.
 
-The read tag is 20 bits: context index [19:8], generation [7:5] and read entry [4:0]. The generation changes each time the context is opened. The entry names one of the port's 32 read entries. An entry is bound to one read request from the moment the request is placed in the output order until its response has arrived, so at most 32 reads per port are outstanding. A read response carries the tag of its request, with the same length, in the same header layout (class 3). Responses may return in any order, but the beats of one response are contiguous. The adapter writes each response into staging space reserved for its request and sends the data of each exchange in offset order. A response whose context, generation or entry does not match a live entry is stale: it is counted in ``STALE_READS`` and discarded.
+The read tag is 20 bits: context index [19:8], generation [7:5] and read entry [4:0]. The generation changes each time the context is opened. The entry names one of the port's 32 read entries. An entry is bound to one read request from the moment the request is placed in the output order until its response has arrived, or until it is freed after a read timeout (below), so at most 32 reads per port are outstanding. A read response carries the tag of its request, with the same length, in the same header layout (class 3). Responses may return in any order, but the beats of one response are contiguous. The adapter writes each response into staging space reserved for its request and sends the data of each exchange in offset order. A response whose context, generation or entry does not match a live entry is stale: it is counted in ``STALE_READS`` and discarded.
 
 The cache chip answers every read request within 10 us of taking its header from the bus (assumed). The read timeout is derived from that figure. A read request whose response has not arrived after 45.5 to 57.2 us, counted from its placement in the output order and only over time in which the adapter sees ``beo_stop`` low, is timed out:
 

@@ -142,11 +142,12 @@ module backend_receiver
   // A flush or clear steps through its port's entries in the held entry
   // field. A cancel or clear that reaches the entry whose response is being
   // written first ends that response as cut short, because after a stop of
-  // bei_clk no further header may come to end it. The compare with the
-  // response's entry and the cut itself are registered, so a cancel or
-  // clear step waits a cycle after the held register changes, and a cut
-  // ends the response a cycle after it is found.
-  logic        header_beat, data_beat, last_data, cut_short, cut_by_cancel, cut_wait;
+  // bei_clk no further header may come to end it. The cut is a step of its
+  // own that writes the entry free and sends the completion, and the cancel
+  // or clear step follows. The compare with the response's entry is
+  // registered, so a cancel or clear step waits a cycle after the held
+  // register changes.
+  logic        header_beat, data_beat, last_data, cut_short, cut_now, cut_step;
   logic        full_push, apply;
   logic        held_valid, held_settled, held_names_current;
   logic [36:0] held;
@@ -180,18 +181,14 @@ module backend_receiver
   always_ff @(posedge clk_bei)
     if (reserve_valid && reserve_ready)
       held <= reserve_data;
-    else if (apply_step && held_kind[1])
+    else if (apply_step && !cut_now && held_kind[1])
       held[33:29] <= held[33:29] + 5'd1;
 
   always_ff @(posedge clk_bei or posedge rst_bei)
-    if (rst_bei) begin
-      held_settled  <= 1'b0;
-      cut_by_cancel <= 1'b0;
-    end else begin
-      held_settled  <= held_valid && !(apply_step && held_kind[1]);
-      cut_by_cancel <= held_valid && held_settled && held_kind[0] && mode == M_SLOT && held_names_current &&
-                       !header_beat && !last_data && !cut_by_cancel;
-    end
+    if (rst_bei)
+      held_settled <= 1'b0;
+    else
+      held_settled <= held_valid && !(apply_step && !cut_now && held_kind[1]);
 
   always_ff @(posedge clk_bei)
     held_names_current <= held_index == (header_beat ? header_index : current);
@@ -200,11 +197,12 @@ module backend_receiver
   assign data_beat   = beat_valid && !beat_header;
   assign last_data   = data_beat && mode == M_SLOT && at_last;
   assign cut_short   = header_beat && mode == M_SLOT;
-  assign full_push   = last_data || cut_short || cut_by_cancel;
-  assign cut_wait    = held_kind[0] && (!held_settled || mode == M_SLOT && held_names_current);
-  assign apply_step  = held_valid && !cut_wait && !full_push && !release_pending && !header_beat &&
-                       !(bei_valid && bei_header);
-  assign apply       = apply_step && (!held_kind[1] || flush_step == 5'd31);
+  assign full_push   = last_data || cut_short;
+  assign apply_step  = held_valid && (held_settled || !held_kind[0]) && !full_push && !release_pending &&
+                       !header_beat && !(bei_valid && bei_header);
+  assign cut_now     = held_kind[0] && mode == M_SLOT && held_names_current;
+  assign cut_step    = apply_step && cut_now;
+  assign apply       = apply_step && !cut_now && (!held_kind[1] || flush_step == 5'd31);
   assign held_state  = entry_state[held_index];
 
   // The index and value do not wait on apply_step, which only enables the write
@@ -212,7 +210,7 @@ module backend_receiver
   assign state_index = full_push ? current : release_pending ? release_index : held_index;
   assign state_value = (full_push || release_pending) ? 2'b00 :
                        held_kind == RESERVE ? 2'b10 : held_kind == CLEAR ? 2'b00 :
-                       {1'b0, held_state[1] || held_kind == FLUSH && held_state[0]};
+                       {1'b0, !cut_now && (held_state[1] || held_kind == FLUSH && held_state[0])};
 
   always_ff @(posedge clk_bei)
     if (state_write)
@@ -222,7 +220,7 @@ module backend_receiver
     if (rst_bei) begin
       flush_step <= '0;
     end else begin
-      if (apply_step && held_kind[1])
+      if (apply_step && !cut_now && held_kind[1])
         flush_step <= flush_step + 5'd1;
     end
 
@@ -288,7 +286,7 @@ module backend_receiver
         if (last_data)
           mode <= M_NONE;
       end
-      if (!header_beat && cut_by_cancel)
+      if (cut_step)
         mode <= M_DISCARD;
     end
 
@@ -334,11 +332,13 @@ module backend_receiver
       event_valid <= 1'b0;
       event_data  <= '0;
     end else begin
-      event_valid <= full_push || release_pending || apply;
+      event_valid <= full_push || release_pending || apply || cut_step;
       if (full_push)
-        event_data <= {EVENT_FULL, current, cut_short || cut_by_cancel || response_bad || (data_beat && |beat_bad)};
+        event_data <= {EVENT_FULL, current, cut_short || response_bad || (data_beat && |beat_bad)};
       else if (release_pending)
         event_data <= {EVENT_RELEASED, release_index, 1'b0};
+      else if (cut_now)
+        event_data <= {EVENT_FULL, current, 1'b1};
       else if (held_kind == RESERVE)
         event_data <= {EVENT_ACK, held_index, 1'b0};
       else if (held_kind == CANCEL && held_state == 2'b01)
