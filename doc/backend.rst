@@ -664,6 +664,41 @@ Dropping a held request once it is reported, skipping the header of an entry owe
 
 Every clock meets its target on both seeds. The unit grew by 133 LUTs and 32 flip-flops over both ports, none of it offset. About a third is the search of the header queue for the timer's entry, which keeps a judgment made before a drop from being reported after the release. The worst core path of seed 1 runs from the output order's choice through ``take_header`` into the header queue's counters of port B (7.1 ns, mostly routing), and that of seed 2 from the timer's flags through the report into the flag memory's write enable (6.4 ns). The beo and bei logic did not change, so their movement is placement. Two equivalent builds that only regrouped the header queue's updates reached 154.3 and 151.2 MHz on seed 1, and the second missed beo on both seeds (158.0 and 163.0 MHz), so the core figure of seed 1 is within the spread of placement and we kept the form above.
 
+Clock stops and quarantine end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ending a response by a cancel or clear, ending a quarantine after a read timeout, and computing the queues' space with one subtraction changed ``backend_unit`` as follows (``make time-backend``; base commit 86e8b2f, run again for this table). The input stages kept through a stop are in ``backend_io`` and cost no cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``TRELLIS_COMB``
+     - ``TRELLIS_FF``
+     - ``TRELLIS_RAMW``
+     - ``DP16KD``
+     - ``clk`` seed 1, 2
+     - ``clk_beo`` seed 1, 2
+     - ``clk_bei`` seed 1, 2
+   * - 86e8b2f
+     - 3,631
+     - 2,359
+     - 196
+     - 10
+     - 140.9, 156.7 MHz
+     - 192.2, 192.6 MHz
+     - 194.7, 187.1 MHz
+   * - with these changes
+     - 3,668
+     - 2,363
+     - 196
+     - 10
+     - 165.2, 161.4 MHz
+     - 190.0, 190.6 MHz
+     - 210.3, 198.9 MHz
+
+Every clock meets its target on both seeds. The unit grew by 37 LUTs and 4 flip-flops over both ports, none of it offset. The first build compared the held entry with the response's entry in the cycle of the state memory's write enable and reached 153.2 MHz on the bei clock (seed 1). With the compare registered and the cut as a step of its own, the bei clock fell to 173.2 and 176.2 MHz on seeds 1 and 3 (188.9 and 185.1 on seeds 2 and 4), each time on the register queue's space count, which the change did not touch: three LUT levels into a carry chain and two more after it, 3.8 ns of the path in routing. The base commit itself misses on seed 4 (176.9 MHz, against 188.6 on seed 3). The depth is now added to the read count before its register, so one subtraction is left ahead of the space flops, and seed 3 reaches 187.1 MHz with the core at 143.7 and beo at 195.7 MHz.
+
 Tests
 -----
 
@@ -704,6 +739,6 @@ The scenarios are:
 
 ``make test-backend-plant`` runs the testbench four times, each with one planted fault, and passes only if each run fails on its own fault: an expected write beat flipped, the input clock watchdog's flag forced high, the PLL loss strobes forced low, and the read timers left running while the output bus is stopped.
 
-The new cases of the read timeout, the early cancel, the clock stop, the port reset and the requests behind a write run fail on the RTL before this change (base commit 4dc3e68), and the dropped cancel case fails on the read staging of the commit before 429639a (entry 15 never completes).
+The new cases of the read timeout, the early cancel, the clock stop, the port reset and the requests behind a write run fail on the RTL before this change (base commit 4dc3e68), and the dropped cancel case fails on the read staging of the commit before 429639a (entry 15 never completes). The cases of the stopped clock at the end of a response, after a header and inside a response for good, and of the tag parity errors on every entry, fail at 86e8b2f, and the response cut for good also fails with the input stages kept but no cut by the cancel.
 
 Not covered here: the neighbours' real RTL, the event queue near full, a cancel meeting a response that is still arriving, a response of an owed entry overtaking its quarantine, a reset of the beo or bei domain alone (the specification widens it to the adapter), and a timing bound on the crossings from the routed design.

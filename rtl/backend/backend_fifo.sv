@@ -33,7 +33,7 @@ module backend_fifo #(
     return value;
   endfunction
 
-  logic [AW:0] write_count, write_gray, read_gray_in, read_count_in;
+  logic [AW:0] write_count, write_gray, read_gray_in, read_limit;
   logic [AW:0] read_count, read_gray_out, write_gray_out;
   logic [AW:0] space_next;
   logic        fetch, fetch_room, take;  // take loads the output register
@@ -41,22 +41,24 @@ module backend_fifo #(
   // WRITE SIDE
   // The space is registered from a read pointer one cycle older still, so it
   // is conservative and the write enable does not wait on the gray decode.
+  // The depth is added to the read count before that register, which
+  // leaves one subtraction ahead of the space flops.
   backend_sync #(.WIDTH(AW + 1)) read_pointer (
     .clk(in_clk), .rst(in_rst), .d(read_gray_out), .q(read_gray_in)
   );
 
   // in_ready is a flop of its own, so it leaves the unit without logic.
-  assign space_next = (AW + 1)'(DEPTH) - (write_count + (AW + 1)'(in_valid && in_ready) - read_count_in);
+  assign space_next = read_limit - write_count - (AW + 1)'(in_valid && in_ready);
 
   always_ff @(posedge in_clk or posedge in_rst)
     if (in_rst) begin
       write_count   <= '0;
       write_gray    <= '0;
-      read_count_in <= '0;
+      read_limit    <= (AW + 1)'(DEPTH);
       in_space      <= '0;
       in_ready      <= 1'b0;
     end else begin
-      read_count_in <= from_gray(read_gray_in);
+      read_limit    <= (AW + 1)'(DEPTH) + from_gray(read_gray_in);
       in_space      <= space_next;
       in_ready      <= space_next != '0;
       if (in_valid && in_ready) begin
