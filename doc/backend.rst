@@ -102,7 +102,7 @@ An entry is live from its acknowledgement until its response. It is owed once a 
 
 An entry that is owed when its acknowledgement arrives, while no acknowledged header waits ahead of it, has its header at the head of the header queue. That header is removed unsent and the acknowledgement releases the entry, so a read cancelled or timed out before its acknowledgement never reaches the cache and leaves no stale response. If acknowledged headers wait ahead of it, the header is placed as before and its response is counted as stale.
 
-A cancel comes from the read stream (``rd_cancel``, for the entries of an exchange that has ended) or from the read timeout. A cancel that finds the entry neither live nor reserved, or owed already, is dropped, because the response that overtook it has been reported. Reporting in the core rather than at the receiver's answer keeps cancels and timeouts going while the cache chip's clock is stopped, and it keeps a cancel of an entry whose reservation is still on its way from being lost. The receiver is told to quarantine an owed entry by a cancel on the reservation queue, sent once the entry is live and the queue is free. Its answer is not reported and leaves the flags as they are. The entry's stamp is written again when the quarantine is sent. Once the quarantine has lasted 9 ticks, counted from that stamp or from the placement if the header left later, a second cancel frees the entry at the receiver, which answers it with a release. A response lost to a tag parity error therefore holds its entry for 45.5 to 51.2 us of unstopped output bus after the quarantine, and a late response that comes first releases the entry as before. The sweep finds owed live entries and expired quarantines for this, and a quarantine that waits for the queue does not stop the sweep. The freed entry can be reused by a read of the same tag, generation and entry only if the tag has been opened a multiple of eight times meanwhile, and a response more than 90 us after its placement is outside the interface's 10 us.
+A cancel comes from the read stream (``rd_cancel``, for the entries of an exchange that has ended) or from the read timeout. A cancel that finds the entry neither live nor reserved, or owed already, is dropped, because the response that overtook it has been reported. Reporting in the core rather than at the receiver's answer keeps cancels and timeouts going while the cache chip's clock is stopped, and it keeps a cancel of an entry whose reservation is still on its way from being lost. The receiver is told to quarantine an owed entry by a cancel on the reservation queue, sent once the entry is live and the queue is free. Its answer is not reported and leaves the flags as they are. The entry's stamp is written again when the quarantine is sent. Once the quarantine has lasted 9 ticks, counted from that stamp or from the placement if the header was placed later, a second cancel frees the entry at the receiver, which answers it with a release. A response lost to a tag parity error therefore holds its entry for 45.5 to 51.2 us of unstopped output bus after the quarantine, and a late response that comes first releases the entry as before. The sweep finds owed live entries and expired quarantines for this, and a quarantine that waits for the queue does not stop the sweep. The freed entry can be reused by a read of the same tag, generation and entry only if the tag has been opened a multiple of eight times meanwhile, and a response more than 90 us after its placement is outside the interface's 10 us.
 
 The reservation register's next content is chosen from registers only, because the choice drives the register's enable and took the worst core path of the full-size run. We keep it short in three ways:
 
@@ -697,7 +697,7 @@ Ending a response by a cancel or clear, ending a quarantine after a read timeout
      - 190.0, 190.6 MHz
      - 210.3, 198.9 MHz
 
-Every clock meets its target on both seeds. The unit grew by 37 LUTs and 4 flip-flops over both ports, none of it offset. The first build compared the held entry with the response's entry in the cycle of the state memory's write enable and reached 153.2 MHz on the bei clock (seed 1). With the compare registered and the cut as a step of its own, the bei clock fell to 173.2 and 176.2 MHz on seeds 1 and 3 (188.9 and 185.1 on seeds 2 and 4), each time on the register queue's space count, which the change did not touch: three LUT levels into a carry chain and two more after it, 3.8 ns of the path in routing. The base commit itself misses on seed 4 (176.9 MHz, against 188.6 on seed 3). The depth is now added to the read count before its register, so one subtraction is left ahead of the space flops, and seed 3 reaches 187.1 MHz with the core at 143.7 and beo at 195.7 MHz.
+Every clock meets its target on both seeds. The unit grew by 37 LUTs and 4 flip-flops over both ports, none of it offset. The first build compared the held entry with the response's entry in the cycle of the state memory's write enable and reached 153.2 MHz on the bei clock (seed 1). With the compare registered and the cut as a step of its own, the bei clock fell to 173.2 and 176.2 MHz on seeds 1 and 3 (188.9 and 185.1 on seeds 2 and 4), each time on the register queue's space count, which the change did not touch: three LUT levels into a carry chain and two more after it, 3.8 ns of the path in routing. The base commit itself misses on seed 4 (176.9 MHz, against 188.6 on seed 3). The depth is now added to the read count before its register, so one subtraction is left ahead of the space flops, and seeds 3 and 4 reach 187.1 and 199.3 MHz, with the core at 143.7 and 157.4 MHz and beo at 195.7 and 194.5 MHz.
 
 Tests
 -----
