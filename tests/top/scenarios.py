@@ -1670,12 +1670,13 @@ class Tags:
         return tag
 
 
-def rate_run(b, block, writes, scatter=True, extra_read=5):
-    # Reads outnumber writes 6 to 5, because the write data shares the inbound link with the
-    # command blocks of both directions.
-    # The cache answers in 100 to 300 ns here, so that the reads can load the output bus;
-    # read_scattered_64 covers the specification's cache latency.
-    b.setup(timeout_us=100000, read_delay=(100, 300))
+def rate_run(b, block, writes, scatter=True, extra_read=5, read_delay=(2000, 2000)):
+    # Both ports write and read at once. Each exchange has 64 blocks, scattered in the cache
+    # unless told otherwise, a write goes out in 2,048-byte frames with the rest in its last
+    # frame, and every fifth write is followed by a second read, so reads outnumber writes 6 to 5
+    # because the write data shares the inbound link with the command blocks of both
+    # directions. The cache answers every read in the specification's assumed 2 us.
+    b.setup(timeout_us=100000, read_delay=read_delay)
     blocks = [[block] * 4] * (16 if block < 1024 else 1)
     for port in (0, 1):
         actor = b.port_actor(port)
@@ -1696,6 +1697,10 @@ def rate_run(b, block, writes, scatter=True, extra_read=5):
     return b
 
 
+# a cache that answers in 100 to 300 ns, which takes the read round trip out of the outbound figure
+FAST_CACHE = (100, 300)
+
+
 @scenario("long", 100000)
 def r1_rate_64(b):
     rate_run(b, 64, 160)
@@ -1704,8 +1709,22 @@ def r1_rate_64(b):
 
 
 @scenario("long", 100000)
+def r1_rate_64_fast_cache(b):
+    rate_run(b, 64, 160, read_delay=FAST_CACHE)
+    bus_measures(b, "begin", "end", "99.9%")
+    b.finish()
+
+
+@scenario("long", 100000)
 def r1_rate_128(b):
     rate_run(b, 128, 80)
+    bus_measures(b, "begin", "end", "92.4%")
+    b.finish()
+
+
+@scenario("long", 100000)
+def r1_rate_128_fast_cache(b):
+    rate_run(b, 128, 80, read_delay=FAST_CACHE)
     bus_measures(b, "begin", "end", "92.4%")
     b.finish()
 
@@ -1825,8 +1844,9 @@ def small_io_writes(b):
 @scenario("long", 100000)
 def sram_corner(b):
     # 4,096 open exchanges of 16 blocks of 64 bytes, the context cache and the lanes full, while
-    # each port reads at full rate and writes to exchanges spread over all of them
-    b.setup(timeout_us=1048575, read_delay=(100, 300))
+    # each port reads at full rate and writes to exchanges spread over all of them, with the cache
+    # answering every read in 2 us
+    b.setup(timeout_us=1048575, read_delay=(2000, 2000))
     parked, active, reads = 1920, 96, 128
     blocks = [[64] * 16]
     specs = [[], []]
