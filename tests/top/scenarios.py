@@ -1799,17 +1799,21 @@ def read_scattered_64(b):
     b.finish()
 
 
-def small_io(b, reads=True, minimum=None):
-    # one-block exchanges offered 2 % above one per 23.4 core cycles
+def small_io(b, reads=True, minimum=None, offered=None):
+    # One 64-byte block an exchange, a write in one data frame, the cache answering in 2 us, and
+    # command blocks offered at a fixed rate, by default 2 % above one per 23.4 core cycles. Both
+    # ports open 3,200 tags in all against 1,024 cached contexts, so the window opens at 3/8 of
+    # the run, once every open of a new tag writes back a victim. Earlier the rate is higher.
     target = CORE_MHZ / 23.4
+    offered = offered or target * 1.02
     minimum = minimum or round(target, 3)
     b.setup(timeout_us=100000, read_delay=(2000, 2000))
     exchanges = 1600
     for port in (0, 1):
         actor = b.port_actor(port)
-        b.emit(actor, "pace", 1000.0 / (target * 1.02))
+        b.emit(actor, "pace", 1000.0 / offered)
         for i in range(exchanges):
-            if i == exchanges // 8:
+            if i == exchanges * 3 // 8:
                 b.mark(actor, "%s_begin" % actor)
             if i == exchanges - exchanges // 8:
                 b.mark(actor, "%s_end" % actor)
@@ -1834,11 +1838,23 @@ def small_io_rate(b):
 
 
 @scenario("long", 100000)
+def small_io_rate_2_8(b):
+    # the same offered at 2.8 M/s per port, a load the design carries within the status bound
+    small_io(b, minimum=round(0.98 * 2.8, 3), offered=2.8)
+
+
+@scenario("long", 100000)
 def small_io_writes(b):
     # One-block writes alone, which separates the open rate from the read staging. A write takes
     # 132 link bytes inbound (a 40-byte command block unit and a 92-byte data frame unit), so the
     # link carries at most 3.79 M/s; 2 % is left for link control units.
     small_io(b, reads=False, minimum=round(0.98 * 500 / 132, 3))
+
+
+@scenario("long", 100000)
+def small_io_writes_2_8(b):
+    # one-block writes alone offered at 2.8 M/s per port
+    small_io(b, reads=False, minimum=round(0.98 * 2.8, 3), offered=2.8)
 
 
 @scenario("long", 100000)
