@@ -211,7 +211,7 @@ Staging budget
 
 The staging is sized by how long its room is held, not by the bytes in flight. We count from a read request leaving the stream to its completion coming back (the round trip R), and add the time the room is held before the request and after the response.
 
-- R is about 2.3 us with the specification's assumed cache latency of 2 us. The reservation at the bus receiver, the output order, the bus and the completion crossing add about 0.3 us.
+- R is about 2.3 us with the specification's assumed cache latency of 2 us while the buses are otherwise idle. The reservation at the bus receiver, the output order, the bus and the completion crossing add about 0.3 us. With both ports writing and reading, R is longer (see Round trip under load).
 - Review row S9 puts 542 beats of released writes ahead of a read request, and R grows to 6.4 us. The staging is sized for that case too.
 - A one-block read holds its room for R + 0.5 us. The 250 cycles (2.78 us) measured with a 2 us answer are the figure this is taken from.
 - At 64-byte blocks, 450 MB/s of payload is 6.62 M blocks/s, one every 151 ns, and 423.5 MB/s of data into the staging, because trailers are never staged. A frame of 15 such blocks is 1,020 payload bytes and 1,044 bytes on the link, which takes 2.09 us at 500 MB/s. Its requests are spread over 15 block times (2.27 us), and the sender reads it out at the link's pace.
@@ -238,10 +238,85 @@ Four slots keep the scattered load at 450 MB/s only while R stays below 4.7 us (
 
 The four slots therefore miss both loads at S9's round trip (review rows S12 and S13, listed in the README). A paged staging of 16 pages and 16 frame records carries both, but it does not fit the device (see Paged staging attempt), so this build keeps the four slots.
 
+Round trip under load
+~~~~~~~~~~~~~~~~~~~~~
+
+With both ports writing and reading at full rate, R is not 2.3 us but 4.7 to 6.2 us, even though the cache answers every read in exactly 2 us. Three things add to the answer:
+
+- A read request waits in the back end's output order behind the writes released before it. In the rate runs the write beats of both ports take 73 to 92 % of the output bus, and a released run is a whole frame of up to 2,048 bytes (about 2 us of bus time), so the wait is 1.5 to 2.1 us on average and up to 5 us.
+- The answers of both ports share the input bus, which the read data loads to 72 to 82 %. A slot's requests reach the cache close together, so their answers fall due together and leave one after another, 17 beats each for 128 bytes. The time from a request at the pins to the first beat of its answer is 2.9 to 3.7 us on average.
+- The receiver, the completion crossing and the stream's registers add about 0.2 us.
+
+A slot is held from the scheduler's pick to the end of its read-out. Its lifetime L is the sum of the walker's first answer, the requests, R of the slot's last request, the wait for the sender and the read-out, and four slots carry 4 F / L, where F is the slot's frame in payload bytes. We measured the parts on port A at the release RTL, with the slot events of the read stream and the cache model's request and answer times logged in a scratch build of the testbench (``TOP_SEED=1``, means over each run's window):
+
+.. list-table:: Slot lifetime at a 2 us cache answer, port A
+   :header-rows: 1
+
+   * - Part
+     - ``r1_rate_128``
+     - ``r1_rate_64``
+     - ``rate_4k_contiguous``
+   * - pick to first request (walker answer)
+     - 0.35 us
+     - 0.61 us
+     - 0.26 us
+   * - first to last request
+     - 0.51 us
+     - 1.57 us
+     - 0.13 us
+   * - last request to last completion (R)
+     - 5.48 us
+     - 4.68 us
+     - 6.18 us
+   * - of which the output order wait (all requests)
+     - 1.67 us
+     - 1.47 us
+     - 2.05 us
+   * - of which request to answer at the pins (all requests)
+     - 3.35 us
+     - 2.95 us
+     - 3.68 us
+   * - last completion to send
+     - 0.23 us
+     - 0.37 us
+     - 0.36 us
+   * - read-out
+     - 1.42 us
+     - 1.74 us
+     - 1.18 us
+   * - lifetime L
+     - 7.99 us
+     - 8.97 us
+     - 8.11 us
+   * - requests per slot
+     - 6.5
+     - 13.2
+     - 6.7
+   * - frames per second
+     - 0.492 M
+     - 0.396 M
+     - 0.486 M
+   * - payload per frame F (outbound figure over frames)
+     - 872 bytes
+     - 914 bytes
+     - 844 bytes
+   * - lifetime for 450 MB/s with four slots (4 F / 450 MB/s)
+     - 7.75 us
+     - 8.12 us
+     - 7.50 us
+
+At 128-byte and 4 KB blocks the slots are busy nearly all the time, and 4 / L is within 2 % of the frame rate. A frame must then live 0.24 us less than it does at ``r1_rate_128`` and 0.61 us less at ``rate_4k_contiguous``. The read entries are not the limit. By the request rate and the measured waits about 17 of the 32 are in use at 128-byte blocks and about 24 at 64-byte blocks.
+
+At 64-byte blocks the scheduler is a second limit. It spends about 11 cycles a block and 0.6 us a slot waiting for the walker, so it is idle only 12 % of the window, and 4 / L (0.446 M frames/s) is above the 0.396 M measured. With the cache answering in 100 to 300 ns, R is about 1.8 us shorter, and the four slots carry 469 to 472 MB/s at 128-byte blocks while 64-byte blocks stay at 419 to 421 MB/s, the scheduler's rate.
+
+The ``r1_rate_128`` and ``r1_rate_64`` figures elsewhere in this note, except in the Five-slot attempt, were measured with the cache answering in 100 to 300 ns, the load of ``r1_rate_128_fast_cache`` and ``r1_rate_64_fast_cache``.
+
+More whole slots cure the lifetime but not within the device (see Five-slot attempt), and the paged staging, which frees its room page by page, costs more (see Paged staging attempt). Neither the output order nor the input bus can be shortened in the read stream, because a read request must not pass released writes and the input bus carries nothing but read data.
+
 Line rate
 ---------
 
-At 64-byte blocks a block with its trailer is 68 bytes, and 3.6 Gb/s carries one every 151 ns, which is 13.6 core cycles. The cutter spends 8 cycles on the data, 1 on the trailer and 1 on the write header, so 10 cycles a block. The walker produces two segments a block at one step per two cycles, which is 4 cycles. The read sender spends 8 cycles on the data and 1 on the trailer.
+At 64-byte blocks a block with its trailer is 68 bytes, and 3.6 Gb/s carries one every 151 ns, which is 13.6 core cycles. The cutter spends 8 cycles on the data, 1 on the trailer and 1 on the write header, so 10 cycles a block. The walker produces two segments a block at one step per two cycles, which is 4 cycles. The read sender spends 8 cycles on the data and 1 on the trailer. These per-block costs set the rates only while the read round trip is short. At the cache's 2 us answer with both directions loaded, the four slots' lifetime sets the outbound rate first (see Round trip under load).
 
 The testbench's rate runs measured these figures, with every neighbour ready and the walker model stepping every second cycle (write stream at base commit 31359d0 with the changes of the Short frames section below, read stream at base commit f06d0e1 with the descriptor prefetch, each read answered 180 cycles, 2 us, after its request, and each ``next`` 12 cycles after it):
 
@@ -756,6 +831,42 @@ Port A's profiles of ``r1_rate_128`` on seed 1 differed in these figures:
      - 64.8 %
      - 62.8 %
 
+Five-slot attempt
+~~~~~~~~~~~~~~~~~
+
+To shorten nothing but the slot count's share of the Round trip under load, we tried five slots of 816 bytes (204 words, 102 beats) in the same 512-beat staging memory. Twelve 64-byte or six 128-byte blocks fill a frame. The slot's base beat was computed in the read stream, so the back end and the interface kept their widths. The rate runs at a 2 us answer (``TOP_SEED=1``, ports A and B) gave:
+
+.. list-table:: Five slots of 816 bytes against four of 1,024
+   :header-rows: 1
+
+   * - Run
+     - Four slots
+     - Five slots
+   * - ``r1_rate_128`` out
+     - 429.3 and 429.9 MB/s
+     - 449.7 and 449.7 MB/s
+   * - ``rate_4k_contiguous`` out
+     - 410.3 and 412.4 MB/s
+     - 429.3 and 430.9 MB/s
+   * - ``r1_rate_64`` out
+     - 362.1 and 370.5 MB/s
+     - 334.2 and 347.0 MB/s
+   * - ``r1_rate_64`` in
+     - 490.9 and 493.0 MB/s
+     - 456.7 and 475.7 MB/s
+   * - ``read_scattered_64`` out
+     - 442.0 and 442.0 MB/s
+     - 443.0 and 443.0 MB/s
+   * - ``r1_rate_128_fast_cache`` out
+     - 471.9 and 469.4 MB/s
+     - 483.3 and 482.4 MB/s
+
+We took it out again for these reasons:
+
+- ``r1_rate_64`` lost in both directions. The scheduler pays the walker's latency once a slot, and with 12 blocks a slot instead of 15 it was idle 4.3 % of port A's window instead of 12.0 %. The open then waited for the read start (``read_start`` stalled 6.5 %, none before), and the inbound link stalled 32.4 % of the window instead of 23.8 %.
+- ``r1_rate_128`` still missed by a hair, and ``rate_4k_contiguous`` by 20 MB/s.
+- ``port_streams`` grew from 9,530 to 10,210 logic cells after packing (``make pack-stream``), 680 a port, and took two multipliers for the slot base. The two ports would need 1,360 cells, more than the device has left.
+
 Paged staging attempt
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -913,6 +1024,8 @@ For the send queue attempt (base 4dc3e68 with the send queue and the failure rec
 
 For this build (4dc3e68's sender with the failure record and the two register stages) we ran ``make -f mk/stream.mk test-stream``, which passes and prints the trailer run and runs 4 and 5 as listed misses, with ``ctx 201``, ``ctx 140``, ``ctx 202`` and the planted slot order fault as above. We also ran ``make lint``, ``make test-profile-states``, ``make test-top-xcheck``, ``make test-top-smoke``, and on seed 1 the scenarios ``read_response_lost``, ``read_tag_parity``, ``s7_reads_behind_stop``, ``read_abort_names_frame``, ``read_parity_error`` and ``reads_out_of_order_4k`` (``make -f mk/top.mk test-top TOP_FULL=...``), and ``r1_rate_128``, ``read_scattered_64``, ``r1_rate_64`` and ``small_io_rate`` one at a time with ``test-top-long``. ``make test-top``, the whole long list, the profiles, the coverage run and the whole-design synthesis were not run on this build.
 
+For the Round trip under load and the Five-slot attempt we ran ``make test-top-long`` on the release RTL with the rate runs at a 2 us answer (commit 209f762), ``make test-top-profile`` for ``r1_rate_64``, ``r1_rate_128``, ``rate_4k_contiguous`` and ``sram_corner``, and the slot lifetimes in a scratch build whose read stream logged its slot events. The five-slot read stream was built only in a scratch copy, run at the top level on ``smoke_mixed`` (passes) and the six runs of its table, and packed with ``make pack-stream``. The streams testbench, the full top-level list and the timing of the unit were not run on it.
+
 The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level in ``make test-top-smoke`` (``smoke_mixed`` passes at base commit 8e6cf3b with the changes described here) and in the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error`` and ``read_abort_names_frame``, which pass, and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
 
 Open points
@@ -924,6 +1037,7 @@ Open points
 - The reopen run checks the generation rule only through the final count of each exchange.
 - A command verdict is taken only into an empty ``cmd_verdict`` register, so two command verdicts leave at least two cycles apart.
 - The four slots miss runs 4 and 5 of the Line rate table (one-block reads and scattered 128-byte reads with a 6.4 us answer), which ``test-stream`` prints as listed misses. The paged staging that carried both does not fit the device (see Paged staging attempt).
+- With both ports writing and reading and the cache answering in 2 us, the round trip is 4.7 to 6.2 us, and the four slots carry 410 to 430 MB/s out of each port at 128-byte and 4 KB blocks (see Round trip under load). Five slots of 816 bytes do not fit either (see Five-slot attempt).
 - The sender waits about four cycles for each block's trailer, so ``read_scattered_64`` stays at 446.5 MB/s and the streams testbench's trailer run at 5.03 bytes a cycle, both listed misses. The send queue that removed the wait cost ``r1_rate_128`` about 15 MB/s and 283 cells a port (see Send queue attempt).
 - The testbench's walker answers in 3 cycles. The read scheduler still waits for each descriptor, so at the top level, with about 12 cycles a walker round trip, the request rate for scattered blocks has not been measured.
 - The unit does not close at the 120 MHz target because of the read stream (see Timing, Read side). The write stream closes at 120 MHz on its own with little margin (120.7 and 121.9 MHz on seeds 1 and 2, see Timing), and has not been timed inside the top level, where the ports have real drivers.

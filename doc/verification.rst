@@ -64,7 +64,7 @@ Running
      - 10 minutes on the shared machine for 56 scenarios
    * - ``make -f mk/top.mk test-top-long``
      - the rate runs, outside CI, with every figure collected in ``build/top/dut/figures.txt``
-     - 10.4 minutes
+     - 4 minutes for twelve runs
    * - ``make -f mk/top.mk test-profile-states``
      - the handshake profile's state lists against the RTL enumerations, and two planted lists that must fail (CI)
      - a second
@@ -237,10 +237,13 @@ Tests
      - context item 1 read at the SRAM after eviction: the bytes covered in order with a frame missing, and zero after the tag is reopened
      -
    * - ``r1_rate_64``, ``r1_rate_128`` (long)
-     - all four streams at once with 64-byte and 128-byte blocks at scattered addresses, six reads to five writes
+     - all four streams at once with 64-byte and 128-byte blocks at scattered addresses, six reads to five writes, the cache answering in 2 us
+     - R1
+   * - ``r1_rate_64_fast_cache``, ``r1_rate_128_fast_cache`` (long)
+     - the same with the cache answering in 100 to 300 ns
      - R1
    * - ``rate_4k_contiguous`` (long)
-     - the same with 4 KB contiguous blocks, as a reference for the testbench and the design
+     - the same as ``r1_rate_64`` with 4 KB contiguous blocks and one read to each write
      - R1
    * - ``r6_short_reversed`` (long)
      - 160-byte frames reversed in each window of 16 on both ports, 90 % of the link's rate for that frame size; the front ends must never wait for credit in the measuring window
@@ -250,6 +253,9 @@ Tests
      -
    * - ``small_io_rate``, ``small_io_writes`` (long)
      - one-block exchanges offered at 2 % above one per 23.4 core cycles per port, writes and reads in turn or writes alone, every response timed
+     - R3
+   * - ``small_io_rate_2_8``, ``small_io_writes_2_8`` (long)
+     - the same offered at 2.8 M exchanges/s per port
      - R3
    * - ``sram_corner`` (long)
      - 3,840 parked write exchanges and 256 reads of 16 64-byte blocks, data for every 20th parked exchange in halves while reads run
@@ -360,7 +366,9 @@ The comparator changes made with these scenarios were run on the whole full list
 Rate runs
 ---------
 
-Each rate run measures over a window in which both ports are busy: each port marks the eighth of its work at which it is loaded, and the eighth before its end, and the window runs from the later of the first pair of marks to the later of the second. At every mark the testbench logs its traffic counts: bulk payload bytes sent and received by each front end (first transmissions only), responses, valid beats and cycles of each back-end bus, beats per message class and SRAM accesses and cycles. The comparator turns them into figures, prints each as a ``FIGURE`` line, and fails a run that misses its target. ``test-top-long`` collects the lines and fails a run that prints none.
+Each rate run measures over a window in which both ports are busy: each port marks the eighth of its work at which it is loaded, and the eighth before its end, and the window runs from the later of the first pair of marks to the later of the second. The one-block runs open their window at three eighths instead (see below). At every mark the testbench logs its traffic counts: bulk payload bytes sent and received by each front end (first transmissions only), responses, valid beats and cycles of each back-end bus, beats per message class and SRAM accesses and cycles. The comparator turns them into figures, prints each as a ``FIGURE`` line, and fails a run that misses its target. ``test-top-long`` collects the lines and fails a run that prints none.
+
+Unless a run says otherwise, the cache answers every read in exactly 2 us, the answer the specification sizes the read staging for. The seed draws the cache's answer times from their range and the initial values of unreset flip-flops, and at a fixed 2 us the figures of seeds 1, 2 and 3 are identical.
 
 .. list-table::
    :header-rows: 1
@@ -368,182 +376,95 @@ Each rate run measures over a window in which both ports are busy: each port mar
 
    * - Run
      - Target
-     - Conditions
+     - Load
    * - ``r1_rate_64``, ``r1_rate_128``
      - 450 MB/s of transport payload into and out of each port; the output bus load is reported against the specification's 99.9 % and 92.4 %
-     - cache latency 100 to 300 ns so that reads load the bus
+     - Both ports write and read at once, 64 blocks an exchange at scattered cache addresses. A write goes out in 2,048-byte frames with the rest in its last frame (256 bytes at 64-byte blocks, 512 at 128), and every fifth write is followed by a second read. Reads are offered faster than the design carries them, so the read exchanges open per port grow through the window (4 to 26 in ``r1_rate_128``, 8 to 61 in ``r1_rate_64``).
+   * - ``r1_rate_64_fast_cache``, ``r1_rate_128_fast_cache``
+     - the same
+     - the same with the cache answering in 100 to 300 ns, which takes most of the read round trip out of the outbound figure
+   * - ``rate_4k_contiguous``
+     - 450 MB/s into and out of each port
+     - as ``r1_rate_64`` with one 4 KB block a descriptor, contiguous, and one read to each write (2 to 13 reads open per port)
    * - ``r6_short_reversed``
      - 391 MB/s of data per port (90 % of 500 MB/s x 160 / 184), 421 MB/s of inbound payload
-     - frames of 160 data bytes, 172 payload bytes
+     - frames of 160 data bytes, 172 payload bytes, writes only
    * - ``read_scattered_64``
      - 450 MB/s of read payload out of each port
-     - cache latency 2 us, the figure the read staging is sized for
+     - 64 read exchanges a port of 64 scattered 64-byte blocks, no writes
    * - ``small_io_rate``
      - 3.846 M exchanges/s per port (one per 23.4 core cycles), every response within 4 us of its exchange's last byte
-     - cache latency 2 us; a write is timed from its last data byte sent, a read from its last data frame received
+     - One 64-byte block an exchange, a write in one data frame, writes and reads in turn, command blocks offered at 3.923 M/s per port. A write is timed from its last data byte sent, a read from its last data frame received.
    * - ``small_io_writes``
-     - 3.712 M writes/s per port, 98 % of what the link carries at 132 bytes a write
-     - writes only
+     - 3.712 M writes/s per port, 98 % of what the link carries at 132 bytes a write, every response within 4 us
+     - as ``small_io_rate``, writes only
+   * - ``small_io_rate_2_8``, ``small_io_writes_2_8``
+     - 2.744 M exchanges/s per port, every response within 4 us
+     - as ``small_io_rate`` and ``small_io_writes``, offered at 2.8 M/s per port
    * - ``sram_corner``
      - 450 MB/s into and out of each port, SRAM accesses per second reported against 125 M and the specification's 96.7 %
-     - 4,096 open exchanges, context cache and lanes full
+     - 4,096 open exchanges, context cache and lanes full, three reads of 16 blocks to every five 544-byte write frames
 
-Results, RTL at 0c6d0d1 with the testbench of this note (``TOP_SEED=1``). Wall times are from one ``make test-top-long`` on the shared machine and include the comparison:
+The one-block runs open 1,600 tags a port, 3,200 in all against the 1,024 contexts the cache holds. Once the cache is full, which is at about a third of the run, every open of a new tag writes a victim back, and the rate drops. ``small_io_writes`` completes up to 3.9 M/s per port until the cache is full and about 3.15 M/s afterwards, so a window that opens at the first eighth gives 3.31 M/s, and one that opens at three eighths gives the rate that holds.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 50 15 15
+The command blocks are offered at a fixed interval. When the front end's queue is full a slot is missed, and up to eight missed slots are made up as soon as there is room, so an overloaded run offers bursts. The worst response time of an overloaded run is the time an exchange waits in the adapter's queues behind those bursts. It depends on the offer and on the window as much as on the design.
 
-   * - Run
-     - Figures (port A / port B)
-     - Result
-     - Wall time
-   * - ``r1_rate_64``
-     - inbound 159.0 / 156.3 MB/s, outbound 148.9 / 147.7 MB/s; output bus 26.3 % (31.4 M write beats/s, 3.7 M read request beats/s), input bus 25.0 %
-     - fails
-     - 143 s
-   * - ``r1_rate_128``
-     - inbound 272.0 / 269.6 MB/s, outbound 228.4 / 229.1 MB/s; output bus 47.1 % (59.6 M write beats/s), input bus 40.5 %
-     - fails
-     - 81 s
-   * - ``rate_4k_contiguous``
-     - inbound 491.4 / 491.4 MB/s, outbound 480.0 / 481.0 MB/s; output bus 92.4 % (121.9 M write beats/s), input bus 90.0 %
-     - passes
-     - 29 s
-   * - ``r6_short_reversed``
-     - data 316.2 / 316.1 MB/s against 391.3, inbound payload 384.2 / 384.2 MB/s against 420.7
-     - fails
-     - 174 s
-   * - ``read_scattered_64``
-     - outbound 109.1 / 109.1 MB/s
-     - fails
-     - 42 s
-   * - ``small_io_rate``
-     - 0.997 / 1.004 M exchanges/s; worst response 48.0 / 48.1 us after its last byte (writes; reads 0.13 us), 796 / 797 of 1,600 over 4 us
-     - fails
-     - 21 s
-   * - ``small_io_writes``
-     - 0.894 / 0.894 M writes/s; worst response 33.9 / 34.0 us, 1,596 of 1,600 over 4 us
-     - fails
-     - 21 s
-   * - ``sram_corner``
-     - inbound 196.2 / 195.3 MB/s, outbound 187.8 / 181.6 MB/s; SRAM 56.7 M accesses/s, 45.3 % of its cycles; three good exchanges end with ``DESCRIPTOR_ECC`` and two reads request addresses outside their lists (``ECC_COUNT`` 51 uncorrectable)
-     - fails
-     - 50 s
-
-Results at cf41f65 (the register stages, the open engine beside the parse, the walker's set tracking, the tracker's parallel record compare and the chunk reader fix are in; the read staging is the four-slot one). Port A / port B:
+Results at 209f762 (the RTL of the release), port A / port B, from one ``make test-top-long`` with ``TOP_SEED=1`` (3 min 54 s for the twelve runs):
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 60 20
+   :widths: 22 58 20
 
    * - Run
      - Figures
      - Result
    * - ``r1_rate_64``
-     - inbound 132.3 / 132.3 MB/s, outbound 124.7 / 124.9 MB/s; output bus 22.1 %
-     - fails
+     - inbound 490.9 / 493.0 MB/s, outbound 362.1 / 370.5 MB/s; output bus 81.2 % (97.6 M write beats/s, 10.6 M read request beats/s), input bus 71.8 %
+     - misses outbound
+   * - ``r1_rate_64_fast_cache``
+     - inbound 491.8 / 490.2 MB/s, outbound 421.0 / 418.9 MB/s; output bus 82.2 %, input bus 82.2 %
+     - misses outbound
    * - ``r1_rate_128``
-     - inbound 236.9 / 235.6 MB/s, outbound 203.7 / 202.7 MB/s; output bus 41.2 %
-     - fails
-   * - ``rate_4k_contiguous``
-     - inbound 492.5 / 492.5 MB/s, outbound 483.1 / 484.1 MB/s; output bus 92.7 %, input bus 90.8 %
-     - passes
-   * - ``r6_short_reversed``
-     - data 346.0 / 345.8 MB/s against 391.3; inbound payload 421.1 / 421.1 MB/s against 420.7
-     - fails on data
-   * - ``read_scattered_64``
-     - outbound 104.9 / 104.9 MB/s
-     - fails
-   * - ``small_io_rate``
-     - 2.707 / 2.688 M exchanges/s; worst response 18.5 / 19.2 us after its last byte
-     - fails
-   * - ``small_io_writes``
-     - 2.679 / 2.665 M writes/s; worst response 15.8 / 16.2 us
-     - fails
-   * - ``sram_corner``
-     - inbound 175.0 / 169.7 MB/s, outbound 163.7 / 154.2 MB/s; SRAM 52.1 M accesses/s, 41.7 % of its cycles; no functional error
-     - fails on rate
-
-Results at 255509c (the read entries with the read timeout and the stop answer, the scheduler's descriptor prefetch, the write stream's earlier maps, the context unit's close without a fill, the walker's parked misses and line hand, and the tracker's early control acceptance). Port A / port B, from one ``make test-top-long`` with ``TOP_SEED=1``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 60 20
-
-   * - Run
-     - Figures
-     - Result
-   * - ``r1_rate_64``
-     - inbound 418.8 / 426.0 MB/s, outbound 303.2 / 307.0 MB/s; output bus 69.5 % (83.9 M write beats/s, 8.9 M read request beats/s), input bus 59.8 %
-     - fails
-   * - ``r1_rate_128``
-     - inbound 479.9 / 481.6 MB/s, outbound 465.9 / 468.1 MB/s; output bus 84.6 % (105.8 M write beats/s, 7.0 M read request beats/s), input bus 89.2 %
+     - inbound 491.1 / 489.4 MB/s, outbound 429.3 / 429.9 MB/s; output bus 85.7 % (107.9 M write beats/s, 6.4 M read request beats/s), input bus 81.9 %
+     - misses outbound
+   * - ``r1_rate_128_fast_cache``
+     - inbound 488.5 / 490.7 MB/s, outbound 471.9 / 469.4 MB/s; output bus 86.2 %, input bus 89.9 %
      - passes
    * - ``rate_4k_contiguous``
-     - inbound 493.0 / 493.0 MB/s, outbound 460.9 / 460.9 MB/s; output bus 97.4 %, input bus 90.8 %
+     - inbound 494.9 / 492.9 MB/s, outbound 410.3 / 412.4 MB/s; output bus 96.8 % (122.5 M write beats/s), input bus 81.0 %
+     - misses outbound
+   * - ``r6_short_reversed``
+     - data 384.0 / 383.9 MB/s against 391.3; inbound payload 466.0 / 466.0 MB/s; credit withheld 0 %
+     - misses on data
+   * - ``read_scattered_64``
+     - outbound 442.0 / 442.0 MB/s
+     - misses
+   * - ``small_io_rate``
+     - 2.534 / 2.531 M exchanges/s; worst response 20.56 / 20.86 us after its last byte (writes; reads 0.26 us at most)
+     - misses
+   * - ``small_io_rate_2_8``
+     - 2.772 / 2.790 M exchanges/s; worst response 2.41 / 2.01 us
      - passes
-   * - ``r6_short_reversed``
-     - data 383.7 / 383.7 MB/s against 391.3; inbound payload 466.0 / 466.0 MB/s, the link's limit
-     - fails on data
-   * - ``read_scattered_64``
-     - outbound 446.5 / 446.5 MB/s
-     - fails
-   * - ``small_io_rate``
-     - 2.232 / 2.285 M exchanges/s; worst response 33.4 / 29.7 us after its last byte
-     - fails
    * - ``small_io_writes``
-     - 2.989 / 2.902 M writes/s; worst response 15.8 / 17.5 us
-     - fails
+     - 3.155 / 3.159 M writes/s; worst response 13.12 / 12.78 us
+     - misses
+   * - ``small_io_writes_2_8``
+     - 2.800 / 2.800 M writes/s; worst response 2.29 / 3.14 us
+     - passes
    * - ``sram_corner``
-     - inbound 367.4 / 363.6 MB/s, outbound 346.4 / 338.4 MB/s; SRAM 72.8 M accesses/s, 58.3 % of its cycles; no functional error
-     - fails on rate
+     - inbound 364.7 / 361.3 MB/s, outbound 304.7 / 299.9 MB/s; SRAM 76.9 M accesses/s, 61.5 % of its cycles
+     - misses
 
-The causes at 255509c, from the handshake profile of port A and the notes of the units:
+The causes, from port A's handshake profile (``make test-top-profile``) and the slot lifetimes of the port streams note (Round trip under load):
 
-- ``read_scattered_64``: the read sender waits about four cycles for each block's trailer from the read CRC, so a 64-byte block takes 12.7 cycles against the 12.6 needed. The scheduler keeps up to three descriptor lookups ahead and is no longer the limit.
-- ``r6_short_reversed``: the inbound link is full. Each group of two exchanges sends 16 frames of 160 data bytes, 2 of 80 and two command blocks, 3,544 link bytes for 2,720 data bytes, so the link carries at most 383.7 MB/s of data in this mix. The scenario's minimum counts the data frames alone.
-- ``small_io_rate`` (38.6 core cycles an exchange against 23.4): 29 % of the list chunks find no room in their lane (``lane_fill`` 1,706 of 2,400 list items), so the walker misses on them (walker park states 35 to 38 %, chunk reader in ``FILL`` 30 %). The read scheduler then waits about 50 cycles for each one-block read's descriptor (``DESC`` 61 %) and the open waits for the read start (``read_start`` stalled 37 %). The close waits for its neighbours 54 % of the time, because a lane drop waits while a request of that walker is parked. The run was 2.7 M/s at cf41f65, before the walker parked its misses.
-- ``small_io_writes``: the tracker no longer holds the open (``tracker.control`` stalled 7 %). The write stream's context read, which waits behind lane misses and chunk-reader fills at this rate, is next.
-- ``sram_corner``: every 544-byte frame meets a cold lane line and waits a chunk miss, two dependent SRAM round trips, and a context fill, and the write stream maps one frame at a time.
-- ``r1_rate_64``: outbound, the read scheduler waits 31 % of the window for the back end to take its read requests (``backend.read_request`` stalled 27 %, through the reservations and the header room), and the sender waits for trailers 20 %. Inbound, the link is held 41 % of the window, because the command unit's list writes to the lanes stall 18 % while the walkers map 64-byte write frames (loops evaluating 26 to 31 %).
+- ``r1_rate_128`` and ``rate_4k_contiguous`` outbound: the four read slots. A slot lives 8.0 and 8.1 us, of which 5.5 and 6.2 us are the round trip of its last request, against 7.75 and 7.50 us for 450 MB/s. The read request waits 1.7 and 2.1 us behind released writes in the output order, and the answers queue for about 1.3 and 1.7 us on the input bus. In ``rate_4k_contiguous`` the scheduler is idle 80.5 % of the window with no free slot. With the fast cache the same slots carry 469 to 472 MB/s.
+- ``r1_rate_64`` outbound: the slots as above (8.97 us against 8.12) and the read scheduler, which merges and waits for descriptors (``MERGE_DESC`` 35.5 %, ``DESC`` 18.3 %, idle 12.0 %) and reaches only 419 to 421 MB/s with the fast cache. The sender waits for trailers 23.4 % of the window.
+- ``read_scattered_64``: reads alone, so the round trip of a slot's last request is about 3.5 us and the slots are not the limit. The sender waits about four cycles for each block's trailer, and complete slots wait 1.3 us on average for it.
+- ``r6_short_reversed``: the inbound link is full (466 MB/s of payload, no credit withheld). With the scenario's command blocks and 80-byte tail frames 2,720 of every 3,536 link bytes are data, a ceiling of 384.6 MB/s, while the target counts the data frames alone.
+- ``small_io_writes`` and ``small_io_rate``: the open rate once the context cache evicts on every new tag, and for reads the four slots, each holding one block for about 2.8 us, which carry at most 1.44 M reads/s, so 2.88 M exchanges/s in turn. Offered at 2.8 M/s per port both kinds keep every response within 3.2 us.
+- ``sram_corner``: inbound, every 544-byte frame meets a cold lane line and a context fill (the lanes parked on maps 44.9 % of the window, the link stalled 47.9 %), and the reads are offered in step with the write frames. Outbound, the scheduler is also idle 28.2 % with every slot waiting for answers.
 
-With the 32-entry read staging (at a3d578f, before it was taken out) ``r1_rate_64`` reached 326 / 322 MB/s in and 250 / 247 MB/s out, ``r1_rate_128`` 480 / 482 in and 440 / 443 out (output bus 84.3 %), and ``read_scattered_64`` 270 MB/s per port, which shows how much of the R1 shortfall is the read scheduler's.
-
-The 4 KB run shows that the testbench and the design carry both directions of both ports at full rate when blocks are large, so the shortfalls at 64 and 128 bytes are per-block and per-exchange costs in the design. At 64-byte blocks the design writes about 1.7 M and reads about 2.2 M blocks/s per port, against the 6.62 M of the specification's bus arithmetic. That arithmetic takes 450 MB/s of write data on each port, which the link can't carry together with the command blocks: in ``r1_rate_64`` the write data is 75 % of the inbound payload, because the reads' command blocks travel inbound as well. With this mix, a run at the full payload rate would load the output bus to about 78 % (89 M write beats, 13 M read request beats and about 1 M split headers per second), not 99.9 %.
-
-The profile below, with the RTL at 21f0daa and the testbench changes of this note (``TOP_SEED=1``, port A, each run's own window), places every shortfall in one unit:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 24 20 40
-
-   * - Run
-     - Limiting handshake
-     - Measured
-     - Cause
-   * - ``r1_rate_64``, ``r1_rate_128``
-     - command unit to read stream start, valid without ready 65 % and 46 % of cycles
-     - 48 and 57 cycles per read request
-     - The open engine waits in ``O_START`` until the read scheduler is idle and has a free exchange entry, so write command blocks queue behind it and the link's inbound path stalls 78 % and 60 % of cycles. The scheduler spends about 12 cycles on each of two descriptor lookups per request (the merge probe's descriptor is not kept for the next request) and about 10 cycles on the back end's reservation round trip.
-   * - ``small_io_rate``
-     - open engine in ``O_WAIT`` 53 % of cycles
-     - 90 cycles per exchange
-     - An open waits for every acknowledgement close to finish. A close takes about 61 cycles, of which 36 are the walker lane's drop (its manager clears all 32 sets) and 14 the SRAM read of the index entry to free the chunk. The open itself takes about 28.
-   * - ``r6_short_reversed``
-     - write stream to tracker verdict, valid without ready 60 %
-     - 41 cycles per 160-byte frame, 37 needed
-     - The tracker's commit sequencer is busy about 37 cycles per frame, 15 of them in ``RECORD_READ``, which reads the eight ways of a record set one per cycle.
-   * - ``read_scattered_64``
-     - read scheduler idle with no free slot 41 %
-     - 62 cycles per 64-byte request
-     - Four slots of one request each, held about 250 cycles with the 2 us latency.
-   * - ``sram_corner``
-     - walker lane in ``MISS_WAIT`` 39 %
-     - about 170 cycles per chunk miss
-     - Every miss reads the chunk from the SRAM and takes a victim line, whose 32 sets are cleared one per cycle.
-
-The ``sram_corner`` errors come from the chunk reader, not from the context cache: the SRAM model sees no read of an unwritten word in that run. The chunk reader takes a new read once the walker has emptied its buffer, while descriptor reads of the previous chunk are still in flight, and its ``ENTRY_WAIT`` then takes the first of those returns as the new index entry. The walker receives the right index entry followed by the descriptors of whichever chunk that stale descriptor's low bits name, or 16 flagged items when they name no chunk. With the reader's ready held low until nothing is outstanding, in a scratch copy of the RTL, ``sram_corner`` keeps only its four rate misses (201.1 and 188.3 MB/s on port A) and every write and read lands in its list. In ``context_covered_count`` the 12 uncorrectable errors are the 12 descriptors past the end of a four-descriptor chunk, which the reader reads although nothing wrote them, The item 1 check after the tag reopened read the SRAM while context 7 was still cached, because the scenario let port B open its second 1,008 exchanges, and abort all its exchanges, without waiting for the reopen. They were all done before the first check, so nothing evicted the reopened context. Port B now waits for the reopen and port A opens 32 more, 1,040 installs against the cache's 1,024 slots, and port B's aborts wait for the second check. Item 1 then reads 0 after the eviction and the scenario passes (base 5314a27 with these changes). The interface specification moves the context's four words only on a fill or an eviction (SRAM layout), so the SRAM copy of a cached context is not expected to follow it.
+At 0c6d0d1 ``sram_corner`` also ended three good exchanges with ``DESCRIPTOR_ECC``. These errors came from the chunk reader, not from the context cache: the SRAM model sees no read of an unwritten word in that run. The chunk reader takes a new read once the walker has emptied its buffer, while descriptor reads of the previous chunk are still in flight, and its ``ENTRY_WAIT`` then takes the first of those returns as the new index entry. The walker receives the right index entry followed by the descriptors of whichever chunk that stale descriptor's low bits name, or 16 flagged items when they name no chunk. With the reader's ready held low until nothing is outstanding, in a scratch copy of the RTL, ``sram_corner`` keeps only its four rate misses (201.1 and 188.3 MB/s on port A) and every write and read lands in its list. In ``context_covered_count`` the 12 uncorrectable errors are the 12 descriptors past the end of a four-descriptor chunk, which the reader reads although nothing wrote them, The item 1 check after the tag reopened read the SRAM while context 7 was still cached, because the scenario let port B open its second 1,008 exchanges, and abort all its exchanges, without waiting for the reopen. They were all done before the first check, so nothing evicted the reopened context. Port B now waits for the reopen and port A opens 32 more, 1,040 installs against the cache's 1,024 slots, and port B's aborts wait for the second check. Item 1 then reads 0 after the eviction and the scenario passes (base 5314a27 with these changes). The interface specification moves the context's four words only on a fill or an eviction (SRAM layout), so the SRAM copy of a cached context is not expected to follow it.
 
 ``r11_clock_loss_2048`` was profiled from the clock's return to the register reads (base 5314a27). The release closes 2,048 exchanges in tag order, and the cache, which replaces its slots in turn, holds only the last 1,024 opened, so every close misses and each miss evicts the context that a later close needs. The miss engine is busy 77 % of the window, half of it in ``FILL_WAIT``:
 

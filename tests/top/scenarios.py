@@ -1731,8 +1731,8 @@ def r1_rate_128_fast_cache(b):
 
 @scenario("long", 100000)
 def rate_4k_contiguous(b):
-    # the same with 4 KB contiguous blocks, a reference for how far the testbench and the design
-    # carry both directions when blocks are large
+    # the same with 4 KB contiguous blocks and one read a write, which leaves out the per-block
+    # costs and keeps the read slots' lifetime
     rate_run(b, 4096, 40, scatter=False, extra_read=0)
     bus_measures(b, "begin", "end", None)
     b.finish()
