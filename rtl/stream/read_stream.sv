@@ -196,6 +196,7 @@ module read_stream
   logic [SLOTS-1:0] slot_gap;                  // the lowest failed request timed out
   logic [SLOTS-1:0] sendable;
   logic [SLOTS-1:0] sender_release;
+  logic [SLOTS-1:0] slot_next;                 // a chunk issued while the slot is still read out
 
   // Whether each slot's exchange is still valid, registered
   logic [SLOTS-1:0] slot_alive;
@@ -506,9 +507,16 @@ module read_stream
   always_ff @(posedge clk)
     alloc_index <= alloc_first[EW-1:0];
 
+  // A slot being read out can take the next chunk, whose requests wait until
+  // their beats have been read (see READ REQUESTS). An empty slot is preferred.
   always_comb begin
     free_slot_found = 1'b0;
     free_slot       = '0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (slot_state[s] == SLOT_SENDING && !slot_next[s] && outstanding[s] == '0) begin
+        free_slot_found = 1'b1;
+        free_slot       = 2'(s);
+      end
     for (int s = SLOTS - 1; s >= 0; s--)
       if (!slot_busy[s] && outstanding[s] == '0) begin
         free_slot_found = 1'b1;
@@ -852,8 +860,15 @@ module read_stream
   // its own. Once the first request of a slot has gone, its chunk is
   // finished whole, so that the slot is released only after every response.
 
+  // A request into a slot that the sender is still reading waits until its
+  // 16 beats have been read, so that its response can't overwrite them. The
+  // compare is registered and made for the request that follows this cycle's.
+  logic request_guarded;
+  logic request_clear;
+
   assign request_last = request_left <= 9'd32;
-  assign request_go   = sched_state == S_REQUEST && free_any && (!rd_req_valid || rd_req_ready) && !port_rst;
+  assign request_go   = sched_state == S_REQUEST && free_any && (!rd_req_valid || rd_req_ready) &&
+                        (!request_guarded || request_clear) && !port_rst;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -1254,6 +1269,17 @@ module read_stream
   assign slot_rd_slot  = send_slot;
   assign slot_rd_beat  = read_beat[6:0];
   assign read_finished = reading && read_beat == read_beats && response_beat == read_beats;
+  assign request_guarded = reading && send_slot == chunk_slot;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      request_clear <= 1'b0;
+    else if (request_go && request_last)
+      request_clear <= 1'b0;
+    else if (request_go)
+      request_clear <= 8'(request_beat) + 8'd16 >= read_beats || 8'(request_beat) + 8'd32 <= read_beat;
+    else
+      request_clear <= 8'(request_beat) >= read_beats || 8'(request_beat) + 8'd16 <= read_beat;
 
   stream_fifo #(.WIDTH(65), .DEPTH(4)) response_queue (
     .clk, .rst, .clear(port_rst),
@@ -1632,19 +1658,34 @@ module read_stream
       end
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (scrub[s] || sender_release[s])
+        if (sender_release[s] && slot_next[s])
+          slot_state[s] <= SLOT_WAIT;
+        else if (scrub[s] || sender_release[s])
           slot_state[s] <= SLOT_FREE;
       end
       if (send_fire)
         slot_state[chosen_slot] <= SLOT_SENDING;
       if (issue_fire) begin
-        slot_state[chunk_slot] <= SLOT_WAIT;
+        if (slot_state[chunk_slot] != SLOT_SENDING || sender_release[chunk_slot])
+          slot_state[chunk_slot] <= SLOT_WAIT;
         for (int t = 0; t < SLOTS; t++) begin
           older[t][chunk_slot] <= slot_busy[t] && t != 32'(chunk_slot);
           older[chunk_slot][t] <= 1'b0;
         end
       end
     end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      slot_next <= '0;
+    else if (port_rst)
+      slot_next <= '0;
+    else
+      for (int s = 0; s < SLOTS; s++)
+        if (sender_release[s])
+          slot_next[s] <= 1'b0;
+        else if (issue_fire && chunk_slot == 2'(s) && slot_state[s] == SLOT_SENDING)
+          slot_next[s] <= 1'b1;
 
   slot_t slot_in;
 
