@@ -16,7 +16,7 @@ The plan was reviewed before design work by working concrete cases through it: r
      - serious
      - Both ports writing and reading at 64-byte blocks need 133.2 M output beats/s of 133.3 M, before status and register traffic
      - Trailers count as payload, contiguous descriptors merge, status records go out for failed exchanges only by default. Both bus and port figures are external, so both are kept and the arithmetic is recorded in the specification. A shortfall is a known issue with its measured figure
-     - With the cache answering in 100 to 300 ns, as the runs ``r1_rate_128_fast_cache`` and ``r1_rate_64_fast_cache`` now do: ``r1_rate_128`` (long run at 255509c: passes, 480 to 482 MB/s in and 466 to 468 MB/s out per port, output bus 84.6 %; 465.9 and 468.1 MB/s out in a single run of this build; with the send queue that was tried and taken out, 451.3 and 452.1 MB/s out; the paged read staging tried for rows S12 and S13 missed at 420 and 422 MB/s out); ``r1_rate_64`` (misses: 419 and 426 MB/s in, 303 and 307 MB/s out, output bus 69.5 %; one-block and short-exchange costs in the open and the walker lanes limit it, listed); ``rate_4k_contiguous`` (461 to 493 MB/s on all four streams, output bus 97.4 %). At the 2 us answer (long runs at 209f762) every outbound figure misses on the read slots' lifetime (row S13): ``r1_rate_128`` 429.3 and 429.9 MB/s, ``r1_rate_64`` 362.1 and 370.5 MB/s, ``rate_4k_contiguous`` 410.3 and 412.4 MB/s, with every inbound figure at 489 MB/s or more
+     - With the cache answering in 100 to 300 ns, as the runs ``r1_rate_128_fast_cache`` and ``r1_rate_64_fast_cache`` now do: ``r1_rate_128`` (long run at 255509c: passes, 480 to 482 MB/s in and 466 to 468 MB/s out per port, output bus 84.6 %; 465.9 and 468.1 MB/s out in a single run of this build; with the send queue that was tried and taken out, 451.3 and 452.1 MB/s out; the paged read staging tried for rows S12 and S13 missed at 420 and 422 MB/s out); ``r1_rate_64`` (misses: 419 and 426 MB/s in, 303 and 307 MB/s out, output bus 69.5 %; one-block and short-exchange costs in the open and the walker lanes limit it, listed); ``rate_4k_contiguous`` (461 to 493 MB/s on all four streams, output bus 97.4 %). At the 2 us answer (long runs at 5c14b67, with the slot reuse of the port streams note) every outbound figure misses on the read slots' lifetime (row S13): ``r1_rate_128`` 448.6 and 448.6 MB/s, ``r1_rate_64`` 389.1 and 385.4 MB/s, ``rate_4k_contiguous`` 449.3 and 448.3 MB/s, with every inbound figure at 490 MB/s or more
    * - R2
      - serious
      - Port B's stalled transmitter fills the read staging, the single flow-control pin stops the input bus and port A's reads stop with it. Stale responses after an abort reach a reopened tag with fresh CRCs
@@ -131,7 +131,7 @@ The plan was reviewed before design work by working concrete cases through it: r
      - medium
      - The buffer row counts bytes, but a slot is held whole from its fill to its send: scattered 64-byte reads need 2.8 of the 4 slots at a 2 us answer, keep 450 MB/s only while the answer stays under about 5.3 us, and carry about 401 MB/s with S9's 6.4 us round trip, so S9's remark that the staging is not the limit is wrong
      - The row is derived in slot lifetimes in the port streams note (Staging budget) and in the specification. The shortfall is not fixed in this build; listed. The paged staging of S12 kept scattered 64-byte reads at 450 MB/s up to a 5.8 us round trip in its arithmetic, at the area cost given there
-     - streams testbench rate run 5, scattered 128-byte blocks answered after 576 cycles: 4.80 bytes a cycle against 5.0, printed as a listed miss (5.54 with the paged staging); at the top level ``r1_rate_128`` and ``rate_4k_contiguous`` with the 2 us answer, where the round trip under load is 4.7 to 6.2 us, carry 429 to 430 and 410 to 412 MB/s out per port (listed)
+     - streams testbench rate run 5, scattered 128-byte blocks answered after 576 cycles: 4.80 bytes a cycle against 5.0, printed as a listed miss (5.54 with the paged staging); at the top level ``r1_rate_128`` and ``rate_4k_contiguous`` with the 2 us answer, where the round trip under load is 4.7 to 6.2 us, carry 448.6 and 448.3 to 449.3 MB/s out per port at 5c14b67 (listed)
    * - S14
      - serious
      - A port reset flushes the receiver's entries while read headers of the port from before the reset still wait in the output order behind a stopped bus. The tag is reopened seven times as one-block writes, which need no bus, and the eighth open is a read with the same generation and entry 0 again; the old response then matches the new entry and its data leaves with a good trailer and ``GOOD``

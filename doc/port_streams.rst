@@ -152,13 +152,22 @@ Read stream
 Scheduler
 ~~~~~~~~~
 
-When a slot is free, the scheduler picks the next requesting exchange after the one served last (round robin over the 64), takes its next descriptor from the prefetch (see Descriptor prefetch) and fills the slot:
+When a slot is free or being read out (see Slot reuse), the scheduler picks the next requesting exchange after the one served last (round robin over the 64), takes its next descriptor from the prefetch (see Descriptor prefetch) and fills the slot:
 
 - The frame budget is 256 words (1,024 bytes) of data and trailers.
 - The rest of the current block is taken with its trailer if it fits. Otherwise 256 data words are taken, or 255 when exactly 256 remain, because a frame never ends between a block's last data word and its trailer.
 - After a whole block, the next descriptor is taken. It is merged when its length equals that of the blocks merged before and it fits whole with its trailer. A block that continues the cache address and has the command of the current run extends that run of contiguous words. Any other block starts a new run at the next beat of the slot, so the data so far must end on a beat boundary, which 64-byte blocks always do. A descriptor that does not merge is kept for the exchange's next slot.
 - Each run is cut into read requests of at most 32 words (128 bytes), each into the next 16 beats of the slot. A request takes a read entry from a queue of the 32 free entries in distributed RAM and carries the tag ``{ctx, generation, entry}``, the cache address, the length in words minus 1 and the slot beat ``{slot, beat}`` that its response fills. The requests of a run are made when the next block does not continue it and when the slot is closed.
 - Once a slot has made its first request it is always closed and waited on, whatever becomes of its exchange, so that it is freed only after every response.
+
+Slot reuse
+~~~~~~~~~~
+
+A slot that the sender is reading out can take the next chunk, but only one, and a free slot is taken first. The slot keeps its state ``SENDING`` with a flag for the chunk behind it, and when the read-out ends it goes to ``WAIT`` instead of ``FREE``. Its record is rewritten when the chunk is issued, because the sender works from its own copy.
+
+A request into the slot being read waits until the sender has read the 16 beats it can fill, or until the read-out has passed the frame's last beat. The response then can't overwrite a beat the sender has yet to read. The compare is registered and is made for the request that follows this cycle's, since the read position only grows. After the last request of a run it is made again, because the next run starts at another beat. With the guard taken out, the streams testbench fails with staging reads of beats that hold no response.
+
+The walker's first answer and the requests of the next chunk therefore overlap the read-out of the previous frame (see Round trip under load).
 
 After a block that ends on an odd word, a block that does not continue the run starts the exchange's next slot, so no word of a slot is ever left empty inside a frame. Scattered blocks of an odd word count (68 bytes, for example) therefore go out one block a frame, and each takes a slot of its own.
 
@@ -195,7 +204,7 @@ A slot can be sent when all its requests have ended and no older slot of the sam
 2. Data read from the slot (up to four beats in flight), realigned through a four-word buffer and passed at two words a cycle to ``tx_bulk`` and to ``read_crc``. A beat to ``read_crc`` never spans two blocks, and it carries ``first`` and ``last`` flags for the block.
 3. After the last data word of a block the sender waits in its trailer state for ``rc_trailer`` and inserts it as the next word.
 
-The trailer wait is about four cycles a block at the top level (the CRC port's buffer, the read CRC's stage and the one-entry trailer hold between them), and nothing else moves meanwhile. This is what holds ``read_scattered_64`` just below 450 MB/s (see Descriptor prefetch results). The choice of slot is registered and used in the following cycle. No slot is taken in a cycle in which an exchange's end is applied, because the slot's registered liveness does not show it yet. The outputs to ``tx_bulk`` and ``read_crc`` pass through two-register buffers, so that no ready from outside reaches the sender's logic in the same cycle. The slot is freed as soon as its data has been read. When the frame's last beat has moved on ``tx_bulk`` and the frame ends the exchange, ``read_done`` reports the bulk sequence number taken when its first beat moved.
+The trailer wait is about four cycles a block at the top level (the CRC port's buffer, the read CRC's stage and the one-entry trailer hold between them), and nothing else moves meanwhile. This is what holds ``read_scattered_64`` just below 450 MB/s (see Descriptor prefetch results). The choice of slot is registered and used in the following cycle. No slot is taken in a cycle in which an exchange's end is applied, because the slot's registered liveness does not show it yet. The outputs to ``tx_bulk`` and ``read_crc`` pass through two-register buffers, so that no ready from outside reaches the sender's logic in the same cycle. The slot is freed as soon as its data has been read, unless a chunk is already issued into it (see Slot reuse). When the frame's last beat has moved on ``tx_bulk`` and the frame ends the exchange, ``read_done`` reports the bulk sequence number taken when its first beat moved.
 
 A slot with a failed request ends its exchange when it comes up for sending, which is after all its requests have ended. Its failed request with the lowest offset decides: ``BLOCK_CRC`` for a response error and ``GAP`` for a timeout, with the command of that request's first block. Each timed-out request gives one pulse on ``count_read_timeout``.
 
@@ -247,7 +256,7 @@ With both ports writing and reading at full rate, R is not 2.3 us but 4.7 to 6.2
 - The answers of both ports share the input bus, which the read data loads to 72 to 82 %. A slot's requests reach the cache close together, so their answers fall due together and leave one after another, 17 beats each for 128 bytes. The time from a request at the pins to the first beat of its answer is 2.9 to 3.7 us on average.
 - The receiver, the completion crossing and the stream's registers add about 0.2 us.
 
-A slot is held from the scheduler's pick to the end of its read-out. Its lifetime L is the sum of the walker's first answer, the requests, R of the slot's last request, the wait for the sender and the read-out, and four slots carry 4 F / L, where F is the slot's frame in payload bytes. We measured the parts on port A at the release RTL, with the slot events of the read stream and the cache model's request and answer times logged in a scratch build of the testbench (``TOP_SEED=1``, means over each run's window):
+A slot is held from the scheduler's pick to the end of its read-out. Its lifetime L is the sum of the walker's first answer, the requests, R of the slot's last request, the wait for the sender and the read-out, and four slots carry 4 F / L, where F is the slot's frame in payload bytes. We measured the parts on port A at the release RTL, before the Slot reuse, with the slot events of the read stream and the cache model's request and answer times logged in a scratch build of the testbench (``TOP_SEED=1``, means over each run's window):
 
 .. list-table:: Slot lifetime at a 2 us cache answer, port A
    :header-rows: 1
@@ -305,7 +314,43 @@ A slot is held from the scheduler's pick to the end of its read-out. Its lifetim
      - 8.12 us
      - 7.50 us
 
-At 128-byte and 4 KB blocks the slots are busy nearly all the time, and 4 / L is within 2 % of the frame rate. A frame must then live 0.24 us less than it does at ``r1_rate_128`` and 0.61 us less at ``rate_4k_contiguous``. The read entries are not the limit. By the request rate and the measured waits about 17 of the 32 are in use at 128-byte blocks and about 24 at 64-byte blocks.
+At 128-byte and 4 KB blocks the slots are busy nearly all the time, and 4 / L is within 2 % of the frame rate. A frame had to live 0.24 us less than it did at ``r1_rate_128`` and 0.61 us less at ``rate_4k_contiguous``.
+
+With the Slot reuse the next chunk's walker answer and requests overlap the read-out, so a slot is taken again about 1.3 us before it is empty. The frames then come faster, and the round trip grows with the load on both buses, which takes back part of the gain. Measured in the same way at 5c14b67:
+
+.. list-table:: Slot reuse at a 2 us cache answer, port A
+   :header-rows: 1
+
+   * - Part
+     - ``r1_rate_128``
+     - ``r1_rate_64``
+     - ``rate_4k_contiguous``
+   * - last request to last completion (R)
+     - 6.13 us
+     - 4.67 us
+     - 6.00 us
+   * - of which the output order wait (all requests)
+     - 2.20 us
+     - 1.44 us
+     - 1.86 us
+   * - of which request to answer at the pins (all requests)
+     - 3.60 us
+     - 2.96 us
+     - 3.80 us
+   * - frames per second
+     - 0.513 M
+     - 0.429 M
+     - 0.532 M
+   * - time between frames of one slot (4 over the frame rate)
+     - 7.80 us
+     - 9.32 us
+     - 7.52 us
+   * - needed for 450 MB/s (4 F / 450 MB/s)
+     - 7.77 us
+     - 8.06 us
+     - 7.51 us
+
+At 128-byte and 4 KB blocks the four slots now miss 450 MB/s by less than 1 %, and the figure moves by about 10 MB/s with small changes of timing (see the verification note, Rate runs). The read entries are not the limit. By the request rate and the measured waits about 17 of the 32 are in use at 128-byte blocks and about 24 at 64-byte blocks.
 
 At 64-byte blocks the scheduler is a second limit. It spends about 11 cycles a block and 0.6 us a slot waiting for the walker, so it is idle only 12 % of the window, and 4 / L (0.446 M frames/s) is above the 0.396 M measured. With the cache answering in 100 to 300 ns, R is about 1.8 us shorter, and the four slots carry 469 to 472 MB/s at 128-byte blocks while 64-byte blocks stay at 419 to 421 MB/s, the scheduler's rate.
 
@@ -795,6 +840,38 @@ This build is slower than the attempt on both seeds and slower than the base on 
 
 At the top level ``r1_rate_128`` carries 479.9 and 481.6 MB/s in and 465.9 and 468.1 MB/s out per port on seed 1 with the output bus at 84.6 %, as the read stream of 4dc3e68 did. ``read_scattered_64`` moves 446.5 MB/s per port, as at 255509c, because the sender again waits about four cycles a block for each trailer (see Descriptor prefetch results).
 
+Slot reuse results
+~~~~~~~~~~~~~~~~~~
+
+We timed the Slot reuse (5c14b67) against the release RTL on four seeds with ``make time-stream`` and packed both with ``make pack-stream``:
+
+.. list-table:: ``port_streams``, one port
+   :header-rows: 1
+
+   * - Run
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - release RTL
+     - 9,530
+     - 5,089
+     - 118.5 MHz
+     - 115.7 MHz
+     - 118.0 MHz
+     - 120.9 MHz
+   * - Slot reuse
+     - 9,607
+     - 5,094
+     - 112.8 MHz
+     - 114.4 MHz
+     - 117.7 MHz
+     - 109.8 MHz
+
+The reuse adds 77 logic cells a port. Its worst paths lie in the dispatch, the write stream, the exchange pick and the sender's piece logic, 6.5 to 7.1 ns of routing each, and none passes through the reuse's flag, guard or slot search. A first form with the guard's compare unregistered put that compare on the worst path of seed 2 (113.0 MHz). The unit stays above the 90 MHz core clock on every seed, but below the 120 MHz target that the release RTL reached on seed 4 only.
+
 Send queue attempt
 ~~~~~~~~~~~~~~~~~~
 
@@ -834,7 +911,7 @@ Port A's profiles of ``r1_rate_128`` on seed 1 differed in these figures:
 Five-slot attempt
 ~~~~~~~~~~~~~~~~~
 
-To shorten nothing but the slot count's share of the Round trip under load, we tried five slots of 816 bytes (204 words, 102 beats) in the same 512-beat staging memory. Twelve 64-byte or six 128-byte blocks fill a frame. The slot's base beat was computed in the read stream, so the back end and the interface kept their widths. The rate runs at a 2 us answer (``TOP_SEED=1``, ports A and B) gave:
+To shorten nothing but the slot count's share of the Round trip under load, we tried five slots of 816 bytes (204 words, 102 beats) in the same 512-beat staging memory, before the Slot reuse. Twelve 64-byte or six 128-byte blocks fill a frame. The slot's base beat was computed in the read stream, so the back end and the interface kept their widths. The rate runs at a 2 us answer (``TOP_SEED=1``, ports A and B) gave:
 
 .. list-table:: Five slots of 816 bytes against four of 1,024
    :header-rows: 1
@@ -1024,7 +1101,7 @@ For the send queue attempt (base 4dc3e68 with the send queue and the failure rec
 
 For this build (4dc3e68's sender with the failure record and the two register stages) we ran ``make -f mk/stream.mk test-stream``, which passes and prints the trailer run and runs 4 and 5 as listed misses, with ``ctx 201``, ``ctx 140``, ``ctx 202`` and the planted slot order fault as above. We also ran ``make lint``, ``make test-profile-states``, ``make test-top-xcheck``, ``make test-top-smoke``, and on seed 1 the scenarios ``read_response_lost``, ``read_tag_parity``, ``s7_reads_behind_stop``, ``read_abort_names_frame``, ``read_parity_error`` and ``reads_out_of_order_4k`` (``make -f mk/top.mk test-top TOP_FULL=...``), and ``r1_rate_128``, ``read_scattered_64``, ``r1_rate_64`` and ``small_io_rate`` one at a time with ``test-top-long``. ``make test-top``, the whole long list, the profiles, the coverage run and the whole-design synthesis were not run on this build.
 
-For the Round trip under load and the Five-slot attempt we ran ``make test-top-long`` on the release RTL with the rate runs at a 2 us answer (commit 209f762), ``make test-top-profile`` for ``r1_rate_64``, ``r1_rate_128``, ``rate_4k_contiguous`` and ``sram_corner``, and the slot lifetimes in a scratch build whose read stream logged its slot events. The five-slot read stream was built only in a scratch copy, run at the top level on ``smoke_mixed`` (passes) and the six runs of its table, and packed with ``make pack-stream``. The streams testbench, the full top-level list and the timing of the unit were not run on it.
+For the Round trip under load and the Five-slot attempt we ran ``make test-top-long`` on the release RTL with the rate runs at a 2 us answer (commit 209f762), ``make test-top-profile`` for ``r1_rate_64``, ``r1_rate_128``, ``rate_4k_contiguous`` and ``sram_corner``, and the slot lifetimes in a scratch build whose read stream logged its slot events. For the Slot reuse (5c14b67) we ran ``make test-stream``, which passes (run 7 now meets its limit at 5.15 bytes a cycle), the same with the guard taken out, which fails, ``make test-top`` (55 of 56 pass, ``tracker_abort_reopen`` fails as listed), ``make test-top-long``, the rate runs at 1.9 to 2.1 us on seeds 1 to 3 against the release RTL, ``make pack-stream`` and ``make time-stream`` on seeds 1 to 4 against the release RTL. The five-slot read stream was built only in a scratch copy, run at the top level on ``smoke_mixed`` (passes) and the six runs of its table, and packed with ``make pack-stream``. The streams testbench, the full top-level list and the timing of the unit were not run on it.
 
 The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level in ``make test-top-smoke`` (``smoke_mixed`` passes at base commit 8e6cf3b with the changes described here) and in the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error`` and ``read_abort_names_frame``, which pass, and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
 
@@ -1037,7 +1114,8 @@ Open points
 - The reopen run checks the generation rule only through the final count of each exchange.
 - A command verdict is taken only into an empty ``cmd_verdict`` register, so two command verdicts leave at least two cycles apart.
 - The four slots miss runs 4 and 5 of the Line rate table (one-block reads and scattered 128-byte reads with a 6.4 us answer), which ``test-stream`` prints as listed misses. The paged staging that carried both does not fit the device (see Paged staging attempt).
-- With both ports writing and reading and the cache answering in 2 us, the round trip is 4.7 to 6.2 us, and the four slots carry 410 to 430 MB/s out of each port at 128-byte and 4 KB blocks (see Round trip under load). Five slots of 816 bytes do not fit either (see Five-slot attempt).
+- With both ports writing and reading and the cache answering in 2 us, the round trip is 4.7 to 6.2 us. With the Slot reuse the four slots carry 448 to 449 MB/s out of each port at 128-byte and 4 KB blocks, against 450 (see Round trip under load). Five slots of 816 bytes do not fit (see Five-slot attempt).
+- The Slot reuse lowered the unit's out-of-context figure on all four seeds we ran, although none of the critical paths passes through its logic (see Timing).
 - The sender waits about four cycles for each block's trailer, so ``read_scattered_64`` stays at 446.5 MB/s and the streams testbench's trailer run at 5.03 bytes a cycle, both listed misses. The send queue that removed the wait cost ``r1_rate_128`` about 15 MB/s and 283 cells a port (see Send queue attempt).
 - The testbench's walker answers in 3 cycles. The read scheduler still waits for each descriptor, so at the top level, with about 12 cycles a walker round trip, the request rate for scattered blocks has not been measured.
 - The unit does not close at the 120 MHz target because of the read stream (see Timing, Read side). The write stream closes at 120 MHz on its own with little margin (120.7 and 121.9 MHz on seeds 1 and 2, see Timing), and has not been timed inside the top level, where the ports have real drivers.

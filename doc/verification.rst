@@ -409,7 +409,7 @@ The one-block runs open 1,600 tags a port, 3,200 in all against the 1,024 contex
 
 The command blocks are offered at a fixed interval. When the front end's queue is full a slot is missed, and up to eight missed slots are made up as soon as there is room, so an overloaded run offers bursts. The worst response time of an overloaded run is the time an exchange waits in the adapter's queues behind those bursts. It depends on the offer and on the window as much as on the design.
 
-Results at 209f762 (the RTL of the release), port A / port B, from one ``make test-top-long`` with ``TOP_SEED=1`` (3 min 54 s for the twelve runs):
+Results at 5c14b67 (the release RTL with the read stream's Slot reuse of the port streams note), port A / port B, from one ``make test-top-long`` with ``TOP_SEED=1`` (3 min 58 s for the twelve runs):
 
 .. list-table::
    :header-rows: 1
@@ -419,19 +419,19 @@ Results at 209f762 (the RTL of the release), port A / port B, from one ``make te
      - Figures
      - Result
    * - ``r1_rate_64``
-     - inbound 490.9 / 493.0 MB/s, outbound 362.1 / 370.5 MB/s; output bus 81.2 % (97.6 M write beats/s, 10.6 M read request beats/s), input bus 71.8 %
+     - inbound 490.3 / 492.4 MB/s, outbound 389.1 / 385.4 MB/s; output bus 81.7 % (97.6 M write beats/s, 11.2 M read request beats/s), input bus 75.9 %
      - misses outbound
    * - ``r1_rate_64_fast_cache``
-     - inbound 491.8 / 490.2 MB/s, outbound 421.0 / 418.9 MB/s; output bus 82.2 %, input bus 82.2 %
+     - inbound 481.6 / 481.6 MB/s, outbound 386.3 / 393.8 MB/s; output bus 80.2 %, input bus 76.5 %
      - misses outbound
    * - ``r1_rate_128``
-     - inbound 491.1 / 489.4 MB/s, outbound 429.3 / 429.9 MB/s; output bus 85.7 % (107.9 M write beats/s, 6.4 M read request beats/s), input bus 81.9 %
+     - inbound 491.1 / 490.0 MB/s, outbound 448.6 / 448.6 MB/s; output bus 86.1 % (108.1 M write beats/s, 6.7 M read request beats/s), input bus 85.5 %
      - misses outbound
    * - ``r1_rate_128_fast_cache``
-     - inbound 488.5 / 490.7 MB/s, outbound 471.9 / 469.4 MB/s; output bus 86.2 %, input bus 89.9 %
+     - inbound 491.8 / 491.3 MB/s, outbound 480.7 / 477.4 MB/s; output bus 86.5 %, input bus 91.2 %
      - passes
    * - ``rate_4k_contiguous``
-     - inbound 494.9 / 492.9 MB/s, outbound 410.3 / 412.4 MB/s; output bus 96.8 % (122.5 M write beats/s), input bus 81.0 %
+     - inbound 495.0 / 495.0 MB/s, outbound 449.3 / 448.3 MB/s; output bus 97.4 % (122.8 M write beats/s), input bus 88.2 %
      - misses outbound
    * - ``r6_short_reversed``
      - data 384.0 / 383.9 MB/s against 391.3; inbound payload 466.0 / 466.0 MB/s; credit withheld 0 %
@@ -440,10 +440,10 @@ Results at 209f762 (the RTL of the release), port A / port B, from one ``make te
      - outbound 442.0 / 442.0 MB/s
      - misses
    * - ``small_io_rate``
-     - 2.534 / 2.531 M exchanges/s; worst response 20.56 / 20.86 us after its last byte (writes; reads 0.26 us at most)
+     - 2.656 / 2.630 M exchanges/s; worst response 19.78 / 19.96 us after its last byte (writes)
      - misses
    * - ``small_io_rate_2_8``
-     - 2.772 / 2.790 M exchanges/s; worst response 2.41 / 2.01 us
+     - 2.800 / 2.797 M exchanges/s; worst response 1.98 / 2.13 us
      - passes
    * - ``small_io_writes``
      - 3.155 / 3.159 M writes/s; worst response 13.12 / 12.78 us
@@ -452,17 +452,37 @@ Results at 209f762 (the RTL of the release), port A / port B, from one ``make te
      - 2.800 / 2.800 M writes/s; worst response 2.29 / 3.14 us
      - passes
    * - ``sram_corner``
-     - inbound 364.7 / 361.3 MB/s, outbound 304.7 / 299.9 MB/s; SRAM 76.9 M accesses/s, 61.5 % of its cycles
+     - inbound 379.1 / 379.1 MB/s, outbound 345.0 / 331.2 MB/s; SRAM 77.1 M accesses/s, 61.7 % of its cycles
      - misses
+
+The outbound figures of the runs with both directions loaded move by up to 30 MB/s with small changes of timing. With the cache answering in 1.9 to 2.1 us on seeds 1 to 3 (a scratch copy of the runs), the release RTL and 5c14b67 gave these outbound figures per port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Blocks
+     - Release RTL
+     - 5c14b67
+   * - 64 bytes, scattered
+     - 332 to 361 MB/s (inbound 455 to 492)
+     - 347 to 373 MB/s (inbound 486 to 488)
+   * - 128 bytes, scattered
+     - 405 to 416 MB/s
+     - 424 to 449 MB/s
+   * - 4 KB, contiguous
+     - 405 to 423 MB/s
+     - 447 to 454 MB/s
+
+``r1_rate_64_fast_cache`` gave 421.0 / 418.9, 394.0 / 396.9 and 384.7 / 383.6 MB/s out on seeds 1 to 3 at the release RTL, and 386.3 / 393.8, 413.7 / 419.6 and 434.5 / 438.0 MB/s at 5c14b67.
 
 The causes, from port A's handshake profile (``make test-top-profile``) and the slot lifetimes of the port streams note (Round trip under load):
 
-- ``r1_rate_128`` and ``rate_4k_contiguous`` outbound: the four read slots. A slot lives 8.0 and 8.1 us, of which 5.5 and 6.2 us are the round trip of its last request, against 7.75 and 7.50 us for 450 MB/s. The read request waits 1.7 and 2.1 us behind released writes in the output order, and the answers queue for about 1.3 and 1.7 us on the input bus. In ``rate_4k_contiguous`` the scheduler is idle 80.5 % of the window with no free slot. With the fast cache the same slots carry 469 to 472 MB/s.
-- ``r1_rate_64`` outbound: the slots as above (8.97 us against 8.12) and the read scheduler, which merges and waits for descriptors (``MERGE_DESC`` 35.5 %, ``DESC`` 18.3 %, idle 12.0 %) and reaches only 419 to 421 MB/s with the fast cache. The sender waits for trailers 23.4 % of the window.
+- ``r1_rate_128`` and ``rate_4k_contiguous`` outbound: the four read slots. The round trip of a slot's last request is 6.1 and 6.0 us against the 2.3 us the staging was sized for, because the request waits 2.2 and 1.9 us behind released writes in the output order and the answers of both ports queue on the input bus (85.5 and 88.2 % loaded). Each slot takes a frame every 7.80 and 7.52 us, against 7.77 and 7.51 us for 450 MB/s. With the fast cache the same slots carry 477 to 481 MB/s.
+- ``r1_rate_64`` outbound: the slots as above and the read scheduler, which merges and waits for descriptors and is busy 88 % of the window at the release RTL. Even with the fast cache it carries 400 to 415 MB/s on average over seeds 1 to 3. The sender waits for trailers about a quarter of the window.
 - ``read_scattered_64``: reads alone, so the round trip of a slot's last request is about 3.5 us and the slots are not the limit. The sender waits about four cycles for each block's trailer, and complete slots wait 1.3 us on average for it.
 - ``r6_short_reversed``: the inbound link is full (466 MB/s of payload, no credit withheld). With the scenario's command blocks and 80-byte tail frames 2,720 of every 3,536 link bytes are data, a ceiling of 384.6 MB/s, while the target counts the data frames alone.
 - ``small_io_writes`` and ``small_io_rate``: the open rate once the context cache evicts on every new tag, and for reads the four slots, each holding one block for about 2.8 us, which carry at most 1.44 M reads/s, so 2.88 M exchanges/s in turn. Offered at 2.8 M/s per port both kinds keep every response within 3.2 us.
-- ``sram_corner``: inbound, every 544-byte frame meets a cold lane line and a context fill (the lanes parked on maps 44.9 % of the window, the link stalled 47.9 %), and the reads are offered in step with the write frames. Outbound, the scheduler is also idle 28.2 % with every slot waiting for answers.
+- ``sram_corner``: inbound, every 544-byte frame meets a cold lane line and a context fill (at the release RTL the lanes were parked on maps 44.9 % of the window and the link stalled 47.9 %), and the reads are offered in step with the write frames. Outbound, the scheduler was also idle 28.2 % with every slot waiting for answers.
 
 At 0c6d0d1 ``sram_corner`` also ended three good exchanges with ``DESCRIPTOR_ECC``. These errors came from the chunk reader, not from the context cache: the SRAM model sees no read of an unwritten word in that run. The chunk reader takes a new read once the walker has emptied its buffer, while descriptor reads of the previous chunk are still in flight, and its ``ENTRY_WAIT`` then takes the first of those returns as the new index entry. The walker receives the right index entry followed by the descriptors of whichever chunk that stale descriptor's low bits name, or 16 flagged items when they name no chunk. With the reader's ready held low until nothing is outstanding, in a scratch copy of the RTL, ``sram_corner`` keeps only its four rate misses (201.1 and 188.3 MB/s on port A) and every write and read lands in its list. In ``context_covered_count`` the 12 uncorrectable errors are the 12 descriptors past the end of a four-descriptor chunk, which the reader reads although nothing wrote them, The item 1 check after the tag reopened read the SRAM while context 7 was still cached, because the scenario let port B open its second 1,008 exchanges, and abort all its exchanges, without waiting for the reopen. They were all done before the first check, so nothing evicted the reopened context. Port B now waits for the reopen and port A opens 32 more, 1,040 installs against the cache's 1,024 slots, and port B's aborts wait for the second check. Item 1 then reads 0 after the eviction and the scenario passes (base 5314a27 with these changes). The interface specification moves the context's four words only on a fill or an eviction (SRAM layout), so the SRAM copy of a cached context is not expected to follow it.
 
