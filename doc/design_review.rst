@@ -131,7 +131,7 @@ The plan was reviewed before design work by working concrete cases through it: r
      - medium
      - The buffer row counts bytes, but a slot is held whole from its fill to its send: scattered 64-byte reads need 2.8 of the 4 slots at a 2 us answer, keep 450 MB/s only while the answer stays under about 5.3 us, and carry about 401 MB/s with S9's 6.4 us round trip, so S9's remark that the staging is not the limit is wrong
      - The row is derived in slot lifetimes in the port streams note (Staging budget) and in the specification. The shortfall is not fixed in this build; listed. The paged staging of S12 kept scattered 64-byte reads at 450 MB/s up to a 5.8 us round trip in its arithmetic, at the area cost given there
-     - streams testbench rate run 5, scattered 128-byte blocks answered after 576 cycles: 4.80 bytes a cycle against 5.0, printed as a listed miss (5.54 with the paged staging); at the top level ``r1_rate_128`` and ``rate_4k_contiguous`` with the 2 us answer, where the round trip under load is 4.7 to 6.2 us, carry 448.6 and 448.3 to 449.3 MB/s out per port at 5c14b67 (listed)
+     - streams testbench rate run 5, scattered 128-byte blocks answered after 576 cycles: 5.14 bytes a cycle against 5.0 since the slot reuse of 5c14b67 (4.74 before it, 5.54 with the paged staging); at the top level ``r1_rate_128`` and ``rate_4k_contiguous`` with the 2 us answer, where the round trip under load is 4.7 to 6.2 us, carry 448.6 and 448.3 to 449.3 MB/s out per port at 5c14b67 (listed)
    * - S14
      - serious
      - A port reset flushes the receiver's entries while read headers of the port from before the reset still wait in the output order behind a stopped bus. The tag is reopened seven times as one-block writes, which need no bus, and the eighth open is a read with the same generation and entry 0 again; the old response then matches the new entry and its data leaves with a good trailer and ``GOOD``

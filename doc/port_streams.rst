@@ -385,7 +385,7 @@ Two more runs check the write side alone. Run 4 is the fragment search's least f
 
 The write stream keeps up with 160-byte frames, whose payload the link delivers at 3.48 Gb/s. At 31359d0 it moved 6.61 and 5.02 bytes a cycle in runs 1 and 2. The read stream fails a rate run below 5.6 bytes a cycle in run 1 and below 5.0 (3.6 Gb/s) in run 2. With scattered 64-byte blocks a slot gathers 15 blocks, one request each, and 16 requests cover the 2 us answer at the link's rate, well within the 32 entries. At base commit 8e6cf3b each scattered block was a read of its own into one of four slots, and run 2 reached 3.51 bytes a cycle with the 40-cycle answer the testbench then used. The walker model answers ``next`` after ``+next_latency`` cycles (12 unless given) in the rate runs, close to the top level's round trip. With that model, f06d0e1 (one lookup at a time) moved 4.07, 3.96 and 4.07 bytes a cycle in runs 1 to 3. With the 3-cycle answer the testbench used before, it moved 6.40, 6.39 and 6.40, and the prefetch 6.46, 6.44 and 6.46.
 
-Runs 4 and 5 have no write traffic, and their reads are answered after 576 cycles (6.4 us). The trailer run answers each trailer 4 cycles after the block's last beat, about as the read CRC does at the top level, while the other runs answer in 1. This build gives the figures of 255509c in every run. The send queue and paged staging columns are those of the attempts described under Timing.
+Runs 4 and 5 have no write traffic, and their reads are answered after 576 cycles (6.4 us). The trailer run answers each trailer 4 cycles after the block's last beat, about as the read CRC does at the top level, while the other runs answer in 1. This build gives the figures of 255509c in runs 1 to 3 and the trailer run, and the Slot reuse changes runs 4 and 5. The send queue and paged staging columns are those of the attempts described under Timing.
 
 .. list-table:: Read rate runs
    :header-rows: 1
@@ -411,17 +411,17 @@ Runs 4 and 5 have no write traffic, and their reads are answered after 576 cycle
      - 6.86 bytes a cycle
      - 6.0
    * - 4: 400 one-block reads, ``+answer=576``
-     - 0.58 M reads/s (missed)
+     - 0.59 M reads/s (missed)
      - 0.58 M reads/s
      - 2.23 M reads/s
      - 1.92 M/s
    * - 5: scattered 128-byte blocks, ``+answer=576``
-     - 4.74 bytes a cycle (missed)
+     - 5.14 bytes a cycle
      - 4.80 bytes a cycle
      - 5.54 bytes a cycle
      - 5.0
 
-Runs 4 and 5 are listed misses of the four slots, and the trailer run is a listed miss of the sender. ``make -f mk/stream.mk test-stream`` runs all three with ``+listed_miss=1``, which prints each figure with ``MET`` or ``MISSED`` against its limit instead of failing the run, and the target fails when a figure line is missing. Run 4 matches the four-slot arithmetic of the Staging budget (0.58 M/s). The testbench's link takes a beat every cycle, so the send time is shorter than on the real link, and run 5 is kinder to the four slots than the arithmetic. In the trailer run the sender stands in its trailer state for about four cycles after every block, so a 64-byte block takes about 13 cycles instead of 9.
+Run 4 is a listed miss of the four slots, and the trailer run is a listed miss of the sender. Run 5 met its limit once the Slot reuse let a slot being read out take its next chunk. ``make -f mk/stream.mk test-stream`` runs all three with ``+listed_miss=1``, which prints each figure with ``MET`` or ``MISSED`` against its limit instead of failing the run, and the target fails when a figure line is missing. Run 4 matches the four-slot arithmetic of the Staging budget (0.58 M/s), because a one-block frame is read out in a few cycles and leaves the reuse nothing to overlap. The testbench's link takes a beat every cycle, so the send time is shorter than on the real link, and run 5 is kinder to the four slots than the arithmetic. In the trailer run the sender stands in its trailer state for about four cycles after every block, so a 64-byte block takes about 13 cycles instead of 9.
 
 Short frames
 ~~~~~~~~~~~~
@@ -1101,7 +1101,7 @@ For the send queue attempt (base 4dc3e68 with the send queue and the failure rec
 
 For this build (4dc3e68's sender with the failure record and the two register stages) we ran ``make -f mk/stream.mk test-stream``, which passes and prints the trailer run and runs 4 and 5 as listed misses, with ``ctx 201``, ``ctx 140``, ``ctx 202`` and the planted slot order fault as above. We also ran ``make lint``, ``make test-profile-states``, ``make test-top-xcheck``, ``make test-top-smoke``, and on seed 1 the scenarios ``read_response_lost``, ``read_tag_parity``, ``s7_reads_behind_stop``, ``read_abort_names_frame``, ``read_parity_error`` and ``reads_out_of_order_4k`` (``make -f mk/top.mk test-top TOP_FULL=...``), and ``r1_rate_128``, ``read_scattered_64``, ``r1_rate_64`` and ``small_io_rate`` one at a time with ``test-top-long``. ``make test-top``, the whole long list, the profiles, the coverage run and the whole-design synthesis were not run on this build.
 
-For the Round trip under load and the Five-slot attempt we ran ``make test-top-long`` on the release RTL with the rate runs at a 2 us answer (commit 209f762), ``make test-top-profile`` for ``r1_rate_64``, ``r1_rate_128``, ``rate_4k_contiguous`` and ``sram_corner``, and the slot lifetimes in a scratch build whose read stream logged its slot events. For the Slot reuse (5c14b67) we ran ``make test-stream``, which passes (run 7 now meets its limit at 5.15 bytes a cycle), the same with the guard taken out, which fails, ``make test-top`` (55 of 56 pass, ``tracker_abort_reopen`` fails as listed), ``make test-top-long``, the rate runs at 1.9 to 2.1 us on seeds 1 to 3 against the release RTL, ``make pack-stream`` and ``make time-stream`` on seeds 1 to 4 against the release RTL. The five-slot read stream was built only in a scratch copy, run at the top level on ``smoke_mixed`` (passes) and the six runs of its table, and packed with ``make pack-stream``. The streams testbench, the full top-level list and the timing of the unit were not run on it.
+For the Round trip under load and the Five-slot attempt we ran ``make test-top-long`` on the release RTL with the rate runs at a 2 us answer (commit 209f762), ``make test-top-profile`` for ``r1_rate_64``, ``r1_rate_128``, ``rate_4k_contiguous`` and ``sram_corner``, and the slot lifetimes in a scratch build whose read stream logged its slot events. For the Slot reuse (5c14b67) we ran ``make test-stream``, which passes (run 5 of the Line rate table now meets its limit) and now also runs a copy of the read stream whose requests do not wait for the read-out (``tests/cases/stream/slot_guard_plant.sed``), which must fail with staging reads of beats that hold no response, ``make test-top`` (55 of 56 pass, ``tracker_abort_reopen`` fails as listed), ``make test-top-long``, the rate runs at 1.9 to 2.1 us on seeds 1 to 3 against the release RTL, ``make pack-stream`` and ``make time-stream`` on seeds 1 to 4 against the release RTL. The five-slot read stream was built only in a scratch copy, run at the top level on ``smoke_mixed`` (passes) and the six runs of its table, and packed with ``make pack-stream``. The streams testbench, the full top-level list and the timing of the unit were not run on it.
 
 The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level in ``make test-top-smoke`` (``smoke_mixed`` passes at base commit 8e6cf3b with the changes described here) and in the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error`` and ``read_abort_names_frame``, which pass, and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
 
@@ -1113,7 +1113,7 @@ Open points
 - The write side did not come down in area (see Timing, Write side). The boundary buffers, the fragment table and the timing registers outweigh what the moves into RAM saved.
 - The reopen run checks the generation rule only through the final count of each exchange.
 - A command verdict is taken only into an empty ``cmd_verdict`` register, so two command verdicts leave at least two cycles apart.
-- The four slots miss runs 4 and 5 of the Line rate table (one-block reads and scattered 128-byte reads with a 6.4 us answer), which ``test-stream`` prints as listed misses. The paged staging that carried both does not fit the device (see Paged staging attempt).
+- The four slots miss run 4 of the Line rate table (one-block reads with a 6.4 us answer), which ``test-stream`` prints as a listed miss. The paged staging that carried both does not fit the device (see Paged staging attempt).
 - With both ports writing and reading and the cache answering in 2 us, the round trip is 4.7 to 6.2 us. With the Slot reuse the four slots carry 448 to 449 MB/s out of each port at 128-byte and 4 KB blocks, against 450 (see Round trip under load). Five slots of 816 bytes do not fit (see Five-slot attempt).
 - The Slot reuse lowered the unit's out-of-context figure on all four seeds we ran, although none of the critical paths passes through its logic (see Timing).
 - The sender waits about four cycles for each block's trailer, so ``read_scattered_64`` stays at 446.5 MB/s and the streams testbench's trailer run at 5.03 bytes a cycle, both listed misses. The send queue that removed the wait cost ``r1_rate_128`` about 15 MB/s and 283 cells a port (see Send queue attempt).

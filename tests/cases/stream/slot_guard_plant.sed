@@ -1,0 +1,1 @@
+s/(!request_guarded || request_clear)/(!request_guarded || request_clear || request_guarded)/
