@@ -379,13 +379,13 @@ Unless a run says otherwise, the cache answers every read in exactly 2 us, the a
      - Load
    * - ``r1_rate_64``, ``r1_rate_128``
      - 450 MB/s of transport payload into and out of each port; the output bus load is reported against the specification's 99.9 % and 92.4 %
-     - Both ports write and read at once, 64 blocks an exchange at scattered cache addresses. A write goes out in 2,048-byte frames with the rest in its last frame (256 bytes at 64-byte blocks, 512 at 128), and every fifth write is followed by a second read. Reads are offered faster than the design carries them, so the read exchanges open per port grow through the window (4 to 26 in ``r1_rate_128``, 8 to 61 in ``r1_rate_64``).
+     - Both ports write and read at once, 64 blocks an exchange at scattered cache addresses. A write goes out in 2,048-byte frames with the rest in its last frame (256 bytes at 64-byte blocks, 512 at 128), and every fifth write is followed by a second read. Reads are offered faster than the design carries them, so the read exchanges open per port grow through the window (3 to 21 in ``r1_rate_128`` and 9 to 50 in ``r1_rate_64`` at 5c14b67).
    * - ``r1_rate_64_fast_cache``, ``r1_rate_128_fast_cache``
      - the same
      - the same with the cache answering in 100 to 300 ns, which takes most of the read round trip out of the outbound figure
    * - ``rate_4k_contiguous``
      - 450 MB/s into and out of each port
-     - as ``r1_rate_64`` with one 4 KB block a descriptor, contiguous, and one read to each write (2 to 13 reads open per port)
+     - as ``r1_rate_64`` with one 4 KB block a descriptor, contiguous, and one read to each write (2 to 8 reads open per port at 5c14b67)
    * - ``r6_short_reversed``
      - 391 MB/s of data per port (90 % of 500 MB/s x 160 / 184), 421 MB/s of inbound payload
      - frames of 160 data bytes, 172 payload bytes, writes only
