@@ -1672,10 +1672,10 @@ class Tags:
 
 def rate_run(b, block, writes, scatter=True, extra_read=5, read_delay=(2000, 2000)):
     # Both ports write and read at once. Each exchange has 64 blocks, scattered in the cache
-    # unless told otherwise, a write goes out in 2,048-byte frames with the rest in its last
-    # frame, and every fifth write is followed by a second read, so reads outnumber writes 6 to 5
-    # because the write data shares the inbound link with the command blocks of both
-    # directions. The cache answers every read in the specification's assumed 2 us.
+    # unless told otherwise, and a write goes out in 2,048-byte frames with the rest in its last
+    # frame. Reads outnumber writes 6 to 5 (a second read after every fifth write), because the
+    # write data shares the inbound link with the command blocks of both directions. The cache
+    # answers every read in the specification's assumed 2 us.
     b.setup(timeout_us=100000, read_delay=read_delay)
     blocks = [[block] * 4] * (16 if block < 1024 else 1)
     for port in (0, 1):
@@ -1697,7 +1697,7 @@ def rate_run(b, block, writes, scatter=True, extra_read=5, read_delay=(2000, 200
     return b
 
 
-# a cache that answers in 100 to 300 ns, which takes the read round trip out of the outbound figure
+# a cache that answers in 100 to 300 ns, which takes most of the read round trip out of the outbound figure
 FAST_CACHE = (100, 300)
 
 
