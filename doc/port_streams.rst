@@ -141,13 +141,22 @@ Read stream
 Scheduler
 ~~~~~~~~~
 
-When a slot is free, the scheduler picks the next requesting exchange after the one served last (round robin over the 64), takes its next descriptor from the prefetch (see Descriptor prefetch) and fills the slot:
+When a slot is free or being read out (see Slot reuse), the scheduler picks the next requesting exchange after the one served last (round robin over the 64), takes its next descriptor from the prefetch (see Descriptor prefetch) and fills the slot:
 
 - The frame budget is 256 words (1,024 bytes) of data and trailers.
 - The rest of the current block is taken with its trailer if it fits. Otherwise 256 data words are taken, or 255 when exactly 256 remain, because a frame never ends between a block's last data word and its trailer.
 - After a whole block, the next descriptor is taken. It is merged when its length equals that of the blocks merged before and it fits whole with its trailer. A block that continues the cache address and has the command of the current run extends that run of contiguous words. Any other block starts a new run at the next beat of the slot, so the data so far must end on a beat boundary, which 64-byte blocks always do. A descriptor that does not merge is kept for the exchange's next slot.
 - Each run is cut into read requests of at most 32 words (128 bytes), each into the next 16 beats of the slot. A request takes a read entry from a queue of the 32 free entries in distributed RAM and carries the tag ``{ctx, generation, entry}``, the cache address, the length in words minus 1 and the slot beat ``{slot, beat}`` that its response fills. The requests of a run are made when the next block does not continue it and when the slot is closed.
 - Once a slot has made its first request it is always closed and waited on, whatever becomes of its exchange, so that it is freed only after every response.
+
+Slot reuse
+~~~~~~~~~~
+
+A slot that the sender is reading out can take the next chunk, but only one, and a free slot is taken first. The slot keeps its state ``SENDING`` with a flag for the chunk behind it, and when the read-out ends it goes to ``WAIT`` instead of ``FREE``. Its record is rewritten when the chunk is issued, because the sender works from its own copy.
+
+A request into the slot being read waits until the sender has read the 16 beats it can fill, or until the read-out has passed the frame's last beat. The response then can't overwrite a beat the sender has yet to read. The compare is registered and is made for the request that follows this cycle's, since the read position only grows. After the last request of a run it is made again, because the next run starts at another beat. With the guard taken out, the streams testbench fails with staging reads of beats that hold no response.
+
+The walker's first answer and the requests of the next chunk therefore overlap the read-out of the previous frame (see Round trip under load).
 
 After a block that ends on an odd word, a block that does not continue the run starts the exchange's next slot, so no word of a slot is ever left empty inside a frame. Scattered blocks of an odd word count (68 bytes, for example) therefore go out one block a frame, and each takes a slot of its own.
 
@@ -184,7 +193,7 @@ A slot can be sent when all its requests have ended and no older slot of the sam
 2. Data read from the slot (up to four beats in flight), realigned through a four-word buffer and passed at two words a cycle to ``tx_bulk`` and to ``read_crc``. A beat to ``read_crc`` never spans two blocks, and it carries ``first`` and ``last`` flags for the block.
 3. After the last data word of a block the sender waits in its trailer state for ``rc_trailer`` and inserts it as the next word.
 
-The trailer wait is about four cycles a block at the top level (the CRC port's buffer, the read CRC's stage and the one-entry trailer hold between them), and nothing else moves meanwhile. This is what holds ``read_scattered_64`` just below 450 MB/s (see Descriptor prefetch results). The choice of slot is registered and used in the following cycle. No slot is taken in a cycle in which an exchange's end is applied, because the slot's registered liveness does not show it yet. The outputs to ``tx_bulk`` and ``read_crc`` pass through two-register buffers, so that no ready from outside reaches the sender's logic in the same cycle. The slot is freed as soon as its data has been read. When the frame's last beat has moved on ``tx_bulk`` and the frame ends the exchange, ``read_done`` reports the bulk sequence number taken when its first beat moved.
+The trailer wait is about four cycles a block at the top level (the CRC port's buffer, the read CRC's stage and the one-entry trailer hold between them), and nothing else moves meanwhile. This is what holds ``read_scattered_64`` just below 450 MB/s (see Descriptor prefetch results). The choice of slot is registered and used in the following cycle. No slot is taken in a cycle in which an exchange's end is applied, because the slot's registered liveness does not show it yet. The outputs to ``tx_bulk`` and ``read_crc`` pass through two-register buffers, so that no ready from outside reaches the sender's logic in the same cycle. The slot is freed as soon as its data has been read, unless a chunk is already issued into it (see Slot reuse). When the frame's last beat has moved on ``tx_bulk`` and the frame ends the exchange, ``read_done`` reports the bulk sequence number taken when its first beat moved.
 
 A slot with a failed request ends its exchange when it comes up for sending, which is after all its requests have ended. Its failed request with the lowest offset decides: ``BLOCK_CRC`` for a response error and ``GAP`` for a timeout, with the command of that request's first block. Each timed-out request gives one pulse on ``count_read_timeout``.
 
@@ -200,7 +209,7 @@ Staging budget
 
 The staging is sized by how long its room is held, not by the bytes in flight. We count from a read request leaving the stream to its completion coming back (the round trip R), and add the time the room is held before the request and after the response.
 
-- R is about 2.3 us with the specification's assumed cache latency of 2 us. The reservation at the bus receiver, the output order, the bus and the completion crossing add about 0.3 us.
+- R is about 2.3 us with the specification's assumed cache latency of 2 us while the buses are otherwise idle. The reservation at the bus receiver, the output order, the bus and the completion crossing add about 0.3 us. With both ports writing and reading, R is longer (see Round trip under load).
 - Review row S9 puts 542 beats of released writes ahead of a read request, and R grows to 6.4 us. The staging is sized for that case too.
 - A one-block read holds its room for R + 0.5 us. The 250 cycles (2.78 us) measured with a 2 us answer are the figure this is taken from.
 - At 64-byte blocks, 450 MB/s of payload is 6.62 M blocks/s, one every 151 ns, and 423.5 MB/s of data into the staging, because trailers are never staged. A frame of 15 such blocks is 1,020 payload bytes and 1,044 bytes on the link, which takes 2.09 us at 500 MB/s. Its requests are spread over 15 block times (2.27 us), and the sender reads it out at the link's pace.
@@ -227,10 +236,121 @@ Four slots keep the scattered load at 450 MB/s only while R stays below 4.7 us (
 
 The four slots therefore miss both loads at S9's round trip (review rows S12 and S13, listed in the README). A paged staging of 16 pages and 16 frame records carries both, but it does not fit the device (see Paged staging attempt), so this build keeps the four slots.
 
+Round trip under load
+~~~~~~~~~~~~~~~~~~~~~
+
+With both ports writing and reading at full rate, R is not 2.3 us but 4.7 to 6.2 us, even though the cache answers every read in exactly 2 us. Three things add to the answer:
+
+- A read request waits in the back end's output order behind the writes released before it. In the rate runs the write beats of both ports take 73 to 92 % of the output bus, and a released run is a whole frame of up to 2,048 bytes (about 2 us of bus time), so the wait is 1.5 to 2.1 us on average and up to 5 us.
+- The answers of both ports share the input bus, which the read data loads to 72 to 82 %. A slot's requests reach the cache close together, so their answers fall due together and leave one after another, 17 beats each for 128 bytes. The time from a request at the pins to the first beat of its answer is 2.9 to 3.7 us on average.
+- The receiver, the completion crossing and the stream's registers add about 0.2 us.
+
+A slot is held from the scheduler's pick to the end of its read-out. Its lifetime L is the sum of the walker's first answer, the requests, R of the slot's last request, the wait for the sender and the read-out, and four slots carry 4 F / L, where F is the slot's frame in payload bytes. We measured the parts on port A at the release RTL, before the Slot reuse, with the slot events of the read stream and the cache model's request and answer times logged in a scratch build of the testbench (``TOP_SEED=1``, means over each run's window):
+
+.. list-table:: Slot lifetime at a 2 us cache answer, port A
+   :header-rows: 1
+
+   * - Part
+     - ``r1_rate_128``
+     - ``r1_rate_64``
+     - ``rate_4k_contiguous``
+   * - pick to first request (walker answer)
+     - 0.35 us
+     - 0.61 us
+     - 0.26 us
+   * - first to last request
+     - 0.51 us
+     - 1.57 us
+     - 0.13 us
+   * - last request to last completion (R)
+     - 5.48 us
+     - 4.68 us
+     - 6.18 us
+   * - of which the output order wait (all requests)
+     - 1.67 us
+     - 1.47 us
+     - 2.05 us
+   * - of which request to answer at the pins (all requests)
+     - 3.35 us
+     - 2.95 us
+     - 3.68 us
+   * - last completion to send
+     - 0.23 us
+     - 0.37 us
+     - 0.36 us
+   * - read-out
+     - 1.42 us
+     - 1.74 us
+     - 1.18 us
+   * - lifetime L
+     - 7.99 us
+     - 8.97 us
+     - 8.11 us
+   * - requests per slot
+     - 6.5
+     - 13.2
+     - 6.7
+   * - frames per second
+     - 0.492 M
+     - 0.396 M
+     - 0.486 M
+   * - payload per frame F (outbound figure over frames)
+     - 872 bytes
+     - 914 bytes
+     - 844 bytes
+   * - lifetime for 450 MB/s with four slots (4 F / 450 MB/s)
+     - 7.75 us
+     - 8.12 us
+     - 7.50 us
+
+At 128-byte and 4 KB blocks the slots are busy nearly all the time, and 4 / L is within 2 % of the frame rate. A frame had to live 0.24 us less than it did at ``r1_rate_128`` and 0.61 us less at ``rate_4k_contiguous``.
+
+With the Slot reuse the next chunk's walker answer and requests overlap the read-out, so a slot is taken again about 1.3 us before it is empty. The frames then come faster, and the round trip grows with the load on both buses, which takes back part of the gain. Measured in the same way at 5c14b67:
+
+.. list-table:: Slot reuse at a 2 us cache answer, port A
+   :header-rows: 1
+
+   * - Part
+     - ``r1_rate_128``
+     - ``r1_rate_64``
+     - ``rate_4k_contiguous``
+   * - last request to last completion (R)
+     - 6.13 us
+     - 4.67 us
+     - 6.00 us
+   * - of which the output order wait (all requests)
+     - 2.20 us
+     - 1.44 us
+     - 1.86 us
+   * - of which request to answer at the pins (all requests)
+     - 3.60 us
+     - 2.96 us
+     - 3.80 us
+   * - frames per second
+     - 0.513 M
+     - 0.429 M
+     - 0.532 M
+   * - time between frames of one slot (4 over the frame rate)
+     - 7.80 us
+     - 9.32 us
+     - 7.52 us
+   * - needed for 450 MB/s (4 F / 450 MB/s)
+     - 7.77 us
+     - 8.06 us
+     - 7.51 us
+
+At 128-byte and 4 KB blocks the four slots now miss 450 MB/s by less than 1 %, and the figure moves by about 10 MB/s with small changes of timing (see the verification note, Rate runs). The read entries are not the limit. By the request rate and the measured waits about 17 of the 32 are in use at 128-byte blocks and about 24 at 64-byte blocks.
+
+At 64-byte blocks the scheduler is a second limit. It spends about 11 cycles a block and 0.6 us a slot waiting for the walker, so it is idle only 12 % of the window, and 4 / L (0.446 M frames/s) is above the 0.396 M measured. With the cache answering in 100 to 300 ns, R is about 1.8 us shorter, and the four slots carry 469 to 472 MB/s at 128-byte blocks while 64-byte blocks stay at 419 to 421 MB/s, the scheduler's rate.
+
+The ``r1_rate_128`` and ``r1_rate_64`` figures elsewhere in this note, except in the Five-slot attempt, were measured with the cache answering in 100 to 300 ns, the load of ``r1_rate_128_fast_cache`` and ``r1_rate_64_fast_cache``.
+
+More whole slots cure the lifetime but not within the device (see Five-slot attempt), and the paged staging, which frees its room page by page, costs more (see Paged staging attempt). Neither the output order nor the input bus can be shortened in the read stream, because a read request must not pass released writes and the input bus carries nothing but read data.
+
 Line rate
 ---------
 
-At 64-byte blocks a block with its trailer is 68 bytes, and 3.6 Gb/s carries one every 151 ns, which is 13.6 core cycles. The cutter spends 8 cycles on the data, 1 on the trailer and 1 on the write header, so 10 cycles a block. The walker produces two segments a block at one step per two cycles, which is 4 cycles. The read sender spends 8 cycles on the data and 1 on the trailer.
+At 64-byte blocks a block with its trailer is 68 bytes, and 3.6 Gb/s carries one every 151 ns, which is 13.6 core cycles. The cutter spends 8 cycles on the data, 1 on the trailer and 1 on the write header, so 10 cycles a block. The walker produces two segments a block at one step per two cycles, which is 4 cycles. The read sender spends 8 cycles on the data and 1 on the trailer. These per-block costs set the rates only while the read round trip is short. At the cache's 2 us answer with both directions loaded, the four slots' lifetime sets the outbound rate first (see Round trip under load).
 
 The testbench's rate runs measured these figures, with every neighbour ready and the walker model stepping every second cycle (write stream of this tree, read stream at base commit f06d0e1 with the descriptor prefetch, each read answered 180 cycles, 2 us, after its request, and each ``next`` 12 cycles after it):
 
@@ -254,7 +374,7 @@ Two more runs check the write side alone. Run 4 is the fragment search's least f
 
 The write stream keeps up with 160-byte frames, whose payload the link delivers at 3.48 Gb/s. The testbench's tracker model decides each frame 24 cycles after its tracker verdict, or 8 cycles after the previous decision if that is later. At 31359d0 the stream moved 6.61 and 5.02 bytes a cycle in runs 1 and 2, and 6.68 and 5.53 with the changes of Short frames, when the staging verdict left as the commit entry was taken. The read stream fails a rate run below 5.6 bytes a cycle in run 1 and below 5.0 (3.6 Gb/s) in run 2. With scattered 64-byte blocks a slot gathers 15 blocks, one request each, and 16 requests cover the 2 us answer at the link's rate, well within the 32 entries. At base commit 8e6cf3b each scattered block was a read of its own into one of four slots, and run 2 reached 3.51 bytes a cycle with the 40-cycle answer the testbench then used. The walker model answers ``next`` after ``+next_latency`` cycles (12 unless given) in the rate runs, close to the top level's round trip. With that model, f06d0e1 (one lookup at a time) moved 4.07, 3.96 and 4.07 bytes a cycle in runs 1 to 3. With the 3-cycle answer the testbench used before, it moved 6.40, 6.39 and 6.40, and the prefetch 6.46, 6.44 and 6.46.
 
-Runs 4 and 5 have no write traffic, and their reads are answered after 576 cycles (6.4 us). The trailer run answers each trailer 4 cycles after the block's last beat, about as the read CRC does at the top level, while the other runs answer in 1. This build gives the figures of 255509c in every run. The send queue and paged staging columns are those of the attempts described under Timing.
+Runs 4 and 5 have no write traffic, and their reads are answered after 576 cycles (6.4 us). The trailer run answers each trailer 4 cycles after the block's last beat, about as the read CRC does at the top level, while the other runs answer in 1. This build gives the figures of 255509c in runs 1 to 3 and the trailer run, and the Slot reuse changes runs 4 and 5. The send queue and paged staging columns are those of the attempts described under Timing.
 
 .. list-table:: Read rate runs
    :header-rows: 1
@@ -280,17 +400,17 @@ Runs 4 and 5 have no write traffic, and their reads are answered after 576 cycle
      - 6.86 bytes a cycle
      - 6.0
    * - 4: 400 one-block reads, ``+answer=576``
-     - 0.58 M reads/s (missed)
+     - 0.59 M reads/s (missed)
      - 0.58 M reads/s
      - 2.23 M reads/s
      - 1.92 M/s
    * - 5: scattered 128-byte blocks, ``+answer=576``
-     - 4.74 bytes a cycle (missed)
+     - 5.14 bytes a cycle
      - 4.80 bytes a cycle
      - 5.54 bytes a cycle
      - 5.0
 
-Runs 4 and 5 are listed misses of the four slots, and the trailer run is a listed miss of the sender. ``make -f mk/stream.mk test-stream`` runs all three with ``+listed_miss=1``, which prints each figure with ``MET`` or ``MISSED`` against its limit instead of failing the run, and the target fails when a figure line is missing. Run 4 matches the four-slot arithmetic of the Staging budget (0.58 M/s). The testbench's link takes a beat every cycle, so the send time is shorter than on the real link, and run 5 is kinder to the four slots than the arithmetic. In the trailer run the sender stands in its trailer state for about four cycles after every block, so a 64-byte block takes about 13 cycles instead of 9.
+Run 4 is a listed miss of the four slots, and the trailer run is a listed miss of the sender. Run 5 met its limit once the Slot reuse let a slot being read out take its next chunk. ``make -f mk/stream.mk test-stream`` runs all three with ``+listed_miss=1``, which prints each figure with ``MET`` or ``MISSED`` against its limit instead of failing the run, and the target fails when a figure line is missing. Run 4 matches the four-slot arithmetic of the Staging budget (0.58 M/s), because a one-block frame is read out in a few cycles and leaves the reuse nothing to overlap. The testbench's link takes a beat every cycle, so the send time is shorter than on the real link, and run 5 is kinder to the four slots than the arithmetic. In the trailer run the sender stands in its trailer state for about four cycles after every block, so a 64-byte block takes about 13 cycles instead of 9.
 
 Short frames
 ~~~~~~~~~~~~
@@ -738,6 +858,38 @@ This build is slower than the attempt on both seeds and slower than the base on 
 
 At the top level ``r1_rate_128`` carries 479.9 and 481.6 MB/s in and 465.9 and 468.1 MB/s out per port on seed 1 with the output bus at 84.6 %, as the read stream of 4dc3e68 did. ``read_scattered_64`` moves 446.5 MB/s per port, as at 255509c, because the sender again waits about four cycles a block for each trailer (see Descriptor prefetch results).
 
+Slot reuse results
+~~~~~~~~~~~~~~~~~~
+
+We timed the Slot reuse (5c14b67) against the release RTL on four seeds with ``make time-stream`` and packed both with ``make pack-stream``:
+
+.. list-table:: ``port_streams``, one port
+   :header-rows: 1
+
+   * - Run
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - release RTL
+     - 9,530
+     - 5,089
+     - 118.5 MHz
+     - 115.7 MHz
+     - 118.0 MHz
+     - 120.9 MHz
+   * - Slot reuse
+     - 9,607
+     - 5,094
+     - 112.8 MHz
+     - 114.4 MHz
+     - 117.7 MHz
+     - 109.8 MHz
+
+The reuse adds 77 logic cells a port. Its worst paths lie in the dispatch, the write stream, the exchange pick and the sender's piece logic, 6.5 to 7.1 ns of routing each, and none passes through the reuse's flag, guard or slot search. A first form with the guard's compare unregistered put that compare on the worst path of seed 2 (113.0 MHz). The unit stays above the 90 MHz core clock on every seed, but below the 120 MHz target that the release RTL reached on seed 4 only.
+
 Send queue attempt
 ~~~~~~~~~~~~~~~~~~
 
@@ -773,6 +925,42 @@ Port A's profiles of ``r1_rate_128`` on seed 1 differed in these figures:
    * - ``tx_bulk`` busy
      - 64.8 %
      - 62.8 %
+
+Five-slot attempt
+~~~~~~~~~~~~~~~~~
+
+To shorten nothing but the slot count's share of the Round trip under load, we tried five slots of 816 bytes (204 words, 102 beats) in the same 512-beat staging memory, before the Slot reuse. Twelve 64-byte or six 128-byte blocks fill a frame. The slot's base beat was computed in the read stream, so the back end and the interface kept their widths. The rate runs at a 2 us answer (``TOP_SEED=1``, ports A and B) gave:
+
+.. list-table:: Five slots of 816 bytes against four of 1,024
+   :header-rows: 1
+
+   * - Run
+     - Four slots
+     - Five slots
+   * - ``r1_rate_128`` out
+     - 429.3 and 429.9 MB/s
+     - 449.7 and 449.7 MB/s
+   * - ``rate_4k_contiguous`` out
+     - 410.3 and 412.4 MB/s
+     - 429.3 and 430.9 MB/s
+   * - ``r1_rate_64`` out
+     - 362.1 and 370.5 MB/s
+     - 334.2 and 347.0 MB/s
+   * - ``r1_rate_64`` in
+     - 490.9 and 493.0 MB/s
+     - 456.7 and 475.7 MB/s
+   * - ``read_scattered_64`` out
+     - 442.0 and 442.0 MB/s
+     - 443.0 and 443.0 MB/s
+   * - ``r1_rate_128_fast_cache`` out
+     - 471.9 and 469.4 MB/s
+     - 483.3 and 482.4 MB/s
+
+We took it out again for these reasons:
+
+- ``r1_rate_64`` lost in both directions. The scheduler pays the walker's latency once a slot, and with 12 blocks a slot instead of 15 it was idle 4.3 % of port A's window instead of 12.0 %. The open then waited for the read start (``read_start`` stalled 6.5 %, none before), and the inbound link stalled 32.4 % of the window instead of 23.8 %.
+- ``r1_rate_128`` still missed by a hair, and ``rate_4k_contiguous`` by 20 MB/s.
+- ``port_streams`` grew from 9,530 to 10,210 logic cells after packing (``make pack-stream``), 680 a port, and took two multipliers for the slot base. The two ports would need 1,360 cells, more than the device has left.
 
 Paged staging attempt
 ~~~~~~~~~~~~~~~~~~~~~
@@ -936,6 +1124,8 @@ For this build (4dc3e68's sender with the failure record and the two register st
 
 For the tracker's decision and the staging hold we ran ``make -f mk/stream.mk test-stream``, which passes. Its new runs are the scenario with three failing write exchanges (``+fail_test=1``, seeds 1 to 3): a repeated frame, an early last flag and a repeat behind frames still in flight. Each must end with no cache word of the failing frame or a later one written, no second write of a word, item 1 at the count before the failure, its ``OVERLAP`` or ``COUNT_MISMATCH`` from the tracker model and its later frame in ``count_dropped``. A copy of the write stream whose staging verdict ignores the tracker (``tests/cases/stream/release_plant.sed``) fails these runs, and ``test-stream`` requires it to. We also ran ``make -f mk/crc.mk test-crc`` and ``make lint``, which pass, and at the top level (``make test-top TOP_FULL=...``, seed 1) ``smoke_mixed``, ``overlap``, ``count_mismatch``, ``block_crc``, ``context_covered_count``, ``gap_frames``, ``gap_idle_port``, ``gap_last_frame_never``, ``fragment_search_worst``, ``r2_abort_reuse``, ``tracker_abort_reopen``, ``short_frames``, ``out_of_order_window``, ``r5_trailer``, ``frame_crc_replay``, ``interleave_64``, ``backend_stalls``, ``reset_port_disable``, ``reset_port_b_clock`` and the failure scenarios ``write_overlap_no_rewrite``, ``write_early_last_residual``, ``write_resource_residual``, ``write_frames_after_failure``, ``write_timeout_frames_late`` and ``write_late_repeat_reuse``, which pass. ``count_mismatch_command`` fails on its data frame for a read exchange, which names command 0 (see Verdict path). With ``test-top-long`` (seed 1) ``r1_rate_128`` carries 490.1 and 487.4 MB/s into and 465.2 and 469.2 MB/s out of ports A and B, against 488.5, 490.7, 471.9 and 469.4 at the release, and ``r6_short_reversed`` writes 384 MB/s of data on each port, as at the release, at the link's ceiling of 384.6 MB/s for its frames (a listed miss of its 391.3). The rest of the full list, the other rate runs and seeds other than 1 were not run.
 
+For the Round trip under load and the Five-slot attempt we ran ``make test-top-long`` on the release RTL with the rate runs at a 2 us answer (commit 209f762), ``make test-top-profile`` for ``r1_rate_64``, ``r1_rate_128``, ``rate_4k_contiguous`` and ``sram_corner``, and the slot lifetimes in a scratch build whose read stream logged its slot events. For the Slot reuse (5c14b67) we ran ``make test-stream``, which passes (run 5 of the Line rate table now meets its limit) and now also runs a copy of the read stream whose requests do not wait for the read-out (``tests/cases/stream/slot_guard_plant.sed``), which must fail with staging reads of beats that hold no response, ``make test-top`` (55 of 56 pass, ``tracker_abort_reopen`` fails as listed), ``make test-top-long``, the rate runs at 1.9 to 2.1 us on seeds 1 to 3 against the release RTL, ``make pack-stream`` and ``make time-stream`` on seeds 1 to 4 against the release RTL. The five-slot read stream was built only in a scratch copy, run at the top level on ``smoke_mixed`` (passes) and the six runs of its table, and packed with ``make pack-stream``. The streams testbench, the full top-level list and the timing of the unit were not run on it.
+
 The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level in ``make test-top-smoke`` (``smoke_mixed`` passes at base commit 8e6cf3b with the changes described here) and in the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error`` and ``read_abort_names_frame``, which pass, and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
 
 Open points
@@ -946,7 +1136,9 @@ Open points
 - The write side did not come down in area (see Timing, Write side). The boundary buffers and the timing registers outweigh what the moves into RAM saved.
 - The reopen run checks the generation rule only through the final count of each exchange.
 - A command verdict is taken only into an empty ``cmd_verdict`` register, so two command verdicts leave at least two cycles apart.
-- The four slots miss runs 4 and 5 of the Line rate table (one-block reads and scattered 128-byte reads with a 6.4 us answer), which ``test-stream`` prints as listed misses. The paged staging that carried both does not fit the device (see Paged staging attempt).
+- The four slots miss run 4 of the Line rate table (one-block reads with a 6.4 us answer), which ``test-stream`` prints as a listed miss. The paged staging that carried both does not fit the device (see Paged staging attempt).
+- With both ports writing and reading and the cache answering in 2 us, the round trip is 4.7 to 6.2 us. With the Slot reuse the four slots carry 448 to 449 MB/s out of each port at 128-byte and 4 KB blocks, against 450 (see Round trip under load). Five slots of 816 bytes do not fit (see Five-slot attempt).
+- The Slot reuse lowered the unit's out-of-context figure on all four seeds we ran, although none of the critical paths passes through its logic (see Timing).
 - The sender waits about four cycles for each block's trailer, so ``read_scattered_64`` stays at 446.5 MB/s and the streams testbench's trailer run at 5.03 bytes a cycle, both listed misses. The send queue that removed the wait cost ``r1_rate_128`` about 15 MB/s and 283 cells a port (see Send queue attempt).
 - The testbench's walker answers in 3 cycles. The read scheduler still waits for each descriptor, so at the top level, with about 12 cycles a walker round trip, the request rate for scattered blocks has not been measured.
 - The unit misses the 120 MHz target on seed 1 (115.8 MHz, see Timing, Write side), with its worst path in the read stream's pick of the next exchange. Seed 2 was not run on this tree, and the write stream has not been timed inside the top level, where the ports have real drivers.

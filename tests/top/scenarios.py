@@ -1685,12 +1685,13 @@ class Tags:
         return tag
 
 
-def rate_run(b, block, writes, scatter=True, extra_read=5):
-    # Reads outnumber writes 6 to 5, because the write data shares the inbound link with the
-    # command blocks of both directions.
-    # The cache answers in 100 to 300 ns here, so that the reads can load the output bus;
-    # read_scattered_64 covers the specification's cache latency.
-    b.setup(timeout_us=100000, read_delay=(100, 300))
+def rate_run(b, block, writes, scatter=True, extra_read=5, read_delay=(2000, 2000)):
+    # Both ports write and read at once. Each exchange has 64 blocks, scattered in the cache
+    # unless told otherwise, and a write goes out in 2,048-byte frames with the rest in its last
+    # frame. Reads outnumber writes 6 to 5 (a second read after every fifth write), because the
+    # write data shares the inbound link with the command blocks of both directions. The cache
+    # answers every read in the specification's assumed 2 us.
+    b.setup(timeout_us=100000, read_delay=read_delay)
     blocks = [[block] * 4] * (16 if block < 1024 else 1)
     for port in (0, 1):
         actor = b.port_actor(port)
@@ -1711,9 +1712,20 @@ def rate_run(b, block, writes, scatter=True, extra_read=5):
     return b
 
 
+# a cache that answers in 100 to 300 ns, which takes most of the read round trip out of the outbound figure
+FAST_CACHE = (100, 300)
+
+
 @scenario("long", 100000)
 def r1_rate_64(b):
     rate_run(b, 64, 160)
+    bus_measures(b, "begin", "end", "99.9%")
+    b.finish()
+
+
+@scenario("long", 100000)
+def r1_rate_64_fast_cache(b):
+    rate_run(b, 64, 160, read_delay=FAST_CACHE)
     bus_measures(b, "begin", "end", "99.9%")
     b.finish()
 
@@ -1726,9 +1738,16 @@ def r1_rate_128(b):
 
 
 @scenario("long", 100000)
+def r1_rate_128_fast_cache(b):
+    rate_run(b, 128, 80, read_delay=FAST_CACHE)
+    bus_measures(b, "begin", "end", "92.4%")
+    b.finish()
+
+
+@scenario("long", 100000)
 def rate_4k_contiguous(b):
-    # the same with 4 KB contiguous blocks, a reference for how far the testbench and the design
-    # carry both directions when blocks are large
+    # the same with 4 KB contiguous blocks and one read a write, which leaves out the per-block
+    # costs and keeps the read slots' lifetime
     rate_run(b, 4096, 40, scatter=False, extra_read=0)
     bus_measures(b, "begin", "end", None)
     b.finish()
@@ -1795,17 +1814,21 @@ def read_scattered_64(b):
     b.finish()
 
 
-def small_io(b, reads=True, minimum=None):
-    # one-block exchanges offered 2 % above one per 23.4 core cycles
+def small_io(b, reads=True, minimum=None, offered=None):
+    # One 64-byte block an exchange, a write in one data frame, the cache answering in 2 us, and
+    # command blocks offered at a fixed rate, by default 2 % above one per 23.4 core cycles. Both
+    # ports open 3,200 tags in all against 1,024 cached contexts, so the window opens at 3/8 of
+    # the run, once every open of a new tag writes back a victim. Earlier the rate is higher.
     target = CORE_MHZ / 23.4
+    offered = offered or target * 1.02
     minimum = minimum or round(target, 3)
     b.setup(timeout_us=100000, read_delay=(2000, 2000))
     exchanges = 1600
     for port in (0, 1):
         actor = b.port_actor(port)
-        b.emit(actor, "pace", 1000.0 / (target * 1.02))
+        b.emit(actor, "pace", 1000.0 / offered)
         for i in range(exchanges):
-            if i == exchanges // 8:
+            if i == exchanges * 3 // 8:
                 b.mark(actor, "%s_begin" % actor)
             if i == exchanges - exchanges // 8:
                 b.mark(actor, "%s_end" % actor)
@@ -1830,6 +1853,12 @@ def small_io_rate(b):
 
 
 @scenario("long", 100000)
+def small_io_rate_2_8(b):
+    # the same offered at 2.8 M/s per port, a load the design carries within the status bound
+    small_io(b, minimum=round(0.98 * 2.8, 3), offered=2.8)
+
+
+@scenario("long", 100000)
 def small_io_writes(b):
     # One-block writes alone, which separates the open rate from the read staging. A write takes
     # 132 link bytes inbound (a 40-byte command block unit and a 92-byte data frame unit), so the
@@ -1838,10 +1867,17 @@ def small_io_writes(b):
 
 
 @scenario("long", 100000)
+def small_io_writes_2_8(b):
+    # one-block writes alone offered at 2.8 M/s per port
+    small_io(b, reads=False, minimum=round(0.98 * 2.8, 3), offered=2.8)
+
+
+@scenario("long", 100000)
 def sram_corner(b):
     # 4,096 open exchanges of 16 blocks of 64 bytes, the context cache and the lanes full, while
-    # each port reads at full rate and writes to exchanges spread over all of them
-    b.setup(timeout_us=1048575, read_delay=(100, 300))
+    # each port reads at full rate and writes to exchanges spread over all of them, with the cache
+    # answering every read in 2 us
+    b.setup(timeout_us=1048575, read_delay=(2000, 2000))
     parked, active, reads = 1920, 96, 128
     blocks = [[64] * 16]
     specs = [[], []]
