@@ -121,6 +121,8 @@ module command_unit
   input  logic [11:0]  stream_fail_ctx,
   input  logic [3:0]   stream_fail_status,
   input  logic [5:0]   stream_fail_command,
+  output logic [10:0]  fence_tag,
+  input  logic         fence_busy,
 
   // READ STREAM
   output logic         read_start_valid,
@@ -706,6 +708,7 @@ module command_unit
   logic        close_busy;
   logic [10:0] close_tag;
   logic        close_release;      // the close is a port reset's release, not an acknowledgement
+  logic        close_fence_pass;   // the write stream holds no frame of the closing tag
   logic        release_valid, release_taken;
   record_t     release_record;
   logic [14:0] release_first;
@@ -1421,7 +1424,7 @@ module command_unit
         fail_held <= 1'b0;
       if (stream_fail_valid && stream_fail_ready)
         stream_held <= 1'b1;
-      else if (stream_taken)
+      else if (stream_taken || (close_fence_pass && stream_tag == close_tag))
         stream_held <= 1'b0;
     end
 
@@ -1697,6 +1700,7 @@ module command_unit
   logic        close_ctx_sent, close_ctx_done;
   logic        close_drop_sent, close_drop_done;
   logic        close_abort_sent, close_abort_done;
+  logic        close_fenced;
 
   // Chunk 0 is named by the record. The index entries of the others are read
   // back to back and their returns queued in order.
@@ -1722,10 +1726,19 @@ module command_unit
   // context close, lane drop and tracker abort go out together
   assign close_ctx_request   = close_state == C_OUTPUTS && !close_ctx_sent;
   assign close_ctx_ctx       = context_of(close_tag);
-  assign close_drop_request  = close_state == C_OUTPUTS && !close_drop_sent && !port_reset;
+  assign close_drop_request  = close_state == C_OUTPUTS && close_fenced && !close_drop_sent && !port_reset;
   assign close_drop_payload  = {close_current.lane, context_of(close_tag)};
-  assign close_abort_request = close_state == C_OUTPUTS && !close_abort_sent && !port_reset
+  assign close_abort_request = close_state == C_OUTPUTS && close_fenced && !close_abort_sent && !port_reset
                             && !close_current.direction;
+
+  // The lane drop, the tracker abort and the frees wait until the write stream
+  // holds no frame of the tag that read the context before its close, because
+  // such a frame is still mapped, judged and counted. fence_busy already
+  // counts a context read that is issued in the cycle it is seen, so it can
+  // be looked at from the cycle the close is accepted.
+  assign fence_tag        = close_tag;
+  assign close_fence_pass = close_state == C_OUTPUTS && (close_ctx_done || close_ctx_accepted) && !close_fenced
+                         && (!fence_busy || port_reset);
   assign close_abort_ctx     = context_of(close_tag);
   assign close_chunks        = {1'b0, close_current.chunks_m1} + 5'd1;
   assign index_read_valid    = close_state == C_INDEX && close_issued != close_chunks;
@@ -1762,6 +1775,7 @@ module command_unit
       close_drop_done  <= 1'b0;
       close_abort_sent <= 1'b0;
       close_abort_done <= 1'b0;
+      close_fenced     <= 1'b0;
       queue_ack        <= '0;
     end else begin
       case (close_state)
@@ -1819,6 +1833,7 @@ module command_unit
           close_drop_done  <= 1'b0;
           close_abort_sent <= 1'b0;
           close_abort_done <= 1'b0;
+          close_fenced     <= 1'b0;
           close_state <= close_state_t'(close_state_t'(close_current.live ? C_OUTPUTS : C_IDLE));
         end
 
@@ -1837,6 +1852,8 @@ module command_unit
             close_abort_sent <= 1'b1;
           if (close_abort_accepted)
             close_abort_done <= 1'b1;
+          if (close_fence_pass)
+            close_fenced <= 1'b1;
           if (close_ctx_done && (close_drop_done || port_reset)
               && (close_abort_done || close_current.direction || port_reset))
             close_state <= C_INDEX;

@@ -71,6 +71,8 @@ module port_streams
   output logic         activity_valid,
   input  logic         activity_ready,
   output logic [11:0]  activity_ctx,
+  input  logic [10:0]  fence_tag,
+  output logic         fence_busy,
 
   // COUNTER STROBES
   output logic         count_dropped,       // data frame for a closed or failed exchange
@@ -289,7 +291,8 @@ module port_streams
     .write_fail_valid, .write_fail_ready, .write_fail_ctx,
     .write_fail_status, .write_fail_command,
     .activity_valid, .activity_ready, .activity_ctx,
-    .frame_dropped(count_dropped)
+    .frame_dropped(count_dropped),
+    .fence_tag, .fence_busy
   );
 
   read_stream #(.PORT(PORT)) reader (

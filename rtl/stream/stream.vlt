@@ -25,3 +25,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/*.sv" -match "*_in_ready'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/stream_dispatch.sv" -match "*class_push_ready*"
 // The slot views exist for the exchange field alone.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*'view'*"
+// The close fence keeps the low six tag bits only.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/write_stream.sv" -match "*fence_tag*"

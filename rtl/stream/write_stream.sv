@@ -110,7 +110,9 @@ module write_stream
   output logic         activity_valid,
   input  logic         activity_ready,
   output logic [11:0]  activity_ctx,
-  output logic         frame_dropped
+  output logic         frame_dropped,
+  input  logic [10:0]  fence_tag,        // tag of the exchange being closed
+  output logic         fence_busy
 );
 
   typedef enum logic [1:0] {ACT_MAP, ACT_DROP, ACT_FAIL} action_t;
@@ -300,6 +302,7 @@ module write_stream
   logic [7:0]  item_hint_desc;
   logic [29:0] item_hint_offset;
   logic        frame_retire;
+  logic        fence_room;                   // a fence slot is free for the next frame
 
   assign window_open  = 32'(window_frames) < FRAME_WINDOW;
   assign context_free = !wctx_req_valid;
@@ -382,7 +385,7 @@ module write_stream
   // instead, so that it starts from the hint where the map ended.
   logic map_free;
   assign map_free = !map_valid && !(map_follows && maps_open != 3'd0);
-  assign job_push = front_state == F_DECIDE && job_push_ready &&
+  assign job_push = front_state == F_DECIDE && job_push_ready && fence_room &&
                     (job_next.action != ACT_MAP || map_free) && !port_rst;
   assign header_pop = job_push;
 
@@ -1314,6 +1317,69 @@ module write_stream
         write_fail_status  <= held.status;
         write_fail_command <= held.command;
       end
+    end
+
+  // ==========================================================================
+  // CLOSE FENCE
+  // ==========================================================================
+
+  // A frame holds a slot from its classification until the tracker has taken
+  // its verdict out of its input register and its failure report and context
+  // write are gone. A close waits while a frame of its tag that found the
+  // context open holds a slot, so that nothing of the frame reaches the lane
+  // or the tracker after the close. A false match on the six tag bits kept
+  // only delays the close.
+  localparam int FENCE_SLOTS = 8;
+
+  logic [2:0]             fence_push_slot, fence_retire_slot, fence_push_next;
+  logic [FENCE_SLOTS-1:0] fence_owed, fence_retired, fence_owed_next, fence_live, fence_match;
+  logic [5:0]             fence_key [FENCE_SLOTS];
+  logic                   fence_settle;
+
+  assign fence_settle = !tk_verdict_valid && tk_verdict_ready && !write_fail_valid &&
+                        !(wctx_req_valid && wctx_req_write);
+
+  always_comb begin
+    fence_push_next = fence_push_slot + 3'(job_push);
+    fence_owed_next = fence_owed & ~(fence_settle ? fence_retired : '0);
+    if (job_push)
+      fence_owed_next[fence_push_slot] = 1'b1;
+    for (int i = 0; i < FENCE_SLOTS; i++)
+      fence_match[i] = fence_key[i] == fence_tag[5:0];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fence_push_slot   <= '0;
+      fence_retire_slot <= '0;
+      fence_owed        <= '0;
+      fence_retired     <= '0;
+      fence_room        <= 1'b0;
+      fence_busy        <= 1'b0;
+    end else if (port_rst) begin
+      fence_push_slot   <= '0;
+      fence_retire_slot <= '0;
+      fence_owed        <= '0;
+      fence_retired     <= '0;
+      fence_room        <= 1'b0;
+      fence_busy        <= 1'b0;
+    end else begin
+      fence_push_slot <= fence_push_next;
+      fence_owed      <= fence_owed_next;
+      fence_room      <= !fence_owed_next[fence_push_next];
+      if (frame_retire)
+        fence_retire_slot <= fence_retire_slot + 1'b1;
+      fence_retired <= fence_settle ? '0 : fence_retired;
+      if (frame_retire)
+        fence_retired[fence_retire_slot] <= 1'b1;
+      fence_busy <= (fence_owed & fence_live & fence_match) != '0 ||
+                    ((front_state != F_IDLE || front_read) && header_head.tag[5:0] == fence_tag[5:0]);
+    end
+
+  always_ff @(posedge clk)
+    if (job_push) begin
+      fence_key[fence_push_slot]  <= job_next.tag[5:0];
+      fence_live[fence_push_slot] <= job_next.action != ACT_DROP;
     end
 
 endmodule

@@ -259,6 +259,8 @@ module adapter_top
     logic [5:0]  write_fail_command;
     logic        activity_valid;
     logic [11:0] activity_ctx;
+    logic [10:0] fence_tag;
+    logic        fence_busy;
     logic        count_stream_dropped, count_kind_dropped;
 
     logic        map_valid, map_ready;
@@ -324,7 +326,7 @@ module adapter_top
       .read_fail_valid, .read_fail_ready, .read_fail_ctx, .read_fail_status, .read_fail_command,
       .read_fail_seq, .read_fail_seq_valid, .read_stopped_valid, .read_stopped_seq, .read_stopped_seq_valid,
       .write_fail_valid, .write_fail_ready, .write_fail_ctx, .write_fail_status, .write_fail_command,
-      .activity_valid, .activity_ready(1'b1), .activity_ctx,
+      .activity_valid, .activity_ready(1'b1), .activity_ctx, .fence_tag, .fence_busy,
       .count_dropped(count_stream_dropped), .count_kind_dropped, .count_read_timeout(count_read_timeout[p]),
       .wctx_req_valid(ctx_req_valid[3*p+1]), .wctx_req_ready(ctx_req_ready[3*p+1]),
       .wctx_req_ctx(ctx_req_ctx[3*p+1]), .wctx_req_write(ctx_req_write[3*p+1]),
@@ -510,7 +512,7 @@ module adapter_top
       .activity_valid, .activity_ctx,
       .stream_fail_valid(write_fail_valid), .stream_fail_ready(write_fail_ready),
       .stream_fail_ctx(write_fail_ctx), .stream_fail_status(write_fail_status),
-      .stream_fail_command(write_fail_command),
+      .stream_fail_command(write_fail_command), .fence_tag, .fence_busy,
       .read_start_valid, .read_start_ready, .read_start_ctx, .read_start_lane, .read_start_bytes,
       .read_start_descriptors_m1, .read_start_generation,
       .read_done_valid, .read_done_ready, .read_done_ctx, .read_done_seq,

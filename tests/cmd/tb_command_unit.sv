@@ -84,6 +84,8 @@ module tb_command_unit;
   logic [11:0]  stream_fail_ctx = '0;
   logic [3:0]   stream_fail_status = '0;
   logic [5:0]   stream_fail_command = '0;
+  logic [10:0]  fence_tag;
+  logic         fence_busy = 0;
   logic         read_start_valid, read_start_ready = 0;
   logic [11:0]  read_start_ctx;
   logic [1:0]   read_start_lane;
@@ -363,6 +365,25 @@ module tb_command_unit;
     if (tracker_abort_valid && abort_hold_off != 0) begin
       tracker_abort_ready = 1'b0;
       abort_hold_off--;
+    end
+  end
+
+  // WRITE STREAM MODEL: FRAMES IN FLIGHT
+  // The stream reports a frame of carried_tag as busy, on the low six tag bits
+  // and a cycle late, as the write stream does.
+  int carried_tag = -1;
+
+  always @(posedge clk) begin
+    fence_busy <= carried_tag >= 0 && fence_tag[5:0] == 6'(carried_tag);
+    if (carried_tag >= 0) begin
+      if (lane_drop_valid && lane_drop_ready && lane_drop_ctx[10:0] == 11'(carried_tag))
+        fail($sformatf("lane drop for tag %0d while the write stream still carries a frame of it", carried_tag));
+      if (tracker_abort_valid && tracker_abort_ready && tracker_abort_ctx[10:0] == 11'(carried_tag)
+          && !ctx_is_open[tracker_abort_ctx])
+        fail($sformatf("tracker abort of the close of tag %0d while the write stream still carries a frame of it",
+                       carried_tag));
+      if (tracker_open_valid && tracker_open_ready && tracker_open_ctx[10:0] == 11'(carried_tag))
+        fail($sformatf("tag %0d opened again while the write stream still carries a frame of it", carried_tag));
     end
   end
 
@@ -1255,6 +1276,59 @@ module tb_command_unit;
     check_released("late tracker event");
   endtask
 
+  task automatic test_close_fence();
+    block_t w, r, again;
+    longint deadline;
+    int drops_before;
+    $display("test: a close waits for a frame of its tag in the write stream, and its late failure is ignored");
+    w = random_block(740, 1'b0, 1, 1);
+    r = random_block(741, 1'b1, 1, 1);
+    send_block(w);
+    repeat (4) @(posedge clk);
+    check_list(w);
+    send_block(r);
+    repeat (4) @(posedge clk);
+    check_list(r);
+
+    // the write ends good while a later frame of it is still in the stream
+    carried_tag = 740;
+    drops_before = lane_drops;
+    expect_response(740, ST_GOOD, 0, 0);
+    tracker_event(740, 1'b0, 0, 0);
+    deadline = cycle + 2000;
+    while (ctx_is_open[740] && cycle < deadline) @(posedge clk);
+    if (ctx_is_open[740])
+      fail("close fence: the context of tag 740 was not closed");
+
+    // the frame fails late while the end engine waits for a read's stop answer
+    ctx_mem[741][1] = '0;
+    expect_response(741, ST_ABORTED, 0, r.total, 1'b1, stop_seq(741));
+    expect_record(741, ST_ABORTED, 0, 1'b1, 1'b1, r.total);
+    stop_delay = 1500;
+    abort_request(741);
+    repeat (10) @(posedge clk);
+    stream_fail(740, ST_OVERLAP, 0);
+    repeat (300) @(posedge clk);
+    if (lane_drops != drops_before)
+      fail("close fence: a lane drop while the frame was in the stream");
+
+    // the frame leaves, the close ends and the tag opens again
+    carried_tag = -1;
+    deadline = cycle + 1000;
+    while (lane_drops == drops_before && cycle < deadline) @(posedge clk);
+    again = random_block(740, 1'b0, 1, 1);
+    send_block(again);
+    repeat (4) @(posedge clk);
+    check_list(again);
+    if (stops.size() == 0)
+      fail("close fence: the stop answer came before the tag was opened again");
+    wait_quiet("close fence, first exchanges");
+    expect_response(740, ST_GOOD, 0, 0);
+    tracker_event(740, 1'b0, 0, 0);
+    wait_quiet("close fence");
+    check_released("close fence");
+  endtask
+
   task automatic test_timeout();
     block_t b [5];
     longint opened_at, seen_at;
@@ -1723,6 +1797,7 @@ module tb_command_unit;
     test_hazards();
     test_failures();
     test_late_tracker_event();
+    test_close_fence();
     test_timeout();
     test_reset_unacknowledged();
     test_reset_full(1, 1'b1, 25);

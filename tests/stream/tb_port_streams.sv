@@ -104,6 +104,8 @@ module tb_port_streams;
   logic [5:0]   write_fail_command;
   logic         activity_valid, activity_ready = 0;
   logic [11:0]  activity_ctx;
+  logic [10:0]  fence_tag = '0;
+  logic         fence_busy;
   logic         count_dropped, count_kind_dropped;
   logic         wctx_req_valid, wctx_req_ready = 0;
   logic [11:0]  wctx_req_ctx;
