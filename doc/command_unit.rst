@@ -59,7 +59,7 @@ Every stream is valid/ready unless it says ``pulse``. A context index is ``{PORT
      - ``tracker_open`` {``ctx``}, ``tracker_abort`` {``ctx``}, ``event`` {``ctx``, ``fail``, ``status[3:0]``, ``command[5:0]``}
      - write tracker
    * - write stream
-     - ``activity_valid`` pulse with ``activity_ctx``; ``stream_fail`` {``ctx``, ``status[3:0]``, ``command[5:0]``}
+     - ``activity_valid`` pulse with ``activity_ctx``; ``stream_fail`` {``ctx``, ``status[3:0]``, ``command[5:0]``}; ``fence_tag[10:0]`` (out), the tag being closed, and ``fence_busy``, a frame of it still in the stream
      - port streams
    * - read stream
      - ``read_start`` {``ctx``, ``lane[1:0]``, ``bytes[31:0]``, ``descriptors_m1[7:0]``, ``generation[2:0]``}; ``read_done`` {``ctx``, ``seq[11:0]``}; ``read_fail`` {``ctx``, ``status[3:0]``, ``command[5:0]``, ``seq[11:0]``, ``seq_valid``}; ``read_stop`` {``ctx``}; ``read_stopped_valid`` pulse with ``seq[11:0]``, ``seq_valid``, one per ``read_stop`` in order
@@ -349,6 +349,8 @@ An event from the tracker that belongs to an earlier life of a tag must never re
 
 Every event dropped this way would have been ignored by the end engine at the time of the abort, since its exchange had already ended or was never recorded. Without the drop, such an event waiting in the input register while the end engine was held up was taken as the end of the reopened exchange (the testbench case below).
 
+A stream failure of the tag waiting in the unit's input register is dropped in the cycle the close passes the write stream's fence. The fence has made sure that the stream's own output register holds none, so no failure of the old life is left after that cycle.
+
 Exchange timeout
 ~~~~~~~~~~~~~~~~
 
@@ -383,7 +385,9 @@ The end engine pushes each response into a 512-entry queue (67 bits wide): tag, 
 Closing
 ~~~~~~~
 
-For each acknowledgement the close engine takes the oldest entry, posts its status record with bit 38 set if its status is not ``GOOD`` or ``STATUS_ALL`` is set at that moment, and clears the record (keeping the generation). For an exchange with a context it then requests ``ctx_close``, ``lane_drop`` and, for a write, ``tracker_abort`` in the same cycle, waits until each has been accepted by its neighbour, frees the first chunk, whose number it read with the record, and reads the index entry of each further chunk and frees the chunk it names. A one-chunk exchange needs no SRAM read at close. The release after a port reset, which skips the queue entry and the record read, closed 2,048 one-chunk exchanges in 18,000 cycles (8.8 each) with 25 % random stalls on the neighbours and in 16,400 cycles (8.0 each) with none, and an acknowledgement close takes five cycles more for its queue entry and record. Acknowledgements go ahead of release closes in the close engine.
+For each acknowledgement the close engine takes the oldest entry, posts its status record with bit 38 set if its status is not ``GOOD`` or ``STATUS_ALL`` is set at that moment, and clears the record (keeping the generation). For an exchange with a context it then requests ``ctx_close``. From the cycle the context unit accepts it, every later context read of the tag finds the exchange closed, and the write stream drops that frame. The engine then waits until ``fence_busy`` is low for its tag, which means that no frame of the tag that found the context open is left in the write stream or at the tracker's input (see the port streams note, Close fence). Only then does it request ``lane_drop`` and, for a write, ``tracker_abort``, wait until each has been accepted by its neighbour, free the first chunk, whose number it read with the record, and read the index entry of each further chunk and free the chunk it names. A one-chunk exchange needs no SRAM read at close.
+
+The release after a port reset, which skips the queue entry and the record read, closes 2,048 one-chunk exchanges in 22,240 cycles (10.9 each) with 25 % random stalls on the neighbours and in 20,500 cycles (10.0 each) with none. The fence costs two cycles a close when the stream holds no frame of the tag, because ``fence_busy`` is registered and the drop and abort now follow the context close. An acknowledgement close takes five cycles more for its queue entry and record. Acknowledgements go ahead of release closes in the close engine.
 
 The open engine does not look a tag up while the close engine holds it, so a reopened tag never meets its own old close. Closes of other tags do not hold an open back. The front end may reuse a tag as soon as it has accepted the response, and the acknowledgement can reach the unit up to 1 us after the block that reuses the tag. Acknowledgements can also come in a batch of up to 32, which the close engine takes one at a time. A block whose tag is open with a response queued is therefore looked up again while any acknowledgement is waiting or being closed, and for 90 cycles after the last one, before it is dropped as a duplicate. A batch of 32 one-chunk closes holds such a block for about 32 x 14 = 450 cycles (5 us). A block for a tag that is open with no response is dropped at once.
 
@@ -518,8 +522,8 @@ Tests
 
 ``make -f mk/cmd.mk test-cmd`` lints the unit, builds the Verilator testbench ``tests/cmd/tb_command_unit.sv`` and runs it. The neighbours are behavioural models with random stalls: the context unit (contexts, SRAM items, pool with double-free check), the walker port (lane fills checked through the SEC-DED decoder), the tracker, the read stream, the link's priority channel (acknowledgements in order, 32 outstanding) and the back-end's status input. The testbench checks every response and status record field against its own expectation, the SRAM list and index items and the lane fills item by item, the context items, and after each test that every context is closed and every chunk is back in the pool. At each verdict it checks that the context write, every list write and lane fill, and the tracker open of the block had already been accepted. The models fail on an open of a context or tracker entry that is already open, and on a lane fill of a context whose old list was not dropped.
 
-The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; a tracker event of a write ended by an abort request, taken while the end engine waits 1,500 cycles for a read's stop answer, during which the write is acknowledged, closed and its tag opened again (the new exchange must end only on its own event); read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates, the second one with no stalls on the neighbours during the release; and a second port reset while most of 200 exchanges of the first are still waiting for their release. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
+The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; a close while the stream model still carries a frame of the tag, with a stream failure of that frame held while the end engine waits for a read's stop answer (no lane drop, close abort or reopen of the tag may come before the frame leaves, and the failure must not end the reopened exchange); a tracker event of a write ended by an abort request, taken while the end engine waits 1,500 cycles for a read's stop answer, during which the write is acknowledged, closed and its tag opened again (the new exchange must end only on its own event); read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates, the second one with no stalls on the neighbours during the release; and a second port reset while most of 200 exchanges of the first are still waiting for their release. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
 
-``test-cmd-plant`` runs the testbench with a corrupted command byte count that it still expects to succeed, and passes only if the run fails on that response. ``test-cmd-guards`` (about 10 minutes, not part of ``test-cmd``) removes each guard of the open engine in turn from a copy of the unit, as listed in ``tests/cmd/guards.tsv``, and passes only if the testbench then fails with the message of the guard's hazard.
+``test-cmd-plant`` runs the testbench with a corrupted command byte count that it still expects to succeed, and passes only if the run fails on that response. ``test-cmd-guards`` (about 10 minutes, not part of ``test-cmd``) removes each guard of the open engine, the close fence and the drop of a held stream failure in turn from a copy of the unit, as listed in ``tests/cmd/guards.tsv``, and passes only if the testbench then fails with the message of the guard's hazard.
 
 Not covered here: the neighbours' real RTL, an SRAM error on an index read at close, a data frame or abort for a stale tag after the relock, and two ports sharing the pool.

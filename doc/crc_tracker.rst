@@ -128,7 +128,7 @@ Fragments are held in 16 slots, and slot ``n mod 16`` belongs to the ``n``-th go
 Open, abort and reset
 ~~~~~~~~~~~~~~~~~~~~~
 
-``open`` and ``abort`` are served between frames. A control is taken into its input register whenever that register is empty, and the transfer is its acknowledgement. The sequencer serves a held control in ``IDLE`` before it takes the next frame. A commit that is already running when the control is accepted finishes first. Every frame committed later sees the control applied, which covers every frame whose verdict follows the acknowledgement.
+``open`` and ``abort`` are served between frames. A control is taken into its input register whenever that register is empty, and the transfer is its acknowledgement. The sequencer serves a held control in ``IDLE`` before it takes the next frame. A commit that is already running when the control is accepted finishes first. Every frame committed later sees the control applied, which covers every frame whose verdict follows the acknowledgement. A frame whose verdict has left the input register has already started its commit, which the write stream's close fence relies on (port streams note, Close fence).
 
 No event of a context leaves the tracker after its abort has been accepted, because the command unit may reopen the tag as soon as the abort is accepted, and an event of the old life would then end the new exchange. While an abort is held, the running commit pushes no event for its context (neither its own nor a ``GAP`` of an expiring fragment), and events of that context already in the event queue are marked and leave without ``event_valid``. The head that would move into the output register in the cycle of the acceptance is compared with the control inputs themselves, the one use of those inputs before their register. An event already in the output register when the abort is accepted has been offered and is not withdrawn. The command unit drops that one itself (see the command unit note, Stale tracker events). The next control is not taken until the held one has been carried out, so controls are applied in the order they were accepted. ``IDLE`` reads the exchange entry, and ``CONTROL_TAKE`` writes it two cycles later, so a control keeps the sequencer for three cycles. Both free the exchange's fragments. Each exchange entry and each record carry a 4-bit epoch. Abort only closes the entry, and its records go stale: a record search counts a way whose context is not open, or whose epoch is old, as free. Open starts a new epoch with mark 0, and scans the 64 rows of tags (66 cycles) only when the epoch wraps on a context that may still hold records, once in 16 opens of a context that failed or was aborted. The scan clears every valid way of that context, and ``CONTROL_WRITE`` then writes the entry.
 

@@ -399,7 +399,11 @@ Word 0 has kind 4 in [31:28] and the tag in [10:0]. If the tag is open and has n
 Exchange life cycle
 ~~~~~~~~~~~~~~~~~~~
 
-An exchange is open from the check of its command block until its response is acknowledged on the priority channel. The block is checked after it leaves the receive buffer, which can be well after its link ACK, because acknowledged frames wait there behind earlier ones. The front end sees no sign of the open itself. A command block that fails its checks still opens its exchange, which ends at once with the failing status. A tag may be reused once the front end has accepted the response. The acknowledgement then travels in H1 of the same frame as a command block that reuses the tag, or of an earlier unit. The adapter holds such a command block while any acknowledgement it has received waits to be closed, and for 90 core cycles (1 us) after the last one has closed, and then checks the tag. An acknowledgement that reaches the receive pins no later than 1 us after the block's last byte therefore always frees the tag in time. Up to 31 earlier acknowledgements may be closed ahead of it, so the block can be held for about 5 us. If the tag is still open when the hold ends, the block is discarded and counted in ``DROPPED``. The adapter ends an exchange with a response when:
+An exchange is open from the check of its command block until its response is acknowledged on the priority channel. The block is checked after it leaves the receive buffer, which can be well after its link ACK, because acknowledged frames wait there behind earlier ones. The front end sees no sign of the open itself. A command block that fails its checks still opens its exchange, which ends at once with the failing status. A tag may be reused once the front end has accepted the response. The acknowledgement then travels in H1 of the same frame as a command block that reuses the tag, or of an earlier unit. The adapter holds such a command block while any acknowledgement it has received waits to be closed, and for 90 core cycles (1 us) after the last one has closed, and then checks the tag. An acknowledgement that reaches the receive pins no later than 1 us after the block's last byte therefore always frees the tag in time. Up to 31 earlier acknowledgements may be closed ahead of it, so the block can be held for about 5 us. If the tag is still open when the hold ends, the block is discarded and counted in ``DROPPED``.
+
+A close waits for every data frame of the exchange that the adapter took before the close and has not yet judged. Each such frame is mapped and judged as a frame of the old exchange, and nothing of an exchange is mapped, written or counted after its close. A frame of the old exchange that is still arriving when the acknowledgement comes therefore holds a block that reuses the tag for up to that frame's own link time and verdict, and nothing of it reaches the new exchange.
+
+The adapter ends an exchange with a response when:
 
 - write: every byte up to the exchange byte count has arrived in good frames, every block has been judged good, and every write is in the ordered output staging;
 - read: the last data frame has been queued for the link;
@@ -825,9 +829,9 @@ Two requests meet when they name one exchange tag, one cache address or one shar
    * - an abort request and the exchange's last frame
      - whichever is processed first ends the exchange, and the response has that status
      - none, because either outcome is allowed; ``smoke_mixed`` aborts a read with requests outstanding
-   * - an abort taken while a commit of the exchange's frame is running, and the tag reopened at once
-     - the old exchange ends ``ABORTED``, with a residual that may or may not count that frame; nothing of it reaches the new exchange, whose response, covered count and writes are its own
-     - ``tracker_abort_reopen``
+   * - an exchange that ends (abort, failure, timeout or response) while a data frame of it is in the adapter, and the tag reopened at once
+     - the old exchange ends with its status, with a residual that may or may not count that frame; its close waits for the frame (see Exchange life cycle), and the new exchange's response, covered count and writes are its own
+     - ``tracker_abort_reopen``, ``write_timeout_frames_late``, ``write_late_repeat_reuse``
    * - a tag reopened after an abort or a failure while read responses of the old exchange are outstanding
      - the responses are stale: counted in ``STALE_READS`` and discarded; the new exchange gets only its own data
      - ``r2_abort_reuse``

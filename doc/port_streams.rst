@@ -136,6 +136,20 @@ Before this change each probe took three cycles for one candidate, read from dis
 
 The run fails above 75 cycles. The 70 cycles are the frame's own path through the stage, the walker model, the cutter and the commit (about 21) and the search (49, from the hold to the fire). A version that kept every start, tag and generation in flip-flops and compared them whole took two cycles a fragment (58 cycles in the run with the two-read context stage that was taken out, against 73 for this search there), but it cost about 610 LUT4 and 520 flip-flops per port against about 340 and 290 for this one (write stream synthesized alone). The specification's status budget has no line for this search, nor for the tracker's own merge of the same fragments (two cycles each, see the block CRC units note). For a 2,048-byte last frame that closes a hole behind 15 fragments the two add 0.52 and 0.33 us to the 3.81 us of the budget's case, 4.66 us in all, so that case still misses 4 us (listed in the README).
 
+Close fence
+~~~~~~~~~~~
+
+A close must not drop the lane's list or the tracker entry while a frame that found the exchange open is still on its way to them, and the tag must not open again before that frame is done. The write stream therefore reports ``fence_busy`` for the tag that the command unit is closing (``fence_tag``). The command unit closes the context first, so every context read that follows sees the exchange closed and its frame is dropped without a map. The fence only has to cover the frames read before.
+
+- Each frame takes one of eight slots when it is classified and keeps it until it has retired and every output of its commit has gone: the tracker has taken its verdict out of its input register (``tk_verdict_valid`` low and ``tk_verdict_ready`` high), its ``write_fail`` has been taken and its item 1 write has left the context port register. Slots are freed in order, all retired frames at once, in a cycle in which none of those outputs is waiting.
+- A slot keeps the low six bits of the tag and whether the frame was mapped or failed, that is not dropped at classification.
+- ``fence_busy`` is a register, set when a live slot or the frame in the context stage (including one whose context read goes out in that cycle) matches ``fence_tag``. A false match on the six bits only delays a close until that frame is done.
+- A frame is classified only while a slot is free. Eight slots cover the four frames between context read and commit and four retired frames whose outputs wait, so the limit is met only while the tracker or the command unit holds an output for long.
+
+The tracker carries out a frame it has taken out of its input register before any control it accepts later (block CRC units note, Open, abort and reset). So once ``fence_busy`` is low, the close's ``tracker_abort`` is applied after the old frame's commit, and the frame can no longer be judged against the reopened entry. The walker has returned every segment of a frame before the frame retires, so the lane drop follows the frame's last map.
+
+The fence adds 119 logic cells and 79 flip-flops to a port's streams (``make -f mk/stream.mk pack-stream``, 9,649 and 5,168 against 9,530 and 5,089 at commit dc53e1c).
+
 Queue depths
 ~~~~~~~~~~~~
 

@@ -66,7 +66,7 @@ A write exchange ends good when its bytes are covered in order up to the exchang
 
 A read exchange issues reads of at most 128 bytes, each into staging space reserved for its port, and each of its data frames of up to 1,024 bytes gathers the reads of several blocks. The frames are sent in offset order, with trailers generated in stream order and inserted after each block. The response is queued after the last data frame has been given to the link, and carries that frame's bulk sequence number, so that the front end does not act on it before the data it covers (see Read status and replay).
 
-The exchange stays open until its response is acknowledged on the priority channel. The adapter keeps a copy of every response until then. Closing frees the context, the chunks, the lane space and any tracker records, and the tag can be reused.
+The exchange stays open until its response is acknowledged on the priority channel. The adapter keeps a copy of every response until then. Closing frees the context, the chunks, the lane space and any tracker records, and the tag can be reused. The close first closes the context and then waits until the write stream holds no frame of the exchange that found the context open, so a reopened tag never meets its old list or tracker entry.
 
 Failure rules
 -------------

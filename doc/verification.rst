@@ -328,6 +328,8 @@ At commit 255509c, with ``TOP_SEED=1``, all 47 smoke and full scenarios pass, ``
      - the read stream answers every stop and reports every failure with the number of the exchange's last bulk frame. ``read_parity_error`` also found two bugs of the read path at f06d0e1, fixed in 429639a: a dropped cancel overwrote a reservation waiting for the receiver, so port A's read headers went out one acknowledgement late, and a dead read slot came back to life when a new exchange took its table index. With them the run hung on seeds 1 and 3
    * - ``r11_clock_loss_2048``
      - passes at every commit since the scenario polls ``POOL_FREE`` against the specification's 1 ms bound. At 255509c ``POOL_FREE`` is back 207.9 us after the last poll that saw port A in reset (697.9 us at 81d8716), because a close of an uncached context no longer waits for a fill (context cache note, Close)
+   * - ``tracker_abort_reopen``
+     - passes from 2d2fd7c on: a close waits until the write stream holds no frame of its tag that found the context open (port streams note, Close fence), so the commit of a frame held in the fragment search fires against the aborted exchange before its tag opens again. It failed at the release commit
 
 The front-end model drops duplicate frames of a replay without a NAK, as the interface specification says. The full list gave the same results with either behaviour at 81d8716; only the NAK counts changed.
 

@@ -63,7 +63,7 @@ A fill takes, in this order:
 
 A new exchange takes a free line, or else the line at the line hand, skipping the line of a request in progress. The hand moves past the line it evicts, in the cycle the eviction is decided (``M_LINE_USE``), so the lines are replaced in turn. Evicting or dropping a line clears its chunks. Each line record has a bit per index entry that is set when a chunk of that entry is stored, and the clear visits only the sets of those entries, one per cycle after a cycle to choose the first (``M_PICK``, then ``M_CLEAR``). The bits are not cleared when a single chunk is evicted, which costs at most a clear cycle that finds nothing. A line with one chunk is therefore cleared in 2 cycles, and one with 16 in 17, against 32 before. Index entries of a line are kept as long as the line, so a chunk evicted and read again costs no search knowledge.
 
-A drop is answered as soon as the line is invalid (``M_DROP_DONE``, three cycles after the manager takes it), and the clear follows. The manager takes nothing else until the clear ends, so no new line can reuse the dropped one before its chunks are gone, and no lookup reaches them meanwhile because the line is invalid.
+The command unit sends a drop only after the write stream holds no frame of the exchange that found its context open, so no map of a dropped exchange reaches the walker (command unit note, Closing). A drop is answered as soon as the line is invalid (``M_DROP_DONE``, three cycles after the manager takes it), and the clear follows. The manager takes nothing else until the clear ends, so no new line can reuse the dropped one before its chunks are gone, and no lookup reaches them meanwhile because the line is invalid.
 
 Chunks arrive from two sources, with the same pipeline for both:
 

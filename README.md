@@ -83,7 +83,7 @@ Met:
 - Every path between two clocks of the synthesized netlist matches one of the rows of `flow/crossings.tsv`, with its synchronizer's structure (`make check-crossings`, in CI). On the netlist of commit 4dc3e68 the check found the receive aligners' pair flags read into the register unit's reply with no synchronizer (160 paths); they now cross as one snapshot through a handshake. The check rejects ten bad cases of its own, and a synchronizer removed by the mutation script is caught.
 - Both protocol models run clean at the release commit (`make model`): link replay and credits, and the context cache pipeline cut down to 3 contexts and 2 slots (784,751 states). Their counterexamples are directed tests.
 - Every unit is written at full width and size and passes its own testbench, each seen to fail on its planted faults.
-- The top-level testbench passes 55 of the 56 full scenarios and `smoke_mixed` against the reference model at the release commit (`make test-top`). Among them are every reset alone in mid-traffic, the review cases S1 to S5, S7, S8, S10, S14 and S15 (`s14_reset_stale_read`; the read timeout at 45.84 to 52.06 us in `s15_timeout_late` and 46.04 to 50.75 us in `s15_timeout_early` against 45.5 to 57.2), a read behind a stopped cache clock ending `GAP` 54 us after credit returned (`bei_stop_read_waiting`), the write stream's fragment search in its worst arrival order (commit held 0.56 us, response 1.88 us after the last byte), the contention scenarios, a port's clock stopping in mid-frame and with 2,048 exchanges open (`r7_clock_stop_mid_frame`, `r11_clock_loss_2048`, aborts with status within the specification's bound) and the background release after a clock loss within 1 ms (207.9 us). The testbench checks at the pins that no port accepts a transfer while the logic behind it is in reset. `tracker_abort_reopen` fails (known issues).
+- The top-level testbench passes 55 of the 56 full scenarios and `smoke_mixed` against the reference model at the release commit (`make test-top`). Among them are every reset alone in mid-traffic, the review cases S1 to S5, S7, S8, S10, S14 and S15 (`s14_reset_stale_read`; the read timeout at 45.84 to 52.06 us in `s15_timeout_late` and 46.04 to 50.75 us in `s15_timeout_early` against 45.5 to 57.2), a read behind a stopped cache clock ending `GAP` 54 us after credit returned (`bei_stop_read_waiting`), the write stream's fragment search in its worst arrival order (commit held 0.56 us, response 1.88 us after the last byte), the contention scenarios, a port's clock stopping in mid-frame and with 2,048 exchanges open (`r7_clock_stop_mid_frame`, `r11_clock_loss_2048`, aborts with status within the specification's bound) and the background release after a clock loss within 1 ms (207.9 us). The testbench checks at the pins that no port accepts a transfer while the logic behind it is in reset. `tracker_abort_reopen` fails at the release commit and passes since a close waits for the write stream's frames of its tag (commit 2d2fd7c).
 - Rate runs at the release commit (`make test-top-long`, seed 1): `r1_rate_128` carries 488.5 and 490.7 MB/s into and 471.9 and 469.4 MB/s out of the ports with the output bus at 86.2 %, `rate_4k_contiguous` 468.8 to 493.8 MB/s on all four streams with the output bus at 97.4 %, and `r1_rate_64` 491.8 and 490.2 MB/s inbound. The other rate runs miss (known issues).
 - Line coverage of the RTL by the smoke and full scenarios is 96.0 % at the release commit (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 91.4 %).
 - The four-state run of the whole design in Icarus (`make test-top-xcheck`) shows no unknown control output after either of two resets at the release commit; CI runs it with its planted unknown.
@@ -110,7 +110,6 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | The read staging is not sized by slot lifetime (review rows S12, S13): the streams testbench's runs 6 and 7 (listed misses) give 0.58 M one-block reads/s against 1.92 and 4.74 bytes a cycle of scattered 128-byte reads against 5.0 with a 6.4 us cache answer | four 1,024-byte slots, each held whole from its first request to the end of its read-out; the paged staging of `0f3f596` (16 pages of 256 bytes, reviewed before its RTL, rows S18 to S23) met both in that testbench but added 1,735 logic cells a port, which the device does not have, and cut `r1_rate_128` to 420 MB/s |
 | Scattered blocks of an odd word count go out one block a frame, so scattered 68-byte reads are limited to about 104 MB/s per port (review row S17, arithmetic only) | the interface keeps frames to whole words, and a block that does not continue the run starts a new frame; the streams testbench's case ctx 202 checks the behaviour, and no top-level scenario runs the pattern |
 | A frame with a response error and a request that never returns fails its exchange only at that request's read timeout (review row S22) | a slot is judged only when all its requests have ended |
-| `tracker_abort_reopen` fails: an exchange aborted while its frame waits in the write stream's fragment search, and reopened at once, can receive that frame's failure event 0.29 us after the reopen and end `GAP` instead of `GOOD` | the write stream sends the tracker a frame's verdict only when the commit is released, after the fragment search and a free context write; the tracker places a frame against opens and aborts by its verdict, so a verdict after the reopen is judged in the new life. The tracker's and the command unit's guards cover only events in flight when the abort is accepted. A fix needs the tag's generation carried with the frame into the tracker, or the reopen held until no frame of the tag is in flight; a tracker-only attempt broke the tracker's own stale-frame case and was not kept |
 | A write whose last frame closes a hole behind 15 fragments can take about 4.66 us from its last byte to its response against 4 us, by arithmetic (2,048-byte last frame); the scenario's worst order takes 1.88 us | the fragment search now takes at most 47 cycles (70 in the streams testbench's run 4, 384 before), but the tracker's own fragment merges add about 0.33 us, and the specification's status budget has no line for them |
 | The streams testbench's one-block write run 5 gives 29.3 cycles a write against 23.4 and is not part of `make test-stream` | the same causes as `small_io_writes` |
 | While the cache chip's clock is stopped, a read request offered right after a timed-out one is timed out as soon as the back end's sweep finds it, without a read timeout of its own, so a read of another exchange can end `GAP` early during a long stop | the intake drops held requests in this mode so that the read stream is never blocked behind a stopped clock |
