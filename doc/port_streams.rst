@@ -148,6 +148,8 @@ A close must not drop the lane's list or the tracker entry while a frame that fo
 
 The tracker carries out a frame it has taken out of its input register before any control it accepts later (block CRC units note, Open, abort and reset). So once ``fence_busy`` is low, the close's ``tracker_abort`` is applied after the old frame's commit, and the frame can no longer be judged against the reopened entry. The walker has returned every segment of a frame before the frame retires, so the lane drop follows the frame's last map.
 
+The streams testbench moves ``fence_tag`` to the tag of a recent frame and fails when ``fence_busy`` is low while a frame of that tag has begun at the tracker and has no verdict yet. A copy whose ``fence_busy`` ignores the slots fails this check at once on seed 1. That copy was run by hand and is not part of ``make test-stream``. The write rates of runs 1 to 4 are the same as without the fence, so the slot limit was never met there.
+
 The fence adds 119 logic cells and 79 flip-flops to a port's streams (``make -f mk/stream.mk pack-stream``, 9,649 and 5,168 against 9,530 and 5,089 at commit dc53e1c).
 
 Queue depths

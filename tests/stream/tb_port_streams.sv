@@ -653,8 +653,9 @@ module tb_port_streams;
   // WRITE TRACKER MODEL
   // ==========================================================================
 
-  typedef struct { int ctx; int offset; int words; int seen; bit ok; bit ended; } tk_frame_t;
+  typedef struct { int ctx; int offset; int words; int seen; bit ok; bit ended; longint begun; } tk_frame_t;
   tk_frame_t tk_frames [$];
+  longint    fence_since = 0;
   int        tk_covered [longint];       // ctx << 32 | stream word -> good commits
   int        tk_seg_word = 0;
   int        tk_verdicts = 0;
@@ -667,7 +668,7 @@ module tb_port_streams;
     if (tk_begin_valid && tk_begin_ready && !port_rst) begin
       tk_frame_t f;
       f.ctx = tk_begin_ctx; f.offset = tk_begin_offset / 4; f.words = tk_begin_bytes / 4;
-      f.seen = 0; f.ok = 1; f.ended = 0;
+      f.seen = 0; f.ok = 1; f.ended = 0; f.begun = cycle;
       if (tk_frames.size() != 0 && !tk_frames[$].ended) fail("tracker frame begin before the previous frame's end");
       begin
         automatic int b = find_block(f.ctx, f.offset);
@@ -720,6 +721,22 @@ module tb_port_streams;
             tk_covered[(longint'(f.ctx) << 32) | (f.offset + i)]++;
         end
       end
+    end
+
+    // The close fence follows the newest frame's tag, and must report busy
+    // while a frame of that tag has begun at the tracker but has no verdict.
+    if (port_rst) begin
+      fence_since <= cycle;
+    end else begin
+      if (tk_begin_valid && tk_begin_ready && cycle - fence_since > 40) begin
+        fence_tag   <= tk_begin_ctx[10:0];
+        fence_since <= cycle;
+      end
+      foreach (tk_frames[i])
+        if (tk_frames[i].ctx[5:0] == fence_tag[5:0] && cycle - tk_frames[i].begun > 3
+            && cycle - fence_since > 3 && !fence_busy)
+          fail($sformatf("fence_busy low while a frame of ctx %0d has begun at the tracker without a verdict",
+                         tk_frames[i].ctx));
     end
   end
 
