@@ -1736,7 +1736,6 @@ module command_unit
   // such a frame is still mapped, judged and counted. fence_busy already
   // counts a context read that is issued in the cycle it is seen, so it can
   // be looked at from the cycle the close is accepted.
-  assign fence_tag        = close_tag;
   assign close_fence_pass = close_state == C_OUTPUTS && (close_ctx_done || close_ctx_accepted) && !close_fenced
                          && (!fence_busy || port_reset);
   assign close_abort_ctx     = context_of(close_tag);
@@ -1763,6 +1762,7 @@ module command_unit
     if (rst) begin
       close_state      <= C_IDLE;
       close_tag        <= '0;
+      fence_tag        <= '0;
       close_current    <= '0;
       close_first      <= '0;
       close_issued     <= '0;
@@ -1786,6 +1786,7 @@ module command_unit
           end else if (release_taken) begin
             close_release <= 1'b1;
             close_tag     <= release_tag;
+            fence_tag     <= release_tag;
             close_current <= release_record;
             close_first   <= release_first;
             close_state   <= C_RELEASE;
@@ -1794,6 +1795,7 @@ module command_unit
         C_ENTRY: begin
           close_entry <= queue_q;
           close_tag   <= queue_q.tag;
+          fence_tag   <= queue_q.tag;
           queue_ack   <= queue_ack + 1'b1;
           if (queue_q.status != ST_GOOD || status_all)
             close_state <= C_POST;
