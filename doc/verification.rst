@@ -297,10 +297,10 @@ Tests
      - a write of 772 and 512-byte blocks in ten frames out of order among other writes and reads of port A, the sixth repeating bytes of the fifth and four more right behind it: nothing from the repeat on is written
      -
    * - ``write_timeout_frames_late``
-     - the output bus held for 80 us while a frame stalls behind the full staging ring and a one-chunk exchange's frame is mapped behind it; both exchanges end ``GAP`` by the 16 us timeout and close, neither frame is written afterwards, no SRAM index or pool word is read unwritten, and both tags then write their own blocks
+     - the output bus held for 150 us while a frame stalls behind the full staging ring and the last frames of four one-chunk exchanges are classified and mapped behind it; all five exchanges end ``GAP`` by the 16 us timeout and close, none of those frames is written afterwards, no SRAM index or pool word is read unwritten, and every tag then writes its own block
      -
    * - ``write_late_repeat_reuse``
-     - a 4-byte frame repeating bytes of a completed three-block write 0 to 4 us after its last byte, then the tag reused for a 68-byte block 20 us later: the repeat is dropped and counted, the new block lands at its own address
+     - a 4-byte frame repeating bytes of a completed three-block write 0 to 3 us (in steps of 0.25 us) and 4 us after its last byte, then the tag reused for a 68-byte block 20 us later: the repeat is dropped and counted, the new block lands at its own address
      -
    * - ``count_mismatch_command``
      - a frame past the byte count in command 2 of three, a last flag in command 1, and a data frame at offset 300 of a read: each ``COUNT_MISMATCH`` names the command holding the frame's first byte, and the failing frame is not written
@@ -403,9 +403,9 @@ These scenarios hold the write path to the failure rules: a frame that fails its
    * - ``write_frames_after_failure``
      - the repeat and three of the four frames behind it written (offsets 0 to 391, 512 to 539 and 1,048 to 1,095)
    * - ``write_timeout_frames_late``
-     - both exchanges end ``GAP`` with the right residuals, but the 2,044 bytes of the stalled frame are written 52 us after its exchange's response, ``DROPPED_A`` 1 against 2. The mapped frame behind it is not written, and no SRAM word is read unwritten
+     - every exchange ends ``GAP`` with the right residual, but the 2,044 bytes of the stalled frame are written 124 us after its exchange's response, ``DROPPED_A`` 4 against 5. The frames mapped behind it are not written, and no SRAM word is read unwritten
    * - ``write_late_repeat_reuse``
-     - the repeats sent 0 and 0.5 us after the last byte are written a second time, ``DROPPED_A`` 5 against 7. The reused tags write their own blocks
+     - the repeats sent 0, 0.25 and 0.5 us after the last byte, before the response, are written a second time, ``DROPPED_A`` 11 against 14. The reused tags write their own blocks
    * - ``count_mismatch_command``
      - failing command 0 against 2 and against 1 for the frame past the count and the data frame on the read, residual 380 against 520 and the frame written for the early last flag
    * - ``read_abort_residual``
