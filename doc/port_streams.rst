@@ -142,7 +142,7 @@ Close fence
 A close must not drop the lane's list or the tracker entry while a frame that found the exchange open is still on its way to them, and the tag must not open again before that frame is done. The write stream therefore reports ``fence_busy`` for the tag that the command unit is closing (``fence_tag``). The command unit closes the context first, so every context read that follows sees the exchange closed and its frame is dropped without a map. The fence only has to cover the frames read before.
 
 - Each frame takes one of eight slots when it is classified and keeps it until it has retired and every output of its commit has gone: the tracker has taken its verdict out of its input register (``tk_verdict_valid`` low and ``tk_verdict_ready`` high), its ``write_fail`` has been taken and its item 1 write has left the context port register. Slots are freed in order, all retired frames at once, in a cycle in which none of those outputs is waiting.
-- A slot keeps the low six bits of the tag and whether the frame was mapped or failed, that is not dropped at classification.
+- A slot keeps the low six bits of the tag and a live bit, set when the frame was mapped or failed rather than dropped at classification.
 - ``fence_busy`` is a register, set when a live slot or the frame in the context stage (including one whose context read goes out in that cycle) matches ``fence_tag``. A false match on the six bits only delays a close until that frame is done.
 - A frame is classified only while a slot is free. Eight slots cover the four frames between context read and commit and four retired frames whose outputs wait, so the limit is met only while the tracker or the command unit holds an output for long.
 
