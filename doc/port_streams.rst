@@ -150,7 +150,7 @@ The tracker carries out a frame it has taken out of its input register before an
 
 The streams testbench moves ``fence_tag`` to the tag of a recent frame and fails when ``fence_busy`` is low while a frame of that tag has begun at the tracker and has no verdict yet. A copy whose ``fence_busy`` ignores the slots fails this check at once on seed 1. That copy was run by hand and is not part of ``make test-stream``. The write rates of runs 1 to 4 are the same as without the fence, so the slot limit was never met there.
 
-The fence adds 119 logic cells and 79 flip-flops to a port's streams (``make -f mk/stream.mk pack-stream``, 9,649 and 5,168 against 9,530 and 5,089 at commit dc53e1c). With it the port streams reach 116.3 MHz on seeds 1 and 2 (``make -f mk/stream.mk time-stream``), against the release RTL's 118.5 and 115.7 MHz. Both worst paths lie in the read stream, the merge compare on seed 1 and the stop lookup into ``read_fail_seq_valid`` on seed 2.
+The fence adds 119 logic cells and 79 flip-flops to a port's streams (``make -f mk/stream.mk pack-stream``, 9,649 and 5,168 against 9,530 and 5,089 at commit dc53e1c). The whole design with the fence on both ports and the command units' side of it packs into 82,656 logic cells and 43,899 flip-flops (``make area``), against 82,375 and 43,739 at commit dc53e1c, 98.8 % of the device. With it the port streams reach 116.3 MHz on seeds 1 and 2 (``make -f mk/stream.mk time-stream``), against the release RTL's 118.5 and 115.7 MHz. Both worst paths lie in the read stream, the merge compare on seed 1 and the stop lookup into ``read_fail_seq_valid`` on seed 2.
 
 Queue depths
 ~~~~~~~~~~~~
