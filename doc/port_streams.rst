@@ -125,6 +125,20 @@ The back-end staging holds the writes of one undecided frame, because a verdict 
 
 Rate run 4 of the streams testbench sends frames 2 to 16 of one exchange in offset order and frame 1 last, the least favourable order for a fragment search. The frame that closes the hole now reaches its tracker verdict 19 cycles after its last beat, because the stream no longer searches, and the run fails above 75 cycles. The tracker's merge of the 15 fragments (two cycles each, see the block CRC units note) remains, and the specification's status budget has no line for it.
 
+Close fence
+~~~~~~~~~~~
+
+A close must not drop the lane's list or the tracker entry while a frame that found the exchange open is still on its way to them, and the tag must not open again before that frame is done. The write stream therefore reports ``fence_busy`` for the tag that the command unit is closing (``fence_tag``). The command unit closes the context first, so every context read that follows sees the exchange closed and its frame is dropped without a map. The fence only has to cover the frames read before.
+
+- Each frame takes one of 16 slots when it is classified and frees it in the cycle the stream takes its decision (``commit_ready``). Frames are classified and decided in order, so the slots form a ring.
+- A slot keeps the low six bits of the tag and a live bit, set when the frame was mapped or failed rather than dropped at classification.
+- ``fence_busy`` is a register. It is set when a live slot, the frame in the context stage (including one whose context read goes out in that cycle), a pending ``write_fail`` or a pending item 1 write matches ``fence_tag``. The last two keep the tag busy from the decision until those outputs have been taken. A false match on the six bits only delays a close until that frame is done.
+- A frame is classified only while a slot is free. A classified frame waits in the job queue (the cutter's frame among its four entries), the commit queue (4) or the decision queue (8) until its decision, 16 frames in all, so the slots never hold classification back.
+
+The outputs of other tags do not hold a slot, so a failure report that waits for the command unit does not delay a close of another tag. Once ``fence_busy`` is low, the stream has taken the commit of every frame of the tag, so the tracker has carried that frame out and the close's ``tracker_abort`` cannot meet it. The walker has returned every segment of a frame before its decision, so the lane drop follows the frame's last map.
+
+The streams testbench moves ``fence_tag`` to the tag of a recent frame and fails when ``fence_busy`` is low while a frame of that tag has begun at the tracker and its commit has not been taken. ``make test-stream`` also runs a copy whose ``fence_busy`` ignores the slots, which must fail this check.
+
 Queue depths
 ~~~~~~~~~~~~
 
