@@ -137,7 +137,7 @@ A close must not drop the lane's list or the tracker entry while a frame that fo
 
 The outputs of other tags do not hold a slot, so a failure report that waits for the command unit does not delay a close of another tag. Once ``fence_busy`` is low, the stream has taken the commit of every frame of the tag, so the tracker has carried that frame out and the close's ``tracker_abort`` cannot meet it. The walker has returned every segment of a frame before its decision, so the lane drop follows the frame's last map.
 
-The streams testbench moves ``fence_tag`` to the tag of a recent frame and fails when ``fence_busy`` is low while a frame of that tag has begun at the tracker and its commit has not been taken. ``make test-stream`` also runs a copy whose ``fence_busy`` ignores the slots, which must fail this check.
+The streams testbench moves ``fence_tag`` to the tag of a recent frame and fails when ``fence_busy`` is low while a frame of that tag has begun at the tracker and its commit has not been taken. ``make test-stream`` also runs a copy that frees a slot as the frame's tracker verdict leaves instead of at its decision, which must fail this check.
 
 Queue depths
 ~~~~~~~~~~~~

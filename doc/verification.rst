@@ -363,7 +363,7 @@ At commit 255509c, with ``TOP_SEED=1``, all 47 smoke and full scenarios pass, ``
    * - ``r11_clock_loss_2048``
      - passes at every commit since the scenario polls ``POOL_FREE`` against the specification's 1 ms bound. At 255509c ``POOL_FREE`` is back 207.9 us after the last poll that saw port A in reset (697.9 us at 81d8716), because a close of an uncached context no longer waits for a fill (context cache note, Close)
    * - ``tracker_abort_reopen``
-     - passes from 2d2fd7c on: a close waits until the write stream holds no frame of its tag that found the context open (port streams note, Close fence), so the commit of a frame held in the fragment search fires against the aborted exchange before its tag opens again. It failed at the release commit
+     - passes: an abort turns every commit of the exchange that the stream has not yet taken into a dropped one (port streams note, Verdict path), and the close waits until the stream has taken the commit of every frame of its tag (port streams note, Close fence). It failed at the release commit
 
 The front-end model drops duplicate frames of a replay without a NAK, as the interface specification says. The full list gave the same results with either behaviour at 81d8716; only the NAK counts changed.
 
@@ -446,6 +446,10 @@ These scenarios hold the write path to the failure rules: a frame that fails its
      - residual 8,192 on all four reads, against 7,168, 5,120, 2,048 and 5,120 for the bytes they sent
 
 The same model and comparator rules turn five earlier scenarios from pass to fail on that RTL, each on the same causes: ``overlap`` (the overlapping frame of tag 2 written and counted, residual 0 against 516), ``count_mismatch`` (the early last frame of tag 4 written, residual 260 against 520), and ``read_parity_error``, ``read_abort_names_frame`` and ``bei_stop_read_waiting``, whose failed reads report their whole byte count as the residual. ``smoke_mixed`` and every other scenario keep their verdicts.
+
+With the tracker's decision and the close fence, at commit dfb0d03 with ``TOP_SEED=1``, ``write_overlap_no_rewrite``, ``write_early_last_residual``, ``write_resource_residual``, ``write_frames_after_failure``, ``write_timeout_frames_late`` and ``write_late_repeat_reuse`` pass, as do ``tracker_abort_reopen``, ``overlap``, ``count_mismatch``, ``gap_frames``, ``reset_port_disable``, ``r11_clock_loss_2048`` and ``smoke_mixed``. ``r7_clock_stop_mid_frame`` fails there and on the same RTL without the fence: the 2,048-byte first frame of port A's tag 4, sent before the clock stops, never reaches the cache. ``count_mismatch_command`` and ``read_abort_residual`` were not run.
+
+``tracker_abort_reopen``, ``write_frames_after_failure``, ``write_timeout_frames_late`` and ``write_late_repeat_reuse`` also pass on seeds 2 to 6 with the fence, and on seeds 1 to 6 without it. No top-level scenario therefore fails without the fence, and the close fence is held by the command unit's testbench case and its guards and by the streams testbench's ``fence_busy`` check.
 
 Rate runs
 ---------

@@ -54,7 +54,7 @@ $(STREAM_BUILD)/plant_guard/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/stream
 	  $(patsubst rtl/stream/read_stream.sv,$(STREAM_BUILD)/plant_guard/read_stream.sv,$(STREAM_RTL)) \
 	  tests/stream/tb_port_streams.sv -o ../tb
 
-# The fence check must fail on a write stream whose busy flag ignores the slots.
+# The fence check must fail on a write stream that frees a slot as the frame's verdict leaves, before its commit.
 $(STREAM_BUILD)/plant_fence/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/stream/tb_port_streams.sv \
   tests/cases/stream/fence_plant.sed
 	mkdir -p $(STREAM_BUILD)/plant_fence
@@ -106,7 +106,7 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $
 	! $(STREAM_BUILD)/plant_guard/tb +seed=1 > $(STREAM_BUILD)/plant_guard.log 2>&1
 	grep -q "ERROR .*staging read of beat .*, which holds no response" $(STREAM_BUILD)/plant_guard.log
 	! $(STREAM_BUILD)/plant_fence/tb +seed=1 > $(STREAM_BUILD)/plant_fence.log 2>&1
-	grep -q "ERROR .*fence_busy low while" $(STREAM_BUILD)/plant_fence.log
+	grep -q "ERROR .*fence_busy low while a frame of ctx .* waits for its commit" $(STREAM_BUILD)/plant_fence.log
 	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine, gap command, open order, slot order, release, slot reuse and close fence errors caught"
 	@echo "test-stream: listed misses, not failed:"; grep -h -E $(STREAM_FIGURE) $(STREAM_BUILD)/rate2.log $(STREAM_BUILD)/rate6.log $(STREAM_BUILD)/rate7.log | grep MISSED || true
 

@@ -1,1 +1,1 @@
-s/fence_busy <= (fence_owed \& fence_live \& fence_match) != '0 || /fence_busy <= /
+/CLOSE FENCE/,$ s/if (commit_ready)/if (frame_retire)/
