@@ -385,7 +385,7 @@ The end engine pushes each response into a 512-entry queue (67 bits wide): tag, 
 Closing
 ~~~~~~~
 
-For each acknowledgement the close engine takes the oldest entry, posts its status record with bit 38 set if its status is not ``GOOD`` or ``STATUS_ALL`` is set at that moment, and clears the record (keeping the generation). For an exchange with a context it then requests ``ctx_close``. From the cycle the context unit accepts it, every later context read of the tag finds the exchange closed, and the write stream drops that frame. The engine then waits until ``fence_busy`` is low for its tag, which means that no frame of the tag that found the context open is left in the write stream or at the tracker's input (see the port streams note, Close fence). Only then does it request ``lane_drop`` and, for a write, ``tracker_abort``, wait until each has been accepted by its neighbour, free the first chunk, whose number it read with the record, and read the index entry of each further chunk and free the chunk it names. A one-chunk exchange needs no SRAM read at close.
+For each acknowledgement the close engine takes the oldest entry, posts its status record with bit 38 set if its status is not ``GOOD`` or ``STATUS_ALL`` is set at that moment, and clears the record (keeping the generation). For an exchange with a context it then requests ``ctx_close``. From the cycle the context unit accepts it, every later context read of the tag finds the exchange closed, and the write stream drops that frame. The engine then waits until ``fence_busy`` is low for its tag, which means that every frame of the tag that found the context open has been decided by the tracker, and that no failure report or item 1 write of the tag waits in the stream (see the port streams note, Close fence). Only then does it request ``lane_drop`` and, for a write, ``tracker_abort``, wait until each has been accepted by its neighbour, free the first chunk, whose number it read with the record, and read the index entry of each further chunk and free the chunk it names. A one-chunk exchange needs no SRAM read at close.
 
 The release after a port reset, which skips the queue entry and the record read, closes 2,048 one-chunk exchanges in 22,240 cycles (10.9 each) with 25 % random stalls on the neighbours and in 20,500 cycles (10.0 each) with none. The fence costs two cycles a close when the stream holds no frame of the tag, because ``fence_busy`` is registered and the drop and abort now follow the context close. An acknowledgement close takes five cycles more for its queue entry and record. Acknowledgements go ahead of release closes in the close engine.
 

@@ -130,14 +130,40 @@ Close fence
 
 A close must not drop the lane's list or the tracker entry while a frame that found the exchange open is still on its way to them, and the tag must not open again before that frame is done. The write stream therefore reports ``fence_busy`` for the tag that the command unit is closing (``fence_tag``). The command unit closes the context first, so every context read that follows sees the exchange closed and its frame is dropped without a map. The fence only has to cover the frames read before.
 
-- Each frame takes one of 16 slots when it is classified and frees it in the cycle the stream takes its decision (``commit_ready``). Frames are classified and decided in order, so the slots form a ring.
+- Each frame takes one of eight slots when it is classified and frees it in the cycle the stream takes its decision (``commit_ready``). Frames are classified and decided in order, so the slots form a ring.
 - A slot keeps the low six bits of the tag and a live bit, set when the frame was mapped or failed rather than dropped at classification.
 - ``fence_busy`` is a register. It is set when a live slot, the frame in the context stage (including one whose context read goes out in that cycle), a pending ``write_fail`` or a pending item 1 write matches ``fence_tag``. The last two keep the tag busy from the decision until those outputs have been taken. A false match on the six bits only delays a close until that frame is done.
-- A frame is classified only while a slot is free. A classified frame waits in the job queue (the cutter's frame among its four entries), the commit queue (4) or the decision queue (8) until its decision, 16 frames in all, so the slots never hold classification back.
+- A frame is classified only while a slot is free. Up to 16 classified frames can wait for their decision, in the job queue (the cutter's frame among its four entries), the commit queue (4) and the decision queue (8), so a ninth undecided frame holds classification back until the oldest is decided.
 
 The outputs of other tags do not hold a slot, so a failure report that waits for the command unit does not delay a close of another tag. Once ``fence_busy`` is low, the stream has taken the commit of every frame of the tag, so the tracker has carried that frame out and the close's ``tracker_abort`` cannot meet it. The walker has returned every segment of a frame before its decision, so the lane drop follows the frame's last map.
 
 The streams testbench moves ``fence_tag`` to the tag of a recent frame and fails when ``fence_busy`` is low while a frame of that tag has begun at the tracker and its commit has not been taken. ``make test-stream`` also runs a copy that frees a slot as the frame's tracker verdict leaves instead of at its decision, which must fail this check.
+
+Eight slots were enough in every run we made. With 16, no more than seven frames were ever undecided in the streams testbench (seed 1, its rate runs 1 to 5 and its failure, reset and reopen cases), and ``small_io_writes``, ``r6_short_reversed`` and ``fragment_search_worst`` give the same figures with 8 and 16 slots. The other eight slots would cost 167 logic cells a port (8,927 against 9,094 after ``make -f mk/stream.mk pack-stream``).
+
+The figures below are from the tree with eight slots and from commit 841a399 without the fence, with the same tools.
+
+.. list-table:: ``port_streams``, one port
+   :header-rows: 1
+
+   * - Run
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - Seed 1
+     - Seed 2
+   * - 841a399
+     - 8,904
+     - 4,519
+     - 118.4 MHz
+     - 118.4 MHz
+   * - with the close fence
+     - 8,927
+     - 4,590
+     - SEED1
+     - SEED2
+
+WORSTPATH
+
 
 Queue depths
 ~~~~~~~~~~~~

@@ -1231,7 +1231,7 @@ module write_stream
   // is still pending, so that nothing of the frame reaches the lane, the
   // tracker or the context after the close. A false match on the six tag bits
   // kept only delays the close.
-  localparam int FENCE_SLOTS = 16;
+  localparam int FENCE_SLOTS = 8;
   localparam int FENCE_BITS  = $clog2(FENCE_SLOTS);
 
   logic [FENCE_BITS-1:0]  fence_push_slot, fence_done_slot, fence_push_next;
