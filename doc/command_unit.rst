@@ -517,7 +517,7 @@ With the gates on the undo's drop and abort requests (see Open ahead of the verd
 
 With the drop of stale tracker events (see Stale tracker events), on base 4dc3e68, the unit packs into 4,197 TRELLIS_COMB, 1,821 TRELLIS_FF, 86 TRELLIS_RAMW and 9 DP16KD, against 4,164 and 1,809 for the base, and reaches 113.87 MHz on seed 1 and 120.8 MHz on seed 2. The base, synthesized and placed again with the same tools, reaches 123.26 and 125.52 MHz. On both seeds the worst path is again the table arbiter's scan request through the record table's write decision and the response queue's read address into the queue's write pointer or the record table's write data, with no cell of the new logic on it. A first version of the drop, which also looked at the cycle after the acceptance, reached 123.3 and 116.0 MHz. The figures of this unit move by up to 10 MHz with a change of a few cells, so the change is placement on that path and not a path of its own.
 
-With the close fence, on base dc53e1c, the unit packs into 4,237 TRELLIS_COMB, 1,822 TRELLIS_FF, 86 TRELLIS_RAMW and 9 DP16KD, against 4,197 and 1,821 for the base packed again with the same tools. On seeds 1 to 4 it reaches 128.3, 117.4, 120.6 and 112.7 MHz, against 113.9, 120.8, 121.4 and 123.5 MHz for the base placed again. The seeds that miss 120 MHz have the worst path named above, from the table arbiter's scan request into the response queue's write pointer, with no cell of the fence on it. ``fence_tag`` is a register of its own, loaded with ``close_tag``. Driven from ``close_tag`` itself it gave 116.2, 113.9 and 113.5 MHz on seeds 1 to 3, with the same worst path and no cell of the fence on it, so we take the difference to be placement.
+With the close fence, on base dc53e1c, the unit packs into 4,237 TRELLIS_COMB, 1,822 TRELLIS_FF, 86 TRELLIS_RAMW and 9 DP16KD, against 4,197 and 1,821 for the base packed again with the same tools. On seeds 1 to 4 it reaches 128.3, 117.4, 120.6 and 112.7 MHz, against 113.9, 120.8, 121.4 and 123.5 MHz for the base placed again. The seeds that miss 120 MHz have the worst path named above, from the table arbiter's scan request into the response queue's write pointer, with no cell of the fence on it. ``fence_tag`` is a register of its own, loaded with ``close_tag``. Driven from ``close_tag`` itself it gave 116.2, 113.9 and 113.5 MHz on seeds 1 to 3, with the same worst path and no cell of the fence on it, so we take the difference to be placement. On the tree of commit 45d3ccf, whose command unit is that of the close fence above, ``make -f mk/cmd.mk time-cmd`` gives 125.0 MHz on seed 1 and 124.9 MHz on seed 2.
 
 Tests
 -----

@@ -139,9 +139,9 @@ The outputs of other tags do not hold a slot, so a failure report that waits for
 
 The streams testbench moves ``fence_tag`` to the tag of a recent frame and fails when ``fence_busy`` is low while a frame of that tag has begun at the tracker and its commit has not been taken. ``make test-stream`` also runs a copy that frees a slot as the frame's tracker verdict leaves instead of at its decision, which must fail this check.
 
-Eight slots were enough in every run we made. With 16, no more than seven frames were ever undecided in the streams testbench (seed 1, its rate runs 1 to 5 and its failure, reset and reopen cases), and ``small_io_writes``, ``r6_short_reversed`` and ``fragment_search_worst`` give the same figures with 8 and 16 slots. The other eight slots would cost 167 logic cells a port (8,927 against 9,094 after ``make -f mk/stream.mk pack-stream``).
+Eight slots were enough in every run we made. With 16, no more than seven frames were ever undecided in the streams testbench (seed 1, its rate runs 1 to 4 and its failure, reset and reopen cases), and ``small_io_writes``, ``r6_short_reversed`` and ``fragment_search_worst`` give the same figures with 8 and 16 slots. The other eight slots would cost 167 logic cells a port (8,927 against 9,094 after ``make -f mk/stream.mk pack-stream``).
 
-The figures below are from the tree with eight slots and from commit 841a399 without the fence, with the same tools.
+The figures below are from commit 45d3ccf and from commit 841a399 without the fence, with the same tools (``make -f mk/stream.mk pack-stream`` and ``time-stream``).
 
 .. list-table:: ``port_streams``, one port
    :header-rows: 1
@@ -156,14 +156,13 @@ The figures below are from the tree with eight slots and from commit 841a399 wit
      - 4,519
      - 118.4 MHz
      - 118.4 MHz
-   * - with the close fence
+   * - 45d3ccf
      - 8,927
      - 4,590
-     - SEED1
-     - SEED2
+     - 117.0 MHz
+     - 120.4 MHz
 
-WORSTPATH
-
+The worst path of seed 1 runs in the read stream, from ``lookup_known`` into ``read_fail_seq_valid``, with no cell of the fence on it. The whole design packs into 81,734 logic cells and 42,907 flip-flops at 45d3ccf (``make area``), against 81,615 and 42,763 at 841a399, 97.7 % of the device.
 
 Queue depths
 ~~~~~~~~~~~~
