@@ -1290,7 +1290,8 @@ module write_tracker
             fragment_valid <= fragment_valid & ~fragment_of_work;
           staging_read_pointer <= staging_read_pointer + work.entries;
           // A forced-bad frame has no slot among the good frames
-          state                <= work_forced ? IDLE : EXPIRE_READ;
+          if (work_forced) state <= IDLE;
+          else             state <= EXPIRE_READ;
         end
 
         // GAP: a fragment still held 16 good frames after it arrived
@@ -1423,16 +1424,19 @@ module write_tracker
     end
   end
 
+  commit_t commit_at_head;
+  assign commit_at_head = commits[commit_head];
+
   always_ff @(posedge clk) begin
     if (event_push) events[event_tail] <= event_pushed;
     if (commit_push) commits[commit_tail] <= commit_pushed;
     if (event_load) event_out <= events[event_head];
     if (commit_load) begin
-      commit_out        <= commits[commit_head];
+      commit_out        <= commit_at_head;
       commit_out_target <= commit_target[commit_head];
       if (commit_killed[commit_head] || aborting(commit_target[commit_head])) begin
         commit_out.accepted <= 1'b0;
-        commit_out.dropped  <= commits[commit_head].dropped || commits[commit_head].accepted;
+        commit_out.dropped  <= commit_at_head.dropped || commit_at_head.accepted;
       end
     end else if (aborting(commit_out_target)) begin
       commit_out.accepted <= 1'b0;
