@@ -173,7 +173,13 @@ At the top level the walker answers a ``next`` about 18 cycles after it is sent,
 
 The descriptor register is a one-entry buffer in front of the scheduler. ``desc_ready`` is a register, high while the buffer is free, and the buffer is released only when its block is used. A probed block that did not merge, or a block cut over several slots, therefore stays in it and starts the exchange's next slot without a second lookup.
 
-The stream belongs to one exchange entry. When the scheduler starts a slot for another entry, the stream is dropped and started again at the block needed. The lookups of the dropped stream that are still unanswered are counted, and their answers are taken and discarded. A slot of the stream's own exchange always starts at the stream's head, because the exchange's entry is written with the blocks its last slot used, and a slot that ends without that write leaves the exchange ended. Such an exchange is not picked again before its entry is reallocated, and a start at the entry drops the stream, so a new exchange never meets the blocks of the old one. An exchange that ends while its stream runs costs at most three lookups, which are discarded at the next drop. A port reset clears the stream, and the walker clears its lookups with the same registered port reset, so no answer to an earlier lookup arrives after it.
+A walker's loop makes maps and ``next`` answers in turn, and it waits whenever it has an answer ready while its own answer register is still full. Its maps wait with it, and so does a close's drop of its lanes. Outside the loops the walker port holds two answers, one in a walker's answer register and one in the port's output buffer. The stream therefore never has more answers due than those two places hold while it refuses them:
+
+- While the descriptor register is full, at most two lookups are unanswered. That is the case whenever the scheduler waits for a free slot with the exchange's next block in hand.
+- While answers of a dropped stream are due, which may come from the other walker and hold the new stream's answers behind them, at most two lookups are unanswered in all.
+- Otherwise at most three are, and ``desc_ready`` is high, so the answers move on as they come.
+
+The stream belongs to one exchange entry. When the scheduler starts a slot for another entry, the stream is dropped and started again at the block needed. The stream is also dropped in the cycle its exchange's end is applied (a stop, a failure, or the frame that ends the read), and a stream started for an exchange that has already ended asks for nothing. The lookups of a dropped stream that are still unanswered are counted, and their answers are taken and discarded as they arrive. A scheduler that waits for a descriptor of an exchange that has ended stops waiting, and finishes the slot if it has sent requests. A slot of the stream's own exchange always starts at the stream's head, because the exchange's entry is written with the blocks its last slot used. A port reset clears the stream, and the walker clears its lookups with the same registered port reset, so no answer to an earlier lookup arrives after it.
 
 The merge is decided in the cycle the scheduler waits for the descriptor register, on the held descriptor, and acted on in the next. With the answers waiting, a scattered block takes three scheduler cycles (decide, merge, request). A slot of another exchange waits once for the walker's latency.
 

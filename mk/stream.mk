@@ -32,7 +32,19 @@ $(STREAM_BUILD)/plant_order/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/stream
 	  $(patsubst rtl/stream/read_stream.sv,$(STREAM_BUILD)/plant_order/read_stream.sv,$(STREAM_RTL)) \
 	  tests/stream/tb_port_streams.sv -o ../tb
 
-test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb
+# The lookup checks must fail on a read stream that keeps the old lookup limit and drains a stream only
+# at the next retarget.
+$(STREAM_BUILD)/plant_lookup/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/stream/tb_port_streams.sv \
+  tests/cases/stream/lookup_plant.sed
+	mkdir -p $(STREAM_BUILD)/plant_lookup
+	sed -f tests/cases/stream/lookup_plant.sed rtl/stream/read_stream.sv > $(STREAM_BUILD)/plant_lookup/read_stream.sv
+	test $$(diff rtl/stream/read_stream.sv $(STREAM_BUILD)/plant_lookup/read_stream.sv | grep -c '^>') -eq 2
+	verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_streams \
+	  -Mdir $(STREAM_BUILD)/plant_lookup/obj rtl/stream/stream.vlt \
+	  $(patsubst rtl/stream/read_stream.sv,$(STREAM_BUILD)/plant_lookup/read_stream.sv,$(STREAM_RTL)) \
+	  tests/stream/tb_port_streams.sv -o ../tb
+
+test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $(STREAM_BUILD)/plant_lookup/tb
 	for seed in $(STREAM_SEEDS); do $(STREAM_BUILD)/obj/tb +seed=$$seed || exit 1; done
 	$(STREAM_BUILD)/obj/tb +seed=101 +reset_test=1
 	$(STREAM_BUILD)/obj/tb +seed=102 +reset_test=1 +reset_at=3000 +reset_on_read=1
@@ -67,7 +79,10 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb
 	grep -q "ERROR .*context read of ctx .* before its command block's verdict" $(STREAM_BUILD)/plant_open_order.log
 	! $(STREAM_BUILD)/plant_order/tb +seed=1 > $(STREAM_BUILD)/plant_order.log 2>&1
 	grep -q "ERROR .*slot .* is sendable with an older slot of its exchange busy" $(STREAM_BUILD)/plant_order.log
-	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine, gap command, open order and slot order errors caught"
+	! $(STREAM_BUILD)/plant_lookup/tb +seed=1 > $(STREAM_BUILD)/plant_lookup.log 2>&1
+	grep -q "ERROR .*lookups unanswered while the read stream holds a descriptor" $(STREAM_BUILD)/plant_lookup.log
+	grep -q "ERROR .*answer for ctx .* held after its stop" $(STREAM_BUILD)/plant_lookup.log
+	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine, gap command, open order, slot order and lookup errors caught"
 	@echo "test-stream: listed misses, not failed:"; grep -h -E $(STREAM_FIGURE) $(STREAM_BUILD)/rate2.log $(STREAM_BUILD)/rate6.log $(STREAM_BUILD)/rate7.log | grep MISSED || true
 
 time-stream: $(STREAM_BUILD)/$(STREAM_TOP).json

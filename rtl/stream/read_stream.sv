@@ -517,21 +517,26 @@ module read_stream
   end
 
   // DESCRIPTOR PREFETCH
-  // The walker is asked for the blocks of one exchange ahead of their use,
-  // up to three lookups unanswered, and keeps the answers in request order
-  // until they are taken. The descriptor register holds the next block the
-  // scheduler needs and is released only when that block is used, so a
-  // probed block that did not merge, or a block cut over several slots,
-  // starts the exchange's next chunk. A chunk of another exchange drops the
-  // stream, and the answers still due for it are counted, taken and
-  // discarded. The walker clears its lookups with the same registered port
-  // reset.
+  // The walker is asked for the blocks of one exchange ahead of their use
+  // and keeps the answers in request order until they are taken. The
+  // descriptor register holds the next block the scheduler needs and is
+  // released only when that block is used, so a probed block that did not
+  // merge, or a block cut over several slots, starts the exchange's next
+  // chunk. A chunk of another exchange, or the end of the stream's exchange
+  // (stop, failure, last frame), drops the stream at once, and the answers
+  // still due for it are counted, taken and discarded. The walker clears its
+  // lookups with the same registered port reset.
+  //
+  // A walker's loop waits whenever it has an answer ready and its own answer
+  // register is full, and its maps wait with it. The walker port holds two
+  // answers outside the loops, one in the lane register and one in its
+  // output buffer, so the stream keeps at most two answers unanswered while
+  // the descriptor register is held, and at most two while answers of a
+  // dropped stream, which may come from the other walker, are still due.
   //
   // A chunk of the stream's own exchange always starts at the stream's head
   // block, so the block is not compared. Its table entry is written with the
-  // blocks its last chunk used, and a chunk that ends without that write
-  // leaves the exchange ended, so it is not picked again before the entry is
-  // reallocated, which drops the stream.
+  // blocks its last chunk used.
   logic          fetch_active;
   logic [EW-1:0] fetch_exchange;
   logic [7:0]    fetch_block;                  // next block to look up
@@ -540,24 +545,40 @@ module read_stream
   logic [2:0]    fetch_pending;                // lookups of the stream not yet answered
   logic [2:0]    fetch_stale;                  // answers still due for a dropped stream
   logic          fetch_hit, fetch_ready;
-  logic          fetch_retarget, fetch_issue, fetch_pop;
+  logic          fetch_retarget, fetch_end, fetch_drop, fetch_issue, fetch_pop;
   logic          desc_take, desc_keep;
   logic          held_after;
   logic [2:0]    stale_after;
+  logic [2:0]    fetch_load;
+  logic          exchange_live, exchange_dead;
+
+  // The chunk's exchange is valid and no end is applied to it in this cycle
+  assign exchange_live = valid[exchange_index] &&
+                         !ending(exchange_index, sched_clear, sched_clear_index, send_clear, send_clear_index) &&
+                         !(stop_kill && stop_kill_index == exchange_index);
+
+  always_ff @(posedge clk)
+    exchange_dead <= !exchange_live;
 
   // The issue uses the chunk's entry, which is the stream's exchange
   // whenever no retarget is due.
   assign fetch_hit      = fetch_active && fetch_exchange == exchange_index;
   assign fetch_ready    = fetch_hit && held;
   assign fetch_retarget = sched_state == S_DESC && !fetch_hit;
-  assign fetch_issue    = fetch_active && fetch_more && 3'(fetch_pending + fetch_stale) < 3'(AHEAD) && !fetch_retarget &&
+  assign fetch_end      = fetch_active &&
+                          (ending(fetch_exchange, sched_clear, sched_clear_index, send_clear, send_clear_index) ||
+                           stop_kill && stop_kill_index == fetch_exchange ||
+                           sched_state == S_START_ALLOC && start_index == fetch_exchange);
+  assign fetch_drop     = fetch_retarget || fetch_end;
+  assign fetch_load     = fetch_pending + fetch_stale + 3'(held) + 3'(fetch_stale != 3'd0);
+  assign fetch_issue    = fetch_active && fetch_more && fetch_load < 3'(AHEAD) && !fetch_drop &&
                           (!next_valid || next_ready) && !port_rst;
 
   assign desc_take   = desc_valid && desc_ready && !port_rst;
-  assign desc_keep   = desc_take && fetch_stale == 3'd0 && !fetch_retarget;
-  assign held_after  = !fetch_retarget && (held && !fetch_pop || desc_keep);
+  assign desc_keep   = desc_take && fetch_stale == 3'd0 && !fetch_drop;
+  assign held_after  = !fetch_drop && (held && !fetch_pop || desc_keep);
   assign stale_after = fetch_stale - 3'(desc_take && fetch_stale != 3'd0) +
-                       (fetch_retarget ? fetch_pending - 3'(desc_take && fetch_stale == 3'd0) : 3'd0);
+                       (fetch_drop ? fetch_pending - 3'(desc_take && fetch_stale == 3'd0) : 3'd0);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -582,15 +603,16 @@ module read_stream
 
       // A new exchange in the entry must not meet the old one's blocks. The
       // stream is dropped on any start at the entry, allocated or not, to
-      // keep the stop compare of the allocation off this path.
+      // keep the stop compare of the allocation off this path. A retarget
+      // onto an exchange that has ended starts no stream.
       if (fetch_retarget)
-        fetch_active <= 1'b1;
-      else if (sched_state == S_START_ALLOC && start_index == fetch_exchange)
+        fetch_active <= exchange_live;
+      else if (fetch_end)
         fetch_active <= 1'b0;
 
       held          <= held_after;
       fetch_stale   <= stale_after;
-      fetch_pending <= fetch_retarget ? 3'd0 : fetch_pending + 3'(fetch_issue) - 3'(desc_take && fetch_stale == 3'd0);
+      fetch_pending <= fetch_drop ? 3'd0 : fetch_pending + 3'(fetch_issue) - 3'(desc_take && fetch_stale == 3'd0);
       desc_ready    <= stale_after != 3'd0 || !held_after;
     end
 
@@ -724,9 +746,13 @@ module read_stream
           sched_state <= S_NEXT;
         S_NEXT:
           sched_state <= S_DESC;
+        // An exchange that ends while its descriptor is awaited gets no
+        // more lookups, so the wait ends with it.
         S_DESC:
           if (fetch_ready)
             sched_state <= S_DESC_USE;
+          else if (exchange_dead)
+            sched_state <= S_IDLE;
         S_DESC_USE:
           if (d_error != 2'd0 || !last_ok || (piece_last && !total_ok))
             sched_state <= S_FAIL;
@@ -737,6 +763,8 @@ module read_stream
         S_MERGE_DESC:
           if (fetch_ready)
             sched_state <= S_MERGE_USE;
+          else if (exchange_dead)
+            sched_state <= S_ISSUE;
         S_MERGE_USE: begin
           flush_final <= 1'b0;
           flush_more  <= merge_again;

@@ -619,14 +619,47 @@ module tb_port_streams;
     end
   end
 
-  // Descriptor reads for the read stream
-  typedef struct { int ctx; int block; longint due; } next_t;
-  next_t next_q [$];
+  // Descriptor reads for the read stream. The walker port holds two answers
+  // outside its loops, so a third lookup unanswered while the read stream
+  // refuses answers, or lookups spread over both walkers, would hold a loop and
+  // every map behind it.
+  typedef struct { int ctx; int block; int walker; longint due; } next_t;
+  next_t  next_q [$];
+  int     stop_answer_cycle [int];     // ctx -> cycle its stop answer came
+  bit     next_offered = 0;
+  int     lookups_held = 0;            // cycles a lookup would have held a walker loop
+  int     held_after_stop = 0;         // cycles an answer of a stopped exchange was refused
+  int     lookups_after_stop = 0;
+  int     stopped_lookups = 0;         // stops answered with lookups of their exchange unanswered
+
+  always @(posedge clk) begin
+    if (!port_rst && !rst) begin
+      automatic bit both = 0;
+      foreach (next_q[i]) if (next_q[i].walker != next_q[0].walker) both = 1;
+      if (next_q.size() >= 3 && (!desc_ready || both)) begin
+        if (lookups_held++ == 0)
+          fail($sformatf("%0d lookups unanswered %s, a walker loop waits", next_q.size(),
+                         both ? "on both walkers" : "while the read stream holds a descriptor"));
+      end
+      if (desc_valid && !desc_ready && next_q.size() > 0 && stop_answer_cycle.exists(next_q[0].ctx)) begin
+        if (held_after_stop++ == 0)
+          fail($sformatf("answer for ctx %0d held after its stop", next_q[0].ctx));
+      end
+      if (next_valid && !next_offered && stop_answer_cycle.exists(int'(next_ctx)) &&
+          stop_answer_cycle[int'(next_ctx)] < cycle) begin
+        if (lookups_after_stop++ == 0)
+          fail($sformatf("lookup of block %0d for ctx %0d after its stop answer", next_block, next_ctx));
+      end
+    end
+    next_offered = next_valid && !next_ready;
+  end
+
   always @(posedge clk) begin
     next_ready <= flow(70);
     if (next_valid && next_ready) begin
       next_t n;
-      n.ctx = next_ctx; n.block = next_block; n.due = cycle + (rate != 0 ? next_latency : 1 + $urandom_range(16));
+      n.ctx = next_ctx; n.block = next_block; n.walker = next_lane >> 1;
+      n.due = cycle + (rate != 0 ? next_latency : 1 + $urandom_range(16));
       if (!ex_blocks.exists(int'(next_ctx)) || next_block >= ex_blocks[int'(next_ctx)]) fail($sformatf("next request beyond the list ctx %0d block %0d", next_ctx, next_block));
       next_q.push_back(n);
     end
@@ -846,6 +879,8 @@ module tb_port_streams;
       else begin
         automatic int c = stop_answers.pop_front();
         stop_answer_seq[c] = read_stopped_seq_valid ? int'(read_stopped_seq) : -1;
+        stop_answer_cycle[c] = int'(cycle);
+        foreach (next_q[i]) if (next_q[i].ctx == c) stopped_lookups++;
       end
     end
     if (stop_valid && stop_ready) begin
@@ -1576,6 +1611,7 @@ module tb_port_streams;
     timeout_plan.delete(); gap_command.delete(); bad_command.delete(); timeouts_made = 0; timeouts_counted = 0; cancels_taken = 0;
     done_seen.delete(); done_seq.delete(); rfail_seen.delete(); stop_q = {};
     stop_on_frame.delete(); stop_answers = {}; stop_answer_seq.delete(); fail_answer_seq.delete();
+    stop_answer_cycle.delete(); next_offered = 0;
     tx_frames_of.delete(); last_seq_of.delete(); stops_in_flight = 0; seq_counter = 0;
     active_reads = 0; max_active_reads = 0; started_reads = 0;
     rd_pipe = {}; parity_used.delete(); requests_of.delete();
@@ -1710,6 +1746,7 @@ module tb_port_streams;
     if (cancels_taken == 0) fail("no read of an ended exchange was cancelled");
     if (trailer_starts == 0) fail("no frame started in a trailer");
     if (early_fills == 0) fail("no read response returned ahead of an earlier one");
+    if (stopped_lookups == 0) fail("no stop was answered with lookups of its exchange unanswered");
     begin
       automatic int planned_stops = 0;
       foreach (stop_plan[c]) if (stopped.exists(c)) planned_stops++;

@@ -1,0 +1,2 @@
+s/fetch_pending + fetch_stale + 3'(held) + 3'(fetch_stale != 3'd0)/fetch_pending + fetch_stale/
+s/assign fetch_drop     = fetch_retarget || fetch_end;/assign fetch_drop     = fetch_retarget;/
