@@ -334,9 +334,9 @@ Ending an exchange
 
 End events come from the tracker (``event``), the read stream (``read_done``, ``read_fail``), the write stream (``stream_fail``, for a descriptor ECC error or data on a read exchange), abort requests (kind 4 on ``rx_prio``), the timeout sweep, and the open engine for failed blocks. One event is taken at a time, in that priority. The end engine reads the tag's record and ignores the event unless the exchange is open, not yet ended and not stale (see Port reset and clock loss), so the first end wins. An abort that ends nothing (the tag is not open, or its response is already queued) is counted in ``DROPPED``.
 
-For a failure the engine then counts it, logs ``{status, ctx, command}``, and stops the exchange: ``tracker_abort`` for a write, ``read_stop`` for a read unless the read stream reported the failure itself. The read stream answers every stop with the sequence number of the exchange's last bulk frame, which goes into word 2 of the response, so the front end holds an aborted read's response behind its data as it does a good one's.
+For a failure the engine then counts it, logs ``{status, ctx, command}``, and stops the exchange: ``tracker_abort`` for a write, ``read_stop`` for a read unless the read stream reported the failure itself. The read stream answers every stop with the sequence number of the exchange's last bulk frame, which goes into word 2 of the response, so the front end holds an aborted read's response behind its data as it does a good one's. The same answer, and ``read_fail``, give the words the read has sent in order from offset 0 (``read_stopped_sent``, ``read_fail_sent``).
 
-The residual count is 0 for a good end. For a failure it is the exchange byte count (item 0) minus the bytes covered in order (item 1 for a write, item 4 bits [63:32] for a read), read through the context port. It is all ones when the exchange has no context or the read reports an error.
+The residual count is 0 for a good end. For a failure it is the exchange byte count (item 0, read through the context port) minus the bytes covered in order (item 1) for a write, or minus the bytes sent in order from the read stream's answer for a read. It is all ones when the exchange has no context or the context read reports an error.
 
 Stale tracker events
 ~~~~~~~~~~~~~~~~~~~~

@@ -755,21 +755,21 @@ The context holds the exchange state in two 72-bit items, four words, which are 
    * - [63:62]
      - reserved
 
-.. list-table:: Context item 1, written by the write stream (write exchanges) or the read stream (read exchanges)
+.. list-table:: Context item 1, written by the write stream (write exchanges)
    :header-rows: 1
 
    * - Bits
      - Field
    * - [24:0]
-     - write: bytes covered in order from offset 0; read: bytes sent in order
+     - bytes covered in order from offset 0
    * - [32:25]
-     - write: hint, the descriptor where the last frame ended
+     - hint, the descriptor where the last frame ended
    * - [54:33]
-     - write: hint, the stream offset of that descriptor in words
+     - hint, the stream offset of that descriptor in words
    * - [63:55]
      - reserved
 
-Item 1 is cleared together with item 0 when a context is opened, so a reopened exchange starts with no bytes covered and with the hint at descriptor 0, offset 0.
+Item 1 is cleared together with item 0 when a context is opened, so a reopened exchange starts with no bytes covered and with the hint at descriptor 0, offset 0. A read exchange leaves item 1 zero. The adapter keeps the bytes a read has sent in order on chip.
 
 For a write exchange, item 1 [24:0] is exact whatever the arrival order. After each good data frame it holds the number of bytes from offset 0 that good frames of the exchange have covered without a hole:
 
@@ -777,7 +777,7 @@ For a write exchange, item 1 [24:0] is exact whatever the arrival order. After e
 - A good frame that starts beyond the count is held on chip until the count reaches it, for at most 16 further good data frames of the port. That is the window in which the tracker declares ``GAP``, so a frame dropped at the end of it belongs to a failed exchange, whose count stops at its hole.
 - Frames with a bad verdict, forced bad or dropped do not change the count.
 
-The residual count is the exchange byte count minus item 1 [24:0]. An exchange byte count of 2^25 or more can't be described by a list within the limit, and fails the command block with ``COUNT_MISMATCH``.
+The residual count of a write is the exchange byte count minus item 1 [24:0]. That of a read is the exchange byte count minus the bytes of its data frames, which leave in offset order, counting a frame that was already moving on the bulk channel when the exchange ended (the frame named in word 2 of the response). An exchange byte count of 2^25 or more can't be described by a list within the limit, and fails the command block with ``COUNT_MISMATCH``.
 
 Resets and clock loss
 ---------------------

@@ -141,12 +141,14 @@ module command_unit
   input  logic [5:0]   read_fail_command,
   input  logic [11:0]  read_fail_seq,
   input  logic         read_fail_seq_valid,
+  input  logic [22:0]  read_fail_sent,           // words sent in order from offset 0
   output logic         read_stop_valid,
   input  logic         read_stop_ready,
   output logic [11:0]  read_stop_ctx,
   input  logic         read_stopped_valid,
   input  logic [11:0]  read_stopped_seq,
   input  logic         read_stopped_seq_valid,
+  input  logic [22:0]  read_stopped_sent,
 
   // STATUS RECORDS
   output logic         status_valid,
@@ -1339,6 +1341,7 @@ module command_unit
   logic [31:0] end_residual;
   logic [11:0] end_seq;
   logic        end_seq_valid;
+  logic [22:0] end_sent;                        // words a read has sent in order
   record_t     end_current;
   logic        end_pick;
   logic        end_failing;
@@ -1358,6 +1361,7 @@ module command_unit
   logic [5:0]  event_index, fail_index, stream_index;
   logic [11:0] done_seq, fail_seq;
   logic        fail_seq_valid;
+  logic [22:0] fail_sent;
 
   // STALE TRACKER EVENTS
   // An event of a context whose tracker entry is aborted belongs to the life
@@ -1442,6 +1446,7 @@ module command_unit
       fail_index     <= read_fail_command;
       fail_seq       <= read_fail_seq;
       fail_seq_valid <= read_fail_seq_valid;
+      fail_sent      <= read_fail_sent;
     end
     if (stream_fail_valid && stream_fail_ready) begin
       stream_tag   <= stream_fail_ctx[10:0];
@@ -1527,6 +1532,7 @@ module command_unit
       end_residual     <= '0;
       end_seq          <= '0;
       end_seq_valid    <= 1'b0;
+      end_sent         <= '0;
       end_current      <= '0;
       end_dropped      <= 1'b0;
       end_count_failed <= 1'b0;
@@ -1568,6 +1574,7 @@ module command_unit
               end_command   <= fail_index;
               end_seq       <= fail_seq;
               end_seq_valid <= fail_seq_valid;
+              end_sent      <= fail_sent;
               end_state     <= E_READ;
             end else if (stream_held) begin
               end_source  <= FROM_STREAM;
@@ -1643,6 +1650,7 @@ module command_unit
           else if (read_stopped_valid) begin
             end_seq       <= read_stopped_seq;
             end_seq_valid <= read_stopped_seq_valid;
+            end_sent      <= read_stopped_sent;
             end_state     <= E_CONTEXT;
           end
 
@@ -1654,8 +1662,10 @@ module command_unit
 
         E_CONTEXT_WAIT:
           if (ctx_resp_valid) begin
-            // item 1 holds the bytes covered (write) or sent (read) in order
-            end_residual <= ctx_resp_error ? '1 : {7'd0, ctx_resp_rdata[49:25]} - {7'd0, ctx_resp_rdata[88:64]};
+            // A write's bytes covered in order are in item 1. A read's bytes sent
+            // in order came with its stop answer or its failure.
+            end_residual <= ctx_resp_error ? '1 : {7'd0, ctx_resp_rdata[49:25]} -
+                            {7'd0, end_current.direction ? {end_sent, 2'b00} : ctx_resp_rdata[88:64]};
             end_item0    <= ctx_resp_rdata[63:0];
             end_state <= end_state_t'(end_state_t'(port_reset ? E_IDLE : (ctx_resp_error ? E_PUSH : E_SENT)));
           end

@@ -30,9 +30,11 @@ module read_stream
   output logic [5:0]   read_fail_command,
   output logic [11:0]  read_fail_seq,
   output logic         read_fail_seq_valid,
+  output logic [22:0]  read_fail_sent,           // words sent in order from offset 0
   output logic         read_stopped_valid,       // one per stop taken, in order
   output logic [11:0]  read_stopped_seq,
   output logic         read_stopped_seq_valid,
+  output logic [22:0]  read_stopped_sent,
 
   // CONTEXT PORT
   output logic         rctx_req_valid,
@@ -1545,12 +1547,16 @@ module read_stream
   // This stream is the link's only source of bulk frames, so the frame in
   // the sender whose number has not come back is the link's last number plus
   // one. A stop or a failure is then answered at once and never waits for
-  // the link. Each exchange keeps the number of its last frame.
+  // the link. Each exchange keeps the number of its last frame and the
+  // stream offset where that frame ends, which is what the exchange has sent
+  // in order, because its frames leave in offset order.
   logic [11:0]          last_number;
   logic [EXCHANGES-1:0] sent_any;
   (* ram_style = "block" *)
-  logic [11:0]          last_seq [EXCHANGES];
+  logic [34:0]          last_frame [EXCHANGES];  // {end offset in words, number}
   logic [11:0]          stored_seq;
+  logic [22:0]          stored_sent;
+  logic [22:0]          send_end;
   logic [EW-1:0]        seq_address;
   logic                 number_write;
   logic                 sender_numbering;
@@ -1576,15 +1582,23 @@ module read_stream
     end
 
   always_ff @(posedge clk)
-    if (number_write) begin
-      last_seq[send.exchange] <= tx_bulk_seq;
-    end
+    if (number_write)
+      last_frame[send.exchange] <= {send_end, tx_bulk_seq};
 
-  function automatic logic [12:0] number_of(input logic [EW-1:0] index, input logic [11:0] stored, input logic known);
-    if (sender_numbering && send.exchange == index)
-      return {known, seq_ready ? seq_captured : last_number + 12'd1};
-    return {known && sent_any[index], stored};
-  endfunction
+  always_ff @(posedge clk)
+    if (send_state == T_IDLE && chosen_ok)
+      send_end <= chosen_record.offset[22:0] + 23'(chosen_record.frame_words);
+
+  // Every answer and failure is given for the exchange whose number was read
+  // last (seq_index), so one choice serves them all.
+  logic        number_sender, number_any;
+  logic [11:0] number_now;
+  logic [22:0] sent_now;
+
+  assign number_sender = sender_numbering && send.exchange == seq_index;
+  assign number_any    = number_sender || sent_any[seq_index];
+  assign number_now    = !number_sender ? stored_seq : seq_ready ? seq_captured : last_number + 12'd1;
+  assign sent_now      = number_sender ? send_end : sent_any[seq_index] ? stored_sent : '0;
 
   assign done_pending = send.last && !send_killed;
 
@@ -1736,9 +1750,9 @@ module read_stream
 
   // The memory is read a cycle ahead, for the stop being looked up or the
   // failure being reported. A frame number written in the same cycle is
-  // that of the frame in the sender, which number_of takes instead.
+  // that of the frame in the sender, which number_now takes instead.
   always_ff @(posedge clk) begin
-    stored_seq <= last_seq[seq_address];
+    {stored_sent, stored_seq} <= last_frame[seq_address];
     seq_index  <= seq_address;
   end
 
@@ -1751,16 +1765,20 @@ module read_stream
       read_fail_ctx       <= send.ctx;
       read_fail_status    <= send_gap ? ST_GAP : ST_BLOCK_CRC;
       read_fail_command   <= failure_command[send_slot];
-      {read_fail_seq_valid, read_fail_seq} <= number_of(send.exchange, stored_seq, 1'b1);
+      read_fail_seq       <= number_now;
+      read_fail_seq_valid <= number_any;
+      read_fail_sent      <= sent_now;
     end else if (sched_fail_fire) begin
       read_fail_ctx       <= fail_from_start ? start_ctx : {PORT, entry.tag};
       read_fail_status    <= sched_fail_status;
       read_fail_command   <= sched_fail_command;
-      {read_fail_seq_valid, read_fail_seq} <= number_of(exchange_index, stored_seq, !fail_from_start);
+      read_fail_seq       <= number_now;
+      read_fail_seq_valid <= !fail_from_start && number_any;
+      read_fail_sent      <= fail_from_start ? '0 : sent_now;
     end
-    {read_stopped_seq_valid, read_stopped_seq} <=
-      number_of(stop_check_entry, stored_seq,
-                stop_known);
+    read_stopped_seq       <= number_now;
+    read_stopped_seq_valid <= stop_known && number_any;
+    read_stopped_sent      <= stop_known ? sent_now : '0;
   end
 
 endmodule

@@ -253,6 +253,7 @@ module adapter_top
     logic [5:0]  read_fail_command;
     logic [11:0] read_fail_seq, read_stopped_seq;
     logic        read_fail_seq_valid, read_stopped_valid, read_stopped_seq_valid;
+    logic [22:0] read_fail_sent, read_stopped_sent;
     logic        write_fail_valid, write_fail_ready;
     logic [11:0] write_fail_ctx;
     logic [3:0]  write_fail_status;
@@ -322,7 +323,8 @@ module adapter_top
       .stop_valid(read_stop_valid), .stop_ready(read_stop_ready), .stop_ctx(read_stop_ctx),
       .read_done_valid, .read_done_ready, .read_done_ctx, .read_done_seq,
       .read_fail_valid, .read_fail_ready, .read_fail_ctx, .read_fail_status, .read_fail_command,
-      .read_fail_seq, .read_fail_seq_valid, .read_stopped_valid, .read_stopped_seq, .read_stopped_seq_valid,
+      .read_fail_seq, .read_fail_seq_valid, .read_fail_sent,
+      .read_stopped_valid, .read_stopped_seq, .read_stopped_seq_valid, .read_stopped_sent,
       .write_fail_valid, .write_fail_ready, .write_fail_ctx, .write_fail_status, .write_fail_command,
       .activity_valid, .activity_ready(1'b1), .activity_ctx,
       .count_dropped(count_stream_dropped), .count_kind_dropped, .count_read_timeout(count_read_timeout[p]),
@@ -515,9 +517,9 @@ module adapter_top
       .read_start_descriptors_m1, .read_start_generation,
       .read_done_valid, .read_done_ready, .read_done_ctx, .read_done_seq,
       .read_fail_valid, .read_fail_ready, .read_fail_ctx, .read_fail_status, .read_fail_command,
-      .read_fail_seq, .read_fail_seq_valid,
+      .read_fail_seq, .read_fail_seq_valid, .read_fail_sent,
       .read_stop_valid, .read_stop_ready, .read_stop_ctx,
-      .read_stopped_valid, .read_stopped_seq, .read_stopped_seq_valid,
+      .read_stopped_valid, .read_stopped_seq, .read_stopped_seq_valid, .read_stopped_sent,
       .status_valid(status_valid[p]), .status_ready(status_ready[p]), .status_data(status_data[p])
     );
 

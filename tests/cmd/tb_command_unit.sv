@@ -100,6 +100,7 @@ module tb_command_unit;
   logic [11:0]  read_stop_ctx;
   logic         read_stopped_valid = 0, read_stopped_seq_valid = 0;
   logic [11:0]  read_stopped_seq = '0;
+  logic [22:0]  read_fail_sent = '0, read_stopped_sent = '0;
   logic         status_valid, status_ready = 0;
   logic [63:0]  status_data;
 
@@ -369,9 +370,10 @@ module tb_command_unit;
   // READ STREAM MODEL
   typedef struct { logic [11:0] ctx; logic [1:0] lane; logic [31:0] bytes; logic [7:0] descriptors_m1; logic [2:0] generation; } read_start_t;
   read_start_t read_starts [int];
-  typedef struct { longint due; logic [11:0] seq; } stop_t;
+  typedef struct { longint due; logic [11:0] seq; logic [22:0] sent; } stop_t;
   stop_t stops [$];
   bit    read_stopped_ctx [4096];
+  int    read_sent [int];          // ctx -> words the read stream has sent, 0 unless given
 
   function automatic logic [11:0] stop_seq(input logic [11:0] ctx);
     return 12'h800 ^ ctx;
@@ -392,6 +394,7 @@ module tb_command_unit;
       s.due = cycle + 2 + ($urandom % 4) + stop_delay;
       stop_delay = 0;
       s.seq = stop_seq(read_stop_ctx);
+      s.sent = read_sent.exists(int'(read_stop_ctx)) ? 23'(read_sent[int'(read_stop_ctx)]) : '0;
       stops.push_back(s);
       read_stopped_ctx[read_stop_ctx] = 1'b1;
     end
@@ -405,6 +408,7 @@ module tb_command_unit;
       read_stopped_valid     = 1'b1;
       read_stopped_seq       = stops[0].seq;
       read_stopped_seq_valid = 1'b1;
+      read_stopped_sent      = stops[0].sent;
       void'(stops.pop_front());
     end
     if (port_rst)
@@ -790,7 +794,8 @@ module tb_command_unit;
     read_done_valid = 1'b0;
   endtask
 
-  task automatic read_fail(input int tag, input logic [3:0] status, input logic [5:0] command, input logic [11:0] seq);
+  task automatic read_fail(input int tag, input logic [3:0] status, input logic [5:0] command, input logic [11:0] seq,
+                           input logic [22:0] sent = '0);
     @(negedge clk);
     read_fail_valid = 1'b1;
     read_fail_ctx = 12'(tag);
@@ -798,6 +803,7 @@ module tb_command_unit;
     read_fail_command = command;
     read_fail_seq = seq;
     read_fail_seq_valid = 1'b1;
+    read_fail_sent = sent;
     #1;
     while (!read_fail_ready) begin
       @(negedge clk);
@@ -1168,8 +1174,9 @@ module tb_command_unit;
       fail("abort did not reach the tracker");
     tracker_event(700, 1'b0, 0, 0);
 
-    // abort of a read: stop, sequence number from the read stream
-    ctx_mem[701][1] = {32'd0, 32'd2048};
+    // abort of a read: stop, sequence number and bytes sent from the read stream, item 1 unused
+    ctx_mem[701][1] = {32'd0, 32'd1000};
+    read_sent[701] = 512;
     expect_response(701, ST_ABORTED, 0, r.total - 2048, 1'b1, stop_seq(701));
     expect_record(701, ST_ABORTED, 0, 1'b1, 1'b1, r.total - 2048);
     abort_request(701);
@@ -1182,11 +1189,11 @@ module tb_command_unit;
     stream_fail(702, ST_DESCRIPTOR_ECC, 2);
     tracker_event(702, 1'b1, ST_BLOCK_CRC, 1);
 
-    // read failure with its sequence number
-    ctx_mem[703][1] = {32'd0, 32'd68};
+    // read failure with its sequence number and bytes sent
+    ctx_mem[703][1] = {32'd0, 32'd4};
     expect_response(703, ST_BLOCK_CRC, 1, f.total - 68, 1'b1, 12'h456);
     expect_record(703, ST_BLOCK_CRC, 1, 1'b1, 1'b1, f.total - 68);
-    read_fail(703, ST_BLOCK_CRC, 1, 12'h456);
+    read_fail(703, ST_BLOCK_CRC, 1, 12'h456, 17);
 
     // tracker gap with command index
     ctx_mem[704][1] = {32'd0, 32'd68};

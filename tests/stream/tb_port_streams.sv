@@ -95,9 +95,11 @@ module tb_port_streams;
   logic [5:0]   read_fail_command;
   logic [11:0]  read_fail_seq;
   logic         read_fail_seq_valid;
+  logic [22:0]  read_fail_sent;
   logic         read_stopped_valid;
   logic [11:0]  read_stopped_seq;
   logic         read_stopped_seq_valid;
+  logic [22:0]  read_stopped_sent;
   logic         write_fail_valid, write_fail_ready = 0;
   logic [11:0]  write_fail_ctx;
   logic [3:0]   write_fail_status;
@@ -839,6 +841,8 @@ module tb_port_streams;
   int        stop_answers [$];       // stops taken, waiting for their answer
   int        stop_answer_seq [int];  // ctx -> number named by the stop answer, -1 for none
   int        fail_answer_seq [int];  // ctx -> number named by read_fail, -1 for none
+  int        stop_answer_sent [int]; // ctx -> words sent in order, as the stop answer gives them
+  int        fail_answer_sent [int];
   bit        stopped [int];
   bit        parity_plan [int];      // ctx -> first response has a parity error
   int        timeout_plan [int];     // ctx -> 1: its third request times out, its response comes late;
@@ -879,6 +883,7 @@ module tb_port_streams;
       else begin
         automatic int c = stop_answers.pop_front();
         stop_answer_seq[c] = read_stopped_seq_valid ? int'(read_stopped_seq) : -1;
+        stop_answer_sent[c] = int'(read_stopped_sent);
         stop_answer_cycle[c] = int'(cycle);
         foreach (next_q[i]) if (next_q[i].ctx == c) stopped_lookups++;
       end
@@ -906,6 +911,7 @@ module tb_port_streams;
       active_reads--;
       rfail_seen[int'(read_fail_ctx)]++;
       fail_answer_seq[int'(read_fail_ctx)] = read_fail_seq_valid ? int'(read_fail_seq) : -1;
+      fail_answer_sent[int'(read_fail_ctx)] = int'(read_fail_sent);
       if (read_fail_status != (timeout_plan.exists(int'(read_fail_ctx)) ? ST_GAP : ST_BLOCK_CRC))
         fail($sformatf("read_fail status %0d for ctx %0d", read_fail_status, read_fail_ctx));
       else if (read_fail_status == ST_GAP && gap_command.exists(int'(read_fail_ctx)) &&
@@ -1611,7 +1617,7 @@ module tb_port_streams;
     timeout_plan.delete(); gap_command.delete(); bad_command.delete(); timeouts_made = 0; timeouts_counted = 0; cancels_taken = 0;
     done_seen.delete(); done_seq.delete(); rfail_seen.delete(); stop_q = {};
     stop_on_frame.delete(); stop_answers = {}; stop_answer_seq.delete(); fail_answer_seq.delete();
-    stop_answer_cycle.delete(); next_offered = 0;
+    stop_answer_sent.delete(); fail_answer_sent.delete(); stop_answer_cycle.delete(); next_offered = 0;
     tx_frames_of.delete(); last_seq_of.delete(); stops_in_flight = 0; seq_counter = 0;
     active_reads = 0; max_active_reads = 0; started_reads = 0;
     rd_pipe = {}; parity_used.delete(); requests_of.delete();
@@ -1713,6 +1719,9 @@ module tb_port_streams;
         if (fail_answer_seq.exists(c) && fail_answer_seq[c] != (last_seq_of.exists(c) ? last_seq_of[c] : -1))
           fail($sformatf("ctx %0d: read_fail names frame %0d, its last frame was %0d", c, fail_answer_seq[c],
                          last_seq_of.exists(c) ? last_seq_of[c] : -1));
+        if (fail_answer_sent.exists(c) && fail_answer_sent[c] != (tx_next.exists(c) ? tx_next[c] : 0))
+          fail($sformatf("ctx %0d: read_fail gives %0d words sent, the link took %0d", c, fail_answer_sent[c],
+                         tx_next.exists(c) ? tx_next[c] : 0));
       end else if (stopped.exists(c)) begin
         if (tx_after_stop.exists(c) && tx_after_stop[c] > 1)
           fail($sformatf("ctx %0d: %0d frames after stop", c, tx_after_stop[c]));
@@ -1722,6 +1731,9 @@ module tb_port_streams;
         else if (stop_answer_seq[c] != (last_seq_of.exists(c) ? last_seq_of[c] : -1))
           fail($sformatf("ctx %0d: stop answer names frame %0d, its last frame was %0d", c, stop_answer_seq[c],
                          last_seq_of.exists(c) ? last_seq_of[c] : -1));
+        if (stop_answer_sent.exists(c) && stop_answer_sent[c] != (tx_next.exists(c) ? tx_next[c] : 0))
+          fail($sformatf("ctx %0d: stop answer gives %0d words sent, the link took %0d", c, stop_answer_sent[c],
+                         tx_next.exists(c) ? tx_next[c] : 0));
       end else begin
         if (!done_seen.exists(c) || done_seen[c] != 1) fail($sformatf("ctx %0d: read_done count", c));
         if (!tx_next.exists(c) || tx_next[c] != int'(ex_total[c]))
