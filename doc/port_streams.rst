@@ -852,10 +852,10 @@ Signal names are those of ``rtl/stream/port_streams.sv``. Every stream has ``*_v
      - ``ctx[11:0]``
    * - ``read_done``, ``read_fail``
      - to the command unit
-     - ``ctx[11:0]``, ``seq[11:0]``; ``ctx[11:0]``, ``status[3:0]``, ``command[5:0]``, ``seq[11:0]``, ``seq_valid``
+     - ``ctx[11:0]``, ``seq[11:0]``; ``ctx[11:0]``, ``status[3:0]``, ``command[5:0]``, ``seq[11:0]``, ``seq_valid``, ``sent[22:0]`` (words)
    * - ``read_stopped``
      - to the command unit
-     - ``seq[11:0]``, ``seq_valid``, one answer per stop taken, in order
+     - ``seq[11:0]``, ``seq_valid``, ``sent[22:0]`` (words), one answer per stop taken, in order
    * - ``write_fail``, ``activity``
      - to the command unit
      - ``ctx[11:0]``, ``status[3:0]``, ``command[5:0]``; ``ctx[11:0]``
