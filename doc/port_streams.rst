@@ -158,7 +158,7 @@ When a slot is free, the scheduler picks the next requesting exchange after the 
 - The rest of the current block is taken with its trailer if it fits. Otherwise 256 data words are taken, or 255 when exactly 256 remain, because a frame never ends between a block's last data word and its trailer.
 - After a whole block, the next descriptor is taken. It is merged when its length equals that of the blocks merged before and it fits whole with its trailer. A block that continues the cache address and has the command of the current run extends that run of contiguous words. Any other block starts a new run at the next beat of the slot, so the data so far must end on a beat boundary, which 64-byte blocks always do. A descriptor that does not merge is kept for the exchange's next slot.
 - Each run is cut into read requests of at most 32 words (128 bytes), each into the next 16 beats of the slot. A request takes a read entry from a queue of the 32 free entries in distributed RAM and carries the tag ``{ctx, generation, entry}``, the cache address, the length in words minus 1 and the slot beat ``{slot, beat}`` that its response fills. The requests of a run are made when the next block does not continue it and when the slot is closed.
-- Once a slot has made its first request it is always closed and waited on, whatever becomes of its exchange, so that it is freed only after every response.
+- Once a slot has made its first request it is always closed and waited on, whatever becomes of its exchange, so that it is freed only after every response. When the exchange ends while the slot is filled, the slot makes no further request and is closed with those already made, and a slot with none is dropped.
 
 After a block that ends on an odd word, a block that does not continue the run starts the exchange's next slot, so no word of a slot is ever left empty inside a frame. Scattered blocks of an odd word count (68 bytes, for example) therefore go out one block a frame, and each takes a slot of its own.
 
@@ -179,7 +179,7 @@ A walker's loop makes maps and ``next`` answers in turn, and it waits whenever i
 - While answers of a dropped stream are due, which may come from the other walker and hold the new stream's answers behind them, at most two lookups are unanswered in all.
 - Otherwise at most three are, and ``desc_ready`` is high, so the answers move on as they come.
 
-The stream belongs to one exchange entry. When the scheduler starts a slot for another entry, the stream is dropped and started again at the block needed. The stream is also dropped in the cycle its exchange's end is applied (a stop, a failure, or the frame that ends the read), and a stream started for an exchange that has already ended asks for nothing. The lookups of a dropped stream that are still unanswered are counted, and their answers are taken and discarded as they arrive. A scheduler that waits for a descriptor of an exchange that has ended stops waiting, and finishes the slot if it has sent requests. A slot of the stream's own exchange always starts at the stream's head, because the exchange's entry is written with the blocks its last slot used. A port reset clears the stream, and the walker clears its lookups with the same registered port reset, so no answer to an earlier lookup arrives after it.
+The stream belongs to one exchange entry. When the scheduler starts a slot for another entry, the stream is dropped and started again at the block needed. The stream is also dropped in the cycle its exchange's end is applied (a stop, a failure, or the frame that ends the read), and a stream started for an exchange that has already ended asks for nothing. The lookups of a dropped stream that are still unanswered are counted, and their answers are taken and discarded as they arrive. A scheduler that waits for a descriptor of an exchange that has ended stops waiting, and closes the slot if it has made requests. A slot of the stream's own exchange always starts at the stream's head, because the exchange's entry is written with the blocks its last slot used. A port reset clears the stream, and the walker clears its lookups with the same registered port reset, so no answer to an earlier lookup arrives after it.
 
 The merge is decided in the cycle the scheduler waits for the descriptor register, on the held descriptor, and acted on in the next. With the answers waiting, a scattered block takes three scheduler cycles (decide, merge, request). A slot of another exchange waits once for the walker's latency.
 

@@ -777,8 +777,8 @@ module read_stream
           else
             sched_state <= S_ISSUE;
         end
-        // A chunk that has sent requests is finished whatever becomes of
-        // its exchange, so that its slot is released after the responses.
+        // A chunk that has sent requests is issued whatever becomes of its
+        // exchange, so that its slot is released after the responses.
         S_ISSUE: begin
           flush_final <= 1'b1;
           sched_state <= sched_state_t'(sched_state_t'(chunk_requested || valid[exchange_index] &&
@@ -786,10 +786,14 @@ module read_stream
                                                                send_clear, send_clear_index) ?
                                                        S_REQUEST : S_IDLE));
         end
+        // An exchange that ends places no more requests. A chunk with none
+        // placed is dropped, and one with some goes to its slot as it is.
         S_REQUEST:
           if (request_go && request_last)
             sched_state <= sched_state_t'(sched_state_t'(flush_final ? S_ISSUE_DONE :
                                                          flush_more ? S_MERGE_DESC : S_ISSUE));
+          else if (exchange_dead && !request_go)
+            sched_state <= sched_state_t'(sched_state_t'(chunk_requested ? S_ISSUE_DONE : S_IDLE));
         S_ISSUE_DONE:
           sched_state <= S_IDLE;
         default:
@@ -879,8 +883,9 @@ module read_stream
   // READ REQUESTS
   // Each run of contiguous words is cut into requests of at most 32 words,
   // each into the next 16 beats of the slot and each with a read entry of
-  // its own. Once the first request of a slot has gone, its chunk is
-  // finished whole, so that the slot is released only after every response.
+  // its own. Once the first request of a slot has gone, the slot is
+  // released only after every response, even when its exchange ends and
+  // the rest of the chunk is not requested.
 
   assign request_last = request_left <= 9'd32;
   assign request_go   = sched_state == S_REQUEST && free_any && (!rd_req_valid || rd_req_ready) && !port_rst;
