@@ -169,15 +169,14 @@ At the last descriptor the stream offset where it ends must equal the exchange b
 Descriptor prefetch
 ~~~~~~~~~~~~~~~~~~~
 
-At the top level the walker answers a ``next`` about 18 cycles after it is sent, while the line rate needs one scattered 64-byte block every 13.6 cycles. The scheduler therefore does not wait for each lookup. A prefetch stream asks the walker for the blocks of the exchange being planned, in order, with at most three lookups unanswered. The walker port keeps four in flight for ``next``, and at the top level two, three and four lookups ahead gave the same rate in ``read_scattered_64``, so we took three and waste fewer lookups when a slot of another exchange drops the stream. The walker holds the answers in request order until they are taken.
+At the top level the walker answers a ``next`` about 18 cycles after it is sent, while the line rate needs one scattered 64-byte block every 13.6 cycles. The scheduler therefore does not wait for each lookup. A prefetch stream asks the walker for the blocks of the exchange being planned, in order, with at most four lookups unanswered or answers held (see below). The walker port keeps four in flight for ``next``. At the top level two, three and four lookups ahead gave the same rate in ``read_scattered_64``. The walker holds the answers in request order until they are taken.
 
-The descriptor register is a one-entry buffer in front of the scheduler. ``desc_ready`` is a register, high while the buffer is free, and the buffer is released only when its block is used. A probed block that did not merge, or a block cut over several slots, therefore stays in it and starts the exchange's next slot without a second lookup.
+The descriptor register holds the next block the scheduler needs and is released only when that block is used. A probed block that did not merge, or a block cut over several slots, therefore stays in it and starts the exchange's next slot without a second lookup. Answers enter a spare register first and move into the descriptor register when it is free or used, so neither register has a data multiplexer. ``desc_ready`` is a register, high while the spare is free or about to move on.
 
-A walker's loop makes maps and ``next`` answers in turn, and it waits whenever it has an answer ready while its own answer register is still full. Its maps wait with it, and so does a close's drop of its lanes. Outside the loops the walker port holds two answers, one in a walker's answer register and one in the port's output buffer. The stream therefore never has more answers due than those two places hold while it refuses them:
+A walker's loop makes maps and ``next`` answers in turn, and it waits whenever it has an answer ready while its own answer register is still full. Its maps wait with it, and so does a close's drop of its lanes. Outside the loops the walker port holds two answers, one in a walker's answer register and one in the port's output buffer, and it returns the answers of both walkers in request order. Two rules keep every loop free:
 
-- While the descriptor register is full, at most two lookups are unanswered. That is the case whenever the scheduler waits for a free slot with the exchange's next block in hand.
-- While answers of a dropped stream are due, which may come from the other walker and hold the new stream's answers behind them, at most two lookups are unanswered in all.
-- Otherwise at most three are, and ``desc_ready`` is high, so the answers move on as they come.
+- Lookups unanswered and answers in the spare and the descriptor register are four at most. When both registers are full, at most two answers are due, which the walker port holds outside the loops.
+- When answers of a dropped stream are due from the other walker, the new stream keeps one lookup unanswered until they are in, so its own walker never holds a second answer behind them.
 
 The stream belongs to one exchange entry. When the scheduler starts a slot for another entry, the stream is dropped and started again at the block needed. The stream is also dropped in the cycle its exchange's end is applied (a stop, a failure, or the frame that ends the read), and a stream started for an exchange that has already ended asks for nothing. The lookups of a dropped stream that are still unanswered are counted, and their answers are taken and discarded as they arrive. A scheduler that waits for a descriptor of an exchange that has ended stops waiting, and closes the slot if it has made requests. A slot of the stream's own exchange always starts at the stream's head, because the exchange's entry is written with the blocks its last slot used. A port reset clears the stream, and the walker clears its lookups with the same registered port reset, so no answer to an earlier lookup arrives after it.
 
@@ -907,7 +906,7 @@ The back-end reports exactly one completion for each request (``rd_done`` with n
 What was run
 ------------
 
-``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, the three rate runs, and seven runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, one reported as a completion with an error, which frees the quarantined entry, and the first block's command given by the walker model to every block of an exchange whose read times out. A copy of the read stream with the lookup limit and stream drop of earlier versions and no sent count in its stop answer must fail as well. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link and the words it has sent, that no third lookup is unanswered while ``desc_ready`` is low or while lookups of both walkers are unanswered, that no answer of a stopped exchange is refused and no lookup of it is offered after its stop answer, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP``, its command and ``count_read_timeout`` for a read that times out, and that from the third cycle of the port reset no input is ready and no output valid. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and the third read of ``ctx 113`` and of ``ctx 116`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. The third read of ``ctx 116`` covers blocks of the exchange's second command, while its slot starts with the first, so a report of the slot's first block fails. The walker model answers ``next`` 1 to 17 cycles after the request in the random runs. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop answered with lookups of its exchange unanswered, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
+``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, the three rate runs, and seven runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, one reported as a completion with an error, which frees the quarantined entry, and the first block's command given by the walker model to every block of an exchange whose read times out. A copy of the read stream with the lookup limit and stream drop of earlier versions, no limit behind the other walker's answers and no sent count in its stop answer must fail as well. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link and the words it has sent, that no third lookup is unanswered while ``desc_ready`` is low and no second one on the walker whose answers wait behind the other's, that no answer of a stopped exchange is refused and no lookup of it is offered after its stop answer, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP``, its command and ``count_read_timeout`` for a read that times out, and that from the third cycle of the port reset no input is ready and no output valid. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and the third read of ``ctx 113`` and of ``ctx 116`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. The third read of ``ctx 116`` covers blocks of the exchange's second command, while its slot starts with the first, so a report of the slot's first block fails. The walker model answers ``next`` 1 to 17 cycles after the request in the random runs. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop answered with lookups of its exchange unanswered, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
 
 The covered-count checks were seen to fail with the fix taken out of a copy of the write stream: without the fragment absorption four out-of-order exchanges end short on seeds 1 and 2, and without the generation in the commit history the reopen run fails on seeds 1 to 6. The reopened exchanges are one block shorter than before, so that a count carried over from the previous exchange cannot end equal to the new total. The reset run with an open context read fails (wrong totals and hints at the tracker) when the stale response is left for the next read to take, as it was at 0c6d0d1.
 

@@ -130,7 +130,7 @@ A frame running past the list's last descriptor gives its segments up to the end
 The ``next`` request
 --------------------
 
-The read stream asks for descriptors in order with ``next``. The lane reads the descriptor and the index entry of its chunk together, then the start pair, and returns the descriptor with its absolute start and command index. A block beyond the list returns ``error = 2``. The lane takes a ``next`` while its previous response still waits at the port, and the new response waits for room where it is made. The loop, and every map of the walker, waits with it, so the read stream keeps no more lookups unanswered than the port holds outside the loops while it refuses answers (port streams note, Descriptor prefetch).
+The read stream asks for descriptors in order with ``next``. The lane reads the descriptor and the index entry of its chunk together, then the start pair, and returns the descriptor with its absolute start and command index. A block beyond the list returns ``error = 2``. The lane takes a ``next`` while its previous response still waits at the port, and the new response waits for room where it is made. The loop, and every map of the walker, waits with it. The read stream therefore never has more lookups unanswered than the port holds outside the loops while it refuses answers, nor a second one on a walker whose answers wait behind the other walker's (port streams note, Descriptor prefetch).
 
 Rates
 -----

@@ -33,12 +33,13 @@ $(STREAM_BUILD)/plant_order/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/stream
 	  tests/stream/tb_port_streams.sv -o ../tb
 
 # The lookup checks must fail on a read stream that keeps the old lookup limit, drains a stream only
-# at the next retarget and gives no sent count with its stop answer.
+# at the next retarget, lets lookups pile up behind the other walker's and gives no sent count with
+# its stop answer.
 $(STREAM_BUILD)/plant_lookup/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/stream/tb_port_streams.sv \
   tests/cases/stream/lookup_plant.sed
 	mkdir -p $(STREAM_BUILD)/plant_lookup
 	sed -f tests/cases/stream/lookup_plant.sed rtl/stream/read_stream.sv > $(STREAM_BUILD)/plant_lookup/read_stream.sv
-	test $$(diff rtl/stream/read_stream.sv $(STREAM_BUILD)/plant_lookup/read_stream.sv | grep -c '^>') -eq 3
+	test $$(diff rtl/stream/read_stream.sv $(STREAM_BUILD)/plant_lookup/read_stream.sv | grep -c '^>') -eq 4
 	verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_streams \
 	  -Mdir $(STREAM_BUILD)/plant_lookup/obj rtl/stream/stream.vlt \
 	  $(patsubst rtl/stream/read_stream.sv,$(STREAM_BUILD)/plant_lookup/read_stream.sv,$(STREAM_RTL)) \
@@ -83,6 +84,7 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $
 	grep -q "ERROR .*lookups unanswered while the read stream holds a descriptor" $(STREAM_BUILD)/plant_lookup.log
 	grep -q "ERROR .*answer for ctx .* held after its stop" $(STREAM_BUILD)/plant_lookup.log
 	grep -q "ERROR .*stop answer gives 0 words sent, the link took [1-9]" $(STREAM_BUILD)/plant_lookup.log
+	grep -q "ERROR .*lookups unanswered on the walker behind the other" $(STREAM_BUILD)/plant_lookup.log
 	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine, gap command, open order, slot order and lookup errors caught"
 	@echo "test-stream: listed misses, not failed:"; grep -h -E $(STREAM_FIGURE) $(STREAM_BUILD)/rate2.log $(STREAM_BUILD)/rate6.log $(STREAM_BUILD)/rate7.log | grep MISSED || true
 

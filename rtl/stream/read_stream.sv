@@ -114,7 +114,7 @@ module read_stream
   localparam int EW     = $clog2(EXCHANGES);
   localparam int SLOTS  = 4;
   localparam int BUDGET = 256;                 // frame payload words, trailers included
-  localparam int AHEAD  = 3;                   // walker lookups unanswered
+  localparam int AHEAD  = 4;                   // walker lookups unanswered and answers held
 
   typedef struct packed {
     logic [10:0] tag;
@@ -532,9 +532,10 @@ module read_stream
   // A walker's loop waits whenever it has an answer ready and its own answer
   // register is full, and its maps wait with it. The walker port holds two
   // answers outside the loops, one in the lane register and one in its
-  // output buffer, so the stream keeps at most two answers unanswered while
-  // the descriptor register is held, and at most two while answers of a
-  // dropped stream, which may come from the other walker, are still due.
+  // output buffer. The stream keeps lookups unanswered and answers held to
+  // four, holds two answers itself (a spare in front of the descriptor
+  // register) and refuses answers only when both are full, so no more than
+  // two then wait in the walker port.
   //
   // A chunk of the stream's own exchange always starts at the stream's head
   // block, so the block is not compared. Its table entry is written with the
@@ -544,6 +545,10 @@ module read_stream
   logic [7:0]    fetch_block;                  // next block to look up
   logic          fetch_more;
   logic          held;                         // the descriptor register holds it
+  logic          spare;                        // an answer waits in front of the descriptor register
+  logic          spare_after, spare_move;
+  logic          stale_walker, stale_mixed;    // walker of the answers still due, or both
+  logic          stale_across;
   logic [2:0]    fetch_pending;                // lookups of the stream not yet answered
   logic [2:0]    fetch_stale;                  // answers still due for a dropped stream
   logic          fetch_hit, fetch_ready;
@@ -572,13 +577,18 @@ module read_stream
                            stop_kill && stop_kill_index == fetch_exchange ||
                            sched_state == S_START_ALLOC && start_index == fetch_exchange);
   assign fetch_drop     = fetch_retarget || fetch_end;
-  assign fetch_load     = fetch_pending + fetch_stale + 3'(held) + 3'(fetch_stale != 3'd0);
+  assign fetch_load     = fetch_pending + fetch_stale + 3'(held) + 3'(spare);
+  assign stale_across   = fetch_stale != 3'd0 && (stale_mixed || stale_walker != entry.lane[1]);
   assign fetch_issue    = fetch_active && fetch_more && fetch_load < 3'(AHEAD) && !fetch_drop &&
-                          (!next_valid || next_ready) && !port_rst;
+                          !(stale_across && fetch_pending != 3'd0) && (!next_valid || next_ready) && !port_rst;
 
+  // Answers enter the spare and move on into the descriptor register when
+  // it is free or used, so neither register has a data multiplexer.
   assign desc_take   = desc_valid && desc_ready && !port_rst;
   assign desc_keep   = desc_take && fetch_stale == 3'd0 && !fetch_drop;
-  assign held_after  = !fetch_drop && (held && !fetch_pop || desc_keep);
+  assign spare_move  = spare && (!held || fetch_pop);
+  assign held_after  = !fetch_drop && (held && !fetch_pop || spare_move);
+  assign spare_after = !fetch_drop && (spare && !spare_move || desc_keep);
   assign stale_after = fetch_stale - 3'(desc_take && fetch_stale != 3'd0) +
                        (fetch_drop ? fetch_pending - 3'(desc_take && fetch_stale == 3'd0) : 3'd0);
 
@@ -586,6 +596,7 @@ module read_stream
     if (rst) begin
       fetch_active  <= 1'b0;
       held          <= 1'b0;
+      spare         <= 1'b0;
       fetch_pending <= '0;
       fetch_stale   <= '0;
       next_valid    <= 1'b0;
@@ -593,6 +604,7 @@ module read_stream
     end else if (port_rst) begin
       fetch_active  <= 1'b0;
       held          <= 1'b0;
+      spare         <= 1'b0;
       fetch_pending <= '0;
       fetch_stale   <= '0;
       next_valid    <= 1'b0;
@@ -613,9 +625,21 @@ module read_stream
         fetch_active <= 1'b0;
 
       held          <= held_after;
+      spare         <= spare_after;
       fetch_stale   <= stale_after;
       fetch_pending <= fetch_drop ? 3'd0 : fetch_pending + 3'(fetch_issue) - 3'(desc_take && fetch_stale == 3'd0);
-      desc_ready    <= stale_after != 3'd0 || !held_after;
+      desc_ready    <= stale_after != 3'd0 || !spare_after || !held_after;
+    end
+
+  // Answers of a dropped stream on the other walker come first in the
+  // walker port's order, so the new stream keeps one lookup unanswered
+  // until they are in, and its own walker's loop never waits behind them.
+  always_ff @(posedge clk)
+    if (stale_after == 3'd0)
+      stale_mixed <= 1'b0;
+    else if (fetch_drop && fetch_pending != 3'd0) begin
+      stale_walker <= next_lane[1];
+      stale_mixed  <= stale_mixed || fetch_stale != 3'd0 && stale_walker != next_lane[1];
     end
 
   always_ff @(posedge clk) begin
@@ -634,23 +658,32 @@ module read_stream
     end
   end
 
-  // Descriptor, registered before use
-  logic [35:0] d_address;
-  logic [14:0] d_block_words;
-  logic [23:0] d_offset;
-  logic [5:0]  d_command;
-  logic        d_last;
-  logic [1:0]  d_error;
+  // Descriptor, registered before use, and the spare in front of it
+  logic [35:0] d_address,     s_address;
+  logic [14:0] d_block_words, s_block_words;
+  logic [23:0] d_offset,      s_offset;
+  logic [5:0]  d_command,     s_command;
+  logic        d_last,        s_last;
+  logic [1:0]  d_error,       s_error;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (desc_keep) begin
-      d_address     <= desc_address;
-      d_block_words <= desc_block_words;
-      d_offset      <= desc_offset[23:0];
-      d_command     <= desc_command;
-      d_last        <= desc_last;
-      d_error       <= desc_error;
+      s_address     <= desc_address;
+      s_block_words <= desc_block_words;
+      s_offset      <= desc_offset[23:0];
+      s_command     <= desc_command;
+      s_last        <= desc_last;
+      s_error       <= desc_error;
     end
+    if (spare_move) begin
+      d_address     <= s_address;
+      d_block_words <= s_block_words;
+      d_offset      <= s_offset;
+      d_command     <= s_command;
+      d_last        <= s_last;
+      d_error       <= s_error;
+    end
+  end
 
   // Piece of the first block, cut to fit the frame budget
   logic [14:0] block_remain;

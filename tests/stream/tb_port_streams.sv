@@ -54,7 +54,7 @@ module tb_port_streams;
   task automatic fail(string message);
     errors++;
     $display("ERROR @%0d: %s", cycle, message);
-    if (errors > 20) begin
+    if (errors > 200) begin
       $fatal(1, "FAIL: too many errors");
     end
   endtask
@@ -622,26 +622,32 @@ module tb_port_streams;
   end
 
   // Descriptor reads for the read stream. The walker port holds two answers
-  // outside its loops, so a third lookup unanswered while the read stream
-  // refuses answers, or lookups spread over both walkers, would hold a loop and
-  // every map behind it.
+  // outside its loops and returns them in request order, so a third lookup
+  // unanswered while the read stream refuses answers, or a second one on the
+  // walker whose answers wait behind the other's, would hold a loop and every
+  // map behind it.
   typedef struct { int ctx; int block; int walker; longint due; } next_t;
   next_t  next_q [$];
   int     stop_answer_cycle [int];     // ctx -> cycle its stop answer came
   bit     next_offered = 0;
   int     lookups_held = 0;            // cycles a lookup would have held a walker loop
+  int     lookups_behind = 0;
   int     held_after_stop = 0;         // cycles an answer of a stopped exchange was refused
   int     lookups_after_stop = 0;
   int     stopped_lookups = 0;         // stops answered with lookups of their exchange unanswered
 
   always @(posedge clk) begin
     if (!port_rst && !rst) begin
-      automatic bit both = 0;
-      foreach (next_q[i]) if (next_q[i].walker != next_q[0].walker) both = 1;
-      if (next_q.size() >= 3 && (!desc_ready || both)) begin
+      automatic int behind = 0;
+      foreach (next_q[i]) if (next_q[i].walker != next_q[0].walker) behind++;
+      if (next_q.size() >= 3 && !desc_ready) begin
         if (lookups_held++ == 0)
-          fail($sformatf("%0d lookups unanswered %s, a walker loop waits", next_q.size(),
-                         both ? "on both walkers" : "while the read stream holds a descriptor"));
+          fail($sformatf("%0d lookups unanswered while the read stream holds a descriptor, a walker loop waits",
+                         next_q.size()));
+      end
+      if (behind >= 2) begin
+        if (lookups_behind++ == 0)
+          fail($sformatf("%0d lookups unanswered on the walker behind the other, its loop waits", behind));
       end
       if (desc_valid && !desc_ready && next_q.size() > 0 && stop_answer_cycle.exists(next_q[0].ctx)) begin
         if (held_after_stop++ == 0)
