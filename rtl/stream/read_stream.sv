@@ -635,12 +635,11 @@ module read_stream
   // walker port's order, so the new stream keeps one lookup unanswered
   // until they are in, and its own walker's loop never waits behind them.
   always_ff @(posedge clk)
-    if (stale_after == 3'd0)
-      stale_mixed <= 1'b0;
-    else if (fetch_drop && fetch_pending != 3'd0) begin
+    if (fetch_drop && fetch_pending != 3'd0) begin
       stale_walker <= next_lane[1];
-      stale_mixed  <= stale_mixed || fetch_stale != 3'd0 && stale_walker != next_lane[1];
-    end
+      stale_mixed  <= fetch_stale != 3'd0 && (stale_mixed || stale_walker != next_lane[1]);
+    end else if (fetch_stale == 3'd0)
+      stale_mixed <= 1'b0;
 
   always_ff @(posedge clk) begin
     if (fetch_retarget) begin
