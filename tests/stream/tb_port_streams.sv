@@ -55,7 +55,7 @@ module tb_port_streams;
   task automatic fail(string message);
     errors++;
     $display("ERROR @%0d: %s", cycle, message);
-    if (errors > 20) begin
+    if (errors > 200) begin
       $fatal(1, "FAIL: too many errors");
     end
   endtask
@@ -96,9 +96,11 @@ module tb_port_streams;
   logic [5:0]   read_fail_command;
   logic [11:0]  read_fail_seq;
   logic         read_fail_seq_valid;
+  logic [22:0]  read_fail_sent;
   logic         read_stopped_valid;
   logic [11:0]  read_stopped_seq;
   logic         read_stopped_seq_valid;
+  logic [22:0]  read_stopped_sent;
   logic         write_fail_valid, write_fail_ready = 0;
   logic [11:0]  write_fail_ctx;
   logic [3:0]   write_fail_status;
@@ -633,14 +635,53 @@ module tb_port_streams;
     end
   end
 
-  // Descriptor reads for the read stream
-  typedef struct { int ctx; int block; longint due; } next_t;
-  next_t next_q [$];
+  // Descriptor reads for the read stream. The walker port holds two answers
+  // outside its loops and returns them in request order, so a third lookup
+  // unanswered while the read stream refuses answers, or a second one on the
+  // walker whose answers wait behind the other's, would hold a loop and every
+  // map behind it.
+  typedef struct { int ctx; int block; int walker; longint due; } next_t;
+  next_t  next_q [$];
+  int     stop_answer_cycle [int];     // ctx -> cycle its stop answer came
+  bit     next_offered = 0;
+  int     lookups_held = 0;            // cycles a lookup would have held a walker loop
+  int     lookups_behind = 0;
+  int     held_after_stop = 0;         // cycles an answer of a stopped exchange was refused
+  int     lookups_after_stop = 0;
+  int     stopped_lookups = 0;         // stops answered with lookups of their exchange unanswered
+
+  always @(posedge clk) begin
+    if (!port_rst && !rst) begin
+      automatic int behind = 0;
+      foreach (next_q[i]) if (next_q[i].walker != next_q[0].walker) behind++;
+      if (next_q.size() >= 3 && !desc_ready) begin
+        if (lookups_held++ == 0)
+          fail($sformatf("%0d lookups unanswered while the read stream holds a descriptor, a walker loop waits",
+                         next_q.size()));
+      end
+      if (behind >= 2) begin
+        if (lookups_behind++ == 0)
+          fail($sformatf("%0d lookups unanswered on the walker behind the other, its loop waits", behind));
+      end
+      if (desc_valid && !desc_ready && next_q.size() > 0 && stop_answer_cycle.exists(next_q[0].ctx)) begin
+        if (held_after_stop++ == 0)
+          fail($sformatf("answer for ctx %0d held after its stop", next_q[0].ctx));
+      end
+      if (next_valid && !next_offered && stop_answer_cycle.exists(int'(next_ctx)) &&
+          stop_answer_cycle[int'(next_ctx)] < cycle) begin
+        if (lookups_after_stop++ == 0)
+          fail($sformatf("lookup of block %0d for ctx %0d after its stop answer", next_block, next_ctx));
+      end
+    end
+    next_offered = next_valid && !next_ready;
+  end
+
   always @(posedge clk) begin
     next_ready <= flow(70);
     if (next_valid && next_ready) begin
       next_t n;
-      n.ctx = next_ctx; n.block = next_block; n.due = cycle + (rate != 0 ? next_latency : 1 + $urandom_range(16));
+      n.ctx = next_ctx; n.block = next_block; n.walker = next_lane >> 1;
+      n.due = cycle + (rate != 0 ? next_latency : 1 + $urandom_range(16));
       if (!ex_blocks.exists(int'(next_ctx)) || next_block >= ex_blocks[int'(next_ctx)]) fail($sformatf("next request beyond the list ctx %0d block %0d", next_ctx, next_block));
       next_q.push_back(n);
     end
@@ -897,6 +938,8 @@ module tb_port_streams;
   int        stop_answers [$];       // stops taken, waiting for their answer
   int        stop_answer_seq [int];  // ctx -> number named by the stop answer, -1 for none
   int        fail_answer_seq [int];  // ctx -> number named by read_fail, -1 for none
+  int        stop_answer_sent [int]; // ctx -> words sent in order, as the stop answer gives them
+  int        fail_answer_sent [int];
   bit        stopped [int];
   bit        parity_plan [int];      // ctx -> first response has a parity error
   int        timeout_plan [int];     // ctx -> 1: its third request times out, its response comes late;
@@ -937,6 +980,9 @@ module tb_port_streams;
       else begin
         automatic int c = stop_answers.pop_front();
         stop_answer_seq[c] = read_stopped_seq_valid ? int'(read_stopped_seq) : -1;
+        stop_answer_sent[c] = int'(read_stopped_sent);
+        stop_answer_cycle[c] = int'(cycle);
+        foreach (next_q[i]) if (next_q[i].ctx == c) stopped_lookups++;
       end
     end
     if (stop_valid && stop_ready) begin
@@ -962,6 +1008,7 @@ module tb_port_streams;
       active_reads--;
       rfail_seen[int'(read_fail_ctx)]++;
       fail_answer_seq[int'(read_fail_ctx)] = read_fail_seq_valid ? int'(read_fail_seq) : -1;
+      fail_answer_sent[int'(read_fail_ctx)] = int'(read_fail_sent);
       if (read_fail_status != (timeout_plan.exists(int'(read_fail_ctx)) ? ST_GAP : ST_BLOCK_CRC))
         fail($sformatf("read_fail status %0d for ctx %0d", read_fail_status, read_fail_ctx));
       else if (read_fail_status == ST_GAP && gap_command.exists(int'(read_fail_ctx)) &&
@@ -1720,6 +1767,7 @@ module tb_port_streams;
     timeout_plan.delete(); gap_command.delete(); bad_command.delete(); timeouts_made = 0; timeouts_counted = 0; cancels_taken = 0;
     done_seen.delete(); done_seq.delete(); rfail_seen.delete(); stop_q = {};
     stop_on_frame.delete(); stop_answers = {}; stop_answer_seq.delete(); fail_answer_seq.delete();
+    stop_answer_sent.delete(); fail_answer_sent.delete(); stop_answer_cycle.delete(); next_offered = 0;
     tx_frames_of.delete(); last_seq_of.delete(); stops_in_flight = 0; seq_counter = 0;
     active_reads = 0; max_active_reads = 0; started_reads = 0;
     rd_pipe = {}; parity_used.delete(); requests_of.delete();
@@ -1826,6 +1874,9 @@ module tb_port_streams;
         if (fail_answer_seq.exists(c) && fail_answer_seq[c] != (last_seq_of.exists(c) ? last_seq_of[c] : -1))
           fail($sformatf("ctx %0d: read_fail names frame %0d, its last frame was %0d", c, fail_answer_seq[c],
                          last_seq_of.exists(c) ? last_seq_of[c] : -1));
+        if (fail_answer_sent.exists(c) && fail_answer_sent[c] != (tx_next.exists(c) ? tx_next[c] : 0))
+          fail($sformatf("ctx %0d: read_fail gives %0d words sent, the link took %0d", c, fail_answer_sent[c],
+                         tx_next.exists(c) ? tx_next[c] : 0));
       end else if (stopped.exists(c)) begin
         if (tx_after_stop.exists(c) && tx_after_stop[c] > 1)
           fail($sformatf("ctx %0d: %0d frames after stop", c, tx_after_stop[c]));
@@ -1835,6 +1886,9 @@ module tb_port_streams;
         else if (stop_answer_seq[c] != (last_seq_of.exists(c) ? last_seq_of[c] : -1))
           fail($sformatf("ctx %0d: stop answer names frame %0d, its last frame was %0d", c, stop_answer_seq[c],
                          last_seq_of.exists(c) ? last_seq_of[c] : -1));
+        if (stop_answer_sent.exists(c) && stop_answer_sent[c] != (tx_next.exists(c) ? tx_next[c] : 0))
+          fail($sformatf("ctx %0d: stop answer gives %0d words sent, the link took %0d", c, stop_answer_sent[c],
+                         tx_next.exists(c) ? tx_next[c] : 0));
       end else begin
         if (!done_seen.exists(c) || done_seen[c] != 1) fail($sformatf("ctx %0d: read_done count", c));
         if (!tx_next.exists(c) || tx_next[c] != int'(ex_total[c]))
@@ -1859,6 +1913,7 @@ module tb_port_streams;
     if (cancels_taken == 0) fail("no read of an ended exchange was cancelled");
     if (trailer_starts == 0) fail("no frame started in a trailer");
     if (early_fills == 0) fail("no read response returned ahead of an earlier one");
+    if (stopped_lookups == 0) fail("no stop was answered with lookups of its exchange unanswered");
     begin
       automatic int planned_stops = 0;
       foreach (stop_plan[c]) if (stopped.exists(c)) planned_stops++;
