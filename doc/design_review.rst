@@ -244,3 +244,52 @@ The change that opens an exchange beside the parse of its block, ahead of its ve
      - The receive buffer was said to hold 139 one-block command blocks
      - It holds 87, one 64-byte credit unit each
      - none needed
+
+Tracker decision, close fence, quarantine end and SRAM turnaround
+-----------------------------------------------------------------
+
+Four changes were reviewed together by working cases through them: the write tracker deciding every frame (port streams note, Verdict path and Staging hold), the close fence (commits ``2d2fd7c`` to ``c13f599``, and their port onto the tracker's decision in ``dfb0d03``), the timed end of a read entry's quarantine (back-end note, Reservations, and row S8), and the idle cycle between an SRAM write item and a following read item (specification, SRAM bandwidth and pool). Rows S24 to S28 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - S24
+     - serious
+     - The fence of ``c13f599`` frees a frame's slot once the tracker has taken its verdict. With the tracker's decision the frame then still waits in the decision queue, and its ``write_fail`` and item 1 write leave only at its decision. Tag 5 is aborted and acknowledged while its frames F1 (mapped) and F2 (a byte count that is not a multiple of 4) wait behind a full write staging. Both slots are free, the close passes the fence, the tag is released and a block opens it again. F2's ``COUNT_MISMATCH`` then leaves at its decision and ends the new exchange, which the front end sees fail for a frame of the old one
+     - Fixed in ``dfb0d03``: a slot is freed at the frame's decision, and a pending ``write_fail`` or item 1 write of the fenced tag keeps ``fence_busy`` high. The decision queue is counted in the 16 slots
+     - streams testbench, the planted copy that frees a slot as the tracker verdict leaves must fail the commit-wait check (``738012f``); not run here
+   * - S25
+     - serious
+     - A slot keeps only the low six bits of the tag. A 4 MB write on tag 64 streams back to back (about 9 ms at line rate) while one-block reads end on the port at about 0.5 per us, and the read on tag 0 is acknowledged. Each frame of tag 64 is classified before the one ahead of it is decided, so ``fence_busy`` for tag 0 never falls until the write ends, and the serial close engine holds every later close of the port too. After 511 further responses the 512-entry response queue is full and the end engine stops, so no further response of the port is queued for milliseconds, against the 4 us status budget. No chunk is freed by the port's closes meanwhile. A block that reuses a tag acknowledged after tag 0 waits for the same close, unless its hold also stops the write's frames, which we did not trace. The note's claim that a false match only delays a close until that frame is done holds for one frame, not for a stream of them
+     - Open. We propose that the close waits only for the frames that were in the stream when its ``ctx_close`` was accepted: keep the push pointer of that cycle and the front stage's frame, and let the fence fall once the decision pointer has passed them. Every later frame of the tag found the context closed, and frames of other tags then never hold the close. Keeping all 11 tag bits would also remove the false match, at 80 more flip-flops per port. Whether a failure report that waits for the stopped end engine can then also stop the decisions, and so hold the fence for good, was not followed through the tracker's event queue
+     - streams testbench: ``fence_tag`` at 0 while tag 64 sends frames back to back for 100 us, ``fence_busy`` must fall once the frames held at the close are decided (not written); top level: the 4 MB write with reads acknowledged behind it, every response within 4 us (not written)
+   * - S26
+     - medium
+     - The interface says each frame that passes its verdict restarts the exchange timeout, but ``activity`` is sent only at the frame's decision, after its beats have passed the 512-beat hold and been taken by the staging. With ``EXCH_TIMEOUT`` at its 16 us minimum, the cache holds ``beo_stop`` for 45 us, which the interface does not forbid. The last frame of a two-frame write arrives whole and good 9 us after the first and waits in the hold, while the sweep expires the exchange 16 to 41 us after the first frame's decision. ``tracker_abort`` then drops the waiting commit, and an exchange whose bytes all arrived good ends ``GAP``
+     - Open. Either the exchange timeout counts only while ``beo_stop`` is low, as the read timers do (S7), or the interface states that a frame restarts the timeout at its acceptance and that ``EXCH_TIMEOUT`` must exceed the longest stop of the output bus. The data is never wrong, because the writes of a dropped commit are not released
+     - ``write_timeout_frames_late`` already shows it: the last frames of four one-chunk exchanges are mapped behind a 150 us stall, and the scenario expects all four to end ``GAP``, against the interface's rule
+   * - S27
+     - medium
+     - The turnaround puts an idle cycle before a read item that follows a write item at once. In the SRAM corner of S6 the arbiter takes its sources in turn, so parser list writes and lane loads alternate and almost every descriptor load follows a write: 120.9 M accesses and up to 30.6 M idle cycles, 151.5 M a second of 125 M. S6's fix (96.7 %) no longer closes the corner, and the lanes and context fills then fall behind, so the ports' inbound rate drops to about 82 % of the corner's load
+     - Open, and listed in the known issues. The idle cycles fit only if at most 4.1 M read items a second follow a write, so the arbiter would have to keep one direction for runs of about 8 read items. A lane load of a chunk must still follow the list write of that chunk, which the context model checks
+     - ``sram_corner`` (long run, misses at 77.2 M accesses/s for another cause first); idle cycles are not counted at the SRAM pins
+   * - S28
+     - minor
+     - After a read the SRAM turns off at most 3.5 ns after the edge that follows its data (assumed, set equal to the assumed clock to output), and the adapter's write drive comes on 3.9 ns after that edge at the earliest, a margin of 0.19 ns. Read capture would accept a part with a clock to output of up to about 6.6 ns (setup margin 3.127 ns), so a slower grade fitted by that check, with a turn-off of 4.0 ns, drives against the adapter for about 0.3 ns on 36 data pins at every read item followed by a write item
+     - Open. The SRAM budget should state the part's limit for turn-off and clock to output (at most 3.69 ns), so that the part is chosen by the turnaround and not by read capture. An idle cycle after every read item would cost about 29 M cycles a second, which the SRAM does not have
+     - sign-off budget, read-to-write line (0.190 ns on the small design of ``make test-signoff``, not yet on a routed seed)
+
+These rows were made from the documents after the RTL of the four changes had landed. We read the specification, the interface specification and the port streams, block CRC units, command unit, back-end, context cache, I/O timing and walker notes, and of the RTL the write stream's verdict path and fence (before and after ``dfb0d03``), the command unit's close engine and the SRAM controller's idle line. We did not read the tracker's or the back end's RTL, and nothing was simulated or built for this review. S24 is fixed and S25 is the serious open finding.
+
+The cases below were worked and found sound:
+
+- Tracker decision. An abort or timeout with the last frame's commit not yet taken drops its writes and its count together, so the residual matches what was written. A port reset in the cycle after a commit is taken leaves no ``GOOD`` response, because the end engine sees the reset before it queues one, and the staging never holds a verdict back. Short frames back to back keep the drain ahead of the link by our count (about 14 cycles of drain for a one-block frame against 16 of link time), because each frame's drain overlaps the tracker's decision of the next. The hold never deadlocks behind a full staging ring, because a frame's beats are always ahead of the next frame's.
+- Close fence after ``dfb0d03``. A context read taken in the same cycle as ``ctx_close`` is served first and is counted by the registered ``fence_busy``. A stream failure of the closed tag held in the command unit is dropped at the fence, and one still in the stream keeps the fence up. Frames found closed take no live slot. A release close during a port reset passes at once, and a stale frame after the relock is dropped by the tracker and covered by the fence.
+- Quarantine end. The second cancel counts from the quarantine's own stamp, so a quarantine delayed by a stopped ``bei_clk`` or a busy reservation queue only ends later. Every time base counts unstopped output bus, which is never more than wall time, so an entry is freed at least 91 us after its placement against the 10 us answer. The 4-bit stamp can only wrap towards a later end. A port reset ends the quarantine by the clear after its own 9-tick fence.
+- Turnaround. A read that follows a write's second address word starts one cycle later, which leaves about 4.1 ns between the adapter's release and the SRAM's turn-on, with 3.2 ns after the SRAM's write data hold.
