@@ -132,7 +132,7 @@ A close must not drop the lane's list or the tracker entry while a frame that fo
 
 - Each frame takes one of eight slots when it is classified and frees it in the cycle the stream takes its decision (``commit_ready``). Frames are classified and decided in order, so the slots form a ring.
 - A slot keeps the low six bits of the tag and a live bit, set when the frame was mapped or failed rather than dropped at classification.
-- ``fence_busy`` is a register. It is set when a live slot, the frame in the context stage (including one whose context read goes out in that cycle), a pending ``write_fail`` or a pending item 1 write matches ``fence_tag``. The last two keep the tag busy from the decision until those outputs have been taken. A false match on the six bits only delays a close until that frame is done.
+- ``fence_busy`` is a register. It is set when a live slot, the frame in the context stage (including one whose context read goes out in that cycle), a pending ``write_fail`` or a pending item 1 write matches ``fence_tag``. The last two keep the tag busy from the decision until those outputs have been taken. A false match on the six bits holds a close for as long as frames of the matching tag keep arriving back to back (design review, row S25).
 - A frame is classified only while a slot is free. Up to 16 classified frames can wait for their decision, in the job queue (the cutter's frame among its four entries), the commit queue (4) and the decision queue (8), so a ninth undecided frame holds classification back until the oldest is decided.
 
 The outputs of other tags do not hold a slot, so a failure report that waits for the command unit does not delay a close of another tag. Once ``fence_busy`` is low, the stream has taken the commit of every frame of the tag, so the tracker has carried that frame out and the close's ``tracker_abort`` cannot meet it. The walker has returned every segment of a frame before its decision, so the lane drop follows the frame's last map.
@@ -186,7 +186,7 @@ When a slot is free or being read out (see Slot reuse), the scheduler picks the 
 - The rest of the current block is taken with its trailer if it fits. Otherwise 256 data words are taken, or 255 when exactly 256 remain, because a frame never ends between a block's last data word and its trailer.
 - After a whole block, the next descriptor is taken. It is merged when its length equals that of the blocks merged before and it fits whole with its trailer. A block that continues the cache address and has the command of the current run extends that run of contiguous words. Any other block starts a new run at the next beat of the slot, so the data so far must end on a beat boundary, which 64-byte blocks always do. A descriptor that does not merge is kept for the exchange's next slot.
 - Each run is cut into read requests of at most 32 words (128 bytes), each into the next 16 beats of the slot. A request takes a read entry from a queue of the 32 free entries in distributed RAM and carries the tag ``{ctx, generation, entry}``, the cache address, the length in words minus 1 and the slot beat ``{slot, beat}`` that its response fills. The requests of a run are made when the next block does not continue it and when the slot is closed.
-- Once a slot has made its first request it is always closed and waited on, whatever becomes of its exchange, so that it is freed only after every response.
+- Once a slot has made its first request it is always closed and waited on, whatever becomes of its exchange, so that it is freed only after every response. When the exchange ends while the slot is filled, the slot makes no further request and is closed with those already made, and a slot with none is dropped.
 
 Slot reuse
 ~~~~~~~~~~
@@ -206,11 +206,16 @@ At the last descriptor the stream offset where it ends must equal the exchange b
 Descriptor prefetch
 ~~~~~~~~~~~~~~~~~~~
 
-At the top level the walker answers a ``next`` about 18 cycles after it is sent, while the line rate needs one scattered 64-byte block every 13.6 cycles. The scheduler therefore does not wait for each lookup. A prefetch stream asks the walker for the blocks of the exchange being planned, in order, with at most three lookups unanswered. The walker port keeps four in flight for ``next``, and at the top level two, three and four lookups ahead gave the same rate in ``read_scattered_64``, so we took three and waste fewer lookups when a slot of another exchange drops the stream. The walker holds the answers in request order until they are taken.
+At the top level the walker answers a ``next`` about 18 cycles after it is sent, while the line rate needs one scattered 64-byte block every 13.6 cycles. The scheduler therefore does not wait for each lookup. A prefetch stream asks the walker for the blocks of the exchange being planned, in order, with at most four lookups unanswered or answers held (see below). The walker port keeps four in flight for ``next``. At the top level two, three and four lookups ahead gave the same rate in ``read_scattered_64``. The walker holds the answers in request order until they are taken.
 
-The descriptor register is a one-entry buffer in front of the scheduler. ``desc_ready`` is a register, high while the buffer is free, and the buffer is released only when its block is used. A probed block that did not merge, or a block cut over several slots, therefore stays in it and starts the exchange's next slot without a second lookup.
+The descriptor register holds the next block the scheduler needs and is released only when that block is used. A probed block that did not merge, or a block cut over several slots, therefore stays in it and starts the exchange's next slot without a second lookup. Answers enter a spare register first and move into the descriptor register when it is free or used, so neither register has a data multiplexer. ``desc_ready`` is a register, high while the spare is free or about to move on.
 
-The stream belongs to one exchange entry. When the scheduler starts a slot for another entry, the stream is dropped and started again at the block needed. The lookups of the dropped stream that are still unanswered are counted, and their answers are taken and discarded. A slot of the stream's own exchange always starts at the stream's head, because the exchange's entry is written with the blocks its last slot used, and a slot that ends without that write leaves the exchange ended. Such an exchange is not picked again before its entry is reallocated, and a start at the entry drops the stream, so a new exchange never meets the blocks of the old one. An exchange that ends while its stream runs costs at most three lookups, which are discarded at the next drop. A port reset clears the stream, and the walker clears its lookups with the same registered port reset, so no answer to an earlier lookup arrives after it.
+A walker's loop makes maps and ``next`` answers in turn, and it waits whenever it has an answer ready while its own answer register is still full. Its maps wait with it, and so does a close's drop of its lanes. Outside the loops the walker port holds two answers, one in a walker's answer register and one in the port's output buffer, and it returns the answers of both walkers in request order. Two rules keep every loop free:
+
+- Lookups unanswered and answers in the spare and the descriptor register are four at most. When both registers are full, at most two answers are due, which the walker port holds outside the loops.
+- When answers of a dropped stream are due from the other walker, the new stream keeps one lookup unanswered until they are in, so its own walker never holds a second answer behind them.
+
+The stream belongs to one exchange entry. When the scheduler starts a slot for another entry, the stream is dropped and started again at the block needed. The stream is also dropped in the cycle its exchange's end is applied (a stop, a failure, or the frame that ends the read), and a stream started for an exchange that has already ended asks for nothing. The lookups of a dropped stream that are still unanswered are counted, and their answers are taken and discarded as they arrive. A scheduler that waits for a descriptor of an exchange that has ended stops waiting, and closes the slot if it has made requests. A slot of the stream's own exchange always starts at the stream's head, because the exchange's entry is written with the blocks its last slot used. A port reset clears the stream, and the walker clears its lookups with the same registered port reset, so no answer to an earlier lookup arrives after it.
 
 The merge is decided in the cycle the scheduler waits for the descriptor register, on the held descriptor, and acted on in the next. With the answers waiting, a scattered block takes three scheduler cycles (decide, merge, request). A slot of another exchange waits once for the walker's latency.
 
@@ -242,6 +247,8 @@ Stop and failures
 ``stop(ctx)`` reads the owner map (2,048 entries of a table index, one EBR) as it is taken, and the tag copy (one EBR) a cycle later. The tag compare is registered out of the block RAM, the index is checked against the valid bit in the next cycle, and the entry is cleared in the cycle after that. An allocation in the cycle of the map read is caught by a register of the last allocation. No slot is taken by the sender while a stop is checked or applied, so no frame of a stopped exchange starts after its answer. A frame already in the sender finishes, and no ``read_done`` follows. A stop for a start still in the queue or in progress cancels that start.
 
 Every stop taken is answered on ``read_stopped`` four cycles later, in order, with the bulk sequence number of the exchange's last data frame (``read_stopped_seq_valid`` is low when none went out). ``read_fail`` carries the same number. The read stream is the link's only source of bulk frames, so the frame in the sender whose number the link has not yet returned is numbered as the link's last number plus one, and an answer never waits for the link. Each exchange keeps the number of its last frame in block RAM, which is read a cycle ahead for the stop being looked up or the failure being reported. A stop has the read port first, so a failure waits while a stop is answered.
+
+The answer and ``read_fail`` also give the words the exchange has sent in order from offset 0 (``read_stopped_sent``, ``read_fail_sent``), from which the command unit takes the residual count. Frames of an exchange leave in offset order, so this is where its last frame ends. The block RAM keeps that end beside the frame number, and the frame in the sender counts whole, as its number does, because it is sent even when its exchange ends. An exchange that has sent nothing gives 0.
 
 Staging budget
 --------------
@@ -1089,10 +1096,10 @@ Signal names are those of ``rtl/stream/port_streams.sv``. Every stream has ``*_v
      - ``ctx[11:0]``
    * - ``read_done``, ``read_fail``
      - to the command unit
-     - ``ctx[11:0]``, ``seq[11:0]``; ``ctx[11:0]``, ``status[3:0]``, ``command[5:0]``, ``seq[11:0]``, ``seq_valid``
+     - ``ctx[11:0]``, ``seq[11:0]``; ``ctx[11:0]``, ``status[3:0]``, ``command[5:0]``, ``seq[11:0]``, ``seq_valid``, ``sent[22:0]`` (words)
    * - ``read_stopped``
      - to the command unit
-     - ``seq[11:0]``, ``seq_valid``, one answer per stop taken, in order
+     - ``seq[11:0]``, ``seq_valid``, ``sent[22:0]`` (words), one answer per stop taken, in order
    * - ``write_fail``, ``activity``
      - to the command unit
      - ``ctx[11:0]``, ``status[3:0]``, ``command[5:0]``; ``ctx[11:0]``
@@ -1147,7 +1154,7 @@ The back-end reports exactly one completion for each request (``rd_done`` with n
 What was run
 ------------
 
-``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, the three rate runs, and seven runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, one reported as a completion with an error, which frees the quarantined entry, and the first block's command given by the walker model to every block of an exchange whose read times out. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP``, its command and ``count_read_timeout`` for a read that times out, and that from the third cycle of the port reset no input is ready and no output valid. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and the third read of ``ctx 113`` and of ``ctx 116`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. The third read of ``ctx 116`` covers blocks of the exchange's second command, while its slot starts with the first, so a report of the slot's first block fails. The walker model answers ``next`` 1 to 17 cycles after the request in the random runs. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
+``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, the three rate runs, and seven runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, one reported as a completion with an error, which frees the quarantined entry, and the first block's command given by the walker model to every block of an exchange whose read times out. A copy of the read stream with the lookup limit and stream drop of earlier versions, no limit behind the other walker's answers and no sent count in its stop answer must fail as well. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link and the words it has sent, that no third lookup is unanswered while ``desc_ready`` is low and no second one on the walker whose answers wait behind the other's, that no answer of a stopped exchange is refused and no lookup of it is offered after its stop answer, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP``, its command and ``count_read_timeout`` for a read that times out, and that from the third cycle of the port reset no input is ready and no output valid. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and the third read of ``ctx 113`` and of ``ctx 116`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. The third read of ``ctx 116`` covers blocks of the exchange's second command, while its slot starts with the first, so a report of the slot's first block fails. The walker model answers ``next`` 1 to 17 cycles after the request in the random runs. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop answered with lookups of its exchange unanswered, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
 
 The covered-count checks were seen to fail with the fix taken out of a copy of the write stream: without the fragment absorption four out-of-order exchanges end short on seeds 1 and 2, and without the generation in the commit history the reopen run fails on seeds 1 to 6. The reopened exchanges are one block shorter than before, so that a count carried over from the previous exchange cannot end equal to the new total. The reset run with an open context read fails (wrong totals and hints at the tracker) when the stale response is left for the next read to take, as it was at 0c6d0d1.
 

@@ -30,9 +30,11 @@ module read_stream
   output logic [5:0]   read_fail_command,
   output logic [11:0]  read_fail_seq,
   output logic         read_fail_seq_valid,
+  output logic [22:0]  read_fail_sent,           // words sent in order from offset 0
   output logic         read_stopped_valid,       // one per stop taken, in order
   output logic [11:0]  read_stopped_seq,
   output logic         read_stopped_seq_valid,
+  output logic [22:0]  read_stopped_sent,
 
   // CONTEXT PORT
   output logic         rctx_req_valid,
@@ -112,7 +114,7 @@ module read_stream
   localparam int EW     = $clog2(EXCHANGES);
   localparam int SLOTS  = 4;
   localparam int BUDGET = 256;                 // frame payload words, trailers included
-  localparam int AHEAD  = 3;                   // walker lookups unanswered
+  localparam int AHEAD  = 4;                   // walker lookups unanswered and answers held
 
   typedef struct packed {
     logic [10:0] tag;
@@ -525,52 +527,84 @@ module read_stream
   end
 
   // DESCRIPTOR PREFETCH
-  // The walker is asked for the blocks of one exchange ahead of their use,
-  // up to three lookups unanswered, and keeps the answers in request order
-  // until they are taken. The descriptor register holds the next block the
-  // scheduler needs and is released only when that block is used, so a
-  // probed block that did not merge, or a block cut over several slots,
-  // starts the exchange's next chunk. A chunk of another exchange drops the
-  // stream, and the answers still due for it are counted, taken and
-  // discarded. The walker clears its lookups with the same registered port
-  // reset.
+  // The walker is asked for the blocks of one exchange ahead of their use
+  // and keeps the answers in request order until they are taken. The
+  // descriptor register holds the next block the scheduler needs and is
+  // released only when that block is used, so a probed block that did not
+  // merge, or a block cut over several slots, starts the exchange's next
+  // chunk. A chunk of another exchange, or the end of the stream's exchange
+  // (stop, failure, last frame), drops the stream at once, and the answers
+  // still due for it are counted, taken and discarded. The walker clears its
+  // lookups with the same registered port reset.
+  //
+  // A walker's loop waits whenever it has an answer ready and its own answer
+  // register is full, and its maps wait with it. The walker port holds two
+  // answers outside the loops, one in the lane register and one in its
+  // output buffer. The stream keeps lookups unanswered and answers held to
+  // four, holds two answers itself (a spare in front of the descriptor
+  // register) and refuses answers only when both are full, so no more than
+  // two then wait in the walker port.
   //
   // A chunk of the stream's own exchange always starts at the stream's head
   // block, so the block is not compared. Its table entry is written with the
-  // blocks its last chunk used, and a chunk that ends without that write
-  // leaves the exchange ended, so it is not picked again before the entry is
-  // reallocated, which drops the stream.
+  // blocks its last chunk used.
   logic          fetch_active;
   logic [EW-1:0] fetch_exchange;
   logic [7:0]    fetch_block;                  // next block to look up
   logic          fetch_more;
   logic          held;                         // the descriptor register holds it
+  logic          spare;                        // an answer waits in front of the descriptor register
+  logic          spare_after, spare_move;
+  logic          stale_walker, stale_mixed;    // walker of the answers still due, or both
+  logic          stale_across;
   logic [2:0]    fetch_pending;                // lookups of the stream not yet answered
   logic [2:0]    fetch_stale;                  // answers still due for a dropped stream
   logic          fetch_hit, fetch_ready;
-  logic          fetch_retarget, fetch_issue, fetch_pop;
+  logic          fetch_retarget, fetch_end, fetch_drop, fetch_issue, fetch_pop;
   logic          desc_take, desc_keep;
   logic          held_after;
   logic [2:0]    stale_after;
+  logic [2:0]    fetch_load;
+  logic          exchange_live, exchange_dead;
+
+  // The chunk's exchange is valid and no end is applied to it in this cycle
+  assign exchange_live = valid[exchange_index] &&
+                         !ending(exchange_index, sched_clear, sched_clear_index, send_clear, send_clear_index) &&
+                         !(stop_kill && stop_kill_index == exchange_index);
+
+  always_ff @(posedge clk)
+    exchange_dead <= !exchange_live;
 
   // The issue uses the chunk's entry, which is the stream's exchange
   // whenever no retarget is due.
   assign fetch_hit      = fetch_active && fetch_exchange == exchange_index;
   assign fetch_ready    = fetch_hit && held;
   assign fetch_retarget = sched_state == S_DESC && !fetch_hit;
-  assign fetch_issue    = fetch_active && fetch_more && 3'(fetch_pending + fetch_stale) < 3'(AHEAD) && !fetch_retarget &&
-                          (!next_valid || next_ready) && !port_rst;
+  assign fetch_end      = fetch_active &&
+                          (ending(fetch_exchange, sched_clear, sched_clear_index, send_clear, send_clear_index) ||
+                           stop_kill && stop_kill_index == fetch_exchange ||
+                           sched_state == S_START_ALLOC && start_index == fetch_exchange);
+  assign fetch_drop     = fetch_retarget || fetch_end;
+  assign fetch_load     = fetch_pending + fetch_stale + 3'(held) + 3'(spare);
+  assign stale_across   = fetch_stale != 3'd0 && (stale_mixed || stale_walker != entry.lane[1]);
+  assign fetch_issue    = fetch_active && fetch_more && fetch_load < 3'(AHEAD) && !fetch_drop &&
+                          !(stale_across && fetch_pending != 3'd0) && (!next_valid || next_ready) && !port_rst;
 
+  // Answers enter the spare and move on into the descriptor register when
+  // it is free or used, so neither register has a data multiplexer.
   assign desc_take   = desc_valid && desc_ready && !port_rst;
-  assign desc_keep   = desc_take && fetch_stale == 3'd0 && !fetch_retarget;
-  assign held_after  = !fetch_retarget && (held && !fetch_pop || desc_keep);
+  assign desc_keep   = desc_take && fetch_stale == 3'd0 && !fetch_drop;
+  assign spare_move  = spare && (!held || fetch_pop);
+  assign held_after  = !fetch_drop && (held && !fetch_pop || spare_move);
+  assign spare_after = !fetch_drop && (spare && !spare_move || desc_keep);
   assign stale_after = fetch_stale - 3'(desc_take && fetch_stale != 3'd0) +
-                       (fetch_retarget ? fetch_pending - 3'(desc_take && fetch_stale == 3'd0) : 3'd0);
+                       (fetch_drop ? fetch_pending - 3'(desc_take && fetch_stale == 3'd0) : 3'd0);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       fetch_active  <= 1'b0;
       held          <= 1'b0;
+      spare         <= 1'b0;
       fetch_pending <= '0;
       fetch_stale   <= '0;
       next_valid    <= 1'b0;
@@ -578,6 +612,7 @@ module read_stream
     end else if (port_rst) begin
       fetch_active  <= 1'b0;
       held          <= 1'b0;
+      spare         <= 1'b0;
       fetch_pending <= '0;
       fetch_stale   <= '0;
       next_valid    <= 1'b0;
@@ -590,17 +625,29 @@ module read_stream
 
       // A new exchange in the entry must not meet the old one's blocks. The
       // stream is dropped on any start at the entry, allocated or not, to
-      // keep the stop compare of the allocation off this path.
+      // keep the stop compare of the allocation off this path. A retarget
+      // onto an exchange that has ended starts no stream.
       if (fetch_retarget)
-        fetch_active <= 1'b1;
-      else if (sched_state == S_START_ALLOC && start_index == fetch_exchange)
+        fetch_active <= exchange_live;
+      else if (fetch_end)
         fetch_active <= 1'b0;
 
       held          <= held_after;
+      spare         <= spare_after;
       fetch_stale   <= stale_after;
-      fetch_pending <= fetch_retarget ? 3'd0 : fetch_pending + 3'(fetch_issue) - 3'(desc_take && fetch_stale == 3'd0);
-      desc_ready    <= stale_after != 3'd0 || !held_after;
+      fetch_pending <= fetch_drop ? 3'd0 : fetch_pending + 3'(fetch_issue) - 3'(desc_take && fetch_stale == 3'd0);
+      desc_ready    <= stale_after != 3'd0 || !spare_after || !held_after;
     end
+
+  // Answers of a dropped stream on the other walker come first in the
+  // walker port's order, so the new stream keeps one lookup unanswered
+  // until they are in, and its own walker's loop never waits behind them.
+  always_ff @(posedge clk)
+    if (fetch_drop && fetch_pending != 3'd0) begin
+      stale_walker <= next_lane[1];
+      stale_mixed  <= fetch_stale != 3'd0 && (stale_mixed || stale_walker != next_lane[1]);
+    end else if (fetch_stale == 3'd0)
+      stale_mixed <= 1'b0;
 
   always_ff @(posedge clk) begin
     if (fetch_retarget) begin
@@ -618,23 +665,32 @@ module read_stream
     end
   end
 
-  // Descriptor, registered before use
-  logic [35:0] d_address;
-  logic [14:0] d_block_words;
-  logic [23:0] d_offset;
-  logic [5:0]  d_command;
-  logic        d_last;
-  logic [1:0]  d_error;
+  // Descriptor, registered before use, and the spare in front of it
+  logic [35:0] d_address,     s_address;
+  logic [14:0] d_block_words, s_block_words;
+  logic [23:0] d_offset,      s_offset;
+  logic [5:0]  d_command,     s_command;
+  logic        d_last,        s_last;
+  logic [1:0]  d_error,       s_error;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (desc_keep) begin
-      d_address     <= desc_address;
-      d_block_words <= desc_block_words;
-      d_offset      <= desc_offset[23:0];
-      d_command     <= desc_command;
-      d_last        <= desc_last;
-      d_error       <= desc_error;
+      s_address     <= desc_address;
+      s_block_words <= desc_block_words;
+      s_offset      <= desc_offset[23:0];
+      s_command     <= desc_command;
+      s_last        <= desc_last;
+      s_error       <= desc_error;
     end
+    if (spare_move) begin
+      d_address     <= s_address;
+      d_block_words <= s_block_words;
+      d_offset      <= s_offset;
+      d_command     <= s_command;
+      d_last        <= s_last;
+      d_error       <= s_error;
+    end
+  end
 
   // Piece of the first block, cut to fit the frame budget
   logic [14:0] block_remain;
@@ -732,9 +788,13 @@ module read_stream
           sched_state <= S_NEXT;
         S_NEXT:
           sched_state <= S_DESC;
+        // An exchange that ends while its descriptor is awaited gets no
+        // more lookups, so the wait ends with it.
         S_DESC:
           if (fetch_ready)
             sched_state <= S_DESC_USE;
+          else if (exchange_dead)
+            sched_state <= S_IDLE;
         S_DESC_USE:
           if (d_error != 2'd0 || !last_ok || (piece_last && !total_ok))
             sched_state <= S_FAIL;
@@ -745,6 +805,8 @@ module read_stream
         S_MERGE_DESC:
           if (fetch_ready)
             sched_state <= S_MERGE_USE;
+          else if (exchange_dead)
+            sched_state <= S_ISSUE;
         S_MERGE_USE: begin
           flush_final <= 1'b0;
           flush_more  <= merge_again;
@@ -755,8 +817,8 @@ module read_stream
           else
             sched_state <= S_ISSUE;
         end
-        // A chunk that has sent requests is finished whatever becomes of
-        // its exchange, so that its slot is released after the responses.
+        // A chunk that has sent requests is issued whatever becomes of its
+        // exchange, so that its slot is released after the responses.
         S_ISSUE: begin
           flush_final <= 1'b1;
           sched_state <= sched_state_t'(sched_state_t'(chunk_requested || valid[exchange_index] &&
@@ -764,10 +826,14 @@ module read_stream
                                                                send_clear, send_clear_index) ?
                                                        S_REQUEST : S_IDLE));
         end
+        // An exchange that ends places no more requests. A chunk with none
+        // placed is dropped, and one with some goes to its slot as it is.
         S_REQUEST:
           if (request_go && request_last)
             sched_state <= sched_state_t'(sched_state_t'(flush_final ? S_ISSUE_DONE :
                                                          flush_more ? S_MERGE_DESC : S_ISSUE));
+          else if (exchange_dead && !request_go)
+            sched_state <= sched_state_t'(sched_state_t'(chunk_requested ? S_ISSUE_DONE : S_IDLE));
         S_ISSUE_DONE:
           sched_state <= S_IDLE;
         default:
@@ -857,8 +923,9 @@ module read_stream
   // READ REQUESTS
   // Each run of contiguous words is cut into requests of at most 32 words,
   // each into the next 16 beats of the slot and each with a read entry of
-  // its own. Once the first request of a slot has gone, its chunk is
-  // finished whole, so that the slot is released only after every response.
+  // its own. Once the first request of a slot has gone, the slot is
+  // released only after every response, even when its exchange ends and
+  // the rest of the chunk is not requested.
 
   // A request into a slot that the sender is still reading waits until its
   // 16 beats have been read, so that its response can't overwrite them. The
@@ -1543,12 +1610,16 @@ module read_stream
   // This stream is the link's only source of bulk frames, so the frame in
   // the sender whose number has not come back is the link's last number plus
   // one. A stop or a failure is then answered at once and never waits for
-  // the link. Each exchange keeps the number of its last frame.
+  // the link. Each exchange keeps the number of its last frame and the
+  // stream offset where that frame ends, which is what the exchange has sent
+  // in order, because its frames leave in offset order.
   logic [11:0]          last_number;
   logic [EXCHANGES-1:0] sent_any;
   (* ram_style = "block" *)
-  logic [11:0]          last_seq [EXCHANGES];
+  logic [34:0]          last_frame [EXCHANGES];  // {end offset in words, number}
   logic [11:0]          stored_seq;
+  logic [22:0]          stored_sent;
+  logic [22:0]          send_end;
   logic [EW-1:0]        seq_address;
   logic                 number_write;
   logic                 sender_numbering;
@@ -1574,15 +1645,23 @@ module read_stream
     end
 
   always_ff @(posedge clk)
-    if (number_write) begin
-      last_seq[send.exchange] <= tx_bulk_seq;
-    end
+    if (number_write)
+      last_frame[send.exchange] <= {send_end, tx_bulk_seq};
 
-  function automatic logic [12:0] number_of(input logic [EW-1:0] index, input logic [11:0] stored, input logic known);
-    if (sender_numbering && send.exchange == index)
-      return {known, seq_ready ? seq_captured : last_number + 12'd1};
-    return {known && sent_any[index], stored};
-  endfunction
+  always_ff @(posedge clk)
+    if (send_state == T_IDLE && chosen_ok)
+      send_end <= chosen_record.offset[22:0] + 23'(chosen_record.frame_words);
+
+  // Every answer and failure is given for the exchange whose number was read
+  // last (seq_index), so one choice serves them all.
+  logic        number_sender, number_any;
+  logic [11:0] number_now;
+  logic [22:0] sent_now;
+
+  assign number_sender = sender_numbering && send.exchange == seq_index;
+  assign number_any    = number_sender || sent_any[seq_index];
+  assign number_now    = !number_sender ? stored_seq : seq_ready ? seq_captured : last_number + 12'd1;
+  assign sent_now      = number_sender ? send_end : sent_any[seq_index] ? stored_sent : '0;
 
   assign done_pending = send.last && !send_killed;
 
@@ -1749,9 +1828,9 @@ module read_stream
 
   // The memory is read a cycle ahead, for the stop being looked up or the
   // failure being reported. A frame number written in the same cycle is
-  // that of the frame in the sender, which number_of takes instead.
+  // that of the frame in the sender, which number_now takes instead.
   always_ff @(posedge clk) begin
-    stored_seq <= last_seq[seq_address];
+    {stored_sent, stored_seq} <= last_frame[seq_address];
     seq_index  <= seq_address;
   end
 
@@ -1764,16 +1843,20 @@ module read_stream
       read_fail_ctx       <= send.ctx;
       read_fail_status    <= send_gap ? ST_GAP : ST_BLOCK_CRC;
       read_fail_command   <= failure_command[send_slot];
-      {read_fail_seq_valid, read_fail_seq} <= number_of(send.exchange, stored_seq, 1'b1);
+      read_fail_seq       <= number_now;
+      read_fail_seq_valid <= number_any;
+      read_fail_sent      <= sent_now;
     end else if (sched_fail_fire) begin
       read_fail_ctx       <= fail_from_start ? start_ctx : {PORT, entry.tag};
       read_fail_status    <= sched_fail_status;
       read_fail_command   <= sched_fail_command;
-      {read_fail_seq_valid, read_fail_seq} <= number_of(exchange_index, stored_seq, !fail_from_start);
+      read_fail_seq       <= number_now;
+      read_fail_seq_valid <= !fail_from_start && number_any;
+      read_fail_sent      <= fail_from_start ? '0 : sent_now;
     end
-    {read_stopped_seq_valid, read_stopped_seq} <=
-      number_of(stop_check_entry, stored_seq,
-                stop_known);
+    read_stopped_seq       <= number_now;
+    read_stopped_seq_valid <= stop_known && number_any;
+    read_stopped_sent      <= stop_known ? sent_now : '0;
   end
 
 endmodule

@@ -1230,7 +1230,7 @@ module write_stream
   // open holds a slot, or while a failure report or item 1 write of the tag
   // is still pending, so that nothing of the frame reaches the lane, the
   // tracker or the context after the close. A false match on the six tag bits
-  // kept only delays the close.
+  // kept holds the close while frames of the other tag keep coming.
   localparam int FENCE_SLOTS = 8;
   localparam int FENCE_BITS  = $clog2(FENCE_SLOTS);
 
