@@ -447,7 +447,7 @@ These scenarios hold the write path to the failure rules: a frame that fails its
 
 The same model and comparator rules turn five earlier scenarios from pass to fail on that RTL, each on the same causes: ``overlap`` (the overlapping frame of tag 2 written and counted, residual 0 against 516), ``count_mismatch`` (the early last frame of tag 4 written, residual 260 against 520), and ``read_parity_error``, ``read_abort_names_frame`` and ``bei_stop_read_waiting``, whose failed reads report their whole byte count as the residual. ``smoke_mixed`` and every other scenario keep their verdicts.
 
-With the tracker's decision and the close fence, at commit 8d2538d with ``TOP_SEED=1``, ``write_overlap_no_rewrite``, ``write_early_last_residual``, ``write_resource_residual``, ``write_frames_after_failure``, ``write_timeout_frames_late``, ``write_late_repeat_reuse`` and ``read_abort_residual`` pass, as do ``tracker_abort_reopen``, ``overlap``, ``count_mismatch``, ``gap_frames``, ``reset_port_disable``, ``r11_clock_loss_2048`` and ``smoke_mixed``, with the same verdicts at dfb0d03 (16 fence slots) and 45d3ccf (8). ``count_mismatch_command`` fails on its data frame on a read exchange, which names command 0 against 1. ``r7_clock_stop_mid_frame`` fails at all three commits and at 841a399, which has no fence: the 2,048-byte first frame of port A's tag 4, sent before the clock stops, never reaches the cache.
+With the tracker's decision and the close fence, at commit 8d2538d with ``TOP_SEED=1``, ``write_overlap_no_rewrite``, ``write_early_last_residual``, ``write_resource_residual``, ``write_frames_after_failure``, ``write_timeout_frames_late``, ``write_late_repeat_reuse`` pass, as do ``tracker_abort_reopen``, ``overlap``, ``count_mismatch``, ``gap_frames``, ``reset_port_disable``, ``r11_clock_loss_2048`` and ``smoke_mixed``, with the same verdicts at dfb0d03 (16 fence slots) and 45d3ccf (8). At 8d2538d ``read_abort_residual`` also passes, and ``count_mismatch_command`` fails on its data frame on a read exchange, which names command 0 against 1. ``r7_clock_stop_mid_frame`` fails at all three commits and at 841a399, which has no fence: the 2,048-byte first frame of port A's tag 4, sent before the clock stops, never reaches the cache.
 
 ``tracker_abort_reopen``, ``write_frames_after_failure``, ``write_timeout_frames_late`` and ``write_late_repeat_reuse`` also pass on seeds 2 to 6 at dfb0d03, and on seeds 1 to 6 at 841a399, which has no fence. No top-level scenario therefore fails without the fence, and the close fence is held by the command unit's testbench case and its guards and by the streams testbench's ``fence_busy`` check.
 
