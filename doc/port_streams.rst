@@ -162,7 +162,7 @@ The figures below are from commit 45d3ccf and from commit 841a399 without the fe
      - 117.0 MHz
      - 120.4 MHz
 
-The worst path of seed 1 runs in the read stream, from ``lookup_known`` into ``read_fail_seq_valid``, with no cell of the fence on it. The whole design packs into 81,734 logic cells and 42,907 flip-flops at 45d3ccf (``make area``), against 81,615 and 42,763 at 841a399, 97.7 % of the device.
+The worst path of seed 1 runs in the read stream, from ``lookup_known`` into ``read_fail_seq_valid``, with no cell of the fence on it. The whole design packs into 81,734 logic cells and 42,907 flip-flops at 45d3ccf (``make area``), against 81,615 and 42,763 at 841a399, 97.7 % of the device. At a947a42, with the later read stream and tracker changes, it packs into 81,842 and 43,405, against 81,644 and 43,261 at 6ebaaa2 without the fence.
 
 Queue depths
 ~~~~~~~~~~~~
