@@ -262,7 +262,7 @@ Four changes were reviewed together by working cases through them: the write tra
    * - S24
      - serious
      - The fence of ``c13f599`` frees a frame's slot once the tracker has taken its verdict. With the tracker's decision the frame then still waits in the decision queue, and its ``write_fail`` and item 1 write leave only at its decision. Tag 5 is aborted and acknowledged while its frames F1 (mapped) and F2 (a byte count that is not a multiple of 4) wait behind a full write staging. Both slots are free, the close passes the fence, the tag is released and a block opens it again. F2's ``COUNT_MISMATCH`` then leaves at its decision and ends the new exchange, which the front end sees fail for a frame of the old one
-     - Fixed in ``dfb0d03``: a slot is freed at the frame's decision, and a pending ``write_fail`` or item 1 write of the fenced tag keeps ``fence_busy`` high. The decision queue is counted in the 16 slots
+     - Fixed in ``dfb0d03``: a slot is freed at the frame's decision, and a pending ``write_fail`` or item 1 write of the fenced tag keeps ``fence_busy`` high. Since ``45d3ccf`` there are eight slots, and a ninth undecided frame holds classification back until the oldest is decided
      - streams testbench, the planted copy that frees a slot as the tracker verdict leaves must fail the commit-wait check (``738012f``); not run here
    * - S25
      - serious

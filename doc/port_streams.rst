@@ -125,6 +125,45 @@ The back-end staging holds the writes of one undecided frame, because a verdict 
 
 Rate run 4 of the streams testbench sends frames 2 to 16 of one exchange in offset order and frame 1 last, the least favourable order for a fragment search. The frame that closes the hole now reaches its tracker verdict 19 cycles after its last beat, because the stream no longer searches, and the run fails above 75 cycles. The tracker's merge of the 15 fragments (two cycles each, see the block CRC units note) remains, and the specification's status budget has no line for it.
 
+Close fence
+~~~~~~~~~~~
+
+A close must not drop the lane's list or the tracker entry while a frame that found the exchange open is still on its way to them, and the tag must not open again before that frame is done. The write stream therefore reports ``fence_busy`` for the tag that the command unit is closing (``fence_tag``). The command unit closes the context first, so every context read that follows sees the exchange closed and its frame is dropped without a map. The fence only has to cover the frames read before.
+
+- Each frame takes one of eight slots when it is classified and frees it in the cycle the stream takes its decision (``commit_ready``). Frames are classified and decided in order, so the slots form a ring.
+- A slot keeps the low six bits of the tag and a live bit, set when the frame was mapped or failed rather than dropped at classification.
+- ``fence_busy`` is a register. It is set when a live slot, the frame in the context stage (including one whose context read goes out in that cycle), a pending ``write_fail`` or a pending item 1 write matches ``fence_tag``. The last two keep the tag busy from the decision until those outputs have been taken. A false match on the six bits holds a close for as long as frames of the matching tag keep arriving back to back (design review, row S25).
+- A frame is classified only while a slot is free. Up to 16 classified frames can wait for their decision, in the job queue (the cutter's frame among its four entries), the commit queue (4) and the decision queue (8), so a ninth undecided frame holds classification back until the oldest is decided.
+
+The outputs of other tags do not hold a slot, so a failure report that waits for the command unit does not delay a close of another tag. Once ``fence_busy`` is low, the stream has taken the commit of every frame of the tag, so the tracker has carried that frame out and the close's ``tracker_abort`` cannot meet it. The walker has returned every segment of a frame before its decision, so the lane drop follows the frame's last map.
+
+The streams testbench moves ``fence_tag`` to the tag of a recent frame and fails when ``fence_busy`` is low while a frame of that tag has begun at the tracker and its commit has not been taken. ``make test-stream`` also runs a copy that frees a slot as the frame's tracker verdict leaves instead of at its decision, which must fail this check.
+
+Eight slots were enough in every run we made. With 16, no more than seven frames were ever undecided in the streams testbench (seed 1, its rate runs 1 to 4 and its failure, reset and reopen cases), and ``small_io_writes``, ``r6_short_reversed`` and ``fragment_search_worst`` give the same figures with 8 and 16 slots. The other eight slots would cost 167 logic cells a port (8,927 against 9,094 after ``make -f mk/stream.mk pack-stream``).
+
+The figures below are from commit 45d3ccf and from commit 841a399 without the fence, with the same tools (``make -f mk/stream.mk pack-stream`` and ``time-stream``).
+
+.. list-table:: ``port_streams``, one port
+   :header-rows: 1
+
+   * - Run
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - Seed 1
+     - Seed 2
+   * - 841a399
+     - 8,904
+     - 4,519
+     - 118.4 MHz
+     - 118.4 MHz
+   * - 45d3ccf
+     - 8,927
+     - 4,590
+     - 117.0 MHz
+     - 120.4 MHz
+
+The worst path of seed 1 runs in the read stream, from ``lookup_known`` into ``read_fail_seq_valid``, with no cell of the fence on it. The whole design packs into 81,734 logic cells and 42,907 flip-flops at 45d3ccf (``make area``), against 81,615 and 42,763 at 841a399, 97.7 % of the device. At a947a42, with the later read stream and tracker changes, it packs into 81,842 and 43,405, against 81,644 and 43,261 at 6ebaaa2 without the fence.
+
 Queue depths
 ~~~~~~~~~~~~
 

@@ -54,6 +54,17 @@ $(STREAM_BUILD)/plant_guard/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/stream
 	  $(patsubst rtl/stream/read_stream.sv,$(STREAM_BUILD)/plant_guard/read_stream.sv,$(STREAM_RTL)) \
 	  tests/stream/tb_port_streams.sv -o ../tb
 
+# The fence check must fail on a write stream that frees a slot as the frame's verdict leaves, before its commit.
+$(STREAM_BUILD)/plant_fence/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/stream/tb_port_streams.sv \
+  tests/cases/stream/fence_plant.sed
+	mkdir -p $(STREAM_BUILD)/plant_fence
+	sed -f tests/cases/stream/fence_plant.sed rtl/stream/write_stream.sv > $(STREAM_BUILD)/plant_fence/write_stream.sv
+	! cmp -s rtl/stream/write_stream.sv $(STREAM_BUILD)/plant_fence/write_stream.sv
+	verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_streams \
+	  -Mdir $(STREAM_BUILD)/plant_fence/obj rtl/stream/stream.vlt \
+	  $(patsubst rtl/stream/write_stream.sv,$(STREAM_BUILD)/plant_fence/write_stream.sv,$(STREAM_RTL)) \
+	  tests/stream/tb_port_streams.sv -o ../tb
+
 # The lookup checks must fail on a read stream that keeps the old lookup limit, drains a stream only
 # at the next retarget, lets lookups pile up behind the other walker's and gives no sent count with
 # its stop answer.
@@ -67,7 +78,7 @@ $(STREAM_BUILD)/plant_lookup/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/strea
 	  $(patsubst rtl/stream/read_stream.sv,$(STREAM_BUILD)/plant_lookup/read_stream.sv,$(STREAM_RTL)) \
 	  tests/stream/tb_port_streams.sv -o ../tb
 
-test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $(STREAM_BUILD)/plant_release/tb $(STREAM_BUILD)/plant_guard/tb $(STREAM_BUILD)/plant_lookup/tb
+test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $(STREAM_BUILD)/plant_release/tb $(STREAM_BUILD)/plant_guard/tb $(STREAM_BUILD)/plant_lookup/tb $(STREAM_BUILD)/plant_fence/tb
 	for seed in $(STREAM_SEEDS); do $(STREAM_BUILD)/obj/tb +seed=$$seed || exit 1; done
 	$(STREAM_BUILD)/obj/tb +seed=101 +reset_test=1
 	$(STREAM_BUILD)/obj/tb +seed=102 +reset_test=1 +reset_at=3000 +reset_on_read=1
@@ -112,7 +123,9 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $
 	grep -q "ERROR .*answer for ctx .* held after its stop" $(STREAM_BUILD)/plant_lookup.log
 	grep -q "ERROR .*stop answer gives 0 words sent, the link took [1-9]" $(STREAM_BUILD)/plant_lookup.log
 	grep -q "ERROR .*lookups unanswered on the walker behind the other" $(STREAM_BUILD)/plant_lookup.log
-	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine, gap command, open order, slot order, release, slot reuse and lookup errors caught"
+	! $(STREAM_BUILD)/plant_fence/tb +seed=1 > $(STREAM_BUILD)/plant_fence.log 2>&1
+	grep -q "ERROR .*fence_busy low while a frame of ctx .* waits for its commit" $(STREAM_BUILD)/plant_fence.log
+	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine, gap command, open order, slot order, release, slot reuse, lookup and close fence errors caught"
 	@echo "test-stream: listed misses, not failed:"; grep -h -E $(STREAM_FIGURE) $(STREAM_BUILD)/rate2.log $(STREAM_BUILD)/rate6.log $(STREAM_BUILD)/rate7.log | grep MISSED || true
 
 time-stream: $(STREAM_BUILD)/$(STREAM_TOP).json

@@ -118,7 +118,9 @@ module write_stream
   output logic         activity_valid,
   input  logic         activity_ready,
   output logic [11:0]  activity_ctx,
-  output logic         frame_dropped
+  output logic         frame_dropped,
+  input  logic [10:0]  fence_tag,        // tag of the exchange being closed
+  output logic         fence_busy
 );
 
   typedef enum logic [1:0] {ACT_MAP, ACT_DROP, ACT_FAIL} action_t;
@@ -313,6 +315,7 @@ module write_stream
   logic [7:0]  item_hint_desc;
   logic [29:0] item_hint_offset;
   logic        frame_retire;
+  logic        fence_room;                   // a fence slot is free for the next frame
 
   assign window_open  = 32'(window_frames) < FRAME_WINDOW;
   assign context_free = !wctx_req_valid;
@@ -394,7 +397,7 @@ module write_stream
   // instead, so that it starts from the hint where the map ended.
   logic map_free;
   assign map_free = !map_valid && !(map_follows && maps_open != 3'd0);
-  assign job_push = front_state == F_DECIDE && job_push_ready &&
+  assign job_push = front_state == F_DECIDE && job_push_ready && fence_room &&
                     (job_next.action != ACT_MAP || map_free) && !port_rst;
   assign header_pop = job_push;
 
@@ -1216,6 +1219,67 @@ module write_stream
         write_fail_status  <= decision_head.status;
         write_fail_command <= decision_head.command;
       end
+    end
+
+  // ==========================================================================
+  // CLOSE FENCE
+  // ==========================================================================
+
+  // A frame holds a slot from its classification until the tracker has
+  // decided it. A close waits while a frame of its tag that found the context
+  // open holds a slot, or while a failure report or item 1 write of the tag
+  // is still pending, so that nothing of the frame reaches the lane, the
+  // tracker or the context after the close. A false match on the six tag bits
+  // kept holds the close while frames of the other tag keep coming.
+  localparam int FENCE_SLOTS = 8;
+  localparam int FENCE_BITS  = $clog2(FENCE_SLOTS);
+
+  logic [FENCE_BITS-1:0]  fence_push_slot, fence_done_slot, fence_push_next;
+  logic [FENCE_SLOTS-1:0] fence_owed, fence_owed_next, fence_live, fence_match;
+  logic [5:0]             fence_key [FENCE_SLOTS];
+  logic                   fence_front, fence_output;
+
+  always_comb begin
+    fence_push_next = fence_push_slot + FENCE_BITS'(job_push);
+    fence_owed_next = fence_owed;
+    if (commit_ready)
+      fence_owed_next[fence_done_slot] = 1'b0;
+    if (job_push)
+      fence_owed_next[fence_push_slot] = 1'b1;
+    for (int i = 0; i < FENCE_SLOTS; i++)
+      fence_match[i] = fence_key[i] == fence_tag[5:0];
+  end
+
+  assign fence_front  = (front_state != F_IDLE || front_read) && header_head.tag[5:0] == fence_tag[5:0];
+  assign fence_output = (write_fail_valid && write_fail_ctx[5:0] == fence_tag[5:0]) ||
+                        (wctx_req_valid && wctx_req_write && wctx_req_ctx[5:0] == fence_tag[5:0]);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fence_push_slot <= '0;
+      fence_done_slot <= '0;
+      fence_owed      <= '0;
+      fence_room      <= 1'b0;
+      fence_busy      <= 1'b0;
+    end else if (port_rst) begin
+      fence_push_slot <= '0;
+      fence_done_slot <= '0;
+      fence_owed      <= '0;
+      fence_room      <= 1'b0;
+      fence_busy      <= 1'b0;
+    end else begin
+      fence_push_slot <= fence_push_next;
+      fence_owed      <= fence_owed_next;
+      fence_room      <= !fence_owed_next[fence_push_next];
+      if (commit_ready)
+        fence_done_slot <= fence_done_slot + 1'b1;
+      fence_busy <= (fence_owed & fence_live & fence_match) != '0 || fence_front || fence_output;
+    end
+
+  always_ff @(posedge clk)
+    if (job_push) begin
+      fence_key[fence_push_slot]  <= job_next.tag[5:0];
+      fence_live[fence_push_slot] <= job_next.action != ACT_DROP;
     end
 
 endmodule

@@ -107,6 +107,8 @@ module tb_port_streams;
   logic [5:0]   write_fail_command;
   logic         activity_valid, activity_ready = 0;
   logic [11:0]  activity_ctx;
+  logic [10:0]  fence_tag = '0;
+  logic         fence_busy;
   logic         count_dropped, count_kind_dropped;
   logic         wctx_req_valid, wctx_req_ready = 0;
   logic [11:0]  wctx_req_ctx;
@@ -711,11 +713,13 @@ module tb_port_streams;
   // or has a wrong last flag fails its exchange, and the exchange's later frames
   // are dropped. Failures the stream found are counted as its events, but leave
   // the exchange open, so that the scenario's frames sent again complete it.
-  typedef struct { int ctx; int offset; int words; int seen; bit ok; bit ended; bit last; } tk_frame_t;
-  typedef struct { longint due; bit accepted; bit dropped; int covered; } tk_commit_t;
+  typedef struct { int ctx; int offset; int words; int seen; bit ok; bit ended; bit last; longint begun; } tk_frame_t;
+  typedef struct { longint due; bit accepted; bit dropped; int covered; int ctx; longint begun; } tk_commit_t;
   typedef struct { int start; int stop; } tk_piece_t;
   tk_frame_t  tk_frames [$];
   tk_commit_t tk_commits [$];
+  tk_commit_t tk_commit_shown;            // the commit on the tracker outputs
+  longint     fence_since = 0;
   int         tk_covered [longint];       // ctx << 32 | stream word -> accepted commits
   int         tk_mark [int];              // words covered in order, by context
   tk_piece_t  tk_pieces [int][$];         // accepted frames beyond the mark, by context
@@ -774,6 +778,7 @@ module tb_port_streams;
           tk_commits[0].due <= cycle && flow(80)) begin
         automatic tk_commit_t d = tk_commits.pop_front();
         tk_commit_valid    <= 1'b1;
+        tk_commit_shown    <= d;
         tk_commit_accepted <= d.accepted;
         tk_commit_dropped  <= d.dropped;
         tk_commit_covered  <= 25'(d.covered * 4);
@@ -788,7 +793,7 @@ module tb_port_streams;
     if (tk_begin_valid && tk_begin_ready && !port_rst) begin
       tk_frame_t f;
       f.ctx = tk_begin_ctx; f.offset = tk_begin_offset / 4; f.words = tk_begin_bytes / 4;
-      f.seen = 0; f.ok = 1; f.ended = 0; f.last = tk_begin_last;
+      f.seen = 0; f.ok = 1; f.ended = 0; f.last = tk_begin_last; f.begun = cycle;
       if (tk_frames.size() != 0 && !tk_frames[$].ended) fail("tracker frame begin before the previous frame's end");
       begin
         automatic int b = find_block(f.ctx, f.offset);
@@ -837,7 +842,7 @@ module tb_port_streams;
         f = tk_frames.pop_front();
         if (!f.ended) fail($sformatf("tracker verdict for ctx %0d offset %0d before its frame end", f.ctx, f.offset));
         if (tk_verdict_good && tk_verdict_fail) fail("tracker verdict both good and failed");
-        d = '{0, 1'b0, 1'b0, 0};
+        d = '{0, 1'b0, 1'b0, 0, 0, 0};
         if (tk_verdict_good) begin
           if (!f.ok || f.seen != f.words)
             fail($sformatf("good frame ctx %0d offset %0d with wrong segments", f.ctx, f.offset));
@@ -846,9 +851,34 @@ module tb_port_streams;
           if (tk_failed[f.ctx]) d.dropped = 1'b1;
           else seen_fail[f.ctx*16 + int'(tk_verdict_status)]++;
         end
+        d.ctx   = f.ctx;
+        d.begun = f.begun;
         d.due = cycle + tk_latency > tk_last_due + 8 ? cycle + tk_latency : tk_last_due + 8;
         tk_last_due = d.due;
         tk_commits.push_back(d);
+      end
+    end
+
+    // The close fence follows the newest frame's tag, and must report busy
+    // while a frame of that tag has begun at the tracker and its commit has
+    // not been taken.
+    if (port_rst) begin
+      fence_since <= cycle;
+    end else begin
+      if (tk_begin_valid && tk_begin_ready && cycle - fence_since > 40) begin
+        fence_tag   <= tk_begin_ctx[10:0];
+        fence_since <= cycle;
+      end
+      if (cycle - fence_since > 3 && !fence_busy) begin
+        foreach (tk_frames[i])
+          if (tk_frames[i].ctx[5:0] == fence_tag[5:0] && cycle - tk_frames[i].begun > 3)
+            fail($sformatf("fence_busy low while a frame of ctx %0d has begun at the tracker without a verdict",
+                           tk_frames[i].ctx));
+        foreach (tk_commits[i])
+          if (tk_commits[i].ctx[5:0] == fence_tag[5:0] && cycle - tk_commits[i].begun > 3)
+            fail($sformatf("fence_busy low while a frame of ctx %0d waits for its commit", tk_commits[i].ctx));
+        if (tk_commit_valid && tk_commit_shown.ctx[5:0] == fence_tag[5:0] && cycle - tk_commit_shown.begun > 3)
+          fail($sformatf("fence_busy low while the commit of a frame of ctx %0d is not taken", tk_commit_shown.ctx));
       end
     end
   end

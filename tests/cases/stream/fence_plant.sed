@@ -1,0 +1,1 @@
+/CLOSE FENCE/,$ s/if (commit_ready)/if (frame_retire)/
