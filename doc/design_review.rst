@@ -267,7 +267,7 @@ Four changes were reviewed together by working cases through them: the write tra
    * - S25
      - serious
      - A slot keeps only the low six bits of the tag. A 4 MB write on tag 64 streams back to back (about 9 ms at line rate) while one-block reads end on the port at about 0.5 per us, and the read on tag 0 is acknowledged. Each frame of tag 64 is classified before the one ahead of it is decided, so ``fence_busy`` for tag 0 never falls until the write ends, and the serial close engine holds every later close of the port too. After 511 further responses the 512-entry response queue is full and the end engine stops, so no further response of the port is queued for milliseconds, against the 4 us status budget. No chunk is freed by the port's closes meanwhile. A block that reuses a tag acknowledged after tag 0 waits for the same close, unless its hold also stops the write's frames, which we did not trace. The note's claim that a false match only delays a close until that frame is done holds for one frame, not for a stream of them
-     - Open. We propose that the close waits only for the frames that were in the stream when its ``ctx_close`` was accepted: keep the push pointer of that cycle and the front stage's frame, and let the fence fall once the decision pointer has passed them. Every later frame of the tag found the context closed, and frames of other tags then never hold the close. Keeping all 11 tag bits would also remove the false match, at 80 more flip-flops per port. Whether a failure report that waits for the stopped end engine can then also stop the decisions, and so hold the fence for good, was not followed through the tracker's event queue
+     - Fixed: the slots, the front stage and the pending outputs compare all 11 tag bits with ``fence_tag``, so frames of another tag never hold a close. Frames of the closed tag itself that keep arriving back to back would still hold it, which takes a front end that sends frames for an exchange after its response. Whether a failure report that waits for the stopped end engine can also stop the decisions, and so hold the fence for good, was not followed through the tracker's event queue
      - streams testbench: ``fence_tag`` at 0 while tag 64 sends frames back to back for 100 us, ``fence_busy`` must fall once the frames held at the close are decided (not written); top level: the 4 MB write with reads acknowledged behind it, every response within 4 us (not written)
    * - S26
      - medium
@@ -285,7 +285,7 @@ Four changes were reviewed together by working cases through them: the write tra
      - Open. The SRAM budget should state the part's limit for turn-off and clock to output (at most 3.69 ns), so that the part is chosen by the turnaround and not by read capture. An idle cycle after every read item would cost about 29 M cycles a second, which the SRAM does not have
      - sign-off budget, read-to-write line (0.190 ns on the small design of ``make test-signoff``, not yet on a routed seed)
 
-These rows were made from the documents after the RTL of the four changes had landed. We read the specification, the interface specification and the port streams, block CRC units, command unit, back-end, context cache, I/O timing and walker notes, and of the RTL the write stream's verdict path and fence (before and after ``dfb0d03``), the command unit's close engine and the SRAM controller's idle line. We did not read the tracker's or the back end's RTL, and nothing was simulated or built for this review. S24 is fixed and S25 is the serious open finding.
+These rows were made from the documents after the RTL of the four changes had landed. We read the specification, the interface specification and the port streams, block CRC units, command unit, back-end, context cache, I/O timing and walker notes, and of the RTL the write stream's verdict path and fence (before and after ``dfb0d03``), the command unit's close engine and the SRAM controller's idle line. We did not read the tracker's or the back end's RTL, and nothing was simulated or built for this review. S24 and S25 are fixed.
 
 The cases below were worked and found sound:
 

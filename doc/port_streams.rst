@@ -132,7 +132,7 @@ A close must not drop the lane's list or the tracker entry while a frame that fo
 
 - Each frame takes one of eight slots when it is classified and frees it in the cycle the stream takes its decision (``commit_ready``). Frames are classified and decided in order, so the slots form a ring.
 - A slot keeps the low six bits of the tag and a live bit, set when the frame was mapped or failed rather than dropped at classification.
-- ``fence_busy`` is a register. It is set when a live slot, the frame in the context stage (including one whose context read goes out in that cycle), a pending ``write_fail`` or a pending item 1 write matches ``fence_tag``. The last two keep the tag busy from the decision until those outputs have been taken. A false match on the six bits holds a close for as long as frames of the matching tag keep arriving back to back (design review, row S25).
+- ``fence_busy`` is a register. It is set when a live slot, the frame in the context stage (including one whose context read goes out in that cycle), a pending ``write_fail`` or a pending item 1 write matches ``fence_tag``. The last two keep the tag busy from the decision until those outputs have been taken. The whole tag is compared, so frames of another tag never hold a close (design review, row S25). Frames of the closed tag itself that keep arriving back to back after its response, which no front end sends, would hold it.
 - A frame is classified only while a slot is free. Up to 16 classified frames can wait for their decision, in the job queue (the cutter's frame among its four entries), the commit queue (4) and the decision queue (8), so a ninth undecided frame holds classification back until the oldest is decided.
 
 The outputs of other tags do not hold a slot, so a failure report that waits for the command unit does not delay a close of another tag. Once ``fence_busy`` is low, the stream has taken the commit of every frame of the tag, so the tracker has carried that frame out and the close's ``tracker_abort`` cannot meet it. The walker has returned every segment of a frame before its decision, so the lane drop follows the frame's last map.

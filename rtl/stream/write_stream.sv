@@ -1229,14 +1229,15 @@ module write_stream
   // decided it. A close waits while a frame of its tag that found the context
   // open holds a slot, or while a failure report or item 1 write of the tag
   // is still pending, so that nothing of the frame reaches the lane, the
-  // tracker or the context after the close. A false match on the six tag bits
-  // kept holds the close while frames of the other tag keep coming.
+  // tracker or the context after the close. The whole tag is compared,
+  // because frames of a tag that shares a few bits with the closed one can
+  // come back to back for milliseconds and would hold every later close.
   localparam int FENCE_SLOTS = 8;
   localparam int FENCE_BITS  = $clog2(FENCE_SLOTS);
 
   logic [FENCE_BITS-1:0]  fence_push_slot, fence_done_slot, fence_push_next;
   logic [FENCE_SLOTS-1:0] fence_owed, fence_owed_next, fence_live, fence_match;
-  logic [5:0]             fence_key [FENCE_SLOTS];
+  logic [10:0]            fence_key [FENCE_SLOTS];
   logic                   fence_front, fence_output;
 
   always_comb begin
@@ -1247,12 +1248,12 @@ module write_stream
     if (job_push)
       fence_owed_next[fence_push_slot] = 1'b1;
     for (int i = 0; i < FENCE_SLOTS; i++)
-      fence_match[i] = fence_key[i] == fence_tag[5:0];
+      fence_match[i] = fence_key[i] == fence_tag;
   end
 
-  assign fence_front  = (front_state != F_IDLE || front_read) && header_head.tag[5:0] == fence_tag[5:0];
-  assign fence_output = (write_fail_valid && write_fail_ctx[5:0] == fence_tag[5:0]) ||
-                        (wctx_req_valid && wctx_req_write && wctx_req_ctx[5:0] == fence_tag[5:0]);
+  assign fence_front  = (front_state != F_IDLE || front_read) && header_head.tag == fence_tag;
+  assign fence_output = (write_fail_valid && write_fail_ctx[10:0] == fence_tag) ||
+                        (wctx_req_valid && wctx_req_write && wctx_req_ctx[10:0] == fence_tag);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1278,7 +1279,7 @@ module write_stream
 
   always_ff @(posedge clk)
     if (job_push) begin
-      fence_key[fence_push_slot]  <= job_next.tag[5:0];
+      fence_key[fence_push_slot]  <= job_next.tag;
       fence_live[fence_push_slot] <= job_next.action != ACT_DROP;
     end
 
