@@ -982,6 +982,8 @@ module write_stream
   logic [9:0]          frame_beats;              // beats of the frame being cut
   logic [9:0]          drain_left;               // beats of the draining frame still in the RAM
   logic                drain_loaded;             // a frame is draining, or waits for its verdict
+  logic                drain_follows;            // the draining frame is still being cut
+  logic                drain_join;
   logic                count_valid, count_room, count_in_ready;
   logic [9:0]          count_head;
   logic                count_pop;
@@ -994,6 +996,12 @@ module write_stream
   assign stage_fetch  = stage_write_pointer != stage_read_pointer && drain_loaded && drain_left != '0 &&
                         (!stage_stored_valid || stage_stored_ready);
   assign count_pop    = !drain_loaded && count_valid && !bw_verdict_valid && !port_rst;
+
+  // With no count queued, the drain takes the frame being cut and follows its
+  // beats as they arrive. A frame waiting for its count would reach the
+  // staging a whole cut after its last beat, and a port reset in that time
+  // drops a frame the tracker has already accepted.
+  assign drain_join   = !drain_loaded && !count_valid && !marker_push && !bw_verdict_valid && !port_rst;
 
   always_ff @(posedge clk)
     if (bw_push)
@@ -1012,6 +1020,7 @@ module write_stream
       bw_free             <= 1'b0;
       frame_beats         <= '0;
       drain_loaded        <= 1'b0;
+      drain_follows       <= 1'b0;
     end else if (port_rst) begin
       stage_write_pointer <= '0;
       stage_read_pointer  <= '0;
@@ -1019,6 +1028,7 @@ module write_stream
       bw_free             <= 1'b0;
       frame_beats         <= '0;
       drain_loaded        <= 1'b0;
+      drain_follows       <= 1'b0;
     end else begin
       if (bw_push)
         stage_write_pointer <= stage_write_pointer + 1'b1;
@@ -1034,21 +1044,27 @@ module write_stream
         frame_beats <= '0;
       else if (bw_push)
         frame_beats <= frame_beats + 1'b1;
-      if (count_pop)
+      if (count_pop || drain_join)
         drain_loaded <= 1'b1;
       else if (staging_send)
         drain_loaded <= 1'b0;
+      if (drain_join)
+        drain_follows <= 1'b1;
+      else if (marker_push)
+        drain_follows <= 1'b0;
     end
 
   always_ff @(posedge clk)
     if (count_pop)
       drain_left <= count_head;
-    else if (stage_fetch)
-      drain_left <= drain_left - 1'b1;
+    else if (drain_join)
+      drain_left <= frame_beats + 10'(bw_push);
+    else
+      drain_left <= drain_left + 10'(drain_follows && bw_push) - 10'(stage_fetch);
 
   stream_fifo #(.WIDTH(10), .DEPTH(16)) count_queue (
     .clk, .rst, .clear(port_rst),
-    .in_valid(marker_push), .in_ready(count_in_ready), .in_data(frame_beats),
+    .in_valid(marker_push && !drain_follows), .in_ready(count_in_ready), .in_data(frame_beats),
     .out_valid(count_valid), .out_ready(count_pop), .out_data(count_head),
     .spare(count_room)
   );
@@ -1069,7 +1085,8 @@ module write_stream
 
   // The staging verdict covers exactly the writes since the one before, so it
   // waits until the frame's last beat has been taken.
-  assign staging_reached = drain_loaded && drain_left == '0 && !stage_stored_valid && !bw_beat_valid;
+  assign staging_reached = drain_loaded && !drain_follows && drain_left == '0 && !stage_stored_valid &&
+                           !bw_beat_valid;
 
   // ==========================================================================
   // VERDICTS AND COMMIT
