@@ -121,7 +121,7 @@ A ``COUNT_MISMATCH`` names the command holding the frame's first byte. The strea
 Staging hold
 ~~~~~~~~~~~~
 
-The back-end staging holds the writes of one undecided frame, because a verdict applies to every write received since the previous one. The tracker's decision comes about 20 to 30 cycles after the tracker verdict (the tracker testbench's commit latency), longer than a short frame takes to cut, so the cutter must not wait for it. Its staging beats enter a hold of 512 beats in two EBR instead, and each mapped frame leaves its beat count in a 16-entry queue as its commit entry is pushed. The drain loads the oldest count, passes that many beats to the staging through a two-register buffer, and waits for that frame's staging verdict to be taken before it loads the next count. The RAM output goes straight into the buffer, as for the data queue, so the fetch depends on registers only. The hold's room flag is registered from its pointers, like the queues' spare-room flags, and the cutter stops on it. A 2,048-byte frame takes at most 256 data beats and one header beat per write, so the hold keeps more than one whole frame while the back end stalls.
+The back-end staging holds the writes of one undecided frame, because a verdict applies to every write received since the previous one. The tracker's decision comes about 20 to 30 cycles after the tracker verdict (the tracker testbench's commit latency), longer than a short frame takes to cut, so the cutter must not wait for it. Its staging beats enter a hold of 512 beats in two EBR instead, and each mapped frame leaves its beat count in a 16-entry queue as its commit entry is pushed. The drain loads the oldest count, passes that many beats to the staging through a two-register buffer, and waits for that frame's staging verdict to be taken before it loads the next count. When no count is queued, the drain takes the frame being cut instead and passes its beats as they are cut, and that frame leaves no count. A frame's writes are then staged a few cycles after its last beat rather than a whole cut later. This matters at a port reset, which drops the writes of every frame whose staging verdict has not gone out, even one the tracker has already accepted. With the count alone, ``r7_clock_stop_mid_frame`` and ``clock_loss_backend_stalled`` lost a frame that had arrived about 1 us before the reset. The RAM output goes straight into the buffer, as for the data queue, so the fetch depends on registers only. The hold's room flag is registered from its pointers, like the queues' spare-room flags, and the cutter stops on it. A 2,048-byte frame takes at most 256 data beats and one header beat per write, so the hold keeps more than one whole frame while the back end stalls.
 
 Rate run 4 of the streams testbench sends frames 2 to 16 of one exchange in offset order and frame 1 last, the least favourable order for a fragment search. The frame that closes the hole now reaches its tracker verdict 19 cycles after its last beat, because the stream no longer searches, and the run fails above 75 cycles. The tracker's merge of the 15 fragments (two cycles each, see the block CRC units note) remains, and the specification's status budget has no line for it.
 
