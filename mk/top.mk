@@ -1,5 +1,7 @@
 # Reference model and top-level testbench
 
+# the profile recipe reads PIPESTATUS
+SHELL        := /bin/bash
 TOP_BUILD    ?= build/top
 TOP_SEED     ?= 1
 TOP_JOBS     ?= 2
