@@ -272,7 +272,7 @@ Four changes were reviewed together by working cases through them: the write tra
    * - S26
      - medium
      - The interface says each frame that passes its verdict restarts the exchange timeout, but ``activity`` is sent only at the frame's decision, after its beats have passed the 512-beat hold and been taken by the staging. With ``EXCH_TIMEOUT`` at its 16 us minimum, the cache holds ``beo_stop`` for 45 us, which the interface does not forbid. The last frame of a two-frame write arrives whole and good 9 us after the first and waits in the hold, while the sweep expires the exchange 16 to 41 us after the first frame's decision. ``tracker_abort`` then drops the waiting commit, and an exchange whose bytes all arrived good ends ``GAP``
-     - Open. Either the exchange timeout counts only while ``beo_stop`` is low, as the read timers do (S7), or the interface states that a frame restarts the timeout at its acceptance and that ``EXCH_TIMEOUT`` must exceed the longest stop of the output bus. The data is never wrong, because the writes of a dropped commit are not released
+     - Open. The interface now states the rule as built, that a frame restarts the timeout at its acceptance, and the timer still runs while ``beo_stop`` holds the staging full. The choices were that the exchange timeout counts only while ``beo_stop`` is low, as the read timers do (S7), or that the interface states that a frame restarts the timeout at its acceptance and that ``EXCH_TIMEOUT`` must exceed the longest stop of the output bus. The data is never wrong, because the writes of a dropped commit are not released
      - ``write_timeout_frames_late`` already shows it: the last frames of four one-chunk exchanges are mapped behind a 150 us stall, and the scenario expects all four to end ``GAP``, against the interface's rule
    * - S27
      - medium

@@ -409,7 +409,7 @@ The adapter ends an exchange with a response when:
 - read: the last data frame has been queued for the link;
 - it fails: at the first failure. Data frames that arrive for it later are discarded, and its outstanding reads are orphaned.
 
-The exchange timeout ends an open exchange with ``GAP`` when no frame of it has arrived for the time in register ``EXCH_TIMEOUT``, however busy the port is. Each data frame of the exchange that passes its verdict restarts it. It does not run for read exchanges whose data is being sent.
+The exchange timeout ends an open exchange with ``GAP`` when no frame of it has arrived for the time in register ``EXCH_TIMEOUT``, however busy the port is. Each data frame of the exchange restarts it when the adapter accepts the frame, which is once the frame's writes are in the output staging. While ``beo_stop`` holds the staging full, the restart waits, so a short ``EXCH_TIMEOUT`` can end with ``GAP`` an exchange whose frames all arrived good (design review, row S26). It does not run for read exchanges whose data is being sent.
 
 Back-end bus
 ------------
