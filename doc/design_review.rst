@@ -70,7 +70,7 @@ The plan was reviewed before design work by working concrete cases through it: r
    * - S1
      - serious
      - The cache holds the output bus off while port A's clock stops. The port reset clears staged writes that a good verdict had released and whose response had already gone out, so the host has good status for data that never reaches the cache
-     - A port reset rolls back only writes without a verdict. Released writes, their pointers and the output order are outside the port reset and drain to the bus
+     - A port reset rolls back only writes not yet released. Released writes, their pointers and the output order are outside the port reset and drain to the bus
      - ``clock_loss_backend_stalled`` (passes at the top level); back-end unit test
    * - S2
      - serious

@@ -796,7 +796,7 @@ A port reset, seen from outside:
 
 - Within 1 us of the port's receive clock stopping, the port stops receiving and sends training sequences.
 - Every exchange of the port that was open gets a status record on the output bus, within 100 us of the clock stopping. An exchange that had no response yet is reported ``LINK_LOST``. One whose response was queued but not acknowledged is reported with the response's status and bit [38] clear.
-- Writes that a good frame verdict released before the reset still reach the cache. Writes of frames without a verdict are dropped.
+- Writes released before the reset still reach the cache. The writes of frames the adapter had not yet accepted are dropped, and these include a frame whose good link verdict came in the last cycles before the reset.
 - Outstanding reads of the port are orphaned. Their responses are counted as stale and discarded.
 - Sequence numbers restart at 0 on both channels and the credit count restarts, when the link trains again after the clock returns. The other port runs undisturbed.
 - The contexts, chunks and lane space of the exchanges that were open are freed in the background once the port is released, and every one of them is free within 1 ms of the release, with the other port at full rate. ``POOL_FREE`` shows the chunks coming back. A command block for a tag still waiting for this is held until the tag is freed.
@@ -907,7 +907,7 @@ Two requests meet when they name one exchange tag, one cache address or one shar
    * - writes released before the reset and still in the staging or the output order, one of them half sent
      - they reach the cache, and the message is finished from the staging
      - ``clock_loss_backend_stalled``
-   * - writes of a frame without a verdict
+   * - writes of a frame not yet accepted by the adapter, including one whose good link verdict came in the last cycles before the reset
      - dropped
      - ``r7_clock_stop_mid_frame``
    * - read request headers of the port waiting in the output order

@@ -53,14 +53,14 @@ Invariants
 - Each block's CRC is judged over its bytes in stream order, whatever the arrival order.
 - A gap, overlap, count mismatch, bad block CRC, uncorrectable descriptor error or exhausted resource fails only its own exchange.
 - Nothing a frame causes is committed before the frame's good verdict.
-- A write released by a good verdict always reaches the cache, whatever happens to its port afterwards.
+- A released write always reaches the cache, whatever happens to its port afterwards.
 
 Exchange life cycle
 -------------------
 
 An exchange opens when the parser checks its command block, after the block has passed its link verdict and left the receive buffer. The parser writes the descriptor list into chunks of the SRAM pool with their index, writes it through to one of the port's four walker lanes when that lane has room, and opens the context with a new generation number. A write exchange then waits for data frames. A read exchange goes to the read stream.
 
-Each data frame of a write exchange is mapped by its lane onto segments, each lying in one block and being either data or trailer. The segments go to the write tracker, and the data segments become writes in the port's staging. At the frame's good verdict the staging releases its writes into the output order and the tracker merges the segments' CRCs into the open-block records. A block is judged when all its data bytes and its 4 trailer bytes are present.
+Each data frame of a write exchange is mapped by its lane onto segments, each lying in one block and being either data or trailer. The segments go to the write tracker, and the data segments become writes in the port's staging. The tracker merges the segments' CRCs into the open-block records, and once it has accepted the frame the staging releases the frame's writes into the output order. A block is judged when all its data bytes and its 4 trailer bytes are present.
 
 A write exchange ends good when its bytes are covered in order up to the exchange byte count, every block has been judged good, and every write is released. Its response is queued at that moment, because the output bus is strictly ordered and the exchange can no longer fail. It does not wait for the writes to leave on the bus.
 
@@ -165,7 +165,7 @@ Clock loss
 
 A watchdog in the core domain samples a toggle divided down from each port's receive clock and declares the clock lost when it has not moved for 1 us. The supervisor then resets the port (see Resets). Before the port is released, its command unit scans the port's open-exchange bitmap, 2,048 bits on chip, and posts a status record for every open exchange: ``LINK_LOST`` if it had no response yet, or the status of its queued response with the acknowledged bit clear. No SRAM read is needed (review finding R11).
 
-Frames still in the port's receive buffer are discarded, acknowledged or not. A command block discarded this way never opened its exchange, so no status record is posted for it; the front end sees the same link loss and ends every exchange it has no response for. Writes that a good verdict released before the reset stay in the output order and reach the cache. The port reset rolls back only the writes of frames that had no verdict. Outstanding reads are orphaned: the port's read reservations are released, so their responses are stale. When the clock returns, the edge clock is restarted and the link trains again from sequence 0.
+Frames still in the port's receive buffer are discarded, acknowledged or not. A command block discarded this way never opened its exchange, so no status record is posted for it; the front end sees the same link loss and ends every exchange it has no response for. Writes released before the reset reach the cache. The writes of frames that the tracker had not yet accepted are dropped. Outstanding reads are orphaned: the port's read reservations are released, so their responses are stale. When the clock returns, the edge clock is restarted and the link trains again from sequence 0.
 
 The exchanges that were open keep their contexts and chunks until the release after the reset closes them in the background, with the port already running. The release must free 2,048 exchanges within 1 ms of the port's release, with the other port at full rate. The bound keeps a front end that reopens its tags at once from meeting ``RESOURCE`` for more than a short time after a clock loss. It allows about 40 core cycles a close on average (2,048 closes in 0.9 ms).
 
@@ -385,7 +385,7 @@ Review cases
 
 The review table in the design review note lists every finding with its fix and test. The cases found later on the plan are settled here:
 
-- A port reset discards only writes still waiting for their frame's verdict. Released writes and their pointers are outside the port reset and drain to the bus.
+- A port reset discards only the writes of frames the tracker has not yet accepted. Released writes and their pointers are outside the port reset and drain to the bus.
 - Read tags carry a read entry number, echoed in the response. Responses may return in any order and are sent in offset order. A read that is not answered within the read timeout fails its exchange, and its entry is kept from reuse until the late response, a port reset, or a second read timeout after the first.
 - A read's response names its last bulk frame, and the front end holds the response until it has accepted that frame.
 - A response is kept on the core side until it is acknowledged. On clock loss, exchanges with a queued response are reported with its status, and only those without one are reported ``LINK_LOST``.

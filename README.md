@@ -124,7 +124,6 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | `r6_short_reversed` writes 384.0 MB/s of data per port against the scenario's 391.3 | the inbound link is full (466 MB/s of payload, credit withheld 0 % of the window): with the scenario's command blocks and 80-byte tail frames 2,720 of every 3,536 link bytes are data, a ceiling of 384.6 MB/s, while the minimum assumes 160-byte data frames alone |
 | `count_mismatch_command` fails on its read-exchange case: a data frame for a read exchange, and a frame of a write whose byte count is bad but which starts below the exchange byte count, end `COUNT_MISMATCH` naming command 0 instead of the command holding the frame's first byte | the write stream drops these frames at its context stage, before any map, so it has no command index; mapping them through the walker was judged unsafe (the tracker never opens read exchanges, so the failure would be lost, and a write map would share the read's lane with its look-ups) |
 | The exchange timeout restarts at a frame's acceptance, after its writes are in the output staging, so a `beo_stop` longer than a short `EXCH_TIMEOUT` ends with `GAP` a write whose frames all arrived good (review row S26; `write_timeout_frames_late` expects it) | the timer runs while the output bus is stopped; counting only unstopped time, as the read timers do, was not built |
-| A port reset drops the writes of a frame that has its good link verdict but not yet the tracker's decision, 14 to 19 core cycles after its last beat in `r7_clock_stop_mid_frame` and `clock_loss_backend_stalled`; the specification's Clock loss section says only frames without a verdict are rolled back | the tracker's decision now releases a frame's writes; keeping the staging and the decision across a port reset was not built. Only exchanges reported `LINK_LOST` lose writes this way |
 | No top-level scenario fails without the close fence: `tracker_abort_reopen`, `write_frames_after_failure`, `write_timeout_frames_late` and `write_late_repeat_reuse` also pass on seeds 1 to 6 with the tracker's decision alone. The fence is held by the command-unit case, its guards and the streams check; the whole-tag compare (review row S25) has no test of its own | the races the fence closes need a frame to wait between classification and decision while its exchange closes, which the scenarios do not reach |
 | A close waits for an old frame of its tag, so frames of a closed tag that keep arriving back to back, or a frame stuck behind a stopped output bus, hold that close and every later close of the port; with eight fence slots a ninth undecided frame holds classification. Whether a failure report that waits for a full response queue can stop the decisions and hold the fence for good was not followed through | the close engine is serial; the slot count was chosen from the streams testbench, which never held more than seven frames undecided |
 | Up to three descriptor look-ups of a stopped read already in the walker port can be answered after the close's lane drop, which could reload a chunk for a closed context | nothing makes the close wait for them; the close comes only after the response's acknowledgement, microseconds later |
