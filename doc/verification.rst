@@ -342,6 +342,21 @@ Tests
    * - ``read_abort_residual``
      - reads of eight 1,020-byte blocks with a cache answering in 1 us, aborted 4, 8 and 12 us after the command block, or failed by a data frame after their first data frame: each residual is 8,192 less the bytes sent in order
      -
+   * - ``write_fail_status_held``
+     - a write of 88 and 84-byte blocks whose last frame 104+80 runs 4 bytes past the count, sent among the 4 and 8-byte frames of a 272-byte write at three positions: ``COUNT_MISMATCH`` naming command 0 with residual 76, nothing of the failing frame written, the other write good
+     -
+   * - ``write_fail_status_held_early``
+     - the same with a last frame 104+72, which ends 4 bytes short of the count
+     -
+   * - ``write_fail_status_after_stop``
+     - six rounds of mixed traffic on both ports, each behind a 40 us ``beo_stop``, with port A's 1,324-byte writes ending in a frame 1276+96 past the count or 1276+44 short of it, each just ahead of a 4-byte frame: ``COUNT_MISMATCH`` naming command 1 with residual 48
+     -
+   * - ``exchange_timer_tag_reuse_read``
+     - ``EXCH_TIMEOUT`` at 40 us, a one-frame write on tag 1171 acknowledged, then 2 us later a read of sixteen 4 KB blocks on the same tag, with the cache answering in 2 us: good, with all 65,600 bytes
+     -
+   * - ``exchange_timer_tag_reuse_mixed``
+     - ``EXCH_TIMEOUT`` at 120 us, on both ports two groups of eight tags that write and then at once read 0.5 to 36 KB, in two rounds, so that tags pass from write to read and from read to write: every exchange good
+     -
 
 Results of the full list
 ------------------------
@@ -450,6 +465,38 @@ The same model and comparator rules turn five earlier scenarios from pass to fai
 With the tracker's decision and the close fence, at commit 8d2538d with ``TOP_SEED=1``, ``write_overlap_no_rewrite``, ``write_early_last_residual``, ``write_resource_residual``, ``write_frames_after_failure``, ``write_timeout_frames_late``, ``write_late_repeat_reuse`` pass, as do ``tracker_abort_reopen``, ``overlap``, ``count_mismatch``, ``gap_frames``, ``reset_port_disable``, ``r11_clock_loss_2048`` and ``smoke_mixed``, with the same verdicts at dfb0d03 (16 fence slots) and 45d3ccf (8). At 8d2538d ``read_abort_residual`` also passes, and ``count_mismatch_command`` fails on its data frame on a read exchange, which names command 0 against 1. ``r7_clock_stop_mid_frame`` fails at all three commits and at 841a399, which has no fence: the 2,048-byte first frame of port A's tag 4, sent before the clock stops, never reaches the cache.
 
 ``tracker_abort_reopen``, ``write_frames_after_failure``, ``write_timeout_frames_late`` and ``write_late_repeat_reuse`` also pass on seeds 2 to 6 at dfb0d03, and on seeds 1 to 6 at 841a399, which has no fence. No top-level scenario therefore fails without the fence, and the close fence is held by the command unit's testbench case and its guards and by the streams testbench's ``fence_busy`` check.
+
+A failed frame among close verdicts, and reused tags
+----------------------------------------------------
+
+These scenarios hold two rules of the interface specification at the pins. A frame that runs past the exchange byte count, or whose last flag does not end at it, fails its exchange with ``COUNT_MISMATCH`` even when the verdicts of other frames follow its own within a few cycles (Transport response). The exchange timeout does not run for a read, including a read on a tag whose previous exchange was a write (Exchange life cycle). Results with ``TOP_SEED=1`` on the RTL of commit 37e7c97:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Scenario
+     - Result
+     - What the comparator reports
+   * - ``write_fail_status_held``
+     - fails
+     - all three 180-byte writes end ``GOOD`` with residual 0 against ``COUNT_MISMATCH``, and their status records never come, so the run stops at its 400 us limit. Nothing of the failing frames is written, and the 272-byte writes end good
+   * - ``write_fail_status_held_early``
+     - passes
+     -
+   * - ``write_fail_status_after_stop``
+     - fails
+     - 7 of the 12 writes that run past their count end ``GOOD`` (port A tags 20, 62, 102, 142, 180, 182 and 222), and the run stops at its 1,000 us limit waiting for their records. The other five, and all six early last flags, end ``COUNT_MISMATCH`` with command 1 and residual 48
+   * - ``exchange_timer_tag_reuse_read``
+     - fails
+     - the read ends ``GAP`` 53.7 us after the write's last frame was sent, with residual 37,928 and 27,672 of its 65,600 bytes delivered. ``STALE_READS`` counts its 8 late responses and ``EXCH_FAILED_A`` reads 1
+   * - ``exchange_timer_tag_reuse_mixed``
+     - fails
+     - 22 of the 64 reads end ``GAP``, 105 to 181 us after their command blocks, on both ports and in both rounds
+
+The same verdicts were seen with generator and testbench seeds 2 to 5, where 3 to 5 of the 12 writes of ``write_fail_status_after_stop`` end ``GOOD``. With ``EXCH_TIMEOUT`` at 100,000 us both timer scenarios pass on this RTL, and so does ``write_fail_status_after_stop`` with every failing frame replaced by a correct last frame. The rest of each scenario therefore agrees with the RTL.
+
+An early last flag is answered correctly on this RTL in every placement we ran: last frames of 4 to 72 bytes from offset 104 at five positions among the short frames, the first frame with the last flag, an early last frame followed by the missing bytes, and the six early last flags of ``write_fail_status_after_stop``. The two early cases therefore guard the rule without showing a fault here.
 
 Rate runs
 ---------

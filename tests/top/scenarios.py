@@ -2373,3 +2373,167 @@ def read_abort_residual(b):
     b.frame(0, f.data_frame(20, 0, bytes(64)))
     b.wait_response(0, 20)
     b.finish(stale=(0, 64))
+
+
+
+# A FAILED FRAME'S STATUS AMONG CLOSE VERDICTS, AND A WRITE'S TIMER ON A REUSED TAG
+
+def short_frame_sizes(b, nbytes, count):
+    """count frame sizes of 4 and 8 bytes adding up to nbytes, in a seeded order."""
+    eights = nbytes // 4 - count
+    sizes = [8] * eights + [4] * (count - eights)
+    b.rng.shuffle(sizes)
+    return sizes
+
+
+def failing_frame_among_short(b, early):
+    # Write X (blocks of 88 and 84 bytes, 180 in all) sends 0+104, and later a last frame from 104
+    # that ends 4 bytes past its count, or 4 bytes short of it. Write Y (four 64-byte blocks) sends
+    # its 47 frames of 4 and 8 bytes around it, so that Y's verdicts follow X's failing one within
+    # a few cycles. X must end COUNT_MISMATCH naming command 0 with residual 76, and none of its
+    # failing frame may be written; Y must end good. Three rounds move the failing frame along Y.
+    b.setup()
+    for round_, split in enumerate((6, 16, 30)):
+        x_tag, y_tag = 1 + 2 * round_, 2 + 2 * round_
+        x = b.write_spec(x_tag, [[88, 84]])
+        y = b.write_spec(y_tag, [[64] * 4])
+        b.open(0, x)
+        b.open(0, y)
+        y_frames = y.frames(short_frame_sizes(b, y.byte_count, 47))
+
+        if early:
+            failing = f.data_frame(x_tag, 104, x.stream[104:176], last=True)
+        else:
+            failing = f.data_frame(x_tag, 104, x.stream[104:] + bytes(4), last=True)
+        b.frame(0, f.data_frame(x_tag, 0, x.stream[:104]))
+        b.frames(0, y_frames[:split])
+        b.frame(0, failing)
+        b.frames(0, y_frames[split:])
+        b.wait_response(0, x_tag)
+        b.wait_response(0, y_tag)
+    b.finish()
+
+
+@scenario("full", 400)
+def write_fail_status_held(b):
+    failing_frame_among_short(b, early=False)
+
+
+@scenario("full", 400)
+def write_fail_status_held_early(b):
+    failing_frame_among_short(b, early=True)
+
+
+def link_bytes(words):
+    return 4 * len(words) + 12
+
+
+def place_before_short(frames, inserted, reach):
+    """Insert a write's four frames: the last just ahead of the first 4-byte data frame found
+    after reach link bytes, the other three every other frame over the six before it."""
+    sent, place = 0, 0
+    while sent < reach:
+        sent += link_bytes(frames[place])
+        place += 1
+    place = next(i for i in range(place, len(frames)) if frames[i][2] & 0xFFF == 4)
+    out = frames[:place - 6]
+    for k, words in enumerate(inserted[:3]):
+        out += [words] + frames[place - 6 + 2 * k:place - 4 + 2 * k]
+    return out + [inserted[3]] + frames[place:]
+
+
+@scenario("full", 1000)
+def write_fail_status_after_stop(b):
+    # Six rounds of mixed traffic on both ports, each starting with the cache holding beo_stop for
+    # 40 us, so that port A's frames wait behind the full staging and its decisions then follow
+    # each other closely. Port A has two writes of 1,324 bytes (commands of 512 and 804-byte
+    # blocks) whose last frame 1276+96 runs 48 bytes past the count, one placed about 3 KB into the
+    # round and one about 7 KB in, and a third whose last frame 1276+44 ends 4 bytes short. Each
+    # failing frame goes just ahead of a 4-byte frame of another write. All three must end
+    # COUNT_MISMATCH naming command 1 with residual 48, with nothing of the failing frame written.
+    b.setup(timeout_us=100000, read_delay=(2000, 2000))
+    sizes = [4, 8, 36, 68, 132, 260, 516, 1028]
+    for round_ in range(6):
+        base = 40 * round_
+        frames = {}
+        for port in (0, 1):
+            lists = []
+            for i in range(10):
+                blocks = [[4 * int(16 * 2 ** b.rng.uniform(0, 5)) for _ in range(b.rng.randint(1, 2))]
+                          for _ in range(b.rng.randint(1, 3))]
+                if i in (3, 7):
+                    b.open(port, b.read_spec(base + i, blocks))
+                    continue
+                spec = b.write_spec(base + i, blocks)
+                b.open(port, spec)
+                lists.append(spec.frames([b.rng.choice(sizes) for _ in range(6)]))
+            runner = b.write_spec(base + 10, [[64, 64]])
+            b.open(port, runner)
+            lists.append(runner.frames([4]))
+            frames[port] = b.interleave(port, lists, window=0)
+
+        past = [b.write_spec(base + tag, [[512], [804]]) for tag in (20, 22)]
+        early = b.write_spec(base + 21, [[512], [804]])
+        for spec in past + [early]:
+            b.open(0, spec)
+        b.mark("A", "round%d" % round_)
+        b.wait_mark("C", "round%d" % round_)
+        b.emit("C", "stall", 40)
+
+        merged = frames[0]
+        for spec, reach in zip(past, (3000, 7000)):
+            tail = f.data_frame(spec.tag, 1276, spec.stream[1276:] + bytes(48), last=True)
+            merged = place_before_short(merged, spec.frames([516, 516, 244])[:3] + [tail], reach)
+        tail = f.data_frame(early.tag, 1276, early.stream[1276:1320], last=True)
+        merged = place_before_short(merged, early.frames([516, 516, 244])[:3] + [tail], 9000)
+        b.frames(0, merged)
+        b.frames(1, frames[1])
+        for port in (0, 1):
+            b.wait_all(port)
+    b.finish()
+
+
+@scenario("full", 600)
+def exchange_timer_tag_reuse_read(b):
+    # With EXCH_TIMEOUT at 40 us, a one-frame write on tag 1171 ends good and is acknowledged, and
+    # 2 us later the tag opens a read of sixteen 4 KB blocks, which sends data for about 150 us. The
+    # exchange timeout does not run for a read, so it must end good with all 65,600 bytes.
+    b.setup(timeout_us=40, read_delay=(2000, 2000))
+    write = b.write_spec(1171, [[256]])
+    b.open(0, write)
+    b.frames(0, write.frames())
+    b.wait_response(0, 1171)
+    b.wait_us(0, 2)
+    b.open(0, b.read_spec(1171, [[4096] * 16]))
+    b.finish()
+
+
+@scenario("full", 1200)
+def exchange_timer_tag_reuse_mixed(b):
+    # EXCH_TIMEOUT at 120 us. On each port, two groups of eight tags write, and as soon as a
+    # group's responses are in, its tags open reads of 0.5 to 36 KB, which run for longer than the
+    # timeout while the other group writes. The second round reuses the read tags for writes, and
+    # then for reads again. Every exchange must end good.
+    b.setup(timeout_us=120, read_delay=(2000, 2000))
+    sizes = [68, 260, 516, 1028, 2048]
+    for round_ in range(2):
+        for port in (0, 1):
+            for group in (range(0, 8), range(8, 16)):
+                tags = [tag + 100 * port for tag in group]
+                lists = []
+                for tag in tags:
+                    blocks = [[4 * int(16 * 2 ** b.rng.uniform(0, 5)) for _ in range(b.rng.randint(1, 2))]
+                              for _ in range(b.rng.randint(1, 3))]
+                    spec = b.write_spec(tag, blocks)
+                    b.open(port, spec)
+                    lists.append(spec.frames([b.rng.choice(sizes) for _ in range(6)]))
+                b.frames(port, b.interleave(port, lists))
+                for tag in tags:
+                    b.wait_response(port, tag)
+                for tag in tags:
+                    blocks = [[b.rng.choice([512, 1024, 2048, 4096]) for _ in range(b.rng.randint(1, 3))]
+                              for _ in range(b.rng.randint(1, 3))]
+                    b.open(port, b.read_spec(tag, blocks))
+        for port in (0, 1):
+            b.wait_all(port)
+    b.finish()
