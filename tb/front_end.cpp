@@ -23,6 +23,11 @@ FrontEnd::FrontEnd(int port, Scheduler& scheduler, Pins& pins, Record& record)
             record_.line("sentcmd %d %lld %u", this->port, (long long)scheduler_.now, w[0] & 0x7FF);
         sent_frames_.erase(found);
     };
+    link.bulk_resent = [this](const std::vector<uint32_t>& unit) {
+        if (unit.size() >= 6 && (unit[2] >> 28) == 2)
+            record_.line("resent %d %lld %u %u %u %u", this->port, (long long)scheduler_.now, unit[2] & 0x7FF,
+                         unit[3], unit[4] & 0xFFF, (unit[2] >> 27) & 1);
+    };
 }
 
 bool FrontEnd::accepted(uint16_t seq) const {
@@ -95,6 +100,10 @@ bool FrontEnd::run(const Step& step) {
             pace_next_ = std::max(pace_next_, scheduler_.now - 8 * pace_interval_) + pace_interval_;
         }
         frame.id = next_id_++;
+        if (c == "bulk") {
+            frame.header_flip = header_flip_next_;
+            header_flip_next_ = -1;
+        }
         if (kind == 1) open_tags_.insert(frame.payload[0] & 0x7FF);
         if (c == "bulk") sent_sizes_[frame.id] = 4 * frame.payload.size();
         if (c == "bulk") sent_frames_[frame.id] = std::vector<uint32_t>(frame.payload.begin(), frame.payload.begin() + std::min<size_t>(3, frame.payload.size()));
@@ -118,6 +127,12 @@ bool FrontEnd::run(const Step& step) {
     if (c == "wait_active") return link.state == LinkEnd::ACTIVE;
     if (c == "crc") { link.corrupt_crc_in = (int)step.number(0); return true; }
     if (c == "header") { link.corrupt_header_in = (int)step.number(0); return true; }
+    if (c == "header_bit") { header_flip_next_ = (int)step.number(0); return true; }
+    if (c == "lose_lock") {
+        if (!link.cut_for_retrain((size_t)step.number(0))) return false;
+        phy.lose_alignment(step.args.size() > 1 ? (Time)(step.real(1) * NS) : 0);
+        return true;
+    }
     if (c == "drop") { link.drop_word_in = (int)step.number(0); return true; }
     if (c == "reject") { link.reject_rx_in = (int)step.number(0); return true; }
     if (c == "credits") {

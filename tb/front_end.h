@@ -35,4 +35,5 @@ class FrontEnd : public Actor {
     std::vector<Held> held_;
     bool any_accepted_ = false;
     uint16_t last_accepted_ = 0;
+    int header_flip_next_ = -1;                               // header bit to flip in the next bulk frame
 };

@@ -2,6 +2,8 @@
 
 static int frame_cost(size_t payload_words) { return (int)((payload_words + 3 + 15) / 16); }
 
+static const char* const STATE_NAMES[] = {"DOWN", "TRAIN", "ACTIVE"};
+
 void LinkEnd::protocol_error(const std::string& message) { record_.error(name, message); }
 
 void LinkEnd::reset() {
@@ -22,6 +24,7 @@ void LinkEnd::reset() {
     credit_limit_ = 95;
     phase_ = FILL;
     invalid_run_ = 0;
+    hunting_ = false;
     locked_seen_ = 0;
     after_mark_ = false;
     rx_bulk_last_ = 0xFFF;
@@ -31,16 +34,19 @@ void LinkEnd::reset() {
     drained_ = withheld_ = 0;
     h1_dirty_ = true;
     retrain_pending_ = false;
+    if (state != DOWN) record_.line("linkstate %s %lld DOWN", name.c_str(), (long long)scheduler_.now);
     state = DOWN;
 }
 
 void LinkEnd::enter(State next) {
     if (next == TRAIN && state == ACTIVE) retrains++;
+    if (next != state)
+        record_.line("linkstate %s %lld %s", name.c_str(), (long long)scheduler_.now, STATE_NAMES[next]);
     state = next;
     locked_seen_ = 0;
     locked_sent_ = 0;
     peer_active_ = false;
-    locked_marks_ = 0;
+    hunting_ = false;
     training_position_ = 0;
     phase_ = FILL;
     invalid_run_ = 0;
@@ -103,6 +109,10 @@ void LinkEnd::start_unit(int type, Outgoing* frame, bool replay) {
         if (corrupt_crc_in >= 0) corrupt_crc_in--;
         if (corrupt_header_in >= 0) corrupt_header_in--;
         if (drop_word_in >= 0) drop_word_in--;
+        if (frame && !replay && frame->header_flip >= 0) {
+            unit_[frame->header_flip / 32] ^= 1u << (frame->header_flip % 32);
+            frame->header_flip = -1;
+        }
         if (unit_first_ && bulk_started) bulk_started(unit_id_, frame->seq);
     }
 }
@@ -131,6 +141,7 @@ uint32_t LinkEnd::next_word() {
     if (!unit_.empty()) {
         uint32_t word = unit_[unit_position_++];
         if (unit_position_ == unit_.size()) {
+            if (unit_is_bulk_ && !unit_first_ && bulk_resent) bulk_resent(unit_);
             unit_.clear();
             if (unit_first_ && bulk_finished) bulk_finished(unit_id_);
         }
@@ -283,6 +294,8 @@ void LinkEnd::take_h1(uint32_t h1) {
     credit_limit_ = (h1 >> 4) & 0xFF;
     if (h1 & 8) bulk_replay_ = true;
     if (h1 & 4) priority_replay_ = true;
+    naks_received[0] += (h1 >> 3) & 1;
+    naks_received[1] += (h1 >> 2) & 1;
 }
 
 void LinkEnd::process_unit() {
@@ -355,11 +368,12 @@ void LinkEnd::receive_word(uint32_t word) {
             return;
         }
         // A peer that has lost alignment sends NOLOCK. One still finishing its training sends
-        // LOCKED, and only a second such sequence means it waits for this side.
-        if (word == WORD_NOLOCK || ++locked_marks_ >= 2) {
+        // LOCKED, which is ignored however many sequences it takes.
+        if (word == WORD_NOLOCK) {
             retrain();
             return;
         }
+        return;
     }
     if (state == TRAIN) {
         if (word == WORD_IDLE) peer_active_ = true;
@@ -372,7 +386,7 @@ void LinkEnd::receive_word(uint32_t word) {
         if ((word >> 30) == 0) {
             if (word == WORD_IDLE)
                 invalid_run_ = 0;
-            else
+            else if (word != WORD_EYE && !hunting_)
                 invalid_run_++;
         } else {
             h0_ = word;
@@ -385,17 +399,21 @@ void LinkEnd::receive_word(uint32_t word) {
             rx_needed_ = ((h0_ >> 20) & 0x3FF) + 1;
             phase_ = BODY;
             invalid_run_ = 0;
-            locked_marks_ = 0;
+            hunting_ = false;
         } else {
-            bad_frames_seen++;
-            request_nak(true);
-            request_nak(false);
-            invalid_run_++;
+            // A failed header starts a hunt. Words discarded while hunting don't count towards a
+            // retrain, because the hunt ends at the next good header.
+            if (!hunting_) {
+                bad_frames_seen++;
+                request_nak(true);
+                request_nak(false);
+                hunting_ = true;
+            }
             if ((word >> 30) != 0) {
                 h0_ = word;
             } else {
                 phase_ = FILL;
-                invalid_run_ += word != WORD_IDLE;
+                if (word == WORD_IDLE) hunting_ = false;
             }
         }
         break;
@@ -411,6 +429,23 @@ void LinkEnd::receive_word(uint32_t word) {
         record_.line("note %s %lld retrain after 32 invalid words", name.c_str(), (long long)scheduler_.now);
         retrain();
     }
+}
+
+// A receiver that loses alignment cuts the bulk frame in progress and trains at once. The cut
+// frame is the first to go out again, and counts as a first transmission if it was one.
+bool LinkEnd::cut_for_retrain(size_t after_words) {
+    if (unit_.empty() || !unit_is_bulk_ || unit_position_ < after_words || unit_.size() - unit_position_ < 4)
+        return false;
+    record_.line("note %s %lld bulk frame cut after %zu of %zu words", name.c_str(), (long long)scheduler_.now,
+                 unit_position_, unit_.size());
+    bulk_resend_--;
+    Outgoing& frame = bulk_unacked_[bulk_resend_];
+    units_inflight_ -= frame.cost;
+    if (unit_first_) frame.sent_once = false;
+    unit_.clear();
+    retrain_pending_ = false;
+    enter(TRAIN);
+    return true;
 }
 
 void LinkEnd::retrain() {
@@ -450,6 +485,7 @@ void LinkPhy::sample(uint8_t byte) {
     // EYE then MARK ending at this byte: bytes FF 00 FF 00 FF 00 00 00 in time order
     if ((history_ & 0xFFFFFFFFFFFFFFFFull) == 0xFF00FF00FF000000ull) {
         int phase = (int)(rx_count_ % 4);
+        watch_phase_ = phase;
         if (phase == phase_) {
             if (++confirmations_ >= 2) aligned_ = true;
         } else {
@@ -459,9 +495,10 @@ void LinkPhy::sample(uint8_t byte) {
         }
     }
     link_.rx_aligned = aligned_;
+    uint32_t word = (uint32_t)((history_ >> 24) & 0xFF) | (uint32_t)((history_ >> 8) & 0xFF00) |
+                    (uint32_t)((history_ << 8) & 0xFF0000) | (uint32_t)((history_ << 24) & 0xFF000000);
+    if (watch_phase_ >= 0 && (int)(rx_count_ % 4) == watch_phase_) watch(word);
     if (phase_ >= 0 && (int)(rx_count_ % 4) == phase_) {
-        uint32_t word = (uint32_t)((history_ >> 24) & 0xFF) | (uint32_t)((history_ >> 8) & 0xFF00) |
-                        (uint32_t)((history_ << 8) & 0xFF0000) | (uint32_t)((history_ << 24) & 0xFF000000);
         // A port in reset sends training with NOLOCK only. Eight words are allowed for the
         // serializer to drain after the reset is asserted.
         if (port_reset && *port_reset) {
@@ -471,5 +508,57 @@ void LinkPhy::sample(uint8_t byte) {
             reset_words_ = 0;
         }
         link_.receive_word(word);
+    }
+}
+
+// Given a time, the receiver takes its old word boundary back by itself once it has passed, as an
+// aligner that keeps its place would, unless a MARK has set a boundary first.
+void LinkPhy::lose_alignment(Time down) {
+    held_phase_ = phase_;
+    phase_ = -1;
+    confirmations_ = 0;
+    aligned_ = false;
+    link_.rx_aligned = false;
+    if (down > 0)
+        scheduler_.after(down, [this]() {
+            if (phase_ >= 0) return;
+            phase_ = held_phase_;
+            confirmations_ = 2;
+            aligned_ = true;
+        });
+}
+
+// The watch keeps the word boundary of the adapter's last MARK, so it reads every word that the
+// adapter sends even while this receiver is out of alignment. It logs each training period of the
+// adapter from its first EYE, each change of its status word, and its first word after training.
+void LinkPhy::watch(uint32_t word) {
+    Record& record = link_.record();
+    if (status_next_) {
+        status_next_ = false;
+        bool nolock = word == WORD_NOLOCK;
+        if (!nolock && word != WORD_LOCKED) return;
+        if (!peer_training_) {
+            peer_training_ = true;
+            record.line("watch %d %lld train", port_, (long long)eye_start_);
+            peer_nolock_ = !nolock;
+        }
+        if (nolock != peer_nolock_)
+            record.line("watch %d %lld %s", port_, (long long)scheduler_.now, nolock ? "nolock" : "locked");
+        peer_nolock_ = nolock;
+        return;
+    }
+    if (word == WORD_EYE) {
+        if (eye_run_++ == 0) eye_start_ = scheduler_.now;
+        return;
+    }
+    if (word == WORD_MARK && eye_run_ >= 14) {
+        status_next_ = true;
+        eye_run_ = 0;
+        return;
+    }
+    eye_run_ = 0;
+    if (peer_training_) {
+        peer_training_ = false;
+        record.line("watch %d %lld active", port_, (long long)scheduler_.now);
     }
 }

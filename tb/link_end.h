@@ -14,6 +14,7 @@ struct Outgoing {
     uint16_t seq = 0;
     int cost = 0;
     bool sent_once = false;
+    int header_flip = -1;    // H0 or H1 bit (0 to 63) flipped in its first transmission
 };
 
 class LinkEnd {
@@ -33,6 +34,7 @@ class LinkEnd {
     std::function<void(const std::vector<uint32_t>&)> deliver_priority;
     std::function<void(uint64_t id, uint16_t seq)> bulk_started;     // first transmission
     std::function<void(uint64_t id)> bulk_finished;                  // last word of first transmission
+    std::function<void(const std::vector<uint32_t>& unit)> bulk_resent;   // last word of a replay
     std::function<void(uint64_t id)> priority_acked;
 
     // new frames
@@ -44,6 +46,7 @@ class LinkEnd {
 
     // statistics
     int replays = 0, bad_frames_seen = 0, naks_sent = 0, retrains = 0;
+    int naks_received[2] = {0, 0};     // bulk, priority
     uint64_t credit_wait_words = 0;    // words in which a bulk frame was ready but had no credit
 
     uint32_t next_word();
@@ -51,6 +54,8 @@ class LinkEnd {
     void reset();
     void release_credits();
     void release_priority_ack();
+    bool cut_for_retrain(size_t after_words);
+    Record& record() { return record_; }
     size_t bulk_unacked() const { return bulk_unacked_.size(); }
     size_t priority_unacked() const { return priority_unacked_.size(); }
     bool bulk_idle() const { return bulk_queue.empty() && bulk_unacked_.empty(); }
@@ -102,7 +107,8 @@ class LinkEnd {
     std::vector<uint32_t> rx_unit_;
     size_t rx_needed_ = 0;
     int invalid_run_ = 0;
-    int locked_seen_ = 0, locked_sent_ = 0, locked_marks_ = 0;
+    int locked_seen_ = 0, locked_sent_ = 0;
+    bool hunting_ = false;
     bool peer_active_ = false;
     bool after_mark_ = false;
     uint16_t rx_bulk_last_ = 0xFFF;
@@ -126,6 +132,7 @@ class LinkPhy {
     const uint8_t* port_reset = nullptr;  // the adapter's port reset, where the testbench can see it
     bool aligned() const { return aligned_; }
     void sample(uint8_t byte);            // one UI from the adapter's transmitter
+    void lose_alignment(Time down);       // 0: until MARK is found again
 
   private:
     void edge(bool rising);
@@ -141,4 +148,11 @@ class LinkPhy {
     int phase_ = -1, confirmations_ = 0;
     bool aligned_ = false;
     int reset_words_ = 0;
+    int held_phase_ = -1;
+
+    // training sent by the adapter, as seen at the pins
+    void watch(uint32_t word);
+    int watch_phase_ = -1, eye_run_ = 0;
+    Time eye_start_ = 0;
+    bool status_next_ = false, peer_training_ = false, peer_nolock_ = false;
 };

@@ -504,8 +504,8 @@ int main(int argc, char** argv) {
     if (front_b) links.push_back(&front_b->link);
     if (stand_in) links.push_back(&stand_in->link);
     for (LinkEnd* link : links)
-        record.line("linkstats %s %d %d %d %d", link->name.c_str(), link->replays, link->bad_frames_seen,
-                    link->naks_sent, link->retrains);
+        record.line("linkstats %s %d %d %d %d %d %d", link->name.c_str(), link->replays, link->bad_frames_seen,
+                    link->naks_sent, link->retrains, link->naks_received[0], link->naks_received[1]);
     probes.finish(record.file);
     record.line("end %lld %s %llu", (long long)scheduler.now, outcome.c_str(), (unsigned long long)evaluations);
     if (profile_file) {

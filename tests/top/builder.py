@@ -74,6 +74,8 @@ class Builder:
         self.counter_splits = []       # (register, events in all, events that may fall between reads)
         self.late_events = False       # tracker events after an abort, probed and counted
         self.failures_counted = []     # ports whose EXCH_FAILED and error log must match their failing records
+        self.link_watch = []           # training seen at a port's pins after a mark, and its limits
+        self.latency_last_copy = []    # (port, limit in us) from the last copy sent of a write's last frame
         self.emit("S", "limit_us", limit_us)
         self.seed = seed
 
@@ -285,6 +287,26 @@ class Builder:
         self.emit(self.port_actor(port), {"crc": "crc", "header": "header", "drop": "drop"}[kind], after)
         self.link_errors[port] += 1
 
+    def header_error(self, port, bit):
+        """The next bulk frame of the port goes out once with one bit of H0 (0 to 31) or H1 (32 to 63)
+        flipped, and is replayed whole."""
+        self.emit(self.port_actor(port), "header_bit", bit)
+        self.link_errors[port] += 1
+
+    def lose_lock(self, port, after_words, down_ns=None):
+        """The front end's receiver loses alignment once a bulk frame has sent after_words words: it
+        cuts the frame, trains with NOLOCK and resends the frame after training. Without down_ns it
+        aligns again on the adapter's MARK, with it on its old word boundary after down_ns."""
+        self.emit(self.port_actor(port), "lose_lock", after_words, *([down_ns] if down_ns else []))
+
+    def watch_link(self, port, mark, trainings, retrains, limit_us, until=None):
+        """From the mark to the until mark, or to the end of the run, the adapter may train at most
+        trainings times at the port's pins and must never send NOLOCK, the front end must leave ACTIVE
+        exactly retrains times, and the link may be out of ACTIVE at either end for at most limit_us
+        in all."""
+        self.link_watch.append(dict(port=port, mark=mark, until=until, trainings=trainings, retrains=retrains,
+                                    limit_us=limit_us))
+
     def reject(self, port, after=0):
         """The front end discards the adapter's next bulk frame as if its CRC were bad."""
         self.emit(self.port_actor(port), "reject", after)
@@ -367,6 +389,7 @@ class Builder:
                         release_bound=self.release_bound, orphaned=self.orphaned, read_timer=self.read_timer,
                         commit_hold=self.commit_hold, response_windows=self.response_windows,
                         figures=self.figures, counter_splits=self.counter_splits, late_events=self.late_events,
-                        failures_counted=self.failures_counted)
+                        failures_counted=self.failures_counted, link_watch=self.link_watch,
+                        latency_last_copy=self.latency_last_copy)
         with open(os.path.join(directory, self.name + ".expected.json"), "w") as out:
             json.dump(expected, out, indent=0)

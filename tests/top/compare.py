@@ -45,6 +45,7 @@ class Observed:
 
 KNOWN = {"count", "linkstats", "resp", "rframe", "sent", "sentcmd", "write", "readreq", "readresp", "status", "reply",
          "error", "clockstop", "reset", "release", "note", "end", "rtimer", "hold", "late", "latetotal"}
+KNOWN |= {"watch", "linkstate", "resent"}
 
 
 class Compare:
@@ -680,7 +681,8 @@ class Compare:
                     "AB"[port], late, limit, worst))
 
     def link_stats(self):
-        stats = {f[0]: dict(zip(("replays", "bad_frames", "naks", "retrains"), map(int, f[1:5])))
+        stats = {f[0]: dict(zip(("replays", "bad_frames", "naks", "retrains", "bulk_naks_in", "priority_naks_in"),
+                                map(int, f[1:7])))
                  for f in self.o.lines["linkstats"]}
         for name, minimum in self.e.get("link_minimum", {}).items():
             for field, value in minimum.items():
@@ -689,6 +691,124 @@ class Compare:
                     self.fail("link", "%s %s = %s, expected at least %d" % (name, field, seen, value))
         for name, values in sorted(stats.items()):
             self.notes.append("%s: %s" % (name, ", ".join("%s %d" % kv for kv in values.items())))
+
+    # LINK STATE AT THE PINS
+
+    def link_watch(self):
+        """The adapter's training periods as the front end's watch saw them at the pins, and the front
+        end's own link state, from a mark to another mark or to the end of the run."""
+        for watch in self.e.get("link_watch", []):
+            port, mark, until = watch["port"], watch["mark"], watch.get("until")
+            where = "port %s" % "AB"[port]
+            if mark not in self.o.marks or (until and until not in self.o.marks) or not self.o.lines["end"]:
+                self.fail("link watch", "%s: mark %s or %s, or the end line, never reached" % (where, mark, until))
+                continue
+            end = int(self.o.lines["end"][-1][0])
+            start, stop = self.o.marks[mark], self.o.marks[until] if until else end
+            window = "%s to %s" % (mark, until or "the end")
+            events = [(int(f[1]), f[2]) for f in self.o.lines["watch"] if int(f[0]) == port]
+            name = "front_end_" + "AB"[port]
+            states = [(int(f[1]), f[2]) for f in self.o.lines["linkstate"] if f[0] == name]
+            if not any(t < start and e == "active" for t, e in events):
+                self.fail("link watch", "%s: no end of the adapter's training seen before %s, so the watch saw nothing"
+                          % (where, mark))
+                continue
+            if not any(t < start and state == "ACTIVE" for t, state in states):
+                self.fail("link watch", "%s: the front end was never ACTIVE before %s" % (where, mark))
+                continue
+
+            # adapter
+            periods, begin = [], None
+            for t, event in events:
+                if event == "train":
+                    begin = t
+                elif event == "active" and begin is not None:
+                    periods.append((begin, t))
+                    begin = None
+            if begin is not None:
+                periods.append((begin, end))
+            trainings = [p for p in periods if start <= p[0] < stop]
+            text = ", ".join("at %.3f us for %.2f us" % (a / PS_PER_US, (b - a) / PS_PER_US) for a, b in trainings[:4])
+            self.notes.append("%s: the adapter trained %d times from %s%s" % (
+                where, len(trainings), window, " (%s)" % text if text else ""))
+            if len(trainings) > watch["trainings"]:
+                self.fail("link watch", "%s: the adapter trained %d times from %s, at most %d allowed (%s)" % (
+                    where, len(trainings), window, watch["trainings"], text))
+            nolock = [t for t, event in events if event == "nolock" and start <= t < stop]
+            if nolock:
+                self.fail("link watch", "%s: the adapter sent NOLOCK %d times from %s, first at %.3f us" % (
+                    where, len(nolock), window, nolock[0] / PS_PER_US))
+
+            # front end
+            down, begin, retrains = [], None, 0
+            for t, state in states:
+                if state != "ACTIVE" and begin is None:
+                    begin = t
+                    retrains += start <= t < stop
+                elif state == "ACTIVE" and begin is not None:
+                    down.append((begin, t))
+                    begin = None
+            if begin is not None:
+                down.append((begin, end))
+            if retrains != watch["retrains"]:
+                self.fail("link watch", "%s: the front end left ACTIVE %d times from %s, expected %d" % (
+                    where, retrains, window, watch["retrains"]))
+            if any(a <= stop and b >= stop for a, b in periods + down):
+                self.fail("link watch", "%s: the link is not ACTIVE at %s" % (where, until or "the end of the run"))
+
+            # time out of ACTIVE at either end
+            total, reach = 0, start
+            for a, b in sorted(periods + down):
+                a, b = max(a, reach), min(b, stop)
+                if b > a:
+                    total += b - a
+                    reach = b
+            total /= PS_PER_US
+            self.notes.append("%s: link out of ACTIVE for %.2f us from %s" % (where, total, window))
+            label = "link_not_active_%s%s" % ("AB"[port], "_" + mark if until else "")
+            if not self.figure(label, total, "us", None, watch["limit_us"], None):
+                self.fail("link watch", "%s: link out of ACTIVE for %.2f us from %s, limit %.1f us" % (
+                    where, total, window, watch["limit_us"]))
+
+    def latency_last_copy(self):
+        """Every good response of a port against its exchange's last byte: the last copy of a write's
+        last frame sent before the response, replays included, or a read's last data frame received."""
+        for port, limit in self.e.get("latency_last_copy", []):
+            where = "port %s" % "AB"[port]
+            copies = defaultdict(list)
+            for kind in ("sent", "resent"):
+                for f in self.o.lines[kind]:
+                    if int(f[0]) == port and int(f[5]):
+                        copies[("w", int(f[2]))].append(int(f[1]))
+            for f in self.o.lines["rframe"]:
+                if int(f[0]) == port and int(f[6]):
+                    copies[("r", int(f[3]))].append(int(f[1]))
+            previous = defaultdict(int)
+            worst, count, late = 0.0, 0, []
+            for f in sorted((f for f in self.o.lines["resp"] if int(f[0]) == port), key=lambda f: int(f[1])):
+                key = ("r" if int(f[8]) else "w", int(f[3]))
+                arrived = int(f[1])
+                # a read's response may arrive before its last data frame is accepted
+                ends = [t for t in copies[key] if previous[key] <= t <= (arrived if key[0] == "w" else int(f[2]))]
+                previous[key] = int(f[2])
+                if int(f[4]) != 0:
+                    continue
+                if not ends:
+                    self.fail("latency", "%s tag %d: a response with no last frame to time it from" % (where, key[1]))
+                    continue
+                latency = max(0, arrived - max(ends)) / PS_PER_US
+                worst = max(worst, latency)
+                count += 1
+                if latency > limit:
+                    late.append("tag %d %.2f us" % (key[1], latency))
+            self.notes.append("%s: %d responses timed from the last copy of their last frame, worst %.2f us" % (
+                where, count, worst))
+            self.figure("worst_latency_last_copy_%s" % "AB"[port], worst, "us", None, limit, None)
+            if not count:
+                self.fail("latency", "%s: no response timed" % where)
+            if late:
+                self.fail("latency", "%s: %d responses later than %.1f us (%s)" % (
+                    where, len(late), limit, ", ".join(late[:6])))
 
     def run(self):
         self.run_state()
@@ -711,6 +831,8 @@ class Compare:
             self.late_events()
             self.failures_counted()
             self.fixed_figures()
+            self.link_watch()
+            self.latency_last_copy()
         return self.failures
 
 

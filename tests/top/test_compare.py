@@ -367,5 +367,104 @@ class OrphanedReadTest(CompareTest):
         self.assertTrue(any("data differs at offset 0" in x for x in self.failures(lines)), self.failures(lines))
 
 
+US = 1000000
+TRAINED = ["watch 1 %d train" % (1 * US), "watch 1 %d nolock" % (1 * US), "watch 1 %d locked" % (30 * US),
+           "watch 1 %d active" % (31 * US), "linkstate front_end_B %d TRAIN" % (2 * US),
+           "linkstate front_end_B %d ACTIVE" % (31 * US)]
+
+
+class LinkWatchTest(unittest.TestCase):
+    """The link watch and the latency from the last copy of a frame, on result lines written here."""
+
+    def check(self, lines, method, **expected):
+        observed = compare.Observed.__new__(compare.Observed)
+        observed.lines = compare.defaultdict(list)
+        observed.marks = {"event": 40 * US, "later": 80 * US}
+        observed.counts = {}
+        observed.unparsed = []
+        for text in lines + ["end %d ok 1" % (100 * US)]:
+            fields = text.split()
+            observed.lines[fields[0]].append(fields[1:])
+        result = compare.Compare(expected, observed)
+        getattr(result, method)()
+        return result.failures
+
+    def watch(self, lines, trainings=0, retrains=0, limit_us=0.0, until=None):
+        rule = dict(port=1, mark="event", until=until, trainings=trainings, retrains=retrains, limit_us=limit_us)
+        return self.check(TRAINED + lines, "link_watch", link_watch=[rule])
+
+    def test_quiet_link_passes(self):
+        self.assertEqual(self.watch([]), [])
+
+    def test_nothing_watched_fails(self):
+        failures = self.check([], "link_watch", link_watch=[dict(port=1, mark="event", trainings=0, retrains=0,
+                                                                 limit_us=0.0)])
+        self.assertTrue(any("the watch saw nothing" in x for x in failures), failures)
+
+    def test_missing_mark_fails(self):
+        failures = self.watch([], until="never")
+        self.assertTrue(any("never reached" in x for x in failures), failures)
+
+    def test_retrain_with_locked_within_bound_passes(self):
+        lines = ["linkstate front_end_B %d TRAIN" % (50 * US), "watch 1 %d train" % (52 * US),
+                 "watch 1 %d locked" % (52 * US), "linkstate front_end_B %d ACTIVE" % (55 * US),
+                 "watch 1 %d active" % (55 * US)]
+        self.assertEqual(self.watch(lines, trainings=1, retrains=1, limit_us=8.4), [])
+
+    def test_nolock_fails(self):
+        lines = ["watch 1 %d train" % (50 * US), "watch 1 %d nolock" % (50 * US),
+                 "watch 1 %d locked" % (51 * US), "watch 1 %d active" % (52 * US)]
+        failures = self.watch(lines, trainings=1, limit_us=8.4)
+        self.assertTrue(any("sent NOLOCK 1 times" in x for x in failures), failures)
+
+    def test_second_training_fails(self):
+        lines = ["watch 1 %d train" % (50 * US), "watch 1 %d locked" % (50 * US), "watch 1 %d active" % (51 * US),
+                 "watch 1 %d train" % (60 * US), "watch 1 %d locked" % (60 * US), "watch 1 %d active" % (61 * US)]
+        failures = self.watch(lines, trainings=1, limit_us=8.4)
+        self.assertTrue(any("trained 2 times" in x for x in failures), failures)
+
+    def test_front_end_retrain_fails(self):
+        lines = ["linkstate front_end_B %d TRAIN" % (50 * US), "linkstate front_end_B %d ACTIVE" % (50.5 * US)]
+        failures = self.watch(lines, limit_us=8.4)
+        self.assertTrue(any("left ACTIVE 1 times" in x for x in failures), failures)
+
+    def test_long_outage_fails(self):
+        lines = ["linkstate front_end_B %d TRAIN" % (50 * US), "watch 1 %d train" % (52 * US),
+                 "watch 1 %d locked" % (52 * US), "linkstate front_end_B %d ACTIVE" % (77 * US),
+                 "watch 1 %d active" % (77 * US)]
+        failures = self.watch(lines, trainings=1, retrains=1, limit_us=8.4)
+        self.assertTrue(any("out of ACTIVE for 27.00 us" in x for x in failures), failures)
+
+    def test_outage_after_until_is_not_counted(self):
+        lines = ["linkstate front_end_B %d TRAIN" % (85 * US), "linkstate front_end_B %d ACTIVE" % (95 * US)]
+        self.assertEqual(self.watch(lines, until="later"), [])
+
+    def test_down_at_the_end_fails(self):
+        lines = ["linkstate front_end_B %d TRAIN" % (90 * US)]
+        failures = self.watch(lines, retrains=1, limit_us=20.0)
+        self.assertTrue(any("not ACTIVE at the end" in x for x in failures), failures)
+
+    def latency(self, lines):
+        return self.check(lines, "latency_last_copy", latency_last_copy=[[1, 4.0]])
+
+    def test_replayed_last_frame_is_timed_from_its_replay(self):
+        lines = ["sent 1 %d 5 0 2048 1" % (10 * US), "resent 1 %d 5 0 2048 1" % (20 * US),
+                 "resp 1 %d %d 5 0 0 0 0 0" % (22 * US, 22 * US)]
+        self.assertEqual(self.latency(lines), [])
+
+    def test_late_write_response_fails(self):
+        lines = ["sent 1 %d 5 0 2048 1" % (10 * US), "resp 1 %d %d 5 0 0 0 0 0" % (22 * US, 22 * US)]
+        failures = self.latency(lines)
+        self.assertTrue(any("tag 5 12.00 us" in x for x in failures), failures)
+
+    def test_read_response_before_its_last_frame_passes(self):
+        lines = ["rframe 1 %d 3 7 0 1024 1 00" % (23 * US), "resp 1 %d %d 7 0 0 0 3 1" % (22 * US, 23 * US)]
+        self.assertEqual(self.latency(lines), [])
+
+    def test_response_without_frame_fails(self):
+        failures = self.latency(["resp 1 %d %d 5 0 0 0 0 0" % (22 * US, 22 * US)])
+        self.assertTrue(any("no last frame" in x for x in failures), failures)
+
+
 if __name__ == "__main__":
     unittest.main()
