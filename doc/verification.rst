@@ -342,6 +342,12 @@ Tests
    * - ``read_abort_residual``
      - reads of eight 1,020-byte blocks with a cache answering in 1 us, aborted 4, 8 and 12 us after the command block, or failed by a data frame after their first data frame: each residual is 8,192 less the bytes sent in order
      -
+   * - ``header_error_hunt``
+     - one 40-word data frame on port B with a length bit of H0 flipped while writes and reads run: the adapter hunts and asks for both replays (the front end must see both NAK bits) without training, neither end leaves ``ACTIVE``, and every response leaves within 4 us of its last frame, also for the write whose last frame arrived just before the error
+     -
+   * - ``peer_retrain_cut_frame``
+     - port B's front end cuts a 2,048-byte frame to retrain, once losing its word boundary and once dropping out for 500 ns and coming back on its old boundary: for each retrain the adapter trains at most once, never sends ``NOLOCK``, and the link is back within the bound of Link outages
+     -
 
 Results of the full list
 ------------------------
@@ -450,6 +456,60 @@ The same model and comparator rules turn five earlier scenarios from pass to fai
 With the tracker's decision and the close fence, at commit 8d2538d with ``TOP_SEED=1``, ``write_overlap_no_rewrite``, ``write_early_last_residual``, ``write_resource_residual``, ``write_frames_after_failure``, ``write_timeout_frames_late``, ``write_late_repeat_reuse`` pass, as do ``tracker_abort_reopen``, ``overlap``, ``count_mismatch``, ``gap_frames``, ``reset_port_disable``, ``r11_clock_loss_2048`` and ``smoke_mixed``, with the same verdicts at dfb0d03 (16 fence slots) and 45d3ccf (8). At 8d2538d ``read_abort_residual`` also passes, and ``count_mismatch_command`` fails on its data frame on a read exchange, which names command 0 against 1. ``r7_clock_stop_mid_frame`` fails at all three commits and at 841a399, which has no fence: the 2,048-byte first frame of port A's tag 4, sent before the clock stops, never reaches the cache.
 
 ``tracker_abort_reopen``, ``write_frames_after_failure``, ``write_timeout_frames_late`` and ``write_late_repeat_reuse`` also pass on seeds 2 to 6 at dfb0d03, and on seeds 1 to 6 at 841a399, which has no fence. No top-level scenario therefore fails without the fence, and the close fence is held by the command unit's testbench case and its guards and by the streams testbench's ``fence_busy`` check.
+
+Link outages
+------------
+
+A header error or a retrain started by the front end must cost the link no more than the hunt or the training itself. The adapter's word aligner goes back to its scan of 3,200 cycles (25.6 us) only when the word boundary is lost, as after the one-byte slip of ``rx_word_slip_retrain``. The two scenarios of this section check that at the pins.
+
+The front end watches the adapter's transmitter on the word boundary of the adapter's last ``MARK``, so the watch goes on reading while the front end's own receiver is out of alignment. It logs the start of every training period (its first ``EYE``), every change of the status word and the first word after training. The comparator's link watch takes these lines and the front end's own link state between two marks, or from a mark to the end of the run, and fails the run on any of these:
+
+- the adapter sends ``NOLOCK``;
+- the adapter trains more often than the scenario allows;
+- the front end leaves ``ACTIVE`` a different number of times than the scenario causes;
+- the link is out of ``ACTIVE`` at either end for longer than the scenario's bound, or at the end of the window;
+- the watch saw no training before the first mark, so it could not have seen one later.
+
+A header error allows no training at all, so its bound is zero. A retrain that needs no scan is bounded by the sum of the following, at 8 ns a word:
+
+- the rest of the cut frame, which the adapter's receiver can take for its body: at most the largest bulk frame, 646 words;
+- one training sequence up to the next status word: 16 words;
+- the unit that the adapter is sending when it sees ``NOLOCK``, which it finishes: at most a 1,024-byte data frame, 262 words;
+- eight training sequences: three for the front end's receiver to take the boundary, one to finish the sequence in progress and two with ``LOCKED`` from each end, 128 words.
+
+That gives 1,052 words, so the link may be out of ``ACTIVE`` for at most 8.4 us after each retrain.
+
+Responses are timed from the specification's start points. A write is timed from the last copy of its last frame that was sent before the response, so a frame replayed after the error is timed from its replay. A read is timed from its last data frame accepted by the front end.
+
+``header_error_hunt`` reads the interface's rule of 32 words that are neither fill words nor part of a valid unit as not covering the words of a unit discarded while hunting, because hunting ends at the next header (interface specification, Units). The interface's table of link states does not say so in as many words.
+
+In ``peer_retrain_cut_frame`` the front end's receiver first loses the word boundary 200 words into a frame. It can find the boundary again only on the adapter's ``MARK``, so the adapter must train once, with ``LOCKED``. In the second round the receiver drops out for 500 ns 40 words into a frame and comes back on its old boundary. The front end is then ``ACTIVE`` again, and sends the cut frame again, while the adapter's receiver still expects the rest of the first copy. The adapter may train once or not at all in this round.
+
+Results with the RTL of commit 37e7c97, where the defect is open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Scenario
+     - Seed
+     - What the comparator reports
+   * - ``header_error_hunt``
+     - 1
+     - the adapter trains at 87.71 us with ``NOLOCK`` and is out of ``ACTIVE`` for 27.01 us, the front end leaves ``ACTIVE`` once, and the write whose last frame arrived just before the error (tag 1) gets its response 29.11 us after that frame
+   * - ``header_error_hunt``
+     - 2, 3
+     - the same, out of ``ACTIVE`` for 27.28 and 27.14 us; tag 1 answered after 33.55 us on seed 2 and within 4 us on seed 3
+   * - ``peer_retrain_cut_frame``
+     - 1
+     - the first round passes: the adapter trains once with ``LOCKED`` for 0.77 us and the link is out of ``ACTIVE`` for 5.42 us. In the second round the front end is ``ACTIVE`` again 0.64 us after the cut, the adapter sends ``NOLOCK`` 5.25 us later, the front end leaves ``ACTIVE`` twice and the link is out of ``ACTIVE`` for 27.77 us
+   * - ``peer_retrain_cut_frame``
+     - 2, 3
+     - the same in the second round, out of ``ACTIVE`` for 28.13 and 28.00 us
+
+On the same RTL and seed 1, ``rx_word_slip_retrain`` passes, its adapter retraining with ``NOLOCK`` after each slip, and of the other 73 scenarios of the full list and ``smoke_mixed`` all but ``count_mismatch_command`` pass (see Frames after a failure). ``frame_crc_replay`` passes although each of its front ends leaves ``ACTIVE`` twice after its header error, because it has no link watch.
+
+Each scenario takes about 2 s of simulation. The link watch and the latency from the last copy are also held by unit tests of the comparator (``LinkWatchTest`` in ``tests/top/test_compare.py``), which give each check an input that must fail.
 
 Rate runs
 ---------
@@ -876,7 +936,7 @@ Models
 
 The models are C++ classes driven by one event scheduler in picoseconds. Clocks accumulate their half periods in femtoseconds, so an offset of a few ppm and a sinusoidal wander are kept exactly. When the adapter's own clock models need time slots, the scheduler steps to them as well.
 
-- Front-end chip (``tb/link_end.cpp``, ``tb/front_end.cpp``): a full link end. It trains, aligns words on ``MARK``, checks headers and frame CRCs, hunts after a bad header, runs go-back-N on both channels with the credit rule, drops duplicates from a replay without a NAK (2,048 numbers behind on the bulk channel, 128 on the priority channel), repeats NAKs and replays on the timers. Errors can be injected: a bad frame CRC, a bad header check, a dropped word, credits or priority ACKs withheld, an outbound frame discarded as bad, a stray byte in the lane stream (every later word arrives rotated by a byte), and the forwarded clock stopped (also in mid-frame) and restarted. It holds a read's response until it has accepted the named bulk frame.
+- Front-end chip (``tb/link_end.cpp``, ``tb/front_end.cpp``): a full link end. It trains, aligns words on ``MARK``, checks headers and frame CRCs, hunts after a bad header, runs go-back-N on both channels with the credit rule, drops duplicates from a replay without a NAK (2,048 numbers behind on the bulk channel, 128 on the priority channel), repeats NAKs and replays on the timers. Words discarded while it hunts don't count towards its retrain after 32 invalid words, and in ``ACTIVE`` it ignores the peer's ``LOCKED`` sequences however many there are. Errors can be injected: a bad frame CRC, a bad header check, one chosen bit of H0 or H1 flipped in a chosen frame, a dropped word, credits or priority ACKs withheld, an outbound frame discarded as bad, a stray byte in the lane stream (every later word arrives rotated by a byte), a loss of receive alignment in mid-frame that cuts the frame and retrains (see Link outages), and the forwarded clock stopped (also in mid-frame) and restarted. It holds a read's response until it has accepted the named bulk frame, and logs the adapter's training periods and its own link state.
 - Cache chip (``tb/cache_model.cpp``): checks parity and message framing on the output bus, asserts ``beo_stop`` by script or at random and checks that no more than 16 beats follow it, answers reads from a sparse memory after a delay drawn from a range that each scenario sets (``read_delay``, in reverse order, held back, or never on request), corrupts data or tag parity on request, stops its forwarded clock on request (also a chosen number of cycles after the last beat of a read response, or after a chosen number of its beats, the rest being dropped), and runs the register script. After its clock returns it sends nothing until it has seen ``bei_stop`` again.
 - SRAM (``tb/sram_model.h``): 1Mx36 pipelined no-turnaround part. Address, control and byte writes are registered on a rising edge, and write data is taken two edges later. The model sees sram_clk 3.536 ns after the adapter's pin, drives read data 3.5 ns after the next edge and holds it 1.5 ns after the one after, with the inverted word in between. The adapter sees each change 1.52 ns later. These are the late figures of the SRAM budget in the I/O timing note, so a capture half a cycle early fails. It checks for bus contention and undriven write bytes. Linear bursts of four are supported. A supervisor step (``sram_watch`` with the regions ``context``, ``index`` or ``pool``) makes any read of a word of those regions that was never written since power-up fail the run.
 

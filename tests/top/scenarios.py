@@ -2373,3 +2373,77 @@ def read_abort_residual(b):
     b.frame(0, f.data_frame(20, 0, bytes(64)))
     b.wait_response(0, 20)
     b.finish(stale=(0, 64))
+
+
+# LINK OUTAGE AFTER A HEADER ERROR OR A RETRAIN BY THE PEER
+
+RETRAIN_LIMIT_US = 8.4      # out of ACTIVE after a retrain that needs no scan (Verification, Link outages)
+
+
+def undisturbed_port_a(b):
+    spec = b.write_spec(30, [[2044], [2044]])
+    b.open(0, spec)
+    b.frames(0, spec.frames())
+    b.open(0, b.read_spec(31, [[1024] * 4]))
+
+
+@scenario("full", 800)
+def header_error_hunt(b):
+    # Port B writes and reads while one 40-word data frame goes out with bit 25 of H0, a length
+    # bit, flipped. The adapter must hunt and ask for both replays without leaving ACTIVE, and answer
+    # every exchange within 4 us, the write whose last frame arrived just before the error included.
+    b.setup()
+    undisturbed_port_a(b)
+    b.open(1, b.read_spec(20, [[1024] * 8]))
+    before = b.write_spec(1, [[2044, 2044]])
+    victim = b.write_spec(2, [[132]])
+    after = [b.write_spec(3 + i, [[1020, 1020]]) for i in range(3)]
+    for spec in [before, victim] + after:
+        b.open(1, spec)
+    b.open(1, b.read_spec(21, [[1024] * 4]))
+    b.frames(1, before.frames())
+    b.mark("B", "header_error")
+    b.header_error(1, 25)
+    b.frames(1, victim.frames())
+    b.frames(1, b.interleave(1, [s.frames([1024]) for s in after], window=0))
+    b.latency.append((1, 1, 4.0))
+    b.link_minimum["front_end_B"] = dict(bulk_naks_in=1, priority_naks_in=1)
+    for port in (0, 1):
+        b.latency_last_copy.append((port, 4.0))
+        b.watch_link(port, "header_error", 0, 0, 0.0)
+    b.finish()
+
+
+def cut_round(b, first_tag, read_tag, mark, after_words, down_ns=None):
+    b.open(1, b.read_spec(read_tag, [[1024] * 8]))
+    specs = [b.write_spec(first_tag + i, [[2044, 2044]]) for i in range(3)]
+    for spec in specs:
+        b.open(1, spec)
+    frames = b.interleave(1, [s.frames() for s in specs], window=0)
+    b.frames(1, frames[:2])
+    b.mark("B", mark)
+    b.lose_lock(1, after_words, down_ns)
+    b.frames(1, frames[2:])
+    for spec in specs:
+        b.wait_response(1, spec.tag)
+    b.wait_us(1, 5)
+
+
+@scenario("full", 800)
+def peer_retrain_cut_frame(b):
+    # Port B's front end retrains twice in the middle of a 2,048-byte data frame, which it cuts and
+    # sends again after training. First its receiver loses the word boundary 200 words into the
+    # frame and finds it again on the adapter's MARK, so the adapter must train once, with LOCKED.
+    # Then the receiver drops out for 500 ns 40 words into a frame and comes back on its old
+    # boundary, so the training and the frame sent again reach the adapter while the rest of the
+    # cut frame is still due. The adapter's receiver keeps its alignment throughout and must never
+    # send NOLOCK, and every exchange must end as the model says.
+    b.setup()
+    undisturbed_port_a(b)
+    cut_round(b, 1, 20, "lost_boundary", 200)
+    cut_round(b, 10, 21, "short_drop", 40, 500)
+    b.watch_link(0, "lost_boundary", 0, 0, 0.0)
+    b.watch_link(1, "lost_boundary", 1, 1, RETRAIN_LIMIT_US, until="short_drop")
+    b.watch_link(1, "short_drop", 1, 1, RETRAIN_LIMIT_US)
+    b.latency_last_copy.append((0, 4.0))
+    b.finish()
