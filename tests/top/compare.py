@@ -570,21 +570,45 @@ class Compare:
         sent = defaultdict(list)
         for f in self.o.lines["sent"]:
             sent[(int(f[0]), int(f[2]))].append(int(f[1]))
-        responses = {(int(f[0]), int(f[3])): int(f[1]) for f in self.o.lines["resp"]}
-        worst = 0.0
+        received = defaultdict(list)
+        for f in self.o.lines["rframe"]:
+            received[(int(f[0]), int(f[3]))].append(int(f[1]))
+        responses = defaultdict(list)
+        for f in self.o.lines["resp"]:
+            responses[(int(f[0]), int(f[3]))].append((int(f[1]), int(f[2])))
+        # A tag listed again is timed against its next response, from the frames after the one before.
+        # An exchange with no inbound data frame is a read ending good, timed from its last data
+        # frame out, which the front end can accept after the response because the response may
+        # overtake it. Any other is timed from its last frame in, which also covers a failing frame.
+        used = defaultdict(int)
+        worst = {}
         for port, tag, limit in self.e["latency"]:
-            arrived = responses.get((port, tag))
-            ends = [t for t in sent[(port, tag)] if arrived is None or t <= arrived]
-            if arrived is None or not ends:
-                self.fail("latency", "port %s tag %d: no response or no data frame to time" % ("AB"[port], tag))
+            key = (port, tag)
+            index = used[key]
+            used[key] += 1
+            arrivals = sorted(responses[key])
+            if index >= len(arrivals):
+                self.fail("latency", "port %s tag %d: no response to time" % ("AB"[port], tag))
                 continue
-            latency = (arrived - max(ends)) / PS_PER_US
-            worst = max(worst, latency)
+            arrived, completed = arrivals[index]
+            before = arrivals[index - 1][1] if index else -1
+            ends = [t for t in sent[key] if before < t <= arrived]
+            start = "last byte in"
+            if not ends:
+                ends = [t for t in received[key] if before < t <= completed]
+                start = "last data frame out"
+            if not ends:
+                self.fail("latency", "port %s tag %d: no data frame to time the response from" % ("AB"[port], tag))
+                continue
+            latency = max(0, arrived - max(ends)) / PS_PER_US
+            if latency > worst.get(port, (-1.0, 0, 0))[0]:
+                worst[port] = (latency, tag, index)
             if latency > limit:
-                self.fail("latency", "port %s tag %d: %.2f us from last byte in to response out, limit %.1f" % (
-                    "AB"[port], tag, latency, limit))
-        if self.e["latency"]:
-            self.notes.append("worst response latency %.2f us" % worst)
+                self.fail("latency", "port %s tag %d%s: %.2f us from %s to response out, limit %.1f" % (
+                    "AB"[port], tag, " (response %d)" % (index + 1) if index else "", latency, start, limit))
+        for port, (latency, tag, index) in sorted(worst.items()):
+            self.notes.append("port %s: worst response latency %.2f us (tag %d%s)" % (
+                "AB"[port], latency, tag, ", response %d" % (index + 1) if index else ""))
         for start, end, limit in self.e["deadlines"]:
             if start not in self.o.marks or end not in self.o.marks:
                 self.fail("timing", "marks %s or %s never reached" % (start, end))

@@ -330,6 +330,40 @@ class CompareTest(unittest.TestCase):
         self.assertTrue(any("EXCH_FAILED_A = 1, but 2 failing status records" in x for x in failures), failures)
         self.assertTrue(any("context 1707: no log entry for its LINK_LOST record" in x for x in failures), failures)
 
+    def timing_failures(self, latency, lines):
+        self.expected_json["latency"] = latency
+        return self.single_check("timing", lines)
+
+    def test_read_timed_from_its_last_frame_out(self):
+        frames = ["rframe 0 %d %d 5 %d 1024 %d 00" % (t * 10 ** 6, i, 1024 * i, int(i == 1))
+                  for i, t in enumerate((10, 12))]
+        check = self.timing_failures([[0, 5, 4.0]], frames + ["resp 0 15500000 15500000 5 0 0 0 1 1"])
+        self.assertEqual(check.failures, [])
+        self.assertIn("port A: worst response latency 3.50 us (tag 5)", check.notes)
+        failures = self.timing_failures([[0, 5, 4.0]], frames + ["resp 0 16500000 16500000 5 0 0 0 1 1"]).failures
+        self.assertTrue(any("port A tag 5: 4.50 us from last data frame out" in x for x in failures), failures)
+
+    def test_response_overtaking_its_read_frame_is_not_late(self):
+        # the response arrives before the last frame and is held until that frame is accepted
+        frames = ["rframe 0 10000000 0 5 0 1024 0 00", "rframe 0 15000000 1 5 1024 1024 1 00"]
+        check = self.timing_failures([[0, 5, 4.0]], frames + ["resp 0 14500000 15000000 5 0 0 0 1 1"])
+        self.assertEqual(check.failures, [])
+
+    def test_failing_frame_on_read_is_the_start_point(self):
+        lines = ["rframe 0 10000000 0 5 0 1024 0 00", "sent 0 11000000 5 300 64 0",
+                 "rframe 0 12000000 1 5 1024 1024 0 00", "resp 0 15500000 15500000 5 4 1 0 1 1"]
+        failures = self.timing_failures([[0, 5, 4.0]], lines).failures
+        self.assertTrue(any("port A tag 5: 4.50 us from last byte in" in x for x in failures), failures)
+
+    def test_reused_tag_timed_against_each_response(self):
+        lines = ["sent 1 1000000 9 0 68 1", "resp 1 3000000 3000000 9 0 0 0 0 0",
+                 "sent 1 20000000 9 0 68 1", "resp 1 26000000 26000000 9 0 0 0 0 0"]
+        failures = self.timing_failures([[1, 9, 4.0], [1, 9, 4.0]], lines).failures
+        self.assertEqual(failures, ["latency: port B tag 9 (response 2): 6.00 us from last byte in to response out, "
+                                    "limit 4.0"])
+        failures = self.timing_failures([[1, 9, 4.0], [1, 9, 4.0]], lines[:3]).failures
+        self.assertEqual(failures, ["latency: port B tag 9: no response to time"])
+
 
 class OrphanedReadTest(CompareTest):
     """A read ended by a port reset while its headers wait behind a stopped bus: its requests
