@@ -34,6 +34,7 @@ Every scenario is built from a seed (``TOP_SEED``, default 1), so a run can be r
 - Read timer: where a scenario probes it, every request cancelled by the read timer must have been placed in the output order 45.5 to 57.2 us of unstopped output bus before its cancel completed. The shortest and longest are printed as ``FIGURE`` lines.
 - Reads orphaned by a port reset: a scenario can name reads whose headers are still queued at the reset. Their requests are matched by address instead of time, and their data must never appear. Any read request that falls in no read exchange of its context fails the run.
 - Responses timed from a mark, and the longest commit hold of a write stream, each printed as a ``FIGURE`` line.
+- Status latency: a response that a scenario times is measured from its start point (specification, Targets). A write, and an exchange failed by a frame, are timed from the last byte of their last frame in before the response. A read ending good is timed from its last data frame out, also when the response overtook that frame and was held for it. A tag timed more than once is timed against each of its responses in turn, and the worst response of each port is printed.
 - Counter clear: a counter read just before ``CTRL[3]`` and at the end of the run must add up to the events of the run, less the few that can fall between the read and the clear.
 - Failure count: where a scenario names a port whose every failing exchange posts a status record (``STATUS_ALL`` clear, no counter clear, at most 16 failures), ``EXCH_FAILED`` must equal the number of its records with a status other than ``GOOD``, and the error log popped at the end must hold an entry for each. The status of a record that a port reset posts can be left free, because whether a response had entered the queue is a matter of timing.
 - Reads behind a stop: the requests of a read that a scenario holds behind ``beo_stop`` must spread over at least 57.2 us, or the run did not test the timer.
@@ -342,6 +343,21 @@ Tests
    * - ``read_abort_residual``
      - reads of eight 1,020-byte blocks with a cache answering in 1 us, aborted 4, 8 and 12 us after the command block, or failed by a data frame after their first data frame: each residual is 8,192 less the bytes sent in order
      -
+   * - ``latency_block_burst``
+     - both ports open 64 writes at once with their command blocks back to back, each of one to three commands of one or two blocks of 64 to 400 bytes, then send frames of 160 to 256 bytes interleaved over all 64 in windows of 16, the cache answering in 2 us; every response within 4 us of its last byte
+     -
+   * - ``latency_start_burst``
+     - 40 exchanges a port opened together at the start of traffic, with the same shapes on both ports: 40 % reads, one to six commands of one or two blocks of 64 bytes to 20 KB, write frames of 4 to 2,048 bytes, and every fifth exchange a one-frame write of one block of up to 252 bytes; every response within 4 us of its start point
+     -
+   * - ``latency_start_burst_relock``
+     - the same burst, then port B's clock stopped for 15 us with nothing open, and every exchange of both ports sent again under its tag once B is active
+     -
+   * - ``read_data_frame_fails``
+     - reads of four 4 KB blocks with the output bus running, each failed by a data frame: right behind its command block, 1 us after the block's link ACK, after its first data frame out, about 14 us before its last, and behind a burst of 64 write command blocks about 14 and 10 us before its last; each ``COUNT_MISMATCH`` names the command holding the frame's first byte and leaves within 4 us of the frame
+     -
+   * - ``count_mismatch_read_command``
+     - reads of three commands of one 256-byte block, the cache answering in 8 us, each sent a 64-byte data frame 1 us after the command block's link ACK, at offsets 300, 780, 1,024 and 100: ``COUNT_MISMATCH`` naming commands 1, 2, 2 and 0 within 4 us of the frame
+     -
 
 Results of the full list
 ------------------------
@@ -450,6 +466,32 @@ The same model and comparator rules turn five earlier scenarios from pass to fai
 With the tracker's decision and the close fence, at commit 8d2538d with ``TOP_SEED=1``, ``write_overlap_no_rewrite``, ``write_early_last_residual``, ``write_resource_residual``, ``write_frames_after_failure``, ``write_timeout_frames_late``, ``write_late_repeat_reuse`` pass, as do ``tracker_abort_reopen``, ``overlap``, ``count_mismatch``, ``gap_frames``, ``reset_port_disable``, ``r11_clock_loss_2048`` and ``smoke_mixed``, with the same verdicts at dfb0d03 (16 fence slots) and 45d3ccf (8). At 8d2538d ``read_abort_residual`` also passes, and ``count_mismatch_command`` fails on its data frame on a read exchange, which names command 0 against 1. ``r7_clock_stop_mid_frame`` fails at all three commits and at 841a399, which has no fence: the 2,048-byte first frame of port A's tag 4, sent before the clock stops, never reaches the cache.
 
 ``tracker_abort_reopen``, ``write_frames_after_failure``, ``write_timeout_frames_late`` and ``write_late_repeat_reuse`` also pass on seeds 2 to 6 at dfb0d03, and on seeds 1 to 6 at 841a399, which has no fence. No top-level scenario therefore fails without the fence, and the close fence is held by the command unit's testbench case and its guards and by the streams testbench's ``fence_busy`` check.
+
+Command-block bursts and data frames on a read
+----------------------------------------------
+
+These scenarios time every response against its start point while a port's command blocks arrive in a burst, and fail reads by data frames at several points of their transfer. With ``TOP_SEED=1`` on the RTL of commit 37e7c97 all five fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Scenario
+     - What the comparator reports
+   * - ``latency_block_burst``
+     - four writes of port A and two of port B later than 4 us, the worst 6.07 us (port A tag 409) and 6.97 us (port B tag 523). Status, residuals and data match the model
+   * - ``latency_start_burst``
+     - two writes a port later than 4 us, the worst 4.72 us (port A tag 22) and 5.05 us (port B tag 12). Three of the four are one-frame writes. Every read meets 4 us from its last data frame
+   * - ``latency_start_burst_relock``
+     - the first burst as above. After port B relinks, one write of port A and four of port B are later than 4 us, the worst 5.06 us (port A tag 23) and 6.06 us (port B tag 12)
+   * - ``read_data_frame_fails``
+     - on both ports the frames in commands 1 to 3 name command 0 (expected 2, 1 and 3), while the frame at the byte count and the one in command 0 are named right. Behind the first burst the response leaves 7.13 us (port A) and 7.26 us (port B) after the frame. Behind the second the read ends ``GOOD``, although the frame arrived 9.6 us before the read's last data frame left, and the status record it never posts holds the run to its 1,500 us limit. Writes of the bursts are late as in ``latency_block_burst`` (up to 6.36 us)
+   * - ``count_mismatch_read_command``
+     - the frame at offset 300 names command 0 against 1 on both ports. The frames at 780 and 1,024 name command 2 and the one at 100 command 0, as expected, and every response leaves within 0.74 us of its frame
+
+The read that ends ``GOOD`` has its response at the front end 5.3 us after the failing frame arrived, and a read's response is queued only after its last data frame is queued for the link. An adapter within its status bound therefore fails that read first with a margin of at most about 1.3 us, less the response's own path. An adapter that queued read frames for the link earlier than the RTL of 37e7c97 could end the read ``GOOD`` within the rules of the interface (Exchange life cycle), so a run in which only that case fails must be read with this in mind. The case 10 us after the first data frame has a margin of several microseconds, and at 37e7c97 it fails on its latency as well as on its command.
+
+The comparator's latency check was extended for these scenarios to time reads from their last data frame out and to time a reused tag against each response. ``r3_latency_read_frame``, ``r3_latency_replay``, ``fragment_search_worst``, ``read_abort_walker_maps`` and ``mixed_write_latency`` pass at 37e7c97 with the old and with the extended check, with the same worst figures. Its unit tests include a late read, a response that overtook its last frame, a failing frame on a read and a late second response of a reused tag.
 
 Rate runs
 ---------

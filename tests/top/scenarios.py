@@ -2373,3 +2373,152 @@ def read_abort_residual(b):
     b.frame(0, f.data_frame(20, 0, bytes(64)))
     b.wait_response(0, 20)
     b.finish(stale=(0, 64))
+
+
+# STATUS LATENCY BEHIND COMMAND-BLOCK BURSTS, AND DATA FRAMES ON A READ EXCHANGE
+
+def timed_burst(b, port, specs, frame_sizes):
+    """Every command block of the port back to back, then the writes' frames interleaved over all
+    of them in windows of 16; every response is timed from its start point. frame_sizes holds a
+    list of sizes for each write, used in turn."""
+    for spec in specs:
+        b.open(port, spec)
+    writes = [spec.frames(sizes) for spec, sizes in zip(specs, frame_sizes) if spec.direction == f.WRITE]
+    b.frames(port, b.interleave(port, writes))
+    for spec in specs:
+        b.latency.append((port, spec.tag, 4.0))
+
+
+def small_writes(b, tags):
+    # one to three commands of one or two blocks of 64 to 400 bytes, frames of 160 to 256 bytes
+    specs, sizes = [], []
+    for tag in tags:
+        blocks = [[4 * b.rng.randint(16, 100) for _ in range(b.rng.randint(1, 2))]
+                  for _ in range(b.rng.randint(1, 3))]
+        specs.append(b.write_spec(tag, blocks))
+        sizes.append([4 * b.rng.randint(40, 64) for _ in range(8)])
+    return specs, sizes
+
+
+@scenario("full", 1500)
+def latency_block_burst(b):
+    # Both ports open 64 writes at once and send their frames after the last command block. The
+    # cache answers in 2 us and never stops the output bus.
+    b.setup(timeout_us=100000, read_delay=(2000, 2000))
+    for port in (0, 1):
+        timed_burst(b, port, *small_writes(b, sorted(b.rng.sample(range(2048), 64))))
+    b.finish()
+
+
+def start_burst_shapes(b, count):
+    # Every fifth exchange is a small write of one block of 64 to 252 bytes in one frame. The
+    # others are 40 % reads, one to six commands of one or two blocks of 64 bytes to 20 KB, and
+    # write frames of 4 to 2,048 bytes.
+    shapes = []
+    for index in range(count):
+        if index % 5 == 2:
+            shapes.append((False, [[4 * b.rng.randint(16, 63)]], [2048]))
+            continue
+        read = b.rng.random() < 0.4
+        blocks = [[4 * int(16 * 320 ** b.rng.random()) for _ in range(b.rng.randint(1, 2))]
+                  for _ in range(b.rng.randint(1, 6))]
+        sizes = [b.rng.choice([4, 64, 132, 516, 1024, 2048]) for _ in range(8)]
+        shapes.append((read, blocks, sizes))
+    return shapes
+
+
+def start_burst(b, port, shapes):
+    specs = [b.read_spec(tag, blocks) if read else b.write_spec(tag, blocks)
+             for tag, (read, blocks, _) in enumerate(shapes)]
+    timed_burst(b, port, specs, [sizes for _, _, sizes in shapes])
+    return specs
+
+
+START_EXCHANGES = 40
+
+
+@scenario("full", 4000)
+def latency_start_burst(b):
+    # As at the start of traffic: both ports open 40 exchanges together, each port with the same
+    # shapes at its own addresses
+    b.setup(timeout_us=100000, read_delay=(2000, 2000))
+    shapes = start_burst_shapes(b, START_EXCHANGES)
+    for port in (0, 1):
+        start_burst(b, port, shapes)
+    b.finish()
+
+
+@scenario("full", 6000)
+def latency_start_burst_relock(b):
+    # The same burst, then port B's clock stops for 15 us with nothing open. Once B is active
+    # again both ports send their exchanges again under the same tags.
+    b.setup(timeout_us=100000, read_delay=(2000, 2000))
+    shapes = start_burst_shapes(b, START_EXCHANGES)
+    bursts = [start_burst(b, port, shapes) for port in (0, 1)]
+    for port in (0, 1):
+        b.wait_all(port)
+    # the last acknowledgements must have closed their exchanges before the clock stops
+    b.emit("B", "wait_us", 10)
+    b.clock_loss(1)
+    b.relock(1, after_us=15)
+    b.mark("B", "B_relocked")
+    b.wait_mark("A", "B_relocked")
+    for port in (0, 1):
+        timed_burst(b, port, bursts[port], [sizes for _, _, sizes in shapes])
+    b.finish()
+
+
+@scenario("full", 1500)
+def read_data_frame_fails(b):
+    # Reads of four 4 KB blocks, the cache answering in 2 us and the output bus never stopped.
+    # A data frame on a read must fail it with COUNT_MISMATCH within 4 us of the frame's last
+    # byte: right behind the command block, 1 us after its link ACK, after the first data frame
+    # out, 18 us after it (about 14 us before the last), and 10 and 14 us after it behind a burst
+    # of 64 command blocks that the port must take first.
+    b.setup(timeout_us=100000, read_delay=(2000, 2000))
+    cases = [("behind", 2 * 4100 + 512, 2), ("acked", 300, 0), ("first", 4 * 4100, 3), ("late", 4100 + 64, 1),
+             ("burst", 3 * 4100 + 4, 3), ("burst_late", 2 * 4100 + 2000, 2)]
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        for tag, (when, offset, command) in enumerate(cases, 1):
+            ex = b.open(port, b.read_spec(tag, [[4096]] * 4), read_completes=False)
+            if when == "acked":
+                b.emit(actor, "wait_sent")
+                b.emit(actor, "wait_us", 1)
+            elif when != "behind":
+                b.emit(actor, "wait_rframe", tag)
+                b.emit(actor, "wait_us", {"first": 0, "late": 18, "burst": 10, "burst_late": 14}[when])
+            burst = when.startswith("burst")
+            if burst:
+                specs, sizes = small_writes(b, range(100 * tag, 100 * tag + 64))
+                for spec in specs:
+                    b.open(port, spec)
+            b.frame(port, f.data_frame(tag, offset, bytes(64)))
+            assert ex.response["status"] == f.COUNT_MISMATCH and ex.response["command"] == command
+            b.latency.append((port, tag, 4.0))
+            if burst:
+                b.frames(port, b.interleave(port, [spec.frames(s) for spec, s in zip(specs, sizes)]))
+                for spec in specs:
+                    b.latency.append((port, spec.tag, 4.0))
+            b.wait_response(port, tag)
+    b.finish(stale=(0, 1024))
+
+
+@scenario("full", 600)
+def count_mismatch_read_command(b):
+    # Reads of three commands of one 256-byte block each (780 bytes with trailers), the cache
+    # answering in 8 us. A data frame 1 us after each command block's link ACK fails its read with
+    # COUNT_MISMATCH, naming the command holding the frame's first byte, or the last command for
+    # a frame at or past the byte count.
+    b.setup(read_delay=(8000, 8000))
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        for tag, (offset, command) in enumerate(((300, 1), (780, 2), (1024, 2), (100, 0)), 1):
+            ex = b.open(port, b.read_spec(tag, [[256]] * 3), read_completes=False)
+            b.emit(actor, "wait_sent")
+            b.emit(actor, "wait_us", 1)
+            b.frame(port, f.data_frame(tag, offset, bytes(64)))
+            assert ex.response["status"] == f.COUNT_MISMATCH and ex.response["command"] == command
+            b.latency.append((port, tag, 4.0))
+            b.wait_response(port, tag)
+    b.finish(stale=(0, 48))
