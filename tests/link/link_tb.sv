@@ -4,7 +4,7 @@ module link_tb;
 
   // TEST SELECTION
   // +test=random (default), bad_frame_held, credit_replay, priority_replay, priority_window,
-  // port_reset, realign, plant_data_error
+  // port_reset, realign, header_hunt, peer_retrain_cut, plant_data_error
   string test_name;
   int    bulk_frames;
   int    prio_frames;
@@ -137,6 +137,8 @@ module link_tb;
   int  flip_per_million = 0;
   int  slip_per_million = 0;
   bit  corrupt_next_bulk [2] = '{0, 0};
+  bit  corrupt_next_header [2] = '{0, 0};   // flip an H0 bit of the next bulk frame of 33 to 56 words
+  bit  cut_next_frame [2] = '{0, 0};        // put training into the next bulk frame of over 400 words
   bit  skip_content_check = 0;
   int  plant_beat = -1;             // corrupt this delivered beat of end 1, to prove the check
   int  bulk_gap = 0;
@@ -259,20 +261,45 @@ module link_tb;
   // Each direction delays words in its transmit clock, with bit flips and slips
   // (a word lost, or an IDLE inserted). A stray byte rotates every later word
   // of the direction by a byte until the receiver's aligner finds the boundary.
+  // A cut puts four training sequences with NOLOCK after payload word 94 of a
+  // long frame, as a peer sends when it returns to TRAIN in mid-frame, and the
+  // sender's own receiver loses lock until its transmitter trains.
   int flips [2] = '{0, 0};
   int slips [2] = '{0, 0};
+  int header_flips [2] = '{0, 0};
+  int cuts [2] = '{0, 0};
   bit stray_byte [2] = '{0, 0};
   bit rotated [2] = '{0, 0};
-  int nolock_sent [2] = '{0, 0};     // training sequences with NOLOCK, counted while stray_seen
-  bit stray_seen = 0;
+  bit lose_lock [2] = '{0, 0};       // indexed by receiver
+  int nolock_sent [2] = '{0, 0};     // training sequences with NOLOCK, counted while watching
+  int training_sent [2] = '{0, 0};   // training sequences of any status, counted while watching
+  bit watching = 0;
 
   // RECEIVE ALIGNERS
   // Each receiver's aligner, as port_rx_align behaves: on realign it drops lock
   // for a scan of 128 taps, takes the word boundary from the peer's MARK and
   // locks after 48 fill words in a row with MARK every 16. It can therefore
-  // lock again only while the peer sends training sequences.
+  // lock again only while the peer sends training sequences. A lock lost for a
+  // cut stays down until the receiver's own transmitter trains, and then
+  // returns through the same 48 fill words without a scan.
   localparam int SCAN_CYCLES = 3200;
   int realigns [2] = '{0, 0};
+  realtime first_realign [2] = '{0, 0};
+  realtime stray_at = 0;
+  bit      flip_pending = 0;
+  realtime hunt_from = 0;
+  realtime hunt_longest = 0;         // from end 1's failed header check to its next good frame CRC
+
+  always @(posedge tx_clk_a) begin
+    if (flip_pending && b.receiver.frame_bad) begin
+      flip_pending = 0;
+      hunt_from = $realtime;
+    end
+    if (hunt_from != 0 && b.receiver.verdict && b.receiver.crc_ok) begin
+      if ($realtime - hunt_from > hunt_longest) hunt_longest = $realtime - hunt_from;
+      hunt_from = 0;
+    end
+  end
 
   for (genvar e = 0; e < 2; e++) begin : channels
     logic [31:0] line [$];
@@ -280,8 +307,13 @@ module link_tb;
 
     bit [2:0] payload_state;
     bit       payload_word;
+    bit [2:0] head_state;
+    bit       head_word;
+    int       payload_run = 0;         // payload words of the current bulk frame so far
+    int       extra_delay = 0;         // words held for inserted training
+    int       insert_left = 0;
     logic [31:0] last_out = 32'h1C1C1C1C, last_sent = 32'h1C1C1C1C;
-    int       align_state = 0;         // receiver 1 - e: 0 locked, 1 scanning, 2 verifying
+    int       align_state = 0;         // receiver 1 - e: 0 locked, 1 scanning, 2 verifying, 3 held down
     int       align_count = 0;
     int       marks = 0;
 
@@ -292,10 +324,32 @@ module link_tb;
       payload_state = {payload_state[1:0],
                        e == 0 ? a.transmitter.emit_state == 3'd3 && a.transmitter.unit_type == 2'b01
                               : b.transmitter.emit_state == 3'd3 && b.transmitter.unit_type == 2'b01};
+      head_word  = head_state[2];
+      head_state = {head_state[1:0],
+                    e == 0 ? a.transmitter.emit_state == 3'd1 && a.transmitter.unit_type == 2'b01
+                             && a.transmitter.unit_length inside {[10'd33:10'd56]}
+                           : b.transmitter.emit_state == 3'd1 && b.transmitter.unit_type == 2'b01
+                             && b.transmitter.unit_length inside {[10'd33:10'd56]}};
+      payload_run = payload_word ? payload_run + 1 : 0;
       if (corrupt_next_bulk[e] && payload_word) begin
         word[0] = ~word[0];
         flips[e]++;
         corrupt_next_bulk[e] = 0;
+      end
+      if (corrupt_next_header[e] && head_word) begin
+        word[25] = ~word[25];
+        header_flips[e]++;
+        flip_pending = 1;
+        corrupt_next_header[e] = 0;
+      end
+      // the words ahead in the line are payload words 95 to 99 of the same frame
+      if (cut_next_frame[e] && payload_run == 100
+          && (e == 0 ? a.transmitter.unit_length : b.transmitter.unit_length) > 10'd400) begin
+        insert_left = 64;
+        extra_delay += 64;
+        lose_lock[e] = 1;
+        cuts[e]++;
+        cut_next_frame[e] = 0;
       end
       if (flip_per_million > 0 && int'($urandom % 1000000) < flip_per_million) begin
         word[$urandom % 32] ^= 1'b1;
@@ -307,14 +361,22 @@ module link_tb;
         if ($urandom % 2 == 0 && line.size() > 2) void'(line.pop_front());
         else line.push_front(32'h1C1C1C1C);
       end
-      while (line.size() > 6) void'(line.pop_front());
-      if (stray_seen && last_sent == 32'h0000_00FF && tx_word[e] == 32'h00FF_00FF)
+      while (line.size() > 6 + extra_delay) void'(line.pop_front());
+      if (watching && last_sent == 32'h0000_00FF && tx_word[e] == 32'h00FF_00FF)
         nolock_sent[e]++;
+      if (watching && tx_word[e] == 32'h0000_00FF)
+        training_sent[e]++;
       last_sent = tx_word[e];
 
       begin
-        automatic logic [31:0] out = line.size() > 4 ? line.pop_front() : 32'h1C1C1C1C;
+        automatic logic [31:0] out;
         automatic logic [31:0] seen;
+        if (insert_left > 0) begin
+          out = insert_left % 16 == 2 ? 32'h0000_00FF : 32'h00FF_00FF;
+          insert_left--;
+        end else begin
+          out = line.size() > 4 + extra_delay ? line.pop_front() : 32'h1C1C1C1C;
+        end
         if (stray_byte[e]) begin
           rotated[e] = 1;
           stray_byte[e] = 0;
@@ -323,9 +385,14 @@ module link_tb;
         last_out = out;
         rx_word[1 - e] <= seen;
 
+        if (lose_lock[1 - e]) begin
+          lose_lock[1 - e] = 0;
+          align_state = 3;
+        end
         case (align_state)
           0: if (realign[1 - e]) begin
             realigns[1 - e]++;
+            if (first_realign[1 - e] == 0) first_realign[1 - e] = $realtime;
             align_state = 1;
             align_count = 0;
           end
@@ -337,6 +404,11 @@ module link_tb;
               align_count = 0;
               marks = 0;
             end
+          end
+          3: if ((e == 1 ? a.transmitter.emit_state : b.transmitter.emit_state) == 3'd5) begin
+            align_state = 2;
+            align_count = 0;
+            marks = 0;
           end
           default:
             if (seen != 32'h00FF00FF && seen != 32'h0000_00FF && seen != 32'h0F0F0F0F) begin
@@ -715,8 +787,37 @@ module link_tb;
         // frame must still arrive once.
         bulk_frames = 200;
         wait_core(5000);
-        stray_seen = 1;
+        watching = 1;
+        stray_at = $realtime;
         stray_byte[0] = 1;
+      end
+      "header_hunt": begin
+        // One H0 bit flipped in each of three bulk frames of 33 to 56 words from end 0:
+        // end 1 hunts and asks for both replays, and neither end leaves ACTIVE.
+        bulk_frames = 400;
+        wait_core(3000);
+        watching = 1;
+        repeat (3) begin
+          corrupt_next_header[0] = 1;
+          for (int tries = 0; corrupt_next_header[0] && tries < 3000; tries++) wait_core(100);
+          wait_core(3000);
+        end
+        corrupt_next_header[0] = 0;
+      end
+      "peer_retrain_cut": begin
+        // End 0 loses lock and its training cuts a long frame, three times: end 1 keeps
+        // its alignment, trains with LOCKED and sends no NOLOCK.
+        bulk_frames = 300;
+        wait_core(3000);
+        watching = 1;
+        repeat (3) begin
+          cut_next_frame[0] = 1;
+          for (int tries = 0; cut_next_frame[0] && tries < 3000; tries++) wait_core(100);
+          wait_core(2000);
+          for (int tries = 0; !(out[0].link_up && out[1].link_up) && tries < 3000; tries++) wait_core(100);
+          wait_core(3000);
+        end
+        cut_next_frame[0] = 0;
       end
       "plant_data_error": begin
         // Planted fault after the frame check: the scoreboard must catch it.
@@ -760,10 +861,48 @@ module link_tb;
       errors++;
     end
     if (test_name == "realign") begin
-      $display("realigns: end 0 %0d, end 1 %0d; NOLOCK sequences sent by end 1 after the stray byte: %0d",
-               realigns[0], realigns[1], nolock_sent[1]);
+      $display("realigns: end 0 %0d, end 1 %0d, the first %0.1f ns after the stray byte; NOLOCK sequences sent by end 1 after it: %0d",
+               realigns[0], realigns[1], first_realign[1] - stray_at, nolock_sent[1]);
       if (realigns[1] == 0 || nolock_sent[1] == 0) begin
         $display("ERROR: end 1 did not realign after the stray byte");
+        errors++;
+      end
+    end
+    if (test_name == "header_hunt" || test_name == "peer_retrain_cut") begin
+      $display("header flips %0d, cuts %0d; realigns: end 0 %0d, end 1 %0d; training sequences sent after the first event: end 0 %0d, end 1 %0d, with NOLOCK %0d and %0d",
+               header_flips[0], cuts[0], realigns[0], realigns[1], training_sent[0], training_sent[1],
+               nolock_sent[0], nolock_sent[1]);
+      if (realigns[0] != 0 || realigns[1] != 0) begin
+        $display("ERROR: a receiver went back to its scan");
+        errors++;
+      end
+      if (nolock_sent[1] != 0) begin
+        $display("ERROR: end 1 sent NOLOCK with its receiver aligned");
+        errors++;
+      end
+    end
+    if (test_name == "header_hunt") begin
+      $display("longest time from a failed header check to the next good unit at end 1: %0.1f ns", hunt_longest);
+      if (header_flips[0] != 3) begin
+        $display("ERROR: %0d of 3 headers flipped", header_flips[0]);
+        errors++;
+      end
+      if (training_sent[0] != 0 || training_sent[1] != 0) begin
+        $display("ERROR: a link left ACTIVE after a header error");
+        errors++;
+      end
+      if (replays[0] == 0) begin
+        $display("ERROR: end 0 never replayed");
+        errors++;
+      end
+    end
+    if (test_name == "peer_retrain_cut") begin
+      if (cuts[0] != 3) begin
+        $display("ERROR: %0d of 3 frames cut", cuts[0]);
+        errors++;
+      end
+      if (training_sent[1] == 0) begin
+        $display("ERROR: end 1 did not train after the peer's NOLOCK");
         errors++;
       end
     end
