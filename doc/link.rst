@@ -80,7 +80,7 @@ The rules above pass. Each rule was also removed in turn, and the model found th
 Receiver
 --------
 
-The receiver takes one word per rx cycle from ``port_rx_phy``. Two register stages in front of the parser carry each word with its CRC-32C term, its two CRC-8 terms (as H0 and as H1) and its fill-word decode. The header check of a candidate H0 and the word after it is completed in the second stage, so the parser sees it as one registered flag. Outside a unit the parser watches fill words for training. A word whose type bits are not ``00`` is a header candidate. A failed check starts hunting: the candidate slides one word at a time until a check passes, and only the first failure of a hunt asks for replays.
+The receiver takes one word per rx cycle from ``port_rx_phy``. Two register stages in front of the parser carry each word with its CRC-32C term, its two CRC-8 terms (as H0 and as H1) and its fill-word decode. The header check of a candidate H0 and the word after it is completed in the second stage, so the parser sees it as one registered flag. A word whose type bits are not ``00`` is a header candidate. A failed check starts hunting: the candidate slides one word at a time until a check passes, and only the first failure of a hunt asks for replays. While hunting, a candidate must also carry a length and number that the interface allows for its type (a bulk frame of at most 643 words, a priority frame of at most 8 words with bits [11:8] zero, a link control unit with length and number zero). This lets about one random payload word in 1,600 pass for a header, against one in 341 on the header check alone.
 
 A bulk frame is written to the receive buffer only if its number is the expected one, no bad frame still occupies the buffer, its payload fits and a frame record is free. The payload goes in as 64-bit beats, cut-through. The last beat waits for the frame CRC and carries the verdict, so the core never sees a verdict before the frame's last beat. The CRC word is compared in the CHECK cycle and the result registered, and every decision that follows from it (the verdict beat, the record, the expected number, NAKs, H1) is taken in the cycle after. The parser is then in SEEK with no candidate loaded, so the next unit can't start before those updates are visible.
 
@@ -93,6 +93,26 @@ A priority payload is written into its FIFO as it arrives and published only at 
 A frame cut by loss of lock gets a final beat with a bad verdict, so the core side always sees a verdict for what it has been given.
 
 Units received while the transmitter is not ``ACTIVE`` are discarded whole, H1 included, and are replayed by the peer after a NAK or its replay timer. A unit with a good frame CRC still counts as proof that the peer is ``ACTIVE``. The receiver learns the transmitter's state through a two-flop synchronizer, so a unit that arrives in the first three rx cycles of ``ACTIVE`` is discarded too.
+
+The receiver watches for an ``EYE``, a ``MARK`` and a status word in a row in every parser state, inside unit bodies too, because a peer that returns to ``TRAIN`` can cut the unit it was sending. The cut unit runs on to its declared length over the training words and whatever follows them, and then fails its frame CRC. A ``NOLOCK`` seen this way retrains the transmitter, with ``LOCKED`` in its status slot, and the receiver keeps its alignment. A payload that holds these three words in a row retrains the transmitter in the same way, once, and the frame itself is still accepted.
+
+Word boundary
+~~~~~~~~~~~~~
+
+The receiver sends the aligner back to its scan only when the word boundary is lost. A header error, the hunt after it and a unit cut by the peer's training leave the boundary intact and cost only replays. Two counts tell these apart from a lost boundary:
+
+- Hunted words are the words in ``SEEK`` that are not fill words, counted from the last header that passed. With an intact boundary a hunt ends at the next unit's header, so the count reaches at most 647: the failed H0 and H1, 643 payload words, the CRC word and the next H0. At 768 the boundary is taken as lost.
+- Failed starts are counted from the last unit with a good frame CRC. With an intact boundary the word after a fill word is a fill word or an H0, so any other word there, or an H0 whose check fails, is either a damaged unit or a lost boundary. At 8 the boundary is taken as lost.
+
+Both counts are also cleared by an ``EYE``, a ``MARK`` and a status word in a row, which are seen only with the correct boundary, and by a loss of lock. A count that reaches its limit retrains the link and pulses ``rx_realign`` in the next cycle.
+
+The hunted words find a lost boundary under load. The transmitter puts a single ``IDLE`` between units, and rotated by a byte it is no longer a fill word, so no failed start is seen. The failed starts find it on a quiet link, where only link control units arrive and each adds a few hunted words. In the ``realign`` case end 1 realigns 3.7 to 12.0 us after the stray byte (seeds 1 to 6).
+
+The rule has these limits:
+
+- Two damaged units in a row within one hunt can pass 768 hunted words and cost a scan.
+- A payload that holds fill-word values, hunted through after a header error, adds a failed start at each fill word followed by another word, and eight of them cost a scan.
+- Only rotations of one byte are simulated. By hand, on a link that carries only training sequences, a rotation of one or three bytes makes every word a hunted word, and one of two bytes leaves ``EYE`` and ``LOCKED`` as they are but gives a failed start in every sequence.
 
 Transmitter
 -----------
@@ -109,7 +129,7 @@ Replays start on a NAK from the peer or when frames are outstanding and no ACK h
 
 The loader starts a frame from a start test registered from the head of the transmit FIFO. The head's length, its beat count and its credit cost are registered first, and the test is taken from them one cycle later, only if the head did not move in the cycle before. The head changes only while a frame loads or when a stray beat is dropped, and a start waits two cycles after a frame's last beat, so the test is never stale when used. The table entry and the unit count of a starting frame use the registered cost. The priority queue takes a new frame only if fewer than 32 are unacknowledged, and not in the cycle after one was queued, which keeps its window test exact.
 
-Training follows the interface. A side goes to ``ACTIVE`` at the end of a training sequence after it has sent two ``LOCKED`` status words, this one included, and has seen the peer ready: two ``LOCKED`` status words, an ``IDLE``, or a unit with a good frame CRC, received while aligned. In ``ACTIVE``, a ``MARK`` followed by ``NOLOCK`` retrains, and one followed by ``LOCKED`` (the peer finishing its last sequence) is ignored. 32 consecutive words that are neither fill words nor part of a unit also retrain the link, and ``rx_realign`` then sends the receive aligner (``port_rx_align``) back to its scan. Its lock falls, so the transmitter sends ``NOLOCK`` and the peer trains again until the word boundary is found. A ``NOLOCK`` from the peer retrains only the transmitter, so that two ends never send each other back to the scan.
+Training follows the interface. A side goes to ``ACTIVE`` at the end of a training sequence after it has sent two ``LOCKED`` status words, this one included, and has seen the peer ready: two ``LOCKED`` status words, an ``IDLE``, or a unit with a good frame CRC, received while aligned. In ``ACTIVE``, an ``EYE`` and a ``MARK`` followed by ``NOLOCK`` retrain, and followed by ``LOCKED`` (the peer finishing its last sequence) they are ignored. A lost word boundary (see Word boundary) also retrains the link, and ``rx_realign`` then sends the receive aligner (``port_rx_align``) back to its scan. Its lock falls, so the transmitter sends ``NOLOCK`` and the peer trains again until the word boundary is found. A ``NOLOCK`` from the peer retrains only the transmitter, so that two ends never send each other back to the scan.
 
 CRC logic
 ---------
@@ -231,7 +251,7 @@ Ports
    * - ``rx_realign``
      - 1
      - rx
-     - to ``port_rx_phy``: a pulse after 32 words that are neither fill words nor part of a unit
+     - to ``port_rx_phy``: a pulse when the word boundary is lost (see Word boundary)
    * - ``tx_clk``, ``rst_tx``, ``tx_word``
      - 1, 1, 32
      - tx
@@ -264,7 +284,11 @@ Verification
    * - ``port_reset``
      - port reset in mid-traffic, once end 1's core side has taken part of a frame: ``rst_core`` asserted, then ``rst_rx`` and ``rst_tx``; these released, then ``rst_core``. Each end offers a new frame while still in reset, so it is offered in the first core cycle after the release, and the peer's frames are inbound as soon as the link is up
    * - ``realign``
-     - a stray byte on end 0's transmit side in mid-traffic, so end 1 receives every later word rotated by a byte; end 1 must realign and send ``NOLOCK``, and every frame must still arrive once
+     - a stray byte on end 0's transmit side in mid-traffic, so end 1 receives every later word rotated by a byte; end 1 must realign and send ``NOLOCK``, and every frame must still arrive once. The case prints when end 1 first realigns
+   * - ``header_hunt``
+     - one H0 bit flipped in each of three bulk frames of 33 to 56 words from end 0; end 0 must replay, neither end may send a training sequence, go back to its scan or send ``NOLOCK``, and every frame must still arrive once. The case prints the longest time from the failed header check to end 1's next good unit
+   * - ``peer_retrain_cut``
+     - three times, four training sequences with ``NOLOCK`` put into a frame of over 400 words from end 0 after its payload word 94, while end 0's receiver loses lock until its transmitter trains; end 1 must train with ``LOCKED`` and never go back to its scan or send ``NOLOCK``, and every frame must still arrive once
    * - ``plant_data_error``
      - planted: one delivered word is altered after the frame check, and the run must fail
 
@@ -416,3 +440,44 @@ The figures below are for base commit 0c6d0d1, before and with the changes descr
      - 
 
 The four two-register buffers cost about 200 logic cells and 470 flip-flops, and ``no_rw_check`` gives back about 70 logic cells and 270 flip-flops. These out-of-context figures do not show the full-device paths, which are in the full-size run records.
+
+Word boundary rule
+~~~~~~~~~~~~~~~~~~
+
+The two boundary counts, the header legality flag and the training monitor in every parser state (see Receiver) were timed against base commit 37e7c97, seeds 1 and 2, with the nextpnr report after packing.
+
+.. list-table:: Run 7, out of context, grade 8
+   :header-rows: 1
+
+   * - 
+     - Before, seed 1
+     - Before, seed 2
+     - After, seed 1
+     - After, seed 2
+   * - rx (MHz)
+     - 189.6
+     - 200.5
+     - 187.7
+     - 200.9
+   * - tx (MHz)
+     - 187.8
+     - 186.3
+     - 177.3
+     - 186.4
+   * - core (MHz)
+     - 183.4
+     - 183.2
+     - 183.0
+     - 180.9
+   * - logic cells (TRELLIS_COMB)
+     - 4,133
+     - 
+     - 4,124
+     - 
+   * - flip-flops (TRELLIS_FF)
+     - 2,637
+     - 
+     - 2,650
+     - 
+
+The worst rx path after the change runs from the registered lock (``locked_2``) through the header pass into the NAK request, five LUT levels. The transmitter and the core side are unchanged, so their spread is placement alone.

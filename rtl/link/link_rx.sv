@@ -37,7 +37,10 @@ module link_rx
   localparam int PRIO_WORDS    = 512;
   localparam int RECORDS       = 128;
   localparam int NAK_REPEAT    = 4096;
-  localparam int GARBAGE_LIMIT = 32;
+  localparam int BULK_PAYLOAD  = 643;    // words
+  localparam int PRIO_PAYLOAD  = 8;      // words
+  localparam int HUNT_LIMIT    = 768;    // words, above the 647 of a hunt through the longest unit
+  localparam int FAILED_LIMIT  = 8;      // failed unit starts after a fill word
 
   typedef enum logic [1:0] { SEEK, BODY, CHECK } parse_t;
 
@@ -55,6 +58,7 @@ module link_rx
   logic [10:0] needed_2;                   // receive buffer beats of the word as H0
   logic [6:0]  cost_2;                     // credit units of the word as H0
   logic        header_ok_2;                // word_1 passes as H1 behind word_2 as H0
+  logic        legal_2;                    // length and number fields allowed for the type
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -76,6 +80,7 @@ module link_rx
       needed_2      <= '0;
       cost_2        <= '0;
       header_ok_2   <= 1'b0;
+      legal_2       <= 1'b0;
     end else begin
       word_1      <= rx_word;
       locked_1    <= rx_locked;
@@ -96,25 +101,32 @@ module link_rx
       needed_2      <= ({1'b0, word_1[29:20]} + 11'd1) >> 1;
       cost_2        <= 7'((11'(word_1[29:20]) + 11'd18) >> 4);
       header_ok_2   <= h0_expect_2 == h1_term_1;
+      case (word_1[31:30])
+        UNIT_BULK:     legal_2 <= word_1[29:20] <= 10'(BULK_PAYLOAD);
+        UNIT_PRIORITY: legal_2 <= word_1[29:20] <= 10'(PRIO_PAYLOAD) && word_1[11:8] == 4'h0;
+        default:       legal_2 <= word_1[29:20] == 10'd0 && word_1[11:0] == 12'h000;
+      endcase
     end
 
   wire [31:0] word = word_2;
   wire        cut  = !locked_2;
+  wire        fill = idle_2 || training_2;   // NOLOCK has the value of EYE
 
   parse_t parse_state;
 
   // TRAINING MONITOR
-  logic       after_mark;
+  logic       after_eye;
+  logic       after_mark;         // MARK after EYE, so the next word is a status slot
   logic [1:0] locked_seen;
   logic       idle_seen;
   logic       unit_seen;
   logic       peer_unaligned;     // MARK followed by NOLOCK
-  logic [5:0] garbage_run;
   logic       verdict;            // the cycle after CHECK
   logic       crc_ok;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      after_eye      <= 1'b0;
       after_mark     <= 1'b0;
       locked_seen    <= '0;
       idle_seen      <= 1'b0;
@@ -123,24 +135,26 @@ module link_rx
     end else begin
       peer_unaligned <= 1'b0;
       if (cut) begin
+        after_eye   <= 1'b0;
         after_mark  <= 1'b0;
         locked_seen <= '0;
         idle_seen   <= 1'b0;
         unit_seen   <= 1'b0;
       end else begin
+        // Status words are watched inside unit bodies too, because a peer that
+        // returns to TRAIN can cut the unit it was sending.
         if (verdict && crc_ok) unit_seen <= 1'b1;
-        if (parse_state == SEEK) begin
-          after_mark <= mark_2;
-          if (after_mark && locked_word_2 && locked_seen != 2'd2)
-            locked_seen <= locked_seen + 1'b1;
-          if (after_mark && nolock_2) begin
-            locked_seen    <= '0;
-            idle_seen      <= 1'b0;
-            unit_seen      <= 1'b0;
-            peer_unaligned <= 1'b1;
-          end
-          if (idle_2) idle_seen <= 1'b1;
+        after_eye  <= nolock_2;
+        after_mark <= mark_2 && after_eye;
+        if (after_mark && locked_word_2 && locked_seen != 2'd2)
+          locked_seen <= locked_seen + 1'b1;
+        if (after_mark && nolock_2) begin
+          locked_seen    <= '0;
+          idle_seen      <= 1'b0;
+          unit_seen      <= 1'b0;
+          peer_unaligned <= 1'b1;
         end
+        if (parse_state == SEEK && idle_2) idle_seen <= 1'b1;
       end
     end
 
@@ -154,6 +168,8 @@ module link_rx
   logic        candidate_prio_fits;
   logic [6:0]  candidate_cost;
   logic        hunting;
+  logic        candidate_after_fill;
+  logic        candidate_legal;
 
   logic [1:0]  unit_type;
   logic [9:0]  unit_length;
@@ -163,7 +179,10 @@ module link_rx
   logic [9:0]  words_left;
   logic [31:0] frame_crc;
 
-  wire header_pass = parse_state == SEEK && candidate_valid && header_ok_2 && !cut;
+  // While hunting, a header must also carry a length and number that the
+  // interface allows, which keeps payload words from passing for one.
+  wire header_pass = parse_state == SEEK && candidate_valid && header_ok_2 && !cut
+                     && (candidate_legal || !hunting);
 
   // bulk channel
   logic [11:0] bulk_expected;
@@ -276,6 +295,44 @@ module link_rx
       end
     end
 
+  // BOUNDARY WATCH
+  // With the word boundary intact a hunt ends at the next unit, so the hunted
+  // words between two header passes never outnumber one unit. A word after a
+  // fill word is a fill word or an H0, so any other word there, or an H0 that
+  // fails, is a damaged unit or a lost boundary. These are counted up to a good
+  // frame CRC.
+  logic [9:0]  hunt_words;         // non-fill words in SEEK since the last header pass
+  logic [3:0]  failed_starts;      // since the last good frame CRC
+  logic        fill_before;        // the previous word was a fill word
+
+  wire boundary_seen = after_mark && (locked_word_2 || nolock_2);
+  wire boundary_lost = hunt_words == 10'(HUNT_LIMIT) || failed_starts == 4'(FAILED_LIMIT);
+  wire start_failed  = parse_state == SEEK && !cut
+                       && ((fill_before && !fill && !starts_2)
+                           || (candidate_valid && candidate_after_fill && !header_pass));
+
+  // Only a lost boundary sends the aligner back to its scan. The peer's NOLOCK
+  // retrains the transmitter alone, so that two ends never send each other back.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      hunt_words    <= '0;
+      failed_starts <= '0;
+      fill_before   <= 1'b0;
+      realign       <= 1'b0;
+    end else begin
+      fill_before <= fill;
+      realign     <= boundary_lost;
+      if (cut || boundary_lost || boundary_seen) begin
+        hunt_words    <= '0;
+        failed_starts <= '0;
+      end else begin
+        if (verdict && crc_ok)  failed_starts <= '0;
+        else if (start_failed)  failed_starts <= failed_starts + 1'b1;
+        if (header_pass)                        hunt_words <= '0;
+        else if (parse_state == SEEK && !fill)  hunt_words <= hunt_words + 1'b1;
+      end
+    end
+
   // PARSER
   wire [9:0]  length_field = candidate_length;
   wire        bulk_room    = candidate_fits && records_free && bad_held == 0;
@@ -304,6 +361,8 @@ module link_rx
       candidate_prio_fits <= 1'b0;
       candidate_cost   <= '0;
       hunting          <= 1'b0;
+      candidate_after_fill <= 1'b0;
+      candidate_legal  <= 1'b0;
       unit_type        <= UNIT_FILL;
       unit_length      <= '0;
       unit_h1          <= '0;
@@ -336,8 +395,6 @@ module link_rx
       peer_bulk_nak    <= 1'b0;
       peer_prio_nak    <= 1'b0;
       retrain_event    <= 1'b0;
-      realign          <= 1'b0;
-      garbage_run      <= '0;
       beat_pointer     <= '0;
       beat_after       <= 11'd1;
       bulk_write_valid <= 1'b0;
@@ -371,13 +428,7 @@ module link_rx
         prio_nak_timer <= '0;
       end
 
-      // Only garbage sends the aligner back to its scan. The peer's NOLOCK retrains
-      // the transmitter alone, so that two ends never send each other back to it.
-      realign <= garbage_run == 6'(GARBAGE_LIMIT);
-      if (peer_unaligned || garbage_run == 6'(GARBAGE_LIMIT)) begin
-        retrain_event <= 1'b1;
-        garbage_run   <= '0;
-      end
+      if (peer_unaligned || boundary_lost) retrain_event <= 1'b1;
 
       // events taken by the snapshot
       if (status_valid && status_ready) begin
@@ -396,7 +447,6 @@ module link_rx
             // unit start: candidate is H0, this word H1
             parse_state      <= parse_t'(length_field != 0 ? BODY : CHECK);
             hunting          <= 1'b0;
-            garbage_run      <= '0;
             candidate_valid  <= 1'b0;
             unit_type        <= candidate_type;
             unit_length      <= length_field;
@@ -438,8 +488,8 @@ module link_rx
             candidate_fits   <= !buffer_room[11] && needed_2 <= buffer_room[10:0];
             candidate_prio_fits <= !prio_room_words[10] && word[29:20] <= prio_room_words[9:0];
             candidate_cost   <= cost_2;
-            if (idle_2 || training_2) garbage_run <= '0;
-            else if (garbage_run != 6'(GARBAGE_LIMIT)) garbage_run <= garbage_run + 1'b1;
+            candidate_after_fill <= fill_before;
+            candidate_legal  <= legal_2;
           end
         end
 
