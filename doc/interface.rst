@@ -64,9 +64,9 @@ Every link direction runs this state machine:
      - its own receiver is aligned, it has sent at least two whole sequences with ``LOCKED``, and it has received two ``LOCKED`` status words, an ``IDLE``, or a unit whose frame CRC is good: it finishes the current sequence and enters ``ACTIVE``
    * - ``ACTIVE``
      - units and ``IDLE``
-     - a training sequence with status ``NOLOCK`` is received, or 32 consecutive words that are neither fill words nor part of a valid unit, or its port is reset: back to ``TRAIN`` (or ``DOWN``)
+     - a training sequence with status ``NOLOCK`` is received, or its receiver finds the word boundary lost (see Units), or its port is reset: back to ``TRAIN`` (or ``DOWN``)
 
-A side in ``ACTIVE`` goes on receiving its peer's last training sequences with ``LOCKED`` while the peer finishes its training, and ignores them. An ``IDLE`` or a unit received in ``TRAIN`` shows that the peer is already ``ACTIVE``, and so that it has seen this side's ``LOCKED``. Units received in ``TRAIN`` are discarded and replayed later. A side whose receiver loses alignment returns to ``TRAIN`` and sends ``NOLOCK``, which brings its peer back too. Sequence numbers, credits and the retransmit buffers survive a retrain. They are cleared only by a port reset, after which both sides start again from sequence 0 (see Resets and clock loss).
+A side in ``ACTIVE`` goes on receiving its peer's last training sequences with ``LOCKED`` while the peer finishes its training, and ignores them. An ``IDLE`` or a unit received in ``TRAIN`` shows that the peer is already ``ACTIVE``, and so that it has seen this side's ``LOCKED``. Units received in ``TRAIN`` are discarded and replayed later. A side whose receiver loses alignment returns to ``TRAIN`` and sends ``NOLOCK``, which brings its peer back too. It may do so in the middle of a unit, and its peer then takes the cut unit as a bad frame. Sequence numbers, credits and the retransmit buffers survive a retrain. They are cleared only by a port reset, after which both sides start again from sequence 0 (see Resets and clock loss).
 
 Units
 ~~~~~
@@ -108,6 +108,8 @@ Outside a unit the receiver sees fill words. A unit starts with a word whose bit
 A frame is H0, H1, the payload words and a frame CRC word. A link control unit is H0, H1 and the frame CRC word, three words in all. The frame CRC is CRC-32C (the same function as the block CRC, see Transport) over all bytes of the unit before it, stored little-endian.
 
 A unit whose header check fails tells the receiver nothing it can trust, including its length. The receiver then hunts: it discards words until it finds a word with a unit type whose header check passes over it and the word after it, and takes that as the next unit start. A payload word can pass for a header (one chance in 256 per word), and the frame it starts then fails its frame CRC, so hunting ends in at most a few frames. After a header check failure the receiver requests a replay of both channels by setting both NAK bits. A header that passes its check but whose frame CRC fails is a bad frame.
+
+A header error, the hunt after it and a unit cut by the peer's return to ``TRAIN`` are not a loss of alignment. The receiver keeps its word boundary through them and sends no ``NOLOCK``, and the replays recover the lost frames. It takes the boundary as lost only when a hunt runs on for longer than the longest unit, or when the words that follow fill words keep failing as unit starts, and then aligns again from the peer's training. The adapter's limits are given in the link layer note (Receiver, Word boundary).
 
 Channels
 ~~~~~~~~
