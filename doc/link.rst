@@ -294,7 +294,7 @@ Verification
 
 In ``port_reset`` both ends are reset together, as the interface requires both sides to restart from sequence 0. The case checks that no handshake signal is active in reset, that the offered frame is not taken in the first cycle and is numbered 0, that the frame cut by the reset gets no verdict (the scoreboard flags a verdict without a frame), and that every frame delivered afterwards belongs to the new epoch, so no word from before the reset crosses. It also requires that a frame was cut and that both ends deliver frames after the reset.
 
-Not covered yet: a reset of one end alone, a peer that violates credits, zero-length frames, the NAK repeat timer in isolation, and a check that units received outside ``ACTIVE`` are discarded (this happens at start-up but is not asserted).
+Not covered yet: a reset of one end alone, a peer that violates credits, zero-length frames, the NAK repeat timer in isolation, a check that units received outside ``ACTIVE`` are discarded (this happens at start-up but is not asserted), word boundaries rotated by two or three bytes, and a peer whose new units follow its training straight after a cut. ``link_tx`` never cuts its own frame, so in ``peer_retrain_cut`` the rest of the cut frame follows the inserted training, and the receiver meets the same body run over training words and the same hunt behind it.
 
 Timing and size
 ---------------
