@@ -81,11 +81,13 @@ void FrontEnd::complete(const std::vector<uint32_t>& w, Time arrived) {
                  (w[0] >> 24) & 0xF, (w[0] >> 18) & 0x3F, w[1], w[2] & 0xFFF, (w[2] >> 12) & 1);
 }
 
-bool FrontEnd::run(const Step& step) {
+bool FrontEnd::step(const Step& step, bool ahead) {
     const std::string& c = step.command;
     if (c == "bulk" || c == "prio") {
         std::deque<Outgoing>& queue = c == "bulk" ? link.bulk_queue : link.priority_queue;
-        if (queue.size() >= 8) return false;
+        size_t queued_ahead = 0;
+        while (queued_ahead < queue.size() && queue[queued_ahead].ahead) queued_ahead++;
+        if ((ahead ? queued_ahead : queue.size() - queued_ahead) >= 8) return false;
         Outgoing frame;
         frame.payload = parse_hex_words(step.args.at(0));
         uint32_t kind = frame.payload[0] >> 28;
@@ -98,7 +100,8 @@ bool FrontEnd::run(const Step& step) {
         if (kind == 1) open_tags_.insert(frame.payload[0] & 0x7FF);
         if (c == "bulk") sent_sizes_[frame.id] = 4 * frame.payload.size();
         if (c == "bulk") sent_frames_[frame.id] = std::vector<uint32_t>(frame.payload.begin(), frame.payload.begin() + std::min<size_t>(3, frame.payload.size()));
-        queue.push_back(frame);
+        frame.ahead = ahead;
+        queue.insert(queue.begin() + (ahead ? queued_ahead : queue.size()), frame);
         return true;
     }
     if (c == "wait_resp") return !open_tags_.count((int)step.number(0));

@@ -12,9 +12,10 @@ class FrontEnd : public Actor {
     LinkPhy phy;
     int responses = 0;
     uint64_t payload_sent = 0, payload_received = 0;    // bulk payload bytes, first transmissions only
+    bool step(const Step& step, bool ahead);
 
   protected:
-    bool run(const Step& step) override;
+    bool run(const Step& step) override { return this->step(step, false); }
 
   private:
     struct Held {
@@ -35,4 +36,18 @@ class FrontEnd : public Actor {
     std::vector<Held> held_;
     bool any_accepted_ = false;
     uint16_t last_accepted_ = 0;
+};
+
+// A second script of the same front end, on the same link and tags. Its bulk frames are sent
+// ahead of the frames that the first script has queued, eight of them at most.
+class FrontEndLane : public Actor {
+  public:
+    FrontEndLane(FrontEnd& front_end, Scheduler& scheduler, Record& record)
+        : Actor(front_end.name + "_lane", scheduler, record), front_end_(front_end) {}
+
+  protected:
+    bool run(const Step& step) override { return front_end_.step(step, true); }
+
+  private:
+    FrontEnd& front_end_;
 };

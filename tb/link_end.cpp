@@ -220,6 +220,7 @@ uint32_t LinkEnd::next_word() {
         start_unit(UNIT_CONTROL, nullptr, false);
         return unit_[unit_position_++];
     }
+    idle_words++;
     return WORD_IDLE;
 }
 

@@ -14,6 +14,7 @@ struct Outgoing {
     uint16_t seq = 0;
     int cost = 0;
     bool sent_once = false;
+    bool ahead = false;    // queued by the front end's second script, ahead of the first script's frames
 };
 
 class LinkEnd {
@@ -45,6 +46,7 @@ class LinkEnd {
     // statistics
     int replays = 0, bad_frames_seen = 0, naks_sent = 0, retrains = 0;
     uint64_t credit_wait_words = 0;    // words in which a bulk frame was ready but had no credit
+    uint64_t idle_words = 0;           // IDLE words sent while active
 
     uint32_t next_word();
     void receive_word(uint32_t word);

@@ -85,6 +85,10 @@ class Builder:
     def port_actor(self, port):
         return ACTORS[port]
 
+    def lane_actor(self, port):
+        """The port's second script, whose frames go out ahead of those the first one has queued."""
+        return ACTORS[port].lower()
+
     def clock(self, port, nbytes):
         if self.timing:
             self.now += nbytes / LINK_BYTES_PER_US
@@ -176,8 +180,8 @@ class Builder:
     def read_spec(self, tag, block_lengths, base=None, scatter=False):
         return ExchangeSpec(tag, f.READ, self.commands(block_lengths, base, scatter))
 
-    def bulk(self, port, words, kind, fail=None):
-        self.emit(self.port_actor(port), "bulk", hex_words(words))
+    def bulk(self, port, words, kind, fail=None, actor=None):
+        self.emit(actor or self.port_actor(port), "bulk", hex_words(words))
         time = self.clock(port, 4 * len(words) + 12)
         if kind == "command":
             return self.model.command_block(port, words, time=time, read_completes=self.read_completes)
@@ -185,9 +189,9 @@ class Builder:
 
     read_completes = True
 
-    def open(self, port, spec, words=None, read_completes=True):
+    def open(self, port, spec, words=None, read_completes=True, actor=None):
         self.read_completes = read_completes
-        ex = self.bulk(port, words or spec.words(), "command")
+        ex = self.bulk(port, words or spec.words(), "command", actor=actor)
         self.read_completes = True
         return ex
 
@@ -202,8 +206,8 @@ class Builder:
         self.emit(self.port_actor(port), "prio", hex_words(f.abort_request(tag)))
         self.model.abort(port, tag, time=self.clock(port, 16))
 
-    def wait_response(self, port, tag):
-        self.emit(self.port_actor(port), "wait_resp", tag)
+    def wait_response(self, port, tag, actor=None):
+        self.emit(actor or self.port_actor(port), "wait_resp", tag)
         self.model.response_acked(port, tag)
 
     def wait_response_unacked(self, port, tag):

@@ -641,8 +641,17 @@ class Compare:
 
     def latency_every(self):
         """Every response of a port against the last byte of its exchange: a write's last data
-        frame sent, or a read's last data frame received, paired in order per tag."""
-        for port, limit in self.e.get("latency_all", []):
+        frame sent, or a read's last data frame received, paired in order per tag. An entry with
+        two marks times only the responses that arrive between them."""
+        for entry in self.e.get("latency_all", []):
+            port, limit, marks = entry[0], entry[1], entry[2:]
+            low, high, label = None, None, "worst_latency_%s" % "AB"[port]
+            if marks:
+                if marks[0] not in self.o.marks or marks[1] not in self.o.marks:
+                    self.fail("latency", "port %s: marks %s or %s never reached" % ("AB"[port], marks[0], marks[1]))
+                    continue
+                low, high = self.o.marks[marks[0]], self.o.marks[marks[1]]
+                label = "worst_latency_%s_%s_to_%s" % ("AB"[port], marks[0], marks[1])
             ends = defaultdict(list)
             for f in self.o.lines["sent"]:
                 if int(f[0]) == port and int(f[5]):
@@ -662,22 +671,25 @@ class Compare:
                     continue
                 end = ends[key][used[key]]
                 used[key] += 1
+                if marks and not low <= int(f[1]) <= high:
+                    continue
                 latency = max(0, int(f[1]) - end) / PS_PER_US
                 worst = max(worst, latency)
                 worst_kind[key[0]] = max(worst_kind[key[0]], latency)
                 count += 1
                 if latency > limit:
                     late += 1
-            self.notes.append("port %s: %d responses timed, worst %.2f us, %d over %.1f us" % (
-                "AB"[port], count, worst, late, limit))
-            self.figure("worst_latency_%s" % "AB"[port], worst, "us", None, limit, None)
-            self.notes.append("port %s: worst write %.2f us, worst read %.2f us" % (
-                "AB"[port], worst_kind["w"], worst_kind["r"]))
+            where = " from %s to %s" % tuple(marks) if marks else ""
+            self.notes.append("port %s%s: %d responses timed, worst %.2f us, %d over %.1f us" % (
+                "AB"[port], where, count, worst, late, limit))
+            self.figure(label, worst, "us", None, limit, None)
+            self.notes.append("port %s%s: worst write %.2f us, worst read %.2f us" % (
+                "AB"[port], where, worst_kind["w"], worst_kind["r"]))
             if not count:
                 self.fail("latency", "port %s: no response timed" % "AB"[port])
             if late:
-                self.fail("latency", "port %s: %d responses later than %.1f us, worst %.2f us" % (
-                    "AB"[port], late, limit, worst))
+                self.fail("latency", "port %s%s: %d responses later than %.1f us, worst %.2f us" % (
+                    "AB"[port], where, late, limit, worst))
 
     def link_stats(self):
         stats = {f[0]: dict(zip(("replays", "bad_frames", "naks", "retrains"), map(int, f[1:5])))

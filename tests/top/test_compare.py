@@ -291,6 +291,24 @@ class CompareTest(unittest.TestCase):
         check.response_windows()
         self.assertTrue(any("180.00 us after credits_back" in x for x in check.failures), check.failures)
 
+    def test_latency_between_marks(self):
+        # tag 5 answered 9 us after its last byte at 10 us, tag 6 1 us after its last byte at 21 us
+        self.expected_json["latency_all"] = [[0, 4.0, "begin", "end"]]
+        lines = ["sent 0 1000000 5 0 68 1", "resp 0 10000000 10000000 5 0 0 0 0 0",
+                 "sent 0 20000000 6 0 68 1", "resp 0 21000000 21000000 6 0 0 0 0 0"]
+        check = self.single_check("latency_every", lines)
+        self.assertTrue(any("marks begin or end never reached" in x for x in check.failures), check.failures)
+        check.o.marks.update(begin=15000000, end=30000000)
+        check.failures, check.figures = [], []
+        check.latency_every()
+        self.assertEqual(check.failures, [])
+        self.assertTrue(any("worst_latency_A_begin_to_end 1 us" in x for x in check.figures), check.figures)
+        check.o.marks["begin"] = 5000000
+        check.failures = []
+        check.latency_every()
+        self.assertTrue(any("from begin to end: 1 responses later than 4.0 us, worst 9.00 us" in x
+                            for x in check.failures), check.failures)
+
     def test_counter_counted_twice_fails(self):
         self.expected_json["counter_splits"] = [["FRAMES_GOOD_B", 24, 1]]
         self.expected_json["replies"] = [dict(name="FRAMES_GOOD_B", address=0x204, value=None)] * 2
