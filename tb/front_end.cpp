@@ -9,17 +9,20 @@ FrontEnd::FrontEnd(int port, Scheduler& scheduler, Pins& pins, Record& record)
     link.deliver_priority = [this](const std::vector<uint32_t>& p) { on_priority(p); };
     link.bulk_finished = [this](uint64_t id) {
         auto size = sent_sizes_.find(id);
+        size_t bytes = 0;
         if (size != sent_sizes_.end()) {
-            payload_sent += size->second;
+            bytes = size->second;
+            payload_sent += bytes;
             sent_sizes_.erase(size);
         }
         auto found = sent_frames_.find(id);
         if (found == sent_frames_.end()) return;
         const std::vector<uint32_t>& w = found->second;
-        if ((w[0] >> 28) == 2)
+        if ((w[0] >> 28) == 2) {
+            data_sent += bytes;
             record_.line("sent %d %lld %u %u %u %u", this->port, (long long)scheduler_.now, w[0] & 0x7FF,
                          w[1], w[2] & 0xFFF, (w[0] >> 27) & 1);
-        else
+        } else
             record_.line("sentcmd %d %lld %u", this->port, (long long)scheduler_.now, w[0] & 0x7FF);
         sent_frames_.erase(found);
     };

@@ -12,6 +12,7 @@ class FrontEnd : public Actor {
     LinkPhy phy;
     int responses = 0;
     uint64_t payload_sent = 0, payload_received = 0;    // bulk payload bytes, first transmissions only
+    uint64_t data_sent = 0;                             // the same for data frames alone
     bool step(const Step& step, bool ahead);
 
   protected:

@@ -388,7 +388,7 @@ int main(int argc, char** argv) {
                             "beo_cycles=%llu beo_beats=%llu write_beats=%llu readreq_beats=%llu reply_beats=%llu "
                             "status_beats=%llu bei_cycles=%llu bei_beats=%llu reads_returned=%llu sram_cycles=%llu "
                             "sram_accesses=%llu sent_A=%llu received_A=%llu responses_A=%d write_beats_A=%llu "
-                            "write_beats_B=%llu credit_wait_A=%llu link_idle_A=%llu",
+                            "write_beats_B=%llu credit_wait_A=%llu link_idle_A=%llu data_sent_A=%llu",
                             (unsigned long long)cache.beo_cycles, (unsigned long long)cache.beo_beats,
                             (unsigned long long)cache.class_beats[1], (unsigned long long)cache.class_beats[2],
                             (unsigned long long)cache.class_beats[6], (unsigned long long)cache.class_beats[7],
@@ -398,13 +398,13 @@ int main(int argc, char** argv) {
                             (unsigned long long)front_a.payload_received, front_a.responses,
                             (unsigned long long)cache.port_write_beats[0], (unsigned long long)cache.port_write_beats[1],
                             (unsigned long long)front_a.link.credit_wait_words,
-                            (unsigned long long)front_a.link.idle_words);
+                            (unsigned long long)front_a.link.idle_words, (unsigned long long)front_a.data_sent);
         if (front_b)
             snprintf(text + used, sizeof text - used,
-                     " sent_B=%llu received_B=%llu responses_B=%d credit_wait_B=%llu link_idle_B=%llu",
+                     " sent_B=%llu received_B=%llu responses_B=%d credit_wait_B=%llu link_idle_B=%llu data_sent_B=%llu",
                      (unsigned long long)front_b->payload_sent, (unsigned long long)front_b->payload_received,
                      front_b->responses, (unsigned long long)front_b->link.credit_wait_words,
-                     (unsigned long long)front_b->link.idle_words);
+                     (unsigned long long)front_b->link.idle_words, (unsigned long long)front_b->data_sent);
         return std::string(text);
     };
 
