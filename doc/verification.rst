@@ -65,7 +65,7 @@ Running
      - 10 minutes on the shared machine for 56 scenarios
    * - ``make -f mk/top.mk test-top-long``
      - the rate runs, outside CI, with every figure collected in ``build/top/dut/figures.txt``
-     - 4 minutes for twelve runs
+     - 7 minutes for seventeen runs
    * - ``make -f mk/top.mk test-profile-states``
      - the handshake profile's state lists against the RTL enumerations, and two planted lists that must fail (CI)
      - a second
@@ -454,7 +454,7 @@ With the tracker's decision and the close fence, at commit 8d2538d with ``TOP_SE
 Rate runs
 ---------
 
-Each rate run measures over a window in which both ports are busy: each port marks the eighth of its work at which it is loaded, and the eighth before its end, and the window runs from the later of the first pair of marks to the later of the second. The one-block runs open their window at three eighths instead (see below). At every mark the testbench logs its traffic counts: bulk payload bytes sent and received by each front end (first transmissions only), responses, valid beats and cycles of each back-end bus, beats per message class and SRAM accesses and cycles. The comparator turns them into figures, prints each as a ``FIGURE`` line, and fails a run that misses its target. ``test-top-long`` collects the lines and fails a run that prints none.
+Each rate run measures over a window in which both ports are busy: each port marks the eighth of its work at which it is loaded, and the eighth before its end, and the window runs from the later of the first pair of marks to the later of the second. The one-block runs open their window at three eighths instead (see below). At every mark the testbench logs its traffic counts: bulk payload bytes sent and received by each front end (first transmissions only, command blocks included in the bytes sent) and the data frames' share of those sent, responses, the link words in which each front end waited for credit or sent ``IDLE``, valid beats and cycles of each back-end bus, beats per message class and SRAM accesses and cycles. The comparator turns them into figures, prints each as a ``FIGURE`` line, and fails a run that misses its target. ``test-top-long`` collects the lines and fails a run that prints none.
 
 Unless a run says otherwise, the cache answers every read in exactly 2 us, the answer the specification sizes the read staging for. The seed draws the cache's answer times from their range and the initial values of unreset flip-flops, and at a fixed 2 us the figures of seeds 1, 2 and 3 are identical.
 
@@ -467,13 +467,19 @@ Unless a run says otherwise, the cache answers every read in exactly 2 us, the a
      - Load
    * - ``r1_rate_64``, ``r1_rate_128``
      - 450 MB/s of transport payload into and out of each port; the output bus load is reported against the specification's 99.9 % and 92.4 %
-     - Both ports write and read at once, 64 blocks an exchange at scattered cache addresses. A write goes out in 2,048-byte frames with the rest in its last frame (256 bytes at 64-byte blocks, 512 at 128), and every fifth write is followed by a second read. Reads are offered faster than the design carries them, so the read exchanges open per port grow through the window (3 to 21 in ``r1_rate_128`` and 9 to 50 in ``r1_rate_64`` at 5c14b67).
+     - Both ports write and read at once, 16 commands of four blocks an exchange at scattered cache addresses. A write goes out in 2,048-byte frames with the rest in its last frame (256 bytes at 64-byte blocks, 512 at 128), and every fifth write is followed by a second read, all on one queue as fast as credit allows and each tag used once. Reads are offered faster than the design carries them, so the read exchanges open per port grow through the window (3 to 21 in ``r1_rate_128`` at 5c14b67, 8 to 54 in ``r1_rate_64`` at 37e7c97), and the window of ``r1_rate_64`` completes about 0.85 reads to a write.
    * - ``r1_rate_64_fast_cache``, ``r1_rate_128_fast_cache``
      - the same
      - the same with the cache answering in 100 to 300 ns, which takes most of the read round trip out of the outbound figure
    * - ``rate_4k_contiguous``
      - 450 MB/s into and out of each port
-     - as ``r1_rate_64`` with one 4 KB block a descriptor, contiguous, and one read to each write (2 to 8 reads open per port at 5c14b67)
+     - as ``r1_rate_64`` with one command of four contiguous 4 KB blocks an exchange, and one read to each write (2 to 8 reads open per port at 5c14b67)
+   * - ``rate_64_both_12_reads``
+     - 450 MB/s into and out of each port; the data frames' share of the inbound payload, credit withheld and the output bus load are reported
+     - Both ports, four commands of 16 scattered 64-byte blocks an exchange. Writes go out in 2,048-byte frames as fast as credit allows. The port's second script keeps 12 reads open, each on the next unused tag once the oldest of the 12 has its response, and sends their command blocks ahead of the queued write frames. The window runs from the mark after 20 writes of each port to the mark after 140, and must close before the last read is opened.
+   * - ``rate_64_both_12_reads_reused``
+     - as ``rate_64_both_12_reads``
+     - the same on 12 read tags a port in turn, each reused as soon as its response is accepted, with a 3 ms limit
    * - ``r6_short_reversed``
      - 391 MB/s of data per port (90 % of 500 MB/s x 160 / 184), 421 MB/s of inbound payload
      - frames of 160 data bytes, 172 payload bytes, writes only
@@ -482,13 +488,19 @@ Unless a run says otherwise, the cache answers every read in exactly 2 us, the a
      - 64 read exchanges a port of 64 scattered 64-byte blocks, no writes
    * - ``small_io_rate``
      - 3.846 M exchanges/s per port (one per 23.4 core cycles), every response within 4 us of its exchange's last byte
-     - One 64-byte block an exchange, a write in one data frame, writes and reads in turn, command blocks offered at 3.923 M/s per port. A write is timed from its last data byte sent, a read from its last data frame received.
+     - One 64-byte block an exchange, a write in one data frame, writes and reads in turn, command blocks offered at 3.923 M/s per port. Each port uses its tags 0 to 1,599 once, in order, and the window runs from its 600th exchange to its 1,400th. A write is timed from its last data byte sent, a read from its last data frame received, and the worst response is taken over the whole run.
    * - ``small_io_writes``
      - 3.712 M writes/s per port, 98 % of what the link carries at 132 bytes a write, every response within 4 us
      - as ``small_io_rate``, writes only
    * - ``small_io_rate_2_8``, ``small_io_writes_2_8``
      - 2.744 M exchanges/s per port, every response within 4 us
      - as ``small_io_rate`` and ``small_io_writes``, offered at 2.8 M/s per port
+   * - ``one_block_writes_3_92``, ``one_block_mixed_3_92``
+     - as ``small_io_writes`` and ``small_io_rate``; the front end's idle link words are reported
+     - as ``small_io_writes`` and ``small_io_rate``, with tags 0 to 1,599 of each port used once in order, measured over 800 exchanges a port after 700 a port have run. The worst response is given over the whole run and over the responses that arrive in the window.
+   * - ``one_block_writes_opened_ahead``
+     - every response within 4 us of its write's last byte
+     - Each port opens 560 one-block writes (blocks of 64 to 128 bytes) and waits 50 us after its last link ACK. The first 64 opened on each port then get their data back to back, one frame each, and their lists and contexts come back from the SRAM (port A's profile counts a context miss and a chunk read for every one of those frames). The rest are aborted after those responses.
    * - ``sram_corner``
      - 450 MB/s into and out of each port, SRAM accesses per second reported against 125 M and the specification's 96.7 %
      - 4,096 open exchanges, context cache and lanes full, three reads of 16 blocks to every five 544-byte write frames
@@ -571,6 +583,38 @@ The causes, from port A's handshake profile (``make test-top-profile``) and the 
 - ``r6_short_reversed``: the inbound link is full (466 MB/s of payload, no credit withheld). With the scenario's command blocks and 80-byte tail frames 2,720 of every 3,536 link bytes are data, a ceiling of 384.6 MB/s, while the target counts the data frames alone.
 - ``small_io_writes`` and ``small_io_rate``: the open rate once the context cache evicts on every new tag, and for reads the four slots, each holding one block for about 2.8 us, which carry at most 1.44 M reads/s, so 2.88 M exchanges/s in turn. Offered at 2.8 M/s per port both kinds keep every response within 3.2 us.
 - ``sram_corner``: inbound, every 544-byte frame meets a cold lane line and a context fill (at the release RTL the lanes were parked on maps 44.9 % of the window and the link stalled 47.9 %), and the reads are offered in step with the write frames. Outbound, the scheduler was also idle 28.2 % with every slot waiting for answers.
+
+Results at 37e7c97 of the runs that state their whole load (read and write mix, reads open, tags, window), port A / port B, ``TOP_SEED=1``. ``r1_rate_64``, ``small_io_writes`` and ``small_io_rate`` give the figures of the README at the same commit. The inbound figure of ``r1_rate_64`` (493.5 / 490.9 MB/s) holds 371.6 / 370.0 MB/s of data frames, the rest being the command blocks of both directions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Run
+     - Figures
+     - Result
+   * - ``rate_64_both_12_reads``
+     - inbound 478.0 / 474.5 MB/s, of which data frames 381.6 / 381.8, outbound 368.2 / 366.1 MB/s; credit withheld 3.4 / 4.0 %; output bus 83.6 % (100.8 M write beats/s, 10.7 M read request beats/s), input bus 71.8 %; 120 / 110 reads and 119 / 120 writes answered in the window of 1,379 us
+     - misses outbound
+   * - ``rate_64_both_12_reads_reused``
+     - ends at its 3 ms limit with 3 reads of port A and 1 of port B never answered (``DROPPED_A`` 3 and ``DROPPED_B`` 1, read at 2.5 ms in a copy of the run with those register reads added); outbound 68.9 / 71.7 MB/s over the window
+     - fails
+   * - ``one_block_writes_3_92``
+     - 3.175 / 3.183 M writes/s; worst response 13.11 / 12.76 us, the same over the run and in the window; front end's link idle 14.6 / 14.2 %
+     - misses
+   * - ``one_block_mixed_3_92``
+     - 2.589 / 2.640 M exchanges/s; worst response 20.08 / 19.32 us (writes), the same in the window; link idle 49.3 / 48.2 %
+     - misses
+   * - ``one_block_writes_opened_ahead``
+     - worst response 30.56 / 29.38 us, 59 / 58 of the 64 over 4 us; 49.3 us from the first frame to the last response
+     - misses
+
+Port A's profiles of these runs (``make test-top-profile``) give these causes:
+
+- ``rate_64_both_12_reads`` outbound: the read scheduler is busy 93 % of the window, 53 % of it waiting for descriptors (``MERGE_DESC`` 33.9 %, ``DESC`` 19.2 %), and makes a read request every 16.9 core cycles against one per 64-byte block every 13.6 for 450 MB/s. The walker answers 9,167 lookups for 7,348 requests, because the prefetch stream is dropped whenever a slot starts on another exchange, and the sender waits for trailers 23.7 % of the window. ``r1_rate_64`` shows the same pattern (16.6 cycles a request).
+- ``one_block_writes_3_92``: a write takes 28.4 core cycles against 23.4. The write stream's context requests wait 39.7 % of the window (port B's 40.1 %), while the context unit's miss engine, which serves both ports, is busy 41 % writing back a victim and installing for every open. The header dispatch waits with them (39.6 %), and the front end waits for credit in 15 % of its link words.
+- ``one_block_mixed_3_92``: an exchange takes 34.7 core cycles. The open waits in ``COMMIT`` 50.4 % of the window because the read stream takes its starts late (``read_start`` stalled 47.1 %), while the read scheduler fetches one read's descriptor at a time (``DESC`` 46.3 %, ``START_WAIT`` 16.9 %). The command block behind it waits for its verdict 66.9 % and the inbound link is stalled 69.8 %.
+- ``one_block_writes_opened_ahead``: a frame takes 69.3 core cycles, while the link delivers one every 17 to 28. Each waits for its context fill (the miss engine in ``FILL_WAIT`` 50.8 %) and for its list from the SRAM (the chunk reader in ``FILL`` 41.2 % and ``ENTRY_WAIT`` 20.8 %, each walker with a parked map 41 % of the window), so the 64 frames queue and the last response leaves about 30 us after its last byte.
 
 At 0c6d0d1 ``sram_corner`` also ended three good exchanges with ``DESCRIPTOR_ECC``. These errors came from the chunk reader, not from the context cache: the SRAM model sees no read of an unwritten word in that run. The chunk reader takes a new read once the walker has emptied its buffer, while descriptor reads of the previous chunk are still in flight, and its ``ENTRY_WAIT`` then takes the first of those returns as the new index entry. The walker receives the right index entry followed by the descriptors of whichever chunk that stale descriptor's low bits name, or 16 flagged items when they name no chunk. With the reader's ready held low until nothing is outstanding, in a scratch copy of the RTL, ``sram_corner`` keeps only its four rate misses (201.1 and 188.3 MB/s on port A) and every write and read lands in its list. In ``context_covered_count`` the 12 uncorrectable errors are the 12 descriptors past the end of a four-descriptor chunk, which the reader reads although nothing wrote them, The item 1 check after the tag reopened read the SRAM while context 7 was still cached, because the scenario let port B open its second 1,008 exchanges, and abort all its exchanges, without waiting for the reopen. They were all done before the first check, so nothing evicted the reopened context. Port B now waits for the reopen and port A opens 32 more, 1,040 installs against the cache's 1,024 slots, and port B's aborts wait for the second check. Item 1 then reads 0 after the eviction and the scenario passes (base 5314a27 with these changes). The interface specification moves the context's four words only on a fill or an eviction (SRAM layout), so the SRAM copy of a cached context is not expected to follow it.
 
@@ -876,7 +920,7 @@ Models
 
 The models are C++ classes driven by one event scheduler in picoseconds. Clocks accumulate their half periods in femtoseconds, so an offset of a few ppm and a sinusoidal wander are kept exactly. When the adapter's own clock models need time slots, the scheduler steps to them as well.
 
-- Front-end chip (``tb/link_end.cpp``, ``tb/front_end.cpp``): a full link end. It trains, aligns words on ``MARK``, checks headers and frame CRCs, hunts after a bad header, runs go-back-N on both channels with the credit rule, drops duplicates from a replay without a NAK (2,048 numbers behind on the bulk channel, 128 on the priority channel), repeats NAKs and replays on the timers. Errors can be injected: a bad frame CRC, a bad header check, a dropped word, credits or priority ACKs withheld, an outbound frame discarded as bad, a stray byte in the lane stream (every later word arrives rotated by a byte), and the forwarded clock stopped (also in mid-frame) and restarted. It holds a read's response until it has accepted the named bulk frame.
+- Front-end chip (``tb/link_end.cpp``, ``tb/front_end.cpp``): a full link end. It trains, aligns words on ``MARK``, checks headers and frame CRCs, hunts after a bad header, runs go-back-N on both channels with the credit rule, drops duplicates from a replay without a NAK (2,048 numbers behind on the bulk channel, 128 on the priority channel), repeats NAKs and replays on the timers. Errors can be injected: a bad frame CRC, a bad header check, a dropped word, credits or priority ACKs withheld, an outbound frame discarded as bad, a stray byte in the lane stream (every later word arrives rotated by a byte), and the forwarded clock stopped (also in mid-frame) and restarted. It holds a read's response until it has accepted the named bulk frame. A front end can run a second script (actors ``a`` and ``b``) on the same link and tags. Up to eight of its bulk frames wait ahead of those the first script has queued, so a scenario can keep a number of reads open while the first script feeds writes as fast as credit allows.
 - Cache chip (``tb/cache_model.cpp``): checks parity and message framing on the output bus, asserts ``beo_stop`` by script or at random and checks that no more than 16 beats follow it, answers reads from a sparse memory after a delay drawn from a range that each scenario sets (``read_delay``, in reverse order, held back, or never on request), corrupts data or tag parity on request, stops its forwarded clock on request (also a chosen number of cycles after the last beat of a read response, or after a chosen number of its beats, the rest being dropped), and runs the register script. After its clock returns it sends nothing until it has seen ``bei_stop`` again.
 - SRAM (``tb/sram_model.h``): 1Mx36 pipelined no-turnaround part. Address, control and byte writes are registered on a rising edge, and write data is taken two edges later. The model sees sram_clk 3.536 ns after the adapter's pin, drives read data 3.5 ns after the next edge and holds it 1.5 ns after the one after, with the inverted word in between. The adapter sees each change 1.52 ns later. These are the late figures of the SRAM budget in the I/O timing note, so a capture half a cycle early fails. It checks for bus contention and undriven write bytes. Linear bursts of four are supported. A supervisor step (``sram_watch`` with the regions ``context``, ``index`` or ``pool``) makes any read of a word of those regions that was never written since power-up fail the run.
 
@@ -894,7 +938,7 @@ What the models leave out:
 - The reset pin, a port's clock loss and its disable are the resets reachable from the pins. PLL loss of lock is forced inside the design's PLL models, and a stop of the cache chip's clock is driven by the cache model. The sram, beo and bei domains have no reset of their own that the testbench can reach alone: each comes from a PLL or the input bus clock, and the specification widens all of them to an adapter reset.
 - The read timeout runs from a request's placement in the output order, which the pins don't show, so the comparator times it from the request's arrival at the cache. In the timeout scenarios the output bus is otherwise idle, so the two differ by well under a microsecond, less than the status path that the low end leaves out. The reference model ends a timed-out read with any failing status, and the comparator's read timeout check requires ``GAP``. ``s15_timeout_late`` and ``s15_timeout_early`` measure the interface's own figure instead, through the probes below.
 - The probes (``Probes`` in ``tb/profile.cpp``) are the only checks that look inside the design. A scenario turns one on with a supervisor step, and a net that can't be found fails the run. ``read_timer`` takes each read request's placement from the back-end unit's ``request_valid`` and ``request_take`` and its timer cancel from ``rd_done_timeout``, and counts the time between them with ``beo_stop`` low at the pin. ``commit_hold`` takes the longest run of cycles with a write stream's ``held_valid`` high. Both depend on the back-end unit's and the write stream's internal names, so a change there must be followed in ``tb/dut_signals.vlt`` and the probe.
-- The front end counts the link words in which it had a bulk frame ready but no credit for it (``credit_wait`` in the traffic counts). ``credit_withheld_seen`` shows the count rising when the adapter's buffers fill.
+- The front end counts the link words in which it had a bulk frame ready but no credit for it (``credit_wait`` in the traffic counts), and the words in which it sent ``IDLE`` while active (``link_idle``). ``credit_withheld_seen`` shows the first count rising when the adapter's buffers fill.
 - ``bei_stop`` during a stop of the cache chip's clock is checked only in the back-end testbench. The top level sees the stop through ``BEI_CLOCK_LOSSES`` and ``CLOCK_STATE[0]``.
 - The exchange timeout is predicted from the link time that the generator estimates. The timeout scenarios keep a margin of at least two against it.
 

@@ -1674,23 +1674,25 @@ def bus_measures(b, start, end, reference):
 class Tags:
     """Tags of one port in turn; a tag is reused only after its last exchange has been acknowledged."""
 
-    def __init__(self, b, port, first, count):
+    def __init__(self, b, port, first, count, actor=None):
         self.b, self.port, self.first, self.count, self.used = b, port, first, count, 0
+        self.actor = actor
 
     def next(self):
         tag = self.first + self.used % self.count
         if self.used >= self.count:
-            self.b.wait_response(self.port, tag)
+            self.b.wait_response(self.port, tag, actor=self.actor)
         self.used += 1
         return tag
 
 
 def rate_run(b, block, writes, scatter=True, extra_read=5, read_delay=(2000, 2000)):
-    # Both ports write and read at once. Each exchange has 64 blocks, scattered in the cache
-    # unless told otherwise, and a write goes out in 2,048-byte frames with the rest in its last
-    # frame. Reads outnumber writes 6 to 5 (a second read after every fifth write), because the
-    # write data shares the inbound link with the command blocks of both directions. The cache
-    # answers every read in the specification's assumed 2 us.
+    # Both ports write and read at once. An exchange has 16 commands of four blocks (below 1 KB)
+    # or one command of four, scattered in the cache unless told otherwise, and a write goes out
+    # in 2,048-byte frames with the rest in its last frame. Reads are opened 6 to 5 against writes
+    # (a second read after every fifth write), all on one queue as fast as credit allows and each
+    # tag once, so reads are offered faster than they are carried and the reads open on a port
+    # grow through the window. The cache answers every read in the specification's assumed 2 us.
     b.setup(timeout_us=100000, read_delay=read_delay)
     blocks = [[block] * 4] * (16 if block < 1024 else 1)
     for port in (0, 1):
@@ -1751,6 +1753,60 @@ def rate_4k_contiguous(b):
     rate_run(b, 4096, 40, scatter=False, extra_read=0)
     bus_measures(b, "begin", "end", None)
     b.finish()
+
+
+def rate_12_reads(b, reuse):
+    # Both ports write and read at once, every exchange four commands of 16 scattered 64-byte
+    # blocks. Writes go out in 2,048-byte frames as fast as credit allows. A second script per port
+    # keeps 12 reads open: a read opens once the oldest of the 12 before it has its response, and
+    # its command block goes out ahead of the write frames already queued.
+    b.setup(timeout_us=100000, read_delay=(2000, 2000))
+    blocks = [[64] * 16] * 4
+    writes, reads = 160, 240
+    for port in (0, 1):
+        actor, lane = b.port_actor(port), b.lane_actor(port)
+        write_tags = Tags(b, port, 0, 1024)
+        for i in range(writes):
+            if i == writes // 8:
+                b.mark(actor, "%s_begin" % actor)
+            if i == writes - writes // 8:
+                b.mark(actor, "%s_end" % actor)
+            spec = b.write_spec(write_tags.next(), blocks, scatter=True)
+            b.open(port, spec)
+            b.frames(port, spec.frames([2048]))
+        read_tags, open_reads = Tags(b, port, 1024, 12 if reuse else 1024, actor=lane), []
+        for i in range(reads):
+            if len(open_reads) == 12:
+                oldest = open_reads.pop(0)
+                if not reuse:
+                    b.wait_response(port, oldest, actor=lane)
+            open_reads.append(read_tags.next())
+            b.open(port, b.read_spec(open_reads[-1], blocks, scatter=True), actor=lane)
+        b.mark(lane, "%s_last_read" % actor)
+        # the window must close while the reads still run
+        b.deadlines.append(("%s_last_read" % actor, "end", 0.0))
+    window(b, "begin", "end")
+    payload_measures(b, "begin", "end")
+    for port in "AB":
+        # the inbound figure counts command blocks too, this one the data frames alone
+        b.measure("data_frames_in_%s" % port, "begin", "end", ["data_sent_" + port], scale=1e-6, unit="MB/s")
+        b.measure("credit_withheld_%s" % port, "begin", "end", ["credit_wait_" + port], scale=8e-7, unit="%")
+    bus_measures(b, "begin", "end", "99.9%")
+    b.finish()
+
+
+@scenario("long", 100000)
+def rate_64_both_12_reads(b):
+    # each read on the next of the port's read tags, none reused in the run
+    rate_12_reads(b, reuse=False)
+
+
+@scenario("long", 3000)
+def rate_64_both_12_reads_reused(b):
+    # The same on 12 read tags in turn, each reused as soon as its response is accepted. The
+    # adapter drops some of these command blocks and never answers their reads, so the run stops
+    # at its 3 ms limit instead of the long runs' 100 ms.
+    rate_12_reads(b, reuse=True)
 
 
 @scenario("long", 100000)
@@ -1870,6 +1926,85 @@ def small_io_writes(b):
 def small_io_writes_2_8(b):
     # one-block writes alone offered at 2.8 M/s per port
     small_io(b, reads=False, minimum=round(0.98 * 2.8, 3), offered=2.8)
+
+
+def one_block(b, reads, minimum):
+    # One 64-byte block an exchange, a write in one data frame, the cache answering in 2 us and
+    # command blocks offered at 3.923 M/s a port. Each port uses its tags 0 to 1,599 once, in
+    # order, and the window runs from its 700th exchange to its 1,500th.
+    offered = CORE_MHZ / 23.4 * 1.02
+    b.setup(timeout_us=100000, read_delay=(2000, 2000))
+    exchanges, begin, end = 1600, 700, 1500
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        b.emit(actor, "pace", 1000.0 / offered)
+        for i in range(exchanges):
+            if i == begin:
+                b.mark(actor, "%s_begin" % actor)
+            if i == end:
+                b.mark(actor, "%s_end" % actor)
+            if reads and i % 2:
+                b.open(port, b.read_spec(i, [[64]], scatter=True))
+            else:
+                spec = b.write_spec(i, [[64]], scatter=True)
+                b.open(port, spec)
+                b.frames(port, spec.frames())
+        b.latency_all.append((port, 4.0))
+        b.latency_all.append((port, 4.0, "begin", "end"))
+    window(b, "begin", "end")
+    for port in "AB":
+        b.measure("exchange_rate_%s" % port, "begin", "end", ["responses_" + port], scale=1e-6, unit="M/s",
+                  minimum=minimum)
+        # share of link words in which the front end sent IDLE
+        b.measure("link_idle_%s" % port, "begin", "end", ["link_idle_" + port], scale=8e-7, unit="%")
+    b.finish()
+
+
+@scenario("long", 100000)
+def one_block_writes_3_92(b):
+    one_block(b, reads=False, minimum=round(0.98 * 500 / 132, 3))
+
+
+@scenario("long", 100000)
+def one_block_mixed_3_92(b):
+    # writes and reads in turn
+    one_block(b, reads=True, minimum=round(CORE_MHZ / 23.4, 3))
+
+
+@scenario("long", 100000)
+def one_block_writes_opened_ahead(b):
+    # Each port opens 560 one-block writes (blocks of 64 to 128 bytes), 1,120 contexts against the
+    # cache's 1,024 and ten times the 64 lines of a port's walkers. Then the first 64 opened on each
+    # port get their data, one frame each, back to back, and each of those frames waits for its
+    # context and its list from the SRAM. The other exchanges are aborted.
+    b.setup(timeout_us=100000, read_delay=(2000, 2000))
+    opened, sent = 560, 64
+    specs = [[], []]
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        for tag in range(opened):
+            spec = b.write_spec(tag, [[b.rng.randrange(64, 132, 4)]], scatter=True)
+            specs[port].append(spec)
+            b.open(port, spec)
+        b.emit(actor, "wait_sent")
+        # acknowledged blocks can still wait in the receive buffer for the parser
+        b.wait_us(port, 50)
+        b.mark(actor, "%s_begin" % actor)
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        b.wait_mark(actor, "A_begin")
+        b.wait_mark(actor, "B_begin")
+        for spec in specs[port][:sent]:
+            b.frames(port, spec.frames())
+        # the aborts' responses would queue ahead of the writes' on the priority channel
+        for spec in specs[port][:sent]:
+            b.wait_response(port, spec.tag)
+        b.mark(actor, "%s_end" % actor)
+        for spec in specs[port][sent:]:
+            b.abort(port, spec.tag)
+        b.latency_all.append((port, 4.0))
+    window(b, "begin", "end")
+    b.finish()
 
 
 @scenario("long", 100000)
