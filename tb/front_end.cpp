@@ -9,17 +9,20 @@ FrontEnd::FrontEnd(int port, Scheduler& scheduler, Pins& pins, Record& record)
     link.deliver_priority = [this](const std::vector<uint32_t>& p) { on_priority(p); };
     link.bulk_finished = [this](uint64_t id) {
         auto size = sent_sizes_.find(id);
+        size_t bytes = 0;
         if (size != sent_sizes_.end()) {
-            payload_sent += size->second;
+            bytes = size->second;
+            payload_sent += bytes;
             sent_sizes_.erase(size);
         }
         auto found = sent_frames_.find(id);
         if (found == sent_frames_.end()) return;
         const std::vector<uint32_t>& w = found->second;
-        if ((w[0] >> 28) == 2)
+        if ((w[0] >> 28) == 2) {
+            data_sent += bytes;
             record_.line("sent %d %lld %u %u %u %u", this->port, (long long)scheduler_.now, w[0] & 0x7FF,
                          w[1], w[2] & 0xFFF, (w[0] >> 27) & 1);
-        else
+        } else
             record_.line("sentcmd %d %lld %u", this->port, (long long)scheduler_.now, w[0] & 0x7FF);
         sent_frames_.erase(found);
     };
@@ -86,11 +89,13 @@ void FrontEnd::complete(const std::vector<uint32_t>& w, Time arrived) {
                  (w[0] >> 24) & 0xF, (w[0] >> 18) & 0x3F, w[1], w[2] & 0xFFF, (w[2] >> 12) & 1);
 }
 
-bool FrontEnd::run(const Step& step) {
+bool FrontEnd::step(const Step& step, bool ahead) {
     const std::string& c = step.command;
     if (c == "bulk" || c == "prio") {
         std::deque<Outgoing>& queue = c == "bulk" ? link.bulk_queue : link.priority_queue;
-        if (queue.size() >= 8) return false;
+        size_t queued_ahead = 0;
+        while (queued_ahead < queue.size() && queue[queued_ahead].ahead) queued_ahead++;
+        if ((ahead ? queued_ahead : queue.size() - queued_ahead) >= 8) return false;
         Outgoing frame;
         frame.payload = parse_hex_words(step.args.at(0));
         uint32_t kind = frame.payload[0] >> 28;
@@ -107,7 +112,8 @@ bool FrontEnd::run(const Step& step) {
         if (kind == 1) open_tags_.insert(frame.payload[0] & 0x7FF);
         if (c == "bulk") sent_sizes_[frame.id] = 4 * frame.payload.size();
         if (c == "bulk") sent_frames_[frame.id] = std::vector<uint32_t>(frame.payload.begin(), frame.payload.begin() + std::min<size_t>(3, frame.payload.size()));
-        queue.push_back(frame);
+        frame.ahead = ahead;
+        queue.insert(queue.begin() + (ahead ? queued_ahead : queue.size()), frame);
         return true;
     }
     if (c == "wait_resp") return !open_tags_.count((int)step.number(0));

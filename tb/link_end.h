@@ -15,6 +15,7 @@ struct Outgoing {
     int cost = 0;
     bool sent_once = false;
     int header_flip = -1;    // H0 or H1 bit (0 to 63) flipped in its first transmission
+    bool ahead = false;    // queued by the front end's second script, ahead of the first script's frames
 };
 
 class LinkEnd {
@@ -48,6 +49,7 @@ class LinkEnd {
     int replays = 0, bad_frames_seen = 0, naks_sent = 0, retrains = 0;
     int naks_received[2] = {0, 0};     // bulk, priority
     uint64_t credit_wait_words = 0;    // words in which a bulk frame was ready but had no credit
+    uint64_t idle_words = 0;           // IDLE words sent while active
 
     uint32_t next_word();
     void receive_word(uint32_t word);
