@@ -168,8 +168,7 @@ class CompareTest(unittest.TestCase):
     def stopped_read_with_frame(self, residual):
         orphaned = self.expected_json.get("orphaned", [])
         reads = [r for r in self.expected_json["reads"] if not r["complete"] and r["serial"] not in orphaned]
-        if not reads:
-            self.skipTest("no stopped read with a response")
+        self.assertTrue(reads, "the fixture has no stopped read with a response")
         read = reads[0]
         stream = bytes.fromhex(read["stream"])[:64]
         words = "".join(stream[i:i + 4][::-1].hex() for i in range(0, 64, 4))
@@ -386,6 +385,10 @@ class CompareTest(unittest.TestCase):
 class OrphanedReadTest(CompareTest):
     """A read ended by a port reset while its headers wait behind a stopped bus: its requests
     may reach the cache after the tag has been reopened, but its data must never appear."""
+
+    # its scenario has no stopped read with a response, and the base class runs those two cases
+    test_stopped_read_residual_counts_bytes_sent = None
+    test_stopped_read_residual_of_whole_count_fails = None
 
     def setUp(self):
         self.builder = scenarios.build("s14_reset_stale_read")
