@@ -135,6 +135,8 @@ module write_stream
 
   typedef struct packed {
     action_t     action;
+    logic        probe;        // a failed frame whose command comes from a one-word map
+    logic        beyond;       // starts at or past the exchange byte count
     logic [3:0]  status;
     logic [10:0] tag;
     logic [31:0] offset;
@@ -302,6 +304,7 @@ module write_stream
 
   logic [2:0]  maps_open;                    // maps sent whose last segment is not planned
   logic        map_done;
+  logic        probe_open;                   // the only map open is a probe
   logic        map_follows;                  // the decided frame continues the newest map
   logic [15:0] map_end;                      // low bits of the newest map's end
   logic [1:0]  context_lane;
@@ -343,11 +346,12 @@ module write_stream
 
   // Context items 0 to 2
   logic [63:0] item0, item1;
-  logic        bytes_ok;
+  logic        bytes_ok, frame_beyond;
   assign item0 = wctx_rsp_rdata[63:0];
   assign item1 = wctx_rsp_rdata[127:64];
   assign bytes_ok = !header_head.short_frame && header_head.bytes != 12'd0 &&
                     header_head.bytes <= 12'd2048 && header_head.bytes[1:0] == 2'b00;
+  assign frame_beyond = header_head.offset >= {7'd0, item0[49:25]};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -376,6 +380,8 @@ module write_stream
       context_lane     <= item0[20:19];
       context_generation <= item0[4:2];
       job_next.status  <= ST_GOOD;
+      job_next.probe   <= 1'b0;
+      job_next.beyond  <= frame_beyond;
       // A false match on the low offset bits only holds the frame until the map ends
       map_follows      <= header_head.tag == map_ctx[10:0] && header_head.offset[15:0] == map_end &&
                           item0[4:2] == map_generation;
@@ -386,6 +392,7 @@ module write_stream
         job_next.action <= ACT_DROP;
       end else if (item0[1] || !bytes_ok) begin
         job_next.action <= ACT_FAIL;
+        job_next.probe  <= !header_head.short_frame && !frame_beyond;
         job_next.status <= ST_COUNT_MISMATCH;
       end else begin
         job_next.action <= ACT_MAP;
@@ -395,10 +402,15 @@ module write_stream
   // Maps follow each other as soon as the walker has taken the previous one. A
   // frame that continues the newest map waits for that map's last segment
   // instead, so that it starts from the hint where the map ended.
-  logic map_free;
-  assign map_free = !map_valid && !(map_follows && maps_open != 3'd0);
+  // A probe maps one word of a failing frame only to learn the command that
+  // holds its first byte. It waits until no other map is open and holds the
+  // next one back, so that the planner knows its segment without a tag.
+  logic map_free, probe_free, job_maps;
+  assign map_free   = !map_valid && !probe_open && !(map_follows && maps_open != 3'd0);
+  assign probe_free = !map_valid && !probe_open && maps_open == 3'd0;
+  assign job_maps   = job_next.action == ACT_MAP || job_next.probe;
   assign job_push = front_state == F_DECIDE && job_push_ready && fence_room &&
-                    (job_next.action != ACT_MAP || map_free) && !port_rst;
+                    (job_next.action != ACT_MAP || map_free) && (!job_next.probe || probe_free) && !port_rst;
   assign header_pop = job_push;
 
   stream_fifo #(.WIDTH($bits(job_t)), .DEPTH(4)) job_queue (
@@ -410,25 +422,31 @@ module write_stream
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      map_valid <= 1'b0;
-      maps_open <= '0;
+      map_valid  <= 1'b0;
+      maps_open  <= '0;
+      probe_open <= 1'b0;
     end else if (port_rst) begin
-      map_valid <= 1'b0;
-      maps_open <= '0;
+      map_valid  <= 1'b0;
+      maps_open  <= '0;
+      probe_open <= 1'b0;
     end else begin
-      if (job_push && job_next.action == ACT_MAP)
+      if (job_push && job_maps)
         map_valid <= 1'b1;
       else if (map_ready)
         map_valid <= 1'b0;
-      maps_open <= maps_open + 3'(job_push && job_next.action == ACT_MAP) - 3'(map_done);
+      maps_open <= maps_open + 3'(job_push && job_maps) - 3'(map_done);
+      if (job_push && job_next.probe)
+        probe_open <= 1'b1;
+      else if (map_done)
+        probe_open <= 1'b0;
     end
 
   always_ff @(posedge clk)
-    if (job_push && job_next.action == ACT_MAP) begin
+    if (job_push && job_maps) begin
       map_ctx    <= {PORT, job_next.tag};
       map_lane   <= context_lane;
       map_offset <= job_next.offset;
-      map_bytes  <= job_next.bytes;
+      map_bytes  <= job_next.probe ? 12'd4 : job_next.bytes;
       map_end    <= job_next.offset[15:0] + 16'(job_next.bytes);
       map_generation <= context_generation;
       if (hint_valid && hint_tag == job_next.tag && hint_generation == context_generation) begin
@@ -617,6 +635,9 @@ module write_stream
     result_in.command      = seg_command;
     if (seg_valid && split && planner_room && !port_rst) begin
       write_push = 1'b1;
+    end else if (seg_move && probe_open) begin
+      result_push       = plan_last;
+      result_in.command = plan_error ? 6'd0 : seg_command;
     end else if (seg_move && !discarding) begin
       if (plan_error) begin
         segment_push     = 1'b1;
@@ -651,7 +672,7 @@ module write_stream
     end else begin
       if (seg_valid && split && planner_room) begin
         open_write <= 1'b0;
-      end else if (seg_move) begin
+      end else if (seg_move && !probe_open) begin
         if (discarding) begin
           if (plan_last)
             discarding <= 1'b0;
@@ -671,7 +692,7 @@ module write_stream
     end
 
   always_ff @(posedge clk)
-    if (seg_move && !discarding && !plan_error && !plan_trailer) begin
+    if (seg_move && !probe_open && !discarding && !plan_error && !plan_trailer) begin
       if (!merge) begin
         open_address  <= seg_address;
         open_segments <= $bits(open_segments)'(1);
@@ -683,7 +704,7 @@ module write_stream
     end
 
   always_ff @(posedge clk)
-    if (map_done && !plan_error && !discarding) begin
+    if (map_done && !probe_open && !plan_error && !discarding) begin
       hint_tag        <= map_ctx[10:0];
       hint_generation <= map_generation;
       hint_desc   <= seg_hint_desc;
@@ -797,10 +818,10 @@ module write_stream
   logic    commit_head_valid, commit_pop;
 
   // A count mismatch names the command of the frame's first byte, which the
-  // tracker knows from the frame's segments, or the last command when the
-  // frame starts at or past the byte count.
+  // tracker knows from the frame's segments and a probe from its one segment,
+  // or the last command when the frame starts at or past the byte count.
   logic [5:0] count_command;
-  assign count_command = job.offset >= {7'd0, job.total} ? job.last_command : 6'd0;
+  assign count_command = job.beyond ? job.last_command : 6'd0;
 
   always_comb begin
     commit_in.action      = job.action;
@@ -810,6 +831,8 @@ module write_stream
     commit_in.tag         = job.tag;
     commit_in.hint_desc   = result_head.hint_desc;
     commit_in.hint_offset = result_head.hint_offset;
+    if (job.probe)
+      commit_in.command = result_head.command;
     if (job.action == ACT_MAP) begin
       if (result_head.status != ST_GOOD) begin
         commit_in.status     = result_head.status;
@@ -830,7 +853,7 @@ module write_stream
                         !tk_begin_valid && !tk_seg_valid && (job.action != ACT_MAP || bw_free) &&
                         (job.action != ACT_MAP || result_head_valid) && !port_rst;
   assign buffer_clear = port_rst || commit_push;
-  assign result_pop   = commit_push && job.action == ACT_MAP;
+  assign result_pop   = commit_push && (job.action == ACT_MAP || job.probe);
 
   stream_fifo #(.WIDTH($bits(commit_t)), .DEPTH(4)) commit_queue (
     .clk, .rst, .clear(port_rst),
@@ -880,8 +903,10 @@ module write_stream
           if (terminator_done)
             cut_state <= C_DRAIN;
         end
+        // A probe's frame is done once its map result is in, which keeps
+        // that wait off the commit's own logic.
         C_DRAIN:
-          if (buffer_ended && buffer_count <= 3'd2) begin
+          if (buffer_ended && buffer_count <= 3'd2 && (!job.probe || result_head_valid)) begin
             cut_state <= C_DONE;
             if (buffer_count != 3'd0 && job.action == ACT_MAP)
               extra <= 1'b1;

@@ -296,7 +296,8 @@ module tb_port_streams;
       address += contiguous ? len : len + 64 + $urandom_range(1000);
     end
     ex_total[ctx] = start;
-    ctx_mem[ctx*8+0] = {3'd0, failed, 10'd0, 25'(start * 4), 4'd0, 2'(ctx % 4), 8'(blocks - 1), 6'd0, ex_gen[ctx], read, open};
+    ctx_mem[ctx*8+0] = {3'd0, failed, 10'd0, 25'(start * 4), 4'd0, 2'(ctx % 4), 8'(blocks - 1),
+                        blk_cmd[ctx*256+blocks-1], ex_gen[ctx], read, open};
     ctx_mem[ctx*8+1] = 64'd0;
     ctx_mem[ctx*8+2] = 64'd0;
     ctx_mem[ctx*8+3] = 64'd0;
@@ -333,6 +334,7 @@ module tb_port_streams;
   int          expect_dropped = 0;
   int          expect_kind_dropped = 0;
   int          expect_fail [int];          // ctx * 16 + status -> count
+  int          fail_command_expect [int][$]; // ctx -> commands of its write_fail COUNT_MISMATCH, in order
   bit [31:0]   cmd_expect [$];
   bit          cmd_verdict_expect [$];
   bit          map_inject [$];              // per map request, in order
@@ -950,8 +952,20 @@ module tb_port_streams;
   always @(posedge clk) begin
     write_fail_ready <= flow(70);
     activity_ready   <= flow(70);
-    if (write_fail_valid && write_fail_ready && !port_rst)
+    if (write_fail_valid && write_fail_ready && !port_rst) begin
       seen_fail[int'(write_fail_ctx)*16 + int'(write_fail_status)]++;
+      if (write_fail_status == ST_COUNT_MISMATCH) begin
+        automatic int c = int'(write_fail_ctx);
+        if (!fail_command_expect.exists(c) || fail_command_expect[c].size() == 0)
+          fail($sformatf("write_fail COUNT_MISMATCH ctx %0d command %0d, none expected", c, write_fail_command));
+        else begin
+          automatic int expected = fail_command_expect[c].pop_front();
+          if (int'(write_fail_command) != expected)
+            fail($sformatf("write_fail COUNT_MISMATCH ctx %0d names command %0d, its first byte is in command %0d",
+                           c, write_fail_command, expected));
+        end
+      end
+    end
     if (activity_valid && activity_ready && !port_rst) seen_activity++;
     if (count_dropped && !port_rst) seen_dropped++;
     if (count_kind_dropped && !port_rst) seen_kind_dropped++;
@@ -1531,8 +1545,35 @@ module tb_port_streams;
         automatic int c = base + 7 + (i / 40) % 3;   // closed, failed, read
         data_frame_words(c, 0, 8, 8, words);
         add_frame(words, 1, c, 0, 8, 0);
-        if (c == base + 9) expect_fail[c*16 + ST_COUNT_MISMATCH]++;
-        else expect_dropped++;
+        if (c == base + 9) begin
+          expect_fail[c*16 + ST_COUNT_MISMATCH]++;
+          fail_command_expect[c].push_back(0);
+        end else
+          expect_dropped++;
+      end
+      // A frame on the read exchange names the command of its first word: the
+      // trailer of block 2 in the first command, block 3 of the second, or the
+      // last command past the list.
+      if (i % 40 == 15) begin
+        automatic int c = base + 9;
+        automatic int o = 0;
+        case ((i / 40) % 3)
+          0: o = blk_start[c*256+2] + blk_len[c*256+2];
+          1: o = blk_start[c*256+3] + 1;
+          default: o = ex_total[c];
+        endcase
+        data_frame_words(c, o, 8, 8, words);
+        add_frame(words, 1, c, o, 8, 0);
+        expect_fail[c*16 + ST_COUNT_MISMATCH]++;
+        fail_command_expect[c].push_back(blk_cmd[c*256 + (o < ex_total[c] ? find_block(c, o) : ex_blocks[c] - 1)]);
+      end
+      // a frame of a write exchange whose byte count is not whole words
+      if (i % 40 == 25 && p.words > 2 && p.offset + 1 < int'(ex_total[p.ctx])) begin
+        data_frame_words(p.ctx, p.offset + 1, 2, 2, words);
+        words[2] = 32'd6;
+        add_frame(words, 1, p.ctx, p.offset + 1, 2, 0);
+        expect_fail[p.ctx*16 + ST_COUNT_MISMATCH]++;
+        fail_command_expect[p.ctx].push_back(blk_cmd[p.ctx*256 + find_block(p.ctx, p.offset + 1)]);
       end
     end
 
@@ -1542,7 +1583,8 @@ module tb_port_streams;
     // data frame of an open write exchange is mapped, in arrival order.
     foreach (rx_frames[i])
       if ((rx_frames[i].ctx >= base + 1 && rx_frames[i].ctx <= base + 6) ||
-          (rx_frames[i].ctx >= base + 10 && rx_frames[i].ctx <= base + 12)) begin
+          (rx_frames[i].ctx >= base + 10 && rx_frames[i].ctx <= base + 12) ||
+          (rx_frames[i].ctx == base + 9 && rx_frames[i].offset < int'(ex_total[base + 9]))) begin
         map_inject.push_back(rx_frames[i].map_error);
         if (rx_frames[i].map_error)
           expect_fail[rx_frames[i].ctx*16 + ST_DESCRIPTOR_ECC]++;
@@ -1785,6 +1827,7 @@ module tb_port_streams;
     rx_pool = {}; rx_frames = {}; rx_frame_index = 0; rx_beat_index = 0; rx_frames_sent = 0;
     verdict_q = {};
     expect_activity = 0; expect_dropped = 0; expect_kind_dropped = 0; expect_fail.delete();
+    fail_command_expect.delete();
     cmd_expect = {}; cmd_verdict_expect = {}; map_inject = {};
     rctx_q = {}; seg_q = {}; next_q = {};
     tk_frames = {}; tk_covered.delete(); tk_seg_word = 0; trailer_starts = 0;
