@@ -332,7 +332,7 @@ A 2,048 x 15-bit table (two EBRs) holds, per tag: ``open``, ``ended``, ``queued`
 Ending an exchange
 ~~~~~~~~~~~~~~~~~~
 
-End events come from the tracker (``event``), the read stream (``read_done``, ``read_fail``), the write stream (``stream_fail``, for a descriptor ECC error or data on a read exchange), abort requests (kind 4 on ``rx_prio``), the timeout sweep, and the open engine for failed blocks. One event is taken at a time, in that priority. The end engine reads the tag's record and ignores the event unless the exchange is open, not yet ended and not stale (see Port reset and clock loss), so the first end wins. An abort that ends nothing (the tag is not open, or its response is already queued) is counted in ``DROPPED``.
+End events come from the tracker (``event``), the read stream (``read_done``, ``read_fail``), the write stream (``stream_fail``, for a descriptor ECC error, a data frame on a read exchange or a frame with a bad byte count, naming the command that holds the frame's first byte or, past the byte count, the last command), abort requests (kind 4 on ``rx_prio``), the timeout sweep, and the open engine for failed blocks. One event is taken at a time, in that priority. The end engine reads the tag's record and ignores the event unless the exchange is open, not yet ended and not stale (see Port reset and clock loss), so the first end wins. An abort that ends nothing (the tag is not open, or its response is already queued) is counted in ``DROPPED``.
 
 For a failure the engine then stops the exchange: ``tracker_abort`` for a write, ``read_stop`` for a read unless the read stream reported the failure itself. The read stream answers every stop with the sequence number of the exchange's last bulk frame, which goes into word 2 of the response, so the front end holds an aborted read's response behind its data as it does a good one's. The same answer, and ``read_fail``, give the words the read has sent in order from offset 0 (``read_stopped_sent``, ``read_fail_sent``). The failure is counted and logged (``{status, ctx, command}``) in the cycle its response is queued. A port reset can stop the engine after it has marked the exchange ended and before that cycle, and the reset scan then reports, counts and logs the exchange as ``LINK_LOST``.
 

@@ -77,10 +77,10 @@ The write stream is a pipeline of four stages joined by queues.
      - dropped
      - ``count_dropped``
    * - read exchange
-     - dropped
+     - probed if it starts below the byte count, then dropped
      - ``write_fail`` ``COUNT_MISMATCH``
    * - open write exchange, byte count 0, above 2,048, not a multiple of 4, or frame shorter than its header
-     - dropped
+     - probed if it starts below the byte count and is not short, then dropped
      - ``write_fail`` ``COUNT_MISMATCH``
    * - open write exchange
      - mapped
@@ -116,7 +116,19 @@ The tracker reports every failure of a mapped frame, those of fail verdicts incl
 
 The context port is shared with the context stage, and a context read may go out in any cycle but one in which the decide step can write item 1. Item 1 holds the hint (descriptor and its stream offset in words, 24 bits, enough for the 256-descriptor list limit) and the bytes covered in order from offset 0, exact in every arrival order (the rule is in the interface specification, context item 1). The stream takes the count from the tracker's mark and keeps no coverage of its own.
 
-A ``COUNT_MISMATCH`` names the command holding the frame's first byte. The stream sends the last command of the exchange (item 0) with a frame that starts at or past the byte count, and command 0 otherwise, and the tracker replaces the latter with the command of the frame's first segment. A frame failed at the context stage has no map, so a read exchange's data frame, or a frame with a bad byte count, that starts below the byte count names command 0.
+A ``COUNT_MISMATCH`` names the command holding the frame's first byte. The stream sends the last command of the exchange (item 0) with a frame that starts at or past the byte count. A mapped frame below it is sent with command 0, and the tracker replaces that with the command of the frame's first segment. A frame failed at the context stage below the byte count takes its command from a probe.
+
+Probe
+~~~~~
+
+A data frame on a read exchange, or one with a bad byte count, fails at the context stage and is never cut, so no segment names its command. When it starts below the exchange byte count and is not shorter than its header, the stream sends the walker a map of one word at the frame's offset (``map_bytes`` = 4). The one segment that comes back belongs to the block holding the frame's first word, trailer included, and its command goes with the failure. An error segment names command 0.
+
+- The probe goes out only when no other map of the stream is open, and the next map waits for the probe's segment. The planner therefore knows the probe's segment by a flag (``probe_open``) and needs no tag. It queues neither a segment nor a write header for it, and leaves the open write, the discard state and the stream's hint as they were. Only a failing frame is probed, so holding the maps around it costs nothing in traffic that does not fail.
+- The frame passes the cutter as a failed frame. Its data is drained, no ``frame_begin`` or tracker verdict is sent and nothing reaches the staging. The cutter finishes the frame only once the probe's result is in, which keeps that wait out of the commit's own logic, and the frame's decision sends ``write_fail``. The tracker never opens read exchanges, so a failure reported through it would be lost.
+- For a read exchange the map runs in the read's lane, as a write map does. The read stream's lookups name their descriptor by index, and a map writes none of the fields that a ``next`` request keeps (walker note, Parked requests), so the probe leaves the read's walk where it was. Like any map it pins the chunk it ended in and may prefetch the next one. The command unit stops the read when it takes the failure.
+- The frame holds its fence slot until its decision, so a close of the exchange waits for the probe's map as for any other.
+
+A probe adds one map to the frame's path, about 32 core cycles when it searches and a chunk read when the chunk is missing, as a write frame's map does.
 
 Staging hold
 ~~~~~~~~~~~~
@@ -1154,7 +1166,7 @@ The back-end reports exactly one completion for each request (``rd_done`` with n
 What was run
 ------------
 
-``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, the three rate runs, and seven runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, one reported as a completion with an error, which frees the quarantined entry, and the first block's command given by the walker model to every block of an exchange whose read times out. A copy of the read stream with the lookup limit and stream drop of earlier versions, no limit behind the other walker's answers and no sent count in its stop answer must fail as well. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link and the words it has sent, that no third lookup is unanswered while ``desc_ready`` is low and no second one on the walker whose answers wait behind the other's, that no answer of a stopped exchange is refused and no lookup of it is offered after its stop answer, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP``, its command and ``count_read_timeout`` for a read that times out, and that from the third cycle of the port reset no input is ready and no output valid. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and the third read of ``ctx 113`` and of ``ctx 116`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. The third read of ``ctx 116`` covers blocks of the exchange's second command, while its slot starts with the first, so a report of the slot's first block fails. The walker model answers ``next`` 1 to 17 cycles after the request in the random runs. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop answered with lookups of its exchange unanswered, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
+``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, the three rate runs, and seven runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, one reported as a completion with an error, which frees the quarantined entry, and the first block's command given by the walker model to every block of an exchange whose read times out. A copy of the read stream with the lookup limit and stream drop of earlier versions, no limit behind the other walker's answers and no sent count in its stop answer must fail as well. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link and the words it has sent, that no third lookup is unanswered while ``desc_ready`` is low and no second one on the walker whose answers wait behind the other's, that no answer of a stopped exchange is refused and no lookup of it is offered after its stop answer, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP``, its command and ``count_read_timeout`` for a read that times out, the command of every ``write_fail`` ``COUNT_MISMATCH`` against the block holding the frame's first word, and that from the third cycle of the port reset no input is ready and no output valid. Those failures come from frames on a read exchange (in its first command, in a trailer of the first command, in its second command and past its byte count) and from frames of write exchanges whose byte count is not a multiple of 4. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and the third read of ``ctx 113`` and of ``ctx 116`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. The third read of ``ctx 116`` covers blocks of the exchange's second command, while its slot starts with the first, so a report of the slot's first block fails. The walker model answers ``next`` 1 to 17 cycles after the request in the random runs. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop answered with lookups of its exchange unanswered, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
 
 The covered-count checks were seen to fail with the fix taken out of a copy of the write stream: without the fragment absorption four out-of-order exchanges end short on seeds 1 and 2, and without the generation in the commit history the reopen run fails on seeds 1 to 6. The reopened exchanges are one block shorter than before, so that a count carried over from the previous exchange cannot end equal to the new total. The reset run with an open context read fails (wrong totals and hints at the tracker) when the stale response is left for the next read to take, as it was at 0c6d0d1.
 
@@ -1171,6 +1183,32 @@ For this build (4dc3e68's sender with the failure record and the two register st
 For the tracker's decision and the staging hold we ran ``make -f mk/stream.mk test-stream``, which passes. Its new runs are the scenario with three failing write exchanges (``+fail_test=1``, seeds 1 to 3): a repeated frame, an early last flag and a repeat behind frames still in flight. Each must end with no cache word of the failing frame or a later one written, no second write of a word, item 1 at the count before the failure, its ``OVERLAP`` or ``COUNT_MISMATCH`` from the tracker model and its later frame in ``count_dropped``. A copy of the write stream whose staging verdict ignores the tracker (``tests/cases/stream/release_plant.sed``) fails these runs, and ``test-stream`` requires it to. We also ran ``make -f mk/crc.mk test-crc`` and ``make lint``, which pass, and at the top level (``make test-top TOP_FULL=...``, seed 1) ``smoke_mixed``, ``overlap``, ``count_mismatch``, ``block_crc``, ``context_covered_count``, ``gap_frames``, ``gap_idle_port``, ``gap_last_frame_never``, ``fragment_search_worst``, ``r2_abort_reuse``, ``tracker_abort_reopen``, ``short_frames``, ``out_of_order_window``, ``r5_trailer``, ``frame_crc_replay``, ``interleave_64``, ``backend_stalls``, ``reset_port_disable``, ``reset_port_b_clock`` and the failure scenarios ``write_overlap_no_rewrite``, ``write_early_last_residual``, ``write_resource_residual``, ``write_frames_after_failure``, ``write_timeout_frames_late`` and ``write_late_repeat_reuse``, which pass. ``count_mismatch_command`` fails on its data frame for a read exchange, which names command 0 (see Verdict path). With ``test-top-long`` (seed 1) ``r1_rate_128`` carries 490.1 and 487.4 MB/s into and 465.2 and 469.2 MB/s out of ports A and B, against 488.5, 490.7, 471.9 and 469.4 at the release, and ``r6_short_reversed`` writes 384 MB/s of data on each port, as at the release, at the link's ceiling of 384.6 MB/s for its frames (a listed miss of its 391.3). The rest of the full list, the other rate runs and seeds other than 1 were not run.
 
 For the Round trip under load and the Five-slot attempt we ran ``make test-top-long`` on the release RTL with the rate runs at a 2 us answer (commit 209f762), ``make test-top-profile`` for ``r1_rate_64``, ``r1_rate_128``, ``rate_4k_contiguous`` and ``sram_corner``, and the slot lifetimes in a scratch build whose read stream logged its slot events. For the Slot reuse (5c14b67) we ran ``make test-stream``, which passes (run 5 of the Line rate table now meets its limit) and now also runs a copy of the read stream whose requests do not wait for the read-out (``tests/cases/stream/slot_guard_plant.sed``), which must fail with staging reads of beats that hold no response, ``make test-top`` (55 of 56 pass, ``tracker_abort_reopen`` fails as listed), ``make test-top-long``, the rate runs at 1.9 to 2.1 us on seeds 1 to 3 against the release RTL, ``make pack-stream`` and ``make time-stream`` on seeds 1 to 4 against the release RTL. The five-slot read stream was built only in a scratch copy, run at the top level on ``smoke_mixed`` (passes) and the six runs of its table, and packed with ``make pack-stream``. The streams testbench, the full top-level list and the timing of the unit were not run on it.
+
+For the probe we ran ``make -f mk/stream.mk test-stream``, which passes. Its command check fails on the write stream of 37e7c97 on all eight seeds of the full scenario, where every such frame below the byte count names command 0 (on seed 1, ``ctx 9`` names command 0 for a frame in its command 1). We also ran ``make -f mk/stream.mk time-stream`` on seeds 1 and 2 and ``pack-stream`` on both trees with the same tools:
+
+.. list-table:: ``port_streams``, one port
+   :header-rows: 1
+
+   * - Run
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - TRELLIS_RAMW
+     - Seed 1
+     - Seed 2
+   * - 37e7c97
+     - 9,128
+     - 4,834
+     - 181
+     - 116.6 MHz
+     - 118.6 MHz
+   * - with the probe
+     - 9,114
+     - 4,837
+     - 182
+     - 117.5 MHz, read stream stop lookup
+     - 118.9 MHz, cutter into the staging hold's drain
+
+The classification's compare of the offset with the byte count now also gives the command past the count, so the commit's compare is gone and the unit is 14 logic cells smaller. Neither worst path passes through the probe. At the top level every scenario of the full list passes at seed 1 (``make test-top``, 73 scenarios, ``count_mismatch_command`` among them), and so does ``make test-top-smoke``. The long list, other seeds and the whole-design synthesis were not run with the probe.
 
 The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level in ``make test-top-smoke`` (``smoke_mixed`` passes at base commit 8e6cf3b with the changes described here) and in the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error`` and ``read_abort_names_frame``, which pass, and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
 
