@@ -890,9 +890,9 @@ module write_tracker
       fail_command = work.first_command;
       if (work_forced) begin
         fail_now    = 1'b1;
-        fail_status = verdict_held_status;
-        if (verdict_held_status != STATUS_COUNT || work.start >= work.total)
-          fail_command = verdict_held_command;
+        fail_status = work_status;
+        if (work_status != STATUS_COUNT || work.start >= work.total)
+          fail_command = work_fail_command;
       end else if (work.mismatch) begin
         fail_now    = 1'b1;
         fail_status = STATUS_COUNT;
@@ -1173,10 +1173,14 @@ module write_tracker
           if (control_held) begin
             state <= CONTROL_WAIT;
           end else if (verdict_held && frame_ready_to_commit && output_room) begin
-            work         <= frame_head_item;
-            work.entries <= frame_head_item.entries + 10'(frame_head_item.last_new);
-            frame_head <= frame_head + 2'd1;
-            work_forced <= verdict_held_fail;
+            work              <= frame_head_item;
+            work.entries      <= frame_head_item.entries + 10'(frame_head_item.last_new);
+            frame_head        <= frame_head + 2'd1;
+            // The stream's status and command go with the frame, because the
+            // verdict register takes the next verdict before CHECK uses them.
+            work_forced       <= verdict_held_fail;
+            work_status       <= verdict_held_status;
+            work_fail_command <= verdict_held_command;
             if (verdict_held_good) begin
               work_slot     <= commit_number;
               commit_number <= commit_number + 4'd1;

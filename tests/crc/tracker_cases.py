@@ -332,12 +332,17 @@ class Script:
             assert cut_after < len(self.lines) - first_beat
             del self.lines[first_beat + cut_after:]
         elif verdict:
-            if fail is None:
-                self.lines.append(f"V {int(frame.good)} 0 0 0")
-            else:
-                self.lines.append(f"V 0 1 {fail[0]:x} {fail[1]:x}")
-            self.events_before = len(self.model.events)
-            self.model.commit(frame, fail)
+            self.verdict(frame, fail)
+
+    def verdict(self, frame, fail=None):
+        """The verdict of a frame, in frame order. A verdict given after later frames
+        is offered once the last of them is sent, right behind the verdict before it."""
+        if fail is None:
+            self.lines.append(f"V {int(frame.good)} 0 0 0")
+        else:
+            self.lines.append(f"V 0 1 {fail[0]:x} {fail[1]:x}")
+        self.events_before = len(self.model.events)
+        self.model.commit(frame, fail)
 
     def write(self, directory, name, stall):
         with open(os.path.join(directory, name + ".in"), "w") as handle:
@@ -602,6 +607,43 @@ def case_stream_fail(rng):
     return script
 
 
+def case_forced_next(rng):
+    # Each frame the stream fails has the next frame's verdict right behind its own,
+    # so the verdict register is loaded again while the failure is being committed.
+    # The failure must keep its own status and command.
+    script = Script(rng, lane=1)
+    other = Exchange(rng, 0x632, [16] * 4)
+    script.open(other.ctx)
+    small = other.cut(list(range(0, other.total, 2)) + [other.total])
+    # a last frame that runs one word past the byte count
+    beyond = Exchange(rng, 0x631, [22, 21])
+    script.open(beyond.ctx)
+    script.send(beyond.cut([0, 26])[0])
+    # a frame that starts at the byte count keeps the stream's command
+    after = Exchange(rng, 0x633, [16, 16], [3, 4])
+    script.open(after.ctx)
+    script.send(after.cut([0, 17])[0])
+    # a walker error names its own command
+    broken = Exchange(rng, 0x634, [16, 16], [5, 6])
+    script.open(broken.ctx)
+    failures = [
+        (Frame(beyond, 26, 20), (COUNT, 0)),
+        (after.cut([17, 34])[0].copy(total=17), (COUNT, 4)),
+        (broken.cut([0, 34])[0], (5, 6)),
+    ]
+    for number, (frame, fail) in enumerate(failures):
+        for lead in small[4 * number:4 * number + 3]:
+            script.send(lead)
+        follower = small[4 * number + 3]
+        script.send(frame, verdict=False)
+        script.send(follower, verdict=False)
+        script.verdict(frame, fail)
+        script.verdict(follower)
+    for frame in small[4 * len(failures):]:
+        script.send(frame)
+    return script
+
+
 def case_resource(rng):
     script = Script(rng)
     exchanges = []
@@ -779,6 +821,7 @@ CASES = {
     "rate_2048": rate_case(512),
     "stale": case_stale,
     "abort_commit": case_abort_commit,
+    "forced_next": case_forced_next,
 }
 
 
@@ -794,7 +837,7 @@ def main():
     for number, (name, build) in enumerate(CASES.items()):
         rng = random.Random(args.seed * 1000 + number)
         script = build(rng)
-        stall = 0 if name == "consecutive" or name.startswith("rate") else 30
+        stall = 0 if name in ("consecutive", "forced_next") or name.startswith("rate") else 30
         model = script.write(args.directory, name, stall)
         names.append(name)
         kinds = {}
