@@ -105,7 +105,7 @@ Verdict path
 
 Nothing of a frame is committed before its link verdict, and nothing before the tracker has decided it. Only the tracker knows whether a frame fails its exchange: it checks the count and the overlap with the covered mark and the held fragments, finds the open-block record of every split block and judges the complete blocks. The write stream therefore releases a frame's writes and writes its covered count only when the tracker accepts the frame. The commit stage takes the frames in order in two steps:
 
-1. Load. The head of the commit queue is taken with its link verdict, and the tracker verdict leaves at once. It is ``good`` if the link verdict is good and the frame was not forced bad, and ``fail`` if the link verdict is good and the frame was forced bad, with the stream's status and command. A frame is forced bad by a walker error, or when its data ends before or after its byte count (``COUNT_MISMATCH``). The frame then waits in the decision queue. Frames dropped or failed at the context stage send no tracker verdict.
+1. Load. The head of the commit queue is taken with its link verdict, and the tracker verdict leaves at once. It is ``good`` if the link verdict is good and the frame was not forced bad, and ``fail`` if the link verdict is good and the frame was forced bad, with the stream's status and command. A frame is forced bad by a walker error, or when its data ends before or after its byte count (``COUNT_MISMATCH``). The frame then waits in the decision queue. Frames dropped or failed at the context stage send no tracker verdict and leave the verdict register alone, because one of them can be loaded while the verdict of the mapped frame before it still waits for ``tk_verdict_ready``.
 2. Decide. Once every staging beat of the head frame has been taken by the back-end staging, the stream takes the tracker's commit for it (``accepted``, ``dropped``, ``covered``) and the staging verdict leaves with ``good = accepted``. The commit is taken only in that cycle, so ``tk_commit_ready`` is not a register: the tracker holds the frame's events until its commit is taken, and turns a commit not yet taken into a dropped one when the exchange is aborted, so that an exchange that ends by abort or timeout has its unreleased writes dropped and its late frames counted. An accepted frame writes context item 1 (the tracker's covered count and the map's hint) and sends ``activity(ctx)``. A frame whose exchange was no longer open in the tracker pulses ``count_dropped``, as does a frame dropped at the context stage. A failure found at the context stage leaves on ``write_fail``.
 
 The tracker reports every failure of a mapped frame, those of fail verdicts included, so the first failure of an exchange is settled in one place and in frame order. A frame that fails its exchange is not accepted, and every later frame of the exchange finds it failed in the tracker's exchange table and is dropped, also when it was already past the context stage.
@@ -1154,7 +1154,7 @@ The back-end reports exactly one completion for each request (``rd_done`` with n
 What was run
 ------------
 
-``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, the three rate runs, and seven runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, one reported as a completion with an error, which frees the quarantined entry, and the first block's command given by the walker model to every block of an exchange whose read times out. A copy of the read stream with the lookup limit and stream drop of earlier versions, no limit behind the other walker's answers and no sent count in its stop answer must fail as well. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link and the words it has sent, that no third lookup is unanswered while ``desc_ready`` is low and no second one on the walker whose answers wait behind the other's, that no answer of a stopped exchange is refused and no lookup of it is offered after its stop answer, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP``, its command and ``count_read_timeout`` for a read that times out, and that from the third cycle of the port reset no input is ready and no output valid. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and the third read of ``ctx 113`` and of ``ctx 116`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. The third read of ``ctx 116`` covers blocks of the exchange's second command, while its slot starts with the first, so a report of the slot's first block fails. The walker model answers ``next`` 1 to 17 cycles after the request in the random runs. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop answered with lookups of its exchange unanswered, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
+``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, three seeds of the full scenario with the tracker model taking a verdict in only 20 % of the cycles (``+tracker_flow=20``), the three rate runs, and seven runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, one reported as a completion with an error, which frees the quarantined entry, and the first block's command given by the walker model to every block of an exchange whose read times out. A copy of the read stream with the lookup limit and stream drop of earlier versions, no limit behind the other walker's answers and no sent count in its stop answer must fail as well. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, that a tracker verdict holds still from its first offer until it is taken, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link and the words it has sent, that no third lookup is unanswered while ``desc_ready`` is low and no second one on the walker whose answers wait behind the other's, that no answer of a stopped exchange is refused and no lookup of it is offered after its stop answer, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP``, its command and ``count_read_timeout`` for a read that times out, and that from the third cycle of the port reset no input is ready and no output valid. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and the third read of ``ctx 113`` and of ``ctx 116`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. The third read of ``ctx 116`` covers blocks of the exchange's second command, while its slot starts with the first, so a report of the slot's first block fails. The walker model answers ``next`` 1 to 17 cycles after the request in the random runs. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop answered with lookups of its exchange unanswered, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
 
 The covered-count checks were seen to fail with the fix taken out of a copy of the write stream: without the fragment absorption four out-of-order exchanges end short on seeds 1 and 2, and without the generation in the commit history the reopen run fails on seeds 1 to 6. The reopened exchanges are one block shorter than before, so that a count carried over from the previous exchange cannot end equal to the new total. The reset run with an open context read fails (wrong totals and hints at the tracker) when the stale response is left for the next read to take, as it was at 0c6d0d1.
 

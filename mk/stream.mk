@@ -83,6 +83,7 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $
 	$(STREAM_BUILD)/obj/tb +seed=101 +reset_test=1
 	$(STREAM_BUILD)/obj/tb +seed=102 +reset_test=1 +reset_at=3000 +reset_on_read=1
 	$(STREAM_BUILD)/obj/tb +seed=1 +reopen_test=1
+	for seed in 2 5 8; do $(STREAM_BUILD)/obj/tb +seed=$$seed +tracker_flow=20 || exit 1; done
 	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +fail_test=1 || exit 1; done
 	for rate in 1 2 3 4; do $(STREAM_BUILD)/obj/tb +seed=1 +rate=$$rate || exit 1; done
 	$(STREAM_BUILD)/obj/tb +seed=1 +rate=2 +trailer_delay=4 +listed_miss=1 > $(STREAM_BUILD)/rate2.log 2>&1 \

@@ -1215,8 +1215,10 @@ module write_stream
         write_fail_valid <= 1'b0;
     end
 
+  // Only a mapped frame's verdict goes to the tracker. A dropped or failed frame
+  // can be taken while that verdict still waits for ready, so it must not load it.
   always_ff @(posedge clk)
-    if (commit_load) begin
+    if (commit_load && commit_head.action == ACT_MAP) begin
       tk_verdict_good    <= link_good && !forced_bad;
       tk_verdict_fail    <= link_good && forced_bad;
       tk_verdict_status  <= commit_head.status;

@@ -27,6 +27,7 @@ module tb_port_streams;
   int          reset_on_read = 0;    // 1: the reset waits for an open write-port context read
   int          reopen_test = 0;      // 1: the scenario again on reopened contexts, without a reset
   int          fail_test = 0;        // 1: the scenario with three write exchanges that fail on a frame
+  int          tracker_flow = 80;    // percent of cycles in which the tracker takes a verdict
   bit          fresh = 0;            // first cycle after the port reset ends
   int          reset_cycles = 0;
   int          errors = 0;
@@ -728,6 +729,8 @@ module tb_port_streams;
   int         tk_verdicts = 0;
   int         trailer_starts = 0;
   int         tk_latency = 24;            // cycles from a verdict to its decision, about the tracker's
+  bit         tk_verdict_waiting = 1'b0;  // offered and not taken in the cycle before
+  logic [11:0] tk_verdict_offered;
   longint     tk_last_due = 0;
 
   function automatic tk_commit_t tk_decide(tk_frame_t f);
@@ -789,7 +792,7 @@ module tb_port_streams;
   always @(posedge clk) begin
     tk_begin_ready   <= flow(80);
     tk_seg_ready     <= flow(80);
-    tk_verdict_ready <= flow(80);
+    tk_verdict_ready <= flow(tracker_flow);
     if (tk_begin_valid && tk_begin_ready && !port_rst) begin
       tk_frame_t f;
       f.ctx = tk_begin_ctx; f.offset = tk_begin_offset / 4; f.words = tk_begin_bytes / 4;
@@ -858,6 +861,14 @@ module tb_port_streams;
         tk_commits.push_back(d);
       end
     end
+
+    // A verdict offered to the tracker must hold still until it is taken.
+    if (tk_verdict_waiting && !port_rst &&
+        (!tk_verdict_valid || {tk_verdict_good, tk_verdict_fail, tk_verdict_status, tk_verdict_command} != tk_verdict_offered))
+      fail($sformatf("tracker verdict for ctx %0d changed before it was taken",
+                     tk_frames.size() != 0 ? tk_frames[0].ctx : -1));
+    tk_verdict_waiting <= tk_verdict_valid && !tk_verdict_ready && !port_rst;
+    tk_verdict_offered <= {tk_verdict_good, tk_verdict_fail, tk_verdict_status, tk_verdict_command};
 
     // The close fence follows the newest frame's tag, and must report busy
     // while a frame of that tag has begun at the tracker and its commit has
@@ -1990,6 +2001,7 @@ module tb_port_streams;
     void'($value$plusargs("reset_on_read=%d", reset_on_read));
     void'($value$plusargs("reopen_test=%d", reopen_test));
     void'($value$plusargs("fail_test=%d", fail_test));
+    void'($value$plusargs("tracker_flow=%d", tracker_flow));
     void'($value$plusargs("rate=%d", rate));
     void'($value$plusargs("answer=%d", answer));
     void'($value$plusargs("next_latency=%d", next_latency));
