@@ -128,7 +128,9 @@ The open engine starts with beat 0 of a block and works beside the parser. Only 
 2. Chunks. The first chunk is asked for in the cycle beat 0 is taken, since every list has one. The others are asked for only after a good verdict and good checks, so that a block that will not open holds at most one chunk of the pool that both ports share.
 3. List. After a look-up that lets the block open, each chunk goes out as its index entry and then its descriptors, on the list port and, when the lane has room at the chunk's first beat, on the lane. A chunk waits up to 15 cycles for room in its lane, which is busy while it drops a list or loads a chunk, and then goes to the SRAM only. A beat goes as soon as its chunk is granted and its descriptor is in the buffer. The index entry of chunk 0 names command 0 at offset 0 and goes before the first descriptor is parsed.
 4. Context and tracker. One context write of items 0 and 1 opens the context (item 1 all zero). That is what ``ctx_open`` does before an item-0 write, so ``ctx_open`` is not driven and the open takes one pass of the context pipeline instead of two. A write exchange also opens its tracker entry.
-5. Commit. With the verdict good, the checks passed, every chunk granted and every request above accepted by its neighbour, a write's record is written and its timeout armed in the cycle the last list beat leaves. A read is started on the read stream first and recorded in the next cycle, so that a stop can never reach the read stream before its start. The verdict ready flip-flop is set in the same cycle.
+5. Commit. With the verdict good, the checks passed, every chunk granted and every request above accepted by its neighbour, the tag's timer entry is written in the cycle the last list beat leaves, armed for a write and disarmed for a read (see Exchange timeout). The record of a write is written in a later cycle. A read is started on the read stream after the timer entry and recorded after its start, so that a stop can never reach the read stream before its start. The verdict ready flip-flop is set in the cycle the record is written.
+
+The timer entry and a failed block's record wait while an abort request or an expiry of the block's tag is held for the end engine. Both came before the open, so the end engine must take them first, find the tag closed and drop them (an abort is counted in ``DROPPED``).
 
 "Accepted" means the neighbour's ready was seen with the unit's valid, not that the request entered the unit's output register. A data frame behind the block waits for the verdict in the port streams, so its context read always finds the context written.
 
@@ -354,7 +356,7 @@ A stream failure of the tag waiting in the unit's input register is dropped in t
 Exchange timeout
 ~~~~~~~~~~~~~~~~
 
-Each tag has a 9-bit entry (one EBR): an armed bit and an 8-bit stamp of the time of its last activity. Time is counted in ticks of ``2^s`` microseconds, with ``s`` the smallest shift that makes ``EXCH_TIMEOUT`` at most 128 ticks, so the limit ``L = ceil(EXCH_TIMEOUT / 2^s)`` is at most 128 for every legal register value. Opening a write exchange arms it, every ``activity`` pulse (one per good data frame) re-arms it with the current tick, and read exchanges are never armed.
+Each tag has a 9-bit entry (one EBR): an armed bit and an 8-bit stamp of the time of its last activity. Time is counted in ticks of ``2^s`` microseconds, with ``s`` the smallest shift that makes ``EXCH_TIMEOUT`` at most 128 ticks, so the limit ``L = ceil(EXCH_TIMEOUT / 2^s)`` is at most 128 for every legal register value. Every open writes the entry of its tag before the record, armed with the current tick for a write and disarmed for a read, and every ``activity`` pulse (one per good data frame) re-arms it with the current tick. A close leaves the entry as it is. The entry of a closed write can therefore still be armed, and its expiry reaches the end engine, which ignores it because the tag is not open.
 
 The sweep reads one entry a cycle through a four-stage pipeline (read, data, judge, act) that never stalls, so every tag is visited every 2,048 cycles (22.8 us). An armed entry whose age in ticks exceeds ``L`` is expired: its tag goes to the end engine as ``GAP`` and the entry is disarmed. Activity takes the write port whenever it is present. An entry written anywhere along the pipeline was just restarted and is left alone, so an exchange is never expired on a stale stamp. An entry that can't act because the write port or the output register is busy is judged again on the next lap. Because the sweep does not depend on the port being idle, an exchange times out however busy the port is.
 
@@ -524,7 +526,7 @@ Tests
 
 ``make -f mk/cmd.mk test-cmd`` lints the unit, builds the Verilator testbench ``tests/cmd/tb_command_unit.sv`` and runs it. The neighbours are behavioural models with random stalls: the context unit (contexts, SRAM items, pool with double-free check), the walker port (lane fills checked through the SEC-DED decoder), the tracker, the read stream, the link's priority channel (acknowledgements in order, 32 outstanding) and the back-end's status input. The testbench checks every response and status record field against its own expectation, the SRAM list and index items and the lane fills item by item, the context items, and after each test that every context is closed and every chunk is back in the pool. At each verdict it checks that the context write, every list write and lane fill, and the tracker open of the block had already been accepted. The models fail on an open of a context or tracker entry that is already open, and on a lane fill of a context whose old list was not dropped.
 
-The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; a close while the stream model still carries a frame of the tag, with a stream failure of that frame held while the end engine waits for a read's stop answer (no lane drop, close abort or reopen of the tag may come before the frame leaves, and the failure must not end the reopened exchange); a tracker event of a write ended by an abort request, taken while the end engine waits 1,500 cycles for a read's stop answer, during which the write is acknowledged, closed and its tag opened again (the new exchange must end only on its own event); read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates, the second one with no stalls on the neighbours during the release; a second port reset while most of 200 exchanges of the first are still waiting for their release; and a port reset that reaches the end engine as it marks a good write's end, and another while it reads the context for a read failure, each of which must be reported, counted and logged once as ``LINK_LOST``. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
+The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; a close while the stream model still carries a frame of the tag, with a stream failure of that frame held while the end engine waits for a read's stop answer (no lane drop, close abort or reopen of the tag may come before the frame leaves, and the failure must not end the reopened exchange); a tracker event of a write ended by an abort request, taken while the end engine waits 1,500 cycles for a read's stop answer, during which the write is acknowledged, closed and its tag opened again (the new exchange must end only on its own event); read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges (within 50 us, plus one lap for each lap on which the act was blocked) and after a scale change; a tag opened again after a write at a 16 us timeout, by a read that stays open for 60 us, by a write while the old entry's expiry is held behind a read's stop answer, and by a write while an abort request for the closed tag is held there (each new exchange must end only on its own event, and the held abort must be counted in ``DROPPED``); a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates, the second one with no stalls on the neighbours during the release; a second port reset while most of 200 exchanges of the first are still waiting for their release; and a port reset that reaches the end engine as it marks a good write's end, and another while it reads the context for a read failure, each of which must be reported, counted and logged once as ``LINK_LOST``. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
 
 ``test-cmd-plant`` runs the testbench with a corrupted command byte count that it still expects to succeed, and passes only if the run fails on that response. ``test-cmd-guards`` (about 10 minutes, not part of ``test-cmd``) removes each guard of the open engine, the close fence and the drop of a held stream failure in turn from a copy of the unit, as listed in ``tests/cmd/guards.tsv``, and passes only if the testbench then fails with the message of the guard's hazard.
 

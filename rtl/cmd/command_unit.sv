@@ -750,6 +750,7 @@ module command_unit
   logic        alloc_allowed;
   logic [4:0]  alloc_limit;
   logic        header_arriving;
+  logic        end_waiting;          // an abort or expiry of the block's tag is not yet taken
 
   assign open_address   = block_tag;
   assign open_arm_tag   = block_tag;
@@ -770,16 +771,15 @@ module command_unit
       O_IDLE: open_table = accepting && header_seen && !tag_in_close;
       O_LOOK: open_table = !tag_in_close;
       O_FAIL_RECORD: begin
-        open_table             = 1'b1;
+        open_table             = !end_waiting;
         open_table_write       = 1'b1;
         open_record.open       = 1'b1;
         open_record.direction  = block_direction;
         open_record.generation = open_generation;
         open_record.epoch      = epoch;
       end
-      O_RUN, O_COMMIT: begin
-        open_table             = open_state == O_RUN ? commit_now && !block_direction
-                                                     : !open_recorded && (!block_direction || read_started);
+      O_COMMIT: begin
+        open_table             = !open_recorded && open_armed && (!block_direction || read_started);
         open_table_write       = 1'b1;
         open_record.open       = 1'b1;
         open_record.live       = 1'b1;
@@ -800,9 +800,14 @@ module command_unit
   assign read_start_descriptors_m1 = block_descriptors_m1;
   assign read_start_generation     = open_generation;
 
-  assign open_arm        = (open_state == O_COMMIT || (open_state == O_RUN && commit_now)) && !block_direction
-                        && !open_armed;
-  assign open_arm_enable = 1'b1;
+  // Every open writes its tag's timer entry, armed for a write and disarmed for
+  // a read, before it starts a read or writes its record, because the tag's last
+  // exchange may have left the entry armed. An abort or expiry of the tag still
+  // held for the end engine came before the open, so the entry waits until the
+  // end engine has taken it and found the tag closed.
+  assign open_arm        = (open_state == O_COMMIT || (open_state == O_RUN && commit_now)) && !open_armed
+                        && !end_waiting;
+  assign open_arm_enable = !block_direction;
 
   // context item 0; item 1 belongs to the port's streams
   always_comb begin
@@ -854,8 +859,7 @@ module command_unit
   assign alloc_allowed     = ((open_state == O_IDLE && accepting && (header_seen || header_arriving)) || open_state == O_LOOK
                               || open_state == O_LOOK_WAIT || open_state == O_LOOK_CHECK || open_state == O_RUN)
                           && !open_failing;
-  assign commit_done       = (open_recorded || (open_table && open_granted))
-                          && (block_direction || open_armed || (open_arm && arm_ready && !init_arm));
+  assign commit_done       = open_recorded || (open_table && open_granted);
   assign undo_ctx_request  = open_state == O_UNDO && undo_step == U_CONTEXT && !undo_sent;
   // The drop and the abort go out only for what this block made, because a
   // duplicate shares its context with the open exchange it must leave alone.
@@ -932,18 +936,17 @@ module command_unit
       if (read_start_valid && (read_start_ready || port_reset)) begin
         read_start_valid <= 1'b0;
         read_started     <= !port_reset;
-      end else if (((open_state == O_RUN && commit_now) || open_state == O_COMMIT) && !port_reset
-                   && block_direction && !read_started)
+      end else if (open_state == O_COMMIT && open_armed && !port_reset && block_direction && !read_started)
         read_start_valid <= 1'b1;
 
       if (open_arm && arm_ready && !init_arm)
         open_armed <= 1'b1;
-      if ((open_state == O_RUN || open_state == O_COMMIT) && open_table && open_granted)
+      if (open_state == O_COMMIT && open_table && open_granted)
         open_recorded <= 1'b1;
 
       if (verdict_taken || port_reset)
         cmd_verdict_ready <= 1'b0;
-      else if ((open_state == O_SETTLE || ((open_state == O_RUN || open_state == O_COMMIT) && commit_done)) && parsed)
+      else if ((open_state == O_SETTLE || (open_state == O_COMMIT && commit_done)) && parsed)
         cmd_verdict_ready <= 1'b1;
 
       case (open_state)
@@ -1010,7 +1013,7 @@ module command_unit
             undo_sent  <= 1'b0;
             open_state <= O_UNDO;
           end else if (commit_now)
-            open_state <= open_state_t'(open_state_t'(commit_done ? O_SETTLE : O_COMMIT));
+            open_state <= O_COMMIT;
 
         O_UNDO:
           case (undo_step)
@@ -1114,10 +1117,10 @@ module command_unit
     if (rst)
       load_add <= 1'b0;
     else
-      load_add <= (open_state == O_RUN || open_state == O_COMMIT) && open_table && open_granted;
+      load_add <= open_state == O_COMMIT && open_table && open_granted;
 
   assign first_chunk     = chunk_numbers[0];
-  assign first_write     = (open_state == O_RUN || open_state == O_COMMIT) && open_table && open_granted;
+  assign first_write     = open_state == O_COMMIT && open_table && open_granted;
   assign load_add_lane   = open_lane;
   assign load_add_chunks = open_chunks;
 
@@ -1325,6 +1328,9 @@ module command_unit
       abort_valid <= 1'b1;
       abort_tag   <= rx_prio_data[10:0];
     end
+
+  // held abort or expiry of the block's tag, which must find the tag closed
+  assign end_waiting = (abort_valid && abort_tag == block_tag) || (expired_valid && expired_tag == block_tag);
 
   // END ENGINE
   typedef enum logic [2:0] {

@@ -1347,6 +1347,14 @@ module tb_command_unit;
     check_released("close fence");
   endtask
 
+  // laps on which the expiry of tag 804 was due but the write port or the output register was busy
+  int blocked_laps;
+
+  always @(posedge clk)
+    if (dut.timer.act_valid && dut.timer.act_tag == 11'd804 && dut.timer.act_expire && dut.timer.act_free
+        && !dut.timer.sweep_write)
+      blocked_laps++;
+
   task automatic test_timeout();
     block_t b [5];
     longint opened_at, seen_at;
@@ -1360,6 +1368,7 @@ module tb_command_unit;
       check_list(b[i]);
     end
     opened_at = cycle;
+    blocked_laps = 0;
     activity_tags = '{800, 801, 802, 803, 1500, 1501};
     activity_on = 1'b1;
     expect_response(804, ST_GAP, 0, b[4].total);
@@ -1367,10 +1376,11 @@ module tb_command_unit;
     while (expected_responses.exists(804) && cycle - opened_at < 20 * CLOCK_MHZ * 16)
       @(posedge clk);
     seen_at = response_cycle.exists(804) ? response_cycle[804] : cycle;
-    $display("  timeout of 16 us seen after %0d cycles (%.1f us)", seen_at - opened_at,
-             real'(seen_at - opened_at) / CLOCK_MHZ);
-    if (seen_at - opened_at < 16 * CLOCK_MHZ || seen_at - opened_at > 50 * CLOCK_MHZ)
-      fail("timeout outside 16 to 50 us");
+    $display("  timeout of 16 us seen after %0d cycles (%.1f us), the act blocked on %0d laps",
+             seen_at - opened_at, real'(seen_at - opened_at) / CLOCK_MHZ, blocked_laps);
+    // each blocked act adds one lap of 2,048 cycles
+    if (seen_at - opened_at < 16 * CLOCK_MHZ || seen_at - opened_at > 50 * CLOCK_MHZ + 2048 * blocked_laps)
+      fail("timeout outside 16 to 50 us and a lap for each blocked act");
     repeat (100 * CLOCK_MHZ) @(posedge clk);
     activity_on = 1'b0;
     if (responses_seen == 0)
@@ -1392,6 +1402,104 @@ module tb_command_unit;
     wait_quiet("timeout");
     exch_timeout_us = 20'd1000;
     check_released("timeout");
+  endtask
+
+  // A tag is opened again while its last exchange's timer entry is still armed:
+  // by a read that stays open past the timeout, by a write while the old entry's
+  // expiry is held for the end engine, and by a write while an abort request
+  // for the closed tag is held. Each new exchange must end only on its own event.
+  task automatic wait_closed(input int tag, input string name);
+    longint deadline;
+    deadline = cycle + 5000;
+    while (ctx_is_open[tag] && cycle < deadline) @(posedge clk);
+    if (ctx_is_open[tag])
+      fail($sformatf("%s: tag %0d was not closed", name, tag));
+  endtask
+
+  task automatic test_timer_reuse();
+    block_t w, r, again, hold;
+    longint deadline;
+    int dropped_before;
+    $display("test: a tag opened again after a write, with the write's timer entry armed");
+    exch_timeout_us = 20'd16;
+    repeat (50 * CLOCK_MHZ) @(posedge clk);
+
+    // a read after a write on one tag, open well past the timeout
+    w = random_block(820, 1'b0, 1, 1);
+    send_block(w);
+    repeat (4) @(posedge clk);
+    check_list(w);
+    expect_response(820, ST_GOOD, 0, 0);
+    tracker_event(820, 1'b0, 0, 0);
+    wait_quiet("timer reuse, write");
+    wait_closed(820, "timer reuse");
+    r = random_block(820, 1'b1, 1, 1);
+    send_block(r);
+    repeat (4) @(posedge clk);
+    check_list(r);
+    repeat (60 * CLOCK_MHZ) @(posedge clk);
+    expect_response(820, ST_GOOD, 0, 0, 1'b1, 12'h055);
+    read_done(820, 12'h055);
+    wait_quiet("timer reuse, read");
+
+    // the old entry expires while a read's stop holds the end engine
+    w = random_block(821, 1'b0, 1, 1);
+    send_block(w);
+    repeat (4) @(posedge clk);
+    check_list(w);
+    expect_response(821, ST_GOOD, 0, 0);
+    tracker_event(821, 1'b0, 0, 0);
+    wait_quiet("timer reuse, second write");
+    wait_closed(821, "timer reuse");
+    hold = random_block(822, 1'b1, 1, 1);
+    send_block(hold);
+    repeat (4) @(posedge clk);
+    check_list(hold);
+    ctx_mem[822][1] = '0;
+    expect_response(822, ST_ABORTED, 0, hold.total, 1'b1, stop_seq(822));
+    expect_record(822, ST_ABORTED, 0, 1'b1, 1'b1, hold.total);
+    stop_delay = 70 * CLOCK_MHZ;
+    abort_request(822);
+    deadline = cycle + 60 * CLOCK_MHZ;
+    while (!(dut.expired_valid && dut.expired_tag == 11'd821) && cycle < deadline) @(posedge clk);
+    if (!(dut.expired_valid && dut.expired_tag == 11'd821))
+      fail("timer reuse: the old entry of tag 821 did not expire while the end engine was held");
+    again = random_block(821, 1'b0, 1, 1);
+    send_block(again);
+    repeat (4) @(posedge clk);
+    check_list(again);
+    while (stops.size() != 0 || dut.end_state != 0) @(posedge clk);
+    repeat (200) @(posedge clk);
+    expect_response(821, ST_GOOD, 0, 0);
+    tracker_event(821, 1'b0, 0, 0);
+    wait_quiet("timer reuse, held expiry");
+
+    // an abort for the closed tag is held while the end engine waits for a stop
+    hold = random_block(824, 1'b1, 1, 1);
+    send_block(hold);
+    repeat (4) @(posedge clk);
+    check_list(hold);
+    ctx_mem[824][1] = '0;
+    expect_response(824, ST_ABORTED, 0, hold.total, 1'b1, stop_seq(824));
+    expect_record(824, ST_ABORTED, 0, 1'b1, 1'b1, hold.total);
+    stop_delay = 20 * CLOCK_MHZ;
+    abort_request(824);
+    repeat (20) @(posedge clk);
+    dropped_before = dropped;
+    abort_request(823);
+    again = random_block(823, 1'b0, 1, 1);
+    send_block(again);
+    repeat (4) @(posedge clk);
+    check_list(again);
+    while (stops.size() != 0 || dut.end_state != 0) @(posedge clk);
+    repeat (200) @(posedge clk);
+    if (dropped != dropped_before + 1)
+      fail("timer reuse: the abort held before the open was not dropped");
+    expect_response(823, ST_GOOD, 0, 0);
+    tracker_event(823, 1'b0, 0, 0);
+    wait_quiet("timer reuse, held abort");
+    exch_timeout_us = 20'd1000;
+    check_released("timer reuse");
   endtask
 
   task automatic test_reset_unacknowledged();
@@ -1865,6 +1973,7 @@ module tb_command_unit;
     test_late_tracker_event();
     test_close_fence();
     test_timeout();
+    test_timer_reuse();
     test_reset_unacknowledged();
     test_reset_full(1, 1'b1, 25);
     test_reset_full(2, 1'b1, 0);
