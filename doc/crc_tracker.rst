@@ -74,7 +74,7 @@ The engine stalls between frames for three cycles, from the frame's last beat to
 Commit sequencer
 ~~~~~~~~~~~~~~~~
 
-The sequencer takes the head of the frame queue together with the next verdict. A verdict is taken into its input register when it arrives and waits there until its frame is fully staged. For a bad verdict the frame's entries are dropped in one cycle and nothing else changes. A fail verdict reads the exchange entry, and if the exchange is open it fails it with the verdict's status, drops the frame's entries and pushes the failure event. A ``COUNT_MISMATCH`` then names the frame's first command, unless the frame starts at or past its total, where the verdict's command stands. A fail verdict does not count as a good frame for the gap rule. A good frame goes through these steps in order:
+The sequencer takes the head of the frame queue together with the next verdict. A verdict is taken into its input register when it arrives and waits there until its frame is fully staged. For a bad verdict the frame's entries are dropped in one cycle and nothing else changes. A fail verdict reads the exchange entry, and if the exchange is open it fails it with the verdict's status, drops the frame's entries and pushes the failure event. The status and command are copied from the verdict register into the work registers as the verdict is taken, because the register takes the next frame's verdict while the exchange entry is read. A ``COUNT_MISMATCH`` then names the frame's first command, unless the frame starts at or past its total, where the verdict's command stands. A fail verdict does not count as a good frame for the gap rule. A good frame goes through these steps in order:
 
 #. Read the exchange entry. An exchange that is not open (closed, failed or complete) is ignored: no entries are applied and no event is sent, but the frame still counts for the gap rule.
 #. Check the frame: count mismatch, then overlap (start below the mark, or any intersection with a fragment of the same exchange). Either fails the exchange with the frame's first command index.
@@ -463,8 +463,9 @@ Verification
 
 - Python model: bitwise CRC-32C against the check value 0xE3069283, and the merge of random splits in random order against the in-order CRC (300 blocks, one in five with a bad trailer).
 - Package testbench: the check value, the residue and pre-image constants, the flattened steps against the bit-serial ones, the digit-serial product against the serial multiply, and the advance unit against repeated zero-word steps up to 16,384 words, including 255 to 257 words and multiples of 256, where the high digit's pass starts.
-- Tracker testbench: twenty generated cases are run against a Python reference model, which judges blocks by their real CRC. The cases are random interleaved exchanges in a shuffled window with bad verdicts, 64 KB blocks, trailer first, a 4 KB block in two reversed frames with its trailer in a third, one- to seven-word frames (segments of one block in consecutive cycles), bad verdicts over partial blocks, bad block CRC, overlap, gap at the 16th frame and a fill in time, the gap's command index, count mismatch, record exhaustion, fail verdicts, abort with re-open, a port reset in mid-traffic, the status budget's long last frame, the three rate cases, stale records and an abort during a commit. Inputs and outputs are stalled at random, except in the consecutive-cycle and rate cases. Every event must leave after the commit of its own frame has been taken.
+- Tracker testbench: twenty-one generated cases are run against a Python reference model, which judges blocks by their real CRC. The cases are random interleaved exchanges in a shuffled window with bad verdicts, 64 KB blocks, trailer first, a 4 KB block in two reversed frames with its trailer in a third, one- to seven-word frames (segments of one block in consecutive cycles), bad verdicts over partial blocks, bad block CRC, overlap, gap at the 16th frame and a fill in time, the gap's command index, count mismatch, record exhaustion, fail verdicts, abort with re-open, a port reset in mid-traffic, the status budget's long last frame, the three rate cases, stale records, an abort during a commit and fail verdicts followed at once by another verdict. Inputs and outputs are stalled at random, except in the consecutive-cycle and rate cases. Every event must leave after the commit of its own frame has been taken.
 - Fail verdict case: an exchange gets a fail verdict with ``COUNT_MISMATCH`` on a frame in its second command, between good frames of another exchange, and its later good frames must be dropped (``dropped`` set, no event) while the other exchange completes. A frame that starts at its total keeps the verdict's command, and a ``DESCRIPTOR_ECC`` fail verdict names its own command.
+- Fail verdict followed at once (``forced_next``): the three kinds of fail verdict above (a last frame one word past the total, a frame starting at the total, a ``DESCRIPTOR_ECC``), each with the good verdict of an 8-byte frame of another exchange right behind it and no stalls, so that the verdict register is loaded again while the failure is committed. Each failure must keep its own status and command.
 - Gap command case: four exchanges of blocks in commands 4, 4, 5 and 6 get a hole at a command boundary, at a block boundary inside command 4, at the trailer of command 4's last block, and at a command boundary reached by merging a held fragment. The events must name commands 5, 4, 4 and 5. The tracker of the base commit 0c6d0d1 fails this case (it names command 4 twice where 5 is expected), and so does the ``gap`` case, whose hole also starts at a command boundary. Every commit and event is compared in order, and the judged-block totals at the end. Simulation assertions in the RTL check the registered fragment match, that at most one fragment starts at the mark, that a key is live in at most one way, and that an advanced entry is never merged and never written together with another entry. They are armed when the reset is first released.
 - Port reset case: records and a fragment are held, three frames are staged without verdicts and a fourth is cut after two beats when ``port_rst`` is asserted for five cycles. From its second cycle every ready and valid must be low. A frame begin and an open are offered from the first cycle after the release, and the frame must be taken when the table clearing ends. The same blocks then come in again with new data, and a frame of an exchange that was open before the reset must be ignored.
 - Stale record case: eight exchanges hold records in all ways of one set. Two are aborted and one is aborted and opened again, so three further exchanges must find those ways through the slow search, and a fourth fails with ``RESOURCE``. Then a context is opened and aborted sixteen times with a record left from its first life, so that the epoch comes round again and the scan must clear the record. All blocks are completed afterwards. The rate and random cases never reach the slow search, which is why this case exists.
