@@ -194,6 +194,12 @@ Work already in flight is waited for first: outstanding chunk grants, list beats
    * - a duplicate's undo reaches the open exchange, which has the same context
      - the undo sends ``lane_drop`` only if the block filled the lane and ``tracker_abort`` only if it opened the tracker entry
      - the block sent again as soon as its verdict is taken, with one and 20 descriptors and with no lane room, then the first exchange ended ``GOOD``
+   * - a read meets the armed timer entry of a write that last used its tag
+     - the open disarms the entry of a read before it starts the read
+     - a read open for 60 us after a write on its tag at a 16 us timeout
+   * - an expiry or abort of the tag's last life, held for the end engine, ends the new exchange
+     - the timer entry, and with it the record, waits until neither is held for the tag
+     - the old entry's expiry, and an abort for the closed tag, held behind a read's stop answer while the tag opens
 
 ``make -f mk/cmd.mk test-cmd-guards`` removes each guard above in turn from a copy of the unit and checks that the testbench then fails with the message of its hazard.
 
@@ -521,6 +527,8 @@ With the drop of stale tracker events (see Stale tracker events), on base 4dc3e6
 
 With the close fence, on base dc53e1c, the unit packs into 4,237 TRELLIS_COMB, 1,822 TRELLIS_FF, 86 TRELLIS_RAMW and 9 DP16KD, against 4,197 and 1,821 for the base packed again with the same tools. On seeds 1 to 4 it reaches 128.3, 117.4, 120.6 and 112.7 MHz, against 113.9, 120.8, 121.4 and 123.5 MHz for the base placed again. The seeds that miss 120 MHz have the worst path named above, from the table arbiter's scan request into the response queue's write pointer, with no cell of the fence on it. ``fence_tag`` is a register of its own, loaded with ``close_tag``. Driven from ``close_tag`` itself it gave 116.2, 113.9 and 113.5 MHz on seeds 1 to 3, with the same worst path and no cell of the fence on it, so we take the difference to be placement. On the tree of commit 45d3ccf, whose command unit is that of the close fence above, ``make -f mk/cmd.mk time-cmd`` gives 125.0 MHz on seed 1 and 124.9 MHz on seed 2.
 
+With every open writing its timer entry before its record and the wait for a held abort or expiry of the tag (see Open ahead of the verdict), on base 37e7c97, the unit packs into 4,298 TRELLIS_COMB, 1,868 TRELLIS_FF, 86 TRELLIS_RAMW and 9 DP16KD, against 4,288 and 1,868 for the base packed again with the same tools. It reaches 126.0 MHz on seed 1 and 120.9 MHz on seed 2, against 118.6 and 117.8 MHz for the base placed again. The worst path of seed 1 runs from ``block_tag`` through a tag compare into the record table's write enable and the first-chunk table's clock enable (7.93 ns). That of seed 2 runs from the parser's command count into the list writer's ``stage_last``, with no cell of the new logic on it.
+
 Tests
 -----
 
@@ -528,6 +536,6 @@ Tests
 
 The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; a close while the stream model still carries a frame of the tag, with a stream failure of that frame held while the end engine waits for a read's stop answer (no lane drop, close abort or reopen of the tag may come before the frame leaves, and the failure must not end the reopened exchange); a tracker event of a write ended by an abort request, taken while the end engine waits 1,500 cycles for a read's stop answer, during which the write is acknowledged, closed and its tag opened again (the new exchange must end only on its own event); read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges (within 50 us, plus one lap for each lap on which the act was blocked) and after a scale change; a tag opened again after a write at a 16 us timeout, by a read that stays open for 60 us, by a write while the old entry's expiry is held behind a read's stop answer, and by a write while an abort request for the closed tag is held there (each new exchange must end only on its own event, and the held abort must be counted in ``DROPPED``); a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates, the second one with no stalls on the neighbours during the release; a second port reset while most of 200 exchanges of the first are still waiting for their release; and a port reset that reaches the end engine as it marks a good write's end, and another while it reads the context for a read failure, each of which must be reported, counted and logged once as ``LINK_LOST``. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
 
-``test-cmd-plant`` runs the testbench with a corrupted command byte count that it still expects to succeed, and passes only if the run fails on that response. ``test-cmd-guards`` (about 10 minutes, not part of ``test-cmd``) removes each guard of the open engine, the close fence and the drop of a held stream failure in turn from a copy of the unit, as listed in ``tests/cmd/guards.tsv``, and passes only if the testbench then fails with the message of the guard's hazard.
+``test-cmd-plant`` runs the testbench with a corrupted command byte count that it still expects to succeed, and passes only if the run fails on that response. ``test-cmd-guards`` (about 10 minutes, not part of ``test-cmd``) removes each guard of the open engine, its timer entry, the close fence and the drop of a held stream failure in turn from a copy of the unit, as listed in ``tests/cmd/guards.tsv``, and passes only if the testbench then fails with the message of the guard's hazard.
 
 Not covered here: the neighbours' real RTL, an SRAM error on an index read at close, a data frame or abort for a stale tag after the relock, and two ports sharing the pool.

@@ -453,8 +453,12 @@ The fail verdict, the ``dropped`` flag, the event hold and the withdrawal of abo
      - 6,014
      - 2,724
      - 130.7 / 128.0 MHz
+   * - with the fail status and command taken with the verdict
+     - 6,021
+     - 2,724
+     - 131.7 / 131.2 MHz
 
-Both worst paths start at the staging EBR's output (7.65 ns bare, 7.82 ns in the shell) and have no cell of the new logic on them.
+Both worst paths of the first two rows start at the staging EBR's output (7.65 ns bare, 7.82 ns in the shell) and have no cell of the new logic on them. The tracker before the last change packs into 6,010 logic cells with the tools of the last row, so that change costs 11 cells and no flip-flop.
 
 Verification
 ------------
