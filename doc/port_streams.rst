@@ -1172,6 +1172,8 @@ For the tracker's decision and the staging hold we ran ``make -f mk/stream.mk te
 
 For the Round trip under load and the Five-slot attempt we ran ``make test-top-long`` on the release RTL with the rate runs at a 2 us answer (commit 209f762), ``make test-top-profile`` for ``r1_rate_64``, ``r1_rate_128``, ``rate_4k_contiguous`` and ``sram_corner``, and the slot lifetimes in a scratch build whose read stream logged its slot events. For the Slot reuse (5c14b67) we ran ``make test-stream``, which passes (run 5 of the Line rate table now meets its limit) and now also runs a copy of the read stream whose requests do not wait for the read-out (``tests/cases/stream/slot_guard_plant.sed``), which must fail with staging reads of beats that hold no response, ``make test-top`` (55 of 56 pass, ``tracker_abort_reopen`` fails as listed), ``make test-top-long``, the rate runs at 1.9 to 2.1 us on seeds 1 to 3 against the release RTL, ``make pack-stream`` and ``make time-stream`` on seeds 1 to 4 against the release RTL. The five-slot read stream was built only in a scratch copy, run at the top level on ``smoke_mixed`` (passes) and the six runs of its table, and packed with ``make pack-stream``. The streams testbench, the full top-level list and the timing of the unit were not run on it.
 
+For the tracker verdict register (base 37e7c97) we ran ``make -f mk/stream.mk test-stream``, which passes with its three ``+tracker_flow=20`` runs. The write stream of the base fails each of those runs with ``tracker verdict for ctx 2 changed before it was taken``. ``make -f mk/stream.mk time-stream`` on seed 1 gives 118.6 MHz with 6,410 LUT4, against 116.6 MHz and 6,470 LUT4 for the base placed again with the same tools. The worst path runs in the read stream, from ``read_fail_ctx`` into ``read_done_ready``. Seed 2 was not run.
+
 The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level in ``make test-top-smoke`` (``smoke_mixed`` passes at base commit 8e6cf3b with the changes described here) and in the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error`` and ``read_abort_names_frame``, which pass, and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
 
 Open points
