@@ -1189,6 +1189,6 @@ Open points
 - The Slot reuse lowered the unit's out-of-context figure on all four seeds we ran, although none of the critical paths passes through its logic (see Timing).
 - The sender waits about four cycles for each block's trailer, so ``read_scattered_64`` stays at 446.5 MB/s and the streams testbench's trailer run at 5.03 bytes a cycle, both listed misses. The send queue that removed the wait cost ``r1_rate_128`` about 15 MB/s and 283 cells a port (see Send queue attempt).
 - The testbench's walker answers in 3 cycles. The read scheduler still waits for each descriptor, so at the top level, with about 12 cycles a walker round trip, the request rate for scattered blocks has not been measured.
-- The unit misses the 120 MHz target on seed 1 (115.8 MHz, see Timing, Write side), with its worst path in the read stream's pick of the next exchange. Seed 2 was not run on this tree, and the write stream has not been timed inside the top level, where the ports have real drivers.
+- The unit misses the 120 MHz target on seed 1 (118.6 MHz, see What was run), with its worst path in the read stream. Seed 2 was not run on this tree, and the write stream has not been timed inside the top level, where the ports have real drivers.
 - ``r6_short_reversed`` misses 391.3 MB/s because its command blocks share the link with the data frames (see Short frames), and ``small_io_writes`` and ``small_io_rate`` are set by the open, the context unit and the stage's single context read (see One-block writes, which also records the dispatch and stage changes that were tried and taken out).
 - One port's unit takes about 6,300 LUT4 and 5,000 flip-flops. The requirements' unit table has no line for the port streams, so the two copies are not in the 48,000-LUT estimate.
