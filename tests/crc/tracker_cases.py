@@ -632,8 +632,8 @@ def case_forced_next(rng):
         (broken.cut([0, 34])[0], (5, 6)),
     ]
     for number, (frame, fail) in enumerate(failures):
-        for lead in small[4 * number:4 * number + 3]:
-            script.send(lead)
+        for ahead in small[4 * number:4 * number + 3]:
+            script.send(ahead)
         follower = small[4 * number + 3]
         script.send(frame, verdict=False)
         script.send(follower, verdict=False)
