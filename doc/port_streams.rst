@@ -105,7 +105,7 @@ Verdict path
 
 Nothing of a frame is committed before its link verdict, and nothing before the tracker has decided it. Only the tracker knows whether a frame fails its exchange: it checks the count and the overlap with the covered mark and the held fragments, finds the open-block record of every split block and judges the complete blocks. The write stream therefore releases a frame's writes and writes its covered count only when the tracker accepts the frame. The commit stage takes the frames in order in two steps:
 
-1. Load. The head of the commit queue is taken with its link verdict, and the tracker verdict leaves at once. It is ``good`` if the link verdict is good and the frame was not forced bad, and ``fail`` if the link verdict is good and the frame was forced bad, with the stream's status and command. A frame is forced bad by a walker error, or when its data ends before or after its byte count (``COUNT_MISMATCH``). The frame then waits in the decision queue. Frames dropped or failed at the context stage send no tracker verdict.
+1. Load. The head of the commit queue is taken with its link verdict, and the tracker verdict leaves at once. It is ``good`` if the link verdict is good and the frame was not forced bad, and ``fail`` if the link verdict is good and the frame was forced bad, with the stream's status and command. A frame is forced bad by a walker error, or when its data ends before or after its byte count (``COUNT_MISMATCH``). The frame then waits in the decision queue. Frames dropped or failed at the context stage send no tracker verdict and leave the verdict register alone, because one of them can be loaded while the verdict of the mapped frame before it still waits for ``tk_verdict_ready``.
 2. Decide. Once every staging beat of the head frame has been taken by the back-end staging, the stream takes the tracker's commit for it (``accepted``, ``dropped``, ``covered``) and the staging verdict leaves with ``good = accepted``. The commit is taken only in that cycle, so ``tk_commit_ready`` is not a register: the tracker holds the frame's events until its commit is taken, and turns a commit not yet taken into a dropped one when the exchange is aborted, so that an exchange that ends by abort or timeout has its unreleased writes dropped and its late frames counted. An accepted frame writes context item 1 (the tracker's covered count and the map's hint) and sends ``activity(ctx)``. A frame whose exchange was no longer open in the tracker pulses ``count_dropped``, as does a frame dropped at the context stage. A failure found at the context stage leaves on ``write_fail``.
 
 The tracker reports every failure of a mapped frame, those of fail verdicts included, so the first failure of an exchange is settled in one place and in frame order. A frame that fails its exchange is not accepted, and every later frame of the exchange finds it failed in the tracker's exchange table and is dropped, also when it was already past the context stage.
@@ -1166,7 +1166,7 @@ The back-end reports exactly one completion for each request (``rd_done`` with n
 What was run
 ------------
 
-``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, the three rate runs, and seven runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, one reported as a completion with an error, which frees the quarantined entry, and the first block's command given by the walker model to every block of an exchange whose read times out. A copy of the read stream with the lookup limit and stream drop of earlier versions, no limit behind the other walker's answers and no sent count in its stop answer must fail as well. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link and the words it has sent, that no third lookup is unanswered while ``desc_ready`` is low and no second one on the walker whose answers wait behind the other's, that no answer of a stopped exchange is refused and no lookup of it is offered after its stop answer, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP``, its command and ``count_read_timeout`` for a read that times out, the command of every ``write_fail`` ``COUNT_MISMATCH`` against the block holding the frame's first word, and that from the third cycle of the port reset no input is ready and no output valid. Those failures come from frames on a read exchange (in its first command, in a trailer of the first command, in its second command and past its byte count) and from frames of write exchanges whose byte count is not a multiple of 4. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and the third read of ``ctx 113`` and of ``ctx 116`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. The third read of ``ctx 116`` covers blocks of the exchange's second command, while its slot starts with the first, so a report of the slot's first block fails. The walker model answers ``next`` 1 to 17 cycles after the request in the random runs. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop answered with lookups of its exchange unanswered, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
+``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, three seeds of the full scenario with the tracker model taking a verdict in only 20 % of the cycles (``+tracker_flow=20``), the three rate runs, and seven runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, one reported as a completion with an error, which frees the quarantined entry, and the first block's command given by the walker model to every block of an exchange whose read times out. A copy of the read stream with the lookup limit and stream drop of earlier versions, no limit behind the other walker's answers and no sent count in its stop answer must fail as well. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, that a tracker verdict holds still from its first offer until it is taken, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link and the words it has sent, that no third lookup is unanswered while ``desc_ready`` is low and no second one on the walker whose answers wait behind the other's, that no answer of a stopped exchange is refused and no lookup of it is offered after its stop answer, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP``, its command and ``count_read_timeout`` for a read that times out, the command of every ``write_fail`` ``COUNT_MISMATCH`` against the block holding the frame's first word, and that from the third cycle of the port reset no input is ready and no output valid. Those failures come from frames on a read exchange (in its first command, in a trailer of the first command, in its second command and past its byte count) and from frames of write exchanges whose byte count is not a multiple of 4. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and the third read of ``ctx 113`` and of ``ctx 116`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. The third read of ``ctx 116`` covers blocks of the exchange's second command, while its slot starts with the first, so a report of the slot's first block fails. The walker model answers ``next`` 1 to 17 cycles after the request in the random runs. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop answered with lookups of its exchange unanswered, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
 
 The covered-count checks were seen to fail with the fix taken out of a copy of the write stream: without the fragment absorption four out-of-order exchanges end short on seeds 1 and 2, and without the generation in the commit history the reopen run fails on seeds 1 to 6. The reopened exchanges are one block shorter than before, so that a count carried over from the previous exchange cannot end equal to the new total. The reset run with an open context read fails (wrong totals and hints at the tracker) when the stale response is left for the next read to take, as it was at 0c6d0d1.
 
@@ -1210,6 +1210,8 @@ For the probe we ran ``make -f mk/stream.mk test-stream``, which passes. Its com
 
 The classification's compare of the offset with the byte count now also gives the command past the count, so the commit's compare is gone and the unit is 14 logic cells smaller. Neither worst path passes through the probe. At the top level every scenario of the full list passes at seed 1 (``make test-top``, 73 scenarios, ``count_mismatch_command`` among them), and so does ``make test-top-smoke``. The long list, other seeds and the whole-design synthesis were not run with the probe.
 
+For the tracker verdict register (base 37e7c97) we ran ``make -f mk/stream.mk test-stream``, which passes with its three ``+tracker_flow=20`` runs. The write stream of the base fails each of those runs with ``tracker verdict for ctx 2 changed before it was taken``. ``make -f mk/stream.mk time-stream`` on seed 1 gives 118.6 MHz with 6,410 LUT4, against 116.6 MHz and 6,470 LUT4 for the base placed again with the same tools. The worst path runs in the read stream, from ``read_fail_ctx`` into ``read_done_ready``. Seed 2 was not run.
+
 The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level in ``make test-top-smoke`` (``smoke_mixed`` passes at base commit 8e6cf3b with the changes described here) and in the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error`` and ``read_abort_names_frame``, which pass, and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
 
 Open points
@@ -1225,6 +1227,6 @@ Open points
 - The Slot reuse lowered the unit's out-of-context figure on all four seeds we ran, although none of the critical paths passes through its logic (see Timing).
 - The sender waits about four cycles for each block's trailer, so ``read_scattered_64`` stays at 446.5 MB/s and the streams testbench's trailer run at 5.03 bytes a cycle, both listed misses. The send queue that removed the wait cost ``r1_rate_128`` about 15 MB/s and 283 cells a port (see Send queue attempt).
 - The testbench's walker answers in 3 cycles. The read scheduler still waits for each descriptor, so at the top level, with about 12 cycles a walker round trip, the request rate for scattered blocks has not been measured.
-- The unit misses the 120 MHz target on seed 1 (115.8 MHz, see Timing, Write side), with its worst path in the read stream's pick of the next exchange. Seed 2 was not run on this tree, and the write stream has not been timed inside the top level, where the ports have real drivers.
+- The unit misses the 120 MHz target on seed 1 (118.6 MHz, see What was run), with its worst path in the read stream. Seed 2 was not run on this tree, and the write stream has not been timed inside the top level, where the ports have real drivers.
 - ``r6_short_reversed`` misses 391.3 MB/s because its command blocks share the link with the data frames (see Short frames), and ``small_io_writes`` and ``small_io_rate`` are set by the open, the context unit and the stage's single context read (see One-block writes, which also records the dispatch and stage changes that were tried and taken out).
 - One port's unit takes about 6,300 LUT4 and 5,000 flip-flops. The requirements' unit table has no line for the port streams, so the two copies are not in the 48,000-LUT estimate.
