@@ -389,7 +389,7 @@ For each acknowledgement the close engine takes the oldest entry, posts its stat
 
 The release after a port reset, which skips the queue entry and the record read, closes 2,048 one-chunk exchanges in 22,240 cycles (10.9 each) with 25 % random stalls on the neighbours and in 20,500 cycles (10.0 each) with none. The fence costs two cycles a close when the stream holds no frame of the tag, because ``fence_busy`` is registered and the drop and abort now follow the context close. An acknowledgement close takes five cycles more for its queue entry and record. Acknowledgements go ahead of release closes in the close engine.
 
-The open engine does not look a tag up while the close engine holds it, so a reopened tag never meets its own old close. Closes of other tags do not hold an open back. The front end may reuse a tag as soon as it has accepted the response, and the acknowledgement can reach the unit up to 1 us after the block that reuses the tag. Acknowledgements can also come in a batch of up to 32, which the close engine takes one at a time. A block whose tag is open with a response queued is therefore looked up again while any acknowledgement is waiting or being closed, and for 90 cycles after the last one, before it is dropped as a duplicate. A batch of 32 one-chunk closes holds such a block for about 32 x 14 = 450 cycles (5 us). A block for a tag that is open with no response is dropped at once.
+The open engine does not look a tag up while the close engine holds it, so a reopened tag never meets its own old close. Closes of other tags do not hold an open back. The front end may reuse a tag as soon as it has accepted the response, and the acknowledgement can reach the unit up to 1 us after the block that reuses the tag. Acknowledgements can also come in a batch of up to 32, which the close engine takes one at a time. A block whose tag is open with a response queued is therefore looked up again until its verdict is in and while any acknowledgement is waiting or being closed, and for 96 cycles after the later of the two, before it is dropped as a duplicate. The link trusts an H1 only once its frame has checked, so an acknowledgement in the block's own frame comes in 1 to 4 cycles after the block's verdict (rate runs at the top level). A block of 64 descriptors arrives over about 100 cycles at the link's rate, so a hold counted from its first beat would end before that acknowledgement. A batch of 32 one-chunk closes holds such a block for about 32 x 14 = 450 cycles (5 us). A block for a tag that is open with no response is dropped at once.
 
 Port reset and clock loss
 -------------------------
@@ -519,12 +519,14 @@ With the drop of stale tracker events (see Stale tracker events), on base 4dc3e6
 
 With the close fence, on base dc53e1c, the unit packs into 4,237 TRELLIS_COMB, 1,822 TRELLIS_FF, 86 TRELLIS_RAMW and 9 DP16KD, against 4,197 and 1,821 for the base packed again with the same tools. On seeds 1 to 4 it reaches 128.3, 117.4, 120.6 and 112.7 MHz, against 113.9, 120.8, 121.4 and 123.5 MHz for the base placed again. The seeds that miss 120 MHz have the worst path named above, from the table arbiter's scan request into the response queue's write pointer, with no cell of the fence on it. ``fence_tag`` is a register of its own, loaded with ``close_tag``. Driven from ``close_tag`` itself it gave 116.2, 113.9 and 113.5 MHz on seeds 1 to 3, with the same worst path and no cell of the fence on it, so we take the difference to be placement. On the tree of commit 45d3ccf, whose command unit is that of the close fence above, ``make -f mk/cmd.mk time-cmd`` gives 125.0 MHz on seed 1 and 124.9 MHz on seed 2.
 
+With the hold of a reused tag counted from the block's verdict (see Closing), on base f8c6bcb, the unit packs into 4,291 TRELLIS_COMB, 1,868 TRELLIS_FF, 86 TRELLIS_RAMW and 9 DP16KD, against 4,288 and 1,868 for the base packed again with the same tools. On seeds 1 to 4 it reaches 111.4, 123.6, 123.5 and 119.0 MHz, against 118.6, 117.8, 128.0 and 120.8 MHz for the base placed again. The worst paths run from the table arbiter's scan request into the response queue's write pointer (seed 1), from the response queue's read data into a close engine register (seeds 2 and 3) and from the parser's command count into its command index (seed 4). None of them ends at the hold counter, whose clear has one input more.
+
 Tests
 -----
 
 ``make -f mk/cmd.mk test-cmd`` lints the unit, builds the Verilator testbench ``tests/cmd/tb_command_unit.sv`` and runs it. The neighbours are behavioural models with random stalls: the context unit (contexts, SRAM items, pool with double-free check), the walker port (lane fills checked through the SEC-DED decoder), the tracker, the read stream, the link's priority channel (acknowledgements in order, 32 outstanding) and the back-end's status input. The testbench checks every response and status record field against its own expectation, the SRAM list and index items and the lane fills item by item, the context items, and after each test that every context is closed and every chunk is back in the pool. At each verdict it checks that the context write, every list write and lane fill, and the tracker open of the block had already been accepted. The models fail on an open of a context or tracker entry that is already open, and on a lane fill of a context whose old list was not dropped.
 
-The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; a close while the stream model still carries a frame of the tag, with a stream failure of that frame held while the end engine waits for a read's stop answer (no lane drop, close abort or reopen of the tag may come before the frame leaves, and the failure must not end the reopened exchange); a tracker event of a write ended by an abort request, taken while the end engine waits 1,500 cycles for a read's stop answer, during which the write is acknowledged, closed and its tag opened again (the new exchange must end only on its own event); read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates, the second one with no stalls on the neighbours during the release; a second port reset while most of 200 exchanges of the first are still waiting for their release; and a port reset that reaches the end engine as it marks a good write's end, and another while it reads the context for a read failure, each of which must be reported, counted and logged once as ``LINK_LOST``. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
+The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; a close while the stream model still carries a frame of the tag, with a stream failure of that frame held while the end engine waits for a read's stop answer (no lane drop, close abort or reopen of the tag may come before the frame leaves, and the failure must not end the reopened exchange); a tracker event of a write ended by an abort request, taken while the end engine waits 1,500 cycles for a read's stop answer, during which the write is acknowledged, closed and its tag opened again (the new exchange must end only on its own event); read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates, the second one with no stalls on the neighbours during the release; a second port reset while most of 200 exchanges of the first are still waiting for their release; a port reset that reaches the end engine as it marks a good write's end, and another while it reads the context for a read failure, each of which must be reported, counted and logged once as ``LINK_LOST``; and a 128-descriptor block that reuses a tag whose acknowledgement comes 4 cycles after the block's verdict, which must open. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
 
 ``test-cmd-plant`` runs the testbench with a corrupted command byte count that it still expects to succeed, and passes only if the run fails on that response. ``test-cmd-guards`` (about 10 minutes, not part of ``test-cmd``) removes each guard of the open engine, the close fence and the drop of a held stream failure in turn from a copy of the unit, as listed in ``tests/cmd/guards.tsv``, and passes only if the testbench then fails with the message of the guard's hazard.
 

@@ -212,8 +212,8 @@ The change that opens an exchange beside the parse of its block, ahead of its ve
    * - O3
      - serious
      - The peer acknowledges 17 or more responses in one H1, together with a block that reuses the last tag. The close engine takes the acknowledgements one at a time, the tag is still open after 90 cycles, and the block is dropped as a duplicate
-     - A block for a tag with a queued response is looked up again while any acknowledgement waits or is being closed, and for 90 cycles after. The wait is bounded by the window of 32 closes, about 5 us; the interface specification's 1 us bound needs the same change
-     - 24 acknowledgements in one burst with the reused tag last (guard H9)
+     - A block for a tag with a queued response is looked up again until its verdict and while any acknowledgement waits or is being closed, and for 96 cycles after the later of the two. The wait is bounded by the window of 32 closes, about 5 us; the interface specification's 1 us bound needs the same change
+     - 24 acknowledgements in one burst with the reused tag last (guard H9); the acknowledgement coming after the verdict of a 128-descriptor block that reuses the tag (guard H9b)
    * - O4
      - serious
      - A 256-descriptor block with a bad frame CRC holds all its chunks for 330 cycles ahead of its verdict, so the other port's block finds the pool empty and fails ``RESOURCE``

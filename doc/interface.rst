@@ -399,7 +399,7 @@ Word 0 has kind 4 in [31:28] and the tag in [10:0]. If the tag is open and has n
 Exchange life cycle
 ~~~~~~~~~~~~~~~~~~~
 
-An exchange is open from the check of its command block until its response is acknowledged on the priority channel. The block is checked after it leaves the receive buffer, which can be well after its link ACK, because acknowledged frames wait there behind earlier ones. The front end sees no sign of the open itself. A command block that fails its checks still opens its exchange, which ends at once with the failing status. A tag may be reused once the front end has accepted the response. The acknowledgement then travels in H1 of the same frame as a command block that reuses the tag, or of an earlier unit. The adapter holds such a command block while any acknowledgement it has received waits to be closed, and for 90 core cycles (1 us) after the last one has closed, and then checks the tag. An acknowledgement that reaches the receive pins no later than 1 us after the block's last byte therefore always frees the tag in time. Up to 31 earlier acknowledgements may be closed ahead of it, so the block can be held for about 5 us. If the tag is still open when the hold ends, the block is discarded and counted in ``DROPPED``.
+An exchange is open from the check of its command block until its response is acknowledged on the priority channel. The block is checked after it leaves the receive buffer, which can be well after its link ACK, because acknowledged frames wait there behind earlier ones. The front end sees no sign of the open itself. A command block that fails its checks still opens its exchange, which ends at once with the failing status. A tag may be reused once the front end has accepted the response. The acknowledgement then travels in H1 of the same frame as a command block that reuses the tag, or of an earlier unit. The adapter holds such a command block until its verdict and while any acknowledgement it has received waits to be closed, and for 96 core cycles after the later of the two, and then checks the tag. An H1 is trusted only once its frame has checked, so an acknowledgement reaches the command unit a few cycles after the verdict of a block in the same frame. The 96 cycles are 1 us and a margin of 6 cycles for that lag, which was 1 to 4 cycles in the rate runs. An acknowledgement that reaches the receive pins no later than 1 us after the block's last byte therefore always frees the tag in time. Up to 31 earlier acknowledgements may be closed ahead of it, so the block can be held for about 5 us. If the tag is still open when the hold ends, the block is discarded and counted in ``DROPPED``.
 
 A close waits for every data frame of the exchange that the adapter took before the close and has not yet judged. Each such frame is mapped and judged as a frame of the old exchange, and nothing of an exchange is mapped, written or counted after its close. A frame of the old exchange that is still arriving when the acknowledgement comes therefore holds a block that reuses the tag until the frame has been received and judged, and nothing of it reaches the new exchange.
 
@@ -825,7 +825,7 @@ Two requests meet when they name one exchange tag, one cache address or one shar
      - Scenario
    * - a command block for a tag whose response is queued but not yet acknowledged
      - the block is held until the acknowledgement closes the exchange (see Exchange life cycle) and is then checked; if no acknowledgement comes, the tag is still open, and the block is discarded and counted in ``DROPPED``
-     - ``count_mismatch``; the rate runs reuse each tag as soon as its response is accepted
+     - ``count_mismatch``; the rate runs reuse each tag as soon as its response is accepted, and in ``rate_64_both_12_reads_reused`` the acknowledgement often travels in the reusing block's own frame
    * - an abort request and the exchange's last frame
      - whichever is processed first ends the exchange, and the response has that status
      - none, because either outcome is allowed; ``smoke_mixed`` aborts a read with requests outstanding

@@ -597,8 +597,8 @@ Results at 37e7c97 of the runs that state their whole load (read and write mix, 
      - inbound 478.0 / 474.5 MB/s, of which data frames 381.6 / 381.8, outbound 368.2 / 366.1 MB/s; credit withheld 3.4 / 4.0 %; output bus 83.6 % (100.8 M write beats/s, 10.7 M read request beats/s), input bus 71.8 %; 120 / 110 reads and 119 / 120 writes answered in the window of 1,379 us
      - misses outbound
    * - ``rate_64_both_12_reads_reused``
-     - ends at its 3 ms limit with 3 reads of port A and 1 of port B never answered (``DROPPED_A`` 3 and ``DROPPED_B`` 1, read at 2.5 ms in a copy of the run with those register reads added); outbound 68.9 / 71.7 MB/s over the window
-     - fails
+     - with the hold of a reused tag counted from the block's verdict (command unit note, Closing), on base f8c6bcb: every read answered and the run over at 2,758 us of its 3 ms; inbound 474.7 / 478.6 MB/s, of which data frames 378.7 / 383.4, outbound 368.2 / 366.6 MB/s; credit withheld 4.0 / 3.2 %; output bus 83.4 % (100.5 M write beats/s, 10.7 M read request beats/s), input bus 72.1 %, over the window of 1,390 us
+     - misses outbound
    * - ``one_block_writes_3_92``
      - 3.175 / 3.183 M writes/s; worst response 13.11 / 12.76 us, the same over the run and in the window; front end's link idle 14.6 / 14.2 %
      - misses

@@ -733,6 +733,7 @@ module command_unit
   logic        open_dropped;
   logic        open_count;
   logic [6:0]  hold_cycles;
+  localparam logic [6:0] REUSE_HOLD = 7'd96;  // 1 us and the acknowledgement's lag behind the verdict
   logic        open_waits_release;  // asks the release to take the block's tag next
   logic        verdict_valid, verdict_good;
   logic        verdict_taken;
@@ -993,8 +994,9 @@ module command_unit
           // The acknowledgement that frees a reused tag can trail the block
           // by up to 1 us, and a batch of acknowledgements is closed one by
           // one. A block for a tag whose response is queued is looked up
-          // again while any acknowledgement waits and for 90 cycles after.
-          else if (table_r.open && table_r.queued && hold_cycles != 7'd90)
+          // again until its verdict and while any acknowledgement waits, and
+          // for REUSE_HOLD cycles after.
+          else if (table_r.open && table_r.queued && hold_cycles != REUSE_HOLD)
             open_state <= O_LOOK;
           // chunks asked for ahead of the lookup are returned
           else if (table_r.open) begin
@@ -1097,9 +1099,11 @@ module command_unit
         default: open_state <= O_IDLE;
       endcase
 
-      if (open_state == O_IDLE || acks_pending != '0 || (close_busy && !close_release))
+      // An acknowledgement in H1 of the block's own frame is trusted only at
+      // the frame's end, so the hold starts with the verdict, not beat 0.
+      if (open_state == O_IDLE || !verdict_valid || acks_pending != '0 || (close_busy && !close_release))
         hold_cycles <= '0;
-      else if (hold_cycles != 7'd90)
+      else if (hold_cycles != REUSE_HOLD)
         hold_cycles <= hold_cycles + 7'd1;
       if (open_state == O_IDLE || release_jump)
         open_waits_release <= 1'b0;

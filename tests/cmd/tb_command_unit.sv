@@ -1789,6 +1789,42 @@ module tb_command_unit;
       read_starts.delete(i);
   endtask
 
+  // a reused tag whose acknowledgement travels in H1 of the block's own frame
+  task automatic test_reuse_own_frame();
+    block_t a, b;
+    int dropped_before;
+    $display("test: a reused tag acknowledged in its own block's frame");
+    // The link trusts H1 only at the frame's end, and passes the acknowledgement
+    // on a few cycles after the block's verdict. A 64-descriptor block takes
+    // about 100 core cycles at the link's rate, so a longer block sent at the
+    // unit's rate stands in for it.
+    acks_enabled = 1'b0;
+    a = random_block(554, 1'b1, 1, 1);
+    send_block(a);
+    check_list(a);
+    expect_response(554, ST_GOOD, 0, 0, 1'b1, 12'd24);
+    read_done(554, 12'd24);
+    while (expected_responses.size() != 0) @(posedge clk);
+    dropped_before = dropped;
+    b = random_block(554, 1'b1, 4, 128);
+    send_background(b);
+    wait (cmd_verdict_valid === 1'b1);
+    repeat (4) @(posedge clk);
+    foreach (unacked[i])
+      unacked[i] = cycle;
+    acks_enabled = 1'b1;
+    wait_sender();
+    repeat (4) @(posedge clk);
+    if (dropped != dropped_before)
+      fail("reused tag dropped before the acknowledgement in its own frame");
+    else begin
+      check_list(b);
+      expect_response(554, ST_GOOD, 0, 0, 1'b1, 12'd25);
+      read_done(554, 12'd25);
+    end
+    wait_quiet("acknowledgement in the reusing block's frame");
+  endtask
+
   // A port reset that reaches the end engine after it has marked an exchange
   // ended and before the response is queued: a good write's end as it is
   // marked, then a read failure while its context is read. Each exchange is
@@ -1871,6 +1907,7 @@ module tb_command_unit;
     test_reset_full(11, 1'b0, 25);
     test_reset_during_release();
     test_reset_during_end();
+    test_reuse_own_frame();
 
     $display("opened %0d, failed %0d, dropped %0d, log entries %0d, responses %0d, records %0d",
              opened, failed, dropped, logged, responses_seen, records_seen);

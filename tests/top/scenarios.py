@@ -1803,9 +1803,9 @@ def rate_64_both_12_reads(b):
 
 @scenario("long", 3000)
 def rate_64_both_12_reads_reused(b):
-    # The same on 12 read tags in turn, each reused as soon as its response is accepted. The
-    # adapter drops some of these command blocks and never answers their reads, so the run stops
-    # at its 3 ms limit instead of the long runs' 100 ms.
+    # The same on 12 read tags in turn, each reused as soon as its response is accepted, so the
+    # acknowledgement often travels in H1 of the reusing block's own frame. The run has a 3 ms
+    # limit instead of the long runs' 100 ms.
     rate_12_reads(b, reuse=True)
 
 
