@@ -25,6 +25,9 @@ We built the unit with these sizes:
    * - staging hold
      - 512 beats, two EBR
      - the beats cut while the tracker decides the frames ahead of them (see Verdict path)
+   * - command-block queue
+     - 512 beats, two EBR, 16 blocks
+     - data frames of open exchanges pass the blocks waiting for the command unit (see Block queue)
    * - inbound data queue
      - 64 beats, two EBR
      - lets the context read and map of the next frame overlap the cut of the current one (see Queue depths)
@@ -50,7 +53,18 @@ We built the unit with these sizes:
 Ingress dispatch
 ----------------
 
-The first payload word of a frame names its kind. Beats enter a two-register buffer, and the kind is decoded as they enter. Command blocks (kind 1) leave the buffer's front register straight on ``cmd_rx`` beat by beat, because the buffer keeps one valid register for command beats and one for the others. Data frames (kind 2) go to the write stream. Frames of any other kind are consumed, and one with a good verdict pulses ``count_kind_dropped``. The class of every frame is queued as its first beat enters the buffer, whose ready is held low while the class queue has fewer than two entries free, and each verdict on ``rx_verdict`` is routed by the head of that queue, so ``cmd_verdict`` sees the verdicts of command blocks only and in order. A command verdict is taken only when the ``cmd_verdict`` register is empty, so that ``cmd_verdict_ready`` reaches nothing but that register.
+The first payload word of a frame names its kind. Beats enter a two-register buffer, and the kind is decoded as they enter. Command blocks (kind 1) go from the buffer's front register into the block queue, because the buffer keeps one valid register for command beats and one for the others. Data frames (kind 2) go to the write stream. Frames of any other kind are consumed, and one with a good verdict pulses ``count_kind_dropped``. The class of every frame is queued as its first beat enters the buffer, whose ready is held low while the class queue has fewer than two entries free, and each verdict on ``rx_verdict`` is routed by the head of that queue. Command verdicts go into a queue of their own, one entry per slot (below), so ``cmd_verdict`` sees the verdicts of command blocks only and in order, and the link's next frame never waits for an open. A command verdict is loaded into the ``cmd_verdict`` register only when that register is empty, so that ``cmd_verdict_ready`` reaches nothing but that register.
+
+Block queue
+~~~~~~~~~~~
+
+The command unit takes one block at a time and takes its verdict only once the exchange is open (see the command unit note, Opening an exchange). Without a queue, a block waiting for the command unit held every frame behind it, and a burst of ``N`` blocks delayed the data frames behind it by about ``N`` times the open time of a block. The block queue lets those frames go on while the blocks wait.
+
+The queue holds 512 beats in two EBR. Its output goes into the ``cmd_rx`` register and nowhere else, because the RAM's clock-to-output time leaves no room for logic behind it. Its room flag keeps two entries free, as the data queue's does, so no address is read in the cycle it is written.
+
+Each block holds one of 16 slots from its first beat until the command unit has taken its verdict, and the slot keeps the block's tag. A data frame waits at its first beat while any slot holds its own tag, so its context read can't pass the open of its exchange, and a data frame of any other tag goes on. The match is a registered flag. It is made for the beat that enters the front register and made again in every cycle after, against the slots and against the block that takes a slot in the same cycle. Only blocks ahead of the frame can take slots, so a match can only be stale high, which holds the frame one cycle longer. A slot is released one cycle after its verdict is taken, and this also only holds a frame longer.
+
+A command beat waits in the front register while fewer than two beats are free, or, for a block's first beat, while all 16 slots are held. The frames behind it then wait too, as they did before the queue. The slot count is what the tag compare costs, about 23 LUT4 a slot. The beat count is set by the two EBR, and 512 beats hold more blocks than the slots allow unless the blocks average more than 32 beats (240 payload words).
 
 For a data frame the dispatch extracts the header (tag, last flag, offset and byte count) from payload words 0 to 2 and writes the data words to the write stream's data queue. Payload word 3 is in the upper half of the second beat, so data enters the queue one word off its beat boundary. At most 16 data frames are in flight, counted from their first beat to their commit.
 

@@ -2,7 +2,9 @@
 module stream_dispatch
   import zhpf_pkg::*;
 #(
-  parameter int FRAMES_IN_FLIGHT = 16
+  parameter int FRAMES_IN_FLIGHT = 16,
+  parameter int BLOCK_BEATS      = 512,
+  parameter int BLOCK_SLOTS      = 16
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -56,10 +58,9 @@ module stream_dispatch
   typedef enum logic [1:0] {CLASS_COMMAND, CLASS_DATA, CLASS_OTHER} frame_class_t;
 
   // INPUT BUFFER
-  // Beats enter a two-register buffer whose front register also drives
-  // cmd_rx. The class of a beat is found on entry, so the buffer has one valid
-  // register for command beats and one for the rest, and cmd_rx_ready reaches
-  // only the buffer.
+  // Beats enter a two-register buffer. The class of a beat is found on entry,
+  // so the front register has one valid flag for command beats, which go into
+  // the block queue, and one for the rest.
   logic        beat_valid, beat_ready;
   logic [63:0] beat_data;
   logic [1:0]  beat_words;
@@ -76,11 +77,13 @@ module stream_dispatch
   logic [67:0] spare_beat;
   logic [67:0] front_beat;
   logic        front_free;
+  logic        command_valid;            // the front register holds a command beat
+  logic        command_ready;
 
   assign input_accept  = rx_bulk_valid && rx_bulk_ready;
   assign input_command = rx_bulk_sof ? rx_bulk_data[31:28] == KIND_COMMAND : receiving_command;
   assign input_beat    = {rx_bulk_sof, rx_bulk_eof, rx_bulk_words, rx_bulk_data};
-  assign front_free    = !(cmd_rx_valid || beat_valid) || (cmd_rx_valid && cmd_rx_ready) ||
+  assign front_free    = !(command_valid || beat_valid) || (command_valid && command_ready) ||
                          (beat_valid && beat_ready);
 
   always_ff @(posedge clk) begin
@@ -96,17 +99,17 @@ module stream_dispatch
   // queue's spare flag by a cycle, which the second free entry covers.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      cmd_rx_valid  <= 1'b0;
+      command_valid <= 1'b0;
       beat_valid    <= 1'b0;
       spare_valid   <= 1'b0;
       rx_bulk_ready <= 1'b0;
     end else if (port_rst) begin
-      cmd_rx_valid  <= 1'b0;
+      command_valid <= 1'b0;
       beat_valid    <= 1'b0;
       spare_valid   <= 1'b0;
       rx_bulk_ready <= 1'b0;
     end else if (front_free) begin
-      cmd_rx_valid  <= spare_valid ? spare_command : input_accept && input_command;
+      command_valid <= spare_valid ? spare_command : input_accept && input_command;
       beat_valid    <= spare_valid ? !spare_command : input_accept && !input_command;
       spare_valid   <= 1'b0;
       rx_bulk_ready <= class_room;
@@ -124,7 +127,116 @@ module stream_dispatch
       receiving_command <= input_command && !rx_bulk_eof;
 
   assign {beat_sof, beat_eof, beat_words, beat_data} = front_beat;
-  assign {cmd_rx_sof, cmd_rx_eof, cmd_rx_words, cmd_rx_data} = front_beat;
+
+  // BLOCK QUEUE
+  // Command blocks wait here for the command unit, so that the link and the
+  // data frames behind them run on. The queue is a block RAM whose output goes
+  // only into the cmd_rx register. The room flag keeps two entries free, so no
+  // address is read in the cycle it is written.
+  localparam int BLOCK_BITS = $clog2(BLOCK_BEATS);
+  localparam int SLOT_BITS  = $clog2(BLOCK_SLOTS);
+
+  (* ram_style = "block", no_rw_check *)
+  logic [67:0]         block_memory [BLOCK_BEATS];
+  logic [BLOCK_BITS:0] block_write_pointer, block_read_pointer;
+  logic [BLOCK_BITS:0] block_count;
+  logic [67:0]         block_stored;
+  logic                block_stored_valid;
+  logic                block_push, block_fetch, block_move;
+  logic                block_room;
+
+  // Every block in the queue or in the command unit holds a slot with its tag
+  // from its first beat until the command unit takes its verdict.
+  logic [10:0]            slot_tag [BLOCK_SLOTS];
+  logic [BLOCK_SLOTS-1:0] slot_valid;
+  logic [SLOT_BITS-1:0]   slot_write, slot_free;
+  logic [SLOT_BITS:0]     slot_count, slot_count_next;
+  logic                   slot_push, slot_release;
+  logic                   slot_room;
+
+  assign command_ready = block_room && (!beat_sof || slot_room);
+  assign block_push    = command_valid && command_ready;
+  assign slot_push     = block_push && beat_sof;
+  assign block_move    = !cmd_rx_valid || cmd_rx_ready;
+  assign block_fetch   = block_write_pointer != block_read_pointer && (!block_stored_valid || block_move);
+  assign block_count   = block_write_pointer - block_read_pointer;
+
+  always_ff @(posedge clk)
+    if (block_push)
+      block_memory[block_write_pointer[BLOCK_BITS-1:0]] <= front_beat;
+
+  always_ff @(posedge clk)
+    if (block_fetch)
+      block_stored <= block_memory[block_read_pointer[BLOCK_BITS-1:0]];
+
+  always_ff @(posedge clk)
+    if (block_move && block_stored_valid)
+      {cmd_rx_sof, cmd_rx_eof, cmd_rx_words, cmd_rx_data} <= block_stored;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      block_write_pointer <= '0;
+      block_read_pointer  <= '0;
+      block_stored_valid  <= 1'b0;
+      block_room          <= 1'b0;
+      cmd_rx_valid        <= 1'b0;
+    end else if (port_rst) begin
+      block_write_pointer <= '0;
+      block_read_pointer  <= '0;
+      block_stored_valid  <= 1'b0;
+      block_room          <= 1'b0;
+      cmd_rx_valid        <= 1'b0;
+    end else begin
+      if (block_push)
+        block_write_pointer <= block_write_pointer + 1'b1;
+      if (block_fetch)
+        block_read_pointer <= block_read_pointer + 1'b1;
+      if (block_fetch)
+        block_stored_valid <= 1'b1;
+      else if (block_move)
+        block_stored_valid <= 1'b0;
+      if (block_move)
+        cmd_rx_valid <= block_stored_valid;
+      block_room <= block_push ? block_count <= (BLOCK_BITS + 1)'(BLOCK_BEATS - 3)
+                               : block_count <= (BLOCK_BITS + 1)'(BLOCK_BEATS - 2);
+    end
+
+  // SLOTS
+  // The release is registered, so a slot is held a cycle past its verdict.
+  assign slot_count_next = slot_count + (SLOT_BITS + 1)'(slot_push) - (SLOT_BITS + 1)'(slot_release);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      slot_valid   <= '0;
+      slot_write   <= '0;
+      slot_free    <= '0;
+      slot_count   <= '0;
+      slot_room    <= 1'b0;
+      slot_release <= 1'b0;
+    end else if (port_rst) begin
+      slot_valid   <= '0;
+      slot_write   <= '0;
+      slot_free    <= '0;
+      slot_count   <= '0;
+      slot_room    <= 1'b0;
+      slot_release <= 1'b0;
+    end else begin
+      slot_release <= cmd_verdict_valid && cmd_verdict_ready;
+      if (slot_push) begin
+        slot_valid[slot_write] <= 1'b1;
+        slot_write             <= slot_write + 1'b1;
+      end
+      if (slot_release) begin
+        slot_valid[slot_free] <= 1'b0;
+        slot_free             <= slot_free + 1'b1;
+      end
+      slot_count <= slot_count_next;
+      slot_room  <= slot_count_next != (SLOT_BITS + 1)'(BLOCK_SLOTS);
+    end
+
+  always_ff @(posedge clk)
+    if (slot_push)
+      slot_tag[slot_write] <= beat_data[10:0];
 
   stream_skid #(.WIDTH(1)) verdict_input (
     .clk, .rst, .clear(port_rst),
@@ -180,22 +292,34 @@ module stream_dispatch
       beat_class = frame_class;
   end
 
-  // COMMAND BLOCKS NOT YET OPENED
-  // The command unit takes a block's verdict only after it has opened the
-  // exchange, so a data frame behind the block waits at its first beat until
-  // then. Otherwise its context read can pass the open and find no context.
-  logic [4:0] commands_pending;
+  // SAME-TAG HOLD
+  // A data frame waits at its first beat only while a block of its own tag
+  // holds a slot, so that its context read can't pass that block's open.
+  // The match is made for the beat entering the front register and again
+  // every cycle after. Slots are only taken by blocks ahead of the beat, and
+  // the one taken in the same cycle is compared too, so a stale match can
+  // only hold a frame a cycle longer.
+  logic [10:0] next_tag;
+  logic        tag_match, front_match;
+
+  assign next_tag = front_free ? (spare_valid ? spare_beat[10:0] : input_beat[10:0]) : front_beat[10:0];
+
+  always_comb begin
+    tag_match = slot_push && beat_data[10:0] == next_tag;
+    for (int i = 0; i < BLOCK_SLOTS; i++)
+      if (slot_valid[i] && slot_tag[i] == next_tag)
+        tag_match = 1'b1;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
-      commands_pending <= '0;
+      front_match <= 1'b0;
     else if (port_rst)
-      commands_pending <= '0;
+      front_match <= 1'b0;
     else
-      commands_pending <= commands_pending + 5'(input_accept && rx_bulk_sof && input_command)
-                                           - 5'(cmd_verdict_valid && cmd_verdict_ready);
+      front_match <= tag_match;
 
-  assign data_frame_room = 32'(data_frames) < FRAMES_IN_FLIGHT && commands_pending == 5'd0;
+  assign data_frame_room = 32'(data_frames) < FRAMES_IN_FLIGHT && !front_match;
   assign entry_room      = header_room && data_room;
 
   // Command beats never reach this side of the buffer
@@ -295,22 +419,38 @@ module stream_dispatch
                                  - $bits(data_frames)'(frame_retired);
 
   // VERDICT ROUTING
+  // Command verdicts are queued, one per slot at most, so the link's next
+  // frame never waits for an open.
   logic verdict_ok;
+  logic command_verdict_push, command_verdict_room;
+  logic command_verdict_head_valid, command_verdict_head_good, command_verdict_pop;
 
   always_comb begin
     verdict_ok = 1'b0;
     if (class_head_valid)
       case (class_head)
-        CLASS_COMMAND: verdict_ok = !cmd_verdict_valid;
+        CLASS_COMMAND: verdict_ok = command_verdict_room;
         CLASS_DATA:    verdict_ok = verdict_room;
         default:       verdict_ok = 1'b1;
       endcase
   end
 
-  assign link_verdict_ready = verdict_ok && !port_rst;
-  assign class_pop          = link_verdict_valid && link_verdict_ready;
-  assign verdict_push       = class_pop && class_head == CLASS_DATA;
-  assign verdict_good       = link_verdict_good;
+  assign link_verdict_ready   = verdict_ok && !port_rst;
+  assign class_pop            = link_verdict_valid && link_verdict_ready;
+  assign verdict_push         = class_pop && class_head == CLASS_DATA;
+  assign verdict_good         = link_verdict_good;
+  assign command_verdict_push = class_pop && class_head == CLASS_COMMAND;
+
+  stream_fifo #(.WIDTH(1), .DEPTH(BLOCK_SLOTS)) command_verdicts (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(command_verdict_push), .in_ready(command_verdict_room), .in_data(link_verdict_good),
+    .out_valid(command_verdict_head_valid), .out_ready(command_verdict_pop),
+    .out_data(command_verdict_head_good), .spare()
+  );
+
+  // A command verdict is loaded only into an empty register, so that
+  // cmd_verdict_ready reaches nothing but that register.
+  assign command_verdict_pop = command_verdict_head_valid && !cmd_verdict_valid;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -322,9 +462,9 @@ module stream_dispatch
       cmd_verdict_good  <= 1'b0;
       kind_dropped      <= 1'b0;
     end else begin
-      if (class_pop && class_head == CLASS_COMMAND) begin
+      if (command_verdict_pop) begin
         cmd_verdict_valid <= 1'b1;
-        cmd_verdict_good  <= link_verdict_good;
+        cmd_verdict_good  <= command_verdict_head_good;
       end else if (cmd_verdict_ready) begin
         cmd_verdict_valid <= 1'b0;
       end

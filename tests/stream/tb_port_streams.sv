@@ -44,6 +44,7 @@ module tb_port_streams;
                                    // paced at the link rate, 4: fragments in the search's worst order,
                                    // 5: one-block writes behind their command blocks
   int open_delay = 10;             // cycles the command model holds each verdict in run 5
+  int queue_test = 0;              // a data frame of an open exchange passes a command block held in the command unit
   int answer = 180;                // cycles from a read request to its response in the rate runs (2 us)
   int next_latency = 12;           // cycles from a next request to its descriptor in the rate runs, as at the top level
   int trailer_delay = 1;           // cycles from a block's last beat at the CRC model to its trailer
@@ -460,11 +461,29 @@ module tb_port_streams;
   int open_late_q [$];
   longint open_late_due [$];
 
+  // With +queue_test the verdict of the second block is held until the first
+  // exchange's data frame, which arrives behind it, has read its context.
+  int     passing_ctx = -1, held_ctx = -1;
+  bit     held_released = 0;
+  longint passing_read_cycle = -1, release_cycle = -1;
+  int     rx_sof_taken = 0, sof_at_release = 0;
+
+  always @(posedge clk) begin
+    if (rx_bulk_valid && rx_bulk_ready && rx_bulk_sof && !port_rst) rx_sof_taken++;
+    if (queue_test && !held_released && ((passing_read_cycle >= 0 && cycle >= passing_read_cycle + 100) || cycle >= 6000)) begin
+      held_released = 1;
+      release_cycle = cycle;
+      sof_at_release = rx_sof_taken;
+    end
+  end
+
   always @(posedge clk) begin
     verdict_age = cmd_verdict_valid && !(cmd_verdict_ready && !port_rst) ? verdict_age + 1 : 0;
     cmd_rx_ready      <= flow(80);
-    cmd_verdict_ready <= rate == 5 ? verdict_age + 1 >= open_delay : flow(80);
-    if (rate == 5 && cmd_verdict_valid && cmd_verdict_ready && !port_rst && opening_q.size() > 0) begin
+    cmd_verdict_ready <= rate == 5 ? verdict_age + 1 >= open_delay
+                       : queue_test && !held_released && opening_q.size() > 0 && opening_q[0] == held_ctx ? 1'b0
+                       : flow(80);
+    if ((rate == 5 || queue_test) && cmd_verdict_valid && cmd_verdict_ready && !port_rst && opening_q.size() > 0) begin
       open_late_q.push_back(opening_q.pop_front());
       open_late_due.push_back(cycle + (plant == 8 ? 30 : 0));
       small_opened++;
@@ -523,6 +542,8 @@ module tb_port_streams;
         ctx_rsp_t r;
         if (opening.exists(int'(wctx_req_ctx)))
           fail($sformatf("context read of ctx %0d before its command block's verdict", wctx_req_ctx));
+        if (int'(wctx_req_ctx) == passing_ctx && opening.exists(held_ctx) && passing_read_cycle < 0)
+          passing_read_cycle = cycle;
         r.data = ctx_read(wctx_req_ctx, wctx_req_item_mask);
         r.due  = cycle + (rate != 0 ? 4 : 1 + $urandom_range(8));
         wctx_q.push_back(r);
@@ -1679,6 +1700,42 @@ module tb_port_streams;
     read_count = 0;
   endtask
 
+  // Two one-block writes, both blocks ahead of both data frames. The command
+  // model holds the second block's verdict.
+  task automatic build_queue_scenario();
+    bit [31:0] words [$];
+    passing_ctx = base + 1;
+    held_ctx = base + 2;
+    for (int c = passing_ctx; c <= held_ctx; c++) begin
+      make_exchange(c, 1, 16, 16, 1'b0, 0, 0, 0);
+      write_ctxs.push_back(c);
+      opening[c] = 1;
+      opening_q.push_back(c);
+      words = {};
+      words.push_back({4'd1, 17'd0, 11'(c)});
+      for (int k = 1; k < 10; k++) words.push_back($urandom);
+      add_frame(words, 1, 0, 0, 0, 0);
+      foreach (words[k]) cmd_expect.push_back(words[k]);
+      cmd_verdict_expect.push_back(1'b1);
+    end
+    for (int c = passing_ctx; c <= held_ctx; c++) begin
+      data_frame_words(c, 0, ex_total[c], ex_total[c], words);
+      add_frame(words, 1, c, 0, ex_total[c], 0);
+      map_inject.push_back(0);
+      expect_activity++;
+    end
+    read_count = 0;
+  endtask
+
+  task automatic queue_report();
+    $display("queue test: data frame of ctx %0d read its context at cycle %0d, the held block of ctx %0d released at %0d with %0d frames started",
+             passing_ctx, passing_read_cycle, held_ctx, release_cycle, sof_at_release);
+    if (passing_read_cycle < 0)
+      fail($sformatf("the data frame of open ctx %0d waited behind the held command block of ctx %0d", passing_ctx, held_ctx));
+    if (sof_at_release < 4)
+      fail($sformatf("the data frame of ctx %0d had not reached the dispatch while its block was held", held_ctx));
+  endtask
+
   // Read side alone: one-block exchanges (rate 6) or scattered 128-byte
   // blocks (rate 7), each request answered after +answer cycles.
   task automatic build_read_rate_scenario();
@@ -1930,7 +1987,7 @@ module tb_port_streams;
       if (entry_busy[e]) fail($sformatf("read entry %0d still in use", e));
 
     // The scenario must have exercised what it is for
-    if (rate != 0) return;
+    if (rate != 0 || queue_test) return;
     if (merged_writes == 0) fail("no merged write");
     if (reset_test == 0 && stops_in_flight == 0) fail("no stop while a frame of its exchange was offered");
     if (merged_reads == 0) fail("no merged read");
@@ -1957,7 +2014,7 @@ module tb_port_streams;
     while (cycle < max_cycles &&
            !(rx_frames_sent == rx_frames.size() && verdict_q.size() == 0 && tk_frames.size() == 0 &&
              tk_commits.size() == 0 && !tk_commit_valid && !dut.writer.decision_valid &&
-             late_started && read_side_done() && cycle > 2000 && !bw_verdict_valid && !tk_verdict_valid))
+             (late_started || read_ctxs.size() == 0) && read_side_done() && cycle > 2000 && !bw_verdict_valid && !tk_verdict_valid))
       @(posedge clk);
     repeat (200) @(posedge clk);
   endtask
@@ -1998,7 +2055,9 @@ module tb_port_streams;
     void'($urandom(seed));
     void'($value$plusargs("open_delay=%d", open_delay));
     void'($value$plusargs("fragment_limit=%d", fragment_limit));
-    if (rate == 4) build_fragment_scenario();
+    void'($value$plusargs("queue_test=%d", queue_test));
+    if (queue_test) build_queue_scenario();
+    else if (rate == 4) build_fragment_scenario();
     else if (rate == 5) build_small_scenario();
     else if (rate >= 6) build_read_rate_scenario();
     else if (rate != 0) build_rate_scenario();
@@ -2043,7 +2102,8 @@ module tb_port_streams;
     run_to_end();
     if (cycle >= max_cycles) fail("time-out");
     final_checks();
-    if (rate == 4 || rate == 5) case_report(); else if (rate != 0) rate_report();
+    if (queue_test) queue_report();
+    else if (rate == 4 || rate == 5) case_report(); else if (rate != 0) rate_report();
     $display("cycles %0d, write messages %0d (merged %0d), read requests %0d (merged %0d, gathered %0d), outbound frames %0d",
              cycle, write_messages, merged_writes, read_requests, merged_reads, gathered_reads, tx_frames);
     $display("frames from a trailer %0d, early read responses %0d (twins %0d), stops %0d, stale fills %0d, most active reads %0d",

@@ -2373,3 +2373,35 @@ def read_abort_residual(b):
     b.frame(0, f.data_frame(20, 0, bytes(64)))
     b.wait_response(0, 20)
     b.finish(stale=(0, 64))
+
+
+# COMMAND-BLOCK BURSTS
+
+@scenario("full", 3000)
+def open_burst_rounds(b):
+    # Five rounds a port of 64 writes opened together, each of one to three commands of one block
+    # of 64 to 400 bytes, their frames of 160 to 256 bytes interleaved over all 64 in windows of
+    # 16. The next round's blocks follow the last frames at once. Every response within 4 us of the
+    # last byte of the exchange's last frame to arrive.
+    b.setup(timeout_us=100000, read_delay=(2000, 2000))
+    for round_ in range(5):
+        for port in (0, 1):
+            actor = b.port_actor(port)
+            specs = []
+            if round_ == 2:
+                b.mark(actor, "%s_burst" % actor)
+            for i in range(64):
+                blocks = [[4 * b.rng.randint(16, 100)] for _ in range(b.rng.randint(1, 3))]
+                spec = b.write_spec(64 * round_ + i, blocks)
+                b.open(port, spec)
+                specs.append(spec)
+                b.latency.append((port, 64 * round_ + i, 4.0))
+            if round_ == 2:
+                b.mark(actor, "%s_frames" % actor)
+            sizes = [4 * b.rng.randint(40, 64) for _ in range(8)]
+            b.frames(port, b.interleave(port, [s.frames(sizes) for s in specs]))
+            if round_ == 2:
+                b.mark(actor, "%s_round" % actor)
+    for port in (0, 1):
+        b.wait_all(port)
+    b.finish()
