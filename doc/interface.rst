@@ -399,7 +399,7 @@ Word 0 has kind 4 in [31:28] and the tag in [10:0]. If the tag is open and has n
 Exchange life cycle
 ~~~~~~~~~~~~~~~~~~~
 
-An exchange is open from the check of its command block until its response is acknowledged on the priority channel. The block is checked after it leaves the receive buffer, which can be well after its link ACK, because acknowledged frames wait there behind earlier ones. The front end sees no sign of the open itself. A command block that fails its checks still opens its exchange, which ends at once with the failing status. A tag may be reused once the front end has accepted the response. The acknowledgement then travels in H1 of the same frame as a command block that reuses the tag, or of an earlier unit. The adapter holds such a command block while any acknowledgement it has received waits to be closed, and for 90 core cycles (1 us) after the last one has closed, and then checks the tag. An acknowledgement that reaches the receive pins no later than 1 us after the block's last byte therefore always frees the tag in time. Up to 31 earlier acknowledgements may be closed ahead of it, so the block can be held for about 5 us. If the tag is still open when the hold ends, the block is discarded and counted in ``DROPPED``.
+An exchange is open from the check of its command block until its response is acknowledged on the priority channel. The block is checked after it leaves the receive buffer and the adapter's queue of blocks waiting to be opened, which can be well after its link ACK, because acknowledged frames wait in the buffer behind earlier ones. A data frame that arrives after a block of its own tag is taken only once that block has been checked, and data frames of other tags may be taken before it. The front end sees no sign of the open itself. A command block that fails its checks still opens its exchange, which ends at once with the failing status. A tag may be reused once the front end has accepted the response. The acknowledgement then travels in H1 of the same frame as a command block that reuses the tag, or of an earlier unit. The adapter holds such a command block while any acknowledgement it has received waits to be closed, and for 90 core cycles (1 us) after the last one has closed, and then checks the tag. An acknowledgement that reaches the receive pins no later than 1 us after the block's last byte therefore always frees the tag in time. Up to 31 earlier acknowledgements may be closed ahead of it, so the block can be held for about 5 us. If the tag is still open when the hold ends, the block is discarded and counted in ``DROPPED``.
 
 A close waits for every data frame of the exchange that the adapter took before the close and has not yet judged. Each such frame is mapped and judged as a frame of the old exchange, and nothing of an exchange is mapped, written or counted after its close. A frame of the old exchange that is still arriving when the acknowledgement comes therefore holds a block that reuses the tag until the frame has been received and judged, and nothing of it reaches the new exchange.
 

@@ -26,7 +26,7 @@ We built the unit with these sizes:
      - 512 beats, two EBR
      - the beats cut while the tracker decides the frames ahead of them (see Verdict path)
    * - command-block queue
-     - 512 beats, two EBR, 16 blocks
+     - 512 beats, two EBR, 8 blocks
      - data frames of open exchanges pass the blocks waiting for the command unit (see Block queue)
    * - inbound data queue
      - 64 beats, two EBR
@@ -58,13 +58,13 @@ The first payload word of a frame names its kind. Beats enter a two-register buf
 Block queue
 ~~~~~~~~~~~
 
-The command unit takes one block at a time and takes its verdict only once the exchange is open (see the command unit note, Opening an exchange). Without a queue, a block waiting for the command unit held every frame behind it, and a burst of ``N`` blocks delayed the data frames behind it by about ``N`` times the open time of a block. The block queue lets those frames go on while the blocks wait.
+The command unit takes one block at a time and takes its verdict only once the exchange is open (see the command unit note, Opening an exchange). Without a queue, a block waiting for the command unit held every frame behind it, so a burst of ``N`` blocks delayed the data frames behind it by about ``N`` times the open time of a block. The block queue lets those frames go on while the blocks wait.
 
-The queue holds 512 beats in two EBR. Its output goes into the ``cmd_rx`` register and nowhere else, because the RAM's clock-to-output time leaves no room for logic behind it. Its room flag keeps two entries free, as the data queue's does, so no address is read in the cycle it is written.
+The queue holds 512 beats in two EBR. Its output goes into a register and nowhere else, because the RAM's clock-to-output time leaves no room for logic behind it, and its room flag keeps two entries free, as the data queue's does, so no address is read in the cycle it is written. While the queue and that register are empty, ``cmd_rx`` shows the front register itself, and a command beat that the command unit does not take at once goes into the queue. A block therefore reaches the parser as soon as it did without the queue, which matters in the one-block loop of the command unit note (Rate): there the next block waits behind the data frame of the current one, and a version that sent every block through the RAM, two cycles more per exchange, took the worst response of ``small_io_writes_2_8`` from 3.92 and 3.26 us to 4.64 and 4.88 us on ports A and B.
 
-Each block holds one of 16 slots from its first beat until the command unit has taken its verdict, and the slot keeps the block's tag. A data frame waits at its first beat while any slot holds its own tag, so its context read can't pass the open of its exchange, and a data frame of any other tag goes on. The match is a registered flag. It is made for the beat that enters the front register and made again in every cycle after, against the slots and against the block that takes a slot in the same cycle. Only blocks ahead of the frame can take slots, so a match can only be stale high, which holds the frame one cycle longer. A slot is released one cycle after its verdict is taken, and this also only holds a frame longer.
+Each block holds one of 8 slots from its first beat until the command unit takes its verdict, and the slot keeps the block's tag. A data frame waits at its first beat while any slot holds its own tag, so its context read can't pass the open of its exchange, and a data frame of any other tag goes on. Each slot has a registered match flag, made for the beat that enters the front register and made again every cycle after, against the slot's tag and against the block that takes the slot in the same cycle. The frame waits while a slot that is still held has its flag set. A slot is freed in the cycle its verdict is taken, so the frame moves in the next cycle, as it did behind the old count of blocks. Only blocks ahead of a waiting frame can take slots, because the frame holds the front register, so no match is missed.
 
-A command beat waits in the front register while fewer than two beats are free, or, for a block's first beat, while all 16 slots are held. The frames behind it then wait too, as they did before the queue. The slot count is what the tag compare costs, about 23 LUT4 a slot. The beat count is set by the two EBR, and 512 beats hold more blocks than the slots allow unless the blocks average more than 32 beats (240 payload words).
+A command beat waits in the front register while fewer than two beats are free, or, for a block's first beat, while all 8 slots are held. The frames behind it then wait too, as they did before the queue. The slot count is what the tag compare costs, about 23 LUT4 a slot. The beat count is set by the two EBR, and 512 beats hold the 8 blocks whenever they average 64 beats (128 payload words) or less. Larger blocks fill the beats first.
 
 For a data frame the dispatch extracts the header (tag, last flag, offset and byte count) from payload words 0 to 2 and writes the data words to the write stream's data queue. Payload word 3 is in the upper half of the second beat, so data enters the queue one word off its beat boundary. At most 16 data frames are in flight, counted from their first beat to their commit.
 

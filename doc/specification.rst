@@ -58,7 +58,7 @@ Invariants
 Exchange life cycle
 -------------------
 
-An exchange opens when the parser checks its command block, after the block has passed its link verdict and left the receive buffer. The parser writes the descriptor list into chunks of the SRAM pool with their index, writes it through to one of the port's four walker lanes when that lane has room, and opens the context with a new generation number. A write exchange then waits for data frames. A read exchange goes to the read stream.
+An exchange opens when the parser checks its command block, after the block has passed its link verdict and left the receive buffer and the block queue. The parser writes the descriptor list into chunks of the SRAM pool with their index, writes it through to one of the port's four walker lanes when that lane has room, and opens the context with a new generation number. A write exchange then waits for data frames. A read exchange goes to the read stream.
 
 Each data frame of a write exchange is mapped by its lane onto segments, each lying in one block and being either data or trailer. The segments go to the write tracker, and the data segments become writes in the port's staging. At the frame's good verdict the staging releases its writes into the output order and the tracker merges the segments' CRCs into the open-block records. A block is judged when all its data bytes and its 4 trailer bytes are present.
 
@@ -165,7 +165,7 @@ Clock loss
 
 A watchdog in the core domain samples a toggle divided down from each port's receive clock and declares the clock lost when it has not moved for 1 us. The supervisor then resets the port (see Resets). Before the port is released, its command unit scans the port's open-exchange bitmap, 2,048 bits on chip, and posts a status record for every open exchange: ``LINK_LOST`` if it had no response yet, or the status of its queued response with the acknowledged bit clear. No SRAM read is needed (review finding R11).
 
-Frames still in the port's receive buffer are discarded, acknowledged or not. A command block discarded this way never opened its exchange, so no status record is posted for it; the front end sees the same link loss and ends every exchange it has no response for. Writes that a good verdict released before the reset stay in the output order and reach the cache. The port reset rolls back only the writes of frames that had no verdict. Outstanding reads are orphaned: the port's read reservations are released, so their responses are stale. When the clock returns, the edge clock is restarted and the link trains again from sequence 0.
+Frames still in the port's receive buffer are discarded, acknowledged or not, and so are command blocks still waiting in the port's block queue. A command block discarded this way never opened its exchange, so no status record is posted for it; the front end sees the same link loss and ends every exchange it has no response for. Writes that a good verdict released before the reset stay in the output order and reach the cache. The port reset rolls back only the writes of frames that had no verdict. Outstanding reads are orphaned: the port's read reservations are released, so their responses are stale. When the clock returns, the edge clock is restarted and the link trains again from sequence 0.
 
 The exchanges that were open keep their contexts and chunks until the release after the reset closes them in the background, with the port already running. The release must free 2,048 exchanges within 1 ms of the port's release, with the other port at full rate. The bound keeps a front end that reopens its tags at once from meeting ``RESOURCE`` for more than a short time after a clock loss. It allows about 40 core cycles a close on average (2,048 closes in 0.9 ms).
 

@@ -4,7 +4,7 @@ module stream_dispatch
 #(
   parameter int FRAMES_IN_FLIGHT = 16,
   parameter int BLOCK_BEATS      = 512,
-  parameter int BLOCK_SLOTS      = 16
+  parameter int BLOCK_SLOTS      = 8
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -130,9 +130,12 @@ module stream_dispatch
 
   // BLOCK QUEUE
   // Command blocks wait here for the command unit, so that the link and the
-  // data frames behind them run on. The queue is a block RAM whose output goes
-  // only into the cmd_rx register. The room flag keeps two entries free, so no
-  // address is read in the cycle it is written.
+  // data frames behind them run on. While the queue and its output register
+  // are empty, cmd_rx shows the front register itself and a beat that the
+  // command unit does not take at once goes into the queue, so an idle queue
+  // adds no cycle to a block's way. The queue is a block RAM whose output goes
+  // only into the output register, and its room flag keeps two entries free,
+  // so no address is read in the cycle it is written.
   localparam int BLOCK_BITS = $clog2(BLOCK_BEATS);
   localparam int SLOT_BITS  = $clog2(BLOCK_SLOTS);
 
@@ -142,8 +145,12 @@ module stream_dispatch
   logic [BLOCK_BITS:0] block_count;
   logic [67:0]         block_stored;
   logic                block_stored_valid;
+  logic [67:0]         queue_beat;
+  logic                queue_valid;
   logic                block_push, block_fetch, block_move;
   logic                block_room;
+  logic                direct;                 // the queue is empty and cmd_rx shows the front register
+  logic                direct_offer, direct_take;
 
   // Every block in the queue or in the command unit holds a slot with its tag
   // from its first beat until the command unit takes its verdict.
@@ -154,12 +161,18 @@ module stream_dispatch
   logic                   slot_push, slot_release;
   logic                   slot_room;
 
-  assign command_ready = block_room && (!beat_sof || slot_room);
-  assign block_push    = command_valid && command_ready;
-  assign slot_push     = block_push && beat_sof;
-  assign block_move    = !cmd_rx_valid || cmd_rx_ready;
+  assign direct        = block_write_pointer == block_read_pointer && !block_stored_valid && !queue_valid;
+  assign direct_offer  = direct && command_valid && (!beat_sof || slot_room);
+  assign direct_take   = direct_offer && cmd_rx_ready;
+  assign command_ready = (!beat_sof || slot_room) && (direct_take || block_room);
+  assign block_push    = command_valid && command_ready && !direct_take;
+  assign slot_push     = command_valid && command_ready && beat_sof;
+  assign block_move    = !queue_valid || cmd_rx_ready;
   assign block_fetch   = block_write_pointer != block_read_pointer && (!block_stored_valid || block_move);
   assign block_count   = block_write_pointer - block_read_pointer;
+
+  assign cmd_rx_valid = direct ? direct_offer : queue_valid;
+  assign {cmd_rx_sof, cmd_rx_eof, cmd_rx_words, cmd_rx_data} = direct ? front_beat : queue_beat;
 
   always_ff @(posedge clk)
     if (block_push)
@@ -171,7 +184,7 @@ module stream_dispatch
 
   always_ff @(posedge clk)
     if (block_move && block_stored_valid)
-      {cmd_rx_sof, cmd_rx_eof, cmd_rx_words, cmd_rx_data} <= block_stored;
+      queue_beat <= block_stored;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -179,13 +192,13 @@ module stream_dispatch
       block_read_pointer  <= '0;
       block_stored_valid  <= 1'b0;
       block_room          <= 1'b0;
-      cmd_rx_valid        <= 1'b0;
+      queue_valid         <= 1'b0;
     end else if (port_rst) begin
       block_write_pointer <= '0;
       block_read_pointer  <= '0;
       block_stored_valid  <= 1'b0;
       block_room          <= 1'b0;
-      cmd_rx_valid        <= 1'b0;
+      queue_valid         <= 1'b0;
     end else begin
       if (block_push)
         block_write_pointer <= block_write_pointer + 1'b1;
@@ -196,13 +209,15 @@ module stream_dispatch
       else if (block_move)
         block_stored_valid <= 1'b0;
       if (block_move)
-        cmd_rx_valid <= block_stored_valid;
+        queue_valid <= block_stored_valid;
       block_room <= block_push ? block_count <= (BLOCK_BITS + 1)'(BLOCK_BEATS - 3)
                                : block_count <= (BLOCK_BITS + 1)'(BLOCK_BEATS - 2);
     end
 
   // SLOTS
-  // The release is registered, so a slot is held a cycle past its verdict.
+  // A slot is freed in the cycle its verdict is taken, so a data frame of its
+  // tag moves in the next cycle, as soon as the exchange is open.
+  assign slot_release    = cmd_verdict_valid && cmd_verdict_ready;
   assign slot_count_next = slot_count + (SLOT_BITS + 1)'(slot_push) - (SLOT_BITS + 1)'(slot_release);
 
   always_ff @(posedge clk or posedge rst)
@@ -212,16 +227,13 @@ module stream_dispatch
       slot_free    <= '0;
       slot_count   <= '0;
       slot_room    <= 1'b0;
-      slot_release <= 1'b0;
     end else if (port_rst) begin
       slot_valid   <= '0;
       slot_write   <= '0;
       slot_free    <= '0;
       slot_count   <= '0;
       slot_room    <= 1'b0;
-      slot_release <= 1'b0;
     end else begin
-      slot_release <= cmd_verdict_valid && cmd_verdict_ready;
       if (slot_push) begin
         slot_valid[slot_write] <= 1'b1;
         slot_write             <= slot_write + 1'b1;
@@ -295,29 +307,27 @@ module stream_dispatch
   // SAME-TAG HOLD
   // A data frame waits at its first beat only while a block of its own tag
   // holds a slot, so that its context read can't pass that block's open.
-  // The match is made for the beat entering the front register and again
-  // every cycle after. Slots are only taken by blocks ahead of the beat, and
-  // the one taken in the same cycle is compared too, so a stale match can
-  // only hold a frame a cycle longer.
-  logic [10:0] next_tag;
-  logic        tag_match, front_match;
+  // Each slot's match is registered for the beat entering the front register
+  // and made again every cycle after, and it counts only while the slot is
+  // still held. Slots are only taken by blocks ahead of the beat, and the one
+  // taken in the same cycle is compared too, so a frame is never let go early.
+  logic [10:0]            next_tag;
+  logic [BLOCK_SLOTS-1:0] slot_match;
+  logic                   front_match;
 
   assign next_tag = front_free ? (spare_valid ? spare_beat[10:0] : input_beat[10:0]) : front_beat[10:0];
 
-  always_comb begin
-    tag_match = slot_push && beat_data[10:0] == next_tag;
-    for (int i = 0; i < BLOCK_SLOTS; i++)
-      if (slot_valid[i] && slot_tag[i] == next_tag)
-        tag_match = 1'b1;
-  end
-
   always_ff @(posedge clk or posedge rst)
     if (rst)
-      front_match <= 1'b0;
+      slot_match <= '0;
     else if (port_rst)
-      front_match <= 1'b0;
+      slot_match <= '0;
     else
-      front_match <= tag_match;
+      for (int i = 0; i < BLOCK_SLOTS; i++)
+        slot_match[i] <= (slot_valid[i] && slot_tag[i] == next_tag)
+                      || (slot_push && slot_write == SLOT_BITS'(i) && beat_data[10:0] == next_tag);
+
+  assign front_match = |(slot_match & slot_valid);
 
   assign data_frame_room = 32'(data_frames) < FRAMES_IN_FLIGHT && !front_match;
   assign entry_room      = header_room && data_room;
