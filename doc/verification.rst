@@ -300,6 +300,9 @@ Tests
    * - ``mixed_write_latency``
      - seven rounds of eight mixed exchanges on both ports (40 % reads, 1 to 6 commands of one or two blocks of 64 bytes to 4 KB, write frames of 4 to 2,048 bytes in windows of 16); every write's response within 4 us of its last byte
      - R3
+   * - ``open_burst_rounds``
+     - five rounds a port of 64 writes opened together (one to three commands of one block of 64 to 400 bytes, frames of 160 to 256 bytes interleaved over all 64 in windows of 16), each round's blocks right behind the last frames of the one before; every response within 4 us of the last byte of its exchange's last frame to arrive
+     - R3
    * - ``bei_stop_whole_response``
      - ``bei_clk`` stopped for 4 us 0 and 1 cycles after the last beat of a one-request read's response, then a register read: the read ends good; the same with nothing sent after the stop, then reads on both ports
      -
