@@ -53,7 +53,7 @@ We built the unit with these sizes:
 Ingress dispatch
 ----------------
 
-The first payload word of a frame names its kind. Beats enter a two-register buffer, and the kind is decoded as they enter. Command blocks (kind 1) go from the buffer's front register into the block queue, because the buffer keeps one valid register for command beats and one for the others. Data frames (kind 2) go to the write stream. Frames of any other kind are consumed, and one with a good verdict pulses ``count_kind_dropped``. The class of every frame is queued as its first beat enters the buffer, whose ready is held low while the class queue has fewer than two entries free, and each verdict on ``rx_verdict`` is routed by the head of that queue. Command verdicts go into a queue of their own, one entry per slot (below), so ``cmd_verdict`` sees the verdicts of command blocks only and in order, and the link's next frame never waits for an open. A command verdict is loaded into the ``cmd_verdict`` register only when that register is empty, so that ``cmd_verdict_ready`` reaches nothing but that register.
+The first payload word of a frame names its kind. Beats enter a two-register buffer, and the kind is decoded as they enter. Command blocks (kind 1) go from the buffer's front register into the block queue, because the buffer keeps one valid register for command beats and one for the others. Data frames (kind 2) go to the write stream. Frames of any other kind are consumed, and one with a good verdict pulses ``count_kind_dropped``. The class of every frame is queued as its first beat enters the buffer, whose ready is held low while the class queue has fewer than two entries free, and each verdict on ``rx_verdict`` is routed by the head of that queue. Command verdicts go into a queue of their own, one entry per slot (below), so ``cmd_verdict`` sees the verdicts of command blocks only and in order, and the link's next frame never waits for an open. A command verdict is loaded into the ``cmd_verdict`` register only when that register is empty, so that ``cmd_verdict_ready`` reaches nothing but that register and the slots below.
 
 Block queue
 ~~~~~~~~~~~
@@ -62,7 +62,7 @@ The command unit takes one block at a time and takes its verdict only once the e
 
 The queue holds 512 beats in two EBR. Its output goes into a register and nowhere else, because the RAM's clock-to-output time leaves no room for logic behind it, and its room flag keeps two entries free, as the data queue's does, so no address is read in the cycle it is written. While the queue and that register are empty, ``cmd_rx`` shows the front register itself, and a command beat that the command unit does not take at once goes into the queue. A block therefore reaches the parser as soon as it did without the queue, which matters in the one-block loop of the command unit note (Rate): there the next block waits behind the data frame of the current one, and a version that sent every block through the RAM, two cycles more per exchange, took the worst response of ``small_io_writes_2_8`` from 3.92 and 3.26 us to 4.64 and 4.88 us on ports A and B.
 
-Each block holds one of 8 slots from its first beat until the command unit takes its verdict, and the slot keeps the block's tag. A data frame waits at its first beat while any slot holds its own tag, so its context read can't pass the open of its exchange, and a data frame of any other tag goes on. Each slot has a registered match flag, made for the beat that enters the front register and made again every cycle after, against the slot's tag and against the block that takes the slot in the same cycle. The frame waits while a slot that is still held has its flag set. A slot is freed in the cycle its verdict is taken, so the frame moves in the next cycle, as it did behind the old count of blocks. Only blocks ahead of a waiting frame can take slots, because the frame holds the front register, so no match is missed.
+Each block holds one of 8 slots from its first beat until the command unit takes its verdict, and the slot keeps the block's tag. A data frame waits at its first beat while any slot holds its own tag, so its context read can't pass the open of its exchange, and a data frame of any other tag goes on. Each slot has a registered match flag, made for the beat that is about to enter the front register, against the slot's tag and against the block that takes the slot in the same cycle, and kept while that beat waits there. The frame waits while a slot that is still held has its flag set. A slot is freed in the cycle its verdict is taken, so the frame moves in the next cycle, as it did behind the old count of blocks. No block can take a slot while a data beat holds the front register, so no match is missed. The compare is made on the beat entering the buffer, not on the one the front register will hold, because the choice between the two depends on ``cmd_rx_ready`` and made the path from the command unit's ready through the compare the unit's worst (8.8 ns, seed 1). The queue's empty flag is a register for the same reason.
 
 A command beat waits in the front register while fewer than two beats are free, or, for a block's first beat, while all 8 slots are held. The frames behind it then wait too, as they did before the queue. The slot count is what the tag compare costs, about 23 LUT4 a slot. The beat count is set by the two EBR, and 512 beats hold the 8 blocks whenever they average 64 beats (128 payload words) or less. Larger blocks fill the beats first.
 
@@ -586,6 +586,11 @@ Timing
 ------
 
 ``make -f mk/stream.mk time-stream`` synthesizes ``port_streams`` alone and places and routes it out of context at 120 MHz on the LFE5U-85F, grade 8. ``SEED=n`` picks the placer seed, and ``STREAM_TOP=write_stream`` times the write stream on its own. ``make -f mk/stream.mk pack-stream`` stops after packing and prints the cell counts.
+
+Block queue
+~~~~~~~~~~~
+
+With the block queue and its 8 slots (this tree) the dispatch alone packs into 675 TRELLIS_COMB, 429 TRELLIS_FF, 2 TRELLIS_RAMW and 2 DP16KD, against 353, 219, 1 and 0 at base commit 37e7c97, and times at 148.5 and 161.2 MHz on seeds 1 and 2 (176.7 and 199.3 MHz for the dispatch of the Write side table below). ``port_streams`` reaches 115.2 and 114.0 MHz on seeds 1 and 2, against 116.6 and 118.6 MHz for 37e7c97 placed again with the same tools. The worst path of seed 1 is the read stream's, as before. That of seed 2 starts at the dispatch's spare register and runs through the beat decision into an adder. A version that compared the slots with the beat the front register would hold put the command unit's ``cmd_rx_ready`` through the compare and reached 119.9 MHz for the dispatch alone and 112.3 and 109.3 MHz for the unit.
 
 Write side
 ~~~~~~~~~~

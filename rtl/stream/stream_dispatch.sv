@@ -149,6 +149,7 @@ module stream_dispatch
   logic                queue_valid;
   logic                block_push, block_fetch, block_move;
   logic                block_room;
+  logic                block_empty;            // no beat in the RAM, registered off the pointers
   logic                direct;                 // the queue is empty and cmd_rx shows the front register
   logic                direct_offer, direct_take;
 
@@ -161,14 +162,14 @@ module stream_dispatch
   logic                   slot_push, slot_release;
   logic                   slot_room;
 
-  assign direct        = block_write_pointer == block_read_pointer && !block_stored_valid && !queue_valid;
+  assign direct        = block_empty && !block_stored_valid && !queue_valid;
   assign direct_offer  = direct && command_valid && (!beat_sof || slot_room);
   assign direct_take   = direct_offer && cmd_rx_ready;
   assign command_ready = (!beat_sof || slot_room) && (direct_take || block_room);
   assign block_push    = command_valid && command_ready && !direct_take;
   assign slot_push     = command_valid && command_ready && beat_sof;
   assign block_move    = !queue_valid || cmd_rx_ready;
-  assign block_fetch   = block_write_pointer != block_read_pointer && (!block_stored_valid || block_move);
+  assign block_fetch   = !block_empty && (!block_stored_valid || block_move);
   assign block_count   = block_write_pointer - block_read_pointer;
 
   assign cmd_rx_valid = direct ? direct_offer : queue_valid;
@@ -192,14 +193,17 @@ module stream_dispatch
       block_read_pointer  <= '0;
       block_stored_valid  <= 1'b0;
       block_room          <= 1'b0;
+      block_empty         <= 1'b1;
       queue_valid         <= 1'b0;
     end else if (port_rst) begin
       block_write_pointer <= '0;
       block_read_pointer  <= '0;
       block_stored_valid  <= 1'b0;
       block_room          <= 1'b0;
+      block_empty         <= 1'b1;
       queue_valid         <= 1'b0;
     end else begin
+      block_empty <= !block_push && (block_empty || (block_count == (BLOCK_BITS + 1)'(1) && block_fetch));
       if (block_push)
         block_write_pointer <= block_write_pointer + 1'b1;
       if (block_fetch)
@@ -307,25 +311,29 @@ module stream_dispatch
   // SAME-TAG HOLD
   // A data frame waits at its first beat only while a block of its own tag
   // holds a slot, so that its context read can't pass that block's open.
-  // Each slot's match is registered for the beat entering the front register
-  // and made again every cycle after, and it counts only while the slot is
-  // still held. Slots are only taken by blocks ahead of the beat, and the one
-  // taken in the same cycle is compared too, so a frame is never let go early.
+  // Each slot's match is made for the beat that is about to enter the front
+  // register, and it is kept while that beat waits there and counts only
+  // while the slot is still held. No block can take a slot while a data beat
+  // holds the front register, and the block that takes one in the cycle the
+  // beat enters is compared too, so a frame is never let go early.
   logic [10:0]            next_tag;
-  logic [BLOCK_SLOTS-1:0] slot_match;
+  logic [BLOCK_SLOTS-1:0] next_match, slot_match;
   logic                   front_match;
 
-  assign next_tag = front_free ? (spare_valid ? spare_beat[10:0] : input_beat[10:0]) : front_beat[10:0];
+  assign next_tag = spare_valid ? spare_beat[10:0] : input_beat[10:0];
+
+  always_comb
+    for (int i = 0; i < BLOCK_SLOTS; i++)
+      next_match[i] = (slot_valid[i] && slot_tag[i] == next_tag)
+                   || (slot_push && slot_write == SLOT_BITS'(i) && beat_data[10:0] == next_tag);
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       slot_match <= '0;
     else if (port_rst)
       slot_match <= '0;
-    else
-      for (int i = 0; i < BLOCK_SLOTS; i++)
-        slot_match[i] <= (slot_valid[i] && slot_tag[i] == next_tag)
-                      || (slot_push && slot_write == SLOT_BITS'(i) && beat_data[10:0] == next_tag);
+    else if (front_free)
+      slot_match <= next_match;
 
   assign front_match = |(slot_match & slot_valid);
 
@@ -459,7 +467,7 @@ module stream_dispatch
   );
 
   // A command verdict is loaded only into an empty register, so that
-  // cmd_verdict_ready reaches nothing but that register.
+  // cmd_verdict_ready reaches nothing but that register and the slots.
   assign command_verdict_pop = command_verdict_head_valid && !cmd_verdict_valid;
 
   always_ff @(posedge clk or posedge rst)
