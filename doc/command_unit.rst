@@ -126,13 +126,11 @@ The open engine starts with beat 0 of a block and works beside the parser. Only 
 
 1. Look-up. The record of the tag is read in the cycle after beat 0 is in. A tag that is open with its response queued is read again (see Closing), a stale tag waits for its release, and an open tag drops the block. No look-up is made while the close engine or the release holds the tag.
 2. Chunks. The first chunk is asked for in the cycle beat 0 is taken, since every list has one. The others are asked for only after a good verdict and good checks, so that a block that will not open holds at most one chunk of the pool that both ports share.
-3. List. After a look-up that lets the block open, each chunk goes out as its index entry and then its descriptors, on the list port and, when the lane has room at the chunk's first beat, on the lane. A chunk waits up to 15 cycles for room in its lane, which is busy while it drops a list or loads a chunk, and then goes to the SRAM only. A beat goes as soon as its chunk is granted and its descriptor is in the buffer. The index entry of chunk 0 names command 0 at offset 0 and goes before the first descriptor is parsed. Lane beats pass through a 16-entry fill queue (below), so a list write never waits for the lane.
+3. List. After a look-up that lets the block open, each chunk goes out as its index entry and then its descriptors, on the list port and, when the lane has room at the chunk's first beat, on the lane. A chunk waits up to 15 cycles for room in its lane, which is busy while it drops a list or loads a chunk, and then goes to the SRAM only. A beat goes as soon as its chunk is granted and its descriptor is in the buffer. The index entry of chunk 0 names command 0 at offset 0 and goes before the first descriptor is parsed.
 4. Context and tracker. One context write of items 0 and 1 opens the context (item 1 all zero). That is what ``ctx_open`` does before an item-0 write, so ``ctx_open`` is not driven and the open takes one pass of the context pipeline instead of two. A write exchange also opens its tracker entry.
-5. Commit. With the verdict good, the checks passed, every chunk granted and every request above accepted by its neighbour, a write's record is written and its timeout armed in the cycle the last list write leaves. Of the lane beats, only the index entries must have been taken by the walker port by then, and the descriptors may still wait in the fill queue. A read is started on the read stream first and recorded in the next cycle, so that a stop can never reach the read stream before its start. The verdict ready flip-flop is set in the same cycle.
+5. Commit. With the verdict good, the checks passed, every chunk granted and every request above accepted by its neighbour, a write's record is written and its timeout armed in the cycle the last list beat leaves. A read is started on the read stream first and recorded in the next cycle, so that a stop can never reach the read stream before its start. The verdict ready flip-flop is set in the same cycle.
 
-"Accepted" means the neighbour's ready was seen with the unit's valid, not that the request entered the unit's output register. A data frame of the block's tag waits in the port streams until the verdict is taken, so its context read always finds the context written. Data frames of other tags pass the blocks that wait for the unit (see the port streams note, Block queue).
-
-The fill queue holds 16 lane beats in distributed RAM. The lane's store manager takes a chunk's index entry and then, while it clears a line and chooses a way, takes no beat for up to about 30 cycles (see the walker note). Without the queue the last descriptors of a block waited in the unit's output register, and the open waited with them. Because every index entry has reached the walker port before the verdict, a map or ``next`` request of the exchange that reaches the lane while its descriptors are still queued finds the fill under way and waits for it in the lane, instead of reading the chunk from the SRAM.
+"Accepted" means the neighbour's ready was seen with the unit's valid, not that the request entered the unit's output register. A data frame behind the block waits for the verdict in the port streams, so its context read always finds the context written.
 
 .. list-table:: Undo before the verdict is taken
    :header-rows: 1
@@ -141,7 +139,7 @@ The fill queue holds 16 lane beats in distributed RAM. The lane's store manager 
      - What is undone
      - Then
    * - bad verdict
-     - ``ctx_close`` if the context was written, ``lane_drop`` if a lane beat was queued, ``tracker_abort`` if the tracker was opened, every granted chunk freed
+     - ``ctx_close`` if the context was written, ``lane_drop`` if a lane beat went out, ``tracker_abort`` if the tracker was opened, every granted chunk freed
      - verdict taken, nothing counted
    * - good verdict, a check failed
      - the same
@@ -156,7 +154,7 @@ The fill queue holds 16 lane beats in distributed RAM. The lane's store manager 
      - ``ctx_close`` and the frees (the lane and the tracker are cleared by the same port reset)
      - engine idle, the parser cleared
 
-Work already in flight is waited for first: outstanding chunk grants, list beats in the pipeline and in the fill queue, a context write in the output register and a tracker open. A lane takes a chunk from its index entry to its last descriptor and serves no drop in between, so a chunk that has started on the lane is finished, with whatever the descriptor buffer holds, before the drop. A port reset after the record is written leaves the exchange to the scan, like any open exchange.
+Work already in flight is waited for first: outstanding chunk grants, list beats in the pipeline, a context write in the output register and a tracker open. A lane takes a chunk from its index entry to its last descriptor and serves no drop in between, so a chunk that has started on the lane is finished, with whatever the descriptor buffer holds, before the drop. A port reset after the record is written leaves the exchange to the scan, like any open exchange.
 
 .. list-table:: Hazards of the open ahead of the verdict
    :header-rows: 1
@@ -194,12 +192,6 @@ Work already in flight is waited for first: outstanding chunk grants, list beats
    * - a duplicate's undo reaches the open exchange, which has the same context
      - the undo sends ``lane_drop`` only if the block filled the lane and ``tracker_abort`` only if it opened the tracker entry
      - the block sent again as soon as its verdict is taken, with one and 20 descriptors and with no lane room, then the first exchange ended ``GOOD``
-   * - a close's ``lane_drop`` reaches the lane before the exchange's last descriptors, which still wait in the fill queue, because the lane takes a drop before a fill
-     - the drop waits until every fill beat queued before the close has been taken
-     - a lane that takes no beat for 400 cycles after an index entry, and the exchange ended and acknowledged at once, then its tag opened again
-   * - a map or ``next`` request of the exchange reaches the lane before any of its fill, misses and reads the chunk from the SRAM
-     - the verdict waits until every index entry of the block has been taken by the walker port
-     - at each verdict the testbench counts the index entries the lane model has taken
 
 ``make -f mk/cmd.mk test-cmd-guards`` removes each guard above in turn from a copy of the unit and checks that the testbench then fails with the message of its hazard.
 
@@ -211,7 +203,7 @@ Per exchange of ``D`` descriptors in ``C = ceil(D / 16)`` chunks the SRAM sees `
 Rate
 ~~~~
 
-The specification's status budget has one-block exchanges arriving every 0.26 us, 23.4 core cycles. For a write that is the link time of a 40-byte command block and a 92-byte data frame, 14 beats at the core. The port streams hold the data frame until the block's verdict is taken, and the link holds each frame's successor until the frame's verdict is taken, so block ``n + 1`` reaches the parser 13 cycles after verdict ``n`` (1 for the dispatch's slot of block ``n``, 10 data beats, 1 for the data frame's verdict, 1 for the ``cmd_rx`` register). The data frame has the tag of block ``n``, so the dispatch's block queue does not shorten this loop, and block ``n + 1`` finds the queue empty and goes to the parser from the dispatch's front register. The loop per write is 13 cycles plus the time from the block's first beat to its verdict.
+The specification's status budget has one-block exchanges arriving every 0.26 us, 23.4 core cycles. For a write that is the link time of a 40-byte command block and a 92-byte data frame, 14 beats at the core. The port streams hold the data frame until the block's verdict is taken, and the link holds each frame's successor until the frame's verdict is taken, so block ``n + 1`` reaches the parser 13 cycles after verdict ``n`` (1 for the dispatch count, 10 data beats, 1 for the data frame's verdict, 1 for the ``cmd_rx`` register). The loop per write is 13 cycles plus the time from the block's first beat to its verdict.
 
 .. list-table:: Measured in the unit testbench, 200 one-block exchanges each, with the changes described here on base commit 0c6d0d1
    :header-rows: 1
@@ -323,41 +315,6 @@ The loop above still serialises the engine with the port's stream. With the mix 
 We built that change in the port streams, with the stage keeping two context reads open, and took both out again. In the streams testbench's run 5, with each verdict held 10 cycles as the open takes it, 120 one-block writes took 15.3 cycles each against 29.3, but at the top level ``small_io_writes`` moved only from 30.1 to 29.6 cycles an exchange, because the context unit then held the write stream's reads, and ``r1_rate_128`` lost 13 % of its outbound rate at seed 1 (see the port streams note, One-block writes). The serialisation above therefore stays.
 
 In ``r1_rate_64`` (64-byte blocks on all four streams) the inbound link is held 40.7 % of the window on port A at base 4dc3e68 with the changes of this note (418.8 and 426.0 MB/s against 450, ``make test-top-profile TOP_PROFILE=r1_rate_64``, seed 1). For 23.0 % of the window a command beat waits at the dispatch for the parser, which holds the next block until the current block's verdict, and a data frame behind a block waits for that verdict too (``dispatch.cmd_verdict`` is held 36.0 %). The open is in ``RUN`` 43.5 % of the window and writes 68 list items a block. Its list writes wait for the context unit's list port 17.9 % of the window and for the lane 5.7 %, so on the unit's side the list port, not the walkers, is the larger wait. The walkers' loops evaluate 26 to 31 % of the window, and the write stream holds their segments 19.5 %. Letting the parser take the next block while the list of the current one is written would need a second descriptor buffer (two EBR). It was not tried.
-
-Bursts of blocks
-~~~~~~~~~~~~~~~~
-
-When the exchanges of a port are opened together, their blocks reach the unit back to back from the dispatch's block queue, and the open alone sets the rate. In ``open_burst_rounds`` (five rounds a port of 64 writes of one to three commands of one block, opened together) the link delivers a block every 9.8 to 10.6 core cycles. At base commit 37e7c97 the unit opened one every 17.2 to 18.8 cycles, and a burst of 64 left the last block about 5 us behind the link. Most of the difference was the lane: the walker port takes a chunk's index entry and its first descriptor, the store manager then takes no beat for about 8 cycles while it sets up a line, and the open waited for the last descriptor. With the fill queue the open waits only for the index entries, and the unit opens a block every 13.1 to 14.1 cycles in the same scenario. ``tracker_open`` still waits for the tracker, but only for a few cycles in a few blocks of that run.
-
-The unit still falls behind the link on small blocks, because it takes one block at a time. A block of ``c`` commands of one block each has ``3 + 4c`` payload words, ``ceil((3 + 4c) / 2)`` beats at the core and ``6 + 4c`` words on the link (8 ns each). The unit needs its beats and about 6 cycles more: 3 for the parser's pipeline, 2 for the last list write and the verdict, and 1 to clear the parser before the next first beat. That gives, in core cycles:
-
-.. list-table:: One block at a time against the link, blocks of one-block commands
-   :header-rows: 1
-
-   * - Commands
-     - Link
-     - Unit, neighbours ready
-   * - 1
-     - 7.2
-     - 10
-   * - 2
-     - 10.1
-     - 12
-   * - 3
-     - 13.0
-     - 14
-
-Opening the next block while the list of the current one is written would need a second descriptor buffer (two EBR) and a second set of the parser's block registers, which the device has no room for, and it was not built. The dispatch's queue takes up the difference. In ``open_burst_rounds`` its eight slots are all held for about 240 core cycles (2.7 us) of each burst, and the worst response is 2.24 us after the exchange's last byte on port A and 1.76 us on port B (6.38 and 6.77 us at 37e7c97).
-
-.. list-table:: Measured in the unit testbench, 100 blocks of three commands of one block, sent back to back, a lane that takes no beat for 8 cycles after each index entry
-   :header-rows: 1
-
-   * - Commit
-     - Per exchange
-   * - 37e7c97
-     - 20.0 cycles
-   * - with the fill queue
-     - 14.0 cycles (limit 15)
 
 Lane choice
 ~~~~~~~~~~~
@@ -524,9 +481,6 @@ Block RAM and timing
    * - command table, chunk table, chunk numbers
      - 64 x 40, 16 x 36, 16 x 15
      - LUT RAM
-   * - lane fill queue
-     - 16 x 92
-     - LUT RAM
 
 No user of the block RAMs reads an address in the cycle it writes it, except the timeout sweep, which discards such a read because the entry was just restarted. The RAMs are therefore marked ``no_rw_check``, so that yosys builds no read-first logic around them. That logic had cost about 220 logic cells and 290 flip-flops.
 
@@ -572,7 +526,7 @@ Tests
 
 ``make -f mk/cmd.mk test-cmd`` lints the unit, builds the Verilator testbench ``tests/cmd/tb_command_unit.sv`` and runs it. The neighbours are behavioural models with random stalls: the context unit (contexts, SRAM items, pool with double-free check), the walker port (lane fills checked through the SEC-DED decoder), the tracker, the read stream, the link's priority channel (acknowledgements in order, 32 outstanding) and the back-end's status input. The testbench checks every response and status record field against its own expectation, the SRAM list and index items and the lane fills item by item, the context items, and after each test that every context is closed and every chunk is back in the pool. At each verdict it checks that the context write, every list write and lane fill, and the tracker open of the block had already been accepted. The models fail on an open of a context or tracker entry that is already open, and on a lane fill of a context whose old list was not dropped.
 
-The scenarios are: the one-block rate runs of the table above; the open rate of three-command blocks behind a lane that sets up each chunk (Bursts of blocks); the close of an exchange whose descriptors still wait in the fill queue; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; a close while the stream model still carries a frame of the tag, with a stream failure of that frame held while the end engine waits for a read's stop answer (no lane drop, close abort or reopen of the tag may come before the frame leaves, and the failure must not end the reopened exchange); a tracker event of a write ended by an abort request, taken while the end engine waits 1,500 cycles for a read's stop answer, during which the write is acknowledged, closed and its tag opened again (the new exchange must end only on its own event); read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates, the second one with no stalls on the neighbours during the release; a second port reset while most of 200 exchanges of the first are still waiting for their release; and a port reset that reaches the end engine as it marks a good write's end, and another while it reads the context for a read failure, each of which must be reported, counted and logged once as ``LINK_LOST``. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
+The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; a close while the stream model still carries a frame of the tag, with a stream failure of that frame held while the end engine waits for a read's stop answer (no lane drop, close abort or reopen of the tag may come before the frame leaves, and the failure must not end the reopened exchange); a tracker event of a write ended by an abort request, taken while the end engine waits 1,500 cycles for a read's stop answer, during which the write is acknowledged, closed and its tag opened again (the new exchange must end only on its own event); read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates, the second one with no stalls on the neighbours during the release; a second port reset while most of 200 exchanges of the first are still waiting for their release; and a port reset that reaches the end engine as it marks a good write's end, and another while it reads the context for a read failure, each of which must be reported, counted and logged once as ``LINK_LOST``. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
 
 ``test-cmd-plant`` runs the testbench with a corrupted command byte count that it still expects to succeed, and passes only if the run fails on that response. ``test-cmd-guards`` (about 10 minutes, not part of ``test-cmd``) removes each guard of the open engine, the close fence and the drop of a held stream failure in turn from a copy of the unit, as listed in ``tests/cmd/guards.tsv``, and passes only if the testbench then fails with the message of the guard's hazard.
 

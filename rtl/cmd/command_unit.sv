@@ -1142,17 +1142,12 @@ module command_unit
   logic [3:0]  room_seen;            // lane_room, registered
   logic [3:0]  room_wait;
   logic [7:0]  beat_descriptor;
-  logic        list_out_valid;
-  localparam int FILL_DEPTH = 16;
-  logic [91:0] fill_queue [FILL_DEPTH];
-  logic [4:0]  fill_write_pointer, fill_read_pointer;
-  logic [4:0]  fill_count;
-  logic [4:0]  fill_index_count;     // index entries in the fill queue
-  logic        fill_push, fill_pop, fill_room, fill_empty;
+  logic        list_out_valid, fill_out_valid;
   logic [63:0] stage_data;
   index_entry_t stage_entry;
   logic [4:0]  stage_size;
   logic [7:0]  fill_check;
+  logic        fill_keep;
   logic        stage_moves;
   logic        coded_valid;          // descriptor buffer output registered before the encoder
   logic        coded_index;
@@ -1174,7 +1169,7 @@ module command_unit
   assign beat_present    = chunk_granted[list_chunk]
                         && (descriptors_ahead != 9'd0 || (list_chunk == 4'd0 && list_beat == 5'd0))
                         && (list_beat != 5'd0 || room_seen[open_lane] || room_wait == 4'd15);
-  assign outputs_free    = (!list_out_valid || list_write_ready) && (fill_room || port_reset);
+  assign outputs_free    = (!list_out_valid || list_write_ready) && (!fill_out_valid || lane_fill_ready || port_reset);
   assign stage_moves     = stage_valid && (!coded_valid || outputs_free);
   // A lane takes a chunk from its index entry to its last descriptor and
   // serves no drop in between, so an undo finishes the chunk it started on
@@ -1186,12 +1181,10 @@ module command_unit
   assign item_read     = issue && list_beat != 5'd0;
   assign item_index    = beat_descriptor;
   assign chunk_select  = stage_chunk;
-  assign list_drained  = !stage_valid && !coded_valid && !list_out_valid && fill_empty;
-  // The last list write leaves in this cycle, and every index entry of the
-  // block has been taken by the walker port. The descriptors may still wait
-  // in the fill queue.
+  assign list_drained  = !stage_valid && !coded_valid && !list_out_valid && !fill_out_valid;
+  // the last beat leaves in this cycle
   assign list_finishing = list_issue_done && !stage_valid && !coded_valid && (!list_out_valid || list_write_ready)
-                       && fill_index_count == 5'd0;
+                       && (!fill_out_valid || lane_fill_ready || port_reset);
 
   assign stage_size          = (stage_chunk == open_chunks_m1) ? {1'b0, block_descriptors_m1[3:0]} + 5'd1 : 5'd16;
   assign stage_entry.reserved      = '0;
@@ -1213,45 +1206,8 @@ module command_unit
   );
 
   assign list_write_valid = list_out_valid;
-
-  // LANE FILL QUEUE
-  // Fill beats wait here while the lane's store manager sets up a line for
-  // the chunk, so that the open does not wait for it. The walker port takes a
-  // chunk's index entry at once, and a map or next request that meets the
-  // rest of the fill in the lane waits for it there.
-  assign fill_push       = coded_valid && outputs_free && coded_through && !port_reset;
-  assign fill_pop        = lane_fill_valid && lane_fill_ready;
-  assign fill_count      = fill_write_pointer - fill_read_pointer;
-  assign fill_empty      = fill_write_pointer == fill_read_pointer;
-  assign lane_fill_valid = !fill_empty;
-  assign {lane_fill_lane, lane_fill_ctx, lane_fill_entry, lane_fill_sof, lane_fill_eof, lane_fill_data}
-           = fill_queue[fill_read_pointer[3:0]];
-
-  always_ff @(posedge clk)
-    if (fill_push)
-      fill_queue[fill_write_pointer[3:0]] <= {open_lane, context_of(block_tag), coded_chunk, coded_index, coded_last,
-                                             fill_check, coded_data};
-
-  // The room flag leaves out this cycle's pop, as the stream queues' flags do.
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      fill_write_pointer <= '0;
-      fill_read_pointer  <= '0;
-      fill_index_count   <= '0;
-      fill_room          <= 1'b0;
-    end else if (port_reset) begin
-      fill_write_pointer <= '0;
-      fill_read_pointer  <= '0;
-      fill_index_count   <= '0;
-      fill_room          <= 1'b1;
-    end else begin
-      if (fill_push)
-        fill_write_pointer <= fill_write_pointer + 5'd1;
-      if (fill_pop)
-        fill_read_pointer <= fill_read_pointer + 5'd1;
-      fill_index_count <= fill_index_count + 5'(fill_push && coded_index) - 5'(fill_pop && lane_fill_sof);
-      fill_room        <= fill_push ? fill_count <= 5'(FILL_DEPTH - 3) : fill_count <= 5'(FILL_DEPTH - 2);
-    end
+  assign lane_fill_valid  = fill_out_valid;
+  assign fill_keep        = fill_out_valid && !lane_fill_ready && !port_reset;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1264,6 +1220,7 @@ module command_unit
       stage_valid     <= 1'b0;
       coded_valid     <= 1'b0;
       list_out_valid  <= 1'b0;
+      fill_out_valid  <= 1'b0;
       chunk_through   <= 1'b0;
       lane_filled     <= 1'b0;
     end else begin
@@ -1297,7 +1254,7 @@ module command_unit
         if (list_beat == 5'd0)
           chunk_through <= lane_room[open_lane];
       end
-      if (fill_push)
+      if (lane_fill_valid && lane_fill_ready)
         lane_filled <= 1'b1;
 
       if (issue) begin
@@ -1315,10 +1272,15 @@ module command_unit
       else if (coded_valid && outputs_free)
         coded_valid <= 1'b0;
 
-      if (coded_valid && outputs_free)
+      if (coded_valid && outputs_free) begin
         list_out_valid <= 1'b1;
-      else if (list_write_ready)
-        list_out_valid <= 1'b0;
+        fill_out_valid <= coded_through && !port_reset;
+      end else begin
+        if (list_write_ready)
+          list_out_valid <= 1'b0;
+        if (!fill_keep)
+          fill_out_valid <= 1'b0;
+      end
     end
 
   always_ff @(posedge clk)
@@ -1337,6 +1299,12 @@ module command_unit
                           ? INDEX_ITEMS + {3'd0, context_of(block_tag), coded_chunk}
                           : POOL_ITEMS + {chunk_numbers[coded_chunk], coded_beat};
       list_write_data    <= coded_data;
+      lane_fill_lane     <= open_lane;
+      lane_fill_ctx      <= context_of(block_tag);
+      lane_fill_entry    <= coded_chunk;
+      lane_fill_sof      <= coded_index;
+      lane_fill_eof      <= coded_last;
+      lane_fill_data     <= {fill_check, coded_data};
     end
 
   // ABORT RECEIVER
@@ -1742,7 +1710,6 @@ module command_unit
   logic        close_drop_sent, close_drop_done;
   logic        close_abort_sent, close_abort_done;
   logic        close_fenced;
-  logic [4:0]  close_fills_ahead;  // fill beats queued before the close and not yet taken
 
   // Chunk 0 is named by the record. The index entries of the others are read
   // back to back and their returns queued in order.
@@ -1768,11 +1735,7 @@ module command_unit
   // context close, lane drop and tracker abort go out together
   assign close_ctx_request   = close_state == C_OUTPUTS && !close_ctx_sent;
   assign close_ctx_ctx       = context_of(close_tag);
-  // The drop also waits for the fill beats queued ahead of the close, because
-  // the lane takes a drop before a fill and the exchange's last descriptors
-  // may still be in the queue.
-  assign close_drop_request  = close_state == C_OUTPUTS && close_fenced && !close_drop_sent && !port_reset
-                            && (close_fills_ahead == 5'd0 || fill_empty);
+  assign close_drop_request  = close_state == C_OUTPUTS && close_fenced && !close_drop_sent && !port_reset;
   assign close_drop_payload  = {close_current.lane, context_of(close_tag)};
   assign close_abort_request = close_state == C_OUTPUTS && close_fenced && !close_abort_sent && !port_reset
                             && !close_current.direction;
@@ -1822,7 +1785,6 @@ module command_unit
       close_abort_sent <= 1'b0;
       close_abort_done <= 1'b0;
       close_fenced     <= 1'b0;
-      close_fills_ahead <= '0;
       queue_ack        <= '0;
     end else begin
       case (close_state)
@@ -1883,7 +1845,6 @@ module command_unit
           close_abort_sent <= 1'b0;
           close_abort_done <= 1'b0;
           close_fenced     <= 1'b0;
-          close_fills_ahead <= fill_count - 5'(fill_pop);
           close_state <= close_state_t'(close_state_t'(close_current.live ? C_OUTPUTS : C_IDLE));
         end
 
@@ -1904,8 +1865,6 @@ module command_unit
             close_abort_done <= 1'b1;
           if (close_fence_pass)
             close_fenced <= 1'b1;
-          if (fill_pop && close_fills_ahead != 5'd0)
-            close_fills_ahead <= close_fills_ahead - 5'd1;
           if (close_ctx_done && (close_drop_done || port_reset)
               && (close_abort_done || close_current.direction || port_reset))
             close_state <= C_INDEX;

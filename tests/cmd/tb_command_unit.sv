@@ -127,8 +127,6 @@ module tb_command_unit;
   longint          ctx_open_cycle [4096];
   int              ctx_hold_off;         // cycles the command unit's context requests wait, once
   int              close_hold_off, drop_hold_off, abort_hold_off;
-  int              lane_setup = 0;     // cycles the lane takes no fill beat after a chunk's index entry
-  int              setup_left = 0;
   int              stop_delay;           // cycles the read stream's next stop answer waits, once
   int              chunks_held, chunks_held_most;
   bit              index_error_inject;
@@ -280,7 +278,6 @@ module tb_command_unit;
   typedef struct { logic [1:0] lane; logic [3:0] entry; logic sof, eof; logic [71:0] data; } fill_t;
   fill_t fills [int][$];
   int    fills_seen;
-  int    fill_index_seen [4096];
   bit    lane_holds [4096];
   bit    fill_open [4096];
   int    lane_drops;
@@ -311,10 +308,6 @@ module tb_command_unit;
         fail($sformatf("lane filled for %03x before the drop of its old list", lane_fill_ctx));
       lane_holds[lane_fill_ctx] = 1'b1;
       fill_open[lane_fill_ctx] = !lane_fill_eof;
-      if (lane_fill_sof) begin
-        setup_left = lane_setup;
-        fill_index_seen[lane_fill_ctx]++;
-      end
       fills[lane_fill_ctx].push_back(f);
       fills_seen++;
       if (fill_syndrome != 8'd0)
@@ -332,7 +325,6 @@ module tb_command_unit;
       lane_drops++;
       lane_dropped[lane_drop_ctx] = 1'b1;
       lane_holds[lane_drop_ctx] = 1'b0;
-      fill_index_seen[lane_drop_ctx] = 0;
       if (fills.exists(lane_drop_ctx))
         fills.delete(lane_drop_ctx);
     end
@@ -340,10 +332,6 @@ module tb_command_unit;
 
   always @(negedge clk) begin
     lane_fill_ready = !stall();
-    if (setup_left != 0) begin
-      lane_fill_ready = 1'b0;
-      setup_left--;
-    end
     lane_drop_ready = !stall();
     if (lane_drop_valid && drop_hold_off != 0) begin
       lane_drop_ready = 1'b0;
@@ -673,7 +661,7 @@ module tb_command_unit;
   endfunction
 
   longint verdict_cycle;
-  int     verdict_list_writes, verdict_fills, verdict_index_seen;
+  int     verdict_list_writes, verdict_fills;
 
   task automatic send_words(input int unsigned words [$], input bit good);
     int beats;
@@ -716,7 +704,6 @@ module tb_command_unit;
     verdict_cycle = cycle;
     verdict_list_writes = list_writes;
     verdict_fills = fills_seen;
-    verdict_index_seen = fill_index_seen[words[0][10:0]];
     @(negedge clk);
     cmd_verdict_valid = 1'b0;
   endtask
@@ -730,9 +717,8 @@ module tb_command_unit;
     send_words(words, good);
   endtask
 
-  // Deferred, it leaves out the checks against the latest verdict.
-  task automatic check_list(input block_t b, input bit at_verdict = 1'b1);
-    int ctx, chunks, d, command, position, lane_chunks;
+  task automatic check_list(input block_t b);
+    int ctx, chunks, d, command, position;
     logic [63:0] item0;
     logic [29:0] offset;
     ctx = b.tag;
@@ -741,25 +727,11 @@ module tb_command_unit;
     generation[b.tag] = generation[b.tag] + 3'd1;
     if (!ctx_is_open[ctx])
       fail($sformatf("tag %0d: context not opened", b.tag));
-    else if (at_verdict && ctx_open_cycle[ctx] >= verdict_cycle)
+    else if (ctx_open_cycle[ctx] >= verdict_cycle)
       fail($sformatf("tag %0d: verdict taken at %0d, context written at %0d", b.tag, verdict_cycle, ctx_open_cycle[ctx]));
-    if (at_verdict && list_writes != verdict_list_writes)
+    if (list_writes != verdict_list_writes || fills_seen != verdict_fills)
       fail($sformatf("tag %0d: list written after the verdict", b.tag));
-    // Descriptors may still wait in the unit's fill queue after the verdict,
-    // but every index entry has reached the lane.
-    for (int i = 0; i < 2000 && lane_fill_valid; i++)
-      @(posedge clk);
-    if (lane_fill_valid)
-      fail($sformatf("tag %0d: lane fill not finished 2000 cycles after the verdict", b.tag));
-    lane_chunks = 0;
-    if (fills.exists(ctx))
-      for (int i = 0; i < fills[ctx].size(); i++)
-        if (fills[ctx][i].sof)
-          lane_chunks++;
-    if (at_verdict && lane_chunks != verdict_index_seen)
-      fail($sformatf("tag %0d: %0d of %0d index entries reached the lane before the verdict", b.tag, verdict_index_seen,
-                     lane_chunks));
-    if (at_verdict && !b.direction && tracker_is_open[ctx] && tracker_open_cycle[ctx] >= verdict_cycle)
+    if (!b.direction && tracker_is_open[ctx] && tracker_open_cycle[ctx] >= verdict_cycle)
       fail($sformatf("tag %0d: tracker opened after the verdict", b.tag));
     if (item0[0] != 1'b1 || item0[1] != b.direction || item0[4:2] != generation[b.tag]
         || item0[10:5] != 6'(b.commands - 1) || item0[18:11] != 8'(b.descriptors - 1)
@@ -808,7 +780,6 @@ module tb_command_unit;
     end
     if (fills.exists(ctx))
       fills.delete(ctx);
-    fill_index_seen[ctx] = 0;
     if (!b.direction && !tracker_is_open[ctx])
       fail($sformatf("tag %0d: tracker not opened", b.tag));
     if (b.direction) begin
@@ -1121,12 +1092,14 @@ module tb_command_unit;
     if (dropped != dropped_before + 1)
       fail("abort for a tag with a queued response not counted");
     again = random_block(500, 1'b1, 1, 2);
-    send_background(again);
+    fork
+      send_block(again);
+    join_none
     repeat (60) @(posedge clk);
     if (ctx_is_open[500] != 1'b1 || dropped != dropped_before + 1)
       fail("reused tag not held for its acknowledgement");
     acks_enabled = 1'b1;
-    wait_sender();
+    wait fork;
     repeat (4) @(posedge clk);
     check_list(again);
     if (dropped != dropped_before + 1)
@@ -1592,7 +1565,6 @@ module tb_command_unit;
     verdict_cycle = cycle;
     verdict_list_writes = list_writes;
     verdict_fills = fills_seen;
-    verdict_index_seen = fill_index_seen[words[0][10:0]];
     @(negedge clk);
     cmd_verdict_valid = 1'b0;
   endtask
@@ -1632,71 +1604,6 @@ module tb_command_unit;
     wait_released("rate");
   endtask
 
-
-  // Blocks of three one-block commands back to back, as a burst of exchanges
-  // opened together sends them, with a lane that takes no beat for 8 cycles
-  // after each index entry while it sets up a line. The open must keep pace
-  // with the link, which brings such a block every 13 core cycles.
-  task automatic test_open_rate_lane(input real limit);
-    longint first;
-    real period;
-    block_t b [100];
-    longint verdicts [100];
-    $display("test: open rate of three-command blocks behind a lane that sets up each chunk for 8 cycles");
-    stall_percent = 0;
-    lane_setup = 8;
-    for (int i = 0; i < 100; i++) begin
-      b[i] = random_block(1500 + i, 1'b0, 3, 3);
-      send_fast(b[i], 1);
-      verdicts[i] = verdict_cycle;
-      if (i == 0)
-        first = verdict_cycle;
-    end
-    period = real'(verdict_cycle - first) / 99.0;
-    $display("  %.1f cycles per exchange", period);
-    if (period > limit)
-      fail($sformatf("three-command write open rate %.1f cycles, limit %.1f", period, limit));
-    for (int i = 0; i < 100; i++) begin
-      if (ctx_open_cycle[b[i].tag] >= verdicts[i] || tracker_open_cycle[b[i].tag] >= verdicts[i])
-        fail($sformatf("tag %0d: context or tracker opened after the verdict", b[i].tag));
-      check_list(b[i], 1'b0);
-    end
-    lane_setup = 0;
-    stall_percent = 25;
-    for (int i = 0; i < 100; i++) begin
-      expect_response(b[i].tag, ST_GOOD, 0, 0);
-      tracker_event(b[i].tag, 1'b0, 0, 0);
-    end
-    wait_quiet("open rate behind the lane");
-    wait_released("open rate behind the lane");
-  endtask
-
-  // A write whose descriptors still wait for the lane when its response is
-  // acknowledged: the close's lane drop must come after the last of them.
-  task automatic test_drop_behind_fill();
-    block_t a;
-    $display("test: close of an exchange whose lane fill is still queued");
-    stall_percent = 0;
-    lane_setup = 400;
-    a = random_block(1620, 1'b0, 2, 6);
-    send_block(a);
-    generation[a.tag] = generation[a.tag] + 3'd1;
-    expect_response(1620, ST_GOOD, 0, 0);
-    tracker_event(1620, 1'b0, 0, 0);
-    for (int i = 0; i < 2000 && lane_fill_valid; i++)
-      @(posedge clk);
-    lane_setup = 0;
-    stall_percent = 25;
-    wait_quiet("close behind a queued fill");
-    wait_released("close behind a queued fill");
-    a = random_block(1620, 1'b0, 1, 2);
-    send_block(a);
-    check_list(a);
-    expect_response(1620, ST_GOOD, 0, 0);
-    tracker_event(1620, 1'b0, 0, 0);
-    wait_quiet("reopen after a queued fill");
-    wait_released("reopen after a queued fill");
-  endtask
 
   // HAZARDS OF THE OPEN AHEAD OF THE VERDICT
   bit sender_busy;
@@ -1948,8 +1855,6 @@ module tb_command_unit;
     test_rate(1'b1, 1, 0, 20.0);
     test_rate(1'b0, 13, 25, 0.0);
     test_rate(1'b1, 1, 25, 0.0);
-    test_open_rate_lane(15.0);
-    test_drop_behind_fill();
     test_good_blocks();
     test_malformed();
     test_duplicate_and_bad_verdict();
