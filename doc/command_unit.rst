@@ -519,8 +519,6 @@ With the drop of stale tracker events (see Stale tracker events), on base 4dc3e6
 
 With the close fence, on base dc53e1c, the unit packs into 4,237 TRELLIS_COMB, 1,822 TRELLIS_FF, 86 TRELLIS_RAMW and 9 DP16KD, against 4,197 and 1,821 for the base packed again with the same tools. On seeds 1 to 4 it reaches 128.3, 117.4, 120.6 and 112.7 MHz, against 113.9, 120.8, 121.4 and 123.5 MHz for the base placed again. The seeds that miss 120 MHz have the worst path named above, from the table arbiter's scan request into the response queue's write pointer, with no cell of the fence on it. ``fence_tag`` is a register of its own, loaded with ``close_tag``. Driven from ``close_tag`` itself it gave 116.2, 113.9 and 113.5 MHz on seeds 1 to 3, with the same worst path and no cell of the fence on it, so we take the difference to be placement. On the tree of commit 45d3ccf, whose command unit is that of the close fence above, ``make -f mk/cmd.mk time-cmd`` gives 125.0 MHz on seed 1 and 124.9 MHz on seed 2.
 
-With the lane fill queue the unit packs into 4,527 TRELLIS_COMB, 1,861 TRELLIS_FF, 109 TRELLIS_RAMW and 9 DP16KD, against 4,288, 1,868, 86 and 9 for base commit 37e7c97 packed with the same tools, and ``make -f mk/cmd.mk time-cmd`` reaches 124.1 MHz on seed 1 and 123.4 MHz on seed 2. The 23 distributed RAMs are the queue's 92-bit entries. The 92 flip-flops of the old lane fill output register went, and the queue's pointers, counts and the close's count of fill beats ahead took their place.
-
 Tests
 -----
 

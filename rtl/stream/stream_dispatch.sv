@@ -4,7 +4,7 @@ module stream_dispatch
 #(
   parameter int FRAMES_IN_FLIGHT = 16,
   parameter int BLOCK_BEATS      = 512,
-  parameter int BLOCK_SLOTS      = 8
+  parameter int BLOCK_SLOTS      = 16
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -153,11 +153,8 @@ module stream_dispatch
   logic                direct;                 // the queue is empty and cmd_rx shows the front register
   logic                direct_offer, direct_take;
 
-  // Every block in the queue or in the command unit holds a slot with its tag
-  // from its first beat until the command unit takes its verdict.
-  logic [10:0]            slot_tag [BLOCK_SLOTS];
-  logic [BLOCK_SLOTS-1:0] slot_valid;
-  logic [SLOT_BITS-1:0]   slot_write, slot_free;
+  // Every block in the queue or in the command unit holds a slot from its
+  // first beat until the command unit takes its verdict.
   logic [SLOT_BITS:0]     slot_count, slot_count_next;
   logic                   slot_push, slot_release;
   logic                   slot_room;
@@ -226,33 +223,15 @@ module stream_dispatch
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      slot_valid   <= '0;
-      slot_write   <= '0;
-      slot_free    <= '0;
-      slot_count   <= '0;
-      slot_room    <= 1'b0;
+      slot_count <= '0;
+      slot_room  <= 1'b0;
     end else if (port_rst) begin
-      slot_valid   <= '0;
-      slot_write   <= '0;
-      slot_free    <= '0;
-      slot_count   <= '0;
-      slot_room    <= 1'b0;
+      slot_count <= '0;
+      slot_room  <= 1'b0;
     end else begin
-      if (slot_push) begin
-        slot_valid[slot_write] <= 1'b1;
-        slot_write             <= slot_write + 1'b1;
-      end
-      if (slot_release) begin
-        slot_valid[slot_free] <= 1'b0;
-        slot_free             <= slot_free + 1'b1;
-      end
       slot_count <= slot_count_next;
       slot_room  <= slot_count_next != (SLOT_BITS + 1)'(BLOCK_SLOTS);
     end
-
-  always_ff @(posedge clk)
-    if (slot_push)
-      slot_tag[slot_write] <= beat_data[10:0];
 
   stream_skid #(.WIDTH(1)) verdict_input (
     .clk, .rst, .clear(port_rst),
@@ -309,33 +288,72 @@ module stream_dispatch
   end
 
   // SAME-TAG HOLD
-  // A data frame waits at its first beat only while a block of its own tag
-  // holds a slot, so that its context read can't pass that block's open.
-  // Each slot's match is made for the beat that is about to enter the front
-  // register, and it is kept while that beat waits there and counts only
-  // while the slot is still held. No block can take a slot while a data beat
-  // holds the front register, and the block that takes one in the cycle the
-  // beat enters is compared too, so a frame is never let go early.
+  // Blocks are numbered as they take a slot, and a table keeps the number of
+  // the newest block of each tag. A data frame waits at its first beat while
+  // that block still holds its slot, so that its context read can't pass the
+  // block's open. The look-up is made for the beat that is about to enter the
+  // front register and is kept while the beat waits there. No block can take
+  // a slot while a data beat holds the front register, so the pending set only
+  // shrinks while the frame waits, and the two registered stages behind the
+  // table can only hold it longer. The block that takes a slot in the cycle of
+  // the look-up is compared directly, because the table returns the old entry
+  // then. An entry left from 512 or more blocks earlier can alias a pending
+  // number, which only holds the frame until that block's verdict.
+  localparam int SERIAL_BITS = 9;
+
+  (* ram_style = "block", no_rw_check *)
+  logic [SERIAL_BITS-1:0] tag_serial [2048];
+  logic [SERIAL_BITS-1:0] block_serial;       // number of the next block to take a slot
+  logic [SERIAL_BITS-1:0] verdict_serial;     // number of the oldest block holding a slot
+  logic [SERIAL_BITS-1:0] looked_serial, looked_serial_q, pushed_serial;
+  logic                   looked_pushed, looked_pushed_q;
+  logic [SERIAL_BITS-1:0] newest_serial;
   logic [10:0]            next_tag;
-  logic [BLOCK_SLOTS-1:0] next_match, slot_match;
+  logic [1:0]             fresh;              // look-up stages not yet through for the front beat
+  logic                   tag_pending;
   logic                   front_match;
 
   assign next_tag = spare_valid ? spare_beat[10:0] : input_beat[10:0];
 
-  always_comb
-    for (int i = 0; i < BLOCK_SLOTS; i++)
-      next_match[i] = (slot_valid[i] && slot_tag[i] == next_tag)
-                   || (slot_push && slot_write == SLOT_BITS'(i) && beat_data[10:0] == next_tag);
+  always_ff @(posedge clk) begin
+    if (slot_push)
+      tag_serial[beat_data[10:0]] <= block_serial;
+    if (front_free)
+      looked_serial <= tag_serial[next_tag];
+  end
+
+  always_ff @(posedge clk) begin
+    if (front_free) begin
+      looked_pushed <= slot_push && beat_data[10:0] == next_tag;
+      pushed_serial <= block_serial;
+    end
+    looked_serial_q <= looked_serial;
+    looked_pushed_q <= looked_pushed;
+  end
+
+  assign newest_serial = looked_pushed_q ? pushed_serial : looked_serial_q;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      slot_match <= '0;
-    else if (port_rst)
-      slot_match <= '0;
-    else if (front_free)
-      slot_match <= next_match;
+    if (rst) begin
+      block_serial   <= '0;
+      verdict_serial <= '0;
+      fresh          <= '0;
+      tag_pending    <= 1'b0;
+    end else if (port_rst) begin
+      block_serial   <= '0;
+      verdict_serial <= '0;
+      fresh          <= '0;
+      tag_pending    <= 1'b0;
+    end else begin
+      if (slot_push)
+        block_serial <= block_serial + 1'b1;
+      if (slot_release)
+        verdict_serial <= verdict_serial + 1'b1;
+      fresh       <= front_free ? 2'b11 : {1'b0, fresh[1]};
+      tag_pending <= SERIAL_BITS'(newest_serial - verdict_serial) < SERIAL_BITS'(block_serial - verdict_serial);
+    end
 
-  assign front_match = |(slot_match & slot_valid);
+  assign front_match = fresh[0] || tag_pending;
 
   assign data_frame_room = 32'(data_frames) < FRAMES_IN_FLIGHT && !front_match;
   assign entry_room      = header_room && data_room;
