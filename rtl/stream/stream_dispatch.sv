@@ -4,7 +4,7 @@ module stream_dispatch
 #(
   parameter int FRAMES_IN_FLIGHT = 16,
   parameter int BLOCK_BEATS      = 512,
-  parameter int BLOCK_SLOTS      = 16
+  parameter int BLOCK_SLOTS      = 32
 ) (
   input  logic        clk,
   input  logic        rst,
