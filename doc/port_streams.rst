@@ -64,7 +64,7 @@ The queue holds 512 beats in two EBR. Its output goes into a register and nowher
 
 Each block holds one of 32 slots from its first beat until the command unit takes its verdict, and blocks are numbered modulo 512 as they take one. A table of 2,048 entries in one EBR keeps, for each tag, the number of the newest block of that tag. A data frame waits at its first beat while that block still holds its slot, so its context read can't pass the open of its exchange, and a data frame of any other tag goes on. The look-up is made for the beat that is about to enter the front register, and the block that takes a slot in the same cycle is compared directly, because the table returns its old entry then. The RAM output and the pending test each go through a register, so every data frame waits two cycles at its first beat, which the link's rate covers for frames of more than four beats. No block can take a slot while a data beat holds the front register, so the blocks pending can only end while the frame waits, and the registered test can only hold it longer. An entry left from 512 or more blocks earlier can match a pending number, which only holds the frame until that block's verdict. The compare is made on the beat entering the buffer, not on the one the front register will hold, because the choice between the two depends on ``cmd_rx_ready``. The queue's empty flag is a register for the same reason.
 
-A command beat waits in the front register while fewer than two beats are free, or, for a block's first beat, while all 32 slots are held. The frames behind it then wait too, as they did before the queue. The slots cost only a count and the verdict queue's 32 entries, and 512 beats hold the 32 blocks whenever they average 16 beats (32 payload words) or less. With 8 and 16 slots the slots were full through the bursts of ``open_burst_rounds`` and its worst response was 4.22 us; with 32 it is 1.29 us. Larger blocks fill the beats first.
+A command beat waits in the front register while fewer than two beats are free, or, for a block's first beat, while all 32 slots are held. The frames behind it then wait too, as they did before the queue. The slots cost only a count and the verdict queue's 32 entries, and 512 beats hold the 32 blocks whenever they average 16 beats (32 payload words) or less. With 16 slots the worst response of ``open_burst_rounds`` was 4.22 us and with 32 it is 1.29 us (seed 1), so the slot count, not the beats, limits a burst of small blocks. Larger blocks fill the beats first.
 
 For a data frame the dispatch extracts the header (tag, last flag, offset and byte count) from payload words 0 to 2 and writes the data words to the write stream's data queue. Payload word 3 is in the upper half of the second beat, so data enters the queue one word off its beat boundary. At most 16 data frames are in flight, counted from their first beat to their commit.
 
