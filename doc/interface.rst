@@ -831,6 +831,9 @@ Two requests meet when they name one exchange tag, one cache address or one shar
    * - an abort request and the exchange's last frame
      - whichever is processed first ends the exchange, and the response has that status
      - none, because either outcome is allowed; ``smoke_mixed`` aborts a read with requests outstanding
+   * - a data frame for a read exchange and the read's last data frame
+     - a frame that the adapter has classified before the read gave its last data frame to the link fails the read with ``COUNT_MISMATCH``; a frame classified later finds the read ended, is discarded and counted in ``DROPPED``, and the read ends ``GOOD``. Under outbound backlog the last data frame can leave the transmit pins several microseconds after it was given to the link
+     - ``read_data_frame_fails``, ``count_mismatch_read_command``
    * - an exchange that ends (abort, failure, timeout or response) while a data frame of it is in the adapter, and the tag reopened at once
      - the old exchange ends with its status, with a residual that may or may not count that frame, and after an abort the frame's writes may or may not reach the cache; its close waits for the frame (see Exchange life cycle), and the new exchange's response, covered count and writes are its own
      - ``tracker_abort_reopen``, ``write_timeout_frames_late``, ``write_late_repeat_reuse``
