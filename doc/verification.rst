@@ -63,10 +63,10 @@ Running
      - 2 minutes with the build, 5 s of simulation
    * - ``make -f mk/top.mk test-top``
      - the full list below
-     - 10 minutes on the shared machine for 56 scenarios
+     - 9.4 minutes for 85 scenarios with ``TOP_JOBS=3`` beside the release run's other jobs
    * - ``make -f mk/top.mk test-top-long``
      - the rate runs, outside CI, with every figure collected in ``build/top/dut/figures.txt``
-     - 7 minutes for seventeen runs
+     - 6.7 minutes for seventeen runs with ``TOP_JOBS=5``
    * - ``make -f mk/top.mk test-profile-states``
      - the handshake profile's state lists against the RTL enumerations, and two planted lists that must fail (CI)
      - a second
@@ -496,32 +496,8 @@ A failed frame among close verdicts, and reused tags
 
 These scenarios hold two rules of the interface specification at the pins. A frame that runs past the exchange byte count, or whose last flag does not end at it, fails its exchange with ``COUNT_MISMATCH`` even when the verdicts of other frames follow its own within a few cycles (Transport response). The exchange timeout does not run for a read, including a read on a tag whose previous exchange was a write (Exchange life cycle). Results with ``TOP_SEED=1`` on the RTL of commit 37e7c97:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 10 64
+At commit 8e93245 (``make test-top``, ``TOP_SEED=1``) all five pass. Each of the four that show a fault failed on the RTL before the mends (run record ``runs/2026-12-23-release-1-2``). The two early last-flag cases do not show a fault there: an early last flag was answered correctly on that RTL in every placement we ran (last frames of 4 to 72 bytes from offset 104 at five positions among the short frames, the first frame with the last flag, an early last frame followed by the missing bytes, and the six early last flags of ``write_fail_status_after_stop``), so they guard the rule without having caught a fault.
 
-   * - Scenario
-     - Result
-     - What the comparator reports
-   * - ``write_fail_status_held``
-     - fails
-     - all three 180-byte writes end ``GOOD`` with residual 0 against ``COUNT_MISMATCH``, and their status records never come, so the run stops at its 400 us limit. Nothing of the failing frames is written, and the 272-byte writes end good
-   * - ``write_fail_status_held_early``
-     - passes
-     -
-   * - ``write_fail_status_after_stop``
-     - fails
-     - 7 of the 12 writes that run past their count end ``GOOD`` (port A tags 20, 62, 102, 142, 180, 182 and 222), and the run stops at its 1,000 us limit waiting for their records. The other five, and all six early last flags, end ``COUNT_MISMATCH`` with command 1 and residual 48
-   * - ``exchange_timer_tag_reuse_read``
-     - fails
-     - the read ends ``GAP`` 53.7 us after the write's last frame was sent, with residual 37,928 and 27,672 of its 65,600 bytes delivered. ``STALE_READS`` counts its 8 late responses and ``EXCH_FAILED_A`` reads 1
-   * - ``exchange_timer_tag_reuse_mixed``
-     - fails
-     - 22 of the 64 reads end ``GAP``, 105 to 181 us after their command blocks, on both ports and in both rounds
-
-The same verdicts were seen with generator and testbench seeds 2 to 5, where 3 to 5 of the 12 writes of ``write_fail_status_after_stop`` end ``GOOD``. With ``EXCH_TIMEOUT`` at 100,000 us both timer scenarios pass on this RTL, and so does ``write_fail_status_after_stop`` with every failing frame replaced by a correct last frame. The rest of each scenario therefore agrees with the RTL.
-
-An early last flag is answered correctly on this RTL in every placement we ran: last frames of 4 to 72 bytes from offset 104 at five positions among the short frames, the first frame with the last flag, an early last frame followed by the missing bytes, and the six early last flags of ``write_fail_status_after_stop``. The two early cases therefore guard the rule without showing a fault here.
 Link outages
 ------------
 
@@ -550,55 +526,18 @@ Responses are timed from the specification's start points. A write is timed from
 
 In ``peer_retrain_cut_frame`` the front end's receiver first loses the word boundary 200 words into a frame. It can find the boundary again only on the adapter's ``MARK``, so the adapter must train once, with ``LOCKED``. In the second round the receiver drops out for 500 ns 40 words into a frame and comes back on its old boundary. The front end is then ``ACTIVE`` again, and sends the cut frame again, while the adapter's receiver still expects the rest of the first copy. The adapter may train once or not at all in this round.
 
-Results with the RTL of commit 37e7c97, where the defect is open:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 10 68
-
-   * - Scenario
-     - Seed
-     - What the comparator reports
-   * - ``header_error_hunt``
-     - 1
-     - the adapter trains at 87.71 us with ``NOLOCK`` and is out of ``ACTIVE`` for 27.01 us, the front end leaves ``ACTIVE`` once, and the write whose last frame arrived just before the error (tag 1) gets its response 29.11 us after that frame
-   * - ``header_error_hunt``
-     - 2, 3
-     - the same, out of ``ACTIVE`` for 27.28 and 27.14 us; tag 1 answered after 33.55 us on seed 2 and within 4 us on seed 3
-   * - ``peer_retrain_cut_frame``
-     - 1
-     - the first round passes: the adapter trains once with ``LOCKED`` for 0.77 us and the link is out of ``ACTIVE`` for 5.42 us. In the second round the front end is ``ACTIVE`` again 0.64 us after the cut, the adapter sends ``NOLOCK`` 5.25 us later, the front end leaves ``ACTIVE`` twice and the link is out of ``ACTIVE`` for 27.77 us
-   * - ``peer_retrain_cut_frame``
-     - 2, 3
-     - the same in the second round, out of ``ACTIVE`` for 28.13 and 28.00 us
-
-On the same RTL and seed 1, ``rx_word_slip_retrain`` passes, its adapter retraining with ``NOLOCK`` after each slip, and of the other 73 scenarios of the full list and ``smoke_mixed`` all but ``count_mismatch_command`` pass (see Frames after a failure). ``frame_crc_replay`` passes although each of its front ends leaves ``ACTIVE`` twice after its header error, because it has no link watch.
+At commit 8e93245 both pass. In ``header_error_hunt`` neither end trains or leaves ``ACTIVE`` after the error, and the worst response is 2.33 us from the last copy of its last frame. In ``peer_retrain_cut_frame`` the adapter trains once with ``LOCKED`` in each round (0.77 us) and the link is out of ``ACTIVE`` for 1.05 and 1.07 us against the bound of 8.4 us. ``frame_crc_replay`` has no link watch. ``rx_word_slip_retrain`` passes, with the adapter retraining after each slip.
 
 Each scenario takes about 2 s of simulation. The link watch and the latency from the last copy are also held by unit tests of the comparator (``LinkWatchTest`` in ``tests/top/test_compare.py``), which give each check an input that must fail.
 
 Command-block bursts and data frames on a read
 ----------------------------------------------
 
-These scenarios time every response against its start point while a port's command blocks arrive in a burst, and fail reads by data frames at several points of their transfer. With ``TOP_SEED=1`` on the RTL of commit 37e7c97 all five fail:
+These scenarios time every response against its start point while a port's command blocks arrive in a burst, and fail reads by data frames at several points of their transfer.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
+At commit 8e93245 all six pass. The worst responses, port A / port B: ``latency_block_burst`` 1.21 / 1.26 us, ``latency_start_burst`` 2.90 / 2.93 us, ``latency_start_burst_relock`` 2.96 / 2.93 us, ``read_data_frame_fails`` 2.87 / 3.00 us, ``count_mismatch_read_command`` 0.94 / 0.97 us, and ``open_burst_rounds`` 1.24 / 1.29 us. Every failing frame on a read names the command of its first byte.
 
-   * - Scenario
-     - What the comparator reports
-   * - ``latency_block_burst``
-     - four writes of port A and two of port B later than 4 us, the worst 6.07 us (port A tag 409) and 6.97 us (port B tag 523). Status, residuals and data match the model
-   * - ``latency_start_burst``
-     - two writes a port later than 4 us, the worst 4.72 us (port A tag 22) and 5.05 us (port B tag 12). Three of the four are one-frame writes. Every read meets 4 us from its last data frame
-   * - ``latency_start_burst_relock``
-     - the first burst as above. After port B relinks, one write of port A and four of port B are later than 4 us, the worst 5.06 us (port A tag 23) and 6.06 us (port B tag 12)
-   * - ``read_data_frame_fails``
-     - on both ports the frames in commands 1 to 3 name command 0 (expected 2, 1 and 3), while the frame at the byte count and the one in command 0 are named right. Behind the first burst the response leaves 7.13 us (port A) and 7.26 us (port B) after the frame. Behind the second the read ends ``GOOD``, although the frame arrived 9.6 us before the read's last data frame left, and the status record it never posts holds the run to its 1,500 us limit. Writes of the bursts are late as in ``latency_block_burst`` (up to 6.36 us)
-   * - ``count_mismatch_read_command``
-     - the frame at offset 300 names command 0 against 1 on both ports. The frames at 780 and 1,024 name command 2 and the one at 100 command 0, as expected, and every response leaves within 0.74 us of its frame
-
-The read that ends ``GOOD`` has its response at the front end 5.3 us after the failing frame arrived, and a read's response is queued only after its last data frame is queued for the link. An adapter within its status bound therefore fails that read first with a margin of at most about 1.3 us, less the response's own path. An adapter that queued read frames for the link earlier than the RTL of 37e7c97 could end the read ``GOOD`` within the rules of the interface (Exchange life cycle), so a run in which only that case fails must be read with this in mind. The case 10 us after the first data frame has a margin of several microseconds, and at 37e7c97 it fails on its latency as well as on its command.
+The read of ``read_data_frame_fails`` whose frame arrives behind the second burst has its response at the front end about 5.3 us after the failing frame. A read's end is taken when its last data frame is given to the link (interface specification, Where requests meet), so that read fails because its frame is classified within about 1 us of arriving. An adapter that gave the read's last frame to the link a little earlier would end it ``GOOD``, which the interface allows, and fail the scenario.
 
 The comparator's latency check was extended for these scenarios to time reads from their last data frame out and to time a reused tag against each response. ``r3_latency_read_frame``, ``r3_latency_replay``, ``fragment_search_worst``, ``read_abort_walker_maps`` and ``mixed_write_latency`` pass at 37e7c97 with the old and with the extended check, with the same worst figures. Its unit tests include a late read, a response that overtook its last frame, a failing frame on a read and a late second response of a reused tag.
 
