@@ -599,7 +599,7 @@ The one-block runs open 1,600 tags a port, 3,200 in all against the 1,024 contex
 
 The command blocks are offered at a fixed interval. When the front end's queue is full a slot is missed, and up to eight missed slots are made up as soon as there is room, so an overloaded run offers bursts. The worst response time of an overloaded run is the time an exchange waits in the adapter's queues behind those bursts. It depends on the offer and on the window as much as on the design.
 
-Results at 5c14b67 (the release RTL with the read stream's Slot reuse of the port streams note), port A / port B, from one ``make test-top-long`` with ``TOP_SEED=1`` (3 min 58 s for the twelve runs):
+Results at commit 8e93245 (release 1.2), port A / port B, from one ``make test-top-long`` with ``TOP_SEED=1`` in the release run:
 
 .. list-table::
    :header-rows: 1
@@ -609,63 +609,60 @@ Results at 5c14b67 (the release RTL with the read stream's Slot reuse of the por
      - Figures
      - Result
    * - ``r1_rate_64``
-     - inbound 490.3 / 492.4 MB/s, outbound 389.1 / 385.4 MB/s; output bus 81.7 % (97.6 M write beats/s, 11.2 M read request beats/s), input bus 75.9 %
+     - inbound 492.8 / 491.1 MB/s, outbound 385.9 / 407.7 MB/s; output bus 81.9 % (97.7 M write beats/s, 11.5 M read request beats/s), input bus 77.9 %
      - misses outbound
    * - ``r1_rate_64_fast_cache``
-     - inbound 481.6 / 481.6 MB/s, outbound 386.3 / 393.8 MB/s; output bus 80.2 %, input bus 76.5 %
+     - inbound 487.5 / 485.4 MB/s, outbound 429.6 / 432.8 MB/s; output bus 81.9 %, input bus 84.4 %
      - misses outbound
    * - ``r1_rate_128``
-     - inbound 491.1 / 490.0 MB/s, outbound 448.6 / 448.6 MB/s; output bus 86.1 % (108.1 M write beats/s, 6.7 M read request beats/s), input bus 85.5 %
-     - misses outbound
+     - inbound 493.6 / 492.5 MB/s, outbound 476.4 / 477.3 MB/s; output bus 86.9 % (108.7 M write beats/s, 7.2 M read request beats/s), input bus 91.3 %
+     - passes
    * - ``r1_rate_128_fast_cache``
-     - inbound 491.8 / 491.3 MB/s, outbound 480.7 / 477.4 MB/s; output bus 86.5 %, input bus 91.2 %
+     - inbound 490.7 / 490.7 MB/s, outbound 469.3 / 468.4 MB/s; output bus 86.4 %, input bus 89.4 %
      - passes
    * - ``rate_4k_contiguous``
-     - inbound 495.0 / 495.0 MB/s, outbound 449.3 / 448.3 MB/s; output bus 97.4 % (122.8 M write beats/s), input bus 88.2 %
+     - inbound 494.5 / 494.5 MB/s, outbound 453.0 / 455.1 MB/s; output bus 97.4 % (122.6 M write beats/s), input bus 89.3 %
+     - passes
+   * - ``rate_64_both_12_reads``
+     - inbound 482.2 / 484.1 MB/s, of which data frames 388.6 / 390.2, outbound 353.2 / 363.5 MB/s; credit withheld 2.5 / 2.0 %; output bus 84.9 % (102.7 M write beats/s, 10.4 M read request beats/s), input bus 70.1 %
+     - misses outbound
+   * - ``rate_64_both_12_reads_reused``
+     - every read answered; inbound 478.1 / 481.3 MB/s, of which data frames 384.4 / 387.6, outbound 363.5 / 369.2 MB/s; credit withheld 3.3 / 2.7 %; output bus 84.2 %, input bus 71.6 %
      - misses outbound
    * - ``r6_short_reversed``
-     - data 384.0 / 383.9 MB/s against 391.3; inbound payload 466.0 / 466.0 MB/s; credit withheld 0 %
+     - data 384 / 384 MB/s against 391.3, at the link's ceiling of 384.6 for its frames; inbound payload 466 / 466 MB/s; credit withheld 0 %
      - misses on data
    * - ``read_scattered_64``
-     - outbound 442.0 / 442.0 MB/s
+     - outbound 433.5 / 433.5 MB/s
      - misses
    * - ``small_io_rate``
-     - 2.656 / 2.630 M exchanges/s; worst response 19.78 / 19.96 us after its last byte (writes)
+     - 2.620 / 2.633 M exchanges/s; worst response 19.64 / 20.12 us after its last byte (writes)
      - misses
    * - ``small_io_rate_2_8``
-     - 2.800 / 2.797 M exchanges/s; worst response 1.98 / 2.13 us
+     - 2.800 / 2.797 M exchanges/s; worst response 2.57 / 2.04 us
      - passes
    * - ``small_io_writes``
-     - 3.155 / 3.159 M writes/s; worst response 13.12 / 12.78 us
+     - 3.145 / 3.211 M writes/s; worst response 13.73 / 12.76 us
      - misses
    * - ``small_io_writes_2_8``
-     - 2.800 / 2.800 M writes/s; worst response 2.29 / 3.14 us
+     - 2.797 / 2.800 M writes/s; worst response 3.34 / 3.93 us
      - passes
+   * - ``one_block_writes_3_92``
+     - 3.165 / 3.212 M writes/s; worst response 13.73 / 12.76 us over the run, 13.20 / 12.76 us in the window; front end's link idle 14.4 / 13.1 %
+     - misses
+   * - ``one_block_mixed_3_92``
+     - 2.632 / 2.626 M exchanges/s; worst response 19.64 / 20.12 us (writes), the same in the window; link idle 48.7 / 48.9 %
+     - misses
+   * - ``one_block_writes_opened_ahead``
+     - worst response 30.56 / 29.41 us after its last byte
+     - misses
    * - ``sram_corner``
-     - inbound 379.1 / 379.1 MB/s, outbound 345.0 / 331.2 MB/s; SRAM 77.1 M accesses/s, 61.7 % of its cycles
+     - inbound 360.8 / 359.1 MB/s, outbound 308.1 / 306.4 MB/s; SRAM 79.2 M accesses/s, 63.4 % of its cycles
      - misses
 
-The outbound figures of the runs with both directions loaded move by up to 30 MB/s with small changes of timing. With the cache answering in 1.9 to 2.1 us on seeds 1 to 3 (a scratch copy of the runs), the release RTL and 5c14b67 gave these outbound figures per port:
+The inbound figures of the runs with both directions loaded count the command blocks of both directions with the data frames, as the specification's transport payload does. ``rate_64_both_12_reads`` gives the data frames' share on its own. The outbound figures of those runs move by up to 30 MB/s with small changes of timing, so a change of a few percent between commits is not a cause found.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Blocks
-     - Release RTL
-     - 5c14b67
-   * - 64 bytes, scattered
-     - 332 to 361 MB/s (inbound 455 to 492)
-     - 347 to 373 MB/s (inbound 486 to 488)
-   * - 128 bytes, scattered
-     - 405 to 416 MB/s
-     - 424 to 449 MB/s
-   * - 4 KB, contiguous
-     - 405 to 423 MB/s
-     - 447 to 454 MB/s
-
-``r1_rate_64_fast_cache`` gave 421.0 / 418.9, 394.0 / 396.9 and 384.7 / 383.6 MB/s out on seeds 1 to 3 at the release RTL, and 386.3 / 393.8, 413.7 / 419.6 and 434.5 / 438.0 MB/s at 5c14b67.
-
-The causes, from port A's handshake profile (``make test-top-profile``) and the slot lifetimes of the port streams note (Round trip under load):
+The causes, from port A's handshake profile (``make test-top-profile``, made on the RTL of release 1.1 and of commit 5c14b67, not repeated at the release) and the slot lifetimes of the port streams note (Round trip under load):
 
 - ``r1_rate_128`` and ``rate_4k_contiguous`` outbound: the four read slots. The round trip of a slot's last request is 6.1 and 6.0 us against the 2.3 us the staging was sized for, because the request waits 2.2 and 1.9 us behind released writes in the output order and the answers of both ports queue on the input bus (85.5 and 88.2 % loaded). Each slot takes a frame every 7.80 and 7.52 us, against 7.77 and 7.51 us for 450 MB/s. With the fast cache the same slots carry 477 to 481 MB/s.
 - ``r1_rate_64`` outbound: the slots as above and the read scheduler, which merges and waits for descriptors and is busy 88 % of the window at the release RTL. Even with the fast cache it carries 400 to 415 MB/s on average over seeds 1 to 3. The sender waits for trailers about a quarter of the window.
@@ -674,32 +671,7 @@ The causes, from port A's handshake profile (``make test-top-profile``) and the 
 - ``small_io_writes`` and ``small_io_rate``: the open rate once the context cache evicts on every new tag, and for reads the four slots, each holding one block for about 2.8 us, which carry at most 1.44 M reads/s, so 2.88 M exchanges/s in turn. Offered at 2.8 M/s per port both kinds keep every response within 3.2 us.
 - ``sram_corner``: inbound, every 544-byte frame meets a cold lane line and a context fill (at the release RTL the lanes were parked on maps 44.9 % of the window and the link stalled 47.9 %), and the reads are offered in step with the write frames. Outbound, the scheduler was also idle 28.2 % with every slot waiting for answers.
 
-Results at 37e7c97 of the runs that state their whole load (read and write mix, reads open, tags, window), port A / port B, ``TOP_SEED=1``. ``r1_rate_64``, ``small_io_writes`` and ``small_io_rate`` give the figures of the README at the same commit. The inbound figure of ``r1_rate_64`` (493.5 / 490.9 MB/s) holds 371.6 / 370.0 MB/s of data frames, the rest being the command blocks of both directions.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 56 20
-
-   * - Run
-     - Figures
-     - Result
-   * - ``rate_64_both_12_reads``
-     - inbound 478.0 / 474.5 MB/s, of which data frames 381.6 / 381.8, outbound 368.2 / 366.1 MB/s; credit withheld 3.4 / 4.0 %; output bus 83.6 % (100.8 M write beats/s, 10.7 M read request beats/s), input bus 71.8 %; 120 / 110 reads and 119 / 120 writes answered in the window of 1,379 us
-     - misses outbound
-   * - ``rate_64_both_12_reads_reused``
-     - with the hold of a reused tag counted from the block's verdict (command unit note, Closing), on base f8c6bcb: every read answered and the run over at 2,758 us of its 3 ms; inbound 474.7 / 478.6 MB/s, of which data frames 378.7 / 383.4, outbound 368.2 / 366.6 MB/s; credit withheld 4.0 / 3.2 %; output bus 83.4 % (100.5 M write beats/s, 10.7 M read request beats/s), input bus 72.1 %, over the window of 1,390 us
-     - misses outbound
-   * - ``one_block_writes_3_92``
-     - 3.175 / 3.183 M writes/s; worst response 13.11 / 12.76 us, the same over the run and in the window; front end's link idle 14.6 / 14.2 %
-     - misses
-   * - ``one_block_mixed_3_92``
-     - 2.589 / 2.640 M exchanges/s; worst response 20.08 / 19.32 us (writes), the same in the window; link idle 49.3 / 48.2 %
-     - misses
-   * - ``one_block_writes_opened_ahead``
-     - worst response 30.56 / 29.38 us, 59 / 58 of the 64 over 4 us; 49.3 us from the first frame to the last response
-     - misses
-
-Port A's profiles of these runs (``make test-top-profile``) give these causes:
+Port A's profiles of the runs added with their whole load stated (``make test-top-profile``, on the RTL of release 1.1) give these causes:
 
 - ``rate_64_both_12_reads`` outbound: the read scheduler is busy 93 % of the window, 53 % of it waiting for descriptors (``MERGE_DESC`` 33.9 %, ``DESC`` 19.2 %), and makes a read request every 16.9 core cycles against one per 64-byte block every 13.6 for 450 MB/s. The walker answers 9,167 lookups for 7,348 requests, because the prefetch stream is dropped whenever a slot starts on another exchange, and the sender waits for trailers 23.7 % of the window. ``r1_rate_64`` shows the same pattern (16.6 cycles a request).
 - ``one_block_writes_3_92``: a write takes 28.4 core cycles against 23.4. The write stream's context requests wait 39.7 % of the window (port B's 40.1 %), while the context unit's miss engine, which serves both ports, is busy 41 % writing back a victim and installing for every open. The header dispatch waits with them (39.6 %), and the front end waits for credit in 15 % of its link words.
