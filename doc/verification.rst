@@ -239,7 +239,7 @@ Tests
      - context item 1 read at the SRAM after eviction: the bytes covered in order with a frame missing, and zero after the tag is reopened
      -
    * - ``r1_rate_64``, ``r1_rate_128`` (long)
-     - all four streams at once with 64-byte and 128-byte blocks at scattered addresses, six reads to five writes, the cache answering in 2 us
+     - all four streams at once with 64-byte and 128-byte blocks at scattered addresses, six reads offered to five writes (fewer carried, see Rate runs), the cache answering in 2 us
      - R1
    * - ``r1_rate_64_fast_cache``, ``r1_rate_128_fast_cache`` (long)
      - the same with the cache answering in 100 to 300 ns
