@@ -527,8 +527,7 @@ With the drop of stale tracker events (see Stale tracker events), on base 4dc3e6
 
 With the close fence, on base dc53e1c, the unit packs into 4,237 TRELLIS_COMB, 1,822 TRELLIS_FF, 86 TRELLIS_RAMW and 9 DP16KD, against 4,197 and 1,821 for the base packed again with the same tools. On seeds 1 to 4 it reaches 128.3, 117.4, 120.6 and 112.7 MHz, against 113.9, 120.8, 121.4 and 123.5 MHz for the base placed again. The seeds that miss 120 MHz have the worst path named above, from the table arbiter's scan request into the response queue's write pointer, with no cell of the fence on it. ``fence_tag`` is a register of its own, loaded with ``close_tag``. Driven from ``close_tag`` itself it gave 116.2, 113.9 and 113.5 MHz on seeds 1 to 3, with the same worst path and no cell of the fence on it, so we take the difference to be placement. On the tree of commit 45d3ccf, whose command unit is that of the close fence above, ``make -f mk/cmd.mk time-cmd`` gives 125.0 MHz on seed 1 and 124.9 MHz on seed 2.
 
-With every open writing its timer entry before its record and the wait for a held abort or expiry of the tag (see Open ahead of the verdict), on base 37e7c97, the unit packs into 4,298 TRELLIS_COMB, 1,868 TRELLIS_FF, 86 TRELLIS_RAMW and 9 DP16KD, against 4,288 and 1,868 for the base packed again with the same tools. It reaches 126.0 MHz on seed 1 and 120.9 MHz on seed 2, against 118.6 and 117.8 MHz for the base placed again. The worst path of seed 1 runs from ``block_tag`` through a tag compare into the record table's write enable and the first-chunk table's clock enable (7.93 ns). That of seed 2 runs from the parser's command count into the list writer's ``stage_last``, with no cell of the new logic on it.
-With the hold of a reused tag counted from the block's verdict (see Closing), on base f8c6bcb, the unit packs into 4,291 TRELLIS_COMB, 1,868 TRELLIS_FF, 86 TRELLIS_RAMW and 9 DP16KD, against 4,288 and 1,868 for the base packed again with the same tools. On seeds 1 to 4 it reaches 111.4, 123.6, 123.5 and 119.0 MHz, against 118.6, 117.8, 128.0 and 120.8 MHz for the base placed again. The worst paths run from the table arbiter's scan request into the response queue's write pointer (seed 1), from the response queue's read data into a close engine register (seeds 2 and 3) and from the parser's command count into its command index (seed 4). None of them ends at the hold counter, whose clear has one input more.
+At release commit 8e93245, with every open writing its tag's timer entry (see Open ahead of the verdict) and the hold of a reused tag counted from the block's verdict (see Closing), the unit packs into 4,312 TRELLIS_COMB, 1,868 TRELLIS_FF, 86 TRELLIS_RAMW and 9 DP16KD (4,288 and 1,868 at release 1.1). ``make -f mk/cmd.mk time-cmd`` reaches 123.8 MHz on seed 1 and 113.3 MHz on seed 2, against 118.6 and 117.8 MHz for release 1.1 placed with the same tools. The worst path of seed 2 is the one named above, from the table arbiter's scan request toward the read stop, with no cell of the new logic on it, and seed 2 misses 120 MHz (known issues in the README).
 
 Tests
 -----

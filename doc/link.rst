@@ -444,16 +444,16 @@ The four two-register buffers cost about 200 logic cells and 470 flip-flops, and
 Word boundary rule
 ~~~~~~~~~~~~~~~~~~
 
-The two boundary counts, the header legality flag and the training monitor in every parser state (see Receiver) were timed against base commit 37e7c97, seeds 1 and 2, with the nextpnr report after packing.
+The two boundary counts, the header legality flag and the training monitor in every parser state (see Receiver) were timed at release 1.2 (commit 8e93245) against the link of release 1.1, seeds 1 and 2, with the nextpnr report after packing.
 
 .. list-table:: Run 7, out of context, grade 8
    :header-rows: 1
 
    * - 
-     - Before, seed 1
-     - Before, seed 2
-     - After, seed 1
-     - After, seed 2
+     - Release 1.1, seed 1
+     - Release 1.1, seed 2
+     - Release 1.2, seed 1
+     - Release 1.2, seed 2
    * - rx (MHz)
      - 189.6
      - 200.5

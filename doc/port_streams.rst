@@ -602,7 +602,7 @@ Timing
 Block queue
 ~~~~~~~~~~~
 
-With the block queue and its 8 slots (this tree) the dispatch alone packs into 675 TRELLIS_COMB, 429 TRELLIS_FF, 2 TRELLIS_RAMW and 2 DP16KD, against 353, 219, 1 and 0 at base commit 37e7c97, and times at 148.5 and 161.2 MHz on seeds 1 and 2 (176.7 and 199.3 MHz for the dispatch of the Write side table below). ``port_streams`` reaches 115.2 and 114.0 MHz on seeds 1 and 2, against 116.6 and 118.6 MHz for 37e7c97 placed again with the same tools. The worst path of seed 1 is the read stream's, as before. That of seed 2 starts at the dispatch's spare register and runs through the beat decision into an adder. A version that compared the slots with the beat the front register would hold put the command unit's ``cmd_rx_ready`` through the compare and reached 119.9 MHz for the dispatch alone and 112.3 and 109.3 MHz for the unit.
+At release commit 8e93245, with the block queue, its table of each tag's newest block and the probe, ``port_streams`` packs into 9,424 TRELLIS_COMB, 4,984 TRELLIS_FF and 12 DP16KD a port (9,128, 4,834 and 9 at release 1.1) and reaches 116.4 and 116.5 MHz on seeds 1 and 2, against 116.6 and 118.6 MHz for release 1.1 placed with the same tools. Both worst paths are the read stream's (the slot choice of seed 1, the block word count into the last-block test of seed 2), with no cell of the dispatch or the probe on them. Both seeds miss 120 MHz (known issues in the README).
 
 Write side
 ~~~~~~~~~~
@@ -1185,7 +1185,7 @@ The back-end reports exactly one completion for each request (``rd_done`` with n
 What was run
 ------------
 
-``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, three seeds of the full scenario with the tracker model taking a verdict in only 20 % of the cycles (``+tracker_flow=20``), the three rate runs, and seven runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, one reported as a completion with an error, which frees the quarantined entry, and the first block's command given by the walker model to every block of an exchange whose read times out. A copy of the read stream with the lookup limit and stream drop of earlier versions, no limit behind the other walker's answers and no sent count in its stop answer must fail as well. The queue case (``+queue_test=1``, seeds 1 to 3) sends two one-block writes with both command blocks ahead of both data frames, and the command model holds the second block's verdict. The first exchange's data frame must read its context while that verdict is held, and the second one's must have reached the dispatch and still read its context only after the verdict. It fails at 37e7c97, and a copy of the dispatch without the same-tag hold (``tests/cases/stream/tag_hold_plant.sed``) must fail it with a context read ahead of the verdict. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, that a tracker verdict holds still from its first offer until it is taken, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link and the words it has sent, that no third lookup is unanswered while ``desc_ready`` is low and no second one on the walker whose answers wait behind the other's, that no answer of a stopped exchange is refused and no lookup of it is offered after its stop answer, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP``, its command and ``count_read_timeout`` for a read that times out, the command of every ``write_fail`` ``COUNT_MISMATCH`` against the block holding the frame's first word, and that from the third cycle of the port reset no input is ready and no output valid. Those failures come from frames on a read exchange (in its first command, in a trailer of the first command, in its second command and past its byte count) and from frames of write exchanges whose byte count is not a multiple of 4. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and the third read of ``ctx 113`` and of ``ctx 116`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. The third read of ``ctx 116`` covers blocks of the exchange's second command, while its slot starts with the first, so a report of the slot's first block fails. The walker model answers ``next`` 1 to 17 cycles after the request in the random runs. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop answered with lookups of its exchange unanswered, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
+``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, three seeds of the full scenario with the tracker model taking a verdict in only 20 % of the cycles (``+tracker_flow=20``), the three rate runs, and seven runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, one reported as a completion with an error, which frees the quarantined entry, and the first block's command given by the walker model to every block of an exchange whose read times out. A copy of the read stream with the lookup limit and stream drop of earlier versions, no limit behind the other walker's answers and no sent count in its stop answer must fail as well. The queue case (``+queue_test=1``, seeds 1 to 3) sends two one-block writes with both command blocks ahead of both data frames, and the command model holds the second block's verdict. The first exchange's data frame must read its context while that verdict is held, and the second one's must have reached the dispatch and still read its context only after the verdict. It fails on the dispatch of release 1.1, and a copy of the dispatch without the same-tag hold (``tests/cases/stream/tag_hold_plant.sed``) must fail it with a context read ahead of the verdict. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, that a tracker verdict holds still from its first offer until it is taken, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link and the words it has sent, that no third lookup is unanswered while ``desc_ready`` is low and no second one on the walker whose answers wait behind the other's, that no answer of a stopped exchange is refused and no lookup of it is offered after its stop answer, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP``, its command and ``count_read_timeout`` for a read that times out, the command of every ``write_fail`` ``COUNT_MISMATCH`` against the block holding the frame's first word, and that from the third cycle of the port reset no input is ready and no output valid. Those failures come from frames on a read exchange (in its first command, in a trailer of the first command, in its second command and past its byte count) and from frames of write exchanges whose byte count is not a multiple of 4. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and the third read of ``ctx 113`` and of ``ctx 116`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. The third read of ``ctx 116`` covers blocks of the exchange's second command, while its slot starts with the first, so a report of the slot's first block fails. The walker model answers ``next`` 1 to 17 cycles after the request in the random runs. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop answered with lookups of its exchange unanswered, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
 
 The covered-count checks were seen to fail with the fix taken out of a copy of the write stream: without the fragment absorption four out-of-order exchanges end short on seeds 1 and 2, and without the generation in the commit history the reopen run fails on seeds 1 to 6. The reopened exchanges are one block shorter than before, so that a count carried over from the previous exchange cannot end equal to the new total. The reset run with an open context read fails (wrong totals and hints at the tracker) when the stale response is left for the next read to take, as it was at 0c6d0d1.
 
@@ -1203,33 +1203,7 @@ For the tracker's decision and the staging hold we ran ``make -f mk/stream.mk te
 
 For the Round trip under load and the Five-slot attempt we ran ``make test-top-long`` on the release RTL with the rate runs at a 2 us answer (commit 209f762), ``make test-top-profile`` for ``r1_rate_64``, ``r1_rate_128``, ``rate_4k_contiguous`` and ``sram_corner``, and the slot lifetimes in a scratch build whose read stream logged its slot events. For the Slot reuse (5c14b67) we ran ``make test-stream``, which passes (run 5 of the Line rate table now meets its limit) and now also runs a copy of the read stream whose requests do not wait for the read-out (``tests/cases/stream/slot_guard_plant.sed``), which must fail with staging reads of beats that hold no response, ``make test-top`` (55 of 56 pass, ``tracker_abort_reopen`` fails as listed), ``make test-top-long``, the rate runs at 1.9 to 2.1 us on seeds 1 to 3 against the release RTL, ``make pack-stream`` and ``make time-stream`` on seeds 1 to 4 against the release RTL. The five-slot read stream was built only in a scratch copy, run at the top level on ``smoke_mixed`` (passes) and the six runs of its table, and packed with ``make pack-stream``. The streams testbench, the full top-level list and the timing of the unit were not run on it.
 
-For the probe we ran ``make -f mk/stream.mk test-stream``, which passes. Its command check fails on the write stream of 37e7c97 on all eight seeds of the full scenario, where every such frame below the byte count names command 0 (on seed 1, ``ctx 9`` names command 0 for a frame in its command 1). We also ran ``make -f mk/stream.mk time-stream`` on seeds 1 and 2 and ``pack-stream`` on both trees with the same tools:
-
-.. list-table:: ``port_streams``, one port
-   :header-rows: 1
-
-   * - Run
-     - TRELLIS_COMB
-     - TRELLIS_FF
-     - TRELLIS_RAMW
-     - Seed 1
-     - Seed 2
-   * - 37e7c97
-     - 9,128
-     - 4,834
-     - 181
-     - 116.6 MHz
-     - 118.6 MHz
-   * - with the probe
-     - 9,114
-     - 4,837
-     - 182
-     - 117.5 MHz, read stream stop lookup
-     - 118.9 MHz, cutter into the staging hold's drain
-
-The classification's compare of the offset with the byte count now also gives the command past the count, so the commit's compare is gone and the unit is 14 logic cells smaller. Neither worst path passes through the probe. At the top level every scenario of the full list passes at seed 1 (``make test-top``, 73 scenarios, ``count_mismatch_command`` among them), and so does ``make test-top-smoke``. The long list, other seeds and the whole-design synthesis were not run with the probe.
-
-For the tracker verdict register (base 37e7c97) we ran ``make -f mk/stream.mk test-stream``, which passes with its three ``+tracker_flow=20`` runs. The write stream of the base fails each of those runs with ``tracker verdict for ctx 2 changed before it was taken``. ``make -f mk/stream.mk time-stream`` on seed 1 gives 118.6 MHz with 6,410 LUT4, against 116.6 MHz and 6,470 LUT4 for the base placed again with the same tools. The worst path runs in the read stream, from ``read_fail_ctx`` into ``read_done_ready``. Seed 2 was not run.
+The command check of every ``write_fail`` ``COUNT_MISMATCH``, the three ``+tracker_flow=20`` runs, whose tracker model takes a verdict in only one cycle of five and which check that a tracker verdict holds still until it is taken, and the block queue case (``+queue_test``) with its planted copy without the same-tag hold, all pass at release commit 8e93245 and each failed on the write stream or dispatch of release 1.1 (run record ``runs/2026-12-23-release-1-2``).
 
 The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level in ``make test-top-smoke`` (``smoke_mixed`` passes at base commit 8e6cf3b with the changes described here) and in the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error`` and ``read_abort_names_frame``, which pass, and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
 

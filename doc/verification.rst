@@ -494,7 +494,7 @@ With the tracker's decision and the close fence, at commit 8d2538d with ``TOP_SE
 A failed frame among close verdicts, and reused tags
 ----------------------------------------------------
 
-These scenarios hold two rules of the interface specification at the pins. A frame that runs past the exchange byte count, or whose last flag does not end at it, fails its exchange with ``COUNT_MISMATCH`` even when the verdicts of other frames follow its own within a few cycles (Transport response). The exchange timeout does not run for a read, including a read on a tag whose previous exchange was a write (Exchange life cycle). Results with ``TOP_SEED=1`` on the RTL of commit 37e7c97:
+These scenarios hold two rules of the interface specification at the pins. A frame that runs past the exchange byte count, or whose last flag does not end at it, fails its exchange with ``COUNT_MISMATCH`` even when the verdicts of other frames follow its own within a few cycles (Transport response). The exchange timeout does not run for a read, including a read on a tag whose previous exchange was a write (Exchange life cycle).
 
 At commit 8e93245 (``make test-top``, ``TOP_SEED=1``) all five pass. Each of the four that show a fault failed on the RTL before the mends (run record ``runs/2026-12-23-release-1-2``). The two early last-flag cases do not show a fault there: an early last flag was answered correctly on that RTL in every placement we ran (last frames of 4 to 72 bytes from offset 104 at five positions among the short frames, the first frame with the last flag, an early last frame followed by the missing bytes, and the six early last flags of ``write_fail_status_after_stop``), so they guard the rule without having caught a fault.
 
