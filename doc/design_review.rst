@@ -293,3 +293,72 @@ The cases below were worked and found sound:
 - Close fence after ``dfb0d03``. A context read taken in the same cycle as ``ctx_close`` is served first and is counted by the registered ``fence_busy``. A stream failure of the closed tag held in the command unit is dropped at the fence, and one still in the stream keeps the fence up. Frames found closed take no live slot. A release close during a port reset passes at once, and a stale frame after the relock is dropped by the tracker and covered by the fence.
 - Quarantine end. The second cancel counts from the quarantine's own stamp, so a quarantine delayed by a stopped ``bei_clk`` or a busy reservation queue only ends later. Every time base counts unstopped output bus, which is never more than wall time, so an entry is freed at least 91 us after its placement against the 10 us answer. The 4-bit stamp can only wrap towards a later end. A port reset ends the quarantine by the clear after its own 9-tick fence.
 - Turnaround. A read that follows a write's second address word starts one cycle later, which leaves about 4.1 ns between the adapter's release and the SRAM's turn-on, with 3.2 ns after the SRAM's write data hold.
+
+Block queue, link hunt, open hold and classification probe
+----------------------------------------------------------
+
+Four changes were reviewed together by working cases through them: the ingress dispatch's block queue with its same-tag hold (port streams note, Ingress dispatch and Block queue, commits ``a0d5d9a`` to ``d693d52``), the link receiver's hunt and rescan rule (link layer note, Receiver and Word boundary, commit ``939a172``), the command unit's timer entry at every open and the reuse hold counted from the verdict (command unit note, Open ahead of the verdict and Closing, commits ``fda4b0a`` and ``55ee90c``), and the write tracker's forced failure status, the write stream's tracker verdict register and its probe of a frame failed at classification (commits ``dfeba27``, ``a6c481a`` and ``ec59e21``). Rows S29 to S36 are the findings. All of them are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - S29
+     - serious
+     - The same-tag hold keeps a data frame in the dispatch's front register, so every frame behind it waits as well. The front end accepts 32 responses and acknowledges them in one H1, in the frame of block B, which reuses tag 40, the last of the 32. Data frame D of tag 40 follows B, and behind D comes the last 64-byte frame of write exchange W (tag 9). B is looked up again until the 32 closes are done, about 32 x 14 = 450 cycles (5 us) after its verdict with one-chunk exchanges and longer when they have more chunks, because every further chunk costs an SRAM read of its index entry. D waits for B's slot all that time and W's last frame waits behind D, so W's response leaves more than 5 us after its last byte, against the 4 us status budget. The interface says that data frames of other tags may be taken before a held block, which is not so for the frames behind its own data frame. Before the block queue B itself held the stream in the same way, so this is not a regression, but the queue does not remove it
+     - Open. Either a data frame that waits for its own tag's block leaves the front register for a small side queue (one or two frames), so the frames behind it go on, or the interface states that frames behind a data frame of a reused tag can wait until the acknowledgements ahead of it are closed, with the bound for multi-chunk closes worked out in the command unit note
+     - none. Guard H9 of the command unit testbench holds the block, but no scenario sends a data frame of the reused tag and another exchange's last frame behind it
+   * - S30
+     - serious
+     - The wait of an open for a held abort covers only the one abort in the abort register. An abort that reaches the command unit later than the block that reuses its tag still ends the new exchange. The front end sends an abort for tag 12 while the adapter is queuing tag 12's ``GOOD`` response, and the abort frame fails its frame CRC. The front end accepts the response, sends block B that reuses tag 12 with the acknowledgement in its H1, then takes the adapter's priority NAK and replays the abort at the next bulk frame boundary, which is the end of B. A short B on an idle command unit is parsed from the direct path and its record is written a few cycles after its verdict, while the replayed abort still has to be received whole (four words), cross into the core and reach the abort register. If the record wins, the abort meant for the old exchange ends the new one ``ABORTED``. The interface says an abort whose response is already queued is dropped, and the front end has no rule that tells it to wait
+     - Open. The interface should state that a tag is not reused while an abort request for it is unacknowledged on the priority channel. The adapter should then take every abort that the link acknowledged before a block's first beat ahead of that block's record, for example by having the open wait until the aborts counted into the priority FIFO before the block's verdict have left the abort register. That covers an abort waiting in the FIFO behind another abort too
+     - none. The command unit case of an abort held while the tag opens puts the abort in the register before the block. A link-level case would corrupt the abort frame and reuse the tag behind its replay
+   * - S31
+     - serious
+     - The training watch now runs inside unit bodies, so write data that holds ``EYE``, ``MARK``, ``NOLOCK`` (0x00FF00FF, 0x000000FF, 0x00FF00FF) on word boundaries retrains the adapter's transmitter. The frame is accepted, as the link note says, but the retrain also discards the peer's units received meanwhile. The transmitter enters ``TRAIN`` at its next unit boundary (after up to one 1,024-byte frame, about 2 us), and leaves it after two sequences with ``LOCKED``, 32 words, plus three cycles of synchronizer, so inbound 64-byte frames (about 20 words each) arriving in that window are lost and come back only after a NAK and a go-back-N replay. A buffer that repeats the 12 bytes keeps the transmitter in ``TRAIN`` while its frame arrives (about 4 us for 2,048 bytes), because each occurrence after ``ACTIVE`` starts another retrain. Outbound responses and read frames stop for that time, and the inbound units behind the frame are replayed. Host data must not steer the link
+     - Open. A ``NOLOCK`` seen inside a body should retrain only if the unit then fails its frame CRC, because a unit that the peer cut never passes its CRC. The retrain is then late by at most the rest of the unit (5.2 us for 643 words), while the peer is in ``TRAIN`` anyway. Counting a run of 14 ``EYE`` before the ``MARK`` would make the pattern 64 bytes long but keep it data-dependent
+     - none. The link testbench's ``peer_retrain_cut`` sends a real ``NOLOCK``, and no case puts the three words in a payload
+   * - S32
+     - minor
+     - The link note lists as a limit that fill-word values in a hunted payload cost a scan, but these values are common in data. ``MARK`` is a little-endian 32-bit 255. A header error on a data frame that holds eight such words, each followed by another value, gives eight failed starts during the hunt. The aligner then goes back to its scan (3,200 cycles, 25.6 us) and the link trains again, so one bit error costs the outage that the change set out to avoid, and every response queued on the port meanwhile waits longer than 4 us
+     - Open. While hunting, only a word after ``IDLE`` should count as a failed start. ``IDLE`` is the only fill word between units in ``ACTIVE``, and a one- or three-byte rotation leaves it unchanged, so the quiet link still shows a lost boundary. A two-byte rotation of a training stream starts no hunt, so it keeps counting failed starts as now, and the one- and three-byte rotations are found by the hunted words
+     - none. ``header_hunt`` hunts through random payload. A case with ``MARK`` values in the damaged unit would show it
+   * - S33
+     - minor
+     - Every frame failed at classification is probed, and a probe job waits in the front stage until no map of the port is open, so nothing behind it is classified meanwhile. A front end sends 64-byte write data frames on a read exchange at line rate. Each frame is probed until the end engine has marked the read ended in item 0, which comes after the first frame's probe (about 50 cycles, the walker's answer latency and a search of up to 32 cycles), its decision, and the end engine's stop answer and context write, and later still when the end engine serves other ends first. With the end engine 300 cycles behind, about six frames are probed one after another, and no other frame of the port is classified for about 300 cycles (3.3 us, by reading, not measured). Only the first failure of an exchange is used, so the later probes are wasted, and the frames of other exchanges behind them lose that time against the 4 us status budget
+     - Open. The stream should keep the tag and generation of its last probe and send later failing frames of that exchange with command 0 and no probe, since the command unit drops their failures anyway
+     - none. The streams testbench checks the command of each probed frame but not the latency of other exchanges behind a run of them
+   * - S34
+     - minor
+     - A failure found at classification of a write frame goes to the command unit on ``write_fail``, while a failure of an earlier mapped frame of the same exchange comes through the tracker's event queue. The command unit takes all its held inputs together only when none is held, then serves them by fixed priority. Exchange 5 has frame F1 (an ``OVERLAP`` found by the tracker) and frame F2 right behind it (byte count 6, ``COUNT_MISMATCH``). F1's event waits in the tracker queue behind another exchange's event, which sits in the output register while the command unit holds a read's done. When the held register clears, the command unit takes the other event and F2's failure in the same cycle, F1's event is refused while F2's is held, and exchange 5 ends ``COUNT_MISMATCH`` with F2's command. The port streams note says the first failure of an exchange is settled in frame order
+     - Open. ``write_fail`` for a write exchange should wait until the tracker has no event queued or offered, which costs a few cycles on a failing frame only. The other way is to pass classification failures of write frames through the tracker as forced failures, whose status and command are now kept with the frame (``dfeba27``)
+     - none
+   * - S35
+     - minor
+     - An abort for a tag whose block still waits in the block queue is dropped, as the interface states, and the front end resends it 4 us later. A block can wait much longer than that. Behind a block held for 32 acknowledgements (450 cycles, S29) and 30 write opens of 22 cycles, it opens about 1,110 cycles (12.3 us) after reaching the queue, so the abort and up to three resends are dropped and counted in ``DROPPED``. Nothing is lost, but the interface gives the front end no bound on how often it must resend
+     - Open. The interface should state the longest wait of a block before its open, from the 32 slots, the reuse hold and the open times. The adapter could also keep an abort whose tag has a block holding a slot, which the dispatch's table of newest blocks can answer, until that block has opened
+     - none
+   * - S36
+     - minor
+     - A block with a bad frame CRC that reuses a tag whose response is queued still runs the whole reuse hold. The front end sends block B reusing tag 7 with the acknowledgement in its own H1, and B fails its frame CRC, so the link drops that H1 and no close of tag 7 comes. B is looked up again for 96 cycles after its bad verdict and only then dropped, so the command unit, every block queued behind B and every data frame waiting for one of them lose about 1.07 us before B's replay opens
+     - Open. The look-up should leave the hold at once when the block's verdict is bad, because such a block is undone in any case
+     - none. The command unit case of a bad verdict followed by the same block good uses a tag with no queued response
+
+These rows were made from the documents and the RTL after the four changes had landed. We read the interface specification (Training, Units, Channels, both channels' rules, Command block, Data frame, Transport response, Abort request, Exchange life cycle, Resets and clock loss, and the exchange tag cases of Where requests meet), the specification's Clock loss, the port streams note (Ingress dispatch, Block queue, Verdict path, Probe, Staging hold, Close fence), the link layer note (Receiver, Word boundary, Transmitter, and the figures of the word boundary rule) and the command unit note (Open ahead of the verdict, Exchange timeout, the response queue and Closing). Of the RTL we read ``stream_dispatch.sv`` and ``link_rx.sv`` whole, ``exchange_timer.sv`` whole, the training and choice states of ``link_tx.sv``, the open engine, abort receiver, held inputs and end engine of ``command_unit.sv``, and in ``write_tracker.sv`` and ``write_stream.sv`` the changed lines with the tracker's output queues and the stream's commit, verdict outputs and fence. We did not read the walker, the context unit, the rest of the tracker or any testbench, and of the block CRC units note only its ``forced_next`` case. Nothing was simulated or built for this review, and each figure marked as by reading is an estimate.
+
+The cases below were worked and found sound:
+
+- Serial numbers. The newest block of a tag always carries the newest number, and at most 32 blocks hold slots, so the modulo-512 test never lets a frame pass its own pending block. A stale entry can only alias. For example, a 4 MB write on tag 64 runs for about 9 ms while 512 other blocks pass in about 1 ms, and then one of its frames can wait for an unrelated block with the same number, until that block's verdict. A port reset clears the numbers but not the table, which again can only hold a frame.
+- Duplicate blocks and replays. Frames between two blocks of one tag wait for the first and frames after the second wait for the second. A block with a bad link verdict is followed only by its go-back-N replay, because the receiver writes no later frame before the replay, and the replayed block takes a new number that the replayed data frames wait for.
+- Queue limits. The largest block, 643 words or 322 beats, takes 5.1 us to arrive, and the open engine writes its list beside the parse, so by our reading blocks of that size back to back leave the queue about as fast as they arrive. While the command unit is held, the 510 free beats take about 8 us of blocks at link rate before the front register stops.
+- Port reset and retrain in the dispatch. The reset clears both valid registers, the queue pointers, the slots, the numbers and the verdict queue together. A block cut by a loss of lock ends with a bad beat, and one cut by the peer's training runs to its length and fails its CRC, so its slot is freed at its verdict in either case.
+- Timer entry. The arm, the activity and the sweep share one write port with the sweep's expiry ahead of the arm, and an arm marks the entry touched along the sweep pipeline, so the new stamp is never expired on the old one. An expiry registered before the arm shows as held for the tag, and the end engine's table read, which has priority over the open's, comes before the record. A bad verdict after the arm leaves an armed entry for a closed tag, whose expiry is dropped.
+- Held abort for a block that never opens. The open engine raises its failure event only after its record, so the end engine always reaches the held abort. A duplicate block is undone without waiting, and the abort then ends the exchange that is open, as the interface states.
+- Tracker verdict register and forced failure. A mapped frame is loaded only while the register is empty and other frames no longer load it. The forced failure takes its status and command with the frame, before the next verdict can replace them.
+- Probe against a close, a lane drop and a reset. The probed frame holds a live fence slot until its decision, and the walker returns its segment before a later drop of the lane. A port reset clears ``probe_open`` with the job and result queues.
+- Hunt. A header error with an intact boundary ends within 647 hunted words, and a false header in the payload resets the count. A unit cut by the peer's training adds no hunted words, because its body is consumed in ``BODY``, and a hunt that follows it inside a later unit is bounded in the same way.
