@@ -114,15 +114,15 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 
 | Issue | Reason |
 |---|---|
-| `r1_rate_128` misses outbound at the specification's 2 us cache answer: 438.5 and 440.1 MB/s per port against 450, inbound 493.8 met, output bus 86.3 %. Load: both ports writing and reading at once, 64 scattered 128-byte blocks an exchange, writes in 2,048-byte frames, six reads to five writes. With a 100 to 300 ns cache (`r1_rate_128_fast_cache`) it meets at 478.7 and 479.6 MB/s | the four whole 1,024-byte read slots: under this load a slot's reads come back 4.7 to 6.2 us after they are sent (behind released writes in the output order, then queued on the input bus), against the 2.3 us round trip the slots were sized for (port streams note, Round trip under load). Letting a slot take its next chunk while it is read out raised the figure from 429 MB/s at release 1.0's RTL; five slots (680 cells a port) and the paged staging (1,735) do not fit the device |
-| `r1_rate_64` misses outbound: 374.4 and 377.6 MB/s per port against 450 (435.4 and 421.1 with the fast cache), inbound 493.5 and 490.9 met, output bus 81.4 % against the specification's 99.9 %. Same load as above with 64-byte blocks | the four slots as above, and the read scheduler, busy 88 % of the window merging and fetching descriptors |
-| `read_scattered_64` reaches 442 MB/s per port against 450 (reads alone, 2 us answer); the streams testbench's late-trailer run gives 5.03 bytes a cycle against 6.0 (listed miss) | the read sender waits about four cycles for each block's trailer and is idle for want of a complete slot; an 8-beat send queue (`03239b1`) reached 449.2 MB/s but cut `r1_rate_128` and was taken out |
-| One-block exchanges miss line rate and the status bound when offered at 3.92 M/s a port (one 64-byte block, one data frame a write, 2 us answer, measured after the context cache has filled): `small_io_rate` 2.592 and 2.634 M/s against 3.846 with responses up to 20.1 us after their last byte, `small_io_writes` 3.157 and 3.189 M/s against 3.712 with responses up to 13.1 us. Offered at 2.8 M/s a port both complete at that rate within 4 us (`small_io_rate_2_8`, `small_io_writes_2_8`) | reads: the open waits for the read stream to take its start while the scheduler fetches one read's descriptor at a time, and the four slots carry at most 1.44 M one-block reads/s (review row S12); writes: the context unit's miss engine writes back a victim on nearly every open of a new tag. The figures at release 1.0 (3.31 M/s) were measured from a window that opened before the context cache had filled |
-| `sram_corner` misses 450 MB/s: 378.6 and 380.4 MB/s in and 313.0 and 334.3 MB/s out per port, at 77.5 M SRAM accesses/s (62.0 % of 125 M), so the specification's 125 M bound is not measured at the corner's full rate | the write stream takes a frame's header only after the previous frame's data has left its buffer, so no map exists to fetch a chunk for while a miss is served, and every 544-byte frame waits a context fill and a whole chunk miss; the reads follow the write rate and the slots wait for answers |
+| `r1_rate_64` misses outbound: 385.9 and 407.7 MB/s per port against 450 (429.6 and 432.8 with the 100 to 300 ns cache of `r1_rate_64_fast_cache`), output bus 81.9 % against the specification's 99.9 %. Load: both ports writing and reading at once, exchanges of 16 commands of four scattered 64-byte blocks, writes in 2,048-byte frames, six reads offered to five writes on one queue as fast as credit allows, each tag used once, the cache answering in 2 us, measured from the eighth to the seventh eighth of each port's writes. Reads are offered faster than they are carried, so the reads open per port grow from 8 to 54 through the window and about 0.85 reads complete to a write. Inbound 492.8 and 491.1 MB/s counts the command blocks of both directions with the data frames | the four read slots against a round trip of 4.7 to 6.2 us under load, and the read scheduler, busy about 90 % of the window merging and fetching descriptors (port streams note, Round trip under load; profiles at release 1.1) |
+| `rate_64_both_12_reads` misses outbound: 353.2 and 363.5 MB/s per port against 450, inbound 482.2 and 484.1 MB/s of which data frames 388.6 and 390.2, credit withheld 2.5 and 2.0 % of the window, output bus 84.9 %. Load: both ports, exchanges of four commands of 16 scattered 64-byte blocks, writes in 2,048-byte frames as fast as credit allows, each port keeping 12 reads open, each on the next unused tag once the oldest has its response, their command blocks sent ahead of queued write frames, 2 us answer, window from the 20th to the 140th write (about 1.4 ms). With the 12 read tags reused as soon as each response is accepted (`rate_64_both_12_reads_reused`) every read is answered and the figures are 363.5 and 369.2 MB/s out | the read scheduler: busy 93 % of the window at release 1.1, half of it waiting for descriptors, one request every 16.9 core cycles against 13.6 needed; the prefetch is dropped whenever a slot starts another exchange, and the sender waits for trailers about a quarter of the window |
+| One-block writes to contexts opened ahead miss 4 us: with 560 one-block writes (64 to 128 bytes) opened a port, then data for the first 64 of each port sent back to back, one frame each, so that their contexts and lists come back from the SRAM, responses leave up to 30.56 and 29.41 us after the last byte (`one_block_writes_opened_ahead`) | each frame waits for its context fill and then its list's chunk read, about 69 core cycles a frame against 17 to 28 of link time, so the 64 frames queue (profile at release 1.1) |
+| `read_scattered_64` reaches 433.5 MB/s per port against 450 (64 read exchanges a port of 64 scattered 64-byte blocks, no writes, 2 us answer); the streams testbench's late-trailer run gives 5.03 bytes a cycle against 6.0 (listed miss) | the read sender waits about four cycles for each block's trailer and is idle for want of a complete slot; an 8-beat send queue (`03239b1`) reached 449.2 MB/s at release 1.0's RTL but cut `r1_rate_128` and was taken out |
+| One-block exchanges miss line rate and the status bound when offered at 3.92 M/s a port. Load: both ports, one 64-byte block an exchange, a write in one data frame, the cache answering in 2 us, each port's tags 0 to 1,599 used once in order (3,200 tags against the 1,024 contexts the cache holds). Writes alone: `small_io_writes` 3.145 and 3.211 M/s against 3.712 over exchanges 600 to 1,400, `one_block_writes_3_92` 3.165 and 3.212 M/s over exchanges 700 to 1,500, responses up to 13.73 and 12.76 us after the last byte, the front end's link idle 14.4 and 13.1 %. Writes and reads in turn: `small_io_rate` 2.620 and 2.633 M/s against 3.846, `one_block_mixed_3_92` 2.632 and 2.626 M/s, responses up to 19.64 and 20.12 us, link idle 48.7 and 48.9 %. Offered at 2.8 M/s a port both complete at that rate within 4 us (`small_io_writes_2_8` worst 3.34 and 3.93 us, `small_io_rate_2_8` 2.57 and 2.04 us) | writes: a write takes about 28 core cycles against 23.4, because the context unit's miss engine, shared by both ports, writes a victim back and installs a context for every open of a new tag; reads: the open waits for the read stream's start while the read scheduler fetches one read's descriptor at a time, and the four slots carry at most 1.44 M one-block reads/s (review row S12). Profiles at release 1.1 |
+| `sram_corner` misses 450 MB/s: 360.8 and 359.1 MB/s in and 308.1 and 306.4 MB/s out per port, at 79.2 M SRAM accesses/s (63.4 % of 125 M), so the specification's 125 M bound is not measured at the corner's full rate. Load: 4,096 open exchanges, context cache and lanes full, three reads of 16 blocks to every five 544-byte write frames, 2 us answer | the write stream takes a frame's header only after the previous frame's data has left its buffer, so no map exists to fetch a chunk for while a miss is served, and every 544-byte frame waits a context fill and a whole chunk miss; the reads follow the write rate and the slots wait for answers |
 | The SRAM's derived worst case (specification, SRAM bandwidth and pool) needs up to 151.5 M cycles a second, 121 % of the SRAM, if every read item follows a write item at once; without idle cycles it is 120.9 M (review row S27) | a read that follows a write waits one idle cycle for the bus turnaround (I/O timing budgets, SRAM), and the SRAM arbiter takes its sources in turn without grouping reads and writes; releasing the data pins earlier would have to fall in a 0.5 ns window between the SRAM's write hold and its turn-on, narrower than the output paths' spread. `sram_corner` runs with the idle cycle at 77.5 M accesses/s |
 | The SRAM's read-to-write turnaround keeps 0.19 ns (review row S28) | it rests on the assumed SRAM turn-off time (tCHZ 3.5 ns); a part that passes the read capture with a clock-to-output up to about 6.6 ns would drive against the adapter for about 0.3 ns at every read-to-write turn, so the budget needs a part limit of 3.69 ns, which no device figure confirms |
 | `r6_short_reversed` writes 384.0 MB/s of data per port against the scenario's 391.3 | the inbound link is full (466 MB/s of payload, credit withheld 0 % of the window): with the scenario's command blocks and 80-byte tail frames 2,720 of every 3,536 link bytes are data, a ceiling of 384.6 MB/s, while the minimum assumes 160-byte data frames alone |
-| `count_mismatch_command` fails on its read-exchange case: a data frame for a read exchange, and a frame of a write whose byte count is bad but which starts below the exchange byte count, end `COUNT_MISMATCH` naming command 0 instead of the command holding the frame's first byte | the write stream drops these frames at its context stage, before any map, so it has no command index; mapping them through the walker was judged unsafe (the tracker never opens read exchanges, so the failure would be lost, and a write map would share the read's lane with its look-ups) |
 | The exchange timeout restarts at a frame's acceptance, after its writes are in the output staging, so a `beo_stop` longer than a short `EXCH_TIMEOUT` ends with `GAP` a write whose frames all arrived good (review row S26; `write_timeout_frames_late` expects it) | the timer runs while the output bus is stopped; counting only unstopped time, as the read timers do, was not built |
 | No top-level scenario fails without the close fence: `tracker_abort_reopen`, `write_frames_after_failure`, `write_timeout_frames_late` and `write_late_repeat_reuse` also pass on seeds 1 to 6 with the tracker's decision alone. The fence is held by the command-unit case, its guards and the streams check; the whole-tag compare (review row S25) has no test of its own | the races the fence closes need a frame to wait between classification and decision while its exchange closes, which the scenarios do not reach |
 | A close waits for an old frame of its tag, so frames of a closed tag that keep arriving back to back, or a frame stuck behind a stopped output bus, hold that close and every later close of the port; with eight fence slots a ninth undecided frame holds classification. Whether a failure report that waits for a full response queue can stop the decisions and hold the fence for good was not followed through | the close engine is serial; the slot count was chosen from the streams testbench, which never held more than seven frames undecided |
@@ -134,6 +134,21 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | The streams testbench's one-block write run 5 gives 29.3 cycles a write against 23.4 and is not part of `make test-stream` | the same causes as `small_io_writes` |
 | While the cache chip's clock is stopped, a read request offered right after a timed-out one is timed out as soon as the back end's sweep finds it, without a read timeout of its own, so a read of another exchange can end `GAP` early during a long stop | the intake drops held requests in this mode so that the read stream is never blocked behind a stopped clock |
 | After a port reset, the port takes no read request while a read placed before the reset is unanswered, for up to one read timeout (about 51 us) if a response is lost; a quarantined read entry returns to use about a read timeout after its quarantine began | both fences keep an old response from landing in a new read (S8, S14) and rely on the interface's 10 us cache answer: a response later than about 90 us after its placement, on an entry reused with a tag opened a multiple of eight times, would land |
+| A data frame on a read exchange fails the read only if it is classified before the read's last data frame is given to the link; under outbound backlog that frame can leave the transmit pins several microseconds later, and a data frame arriving in between finds the read ended `GOOD` (interface specification, Where requests meet) | the read's end is taken at the hand-off to the link. Holding each read's end until its last frame has left the pins was built and tested (a count of bulk frames sent, carried to the core, and a queue of held ends): it took about 690 logic cells, lowered the port streams out of context by about 9 MHz, and an exploratory full-size run of it missed the core at 83.33 MHz, so it is not in this release |
+| A burst of more than 32 command blocks, or of blocks filling the 512-beat queue, holds the data frames behind it in arrival order again; the command unit opens a small block in 17 to 19 core cycles while the link can deliver one every 10 in a burst | the queue absorbs the difference in the bursts of the scenarios (`open_burst_rounds`, worst 1.29 us). A 16-entry queue for the lane's list beats took the open to 13 to 14 cycles a block, but cost about 240 cells a port and 4 % of `r1_rate_64`'s outbound rate, and was not kept |
+| The block queue's table of each tag's newest block counts modulo 512, so a data frame can wait for an unrelated block that took a slot 512 or more blocks after its own tag's last block | the wait is bounded by that block's open; no scenario reaches it |
+| A data frame for a tag whose new block waits for the tag's close holds the dispatch's front register, and every frame behind it waits too; with 32 responses acknowledged in one H1 the closes take about 5 us, so another exchange's last frame behind it can miss 4 us, and the interface's "data frames of other tags may be taken before it" does not hold then (review row S29, serious) | the same-tag hold waits in place; a side queue for held frames was not built, and no scenario reaches the case |
+| A late abort of a tag's previous exchange, for example one replayed after a priority NAK behind the block that reuses the tag, can end the new exchange `ABORTED`; the open waits only for the abort held in the abort register (review row S30, serious) | the interface does not forbid a reuse while an abort is unacknowledged; neither that rule nor taking acknowledged aborts before a later open was built |
+| Review rows S33 to S36 (minor, open): every frame failed at classification is probed and the probes stall classification, about 3.3 us for repeated failures of one exchange by reading; a `write_fail` from classification can overtake an earlier frame's failure still in the tracker, so the exchange ends `COUNT_MISMATCH` instead of, say, `OVERLAP`; an abort for a tag whose block waits in the queue (up to about 12 us) is dropped with up to three of its 4 us resends; a bad block that reuses a tag still waits out the 96-cycle hold | found by reading after the RTL landed (design review, rows S29 to S36); no test reaches them |
+| The receiver now finds a lost word boundary after 3.7 to 12.0 us (0.3 to 2.9 us at release 1.1) in the link case `realign`; two damaged units within one hunt can pass the 768-word limit and cost a scan; fill-word values in a payload that is being hunted through count as failed starts, eight of which cost a 25.6 us scan (review row S32); write data holding the words `EYE`, `MARK` and `NOLOCK` in a row retrains the transmitter, the peer's units of that training window are replayed, and a buffer that repeats the pattern can keep the transmitter training about 4 us a frame (review row S31, serious). Only one-byte slips are simulated | the rescan rule trades detection time for never rescanning on a hunt that an intact boundary can explain, and the training watch runs in every parser state so that a unit cut by the peer's training ends at once (link note, Word boundary rule); acting on `NOLOCK` inside a unit only when that unit then fails its CRC, and counting failed starts only after `IDLE`, were not built. Two- and three-byte slips were checked by reading only |
+| The early last-flag cases of `write_fail_status_held_early` and `write_fail_status_after_stop` pass on release 1.1 too, so they guard the rule without having caught a fault | no input we tried made an early last flag meet the held status on that RTL |
+| A frame that ends at the exchange byte count without the last flag is answered `COUNT_MISMATCH` by the adapter and `GOOD` by the reference model | the interface does not say which is right; no committed scenario sends such a frame |
+| Near the 16-frame gap rule's boundary the reference model and the adapter disagreed about `GAP` in both directions on a few exchanges of scratch runs | not pinned down; they may count failed or dropped data frames differently; the committed scenarios keep away from the boundary |
+| A command block is held for a reused tag until its verdict and 96 core cycles after the last acknowledgement; the 6 cycles above 1 us rest on a lag of 1 to 4 cycles seen in one run, and no scenario sends an acknowledgement exactly 1 us after the block | the H1 carrying an acknowledgement is trusted only once its unit has checked, so an acknowledgement in the block's own frame reaches the command unit just after the block's verdict |
+| An open now waits while an abort or expiry of its own tag is held for the end engine, with no bound of its own; an abort that arrives in the cycle or two between an open's timer write and its record is dropped as before the open; a held `read_done` or `read_fail` of a tag's old read could in principle reach the reopened tag if the end engine were stalled longer than a response, its acknowledgement and the reopen take | judged rare or bounded by reading; not tested |
+| The command-unit testbench's check that a timeout falls within 16 to 50 us is tighter than the note's expiry window for acts that wait a sweep lap; `test_timeout` was widened by one lap for each blocked check, and the two newest cases run last so that their phase does not move it | the bound depends on the activity pattern; a tighter derivation was not made |
+| The streams check that a tracker verdict holds still until it is taken was seen to fail once on release 1.1's write stream, and has no permanent planted copy | the other stream checks showed no harm from the overwritten verdict beyond the check itself |
+| After failing a read, the adapter can send three or four more of its data frames, which the comparator accepts | the interface names "a frame that was already moving"; whether several frames are that was not followed through |
 | The design takes 82,215 logic cells of 83,640 (98.3 %) and 190 of 208 EBR after packing at the release; the requirements estimate 48,000 LUTs and 146 EBR | every unit but the context unit is above its estimate (table in the microarchitecture note) |
 | The release run's margins are modest: the core meets at 96.72 MHz on seed 2 (7.5 % above 90) and rx_a at 141.24 MHz on the same seed | the device is 98.3 % full; the routed worst paths were not restaged in this release |
 | Out of context, units short of a third above their clock: port streams 116.6/118.6 MHz and the command unit 118.6/117.8 MHz (seeds 1/2, release RTL), walker port 111.3/114.5 MHz (unchanged RTL since release 1.0), against 120 | mostly routing in paths these changes did not touch: the read stream's count checks and stop look-up, the walker's line record into a loop register, the command unit's table arbiter into the response queue |
