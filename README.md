@@ -49,60 +49,57 @@ Outside CI:
 
 Build products go to `build/`, which may be a link to a folder elsewhere.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `961cc42` on grade 8. It mends the defects below, each shown by a top-level scenario or unit case that fails on release 1.0 and passes now, and restores the rate runs to the specification's 2 us cache answer. Every check below was run from clean checkouts of that commit (run record `runs/2026-12-23-release-1-1`). The new layout is a full-size run of its own, not an ECO of release 1.0, so no ECO script or patch is kept. Later commits change documents and run records only. Release 1.0 was commit `414e1dc` (`runs/2026-12-22-release-1-0`). Grade 7 is the next step and is not part of this release.
+Release 1.2 is commit `8e93245` on grade 8. It mends the defects below, each shown by a top-level scenario or unit case that fails on release 1.1 and passes now. Every check below was run from clean checkouts of that commit (run record `runs/2026-12-23-release-1-2`). The new layout is a full-size run of its own, not an ECO of release 1.1, so no ECO script or patch is kept. Later commits change documents and run records only. Release 1.1 was commit `961cc42` (`runs/2026-12-23-release-1-1`) and release 1.0 commit `414e1dc`. Grade 7 is the next step and is not part of this release.
 
 | Defect mended | Test |
 |---|---|
-| A frame that failed its exchange (`OVERLAP`, `COUNT_MISMATCH`, `RESOURCE`, a bad block) released its writes and its coverage, and later frames of the failed exchange were written too. The write tracker now decides every frame before any of its writes is released or counted | `write_overlap_no_rewrite`, `write_early_last_residual`, `write_resource_residual`, `write_frames_after_failure`, `overlap`, `count_mismatch`; streams case `+fail_test` |
-| Frames of an exchange were still mapped and written after its close, and a reopened tag could meet its old list. A close now waits until every frame of its tag taken before it has been decided (the close fence, whole tag compared) | `tracker_abort_reopen`, `write_late_repeat_reuse`, `write_timeout_frames_late`; command-unit case and guards H12a, H12b; streams check on `fence_busy` |
-| A stopped read's descriptor look-ups held the walker's write maps, and a read's held descriptor delayed them | `read_abort_walker_maps`, `read_write_abort_pairs`, `mixed_write_latency`; streams look-up checks |
-| A `bei_clk` stop dropped beats in the input pipeline, and an unfinished response held every read of both ports | `bei_stop_whole_response`, `bei_stop_cut_response`, `bei_stop_cut_silent`; back-end cases |
-| Tag-parity errors used up a port's read entries for good; a quarantined entry now returns to use a read timeout after its quarantine began | `read_tag_parity_all_entries`; back-end cases |
-| The receiver never realigned after losing its word boundary | `rx_word_slip_retrain`; link case `realign` |
-| The adapter and the SRAM drove DQ together on every write followed by a read; a read item now waits one idle cycle after a write item, and the I/O budget has the turnaround | SRAM contention check at the pins in both SRAM models; context-unit pin check; sign-off plant `no_turnaround` |
-| `COUNT_MISMATCH` on a data frame of a write named command 0; a failed or aborted read's residual was its whole byte count; `EXCH_FAILED` and the log missed a `LINK_LOST` exchange already marked ended | `count_mismatch_command` (its read-exchange case still fails, see known issues), `read_abort_residual`, `port_disable_link_lost_count`; command-unit case `test_reset_during_end` |
-| The staging hold sent a frame's beats to the back end only after its whole cut, which delayed write responses past 4 us and let a port reset drop an accepted frame | `r3_latency_read_frame`, `mixed_write_latency`, `r7_clock_stop_mid_frame`, `clock_loss_backend_stalled` |
+| A frame that the write stream failed (`COUNT_MISMATCH`) was answered `GOOD` when another frame's verdict reached the tracker before it reported the failure, and its bytes were never written. The tracker now keeps a forced failure's status and command with the failure, and the write stream's tracker verdict holds still until it is taken | `write_fail_status_held`, `write_fail_status_after_stop` (and `write_fail_status_held_early`, which passes on both); tracker case `forced_next`; streams runs with `+tracker_flow=20` |
+| A write's armed timer entry outlived its exchange and ended a later read on the same tag with `GAP`; a held expiry or abort of the old exchange could end the reopened one. Every open now writes its tag's timer entry, armed for a write and disarmed for a read, after any held expiry or abort of the tag has been taken | `exchange_timer_tag_reuse_read`, `exchange_timer_tag_reuse_mixed`; command-unit case `test_timer_reuse`; guards H13a, H13b |
+| A header error, or a unit cut by the peer's training, sent the receiver back to its 25.6 us word scan and `NOLOCK`. The receiver now hunts for the next header and takes the peer's training as the end of the cut unit, and rescans only when a hunt outlasts the longest legal unit (768 words) or eight units fail to start after fill words | `header_error_hunt`, `peer_retrain_cut_frame`; link cases `header_hunt`, `peer_retrain_cut`; `rx_word_slip_retrain` and link case `realign` still realign |
+| Behind a burst of command blocks every data frame waited for the blocks ahead of it, so responses left up to 7.1 us after their exchange's last byte. Command blocks now wait with their verdicts in a queue of their own (512 beats, 32 blocks), and a data frame waits only while a block of its own tag is still queued or opening | `latency_block_burst`, `latency_start_burst`, `latency_start_burst_relock`, `open_burst_rounds`; streams case `+queue_test` with a planted copy without the same-tag hold |
+| A data frame on a read exchange, or a frame of a write with a bad byte count, named command 0 in its `COUNT_MISMATCH`; a data frame on a read behind a burst of blocks lost to the read's end. The write stream now looks the frame's first byte up with a one-word probe map through the walker, and the block queue lets the frame be classified within about 1 us | `count_mismatch_read_command`, `count_mismatch_command` (its read case), `read_data_frame_fails`; streams command check |
+| A command block reusing a tag whose acknowledgement travelled in the block's own frame was dropped, because the 90-cycle hold for the close began at the block's first beat. The hold now lasts until the block's verdict and 96 cycles after the last acknowledgement | `rate_64_both_12_reads_reused` (every read answered, 3 and 1 lost before); command-unit case `test_reuse_own_frame`; guard H9b |
 
-| Release criterion | Result at `961cc42` |
+| Release criterion | Result at `8e93245` |
 |---|---|
-| Full-length Verilator runs show the stated rates | missed: with the cache answering in the specification's 2 us, `rate_4k_contiguous` meets 450 MB/s on every stream (494.5/494.5 in, 453.0/455.1 out), and every other rate run misses outbound or in exchanges a second (known issues, with each figure, its load and its cause); inbound meets in every run but `sram_corner`. With a 100 to 300 ns cache, `r1_rate_128_fast_cache` meets on every stream (478.7/479.6 out). The release goes on with these stated as not met |
-| Status within 4 us of an exchange's last byte | missed under one-block load offered at 3.92 M/s a port (responses up to 20.1 us in `small_io_rate`, 13.1 us in `small_io_writes`); met at 2.8 M/s a port (worst 1.99 and 3.92 us) and in every other scenario that checks it (`r3_latency_read_frame`, `mixed_write_latency`, `fragment_search_worst`) |
+| Full-length Verilator runs show the stated rates | missed: with the cache answering in the specification's 2 us, `rate_4k_contiguous` (494.5/494.5 in, 453.0/455.1 out) and `r1_rate_128` (493.6/492.5 in, 476.4/477.3 out) meet 450 MB/s on every stream, and the other rate runs miss outbound or in exchanges a second (known issues, each with its figure, its whole load and its cause); inbound meets in every run but `sram_corner`. With a 100 to 300 ns cache `r1_rate_128_fast_cache` meets (469.3/468.4 out). The release goes on with these stated as not met |
+| Status within 4 us of an exchange's last byte | missed under one-block load offered at 3.92 M/s a port (responses up to 20.12 us in `small_io_rate`, 13.73 us in `small_io_writes`) and for one-block writes to contexts opened ahead (30.56 us in `one_block_writes_opened_ahead`); met at 2.8 M/s a port (worst 2.57 and 3.93 us) and in every scenario of the full list that checks it, among them the bursts of command blocks (`latency_block_burst` 1.26 us, `latency_start_burst` 2.93 us, `open_burst_rounds` 1.29 us), `read_data_frame_fails` (3.00 us), `r3_latency_read_frame`, `mixed_write_latency` and `fragment_search_worst` |
 | A port's exchanges aborted with status within 100 us of its clock stopping, the other port undisturbed | met (`r7_clock_stop_mid_frame`, `r11_clock_loss_2048`) |
-| nextpnr meets every clock on the committed seed and at least one of three others, all four reported, no allow-fail or allow-unconstrained option | met: all four seeds meet every clock, the core at 97.98, 96.72, 100.46 and 106.16 MHz against 90, every other clock at least 9 % above its target (least beo at 145.79 MHz on seed 3); committed seed 1; no allow-fail or allow-unconstrained option |
-| Hold met | met within nextpnr's timing model: OpenSTA with each seed's routed SDF finds hold slack of 0.317 ns or more on every clock of every seed; the model gives the global clock network no delay or skew (known issues) |
+| nextpnr meets every clock on the committed seed and at least one of three others, all four reported, no allow-fail or allow-unconstrained option | met: seeds 1, 2 and 4 meet every clock, the core at 97.80, 101.33 and 93.98 MHz against 90, every other clock of those seeds at least 17 % above its target (least bei at 156.74 MHz against 133.35 on seed 1); seed 3 misses the core at 84.27 MHz; committed seed 1; no allow-fail or allow-unconstrained option |
+| Hold met | met within nextpnr's timing model: OpenSTA with each seed's routed SDF finds hold slack of 0.263 ns or more on every clock of every seed; the model gives the global clock network no delay or skew (known issues) |
 | Every port has its pin and I/O standard | met (`make check-pins`, 292 pins) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met: all 1,375 paths between clocks of the synthesized netlist and 1,381 of each routed netlist match one of the 116 rows of the crossing table in the clock and reset plan, with their synchronizers, and every row keeps its bound on every seed (least margin 5.96 ns) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met: all 1,375 paths between clocks of the synthesized netlist and 1,381 of each routed netlist match one of the 116 rows of the crossing table in the clock and reset plan, with their synchronizers, and every row keeps its bound on every seed |
 | Each external interface has a timing budget with its assumed figures marked | met: the I/O timing note gives each interface the release run's routed figures beside the database figures and the marked assumed figures, every margin positive (port receive eye 1.256 ns, back-end input bus 2.884/2.543 ns setup/hold, output bus 1.897/2.951, SRAM address 1.647/3.201, SRAM read 3.127/1.871, and the SRAM turnaround write to read 4.103, release against write hold 3.190 and read to write 0.190, the last resting on an assumed turn-off time, known issues) |
 | The testbench covers 90 % of the RTL's lines | met, 96.2 % |
-| The smoke test passes on the synthesized netlist | met: `smoke_mixed` passes on the synthesized netlist with Yosys's cell models, and the copy with one LUT inverted fails it (`make test-netlist-smoke`, 35 minutes) |
+| The smoke test passes on the synthesized netlist | met: `smoke_mixed` passes on the synthesized netlist with Yosys's cell models, and the copy with one LUT inverted fails it (`make test-netlist-smoke`, 29 minutes with synthesis) |
 | A short four-state run shows no unknown control output after reset | met (`make test-top-xcheck`) |
 | The bitstream packs | met for all four seeds |
-| CI lints, runs the top-level testbench against the reference model, synthesizes and packs, and catches at least three planted faults, one in constraints or flow settings | met: `.ci/run` passed in 11.7 minutes with an empty HOME; eight planted faults, two of them in the LPF and the flow settings |
+| CI lints, runs the top-level testbench against the reference model, synthesizes and packs, and catches at least three planted faults, one in constraints or flow settings | met: `.ci/run` passed in 9.9 minutes with an empty HOME; eight planted faults, two of them in the LPF and the flow settings |
 | Hand-off: pin and bank plan, clock and reset plan, floorplan | met: `doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst` |
 | What is seen at the ports and registers is specified wherever requests meet | met: interface specification, Where requests meet, each row with its scenario or reason |
 
 ## Status
 
-Figures name the commit or run that made them. Release 1.1 is commit `961cc42`; later commits change documents and run records only. The unit notes, `doc/verification.rst` and `runs/` have the detail.
+Figures name the commit or run that made them. Release 1.2 is commit `8e93245`; later commits change documents and run records only. The unit notes, `doc/verification.rst` and `runs/` have the detail.
 
 Met:
 
-- Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S28 and the open engine's rows O1 to O9, each with its fix or the reason for none, and its test. S24 to S28 are a review of the tracker's decision, the close fence, the timed quarantine end and the SRAM turnaround, made from the documents after their RTL had landed; S24 and S25 are fixed, S26 to S28 are open (known issues).
+- Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S36 and the open engine's rows O1 to O9, each with its fix or the reason for none, and its test. S24 to S28 and S29 to S36 are reviews of the changes of releases 1.1 and 1.2, made from the documents and RTL after the RTL had landed; S24 and S25 are fixed, S26 to S36 are open (known issues).
 - The interface specification says, wherever two requests can meet on one address or resource, what is seen at the ports and registers or that the order is free: the same tag reused, one cache address from two exchanges or two ports, register writes in traffic, a port reset across a queued message, both ports on the SRAM and the output bus, and read completions (section Where requests meet). Each row names its scenario or the reason for none. It also gives the open of an exchange as a front end sees it, the hold of a block for a reused tag, the command named by every status, the start point of the status latency for every way an exchange ends, and what `BAD_ACCESS`, `FRAMES_BAD` and `ECC_COUNT` count.
 - Pin plan of 292 pins on CABGA756 sites, every port with its site and I/O standard, checked against the Trellis database by `make check-pins`, which rejects four bad LPFs.
 - Every path between two clocks of the synthesized netlist matches one of the rows of `flow/crossings.tsv`, with its synchronizer's structure (`make check-crossings`, in CI). The check rejects ten bad cases of its own, and a synchronizer removed by the mutation script is caught.
 - Both protocol models run clean at the release commit (`make model`): link replay and credits, and the context cache pipeline cut down to 3 contexts and 2 slots. Their counterexamples are directed tests.
 - Every unit is written at full width and size and passes its own testbench, each seen to fail on its planted faults.
-- The top-level testbench passes 72 of the 73 full scenarios and `smoke_mixed` against the reference model at the release commit (`make test-top`, seed 1); `count_mismatch_command` fails on its read-exchange case (known issues). Among those that pass are every reset alone in mid-traffic, the review cases S1 to S5, S7, S8, S10, S14 and S15, the contention scenarios, a port's clock stopping in mid-frame and with 2,048 exchanges open (`r7_clock_stop_mid_frame`, `r11_clock_loss_2048`), `tracker_abort_reopen`, and the scenarios of every defect mended in this release (table above). The testbench checks at the pins that no port accepts a transfer while the logic behind it is in reset, and both SRAM models check DQ contention at the SRAM's pins with the adapter's output delay.
-- Rate runs at the release commit with the cache answering in 2 us (`make test-top-long`, seed 1): `rate_4k_contiguous` carries 494.5 MB/s into and 453.0 and 455.1 MB/s out of the ports with the output bus at 97.4 %, and inbound meets in every rate run but `sram_corner` (`r1_rate_128` 493.8/493.8, `r1_rate_64` 493.5/490.9). One-block exchanges offered at 2.8 M/s a port complete at that rate within the status bound (`small_io_writes_2_8` 2.797/2.804 M/s, worst 3.92 us; `small_io_rate_2_8` 2.804/2.797 M/s, worst 1.99 us). The other rate runs miss (known issues).
-- Line coverage of the RTL by the smoke and full scenarios is 96.2 % at the release commit (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 91.3 %).
+- The top-level testbench passes all 85 full scenarios and `smoke_mixed` against the reference model at the release commit (`make test-top`, seed 1). Among those that pass are every reset alone in mid-traffic, the review cases S1 to S5, S7, S8, S10, S14 and S15, the contention scenarios, a port's clock stopping in mid-frame and with 2,048 exchanges open (`r7_clock_stop_mid_frame`, `r11_clock_loss_2048`), `tracker_abort_reopen`, and the scenarios of every defect mended in this release (table above). The testbench checks at the pins that no port accepts a transfer while the logic behind it is in reset, and both SRAM models check DQ contention at the SRAM's pins with the adapter's output delay.
+- Rate runs at the release commit with the cache answering in 2 us (`make test-top-long`, seed 1): `rate_4k_contiguous` carries 494.5 MB/s into and 453.0 and 455.1 MB/s out of the ports with the output bus at 97.4 %, and `r1_rate_128` 493.6/492.5 in and 476.4/477.3 out with the output bus at 86.9 %; inbound meets in every rate run but `sram_corner`, counting command blocks with data frames as the specification's transport payload does. One-block exchanges offered at 2.8 M/s a port complete at that rate within the status bound (`small_io_writes_2_8` 2.797/2.800 M/s, worst 3.93 us; `small_io_rate_2_8` 2.800/2.797 M/s, worst 2.57 us). The other rate runs miss (known issues, each with its whole load).
+- Line coverage of the RTL by the smoke and full scenarios is 96.2 % at the release commit (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 90.9 %).
 - The four-state run of the whole design in Icarus (`make test-top-xcheck`) shows no unknown control output after either of two resets at the release commit; CI runs it with its planted unknown.
 - `smoke_mixed` passes on the synthesized netlist of the release commit with Yosys's models of the ECP5 cells, and a copy with one LUT inverted fails it (`make test-netlist-smoke`, about 35 minutes, run with the release and not in CI). The netlist run leaves out the testbench's checks at each port's core side during a port reset, whose nets synthesis merges away.
-- The whole design places and routes on the LFE5U-85F grade 8 at 98.3 % of its logic cells (82,215 after packing, 190 EBR) with the committed pin plan and floorplan and the release flow: in the release run (`runs/2026-12-23-release-1-1`) all four seeds meet every clock, the core at 97.98, 96.72, 100.46 and 106.16 MHz against 90, and their bitstreams pack. The committed seed is 1.
-- The routed-delay sign-off (`make signoff`, OpenSTA over each seed's routed SDF) finds hold met on every clock of every seed, at 0.317 ns or more, and setup met on all four in agreement with nextpnr; every external interface's budget has positive margins, and every crossing keeps its bound on every seed.
-- Whole-design synthesis and packing complete in CI. A dry run of `.ci/run` on a clean checkout of the release commit with an empty HOME passed in 703 s (11.7 minutes), beside the release run's other jobs.
+- The whole design places and routes on the LFE5U-85F grade 8 at 99.3 % of its logic cells (83,072 after packing, 196 EBR) with the committed pin plan and floorplan and the release flow: in the release run (`runs/2026-12-23-release-1-2`) seeds 1, 2 and 4 meet every clock, the core at 97.80, 101.33 and 93.98 MHz against 90, seed 3 misses the core at 84.27 MHz, and all four bitstreams pack. The committed seed is 1.
+- The routed-delay sign-off (`make signoff`, OpenSTA over each seed's routed SDF) finds hold met on every clock of every seed, at 0.263 ns or more, and setup in agreement with nextpnr (seed 3's core at -0.755 ns); every external interface's budget has positive margins, and every crossing keeps its bound on every seed.
+- Whole-design synthesis and packing complete in CI. A dry run of `.ci/run` on a clean checkout of the release commit with an empty HOME passed in 591 s (9.9 minutes), beside the release run's other jobs.
 - All eight planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason), one in the constraints, one in the flow settings and one a synchronizer removed by the `sync_bypass` operator and caught by the crossing check.
 - Hand-off documents: the pin and bank plan (`doc/pins.rst`), the clock and reset plan with the full crossing list and its bounds (`doc/clocks.rst`), and the floorplan with its picture (`doc/floorplan.rst`).
 
@@ -110,7 +107,7 @@ Open: everything in the known-issues list below.
 
 ## Known issues
 
-Missed targets, failing tests, parts not built and weaknesses found, each with its reason. Figures are from the release run at commit `961cc42` (`make test-top-long`, seed 1, the cache answering in 2 us) unless another commit or run is named.
+Missed targets, failing tests, parts not built and weaknesses found, each with its reason. Figures are from the release run at commit `8e93245` (`make test-top-long`, seed 1, the cache answering in 2 us) unless another commit or run is named.
 
 | Issue | Reason |
 |---|---|
@@ -149,9 +146,9 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | The command-unit testbench's check that a timeout falls within 16 to 50 us is tighter than the note's expiry window for acts that wait a sweep lap; `test_timeout` was widened by one lap for each blocked check, and the two newest cases run last so that their phase does not move it | the bound depends on the activity pattern; a tighter derivation was not made |
 | The streams check that a tracker verdict holds still until it is taken was seen to fail once on release 1.1's write stream, and has no permanent planted copy | the other stream checks showed no harm from the overwritten verdict beyond the check itself |
 | After failing a read, the adapter can send three or four more of its data frames, which the comparator accepts | the interface names "a frame that was already moving"; whether several frames are that was not followed through |
-| The design takes 82,215 logic cells of 83,640 (98.3 %) and 190 of 208 EBR after packing at the release; the requirements estimate 48,000 LUTs and 146 EBR | every unit but the context unit is above its estimate (table in the microarchitecture note) |
-| The release run's margins are modest: the core meets at 96.72 MHz on seed 2 (7.5 % above 90) and rx_a at 141.24 MHz on the same seed | the device is 98.3 % full; the routed worst paths were not restaged in this release |
-| Out of context, units short of a third above their clock: port streams 116.6/118.6 MHz and the command unit 118.6/117.8 MHz (seeds 1/2, release RTL), walker port 111.3/114.5 MHz (unchanged RTL since release 1.0), against 120 | mostly routing in paths these changes did not touch: the read stream's count checks and stop look-up, the walker's line record into a loop register, the command unit's table arbiter into the response queue |
+| The design takes 83,072 logic cells of 83,640 (99.3 %) and 196 of 208 EBR after packing at the release; the requirements estimate 48,000 LUTs and 146 EBR | every unit but the context unit is above its estimate (table in the microarchitecture note); the block queue of this release took about 640 cells of the 1,425 that were free |
+| The release run's seed 3 misses the core at 84.27 MHz, and the meeting seeds keep modest margins (the core at 93.98 MHz on seed 4, 4.4 % above 90) | the device is 99.3 % full, and seed 3's worst path, in port B's walker lane 0 from the set manager through a line record's read into its write enable, is 82 % routing; the walker's paths were not restaged in this release |
+| Out of context, units short of a third above their clock: port streams 116.4/116.5 MHz and the command unit 123.8/113.3 MHz (seeds 1/2, release commit), walker port 111.3/114.5 MHz (unchanged RTL since release 1.0), against 120 | mostly routing in paths these changes did not touch: the read stream's slot choice and block count, the walker's line record into a loop register, the command unit's table arbiter toward the read stop |
 | Hold is met on every seed, but only within nextpnr's timing model | nextpnr gives the global clock network zero delay and skew, has no pad-side figures for the I/O cell flops, checks IDDRX2F data against the slow clock, and has no figures for ECLKSYNCB STOP and the CLKDIVF reset, which the sign-off checks with zero setup and hold; the sign-off adds no uncertainty for these |
 | The SRAM read hold margin rests on the assumed SRAM output hold of 1.5 ns, and the simulation SRAM models use the late figures only | no device figure is confirmed; the models test setup, not the early hold corner |
 | The crossing check reads structure only, and once matched paths by a net's other names: on the synthesized netlist of an intermediate commit (`841a399`) it put two data bits of port B's bulk transmit FIFO under the write pointer's row and failed; it passes at the release commit | it does not prove that a pointer is gray-coded, that held data stays still until the acknowledge returns, or the reset release order; the link and I/O testbenches and the reset scenarios cover those, and synchronizer MTBF is not computed. The intermediate failure was not diagnosed |
