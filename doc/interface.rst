@@ -642,7 +642,7 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. Reserved b
    * - 0x0108 + 0x100x
      - ``FRAMES_BAD``
      - RO
-     - frames received with a bad header check or frame CRC, also those that arrive while an earlier bad frame still occupies the receive buffer
+     - units received with a bad frame CRC, and each header check failure that starts a hunt (headers that fail during the hunt are not counted), also those that arrive while an earlier bad frame still occupies the receive buffer
    * - 0x010C + 0x100x
      - ``REPLAYS``
      - RO
