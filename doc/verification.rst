@@ -67,6 +67,12 @@ Running
    * - ``make -f mk/top.mk test-top-long``
      - the rate runs, outside CI, with every figure collected in ``build/top/dut/figures.txt``
      - 6.7 minutes for seventeen runs with ``TOP_JOBS=5``
+   * - ``make -f mk/top.mk test-top-seeds SCENARIOS="..." SEEDS="1 2 3 4 5 6" JOBS=3``
+     - the named scenarios over several seeds from one build, with each figure's least and greatest value (see Figures over seeds)
+     - about 2 minutes for four one-block runs over six seeds with ``JOBS=3``
+   * - ``make -f mk/top.mk test-top-seeds-table SCENARIOS="..." SEEDS="..."``
+     - the comparison and the table again on the runs of ``test-top-seeds`` in place
+     - seconds
    * - ``make -f mk/top.mk test-profile-states``
      - the handshake profile's state lists against the RTL enumerations, and two planted lists that must fail (CI)
      - a second
@@ -546,7 +552,7 @@ Rate runs
 
 Each rate run measures over a window in which both ports are busy: each port marks the eighth of its work at which it is loaded, and the eighth before its end, and the window runs from the later of the first pair of marks to the later of the second. The one-block runs open their window at three eighths instead (see below). At every mark the testbench logs its traffic counts: bulk payload bytes sent and received by each front end (first transmissions only, command blocks included in the bytes sent) and the data frames' share of those sent, responses, the link words in which each front end waited for credit or sent ``IDLE``, valid beats and cycles of each back-end bus, beats per message class and SRAM accesses and cycles. The comparator turns them into figures, prints each as a ``FIGURE`` line, and fails a run that misses its target. ``test-top-long`` collects the lines and fails a run that prints none.
 
-Unless a run says otherwise, the cache answers every read in exactly 2 us, the answer the specification sizes the read staging for. The seed draws the cache's answer times from their range and the initial values of unreset flip-flops, and at a fixed 2 us the figures of seeds 1, 2 and 3 are identical.
+Unless a run says otherwise, the cache answers every read in exactly 2 us, the answer the specification sizes the read staging for. The seed draws the cache's answer times from their range and the initial values of unreset flip-flops, and at a fixed 2 us the figures of seeds 1, 2 and 3 are identical. With ``--phases`` it also draws the phases of the clocks that run free of the reference clock (Figures over seeds).
 
 .. list-table::
    :header-rows: 1
@@ -586,8 +592,11 @@ Unless a run says otherwise, the cache answers every read in exactly 2 us, the a
      - 2.744 M exchanges/s per port, every response within 4 us
      - as ``small_io_rate`` and ``small_io_writes``, offered at 2.8 M/s per port
    * - ``one_block_writes_3_92``, ``one_block_mixed_3_92``
-     - as ``small_io_writes`` and ``small_io_rate``; the front end's idle link words are reported
-     - as ``small_io_writes`` and ``small_io_rate``, with tags 0 to 1,599 of each port used once in order, measured over 800 exchanges a port after 700 a port have run. The worst response is given over the whole run and over the responses that arrive in the window.
+     - as ``small_io_writes`` and ``small_io_rate``; the front end's idle link words and the words in which it waited for credit are reported
+     - as ``small_io_writes`` and ``small_io_rate``, with tags 0 to 1,599 of each port used once in order, measured over 800 exchanges a port after 700 a port have run. Each write's command block is followed at once by its data frame, and the figures are named ``block_then_frame``. The worst response is given over the whole run and over the responses that arrive in the window.
+   * - ``one_block_writes_3_92_ahead``, ``one_block_mixed_3_92_ahead``
+     - the same
+     - the same exchanges at the same offer, with each command block sent as its exchange is issued, up to 64 writes ahead of their data frames, and the data frames shuffled within each group of 16. The figures are named ``ahead_64_window_16``. The window opens at the command block of exchange 700 and closes at that of exchange 1,500.
    * - ``one_block_writes_opened_ahead``
      - every response within 4 us of its write's last byte
      - Each port opens 560 one-block writes (blocks of 64 to 128 bytes) and waits 50 us after its last link ACK. The first 64 opened on each port then get their data back to back, one frame each, and their lists and contexts come back from the SRAM (port A's profile counts a context miss and a chunk read for every one of those frames). The rest are aborted after those responses.
@@ -696,6 +705,39 @@ At 0c6d0d1 ``sram_corner`` also ended three good exchanges with ``DESCRIPTOR_ECC
      - 29.2
 
 With port B idle the release alone would take about 2,048 x 29.2 cycles, 665 us. The interface specification now bounds it: every context, chunk and lane space is free within 1 ms of the port's release, with the other port at full rate. The scenario therefore polls ``POOL_FREE`` and ``PORT_STATE_A`` every 10 us from the clock loss for 1.2 ms. Port B opens its 20 exchanges of 32 KB before the baseline read and withholds its priority ACKs until the polls end, so its exchanges keep their chunks and ``POOL_FREE`` moves with port A's release alone, while its 640 KB of data (about 1.3 ms of link time) keep it at full rate through the whole window. The figure counts from the last poll that saw the port in reset, so it can overstate the release by up to one poll period. At 81d8716 it is 697.9 us.
+
+Front-end order
+~~~~~~~~~~~~~~~
+
+The interface lets up to 64 exchanges a port have frames in flight and lets frames arrive in any order within a window of 16, so a rate that holds for one order of command blocks and data frames need not hold for another. ``ahead_order`` in ``tests/top/builder.py`` gives the order of a front end that sends each command block as soon as its exchange is issued and its data frames later:
+
+- At most a given number of exchanges (``ahead``) have their command block sent and data frames still to send. Reads, which send no data frames, do not count.
+- The data frames keep their exchanges' order, shuffled within each group of ``window`` frames.
+- A frame shuffled ahead of its place takes its own exchange's block out first, even past the limit.
+- With both set to 0 every block is followed at once by its own frames, which is the order of every rate run written before it.
+
+``Builder.send_ahead`` sends a list of exchanges in that order and places marks at given command blocks. Its unit tests (``tests/top/test_order.py``) check the limit, the windows and that no frame goes out before its block.
+
+Figures over seeds
+~~~~~~~~~~~~~~~~~~
+
+``test-top-seeds`` generates every named scenario once for each seed in ``SEEDS``, so the seed draws the written data and any shuffled order, and runs them from the one ``Vdut`` build, ``JOBS`` at a time (default 3). The testbench gets ``--phases``, with which the seed also draws the first edge of each front end's forwarded clock and of the cache's clock within one period. Without it, a run with the cache answering in a fixed 2 us gives the same figures for every seed. ``tests/top/seeds.py`` then writes ``build/top/seeds/table.txt`` (``SEEDS_BUILD`` moves the folder), with one row a figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``figure``, ``unit``, ``bound``
+     - as in the ``FIGURE`` line
+   * - ``min``, ``max``
+     - least and greatest value over the seeds that can be used
+   * - ``met``
+     - seeds within the bound, of those used
+   * - ``seed<n>``
+     - each seed's value
+
+A run can't be used, and fails the target, when the testbench exits with an error or a time-out or leaves no exit status, when the comparison is missing, has no verdict, or lists any problem other than a missed bound (an unparsed result line, a crash, a wrong response), when a ``FIGURE`` line can't be read, or when it lacks a figure that another seed has. Its figures are left out of the table and it is listed with its reasons. A missed bound also fails the target, after the table is written. The table's unit tests (``tests/top/test_seeds.py``) give each of these cases a bad input that must fail. A corrupted observed file on one seed of ``rate_64_both_12_reads`` failed the table with that seed left out (``BROKEN rate_64_both_12_reads seed 3: run: unparsed result line ...``).
 
 Handshake profile
 -----------------

@@ -21,7 +21,7 @@ TOP_SMOKE    := smoke_mixed
 TOP_FULL     := $(shell $(PYTHON) tests/top/generate.py --list full 2>/dev/null)
 TOP_LONG     := $(shell $(PYTHON) tests/top/generate.py --list long 2>/dev/null)
 
-.PHONY: test-model test-tb-loopback test-top-smoke test-top test-top-long test-top-profile test-top-coverage test-top-plant test-top-xcheck test-top-xcheck-plant test-profile-states
+.PHONY: test-model test-tb-loopback test-top-smoke test-top test-top-long test-top-seeds test-top-seeds-table test-top-profile test-top-coverage test-top-plant test-top-xcheck test-top-xcheck-plant test-profile-states
 
 # REFERENCE MODEL
 test-model:
@@ -85,6 +85,32 @@ test-top-long: $(TOP_BUILD)/dut/Vdut
 	done; \
 	echo; echo "Figures ($(TOP_BUILD)/dut/figures.txt):"; column -t $(TOP_BUILD)/dut/figures.txt; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
+
+# FIGURES OVER SEEDS
+# Each seed writes its own scripts, so it draws the written data and the shuffled orders, and the
+# testbench's own choices with the start phases of the free-running clocks. A run that crashes,
+# times out or leaves a result the table can't read fails the target, as does a missed bound.
+SEEDS_BUILD ?= $(TOP_BUILD)/seeds
+JOBS        ?= 3
+
+test-top-seeds: $(TOP_BUILD)/dut/Vdut
+	@test -n "$(SCENARIOS)" -a -n "$(SEEDS)" || { echo "FAIL: give SCENARIOS and SEEDS"; exit 1; }
+	rm -rf $(SEEDS_BUILD)
+	for seed in $(SEEDS); do \
+	  $(TOP_GENERATE) --seed $$seed --out $(SEEDS_BUILD)/seed$$seed $(SCENARIOS) || exit 1; \
+	done
+	for seed in $(SEEDS); do for name in $(SCENARIOS); do echo $$seed $$name; done; done \
+	  | xargs -P $(JOBS) -L 1 sh -c 'cases=$(SEEDS_BUILD)/seed$$0; \
+	      timeout 3600 $(TOP_BUILD)/dut/Vdut --seed $$0 --phases --scenario $$cases/$$1.script --out $$cases/$$1.observed \
+	        > $$cases/$$1.log 2>&1; echo $$? > $$cases/$$1.status; echo "seed $$0 $$1: exit $$(cat $$cases/$$1.status)"'
+	$(MAKE) --no-print-directory test-top-seeds-table
+
+# the comparison and table again on the runs in place, after a change of the comparator or a bound
+test-top-seeds-table:
+	@test -n "$(SCENARIOS)" -a -n "$(SEEDS)" || { echo "FAIL: give SCENARIOS and SEEDS"; exit 1; }
+	for seed in $(SEEDS); do for name in $(SCENARIOS); do echo $(SEEDS_BUILD)/seed$$seed/$$name; done; done \
+	  | xargs -P $(JOBS) -I{} sh -c '$(TOP_COMPARE) {} > {}.compare 2>&1; true'
+	$(PYTHON) tests/top/seeds.py $(SEEDS_BUILD) --seeds $(SEEDS) --scenarios $(SCENARIOS) --out $(SEEDS_BUILD)/table.txt
 
 # HANDSHAKE PROFILE
 # Port A's unit boundaries and state machines over each scenario's measuring window. The

@@ -1,6 +1,7 @@
 #include <cstdarg>
 #include <fstream>
 #include <memory>
+#include <random>
 
 #include "Vdut.h"
 #include "cache_model.h"
@@ -321,7 +322,7 @@ static void load(const std::string& path, std::map<char, Actor*>& actors, Record
 
 int main(int argc, char** argv) {
     std::string scenario, output = "observed.txt", coverage, plant, profile_path;
-    bool loopback = false;
+    bool loopback = false, phases = false;
     uint32_t seed = 1;
     for (int i = 1; i < argc; i++) {
         std::string a = argv[i];
@@ -329,12 +330,14 @@ int main(int argc, char** argv) {
         else if (a == "--out" && i + 1 < argc) output = argv[++i];
         else if (a == "--seed" && i + 1 < argc) seed = (uint32_t)std::stoul(argv[++i]);
         else if (a == "--loopback") loopback = true;
+        else if (a == "--phases") phases = true;
         else if (a == "--coverage" && i + 1 < argc) coverage = argv[++i];
         else if (a == "--plant" && i + 1 < argc) plant = argv[++i];
         else if (a == "--profile" && i + 1 < argc) profile_path = argv[++i];
     }
     if (scenario.empty()) {
-        fprintf(stderr, "usage: %s --scenario FILE [--out FILE] [--seed N] [--loopback] [--profile FILE]\n", argv[0]);
+        fprintf(stderr, "usage: %s --scenario FILE [--out FILE] [--seed N] [--phases] [--loopback] [--profile FILE]\n",
+                argv[0]);
         return 2;
     }
 
@@ -437,11 +440,21 @@ int main(int argc, char** argv) {
     supervisor.top = dut->name();
     long long unstopped = 0;
 
+    // With --phases the seed also draws the first edge of each clock that runs free of the
+    // reference clock. The figures of a run at a fixed cache latency otherwise do not move with the seed.
+    Time phase[3] = {1234, 2345, 3456};
+    if (phases) {
+        std::mt19937 draw(seed);
+        phase[0] += draw() % 4000;
+        phase[1] += draw() % 4000;
+        phase[2] += draw() % 7500;
+        record.line("note clock phases %lld %lld %lld ps", (long long)phase[0], (long long)phase[1], (long long)phase[2]);
+    }
     supervisor.ref_clock.start(0);
-    front_a.phy.clock.start(1234);
-    if (front_b) front_b->phy.clock.start(2345);
-    if (stand_in) stand_in->phy.clock.start(2345);
-    cache.bei_clock.start(3456);
+    front_a.phy.clock.start(phase[0]);
+    if (front_b) front_b->phy.clock.start(phase[1]);
+    if (stand_in) stand_in->phy.clock.start(phase[1]);
+    cache.bei_clock.start(phase[2]);
     if (backend) backend->clock.start(1111);
     std::function<void()> poll = [&]() {
         for (auto& actor : actors) actor.second->poll();

@@ -35,6 +35,31 @@ def window_order(count, rng, window=16):
     return order
 
 
+def ahead_order(frame_counts, ahead, rng, window=16):
+    """Unit order of a front end that sends each exchange's command block as soon as the exchange
+    is issued, in issue order, and its data frames later. The items are ("block", exchange) and
+    ("frame", exchange, index). At most ahead exchanges have their block sent and data frames still
+    to send; an exchange without data frames never counts. The data frames keep their exchanges'
+    order, shuffled within each group of window frames (none when window is 0), and a frame moved
+    ahead of its place takes its own exchange's block out first even past the ahead limit. With
+    ahead and window 0 every block is followed at once by its frames."""
+    frames = [(exchange, index) for exchange, count in enumerate(frame_counts) for index in range(count)]
+    if window:
+        frames = [frames[i] for i in window_order(len(frames), rng, window)]
+    left = list(frame_counts)
+    items, sent, waiting = [], 0, 0
+    for exchange, index in frames:
+        while sent < len(frame_counts) and (sent <= exchange or waiting < ahead):
+            items.append(("block", sent))
+            waiting += left[sent] > 0
+            sent += 1
+        items.append(("frame", exchange, index))
+        left[exchange] -= 1
+        waiting -= left[exchange] == 0
+    items += [("block", i) for i in range(sent, len(frame_counts))]
+    return items
+
+
 class Builder:
     """Writes one scenario's script and runs the reference model on the same events in the order
     the adapter will process them. Cross-port ordering is fixed with marks where it matters."""
@@ -203,6 +228,19 @@ class Builder:
     def frames(self, port, frames):
         for words in frames:
             self.frame(port, words)
+
+    def send_ahead(self, port, exchanges, ahead, window=16, marks=None):
+        """Sends (spec, frames) pairs in the order of ahead_order, with each name of marks, keyed by
+        exchange, marked just before that exchange's command block."""
+        marks = marks or {}
+        for item in ahead_order([len(frames) for _, frames in exchanges], ahead, self.rng, window):
+            spec, frames = exchanges[item[1]]
+            if item[0] == "frame":
+                self.frame(port, frames[item[2]])
+                continue
+            if item[1] in marks:
+                self.mark(self.port_actor(port), marks[item[1]])
+            self.open(port, spec)
 
     def abort(self, port, tag):
         self.emit(self.port_actor(port), "prio", hex_words(f.abort_request(tag)))

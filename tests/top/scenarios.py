@@ -1928,47 +1928,69 @@ def small_io_writes_2_8(b):
     small_io(b, reads=False, minimum=round(0.98 * 2.8, 3), offered=2.8)
 
 
-def one_block(b, reads, minimum):
+def one_block(b, reads, minimum, ahead=0, shuffle=0):
     # One 64-byte block an exchange, a write in one data frame, the cache answering in 2 us and
     # command blocks offered at 3.923 M/s a port. Each port uses its tags 0 to 1,599 once, in
-    # order, and the window runs from its 700th exchange to its 1,500th.
+    # order, and the window runs from its 700th exchange to its 1,500th. With ahead and shuffle 0
+    # every write's command block is followed at once by its data frame. Otherwise each block goes
+    # out as its exchange is issued, up to ahead writes before their data frames, and the frames
+    # are shuffled within groups of shuffle frames.
     offered = CORE_MHZ / 23.4 * 1.02
+    order = "ahead_%d_window_%d" % (ahead, shuffle) if ahead or shuffle else "block_then_frame"
     b.setup(timeout_us=100000, read_delay=(2000, 2000))
     exchanges, begin, end = 1600, 700, 1500
     for port in (0, 1):
         actor = b.port_actor(port)
         b.emit(actor, "pace", 1000.0 / offered)
+        issued = []
         for i in range(exchanges):
-            if i == begin:
-                b.mark(actor, "%s_begin" % actor)
-            if i == end:
-                b.mark(actor, "%s_end" % actor)
             if reads and i % 2:
-                b.open(port, b.read_spec(i, [[64]], scatter=True))
+                issued.append((b.read_spec(i, [[64]], scatter=True), []))
             else:
                 spec = b.write_spec(i, [[64]], scatter=True)
-                b.open(port, spec)
-                b.frames(port, spec.frames())
+                issued.append((spec, spec.frames()))
+        b.send_ahead(port, issued, ahead, shuffle, marks={begin: "%s_begin" % actor, end: "%s_end" % actor})
         b.latency_all.append((port, 4.0))
         b.latency_all.append((port, 4.0, "begin", "end"))
     window(b, "begin", "end")
     for port in "AB":
-        b.measure("exchange_rate_%s" % port, "begin", "end", ["responses_" + port], scale=1e-6, unit="M/s",
-                  minimum=minimum)
-        # share of link words in which the front end sent IDLE
-        b.measure("link_idle_%s" % port, "begin", "end", ["link_idle_" + port], scale=8e-7, unit="%")
+        b.measure("exchange_rate_%s_%s" % (port, order), "begin", "end", ["responses_" + port], scale=1e-6,
+                  unit="M/s", minimum=minimum)
+        # share of link words in which the front end sent IDLE, and in which it had a unit and no credit
+        b.measure("link_idle_%s_%s" % (port, order), "begin", "end", ["link_idle_" + port], scale=8e-7, unit="%")
+        b.measure("credit_withheld_%s_%s" % (port, order), "begin", "end", ["credit_wait_" + port], scale=8e-7,
+                  unit="%")
     b.finish()
+
+
+WRITES_3_92 = round(0.98 * 500 / 132, 3)
+MIXED_3_92 = round(CORE_MHZ / 23.4, 3)
 
 
 @scenario("long", 100000)
 def one_block_writes_3_92(b):
-    one_block(b, reads=False, minimum=round(0.98 * 500 / 132, 3))
+    # each write's command block followed at once by its data frame
+    one_block(b, reads=False, minimum=WRITES_3_92)
 
 
 @scenario("long", 100000)
 def one_block_mixed_3_92(b):
-    # writes and reads in turn
-    one_block(b, reads=True, minimum=round(CORE_MHZ / 23.4, 3))
+    # writes and reads in turn, each write's command block followed at once by its data frame
+    one_block(b, reads=True, minimum=MIXED_3_92)
+
+
+@scenario("long", 100000)
+def one_block_writes_3_92_ahead(b):
+    # The same writes with each command block sent as its exchange is issued, up to 64 writes
+    # ahead of their data frames, and the frames shuffled in windows of 16. Both are the most the
+    # interface allows a port.
+    one_block(b, reads=False, minimum=WRITES_3_92, ahead=64, shuffle=16)
+
+
+@scenario("long", 100000)
+def one_block_mixed_3_92_ahead(b):
+    # writes and reads in turn, blocks up to 64 writes ahead, frames shuffled in windows of 16
+    one_block(b, reads=True, minimum=MIXED_3_92, ahead=64, shuffle=16)
 
 
 @scenario("long", 100000)

@@ -36,6 +36,7 @@ Outside CI:
 | `make model` | both Murphi models (link replay and credits; context cache pipeline) |
 | `make test-top` | every top-level scenario |
 | `make test-top-long` | the rate runs, with their figures in `build/top/dut/figures.txt` |
+| `make test-top-seeds SCENARIOS="..." SEEDS="1 2 3 4 5 6"` | the named scenarios over several seeds in parallel, with each figure's least and greatest value in `build/top/seeds/table.txt` |
 | `make test-top-profile TOP_PROFILE=name` | a scenario with port A's handshake and state counters, as a table over its measuring window |
 | `make test-top-coverage` | line coverage of the RTL by the smoke and full scenarios, per unit and module |
 | `make test-top-plant` | the testbench's reset checks on planted faults |
