@@ -289,10 +289,20 @@ Verification
      - one H0 bit flipped in each of three bulk frames of 33 to 56 words from end 0; end 0 must replay, neither end may send a training sequence, go back to its scan or send ``NOLOCK``, and every frame must still arrive once. The case prints the longest time from the failed header check to end 1's next good unit
    * - ``peer_retrain_cut``
      - three times, four training sequences with ``NOLOCK`` put into a frame of over 400 words from end 0 after its payload word 94, while end 0's receiver loses lock until its transmitter trains; end 1 must train with ``LOCKED`` and never go back to its scan or send ``NOLOCK``, and every frame must still arrive once
+   * - ``payload_training_words``
+     - every fourth frame each way holds ``EYE``, ``MARK`` and ``NOLOCK`` in a row from payload word 3 (word 0 in a frame of under 8 words), and every fourth repeats them over its whole payload, with no line errors. The words are data, so neither end may send a training sequence or ``NOLOCK`` or go back to its scan, and every frame must arrive once
+   * - ``payload_training_hunt``
+     - four frames of 33 to 56 words from end 0 hold the same words, two once and two repeated, and each goes out once with H0 bit 25 flipped, so end 1 hunts through the words and then receives them again in the replay. They are not a training sequence, and at most two words after fill words fail as unit starts in each hunted frame, so the interface allows only the hunt and the replays. Neither end may train, send ``NOLOCK`` or go back to its scan, end 0 must replay, and every frame must arrive once. The case prints the longest hunt and end 1's highest hunted-word and failed-start counts
    * - ``plant_data_error``
      - planted: one delivered word is altered after the frame check, and the run must fail
 
 In ``port_reset`` both ends are reset together, as the interface requires both sides to restart from sequence 0. The case checks that no handshake signal is active in reset, that the offered frame is not taken in the first cycle and is numbered 0, that the frame cut by the reset gets no verdict (the scoreboard flags a verdict without a frame), and that every frame delivered afterwards belongs to the new epoch, so no word from before the reset crosses. It also requires that a frame was cut and that both ends deliver frames after the reset.
+
+The training sequences and ``NOLOCK`` words that an end sends are counted only from its emitter's ``TRAINING`` state, because a payload can hold the same values. The counts of ``realign``, ``header_hunt`` and ``peer_retrain_cut`` are the same as with the plain word match on seeds 1 to 3.
+
+At 245645a both payload cases fail on seeds 1 to 3, and every frame still arrives once. In ``payload_training_words`` the ends send 1,254 to 3,572 training sequences each, all with ``LOCKED``. In ``payload_training_hunt`` end 1 sends 17 on each seed, for the hunted frames and their replays. End 1's failed starts reach only 1 there, because the three words clear both boundary counts as they do at the end of a training sequence. With the training watch in a scratch copy of ``link_rx`` asking for four ``EYE`` in a row before ``MARK``, every case passes on seeds 1 to 3, and the failed starts reach 2.
+
+``make test-link`` runs every case and the plant before it reports the cases that failed.
 
 Not covered yet: a reset of one end alone, a peer that violates credits, zero-length frames, the NAK repeat timer in isolation, a check that units received outside ``ACTIVE`` are discarded (this happens at start-up but is not asserted), word boundaries rotated by two or three bytes, and a peer whose new units follow its training straight after a cut. ``link_tx`` never cuts its own frame, so in ``peer_retrain_cut`` the rest of the cut frame follows the inserted training, and the receiver meets the same body run over training words and the same hunt behind it.
 

@@ -367,6 +367,12 @@ Tests
    * - ``peer_retrain_cut_frame``
      - port B's front end cuts a 2,048-byte frame to retrain, once losing its word boundary and once dropping out for 500 ns and coming back on its old boundary: for each retrain the adapter trains at most once, never sends ``NOLOCK``, and the link is back within the bound of Link outages
      -
+   * - ``write_training_words``
+     - each port writes one 256-byte block in one frame whose data begins with ``EYE``, ``MARK`` and ``NOLOCK`` (0x00FF00FF, 0x000000FF, 0x00FF00FF), between two short writes and two 512-byte reads: the adapter never trains, neither end leaves ``ACTIVE``, and every response leaves within 4 us of its exchange's last byte, timed from the first copy and from the last
+     - S31
+   * - ``write_training_words_repeat``
+     - port A opens four writes of four 2,048-byte blocks whose data repeats the three words, and four reads of the same size, then sends the writes in 2,048-byte frames: the same checks
+     - S31
    * - ``latency_block_burst``
      - both ports open 64 writes at once with their command blocks back to back, each of one to three commands of one or two blocks of 64 to 400 bytes, then send frames of 160 to 256 bytes interleaved over all 64 in windows of 16, the cache answering in 2 us; every response within 4 us of its last byte
      -
@@ -381,6 +387,9 @@ Tests
      -
    * - ``count_mismatch_read_command``
      - reads of three commands of one 256-byte block, the cache answering in 8 us, each sent a 64-byte data frame 1 us after the command block's link ACK, at offsets 300, 780, 1,024 and 100: ``COUNT_MISMATCH`` naming commands 1, 2, 2 and 0 within 4 us of the frame
+     -
+   * - ``one_block_writes_cold``
+     - ``one_block_writes_opened_ahead`` with 513 writes opened a port, the fewest that leave the first frames' contexts outside the cache: every response within 4 us of its write's last byte
      -
 
 Results of the full list
@@ -527,6 +536,10 @@ Responses are timed from the specification's start points. A write is timed from
 In ``peer_retrain_cut_frame`` the front end's receiver first loses the word boundary 200 words into a frame. It can find the boundary again only on the adapter's ``MARK``, so the adapter must train once, with ``LOCKED``. In the second round the receiver drops out for 500 ns 40 words into a frame and comes back on its old boundary. The front end is then ``ACTIVE`` again, and sends the cut frame again, while the adapter's receiver still expects the rest of the first copy. The adapter may train once or not at all in this round.
 
 At commit 8e93245 both pass. In ``header_error_hunt`` neither end trains or leaves ``ACTIVE`` after the error, and the worst response is 2.33 us from the last copy of its last frame. In ``peer_retrain_cut_frame`` the adapter trains once with ``LOCKED`` in each round (0.77 us) and the link is out of ``ACTIVE`` for 1.05 and 1.07 us against the bound of 8.4 us. ``frame_crc_replay`` has no link watch. ``rx_word_slip_retrain`` passes, with the adapter retraining after each slip.
+
+``write_training_words`` and ``write_training_words_repeat`` put the three words of a ``NOLOCK`` training sequence's end into write data. They are not a training sequence, so the watch allows no training. At 245645a both fail. In ``write_training_words`` the adapter trains once on each port (0.64 us out of ``ACTIVE``), and every response is still within 4 us (2.88 / 1.88 us from the first copy, 2.19 / 1.19 us from the last). In ``write_training_words_repeat`` it trains 43 times, the link is out of ``ACTIVE`` for 169.2 us, and the front end replays 16 times, so the four writes are answered up to 141.04 us after the first copy of their last frame and 4.38 us after the last copy. The last of the eight responses leaves about 500 us after the first command block. With the training watch in a scratch copy of ``link_rx`` asking for four ``EYE`` in a row before ``MARK``, both pass (worst responses 1.17 / 1.21 us and 2.81 us, no training).
+
+``peer_retrain_cut_frame`` sets its mark at port A's ``ACTIVE``, and the adapter may still be finishing its last training sequence then. In the scratch copy above it finished 7 ns after the mark, and port A failed its bound of zero.
 
 Each scenario takes about 2 s of simulation. The link watch and the latency from the last copy are also held by unit tests of the comparator (``LinkWatchTest`` in ``tests/top/test_compare.py``), which give each check an input that must fail.
 
@@ -677,6 +690,8 @@ Port A's profiles of the runs added with their whole load stated (``make test-to
 - ``one_block_writes_3_92``: a write takes 28.4 core cycles against 23.4. The write stream's context requests wait 39.7 % of the window (port B's 40.1 %), while the context unit's miss engine, which serves both ports, is busy 41 % writing back a victim and installing for every open. The header dispatch waits with them (39.6 %), and the front end waits for credit in 15 % of its link words.
 - ``one_block_mixed_3_92``: an exchange takes 34.7 core cycles. The open waits in ``COMMIT`` 50.4 % of the window because the read stream takes its starts late (``read_start`` stalled 47.1 %), while the read scheduler fetches one read's descriptor at a time (``DESC`` 46.3 %, ``START_WAIT`` 16.9 %). The command block behind it waits for its verdict 66.9 % and the inbound link is stalled 69.8 %.
 - ``one_block_writes_opened_ahead``: a frame takes 69.3 core cycles, while the link delivers one every 17 to 28. Each waits for its context fill (the miss engine in ``FILL_WAIT`` 50.8 %) and for its list from the SRAM (the chunk reader in ``FILL`` 41.2 % and ``ENTRY_WAIT`` 20.8 %, each walker with a parked map 41 % of the window), so the 64 frames queue and the last response leaves about 30 us after its last byte.
+
+``one_block_writes_cold`` runs the same input in the full list with 513 writes opened a port, 1,026 contexts against the cache's 1,024 slots. The last two opens evict the first two contexts, and since the slots are replaced in turn, each fill then evicts the oldest context left, which belongs to a frame still to come. In the profile at 245645a the miss engine installs 128 contexts for the 128 frames of the two ports and port A reads 64 chunks for its 64 frames. The worst responses are 30.52 / 32.06 us, against 30.56 / 29.41 us with 560 a port. With 512 a port the contexts stay cached, only the walker lines are cold (a port's 64 lines hold the last lists opened), and the worst responses are 20.67 / 20.99 us. With 64 a port both stay warm and the worst is 0.95 us. The run takes about 6 s.
 
 At 0c6d0d1 ``sram_corner`` also ended three good exchanges with ``DESCRIPTOR_ECC``. These errors came from the chunk reader, not from the context cache: the SRAM model sees no read of an unwritten word in that run. The chunk reader takes a new read once the walker has emptied its buffer, while descriptor reads of the previous chunk are still in flight, and its ``ENTRY_WAIT`` then takes the first of those returns as the new index entry. The walker receives the right index entry followed by the descriptors of whichever chunk that stale descriptor's low bits name, or 16 flagged items when they name no chunk. With the reader's ready held low until nothing is outstanding, in a scratch copy of the RTL, ``sram_corner`` keeps only its four rate misses (201.1 and 188.3 MB/s on port A) and every write and read lands in its list. In ``context_covered_count`` the 12 uncorrectable errors are the 12 descriptors past the end of a four-descriptor chunk, which the reader reads although nothing wrote them, The item 1 check after the tag reopened read the SRAM while context 7 was still cached, because the scenario let port B open its second 1,008 exchanges, and abort all its exchanges, without waiting for the reopen. They were all done before the first check, so nothing evicted the reopened context. Port B now waits for the reopen and port A opens 32 more, 1,040 installs against the cache's 1,024 slots, and port B's aborts wait for the second check. Item 1 then reads 0 after the eviction and the scenario passes (base 5314a27 with these changes). The interface specification moves the context's four words only on a fill or an eviction (SRAM layout), so the SRAM copy of a cached context is not expected to follow it.
 

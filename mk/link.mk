@@ -3,7 +3,7 @@ LINK_SOURCES := rtl/pkg/zhpf_pkg.sv rtl/link/link_pkg.sv rtl/link/link_sync.sv r
   rtl/link/link_gray_sync.sv rtl/link/link_async_fifo.sv rtl/link/link_handshake.sv \
   rtl/link/link_rx.sv rtl/link/link_tx.sv rtl/link/link_port.sv
 LINK_TESTS := random bad_frame_held credit_replay priority_replay priority_window port_reset realign \
-  header_hunt peer_retrain_cut
+  header_hunt peer_retrain_cut payload_training_words payload_training_hunt
 
 .PHONY: lint-link test-link test-link-plant time-link
 
@@ -15,16 +15,20 @@ $(LINK_BUILD)/sim/link_tb: $(LINK_SOURCES) tests/link/link_tb.sv rtl/link/link.v
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module link_tb \
 	  -Mdir $(LINK_BUILD)/sim/obj -o ../link_tb rtl/link/link.vlt $(LINK_SOURCES) tests/link/link_tb.sv
 
+# Every case runs, and the plant too, before a failure is reported.
 test-link: lint-link $(LINK_BUILD)/sim/link_tb
-	for test in $(LINK_TESTS); do \
+	failed=""; for test in $(LINK_TESTS); do \
 	  for seed in 1 2 3; do \
-	    timeout 600 $(LINK_BUILD)/sim/link_tb +test=$$test +seed=$$seed > $(LINK_BUILD)/sim/$$test.$$seed.log 2>&1 \
-	      && grep -q '^PASS' $(LINK_BUILD)/sim/$$test.$$seed.log \
-	      || { tail -20 $(LINK_BUILD)/sim/$$test.$$seed.log; echo "FAIL $$test seed $$seed"; exit 1; }; \
-	    grep '^end\|^priority' $(LINK_BUILD)/sim/$$test.$$seed.log; \
+	    if timeout 600 $(LINK_BUILD)/sim/link_tb +test=$$test +seed=$$seed > $(LINK_BUILD)/sim/$$test.$$seed.log 2>&1 \
+	        && grep -q '^PASS' $(LINK_BUILD)/sim/$$test.$$seed.log; then \
+	      grep '^end\|^priority' $(LINK_BUILD)/sim/$$test.$$seed.log; \
+	    else \
+	      tail -20 $(LINK_BUILD)/sim/$$test.$$seed.log; echo "FAIL $$test seed $$seed"; failed="$$failed $$test/$$seed"; \
+	    fi; \
 	  done; \
-	done
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) test-link-plant
+	done; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) test-link-plant || failed="$$failed plant_data_error"; \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
 # The planted data error must be caught by the scoreboard.
 test-link-plant: $(LINK_BUILD)/sim/link_tb

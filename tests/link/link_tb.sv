@@ -4,7 +4,8 @@ module link_tb;
 
   // TEST SELECTION
   // +test=random (default), bad_frame_held, credit_replay, priority_replay, priority_window,
-  // port_reset, realign, header_hunt, peer_retrain_cut, plant_data_error
+  // port_reset, realign, header_hunt, peer_retrain_cut, payload_training_words,
+  // payload_training_hunt, plant_data_error
   string test_name;
   int    bulk_frames;
   int    prio_frames;
@@ -110,15 +111,35 @@ module link_tb;
     return x ^ (x >> 16);
   endfunction
 
+  // Payloads that hold EYE, MARK and NOLOCK in a row: once from word 3 (or word 0 in a frame of
+  // under 8 words), or repeated over the whole payload.
+  localparam logic [31:0] TRAINING_WORDS [3] = '{32'h00FF_00FF, 32'h0000_00FF, 32'h00FF_00FF};
+  localparam int PATTERN_ONCE = 1, PATTERN_REPEATED = 2;
+  int training_payload = 0;          // 1: frames of any length, 2: end 0's HUNTED_FRAMES
+  localparam int HUNTED_FRAMES [4] = '{120, 180, 240, 300};
+
   function automatic int bulk_length(input int sender, input int index);
     int unsigned r = mix(32'(seed) * 977 + 32'(sender) * 65537 + 32'(index));
+    if (training_payload == 2 && sender == 0 && index inside {HUNTED_FRAMES}) return 33 + int'(r / 100 % 24);
     if (r % 100 < 70)      return 1 + int'(r / 100 % 32);
     else if (r % 100 < 93) return 33 + int'(r / 100 % 224);
     else if (r % 100 < 98) return 257 + int'(r / 100 % 386);
     else                   return 643;     // the largest bulk frame, 41 credit units
   endfunction
 
+  function automatic int training_pattern(input int sender, input int index);
+    if (training_payload == 0 || bulk_length(sender, index) < 3) return 0;
+    if (training_payload == 1) return index % 4 == 1 ? PATTERN_ONCE : index % 4 == 3 ? PATTERN_REPEATED : 0;
+    for (int i = 0; i < 4; i++)
+      if (sender == 0 && index == HUNTED_FRAMES[i]) return i % 2 == 0 ? PATTERN_ONCE : PATTERN_REPEATED;
+    return 0;
+  endfunction
+
   function automatic logic [31:0] bulk_word(input int sender, input int index, input int word);
+    automatic int pattern = training_pattern(sender, index);
+    automatic int first = bulk_length(sender, index) >= 8 ? 3 : 0;
+    if (pattern == PATTERN_REPEATED) return TRAINING_WORDS[word % 3];
+    if (pattern == PATTERN_ONCE && word >= first && word < first + 3) return TRAINING_WORDS[word - first];
     return mix(32'(sender) * 32'h9E3779B9 + 32'(index) * 1031 + 32'(word));
   endfunction
 
@@ -138,6 +159,7 @@ module link_tb;
   int  slip_per_million = 0;
   bit  corrupt_next_bulk [2] = '{0, 0};
   bit  corrupt_next_header [2] = '{0, 0};   // flip an H0 bit of the next bulk frame of 33 to 56 words
+  bit  flip_hunted = 0;                     // flip an H0 bit of end 0's HUNTED_FRAMES, once each
   bit  cut_next_frame [2] = '{0, 0};        // put training into the next bulk frame of over 400 words
   bit  skip_content_check = 0;
   int  plant_beat = -1;             // corrupt this delivered beat of end 1, to prove the check
@@ -267,6 +289,8 @@ module link_tb;
   int flips [2] = '{0, 0};
   int slips [2] = '{0, 0};
   int header_flips [2] = '{0, 0};
+  int pattern_flips [3] = '{0, 0, 0};   // end 0's header flips by training pattern of the frame
+  bit hunted_flipped [4] = '{0, 0, 0, 0};
   int cuts [2] = '{0, 0};
   bit stray_byte [2] = '{0, 0};
   bit rotated [2] = '{0, 0};
@@ -289,11 +313,17 @@ module link_tb;
   bit      flip_pending = 0;
   realtime hunt_from = 0;
   realtime hunt_longest = 0;         // from end 1's failed header check to its next good frame CRC
+  int      hunt_words_most = 0;      // end 1's boundary counts while watching
+  int      failed_starts_most = 0;
 
   always @(posedge tx_clk_a) begin
     if (flip_pending && b.receiver.frame_bad) begin
       flip_pending = 0;
       hunt_from = $realtime;
+    end
+    if (watching) begin
+      if (int'(b.receiver.hunt_words) > hunt_words_most) hunt_words_most = int'(b.receiver.hunt_words);
+      if (int'(b.receiver.failed_starts) > failed_starts_most) failed_starts_most = int'(b.receiver.failed_starts);
     end
     if (hunt_from != 0 && b.receiver.verdict && b.receiver.crc_ok) begin
       if ($realtime - hunt_from > hunt_longest) hunt_longest = $realtime - hunt_from;
@@ -309,10 +339,12 @@ module link_tb;
     bit       payload_word;
     bit [2:0] head_state;
     bit       head_word;
+    bit [2:0] training_state;
+    bit       training_word, mark_in_training = 0;
     int       payload_run = 0;         // payload words of the current bulk frame so far
     int       extra_delay = 0;         // words held for inserted training
     int       insert_left = 0;
-    logic [31:0] last_out = 32'h1C1C1C1C, last_sent = 32'h1C1C1C1C;
+    logic [31:0] last_out = 32'h1C1C1C1C;
     int       align_state = 0;         // receiver 1 - e: 0 locked, 1 scanning, 2 verifying, 3 held down
     int       align_count = 0;
     int       marks = 0;
@@ -330,12 +362,25 @@ module link_tb;
                              && a.transmitter.unit_length inside {[10'd33:10'd56]}
                            : b.transmitter.emit_state == 3'd1 && b.transmitter.unit_type == 2'b01
                              && b.transmitter.unit_length inside {[10'd33:10'd56]}};
+      // a payload can hold the training words, so only the emitter's TRAINING state counts
+      training_word  = training_state[2];
+      training_state = {training_state[1:0],
+                        (e == 0 ? a.transmitter.emit_state : b.transmitter.emit_state) == 3'd5};
       payload_run = payload_word ? payload_run + 1 : 0;
       if (corrupt_next_bulk[e] && payload_word) begin
         word[0] = ~word[0];
         flips[e]++;
         corrupt_next_bulk[e] = 0;
       end
+      if (e == 0 && flip_hunted && head_word)
+        for (int i = 0; i < 4; i++)
+          if (!hunted_flipped[i] && int'(word[11:0]) == HUNTED_FRAMES[i]) begin
+            word[25] = ~word[25];
+            hunted_flipped[i] = 1;
+            pattern_flips[training_pattern(e, frame_id(int'(word[11:0])))]++;
+            header_flips[e]++;
+            flip_pending = 1;
+          end
       if (corrupt_next_header[e] && head_word) begin
         word[25] = ~word[25];
         header_flips[e]++;
@@ -362,11 +407,11 @@ module link_tb;
         else line.push_front(32'h1C1C1C1C);
       end
       while (line.size() > 6 + extra_delay) void'(line.pop_front());
-      if (watching && last_sent == 32'h0000_00FF && tx_word[e] == 32'h00FF_00FF)
+      if (watching && mark_in_training && tx_word[e] == 32'h00FF_00FF)
         nolock_sent[e]++;
-      if (watching && tx_word[e] == 32'h0000_00FF)
+      if (watching && training_word && tx_word[e] == 32'h0000_00FF)
         training_sent[e]++;
-      last_sent = tx_word[e];
+      mark_in_training = training_word && tx_word[e] == 32'h0000_00FF;
 
       begin
         automatic logic [31:0] out;
@@ -433,6 +478,7 @@ module link_tb;
   bit in_frame_now [2] = '{0, 0};
   int cut_frames [2] = '{0, 0};      // frames cut by a reset after some of their beats moved
   realtime first_good_after_reset [2] = '{0, 0};
+  int pattern_received [2][3] = '{'{0, 0, 0}, '{0, 0, 0}};   // good frames by training pattern
 
   for (genvar e = 0; e < 2; e++) begin : receivers
     logic [31:0] frame [$];
@@ -519,6 +565,7 @@ module link_tb;
                   end
               end
             end
+            pattern_received[e][training_pattern(sender, index)]++;
             bulk_received[e]++;
           end else begin
             bulk_bad[e]++;
@@ -819,6 +866,26 @@ module link_tb;
         end
         cut_next_frame[0] = 0;
       end
+      "payload_training_words": begin
+        // Every fourth frame each way holds EYE, MARK and NOLOCK once, and every fourth repeats
+        // them over its payload. They are data, so neither end may train.
+        bulk_frames = 300;
+        training_payload = 1;
+        wait (out[0].link_up && out[1].link_up);
+        wait_core(100);
+        watching = 1;
+      end
+      "payload_training_hunt": begin
+        // The same words in four frames of 33 to 56 words from end 0, two with them once and two
+        // repeating them. H0 bit 25 of each is flipped once, so end 1 hunts through the words
+        // and then receives them again in the replay.
+        bulk_frames = 400;
+        training_payload = 2;
+        wait (out[0].link_up && out[1].link_up);
+        wait_core(100);
+        watching = 1;
+        flip_hunted = 1;
+      end
       "plant_data_error": begin
         // Planted fault after the frame check: the scoreboard must catch it.
         plant_beat = 500;
@@ -903,6 +970,44 @@ module link_tb;
       end
       if (training_sent[1] == 0) begin
         $display("ERROR: end 1 did not train after the peer's NOLOCK");
+        errors++;
+      end
+    end
+    if (test_name == "payload_training_words" || test_name == "payload_training_hunt") begin
+      $display("frames delivered with the words once: end 0 %0d, end 1 %0d; repeated: %0d and %0d",
+               pattern_received[0][PATTERN_ONCE], pattern_received[1][PATTERN_ONCE],
+               pattern_received[0][PATTERN_REPEATED], pattern_received[1][PATTERN_REPEATED]);
+      $display("header flips in frames with the words once %0d, repeated %0d; realigns: end 0 %0d, end 1 %0d; training sequences sent with both links up: end 0 %0d, end 1 %0d, with NOLOCK %0d and %0d",
+               pattern_flips[PATTERN_ONCE], pattern_flips[PATTERN_REPEATED], realigns[0], realigns[1],
+               training_sent[0], training_sent[1], nolock_sent[0], nolock_sent[1]);
+      for (int e = test_name == "payload_training_hunt" ? 1 : 0; e < 2; e++)
+        if (pattern_received[e][PATTERN_ONCE] == 0 || pattern_received[e][PATTERN_REPEATED] == 0) begin
+          $display("ERROR end %0d: no frame with the training words delivered", e);
+          errors++;
+        end
+      if (training_sent[0] != 0 || training_sent[1] != 0) begin
+        $display("ERROR: a link left ACTIVE on payload words");
+        errors++;
+      end
+      if (nolock_sent[0] != 0 || nolock_sent[1] != 0) begin
+        $display("ERROR: an end sent NOLOCK with its receiver aligned");
+        errors++;
+      end
+      if (realigns[0] != 0 || realigns[1] != 0) begin
+        $display("ERROR: a receiver went back to its scan");
+        errors++;
+      end
+    end
+    if (test_name == "payload_training_hunt") begin
+      $display("longest time from a failed header check to the next good unit at end 1: %0.1f ns; most hunted words %0d, most failed starts %0d",
+               hunt_longest, hunt_words_most, failed_starts_most);
+      if (pattern_flips[PATTERN_ONCE] != 2 || pattern_flips[PATTERN_REPEATED] != 2) begin
+        $display("ERROR: %0d and %0d of 2 and 2 headers flipped", pattern_flips[PATTERN_ONCE],
+                 pattern_flips[PATTERN_REPEATED]);
+        errors++;
+      end
+      if (replays[0] == 0) begin
+        $display("ERROR: end 0 never replayed");
         errors++;
       end
     end

@@ -1971,14 +1971,11 @@ def one_block_mixed_3_92(b):
     one_block(b, reads=True, minimum=round(CORE_MHZ / 23.4, 3))
 
 
-@scenario("long", 100000)
-def one_block_writes_opened_ahead(b):
-    # Each port opens 560 one-block writes (blocks of 64 to 128 bytes), 1,120 contexts against the
-    # cache's 1,024 and ten times the 64 lines of a port's walkers. Then the first 64 opened on each
-    # port get their data, one frame each, back to back, and each of those frames waits for its
-    # context and its list from the SRAM. The other exchanges are aborted.
+def opened_ahead(b, opened, sent):
+    # Each port opens one-block writes (blocks of 64 to 128 bytes) and holds their data. Then the
+    # first ones opened on each port get their data, one frame each, back to back. The other
+    # exchanges are aborted.
     b.setup(timeout_us=100000, read_delay=(2000, 2000))
-    opened, sent = 560, 64
     specs = [[], []]
     for port in (0, 1):
         actor = b.port_actor(port)
@@ -2005,6 +2002,21 @@ def one_block_writes_opened_ahead(b):
         b.latency_all.append((port, 4.0))
     window(b, "begin", "end")
     b.finish()
+
+
+@scenario("long", 100000)
+def one_block_writes_opened_ahead(b):
+    # 560 a port, 1,120 contexts against the cache's 1,024 and ten times the 64 lines of a port's
+    # walkers, so each of the 64 frames a port waits for its context and its list from the SRAM
+    opened_ahead(b, 560, 64)
+
+
+@scenario("full", 2000)
+def one_block_writes_cold(b):
+    # 513 a port, two contexts more than the cache holds. The slots are replaced in turn, so each
+    # fill evicts the context of a frame still to come, and every one of the 64 frames a port meets
+    # a cold context and a cold walker line. At 512 a port every context stays cached.
+    opened_ahead(b, 513, 64)
 
 
 @scenario("long", 100000)
@@ -2741,6 +2753,74 @@ def peer_retrain_cut_frame(b):
     b.watch_link(0, "lost_boundary", 0, 0, 0.0)
     b.watch_link(1, "lost_boundary", 1, 1, RETRAIN_LIMIT_US, until="short_drop")
     b.watch_link(1, "short_drop", 1, 1, RETRAIN_LIMIT_US)
+    b.latency_last_copy.append((0, 4.0))
+    b.finish()
+
+
+# WRITE DATA THAT LOOKS LIKE TRAINING
+
+TRAINING_WORDS = [0x00FF00FF, 0x000000FF, 0x00FF00FF]     # EYE, MARK, NOLOCK
+
+
+def training_word_write(b, tag, block_lengths, repeat):
+    """A write whose every block begins with EYE, MARK and NOLOCK, or repeats them throughout."""
+    spec = b.write_spec(tag, block_lengths)
+    rng = b.rng
+
+    def block_data(index, block):
+        words = [rng.randrange(1 << 32) for _ in range(block.length // 4)]
+        for i in range(len(words) if repeat else 3):
+            words[i] = TRAINING_WORDS[i % 3]
+        return f.words_to_bytes(words)
+
+    spec.stream = f.write_stream(spec.blocks, block_data)
+    return spec
+
+
+@scenario("full", 800)
+def write_training_words(b):
+    # Each port writes one 256-byte block in one frame whose data begins with EYE, MARK and NOLOCK,
+    # between two short writes and two short reads. The words are data, so the adapter must not
+    # train, and every response leaves within 4 us.
+    b.setup()
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        # The adapter can still be finishing its last training sequence when the front end goes
+        # ACTIVE, so the watch starts a little later.
+        b.wait_us(port, 2)
+        b.mark(actor, "%s_training_words" % actor)
+        shorts = [b.write_spec(1 + i, [[128, 64]]) for i in range(2)]
+        victim = training_word_write(b, 3, [[256]], repeat=False)
+        for spec in shorts[:1] + [victim] + shorts[1:]:
+            b.open(port, spec)
+        for i in range(2):
+            b.open(port, b.read_spec(10 + i, [[512]]))
+        b.frames(port, shorts[0].frames([96]))
+        b.frames(port, victim.frames())
+        b.frames(port, shorts[1].frames([96]))
+    for port in (0, 1):
+        b.watch_link(port, "%s_training_words" % b.port_actor(port), 0, 0, 0.0)
+        b.latency_all.append((port, 4.0))
+        b.latency_last_copy.append((port, 4.0))
+    b.finish()
+
+
+@scenario("full", 1500)
+def write_training_words_repeat(b):
+    # Port A opens four writes of four 2,048-byte blocks whose data repeats EYE, MARK and NOLOCK,
+    # and four reads of the same size, then sends the writes in 2,048-byte frames. No training is
+    # allowed and every response leaves within 4 us.
+    b.setup()
+    b.wait_us(0, 2)
+    b.mark("A", "training_words")
+    writes = [training_word_write(b, 1 + i, [[2048] * 4], repeat=True) for i in range(4)]
+    for i, spec in enumerate(writes):
+        b.open(0, spec)
+        b.open(0, b.read_spec(10 + i, [[2048] * 4]))
+    for spec in writes:
+        b.frames(0, spec.frames([2048]))
+    b.watch_link(0, "training_words", 0, 0, 0.0)
+    b.latency_all.append((0, 4.0))
     b.latency_last_copy.append((0, 4.0))
     b.finish()
 # STATUS LATENCY BEHIND COMMAND-BLOCK BURSTS, AND DATA FRAMES ON A READ EXCHANGE

@@ -65,7 +65,7 @@ Release 1.2 is commit `8e93245` on grade 8. It mends the defects below, each sho
 | Release criterion | Result at `8e93245` |
 |---|---|
 | Full-length Verilator runs show the stated rates | missed: with the cache answering in the specification's 2 us, `rate_4k_contiguous` (494.5/494.5 in, 453.0/455.1 out) and `r1_rate_128` (493.6/492.5 in, 476.4/477.3 out) meet 450 MB/s on every stream, and the other rate runs miss outbound or in exchanges a second (known issues, each with its figure, its whole load and its cause); inbound meets in every run but `sram_corner`. With a 100 to 300 ns cache `r1_rate_128_fast_cache` meets (469.3/468.4 out). The release goes on with these stated as not met |
-| Status within 4 us of an exchange's last byte | missed under one-block load offered at 3.92 M/s a port (responses up to 20.12 us in `small_io_rate`, 13.73 us in `small_io_writes`) and for one-block writes to contexts opened ahead (30.56 us in `one_block_writes_opened_ahead`); met at 2.8 M/s a port (worst 2.57 and 3.93 us) and in every scenario of the full list that checks it, among them the bursts of command blocks (`latency_block_burst` 1.26 us, `latency_start_burst` 2.93 us, `open_burst_rounds` 1.29 us), `read_data_frame_fails` (3.00 us), `r3_latency_read_frame`, `mixed_write_latency` and `fragment_search_worst` |
+| Status within 4 us of an exchange's last byte | missed under one-block load offered at 3.92 M/s a port (responses up to 20.12 us in `small_io_rate`, 13.73 us in `small_io_writes`) and for one-block writes to contexts opened ahead (30.56 us in `one_block_writes_opened_ahead`, 32.06 us in the full list's `one_block_writes_cold`); met at 2.8 M/s a port (worst 2.57 and 3.93 us) and in every other scenario of the full list that checks it except `write_training_words_repeat`, among them the bursts of command blocks (`latency_block_burst` 1.26 us, `latency_start_burst` 2.93 us, `open_burst_rounds` 1.29 us), `read_data_frame_fails` (3.00 us), `r3_latency_read_frame`, `mixed_write_latency` and `fragment_search_worst` |
 | A port's exchanges aborted with status within 100 us of its clock stopping, the other port undisturbed | met (`r7_clock_stop_mid_frame`, `r11_clock_loss_2048`) |
 | nextpnr meets every clock on the committed seed and at least one of three others, all four reported, no allow-fail or allow-unconstrained option | met: seeds 1, 2 and 4 meet every clock, the core at 97.80, 101.33 and 93.98 MHz against 90, every other clock of those seeds at least 17 % above its target (least bei at 156.74 MHz against 133.35 on seed 1); seed 3 misses the core at 84.27 MHz; committed seed 1; no allow-fail or allow-unconstrained option |
 | Hold met | met within nextpnr's timing model: OpenSTA with each seed's routed SDF finds hold slack of 0.263 ns or more on every clock of every seed; the model gives the global clock network no delay or skew (known issues) |
@@ -113,7 +113,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 |---|---|
 | `r1_rate_64` misses outbound: 385.9 and 407.7 MB/s per port against 450 (429.6 and 432.8 with the 100 to 300 ns cache of `r1_rate_64_fast_cache`), output bus 81.9 % against the specification's 99.9 %. Load: both ports writing and reading at once, exchanges of 16 commands of four scattered 64-byte blocks, writes in 2,048-byte frames, six reads offered to five writes on one queue as fast as credit allows, each tag used once, the cache answering in 2 us, measured from the eighth to the seventh eighth of each port's writes. Reads are offered faster than they are carried, so the reads open per port grow from 8 to 54 through the window and about 0.85 reads complete to a write. Inbound 492.8 and 491.1 MB/s counts the command blocks of both directions with the data frames | the four read slots against a round trip of 4.7 to 6.2 us under load, and the read scheduler, busy about 90 % of the window merging and fetching descriptors (port streams note, Round trip under load; profiles at release 1.1) |
 | `rate_64_both_12_reads` misses outbound: 353.2 and 363.5 MB/s per port against 450, inbound 482.2 and 484.1 MB/s of which data frames 388.6 and 390.2, credit withheld 2.5 and 2.0 % of the window, output bus 84.9 %. Load: both ports, exchanges of four commands of 16 scattered 64-byte blocks, writes in 2,048-byte frames as fast as credit allows, each port keeping 12 reads open, each on the next unused tag once the oldest has its response, their command blocks sent ahead of queued write frames, 2 us answer, window from the 20th to the 140th write (about 1.4 ms). With the 12 read tags reused as soon as each response is accepted (`rate_64_both_12_reads_reused`) every read is answered and the figures are 363.5 and 369.2 MB/s out | the read scheduler: busy 93 % of the window at release 1.1, half of it waiting for descriptors, one request every 16.9 core cycles against 13.6 needed; the prefetch is dropped whenever a slot starts another exchange, and the sender waits for trailers about a quarter of the window |
-| One-block writes to contexts opened ahead miss 4 us: with 560 one-block writes (64 to 128 bytes) opened a port, then data for the first 64 of each port sent back to back, one frame each, so that their contexts and lists come back from the SRAM, responses leave up to 30.56 and 29.41 us after the last byte (`one_block_writes_opened_ahead`) | each frame waits for its context fill and then its list's chunk read, about 69 core cycles a frame against 17 to 28 of link time, so the 64 frames queue (profile at release 1.1) |
+| One-block writes to contexts opened ahead miss 4 us: with 560 one-block writes (64 to 128 bytes) opened a port, then data for the first 64 of each port sent back to back, one frame each, so that their contexts and lists come back from the SRAM, responses leave up to 30.56 and 29.41 us after the last byte (`one_block_writes_opened_ahead`). With 513 opened a port, the fewest that leave the first contexts outside the cache, `one_block_writes_cold` of the full list gives 30.52 and 32.06 us at `245645a` | each frame waits for its context fill and then its list's chunk read, about 69 core cycles a frame against 17 to 28 of link time, so the 64 frames queue (profile at release 1.1) |
 | `read_scattered_64` reaches 433.5 MB/s per port against 450 (64 read exchanges a port of 64 scattered 64-byte blocks, no writes, 2 us answer); the streams testbench's late-trailer run gives 5.03 bytes a cycle against 6.0 (listed miss) | the read sender waits about four cycles for each block's trailer and is idle for want of a complete slot; an 8-beat send queue (`03239b1`) reached 449.2 MB/s at release 1.0's RTL but cut `r1_rate_128` and was taken out |
 | One-block exchanges miss line rate and the status bound when offered at 3.92 M/s a port. Load: both ports, one 64-byte block an exchange, a write in one data frame, the cache answering in 2 us, each port's tags 0 to 1,599 used once in order (3,200 tags against the 1,024 contexts the cache holds). Writes alone: `small_io_writes` 3.145 and 3.211 M/s against 3.712 over exchanges 600 to 1,400, `one_block_writes_3_92` 3.165 and 3.212 M/s over exchanges 700 to 1,500, responses up to 13.73 and 12.76 us after the last byte, the front end's link idle 14.4 and 13.1 %. Writes and reads in turn: `small_io_rate` 2.620 and 2.633 M/s against 3.846, `one_block_mixed_3_92` 2.632 and 2.626 M/s, responses up to 19.64 and 20.12 us, link idle 48.7 and 48.9 %. Offered at 2.8 M/s a port both complete at that rate within 4 us (`small_io_writes_2_8` worst 3.34 and 3.93 us, `small_io_rate_2_8` 2.57 and 2.04 us) | writes: a write takes about 28 core cycles against 23.4, because the context unit's miss engine, shared by both ports, writes a victim back and installs a context for every open of a new tag; reads: the open waits for the read stream's start while the read scheduler fetches one read's descriptor at a time, and the four slots carry at most 1.44 M one-block reads/s (review row S12). Profiles at release 1.1 |
 | `sram_corner` misses 450 MB/s: 360.8 and 359.1 MB/s in and 308.1 and 306.4 MB/s out per port, at 79.2 M SRAM accesses/s (63.4 % of 125 M), so the specification's 125 M bound is not measured at the corner's full rate. Load: 4,096 open exchanges, context cache and lanes full, three reads of 16 blocks to every five 544-byte write frames, 2 us answer | the write stream takes a frame's header only after the previous frame's data has left its buffer, so no map exists to fetch a chunk for while a miss is served, and every 544-byte frame waits a context fill and a whole chunk miss; the reads follow the write rate and the slots wait for answers |
@@ -137,7 +137,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | A data frame for a tag whose new block waits for the tag's close holds the dispatch's front register, and every frame behind it waits too; with 32 responses acknowledged in one H1 the closes take about 5 us, so another exchange's last frame behind it can miss 4 us, and the interface's "data frames of other tags may be taken before it" does not hold then (review row S29, serious) | the same-tag hold waits in place; a side queue for held frames was not built, and no scenario reaches the case |
 | A late abort of a tag's previous exchange, for example one replayed after a priority NAK behind the block that reuses the tag, can end the new exchange `ABORTED`; the open waits only for the abort held in the abort register (review row S30, serious) | the interface does not forbid a reuse while an abort is unacknowledged; neither that rule nor taking acknowledged aborts before a later open was built |
 | Review rows S33 to S36 (minor, open): every frame failed at classification is probed and the probes stall classification, about 3.3 us for repeated failures of one exchange by reading; a `write_fail` from classification can overtake an earlier frame's failure still in the tracker, so the exchange ends `COUNT_MISMATCH` instead of, say, `OVERLAP`; an abort for a tag whose block waits in the queue (up to about 12 us) is dropped with up to three of its 4 us resends; a bad block that reuses a tag still waits out the 96-cycle hold | found by reading after the RTL landed (design review, rows S29 to S36); no test reaches them |
-| The receiver now finds a lost word boundary after 3.7 to 12.0 us (0.3 to 2.9 us at release 1.1) in the link case `realign`; two damaged units within one hunt can pass the 768-word limit and cost a scan; fill-word values in a payload that is being hunted through count as failed starts, eight of which cost a 25.6 us scan (review row S32); write data holding the words `EYE`, `MARK` and `NOLOCK` in a row retrains the transmitter, the peer's units of that training window are replayed, and a buffer that repeats the pattern can keep the transmitter training about 4 us a frame (review row S31, serious). Only one-byte slips are simulated | the rescan rule trades detection time for never rescanning on a hunt that an intact boundary can explain, and the training watch runs in every parser state so that a unit cut by the peer's training ends at once (link note, Word boundary rule); acting on `NOLOCK` inside a unit only when that unit then fails its CRC, and counting failed starts only after `IDLE`, were not built. Two- and three-byte slips were checked by reading only |
+| The receiver now finds a lost word boundary after 3.7 to 12.0 us (0.3 to 2.9 us at release 1.1) in the link case `realign`; two damaged units within one hunt can pass the 768-word limit and cost a scan; fill-word values in a payload that is being hunted through count as failed starts, eight of which cost a 25.6 us scan (review row S32); write data holding the words `EYE`, `MARK` and `NOLOCK` in a row retrains the transmitter, the peer's units of that training window are replayed, and a buffer that repeats the pattern can keep the transmitter training about 4 us a frame (review row S31, serious). At `245645a` the adapter trains once a port in `write_training_words` and 43 times in `write_training_words_repeat`, whose writes are answered up to 141.04 us after the first copy of their last frame and 4.38 us after the last copy, and the link cases `payload_training_words` and `payload_training_hunt` fail. Only one-byte slips are simulated | the rescan rule trades detection time for never rescanning on a hunt that an intact boundary can explain, and the training watch runs in every parser state so that a unit cut by the peer's training ends at once (link note, Word boundary rule); acting on `NOLOCK` inside a unit only when that unit then fails its CRC, and counting failed starts only after `IDLE`, were not built. Two- and three-byte slips were checked by reading only |
 | The early last-flag cases of `write_fail_status_held_early` and `write_fail_status_after_stop` pass on release 1.1 too, so they guard the rule without having caught a fault | no input we tried made an early last flag meet the held status on that RTL |
 | A frame that ends at the exchange byte count without the last flag is answered `COUNT_MISMATCH` by the adapter and `GOOD` by the reference model | the interface does not say which is right; no committed scenario sends such a frame |
 | Near the 16-frame gap rule's boundary the reference model and the adapter disagreed about `GAP` in both directions on a few exchanges of scratch runs | not pinned down; they may count failed or dropped data frames differently; the committed scenarios keep away from the boundary |
