@@ -382,6 +382,18 @@ Tests
    * - ``count_mismatch_read_command``
      - reads of three commands of one 256-byte block, the cache answering in 8 us, each sent a 64-byte data frame 1 us after the command block's link ACK, at offsets 300, 780, 1,024 and 100: ``COUNT_MISMATCH`` naming commands 1, 2, 2 and 0 within 4 us of the frame
      -
+   * - ``latency_start_interleaved``
+     - port B starts 32 exchanges together (40 % reads, one to six commands of one or two blocks of 64 bytes to 20 KB, write frames of 4 to 2,048 bytes). Its second script sends each command block as the exchange is issued, ahead of the data frames, which follow in shuffled windows of 16. The 72-byte frame of a write whose block was checked early follows right behind the first frame of the last write issued, whose block still waits. Port A runs the same shapes with its frames in issue order. Every response within 4 us of its start point
+     -
+   * - ``latency_open_burst_64``
+     - 64 writes a port opened together, each of one to three commands of one block of 64 to 400 bytes, with frames of 160 to 256 bytes interleaved over all 64 in windows of 16. The exchanges are taken for data at random on port A and newest first on port B. Every response within 4 us of its last byte
+     -
+   * - ``latency_outbound_errors``
+     - port B reads while its front end rejects one of the adapter's bulk frames and the next two copies of it, so the bulk channel waits twice for the front end's NAK repeat (about 66 us). A one-frame write checked during the wait, and a write opened behind three more reads whose frame arrives first, must each be answered within 4 us of its last byte, because responses use the priority channel. Four rounds, each starting the rejects at another frame
+     -
+   * - ``read_data_frame_mixed``
+     - a 124-byte read on port A, whose cache responses are held, is sent a 64-byte data frame right behind the first frame of the last of 40 write blocks, with traffic on both ports. The cache releases the read 10 us and, in a second round, 6 us after the frame is queued, so the read cannot end before the failure is due. It must end ``COUNT_MISMATCH`` on command 0 within 4 us of the frame
+     -
 
 Results of the full list
 ------------------------

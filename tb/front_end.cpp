@@ -140,7 +140,11 @@ bool FrontEnd::step(const Step& step, bool ahead) {
         return true;
     }
     if (c == "drop") { link.drop_word_in = (int)step.number(0); return true; }
-    if (c == "reject") { link.reject_rx_in = (int)step.number(0); return true; }
+    if (c == "reject") {
+        link.reject_rx_in = (int)step.number(0);
+        link.reject_copies = step.args.size() > 1 ? (int)step.number(1) : 0;
+        return true;
+    }
     if (c == "credits") {
         if (step.args.at(0) == "hold") link.withhold_credits = true; else link.release_credits();
         return true;

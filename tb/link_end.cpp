@@ -305,8 +305,14 @@ void LinkEnd::process_unit() {
     size_t length = (h0 >> 20) & 0x3FF;
     bool bulk = type == UNIT_BULK;
     bool good = crc32c_words(rx_unit_, rx_unit_.size() - 1) == rx_unit_.back();
-    if (good && bulk && reject_rx_in >= 0) {
-        if (reject_rx_in == 0) good = false;
+    if (good && bulk && reject_rx_in < 0 && reject_copies > 0 && (int)(h0 & 0xFFF) == reject_seq_) {
+        good = false;
+        reject_copies--;
+    } else if (good && bulk && reject_rx_in >= 0) {
+        if (reject_rx_in == 0) {
+            good = false;
+            reject_seq_ = h0 & 0xFFF;
+        }
         reject_rx_in--;
     }
     if (!good) {

@@ -43,6 +43,7 @@ class LinkEnd {
 
     // error injection, counted in bulk frames from now
     int corrupt_crc_in = -1, corrupt_header_in = -1, drop_word_in = -1, reject_rx_in = -1;
+    int reject_copies = 0;             // further copies of the rejected frame to reject, by sequence number
     bool withhold_credits = false, withhold_priority_ack = false;
 
     // statistics
@@ -117,6 +118,7 @@ class LinkEnd {
     uint8_t rx_priority_last_ = 0xFF, rx_priority_advertised_ = 0xFF;
     bool nak_outstanding_[2] = {false, false}, nak_send_[2] = {false, false};
     uint64_t nak_time_[2] = {0, 0};
+    int reject_seq_ = -1;
     uint32_t drained_ = 0, withheld_ = 0;
     bool h1_dirty_ = true;
 };

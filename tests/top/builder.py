@@ -253,6 +253,23 @@ class Builder:
         order = window_order(len(merged), self.rng, window) if window else range(len(merged))
         return [merged[i] for i in order]
 
+    def issue_ahead(self, port, specs, frames):
+        """Exchanges issued one by one: the port's second script sends each command block as its
+        exchange is issued, ahead of the data frames already queued, and the first script sends the
+        data frames in the given order, each once its exchange has been issued."""
+        actor, lane = self.port_actor(port), self.lane_actor(port)
+        self.wait_mark(lane, "%s_active" % actor)
+        for spec in specs:
+            self.open(port, spec, actor=lane)
+            self.mark(lane, "%s_issued_%d" % (actor, spec.tag))
+        issued = set()
+        for words in frames:
+            tag = words[0] & 0x7FF
+            if tag not in issued:
+                self.wait_mark(actor, "%s_issued_%d" % (actor, tag))
+                issued.add(tag)
+            self.frame(port, words)
+
     def measure(self, label, start, end, counters, per="time", scale=1.0, unit="", minimum=None,
                 maximum=None, reference=None):
         """A figure from the traffic counts between two marks: the counters' growth per second of
@@ -311,10 +328,11 @@ class Builder:
         self.link_watch.append(dict(port=port, mark=mark, until=until, trainings=trainings, retrains=retrains,
                                     limit_us=limit_us))
 
-    def reject(self, port, after=0):
-        """The front end discards the adapter's next bulk frame as if its CRC were bad."""
-        self.emit(self.port_actor(port), "reject", after)
-        self.rejects[port] += 1
+    def reject(self, port, after=0, copies=0):
+        """The front end discards the adapter's next bulk frame as if its CRC were bad, and as many
+        of that frame's later copies (replays, by sequence number) as copies says."""
+        self.emit(self.port_actor(port), "reject", after, *([copies] if copies else []))
+        self.rejects[port] += 1 + copies
         name = "front_end_" + "AB"[port]
         self.link_minimum.setdefault(name, {})["bad_frames"] = self.rejects[port]
 

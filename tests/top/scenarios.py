@@ -2920,3 +2920,150 @@ def open_burst_rounds(b):
     for port in (0, 1):
         b.wait_all(port)
     b.finish()
+
+
+# FRAMES BEHIND A FRAME WHOSE BLOCK IS NOT YET OPEN
+
+def mixed_shape(b):
+    # 40 % reads, one to six commands of one or two blocks of 64 bytes to 20 KB, write frames of
+    # 4 to 2,048 bytes
+    read = b.rng.random() < 0.4
+    blocks = [[4 * int(16 * 320 ** b.rng.random()) for _ in range(b.rng.randint(1, 2))]
+              for _ in range(b.rng.randint(1, 6))]
+    sizes = [b.rng.choice([4, 64, 132, 516, 1024, 2048]) for _ in range(8)]
+    return read, blocks, sizes
+
+
+def behind(frames, tag, leader):
+    """The frames with the given tag moved to right behind the first frame of the leader's tag."""
+    moved = [w for w in frames if w[0] & 0x7FF == tag]
+    rest = [w for w in frames if w[0] & 0x7FF != tag]
+    at = next(i for i, w in enumerate(rest) if w[0] & 0x7FF == leader) + 1
+    return rest[:at] + moved + rest[at:]
+
+
+@scenario("full", 3000)
+def latency_start_interleaved(b):
+    # Port B starts 32 exchanges at once and sends each command block as the exchange is issued,
+    # ahead of the data frames, which follow in shuffled windows of 16. Tag 354 is a write of one
+    # 68-byte block issued sixth, and its frame follows right behind the 64-byte first frame of
+    # tag 316, a 9,408-byte write issued last, whose block still waits behind the burst. Port A
+    # carries the same shapes with its frames in issue order.
+    b.setup(timeout_us=100000, read_delay=(2000, 2000))
+    shapes = [mixed_shape(b) for _ in range(32)]
+    shapes[0] = (True, [[16384, 4096], [8192]], None)
+    shapes[1] = (True, [[4096] * 2] * 3, None)
+    shapes[2] = (True, [[20480]], None)
+    shapes[5] = (False, [[68]], [2048])
+    shapes[31] = (False, [[2348]] * 4, [64, 2048])
+    tags = [400 + 2 * i for i in range(32)]
+    tags[5], tags[31] = 354, 316
+    for port in (0, 1):
+        specs, writes = [], []
+        for tag, (read, blocks, sizes) in zip(tags, shapes):
+            spec = b.read_spec(tag, blocks) if read else b.write_spec(tag, blocks)
+            specs.append(spec)
+            if not read:
+                writes.append(spec.frames(sizes))
+            b.latency.append((port, tag, 4.0))
+        frames = b.interleave(port, writes)
+        if port == 1:
+            first = next(w for w in frames if w[0] & 0x7FF == 316 and w[1] == 0)
+            frames = [first] + [w for w in frames if w is not first]
+            frames = behind(frames, 354, 316)
+        b.issue_ahead(port, specs, frames)
+    b.finish()
+
+
+@scenario("full", 1500)
+def latency_open_burst_64(b):
+    # Both ports open 64 writes together, each of one to three commands of one block of 64 to
+    # 400 bytes, and then send their frames of 160 to 256 bytes interleaved over all 64 in
+    # windows of 16. The front ends take the exchanges for data in their own order, port A at
+    # random and port B newest first, so early frames belong to blocks at the back of the burst.
+    b.setup(timeout_us=100000, read_delay=(2000, 2000))
+    for port in (0, 1):
+        specs = []
+        for tag in sorted(b.rng.sample(range(2048), 64)):
+            blocks = [[4 * b.rng.randint(16, 100)] for _ in range(b.rng.randint(1, 3))]
+            specs.append(b.write_spec(tag, blocks))
+            b.open(port, specs[-1])
+            b.latency.append((port, tag, 4.0))
+        data_order = specs[::-1] if port else b.rng.sample(specs, len(specs))
+        sizes = [4 * b.rng.randint(40, 64) for _ in range(8)]
+        b.frames(port, b.interleave(port, [spec.frames(sizes) for spec in data_order]))
+    b.finish()
+
+
+@scenario("full", 1500)
+def latency_outbound_errors(b):
+    # Port B reads while its front end rejects one of the adapter's bulk frames and the next two
+    # copies of it. The second copy finds the NAK still outstanding, so each replay waits for the
+    # front end's NAK repeat, and the bulk channel stands for about 66 us. Meanwhile a write of
+    # one 76-byte block is checked, three reads follow it, and then a write whose frame goes out
+    # ahead of the first write's frame. The responses travel on the priority channel, which the
+    # replays do not stop, so both writes must still be answered within 4 us of their last byte.
+    # Four rounds start the rejects at different frames.
+    b.setup(timeout_us=100000, read_delay=(2000, 2000))
+    undisturbed_port_a(b)
+    for round_ in range(4):
+        tag = 100 * round_ + 1
+        for read in (tag, tag + 1):
+            b.open(1, b.read_spec(read, [[4096] * 4]))
+        b.emit("B", "wait_rframe", tag)
+        b.reject(1, round_, copies=2)
+        b.emit("B", "wait_us", 12)
+        b.mark("B", "replays_%d" % round_)
+        checked = b.write_spec(tag + 10, [[76]])
+        b.open(1, checked)
+        for read in (tag + 2, tag + 3, tag + 4):
+            b.open(1, b.read_spec(read, [[1024] * 4]))
+        queued = b.write_spec(tag + 11, [[252]])
+        b.open(1, queued)
+        b.frames(1, queued.frames())
+        b.frames(1, checked.frames())
+        for write in (tag + 10, tag + 11):
+            b.latency.append((1, write, 4.0))
+        b.wait_all(1)
+    b.finish()
+
+
+@scenario("full", 1000)
+def read_data_frame_mixed(b):
+    # Port A: a read of one 120-byte block, whose cache responses are held, is sent a 64-byte data
+    # frame right behind the first frame of the last of a burst of 40 writes, while reads and
+    # writes of both ports run. The frame fails the read with COUNT_MISMATCH on command 0. The
+    # cache releases the read 10 us after the frame is queued in the first round and 6 us in the
+    # second. With at most eight units queued ahead of it, the frame's last byte is in less than
+    # 2 us after it is queued, so the read cannot give its data to the link within 4 us of the
+    # frame, and the failure must reach the front end within 4 us of the frame.
+    b.setup(timeout_us=100000, read_delay=(2000, 2000))
+    undisturbed_port_a(b)
+    background = b.write_spec(40, [[2044]] * 3)
+    b.open(1, background)
+    b.open(1, b.read_spec(41, [[4096]] * 2))
+    b.frames(1, background.frames([1024]))
+    for round_, release_us in enumerate((10, 6)):
+        b.open(0, b.read_spec(32 + round_, [[2048]] * 2))
+        tag = 37 + round_
+        b.emit("C", "hold_reads", ctx(0, tag))
+        read = b.open(0, b.read_spec(tag, [[120]]), read_completes=False)
+        b.emit("A", "wait_sent")
+        b.emit("A", "wait_us", 1)
+        specs, sizes = small_writes(b, range(100 + 50 * round_, 140 + 50 * round_))
+        for spec in specs:
+            b.open(0, spec)
+        frames = b.interleave(0, [spec.frames(s) for spec, s in zip(specs, sizes)])
+        first = next(w for w in frames if w[0] & 0x7FF == specs[-1].tag and w[1] == 0)
+        frames = [first] + [w for w in frames if w is not first]
+        b.frames(0, frames[:1])
+        b.frame(0, f.data_frame(tag, 0, bytes(64)))
+        assert read.response["status"] == f.COUNT_MISMATCH and read.response["command"] == 0
+        b.mark("A", "read_frame_%d" % round_)
+        b.latency.append((0, tag, 4.0))
+        b.frames(0, frames[1:])
+        b.wait_mark("C", "read_frame_%d" % round_)
+        b.emit("C", "wait_us", release_us)
+        b.emit("C", "release_reads", ctx(0, tag))
+        b.wait_all(0)
+    b.finish(stale=(0, 8))
