@@ -297,7 +297,7 @@ The cases below were worked and found sound:
 Block queue, link hunt, open hold and classification probe
 ----------------------------------------------------------
 
-Four changes were reviewed together by working cases through them: the ingress dispatch's block queue with its same-tag hold (port streams note, Ingress dispatch and Block queue, commits ``a0d5d9a`` to ``d693d52``), the link receiver's hunt and rescan rule (link layer note, Receiver and Word boundary, commit ``939a172``), the command unit's timer entry at every open and the reuse hold counted from the verdict (command unit note, Open ahead of the verdict and Closing, commits ``fda4b0a`` and ``55ee90c``), and the write tracker's forced failure status, the write stream's tracker verdict register and its probe of a frame failed at classification (commits ``dfeba27``, ``a6c481a`` and ``ec59e21``). Rows S29 to S36 are the findings. All of them are open.
+Four changes were reviewed together by working cases through them: the ingress dispatch's block queue with its same-tag hold (port streams note, Ingress dispatch and Block queue, commits ``a0d5d9a`` to ``d693d52``), the link receiver's hunt and rescan rule (link layer note, Receiver and Word boundary, commit ``939a172``), the command unit's timer entry at every open and the reuse hold counted from the verdict (command unit note, Open ahead of the verdict and Closing, commits ``fda4b0a`` and ``55ee90c``), and the write tracker's forced failure status, the write stream's tracker verdict register and its probe of a frame failed at classification (commits ``dfeba27``, ``a6c481a`` and ``ec59e21``). Rows S29 to S36 are the findings. S31 and S32 are fixed, and the others are open.
 
 .. list-table::
    :header-rows: 1
@@ -321,13 +321,13 @@ Four changes were reviewed together by working cases through them: the ingress d
    * - S31
      - serious
      - The training watch now runs inside unit bodies, so write data that holds ``EYE``, ``MARK``, ``NOLOCK`` (0x00FF00FF, 0x000000FF, 0x00FF00FF) on word boundaries retrains the adapter's transmitter. The frame is accepted, as the link note says, but the retrain also discards the peer's units received meanwhile. The transmitter enters ``TRAIN`` at its next unit boundary (after up to one 1,024-byte frame, about 2 us), and leaves it after two sequences with ``LOCKED``, 32 words, plus three cycles of synchronizer, so inbound 64-byte frames (about 20 words each) arriving in that window are lost and come back only after a NAK and a go-back-N replay. A buffer that repeats the 12 bytes keeps the transmitter in ``TRAIN`` while its frame arrives (about 4 us for 2,048 bytes), because each occurrence after ``ACTIVE`` starts another retrain. Outbound responses and read frames stop for that time, and the inbound units behind the frame are replayed. Host data must not steer the link
-     - Open. A ``NOLOCK`` seen inside a body should retrain only if the unit then fails its frame CRC, because a unit that the peer cut never passes its CRC. The retrain is then late by at most the rest of the unit (5.2 us for 643 words), while the peer is in ``TRAIN`` anyway. Counting a run of 14 ``EYE`` before the ``MARK`` would make the pattern 64 bytes long but keep it data-dependent
-     - none. The link testbench's ``peer_retrain_cut`` sends a real ``NOLOCK``, and no case puts the three words in a payload
+     - Fixed. A status word inside a unit body is only noted, and acted on at the unit's verdict if the unit fails its frame CRC. A noted ``NOLOCK`` then retrains the transmitter, two ``LOCKED`` after it count as the peer being ready, and either kind clears the boundary counts. A unit that passes is data and changes no training or boundary state. While hunting, a status word counts only after 14 ``EYE`` and a ``MARK``, and ``IDLE`` does not show the peer ready, so a hunted payload needs a whole training sequence of 64 bytes to retrain the transmitter once (link layer note, Receiver). The retrain after a cut unit comes up to 646 words later, which the bound of Link outages already allows
+     - ``write_training_words``, ``write_training_words_repeat`` and the link case ``payload_training_words``, not yet run. ``peer_retrain_cut_frame`` passes, with port B out of ``ACTIVE`` for 5.42 and 0.89 us against 8.4 us (1.05 and 1.07 us before the fix), and the link case ``peer_retrain_cut`` passes on seeds 1 to 3
    * - S32
      - minor
      - The link note lists as a limit that fill-word values in a hunted payload cost a scan, but these values are common in data. ``MARK`` is a little-endian 32-bit 255. A header error on a data frame that holds eight such words, each followed by another value, gives eight failed starts during the hunt. The aligner then goes back to its scan (3,200 cycles, 25.6 us) and the link trains again, so one bit error costs the outage that the change set out to avoid, and every response queued on the port meanwhile waits longer than 4 us
-     - Open. While hunting, only a word after ``IDLE`` should count as a failed start. ``IDLE`` is the only fill word between units in ``ACTIVE``, and a one- or three-byte rotation leaves it unchanged, so the quiet link still shows a lost boundary. A two-byte rotation of a training stream starts no hunt, so it keeps counting failed starts as now, and the one- and three-byte rotations are found by the hunted words
-     - none. ``header_hunt`` hunts through random payload. A case with ``MARK`` values in the damaged unit would show it
+     - Fixed. While hunting, only a word after ``IDLE`` is tested as a unit start (link layer note, Word boundary). A one-byte slip still realigns, because a run of ``IDLE`` words keeps its value under the rotation and the hunted words are counted as before
+     - none for a hunt through ``MARK`` values. ``header_error_hunt`` and the link case ``header_hunt`` pass, and ``rx_word_slip_retrain`` and the link case ``realign`` still realign (3.7 to 12.0 us after the stray byte, seeds 1 to 6, as before the fix)
    * - S33
      - minor
      - Every frame failed at classification is probed, and a probe job waits in the front stage until no map of the port is open, so nothing behind it is classified meanwhile. A front end sends 64-byte write data frames on a read exchange at line rate. Each frame is probed until the end engine has marked the read ended in item 0, which comes after the first frame's probe (about 50 cycles, the walker's answer latency and a search of up to 32 cycles), its decision, and the end engine's stop answer and context write, and later still when the end engine serves other ends first. With the end engine 300 cycles behind, about six frames are probed one after another, and no other frame of the port is classified for about 300 cycles (3.3 us, by reading, not measured). Only the first failure of an exchange is used, so the later probes are wasted, and the frames of other exchanges behind them lose that time against the 4 us status budget

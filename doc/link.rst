@@ -94,7 +94,16 @@ A frame cut by loss of lock gets a final beat with a bad verdict, so the core si
 
 Units received while the transmitter is not ``ACTIVE`` are discarded whole, H1 included, and are replayed by the peer after a NAK or its replay timer. A unit with a good frame CRC still counts as proof that the peer is ``ACTIVE``. The receiver learns the transmitter's state through a two-flop synchronizer, so a unit that arrives in the first three rx cycles of ``ACTIVE`` is discarded too.
 
-The receiver watches for an ``EYE``, a ``MARK`` and a status word in a row in every parser state, inside unit bodies too, because a peer that returns to ``TRAIN`` can cut the unit it was sending. The cut unit runs on to its declared length over the training words and whatever follows them, and then fails its frame CRC. A ``NOLOCK`` seen this way retrains the transmitter, with ``LOCKED`` in its status slot, and the receiver keeps its alignment. A payload that holds these three words in a row retrains the transmitter in the same way, once, and the frame itself is still accepted.
+The training monitor looks for an ``EYE``, a ``MARK`` and a status word in a row. Between units it acts on the status word at once. A ``NOLOCK`` retrains the transmitter, with ``LOCKED`` in its status slot, and the receiver keeps its alignment. A ``LOCKED`` counts towards the peer being ready.
+
+Inside a unit body (``BODY`` and ``CHECK``) these words can be payload, so the monitor only notes a status word there and decides at the unit's verdict:
+
+- If the unit passes its frame CRC, it is data. The note is dropped, and the payload changes neither the link state, the peer's ready state nor the boundary counts.
+- If the unit fails its frame CRC, a noted ``NOLOCK`` retrains the transmitter in the verdict cycle, two ``LOCKED`` noted after the last ``NOLOCK`` count as the peer being ready, and a noted status word of either kind clears the boundary counts (see Word boundary).
+
+A unit that the peer cuts with its training runs on to its declared length over the training words and whatever follows them, so it never passes its CRC. Its retrain is late by at most the rest of the unit, 646 words (5.2 us). A peer whose receiver needs this side's training goes on sending ``NOLOCK`` meanwhile, so the wait only lengthens the outage, within the bound of the verification note (Link outages).
+
+While hunting, the receiver is inside a unit whose end it does not know. There the monitor takes a status word only after a whole sequence, 14 ``EYE`` and a ``MARK``, and an ``IDLE`` does not count towards the peer being ready. Payload that holds these 16 words in a row (64 bytes) and is hunted through after a header error still retrains the transmitter once, because nothing but the next header that passes shows where that unit ended. A loss of lock ends the hunt, because the peer trains before its next unit.
 
 Word boundary
 ~~~~~~~~~~~~~
@@ -102,16 +111,16 @@ Word boundary
 The receiver sends the aligner back to its scan only when the word boundary is lost. A header error, the hunt after it and a unit cut by the peer's training leave the boundary intact and cost only replays. Two counts tell these apart from a lost boundary:
 
 - Hunted words are the words in ``SEEK`` that are not fill words, counted from the last header that passed. With an intact boundary a hunt ends at the next unit's header, so the count reaches at most 647: the failed H0 and H1, 643 payload words, the CRC word and the next H0. At 768 the boundary is taken as lost.
-- Failed starts are counted from the last unit with a good frame CRC. With an intact boundary the word after a fill word is a fill word or an H0, so any other word there, or an H0 whose check fails, is either a damaged unit or a lost boundary. At 8 the boundary is taken as lost.
+- Failed starts are counted from the last unit with a good frame CRC. With an intact boundary the word after a fill word is a fill word or an H0, so any other word there, or an H0 whose check fails, is either a damaged unit or a lost boundary. While hunting, only a word after ``IDLE`` is tested, because ``IDLE`` is the only fill word sent between units in ``ACTIVE`` and the other fill values are common in payload. At 8 the boundary is taken as lost.
 
-Both counts are also cleared by an ``EYE``, a ``MARK`` and a status word in a row, which are seen only with the correct boundary, and by a loss of lock. A count that reaches its limit retrains the link and pulses ``rx_realign`` in the next cycle.
+Both counts are also cleared by a loss of lock and by a training sequence that the training monitor takes (see Receiver), because a sequence is seen only with the correct boundary. A count that reaches its limit retrains the link and pulses ``rx_realign`` in the next cycle.
 
-The hunted words find a lost boundary under load. The transmitter puts a single ``IDLE`` between units, and rotated by a byte it is no longer a fill word, so no failed start is seen. The failed starts find it on a quiet link, where only link control units arrive and each adds a few hunted words. In the ``realign`` case end 1 realigns 3.7 to 12.0 us after the stray byte (seeds 1 to 6).
+The hunted words find a lost boundary under load. The transmitter puts a single ``IDLE`` between units, and rotated by a byte it is no longer a fill word, so no failed start is seen. The failed starts find it on a quiet link, where only link control units arrive and each adds a few hunted words. A rotation of one or three bytes leaves a run of ``IDLE`` words as it is, so these failed starts are counted while hunting too. In the ``realign`` case end 1 realigns 3.7 to 12.0 us after the stray byte (seeds 1 to 6).
 
 The rule has these limits:
 
 - Two damaged units in a row within one hunt can pass 768 hunted words and cost a scan.
-- A payload that holds fill-word values, hunted through after a header error, adds a failed start at each fill word followed by another word, and eight of them cost a scan.
+- A payload hunted through after a header error adds a failed start at each word of the value of ``IDLE`` that is followed by a word other than a fill word or a header that passes. Eight of them cost a scan.
 - Only rotations of one byte are simulated. By hand, on a link that carries only training sequences, a rotation of one or three bytes makes every word a hunted word, and one of two bytes leaves ``EYE`` and ``LOCKED`` as they are but gives a failed start in every sequence.
 
 Transmitter
@@ -129,7 +138,7 @@ Replays start on a NAK from the peer or when frames are outstanding and no ACK h
 
 The loader starts a frame from a start test registered from the head of the transmit FIFO. The head's length, its beat count and its credit cost are registered first, and the test is taken from them one cycle later, only if the head did not move in the cycle before. The head changes only while a frame loads or when a stray beat is dropped, and a start waits two cycles after a frame's last beat, so the test is never stale when used. The table entry and the unit count of a starting frame use the registered cost. The priority queue takes a new frame only if fewer than 32 are unacknowledged, and not in the cycle after one was queued, which keeps its window test exact.
 
-Training follows the interface. A side goes to ``ACTIVE`` at the end of a training sequence after it has sent two ``LOCKED`` status words, this one included, and has seen the peer ready: two ``LOCKED`` status words, an ``IDLE``, or a unit with a good frame CRC, received while aligned. In ``ACTIVE``, an ``EYE`` and a ``MARK`` followed by ``NOLOCK`` retrain, and followed by ``LOCKED`` (the peer finishing its last sequence) they are ignored. A lost word boundary (see Word boundary) also retrains the link, and ``rx_realign`` then sends the receive aligner (``port_rx_align``) back to its scan. Its lock falls, so the transmitter sends ``NOLOCK`` and the peer trains again until the word boundary is found. A ``NOLOCK`` from the peer retrains only the transmitter, so that two ends never send each other back to the scan.
+Training follows the interface. A side goes to ``ACTIVE`` at the end of a training sequence after it has sent two ``LOCKED`` status words, this one included, and has seen the peer ready: two ``LOCKED`` status words, an ``IDLE`` outside a hunt, or a unit with a good frame CRC, received while aligned. In ``ACTIVE``, a ``NOLOCK`` taken by the training monitor (see Receiver) retrains, and ``LOCKED`` (the peer finishing its last sequence) is ignored. A lost word boundary (see Word boundary) also retrains the link, and ``rx_realign`` then sends the receive aligner (``port_rx_align``) back to its scan. Its lock falls, so the transmitter sends ``NOLOCK`` and the peer trains again until the word boundary is found. A ``NOLOCK`` from the peer retrains only the transmitter, so that two ends never send each other back to the scan.
 
 CRC logic
 ---------

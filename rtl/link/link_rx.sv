@@ -115,46 +115,75 @@ module link_rx
   parse_t parse_state;
 
   // TRAINING MONITOR
-  logic       after_eye;
+  // A status slot inside a unit body is only noted, and acted on at the unit's
+  // verdict if the frame CRC fails, because payload words can take the values of a
+  // training sequence and a unit that the peer cut never passes its CRC. While
+  // hunting the words may be payload too, so only a whole sequence counts and IDLE
+  // does not show the peer ready.
+  logic [3:0] eye_run;            // EYE words in a row, up to 15
   logic       after_mark;         // MARK after EYE, so the next word is a status slot
   logic [1:0] locked_seen;
   logic       idle_seen;
   logic       unit_seen;
-  logic       peer_unaligned;     // MARK followed by NOLOCK
+  logic       body_nolock;        // NOLOCK in a status slot of this unit's body
+  logic [1:0] body_locked;        // LOCKED in the body since then, up to 2
+  logic       peer_unaligned;
   logic       verdict;            // the cycle after CHECK
   logic       crc_ok;
+  logic       hunting;
+
+  wire in_body     = parse_state != SEEK;
+  wire seek_slot   = after_mark && !in_body;
+  wire unit_failed = verdict && !crc_ok;
+  wire peer_nolock = (seek_slot && nolock_2) || (unit_failed && body_nolock);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      after_eye      <= 1'b0;
+      eye_run        <= '0;
       after_mark     <= 1'b0;
       locked_seen    <= '0;
       idle_seen      <= 1'b0;
       unit_seen      <= 1'b0;
+      body_nolock    <= 1'b0;
+      body_locked    <= '0;
       peer_unaligned <= 1'b0;
     end else begin
       peer_unaligned <= 1'b0;
       if (cut) begin
-        after_eye   <= 1'b0;
+        eye_run     <= '0;
         after_mark  <= 1'b0;
         locked_seen <= '0;
         idle_seen   <= 1'b0;
         unit_seen   <= 1'b0;
+        body_nolock <= 1'b0;
+        body_locked <= '0;
       end else begin
-        // Status words are watched inside unit bodies too, because a peer that
-        // returns to TRAIN can cut the unit it was sending.
         if (verdict && crc_ok) unit_seen <= 1'b1;
-        after_eye  <= nolock_2;
-        after_mark <= mark_2 && after_eye;
-        if (after_mark && locked_word_2 && locked_seen != 2'd2)
+        eye_run    <= nolock_2 ? eye_run + 4'(!(&eye_run)) : 4'd0;
+        after_mark <= mark_2 && (hunting ? &eye_run[3:1] : eye_run != 4'd0);
+
+        // status slots in a body
+        if (verdict) begin
+          body_nolock <= 1'b0;
+          body_locked <= '0;
+        end
+        if (after_mark && in_body && nolock_2) begin
+          body_nolock <= 1'b1;
+          body_locked <= '0;
+        end
+        if (after_mark && in_body && locked_word_2 && body_locked != 2'd2)
+          body_locked <= body_locked + 1'b1;
+
+        if (seek_slot && locked_word_2 && locked_seen != 2'd2)
           locked_seen <= locked_seen + 1'b1;
-        if (after_mark && nolock_2) begin
+        if (peer_nolock) begin
           locked_seen    <= '0;
           idle_seen      <= 1'b0;
           unit_seen      <= 1'b0;
           peer_unaligned <= 1'b1;
         end
-        if (parse_state == SEEK && idle_2) idle_seen <= 1'b1;
+        if (unit_failed && body_locked == 2'd2) locked_seen <= 2'd2;
+        if (parse_state == SEEK && !hunting && idle_2) idle_seen <= 1'b1;
       end
     end
 
@@ -167,7 +196,6 @@ module link_rx
   logic        candidate_fits;
   logic        candidate_prio_fits;
   logic [6:0]  candidate_cost;
-  logic        hunting;
   logic        candidate_after_fill;
   logic        candidate_legal;
 
@@ -304,11 +332,16 @@ module link_rx
   logic [9:0]  hunt_words;         // non-fill words in SEEK since the last header pass
   logic [3:0]  failed_starts;      // since the last good frame CRC
   logic        fill_before;        // the previous word was a fill word
+  logic        idle_before;
 
-  wire boundary_seen = after_mark && (locked_word_2 || nolock_2);
+  // While hunting, only IDLE can be taken as a fill word, because it is the only
+  // one sent between units and the others are common payload values.
+  wire start_before  = hunting ? idle_before : fill_before;
+  wire boundary_seen = (seek_slot && (locked_word_2 || nolock_2))
+                       || (unit_failed && (body_nolock || body_locked != 2'd0));
   wire boundary_lost = hunt_words == 10'(HUNT_LIMIT) || failed_starts == 4'(FAILED_LIMIT);
   wire start_failed  = parse_state == SEEK && !cut
-                       && ((fill_before && !fill && !starts_2)
+                       && ((start_before && !fill && !starts_2)
                            || (candidate_valid && candidate_after_fill && !header_pass));
 
   // Only a lost boundary sends the aligner back to its scan. The peer's NOLOCK
@@ -318,9 +351,11 @@ module link_rx
       hunt_words    <= '0;
       failed_starts <= '0;
       fill_before   <= 1'b0;
+      idle_before   <= 1'b0;
       realign       <= 1'b0;
     end else begin
       fill_before <= fill;
+      idle_before <= idle_2;
       realign     <= boundary_lost;
       if (cut || boundary_lost || boundary_seen) begin
         hunt_words    <= '0;
@@ -443,6 +478,7 @@ module link_rx
         SEEK: begin
           if (cut) begin
             candidate_valid <= 1'b0;
+            hunting         <= 1'b0;
           end else if (header_pass) begin
             // unit start: candidate is H0, this word H1
             parse_state      <= parse_t'(length_field != 0 ? BODY : CHECK);
@@ -488,7 +524,7 @@ module link_rx
             candidate_fits   <= !buffer_room[11] && needed_2 <= buffer_room[10:0];
             candidate_prio_fits <= !prio_room_words[10] && word[29:20] <= prio_room_words[9:0];
             candidate_cost   <= cost_2;
-            candidate_after_fill <= fill_before;
+            candidate_after_fill <= start_before;
             candidate_legal  <= legal_2;
           end
         end
