@@ -490,3 +490,44 @@ The two boundary counts, the header legality flag and the training monitor in ev
      - 
 
 The worst rx path after the change runs from the registered lock (``locked_2``) through the header pass into the NAK request, five LUT levels. The transmitter and the core side are unchanged, so their spread is placement alone.
+
+Training monitor in bodies and hunts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The monitor's rules for unit bodies and hunts (see Receiver) were timed at commit e9b7bd9 against release 1.2 (commit 8e93245), seeds 1 and 2, with the nextpnr report after packing.
+
+.. list-table:: Run 8, out of context, grade 8
+   :header-rows: 1
+
+   * - 
+     - Release 1.2, seed 1
+     - Release 1.2, seed 2
+     - e9b7bd9, seed 1
+     - e9b7bd9, seed 2
+   * - rx (MHz)
+     - 187.7
+     - 200.9
+     - 198.8
+     - 195.2
+   * - tx (MHz)
+     - 177.3
+     - 186.4
+     - 187.1
+     - 185.5
+   * - core (MHz)
+     - 183.0
+     - 180.9
+     - 183.4
+     - 181.5
+   * - logic cells (TRELLIS_COMB)
+     - 4,124
+     - 
+     - 4,137
+     - 
+   * - flip-flops (TRELLIS_FF)
+     - 2,650
+     - 
+     - 2,656
+     - 
+
+The change adds six flip-flops and 13 logic cells a port. The mapping of this logic varies more than that. A first form that stopped the EYE count at 14 and compared it for equality packed into 4,217 cells, and on seed 1 its tx clock missed at 166.2 MHz on the loader start path, which the change does not touch. The count now stops at 15 and a whole sequence is any count of 14 or more, a test of three bits. The worst rx paths are the receive buffer's write pointer (seed 1) and a routing-led path of five LUT levels into the status crossing (seed 2).

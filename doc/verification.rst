@@ -526,7 +526,7 @@ Responses are timed from the specification's start points. A write is timed from
 
 In ``peer_retrain_cut_frame`` the front end's receiver first loses the word boundary 200 words into a frame. It can find the boundary again only on the adapter's ``MARK``, so the adapter must train once, with ``LOCKED``. In the second round the receiver drops out for 500 ns 40 words into a frame and comes back on its old boundary. The front end is then ``ACTIVE`` again, and sends the cut frame again, while the adapter's receiver still expects the rest of the first copy. The adapter may train once or not at all in this round.
 
-At commit 8e93245 both pass. In ``header_error_hunt`` neither end trains or leaves ``ACTIVE`` after the error, and the worst response is 2.33 us from the last copy of its last frame. In ``peer_retrain_cut_frame`` the adapter trains once with ``LOCKED`` in each round (0.77 us) and the link is out of ``ACTIVE`` for 1.05 and 1.07 us against the bound of 8.4 us. ``frame_crc_replay`` has no link watch. ``rx_word_slip_retrain`` passes, with the adapter retraining after each slip.
+At commit e9b7bd9 both pass. In ``header_error_hunt`` neither end trains or leaves ``ACTIVE`` after the error, and the worst response is 2.33 us from the last copy of its last frame. In ``peer_retrain_cut_frame`` the adapter trains once with ``LOCKED`` in each round (0.77 and 0.26 us) and the link is out of ``ACTIVE`` for 5.42 and 0.89 us against the bound of 8.4 us. Most of the first figure is the rest of the cut frame, which the adapter's receiver takes for the body before it retrains at the frame's failed verdict. ``frame_crc_replay`` has no link watch. ``rx_word_slip_retrain`` passes, with the adapter retraining after each slip.
 
 Each scenario takes about 2 s of simulation. The link watch and the latency from the last copy are also held by unit tests of the comparator (``LinkWatchTest`` in ``tests/top/test_compare.py``), which give each check an input that must fail.
 
