@@ -553,7 +553,7 @@ Responses are timed from the specification's start points. A write is timed from
 
 In ``peer_retrain_cut_frame`` the front end's receiver first loses the word boundary 200 words into a frame. It can find the boundary again only on the adapter's ``MARK``, so the adapter must train once, with ``LOCKED``. In the second round the receiver drops out for 500 ns 40 words into a frame and comes back on its old boundary. The front end is then ``ACTIVE`` again, and sends the cut frame again, while the adapter's receiver still expects the rest of the first copy. The adapter may train once or not at all in this round.
 
-At commit 8e93245 both pass. In ``header_error_hunt`` neither end trains or leaves ``ACTIVE`` after the error, and the worst response is 2.33 us from the last copy of its last frame. In ``peer_retrain_cut_frame`` the adapter trains once with ``LOCKED`` in each round (0.77 us) and the link is out of ``ACTIVE`` for 1.05 and 1.07 us against the bound of 8.4 us. ``frame_crc_replay`` has no link watch. ``rx_word_slip_retrain`` passes, with the adapter retraining after each slip.
+At commit e9b7bd9 both pass. In ``header_error_hunt`` neither end trains or leaves ``ACTIVE`` after the error, and the worst response is 2.33 us from the last copy of its last frame. In ``peer_retrain_cut_frame`` the adapter trains once with ``LOCKED`` in each round (0.77 and 0.26 us) and the link is out of ``ACTIVE`` for 5.42 and 0.89 us against the bound of 8.4 us. Most of the first figure is the rest of the cut frame, which the adapter's receiver takes for the body before it retrains at the frame's failed verdict. ``frame_crc_replay`` has no link watch. ``rx_word_slip_retrain`` passes, with the adapter retraining after each slip.
 
 ``write_training_words`` and ``write_training_words_repeat`` put the three words of a ``NOLOCK`` training sequence's end into write data. They are not a training sequence, so the watch allows no training. At 245645a both fail. In ``write_training_words`` the adapter trains once on each port (0.64 us out of ``ACTIVE``), and every response is still within 4 us (2.88 / 1.88 us from the first copy, 2.19 / 1.19 us from the last). In ``write_training_words_repeat`` it trains 43 times, the link is out of ``ACTIVE`` for 169.2 us, and the front end replays 16 times, so the four writes are answered up to 141.04 us after the first copy of their last frame and 4.38 us after the last copy. The last of the eight responses leaves about 500 us after the first command block. With the training watch in a scratch copy of ``link_rx`` asking for four ``EYE`` in a row before ``MARK``, both pass (worst responses 1.17 / 1.21 us and 2.81 us, no training).
 
