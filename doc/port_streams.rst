@@ -25,9 +25,9 @@ We built the unit with these sizes:
    * - staging hold
      - 512 beats, two EBR
      - the beats cut while the tracker decides the frames ahead of them (see Verdict path)
-   * - command-block queue
-     - 512 beats, two EBR, 32 blocks, and a table of the newest block of each tag in one EBR
-     - data frames of open exchanges pass the blocks waiting for the command unit (see Block queue)
+   * - block queue
+     - 512 beats, two EBR, 32 blocks and the parked data frames, and a table of the newest block or parked frame of each tag in one EBR
+     - data frames pass the blocks waiting for the command unit and the frames parked behind them (see Block queue and Parked frames)
    * - inbound data queue
      - 64 beats, two EBR
      - lets the context read and map of the next frame overlap the cut of the current one (see Queue depths)
@@ -53,18 +53,33 @@ We built the unit with these sizes:
 Ingress dispatch
 ----------------
 
-The first payload word of a frame names its kind. Beats enter a two-register buffer, and the kind is decoded as they enter. Command blocks (kind 1) go from the buffer's front register into the block queue, because the buffer keeps one valid register for command beats and one for the others. Data frames (kind 2) go to the write stream. Frames of any other kind are consumed, and one with a good verdict pulses ``count_kind_dropped``. The class of every frame is queued as its first beat enters the buffer, whose ready is held low while the class queue has fewer than two entries free, and each verdict on ``rx_verdict`` is routed by the head of that queue. Command verdicts go into a queue of their own, one entry per slot (below), so ``cmd_verdict`` sees the verdicts of command blocks only and in order, and the link's next frame never waits for an open. A command verdict is loaded into the ``cmd_verdict`` register only when that register is empty, so that ``cmd_verdict_ready`` reaches nothing but that register and the slots below.
+The first payload word of a frame names its kind. Beats enter a two-register buffer, and the kind is decoded as they enter. Command blocks (kind 1) go from the buffer's front register into the block queue, because the buffer keeps one valid register for command beats and one for the others. Data frames (kind 2) go to the write stream, or are parked in the block queue while a block of their own tag waits (see Parked frames). Frames of any other kind are consumed, and one with a good verdict pulses ``count_kind_dropped``. The class of every frame (command, data, parked data or other) is queued as its first beat leaves the front register, which waits while the class queue has fewer than two entries free, and each verdict on ``rx_verdict`` is routed by the head of that queue. A verdict that arrives before its frame's first beat has left therefore waits for it. Command verdicts go into a queue of their own, one entry per slot (below), so ``cmd_verdict`` sees the verdicts of command blocks only and in order, and the link's next frame never waits for an open. A command verdict is loaded into the ``cmd_verdict`` register only when that register is empty, so that ``cmd_verdict_ready`` reaches nothing but that register and the slots below.
 
 Block queue
 ~~~~~~~~~~~
 
 The command unit takes one block at a time and takes its verdict only once the exchange is open (see the command unit note, Opening an exchange). Without a queue, a block waiting for the command unit held every frame behind it, so a burst of ``N`` blocks delayed the data frames behind it by about ``N`` times the open time of a block. The block queue lets those frames go on while the blocks wait.
 
-The queue holds 512 beats in two EBR. Its output goes into a register and nowhere else, because the RAM's clock-to-output time leaves no room for logic behind it, and its room flag keeps two entries free, as the data queue's does, so no address is read in the cycle it is written. While the queue and that register are empty, ``cmd_rx`` shows the front register itself, and a command beat that the command unit does not take at once goes into the queue. A block therefore reaches the parser as soon as it did without the queue, which matters in the one-block loop of the command unit note (Rate): there the next block waits behind the data frame of the current one, and a version that sent every block through the RAM, two cycles more per exchange, took the worst response of ``small_io_writes_2_8`` from 3.92 and 3.26 us to 4.64 and 4.88 us on ports A and B.
+The queue holds 512 beats of 69 bits in two EBR, the 68 bits of a link beat and a flag for a parked data beat. Every block goes through it. Its output goes into a register and nowhere else, because the RAM's clock-to-output time leaves no room for logic behind it, and ``cmd_rx`` comes straight from that register. The room flag keeps two entries free, as the data queue's does, so no address is read in the cycle it is written. A block on an idle queue reaches the command unit three cycles after it leaves the front register. Earlier versions passed the front register to ``cmd_rx`` while the queue was empty, because a block then waited behind the data frame of the exchange before it, but that data frame is now parked ahead of the block and leaves from the queue's output at one beat a cycle. Without that path ``small_io_writes_2_8`` (seed 1) gave worst responses of 3.94 and 3.21 us on ports A and B, against 3.33 and 3.93 us with it, and the path cost 66 LUTs a port.
 
-Each block holds one of 32 slots from its first beat until the command unit takes its verdict, and blocks are numbered modulo 512 as they take one. A table of 2,048 entries in one EBR keeps, for each tag, the number of the newest block of that tag. A data frame waits at its first beat while that block still holds its slot, so its context read can't pass the open of its exchange, and a data frame of any other tag goes on. The look-up is made for the beat that is about to enter the front register, and the block that takes a slot in the same cycle is compared directly, because the table returns its old entry then. The RAM output and the pending test each go through a register, so every data frame waits two cycles at its first beat, which the link's rate covers for frames of more than four beats. No block can take a slot while a data beat holds the front register, so the blocks pending can only end while the frame waits, and the registered test can only hold it longer. An entry left from 512 or more blocks earlier can match a pending number, which only holds the frame until that block's verdict. The compare is made on the beat entering the buffer, not on the one the front register will hold, because the choice between the two depends on ``cmd_rx_ready``. The queue's empty flag is a register for the same reason.
+Each block holds one of 32 slots from its first beat until the command unit takes its verdict. A command beat waits in the front register while fewer than two beats are free, or, for a block's first beat, while all 32 slots are held. The frames behind it then wait too. The slots cost only a count and the verdict queue's 32 entries, and 512 beats hold the 32 blocks whenever they average 16 beats (32 payload words) or less. With 16 slots the worst response of ``open_burst_rounds`` was 4.22 us and with 32 it is 1.29 us (seed 1), so the slot count, not the beats, limits a burst of small blocks. Larger blocks fill the beats first.
 
-A command beat waits in the front register while fewer than two beats are free, or, for a block's first beat, while all 32 slots are held. The frames behind it then wait too, as they did before the queue. The slots cost only a count and the verdict queue's 32 entries, and 512 beats hold the 32 blocks whenever they average 16 beats (32 payload words) or less. With 16 slots the worst response of ``open_burst_rounds`` was 4.22 us and with 32 it is 1.29 us (seed 1), so the slot count, not the beats, limits a burst of small blocks. Larger blocks fill the beats first.
+Parked frames
+~~~~~~~~~~~~~
+
+A data frame that arrives after a block of its own tag must not reach the write stream before that block's verdict has been taken, so that its context read can't pass the open of its exchange. Such a frame is parked. Its beats go into the block queue behind the block, and frames of other tags go on to the write stream and pass it. A parked frame leaves the queue's output for the write stream once the verdict of its block has been taken, so it waits for the blocks ahead of it in the queue to be taken by the command unit and for the check of its own, never for a block behind it.
+
+Blocks are numbered modulo 256 as they take a slot, and parked frames modulo 32 as they are parked. A table of 2,048 entries in one EBR keeps, for each tag, the newest block or parked frame of that tag, as a number and a flag for the kind. A data frame is parked while that block still holds its slot, or while that parked frame is still in the queue. The later frames of a tag that has a frame parked are therefore parked behind it, and the frames of one tag reach the write stream in their link order. The first beat of a parked frame carries the number of its block in bits 18:11 of payload word 0, which are reserved. At the queue's output the blocks ahead of it have left and the blocks behind it can't be checked, so at most 32 verdicts separate that number from the verdict count, and bit 7 of the difference tells a block done from one pending. A frame parked behind a parked frame of its tag has nothing more to wait for there, and carries a number 64 behind the verdict count.
+
+The look-up is made for the beat that is about to enter the front register, and the entry written in the same cycle is compared directly, because the table returns its old entry then. The RAM output and the pending test each go through a register, so every data frame waits two cycles at its first beat, which the link's rate covers for frames of more than four beats. While the frame waits, only its own first beat can add a block or a parked frame, so the pending set can only shrink and the registered test can only park a frame that need not be. An entry of an earlier exchange can match a pending number, which parks the frame behind blocks that are ahead of it anyway. A port reset clears the numbers but not the table, with the same effect.
+
+The write stream's header and data entries take one frame at a time, from the front register or from the queue's output, and change hands only at a frame's end. A parked frame that may leave claims the entry a cycle ahead, and while the claim stands the front register starts no frame, so a steady run of frames from the link can't hold a parked frame back. Parked frames count among the 16 data frames in flight from their first beat.
+
+The write stream pairs verdicts with frames in the order in which they enter it, and a parked frame leaves the link's order. The dispatch therefore queues each frame's path as its header goes in, keeps the verdicts of parked frames in a queue of their own, and takes the next verdict from the source that the head of the path queue names. Both queues have 16 entries, one per frame in flight. A frame that enters the write stream ahead of a parked frame came after it on the link, so the parked frame's verdict has always been routed before the verdict that waits for it. A verdict from the link waits until its frame's header is in, which takes a cycle or two for frames of one or two beats only.
+
+A parked beat, like a command beat, waits in the front register while fewer than two beats of the queue are free, and a parked 2,048-byte frame takes 256 of the 512. This can't deadlock, because a parked frame waits only for blocks ahead of it in the same queue and the command unit takes those without any frame behind them. A block that reuses a tag waits in the command unit for the close of the old exchange (design review, row S29), and that close waits only for frames of the old exchange, which came ahead of the block on the link and are ahead of it in the write stream or the queue. A read's open that waits for the read stream to take its start holds the blocks behind it and the frames parked behind those, but no frame of another tag.
+
+Frames of other tags can enter the write stream ahead of a parked frame, and the tracker counts the 16 frames of its gap rule in the order in which the write stream takes them (see the block CRC units note). A parked frame that is released between two frames of another exchange therefore adds to the count between them, so an exchange whose frames use the whole window of 16 on the link can be failed with ``GAP``.
 
 For a data frame the dispatch extracts the header (tag, last flag, offset and byte count) from payload words 0 to 2 and writes the data words to the write stream's data queue. Payload word 3 is in the upper half of the second beat, so data enters the queue one word off its beat boundary. At most 16 data frames are in flight, counted from their first beat to their commit.
 
@@ -1185,7 +1200,7 @@ The back-end reports exactly one completion for each request (``rd_done`` with n
 What was run
 ------------
 
-``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, three seeds of the full scenario with the tracker model taking a verdict in only 20 % of the cycles (``+tracker_flow=20``), the three rate runs, and seven runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, one reported as a completion with an error, which frees the quarantined entry, and the first block's command given by the walker model to every block of an exchange whose read times out. A copy of the read stream with the lookup limit and stream drop of earlier versions, no limit behind the other walker's answers and no sent count in its stop answer must fail as well. The queue case (``+queue_test=1``, seeds 1 to 3) sends two one-block writes with both command blocks ahead of both data frames, and the command model holds the second block's verdict. The first exchange's data frame must read its context while that verdict is held, and the second one's must have reached the dispatch and still read its context only after the verdict. It fails on the dispatch of release 1.1, and a copy of the dispatch without the same-tag hold (``tests/cases/stream/tag_hold_plant.sed``) must fail it with a context read ahead of the verdict. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, that a tracker verdict holds still from its first offer until it is taken, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link and the words it has sent, that no third lookup is unanswered while ``desc_ready`` is low and no second one on the walker whose answers wait behind the other's, that no answer of a stopped exchange is refused and no lookup of it is offered after its stop answer, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP``, its command and ``count_read_timeout`` for a read that times out, the command of every ``write_fail`` ``COUNT_MISMATCH`` against the block holding the frame's first word, and that from the third cycle of the port reset no input is ready and no output valid. Those failures come from frames on a read exchange (in its first command, in a trailer of the first command, in its second command and past its byte count) and from frames of write exchanges whose byte count is not a multiple of 4. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and the third read of ``ctx 113`` and of ``ctx 116`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. The third read of ``ctx 116`` covers blocks of the exchange's second command, while its slot starts with the first, so a report of the slot's first block fails. The walker model answers ``next`` 1 to 17 cycles after the request in the random runs. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop answered with lookups of its exchange unanswered, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
+``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, three seeds of the full scenario with the tracker model taking a verdict in only 20 % of the cycles (``+tracker_flow=20``), the three rate runs, and seven runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, one reported as a completion with an error, which frees the quarantined entry, and the first block's command given by the walker model to every block of an exchange whose read times out. A copy of the read stream with the lookup limit and stream drop of earlier versions, no limit behind the other walker's answers and no sent count in its stop answer must fail as well. The queue case (``+queue_test=1``, seeds 1 to 3) sends two one-block writes with both command blocks ahead of both data frames, and the command model holds the second block's verdict. The first exchange's data frame must read its context while that verdict is held, and the second one's must have reached the dispatch and still read its context only after the verdict. It fails on the dispatch of release 1.1, and a copy of the dispatch that never parks a frame (``tests/cases/stream/tag_hold_plant.sed``) must fail it with a context read ahead of the verdict. The park case (``+queue_test=2``, seeds 1 to 3) sends the held exchange's data frame, four times as long, ahead of the other one's. The other frame must read its context while the verdict is held, which it can do only by passing the parked frame, and a copy of the dispatch that keeps a frame of a pending tag in its front register (``tests/cases/stream/park_hold_plant.sed``) must fail it. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, that a tracker verdict holds still from its first offer until it is taken, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link and the words it has sent, that no third lookup is unanswered while ``desc_ready`` is low and no second one on the walker whose answers wait behind the other's, that no answer of a stopped exchange is refused and no lookup of it is offered after its stop answer, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP``, its command and ``count_read_timeout`` for a read that times out, the command of every ``write_fail`` ``COUNT_MISMATCH`` against the block holding the frame's first word, and that from the third cycle of the port reset no input is ready and no output valid. Those failures come from frames on a read exchange (in its first command, in a trailer of the first command, in its second command and past its byte count) and from frames of write exchanges whose byte count is not a multiple of 4. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and the third read of ``ctx 113`` and of ``ctx 116`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. The third read of ``ctx 116`` covers blocks of the exchange's second command, while its slot starts with the first, so a report of the slot's first block fails. The walker model answers ``next`` 1 to 17 cycles after the request in the random runs. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop answered with lookups of its exchange unanswered, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
 
 The covered-count checks were seen to fail with the fix taken out of a copy of the write stream: without the fragment absorption four out-of-order exchanges end short on seeds 1 and 2, and without the generation in the commit history the reopen run fails on seeds 1 to 6. The reopened exchanges are one block shorter than before, so that a count carried over from the previous exchange cannot end equal to the new total. The reset run with an open context read fails (wrong totals and hints at the tracker) when the stale response is left for the next read to take, as it was at 0c6d0d1.
 

@@ -76,6 +76,17 @@ $(STREAM_BUILD)/plant_tag_hold/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/str
 	  $(patsubst rtl/stream/stream_dispatch.sv,$(STREAM_BUILD)/plant_tag_hold/stream_dispatch.sv,$(STREAM_RTL)) \
 	  tests/stream/tb_port_streams.sv -o ../tb
 
+# The park test must fail on a dispatch that holds a data frame of a pending tag in its front register.
+$(STREAM_BUILD)/plant_park_hold/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/stream/tb_port_streams.sv \
+  tests/cases/stream/park_hold_plant.sed
+	mkdir -p $(STREAM_BUILD)/plant_park_hold
+	sed -f tests/cases/stream/park_hold_plant.sed rtl/stream/stream_dispatch.sv > $(STREAM_BUILD)/plant_park_hold/stream_dispatch.sv
+	! cmp -s rtl/stream/stream_dispatch.sv $(STREAM_BUILD)/plant_park_hold/stream_dispatch.sv
+	verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_streams \
+	  -Mdir $(STREAM_BUILD)/plant_park_hold/obj rtl/stream/stream.vlt \
+	  $(patsubst rtl/stream/stream_dispatch.sv,$(STREAM_BUILD)/plant_park_hold/stream_dispatch.sv,$(STREAM_RTL)) \
+	  tests/stream/tb_port_streams.sv -o ../tb
+
 # The lookup checks must fail on a read stream that keeps the old lookup limit, drains a stream only
 # at the next retarget, lets lookups pile up behind the other walker's and gives no sent count with
 # its stop answer.
@@ -90,13 +101,14 @@ $(STREAM_BUILD)/plant_lookup/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/strea
 	  tests/stream/tb_port_streams.sv -o ../tb
 
 test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $(STREAM_BUILD)/plant_release/tb $(STREAM_BUILD)/plant_guard/tb $(STREAM_BUILD)/plant_lookup/tb $(STREAM_BUILD)/plant_fence/tb \
-  $(STREAM_BUILD)/plant_tag_hold/tb
+  $(STREAM_BUILD)/plant_tag_hold/tb $(STREAM_BUILD)/plant_park_hold/tb
 	for seed in $(STREAM_SEEDS); do $(STREAM_BUILD)/obj/tb +seed=$$seed || exit 1; done
 	$(STREAM_BUILD)/obj/tb +seed=101 +reset_test=1
 	$(STREAM_BUILD)/obj/tb +seed=102 +reset_test=1 +reset_at=3000 +reset_on_read=1
 	$(STREAM_BUILD)/obj/tb +seed=1 +reopen_test=1
 	for seed in 2 5 8; do $(STREAM_BUILD)/obj/tb +seed=$$seed +tracker_flow=20 || exit 1; done
 	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +queue_test=1 || exit 1; done
+	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +queue_test=2 || exit 1; done
 	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +fail_test=1 || exit 1; done
 	for rate in 1 2 3 4; do $(STREAM_BUILD)/obj/tb +seed=1 +rate=$$rate || exit 1; done
 	$(STREAM_BUILD)/obj/tb +seed=1 +rate=2 +trailer_delay=4 +listed_miss=1 > $(STREAM_BUILD)/rate2.log 2>&1 \
@@ -141,7 +153,9 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $
 	grep -q "ERROR .*fence_busy low while a frame of ctx .* waits for its commit" $(STREAM_BUILD)/plant_fence.log
 	! $(STREAM_BUILD)/plant_tag_hold/tb +seed=1 +queue_test=1 > $(STREAM_BUILD)/plant_tag_hold.log 2>&1
 	grep -q "ERROR .*context read of ctx .* before its command block's verdict" $(STREAM_BUILD)/plant_tag_hold.log
-	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine, gap command, open order, slot order, release, slot reuse, lookup, close fence and same-tag hold errors caught"
+	! $(STREAM_BUILD)/plant_park_hold/tb +seed=1 +queue_test=2 > $(STREAM_BUILD)/plant_park_hold.log 2>&1
+	grep -q "ERROR .*waited behind the held command block of ctx .* and its data frame" $(STREAM_BUILD)/plant_park_hold.log
+	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine, gap command, open order, slot order, release, slot reuse, lookup, close fence, same-tag hold and front-register hold errors caught"
 	@echo "test-stream: listed misses, not failed:"; grep -h -E $(STREAM_FIGURE) $(STREAM_BUILD)/rate2.log $(STREAM_BUILD)/rate6.log $(STREAM_BUILD)/rate7.log | grep MISSED || true
 
 time-stream: $(STREAM_BUILD)/$(STREAM_TOP).json

@@ -21,7 +21,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*buffer_e
 lint_off -rule PINCONNECTEMPTY -file "*rtl/stream/*.sv" -match "*'spare'*"
 // Producers that check the spare-room flag never push into a full queue, so in_ready is not needed.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/*.sv" -match "*_in_ready'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/stream_dispatch.sv" -match "*class_push_ready*"
 // The slot views exist for the exchange field alone.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*'view'*"
 // The close fence keeps the low six tag bits only.

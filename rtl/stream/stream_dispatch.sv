@@ -55,23 +55,21 @@ module stream_dispatch
   output logic        kind_dropped       // good frame of an unknown kind
 );
 
-  typedef enum logic [1:0] {CLASS_COMMAND, CLASS_DATA, CLASS_OTHER} frame_class_t;
+  typedef enum logic [1:0] {CLASS_COMMAND, CLASS_DATA, CLASS_PARKED, CLASS_OTHER} frame_class_t;
 
   // INPUT BUFFER
   // Beats enter a two-register buffer. The class of a beat is found on entry,
   // so the front register has one valid flag for command beats, which go into
   // the block queue, and one for the rest.
   logic        beat_valid, beat_ready;
-  logic [63:0] beat_data;
-  logic [1:0]  beat_words;
   logic        beat_sof, beat_eof;
+  logic [10:0] beat_tag;
   logic        link_verdict_valid, link_verdict_ready, link_verdict_good;
 
   logic        input_accept;
   logic        input_command;            // the beat being taken belongs to a command block
   logic        receiving_command;        // a command block is being received
   logic [67:0] input_beat;
-  logic        class_room;               // the class queue has two entries free
   logic        spare_valid;
   logic        spare_command;
   logic [67:0] spare_beat;
@@ -95,8 +93,6 @@ module stream_dispatch
       front_beat <= spare_valid ? spare_beat : input_beat;
   end
 
-  // The ready is held low while the class queue is nearly full. It lags the
-  // queue's spare flag by a cycle, which the second free entry covers.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       command_valid <= 1'b0;
@@ -112,7 +108,7 @@ module stream_dispatch
       command_valid <= spare_valid ? spare_command : input_accept && input_command;
       beat_valid    <= spare_valid ? !spare_command : input_accept && !input_command;
       spare_valid   <= 1'b0;
-      rx_bulk_ready <= class_room;
+      rx_bulk_ready <= 1'b1;
     end else if (input_accept) begin
       spare_valid   <= 1'b1;
       rx_bulk_ready <= 1'b0;
@@ -126,32 +122,39 @@ module stream_dispatch
     else if (input_accept)
       receiving_command <= input_command && !rx_bulk_eof;
 
-  assign {beat_sof, beat_eof, beat_words, beat_data} = front_beat;
+  assign beat_sof = front_beat[67];
+  assign beat_eof = front_beat[66];
+  assign beat_tag = front_beat[10:0];
 
   // BLOCK QUEUE
   // Command blocks wait here for the command unit, so that the link and the
-  // data frames behind them run on. While the queue and its output register
-  // are empty, cmd_rx shows the front register itself and a beat that the
-  // command unit does not take at once goes into the queue, so an idle queue
-  // adds no cycle to a block's way. The queue is a block RAM whose output goes
+  // data frames behind them run on. A data frame whose tag still has a block
+  // waiting here or in the command unit is parked in the same queue, behind
+  // that block (see SAME-TAG PARK). The queue is a block RAM whose output goes
   // only into the output register, and its room flag keeps two entries free,
   // so no address is read in the cycle it is written.
-  localparam int BLOCK_BITS = $clog2(BLOCK_BEATS);
-  localparam int SLOT_BITS  = $clog2(BLOCK_SLOTS);
+  localparam int BLOCK_BITS  = $clog2(BLOCK_BEATS);
+  localparam int SLOT_BITS   = $clog2(BLOCK_SLOTS);
+  localparam int SERIAL_BITS = 8;
+  localparam int PARK_BITS   = 5;              // at most 16 frames are parked
 
   (* ram_style = "block", no_rw_check *)
-  logic [67:0]         block_memory [BLOCK_BEATS];
+  logic [68:0]         block_memory [BLOCK_BEATS];   // bit 68 marks a parked data beat
   logic [BLOCK_BITS:0] block_write_pointer, block_read_pointer;
   logic [BLOCK_BITS:0] block_count;
-  logic [67:0]         block_stored;
+  logic [68:0]         block_entry;
+  logic [68:0]         block_stored;
   logic                block_stored_valid;
-  logic [67:0]         queue_beat;
+  logic [68:0]         queue_beat;
   logic                queue_valid;
+  logic                queue_data;             // the output register holds a parked data beat
+  logic                queue_take;             // the write stream takes it
   logic                block_push, block_fetch, block_move;
+  logic                park_move;              // a parked data beat leaves the front register
   logic                block_room;
   logic                block_empty;            // no beat in the RAM, registered off the pointers
-  logic                direct;                 // the queue is empty and cmd_rx shows the front register
-  logic                direct_offer, direct_take;
+  logic                class_room;             // the class queue has two entries free
+  logic [SERIAL_BITS-1:0] park_serial;         // block a parking frame waits for
 
   // Every block in the queue or in the command unit holds a slot from its
   // first beat until the command unit takes its verdict.
@@ -159,22 +162,25 @@ module stream_dispatch
   logic                   slot_push, slot_release;
   logic                   slot_room;
 
-  assign direct        = block_empty && !block_stored_valid && !queue_valid;
-  assign direct_offer  = direct && command_valid && (!beat_sof || slot_room);
-  assign direct_take   = direct_offer && cmd_rx_ready;
-  assign command_ready = (!beat_sof || slot_room) && (direct_take || block_room);
-  assign block_push    = command_valid && command_ready && !direct_take;
+  assign command_ready = (!beat_sof || (slot_room && class_room)) && block_room;
+  assign block_push    = (command_valid && command_ready) || park_move;
   assign slot_push     = command_valid && command_ready && beat_sof;
-  assign block_move    = !queue_valid || cmd_rx_ready;
+  assign queue_data    = queue_valid && queue_beat[68];
+  assign block_move    = !queue_valid || (queue_data ? queue_take : cmd_rx_ready);
   assign block_fetch   = !block_empty && (!block_stored_valid || block_move);
   assign block_count   = block_write_pointer - block_read_pointer;
 
-  assign cmd_rx_valid = direct ? direct_offer : queue_valid;
-  assign {cmd_rx_sof, cmd_rx_eof, cmd_rx_words, cmd_rx_data} = direct ? front_beat : queue_beat;
+  // A parked frame's first beat carries the number of its block in reserved
+  // bits of payload word 0.
+  assign block_entry = {beat_valid, front_beat[67:19],
+                        beat_valid && beat_sof ? park_serial : front_beat[18:11], front_beat[10:0]};
+
+  assign cmd_rx_valid = queue_valid && !queue_beat[68];
+  assign {cmd_rx_sof, cmd_rx_eof, cmd_rx_words, cmd_rx_data} = queue_beat[67:0];
 
   always_ff @(posedge clk)
     if (block_push)
-      block_memory[block_write_pointer[BLOCK_BITS-1:0]] <= front_beat;
+      block_memory[block_write_pointer[BLOCK_BITS-1:0]] <= block_entry;
 
   always_ff @(posedge clk)
     if (block_fetch)
@@ -241,15 +247,14 @@ module stream_dispatch
 
   // FRAME STATE
   logic         in_frame;
-  frame_class_t frame_class;
-  logic         header_beat;             // next beat carries payload words 2 and 3
+  frame_class_t frame_class;             // class of the frame in the front register, parked or not
+  logic         header_beat;             // next write stream beat carries payload words 2 and 3
   logic [31:0]  word0_hold;
   logic [31:0]  word1_hold;
   logic [$clog2(FRAMES_IN_FLIGHT):0] data_frames;
 
   // CLASS QUEUE FOR VERDICT ROUTING
-  logic         class_push;
-  logic         class_push_ready;
+  logic         class_push, class_in_ready;
   frame_class_t class_push_value;
   logic         class_head_valid;
   logic         class_pop;
@@ -258,162 +263,241 @@ module stream_dispatch
 
   stream_fifo #(.WIDTH(2), .DEPTH(16)) class_queue (
     .clk, .rst, .clear(port_rst),
-    .in_valid(class_push), .in_ready(class_push_ready), .in_data(class_push_value),
+    .in_valid(class_push), .in_ready(class_in_ready), .in_data(class_push_value),
     .out_valid(class_head_valid), .out_ready(class_pop), .out_data(class_head_raw),
     .spare(class_room)
   );
   assign class_head = frame_class_t'(class_head_raw);
 
-  // BEAT ROUTING
-  logic [3:0]   sof_kind;
-  frame_class_t sof_class;
-  frame_class_t beat_class;
-  logic         data_frame_room;
-  logic         entry_room;
-  logic         beat_ok;
-  logic         beat_move;
-
-  assign sof_kind  = beat_data[31:28];
-  always_comb begin
-    if (sof_kind == KIND_COMMAND)
-      sof_class = CLASS_COMMAND;
-    else if (sof_kind == KIND_DATA)
-      sof_class = CLASS_DATA;
-    else
-      sof_class = CLASS_OTHER;
-    if (beat_sof)
-      beat_class = sof_class;
-    else
-      beat_class = frame_class;
-  end
-
-  // SAME-TAG HOLD
-  // Blocks are numbered as they take a slot, and a table keeps the number of
-  // the newest block of each tag. A data frame waits at its first beat while
-  // that block still holds its slot, so that its context read can't pass the
-  // block's open. The look-up is made for the beat that is about to enter the
-  // front register and is kept while the beat waits there. No block can take
-  // a slot while a data beat holds the front register, so the pending set only
-  // shrinks while the frame waits, and the two registered stages behind the
-  // table can only hold it longer. The block that takes a slot in the cycle of
-  // the look-up is compared directly, because the table returns the old entry
-  // then. An entry left from 512 or more blocks earlier can alias a pending
-  // number, which only holds the frame until that block's verdict.
-  localparam int SERIAL_BITS = 9;
-
+  // SAME-TAG PARK
+  // Blocks are numbered as they take a slot, and parked frames as they are
+  // parked. A table keeps, for each tag, the newest block or parked frame of
+  // that tag. A data frame is parked while that block still holds its slot or
+  // that parked frame is still in the queue, so its context read can't pass
+  // the open of its exchange and frames of one tag keep their order. Other
+  // frames go straight to the write stream and pass it.
+  //
+  // The look-up is made for the beat that is about to enter the front register
+  // and is kept while the beat waits there. Only that beat can add a block or a
+  // parked frame while it waits, so the pending set only shrinks and the two
+  // registered stages behind the table can only park a frame that need not be.
+  // The entry written in the cycle of the look-up is compared directly, because
+  // the table returns the old entry then. A stale entry of an earlier exchange
+  // can match a pending number, which parks the frame behind a block that is
+  // ahead of it anyway.
   (* ram_style = "block", no_rw_check *)
-  logic [SERIAL_BITS-1:0] tag_serial [2048];
+  logic [SERIAL_BITS:0]   tag_newest [2048];  // {parked frame, number}
   logic [SERIAL_BITS-1:0] block_serial;       // number of the next block to take a slot
   logic [SERIAL_BITS-1:0] verdict_serial;     // number of the oldest block holding a slot
-  logic [SERIAL_BITS-1:0] looked_serial, looked_serial_q, pushed_serial;
+  logic [PARK_BITS-1:0]   park_in_serial;     // number of the next frame to park
+  logic [PARK_BITS-1:0]   park_out_serial;    // number of the oldest parked frame in the queue
+  logic                   table_write;
+  logic [SERIAL_BITS:0]   table_entry;
+  logic [SERIAL_BITS:0]   looked, looked_q, pushed, newest;
   logic                   looked_pushed, looked_pushed_q;
-  logic [SERIAL_BITS-1:0] newest_serial;
   logic [10:0]            next_tag;
   logic [1:0]             fresh;              // look-up stages not yet through for the front beat
+  logic                   newest_pending;
   logic                   tag_pending;
-  logic                   front_match;
 
-  assign next_tag = spare_valid ? spare_beat[10:0] : input_beat[10:0];
+  assign next_tag    = spare_valid ? spare_beat[10:0] : input_beat[10:0];
+  assign table_write = slot_push || (park_move && beat_sof);
+  assign table_entry = command_valid ? {1'b0, block_serial} : {1'b1, (SERIAL_BITS - PARK_BITS)'(0), park_in_serial};
 
   always_ff @(posedge clk) begin
-    if (slot_push)
-      tag_serial[beat_data[10:0]] <= block_serial;
+    if (table_write)
+      tag_newest[beat_tag] <= table_entry;
     if (front_free)
-      looked_serial <= tag_serial[next_tag];
+      looked <= tag_newest[next_tag];
   end
 
   always_ff @(posedge clk) begin
     if (front_free) begin
-      looked_pushed <= slot_push && beat_data[10:0] == next_tag;
-      pushed_serial <= block_serial;
+      looked_pushed <= table_write && beat_tag == next_tag;
+      pushed        <= table_entry;
     end
-    looked_serial_q <= looked_serial;
+    looked_q        <= looked;
     looked_pushed_q <= looked_pushed;
   end
 
-  assign newest_serial = looked_pushed_q ? pushed_serial : looked_serial_q;
+  assign newest = looked_pushed_q ? pushed : looked_q;
+  assign newest_pending = newest[SERIAL_BITS]
+    ? PARK_BITS'(newest[PARK_BITS-1:0] - park_out_serial) < PARK_BITS'(park_in_serial - park_out_serial)
+    : SERIAL_BITS'(newest[SERIAL_BITS-1:0] - verdict_serial) < SERIAL_BITS'(block_serial - verdict_serial);
+
+  // A frame parked behind a parked frame of its tag has nothing more to wait
+  // for once it reaches the queue's output. It takes a number 64 behind the
+  // verdict count, which stays done through the 32 verdicts at most that can
+  // be taken while it waits.
+  assign park_serial = newest[SERIAL_BITS] ? {verdict_serial[7:6] - 2'd1, verdict_serial[5:0]}
+                                           : newest[SERIAL_BITS-1:0];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      block_serial   <= '0;
-      verdict_serial <= '0;
-      fresh          <= '0;
-      tag_pending    <= 1'b0;
+      block_serial    <= '0;
+      verdict_serial  <= '0;
+      park_in_serial  <= '0;
+      park_out_serial <= '0;
+      fresh           <= '0;
+      tag_pending     <= 1'b0;
     end else if (port_rst) begin
-      block_serial   <= '0;
-      verdict_serial <= '0;
-      fresh          <= '0;
-      tag_pending    <= 1'b0;
+      block_serial    <= '0;
+      verdict_serial  <= '0;
+      park_in_serial  <= '0;
+      park_out_serial <= '0;
+      fresh           <= '0;
+      tag_pending     <= 1'b0;
     end else begin
       if (slot_push)
         block_serial <= block_serial + 1'b1;
       if (slot_release)
         verdict_serial <= verdict_serial + 1'b1;
+      if (park_move && beat_sof)
+        park_in_serial <= park_in_serial + 1'b1;
+      if (queue_take && queue_beat[67])
+        park_out_serial <= park_out_serial + 1'b1;
       fresh       <= front_free ? 2'b11 : {1'b0, fresh[1]};
-      tag_pending <= SERIAL_BITS'(newest_serial - verdict_serial) < SERIAL_BITS'(block_serial - verdict_serial);
+      tag_pending <= newest_pending;
     end
 
-  assign front_match = fresh[0] || tag_pending;
+  // BEAT ROUTING
+  logic [3:0]   sof_kind;
+  frame_class_t sof_class;
+  frame_class_t front_class;
+  logic         frames_room;
+  logic         park_room;
+  logic         entry_room;
+  logic         entry_free;              // neither path has a frame in the write stream's entry
+  logic         beat_ok;
+  logic         beat_move;
+  logic         front_entry;             // a front beat goes to the write stream
 
-  assign data_frame_room = 32'(data_frames) < FRAMES_IN_FLIGHT && !front_match;
-  assign entry_room      = header_room && data_room;
+  assign sof_kind  = front_beat[31:28];
+  always_comb begin
+    if (sof_kind == KIND_COMMAND)
+      sof_class = CLASS_COMMAND;
+    else if (sof_kind == KIND_DATA)
+      sof_class = tag_pending ? CLASS_PARKED : CLASS_DATA;
+    else
+      sof_class = CLASS_OTHER;
+    if (beat_sof)
+      front_class = sof_class;
+    else if (in_frame)
+      front_class = frame_class;
+    else
+      front_class = CLASS_OTHER;
+  end
 
-  // Command beats never reach this side of the buffer
+  // QUEUE OUTPUT TO WRITE STREAM
+  // A parked frame leaves once its block's verdict has been taken. Blocks ahead
+  // of it are out of the queue by then and blocks behind it can't be checked,
+  // so its number is at most 32 behind the verdict count and bit 7 of the
+  // difference tells done from pending. The queue claims the entry a cycle
+  // ahead, and the front register starts no frame while the claim stands, so a
+  // steady run of frames from the link can't hold a parked frame back.
+  logic queue_claim;                     // a parked frame waits at the output, released
+  logic queue_busy;                      // a parked frame is entering the write stream
+  logic front_busy;                      // a frame from the front register is entering it
+  logic queue_released;
+  logic queue_sof_move, queue_next_move;
+  logic entry_queue;
+
+  assign front_busy      = in_frame && frame_class == CLASS_DATA;
+  assign entry_free      = !queue_claim && !queue_busy;
+  assign queue_released  = SERIAL_BITS'(queue_beat[18:11] - verdict_serial) >= SERIAL_BITS'(1 << (SERIAL_BITS - 1));
+  assign queue_sof_move  = queue_data && queue_beat[67] && queue_claim && !front_busy &&
+                           (!queue_beat[66] || entry_room) && !port_rst;
+  assign queue_next_move = queue_data && !queue_beat[67] && queue_busy &&
+                           (header_beat ? entry_room : data_room) && !port_rst;
+  assign queue_take      = queue_sof_move || queue_next_move;
+  assign entry_queue     = queue_busy || (queue_claim && !front_busy);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      queue_claim <= 1'b0;
+      queue_busy  <= 1'b0;
+    end else if (port_rst) begin
+      queue_claim <= 1'b0;
+      queue_busy  <= 1'b0;
+    end else begin
+      queue_claim <= queue_data && queue_beat[67] && queue_released && !queue_sof_move;
+      if (queue_sof_move)
+        queue_busy <= !queue_beat[66];
+      else if (queue_next_move && queue_beat[66])
+        queue_busy <= 1'b0;
+    end
+
+  // FRONT REGISTER ROUTING
+  // Command beats never reach this side of the buffer.
+  assign frames_room = 32'(data_frames) < FRAMES_IN_FLIGHT;
+  assign park_room   = block_room;
+  assign entry_room  = header_room && data_room;
+
   always_comb begin
     beat_ok = 1'b1;
     if (beat_sof) begin
-      if (sof_class == CLASS_DATA)
-        beat_ok = data_frame_room && (!beat_eof || entry_room);
-    end else if (in_frame && frame_class == CLASS_DATA) begin
+      if (sof_kind == KIND_DATA)
+        beat_ok = !fresh[0] && frames_room && class_room &&
+                  (tag_pending ? park_room : entry_free && (!beat_eof || entry_room));
+      else
+        beat_ok = class_room;
+    end else if (front_class == CLASS_PARKED) begin
+      beat_ok = block_room;
+    end else if (front_class == CLASS_DATA) begin
       beat_ok = header_beat ? entry_room : data_room;
     end
   end
 
-  assign beat_ready = beat_ok && !port_rst;
-  assign beat_move  = beat_valid && beat_ready;
+  assign beat_ready  = beat_ok && !port_rst;
+  assign beat_move   = beat_valid && beat_ready;
+  assign park_move   = beat_move && front_class == CLASS_PARKED;
+  assign front_entry = beat_move && front_class == CLASS_DATA;
 
-  // Every frame's class is queued as its first beat enters
-  assign class_push       = input_accept && rx_bulk_sof;
-  always_comb
-    if (rx_bulk_data[31:28] == KIND_COMMAND)
-      class_push_value = CLASS_COMMAND;
-    else if (rx_bulk_data[31:28] == KIND_DATA)
-      class_push_value = CLASS_DATA;
-    else
-      class_push_value = CLASS_OTHER;
+  // Every frame's class is queued as its first beat leaves the front register
+  assign class_push       = slot_push || (beat_move && beat_sof);
+  assign class_push_value = command_valid ? CLASS_COMMAND : front_class;
 
   // HEADER AND DATA ENTRIES
-  logic data_beat;
-  assign data_beat = beat_move && (beat_class == CLASS_DATA) && (beat_sof ? beat_eof : in_frame);
+  logic [67:0] entry_beat;
+  logic [63:0] entry_data;
+  logic [1:0]  entry_words;
+  logic        entry_sof, entry_eof;
+  logic        entry_move;
+  logic        data_beat;
+
+  assign entry_beat = entry_queue ? queue_beat[67:0] : front_beat;
+  assign {entry_sof, entry_eof, entry_words, entry_data} = entry_beat;
+  assign entry_move = front_entry || queue_take;
+  assign data_beat  = entry_move && (!entry_sof || entry_eof);
 
   // A frame that ends in its first beat has no byte count and is passed on as short.
   always_comb begin
-    if (beat_sof) begin
-      header_tag    = beat_data[10:0];
-      header_last   = beat_data[27];
-      header_offset = beat_data[63:32];
+    if (entry_sof) begin
+      header_tag    = entry_data[10:0];
+      header_last   = entry_data[27];
+      header_offset = entry_data[63:32];
       header_bytes  = '0;
     end else begin
       header_tag    = word0_hold[10:0];
       header_last   = word0_hold[27];
       header_offset = word1_hold;
-      header_bytes  = beat_data[11:0];
+      header_bytes  = entry_data[11:0];
     end
   end
 
-  assign header_short = beat_sof;
-  assign header_push  = data_beat && (beat_sof || header_beat);
+  assign header_short = entry_sof;
+  assign header_push  = data_beat && (entry_sof || header_beat);
   assign data_push    = data_beat;
 
   always_comb begin
-    data_data  = beat_data;
-    data_words = beat_words;
-    data_end   = beat_eof;
-    if (beat_sof) begin
+    data_data  = entry_data;
+    data_words = entry_words;
+    data_end   = entry_eof;
+    if (entry_sof) begin
       data_words = 2'd0;
     end else if (header_beat) begin
-      data_data  = {32'h0, beat_data[63:32]};
-      data_words = (beat_words == 2'd2) ? 2'd1 : 2'd0;
+      data_data  = {32'h0, entry_data[63:32]};
+      data_words = (entry_words == 2'd2) ? 2'd1 : 2'd0;
     end
   end
 
@@ -427,37 +511,62 @@ module stream_dispatch
       in_frame    <= 1'b0;
       frame_class <= CLASS_OTHER;
       header_beat <= 1'b0;
-    end else if (beat_move) begin
-      if (beat_sof) begin
+    end else begin
+      if (beat_move && beat_sof) begin
         in_frame    <= !beat_eof;
-        frame_class <= sof_class;
-        header_beat <= 1'b1;
-      end else begin
-        header_beat <= 1'b0;
-        if (beat_eof)
-          in_frame <= 1'b0;
+        frame_class <= front_class;
+      end else if (beat_move && beat_eof) begin
+        in_frame    <= 1'b0;
       end
+      if (entry_move)
+        header_beat <= entry_sof;
     end
 
   always_ff @(posedge clk)
-    if (beat_move && beat_sof) begin
-      word0_hold <= beat_data[31:0];
-      word1_hold <= beat_data[63:32];
+    if (entry_move && entry_sof) begin
+      word0_hold <= entry_data[31:0];
+      word1_hold <= entry_data[63:32];
     end
 
+  // Parked frames count from their first beat, as the others do
   always_ff @(posedge clk or posedge rst)
     if (rst)
       data_frames <= '0;
     else if (port_rst)
       data_frames <= '0;
     else
-      data_frames <= data_frames + $bits(data_frames)'(beat_move && beat_sof && sof_class == CLASS_DATA)
+      data_frames <= data_frames + $bits(data_frames)'(beat_move && beat_sof && sof_kind == KIND_DATA)
                                  - $bits(data_frames)'(frame_retired);
 
   // VERDICT ROUTING
+  // The write stream pairs verdicts with frames in the order they enter it,
+  // which a parked frame leaves. Each frame's path is queued as its header
+  // goes in, a parked frame's link verdict waits in a queue of its own, and
+  // the head of the path queue picks the source of the next verdict. A frame
+  // that passed a parked one has its header in before its verdict can be
+  // routed, so a verdict from the link never waits for a parked frame whose
+  // verdict has not come. Both queues hold one entry per frame in flight and
+  // never fill.
+  logic order_valid, order_parked, order_in_ready;
+  logic parked_push, parked_room, parked_valid, parked_good, parked_pop;
+  logic verdict_ok;
+
+  stream_fifo #(.WIDTH(1), .DEPTH(FRAMES_IN_FLIGHT)) entry_order (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(header_push), .in_ready(order_in_ready), .in_data(entry_queue),
+    .out_valid(order_valid), .out_ready(verdict_push), .out_data(order_parked),
+    .spare()
+  );
+
+  stream_fifo #(.WIDTH(1), .DEPTH(FRAMES_IN_FLIGHT)) parked_verdicts (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(parked_push), .in_ready(parked_room), .in_data(link_verdict_good),
+    .out_valid(parked_valid), .out_ready(parked_pop), .out_data(parked_good),
+    .spare()
+  );
+
   // Command verdicts are queued, one per slot at most, so the link's next
   // frame never waits for an open.
-  logic verdict_ok;
   logic command_verdict_push, command_verdict_room;
   logic command_verdict_head_valid, command_verdict_head_good, command_verdict_pop;
 
@@ -466,15 +575,18 @@ module stream_dispatch
     if (class_head_valid)
       case (class_head)
         CLASS_COMMAND: verdict_ok = command_verdict_room;
-        CLASS_DATA:    verdict_ok = verdict_room;
+        CLASS_DATA:    verdict_ok = order_valid && !order_parked && verdict_room;
+        CLASS_PARKED:  verdict_ok = parked_room;
         default:       verdict_ok = 1'b1;
       endcase
   end
 
   assign link_verdict_ready   = verdict_ok && !port_rst;
   assign class_pop            = link_verdict_valid && link_verdict_ready;
-  assign verdict_push         = class_pop && class_head == CLASS_DATA;
-  assign verdict_good         = link_verdict_good;
+  assign parked_push          = class_pop && class_head == CLASS_PARKED;
+  assign parked_pop           = order_valid && order_parked && parked_valid && verdict_room && !port_rst;
+  assign verdict_push         = (class_pop && class_head == CLASS_DATA) || parked_pop;
+  assign verdict_good         = order_parked ? parked_good : link_verdict_good;
   assign command_verdict_push = class_pop && class_head == CLASS_COMMAND;
 
   stream_fifo #(.WIDTH(1), .DEPTH(BLOCK_SLOTS)) command_verdicts (

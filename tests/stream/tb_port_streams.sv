@@ -45,7 +45,8 @@ module tb_port_streams;
                                    // paced at the link rate, 4: fragments in the search's worst order,
                                    // 5: one-block writes behind their command blocks
   int open_delay = 10;             // cycles the command model holds each verdict in run 5
-  int queue_test = 0;              // a data frame of an open exchange passes a command block held in the command unit
+  int queue_test = 0;              // a data frame of an open exchange passes a command block held in the command
+                                   // unit (1), and also a data frame parked behind that block (2)
   int answer = 180;                // cycles from a read request to its response in the rate runs (2 us)
   int next_latency = 12;           // cycles from a next request to its descriptor in the rate runs, as at the top level
   int trailer_delay = 1;           // cycles from a block's last beat at the CRC model to its trailer
@@ -1754,13 +1755,17 @@ module tb_port_streams;
   endtask
 
   // Two one-block writes, both blocks ahead of both data frames. The command
-  // model holds the second block's verdict.
+  // model holds the second block's verdict. With +queue_test=2 the held
+  // exchange's frame comes first and is long enough for the first block's
+  // verdict to be taken before the other frame arrives.
   task automatic build_queue_scenario();
     bit [31:0] words [$];
+    int        frame_order [$];
     passing_ctx = base + 1;
     held_ctx = base + 2;
     for (int c = passing_ctx; c <= held_ctx; c++) begin
-      make_exchange(c, 1, 16, 16, 1'b0, 0, 0, 0);
+      if (queue_test == 2 && c == held_ctx) make_exchange(c, 1, 64, 64, 1'b0, 0, 0, 0);
+      else make_exchange(c, 1, 16, 16, 1'b0, 0, 0, 0);
       write_ctxs.push_back(c);
       opening[c] = 1;
       opening_q.push_back(c);
@@ -1771,7 +1776,9 @@ module tb_port_streams;
       foreach (words[k]) cmd_expect.push_back(words[k]);
       cmd_verdict_expect.push_back(1'b1);
     end
-    for (int c = passing_ctx; c <= held_ctx; c++) begin
+    frame_order = queue_test == 2 ? '{held_ctx, passing_ctx} : '{passing_ctx, held_ctx};
+    foreach (frame_order[i]) begin
+      automatic int c = frame_order[i];
       data_frame_words(c, 0, ex_total[c], ex_total[c], words);
       add_frame(words, 1, c, 0, ex_total[c], 0);
       map_inject.push_back(0);
@@ -1784,7 +1791,8 @@ module tb_port_streams;
     $display("queue test: data frame of ctx %0d read its context at cycle %0d, the held block of ctx %0d released at %0d with %0d frames started",
              passing_ctx, passing_read_cycle, held_ctx, release_cycle, sof_at_release);
     if (passing_read_cycle < 0)
-      fail($sformatf("the data frame of open ctx %0d waited behind the held command block of ctx %0d", passing_ctx, held_ctx));
+      fail($sformatf("the data frame of open ctx %0d waited behind the held command block of ctx %0d%s", passing_ctx, held_ctx,
+                     queue_test == 2 ? " and its data frame" : ""));
     if (sof_at_release < 4)
       fail($sformatf("the data frame of ctx %0d had not reached the dispatch while its block was held", held_ctx));
   endtask

@@ -1,1 +1,1 @@
-s/ \&\& !front_match;$/;/
+s/tag_pending <= newest_pending;/tag_pending <= 1'b0;/
