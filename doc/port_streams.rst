@@ -69,9 +69,9 @@ Parked frames
 
 A data frame that arrives after a block of its own tag must not reach the write stream before that block's verdict has been taken, so that its context read can't pass the open of its exchange. Such a frame is parked. Its beats go into the block queue behind the block, and frames of other tags go on to the write stream and pass it. A parked frame leaves the queue's output for the write stream once the verdict of its block has been taken, so it waits for the blocks ahead of it in the queue to be taken by the command unit and for the check of its own, never for a block behind it.
 
-Blocks are numbered modulo 256 as they take a slot, and parked frames modulo 32 as they are parked. A table of 2,048 entries in one EBR keeps, for each tag, the newest block or parked frame of that tag, as a number and a flag for the kind. A data frame is parked while that block still holds its slot, or while that parked frame is still in the queue. The later frames of a tag that has a frame parked are therefore parked behind it, and the frames of one tag reach the write stream in their link order. The first beat of a parked frame carries the number of its block in bits 18:11 of payload word 0, which are reserved. At the queue's output the blocks ahead of it have left and the blocks behind it can't be checked, so at most 32 verdicts separate that number from the verdict count, and bit 7 of the difference tells a block done from one pending. A frame parked behind a parked frame of its tag has nothing more to wait for there, and carries a number 64 behind the verdict count.
+Blocks are numbered modulo 128 as they take a slot, and parked frames modulo 32 as they are parked. A table of 2,048 entries in one EBR keeps, for each tag, the newest block or parked frame of that tag, as a number and its kind. A data frame is parked while that block still holds its slot, or while that parked frame is still in the queue. A data frame that goes straight on marks its tag's entry empty, so a number is rarely looked up long after its use. The later frames of a tag that has a frame parked are therefore parked behind it, and the frames of one tag reach the write stream in their link order. The first beat of a parked frame carries the number of its block in bits 17:11 of payload word 0, which are reserved. At the queue's output the blocks ahead of it have left and the blocks behind it can't be checked, so at most 32 verdicts separate that number from the verdict count, and bit 6 of the difference tells a block done from one pending. A frame parked behind a parked frame of its tag has nothing more to wait for there, and carries a number 32 behind the verdict count, which stays done through those 32 verdicts.
 
-The look-up is made for the beat that is about to enter the front register, and the entry written in the same cycle is compared directly, because the table returns its old entry then. The RAM output and the pending test each go through a register, so every data frame waits two cycles at its first beat, which the link's rate covers for frames of more than four beats. While the frame waits, only its own first beat can add a block or a parked frame, so the pending set can only shrink and the registered test can only park a frame that need not be. An entry of an earlier exchange can match a pending number, which parks the frame behind blocks that are ahead of it anyway. A port reset clears the numbers but not the table, with the same effect.
+The look-up is made for the beat that is about to enter the front register, and the entry written in the same cycle is compared directly, because the table returns its old entry then. The RAM output and the pending test each go through a register, so every data frame waits two cycles at its first beat, which the link's rate covers for frames of more than four beats. While the frame waits, only its own first beat can add a block or a parked frame, so the pending set can only shrink and the registered test can only park a frame that need not be. A number left in the table from an earlier exchange can match a pending one, for example that of a long write whose frames come seldom, and this parks the frame behind blocks that are ahead of it anyway. A port reset clears the numbers but not the table, with the same effect.
 
 The write stream's header and data entries take one frame at a time, from the front register or from the queue's output, and change hands only at a frame's end. A parked frame that may leave claims the entry a cycle ahead, and while the claim stands the front register starts no frame, so a steady run of frames from the link can't hold a parked frame back. Parked frames count among the 16 data frames in flight from their first beat.
 

@@ -64,6 +64,11 @@ module stream_dispatch
   logic        beat_valid, beat_ready;
   logic        beat_sof, beat_eof;
   logic [10:0] beat_tag;
+  logic [3:0]  sof_kind;
+  frame_class_t sof_class;
+  frame_class_t front_class;              // class of the front beat's frame, parked or not
+  logic        beat_move;
+  logic        front_entry;              // a front beat goes to the write stream
   logic        link_verdict_valid, link_verdict_ready, link_verdict_good;
 
   logic        input_accept;
@@ -135,7 +140,7 @@ module stream_dispatch
   // so no address is read in the cycle it is written.
   localparam int BLOCK_BITS  = $clog2(BLOCK_BEATS);
   localparam int SLOT_BITS   = $clog2(BLOCK_SLOTS);
-  localparam int SERIAL_BITS = 8;
+  localparam int SERIAL_BITS = 7;
   localparam int PARK_BITS   = 5;              // at most 16 frames are parked
 
   (* ram_style = "block", no_rw_check *)
@@ -172,8 +177,8 @@ module stream_dispatch
 
   // A parked frame's first beat carries the number of its block in reserved
   // bits of payload word 0.
-  assign block_entry = {beat_valid, front_beat[67:19],
-                        beat_valid && beat_sof ? park_serial : front_beat[18:11], front_beat[10:0]};
+  assign block_entry = {beat_valid, front_beat[67:11 + SERIAL_BITS],
+                        beat_valid && beat_sof ? park_serial : front_beat[11 +: SERIAL_BITS], front_beat[10:0]};
 
   assign cmd_rx_valid = queue_valid && !queue_beat[68];
   assign {cmd_rx_sof, cmd_rx_eof, cmd_rx_words, cmd_rx_data} = queue_beat[67:0];
@@ -282,18 +287,19 @@ module stream_dispatch
   // parked frame while it waits, so the pending set only shrinks and the two
   // registered stages behind the table can only park a frame that need not be.
   // The entry written in the cycle of the look-up is compared directly, because
-  // the table returns the old entry then. A stale entry of an earlier exchange
-  // can match a pending number, which parks the frame behind a block that is
-  // ahead of it anyway.
+  // the table returns the old entry then. A frame that goes straight on clears
+  // its tag's entry, so that numbers rarely outlive their use. A stale number
+  // that matches a pending one parks the frame behind a block that is ahead of
+  // it anyway.
   (* ram_style = "block", no_rw_check *)
-  logic [SERIAL_BITS:0]   tag_newest [2048];  // {parked frame, number}
+  logic [SERIAL_BITS+1:0] tag_newest [2048];  // {parked frame, block, number}
   logic [SERIAL_BITS-1:0] block_serial;       // number of the next block to take a slot
   logic [SERIAL_BITS-1:0] verdict_serial;     // number of the oldest block holding a slot
   logic [PARK_BITS-1:0]   park_in_serial;     // number of the next frame to park
   logic [PARK_BITS-1:0]   park_out_serial;    // number of the oldest parked frame in the queue
   logic                   table_write;
-  logic [SERIAL_BITS:0]   table_entry;
-  logic [SERIAL_BITS:0]   looked, looked_q, pushed, newest;
+  logic [SERIAL_BITS+1:0] table_entry;
+  logic [SERIAL_BITS+1:0] looked, looked_q, pushed, newest;
   logic                   looked_pushed, looked_pushed_q;
   logic [10:0]            next_tag;
   logic [1:0]             fresh;              // look-up stages not yet through for the front beat
@@ -301,8 +307,9 @@ module stream_dispatch
   logic                   tag_pending;
 
   assign next_tag    = spare_valid ? spare_beat[10:0] : input_beat[10:0];
-  assign table_write = slot_push || (park_move && beat_sof);
-  assign table_entry = command_valid ? {1'b0, block_serial} : {1'b1, (SERIAL_BITS - PARK_BITS)'(0), park_in_serial};
+  assign table_write = slot_push || (beat_move && beat_sof && sof_kind == KIND_DATA);
+  assign table_entry = command_valid ? {2'b01, block_serial}
+                                     : {front_class == CLASS_PARKED, 1'b0, (SERIAL_BITS - PARK_BITS)'(0), park_in_serial};
 
   always_ff @(posedge clk) begin
     if (table_write)
@@ -321,16 +328,16 @@ module stream_dispatch
   end
 
   assign newest = looked_pushed_q ? pushed : looked_q;
-  assign newest_pending = newest[SERIAL_BITS]
+  assign newest_pending = newest[SERIAL_BITS+1]
     ? PARK_BITS'(newest[PARK_BITS-1:0] - park_out_serial) < PARK_BITS'(park_in_serial - park_out_serial)
-    : SERIAL_BITS'(newest[SERIAL_BITS-1:0] - verdict_serial) < SERIAL_BITS'(block_serial - verdict_serial);
+    : newest[SERIAL_BITS] && SERIAL_BITS'(newest[SERIAL_BITS-1:0] - verdict_serial) < SERIAL_BITS'(block_serial - verdict_serial);
 
   // A frame parked behind a parked frame of its tag has nothing more to wait
-  // for once it reaches the queue's output. It takes a number 64 behind the
+  // for once it reaches the queue's output. It takes a number 32 behind the
   // verdict count, which stays done through the 32 verdicts at most that can
   // be taken while it waits.
-  assign park_serial = newest[SERIAL_BITS] ? {verdict_serial[7:6] - 2'd1, verdict_serial[5:0]}
-                                           : newest[SERIAL_BITS-1:0];
+  assign park_serial = newest[SERIAL_BITS+1] ? {verdict_serial[SERIAL_BITS-1 -: 2] - 2'd1, verdict_serial[SERIAL_BITS-3:0]}
+                                             : newest[SERIAL_BITS-1:0];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -361,16 +368,11 @@ module stream_dispatch
     end
 
   // BEAT ROUTING
-  logic [3:0]   sof_kind;
-  frame_class_t sof_class;
-  frame_class_t front_class;
   logic         frames_room;
   logic         park_room;
   logic         entry_room;
   logic         entry_free;              // neither path has a frame in the write stream's entry
   logic         beat_ok;
-  logic         beat_move;
-  logic         front_entry;             // a front beat goes to the write stream
 
   assign sof_kind  = front_beat[31:28];
   always_comb begin
@@ -404,7 +406,7 @@ module stream_dispatch
 
   assign front_busy      = in_frame && frame_class == CLASS_DATA;
   assign entry_free      = !queue_claim && !queue_busy;
-  assign queue_released  = SERIAL_BITS'(queue_beat[18:11] - verdict_serial) >= SERIAL_BITS'(1 << (SERIAL_BITS - 1));
+  assign queue_released  = SERIAL_BITS'(queue_beat[11 +: SERIAL_BITS] - verdict_serial) >= SERIAL_BITS'(1 << (SERIAL_BITS - 1));
   assign queue_sof_move  = queue_data && queue_beat[67] && queue_claim && !front_busy &&
                            (!queue_beat[66] || entry_room) && !port_rst;
   assign queue_next_move = queue_data && !queue_beat[67] && queue_busy &&
