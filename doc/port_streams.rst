@@ -619,6 +619,32 @@ Block queue
 
 At release commit 8e93245, with the block queue, its table of each tag's newest block and the probe, ``port_streams`` packs into 9,424 TRELLIS_COMB, 4,984 TRELLIS_FF and 12 DP16KD a port (9,128, 4,834 and 9 at release 1.1) and reaches 116.4 and 116.5 MHz on seeds 1 and 2, against 116.6 and 118.6 MHz for release 1.1 placed with the same tools. Both worst paths are the read stream's (the slot choice of seed 1, the block word count into the last-block test of seed 2), with no cell of the dispatch or the probe on them. Both seeds miss 120 MHz (known issues in the README).
 
+Parked frames
+~~~~~~~~~~~~~
+
+With parked frames ``port_streams`` packs into 9,630 TRELLIS_COMB, 5,016 TRELLIS_FF and 12 DP16KD a port, against 9,424, 4,984 and 12 at release commit 8e93245. The dispatch alone (``synth_ecp5 -nowidelut``) grows by 97 LUT4, 25 CCU2C, 2 TRELLIS_DPR16X4 and 32 flip-flops. The write stream's entry multiplexer takes most of the LUTs, and the path and parked-verdict queues take the two distributed RAMs.
+
+.. list-table:: Out-of-context Fmax at 120 MHz, ``--placer static``
+   :header-rows: 1
+
+   * - Seed
+     - 1
+     - 2
+     - 3
+     - 4
+   * - release commit 8e93245
+     - 116.4 MHz
+     - 116.5 MHz
+     - 118.1 MHz
+     - 121.6 MHz
+   * - parked frames
+     - 112.8 MHz
+     - 116.7 MHz
+     - 116.9 MHz
+     - 117.4 MHz
+
+The worst paths of seeds 1 and 2 are the write stream's (the staging hold's drain count, and the cutter's realignment buffer), with two thirds of their delay in routing and no cell of the dispatch on them. Every seed but the base's fourth misses 120 MHz (known issues in the README), and seed 1 is 3.6 MHz slower than before.
+
 Write side
 ~~~~~~~~~~
 
