@@ -41,8 +41,8 @@ We built the unit with these sizes:
      - 64
      - the specification's interleave limit
    * - read starts queued
-     - 2
-     - the open never waits on the scheduler while there is room
+     - 2,045 in two EBR, and a head register
+     - every tag of the port can be opened as a read, and the open never waits on the scheduler (see Start queue)
    * - staging slots
      - 4 of 1,024 bytes
      - in the back-end's staging memory, several reads each (see Staging budget)
@@ -201,7 +201,42 @@ Queue depths
 Read stream
 -----------
 
-``read_start`` enters a queue of two registers whose ready is itself a register, so the command unit's open waits only when both are taken and no path runs from the command unit into the table. The scheduler takes a start from the queue, allocates one of 64 exchange entries and reads context item 0 for the generation. The entries are held in block RAM and read in the pick state. The valid and requesting bits of each entry stay in flip-flops. The free entry is searched one cycle ahead, and no start is taken in the cycle after an allocation. The entry keeps the tag, generation, lane, descriptor count, total stream words, the next descriptor and the words of it already requested. The read stream writes no context items. Items 4 and 5 stay unused because the 64 active exchanges live on chip and the running CRC lives in ``read_crc``.
+``read_start`` enters the start queue below. The scheduler takes a start from the queue's head register, allocates one of 64 exchange entries and reads context item 0, which gives the generation, the lane, the descriptor count and the byte count. The entries are held in block RAM and read in the pick state. The valid and requesting bits of each entry stay in flip-flops. The free entry is searched one cycle ahead, and no start is taken in the cycle after an allocation. The entry keeps the tag, generation, lane, descriptor count, total stream words, the next descriptor and the words of it already requested. The read stream writes no context items. Items 4 and 5 stay unused because the 64 active exchanges live on chip and the running CRC lives in ``read_crc``.
+
+Start queue
+~~~~~~~~~~~
+
+The command unit's open waits until the read stream takes its start, and the blocks behind it wait with it, as do their data frames through the dispatch's same-tag hold. The scheduler takes a start only while it is idle and one of the 64 exchange entries is free. It is not idle while a chunk's requests wait for the sender, and the sender can wait on the link for as long as the front end's NAK repeat timer. The command unit counts every tag as a possible open exchange, so up to 2,048 reads can be open on a port. The queue holds a start for each of them, and only the reused tags described below can fill it.
+
+A start is queued as its tag alone, because its other fields are in context item 0, which the start reads for the generation anyway. The low nine bits of each entry are kept in one EBR (2,048 by 9). A second EBR (4,096 by 2) holds the high two bits of each entry in its lower half and a pending bit for each tag in its upper half. Entries are placed in the order of an 11-bit LFSR, which needs no carry chain and uses 2,047 places, and a count of the entries holds ``read_start_ready`` low from 2,045. ``read_start_ready`` is a register and is low for at least two cycles after each start, while its pending bit and its entry are written.
+
+An entry is read into a candidate register. When the head register is empty, the candidate's pending bit is read, and if it is set the entry moves into the head register and the bit is cleared in the next cycle. An entry whose bit is clear is dropped. The scheduler takes the head as it took the head of the old queue.
+
+A stop clears the pending bit of its tag in its second cycle, beside the owner map's lookup, so it never searches the queue. A stop for the start in the head register marks it cancelled, and one for the start being begun cancels that start. The answer is that of any stop that finds no exchange, four cycles after the stop, with no frame number and zero words sent.
+
+A tag that was stopped while queued can be opened again before its old entry is checked, and then it has two entries. Whichever is checked first takes the start and clears the bit, and the start reads the context of the exchange now open, so no start is lost or begun twice. Such extra entries are the only way the count can reach its limit.
+
+The block RAM has one read port and one write port. Writes go in this order of priority: a stop's clear, the clear after a check, a start's pending bit, a start's entry. The guards below keep every read off an address written in the same cycle, so the RAMs carry no read-during-write logic.
+
+.. list-table:: Hazards of the start queue
+   :header-rows: 1
+
+   * - Hazard
+     - Guard
+   * - a stop clears the bit in the cycle of a check, or in the cycle after, when the check clears it
+     - no check is read while a stop is in its first or second cycle
+   * - a stop comes after the check has read the bit
+     - the stop is compared with the tag as it enters the head register, and with the head register in every later cycle
+   * - a stop comes before its start's pending bit is written
+     - the start is dropped if the stop's clear matches it before its bit is written
+   * - two checks of one tag in consecutive cycles, the second before the first one's clear
+     - no check is read in the cycle after a check
+   * - a start's pending bit written as a check of the same tag reads it
+     - no check is read while a start's bit is due
+   * - an entry read from the place being written
+     - entries are read only while the count is above zero, and at most 2,046 are held, so the two places differ
+
+A port reset clears the places, the count and the registers but not the pending bits. A bit left set is read only by an entry of its own tag, and such an entry is written only after its start has set the bit again.
 
 Scheduler
 ~~~~~~~~~
@@ -270,7 +305,7 @@ A slot with a failed request ends its exchange when it comes up for sending, whi
 Stop and failures
 ~~~~~~~~~~~~~~~~~
 
-``stop(ctx)`` reads the owner map (2,048 entries of a table index, one EBR) as it is taken, and the tag copy (one EBR) a cycle later. The tag compare is registered out of the block RAM, the index is checked against the valid bit in the next cycle, and the entry is cleared in the cycle after that. An allocation in the cycle of the map read is caught by a register of the last allocation. No slot is taken by the sender while a stop is checked or applied, so no frame of a stopped exchange starts after its answer. A frame already in the sender finishes, and no ``read_done`` follows. A stop for a start still in the queue or in progress cancels that start.
+``stop(ctx)`` reads the owner map (2,048 entries of a table index, one EBR) as it is taken, and the tag copy (one EBR) a cycle later. The tag compare is registered out of the block RAM, the index is checked against the valid bit in the next cycle, and the entry is cleared in the cycle after that. An allocation in the cycle of the map read is caught by a register of the last allocation. No slot is taken by the sender while a stop is checked or applied, so no frame of a stopped exchange starts after its answer. A frame already in the sender finishes, and no ``read_done`` follows. A stop for a start still queued or being begun cancels that start (see Start queue).
 
 Every stop taken is answered on ``read_stopped`` four cycles later, in order, with the bulk sequence number of the exchange's last data frame (``read_stopped_seq_valid`` is low when none went out). ``read_fail`` carries the same number. The read stream is the link's only source of bulk frames, so the frame in the sender whose number the link has not yet returned is numbered as the link's last number plus one, and an answer never waits for the link. Each exchange keeps the number of its last frame in block RAM, which is read a cycle ahead for the stop being looked up or the failure being reported. A stop has the read port first, so a failure waits while a stop is answered.
 
@@ -1185,7 +1220,7 @@ The back-end reports exactly one completion for each request (``rd_done`` with n
 What was run
 ------------
 
-``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, three seeds of the full scenario with the tracker model taking a verdict in only 20 % of the cycles (``+tracker_flow=20``), the three rate runs, and seven runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, one reported as a completion with an error, which frees the quarantined entry, and the first block's command given by the walker model to every block of an exchange whose read times out. A copy of the read stream with the lookup limit and stream drop of earlier versions, no limit behind the other walker's answers and no sent count in its stop answer must fail as well. The queue case (``+queue_test=1``, seeds 1 to 3) sends two one-block writes with both command blocks ahead of both data frames, and the command model holds the second block's verdict. The first exchange's data frame must read its context while that verdict is held, and the second one's must have reached the dispatch and still read its context only after the verdict. It fails on the dispatch of release 1.1, and a copy of the dispatch without the same-tag hold (``tests/cases/stream/tag_hold_plant.sed``) must fail it with a context read ahead of the verdict. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, that a tracker verdict holds still from its first offer until it is taken, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link and the words it has sent, that no third lookup is unanswered while ``desc_ready`` is low and no second one on the walker whose answers wait behind the other's, that no answer of a stopped exchange is refused and no lookup of it is offered after its stop answer, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP``, its command and ``count_read_timeout`` for a read that times out, the command of every ``write_fail`` ``COUNT_MISMATCH`` against the block holding the frame's first word, and that from the third cycle of the port reset no input is ready and no output valid. Those failures come from frames on a read exchange (in its first command, in a trailer of the first command, in its second command and past its byte count) and from frames of write exchanges whose byte count is not a multiple of 4. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and the third read of ``ctx 113`` and of ``ctx 116`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. The third read of ``ctx 116`` covers blocks of the exchange's second command, while its slot starts with the first, so a report of the slot's first block fails. The walker model answers ``next`` 1 to 17 cycles after the request in the random runs. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop answered with lookups of its exchange unanswered, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
+``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, three seeds of the full scenario with the tracker model taking a verdict in only 20 % of the cycles (``+tracker_flow=20``), the three rate runs, and seven runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, one reported as a completion with an error, which frees the quarantined entry, and the first block's command given by the walker model to every block of an exchange whose read times out. A copy of the read stream with the lookup limit and stream drop of earlier versions, no limit behind the other walker's answers and no sent count in its stop answer must fail as well. The queue case (``+queue_test=1``, seeds 1 to 3) sends two one-block writes with both command blocks ahead of both data frames, and the command model holds the second block's verdict. The first exchange's data frame must read its context while that verdict is held, and the second one's must have reached the dispatch and still read its context only after the verdict. It fails on the dispatch of release 1.1, and a copy of the dispatch without the same-tag hold (``tests/cases/stream/tag_hold_plant.sed``) must fail it with a context read ahead of the verdict. The start queue case (``+start_queue_test=1``, seeds 1 to 3) offers 120 one-block reads while the link takes no outbound frame, so that the scheduler waits on the sender and stops taking starts, and stops the 111th read as soon as its start has been taken. Once the stop is answered, the same tag is opened again as a new read while its old entry still waits, and the link is released after every start has been taken. Every start must be taken within 8 cycles of its offer, at least 32 starts must be taken and not begun when the stop comes and at least 8 when the tag is opened again, the stop must be answered within 5 cycles with no frame number and zero words sent, the stopped read must never read its context, and the tag must be begun exactly once and end with the new exchange's data. A copy of the read stream whose queue refuses a start once two entries wait in block RAM (``tests/cases/stream/start_queue_plant.sed``) must fail it with a start held, and a copy whose check leaves the pending bit set (``tests/cases/stream/start_clear_plant.sed``) with the tag begun twice. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, that a tracker verdict holds still from its first offer until it is taken, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link and the words it has sent, that no third lookup is unanswered while ``desc_ready`` is low and no second one on the walker whose answers wait behind the other's, that no answer of a stopped exchange is refused and no lookup of it is offered after its stop answer, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP``, its command and ``count_read_timeout`` for a read that times out, the command of every ``write_fail`` ``COUNT_MISMATCH`` against the block holding the frame's first word, and that from the third cycle of the port reset no input is ready and no output valid. Those failures come from frames on a read exchange (in its first command, in a trailer of the first command, in its second command and past its byte count) and from frames of write exchanges whose byte count is not a multiple of 4. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and the third read of ``ctx 113`` and of ``ctx 116`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. The third read of ``ctx 116`` covers blocks of the exchange's second command, while its slot starts with the first, so a report of the slot's first block fails. The walker model answers ``next`` 1 to 17 cycles after the request in the random runs. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop answered with lookups of its exchange unanswered, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
 
 The covered-count checks were seen to fail with the fix taken out of a copy of the write stream: without the fragment absorption four out-of-order exchanges end short on seeds 1 and 2, and without the generation in the commit history the reopen run fails on seeds 1 to 6. The reopened exchanges are one block shorter than before, so that a count carried over from the previous exchange cannot end equal to the new total. The reset run with an open context read fails (wrong totals and hints at the tracker) when the stale response is left for the next read to take, as it was at 0c6d0d1.
 
@@ -1205,10 +1240,34 @@ For the Round trip under load and the Five-slot attempt we ran ``make test-top-l
 
 The command check of every ``write_fail`` ``COUNT_MISMATCH``, the three ``+tracker_flow=20`` runs, whose tracker model takes a verdict in only one cycle of five and which check that a tracker verdict holds still until it is taken, and the block queue case (``+queue_test``) with its planted copy without the same-tag hold, all pass at release commit 8e93245 and each failed on the write stream or dispatch of release 1.1 (run record ``runs/2026-12-23-release-1-2``).
 
+For the start queue (base 245645a) we ran ``make test-stream``, which passes with the start queue case on seeds 1 to 3 (the longest wait for a start is 3 cycles, the stop comes with 80 to 82 starts taken and not begun and is answered after 4 cycles) and with both of its planted copies failing. The read stream of 245645a fails the case with a start held 132 cycles, only 3 starts queued at the stop and at most 66 starts taken. The rate runs of ``test-stream`` give the same figures as on 245645a. Two changes were needed in the testbench, because starts are now taken long before the read stream begins them. Its back-end model holds responses until the scenario's reads have been begun (their context reads), not taken, which had been the same thing with the two-entry queue. The check of 64 read exchanges active at once counts the read stream's exchange table. Without the first change the second scenario of the reset run (seed 102) no longer cancelled a read of a stopped exchange. We also ran ``make lint``, ``make test-cmd``, ``make test-top-xcheck`` and ``make test-top`` (85 of 85 pass at seed 1). The long runs, the profiles, the coverage run and the whole-design synthesis were not run.
+
+.. list-table:: Start queue, out of context (``make time-stream``) and packed (``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --pack-only``)
+   :header-rows: 1
+
+   * - Figure
+     - 245645a
+     - Start queue
+   * - ``read_stream`` alone: logic cells, flip-flops, EBR
+     - 5,574, 2,684, 5
+     - 5,626, 2,658, 7
+   * - ``port_streams``: logic cells, flip-flops, EBR
+     - 9,424, 4,984, 12
+     - 9,538, 4,958, 14
+   * - Fmax at seeds 1 to 6 (MHz)
+     - 116.4, 116.5, 118.1, 121.6, 115.4, 114.2
+     - 116.3, 111.3, 117.2, 114.0, 112.5, 114.7
+
+The figures of 245645a at seeds 1 and 2 are those of the earlier runs on that commit and were not run again. The cell counts move by about 50 in either direction with any change that reorders the netlist, so the two rows differ by more than the queue itself. None of the worst paths of the six runs passes through the start queue. They are in the write stream's queues (seeds 1 to 3), the stop and the sender's slot choice (seed 4), the scheduler's piece of a block (seed 5) and the read entries' sweep (seed 6). The mean of the six seeds is still 2.7 MHz lower than at 245645a.
+
 The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level in ``make test-top-smoke`` (``smoke_mixed`` passes at base commit 8e6cf3b with the changes described here) and in the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error`` and ``read_abort_names_frame``, which pass, and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
 
 Open points
 -----------
+
+- A start reaches the head register at least four cycles after it is taken, through the block RAM and the check of its pending bit, where the two-entry queue showed it in the next cycle. The top-level rate runs were not run with the start queue.
+- A tag that is stopped and opened again while its old entry waits leaves one entry more in the queue, and only such entries can fill it. The start queue case makes one.
+- The unit's Fmax over six seeds is lower with the start queue than without it, although no worst path passes through it (see What was run).
 
 - The command unit's open writes item 0 only. Item 1 must be cleared with it (item mask ``0x03``, item 1 zero) for a reopened context to start from no coverage. The covered count comes from the tracker, whose exchange entry starts at mark 0 at every open, and the testbench's context model clears item 1 at the open.
 - The streams testbench models the tracker's decision. It fails a good frame that overlaps or breaks the byte count, as the tracker does, but leaves an exchange open after a failure the stream found, so that the scenario's frames sent again complete it. The tracker's own handling of fail verdicts is tested in its testbench.

@@ -89,14 +89,38 @@ $(STREAM_BUILD)/plant_lookup/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/strea
 	  $(patsubst rtl/stream/read_stream.sv,$(STREAM_BUILD)/plant_lookup/read_stream.sv,$(STREAM_RTL)) \
 	  tests/stream/tb_port_streams.sv -o ../tb
 
+# The start queue case must fail on a read stream whose queue refuses a start once two entries wait.
+$(STREAM_BUILD)/plant_start_queue/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/stream/tb_port_streams.sv \
+  tests/cases/stream/start_queue_plant.sed
+	mkdir -p $(STREAM_BUILD)/plant_start_queue
+	sed -f tests/cases/stream/start_queue_plant.sed rtl/stream/read_stream.sv > $(STREAM_BUILD)/plant_start_queue/read_stream.sv
+	! cmp -s rtl/stream/read_stream.sv $(STREAM_BUILD)/plant_start_queue/read_stream.sv
+	verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_streams \
+	  -Mdir $(STREAM_BUILD)/plant_start_queue/obj rtl/stream/stream.vlt \
+	  $(patsubst rtl/stream/read_stream.sv,$(STREAM_BUILD)/plant_start_queue/read_stream.sv,$(STREAM_RTL)) \
+	  tests/stream/tb_port_streams.sv -o ../tb
+
+# The start queue case must fail on a read stream whose check leaves the tag's pending bit set.
+$(STREAM_BUILD)/plant_start_clear/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/stream/tb_port_streams.sv \
+  tests/cases/stream/start_clear_plant.sed
+	mkdir -p $(STREAM_BUILD)/plant_start_clear
+	sed -f tests/cases/stream/start_clear_plant.sed rtl/stream/read_stream.sv > $(STREAM_BUILD)/plant_start_clear/read_stream.sv
+	! cmp -s rtl/stream/read_stream.sv $(STREAM_BUILD)/plant_start_clear/read_stream.sv
+	verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_streams \
+	  -Mdir $(STREAM_BUILD)/plant_start_clear/obj rtl/stream/stream.vlt \
+	  $(patsubst rtl/stream/read_stream.sv,$(STREAM_BUILD)/plant_start_clear/read_stream.sv,$(STREAM_RTL)) \
+	  tests/stream/tb_port_streams.sv -o ../tb
+
 test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $(STREAM_BUILD)/plant_release/tb $(STREAM_BUILD)/plant_guard/tb $(STREAM_BUILD)/plant_lookup/tb $(STREAM_BUILD)/plant_fence/tb \
-  $(STREAM_BUILD)/plant_tag_hold/tb
+  $(STREAM_BUILD)/plant_tag_hold/tb $(STREAM_BUILD)/plant_start_queue/tb \
+  $(STREAM_BUILD)/plant_start_clear/tb
 	for seed in $(STREAM_SEEDS); do $(STREAM_BUILD)/obj/tb +seed=$$seed || exit 1; done
 	$(STREAM_BUILD)/obj/tb +seed=101 +reset_test=1
 	$(STREAM_BUILD)/obj/tb +seed=102 +reset_test=1 +reset_at=3000 +reset_on_read=1
 	$(STREAM_BUILD)/obj/tb +seed=1 +reopen_test=1
 	for seed in 2 5 8; do $(STREAM_BUILD)/obj/tb +seed=$$seed +tracker_flow=20 || exit 1; done
 	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +queue_test=1 || exit 1; done
+	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +start_queue_test=1 || exit 1; done
 	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +fail_test=1 || exit 1; done
 	for rate in 1 2 3 4; do $(STREAM_BUILD)/obj/tb +seed=1 +rate=$$rate || exit 1; done
 	$(STREAM_BUILD)/obj/tb +seed=1 +rate=2 +trailer_delay=4 +listed_miss=1 > $(STREAM_BUILD)/rate2.log 2>&1 \
@@ -141,7 +165,11 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $
 	grep -q "ERROR .*fence_busy low while a frame of ctx .* waits for its commit" $(STREAM_BUILD)/plant_fence.log
 	! $(STREAM_BUILD)/plant_tag_hold/tb +seed=1 +queue_test=1 > $(STREAM_BUILD)/plant_tag_hold.log 2>&1
 	grep -q "ERROR .*context read of ctx .* before its command block's verdict" $(STREAM_BUILD)/plant_tag_hold.log
-	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine, gap command, open order, slot order, release, slot reuse, lookup, close fence and same-tag hold errors caught"
+	! $(STREAM_BUILD)/plant_start_queue/tb +seed=1 +start_queue_test=1 > $(STREAM_BUILD)/plant_start_queue.log 2>&1
+	grep -q "ERROR .*read start of ctx .* waited .* cycles while the link held the slots" $(STREAM_BUILD)/plant_start_queue.log
+	! $(STREAM_BUILD)/plant_start_clear/tb +seed=1 +start_queue_test=1 > $(STREAM_BUILD)/plant_start_clear.log 2>&1
+	grep -q "ERROR .*ctx .* begun 2 times, opened again once after its stop" $(STREAM_BUILD)/plant_start_clear.log
+	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine, gap command, open order, slot order, release, slot reuse, lookup, close fence, same-tag hold, start queue and start check errors caught"
 	@echo "test-stream: listed misses, not failed:"; grep -h -E $(STREAM_FIGURE) $(STREAM_BUILD)/rate2.log $(STREAM_BUILD)/rate6.log $(STREAM_BUILD)/rate7.log | grep MISSED || true
 
 time-stream: $(STREAM_BUILD)/$(STREAM_TOP).json

@@ -300,79 +300,160 @@ module read_stream
   // START QUEUE
   // ==========================================================================
 
-  // Two starts are held in registers, so that the command unit waits only
-  // when both are taken and no path runs from its outputs into the table. A
-  // stop for a start that is queued, or still offered, marks it cancelled.
-  typedef struct packed {
-    logic [11:0] ctx;
-    logic [1:0]  lane;
-    logic [7:0]  last_block;
-    logic [23:0] total;
-    logic        cancelled;
-  } start_t;
+  // A start is queued as its tag alone, deep enough for every tag of the port,
+  // and the scheduler reads its fields from context item 0. Entries pass from
+  // block RAM through a candidate register into the head register.
+  //
+  // Each tag has a pending bit, set by its start and cleared by a stop or by
+  // the check that moves an entry of the tag to the head, so a stop never
+  // searches the queue. An entry whose bit is clear is dropped at the check. A
+  // tag reopened before the entry of its stopped exchange is checked has two
+  // entries, and whichever is checked first takes the start.
+  localparam logic [11:0] QUEUE_ROOM = 12'd2045;
 
-  start_t        queue_head, queue_next, offered;
-  logic          head_valid, next_valid_start;
-  logic          queue_push, queue_pop;
-  logic          offer_cancelled;
-  logic          head_cancel;
-  logic [1:0]    queue_count;
-
-  function automatic start_t marked(input start_t held, input logic pending, input logic [11:0] ctx);
-    start_t result;
-    result = held;
-    if (pending && ctx == held.ctx)
-      result.cancelled = 1'b1;
-    return result;
+  // Entries are placed in the order of an 11-bit LFSR, which needs no carry
+  // chain and visits 2,047 of the 2,048 places.
+  function automatic logic [10:0] step(input logic [10:0] place);
+    return {place[9:0], place[10] ^ place[8]};
   endfunction
 
-  assign offered.ctx        = read_start_ctx;
-  assign offered.lane       = read_start_lane;
-  assign offered.last_block = read_start_descriptors;
-  assign offered.total      = read_start_bytes[25:2];
-  assign offered.cancelled  = offer_cancelled || stop_pending && stop_held == read_start_ctx;
+  (* ram_style = "block", no_rw_check *)
+  logic [8:0]  queue_low [2048];               // tag bits 8:0 of each entry
+  (* ram_style = "block", no_rw_check *)
+  logic [1:0]  queue_side [4096];              // tag bits 10:9 of each entry, then each tag's pending bit
 
-  assign queue_push  = read_start_valid && read_start_ready;
-  assign head_cancel = queue_head.cancelled || stop_pending && stop_held == queue_head.ctx;
-  assign queue_count = 2'(head_valid) + 2'(next_valid_start) + 2'(queue_push) - 2'(queue_pop);
+  logic        push_valid, push_marked;        // a start taken, its pending bit written
+  logic [10:0] push_tag;
+  logic [10:0] write_place, read_place;
+  logic [11:0] queue_count;                    // entries in block RAM
+  logic        queue_full;
+  logic        entry_issued, check_issued;
+  logic        candidate_valid;
+  logic [10:0] candidate_tag;
+  logic        head_valid, head_cancelled;
+  logic [10:0] head_tag;
+  logic        head_cancel;
+
+  logic        queue_push, queue_pop;
+  logic        stop_clears, push_stopped;
+  logic        check_read, entry_read;
+  logic        mark_write, entry_write;
+  logic        side_write;
+  logic [11:0] side_write_address;
+  logic [1:0]  side_write_data;
+  logic [1:0]  side_read;
+  logic [8:0]  low_read;
+
+  assign queue_push   = read_start_valid && read_start_ready;
+  assign stop_clears  = stop_lookup && stop_lookup_ctx[11] == PORT;
+  assign push_stopped = stop_clears && stop_lookup_ctx[10:0] == push_tag;
+  assign head_cancel  = head_cancelled || stop_pending && stop_held == {PORT, head_tag};
+
+  // Read port. A check is never made while a stop writes its bit, or in the
+  // cycle before, because the check clears the bit in the following cycle.
+  assign check_read = candidate_valid && !head_valid && !check_issued && !stop_pending && !stop_lookup
+                   && !(push_valid && !push_marked);
+  assign entry_read = !check_read && !entry_issued && (!candidate_valid || check_issued) && queue_count != '0;
+
+  // Write port: stop, clear after a check, pending bit of a start, entry
+  always_comb begin
+    side_write         = 1'b1;
+    side_write_address = {1'b1, push_tag};
+    side_write_data    = 2'b01;
+    mark_write         = 1'b0;
+    entry_write        = 1'b0;
+    if (stop_clears) begin
+      side_write_address = {1'b1, stop_lookup_ctx[10:0]};
+      side_write_data    = 2'b00;
+    end else if (check_issued) begin
+      side_write_address = {1'b1, candidate_tag};
+      side_write_data    = 2'b00;
+    end else if (push_valid && !push_marked) begin
+      mark_write = 1'b1;
+    end else if (push_valid) begin
+      side_write_address = {1'b0, write_place};
+      side_write_data    = push_tag[10:9];
+      entry_write        = 1'b1;
+    end else
+      side_write = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_write)
+      queue_side[side_write_address] <= side_write_data;
+    if (entry_write)
+      queue_low[write_place] <= push_tag[8:0];
+    side_read <= queue_side[check_read ? {1'b1, candidate_tag} : {1'b0, read_place}];
+    low_read  <= queue_low[read_place];
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      push_valid       <= 1'b0;
+      push_marked      <= 1'b0;
+      write_place      <= 11'd1;
+      read_place       <= 11'd1;
+      queue_count      <= '0;
+      queue_full       <= 1'b0;
+      entry_issued     <= 1'b0;
+      check_issued     <= 1'b0;
+      candidate_valid  <= 1'b0;
       head_valid       <= 1'b0;
-      next_valid_start <= 1'b0;
       read_start_ready <= 1'b0;
-      offer_cancelled  <= 1'b0;
     end else if (port_rst) begin
+      push_valid       <= 1'b0;
+      push_marked      <= 1'b0;
+      write_place      <= 11'd1;
+      read_place       <= 11'd1;
+      queue_count      <= '0;
+      queue_full       <= 1'b0;
+      entry_issued     <= 1'b0;
+      check_issued     <= 1'b0;
+      candidate_valid  <= 1'b0;
       head_valid       <= 1'b0;
-      next_valid_start <= 1'b0;
       read_start_ready <= 1'b0;
-      offer_cancelled  <= 1'b0;
     end else begin
-      if (queue_pop) begin
-        head_valid       <= next_valid_start || queue_push;
-        next_valid_start <= next_valid_start && queue_push;
-      end else if (queue_push) begin
-        head_valid       <= 1'b1;
-        next_valid_start <= head_valid;
-      end
-      read_start_ready <= queue_count < 2'd2;
+      // A stop that reaches a start before its bit is written drops it.
       if (queue_push)
-        offer_cancelled <= 1'b0;
-      else if (read_start_valid && stop_pending && stop_held == read_start_ctx)
-        offer_cancelled <= 1'b1;
+        push_valid <= 1'b1;
+      else if (entry_write || push_stopped && !push_marked)
+        push_valid <= 1'b0;
+      if (queue_push || entry_write)
+        push_marked <= 1'b0;
+      else if (mark_write)
+        push_marked <= 1'b1;
+      read_start_ready <= !queue_full && !queue_push && (!push_valid || entry_write);
+
+      if (entry_write)
+        write_place <= step(write_place);
+      if (entry_read)
+        read_place <= step(read_place);
+      queue_count <= queue_count + {{11{entry_read && !entry_write}}, entry_read ^ entry_write};
+      queue_full  <= queue_count >= QUEUE_ROOM;
+
+      entry_issued <= entry_read;
+      check_issued <= check_read;
+      if (entry_issued)
+        candidate_valid <= 1'b1;
+      else if (check_issued)
+        candidate_valid <= 1'b0;
+
+      if (check_issued && side_read[0])
+        head_valid <= 1'b1;
+      else if (queue_pop)
+        head_valid <= 1'b0;
     end
 
   always_ff @(posedge clk) begin
-    if (queue_pop && next_valid_start)
-      queue_head <= marked(queue_next, stop_pending, stop_held);
-    else if (queue_pop || !head_valid)
-      queue_head <= offered;
-    else
-      queue_head <= marked(queue_head, stop_pending, stop_held);
-    if (!next_valid_start || queue_pop)
-      queue_next <= offered;
-    else
-      queue_next <= marked(queue_next, stop_pending, stop_held);
+    if (queue_push)
+      push_tag <= read_start_ctx[10:0];
+    if (entry_issued)
+      candidate_tag <= {side_read, low_read};
+    if (check_issued && !head_valid) begin
+      head_tag       <= candidate_tag;
+      head_cancelled <= stop_pending && stop_held == {PORT, candidate_tag};
+    end else
+      head_cancelled <= head_cancel;
   end
 
   // ==========================================================================
@@ -842,14 +923,11 @@ module read_stream
       endcase
     end
 
-  // Start: latch the request, then read context item 0 for the generation
+  // Start: latch the tag, then read context item 0 for the generation and the fields
   always_ff @(posedge clk)
     if (queue_pop) begin
-      start_ctx        <= queue_head.ctx;
-      start_lane       <= queue_head.lane;
-      start_last_block <= queue_head.last_block;
-      start_total      <= queue_head.total;
-      start_index      <= alloc_index;
+      start_ctx   <= {PORT, head_tag};
+      start_index <= alloc_index;
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -1198,6 +1276,9 @@ module read_stream
   always_ff @(posedge clk)
     if (sched_state == S_START_WAIT && rctx_rsp_valid) begin
       context_generation <= rctx_rsp_rdata[4:2];
+      start_lane         <= rctx_rsp_rdata[20:19];
+      start_last_block   <= rctx_rsp_rdata[18:11];
+      start_total        <= {1'b0, rctx_rsp_rdata[49:27]};
       start_error        <= rctx_rsp_error;
       start_go           <= !rctx_rsp_error && !start_cancel && !(stop_pending && stop_held == start_ctx);
     end

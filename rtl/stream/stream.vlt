@@ -11,6 +11,10 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*rctx_rsp
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/stream_dispatch.sv" -match "*word0_hold*"
 // The list limit keeps byte counts and stream offsets below 2^26 bytes.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*read_start_bytes*"
+// A start is queued by its tag, and its other fields are read from context item 0.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*read_start_lane*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*read_start_descriptors*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*read_start_ctx*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*desc_offset*"
 // Slot records keep their context for reports; the frame needs only the tag bits.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/stream/read_stream.sv" -match "*'send'*"

@@ -46,6 +46,12 @@ module tb_port_streams;
                                    // 5: one-block writes behind their command blocks
   int open_delay = 10;             // cycles the command model holds each verdict in run 5
   int queue_test = 0;              // a data frame of an open exchange passes a command block held in the command unit
+  int start_queue_test = 0;        // read starts offered while the link holds every slot, one stopped deep in the queue
+  int deep_ctx = -1;               // the start stopped while deep in the queue, then opened again
+  int deep_begun = 0;              // context reads of that exchange by the read stream
+  bit deep_reopened = 0;
+  int started_begun = 0;           // starts the read stream has begun, by their context read
+  bit link_held = 0;               // the link takes no outbound frame
   int answer = 180;                // cycles from a read request to its response in the rate runs (2 us)
   int next_latency = 12;           // cycles from a next request to its descriptor in the rate runs, as at the top level
   int trailer_delay = 1;           // cycles from a block's last beat at the CRC model to its trailer
@@ -556,6 +562,10 @@ module tb_port_streams;
       if (rctx_req_write) fail("read stream wrote the context");
       else begin
         ctx_rsp_t r;
+        started_begun++;
+        if (int'(rctx_req_ctx) == deep_ctx) deep_begun++;
+        if (int'(rctx_req_ctx) == deep_ctx && stopped.exists(deep_ctx))
+          fail($sformatf("read of ctx %0d started after its stop", deep_ctx));
         r.data = ctx_read(rctx_req_ctx, rctx_req_item_mask);
         r.due  = cycle + 1 + $urandom_range(8);
         rctx_q.push_back(r);
@@ -1032,10 +1042,33 @@ module tb_port_streams;
   int        started_reads = 0;
   int        stops_in_flight = 0;
   int        max_active_reads = 0;
+  int        max_table_reads = 0;    // exchanges in the read stream's table at once
+  int        start_waited = 0;       // cycles the offered start has waited for read_start_ready
+  int        start_wait_most = 0;
+  int        start_wait_ctx = -1;
+  int        deep_queued = 0;        // starts taken but not yet begun when it was stopped
+  int        reopen_queued = 0;      // the same when it was opened again
+  longint    deep_stop_cycle = -1;
 
   always @(posedge clk) begin
     read_done_ready <= flow(70);
     read_fail_ready <= flow(70);
+    if ($countones(dut.reader.valid) > max_table_reads) max_table_reads = $countones(dut.reader.valid);
+    if (read_start_valid && !read_start_ready && !port_rst) begin
+      if (++start_waited > start_wait_most) begin
+        start_wait_most = start_waited;
+        start_wait_ctx  = int'(read_start_ctx);
+      end
+    end else
+      start_waited = 0;
+    if (read_start_valid && read_start_ready && int'(read_start_ctx) == deep_ctx) begin
+      if (!deep_reopened) begin
+        stop_q.push_back(deep_ctx);
+        deep_queued = started_reads + 1 - started_begun;
+      end else
+        reopen_queued = started_reads + 1 - started_begun;
+    end
+    if (stop_valid && stop_ready && int'(stop_ctx) == deep_ctx) deep_stop_cycle = cycle;
     if (read_start_valid && read_start_ready) begin
       active_reads++;
       started_reads++;
@@ -1208,7 +1241,7 @@ module tb_port_streams;
         requests_of[c]++;
         if (c % 8 == 5 && requests_of[c] == 1) entry_due[e] = cycle + 600;
         if (stop_plan.exists(c) && !stop_held_read.exists(c) && requests_of[c] >= 2 &&
-            started_reads >= read_count) begin
+            started_begun >= read_count) begin
           stop_held_read[c] = 1;
           entry_due[e] = cycle + 3000;
           stop_q.push_back(c);
@@ -1241,7 +1274,7 @@ module tb_port_streams;
       busy_entries = 0;
       for (int e = 0; e < 32; e++) busy_entries += int'(entry_busy[e]);
       for (int e = 0; e < 32; e++)
-        if (entry_busy[e] && cycle >= entry_due[e] && (started_reads >= read_count || busy_entries == 32)) begin
+        if (entry_busy[e] && cycle >= entry_due[e] && (started_begun >= read_count || busy_entries == 32)) begin
           automatic int beats = (entry_words[e] + 1) / 2;
           for (int t = 0; t < 32; t++)
             if (t != e && entry_busy[t] && entry_tag[t][19:8] == entry_tag[e][19:8] &&
@@ -1374,7 +1407,7 @@ module tb_port_streams;
   assign tx_bulk_seq       = seq_counter + 12'(plant == 4);
 
   always @(posedge clk) begin
-    tx_bulk_ready <= flow(75);
+    tx_bulk_ready <= !link_held && flow(75);
     if (tx_bulk_valid && tx_bulk_sof && !stopped.exists(int'(tx_bulk_data[10:0])) &&
         stop_on_frame.exists(int'(tx_bulk_data[10:0])) && tx_frames_of.exists(int'(tx_bulk_data[10:0])) &&
         !tx_bulk_data[27] && stop_q.size() == 0 && !stop_valid) begin
@@ -1789,6 +1822,66 @@ module tb_port_streams;
       fail($sformatf("the data frame of ctx %0d had not reached the dispatch while its block was held", held_ctx));
   endtask
 
+  // One-block reads offered while the link takes no frame, so that every slot
+  // waits on it and all 64 exchange entries fill. Each start must be taken at
+  // once, and the stop of a start deep in the queue must be answered at once
+  // with nothing sent and its read never begun.
+  task automatic build_start_queue_scenario();
+    for (int x = 0; x < 120; x++) begin
+      automatic int c = base + 300 + x;
+      make_exchange(c, 1, 16, 16, 1'b0, 1, 1, 0);
+      read_ctxs.push_back(c);
+      start_q.push_back(c);
+    end
+    deep_ctx   = base + 410;
+    link_held  = 1;
+    read_count = 1;
+    late_started = 1;
+  endtask
+
+  // Once the stop is answered, the exchange is opened again on the same tag
+  // while its old entry still waits, and its start is offered again. The old
+  // entry then takes the new start, and the new entry is dropped. The link is
+  // released once every start has been taken, or as soon as one has waited
+  // too long.
+  longint deep_answer_cycle = -1;
+  int     deep_answer_seq = 0, deep_answer_sent = 0;
+
+  always @(posedge clk) begin
+    if (start_queue_test && !deep_reopened && stop_answer_cycle.exists(deep_ctx) &&
+        cycle > stop_answer_cycle[deep_ctx] + 20) begin
+      deep_answer_cycle = stop_answer_cycle[deep_ctx];
+      deep_answer_seq   = stop_answer_seq[deep_ctx];
+      deep_answer_sent  = stop_answer_sent[deep_ctx];
+      stop_answer_cycle.delete(deep_ctx);
+      stopped.delete(deep_ctx);
+      make_exchange(deep_ctx, 1, 16, 16, 1'b0, 1, 1, 0);
+      start_q.push_back(deep_ctx);
+      deep_reopened = 1;
+    end
+    if (link_held && (start_wait_most > 8 ||
+                      deep_reopened && start_q.size() == 0 && !read_start_valid && cycle > deep_answer_cycle + 500))
+      link_held = 0;
+  end
+
+  task automatic start_queue_report();
+    $display("start queue test: longest wait for a read start %0d cycles (ctx %0d), ctx %0d stopped with %0d starts taken but not begun, answered %0d cycles after its stop, opened again with %0d, begun %0d times",
+             start_wait_most, start_wait_ctx, deep_ctx, deep_queued,
+             deep_answer_cycle >= 0 ? deep_answer_cycle - deep_stop_cycle : -1, reopen_queued, deep_begun);
+    if (start_wait_most > 8)
+      fail($sformatf("read start of ctx %0d waited %0d cycles while the link held the slots", start_wait_ctx,
+                     start_wait_most));
+    if (deep_queued < 32) fail($sformatf("ctx %0d was stopped with only %0d starts queued", deep_ctx, deep_queued));
+    if (deep_answer_cycle < 0 || deep_answer_cycle - deep_stop_cycle > 5)
+      fail($sformatf("stop of queued ctx %0d not answered within 5 cycles", deep_ctx));
+    else if (deep_answer_seq != -1 || deep_answer_sent != 0)
+      fail($sformatf("stop of queued ctx %0d names frame %0d and %0d words sent", deep_ctx, deep_answer_seq,
+                     deep_answer_sent));
+    if (reopen_queued < 8) fail($sformatf("ctx %0d was opened again with only %0d starts queued", deep_ctx, reopen_queued));
+    if (deep_begun != 1) fail($sformatf("ctx %0d begun %0d times, opened again once after its stop", deep_ctx, deep_begun));
+    if (max_active_reads < 100) fail($sformatf("at most %0d read starts were taken at once", max_active_reads));
+  endtask
+
   // Read side alone: one-block exchanges (rate 6) or scattered 128-byte
   // blocks (rate 7), each request answered after +answer cycles.
   task automatic build_read_rate_scenario();
@@ -1910,7 +2003,7 @@ module tb_port_streams;
     stop_on_frame.delete(); stop_answers = {}; stop_answer_seq.delete(); fail_answer_seq.delete();
     stop_answer_sent.delete(); fail_answer_sent.delete(); stop_answer_cycle.delete(); next_offered = 0;
     tx_frames_of.delete(); last_seq_of.delete(); stops_in_flight = 0; seq_counter = 0;
-    active_reads = 0; max_active_reads = 0; started_reads = 0;
+    active_reads = 0; max_active_reads = 0; max_table_reads = 0; started_reads = 0; started_begun = 0;
     rd_pipe = {}; parity_used.delete(); requests_of.delete();
     stop_held_read.delete();
     read_requests = 0; merged_reads = 0; gathered_reads = 0; early_fills = 0; twin_requests = 0; stale_fills = 0;
@@ -1989,7 +2082,7 @@ module tb_port_streams;
       if (ctx_mem[write_ctxs[i]*8+1][24:0] != 25'(ex_total[write_ctxs[i]] * 4))
         fail($sformatf("ctx %0d covered bytes %0d of %0d", write_ctxs[i],
                        ctx_mem[write_ctxs[i]*8+1][24:0], ex_total[write_ctxs[i]] * 4));
-    if (rate < 6 && cache_writes.size() == 0) fail("no writes");
+    if (rate < 6 && !start_queue_test && cache_writes.size() == 0) fail("no writes");
 
     // Exchange events and counters
     foreach (expect_fail[k])
@@ -2041,7 +2134,7 @@ module tb_port_streams;
       if (entry_busy[e]) fail($sformatf("read entry %0d still in use", e));
 
     // The scenario must have exercised what it is for
-    if (rate != 0 || queue_test) return;
+    if (rate != 0 || queue_test || start_queue_test) return;
     if (merged_writes == 0) fail("no merged write");
     if (reset_test == 0 && stops_in_flight == 0) fail("no stop while a frame of its exchange was offered");
     if (merged_reads == 0) fail("no merged read");
@@ -2061,7 +2154,7 @@ module tb_port_streams;
       if (stale_fills < planned_stops) fail("a planned stop found no read outstanding");
     end
     if (stopped.size() == 0) fail("no stop");
-    if (max_active_reads < read_count) fail($sformatf("at most %0d read exchanges were active", max_active_reads));
+    if (max_table_reads < read_count) fail($sformatf("at most %0d read exchanges were active", max_table_reads));
   endtask
 
   task automatic run_to_end();
@@ -2111,7 +2204,9 @@ module tb_port_streams;
     void'($value$plusargs("open_delay=%d", open_delay));
     void'($value$plusargs("fragment_limit=%d", fragment_limit));
     void'($value$plusargs("queue_test=%d", queue_test));
+    void'($value$plusargs("start_queue_test=%d", start_queue_test));
     if (queue_test) build_queue_scenario();
+    else if (start_queue_test) build_start_queue_scenario();
     else if (rate == 4) build_fragment_scenario();
     else if (rate == 5) build_small_scenario();
     else if (rate >= 6) build_read_rate_scenario();
@@ -2158,11 +2253,12 @@ module tb_port_streams;
     if (cycle >= max_cycles) fail("time-out");
     final_checks();
     if (queue_test) queue_report();
+    else if (start_queue_test) start_queue_report();
     else if (rate == 4 || rate == 5) case_report(); else if (rate != 0) rate_report();
     $display("cycles %0d, write messages %0d (merged %0d), read requests %0d (merged %0d, gathered %0d), outbound frames %0d",
              cycle, write_messages, merged_writes, read_requests, merged_reads, gathered_reads, tx_frames);
     $display("frames from a trailer %0d, early read responses %0d (twins %0d), stops %0d, stale fills %0d, most active reads %0d",
-             trailer_starts, early_fills, twin_requests, stopped.size(), stale_fills, max_active_reads);
+             trailer_starts, early_fills, twin_requests, stopped.size(), stale_fills, max_table_reads);
     if (reset_test && reset_cycles < 30) fail("the port reset was not checked");
     if (errors == 0) begin
       $display("PASS");

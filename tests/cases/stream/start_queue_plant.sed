@@ -1,0 +1,1 @@
+s/QUEUE_ROOM = 12'd2045;/QUEUE_ROOM = 12'd2;/
