@@ -234,7 +234,7 @@ begin
   -- a close of an uncached context writes item 0 from C and takes no slot
   close_miss := c_valid & c_phase = LOOKUP & c.op = CLOSE & !c_entry.cached;
   close_granted := false;
-  if miss = FILL | miss = FILL_WAIT then
+  if miss = FILL | miss = FILL_WAIT | ((miss = VICTIM_CLEAR | miss = WRITE_BACK) & !full_write(c)) then
     returned_before := miss_returned;
   else
     undefine returned_before;
@@ -245,7 +245,8 @@ begin
     out := returns[0];
     return_pop();
     if out.kind = FILL_DATA then
-      assert miss = FILL | miss = FILL_WAIT "fill data without a fill";
+      assert miss = FILL | miss = FILL_WAIT | ((miss = VICTIM_CLEAR | miss = WRITE_BACK) & !full_write(c))
+        "fill data without a fill";
       data_next[miss_slot][miss_returned] := out.value;
       miss_returned := miss_returned + 1;
     else
@@ -349,13 +350,13 @@ begin
       miss_issued := miss_issued + 1;
       if miss_issued = ITEMS then
         miss_issued := 0;
+        -- the fill goes out ahead of the victim's clear and write-back
         if miss = FILL then
-          miss := FILL_WAIT;
+          miss := VICTIM_CLEAR;
         elsif full_write(c) then
           miss := INSTALL;
         else
-          miss := FILL;
-          miss_returned := 0;
+          miss := FILL_WAIT;
         endif;
       endif;
     elsif grant = 1 then
@@ -383,7 +384,12 @@ begin
     miss := VICTIM_TAG;
   case VICTIM_TAG:
     miss_issued := 0;
-    miss := VICTIM_CLEAR;
+    if full_write(c) then
+      miss := VICTIM_CLEAR;
+    else
+      miss := FILL;
+      miss_returned := 0;
+    endif;
   case VICTIM_CLEAR:
     assert index[miss_victim].cached & index[miss_victim].slot = miss_slot "victim tag does not own its slot";
     index_write := true;
@@ -398,8 +404,7 @@ begin
     elsif full_write(c) then
       miss := INSTALL;
     else
-      miss := FILL;
-      miss_returned := 0;
+      miss := FILL_WAIT;
     endif;
   case FILL_WAIT:
     if returned_before = ITEMS then

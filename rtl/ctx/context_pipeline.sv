@@ -129,6 +129,7 @@ module context_pipeline #(
   logic        miss_dirty;
   logic [1:0][64:0] miss_items;
   logic        miss_issued;
+  logic        miss_evicts;                  // the victim is cleared and written back after the fill
   logic [1:0]  miss_returned;
   logic [10:0] slots_used;
   logic [9:0]  hand;
@@ -342,6 +343,7 @@ module context_pipeline #(
           if (c_miss) begin
             miss_issued <= 1'b0;
             miss_returned <= '0;
+            miss_evicts <= slots_used[10];
             if (!slots_used[10]) begin
               miss_slot <= slots_used[9:0];
               slots_used <= slots_used + 1'b1;
@@ -356,11 +358,13 @@ module context_pipeline #(
         M_VICTIM_READ:
           miss <= M_VICTIM_TAG;
 
+        // The fill goes out once the victim's items are held here, ahead of the
+        // victim's clear and write-back, so that its round trip covers them.
         M_VICTIM_TAG: begin
           miss_victim <= tag_out[11:0];
           miss_dirty <= tag_out[12];
           miss_items <= data_out;
-          miss <= M_VICTIM_CLEAR;
+          miss <= miss_t'(full_write ? M_VICTIM_CLEAR : M_FILL);
         end
 
         // the first item of a dirty victim may already be granted here
@@ -369,20 +373,20 @@ module context_pipeline #(
             miss_issued <= sram_ready;
             miss <= M_WRITE_BACK;
           end else
-            miss <= miss_t'(full_write ? M_INSTALL : M_FILL);
+            miss <= miss_t'(full_write ? M_INSTALL : M_FILL_WAIT);
 
         M_WRITE_BACK:
           if (sram_ready) begin
             miss_issued <= !miss_issued;
             if (miss_issued)
-              miss <= miss_t'(full_write ? M_INSTALL : M_FILL);
+              miss <= miss_t'(full_write ? M_INSTALL : M_FILL_WAIT);
           end
 
         M_FILL:
           if (sram_ready) begin
             miss_issued <= !miss_issued;
             if (miss_issued)
-              miss <= M_FILL_WAIT;
+              miss <= miss_t'(miss_evicts ? M_VICTIM_CLEAR : M_FILL_WAIT);
           end
 
         M_FILL_WAIT:

@@ -486,6 +486,13 @@ module tb_context_unit;
         fail($sformatf("reserved context word %h accessed", sram_addr));
     end
 
+  // context words written between the start of a watch and the first read of the watched context
+  int watch_ctx = -1, watch_written = 0, written_before_fill = -1;
+  always @(posedge sram_clk)
+    if (!sram_ce_n && !sram_adv_ld_n && sram_we_n && watch_ctx >= 0 && written_before_fill < 0 &&
+        sram_addr[19:3] == 17'(watch_ctx))
+      written_before_fill = context_words_written - watch_written;
+
   // ECC COUNTS
   int corrected_count = 0, uncorrectable_count = 0;
   always @(negedge clk) begin
@@ -865,6 +872,28 @@ module tb_context_unit;
       context_read(2, 12'd2000);
       drain(1);
       drain(2);
+    end
+
+    // MISS WITH A DIRTY VICTIM: the fill must reach the SRAM before the victim's write-back
+    scenario = "fill before write-back";
+    begin
+      automatic logic [255:0] value = random_data();
+      automatic longint start;
+      context_open(0, 12'd302);
+      context_write(0, 12'd302, 8'h03, value);
+      evict_all(800);
+      wait_cycles(50);
+      watch_written = context_words_written;
+      written_before_fill = -1;
+      watch_ctx = 302;
+      start = cycle;
+      context_read(1, 12'd302);
+      drain(1);
+      watch_ctx = -1;
+      $display("read miss with a dirty victim answered in %0d cycles, %0d words written before its fill",
+               cycle - start, written_before_fill);
+      if (written_before_fill != 0)
+        fail($sformatf("%0d victim words were written before the fill was read", written_before_fill));
     end
 
     // POOL: exhaustion, spill to and fetch from the SRAM free list
