@@ -59,11 +59,11 @@ Miss engine
 
 1. Slot choice. Slots are used in order after reset. Once all are used, a hand walks them round (FIFO replacement).
 2. Victim read. The slot's items and tag are read into registers.
-3. Fill. Unless the request writes both items, items 0 and 1 are requested from the SRAM as soon as the victim is held, and written into the slot as they return, each with its poison bit.
+3. Fill. Unless the request writes both items, items 0 and 1 are offered to the SRAM request queue from the cycle the victim is read, and written into the slot as they return, each with its poison bit.
 4. Victim clear. The victim's index entry is cleared, and a dirty victim is written back, items 0 and 1, into the SRAM request queue behind the fill. Its first item can be granted in the cycle the index entry is cleared.
 5. Install. Once the fill has returned and the write-back has been granted, the index entry and the slot tag are written. A write of both items (an open) is stored in the slot in the same cycle, with the slot dirty, and leaves C. Any other request installs the slot clean, and the entry in C is updated by the same write, so C decides again in the next cycle, as a hit.
 
-The fill goes out before the victim's clear and write-back, so that those steps and the write-back's SRAM cycles fall inside the fill's round trip. The two accesses are to different contexts, because the victim is cached and the filled context is not. The victim's items are in registers before the fill is requested, so no return can overwrite them. An open needs no fill and keeps the order victim read, clear, write-back, install.
+The fill goes out before the victim's clear and write-back, so that the victim's steps and the write-back's SRAM cycles fall inside the fill's round trip. The two accesses are to different contexts, because the victim is cached and the filled context is not. The victim's items are held in registers one cycle after the victim read, while the fill's first return comes several cycles after its grant, because every SRAM access crosses to the sram clock and back through the two FIFOs. A simulation check in the pipeline stops on a fill return during the victim read. An open needs no fill and keeps the order victim read, clear, write-back, install.
 
 A context evicted while a request for it waits in Q or B is found missing in C and is filled again. The miss engine installs only after the victim's write-back has been granted and blocks C until then, so that write-back is in the SRAM queue ahead of the later fill, which reads the written-back data.
 
@@ -173,7 +173,7 @@ The figure holds while each exchange's context misses at most at its open and it
 Model
 -----
 
-``make -f mk/model_context.mk model-context`` checks the pipeline above cycle by cycle in Murphi (``models/context.m``), outside CI. It fails if the verifier reports an error or runs past five minutes. The model has the Q, B and C stages, the index read port and its forwarding, the item and tag stores, the response register with a client that takes a response or not in any cycle, the miss engine with its fill offered once the victim is held, ahead of the victim's clear, its write-back offered from the cycle the victim's entry is cleared and an open stored at its install, the close that misses with its item write from C, an SRAM request queue and return FIFO of one entry each, and a one-stage SRAM pipe whose pace is chosen freely every cycle. It checks:
+``make -f mk/model_context.mk model-context`` checks the pipeline above cycle by cycle in Murphi (``models/context.m``), outside CI. It fails if the verifier reports an error or runs past five minutes. The model has the Q, B and C stages, the index read port and its forwarding, the item and tag stores, the response register with a client that takes a response or not in any cycle, the miss engine with its fill offered from the victim read on, ahead of the victim's clear, its write-back offered from the cycle the victim's entry is cleared and an open stored at its install, the close that misses with its item write from C, an SRAM request queue and return FIFO of one entry each, and a one-stage SRAM pipe whose pace is chosen freely every cycle. It checks:
 
 - ownership: no two contexts in one slot, every cached context owns its slot's tag, every slot's tag names a context cached there unless the slot is being refilled, the victim's index entry names the victim's slot, no hit while a miss is served;
 - the bypass: the entry C decides on, and the entry B holds after its first cycle, equal the table;
@@ -187,7 +187,7 @@ To finish within five minutes the model is cut down as follows, and it leaves ou
 - At most 4 requests per run, of any kind, one per cycle: read, write, open or close of any context, a chunk read of the one pool item, or a list write to it. After that only idle cycles follow, in which the pipeline must drain.
 - Left out: that a close leaves item 1 alone (the model's one item stands for item 0), the intake registers (the model takes each request into Q in the cycle it is accepted, which the age order reproduces), more than one item and the fill order, masks other than all items, the slot ramp after reset and the reset sweep, port resets and dropped requests, ECC and poison, the allocator, more than one client per kind and the clients' fairness, the SRAM's two words per item, and queues deeper than one. The spare list-write register is one of those deeper queues. It passes list writes on in the order taken, and the read gate counts it, but the model has not been run with it.
 
-The cut run explores 850,703 states in 73 s (two threads) and finds no error. It explored 784,751 before the fill went out ahead of the write-back, and 946,848 before the close stopped taking a slot on a miss and an open was stored as it is installed.
+The cut run explores 956,648 states in 84 s (two threads) and finds no error. It explored 784,751 before the fill went out ahead of the write-back, and 946,848 before the close stopped taking a slot on a miss and an open was stored as it is installed.
 
 .. list-table:: Counterexamples
    :header-rows: 1
@@ -218,7 +218,7 @@ The random phase runs all six clients on eight colliding contexts and a sweep th
 - chunk reads with single and double errors in descriptors, the two model counterexamples, the list-write guard, each with the walker side holding ready low in one cycle of three;
 - the list write rate: 16 descriptors and their index entry offered back to back from port A must all be taken within 30 cycles and read back by a chunk read. The unit takes them in 18 cycles, and took 34 with a single register. Then both ports write four chunks each back to back, which fills the request FIFO, and every chunk must read back. A first version of the spare register, which let a waiting spare go when the first register was not granted, lost list writes there and in the top-level rate runs, and passed every other case;
 - closes without a fill: context 450 is written and evicted, 2,048 contexts are opened so that the cache holds the last 1,024, and all 2,048 are closed in open order from port A with the request held valid. No context word may be read at the SRAM pins during the closes, and context 450, closed after them, and two closed contexts, one cached and one not, must read back with item 0 zero and item 1 as written;
-- a read miss whose victim is dirty: context 302 is written and evicted, and when it is read again with the cache full of opened contexts, no context word may be written at the SRAM pins between the read's start and the first read of context 302. The unit answers that read in 29 to 31 cycles in our runs. With the write-back first it took 32 to 34, and the check fails;
+- a read miss whose victim is dirty: context 302 is written and evicted, and when it is read again with the cache full of opened contexts, no context word may be written at the SRAM pins between the read's start and the first read of context 302. The unit answers that read in 27 cycles in the 300,000-cycle run. With the write-back first it took 32 to 34 in shorter runs, and the check fails;
 - pool exhaustion with spill and fetch through the SRAM list, each allocation waiting for its grant;
 - an adapter reset in mid-traffic followed by an access in the first cycle after the sweep.
 
@@ -428,7 +428,7 @@ Fill ahead of the write-back
 
 In ``one_block_writes_opened_ahead`` every data frame finds its context in the SRAM, so each frame of each port costs one miss with a dirty victim. We traced port A cycle by cycle in a scratch build with the write stream, the pipeline stages, the miss engine, the chunk reader and the walkers' park state printed at every change. The write stream's context read of a frame goes out as soon as the frame before it has sent its map, so a frame's chunk read and mapping already overlap the next frame's context read. What serializes the frames is the miss engine, which serves the fills of both ports one at a time. A miss took 27 core cycles from the decision in C to the install: the victim's read, tag, clear and write-back (6 cycles), then the fill (2 grants and 18 cycles of round trip behind the write-back in the SRAM queue), then the install. With a write hit and a close of each port between the misses, a port's context responses came every 67 cycles.
 
-The fill now goes out as soon as the victim's items are held (see Miss engine), so the clear and the write-back fall inside its round trip, and the fill no longer waits behind the write-back's SRAM cycles. A miss takes about 22 cycles (fill grants 3 to 4, round trip 14), and a port's context responses come every 58. The chunk reader, which takes about 47 cycles a frame, is not yet the limit.
+The fill is now offered from the victim read on (see Miss engine), so the victim's steps fall inside its round trip, and it no longer waits behind the write-back's SRAM cycles. A miss takes 19 to 21 cycles, 11 to 14 of them the fill's round trip, and a port's context responses come every 52 cycles on average. The chunk reader, at about 48 cycles a frame and busy 86 % of the window, is close to becoming the limit.
 
 The figures are for base commit 245645a (the RTL of release 1.2) and with the change, seed 1. The timing runs are ``make -f mk/ctx.mk time-ctx-unit SEED=n``.
 
@@ -440,27 +440,27 @@ The figures are for base commit 245645a (the RTL of release 1.2) and with the ch
      - Fill ahead of the write-back
    * - ``one_block_writes_opened_ahead``, worst response, port A / port B
      - 30.56 / 29.41 us
-     - 26.52 / 25.62 us
+     - 23.32 / 22.45 us
    * - the same, measuring window (64 frames a port)
      - 4,437 core cycles
-     - 3,888 core cycles
-   * - port A's context responses in steady state
-     - every 67 core cycles
-     - every 58 core cycles
+     - 3,555 core cycles
+   * - port A's context responses, mean interval
+     - 66.9 core cycles
+     - 52.4 core cycles
    * - ``sram_corner`` in and out, port A / port B
      - 360.8 and 308.1 / 359.1 and 306.4 MB/s
-     - 359.7 and 312.6 / 358.1 and 315.5 MB/s
+     - 362.7 and 316.4 / 362.7 and 309.2 MB/s
    * - ``small_io_writes``, ``one_block_writes_3_92``
      - 3.145 / 3.211 and 3.165 / 3.212 M/s
      - the same
-   * - core clock, seed 1 and seed 2 (120 MHz)
-     - 142.8 and 123.4 MHz
-     - 140.1 and 150.8 MHz
-   * - sram clock, seed 1 and seed 2 (167 MHz)
-     - 214.9 and 214.2 MHz
-     - 215.3 and 203.9 MHz
+   * - core clock, seeds 1, 2 and 3 (120 MHz)
+     - 142.8, 123.4 and 140.4 MHz
+     - 141.5, 135.3 and 138.0 MHz
+   * - sram clock, seeds 1, 2 and 3 (167 MHz)
+     - 214.9, 214.2 and 212.9 MHz
+     - 229.2, 188.9 and 207.3 MHz
    * - logic cells and flip-flops of ``context_unit`` (``TRELLIS_COMB``, ``TRELLIS_FF``)
      - 3,634 and 3,542
-     - 3,643 and 3,543
+     - 3,651 and 3,544
 
-The opens of the one-block runs write both items and need no fill, so ``small_io_writes`` and ``one_block_writes_3_92`` give the same figures. The worst path of both seeds is unchanged in kind (the index table's output into the entry of B), and the spread between seeds is larger than the change. The bound of 4 us is still missed, because two ports' frames need two misses in about 20 core cycles of link time, and a blocking miss engine whose fill alone takes 14 cycles of round trip can't serve them. Meeting it needs a second fill in flight, with its own slot, victim and return count, which the model would have to cover first.
+The opens of the one-block runs write both items and need no fill, so ``small_io_writes`` and ``one_block_writes_3_92`` give the same figures. The early offer is a flop set with the miss decision and cleared after the victim read. A first version decoded it from the miss state and the request's mask, which put a LUT level between the hit decision and the SRAM source round robin and took seed 1's core clock to 130.4 MHz. With the flop, the worst core paths of the three seeds lie in the chunk reader's handshake and the intake, and the sram clock's seed 2 path is the SEC-DED decode in the controller, none of which this change touches. The bound of 4 us is still missed. The two ports' frames need two misses in about 20 core cycles of link time, and a blocking miss engine whose fill alone takes 11 to 14 cycles of round trip can't serve them. The hits between the misses (each frame's item 1 write and its exchange's close) wait behind the misses as well. Meeting the bound needs a second fill in flight, with its own slot, victim and return count, and hits that pass a waiting miss, which the model would have to cover first.

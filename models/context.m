@@ -104,6 +104,7 @@ var
   miss_items: items_t;
   miss_issued: count_t;
   miss_returned: count_t;
+  miss_filled: boolean;
 
   -- SRAM queue, device pipeline and return path
   queue: array [0..QUEUE_DEPTH-1] of sram_request_t;
@@ -179,6 +180,7 @@ begin
   undefine miss_items;
   undefine miss_issued;
   undefine miss_returned;
+  undefine miss_filled;
 end;
 
 -- One core clock cycle. Every read of a table or register sees its value at
@@ -296,7 +298,8 @@ begin
     offer[0].address := miss_victim * ITEMS + miss_issued;
     offer[0].value := miss_items[miss_issued];
     offer[0].kind := FILL_DATA;
-  elsif miss = FILL then
+  elsif miss = FILL | ((miss = VICTIM_READ | miss = VICTIM_TAG) & !full_write(c) & !miss_filled) then
+    -- the fill is offered from the victim read on
     want[0] := true;
     offer[0].write := false;
     offer[0].address := c.ctx * ITEMS + miss_issued;
@@ -353,6 +356,8 @@ begin
         -- the fill goes out ahead of the victim's clear and write-back
         if miss = FILL then
           miss := VICTIM_CLEAR;
+        elsif miss = VICTIM_READ | miss = VICTIM_TAG then
+          miss_filled := true;
         elsif full_write(c) then
           miss := INSTALL;
         else
@@ -383,12 +388,10 @@ begin
     miss_dirty := tags[miss_slot].dirty;
     miss := VICTIM_TAG;
   case VICTIM_TAG:
-    miss_issued := 0;
-    if full_write(c) then
+    if full_write(c) | miss_filled then
       miss := VICTIM_CLEAR;
     else
       miss := FILL;
-      miss_returned := 0;
     endif;
   case VICTIM_CLEAR:
     assert index[miss_victim].cached & index[miss_victim].slot = miss_slot "victim tag does not own its slot";
@@ -473,6 +476,9 @@ begin
         c_phase_next := MISS;
         miss_slot := hand;
         hand := (hand + 1) % SLOTS;
+        miss_issued := 0;
+        miss_returned := 0;
+        miss_filled := false;
         miss := VICTIM_READ;
       endif;
     case MISS:

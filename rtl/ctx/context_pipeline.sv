@@ -130,6 +130,7 @@ module context_pipeline #(
   logic [1:0][64:0] miss_items;
   logic        miss_issued;
   logic        miss_evicts;                  // the victim is cleared and written back after the fill
+  logic        fill_early;                   // the fill is offered during the victim read
   logic [1:0]  miss_returned;
   logic [10:0] slots_used;
   logic [9:0]  hand;
@@ -334,9 +335,16 @@ module context_pipeline #(
       hand <= '0;
       miss_issued <= 1'b0;
       miss_returned <= '0;
+      fill_early <= 1'b0;
     end else begin
       if (fill_valid)
         miss_returned <= miss_returned + 1'b1;
+
+      // a flop, so that the source's valid to the SRAM arbiter stays shallow
+      if (miss == M_IDLE && c_miss && slots_used[10] && !full_write)
+        fill_early <= 1'b1;
+      else if (miss == M_VICTIM_TAG)
+        fill_early <= 1'b0;
 
       case (miss)
         M_IDLE:
@@ -355,16 +363,27 @@ module context_pipeline #(
             end
           end
 
-        M_VICTIM_READ:
+        // The fill is offered from the victim read on, ahead of the victim's clear
+        // and write-back, so that its round trip covers them. Its returns come
+        // long after the victim's items are held here, because every SRAM access
+        // crosses to the sram clock and back through two FIFOs.
+        M_VICTIM_READ: begin
+          if (fill_early && sram_ready)
+            miss_issued <= 1'b1;
           miss <= M_VICTIM_TAG;
+        end
 
-        // The fill goes out once the victim's items are held here, ahead of the
-        // victim's clear and write-back, so that its round trip covers them.
+        // at most one item is granted a cycle, so the fill can end here at the earliest
         M_VICTIM_TAG: begin
           miss_victim <= tag_out[11:0];
           miss_dirty <= tag_out[12];
           miss_items <= data_out;
-          miss <= miss_t'(full_write ? M_VICTIM_CLEAR : M_FILL);
+          if (fill_early && sram_ready)
+            miss_issued <= !miss_issued;
+          if (full_write || (fill_early && sram_ready && miss_issued))
+            miss <= M_VICTIM_CLEAR;
+          else
+            miss <= M_FILL;
         end
 
         // the first item of a dirty victim may already be granted here
@@ -405,7 +424,7 @@ module context_pipeline #(
   // The miss engine is idle while C holds a close miss, so the two never compete.
   logic write_back;
   assign write_back = miss == M_WRITE_BACK || (miss == M_VICTIM_CLEAR && miss_dirty);
-  assign sram_valid = write_back || miss == M_FILL || c_close_miss;
+  assign sram_valid = write_back || miss == M_FILL || fill_early || c_close_miss;
   assign sram_write = write_back || c_close_miss;
 
   logic [64:0] miss_item_now;
@@ -477,5 +496,12 @@ module context_pipeline #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // SIMULATION CHECKS
+  always_ff @(posedge clk)
+    if (fill_valid && (miss == M_VICTIM_READ || miss == M_VICTIM_TAG))
+      $fatal(1, "context fill returned before the victim's items were held");
+`endif
 
 endmodule

@@ -113,7 +113,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 |---|---|
 | `r1_rate_64` misses outbound: 385.9 and 407.7 MB/s per port against 450 (429.6 and 432.8 with the 100 to 300 ns cache of `r1_rate_64_fast_cache`), output bus 81.9 % against the specification's 99.9 %. Load: both ports writing and reading at once, exchanges of 16 commands of four scattered 64-byte blocks, writes in 2,048-byte frames, six reads offered to five writes on one queue as fast as credit allows, each tag used once, the cache answering in 2 us, measured from the eighth to the seventh eighth of each port's writes. Reads are offered faster than they are carried, so the reads open per port grow from 8 to 54 through the window and about 0.85 reads complete to a write. Inbound 492.8 and 491.1 MB/s counts the command blocks of both directions with the data frames | the four read slots against a round trip of 4.7 to 6.2 us under load, and the read scheduler, busy about 90 % of the window merging and fetching descriptors (port streams note, Round trip under load; profiles at release 1.1) |
 | `rate_64_both_12_reads` misses outbound: 353.2 and 363.5 MB/s per port against 450, inbound 482.2 and 484.1 MB/s of which data frames 388.6 and 390.2, credit withheld 2.5 and 2.0 % of the window, output bus 84.9 %. Load: both ports, exchanges of four commands of 16 scattered 64-byte blocks, writes in 2,048-byte frames as fast as credit allows, each port keeping 12 reads open, each on the next unused tag once the oldest has its response, their command blocks sent ahead of queued write frames, 2 us answer, window from the 20th to the 140th write (about 1.4 ms). With the 12 read tags reused as soon as each response is accepted (`rate_64_both_12_reads_reused`) every read is answered and the figures are 363.5 and 369.2 MB/s out | the read scheduler: busy 93 % of the window at release 1.1, half of it waiting for descriptors, one request every 16.9 core cycles against 13.6 needed; the prefetch is dropped whenever a slot starts another exchange, and the sender waits for trailers about a quarter of the window |
-| One-block writes to contexts opened ahead miss 4 us: with 560 one-block writes (64 to 128 bytes) opened a port, then data for the first 64 of each port sent back to back, one frame each, so that their contexts and lists come back from the SRAM, responses leave up to 26.52 and 25.62 us after the last byte (`one_block_writes_opened_ahead`) | every frame misses in the context cache, and the blocking miss engine serves the fills of both ports one at a time, about 22 core cycles each, 14 of them the fill's SRAM round trip. A port's frame therefore takes about 58 core cycles against 17 to 28 of link time, and the 64 frames queue. The chunk read of a frame already overlaps the next frame's context read, and takes about 47 cycles a frame. Meeting the bound needs two or more fills in flight, which the blocking miss engine and its model do not allow |
+| One-block writes to contexts opened ahead miss 4 us: with 560 one-block writes (64 to 128 bytes) opened a port, then data for the first 64 of each port sent back to back, one frame each, so that their contexts and lists come back from the SRAM, responses leave up to 23.32 and 22.45 us after the last byte (`one_block_writes_opened_ahead`) | every frame misses in the context cache, and the blocking miss engine serves the fills of both ports one at a time, 19 to 21 core cycles each, 11 to 14 of them the fill's SRAM round trip, with each frame's item 1 write and close waiting behind them. A port's frame therefore takes about 52 core cycles against 17 to 28 of link time, and the 64 frames queue. The chunk read of a frame already overlaps the next frame's context read, and takes about 48 cycles a frame. Meeting the bound needs two or more fills in flight and hits that pass a waiting miss, which the blocking miss engine and its model do not allow |
 | `read_scattered_64` reaches 433.5 MB/s per port against 450 (64 read exchanges a port of 64 scattered 64-byte blocks, no writes, 2 us answer); the streams testbench's late-trailer run gives 5.03 bytes a cycle against 6.0 (listed miss) | the read sender waits about four cycles for each block's trailer and is idle for want of a complete slot; an 8-beat send queue (`03239b1`) reached 449.2 MB/s at release 1.0's RTL but cut `r1_rate_128` and was taken out |
 | One-block exchanges miss line rate and the status bound when offered at 3.92 M/s a port. Load: both ports, one 64-byte block an exchange, a write in one data frame, the cache answering in 2 us, each port's tags 0 to 1,599 used once in order (3,200 tags against the 1,024 contexts the cache holds). Writes alone: `small_io_writes` 3.145 and 3.211 M/s against 3.712 over exchanges 600 to 1,400, `one_block_writes_3_92` 3.165 and 3.212 M/s over exchanges 700 to 1,500, responses up to 13.73 and 12.76 us after the last byte, the front end's link idle 14.4 and 13.1 %. Writes and reads in turn: `small_io_rate` 2.620 and 2.633 M/s against 3.846, `one_block_mixed_3_92` 2.632 and 2.626 M/s, responses up to 19.64 and 20.12 us, link idle 48.7 and 48.9 %. Offered at 2.8 M/s a port both complete at that rate within 4 us (`small_io_writes_2_8` worst 3.34 and 3.93 us, `small_io_rate_2_8` 2.57 and 2.04 us) | writes: a write takes about 28 core cycles against 23.4, because the context unit's miss engine, shared by both ports, writes a victim back and installs a context for every open of a new tag; reads: the open waits for the read stream's start while the read scheduler fetches one read's descriptor at a time, and the four slots carry at most 1.44 M one-block reads/s (review row S12). Profiles at release 1.1 |
 | `sram_corner` misses 450 MB/s: 360.8 and 359.1 MB/s in and 308.1 and 306.4 MB/s out per port, at 79.2 M SRAM accesses/s (63.4 % of 125 M), so the specification's 125 M bound is not measured at the corner's full rate. Load: 4,096 open exchanges, context cache and lanes full, three reads of 16 blocks to every five 544-byte write frames, 2 us answer | the write stream takes a frame's header only after the previous frame's data has left its buffer, so no map exists to fetch a chunk for while a miss is served, and every 544-byte frame waits a context fill and a whole chunk miss; the reads follow the write rate and the slots wait for answers |
