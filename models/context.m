@@ -104,6 +104,7 @@ var
   miss_items: items_t;
   miss_issued: count_t;
   miss_returned: count_t;
+  miss_filled: boolean;
 
   -- SRAM queue, device pipeline and return path
   queue: array [0..QUEUE_DEPTH-1] of sram_request_t;
@@ -179,6 +180,7 @@ begin
   undefine miss_items;
   undefine miss_issued;
   undefine miss_returned;
+  undefine miss_filled;
 end;
 
 -- One core clock cycle. Every read of a table or register sees its value at
@@ -234,7 +236,7 @@ begin
   -- a close of an uncached context writes item 0 from C and takes no slot
   close_miss := c_valid & c_phase = LOOKUP & c.op = CLOSE & !c_entry.cached;
   close_granted := false;
-  if miss = FILL | miss = FILL_WAIT then
+  if miss = FILL | miss = FILL_WAIT | ((miss = VICTIM_CLEAR | miss = WRITE_BACK) & !full_write(c)) then
     returned_before := miss_returned;
   else
     undefine returned_before;
@@ -245,7 +247,8 @@ begin
     out := returns[0];
     return_pop();
     if out.kind = FILL_DATA then
-      assert miss = FILL | miss = FILL_WAIT "fill data without a fill";
+      assert miss = FILL | miss = FILL_WAIT | ((miss = VICTIM_CLEAR | miss = WRITE_BACK) & !full_write(c))
+        "fill data without a fill";
       data_next[miss_slot][miss_returned] := out.value;
       miss_returned := miss_returned + 1;
     else
@@ -295,7 +298,8 @@ begin
     offer[0].address := miss_victim * ITEMS + miss_issued;
     offer[0].value := miss_items[miss_issued];
     offer[0].kind := FILL_DATA;
-  elsif miss = FILL then
+  elsif miss = FILL | ((miss = VICTIM_READ | miss = VICTIM_TAG) & !full_write(c) & !miss_filled) then
+    -- the fill is offered from the victim read on
     want[0] := true;
     offer[0].write := false;
     offer[0].address := c.ctx * ITEMS + miss_issued;
@@ -349,13 +353,15 @@ begin
       miss_issued := miss_issued + 1;
       if miss_issued = ITEMS then
         miss_issued := 0;
+        -- the fill goes out ahead of the victim's clear and write-back
         if miss = FILL then
-          miss := FILL_WAIT;
+          miss := VICTIM_CLEAR;
+        elsif miss = VICTIM_READ | miss = VICTIM_TAG then
+          miss_filled := true;
         elsif full_write(c) then
           miss := INSTALL;
         else
-          miss := FILL;
-          miss_returned := 0;
+          miss := FILL_WAIT;
         endif;
       endif;
     elsif grant = 1 then
@@ -382,8 +388,11 @@ begin
     miss_dirty := tags[miss_slot].dirty;
     miss := VICTIM_TAG;
   case VICTIM_TAG:
-    miss_issued := 0;
-    miss := VICTIM_CLEAR;
+    if full_write(c) | miss_filled then
+      miss := VICTIM_CLEAR;
+    else
+      miss := FILL;
+    endif;
   case VICTIM_CLEAR:
     assert index[miss_victim].cached & index[miss_victim].slot = miss_slot "victim tag does not own its slot";
     index_write := true;
@@ -398,8 +407,7 @@ begin
     elsif full_write(c) then
       miss := INSTALL;
     else
-      miss := FILL;
-      miss_returned := 0;
+      miss := FILL_WAIT;
     endif;
   case FILL_WAIT:
     if returned_before = ITEMS then
@@ -468,6 +476,9 @@ begin
         c_phase_next := MISS;
         miss_slot := hand;
         hand := (hand + 1) % SLOTS;
+        miss_issued := 0;
+        miss_returned := 0;
+        miss_filled := false;
         miss := VICTIM_READ;
       endif;
     case MISS:
