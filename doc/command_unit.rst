@@ -77,8 +77,8 @@ Parser pipeline
 The block arrives cut-through, two words a beat. Word ``3 + 2e`` starts entry ``e`` in the upper half of beat ``1 + e`` and its second word is in the lower half of the next beat, so every beat from the third on completes exactly one command or descriptor entry. The parser therefore takes one beat a cycle in three stages:
 
 1. beat stage: header fields from beats 0 and 1, and the entry completed by the beat;
-2. entry stage: a command entry goes into a 64-entry table (descriptor count and byte count); a descriptor entry is mapped onto its command, checked, and written as a 64-bit SRAM descriptor (``first`` and ``last`` flags set) into the descriptor buffer, and every sixteenth one records its chunk's command index and stream offset;
-3. check stage: when a command's last descriptor has passed, its summed block words are compared with its byte count.
+2. entry stage: a command entry goes into two 64-entry tables (descriptor count in LUT RAM, byte count in a block RAM); a descriptor entry is mapped onto its command, checked, and written as a 64-bit SRAM descriptor (``first`` and ``last`` flags set) into the descriptor buffer, and every sixteenth one records its chunk's command index and stream offset;
+3. check stage: when a command's last descriptor has passed, its summed block words are compared with its byte count, read from the block RAM in that cycle.
 
 The result is taken three cycles after the last beat. The buffer holds the 256 descriptors of the largest legal block, ready to write, so the raw 643 words need not be kept. The parser tells the open engine when beat 0 (tag, direction, commands, byte count) and beat 1 (descriptor count) are in, and how many descriptors are in the buffer, so that the list can follow it cut through.
 
@@ -486,11 +486,14 @@ Block RAM and timing
    * - response queue
      - 512 x 67
      - 2 DP16KD
-   * - command table, chunk table, chunk numbers
-     - 64 x 40, 16 x 36, 16 x 15
+   * - command byte counts, as words and a misfit bit
+     - 64 x 24
+     - 1 DP16KD
+   * - command descriptor counts, chunk table, chunk numbers
+     - 64 x 8, 16 x 36, 16 x 15
      - LUT RAM
 
-No user of the block RAMs reads an address in the cycle it writes it, except the timeout sweep, which discards such a read because the entry was just restarted. The RAMs are therefore marked ``no_rw_check``, so that yosys builds no read-first logic around them. That logic had cost about 220 logic cells and 290 flip-flops.
+No user of the block RAMs reads an address in the cycle it writes it, except the timeout sweep, which discards such a read because the entry was just restarted, and the parser's byte-count table, whose reads during the command entries are not used. The RAMs are therefore marked ``no_rw_check``, so that yosys builds no read-first logic around them. That logic had cost about 220 logic cells and 290 flip-flops.
 
 The runs below are ``make -f mk/cmd.mk area-cmd`` (yosys ``synth_ecp5 -nowidelut``, then ``nextpnr-ecp5 --pack-only``) and ``make -f mk/cmd.mk time-cmd SEED=n`` (nextpnr-ecp5 out of context on the LFE5U-85F-8BG756 at 120 MHz, static placer).
 

@@ -99,10 +99,16 @@ module command_parser
   logic [8:0]  descriptors_seen;
   logic [37:0] command_bytes_sum;
   logic [14:0] command_descriptor_sum;
-  // The command table is read in the same cycle as its address changes, so
-  // it is kept in LUT RAM; a block RAM's clock-to-output would not fit.
+  // The descriptor counts are read in the same cycle as their address
+  // changes, so they stay in LUT RAM. The byte counts are compared only a
+  // cycle after the last descriptor of their command, so they sit in a block
+  // RAM read at the current command in every cycle. A read can meet a write
+  // only while command entries arrive, and then its data is not used.
+  // A byte count is stored as its word count, with one bit set when it is not
+  // a word multiple below 2^25 bytes, to keep the compare behind the block
+  // RAM short.
   (* ram_style = "distributed" *) logic [7:0]  command_table_descriptors [64];
-  (* ram_style = "distributed" *) logic [31:0] command_table_bytes [64];
+  (* ram_style = "block", no_rw_check *) logic [23:0] command_table_words [64];
   logic [6:0]  current_command;
   logic [7:0]  position;                   // descriptor within its command
   logic [22:0] command_words;              // words of the current command so far
@@ -121,7 +127,6 @@ module command_parser
   logic [13:0] words_m1;
   logic [35:0] address;
   logic [7:0]  current_descriptors_m1;
-  logic [31:0] current_bytes;
   logic        commands_exhausted, first_of_command, last_of_command;
   logic [22:0] command_words_next;
   logic [29:0] block_span;
@@ -133,7 +138,6 @@ module command_parser
   assign words_m1               = entry_word1[17:4];
   assign address                = {entry_word1[3:0], entry_word0};
   assign current_descriptors_m1 = command_table_descriptors[current_command[5:0]];
-  assign current_bytes          = command_table_bytes[current_command[5:0]];
   assign commands_exhausted     = current_command == command_count;
   assign first_of_command       = position == 8'd0;
   assign last_of_command        = position == current_descriptors_m1;
@@ -143,7 +147,8 @@ module command_parser
   always_ff @(posedge clk)
     if (is_command) begin
       command_table_descriptors[commands_seen[5:0]] <= entry_word0[15:8];
-      command_table_bytes[commands_seen[5:0]]       <= entry_word1;
+      command_table_words[commands_seen[5:0]]       <= {entry_word1[31:25] != '0 || entry_word1[1:0] != '0,
+                                                          entry_word1[24:2]};
     end
 
   always_ff @(posedge clk)
@@ -159,9 +164,26 @@ module command_parser
   logic        check_valid;
   logic [5:0]  check_command;
   logic [22:0] check_words;
-  logic [31:0] check_bytes;
+  logic [23:0] check_expected;   // {misfit, words} of check_command when check_valid is set
   logic        count_error;
   logic [5:0]  count_error_command;
+
+  always_ff @(posedge clk)
+    check_expected <= command_table_words[current_command[5:0]];
+
+  // The compare follows the block RAM's clock-to-output, so it is built as a
+  // tree of kept pieces. Left alone, synthesis chains it into seven levels.
+  (* keep *) logic [11:0] check_pair_equal;
+  (* keep *) logic [2:0]  check_quad_equal;
+  logic                   check_mismatch;
+
+  always_comb begin
+    for (int i = 0; i < 12; i++)
+      check_pair_equal[i] = {1'b0, check_words}[2*i +: 2] == check_expected[2*i +: 2];
+    for (int i = 0; i < 3; i++)
+      check_quad_equal[i] = &check_pair_equal[4*i +: 4];
+  end
+  assign check_mismatch = check_quad_equal != '1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -179,7 +201,6 @@ module command_parser
       check_valid            <= 1'b0;
       check_command          <= '0;
       check_words            <= '0;
-      check_bytes            <= '0;
       count_error            <= 1'b0;
       count_error_command    <= '0;
     end else if (clear) begin
@@ -218,17 +239,18 @@ module command_parser
           check_valid     <= 1'b1;
           check_command   <= current_command[5:0];
           check_words     <= command_words_next;
-          check_bytes     <= current_bytes;
           current_command <= current_command + 7'd1;
           position        <= 8'd0;
         end else
           position <= position + 8'd1;
       end
 
-      if (check_valid && {7'd0, check_words, 2'b00} != check_bytes && !count_error) begin
-        count_error         <= 1'b1;
+      // The command follows the checks until the first mismatch, so that the
+      // compare drives only the flag.
+      if (!count_error)
         count_error_command <= check_command;
-      end
+      if (check_valid && check_mismatch)
+        count_error <= 1'b1;
     end
 
   // DESCRIPTOR BUFFER
