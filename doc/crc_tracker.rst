@@ -121,6 +121,8 @@ The exchange table has 2,048 entries of 31 bits (state, mark in words, the index
 
 Fragments are held in 16 slots, and slot ``n mod 16`` belongs to the ``n``-th good frame of the port. Before a frame stores its fragment in its slot, the sequencer looks at the slot's previous occupant, stored 16 good frames earlier. If that fragment is still held, its exchange has a hole that no frame of the window can fill any more. The exchange then fails with ``GAP`` and the mark's command index, and its fragments are freed. This covers the specification's rule, because an exchange whose last frame has arrived but is not covered holds that frame, or an earlier one, as a fragment. It also bounds the fragments to 16 without a search for free space. Every frame carries at least one word and fragments never overlap, so at most one fragment of an exchange starts at its mark, and the merge step needs no priority encoder.
 
+The 16 fragment contexts are compared with a single key, and the match is registered. The key is the frame's context, except in the cycle before ``EXPIRE``, where it is the expiring fragment's context, and in the cycles before ``CONTROL_TAKE`` and ``CONTROL_WRITE``, where it is the control's target. One set of compares thus serves the overlap check, the merge, the failure at ``FINISH``, the gap rule and the controls. Simulation assertions check the match against each key where it is used.
+
 - Only good data frames seen by the tracker are counted. Command blocks and bad frames are not, so a gap is never declared early, and it can be declared late when command blocks are interleaved.
 - The check runs after the frame's own coverage update, so a frame that fills the hole in the 16th position is in time.
 - The command index reported for ``GAP`` is the mark's, which is the command holding the lowest missing offset, as the interface specification requires. When the mark moves to the end of a frame (or of a merged fragment), the index is taken from that frame's last segment: its ``command``, plus one when it carries ``command_end``. Only a trailer segment can end a block, so a hole that starts at a trailer names the trailer's own command, and a hole that starts at a block boundary inside a command names that command. Every command has at least one block, so the next command's index is always one more.
@@ -457,6 +459,10 @@ The fail verdict, the ``dropped`` flag, the event hold and the withdrawal of abo
      - 6,021
      - 2,724
      - 131.7 / 131.2 MHz
+   * - with one registered fragment match for every key
+     - 5,670
+     - 2,724
+     - 128.9 / 131.2 MHz
 
 Both worst paths of the first two rows start at the staging EBR's output (7.65 ns bare, 7.82 ns in the shell) and have no cell of the new logic on them. The tracker before the last change packs into 6,010 logic cells with the tools of the last row, so that change costs 11 cells and no flip-flop.
 

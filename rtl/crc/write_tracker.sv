@@ -779,15 +779,22 @@ module write_tracker
   logic [15:0] fragment_overlap;
   logic [15:0] fragment_next;
   logic [3:0]  fragment_next_index;
-  logic [15:0] fragment_of_work;
-  logic [15:0] fragment_of_victim;
-  logic [15:0] fragment_of_control;
+  logic [11:0] fragment_key;
+  logic [15:0] fragment_match;
 
-  // The context match is registered. work changes only in IDLE and the
-  // fragment contexts only in INSERT, and neither is followed at once by a
-  // state that reads the match.
+  // One registered context match serves every search. Its key is the victim
+  // in the cycle before EXPIRE, the control target in the cycles before
+  // CONTROL_TAKE and CONTROL_WRITE, and the frame's context otherwise. work
+  // changes only in IDLE and the fragment contexts only in INSERT, and
+  // neither is followed at once by a state that reads the match.
+  always_comb begin
+    fragment_key = work.ctx;
+    if (state == EXPIRE_TAKE)                        fragment_key = victim_ctx;
+    else if (state == CONTROL_WAIT || state == SCAN) fragment_key = control_target;
+  end
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) fragment_of_work[i] <= fragment_ctx[i] == work.ctx;
+    for (int i = 0; i < 16; i++) fragment_match[i] <= fragment_ctx[i] == fragment_key;
   end
 
   // At most one fragment of an exchange starts at its mark, because fragments
@@ -795,12 +802,10 @@ module write_tracker
   always_comb begin
     fragment_next_index = '0;
     for (int i = 0; i < 16; i++) begin
-      fragment_overlap[i]    = fragment_valid[i] && fragment_of_work[i]
+      fragment_overlap[i]    = fragment_valid[i] && fragment_match[i]
                             && work.start < fragment_stop[i] && fragment_start[i] < work.stop;
-      fragment_next[i]       = fragment_valid[i] && fragment_of_work[i]
+      fragment_next[i]       = fragment_valid[i] && fragment_match[i]
                             && fragment_start[i] == work_exchange.mark;
-      fragment_of_victim[i]  = fragment_ctx[i] == victim_ctx;
-      fragment_of_control[i] = fragment_ctx[i] == control_target;
       fragment_next_index   |= fragment_next[i] ? 4'(i) : 4'd0;
     end
   end
@@ -1291,7 +1296,7 @@ module write_tracker
         end
         FINISH: begin
           if (work_failed && work_exchange.state == OPEN)
-            fragment_valid <= fragment_valid & ~fragment_of_work;
+            fragment_valid <= fragment_valid & ~fragment_match;
           staging_read_pointer <= staging_read_pointer + work.entries;
           // A forced-bad frame has no slot among the good frames
           if (work_forced) state <= IDLE;
@@ -1307,7 +1312,7 @@ module write_tracker
         EXPIRE_WAIT: state <= EXPIRE_TAKE;
         EXPIRE_TAKE: state <= EXPIRE;
         EXPIRE: begin
-          fragment_valid <= fragment_valid & ~fragment_of_victim;
+          fragment_valid <= fragment_valid & ~fragment_match;
           if (victim_ctx == work.ctx) work_insert <= 1'b0;
           state <= INSERT;
         end
@@ -1330,7 +1335,7 @@ module write_tracker
           if (control_scan) begin
             state <= SCAN;
           end else begin
-            fragment_valid <= fragment_valid & ~fragment_of_control;
+            fragment_valid <= fragment_valid & ~fragment_match;
             state          <= IDLE;
           end
         end
@@ -1339,7 +1344,7 @@ module write_tracker
           if (scan_index == 10'd513) state <= CONTROL_WRITE;
         end
         CONTROL_WRITE: begin
-          fragment_valid <= fragment_valid & ~fragment_of_control;
+          fragment_valid <= fragment_valid & ~fragment_match;
           state          <= IDLE;
         end
 
@@ -1503,10 +1508,18 @@ module write_tracker
   always_ff @(posedge clk) if (checks_armed) begin
     if (state == EXCHANGE_WAIT || state == MERGE_LOOK || state == FINISH) begin
       for (int i = 0; i < 16; i++)
-        assert (fragment_of_work[i] == (fragment_ctx[i] == work.ctx))
+        assert (fragment_match[i] == (fragment_ctx[i] == work.ctx))
           else $error("stale fragment match in slot %0d", i);
       assert ($onehot0(fragment_next)) else $error("two fragments start at the mark");
     end
+    if (state == EXPIRE)
+      for (int i = 0; i < 16; i++)
+        assert (fragment_match[i] == (fragment_ctx[i] == victim_ctx))
+          else $error("stale victim match in slot %0d", i);
+    if (state == CONTROL_TAKE || state == CONTROL_WRITE)
+      for (int i = 0; i < 16; i++)
+        assert (fragment_match[i] == (fragment_ctx[i] == control_target))
+          else $error("stale control match in slot %0d", i);
     if (entry_valid && entry_advanced)
       assert (!entry_merge) else $error("advanced entry merged into the one before it");
     if (advance_done)
