@@ -532,6 +532,8 @@ With the close fence, on base dc53e1c, the unit packs into 4,237 TRELLIS_COMB, 1
 
 At release commit 8e93245, with every open writing its tag's timer entry (see Open ahead of the verdict) and the hold of a reused tag counted from the block's verdict (see Closing), the unit packs into 4,312 TRELLIS_COMB, 1,868 TRELLIS_FF, 86 TRELLIS_RAMW and 9 DP16KD (4,288 and 1,868 at release 1.1). ``make -f mk/cmd.mk time-cmd`` reaches 123.8 MHz on seed 1 and 113.3 MHz on seed 2, against 118.6 and 117.8 MHz for release 1.1 placed with the same tools. The worst path of seed 2 is the one named above, from the table arbiter's scan request toward the read stop, with no cell of the new logic on it, and seed 2 misses 120 MHz (known issues in the README).
 
+With the parser's byte counts in a block RAM (see the memory table), the unit packs into 3,994 TRELLIS_COMB, 1,836 TRELLIS_FF, 54 TRELLIS_RAMW and 10 DP16KD, against 4,312, 1,868, 86 and 9 at release commit 8e93245. It reaches 117.6, 128.4 and 114.3 MHz on seeds 1 to 3, against 123.8, 113.3 and 119.5 MHz for the release RTL placed with the same tools. A first version, with the 32-bit compare straight behind the block RAM, reached 107.0 MHz on seed 1 through a seven-level chain into the ``count_error`` enable. Storing word counts alone gave 102.7 MHz. The compare is now a tree of kept pieces, and ``count_error_command`` follows the checks until the first mismatch, so the compare drives only the flag. The worst paths of the final version do not pass through the parser. On seed 1 it runs from the parser's ``tag`` register through the first-chunk table's write enable, and on seed 3 from the table arbiter's scan request into the record table's write data. Seeds 1 and 3 miss 120 MHz, as seed 2 did before.
+
 Tests
 -----
 
