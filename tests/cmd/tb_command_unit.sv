@@ -1002,11 +1002,12 @@ module tb_command_unit;
     blocks.delete();
   endtask
 
-  typedef enum int {BAD_LENGTH, BAD_SUM, BAD_BLOCK, BAD_COMMAND_BYTES, BAD_TOTAL, BAD_LONG} malformed_t;
+  typedef enum int {BAD_LENGTH, BAD_SUM, BAD_BLOCK, BAD_COMMAND_BYTES, BAD_TOTAL, BAD_LONG,
+                    BAD_COMMAND_ODD, BAD_COMMAND_HIGH} malformed_t;
 
   task automatic test_malformed();
     $display("test: malformed blocks");
-    for (int kind = 0; kind <= int'(BAD_LONG); kind++) begin
+    for (int kind = 0; kind <= int'(BAD_COMMAND_HIGH); kind++) begin
       block_t b;
       int unsigned words [$];
       logic [3:0] status;
@@ -1030,6 +1031,19 @@ module tb_command_unit;
           b.total += 8;
           status = ST_COUNT_MISMATCH;
           command = 4;
+        end
+        // byte counts that no word count can match: not a word multiple, and 2^25 too many
+        BAD_COMMAND_ODD: begin
+          b.command_bytes[2] += 1;
+          b.total += 1;
+          status = ST_COUNT_MISMATCH;
+          command = 2;
+        end
+        BAD_COMMAND_HIGH: begin
+          b.command_bytes[1] += 32'h0200_0000;
+          b.total += 32'h0200_0000;
+          status = ST_COUNT_MISMATCH;
+          command = 1;
         end
         default: ;
       endcase
