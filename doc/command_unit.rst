@@ -77,8 +77,8 @@ Parser pipeline
 The block arrives cut-through, two words a beat. Word ``3 + 2e`` starts entry ``e`` in the upper half of beat ``1 + e`` and its second word is in the lower half of the next beat, so every beat from the third on completes exactly one command or descriptor entry. The parser therefore takes one beat a cycle in three stages:
 
 1. beat stage: header fields from beats 0 and 1, and the entry completed by the beat;
-2. entry stage: a command entry goes into a 64-entry table (descriptor count and byte count); a descriptor entry is mapped onto its command, checked, and written as a 64-bit SRAM descriptor (``first`` and ``last`` flags set) into the descriptor buffer, and every sixteenth one records its chunk's command index and stream offset;
-3. check stage: when a command's last descriptor has passed, its summed block words are compared with its byte count.
+2. entry stage: a command entry goes into two 64-entry tables (descriptor count in LUT RAM, byte count in a block RAM); a descriptor entry is mapped onto its command, checked, and written as a 64-bit SRAM descriptor (``first`` and ``last`` flags set) into the descriptor buffer, and every sixteenth one records its chunk's command index and stream offset;
+3. check stage: when a command's last descriptor has passed, its summed block words are compared with its byte count, read from the block RAM in that cycle.
 
 The result is taken three cycles after the last beat. The buffer holds the 256 descriptors of the largest legal block, ready to write, so the raw 643 words need not be kept. The parser tells the open engine when beat 0 (tag, direction, commands, byte count) and beat 1 (descriptor count) are in, and how many descriptors are in the buffer, so that the list can follow it cut through.
 
@@ -486,11 +486,14 @@ Block RAM and timing
    * - response queue
      - 512 x 67
      - 2 DP16KD
-   * - command table, chunk table, chunk numbers
-     - 64 x 40, 16 x 36, 16 x 15
+   * - command byte counts, as words and a misfit bit
+     - 64 x 24
+     - 1 DP16KD
+   * - command descriptor counts, chunk table, chunk numbers
+     - 64 x 8, 16 x 36, 16 x 15
      - LUT RAM
 
-No user of the block RAMs reads an address in the cycle it writes it, except the timeout sweep, which discards such a read because the entry was just restarted. The RAMs are therefore marked ``no_rw_check``, so that yosys builds no read-first logic around them. That logic had cost about 220 logic cells and 290 flip-flops.
+No user of the block RAMs reads an address in the cycle it writes it, except the timeout sweep, which discards such a read because the entry was just restarted, and the parser's byte-count table, whose reads during the command entries are not used. The RAMs are therefore marked ``no_rw_check``, so that yosys builds no read-first logic around them. That logic had cost about 220 logic cells and 290 flip-flops.
 
 The runs below are ``make -f mk/cmd.mk area-cmd`` (yosys ``synth_ecp5 -nowidelut``, then ``nextpnr-ecp5 --pack-only``) and ``make -f mk/cmd.mk time-cmd SEED=n`` (nextpnr-ecp5 out of context on the LFE5U-85F-8BG756 at 120 MHz, static placer).
 
@@ -528,6 +531,8 @@ With the drop of stale tracker events (see Stale tracker events), on base 4dc3e6
 With the close fence, on base dc53e1c, the unit packs into 4,237 TRELLIS_COMB, 1,822 TRELLIS_FF, 86 TRELLIS_RAMW and 9 DP16KD, against 4,197 and 1,821 for the base packed again with the same tools. On seeds 1 to 4 it reaches 128.3, 117.4, 120.6 and 112.7 MHz, against 113.9, 120.8, 121.4 and 123.5 MHz for the base placed again. The seeds that miss 120 MHz have the worst path named above, from the table arbiter's scan request into the response queue's write pointer, with no cell of the fence on it. ``fence_tag`` is a register of its own, loaded with ``close_tag``. Driven from ``close_tag`` itself it gave 116.2, 113.9 and 113.5 MHz on seeds 1 to 3, with the same worst path and no cell of the fence on it, so we take the difference to be placement. On the tree of commit 45d3ccf, whose command unit is that of the close fence above, ``make -f mk/cmd.mk time-cmd`` gives 125.0 MHz on seed 1 and 124.9 MHz on seed 2.
 
 At release commit 8e93245, with every open writing its tag's timer entry (see Open ahead of the verdict) and the hold of a reused tag counted from the block's verdict (see Closing), the unit packs into 4,312 TRELLIS_COMB, 1,868 TRELLIS_FF, 86 TRELLIS_RAMW and 9 DP16KD (4,288 and 1,868 at release 1.1). ``make -f mk/cmd.mk time-cmd`` reaches 123.8 MHz on seed 1 and 113.3 MHz on seed 2, against 118.6 and 117.8 MHz for release 1.1 placed with the same tools. The worst path of seed 2 is the one named above, from the table arbiter's scan request toward the read stop, with no cell of the new logic on it, and seed 2 misses 120 MHz (known issues in the README).
+
+With the parser's byte counts in a block RAM (see the memory table), the unit packs into 3,994 TRELLIS_COMB, 1,836 TRELLIS_FF, 54 TRELLIS_RAMW and 10 DP16KD, against 4,312, 1,868, 86 and 9 at release commit 8e93245. It reaches 117.6, 128.4 and 114.3 MHz on seeds 1 to 3, against 123.8, 113.3 and 119.5 MHz for the release RTL placed with the same tools. A first version, with the 32-bit compare straight behind the block RAM, reached 107.0 MHz on seed 1 through a seven-level chain into the ``count_error`` enable. Storing word counts alone gave 102.7 MHz. The compare is now a tree of kept pieces, and ``count_error_command`` follows the checks until the first mismatch, so the compare drives only the flag. The worst paths of the final version do not pass through the parser. On seed 1 it runs from the parser's ``tag`` register through the first-chunk table's write enable, and on seed 3 from the table arbiter's scan request into the record table's write data. Seeds 1 and 3 miss 120 MHz, as seed 2 did before.
 
 Tests
 -----
