@@ -362,3 +362,39 @@ The cases below were worked and found sound:
 - Tracker verdict register and forced failure. A mapped frame is loaded only while the register is empty and other frames no longer load it. The forced failure takes its status and command with the frame, before the next verdict can replace them.
 - Probe against a close, a lane drop and a reset. The probed frame holds a live fence slot until its decision, and the walker returns its segment before a later drop of the lane. A port reset clears ``probe_open`` with the job and result queues.
 - Hunt. A header error with an intact boundary ends within 647 hunted words, and a false header in the payload resets the count. A unit cut by the peer's training adds no hunted words, because its body is consumed in ``BODY``, and a hunt that follows it inside a later unit is bounded in the same way.
+
+Parked frames, start queue, status words in a body and early fill
+-----------------------------------------------------------------
+
+Four changes were reviewed together by working cases through them and by running some of the cases: the dispatch's parked data frames with their verdict and path queues (port streams note, Ingress dispatch, Block queue and Parked frames, commits ``5df2ff1`` and ``4453066``), the read stream's start queue (port streams note, Start queue, commit ``401b1c1``), the link receiver's handling of status words inside a unit body and while hunting (link layer note, Receiver and Word boundary, commit ``e9b7bd9``), and the context cache's fill sent ahead of the victim's clear and write-back (context cache note, Miss engine, commits ``7272a6e`` and ``9e7eb6b``). Rows S37 and S38 are the findings. Both are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - S37
+     - serious
+     - The tracker counts the 16 frames of the gap rule in the order the write stream takes them, and a parked frame enters that order late. Port A has write tag 1 open (four 260-byte frames) and three other writes open. The front end sends frames 1 and 2 of tag 1, four one-block write blocks (tags 10 to 13), tag 13's 68-byte frame, frame 4 of tag 1, 15 frames of the other writes, and then frame 3 of tag 1, which is the 16th data frame after the last and so in time by the interface. Tag 13's frame is parked behind its block, frame 4 passes it, and the tracker counts tag 13's frame after frame 4, so frame 3 comes 17th and tag 1 ends ``GAP``. The port streams note states this effect, but it fails a good exchange on an order the interface allows, and a block followed by its own data frame parks that frame in ordinary one-block traffic
+     - Open. The window should be counted in link order, for example from an arrival number that the dispatch gives every data frame, so that a parked frame takes the fragment slot of its link position. Until then it belongs in the known issues
+     - a scratch top-level scenario of that order, not in the repository: tag 1 ends ``GAP`` on this build (``EXCH_FAILED`` 1, and its writes never reach the cache), passes with the dispatch of 245645a, and the same order without the four blocks passes on this build
+   * - S38
+     - serious
+     - The front end's receiver loses its boundary, and its transmitter cuts a long frame with training and ``NOLOCK``. The adapter now retrains only at that unit's failed CRC, up to 646 words (5.2 us) later, and stays ``ACTIVE`` meanwhile, so the priority frames it starts in that time reach a receiver that is not aligned and are lost. Nothing replays them until a later priority frame draws a NAK, or until the priority replay timer runs out after 8,192 link cycles (65.5 us) in ``ACTIVE``, and every retrain restarts that timer. In the link case ``peer_retrain_cut``, seed 2, end 1 sends priority frames 55 to 59 between 35.4 and 37.3 us, while end 0's receiver is out of lock from 35.5 us and end 1 retrains only at 40.1 us. They are the last priority frames of the run and arrive 192 to 194 us after they were sent, because two later cuts restart the timer. A response that is the last one sent in such a window waits at least 65.5 us, against the 4 us status budget. Before the change the same window lasted about 0.25 us
+     - Open. After every retrain the transmitter should replay both channels from the oldest unacknowledged frame, because anything sent while the peer may have lost its boundary can be lost. Holding new units while a ``NOLOCK`` is noted in the body being received would shorten the window but not close it. ``peer_retrain_cut`` should also fail above a priority latency bound, as ``priority_replay`` does at 8 us
+     - link case ``peer_retrain_cut``, worst priority latency on seeds 1 to 6: 7.2, 194.0, 6.1, 14.1, 5.6 and 138.2 us, against 6.0, 8.1, 5.6, 6.8, 5.6 and 5.8 us with the receiver of 245645a. The case sets no latency bound and passes. Four scratch top-level cases with a read or short writes answered around the front end's cut did not hit the window (worst response 0.72 to 2.97 us)
+
+These rows were made from the documents and the RTL after the four changes had landed. We read the port streams note (Ingress dispatch, Block queue, Parked frames, Start queue, Stop and failures), the block CRC units note (Exchange table, fragments and the gap rule), the interface specification's rules for data frames, ``GAP`` and the exchange timeout, the link layer note (Receiver, Word boundary, Verification), the context cache note (Miss engine, Model, Fill ahead of the write-back) and the command unit note on the reuse hold. Of the RTL we read ``stream_dispatch.sv`` whole, the start queue and stop look-up of ``read_stream.sv``, the changed lines and status snapshot of ``link_rx.sv``, the replay timers, acknowledgement apply and training states of ``link_tx.sv``, and the miss engine, SRAM requests and store ports of ``context_pipeline.sv``. We ran ``make test-stream``, ``make test-link`` and ``make test-ctx``, which pass, the link case ``peer_retrain_cut`` on seeds 1 to 6 with this receiver and with that of 245645a, and scratch top-level scenarios built for this review, which are not in the repository, on this build and for S37 also with the dispatch of 245645a. We did not run ``make test-top``, the long runs, the context model, synthesis or timing, and did not read the write stream, the tracker, the walker, the command unit's RTL or any testbench beyond the link case's driver.
+
+The cases below were worked and found sound, or could not be shown:
+
+- Parked frame numbers. A parked frame's block is ahead of it in the queue, and blocks behind it cannot be taken, so at most 32 verdicts separate its 7-bit number from the verdict count, and bit 6 of the difference tells done from pending. A frame parked behind a parked frame of its tag takes a number 32 behind the count, which stays done through the 32 verdicts at most that follow. A stale number in the table only parks a frame behind a block that is ahead of it anyway. The comment in the RTL names bit 7 of the difference, where the test uses bit 6.
+- Verdict routing. A frame that enters the write stream ahead of a parked frame came after it on the link, so the parked frame's verdict has already gone into its own queue. Parked verdicts are queued whatever the write stream's state, and every queue holds one entry per frame in flight, so no verdict waits for a frame that waits for it.
+- A parked frame waits for every block between its block and itself. The extra wait is the open time of those blocks, and it only arises while the command unit is behind by at least that many blocks. Scratch runs of 16 one-block blocks, a block B, 14 more blocks and B's frame (worst response 1.08 us), and of B, a block reusing the last of 32 tags acknowledged in one batch, another block and B's frame (0.93 us) stayed within 4 us. We did not check in those runs that the frame was parked or the reusing block held, so this case is neither shown nor excluded.
+- Start queue entries duplicated by a stop and a reopen. Each begin clears the pending bit that exactly one start has set, so an extra entry is only dropped, and the one checked first begins the exchange now open. A stop's clear comes two cycles after the stop is taken and no check is read in those cycles, so it never displaces a check's clear. At most 2,046 entries are held against 2,047 places of the LFSR. Filling the queue needs about 1,984 reads waiting behind 64 active ones and some 60 duplicates, and the open then waits as it did at 245645a. The exchange timer is disarmed for reads at their open, so a start that waits long in the queue is not failed by it.
+- Fill ahead of the victim. The victim's items are in the item store's registered output in the cycle after the victim read and are taken into the miss registers then. A fill return in that cycle writes the RAM but not that output, and one in the victim read cycle would need a round trip of zero cycles, because the fill is first offered in that cycle. The order therefore needs one cycle of latency, not the SRAM crossing. The install still waits for both returns and for the write-back's grant. ``make test-ctx`` answers a read miss with a dirty victim in 27 cycles and the simulation check did not stop in 300,000 cycles.
+- Hunt with status words. While hunting, a status word counts only after at least 14 ``EYE``, and only a word after ``IDLE`` is tested as a unit start. A one-byte rotation leaves ``IDLE`` unchanged, and ``realign``, ``header_hunt`` and ``payload_training_hunt`` pass on seeds 1 to 3.
