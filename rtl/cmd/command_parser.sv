@@ -176,10 +176,13 @@ module command_parser
   (* keep *) logic [11:0] check_pair_equal;
   (* keep *) logic [2:0]  check_quad_equal;
   logic                   check_mismatch;
+  logic [23:0]            check_words_wide;
+
+  assign check_words_wide = {1'b0, check_words};
 
   always_comb begin
     for (int i = 0; i < 12; i++)
-      check_pair_equal[i] = {1'b0, check_words}[2*i +: 2] == check_expected[2*i +: 2];
+      check_pair_equal[i] = check_words_wide[2*i +: 2] == check_expected[2*i +: 2];
     for (int i = 0; i < 3; i++)
       check_quad_equal[i] = &check_pair_equal[4*i +: 4];
   end

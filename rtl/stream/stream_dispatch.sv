@@ -378,8 +378,10 @@ module stream_dispatch
   always_comb begin
     if (sof_kind == KIND_COMMAND)
       sof_class = CLASS_COMMAND;
+    else if (sof_kind == KIND_DATA && tag_pending)
+      sof_class = CLASS_PARKED;
     else if (sof_kind == KIND_DATA)
-      sof_class = tag_pending ? CLASS_PARKED : CLASS_DATA;
+      sof_class = CLASS_DATA;
     else
       sof_class = CLASS_OTHER;
     if (beat_sof)
@@ -457,7 +459,11 @@ module stream_dispatch
 
   // Every frame's class is queued as its first beat leaves the front register
   assign class_push       = slot_push || (beat_move && beat_sof);
-  assign class_push_value = command_valid ? CLASS_COMMAND : front_class;
+  always_comb
+    if (command_valid)
+      class_push_value = CLASS_COMMAND;
+    else
+      class_push_value = front_class;
 
   // HEADER AND DATA ENTRIES
   logic [67:0] entry_beat;
