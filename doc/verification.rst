@@ -409,6 +409,9 @@ Tests
    * - ``read_data_frame_mixed``
      - a 124-byte read on port A, whose cache responses are held, is sent a 64-byte data frame right behind the first frame of the last of 40 write blocks, with traffic on both ports. The cache releases the read 10 us and, in a second round, 6 us after the frame is queued, so the read cannot end before the failure is due. It must end ``COUNT_MISMATCH`` on command 0 within 4 us of the frame
      -
+   * - ``gap_window_parked_frame``
+     - write tag 1's missing frame is the 16th data frame after its last one on the link, and a one-block write's frame, whose block waits behind three others, arrives ahead of that last frame: tag 1 must end ``GOOD`` (design review, row S37; fails, listed in the known issues)
+     -
 
 Results of the full list
 ------------------------

@@ -3169,3 +3169,29 @@ def read_data_frame_mixed(b):
         b.emit("C", "release_reads", ctx(0, tag))
         b.wait_all(0)
     b.finish(stale=(0, 8))
+
+
+@scenario("full")
+def gap_window_parked_frame(b):
+    # Write tag 1's missing frame 3 is the 16th data frame after its last one on the link, so it
+    # is in time. Ahead of that last frame, tag 13's frame arrives while its block waits behind
+    # three other blocks, so the adapter holds it back while the frames behind pass it.
+    b.setup()
+    first = b.write_spec(1, [[256] * 4])
+    others = [b.write_spec(2 + i, [[256] * 5]) for i in range(3)]
+    b.open(0, first)
+    for spec in others:
+        b.open(0, spec)
+    b.wait_us(0, 5)
+    frames = first.frames([260])
+    b.frames(0, [frames[0], frames[1]])
+    burst = [b.write_spec(10 + i, [[64]]) for i in range(4)]
+    for spec in burst:
+        b.open(0, spec)
+    b.frames(0, burst[3].frames([68]))
+    b.frames(0, [frames[3]])
+    b.frames(0, b.interleave(0, [spec.frames([260]) for spec in others], window=0))
+    b.frames(0, [frames[2]])
+    for spec in burst[:3]:
+        b.frames(0, spec.frames([68]))
+    b.finish()
