@@ -450,10 +450,6 @@ module link_tx
             link_state      <= ACTIVE;
             emit_state      <= CHOOSE;
             retrain_pending <= 1'b0;
-            // The peer drops units that reach it while it trains, and sends no NAK for
-            // them, so every frame not yet acknowledged is sent again after a retrain.
-            if (bulk_sent != bulk_base) bulk_replay_pending <= 1'b1;
-            if (prio_sent != prio_base) prio_replay_pending <= 1'b1;
           end
           if (!aligned) locked_sent <= '0;
         end
