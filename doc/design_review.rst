@@ -311,8 +311,8 @@ Four changes were reviewed together by working cases through them: the ingress d
    * - S29
      - serious
      - The same-tag hold keeps a data frame in the dispatch's front register, so every frame behind it waits as well. The front end accepts 32 responses and acknowledges them in one H1, in the frame of block B, which reuses tag 40, the last of the 32. Data frame D of tag 40 follows B, and behind D comes the last 64-byte frame of write exchange W (tag 9). B is looked up again until the 32 closes are done, about 32 x 14 = 450 cycles (5 us) after its verdict with one-chunk exchanges and longer when they have more chunks, because every further chunk costs an SRAM read of its index entry. D waits for B's slot all that time and W's last frame waits behind D, so W's response leaves more than 5 us after its last byte, against the 4 us status budget. The interface says that data frames of other tags may be taken before a held block, which is not so for the frames behind its own data frame. Before the block queue B itself held the stream in the same way, so this is not a regression, but the queue does not remove it
-     - Open. Either a data frame that waits for its own tag's block leaves the front register for a small side queue (one or two frames), so the frames behind it go on, or the interface states that frames behind a data frame of a reused tag can wait until the acknowledgements ahead of it are closed, with the bound for multi-chunk closes worked out in the command unit note
-     - none. Guard H9 of the command unit testbench holds the block, but no scenario sends a data frame of the reused tag and another exchange's last frame behind it
+     - Partly fixed. D is now parked in the block queue behind B (port streams note, Parked frames), so W's frame passes it. B still holds the command unit until the closes are done, so the blocks queued behind B wait as long, and so do frames parked behind those blocks (known issues)
+     - streams case ``+queue_test=2`` (a frame of a held block's tag parked while another exchange's frame passes). No scenario sends a data frame of the reused tag and another exchange's last frame behind it
    * - S30
      - serious
      - The wait of an open for a held abort covers only the one abort in the abort register. An abort that reaches the command unit later than the block that reuses its tag still ends the new exchange. The front end sends an abort for tag 12 while the adapter is queuing tag 12's ``GOOD`` response, and the abort frame fails its frame CRC. The front end accepts the response, sends block B that reuses tag 12 with the acknowledgement in its H1, then takes the adapter's priority NAK and replays the abort at the next bulk frame boundary, which is the end of B. A short B on an idle command unit is parsed from the direct path and its record is written a few cycles after its verdict, while the replayed abort still has to be received whole (four words), cross into the core and reach the abort register. If the record wins, the abort meant for the old exchange ends the new one ``ABORTED``. The interface says an abort whose response is already queued is dropped, and the front end has no rule that tells it to wait
@@ -381,12 +381,12 @@ Four changes were reviewed together by working cases through them and by running
      - serious
      - The tracker counts the 16 frames of the gap rule in the order the write stream takes them, and a parked frame enters that order late. Port A has write tag 1 open (four 260-byte frames) and three other writes open. The front end sends frames 1 and 2 of tag 1, four one-block write blocks (tags 10 to 13), tag 13's 68-byte frame, frame 4 of tag 1, 15 frames of the other writes, and then frame 3 of tag 1, which is the 16th data frame after the last and so in time by the interface. Tag 13's frame is parked behind its block, frame 4 passes it, and the tracker counts tag 13's frame after frame 4, so frame 3 comes 17th and tag 1 ends ``GAP``. The port streams note states this effect, but it fails a good exchange on an order the interface allows, and a block followed by its own data frame parks that frame in ordinary one-block traffic
      - Open. The window should be counted in link order, for example from an arrival number that the dispatch gives every data frame, so that a parked frame takes the fragment slot of its link position. Until then it belongs in the known issues
-     - a scratch top-level scenario of that order, not in the repository: tag 1 ends ``GAP`` on this build (``EXCH_FAILED`` 1, and its writes never reach the cache), passes with the dispatch of 245645a, and the same order without the four blocks passes on this build
+     - ``gap_window_parked_frame`` (that order): tag 1 ends ``GAP`` and its writes never reach the cache; the scenario passes with the dispatch of 245645a, and the same order without the four blocks passes on this build. Listed in the known issues
    * - S38
      - serious
      - The front end's receiver loses its boundary, and its transmitter cuts a long frame with training and ``NOLOCK``. The adapter now retrains only at that unit's failed CRC, up to 646 words (5.2 us) later, and stays ``ACTIVE`` meanwhile, so the priority frames it starts in that time reach a receiver that is not aligned and are lost. Nothing replays them until a later priority frame draws a NAK, or until the priority replay timer runs out after 8,192 link cycles (65.5 us) in ``ACTIVE``, and every retrain restarts that timer. In the link case ``peer_retrain_cut``, seed 2, end 1 sends priority frames 55 to 59 between 35.4 and 37.3 us, while end 0's receiver is out of lock from 35.5 us and end 1 retrains only at 40.1 us. They are the last priority frames of the run and arrive 192 to 194 us after they were sent, because two later cuts restart the timer. A response that is the last one sent in such a window waits at least 65.5 us, against the 4 us status budget. Before the change the same window lasted about 0.25 us
-     - Open. After every retrain the transmitter should replay both channels from the oldest unacknowledged frame, because anything sent while the peer may have lost its boundary can be lost. Holding new units while a ``NOLOCK`` is noted in the body being received would shorten the window but not close it. ``peer_retrain_cut`` should also fail above a priority latency bound, as ``priority_replay`` does at 8 us
-     - link case ``peer_retrain_cut``, worst priority latency on seeds 1 to 6: 7.2, 194.0, 6.1, 14.1, 5.6 and 138.2 us, against 6.0, 8.1, 5.6, 6.8, 5.6 and 5.8 us with the receiver of 245645a. The case sets no latency bound and passes. Four scratch top-level cases with a read or short writes answered around the front end's cut did not hit the window (worst response 0.72 to 2.97 us)
+     - Open. A replay of both channels from the oldest unacknowledged frame at every return to ``ACTIVE`` was built (commit ``9d116a9``) and brought the case within its limits on seeds 1 to 5, but on seed 6 one end then took the peer's acknowledgements as outside its sent range 282,890 times and retrained after each, so it was taken out (commit ``aa8614b``). The cause of that loop was not found. Holding new units while a ``NOLOCK`` is noted in the body being received would shorten the window but not close it
+     - link case ``peer_retrain_cut`` now applies retrain limits of 13.7 us (priority) and 24.0 us (bulk) from the link layer note and reports the late frames as a listed miss. Worst priority latency on seeds 1 to 6: 7.2, 194.0, 6.1, 14.1, 5.6 and 138.2 us, against 6.0, 8.1, 5.6, 6.8, 5.6 and 5.8 us with the receiver of 245645a. Four scratch top-level cases with a read or short writes answered around the front end's cut did not hit the window (worst response 0.72 to 2.97 us)
 
 These rows were made from the documents and the RTL after the four changes had landed. We read the port streams note (Ingress dispatch, Block queue, Parked frames, Start queue, Stop and failures), the block CRC units note (Exchange table, fragments and the gap rule), the interface specification's rules for data frames, ``GAP`` and the exchange timeout, the link layer note (Receiver, Word boundary, Verification), the context cache note (Miss engine, Model, Fill ahead of the write-back) and the command unit note on the reuse hold. Of the RTL we read ``stream_dispatch.sv`` whole, the start queue and stop look-up of ``read_stream.sv``, the changed lines and status snapshot of ``link_rx.sv``, the replay timers, acknowledgement apply and training states of ``link_tx.sv``, and the miss engine, SRAM requests and store ports of ``context_pipeline.sv``. We ran ``make test-stream``, ``make test-link`` and ``make test-ctx``, which pass, the link case ``peer_retrain_cut`` on seeds 1 to 6 with this receiver and with that of 245645a, and scratch top-level scenarios built for this review, which are not in the repository, on this build and for S37 also with the dispatch of 245645a. We did not run ``make test-top``, the long runs, the context model, synthesis or timing, and did not read the write stream, the tracker, the walker, the command unit's RTL or any testbench beyond the link case's driver.
 

@@ -297,7 +297,7 @@ Verification
    * - ``header_hunt``
      - one H0 bit flipped in each of three bulk frames of 33 to 56 words from end 0; end 0 must replay, neither end may send a training sequence, go back to its scan or send ``NOLOCK``, and every frame must still arrive once. The case prints the longest time from the failed header check to end 1's next good unit
    * - ``peer_retrain_cut``
-     - three times, four training sequences with ``NOLOCK`` put into a frame of over 400 words from end 0 after its payload word 94, while end 0's receiver loses lock until its transmitter trains; end 1 must train with ``LOCKED`` and never go back to its scan or send ``NOLOCK``, and every frame must still arrive once
+     - three times, four training sequences with ``NOLOCK`` put into a frame of over 400 words from end 0 after its payload word 94, while end 0's receiver loses lock until its transmitter trains; end 1 must train with ``LOCKED`` and never go back to its scan or send ``NOLOCK``, and every frame must still arrive once and within the retrain limits. The link may be out of ``ACTIVE`` for 8.4 us after the cut (verification note, Link outages). A priority frame is timed from the cycle its first word is taken at the core side. It waits at most for the bulk frame in progress (646 words, 5.17 us), and a copy lost to the retrain is sent again ahead of bulk frames when the transmitter is ``ACTIVE`` again, so its limit is 8.4 + 5.17 = 13.57 us, taken as 13.7 us for the line, the receive pipeline and any priority frames replayed ahead of it. A bulk frame is timed from the cycle its header first leaves the emitter. Go-back-N sends it again behind every frame sent since the last acknowledgement that its transmitter took. That acknowledgement rode the H1 of the peer's last unit with a good frame CRC, at most two units (2 x 646 words, 10.34 us) before the cut, because the cut unit fails its CRC and its H1 is not used. The replay starts at most 8.4 us after the cut and is no slower than the first pass, so the limit is 8.4 + 10.34 + 5.17 = 23.91 us, taken as 24.0 us
    * - ``payload_training_words``
      - every fourth frame each way holds ``EYE``, ``MARK`` and ``NOLOCK`` in a row from payload word 3 (word 0 in a frame of under 8 words), and every fourth repeats them over its whole payload, with no line errors. The words are data, so neither end may send a training sequence or ``NOLOCK`` or go back to its scan, and every frame must arrive once
    * - ``payload_training_hunt``
@@ -310,6 +310,49 @@ In ``port_reset`` both ends are reset together, as the interface requires both s
 The training sequences and ``NOLOCK`` words that an end sends are counted only from its emitter's ``TRAINING`` state, because a payload can hold the same values. The counts of ``realign``, ``header_hunt`` and ``peer_retrain_cut`` are the same as with the plain word match on seeds 1 to 3.
 
 At 245645a both payload cases fail on seeds 1 to 3, and every frame still arrives once. In ``payload_training_words`` the ends send 1,254 to 3,572 training sequences each, all with ``LOCKED``. In ``payload_training_hunt`` end 1 sends 17 on each seed, for the hunted frames and their replays. End 1's failed starts reach only 1 there, because the three words clear both boundary counts as they do at the end of a training sequence. With the training watch in a scratch copy of ``link_rx`` asking for four ``EYE`` in a row before ``MARK``, every case passes on seeds 1 to 3, and the failed starts reach 2.
+
+The retrain limits are also applied in ``priority_replay``, ``port_reset``, ``header_hunt`` and both payload cases, where no receiver scans and no consumer stops. They do not hold in ``random``, ``bad_frame_held``, ``credit_replay``, ``priority_window`` and ``realign``, where a stalled consumer, a replay timer or a 25.6 us scan delays frames by design. Note that the bulk limit counts the replay of frames ahead, so 8.4 us plus one frame time bounds only the priority channel.
+
+``make test-link`` runs ``peer_retrain_cut`` with ``+latency_listed``, which reports each late frame as ``MISSED`` instead of failing the case, because the case misses its limits (known issues). Without it the case fails. At 01ed22a ``peer_retrain_cut`` fails on seeds 1 to 6. The receiver retrains its transmitter only at the cut frame's failed frame CRC, up to 646 words after the cut, and the frames sent meanwhile reach a peer that is training and drops them without a NAK. They are sent again only after the 65.5 us replay timer, or a NAK drawn by a later frame.
+
+.. list-table:: ``peer_retrain_cut`` at 01ed22a
+   :header-rows: 1
+
+   * - Seed
+     - Priority, most (us)
+     - Bulk from end 0, most (us)
+     - Bulk from end 1, most (us)
+     - Frames over a limit
+   * - 1
+     - 7.2
+     - 14.1
+     - 76.1
+     - 11
+   * - 2
+     - 194.0
+     - 49.6
+     - 18.0
+     - 17
+   * - 3
+     - 6.1
+     - 41.0
+     - 82.6
+     - 12
+   * - 4
+     - 14.1
+     - 15.5
+     - 17.6
+     - 2
+   * - 5
+     - 5.6
+     - 43.7
+     - 208.0
+     - 12
+   * - 6
+     - 138.2
+     - 42.0
+     - 20.7
+     - 15
 
 ``make test-link`` runs every case and the plant before it reports the cases that failed.
 

@@ -19,9 +19,11 @@ $(LINK_BUILD)/sim/link_tb: $(LINK_SOURCES) tests/link/link_tb.sv rtl/link/link.v
 test-link: lint-link $(LINK_BUILD)/sim/link_tb
 	failed=""; for test in $(LINK_TESTS); do \
 	  for seed in 1 2 3; do \
-	    if timeout 600 $(LINK_BUILD)/sim/link_tb +test=$$test +seed=$$seed > $(LINK_BUILD)/sim/$$test.$$seed.log 2>&1 \
+	    listed=""; if [ $$test = peer_retrain_cut ]; then listed=+latency_listed; fi; \
+	    if timeout 600 $(LINK_BUILD)/sim/link_tb +test=$$test +seed=$$seed $$listed > $(LINK_BUILD)/sim/$$test.$$seed.log 2>&1 \
 	        && grep -q '^PASS' $(LINK_BUILD)/sim/$$test.$$seed.log; then \
-	      grep '^end\|^priority' $(LINK_BUILD)/sim/$$test.$$seed.log; \
+	      grep '^end\|^priority\|^bulk latency' $(LINK_BUILD)/sim/$$test.$$seed.log; \
+	      grep -q '^MISSED' $(LINK_BUILD)/sim/$$test.$$seed.log && echo "listed miss: $$test seed $$seed has frames over the retrain limits"; \
 	    else \
 	      tail -20 $(LINK_BUILD)/sim/$$test.$$seed.log; echo "FAIL $$test seed $$seed"; failed="$$failed $$test/$$seed"; \
 	    fi; \

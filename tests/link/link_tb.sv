@@ -470,6 +470,49 @@ module link_tb;
     end
   end
 
+  // BULK FIRST SENDS
+  // A bulk frame is timed from the cycle its header first leaves the emitter, so its wait
+  // for credit or behind earlier frames is not counted. Replays carry numbers already seen.
+  realtime bulk_first_sent [2][$];
+  realtime bulk_latency_max [2] = '{0, 0};    // indexed by sender
+  localparam realtime RETRAIN_BULK_LIMIT = 24000.0;   // link layer note, Verification
+  localparam realtime RETRAIN_PRIO_LIMIT = 13700.0;
+  realtime bulk_latency_limit = 0;                     // 0 where not applied
+  realtime prio_latency_limit = 0;
+  int      late_frames = 0;
+
+  for (genvar e = 0; e < 2; e++) begin : first_sends
+    wire         tx_clock = e == 0 ? tx_clk_a : tx_clk_b;
+    logic [11:0] bulk_new;
+
+    always @(posedge tx_clock)
+      if (rst_tx) begin
+        bulk_new = 0;
+        bulk_first_sent[e].delete();
+      end else if ((e == 0 ? a.transmitter.emit_state : b.transmitter.emit_state) == 3'd1
+                   && (e == 0 ? a.transmitter.unit_type : b.transmitter.unit_type) == zhpf_pkg::UNIT_BULK
+                   && (e == 0 ? a.transmitter.unit_seq : b.transmitter.unit_seq) == bulk_new) begin
+        bulk_first_sent[e].push_back($realtime);
+        bulk_new++;
+      end
+  end
+
+  // With +latency_listed a late frame is reported as a listed miss instead of an error.
+  bit latency_listed = $test$plusargs("latency_listed");
+
+  task automatic check_latency(input int receiver, input bit priority_frame, input int index,
+                               input realtime latency);
+    automatic realtime limit = priority_frame ? prio_latency_limit : bulk_latency_limit;
+    if (limit > 0 && latency > limit) begin
+      late_frames++;
+      if (late_frames <= 20)
+        $display("%s end %0d: %s frame %0d delivered %0.1f ns after its start, at %0.1f ns",
+                 latency_listed ? "MISSED" : "ERROR", receiver, priority_frame ? "priority" : "bulk", index,
+                 latency, $realtime);
+      if (!latency_listed) errors++;
+    end
+  endtask
+
   // RECEIVERS AND SCOREBOARDS
   int bulk_received [2] = '{0, 0};
   int bulk_bad [2] = '{0, 0};
@@ -566,6 +609,14 @@ module link_tb;
               end
             end
             pattern_received[e][training_pattern(sender, index)]++;
+            if (bulk_first_sent[sender].size() == 0) begin
+              $display("ERROR end %0d: frame %0d delivered before it was sent", e, index);
+              errors++;
+            end else begin
+              automatic realtime latency = $realtime - bulk_first_sent[sender].pop_front();
+              if (latency > bulk_latency_max[sender]) bulk_latency_max[sender] = latency;
+              check_latency(e, 0, index, latency);
+            end
             bulk_received[e]++;
           end else begin
             bulk_bad[e]++;
@@ -581,6 +632,7 @@ module link_tb;
             automatic int index = frame_id(prio_received[e]);
             automatic realtime latency = $realtime - prio_started[sender][prio_received[e]];
             if (latency > prio_latency_max) prio_latency_max = latency;
+            check_latency(e, 1, index, latency);
             if (prio_frame.size() != prio_length(sender, index)) begin
               $display("ERROR end %0d: priority frame %0d has %0d words", e, index, prio_frame.size());
               errors++;
@@ -743,6 +795,13 @@ module link_tb;
     // resets: asserted together, released core side last
     #100 rst_rx = 0; rst_tx = 0;
     #50  rst_core = 0;
+
+    // the retrain limits hold wherever no receiver scans and no consumer stops
+    if (test_name inside {"priority_replay", "port_reset", "header_hunt", "peer_retrain_cut",
+                          "payload_training_words", "payload_training_hunt"}) begin
+      bulk_latency_limit = RETRAIN_BULK_LIMIT;
+      prio_latency_limit = RETRAIN_PRIO_LIMIT;
+    end
 
     case (test_name)
       "random": begin
@@ -917,6 +976,8 @@ module link_tb;
       $display("ERROR: the bad-frame case was not reached");
       errors++;
     end
+    $display("bulk latency from first send, most %0.1f ns from end 0, %0.1f ns from end 1; limits %0.1f ns bulk, %0.1f ns priority; %0d frames over",
+             bulk_latency_max[0], bulk_latency_max[1], bulk_latency_limit, prio_latency_limit, late_frames);
     $display("priority frames outstanding at most %0d and %0d", prio_outstanding_max[0],
              prio_outstanding_max[1]);
     if (prio_outstanding_max[0] > 32 || prio_outstanding_max[1] > 32) begin

@@ -138,6 +138,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | A data frame for a tag whose new block waits for the tag's close holds the dispatch's front register, and every frame behind it waits too; with 32 responses acknowledged in one H1 the closes take about 5 us, so another exchange's last frame behind it can miss 4 us, and the interface's "data frames of other tags may be taken before it" does not hold then (review row S29, serious) | the same-tag hold waits in place; a side queue for held frames was not built, and no scenario reaches the case |
 | A late abort of a tag's previous exchange, for example one replayed after a priority NAK behind the block that reuses the tag, can end the new exchange `ABORTED`; the open waits only for the abort held in the abort register (review row S30, serious) | the interface does not forbid a reuse while an abort is unacknowledged; neither that rule nor taking acknowledged aborts before a later open was built |
 | Review rows S33 to S36 (minor, open): every frame failed at classification is probed and the probes stall classification, about 3.3 us for repeated failures of one exchange by reading; a `write_fail` from classification can overtake an earlier frame's failure still in the tracker, so the exchange ends `COUNT_MISMATCH` instead of, say, `OVERLAP`; an abort for a tag whose block waits in the queue (up to about 12 us) is dropped with up to three of its 4 us resends; a bad block that reuses a tag still waits out the 96-cycle hold | found by reading after the RTL landed (design review, rows S29 to S36); no test reaches them |
+| The link case `peer_retrain_cut` fails on seeds 1 to 6: frames arrive up to 208.0 us (bulk) and 194.0 us (priority) after their start against the retrain limits of 24.0 and 13.7 us (link layer note, Verification) | the receiver retrains its transmitter only at the cut frame's failed frame CRC, and frames sent before that reach a peer that is training, which drops them without a NAK, so they wait for the 65.5 us replay timer |
 | The receiver now finds a lost word boundary after 3.7 to 12.0 us (0.3 to 2.9 us at release 1.1) in the link case `realign`; two damaged units within one hunt can pass the 768-word limit and cost a scan; fill-word values in a payload that is being hunted through count as failed starts, eight of which cost a 25.6 us scan (review row S32); write data holding the words `EYE`, `MARK` and `NOLOCK` in a row retrains the transmitter, the peer's units of that training window are replayed, and a buffer that repeats the pattern can keep the transmitter training about 4 us a frame (review row S31, serious). At `245645a` the adapter trains once a port in `write_training_words` and 43 times in `write_training_words_repeat`, whose writes are answered up to 141.04 us after the first copy of their last frame and 4.38 us after the last copy, and the link cases `payload_training_words` and `payload_training_hunt` fail. Only one-byte slips are simulated | the rescan rule trades detection time for never rescanning on a hunt that an intact boundary can explain, and the training watch runs in every parser state so that a unit cut by the peer's training ends at once (link note, Word boundary rule); acting on `NOLOCK` inside a unit only when that unit then fails its CRC, and counting failed starts only after `IDLE`, were not built. Two- and three-byte slips were checked by reading only |
 | The early last-flag cases of `write_fail_status_held_early` and `write_fail_status_after_stop` pass on release 1.1 too, so they guard the rule without having caught a fault | no input we tried made an early last flag meet the held status on that RTL |
 | A frame that ends at the exchange byte count without the last flag is answered `COUNT_MISMATCH` by the adapter and `GOOD` by the reference model | the interface does not say which is right; no committed scenario sends such a frame |
