@@ -297,7 +297,7 @@ The cases below were worked and found sound:
 Block queue, link hunt, open hold and classification probe
 ----------------------------------------------------------
 
-Four changes were reviewed together by working cases through them: the ingress dispatch's block queue with its same-tag hold (port streams note, Ingress dispatch and Block queue, commits ``a0d5d9a`` to ``d693d52``), the link receiver's hunt and rescan rule (link layer note, Receiver and Word boundary, commit ``939a172``), the command unit's timer entry at every open and the reuse hold counted from the verdict (command unit note, Open ahead of the verdict and Closing, commits ``fda4b0a`` and ``55ee90c``), and the write tracker's forced failure status, the write stream's tracker verdict register and its probe of a frame failed at classification (commits ``dfeba27``, ``a6c481a`` and ``ec59e21``). Rows S29 to S36 are the findings. S31 and S32 are fixed, and the others are open.
+Four changes were reviewed together by working cases through them: the ingress dispatch's block queue with its same-tag hold (port streams note, Ingress dispatch and Block queue, commits ``a0d5d9a`` to ``d693d52``), the link receiver's hunt and rescan rule (link layer note, Receiver and Word boundary, commit ``939a172``), the command unit's timer entry at every open and the reuse hold counted from the verdict (command unit note, Open ahead of the verdict and Closing, commits ``fda4b0a`` and ``55ee90c``), and the write tracker's forced failure status, the write stream's tracker verdict register and its probe of a frame failed at classification (commits ``dfeba27``, ``a6c481a`` and ``ec59e21``). Rows S29 to S36 are the findings. S31 and S32 are fixed, S29 in part, and the others are open.
 
 .. list-table::
    :header-rows: 1

@@ -63,7 +63,7 @@ Running
      - 2 minutes with the build, 5 s of simulation
    * - ``make -f mk/top.mk test-top``
      - the full list below
-     - 9.4 minutes for 85 scenarios with ``TOP_JOBS=3`` beside the release run's other jobs
+     - 12 minutes for 91 scenarios with ``TOP_JOBS=3`` beside the release run's other jobs (release 1.3)
    * - ``make -f mk/top.mk test-top-long``
      - the rate runs, outside CI, with every figure collected in ``build/top/dut/figures.txt``
      - 6.7 minutes for seventeen runs with ``TOP_JOBS=5``
@@ -416,7 +416,7 @@ Tests
 Results of the full list
 ------------------------
 
-At commit 255509c, with ``TOP_SEED=1``, all 47 smoke and full scenarios pass, ``READ_TIMEOUTS`` read as 0 in every scenario that does not time a read out. At 81d8716 42 of 47 passed, at f4cafca 41 of 46 and at cf41f65 38. The scenarios that passed since 81d8716 are these:
+At release 1.3 (commit aa8614b), with ``TOP_SEED=1``, 88 of the 91 full scenarios and ``smoke_mixed`` pass, and ``latency_open_burst_64``, ``one_block_writes_cold`` and ``gap_window_parked_frame`` fail (known issues in the README). At commit 255509c, with ``TOP_SEED=1``, all 47 smoke and full scenarios passed, ``READ_TIMEOUTS`` read as 0 in every scenario that does not time a read out. At 81d8716 42 of 47 passed, at f4cafca 41 of 46 and at cf41f65 38. The scenarios that passed since 81d8716 are these:
 
 .. list-table::
    :header-rows: 1

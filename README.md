@@ -50,57 +50,59 @@ Outside CI:
 
 Build products go to `build/`, which may be a link to a folder elsewhere.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `8e93245` on grade 8. It mends the defects below, each shown by a top-level scenario or unit case that fails on release 1.1 and passes now. Every check below was run from clean checkouts of that commit (run record `runs/2026-12-23-release-1-2`). The new layout is a full-size run of its own, not an ECO of release 1.1, so no ECO script or patch is kept. Later commits change documents and run records only. Release 1.1 was commit `961cc42` (`runs/2026-12-23-release-1-1`) and release 1.0 commit `414e1dc`. Grade 7 is the next step and is not part of this release.
+Release 1.3 is commit `aa8614b` on grade 8. It mends the defects below, each shown by a top-level scenario or unit case that fails on release 1.2 and passes now, and it leaves two missed, each in the known issues with its figure. Every check below was run from clean checkouts of that commit (run record `runs/2026-12-23-release-1-3`). The new layout is a full-size run of its own, not an ECO of release 1.2, so no ECO script or patch is kept. Later commits change documents, run records and tests only. Release 1.2 was commit `8e93245` (`runs/2026-12-23-release-1-2`), release 1.1 commit `961cc42` and release 1.0 commit `414e1dc`. Grade 7 is the next step and is not part of this release.
 
-| Defect mended | Test |
+| Defect | Change | Test |
+|---|---|---|
+| A data frame whose own block still waited to be checked held the dispatch's front register, and every frame behind it waited too, so a short write's response left 5.0 us after its last byte | mended: such a frame is parked in the block queue behind its own block and frames of other tags pass it (port streams note, Parked frames) | `latency_start_interleaved`; streams case `+queue_test=2` with a planted copy that holds the frame |
+| The open of a read waited for the read stream to take its start, which it did not while its slots waited on the outbound link, so no block was checked for 47.7 us and a write's response left 58.9 us after its last byte | mended: the read stream queues a start for every tag of the port, in block RAM, and a stop drops a queued start at once (port streams note, Start queue) | `latency_outbound_errors`; streams case `+start_queue_test=1` with two planted copies |
+| A data frame on a read, behind a frame whose block waited, was classified after the read's end, so the read ended late or `GOOD` | mended by the parked frames | `read_data_frame_mixed` |
+| Write data holding `EYE`, `MARK` and `NOLOCK` in a row retrained the transmitter, over 1,000 times for a buffer that repeats them | mended: a status word inside a unit body acts only if that unit fails its frame CRC, and while hunting only after a whole training sequence; only a word after `IDLE` counts as a failed start (link layer note, Receiver and Word boundary) | `write_training_words`, `write_training_words_repeat`; link cases `payload_training_words`, `payload_training_hunt` |
+| 64 writes a port opened together, their frames interleaved in windows of 16: responses up to 7.13 us after the last byte | missed: responses now leave up to 7.51 and 8.72 us after the last byte on ports A and B. The command unit checks a small block in about 22 core cycles while the link delivers one in about 10, so a frame whose block is the 59th of a burst waits for that backlog, and a parked frame also waits for every block queued between its own block and itself | `latency_open_burst_64` fails (known issues); at release 1.2 it gave 4.28 and 7.13 us |
+| One-block writes to contexts opened ahead: responses up to 30.56 us after the last byte | missed, and improved: a miss now sends its fill read before the victim's index clear and write-back (context cache note, Miss engine): responses up to 23.32 and 22.45 us in `one_block_writes_opened_ahead`, 22.00 and 22.20 us in `one_block_writes_cold`. The blocking miss engine serves both ports' fills one at a time | `one_block_writes_opened_ahead`, `one_block_writes_cold` fail (known issues); context-unit case for the order at the SRAM pins |
+
+The design review of these changes (rows S37 and S38) found two serious faults that this release does not mend. A parked frame enters the write tracker's count of 16 frames late, so a write whose missing frame arrives as the 16th can end `GAP` (`gap_window_parked_frame` fails), and after a front end cuts a frame by retraining, the adapter's frames sent before its own retrain wait for the 65.5 us replay timer (the link case `peer_retrain_cut` misses its limits). A replay at every return to `ACTIVE` mended the second on five of six seeds but made one end retrain in a loop on the sixth, and was taken out. Both are in the known issues, with the rate figures that this release lowered.
+
+| Release criterion | Result at `aa8614b` |
 |---|---|
-| A frame that the write stream failed (`COUNT_MISMATCH`) was answered `GOOD` when another frame's verdict reached the tracker before it reported the failure, and its bytes were never written. The tracker now keeps a forced failure's status and command with the failure, and the write stream's tracker verdict holds still until it is taken | `write_fail_status_held`, `write_fail_status_after_stop` (and `write_fail_status_held_early`, which passes on both); tracker case `forced_next`; streams runs with `+tracker_flow=20` |
-| A write's armed timer entry outlived its exchange and ended a later read on the same tag with `GAP`; a held expiry or abort of the old exchange could end the reopened one. Every open now writes its tag's timer entry, armed for a write and disarmed for a read, after any held expiry or abort of the tag has been taken | `exchange_timer_tag_reuse_read`, `exchange_timer_tag_reuse_mixed`; command-unit case `test_timer_reuse`; guards H13a, H13b |
-| A header error, or a unit cut by the peer's training, sent the receiver back to its 25.6 us word scan and `NOLOCK`. The receiver now hunts for the next header and takes the peer's training as the end of the cut unit, and rescans only when a hunt outlasts the longest legal unit (768 words) or eight units fail to start after fill words | `header_error_hunt`, `peer_retrain_cut_frame`; link cases `header_hunt`, `peer_retrain_cut`; `rx_word_slip_retrain` and link case `realign` still realign |
-| Behind a burst of command blocks every data frame waited for the blocks ahead of it, so responses left up to 7.1 us after their exchange's last byte. Command blocks now wait with their verdicts in a queue of their own (512 beats, 32 blocks), and a data frame waits only while a block of its own tag is still queued or opening | `latency_block_burst`, `latency_start_burst`, `latency_start_burst_relock`, `open_burst_rounds`; streams case `+queue_test` with a planted copy without the same-tag hold |
-| A data frame on a read exchange, or a frame of a write with a bad byte count, named command 0 in its `COUNT_MISMATCH`; a data frame on a read behind a burst of blocks lost to the read's end. The write stream now looks the frame's first byte up with a one-word probe map through the walker, and the block queue lets the frame be classified within about 1 us | `count_mismatch_read_command`, `count_mismatch_command` (its read case), `read_data_frame_fails`; streams command check |
-| A command block reusing a tag whose acknowledgement travelled in the block's own frame was dropped, because the 90-cycle hold for the close began at the block's first beat. The hold now lasts until the block's verdict and 96 cycles after the last acknowledgement | `rate_64_both_12_reads_reused` (every read answered, 3 and 1 lost before); command-unit case `test_reuse_own_frame`; guard H9b |
-
-| Release criterion | Result at `8e93245` |
-|---|---|
-| Full-length Verilator runs show the stated rates | missed: with the cache answering in the specification's 2 us, `rate_4k_contiguous` (494.5/494.5 in, 453.0/455.1 out) and `r1_rate_128` (493.6/492.5 in, 476.4/477.3 out) meet 450 MB/s on every stream, and the other rate runs miss outbound or in exchanges a second (known issues, each with its figure, its whole load and its cause); inbound meets in every run but `sram_corner`. With a 100 to 300 ns cache `r1_rate_128_fast_cache` meets (469.3/468.4 out). The release goes on with these stated as not met |
-| Status within 4 us of an exchange's last byte | missed under one-block load offered at 3.92 M/s a port (responses up to 20.12 us in `small_io_rate`, 13.73 us in `small_io_writes`) and for one-block writes to contexts opened ahead (30.56 us in `one_block_writes_opened_ahead`, 32.06 us in the full list's `one_block_writes_cold`); met at 2.8 M/s a port (worst 2.57 and 3.93 us) and in every other scenario of the full list that checks it except `write_training_words_repeat`, among them the bursts of command blocks (`latency_block_burst` 1.26 us, `latency_start_burst` 2.93 us, `open_burst_rounds` 1.29 us), `read_data_frame_fails` (3.00 us), `r3_latency_read_frame`, `mixed_write_latency` and `fragment_search_worst` |
+| Full-length Verilator runs show the stated rates | missed: with the cache answering in the specification's 2 us, `rate_4k_contiguous` (494.2/494.2 in, 451.6/452.7 out) meets 450 MB/s on every stream in the release run but not on every seed (known issues), and the other rate runs miss outbound or in exchanges a second (known issues, each with its figure, its whole load and, where several seeds were run, the spread); inbound meets in every run but `sram_corner`. With a 100 to 300 ns cache `r1_rate_128_fast_cache` meets (476.9/476.1 out). The release goes on with these stated as not met |
+| Status within 4 us of an exchange's last byte | missed in `latency_open_burst_64` (7.51 and 8.72 us), `one_block_writes_cold` (22.00 and 22.20 us), `one_block_writes_opened_ahead` (23.32 and 22.45 us) and under one-block load offered at 3.92 M/s a port (responses up to 31.0 us in `small_io_rate`, 15.64 us in `small_io_writes`); met at 2.8 M/s a port (worst 2.06 and 3.94 us) and in every other scenario of the full list that checks it, among them `latency_start_interleaved` (3.14 us), `latency_outbound_errors` (1.89 us), `read_data_frame_mixed` (0.88 us), the bursts of command blocks (`latency_block_burst` 1.26 us, `latency_start_burst` 3.05 us, `open_burst_rounds` 1.29 us), `write_training_words_repeat` (2.88 us), `read_data_frame_fails` (3.00 us), `r3_latency_read_frame`, `mixed_write_latency` and `fragment_search_worst` |
 | A port's exchanges aborted with status within 100 us of its clock stopping, the other port undisturbed | met (`r7_clock_stop_mid_frame`, `r11_clock_loss_2048`) |
-| nextpnr meets every clock on the committed seed and at least one of three others, all four reported, no allow-fail or allow-unconstrained option | met: seeds 1, 2 and 4 meet every clock, the core at 97.80, 101.33 and 93.98 MHz against 90, every other clock of those seeds at least 17 % above its target (least bei at 156.74 MHz against 133.35 on seed 1); seed 3 misses the core at 84.27 MHz; committed seed 1; no allow-fail or allow-unconstrained option |
-| Hold met | met within nextpnr's timing model: OpenSTA with each seed's routed SDF finds hold slack of 0.263 ns or more on every clock of every seed; the model gives the global clock network no delay or skew (known issues) |
+| nextpnr meets every clock on the committed seed and at least one of three others, all four reported, no allow-fail or allow-unconstrained option | {PNR} |
+| Hold met | {HOLD} |
 | Every port has its pin and I/O standard | met (`make check-pins`, 292 pins) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met: all 1,375 paths between clocks of the synthesized netlist and 1,381 of each routed netlist match one of the 116 rows of the crossing table in the clock and reset plan, with their synchronizers, and every row keeps its bound on every seed |
-| Each external interface has a timing budget with its assumed figures marked | met: the I/O timing note gives each interface the release run's routed figures beside the database figures and the marked assumed figures, every margin positive (port receive eye 1.256 ns, back-end input bus 2.884/2.543 ns setup/hold, output bus 1.897/2.951, SRAM address 1.647/3.201, SRAM read 3.127/1.871, and the SRAM turnaround write to read 4.103, release against write hold 3.190 and read to write 0.190, the last resting on an assumed turn-off time, known issues) |
-| The testbench covers 90 % of the RTL's lines | met, 96.2 % |
-| The smoke test passes on the synthesized netlist | met: `smoke_mixed` passes on the synthesized netlist with Yosys's cell models, and the copy with one LUT inverted fails it (`make test-netlist-smoke`, 29 minutes with synthesis) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | {CROSS} |
+| Each external interface has a timing budget with its assumed figures marked | {IO} |
+| The testbench covers 90 % of the RTL's lines | met, 96.4 % |
+| The smoke test passes on the synthesized netlist | {SMOKE} |
 | A short four-state run shows no unknown control output after reset | met (`make test-top-xcheck`) |
-| The bitstream packs | met for all four seeds |
-| CI lints, runs the top-level testbench against the reference model, synthesizes and packs, and catches at least three planted faults, one in constraints or flow settings | met: `.ci/run` passed in 9.9 minutes with an empty HOME; eight planted faults, two of them in the LPF and the flow settings |
+| The bitstream packs | {PACK} |
+| CI lints, runs the top-level testbench against the reference model, synthesizes and packs, and catches at least three planted faults, one in constraints or flow settings | {CI} |
 | Hand-off: pin and bank plan, clock and reset plan, floorplan | met: `doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst` |
 | What is seen at the ports and registers is specified wherever requests meet | met: interface specification, Where requests meet, each row with its scenario or reason |
 
 ## Status
 
-Figures name the commit or run that made them. Release 1.2 is commit `8e93245`; later commits change documents and run records only. The unit notes, `doc/verification.rst` and `runs/` have the detail.
+Figures name the commit or run that made them. Release 1.3 is commit `aa8614b`; later commits change documents, run records and tests only. The unit notes, `doc/verification.rst` and `runs/` have the detail.
 
 Met:
 
-- Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S36 and the open engine's rows O1 to O9, each with its fix or the reason for none, and its test. S24 to S28 and S29 to S36 are reviews of the changes of releases 1.1 and 1.2, made from the documents and RTL after the RTL had landed; S24 and S25 are fixed, S26 to S36 are open (known issues).
+- Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S38 and the open engine's rows O1 to O9, each with its fix or the reason for none, and its test. S24 to S28, S29 to S36 and S37 to S38 are reviews of the changes of releases 1.1, 1.2 and 1.3, made from the documents and RTL after the RTL had landed; S24, S25, S31 and S32 are fixed, S29 in part, and the others are open (known issues).
 - The interface specification says, wherever two requests can meet on one address or resource, what is seen at the ports and registers or that the order is free: the same tag reused, one cache address from two exchanges or two ports, register writes in traffic, a port reset across a queued message, both ports on the SRAM and the output bus, and read completions (section Where requests meet). Each row names its scenario or the reason for none. It also gives the open of an exchange as a front end sees it, the hold of a block for a reused tag, the command named by every status, the start point of the status latency for every way an exchange ends, and what `BAD_ACCESS`, `FRAMES_BAD` and `ECC_COUNT` count.
 - Pin plan of 292 pins on CABGA756 sites, every port with its site and I/O standard, checked against the Trellis database by `make check-pins`, which rejects four bad LPFs.
 - Every path between two clocks of the synthesized netlist matches one of the rows of `flow/crossings.tsv`, with its synchronizer's structure (`make check-crossings`, in CI). The check rejects ten bad cases of its own, and a synchronizer removed by the mutation script is caught.
-- Both protocol models run clean at the release commit (`make model`): link replay and credits, and the context cache pipeline cut down to 3 contexts and 2 slots. Their counterexamples are directed tests.
-- Every unit is written at full width and size and passes its own testbench, each seen to fail on its planted faults.
-- The top-level testbench passes all 85 full scenarios and `smoke_mixed` against the reference model at the release commit (`make test-top`, seed 1). Among those that pass are every reset alone in mid-traffic, the review cases S1 to S5, S7, S8, S10, S14 and S15, the contention scenarios, a port's clock stopping in mid-frame and with 2,048 exchanges open (`r7_clock_stop_mid_frame`, `r11_clock_loss_2048`), `tracker_abort_reopen`, and the scenarios of every defect mended in this release (table above). The testbench checks at the pins that no port accepts a transfer while the logic behind it is in reset, and both SRAM models check DQ contention at the SRAM's pins with the adapter's output delay.
-- Rate runs at the release commit with the cache answering in 2 us (`make test-top-long`, seed 1): `rate_4k_contiguous` carries 494.5 MB/s into and 453.0 and 455.1 MB/s out of the ports with the output bus at 97.4 %, and `r1_rate_128` 493.6/492.5 in and 476.4/477.3 out with the output bus at 86.9 %; inbound meets in every rate run but `sram_corner`, counting command blocks with data frames as the specification's transport payload does. One-block exchanges offered at 2.8 M/s a port complete at that rate within the status bound (`small_io_writes_2_8` 2.797/2.800 M/s, worst 3.93 us; `small_io_rate_2_8` 2.800/2.797 M/s, worst 2.57 us). The other rate runs miss (known issues, each with its whole load).
-- Line coverage of the RTL by the smoke and full scenarios is 96.2 % at the release commit (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 90.9 %).
+- Both protocol models run clean at the release commit (`make model`): link replay and credits, and the context cache pipeline with the fill ahead of the victim's write-back, cut down to 3 contexts and 2 slots. Their counterexamples are directed tests.
+- Every unit is written at full width and size and passes its own testbench, each seen to fail on its planted faults; the link case `peer_retrain_cut` reports its late frames as a listed miss (known issues).
+- The top-level testbench passes 88 of the 91 full scenarios and `smoke_mixed` against the reference model at the release commit (`make test-top`, seed 1); `latency_open_burst_64`, `one_block_writes_cold` and `gap_window_parked_frame` fail (known issues). Among those that pass are every reset alone in mid-traffic, the review cases S1 to S5, S7, S8, S10, S14 and S15, the contention scenarios, a port's clock stopping in mid-frame and with 2,048 exchanges open (`r7_clock_stop_mid_frame`, `r11_clock_loss_2048`), and the scenarios of every defect mended in this release (table above). The testbench checks at the pins that no port accepts a transfer while the logic behind it is in reset, and both SRAM models check DQ contention at the SRAM's pins with the adapter's output delay.
+- Rate runs at the release commit with the cache answering in 2 us (`make test-top-long`, seed 1): `rate_4k_contiguous` carries 494.2 MB/s into and 451.6 and 452.7 MB/s out of the ports with the output bus at 97.4 %; inbound meets in every rate run but `sram_corner`, counting command blocks with data frames as the specification's transport payload does. One-block exchanges offered at 2.8 M/s a port complete at that rate within the status bound (`small_io_writes_2_8` 2.800/2.800 M/s, worst 3.94 us; `small_io_rate_2_8` 2.800/2.800 M/s, worst 2.06 us). The other rate runs miss (known issues, each with its whole load).
+- Line coverage of the RTL by the smoke and full scenarios is 96.4 % at the release commit (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 91.1 %).
 - The four-state run of the whole design in Icarus (`make test-top-xcheck`) shows no unknown control output after either of two resets at the release commit; CI runs it with its planted unknown.
-- `smoke_mixed` passes on the synthesized netlist of the release commit with Yosys's models of the ECP5 cells, and a copy with one LUT inverted fails it (`make test-netlist-smoke`, about 35 minutes, run with the release and not in CI). The netlist run leaves out the testbench's checks at each port's core side during a port reset, whose nets synthesis merges away.
-- The whole design places and routes on the LFE5U-85F grade 8 at 99.3 % of its logic cells (83,072 after packing, 196 EBR) with the committed pin plan and floorplan and the release flow: in the release run (`runs/2026-12-23-release-1-2`) seeds 1, 2 and 4 meet every clock, the core at 97.80, 101.33 and 93.98 MHz against 90, seed 3 misses the core at 84.27 MHz, and all four bitstreams pack. The committed seed is 1.
-- The routed-delay sign-off (`make signoff`, OpenSTA over each seed's routed SDF) finds hold met on every clock of every seed, at 0.263 ns or more, and setup in agreement with nextpnr (seed 3's core at -0.755 ns); every external interface's budget has positive margins, and every crossing keeps its bound on every seed.
-- Whole-design synthesis and packing complete in CI. A dry run of `.ci/run` on a clean checkout of the release commit with an empty HOME passed in 591 s (9.9 minutes), beside the release run's other jobs.
+- {SMOKE_STATUS}
+- {PNR_STATUS}
+- {SIGNOFF_STATUS}
+- {CI_STATUS}
 - All eight planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason), one in the constraints, one in the flow settings and one a synchronizer removed by the `sync_bypass` operator and caught by the crossing check.
 - Hand-off documents: the pin and bank plan (`doc/pins.rst`), the clock and reset plan with the full crossing list and its bounds (`doc/clocks.rst`), and the floorplan with its picture (`doc/floorplan.rst`).
 
@@ -108,16 +110,18 @@ Open: everything in the known-issues list below.
 
 ## Known issues
 
-Missed targets, failing tests, parts not built and weaknesses found, each with its reason. Figures are from the release run at commit `8e93245` (`make test-top-long`, seed 1, the cache answering in 2 us) unless another commit or run is named.
+Missed targets, failing tests, parts not built and weaknesses found, each with its reason. Figures are from the release run at commit `aa8614b` (`make test-top-long`, seed 1, the cache answering in 2 us) unless another commit, run or seed list is named. Figures over seeds come from `make test-top-seeds`, which also draws the phases of the front-end and cache clocks from the seed.
 
 | Issue | Reason |
 |---|---|
-| `r1_rate_64` misses outbound: 385.9 and 407.7 MB/s per port against 450 (429.6 and 432.8 with the 100 to 300 ns cache of `r1_rate_64_fast_cache`), output bus 81.9 % against the specification's 99.9 %. Load: both ports writing and reading at once, exchanges of 16 commands of four scattered 64-byte blocks, writes in 2,048-byte frames, six reads offered to five writes on one queue as fast as credit allows, each tag used once, the cache answering in 2 us, measured from the eighth to the seventh eighth of each port's writes. Reads are offered faster than they are carried, so the reads open per port grow from 8 to 54 through the window and about 0.85 reads complete to a write. Inbound 492.8 and 491.1 MB/s counts the command blocks of both directions with the data frames | the four read slots against a round trip of 4.7 to 6.2 us under load, and the read scheduler, busy about 90 % of the window merging and fetching descriptors (port streams note, Round trip under load; profiles at release 1.1) |
-| `rate_64_both_12_reads` misses outbound: 353.2 and 363.5 MB/s per port against 450, inbound 482.2 and 484.1 MB/s of which data frames 388.6 and 390.2, credit withheld 2.5 and 2.0 % of the window, output bus 84.9 %. Load: both ports, exchanges of four commands of 16 scattered 64-byte blocks, writes in 2,048-byte frames as fast as credit allows, each port keeping 12 reads open, each on the next unused tag once the oldest has its response, their command blocks sent ahead of queued write frames, 2 us answer, window from the 20th to the 140th write (about 1.4 ms). With the 12 read tags reused as soon as each response is accepted (`rate_64_both_12_reads_reused`) every read is answered and the figures are 363.5 and 369.2 MB/s out | the read scheduler: busy 93 % of the window at release 1.1, half of it waiting for descriptors, one request every 16.9 core cycles against 13.6 needed; the prefetch is dropped whenever a slot starts another exchange, and the sender waits for trailers about a quarter of the window |
-| One-block writes to contexts opened ahead miss 4 us: with 560 one-block writes (64 to 128 bytes) opened a port, then data for the first 64 of each port sent back to back, one frame each, so that their contexts and lists come back from the SRAM, responses leave up to 23.32 and 22.45 us after the last byte (`one_block_writes_opened_ahead`); `one_block_writes_cold` of the full list, with 513 opened a port, fails the same way | every frame misses in the context cache, and the blocking miss engine serves the fills of both ports one at a time, 19 to 21 core cycles each, 11 to 14 of them the fill's SRAM round trip, with each frame's item 1 write and close waiting behind them. A port's frame therefore takes about 52 core cycles against 17 to 28 of link time, and the 64 frames queue. The chunk read of a frame already overlaps the next frame's context read, and takes about 48 cycles a frame. Meeting the bound needs two or more fills in flight and hits that pass a waiting miss, which the blocking miss engine and its model do not allow |
-| `read_scattered_64` reaches 433.5 MB/s per port against 450 (64 read exchanges a port of 64 scattered 64-byte blocks, no writes, 2 us answer); the streams testbench's late-trailer run gives 5.03 bytes a cycle against 6.0 (listed miss) | the read sender waits about four cycles for each block's trailer and is idle for want of a complete slot; an 8-beat send queue (`03239b1`) reached 449.2 MB/s at release 1.0's RTL but cut `r1_rate_128` and was taken out |
-| One-block exchanges miss line rate and the status bound when offered at 3.92 M/s a port. Load: both ports, one 64-byte block an exchange, a write in one data frame, the cache answering in 2 us, each port's tags 0 to 1,599 used once in order (3,200 tags against the 1,024 contexts the cache holds). Writes alone: `small_io_writes` 3.145 and 3.211 M/s against 3.712 over exchanges 600 to 1,400, `one_block_writes_3_92` 3.165 and 3.212 M/s over exchanges 700 to 1,500, responses up to 13.73 and 12.76 us after the last byte, the front end's link idle 14.4 and 13.1 %. Writes and reads in turn: `small_io_rate` 2.620 and 2.633 M/s against 3.846, `one_block_mixed_3_92` 2.632 and 2.626 M/s, responses up to 19.64 and 20.12 us, link idle 48.7 and 48.9 %. Offered at 2.8 M/s a port both complete at that rate within 4 us (`small_io_writes_2_8` worst 3.34 and 3.93 us, `small_io_rate_2_8` 2.57 and 2.04 us) | writes: a write takes about 28 core cycles against 23.4, because the context unit's miss engine, shared by both ports, writes a victim back and installs a context for every open of a new tag; reads: the open waits for the read stream's start while the read scheduler fetches one read's descriptor at a time, and the four slots carry at most 1.44 M one-block reads/s (review row S12). Profiles at release 1.1 |
-| `sram_corner` misses 450 MB/s: 360.8 and 359.1 MB/s in and 308.1 and 306.4 MB/s out per port, at 79.2 M SRAM accesses/s (63.4 % of 125 M), so the specification's 125 M bound is not measured at the corner's full rate. Load: 4,096 open exchanges, context cache and lanes full, three reads of 16 blocks to every five 544-byte write frames, 2 us answer | the write stream takes a frame's header only after the previous frame's data has left its buffer, so no map exists to fetch a chunk for while a miss is served, and every 544-byte frame waits a context fill and a whole chunk miss; the reads follow the write rate and the slots wait for answers |
+| `r1_rate_64` misses outbound: 380.8 and 396.4 MB/s per port against 450 (443.2 and 444.3 with the 100 to 300 ns cache of `r1_rate_64_fast_cache`), output bus 81.4 % against the specification's 99.9 %. Load: both ports writing and reading at once, exchanges of 16 commands of four scattered 64-byte blocks, writes in 2,048-byte frames, six reads offered to five writes on one queue as fast as credit allows, each tag used once, the cache answering in 2 us, measured from the eighth to the seventh eighth of each port's writes. Reads are offered faster than they are carried, so the reads open per port grow through the window. Inbound 489.5 and 489.3 MB/s counts the command blocks of both directions with the data frames | the four read slots against a round trip of 4.7 to 6.2 us under load, and the read scheduler, busy about 90 % of the window merging and fetching descriptors (port streams note, Round trip under load; profiles at release 1.1) |
+| `rate_64_both_12_reads` misses outbound: 309.5 to 353.7 MB/s (port A) and 312.7 to 343.8 MB/s (port B) against 450 over seeds 1 to 7 at `55f388e`, whose RTL differs from the release only in a link transmitter branch that these runs never take (331.7 and 333.3 at the release, seed 1). Release 1.2 gave 349.4 to 375.2 and 352.5 to 366.6 over the same seeds. Inbound 493.0 to 494.7 MB/s, of which data frames 401.4 to 406.6; credit withheld at most 0.35 % of the window; output bus 86.5 to 87.3 %. Load: both ports, exchanges of four commands of 16 scattered 64-byte blocks, writes in 2,048-byte frames as fast as credit allows and in order, each port keeping 12 reads open, each on the next unused tag once the oldest has its response, their command blocks sent ahead of queued write frames, 2 us answer, window from the 20th to the 140th write (about 1.4 ms). With the 12 read tags reused as soon as each response is accepted (`rate_64_both_12_reads_reused`, seed 1 only) every read is answered and the figures are 347.3 and 343.7 MB/s out | the read scheduler: busy 93 % of the window at release 1.1, half of it waiting for descriptors, one request every 16.9 core cycles against 13.6 needed; the prefetch is dropped whenever a slot starts another exchange, and the sender waits for trailers about a quarter of the window. The drop since release 1.2 comes with the parked frames (334.1 and 336.4 MB/s with them alone, 356.4 and 354.9 with the start queue alone, seed 1) and was not traced further |
+| `r1_rate_128` misses outbound: 423.7 and 426.0 MB/s per port against 450 (476.4 and 477.3 at release 1.2), 409.6 to 433.3 (port A) and 408.7 to 433.3 (port B) over seeds 1 to 6 at `aa8614b`, inbound 495.1 MB/s. Load: as `r1_rate_64` with 128-byte blocks | the parked frames alone give 431.2 and 433.5 MB/s and the start queue alone 430.3 and 429.6 (seed 1), so each of the two changes lowers it; not traced further |
+| `rate_4k_contiguous` meets 450 MB/s out on five of six seeds at `aa8614b` (451.6 to 469.2 MB/s) but not on seed 2, which gives 432.0 and 434.0; inbound 494.2 to 495.3 on every seed. Load: as `r1_rate_64` with 4 KB contiguous blocks and one read to a write, the cache answering in 2 us | not traced; release 1.2 was not run over seeds, so whether this is new is not known |
+| One-block writes to contexts opened ahead miss 4 us: with 560 one-block writes (64 to 128 bytes) opened a port, then data for the first 64 of each port sent back to back, one frame each, so that their contexts and lists come back from the SRAM, responses leave up to 23.32 and 22.45 us after the last byte (`one_block_writes_opened_ahead`); `one_block_writes_cold` of the full list, with 513 opened a port, gives 22.00 and 22.20 us | every frame misses in the context cache, and the blocking miss engine serves the fills of both ports one at a time, 19 to 21 core cycles each, 11 to 14 of them the fill's SRAM round trip, with each frame's item 1 write and close waiting behind them. A port's frame therefore takes about 52 core cycles against 17 to 28 of link time, and the 64 frames queue. The chunk read of a frame already overlaps the next frame's context read, and takes about 48 cycles a frame. Meeting the bound needs two or more fills in flight and hits that pass a waiting miss, which the blocking miss engine and its model do not allow. The scenario does not check at the pins that each frame misses, and 513 opens leave a margin of two contexts |
+| `read_scattered_64` reaches 433.0 MB/s per port against 450 (64 read exchanges a port of 64 scattered 64-byte blocks, no writes, 2 us answer); the streams testbench's late-trailer run gives 5.03 bytes a cycle against 6.0 (listed miss) | the read sender waits about four cycles for each block's trailer and is idle for want of a complete slot; an 8-beat send queue (`03239b1`) reached 449.2 MB/s at release 1.0's RTL but cut `r1_rate_128` and was taken out |
+| One-block exchanges miss line rate and the status bound when offered at 3.92 M/s a port, in either order of command blocks and data frames. Load: both ports, one 64-byte block an exchange, a write in one data frame, the cache answering in 2 us, each port's tags 0 to 1,599 used once in order, measured over exchanges 700 to 1,500 of each port, seeds 1 to 6 at `55f388e` (as above). With each write's command block followed at once by its data frame: writes alone (`one_block_writes_3_92`) complete at 3.113 to 3.217 M/s a port against 3.712, with responses up to 15.42 to 16.51 us after the last byte; writes and reads in turn (`one_block_mixed_3_92`) at 2.275 to 2.401 M/s against 3.846, with responses up to 29.17 to 31.98 us. With each command block sent as its exchange is issued, up to 64 writes ahead of their data frames, and the frames shuffled in windows of 16: writes alone (`one_block_writes_3_92_ahead`) at 2.791 to 2.919 M/s, responses up to 14.90 to 16.11 us, credit withheld 22.4 to 25.4 % of the front end's link words; writes and reads in turn (`one_block_mixed_3_92_ahead`) at 1.476 to 1.525 M/s, responses up to 34.84 to 49.07 us, credit withheld 63.6 to 65.7 %. That run has about 64 writes waiting for data and the reads issued among them, about 128 exchanges open a port, which is harsher than 64 exchanges a port in all. `small_io_writes` and `small_io_rate` (seed 1) give 3.159/3.182 and 2.454/2.379 M/s, responses up to 15.64 and 31.0 us. Offered at 2.8 M/s a port both complete at that rate within 4 us (`small_io_writes_2_8` worst 3.94 and 3.21 us, `small_io_rate_2_8` 2.06 and 2.05 us, seed 1). At release 1.2 the block-then-frame runs gave 3.137 to 3.229 M/s within 13.64 us and 2.595 to 2.666 M/s within 21.23 us | writes: a write takes about 28 core cycles against 23.4, because the context unit's miss engine, shared by both ports, writes a victim back and installs a context for every open of a new tag; reads: the read scheduler fetches one read's descriptor at a time, and the four slots carry at most 1.44 M one-block reads/s (review row S12). Profiles at release 1.1. Of this release's changes the start queue lowers the mixed rate (2.27 and 2.25 M/s with it alone, 2.61 and 2.64 with the parked frames alone, seed 1), since a start reaches the queue's head at least four cycles after it is taken, and the parked frames raise the worst responses (31.5 and 31.0 us with them alone, 24.9 and 25.4 with the start queue alone) |
+| `sram_corner` misses 450 MB/s: 361.4 and 361.4 MB/s in and 297.8 and 315.5 MB/s out per port, at 80.4 M SRAM accesses/s (64.3 % of 125 M), so the specification's 125 M bound is not measured at the corner's full rate. Load: 4,096 open exchanges, context cache and lanes full, three reads of 16 blocks to every five 544-byte write frames, 2 us answer | the write stream takes a frame's header only after the previous frame's data has left its buffer, so no map exists to fetch a chunk for while a miss is served, and every 544-byte frame waits a context fill and a whole chunk miss; the reads follow the write rate and the slots wait for answers |
 | The SRAM's derived worst case (specification, SRAM bandwidth and pool) needs up to 151.5 M cycles a second, 121 % of the SRAM, if every read item follows a write item at once; without idle cycles it is 120.9 M (review row S27) | a read that follows a write waits one idle cycle for the bus turnaround (I/O timing budgets, SRAM), and the SRAM arbiter takes its sources in turn without grouping reads and writes; releasing the data pins earlier would have to fall in a 0.5 ns window between the SRAM's write hold and its turn-on, narrower than the output paths' spread. `sram_corner` runs with the idle cycle at 77.5 M accesses/s |
 | The SRAM's read-to-write turnaround keeps 0.19 ns (review row S28) | it rests on the assumed SRAM turn-off time (tCHZ 3.5 ns); a part that passes the read capture with a clock-to-output up to about 6.6 ns would drive against the adapter for about 0.3 ns at every read-to-write turn, so the budget needs a part limit of 3.69 ns, which no device figure confirms |
 | `r6_short_reversed` writes 384.0 MB/s of data per port against the scenario's 391.3 | the inbound link is full (466 MB/s of payload, credit withheld 0 % of the window): with the scenario's command blocks and 80-byte tail frames 2,720 of every 3,536 link bytes are data, a ceiling of 384.6 MB/s, while the minimum assumes 160-byte data frames alone |
@@ -133,13 +137,14 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | While the cache chip's clock is stopped, a read request offered right after a timed-out one is timed out as soon as the back end's sweep finds it, without a read timeout of its own, so a read of another exchange can end `GAP` early during a long stop | the intake drops held requests in this mode so that the read stream is never blocked behind a stopped clock |
 | After a port reset, the port takes no read request while a read placed before the reset is unanswered, for up to one read timeout (about 51 us) if a response is lost; a quarantined read entry returns to use about a read timeout after its quarantine began | both fences keep an old response from landing in a new read (S8, S14) and rely on the interface's 10 us cache answer: a response later than about 90 us after its placement, on an entry reused with a tag opened a multiple of eight times, would land |
 | A data frame on a read exchange fails the read only if it is classified before the read's last data frame is given to the link; under outbound backlog that frame can leave the transmit pins several microseconds later, and a data frame arriving in between finds the read ended `GOOD` (interface specification, Where requests meet) | the read's end is taken at the hand-off to the link. Holding each read's end until its last frame has left the pins was built and tested (a count of bulk frames sent, carried to the core, and a queue of held ends): it took about 690 logic cells, lowered the port streams out of context by about 9 MHz, and an exploratory full-size run of it missed the core at 83.33 MHz, so it is not in this release |
-| A burst of more than 32 command blocks, or of blocks filling the 512-beat queue, holds the data frames behind it in arrival order again; the command unit opens a small block in 17 to 19 core cycles while the link can deliver one every 10 in a burst | the queue absorbs the difference in the bursts of the scenarios (`open_burst_rounds`, worst 1.29 us). A 16-entry queue for the lane's list beats took the open to 13 to 14 cycles a block, but cost about 240 cells a port and 4 % of `r1_rate_64`'s outbound rate, and was not kept |
-| The block queue's table of each tag's newest block counts modulo 512, so a data frame can wait for an unrelated block that took a slot 512 or more blocks after its own tag's last block | the wait is bounded by that block's open; no scenario reaches it |
-| A data frame for a tag whose new block waits for the tag's close holds the dispatch's front register, and every frame behind it waits too; with 32 responses acknowledged in one H1 the closes take about 5 us, so another exchange's last frame behind it can miss 4 us, and the interface's "data frames of other tags may be taken before it" does not hold then (review row S29, serious) | the same-tag hold waits in place; a side queue for held frames was not built, and no scenario reaches the case |
+| 64 writes a port opened together, each of one to three commands with blocks of 64 to 400 bytes, their frames of 160 to 256 bytes interleaved over all 64 in windows of 16, give responses up to 7.51 us (port A, data taken at random) and 8.72 us (port B, newest first) after the last byte (`latency_open_burst_64`; 4.28 and 7.13 us at release 1.2). Bursts of more than 32 command blocks, or of blocks filling the 512-beat queue, hold the frames behind them in the same way | the command unit opens a small block in about 22 core cycles while the link can deliver one every 10 in a burst, so a frame whose block is late in the burst waits for the backlog ahead of it; a parked frame also waits for every block queued between its own block and itself, which made the scenario worse than at release 1.2. A 16-entry queue for the lane's list beats took the open to 13 to 14 cycles a block at release 1.2, but cost about 240 cells a port and 4 % of `r1_rate_64`'s outbound rate, and was not kept |
+| The dispatch's table of each tag's newest block or parked frame counts in 7-bit block numbers, so a data frame can be parked for an unrelated block that took a number 128 or more blocks after its own tag's last entry | the wait is bounded by that block's open, or by a stalled queue's stall; no scenario reaches it |
+| A block that reuses a tag waits in the command unit until the tag's close is done, about 5 us after 32 responses acknowledged in one H1; its own data frame is parked and other exchanges' frames pass it, but the blocks queued behind the held block, and frames parked behind those blocks, wait as long (review row S29, partly fixed) | the command unit checks one block at a time |
+| A parked frame enters the write tracker's count of 16 frames late, so a write whose missing frame arrives as the 16th data frame after its last one, with a parked frame ahead of that last one, ends `GAP` and its writes are dropped (`gap_window_parked_frame` fails; review row S37, serious) | the tracker counts the window in the order the write stream takes frames; counting it in link order, from an arrival number that the dispatch gives each frame, was not built |
 | A late abort of a tag's previous exchange, for example one replayed after a priority NAK behind the block that reuses the tag, can end the new exchange `ABORTED`; the open waits only for the abort held in the abort register (review row S30, serious) | the interface does not forbid a reuse while an abort is unacknowledged; neither that rule nor taking acknowledged aborts before a later open was built |
 | Review rows S33 to S36 (minor, open): every frame failed at classification is probed and the probes stall classification, about 3.3 us for repeated failures of one exchange by reading; a `write_fail` from classification can overtake an earlier frame's failure still in the tracker, so the exchange ends `COUNT_MISMATCH` instead of, say, `OVERLAP`; an abort for a tag whose block waits in the queue (up to about 12 us) is dropped with up to three of its 4 us resends; a bad block that reuses a tag still waits out the 96-cycle hold | found by reading after the RTL landed (design review, rows S29 to S36); no test reaches them |
-| The link case `peer_retrain_cut` fails on seeds 1 to 6: frames arrive up to 208.0 us (bulk) and 194.0 us (priority) after their start against the retrain limits of 24.0 and 13.7 us (link layer note, Verification) | the receiver retrains its transmitter only at the cut frame's failed frame CRC, and frames sent before that reach a peer that is training, which drops them without a NAK, so they wait for the 65.5 us replay timer |
-| The receiver now finds a lost word boundary after 3.7 to 12.0 us (0.3 to 2.9 us at release 1.1) in the link case `realign`; two damaged units within one hunt can pass the 768-word limit and cost a scan; fill-word values in a payload that is being hunted through count as failed starts, eight of which cost a 25.6 us scan (review row S32); write data holding the words `EYE`, `MARK` and `NOLOCK` in a row retrains the transmitter, the peer's units of that training window are replayed, and a buffer that repeats the pattern can keep the transmitter training about 4 us a frame (review row S31, serious). At `245645a` the adapter trains once a port in `write_training_words` and 43 times in `write_training_words_repeat`, whose writes are answered up to 141.04 us after the first copy of their last frame and 4.38 us after the last copy, and the link cases `payload_training_words` and `payload_training_hunt` fail. Only one-byte slips are simulated | the rescan rule trades detection time for never rescanning on a hunt that an intact boundary can explain, and the training watch runs in every parser state so that a unit cut by the peer's training ends at once (link note, Word boundary rule); acting on `NOLOCK` inside a unit only when that unit then fails its CRC, and counting failed starts only after `IDLE`, were not built. Two- and three-byte slips were checked by reading only |
+| After a front end cuts a frame by retraining, the adapter retrains only at the cut frame's failed frame CRC, up to 646 words later, and the frames it sends meanwhile reach a peer that is training, which drops them without a NAK, so they wait for the 65.5 us replay timer. In the link case `peer_retrain_cut` frames arrive up to 208.0 us (bulk) and 194.0 us (priority) after their start against the retrain limits of 24.0 and 13.7 us on seeds 1 to 6; `make test-link` reports these as a listed miss (review row S38, serious). At the top level `peer_retrain_cut_frame` passes, out of `ACTIVE` for 5.54 us against its 8.4 us bound (1.05 us at release 1.2) | a replay of both channels at every return to `ACTIVE` brought the case within its limits on seeds 1 to 5 but made one end take the peer's acknowledgements as outside its sent range and retrain in a loop on seed 6, so it was taken out; the loop was not diagnosed |
+| The receiver finds a lost word boundary 3.7 to 12.0 us after a slip in the link case `realign` (0.3 to 2.9 us at release 1.1); two damaged units within one hunt can pass the 768-word limit and cost a scan; a payload hunted through after a header error still retrains the transmitter once if it holds a whole 64-byte training sequence, and eight `IDLE`-valued payload words each followed by another word still cost a 25.6 us scan; while hunting, a peer that sends only `IDLE` is taken as ready only at its next unit. Only one-byte slips are simulated | the rescan rule trades detection time for never rescanning on a hunt that an intact boundary can explain (link layer note, Word boundary); inside a hunt the receiver cannot tell payload from fill or training words, and these are the limits of the rules it uses there. Two- and three-byte slips were checked by reading only |
 | The early last-flag cases of `write_fail_status_held_early` and `write_fail_status_after_stop` pass on release 1.1 too, so they guard the rule without having caught a fault | no input we tried made an early last flag meet the held status on that RTL |
 | A frame that ends at the exchange byte count without the last flag is answered `COUNT_MISMATCH` by the adapter and `GOOD` by the reference model | the interface does not say which is right; no committed scenario sends such a frame |
 | Near the 16-frame gap rule's boundary the reference model and the adapter disagreed about `GAP` in both directions on a few exchanges of scratch runs | not pinned down; they may count failed or dropped data frames differently; the committed scenarios keep away from the boundary |
@@ -148,9 +153,9 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | The command-unit testbench's check that a timeout falls within 16 to 50 us is tighter than the note's expiry window for acts that wait a sweep lap; `test_timeout` was widened by one lap for each blocked check, and the two newest cases run last so that their phase does not move it | the bound depends on the activity pattern; a tighter derivation was not made |
 | The streams check that a tracker verdict holds still until it is taken was seen to fail once on release 1.1's write stream, and has no permanent planted copy | the other stream checks showed no harm from the overwritten verdict beyond the check itself |
 | After failing a read, the adapter can send three or four more of its data frames, which the comparator accepts | the interface names "a frame that was already moving"; whether several frames are that was not followed through |
-| The design takes 83,072 logic cells of 83,640 (99.3 %) and 196 of 208 EBR after packing at the release; the requirements estimate 48,000 LUTs and 146 EBR | every unit but the context unit is above its estimate (table in the microarchitecture note); the block queue of this release took about 640 cells of the 1,425 that were free |
+| The design takes 82,513 logic cells of 83,640 (98.7 %) and 202 of 208 EBR after packing at the release; the requirements estimate 48,000 LUTs and 146 EBR | every unit but the context unit is above its estimate (table in the microarchitecture note); this release's parked frames, start queue and link change took about 690 cells and four EBR, and the command parser's byte-count table in block RAM and the tracker's shared fragment compare gave back about 1,270 cells and took two EBR |
 | The release run's seed 3 misses the core at 84.27 MHz, and the meeting seeds keep modest margins (the core at 93.98 MHz on seed 4, 4.4 % above 90) | the device is 99.3 % full, and seed 3's worst path, in port B's walker lane 0 from the set manager through a line record's read into its write enable, is 82 % routing; the walker's paths were not restaged in this release |
-| Out of context, units short of a third above their clock: port streams 116.4/116.5 MHz and the command unit 123.8/113.3 MHz (seeds 1/2, release commit), walker port 111.3/114.5 MHz (unchanged RTL since release 1.0), against 120 | mostly routing in paths these changes did not touch: the read stream's slot choice and block count, the walker's line record into a loop register, the command unit's table arbiter toward the read stop |
+| Out of context, units short of a third above their clock: port streams 118.0/111.6 MHz and the command unit 120.6/125.5 MHz (seeds 1/2, release commit; 116.4/116.5 and 123.8/113.3 at release 1.2), walker port 111.3/114.5 MHz (unchanged RTL since release 1.0), against 120 | the port streams' worst path on seed 2 runs from the write stream's commit queue through the dispatch's path queue for parked frames into the tracker's commit valid; the others are mostly routing in paths these changes did not touch (the walker's line record into a loop register, the command unit's table arbiter) |
 | Hold is met on every seed, but only within nextpnr's timing model | nextpnr gives the global clock network zero delay and skew, has no pad-side figures for the I/O cell flops, checks IDDRX2F data against the slow clock, and has no figures for ECLKSYNCB STOP and the CLKDIVF reset, which the sign-off checks with zero setup and hold; the sign-off adds no uncertainty for these |
 | The SRAM read hold margin rests on the assumed SRAM output hold of 1.5 ns, and the simulation SRAM models use the late figures only | no device figure is confirmed; the models test setup, not the early hold corner |
 | The crossing check reads structure only, and once matched paths by a net's other names: on the synthesized netlist of an intermediate commit (`841a399`) it put two data bits of port B's bulk transmit FIFO under the write pointer's row and failed; it passes at the release commit | it does not prove that a pointer is gray-coded, that held data stays still until the acknowledge returns, or the reset release order; the link and I/O testbenches and the reset scenarios cover those, and synchronizer MTBF is not computed. The intermediate failure was not diagnosed |
