@@ -58,8 +58,8 @@ module DP16KD #(
     localparam bit WIDE = DATA_WIDTH_A == 36;
 
     initial begin
-        if (!(DATA_WIDTH_A inside {4, 9, 18, 36}) || !(DATA_WIDTH_B inside {4, 9, 18, 36}))
-            $fatal(1, "DP16KD model supports widths 4, 9, 18 and 36 only");
+        if (!(DATA_WIDTH_A inside {1, 2, 4, 9, 18, 36}) || !(DATA_WIDTH_B inside {1, 2, 4, 9, 18, 36}))
+            $fatal(1, "DP16KD model supports widths 1, 2, 4, 9, 18 and 36 only");
         if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
             $fatal(1, "DP16KD model supports REGMODE NOREG only");
         if (WIDE != (DATA_WIDTH_B == 36))
@@ -68,7 +68,8 @@ module DP16KD #(
 
     // STORAGE
     // 1,024 rows of two 9-bit bytes, loaded from INITVAL as synthesis lays it out. A 36-bit
-    // word w takes rows 2w and 2w+1, and the 4-bit mode uses the eight data bits of each byte.
+    // word w takes rows 2w and 2w+1, and the 1-, 2- and 4-bit modes use the eight data bits of
+    // each byte.
     logic [17:0] rows [1024];
 
     initial
@@ -102,6 +103,8 @@ module DP16KD #(
     // WORD ACCESS
     function automatic logic [17:0] word(input integer width, input logic [17:0] row, input logic [13:0] at);
         case (width)
+            1:       return 18'(row[9 * at[3] + at[2:0]]);
+            2:       return 18'(row[9 * at[3] + 2 * at[2:1] +: 2]);
             4:       return 18'(row[9 * at[3] + 4 * at[2] +: 4]);
             9:       return 18'(row[9 * at[3] +: 9]);
             default: return row;
@@ -114,6 +117,8 @@ module DP16KD #(
         logic [17:0] result;
         result = row;
         case (width)
+            1: result[9 * at[3] + at[2:0]] = data[0];
+            2: result[9 * at[3] + 2 * at[2:1] +: 2] = data[1:0];
             4: result[9 * at[3] + 4 * at[2] +: 4] = data[3:0];
             9: result[9 * at[3] +: 9] = data[8:0];
             default: begin
