@@ -636,7 +636,7 @@ The one-block runs open 1,600 tags a port, 3,200 in all against the 1,024 contex
 
 The command blocks are offered at a fixed interval. When the front end's queue is full a slot is missed, and up to eight missed slots are made up as soon as there is room, so an overloaded run offers bursts. The worst response time of an overloaded run is the time an exchange waits in the adapter's queues behind those bursts. It depends on the offer and on the window as much as on the design.
 
-Results at commit 8e93245 (release 1.2), port A / port B, from one ``make test-top-long`` with ``TOP_SEED=1`` in the release run:
+Results at commit 8e93245 (release 1.2), port A / port B, from one ``make test-top-long`` with ``TOP_SEED=1`` in the release run, follow. The figures of release 1.3 (commit aa8614b), several of them over seeds 1 to 6 or 7 with ``make test-top-seeds``, are in the README's known issues, and most of its rates are lower than these:
 
 .. list-table::
    :header-rows: 1

@@ -70,15 +70,15 @@ The design review of these changes (rows S37 and S38) found two serious faults t
 | Full-length Verilator runs show the stated rates | missed: with the cache answering in the specification's 2 us, `rate_4k_contiguous` (494.2/494.2 in, 451.6/452.7 out) meets 450 MB/s on every stream in the release run but not on every seed (known issues), and the other rate runs miss outbound or in exchanges a second (known issues, each with its figure, its whole load and, where several seeds were run, the spread); inbound meets in every run but `sram_corner`. With a 100 to 300 ns cache `r1_rate_128_fast_cache` meets (476.9/476.1 out). The release goes on with these stated as not met |
 | Status within 4 us of an exchange's last byte | missed in `latency_open_burst_64` (7.51 and 8.72 us), `one_block_writes_cold` (22.00 and 22.20 us), `one_block_writes_opened_ahead` (23.32 and 22.45 us) and under one-block load offered at 3.92 M/s a port (responses up to 31.0 us in `small_io_rate`, 15.64 us in `small_io_writes`); met at 2.8 M/s a port (worst 2.06 and 3.94 us) and in every other scenario of the full list that checks it, among them `latency_start_interleaved` (3.14 us), `latency_outbound_errors` (1.89 us), `read_data_frame_mixed` (0.88 us), the bursts of command blocks (`latency_block_burst` 1.26 us, `latency_start_burst` 3.05 us, `open_burst_rounds` 1.29 us), `write_training_words_repeat` (2.88 us), `read_data_frame_fails` (3.00 us), `r3_latency_read_frame`, `mixed_write_latency` and `fragment_search_worst` |
 | A port's exchanges aborted with status within 100 us of its clock stopping, the other port undisturbed | met (`r7_clock_stop_mid_frame`, `r11_clock_loss_2048`) |
-| nextpnr meets every clock on the committed seed and at least one of three others, all four reported, no allow-fail or allow-unconstrained option | {PNR} |
-| Hold met | {HOLD} |
+| nextpnr meets every clock on the committed seed and at least one of three others, all four reported, no allow-fail or allow-unconstrained option | met: seeds 1 and 2 meet every clock, the core at 93.19 and 100.16 MHz against 90, every other clock of those seeds at least 15 % above its target (least rx_b at 144.13 MHz against 125 on seed 1); seeds 3 and 4 miss the core at 77.34 and 87.97 MHz; committed seed 1; no allow-fail or allow-unconstrained option |
+| Hold met | met within nextpnr's timing model: OpenSTA with each seed's routed SDF finds hold slack of 0.263 ns or more on every clock of every seed; the model gives the global clock network no delay or skew (known issues) |
 | Every port has its pin and I/O standard | met (`make check-pins`, 292 pins) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | {CROSS} |
-| Each external interface has a timing budget with its assumed figures marked | {IO} |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met: all 1,375 paths between clocks of the synthesized netlist and 1,381 of each routed netlist match one of the 116 rows of the crossing table in the clock and reset plan, with their synchronizers, and every row keeps its bound on every seed |
+| Each external interface has a timing budget with its assumed figures marked | met: the I/O timing note gives each interface the release run's routed figures beside the database figures and the marked assumed figures, every margin positive and unchanged from release 1.2 (port receive eye 1.256 ns, back-end input bus 2.884/2.543 ns setup/hold, output bus 1.897/2.951, SRAM address 1.647/3.201, SRAM read 3.127/1.871, and the SRAM turnaround write to read 4.103, release against write hold 3.190 and read to write 0.190, the last resting on an assumed turn-off time, known issues) |
 | The testbench covers 90 % of the RTL's lines | met, 96.4 % |
 | The smoke test passes on the synthesized netlist | {SMOKE} |
 | A short four-state run shows no unknown control output after reset | met (`make test-top-xcheck`) |
-| The bitstream packs | {PACK} |
+| The bitstream packs | met for all four seeds |
 | CI lints, runs the top-level testbench against the reference model, synthesizes and packs, and catches at least three planted faults, one in constraints or flow settings | {CI} |
 | Hand-off: pin and bank plan, clock and reset plan, floorplan | met: `doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst` |
 | What is seen at the ports and registers is specified wherever requests meet | met: interface specification, Where requests meet, each row with its scenario or reason |
@@ -100,8 +100,8 @@ Met:
 - Line coverage of the RTL by the smoke and full scenarios is 96.4 % at the release commit (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 91.1 %).
 - The four-state run of the whole design in Icarus (`make test-top-xcheck`) shows no unknown control output after either of two resets at the release commit; CI runs it with its planted unknown.
 - {SMOKE_STATUS}
-- {PNR_STATUS}
-- {SIGNOFF_STATUS}
+- The whole design places and routes on the LFE5U-85F grade 8 at 98.6 % of its logic cells (82,437 after placement, 202 EBR) with the committed pin plan and floorplan and the release flow: in the release run (`runs/2026-12-23-release-1-3`) seeds 1 and 2 meet every clock, the core at 93.19 and 100.16 MHz against 90, seeds 3 and 4 miss the core at 77.34 and 87.97 MHz, and all four bitstreams pack. The committed seed is 1.
+- The routed-delay sign-off (`make signoff`, OpenSTA over each seed's routed SDF) finds hold met on every clock of every seed, at 0.263 ns or more, and setup in agreement with nextpnr (seeds 3 and 4's core at -1.819 and -0.256 ns); every external interface's budget has positive margins, and every crossing keeps its bound on every seed.
 - {CI_STATUS}
 - All eight planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason), one in the constraints, one in the flow settings and one a synchronizer removed by the `sync_bypass` operator and caught by the crossing check.
 - Hand-off documents: the pin and bank plan (`doc/pins.rst`), the clock and reset plan with the full crossing list and its bounds (`doc/clocks.rst`), and the floorplan with its picture (`doc/floorplan.rst`).
@@ -153,8 +153,8 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | The command-unit testbench's check that a timeout falls within 16 to 50 us is tighter than the note's expiry window for acts that wait a sweep lap; `test_timeout` was widened by one lap for each blocked check, and the two newest cases run last so that their phase does not move it | the bound depends on the activity pattern; a tighter derivation was not made |
 | The streams check that a tracker verdict holds still until it is taken was seen to fail once on release 1.1's write stream, and has no permanent planted copy | the other stream checks showed no harm from the overwritten verdict beyond the check itself |
 | After failing a read, the adapter can send three or four more of its data frames, which the comparator accepts | the interface names "a frame that was already moving"; whether several frames are that was not followed through |
-| The design takes 82,513 logic cells of 83,640 (98.7 %) and 202 of 208 EBR after packing at the release; the requirements estimate 48,000 LUTs and 146 EBR | every unit but the context unit is above its estimate (table in the microarchitecture note); this release's parked frames, start queue and link change took about 690 cells and four EBR, and the command parser's byte-count table in block RAM and the tracker's shared fragment compare gave back about 1,270 cells and took two EBR |
-| The release run's seed 3 misses the core at 84.27 MHz, and the meeting seeds keep modest margins (the core at 93.98 MHz on seed 4, 4.4 % above 90) | the device is 99.3 % full, and seed 3's worst path, in port B's walker lane 0 from the set manager through a line record's read into its write enable, is 82 % routing; the walker's paths were not restaged in this release |
+| The design takes 82,437 logic cells of 83,640 (98.6 %) and 202 of 208 EBR after placement at the release; the requirements estimate 48,000 LUTs and 146 EBR | every unit but the context unit is above its estimate (table in the microarchitecture note); this release's parked frames, start queue and link change took about 690 cells and four EBR, and the command parser's byte-count table in block RAM and the tracker's shared fragment compare gave back about 1,270 cells and took two EBR |
+| The release run's seeds 3 and 4 miss the core at 77.34 and 87.97 MHz, and the meeting seeds keep modest margins (the core at 93.19 MHz on the committed seed 1, 3.5 % above 90; release 1.2 met on three seeds) | the worst path of seeds 3 and 4 is the one of release 1.2's seed 3, in port B's walker lane 0 from the set manager through a line record's read into its write enable, 85 and 82 % routing; the walker's paths were not restaged in this release |
 | Out of context, units short of a third above their clock: port streams 118.0/111.6 MHz and the command unit 120.6/125.5 MHz (seeds 1/2, release commit; 116.4/116.5 and 123.8/113.3 at release 1.2), walker port 111.3/114.5 MHz (unchanged RTL since release 1.0), against 120 | the port streams' worst path on seed 2 runs from the write stream's commit queue through the dispatch's path queue for parked frames into the tracker's commit valid; the others are mostly routing in paths these changes did not touch (the walker's line record into a loop register, the command unit's table arbiter) |
 | Hold is met on every seed, but only within nextpnr's timing model | nextpnr gives the global clock network zero delay and skew, has no pad-side figures for the I/O cell flops, checks IDDRX2F data against the slow clock, and has no figures for ECLKSYNCB STOP and the CLKDIVF reset, which the sign-off checks with zero setup and hold; the sign-off adds no uncertainty for these |
 | The SRAM read hold margin rests on the assumed SRAM output hold of 1.5 ns, and the simulation SRAM models use the late figures only | no device figure is confirmed; the models test setup, not the early hold corner |
