@@ -52,7 +52,7 @@ Build products go to `build/`, which may be a link to a folder elsewhere.
 
 ## Release 1.3
 
-Release 1.3 is commit `aa8614b` on grade 8. It mends the defects below, each shown by a top-level scenario or unit case that fails on release 1.2 and passes now, and it leaves two missed, each in the known issues with its figure. Every check below was run from clean checkouts of that commit (run record `runs/2026-12-23-release-1-3`). The new layout is a full-size run of its own, not an ECO of release 1.2, so no ECO script or patch is kept. Later commits change documents, run records and tests only. Release 1.2 was commit `8e93245` (`runs/2026-12-23-release-1-2`), release 1.1 commit `961cc42` and release 1.0 commit `414e1dc`. Grade 7 is the next step and is not part of this release.
+Release 1.3 is commit `aa8614b` on grade 8. It mends the defects below, each shown by a top-level scenario or unit case that fails on release 1.2 and passes now, and it leaves two missed, each in the known issues with its figure. Every check below was run from clean checkouts of that commit (run record `runs/2026-12-23-release-1-3`). The new layout is a full-size run of its own, not an ECO of release 1.2, so no ECO script or patch is kept. Later commits change documents, run records, tests and the block RAM model of the netlist simulation only. Release 1.2 was commit `8e93245` (`runs/2026-12-23-release-1-2`), release 1.1 commit `961cc42` and release 1.0 commit `414e1dc`. Grade 7 is the next step and is not part of this release.
 
 | Defect | Change | Test |
 |---|---|---|
@@ -76,16 +76,16 @@ The design review of these changes (rows S37 and S38) found two serious faults t
 | Every clock crossing listed, synchronized and bounded in the routed delays | met: all 1,375 paths between clocks of the synthesized netlist and 1,381 of each routed netlist match one of the 116 rows of the crossing table in the clock and reset plan, with their synchronizers, and every row keeps its bound on every seed |
 | Each external interface has a timing budget with its assumed figures marked | met: the I/O timing note gives each interface the release run's routed figures beside the database figures and the marked assumed figures, every margin positive and unchanged from release 1.2 (port receive eye 1.256 ns, back-end input bus 2.884/2.543 ns setup/hold, output bus 1.897/2.951, SRAM address 1.647/3.201, SRAM read 3.127/1.871, and the SRAM turnaround write to read 4.103, release against write hold 3.190 and read to write 0.190, the last resting on an assumed turn-off time, known issues) |
 | The testbench covers 90 % of the RTL's lines | met, 96.4 % |
-| The smoke test passes on the synthesized netlist | {SMOKE} |
+| The smoke test passes on the synthesized netlist | met: `smoke_mixed` passes on the synthesized netlist with Yosys's cell models, and the copy with one LUT inverted fails it (`make test-netlist-smoke`, 32 minutes with synthesis, run at `2c7596b`, whose RTL is the release's, after the netlist block RAM model gained the 1- and 2-bit widths of the read stream's start queue) |
 | A short four-state run shows no unknown control output after reset | met (`make test-top-xcheck`) |
 | The bitstream packs | met for all four seeds |
-| CI lints, runs the top-level testbench against the reference model, synthesizes and packs, and catches at least three planted faults, one in constraints or flow settings | {CI} |
+| CI lints, runs the top-level testbench against the reference model, synthesizes and packs, and catches at least three planted faults, one in constraints or flow settings | met: `.ci/run` passed in 12.8 minutes with an empty HOME on a clean checkout of `27e4dd0` beside the release run, and again on the final commit of this release's documents; eight planted faults, two of them in the LPF and the flow settings |
 | Hand-off: pin and bank plan, clock and reset plan, floorplan | met: `doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst` |
 | What is seen at the ports and registers is specified wherever requests meet | met: interface specification, Where requests meet, each row with its scenario or reason |
 
 ## Status
 
-Figures name the commit or run that made them. Release 1.3 is commit `aa8614b`; later commits change documents, run records and tests only. The unit notes, `doc/verification.rst` and `runs/` have the detail.
+Figures name the commit or run that made them. Release 1.3 is commit `aa8614b`; later commits change documents, run records, tests and the block RAM model of the netlist simulation only. The unit notes, `doc/verification.rst` and `runs/` have the detail.
 
 Met:
 
@@ -99,10 +99,10 @@ Met:
 - Rate runs at the release commit with the cache answering in 2 us (`make test-top-long`, seed 1): `rate_4k_contiguous` carries 494.2 MB/s into and 451.6 and 452.7 MB/s out of the ports with the output bus at 97.4 %; inbound meets in every rate run but `sram_corner`, counting command blocks with data frames as the specification's transport payload does. One-block exchanges offered at 2.8 M/s a port complete at that rate within the status bound (`small_io_writes_2_8` 2.800/2.800 M/s, worst 3.94 us; `small_io_rate_2_8` 2.800/2.800 M/s, worst 2.06 us). The other rate runs miss (known issues, each with its whole load).
 - Line coverage of the RTL by the smoke and full scenarios is 96.4 % at the release commit (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 91.1 %).
 - The four-state run of the whole design in Icarus (`make test-top-xcheck`) shows no unknown control output after either of two resets at the release commit; CI runs it with its planted unknown.
-- {SMOKE_STATUS}
+- `smoke_mixed` passes on the synthesized netlist of the release RTL with Yosys's models of the ECP5 cells, and a copy with one LUT inverted fails it (`make test-netlist-smoke` at `2c7596b`, about 32 minutes, run with the release and not in CI). The netlist run leaves out the testbench's checks at each port's core side during a port reset, whose nets synthesis merges away.
 - The whole design places and routes on the LFE5U-85F grade 8 at 98.6 % of its logic cells (82,437 after placement, 202 EBR) with the committed pin plan and floorplan and the release flow: in the release run (`runs/2026-12-23-release-1-3`) seeds 1 and 2 meet every clock, the core at 93.19 and 100.16 MHz against 90, seeds 3 and 4 miss the core at 77.34 and 87.97 MHz, and all four bitstreams pack. The committed seed is 1.
 - The routed-delay sign-off (`make signoff`, OpenSTA over each seed's routed SDF) finds hold met on every clock of every seed, at 0.263 ns or more, and setup in agreement with nextpnr (seeds 3 and 4's core at -1.819 and -0.256 ns); every external interface's budget has positive margins, and every crossing keeps its bound on every seed.
-- {CI_STATUS}
+- Whole-design synthesis and packing complete in CI. `.ci/run` on a clean checkout with an empty HOME passed in 768 s (12.8 minutes) at `27e4dd0`, beside the release run's other jobs.
 - All eight planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason), one in the constraints, one in the flow settings and one a synchronizer removed by the `sync_bypass` operator and caught by the crossing check.
 - Hand-off documents: the pin and bank plan (`doc/pins.rst`), the clock and reset plan with the full crossing list and its bounds (`doc/clocks.rst`), and the floorplan with its picture (`doc/floorplan.rst`).
 
@@ -167,4 +167,5 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | The context cache keeps no SEC-DED on chip | the read response and the victim write-back would each need a decode, a cycle on every read hit by our count; not attempted |
 | The context cache model leaves out the context unit's request registers and the spare list-write register | the model keeps queues one deep to stay under five minutes |
 | `make test-tb-loopback`, the testbench against its own models, fails (`loopback_good` times out at 400 us) | not in CI and not diagnosed |
+| `make -f mk/cmd.mk test-cmd-guards` catches 18 of its 19 guards: H12a (a close waits for the write stream's frames of its tag) fails with "guard line not found exactly once" at this release (run at `2c7596b`, whose command unit is the release's) | neither the command unit nor the guard table changed since release 1.2, so the guard's pattern no longer matching one line predates this release; not diagnosed, and the guards are not in CI |
 | The grade-7 image misses the core clock: 87.27 and 81.39 MHz against 90 in an exploratory run on the fifth run's netlist (`runs/2026-12-21-grade7-explore`); not run on this release | the grade-8 image has little in hand on the core, less than grade 7 takes away; its worst paths need another register stage |
