@@ -52,7 +52,7 @@ Build products go to `build/`, which may be a link to a folder elsewhere.
 
 ## Release 1.3
 
-Release 1.3 is commit `aa8614b` on grade 8. It mends the defects below, each shown by a top-level scenario or unit case that fails on release 1.2 and passes now, and it leaves two missed, each in the known issues with its figure. Every check below was run from clean checkouts of that commit (run record `runs/2026-12-23-release-1-3`). The new layout is a full-size run of its own, not an ECO of release 1.2, so no ECO script or patch is kept. Later commits change documents, run records, tests and the block RAM model of the netlist simulation only. Release 1.2 was commit `8e93245` (`runs/2026-12-23-release-1-2`), release 1.1 commit `961cc42` and release 1.0 commit `414e1dc`. Grade 7 is the next step and is not part of this release.
+Release 1.3 is commit `aa8614b` on grade 8. It mends the defects below, each shown by a top-level scenario or unit case that fails on release 1.2 and passes now, and it leaves two missed, each in the known issues with its figure. Every check below was run from clean checkouts of that commit (run record `runs/2026-12-23-release-1-3`), except where a row names another commit. The new layout is a full-size run of its own, not an ECO of release 1.2, so no ECO script or patch is kept. Later commits change documents, run records, tests and the block RAM model of the netlist simulation only. Release 1.2 was commit `8e93245` (`runs/2026-12-23-release-1-2`), release 1.1 commit `961cc42` and release 1.0 commit `414e1dc`. Grade 7 is the next step and is not part of this release.
 
 | Defect | Change | Test |
 |---|---|---|
