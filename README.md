@@ -79,7 +79,7 @@ The design review of these changes (rows S37 and S38) found two serious faults t
 | The smoke test passes on the synthesized netlist | met: `smoke_mixed` passes on the synthesized netlist with Yosys's cell models, and the copy with one LUT inverted fails it (`make test-netlist-smoke`, 32 minutes with synthesis, run at `2c7596b`, whose RTL is the release's, after the netlist block RAM model gained the 1- and 2-bit widths of the read stream's start queue) |
 | A short four-state run shows no unknown control output after reset | met (`make test-top-xcheck`) |
 | The bitstream packs | met for all four seeds |
-| CI lints, runs the top-level testbench against the reference model, synthesizes and packs, and catches at least three planted faults, one in constraints or flow settings | met: `.ci/run` passed in 12.8 minutes with an empty HOME on a clean checkout of `27e4dd0` beside the release run, and again on the final commit of this release's documents; eight planted faults, two of them in the LPF and the flow settings |
+| CI lints, runs the top-level testbench against the reference model, synthesizes and packs, and catches at least three planted faults, one in constraints or flow settings | met: `.ci/run` passed in 12.8 minutes with an empty HOME on a clean checkout of `27e4dd0` beside the release run, and in 745 s at `3a3fe1b`; eight planted faults, two of them in the LPF and the flow settings |
 | Hand-off: pin and bank plan, clock and reset plan, floorplan | met: `doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst` |
 | What is seen at the ports and registers is specified wherever requests meet | met: interface specification, Where requests meet, each row with its scenario or reason |
 
