@@ -3195,3 +3195,107 @@ def gap_window_parked_frame(b):
     for spec in burst[:3]:
         b.frames(0, spec.frames([68]))
     b.finish()
+
+
+# GAP WINDOW IN LINK ORDER, WITH SEVERAL PARKED FRAMES
+
+def parked_ahead_of_last(b, first, parked=2, bad_copy=None):
+    """Port A: tag 1 and three writes of five 260-byte frames are opened ahead. The front end
+    sends tag 1's first two frames, six one-block write blocks (tags 10 to 15), the 68-byte frames
+    of the newest blocks, as many as parked says and newest first, which arrive while their blocks
+    wait behind the others, and tag 1's last frame. It returns tag 1's frames, the one-block writes whose frames
+    are still to send, and the 15 frames of the other writes, to be sent next. With bad_copy the
+    window frame of that index first goes out with a bad frame CRC, and the front end sends
+    nothing behind it until its copy sent again is acknowledged."""
+    others = [b.write_spec(2 + i, [[256] * 5]) for i in range(3)]
+    b.open(0, first)
+    for spec in others:
+        b.open(0, spec)
+    b.emit("A", "wait_sent")
+    frames = first.frames([260])
+    burst = [b.write_spec(10 + i, [[64]]) for i in range(6)]
+    if bad_copy is not None:
+        # bulk units from here: two frames of tag 1, the blocks, the parked frames, the last frame
+        b.inject(0, "crc", 2 + len(burst) + parked + 1 + bad_copy)
+    b.frames(0, frames[:2])
+    for spec in burst:
+        b.open(0, spec)
+    for spec in burst[:-parked - 1:-1]:
+        b.frames(0, spec.frames([68]))
+    b.frames(0, frames[-1:])
+    window = b.interleave(0, [spec.frames([260]) for spec in others], window=0)
+    return frames, burst[:-parked], window
+
+
+def gap_window_16th(b, parked):
+    b.setup()
+    first = b.write_spec(1, [[256] * 4])
+    frames, waiting, window = parked_ahead_of_last(b, first, parked)
+    b.frames(0, window)
+    b.frames(0, frames[2:3])
+    assert b.model.open[0][1].response["status"] == f.GOOD
+    for spec in waiting:
+        b.frames(0, spec.frames([68]))
+    b.latency.append((0, 1, 4.0))
+    b.finish()
+
+
+@scenario("full")
+def gap_window_parked_16th(b):
+    # Two frames are parked ahead of tag 1's last frame, and tag 1's missing frame 3 is exactly
+    # the 16th data frame after the last on the link, so tag 1 must end GOOD.
+    gap_window_16th(b, parked=2)
+
+
+@scenario("full")
+def gap_window_parked_three_16th(b):
+    # the same with three frames parked
+    gap_window_16th(b, parked=3)
+
+
+@scenario("full")
+def gap_window_parked_17th(b):
+    # The same with tag 1 of five frames: after the 15 frames of the other writes, tag 1's frame 4
+    # is the 16th data frame after the last, and tag 1 must end GAP, timed from that frame's last
+    # byte. The front end pauses for 20 us before that frame, so a GAP declared earlier is timed
+    # from the last frame and misses, and again before the missing frame 3, which follows as the
+    # 17th and is dropped.
+    b.setup()
+    first = b.write_spec(1, [[256] * 5])
+    frames, waiting, window = parked_ahead_of_last(b, first)
+    b.frames(0, window)
+    b.wait_us(0, 20)
+    before = len(b.model.writes)
+    b.frames(0, frames[3:4])
+    response = b.model.open[0][1].response
+    assert response["status"] == f.GAP and response["residual"] == (780, 780)
+    # The interface does not say whether the frame that proves a gap has its own writes released
+    # or is dropped with its exchange, so either is taken.
+    for write in b.model.writes[before:]:
+        write["must"] = False
+    b.lower["DROPPED_A"], b.upper["DROPPED_A"] = 1, 2
+    b.wait_us(0, 20)
+    b.frames(0, frames[2:3])
+    for spec in waiting:
+        b.frames(0, spec.frames([68]))
+    b.latency.append((0, 1, 4.0))
+    b.finish()
+
+
+@scenario("full")
+def gap_window_parked_bad_copy(b):
+    # gap_window_parked_16th with the eighth of the 15 frames between tag 1's last frame and its
+    # missing frame sent first with a bad frame CRC and then again. The bad copy is not a good data
+    # frame, so the missing frame is still the 16th and tag 1 must end GOOD.
+    b.setup()
+    first = b.write_spec(1, [[256] * 4])
+    frames, waiting, window = parked_ahead_of_last(b, first, bad_copy=7)
+    b.frames(0, window[:8])
+    b.emit("A", "wait_sent")
+    b.frames(0, window[8:])
+    b.frames(0, frames[2:3])
+    assert b.model.open[0][1].response["status"] == f.GOOD
+    for spec in waiting:
+        b.frames(0, spec.frames([68]))
+    b.latency.append((0, 1, 4.0))
+    b.finish()
