@@ -1993,13 +1993,13 @@ def one_block_mixed_3_92_ahead(b):
     one_block(b, reads=True, minimum=MIXED_3_92, ahead=64, shuffle=16)
 
 
-def opened_ahead(b, opened, sent):
+def opened_ahead(b, opened, sent, ports=(0, 1)):
     # Each port opens one-block writes (blocks of 64 to 128 bytes) and holds their data. Then the
     # first ones opened on each port get their data, one frame each, back to back. The other
     # exchanges are aborted.
     b.setup(timeout_us=100000, read_delay=(2000, 2000))
     specs = [[], []]
-    for port in (0, 1):
+    for port in ports:
         actor = b.port_actor(port)
         for tag in range(opened):
             spec = b.write_spec(tag, [[b.rng.randrange(64, 132, 4)]], scatter=True)
@@ -2009,10 +2009,10 @@ def opened_ahead(b, opened, sent):
         # acknowledged blocks can still wait in the receive buffer for the parser
         b.wait_us(port, 50)
         b.mark(actor, "%s_begin" % actor)
-    for port in (0, 1):
+    for port in ports:
         actor = b.port_actor(port)
-        b.wait_mark(actor, "A_begin")
-        b.wait_mark(actor, "B_begin")
+        for other in ports:
+            b.wait_mark(actor, "%s_begin" % b.port_actor(other))
         for spec in specs[port][:sent]:
             b.frames(port, spec.frames())
         # the aborts' responses would queue ahead of the writes' on the priority channel
@@ -2022,7 +2022,10 @@ def opened_ahead(b, opened, sent):
         for spec in specs[port][sent:]:
             b.abort(port, spec.tag)
         b.latency_all.append((port, 4.0))
-    window(b, "begin", "end")
+    for name in ("begin", "end"):
+        for port in ports:
+            b.wait_mark("C", "%s_%s" % (b.port_actor(port), name))
+        b.mark("C", name)
     b.finish()
 
 
@@ -2039,6 +2042,20 @@ def one_block_writes_cold(b):
     # fill evicts the context of a frame still to come, and every one of the 64 frames a port meets
     # a cold context and a cold walker line. At 512 a port every context stays cached.
     opened_ahead(b, 513, 64)
+
+
+@scenario("full", 2000)
+def one_block_writes_cold_one_port(b):
+    # Port A alone opens 1,026, two contexts more than the cache holds, so each of its 64 frames
+    # meets a cold context and a cold walker line as in one_block_writes_cold. Port B is enabled
+    # and idle, so port A has the context unit to itself.
+    opened_ahead(b, 1026, 64, ports=(0,))
+
+
+@scenario("full", 2000)
+def one_block_writes_cold_32(b):
+    # one_block_writes_cold with the data of 32 exchanges a port sent back to back instead of 64
+    opened_ahead(b, 513, 32)
 
 
 @scenario("long", 100000)
