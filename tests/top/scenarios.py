@@ -2796,6 +2796,44 @@ def peer_retrain_cut_frame(b):
     b.finish()
 
 
+# Status may wait for one retrain on top of its own 4 us (Verification, Link outages).
+RETRAIN_STATUS_US = 4.0 + RETRAIN_LIMIT_US
+
+
+@scenario("full", 800)
+def peer_retrain_cut_responses(b):
+    # Port B opens six one-block writes of 64 to 124 bytes, a read of one 512-byte block and a
+    # write of two 2,044-byte blocks, then sends the short writes' frames, with the read's block
+    # among them, and the long write's first 2,048-byte frame. The front end's receiver loses its
+    # word boundary 40 words into that frame, which it cuts with training and NOLOCK, so the
+    # responses of the short writes and of the read are due while the adapter's receiver still
+    # takes the training for the rest of the cut frame. No unit of any length but the long frame
+    # reaches 40 words, so the cut is always there. The long write's second frame follows 90 us
+    # later, so no later response can draw a NAK for a response lost in that window.
+    b.setup()
+    shorts = [b.write_spec(1 + i, [[4 * b.rng.randint(16, 31)]]) for i in range(6)]
+    held = b.write_spec(30, [[2044], [2044]])
+    for spec in shorts + [held]:
+        b.open(1, spec)
+    b.emit("B", "wait_sent")
+    for spec in shorts[:3]:
+        b.frames(1, spec.frames())
+    b.open(1, b.read_spec(20, [[512]]))
+    for spec in shorts[3:]:
+        b.frames(1, spec.frames())
+    long_frames = held.frames([2048])
+    b.frames(1, long_frames[:1])
+    b.mark("B", "cut_frame")
+    b.lose_lock(1, 40)
+    b.wait_us(1, 90)
+    b.frames(1, long_frames[1:])
+    for tag in [spec.tag for spec in shorts] + [20]:
+        b.latency.append((1, tag, RETRAIN_STATUS_US))
+    b.latency.append((1, held.tag, 4.0))
+    b.watch_link(1, "cut_frame", 1, 1, RETRAIN_LIMIT_US)
+    b.finish()
+
+
 # WRITE DATA THAT LOOKS LIKE TRAINING
 
 TRAINING_WORDS = [0x00FF00FF, 0x000000FF, 0x00FF00FF]     # EYE, MARK, NOLOCK
