@@ -3152,6 +3152,33 @@ def latency_open_burst_64(b):
     b.finish()
 
 
+def open_burst_small(b, count):
+    # Both ports open count writes together, each of one command of one to three 64-byte blocks,
+    # and then send their frames of 64 to 128 bytes interleaved over all of them in windows of 16,
+    # port A taking the exchanges at random and port B newest first. Every response is timed.
+    b.setup(timeout_us=100000, read_delay=(2000, 2000))
+    for port in (0, 1):
+        specs = []
+        for tag in sorted(b.rng.sample(range(2048), count)):
+            specs.append(b.write_spec(tag, [[64] * b.rng.randint(1, 3)]))
+            b.open(port, specs[-1])
+            b.latency.append((port, tag, 4.0))
+        data_order = specs[::-1] if port else b.rng.sample(specs, len(specs))
+        sizes = [4 * b.rng.randint(16, 32) for _ in range(8)]
+        b.frames(port, b.interleave(port, [spec.frames(sizes) for spec in data_order]))
+    b.finish()
+
+
+@scenario("full", 1500)
+def latency_open_burst_64_small(b):
+    open_burst_small(b, 64)
+
+
+@scenario("full", 1500)
+def latency_open_burst_32_small(b):
+    open_burst_small(b, 32)
+
+
 @scenario("full", 1500)
 def latency_outbound_errors(b):
     # Port B reads while its front end rejects one of the adapter's bulk frames and the next two
