@@ -3302,11 +3302,11 @@ def parked_ahead_of_last(b, first, parked=2, bad_copy=None):
     b.frames(0, frames[:2])
     for spec in burst:
         b.open(0, spec)
-    for spec in burst[:-parked - 1:-1]:
+    for spec in reversed(burst[len(burst) - parked:]):
         b.frames(0, spec.frames([68]))
     b.frames(0, frames[-1:])
     window = b.interleave(0, [spec.frames([260]) for spec in others], window=0)
-    return frames, burst[:-parked], window
+    return frames, burst[:len(burst) - parked], window
 
 
 def gap_window_16th(b, parked):
@@ -3364,14 +3364,10 @@ def gap_window_parked_17th(b):
     b.finish()
 
 
-@scenario("full")
-def gap_window_parked_bad_copy(b):
-    # gap_window_parked_16th with the eighth of the 15 frames between tag 1's last frame and its
-    # missing frame sent first with a bad frame CRC and then again. The bad copy is not a good data
-    # frame, so the missing frame is still the 16th and tag 1 must end GOOD.
+def gap_window_bad_copy(b, parked):
     b.setup()
     first = b.write_spec(1, [[256] * 4])
-    frames, waiting, window = parked_ahead_of_last(b, first, bad_copy=7)
+    frames, waiting, window = parked_ahead_of_last(b, first, parked, bad_copy=7)
     b.frames(0, window[:8])
     b.emit("A", "wait_sent")
     b.frames(0, window[8:])
@@ -3381,3 +3377,17 @@ def gap_window_parked_bad_copy(b):
         b.frames(0, spec.frames([68]))
     b.latency.append((0, 1, 4.0))
     b.finish()
+
+
+@scenario("full")
+def gap_window_parked_bad_copy(b):
+    # gap_window_parked_16th with the eighth of the 15 frames between tag 1's last frame and its
+    # missing frame sent first with a bad frame CRC and then again. The bad copy is not a good data
+    # frame, so the missing frame is still the 16th and tag 1 must end GOOD.
+    gap_window_bad_copy(b, parked=2)
+
+
+@scenario("full")
+def gap_window_bad_copy_16th(b):
+    # the same with no frame parked, so that only the bad copy could move the window
+    gap_window_bad_copy(b, parked=0)
