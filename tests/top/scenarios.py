@@ -2796,7 +2796,8 @@ def peer_retrain_cut_frame(b):
     b.finish()
 
 
-# Status may wait for one retrain on top of its own 4 us (Verification, Link outages).
+# The interface gives status no allowance for a retrain, so a response due in one may take its
+# 4 us plus the retrain bound.
 RETRAIN_STATUS_US = 4.0 + RETRAIN_LIMIT_US
 
 
@@ -2807,9 +2808,9 @@ def peer_retrain_cut_responses(b):
     # among them, and the long write's first 2,048-byte frame. The front end's receiver loses its
     # word boundary 40 words into that frame, which it cuts with training and NOLOCK, so the
     # responses of the short writes and of the read are due while the adapter's receiver still
-    # takes the training for the rest of the cut frame. No unit of any length but the long frame
-    # reaches 40 words, so the cut is always there. The long write's second frame follows 90 us
-    # later, so no later response can draw a NAK for a response lost in that window.
+    # takes the training for the rest of the cut frame. Every other unit is shorter than 40 words,
+    # so the cut always falls in the long frame. The long write's second frame follows 90 us later,
+    # so no later response can draw a NAK for a response lost in that window.
     b.setup()
     shorts = [b.write_spec(1 + i, [[4 * b.rng.randint(16, 31)]]) for i in range(6)]
     held = b.write_spec(30, [[2044], [2044]])
