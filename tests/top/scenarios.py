@@ -1993,13 +1993,13 @@ def one_block_mixed_3_92_ahead(b):
     one_block(b, reads=True, minimum=MIXED_3_92, ahead=64, shuffle=16)
 
 
-def opened_ahead(b, opened, sent):
+def opened_ahead(b, opened, sent, ports=(0, 1)):
     # Each port opens one-block writes (blocks of 64 to 128 bytes) and holds their data. Then the
     # first ones opened on each port get their data, one frame each, back to back. The other
     # exchanges are aborted.
     b.setup(timeout_us=100000, read_delay=(2000, 2000))
     specs = [[], []]
-    for port in (0, 1):
+    for port in ports:
         actor = b.port_actor(port)
         for tag in range(opened):
             spec = b.write_spec(tag, [[b.rng.randrange(64, 132, 4)]], scatter=True)
@@ -2009,10 +2009,10 @@ def opened_ahead(b, opened, sent):
         # acknowledged blocks can still wait in the receive buffer for the parser
         b.wait_us(port, 50)
         b.mark(actor, "%s_begin" % actor)
-    for port in (0, 1):
+    for port in ports:
         actor = b.port_actor(port)
-        b.wait_mark(actor, "A_begin")
-        b.wait_mark(actor, "B_begin")
+        for other in ports:
+            b.wait_mark(actor, "%s_begin" % b.port_actor(other))
         for spec in specs[port][:sent]:
             b.frames(port, spec.frames())
         # the aborts' responses would queue ahead of the writes' on the priority channel
@@ -2022,7 +2022,10 @@ def opened_ahead(b, opened, sent):
         for spec in specs[port][sent:]:
             b.abort(port, spec.tag)
         b.latency_all.append((port, 4.0))
-    window(b, "begin", "end")
+    for name in ("begin", "end"):
+        for port in ports:
+            b.wait_mark("C", "%s_%s" % (b.port_actor(port), name))
+        b.mark("C", name)
     b.finish()
 
 
@@ -2039,6 +2042,20 @@ def one_block_writes_cold(b):
     # fill evicts the context of a frame still to come, and every one of the 64 frames a port meets
     # a cold context and a cold walker line. At 512 a port every context stays cached.
     opened_ahead(b, 513, 64)
+
+
+@scenario("full", 2000)
+def one_block_writes_cold_one_port(b):
+    # Port A alone opens 1,026, two contexts more than the cache holds, so each of its 64 frames
+    # meets a cold context and a cold walker line as in one_block_writes_cold. Port B is enabled
+    # and idle, so port A has the context unit to itself.
+    opened_ahead(b, 1026, 64, ports=(0,))
+
+
+@scenario("full", 2000)
+def one_block_writes_cold_32(b):
+    # one_block_writes_cold with the data of 32 exchanges a port sent back to back instead of 64
+    opened_ahead(b, 513, 32)
 
 
 @scenario("long", 100000)
@@ -2779,6 +2796,45 @@ def peer_retrain_cut_frame(b):
     b.finish()
 
 
+# The interface gives status no allowance for a retrain, so a response due in one may take its
+# 4 us plus the retrain bound.
+RETRAIN_STATUS_US = 4.0 + RETRAIN_LIMIT_US
+
+
+@scenario("full", 800)
+def peer_retrain_cut_responses(b):
+    # Port B opens six one-block writes of 64 to 124 bytes, a read of one 512-byte block and a
+    # write of two 2,044-byte blocks, then sends the short writes' frames, with the read's block
+    # among them, and the long write's first 2,048-byte frame. The front end's receiver loses its
+    # word boundary 40 words into that frame, which it cuts with training and NOLOCK, so the
+    # responses of the short writes and of the read are due while the adapter's receiver still
+    # takes the training for the rest of the cut frame. Every other unit is shorter than 40 words,
+    # so the cut always falls in the long frame. The long write's second frame follows 90 us later,
+    # so no later response can draw a NAK for a response lost in that window.
+    b.setup()
+    shorts = [b.write_spec(1 + i, [[4 * b.rng.randint(16, 31)]]) for i in range(6)]
+    held = b.write_spec(30, [[2044], [2044]])
+    for spec in shorts + [held]:
+        b.open(1, spec)
+    b.emit("B", "wait_sent")
+    for spec in shorts[:3]:
+        b.frames(1, spec.frames())
+    b.open(1, b.read_spec(20, [[512]]))
+    for spec in shorts[3:]:
+        b.frames(1, spec.frames())
+    long_frames = held.frames([2048])
+    b.frames(1, long_frames[:1])
+    b.mark("B", "cut_frame")
+    b.lose_lock(1, 40)
+    b.wait_us(1, 90)
+    b.frames(1, long_frames[1:])
+    for tag in [spec.tag for spec in shorts] + [20]:
+        b.latency.append((1, tag, RETRAIN_STATUS_US))
+    b.latency.append((1, held.tag, 4.0))
+    b.watch_link(1, "cut_frame", 1, 1, RETRAIN_LIMIT_US)
+    b.finish()
+
+
 # WRITE DATA THAT LOOKS LIKE TRAINING
 
 TRAINING_WORDS = [0x00FF00FF, 0x000000FF, 0x00FF00FF]     # EYE, MARK, NOLOCK
@@ -3097,6 +3153,33 @@ def latency_open_burst_64(b):
     b.finish()
 
 
+def open_burst_small(b, count):
+    # Both ports open count writes together, each of one command of one to three 64-byte blocks,
+    # and then send their frames of 64 to 128 bytes interleaved over all of them in windows of 16,
+    # port A taking the exchanges at random and port B newest first. Every response is timed.
+    b.setup(timeout_us=100000, read_delay=(2000, 2000))
+    for port in (0, 1):
+        specs = []
+        for tag in sorted(b.rng.sample(range(2048), count)):
+            specs.append(b.write_spec(tag, [[64] * b.rng.randint(1, 3)]))
+            b.open(port, specs[-1])
+            b.latency.append((port, tag, 4.0))
+        data_order = specs[::-1] if port else b.rng.sample(specs, len(specs))
+        sizes = [4 * b.rng.randint(16, 32) for _ in range(8)]
+        b.frames(port, b.interleave(port, [spec.frames(sizes) for spec in data_order]))
+    b.finish()
+
+
+@scenario("full", 1500)
+def latency_open_burst_64_small(b):
+    open_burst_small(b, 64)
+
+
+@scenario("full", 1500)
+def latency_open_burst_32_small(b):
+    open_burst_small(b, 32)
+
+
 @scenario("full", 1500)
 def latency_outbound_errors(b):
     # Port B reads while its front end rejects one of the adapter's bulk frames and the next two
@@ -3195,3 +3278,117 @@ def gap_window_parked_frame(b):
     for spec in burst[:3]:
         b.frames(0, spec.frames([68]))
     b.finish()
+
+
+# GAP WINDOW IN LINK ORDER, WITH SEVERAL PARKED FRAMES
+
+def parked_ahead_of_last(b, first, parked=2, bad_copy=None):
+    """Port A: tag 1 and three writes of five 260-byte frames are opened ahead. The front end
+    sends tag 1's first two frames, six one-block write blocks (tags 10 to 15), the 68-byte frames
+    of the newest blocks, as many as parked says and newest first, which arrive while their blocks
+    wait behind the others, and tag 1's last frame. It returns tag 1's frames, the one-block writes whose frames
+    are still to send, and the 15 frames of the other writes, to be sent next. With bad_copy the
+    window frame of that index first goes out with a bad frame CRC, and the front end sends
+    nothing behind it until its copy sent again is acknowledged."""
+    others = [b.write_spec(2 + i, [[256] * 5]) for i in range(3)]
+    b.open(0, first)
+    for spec in others:
+        b.open(0, spec)
+    b.emit("A", "wait_sent")
+    frames = first.frames([260])
+    burst = [b.write_spec(10 + i, [[64]]) for i in range(6)]
+    if bad_copy is not None:
+        # bulk units from here: two frames of tag 1, the blocks, the parked frames, the last frame
+        b.inject(0, "crc", 2 + len(burst) + parked + 1 + bad_copy)
+    b.frames(0, frames[:2])
+    for spec in burst:
+        b.open(0, spec)
+    for spec in reversed(burst[len(burst) - parked:]):
+        b.frames(0, spec.frames([68]))
+    b.frames(0, frames[-1:])
+    window = b.interleave(0, [spec.frames([260]) for spec in others], window=0)
+    return frames, burst[:len(burst) - parked], window
+
+
+def gap_window_16th(b, parked):
+    b.setup()
+    first = b.write_spec(1, [[256] * 4])
+    frames, waiting, window = parked_ahead_of_last(b, first, parked)
+    b.frames(0, window)
+    b.frames(0, frames[2:3])
+    assert b.model.open[0][1].response["status"] == f.GOOD
+    for spec in waiting:
+        b.frames(0, spec.frames([68]))
+    b.latency.append((0, 1, 4.0))
+    b.finish()
+
+
+@scenario("full")
+def gap_window_parked_16th(b):
+    # Two frames are parked ahead of tag 1's last frame, and tag 1's missing frame 3 is exactly
+    # the 16th data frame after the last on the link, so tag 1 must end GOOD.
+    gap_window_16th(b, parked=2)
+
+
+@scenario("full")
+def gap_window_parked_three_16th(b):
+    # the same with three frames parked
+    gap_window_16th(b, parked=3)
+
+
+@scenario("full")
+def gap_window_parked_17th(b):
+    # The same with tag 1 of five frames: after the 15 frames of the other writes, tag 1's frame 4
+    # is the 16th data frame after the last, and tag 1 must end GAP, timed from that frame's last
+    # byte. The front end pauses for 20 us before that frame, so a GAP declared earlier is timed
+    # from the last frame and misses, and again before the missing frame 3, which follows as the
+    # 17th and is dropped.
+    b.setup()
+    first = b.write_spec(1, [[256] * 5])
+    frames, waiting, window = parked_ahead_of_last(b, first)
+    b.frames(0, window)
+    b.wait_us(0, 20)
+    before = len(b.model.writes)
+    b.frames(0, frames[3:4])
+    response = b.model.open[0][1].response
+    assert response["status"] == f.GAP and response["residual"] == (780, 780)
+    # The interface does not say whether the frame that proves a gap has its own writes released
+    # or is dropped with its exchange, so either is taken.
+    for write in b.model.writes[before:]:
+        write["must"] = False
+    b.lower["DROPPED_A"], b.upper["DROPPED_A"] = 1, 2
+    b.wait_us(0, 20)
+    b.frames(0, frames[2:3])
+    for spec in waiting:
+        b.frames(0, spec.frames([68]))
+    b.latency.append((0, 1, 4.0))
+    b.finish()
+
+
+def gap_window_bad_copy(b, parked):
+    b.setup()
+    first = b.write_spec(1, [[256] * 4])
+    frames, waiting, window = parked_ahead_of_last(b, first, parked, bad_copy=7)
+    b.frames(0, window[:8])
+    b.emit("A", "wait_sent")
+    b.frames(0, window[8:])
+    b.frames(0, frames[2:3])
+    assert b.model.open[0][1].response["status"] == f.GOOD
+    for spec in waiting:
+        b.frames(0, spec.frames([68]))
+    b.latency.append((0, 1, 4.0))
+    b.finish()
+
+
+@scenario("full")
+def gap_window_parked_bad_copy(b):
+    # gap_window_parked_16th with the eighth of the 15 frames between tag 1's last frame and its
+    # missing frame sent first with a bad frame CRC and then again. The bad copy is not a good data
+    # frame, so the missing frame is still the 16th and tag 1 must end GOOD.
+    gap_window_bad_copy(b, parked=2)
+
+
+@scenario("full")
+def gap_window_bad_copy_16th(b):
+    # the same with no frame parked, so that only the bad copy could move the window
+    gap_window_bad_copy(b, parked=0)
