@@ -37,6 +37,7 @@ module write_tracker
   input  logic        verdict_fail,    // the stream found the frame bad; fail its exchange
   input  logic [3:0]  verdict_status,
   input  logic [5:0]  verdict_command,
+  input  logic [7:0]  verdict_arrival, // link position among the port's good data frames
 
   // OPEN AND ABORT
   input  logic        control_valid,
@@ -686,8 +687,9 @@ module write_tracker
     return row[way*WAY_BITS +: TAG_BITS];
   endfunction
 
-  // fragments, one slot per good frame modulo 16
+  // fragments, one slot per link position modulo 16
   logic [15:0] fragment_valid;
+  logic [3:0]  fragment_round   [16];   // link position bits 7:4
   logic [11:0] fragment_ctx     [16];
   offset_t     fragment_start   [16];
   offset_t     fragment_stop    [16];
@@ -704,7 +706,8 @@ module write_tracker
   entry_t      work_entry;
   logic [19:0] work_key;
   logic [5:0]  work_set;
-  logic [3:0]  commit_number;
+  logic [7:0]  work_arrival;
+  logic        late_found;         // the exchange holds a fragment 17 or more positions back
   logic [11:0] victim_ctx;
   logic [11:0] control_target;
   logic        control_is_open;
@@ -716,6 +719,7 @@ module write_tracker
   logic        verdict_held_fail;
   logic [3:0]  verdict_held_status;
   logic [5:0]  verdict_held_command;
+  logic [7:0]  verdict_held_arrival;
   logic        work_forced;        // the stream's own failure, not a good frame
   logic        verdict_pop;
   epoch_t      control_epoch;
@@ -796,6 +800,22 @@ module write_tracker
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) fragment_match[i] <= fragment_ctx[i] == fragment_key;
   end
+
+  // A fragment is late for this frame when its position is at or before the
+  // frame's position minus 17. Slot i holds position {round, i}, so only the
+  // round bits are subtracted, with the borrow of the slot index.
+  logic [15:0] fragment_late;
+  logic [7:0]  late_bound;
+
+  function automatic logic round_late(logic [7:0] bound, logic [3:0] round, logic [3:0] slot);
+    return 4'(bound[7:4] - round - 4'(bound[3:0] < slot)) < 4'd8;
+  endfunction
+
+  assign late_bound = work_arrival - 8'd17;
+
+  always_comb
+    for (int i = 0; i < 16; i++)
+      fragment_late[i] = round_late(late_bound, fragment_round[i], 4'(i));
 
   // At most one fragment of an exchange starts at its mark, because fragments
   // never overlap, so the index is an OR of the matches and needs no priority.
@@ -893,7 +913,11 @@ module write_tracker
     fail_command = work_entry.command;
     if (state == CHECK && exchange_open) begin
       fail_command = work.first_command;
-      if (work_forced) begin
+      if (late_found) begin
+        fail_now     = 1'b1;
+        fail_status  = STATUS_GAP;
+        fail_command = exchange_taken.command;
+      end else if (work_forced) begin
         fail_now    = 1'b1;
         fail_status = work_status;
         if (work_status != STATUS_COUNT || work.start >= work.total)
@@ -1095,6 +1119,7 @@ module write_tracker
     if (verdict_valid && verdict_ready) begin
       verdict_held_status  <= verdict_status;
       verdict_held_command <= verdict_command;
+      verdict_held_arrival <= verdict_arrival;
     end
 
   always_ff @(posedge clk or posedge reset) begin
@@ -1107,7 +1132,8 @@ module write_tracker
       overlap_found        <= 1'b0;
       staging_read_pointer <= '0;
       frame_head           <= '0;
-      commit_number        <= '0;
+      work_arrival         <= '0;
+      late_found           <= 1'b0;
       fragment_valid       <= '0;
       work                 <= '0;
       work_index           <= '0;
@@ -1186,12 +1212,10 @@ module write_tracker
             work_forced       <= verdict_held_fail;
             work_status       <= verdict_held_status;
             work_fail_command <= verdict_held_command;
-            if (verdict_held_good) begin
-              work_slot     <= commit_number;
-              commit_number <= commit_number + 4'd1;
-              state         <= EXCHANGE_READ;
-            end else if (verdict_held_fail) begin
-              state         <= EXCHANGE_READ;
+            work_arrival      <= verdict_held_arrival;
+            work_slot         <= verdict_held_arrival[3:0];
+            if (verdict_held_good || verdict_held_fail) begin
+              state <= EXCHANGE_READ;
             end else begin
               staging_read_pointer <= staging_read_pointer + frame_head_item.entries
                                     + 10'(frame_head_item.last_new);
@@ -1205,6 +1229,7 @@ module write_tracker
         EXCHANGE_READ: state <= EXCHANGE_WAIT;
         EXCHANGE_WAIT: begin
           overlap_found <= |fragment_overlap;
+          late_found    <= |(fragment_valid & fragment_match & fragment_late);
           work_index    <= 10'd1;
           state         <= CHECK;
         end
@@ -1298,12 +1323,10 @@ module write_tracker
           if (work_failed && work_exchange.state == OPEN)
             fragment_valid <= fragment_valid & ~fragment_match;
           staging_read_pointer <= staging_read_pointer + work.entries;
-          // A forced-bad frame has no slot among the good frames
-          if (work_forced) state <= IDLE;
-          else             state <= EXPIRE_READ;
+          state                <= EXPIRE_READ;
         end
 
-        // GAP: a fragment still held 16 good frames after it arrived
+        // GAP: a fragment still held 16 link positions after it arrived
         EXPIRE_READ: begin
           victim_ctx <= fragment_ctx[work_slot];
           if (fragment_valid[work_slot]) state <= EXPIRE_WAIT;
@@ -1356,6 +1379,7 @@ module write_tracker
   // Fragment fields carry no reset: only the valid bits say what is held.
   always_ff @(posedge clk) begin
     if (state == INSERT && work_insert) begin
+      fragment_round[work_slot]   <= work_arrival[7:4];
       fragment_ctx[work_slot]     <= work.ctx;
       fragment_start[work_slot]   <= work.start;
       fragment_stop[work_slot]    <= work.stop;

@@ -168,6 +168,7 @@ module port_streams
   output logic         tk_verdict_fail,
   output logic [3:0]   tk_verdict_status,
   output logic [5:0]   tk_verdict_command,
+  output logic [7:0]   tk_verdict_arrival,
   input  logic         tk_commit_valid,
   output logic         tk_commit_ready,
   input  logic         tk_commit_accepted,
@@ -232,6 +233,7 @@ module port_streams
   logic [1:0]  data_words;
   logic        data_end;
   logic        verdict_push, verdict_room, verdict_good;
+  logic [7:0]  verdict_arrival;
   logic        frame_retired;
 
   // The read stream's handshakes are masked during a reset. The port reset
@@ -268,7 +270,7 @@ module port_streams
     .header_push, .header_room, .header_tag, .header_last, .header_offset, .header_bytes,
     .header_short,
     .data_push, .data_room, .data_data, .data_words, .data_end,
-    .verdict_push, .verdict_room, .verdict_good,
+    .verdict_push, .verdict_room, .verdict_good, .verdict_arrival,
     .frame_retired, .kind_dropped(count_kind_dropped)
   );
 
@@ -277,7 +279,7 @@ module port_streams
     .header_push, .header_room, .header_tag, .header_last, .header_offset, .header_bytes,
     .header_short,
     .data_push, .data_room, .data_data, .data_words, .data_end,
-    .verdict_push, .verdict_room, .verdict_good, .frame_retired,
+    .verdict_push, .verdict_room, .verdict_good, .verdict_arrival, .frame_retired,
     .wctx_req_valid, .wctx_req_ready, .wctx_req_ctx, .wctx_req_write,
     .wctx_req_item_mask, .wctx_req_wdata,
     .wctx_rsp_valid, .wctx_rsp_ready, .wctx_rsp_rdata, .wctx_rsp_error,
@@ -296,7 +298,7 @@ module port_streams
     .tk_seg_block_words, .tk_seg_start, .tk_seg_words, .tk_seg_trailer, .tk_seg_data,
     .tk_seg_beat_words, .tk_seg_end, .tk_seg_frame_end,
     .tk_verdict_valid, .tk_verdict_ready, .tk_verdict_good,
-    .tk_verdict_fail, .tk_verdict_status, .tk_verdict_command,
+    .tk_verdict_fail, .tk_verdict_status, .tk_verdict_command, .tk_verdict_arrival,
     .tk_commit_valid, .tk_commit_ready, .tk_commit_accepted, .tk_commit_dropped, .tk_commit_covered,
     .bw_valid, .bw_ready, .bw_data, .bw_header, .bw_end,
     .bw_verdict_valid, .bw_verdict_ready, .bw_verdict_good,

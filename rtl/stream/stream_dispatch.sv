@@ -50,6 +50,7 @@ module stream_dispatch
   output logic        verdict_push,
   input  logic        verdict_room,
   output logic        verdict_good,
+  output logic [7:0]  verdict_arrival,   // link position among the port's good data frames
 
   input  logic        frame_retired,     // a data frame left the write stream
   output logic        kind_dropped       // good frame of an unknown kind
@@ -431,6 +432,58 @@ module stream_dispatch
         queue_busy <= 1'b0;
     end
 
+  // PASSING LIMIT
+  // Data frames are numbered at their first beat. A frame that would go
+  // straight on waits while it is the 16th or later after the oldest parked
+  // frame still in the queue, so the tracker never sees a frame 16 or more
+  // link positions ahead of one it has not seen. While a parked frame that
+  // follows a parked frame of its tag waits, the limit counts from a frame at
+  // least as old as that predecessor, because the predecessor may have reached
+  // the tracker as a fragment that the waiting frame fills.
+  logic [7:0] intake_serial;             // number of the next data frame
+  logic [7:0] parked_intake;
+  logic       parked_chained;            // parked behind a parked frame of its tag
+  logic       parked_any;
+  logic [4:0] chained_count;             // chained parked frames in the queue
+  logic [7:0] chain_floor;
+  logic [7:0] pass_reference;
+  logic       pass_limited;
+  logic       pass_room;
+  logic       park_start, queue_start;
+  logic       parked_order_in_ready;
+
+  assign park_start = park_move && beat_sof;
+  assign queue_start = queue_sof_move;
+
+  stream_fifo #(.WIDTH(9), .DEPTH(FRAMES_IN_FLIGHT)) parked_order (
+    .clk, .rst, .clear(port_rst),
+    .in_valid(park_start), .in_ready(parked_order_in_ready), .in_data({newest[SERIAL_BITS+1], intake_serial}),
+    .out_valid(parked_any), .out_ready(queue_start), .out_data({parked_chained, parked_intake}),
+    .spare()
+  );
+
+  assign pass_limited   = chained_count != '0 || parked_any;
+  assign pass_reference = chained_count != '0 ? chain_floor : parked_intake;
+  assign pass_room      = !pass_limited || 8'(intake_serial - pass_reference) < 8'd16;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      intake_serial <= '0;
+      chained_count <= '0;
+      chain_floor   <= '0;
+    end else if (port_rst) begin
+      intake_serial <= '0;
+      chained_count <= '0;
+      chain_floor   <= '0;
+    end else begin
+      if (beat_move && beat_sof && sof_kind == KIND_DATA)
+        intake_serial <= intake_serial + 1'b1;
+      if (park_start && newest[SERIAL_BITS+1] && chained_count == '0)
+        chain_floor <= parked_intake;
+      chained_count <= chained_count + 5'(park_start && newest[SERIAL_BITS+1])
+                                     - 5'(queue_start && parked_chained);
+    end
+
   // FRONT REGISTER ROUTING
   // Command beats never reach this side of the buffer.
   assign frames_room = 32'(data_frames) < FRAMES_IN_FLIGHT;
@@ -442,7 +495,7 @@ module stream_dispatch
     if (beat_sof) begin
       if (sof_kind == KIND_DATA)
         beat_ok = !fresh[0] && frames_room && class_room &&
-                  (tag_pending ? park_room : entry_free && (!beat_eof || entry_room));
+                  (tag_pending ? park_room : entry_free && pass_room && (!beat_eof || entry_room));
       else
         beat_ok = class_room;
     end else if (front_class == CLASS_PARKED) begin
@@ -557,7 +610,24 @@ module stream_dispatch
   // never fill.
   logic order_valid, order_parked, order_in_ready;
   logic parked_push, parked_room, parked_valid, parked_good, parked_pop;
+  logic [7:0] parked_arrival;
   logic verdict_ok;
+
+  // Good data frames are numbered in link order as their verdicts are routed,
+  // whatever the write stream later does with them. A parked frame keeps its
+  // number in the verdict queue.
+  logic [7:0] arrival_count;
+  logic       data_class;
+
+  assign data_class = class_head == CLASS_DATA || class_head == CLASS_PARKED;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      arrival_count <= '0;
+    else if (port_rst)
+      arrival_count <= '0;
+    else if (class_pop && data_class && link_verdict_good)
+      arrival_count <= arrival_count + 1'b1;
 
   stream_fifo #(.WIDTH(1), .DEPTH(FRAMES_IN_FLIGHT)) entry_order (
     .clk, .rst, .clear(port_rst),
@@ -566,10 +636,10 @@ module stream_dispatch
     .spare()
   );
 
-  stream_fifo #(.WIDTH(1), .DEPTH(FRAMES_IN_FLIGHT)) parked_verdicts (
+  stream_fifo #(.WIDTH(9), .DEPTH(FRAMES_IN_FLIGHT)) parked_verdicts (
     .clk, .rst, .clear(port_rst),
-    .in_valid(parked_push), .in_ready(parked_room), .in_data(link_verdict_good),
-    .out_valid(parked_valid), .out_ready(parked_pop), .out_data(parked_good),
+    .in_valid(parked_push), .in_ready(parked_room), .in_data({link_verdict_good, arrival_count}),
+    .out_valid(parked_valid), .out_ready(parked_pop), .out_data({parked_good, parked_arrival}),
     .spare()
   );
 
@@ -595,6 +665,7 @@ module stream_dispatch
   assign parked_pop           = order_valid && order_parked && parked_valid && verdict_room && !port_rst;
   assign verdict_push         = (class_pop && class_head == CLASS_DATA) || parked_pop;
   assign verdict_good         = order_parked ? parked_good : link_verdict_good;
+  assign verdict_arrival      = order_parked ? parked_arrival : arrival_count;
   assign command_verdict_push = class_pop && class_head == CLASS_COMMAND;
 
   stream_fifo #(.WIDTH(1), .DEPTH(BLOCK_SLOTS)) command_verdicts (

@@ -27,6 +27,7 @@ module write_stream
   input  logic         verdict_push,
   output logic         verdict_room,
   input  logic         verdict_good,
+  input  logic [7:0]   verdict_arrival,
   output logic         frame_retired,
 
   // CONTEXT PORT
@@ -93,6 +94,7 @@ module write_stream
   output logic         tk_verdict_fail,
   output logic [3:0]   tk_verdict_status,
   output logic [5:0]   tk_verdict_command,
+  output logic [7:0]   tk_verdict_arrival,
   input  logic         tk_commit_valid,
   output logic         tk_commit_ready,
   input  logic         tk_commit_accepted,
@@ -268,13 +270,14 @@ module write_stream
     .out_valid(data_head_valid), .out_ready(data_pop), .out_data(data_head)
   );
 
-  logic verdict_head_valid, verdict_head_good, verdict_pop;
-  logic verdict_in_ready;
+  logic       verdict_head_valid, verdict_head_good, verdict_pop;
+  logic [7:0] verdict_head_arrival;
+  logic       verdict_in_ready;
 
-  stream_fifo #(.WIDTH(1), .DEPTH(16)) verdict_queue (
+  stream_fifo #(.WIDTH(9), .DEPTH(16)) verdict_queue (
     .clk, .rst, .clear(port_rst),
-    .in_valid(verdict_push), .in_ready(verdict_in_ready), .in_data(verdict_good),
-    .out_valid(verdict_head_valid), .out_ready(verdict_pop), .out_data(verdict_head_good),
+    .in_valid(verdict_push), .in_ready(verdict_in_ready), .in_data({verdict_good, verdict_arrival}),
+    .out_valid(verdict_head_valid), .out_ready(verdict_pop), .out_data({verdict_head_good, verdict_head_arrival}),
     .spare(verdict_room)
   );
 
@@ -1248,6 +1251,7 @@ module write_stream
       tk_verdict_fail    <= link_good && forced_bad;
       tk_verdict_status  <= commit_head.status;
       tk_verdict_command <= commit_head.command;
+      tk_verdict_arrival <= verdict_head_arrival;
     end
 
   always_ff @(posedge clk)

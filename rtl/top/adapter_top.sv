@@ -307,6 +307,7 @@ module adapter_top
     logic        tk_verdict_valid, tk_verdict_ready, tk_verdict_good, tk_verdict_fail;
     logic [3:0]  tk_verdict_status;
     logic [5:0]  tk_verdict_command;
+    logic [7:0]  tk_verdict_arrival;
     logic        tk_commit_valid, tk_commit_ready, tk_commit_accepted, tk_commit_dropped;
     logic [31:0] tk_commit_covered;
 
@@ -356,7 +357,7 @@ module adapter_top
       .tk_seg_start, .tk_seg_words, .tk_seg_trailer, .tk_seg_data, .tk_seg_beat_words, .tk_seg_end,
       .tk_seg_frame_end,
       .tk_verdict_valid, .tk_verdict_ready, .tk_verdict_good,
-      .tk_verdict_fail, .tk_verdict_status, .tk_verdict_command,
+      .tk_verdict_fail, .tk_verdict_status, .tk_verdict_command, .tk_verdict_arrival,
       .tk_commit_valid, .tk_commit_ready, .tk_commit_accepted, .tk_commit_dropped,
       .tk_commit_covered(tk_commit_covered[24:0]),
       .rc_valid, .rc_ready, .rc_exchange, .rc_data, .rc_words, .rc_first, .rc_last,
@@ -455,6 +456,7 @@ module adapter_top
       .seg_frame_end(tk_seg_frame_end),
       .verdict_valid(tk_verdict_valid), .verdict_ready(tk_verdict_ready), .verdict_good(tk_verdict_good),
       .verdict_fail(tk_verdict_fail), .verdict_status(tk_verdict_status), .verdict_command(tk_verdict_command),
+      .verdict_arrival(tk_verdict_arrival),
       .control_valid, .control_ready, .control_open, .control_ctx,
       .commit_valid(tk_commit_valid), .commit_ready(tk_commit_ready), .commit_accepted(tk_commit_accepted),
       .commit_dropped(tk_commit_dropped), .commit_covered(tk_commit_covered),
