@@ -33,6 +33,7 @@ module tb_write_tracker;
   logic        verdict_fail;
   logic [3:0]  verdict_status;
   logic [5:0]  verdict_command;
+  logic [7:0]  verdict_arrival;
 
   logic        control_valid = 1'b0;
   logic        control_ready;
@@ -91,6 +92,7 @@ module tb_write_tracker;
     logic        fail;
     logic [3:0]  status;
     logic [5:0]  command;
+    logic [7:0]  arrival;
     logic [11:0] ctx;
     int          frame;  // the verdict's frame, or the first frame after a reset
     int          commits;
@@ -169,7 +171,8 @@ module tb_write_tracker;
         "V": begin
           step_item_t step;
           step.kind = "V";
-          void'($fscanf(file, "%h %h %h %h", step.good, step.fail, step.status, step.command));
+          void'($fscanf(file, "%h %h %h %h %h", step.good, step.fail, step.status, step.command,
+                        step.arrival));
           step.frame = frames.size() - 1;
           steps.push_back(step);
         end
@@ -300,6 +303,7 @@ module tb_write_tracker;
         verdict_fail  = steps[s].fail;
         verdict_status  = steps[s].status;
         verdict_command = steps[s].command;
+        verdict_arrival = steps[s].arrival;
         do @(negedge clk); while (!verdict_fire);
         verdict_valid = 1'b0;
         verdicts_sent++;

@@ -110,7 +110,7 @@ class Tracker:
         self.exchanges = {}
         self.records = {}
         self.fragments = [None] * SLOTS
-        self.number = 0
+        self.arrival = 0
         self.commits = []
         self.events = []
         self.good_blocks = 0
@@ -135,7 +135,7 @@ class Tracker:
         self.exchanges = {}
         self.records = {}
         self.fragments = [None] * SLOTS
-        self.number = 0
+        self.arrival = 0
 
     def judge(self, good):
         if good:
@@ -144,41 +144,62 @@ class Tracker:
             self.bad_blocks += 1
         return good
 
-    def commit(self, frame, fail=None):
+    def commit(self, frame, fail=None, arrival=0):
         events_before = len(self.events)
-        self.judge_frame(frame, fail)
+        self.judge_frame(frame, fail, arrival)
         # An event leaves only after the commit of its own frame has been taken.
         for index in range(events_before, len(self.events)):
             self.events[index] = self.events[index][:5] + (len(self.commits),)
 
-    def forced(self, frame, fail):
+    def forced(self, frame, fail, late):
         """A frame the stream found bad fails its exchange, if that is still open. A
         COUNT_MISMATCH names the command of the frame's first word unless the frame
-        starts at or past the byte count, where the stream's command stands."""
+        starts at or past the byte count, where the stream's command stands. A frame
+        that comes too late for a fragment of its exchange fails it with GAP first."""
         ctx = frame.exchange.ctx
         entry = self.exchange(ctx)
         if entry["state"] != "open":
             self.commits.append((1, 0, None))
             return
         status, command = fail
-        if status == COUNT and frame.offset < frame.total:
+        if late:
+            status, command = GAP, entry["command"]
+        elif status == COUNT and frame.offset < frame.total:
             command = frame.segments()[0][1]
         self.fragments = [f if f is None or f[0] != ctx else None for f in self.fragments]
         entry["state"] = "failed"
         self.events.append((ctx, 1, status, command, entry["mark"]))
         self.commits.append((2, 0, entry["mark"]))
 
-    def judge_frame(self, frame, fail):
-        if fail is not None:
-            self.forced(frame, fail)
-            return
-        if not frame.good:
+    def expire(self, slot, ctx):
+        """The gap rule for the slot of a frame's link position. Its occupant came 16
+        or more positions earlier and can't be filled in time any more. False when
+        the occupant is of the frame's own exchange, which then stores no fragment."""
+        victim = self.fragments[slot]
+        if victim is None:
+            return True
+        other = self.exchange(victim[0])
+        if other["state"] == "open":
+            other["state"] = "failed"
+            self.events.append((victim[0], 1, GAP, other["command"], other["mark"]))
+        self.fragments = [f if f is None or f[0] != victim[0] else None
+                          for f in self.fragments]
+        return victim[0] != ctx
+
+    def judge_frame(self, frame, fail, arrival):
+        if fail is None and not frame.good:
             self.commits.append((0, 0, 0))
             return
-        slot = self.number % SLOTS
-        self.number += 1
+        slot = arrival % SLOTS
         ctx = frame.exchange.ctx
         entry = self.exchange(ctx)
+        # a frame 17 or more positions after a fragment of its exchange is too late for it
+        late = entry["state"] == "open" and any(
+            f is not None and f[0] == ctx and arrival - f[4] >= 17 for f in self.fragments)
+        if fail is not None:
+            self.forced(frame, fail, late)
+            self.expire(slot, ctx)
+            return
         segments = frame.segments()
         # The mark's command is the one holding the word after the frame, which is
         # the next one when the frame ends the last block of its command.
@@ -193,7 +214,9 @@ class Tracker:
             overlap = start < entry["mark"] or any(
                 f is not None and f[0] == ctx and start < f[2] and f[1] < stop
                 for f in self.fragments)
-            if mismatch:
+            if late:
+                failed = (GAP, entry["command"])
+            elif mismatch:
                 failed = (COUNT, first_command)
             elif overlap:
                 failed = (OVERLAP, first_command)
@@ -245,18 +268,10 @@ class Tracker:
         else:
             self.commits.append((1, 0, None))
 
-        victim = self.fragments[slot]
-        if victim is not None:
-            other = self.exchange(victim[0])
-            if other["state"] == "open":
-                other["state"] = "failed"
-                self.events.append((victim[0], 1, GAP, other["command"], other["mark"]))
-            self.fragments = [f if f is None or f[0] != victim[0] else None
-                              for f in self.fragments]
-            if victim[0] == ctx:
-                insert = False
+        if not self.expire(slot, ctx):
+            insert = False
         if insert:
-            self.fragments[slot] = (ctx, start, stop, last_command)
+            self.fragments[slot] = (ctx, start, stop, last_command, arrival)
 
 
 # SCRIPT
@@ -294,7 +309,7 @@ class Script:
         self.lines.append(f"R {len(model.commits):x} {len(model.events):x}")
         model.reset()
 
-    def send(self, frame, verdict=True, cut_after=None, fail=None):
+    def send(self, frame, verdict=True, cut_after=None, fail=None, arrival=None):
         """Frame begin and beats, then the verdict. Without a verdict the frame stays
         staged, and with cut_after it ends after that many beats."""
         rng = self.rng
@@ -332,17 +347,31 @@ class Script:
             assert cut_after < len(self.lines) - first_beat
             del self.lines[first_beat + cut_after:]
         elif verdict:
-            self.verdict(frame, fail)
+            self.verdict(frame, fail, arrival)
 
-    def verdict(self, frame, fail=None):
+    def verdict(self, frame, fail=None, arrival=None):
         """The verdict of a frame, in frame order. A verdict given after later frames
-        is offered once the last of them is sent, right behind the verdict before it."""
-        if fail is None:
-            self.lines.append(f"V {int(frame.good)} 0 0 0")
+        is offered once the last of them is sent, right behind the verdict before it.
+        A frame with a good link verdict carries its link position, by default the
+        next one; arrival gives another."""
+        model = self.model
+        if frame.good or fail is not None:
+            if arrival is None:
+                arrival = model.arrival
+            model.arrival = max(model.arrival, arrival + 1)
         else:
-            self.lines.append(f"V 0 1 {fail[0]:x} {fail[1]:x}")
-        self.events_before = len(self.model.events)
-        self.model.commit(frame, fail)
+            arrival = 0
+        if fail is None:
+            self.lines.append(f"V {int(frame.good)} 0 0 0 {arrival % 256:x}")
+        else:
+            self.lines.append(f"V 0 1 {fail[0]:x} {fail[1]:x} {arrival % 256:x}")
+        self.events_before = len(model.events)
+        model.commit(frame, fail, arrival)
+
+    def skip(self, count=1):
+        """Link positions of good data frames that never reach the tracker, such as
+        frames dropped at classification."""
+        self.model.arrival += count
 
     def write(self, directory, name, stall):
         with open(os.path.join(directory, name + ".in"), "w") as handle:
@@ -800,6 +829,54 @@ def rate_case(frame_words):
     return build
 
 
+def case_gap_link_order(rng):
+    # Frames reach the tracker out of link order, as the port streams pass a
+    # parked frame with frames of other tags. The window is counted in link
+    # positions, whatever the order of the verdicts.
+    script = Script(rng)
+    used = {0x600, 0x610, 0x620, 0x630}
+    fillers = [Exchange(rng, tag(rng, used), [16], [0]) for _ in range(50)]
+    parked = Exchange(rng, 0x630, [16], [0])
+    held = Exchange(rng, 0x600, [64, 64, 64], [0, 1, 2])
+    dropped = Exchange(rng, 0x610, [64, 64, 64], [0, 1, 2])
+    passed = Exchange(rng, 0x620, [64, 64, 64], [0, 1, 2])
+    for exchange in [held, dropped, passed, parked] + fillers:
+        script.open(exchange.ctx)
+    filler_frames = [filler.cut([0, 17])[0] for filler in fillers]
+
+    # A parked frame at position 2 reaches the tracker after position 3, and the
+    # hole behind position 3 is filled at position 19, the 16th after it: in time.
+    script.send(held.cut([0, 65])[0])
+    script.send(held.cut([65, 100])[0])
+    script.send(held.cut([130, 195])[0], arrival=3)
+    script.send(parked.cut([0, 17])[0], arrival=2)
+    for frame in filler_frames[:15]:
+        script.send(frame)
+    script.send(held.cut([100, 130])[0])
+
+    # The 16th position after a fragment never reaches the tracker, and the
+    # hole is filled at the 17th: GAP.
+    script.send(dropped.cut([0, 65])[0])
+    script.send(dropped.cut([130, 195])[0])
+    for frame in filler_frames[15:30]:
+        script.send(frame)
+    script.skip()
+    script.send(dropped.cut([65, 130])[0])
+
+    # The hole is filled at the 17th position, which reaches the tracker ahead
+    # of the 16th: GAP.
+    script.send(passed.cut([0, 65])[0])
+    base = script.model.arrival
+    script.send(passed.cut([130, 195])[0])
+    for frame in filler_frames[30:45]:
+        script.send(frame)
+    script.send(passed.cut([65, 130])[0], arrival=base + 17)
+    script.send(filler_frames[45], arrival=base + 16)
+    for frame in filler_frames[46:]:
+        script.send(frame)
+    return script
+
+
 CASES = {
     "random": case_random,
     "large": case_large,
@@ -822,6 +899,7 @@ CASES = {
     "stale": case_stale,
     "abort_commit": case_abort_commit,
     "forced_next": case_forced_next,
+    "gap_link_order": case_gap_link_order,
 }
 
 

@@ -187,6 +187,7 @@ module tb_port_streams;
   logic         tk_verdict_valid, tk_verdict_ready = 0, tk_verdict_good, tk_verdict_fail;
   logic [3:0]   tk_verdict_status;
   logic [5:0]   tk_verdict_command;
+  logic [7:0]   tk_verdict_arrival;
   logic         tk_commit_valid = 0, tk_commit_ready;
   logic         tk_commit_accepted = 0, tk_commit_dropped = 0;
   logic [24:0]  tk_commit_covered = 0;
@@ -336,6 +337,14 @@ module tb_port_streams;
 
   typedef struct { bit good; longint due; } verdict_t;
   verdict_t    verdict_q [$];
+
+  // Link positions of good data frames, by context and offset, for runs
+  // without a port reset
+  int          arrival_next = 0;
+  int          arrival_of [longint][$];
+  bit          arrival_exact = 1'b1;
+  logic [7:0]  arrival_newest;
+  bit          arrival_any = 1'b0;
   bit          rx_verdict_of [$];
 
   // Expected outcomes
@@ -418,6 +427,11 @@ module tb_port_streams;
           v.good = rx_frames[rx_frame_index].good;
           v.due  = cycle + $urandom_range(6);
           verdict_q.push_back(v);
+          if (v.good && rx_pool[rx_frames[rx_frame_index].first][31:28] == 4'd2) begin
+            arrival_of[(longint'(rx_frames[rx_frame_index].ctx) << 32) | rx_frames[rx_frame_index].offset]
+              .push_back(arrival_next);
+            arrival_next++;
+          end
           rx_frame_index++;
           rx_beat_index = 0;
           rx_frames_sent++;
@@ -879,6 +893,27 @@ module tb_port_streams;
         f = tk_frames.pop_front();
         if (!f.ended) fail($sformatf("tracker verdict for ctx %0d offset %0d before its frame end", f.ctx, f.offset));
         if (tk_verdict_good && tk_verdict_fail) fail("tracker verdict both good and failed");
+        if (tk_verdict_good || tk_verdict_fail) begin
+          automatic longint key = (longint'(f.ctx) << 32) | f.offset;
+          // The tracker relies on never seeing a frame 16 or more positions
+          // behind one it has already seen.
+          if (arrival_any && 8'(arrival_newest - tk_verdict_arrival) >= 8'd16 &&
+              8'(arrival_newest - tk_verdict_arrival) < 8'd128)
+            fail($sformatf("tracker verdict at link position %0d after one at %0d", tk_verdict_arrival, arrival_newest));
+          if (!arrival_any || 8'(tk_verdict_arrival - arrival_newest) < 8'd128) arrival_newest = tk_verdict_arrival;
+          arrival_any = 1'b1;
+          // Entries of frames dropped before the tracker are older and skipped.
+          if (arrival_exact) begin
+            while (arrival_of.exists(key) && arrival_of[key].size() != 0 &&
+                   8'(arrival_of[key][0]) != tk_verdict_arrival)
+              void'(arrival_of[key].pop_front());
+            if (!arrival_of.exists(key) || arrival_of[key].size() == 0)
+              fail($sformatf("ctx %0d offset %0d reached the tracker at link position %0d, not its own",
+                             f.ctx, f.offset, tk_verdict_arrival));
+            else
+              void'(arrival_of[key].pop_front());
+          end
+        end
         d = '{0, 1'b0, 1'b0, 0, 0, 0};
         if (tk_verdict_good) begin
           if (!f.ok || f.seen != f.words)
@@ -2233,6 +2268,8 @@ module tb_port_streams;
       clear_models();
       @(posedge clk);
       clear_models();
+      arrival_exact = 1'b0;
+      arrival_any   = 1'b0;
       repeat (30) @(posedge clk);
       base = 1000;
       read_count = 16;
