@@ -45,8 +45,8 @@ The tracker has three parts: the segment CRC engine, the staging buffer and the 
      - ``block[7:0]``, ``command[5:0]``, ``command_end``, ``block_words[14:0]``, ``start[14:0]``, ``words[9:0]``, ``trailer``, ``data[63:0]``, ``mask[1:0]``, ``end``, ``frame_end``
      - one beat per cycle; segment fields held on every beat of the segment; ``command_end`` marks a segment that ends exactly at the end of the last block of its command
    * - ``verdict``
-     - ``good``, ``fail``, ``status[3:0]``, ``command[5:0]``
-     - one per frame, in frame order, at any time after the frame's last beat; ``fail`` marks a frame the port streams forced bad, which fails its exchange with that status
+     - ``good``, ``fail``, ``status[3:0]``, ``command[5:0]``, ``arrival[7:0]``
+     - one per frame, in frame order, at any time after the frame's last beat; ``fail`` marks a frame the port streams forced bad, which fails its exchange with that status; ``arrival`` is the frame's link position among the port's good data frames, modulo 256
    * - ``control``
      - ``open``, ``ctx[11:0]``
      - ``open = 1`` opens, ``0`` aborts; accepted when the tracker holds no other control
@@ -74,14 +74,14 @@ The engine stalls between frames for three cycles, from the frame's last beat to
 Commit sequencer
 ~~~~~~~~~~~~~~~~
 
-The sequencer takes the head of the frame queue together with the next verdict. A verdict is taken into its input register when it arrives and waits there until its frame is fully staged. For a bad verdict the frame's entries are dropped in one cycle and nothing else changes. A fail verdict reads the exchange entry, and if the exchange is open it fails it with the verdict's status, drops the frame's entries and pushes the failure event. The status and command are copied from the verdict register into the work registers as the verdict is taken, because the register takes the next frame's verdict while the exchange entry is read. A ``COUNT_MISMATCH`` then names the frame's first command, unless the frame starts at or past its total, where the verdict's command stands. A fail verdict does not count as a good frame for the gap rule. A good frame goes through these steps in order:
+The sequencer takes the head of the frame queue together with the next verdict. A verdict is taken into its input register when it arrives and waits there until its frame is fully staged. For a bad verdict the frame's entries are dropped in one cycle and nothing else changes. A fail verdict reads the exchange entry, and if the exchange is open it fails it with the verdict's status, drops the frame's entries and pushes the failure event. The status and command are copied from the verdict register into the work registers as the verdict is taken, because the register takes the next frame's verdict while the exchange entry is read. A ``COUNT_MISMATCH`` then names the frame's first command, unless the frame starts at or past its total, where the verdict's command stands. A fail verdict was a good frame on the link, so it holds its link position for the gap rule (step 6). A good frame goes through these steps in order:
 
 #. Read the exchange entry. An exchange that is not open (closed, failed or complete) is ignored: no entries are applied and no event is sent, but the frame still counts for the gap rule.
-#. Check the frame: count mismatch, then overlap (start below the mark, or any intersection with a fragment of the same exchange). Either fails the exchange with the frame's first command index.
+#. Check the frame: late for a fragment of its exchange (below), then count mismatch, then overlap (start below the mark, or any intersection with a fragment of the same exchange). A late frame fails the exchange with ``GAP`` and the mark's command index, the others with the frame's first command index.
 #. Apply the entries in stream order. An entry that holds all ``L + 1`` words is judged at once. Any other entry reads, updates and writes its record, and the block is judged when the record reaches ``L + 1`` words, which frees the record. A bad block fails the exchange with ``BLOCK_CRC``, and a missing record with ``RESOURCE``. After the first failure the rest of the frame is dropped. The staging reads run two entries ahead, so complete entries are judged one per cycle. The first entry is read while the exchange entry is, so ``CHECK`` takes it. An entry that needs its record holds the next entry's read until the record is written, and takes four cycles more than a complete one.
 #. Update coverage. A frame starting at the mark moves the mark to its end, then fragments starting at the mark are merged one at a time. Any other frame becomes a fragment.
 #. Write the exchange entry, complete it if the mark has reached the total, and send the commit and at most one event for this exchange. The event waits in its queue until the commit has been taken, because the port streams release the frame's writes as they take the commit.
-#. Apply the gap rule to the fragment slot of this commit (below), then store this frame's fragment in that slot.
+#. Apply the gap rule to the fragment slot of this frame's link position (below), then store this frame's fragment in that slot.
 
 Record table
 ~~~~~~~~~~~~
@@ -119,12 +119,18 @@ Exchange table, fragments and the gap rule
 
 The exchange table has 2,048 entries of 31 bits (state, mark in words, the index of the command holding the word at the mark) in four EBRs. Offsets are kept in words with 23 bits, so an exchange byte count of 2^25 or more is reported as a count mismatch. The parser's limit of 256 blocks of 64 KB stays well below that. It is indexed by the tag. The state is one of closed, open, failed or complete.
 
-Fragments are held in 16 slots, and slot ``n mod 16`` belongs to the ``n``-th good frame of the port. Before a frame stores its fragment in its slot, the sequencer looks at the slot's previous occupant, stored 16 good frames earlier. If that fragment is still held, its exchange has a hole that no frame of the window can fill any more. The exchange then fails with ``GAP`` and the mark's command index, and its fragments are freed. This covers the specification's rule, because an exchange whose last frame has arrived but is not covered holds that frame, or an earlier one, as a fragment. It also bounds the fragments to 16 without a search for free space. Every frame carries at least one word and fragments never overlap, so at most one fragment of an exchange starts at its mark, and the merge step needs no priority encoder.
+The gap rule is counted in link positions. The port streams number every data frame with a good link verdict as the verdict arrives, in link order, whatever its tag and whatever the write stream later does with it, and the number reaches the tracker with the frame's verdict (port streams note, Parked frames). A held fragment is in time for exactly the frames of the next 16 positions, which is the interface specification's rule (Data frame). Frames reach the tracker out of link order when a parked frame is passed, and frames dropped or failed before the tracker never reach it, so the rule is applied in two places.
+
+- Slot ``p mod 16`` belongs to link position ``p``. Before a frame stores its fragment in its slot, the sequencer looks at the slot's previous occupant. The port streams never let a frame reach the tracker 16 or more positions ahead of one that has not, so that occupant came at least 16 positions earlier. If it is still held, its exchange has a hole that no frame of the window can fill any more. The exchange then fails with ``GAP`` and the mark's command index, and its fragments are freed. Good frames, fail verdicts and frames of exchanges that are not open all apply this step. A bad verdict has no position.
+- A frame that comes 17 or more positions after a fragment of its own exchange is late. It fails the exchange with ``GAP`` in ``CHECK``, before anything of it is applied. This catches the 17th frame when the 16th position never reached the tracker or reaches it later. Each fragment keeps bits 7:4 of its position, and the slot gives bits 3:0, so the test subtracts four bits per slot.
+
+Each exchange's frames reach the tracker in link order, and a fragment can be filled only by its own exchange's frames, so neither step can fail an exchange that the window still allows. An exchange whose last frame has arrived but is not covered holds that frame, or an earlier one, as a fragment, so the specification's rule is covered. The slots also bound the fragments to 16 without a search for free space. Every frame carries at least one word and fragments never overlap, so at most one fragment of an exchange starts at its mark, and the merge step needs no priority encoder.
 
 The 16 fragment contexts are compared with a single key, and the match is registered. The key is the frame's context, except in the cycle before ``EXPIRE``, where it is the expiring fragment's context, and in the cycles before ``CONTROL_TAKE`` and ``CONTROL_WRITE``, where it is the control's target. One set of compares thus serves the overlap check, the merge, the failure at ``FINISH``, the gap rule and the controls. Simulation assertions check the match against each key where it is used.
 
-- Only good data frames seen by the tracker are counted. Command blocks and bad frames are not, so a gap is never declared early, and it can be declared late when command blocks are interleaved.
-- The check runs after the frame's own coverage update, so a frame that fills the hole in the 16th position is in time.
+- Command blocks and bad frames have no position, so command blocks interleaved with the data frames lengthen the window in bulk frames.
+- A position that never reaches the tracker expires its slot's occupant only at the slot's next use, 16 positions later, or at a late frame of the occupant's exchange. ``GAP`` is then reported later than the frame that proved it, but never wrongly. A fragment whose slot is not used by any frame reaching the tracker for 128 positions or more can be taken as in time by a late frame of its exchange, because the position bits wrap.
+- The slot check runs after the frame's own coverage update, so a frame that fills the hole in the 16th position is in time.
 - The command index reported for ``GAP`` is the mark's, which is the command holding the lowest missing offset, as the interface specification requires. When the mark moves to the end of a frame (or of a merged fragment), the index is taken from that frame's last segment: its ``command``, plus one when it carries ``command_end``. Only a trailer segment can end a block, so a hole that starts at a trailer names the trailer's own command, and a hole that starts at a block boundary inside a command names that command. Every command has at least one block, so the next command's index is always one more.
 
 Open, abort and reset
@@ -473,8 +479,9 @@ Verification
 
 - Python model: bitwise CRC-32C against the check value 0xE3069283, and the merge of random splits in random order against the in-order CRC (300 blocks, one in five with a bad trailer).
 - Package testbench: the check value, the residue and pre-image constants, the flattened steps against the bit-serial ones, the digit-serial product against the serial multiply, and the advance unit against repeated zero-word steps up to 16,384 words, including 255 to 257 words and multiples of 256, where the high digit's pass starts.
-- Tracker testbench: twenty-one generated cases are run against a Python reference model, which judges blocks by their real CRC. The cases are random interleaved exchanges in a shuffled window with bad verdicts, 64 KB blocks, trailer first, a 4 KB block in two reversed frames with its trailer in a third, one- to seven-word frames (segments of one block in consecutive cycles), bad verdicts over partial blocks, bad block CRC, overlap, gap at the 16th frame and a fill in time, the gap's command index, count mismatch, record exhaustion, fail verdicts, abort with re-open, a port reset in mid-traffic, the status budget's long last frame, the three rate cases, stale records, an abort during a commit and fail verdicts followed at once by another verdict. Inputs and outputs are stalled at random, except in the consecutive-cycle and rate cases. Every event must leave after the commit of its own frame has been taken.
+- Tracker testbench: twenty-two generated cases are run against a Python reference model, which judges blocks by their real CRC. The cases are random interleaved exchanges in a shuffled window with bad verdicts, 64 KB blocks, trailer first, a 4 KB block in two reversed frames with its trailer in a third, one- to seven-word frames (segments of one block in consecutive cycles), bad verdicts over partial blocks, bad block CRC, overlap, gap at the 16th frame and a fill in time, the gap's command index, count mismatch, record exhaustion, fail verdicts, abort with re-open, a port reset in mid-traffic, the status budget's long last frame, the three rate cases, stale records, an abort during a commit, fail verdicts followed at once by another verdict, and verdicts out of link order (below). Inputs and outputs are stalled at random, except in the consecutive-cycle and rate cases. Every event must leave after the commit of its own frame has been taken.
 - Fail verdict case: an exchange gets a fail verdict with ``COUNT_MISMATCH`` on a frame in its second command, between good frames of another exchange, and its later good frames must be dropped (``dropped`` set, no event) while the other exchange completes. A frame that starts at its total keeps the verdict's command, and a ``DESCRIPTOR_ECC`` fail verdict names its own command.
+- Link order case (``gap_link_order``): the verdicts carry link positions out of their order. A parked frame at position 2 is committed after position 3, and the hole behind position 3 is filled at position 19, which is in time. A hole is filled at the 17th position after its fragment while the 16th never reaches the tracker, and another at the 17th while the 16th is committed after it. Both must end ``GAP`` with the mark's command. The tracker of base 988d6d8, which counts commits, fails the case: the first exchange ends ``GAP`` and the second completes.
 - Fail verdict followed at once (``forced_next``): the three kinds of fail verdict above (a last frame one word past the total, a frame starting at the total, a ``DESCRIPTOR_ECC``), each with the good verdict of an 8-byte frame of another exchange right behind it and no stalls, so that the verdict register is loaded again while the failure is committed. Each failure must keep its own status and command.
 - Gap command case: four exchanges of blocks in commands 4, 4, 5 and 6 get a hole at a command boundary, at a block boundary inside command 4, at the trailer of command 4's last block, and at a command boundary reached by merging a held fragment. The events must name commands 5, 4, 4 and 5. The tracker of the base commit 0c6d0d1 fails this case (it names command 4 twice where 5 is expected), and so does the ``gap`` case, whose hole also starts at a command boundary. Every commit and event is compared in order, and the judged-block totals at the end. Simulation assertions in the RTL check the registered fragment match, that at most one fragment starts at the mark, that a key is live in at most one way, and that an advanced entry is never merged and never written together with another entry. They are armed when the reset is first released.
 - Port reset case: records and a fragment are held, three frames are staged without verdicts and a fourth is cut after two beats when ``port_rst`` is asserted for five cycles. From its second cycle every ready and valid must be low. A frame begin and an open are offered from the first cycle after the release, and the frame must be taken when the table clearing ends. The same blocks then come in again with new data, and a frame of an exchange that was open before the reset must be ignored.

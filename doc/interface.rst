@@ -311,7 +311,11 @@ Data frame
      -
      - data: byte count / 4 words
 
-Inbound, the frames of an exchange may arrive in any order within a window of 16 bulk frames on the port, and up to 64 exchanges per port may have frames in flight at once. A frame may carry data of several blocks and their trailers, and may start or end anywhere in a block or trailer on a 4-byte boundary. Outbound, the adapter sends each exchange's data in increasing offset order, in frames of at most 1,024 bytes, and interleaves up to 64 exchanges per port. After a block that leaves the frame's data on an odd number of 4-byte words, a block that does not continue it in the cache with the same command starts a new frame, so scattered blocks of an odd word count go out one block a frame.
+Inbound, the frames of an exchange may arrive in any order within a window of 16 bulk frames on the port, and up to 64 exchanges per port may have frames in flight at once. A frame may carry data of several blocks and their trailers, and may start or end anywhere in a block or trailer on a 4-byte boundary.
+
+Outbound, the adapter sends each exchange's data in increasing offset order, in frames of at most 1,024 bytes, and interleaves up to 64 exchanges per port. After a block that leaves the frame's data on an odd number of 4-byte words, a block that does not continue it in the cache with the same command starts a new frame, so scattered blocks of an odd word count go out one block a frame.
+
+The gap rule counts good data frames in the order in which they arrive on the port's link. Every data frame whose link verdict is good counts, whatever its tag, whether its exchange is a write, a read, failed or not open, and whether the adapter maps it, drops it or fails it. Command blocks, frames of other kinds and frames with a bad verdict do not count, and neither does the order in which the adapter takes frames internally. A good write frame that starts beyond the exchange's covered count is held until the count reaches it. If the count has not reached it after the 16 good data frames that follow it, the exchange ends with ``GAP``. A missing frame that arrives as the 16th good data frame after a held frame of its exchange is therefore in time, and one that arrives as the 17th is not.
 
 Transport response
 ~~~~~~~~~~~~~~~~~~
@@ -368,7 +372,7 @@ A read exchange's response is queued on the priority channel after its last data
      - a block's trailer did not match its data (write), or a read response had a parity error
    * - 2
      - ``GAP``
-     - data is missing: the exchange was not covered after 16 further good data frames on its port following its last frame, no frame of it passed its verdict within the exchange timeout, or (read) a cache read response did not arrive within the read timeout
+     - data is missing: a held frame of the exchange was not reached by its covered count within 16 further good data frames on its port (see Data frame), no frame of it passed its verdict within the exchange timeout, or (read) a cache read response did not arrive within the read timeout
    * - 3
      - ``OVERLAP``
      - a data frame repeated bytes already received
@@ -780,7 +784,7 @@ Item 1 is cleared together with item 0 when a context is opened, so a reopened e
 For a write exchange, item 1 [24:0] is exact whatever the arrival order. After each good data frame it holds the number of bytes from offset 0 that good frames of the exchange have covered without a hole:
 
 - A frame that starts at or below the count and ends beyond it moves the count to its end. Every earlier good frame of the exchange that now starts exactly at the count is then added in turn, until none does.
-- A good frame that starts beyond the count is held on chip until the count reaches it, for at most 16 further good data frames of the port. That is the window in which the tracker declares ``GAP``, so a frame dropped at the end of it belongs to a failed exchange, whose count stops at its hole.
+- A good frame that starts beyond the count is held on chip until the count reaches it, within the gap rule's 16 further good data frames of the port (see Data frame). A frame held past that window belongs to a failed exchange, whose count stops at its hole.
 - Frames with a bad verdict, forced bad or dropped do not change the count.
 
 The residual count of a write is the exchange byte count minus item 1 [24:0]. That of a read is the exchange byte count minus the bytes of its data frames, which leave in offset order, counting a frame that was already moving on the bulk channel when the exchange ended (the frame named in word 2 of the response). An exchange byte count of 2^25 or more can't be described by a list within the limit, and fails the command block with ``COUNT_MISMATCH``.

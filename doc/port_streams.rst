@@ -19,6 +19,9 @@ We built the unit with these sizes:
    * - frames between context read and commit
      - 4
      - the depth of the job and commit queues
+   * - frames passing a parked frame
+     - 15
+     - the tracker's fragment slots, one per link position of the gap rule's window (see Parked frames)
    * - frames waiting for the tracker's decision
      - 8
      - more than the tracker holds undecided (see Queue depths)
@@ -79,7 +82,14 @@ The write stream pairs verdicts with frames in the order in which they enter it,
 
 A parked beat, like a command beat, waits in the front register while fewer than two beats of the queue are free, and a parked 2,048-byte frame takes 256 of the 512. This can't deadlock, because a parked frame waits only for blocks ahead of it in the same queue and the command unit takes those without any frame behind them. A block that reuses a tag waits in the command unit for the close of the old exchange (design review, row S29), and that close waits only for frames of the old exchange, which came ahead of the block on the link and are ahead of it in the write stream or the queue. A read's open that waits for the read stream to take its start holds the blocks behind it and the frames parked behind those, but no frame of another tag.
 
-Frames of other tags can enter the write stream ahead of a parked frame, and the tracker counts the 16 frames of its gap rule in the order in which the write stream takes them (see the block CRC units note). A parked frame that is released between two frames of another exchange therefore adds to the count between them, so an exchange whose frames use the whole window of 16 on the link can be failed with ``GAP``.
+Frames of other tags enter the write stream ahead of a parked frame, so the tracker counts the gap rule's window in link positions and not in the order it takes frames (block CRC units note, Exchange table, fragments and the gap rule). Two numbers are kept.
+
+- Every data frame with a good link verdict takes the next link position as its verdict is routed, in link order, and the position goes with the verdict through the parked verdict queue and the write stream's verdict queue to the tracker. Frames that the write stream later drops or fails take positions too, as the interface specification counts them.
+- Every data frame also takes an intake number as its first beat leaves the front register, and a parked frame's intake number is queued until its first beat enters the write stream. A frame that would go straight on waits in the front register while it is 16 or more intake numbers past the oldest parked frame still in the queue. A frame with a bad verdict has an intake number but no position, so the tracker never sees a frame 16 or more positions ahead of one it has not yet seen, and its slot for the frame's position is never held by a newer fragment.
+
+A parked frame behind a parked frame of its tag may fill a fragment that its predecessor left in the tracker after that predecessor was released. While such a chained frame waits, the limit counts from the oldest parked frame at the time the first of the waiting chained frames was parked, which is no newer than any of their predecessors. The reference returns to the oldest parked frame once no chained frame waits. The room flag is registered, which is safe because first beats leave the front register at least three cycles apart.
+
+The wait only arises while a parked frame is held long enough for 16 frames to pass it, and it holds the link's frames behind it as a held block once did. A parked frame waits only for blocks ahead of it, so the wait always ends.
 
 For a data frame the dispatch extracts the header (tag, last flag, offset and byte count) from payload words 0 to 2 and writes the data words to the write stream's data queue. Payload word 3 is in the upper half of the second beat, so data enters the queue one word off its beat boundary. At most 16 data frames are in flight, counted from their first beat to their commit.
 

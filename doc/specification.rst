@@ -88,7 +88,7 @@ An exchange fails at the first of these events. It ends with that status, furthe
    * - a block's merged CRC does not match its trailer, or a read response has a parity error
      - ``BLOCK_CRC``
      - tracker when the block is complete; back-end for reads
-   * - the exchange is not covered after 16 further good data frames on its port following its last frame's good verdict
+   * - a held frame of the exchange is not reached by its covered count within 16 further good data frames on its port, counted in link order (interface specification, Data frame)
      - ``GAP``
      - tracker
    * - no frame of the exchange has passed its verdict for ``EXCH_TIMEOUT``
@@ -107,7 +107,7 @@ An exchange fails at the first of these events. It ends with that status, furthe
      - ``ABORTED``
      - command unit
 
-The 16-frame rule catches a hole left by a frame that was lost after the last frame arrived. It cannot catch an exchange whose last frame never arrives, because the count only starts with the last frame, and on a busy port no idle timeout would ever run out. The exchange timeout covers that case: it runs per exchange, is restarted by each of the exchange's own good frames and fails the exchange however busy the port is. Its default of 1 ms is far above the window in which out-of-order frames can legitimately arrive (16 frames of 2 KB take 66 us) and short against the host's own channel timers.
+The 16-frame rule catches a hole left by a frame that was lost while a later frame of the exchange arrived. It cannot catch an exchange whose last frames never arrive, because the count starts only with a frame held beyond a hole, and on a busy port no idle timeout would ever run out. The exchange timeout covers that case: it runs per exchange, is restarted by each of the exchange's own good frames and fails the exchange however busy the port is. Its default of 1 ms is far above the window in which out-of-order frames can legitimately arrive (16 frames of 2 KB take 66 us) and short against the host's own channel timers.
 
 The failing command index names the command of the block that failed, or for a gap the command that holds the lowest missing offset, and the residual count is the exchange byte count minus the bytes covered in order from offset 0.
 

@@ -440,6 +440,10 @@ module stream_dispatch
   // follows a parked frame of its tag waits, the limit counts from a frame at
   // least as old as that predecessor, because the predecessor may have reached
   // the tracker as a fragment that the waiting frame fills.
+  //
+  // The room flag is registered and so one cycle old. That is safe because
+  // only a data frame's first beat changes the count or lowers the reference,
+  // and such beats leave the front register at least three cycles apart.
   logic [7:0] intake_serial;             // number of the next data frame
   logic [7:0] parked_intake;
   logic       parked_chained;            // parked behind a parked frame of its tag
@@ -464,22 +468,26 @@ module stream_dispatch
 
   assign pass_limited   = chained_count != '0 || parked_any;
   assign pass_reference = chained_count != '0 ? chain_floor : parked_intake;
-  assign pass_room      = !pass_limited || 8'(intake_serial - pass_reference) < 8'd16;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       intake_serial <= '0;
       chained_count <= '0;
       chain_floor   <= '0;
+      pass_room     <= 1'b1;
     end else if (port_rst) begin
       intake_serial <= '0;
       chained_count <= '0;
       chain_floor   <= '0;
+      pass_room     <= 1'b1;
     end else begin
+      pass_room <= !pass_limited || 8'(intake_serial - pass_reference) < 8'd16;
       if (beat_move && beat_sof && sof_kind == KIND_DATA)
         intake_serial <= intake_serial + 1'b1;
+      // A frame parked on a stale look-up can find its predecessor gone and
+      // the queue empty. It then holds every frame behind it until it leaves.
       if (park_start && newest[SERIAL_BITS+1] && chained_count == '0)
-        chain_floor <= parked_intake;
+        chain_floor <= parked_any ? parked_intake : intake_serial - 8'd16;
       chained_count <= chained_count + 5'(park_start && newest[SERIAL_BITS+1])
                                      - 5'(queue_start && parked_chained);
     end
