@@ -366,7 +366,7 @@ The cases below were worked and found sound:
 Parked frames, start queue, status words in a body and early fill
 -----------------------------------------------------------------
 
-Four changes were reviewed together by working cases through them and by running some of the cases: the dispatch's parked data frames with their verdict and path queues (port streams note, Ingress dispatch, Block queue and Parked frames, commits ``5df2ff1`` and ``4453066``), the read stream's start queue (port streams note, Start queue, commit ``401b1c1``), the link receiver's handling of status words inside a unit body and while hunting (link layer note, Receiver and Word boundary, commit ``e9b7bd9``), and the context cache's fill sent ahead of the victim's clear and write-back (context cache note, Miss engine, commits ``7272a6e`` and ``9e7eb6b``). Rows S37 and S38 are the findings. Both are open.
+Four changes were reviewed together by working cases through them and by running some of the cases: the dispatch's parked data frames with their verdict and path queues (port streams note, Ingress dispatch, Block queue and Parked frames, commits ``5df2ff1`` and ``4453066``), the read stream's start queue (port streams note, Start queue, commit ``401b1c1``), the link receiver's handling of status words inside a unit body and while hunting (link layer note, Receiver and Word boundary, commit ``e9b7bd9``), and the context cache's fill sent ahead of the victim's clear and write-back (context cache note, Miss engine, commits ``7272a6e`` and ``9e7eb6b``). Rows S37 and S38 are the findings. S37 is fixed and S38 is open.
 
 .. list-table::
    :header-rows: 1
@@ -380,8 +380,8 @@ Four changes were reviewed together by working cases through them and by running
    * - S37
      - serious
      - The tracker counts the 16 frames of the gap rule in the order the write stream takes them, and a parked frame enters that order late. Port A has write tag 1 open (four 260-byte frames) and three other writes open. The front end sends frames 1 and 2 of tag 1, four one-block write blocks (tags 10 to 13), tag 13's 68-byte frame, frame 4 of tag 1, 15 frames of the other writes, and then frame 3 of tag 1, which is the 16th data frame after the last and so in time by the interface. Tag 13's frame is parked behind its block, frame 4 passes it, and the tracker counts tag 13's frame after frame 4, so frame 3 comes 17th and tag 1 ends ``GAP``. The port streams note states this effect, but it fails a good exchange on an order the interface allows, and a block followed by its own data frame parks that frame in ordinary one-block traffic
-     - Open. The window should be counted in link order, for example from an arrival number that the dispatch gives every data frame, so that a parked frame takes the fragment slot of its link position. Until then it belongs in the known issues
-     - ``gap_window_parked_frame`` (that order): tag 1 ends ``GAP`` and its writes never reach the cache; the scenario passes with the dispatch of 245645a, and the same order without the four blocks passes on this build. Listed in the known issues
+     - Fixed. The dispatch gives every data frame with a good link verdict its link position, which travels with the verdict to the tracker. The tracker takes a fragment's slot by that position and fails a frame 17 or more positions behind a fragment of its own exchange with ``GAP``. The dispatch holds a frame that would reach the write stream 16 or more frames ahead of a parked one, so no slot is taken by a newer fragment (port streams note, Parked frames; block CRC units note, Exchange table, fragments and the gap rule)
+     - ``gap_window_parked_frame`` (that order) passes; before the fix tag 1 ended ``GAP`` and its writes never reached the cache. Tracker case ``gap_link_order``, which the tracker of 988d6d8 fails, and the streams testbench's check of every tracker verdict's link position
    * - S38
      - serious
      - The front end's receiver loses its boundary, and its transmitter cuts a long frame with training and ``NOLOCK``. The adapter now retrains only at that unit's failed CRC, up to 646 words (5.2 us) later, and stays ``ACTIVE`` meanwhile, so the priority frames it starts in that time reach a receiver that is not aligned and are lost. Nothing replays them until a later priority frame draws a NAK, or until the priority replay timer runs out after 8,192 link cycles (65.5 us) in ``ACTIVE``, and every retrain restarts that timer. In the link case ``peer_retrain_cut``, seed 2, end 1 sends priority frames 55 to 59 between 35.4 and 37.3 us, while end 0's receiver is out of lock from 35.5 us and end 1 retrains only at 40.1 us. They are the last priority frames of the run and arrive 192 to 194 us after they were sent, because two later cuts restart the timer. A response that is the last one sent in such a window waits at least 65.5 us, against the 4 us status budget. Before the change the same window lasted about 0.25 us

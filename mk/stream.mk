@@ -87,6 +87,17 @@ $(STREAM_BUILD)/plant_park_hold/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/st
 	  $(patsubst rtl/stream/stream_dispatch.sv,$(STREAM_BUILD)/plant_park_hold/stream_dispatch.sv,$(STREAM_RTL)) \
 	  tests/stream/tb_port_streams.sv -o ../tb
 
+# The passing test must fail on a dispatch that lets any number of frames pass a parked frame.
+$(STREAM_BUILD)/plant_pass/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/stream/tb_port_streams.sv \
+  tests/cases/stream/pass_limit_plant.sed
+	mkdir -p $(STREAM_BUILD)/plant_pass
+	sed -f tests/cases/stream/pass_limit_plant.sed rtl/stream/stream_dispatch.sv > $(STREAM_BUILD)/plant_pass/stream_dispatch.sv
+	! cmp -s rtl/stream/stream_dispatch.sv $(STREAM_BUILD)/plant_pass/stream_dispatch.sv
+	verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_streams \
+	  -Mdir $(STREAM_BUILD)/plant_pass/obj rtl/stream/stream.vlt \
+	  $(patsubst rtl/stream/stream_dispatch.sv,$(STREAM_BUILD)/plant_pass/stream_dispatch.sv,$(STREAM_RTL)) \
+	  tests/stream/tb_port_streams.sv -o ../tb
+
 # The lookup checks must fail on a read stream that keeps the old lookup limit, drains a stream only
 # at the next retarget, lets lookups pile up behind the other walker's and gives no sent count with
 # its stop answer.
@@ -124,7 +135,7 @@ $(STREAM_BUILD)/plant_start_clear/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/
 
 test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $(STREAM_BUILD)/plant_release/tb $(STREAM_BUILD)/plant_guard/tb $(STREAM_BUILD)/plant_lookup/tb $(STREAM_BUILD)/plant_fence/tb \
   $(STREAM_BUILD)/plant_tag_hold/tb $(STREAM_BUILD)/plant_park_hold/tb $(STREAM_BUILD)/plant_start_queue/tb \
-  $(STREAM_BUILD)/plant_start_clear/tb
+  $(STREAM_BUILD)/plant_start_clear/tb $(STREAM_BUILD)/plant_pass/tb
 	for seed in $(STREAM_SEEDS); do $(STREAM_BUILD)/obj/tb +seed=$$seed || exit 1; done
 	$(STREAM_BUILD)/obj/tb +seed=101 +reset_test=1
 	$(STREAM_BUILD)/obj/tb +seed=102 +reset_test=1 +reset_at=3000 +reset_on_read=1
@@ -132,6 +143,7 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $
 	for seed in 2 5 8; do $(STREAM_BUILD)/obj/tb +seed=$$seed +tracker_flow=20 || exit 1; done
 	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +queue_test=1 || exit 1; done
 	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +queue_test=2 || exit 1; done
+	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +queue_test=3 || exit 1; done
 	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +start_queue_test=1 || exit 1; done
 	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +fail_test=1 || exit 1; done
 	for rate in 1 2 3 4; do $(STREAM_BUILD)/obj/tb +seed=1 +rate=$$rate || exit 1; done
@@ -179,11 +191,13 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $
 	grep -q "ERROR .*context read of ctx .* before its command block's verdict" $(STREAM_BUILD)/plant_tag_hold.log
 	! $(STREAM_BUILD)/plant_park_hold/tb +seed=1 +queue_test=2 > $(STREAM_BUILD)/plant_park_hold.log 2>&1
 	grep -q "ERROR .*waited behind the held command block of ctx .* and its data frame" $(STREAM_BUILD)/plant_park_hold.log
+	! $(STREAM_BUILD)/plant_pass/tb +seed=1 +queue_test=3 > $(STREAM_BUILD)/plant_pass.log 2>&1
+	grep -q "ERROR .*tracker verdict at link position .* after one at" $(STREAM_BUILD)/plant_pass.log
 	! $(STREAM_BUILD)/plant_start_queue/tb +seed=1 +start_queue_test=1 > $(STREAM_BUILD)/plant_start_queue.log 2>&1
 	grep -q "ERROR .*read start of ctx .* waited .* cycles while the link held the slots" $(STREAM_BUILD)/plant_start_queue.log
 	! $(STREAM_BUILD)/plant_start_clear/tb +seed=1 +start_queue_test=1 > $(STREAM_BUILD)/plant_start_clear.log 2>&1
 	grep -q "ERROR .*ctx .* begun 2 times, opened again once after its stop" $(STREAM_BUILD)/plant_start_clear.log
-	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine, gap command, open order, slot order, release, slot reuse, lookup, close fence, same-tag hold, front-register hold, start queue and start check errors caught"
+	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine, gap command, open order, slot order, release, slot reuse, lookup, close fence, same-tag hold, front-register hold, start queue, start check and passing limit errors caught"
 	@echo "test-stream: listed misses, not failed:"; grep -h -E $(STREAM_FIGURE) $(STREAM_BUILD)/rate2.log $(STREAM_BUILD)/rate6.log $(STREAM_BUILD)/rate7.log | grep MISSED || true
 
 time-stream: $(STREAM_BUILD)/$(STREAM_TOP).json

@@ -491,13 +491,16 @@ module tb_port_streams;
   bit     held_released = 0;
   longint passing_read_cycle = -1, release_cycle = -1;
   int     rx_sof_taken = 0, sof_at_release = 0;
+  int     verdicts_at_release = 0;
 
   always @(posedge clk) begin
     if (rx_bulk_valid && rx_bulk_ready && rx_bulk_sof && !port_rst) rx_sof_taken++;
-    if (queue_test && !held_released && ((passing_read_cycle >= 0 && cycle >= passing_read_cycle + 100) || cycle >= 6000)) begin
+    if (queue_test && !held_released && ((passing_read_cycle >= 0 && cycle >= passing_read_cycle + (queue_test == 3 ? 1500 : 100))
+                                         || cycle >= 6000)) begin
       held_released = 1;
       release_cycle = cycle;
       sof_at_release = rx_sof_taken;
+      verdicts_at_release = tk_verdicts;
     end
   end
 
@@ -1826,13 +1829,15 @@ module tb_port_streams;
   // model holds the second block's verdict. With +queue_test=2 the held
   // exchange's frame comes first and is long enough for the first block's
   // verdict to be taken before the other frame arrives.
+  // With +queue_test=3 the held block's data frame is parked and 24 frames of
+  // other exchanges follow it. Only 15 of them may pass it.
   task automatic build_queue_scenario();
     bit [31:0] words [$];
     int        frame_order [$];
     passing_ctx = base + 1;
-    held_ctx = base + 2;
+    held_ctx = queue_test == 3 ? base + 25 : base + 2;
     for (int c = passing_ctx; c <= held_ctx; c++) begin
-      if (queue_test == 2 && c == held_ctx) make_exchange(c, 1, 64, 64, 1'b0, 0, 0, 0);
+      if (queue_test >= 2 && c == held_ctx) make_exchange(c, 1, 64, 64, 1'b0, 0, 0, 0);
       else make_exchange(c, 1, 16, 16, 1'b0, 0, 0, 0);
       write_ctxs.push_back(c);
       opening[c] = 1;
@@ -1845,6 +1850,10 @@ module tb_port_streams;
       cmd_verdict_expect.push_back(1'b1);
     end
     frame_order = queue_test == 2 ? '{held_ctx, passing_ctx} : '{passing_ctx, held_ctx};
+    if (queue_test == 3) begin
+      frame_order = '{held_ctx};
+      for (int c = passing_ctx; c < held_ctx; c++) frame_order.push_back(c);
+    end
     foreach (frame_order[i]) begin
       automatic int c = frame_order[i];
       data_frame_words(c, 0, ex_total[c], ex_total[c], words);
@@ -1863,6 +1872,11 @@ module tb_port_streams;
                      queue_test == 2 ? " and its data frame" : ""));
     if (sof_at_release < 4)
       fail($sformatf("the data frame of ctx %0d had not reached the dispatch while its block was held", held_ctx));
+    if (queue_test == 3) begin
+      $display("queue test: %0d tracker verdicts before the held block's release", verdicts_at_release);
+      if (verdicts_at_release != 15)
+        fail($sformatf("%0d frames passed the parked frame of ctx %0d, where the limit is 15", verdicts_at_release, held_ctx));
+    end
   endtask
 
   // One-block reads offered while the link takes no frame, so that every slot

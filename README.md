@@ -89,7 +89,7 @@ Figures name the commit or run that made them. Release 1.3 is commit `aa8614b`; 
 
 Met:
 
-- Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S38 and the open engine's rows O1 to O9, each with its fix or the reason for none, and its test. S24 to S28, S29 to S36 and S37 to S38 are reviews of the changes of releases 1.1, 1.2 and 1.3, made from the documents and RTL after the RTL had landed; S24, S25, S31 and S32 are fixed, S29 in part, and the others are open (known issues).
+- Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S38 and the open engine's rows O1 to O9, each with its fix or the reason for none, and its test. S24 to S28, S29 to S36 and S37 to S38 are reviews of the changes of releases 1.1, 1.2 and 1.3, made from the documents and RTL after the RTL had landed; S24, S25, S31 and S32 are fixed, S37 after release 1.3, S29 in part, and the others are open (known issues).
 - The interface specification says, wherever two requests can meet on one address or resource, what is seen at the ports and registers or that the order is free: the same tag reused, one cache address from two exchanges or two ports, register writes in traffic, a port reset across a queued message, both ports on the SRAM and the output bus, and read completions (section Where requests meet). Each row names its scenario or the reason for none. It also gives the open of an exchange as a front end sees it, the hold of a block for a reused tag, the command named by every status, the start point of the status latency for every way an exchange ends, and what `BAD_ACCESS`, `FRAMES_BAD` and `ECC_COUNT` count.
 - Pin plan of 292 pins on CABGA756 sites, every port with its site and I/O standard, checked against the Trellis database by `make check-pins`, which rejects four bad LPFs.
 - Every path between two clocks of the synthesized netlist matches one of the rows of `flow/crossings.tsv`, with its synchronizer's structure (`make check-crossings`, in CI). The check rejects ten bad cases of its own, and a synchronizer removed by the mutation script is caught.
@@ -140,14 +140,15 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | 64 writes a port opened together, each of one to three commands with blocks of 64 to 400 bytes, their frames of 160 to 256 bytes interleaved over all 64 in windows of 16, give responses up to 7.51 us (port A, data taken at random) and 8.72 us (port B, newest first) after the last byte (`latency_open_burst_64`; 4.28 and 7.13 us at release 1.2). Bursts of more than 32 command blocks, or of blocks filling the 512-beat queue, hold the frames behind them in the same way | the command unit opens a small block in about 22 core cycles while the link can deliver one every 10 in a burst, so a frame whose block is late in the burst waits for the backlog ahead of it; a parked frame also waits for every block queued between its own block and itself, which made the scenario worse than at release 1.2. A 16-entry queue for the lane's list beats took the open to 13 to 14 cycles a block at release 1.2, but cost about 240 cells a port and 4 % of `r1_rate_64`'s outbound rate, and was not kept |
 | The dispatch's table of each tag's newest block or parked frame counts in 7-bit block numbers, so a data frame can be parked for an unrelated block that took a number 128 or more blocks after its own tag's last entry | the wait is bounded by that block's open, or by a stalled queue's stall; no scenario reaches it |
 | A block that reuses a tag waits in the command unit until the tag's close is done, about 5 us after 32 responses acknowledged in one H1; its own data frame is parked and other exchanges' frames pass it, but the blocks queued behind the held block, and frames parked behind those blocks, wait as long (review row S29, partly fixed) | the command unit checks one block at a time |
-| A parked frame enters the write tracker's count of 16 frames late, so a write whose missing frame arrives as the 16th data frame after its last one, with a parked frame ahead of that last one, ends `GAP` and its writes are dropped (`gap_window_parked_frame` fails; review row S37, serious) | the tracker counts the window in the order the write stream takes frames; counting it in link order, from an arrival number that the dispatch gives each frame, was not built |
+| A data frame that would pass a parked frame by 16 or more frames waits in the dispatch's front register, and the link's frames behind it wait with it, until the parked frame enters the write stream. While a parked frame that follows a parked frame of its tag waits, the count starts from an older frame, so the wait can be longer. How often this happens in the top-level scenarios was not measured; `latency_open_burst_64` gives 7.51 and 8.44 us with it, 7.51 and 8.72 us at release 1.3 | the tracker has one fragment slot per link position of the gap rule's window, and a frame 16 positions ahead of one it has not seen would find its slot held by a newer fragment (port streams note, Parked frames) |
+| A `GAP` proved at a link position whose frame never reaches the tracker (dropped or failed by the write stream's context stage) is reported at the next frame that takes the same slot, up to 16 positions later, or at a late frame of its own exchange, not at the proving frame. A fragment whose slot no tracker frame takes for 128 positions can be taken as in time by a late frame of its exchange, because the tracker keeps positions modulo 256 | frames dropped before the tracker pass it no verdict; the outcome is otherwise exact (block CRC units note, Exchange table, fragments and the gap rule) |
 | A late abort of a tag's previous exchange, for example one replayed after a priority NAK behind the block that reuses the tag, can end the new exchange `ABORTED`; the open waits only for the abort held in the abort register (review row S30, serious) | the interface does not forbid a reuse while an abort is unacknowledged; neither that rule nor taking acknowledged aborts before a later open was built |
 | Review rows S33 to S36 (minor, open): every frame failed at classification is probed and the probes stall classification, about 3.3 us for repeated failures of one exchange by reading; a `write_fail` from classification can overtake an earlier frame's failure still in the tracker, so the exchange ends `COUNT_MISMATCH` instead of, say, `OVERLAP`; an abort for a tag whose block waits in the queue (up to about 12 us) is dropped with up to three of its 4 us resends; a bad block that reuses a tag still waits out the 96-cycle hold | found by reading after the RTL landed (design review, rows S29 to S36); no test reaches them |
 | After a front end cuts a frame by retraining, the adapter retrains only at the cut frame's failed frame CRC, up to 646 words later, and the frames it sends meanwhile reach a peer that is training, which drops them without a NAK, so they wait for the 65.5 us replay timer. In the link case `peer_retrain_cut` frames arrive up to 208.0 us (bulk) and 194.0 us (priority) after their start against the retrain limits of 24.0 and 13.7 us on seeds 1 to 6; `make test-link` reports these as a listed miss (review row S38, serious). At the top level `peer_retrain_cut_frame` passes, out of `ACTIVE` for 5.54 us against its 8.4 us bound (1.05 us at release 1.2) | a replay of both channels at every return to `ACTIVE` brought the case within its limits on seeds 1 to 5 but made one end take the peer's acknowledgements as outside its sent range and retrain in a loop on seed 6, so it was taken out; the loop was not diagnosed |
 | The receiver finds a lost word boundary 3.7 to 12.0 us after a slip in the link case `realign` (0.3 to 2.9 us at release 1.1); two damaged units within one hunt can pass the 768-word limit and cost a scan; a payload hunted through after a header error still retrains the transmitter once if it holds a whole 64-byte training sequence, and eight `IDLE`-valued payload words each followed by another word still cost a 25.6 us scan; while hunting, a peer that sends only `IDLE` is taken as ready only at its next unit. Only one-byte slips are simulated | the rescan rule trades detection time for never rescanning on a hunt that an intact boundary can explain (link layer note, Word boundary); inside a hunt the receiver cannot tell payload from fill or training words, and these are the limits of the rules it uses there. Two- and three-byte slips were checked by reading only |
 | The early last-flag cases of `write_fail_status_held_early` and `write_fail_status_after_stop` pass on release 1.1 too, so they guard the rule without having caught a fault | no input we tried made an early last flag meet the held status on that RTL |
 | A frame that ends at the exchange byte count without the last flag is answered `COUNT_MISMATCH` by the adapter and `GOOD` by the reference model | the interface does not say which is right; no committed scenario sends such a frame |
-| Near the 16-frame gap rule's boundary the reference model and the adapter disagreed about `GAP` in both directions on a few exchanges of scratch runs | not pinned down; they may count failed or dropped data frames differently; the committed scenarios keep away from the boundary |
+| The reference model starts the gap rule's 16 frames at an exchange's frame with the last flag, and the adapter at every frame it holds beyond the covered count, as the interface specification states (Data frame). They can disagree on orders in which a frame is held for more than 16 frames, which the interface's window of 16 does not allow. Both count every good data frame of the port, in link order | the model was not changed, and no scratch runs near the boundary were made after the change to link positions; the committed scenarios keep away from the boundary |
 | A command block is held for a reused tag until its verdict and 96 core cycles after the last acknowledgement; the 6 cycles above 1 us rest on a lag of 1 to 4 cycles seen in one run, and no scenario sends an acknowledgement exactly 1 us after the block | the H1 carrying an acknowledgement is trusted only once its unit has checked, so an acknowledgement in the block's own frame reaches the command unit just after the block's verdict |
 | An open now waits while an abort or expiry of its own tag is held for the end engine, with no bound of its own; an abort that arrives in the cycle or two between an open's timer write and its record is dropped as before the open; a held `read_done` or `read_fail` of a tag's old read could in principle reach the reopened tag if the end engine were stalled longer than a response, its acknowledgement and the reopen take | judged rare or bounded by reading; not tested |
 | The command-unit testbench's check that a timeout falls within 16 to 50 us is tighter than the note's expiry window for acts that wait a sweep lap; `test_timeout` was widened by one lap for each blocked check, and the two newest cases run last so that their phase does not move it | the bound depends on the activity pattern; a tighter derivation was not made |
