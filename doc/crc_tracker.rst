@@ -487,7 +487,7 @@ Verification
 - Port reset case: records and a fragment are held, three frames are staged without verdicts and a fourth is cut after two beats when ``port_rst`` is asserted for five cycles. From its second cycle every ready and valid must be low. A frame begin and an open are offered from the first cycle after the release, and the frame must be taken when the table clearing ends. The same blocks then come in again with new data, and a frame of an exchange that was open before the reset must be ignored.
 - Stale record case: eight exchanges hold records in all ways of one set. Two are aborted and one is aborted and opened again, so three further exchanges must find those ways through the slow search, and a fourth fails with ``RESOURCE``. Then a context is opened and aborted sixteen times with a record left from its first life, so that the epoch comes round again and the scan must clear the record. All blocks are completed afterwards. The rate and random cases never reach the slow search, which is why this case exists.
 - Abort during a commit case: the abort of an exchange is offered once the commit of its last frame has read the exchange entry, and must be accepted before that commit finishes. The commit completes the exchange, but it must leave with ``accepted`` low and ``dropped`` set, its complete event must not follow, and the tag then opens again and completes normally. The tracker without the withdrawal fails the case with the commit accepted. The tracker of base 4dc3e68 fails this case with the complete event of the aborted life.
-- Planted faults: the random case with one trailer bit flipped and the expected results unchanged must fail, the port reset case must fail on a copy of the tracker whose table clearing leaves the record valid bits set, the stale record case must fail on a copy whose slow search never finds a free way, and the random case must fail on a copy whose events leave without waiting for their commits.
+- Planted faults: the random case with one trailer bit flipped and the expected results unchanged must fail, the port reset case must fail on a copy of the tracker whose table clearing leaves the record valid bits set, the stale record case must fail on a copy whose slow search never finds a free way, the random case must fail on a copy whose events leave without waiting for their commits, and the link order case must fail on a copy that never finds a frame late for its fragment.
 - Read testbench: 64 interleaved slots in 1,024-byte frames, every trailer compared in order.
 
 The testbenches do not cover a reset asserted while a commit is in progress or while the output queues hold entries, and no formal proof was run. Apart from the abort during a commit case, the tracker testbench offers a control only when every earlier verdict has been committed, so a control accepted during a frame commit is otherwise exercised only by the top-level scenarios (``small_io_writes``, ``r2_abort_reuse``, the ``gap_`` and ``reset_port_`` scenarios and ``r11_clock_loss_2048``). The tracker testbench drives ``seg_command_end`` from its own model of the walker's rule. The walker's output and the write stream's pass-through are tested in their own units, and the whole path only by the top-level ``gap_frames`` scenario. Icarus compiles both units, but their testbenches are run in Verilator only.

@@ -9,9 +9,10 @@ CRC_SEED     ?= 1
 CRC_FREQ     ?= 120
 
 .PHONY: test-crc lint-crc time-crc area-crc crc-model crc-package crc-tracker crc-read crc-plant \
-        crc-plant-reset crc-plant-stale crc-plant-event
+        crc-plant-reset crc-plant-stale crc-plant-event crc-plant-late
 
-test-crc: lint-crc crc-model crc-package crc-tracker crc-read crc-plant crc-plant-reset crc-plant-stale crc-plant-event
+test-crc: lint-crc crc-model crc-package crc-tracker crc-read crc-plant crc-plant-reset crc-plant-stale crc-plant-event \
+          crc-plant-late
 
 # LINT
 lint-crc:
@@ -118,6 +119,24 @@ crc-plant-event: $(CRC_TRACKER) tests/crc/tb_write_tracker.sv | $(CRC_BUILD)
 	  echo "events ahead of their commits were not detected"; exit 1; \
 	else \
 	  grep FAIL $(CRC_BUILD)/plant_event/run.log | head -3; echo "events ahead of their commits detected"; \
+	fi
+
+# The link order case must fail on a tracker that never finds a frame late for its fragment.
+crc-plant-late: $(CRC_TRACKER) tests/crc/tb_write_tracker.sv | $(CRC_BUILD)
+	mkdir -p $(CRC_BUILD)/plant_late
+	sed "s/      if (late_found) begin/      if (1'b0) begin/" \
+	  rtl/crc/write_tracker.sv > $(CRC_BUILD)/plant_late/write_tracker.sv
+	! cmp -s rtl/crc/write_tracker.sv $(CRC_BUILD)/plant_late/write_tracker.sv \
+	  || { echo "late check not found, nothing planted"; exit 1; }
+	$(CRC_VERILATE) --top-module tb_write_tracker -Mdir $(CRC_BUILD)/plant_late -o tb \
+	  $(CRC_PACKAGE) rtl/crc/crc_advance.sv $(CRC_BUILD)/plant_late/write_tracker.sv \
+	  tests/crc/tb_write_tracker.sv > $(CRC_BUILD)/plant_late/build.log 2>&1 \
+	  || (cat $(CRC_BUILD)/plant_late/build.log; exit 1)
+	python3 tests/crc/tracker_cases.py $(CRC_BUILD)/plant_late --seed $(CRC_SEED) > /dev/null
+	if $(CRC_BUILD)/plant_late/tb +case=gap_link_order +dir=$(CRC_BUILD)/plant_late > $(CRC_BUILD)/plant_late/run.log 2>&1; then \
+	  echo "frames late for their fragments were not detected"; exit 1; \
+	else \
+	  grep FAIL $(CRC_BUILD)/plant_late/run.log | head -3; echo "frames late for their fragments detected"; \
 	fi
 
 # TIMING, each unit alone
