@@ -472,6 +472,26 @@ The fail verdict, the ``dropped`` flag, the event hold and the withdrawal of abo
 
 Both worst paths of the first two rows start at the staging EBR's output (7.65 ns bare, 7.82 ns in the shell) and have no cell of the new logic on them. The tracker before the last change packs into 6,010 logic cells with the tools of the last row, so that change costs 11 cells and no flip-flop.
 
+The link positions of the gap rule were timed against base 988d6d8 with the same flow (``make -f mk/crc.mk time-crc``). The base figures at seed 1 were run again and agree with the last row above. Seed 2 of the base was not run.
+
+.. list-table:: Write tracker, base 988d6d8 and with link positions
+   :header-rows: 1
+
+   * - Figure
+     - Base 988d6d8
+     - With link positions
+   * - ``TRELLIS_COMB``, ``TRELLIS_FF``, ``TRELLIS_RAMW``, ``DP16KD``
+     - 5,670, 2,724, 48, 15
+     - 5,804, 2,797, 48, 15
+   * - fmax, bare / shell, seed 1 (MHz)
+     - 128.9 / 131.2
+     - 121.1 / 126.1
+   * - fmax, bare / shell, seed 2 (MHz)
+     - not run
+     - 128.0 / 126.0
+
+The 134 cells and 73 flip-flops are the position bits of the 16 fragments, the late test per slot and the position registers. The worst path of seed 1 runs from the control register into the event queue's target compare (8.26 ns), and that of seed 2 from the tag rows' EBR output into ``way_context`` (7.81 ns). Neither passes through the new logic.
+
 Verification
 ------------
 

@@ -91,6 +91,29 @@ A parked frame behind a parked frame of its tag may fill a fragment that its pre
 
 The wait only arises while a parked frame is held long enough for 16 frames to pass it, and it holds the link's frames behind it as a held block once did. A parked frame waits only for blocks ahead of it, so the wait always ends.
 
+The positions and the limit were measured against base 988d6d8 out of context (``make -f mk/stream.mk time-stream`` and ``pack-stream``, and ``synth_ecp5 -nowidelut`` of each module alone).
+
+.. list-table:: Link positions and the passing limit
+   :header-rows: 1
+
+   * - Figure
+     - Base 988d6d8
+     - With link positions
+   * - ``port_streams``: logic cells, flip-flops, ``TRELLIS_RAMW``, EBR
+     - 9,664, 4,990, 186, 14
+     - 9,924, 5,038, 193, 14
+   * - ``stream_dispatch`` alone: LUT4, CCU2C, DPR16X4, flip-flops
+     - 559, 92, 5, 398
+     - 644, 113, 10, 438
+   * - ``write_stream`` alone: LUT4, CCU2C, DPR16X4, flip-flops
+     - 1,843, 182, 146, 1,933
+     - 1,826, 182, 148, 1,941
+   * - Fmax at seeds 1 and 2 (MHz)
+     - 118.0, 111.6
+     - 115.0, 115.3
+
+The unit misses 120 MHz before and after the change. The worst paths run from the write stream's staging buffer (seed 1) and the read stream's exchange index (seed 2), with no cell of the new logic. A first version compared the queued intake number without a register, and its path from the parked-order queue through the compare into ``rx_bulk_ready`` gave 102.5 MHz at seed 1. Of the 260 logic cells added to the unit, the module runs account for about 130 in the dispatch, and the rest is the netlist's usual movement of about 50 either way and the widened queues.
+
 For a data frame the dispatch extracts the header (tag, last flag, offset and byte count) from payload words 0 to 2 and writes the data words to the write stream's data queue. Payload word 3 is in the upper half of the second beat, so data enters the queue one word off its beat boundary. At most 16 data frames are in flight, counted from their first beat to their commit.
 
 Write stream
