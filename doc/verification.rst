@@ -410,13 +410,13 @@ Tests
      - a 124-byte read on port A, whose cache responses are held, is sent a 64-byte data frame right behind the first frame of the last of 40 write blocks, with traffic on both ports. The cache releases the read 10 us and, in a second round, 6 us after the frame is queued, so the read cannot end before the failure is due. It must end ``COUNT_MISMATCH`` on command 0 within 4 us of the frame
      -
    * - ``gap_window_parked_frame``
-     - write tag 1's missing frame is the 16th data frame after its last one on the link, and a one-block write's frame, whose block waits behind three others, arrives ahead of that last frame: tag 1 must end ``GOOD`` (design review, row S37; fails, listed in the known issues)
+     - write tag 1's missing frame is the 16th data frame after its last one on the link, and a one-block write's frame, whose block waits behind three others, arrives ahead of that last frame: tag 1 must end ``GOOD`` (design review, row S37)
      -
 
 Results of the full list
 ------------------------
 
-At release 1.3 (commit aa8614b), with ``TOP_SEED=1``, 88 of the 91 full scenarios and ``smoke_mixed`` pass, and ``latency_open_burst_64``, ``one_block_writes_cold`` and ``gap_window_parked_frame`` fail (known issues in the README). At commit 255509c, with ``TOP_SEED=1``, all 47 smoke and full scenarios passed, ``READ_TIMEOUTS`` read as 0 in every scenario that does not time a read out. At 81d8716 42 of 47 passed, at f4cafca 41 of 46 and at cf41f65 38. The scenarios that passed since 81d8716 are these:
+At release 1.3 (commit aa8614b), with ``TOP_SEED=1``, 88 of the 91 full scenarios and ``smoke_mixed`` pass, and ``latency_open_burst_64``, ``one_block_writes_cold`` and ``gap_window_parked_frame`` fail (known issues in the README). With the gap rule counted in link positions, 92 of the 94 full scenarios of the list at that time pass with ``TOP_SEED=1``, and ``latency_open_burst_64`` (7.51 and 8.44 us) and ``one_block_writes_cold`` (22.00 and 22.20 us) fail. At commit 255509c, with ``TOP_SEED=1``, all 47 smoke and full scenarios passed, ``READ_TIMEOUTS`` read as 0 in every scenario that does not time a read out. At 81d8716 42 of 47 passed, at f4cafca 41 of 46 and at cf41f65 38. The scenarios that passed since 81d8716 are these:
 
 .. list-table::
    :header-rows: 1
