@@ -124,7 +124,7 @@ The gap rule is counted in link positions. The port streams number every data fr
 - Slot ``p mod 16`` belongs to link position ``p``. Before a frame stores its fragment in its slot, the sequencer looks at the slot's previous occupant. The port streams never let a frame reach the tracker 16 or more positions ahead of one that has not, so that occupant came at least 16 positions earlier. If it is still held, its exchange has a hole that no frame of the window can fill any more. The exchange then fails with ``GAP`` and the mark's command index, and its fragments are freed. Good frames, fail verdicts and frames of exchanges that are not open all apply this step. A bad verdict has no position.
 - A frame that comes 17 or more positions after a fragment of its own exchange is late. It fails the exchange with ``GAP`` in ``CHECK``, before anything of it is applied. This catches the 17th frame when the 16th position never reached the tracker or reaches it later. Each fragment keeps bits 7:4 of its position, and the slot gives bits 3:0, so the test subtracts four bits per slot.
 
-Each exchange's frames reach the tracker in link order, and a fragment can be filled only by its own exchange's frames, so neither step can fail an exchange that the window still allows. An exchange whose last frame has arrived but is not covered holds that frame, or an earlier one, as a fragment, so the specification's rule is covered. The slots also bound the fragments to 16 without a search for free space. Every frame carries at least one word and fragments never overlap, so at most one fragment of an exchange starts at its mark, and the merge step needs no priority encoder.
+Each exchange's frames reach the tracker in link order, a fragment can be filled only by its own exchange's frames, and the port streams hold back a frame that would reach the tracker 16 positions ahead of a parked frame of a fragment's exchange. Neither step can therefore fail an exchange that the window still allows. An exchange whose last frame has arrived but is not covered holds that frame, or an earlier one, as a fragment, so the specification's rule is covered. The slots also bound the fragments to 16 without a search for free space. Every frame carries at least one word and fragments never overlap, so at most one fragment of an exchange starts at its mark, and the merge step needs no priority encoder.
 
 The 16 fragment contexts are compared with a single key, and the match is registered. The key is the frame's context, except in the cycle before ``EXPIRE``, where it is the expiring fragment's context, and in the cycles before ``CONTROL_TAKE`` and ``CONTROL_WRITE``, where it is the control's target. One set of compares thus serves the overlap check, the merge, the failure at ``FINISH``, the gap rule and the controls. Simulation assertions check the match against each key where it is used.
 
