@@ -112,7 +112,7 @@ The positions and the limit were measured against base 988d6d8 out of context (`
      - 118.0, 111.6
      - 115.0, 115.3
 
-The unit misses 120 MHz before and after the change. The worst paths run from the write stream's staging buffer (seed 1) and the read stream's exchange index (seed 2), with no cell of the new logic. A first version compared the queued intake number without a register, and its path from the parked-order queue through the compare into ``rx_bulk_ready`` gave 102.5 MHz at seed 1. Of the 260 logic cells added to the unit, the two module runs account for about 125 (the dispatch about 140 more, the write stream about 15 fewer). The rest lies outside their own counts and was not traced.
+The unit misses 120 MHz before and after the change. The worst paths run from the write stream's staging buffer (seed 1) and the read stream's exchange index (seed 2), with no cell of the new logic. A first version compared the queued intake number without a register, and its path from the parked-order queue through the compare into ``rx_bulk_ready`` gave 102.5 MHz at seed 1. Of the 260 logic cells added to the unit, the two module runs account for about 125 (the dispatch about 140 more, the write stream about 15 fewer). The rest lies outside their own counts and was not traced. The whole design (``make area``) packs into 83,190 logic cells against 82,437 at 988d6d8, 99.5 % of the device. The port streams add 252 and the CRC units 93, and units that did not change moved by 408 (the LVDS ports 282 more and the context unit 284 more, the walker lanes 78 and the command units 60 fewer).
 
 For a data frame the dispatch extracts the header (tag, last flag, offset and byte count) from payload words 0 to 2 and writes the data words to the write stream's data queue. Payload word 3 is in the upper half of the second beat, so data enters the queue one word off its beat boundary. At most 16 data frames are in flight, counted from their first beat to their commit.
 
