@@ -187,6 +187,7 @@ module tb_port_streams;
   logic         tk_verdict_valid, tk_verdict_ready = 0, tk_verdict_good, tk_verdict_fail;
   logic [3:0]   tk_verdict_status;
   logic [5:0]   tk_verdict_command;
+  logic [7:0]   tk_verdict_arrival;
   logic         tk_commit_valid = 0, tk_commit_ready;
   logic         tk_commit_accepted = 0, tk_commit_dropped = 0;
   logic [24:0]  tk_commit_covered = 0;
@@ -336,6 +337,14 @@ module tb_port_streams;
 
   typedef struct { bit good; longint due; } verdict_t;
   verdict_t    verdict_q [$];
+
+  // Link positions of good data frames, by context and offset, for runs
+  // without a port reset
+  int          arrival_next = 0;
+  int          arrival_of [longint][$];
+  bit          arrival_exact = 1'b1;
+  logic [7:0]  arrival_newest;
+  bit          arrival_any = 1'b0;
   bit          rx_verdict_of [$];
 
   // Expected outcomes
@@ -418,6 +427,11 @@ module tb_port_streams;
           v.good = rx_frames[rx_frame_index].good;
           v.due  = cycle + $urandom_range(6);
           verdict_q.push_back(v);
+          if (v.good && rx_pool[rx_frames[rx_frame_index].first][31:28] == 4'd2) begin
+            arrival_of[(longint'(rx_frames[rx_frame_index].ctx) << 32) | rx_frames[rx_frame_index].offset]
+              .push_back(arrival_next);
+            arrival_next++;
+          end
           rx_frame_index++;
           rx_beat_index = 0;
           rx_frames_sent++;
@@ -477,13 +491,16 @@ module tb_port_streams;
   bit     held_released = 0;
   longint passing_read_cycle = -1, release_cycle = -1;
   int     rx_sof_taken = 0, sof_at_release = 0;
+  int     verdicts_at_release = 0;
 
   always @(posedge clk) begin
     if (rx_bulk_valid && rx_bulk_ready && rx_bulk_sof && !port_rst) rx_sof_taken++;
-    if (queue_test && !held_released && ((passing_read_cycle >= 0 && cycle >= passing_read_cycle + 100) || cycle >= 6000)) begin
+    if (queue_test && !held_released && ((passing_read_cycle >= 0 && cycle >= passing_read_cycle + (queue_test == 3 ? 1500 : 100))
+                                         || cycle >= 6000)) begin
       held_released = 1;
       release_cycle = cycle;
       sof_at_release = rx_sof_taken;
+      verdicts_at_release = tk_verdicts;
     end
   end
 
@@ -879,6 +896,27 @@ module tb_port_streams;
         f = tk_frames.pop_front();
         if (!f.ended) fail($sformatf("tracker verdict for ctx %0d offset %0d before its frame end", f.ctx, f.offset));
         if (tk_verdict_good && tk_verdict_fail) fail("tracker verdict both good and failed");
+        if (tk_verdict_good || tk_verdict_fail) begin
+          automatic longint key = (longint'(f.ctx) << 32) | f.offset;
+          // The tracker relies on never seeing a frame 16 or more positions
+          // behind one it has already seen.
+          if (arrival_any && 8'(arrival_newest - tk_verdict_arrival) >= 8'd16 &&
+              8'(arrival_newest - tk_verdict_arrival) < 8'd128)
+            fail($sformatf("tracker verdict at link position %0d after one at %0d", tk_verdict_arrival, arrival_newest));
+          if (!arrival_any || 8'(tk_verdict_arrival - arrival_newest) < 8'd128) arrival_newest = tk_verdict_arrival;
+          arrival_any = 1'b1;
+          // Entries of frames dropped before the tracker are older and skipped.
+          if (arrival_exact) begin
+            while (arrival_of.exists(key) && arrival_of[key].size() != 0 &&
+                   8'(arrival_of[key][0]) != tk_verdict_arrival)
+              void'(arrival_of[key].pop_front());
+            if (!arrival_of.exists(key) || arrival_of[key].size() == 0)
+              fail($sformatf("ctx %0d offset %0d reached the tracker at link position %0d, not its own",
+                             f.ctx, f.offset, tk_verdict_arrival));
+            else
+              void'(arrival_of[key].pop_front());
+          end
+        end
         d = '{0, 1'b0, 1'b0, 0, 0, 0};
         if (tk_verdict_good) begin
           if (!f.ok || f.seen != f.words)
@@ -1791,13 +1829,15 @@ module tb_port_streams;
   // model holds the second block's verdict. With +queue_test=2 the held
   // exchange's frame comes first and is long enough for the first block's
   // verdict to be taken before the other frame arrives.
+  // With +queue_test=3 the held block's data frame is parked and 24 frames of
+  // other exchanges follow it. Only 15 of them may pass it.
   task automatic build_queue_scenario();
     bit [31:0] words [$];
     int        frame_order [$];
     passing_ctx = base + 1;
-    held_ctx = base + 2;
+    held_ctx = queue_test == 3 ? base + 25 : base + 2;
     for (int c = passing_ctx; c <= held_ctx; c++) begin
-      if (queue_test == 2 && c == held_ctx) make_exchange(c, 1, 64, 64, 1'b0, 0, 0, 0);
+      if (queue_test >= 2 && c == held_ctx) make_exchange(c, 1, 64, 64, 1'b0, 0, 0, 0);
       else make_exchange(c, 1, 16, 16, 1'b0, 0, 0, 0);
       write_ctxs.push_back(c);
       opening[c] = 1;
@@ -1810,6 +1850,10 @@ module tb_port_streams;
       cmd_verdict_expect.push_back(1'b1);
     end
     frame_order = queue_test == 2 ? '{held_ctx, passing_ctx} : '{passing_ctx, held_ctx};
+    if (queue_test == 3) begin
+      frame_order = '{held_ctx};
+      for (int c = passing_ctx; c < held_ctx; c++) frame_order.push_back(c);
+    end
     foreach (frame_order[i]) begin
       automatic int c = frame_order[i];
       data_frame_words(c, 0, ex_total[c], ex_total[c], words);
@@ -1828,6 +1872,11 @@ module tb_port_streams;
                      queue_test == 2 ? " and its data frame" : ""));
     if (sof_at_release < 4)
       fail($sformatf("the data frame of ctx %0d had not reached the dispatch while its block was held", held_ctx));
+    if (queue_test == 3) begin
+      $display("queue test: %0d tracker verdicts before the held block's release", verdicts_at_release);
+      if (verdicts_at_release != 15)
+        fail($sformatf("%0d frames passed the parked frame of ctx %0d, where the limit is 15", verdicts_at_release, held_ctx));
+    end
   endtask
 
   // One-block reads offered while the link takes no frame, so that every slot
@@ -2233,6 +2282,8 @@ module tb_port_streams;
       clear_models();
       @(posedge clk);
       clear_models();
+      arrival_exact = 1'b0;
+      arrival_any   = 1'b0;
       repeat (30) @(posedge clk);
       base = 1000;
       read_count = 16;
