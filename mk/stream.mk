@@ -122,9 +122,20 @@ $(STREAM_BUILD)/plant_start_clear/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/
 	  $(patsubst rtl/stream/read_stream.sv,$(STREAM_BUILD)/plant_start_clear/read_stream.sv,$(STREAM_RTL)) \
 	  tests/stream/tb_port_streams.sv -o ../tb
 
+# The first-start check must fail on a read stream whose starts all pass through the queue's block RAM.
+$(STREAM_BUILD)/plant_start_bypass/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/stream/tb_port_streams.sv \
+  tests/cases/stream/start_bypass_plant.sed
+	mkdir -p $(STREAM_BUILD)/plant_start_bypass
+	sed -f tests/cases/stream/start_bypass_plant.sed rtl/stream/read_stream.sv > $(STREAM_BUILD)/plant_start_bypass/read_stream.sv
+	! cmp -s rtl/stream/read_stream.sv $(STREAM_BUILD)/plant_start_bypass/read_stream.sv
+	verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_streams \
+	  -Mdir $(STREAM_BUILD)/plant_start_bypass/obj rtl/stream/stream.vlt \
+	  $(patsubst rtl/stream/read_stream.sv,$(STREAM_BUILD)/plant_start_bypass/read_stream.sv,$(STREAM_RTL)) \
+	  tests/stream/tb_port_streams.sv -o ../tb
+
 test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $(STREAM_BUILD)/plant_release/tb $(STREAM_BUILD)/plant_guard/tb $(STREAM_BUILD)/plant_lookup/tb $(STREAM_BUILD)/plant_fence/tb \
   $(STREAM_BUILD)/plant_tag_hold/tb $(STREAM_BUILD)/plant_park_hold/tb $(STREAM_BUILD)/plant_start_queue/tb \
-  $(STREAM_BUILD)/plant_start_clear/tb
+  $(STREAM_BUILD)/plant_start_clear/tb $(STREAM_BUILD)/plant_start_bypass/tb
 	for seed in $(STREAM_SEEDS); do $(STREAM_BUILD)/obj/tb +seed=$$seed || exit 1; done
 	$(STREAM_BUILD)/obj/tb +seed=101 +reset_test=1
 	$(STREAM_BUILD)/obj/tb +seed=102 +reset_test=1 +reset_at=3000 +reset_on_read=1
@@ -183,7 +194,9 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $
 	grep -q "ERROR .*read start of ctx .* waited .* cycles while the link held the slots" $(STREAM_BUILD)/plant_start_queue.log
 	! $(STREAM_BUILD)/plant_start_clear/tb +seed=1 +start_queue_test=1 > $(STREAM_BUILD)/plant_start_clear.log 2>&1
 	grep -q "ERROR .*ctx .* begun 2 times, opened again once after its stop" $(STREAM_BUILD)/plant_start_clear.log
-	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine, gap command, open order, slot order, release, slot reuse, lookup, close fence, same-tag hold, front-register hold, start queue and start check errors caught"
+	! $(STREAM_BUILD)/plant_start_bypass/tb +seed=1 +start_queue_test=1 > $(STREAM_BUILD)/plant_start_bypass.log 2>&1
+	grep -q "ERROR .*first read start of ctx .* begun .* cycles after an idle read stream took it" $(STREAM_BUILD)/plant_start_bypass.log
+	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine, gap command, open order, slot order, release, slot reuse, lookup, close fence, same-tag hold, front-register hold, start queue, start check and start bypass errors caught"
 	@echo "test-stream: listed misses, not failed:"; grep -h -E $(STREAM_FIGURE) $(STREAM_BUILD)/rate2.log $(STREAM_BUILD)/rate6.log $(STREAM_BUILD)/rate7.log | grep MISSED || true
 
 time-stream: $(STREAM_BUILD)/$(STREAM_TOP).json

@@ -309,6 +309,10 @@ module read_stream
   // searches the queue. An entry whose bit is clear is dropped at the check. A
   // tag reopened before the entry of its stopped exchange is checked has two
   // entries, and whichever is checked first takes the start.
+  //
+  // A start that finds the queue and the head register empty is loaded
+  // straight into the head register and sets no pending bit, which saves the
+  // six cycles of the path through block RAM.
   localparam logic [11:0] QUEUE_ROOM = 12'd2045;
 
   // Entries are placed in the order of an 11-bit LFSR, which needs no carry
@@ -333,6 +337,7 @@ module read_stream
   logic        head_valid, head_cancelled;
   logic [10:0] head_tag;
   logic        head_cancel;
+  logic        queue_idle, bypass;
 
   logic        queue_push, queue_pop;
   logic        stop_clears, push_stopped;
@@ -348,6 +353,8 @@ module read_stream
   assign stop_clears  = stop_lookup && stop_lookup_ctx[11] == PORT;
   assign push_stopped = stop_clears && stop_lookup_ctx[10:0] == push_tag;
   assign head_cancel  = head_cancelled || stop_pending && stop_held == {PORT, head_tag};
+  assign queue_idle   = !push_valid && queue_count == '0 && !entry_issued && !candidate_valid && !head_valid;
+  assign bypass       = queue_push && queue_idle;
 
   // Read port. A check is never made while a stop writes its bit, or in the
   // cycle before, because the check clears the bit in the following cycle.
@@ -415,14 +422,14 @@ module read_stream
     end else begin
       // A stop that reaches a start before its bit is written drops it.
       if (queue_push)
-        push_valid <= 1'b1;
+        push_valid <= !queue_idle;
       else if (entry_write || push_stopped && !push_marked)
         push_valid <= 1'b0;
       if (queue_push || entry_write)
         push_marked <= 1'b0;
       else if (mark_write)
         push_marked <= 1'b1;
-      read_start_ready <= !queue_full && !queue_push && (!push_valid || entry_write);
+      read_start_ready <= !queue_full && !(queue_push && !queue_idle) && (!push_valid || entry_write);
 
       if (entry_write)
         write_place <= step(write_place);
@@ -438,7 +445,7 @@ module read_stream
       else if (check_issued)
         candidate_valid <= 1'b0;
 
-      if (check_issued && side_read[0])
+      if (bypass || check_issued && side_read[0])
         head_valid <= 1'b1;
       else if (queue_pop)
         head_valid <= 1'b0;
@@ -452,6 +459,9 @@ module read_stream
     if (check_issued && !head_valid) begin
       head_tag       <= candidate_tag;
       head_cancelled <= stop_pending && stop_held == {PORT, candidate_tag};
+    end else if (bypass) begin
+      head_tag       <= read_start_ctx[10:0];
+      head_cancelled <= stop_pending && stop_held == {PORT, read_start_ctx[10:0]};
     end else
       head_cancelled <= head_cancel;
   end

@@ -1050,6 +1050,9 @@ module tb_port_streams;
   int        deep_queued = 0;        // starts taken but not yet begun when it was stopped
   int        reopen_queued = 0;      // the same when it was opened again
   longint    deep_stop_cycle = -1;
+  longint    first_take = -1;        // the first read start after a clear, taken by an idle read stream
+  longint    first_begin = -1;       // its context read offered
+  int        first_take_ctx = -1;
 
   always @(posedge clk) begin
     read_done_ready <= flow(70);
@@ -1070,6 +1073,12 @@ module tb_port_streams;
         reopen_queued = started_reads + 1 - started_begun;
     end
     if (stop_valid && stop_ready && int'(stop_ctx) == deep_ctx) deep_stop_cycle = cycle;
+    if (read_start_valid && read_start_ready && started_reads == 0) begin
+      first_take     = cycle;
+      first_take_ctx = int'(read_start_ctx);
+    end
+    if (rctx_req_valid && first_take >= 0 && first_begin < 0 && int'(rctx_req_ctx) == first_take_ctx)
+      first_begin = cycle;
     if (read_start_valid && read_start_ready) begin
       active_reads++;
       started_reads++;
@@ -2012,6 +2021,7 @@ module tb_port_streams;
     stop_answer_sent.delete(); fail_answer_sent.delete(); stop_answer_cycle.delete(); next_offered = 0;
     tx_frames_of.delete(); last_seq_of.delete(); stops_in_flight = 0; seq_counter = 0;
     active_reads = 0; max_active_reads = 0; max_table_reads = 0; started_reads = 0; started_begun = 0;
+    first_take = -1; first_begin = -1; first_take_ctx = -1;
     rd_pipe = {}; parity_used.delete(); requests_of.delete();
     stop_held_read.delete();
     read_requests = 0; merged_reads = 0; gathered_reads = 0; early_fills = 0; twin_requests = 0; stale_fills = 0;
@@ -2049,6 +2059,12 @@ module tb_port_streams;
   // ==========================================================================
 
   task automatic final_checks();
+    // A start that finds the read stream idle bypasses the start queue's block RAM
+    if (first_take >= 0 && (first_begin < 0 || first_begin - first_take > 3))
+      fail($sformatf("first read start of ctx %0d begun %0d cycles after an idle read stream took it", first_take_ctx,
+                     first_begin < 0 ? -1 : first_begin - first_take));
+    else if (first_take >= 0)
+      $display("first read start of ctx %0d begun %0d cycles after it was taken", first_take_ctx, first_begin - first_take);
     if (fail_test) begin
       check_failed_exchange(base + 10, 32);
       check_failed_exchange(base + 11, 0);
