@@ -227,6 +227,53 @@ A start is queued as its tag alone, because its other fields are in context item
 
 An entry is read into a candidate register. When the head register is empty, the candidate's pending bit is read, and if it is set the entry moves into the head register and the bit is cleared in the next cycle. An entry whose bit is clear is dropped. The scheduler takes the head as it took the head of the old queue.
 
+A start that finds the head register empty and nothing queued, being written or in the candidate register is loaded straight into the head register and sets no pending bit. The path through block RAM puts a start in the head register seven cycles after it is taken, and the bypass puts it there in the next cycle, as the two-entry queue did. A stop that is pending in the start's cycle marks it cancelled there, as it drops a start whose pending bit is not yet written, and in later cycles the head register's compare applies. Any start that comes while the head register or the queue holds one goes through the block RAM behind them, so the order is kept and the open never waits. A bypassed tag leaves its pending bit as it was, which is harmless because the queue holds no entry of it.
+
+Start path
+~~~~~~~~~~
+
+We measured each read's start at the top level in a scratch build whose read stream printed its start events, seed 1 with the phases of ``make test-top-seeds``, means over both ports and the middle three quarters of each run's reads:
+
+.. list-table:: Start path in core cycles, with the bypass
+   :header-rows: 1
+
+   * - Step
+     - ``r1_rate_128``
+     - ``rate_64_both_12_reads``
+     - ``one_block_mixed_3_92``
+   * - taken to popped by the scheduler
+     - 52.7
+     - 196.4
+     - 14,581
+   * - popped to context read
+     - 2
+     - 2
+     - 2
+   * - context read to its answer
+     - 6.1
+     - 6.1
+     - 24.7
+   * - answer to allocation
+     - 1
+     - 1
+     - 1
+   * - allocation to first pick, waiting for a slot
+     - 1,651
+     - 448
+     - 6,485
+   * - pick to first descriptor
+     - 20.2
+     - 42.5
+     - 77.0
+   * - descriptor to first request
+     - 12.3
+     - 14.4
+     - 4.0
+
+A start waits at the head for the scheduler to finish the chunk it is building, so the queue's six cycles showed in the least wait (7 cycles against 1) more than in the means. Without the bypass ``r1_rate_128`` gave 53.1 and 1,948 cycles for the first and sixth rows, and with it the run is the same, cycle for cycle, as with the read stream of 245645a, which had the two-entry queue.
+
+In ``one_block_mixed_3_92`` the reads are offered faster than the four slots carry them, and the queue lets the opens run ahead. Thousands of starts wait in it, so when a start is begun its context and its descriptor chunk have left the caches. The start's context read took 24.9 cycles without the bypass and 9.8 with the two-entry queue, and the first descriptor 77.7 against 32.8, and the scheduler waits for both. The bypass does not change this, because there the queue is never empty.
+
 A stop clears the pending bit of its tag in its second cycle, beside the owner map's lookup, so it never searches the queue. A stop for the start in the head register marks it cancelled, and one for the start being begun cancels that start. The answer is that of any stop that finds no exchange, four cycles after the stop, with no frame number and zero words sent.
 
 A tag that was stopped while queued can be opened again before its old entry is checked, and then it has two entries. Whichever is checked first takes the start and clears the bit, and the start reads the context of the exchange now open, so no start is lost or begun twice. Such extra entries are the only way the count can reach its limit.
@@ -1301,12 +1348,58 @@ For the start queue (base 245645a) we ran ``make test-stream``, which passes wit
 
 The figures of 245645a at seeds 1 and 2 are those of the earlier runs on that commit and were not run again. The cell counts move by about 50 in either direction with any change that reorders the netlist, so the two rows differ by more than the queue itself. None of the worst paths of the six runs passes through the start queue. They are in the write stream's queues (seeds 1 to 3), the stop and the sender's slot choice (seed 4), the scheduler's piece of a block (seed 5) and the read entries' sweep (seed 6). The mean of the six seeds is still 2.7 MHz lower than at 245645a.
 
+For the start bypass (base 988d6d8) we ran ``make test-stream``, which passes. Its new check takes the first read start after each clear of the models, which an idle read stream takes, and fails when its context read comes more than 3 cycles after it is taken. Every run with reads gives 3 cycles, and a copy whose starts all pass through the block RAM (``tests/cases/stream/start_bypass_plant.sed``) gives 9 and must fail. We also ran ``make test-top-xcheck`` and, at seed 1, ``latency_outbound_errors`` (worst response 1.89 us), ``read_data_frame_mixed`` (0.80 us) and ``smoke_mixed``, which pass. The rate runs are ``make test-top-seeds`` at seeds 1 and 2. The column for 245645a's read stream was run on this tree with only ``read_stream.sv`` taken from that commit, in the scratch build of Start path, whose probe prints but changes nothing (its figures with the bypass equal those of ``test-top-seeds``).
+
+.. list-table:: Rate runs, ports A / B
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - 988d6d8
+     - Bypass
+     - Read stream of 245645a
+   * - ``rate_64_both_12_reads`` out, MB/s
+     - 1
+     - 323.0 / 323.0
+     - 329.8 / 334.5
+     - 339.6 / 329.2
+   * - 
+     - 2
+     - 327.6 / 333.1
+     - 325.6 / 328.7
+     - 336.1 / 338.7
+   * - ``one_block_mixed_3_92``, M exchanges/s
+     - 1
+     - 2.351 / 2.324
+     - 2.295 / 2.362
+     - 2.576 / 2.640
+   * - 
+     - 2
+     - 2.275 / 2.401
+     - 2.355 / 2.282
+     - 2.571 / 2.629
+   * - ``r1_rate_128`` out, MB/s
+     - 1
+     - 409.6 / 408.7
+     - 423.0 / 421.5
+     - 423.0 / 421.5
+   * - 
+     - 2
+     - 424.3 / 425.0
+     - 425.1 / 428.2
+     - 425.1 / 428.2
+
+``rate_64_both_12_reads`` keeps 12 reads open a port, and a start there sometimes waits behind another in the block RAM. Against 988d6d8 it gains on seed 1 and loses a little on seed 2. Against the read stream of 245645a it stays about 10 MB/s lower on three of the four ports and 5 MB/s higher on the fourth, about the spread that small timing changes give. We did not trace it further.
+
+``make -f mk/stream.mk pack-stream`` gives 9,745 logic cells, 4,990 flip-flops and 14 EBR for ``port_streams`` against 9,664, 4,990 and 14 at 988d6d8, so the bypass costs about 81 cells a port. ``make -f mk/stream.mk time-stream`` gives 115.7 and 117.9 MHz on seeds 1 and 2, against 118.0 and 111.6 at the release, both short of 120 MHz. Neither worst path passes through the start queue. Seed 1 runs from the frame-number RAM's address through the words sent into ``read_fail_sent``, and seed 2 from the sender's slot record through the response queue into ``slot_rd_valid``. 988d6d8 was not timed again.
+
 The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level in ``make test-top-smoke`` (``smoke_mixed`` passes at base commit 8e6cf3b with the changes described here) and in the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error`` and ``read_abort_names_frame``, which pass, and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
 
 Open points
 -----------
 
-- A start reaches the head register at least four cycles after it is taken, through the block RAM and the check of its pending bit, where the two-entry queue showed it in the next cycle. The top-level rate runs were not run with the start queue.
+- A start that waits behind another reaches the head register through the block RAM, at least two cycles after the head is taken, which the start states of the scheduler cover. Only a start that finds the queue empty takes the bypass.
+- While reads are offered faster than the slots carry them, the start queue lets the opens run ahead, and the starts then find their contexts and descriptor chunks out of the caches (see Start path). ``one_block_mixed_3_92`` completes about 10 % fewer exchanges than with the two-entry queue, which held the opens back instead. A start's context read could be made while it waits in the head register, off the scheduler's path, but this was not built.
 - A tag that is stopped and opened again while its old entry waits leaves one entry more in the queue, and only such entries can fill it. The start queue case makes one.
 - The unit's Fmax over six seeds is lower with the start queue than without it, although no worst path passes through it (see What was run).
 
