@@ -1348,7 +1348,7 @@ For the start queue (base 245645a) we ran ``make test-stream``, which passes wit
 
 The figures of 245645a at seeds 1 and 2 are those of the earlier runs on that commit and were not run again. The cell counts move by about 50 in either direction with any change that reorders the netlist, so the two rows differ by more than the queue itself. None of the worst paths of the six runs passes through the start queue. They are in the write stream's queues (seeds 1 to 3), the stop and the sender's slot choice (seed 4), the scheduler's piece of a block (seed 5) and the read entries' sweep (seed 6). The mean of the six seeds is still 2.7 MHz lower than at 245645a.
 
-For the start bypass (base 988d6d8) we ran ``make test-stream``, which passes. Its new check takes the first read start after each clear of the models, which an idle read stream takes, and fails when its context read comes more than 3 cycles after it is taken. Every run with reads gives 3 cycles, and a copy whose starts all pass through the block RAM (``tests/cases/stream/start_bypass_plant.sed``) gives 9 and must fail. We also ran ``make test-top-xcheck`` and, at seed 1, ``latency_outbound_errors`` (worst response 1.89 us), ``read_data_frame_mixed`` (0.80 us) and ``smoke_mixed``, which pass. The rate runs are ``make test-top-seeds`` at seeds 1 and 2. The column for 245645a's read stream was run on this tree with only ``read_stream.sv`` taken from that commit, in the scratch build of Start path, whose probe prints but changes nothing (its figures with the bypass equal those of ``test-top-seeds``).
+For the start bypass (base 988d6d8) we ran ``make test-stream``, which passes. Its new check takes the first read start after each clear of the models, which an idle read stream takes, and fails when its context read comes more than 3 cycles after it is taken. Every run with reads gives 3 cycles, and a copy whose starts all pass through the block RAM (``tests/cases/stream/start_bypass_plant.sed``) gives 9 and must fail. We also ran ``make test-top-xcheck`` and, at seed 1, ``latency_outbound_errors`` (worst response 1.89 us), ``read_data_frame_mixed`` (0.80 us) and ``smoke_mixed``, which pass, and ``make test-top``, where 91 of 94 pass at seed 1 and ``one_block_writes_cold`` (22.00 and 22.20 us), ``latency_open_burst_64`` (7.51 and 8.72 us) and ``gap_window_parked_frame`` fail as at the release. The rate runs are ``make test-top-seeds`` at seeds 1 and 2. The column for 245645a's read stream was run on this tree with only ``read_stream.sv`` taken from that commit, in the scratch build of Start path, whose probe prints but changes nothing (its figures with the bypass equal those of ``test-top-seeds``).
 
 .. list-table:: Rate runs, ports A / B
    :header-rows: 1
