@@ -1399,7 +1399,7 @@ Open points
 -----------
 
 - A start that waits behind another reaches the head register through the block RAM, at least two cycles after the head is taken, which the start states of the scheduler cover. Only a start that finds the queue empty takes the bypass.
-- While reads are offered faster than the slots carry them, the start queue lets the opens run ahead, and the starts then find their contexts and descriptor chunks out of the caches (see Start path). ``one_block_mixed_3_92`` completes about 10 % fewer exchanges than with the two-entry queue, which held the opens back instead. A start's context read could be made while it waits in the head register, off the scheduler's path, but this was not built.
+- While reads are offered faster than the slots carry them, the start queue lets the opens run ahead, and the starts then find their contexts and descriptor chunks out of the caches (see Start path). ``one_block_mixed_3_92`` completes about 10 % fewer exchanges than with the two-entry queue, which held the opens back instead. A scratch build that read each head's context item 0 while the start waited, so that the scheduler no longer waits for it, gave 2.477 and 2.514 M/s in that run (seed 1) but worst responses of 42.55 and 37.44 us against 29.43 and 29.58, and 408.1 and 408.0 MB/s in ``r1_rate_128`` against 423.0 and 421.5, so it was not kept. The streams testbench was not run on it.
 - A tag that is stopped and opened again while its old entry waits leaves one entry more in the queue, and only such entries can fill it. The start queue case makes one.
 - The unit's Fmax over six seeds is lower with the start queue than without it, although no worst path passes through it (see What was run).
 
