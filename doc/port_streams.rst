@@ -270,7 +270,7 @@ We measured each read's start at the top level in a scratch build whose read str
      - 14.4
      - 4.0
 
-A start waits at the head for the scheduler to finish the chunk it is building, so the queue's six cycles showed in the least wait (7 cycles against 1) more than in the means. Without the bypass ``r1_rate_128`` gave 53.1 and 1,948 cycles for the first and sixth rows, and with it the run is the same, cycle for cycle, as with the read stream of 245645a, which had the two-entry queue.
+A start waits at the head for the scheduler to finish the chunk it is building, so the queue's six cycles showed in the least wait (7 cycles against 1) more than in the means. Without the bypass ``r1_rate_128`` gave 53.1 and 1,948 cycles for the first and fifth rows. With it every start event of the run falls in the same cycle as with the read stream of 245645a, which had the two-entry queue.
 
 In ``one_block_mixed_3_92`` the reads are offered faster than the four slots carry them, and the queue lets the opens run ahead. Thousands of starts wait in it, so when a start is begun its context and its descriptor chunk have left the caches. The start's context read took 24.9 cycles without the bypass and 9.8 with the two-entry queue, and the first descriptor 77.7 against 32.8, and the scheduler waits for both. The bypass does not change this, because there the queue is never empty.
 
