@@ -1391,7 +1391,7 @@ For the start bypass (base 988d6d8) we ran ``make test-stream``, which passes. I
 
 ``rate_64_both_12_reads`` keeps 12 reads open a port, and a start there sometimes waits behind another in the block RAM. Against 988d6d8 it gains on seed 1 and loses a little on seed 2. Against the read stream of 245645a it stays about 10 MB/s lower on three of the four ports and 5 MB/s higher on the fourth, about the spread that small timing changes give. We did not trace it further.
 
-``make -f mk/stream.mk pack-stream`` gives 9,745 logic cells, 4,990 flip-flops and 14 EBR for ``port_streams`` against 9,664, 4,990 and 14 at 988d6d8, so the bypass costs about 81 cells a port. ``make -f mk/stream.mk time-stream`` gives 115.7 and 117.9 MHz on seeds 1 and 2, against 118.0 and 111.6 at the release, both short of 120 MHz. Neither worst path passes through the start queue. Seed 1 runs from the frame-number RAM's address through the words sent into ``read_fail_sent``, and seed 2 from the sender's slot record through the response queue into ``slot_rd_valid``. 988d6d8 was not timed again.
+``make -f mk/stream.mk pack-stream`` gives 9,745 logic cells, 4,990 flip-flops and 14 EBR for ``port_streams`` against 9,664, 4,990 and 14 at 988d6d8, so the bypass costs about 81 cells a port. ``make -f mk/stream.mk time-stream`` gives 115.7, 117.9, 117.1 and 115.6 MHz on seeds 1 to 4, against 118.0, 111.6, 120.8 and 109.1 at 988d6d8 (6,781 LUT4 against 6,700), so every seed is short of 120 MHz with the bypass, and one was not without it. Neither worst path of seeds 1 and 2 passes through the start queue. Seed 1 runs from the frame-number RAM's address through the words sent into ``read_fail_sent``, and seed 2 from the sender's slot record through the response queue into ``slot_rd_valid``. The paths of seeds 3 and 4 were not read.
 
 The neighbours are behavioural models written from the microarchitecture. The unit has been run inside the top level in ``make test-top-smoke`` (``smoke_mixed`` passes at base commit 8e6cf3b with the changes described here) and in the top-level scenarios ``read_response_lost``, ``read_tag_parity``, ``read_parity_error`` and ``read_abort_names_frame``, which pass, and not against the real walker, tracker, context unit, link or back-end in this testbench. Icarus compiles the dispatch and the write stream. It does not compile the read stream at 0c6d0d1, so the unit as a whole was not compiled with it.
 
