@@ -464,7 +464,10 @@ module link_tx
             training_word   <= '0;
             locked_sent     <= '0;
             retrain_pending <= 1'b0;
-          end else if (ack_apply || settle) begin
+          end else if (ack_apply || settle || (acks_aged && (bulk_replay_pending || prio_replay_pending))) begin
+            // No replay starts in an ACK check cycle. The check's jump test uses the send
+            // position from before the replay moved it back, so the apply would leave the
+            // base ahead of it and count the frames behind the base as sent anew.
             emit_state <= CHOOSE;
           end else if (bulk_replay_pending) begin
             // go back N from the oldest unacknowledged frame

@@ -684,6 +684,33 @@ module link_tb;
       if (held > prio_outstanding_max[1]) prio_outstanding_max[1] = held;
     end
 
+  // SEND POSITION
+  // Each channel's next frame to send lies between the oldest unacknowledged frame and
+  // the highest sent plus one. A send position behind the base is taken for a first
+  // send and pulls the sent count back, so the peer's ACKs then look out of range.
+  int position_errors = 0;
+
+  task automatic check_position(input int e, input logic [11:0] bulk_base, bulk_next, bulk_sent,
+                                input logic [7:0] prio_base, prio_next, prio_sent);
+    if (12'(bulk_next - bulk_base) > 12'(bulk_sent - bulk_base)
+        || 8'(prio_next - prio_base) > 8'(prio_sent - prio_base)) begin
+      position_errors++;
+      if (position_errors <= 5)
+        $display("ERROR end %0d: send position outside the sent range, bulk %0d in %0d to %0d, priority %0d in %0d to %0d",
+                 e, bulk_next, bulk_base, bulk_sent, prio_next, prio_base, prio_sent);
+      errors++;
+    end
+  endtask
+
+  always @(posedge tx_clk_a)
+    if (!rst_tx)
+      check_position(0, a.transmitter.bulk_base, a.transmitter.bulk_next, a.transmitter.bulk_sent,
+                     a.transmitter.prio_base, a.transmitter.prio_next, a.transmitter.prio_sent);
+  always @(posedge tx_clk_b)
+    if (!rst_tx)
+      check_position(1, b.transmitter.bulk_base, b.transmitter.bulk_next, b.transmitter.bulk_sent,
+                     b.transmitter.prio_base, b.transmitter.prio_next, b.transmitter.prio_sent);
+
   int replays [2] = '{0, 0};
   int bad_held_writes_refused = 0;
   always @(posedge tx_clk_a) begin
