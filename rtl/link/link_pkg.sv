@@ -16,6 +16,7 @@ package link_pkg;
     logic        peer_prio_nak;
     logic        aligned;            // training
     logic        peer_ready;
+    logic        peer_active;        // IDLE or a good unit since the transmitter's ACTIVE began
     logic        retrain;
   } link_status_t;
 

@@ -187,6 +187,17 @@ module link_rx
       end
     end
 
+  // PEER ACTIVE
+  // The peer sends IDLE and units only in ACTIVE, so either one seen since the own
+  // transmitter entered ACTIVE shows that the peer takes units again.
+  logic peer_active;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                                                peer_active <= 1'b0;
+    else if (!link_active || cut)                           peer_active <= 1'b0;
+    else if ((parse_state == SEEK && !hunting && idle_2) || (verdict && crc_ok))
+                                                            peer_active <= 1'b1;
+
   // UNIT STATE
   logic [1:0]  candidate_type;
   logic [9:0]  candidate_length;
@@ -661,6 +672,7 @@ module link_rx
     status.peer_prio_nak    = peer_prio_nak;
     status.aligned          = locked_2;
     status.peer_ready       = locked_seen == 2'd2 || idle_seen || unit_seen;
+    status.peer_active      = peer_active;
     status.retrain          = retrain_event;
   end
 

@@ -50,6 +50,7 @@ module link_tx
   logic [7:0]  peer_prio_next;
   logic [7:0]  credit_limit;
   logic        bulk_replay_pending, prio_replay_pending;
+  logic        replay_after_train;   // replay both channels once the peer shows it is ACTIVE
 
   // BULK REPLAY BUFFER
   // A frame is read only after it is stored whole, and a table entry only two
@@ -220,6 +221,7 @@ module link_tx
       credit_limit        <= 8'(RX_CREDIT_UNITS);
       bulk_replay_pending <= 1'b0;
       prio_replay_pending <= 1'b0;
+      replay_after_train  <= 1'b0;
       acks_fresh          <= 1'b0;
       ack_apply           <= 1'b0;
       ack_bulk_base       <= '0;
@@ -381,6 +383,14 @@ module link_tx
           if (status.peer_bulk_nak) bulk_replay_pending <= 1'b1;
           if (status.peer_prio_nak) prio_replay_pending <= 1'b1;
         end
+
+        // The peer discards without a NAK whatever reaches it before its own ACTIVE,
+        // so every unacknowledged frame is sent again once it takes units.
+        if (status.peer_active && replay_after_train && link_state == ACTIVE) begin
+          replay_after_train <= 1'b0;
+          if (bulk_sent != bulk_base) bulk_replay_pending <= 1'b1;
+          if (prio_sent != prio_base) prio_replay_pending <= 1'b1;
+        end
       end
 
       // BULK LOADER
@@ -447,9 +457,10 @@ module link_tx
           // ACTIVE only after two LOCKED sent, this one included, so the peer can see them
           if (training_word == 4'd15 && link_state == TRAIN && aligned && peer_ready
               && locked_sent != 2'd0) begin
-            link_state      <= ACTIVE;
-            emit_state      <= CHOOSE;
-            retrain_pending <= 1'b0;
+            link_state         <= ACTIVE;
+            emit_state         <= CHOOSE;
+            retrain_pending    <= 1'b0;
+            replay_after_train <= 1'b1;
           end
           if (!aligned) locked_sent <= '0;
         end
