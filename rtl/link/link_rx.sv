@@ -214,6 +214,7 @@ module link_rx
   logic [9:0]  unit_length;
   logic [31:2] unit_h1;
   logic        unit_ignored;       // received while the link is not ACTIVE
+  logic        unit_hunted;        // header found by a hunt
   logic [9:0]  word_index;
   logic [9:0]  words_left;
   logic [31:0] frame_crc;
@@ -413,6 +414,7 @@ module link_rx
       unit_length      <= '0;
       unit_h1          <= '0;
       unit_ignored     <= 1'b0;
+      unit_hunted      <= 1'b0;
       word_index       <= '0;
       words_left       <= '0;
       frame_crc        <= '0;
@@ -499,6 +501,7 @@ module link_rx
             unit_length      <= length_field;
             unit_h1          <= word[31:2];
             unit_ignored     <= !link_active;
+            unit_hunted      <= hunting;
             word_index       <= '0;
             words_left       <= length_field - 10'd1;
             frame_crc        <= candidate_crc ^ crc_term_2;
@@ -635,6 +638,17 @@ module link_rx
             prio_nak_event <= 1'b1;
             prio_nak_timer <= '0;
           end
+        end
+
+        // A unit found by a hunt that fails its frame CRC can have run over the
+        // peer's replay, so both channels are asked for again, outstanding NAKs or not.
+        if (!crc_ok && unit_hunted && !unit_ignored) begin
+          bulk_nak_out   <= 1'b1;
+          bulk_nak_event <= 1'b1;
+          bulk_nak_timer <= '0;
+          prio_nak_out   <= 1'b1;
+          prio_nak_event <= 1'b1;
+          prio_nak_timer <= '0;
         end
 
         // H1 is trusted only when the whole unit checks

@@ -926,8 +926,9 @@ module link_tb;
       end
       "header_hunt": begin
         // One H0 bit flipped in each of three bulk frames of 33 to 56 words from end 0:
-        // end 1 hunts and asks for both replays, and neither end leaves ACTIVE.
-        bulk_frames = 400;
+        // end 1 hunts and asks for both replays, and neither end leaves ACTIVE. With 400
+        // frames seed 6 runs out of frames of that length before the third flip.
+        bulk_frames = 600;
         wait_core(3000);
         watching = 1;
         repeat (3) begin
