@@ -18,12 +18,10 @@ $(LINK_BUILD)/sim/link_tb: $(LINK_SOURCES) tests/link/link_tb.sv rtl/link/link.v
 # Every case runs, and the plant too, before a failure is reported.
 test-link: lint-link $(LINK_BUILD)/sim/link_tb
 	failed=""; for test in $(LINK_TESTS); do \
-	  for seed in 1 2 3; do \
-	    listed=""; if [ $$test = peer_retrain_cut ]; then listed=+latency_listed; fi; \
-	    if timeout 600 $(LINK_BUILD)/sim/link_tb +test=$$test +seed=$$seed $$listed > $(LINK_BUILD)/sim/$$test.$$seed.log 2>&1 \
+	  for seed in 1 2 3 4 5 6; do \
+	    if timeout 600 $(LINK_BUILD)/sim/link_tb +test=$$test +seed=$$seed > $(LINK_BUILD)/sim/$$test.$$seed.log 2>&1 \
 	        && grep -q '^PASS' $(LINK_BUILD)/sim/$$test.$$seed.log; then \
 	      grep '^end\|^priority\|^bulk latency' $(LINK_BUILD)/sim/$$test.$$seed.log; \
-	      grep -q '^MISSED' $(LINK_BUILD)/sim/$$test.$$seed.log && echo "listed miss: $$test seed $$seed has frames over the retrain limits"; \
 	    else \
 	      tail -20 $(LINK_BUILD)/sim/$$test.$$seed.log; echo "FAIL $$test seed $$seed"; failed="$$failed $$test/$$seed"; \
 	    fi; \

@@ -497,19 +497,15 @@ module link_tb;
       end
   end
 
-  // With +latency_listed a late frame is reported as a listed miss instead of an error.
-  bit latency_listed = $test$plusargs("latency_listed");
-
   task automatic check_latency(input int receiver, input bit priority_frame, input int index,
                                input realtime latency);
     automatic realtime limit = priority_frame ? prio_latency_limit : bulk_latency_limit;
     if (limit > 0 && latency > limit) begin
       late_frames++;
       if (late_frames <= 20)
-        $display("%s end %0d: %s frame %0d delivered %0.1f ns after its start, at %0.1f ns",
-                 latency_listed ? "MISSED" : "ERROR", receiver, priority_frame ? "priority" : "bulk", index,
-                 latency, $realtime);
-      if (!latency_listed) errors++;
+        $display("ERROR end %0d: %s frame %0d delivered %0.1f ns after its start, at %0.1f ns",
+                 receiver, priority_frame ? "priority" : "bulk", index, latency, $realtime);
+      errors++;
     end
   endtask
 
