@@ -19,7 +19,7 @@ const
   ADVERTISED:    4;   -- credit advertised above the drained units
   CREDIT_MOD:    12;  -- credit limit field modulus (twice the buffer)
   WIRE_DEPTH:    2;   -- units in flight per direction
-  FAULTS:        2;   -- drops and corruptions over the whole run
+  FAULTS:        2;   -- drops, corruptions, false units and retrains over the whole run
   ADAPTER_BULK:  3;   -- frames each end sends over the run
   ADAPTER_PRIO:  2;
   FRONT_BULK:    0;
@@ -483,7 +483,42 @@ ruleset e: Side do
     faults := faults + 1;
   end;
 
+  -- A hunt takes a false header whose body runs over the next unit and then
+  -- fails its frame CRC. The receiver at the far end of wire e asks for both
+  -- replays again, whether or not its NAKs are outstanding.
+  rule "false unit found by a hunt"
+    wire[e].count > 0 & faults < FAULTS
+  ==>
+  var r: Side;
+  begin
+    r := Other(e);
+    PopHead(e);
+    port[r].br_nak_out := true;
+    port[r].br_nak_req := true;
+    port[r].pr_nak_out := true;
+    port[r].pr_nak_req := true;
+    faults := faults + 1;
+  end;
+
 endruleset;
+
+-- RULES: RETRAIN
+-- Both ends train again. Every unit in flight is lost, because a cut unit fails
+-- its frame CRC and a side discards what reaches it before its own ACTIVE.
+-- Sequence numbers, ACK state, credits and NAKs requested survive. Back in
+-- ACTIVE, once the peer shows that it takes units, each transmitter goes back N
+-- on both channels. Both ends are taken to return at once.
+rule "retrain"
+  faults < FAULTS
+==>
+begin
+  for e: Side do
+    while wire[e].count > 0 do PopHead(e); end;
+    port[e].bt_next := port[e].bt_base;
+    port[e].pt_next := port[e].pt_base;
+  end;
+  faults := faults + 1;
+end;
 
 -- RULES: RECEIVERS
 ruleset e: Side do
