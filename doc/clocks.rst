@@ -333,7 +333,7 @@ a_priority_transmit_read_pointer  tx_a     core gray_pointer      skew <= T(to) 
 a_priority_transmit_data          core     tx_a fifo_data         skew <= T(to)  priority words, 16 x 38 in LUT RAM
 a_status_request                  rx_a     tx_a handshake_control max <= T(to)   link status snapshot, request toggle
 a_status_acknowledge              tx_a     rx_a handshake_control max <= T(to)   acknowledge toggle
-a_status_data                     rx_a     tx_a handshake_data    max <= 2 T(to) 64-bit snapshot of ACKs, credits, NAKs and events
+a_status_data                     rx_a     tx_a handshake_data    max <= 2 T(to) 65-bit snapshot of ACKs, credits, NAKs and events
 a_link_active_rx                  tx_a     rx_a two_flop          max <= T(to)   link active, to the receiver
 a_link_up                         tx_a     core two_flop          max <= T(to)   link active, to the core side (link_up)
 a_priority_acked                  tx_a     core gray_pointer      skew <= T(to)  count of acknowledged priority frames
@@ -367,7 +367,7 @@ b_priority_transmit_read_pointer  tx_b     core gray_pointer      skew <= T(to) 
 b_priority_transmit_data          core     tx_b fifo_data         skew <= T(to)  priority words, 16 x 38 in LUT RAM
 b_status_request                  rx_b     tx_b handshake_control max <= T(to)   link status snapshot, request toggle
 b_status_acknowledge              tx_b     rx_b handshake_control max <= T(to)   acknowledge toggle
-b_status_data                     rx_b     tx_b handshake_data    max <= 2 T(to) 64-bit snapshot of ACKs, credits, NAKs and events
+b_status_data                     rx_b     tx_b handshake_data    max <= 2 T(to) 65-bit snapshot of ACKs, credits, NAKs and events
 b_link_active_rx                  tx_b     rx_b two_flop          max <= T(to)   link active, to the receiver
 b_link_up                         tx_b     core two_flop          max <= T(to)   link active, to the core side (link_up)
 b_priority_acked                  tx_b     core gray_pointer      skew <= T(to)  count of acknowledged priority frames

@@ -66,7 +66,7 @@ Every link direction runs this state machine:
      - units and ``IDLE``
      - a training sequence with status ``NOLOCK`` is received, or its receiver finds the word boundary lost (see Units), or its port is reset: back to ``TRAIN`` (or ``DOWN``)
 
-A side in ``ACTIVE`` goes on receiving its peer's last training sequences with ``LOCKED`` while the peer finishes its training, and ignores them. An ``IDLE`` or a unit received in ``TRAIN`` shows that the peer is already ``ACTIVE``, and so that it has seen this side's ``LOCKED``. Units received in ``TRAIN`` are discarded and replayed later. A side whose receiver loses alignment returns to ``TRAIN`` and sends ``NOLOCK``, which brings its peer back too. It may do so in the middle of a unit, and its peer then takes the cut unit as a bad frame. Sequence numbers, credits and the retransmit buffers survive a retrain. They are cleared only by a port reset, after which both sides start again from sequence 0 (see Resets and clock loss).
+A side in ``ACTIVE`` goes on receiving its peer's last training sequences with ``LOCKED`` while the peer finishes its training, and ignores them. An ``IDLE`` or a unit received in ``TRAIN`` shows that the peer is already ``ACTIVE``, and so that it has seen this side's ``LOCKED``. Units received in ``TRAIN`` are discarded without a NAK and replayed later (see Bulk channel). A side whose receiver loses alignment returns to ``TRAIN`` and sends ``NOLOCK``, which brings its peer back too. It may do so in the middle of a unit, and its peer then takes the cut unit as a bad frame. Sequence numbers, credits and the retransmit buffers survive a retrain. They are cleared only by a port reset, after which both sides start again from sequence 0 (see Resets and clock loss).
 
 Units
 ~~~~~
@@ -127,8 +127,9 @@ The bulk channel uses go-back-N with 12-bit sequence numbers. Each side keeps ev
 - A frame with a good header and a sequence number in the 2,048 numbers behind the expected one is a duplicate from a replay. It is discarded without a NAK, because NAKing duplicates keeps both ends replaying.
 - A frame with a good header and any other unexpected sequence number is discarded. If no NAK is outstanding, the receiver sends one.
 - A frame with a bad frame CRC is discarded, and the receiver sends a NAK.
-- A NAK stays outstanding until a frame with the expected sequence number arrives. While it is outstanding no further NAK is sent, except that a NAK is repeated after 4,096 cycles without progress.
+- A NAK stays outstanding until a frame with the expected sequence number arrives. While it is outstanding no further NAK is sent, except that a NAK is repeated after 4,096 cycles without progress, and that a unit found by hunting whose frame CRC fails sets both NAK bits again, because its false length can cover the replay.
 - The transmitter, on a NAK, finishes the current bulk frame and resends every unacknowledged frame from bulk ACK + 1, in order. It does the same when frames are outstanding and no ACK has advanced for 8,192 cycles (65.5 us), which covers a lost NAK.
+- After a retrain, a side resends every unacknowledged frame of both channels once it has received, in ``ACTIVE``, an ``IDLE`` outside a hunt or a unit whose frame CRC is good. Its peer discarded without a NAK whatever reached it before its own ``ACTIVE``, and the two sides need not reach ``ACTIVE`` together. A side may assume of the peer's acknowledgements only what the peer's H1 has shown, so the resend starts at bulk ACK + 1 and priority ACK + 1 of the last H1 taken. The receiver discards the frames it already holds as duplicates.
 - H1 is taken only from a unit whose frame CRC is good. The NAK bits are sent in one unit each time a NAK is sent.
 - ACKs are cumulative. An ACK for a frame not yet sent is a protocol error: the receiver of that ACK logs it and takes the port down for a retrain.
 

@@ -39,9 +39,9 @@ The model is cut down as follows, keeping the ratios of the interface figures:
      - adapter sends 3 bulk frames and 2 responses
    * - wire
      - words
-     - 2 units in flight per direction, 2 faults per run
+     - 2 units in flight per direction, 2 faults per run, a retrain counting as one
 
-The reduction keeps what the rules depend on: the unadvertised slack holds exactly one largest frame, and each window is at most half its sequence space. It leaves out training, port reset, hunting past one lost unit, lengths and timer values. The replay timers and the NAK repeat fire only when both wires are empty, which stands for their long timeouts. The periodic link control unit is sent only while the peer's view of acknowledgements or credits is out of date, so that a quiet link has a final state. Frames are numbered as soon as the window allows, which makes a response as early as it can be. The front end sends no frames of its own in the default run, because each direction uses the same rules and its units still carry every ACK, credit and NAK back. With front-end traffic added (one bulk and one priority frame) the state space grows past what runs in five minutes. The default run explores 1.85 million states in about a minute with two threads.
+The reduction keeps what the rules depend on: the unadvertised slack holds exactly one largest frame, and each window is at most half its sequence space. A retrain is modelled as the loss of every unit in flight, after which both ends go back N on both channels at once. A false header taken by a hunt is modelled as the loss of one unit, after which its receiver asks for both replays again. The model leaves out the training sequences themselves, the order in which the two ends return to ``ACTIVE``, port reset, lengths and timer values. The replay timers and the NAK repeat fire only when both wires are empty, which stands for their long timeouts. The periodic link control unit is sent only while the peer's view of acknowledgements or credits is out of date, so that a quiet link has a final state. Frames are numbered as soon as the window allows, which makes a response as early as it can be. The front end sends no frames of its own in the default run, because each direction uses the same rules and its units still carry every ACK, credit and NAK back. With front-end traffic added (one bulk and one priority frame) the state space grows past what runs in five minutes. The default run explores 1.93 million states in 51 s with two threads (1.85 million before the retrain and the false unit were added).
 
 What had to be decided
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -52,6 +52,8 @@ What had to be decided
 - A bulk or priority frame whose sequence number lies in the half behind the expected one is a replayed duplicate and gets no NAK. The interface asks for a NAK on any unexpected number. In simulation that rule made a timer replay send duplicates, each duplicate drew a NAK, and each NAK restarted the replay, so the ends replayed for as long as traffic ran (25 replays in a fault-free run). The duplicate needs no NAK because the replay in progress brings the expected frame.
 - The credit count is the units through the last frame sent in the current pass, so a replay drops the unacknowledged frames' units by resetting the pass.
 - A priority frame that finds the receiver's store full is handled as out of sequence (discarded, NAK). The store holds 512 words, more than the window of 32 frames of 8 words, so this happens only when the core side stops reading. An in-sequence priority frame longer than 8 words is acknowledged and dropped, to avoid replaying it for ever.
+- After a retrain a side goes back N on both channels, once the peer shows that it takes units again (see Receiver). The peer discards without a NAK whatever reaches it before its own ``ACTIVE``, and a NAK sent just before the retrain can be lost in the same way. A side assumes nothing of the peer's ACK state beyond what the peer's H1 has shown, because that state survives the retrain, so the replay starts at the oldest unacknowledged frame.
+- A unit found by a hunt that fails its frame CRC asks for both replays again, even while NAKs are outstanding. Its false length can run over the replay that the outstanding NAK asked for, and the NAK repeat would bring it back only 4,096 cycles later.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -76,11 +78,14 @@ The rules above pass. Each rule was also removed in turn, and the model found th
    * - three unacknowledged bulk frames with sequence numbers modulo 4
      - the front end takes a frame two ahead for one already accepted
      - none: the RTL holds at most 255 frames against 4,096 numbers, and the credit limit holds fewer
+   * - at a retrain each transmitter takes every frame it has sent as acknowledged
+     - priority ACK for a frame not yet sent, because the peer's next ACK lies behind the new base
+     - ``peer_retrain_cut`` (every frame must arrive once)
 
 Receiver
 --------
 
-The receiver takes one word per rx cycle from ``port_rx_phy``. Two register stages in front of the parser carry each word with its CRC-32C term, its two CRC-8 terms (as H0 and as H1) and its fill-word decode. The header check of a candidate H0 and the word after it is completed in the second stage, so the parser sees it as one registered flag. A word whose type bits are not ``00`` is a header candidate. A failed check starts hunting: the candidate slides one word at a time until a check passes, and only the first failure of a hunt asks for replays. While hunting, a candidate must also carry a length and number that the interface allows for its type (a bulk frame of at most 643 words, a priority frame of at most 8 words with bits [11:8] zero, a link control unit with length and number zero). This lets about one random payload word in 1,600 pass for a header, against one in 341 on the header check alone.
+The receiver takes one word per rx cycle from ``port_rx_phy``. Two register stages in front of the parser carry each word with its CRC-32C term, its two CRC-8 terms (as H0 and as H1) and its fill-word decode. The header check of a candidate H0 and the word after it is completed in the second stage, so the parser sees it as one registered flag. A word whose type bits are not ``00`` is a header candidate. A failed check starts hunting: the candidate slides one word at a time until a check passes, and only the first failure of a hunt asks for replays. A unit that the hunt found and that then fails its frame CRC asks for both replays again, even while NAKs are outstanding, because its false length can run over the peer's replay. In ``header_hunt`` seed 1 a false bulk header of 188 words took in frames 113 and 114 of end 0's replay, and the frames behind them waited 34 us for the NAK repeat. While hunting, a candidate must also carry a length and number that the interface allows for its type (a bulk frame of at most 643 words, a priority frame of at most 8 words with bits [11:8] zero, a link control unit with length and number zero). This lets about one random payload word in 1,600 pass for a header, against one in 341 on the header check alone.
 
 A bulk frame is written to the receive buffer only if its number is the expected one, no bad frame still occupies the buffer, its payload fits and a frame record is free. The payload goes in as 64-bit beats, cut-through. The last beat waits for the frame CRC and carries the verdict, so the core never sees a verdict before the frame's last beat. The CRC word is compared in the CHECK cycle and the result registered, and every decision that follows from it (the verdict beat, the record, the expected number, NAKs, H1) is taken in the cycle after. The parser is then in SEEK with no candidate loaded, so the next unit can't start before those updates are visible.
 
@@ -92,7 +97,9 @@ A priority payload is written into its FIFO as it arrives and published only at 
 
 A frame cut by loss of lock gets a final beat with a bad verdict, so the core side always sees a verdict for what it has been given.
 
-Units received while the transmitter is not ``ACTIVE`` are discarded whole, H1 included, and are replayed by the peer after a NAK or its replay timer. A unit with a good frame CRC still counts as proof that the peer is ``ACTIVE``. The receiver learns the transmitter's state through a two-flop synchronizer, so a unit that arrives in the first three rx cycles of ``ACTIVE`` is discarded too.
+Units received while the transmitter is not ``ACTIVE`` are discarded whole, H1 included, and are replayed by the peer after a NAK, its replay timer or its return to ``ACTIVE``. A unit with a good frame CRC still counts as proof that the peer is ``ACTIVE``. The receiver learns the transmitter's state through a two-flop synchronizer, so a unit that arrives in the first three rx cycles of ``ACTIVE`` is discarded too.
+
+The snapshot's ``peer_active`` bit tells the transmitter that the peer takes units again: an ``IDLE`` outside a hunt or a unit with a good frame CRC has arrived since the transmitter entered ``ACTIVE``. The peer sends neither while it trains. The bit is cleared while the synchronized state is not ``ACTIVE`` and by a loss of lock. Training takes at least 32 cycles, far longer than the synchronizer and the snapshot handshake, so no snapshot taken before a retrain reaches the transmitter after its return to ``ACTIVE``.
 
 The training monitor looks for an ``EYE``, a ``MARK`` and a status word in a row. Between units it acts on the status word at once. A ``NOLOCK`` retrains the transmitter, with ``LOCKED`` in its status slot, and the receiver keeps its alignment. A ``LOCKED`` counts towards the peer being ready.
 
@@ -115,7 +122,7 @@ The receiver sends the aligner back to its scan only when the word boundary is l
 
 Both counts are also cleared by a loss of lock and by a training sequence that the training monitor takes (see Receiver), because a sequence is seen only with the correct boundary. A count that reaches its limit retrains the link and pulses ``rx_realign`` in the next cycle.
 
-The hunted words find a lost boundary under load. The transmitter puts a single ``IDLE`` between units, and rotated by a byte it is no longer a fill word, so no failed start is seen. The failed starts find it on a quiet link, where only link control units arrive and each adds a few hunted words. A rotation of one or three bytes leaves a run of ``IDLE`` words as it is, so these failed starts are counted while hunting too. In the ``realign`` case end 1 realigns 3.7 to 12.0 us after the stray byte (seeds 1 to 6).
+The hunted words find a lost boundary under load. The transmitter puts a single ``IDLE`` between units, and rotated by a byte it is no longer a fill word, so no failed start is seen. The failed starts find it on a quiet link, where only link control units arrive and each adds a few hunted words. A rotation of one or three bytes leaves a run of ``IDLE`` words as it is, so these failed starts are counted while hunting too. In the ``realign`` case end 1 realigns 4.5 to 12.4 us after the stray byte (seeds 1 to 6).
 
 The rule has these limits:
 
@@ -134,7 +141,9 @@ The start beat of every held frame (with its wrap bit) is kept in a second block
 
 The payload memories (replay buffer and priority queue) are read two cycles ahead of the emitter, through the block RAM output register and one more fabric register, so that no logic follows a block RAM output. The frame CRC runs two stages behind the emitter: one stage forms each word's own CRC-32C term and the next folds it into the running value and puts the inverted CRC into the checksum slot. ``tx_word`` therefore trails the emitter state by three cycles.
 
-Replays start on a NAK from the peer or when frames are outstanding and no ACK has advanced for 8,192 cycles. An ACK outside the sent range is a protocol error and retrains the link. A new snapshot from the receiver is checked one cycle after it arrives and applied in the cycle after the check. The check compares the ACK step with the sent range, both taken relative to the base and registered the cycle before.
+Replays start on a NAK from the peer, when frames are outstanding and no ACK has advanced for 8,192 cycles, and once after every retrain, at the first snapshot in ``ACTIVE`` whose ``peer_active`` bit is set (see Receiver). Replaying at the return to ``ACTIVE`` itself is too early. In ``peer_retrain_cut`` seed 10 end 0 returned 4.1 us before end 1, whose receiver was inside a false unit of 825 words taken from the cut frame's tail, and the replay was lost again.
+
+No replay starts in the cycle of an ACK check. The check's jump test reads the send position registered the cycle before, so a replay taken in that cycle left the base ahead of the send position after the apply. The frames behind the base then counted as first sends, the sent count fell behind the peer's ACKs, and every later ACK was out of range. With a replay at each return to ``ACTIVE`` this made end 0 of ``peer_retrain_cut`` seed 6 retrain 282,890 times. A NAK drew the same race, because it comes with an ACK. The testbench checks in every cycle that each channel's send position lies between its base and its highest sent frame plus one. An ACK outside the sent range is a protocol error and retrains the link. A new snapshot from the receiver is checked one cycle after it arrives and applied in the cycle after the check. The check compares the ACK step with the sent range, both taken relative to the base and registered the cycle before.
 
 The loader starts a frame from a start test registered from the head of the transmit FIFO. The head's length, its beat count and its credit cost are registered first, and the test is taken from them one cycle later, only if the head did not move in the cycle before. The head changes only while a frame loads or when a stray beat is dropped, and a start waits two cycles after a frame's last beat, so the test is never stale when used. The table entry and the unit count of a starting frame use the registered cost. The priority queue takes a new frame only if fewer than 32 are unacknowledged, and not in the cycle after one was queued, which keeps its window test exact.
 
@@ -273,7 +282,7 @@ Ports
 Verification
 ------------
 
-``make test-link`` lints the unit and runs the testbench ``tests/link/link_tb.sv``: two ``link_port`` instances back to back, on transmit clocks 1,000 ppm apart, through channels that flip bits, lose words and insert ``IDLE`` words. Frame lengths and payloads follow from a hash of the sender, the frame index and the reset epoch, so each receiver checks every good frame's length and words against the next expected frame, and checks that every frame and every priority frame arrives and is acknowledged. Bulk lengths run from 1 to 643 words, with 2 % at 643. The testbench also flags any write into a full receive FIFO, any ACK outside the sent range, an acknowledgement before its priority frame was sent and more than 32 priority frames outstanding. Before traffic starts it checks the parity-form CRC functions against the bit-serial package functions. Each receiver's lock comes from a model of the aligner: on ``rx_realign`` it drops lock for a scan of 3,200 cycles, then takes the boundary again and locks after 48 fill words in a row with ``MARK`` every 16, so it locks again only while the peer trains. Each case runs with seeds 1 to 3.
+``make test-link`` lints the unit and runs the testbench ``tests/link/link_tb.sv``: two ``link_port`` instances back to back, on transmit clocks 1,000 ppm apart, through channels that flip bits, lose words and insert ``IDLE`` words. Frame lengths and payloads follow from a hash of the sender, the frame index and the reset epoch, so each receiver checks every good frame's length and words against the next expected frame, and checks that every frame and every priority frame arrives and is acknowledged. Bulk lengths run from 1 to 643 words, with 2 % at 643. The testbench also flags any write into a full receive FIFO, any ACK outside the sent range, an acknowledgement before its priority frame was sent and more than 32 priority frames outstanding. Before traffic starts it checks the parity-form CRC functions against the bit-serial package functions. Each receiver's lock comes from a model of the aligner: on ``rx_realign`` it drops lock for a scan of 3,200 cycles, then takes the boundary again and locks after 48 fill words in a row with ``MARK`` every 16, so it locks again only while the peer trains. Each case runs with seeds 1 to 6, which takes about 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -295,9 +304,9 @@ Verification
    * - ``realign``
      - a stray byte on end 0's transmit side in mid-traffic, so end 1 receives every later word rotated by a byte; end 1 must realign and send ``NOLOCK``, and every frame must still arrive once. The case prints when end 1 first realigns
    * - ``header_hunt``
-     - one H0 bit flipped in each of three bulk frames of 33 to 56 words from end 0; end 0 must replay, neither end may send a training sequence, go back to its scan or send ``NOLOCK``, and every frame must still arrive once. The case prints the longest time from the failed header check to end 1's next good unit
+     - 600 bulk frames each way, and one H0 bit flipped in each of three bulk frames of 33 to 56 words from end 0; end 0 must replay, neither end may send a training sequence, go back to its scan or send ``NOLOCK``, and every frame must still arrive once. The case prints the longest time from the failed header check to end 1's next good unit
    * - ``peer_retrain_cut``
-     - three times, four training sequences with ``NOLOCK`` put into a frame of over 400 words from end 0 after its payload word 94, while end 0's receiver loses lock until its transmitter trains; end 1 must train with ``LOCKED`` and never go back to its scan or send ``NOLOCK``, and every frame must still arrive once and within the retrain limits. The link may be out of ``ACTIVE`` for 8.4 us after the cut (verification note, Link outages). A priority frame is timed from the cycle its first word is taken at the core side. It waits at most for the bulk frame in progress (646 words, 5.17 us), and a copy lost to the retrain is sent again ahead of bulk frames when the transmitter is ``ACTIVE`` again, so its limit is 8.4 + 5.17 = 13.57 us, taken as 13.7 us for the line, the receive pipeline and any priority frames replayed ahead of it. A bulk frame is timed from the cycle its header first leaves the emitter. Go-back-N sends it again behind every frame sent since the last acknowledgement that its transmitter took. That acknowledgement rode the H1 of the peer's last unit with a good frame CRC, at most two units (2 x 646 words, 10.34 us) before the cut, because the cut unit fails its CRC and its H1 is not used. The replay starts at most 8.4 us after the cut and is no slower than the first pass, so the limit is 8.4 + 10.34 + 5.17 = 23.91 us, taken as 24.0 us
+     - three times, four training sequences with ``NOLOCK`` put into a frame of over 400 words from end 0 after its payload word 94, while end 0's receiver loses lock until its transmitter trains; end 1 must train with ``LOCKED`` and never go back to its scan or send ``NOLOCK``, and every frame must still arrive once and within the retrain limits. The link may be out of ``ACTIVE`` for 8.4 us after the cut (verification note, Link outages). A priority frame is timed from the cycle its first word is taken at the core side. It waits at most for the bulk frame in progress (646 words, 5.17 us), and a copy lost to the retrain is sent again ahead of bulk frames once the peer is seen ``ACTIVE`` again, so its limit is 8.4 + 5.17 = 13.57 us, taken as 13.7 us for the line, the receive pipeline and any priority frames replayed ahead of it. A bulk frame is timed from the cycle its header first leaves the emitter. Go-back-N sends it again behind every frame sent since the last acknowledgement that its transmitter took. That acknowledgement rode the H1 of the peer's last unit with a good frame CRC, at most two units (2 x 646 words, 10.34 us) before the cut, because the cut unit fails its CRC and its H1 is not used. The replay starts at most 8.4 us after the cut and is no slower than the first pass, so the limit is 8.4 + 10.34 + 5.17 = 23.91 us, taken as 24.0 us
    * - ``payload_training_words``
      - every fourth frame each way holds ``EYE``, ``MARK`` and ``NOLOCK`` in a row from payload word 3 (word 0 in a frame of under 8 words), and every fourth repeats them over its whole payload, with no line errors. The words are data, so neither end may send a training sequence or ``NOLOCK`` or go back to its scan, and every frame must arrive once
    * - ``payload_training_hunt``
@@ -313,7 +322,7 @@ At 245645a both payload cases fail on seeds 1 to 3, and every frame still arrive
 
 The retrain limits are also applied in ``priority_replay``, ``port_reset``, ``header_hunt`` and both payload cases, where no receiver scans and no consumer stops. They do not hold in ``random``, ``bad_frame_held``, ``credit_replay``, ``priority_window`` and ``realign``, where a stalled consumer, a replay timer or a 25.6 us scan delays frames by design. Note that the bulk limit counts the replay of frames ahead, so 8.4 us plus one frame time bounds only the priority channel.
 
-``make test-link`` runs ``peer_retrain_cut`` with ``+latency_listed``, which reports each late frame as ``MISSED`` instead of failing the case, because the case misses its limits (known issues). Without it the case fails. At 01ed22a ``peer_retrain_cut`` fails on seeds 1 to 6. The receiver retrains its transmitter only at the cut frame's failed frame CRC, up to 646 words after the cut, and the frames sent meanwhile reach a peer that is training and drops them without a NAK. They are sent again only after the 65.5 us replay timer, or a NAK drawn by a later frame.
+Until commit 8a0d3e6 ``make test-link`` ran ``peer_retrain_cut`` with a switch that reported each late frame as a listed miss. At 01ed22a the case fails on seeds 1 to 6. The receiver retrains its transmitter only at the cut frame's failed frame CRC, up to 646 words after the cut, and the frames sent meanwhile reach a peer that is training and drops them without a NAK. They are sent again only after the 65.5 us replay timer, or a NAK drawn by a later frame.
 
 .. list-table:: ``peer_retrain_cut`` at 01ed22a
    :header-rows: 1
@@ -354,9 +363,71 @@ The retrain limits are also applied in ``priority_replay``, ``port_reset``, ``he
      - 20.7
      - 15
 
+With the replay after a retrain (see Transmitter) the case meets both limits on seeds 1 to 12 and is held to them. Its worst figures over those seeds are 13.04 us for a priority frame (seed 10) and 21.13 us for a bulk frame (seed 1).
+
+.. list-table:: ``peer_retrain_cut`` at 8a0d3e6
+   :header-rows: 1
+
+   * - Seed
+     - Priority, most (us)
+     - Bulk from end 0, most (us)
+     - Bulk from end 1, most (us)
+   * - 1
+     - 6.6
+     - 21.1
+     - 20.3
+   * - 2
+     - 7.7
+     - 17.2
+     - 13.3
+   * - 3
+     - 7.0
+     - 20.5
+     - 20.8
+   * - 4
+     - 7.4
+     - 15.4
+     - 14.7
+   * - 5
+     - 5.6
+     - 14.2
+     - 15.6
+   * - 6
+     - 8.5
+     - 16.0
+     - 14.7
+   * - 7
+     - 8.1
+     - 15.0
+     - 15.6
+   * - 8
+     - 7.8
+     - 15.2
+     - 15.6
+   * - 9
+     - 10.1
+     - 18.0
+     - 16.1
+   * - 10
+     - 13.0
+     - 18.6
+     - 17.4
+   * - 11
+     - 5.4
+     - 16.6
+     - 14.7
+   * - 12
+     - 11.2
+     - 13.7
+     - 17.1
+
+The priority figure of seed 10 is 0.66 us under its limit. Its end 1 returned to ``ACTIVE`` 4.1 us after end 0, because its receiver had taken a false header of 825 words from the cut frame's tail and saw end 0's ``LOCKED`` only inside that body. Outside a hunt the receiver takes any length that passes the header check, so such a false unit can be longer than the longest legal unit.
+
+``header_hunt`` offered 400 frames until commit 172f870, and seed 6 then ran out of frames of 33 to 56 words before its third flip, at 988d6d8 too. It offers 600 now.
+
 ``make test-link`` runs every case and the plant before it reports the cases that failed.
 
-Not covered yet: a reset of one end alone, a peer that violates credits, zero-length frames, the NAK repeat timer in isolation, a check that units received outside ``ACTIVE`` are discarded (this happens at start-up but is not asserted), word boundaries rotated by two or three bytes, and a peer whose new units follow its training straight after a cut. ``link_tx`` never cuts its own frame, so in ``peer_retrain_cut`` the rest of the cut frame follows the inserted training, and the receiver meets the same body run over training words and the same hunt behind it.
+Not covered yet: a reset of one end alone, a peer that violates credits, zero-length frames, the NAK repeat timer in isolation, a check that units received outside ``ACTIVE`` are discarded (this happens at start-up but is not asserted), word boundaries rotated by two or three bytes, and a peer whose new units follow its training straight after a cut. The order in which the two ends return to ``ACTIVE`` after a retrain is only what the cases happen to give. ``link_tx`` never cuts its own frame, so in ``peer_retrain_cut`` the rest of the cut frame follows the inserted training, and the receiver meets the same body run over training words and the same hunt behind it.
 
 Timing and size
 ---------------
@@ -584,3 +655,44 @@ The monitor's rules for unit bodies and hunts (see Receiver) were timed at commi
      - 
 
 The change adds six flip-flops and 13 logic cells a port. The mapping of this logic varies more than that. A first form that stopped the EYE count at 14 and compared it for equality packed into 4,217 cells, and on seed 1 its tx clock missed at 166.2 MHz on the loader start path, which the change does not touch. The count now stops at 15 and a whole sequence is any count of 14 or more, a test of three bits. The worst rx paths are the receive buffer's write pointer (seed 1) and a routing-led path of five LUT levels into the status crossing (seed 2).
+
+Replay after a retrain
+~~~~~~~~~~~~~~~~~~~~~~
+
+The replay after a retrain with its ``peer_active`` bit, the check-cycle hold of a replay and the second NAK of a hunted unit (see Receiver and Transmitter) were timed at commit 8a0d3e6 against base 988d6d8, whose link RTL is that of e9b7bd9, with the nextpnr report after packing. The base was run again for seed 1 and gave the figures of run 8.
+
+.. list-table:: Run 9, out of context, grade 8
+   :header-rows: 1
+
+   * - 
+     - Base, seed 1
+     - Base, seed 2
+     - 8a0d3e6, seed 1
+     - 8a0d3e6, seed 2
+   * - rx (MHz)
+     - 198.8
+     - 195.2
+     - 179.8
+     - 182.1
+   * - tx (MHz)
+     - 187.1
+     - 185.5
+     - 187.7
+     - 181.5
+   * - core (MHz)
+     - 183.4
+     - 181.5
+     - 174.2
+     - 181.5
+   * - logic cells (TRELLIS_COMB)
+     - 4,137
+     - 
+     - 4,231
+     - 
+   * - flip-flops (TRELLIS_FF)
+     - 2,656
+     - 
+     - 2,661
+     - 
+
+The change adds five flip-flops a port, and yosys maps the port into 2,701 LUT4 against 2,597. Every clock keeps its target, rx with 7.7 % in hand on seed 1. Its worst path there runs from the receiver's record count through the pop compare (a carry chain) and ``record_push`` into the record RAM's write data, which the change does not touch, and the core side's worst path is still the receive buffer's block RAM output into the delivery register. Seed 2 of the base was not run again.

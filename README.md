@@ -89,12 +89,12 @@ Figures name the commit or run that made them. Release 1.3 is commit `aa8614b`; 
 
 Met:
 
-- Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S38 and the open engine's rows O1 to O9, each with its fix or the reason for none, and its test. S24 to S28, S29 to S36 and S37 to S38 are reviews of the changes of releases 1.1, 1.2 and 1.3, made from the documents and RTL after the RTL had landed; S24, S25, S31 and S32 are fixed, S29 in part, and the others are open (known issues).
+- Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S38 and the open engine's rows O1 to O9, each with its fix or the reason for none, and its test. S24 to S28, S29 to S36 and S37 to S38 are reviews of the changes of releases 1.1, 1.2 and 1.3, made from the documents and RTL after the RTL had landed; S24, S25, S31, S32 and S38 are fixed, S29 in part, and the others are open (known issues).
 - The interface specification says, wherever two requests can meet on one address or resource, what is seen at the ports and registers or that the order is free: the same tag reused, one cache address from two exchanges or two ports, register writes in traffic, a port reset across a queued message, both ports on the SRAM and the output bus, and read completions (section Where requests meet). Each row names its scenario or the reason for none. It also gives the open of an exchange as a front end sees it, the hold of a block for a reused tag, the command named by every status, the start point of the status latency for every way an exchange ends, and what `BAD_ACCESS`, `FRAMES_BAD` and `ECC_COUNT` count.
 - Pin plan of 292 pins on CABGA756 sites, every port with its site and I/O standard, checked against the Trellis database by `make check-pins`, which rejects four bad LPFs.
 - Every path between two clocks of the synthesized netlist matches one of the rows of `flow/crossings.tsv`, with its synchronizer's structure (`make check-crossings`, in CI). The check rejects ten bad cases of its own, and a synchronizer removed by the mutation script is caught.
 - Both protocol models run clean at the release commit (`make model`): link replay and credits, and the context cache pipeline with the fill ahead of the victim's write-back, cut down to 3 contexts and 2 slots. Their counterexamples are directed tests.
-- Every unit is written at full width and size and passes its own testbench, each seen to fail on its planted faults; the link case `peer_retrain_cut` reports its late frames as a listed miss (known issues).
+- Every unit is written at full width and size and passes its own testbench, each seen to fail on its planted faults.
 - The top-level testbench passes 88 of the 91 full scenarios and `smoke_mixed` against the reference model at the release commit (`make test-top`, seed 1); `latency_open_burst_64`, `one_block_writes_cold` and `gap_window_parked_frame` fail (known issues). Among those that pass are every reset alone in mid-traffic, the review cases S1 to S5, S7, S8, S10, S14 and S15, the contention scenarios, a port's clock stopping in mid-frame and with 2,048 exchanges open (`r7_clock_stop_mid_frame`, `r11_clock_loss_2048`), and the scenarios of every defect mended in this release (table above). The testbench checks at the pins that no port accepts a transfer while the logic behind it is in reset, and both SRAM models check DQ contention at the SRAM's pins with the adapter's output delay.
 - Rate runs at the release commit with the cache answering in 2 us (`make test-top-long`, seed 1): `rate_4k_contiguous` carries 494.2 MB/s into and 451.6 and 452.7 MB/s out of the ports with the output bus at 97.4 %; inbound meets in every rate run but `sram_corner`, counting command blocks with data frames as the specification's transport payload does. One-block exchanges offered at 2.8 M/s a port complete at that rate within the status bound (`small_io_writes_2_8` 2.800/2.800 M/s, worst 3.94 us; `small_io_rate_2_8` 2.800/2.800 M/s, worst 2.06 us). The other rate runs miss (known issues, each with its whole load).
 - Line coverage of the RTL by the smoke and full scenarios is 96.4 % at the release commit (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 91.1 %).
@@ -143,8 +143,8 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | A parked frame enters the write tracker's count of 16 frames late, so a write whose missing frame arrives as the 16th data frame after its last one, with a parked frame ahead of that last one, ends `GAP` and its writes are dropped (`gap_window_parked_frame` fails; review row S37, serious) | the tracker counts the window in the order the write stream takes frames; counting it in link order, from an arrival number that the dispatch gives each frame, was not built |
 | A late abort of a tag's previous exchange, for example one replayed after a priority NAK behind the block that reuses the tag, can end the new exchange `ABORTED`; the open waits only for the abort held in the abort register (review row S30, serious) | the interface does not forbid a reuse while an abort is unacknowledged; neither that rule nor taking acknowledged aborts before a later open was built |
 | Review rows S33 to S36 (minor, open): every frame failed at classification is probed and the probes stall classification, about 3.3 us for repeated failures of one exchange by reading; a `write_fail` from classification can overtake an earlier frame's failure still in the tracker, so the exchange ends `COUNT_MISMATCH` instead of, say, `OVERLAP`; an abort for a tag whose block waits in the queue (up to about 12 us) is dropped with up to three of its 4 us resends; a bad block that reuses a tag still waits out the 96-cycle hold | found by reading after the RTL landed (design review, rows S29 to S36); no test reaches them |
-| After a front end cuts a frame by retraining, the adapter retrains only at the cut frame's failed frame CRC, up to 646 words later, and the frames it sends meanwhile reach a peer that is training, which drops them without a NAK, so they wait for the 65.5 us replay timer. In the link case `peer_retrain_cut` frames arrive up to 208.0 us (bulk) and 194.0 us (priority) after their start against the retrain limits of 24.0 and 13.7 us on seeds 1 to 6; `make test-link` reports these as a listed miss (review row S38, serious). At the top level `peer_retrain_cut_frame` passes, out of `ACTIVE` for 5.54 us against its 8.4 us bound (1.05 us at release 1.2) | a replay of both channels at every return to `ACTIVE` brought the case within its limits on seeds 1 to 5 but made one end take the peer's acknowledgements as outside its sent range and retrain in a loop on seed 6, so it was taken out; the loop was not diagnosed |
-| The receiver finds a lost word boundary 3.7 to 12.0 us after a slip in the link case `realign` (0.3 to 2.9 us at release 1.1); two damaged units within one hunt can pass the 768-word limit and cost a scan; a payload hunted through after a header error still retrains the transmitter once if it holds a whole 64-byte training sequence, and eight `IDLE`-valued payload words each followed by another word still cost a 25.6 us scan; while hunting, a peer that sends only `IDLE` is taken as ready only at its next unit. Only one-byte slips are simulated | the rescan rule trades detection time for never rescanning on a hunt that an intact boundary can explain (link layer note, Word boundary); inside a hunt the receiver cannot tell payload from fill or training words, and these are the limits of the rules it uses there. Two- and three-byte slips were checked by reading only |
+| After a front end cuts a frame by retraining, the link case `peer_retrain_cut` meets its retrain limits on seeds 1 to 12 (review row S38, fixed after release 1.3 by a replay of both channels once the peer is seen `ACTIVE`), but with 0.66 us in hand on the priority limit of 13.7 us on seed 10. There the adapter's receiver took a false header of 825 words from the cut frame's tail, outside a hunt, saw the peer's `LOCKED` only inside that body, and returned to `ACTIVE` 4.1 us after the peer. Only seeds 1 to 12 were run | outside a hunt the receiver takes any length that passes the header check; checking the length and number there as while hunting was not tried |
+| The receiver finds a lost word boundary 4.5 to 12.4 us after a slip in the link case `realign` (3.7 to 12.0 us at release 1.3, 0.3 to 2.9 us at release 1.1); two damaged units within one hunt can pass the 768-word limit and cost a scan; a payload hunted through after a header error still retrains the transmitter once if it holds a whole 64-byte training sequence, and eight `IDLE`-valued payload words each followed by another word still cost a 25.6 us scan; while hunting, a peer that sends only `IDLE` is taken as ready only at its next unit. Only one-byte slips are simulated | the rescan rule trades detection time for never rescanning on a hunt that an intact boundary can explain (link layer note, Word boundary); inside a hunt the receiver cannot tell payload from fill or training words, and these are the limits of the rules it uses there. Two- and three-byte slips were checked by reading only |
 | The early last-flag cases of `write_fail_status_held_early` and `write_fail_status_after_stop` pass on release 1.1 too, so they guard the rule without having caught a fault | no input we tried made an early last flag meet the held status on that RTL |
 | A frame that ends at the exchange byte count without the last flag is answered `COUNT_MISMATCH` by the adapter and `GOOD` by the reference model | the interface does not say which is right; no committed scenario sends such a frame |
 | Near the 16-frame gap rule's boundary the reference model and the adapter disagreed about `GAP` in both directions on a few exchanges of scratch runs | not pinned down; they may count failed or dropped data frames differently; the committed scenarios keep away from the boundary |
