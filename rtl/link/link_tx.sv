@@ -182,7 +182,10 @@ module link_tx
   // the ACK step, the sent span and the send position, all relative to the base and
   // registered the cycle before. It waits a cycle after the snapshot, and waits out an
   // apply and the settle cycle after it, so the step and the base are current. A frame
-  // sent in the cycle before cannot have been acknowledged yet.
+  // sent in the cycle before cannot have been acknowledged yet. It also waits while a
+  // replay is about to start, because with the replay in the same cycle the jump test
+  // would use the old send position, the apply would leave the base ahead of the new
+  // one, and the frames behind the base would count as sent anew.
   logic        acks_fresh, acks_aged, ack_apply;
   logic [11:0] ack_bulk_base;
   logic [7:0]  ack_prio_base;
@@ -190,7 +193,8 @@ module link_tx
   logic        ack_at_load;
   logic [11:0] bulk_step, bulk_span, bulk_position;   // new base, sent and next, relative to the base
   logic [7:0]  prio_step, prio_span, prio_position;
-  wire         ack_check = acks_aged && !ack_apply && !settle;
+  wire         ack_check = acks_aged && !ack_apply && !settle
+                           && !(emit_state == CHOOSE && (bulk_replay_pending || prio_replay_pending));
 
   // The start table is read in the check cycle, so it maps to a block RAM with its
   // output used a cycle later. A write in that cycle can only be to the frame being
@@ -475,10 +479,7 @@ module link_tx
             training_word   <= '0;
             locked_sent     <= '0;
             retrain_pending <= 1'b0;
-          end else if (ack_apply || settle || (acks_aged && (bulk_replay_pending || prio_replay_pending))) begin
-            // No replay starts in an ACK check cycle. The check's jump test uses the send
-            // position from before the replay moved it back, so the apply would leave the
-            // base ahead of it and count the frames behind the base as sent anew.
+          end else if (ack_apply || settle) begin
             emit_state <= CHOOSE;
           end else if (bulk_replay_pending) begin
             // go back N from the oldest unacknowledged frame
