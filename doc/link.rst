@@ -122,7 +122,7 @@ The receiver sends the aligner back to its scan only when the word boundary is l
 
 Both counts are also cleared by a loss of lock and by a training sequence that the training monitor takes (see Receiver), because a sequence is seen only with the correct boundary. A count that reaches its limit retrains the link and pulses ``rx_realign`` in the next cycle.
 
-The hunted words find a lost boundary under load. The transmitter puts a single ``IDLE`` between units, and rotated by a byte it is no longer a fill word, so no failed start is seen. The failed starts find it on a quiet link, where only link control units arrive and each adds a few hunted words. A rotation of one or three bytes leaves a run of ``IDLE`` words as it is, so these failed starts are counted while hunting too. In the ``realign`` case end 1 realigns 4.5 to 12.4 us after the stray byte (seeds 1 to 6).
+The hunted words find a lost boundary under load. The transmitter puts a single ``IDLE`` between units, and rotated by a byte it is no longer a fill word, so no failed start is seen. The failed starts find it on a quiet link, where only link control units arrive and each adds a few hunted words. A rotation of one or three bytes leaves a run of ``IDLE`` words as it is, so these failed starts are counted while hunting too. In the ``realign`` case end 1 realigns 4.4 to 12.3 us after the stray byte (seeds 1 to 6).
 
 The rule has these limits:
 
@@ -143,7 +143,7 @@ The payload memories (replay buffer and priority queue) are read two cycles ahea
 
 Replays start on a NAK from the peer, when frames are outstanding and no ACK has advanced for 8,192 cycles, and once after every retrain, at the first snapshot in ``ACTIVE`` whose ``peer_active`` bit is set (see Receiver). Replaying at the return to ``ACTIVE`` itself is too early. In ``peer_retrain_cut`` seed 10 end 0 returned 4.1 us before end 1, whose receiver was inside a false unit of 825 words taken from the cut frame's tail, and the replay was lost again.
 
-No replay starts in the cycle of an ACK check. The check's jump test reads the send position registered the cycle before, so a replay taken in that cycle left the base ahead of the send position after the apply. The frames behind the base then counted as first sends, the sent count fell behind the peer's ACKs, and every later ACK was out of range. With a replay at each return to ``ACTIVE`` this made end 0 of ``peer_retrain_cut`` seed 6 retrain 282,890 times. A NAK drew the same race, because it comes with an ACK. The testbench checks in every cycle that each channel's send position lies between its base and its highest sent frame plus one. An ACK outside the sent range is a protocol error and retrains the link. A new snapshot from the receiver is checked one cycle after it arrives and applied in the cycle after the check. The check compares the ACK step with the sent range, both taken relative to the base and registered the cycle before.
+The ACK check waits while a replay is about to start. The check's jump test reads the send position registered the cycle before, so a replay taken in the check cycle left the base ahead of the send position after the apply. The frames behind the base then counted as first sends, the sent count fell behind the peer's ACKs, and every later ACK was out of range. With a replay at each return to ``ACTIVE`` this made end 0 of ``peer_retrain_cut`` seed 6 retrain 282,890 times. A NAK drew the same race, because it comes with an ACK. The testbench checks in every cycle that each channel's send position lies between its base and its highest sent frame plus one. Holding the choice for the check instead (commit 7b58a2c) worked as well but added about 89 LUT4 a port in yosys, against about 34 for the whole change with the check waiting. An ACK outside the sent range is a protocol error and retrains the link. A new snapshot from the receiver is checked one cycle after it arrives and applied in the cycle after the check. The check compares the ACK step with the sent range, both taken relative to the base and registered the cycle before.
 
 The loader starts a frame from a start test registered from the head of the transmit FIFO. The head's length, its beat count and its credit cost are registered first, and the test is taken from them one cycle later, only if the head did not move in the cycle before. The head changes only while a frame loads or when a stray beat is dropped, and a start waits two cycles after a frame's last beat, so the test is never stale when used. The table entry and the unit count of a starting frame use the registered cost. The priority queue takes a new frame only if fewer than 32 are unacknowledged, and not in the cycle after one was queued, which keeps its window test exact.
 
@@ -363,9 +363,9 @@ Until commit 8a0d3e6 ``make test-link`` ran ``peer_retrain_cut`` with a switch t
      - 20.7
      - 15
 
-With the replay after a retrain (see Transmitter) the case meets both limits on seeds 1 to 12 and is held to them. Its worst figures over those seeds are 13.04 us for a priority frame (seed 10) and 21.13 us for a bulk frame (seed 1).
+With the replay after a retrain (see Transmitter) the case meets both limits on seeds 1 to 12 and is held to them. Its worst figures over those seeds are 13.01 us for a priority frame (seed 10) and 20.77 us for a bulk frame (seed 3).
 
-.. list-table:: ``peer_retrain_cut`` at 8a0d3e6
+.. list-table:: ``peer_retrain_cut`` at 0a32eca
    :header-rows: 1
 
    * - Seed
@@ -374,11 +374,11 @@ With the replay after a retrain (see Transmitter) the case meets both limits on 
      - Bulk from end 1, most (us)
    * - 1
      - 6.6
-     - 21.1
-     - 20.3
+     - 19.0
+     - 20.5
    * - 2
      - 7.7
-     - 17.2
+     - 16.8
      - 13.3
    * - 3
      - 7.0
@@ -387,13 +387,13 @@ With the replay after a retrain (see Transmitter) the case meets both limits on 
    * - 4
      - 7.4
      - 15.4
-     - 14.7
+     - 14.8
    * - 5
      - 5.6
-     - 14.2
+     - 14.1
      - 15.6
    * - 6
-     - 8.5
+     - 8.4
      - 16.0
      - 14.7
    * - 7
@@ -402,26 +402,26 @@ With the replay after a retrain (see Transmitter) the case meets both limits on 
      - 15.6
    * - 8
      - 7.8
-     - 15.2
+     - 17.9
      - 15.6
    * - 9
      - 10.1
-     - 18.0
-     - 16.1
+     - 17.6
+     - 16.0
    * - 10
      - 13.0
      - 18.6
-     - 17.4
+     - 18.7
    * - 11
      - 5.4
-     - 16.6
+     - 16.5
      - 14.7
    * - 12
      - 11.2
      - 13.7
      - 17.1
 
-The priority figure of seed 10 is 0.66 us under its limit. Its end 1 returned to ``ACTIVE`` 4.1 us after end 0, because its receiver had taken a false header of 825 words from the cut frame's tail and saw end 0's ``LOCKED`` only inside that body. Outside a hunt the receiver takes any length that passes the header check, so such a false unit can be longer than the longest legal unit.
+The priority figure of seed 10 is 0.69 us under its limit. Its end 1 returned to ``ACTIVE`` 4.1 us after end 0, because its receiver had taken a false header of 825 words from the cut frame's tail and saw end 0's ``LOCKED`` only inside that body. Outside a hunt the receiver takes any length that passes the header check, so such a false unit can be longer than the longest legal unit.
 
 ``header_hunt`` offered 400 frames until commit 172f870, and seed 6 then ran out of frames of 33 to 56 words before its third flip, at 988d6d8 too. It offers 600 now.
 
@@ -659,7 +659,7 @@ The change adds six flip-flops and 13 logic cells a port. The mapping of this lo
 Replay after a retrain
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The replay after a retrain with its ``peer_active`` bit, the check-cycle hold of a replay and the second NAK of a hunted unit (see Receiver and Transmitter) were timed at commit 8a0d3e6 against base 988d6d8, whose link RTL is that of e9b7bd9, with the nextpnr report after packing. The base was run again for seed 1 and gave the figures of run 8.
+The replay after a retrain with its ``peer_active`` bit, the ACK check's wait for a replay and the second NAK of a hunted unit (see Receiver and Transmitter) were timed at commit 0a32eca against base 988d6d8, whose link RTL is that of e9b7bd9, with the nextpnr report after packing. The base was run again for seed 1 and gave the figures of run 8.
 
 .. list-table:: Run 9, out of context, grade 8
    :header-rows: 1
@@ -667,27 +667,27 @@ The replay after a retrain with its ``peer_active`` bit, the check-cycle hold of
    * - 
      - Base, seed 1
      - Base, seed 2
-     - 8a0d3e6, seed 1
-     - 8a0d3e6, seed 2
+     - 0a32eca, seed 1
+     - 0a32eca, seed 2
    * - rx (MHz)
      - 198.8
      - 195.2
-     - 179.8
-     - 182.1
+     - 167.4
+     - 188.9
    * - tx (MHz)
      - 187.1
      - 185.5
-     - 187.7
-     - 181.5
+     - 183.0
+     - 180.3
    * - core (MHz)
      - 183.4
      - 181.5
-     - 174.2
-     - 181.5
+     - 180.4
+     - 176.6
    * - logic cells (TRELLIS_COMB)
      - 4,137
      - 
-     - 4,231
+     - 4,171
      - 
    * - flip-flops (TRELLIS_FF)
      - 2,656
@@ -695,4 +695,4 @@ The replay after a retrain with its ``peer_active`` bit, the check-cycle hold of
      - 2,661
      - 
 
-The change adds five flip-flops a port, and yosys maps the port into 2,701 LUT4 against 2,597. Every clock keeps its target, rx with 7.7 % in hand on seed 1. Its worst path there runs from the receiver's record count through the pop compare (a carry chain) and ``record_push`` into the record RAM's write data, which the change does not touch, and the core side's worst path is still the receive buffer's block RAM output into the delivery register. Seed 2 of the base was not run again.
+The change adds five flip-flops and 34 logic cells a port, and yosys maps the port into 2,631 LUT4 against 2,597. Every clock keeps its target, but rx on seed 1 only just, at 167.4 MHz against 167. Its worst path there has five LUT levels and 4.68 ns of routing in 5.97 ns, into the enable of the priority FIFO's write data, and the same RTL gave rx 179.8 MHz on seed 1 with the earlier form of the ACK wait, which changed the transmitter only. On seed 2 rx has 13 % in hand. The core side's worst path is still the receive buffer's block RAM output into the delivery register. Seed 2 of the base was not run again.

@@ -143,8 +143,8 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | A parked frame enters the write tracker's count of 16 frames late, so a write whose missing frame arrives as the 16th data frame after its last one, with a parked frame ahead of that last one, ends `GAP` and its writes are dropped (`gap_window_parked_frame` fails; review row S37, serious) | the tracker counts the window in the order the write stream takes frames; counting it in link order, from an arrival number that the dispatch gives each frame, was not built |
 | A late abort of a tag's previous exchange, for example one replayed after a priority NAK behind the block that reuses the tag, can end the new exchange `ABORTED`; the open waits only for the abort held in the abort register (review row S30, serious) | the interface does not forbid a reuse while an abort is unacknowledged; neither that rule nor taking acknowledged aborts before a later open was built |
 | Review rows S33 to S36 (minor, open): every frame failed at classification is probed and the probes stall classification, about 3.3 us for repeated failures of one exchange by reading; a `write_fail` from classification can overtake an earlier frame's failure still in the tracker, so the exchange ends `COUNT_MISMATCH` instead of, say, `OVERLAP`; an abort for a tag whose block waits in the queue (up to about 12 us) is dropped with up to three of its 4 us resends; a bad block that reuses a tag still waits out the 96-cycle hold | found by reading after the RTL landed (design review, rows S29 to S36); no test reaches them |
-| After a front end cuts a frame by retraining, the link case `peer_retrain_cut` meets its retrain limits on seeds 1 to 12 (review row S38, fixed after release 1.3 by a replay of both channels once the peer is seen `ACTIVE`), but with 0.66 us in hand on the priority limit of 13.7 us on seed 10. There the adapter's receiver took a false header of 825 words from the cut frame's tail, outside a hunt, saw the peer's `LOCKED` only inside that body, and returned to `ACTIVE` 4.1 us after the peer. Only seeds 1 to 12 were run | outside a hunt the receiver takes any length that passes the header check; checking the length and number there as while hunting was not tried |
-| The receiver finds a lost word boundary 4.5 to 12.4 us after a slip in the link case `realign` (3.7 to 12.0 us at release 1.3, 0.3 to 2.9 us at release 1.1); two damaged units within one hunt can pass the 768-word limit and cost a scan; a payload hunted through after a header error still retrains the transmitter once if it holds a whole 64-byte training sequence, and eight `IDLE`-valued payload words each followed by another word still cost a 25.6 us scan; while hunting, a peer that sends only `IDLE` is taken as ready only at its next unit. Only one-byte slips are simulated | the rescan rule trades detection time for never rescanning on a hunt that an intact boundary can explain (link layer note, Word boundary); inside a hunt the receiver cannot tell payload from fill or training words, and these are the limits of the rules it uses there. Two- and three-byte slips were checked by reading only |
+| After a front end cuts a frame by retraining, the link case `peer_retrain_cut` meets its retrain limits on seeds 1 to 12 (review row S38, fixed after release 1.3 by a replay of both channels once the peer is seen `ACTIVE`), but with 0.69 us in hand on the priority limit of 13.7 us on seed 10. There the adapter's receiver took a false header of 825 words from the cut frame's tail, outside a hunt, saw the peer's `LOCKED` only inside that body, and returned to `ACTIVE` 4.1 us after the peer. Only seeds 1 to 12 were run | outside a hunt the receiver takes any length that passes the header check; checking the length and number there as while hunting was not tried |
+| The receiver finds a lost word boundary 4.4 to 12.3 us after a slip in the link case `realign` (3.7 to 12.0 us at release 1.3, 0.3 to 2.9 us at release 1.1); two damaged units within one hunt can pass the 768-word limit and cost a scan; a payload hunted through after a header error still retrains the transmitter once if it holds a whole 64-byte training sequence, and eight `IDLE`-valued payload words each followed by another word still cost a 25.6 us scan; while hunting, a peer that sends only `IDLE` is taken as ready only at its next unit. Only one-byte slips are simulated | the rescan rule trades detection time for never rescanning on a hunt that an intact boundary can explain (link layer note, Word boundary); inside a hunt the receiver cannot tell payload from fill or training words, and these are the limits of the rules it uses there. Two- and three-byte slips were checked by reading only |
 | The early last-flag cases of `write_fail_status_held_early` and `write_fail_status_after_stop` pass on release 1.1 too, so they guard the rule without having caught a fault | no input we tried made an early last flag meet the held status on that RTL |
 | A frame that ends at the exchange byte count without the last flag is answered `COUNT_MISMATCH` by the adapter and `GOOD` by the reference model | the interface does not say which is right; no committed scenario sends such a frame |
 | Near the 16-frame gap rule's boundary the reference model and the adapter disagreed about `GAP` in both directions on a few exchanges of scratch runs | not pinned down; they may count failed or dropped data frames differently; the committed scenarios keep away from the boundary |
