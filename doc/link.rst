@@ -282,7 +282,7 @@ Ports
 Verification
 ------------
 
-``make test-link`` lints the unit and runs the testbench ``tests/link/link_tb.sv``: two ``link_port`` instances back to back, on transmit clocks 1,000 ppm apart, through channels that flip bits, lose words and insert ``IDLE`` words. Frame lengths and payloads follow from a hash of the sender, the frame index and the reset epoch, so each receiver checks every good frame's length and words against the next expected frame, and checks that every frame and every priority frame arrives and is acknowledged. Bulk lengths run from 1 to 643 words, with 2 % at 643. The testbench also flags any write into a full receive FIFO, any ACK outside the sent range, an acknowledgement before its priority frame was sent and more than 32 priority frames outstanding. Before traffic starts it checks the parity-form CRC functions against the bit-serial package functions. Each receiver's lock comes from a model of the aligner: on ``rx_realign`` it drops lock for a scan of 3,200 cycles, then takes the boundary again and locks after 48 fill words in a row with ``MARK`` every 16, so it locks again only while the peer trains. Each case runs with seeds 1 to 6, which takes about 40 s.
+``make test-link`` lints the unit and runs the testbench ``tests/link/link_tb.sv``: two ``link_port`` instances back to back, on transmit clocks 1,000 ppm apart, through channels that flip bits, lose words and insert ``IDLE`` words. Frame lengths and payloads follow from a hash of the sender, the frame index and the reset epoch, so each receiver checks every good frame's length and words against the next expected frame, and checks that every frame and every priority frame arrives and is acknowledged. Bulk lengths run from 1 to 643 words, with 2 % at 643. The testbench also flags any write into a full receive FIFO, any ACK outside the sent range, an acknowledgement before its priority frame was sent and more than 32 priority frames outstanding. Before traffic starts it checks the parity-form CRC functions against the bit-serial package functions. Each receiver's lock comes from a model of the aligner: on ``rx_realign`` it drops lock for a scan of 3,200 cycles, then takes the boundary again and locks after 48 fill words in a row with ``MARK`` every 16, so it locks again only while the peer trains. Each case runs with seeds 1 to 6, which takes about 20 s once the testbench is built.
 
 .. list-table::
    :header-rows: 1
