@@ -179,7 +179,7 @@ Crossings
    * - rx
      - tx
      - request and acknowledge toggles, two-flop synchronizers
-     - 64-bit snapshot: own ACKs, credit limit, NAK requests, the peer's ACKs, credit and NAKs, alignment and training events
+     - 65-bit snapshot: own ACKs, credit limit, NAK requests, the peer's ACKs, credit and NAKs, alignment and training events, and whether the peer takes units again
    * - core
      - tx
      - gray-pointer FIFOs, 16 x 76 and 16 x 38
