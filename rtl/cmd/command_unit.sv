@@ -1150,11 +1150,11 @@ module command_unit
   logic [3:0]  room_wait;
   logic [7:0]  beat_descriptor;
   logic        list_out_valid, fill_out_valid;
+  logic        fill_space, fill_empty;
   logic [63:0] stage_data;
   index_entry_t stage_entry;
   logic [4:0]  stage_size;
   logic [7:0]  fill_check;
-  logic        fill_keep;
   logic        stage_moves;
   logic        coded_valid;          // descriptor buffer output registered before the encoder
   logic        coded_index;
@@ -1176,7 +1176,7 @@ module command_unit
   assign beat_present    = chunk_granted[list_chunk]
                         && (descriptors_ahead != 9'd0 || (list_chunk == 4'd0 && list_beat == 5'd0))
                         && (list_beat != 5'd0 || room_seen[open_lane] || room_wait == 4'd15);
-  assign outputs_free    = (!list_out_valid || list_write_ready) && (!fill_out_valid || lane_fill_ready || port_reset);
+  assign outputs_free    = (!list_out_valid || list_write_ready) && fill_space;
   assign stage_moves     = stage_valid && (!coded_valid || outputs_free);
   // A lane takes a chunk from its index entry to its last descriptor and
   // serves no drop in between, so an undo finishes the chunk it started on
@@ -1188,10 +1188,9 @@ module command_unit
   assign item_read     = issue && list_beat != 5'd0;
   assign item_index    = beat_descriptor;
   assign chunk_select  = stage_chunk;
-  assign list_drained  = !stage_valid && !coded_valid && !list_out_valid && !fill_out_valid;
+  assign list_drained  = !stage_valid && !coded_valid && !list_out_valid && fill_empty;
   // the last beat leaves in this cycle
-  assign list_finishing = list_issue_done && !stage_valid && !coded_valid && (!list_out_valid || list_write_ready)
-                       && (!fill_out_valid || lane_fill_ready || port_reset);
+  assign list_finishing = list_issue_done && !stage_valid && !coded_valid && (!list_out_valid || list_write_ready);
 
   assign stage_size          = (stage_chunk == open_chunks_m1) ? {1'b0, block_descriptors_m1[3:0]} + 5'd1 : 5'd16;
   assign stage_entry.reserved      = '0;
@@ -1213,8 +1212,6 @@ module command_unit
   );
 
   assign list_write_valid = list_out_valid;
-  assign lane_fill_valid  = fill_out_valid;
-  assign fill_keep        = fill_out_valid && !lane_fill_ready && !port_reset;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1227,7 +1224,6 @@ module command_unit
       stage_valid     <= 1'b0;
       coded_valid     <= 1'b0;
       list_out_valid  <= 1'b0;
-      fill_out_valid  <= 1'b0;
       chunk_through   <= 1'b0;
       lane_filled     <= 1'b0;
     end else begin
@@ -1279,15 +1275,10 @@ module command_unit
       else if (coded_valid && outputs_free)
         coded_valid <= 1'b0;
 
-      if (coded_valid && outputs_free) begin
+      if (coded_valid && outputs_free)
         list_out_valid <= 1'b1;
-        fill_out_valid <= coded_through && !port_reset;
-      end else begin
-        if (list_write_ready)
-          list_out_valid <= 1'b0;
-        if (!fill_keep)
-          fill_out_valid <= 1'b0;
-      end
+      else if (list_write_ready)
+        list_out_valid <= 1'b0;
     end
 
   always_ff @(posedge clk)
@@ -1306,13 +1297,58 @@ module command_unit
                           ? INDEX_ITEMS + {3'd0, context_of(block_tag), coded_chunk}
                           : POOL_ITEMS + {chunk_numbers[coded_chunk], coded_beat};
       list_write_data    <= coded_data;
-      lane_fill_lane     <= open_lane;
-      lane_fill_ctx      <= context_of(block_tag);
-      lane_fill_entry    <= coded_chunk;
-      lane_fill_sof      <= coded_index;
-      lane_fill_eof      <= coded_last;
-      lane_fill_data     <= {fill_check, coded_data};
     end
+
+  // LANE FILL QUEUE
+  // Lane beats wait here while the lane sets up the chunk's line, about ten
+  // cycles from its first beat, so that the list port and the commit do not
+  // wait for the lane. The verdict can therefore be taken before the lane has
+  // the whole chunk, and a request that misses meanwhile reads the chunk from
+  // the SRAM, where the list write was already accepted.
+  localparam int FILL_DEPTH = 4;
+  (* ram_style = "distributed" *) logic [91:0] fill_queue [FILL_DEPTH];
+  logic [1:0]  fill_write_pointer, fill_read_pointer;
+  logic [2:0]  fill_count;               // entries in the queue, not counting the output register
+  logic        fill_push, fill_pop;
+
+  assign fill_space = fill_count != 3'(FILL_DEPTH);
+  assign fill_empty = fill_count == 3'd0 && !fill_out_valid;
+  assign fill_push  = coded_valid && outputs_free && coded_through && !port_reset;
+  assign fill_pop   = fill_count != 3'd0 && (!fill_out_valid || lane_fill_ready);
+  assign lane_fill_valid = fill_out_valid;
+
+  always_ff @(posedge clk)
+    if (fill_push)
+      fill_queue[fill_write_pointer] <= {open_lane, context_of(block_tag), coded_chunk, coded_index, coded_last,
+                                         fill_check, coded_data};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fill_write_pointer <= '0;
+      fill_read_pointer  <= '0;
+      fill_count         <= '0;
+      fill_out_valid     <= 1'b0;
+    end else if (port_reset) begin
+      fill_write_pointer <= '0;
+      fill_read_pointer  <= '0;
+      fill_count         <= '0;
+      fill_out_valid     <= 1'b0;
+    end else begin
+      if (fill_push)
+        fill_write_pointer <= fill_write_pointer + 2'd1;
+      if (fill_pop)
+        fill_read_pointer <= fill_read_pointer + 2'd1;
+      fill_count <= fill_count + 3'(fill_push) - 3'(fill_pop);
+      if (fill_pop)
+        fill_out_valid <= 1'b1;
+      else if (lane_fill_ready)
+        fill_out_valid <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (fill_pop)
+      {lane_fill_lane, lane_fill_ctx, lane_fill_entry, lane_fill_sof, lane_fill_eof, lane_fill_data}
+        <= fill_queue[fill_read_pointer];
 
   // ABORT RECEIVER
   logic        abort_valid, abort_taken;
@@ -1745,7 +1781,10 @@ module command_unit
   // context close, lane drop and tracker abort go out together
   assign close_ctx_request   = close_state == C_OUTPUTS && !close_ctx_sent;
   assign close_ctx_ctx       = context_of(close_tag);
-  assign close_drop_request  = close_state == C_OUTPUTS && close_fenced && !close_drop_sent && !port_reset;
+  // The drop waits for the lane fill queue to empty, so that it never passes
+  // a queued beat of its own context.
+  assign close_drop_request  = close_state == C_OUTPUTS && close_fenced && !close_drop_sent && !port_reset
+                            && fill_empty;
   assign close_drop_payload  = {close_current.lane, context_of(close_tag)};
   assign close_abort_request = close_state == C_OUTPUTS && close_fenced && !close_abort_sent && !port_reset
                             && !close_current.direction;

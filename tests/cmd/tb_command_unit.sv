@@ -126,7 +126,7 @@ module tb_command_unit;
   longint          ctx_close_cycle [4096];
   longint          ctx_open_cycle [4096];
   int              ctx_hold_off;         // cycles the command unit's context requests wait, once
-  int              close_hold_off, drop_hold_off, abort_hold_off;
+  int              close_hold_off, drop_hold_off, abort_hold_off, fill_hold_off;
   int              stop_delay;           // cycles the read stream's next stop answer waits, once
   int              chunks_held, chunks_held_most;
   bit              index_error_inject;
@@ -277,7 +277,6 @@ module tb_command_unit;
   // WALKER PORT MODEL
   typedef struct { logic [1:0] lane; logic [3:0] entry; logic sof, eof; logic [71:0] data; } fill_t;
   fill_t fills [int][$];
-  int    fills_seen;
   bit    lane_holds [4096];
   bit    fill_open [4096];
   int    lane_drops;
@@ -309,7 +308,6 @@ module tb_command_unit;
       lane_holds[lane_fill_ctx] = 1'b1;
       fill_open[lane_fill_ctx] = !lane_fill_eof;
       fills[lane_fill_ctx].push_back(f);
-      fills_seen++;
       if (fill_syndrome != 8'd0)
         fail($sformatf("lane fill item with bad check bits, syndrome %02x", fill_syndrome));
     end
@@ -336,6 +334,10 @@ module tb_command_unit;
     if (lane_drop_valid && drop_hold_off != 0) begin
       lane_drop_ready = 1'b0;
       drop_hold_off--;
+    end
+    if (lane_fill_valid && fill_hold_off != 0) begin
+      lane_fill_ready = 1'b0;
+      fill_hold_off--;
     end
   end
 
@@ -661,7 +663,7 @@ module tb_command_unit;
   endfunction
 
   longint verdict_cycle;
-  int     verdict_list_writes, verdict_fills;
+  int     verdict_list_writes;
 
   task automatic send_words(input int unsigned words [$], input bit good);
     int beats;
@@ -703,7 +705,6 @@ module tb_command_unit;
     @(posedge clk);
     verdict_cycle = cycle;
     verdict_list_writes = list_writes;
-    verdict_fills = fills_seen;
     @(negedge clk);
     cmd_verdict_valid = 1'b0;
   endtask
@@ -729,8 +730,13 @@ module tb_command_unit;
       fail($sformatf("tag %0d: context not opened", b.tag));
     else if (ctx_open_cycle[ctx] >= verdict_cycle)
       fail($sformatf("tag %0d: verdict taken at %0d, context written at %0d", b.tag, verdict_cycle, ctx_open_cycle[ctx]));
-    if (list_writes != verdict_list_writes || fills_seen != verdict_fills)
+    if (list_writes != verdict_list_writes)
       fail($sformatf("tag %0d: list written after the verdict", b.tag));
+    // lane fills may trail the verdict through the unit's fill queue
+    for (int i = 0; i < 200 && (lane_fill_valid || dut.fill_count != 3'd0); i++)
+      @(posedge clk);
+    if (lane_fill_valid || dut.fill_count != 3'd0)
+      fail($sformatf("tag %0d: lane fills still queued 200 cycles after the verdict", b.tag));
     if (!b.direction && tracker_is_open[ctx] && tracker_open_cycle[ctx] >= verdict_cycle)
       fail($sformatf("tag %0d: tracker opened after the verdict", b.tag));
     if (item0[0] != 1'b1 || item0[1] != b.direction || item0[4:2] != generation[b.tag]
@@ -1686,7 +1692,6 @@ module tb_command_unit;
     @(posedge clk);
     verdict_cycle = cycle;
     verdict_list_writes = list_writes;
-    verdict_fills = fills_seen;
     @(negedge clk);
     cmd_verdict_valid = 1'b0;
   endtask
@@ -1912,6 +1917,25 @@ module tb_command_unit;
   endtask
 
   // a reused tag whose acknowledgement travels in H1 of the block's own frame
+  // The lane holds off the list of a write that ends at once, so its close
+  // finds the list's beats still queued in the unit, and the tag is opened again.
+  task automatic test_fill_queue_close();
+    block_t b;
+    $display("test: a close waits for the lane beats queued for its context");
+    stall_percent = 0;
+    for (int round = 0; round < 2; round++) begin
+      b = random_block(1600, 1'b0, 1, 3);
+      fill_hold_off = round == 0 ? 150 : 0;
+      send_block(b);
+      expect_response(1600, ST_DESCRIPTOR_ECC, 0, b.total);
+      expect_record(1600, ST_DESCRIPTOR_ECC, 0, 1'b1, 1'b0, b.total);
+      stream_fail(1600, ST_DESCRIPTOR_ECC, 0);
+      wait_quiet("fill queue close");
+    end
+    check_released("fill queue close");
+    stall_percent = 25;
+  endtask
+
   task automatic test_reuse_own_frame();
     block_t a, b;
     int dropped_before;
@@ -2031,6 +2055,7 @@ module tb_command_unit;
     test_reset_during_release();
     test_reset_during_end();
     test_reuse_own_frame();
+    test_fill_queue_close();
 
     $display("opened %0d, failed %0d, dropped %0d, log entries %0d, responses %0d, records %0d",
              opened, failed, dropped, logged, responses_seen, records_seen);
