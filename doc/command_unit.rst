@@ -126,9 +126,9 @@ The open engine starts with beat 0 of a block and works beside the parser. Only 
 
 1. Look-up. The record of the tag is read in the cycle after beat 0 is in. A tag that is open with its response queued is read again (see Closing), a stale tag waits for its release, and an open tag drops the block. No look-up is made while the close engine or the release holds the tag.
 2. Chunks. The first chunk is asked for in the cycle beat 0 is taken, since every list has one. The others are asked for only after a good verdict and good checks, so that a block that will not open holds at most one chunk of the pool that both ports share.
-3. List. After a look-up that lets the block open, each chunk goes out as its index entry and then its descriptors, on the list port and, when the lane has room at the chunk's first beat, on the lane. A chunk waits up to 15 cycles for room in its lane, which is busy while it drops a list or loads a chunk, and then goes to the SRAM only. A beat goes as soon as its chunk is granted and its descriptor is in the buffer. The index entry of chunk 0 names command 0 at offset 0 and goes before the first descriptor is parsed.
+3. List. After a look-up that lets the block open, each chunk goes out as its index entry and then its descriptors, on the list port and, when the lane has room at the chunk's first beat, on the lane. A chunk waits up to 15 cycles for room in its lane, which is busy while it drops a list or loads a chunk, and then goes to the SRAM only. A beat goes as soon as its chunk is granted and its descriptor is in the buffer. The index entry of chunk 0 names command 0 at offset 0 and goes before the first descriptor is parsed. Lane beats pass through a four-entry queue (see Lane fill queue below), so the list port never waits for the lane.
 4. Context and tracker. One context write of items 0 and 1 opens the context (item 1 all zero). That is what ``ctx_open`` does before an item-0 write, so ``ctx_open`` is not driven and the open takes one pass of the context pipeline instead of two. A write exchange also opens its tracker entry.
-5. Commit. With the verdict good, the checks passed, every chunk granted and every request above accepted by its neighbour, the tag's timer entry is written in the cycle the last list beat leaves, armed for a write and disarmed for a read (see Exchange timeout). The record of a write is written in a later cycle. A read is started on the read stream after the timer entry and recorded after its start, so that a stop can never reach the read stream before its start. The verdict ready flip-flop is set in the cycle the record is written.
+5. Commit. With the verdict good, the checks passed, every chunk granted and every request above accepted by its neighbour (lane beats only by the lane fill queue), the tag's timer entry is written in the cycle the last list beat leaves, armed for a write and disarmed for a read (see Exchange timeout). The record of a write is written in a later cycle. A read is started on the read stream after the timer entry and recorded after its start, so that a stop can never reach the read stream before its start. The verdict ready flip-flop is set in the cycle the record is written.
 
 The timer entry and a failed block's record wait while an abort request or an expiry of the block's tag is held for the end engine. Both came before the open, so the end engine must take them first, find the tag closed and drop them (an abort is counted in ``DROPPED``).
 
@@ -156,7 +156,7 @@ The timer entry and a failed block's record wait while an abort request or an ex
      - ``ctx_close`` and the frees (the lane and the tracker are cleared by the same port reset)
      - engine idle, the parser cleared
 
-Work already in flight is waited for first: outstanding chunk grants, list beats in the pipeline, a context write in the output register and a tracker open. A lane takes a chunk from its index entry to its last descriptor and serves no drop in between, so a chunk that has started on the lane is finished, with whatever the descriptor buffer holds, before the drop. A port reset after the record is written leaves the exchange to the scan, like any open exchange.
+Work already in flight is waited for first: outstanding chunk grants, list beats in the pipeline and the lane fill queue, a context write in the output register and a tracker open. A lane takes a chunk from its index entry to its last descriptor and serves no drop in between, so a chunk that has started on the lane is finished, with whatever the descriptor buffer holds, before the drop. A port reset after the record is written leaves the exchange to the scan, like any open exchange.
 
 .. list-table:: Hazards of the open ahead of the verdict
    :header-rows: 1
@@ -185,6 +185,9 @@ Work already in flight is waited for first: outstanding chunk grants, list beats
    * - an abort or end event for the tag while it opens
      - the record is written last, so the end engine finds the tag closed and an abort is counted in ``DROPPED``
      - abort sent while the context write is held off
+   * - a close's lane drop reaches the lane ahead of a beat of the same context still in the lane fill queue, and the lane keeps a stale chunk
+     - the close's drop waits until the queue and its output register are empty
+     - the lane holds off the list of a write that fails at once, and the tag is then opened again
    * - a lane drop while the lane is part way through a chunk of the block, which the lane never finishes
      - the undo finishes the chunk on the lane first
      - bad verdict while the last chunk is still being written, with a lane model that fails a drop in the middle of a chunk
@@ -323,6 +326,94 @@ The loop above still serialises the engine with the port's stream. With the mix 
 We built that change in the port streams, with the stage keeping two context reads open, and took both out again. In the streams testbench's run 5, with each verdict held 10 cycles as the open takes it, 120 one-block writes took 15.3 cycles each against 29.3, but at the top level ``small_io_writes`` moved only from 30.1 to 29.6 cycles an exchange, because the context unit then held the write stream's reads, and ``r1_rate_128`` lost 13 % of its outbound rate at seed 1 (see the port streams note, One-block writes). The serialisation above therefore stays.
 
 In ``r1_rate_64`` (64-byte blocks on all four streams) the inbound link is held 40.7 % of the window on port A at base 4dc3e68 with the changes of this note (418.8 and 426.0 MB/s against 450, ``make test-top-profile TOP_PROFILE=r1_rate_64``, seed 1). For 23.0 % of the window a command beat waits at the dispatch for the parser, which holds the next block until the current block's verdict, and a data frame behind a block waits for that verdict too (``dispatch.cmd_verdict`` is held 36.0 %). The open is in ``RUN`` 43.5 % of the window and writes 68 list items a block. Its list writes wait for the context unit's list port 17.9 % of the window and for the lane 5.7 %, so on the unit's side the list port, not the walkers, is the larger wait. The walkers' loops evaluate 26 to 31 % of the window, and the write stream holds their segments 19.5 %. Letting the parser take the next block while the list of the current one is written would need a second descriptor buffer (two EBR). It was not tried.
+
+Lane fill queue
+~~~~~~~~~~~~~~~
+
+A lane takes the first beat of a chunk only once its manager has looked up the line and chosen a way, about ten cycles after that beat is offered. When the list writer sent each beat to the list port and the lane together, the commit of every block waited out that setup, and so did the next block, because the parser takes the next block only when the verdict is taken. Lane beats now go into a four-entry queue in LUT RAM, and the list port and the commit wait only for room in it. The lane's beats can therefore leave after the verdict is taken.
+
+Two rules keep this safe:
+
+- the undo waits until the queue is empty, as for any beat in flight, so that its ``lane_drop`` follows the chunk;
+- the close's ``lane_drop`` also waits until the queue is empty, so that it never reaches the lane ahead of a beat of its own context.
+
+A data frame that reaches the walker while its chunk is still in the queue misses and reads the chunk from the SRAM, where the list write was already accepted, and the lane discards the late fill as a duplicate. We did not count how often this happens. The lanes see the beats a cycle later than before.
+
+We measured where each block's cycles go in ``latency_open_burst_64`` (seed 1, port A) with a temporary probe in a scratch copy of the unit, not kept. The link delivers the 64 blocks one every 9.9 core cycles.
+
+.. list-table:: Core cycles a block, ``latency_open_burst_64``, seed 1, port A, mean of 64 blocks
+   :header-rows: 1
+
+   * - Step
+     - Before
+     - With the queue
+   * - first beat to last beat
+     - 5.9
+     - 5.9
+   * - last beat to the parser's result
+     - 4.0
+     - 4.0
+   * - result to the last list beat leaving
+     - 6.4 (4.8 of them the lane's setup)
+     - 1.9
+   * - to the commit, and the record write (0.9 and 0.8 waiting for the table)
+     - 2.8
+     - 2.6
+   * - verdict taken to the next block's first beat
+     - 1.0
+     - 1.0
+   * - first beat to the next first beat
+     - 19.1
+     - 14.3
+
+The scenario's worst responses moved as follows (``make test-top-seeds``'s recipe, worst of ports A and B):
+
+.. list-table:: Worst response after the last byte, ``latency_open_burst_64`` (limit 4 us)
+   :header-rows: 1
+
+   * - Seed
+     - Before, A and B
+     - With the queue, A and B
+   * - 1
+     - 7.51 us, 8.72 us
+     - 1.35 us, 4.82 us
+   * - 2
+     - 7.12 us, 9.67 us
+     - 3.78 us, 4.95 us
+   * - 3
+     - 1.28 us, 9.30 us
+     - 1.28 us, 4.57 us
+
+Port B still misses. Its front end sends the data of the newest blocks first, and the unit still checks a block in about 14 cycles against the link's 10, so the last of the 64 blocks is checked about 3 us after it arrived. A frame parked behind its own block waits for every block and parked frame ahead of it in the block queue (port streams note, Parked frames). On seed 1 the one frame of tag 1840 was sent at 85.05 us and parked, its block was checked at about 86.3 us, the blocks of the five newer tags and the frames parked for them were ahead of it in the queue, and its response left at 89.87 us. We did not trace the frame's release itself. The next steps are to let the parser take the next block while the current one commits (its descriptor buffer has room for a second bank in its two EBR) and to release a parked frame once its own block is checked. Neither was built.
+
+The rate runs on seeds 1 to 3 move within their spread over seeds:
+
+.. list-table:: Outbound MB/s, ports A and B (inbound meets 450 in every run, before and after)
+   :header-rows: 1
+
+   * - Run and seed
+     - Before
+     - With the queue
+   * - ``r1_rate_64``, seed 1
+     - 401.3, 376.4
+     - 383.6, 400.7
+   * - ``r1_rate_64``, seed 2
+     - 391.8, 359.7
+     - 380.6, 382.8
+   * - ``r1_rate_64``, seed 3
+     - 369.5, 380.9
+     - 373.4, 361.8
+   * - ``rate_64_both_12_reads``, seed 1
+     - 323.0, 323.0
+     - 361.7, 354.5
+   * - ``rate_64_both_12_reads``, seed 2
+     - 327.6, 333.1
+     - 325.0, 323.4
+   * - ``rate_64_both_12_reads``, seed 3
+     - 332.3, 337.8
+     - 351.5, 344.8
+
+Port A of ``r1_rate_64`` is 2.1 % lower on the mean of the three seeds and port B 2.5 % higher. A queue with three usable entries gave 396.2 and 391.1 MB/s on that mean but lowered ``rate_64_both_12_reads``, and one of 16 entries lowered ``r1_rate_64`` to 360.8 and 339.9 MB/s on seed 1, so we kept four. The latency scenarios that bound this path still pass on seed 1: ``latency_start_interleaved`` 3.14 and 2.93 us (3.04 and 3.00 before), ``latency_block_burst`` 1.21 and 1.26 us (unchanged), ``latency_start_burst`` 2.90 and 2.97 us (2.98 and 3.05), ``open_burst_rounds`` 1.16 and 1.38 us (1.24 and 1.29) and ``latency_outbound_errors`` 1.84 us on port B (1.89).
 
 Lane choice
 ~~~~~~~~~~~
@@ -492,6 +583,9 @@ Block RAM and timing
    * - command descriptor counts, chunk table, chunk numbers
      - 64 x 8, 16 x 36, 16 x 15
      - LUT RAM
+   * - lane fill queue
+     - 4 x 92
+     - LUT RAM
 
 No user of the block RAMs reads an address in the cycle it writes it, except the timeout sweep, which discards such a read because the entry was just restarted, and the parser's byte-count table, whose reads during the command entries are not used. The RAMs are therefore marked ``no_rw_check``, so that yosys builds no read-first logic around them. That logic had cost about 220 logic cells and 290 flip-flops.
 
@@ -534,10 +628,12 @@ At release commit 8e93245, with every open writing its tag's timer entry (see Op
 
 With the parser's byte counts in a block RAM (see the memory table), the unit packs into 3,994 TRELLIS_COMB, 1,836 TRELLIS_FF, 54 TRELLIS_RAMW and 10 DP16KD, against 4,312, 1,868, 86 and 9 at release commit 8e93245. It reaches 117.6, 128.4 and 114.3 MHz on seeds 1 to 3, against 123.8, 113.3 and 119.5 MHz for the release RTL placed with the same tools. A first version, with the 32-bit compare straight behind the block RAM, reached 107.0 MHz on seed 1 through a seven-level chain into the ``count_error`` enable. Storing word counts alone gave 102.7 MHz. The compare is now a tree of kept pieces, and ``count_error_command`` follows the checks until the first mismatch, so the compare drives only the flag. The worst paths of the final version do not pass through the parser. On seed 1 it runs from the parser's ``tag`` register through the first-chunk table's write enable, and on seed 3 from the table arbiter's scan request into the record table's write data. Seeds 1 and 3 miss 120 MHz, as seed 2 did before.
 
+With the lane fill queue, the unit packs into 4,156 TRELLIS_COMB, 1,907 TRELLIS_FF, 77 TRELLIS_RAMW and 10 DP16KD, against 3,984, 1,836, 54 and 10 for its base packed with the same tools, so 172 logic cells a port, 344 for the two ports. The queue's 92-bit distributed RAM accounts for the 23 new TRELLIS_RAMW. We did not break the logic cells down further. ``make -f mk/cmd.mk time-cmd`` reaches 120.8, 118.99 and 125.4 MHz on seeds 1 to 3, against 120.6 and 125.5 MHz for the base on seeds 1 and 2. The worst path of seed 2 runs from the parser's ``tag`` register into the first-chunk table's write enable, 76 % routing, with no cell of the queue on it, and seed 2 misses 120 MHz.
+
 Tests
 -----
 
-``make -f mk/cmd.mk test-cmd`` lints the unit, builds the Verilator testbench ``tests/cmd/tb_command_unit.sv`` and runs it. The neighbours are behavioural models with random stalls: the context unit (contexts, SRAM items, pool with double-free check), the walker port (lane fills checked through the SEC-DED decoder), the tracker, the read stream, the link's priority channel (acknowledgements in order, 32 outstanding) and the back-end's status input. The testbench checks every response and status record field against its own expectation, the SRAM list and index items and the lane fills item by item, the context items, and after each test that every context is closed and every chunk is back in the pool. At each verdict it checks that the context write, every list write and lane fill, and the tracker open of the block had already been accepted. The models fail on an open of a context or tracker entry that is already open, and on a lane fill of a context whose old list was not dropped.
+``make -f mk/cmd.mk test-cmd`` lints the unit, builds the Verilator testbench ``tests/cmd/tb_command_unit.sv`` and runs it. The neighbours are behavioural models with random stalls: the context unit (contexts, SRAM items, pool with double-free check), the walker port (lane fills checked through the SEC-DED decoder), the tracker, the read stream, the link's priority channel (acknowledgements in order, 32 outstanding) and the back-end's status input. The testbench checks every response and status record field against its own expectation, the SRAM list and index items and the lane fills item by item, the context items, and after each test that every context is closed and every chunk is back in the pool. At each verdict it checks that the context write, every list write and the tracker open of the block had already been accepted, and that the block's lane fills have left the unit within 200 cycles after it. The models fail on an open of a context or tracker entry that is already open, and on a lane fill of a context whose old list was not dropped.
 
 The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; a close while the stream model still carries a frame of the tag, with a stream failure of that frame held while the end engine waits for a read's stop answer (no lane drop, close abort or reopen of the tag may come before the frame leaves, and the failure must not end the reopened exchange); a tracker event of a write ended by an abort request, taken while the end engine waits 1,500 cycles for a read's stop answer, during which the write is acknowledged, closed and its tag opened again (the new exchange must end only on its own event); read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges (within 50 us, plus one lap for each lap on which the act was blocked) and after a scale change; a tag opened again after a write at a 16 us timeout, by a read that stays open for 60 us, by a write while the old entry's expiry is held behind a read's stop answer, and by a write while an abort request for the closed tag is held there (each new exchange must end only on its own event, and the held abort must be counted in ``DROPPED``); a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates, the second one with no stalls on the neighbours during the release; a second port reset while most of 200 exchanges of the first are still waiting for their release; and a port reset that reaches the end engine as it marks a good write's end, and another while it reads the context for a read failure, each of which must be reported, counted and logged once as ``LINK_LOST``. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
 The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; a close while the stream model still carries a frame of the tag, with a stream failure of that frame held while the end engine waits for a read's stop answer (no lane drop, close abort or reopen of the tag may come before the frame leaves, and the failure must not end the reopened exchange); a tracker event of a write ended by an abort request, taken while the end engine waits 1,500 cycles for a read's stop answer, during which the write is acknowledged, closed and its tag opened again (the new exchange must end only on its own event); read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates, the second one with no stalls on the neighbours during the release; a second port reset while most of 200 exchanges of the first are still waiting for their release; a port reset that reaches the end engine as it marks a good write's end, and another while it reads the context for a read failure, each of which must be reported, counted and logged once as ``LINK_LOST``; and a 128-descriptor block that reuses a tag whose acknowledgement comes 4 cycles after the block's verdict, which must open. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.

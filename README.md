@@ -137,7 +137,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | While the cache chip's clock is stopped, a read request offered right after a timed-out one is timed out as soon as the back end's sweep finds it, without a read timeout of its own, so a read of another exchange can end `GAP` early during a long stop | the intake drops held requests in this mode so that the read stream is never blocked behind a stopped clock |
 | After a port reset, the port takes no read request while a read placed before the reset is unanswered, for up to one read timeout (about 51 us) if a response is lost; a quarantined read entry returns to use about a read timeout after its quarantine began | both fences keep an old response from landing in a new read (S8, S14) and rely on the interface's 10 us cache answer: a response later than about 90 us after its placement, on an entry reused with a tag opened a multiple of eight times, would land |
 | A data frame on a read exchange fails the read only if it is classified before the read's last data frame is given to the link; under outbound backlog that frame can leave the transmit pins several microseconds later, and a data frame arriving in between finds the read ended `GOOD` (interface specification, Where requests meet) | the read's end is taken at the hand-off to the link. Holding each read's end until its last frame has left the pins was built and tested (a count of bulk frames sent, carried to the core, and a queue of held ends): it took about 690 logic cells, lowered the port streams out of context by about 9 MHz, and an exploratory full-size run of it missed the core at 83.33 MHz, so it is not in this release |
-| 64 writes a port opened together, each of one to three commands with blocks of 64 to 400 bytes, their frames of 160 to 256 bytes interleaved over all 64 in windows of 16, give responses up to 7.51 us (port A, data taken at random) and 8.72 us (port B, newest first) after the last byte (`latency_open_burst_64`; 4.28 and 7.13 us at release 1.2). Bursts of more than 32 command blocks, or of blocks filling the 512-beat queue, hold the frames behind them in the same way | the command unit opens a small block in about 22 core cycles while the link can deliver one every 10 in a burst, so a frame whose block is late in the burst waits for the backlog ahead of it; a parked frame also waits for every block queued between its own block and itself, which made the scenario worse than at release 1.2. A 16-entry queue for the lane's list beats took the open to 13 to 14 cycles a block at release 1.2, but cost about 240 cells a port and 4 % of `r1_rate_64`'s outbound rate, and was not kept |
+| 64 writes a port opened together, each of one to three commands with blocks of 64 to 400 bytes, their frames of 160 to 256 bytes interleaved over all 64 in windows of 16, give responses up to 3.78 us on port A (data taken at random) and 4.57 to 4.95 us on port B (newest first) after the last byte on seeds 1 to 3 (`latency_open_burst_64`; 7.51 and 8.72 us on seed 1 at release 1.3, 4.28 and 7.13 us at release 1.2). Bursts of more than 32 command blocks, or of blocks filling the 512-beat queue, hold the frames behind them in the same way | the command unit checks a small block in about 14 core cycles while the link can deliver one every 10 in a burst, so the last blocks of a burst are checked about 3 us after they arrive, and a parked frame also waits for every block and parked frame queued between its own block and itself. The lane fill queue (command unit note, Lane fill queue) took the check from about 19 cycles a block. Letting the parser take the next block while the current one commits, and releasing a parked frame as soon as its own block is checked, were not built |
 | The dispatch's table of each tag's newest block or parked frame counts in 7-bit block numbers, so a data frame can be parked for an unrelated block that took a number 128 or more blocks after its own tag's last entry | the wait is bounded by that block's open, or by a stalled queue's stall; no scenario reaches it |
 | A block that reuses a tag waits in the command unit until the tag's close is done, about 5 us after 32 responses acknowledged in one H1; its own data frame is parked and other exchanges' frames pass it, but the blocks queued behind the held block, and frames parked behind those blocks, wait as long (review row S29, partly fixed) | the command unit checks one block at a time |
 | A parked frame enters the write tracker's count of 16 frames late, so a write whose missing frame arrives as the 16th data frame after its last one, with a parked frame ahead of that last one, ends `GAP` and its writes are dropped (`gap_window_parked_frame` fails; review row S37, serious) | the tracker counts the window in the order the write stream takes frames; counting it in link order, from an arrival number that the dispatch gives each frame, was not built |
