@@ -638,6 +638,6 @@ Tests
 The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; a close while the stream model still carries a frame of the tag, with a stream failure of that frame held while the end engine waits for a read's stop answer (no lane drop, close abort or reopen of the tag may come before the frame leaves, and the failure must not end the reopened exchange); a tracker event of a write ended by an abort request, taken while the end engine waits 1,500 cycles for a read's stop answer, during which the write is acknowledged, closed and its tag opened again (the new exchange must end only on its own event); read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges (within 50 us, plus one lap for each lap on which the act was blocked) and after a scale change; a tag opened again after a write at a 16 us timeout, by a read that stays open for 60 us, by a write while the old entry's expiry is held behind a read's stop answer, and by a write while an abort request for the closed tag is held there (each new exchange must end only on its own event, and the held abort must be counted in ``DROPPED``); a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates, the second one with no stalls on the neighbours during the release; a second port reset while most of 200 exchanges of the first are still waiting for their release; and a port reset that reaches the end engine as it marks a good write's end, and another while it reads the context for a read failure, each of which must be reported, counted and logged once as ``LINK_LOST``. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
 The scenarios are: the one-block rate runs of the table above; good blocks of 1 to 64 commands and 1 to 256 descriptors, reads and writes, with and without lane room; each malformed case; a duplicate open tag, also sent right behind its own block; a bad verdict, then the same block good; pool exhaustion for a write and a read; the hazards of the open ahead of the verdict, listed with it; aborts of a write and a read (stop answered with a sequence number); a descriptor ECC failure followed by a late tracker failure that must be ignored; a close while the stream model still carries a frame of the tag, with a stream failure of that frame held while the end engine waits for a read's stop answer (no lane drop, close abort or reopen of the tag may come before the frame leaves, and the failure must not end the reopened exchange); a tracker event of a write ended by an abort request, taken while the end engine waits 1,500 cycles for a read's stop answer, during which the write is acknowledged, closed and its tag opened again (the new exchange must end only on its own event); read and tracker failures; aborts for closed tags; the timeout at 16 us under continuous activity of other exchanges and after a scale change; a port reset with unacknowledged responses and an open exchange, followed by a block in the first cycle after the reset; a port reset with 2,048 open exchanges at three record rates, the second one with no stalls on the neighbours during the release; a second port reset while most of 200 exchanges of the first are still waiting for their release; a port reset that reaches the end engine as it marks a good write's end, and another while it reads the context for a read failure, each of which must be reported, counted and logged once as ``LINK_LOST``; and a 128-descriptor block that reuses a tag whose acknowledgement comes 4 cycles after the block's verdict, which must open. With 2,048 exchanges the testbench checks that every record is out within 99 us of ``port_rst`` at the first two rates (the third is below the specified share and shows the miss), that ``scan_busy`` falls within 4 cycles of the last record, that a block for tag 2,047 sent right after the reset is taken only after its old context was closed and then opens with a correct list, and that every context is closed and the pool is back at its size before the opens, with a lane drop and, for a write, a tracker abort for every exchange released after ``port_rst`` fell.
 
-``test-cmd-plant`` runs the testbench with a corrupted command byte count that it still expects to succeed, and passes only if the run fails on that response. ``test-cmd-guards`` (about 10 minutes, not part of ``test-cmd``) removes each guard of the open engine, its timer entry, the close fence and the drop of a held stream failure in turn from a copy of the unit, as listed in ``tests/cmd/guards.tsv``, and passes only if the testbench then fails with the message of the guard's hazard.
+``test-cmd-plant`` runs the testbench with a corrupted command byte count that it still expects to succeed, and passes only if the run fails on that response. ``test-cmd-guards`` (about 10 minutes, not part of ``test-cmd``) removes each guard of the open engine, its timer entry, the close fence, the close's wait for the lane fill queue and the drop of a held stream failure in turn from a copy of the unit, as listed in ``tests/cmd/guards.tsv``, and passes only if the testbench then fails with the message of the guard's hazard. All 20 guards are caught with the lane fill queue. The check that the lane fills leave the unit within 200 cycles of the verdict failed, as it should, on a scratch copy whose queue let beats out only when full.
 
 Not covered here: the neighbours' real RTL, an SRAM error on an index read at close, a data frame or abort for a stale tag after the relock, and two ports sharing the pool.

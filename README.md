@@ -155,7 +155,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | After failing a read, the adapter can send three or four more of its data frames, which the comparator accepts | the interface names "a frame that was already moving"; whether several frames are that was not followed through |
 | The design takes 82,437 logic cells of 83,640 (98.6 %) and 202 of 208 EBR after placement at the release; the requirements estimate 48,000 LUTs and 146 EBR | every unit but the context unit is above its estimate (table in the microarchitecture note); this release's parked frames, start queue and link change took about 690 cells and four EBR, and the command parser's byte-count table in block RAM and the tracker's shared fragment compare gave back about 1,270 cells and took two EBR |
 | The release run's seeds 3 and 4 miss the core at 77.34 and 87.97 MHz, and the meeting seeds keep modest margins (the core at 93.19 MHz on the committed seed 1, 3.5 % above 90; release 1.2 met on three seeds) | the worst path of seeds 3 and 4 is the one of release 1.2's seed 3, in port B's walker lane 0 from the set manager through a line record's read into its write enable, 85 and 82 % routing; the walker's paths were not restaged in this release |
-| Out of context, units short of a third above their clock: port streams 118.0/111.6 MHz and the command unit 120.6/125.5 MHz (seeds 1/2, release commit; 116.4/116.5 and 123.8/113.3 at release 1.2), walker port 111.3/114.5 MHz (unchanged RTL since release 1.0), against 120 | the port streams' worst path on seed 2 runs from the write stream's commit queue through the dispatch's path queue for parked frames into the tracker's commit valid; the others are mostly routing in paths these changes did not touch (the walker's line record into a loop register, the command unit's table arbiter) |
+| Out of context, units short of a third above their clock: port streams 118.0/111.6 MHz and the command unit 120.6/125.5 MHz (seeds 1/2, release commit; 116.4/116.5 and 123.8/113.3 at release 1.2; the command unit 120.8/118.99 MHz with the lane fill queue), walker port 111.3/114.5 MHz (unchanged RTL since release 1.0), against 120 | the port streams' worst path on seed 2 runs from the write stream's commit queue through the dispatch's path queue for parked frames into the tracker's commit valid; the others are mostly routing in paths these changes did not touch (the walker's line record into a loop register, the command unit's table arbiter, and with the lane fill queue the parser's `tag` into the first-chunk table's write enable on seed 2) |
 | Hold is met on every seed, but only within nextpnr's timing model | nextpnr gives the global clock network zero delay and skew, has no pad-side figures for the I/O cell flops, checks IDDRX2F data against the slow clock, and has no figures for ECLKSYNCB STOP and the CLKDIVF reset, which the sign-off checks with zero setup and hold; the sign-off adds no uncertainty for these |
 | The SRAM read hold margin rests on the assumed SRAM output hold of 1.5 ns, and the simulation SRAM models use the late figures only | no device figure is confirmed; the models test setup, not the early hold corner |
 | The crossing check reads structure only, and once matched paths by a net's other names: on the synthesized netlist of an intermediate commit (`841a399`) it put two data bits of port B's bulk transmit FIFO under the write pointer's row and failed; it passes at the release commit | it does not prove that a pointer is gray-coded, that held data stays still until the acknowledge returns, or the reset release order; the link and I/O testbenches and the reset scenarios cover those, and synchronizer MTBF is not computed. The intermediate failure was not diagnosed |
@@ -167,5 +167,4 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | The context cache keeps no SEC-DED on chip | the read response and the victim write-back would each need a decode, a cycle on every read hit by our count; not attempted |
 | The context cache model leaves out the context unit's request registers and the spare list-write register | the model keeps queues one deep to stay under five minutes |
 | `make test-tb-loopback`, the testbench against its own models, fails (`loopback_good` times out at 400 us) | not in CI and not diagnosed |
-| `make -f mk/cmd.mk test-cmd-guards` catches 18 of its 19 guards: H12a (a close waits for the write stream's frames of its tag) fails with "guard line not found exactly once" at this release (run at `2c7596b`, whose command unit is the release's) | neither the command unit nor the guard table changed since release 1.2, so the guard's pattern no longer matching one line predates this release; not diagnosed, and the guards are not in CI |
 | The grade-7 image misses the core clock: 87.27 and 81.39 MHz against 90 in an exploratory run on the fifth run's netlist (`runs/2026-12-21-grade7-explore`); not run on this release | the grade-8 image has little in hand on the core, less than grade 7 takes away; its worst paths need another register stage |
