@@ -137,7 +137,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | While the cache chip's clock is stopped, a read request offered right after a timed-out one is timed out as soon as the back end's sweep finds it, without a read timeout of its own, so a read of another exchange can end `GAP` early during a long stop | the intake drops held requests in this mode so that the read stream is never blocked behind a stopped clock |
 | After a port reset, the port takes no read request while a read placed before the reset is unanswered, for up to one read timeout (about 51 us) if a response is lost; a quarantined read entry returns to use about a read timeout after its quarantine began | both fences keep an old response from landing in a new read (S8, S14) and rely on the interface's 10 us cache answer: a response later than about 90 us after its placement, on an entry reused with a tag opened a multiple of eight times, would land |
 | A data frame on a read exchange fails the read only if it is classified before the read's last data frame is given to the link; under outbound backlog that frame can leave the transmit pins several microseconds later, and a data frame arriving in between finds the read ended `GOOD` (interface specification, Where requests meet) | the read's end is taken at the hand-off to the link. Holding each read's end until its last frame has left the pins was built and tested (a count of bulk frames sent, carried to the core, and a queue of held ends): it took about 690 logic cells, lowered the port streams out of context by about 9 MHz, and an exploratory full-size run of it missed the core at 83.33 MHz, so it is not in this release |
-| 64 writes a port opened together, each of one to three commands with blocks of 64 to 400 bytes, their frames of 160 to 256 bytes interleaved over all 64 in windows of 16, give responses up to 7.51 us (port A, data taken at random) and 8.72 us (port B, newest first) after the last byte (`latency_open_burst_64`; 4.28 and 7.13 us at release 1.2). Bursts of more than 32 command blocks, or of blocks filling the 512-beat queue, hold the frames behind them in the same way | the command unit opens a small block in about 22 core cycles while the link can deliver one every 10 in a burst, so a frame whose block is late in the burst waits for the backlog ahead of it; a parked frame also waits for every block queued between its own block and itself, which made the scenario worse than at release 1.2. A 16-entry queue for the lane's list beats took the open to 13 to 14 cycles a block at release 1.2, but cost about 240 cells a port and 4 % of `r1_rate_64`'s outbound rate, and was not kept |
+| 64 writes a port opened together, each of one to three commands with blocks of 64 to 400 bytes, their frames of 160 to 256 bytes interleaved over all 64 in windows of 16, give responses up to 3.78 us on port A (data taken at random) and 4.57 to 4.95 us on port B (newest first) after the last byte on seeds 1 to 3 (`latency_open_burst_64`; 7.51 and 8.72 us on seed 1 at release 1.3, 4.28 and 7.13 us at release 1.2). Bursts of more than 32 command blocks, or of blocks filling the 512-beat queue, hold the frames behind them in the same way | the command unit checks a small block in about 14 core cycles while the link can deliver one every 10 in a burst, so the last blocks of a burst are checked about 3 us after they arrive, and a parked frame also waits for every block and parked frame queued between its own block and itself. The lane fill queue (command unit note, Lane fill queue) took the check from about 19 cycles a block. Letting the parser take the next block while the current one commits, and releasing a parked frame as soon as its own block is checked, were not built |
 | The dispatch's table of each tag's newest block or parked frame counts in 7-bit block numbers, so a data frame can be parked for an unrelated block that took a number 128 or more blocks after its own tag's last entry | the wait is bounded by that block's open, or by a stalled queue's stall; no scenario reaches it |
 | A block that reuses a tag waits in the command unit until the tag's close is done, about 5 us after 32 responses acknowledged in one H1; its own data frame is parked and other exchanges' frames pass it, but the blocks queued behind the held block, and frames parked behind those blocks, wait as long (review row S29, partly fixed) | the command unit checks one block at a time |
 | A data frame that would pass a parked frame by 16 or more frames waits in the dispatch's front register, and the link's frames behind it wait with it, until the parked frame enters the write stream. While a parked frame that follows a parked frame of its tag waits, the count starts from an older frame, so the wait can be longer. How often this happens in the top-level scenarios was not measured; `latency_open_burst_64` gives 7.51 and 8.44 us with it, 7.51 and 8.72 us at release 1.3. Intake numbers are kept modulo 256, so chained frames waiting without a break while more than 240 data frames are parked and leave would let a frame pass unchecked; no scenario comes near that | the tracker has one fragment slot per link position of the gap rule's window, and a frame 16 positions ahead of one it has not seen would find its slot held by a newer fragment (port streams note, Parked frames) |
@@ -157,7 +157,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | After failing a read, the adapter can send three or four more of its data frames, which the comparator accepts | the interface names "a frame that was already moving"; whether several frames are that was not followed through |
 | The design takes 82,437 logic cells of 83,640 (98.6 %) and 202 of 208 EBR after placement at the release; the requirements estimate 48,000 LUTs and 146 EBR | every unit but the context unit is above its estimate (table in the microarchitecture note); this release's parked frames, start queue and link change took about 690 cells and four EBR, and the command parser's byte-count table in block RAM and the tracker's shared fragment compare gave back about 1,270 cells and took two EBR |
 | The release run's seeds 3 and 4 miss the core at 77.34 and 87.97 MHz, and the meeting seeds keep modest margins (the core at 93.19 MHz on the committed seed 1, 3.5 % above 90; release 1.2 met on three seeds) | the worst path of seeds 3 and 4 is the one of release 1.2's seed 3, in port B's walker lane 0 from the set manager through a line record's read into its write enable, 85 and 82 % routing; the walker's paths were not restaged in this release |
-| Out of context, units short of a third above their clock: port streams 118.0/111.6 MHz (115.7/117.9 with the start bypass, whose worst paths do not pass through it, and 117.1/115.6 against 120.8/109.1 on seeds 3/4) and the command unit 120.6/125.5 MHz (seeds 1/2, release commit; 116.4/116.5 and 123.8/113.3 at release 1.2), walker port 111.3/114.5 MHz (unchanged RTL since release 1.0), against 120 | the port streams' worst path on seed 2 runs from the write stream's commit queue through the dispatch's path queue for parked frames into the tracker's commit valid; the others are mostly routing in paths these changes did not touch (the walker's line record into a loop register, the command unit's table arbiter) |
+| Out of context, units short of a third above their clock: port streams and the command unit (figures to be measured on the merged RTL), walker port 111.3/114.5 MHz, against 120 | the port streams' worst paths run through the write-stream staging and the read stream; the others are mostly routing (the walker's line record into a loop register, the command unit's parser `tag` into the first-chunk table's write enable) |
 | Hold is met on every seed, but only within nextpnr's timing model | nextpnr gives the global clock network zero delay and skew, has no pad-side figures for the I/O cell flops, checks IDDRX2F data against the slow clock, and has no figures for ECLKSYNCB STOP and the CLKDIVF reset, which the sign-off checks with zero setup and hold; the sign-off adds no uncertainty for these |
 | The SRAM read hold margin rests on the assumed SRAM output hold of 1.5 ns, and the simulation SRAM models use the late figures only | no device figure is confirmed; the models test setup, not the early hold corner |
 | The crossing check reads structure only, and once matched paths by a net's other names: on the synthesized netlist of an intermediate commit (`841a399`) it put two data bits of port B's bulk transmit FIFO under the write pointer's row and failed; it passes at the release commit | it does not prove that a pointer is gray-coded, that held data stays still until the acknowledge returns, or the reset release order; the link and I/O testbenches and the reset scenarios cover those, and synchronizer MTBF is not computed. The intermediate failure was not diagnosed |
@@ -169,5 +169,4 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | The context cache keeps no SEC-DED on chip | the read response and the victim write-back would each need a decode, a cycle on every read hit by our count; not attempted |
 | The context cache model leaves out the context unit's request registers and the spare list-write register | the model keeps queues one deep to stay under five minutes |
 | `make test-tb-loopback`, the testbench against its own models, fails (`loopback_good` times out at 400 us) | not in CI and not diagnosed |
-| `make -f mk/cmd.mk test-cmd-guards` catches 18 of its 19 guards: H12a (a close waits for the write stream's frames of its tag) fails with "guard line not found exactly once" at this release (run at `2c7596b`, whose command unit is the release's) | neither the command unit nor the guard table changed since release 1.2, so the guard's pattern no longer matching one line predates this release; not diagnosed, and the guards are not in CI |
 | The grade-7 image misses the core clock: 87.27 and 81.39 MHz against 90 in an exploratory run on the fifth run's netlist (`runs/2026-12-21-grade7-explore`); not run on this release | the grade-8 image has little in hand on the core, less than grade 7 takes away; its worst paths need another register stage |
