@@ -51,7 +51,7 @@ What had to be decided
 - A failed header check requests a NAK on each channel that has none outstanding.
 - A bulk or priority frame whose sequence number lies in the half behind the expected one is a replayed duplicate and gets no NAK. The interface asks for a NAK on any unexpected number. In simulation that rule made a timer replay send duplicates, each duplicate drew a NAK, and each NAK restarted the replay, so the ends replayed for as long as traffic ran (25 replays in a fault-free run). The duplicate needs no NAK because the replay in progress brings the expected frame.
 - The credit count is the units through the last frame sent in the current pass, so a replay drops the unacknowledged frames' units by resetting the pass.
-- A priority frame that finds the receiver's store full is handled as out of sequence (discarded, NAK). The store holds 512 words, more than the window of 32 frames of 8 words, so this happens only when the core side stops reading. An in-sequence priority frame longer than 8 words is acknowledged and dropped, to avoid replaying it for ever.
+- A priority frame is acknowledged only while the store holds at most 253 words (512 less 3 less 32 frames of 8 words), so the 32 frames that a peer may send past the last acknowledgement always fit and a sender that keeps to its window is never refused. A core side that takes frames more slowly than they arrive then holds the peer at its window instead of filling the store, which matters for a burst of aborts: the command unit ends an abort of a cold context in about 36 core cycles while the link delivers a one-word abort every 32 ns. A priority frame that finds the store full is still handled as out of sequence (discarded, NAK), which a peer within its window can no longer cause. An in-sequence priority frame longer than 8 words is acknowledged and dropped, to avoid replaying it for ever.
 - After a retrain a side goes back N on both channels, once the peer shows that it takes units again (see Receiver). The peer discards without a NAK whatever reaches it before its own ``ACTIVE``, and a NAK sent just before the retrain can be lost in the same way. A side assumes nothing of the peer's ACK state beyond what the peer's H1 has shown, because that state survives the retrain, so the replay starts at the oldest unacknowledged frame.
 - A unit found by a hunt that fails its frame CRC asks for both replays again, even while NAKs are outstanding. Its false length can run over the replay that the outstanding NAK asked for, and the NAK repeat would bring it back only 4,096 cycles later.
 

@@ -241,6 +241,7 @@ module link_rx
   logic        prio_nak_event;
   logic [12:0] prio_nak_timer;
   logic        prio_taking;
+  logic [7:0]  prio_acked;         // priority ACK sent, held while the store lacks room for a window
   logic        bulk_behind, prio_behind;   // sequence number in the half behind the expected one
 
   // peer's H1
@@ -312,11 +313,16 @@ module link_rx
       prio_held       <= '0;
       prio_room_words <= '0;
       records_free    <= 1'b1;
+      prio_acked      <= 8'hFF;
     end else begin
       beats_held      <= bulk_write_count + 11'(bulk_write_valid);
       buffer_room     <= 12'(BUFFER_BEATS - 3) - {1'b0, beats_held};
       prio_held       <= prio_write_count + 10'(prio_write_valid);
       prio_room_words <= 11'(PRIO_WORDS - 3) - {1'b0, prio_held};
+
+      // A priority frame is acknowledged only while the store has room for a whole
+      // window behind it, because the peer sends up to 32 frames past the last ACK.
+      if (prio_held <= 10'(PRIO_WORDS - 3 - 32 * PRIO_PAYLOAD)) prio_acked <= prio_expected - 1'b1;
       records_free    <= record_count < 8'(RECORDS - 2);
 
       record_head <= record_read_data;
@@ -674,7 +680,7 @@ module link_rx
   always_comb begin
     status = '0;
     status.bulk_ack         = bulk_expected - 1'b1;
-    status.prio_ack         = prio_expected - 1'b1;
+    status.prio_ack         = prio_acked;
     status.credit_limit     = drained_units + 8'(RX_CREDIT_UNITS);
     status.bulk_nak_request = bulk_nak_event;
     status.prio_nak_request = prio_nak_event;

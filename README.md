@@ -114,6 +114,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 
 | Issue | Reason |
 |---|---|
+| `ABORTED` responses to a burst of aborts leave up to 106 us after the abort request reaches the receiver (`one_block_writes_cold_one_port`, seed 1, measured with a temporary probe; 206 us before the priority acknowledgement was held), against the specification's 4 us. No scenario times aborts | the end engine takes one abort at a time, about 36 core cycles each when the context is read from the SRAM, so an abort behind more than about ten others misses the status target |
 | `r1_rate_64` misses outbound: 380.8 and 396.4 MB/s per port against 450 (443.2 and 444.3 with the 100 to 300 ns cache of `r1_rate_64_fast_cache`), output bus 81.4 % against the specification's 99.9 %. Load: both ports writing and reading at once, exchanges of 16 commands of four scattered 64-byte blocks, writes in 2,048-byte frames, six reads offered to five writes on one queue as fast as credit allows, each tag used once, the cache answering in 2 us, measured from the eighth to the seventh eighth of each port's writes. Reads are offered faster than they are carried, so the reads open per port grow through the window. Inbound 489.5 and 489.3 MB/s counts the command blocks of both directions with the data frames | the four read slots against a round trip of 4.7 to 6.2 us under load, and the read scheduler, busy about 90 % of the window merging and fetching descriptors (port streams note, Round trip under load; profiles at release 1.1) |
 | `rate_64_both_12_reads` misses outbound: 309.5 to 353.7 MB/s (port A) and 312.7 to 343.8 MB/s (port B) against 450 over seeds 1 to 7 at `55f388e`, whose RTL differs from the release only in a link transmitter branch that these runs never take (331.7 and 333.3 at the release, seed 1). Release 1.2 gave 349.4 to 375.2 and 352.5 to 366.6 over the same seeds. Inbound 493.0 to 494.7 MB/s, of which data frames 401.4 to 406.6; credit withheld at most 0.35 % of the window; output bus 86.5 to 87.3 %. Load: both ports, exchanges of four commands of 16 scattered 64-byte blocks, writes in 2,048-byte frames as fast as credit allows and in order, each port keeping 12 reads open, each on the next unused tag once the oldest has its response, their command blocks sent ahead of queued write frames, 2 us answer, window from the 20th to the 140th write (about 1.4 ms). With the 12 read tags reused as soon as each response is accepted (`rate_64_both_12_reads_reused`, seed 1 only) every read is answered and the figures are 347.3 and 343.7 MB/s out | the read scheduler: busy 93 % of the window at release 1.1, half of it waiting for descriptors, one request every 16.9 core cycles against 13.6 needed; the prefetch is dropped whenever a slot starts another exchange, and the sender waits for trailers about a quarter of the window. The drop since release 1.2 comes with the parked frames (334.1 and 336.4 MB/s with them alone, 356.4 and 354.9 with the start queue alone, seed 1) and was not traced further. With the start bypass (port streams note, Start queue) `make test-top-seeds` gives 329.8/334.5 and 325.6/328.7 MB/s on seeds 1 and 2, against 323.0/323.0 and 327.6/333.1 without it and 339.6/329.2 and 336.1/338.7 with the read stream from before the queue |
 | `r1_rate_128` misses outbound: 423.7 and 426.0 MB/s per port against 450 (476.4 and 477.3 at release 1.2), 409.6 to 433.3 (port A) and 408.7 to 433.3 (port B) over seeds 1 to 6 at `aa8614b`, inbound 495.1 MB/s. Load: as `r1_rate_64` with 128-byte blocks | at the release the parked frames alone gave 431.2 and 433.5 MB/s and the start queue alone 430.3 and 429.6 (seed 1). With the start bypass (port streams note, Start queue) the start queue no longer lowers it: `make test-top-seeds` gives 423.0/421.5 and 425.1/428.2 MB/s on seeds 1 and 2, the same as with the read stream from before the queue, against 409.6/408.7 and 424.3/425.0 without the bypass. The parked frames' share was not traced further |
