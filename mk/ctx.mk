@@ -34,7 +34,7 @@ sim-ctx:
 CTX_PLANTS := tag writeback head closefill listspare sparehold
 CTX_PLANT_tag := s/data_out\[1\]\[63:0\] & {64{rsp_load_mask\[1\]}}/{tag_out[11:0], data_out[1][51:0]} \& {64{rsp_load_mask[1]}}/
 CTX_PLANT_writeback := s/tag_write_data = {1'b1, c_ctx};/tag_write_data = {1'b0, c_ctx};/
-CTX_PLANT_head := s/assign fetch = write_pointer != read_pointer && (!fetched_valid || advance);/assign fetch = write_pointer != read_pointer;/
+CTX_PLANT_head := s/assign fetch = write_pointer != read_pointer && (!fetched_valid || consume);/assign fetch = write_pointer != read_pointer;/
 CTX_PLANT_FILE_head := rtl/ctx/chunk_reader.sv
 CTX_PLANT_closefill := s/!hit \&\& c_op == OP_CLOSE;/!hit \&\& 1'b0;/;s/!hit \&\& c_op != OP_CLOSE;/!hit;/
 

@@ -112,7 +112,7 @@ const StateSpec STATES[] = {
     {"context.miss", "contexts.core.pipeline", "miss",
      "IDLE,VICTIM_READ,VICTIM_TAG,VICTIM_CLEAR,WRITE_BACK,FILL,FILL_WAIT,INSTALL"},
     {"context.chunk_reader", "contexts.core.reader[0].chunk_read", "state",
-     "IDLE,ENTRY,ENTRY_WAIT,DESCRIPTORS,BAD_CHUNK,FILL,DRAIN"},
+     "IDLE,ENTRY,ENTRY_WAIT,DESCRIPTORS,BAD_CHUNK,DRAIN"},
 };
 
 std::vector<std::string> split(const std::string& text) {

@@ -474,6 +474,55 @@ module tb_context_unit;
     chunk_data_ready[p] = 1'b0;
   endtask
 
+  // the beat a chunk read must deliver, from the SRAM's contents
+  function automatic logic [63:0] chunk_beat(input logic [11:0] c, input int entry, input int beat);
+    logic [63:0] entry_value = sram_ghost[index_item(c, entry)];
+    if (beat == 0)
+      return entry_value;
+    return beat - 1 > int'(entry_value[54:51]) ? 64'd0 : sram_ghost[pool_item(entry_value[14:0], beat - 1)];
+  endfunction
+
+  // Two chunk reads back to back, the second offered as soon as the first is
+  // taken while the walker side takes nothing. The second must be taken within
+  // limit cycles, before any beat of the first has left, and both must read back.
+  task automatic chunk_read_pair(input int p, input logic [11:0] c, input int first, input int second,
+                                 input int limit, output int taken_after);
+    int beat = 0;
+    longint start;
+    step();
+    chunk_data_ready[p] = 1'b0;
+    chunk_read_valid[p] = 1'b1;
+    chunk_read_ctx[p] = c;
+    chunk_read_entry[p] = 4'(first);
+    do step(); while (chunk_read_valid[p] === 1'b1);
+    start = cycle;
+    chunk_read_valid[p] = 1'b1;
+    chunk_read_entry[p] = 4'(second);
+    do step(); while (chunk_read_valid[p] === 1'b1 && cycle - start < limit);
+    taken_after = int'(cycle - start);
+    if (chunk_read_valid[p] === 1'b1)
+      fail($sformatf("second chunk read of port %0d not taken within %0d cycles", p, limit));
+    while (chunk_read_valid[p] === 1'b1)
+      step();
+    chunk_data_ready[p] = 1'b1;
+    while (beat < 34) begin
+      @(negedge clk);
+      chunk_data_ready[p] = $urandom_range(2) != 0;
+      if (chunk_data_valid[p] && chunk_data_ready[p]) begin
+        logic [63:0] want = chunk_beat(c, beat < 17 ? first : second, beat % 17);
+        checks++;
+        if (chunk_data_error[p] !== 1'b0 || chunk_data[p] !== want)
+          fail($sformatf("chunk read pair port %0d beat %0d: %h error %b, expected %h", p, beat,
+                         chunk_data[p], chunk_data_error[p], want));
+        if (chunk_data_last[p] !== (beat % 17 == 16))
+          fail("chunk read pair last flag");
+        beat++;
+      end
+    end
+    step();
+    chunk_data_ready[p] = 1'b0;
+  endtask
+
   // CONTEXT MOVES at the SRAM pins, four words each
   int context_words_written = 0, context_words_read = 0;
   always @(posedge sram_clk)
@@ -834,6 +883,18 @@ module tb_context_unit;
     for (int e = 0; e < 4; e++) begin
       chunk_read_check(0, 12'd14, e, -1);
       chunk_read_check(1, 12'd2062, e, -1);
+    end
+
+    // BACK-TO-BACK CHUNK READS: a one-descriptor chunk and a chunk of five,
+    // the second read taken while the first chunk waits for the walker.
+    scenario = "chunk reads back to back";
+    begin
+      automatic int taken_after;
+      write_chunk(0, 12'd15, 0, 15'd503, 1);
+      write_chunk(0, 12'd15, 1, 15'd504, 5);
+      chunk_read_pair(0, 12'd15, 0, 1, 40, taken_after);
+      $display("second chunk read taken %0d cycles after the first", taken_after);
+      chunk_read_pair(0, 12'd15, 1, 0, 40, taken_after);
     end
 
     // CLOSES OF UNCACHED CONTEXTS: 2,048 closes in open order, the first 1,024
