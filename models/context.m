@@ -12,12 +12,16 @@ const
   LATENCY: 1;          -- SRAM pipe stages; the queue pace adds any further latency
   SOURCES: 3;          -- SRAM request sources: miss engine, chunk reader, list writer
   POOL: CONTEXTS * ITEMS;  -- SRAM address of the one pool item
+  FILLS: 2;            -- fill table: misses whose fill is outstanding or waiting to install
 
   -- Switches that remove a rule of the design. Each true value brings back one
   -- of the counterexamples found before the rule was made.
   LIST_WRITE_HELD: false;          -- 1: a list write is taken into a source register and waits there
   CHUNK_EXPECT_AT_REQUEST: false;  -- 2: a chunk read is ordered where it is taken, not where it enters the FIFO
   CLOSE_WRITE_UNGRANTED: false;    -- planted: a close that misses leaves C before its SRAM write is granted
+  PARKED_CONTEXT_PASSES: false;    -- 3: a request for a context in the fill table is decided in C
+  PARKED_READ_PASSES: false;       -- 4: a read hit leaves ahead of a parked read
+  FILL_OVERWRITES_WRITE: false;    -- 5: a fill return overwrites the item that its parked write stored
 
 type
   ctx_t: 0..CONTEXTS-1;
@@ -31,7 +35,9 @@ type
   items_t: array [item_t] of value_t;
   op_t: enum { READ, WRITE, OPEN, CLOSE };
   phase_t: enum { LOOKUP, MISS };
-  miss_t: enum { IDLE, VICTIM_READ, VICTIM_TAG, VICTIM_CLEAR, WRITE_BACK, FILL, FILL_WAIT, INSTALL };
+  miss_t: enum { IDLE, VICTIM_READ, VICTIM_TAG, VICTIM_CLEAR, WRITE_BACK, FILL, PARK, INSTALL };
+  fill_t: 0..FILLS-1;
+  fills_t: 0..FILLS;
   tag_kind_t: enum { FILL_DATA, CHUNK_DATA };
   walker_t: enum { W_IDLE, W_REQUEST, W_WAIT, W_HAVE };
   input_t: enum { NONE, CONTEXT, CHUNK_READ, LIST_WRITE };
@@ -66,6 +72,14 @@ type
     valid: boolean;
     value: value_t;
     kind: tag_kind_t;
+  end;
+
+  -- a miss from its decision in C to its install; parked once it has left C
+  fill_entry_t: record
+    parked: boolean;
+    slot: slot_t;
+    request: request_t;
+    returned: count_t;
   end;
 
 var
@@ -103,8 +117,13 @@ var
   miss_dirty: boolean;
   miss_items: items_t;
   miss_issued: count_t;
-  miss_returned: count_t;
   miss_filled: boolean;
+
+  -- fill table, a ring in miss order; fill returns go to the oldest entry not yet filled
+  table: array [fill_t] of fill_entry_t;
+  table_head: fill_t;
+  table_count: fills_t;
+  table_filling: fill_t;
 
   -- SRAM queue, device pipeline and return path
   queue: array [0..QUEUE_DEPTH-1] of sram_request_t;
@@ -179,8 +198,42 @@ begin
   undefine miss_dirty;
   undefine miss_items;
   undefine miss_issued;
-  undefine miss_returned;
   undefine miss_filled;
+end;
+
+function table_at(k: fills_t): fill_t;
+begin
+  return (table_head + k) % FILLS;
+end;
+
+function parked_context(x: ctx_t): boolean;
+begin
+  for k: fill_t do
+    if k < table_count & table[table_at(k)].parked & table[table_at(k)].request.ctx = x then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function parked_read(): boolean;
+begin
+  for k: fill_t do
+    if k < table_count & table[table_at(k)].parked & table[table_at(k)].request.op = READ then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function slot_in_table(s: slot_t): boolean;
+begin
+  for k: fill_t do
+    if k < table_count & table[table_at(k)].slot = s then
+      return true;
+    endif;
+  endfor;
+  return false;
 end;
 
 -- One core clock cycle. Every read of a table or register sees its value at
@@ -194,8 +247,11 @@ var
   index_write: boolean;
   write_address: ctx_t;
   write_data: entry_t;
-  returned_before: count_t;
   c_done: boolean;
+  install: boolean;
+  installed: fill_entry_t;
+  fill_written: boolean;
+  c_waits: boolean;
   c_phase_next: phase_t;
   load: boolean;
   q_moves: boolean;
@@ -234,12 +290,26 @@ begin
   q_valid_start := q_valid;
   if q_valid then q_start := q; else undefine q_start; endif;
   -- a close of an uncached context writes item 0 from C and takes no slot
-  close_miss := c_valid & c_phase = LOOKUP & c.op = CLOSE & !c_entry.cached;
+  -- A request for a context in the fill table waits in C for its install, and
+  -- so does a read while a parked read waits, so that reads answer in order.
+  c_waits := c_valid & c_phase = LOOKUP
+             & ((!PARKED_CONTEXT_PASSES & parked_context(c.ctx))
+                | (!PARKED_READ_PASSES & c.op = READ & parked_read()));
+  close_miss := c_valid & c_phase = LOOKUP & !c_waits & c.op = CLOSE & !c_entry.cached;
   close_granted := false;
-  if miss = FILL | miss = FILL_WAIT | ((miss = VICTIM_CLEAR | miss = WRITE_BACK) & !full_write(c)) then
-    returned_before := miss_returned;
+  fill_written := false;
+
+  -- INSTALL of the oldest entry once it is parked and filled. The index port
+  -- belongs to the victim clear and an open's install, and a parked read needs
+  -- the response register, so the install waits for them.
+  install := false;
+  if table_count > 0 then
+    installed := table[table_head];
+    install := installed.parked & installed.returned = ITEMS
+               & miss != VICTIM_CLEAR & miss != INSTALL
+               & (installed.request.op != READ | !rsp_busy);
   else
-    undefine returned_before;
+    undefine installed;
   endif;
 
   -- RETURN PATH: one item per cycle, every consumer has room reserved
@@ -247,10 +317,18 @@ begin
     out := returns[0];
     return_pop();
     if out.kind = FILL_DATA then
-      assert miss = FILL | miss = FILL_WAIT | ((miss = VICTIM_CLEAR | miss = WRITE_BACK) & !full_write(c))
-        "fill data without a fill";
-      data_next[miss_slot][miss_returned] := out.value;
-      miss_returned := miss_returned + 1;
+      assert table_count > 0 & (table_filling + FILLS - table_head) % FILLS < table_count
+             & table[table_filling].returned < ITEMS "fill data without a fill";
+      -- a write stores its own item as it parks, which the fill must not replace
+      if FILL_OVERWRITES_WRITE | !(table[table_filling].request.op = WRITE
+                                   & table[table_filling].request.item = table[table_filling].returned) then
+        data_next[table[table_filling].slot][table[table_filling].returned] := out.value;
+      endif;
+      fill_written := true;
+      table[table_filling].returned := table[table_filling].returned + 1;
+      if table[table_filling].returned = ITEMS then
+        table_filling := (table_filling + 1) % FILLS;
+      endif;
     else
       assert walker = W_WAIT "chunk data without a reserved buffer";
       walker := W_HAVE;
@@ -299,6 +377,7 @@ begin
     offer[0].value := miss_items[miss_issued];
     offer[0].kind := FILL_DATA;
   elsif miss = FILL | ((miss = VICTIM_READ | miss = VICTIM_TAG) & !full_write(c) & !miss_filled) then
+    assert table_count > 0 "fill without a table entry";
     -- the fill is offered from the victim read on
     want[0] := true;
     offer[0].write := false;
@@ -361,7 +440,7 @@ begin
         elsif full_write(c) then
           miss := INSTALL;
         else
-          miss := FILL_WAIT;
+          miss := PARK;
         endif;
       endif;
     elsif grant = 1 then
@@ -407,47 +486,76 @@ begin
     elsif full_write(c) then
       miss := INSTALL;
     else
-      miss := FILL_WAIT;
+      miss := PARK;
     endif;
-  case FILL_WAIT:
-    if returned_before = ITEMS then
-      miss := INSTALL;
+  case PARK:
+    -- The request leaves C into its table entry. A write stores its item in
+    -- the slot now, unless a fill item takes the store's write port.
+    if !fill_written then
+      if c.op = WRITE then
+        data_next[miss_slot][c.item] := c.value;
+      endif;
+      table[(table_head + table_count - 1) % FILLS].parked := true;
+      c_done := true;
+      miss_reset();
     endif;
   case INSTALL:
-    index_write := true;
-    write_address := c.ctx;
-    write_data.cached := true;
-    write_data.slot := miss_slot;
-    tags_next[miss_slot].ctx := c.ctx;
-    tags_next[miss_slot].dirty := false;
-    c_phase_next := LOOKUP;
-    -- an open is stored as it is installed and leaves C
-    if full_write(c) then
-      for k: item_t do data_next[miss_slot][k] := 0; endfor;
-      tags_next[miss_slot].dirty := true;
-      c_done := true;
+    -- an open's items take the store's write port, so a fill item goes first
+    if !fill_written then
+      index_write := true;
+      write_address := c.ctx;
+      write_data.cached := true;
+      write_data.slot := miss_slot;
+      tags_next[miss_slot].ctx := c.ctx;
+      tags_next[miss_slot].dirty := false;
+      c_phase_next := LOOKUP;
+      -- an open is stored as it is installed and leaves C
+      if full_write(c) then
+        for k: item_t do data_next[miss_slot][k] := 0; endfor;
+        tags_next[miss_slot].dirty := true;
+        c_done := true;
+      endif;
+      miss_reset();
     endif;
-    miss_reset();
   else
   endswitch;
+
+  if install then
+    assert !index_write "two index writes in a cycle";
+    index_write := true;
+    write_address := installed.request.ctx;
+    write_data.cached := true;
+    write_data.slot := installed.slot;
+    tags_next[installed.slot].ctx := installed.request.ctx;
+    tags_next[installed.slot].dirty := installed.request.op = WRITE;
+    if installed.request.op = READ then
+      assert data[installed.slot] = installed.request.expect "read did not return the last write";
+      assert installed.request.seq = next_response "responses out of order";
+      next_response := (next_response + 1) % SEQUENCE;
+      load := true;
+    endif;
+    undefine table[table_head];
+    table_head := (table_head + 1) % FILLS;
+    table_count := table_count - 1;
+  endif;
 
   if index_write then
     index_next[write_address] := write_data;
   endif;
 
   -- C STAGE: decides on the entry it holds, which must be current
-  if c_valid then
+  if c_valid & !c_waits then
     switch c_phase
     case LOOKUP:
       assert c_entry.cached = index[c.ctx].cached "C decided on a stale index entry";
       if c_entry.cached then
         s := c_entry.slot;
         assert index[c.ctx].slot = s "C decided on a stale slot";
-        assert miss_start = IDLE "hit during a miss";
+        assert miss_start = IDLE "hit while the miss engine holds C";
         assert tags[s].ctx = c.ctx "index entry points at another context's slot";
         switch c.op
         case READ:
-          if !rsp_busy then
+          if !rsp_busy & !install then
             assert data[s] = c.expect "read did not return the last write";
             assert c.seq = next_response "responses out of order";
             next_response := (next_response + 1) % SEQUENCE;
@@ -455,31 +563,44 @@ begin
             c_done := true;
           endif;
         case WRITE:
-          data_next[s][c.item] := c.value;
-          tags_next[s].dirty := true;
-          c_done := true;
+          if !fill_written & !install then
+            data_next[s][c.item] := c.value;
+            tags_next[s].dirty := true;
+            c_done := true;
+          endif;
         case OPEN:
-          for k: item_t do data_next[s][k] := 0; endfor;
-          tags_next[s].dirty := true;
-          c_done := true;
+          if !fill_written & !install then
+            for k: item_t do data_next[s][k] := 0; endfor;
+            tags_next[s].dirty := true;
+            c_done := true;
+          endif;
         case CLOSE:
-          data_next[s][0] := 0;
-          tags_next[s].dirty := true;
-          c_done := true;
+          if !fill_written & !install then
+            data_next[s][0] := 0;
+            tags_next[s].dirty := true;
+            c_done := true;
+          endif;
         endswitch;
       elsif c.op = CLOSE then
         assert miss_start = IDLE "close miss while the miss engine is busy";
         c_done := close_granted | CLOSE_WRITE_UNGRANTED;
-      else
-        -- the slot cache is full in every run, so a miss always has a victim
+      elsif table_count < FILLS & !slot_in_table(hand) then
+        -- The slot cache is full in every run, so a miss always has a victim.
+        -- An open needs no fill and takes no table entry.
         assert miss_start = IDLE "miss while the miss engine is busy";
         c_phase_next := MISS;
         miss_slot := hand;
         hand := (hand + 1) % SLOTS;
         miss_issued := 0;
-        miss_returned := 0;
         miss_filled := false;
         miss := VICTIM_READ;
+        if !full_write(c) then
+          table[(table_head + table_count) % FILLS].parked := false;
+          table[(table_head + table_count) % FILLS].slot := miss_slot;
+          table[(table_head + table_count) % FILLS].request := c;
+          table[(table_head + table_count) % FILLS].returned := 0;
+          table_count := table_count + 1;
+        endif;
       endif;
     case MISS:
     endswitch;
@@ -680,6 +801,10 @@ begin
   rsp_loading := false;
   rsp_held := false;
   miss_reset();
+  undefine table;
+  table_head := 0;
+  table_count := 0;
+  table_filling := 0;
   undefine queue;
   queue_count := 0;
   for k: 0..LATENCY-1 do
@@ -751,7 +876,8 @@ invariant "a cached context owns its slot's tag"
 
 invariant "a slot's tag names a context cached there, or the slot is being refilled"
   forall s: slot_t do
-    (miss = IDLE | miss_slot != s) -> (index[tags[s].ctx].cached & index[tags[s].ctx].slot = s)
+    ((miss = IDLE | miss_slot != s) & !slot_in_table(s))
+      -> (index[tags[s].ctx].cached & index[tags[s].ctx].slot = s)
   endforall;
 
 invariant "B holds a current entry once it has one"
@@ -760,5 +886,5 @@ invariant "B holds a current entry once it has one"
 
 -- DEADLOCK
 liveness "every request is served"
-  !q_valid & !b_valid & !c_valid & !rsp_loading & miss = IDLE & queue_count = 0 & return_count = 0
+  !q_valid & !b_valid & !c_valid & !rsp_loading & miss = IDLE & table_count = 0 & queue_count = 0 & return_count = 0
   & walker = W_IDLE & !list_held;

@@ -110,7 +110,7 @@ const StateSpec STATES[] = {
     {"walker0.park", "ports[0].walker.walker[0].u_lane", "park", "NONE,MAP,NEXT"},
     {"walker1.park", "ports[0].walker.walker[1].u_lane", "park", "NONE,MAP,NEXT"},
     {"context.miss", "contexts.core.pipeline", "miss",
-     "IDLE,VICTIM_READ,VICTIM_TAG,VICTIM_CLEAR,WRITE_BACK,FILL,FILL_WAIT,INSTALL"},
+     "IDLE,VICTIM_READ,VICTIM_TAG,VICTIM_CLEAR,WRITE_BACK,FILL,PARK,INSTALL"},
     {"context.chunk_reader", "contexts.core.reader[0].chunk_read", "state",
      "IDLE,ENTRY,ENTRY_WAIT,DESCRIPTORS,BAD_CHUNK,DRAIN"},
 };

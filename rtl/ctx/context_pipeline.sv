@@ -1,4 +1,4 @@
-// Context cache: index table, 1,024 slots of two items, slot tag store, blocking miss engine.
+// Context cache: index table, 1,024 slots of two items, slot tag store, miss engine with two fills in flight.
 module context_pipeline #(
   parameter int CLIENTS = 6
 ) (
@@ -120,7 +120,7 @@ module context_pipeline #(
   phase_t        c_phase;
 
   typedef enum logic [3:0] {
-    M_IDLE, M_VICTIM_READ, M_VICTIM_TAG, M_VICTIM_CLEAR, M_WRITE_BACK, M_FILL, M_FILL_WAIT, M_INSTALL
+    M_IDLE, M_VICTIM_READ, M_VICTIM_TAG, M_VICTIM_CLEAR, M_WRITE_BACK, M_FILL, M_PARK, M_INSTALL
   } miss_t;
 
   miss_t       miss;
@@ -131,9 +131,27 @@ module context_pipeline #(
   logic        miss_issued;
   logic        miss_evicts;                  // the victim is cleared and written back after the fill
   logic        fill_early;                   // the fill is offered during the victim read
-  logic [1:0]  miss_returned;
   logic [10:0] slots_used;
   logic [9:0]  hand;
+
+  // FILL TABLE: a ring of two misses in decision order, each from its decision
+  // in C to its install. Fill returns go to the oldest entry not yet filled.
+  localparam int FILLS = 2;
+  logic [FILLS-1:0]         fill_valid_entry;
+  logic [FILLS-1:0]         fill_parked;
+  logic [FILLS-1:0]         fill_read;
+  logic [FILLS-1:0]         fill_drop;
+  logic [FILLS-1:0][9:0]    fill_slot;
+  logic [FILLS-1:0][11:0]   fill_ctx;
+  logic [FILLS-1:0][CW-1:0] fill_client;
+  logic [FILLS-1:0][1:0]    fill_mask;
+  logic [FILLS-1:0][1:0]    fill_returned;
+  logic                     table_head, table_tail, table_filling;
+  logic                     table_full;
+  logic                     install, install_read;
+  logic                     return_skip;
+
+  assign table_full = &fill_valid_entry;
 
   // DECISIONS IN C
   logic [CLIENTS-1:0] rsp_held;
@@ -143,6 +161,7 @@ module context_pipeline #(
   logic [9:0] hit_slot;
   logic       full_write;
   logic       c_read_hit, c_write_hit, c_close_miss, c_miss;
+  logic       c_wait, c_decides;
   logic       c_done;
 
   assign rsp_busy = rsp_loading || |rsp_held;
@@ -150,14 +169,29 @@ module context_pipeline #(
   assign hit_slot = c_entry[9:0];
   assign full_write = c_op == OP_WRITE && c_mask == 2'b11;
 
+  // A request for a context in the fill table waits in C for its install. A
+  // read also waits while a read of its client is in the table, so that every
+  // client's responses keep their order.
+  always_comb begin
+    c_wait = 1'b0;
+    for (int k = 0; k < FILLS; k++)
+      if (fill_valid_entry[k] && (fill_ctx[k] == c_ctx
+                                  || (fill_read[k] && c_op == OP_READ && fill_client[k] == c_client)))
+        c_wait = 1'b1;
+  end
+  assign c_decides = c_valid && c_phase == LOOKUP && !c_wait;
+
   // A close writes item 0 as zero, with mask 01 from the intake. On a miss it
   // goes to the SRAM from C and takes no slot, because a closed context is not
-  // read again before its next open writes both items.
-  assign c_read_hit   = c_valid && c_phase == LOOKUP && hit && c_op == OP_READ && !rsp_busy;
-  assign c_write_hit  = c_valid && c_phase == LOOKUP && hit && c_op != OP_READ;
-  assign c_close_miss = c_valid && c_phase == LOOKUP && !hit && c_op == OP_CLOSE;
-  assign c_miss       = c_valid && c_phase == LOOKUP && !hit && c_op != OP_CLOSE;
-  assign c_done = c_read_hit || c_write_hit || (c_close_miss && sram_ready) || (miss == M_INSTALL && full_write);
+  // read again before its next open writes both items. An install takes the
+  // tag store and the response register, and a fill item the item store, so
+  // hits that need them wait a cycle.
+  assign c_read_hit   = c_decides && hit && c_op == OP_READ && !rsp_busy && !install;
+  assign c_write_hit  = c_decides && hit && c_op != OP_READ && !fill_valid && !install;
+  assign c_close_miss = c_decides && !hit && c_op == OP_CLOSE;
+  assign c_miss       = c_decides && !hit && c_op != OP_CLOSE && (full_write || !table_full);
+  assign c_done = c_read_hit || c_write_hit || (c_close_miss && sram_ready)
+                  || ((miss == M_PARK || miss == M_INSTALL) && !fill_valid);
 
   // INTAKE
   // A request taken from a blocked client is still served, because its client
@@ -307,14 +341,18 @@ module context_pipeline #(
       rsp_loading <= 1'b0;
       rsp_held <= '0;
     end else begin
-      rsp_loading <= c_read_hit && !c_drop && !client_blocked[c_client];
+      rsp_loading <= (c_read_hit && !c_drop && !client_blocked[c_client])
+                     || (install_read && !fill_drop[table_head] && !client_blocked[fill_client[table_head]]);
       rsp_held <= rsp_held & ~rsp_ready & ~client_blocked_next;
       if (rsp_loading && !client_blocked_next[rsp_load_client])
         rsp_held[rsp_load_client] <= 1'b1;
     end
 
   always_ff @(posedge clk) begin
-    if (c_read_hit) begin
+    if (install_read) begin
+      rsp_load_client <= fill_client[table_head];
+      rsp_load_mask <= fill_mask[table_head];
+    end else if (c_read_hit) begin
       rsp_load_client <= c_client;
       rsp_load_mask <= c_mask;
     end
@@ -334,12 +372,8 @@ module context_pipeline #(
       slots_used <= '0;
       hand <= '0;
       miss_issued <= 1'b0;
-      miss_returned <= '0;
       fill_early <= 1'b0;
     end else begin
-      if (fill_valid)
-        miss_returned <= miss_returned + 1'b1;
-
       // a flop, so that the source's valid to the SRAM arbiter stays shallow
       if (miss == M_IDLE && c_miss && slots_used[10] && !full_write)
         fill_early <= 1'b1;
@@ -350,7 +384,6 @@ module context_pipeline #(
         M_IDLE:
           if (c_miss) begin
             miss_issued <= 1'b0;
-            miss_returned <= '0;
             miss_evicts <= slots_used[10];
             if (!slots_used[10]) begin
               miss_slot <= slots_used[9:0];
@@ -392,33 +425,92 @@ module context_pipeline #(
             miss_issued <= sram_ready;
             miss <= M_WRITE_BACK;
           end else
-            miss <= miss_t'(full_write ? M_INSTALL : M_FILL_WAIT);
+            miss <= miss_t'(full_write ? M_INSTALL : M_PARK);
 
         M_WRITE_BACK:
           if (sram_ready) begin
             miss_issued <= !miss_issued;
             if (miss_issued)
-              miss <= miss_t'(full_write ? M_INSTALL : M_FILL_WAIT);
+              miss <= miss_t'(full_write ? M_INSTALL : M_PARK);
           end
 
         M_FILL:
           if (sram_ready) begin
             miss_issued <= !miss_issued;
             if (miss_issued)
-              miss <= miss_t'(miss_evicts ? M_VICTIM_CLEAR : M_FILL_WAIT);
+              miss <= miss_t'(miss_evicts ? M_VICTIM_CLEAR : M_PARK);
           end
 
-        M_FILL_WAIT:
-          if (miss_returned == 2'd2)
-            miss <= M_INSTALL;
+        // The request leaves C into its table entry once its fill and any
+        // write-back are in the SRAM queue. A write stores its items now.
+        M_PARK:
+          if (!fill_valid)
+            miss <= M_IDLE;
 
         M_INSTALL:
-          miss <= M_IDLE;
+          if (!fill_valid)
+            miss <= M_IDLE;
 
         default:
           miss <= M_IDLE;
       endcase
     end
+
+  // FILL TABLE
+  // The oldest entry is installed once it has left C and both fill items are
+  // in its slot. The index port belongs to the victim clear and an open's
+  // install, and the item store's read port to the victim read, so the install
+  // waits for them, and a read waits for the response register as well.
+  assign install = fill_valid_entry[table_head] && fill_parked[table_head] && fill_returned[table_head] == 2'd2
+                   && miss != M_VICTIM_READ && miss != M_VICTIM_CLEAR && miss != M_INSTALL
+                   && !(fill_read[table_head] && rsp_busy);
+  assign install_read = install && fill_read[table_head];
+  assign return_skip = !fill_read[table_filling] && fill_mask[table_filling][fill_returned[table_filling][0]];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fill_valid_entry <= '0;
+      fill_parked <= '0;
+      fill_drop <= '0;
+      table_head <= 1'b0;
+      table_tail <= 1'b0;
+      table_filling <= 1'b0;
+    end else begin
+      for (int k = 0; k < FILLS; k++)
+        if (fill_valid_entry[k] && client_blocked[fill_client[k]])
+          fill_drop[k] <= 1'b1;
+
+      if (c_miss && !full_write) begin
+        fill_valid_entry[table_tail] <= 1'b1;
+        fill_parked[table_tail] <= 1'b0;
+        fill_drop[table_tail] <= c_drop || client_blocked[c_client];
+        table_tail <= !table_tail;
+      end
+
+      if (miss == M_PARK && !fill_valid)
+        fill_parked[!table_tail] <= 1'b1;
+
+      if (fill_valid && fill_returned[table_filling] == 2'd1)
+        table_filling <= !table_filling;
+
+      if (install) begin
+        fill_valid_entry[table_head] <= 1'b0;
+        table_head <= !table_head;
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    if (c_miss && !full_write) begin
+      fill_slot[table_tail] <= slots_used[10] ? hand : slots_used[9:0];
+      fill_ctx[table_tail] <= c_ctx;
+      fill_client[table_tail] <= c_client;
+      fill_mask[table_tail] <= c_mask;
+      fill_read[table_tail] <= c_op == OP_READ;
+      fill_returned[table_tail] <= 2'd0;
+    end
+    if (fill_valid)
+      fill_returned[table_filling] <= fill_returned[table_filling] + 2'd1;
+  end
 
   // SRAM REQUESTS: item 4c + k holds item k of context c, words 8c + 2k and 8c + 2k + 1
   // The miss engine is idle while C holds a close miss, so the two never compete.
@@ -456,6 +548,10 @@ module context_pipeline #(
     end else if (miss == M_INSTALL) begin
       index_write = 1'b1;
       index_write_data = {1'b1, miss_slot};
+    end else if (install) begin
+      index_write = 1'b1;
+      index_write_address = fill_ctx[table_head];
+      index_write_data = {1'b1, fill_slot[table_head]};
     end
   end
 
@@ -466,6 +562,9 @@ module context_pipeline #(
     if (miss == M_VICTIM_READ) begin
       data_read = 1'b1;
       data_read_slot = miss_slot;
+    end else if (install_read) begin
+      data_read = 1'b1;
+      data_read_slot = fill_slot[table_head];
     end else if (c_read_hit)
       data_read = 1'b1;
 
@@ -476,32 +575,45 @@ module context_pipeline #(
     tag_write = 1'b0;
     tag_write_slot = hit_slot;
     tag_write_data = {1'b1, c_ctx};
+    // A fill item that its parked write has replaced is dropped.
     if (fill_valid) begin
-      data_write[miss_returned[0]] = 1'b1;
-      data_write_slot = miss_slot;
+      data_write[fill_returned[table_filling][0]] = !return_skip;
+      data_write_slot = fill_slot[table_filling];
       data_write_item[0] = {fill_error, fill_data};
       data_write_item[1] = {fill_error, fill_data};
     end else if (c_write_hit) begin
       data_write = c_mask;
       tag_write = 1'b1;
+    end else if (miss == M_PARK && c_op == OP_WRITE) begin
+      data_write = c_mask;
+      data_write_slot = miss_slot;
+    end else if (miss == M_INSTALL) begin
+      // a write of both items is stored as it is installed, and leaves C at once
+      data_write = 2'b11;
+      data_write_slot = miss_slot;
     end
-    // A write of both items is stored as it is installed, and leaves C at once.
-    if (miss == M_INSTALL) begin
+    if (miss == M_INSTALL && !fill_valid) begin
       tag_write = 1'b1;
       tag_write_slot = miss_slot;
-      tag_write_data = {full_write, c_ctx};
-      if (full_write) begin
-        data_write = 2'b11;
-        data_write_slot = miss_slot;
-      end
+      tag_write_data = {1'b1, c_ctx};
+    end else if (install) begin
+      tag_write = 1'b1;
+      tag_write_slot = fill_slot[table_head];
+      tag_write_data = {!fill_read[table_head], fill_ctx[table_head]};
     end
   end
 
 `ifndef SYNTHESIS
   // SIMULATION CHECKS
-  always_ff @(posedge clk)
-    if (fill_valid && (miss == M_VICTIM_READ || miss == M_VICTIM_TAG))
+  always_ff @(posedge clk) begin
+    if (fill_valid && miss == M_VICTIM_READ && fill_slot[table_filling] == miss_slot)
       $fatal(1, "context fill returned before the victim's items were held");
+    if (fill_valid && !(fill_valid_entry[table_filling] && fill_returned[table_filling] != 2'd2))
+      $fatal(1, "context fill returned without a table entry");
+    for (int k = 0; k < FILLS; k++)
+      if (c_miss && slots_used[10] && fill_valid_entry[k] && fill_slot[k] == hand)
+        $fatal(1, "miss chose a slot that a fill still holds");
+  end
 `endif
 
 endmodule
