@@ -31,7 +31,10 @@ sim-ctx:
 #   closefill: a close of an uncached context goes through the miss engine
 #   listspare: a list write is taken only while its first register will be empty
 #   sparehold: a list write waiting in the spare register is lost when the first is not granted
-CTX_PLANTS := tag writeback head closefill listspare sparehold
+#   parkedctx: a request for a context in the fill table is decided in C
+#   parkedread: a read hit leaves ahead of a parked read of its client
+#   fillskip: a fill item overwrites the item its parked write stored
+CTX_PLANTS := tag writeback head closefill listspare sparehold parkedctx parkedread fillskip
 CTX_PLANT_tag := s/data_out\[1\]\[63:0\] & {64{rsp_load_mask\[1\]}}/{tag_out[11:0], data_out[1][51:0]} \& {64{rsp_load_mask[1]}}/
 CTX_PLANT_writeback := s/tag_write_data = {1'b1, c_ctx};/tag_write_data = {1'b0, c_ctx};/
 CTX_PLANT_head := s/assign fetch = write_pointer != read_pointer && (!fetched_valid || consume);/assign fetch = write_pointer != read_pointer;/
@@ -42,6 +45,10 @@ CTX_PLANT_listspare := s/list_write_ready <= ~(list_held_next \& list_spare_next
 CTX_PLANT_FILE_listspare := rtl/ctx/context_core.sv
 CTX_PLANT_sparehold := s/list_spare_next\[p\] = (list_spare\[p\] \&\& !list_head_free\[p\]) || list_to_spare\[p\];/list_spare_next[p] = list_to_spare[p];/
 CTX_PLANT_FILE_sparehold := rtl/ctx/context_core.sv
+
+CTX_PLANT_parkedctx := s/(fill_ctx\[k\] == c_ctx/(1'b0/
+CTX_PLANT_parkedread := s/(fill_read\[k\] \&\& c_op == OP_READ \&\& fill_client\[k\] == c_client)/1'b0/
+CTX_PLANT_fillskip := s/^  assign return_skip = .*/  assign return_skip = 1'b0;/
 
 ctx_plant_file = $(or $(CTX_PLANT_FILE_$*),rtl/ctx/context_pipeline.sv)
 

@@ -523,6 +523,18 @@ module tb_context_unit;
     chunk_data_ready[p] = 1'b0;
   endtask
 
+  // FILL TABLE PROBES: requests held in C by the table, fill items that a
+  // parked write replaced, and cycles with two fills in the table
+  int table_waits = 0, fill_items_dropped = 0, two_fill_cycles = 0;
+  always @(posedge clk) begin
+    if (dut.core.pipeline.c_valid && dut.core.pipeline.c_wait)
+      table_waits++;
+    if (dut.core.pipeline.fill_valid && dut.core.pipeline.return_skip)
+      fill_items_dropped++;
+    if (&dut.core.pipeline.fill_valid_entry)
+      two_fill_cycles++;
+  end
+
   // CONTEXT MOVES at the SRAM pins, four words each
   int context_words_written = 0, context_words_read = 0;
   always @(posedge sram_clk)
@@ -956,6 +968,61 @@ module tb_context_unit;
       if (written_before_fill != 0)
         fail($sformatf("%0d victim words were written before the fill was read", written_before_fill));
     end
+
+    // FILL TABLE CASES, one per model counterexample. Each context is written
+    // and evicted first, so that its next request misses and parks.
+    scenario = "counterexample 3";
+    begin
+      automatic int waits_before;
+      context_open(0, 12'd310);
+      context_write(0, 12'd310, 8'h03, random_data());
+      evict_all(1200);
+      wait_cycles(50);
+      waits_before = table_waits;
+      // the close of a context whose write is parked must wait for its install
+      context_write(1, 12'd310, 8'h01, random_data());
+      context_close(0, 12'd310);
+      context_read(2, 12'd310);
+      drain(2);
+      if (table_waits == waits_before)
+        fail("counterexample 3: the close never met the parked write");
+    end
+
+    scenario = "counterexample 4";
+    begin
+      automatic int waits_before;
+      context_open(0, 12'd311);
+      context_write(0, 12'd311, 8'h03, random_data());
+      evict_all(1600);
+      context_open(0, 12'd312);
+      context_write(0, 12'd312, 8'h03, random_data());
+      wait_cycles(50);
+      waits_before = table_waits;
+      // a read hit of the same client must not leave ahead of the parked read
+      context_read(1, 12'd311);
+      context_read(1, 12'd312);
+      drain(1);
+      if (table_waits == waits_before)
+        fail("counterexample 4: the hit never met the parked read");
+    end
+
+    scenario = "counterexample 5";
+    begin
+      automatic int dropped_before;
+      context_open(0, 12'd313);
+      context_write(0, 12'd313, 8'h03, random_data());
+      evict_all(2000);
+      wait_cycles(50);
+      dropped_before = fill_items_dropped;
+      // the fill item of a parked write's own item is dropped
+      context_write(1, 12'd313, 8'h01, random_data());
+      context_read(2, 12'd313);
+      drain(2);
+      if (fill_items_dropped == dropped_before)
+        fail("counterexample 5: no fill item was dropped for the parked write");
+    end
+    $display("fill table: %0d cycles with two fills, %0d requests waited, %0d fill items dropped",
+             two_fill_cycles, table_waits, fill_items_dropped);
 
     // POOL: exhaustion, spill to and fetch from the SRAM free list
     scenario = "pool";
