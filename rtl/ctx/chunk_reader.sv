@@ -104,7 +104,6 @@ module chunk_reader #(
   // read_ready and data_valid are registered from the next values of what
   // they depend on, so that both leave the unit straight from flops.
   logic drain_done, discard_next, head_valid_next;
-  logic [4:0] stored_next;
   logic [4:0] outstanding_next;
   logic       holding;
 
@@ -114,14 +113,13 @@ module chunk_reader #(
   assign outstanding_next = outstanding + 5'(sram_valid && sram_ready) - 5'(return_valid);
 
   assign drain_done = (state == DRAIN || (discard && state == IDLE)) && outstanding == 0 && !return_valid;
-  assign stored_next = drain_done ? 5'd0 : stored + 5'(push) - 5'(fetch);
   assign holding = stored != 0 || fetched_valid || head_valid || beats_in != 0;
 
-  // No read is issued in IDLE, so the sum can only fall there, and the ready
-  // flop need not wait for the SRAM grant. 17 items of the new chunk must fit
-  // beside the 31 the buffer holds at most.
-  logic room_next;
-  assign room_next = 6'(stored_next) + 6'(outstanding_next) <= 6'd14;
+  // Items stored or still due, kept as one count so that the ready flop
+  // compares a register. No read is issued in IDLE, so the count can only fall
+  // there, and the ready flop need not wait for the SRAM grant. 17 items of the
+  // new chunk must fit beside the 31 the buffer holds at most.
+  logic [5:0] held;
 
   always_comb begin
     discard_next = discard;
@@ -143,7 +141,7 @@ module chunk_reader #(
       read_ready <= 1'b0;
       data_valid <= 1'b0;
     end else begin
-      read_ready <= state == IDLE && !(read_valid && read_ready) && room_next && !port_rst_next;
+      read_ready <= state == IDLE && !(read_valid && read_ready) && held <= 6'd14 && !port_rst_next;
       data_valid <= head_valid_next && !discard_next && !port_rst_next;
     end
 
@@ -158,6 +156,7 @@ module chunk_reader #(
       write_pointer <= '0;
       read_pointer <= '0;
       stored <= '0;
+      held <= '0;
       fetched_valid <= 1'b0;
       head_valid <= 1'b0;
       outstanding <= '0;
@@ -186,6 +185,7 @@ module chunk_reader #(
       else if (pop)
         head_valid <= 1'b0;
       outstanding <= outstanding_next;
+      held <= held + 6'(sram_valid && sram_ready) + 6'(push && !return_valid) - 6'(fetch);
       if (pop)
         beats_out <= data_last ? 5'd0 : beats_out + 1'b1;
 
@@ -243,6 +243,7 @@ module chunk_reader #(
           write_pointer <= '0;
           read_pointer <= '0;
           stored <= '0;
+          held <= '0;
           fetched_valid <= 1'b0;
           head_valid <= 1'b0;
           beats_out <= '0;
