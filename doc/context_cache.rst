@@ -34,14 +34,14 @@ The item store is 130 bits wide, which fills the same 8 EBRs as a 144-bit slot o
 
 The index table is written only by the miss engine and the reset sweep. The dirty bit lives in the slot tag store, which a write hit writes without reading it first. The cache takes 12 EBRs and the two chunk reader buffers 4 more, so the unit's 16 stay inside the 19 of the architecture.
 
-There are no pin counts. The miss engine blocks the pipeline, so no other request holds a slot while a miss is served, and the slot being filled can't be read.
+There are no pin counts. A slot being filled is in the fill table (see Miss engine) and has no index entry until its install, so no request can hit it.
 
 Pipeline
 --------
 
 Every request is first taken into a request register of its own, then passes three stages in the core clock. Each stage moves on only into an empty stage, so every stage enable comes from a register and the pipeline takes a request every two cycles (45 M/s).
 
-0. Intake. Each of the ten request sources (six context ports, two ``ctx_open`` and two ``ctx_close``) has one register and a ready flop, which is high while the register will be empty in the next cycle. A request is taken when its valid meets that ready, and it is served later, so no ready at the unit's boundary depends on a valid. The registers are handed to Q oldest first, from an age matrix, so the pipeline serves requests in the order they were taken. Requests taken in the same cycle go in the order context ports (client number), opens, closes. A source can take a new request one cycle after its register is handed on.
+0. Intake. Each of the ten request sources (six context ports, two ``ctx_open`` and two ``ctx_close``) has one register and a ready flop, which is high while the register will be empty in the next cycle. A request is taken when its valid meets that ready, and it is served later, so no ready at the unit's boundary depends on a valid. The registers are handed to Q oldest first, from an age matrix, so C decides requests in the order they were taken. A miss that parks (see Miss engine) finishes after later requests of other contexts, but never after a later request of its own context or a later read of its own client. Requests taken in the same cycle go in the order context ports (client number), opens, closes. A source can take a new request one cycle after its register is handed on.
 1. Q. Q takes the oldest waiting request when Q is empty. The index table is read at Q's context in the cycle Q moves to B.
 2. B. The index entry is registered here. The table read misses a write made in its own cycle, and B can wait while the miss engine installs and evicts. Every index write is therefore also applied to the entry B holds and to the one C holds (the only bypass).
 3. C. The hit is decided from the registered entry. On a hit, a read starts the item store read, and a write or a close stores its items and sets the slot dirty. On a miss, C holds the request and the miss engine starts, except for a close (see Close).
@@ -61,11 +61,18 @@ Miss engine
 2. Victim read. The slot's items and tag are read into registers.
 3. Fill. Unless the request writes both items, items 0 and 1 are offered to the SRAM request queue from the cycle the victim is read, and written into the slot as they return, each with its poison bit.
 4. Victim clear. The victim's index entry is cleared, and a dirty victim is written back, items 0 and 1, into the SRAM request queue behind the fill. Its first item can be granted in the cycle the index entry is cleared.
-5. Install. Once the fill has returned and the write-back has been granted, the index entry and the slot tag are written. A write of both items (an open) is stored in the slot in the same cycle, with the slot dirty, and leaves C. Any other request installs the slot clean, and the entry in C is updated by the same write, so C decides again in the next cycle, as a hit.
+5. Park. Once the fill and any write-back have been granted, the request leaves C into its fill table entry, and C takes the next request. A write stores its items in the slot as it parks.
+6. Install. The oldest table entry is installed once it has parked and both fill items are in its slot. The index entry and the slot tag are written, the tag dirty for a write, and a read is answered from the slot like a read hit.
 
-The fill goes out before the victim's clear and write-back, so that the victim's steps and the write-back's SRAM cycles fall inside the fill's round trip. The two accesses are to different contexts, because the victim is cached and the filled context is not. The victim's items are held in registers one cycle after the victim read, while the fill's first return comes several cycles after its grant, because every SRAM access crosses to the sram clock and back through the two FIFOs. A simulation check in the pipeline stops on a fill return during the victim read. An open needs no fill and keeps the order victim read, clear, write-back, install.
+A write of both items (an open) needs no fill and takes no table entry. It is stored in its slot as it is installed, with the slot dirty, at the end of the miss engine's steps, and leaves C.
 
-A context evicted while a request for it waits in Q or B is found missing in C and is filled again. The miss engine installs only after the victim's write-back has been granted and blocks C until then, so that write-back is in the SRAM queue ahead of the later fill, which reads the written-back data.
+The fill table holds two misses, so two fills can be in flight while C serves hits. Each entry keeps the slot, context, client, mask, op, a drop flag and a count of fill items returned. Fill items return in the order the fills were granted, which is the table order, so each goes to the oldest entry not yet filled. A miss waits in C while the table is full. C holds a request while the table has an entry of its context, and a read while the table has a read of its client, so that a context's requests and a client's responses keep their order. A fill item of an item that its parked write has stored is dropped. The tag store, the item store's read port and the response register are shared by the install and C's hits, so a hit waits in the cycle of an install, and a write hit waits while a fill item is written. The install waits while the victim read, the victim clear or an open's install has the ports.
+
+The miss engine's steps up to the park still hold C, because C holds the missing request. No hit can therefore touch the victim's slot between the victim read and the clear. The hand moves one slot a miss over 1,024 slots, so it never reaches a slot still in the table. A simulation check in the pipeline stops if it does.
+
+The fill goes out before the victim's clear and write-back, so that the victim's steps and the write-back's SRAM cycles fall inside the fill's round trip. The two accesses are to different contexts, because the victim is cached and the filled context is not. The victim's items are held in registers one cycle after the victim read, while the fill's first return comes several cycles after its grant, because every SRAM access crosses to the sram clock and back through the two FIFOs. A simulation check in the pipeline stops on a fill return of its own miss during the victim read. An open needs no fill and keeps the order victim read, clear, write-back, install.
+
+A context evicted while a request for it waits in Q or B is found missing in C and is filled again. A miss parks only after the victim's write-back has been granted and holds C until then, so that write-back is in the SRAM queue ahead of the later fill, which reads the written-back data.
 
 Close
 -----
@@ -77,7 +84,8 @@ A close writes item 0 as zero, which clears the open bit and every other field, 
 
 The order of the SRAM accesses of the context is kept as follows:
 
-- a write-back of the context made before the close entered the request FIFO before it, because the miss engine blocks C;
+- a write-back of the context made before the close entered the request FIFO before it, because the miss that evicted the context held C until its write-back was granted;
+- a close of a context in the fill table waits in C for the install (model counterexample 3);
 - a request for the context taken after the close reaches C only when the close has left it, so the fill it needs enters the FIFO behind the write and reads the zero item;
 - the context is not cached, so no write-back of it can enter the FIFO before its next fill.
 
@@ -94,9 +102,11 @@ The returns are registered once on the core side, with the consumer decoded from
 
 Returns carry a 3-bit tag: fill, allocator link, chunk reader A or B, index read A or B. Every consumer has room reserved before its read is issued (the chunk readers hold a 32-entry buffer for a whole chunk), so the core side takes a return every cycle and the return path never waits on a client.
 
-Each chunk reader's buffer (32 x 65 bits, the item and its error flag) is a block RAM of two EBRs. Its output is registered once more in the fabric as the queue head, so that the walker's check-bit logic does not start at the block RAM's clock-to-out. The first item of a chunk therefore reaches the walker two cycles later than from LUT RAM, and the rate is still one item a cycle. The walker takes chunk items through a handshake, and nothing else depends on that latency.
+A chunk reader takes the next chunk read while the items of the last one still wait for the walker, as long as the buffer has room for 17 more items beside those stored and those still due. Its entry read may go out behind descriptors of the last chunk still due. Returns come in issue order, so the entry is the return that leaves nothing outstanding. Descriptors past the entry's count are not read, and the zero items that stand in for them are made as the head is loaded, so they take no buffer room and no cycle of the reader. The index entry is stored with the number of descriptors that follow it for this.
 
-A chunk reader's ``chunk_read_ready`` and ``chunk_data_valid`` are flops, loaded from the next values of the reader's state, buffer count, head and the port reset.
+Each chunk reader's buffer (32 x 70 bits, the item, its error flag and that count) is a block RAM of two EBRs. Its output is registered once more in the fabric as the queue head, so that the walker's check-bit logic does not start at the block RAM's clock-to-out. The first item of a chunk therefore reaches the walker two cycles later than from LUT RAM, and the rate is still one item a cycle. The walker takes chunk items through a handshake, and nothing else depends on that latency.
+
+A chunk reader's ``chunk_read_ready`` and ``chunk_data_valid`` are flops, loaded from the next values of the reader's state, head and the port reset and from a count of the items stored or still due.
 
 A chunk read is the index entry (item ``0x4000 + 16c + e``), then the 16 descriptors of the chunk it names (``0x14000 + 16n + i``). An entry with an uncorrectable error, or one that names a chunk beyond the pool, gives 16 descriptors flagged in error.
 
@@ -173,9 +183,9 @@ The figure holds while each exchange's context misses at most at its open and it
 Model
 -----
 
-``make -f mk/model_context.mk model-context`` checks the pipeline above cycle by cycle in Murphi (``models/context.m``), outside CI. It fails if the verifier reports an error or runs past five minutes. The model has the Q, B and C stages, the index read port and its forwarding, the item and tag stores, the response register with a client that takes a response or not in any cycle, the miss engine with its fill offered from the victim read on, ahead of the victim's clear, its write-back offered from the cycle the victim's entry is cleared and an open stored at its install, the close that misses with its item write from C, an SRAM request queue and return FIFO of one entry each, and a one-stage SRAM pipe whose pace is chosen freely every cycle. It checks:
+``make -f mk/model_context.mk model-context`` checks the pipeline above cycle by cycle in Murphi (``models/context.m``), outside CI. It fails if the verifier reports an error or runs past five minutes. The model has the Q, B and C stages, the index read port and its forwarding, the item and tag stores, the response register with a client that takes a response or not in any cycle, the miss engine with its fill offered from the victim read on, ahead of the victim's clear, its write-back offered from the cycle the victim's entry is cleared, the park into a fill table of two entries and an open stored at its install, the install of the oldest parked and filled entry with its read answered, the waits in C for the table, the close that misses with its item write from C, an SRAM request queue and return FIFO of one entry each, and a one-stage SRAM pipe whose pace is chosen freely every cycle. It checks:
 
-- ownership: no two contexts in one slot, every cached context owns its slot's tag, every slot's tag names a context cached there unless the slot is being refilled, the victim's index entry names the victim's slot, no hit while a miss is served;
+- ownership: no two contexts in one slot, every cached context owns its slot's tag, every slot's tag names a context cached there unless the slot is being refilled or is in the fill table, the victim's index entry names the victim's slot, no hit while the miss engine holds C, every fill item returns to a table entry still waiting for it;
 - the bypass: the entry C decides on, and the entry B holds after its first cycle, equal the table;
 - data: every read returns the last write or close accepted before it, from any client, across evictions, fills and closes written straight to the SRAM (a ghost copy), and every chunk read returns the last list write that entered the queue before its read;
 - order: read responses leave in acceptance order;
@@ -183,11 +193,11 @@ Model
 
 To finish within five minutes the model is cut down as follows, and it leaves out what is listed:
 
-- 3 contexts, 2 slots, one item per context with two values. A run starts with both slots in use (contexts 0 and 1, clean) and context 2 uncached, so two contexts collide on the slot the hand points at and the third sits in the other.
+- 3 contexts, 2 slots, one item per context with two values. A run starts with both slots in use (contexts 0 and 1, clean) and context 2 uncached, so two contexts collide on the slot the hand points at and the third sits in the other. With two slots the hand comes back to a slot in the table after two misses, which 1,024 slots never allow, so the model's miss also waits while the hand's slot is in the table.
 - At most 4 requests per run, of any kind, one per cycle: read, write, open or close of any context, a chunk read of the one pool item, or a list write to it. After that only idle cycles follow, in which the pipeline must drain.
-- Left out: that a close leaves item 1 alone (the model's one item stands for item 0), the intake registers (the model takes each request into Q in the cycle it is accepted, which the age order reproduces), more than one item and the fill order, masks other than all items, the slot ramp after reset and the reset sweep, port resets and dropped requests, ECC and poison, the allocator, more than one client per kind and the clients' fairness, the SRAM's two words per item, and queues deeper than one. The spare list-write register is one of those deeper queues. It passes list writes on in the order taken, and the read gate counts it, but the model has not been run with it.
+- Left out: that a close leaves item 1 alone (the model's one item stands for item 0), the intake registers (the model takes each request into Q in the cycle it is accepted, which the age order reproduces), more than one item and the fill order, masks other than all items (a parked write stores its one item, so the fill item it drops is the only one), the store ports that make a hit wait for a fill item or an install (the model keeps those waits but has no port to check them against), the slot ramp after reset and the reset sweep, port resets and dropped requests, ECC and poison, the allocator, more than one client per kind and the clients' fairness (every read is of one client, so a read waits for any parked read), the SRAM's two words per item, and queues deeper than one. The spare list-write register is one of those deeper queues. It passes list writes on in the order taken, and the read gate counts it, but the model has not been run with it.
 
-The cut run explores 956,648 states in 84 s (two threads) and finds no error. It explored 784,751 before the fill went out ahead of the write-back, and 946,848 before the close stopped taking a slot on a miss and an open was stored as it is installed.
+The cut run explores 1,595,457 states in 112 s (two threads) and finds no error. It explored 956,648 before the fill table, 784,751 before the fill went out ahead of the write-back, and 946,848 before the close stopped taking a slot on a miss and an open was stored as it is installed. A copy with an invariant that the table never holds two entries fails after 44,545 states, so runs with two fills in flight are explored.
 
 .. list-table:: Counterexamples
    :header-rows: 1
@@ -201,8 +211,24 @@ The cut run explores 956,648 states in 84 s (two threads) and finds no error. It
    * - 2: a chunk read accepted before a list write to the same chunk returns the new data; checking against the data at acceptance fails
      - the order point of chunk reads is their entry into the FIFO, stated above
      - ``counterexample 2`` in the unit testbench
+   * - 3: a write of context 2 misses and parks, a close of context 2 is decided in C meanwhile and goes to the SRAM, then the install makes the written context cached again, and a read returns the write instead of the closed item
+     - a request for a context in the fill table waits in C for the install
+     - ``counterexample 3`` in the unit testbench, plant ``parkedctx``
+   * - 4: a read of context 2 misses and parks, a read of context 1 hits and is answered first
+     - a read waits in C while the table has a read of its client
+     - ``counterexample 4`` in the unit testbench, plant ``parkedread``
+   * - 5: a write of context 0 misses and stores its item as it parks, then the fill item of the same item returns and replaces it
+     - a fill item of an item its parked write has stored is dropped
+     - ``counterexample 5`` in the unit testbench, plant ``fillskip``
 
-Each fix can be removed by a switch at the top of the model (``LIST_WRITE_HELD``, ``CHUNK_EXPECT_AT_REQUEST``). A third switch, ``CLOSE_WRITE_UNGRANTED``, plants a fault in the close: a close that misses leaves C before its SRAM write is granted, so the write is lost. ``make -f mk/model_context.mk model-context-counterexamples`` sets each in turn and passes only if the verifier then fails on the data check named with the switch, the chunk-read check for the first two and the context read check for the third. Each fails within a second.
+Each fix can be removed by a switch at the top of the model (``LIST_WRITE_HELD``, ``CHUNK_EXPECT_AT_REQUEST``, ``PARKED_CONTEXT_PASSES``, ``PARKED_READ_PASSES``, ``FILL_OVERWRITES_WRITE``). Another switch, ``CLOSE_WRITE_UNGRANTED``, plants a fault in the close: a close that misses leaves C before its SRAM write is granted, so the write is lost. ``make -f mk/model_context.mk model-context-counterexamples`` sets each in turn and passes only if the verifier then fails on the check named with the switch: the chunk-read check for counterexamples 1 and 2, the response order for counterexample 4, and the context read check for the others. Each fails within 12 s.
+
+We had to decide the following for the fill table, and the model holds each decision:
+
+- The table is two entries. A third fill would need another slot, victim and return count, and two already cover the two ports' misses in this design.
+- The miss engine still holds C for the victim's steps, so hits never meet a victim that has been read but not cleared.
+- A parked read is answered at its install from the slot, not sent back through C, so the install never waits for C and a request waiting in C for that install can't block it.
+- A parked write stores its items as it parks and drops the fill items they replace, so the table holds no write data.
 
 Tests
 -----
@@ -219,12 +245,23 @@ The random phase runs all six clients on eight colliding contexts and a sweep th
 - the list write rate: 16 descriptors and their index entry offered back to back from port A must all be taken within 30 cycles and read back by a chunk read. The unit takes them in 18 cycles, and took 34 with a single register. Then both ports write four chunks each back to back, which fills the request FIFO, and every chunk must read back. A first version of the spare register, which let a waiting spare go when the first register was not granted, lost list writes there and in the top-level rate runs, and passed every other case;
 - closes without a fill: context 450 is written and evicted, 2,048 contexts are opened so that the cache holds the last 1,024, and all 2,048 are closed in open order from port A with the request held valid. No context word may be read at the SRAM pins during the closes, and context 450, closed after them, and two closed contexts, one cached and one not, must read back with item 0 zero and item 1 as written;
 - a read miss whose victim is dirty: context 302 is written and evicted, and when it is read again with the cache full of opened contexts, no context word may be written at the SRAM pins between the read's start and the first read of context 302. The unit answers that read in 27 cycles in the 300,000-cycle run. With the write-back first it took 32 to 34 in shorter runs, and the check fails;
+- two chunk reads back to back, a chunk of one descriptor and one of five, with the walker side taking nothing until the second read has been taken. The second must be taken within 40 cycles, and both must read back. The reader takes it after 18 cycles, and before the change it took none until the walker had taken the first chunk;
+- the three fill table counterexamples: a close of a context whose write is parked, a read hit of the client of a parked read, and a parked write of item 0 whose fill item comes back after it. Each case fails unless a probe sees the request held in C or the fill item dropped;
 - pool exhaustion with spill and fetch through the SRAM list, each allocation waiting for its grant;
 - an adapter reset in mid-traffic followed by an access in the first cycle after the sweep.
 
 The testbench also fails on any access to a reserved context word at the SRAM pins.
 
-``make -f mk/ctx.mk ctx-plant`` runs the testbench (20,000 cycles) on four copies of the unit, each with one bug planted, and passes only if all four fail. One lets the slot tag leak into item 1 bits [63:52] of every response. Another leaves a slot clean on a write hit, so an eviction drops the write. The third lets a chunk reader refill its buffer head while the walker holds it, so a descriptor is lost under back-pressure. The fourth sends a close that misses through the miss engine, as before the change, which the closes without a fill must catch. Each is also a target of its own, ``sim-ctx-plant-tag``, ``sim-ctx-plant-writeback``, ``sim-ctx-plant-head`` and ``sim-ctx-plant-closefill``, which must fail.
+``make -f mk/ctx.mk ctx-plant`` runs the testbench (20,000 cycles of random traffic, then the directed cases) on nine copies of the unit, each with one bug planted, and passes only if all nine fail. The plants are listed in ``mk/ctx.mk``:
+
+- ``tag``: the slot tag leaks into item 1 bits [63:52] of every response;
+- ``writeback``: a write hit leaves its slot clean, so an eviction drops the write;
+- ``head``: a chunk reader refills its buffer head while the walker holds it;
+- ``closefill``: a close that misses goes through the miss engine;
+- ``listspare`` and ``sparehold``: the list-write register takes a write only when it will be empty, or loses a waiting spare;
+- ``parkedctx``, ``parkedread`` and ``fillskip``: each removes one of the fill table rules of counterexamples 3 to 5.
+
+Each is also a target of its own, ``sim-ctx-plant-NAME``, which must fail.
 
 Results
 -------

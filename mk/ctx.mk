@@ -46,8 +46,8 @@ CTX_PLANT_FILE_listspare := rtl/ctx/context_core.sv
 CTX_PLANT_sparehold := s/list_spare_next\[p\] = (list_spare\[p\] \&\& !list_head_free\[p\]) || list_to_spare\[p\];/list_spare_next[p] = list_to_spare[p];/
 CTX_PLANT_FILE_sparehold := rtl/ctx/context_core.sv
 
-CTX_PLANT_parkedctx := s/(fill_ctx\[k\] == c_ctx/(1'b0/
-CTX_PLANT_parkedread := s/(fill_read\[k\] \&\& c_op == OP_READ \&\& fill_client\[k\] == c_client)/1'b0/
+CTX_PLANT_parkedctx := s/fill_ctx\[k\] == c_ctx\(_next\)\?/1'b0/
+CTX_PLANT_parkedread := s/(fill_read\[k\] \&\& c_op\(_next\)\? == OP_READ \&\& fill_client\[k\] == c_client\(_next\)\?)/1'b0/
 CTX_PLANT_fillskip := s/^  assign return_skip = .*/  assign return_skip = 1'b0;/
 
 ctx_plant_file = $(or $(CTX_PLANT_FILE_$*),rtl/ctx/context_pipeline.sv)

@@ -16,18 +16,27 @@ model-context:
 	grep -q "No error found" $(MODEL_CONTEXT_BUILD)/context.log
 
 # Each switch removes one rule of the design. The target passes only if the
-# verifier then fails on the data check named with the switch: the chunk-read
-# check for the two counterexamples, the context read check for the close.
-MODEL_CONTEXT_SWITCHES := LIST_WRITE_HELD:chunk CHUNK_EXPECT_AT_REQUEST:chunk CLOSE_WRITE_UNGRANTED:read
+# verifier then fails on the check named with the switch: the chunk-read check
+# for the first two counterexamples, the context read check for the close and
+# counterexample 5, the response order for counterexample 4. Counterexample 3
+# breaks the read check or, found first in some runs, the slot ownership.
+MODEL_CONTEXT_SWITCHES := LIST_WRITE_HELD:chunk CHUNK_EXPECT_AT_REQUEST:chunk CLOSE_WRITE_UNGRANTED:read \
+  PARKED_CONTEXT_PASSES:owner PARKED_READ_PASSES:order FILL_OVERWRITES_WRITE:read
 model_context_message_chunk := chunk read did not return the last list write
 model_context_message_read := read did not return the last write
+model_context_message_order := responses out of order
+model_context_message_owner := read did not return the last write\|a slot's tag names a context cached there
 
 model-context-counterexamples:
 	mkdir -p $(MODEL_CONTEXT_BUILD)
 	@for pair in $(MODEL_CONTEXT_SWITCHES); do \
 	  switch=$${pair%%:*}; \
-	  if [ $${pair#*:} = chunk ]; then message="$(model_context_message_chunk)"; \
-	  else message="$(model_context_message_read)"; fi; \
+	  case $${pair#*:} in \
+	    chunk) message="$(model_context_message_chunk)";; \
+	    order) message="$(model_context_message_order)";; \
+	    owner) message="$(model_context_message_owner)";; \
+	    *) message="$(model_context_message_read)";; \
+	  esac; \
 	  sed "s/^  $$switch: false;/  $$switch: true;/" models/context.m > $(MODEL_CONTEXT_BUILD)/$$switch.m; \
 	  cmp -s models/context.m $(MODEL_CONTEXT_BUILD)/$$switch.m && { echo "switch $$switch not found"; exit 1; }; \
 	  rumur --threads 2 --deadlock-detection stuck $(MODEL_CONTEXT_BUILD)/$$switch.m -o $(MODEL_CONTEXT_BUILD)/$$switch.c \

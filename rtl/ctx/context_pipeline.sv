@@ -169,16 +169,6 @@ module context_pipeline #(
   assign hit_slot = c_entry[9:0];
   assign full_write = c_op == OP_WRITE && c_mask == 2'b11;
 
-  // A request for a context in the fill table waits in C for its install. A
-  // read also waits while a read of its client is in the table, so that every
-  // client's responses keep their order.
-  always_comb begin
-    c_wait = 1'b0;
-    for (int k = 0; k < FILLS; k++)
-      if (fill_valid_entry[k] && (fill_ctx[k] == c_ctx
-                                  || (fill_read[k] && c_op == OP_READ && fill_client[k] == c_client)))
-        c_wait = 1'b1;
-  end
   assign c_decides = c_valid && c_phase == LOOKUP && !c_wait;
 
   // A close writes item 0 as zero, with mask 01 from the intake. On a miss it
@@ -294,6 +284,35 @@ module context_pipeline #(
     if (!q_moves)
       b_entry <= b_current;
   end
+
+  // TABLE WAIT
+  // A request for a context in the fill table waits in C for its install. A
+  // read also waits while a read of its client is in the table, so that every
+  // client's responses keep their order. The wait is registered from the
+  // request that C will hold and the entries that stay, which keeps the table
+  // compares out of the hit decision. No entry is added while C takes a request.
+  logic [11:0]   c_ctx_next;
+  logic [1:0]    c_op_next;
+  logic [CW-1:0] c_client_next;
+  logic          c_wait_next;
+
+  always_comb begin
+    c_ctx_next = b_moves ? b_ctx : c_ctx;
+    c_op_next = b_moves ? b_op : c_op;
+    c_client_next = b_moves ? b_client : c_client;
+    c_wait_next = 1'b0;
+    for (int k = 0; k < FILLS; k++)
+      if (fill_valid_entry[k] && !(install && table_head == 1'(k))
+          && (fill_ctx[k] == c_ctx_next
+              || (fill_read[k] && c_op_next == OP_READ && fill_client[k] == c_client_next)))
+        c_wait_next = 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      c_wait <= 1'b0;
+    else
+      c_wait <= c_wait_next;
 
   // C STAGE
   always_ff @(posedge clk or posedge rst)
@@ -605,7 +624,19 @@ module context_pipeline #(
 
 `ifndef SYNTHESIS
   // SIMULATION CHECKS
+  // the registered table wait against the table as it stands
+  logic c_wait_now;
+  always_comb begin
+    c_wait_now = 1'b0;
+    for (int k = 0; k < FILLS; k++)
+      if (fill_valid_entry[k] && (fill_ctx[k] == c_ctx
+                                  || (fill_read[k] && c_op == OP_READ && fill_client[k] == c_client)))
+        c_wait_now = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
+    if (c_valid && c_phase == LOOKUP && c_wait != c_wait_now)
+      $fatal(1, "registered table wait differs from the table");
     if (fill_valid && miss == M_VICTIM_READ && fill_slot[table_filling] == miss_slot)
       $fatal(1, "context fill returned before the victim's items were held");
     if (fill_valid && !(fill_valid_entry[table_filling] && fill_returned[table_filling] != 2'd2))

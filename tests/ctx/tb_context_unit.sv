@@ -527,7 +527,7 @@ module tb_context_unit;
   // parked write replaced, and cycles with two fills in the table
   int table_waits = 0, fill_items_dropped = 0, two_fill_cycles = 0;
   always @(posedge clk) begin
-    if (dut.core.pipeline.c_valid && dut.core.pipeline.c_wait)
+    if (dut.core.pipeline.c_valid && dut.core.pipeline.c_phase == 0 && dut.core.pipeline.c_wait)
       table_waits++;
     if (dut.core.pipeline.fill_valid && dut.core.pipeline.return_skip)
       fill_items_dropped++;
