@@ -149,6 +149,8 @@ module context_pipeline #(
   logic                     table_head, table_tail, table_filling;
   logic                     table_full;
   logic                     install, install_read;
+  logic [11:0]              install_ctx;
+  logic [9:0]               install_slot;
   logic                     return_skip;
 
   assign table_full = &fill_valid_entry;
@@ -225,7 +227,9 @@ module context_pipeline #(
   // ENTRY FORWARDING
   // The entry read for B misses a table write made in the cycle of the read,
   // and B and C wait while the miss engine installs and evicts. Every index
-  // write is therefore also applied to the entries that B and C hold.
+  // write is therefore also applied to the entries that B and C hold. The
+  // table's install is compared on its own, so that its decision does not
+  // pass through the write port's address multiplexer.
   logic        last_write;
   logic [11:0] last_write_address;
   logic [10:0] last_write_data;
@@ -249,8 +253,16 @@ module context_pipeline #(
       b_seen = last_write_data;
     else
       b_seen = index_out;
-    b_current = (index_write && index_write_address == b_ctx) ? index_write_data : b_seen;
-    c_current = (index_write && index_write_address == c_ctx) ? index_write_data : c_entry;
+    b_current = b_seen;
+    c_current = c_entry;
+    if (install && install_ctx == b_ctx)
+      b_current = {1'b1, install_slot};
+    else if (index_write && !install && index_write_address == b_ctx)
+      b_current = index_write_data;
+    if (install && install_ctx == c_ctx)
+      c_current = {1'b1, install_slot};
+    else if (index_write && !install && index_write_address == c_ctx)
+      c_current = index_write_data;
   end
 
   // B STAGE
@@ -484,6 +496,8 @@ module context_pipeline #(
                    && miss != M_VICTIM_READ && miss != M_VICTIM_CLEAR && miss != M_INSTALL
                    && !(fill_read[table_head] && rsp_busy);
   assign install_read = install && fill_read[table_head];
+  assign install_ctx = fill_ctx[table_head];
+  assign install_slot = fill_slot[table_head];
   assign return_skip = !fill_read[table_filling] && fill_mask[table_filling][fill_returned[table_filling][0]];
 
   always_ff @(posedge clk or posedge rst)
@@ -569,8 +583,8 @@ module context_pipeline #(
       index_write_data = {1'b1, miss_slot};
     end else if (install) begin
       index_write = 1'b1;
-      index_write_address = fill_ctx[table_head];
-      index_write_data = {1'b1, fill_slot[table_head]};
+      index_write_address = install_ctx;
+      index_write_data = {1'b1, install_slot};
     end
   end
 
