@@ -166,7 +166,6 @@ module context_pipeline #(
   logic       c_wait, c_decides;
   logic       c_done;
 
-  assign rsp_busy = rsp_loading || |rsp_held;
   assign hit = c_entry[10];
   assign hit_slot = c_entry[9:0];
   assign full_write = c_op == OP_WRITE && c_mask == 2'b11;
@@ -363,20 +362,31 @@ module context_pipeline #(
 
   // RESPONSES
   // A read hit loads the response register a cycle later. No read hit is
-  // decided while a response is loading or waiting for its client.
-  logic [CW-1:0] rsp_load_client;
-  logic [1:0]    rsp_load_mask;
+  // decided while a response is loading or waiting for its client. The busy
+  // flag is a flop of its own, loaded from the next values, because the
+  // install's decision depends on it.
+  logic [CW-1:0]      rsp_load_client;
+  logic [1:0]         rsp_load_mask;
+  logic               rsp_loading_next;
+  logic [CLIENTS-1:0] rsp_held_next;
+
+  always_comb begin
+    rsp_loading_next = (c_read_hit && !c_drop && !client_blocked[c_client])
+                       || (install_read && !fill_drop[table_head] && !client_blocked[fill_client[table_head]]);
+    rsp_held_next = rsp_held & ~rsp_ready & ~client_blocked_next;
+    if (rsp_loading && !client_blocked_next[rsp_load_client])
+      rsp_held_next[rsp_load_client] = 1'b1;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       rsp_loading <= 1'b0;
       rsp_held <= '0;
+      rsp_busy <= 1'b0;
     end else begin
-      rsp_loading <= (c_read_hit && !c_drop && !client_blocked[c_client])
-                     || (install_read && !fill_drop[table_head] && !client_blocked[fill_client[table_head]]);
-      rsp_held <= rsp_held & ~rsp_ready & ~client_blocked_next;
-      if (rsp_loading && !client_blocked_next[rsp_load_client])
-        rsp_held[rsp_load_client] <= 1'b1;
+      rsp_loading <= rsp_loading_next;
+      rsp_held <= rsp_held_next;
+      rsp_busy <= rsp_loading_next || |rsp_held_next;
     end
 
   always_ff @(posedge clk) begin
@@ -649,6 +659,8 @@ module context_pipeline #(
   end
 
   always_ff @(posedge clk) begin
+    if (rsp_busy != (rsp_loading || |rsp_held))
+      $fatal(1, "response busy flop differs from the response register");
     if (c_valid && c_phase == LOOKUP && c_wait != c_wait_now)
       $fatal(1, "registered table wait differs from the table");
     if (fill_valid && miss == M_VICTIM_READ && fill_slot[table_filling] == miss_slot)
