@@ -501,3 +501,55 @@ The figures are for base commit 245645a (the RTL of release 1.2) and with the ch
      - 3,651 and 3,544
 
 The opens of the one-block runs write both items and need no fill, so ``small_io_writes`` and ``one_block_writes_3_92`` give the same figures. The early offer is a flop set with the miss decision and cleared after the victim read. A first version decoded it from the miss state and the request's mask, which put a LUT level between the hit decision and the SRAM source round robin and took seed 1's core clock to 130.4 MHz. With the flop, the worst core paths of the three seeds lie in the chunk reader's handshake and the intake, and the sram clock's seed 2 path is the SEC-DED decode in the controller, none of which this change touches. The bound of 4 us is still missed. The two ports' frames need two misses in about 20 core cycles of link time, and a blocking miss engine whose fill alone takes 11 to 14 cycles of round trip can't serve them. The hits between the misses (each frame's item 1 write and its exchange's close) wait behind the misses as well. Meeting the bound needs a second fill in flight, with its own slot, victim and return count, and hits that pass a waiting miss, which the model would have to cover first.
+
+Two fills in flight and overlapped chunk reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``one_block_writes_cold`` and ``one_block_writes_opened_ahead`` each port opens one-block writes with their data held, so that contexts and lists go to the SRAM, and then sends the data of 64 exchanges, one frame each, back to back. Every frame needs a context fill and a chunk read. We first worked out what the link and the SRAM allow per frame:
+
+- A frame carries 64 to 128 data bytes (96 on average), a 4-byte CRC trailer, a 12-byte data header and 12 bytes of link overhead. At 500 MB/s that is 16.6 to 28.1 core cycles a frame at 90 MHz, 22.3 on average, on each port.
+- A frame costs the SRAM 12 words: a fill of 4, the write-back of a dirty victim of 4 (every open wrote its context), and a chunk read of 4 (the index entry and the one descriptor). Both ports together need 24 words every 22.3 core cycles, which is 17.3 core cycles of the SRAM's 125 M words/s, or 78 % of it before the idle cycles after writes.
+- A chunk read needs two SRAM round trips in turn (the index entry, then the descriptor it names), about 28 core cycles, and the reader used to take the next read only after it had pushed 15 zero items and the walker had taken all 17 beats.
+
+The profile of ``one_block_writes_cold`` at the base commit (``make test-top-profile``, seed 1, port A) showed the chunk reader as the first limit. It sat in ``FILL`` 54.7 % of the window and in ``ENTRY_WAIT`` 25.7 %, the walker's ``chunk_read`` was refused 48 % of the window, and a frame took 53.6 core cycles. The miss engine was busy 57.5 % of the window. We made two changes:
+
+- The chunk reader takes the next read while the last chunk's items wait, makes the zero items at the head, and lets the next entry read go out behind descriptors still due (see SRAM queue and return path).
+- The miss engine parks a miss in a fill table of two entries once its fill and write-back are granted, and C goes on with hits and a second miss (see Miss engine). The model was extended and run before the RTL (see Model), and its three counterexamples set the waits in C and the dropped fill item.
+
+The figures are for base commit 988d6d8 and with the changes, seed 1 (``make test-top-seeds``, which also draws the clock phases, and ``make test-top-profile``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base commit 988d6d8
+     - Chunk reader only
+     - With the fill table
+   * - ``one_block_writes_cold``, worst response, port A / port B
+     - 22.77 / 22.79 us
+     - 10.89 / 10.96 us
+     - 9.67 / 10.12 us
+   * - ``one_block_writes_opened_ahead``, worst response, port A / port B
+     - 23.32 / 22.45 us
+     - 21.99 / 22.87 us
+     - 9.87 / 9.76 us
+   * - ``one_block_writes_opened_ahead``, measuring window
+     - 3,555 core cycles
+     - not profiled
+     - 2,340 core cycles
+   * - the same, port A's context responses, mean interval
+     - 52.4 core cycles
+     - not profiled
+     - 36.6 core cycles
+   * - ``sram_corner`` in and out, port A / port B
+     - 359.8 and 300.8 / 361.5 and 313.4 MB/s
+     - the same
+     - 354.6 and 313.8 / 354.6 and 309.6 MB/s
+   * - ``small_io_writes``, exchanges and worst response, port A / port B
+     - 3.183 / 3.160 M/s, 15.83 / 15.76 us
+     - not run
+     - 3.177 / 3.169 M/s, 16.46 / 15.42 us
+
+The base figures of the window and the interval are those of the previous run record, whose RTL of the unit is the base commit's. With the chunk reader change alone ``one_block_writes_opened_ahead`` hardly moved, because there every frame's victim is dirty and the blocking miss engine was the limit. With both changes, in ``one_block_writes_opened_ahead`` the chunk reader is idle half the window and the walker's chunk reads are never refused. The SRAM took 878 items in the 2,340 cycles, 54 % of its item rate. The two fills are both in flight in 4,148 of the unit testbench's 100,000 cycles.
+
+The bound of 4 us is still missed, and the limit now lies outside the unit. The write stream of a port sends the context read of a frame only after the frame before it has sent its map, so each port has one context read outstanding. Port A's write stream waited for its context response 72.3 % of the window (``write.front`` in ``READ``), 26.4 core cycles a frame. That is about the latency of a read miss, which the unit testbench answers in 25 cycles with a dirty victim, 11 to 14 of them the fill's round trip. With the stream's other 10 cycles a frame, a port takes 36.6 core cycles a frame against 22.3 of link time, and the 64 frames queue. To meet the bound, a port's frame must cost at most about 25.6 core cycles on average, so that 64 frames queue less than the 360 core cycles of 4 us less the latency of a frame. That needs the write stream to read the next frame's context before the current frame's map, or a read miss of about 15 cycles, and the SRAM round trip through the two crossings alone is 11 to 14.

@@ -170,7 +170,6 @@ module context_pipeline #(
   assign hit_slot = c_entry[9:0];
   assign full_write = c_op == OP_WRITE && c_mask == 2'b11;
 
-  assign c_decides = c_valid && c_phase == LOOKUP && !c_wait;
 
   // A close writes item 0 as zero, with mask 01 from the intake. On a miss it
   // goes to the SRAM from C and takes no slot, because a closed context is not
@@ -226,9 +225,10 @@ module context_pipeline #(
   // ENTRY FORWARDING
   // The entry read for B misses a table write made in the cycle of the read,
   // and B and C wait while the miss engine installs and evicts. Every index
-  // write is therefore also applied to the entries that B and C hold. The
-  // table's install is compared on its own, so that its decision does not
-  // pass through the write port's address multiplexer.
+  // write is therefore also applied to the entries that B and C hold. Each
+  // writer is compared on its own, so that no decision passes through the
+  // write port's address multiplexer. The sweep needs no forwarding, because
+  // no request is taken during it.
   logic        last_write;
   logic [11:0] last_write_address;
   logic [10:0] last_write_data;
@@ -256,12 +256,16 @@ module context_pipeline #(
     c_current = c_entry;
     if (install && install_ctx == b_ctx)
       b_current = {1'b1, install_slot};
-    else if (index_write && !install && index_write_address == b_ctx)
-      b_current = index_write_data;
+    else if (miss == M_VICTIM_CLEAR && miss_victim == b_ctx)
+      b_current = '0;
+    else if (miss == M_INSTALL && c_ctx == b_ctx)
+      b_current = {1'b1, miss_slot};
     if (install && install_ctx == c_ctx)
       c_current = {1'b1, install_slot};
-    else if (index_write && !install && index_write_address == c_ctx)
-      c_current = index_write_data;
+    else if (miss == M_VICTIM_CLEAR && miss_victim == c_ctx)
+      c_current = '0;
+    else if (miss == M_INSTALL)
+      c_current = {1'b1, miss_slot};
   end
 
   // B STAGE
@@ -319,11 +323,32 @@ module context_pipeline #(
         c_wait_next = 1'b1;
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      c_wait <= 1'b0;
+  // C decides when it holds a request in LOOKUP that does not wait. The flag
+  // is a flop loaded from the next values, which keeps it one LUT from the hit
+  // decision's outputs.
+  logic   c_valid_next;
+  phase_t c_phase_next;
+
+  always_comb begin
+    c_valid_next = b_moves || (c_valid && !c_done);
+    if (b_moves)
+      c_phase_next = LOOKUP;
+    else if (c_miss)
+      c_phase_next = MISS;
+    else if (miss == M_INSTALL)
+      c_phase_next = LOOKUP;
     else
+      c_phase_next = c_phase;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      c_wait <= 1'b0;
+      c_decides <= 1'b0;
+    end else begin
       c_wait <= c_wait_next;
+      c_decides <= c_valid_next && c_phase_next == LOOKUP && !c_wait_next;
+    end
 
   // C STAGE
   always_ff @(posedge clk or posedge rst)
@@ -332,20 +357,12 @@ module context_pipeline #(
       c_drop <= 1'b0;
       c_phase <= LOOKUP;
     end else begin
-      if (b_moves) begin
-        c_valid <= 1'b1;
+      c_valid <= c_valid_next;
+      c_phase <= c_phase_next;
+      if (b_moves)
         c_drop <= b_drop || client_blocked[b_client];
-        c_phase <= LOOKUP;
-      end else begin
-        if (c_done)
-          c_valid <= 1'b0;
-        if (c_valid && client_blocked[c_client])
-          c_drop <= 1'b1;
-        if (c_miss)
-          c_phase <= MISS;
-        else if (miss == M_INSTALL)
-          c_phase <= LOOKUP;
-      end
+      else if (c_valid && client_blocked[c_client])
+        c_drop <= 1'b1;
     end
 
   always_ff @(posedge clk) begin
@@ -659,6 +676,8 @@ module context_pipeline #(
   end
 
   always_ff @(posedge clk) begin
+    if (c_decides != (c_valid && c_phase == LOOKUP && !c_wait))
+      $fatal(1, "decision flop of C differs from its stage");
     if (rsp_busy != (rsp_loading || |rsp_held))
       $fatal(1, "response busy flop differs from the response register");
     if (c_valid && c_phase == LOOKUP && c_wait != c_wait_now)
