@@ -26,7 +26,7 @@ sim-ctx:
 # Each sim-ctx-plant-NAME target runs the testbench on a copy of the pipeline
 # with one bug planted, and must fail. ctx-plant passes only if every one fails.
 #   tag: the slot tag leaks into item 1 bits [63:52] of every response
-#   writeback: a write hit leaves the slot clean, so evictions drop the write
+#   writeback: a write hit or an open leaves the slot clean, so evictions drop the write
 #   head: the chunk reader refills its buffer head while the walker holds it
 #   closefill: a close of an uncached context goes through the miss engine
 #   listspare: a list write is taken only while its first register will be empty

@@ -148,7 +148,7 @@ module context_pipeline #(
   logic [FILLS-1:0][1:0]    fill_returned;
   logic                     table_head, table_tail, table_filling;
   logic                     table_full;
-  logic                     install, install_read;
+  logic                     install_due, install, install_read;
   logic [11:0]              install_ctx;
   logic [9:0]               install_slot;
   logic                     return_skip;
@@ -174,10 +174,12 @@ module context_pipeline #(
   // A close writes item 0 as zero, with mask 01 from the intake. On a miss it
   // goes to the SRAM from C and takes no slot, because a closed context is not
   // read again before its next open writes both items. An install takes the
-  // tag store and the response register, and a fill item the item store, so
-  // hits that need them wait a cycle.
-  assign c_read_hit   = c_decides && hit && c_op == OP_READ && !rsp_busy && !install;
-  assign c_write_hit  = c_decides && hit && c_op != OP_READ && !fill_valid && !install;
+  // tag store, the item store's read port and the response register, and a
+  // fill item the item store's write port, so hits wait for them. A hit waits
+  // from the cycle the oldest entry is due, so that the store addresses do not
+  // depend on the install's decision.
+  assign c_read_hit   = c_decides && hit && c_op == OP_READ && !rsp_busy && !install_due;
+  assign c_write_hit  = c_decides && hit && c_op != OP_READ && !fill_valid && !install_due;
   assign c_close_miss = c_decides && !hit && c_op == OP_CLOSE;
   assign c_miss       = c_decides && !hit && c_op != OP_CLOSE && (full_write || !table_full);
   assign c_done = c_read_hit || c_write_hit || (c_close_miss && sram_ready)
@@ -519,8 +521,8 @@ module context_pipeline #(
   // in its slot. The index port belongs to the victim clear and an open's
   // install, and the item store's read port to the victim read, so the install
   // waits for them, and a read waits for the response register as well.
-  assign install = fill_valid_entry[table_head] && fill_parked[table_head] && fill_returned[table_head] == 2'd2
-                   && miss != M_VICTIM_READ && miss != M_VICTIM_CLEAR && miss != M_INSTALL
+  assign install_due = fill_valid_entry[table_head] && fill_parked[table_head] && fill_returned[table_head] == 2'd2;
+  assign install = install_due && miss != M_VICTIM_READ && miss != M_VICTIM_CLEAR && miss != M_INSTALL
                    && !(fill_read[table_head] && rsp_busy);
   assign install_read = install && fill_read[table_head];
   assign install_ctx = fill_ctx[table_head];
@@ -617,49 +619,44 @@ module context_pipeline #(
 
   // ITEM AND TAG STORE PORTS
   always_comb begin
-    data_read = 1'b0;
-    data_read_slot = hit_slot;
-    if (miss == M_VICTIM_READ) begin
-      data_read = 1'b1;
+    data_read = miss == M_VICTIM_READ || install_read || c_read_hit;
+    if (miss == M_VICTIM_READ)
       data_read_slot = miss_slot;
-    end else if (install_read) begin
-      data_read = 1'b1;
-      data_read_slot = fill_slot[table_head];
-    end else if (c_read_hit)
-      data_read = 1'b1;
+    else if (install_due)
+      data_read_slot = install_slot;
+    else
+      data_read_slot = hit_slot;
 
-    data_write = '0;
-    data_write_slot = hit_slot;
+    // The addresses are chosen by flops only. A hit can't meet the miss
+    // engine's park or install, because C then holds the missing request.
+    if (fill_valid)
+      data_write_slot = fill_slot[table_filling];
+    else if (miss == M_PARK || miss == M_INSTALL)
+      data_write_slot = miss_slot;
+    else
+      data_write_slot = hit_slot;
     data_write_item[0] = {1'b0, c_wdata[63:0]};
     data_write_item[1] = {1'b0, c_wdata[127:64]};
-    tag_write = 1'b0;
-    tag_write_slot = hit_slot;
-    tag_write_data = {1'b1, c_ctx};
+    data_write = '0;
+
     // A fill item that its parked write has replaced is dropped.
     if (fill_valid) begin
       data_write[fill_returned[table_filling][0]] = !return_skip;
-      data_write_slot = fill_slot[table_filling];
       data_write_item[0] = {fill_error, fill_data};
       data_write_item[1] = {fill_error, fill_data};
-    end else if (c_write_hit) begin
+    end else if (c_write_hit || (miss == M_PARK && c_op == OP_WRITE))
       data_write = c_mask;
-      tag_write = 1'b1;
-    end else if (miss == M_PARK && c_op == OP_WRITE) begin
-      data_write = c_mask;
-      data_write_slot = miss_slot;
-    end else if (miss == M_INSTALL) begin
+    else if (miss == M_INSTALL)
       // a write of both items is stored as it is installed, and leaves C at once
       data_write = 2'b11;
-      data_write_slot = miss_slot;
-    end
-    if (miss == M_INSTALL && !fill_valid) begin
-      tag_write = 1'b1;
-      tag_write_slot = miss_slot;
+
+    tag_write = c_write_hit || install || (miss == M_INSTALL && !fill_valid);
+    if (install_due && miss != M_INSTALL) begin
+      tag_write_slot = install_slot;
+      tag_write_data = {!fill_read[table_head], install_ctx};
+    end else begin
+      tag_write_slot = miss == M_INSTALL ? miss_slot : hit_slot;
       tag_write_data = {1'b1, c_ctx};
-    end else if (install) begin
-      tag_write = 1'b1;
-      tag_write_slot = fill_slot[table_head];
-      tag_write_data = {!fill_read[table_head], fill_ctx[table_head]};
     end
   end
 
