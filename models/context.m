@@ -249,6 +249,7 @@ var
   write_data: entry_t;
   c_done: boolean;
   install: boolean;
+  install_due: boolean;
   installed: fill_entry_t;
   fill_written: boolean;
   c_waits: boolean;
@@ -301,12 +302,14 @@ begin
 
   -- INSTALL of the oldest entry once it is parked and filled. The index port
   -- belongs to the victim clear and an open's install, and a parked read needs
-  -- the response register, so the install waits for them.
+  -- the response register, so the install waits for them. Hits wait from the
+  -- cycle the entry is due, whether it installs then or not.
   install := false;
+  install_due := false;
   if table_count > 0 then
     installed := table[table_head];
-    install := installed.parked & installed.returned = ITEMS
-               & miss != VICTIM_CLEAR & miss != INSTALL
+    install_due := installed.parked & installed.returned = ITEMS;
+    install := install_due & miss != VICTIM_CLEAR & miss != INSTALL
                & (installed.request.op != READ | !rsp_busy);
   else
     undefine installed;
@@ -555,7 +558,7 @@ begin
         assert tags[s].ctx = c.ctx "index entry points at another context's slot";
         switch c.op
         case READ:
-          if !rsp_busy & !install then
+          if !rsp_busy & !install_due then
             assert data[s] = c.expect "read did not return the last write";
             assert c.seq = next_response "responses out of order";
             next_response := (next_response + 1) % SEQUENCE;
@@ -563,19 +566,19 @@ begin
             c_done := true;
           endif;
         case WRITE:
-          if !fill_written & !install then
+          if !fill_written & !install_due then
             data_next[s][c.item] := c.value;
             tags_next[s].dirty := true;
             c_done := true;
           endif;
         case OPEN:
-          if !fill_written & !install then
+          if !fill_written & !install_due then
             for k: item_t do data_next[s][k] := 0; endfor;
             tags_next[s].dirty := true;
             c_done := true;
           endif;
         case CLOSE:
-          if !fill_written & !install then
+          if !fill_written & !install_due then
             data_next[s][0] := 0;
             tags_next[s].dirty := true;
             c_done := true;
