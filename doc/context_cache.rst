@@ -66,7 +66,7 @@ Miss engine
 
 A write of both items (an open) needs no fill and takes no table entry. It is stored in its slot as it is installed, with the slot dirty, at the end of the miss engine's steps, and leaves C.
 
-The fill table holds two misses, so two fills can be in flight while C serves hits. Each entry keeps the slot, context, client, mask, op, a drop flag and a count of fill items returned. Fill items return in the order the fills were granted, which is the table order, so each goes to the oldest entry not yet filled. A miss waits in C while the table is full. C holds a request while the table has an entry of its context, and a read while the table has a read of its client, so that a context's requests and a client's responses keep their order. A fill item of an item that its parked write has stored is dropped. The tag store, the item store's read port and the response register are shared by the install and C's hits, so a hit waits in the cycle of an install, and a write hit waits while a fill item is written. The install waits while the victim read, the victim clear or an open's install has the ports.
+The fill table holds two misses, so two fills can be in flight while C serves hits. Each entry keeps the slot, context, client, mask, op, a drop flag and a count of fill items returned. Fill items return in the order the fills were granted, which is the table order, so each goes to the oldest entry not yet filled. A miss waits in C while the table is full. C holds a request while the table has an entry of its context, and a read while the table has a read of its client, so that a context's requests and a client's responses keep their order. A fill item of an item that its parked write has stored is dropped. The tag store, the item store's read port and the response register are shared by the install and C's hits, so a hit waits while the oldest entry is parked and filled, whether it installs in that cycle or not, and a write hit waits while a fill item is written. The store addresses are then chosen by flops only. The install waits while the victim read, the victim clear or an open's install has the ports.
 
 The miss engine's steps up to the park still hold C, because C holds the missing request. No hit can therefore touch the victim's slot between the victim read and the clear. The hand moves one slot a miss over 1,024 slots, so it never reaches a slot still in the table. A simulation check in the pipeline stops if it does.
 
@@ -553,3 +553,27 @@ The figures are for base commit 988d6d8 and with the changes, seed 1 (``make tes
 The base figures of the window and the interval are those of the previous run record, whose RTL of the unit is the base commit's. With the chunk reader change alone ``one_block_writes_opened_ahead`` hardly moved, because there every frame's victim is dirty and the blocking miss engine was the limit. With both changes, in ``one_block_writes_opened_ahead`` the chunk reader is idle half the window and the walker's chunk reads are never refused. The SRAM took 878 items in the 2,340 cycles, 54 % of its item rate. The two fills are both in flight in 4,148 of the unit testbench's 100,000 cycles.
 
 The bound of 4 us is still missed, and the limit now lies outside the unit. The write stream of a port sends the context read of a frame only after the frame before it has sent its map, so each port has one context read outstanding. Port A's write stream waited for its context response 72.3 % of the window (``write.front`` in ``READ``), 26.4 core cycles a frame. That is about the latency of a read miss, which the unit testbench answers in 25 cycles with a dirty victim, 11 to 14 of them the fill's round trip. With the stream's other 10 cycles a frame, a port takes 36.6 core cycles a frame against 22.3 of link time, and the 64 frames queue. To meet the bound, a port's frame must cost at most about 25.6 core cycles on average, so that 64 frames queue less than the 360 core cycles of 4 us less the latency of a frame. That needs the write stream to read the next frame's context before the current frame's map, or a read miss of about 15 cycles, and the SRAM round trip through the two crossings alone is 11 to 14.
+
+The unit's timing and size, ``make -f mk/ctx.mk time-ctx-unit SEED=n`` and the packing figures of the same runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base commit 988d6d8
+     - With both changes
+   * - core clock, seeds 1, 2 and 3 (120 MHz)
+     - 141.5, 135.3 and 138.0 MHz
+     - 136.8, 135.5 and 135.1 MHz
+   * - sram clock, seeds 1, 2 and 3 (167 MHz)
+     - 229.2, 188.9 and 207.3 MHz
+     - 212.6, 227.2 and 198.2 MHz
+   * - logic cells (``TRELLIS_COMB``), LUT4 before packing
+     - 3,651 and 2,969
+     - 4,049 and 3,279
+   * - flip-flops, EBR
+     - 3,544 and 16
+     - 3,643 and 16
+
+The first complete version met only 96.8 to 109.9 MHz. The table compares of the wait in C, the install's decision and the response register's busy flag lay in front of the hit decision, the entry forwarding and the item store's addresses. The wait, C's decision flag and the busy flag are now flops loaded from next values, each with a simulation check against the value it stands for, the forwarding compares each writer on its own, and a hit waits while the oldest entry is due, so that no store address depends on the install's decision. The fill table and its waits cost about 310 LUT4s, and the logic cells grow by 398. We found no saving elsewhere in the unit that would make up for it.
+
