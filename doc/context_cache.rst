@@ -197,7 +197,7 @@ To finish within five minutes the model is cut down as follows, and it leaves ou
 - At most 4 requests per run, of any kind, one per cycle: read, write, open or close of any context, a chunk read of the one pool item, or a list write to it. After that only idle cycles follow, in which the pipeline must drain.
 - Left out: that a close leaves item 1 alone (the model's one item stands for item 0), the intake registers (the model takes each request into Q in the cycle it is accepted, which the age order reproduces), more than one item and the fill order, masks other than all items (a parked write stores its one item, so the fill item it drops is the only one), the store ports that make a hit wait for a fill item or an install (the model keeps those waits but has no port to check them against), the slot ramp after reset and the reset sweep, port resets and dropped requests, ECC and poison, the allocator, more than one client per kind and the clients' fairness (every read is of one client, so a read waits for any parked read), the SRAM's two words per item, and queues deeper than one. The spare list-write register is one of those deeper queues. It passes list writes on in the order taken, and the read gate counts it, but the model has not been run with it.
 
-The cut run explores 1,595,457 states in 112 s (two threads) and finds no error. It explored 956,648 before the fill table, 784,751 before the fill went out ahead of the write-back, and 946,848 before the close stopped taking a slot on a miss and an open was stored as it is installed. A copy with an invariant that the table never holds two entries fails after 44,545 states, so runs with two fills in flight are explored.
+The cut run explores 1,595,697 states in 111 s (two threads) and finds no error. It explored 956,648 before the fill table, 784,751 before the fill went out ahead of the write-back, and 946,848 before the close stopped taking a slot on a miss and an open was stored as it is installed. A copy with an invariant that the table never holds two entries fails after 44,545 states, so runs with two fills in flight are explored.
 
 .. list-table:: Counterexamples
    :header-rows: 1

@@ -672,12 +672,19 @@ module context_pipeline #(
         c_wait_now = 1'b1;
   end
 
+  // The flops hold random values until the first reset, so the flop checks start after it.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (c_decides != (c_valid && c_phase == LOOKUP && !c_wait))
+    if (reset_seen && c_decides != (c_valid && c_phase == LOOKUP && !c_wait))
       $fatal(1, "decision flop of C differs from its stage");
-    if (rsp_busy != (rsp_loading || |rsp_held))
+    if (reset_seen && rsp_busy != (rsp_loading || |rsp_held))
       $fatal(1, "response busy flop differs from the response register");
-    if (c_valid && c_phase == LOOKUP && c_wait != c_wait_now)
+    if (reset_seen && c_valid && c_phase == LOOKUP && c_wait != c_wait_now)
       $fatal(1, "registered table wait differs from the table");
     if (fill_valid && miss == M_VICTIM_READ && fill_slot[table_filling] == miss_slot)
       $fatal(1, "context fill returned before the victim's items were held");
