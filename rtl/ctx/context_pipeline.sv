@@ -527,7 +527,11 @@ module context_pipeline #(
   assign install_read = install && fill_read[table_head];
   assign install_ctx = fill_ctx[table_head];
   assign install_slot = fill_slot[table_head];
-  assign return_skip = !fill_read[table_filling] && fill_mask[table_filling][fill_returned[table_filling][0]];
+  // the entry being filled, taken apart for Icarus, which rejects two variable indices in a row
+  logic [1:0] filling_returned, filling_mask;
+  assign filling_returned = fill_returned[table_filling];
+  assign filling_mask = fill_mask[table_filling];
+  assign return_skip = !fill_read[table_filling] && filling_mask[filling_returned[0]];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -641,7 +645,7 @@ module context_pipeline #(
 
     // A fill item that its parked write has replaced is dropped.
     if (fill_valid) begin
-      data_write[fill_returned[table_filling][0]] = !return_skip;
+      data_write[filling_returned[0]] = !return_skip;
       data_write_item[0] = {fill_error, fill_data};
       data_write_item[1] = {fill_error, fill_data};
     end else if (c_write_hit || (miss == M_PARK && c_op == OP_WRITE))
