@@ -556,7 +556,7 @@ module context_pipeline #(
       if (miss == M_PARK && !fill_valid)
         fill_parked[!table_tail] <= 1'b1;
 
-      if (fill_valid && fill_returned[table_filling] == 2'd1)
+      if (fill_valid && filling_returned == 2'd1)
         table_filling <= !table_filling;
 
       if (install) begin
