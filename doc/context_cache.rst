@@ -245,7 +245,7 @@ The random phase runs all six clients on eight colliding contexts and a sweep th
 - the list write rate: 16 descriptors and their index entry offered back to back from port A must all be taken within 30 cycles and read back by a chunk read. The unit takes them in 18 cycles, and took 34 with a single register. Then both ports write four chunks each back to back, which fills the request FIFO, and every chunk must read back. A first version of the spare register, which let a waiting spare go when the first register was not granted, lost list writes there and in the top-level rate runs, and passed every other case;
 - closes without a fill: context 450 is written and evicted, 2,048 contexts are opened so that the cache holds the last 1,024, and all 2,048 are closed in open order from port A with the request held valid. No context word may be read at the SRAM pins during the closes, and context 450, closed after them, and two closed contexts, one cached and one not, must read back with item 0 zero and item 1 as written;
 - a read miss whose victim is dirty: context 302 is written and evicted, and when it is read again with the cache full of opened contexts, no context word may be written at the SRAM pins between the read's start and the first read of context 302. The unit answers that read in 27 cycles in the 300,000-cycle run. With the write-back first it took 32 to 34 in shorter runs, and the check fails;
-- two chunk reads back to back, a chunk of one descriptor and one of five, with the walker side taking nothing until the second read has been taken. The second must be taken within 40 cycles, and both must read back. The reader takes it after 18 cycles, and before the change it took none until the walker had taken the first chunk;
+- two chunk reads back to back, a chunk of one descriptor and one of five, with the walker side taking nothing until the second read has been taken. The second must be taken within 40 cycles, and both must read back. The reader takes it after 19 cycles in the 300,000-cycle run, and before the change it took none until the walker had taken the first chunk;
 - the three fill table counterexamples: a close of a context whose write is parked, a read hit of the client of a parked read, and a parked write of item 0 whose fill item comes back after it. Each case fails unless a probe sees the request held in C or the fill item dropped;
 - pool exhaustion with spill and fetch through the SRAM list, each allocation waiting for its grant;
 - an adapter reset in mid-traffic followed by an access in the first cycle after the sweep.
@@ -550,7 +550,7 @@ The figures are for base commit 988d6d8 and with the changes, seed 1 (``make tes
      - not run
      - 3.177 / 3.169 M/s, 16.46 / 15.42 us
 
-The base figures of the window and the interval are those of the previous run record, whose RTL of the unit is the base commit's. With the chunk reader change alone ``one_block_writes_opened_ahead`` hardly moved, because there every frame's victim is dirty and the blocking miss engine was the limit. With both changes, in ``one_block_writes_opened_ahead`` the chunk reader is idle half the window and the walker's chunk reads are never refused. The SRAM took 878 items in the 2,340 cycles, 54 % of its item rate. The two fills are both in flight in 4,148 of the unit testbench's 100,000 cycles.
+The base figures of the window and the interval are those of the previous run record, whose RTL of the unit is the base commit's. With the chunk reader change alone ``one_block_writes_opened_ahead`` hardly moved, because there every frame's victim is dirty and the blocking miss engine was the limit. With both changes, in ``one_block_writes_opened_ahead`` the chunk reader is idle half the window and the walker's chunk reads are never refused. The SRAM took 878 items in the 2,340 cycles, 54 % of its item rate. In the unit testbench's 300,000-cycle run with seed 1 both table entries are in use in 39,458 cycles, and the run makes 55,184 checks with no error, with 33,166 context write-backs and 11,231 fills.
 
 The bound of 4 us is still missed, and the limit now lies outside the unit. The write stream of a port sends the context read of a frame only after the frame before it has sent its map, so each port has one context read outstanding. Port A's write stream waited for its context response 72.3 % of the window (``write.front`` in ``READ``), 26.4 core cycles a frame. That is about the latency of a read miss, which the unit testbench answers in 25 cycles with a dirty victim, 11 to 14 of them the fill's round trip. With the stream's other 10 cycles a frame, a port takes 36.6 core cycles a frame against 22.3 of link time, and the 64 frames queue. To meet the bound, a port's frame must cost at most about 25.6 core cycles on average, so that 64 frames queue less than the 360 core cycles of 4 us less the latency of a frame. That needs the write stream to read the next frame's context before the current frame's map, or a read miss of about 15 cycles, and the SRAM round trip through the two crossings alone is 11 to 14.
 
