@@ -118,7 +118,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | `rate_64_both_12_reads` misses outbound: 309.5 to 353.7 MB/s (port A) and 312.7 to 343.8 MB/s (port B) against 450 over seeds 1 to 7 at `55f388e`, whose RTL differs from the release only in a link transmitter branch that these runs never take (331.7 and 333.3 at the release, seed 1). Release 1.2 gave 349.4 to 375.2 and 352.5 to 366.6 over the same seeds. Inbound 493.0 to 494.7 MB/s, of which data frames 401.4 to 406.6; credit withheld at most 0.35 % of the window; output bus 86.5 to 87.3 %. Load: both ports, exchanges of four commands of 16 scattered 64-byte blocks, writes in 2,048-byte frames as fast as credit allows and in order, each port keeping 12 reads open, each on the next unused tag once the oldest has its response, their command blocks sent ahead of queued write frames, 2 us answer, window from the 20th to the 140th write (about 1.4 ms). With the 12 read tags reused as soon as each response is accepted (`rate_64_both_12_reads_reused`, seed 1 only) every read is answered and the figures are 347.3 and 343.7 MB/s out | the read scheduler: busy 93 % of the window at release 1.1, half of it waiting for descriptors, one request every 16.9 core cycles against 13.6 needed; the prefetch is dropped whenever a slot starts another exchange, and the sender waits for trailers about a quarter of the window. The drop since release 1.2 comes with the parked frames (334.1 and 336.4 MB/s with them alone, 356.4 and 354.9 with the start queue alone, seed 1) and was not traced further |
 | `r1_rate_128` misses outbound: 423.7 and 426.0 MB/s per port against 450 (476.4 and 477.3 at release 1.2), 409.6 to 433.3 (port A) and 408.7 to 433.3 (port B) over seeds 1 to 6 at `aa8614b`, inbound 495.1 MB/s. Load: as `r1_rate_64` with 128-byte blocks | the parked frames alone give 431.2 and 433.5 MB/s and the start queue alone 430.3 and 429.6 (seed 1), so each of the two changes lowers it; not traced further |
 | `rate_4k_contiguous` meets 450 MB/s out on five of six seeds at `aa8614b` (451.6 to 469.2 MB/s) but not on seed 2, which gives 432.0 and 434.0; inbound 494.2 to 495.3 on every seed. Load: as `r1_rate_64` with 4 KB contiguous blocks and one read to a write, the cache answering in 2 us | not traced; release 1.2 was not run over seeds, so whether this is new is not known |
-| One-block writes to contexts opened ahead miss 4 us: with 560 one-block writes (64 to 128 bytes) opened a port, then data for the first 64 of each port sent back to back, one frame each, so that their contexts and lists come back from the SRAM, responses leave up to 9.87 and 9.76 us after the last byte (`one_block_writes_opened_ahead`, `make test-top-seeds`, seed 1, at the fill table change); `one_block_writes_cold` of the full list, with 513 opened a port, gives 9.67 and 10.12 us | a miss now parks in a fill table of two entries, so both ports' fills are in flight while hits go on, and the chunk reader takes the next read while the last chunk waits (context cache note, Two fills in flight and overlapped chunk reads). The write stream of a port still sends a frame's context read only after the previous frame's map, so each port has one context read outstanding, and a read miss takes about 25 core cycles. A port's frame therefore takes about 36.6 core cycles against 22.3 of link time on average, and the 64 frames queue. Meeting the bound needs a frame to cost at most about 25.6 cycles, which needs the write stream to read the next frame's context earlier. The SRAM carries 54 % of its item rate in this run. The scenario does not check at the pins that each frame misses, and 513 opens leave a margin of two contexts |
+| One-block writes to contexts opened ahead miss 4 us: with 560 one-block writes (64 to 128 bytes) opened a port, then data for the first 64 of each port sent back to back, one frame each, so that their contexts and lists come back from the SRAM, responses leave up to 9.87 and 9.76 us after the last byte (`one_block_writes_opened_ahead`, `make test-top-seeds`, seed 1, at the fill table change); `one_block_writes_cold` of the full list, with 513 opened a port, gives 9.67 and 10.12 us (9.92 and 10.27 us in `make test-top`, seed 1) | a miss now parks in a fill table of two entries, so both ports' fills are in flight while hits go on, and the chunk reader takes the next read while the last chunk waits (context cache note, Two fills in flight and overlapped chunk reads). The write stream of a port still sends a frame's context read only after the previous frame's map, so each port has one context read outstanding, and a read miss takes about 25 core cycles. A port's frame therefore takes about 36.6 core cycles against 22.3 of link time on average, and the 64 frames queue. Meeting the bound needs a frame to cost at most about 25.6 cycles, which needs the write stream to read the next frame's context earlier. The SRAM carries 54 % of its item rate in this run. The scenario does not check at the pins that each frame misses, and 513 opens leave a margin of two contexts |
 | `read_scattered_64` reaches 433.0 MB/s per port against 450 (64 read exchanges a port of 64 scattered 64-byte blocks, no writes, 2 us answer); the streams testbench's late-trailer run gives 5.03 bytes a cycle against 6.0 (listed miss) | the read sender waits about four cycles for each block's trailer and is idle for want of a complete slot; an 8-beat send queue (`03239b1`) reached 449.2 MB/s at release 1.0's RTL but cut `r1_rate_128` and was taken out |
 | One-block exchanges miss line rate and the status bound when offered at 3.92 M/s a port, in either order of command blocks and data frames. Load: both ports, one 64-byte block an exchange, a write in one data frame, the cache answering in 2 us, each port's tags 0 to 1,599 used once in order, measured over exchanges 700 to 1,500 of each port, seeds 1 to 6 at `55f388e` (as above). With each write's command block followed at once by its data frame: writes alone (`one_block_writes_3_92`) complete at 3.113 to 3.217 M/s a port against 3.712, with responses up to 15.42 to 16.51 us after the last byte; writes and reads in turn (`one_block_mixed_3_92`) at 2.275 to 2.401 M/s against 3.846, with responses up to 29.17 to 31.98 us. With each command block sent as its exchange is issued, up to 64 writes ahead of their data frames, and the frames shuffled in windows of 16: writes alone (`one_block_writes_3_92_ahead`) at 2.791 to 2.919 M/s, responses up to 14.90 to 16.11 us, credit withheld 22.4 to 25.4 % of the front end's link words; writes and reads in turn (`one_block_mixed_3_92_ahead`) at 1.476 to 1.525 M/s, responses up to 34.84 to 49.07 us, credit withheld 63.6 to 65.7 %. That run has about 64 writes waiting for data and the reads issued among them, about 128 exchanges open a port, which is harsher than 64 exchanges a port in all. `small_io_writes` and `small_io_rate` (seed 1) give 3.159/3.182 and 2.454/2.379 M/s, responses up to 15.64 and 31.0 us. Offered at 2.8 M/s a port both complete at that rate within 4 us (`small_io_writes_2_8` worst 3.94 and 3.21 us, `small_io_rate_2_8` 2.06 and 2.05 us, seed 1). At release 1.2 the block-then-frame runs gave 3.137 to 3.229 M/s within 13.64 us and 2.595 to 2.666 M/s within 21.23 us | writes: a write takes about 28 core cycles against 23.4, because the context unit's miss engine, shared by both ports, writes a victim back and installs a context for every open of a new tag; reads: the read scheduler fetches one read's descriptor at a time, and the four slots carry at most 1.44 M one-block reads/s (review row S12). Profiles at release 1.1. Of this release's changes the start queue lowers the mixed rate (2.27 and 2.25 M/s with it alone, 2.61 and 2.64 with the parked frames alone, seed 1), since a start reaches the queue's head at least four cycles after it is taken, and the parked frames raise the worst responses (31.5 and 31.0 us with them alone, 24.9 and 25.4 with the start queue alone) |
 | `sram_corner` misses 450 MB/s: 361.4 and 361.4 MB/s in and 297.8 and 315.5 MB/s out per port, at 80.4 M SRAM accesses/s (64.3 % of 125 M), so the specification's 125 M bound is not measured at the corner's full rate. Load: 4,096 open exchanges, context cache and lanes full, three reads of 16 blocks to every five 544-byte write frames, 2 us answer | the write stream takes a frame's header only after the previous frame's data has left its buffer, so no map exists to fetch a chunk for while a miss is served, and every 544-byte frame waits a context fill and a whole chunk miss; the reads follow the write rate and the slots wait for answers |
