@@ -474,6 +474,67 @@ module tb_context_unit;
     chunk_data_ready[p] = 1'b0;
   endtask
 
+  // the beat a chunk read must deliver, from the SRAM's contents
+  function automatic logic [63:0] chunk_beat(input logic [11:0] c, input int entry, input int beat);
+    logic [63:0] entry_value = sram_ghost[index_item(c, entry)];
+    if (beat == 0)
+      return entry_value;
+    return beat - 1 > int'(entry_value[54:51]) ? 64'd0 : sram_ghost[pool_item(entry_value[14:0], beat - 1)];
+  endfunction
+
+  // Two chunk reads back to back, the second offered as soon as the first is
+  // taken while the walker side takes nothing. The second must be taken within
+  // limit cycles, before any beat of the first has left, and both must read back.
+  task automatic chunk_read_pair(input int p, input logic [11:0] c, input int first, input int second,
+                                 input int limit, output int taken_after);
+    int beat = 0;
+    longint start;
+    step();
+    chunk_data_ready[p] = 1'b0;
+    chunk_read_valid[p] = 1'b1;
+    chunk_read_ctx[p] = c;
+    chunk_read_entry[p] = 4'(first);
+    do step(); while (chunk_read_valid[p] === 1'b1);
+    start = cycle;
+    chunk_read_valid[p] = 1'b1;
+    chunk_read_entry[p] = 4'(second);
+    do step(); while (chunk_read_valid[p] === 1'b1 && cycle - start < limit);
+    taken_after = int'(cycle - start);
+    if (chunk_read_valid[p] === 1'b1)
+      fail($sformatf("second chunk read of port %0d not taken within %0d cycles", p, limit));
+    while (chunk_read_valid[p] === 1'b1)
+      step();
+    chunk_data_ready[p] = 1'b1;
+    while (beat < 34) begin
+      @(negedge clk);
+      chunk_data_ready[p] = $urandom_range(2) != 0;
+      if (chunk_data_valid[p] && chunk_data_ready[p]) begin
+        logic [63:0] want = chunk_beat(c, beat < 17 ? first : second, beat % 17);
+        checks++;
+        if (chunk_data_error[p] !== 1'b0 || chunk_data[p] !== want)
+          fail($sformatf("chunk read pair port %0d beat %0d: %h error %b, expected %h", p, beat,
+                         chunk_data[p], chunk_data_error[p], want));
+        if (chunk_data_last[p] !== (beat % 17 == 16))
+          fail("chunk read pair last flag");
+        beat++;
+      end
+    end
+    step();
+    chunk_data_ready[p] = 1'b0;
+  endtask
+
+  // FILL TABLE PROBES: requests held in C by the table, fill items that a
+  // parked write replaced, and cycles with two fills in the table
+  int table_waits = 0, fill_items_dropped = 0, two_fill_cycles = 0;
+  always @(posedge clk) begin
+    if (dut.core.pipeline.c_valid && dut.core.pipeline.c_phase == 0 && dut.core.pipeline.c_wait)
+      table_waits++;
+    if (dut.core.pipeline.fill_valid && dut.core.pipeline.return_skip)
+      fill_items_dropped++;
+    if (&dut.core.pipeline.fill_valid_entry)
+      two_fill_cycles++;
+  end
+
   // CONTEXT MOVES at the SRAM pins, four words each
   int context_words_written = 0, context_words_read = 0;
   always @(posedge sram_clk)
@@ -836,6 +897,18 @@ module tb_context_unit;
       chunk_read_check(1, 12'd2062, e, -1);
     end
 
+    // BACK-TO-BACK CHUNK READS: a one-descriptor chunk and a chunk of five,
+    // the second read taken while the first chunk waits for the walker.
+    scenario = "chunk reads back to back";
+    begin
+      automatic int taken_after;
+      write_chunk(0, 12'd15, 0, 15'd503, 1);
+      write_chunk(0, 12'd15, 1, 15'd504, 5);
+      chunk_read_pair(0, 12'd15, 0, 1, 40, taken_after);
+      $display("second chunk read taken %0d cycles after the first", taken_after);
+      chunk_read_pair(0, 12'd15, 1, 0, 40, taken_after);
+    end
+
     // CLOSES OF UNCACHED CONTEXTS: 2,048 closes in open order, the first 1,024
     // of them evicted, back to back from port A. An evicted context is closed
     // in the SRAM with no fill, and reads back with item 0 clear and item 1 kept.
@@ -895,6 +968,61 @@ module tb_context_unit;
       if (written_before_fill != 0)
         fail($sformatf("%0d victim words were written before the fill was read", written_before_fill));
     end
+
+    // FILL TABLE CASES, one per model counterexample. Each context is written
+    // and evicted first, so that its next request misses and parks.
+    scenario = "counterexample 3";
+    begin
+      automatic int waits_before;
+      context_open(0, 12'd310);
+      context_write(0, 12'd310, 8'h03, random_data());
+      evict_all(1200);
+      wait_cycles(50);
+      waits_before = table_waits;
+      // the close of a context whose write is parked must wait for its install
+      context_write(1, 12'd310, 8'h01, random_data());
+      context_close(0, 12'd310);
+      context_read(2, 12'd310);
+      drain(2);
+      if (table_waits == waits_before)
+        fail("counterexample 3: the close never met the parked write");
+    end
+
+    scenario = "counterexample 4";
+    begin
+      automatic int waits_before;
+      context_open(0, 12'd311);
+      context_write(0, 12'd311, 8'h03, random_data());
+      evict_all(1600);
+      context_open(0, 12'd312);
+      context_write(0, 12'd312, 8'h03, random_data());
+      wait_cycles(50);
+      waits_before = table_waits;
+      // a read hit of the same client must not leave ahead of the parked read
+      context_read(1, 12'd311);
+      context_read(1, 12'd312);
+      drain(1);
+      if (table_waits == waits_before)
+        fail("counterexample 4: the hit never met the parked read");
+    end
+
+    scenario = "counterexample 5";
+    begin
+      automatic int dropped_before;
+      context_open(0, 12'd313);
+      context_write(0, 12'd313, 8'h03, random_data());
+      evict_all(2000);
+      wait_cycles(50);
+      dropped_before = fill_items_dropped;
+      // the fill item of a parked write's own item is dropped
+      context_write(1, 12'd313, 8'h01, random_data());
+      context_read(2, 12'd313);
+      drain(2);
+      if (fill_items_dropped == dropped_before)
+        fail("counterexample 5: no fill item was dropped for the parked write");
+    end
+    $display("fill table: %0d cycles with two fills, %0d requests waited, %0d fill items dropped",
+             two_fill_cycles, table_waits, fill_items_dropped);
 
     // POOL: exhaustion, spill to and fetch from the SRAM free list
     scenario = "pool";
