@@ -416,11 +416,12 @@ module walker_lane
   //
   // Entries are never cleared, not even by a reset, so a line read here is a
   // hit only if it is valid and holds the context. That check is made a cycle
-  // later, on registers. The same check makes a read that meets the write of
+  // later, on registers, with the line's context read along with the line. The same check makes a read that meets the write of
   // its own address harmless: only the line just written can pass it, so
   // undefined data gives a hit that is right or a miss that reads again.
   logic [11:0]      compare_key;
   line_t            compare_line;
+  logic [11:0]      compare_line_ctx;  // line_ctx of compare_line, a cycle later
   logic             manager_start, loop_own_key;
   logic [11:0]      manager_start_ctx;
   logic             context_write;
@@ -449,7 +450,7 @@ module walker_lane
     compare_line <= context_line[compare_key];
 
   logic route_hit;
-  assign route_hit = line_valid[line_match] && line_ctx[line_match] == rq_ctx;
+  assign route_hit = line_valid[line_match] && compare_line_ctx == rq_ctx;
 
   assign inside_borrow  = {2'b00, descriptor_read_item[49:36]} - {1'b0, st_inblk_m1};
   assign trailer_borrow = {st_u2[16], st_u2} - {4'b0000, descriptor_read_item[49:36]};
@@ -1403,9 +1404,21 @@ module walker_lane
   assign line_retiring   = m_retiring;
   assign manager_compare = m_compare;
 
+  // The context of the context table's line is read in the cycle the line
+  // leaves the block RAM, and a context written in that cycle is passed on.
+  // L_ROUTE, M_LINE_USE and M_DROP_USE each follow the cycle that took the
+  // line, so their checks compare registers. The flop has a reset only so that
+  // synthesis keeps it at the read data and does not register the LUT RAM's
+  // read address in its place.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      compare_line_ctx <= '0;
+    else
+      compare_line_ctx <= (context_write && m_line == compare_line) ? m_ctx : line_ctx[compare_line];
+
   logic  m_hit_now;
   line_t m_found_line, victim_line, victim_q;
-  assign m_hit_now    = line_valid[m_match] && line_ctx[m_match] == m_ctx;
+  assign m_hit_now    = line_valid[m_match] && compare_line_ctx == m_ctx;
   assign m_found_line = m_match;
   assign victim_line  = free_found_q ? free_line_q
                       : (loop_busy && hand_ctx_q == rq_ctx) ? line_hand + 5'd1 : line_hand;
@@ -1879,19 +1892,36 @@ module walker_lane
   // SLOT RECORDS
   // The manager alone writes them. After a reset it clears every set before it
   // takes anything, because LUT RAM has no reset.
+  //
+  // A line clear compares the ways of a set in M_CLEAR and writes them in the
+  // cycle after, so that the record read stays out of the write enables. The
+  // sets of one clear differ, and the last write lands in M_SETUP or M_IDLE,
+  // before M_SET reads a set and before the line can be valid again.
+  logic [WAYS-1:0] clear_ways;
+  logic            clear_pending;
+  set_t            clear_set;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      clear_ways <= '0;
+      clear_pending <= 1'b0;
+    end else begin
+      for (int w = 0; w < WAYS; w++)
+        clear_ways[w] <= m_state == M_CLEAR && way_manager[w].line == m_line;
+      clear_pending <= m_state == M_CLEAR;
+    end
+
+  always_ff @(posedge clk)
+    clear_set <= m_clear_set;
+
   always_comb begin
-    slot_write = '0;
-    slot_write_set = m_set;
+    slot_write = clear_ways;
+    slot_write_set = clear_pending ? clear_set : m_set;
     slot_write_record = '0;
     unique case (m_state)
       M_SWEEP: begin
         slot_write = '1;
         slot_write_set = m_clear_set;
-      end
-      M_CLEAR: begin
-        slot_write_set = m_clear_set;
-        for (int w = 0; w < WAYS; w++)
-          slot_write[w] = way_manager[w].line == m_line;
       end
       M_EVICT: slot_write[m_way_q] = !m_discard && !evict_held;
       M_DONE: begin
