@@ -1459,9 +1459,23 @@ module walker_lane
 
   // The loop holds its current chunk, named by ch_slot, and the chunk of its
   // lookup. A stale ch_slot only refuses a way that needed no protection.
-  logic evict_held;
+  // The check feeds a slot record's write enable, so the loop's busy flag is
+  // taken from a copy of its own, and the way to evict is armed in M_VICTIM.
+  logic evict_held, loop_busy_copy;
+  logic [WAYS-1:0] evict_armed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      loop_busy_copy <= 1'b0;
+      evict_armed <= '0;
+    end else begin
+      loop_busy_copy <= state_n != L_IDLE;
+      for (int w = 0; w < WAYS; w++)
+        evict_armed[w] <= m_state == M_VICTIM && m_way == 2'(w) && !m_dup && !m_discard;
+    end
+
   assign evict_held = m_chosen_valid
-                   && ((loop_busy && (m_slot == ch_slot || (m_chosen_line == lookup_line && m_set == lookup_set)))
+                   && ((loop_busy_copy && (m_slot == ch_slot || (m_chosen_line == lookup_line && m_set == lookup_set)))
                     || (cr_fresh_valid && m_slot == cr_fresh_slot));
 
   // beats
@@ -1915,7 +1929,7 @@ module walker_lane
     clear_set <= m_clear_set;
 
   always_comb begin
-    slot_write = clear_ways;
+    slot_write = clear_ways | (evict_armed & {WAYS{!evict_held}});
     slot_write_set = clear_pending ? clear_set : m_set;
     slot_write_record = '0;
     unique case (m_state)
@@ -1923,7 +1937,6 @@ module walker_lane
         slot_write = '1;
         slot_write_set = m_clear_set;
       end
-      M_EVICT: slot_write[m_way_q] = !m_discard && !evict_held;
       M_DONE: begin
         slot_write[m_way_q] = !m_discard && m_used != 5'd0;
         // A chunk with an uncorrectable item counts as the end, so nothing past it is prefetched.
