@@ -239,6 +239,7 @@ module walker_lane
   logic [1:0]  pair_bit, pair_bit_n;
   logic        pair_have, pair_have_n;
   logic [51:0] pair_saved, pair_saved_n;
+  logic        pair_odd_ge, pair_odd_ge_n;   // rel is at or past the saved pair's odd start
   logic [24:0] chosen_q;                       // start record of the descriptor found
 
   // step
@@ -269,6 +270,8 @@ module walker_lane
   logic [17:0] cont_borrow, trailer_borrow;    // u2 - length - 1, u2 - length, signed
   logic [30:0] dir_borrow;                     // offset - index entry offset
   logic [19:0] pair_borrow;                    // rel - even start
+  logic [19:0] odd_borrow;                     // rel - odd start
+  logic        wait_odd_borrow;
   logic [29:0] st_start_p2;
   logic [16:0] st_u2_m2;
   logic [5:0]  emitted, emitted_n;             // records made for this request
@@ -457,6 +460,7 @@ module walker_lane
   assign cont_borrow    = {st_u2[16], st_u2} + {4'b1111, ~descriptor_read_item[49:36]};
   assign dir_borrow     = {1'b0, rq_offset} - {1'b0, search_read_item[50:21]};
   assign pair_borrow    = {1'b0, rel[18:0]} - {1'b0, search_read_item[18:0]};
+  assign odd_borrow     = {1'b0, rel[18:0]} - {1'b0, search_read_item[44:26]};
 
   // CHUNK LOOKUP
   logic       lookup_hit;
@@ -615,7 +619,7 @@ module walker_lane
   // chosen descriptor at the end of the chunk search
   logic        odd_take;
   logic [25:0] chosen;
-  assign odd_take = {pair_k, 1'b1} <= ch_count && (rel[29:19] != '0 || rel[18:0] >= pair_saved[44:26]);
+  assign odd_take = {pair_k, 1'b1} <= ch_count && (rel[29:19] != '0 || pair_odd_ge);
   assign chosen   = odd_take ? pair_saved[51:26] : pair_saved[25:0];
 
   localparam logic [110:0] ECC_RESPONSE    = 111'd1;
@@ -650,6 +654,7 @@ module walker_lane
     pair_bit_n = pair_bit;
     pair_have_n = pair_have;
     pair_saved_n = pair_saved;
+    pair_odd_ge_n = pair_odd_ge;
     st_index_n = st_index;
     st_start_n = st_start;
     st_inblk_n = st_inblk;
@@ -949,8 +954,10 @@ module walker_lane
           E_PAIR: begin
             pair_k_n = pair_taken;
             pair_have_n = pair_have || pair_take;
-            if (pair_take)
+            if (pair_take) begin
               pair_saved_n = search_q[51:0];
+              pair_odd_ge_n = !wait_odd_borrow;
+            end
             if (!pair_probe_next[2]) begin
               pair_bit_n = pair_probe_next[1:0];
               state_n = L_WAIT;
@@ -964,6 +971,7 @@ module walker_lane
           E_PAIR0: begin
             pair_k_n = 3'd0;
             pair_saved_n = search_q[51:0];
+            pair_odd_ge_n = !wait_odd_borrow;
             state_n = L_PAIR_END;
           end
 
@@ -1280,6 +1288,7 @@ module walker_lane
     pair_bit <= pair_bit_n;
     pair_have <= pair_have_n;
     pair_saved <= pair_saved_n;
+    pair_odd_ge <= pair_odd_ge_n;
     st_index <= st_index_n;
     st_start <= st_start_n;
     st_inblk <= st_inblk_n;
@@ -1325,6 +1334,7 @@ module walker_lane
       pair_address_take_q <= pair_address_take;
       pair_address_keep_q <= pair_address_keep;
       wait_pair_borrow <= pair_borrow[19];
+      wait_odd_borrow <= odd_borrow[19];
       wait_at_end <= st_index == ch_count;
       wait_sending <= emitted >= skip;
       wait_rel_far <= rel[29:19] != '0;
