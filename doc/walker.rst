@@ -49,7 +49,7 @@ A slot is pinned when its line's pin names it. The store manager works this out 
 Chunk tags and replacement
 --------------------------
 
-A line stands for one exchange in the walker. The context table gives the line a context was last given, and the line is that context's only when it is valid and its record holds the context. The table is written with every new line and never cleared, not even by a reset, so this check is what makes a stale entry a miss. The loop and the store manager share the table's read port. The manager has it in the cycle it looks up a fill's or a drop's context, and the loop takes no request in that cycle. The read address is chosen a cycle ahead: the manager's context, the loop's own context while it returns from a miss, or else the request the loop would take next. The loop takes a request only when the read was made for it, which costs nothing in steady operation because a waiting request leaves only when its walker takes it. The line read is registered, and the check against the line record is made in the following cycle (``L_ROUTE``, ``M_LINE_USE``, ``M_DROP_USE``), on registers.
+A line stands for one exchange in the walker. The context table gives the line a context was last given, and the line is that context's only when it is valid and its record holds the context. The table is written with every new line and never cleared, not even by a reset, so this check is what makes a stale entry a miss. The loop and the store manager share the table's read port. The manager has it in the cycle it looks up a fill's or a drop's context, and the loop takes no request in that cycle. The read address is chosen a cycle ahead: the manager's context, the loop's own context while it returns from a miss, or else the request the loop would take next. The loop takes a request only when the read was made for it, which costs nothing in steady operation because a waiting request leaves only when its walker takes it. The line read is registered, and the line's context is read from its line record as the line leaves the block RAM, with a context written in that cycle passed on. The check is made in the following cycle (``L_ROUTE``, ``M_LINE_USE``, ``M_DROP_USE``), on registers.
 
 A read may meet the write of its own address, when the manager gives a line to the context the loop is about to take. The table has no collision logic, because the check lets only the line just written through, so undefined data gives either that right line or a miss that reads the chunk again.
 
@@ -61,7 +61,7 @@ A fill takes, in this order:
 - the first unpinned way from the set's hand on that the loop is not using;
 - any way the loop is not using.
 
-A new exchange takes a free line, or else the line at the line hand, skipping the line of a request in progress. The hand moves past the line it evicts, in the cycle the eviction is decided (``M_LINE_USE``), so the lines are replaced in turn. Evicting or dropping a line clears its chunks. Each line record has a bit per index entry that is set when a chunk of that entry is stored, and the clear visits only the sets of those entries, one per cycle after a cycle to choose the first (``M_PICK``, then ``M_CLEAR``). The bits are not cleared when a single chunk is evicted, which costs at most a clear cycle that finds nothing. A line with one chunk is therefore cleared in 2 cycles, and one with 16 in 17, against 32 before. Index entries of a line are kept as long as the line, so a chunk evicted and read again costs no search knowledge.
+A new exchange takes a free line, or else the line at the line hand, skipping the line of a request in progress. The hand moves past the line it evicts, in the cycle the eviction is decided (``M_LINE_USE``), so the lines are replaced in turn. Evicting or dropping a line clears its chunks. Each line record has a bit per index entry that is set when a chunk of that entry is stored, and the clear visits only the sets of those entries, one per cycle after a cycle to choose the first (``M_PICK``, then ``M_CLEAR``). The bits are not cleared when a single chunk is evicted, which costs at most a clear cycle that finds nothing. A line with one chunk is therefore cleared in 2 cycles, and one with 16 in 17, against 32 before. The ways of a set are compared in ``M_CLEAR`` and written in the cycle after, so the last write lands in ``M_SETUP`` or ``M_IDLE``. That is before ``M_SET`` reads a set and before the line can be valid again, and the sets of one clear all differ. Index entries of a line are kept as long as the line, so a chunk evicted and read again costs no search knowledge.
 
 The command unit sends a drop only after the write stream holds no frame of the exchange that found its context open, so no map of a dropped exchange reaches the walker (command unit note, Closing). A drop is answered as soon as the line is invalid (``M_DROP_DONE``, three cycles after the manager takes it), and the clear follows. The manager takes nothing else until the clear ends, so no new line can reuse the dropped one before its chunks are gone, and no lookup reaches them meanwhile because the line is invalid.
 
@@ -107,7 +107,7 @@ The search
 The search has two parts, both binary searches on the search store:
 
 1. Over the line's index entries ``0`` to ``known - 1``: at most four probes. Entry 0 needs no probe, because its offset is 0.
-2. Over the chunk's start pairs: at most three probes, plus one read of pair 0 if no probe moved the search. The pair read last gives both starts, so the descriptor follows without another read.
+2. Over the chunk's start pairs: at most three probes, plus one read of pair 0 if no probe moved the search. The pair read last gives both starts, so the descriptor follows without another read. Both starts are compared with the offset in the wait cycle, and the odd one's borrow is kept with the saved pair.
 
 The bound is eight probe reads before the first step, each of two cycles. The next probe address is computed for both outcomes of the compare, so the compare only selects between them.
 
@@ -503,6 +503,11 @@ Area
      - 5,745
      - 172
      - 36
+   * - timing restage, commit 5fad3d5
+     - 11,228
+     - 5,783
+     - 160
+     - 36
 
 The lane room changes add 164 logic cells and take out 19 flip-flops per port against base commit 4dc3e68, packed again with the same tools. We take most of them to be the context compares of the drop check and the fill wait. No offset was found inside the walker. The changes of base commit 4dc3e68 added 11 logic cells and 42 flip-flops per port, mostly the parked request's context, resume point and skip count in each walker. Intermediate versions, with a context compare in the drop check and the line hand skipping the parked request's line, gave 11,070 to 11,161 logic cells. We left both out, because the count moves by about 100 between syntheses and the growth allowed for this change was 150 logic cells per port. The aim was 7,500 logic cells per port, and it is not met. Each step below was run through the testbench, packed and placed on both seeds. The cell counts of one design move by about 100 between syntheses, so small differences are noise.
 
@@ -589,11 +594,26 @@ The lane room changes add 164 logic cells and take out 19 flip-flops per port ag
      - 5,764
      - 108.4 MHz
      - 107.3 MHz
-   * - drops routed by lane and blocked only by their own context, fill wait, fills ahead of chunk data, pin reads skipped for a free way, the clear set steered by a flop, ``late_error`` a flop of its own (this design)
+   * - drops routed by lane and blocked only by their own context, fill wait, fills ahead of chunk data, pin reads skipped for a free way, the clear set steered by a flop, ``late_error`` a flop of its own (base commit 988d6d8)
      - 11,115
      - 5,745
      - 111.3 MHz
      - 114.5 MHz
+   * - line context read with the context table's line, line clears written a cycle after their compare (commit cd1fb04)
+     - 11,164
+     - 5,769
+     - 109.2 MHz
+     - 106.3 MHz
+   * - eviction armed in ``M_VICTIM``, loop checked on a copy of its busy flag (commit 9b3f4db)
+     - 11,196
+     - 5,779
+     - 107.0 MHz
+     - 106.6 MHz
+   * - odd start of a start pair compared in the wait cycle (commit 5fad3d5, this design)
+     - 11,228
+     - 5,783
+     - 122.8 MHz
+     - 108.7 MHz
 
 The boundary buffers cost about 600 cells, and the LUT RAM tables, narrower state and one-register buffers won back about 900. The full-rate ``chunk_data`` buffer, the entry bits and their clear logic added about 400 cells, and the context table took out about 740 logic cells and 880 flip-flops (the 32 contexts of 12 bits, their compare and its encoders) for four EBRs per port. No count, width, table size or check was cut. The design now uses 8 more EBRs than before, about 154 of the device's 208.
 
@@ -623,8 +643,11 @@ Timing
    * - lane room changes
      - 111.3 MHz
      - 114.5 MHz
+   * - timing restage, commit 5fad3d5
+     - 122.8 MHz
+     - 108.7 MHz
 
-The goal of 120 MHz is not met. The changes that moved the worst path, each measured on both seeds:
+The goal of 120 MHz is met on seeds 1 and 3 and missed on seed 2 (see Timing restage below). The changes that moved the worst path, each measured on both seeds:
 
 - The check of an evaluation is registered and acts a cycle later (the path the base run named, from ``descriptor_q`` through the syndrome into the queue enables).
 - Records and responses are written into their queues in every cycle that can make one, and marked present by the late check, so the wide write enables no longer wait for the evaluation's decisions.
@@ -654,3 +677,48 @@ The next steps for timing:
 - Place each walker next to its EBRs with a region, because routing is most of every worst path. The search store's eight EBRs take one read address, and its last hop alone is 3.1 ns.
 - Use the EBR's own output register (``REGMODE = OUTREG``), which yosys does not infer for this device. It needs the block RAM instantiated directly, with a simulation model of our own.
 - Interleave two requests in the loop, as planned for grade 7, which also restores the rate margin.
+
+Timing restage
+~~~~~~~~~~~~~~
+
+The release's full-size seeds 3 and 4 missed the core clock on port B's walker 0, from the store manager's set through a slot record's read in ``M_CLEAR`` into the records' write enables, the path of seed 2 out of context. We placed the netlist of base commit 988d6d8 on seeds 1 to 3 and restaged its three worst paths and the one that followed them, each without moving a cycle:
+
+- Seed 1 ran from ``line_match`` through ``line_ctx`` and the route check into the loop's enables, and seed 3 from ``m_match`` through the same read into the manager's line choice. ``line_ctx`` is now read at the context table's output and registered (``compare_line_ctx``), so both checks compare registers. The flop has a reset, because yosys otherwise turns it back into a registered read address, which gives the old path.
+- Seed 2 is the release's path. ``M_CLEAR`` now registers its four way compares (``clear_ways``) and writes them in the following cycle.
+- The eviction in ``M_EVICT`` is armed per way in ``M_VICTIM`` (``evict_armed``), and the loop's side of the check uses a copy of the busy flag (``loop_busy_copy``), so the state decode is out of the write enables.
+- With those in, every seed ended in ``L_PAIR_END`` on a 19-bit compare of ``rel`` with the saved pair's odd start, in front of the error and state choices. That borrow is now registered in the wait cycle and kept with the pair (``pair_odd_ge``).
+
+The walker testbench prints the same output, cycle stamps and rate run figures included, as the base commit on seeds 1 to 3 after each step, so the port behaviour and the cycle counts of the Rates section are unchanged.
+
+.. list-table:: Out-of-context fmax on seeds 1 to 3 (``make -f mk/walker.mk time-walker SEED=n``)
+   :header-rows: 1
+
+   * - Netlist
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - base commit 988d6d8
+     - 111.3 MHz
+     - 114.5 MHz
+     - 116.1 MHz
+   * - commit cd1fb04
+     - 109.2 MHz
+     - 106.3 MHz
+     - 117.4 MHz
+   * - commit 9b3f4db
+     - 107.0 MHz
+     - 106.6 MHz
+     - 116.7 MHz
+   * - commit 5fad3d5
+     - 122.8 MHz
+     - 108.7 MHz
+     - 121.1 MHz
+
+Seeds 1 and 3 meet the 120 MHz goal and seed 2 misses it. The worst paths at commit 5fad3d5:
+
+- Seed 1 (8.15 ns, 4.98 ns of it logic) runs from the context table's block RAM output (4.26 ns clock to output) through the ``line_ctx`` read into ``compare_line_ctx``.
+- Seeds 2 and 3 (9.20 and 8.26 ns, 2.57 ns of logic) run from ``known_q`` through the loop's next-state logic into a flop that feeds the eviction check. We take it to be ``loop_busy_copy``, whose input is the whole next-state decision (the flop's netlist name is derived).
+
+A variant with the loop's own busy flag in place of the copy reached 112.0, 111.1 and 113.9 MHz, with the eviction check back on seeds 1 and 2 and the search store's address on seed 3, so the copy stays. The change adds 113 logic cells and 38 flip-flops per port and takes out 12 LUT RAM write sites (cells of the timed runs, nextpnr's report), because ``line_ctx`` has one read port fewer. The count moves by about 100 between syntheses. The full-size design has not been placed with this change.
+
+To meet the goal on every seed, the eviction check would need the loop's state on registers that do not follow its next-state logic, for example with the lookup dropping a result read from a way written in the same cycle, as listed above.
