@@ -419,9 +419,10 @@ module walker_lane
   //
   // Entries are never cleared, not even by a reset, so a line read here is a
   // hit only if it is valid and holds the context. That check is made a cycle
-  // later, on registers, with the line's context read along with the line. The same check makes a read that meets the write of
-  // its own address harmless: only the line just written can pass it, so
-  // undefined data gives a hit that is right or a miss that reads again.
+  // later, on registers, with the line's context read along with the line.
+  // The same check makes a read that meets the write of its own address
+  // harmless: only the line just written can pass it, so undefined data gives
+  // a hit that is right or a miss that reads again.
   logic [11:0]      compare_key;
   line_t            compare_line;
   logic [11:0]      compare_line_ctx;  // line_ctx of compare_line, a cycle later
