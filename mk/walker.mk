@@ -101,7 +101,7 @@ walker-chunk-plant:
 # table without checking the line's own context.
 walker-context-plant:
 	mkdir -p $(WALKER_BUILD)/context_plant
-	sed 's/assign route_hit = line_valid.line_match. .. compare_line_ctx == rq_ctx;/assign route_hit = line_valid[line_match];/' \
+	sed 's/assign route_hit = line_valid.line_match. .. (compare_line_new ? m_ctx == rq_ctx : compare_line_ctx == rq_ctx);/assign route_hit = line_valid[line_match];/' \
 	  rtl/walker/walker_lane.sv > $(WALKER_BUILD)/context_plant/walker_lane.sv
 	! cmp -s rtl/walker/walker_lane.sv $(WALKER_BUILD)/context_plant/walker_lane.sv || { echo "plant did not apply"; exit 1; }
 	verilator $(WALKER_SIM_FLAGS) --top-module walker_tb -Mdir $(WALKER_BUILD)/context_plant/obj -o walker_tb \

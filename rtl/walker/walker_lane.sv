@@ -426,6 +426,7 @@ module walker_lane
   logic [11:0]      compare_key;
   line_t            compare_line;
   logic [11:0]      compare_line_ctx;  // line_ctx of compare_line, a cycle later
+  logic             compare_line_new;  // compare_line was given a new context in that cycle
   logic             manager_start, loop_own_key;
   logic [11:0]      manager_start_ctx;
   logic             context_write;
@@ -454,7 +455,6 @@ module walker_lane
     compare_line <= context_line[compare_key];
 
   logic route_hit;
-  assign route_hit = line_valid[line_match] && compare_line_ctx == rq_ctx;
 
   assign inside_borrow  = {2'b00, descriptor_read_item[49:36]} - {1'b0, st_inblk_m1};
   assign trailer_borrow = {st_u2[16], st_u2} - {4'b0000, descriptor_read_item[49:36]};
@@ -1416,16 +1416,23 @@ module walker_lane
   assign manager_compare = m_compare;
 
   // The context of the context table's line is read in the cycle the line
-  // leaves the block RAM, and a context written in that cycle is passed on.
-  // L_ROUTE, M_LINE_USE and M_DROP_USE each follow the cycle that took the
-  // line, so their checks compare registers. The flop has a reset only so that
-  // synthesis keeps it at the read data and does not register the LUT RAM's
-  // read address in its place.
+  // leaves the block RAM. L_ROUTE, M_LINE_USE and M_DROP_USE each follow the
+  // cycle that took the line, so their checks compare registers. A context
+  // written in that cycle (M_SET) is flagged, and only the route check can
+  // meet the flag, because the manager's checks follow M_LINE and M_DROP; m_ctx
+  // still holds the written context then. The flops have a reset only so that
+  // synthesis keeps them at the read data and does not register the LUT RAM's
+  // read address in their place.
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
       compare_line_ctx <= '0;
-    else
-      compare_line_ctx <= (context_write && m_line == compare_line) ? m_ctx : line_ctx[compare_line];
+      compare_line_new <= 1'b0;
+    end else begin
+      compare_line_ctx <= line_ctx[compare_line];
+      compare_line_new <= context_write && m_line == compare_line;
+    end
+
+  assign route_hit = line_valid[line_match] && (compare_line_new ? m_ctx == rq_ctx : compare_line_ctx == rq_ctx);
 
   logic  m_hit_now;
   line_t m_found_line, victim_line, victim_q;
