@@ -49,7 +49,7 @@ A slot is pinned when its line's pin names it. The store manager works this out 
 Chunk tags and replacement
 --------------------------
 
-A line stands for one exchange in the walker. The context table gives the line a context was last given, and the line is that context's only when it is valid and its record holds the context. The table is written with every new line and never cleared, not even by a reset, so this check is what makes a stale entry a miss. The loop and the store manager share the table's read port. The manager has it in the cycle it looks up a fill's or a drop's context, and the loop takes no request in that cycle. The read address is chosen a cycle ahead: the manager's context, the loop's own context while it returns from a miss, or else the request the loop would take next. The loop takes a request only when the read was made for it, which costs nothing in steady operation because a waiting request leaves only when its walker takes it. The line read is registered, and the line's context is read from its line record as the line leaves the block RAM, with a context written in that cycle passed on. The check is made in the following cycle (``L_ROUTE``, ``M_LINE_USE``, ``M_DROP_USE``), on registers.
+A line stands for one exchange in the walker. The context table gives the line a context was last given, and the line is that context's only when it is valid and its record holds the context. The table is written with every new line and never cleared, not even by a reset, so this check is what makes a stale entry a miss. The loop and the store manager share the table's read port. The manager has it in the cycle it looks up a fill's or a drop's context, and the loop takes no request in that cycle. The read address is chosen a cycle ahead: the manager's context, the loop's own context while it returns from a miss, or else the request the loop would take next. The loop takes a request only when the read was made for it, which costs nothing in steady operation because a waiting request leaves only when its walker takes it. The line read is registered, and the line's context is read from its line record as the line leaves the block RAM. A context written to that line in the same cycle is flagged, and the route check then compares with the manager's context, which still holds it. The check is made in the following cycle (``L_ROUTE``, ``M_LINE_USE``, ``M_DROP_USE``), on registers.
 
 A read may meet the write of its own address, when the manager gives a line to the context the loop is about to take. The table has no collision logic, because the check lets only the line just written through, so undefined data gives either that right line or a miss that reads the chunk again.
 
@@ -503,9 +503,9 @@ Area
      - 5,745
      - 172
      - 36
-   * - timing restage, commit 5fad3d5
-     - 11,228
-     - 5,783
+   * - timing restage, commit b28797f
+     - 11,149
+     - 5,785
      - 160
      - 36
 
@@ -609,11 +609,16 @@ The lane room changes add 164 logic cells and take out 19 flip-flops per port ag
      - 5,779
      - 107.0 MHz
      - 106.6 MHz
-   * - odd start of a start pair compared in the wait cycle (commit 5fad3d5, this design)
+   * - odd start of a start pair compared in the wait cycle (commit 5fad3d5)
      - 11,228
      - 5,783
      - 122.8 MHz
      - 108.7 MHz
+   * - a context written in the cycle of the line read flagged, not passed on (commit b28797f, this design)
+     - 11,149
+     - 5,785
+     - 114.7 MHz
+     - 112.3 MHz
 
 The boundary buffers cost about 600 cells, and the LUT RAM tables, narrower state and one-register buffers won back about 900. The full-rate ``chunk_data`` buffer, the entry bits and their clear logic added about 400 cells, and the context table took out about 740 logic cells and 880 flip-flops (the 32 contexts of 12 bits, their compare and its encoders) for four EBRs per port. No count, width, table size or check was cut. The design now uses 8 more EBRs than before, about 154 of the device's 208.
 
@@ -643,11 +648,11 @@ Timing
    * - lane room changes
      - 111.3 MHz
      - 114.5 MHz
-   * - timing restage, commit 5fad3d5
-     - 122.8 MHz
-     - 108.7 MHz
+   * - timing restage, commit b28797f
+     - 114.7 MHz
+     - 112.3 MHz
 
-The goal of 120 MHz is met on seeds 1 and 3 and missed on seed 2 (see Timing restage below). The changes that moved the worst path, each measured on both seeds:
+The goal of 120 MHz is met on seed 3 only (see Timing restage below). The changes that moved the worst path, each measured on both seeds:
 
 - The check of an evaluation is registered and acts a cycle later (the path the base run named, from ``descriptor_q`` through the syndrome into the queue enables).
 - Records and responses are written into their queues in every cycle that can make one, and marked present by the late check, so the wide write enables no longer wait for the evaluation's decisions.
@@ -681,12 +686,13 @@ The next steps for timing:
 Timing restage
 ~~~~~~~~~~~~~~
 
-The release's full-size seeds 3 and 4 missed the core clock on port B's walker 0, from the store manager's set through a slot record's read in ``M_CLEAR`` into the records' write enables, the path of seed 2 out of context. We placed the netlist of base commit 988d6d8 on seeds 1 to 3 and restaged its three worst paths and the one that followed them, each without moving a cycle:
+The release's full-size seeds 3 and 4 missed the core clock on port B's walker 0, from the store manager's set through a slot record's read in ``M_CLEAR`` into the records' write enables, the path of seed 2 out of context. We placed the netlist of base commit 988d6d8 on seeds 1 to 3 and restaged its worst paths and those that followed them, each without moving a cycle:
 
-- Seed 1 ran from ``line_match`` through ``line_ctx`` and the route check into the loop's enables, and seed 3 from ``m_match`` through the same read into the manager's line choice. ``line_ctx`` is now read at the context table's output and registered (``compare_line_ctx``), so both checks compare registers. The flop has a reset, because yosys otherwise turns it back into a registered read address, which gives the old path.
+- Seed 1 ran from ``line_match`` through ``line_ctx`` and the route check into the loop's enables, and seed 3 from ``m_match`` through the same read into the manager's line choice. ``line_ctx`` is now read at the context table's output and registered (``compare_line_ctx``), so both checks compare registers. The flops have a reset, because yosys otherwise turns them back into a registered read address, which gives the old path.
 - Seed 2 is the release's path. ``M_CLEAR`` now registers its four way compares (``clear_ways``) and writes them in the following cycle.
 - The eviction in ``M_EVICT`` is armed per way in ``M_VICTIM`` (``evict_armed``), and the loop's side of the check uses a copy of the busy flag (``loop_busy_copy``), so the state decode is out of the write enables.
 - With those in, every seed ended in ``L_PAIR_END`` on a 19-bit compare of ``rel`` with the saved pair's odd start, in front of the error and state choices. That borrow is now registered in the wait cycle and kept with the pair (``pair_odd_ge``).
+- At first a context written in the cycle of the line read was passed on into ``compare_line_ctx``. That put a line compare behind the context table's block RAM output (4.26 ns clock to output) and the LUT RAM read, which headed seed 1 (8.15 ns) and seed 4 (106.5 MHz). The write is now flagged (``compare_line_new``) and the route check chooses between two register compares.
 
 The walker testbench prints the same output, cycle stamps and rate run figures included, as the base commit on seeds 1 to 3 after each step, so the port behaviour and the cycle counts of the Rates section are unchanged.
 
@@ -713,12 +719,18 @@ The walker testbench prints the same output, cycle stamps and rate run figures i
      - 122.8 MHz
      - 108.7 MHz
      - 121.1 MHz
+   * - commit b28797f
+     - 114.7 MHz
+     - 112.3 MHz
+     - 121.0 MHz
 
-Seeds 1 and 3 meet the 120 MHz goal and seed 2 misses it. The worst paths at commit 5fad3d5:
+On seed 4, placed for comparison only, the base reaches 113.4 MHz, commit 5fad3d5 106.5 MHz and commit b28797f 116.6 MHz. We kept commit b28797f because its lowest seed is the highest of the restaged netlists. It meets the 120 MHz goal on seed 3 and misses it on seeds 1 and 2, so the goal is not met. Its worst paths:
 
-- Seed 1 (8.15 ns, 4.98 ns of it logic) runs from the context table's block RAM output (4.26 ns clock to output) through the ``line_ctx`` read into ``compare_line_ctx``.
-- Seeds 2 and 3 (9.20 and 8.26 ns, 2.57 ns of logic) run from ``known_q`` through the loop's next-state logic into a flop that feeds the eviction check. We take it to be ``loop_busy_copy``, whose input is the whole next-state decision (the flop's netlist name is derived).
+- Seeds 1 and 2 (8.72 and 8.90 ns, 2.02 ns of logic in ten levels) run from ``late_error`` through the loop's decisions into a loop flop whose netlist name is derived.
+- Seed 3 (8.26 ns, 2.01 ns of logic) ends at the search store's read address, the path described above.
 
-A variant with the loop's own busy flag in place of the copy reached 112.0, 111.1 and 113.9 MHz, with the eviction check back on seeds 1 and 2 and the search store's address on seed 3, so the copy stays. The change adds 113 logic cells and 38 flip-flops per port and takes out 12 LUT RAM write sites (cells of the timed runs, nextpnr's report), because ``line_ctx`` has one read port fewer. The count moves by about 100 between syntheses. The full-size design has not been placed with this change.
+A variant of commit 5fad3d5 with the loop's own busy flag in place of the copy reached 112.0, 111.1 and 113.9 MHz, with the eviction check back on seeds 1 and 2 and the search store's address on seed 3, so the copy stays. On seeds 2 and 3 of commit 5fad3d5 the copy's input, which is the loop's whole next-state decision, headed the path (from ``known_q``, 9.20 and 8.26 ns).
 
-To meet the goal on every seed, the eviction check would need the loop's state on registers that do not follow its next-state logic, for example with the lookup dropping a result read from a way written in the same cycle, as listed above.
+Against the base the change adds 34 logic cells and 40 flip-flops per port and takes out 12 LUT RAM write sites, because ``line_ctx`` has one read port fewer (cells of the timed runs, nextpnr's report). The count moves by about 100 between syntheses. The full-size design has not been placed with this change.
+
+Routing is 76 to 77 % of each of these paths. To meet the goal on every seed, the paths from the late check and from the loop's next-state logic would need another stage, or the walker a region next to its block RAMs, as listed above.

@@ -155,7 +155,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | After failing a read, the adapter can send three or four more of its data frames, which the comparator accepts | the interface names "a frame that was already moving"; whether several frames are that was not followed through |
 | The design takes 82,437 logic cells of 83,640 (98.6 %) and 202 of 208 EBR after placement at the release; the requirements estimate 48,000 LUTs and 146 EBR | every unit but the context unit is above its estimate (table in the microarchitecture note); this release's parked frames, start queue and link change took about 690 cells and four EBR, and the command parser's byte-count table in block RAM and the tracker's shared fragment compare gave back about 1,270 cells and took two EBR |
 | The release run's seeds 3 and 4 miss the core at 77.34 and 87.97 MHz, and the meeting seeds keep modest margins (the core at 93.19 MHz on the committed seed 1, 3.5 % above 90; release 1.2 met on three seeds) | the worst path of seeds 3 and 4 is the one of release 1.2's seed 3, in port B's walker lane 0 from the set manager through a line record's read into its write enable, 85 and 82 % routing; the walker's paths were not restaged in this release. Since the release the walker writes a line clear's ways a cycle after their compare, which takes that path out of context (walker note, Timing restage), and no full-size run has been made with it |
-| Out of context, units short of a third above their clock: port streams 118.0/111.6 MHz and the command unit 120.6/125.5 MHz (seeds 1/2, release commit; 116.4/116.5 and 123.8/113.3 at release 1.2), walker port 111.3/114.5 MHz at the release, against 120; since then the walker port reaches 122.8/108.7/121.1 MHz on seeds 1 to 3 with its worst paths restaged (walker note, Timing restage), so seed 2 still misses | the port streams' worst path on seed 2 runs from the write stream's commit queue through the dispatch's path queue for parked frames into the tracker's commit valid; the command unit's is mostly routing in its table arbiter; the walker's seed 2 runs from the loop's next-state logic into the copy of its busy flag that the eviction check uses |
+| Out of context, units short of a third above their clock: port streams 118.0/111.6 MHz and the command unit 120.6/125.5 MHz (seeds 1/2, release commit; 116.4/116.5 and 123.8/113.3 at release 1.2), walker port 111.3/114.5 MHz at the release, against 120; since then the walker port reaches 114.7/112.3/121.0 MHz on seeds 1 to 3 with its worst paths restaged (walker note, Timing restage), so seeds 1 and 2 still miss | the port streams' worst path on seed 2 runs from the write stream's commit queue through the dispatch's path queue for parked frames into the tracker's commit valid; the command unit's is mostly routing in its table arbiter; the walker's seeds 1 and 2 run from its late check through the loop's decisions into a loop register, about 77 % routing |
 | Hold is met on every seed, but only within nextpnr's timing model | nextpnr gives the global clock network zero delay and skew, has no pad-side figures for the I/O cell flops, checks IDDRX2F data against the slow clock, and has no figures for ECLKSYNCB STOP and the CLKDIVF reset, which the sign-off checks with zero setup and hold; the sign-off adds no uncertainty for these |
 | The SRAM read hold margin rests on the assumed SRAM output hold of 1.5 ns, and the simulation SRAM models use the late figures only | no device figure is confirmed; the models test setup, not the early hold corner |
 | The crossing check reads structure only, and once matched paths by a net's other names: on the synthesized netlist of an intermediate commit (`841a399`) it put two data bits of port B's bulk transmit FIFO under the write pointer's row and failed; it passes at the release commit | it does not prove that a pointer is gray-coded, that held data stays still until the acknowledge returns, or the reset release order; the link and I/O testbenches and the reset scenarios cover those, and synchronizer MTBF is not computed. The intermediate failure was not diagnosed |
