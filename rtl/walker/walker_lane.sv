@@ -239,6 +239,7 @@ module walker_lane
   logic [1:0]  pair_bit, pair_bit_n;
   logic        pair_have, pair_have_n;
   logic [51:0] pair_saved, pair_saved_n;
+  logic        pair_odd_ge, pair_odd_ge_n;   // rel is at or past the saved pair's odd start
   logic [24:0] chosen_q;                       // start record of the descriptor found
 
   // step
@@ -269,6 +270,8 @@ module walker_lane
   logic [17:0] cont_borrow, trailer_borrow;    // u2 - length - 1, u2 - length, signed
   logic [30:0] dir_borrow;                     // offset - index entry offset
   logic [19:0] pair_borrow;                    // rel - even start
+  logic [19:0] odd_borrow;                     // rel - odd start
+  logic        wait_odd_borrow;
   logic [29:0] st_start_p2;
   logic [16:0] st_u2_m2;
   logic [5:0]  emitted, emitted_n;             // records made for this request
@@ -416,11 +419,14 @@ module walker_lane
   //
   // Entries are never cleared, not even by a reset, so a line read here is a
   // hit only if it is valid and holds the context. That check is made a cycle
-  // later, on registers. The same check makes a read that meets the write of
-  // its own address harmless: only the line just written can pass it, so
-  // undefined data gives a hit that is right or a miss that reads again.
+  // later, on registers, with the line's context read along with the line.
+  // The same check makes a read that meets the write of its own address
+  // harmless: only the line just written can pass it, so undefined data gives
+  // a hit that is right or a miss that reads again.
   logic [11:0]      compare_key;
   line_t            compare_line;
+  logic [11:0]      compare_line_ctx;  // line_ctx of compare_line, a cycle later
+  logic             compare_line_new;  // compare_line was given a new context in that cycle
   logic             manager_start, loop_own_key;
   logic [11:0]      manager_start_ctx;
   logic             context_write;
@@ -449,13 +455,13 @@ module walker_lane
     compare_line <= context_line[compare_key];
 
   logic route_hit;
-  assign route_hit = line_valid[line_match] && line_ctx[line_match] == rq_ctx;
 
   assign inside_borrow  = {2'b00, descriptor_read_item[49:36]} - {1'b0, st_inblk_m1};
   assign trailer_borrow = {st_u2[16], st_u2} - {4'b0000, descriptor_read_item[49:36]};
   assign cont_borrow    = {st_u2[16], st_u2} + {4'b1111, ~descriptor_read_item[49:36]};
   assign dir_borrow     = {1'b0, rq_offset} - {1'b0, search_read_item[50:21]};
   assign pair_borrow    = {1'b0, rel[18:0]} - {1'b0, search_read_item[18:0]};
+  assign odd_borrow     = {1'b0, rel[18:0]} - {1'b0, search_read_item[44:26]};
 
   // CHUNK LOOKUP
   logic       lookup_hit;
@@ -614,7 +620,7 @@ module walker_lane
   // chosen descriptor at the end of the chunk search
   logic        odd_take;
   logic [25:0] chosen;
-  assign odd_take = {pair_k, 1'b1} <= ch_count && (rel[29:19] != '0 || rel[18:0] >= pair_saved[44:26]);
+  assign odd_take = {pair_k, 1'b1} <= ch_count && (rel[29:19] != '0 || pair_odd_ge);
   assign chosen   = odd_take ? pair_saved[51:26] : pair_saved[25:0];
 
   localparam logic [110:0] ECC_RESPONSE    = 111'd1;
@@ -649,6 +655,7 @@ module walker_lane
     pair_bit_n = pair_bit;
     pair_have_n = pair_have;
     pair_saved_n = pair_saved;
+    pair_odd_ge_n = pair_odd_ge;
     st_index_n = st_index;
     st_start_n = st_start;
     st_inblk_n = st_inblk;
@@ -948,8 +955,10 @@ module walker_lane
           E_PAIR: begin
             pair_k_n = pair_taken;
             pair_have_n = pair_have || pair_take;
-            if (pair_take)
+            if (pair_take) begin
               pair_saved_n = search_q[51:0];
+              pair_odd_ge_n = !wait_odd_borrow;
+            end
             if (!pair_probe_next[2]) begin
               pair_bit_n = pair_probe_next[1:0];
               state_n = L_WAIT;
@@ -963,6 +972,7 @@ module walker_lane
           E_PAIR0: begin
             pair_k_n = 3'd0;
             pair_saved_n = search_q[51:0];
+            pair_odd_ge_n = !wait_odd_borrow;
             state_n = L_PAIR_END;
           end
 
@@ -1279,6 +1289,7 @@ module walker_lane
     pair_bit <= pair_bit_n;
     pair_have <= pair_have_n;
     pair_saved <= pair_saved_n;
+    pair_odd_ge <= pair_odd_ge_n;
     st_index <= st_index_n;
     st_start <= st_start_n;
     st_inblk <= st_inblk_n;
@@ -1324,6 +1335,7 @@ module walker_lane
       pair_address_take_q <= pair_address_take;
       pair_address_keep_q <= pair_address_keep;
       wait_pair_borrow <= pair_borrow[19];
+      wait_odd_borrow <= odd_borrow[19];
       wait_at_end <= st_index == ch_count;
       wait_sending <= emitted >= skip;
       wait_rel_far <= rel[29:19] != '0;
@@ -1403,9 +1415,28 @@ module walker_lane
   assign line_retiring   = m_retiring;
   assign manager_compare = m_compare;
 
+  // The context of the context table's line is read in the cycle the line
+  // leaves the block RAM. L_ROUTE, M_LINE_USE and M_DROP_USE each follow the
+  // cycle that took the line, so their checks compare registers. A context
+  // written in that cycle (M_SET) is flagged, and only the route check can
+  // meet the flag, because the manager's checks follow M_LINE and M_DROP; m_ctx
+  // still holds the written context then. The flops have a reset only so that
+  // synthesis keeps them at the read data and does not register the LUT RAM's
+  // read address in their place.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      compare_line_ctx <= '0;
+      compare_line_new <= 1'b0;
+    end else begin
+      compare_line_ctx <= line_ctx[compare_line];
+      compare_line_new <= context_write && m_line == compare_line;
+    end
+
+  assign route_hit = line_valid[line_match] && (compare_line_new ? m_ctx == rq_ctx : compare_line_ctx == rq_ctx);
+
   logic  m_hit_now;
   line_t m_found_line, victim_line, victim_q;
-  assign m_hit_now    = line_valid[m_match] && line_ctx[m_match] == m_ctx;
+  assign m_hit_now    = line_valid[m_match] && compare_line_ctx == m_ctx;
   assign m_found_line = m_match;
   assign victim_line  = free_found_q ? free_line_q
                       : (loop_busy && hand_ctx_q == rq_ctx) ? line_hand + 5'd1 : line_hand;
@@ -1446,9 +1477,23 @@ module walker_lane
 
   // The loop holds its current chunk, named by ch_slot, and the chunk of its
   // lookup. A stale ch_slot only refuses a way that needed no protection.
-  logic evict_held;
+  // The check feeds a slot record's write enable, so the loop's busy flag is
+  // taken from a copy of its own, and the way to evict is armed in M_VICTIM.
+  logic evict_held, loop_busy_copy;
+  logic [WAYS-1:0] evict_armed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      loop_busy_copy <= 1'b0;
+      evict_armed <= '0;
+    end else begin
+      loop_busy_copy <= state_n != L_IDLE;
+      for (int w = 0; w < WAYS; w++)
+        evict_armed[w] <= m_state == M_VICTIM && m_way == 2'(w) && !m_dup && !m_discard;
+    end
+
   assign evict_held = m_chosen_valid
-                   && ((loop_busy && (m_slot == ch_slot || (m_chosen_line == lookup_line && m_set == lookup_set)))
+                   && ((loop_busy_copy && (m_slot == ch_slot || (m_chosen_line == lookup_line && m_set == lookup_set)))
                     || (cr_fresh_valid && m_slot == cr_fresh_slot));
 
   // beats
@@ -1879,21 +1924,37 @@ module walker_lane
   // SLOT RECORDS
   // The manager alone writes them. After a reset it clears every set before it
   // takes anything, because LUT RAM has no reset.
+  //
+  // A line clear compares the ways of a set in M_CLEAR and writes them in the
+  // cycle after, so that the record read stays out of the write enables. The
+  // sets of one clear differ, and the last write lands in M_SETUP or M_IDLE,
+  // before M_SET reads a set and before the line can be valid again.
+  logic [WAYS-1:0] clear_ways;
+  logic            clear_pending;
+  set_t            clear_set;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      clear_ways <= '0;
+      clear_pending <= 1'b0;
+    end else begin
+      for (int w = 0; w < WAYS; w++)
+        clear_ways[w] <= m_state == M_CLEAR && way_manager[w].line == m_line;
+      clear_pending <= m_state == M_CLEAR;
+    end
+
+  always_ff @(posedge clk)
+    clear_set <= m_clear_set;
+
   always_comb begin
-    slot_write = '0;
-    slot_write_set = m_set;
+    slot_write = clear_ways | (evict_armed & {WAYS{!evict_held}});
+    slot_write_set = clear_pending ? clear_set : m_set;
     slot_write_record = '0;
     unique case (m_state)
       M_SWEEP: begin
         slot_write = '1;
         slot_write_set = m_clear_set;
       end
-      M_CLEAR: begin
-        slot_write_set = m_clear_set;
-        for (int w = 0; w < WAYS; w++)
-          slot_write[w] = way_manager[w].line == m_line;
-      end
-      M_EVICT: slot_write[m_way_q] = !m_discard && !evict_held;
       M_DONE: begin
         slot_write[m_way_q] = !m_discard && m_used != 5'd0;
         // A chunk with an uncorrectable item counts as the end, so nothing past it is prefetched.
