@@ -27,13 +27,27 @@ test-link: lint-link $(LINK_BUILD)/sim/link_tb
 	    fi; \
 	  done; \
 	done; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) test-link-plant || failed="$$failed plant_data_error"; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) test-link-plant || failed="$$failed plant_data_error/plant_held_ack"; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
-# The planted data error must be caught by the scoreboard.
-test-link-plant: $(LINK_BUILD)/sim/link_tb
+# The priority window case must fail on a receiver that acknowledges a priority frame as it
+# enters the store, without holding the ACK while the store lacks room for a window.
+$(LINK_BUILD)/plant_held_ack/link_tb: $(LINK_SOURCES) tests/link/link_tb.sv rtl/link/link.vlt \
+  tests/cases/link/held_ack_plant.sed
+	mkdir -p $(LINK_BUILD)/plant_held_ack
+	sed -f tests/cases/link/held_ack_plant.sed rtl/link/link_rx.sv > $(LINK_BUILD)/plant_held_ack/link_rx.sv
+	! cmp -s rtl/link/link_rx.sv $(LINK_BUILD)/plant_held_ack/link_rx.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module link_tb \
+	  -Mdir $(LINK_BUILD)/plant_held_ack/obj -o ../link_tb rtl/link/link.vlt \
+	  $(patsubst rtl/link/link_rx.sv,$(LINK_BUILD)/plant_held_ack/link_rx.sv,$(LINK_SOURCES)) tests/link/link_tb.sv
+
+# The planted data error must be caught by the scoreboard, and the planted receiver by the
+# priority window case.
+test-link-plant: $(LINK_BUILD)/sim/link_tb $(LINK_BUILD)/plant_held_ack/link_tb
 	! timeout 600 $(LINK_BUILD)/sim/link_tb +test=plant_data_error > $(LINK_BUILD)/sim/plant.log 2>&1
 	grep -q 'ERROR end 1: frame' $(LINK_BUILD)/sim/plant.log
+	! timeout 600 $(LINK_BUILD)/plant_held_ack/link_tb +test=priority_window +seed=1 > $(LINK_BUILD)/plant_held_ack/run.log 2>&1
+	grep -q 'ERROR end 1: .* priority NAKs' $(LINK_BUILD)/plant_held_ack/run.log
 
 $(LINK_BUILD)/timing/link_port.json: $(LINK_SOURCES)
 	mkdir -p $(LINK_BUILD)/timing

@@ -680,6 +680,36 @@ module link_tb;
       if (held > prio_outstanding_max[1]) prio_outstanding_max[1] = held;
     end
 
+  // PRIORITY NAKS
+  // End 1's units are followed in the words that reach end 0, and every H1 with the
+  // priority NAK bit is counted. The count means something only on a clean channel.
+  int prio_naks_sent_1 = 0;
+  realtime first_prio_nak_1 = 0;
+  int          nak_unit_left = 0;    // words after H1 of the current unit
+  bit          nak_h1_next = 0;
+  logic [31:0] nak_h0;
+
+  always @(posedge tx_clk_b)
+    if (rst_tx) begin
+      nak_unit_left = 0;
+      nak_h1_next = 0;
+    end else begin
+      automatic logic [31:0] word = rx_word[0];
+      if (nak_h1_next) begin
+        nak_h1_next = 0;
+        nak_unit_left = int'(nak_h0[29:20]) + 1;
+        if (word[2]) begin
+          if (prio_naks_sent_1 == 0) first_prio_nak_1 = $realtime;
+          prio_naks_sent_1++;
+        end
+      end else if (nak_unit_left > 0) begin
+        nak_unit_left--;
+      end else if (word[31:30] != 2'b00) begin
+        nak_h0 = word;
+        nak_h1_next = 1;
+      end
+    end
+
   // SEND POSITION
   // Each channel's next frame to send lies between the oldest unacknowledged frame and
   // the highest sent plus one. A send position behind the base is taken for a first
@@ -881,14 +911,15 @@ module link_tb;
         prio_hold[0] = 0;
       end
       "priority_window": begin
-        // Priority frames back to back while end 1 stops reading them: its store fills,
-        // later frames are refused, and end 0's queue must stop at the window of 32.
+        // Priority frames back to back while end 1 stops reading them for about 670 us, ten
+        // replay timeouts of end 0. End 0's queue must stop at the window of 32, and end 1,
+        // which must always have room for 32 frames, must never NAK one on a clean channel.
         bulk_frames = 60;
         prio_frames = 200;
         wait_core(3000);
         prio_stall[1] = 1;
         prio_burst = 1;
-        wait_core(20000);
+        wait_core(60000);
         prio_stall[1] = 0;
       end
       "port_reset": begin
@@ -1011,6 +1042,18 @@ module link_tb;
     if (test_name == "priority_window" && prio_outstanding_max[0] != 32) begin
       $display("ERROR: the priority window was not filled");
       errors++;
+    end
+    if (test_name == "priority_window") begin
+      $display("priority NAKs sent by end 1: %0d", prio_naks_sent_1);
+      if (prio_naks_sent_1 != 0) begin
+        $display("ERROR end 1: %0d priority NAKs, the first at %0.1f ns, to a sender within its window on a clean channel",
+                 prio_naks_sent_1, first_prio_nak_1);
+        errors++;
+      end
+      if (flip_per_million != 0 || slip_per_million != 0 || flips[0] != 0 || slips[0] != 0) begin
+        $display("ERROR: the priority window case ran on a channel with faults");
+        errors++;
+      end
     end
     if (test_name == "realign") begin
       $display("realigns: end 0 %0d, end 1 %0d, the first %0.1f ns after the stray byte; NOLOCK sequences sent by end 1 after it: %0d",

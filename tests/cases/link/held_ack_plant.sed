@@ -1,0 +1,1 @@
+s/^\(    status\.prio_ack  *= \)prio_acked;$/\1prio_expected - 1'b1;/
