@@ -298,7 +298,7 @@ Verification
    * - ``priority_replay``
      - priority frames queued while bulk replays run, and the worst priority latency held under 8 us
    * - ``priority_window``
-     - 200 priority frames offered back to back while end 1 stops reading them, so its store fills and later frames are refused; end 0 must reach and never pass 32 outstanding
+     - 200 priority frames of 8 words offered back to back while end 1 stops reading them for about 670 us, ten of end 0's replay timeouts, on a channel without errors. End 0 must reach and never pass 32 outstanding, and end 1 must send no priority NAK, because a receiver always has room for the 32 frames of a sender's window. The NAKs are counted in end 1's H1 words as they reach end 0. The case prints the count and end 1's fullest store, 502 to 509 of 512 words on seeds 1 to 6
    * - ``port_reset``
      - port reset in mid-traffic, once end 1's core side has taken part of a frame: ``rst_core`` asserted, then ``rst_rx`` and ``rst_tx``; these released, then ``rst_core``. Each end offers a new frame while still in reset, so it is offered in the first core cycle after the release, and the peer's frames are inbound as soon as the link is up
    * - ``realign``
@@ -313,6 +313,8 @@ Verification
      - four frames of 33 to 56 words from end 0 hold the same words, two once and two repeated, and each goes out once with H0 bit 25 flipped, so end 1 hunts through the words and then receives them again in the replay. They are not a training sequence, and at most two words after fill words fail as unit starts in each hunted frame, so the interface allows only the hunt and the replays. Neither end may train, send ``NOLOCK`` or go back to its scan, end 0 must replay, and every frame must arrive once. The case prints the longest hunt and end 1's highest hunted-word and failed-start counts
    * - ``plant_data_error``
      - planted: one delivered word is altered after the frame check, and the run must fail
+   * - ``priority_window`` on the planted receiver
+     - planted: ``link_rx`` reports the priority ACK as each frame enters the store (``tests/cases/link/held_ack_plant.sed``), and the case must fail. It draws 22 priority NAKs on seed 1, as does the receiver of 7abaa9e's parent on seeds 1 to 6 (21 to 22 NAKs with frames of 1 to 8 words)
 
 In ``port_reset`` both ends are reset together, as the interface requires both sides to restart from sequence 0. The case checks that no handshake signal is active in reset, that the offered frame is not taken in the first cycle and is numbered 0, that the frame cut by the reset gets no verdict (the scoreboard flags a verdict without a frame), and that every frame delivered afterwards belongs to the new epoch, so no word from before the reset crosses. It also requires that a frame was cut and that both ends deliver frames after the reset.
 

@@ -143,7 +143,10 @@ module link_tb;
     return mix(32'(sender) * 32'h9E3779B9 + 32'(index) * 1031 + 32'(word));
   endfunction
 
+  bit prio_longest = 0;             // every priority frame of 8 words
+
   function automatic int prio_length(input int sender, input int index);
+    if (prio_longest) return 8;
     return 1 + int'(mix(32'(seed) + 32'(sender) * 7919 + 32'(index) * 3) % 8);
   endfunction
 
@@ -680,6 +683,10 @@ module link_tb;
       if (held > prio_outstanding_max[1]) prio_outstanding_max[1] = held;
     end
 
+  int prio_store_most = 0;            // end 1's priority store, in words
+  always @(posedge tx_clk_a)
+    if (!rst_rx && int'(b.prio_write_count) > prio_store_most) prio_store_most = int'(b.prio_write_count);
+
   // PRIORITY NAKS
   // End 1's units are followed in the words that reach end 0, and every H1 with the
   // priority NAK bit is counted. The count means something only on a clean channel.
@@ -843,6 +850,7 @@ module link_tb;
     void'($urandom(seed));
     bulk_frames = 300;
     prio_frames = 60;
+    prio_longest = test_name == "priority_window";
     check_crc_functions();
 
     // resets: asserted together, released core side last
@@ -911,9 +919,10 @@ module link_tb;
         prio_hold[0] = 0;
       end
       "priority_window": begin
-        // Priority frames back to back while end 1 stops reading them for about 670 us, ten
-        // replay timeouts of end 0. End 0's queue must stop at the window of 32, and end 1,
-        // which must always have room for 32 frames, must never NAK one on a clean channel.
+        // Priority frames of 8 words back to back while end 1 stops reading them for about
+        // 670 us, ten replay timeouts of end 0. End 0's queue must stop at the window of 32,
+        // and end 1, which must always have room for 32 frames, must never NAK one on a clean
+        // channel.
         bulk_frames = 60;
         prio_frames = 200;
         wait_core(3000);
@@ -1044,7 +1053,8 @@ module link_tb;
       errors++;
     end
     if (test_name == "priority_window") begin
-      $display("priority NAKs sent by end 1: %0d", prio_naks_sent_1);
+      $display("priority NAKs sent by end 1: %0d; its priority store held at most %0d of 512 words",
+               prio_naks_sent_1, prio_store_most);
       if (prio_naks_sent_1 != 0) begin
         $display("ERROR end 1: %0d priority NAKs, the first at %0.1f ns, to a sender within its window on a clean channel",
                  prio_naks_sent_1, first_prio_nak_1);
