@@ -136,6 +136,7 @@ bool FrontEnd::step(const Step& step, bool ahead) {
     if (c == "header_bit") { header_flip_next_ = (int)step.number(0); return true; }
     if (c == "lose_lock") {
         if (!link.cut_for_retrain((size_t)step.number(0))) return false;
+        link.transmit_fault_at("cut for a retrain");
         phy.lose_alignment(step.args.size() > 1 ? (Time)(step.real(1) * NS) : 0);
         return true;
     }
@@ -155,6 +156,7 @@ bool FrontEnd::step(const Step& step, bool ahead) {
     }
     if (c == "clock") {
         if (step.args.at(0) == "stop") {
+            link.transmit_fault_at("clock stopped");
             phy.clock.stop();
             record_.line("clockstop %d %lld", port, (long long)scheduler_.now);
         } else {
@@ -164,6 +166,7 @@ bool FrontEnd::step(const Step& step, bool ahead) {
     }
     if (c == "stop_mid_frame") {
         if (!link.bulk_busy()) return false;
+        link.transmit_fault_at("clock stopped");
         phy.clock.stop();
         record_.line("clockstop %d %lld", port, (long long)scheduler_.now);
         return true;
@@ -189,8 +192,17 @@ bool FrontEnd::step(const Step& step, bool ahead) {
         pace_next_ = scheduler_.now;
         return true;
     }
-    if (c == "skew") { phy.pair_skew_mask = (uint8_t)step.number(0); return true; }
-    if (c == "stray_byte") { phy.stray_bytes = (int)step.number(0); return true; }
+    if (c == "skew") {
+        // A skew set before training is a property of the board, not a fault.
+        if (link.state != LinkEnd::DOWN) link.transmit_fault_at("pair skew");
+        phy.pair_skew_mask = (uint8_t)step.number(0);
+        return true;
+    }
+    if (c == "stray_byte") {
+        link.transmit_fault_at("slip");
+        phy.stray_bytes = (int)step.number(0);
+        return true;
+    }
     record_.error(name, "unknown step " + c);
     return true;
 }

@@ -34,12 +34,24 @@ void LinkEnd::reset() {
     drained_ = withheld_ = 0;
     h1_dirty_ = true;
     retrain_pending_ = false;
-    if (state != DOWN) record_.line("linkstate %s %lld DOWN", name.c_str(), (long long)scheduler_.now);
+    if (state != DOWN) {
+        transmit_fault_at("link reset");
+        record_.line("linkstate %s %lld DOWN", name.c_str(), (long long)scheduler_.now);
+    }
     state = DOWN;
 }
 
+void LinkEnd::transmit_fault_at(const char* cause) {
+    if (!transmit_fault)
+        record_.line("note %s %lld first fault on the transmit path: %s", name.c_str(), (long long)scheduler_.now, cause);
+    transmit_fault = true;
+}
+
 void LinkEnd::enter(State next) {
-    if (next == TRAIN && state == ACTIVE) retrains++;
+    if (next == TRAIN && state == ACTIVE) {
+        retrains++;
+        transmit_fault_at("retrain");
+    }
     if (next != state)
         record_.line("linkstate %s %lld %s", name.c_str(), (long long)scheduler_.now, STATE_NAMES[next]);
     state = next;
@@ -103,6 +115,9 @@ void LinkEnd::start_unit(int type, Outgoing* frame, bool replay) {
     unit_id_ = frame ? frame->id : 0;
 
     if (unit_is_bulk_) {
+        if (corrupt_crc_in == 0 || corrupt_header_in == 0 || (drop_word_in == 0 && unit_.size() > 4) ||
+            (frame && !replay && frame->header_flip >= 0))
+            transmit_fault_at("injected frame error");
         if (corrupt_crc_in == 0) unit_.back() ^= 0x00000100u;
         if (corrupt_header_in == 0) unit_[0] ^= 0x00001000u;
         if (drop_word_in == 0 && unit_.size() > 4) unit_.erase(unit_.begin() + 2 + (unit_.size() - 3) / 2);
@@ -184,6 +199,8 @@ uint32_t LinkEnd::next_word() {
         priority_queue.pop_front();
         frame.seq = priority_next_seq_++;
         frame.sent_once = true;
+        frame.first_sent = (long long)scheduler_.now;
+        frame.window = priority_unacked_.size() + 1;
         priority_unacked_.push_back(frame);
         priority_resend_ = priority_unacked_.size();
         start_unit(UNIT_PRIORITY, &priority_unacked_.back(), false);
@@ -295,6 +312,21 @@ void LinkEnd::take_h1(uint32_t h1) {
     credit_limit_ = (h1 >> 4) & 0xFF;
     if (h1 & 8) bulk_replay_ = true;
     if (h1 & 4) priority_replay_ = true;
+
+    // The interface's receiver always has room for a window of 32 priority frames, so with an
+    // intact stream it never refuses one.
+    if ((h1 & 4) && !transmit_fault) {
+        char text[160];
+        if (!priority_unacked_.empty() && priority_unacked_.front().sent_once) {
+            const Outgoing& refused = priority_unacked_.front();
+            snprintf(text, sizeof text, "priority NAK of frame %u, sent good and in order at %.3f us with %zu of 32 "
+                     "unacknowledged, and no fault injected on the link", refused.seq, refused.first_sent / 1e6,
+                     refused.window);
+        } else {
+            snprintf(text, sizeof text, "priority NAK with no priority frame outstanding, and no fault injected on the link");
+        }
+        protocol_error(text);
+    }
     naks_received[0] += (h1 >> 3) & 1;
     naks_received[1] += (h1 >> 2) & 1;
 }

@@ -16,6 +16,8 @@ struct Outgoing {
     bool sent_once = false;
     int header_flip = -1;    // H0 or H1 bit (0 to 63) flipped in its first transmission
     bool ahead = false;    // queued by the front end's second script, ahead of the first script's frames
+    long long first_sent = -1;    // time of the first transmission
+    size_t window = 0;            // unacknowledged frames of the channel with this one, when first sent
 };
 
 class LinkEnd {
@@ -45,6 +47,11 @@ class LinkEnd {
     int corrupt_crc_in = -1, corrupt_header_in = -1, drop_word_in = -1, reject_rx_in = -1;
     int reject_copies = 0;             // further copies of the rejected frame to reject, by sequence number
     bool withhold_credits = false, withhold_priority_ack = false;
+
+    // Set by every fault on the transmit path toward the adapter: an injected error, a slip, a skew,
+    // a retrain, a reset or a stopped clock. Before it, the adapter must never NAK a priority frame.
+    bool transmit_fault = false;
+    void transmit_fault_at(const char* cause);
 
     // statistics
     int replays = 0, bad_frames_seen = 0, naks_sent = 0, retrains = 0;
