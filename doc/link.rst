@@ -314,7 +314,7 @@ Verification
    * - ``plant_data_error``
      - planted: one delivered word is altered after the frame check, and the run must fail
    * - ``priority_window`` on the planted receiver
-     - planted: ``link_rx`` reports the priority ACK as each frame enters the store (``tests/cases/link/held_ack_plant.sed``), and the case must fail. It draws 22 priority NAKs on seed 1, as does the receiver of 7abaa9e's parent on seeds 1 to 6 (21 to 22 NAKs with frames of 1 to 8 words)
+     - planted: ``link_rx`` reports the priority ACK as each frame enters the store (``tests/cases/link/held_ack_plant.sed``), and the case must fail. It draws 22 priority NAKs on seed 1. A scratch copy with the ``link_rx`` part of 7abaa9e reverted draws 22 on each of seeds 1 to 6
 
 In ``port_reset`` both ends are reset together, as the interface requires both sides to restart from sequence 0. The case checks that no handshake signal is active in reset, that the offered frame is not taken in the first cycle and is numbered 0, that the frame cut by the reset gets no verdict (the scoreboard flags a verdict without a frame), and that every frame delivered afterwards belongs to the new epoch, so no word from before the reset crosses. It also requires that a frame was cut and that both ends deliver frames after the reset.
 

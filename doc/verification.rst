@@ -564,6 +564,24 @@ At commit e9b7bd9 both pass. In ``header_error_hunt`` neither end trains or leav
 
 Each scenario takes about 2 s of simulation. The link watch and the latency from the last copy are also held by unit tests of the comparator (``LinkWatchTest`` in ``tests/top/test_compare.py``), which give each check an input that must fail.
 
+Priority refusals
+-----------------
+
+The interface specification gives every receiver room for the 32 priority frames of a sender's window, so the adapter must never NAK a priority frame that reached it intact and in sequence (Priority channel). The front-end model keeps at most 8 priority frames unacknowledged, so every frame it sends is within its window. It marks the first fault on its transmit path toward the adapter with a ``note`` line, and any priority NAK it receives before that mark fails the run as a protocol error. The error names the frame at the NAK's priority ACK + 1, when it was first sent and how many frames were then unacknowledged. These are faults:
+
+- a frame CRC error, header error, header bit flip or dropped word, once it is applied to a frame;
+- a stray byte, and a pair skew set after the link has left ``DOWN``;
+- a cut for a retrain, and every return of the front end from ``ACTIVE`` to ``TRAIN``, whichever end started it;
+- a stop of the forwarded clock, and a link reset of an end that was not ``DOWN``.
+
+A NAK after the mark is allowed, whichever frame it names, because a later frame may have been cut, dropped or sent into the adapter's training. The check is therefore exact up to a scenario's first fault and checks nothing after it. A clock offset or wander is not a fault.
+
+With the ``link_rx`` part of 7abaa9e reverted in a scratch copy, ``one_block_writes_cold_one_port`` fails on 10 priority NAKs of port A (``make test-top-seeds``, seed 1), each naming a frame sent with 8 of 32 unacknowledged, ``r4_pool_exhaustion`` on 34 and ``context_covered_count`` on 16 and 19 (ports A and B). None of the three has a fault before its NAKs. With the held ACK none of them draws a priority NAK, on seed 1 and in ``make test-top``.
+
+In ``make test-top`` at 5b91ffd, 99 of the 104 full scenarios pass and no scenario fails this check. The five that fail miss response latency only, with no priority NAK (``one_block_writes_cold``, ``one_block_writes_cold_one_port``, ``one_block_writes_cold_32``, ``latency_open_burst_64`` and ``latency_open_burst_64_small``). Seven scenarios draw priority NAKs, each after its first fault: ``frame_crc_replay`` (6), ``rx_word_slip_retrain`` (4), ``peer_retrain_cut_frame`` (2), ``gap_window_bad_copy_16th``, ``gap_window_parked_bad_copy``, ``header_error_hunt`` and ``peer_retrain_cut_responses`` (1 each).
+
+The link testbench's ``priority_window`` case holds the same rule at the unit (link layer note, Verification).
+
 Command-block bursts and data frames on a read
 ----------------------------------------------
 
@@ -1054,7 +1072,7 @@ Models
 
 The models are C++ classes driven by one event scheduler in picoseconds. Clocks accumulate their half periods in femtoseconds, so an offset of a few ppm and a sinusoidal wander are kept exactly. When the adapter's own clock models need time slots, the scheduler steps to them as well.
 
-- Front-end chip (``tb/link_end.cpp``, ``tb/front_end.cpp``): a full link end. It trains, aligns words on ``MARK``, checks headers and frame CRCs, hunts after a bad header, runs go-back-N on both channels with the credit rule, drops duplicates from a replay without a NAK (2,048 numbers behind on the bulk channel, 128 on the priority channel), repeats NAKs and replays on the timers. Words discarded while it hunts don't count towards its retrain after 32 invalid words, and in ``ACTIVE`` it ignores the peer's ``LOCKED`` sequences however many there are. Errors can be injected: a bad frame CRC, a bad header check, one chosen bit of H0 or H1 flipped in a chosen frame, a dropped word, credits or priority ACKs withheld, an outbound frame discarded as bad, a stray byte in the lane stream (every later word arrives rotated by a byte), a loss of receive alignment in mid-frame that cuts the frame and retrains (see Link outages), and the forwarded clock stopped (also in mid-frame) and restarted. It holds a read's response until it has accepted the named bulk frame, and logs the adapter's training periods and its own link state. A front end can run a second script (actors ``a`` and ``b``) on the same link and tags. Up to eight of its bulk frames wait ahead of those the first script has queued, so a scenario can keep a number of reads open while the first script feeds writes as fast as credit allows.
+- Front-end chip (``tb/link_end.cpp``, ``tb/front_end.cpp``): a full link end. It trains, aligns words on ``MARK``, checks headers and frame CRCs, hunts after a bad header, runs go-back-N on both channels with the credit rule, drops duplicates from a replay without a NAK (2,048 numbers behind on the bulk channel, 128 on the priority channel), repeats NAKs and replays on the timers. A priority NAK that reaches it before any fault on its transmit path fails the run (see Priority refusals). Words discarded while it hunts don't count towards its retrain after 32 invalid words, and in ``ACTIVE`` it ignores the peer's ``LOCKED`` sequences however many there are. Errors can be injected: a bad frame CRC, a bad header check, one chosen bit of H0 or H1 flipped in a chosen frame, a dropped word, credits or priority ACKs withheld, an outbound frame discarded as bad, a stray byte in the lane stream (every later word arrives rotated by a byte), a loss of receive alignment in mid-frame that cuts the frame and retrains (see Link outages), and the forwarded clock stopped (also in mid-frame) and restarted. It holds a read's response until it has accepted the named bulk frame, and logs the adapter's training periods and its own link state. A front end can run a second script (actors ``a`` and ``b``) on the same link and tags. Up to eight of its bulk frames wait ahead of those the first script has queued, so a scenario can keep a number of reads open while the first script feeds writes as fast as credit allows.
 - Cache chip (``tb/cache_model.cpp``): checks parity and message framing on the output bus, asserts ``beo_stop`` by script or at random and checks that no more than 16 beats follow it, answers reads from a sparse memory after a delay drawn from a range that each scenario sets (``read_delay``, in reverse order, held back, or never on request), corrupts data or tag parity on request, stops its forwarded clock on request (also a chosen number of cycles after the last beat of a read response, or after a chosen number of its beats, the rest being dropped), and runs the register script. After its clock returns it sends nothing until it has seen ``bei_stop`` again.
 - SRAM (``tb/sram_model.h``): 1Mx36 pipelined no-turnaround part. Address, control and byte writes are registered on a rising edge, and write data is taken two edges later. The model sees sram_clk 3.536 ns after the adapter's pin, drives read data 3.5 ns after the next edge and holds it 1.5 ns after the one after, with the inverted word in between. The adapter sees each change 1.52 ns later. These are the late figures of the SRAM budget in the I/O timing note, so a capture half a cycle early fails. It checks for bus contention and undriven write bytes. Linear bursts of four are supported. A supervisor step (``sram_watch`` with the regions ``context``, ``index`` or ``pool``) makes any read of a word of those regions that was never written since power-up fail the run.
 
