@@ -189,7 +189,8 @@ module read_stream
   // ==========================================================================
 
   slot_state_t slot_state [SLOTS];
-  slot_t       slot       [SLOTS];
+  (* ram_style = "distributed" *)
+  slot_t       slot       [SLOTS];             // read only at the sender's choice
   logic [SLOTS-1:0] older [SLOTS];             // older[a][b]: slot a was issued before slot b
   logic [SLOTS-1:0] slot_busy;
   logic [SLOTS-1:0] scrub;
@@ -210,14 +211,10 @@ module read_stream
       scrub[s] = slot_state[s] == SLOT_WAIT && !slot_alive[s] && outstanding[s] == '0;
     end
 
-  // Icarus can't select a field of an unpacked array element, so each record is viewed whole.
+  // The exchange of each slot is kept in flip-flops as well, because the
+  // order and liveness checks read every slot at once and the records are
+  // in LUT RAM with one read port.
   logic [EW-1:0] slot_exchange [SLOTS];
-
-  for (genvar v = 0; v < SLOTS; v++) begin : slot_views
-    slot_t view;
-    assign view             = slot[v];
-    assign slot_exchange[v] = view.exchange;
-  end
 
   always_comb
     for (int s = 0; s < SLOTS; s++) begin
@@ -1875,8 +1872,10 @@ module read_stream
   end
 
   always_ff @(posedge clk)
-    if (issue_fire)
-      slot[chunk_slot] <= slot_in;
+    if (issue_fire) begin
+      slot[chunk_slot]          <= slot_in;
+      slot_exchange[chunk_slot] <= exchange_index;
+    end
 
   // Slot liveness, registered. An exchange whose end is applied in this
   // cycle is dead from the next, as its valid bit will be. A dead slot stays
