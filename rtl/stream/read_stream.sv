@@ -1230,9 +1230,11 @@ module read_stream
   // stale. Each entry is cancelled once.
   logic [31:0] entry_out;                      // request made, not yet ended
   logic [31:0] cancel_sent;
+  (* ram_style = "distributed" *)
   logic [1:0]  sweep_slot [32];                // copy of the entry's slot for the sweep
   logic [4:0]  cancel_sweep;
   logic [SLOTS-1:0] slot_dead;
+  logic        cancel_step, cancel_due;
 
   always_comb
     for (int s = 0; s < SLOTS; s++)
@@ -1241,6 +1243,9 @@ module read_stream
   always_ff @(posedge clk)
     if (request_go)
       sweep_slot[free_entry] <= chunk_slot;
+
+  assign cancel_step = !rd_cancel_valid || rd_cancel_ready;
+  assign cancel_due  = entry_out[cancel_sweep] && slot_dead[sweep_slot[cancel_sweep]];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1254,11 +1259,10 @@ module read_stream
       cancel_sweep    <= '0;
       rd_cancel_valid <= 1'b0;
     end else begin
-      if (!rd_cancel_valid || rd_cancel_ready)
+      if (cancel_step)
         cancel_sweep <= cancel_sweep + 5'd1;
-      if (!rd_cancel_valid || rd_cancel_ready)
-        rd_cancel_valid <= entry_out[cancel_sweep] && !cancel_sent[cancel_sweep] &&
-                           slot_dead[sweep_slot[cancel_sweep]];
+      if (cancel_step)
+        rd_cancel_valid <= cancel_due && !cancel_sent[cancel_sweep];
       for (int n = 0; n < 32; n++) begin
         if (request_go && free_entry == 5'(n))
           entry_out[n] <= 1'b1;
@@ -1266,14 +1270,13 @@ module read_stream
           entry_out[n] <= 1'b0;
         if (request_go && free_entry == 5'(n))
           cancel_sent[n] <= 1'b0;
-        else if ((!rd_cancel_valid || rd_cancel_ready) && cancel_sweep == 5'(n) && entry_out[n] &&
-                 slot_dead[sweep_slot[n]])
+        else if (cancel_step && cancel_sweep == 5'(n) && cancel_due)
           cancel_sent[n] <= 1'b1;
       end
     end
 
   always_ff @(posedge clk)
-    if (!rd_cancel_valid || rd_cancel_ready)
+    if (cancel_step)
       rd_cancel_entry <= cancel_sweep;
 
   logic issue_fire;
