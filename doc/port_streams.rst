@@ -347,7 +347,7 @@ When a slot is free or being read out (see Slot reuse), the scheduler picks the 
 Slot reuse
 ~~~~~~~~~~
 
-A slot that the sender is reading out can take the next chunk, but only one, and a free slot is taken first. The slot keeps its state ``SENDING`` with a flag for the chunk behind it, and when the read-out ends it goes to ``WAIT`` instead of ``FREE``. Its record is rewritten when the chunk is issued, because the sender works from its own copy.
+A slot that the sender is reading out can take the next chunk, but only one, and a free slot is taken first. The slot keeps its state ``SENDING`` with a flag for the chunk behind it, and when the read-out ends it goes to ``WAIT`` instead of ``FREE``. Its record is rewritten when the chunk is issued, because the sender works from its own copy. The four records are kept in distributed RAM, which is read only at the sender's choice of slot, and each slot's exchange index is kept in flip-flops as well for the age matrix and the liveness checks, which look at all four slots at once.
 
 A request into the slot being read waits until the sender has read the 16 beats it can fill, or until the read-out has passed the frame's last beat. The response then can't overwrite a beat the sender has yet to read. The compare is registered and is made for the request that follows this cycle's, since the read position only grows. After the last request of a run it is made again, because the next run starts at another beat. With the guard taken out, the streams testbench fails with staging reads of beats that hold no response.
 
@@ -382,7 +382,7 @@ The back-end reports the end of each entry on ``rd_done``: its response arrived 
 
 Each entry keeps the command of its request and its first beat in the slot (32 by 13 bits in distributed RAM). A run never crosses a change of command, so this is the command of every block the request covers. Requests of a slot are made in offset order, so the beat orders them by offset. A slot keeps the beat, command and kind of its failed request with the lowest offset, updated a cycle after each failed completion and cleared when the slot's next chunk starts.
 
-The entries still outstanding for a slot whose exchange has ended are cancelled on ``rd_cancel``, one step of a sweep over the 32 entries a cycle, so that their responses arrive as stale.
+The entries still outstanding for a slot whose exchange has ended are cancelled on ``rd_cancel``, one step of a sweep over the 32 entries a cycle, so that their responses arrive as stale. The sweep reads its own copy of each entry's slot (distributed RAM) at the sweep position only.
 
 Sender
 ~~~~~~
@@ -1123,6 +1123,48 @@ We timed the Slot reuse (5c14b67) against the release RTL on four seeds with ``m
 
 The reuse adds 77 logic cells a port. Its worst paths lie in the dispatch, the write stream, the exchange pick and the sender's piece logic, 6.5 to 7.1 ns of routing each, and none passes through the reuse's flag, guard or slot search. A first form with the guard's compare unregistered put that compare on the worst path of seed 2 (113.0 MHz). The unit stays above the 90 MHz core clock on every seed, but below the 120 MHz target that the release RTL reached on seed 4 only.
 
+Read-side area
+~~~~~~~~~~~~~~
+
+Two changes give back logic cells in the read stream without changing any port cycle for cycle:
+
+- The four slot records (90 bits each) were flip-flops behind a 4:1 multiplexer for the sender and four fixed views for the order checks. They are now distributed RAM with one read port at ``chosen_slot``, written as before at the issue, and a 6-bit copy of each slot's exchange stays in flip-flops for the age matrix and the liveness registers.
+- The cancel sweep tested ``slot_dead[sweep_slot[n]]`` for each of the 32 entries. That test only counts when ``cancel_sweep`` equals ``n``, so it is made once at the sweep position, and the slot copy becomes a 32 by 2 distributed RAM with that one read.
+
+Both are the same logic read differently, and the streams testbench (``make -f mk/stream.mk test-stream``) passes after each with the same listed misses (rate 2 at 5.03 bytes a cycle, rate 6 at 0.59 M/s), and so does ``make test-top-xcheck``. We measured them with ``make -f mk/stream.mk pack-stream`` and ``time-stream``:
+
+.. list-table:: ``port_streams``, one port
+   :header-rows: 1
+
+   * - Run
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - TRELLIS_RAMW
+     - Seed 1
+     - Seed 2
+   * - base faaf3f4
+     - 9,953
+     - 5,038
+     - 193
+     - 115.7 MHz
+     - 115.2 MHz
+   * - slot records in distributed RAM
+     - 9,824
+     - 4,732
+     - 215
+     - not run
+     - not run
+   * - and the sweep's slot copy
+     - 9,660
+     - 4,668
+     - 217
+     - 117.6 MHz
+     - 113.8 MHz
+
+The two changes give back 293 logic cells a port, 586 for both ports, within the 50 or so that any reordering of the netlist moves. The base was synthesized and timed again from an export of faaf3f4 with the same targets. Synthesized with its hierarchy kept (``read_slang --keep-hierarchy`` and ``synth_ecp5 -nowidelut -noflatten``), the read stream goes from 3,845 LUT4, 353 CCU2C, 18 DPR16X4 and 2,097 flip-flops to 3,430, 349, 42 and 1,727. The worst path of seed 1 runs from the write stream's count queue into ``drain_left``, and that of seed 2 from the walker queue's read pointer through the planner into the result queue's write pointer, so neither passes through the logic that changed. Seed 2 is 1.4 MHz lower than the base and seed 1 1.9 MHz higher. Seeds 3 and 4 give 120.0 and 107.7 MHz against 111.9 and 115.5 at the base, so the mean of the four seeds is 114.8 MHz against 114.6, but seed 4 is 7.8 MHz lower. Its worst path runs from the sender's record copy ``send`` through the read-out count into ``slot_rd_valid`` and the sender's piece flags, logic that is the same in both builds and was only placed differently. We did not try to recover it.
+
+The whole design (``make area``) packs into 82,577 logic cells (98.7 %) and 202 EBR at ac28359, against 83,178 at faaf3f4, so 601 fewer. The port streams' rows fall by 1,086 (19,274 to 18,188), more than the unit's own figure, and units that did not change moved by the rest (the LVDS ports 700 more, the command units 165 and the CRC units 133 fewer, the others 30 or less). These moves were not traced. ``make test-top`` gives the same 97 passes and the same seven listed misses as the base, with identical latencies and end times in every scenario's log.
+
 Send queue attempt
 ~~~~~~~~~~~~~~~~~~
 
@@ -1448,4 +1490,4 @@ Open points
 - The testbench's walker answers in 3 cycles. The read scheduler still waits for each descriptor, so at the top level, with about 12 cycles a walker round trip, the request rate for scattered blocks has not been measured.
 - The unit misses the 120 MHz target on seed 1 (118.6 MHz, see What was run), with its worst path in the read stream. Seed 2 was not run on this tree, and the write stream has not been timed inside the top level, where the ports have real drivers.
 - ``r6_short_reversed`` misses 391.3 MB/s because its command blocks share the link with the data frames (see Short frames), and ``small_io_writes`` and ``small_io_rate`` are set by the open, the context unit and the stage's single context read (see One-block writes, which also records the dispatch and stage changes that were tried and taken out).
-- One port's unit takes about 6,300 LUT4 and 5,000 flip-flops. The requirements' unit table has no line for the port streams, so the two copies are not in the 48,000-LUT estimate.
+- One port's unit takes about 6,400 LUT4 and 4,700 flip-flops. The requirements' unit table has no line for the port streams, so the two copies are not in the 48,000-LUT estimate.

@@ -141,7 +141,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | The dispatch's table of each tag's newest block or parked frame counts in 7-bit block numbers, so a data frame can be parked for an unrelated block that took a number 128 or more blocks after its own tag's last entry | the wait is bounded by that block's open, or by a stalled queue's stall; no scenario reaches it |
 | A block that reuses a tag waits in the command unit until the tag's close is done, about 5 us after 32 responses acknowledged in one H1; its own data frame is parked and other exchanges' frames pass it, but the blocks queued behind the held block, and frames parked behind those blocks, wait as long (review row S29, partly fixed) | the command unit checks one block at a time |
 | A data frame that would pass a parked frame by 16 or more frames waits in the dispatch's front register, and the link's frames behind it wait with it, until the parked frame enters the write stream. While a parked frame that follows a parked frame of its tag waits, the count starts from an older frame, so the wait can be longer. How often this happens in the top-level scenarios was not measured; `latency_open_burst_64` gives 7.51 and 8.44 us with it, 7.51 and 8.72 us at release 1.3. Intake numbers are kept modulo 256, so chained frames waiting without a break while more than 240 data frames are parked and leave would let a frame pass unchecked; no scenario comes near that | the tracker has one fragment slot per link position of the gap rule's window, and a frame 16 positions ahead of one it has not seen would find its slot held by a newer fragment (port streams note, Parked frames) |
-| With the gap rule in link positions the whole design packs into 83,190 of 83,640 logic cells (99.5 %, `make area`), 753 more than at 988d6d8, of which the port streams and CRC units take 345 and units that did not change 408. It was not placed or routed | the positions, the late test and the passing limit cost about 170 cells a port; the rest is the synthesis moving unchanged units, not traced |
+| The whole design packs into 82,577 of 83,640 logic cells (98.7 %, `make area` at ac28359) and 202 of 208 EBR. It was not placed or routed at this fill | the read stream's slot records and the cancel sweep's slot copy in distributed RAM gave back 601 cells against 83,178 at faaf3f4; the port streams' rows fell by 1,086, and unchanged units moved by the rest, not traced |
 | A `GAP` proved at a link position whose frame never reaches the tracker (dropped or failed by the write stream's context stage) is reported at the next frame that takes the same slot, up to 16 positions later, or at a late frame of its own exchange, not at the proving frame. A fragment whose slot no tracker frame takes for 128 positions can be taken as in time by a late frame of its exchange, because the tracker keeps positions modulo 256 | frames dropped before the tracker pass it no verdict; the outcome is otherwise exact (block CRC units note, Exchange table, fragments and the gap rule) |
 | A late abort of a tag's previous exchange, for example one replayed after a priority NAK behind the block that reuses the tag, can end the new exchange `ABORTED`; the open waits only for the abort held in the abort register (review row S30, serious) | the interface does not forbid a reuse while an abort is unacknowledged; neither that rule nor taking acknowledged aborts before a later open was built |
 | Review rows S33 to S36 (minor, open): every frame failed at classification is probed and the probes stall classification, about 3.3 us for repeated failures of one exchange by reading; a `write_fail` from classification can overtake an earlier frame's failure still in the tracker, so the exchange ends `COUNT_MISMATCH` instead of, say, `OVERLAP`; an abort for a tag whose block waits in the queue (up to about 12 us) is dropped with up to three of its 4 us resends; a bad block that reuses a tag still waits out the 96-cycle hold | found by reading after the RTL landed (design review, rows S29 to S36); no test reaches them |
@@ -157,7 +157,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | After failing a read, the adapter can send three or four more of its data frames, which the comparator accepts | the interface names "a frame that was already moving"; whether several frames are that was not followed through |
 | The design takes 82,437 logic cells of 83,640 (98.6 %) and 202 of 208 EBR after placement at the release; the requirements estimate 48,000 LUTs and 146 EBR | every unit but the context unit is above its estimate (table in the microarchitecture note); this release's parked frames, start queue and link change took about 690 cells and four EBR, and the command parser's byte-count table in block RAM and the tracker's shared fragment compare gave back about 1,270 cells and took two EBR |
 | The release run's seeds 3 and 4 miss the core at 77.34 and 87.97 MHz, and the meeting seeds keep modest margins (the core at 93.19 MHz on the committed seed 1, 3.5 % above 90; release 1.2 met on three seeds) | the worst path of seeds 3 and 4 is the one of release 1.2's seed 3, in port B's walker lane 0 from the set manager through a line record's read into its write enable, 85 and 82 % routing; the walker's paths were not restaged in this release |
-| Out of context, units short of a third above their clock: port streams 118.0/111.6 MHz (115.7/117.9 with the start bypass, whose worst paths do not pass through it, and 117.1/115.6 against 120.8/109.1 on seeds 3/4) and the command unit 120.6/125.5 MHz (seeds 1/2, release commit; 116.4/116.5 and 123.8/113.3 at release 1.2), walker port 111.3/114.5 MHz (unchanged RTL since release 1.0), against 120 | the port streams' worst path on seed 2 runs from the write stream's commit queue through the dispatch's path queue for parked frames into the tracker's commit valid; the others are mostly routing in paths these changes did not touch (the walker's line record into a loop register, the command unit's table arbiter) |
+| Out of context, units short of a third above their clock: port streams 117.6/113.8 MHz at ac28359 against 115.7/115.2 at faaf3f4 (seeds 3/4 120.0/107.7 against 111.9/115.5) and the command unit 120.6/125.5 MHz (seeds 1/2, release commit; 116.4/116.5 and 123.8/113.3 at release 1.2), walker port 111.3/114.5 MHz (unchanged RTL since release 1.0), against 120 | the port streams' worst paths run through the write stream (planner, drain and realignment buffer, seeds 1 to 3) and the read sender's read-out count (seed 4), logic that the slot-record change did not alter; the others are mostly routing in paths these changes did not touch (the walker's line record into a loop register, the command unit's table arbiter) |
 | Hold is met on every seed, but only within nextpnr's timing model | nextpnr gives the global clock network zero delay and skew, has no pad-side figures for the I/O cell flops, checks IDDRX2F data against the slow clock, and has no figures for ECLKSYNCB STOP and the CLKDIVF reset, which the sign-off checks with zero setup and hold; the sign-off adds no uncertainty for these |
 | The SRAM read hold margin rests on the assumed SRAM output hold of 1.5 ns, and the simulation SRAM models use the late figures only | no device figure is confirmed; the models test setup, not the early hold corner |
 | The crossing check reads structure only, and once matched paths by a net's other names: on the synthesized netlist of an intermediate commit (`841a399`) it put two data bits of port B's bulk transmit FIFO under the write pointer's row and failed; it passes at the release commit | it does not prove that a pointer is gray-coded, that held data stays still until the acknowledge returns, or the reset release order; the link and I/O testbenches and the reset scenarios cover those, and synchronizer MTBF is not computed. The intermediate failure was not diagnosed |
