@@ -189,7 +189,8 @@ module read_stream
   // ==========================================================================
 
   slot_state_t slot_state [SLOTS];
-  slot_t       slot       [SLOTS];
+  (* ram_style = "distributed" *)
+  slot_t       slot       [SLOTS];             // read only at the sender's choice
   logic [SLOTS-1:0] older [SLOTS];             // older[a][b]: slot a was issued before slot b
   logic [SLOTS-1:0] slot_busy;
   logic [SLOTS-1:0] scrub;
@@ -210,14 +211,10 @@ module read_stream
       scrub[s] = slot_state[s] == SLOT_WAIT && !slot_alive[s] && outstanding[s] == '0;
     end
 
-  // Icarus can't select a field of an unpacked array element, so each record is viewed whole.
+  // The exchange of each slot is kept in flip-flops as well, because the
+  // order and liveness checks read every slot at once and the records are
+  // in LUT RAM with one read port.
   logic [EW-1:0] slot_exchange [SLOTS];
-
-  for (genvar v = 0; v < SLOTS; v++) begin : slot_views
-    slot_t view;
-    assign view             = slot[v];
-    assign slot_exchange[v] = view.exchange;
-  end
 
   always_comb
     for (int s = 0; s < SLOTS; s++) begin
@@ -1233,9 +1230,11 @@ module read_stream
   // stale. Each entry is cancelled once.
   logic [31:0] entry_out;                      // request made, not yet ended
   logic [31:0] cancel_sent;
+  (* ram_style = "distributed" *)
   logic [1:0]  sweep_slot [32];                // copy of the entry's slot for the sweep
   logic [4:0]  cancel_sweep;
   logic [SLOTS-1:0] slot_dead;
+  logic        cancel_step, cancel_due;
 
   always_comb
     for (int s = 0; s < SLOTS; s++)
@@ -1244,6 +1243,9 @@ module read_stream
   always_ff @(posedge clk)
     if (request_go)
       sweep_slot[free_entry] <= chunk_slot;
+
+  assign cancel_step = !rd_cancel_valid || rd_cancel_ready;
+  assign cancel_due  = entry_out[cancel_sweep] && slot_dead[sweep_slot[cancel_sweep]];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1257,11 +1259,10 @@ module read_stream
       cancel_sweep    <= '0;
       rd_cancel_valid <= 1'b0;
     end else begin
-      if (!rd_cancel_valid || rd_cancel_ready)
+      if (cancel_step)
         cancel_sweep <= cancel_sweep + 5'd1;
-      if (!rd_cancel_valid || rd_cancel_ready)
-        rd_cancel_valid <= entry_out[cancel_sweep] && !cancel_sent[cancel_sweep] &&
-                           slot_dead[sweep_slot[cancel_sweep]];
+      if (cancel_step)
+        rd_cancel_valid <= cancel_due && !cancel_sent[cancel_sweep];
       for (int n = 0; n < 32; n++) begin
         if (request_go && free_entry == 5'(n))
           entry_out[n] <= 1'b1;
@@ -1269,14 +1270,13 @@ module read_stream
           entry_out[n] <= 1'b0;
         if (request_go && free_entry == 5'(n))
           cancel_sent[n] <= 1'b0;
-        else if ((!rd_cancel_valid || rd_cancel_ready) && cancel_sweep == 5'(n) && entry_out[n] &&
-                 slot_dead[sweep_slot[n]])
+        else if (cancel_step && cancel_sweep == 5'(n) && cancel_due)
           cancel_sent[n] <= 1'b1;
       end
     end
 
   always_ff @(posedge clk)
-    if (!rd_cancel_valid || rd_cancel_ready)
+    if (cancel_step)
       rd_cancel_entry <= cancel_sweep;
 
   logic issue_fire;
@@ -1875,8 +1875,10 @@ module read_stream
   end
 
   always_ff @(posedge clk)
-    if (issue_fire)
-      slot[chunk_slot] <= slot_in;
+    if (issue_fire) begin
+      slot[chunk_slot]          <= slot_in;
+      slot_exchange[chunk_slot] <= exchange_index;
+    end
 
   // Slot liveness, registered. An exchange whose end is applied in this
   // cycle is dead from the next, as its valid bit will be. A dead slot stays
