@@ -695,6 +695,12 @@ module write_tracker
   offset_t     fragment_stop    [16];
   logic [5:0]  fragment_command [16];
 
+  // The indexed reads of a stop and a context come from copies in distributed
+  // RAM, because a 16-way mux of the flops costs more cells than the RAM. The
+  // flops stay for the compares over all slots.
+  (* ram_style = "distributed" *) offset_t     merge_stop [16];
+  (* ram_style = "distributed" *) logic [11:0] expire_ctx [16];
+
   // commit registers
   logic [9:0]  work_index;         // next staging entry to read
   logic [3:0]  work_slot;
@@ -1311,7 +1317,7 @@ module write_tracker
         end
         MERGE: begin
           if (merge_found) begin
-            work_exchange.mark          <= fragment_stop[merge_index];
+            work_exchange.mark          <= merge_stop[merge_index];
             work_exchange.command       <= fragment_command[merge_index];
             fragment_valid[merge_index] <= 1'b0;
             state                       <= MERGE_LOOK;
@@ -1328,7 +1334,7 @@ module write_tracker
 
         // GAP: a fragment still held 16 link positions after it arrived
         EXPIRE_READ: begin
-          victim_ctx <= fragment_ctx[work_slot];
+          victim_ctx <= expire_ctx[work_slot];
           if (fragment_valid[work_slot]) state <= EXPIRE_WAIT;
           else                           state <= INSERT;
         end
@@ -1384,6 +1390,8 @@ module write_tracker
       fragment_start[work_slot]   <= work.start;
       fragment_stop[work_slot]    <= work.stop;
       fragment_command[work_slot] <= work.last_command;
+      merge_stop[work_slot]       <= work.stop;
+      expire_ctx[work_slot]       <= work.ctx;
     end
   end
 
