@@ -62,9 +62,10 @@ module read_crc
   end
 
   // CRC STAGE
-  // The step is linear, so the state part and the data part are formed apart.
-  // A single word goes to the data part as the second word behind a zero
-  // word, which from a zero state gives the one-word step.
+  // Folding a state into the first word of the step gives the same result as
+  // stepping the state apart (step32(s, w) = step32(s ^ w, 0)), so the state is
+  // XORed into the data and one 64-bit data matrix serves both beat widths. A
+  // single word goes in as the second word behind a zero word.
   logic        stage_last;
   logic [31:0] crc_state;
   logic [31:0] state_in;
@@ -78,11 +79,10 @@ module read_crc
     else if (stage_follows) state_in = crc_state;
     else                    state_in = saved;
     if (stage_mask == 2'b11)
-      data_in = stage_data;
+      data_in = {stage_data[63:32], stage_data[31:0] ^ state_in};
     else
-      data_in = {stage_mask[0] ? stage_data[31:0] : stage_data[63:32], 32'h0};
-    state_next = (stage_mask == 2'b11 ? step64(state_in, 64'h0) : step32(state_in, 32'h0))
-               ^ step64(32'h0, data_in);
+      data_in = {(stage_mask[0] ? stage_data[31:0] : stage_data[63:32]) ^ state_in, 32'h0};
+    state_next = step64(32'h0, data_in);
     stage_last = stage_position + (stage_mask == 2'b11 ? 15'd2 : 15'd1) == stage_block_words;
   end
 
