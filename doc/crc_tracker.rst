@@ -133,6 +133,8 @@ The 16 fragment contexts are compared with a single key, and the match is regist
 - The slot check runs after the frame's own coverage update, so a frame that fills the hole in the 16th position is in time.
 - The command index reported for ``GAP`` is the mark's, which is the command holding the lowest missing offset, as the interface specification requires. When the mark moves to the end of a frame (or of a merged fragment), the index is taken from that frame's last segment: its ``command``, plus one when it carries ``command_end``. Only a trailer segment can end a block, so a hole that starts at a trailer names the trailer's own command, and a hole that starts at a block boundary inside a command names that command. Every command has at least one block, so the next command's index is always one more.
 
+The merge reads a fragment's stop and ``EXPIRE_READ`` reads a fragment's context at one slot. Both fields are written a second time into distributed RAM at ``INSERT`` and read there, because a 16-way mux of the flip-flops costs more cells than the RAM (about 410 logic cells a tracker). The flip-flops remain for the compares over all 16 slots. The copies are written in the same cycle, at the same slot, as the flip-flops, so every read returns the same value. A tracker whose copies were written wrongly failed the testbench's ``random`` case (wrong stop and context) and its ``gap`` case (wrong context alone).
+
 Open, abort and reset
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -161,7 +163,7 @@ The read stream presents each data beat with its slot, the block length and the 
 
 A beat at position 0 starts from 0xFFFFFFFF. Any other beat takes the slot's saved state, or the state of the beat just before it when that beat was on the same slot, because that beat writes the RAM at the same edge.
 
-The step is split as in the tracker. The state part is the one-word or two-word step of the state with zero data, and the data part is the 64-bit step of the data from a zero state, a single word being placed second behind a zero word. The saved state is read from the distributed RAM in the input stage, addressed by the beat's slot, because a read in the CRC stage (which would need no bypass) put the RAM read in front of the step and reached only 105 MHz. The RAM read, the slot compare and the zero test of the position are therefore the only logic between the inputs and the input registers. The block end is found in the CRC stage from the registered position and length. ``port_rst`` is registered once, as in the tracker, so ``beat_ready`` falls one cycle after ``port_rst`` rises.
+The step is linear, and a state stepped over a word gives the same result as the XOR of the two stepped from a zero state (``step32(s, w) = step32(s ^ w, 0)``). The state is therefore XORed into the beat's first word, and one 64-bit step from a zero state serves both widths, a single word being placed second behind a zero word. Separate one-word and two-word steps of the state took about 250 logic cells more. The saved state is read from the distributed RAM in the input stage, addressed by the beat's slot, because a read in the CRC stage (which would need no bypass) put the RAM read in front of the step and reached only 105 MHz. The RAM read, the slot compare and the zero test of the position are therefore the only logic between the inputs and the input registers. The block end is found in the CRC stage from the registered position and length. ``port_rst`` is registered once, as in the tracker, so ``beat_ready`` falls one cycle after ``port_rst`` rises.
 
 Rates
 -----
@@ -491,6 +493,47 @@ The link positions of the gap rule were timed against base 988d6d8 with the same
      - 128.0 / 126.0
 
 The 134 cells and 73 flip-flops are the position bits of the 16 fragments, the late test per slot and the position registers. The worst path of seed 1 runs from the control register into the event queue's target compare (8.26 ns), and that of seed 2 from the tag rows' EBR output into ``way_context`` (7.81 ns). Neither passes through the new logic.
+
+Indexed fragment reads and the read step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We measured the two area changes above with ``make -f mk/crc.mk area-crc`` and timed them with the ``time-crc`` targets of ``mk/crc.mk``, against base 8f9e02a. In the whole design (``make area``) the four units fall from 13,184 to 11,886 logic cells, and the design from 83,962 to 82,791 (99.0 %), with 202 EBR. The top-level scenarios (``make test-top``) print the same figures and verdicts with and without the change.
+
+.. list-table:: Cells after packing and fmax, seed 1
+   :header-rows: 1
+
+   * - Unit
+     - Version
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - TRELLIS_RAMW
+     - fmax, bare / shell (MHz)
+   * - ``write_tracker``
+     - base 8f9e02a
+     - 5,804
+     - 2,797
+     - 48
+     - 121.1 / 126.1
+   * - ``write_tracker``
+     - stop and context copies in distributed RAM
+     - 5,395
+     - 2,797
+     - 57
+     - 126.0 / 130.6
+   * - ``read_crc``
+     - base 8f9e02a
+     - 1,060
+     - 210
+     - 32
+     - 135.7 / 133.5
+   * - ``read_crc``
+     - state folded into the data
+     - 807
+     - 210
+     - 32
+     - 133.6 / 130.6
+
+The nine added ``TRELLIS_RAMW`` cells are the write ports of the copies. The base figures of the tracker are those of the link positions above (same RTL, same cell count), and those of the generator were taken on an earlier tree whose generator RTL is the same as the base's. Neither base was timed again. At seed 2 the bare tracker reaches 136.8 MHz and the bare generator 130.7 MHz (128.0 and 128.0 MHz in the earlier runs), and the shells were not run. The tracker's shell reports its input ``verdict_arrival`` as undriven, so the shell packs into only 3,841 logic cells and times less than the whole tracker.
 
 Verification
 ------------

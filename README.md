@@ -142,7 +142,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | The dispatch's table of each tag's newest block or parked frame counts in 7-bit block numbers, so a data frame can be parked for an unrelated block that took a number 128 or more blocks after its own tag's last entry | the wait is bounded by that block's open, or by a stalled queue's stall; no scenario reaches it |
 | A block that reuses a tag waits in the command unit until the tag's close is done, about 5 us after 32 responses acknowledged in one H1; its own data frame is parked and other exchanges' frames pass it, but the blocks queued behind the held block, and frames parked behind those blocks, wait as long (review row S29, partly fixed) | the command unit checks one block at a time |
 | A data frame that would pass a parked frame by 16 or more frames waits in the dispatch's front register, and the link's frames behind it wait with it, until the parked frame enters the write stream. While a parked frame that follows a parked frame of its tag waits, the count starts from an older frame, so the wait can be longer. How often this happens in the top-level scenarios was not measured; `latency_open_burst_64` gives 7.51 and 8.44 us with it, 7.51 and 8.72 us at release 1.3. Intake numbers are kept modulo 256, so chained frames waiting without a break while more than 240 data frames are parked and leave would let a frame pass unchecked; no scenario comes near that | the tracker has one fragment slot per link position of the gap rule's window, and a frame 16 positions ahead of one it has not seen would find its slot held by a newer fragment (port streams note, Parked frames) |
-| With the gap rule in link positions the whole design packs into 83,190 of 83,640 logic cells (99.5 %, `make area`), 753 more than at 988d6d8, of which the port streams and CRC units take 345 and units that did not change 408. It was not placed or routed | the positions, the late test and the passing limit cost about 170 cells a port; the rest is the synthesis moving unchanged units, not traced |
+| With the gap rule in link positions the whole design packed into 83,190 of 83,640 logic cells (99.5 %, `make area`), 753 more than at 988d6d8, of which the port streams and CRC units took 345 and units that did not change 408. With the merges that followed it packed into 83,962 (over the device) at 8f9e02a, and with the tracker's fragment copies in distributed RAM and the read CRC's single data step it packs into 82,791 (99.0 %) at d8df020. Neither was placed or routed | the positions, the late test and the passing limit cost about 170 cells a port; the rest is the synthesis moving unchanged units, not traced |
 | A `GAP` proved at a link position whose frame never reaches the tracker (dropped or failed by the write stream's context stage) is reported at the next frame that takes the same slot, up to 16 positions later, or at a late frame of its own exchange, not at the proving frame. A fragment whose slot no tracker frame takes for 128 positions can be taken as in time by a late frame of its exchange, because the tracker keeps positions modulo 256 | frames dropped before the tracker pass it no verdict; the outcome is otherwise exact (block CRC units note, Exchange table, fragments and the gap rule) |
 | A late abort of a tag's previous exchange, for example one replayed after a priority NAK behind the block that reuses the tag, can end the new exchange `ABORTED`; the open waits only for the abort held in the abort register (review row S30, serious) | the interface does not forbid a reuse while an abort is unacknowledged; neither that rule nor taking acknowledged aborts before a later open was built |
 | Review rows S33 to S36 (minor, open): every frame failed at classification is probed and the probes stall classification, about 3.3 us for repeated failures of one exchange by reading; a `write_fail` from classification can overtake an earlier frame's failure still in the tracker, so the exchange ends `COUNT_MISMATCH` instead of, say, `OVERLAP`; an abort for a tag whose block waits in the queue (up to about 12 us) is dropped with up to three of its 4 us resends; a bad block that reuses a tag still waits out the 96-cycle hold | found by reading after the RTL landed (design review, rows S29 to S36); no test reaches them |
