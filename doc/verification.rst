@@ -412,6 +412,36 @@ Tests
    * - ``gap_window_parked_frame``
      - write tag 1's missing frame is the 16th data frame after its last one on the link, and a one-block write's frame, whose block waits behind three others, arrives ahead of that last frame: tag 1 must end ``GOOD`` (design review, row S37)
      -
+   * - ``gap_window_parked_16th``
+     - as ``gap_window_parked_frame`` with two frames parked behind their own blocks ahead of tag 1's last frame, and tag 1's missing frame exactly the 16th data frame after the last on the link: tag 1 must end ``GOOD``
+     - S37
+   * - ``gap_window_parked_three_16th``
+     - the same with three frames parked
+     - S37
+   * - ``gap_window_parked_17th``
+     - the same with tag 1 of five frames, so that its frame 4 is the 16th data frame after the last and its missing frame 3 follows as the 17th: tag 1 must end ``GAP``, timed from the 16th frame's last byte. The front end pauses 20 us before each of the two frames, so a ``GAP`` declared early misses its start point
+     - S37
+   * - ``gap_window_parked_bad_copy``
+     - ``gap_window_parked_16th`` with one of the 15 frames between tag 1's last frame and its missing frame sent first with a bad frame CRC and then again. The bad copy is not a good data frame, so tag 1 must end ``GOOD``
+     - S37
+   * - ``gap_window_bad_copy_16th``
+     - the same with no frame parked, so that only the bad copy could move the window
+     - 
+   * - ``peer_retrain_cut_responses``
+     - port B's front end loses its word boundary 40 words into a 2,048-byte frame and cuts it with training and ``NOLOCK`` while the responses of six short writes and a read are due. Each must leave within 4 us plus the 8.4 us retrain bound of the link outages below, because the interface gives status no allowance of its own for a retrain
+     - S38
+   * - ``latency_open_burst_64_small``
+     - both ports open 64 writes together, each of one command of one to three 64-byte blocks, and send their frames of 64 to 128 bytes interleaved over all 64 in windows of 16, port A taking the exchanges at random and port B newest first: every response within 4 us of its last byte
+     - 
+   * - ``latency_open_burst_32_small``
+     - the same with 32 writes a port
+     - 
+   * - ``one_block_writes_cold_one_port``
+     - ``one_block_writes_cold`` on port A alone, 1,026 writes opened so that every frame meets a cold context and walker line, port B enabled and idle
+     - 
+   * - ``one_block_writes_cold_32``
+     - ``one_block_writes_cold`` with the data of 32 exchanges a port sent back to back instead of 64
+     - 
 
 Results of the full list
 ------------------------
