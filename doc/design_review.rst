@@ -398,3 +398,59 @@ The cases below were worked and found sound, or could not be shown:
 - Start queue entries duplicated by a stop and a reopen. Each begin clears the pending bit that exactly one start has set, so an extra entry is only dropped, and the one checked first begins the exchange now open. A stop's clear comes two cycles after the stop is taken and no check is read in those cycles, so it never displaces a check's clear. At most 2,046 entries are held against 2,047 places of the LFSR. Filling the queue needs about 1,984 reads waiting behind 64 active ones and some 60 duplicates, and the open then waits as it did at 245645a. The exchange timer is disarmed for reads at their open, so a start that waits long in the queue is not failed by it.
 - Fill ahead of the victim. The victim's items are in the item store's registered output in the cycle after the victim read and are taken into the miss registers then. A fill return in that cycle writes the RAM but not that output, and one in the victim read cycle would need a round trip of zero cycles, because the fill is first offered in that cycle. The order therefore needs one cycle of latency, not the SRAM crossing. The install still waits for both returns and for the write-back's grant. ``make test-ctx`` answers a read miss with a dirty victim in 27 cycles and the simulation check did not stop in 300,000 cycles.
 - Hunt with status words. While hunting, a status word counts only after at least 14 ``EYE``, and only a word after ``IDLE`` is tested as a unit start. A one-byte rotation leaves ``IDLE`` unchanged, and ``realign``, ``header_hunt`` and ``payload_training_hunt`` pass on seeds 1 to 3.
+
+Gap rule in link positions, replay after a retrain, fill queues and restages
+----------------------------------------------------------------------------
+
+Six changes were reviewed together from the documents and the RTL, and some of the cases were run: the gap rule counted in link positions, with the dispatch's positions and passing limit, the write stream carrying them and the tracker's slot by position and late test (port streams note, Parked frames; block CRC units note, Exchange table, fragments and the gap rule; interface specification, Data frame, commits up to ``3c1dbcf``), the link replay of both channels after a retrain, the ACK check's wait for a replay, the second NAK of a hunted unit and the held priority ACK (link layer note, Replay after a retrain; interface specification, Training and Bulk channel, merges ``08affaa`` and ``7abaa9e``), the command unit's lane fill queue and the close's wait for it (command unit note, Lane fill queue, ``e9a3c40``), the context unit's fill table of two entries and the chunk reader's overlapped reads (context cache note, ``631a064``), the read stream's start bypass (port streams note, Start queue, ``faaf3f4``) and the walker lane's timing restage (walker note, Timing restage, ``8f9e02a``). Rows S39 to S43 are the findings. None is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - S39
+     - serious
+     - A chained frame parked on a look-up one cycle old takes a passing floor newer than its predecessor, and a good exchange ends ``GAP``. The park decision uses ``tag_pending``, a flop of ``newest_pending``, so a data frame whose first beat leaves the front register in the cycle after its tag's parked frame left the queue is still parked, as a chained frame. When no chained frame waits, the floor is then taken from the oldest parked frame in the queue, which is newer than the predecessor that has just left. The port streams note says that this floor is no newer than any predecessor, and the comment in the dispatch names only the case of an empty queue, where the floor of intake minus 16 is safe. In link order: the block of write tag 1 behind two other blocks, tag 1's second piece P at position p, a block that reuses tag 100 (held, its response not yet acknowledged), tag 100's frame Z at p + 1, tag 1's first piece C at p + 2, and the first pieces of 16 exchanges opened ahead. P leaves the queue one cycle before C's first beat moves, so C is parked behind Z with the floor at Z. The limit lets frames up to position p + 16 go straight while C waits, the frame at p + 16 takes P's fragment slot in the tracker, and tag 1 ends ``GAP`` with its whole byte count as residual, although C came second after P. The reference model answers ``GOOD``
+     - Open. When a chained frame parks, the dispatch should take the floor from intake minus 16 whenever the compare of the park cycle (``newest_pending``) shows the predecessor gone, whatever else the queue holds, and from the oldest parked frame otherwise. That holds the frames behind the chained frame until it leaves, as the empty-queue case does now. The note's sentence on the chained floor should then say which look-up it assumes
+     - scratch top-level scenario built for this review, not in the repository, with a probe in a scratch copy of the dispatch and the tracker: seed 1, P of 8 bytes, two blocks ahead of tag 1's block. The probe shows the chained park with the predecessor gone and the floor at Z, then the frame at position 17 expiring tag 1's fragment in slot 1, and tag 1 ends ``GAP`` (status 2, residual 68). The sweep over the lengths of P and the blocks ahead is in the paragraph below. No committed test reaches it
+   * - S40
+     - minor
+     - A retrain of the adapter while the front end stays ``ACTIVE`` discards the front end's units without a NAK, and nothing asks for them again. The adapter's training sends ``LOCKED`` whenever its receiver is aligned, and a peer in ``ACTIVE`` ignores training with ``LOCKED``, so the front end does not retrain and has no retrain of its own to replay after. This happens when the adapter retrains on a protocol error, and in the case of row S38 when the front end has already returned to ``ACTIVE`` (it takes the adapter's ``IDLE`` as the sign) and made its one replay before the adapter reaches the cut unit's failed frame CRC, up to 646 words later. The adapter takes units received while it is not ``ACTIVE`` as ignored (``unit_ignored``), with no NAK, and its return to ``ACTIVE`` replays only its own frames. A later frame of the same channel then draws a NAK for the sequence gap, but the last frames before a pause wait for the front end's replay timer, 65.5 us. The cut unit's own failed CRC asks for a replay of its own channel only, so on the priority channel an abort sent during the adapter's training waits that long
+     - Open. The adapter should ask for both replays in its first unit after every return to ``ACTIVE``, because it has discarded without a NAK whatever reached it in ``TRAIN``. The interface (Training) should then state it for both sides
+     - none, found by reading. The link cases and ``peer_retrain_cut_frame`` pass (paragraph below), and none of them stops the front end's traffic after the adapter's late retrain
+   * - S41
+     - minor
+     - A priority NAK asked for at a header error or by a hunted unit stays outstanding until a priority frame with the expected number arrives, and is repeated every 4,096 cycles meanwhile. Inbound priority frames are abort requests, so on a port without aborts the adapter sends a priority NAK every 32.8 us for as long as no abort comes. In a scratch scenario with one header error on port B's data and 300 us of quiet link after it, the front end received 1 bulk NAK and 10 priority NAKs, and made 1 replay. Each NAK replays nothing and costs a link control unit, but a front end that counts NAKs as link errors counts one every 32.8 us. The first NAK of a hunt predates this round, and the hunted unit's second NAK adds another occasion
+     - Open. A NAK that finds nothing to replay is harmless under the interface's rules, which allow the repeat. The receiver could let a priority NAK lapse after one repeat without a priority unit of any number, or the interface could say that a repeat is sent only while units of that channel arrive
+     - scratch top-level scenario built for this review, seed 1: ``priority_naks_in`` 10 at front end B in 300 us after the error
+   * - S42
+     - minor
+     - The held priority ACK is not in the interface. The priority channel section still says that the receiver always has room for 32 priority frames and that ACKs follow the bulk rules, while the adapter now holds the priority ACK of a good frame for as long as its store holds more than 253 words. The command unit drains aborts at about 36 core cycles each when the context comes from the SRAM, so the 32 frames of a window take about 12.8 us, by our reading, and longer when the end engine is held. A front end that waits for an abort's ACK before it reuses the tag, which row S30 proposes, waits as long. If the ACK is held beyond 8,192 cycles the front end's replay timer resends its whole window, and every priority replay (after a NAK, a retrain or the timer) starts at the held ACK + 1, so up to 32 frames that the store already holds are sent again and discarded
+     - Open. The interface (Priority channel) should state that the adapter acknowledges a priority frame only while its store has room for a whole window behind it, and give the longest hold from the abort rate, so that a front end can size its timer and its tag reuse
+     - the link case ``priority_window`` and its planted receiver, which pass and fail as the link layer note says; no case measures the hold
+   * - S43
+     - minor
+     - Every top-level run on seed 2 stops at 1.64 us since the fill table merged. The context pipeline's check "context fill returned without a table entry" is the only one of its new flop checks without the ``reset_seen`` guard, and on seed 2 the unknown values drawn before the first reset make ``fill_valid`` high in the first reset cycle, before ``reset_seen`` is set. ``make test-top-seeds`` therefore reports every scenario of seed 2 as broken. ``smoke_mixed`` runs to its end on seeds 4 to 8, so figures over seeds quoted since the merge can't include seed 2. CI runs seed 1 and is not affected
+     - Open. The check should take ``reset_seen``, or ``!rst``, like the checks beside it. A scratch copy with that check made a message instead of a stop shows it once, at 1.64 us with reset asserted, and ``smoke_mixed`` on seed 2 then passes
+     - ``make test-top-seeds`` of the six ``gap_window_*`` scenarios on seeds 1 to 3: seeds 1 and 3 pass, seed 2 stops with the check in every run
+
+These rows were made from the documents and the RTL after the six changes had landed. We read ``git diff 988d6d8 HEAD -- rtl/`` whole, ``stream_dispatch.sv`` whole, the sequencer, fragment slots and late test of ``write_tracker.sv``, the verdict queue and tracker verdict outputs of ``write_stream.sv``, the ACK check, snapshot, choice and training states of ``link_tx.sv``, the NAK, verdict, peer-active and held-ACK logic of ``link_rx.sv``, the lane fill queue, list issue and close outputs of ``command_unit.sv``, the fill table, C stage, responses, store ports and simulation checks of ``context_pipeline.sv``, ``chunk_reader.sv`` whole, the start queue of ``read_stream.sv``, and the manager sequence, slot record writes and route check of ``walker_lane.sv``. Of the documents we read the port streams note (Parked frames, Start queue), the block CRC units note (Exchange table, fragments and the gap rule), the interface specification (Training, Bulk channel, Priority channel, Data frame, the ``GAP`` status), the link layer note (Receiver, What had to be decided, Replay after a retrain) and the command unit note (Lane fill queue), and of the context cache and walker notes only their SRAM queue and lane room paragraphs. We did not read the context model or the link model, the testbenches beyond the streams testbench's queue cases and the top-level scenario builder, or the walker's timing paths.
+
+We ran ``make test-stream``, ``make test-crc``, ``make test-link``, ``make test-cmd``, ``make test-ctx`` and ``make test-walker``, which pass, and ``make test-top-seeds`` with seeds 1 and 3 for ``peer_retrain_cut_frame`` (port B out of ``ACTIVE`` 5.42 and 4.99 us in the round that loses the boundary, 0.89 us in the other, against 8.4), ``peer_retrain_cut_responses`` (4.69 and 4.70 us), ``header_error_hunt`` (worst last copy 2.80 and 1.83 us on port B), the six ``gap_window_*`` scenarios (all pass), ``one_block_writes_cold_one_port`` (9.23 and 9.69 us), ``one_block_writes_cold`` (up to 10.23 us) and ``latency_open_burst_64`` (4.82 and 4.57 us on port B), the last three missing 4 us as the known issues say. For S39 a scratch scenario was swept over the length of P (4 to 60 bytes in steps of 4) and the number of blocks ahead of tag 1's block (1 to 5) on seeds 1 and 3 to 6, after a coarser sweep (5 lengths, 0 to 20 blocks, seeds 1 and 3) in which no chained park found its predecessor gone. SWEEP_RESULT We did not run ``make test-top``, the long runs, either model, synthesis or timing, and built nothing for S40 and S42.
+
+The cases below were worked and found sound, or could not be shown:
+
+- Positions and intake numbers. The intake number counts every data frame at its first beat and the position only those with a good verdict, so 16 intake numbers never span more than 16 positions, and the limit is if anything early. A bad verdict and a replayed duplicate take no position, the tracker takes a slot only for good and fail verdicts, and a port reset clears the counters, the tracker and the queues together. The room flag's one-cycle lag only holds a frame longer. A fragment in the slot of a late parked frame is expired at that frame, and a frame of its exchange that passed meanwhile is caught by the late test, so neither step fails an exchange early when the predecessor's floor is right.
+- Late test. A fragment is late for the frames 17 to 144 positions after it, so one 16 positions back is in time, and a frame that reaches the tracker up to 111 positions before a fragment's own position is not taken as late for it. The wrap of the position bits is the known issue.
+- ACK check against a replay. A replay starts only in ``CHOOSE`` outside an apply and the settle cycle after it, and the check waits while a replay is pending in ``CHOOSE``. A check made in the cycle before a replay becomes pending is applied before the replay starts, so the jump test always reads the send position that the apply meets.
+- Peer active. ``peer_active`` is cleared while the transmitter is not ``ACTIVE`` and the training lasts at least 32 words, so a snapshot taken before the retrain can't show it. A peer still in ``TRAIN`` sends neither ``IDLE`` nor units, so the replay waits for it.
+- Lane fill queue. The lane takes a drop first, then a fill, and its ready falls for at most about 30 cycles, so the close's wait for an empty queue ends. A close meets a queued beat of its own context only if the exchange opened and ended within a few cycles, which the reuse hold makes impossible for a reopened tag. A lane that has no room for the next chunk stalls the list port through the full queue, which costs time but does not deadlock.
+- Fill table. A request for a context in the table, a read of a client with a read in the table and a close all wait in C, and the hits that pass a parked miss never touch its slot, whose index entry is cleared. A request for the victim of a parked miss misses in turn, and its fill enters the SRAM queue behind the victim's write-back, because a miss starts only from ``M_IDLE``, which the first miss reaches once its write-back is queued. A full write that misses takes no table entry but moves the hand, which can reach a slot held by a fill only after 1,024 such misses within one fill's round trip.
+- Chunk reader. The entry read is the return that leaves one read outstanding in ``ENTRY_WAIT``, because returns keep their order. A new chunk is taken at 14 items held at most, so 17 more fit in the 32-entry buffer.
+- Start bypass. A start takes the bypass only when the queue, the candidate, the head and the pending push are all empty, so no entry of its tag is queued and no pending bit is needed. A stop that meets it in the head register is taken by the head's own stop compare in the cycle of the bypass or after it.
+- Walker restage. The eviction armed in ``M_VICTIM`` is written in ``M_EVICT`` with the same hold and discard tests as before, and the delayed clear write lands before ``M_SET`` reads a set. The route check's registered context is flagged when ``M_SET`` writes the line in the cycle of the read. We did not check the restage against the walker's timing reports.
