@@ -416,7 +416,7 @@ Six changes were reviewed together from the documents and the RTL, and some of t
    * - S39
      - serious
      - A chained frame parked on a look-up one cycle old takes a passing floor newer than its predecessor, and a good exchange ends ``GAP``. The park decision uses ``tag_pending``, a flop of ``newest_pending``, so a data frame whose first beat leaves the front register in the cycle after its tag's parked frame left the queue is still parked, as a chained frame. When no chained frame waits, the floor is then taken from the oldest parked frame in the queue, which is newer than the predecessor that has just left. The port streams note says that this floor is no newer than any predecessor, and the comment in the dispatch names only the case of an empty queue, where the floor of intake minus 16 is safe. In link order: the block of write tag 1 behind two other blocks, tag 1's second piece P at position p, a block that reuses tag 100 (held, its response not yet acknowledged), tag 100's frame Z at p + 1, tag 1's first piece C at p + 2, and the first pieces of 16 exchanges opened ahead. P leaves the queue one cycle before C's first beat moves, so C is parked behind Z with the floor at Z. The limit lets frames up to position p + 16 go straight while C waits, the frame at p + 16 takes P's fragment slot in the tracker, and tag 1 ends ``GAP`` with its whole byte count as residual, although C came second after P. The reference model answers ``GOOD``
-     - Open. When a chained frame parks, the dispatch should take the floor from intake minus 16 whenever the compare of the park cycle (``newest_pending``) shows the predecessor gone, whatever else the queue holds, and from the oldest parked frame otherwise. That holds the frames behind the chained frame until it leaves, as the empty-queue case does now. The note's sentence on the chained floor should then say which look-up it assumes
+     - Open. When a chained frame parks, the dispatch should take the floor from intake minus 16 whenever the compare of the park cycle (``newest_pending``) shows the predecessor gone, whatever else the queue holds, and from the oldest parked frame otherwise. That holds the frames behind the chained frame until it leaves, as the empty-queue case does now. The note's sentence on the chained floor should then say which look-up it assumes. A scratch copy of the dispatch with that one change, built for this review and not kept, still parks C on the stale look-up in all 16 failing runs below, and tag 1 ends ``GOOD`` in each. It also passes ``smoke_mixed`` and the six ``gap_window_*`` scenarios on seed 1. The streams testbench and the rate runs were not run on it
      - scratch top-level scenario built for this review, not in the repository, with a probe in a scratch copy of the dispatch and the tracker: seed 1, P of 8 bytes, two blocks ahead of tag 1's block. The probe shows the chained park with the predecessor gone and the floor at Z, then the frame at position 17 expiring tag 1's fragment in slot 1, and tag 1 ends ``GAP`` (status 2, residual 68). Over the lengths of P and the blocks ahead, tag 1 ended ``GAP`` in 16 of 375 runs, exactly those with the stale park (paragraph below). No committed test reaches it
    * - S40
      - minor
@@ -439,7 +439,7 @@ Six changes were reviewed together from the documents and the RTL, and some of t
      - Open. The check should take ``reset_seen``, or ``!rst``, like the checks beside it. A scratch copy with that check made a message instead of a stop shows it once, at 1.64 us with reset asserted, and ``smoke_mixed`` on seed 2 then passes
      - ``make test-top-seeds`` of the six ``gap_window_*`` scenarios on seeds 1 to 3: seeds 1 and 3 pass, seed 2 stops with the check in every run
 
-These rows were made from the documents and the RTL after the six changes had landed. We read ``git diff 988d6d8 HEAD -- rtl/`` whole, ``stream_dispatch.sv`` whole, the sequencer, fragment slots and late test of ``write_tracker.sv``, the verdict queue and tracker verdict outputs of ``write_stream.sv``, the ACK check, snapshot, choice and training states of ``link_tx.sv``, the NAK, verdict, peer-active and held-ACK logic of ``link_rx.sv``, the lane fill queue, list issue and close outputs of ``command_unit.sv``, the fill table, C stage, responses, store ports and simulation checks of ``context_pipeline.sv``, ``chunk_reader.sv`` whole, the start queue of ``read_stream.sv``, and the manager sequence, slot record writes and route check of ``walker_lane.sv``. Of the documents we read the port streams note (Parked frames, Start queue), the block CRC units note (Exchange table, fragments and the gap rule), the interface specification (Training, Bulk channel, Priority channel, Data frame, the ``GAP`` status), the link layer note (Receiver, What had to be decided, Replay after a retrain) and the command unit note (Lane fill queue), and of the context cache and walker notes only their SRAM queue and lane room paragraphs. We did not read the context model or the link model, the testbenches beyond the streams testbench's queue cases and the top-level scenario builder, or the walker's timing paths.
+These rows were made from the documents and the RTL after the six changes had landed. We read every RTL change since 988d6d8, ``stream_dispatch.sv`` whole, the sequencer, fragment slots and late test of ``write_tracker.sv``, the verdict queue and tracker verdict outputs of ``write_stream.sv``, the ACK check, snapshot, choice and training states of ``link_tx.sv``, the NAK, verdict, peer-active and held-ACK logic of ``link_rx.sv``, the lane fill queue, list issue and close outputs of ``command_unit.sv``, the fill table, C stage, responses, store ports and simulation checks of ``context_pipeline.sv``, ``chunk_reader.sv`` whole, the start queue of ``read_stream.sv``, and the manager sequence, slot record writes and route check of ``walker_lane.sv``. Of the documents we read the port streams note (Parked frames, Start queue), the block CRC units note (Exchange table, fragments and the gap rule), the interface specification (Training, Bulk channel, Priority channel, Data frame, the ``GAP`` status), the link layer note (Receiver, What had to be decided, Replay after a retrain) and the command unit note (Lane fill queue), and of the context cache and walker notes only their SRAM queue and lane room paragraphs. We did not read the context model or the link model, the testbenches beyond the streams testbench's queue cases and the top-level scenario builder, or the walker's timing paths.
 
 We ran ``make test-stream``, ``make test-crc``, ``make test-link``, ``make test-cmd``, ``make test-ctx`` and ``make test-walker``, which pass, and ``make test-top-seeds`` with seeds 1 and 3 for ``peer_retrain_cut_frame`` (port B out of ``ACTIVE`` 5.42 and 4.99 us in the round that loses the boundary, 0.89 us in the other, against 8.4), ``peer_retrain_cut_responses`` (4.69 and 4.70 us), ``header_error_hunt`` (worst last copy 2.80 and 1.83 us on port B), the six ``gap_window_*`` scenarios (all pass), ``one_block_writes_cold_one_port`` (9.23 and 9.69 us), ``one_block_writes_cold`` (up to 10.23 us) and ``latency_open_burst_64`` (4.82 and 4.57 us on port B), the last three missing 4 us as the known issues say. For S39 a scratch scenario was swept over the length of P (4 to 60 bytes in steps of 4) and the number of blocks ahead of tag 1's block (1 to 5) on seeds 1 and 3 to 6, after a coarser sweep (5 lengths, 0 to 20 blocks, seeds 1 and 3) in which no chained park found its predecessor gone. Of the 375 runs of the fine sweep, 227 parked C as a chained frame, and 16 did so with its predecessor already gone, at three or four of the 75 pairs of length and blocks ahead on each seed. Tag 1 ended ``GAP`` in exactly those 16 runs and ``GOOD`` in the other 359. Every run of the scratch scenario ends at its time limit, because the reference model opens the block that reuses tag 100 while the adapter drops it when its hold ends, so only tag 1's response was read. We did not run ``make test-top``, the long runs, either model, synthesis or timing, and built nothing for S40 and S42.
 
