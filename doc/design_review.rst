@@ -422,7 +422,7 @@ Six changes were reviewed together from the documents and the RTL, and some of t
      - minor
      - A retrain of the adapter while the front end stays ``ACTIVE`` discards the front end's units without a NAK, and nothing asks for them again. The adapter's training sends ``LOCKED`` whenever its receiver is aligned, and a peer in ``ACTIVE`` ignores training with ``LOCKED``, so the front end does not retrain and has no retrain of its own to replay after. This happens when the adapter retrains on a protocol error, and in the case of row S38 when the front end has already returned to ``ACTIVE`` (it takes the adapter's ``IDLE`` as the sign) and made its one replay before the adapter reaches the cut unit's failed frame CRC, up to 646 words later. The adapter takes units received while it is not ``ACTIVE`` as ignored (``unit_ignored``), with no NAK, and its return to ``ACTIVE`` replays only its own frames. A later frame of the same channel then draws a NAK for the sequence gap, but the last frames before a pause wait for the front end's replay timer, 65.5 us. The cut unit's own failed CRC asks for a replay of its own channel only, so on the priority channel an abort sent during the adapter's training waits that long
      - Open. The adapter should ask for both replays in its first unit after every return to ``ACTIVE``, because it has discarded without a NAK whatever reached it in ``TRAIN``. The interface (Training) should then state it for both sides
-     - none, found by reading. The link cases and ``peer_retrain_cut_frame`` pass (paragraph below), and none of them stops the front end's traffic after the adapter's late retrain
+     - none, found by reading and not shown. A scratch link case built for this review, not in the repository, forced end 1's transmitter into a retrain while its receiver was aligned, at 180 moments around end 0's last three bulk frames (seed 1). End 1 trained with ``LOCKED``, end 0 stayed ``ACTIVE``, and end 1 took one or two of end 0's bulk units as ignored in about 50 of the runs, but a later bulk frame drew the NAK in every one of them, every frame arrived within 12.2 us and no frame passed the case's limits. Its priority frames had all been sent earlier, so the priority part was not exercised, and we did not find a placement that caught end 0's last bulk frame
    * - S41
      - minor
      - A priority NAK asked for at a header error or by a hunted unit stays outstanding until a priority frame with the expected number arrives, and is repeated every 4,096 cycles meanwhile. Inbound priority frames are abort requests, so on a port without aborts the adapter sends a priority NAK every 32.8 us for as long as no abort comes. In a scratch scenario with one header error on port B's data and 300 us of quiet link after it, the front end received 1 bulk NAK and 10 priority NAKs, and made 1 replay. Each NAK replays nothing and costs a link control unit, but a front end that counts NAKs as link errors counts one every 32.8 us. The first NAK of a hunt predates this round, and the hunted unit's second NAK adds another occasion
@@ -441,7 +441,7 @@ Six changes were reviewed together from the documents and the RTL, and some of t
 
 These rows were made from the documents and the RTL after the six changes had landed. We read every RTL change since 988d6d8, ``stream_dispatch.sv`` whole, the sequencer, fragment slots and late test of ``write_tracker.sv``, the verdict queue and tracker verdict outputs of ``write_stream.sv``, the ACK check, snapshot, choice and training states of ``link_tx.sv``, the NAK, verdict, peer-active and held-ACK logic of ``link_rx.sv``, the lane fill queue, list issue and close outputs of ``command_unit.sv``, the fill table, C stage, responses, store ports and simulation checks of ``context_pipeline.sv``, ``chunk_reader.sv`` whole, the start queue of ``read_stream.sv``, and the manager sequence, slot record writes and route check of ``walker_lane.sv``. Of the documents we read the port streams note (Parked frames, Start queue), the block CRC units note (Exchange table, fragments and the gap rule), the interface specification (Training, Bulk channel, Priority channel, Data frame, the ``GAP`` status), the link layer note (Receiver, What had to be decided, Replay after a retrain) and the command unit note (Lane fill queue), and of the context cache and walker notes only their SRAM queue and lane room paragraphs. We did not read the context model or the link model, the testbenches beyond the streams testbench's queue cases and the top-level scenario builder, or the walker's timing paths.
 
-We ran ``make test-stream``, ``make test-crc``, ``make test-link``, ``make test-cmd``, ``make test-ctx`` and ``make test-walker``, which pass, and ``make test-top-seeds`` with seeds 1 and 3 for ``peer_retrain_cut_frame`` (port B out of ``ACTIVE`` 5.42 and 4.99 us in the round that loses the boundary, 0.89 us in the other, against 8.4), ``peer_retrain_cut_responses`` (4.69 and 4.70 us), ``header_error_hunt`` (worst last copy 2.80 and 1.83 us on port B), the six ``gap_window_*`` scenarios (all pass), ``one_block_writes_cold_one_port`` (9.23 and 9.69 us), ``one_block_writes_cold`` (up to 10.23 us) and ``latency_open_burst_64`` (4.82 and 4.57 us on port B), the last three missing 4 us as the known issues say. For S39 a scratch scenario was swept over the length of P (4 to 60 bytes in steps of 4) and the number of blocks ahead of tag 1's block (1 to 5) on seeds 1 and 3 to 6, after a coarser sweep (5 lengths, 0 to 20 blocks, seeds 1 and 3) in which no chained park found its predecessor gone. Of the 375 runs of the fine sweep, 227 parked C as a chained frame, and 16 did so with its predecessor already gone, at three or four of the 75 pairs of length and blocks ahead on each seed. Tag 1 ended ``GAP`` in exactly those 16 runs and ``GOOD`` in the other 359. Every run of the scratch scenario ends at its time limit, because the reference model opens the block that reuses tag 100 while the adapter drops it when its hold ends, so only tag 1's response was read. We did not run ``make test-top``, the long runs, either model, synthesis or timing, and built nothing for S40 and S42.
+We ran ``make test-stream``, ``make test-crc``, ``make test-link``, ``make test-cmd``, ``make test-ctx`` and ``make test-walker``, which pass, and ``make test-top-seeds`` with seeds 1 and 3 for ``peer_retrain_cut_frame`` (port B out of ``ACTIVE`` 5.42 and 4.99 us in the round that loses the boundary, 0.89 us in the other, against 8.4), ``peer_retrain_cut_responses`` (4.69 and 4.70 us), ``header_error_hunt`` (worst last copy 2.80 and 1.83 us on port B), the six ``gap_window_*`` scenarios (all pass), ``one_block_writes_cold_one_port`` (9.23 and 9.69 us), ``one_block_writes_cold`` (up to 10.23 us) and ``latency_open_burst_64`` (4.82 and 4.57 us on port B), the last three missing 4 us as the known issues say. For S39 a scratch scenario was swept over the length of P (4 to 60 bytes in steps of 4) and the number of blocks ahead of tag 1's block (1 to 5) on seeds 1 and 3 to 6, after a coarser sweep (5 lengths, 0 to 20 blocks, seeds 1 and 3) in which no chained park found its predecessor gone. Of the 375 runs of the fine sweep, 227 parked C as a chained frame, and 16 did so with its predecessor already gone, at three or four of the 75 pairs of length and blocks ahead on each seed. Tag 1 ended ``GAP`` in exactly those 16 runs and ``GOOD`` in the other 359. Every run of the scratch scenario ends at its time limit, because the reference model opens the block that reuses tag 100 while the adapter drops it when its hold ends, so only tag 1's response was read. For S40 we ran only the scratch link case described in its row. We did not run ``make test-top``, the long runs, either model, synthesis or timing, and built nothing for S42.
 
 The cases below were worked and found sound, or could not be shown:
 
