@@ -683,12 +683,13 @@ module context_pipeline #(
     if (rst)
       reset_seen <= 1'b1;
 
-  always_ff @(posedge clk) begin
-    if (reset_seen && c_decides != (c_valid && c_phase == LOOKUP && !c_wait))
+  // The fill return path is not yet cleared in the first reset cycles, so no check runs in reset.
+  always_ff @(posedge clk) if (reset_seen && !rst) begin
+    if (c_decides != (c_valid && c_phase == LOOKUP && !c_wait))
       $fatal(1, "decision flop of C differs from its stage");
-    if (reset_seen && rsp_busy != (rsp_loading || |rsp_held))
+    if (rsp_busy != (rsp_loading || |rsp_held))
       $fatal(1, "response busy flop differs from the response register");
-    if (reset_seen && c_valid && c_phase == LOOKUP && c_wait != c_wait_now)
+    if (c_valid && c_phase == LOOKUP && c_wait != c_wait_now)
       $fatal(1, "registered table wait differs from the table");
     if (fill_valid && miss == M_VICTIM_READ && fill_slot[table_filling] == miss_slot)
       $fatal(1, "context fill returned before the victim's items were held");
