@@ -53,7 +53,8 @@ def read_run(directory, name):
                 misses.append(problem)
             else:
                 broken.append(problem)
-    if not figures:
+    # A scenario that checks only its outcome prints no figures, and its comparison's PASS stands alone.
+    if not figures and verdict != "PASS":
         broken.append("no figures")
     return figures, misses, broken
 
@@ -61,9 +62,10 @@ def read_run(directory, name):
 def table(build, names, seeds):
     lines, broken_runs, missed = [], [], 0
     for name in names:
-        runs = {}
+        runs, misses_by_seed = {}, {}
         for seed in seeds:
             figures, misses, broken = read_run(os.path.join(build, "seed%s" % seed), name)
+            misses_by_seed[seed] = misses
             if broken:
                 broken_runs.append((name, seed, broken))
             else:
@@ -91,6 +93,10 @@ def table(build, names, seeds):
             rows.append([label, values[0][1], values[0][2], "%.4g" % min(numbers), "%.4g" % max(numbers),
                          "%d/%d" % (met, len(values))]
                         + ["%.4g" % runs[s][label][0] if s in runs else "-" for s in seeds])
+        if runs:
+            passed = sum(not misses_by_seed[s] for s in runs)
+            rows.append(["comparison", "", "", "", "", "%d/%d" % (passed, len(runs))]
+                        + [("pass" if not misses_by_seed[s] else "miss") if s in runs else "-" for s in seeds])
         widths = [max(len(row[i]) for row in rows) for i in range(len(header))]
         lines += ["  " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
         lines.append("")

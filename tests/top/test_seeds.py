@@ -109,6 +109,19 @@ class SeedTable(unittest.TestCase):
         self.assertEqual(result.returncode, 2)
         self.assertIn("status GAP", result.stdout)
 
+    def test_outcome_only_scenario_passes(self):
+        self.put(1, "PASS rate_x\n")
+        self.put(2, "PASS rate_x\n")
+        result = self.run_table([1, 2])
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertEqual(self.row(result.stdout, "comparison")[1:], ["2/2", "pass", "pass"])
+
+    def test_failed_run_without_figures_is_broken(self):
+        self.put(1, "FAIL rate_x (1 problems)\n  responses: port A tag 3: status GAP, expected GOOD\n")
+        result = self.run_table([1])
+        self.assertEqual(result.returncode, 2)
+        self.assertIn("no figures", result.stdout)
+
 
 if __name__ == "__main__":
     unittest.main()
