@@ -6,6 +6,7 @@ import sys
 # problems that a run reports when it misses a figure's bound, and nothing else
 MISSES = (re.compile(r"^measure: \S+: \S+ \S*, target "),
           re.compile(r"^latency: port [AB].*: \d+ responses later than "),
+          re.compile(r"^latency: port [AB] tag \d+: [\d.]+ us from .*, limit [\d.]+$"),
           re.compile(r"^rate: .*, below "))
 
 
@@ -53,8 +54,9 @@ def read_run(directory, name):
                 misses.append(problem)
             else:
                 broken.append(problem)
-    # A scenario that checks only its outcome prints no figures, and its comparison's PASS stands alone.
-    if not figures and verdict != "PASS":
+    # A scenario that checks only its outcome and its latency limits prints no figures, so its
+    # comparison's PASS, or its listed misses, stand alone.
+    if not figures and verdict != "PASS" and not misses:
         broken.append("no figures")
     return figures, misses, broken
 

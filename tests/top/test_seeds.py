@@ -109,6 +109,12 @@ class SeedTable(unittest.TestCase):
         self.assertEqual(result.returncode, 2)
         self.assertIn("status GAP", result.stdout)
 
+    def test_late_response_without_figures_is_a_miss(self):
+        self.put(1, "FAIL rate_x (1 problems)\n  latency: port B tag 1840: 4.82 us from last byte in to response out, limit 4.0\n")
+        result = self.run_table([1])
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertEqual(self.row(result.stdout, "comparison")[1:], ["0/1", "miss"])
+
     def test_outcome_only_scenario_passes(self):
         self.put(1, "PASS rate_x\n")
         self.put(2, "PASS rate_x\n")
