@@ -402,7 +402,7 @@ The cases below were worked and found sound, or could not be shown:
 Gap rule in link positions, replay after a retrain, fill queues and restages
 ----------------------------------------------------------------------------
 
-Six changes were reviewed together from the documents and the RTL, and some of the cases were run: the gap rule counted in link positions, with the dispatch's positions and passing limit, the write stream carrying them and the tracker's slot by position and late test (port streams note, Parked frames; block CRC units note, Exchange table, fragments and the gap rule; interface specification, Data frame, commits up to ``3c1dbcf``), the link replay of both channels after a retrain, the ACK check's wait for a replay, the second NAK of a hunted unit and the held priority ACK (link layer note, Replay after a retrain; interface specification, Training and Bulk channel, merges ``08affaa`` and ``7abaa9e``), the command unit's lane fill queue and the close's wait for it (command unit note, Lane fill queue, ``e9a3c40``), the context unit's fill table of two entries and the chunk reader's overlapped reads (context cache note, ``631a064``), the read stream's start bypass (port streams note, Start queue, ``faaf3f4``) and the walker lane's timing restage (walker note, Timing restage, ``8f9e02a``). Rows S39 to S43 are the findings. None is fixed.
+Six changes were reviewed together from the documents and the RTL, and some of the cases were run: the gap rule counted in link positions, with the dispatch's positions and passing limit, the write stream carrying them and the tracker's slot by position and late test (port streams note, Parked frames; block CRC units note, Exchange table, fragments and the gap rule; interface specification, Data frame, commits up to ``3c1dbcf``), the link replay of both channels after a retrain, the ACK check's wait for a replay, the second NAK of a hunted unit and the held priority ACK (link layer note, Replay after a retrain; interface specification, Training and Bulk channel, merges ``08affaa`` and ``7abaa9e``), the command unit's lane fill queue and the close's wait for it (command unit note, Lane fill queue, ``e9a3c40``), the context unit's fill table of two entries and the chunk reader's overlapped reads (context cache note, ``631a064``), the read stream's start bypass (port streams note, Start queue, ``faaf3f4``) and the walker lane's timing restage (walker note, Timing restage, ``8f9e02a``). Rows S39 to S43 are the findings. S43 is fixed and the others are open.
 
 .. list-table::
    :header-rows: 1
@@ -436,8 +436,8 @@ Six changes were reviewed together from the documents and the RTL, and some of t
    * - S43
      - minor
      - Every top-level run on seed 2 stops at 1.64 us since the fill table merged. The context pipeline's check "context fill returned without a table entry" is the only one of its new flop checks without the ``reset_seen`` guard, and on seed 2 the unknown values drawn before the first reset make ``fill_valid`` high in the first reset cycle, before ``reset_seen`` is set. ``make test-top-seeds`` therefore reports every scenario of seed 2 as broken. ``smoke_mixed`` runs to its end on seeds 4 to 8, so figures over seeds quoted since the merge can't include seed 2. CI runs seed 1 and is not affected
-     - Open. The check should take ``reset_seen``, or ``!rst``, like the checks beside it. A scratch copy with that check made a message instead of a stop shows it once, at 1.64 us with reset asserted, and ``smoke_mixed`` on seed 2 then passes
-     - ``make test-top-seeds`` of the six ``gap_window_*`` scenarios on seeds 1 to 3: seeds 1 and 3 pass, seed 2 stops with the check in every run
+     - Fixed in 35f4d00, after the release commit: the pipeline's simulation checks run only once ``reset_seen`` is set and reset is low. The checks are simulation code, so the synthesized logic is unchanged. A scratch copy with that check made a message instead of a stop had shown it once, at 1.64 us with reset asserted
+     - ``make test-top-seeds`` of the six ``gap_window_*`` scenarios on seeds 1 to 3: seeds 1 and 3 pass, seed 2 stopped with the check in every run before the fix; after it ``smoke_mixed``, ``one_block_writes_cold`` and ``gap_window_parked_16th`` run to their end on seeds 2 and 4, and the spreads over seeds 1 to 6 in the README include seed 2
 
 These rows were made from the documents and the RTL after the six changes had landed. We read every RTL change since 988d6d8, ``stream_dispatch.sv`` whole, the sequencer, fragment slots and late test of ``write_tracker.sv``, the verdict queue and tracker verdict outputs of ``write_stream.sv``, the ACK check, snapshot, choice and training states of ``link_tx.sv``, the NAK, verdict, peer-active and held-ACK logic of ``link_rx.sv``, the lane fill queue, list issue and close outputs of ``command_unit.sv``, the fill table, C stage, responses, store ports and simulation checks of ``context_pipeline.sv``, ``chunk_reader.sv`` whole, the start queue of ``read_stream.sv``, and the manager sequence, slot record writes and route check of ``walker_lane.sv``. Of the documents we read the port streams note (Parked frames, Start queue), the block CRC units note (Exchange table, fragments and the gap rule), the interface specification (Training, Bulk channel, Priority channel, Data frame, the ``GAP`` status), the link layer note (Receiver, What had to be decided, Replay after a retrain) and the command unit note (Lane fill queue), and of the context cache and walker notes only their SRAM queue and lane room paragraphs. We did not read the context model or the link model, the testbenches beyond the streams testbench's queue cases and the top-level scenario builder, or the walker's timing paths.
 
