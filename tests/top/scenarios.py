@@ -3392,3 +3392,62 @@ def gap_window_parked_bad_copy(b):
 def gap_window_bad_copy_16th(b):
     # the same with no frame parked, so that only the bad copy could move the window
     gap_window_bad_copy(b, parked=0)
+
+
+# GAP WINDOW, A TAG'S FRAME PARKED AS ITS PARKED FRAME LEAVES
+
+def stale_park_round(b, tags, size, ahead=16, between=8):
+    """One round on port A, all tags fresh: ahead one-block writes, the target write of one 256-byte
+    block, its second piece P of size bytes (parked behind the target's block), between one-block
+    write blocks, a late one-block write whose first piece Z is parked behind its own block, the
+    target's first piece C, and the first pieces of the ahead writes. The command unit falls behind
+    on the blocks, so the target's block is taken near the moment C arrives, and the blocks between
+    hold Z while the ahead writes' pieces pass. C is the second good data frame after P, so the
+    target must end GOOD whatever the adapter parks."""
+    passers = [b.write_spec(next(tags), [[64]]) for _ in range(ahead)]
+    target = b.write_spec(next(tags), [[256]])
+    blocks = [b.write_spec(next(tags), [[64]]) for _ in range(between)]
+    late = b.write_spec(next(tags), [[64]])
+    pieces = target.frames([4, size, 260])
+    passer_pieces = [spec.frames([4, 64]) for spec in passers]
+    late_pieces = late.frames([4, 64])
+
+    for spec in passers:
+        b.open(0, spec)
+    b.open(0, target)
+    b.frames(0, pieces[1:2])
+    for spec in blocks:
+        b.open(0, spec)
+    b.open(0, late)
+    b.frames(0, late_pieces[:1])
+    b.frames(0, pieces[:1])
+    b.frames(0, [p[0] for p in passer_pieces])
+
+    b.emit("A", "wait_sent")
+    b.wait_us(0, 2)
+    b.frames(0, pieces[2:])
+    b.latency.append((0, target.tag, 4.0))
+    b.frames(0, late_pieces[1:])
+    b.frames(0, [p[1] for p in passer_pieces])
+    for spec in blocks:
+        b.frames(0, spec.frames([68]))
+    assert b.model.open[0][target.tag].response["status"] == f.GOOD
+    b.wait_all(0)
+    b.wait_us(0, 2)
+
+
+def gap_window_stale_park_rounds(b, sizes, ahead=16, between=8):
+    b.setup(ports=(0,))
+    tags = iter(range(1, 2048))
+    for size in sizes:
+        stale_park_round(b, tags, size, ahead, between)
+    b.finish()
+
+
+@scenario("full", 3000)
+def gap_window_stale_park(b):
+    # Rounds of stale_park_round with the target's second piece 4 to 120 bytes long, so that the
+    # target's first piece reaches the dispatch a link word later in each round. In some round it
+    # arrives in the cycle after the second piece has left the block queue, and every target must
+    # still end GOOD.
+    gap_window_stale_park_rounds(b, range(4, 124, 4))
