@@ -427,6 +427,9 @@ Tests
    * - ``gap_window_bad_copy_16th``
      - the same with no frame parked, so that only the bad copy could move the window
      - 
+   * - ``gap_window_stale_park``
+     - 30 rounds on port A, each on fresh tags: 16 one-block write blocks, the block of a write of one 256-byte block and that write's second piece, eight more one-block write blocks, the block of a last one-block write and its 4-byte first piece, which is parked behind its block, then the 256-byte write's 4-byte first piece and the first pieces of the 16 writes. The second piece is 4 bytes long in the first round and 4 bytes longer in each round after, so the first piece reaches the adapter a link word later against the check of its block. The first piece is the second good data frame after the held second piece, so every write must end ``GOOD``
+     - S39
    * - ``peer_retrain_cut_responses``
      - port B's front end loses its word boundary 40 words into a 2,048-byte frame and cuts it with training and ``NOLOCK`` while the responses of six short writes and a read are due. Each must leave within 4 us plus the 8.4 us retrain bound of the link outages below, because the interface gives status no allowance of its own for a retrain
      - S38
@@ -622,6 +625,47 @@ At commit 8e93245 all six pass. The worst responses, port A / port B: ``latency_
 The read of ``read_data_frame_fails`` whose frame arrives behind the second burst has its response at the front end about 5.3 us after the failing frame. A read's end is taken when its last data frame is given to the link (interface specification, Where requests meet), so that read fails because its frame is classified within about 1 us of arriving. An adapter that gave the read's last frame to the link a little earlier would end it ``GOOD``, which the interface allows, and fail the scenario.
 
 The comparator's latency check was extended for these scenarios to time reads from their last data frame out and to time a reused tag against each response. ``r3_latency_read_frame``, ``r3_latency_replay``, ``fragment_search_worst``, ``read_abort_walker_maps`` and ``mixed_write_latency`` pass at 37e7c97 with the old and with the extended check, with the same worst figures. Its unit tests include a late read, a response that overtook its last frame, a failing frame on a read and a late second response of a reused tag.
+
+Parked frame leaving as the next frame of its tag arrives
+---------------------------------------------------------
+
+``gap_window_stale_park`` holds the gap rule where a data frame arrives just as the parked frame of its own tag leaves the block queue (design review, row S39). Each of its 30 rounds runs on fresh tags on port A. The 16 one-block blocks ahead of the 256-byte write keep the command unit behind, so that the write's block is checked at about the time its first piece arrives. The eight blocks behind it hold the last write's parked piece while the 16 first pieces pass. The second piece grows by 4 bytes a round, which moves the first piece one link word (8 ns, about 0.7 core cycles) later against that check, so some round lands in the window of one core cycle whatever phases the seed gives the clocks.
+
+We ran it with ``make test-top-seeds`` on seeds 1 to 4, and with the same command line by hand (``--phases``) on seeds 5 and 6. The scratch copies below were built for these runs and are not in the repository: one takes the chained floor from intake minus 16 whenever the park cycle's compare shows the predecessor gone (the fix that row S39 proposes), and one adds ``reset_seen`` to the context pipeline's fill check so that seed 2 runs (row S43).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Seeds
+     - Rounds that end ``GAP`` (second piece)
+     - Result
+   * - this design
+     - 1, 3, 6
+     - 15 and 16 (60 and 64 bytes)
+     - fails
+   * - this design
+     - 4, 5
+     - 16 and 17 (64 and 68 bytes)
+     - fails
+   * - this design
+     - 2
+     - none reached, the fill check stops the run at 1.64 us
+     - broken
+   * - this design, fill check guarded
+     - 2
+     - 15 and 16
+     - fails
+   * - chained floor fixed
+     - 1, 3, 4, 5, 6
+     - none
+     - passes, worst response 1.95 to 1.96 us
+   * - chained floor fixed, fill check guarded
+     - 2
+     - none
+     - passes, worst response 1.95 us
+
+Each failing round ends its 256-byte write ``GAP`` with the whole byte count (260) as residual, and none of its writes reaches the cache. With a probe in a scratch copy of the dispatch, seed 1 parked the first piece as a chained frame in 16 rounds and seed 4 in 17, and in exactly the two rounds that fail the predecessor had already left and the floor was taken from the last write's parked piece. With the fix, ``smoke_mixed`` and the six other ``gap_window_*`` scenarios pass on seed 1. The streams testbench and the rate runs were not run on it. A run takes about 6 s.
 
 Rate runs
 ---------
