@@ -449,7 +449,7 @@ Tests
 Results of the full list
 ------------------------
 
-At release 1.3 (commit aa8614b), with ``TOP_SEED=1``, 88 of the 91 full scenarios and ``smoke_mixed`` pass, and ``latency_open_burst_64``, ``one_block_writes_cold`` and ``gap_window_parked_frame`` fail (known issues in the README). With the gap rule counted in link positions, 92 of the 94 full scenarios of the list at that time pass with ``TOP_SEED=1``, and ``latency_open_burst_64`` (7.51 and 8.44 us) and ``one_block_writes_cold`` (22.00 and 22.20 us) fail. At commit 255509c, with ``TOP_SEED=1``, all 47 smoke and full scenarios passed, ``READ_TIMEOUTS`` read as 0 in every scenario that does not time a read out. At 81d8716 42 of 47 passed, at f4cafca 41 of 46 and at cf41f65 38. The scenarios that passed since 81d8716 are these:
+At release 1.3 (commit aa8614b), with ``TOP_SEED=1``, 88 of the 91 full scenarios and ``smoke_mixed`` pass, and ``latency_open_burst_64``, ``one_block_writes_cold`` and ``gap_window_parked_frame`` fail (known issues in the README). At commit 7591fb8, with ``TOP_SEED=1``, 99 of the 105 full scenarios pass. ``gap_window_stale_park`` fails (review row S39), and ``one_block_writes_cold`` (9.93 and 10.27 us), ``one_block_writes_cold_one_port`` (9.23 us), ``one_block_writes_cold_32`` (5.60 and 6.19 us), ``latency_open_burst_64`` (4.82 us on port B) and ``latency_open_burst_64_small`` (5.67 and 6.92 us) miss the 4 us response bound, as the known issues in the README say. With the gap rule counted in link positions, 92 of the 94 full scenarios of the list at that time pass with ``TOP_SEED=1``, and ``latency_open_burst_64`` (7.51 and 8.44 us) and ``one_block_writes_cold`` (22.00 and 22.20 us) fail. At commit 255509c, with ``TOP_SEED=1``, all 47 smoke and full scenarios passed, ``READ_TIMEOUTS`` read as 0 in every scenario that does not time a read out. At 81d8716 42 of 47 passed, at f4cafca 41 of 46 and at cf41f65 38. The scenarios that passed since 81d8716 are these:
 
 .. list-table::
    :header-rows: 1
@@ -665,7 +665,7 @@ We ran it with ``make test-top-seeds`` on seeds 1 to 4, and with the same comman
      - none
      - passes, worst response 1.95 us
 
-Each failing round ends its 256-byte write ``GAP`` with the whole byte count (260) as residual, and none of its writes reaches the cache. With a probe in a scratch copy of the dispatch, seed 1 parked the first piece as a chained frame in 16 rounds and seed 4 in 17, and in exactly the two rounds that fail the predecessor had already left and the floor was taken from the last write's parked piece. With the fix, ``smoke_mixed`` and the six other ``gap_window_*`` scenarios pass on seed 1. The streams testbench and the rate runs were not run on it. A run takes about 6 s.
+In ``make test-top``, which runs seed 1 without ``--phases``, only round 16 (64 bytes) ends ``GAP``. Each failing round ends its 256-byte write ``GAP`` with the whole byte count (260) as residual, and none of its writes reaches the cache. With a probe in a scratch copy of the dispatch, seed 1 parked the first piece as a chained frame in 16 rounds and seed 4 in 17, and in exactly the two rounds that fail the predecessor had already left and the floor was taken from the last write's parked piece. With the fix, ``smoke_mixed`` and the six other ``gap_window_*`` scenarios pass on seed 1. The streams testbench and the rate runs were not run on it. A run takes about 6 s.
 
 Rate runs
 ---------
