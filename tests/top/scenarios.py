@@ -3436,18 +3436,15 @@ def stale_park_round(b, tags, size, ahead=16, between=8):
     b.wait_us(0, 2)
 
 
-def gap_window_stale_park_rounds(b, sizes, ahead=16, between=8):
-    b.setup(ports=(0,))
-    tags = iter(range(1, 2048))
-    for size in sizes:
-        stale_park_round(b, tags, size, ahead, between)
-    b.finish()
-
-
 @scenario("full", 3000)
 def gap_window_stale_park(b):
-    # Rounds of stale_park_round with the target's second piece 4 to 120 bytes long, so that the
-    # target's first piece reaches the dispatch a link word later in each round. In some round it
-    # arrives in the cycle after the second piece has left the block queue, and every target must
-    # still end GOOD.
-    gap_window_stale_park_rounds(b, range(4, 124, 4))
+    # Two sweeps of stale_park_round, with 16 and then 17 blocks ahead of the target's, the target's
+    # second piece 4 to 120 bytes long, so that its first piece reaches the dispatch a link word
+    # later in each round. In some rounds of each sweep it arrives in the cycle after the second
+    # piece has left the block queue, and every target must still end GOOD.
+    b.setup(ports=(0,))
+    tags = iter(range(1, 2048))
+    for ahead in (16, 17):
+        for size in range(4, 124, 4):
+            stale_park_round(b, tags, size, ahead)
+    b.finish()
