@@ -428,7 +428,7 @@ Tests
      - the same with no frame parked, so that only the bad copy could move the window
      - 
    * - ``gap_window_stale_park``
-     - 30 rounds on port A, each on fresh tags: 16 one-block write blocks, the block of a write of one 256-byte block and that write's second piece, eight more one-block write blocks, the block of a last one-block write and its 4-byte first piece, which is parked behind its block, then the 256-byte write's 4-byte first piece and the first pieces of the 16 writes. The second piece is 4 bytes long in the first round and 4 bytes longer in each round after, so the first piece reaches the adapter a link word later against the check of its block. The first piece is the second good data frame after the held second piece, so every write must end ``GOOD``
+     - 60 rounds on port A, each on fresh tags: 16 one-block write blocks (17 in the last 30 rounds), the block of a write of one 256-byte block and that write's second piece, eight more one-block write blocks, the block of a last one-block write and its 4-byte first piece, which is parked behind its block, then the 256-byte write's 4-byte first piece and the first pieces of the 16 or 17 writes. The second piece is 4 bytes long in the first round of each half and 4 bytes longer in each round after, up to 120, so the first piece reaches the adapter a link word later against the check of its block. The first piece is the second good data frame after the held second piece, so every write must end ``GOOD``
      - S39
    * - ``peer_retrain_cut_responses``
      - port B's front end loses its word boundary 40 words into a 2,048-byte frame and cuts it with training and ``NOLOCK`` while the responses of six short writes and a read are due. Each must leave within 4 us plus the 8.4 us retrain bound of the link outages below, because the interface gives status no allowance of its own for a retrain
@@ -629,24 +629,32 @@ The comparator's latency check was extended for these scenarios to time reads fr
 Parked frame leaving as the next frame of its tag arrives
 ---------------------------------------------------------
 
-``gap_window_stale_park`` holds the gap rule where a data frame arrives just as the parked frame of its own tag leaves the block queue (design review, row S39). Each of its 30 rounds runs on fresh tags on port A. The 16 one-block blocks ahead of the 256-byte write keep the command unit behind, so that the write's block is checked at about the time its first piece arrives. The eight blocks behind it hold the last write's parked piece while the 16 first pieces pass. The second piece grows by 4 bytes a round, which moves the first piece one link word (8 ns, about 0.7 core cycles) later against that check, so some round lands in the window of one core cycle whatever phases the seed gives the clocks.
+``gap_window_stale_park`` holds the gap rule where a data frame arrives just as the parked frame of its own tag leaves the block queue (design review, row S39). Each of its 60 rounds runs on fresh tags on port A. The 16 one-block blocks ahead of the 256-byte write (17 in the second half) keep the command unit behind, so that the write's block is checked at about the time its first piece arrives. The eight blocks behind it hold the last write's parked piece while the first pieces of the writes ahead pass. The second piece grows by 4 bytes a round, which moves the first piece one link word (8 ns, about 0.7 core cycles) later against that check, so some round of each half lands in the window of one core cycle whatever phases the seed gives the clocks. The extra block of the second half moves the crossing by about 28 bytes, which gives each seed a second, independent chance.
 
-We ran it with ``make test-top-seeds`` on seeds 1 to 4, and with the same command line by hand (``--phases``) on seeds 5 and 6. The scratch copies below were built for these runs and are not in the repository: one takes the chained floor from intake minus 16 whenever the park cycle's compare shows the predecessor gone (the fix that row S39 proposes), and one adds ``reset_seen`` to the context pipeline's fill check so that seed 2 runs (row S43).
+We ran it with ``make test-top-seeds`` on seeds 1 to 4, with the same command line by hand (``--phases``) on seeds 5 and 6, and by hand on seed 1 without ``--phases``, as ``make test-top`` runs it. The scratch copies below were built for these runs and are not in the repository: one takes the chained floor from intake minus 16 whenever the park cycle's compare shows the predecessor gone (the fix that row S39 proposes), and one adds ``reset_seen`` to the context pipeline's fill check so that seed 2 runs (row S43).
 
 .. list-table::
    :header-rows: 1
 
    * - RTL
      - Seeds
-     - Rounds that end ``GAP`` (second piece)
+     - Rounds that end ``GAP``
      - Result
    * - this design
-     - 1, 3, 6
-     - 15 and 16 (60 and 64 bytes)
+     - 1, 3
+     - 15, 16 and 53
      - fails
    * - this design
      - 4, 5
-     - 16 and 17 (64 and 68 bytes)
+     - 16, 17, 52 and 53
+     - fails
+   * - this design
+     - 6
+     - 15, 16, 52 and 53
+     - fails
+   * - this design
+     - 1 without ``--phases``
+     - 16 and 52
      - fails
    * - this design
      - 2
@@ -654,18 +662,14 @@ We ran it with ``make test-top-seeds`` on seeds 1 to 4, and with the same comman
      - broken
    * - this design, fill check guarded
      - 2
-     - 15 and 16
+     - 15, 16 and 53
      - fails
    * - chained floor fixed
-     - 1, 3, 4, 5, 6
+     - 1 to 6 (2 with the fill check guarded), and 1 without ``--phases``
      - none
-     - passes, worst response 1.95 to 1.96 us
-   * - chained floor fixed, fill check guarded
-     - 2
-     - none
-     - passes, worst response 1.95 us
+     - passes, worst response 2.10 to 2.12 us
 
-In ``make test-top``, which runs seed 1 without ``--phases``, only round 16 (64 bytes) ends ``GAP``. Each failing round ends its 256-byte write ``GAP`` with the whole byte count (260) as residual, and none of its writes reaches the cache. With a probe in a scratch copy of the dispatch, seed 1 parked the first piece as a chained frame in 16 rounds and seed 4 in 17, and in exactly the two rounds that fail the predecessor had already left and the floor was taken from the last write's parked piece. With the fix, ``smoke_mixed`` and the six other ``gap_window_*`` scenarios pass on seed 1. The streams testbench and the rate runs were not run on it. A run takes about 6 s.
+The second piece is 60, 64 and 68 bytes long in rounds 15 to 17 and 88 and 92 bytes in rounds 52 and 53. Each failing round ends its 256-byte write ``GAP`` with the whole byte count (260) as residual, and none of its writes reaches the cache. The worst response on this design is 1.27 or 1.28 us. With a probe in a scratch copy of the dispatch, seed 1 parked the first piece as a chained frame in 39 rounds and seed 4 in 40, and in exactly the rounds that fail (3 and 4) the predecessor had already left and the floor was taken from the last write's parked piece, about 3.6 us before each ``GAP``. With the fix, ``smoke_mixed`` and the six other ``gap_window_*`` scenarios pass on seed 1. The streams testbench and the rate runs were not run on it. A run takes about 12 s.
 
 Rate runs
 ---------
