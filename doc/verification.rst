@@ -449,7 +449,7 @@ Tests
 Results of the full list
 ------------------------
 
-At release 1.3 (commit aa8614b), with ``TOP_SEED=1``, 88 of the 91 full scenarios and ``smoke_mixed`` pass, and ``latency_open_burst_64``, ``one_block_writes_cold`` and ``gap_window_parked_frame`` fail (known issues in the README). At commit 7591fb8, with ``TOP_SEED=1``, 99 of the 105 full scenarios pass. ``gap_window_stale_park`` fails (review row S39), and ``one_block_writes_cold`` (9.93 and 10.27 us), ``one_block_writes_cold_one_port`` (9.23 us), ``one_block_writes_cold_32`` (5.60 and 6.19 us), ``latency_open_burst_64`` (4.82 us on port B) and ``latency_open_burst_64_small`` (5.67 and 6.92 us) miss the 4 us response bound, as the known issues in the README say. With the gap rule counted in link positions, 92 of the 94 full scenarios of the list at that time pass with ``TOP_SEED=1``, and ``latency_open_burst_64`` (7.51 and 8.44 us) and ``one_block_writes_cold`` (22.00 and 22.20 us) fail. At commit 255509c, with ``TOP_SEED=1``, all 47 smoke and full scenarios passed, ``READ_TIMEOUTS`` read as 0 in every scenario that does not time a read out. At 81d8716 42 of 47 passed, at f4cafca 41 of 46 and at cf41f65 38. The scenarios that passed since 81d8716 are these:
+At release 1.3 (commit aa8614b), with ``TOP_SEED=1``, 88 of the 91 full scenarios and ``smoke_mixed`` pass, and ``latency_open_burst_64``, ``one_block_writes_cold`` and ``gap_window_parked_frame`` fail (known issues in the README). At commit 2499d23, with ``TOP_SEED=1``, 99 of the 105 full scenarios pass. ``gap_window_stale_park`` fails in rounds 16 and 52 (review row S39), and ``one_block_writes_cold`` (9.93 and 10.27 us), ``one_block_writes_cold_one_port`` (9.23 us), ``one_block_writes_cold_32`` (5.60 and 6.19 us), ``latency_open_burst_64`` (4.82 us on port B) and ``latency_open_burst_64_small`` (5.67 and 6.92 us) miss the 4 us response bound, as the known issues in the README say. With the gap rule counted in link positions, 92 of the 94 full scenarios of the list at that time pass with ``TOP_SEED=1``, and ``latency_open_burst_64`` (7.51 and 8.44 us) and ``one_block_writes_cold`` (22.00 and 22.20 us) fail. At commit 255509c, with ``TOP_SEED=1``, all 47 smoke and full scenarios passed, ``READ_TIMEOUTS`` read as 0 in every scenario that does not time a read out. At 81d8716 42 of 47 passed, at f4cafca 41 of 46 and at cf41f65 38. The scenarios that passed since 81d8716 are these:
 
 .. list-table::
    :header-rows: 1
@@ -629,9 +629,9 @@ The comparator's latency check was extended for these scenarios to time reads fr
 Parked frame leaving as the next frame of its tag arrives
 ---------------------------------------------------------
 
-``gap_window_stale_park`` holds the gap rule where a data frame arrives just as the parked frame of its own tag leaves the block queue (design review, row S39). Each of its 60 rounds runs on fresh tags on port A. The 16 one-block blocks ahead of the 256-byte write (17 in the second half) keep the command unit behind, so that the write's block is checked at about the time its first piece arrives. The eight blocks behind it hold the last write's parked piece while the first pieces of the writes ahead pass. The second piece grows by 4 bytes a round, which moves the first piece one link word (8 ns, about 0.7 core cycles) later against that check, so some round of each half lands in the window of one core cycle whatever phases the seed gives the clocks. The extra block of the second half moves the crossing by about 28 bytes, which gives each seed a second, independent chance.
+``gap_window_stale_park`` holds the gap rule where a data frame arrives just as the parked frame of its own tag leaves the block queue (design review, row S39). Each of its 60 rounds runs on fresh tags on port A. The 16 one-block blocks ahead of the 256-byte write (17 in the second half) keep the command unit behind, so that the write's block is checked at about the time its first piece arrives. The eight blocks behind it hold the last write's parked piece while the first pieces of the writes ahead pass. The second piece grows by 4 bytes a round, which moves the first piece one link word (8 ns, about 0.7 core cycles) later against that check, so that some round can land in the window of one core cycle whatever phases the seed gives the clocks. The extra block of the second half moves that round by about 26 bytes of second piece, which gives each seed a second chance. On every seed we ran, a round of each half landed in the window.
 
-We ran it with ``make test-top-seeds`` on seeds 1 to 4, with the same command line by hand (``--phases``) on seeds 5 and 6, and by hand on seed 1 without ``--phases``, as ``make test-top`` runs it. The scratch copies below were built for these runs and are not in the repository: one takes the chained floor from intake minus 16 whenever the park cycle's compare shows the predecessor gone (the fix that row S39 proposes), and one adds ``reset_seen`` to the context pipeline's fill check so that seed 2 runs (row S43).
+We ran it with ``make test-top-seeds`` on seeds 1 to 4, with the same command line by hand (``--phases``) on seeds 5 and 6, and in ``make test-top``, which runs seed 1 without ``--phases``. The scratch copies below were built for these runs and are not in the repository: one takes the chained floor from intake minus 16 whenever the park cycle's compare shows the predecessor gone (the fix that row S39 proposes), and one adds ``reset_seen`` to the context pipeline's fill check so that seed 2 runs (row S43).
 
 .. list-table::
    :header-rows: 1
@@ -653,7 +653,7 @@ We ran it with ``make test-top-seeds`` on seeds 1 to 4, with the same command li
      - 15, 16, 52 and 53
      - fails
    * - this design
-     - 1 without ``--phases``
+     - 1 without ``--phases`` (``make test-top``)
      - 16 and 52
      - fails
    * - this design
