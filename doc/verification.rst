@@ -427,6 +427,9 @@ Tests
    * - ``gap_window_bad_copy_16th``
      - the same with no frame parked, so that only the bad copy could move the window
      - 
+   * - ``gap_window_stale_park``
+     - 60 rounds on port A, each on fresh tags: 16 one-block write blocks (17 in the last 30 rounds), the block of a write of one 256-byte block and that write's second piece, eight more one-block write blocks, the block of a last one-block write and its 4-byte first piece, which is parked behind its block, then the 256-byte write's 4-byte first piece and the first pieces of the 16 or 17 writes. The second piece is 4 bytes long in the first round of each half and 4 bytes longer in each round after, up to 120, so the first piece reaches the adapter a link word later against the check of its block. The first piece is the second good data frame after the held second piece, so every write must end ``GOOD``
+     - S39
    * - ``peer_retrain_cut_responses``
      - port B's front end loses its word boundary 40 words into a 2,048-byte frame and cuts it with training and ``NOLOCK`` while the responses of six short writes and a read are due. Each must leave within 4 us plus the 8.4 us retrain bound of the link outages below, because the interface gives status no allowance of its own for a retrain
      - S38
@@ -446,7 +449,7 @@ Tests
 Results of the full list
 ------------------------
 
-At release 1.3 (commit aa8614b), with ``TOP_SEED=1``, 88 of the 91 full scenarios and ``smoke_mixed`` pass, and ``latency_open_burst_64``, ``one_block_writes_cold`` and ``gap_window_parked_frame`` fail (known issues in the README). With the gap rule counted in link positions, 92 of the 94 full scenarios of the list at that time pass with ``TOP_SEED=1``, and ``latency_open_burst_64`` (7.51 and 8.44 us) and ``one_block_writes_cold`` (22.00 and 22.20 us) fail. At commit 255509c, with ``TOP_SEED=1``, all 47 smoke and full scenarios passed, ``READ_TIMEOUTS`` read as 0 in every scenario that does not time a read out. At 81d8716 42 of 47 passed, at f4cafca 41 of 46 and at cf41f65 38. The scenarios that passed since 81d8716 are these:
+At release 1.3 (commit aa8614b), with ``TOP_SEED=1``, 88 of the 91 full scenarios and ``smoke_mixed`` pass, and ``latency_open_burst_64``, ``one_block_writes_cold`` and ``gap_window_parked_frame`` fail (known issues in the README). At commit 2499d23, with ``TOP_SEED=1``, 99 of the 105 full scenarios pass. ``gap_window_stale_park`` fails in rounds 16 and 52 (review row S39), and ``one_block_writes_cold`` (9.93 and 10.27 us), ``one_block_writes_cold_one_port`` (9.23 us), ``one_block_writes_cold_32`` (5.60 and 6.19 us), ``latency_open_burst_64`` (4.82 us on port B) and ``latency_open_burst_64_small`` (5.67 and 6.92 us) miss the 4 us response bound, as the known issues in the README say. With the gap rule counted in link positions, 92 of the 94 full scenarios of the list at that time pass with ``TOP_SEED=1``, and ``latency_open_burst_64`` (7.51 and 8.44 us) and ``one_block_writes_cold`` (22.00 and 22.20 us) fail. At commit 255509c, with ``TOP_SEED=1``, all 47 smoke and full scenarios passed, ``READ_TIMEOUTS`` read as 0 in every scenario that does not time a read out. At 81d8716 42 of 47 passed, at f4cafca 41 of 46 and at cf41f65 38. The scenarios that passed since 81d8716 are these:
 
 .. list-table::
    :header-rows: 1
@@ -622,6 +625,51 @@ At commit 8e93245 all six pass. The worst responses, port A / port B: ``latency_
 The read of ``read_data_frame_fails`` whose frame arrives behind the second burst has its response at the front end about 5.3 us after the failing frame. A read's end is taken when its last data frame is given to the link (interface specification, Where requests meet), so that read fails because its frame is classified within about 1 us of arriving. An adapter that gave the read's last frame to the link a little earlier would end it ``GOOD``, which the interface allows, and fail the scenario.
 
 The comparator's latency check was extended for these scenarios to time reads from their last data frame out and to time a reused tag against each response. ``r3_latency_read_frame``, ``r3_latency_replay``, ``fragment_search_worst``, ``read_abort_walker_maps`` and ``mixed_write_latency`` pass at 37e7c97 with the old and with the extended check, with the same worst figures. Its unit tests include a late read, a response that overtook its last frame, a failing frame on a read and a late second response of a reused tag.
+
+Parked frame leaving as the next frame of its tag arrives
+---------------------------------------------------------
+
+``gap_window_stale_park`` holds the gap rule where a data frame arrives just as the parked frame of its own tag leaves the block queue (design review, row S39). Each of its 60 rounds runs on fresh tags on port A. The 16 one-block blocks ahead of the 256-byte write (17 in the second half) keep the command unit behind, so that the write's block is checked at about the time its first piece arrives. The eight blocks behind it hold the last write's parked piece while the first pieces of the writes ahead pass. The second piece grows by 4 bytes a round, which moves the first piece one link word (8 ns, about 0.7 core cycles) later against that check, so that some round can land in the window of one core cycle whatever phases the seed gives the clocks. The extra block of the second half moves that round by about 26 bytes of second piece, which gives each seed a second chance. On every seed we ran, a round of each half landed in the window.
+
+We ran it with ``make test-top-seeds`` on seeds 1 to 4, with the same command line by hand (``--phases``) on seeds 5 and 6, and in ``make test-top``, which runs seed 1 without ``--phases``. The scratch copies below were built for these runs and are not in the repository: one takes the chained floor from intake minus 16 whenever the park cycle's compare shows the predecessor gone (the fix that row S39 proposes), and one adds ``reset_seen`` to the context pipeline's fill check so that seed 2 runs (row S43).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Seeds
+     - Rounds that end ``GAP``
+     - Result
+   * - this design
+     - 1, 3
+     - 15, 16 and 53
+     - fails
+   * - this design
+     - 4, 5
+     - 16, 17, 52 and 53
+     - fails
+   * - this design
+     - 6
+     - 15, 16, 52 and 53
+     - fails
+   * - this design
+     - 1 without ``--phases`` (``make test-top``)
+     - 16 and 52
+     - fails
+   * - this design
+     - 2
+     - none reached, the fill check stops the run at 1.64 us
+     - broken
+   * - this design, fill check guarded
+     - 2
+     - 15, 16 and 53
+     - fails
+   * - chained floor fixed
+     - 1 to 6 (2 with the fill check guarded), and 1 without ``--phases``
+     - none
+     - passes, worst response 2.10 to 2.12 us
+
+The second piece is 60, 64 and 68 bytes long in rounds 15 to 17 and 88 and 92 bytes in rounds 52 and 53. Each failing round ends its 256-byte write ``GAP`` with the whole byte count (260) as residual, and none of its writes reaches the cache. The worst response on this design is 1.27 or 1.28 us. With a probe in a scratch copy of the dispatch, seed 1 parked the first piece as a chained frame in 39 rounds and seed 4 in 40, and in exactly the rounds that fail (3 and 4) the predecessor had already left and the floor was taken from the last write's parked piece, about 3.6 us before each ``GAP``. With the fix, ``smoke_mixed`` and the six other ``gap_window_*`` scenarios pass on seed 1. The streams testbench and the rate runs were not run on it. A run takes about 12 s.
 
 Rate runs
 ---------
