@@ -141,7 +141,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | 64 writes a port opened together, each of one to three commands with blocks of 64 to 400 bytes, their frames of 160 to 256 bytes interleaved over all 64 in windows of 16, give responses up to 3.78 us on port A (data taken at random) and 4.57 to 4.95 us on port B (newest first) after the last byte on seeds 1 to 3 (`latency_open_burst_64`; 7.51 and 8.72 us on seed 1 at release 1.3, 4.28 and 7.13 us at release 1.2). Bursts of more than 32 command blocks, or of blocks filling the 512-beat queue, hold the frames behind them in the same way | the command unit checks a small block in about 14 core cycles while the link can deliver one every 10 in a burst, so the last blocks of a burst are checked about 3 us after they arrive, and a parked frame also waits for every block and parked frame queued between its own block and itself. The lane fill queue (command unit note, Lane fill queue) took the check from about 19 cycles a block. Letting the parser take the next block while the current one commits, and releasing a parked frame as soon as its own block is checked, were not built |
 | The dispatch's table of each tag's newest block or parked frame counts in 7-bit block numbers, so a data frame can be parked for an unrelated block that took a number 128 or more blocks after its own tag's last entry | the wait is bounded by that block's open, or by a stalled queue's stall; no scenario reaches it |
 | A block that reuses a tag waits in the command unit until the tag's close is done, about 5 us after 32 responses acknowledged in one H1; its own data frame is parked and other exchanges' frames pass it, but the blocks queued behind the held block, and frames parked behind those blocks, wait as long (review row S29, partly fixed) | the command unit checks one block at a time |
-| `gap_window_stale_park` fails (review row S39, serious, open): a write ends `GAP`, with its whole byte count as residual and none of its data written, although its missing first piece arrives as the second good data frame after its held second piece. It happens in two to four of the scenario's 60 rounds on each of seeds 1 and 3 to 6, and on seed 2 once the fill check of review row S43 is guarded in a scratch copy | a data frame that leaves the dispatch's front register in the cycle after its tag's parked frame has left the block queue is parked as a chained frame on the look-up of the cycle before. Its passing limit then counts from the oldest frame still parked, which is newer than the frame that has left, so the frame 16 positions after the held piece takes that piece's fragment slot in the tracker. Taking the limit from intake minus 16 whenever the park cycle's compare shows the predecessor gone passes the scenario on seeds 1 to 6 in a scratch copy, and is not built |
+| `gap_window_stale_park` fails (review row S39, serious, open): a write ends `GAP`, with its whole byte count as residual and none of its data written, although its missing first piece arrives as the second good data frame after its held second piece. It happens in two to four of the scenario's 60 rounds on each of seeds 1 and 3 to 6, and on seed 2 with the reset guard of the pipeline checks (review row S43) | a data frame that leaves the dispatch's front register in the cycle after its tag's parked frame has left the block queue is parked as a chained frame on the look-up of the cycle before. Its passing limit then counts from the oldest frame still parked, which is newer than the frame that has left, so the frame 16 positions after the held piece takes that piece's fragment slot in the tracker. Taking the limit from intake minus 16 whenever the park cycle's compare shows the predecessor gone passes the scenario on seeds 1 to 6 in a scratch copy, and is not built |
 | A data frame that would pass a parked frame by 16 or more frames waits in the dispatch's front register, and the link's frames behind it wait with it, until the parked frame enters the write stream. While a parked frame that follows a parked frame of its tag waits, the count starts from an older frame, so the wait can be longer. How often this happens in the top-level scenarios was not measured; `latency_open_burst_64` gives 7.51 and 8.44 us with it, 7.51 and 8.72 us at release 1.3. Intake numbers are kept modulo 256, so chained frames waiting without a break while more than 240 data frames are parked and leave would let a frame pass unchecked; no scenario comes near that | the tracker has one fragment slot per link position of the gap rule's window, and a frame 16 positions ahead of one it has not seen would find its slot held by a newer fragment (port streams note, Parked frames) |
 | The whole design packs into 82,577 of 83,640 logic cells (98.7 %, `make area` at ac28359) and 202 of 208 EBR. It was not placed or routed at this fill | the read stream's slot records and the cancel sweep's slot copy in distributed RAM gave back 601 cells against 83,178 at faaf3f4; the port streams' rows fell by 1,086, and unchanged units moved by the rest, not traced |
 | A `GAP` proved at a link position whose frame never reaches the tracker (dropped or failed by the write stream's context stage) is reported at the next frame that takes the same slot, up to 16 positions later, or at a late frame of its own exchange, not at the proving frame. A fragment whose slot no tracker frame takes for 128 positions can be taken as in time by a late frame of its exchange, because the tracker keeps positions modulo 256 | frames dropped before the tracker pass it no verdict; the outcome is otherwise exact (block CRC units note, Exchange table, fragments and the gap rule) |
