@@ -50,59 +50,58 @@ Outside CI:
 
 Build products go to `build/`, which may be a link to a folder elsewhere.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit `aa8614b` on grade 8. It mends the defects below, each shown by a top-level scenario or unit case that fails on release 1.2 and passes now, and it leaves two missed, each in the known issues with its figure. Every check below was run from clean checkouts of that commit (run record `runs/2026-12-23-release-1-3`), except where a row names another commit. The new layout is a full-size run of its own, not an ECO of release 1.2, so no ECO script or patch is kept. Later commits change documents, run records, tests and the block RAM model of the netlist simulation only. Release 1.2 was commit `8e93245` (`runs/2026-12-23-release-1-2`), release 1.1 commit `961cc42` and release 1.0 commit `414e1dc`. Grade 7 is the next step and is not part of this release.
+Release 1.4 is commit `32c8fbb` on grade 8. It mends the defects below, each shown by a top-level scenario or unit case that fails on release 1.3 and passes now, and it improves two status misses that it does not close, each in the known issues with its figure. Every check below was run from clean checkouts of that commit (run record `runs/2026-12-23-release-1-4`), except where a row names another commit. The new layout is a full-size run of its own, not an ECO of release 1.3, so no ECO script or patch is kept. Later commits change documents, run records, tests, simulation checks and the seed table only. Release 1.3 was commit `aa8614b` (`runs/2026-12-23-release-1-3`), release 1.2 commit `8e93245`, release 1.1 commit `961cc42` and release 1.0 commit `414e1dc`. Grade 7 is the next step and is not part of this release.
 
 | Defect | Change | Test |
 |---|---|---|
-| A data frame whose own block still waited to be checked held the dispatch's front register, and every frame behind it waited too, so a short write's response left 5.0 us after its last byte | mended: such a frame is parked in the block queue behind its own block and frames of other tags pass it (port streams note, Parked frames) | `latency_start_interleaved`; streams case `+queue_test=2` with a planted copy that holds the frame |
-| The open of a read waited for the read stream to take its start, which it did not while its slots waited on the outbound link, so no block was checked for 47.7 us and a write's response left 58.9 us after its last byte | mended: the read stream queues a start for every tag of the port, in block RAM, and a stop drops a queued start at once (port streams note, Start queue) | `latency_outbound_errors`; streams case `+start_queue_test=1` with two planted copies |
-| A data frame on a read, behind a frame whose block waited, was classified after the read's end, so the read ended late or `GOOD` | mended by the parked frames | `read_data_frame_mixed` |
-| Write data holding `EYE`, `MARK` and `NOLOCK` in a row retrained the transmitter, over 1,000 times for a buffer that repeats them | mended: a status word inside a unit body acts only if that unit fails its frame CRC, and while hunting only after a whole training sequence; only a word after `IDLE` counts as a failed start (link layer note, Receiver and Word boundary) | `write_training_words`, `write_training_words_repeat`; link cases `payload_training_words`, `payload_training_hunt` |
-| 64 writes a port opened together, their frames interleaved in windows of 16: responses up to 7.13 us after the last byte | missed: responses now leave up to 7.51 and 8.72 us after the last byte on ports A and B. The command unit checks a small block in about 22 core cycles while the link delivers one in about 10, so a frame whose block is the 59th of a burst waits for that backlog, and a parked frame also waits for every block queued between its own block and itself | `latency_open_burst_64` fails (known issues); at release 1.2 it gave 4.28 and 7.13 us |
-| One-block writes to contexts opened ahead: responses up to 30.56 us after the last byte | missed, and improved: a miss now sends its fill read before the victim's index clear and write-back (context cache note, Miss engine): responses up to 23.32 and 22.45 us in `one_block_writes_opened_ahead`, 22.00 and 22.20 us in `one_block_writes_cold`. The blocking miss engine serves both ports' fills one at a time | `one_block_writes_opened_ahead`, `one_block_writes_cold` fail (known issues); context-unit case for the order at the SRAM pins |
+| A parked frame entered the write tracker's count of 16 frames late, so a good write whose missing frame arrived as the 16th data frame after its last one ended `GAP` and its writes were dropped (review row S37) | mended: the dispatch numbers every good data frame in link order, the number travels with the frame, and the tracker takes a fragment's slot by it and fails with `GAP` a frame 17 or more positions behind a fragment of its own exchange; a frame that would pass a parked frame by 16 waits (port streams note, Parked frames; block CRC units note) | `gap_window_parked_frame`, `gap_window_parked_16th`, `gap_window_parked_three_16th` (fails on seeds 4 and 5 at release 1.3), `gap_window_parked_17th` (the `GAP` was declared before its proving frame at release 1.3), `gap_window_parked_bad_copy`; tracker case `gap_link_order` with a planted copy; streams case `+queue_test=3` with a planted copy without the passing limit |
+| After a front end cut a frame by retraining, the adapter's frames sent before its own retrain waited for the 65.5 us replay timer (review row S38): responses up to 74.9 to 79.5 us late, and in the link case `peer_retrain_cut` priority frames up to 194.0 us | mended: both channels replay from the oldest unacknowledged frame once the peer is seen taking units again; a replay no longer starts in an acknowledgement check cycle, which had left the priority base ahead of the send position and made one end retrain in a loop; a unit found by a hunt that fails its frame CRC asks for both replays again (link layer note, Replay after a retrain) | `peer_retrain_cut_responses` (worst 9.65 us, see known issues); link case `peer_retrain_cut` within its limits on seeds 1 to 12 with the listed-miss switch removed; the link testbench's send-position check, which fails on the replay of commit `9d116a9` at seed 6; link model with a retrain and a false unit found by a hunt |
+| A burst of aborts that the command unit took slowly filled the priority receive store, and the adapter NAKed good priority frames from a front end with at most 8 of its 32 frames unacknowledged (10 NAKs in `one_block_writes_cold_one_port`, 34 in `r4_pool_exhaustion`) | mended: the priority acknowledgement is held while the store holds more than 253 words, so the window's 32 frames always fit (link layer note, What had to be decided) | the front-end model fails a run on a priority NAK before any fault on its transmit path; link case `priority_window` stops the far side's priority reads for 670 us and fails on any NAK, with a planted receiver that acknowledges on entry |
+| 64 writes a port opened together, their frames interleaved in windows of 16: responses up to 7.51 and 8.72 us after the last byte | improved, not met: a four-entry lane fill queue in the command unit lets the list port and the commit go on while the lane sets up a chunk's line, so a small block is checked in about 14 core cycles instead of 19 (command unit note, Lane fill queue). Responses now leave up to 1.35 us on port A and 4.82 us on port B | `latency_open_burst_64` fails on port B (known issues); command-unit case for the close's lane drop and guard H12c |
+| One-block writes to contexts not on chip: responses up to 22.00 and 22.20 us after the last byte (`one_block_writes_cold`), 23.32 and 22.45 us (`one_block_writes_opened_ahead`) | improved, not met: a miss parks in a two-entry fill table so that hits and a second miss go on while a fill is outstanding, and the chunk reader takes the next chunk read while the last one's items wait for the walker (context cache note, Miss engine and Fill table). Responses now leave up to 9.92 and 10.27 us, and 9.87 and 9.76 us | `one_block_writes_cold`, `one_block_writes_opened_ahead` fail (known issues); context-unit cases for each counterexample of the extended model, with three planted copies; chunk reader case for back-to-back reads |
 
-The design review of these changes (rows S37 and S38) found two serious faults that this release does not mend. A parked frame enters the write tracker's count of 16 frames late, so a write whose missing frame arrives as the 16th can end `GAP` (`gap_window_parked_frame` fails), and after a front end cuts a frame by retraining, the adapter's frames sent before its own retrain wait for the 65.5 us replay timer (the link case `peer_retrain_cut` misses its limits). A replay at every return to `ACTIVE` mended the second on five of six seeds but made one end retrain in a loop on the sixth, and was taken out. Both are in the known issues, with the rate figures that this release lowered.
+The release also carries the read stream's start bypass (a start that finds the queue empty goes straight to its head register), savings of about 1,760 logic cells with no change at the pins (the read stream's slot records and the cancel sweep's slot copy, and the tracker's fragment stop and context copies, in distributed RAM; one 64-bit data step in the read CRC generator), and a restage of the walker lane's worst paths with the walker testbench's output unchanged cycle for cycle. The design review of this round (rows S39 to S43) found one serious fault that this release does not mend: a data frame parked on a look-up one cycle old, behind a frame of its own tag that has just left the queue, can start the passing count from a newer frame, so that a good write ends `GAP` (`gap_window_stale_park`, added after the release commit, fails). S43, which stopped every top-level run on seed 2 at a simulation check, is fixed in simulation code after the release commit; the other rows are in the known issues.
 
-| Release criterion | Result at `aa8614b` |
+| Release criterion | Result at `32c8fbb` |
 |---|---|
-| Full-length Verilator runs show the stated rates | missed: with the cache answering in the specification's 2 us, `rate_4k_contiguous` (494.2/494.2 in, 451.6/452.7 out) meets 450 MB/s on every stream in the release run but not on every seed (known issues), and the other rate runs miss outbound or in exchanges a second (known issues, each with its figure, its whole load and, where several seeds were run, the spread); inbound meets in every run but `sram_corner`. With a 100 to 300 ns cache `r1_rate_128_fast_cache` meets (476.9/476.1 out). The release goes on with these stated as not met |
-| Status within 4 us of an exchange's last byte | missed in `latency_open_burst_64` (7.51 and 8.72 us), `one_block_writes_cold` (22.00 and 22.20 us), `one_block_writes_opened_ahead` (23.32 and 22.45 us) and under one-block load offered at 3.92 M/s a port (responses up to 31.0 us in `small_io_rate`, 15.64 us in `small_io_writes`); met at 2.8 M/s a port (worst 2.06 and 3.94 us) and in every other scenario of the full list that checks it, among them `latency_start_interleaved` (3.14 us), `latency_outbound_errors` (1.89 us), `read_data_frame_mixed` (0.88 us), the bursts of command blocks (`latency_block_burst` 1.26 us, `latency_start_burst` 3.05 us, `open_burst_rounds` 1.29 us), `write_training_words_repeat` (2.88 us), `read_data_frame_fails` (3.00 us), `r3_latency_read_frame`, `mixed_write_latency` and `fragment_search_worst` |
+| Full-length Verilator runs show the stated rates | missed: with the cache answering in the specification's 2 us, `rate_4k_contiguous` (494.9/494.9 in, 451.3/450.3 out) meets 450 MB/s on every stream in the release run but only on one of six seeds, and the other rate runs miss outbound or in exchanges a second (known issues, each with its figure, its whole load and, where several seeds were run, the spread); inbound meets in every run but `sram_corner`. With a 100 to 300 ns cache `r1_rate_128_fast_cache` meets (468.1/465.8 out). The release goes on with these stated as not met |
+| Status within 4 us of an exchange's last byte | missed in `latency_open_burst_64` (port B 4.82 us; both ports meet on seeds 4 to 6), `latency_open_burst_64_small` (5.67 and 6.92 us), `one_block_writes_cold` (9.92 and 10.27 us), `one_block_writes_cold_one_port` (9.23 us), `one_block_writes_cold_32` (5.60 and 6.19 us), `one_block_writes_opened_ahead` (9.87 and 9.76 us) and under one-block load offered at 3.92 M/s a port (responses up to 26.2 us in `small_io_rate`, 15.72 us in `small_io_writes`); `peer_retrain_cut_responses` passes only with the 8.4 us retrain allowance (9.65 us). Met at 2.8 M/s a port (worst 3.86 and 2.82 us) and in every other scenario of the full list that checks it, among them `latency_open_burst_32_small` (3.13 us), `latency_start_interleaved` (3.14 us), `latency_start_burst` (3.02 us), `read_data_frame_fails` (2.94 us), `read_data_frame_mixed` (2.81 us), `write_training_words_repeat` (2.59 us), `latency_outbound_errors` (1.81 us), `open_burst_rounds` (1.38 us), `latency_block_burst` (1.26 us), the `gap_window_*` scenarios (at most 1.01 us), `r3_latency_read_frame`, `mixed_write_latency` and `fragment_search_worst` |
 | A port's exchanges aborted with status within 100 us of its clock stopping, the other port undisturbed | met (`r7_clock_stop_mid_frame`, `r11_clock_loss_2048`) |
-| nextpnr meets every clock on the committed seed and at least one of three others, all four reported, no allow-fail or allow-unconstrained option | met: seeds 1 and 2 meet every clock, the core at 93.19 and 100.16 MHz against 90, every other clock of those seeds at least 15 % above its target (least rx_b at 144.13 MHz against 125 on seed 1); seeds 3 and 4 miss the core at 77.34 and 87.97 MHz; committed seed 1; no allow-fail or allow-unconstrained option |
-| Hold met | met within nextpnr's timing model: OpenSTA with each seed's routed SDF finds hold slack of 0.263 ns or more on every clock of every seed; the model gives the global clock network no delay or skew (known issues) |
+| nextpnr meets every clock on the committed seed and at least one of three others, all four reported, no allow-fail or allow-unconstrained option | met: all four seeds meet every clock, the core at 96.39, 96.38, 101.27 and 91.54 MHz against 90; the least margin of another clock is seed 3's rx_b at 128.16 MHz against 125 (seed 1's rx_b 133.94); committed seed 1; no allow-fail or allow-unconstrained option |
+| Hold met | met within nextpnr's timing model: OpenSTA with each seed's routed SDF finds hold slack of 0.317 ns or more on every clock of every seed; the model gives the global clock network no delay or skew (known issues) |
 | Every port has its pin and I/O standard | met (`make check-pins`, 292 pins) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met: all 1,375 paths between clocks of the synthesized netlist and 1,381 of each routed netlist match one of the 116 rows of the crossing table in the clock and reset plan, with their synchronizers, and every row keeps its bound on every seed |
-| Each external interface has a timing budget with its assumed figures marked | met: the I/O timing note gives each interface the release run's routed figures beside the database figures and the marked assumed figures, every margin positive and unchanged from release 1.2 (port receive eye 1.256 ns, back-end input bus 2.884/2.543 ns setup/hold, output bus 1.897/2.951, SRAM address 1.647/3.201, SRAM read 3.127/1.871, and the SRAM turnaround write to read 4.103, release against write hold 3.190 and read to write 0.190, the last resting on an assumed turn-off time, known issues) |
-| The testbench covers 90 % of the RTL's lines | met, 96.4 % |
-| The smoke test passes on the synthesized netlist | met: `smoke_mixed` passes on the synthesized netlist with Yosys's cell models, and the copy with one LUT inverted fails it (`make test-netlist-smoke`, 32 minutes with synthesis, run at `2c7596b`, whose RTL is the release's, after the netlist block RAM model gained the 1- and 2-bit widths of the read stream's start queue) |
-| A short four-state run shows no unknown control output after reset | met (`make test-top-xcheck`) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met: all 1,377 paths between clocks of the synthesized netlist and 1,383 of each routed netlist match one of the 116 rows of the crossing table in the clock and reset plan, with their synchronizers, and every row keeps its bound on every seed |
+| Each external interface has a timing budget with its assumed figures marked | met: the I/O timing note gives each interface the release run's routed figures beside the database figures and the marked assumed figures, every margin positive and unchanged from release 1.3 (port receive eye 1.256 ns, back-end input bus 2.884/2.543 ns setup/hold, output bus 1.897/2.951, SRAM address 1.647/3.201, SRAM read 3.127/1.871, and the SRAM turnaround write to read 4.103, release against write hold 3.190 and read to write 0.190, the last resting on an assumed turn-off time, known issues) |
+| The testbench covers 90 % of the RTL's lines | met, 96.3 % |
+| The smoke test passes on the synthesized netlist | met: `smoke_mixed` passes on the synthesized netlist with Yosys's cell models, and the copy with one LUT inverted fails it (`make test-netlist-smoke`, 34 minutes with synthesis) |
+| A short four-state run (Icarus) shows no unknown control output after reset | met (`make test-top-xcheck`) |
 | The bitstream packs | met for all four seeds |
-| CI lints, runs the top-level testbench against the reference model, synthesizes and packs, and catches at least three planted faults, one in constraints or flow settings | met: `.ci/run` passed in 12.8 minutes with an empty HOME on a clean checkout of `27e4dd0` beside the release run, and in 745 s at `3a3fe1b`; eight planted faults, two of them in the LPF and the flow settings |
+| CI lints, runs the top-level testbench against the reference model, synthesizes and packs, and catches at least three planted faults, one in constraints or flow settings | met: `.ci/run` passed in 849 s with an empty HOME on a clean checkout of the release commit beside the release run; eight planted faults, two of them in the LPF and the flow settings |
 | Hand-off: pin and bank plan, clock and reset plan, floorplan | met: `doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst` |
-| What is seen at the ports and registers is specified wherever requests meet | met: interface specification, Where requests meet, each row with its scenario or reason |
+| What is seen at the ports and registers is specified wherever requests meet | met: interface specification, Where requests meet, each row with its scenario or reason; the held priority acknowledgement is not yet in the interface (review row S42, known issues) |
 
 ## Status
 
-Figures name the commit or run that made them. Release 1.3 is commit `aa8614b`; later commits change documents, run records, tests and the block RAM model of the netlist simulation only. The unit notes, `doc/verification.rst` and `runs/` have the detail.
+Figures name the commit or run that made them. Release 1.4 is commit `32c8fbb`; later commits change documents, run records, tests, the seed table, and simulation checks that synthesis does not read. The unit notes, `doc/verification.rst` and `runs/` have the detail.
 
 Met:
 
-- Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S38 and the open engine's rows O1 to O9, each with its fix or the reason for none, and its test. S24 to S28, S29 to S36 and S37 to S38 are reviews of the changes of releases 1.1, 1.2 and 1.3, made from the documents and RTL after the RTL had landed; S24, S25, S31, S32, S37 and S38 are fixed, S29 in part, and the others are open (known issues).
+- Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S43 and the open engine's rows O1 to O9, each with its fix or the reason for none, and its test. S24 to S28, S29 to S36, S37 to S38 and S39 to S43 are reviews of the changes of releases 1.1, 1.2, 1.3 and 1.4, made from the documents and RTL after the RTL had landed; S24, S25, S31, S32, S37, S38 and S43 are fixed, S29 in part, and the others are open (known issues).
 - The interface specification says, wherever two requests can meet on one address or resource, what is seen at the ports and registers or that the order is free: the same tag reused, one cache address from two exchanges or two ports, register writes in traffic, a port reset across a queued message, both ports on the SRAM and the output bus, and read completions (section Where requests meet). Each row names its scenario or the reason for none. It also gives the open of an exchange as a front end sees it, the hold of a block for a reused tag, the command named by every status, the start point of the status latency for every way an exchange ends, and what `BAD_ACCESS`, `FRAMES_BAD` and `ECC_COUNT` count.
 - Pin plan of 292 pins on CABGA756 sites, every port with its site and I/O standard, checked against the Trellis database by `make check-pins`, which rejects four bad LPFs.
 - Every path between two clocks of the synthesized netlist matches one of the rows of `flow/crossings.tsv`, with its synchronizer's structure (`make check-crossings`, in CI). The check rejects ten bad cases of its own, and a synchronizer removed by the mutation script is caught.
-- Both protocol models run clean at the release commit (`make model`): link replay and credits, and the context cache pipeline with the fill ahead of the victim's write-back, cut down to 3 contexts and 2 slots. Their counterexamples are directed tests.
+- Both protocol models run clean at the release commit (`make model`): link replay and credits, with a retrain that replays both channels and a false unit found by a hunt, and the context cache pipeline with the two-entry fill table, cut down to 3 contexts and 2 slots. Their counterexamples are directed tests. The link model's retrain rules were added after the RTL that they describe.
 - Every unit is written at full width and size and passes its own testbench, each seen to fail on its planted faults.
-- The top-level testbench passes 88 of the 91 full scenarios and `smoke_mixed` against the reference model at the release commit (`make test-top`, seed 1); `latency_open_burst_64`, `one_block_writes_cold` and `gap_window_parked_frame` fail (known issues). Among those that pass are every reset alone in mid-traffic, the review cases S1 to S5, S7, S8, S10, S14 and S15, the contention scenarios, a port's clock stopping in mid-frame and with 2,048 exchanges open (`r7_clock_stop_mid_frame`, `r11_clock_loss_2048`), and the scenarios of every defect mended in this release (table above). The testbench checks at the pins that no port accepts a transfer while the logic behind it is in reset, and both SRAM models check DQ contention at the SRAM's pins with the adapter's output delay.
-- Rate runs at the release commit with the cache answering in 2 us (`make test-top-long`, seed 1): `rate_4k_contiguous` carries 494.2 MB/s into and 451.6 and 452.7 MB/s out of the ports with the output bus at 97.4 %; inbound meets in every rate run but `sram_corner`, counting command blocks with data frames as the specification's transport payload does. One-block exchanges offered at 2.8 M/s a port complete at that rate within the status bound (`small_io_writes_2_8` 2.800/2.800 M/s, worst 3.94 us; `small_io_rate_2_8` 2.800/2.800 M/s, worst 2.06 us). The other rate runs miss (known issues, each with its whole load).
-- Line coverage of the RTL by the smoke and full scenarios is 96.4 % at the release commit (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 91.1 %).
+- The top-level testbench passes 99 of the 104 full scenarios and `smoke_mixed` against the reference model at the release commit (`make test-top`, seed 1); `one_block_writes_cold`, `one_block_writes_cold_one_port`, `one_block_writes_cold_32`, `latency_open_burst_64` and `latency_open_burst_64_small` miss the 4 us bound (known issues). `gap_window_stale_park`, added after the release, fails (review row S39). The front-end model fails a run on any priority NAK before the first fault on its port.
+- Rate runs at the release commit with the cache answering in 2 us (`make test-top-long`, seed 1): `rate_4k_contiguous` carries 494.9 MB/s into and 451.3 and 450.3 MB/s out of the ports; inbound meets in every rate run but `sram_corner`, counting command blocks with data frames; `r1_rate_128_fast_cache` meets (468.1 and 465.8 MB/s out). Each miss is in the known issues.
+- Line coverage of the RTL by the smoke and full scenarios is 96.3 % at the release commit (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 91.3 %).
 - The four-state run of the whole design in Icarus (`make test-top-xcheck`) shows no unknown control output after either of two resets at the release commit; CI runs it with its planted unknown.
-- `smoke_mixed` passes on the synthesized netlist of the release RTL with Yosys's models of the ECP5 cells, and a copy with one LUT inverted fails it (`make test-netlist-smoke` at `2c7596b`, about 32 minutes, run with the release and not in CI). The netlist run leaves out the testbench's checks at each port's core side during a port reset, whose nets synthesis merges away.
-- The whole design places and routes on the LFE5U-85F grade 8 at 98.6 % of its logic cells (82,437 after placement, 202 EBR) with the committed pin plan and floorplan and the release flow: in the release run (`runs/2026-12-23-release-1-3`) seeds 1 and 2 meet every clock, the core at 93.19 and 100.16 MHz against 90, seeds 3 and 4 miss the core at 77.34 and 87.97 MHz, and all four bitstreams pack. The committed seed is 1.
-- The routed-delay sign-off (`make signoff`, OpenSTA over each seed's routed SDF) finds hold met on every clock of every seed, at 0.263 ns or more, and setup in agreement with nextpnr (seeds 3 and 4's core at -1.819 and -0.256 ns); every external interface's budget has positive margins, and every crossing keeps its bound on every seed.
-- Whole-design synthesis and packing complete in CI. `.ci/run` on a clean checkout with an empty HOME passed in 768 s (12.8 minutes) at `27e4dd0`, beside the release run's other jobs.
+- `smoke_mixed` passes on the synthesized netlist of the release commit with Yosys's models of the ECP5 cells, and a copy with one LUT inverted fails it (`make test-netlist-smoke`, 34 minutes with synthesis, run with the release and not in CI).
+- The whole design places and routes on the LFE5U-85F grade 8 at 98.4 % of its logic cells (82,303 after placement, 202 EBR) with the committed pin plan and floorplan and the release flow: in the release run (`runs/2026-12-24-release-1-4`) all four seeds meet every clock, the core at 96.39, 96.38, 101.27 and 91.54 MHz against 90.
+- The routed-delay sign-off (`make signoff`, OpenSTA over each seed's routed SDF) finds hold met on every clock of every seed, at 0.317 ns or more, and setup met with the routed delays (the least, seed 4's core, 0.187 ns); every external interface's budget keeps a positive margin (I/O timing note).
+- Whole-design synthesis and packing complete in CI. `.ci/run` on a clean checkout of the release commit with an empty HOME passed in 849 s, beside the release run's other jobs.
 - All eight planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason), one in the constraints, one in the flow settings and one a synchronizer removed by the `sync_bypass` operator and caught by the crossing check.
 - Hand-off documents: the pin and bank plan (`doc/pins.rst`), the clock and reset plan with the full crossing list and its bounds (`doc/clocks.rst`), and the floorplan with its picture (`doc/floorplan.rst`).
 
@@ -110,19 +109,19 @@ Open: everything in the known-issues list below.
 
 ## Known issues
 
-Missed targets, failing tests, parts not built and weaknesses found, each with its reason. Figures are from the release run at commit `aa8614b` (`make test-top-long`, seed 1, the cache answering in 2 us) unless another commit, run or seed list is named. Figures over seeds come from `make test-top-seeds`, which also draws the phases of the front-end and cache clocks from the seed.
+Missed targets, failing tests, parts not built and weaknesses found, each with its reason. Figures are from the release run at commit `32c8fbb` (`make test-top-long`, seed 1, the cache answering in 2 us) unless another commit, run or seed list is named. Figures over seeds come from `make test-top-seeds`, which also draws the phases of the front-end and cache clocks from the seed.
 
 | Issue | Reason |
 |---|---|
 | `ABORTED` responses to a burst of aborts leave up to 106 us after the abort request reaches the receiver (`one_block_writes_cold_one_port`, seed 1, measured with a temporary probe; 206 us before the priority acknowledgement was held), against the specification's 4 us. No scenario times aborts | the end engine takes one abort at a time, about 36 core cycles each when the context is read from the SRAM, so an abort behind more than about ten others misses the status target |
-| `r1_rate_64` misses outbound: 380.8 and 396.4 MB/s per port against 450 (443.2 and 444.3 with the 100 to 300 ns cache of `r1_rate_64_fast_cache`), output bus 81.4 % against the specification's 99.9 %. Load: both ports writing and reading at once, exchanges of 16 commands of four scattered 64-byte blocks, writes in 2,048-byte frames, six reads offered to five writes on one queue as fast as credit allows, each tag used once, the cache answering in 2 us, measured from the eighth to the seventh eighth of each port's writes. Reads are offered faster than they are carried, so the reads open per port grow through the window. Inbound 489.5 and 489.3 MB/s counts the command blocks of both directions with the data frames | the four read slots against a round trip of 4.7 to 6.2 us under load, and the read scheduler, busy about 90 % of the window merging and fetching descriptors (port streams note, Round trip under load; profiles at release 1.1) |
-| `rate_64_both_12_reads` misses outbound: 309.5 to 353.7 MB/s (port A) and 312.7 to 343.8 MB/s (port B) against 450 over seeds 1 to 7 at `55f388e`, whose RTL differs from the release only in a link transmitter branch that these runs never take (331.7 and 333.3 at the release, seed 1). Release 1.2 gave 349.4 to 375.2 and 352.5 to 366.6 over the same seeds. Inbound 493.0 to 494.7 MB/s, of which data frames 401.4 to 406.6; credit withheld at most 0.35 % of the window; output bus 86.5 to 87.3 %. Load: both ports, exchanges of four commands of 16 scattered 64-byte blocks, writes in 2,048-byte frames as fast as credit allows and in order, each port keeping 12 reads open, each on the next unused tag once the oldest has its response, their command blocks sent ahead of queued write frames, 2 us answer, window from the 20th to the 140th write (about 1.4 ms). With the 12 read tags reused as soon as each response is accepted (`rate_64_both_12_reads_reused`, seed 1 only) every read is answered and the figures are 347.3 and 343.7 MB/s out | the read scheduler: busy 93 % of the window at release 1.1, half of it waiting for descriptors, one request every 16.9 core cycles against 13.6 needed; the prefetch is dropped whenever a slot starts another exchange, and the sender waits for trailers about a quarter of the window. The drop since release 1.2 comes with the parked frames (334.1 and 336.4 MB/s with them alone, 356.4 and 354.9 with the start queue alone, seed 1) and was not traced further. With the start bypass (port streams note, Start queue) `make test-top-seeds` gives 329.8/334.5 and 325.6/328.7 MB/s on seeds 1 and 2, against 323.0/323.0 and 327.6/333.1 without it and 339.6/329.2 and 336.1/338.7 with the read stream from before the queue |
-| `r1_rate_128` misses outbound: 423.7 and 426.0 MB/s per port against 450 (476.4 and 477.3 at release 1.2), 409.6 to 433.3 (port A) and 408.7 to 433.3 (port B) over seeds 1 to 6 at `aa8614b`, inbound 495.1 MB/s. Load: as `r1_rate_64` with 128-byte blocks | at the release the parked frames alone gave 431.2 and 433.5 MB/s and the start queue alone 430.3 and 429.6 (seed 1). With the start bypass (port streams note, Start queue) the start queue no longer lowers it: `make test-top-seeds` gives 423.0/421.5 and 425.1/428.2 MB/s on seeds 1 and 2, the same as with the read stream from before the queue, against 409.6/408.7 and 424.3/425.0 without the bypass. The parked frames' share was not traced further |
-| `rate_4k_contiguous` meets 450 MB/s out on five of six seeds at `aa8614b` (451.6 to 469.2 MB/s) but not on seed 2, which gives 432.0 and 434.0; inbound 494.2 to 495.3 on every seed. Load: as `r1_rate_64` with 4 KB contiguous blocks and one read to a write, the cache answering in 2 us | not traced; release 1.2 was not run over seeds, so whether this is new is not known |
-| One-block writes to contexts opened ahead miss 4 us: with 560 one-block writes (64 to 128 bytes) opened a port, then data for the first 64 of each port sent back to back, one frame each, so that their contexts and lists come back from the SRAM, responses leave up to 9.87 and 9.76 us after the last byte (`one_block_writes_opened_ahead`, `make test-top-seeds`, seed 1, at the fill table change); `one_block_writes_cold` of the full list, with 513 opened a port, gives 9.67 and 10.12 us (9.92 and 10.27 us in `make test-top`, seed 1) | a miss now parks in a fill table of two entries, so both ports' fills are in flight while hits go on, and the chunk reader takes the next read while the last chunk waits (context cache note, Two fills in flight and overlapped chunk reads). The write stream of a port still sends a frame's context read only after the previous frame's map, so each port has one context read outstanding, and a read miss takes about 25 core cycles. A port's frame therefore takes about 36.6 core cycles against 22.3 of link time on average, and the 64 frames queue. Meeting the bound needs a frame to cost at most about 25.6 cycles, which needs the write stream to read the next frame's context earlier. The SRAM carries 54 % of its item rate in this run. The scenario does not check at the pins that each frame misses, and 513 opens leave a margin of two contexts |
-| `read_scattered_64` reaches 433.0 MB/s per port against 450 (64 read exchanges a port of 64 scattered 64-byte blocks, no writes, 2 us answer); the streams testbench's late-trailer run gives 5.03 bytes a cycle against 6.0 (listed miss) | the read sender waits about four cycles for each block's trailer and is idle for want of a complete slot; an 8-beat send queue (`03239b1`) reached 449.2 MB/s at release 1.0's RTL but cut `r1_rate_128` and was taken out |
-| One-block exchanges miss line rate and the status bound when offered at 3.92 M/s a port, in either order of command blocks and data frames. Load: both ports, one 64-byte block an exchange, a write in one data frame, the cache answering in 2 us, each port's tags 0 to 1,599 used once in order, measured over exchanges 700 to 1,500 of each port, seeds 1 to 6 at `55f388e` (as above). With each write's command block followed at once by its data frame: writes alone (`one_block_writes_3_92`) complete at 3.113 to 3.217 M/s a port against 3.712, with responses up to 15.42 to 16.51 us after the last byte; writes and reads in turn (`one_block_mixed_3_92`) at 2.275 to 2.401 M/s against 3.846, with responses up to 29.17 to 31.98 us. With each command block sent as its exchange is issued, up to 64 writes ahead of their data frames, and the frames shuffled in windows of 16: writes alone (`one_block_writes_3_92_ahead`) at 2.791 to 2.919 M/s, responses up to 14.90 to 16.11 us, credit withheld 22.4 to 25.4 % of the front end's link words; writes and reads in turn (`one_block_mixed_3_92_ahead`) at 1.476 to 1.525 M/s, responses up to 34.84 to 49.07 us, credit withheld 63.6 to 65.7 %. That run has about 64 writes waiting for data and the reads issued among them, about 128 exchanges open a port, which is harsher than 64 exchanges a port in all. `small_io_writes` and `small_io_rate` (seed 1) give 3.159/3.182 and 2.454/2.379 M/s, responses up to 15.64 and 31.0 us. Offered at 2.8 M/s a port both complete at that rate within 4 us (`small_io_writes_2_8` worst 3.94 and 3.21 us, `small_io_rate_2_8` 2.06 and 2.05 us, seed 1). At release 1.2 the block-then-frame runs gave 3.137 to 3.229 M/s within 13.64 us and 2.595 to 2.666 M/s within 21.23 us | writes: a write takes about 28 core cycles against 23.4, because the context unit's miss engine, shared by both ports, writes a victim back and installs a context for every open of a new tag; reads: the read scheduler fetches one read's descriptor at a time, and the four slots carry at most 1.44 M one-block reads/s (review row S12). Profiles at release 1.1. Of this release's changes the start queue lowers the mixed rate (2.27 and 2.25 M/s with it alone, 2.61 and 2.64 with the parked frames alone, seed 1), because the opens no longer wait for the read stream: the reads pile up in the start queue, a start waits about 14,600 core cycles there (seed 1), and by then its context and descriptor chunk have left the caches, so its context read takes about 25 cycles against 10 and its first descriptor 77 against 33 while the scheduler waits for both (port streams note, Start path). The start bypass does not change this (2.295/2.362 and 2.355/2.282 M/s on seeds 1 and 2 of `make test-top-seeds`, against 2.576/2.640 and 2.571/2.629 with the read stream from before the queue). The parked frames raise the worst responses (31.5 and 31.0 us with them alone, 24.9 and 25.4 with the start queue alone) |
-| `sram_corner` misses 450 MB/s: 361.4 and 361.4 MB/s in and 297.8 and 315.5 MB/s out per port, at 80.4 M SRAM accesses/s (64.3 % of 125 M), so the specification's 125 M bound is not measured at the corner's full rate. Load: 4,096 open exchanges, context cache and lanes full, three reads of 16 blocks to every five 544-byte write frames, 2 us answer | the write stream takes a frame's header only after the previous frame's data has left its buffer, so no map exists to fetch a chunk for while a miss is served, and every 544-byte frame waits a context fill and a whole chunk miss; the reads follow the write rate and the slots wait for answers |
+| `r1_rate_64` misses outbound: 381.5 and 401.5 MB/s per port against 450 (421.6 and 425.5 with the 100 to 300 ns cache of `r1_rate_64_fast_cache`, 443.2 and 444.3 at release 1.3), output bus 81.5 % against the specification's 99.9 %. Load: both ports writing and reading at once, exchanges of 16 commands of four scattered 64-byte blocks, writes in 2,048-byte frames, six reads offered to five writes on one queue as fast as credit allows, each tag used once, the cache answering in 2 us, measured from the eighth to the seventh eighth of each port's writes. Reads are offered faster than they are carried, so the reads open per port grow through the window. Inbound 489.8 and 488.7 MB/s counts the command blocks of both directions with the data frames | the four read slots against a round trip of 4.7 to 6.2 us under load, and the read scheduler, busy about 90 % of the window merging and fetching descriptors (port streams note, Round trip under load; profiles at release 1.1) |
+| `rate_64_both_12_reads` misses outbound: 362.5 and 353.2 MB/s against 450 in the release run, 331.9 to 367.1 MB/s (port A) and 332.7 to 356.2 MB/s (port B) over seeds 1 to 6 at `35f4d00`, whose logic is the release's (309.5 to 353.7 and 312.7 to 343.8 over seeds 1 to 7 at release 1.3, 349.4 to 375.2 and 352.5 to 366.6 at release 1.2). Inbound 493.7 to 494.9 MB/s, of which data frames 398 MB/s in the release run; credit withheld at most 0.16 % of the window; output bus 86.9 %. Load: both ports, exchanges of four commands of 16 scattered 64-byte blocks, writes in 2,048-byte frames as fast as credit allows and in order, each port keeping 12 reads open, each on the next unused tag once the oldest has its response, their command blocks sent ahead of queued write frames, 2 us answer, window from the 20th to the 140th write (about 1.4 ms). With the 12 read tags reused as soon as each response is accepted (`rate_64_both_12_reads_reused`, seed 1 only) every read is answered and port A gives 338.6 MB/s out | the read scheduler: busy 93 % of the window at release 1.1, half of it waiting for descriptors, one request every 16.9 core cycles against 13.6 needed; the prefetch is dropped whenever a slot starts another exchange, and the sender waits for trailers about a quarter of the window. Release 1.3's parked frames and start queue lowered it; with the start bypass and the lane fill queue of this release it is back near release 1.2 on some seeds, not traced further |
+| `r1_rate_128` misses outbound: 414.9 and 415.7 MB/s per port against 450 in the release run, 412.5 to 434.4 (port A) and 413.3 to 433.0 (port B) over seeds 1 to 6 at `35f4d00` (423.7 and 426.0 at release 1.3, 476.4 and 477.3 at release 1.2), inbound 495.3 MB/s; with the 100 to 300 ns cache of `r1_rate_128_fast_cache` it meets (468.1 and 465.8). Load: as `r1_rate_64` with 128-byte blocks | at release 1.3 the parked frames alone gave 431.2 and 433.5 MB/s and the start queue alone 430.3 and 429.6 (seed 1); the start bypass removed the start queue's share on seeds 1 and 2 in `make test-top-seeds`. The parked frames' share, and whether the passing limit or the fill table moved it in this release, were not traced |
+| `rate_4k_contiguous` meets 450 MB/s out in the release run (451.3 and 450.3 MB/s) but on only one of six seeds at `35f4d00` (426.7 to 452.5 and 428.8 to 451.5 MB/s over seeds 1 to 6; five of six seeds met at release 1.3, 451.6 to 469.2); inbound 494.0 to 495.2 on every seed. Load: as `r1_rate_64` with 4 KB contiguous blocks and one read to a write, the cache answering in 2 us | the command unit's lane fill queue lowers it: the merge before it (`08affaa`) gives 432.8 to 467.1 MB/s over seeds 1 to 6, five of them meeting, and the merge of the queue (`e9a3c40`) gives on seeds 1 and 3 to 6 exactly the figures of the release. How the queue slows the read side of this load was not traced |
+| One-block writes to contexts not on chip miss 4 us: with 560 one-block writes (64 to 128 bytes) opened a port, then data for the first 64 of each port sent back to back, one frame each, so that their contexts and lists come back from the SRAM, responses leave up to 9.87 and 9.76 us after the last byte (`one_block_writes_opened_ahead`; 9.50 to 10.30 and 9.67 to 10.22 us over seeds 1 to 6 at `35f4d00`; 23.32 and 22.45 us at release 1.3). `one_block_writes_cold`, with 513 opened a port, gives 9.92 and 10.27 us in `make test-top` (9.67 to 10.37 and 9.34 to 10.12 over seeds 1 to 6), `one_block_writes_cold_one_port` 9.23 us on port A alone (8.94 to 9.69), and `one_block_writes_cold_32`, with 32 frames a batch, 5.60 and 6.19 us (5.29 to 5.79 and 5.48 to 6.00) | a miss parks in a fill table of two entries, so both ports' fills are in flight while hits go on, and the chunk reader takes the next read while the last chunk waits (context cache note). The write stream of a port still sends a frame's context read only after the previous frame's map, so each port has one context read outstanding, and a read miss takes about 25 core cycles. A port's frame therefore takes about 36.6 core cycles against 22.3 of link time on average, and the frames of a batch queue. Meeting the bound needs a frame to cost at most about 25.6 cycles, which needs the write stream to read the next frame's context earlier; not built. The SRAM carries 54 % of its item rate in this run. The scenario does not check at the pins that each frame misses, and 513 opens leave a margin of two contexts |
+| `read_scattered_64` reaches 434.9 MB/s per port against 450 (64 read exchanges a port of 64 scattered 64-byte blocks, no writes, 2 us answer); the streams testbench's late-trailer run gives 5.03 bytes a cycle against 6.0 (listed miss) | the read sender waits about four cycles for each block's trailer and is idle for want of a complete slot; an 8-beat send queue (`03239b1`) reached 449.2 MB/s at release 1.0's RTL but cut `r1_rate_128` and was taken out |
+| One-block exchanges miss line rate and the status bound when offered at 3.92 M/s a port, in either order of command blocks and data frames. Load: both ports, one 64-byte block an exchange, a write in one data frame, the cache answering in 2 us, each port's tags 0 to 1,599 used once in order, measured over exchanges 700 to 1,500 of each port (release run, seed 1). With each write's command block followed at once by its data frame: writes alone (`one_block_writes_3_92`) complete at 3.170 and 3.194 M/s a port against 3.712, with responses up to 15.67 and 15.72 us after the last byte; writes and reads in turn (`one_block_mixed_3_92`) at 2.475 and 2.436 M/s against 3.846, with responses up to 26.2 and 22.4 us. With each command block sent as its exchange is issued, up to 64 writes ahead of their data frames, and the frames shuffled in windows of 16: writes alone (`one_block_writes_3_92_ahead`) at 2.961 and 2.899 M/s, responses up to 14.8 and 15.4 us, credit withheld 21.3 and 22.7 % of the front end's link words; writes and reads in turn (`one_block_mixed_3_92_ahead`) at 1.869 and 1.875 M/s, responses up to 32.8 and 35.4 us, credit withheld 53.9 and 53.8 %. That run has about 64 writes waiting for data and the reads issued among them, about 128 exchanges open a port, which is harsher than 64 exchanges a port in all. `small_io_writes` and `small_io_rate` give 3.173/3.181 and 2.485/2.505 M/s, responses up to 15.72 and 26.2 us. Offered at 2.8 M/s a port both complete at that rate within 4 us (`small_io_writes_2_8` worst 3.86 and 2.14 us, `small_io_rate_2_8` 2.82 and 2.04 us). At release 1.3 the block-then-frame runs gave 3.113 to 3.217 M/s within 16.51 us and 2.275 to 2.401 M/s within 31.98 us over seeds 1 to 6; this release was run on seed 1 only | writes: a write takes about 28 core cycles against 23.4, because every open of a new tag writes a victim back and installs a context in the context unit, shared by both ports; reads: the read scheduler fetches one read's descriptor at a time, and the four slots carry at most 1.44 M one-block reads/s (review row S12). Profiles at release 1.1. Reads offered faster than carried pile up in the start queue, a start waits about 14,600 core cycles there, and by then its context and descriptor chunk have left the caches, so its context read takes about 25 cycles against 10 and its first descriptor 77 against 33 (port streams note, Start path). The parked frames raise the worst responses |
+| `sram_corner` misses 450 MB/s: 361.8 and 360.1 MB/s in and 309.9 and 303.9 MB/s out per port, at 80.0 M SRAM accesses/s (64.0 % of 125 M), so the specification's 125 M bound is not measured at the corner's full rate. Load: 4,096 open exchanges, context cache and lanes full, three reads of 16 blocks to every five 544-byte write frames, 2 us answer | the write stream takes a frame's header only after the previous frame's data has left its buffer, so no map exists to fetch a chunk for while a miss is served, and every 544-byte frame waits a context fill and a whole chunk miss; the reads follow the write rate and the slots wait for answers |
 | The SRAM's derived worst case (specification, SRAM bandwidth and pool) needs up to 151.5 M cycles a second, 121 % of the SRAM, if every read item follows a write item at once; without idle cycles it is 120.9 M (review row S27) | a read that follows a write waits one idle cycle for the bus turnaround (I/O timing budgets, SRAM), and the SRAM arbiter takes its sources in turn without grouping reads and writes; releasing the data pins earlier would have to fall in a 0.5 ns window between the SRAM's write hold and its turn-on, narrower than the output paths' spread. `sram_corner` runs with the idle cycle at 77.5 M accesses/s |
 | The SRAM's read-to-write turnaround keeps 0.19 ns (review row S28) | it rests on the assumed SRAM turn-off time (tCHZ 3.5 ns); a part that passes the read capture with a clock-to-output up to about 6.6 ns would drive against the adapter for about 0.3 ns at every read-to-write turn, so the budget needs a part limit of 3.69 ns, which no device figure confirms |
 | `r6_short_reversed` writes 384.0 MB/s of data per port against the scenario's 391.3 | the inbound link is full (466 MB/s of payload, credit withheld 0 % of the window): with the scenario's command blocks and 80-byte tail frames 2,720 of every 3,536 link bytes are data, a ceiling of 384.6 MB/s, while the minimum assumes 160-byte data frames alone |
@@ -138,16 +137,20 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | While the cache chip's clock is stopped, a read request offered right after a timed-out one is timed out as soon as the back end's sweep finds it, without a read timeout of its own, so a read of another exchange can end `GAP` early during a long stop | the intake drops held requests in this mode so that the read stream is never blocked behind a stopped clock |
 | After a port reset, the port takes no read request while a read placed before the reset is unanswered, for up to one read timeout (about 51 us) if a response is lost; a quarantined read entry returns to use about a read timeout after its quarantine began | both fences keep an old response from landing in a new read (S8, S14) and rely on the interface's 10 us cache answer: a response later than about 90 us after its placement, on an entry reused with a tag opened a multiple of eight times, would land |
 | A data frame on a read exchange fails the read only if it is classified before the read's last data frame is given to the link; under outbound backlog that frame can leave the transmit pins several microseconds later, and a data frame arriving in between finds the read ended `GOOD` (interface specification, Where requests meet) | the read's end is taken at the hand-off to the link. Holding each read's end until its last frame has left the pins was built and tested (a count of bulk frames sent, carried to the core, and a queue of held ends): it took about 690 logic cells, lowered the port streams out of context by about 9 MHz, and an exploratory full-size run of it missed the core at 83.33 MHz, so it is not in this release |
-| 64 writes a port opened together, each of one to three commands with blocks of 64 to 400 bytes, their frames of 160 to 256 bytes interleaved over all 64 in windows of 16, give responses up to 3.78 us on port A (data taken at random) and 4.57 to 4.95 us on port B (newest first) after the last byte on seeds 1 to 3 (`latency_open_burst_64`; 7.51 and 8.72 us on seed 1 at release 1.3, 4.28 and 7.13 us at release 1.2). Bursts of more than 32 command blocks, or of blocks filling the 512-beat queue, hold the frames behind them in the same way | the command unit checks a small block in about 14 core cycles while the link can deliver one every 10 in a burst, so the last blocks of a burst are checked about 3 us after they arrive, and a parked frame also waits for every block and parked frame queued between its own block and itself. The lane fill queue (command unit note, Lane fill queue) took the check from about 19 cycles a block. Letting the parser take the next block while the current one commits, and releasing a parked frame as soon as its own block is checked, were not built |
+| 64 writes a port opened together, each of one to three commands with blocks of 64 to 400 bytes, their frames of 160 to 256 bytes interleaved over all 64 in windows of 16, give responses up to 1.35 us on port A (data taken at random) and 4.82 us on port B (newest first) after the last byte in `make test-top` (`latency_open_burst_64`; 7.51 and 8.72 us at release 1.3). Over seeds 1 to 6 at `35f4d00` port B misses on seeds 1 to 3 (4.82, 4.95 and 4.57 us) and both ports meet on seeds 4 to 6. With 64-byte blocks only, one command of one to three blocks and frames of 64 to 128 bytes (`latency_open_burst_64_small`, a scenario of this release) responses leave up to 5.67 and 6.92 us, and every seed of 1 to 6 misses; with 32 writes a port (`latency_open_burst_32_small`) every seed meets (2.30 and 3.13 us on seed 1). Bursts of more than 32 command blocks, or of blocks filling the 512-beat queue, hold the frames behind them in the same way | the command unit checks a small block in about 14 core cycles while the link can deliver one every 10 in a burst, so the last blocks of a burst are checked about 3 us after they arrive, and a parked frame also waits for every block and parked frame queued between its own block and itself. The lane fill queue (command unit note, Lane fill queue) took the check from about 19 cycles a block. Letting the parser take the next block while the current one commits, and releasing a parked frame as soon as its own block is checked, were not built |
 | The dispatch's table of each tag's newest block or parked frame counts in 7-bit block numbers, so a data frame can be parked for an unrelated block that took a number 128 or more blocks after its own tag's last entry | the wait is bounded by that block's open, or by a stalled queue's stall; no scenario reaches it |
 | A block that reuses a tag waits in the command unit until the tag's close is done, about 5 us after 32 responses acknowledged in one H1; its own data frame is parked and other exchanges' frames pass it, but the blocks queued behind the held block, and frames parked behind those blocks, wait as long (review row S29, partly fixed) | the command unit checks one block at a time |
 | `gap_window_stale_park` fails (review row S39, serious, open): a write ends `GAP`, with its whole byte count as residual and none of its data written, although its missing first piece arrives as the second good data frame after its held second piece. It happens in two to four of the scenario's 60 rounds on each of seeds 1 and 3 to 6, and on seed 2 with the reset guard of the pipeline checks (review row S43) | a data frame that leaves the dispatch's front register in the cycle after its tag's parked frame has left the block queue is parked as a chained frame on the look-up of the cycle before. Its passing limit then counts from the oldest frame still parked, which is newer than the frame that has left, so the frame 16 positions after the held piece takes that piece's fragment slot in the tracker. Taking the limit from intake minus 16 whenever the park cycle's compare shows the predecessor gone passes the scenario on seeds 1 to 6 in a scratch copy, and is not built |
-| A data frame that would pass a parked frame by 16 or more frames waits in the dispatch's front register, and the link's frames behind it wait with it, until the parked frame enters the write stream. While a parked frame that follows a parked frame of its tag waits, the count starts from an older frame, so the wait can be longer. How often this happens in the top-level scenarios was not measured; `latency_open_burst_64` gives 7.51 and 8.44 us with it, 7.51 and 8.72 us at release 1.3. Intake numbers are kept modulo 256, so chained frames waiting without a break while more than 240 data frames are parked and leave would let a frame pass unchecked; no scenario comes near that | the tracker has one fragment slot per link position of the gap rule's window, and a frame 16 positions ahead of one it has not seen would find its slot held by a newer fragment (port streams note, Parked frames) |
-| The whole design packs into 82,577 of 83,640 logic cells (98.7 %, `make area` at ac28359) and 202 of 208 EBR. It was not placed or routed at this fill | the read stream's slot records and the cancel sweep's slot copy in distributed RAM gave back 601 cells against 83,178 at faaf3f4; the port streams' rows fell by 1,086, and unchanged units moved by the rest, not traced |
+| A data frame that would pass a parked frame by 16 or more frames waits in the dispatch's front register, and the link's frames behind it wait with it, until the parked frame enters the write stream. While a parked frame that follows a parked frame of its tag waits, the count starts from an older frame, so the wait can be longer. How often this happens in the top-level scenarios was not measured; with the passing limit alone, before the lane fill queue, `latency_open_burst_64` gave 7.51 and 8.44 us against 7.51 and 8.72 us at release 1.3. Intake numbers are kept modulo 256, so chained frames waiting without a break while more than 240 data frames are parked and leave would let a frame pass unchecked; no scenario comes near that | the tracker has one fragment slot per link position of the gap rule's window, and a frame 16 positions ahead of one it has not seen would find its slot held by a newer fragment (port streams note, Parked frames) |
 | A `GAP` proved at a link position whose frame never reaches the tracker (dropped or failed by the write stream's context stage) is reported at the next frame that takes the same slot, up to 16 positions later, or at a late frame of its own exchange, not at the proving frame. A fragment whose slot no tracker frame takes for 128 positions can be taken as in time by a late frame of its exchange, because the tracker keeps positions modulo 256 | frames dropped before the tracker pass it no verdict; the outcome is otherwise exact (block CRC units note, Exchange table, fragments and the gap rule) |
+| A retrain of the adapter while the front end stays `ACTIVE` discards the front end's units received in `TRAIN` without a NAK (review row S40, found by reading; a scratch link case did not show a frame waiting for the replay timer) | the adapter trains with `LOCKED` while its receiver is aligned, so the front end does not retrain and has no replay of its own; asking for both replays in the first unit after every return to `ACTIVE` was not built |
+| A priority NAK asked for at a header error or by a hunted unit is repeated every 32.8 us until an abort arrives, 10 priority NAKs in 300 us of quiet link after one header error in a scratch scenario (review row S41) | a repeat that finds nothing to replay is allowed by the interface; letting it lapse was not built |
+| The interface does not yet say that the adapter holds the priority acknowledgement while its priority store holds more than 253 words, about 12.8 us for a full window of aborts of cold contexts by our reading (review row S42) | the held acknowledgement came with this release's mend of the priority NAKs; the interface text and the longest hold were not written |
+| In `peer_retrain_cut_responses` the responses due while the front end retrains after cutting a frame leave up to 9.65 us after their last byte (port B out of `ACTIVE` 4.68 to 4.88 us over seeds 1 to 6). The scenario allows the 4 us plus the 8.4 us retrain bound of the verification note's link outages, because the interface gives status no allowance for a retrain, so against 4 us alone it misses | a response waits for the retrain and the replay; whether the specification's 4 us should hold across a front end's retrain is not stated |
+| `make test-top-seeds` tables a run as broken when its comparison lists fewer problems than it counts, as `latency_open_burst_64_small` does on seeds 4 and 6 with more than 20 late responses | the comparison prints at most 20 problems, and the table takes an unlisted problem as one that may not be a target miss |
 | A late abort of a tag's previous exchange, for example one replayed after a priority NAK behind the block that reuses the tag, can end the new exchange `ABORTED`; the open waits only for the abort held in the abort register (review row S30, serious) | the interface does not forbid a reuse while an abort is unacknowledged; neither that rule nor taking acknowledged aborts before a later open was built |
 | Review rows S33 to S36 (minor, open): every frame failed at classification is probed and the probes stall classification, about 3.3 us for repeated failures of one exchange by reading; a `write_fail` from classification can overtake an earlier frame's failure still in the tracker, so the exchange ends `COUNT_MISMATCH` instead of, say, `OVERLAP`; an abort for a tag whose block waits in the queue (up to about 12 us) is dropped with up to three of its 4 us resends; a bad block that reuses a tag still waits out the 96-cycle hold | found by reading after the RTL landed (design review, rows S29 to S36); no test reaches them |
-| After a front end cuts a frame by retraining, the link case `peer_retrain_cut` meets its retrain limits on seeds 1 to 12 (review row S38, fixed after release 1.3 by a replay of both channels once the peer is seen `ACTIVE`), but with 0.69 us in hand on the priority limit of 13.7 us on seed 10. There the adapter's receiver took a false header of 825 words from the cut frame's tail, outside a hunt, saw the peer's `LOCKED` only inside that body, and returned to `ACTIVE` 4.1 us after the peer. Only seeds 1 to 12 were run | outside a hunt the receiver takes any length that passes the header check; checking the length and number there as while hunting was not tried |
+| After a front end cuts a frame by retraining, the link case `peer_retrain_cut` meets its retrain limits on seeds 1 to 12 (review row S38, fixed in release 1.4 by a replay of both channels once the peer is seen `ACTIVE`), but with 0.69 us in hand on the priority limit of 13.7 us on seed 10. There the adapter's receiver took a false header of 825 words from the cut frame's tail, outside a hunt, saw the peer's `LOCKED` only inside that body, and returned to `ACTIVE` 4.1 us after the peer. Only seeds 1 to 12 were run | outside a hunt the receiver takes any length that passes the header check; checking the length and number there as while hunting was not tried |
 | The receiver finds a lost word boundary 4.4 to 12.3 us after a slip in the link case `realign` (3.7 to 12.0 us at release 1.3, 0.3 to 2.9 us at release 1.1); two damaged units within one hunt can pass the 768-word limit and cost a scan; a payload hunted through after a header error still retrains the transmitter once if it holds a whole 64-byte training sequence, and eight `IDLE`-valued payload words each followed by another word still cost a 25.6 us scan; while hunting, a peer that sends only `IDLE` is taken as ready only at its next unit. Only one-byte slips are simulated | the rescan rule trades detection time for never rescanning on a hunt that an intact boundary can explain (link layer note, Word boundary); inside a hunt the receiver cannot tell payload from fill or training words, and these are the limits of the rules it uses there. Two- and three-byte slips were checked by reading only |
 | The early last-flag cases of `write_fail_status_held_early` and `write_fail_status_after_stop` pass on release 1.1 too, so they guard the rule without having caught a fault | no input we tried made an early last flag meet the held status on that RTL |
 | A frame that ends at the exchange byte count without the last flag is answered `COUNT_MISMATCH` by the adapter and `GOOD` by the reference model | the interface does not say which is right; no committed scenario sends such a frame |
@@ -157,9 +160,9 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | The command-unit testbench's check that a timeout falls within 16 to 50 us is tighter than the note's expiry window for acts that wait a sweep lap; `test_timeout` was widened by one lap for each blocked check, and the two newest cases run last so that their phase does not move it | the bound depends on the activity pattern; a tighter derivation was not made |
 | The streams check that a tracker verdict holds still until it is taken was seen to fail once on release 1.1's write stream, and has no permanent planted copy | the other stream checks showed no harm from the overwritten verdict beyond the check itself |
 | After failing a read, the adapter can send three or four more of its data frames, which the comparator accepts | the interface names "a frame that was already moving"; whether several frames are that was not followed through |
-| The design takes 82,437 logic cells of 83,640 (98.6 %) and 202 of 208 EBR after placement at the release; the requirements estimate 48,000 LUTs and 146 EBR | every unit but the context unit is above its estimate (table in the microarchitecture note); this release's parked frames, start queue and link change took about 690 cells and four EBR, and the command parser's byte-count table in block RAM and the tracker's shared fragment compare gave back about 1,270 cells and took two EBR |
-| The release run's seeds 3 and 4 miss the core at 77.34 and 87.97 MHz, and the meeting seeds keep modest margins (the core at 93.19 MHz on the committed seed 1, 3.5 % above 90; release 1.2 met on three seeds) | the worst path of seeds 3 and 4 is the one of release 1.2's seed 3, in port B's walker lane 0 from the set manager through a line record's read into its write enable, 85 and 82 % routing; the walker's paths were not restaged in this release. Since the release the walker writes a line clear's ways a cycle after their compare, which takes that path out of context (walker note, Timing restage), and no full-size run has been made with it |
-| Out of context, units short of a third above their clock: port streams 118.0/111.6 MHz and the command unit 120.6/125.5 MHz (seeds 1/2, release commit; 116.4/116.5 and 123.8/113.3 at release 1.2), walker port 111.3/114.5 MHz at the release, against 120; since then the walker port reaches 114.7/112.3/121.0 MHz on seeds 1 to 3 with its worst paths restaged (walker note, Timing restage), so seeds 1 and 2 still miss | the port streams' worst path on seed 2 runs from the write stream's commit queue through the dispatch's path queue for parked frames into the tracker's commit valid; the command unit's is mostly routing in its table arbiter; the walker's seeds 1 and 2 run from its late check through the loop's decisions into a loop register, about 77 % routing |
+| The design takes 82,303 logic cells of 83,640 (98.4 %) and 202 of 208 EBR after placement at the release; the requirements estimate 48,000 LUTs and 146 EBR | every unit but the context unit is above its estimate (table in the microarchitecture note). This release's mends took the synthesized design above the device (83,962 cells at `8f9e02a`), and the savings in the read stream, the tracker and the read CRC generator brought it back; the routing took 22 to 38 minutes a seed |
+| The release run's margins are small in places: seed 4's core at 91.54 MHz (0.187 ns of setup slack in the sign-off), seed 3's rx_b at 128.16 MHz against 125, and the committed seed 1's core at 96.39 MHz (7 % above 90) | the core's worst path on seed 1 runs from port B's command unit scan table read into its record table's block RAM (10.38 ns, 9 levels); the walker path that failed release 1.3's seeds 3 and 4 was restaged and is not among the worst. rx_b's paths in the receive aligner's pair history and length compare were not restaged |
+| Out of context at the release commit, units short of a third above their clock (120 MHz for the core units, 167 for the link clocks): port streams 117.62/113.79 MHz, command unit 120.79/118.99, walker port 114.71/112.32, context unit core clock 133.35/130.94 (met), link rx 193.35/183.35, tx 185.12/179.57 and core side 176.34/177.62 (met), tracker 126.0/136.8 and read CRC 133.6/130.7 (met), seeds 1/2 | the port streams' worst paths run through the write stream's staging, count queue and walker queue; the command unit's seed-2 path runs from the parser's `tag` into the first-chunk table's write enable; the walker's from its late check through the loop's decisions into a loop register, about 77 % routing |
 | Hold is met on every seed, but only within nextpnr's timing model | nextpnr gives the global clock network zero delay and skew, has no pad-side figures for the I/O cell flops, checks IDDRX2F data against the slow clock, and has no figures for ECLKSYNCB STOP and the CLKDIVF reset, which the sign-off checks with zero setup and hold; the sign-off adds no uncertainty for these |
 | The SRAM read hold margin rests on the assumed SRAM output hold of 1.5 ns, and the simulation SRAM models use the late figures only | no device figure is confirmed; the models test setup, not the early hold corner |
 | The crossing check reads structure only, and once matched paths by a net's other names: on the synthesized netlist of an intermediate commit (`841a399`) it put two data bits of port B's bulk transmit FIFO under the write pointer's row and failed; it passes at the release commit | it does not prove that a pointer is gray-coded, that held data stays still until the acknowledge returns, or the reset release order; the link and I/O testbenches and the reset scenarios cover those, and synchronizer MTBF is not computed. The intermediate failure was not diagnosed |
