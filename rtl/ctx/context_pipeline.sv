@@ -684,7 +684,12 @@ module context_pipeline #(
       reset_seen <= 1'b1;
 
   // The fill return path is not yet cleared in the first reset cycles, so no check runs in reset.
-  always_ff @(posedge clk) if (reset_seen && !rst) begin
+  logic checks_on;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) checks_on <= 1'b0;
+    else     checks_on <= reset_seen;
+
+  always_ff @(posedge clk) if (checks_on) begin
     if (c_decides != (c_valid && c_phase == LOOKUP && !c_wait))
       $fatal(1, "decision flop of C differs from its stage");
     if (rsp_busy != (rsp_loading || |rsp_held))
