@@ -42,7 +42,7 @@ The status latency runs to the last byte of the transport response at the transm
    * - read failed by a response error
      - the last beat of that response at the input bus pins, or the end of the last request of the same outbound frame if that comes later
    * - ``GAP``
-     - the last byte, at the receive pins, of the 16th further good data frame of the port after the exchange's last frame, or the expiry of ``EXCH_TIMEOUT`` or of the read timeout
+     - the last byte, at the receive pins, of the 16th good data frame of the port after a held frame of the exchange that its covered count has not reached, or the expiry of ``EXCH_TIMEOUT`` or of the read timeout
    * - ``ABORTED``
      - the last byte of the abort request at the receive pins
 
