@@ -39,7 +39,7 @@ module link_rx
   localparam int NAK_REPEAT    = 4096;
   localparam int BULK_PAYLOAD  = 643;    // words
   localparam int PRIO_PAYLOAD  = 8;      // words
-  localparam int HUNT_LIMIT    = 768;    // words, above the 647 of a hunt through the longest unit
+  localparam int HUNT_LIMIT    = 3072;   // words, above the 2,665 of the longest hunt that ends at a replay
   localparam int FAILED_LIMIT  = 8;      // failed unit starts after a fill word
 
   typedef enum logic [1:0] { SEEK, BODY, CHECK } parse_t;
@@ -131,6 +131,7 @@ module link_rx
   logic       verdict;            // the cycle after CHECK
   logic       crc_ok;
   logic       hunting;
+  logic       inner_header;       // a header with its channel's expected number inside a hunted unit
 
   wire in_body     = parse_state != SEEK;
   wire seek_slot   = after_mark && !in_body;
@@ -163,7 +164,7 @@ module link_rx
         after_mark <= mark_2 && (hunting ? &eye_run[3:1] : eye_run != 4'd0);
 
         // status slots in a body
-        if (verdict) begin
+        if (verdict || inner_header) begin
           body_nolock <= 1'b0;
           body_locked <= '0;
         end
@@ -223,6 +224,12 @@ module link_rx
   // interface allows, which keeps payload words from passing for one.
   wire header_pass = parse_state == SEEK && candidate_valid && header_ok_2 && !cut
                      && (candidate_legal || !hunting);
+
+  // In a unit found by a hunt that is neither written nor taken, a candidate is
+  // valid only if it is legal and carries its channel's expected number, and its
+  // pass ends that unit. A false length then cannot cover the replay's first frame.
+  assign inner_header = parse_state != SEEK && candidate_valid && header_ok_2 && !cut;
+  wire   unit_start   = header_pass || inner_header;
 
   // bulk channel
   logic [11:0] bulk_expected;
@@ -342,12 +349,12 @@ module link_rx
     end
 
   // BOUNDARY WATCH
-  // With the word boundary intact a hunt ends at the next unit, so the hunted
-  // words between two header passes never outnumber one unit. A word after a
-  // fill word is a fill word or an H0, so any other word there, or an H0 that
-  // fails, is a damaged unit or a lost boundary. These are counted up to a good
-  // frame CRC.
-  logic [9:0]  hunt_words;         // non-fill words in SEEK since the last header pass
+  // With the word boundary intact a hunt ends at a good unit, at the latest the
+  // first frame of the peer's replay, so its words stay below the limit. A word
+  // after a fill word is a fill word or an H0, so any other word there, or an H0
+  // that fails, is a damaged unit or a lost boundary. Both counts run up to a
+  // good frame CRC.
+  logic [11:0] hunt_words;         // non-fill words of the current hunt
   logic [3:0]  failed_starts;      // since the last good frame CRC
   logic        fill_before;        // the previous word was a fill word
   logic        idle_before;
@@ -357,7 +364,7 @@ module link_rx
   wire start_before  = hunting ? idle_before : fill_before;
   wire boundary_seen = (seek_slot && (locked_word_2 || nolock_2))
                        || (unit_failed && (body_nolock || body_locked != 2'd0));
-  wire boundary_lost = hunt_words == 10'(HUNT_LIMIT) || failed_starts == 4'(FAILED_LIMIT);
+  wire boundary_lost = hunt_words == 12'(HUNT_LIMIT) || failed_starts == 4'(FAILED_LIMIT);
   wire start_failed  = parse_state == SEEK && !cut
                        && ((start_before && !fill && !starts_2)
                            || (candidate_valid && candidate_after_fill && !header_pass));
@@ -381,8 +388,10 @@ module link_rx
       end else begin
         if (verdict && crc_ok)  failed_starts <= '0;
         else if (start_failed)  failed_starts <= failed_starts + 1'b1;
-        if (header_pass)                        hunt_words <= '0;
-        else if (parse_state == SEEK && !fill)  hunt_words <= hunt_words + 1'b1;
+        if ((verdict && crc_ok) || (header_pass && !hunting))
+          hunt_words <= '0;
+        else if (!fill && (parse_state == SEEK || unit_hunted))
+          hunt_words <= hunt_words + 1'b1;
       end
     end
 
@@ -390,6 +399,8 @@ module link_rx
   wire [9:0]  length_field = candidate_length;
   wire        bulk_room    = candidate_fits && records_free && bad_held == 0;
   wire        last_payload = words_left == 0;
+  wire        number_expected = (word[31:30] == UNIT_BULK && word[11:0] == bulk_expected)
+                                || (word[31:30] == UNIT_PRIORITY && word[11:0] == {4'h0, prio_expected});
 
   // record pushed in this cycle, by a verdict or a cut
   always_comb begin
@@ -498,29 +509,7 @@ module link_rx
           if (cut) begin
             candidate_valid <= 1'b0;
             hunting         <= 1'b0;
-          end else if (header_pass) begin
-            // unit start: candidate is H0, this word H1
-            parse_state      <= parse_t'(length_field != 0 ? BODY : CHECK);
-            hunting          <= 1'b0;
-            candidate_valid  <= 1'b0;
-            unit_type        <= candidate_type;
-            unit_length      <= length_field;
-            unit_h1          <= word[31:2];
-            unit_ignored     <= !link_active;
-            unit_hunted      <= hunting;
-            word_index       <= '0;
-            words_left       <= length_field - 10'd1;
-            frame_crc        <= candidate_crc ^ crc_term_2;
-            beat_written     <= 1'b0;
-            bulk_cost        <= candidate_cost;
-            bulk_behind      <= 12'(bulk_expected - candidate_seq - 12'd1) < 12'd2048;
-            prio_behind      <= 8'(prio_expected - candidate_seq[7:0] - 8'd1) < 8'd128;
-            bulk_writing     <= link_active && candidate_type == UNIT_BULK
-                                && candidate_seq == bulk_expected && bulk_room;
-            prio_taking      <= link_active && candidate_type == UNIT_PRIORITY
-                                && candidate_seq == {4'h0, prio_expected}
-                                && (length_field > 10'd8 || candidate_prio_fits);
-          end else begin
+          end else if (!header_pass) begin
             if (candidate_valid && !hunting) begin
               // a failed header check: hunt, and ask for both replays
               hunting       <= 1'b1;
@@ -536,20 +525,13 @@ module link_rx
                 prio_nak_timer <= '0;
               end
             end
-            candidate_type   <= word[31:30];
-            candidate_length <= word[29:20];
-            candidate_seq    <= word[11:0];
-            candidate_valid  <= starts_2;
-            candidate_crc    <= crc32c_shift(CRC32C_START ^ crc_term_2);
-            candidate_fits   <= !buffer_room[11] && needed_2 <= buffer_room[10:0];
-            candidate_prio_fits <= !prio_room_words[10] && word[29:20] <= prio_room_words[9:0];
-            candidate_cost   <= cost_2;
-            candidate_after_fill <= start_before;
-            candidate_legal  <= legal_2;
+            candidate_valid <= starts_2;
           end
         end
 
         BODY: begin
+          candidate_valid <= unit_hunted && !bulk_writing && !prio_taking && !cut
+                             && legal_2 && number_expected;
           frame_crc  <= crc32c_shift(frame_crc) ^ crc_term_2;
           word_index <= word_index + 1'b1;
           words_left <= words_left - 1'b1;
@@ -595,13 +577,54 @@ module link_rx
 
         CHECK: begin
           // the comparison is registered and acted on in the verdict cycle
-          parse_state <= SEEK;
-          crc_ok      <= ~frame_crc == word;
-          verdict     <= 1'b1;
+          parse_state     <= SEEK;
+          crc_ok          <= ~frame_crc == word;
+          verdict         <= 1'b1;
+          candidate_valid <= 1'b0;
+          // A unit found by a hunt that fails its frame CRC ended at no known
+          // boundary, so the hunt goes on from here unless the verdict is good.
+          hunting         <= unit_hunted && !cut;
         end
 
         default: parse_state <= SEEK;
       endcase
+
+      // candidate H0, loaded in every state
+      candidate_type       <= word[31:30];
+      candidate_length     <= word[29:20];
+      candidate_seq        <= word[11:0];
+      candidate_crc        <= crc32c_shift(CRC32C_START ^ crc_term_2);
+      candidate_fits       <= !buffer_room[11] && needed_2 <= buffer_room[10:0];
+      candidate_prio_fits  <= !prio_room_words[10] && word[29:20] <= prio_room_words[9:0];
+      candidate_cost       <= cost_2;
+      candidate_after_fill <= start_before;
+      candidate_legal      <= legal_2;
+
+      // UNIT START
+      // The candidate is H0 and this word H1.
+      if (unit_start) begin
+        parse_state      <= parse_t'(length_field != 0 ? BODY : CHECK);
+        hunting          <= 1'b0;
+        candidate_valid  <= 1'b0;
+        verdict          <= 1'b0;
+        unit_type        <= candidate_type;
+        unit_length      <= length_field;
+        unit_h1          <= word[31:2];
+        unit_ignored     <= !link_active;
+        unit_hunted      <= hunting || inner_header;
+        word_index       <= '0;
+        words_left       <= length_field - 10'd1;
+        frame_crc        <= candidate_crc ^ crc_term_2;
+        beat_written     <= 1'b0;
+        bulk_cost        <= candidate_cost;
+        bulk_behind      <= 12'(bulk_expected - candidate_seq - 12'd1) < 12'd2048;
+        prio_behind      <= 8'(prio_expected - candidate_seq[7:0] - 8'd1) < 8'd128;
+        bulk_writing     <= link_active && candidate_type == UNIT_BULK
+                            && candidate_seq == bulk_expected && bulk_room;
+        prio_taking      <= link_active && candidate_type == UNIT_PRIORITY
+                            && candidate_seq == {4'h0, prio_expected}
+                            && (length_field > 10'd8 || candidate_prio_fits);
+      end
 
       // VERDICT
       // Runs beside the parser, which is in SEEK with no candidate yet, so no new
@@ -618,6 +641,7 @@ module link_rx
         end
         bulk_writing <= 1'b0;
         prio_taking  <= 1'b0;
+        if (crc_ok) hunting <= 1'b0;
 
         // A frame behind the expected number is a replayed duplicate; the replay
         // brings the expected frame anyway, so it gets no NAK. A NAK there would
@@ -644,17 +668,6 @@ module link_rx
             prio_nak_event <= 1'b1;
             prio_nak_timer <= '0;
           end
-        end
-
-        // A unit found by a hunt that fails its frame CRC can have run over the
-        // peer's replay, so both channels are asked for again, outstanding NAKs or not.
-        if (!crc_ok && unit_hunted && !unit_ignored) begin
-          bulk_nak_out   <= 1'b1;
-          bulk_nak_event <= 1'b1;
-          bulk_nak_timer <= '0;
-          prio_nak_out   <= 1'b1;
-          prio_nak_event <= 1'b1;
-          prio_nak_timer <= '0;
         end
 
         // H1 is trusted only when the whole unit checks
