@@ -39,8 +39,6 @@ module link_rx
   localparam int NAK_REPEAT    = 4096;
   localparam int BULK_PAYLOAD  = 643;    // words
   localparam int PRIO_PAYLOAD  = 8;      // words
-  localparam int HUNT_LIMIT    = 3072;   // words, above the 2,665 of the longest hunt that ends at a replay
-  localparam int FAILED_LIMIT  = 8;      // failed unit starts after a fill word
 
   typedef enum logic [1:0] { SEEK, BODY, CHECK } parse_t;
 
@@ -364,7 +362,10 @@ module link_rx
   wire start_before  = hunting ? idle_before : fill_before;
   wire boundary_seen = (seek_slot && (locked_word_2 || nolock_2))
                        || (unit_failed && (body_nolock || body_locked != 2'd0));
-  wire boundary_lost = hunt_words == 12'(HUNT_LIMIT) || failed_starts == 4'(FAILED_LIMIT);
+  // Both counts are cleared as they reach their limits, 3,072 hunted words (above
+  // the 2,665 of the longest hunt that ends at a replay) and 8 failed starts, so
+  // their top bits are the tests.
+  wire boundary_lost = &hunt_words[11:10] || failed_starts[3];
   wire start_failed  = parse_state == SEEK && !cut
                        && ((start_before && !fill && !starts_2)
                            || (candidate_valid && candidate_after_fill && !header_pass));
