@@ -107,9 +107,9 @@ Outside a unit the receiver sees fill words. A unit starts with a word whose bit
 
 A frame is H0, H1, the payload words and a frame CRC word. A link control unit is H0, H1 and the frame CRC word, three words in all. The frame CRC is CRC-32C (the same function as the block CRC, see Transport) over all bytes of the unit before it, stored little-endian.
 
-A unit whose header check fails tells the receiver nothing it can trust, including its length. The receiver then hunts: it discards words until it finds a word with a unit type whose header check passes over it and the word after it, and takes that as the next unit start. A payload word can pass for a header (one chance in 256 per word), and the frame it starts then fails its frame CRC, so hunting ends in at most a few frames. After a header check failure the receiver requests a replay of both channels by setting both NAK bits. A header that passes its check but whose frame CRC fails is a bad frame.
+A unit whose header check fails tells the receiver nothing it can trust, including its length. The receiver then hunts: it discards words until it finds a word with a unit type whose header check passes over it and the word after it, and whose length and number fields are allowed for its type, and takes that as the next unit start. A hunt lasts from the header check failure that starts it to the next unit whose frame CRC is good. A unit found by the hunt whose frame CRC fails ended at no known boundary, so the hunt goes on after it, and a header check that fails there belongs to the same hunt. A payload word can pass for a header, and the unit it starts then fails its frame CRC or is ended by the replay's first frame (see Bulk channel), so hunting ends in at most a few frames. At the header check failure that starts a hunt the receiver requests a replay of both channels by setting both NAK bits. A header that passes its check but whose frame CRC fails is a bad frame.
 
-A header error, the hunt after it and a unit cut by the peer's return to ``TRAIN`` are not a loss of alignment. The receiver keeps its word boundary through them and sends no ``NOLOCK``, and the replays recover the lost frames. It takes the boundary as lost only when a hunt runs on for longer than the longest unit, or when the words that follow fill words keep failing as unit starts, and then aligns again from the peer's training. The adapter's limits are given in the link layer note (Receiver, Word boundary).
+A header error, the hunt after it and a unit cut by the peer's return to ``TRAIN`` are not a loss of alignment. The receiver keeps its word boundary through them and sends no ``NOLOCK``, and the replays recover the lost frames. It takes the boundary as lost only when a hunt takes in more words than an intact boundary can give before the first frame of the peer's replay has passed its frame CRC, or when the words that follow fill words keep failing as unit starts, and then aligns again from the peer's training. A hunt's words are counted while the receiver searches and in the units that the hunt finds, fill words excepted. The adapter's limits are given in the link layer note (Receiver, Word boundary).
 
 Channels
 ~~~~~~~~
@@ -127,8 +127,9 @@ The bulk channel uses go-back-N with 12-bit sequence numbers. Each side keeps ev
 - A frame with a good header and a sequence number in the 2,048 numbers behind the expected one is a duplicate from a replay. It is discarded without a NAK, because NAKing duplicates keeps both ends replaying.
 - A frame with a good header and any other unexpected sequence number is discarded. If no NAK is outstanding, the receiver sends one.
 - A frame with a bad frame CRC is discarded, and the receiver sends a NAK.
-- A NAK stays outstanding until a frame with the expected sequence number arrives. While it is outstanding no further NAK is sent, except that a NAK is repeated after 4,096 cycles without progress, and that a unit found by hunting whose frame CRC fails sets both NAK bits again, because its false length can cover the replay.
+- A NAK stays outstanding until a frame with the expected sequence number arrives. While it is outstanding no further NAK is sent, except that a NAK is repeated after 4,096 cycles without progress.
 - The transmitter, on a NAK, finishes the current bulk frame and resends every unacknowledged frame from bulk ACK + 1, in order. It does the same when frames are outstanding and no ACK has advanced for 8,192 cycles (65.5 us), which covers a lost NAK.
+- A false unit found by a hunt must not swallow the replay's first frame. Inside a unit found by a hunt that the receiver does not take in (its number is not the expected one, or the frame finds no room), a header that passes its check, has length and number fields allowed for its type and carries the expected sequence number of its channel ends that unit at once. The unit gets no verdict and no NAK, and the header starts the next unit. A unit that the receiver takes in runs to its declared length, and units with other numbers inside a hunted unit are lost with it.
 - After a retrain, a side resends every unacknowledged frame of both channels once it has received, in ``ACTIVE``, an ``IDLE`` outside a hunt or a unit whose frame CRC is good. Its peer discarded without a NAK whatever reached it before its own ``ACTIVE``, and the two sides need not reach ``ACTIVE`` together. A side may assume of the peer's acknowledgements only what the peer's H1 has shown, so the resend starts at bulk ACK + 1 and priority ACK + 1 of the last H1 taken. The receiver discards the frames it already holds as duplicates.
 - H1 is taken only from a unit whose frame CRC is good. The NAK bits are sent in one unit each time a NAK is sent.
 - ACKs are cumulative. An ACK for a frame not yet sent is a protocol error: the receiver of that ACK logs it and takes the port down for a retrain.
@@ -647,7 +648,7 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. Reserved b
    * - 0x0108 + 0x100x
      - ``FRAMES_BAD``
      - RO
-     - units received with a bad frame CRC, and each header check failure that starts a hunt (headers that fail during the hunt are not counted), also those that arrive while an earlier bad frame still occupies the receive buffer
+     - units received with a bad frame CRC, also those that arrive while an earlier bad frame still occupies the receive buffer, and each header check failure that starts a hunt (see Units). Header checks that fail later in the same hunt are not counted, nor is a unit found by a hunt that a header inside it ends
    * - 0x010C + 0x100x
      - ``REPLAYS``
      - RO

@@ -85,7 +85,11 @@ The rules above pass. Each rule was also removed in turn, and the model found th
 Receiver
 --------
 
-The receiver takes one word per rx cycle from ``port_rx_phy``. Two register stages in front of the parser carry each word with its CRC-32C term, its two CRC-8 terms (as H0 and as H1) and its fill-word decode. The header check of a candidate H0 and the word after it is completed in the second stage, so the parser sees it as one registered flag. A word whose type bits are not ``00`` is a header candidate. A failed check starts hunting: the candidate slides one word at a time until a check passes, and only the first failure of a hunt asks for replays. A unit that the hunt found and that then fails its frame CRC asks for both replays again, even while NAKs are outstanding, because its false length can run over the peer's replay. In ``header_hunt`` seed 1 a false bulk header of 188 words took in frames 113 and 114 of end 0's replay, and the frames behind them waited 34 us for the NAK repeat. While hunting, a candidate must also carry a length and number that the interface allows for its type (a bulk frame of at most 643 words, a priority frame of at most 8 words with bits [11:8] zero, a link control unit with length and number zero). This lets about one random payload word in 1,600 pass for a header, against one in 341 on the header check alone.
+The receiver takes one word per rx cycle from ``port_rx_phy``. Two register stages in front of the parser carry each word with its CRC-32C term, its two CRC-8 terms (as H0 and as H1) and its fill-word decode. The header check of a candidate H0 and the word after it is completed in the second stage, so the parser sees it as one registered flag. A word whose type bits are not ``00`` is a header candidate. A failed check starts hunting: the candidate slides one word at a time until a check passes, and only the check that starts a hunt asks for replays. While hunting, a candidate must also carry a length and number that the interface allows for its type (a bulk frame of at most 643 words, a priority frame of at most 8 words with bits [11:8] zero, a link control unit with length and number zero). This lets about one random payload word in 1,600 pass for a header, against one in 341 on the header check alone.
+
+A unit found by a hunt is marked as hunted, and its false length can run over the peer's replay. In ``header_hunt`` seed 1 a false bulk header of 188 words took in frames 113 and 114 of end 0's replay. Inside a hunted unit that is neither written to the receive buffer nor taken into the priority store we therefore keep loading candidates, and a candidate is valid there only if it is legal for its type and carries its channel's expected number (the bulk number, or the priority number in bits [7:0] with [11:8] zero). The number is compared as the candidate is loaded. That is safe because the expected numbers change only at verdicts, and it keeps the new path to one registered flag. A header that passes ends the hunted unit at once, with no verdict, no NAK and nothing written, drops the training monitor's body notes as a verdict does, and starts the new unit in the same cycle as a pass in ``SEEK`` would, marked as hunted. The watch sees an H0 at any payload word of the hunted unit, with its H1 on the next payload word or on the CRC word. A hunted unit that is being written or taken is left alone and runs to its declared length. It is either the expected frame itself or a false one whose number matched by chance (one false header in 4,096).
+
+A hunted unit whose frame CRC fails ended at no known boundary, so the parser hunts again from its CRC word unless the verdict is good. The next header must then be legal and is watched in the same way, and a header check that fails there belongs to the same hunt, so it is not counted in ``FRAMES_BAD`` and asks for no replay.
 
 A bulk frame is written to the receive buffer only if its number is the expected one, no bad frame still occupies the buffer, its payload fits and a frame record is free. The payload goes in as 64-bit beats, cut-through. The last beat waits for the frame CRC and carries the verdict, so the core never sees a verdict before the frame's last beat. The CRC word is compared in the CHECK cycle and the result registered, and every decision that follows from it (the verdict beat, the record, the expected number, NAKs, H1) is taken in the cycle after. The parser is then in SEEK with no candidate loaded, so the next unit can't start before those updates are visible.
 
@@ -117,16 +121,52 @@ Word boundary
 
 The receiver sends the aligner back to its scan only when the word boundary is lost. A header error, the hunt after it and a unit cut by the peer's training leave the boundary intact and cost only replays. Two counts tell these apart from a lost boundary:
 
-- Hunted words are the words in ``SEEK`` that are not fill words, counted from the last header that passed. With an intact boundary a hunt ends at the next unit's header, so the count reaches at most 647: the failed H0 and H1, 643 payload words, the CRC word and the next H0. At 768 the boundary is taken as lost.
+- Hunted words are the words that are not fill words from the failed H0 that starts a hunt to the next unit with a good frame CRC, both in ``SEEK`` and in the units that the hunt finds. Outside a hunt the count holds only the words in ``SEEK`` since the last header that passed. At 3,072 the boundary is taken as lost (derived below).
 - Failed starts are counted from the last unit with a good frame CRC. With an intact boundary the word after a fill word is a fill word or an H0, so any other word there, or an H0 whose check fails, is either a damaged unit or a lost boundary. While hunting, only a word after ``IDLE`` is tested, because ``IDLE`` is the only fill word sent between units in ``ACTIVE`` and the other fill values are common in payload. At 8 the boundary is taken as lost.
 
 Both counts are also cleared by a loss of lock and by a training sequence that the training monitor takes (see Receiver), because a sequence is seen only with the correct boundary. A count that reaches its limit retrains the link and pulses ``rx_realign`` in the next cycle.
 
-The hunted words find a lost boundary under load. The transmitter puts a single ``IDLE`` between units, and rotated by a byte it is no longer a fill word, so no failed start is seen. The failed starts find it on a quiet link, where only link control units arrive and each adds a few hunted words. A rotation of one or three bytes leaves a run of ``IDLE`` words as it is, so these failed starts are counted while hunting too. In the ``realign`` case end 1 realigns 4.4 to 12.3 us after the stray byte (seeds 1 to 6).
+With an intact boundary and no second error, a hunt ends at the latest with the first frame of the peer's replay. At that frame's H0 the parser is either hunting in ``SEEK``, where a real header always passes, or inside a hunted unit, where the watch takes it. The longest hunt is the sum below, in words at the receiver, one per 8 ns cycle. Fill words among them are not counted, so the count stays within the sum. The peer's receive path and status handshake are taken as ours, and 16 words are allowed in each direction for both PHYs and the wire.
+
+.. list-table:: Longest hunt with an intact boundary
+   :header-rows: 1
+
+   * - Step
+     - Words
+   * - failed H0 and H1, the NAK requested at H1
+     - 2
+   * - status handshake to the transmitter, behind a snapshot in flight
+     - 12
+   * - the transmitter's unit in progress, its H1 frozen before the request
+     - 646
+   * - ``CHOOSE``, with a settle or ACK apply cycle
+     - 3
+   * - the unit that carries the NAK, whose H1 the peer takes only at its good frame CRC
+     - 646
+   * - transmit pipeline, PHYs and wire
+     - 19
+   * - the peer's receive pipeline to its verdict, and its status handshake
+     - 16
+   * - the peer's unit in progress
+     - 646
+   * - the peer's replay start (settle and table wait)
+     - 8
+   * - the replay's first frame, to its CRC word
+     - 646
+   * - transmit pipeline, PHYs, wire and the two receive pre-stages
+     - 21
+   * - total
+     - 2,665
+
+The limit of 3,072 leaves 407 words (3.3 us) for a peer that answers a NAK more slowly than assumed. A priority frame of the replay, or any unit with a good frame CRC that the hunt finds before the replay, ends the hunt sooner.
+
+The hunted words find a lost boundary under load. The transmitter puts a single ``IDLE`` between units, and rotated by a byte it is no longer a fill word, so no failed start is seen. The failed starts find it on a quiet link, where only link control units arrive and each adds a few hunted words. A rotation of one or three bytes leaves a run of ``IDLE`` words as it is, so these failed starts are counted while hunting too. In the ``realign`` case end 1 realigns 4.4 to 32.6 us after the stray byte (seeds 1 to 6). Under full load 3,072 hunted words take 24.6 us.
 
 The rule has these limits:
 
-- Two damaged units in a row within one hunt can pass 768 hunted words and cost a scan.
+- A second error within a hunt, such as a damaged first frame of the replay, makes it last until the next good unit, up to two units longer. It can then pass 3,072 hunted words and cost a scan.
+- A hunted unit that is being written or taken is not watched. A false header in it that carries the expected number by chance can still cover the replay's first frame, which then waits for the NAK repeat (32.8 us).
+- The watch does not see an H0 on the hunted unit's CRC word, because the candidate is dropped there for the verdict. A replay whose first H0 lands there loses that frame to the NAK repeat, and the hunt ends at the unit after it, so it can pass the limit.
 - A payload hunted through after a header error adds a failed start at each word of the value of ``IDLE`` that is followed by a word other than a fill word or a header that passes. Eight of them cost a scan.
 - Only rotations of one byte are simulated. By hand, on a link that carries only training sequences, a rotation of one or three bytes makes every word a hunted word, and one of two bytes leaves ``EYE`` and ``LOCKED`` as they are but gives a failed start in every sequence.
 
@@ -661,7 +701,7 @@ The change adds six flip-flops and 13 logic cells a port. The mapping of this lo
 Replay after a retrain
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The replay after a retrain with its ``peer_active`` bit, the ACK check's wait for a replay and the second NAK of a hunted unit (see Receiver and Transmitter) were timed at commit 0a32eca against base 988d6d8, whose link RTL is that of e9b7bd9, with the nextpnr report after packing. The base was run again for seed 1 and gave the figures of run 8.
+The replay after a retrain with its ``peer_active`` bit, the ACK check's wait for a replay and the second NAK of a hunted unit, which the header watch in hunted units has since replaced (see Receiver and Transmitter), were timed at commit 0a32eca against base 988d6d8, whose link RTL is that of e9b7bd9, with the nextpnr report after packing. The base was run again for seed 1 and gave the figures of run 8.
 
 .. list-table:: Run 9, out of context, grade 8
    :header-rows: 1
@@ -698,3 +738,44 @@ The replay after a retrain with its ``peer_active`` bit, the ACK check's wait fo
      - 
 
 The change adds five flip-flops and 34 logic cells a port, and yosys maps the port into 2,631 LUT4 against 2,597. Every clock keeps its target, but rx on seed 1 only just, at 167.4 MHz against 167. Its worst path there has five LUT levels and 4.68 ns of routing in 5.97 ns, into the enable of the priority FIFO's write data, and the same RTL gave rx 179.8 MHz on seed 1 with the earlier form of the ACK wait, which changed the transmitter only. On seed 2 rx has 13 % in hand. The core side's worst path is still the receive buffer's block RAM output into the delivery register. Seed 2 of the base was not run again.
+
+Header watch in hunted units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The header watch in hunted units, the hunt that goes on after a hunted unit fails, and the hunted-word count up to a good frame CRC (see Receiver and Word boundary) were timed at commit 46ebbc0 against base eee0a3d, whose link RTL is that of 7abaa9e, seeds 1 and 2, with the nextpnr report after packing.
+
+.. list-table:: Run 10, out of context, grade 8
+   :header-rows: 1
+
+   * - 
+     - Base, seed 1
+     - Base, seed 2
+     - 46ebbc0, seed 1
+     - 46ebbc0, seed 2
+   * - rx (MHz)
+     - 193.3
+     - 183.4
+     - 192.3
+     - 187.5
+   * - tx (MHz)
+     - 185.1
+     - 179.6
+     - 185.2
+     - 186.9
+   * - core (MHz)
+     - 176.3
+     - 177.6
+     - 181.6
+     - 180.8
+   * - logic cells (TRELLIS_COMB)
+     - 4,163
+     - 
+     - 4,186
+     - 
+   * - flip-flops (TRELLIS_FF)
+     - 2,669
+     - 
+     - 2,671
+     - 
+
+The change adds 23 logic cells and two flip-flops a port, and yosys maps the port into 2,630 LUT4 against 2,609. A first form tested the two boundary limits by equality on the counts. Its rx clock reached 182.4 and 169.9 MHz on seeds 1 and 2, with the 12-bit compare of the hunted words, the clear of both counts and the count enable in one path of five LUT levels on seed 2. Both counts are cleared as they reach their limits, so the tests now take the top bits (bits 11 and 10 of the hunted words, bit 3 of the failed starts). The worst rx paths are then the verdict's record and last beat data, from ``words_left`` on seed 1 (five LUT levels) and from the ``link_active`` synchronizer on seed 2 (four), each with about 4 ns of routing. The transmitter and the core side are unchanged, so their spread is placement alone.
