@@ -3,7 +3,8 @@ LINK_SOURCES := rtl/pkg/zhpf_pkg.sv rtl/link/link_pkg.sv rtl/link/link_sync.sv r
   rtl/link/link_gray_sync.sv rtl/link/link_async_fifo.sv rtl/link/link_handshake.sv \
   rtl/link/link_rx.sv rtl/link/link_tx.sv rtl/link/link_port.sv
 LINK_TESTS := random bad_frame_held credit_replay priority_replay priority_window port_reset realign \
-  header_hunt peer_retrain_cut payload_training_words payload_training_hunt
+  header_hunt peer_retrain_cut payload_training_words payload_training_hunt hunt_false_length \
+  realign_under_load
 
 .PHONY: lint-link test-link test-link-plant time-link
 

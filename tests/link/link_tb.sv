@@ -5,7 +5,7 @@ module link_tb;
   // TEST SELECTION
   // +test=random (default), bad_frame_held, credit_replay, priority_replay, priority_window,
   // port_reset, realign, header_hunt, peer_retrain_cut, payload_training_words,
-  // payload_training_hunt, plant_data_error
+  // payload_training_hunt, hunt_false_length, realign_under_load, plant_data_error
   string test_name;
   int    bulk_frames;
   int    prio_frames;
@@ -118,8 +118,19 @@ module link_tb;
   int training_payload = 0;          // 1: frames of any length, 2: end 0's HUNTED_FRAMES
   localparam int HUNTED_FRAMES [4] = '{120, 180, 240, 300};
 
+  // End 0's frame PLANTED_FRAME holds a word pair at payload word FALSE_AT that passes as a legal
+  // bulk header whose length runs past the frame's end and over the header of the next copy.
+  localparam int PLANTED_FRAME  = 147;
+  localparam int PLANTED_LENGTH = 514;
+  localparam int FALSE_AT       = 300;
+  localparam int FALSE_LENGTH   = 500;
+  bit planted = 0;
+  bit long_frames = 0;               // every frame of end 0 has 512 words
+
   function automatic int bulk_length(input int sender, input int index);
     int unsigned r = mix(32'(seed) * 977 + 32'(sender) * 65537 + 32'(index));
+    if (planted && sender == 0 && index == PLANTED_FRAME) return PLANTED_LENGTH;
+    if (long_frames && sender == 0) return 512;
     if (training_payload == 2 && sender == 0 && index inside {HUNTED_FRAMES}) return 33 + int'(r / 100 % 24);
     if (r % 100 < 70)      return 1 + int'(r / 100 % 32);
     else if (r % 100 < 93) return 33 + int'(r / 100 % 224);
@@ -140,7 +151,36 @@ module link_tb;
     automatic int first = bulk_length(sender, index) >= 8 ? 3 : 0;
     if (pattern == PATTERN_REPEATED) return TRAINING_WORDS[word % 3];
     if (pattern == PATTERN_ONCE && word >= first && word < first + 3) return TRAINING_WORDS[word - first];
+    if (planted && sender == 0 && index == PLANTED_FRAME && word == FALSE_AT) return false_header(index);
+    if (long_frames && sender == 0 && (word == FALSE_AT - 1 || word == FALSE_AT))
+      return rotated_header_words(index, word);
+    return random_word(sender, index, word);
+  endfunction
+
+  function automatic logic [31:0] random_word(input int sender, input int index, input int word);
     return mix(32'(sender) * 32'h9E3779B9 + 32'(index) * 1031 + 32'(word));
+  endfunction
+
+  // With long frames, words FALSE_AT - 1 and FALSE_AT of every frame of end 0 are set so that,
+  // seen a byte late as {word[23:0], previous word[31:24]}, words FALSE_AT and FALSE_AT + 1 give
+  // a legal bulk header of FALSE_LENGTH words.
+  function automatic logic [31:0] rotated_header_words(input int index, input int word);
+    automatic logic [31:0] earlier = random_word(0, index, FALSE_AT - 1);
+    automatic logic [31:0] here    = random_word(0, index, FALSE_AT);
+    automatic logic [31:0] later   = random_word(0, index, FALSE_AT + 1);
+    automatic logic [31:0] h1 = {later[23:0], here[31:24]};
+    automatic logic [31:0] h0 = {2'b01, 10'(FALSE_LENGTH), 8'h00, 12'(index + 1000)};
+    h0[19:12] = link_pkg::header_check(h0, h1);
+    return word == FALSE_AT ? {here[31:24], h0[31:8]} : {h0[7:0], earlier[23:0]};
+  endfunction
+
+  // H0 of the planted pair, numbered away from the frame's own number, with the check taken over
+  // the word that follows it
+  function automatic logic [31:0] false_header(input int index);
+    automatic logic [31:0] h1 = bulk_word(0, index, FALSE_AT + 1);
+    automatic logic [31:0] h0 = {2'b01, 10'(FALSE_LENGTH), 8'h00, 12'(index + 100)};
+    h0[19:12] = link_pkg::header_check(h0, h1);
+    return h0;
   endfunction
 
   bit prio_longest = 0;             // every priority frame of 8 words
@@ -167,6 +207,8 @@ module link_tb;
   bit  skip_content_check = 0;
   int  plant_beat = -1;             // corrupt this delivered beat of end 1, to prove the check
   int  bulk_gap = 0;
+  bit  bulk_hold [2] = '{0, 0};     // offer no further bulk frame
+  bit  flip_planted = 0;            // bad header check on the first copy of the planted frame
   bit  prio_hold [2] = '{0, 0};
   bit  prio_burst = 0;              // offer priority frames back to back
   bit  prio_stall [2] = '{0, 0};    // core side stops reading priority frames
@@ -203,6 +245,8 @@ module link_tb;
         end
         if (gap > 0) begin
           gap--;
+          tx_bulk_valid[e] <= 0;
+        end else if (bulk_hold[e] && word_index == 0) begin
           tx_bulk_valid[e] <= 0;
         end else if (bulk_sent[e] + (tx_bulk_valid[e] && out[e].tx_bulk_ready && tx_bulk_eof[e])
                      < bulk_frames) begin
@@ -298,6 +342,10 @@ module link_tb;
   bit stray_byte [2] = '{0, 0};
   bit rotated [2] = '{0, 0};
   bit lose_lock [2] = '{0, 0};       // indexed by receiver
+  int planted_copies = 0;            // copies of the planted frame sent by end 0
+  int planted_flips = 0;
+  longint planted_at [$];            // end 0's line word of each copy's H0
+  longint line_words = 0;            // words sent by end 0
   int nolock_sent [2] = '{0, 0};     // training sequences with NOLOCK, counted while watching
   int training_sent [2] = '{0, 0};   // training sequences of any status, counted while watching
   bit watching = 0;
@@ -344,6 +392,8 @@ module link_tb;
     bit       head_word;
     bit [2:0] training_state;
     bit       training_word, mark_in_training = 0;
+    bit [2:0] bulk_head_state;
+    bit       bulk_head_word;
     int       payload_run = 0;         // payload words of the current bulk frame so far
     int       extra_delay = 0;         // words held for inserted training
     int       insert_left = 0;
@@ -369,7 +419,23 @@ module link_tb;
       training_word  = training_state[2];
       training_state = {training_state[1:0],
                         (e == 0 ? a.transmitter.emit_state : b.transmitter.emit_state) == 3'd5};
+      bulk_head_word  = bulk_head_state[2];
+      bulk_head_state = {bulk_head_state[1:0],
+                         e == 0 ? a.transmitter.emit_state == 3'd1 && a.transmitter.unit_type == 2'b01
+                                : b.transmitter.emit_state == 3'd1 && b.transmitter.unit_type == 2'b01};
       payload_run = payload_word ? payload_run + 1 : 0;
+      if (e == 0) begin
+        if (planted && bulk_head_word && int'(word[11:0]) == PLANTED_FRAME) begin
+          planted_at.push_back(line_words);
+          planted_copies++;
+          if (flip_planted && planted_copies == 1) begin
+            word[12] = ~word[12];
+            planted_flips++;
+            header_flips[e]++;
+          end
+        end
+        line_words++;
+      end
       if (corrupt_next_bulk[e] && payload_word) begin
         word[0] = ~word[0];
         flips[e]++;
@@ -480,6 +546,10 @@ module link_tb;
   realtime bulk_latency_max [2] = '{0, 0};    // indexed by sender
   localparam realtime RETRAIN_BULK_LIMIT = 24000.0;   // link layer note, Verification
   localparam realtime RETRAIN_PRIO_LIMIT = 13700.0;
+  localparam realtime PLANTED_LIMIT = 11300.0;
+  localparam realtime REALIGN_DETECT_LIMIT = 42500.0;   // from the stray byte to the realign
+  localparam realtime REALIGN_BULK_LIMIT = 90000.0;
+  localparam realtime REALIGN_PRIO_LIMIT = 80000.0;
   realtime bulk_latency_limit = 0;                     // 0 where not applied
   realtime prio_latency_limit = 0;
   int      late_frames = 0;
@@ -521,6 +591,8 @@ module link_tb;
   int cut_frames [2] = '{0, 0};      // frames cut by a reset after some of their beats moved
   realtime first_good_after_reset [2] = '{0, 0};
   int pattern_received [2][3] = '{'{0, 0, 0}, '{0, 0, 0}};   // good frames by training pattern
+  realtime planted_latency = 0;      // 0 until end 1 delivers the planted frame
+  int      planted_copies_before = 0;
 
   for (genvar e = 0; e < 2; e++) begin : receivers
     logic [31:0] frame [$];
@@ -615,6 +687,10 @@ module link_tb;
               automatic realtime latency = $realtime - bulk_first_sent[sender].pop_front();
               if (latency > bulk_latency_max[sender]) bulk_latency_max[sender] = latency;
               check_latency(e, 0, index, latency);
+              if (planted && sender == 0 && index == PLANTED_FRAME) begin
+                planted_latency = latency;
+                planted_copies_before = planted_copies;
+              end
             end
             bulk_received[e]++;
           end else begin
@@ -691,6 +767,7 @@ module link_tb;
   // End 1's units are followed in the words that reach end 0, and every H1 with the
   // priority NAK bit is counted. The count means something only on a clean channel.
   int prio_naks_sent_1 = 0;
+  int bulk_naks_sent_1 = 0;
   realtime first_prio_nak_1 = 0;
   int          nak_unit_left = 0;    // words after H1 of the current unit
   bit          nak_h1_next = 0;
@@ -709,6 +786,7 @@ module link_tb;
           if (prio_naks_sent_1 == 0) first_prio_nak_1 = $realtime;
           prio_naks_sent_1++;
         end
+        if (word[3]) bulk_naks_sent_1++;
       end else if (nak_unit_left > 0) begin
         nak_unit_left--;
       end else if (word[31:30] != 2'b00) begin
@@ -863,6 +941,14 @@ module link_tb;
       bulk_latency_limit = RETRAIN_BULK_LIMIT;
       prio_latency_limit = RETRAIN_PRIO_LIMIT;
     end
+    if (test_name == "hunt_false_length") begin
+      bulk_latency_limit = RETRAIN_BULK_LIMIT;
+      prio_latency_limit = RETRAIN_PRIO_LIMIT;
+    end
+    if (test_name == "realign_under_load") begin
+      bulk_latency_limit = REALIGN_BULK_LIMIT;
+      prio_latency_limit = REALIGN_PRIO_LIMIT;
+    end
 
     case (test_name)
       "random": begin
@@ -1009,6 +1095,36 @@ module link_tb;
         watching = 1;
         flip_hunted = 1;
       end
+      "hunt_false_length": begin
+        // End 0's frame 147 goes out once with a bad header check. Its payload holds a legal bulk
+        // header whose length runs over the header of the first resend, which must still be taken.
+        // End 1 sends no bulk frame around it, so that its NAK leaves at once and the resend follows
+        // the first copy.
+        bulk_frames = 300;
+        planted = 1;
+        flip_planted = 1;
+        for (int tries = 0; bulk_sent[0] < PLANTED_FRAME - 40 && tries < 3000; tries++) wait_core(100);
+        bulk_hold[1] = 1;
+        watching = 1;
+        for (int tries = 0; planted_latency == 0 && tries < 500; tries++) wait_core(100);
+        bulk_hold[1] = 0;
+      end
+      "realign_under_load": begin
+        // A stray byte on end 0's transmit side while it sends frames of 512 words back to back,
+        // each holding a pair that passes as a legal bulk header once rotated. End 1 sends no bulk
+        // frame meanwhile. It must find the boundary lost under load, realign, and take every frame.
+        bulk_frames = 150;
+        long_frames = 1;
+        wait_core(5000);
+        bulk_hold[1] = 1;
+        wait_core(3000);
+        wait_link_busy(0);
+        watching = 1;
+        stray_at = $realtime;
+        stray_byte[0] = 1;
+        for (int tries = 0; bulk_received[1] < bulk_frames && tries < 2000; tries++) wait_core(100);
+        bulk_hold[1] = 0;
+      end
       "plant_data_error": begin
         // Planted fault after the frame check: the scoreboard must catch it.
         plant_beat = 500;
@@ -1146,6 +1262,55 @@ module link_tb;
       end
       if (replays[0] == 0) begin
         $display("ERROR: end 0 never replayed");
+        errors++;
+      end
+    end
+    if (test_name == "hunt_false_length") begin
+      automatic longint resend_at = planted_at.size() > 1 ? planted_at[1] - planted_at[0] : -1;
+      $display("frame %0d: %0d copies sent in all, %0d before it was delivered %0.1f ns after its first send (limit %0.1f ns); first resend's H0 %0d words after the first copy's, false unit over words %0d to %0d",
+               PLANTED_FRAME, planted_copies, planted_copies_before, planted_latency, PLANTED_LIMIT, resend_at,
+               FALSE_AT + 2, FALSE_AT + FALSE_LENGTH + 4);
+      $display("bulk NAKs from end 1 %0d, priority NAKs %0d; replays: end 0 %0d; realigns: end 0 %0d, end 1 %0d; training sequences sent: end 0 %0d, end 1 %0d, with NOLOCK %0d and %0d",
+               bulk_naks_sent_1, prio_naks_sent_1, replays[0], realigns[0], realigns[1], training_sent[0],
+               training_sent[1], nolock_sent[0], nolock_sent[1]);
+      if (planted_flips != 1) begin
+        $display("ERROR: the planted frame's first copy was not sent with a bad header check");
+        errors++;
+      end else if (resend_at <= FALSE_AT + 2 || resend_at > FALSE_AT + FALSE_LENGTH + 4) begin
+        $display("ERROR: the first resend's header was not inside the false unit, so the case did not arise");
+        errors++;
+      end
+      if (planted_latency == 0) begin
+        $display("ERROR end 1: frame %0d never delivered", PLANTED_FRAME);
+        errors++;
+      end else if (planted_latency > PLANTED_LIMIT) begin
+        $display("ERROR end 1: frame %0d delivered %0.1f ns after its first send, limit %0.1f ns",
+                 PLANTED_FRAME, planted_latency, PLANTED_LIMIT);
+        errors++;
+      end
+      if (realigns[0] != 0 || realigns[1] != 0) begin
+        $display("ERROR: a receiver went back to its scan");
+        errors++;
+      end
+      if (training_sent[0] != 0 || training_sent[1] != 0) begin
+        $display("ERROR: a link left ACTIVE after a header error");
+        errors++;
+      end
+    end
+    if (test_name == "realign_under_load") begin
+      $display("realigns: end 0 %0d, end 1 %0d, the first %0.1f ns after the stray byte (limit %0.1f ns); NOLOCK sequences sent by end 1 after it: %0d; bulk NAKs from end 1 %0d; replays: end 0 %0d",
+               realigns[0], realigns[1], first_realign[1] == 0 ? 0.0 : first_realign[1] - stray_at,
+               REALIGN_DETECT_LIMIT, nolock_sent[1], bulk_naks_sent_1, replays[0]);
+      if (realigns[1] != 1 || realigns[0] != 0) begin
+        $display("ERROR: end 1 must realign once after the stray byte, and end 0 never");
+        errors++;
+      end else if (first_realign[1] - stray_at > REALIGN_DETECT_LIMIT) begin
+        $display("ERROR: end 1 realigned %0.1f ns after the stray byte, limit %0.1f ns",
+                 first_realign[1] - stray_at, REALIGN_DETECT_LIMIT);
+        errors++;
+      end
+      if (nolock_sent[1] == 0) begin
+        $display("ERROR: end 1 sent no NOLOCK after the stray byte");
         errors++;
       end
     end
