@@ -311,6 +311,10 @@ Verification
      - every fourth frame each way holds ``EYE``, ``MARK`` and ``NOLOCK`` in a row from payload word 3 (word 0 in a frame of under 8 words), and every fourth repeats them over its whole payload, with no line errors. The words are data, so neither end may send a training sequence or ``NOLOCK`` or go back to its scan, and every frame must arrive once
    * - ``payload_training_hunt``
      - four frames of 33 to 56 words from end 0 hold the same words, two once and two repeated, and each goes out once with H0 bit 25 flipped, so end 1 hunts through the words and then receives them again in the replay. They are not a training sequence, and at most two words after fill words fail as unit starts in each hunted frame, so the interface allows only the hunt and the replays. Neither end may train, send ``NOLOCK`` or go back to its scan, end 0 must replay, and every frame must arrive once. The case prints the longest hunt and end 1's highest hunted-word and failed-start counts
+   * - ``hunt_false_length``
+     - end 0's frame 147 has 514 words, and its payload words 300 and 301 pass the header check as a legal bulk header of 500 words numbered 247. Its first copy goes out with H0 bit 12 flipped, so end 1 hunts, finds the false header and follows its length from word 302 to word 804 of the copy, over the header of the resend. The case fails unless the resend's H0 falls in that span. End 1 offers no bulk frame from 40 frames before frame 147 until it arrives, so its NAK leaves in a priority frame or link control unit of at most 11 words and reaches end 0 within the first copy. End 0 then finishes that copy (517 words), sends the priority frames ready at the boundary (at most the window of 32 frames of 11 words, 352 words) and resends from 147 (517 words). Frame 147 must therefore arrive within 1,386 words (11.09 us) of its first H0, taken as 11.3 us for the line and the receive pipeline, which only its first resend can meet: a second resend ends 1,551 words (12.4 us) after the first H0 at the earliest. Neither end may train or go back to its scan, and the retrain limits hold for the other frames. The case prints the copies sent, the bulk NAKs from end 1 and where the resend fell
+   * - ``realign_under_load``
+     - a stray byte on end 0's transmit side while end 0 sends frames of 512 words back to back and end 1 offers no bulk frame. Words 299 and 300 of each of end 0's frames are set so that, seen a byte late, words 300 and 301 pass as a legal bulk header of 500 words, so every copy of a frame brings the same false unit. End 1 must realign exactly once and end 0 never, end 1 must send ``NOLOCK``, and every frame must arrive. The realign must come within 42.5 us of the stray byte. That bound adds the frame in progress (518 words), the frame that end 0 sends before end 1's NAK reaches it (518), the replay of the unacknowledged frames, at most three because the credit lets end 0 send 87 units past what end 1 has drained and a frame costs 33 (1,554), a false unit that runs on past the replay (646), and eight failed starts on the quiet link behind it, one at each link control unit 256 cycles apart (2,048). That is 5,284 words, or 42.3 us, taken as 42.5 us for the line and the receive pipeline. A bulk frame must arrive within 90 us of its first send: the frame in progress at the stray byte (518 words), the detection (5,284), the aligner's scan (3,200 cycles), the unit that end 0 finishes before it trains (518), eight training sequences (128) and the replay up to the frame (1,554) give 11,202 words, or 89.6 us. A priority frame replaces the replay with the 32 priority frames that go first (352 words), which gives 80.0 us, taken as 80.5 us
    * - ``plant_data_error``
      - planted: one delivered word is altered after the frame check, and the run must fail
    * - ``priority_window`` on the planted receiver
@@ -322,7 +326,7 @@ The training sequences and ``NOLOCK`` words that an end sends are counted only f
 
 At 245645a both payload cases fail on seeds 1 to 3, and every frame still arrives once. In ``payload_training_words`` the ends send 1,254 to 3,572 training sequences each, all with ``LOCKED``. In ``payload_training_hunt`` end 1 sends 17 on each seed, for the hunted frames and their replays. End 1's failed starts reach only 1 there, because the three words clear both boundary counts as they do at the end of a training sequence. With the training watch in a scratch copy of ``link_rx`` asking for four ``EYE`` in a row before ``MARK``, every case passes on seeds 1 to 3, and the failed starts reach 2.
 
-The retrain limits are also applied in ``priority_replay``, ``port_reset``, ``header_hunt`` and both payload cases, where no receiver scans and no consumer stops. They do not hold in ``random``, ``bad_frame_held``, ``credit_replay``, ``priority_window`` and ``realign``, where a stalled consumer, a replay timer or a 25.6 us scan delays frames by design. Note that the bulk limit counts the replay of frames ahead, so 8.4 us plus one frame time bounds only the priority channel.
+The retrain limits are also applied in ``priority_replay``, ``port_reset``, ``header_hunt``, ``hunt_false_length`` and both payload cases, where no receiver scans and no consumer stops. They do not hold in ``random``, ``bad_frame_held``, ``credit_replay``, ``priority_window`` and ``realign``, where a stalled consumer, a replay timer or a 25.6 us scan delays frames by design. Note that the bulk limit counts the replay of frames ahead, so 8.4 us plus one frame time bounds only the priority channel.
 
 Until commit 8a0d3e6 ``make test-link`` ran ``peer_retrain_cut`` with a switch that reported each late frame as a listed miss. At 01ed22a the case fails on seeds 1 to 6. The receiver retrains its transmitter only at the cut frame's failed frame CRC, up to 646 words after the cut, and the frames sent meanwhile reach a peer that is training and drops them without a NAK. They are sent again only after the 65.5 us replay timer, or a NAK drawn by a later frame.
 
@@ -426,6 +430,8 @@ With the replay after a retrain (see Transmitter) the case meets both limits on 
 The priority figure of seed 10 is 0.69 us under its limit. Its end 1 returned to ``ACTIVE`` 4.1 us after end 0, because its receiver had taken a false header of 825 words from the cut frame's tail and saw end 0's ``LOCKED`` only inside that body. Outside a hunt the receiver takes any length that passes the header check, so such a false unit can be longer than the longest legal unit.
 
 ``header_hunt`` offered 400 frames until commit 172f870, and seed 6 then ran out of frames of 33 to 56 words before its third flip, at 988d6d8 too. It offers 600 now.
+
+``hunt_false_length`` and ``realign_under_load`` fail on seeds 1 to 6 at commit 1e00f6b, because a unit found by a hunt that fails its frame CRC asks for both replays again. In ``hunt_false_length`` every NAK brings another copy of frame 147, whose hunt meets the same false header, and that header's length covers the next copy. On seeds 1, 3 and 5 end 0 sends 1,172 to 1,181 copies and the frame never arrives. On seeds 2, 4 and 6 it arrives after 126 to 176 copies, 526 to 735 us after its first send, once the case lets end 1 send bulk frames again. In ``realign_under_load`` the resends keep the link busy, so no failed start is counted, and the hunted words restart at every false header. End 1 never realigns, it sends 1,583 to 1,601 bulk NAKs, and 19 of end 0's 150 frames arrive.
 
 ``make test-link`` runs every case and the plant before it reports the cases that failed.
 

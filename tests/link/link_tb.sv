@@ -549,7 +549,7 @@ module link_tb;
   localparam realtime PLANTED_LIMIT = 11300.0;
   localparam realtime REALIGN_DETECT_LIMIT = 42500.0;   // from the stray byte to the realign
   localparam realtime REALIGN_BULK_LIMIT = 90000.0;
-  localparam realtime REALIGN_PRIO_LIMIT = 80000.0;
+  localparam realtime REALIGN_PRIO_LIMIT = 80500.0;
   realtime bulk_latency_limit = 0;                     // 0 where not applied
   realtime prio_latency_limit = 0;
   int      late_frames = 0;
