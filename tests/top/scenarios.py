@@ -1,4 +1,5 @@
 from builder import Builder, ExchangeSpec, f, hex_words, window_order
+from zhpf import crc
 
 SCENARIOS = {}
 
@@ -2305,6 +2306,44 @@ def rx_word_slip_retrain(b):
     b.finish()
 
 
+def rotated_header_write(b, tag, block_lengths, word, false_length, number):
+    """A write whose first data frame, seen a byte late as {word[23:0], previous word[31:24]},
+    holds at payload words word and word + 1 a legal bulk header of false_length words numbered
+    number. Payload words word - 1 and word are set, both inside the first block's data."""
+    spec = b.write_spec(tag, block_lengths)
+    data = bytearray(spec.stream[:block_lengths[0][0]])
+    at = 4 * (word - 3)
+    here = int.from_bytes(data[at:at + 4], "little")
+    later = int.from_bytes(data[at + 4:at + 8], "little")
+    h1 = ((later & 0xFFFFFF) << 8) | (here >> 24)
+    h0 = (1 << 30) | (false_length << 20) | number      # unit type 01, a bulk frame
+    h0 |= crc.crc8(h0.to_bytes(4, "little") + h1.to_bytes(4, "little")) << 12
+    data[at - 1] = h0 & 0xFF
+    data[at:at + 3] = (h0 >> 8).to_bytes(3, "little")
+    old = spec.stream
+    spec.stream = f.write_stream(
+        spec.blocks, lambda index, block: bytes(data) if index == 0 else old[block.start:block.start + block.length])
+    return spec
+
+
+@scenario("full", 600)
+def rx_byte_slip_long_writes(b):
+    # Port A is idle when one stray byte reaches the adapter's receive pins, and every later word
+    # arrives rotated by a byte. Eight writes of four 2,048-byte blocks then follow in 2,048-byte
+    # data frames back to back. Seen a byte late, words 300 and 301 of each write's first frame
+    # pass as a legal bulk header of 500 words, so every resend of that frame brings the same false
+    # unit, whose length runs over the next resend's first headers. The adapter must take the word
+    # boundary as lost under this load, retrain and take every write.
+    b.setup()
+    b.wait_us(0, 2)
+    b.emit("A", "stray_byte", 1)
+    for i in range(8):
+        spec = rotated_header_write(b, 1 + i, [[2048] * 4], 300, 500, 3000 + i)
+        b.open(0, spec)
+        b.frames(0, spec.frames([2048]))
+    b.finish()
+
+
 @scenario("full", 1500)
 def port_disable_link_lost_count(b):
     # Port A's peer withholds priority ACKs, so the port's 511 response queue entries fill and the
@@ -2751,6 +2790,48 @@ def header_error_hunt(b):
     b.frames(1, before.frames())
     b.mark("B", "header_error")
     b.header_error(1, 25)
+    b.frames(1, victim.frames())
+    b.frames(1, b.interleave(1, [s.frames([1024]) for s in after], window=0))
+    b.latency.append((1, 1, 4.0))
+    b.link_minimum["front_end_B"] = dict(bulk_naks_in=1, priority_naks_in=1)
+    for port in (0, 1):
+        b.latency_last_copy.append((port, 4.0))
+        b.watch_link(port, "header_error", 0, 0, 0.0)
+    b.finish()
+
+
+def false_header_write(b, tag, length, word, false_length, number):
+    """A one-block write sent in one data frame, whose payload words word and word + 1 pass the
+    header check as a legal bulk header of false_length words numbered number."""
+    spec = b.write_spec(tag, [[length]])
+    data = bytearray(spec.stream[:length])
+    at = 4 * (word - 3)
+    h0 = (1 << 30) | (false_length << 20) | number      # unit type 01, a bulk frame
+    h0 |= crc.crc8(h0.to_bytes(4, "little") + data[at + 4:at + 8]) << 12
+    data[at:at + 4] = h0.to_bytes(4, "little")
+    spec.stream = f.write_stream(spec.blocks, lambda index, block: bytes(data))
+    return spec
+
+
+@scenario("full", 1200)
+def header_error_false_header(b):
+    # As header_error_hunt, with a data frame of 514 payload words whose words 300 and 301 pass as
+    # a legal bulk header of 500 words. Its first copy goes out with a bad header check, so the
+    # adapter's hunt finds that false header and its length runs over the header of the resend.
+    # The adapter must take the resend, stay ACTIVE, and answer every exchange within 4 us of the
+    # last copy of its last frame.
+    b.setup()
+    undisturbed_port_a(b)
+    b.open(1, b.read_spec(20, [[1024] * 8]))
+    before = b.write_spec(1, [[2044, 2044]])
+    victim = false_header_write(b, 2, 2040, 300, 500, 3000)
+    after = [b.write_spec(3 + i, [[1020, 1020]]) for i in range(3)]
+    for spec in [before, victim] + after:
+        b.open(1, spec)
+    b.open(1, b.read_spec(21, [[1024] * 4]))
+    b.frames(1, before.frames())
+    b.mark("B", "header_error")
+    b.header_error(1, 12)
     b.frames(1, victim.frames())
     b.frames(1, b.interleave(1, [s.frames([1024]) for s in after], window=0))
     b.latency.append((1, 1, 4.0))
