@@ -325,6 +325,9 @@ Tests
    * - ``rx_word_slip_retrain``
      - a stray byte in port A's lane stream on a quiet link and again in mid-traffic: the adapter must retrain with ``NOLOCK`` and the writes must end good
      -
+   * - ``rx_byte_slip_long_writes``
+     - port A idle, one stray byte in its lane stream, then eight writes of four 2,048-byte blocks in 2,048-byte data frames back to back. Seen a byte late, words 300 and 301 of each write's first frame pass as a legal bulk header of 500 words, so every resend of that frame brings the same false unit. The adapter must take the word boundary as lost under this load, retrain, and end every write good within the run of 600 us, as in ``rx_word_slip_retrain``. Fails on the current design (see Link outages)
+     -
    * - ``port_disable_link_lost_count``
      - port A's peer withholds priority ACKs until the response queue is full, three writes are held open, then port A is disabled for 30 us; every ``LINK_LOST`` record must be counted in ``EXCH_FAILED`` and logged
      -
@@ -369,6 +372,9 @@ Tests
      -
    * - ``header_error_hunt``
      - one 40-word data frame on port B with a length bit of H0 flipped while writes and reads run: the adapter hunts and asks for both replays (the front end must see both NAK bits) without training, neither end leaves ``ACTIVE``, and every response leaves within 4 us of its last frame, also for the write whose last frame arrived just before the error
+     -
+   * - ``header_error_false_header``
+     - as ``header_error_hunt``, with a data frame of 514 payload words whose words 300 and 301 pass the header check as a legal bulk header of 500 words, sent first with a bad header check (H0 bit 12 flipped). The adapter's hunt finds the false header, and its length runs over the header of the front end's resend. The adapter must take the resend without training, neither end leaves ``ACTIVE``, every write ends good, and every response leaves within 4 us of the last copy of its last frame. Fails on the current design (see Link outages)
      -
    * - ``peer_retrain_cut_frame``
      - port B's front end cuts a 2,048-byte frame to retrain, once losing its word boundary and once dropping out for 500 ns and coming back on its old boundary: for each retrain the adapter trains at most once, never sends ``NOLOCK``, and the link is back within the bound of Link outages
@@ -564,7 +570,7 @@ At commit 8e93245 (``make test-top``, ``TOP_SEED=1``) all five pass. Each of the
 Link outages
 ------------
 
-A header error or a retrain started by the front end must cost the link no more than the hunt or the training itself. The adapter's word aligner goes back to its scan of 3,200 cycles (25.6 us) only when the word boundary is lost, as after the one-byte slip of ``rx_word_slip_retrain``. The two scenarios of this section check that at the pins.
+A header error or a retrain started by the front end must cost the link no more than the hunt or the training itself. The adapter's word aligner goes back to its scan of 3,200 cycles (25.6 us) only when the word boundary is lost, as after the one-byte slip of ``rx_word_slip_retrain``. The scenarios of this section check that at the pins.
 
 The front end watches the adapter's transmitter on the word boundary of the adapter's last ``MARK``, so the watch goes on reading while the front end's own receiver is out of alignment. It logs the start of every training period (its first ``EYE``), every change of the status word and the first word after training. The comparator's link watch takes these lines and the front end's own link state between two marks, or from a mark to the end of the run, and fails the run on any of these:
 
@@ -594,6 +600,11 @@ At commit e9b7bd9 both pass. In ``header_error_hunt`` neither end trains or leav
 ``write_training_words`` and ``write_training_words_repeat`` put the three words of a ``NOLOCK`` training sequence's end into write data. They are not a training sequence, so the watch allows no training. At 245645a both fail. In ``write_training_words`` the adapter trains once on each port (0.64 us out of ``ACTIVE``), and every response is still within 4 us (2.88 / 1.88 us from the first copy, 2.19 / 1.19 us from the last). In ``write_training_words_repeat`` it trains 43 times, the link is out of ``ACTIVE`` for 169.2 us, and the front end replays 16 times, so the four writes are answered up to 141.04 us after the first copy of their last frame and 4.38 us after the last copy. The last of the eight responses leaves about 500 us after the first command block. With the training watch in a scratch copy of ``link_rx`` asking for four ``EYE`` in a row before ``MARK``, both pass (worst responses 1.17 / 1.21 us and 2.81 us, no training).
 
 ``peer_retrain_cut_frame`` sets its mark at port A's ``ACTIVE``, and the adapter may still be finishing its last training sequence then. In the scratch copy above it finished 7 ns after the mark, and port A failed its bound of zero.
+
+``header_error_false_header`` and ``rx_byte_slip_long_writes`` fail at commit de66a8c, on seeds 1 to 3 (``make test-top-seeds``), because a unit found by a hunt that fails its frame CRC asks for both replays again. Each NAK brings another copy of the same words, whose hunt meets the same false header, and its length covers the next copy's first header:
+
+- In ``header_error_false_header`` port B's front end resends the 514-word frame 263 to 265 times and receives 265 to 267 bulk NAKs. Five of the seven exchanges on port B are answered, and the run stops at its limit of 1.2 ms with the front end still waiting for the others. Port A is undisturbed.
+- In ``rx_byte_slip_long_writes`` port A's front end replays from the first write's command block every 4.27 us, 123 replays after 122 bulk NAKs, each carrying the first write's first data frame again. The adapter never retrains, answers no write, and the run stops at its limit of 600 us.
 
 Each scenario takes about 2 s of simulation. The link watch and the latency from the last copy are also held by unit tests of the comparator (``LinkWatchTest`` in ``tests/top/test_compare.py``), which give each check an input that must fail.
 
