@@ -314,7 +314,7 @@ Verification
    * - ``hunt_false_length``
      - end 0's frame 147 has 514 words, and its payload words 300 and 301 pass the header check as a legal bulk header of 500 words numbered 247. Its first copy goes out with H0 bit 12 flipped, so end 1 hunts, finds the false header and follows its length from word 302 to word 804 of the copy, over the header of the resend. The case fails unless the resend's H0 falls in that span. End 1 offers no bulk frame from 40 frames before frame 147 until it arrives, so its NAK leaves in a priority frame or link control unit of at most 11 words and reaches end 0 within the first copy. End 0 then finishes that copy (517 words), sends the priority frames ready at the boundary (at most the window of 32 frames of 11 words, 352 words) and resends from 147 (517 words). Frame 147 must therefore arrive within 1,386 words (11.09 us) of its first H0, taken as 11.3 us for the line and the receive pipeline, which only its first resend can meet: a second resend ends 1,551 words (12.4 us) after the first H0 at the earliest. Neither end may train or go back to its scan, and the retrain limits hold for the other frames. The case prints the copies sent, the bulk NAKs from end 1 and where the resend fell
    * - ``realign_under_load``
-     - a stray byte on end 0's transmit side while end 0 sends frames of 512 words back to back and end 1 offers no bulk frame. Words 299 and 300 of each of end 0's frames are set so that, seen a byte late, words 300 and 301 pass as a legal bulk header of 500 words, so every copy of a frame brings the same false unit. End 1 must realign exactly once and end 0 never, end 1 must send ``NOLOCK``, and every frame must arrive. The realign must come within 42.5 us of the stray byte. That bound adds the frame in progress (518 words), the frame that end 0 sends before end 1's NAK reaches it (518), the replay of the unacknowledged frames, at most three because the credit lets end 0 send 87 units past what end 1 has drained and a frame costs 33 (1,554), a false unit that runs on past the replay (646), and eight failed starts on the quiet link behind it, one at each link control unit 256 cycles apart (2,048). That is 5,284 words, or 42.3 us, taken as 42.5 us for the line and the receive pipeline. A bulk frame must arrive within 90 us of its first send: the frame in progress at the stray byte (518 words), the detection (5,284), the aligner's scan (3,200 cycles), the unit that end 0 finishes before it trains (518), eight training sequences (128) and the replay up to the frame (1,554) give 11,202 words, or 89.6 us. A priority frame replaces the replay with the 32 priority frames that go first (352 words), which gives 80.0 us, taken as 80.5 us
+     - a stray byte on end 0's transmit side while end 0 sends frames of 512 words back to back and end 1 offers no bulk frame. Words 299 and 300 of each of end 0's frames are set so that, seen a byte late, words 300 and 301 pass as a legal bulk header of 500 words, so every copy of a frame brings the same false unit. End 1 must realign exactly once and end 0 never, end 1 must send ``NOLOCK``, and every frame must arrive. The realign must come within 42.5 us of the stray byte. That bound adds the frame in progress (518 words), the frame that end 0 sends before end 1's NAK reaches it (518), the replay of the unacknowledged frames, at most three, which are the two that 87 units of credit admit at 33 units a frame past what end 1 has drained and one that end 1 took but had not yet acknowledged (1,554), a false unit that runs on past the replay (646), and eight failed starts on the quiet link behind it, one at each link control unit 256 cycles apart (2,048). That is 5,284 words, or 42.3 us, taken as 42.5 us for the line and the receive pipeline. A bulk frame must arrive within 90 us of its first send: the frame in progress at the stray byte (518 words), the detection (5,284), the aligner's scan (3,200 cycles), the unit that end 0 finishes before it trains (518), eight training sequences (128) and the replay up to the frame (1,554) give 11,202 words, or 89.6 us. A priority frame replaces the replay with the 32 priority frames that go first (352 words), which gives 80.0 us, taken as 80.5 us
    * - ``plant_data_error``
      - planted: one delivered word is altered after the frame check, and the run must fail
    * - ``priority_window`` on the planted receiver
