@@ -604,7 +604,7 @@ At commit e9b7bd9 both pass. In ``header_error_hunt`` neither end trains or leav
 ``header_error_false_header`` and ``rx_byte_slip_long_writes`` fail at commit de66a8c, on seeds 1 to 3 (``make test-top-seeds``), because a unit found by a hunt that fails its frame CRC asks for both replays again. Each NAK brings another copy of the same words, whose hunt meets the same false header, and its length covers the next copy's first header:
 
 - In ``header_error_false_header`` port B's front end resends the 514-word frame 263 to 265 times and receives 265 to 267 bulk NAKs. Five of the seven exchanges on port B are answered, and the run stops at its limit of 1.2 ms with the front end still waiting for the others. Port A is undisturbed.
-- In ``rx_byte_slip_long_writes`` port A's front end replays from the first write's command block every 4.27 us, 123 replays after 122 bulk NAKs, each carrying the first write's first data frame again. The adapter never retrains, answers no write, and the run stops at its limit of 600 us.
+- In ``rx_byte_slip_long_writes`` port A's front end replays from the first write's command block every 4.27 us, 123 replays on 122 bulk NAKs received, each carrying the first write's first data frame again. The adapter never retrains, answers no write, and the run stops at its limit of 600 us.
 
 Each scenario takes about 2 s of simulation. The link watch and the latency from the last copy are also held by unit tests of the comparator (``LinkWatchTest`` in ``tests/top/test_compare.py``), which give each check an input that must fail.
 
