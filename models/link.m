@@ -26,6 +26,7 @@ const
   FRONT_PRIO:    0;
   MAX_BULK:      3;
   MAX_PRIO:      2;
+  REPLAY_LIMIT:  FAULTS;  -- replays without a frame taken or acknowledged
 
 type
   Side:        0..1;
@@ -94,6 +95,7 @@ var
   faults:    0..FAULTS;
   held:      array [PrioIndex] of boolean;   -- responses the front end holds
   completed: PrioIndex;
+  replays:   array [Side] of 0..REPLAY_LIMIT;  -- since one of the end's frames was taken or acknowledged
 
 -- TRAFFIC
 function BulkFrames(e: Side): BulkIndex;
@@ -227,9 +229,15 @@ begin
        | port[p].pt_base != port[e].pr_expected;
 end;
 
+-- Nothing in flight and nothing due to be sent. A timer needs thousands of
+-- cycles of this, while a due unit leaves within a few hundred.
 function Quiet(): boolean;
 begin
-  return wire[0].count = 0 & wire[1].count = 0;
+  return wire[0].count = 0 & wire[1].count = 0
+       & forall s: Side do
+           !BulkReady(s) & !PrioReady(s)
+           & !port[s].br_nak_req & !port[s].pr_nak_req & !PeerStale(s)
+         end;
 end;
 
 -- WIRE
@@ -255,6 +263,39 @@ begin
   end;
   wire[e].count := wire[e].count - 1;
   undefine wire[e].units[wire[e].count];
+end;
+
+-- REPLAY
+-- An end's replays with none of its frames taken or acknowledged in between
+-- are bounded, so that a resend loop is an error and not only a cycle from
+-- which delivery stays reachable. A replay that resends nothing is not
+-- counted, and neither is one while the peer still holds frames for its core
+-- side, because a stopped consumer makes the ends replay for as long as it
+-- stops.
+procedure CountReplay(e: Side);
+begin
+  if port[Other(e)].br_count = 0 & port[Other(e)].pr_count = 0 then
+    if replays[e] = REPLAY_LIMIT then
+      error "replays repeat without a frame taken or acknowledged";
+    end;
+    replays[e] := replays[e] + 1;
+  end;
+end;
+
+-- Go back N on the channels named. Both channels together count once.
+procedure GoBack(e: Side; bulk: boolean; prio: boolean);
+var moved: boolean;
+begin
+  moved := false;
+  if bulk & port[e].bt_next != port[e].bt_base then
+    port[e].bt_next := port[e].bt_base;
+    moved := true;
+  end;
+  if prio & port[e].pt_next != port[e].pt_base then
+    port[e].pt_next := port[e].pt_base;
+    moved := true;
+  end;
+  if moved then CountReplay(e); end;
 end;
 
 -- QUEUEING
@@ -285,6 +326,7 @@ begin
   end;
   port[e].bt_base := port[e].bt_base + step;
   if port[e].bt_next < port[e].bt_base then port[e].bt_next := port[e].bt_base; end;
+  if step > 0 then replays[e] := 0; end;
 
   pstep := (u.prio_ack + PRIO_SEQ - PrioAckOf(port[e].pt_base)) % PRIO_SEQ;
   if port[e].pt_base + pstep > port[e].pt_sent then
@@ -292,12 +334,12 @@ begin
   end;
   port[e].pt_base := port[e].pt_base + pstep;
   if port[e].pt_next < port[e].pt_base then port[e].pt_next := port[e].pt_base; end;
+  if pstep > 0 then replays[e] := 0; end;
 
   port[e].bt_limit := u.credit;
 
   -- go back N; the units of the dropped frames leave the count with bt_next
-  if u.bulk_nak then port[e].bt_next := port[e].bt_base; end;
-  if u.prio_nak then port[e].pt_next := port[e].pt_base; end;
+  GoBack(e, u.bulk_nak, u.prio_nak);
 
   Queue(e);
 end;
@@ -348,6 +390,7 @@ begin
   if writable & u.crc_ok then
     port[e].br_expected := port[e].br_expected + 1;
     port[e].br_nak_out := false;
+    replays[Other(e)] := 0;
   elsif !(u.crc_ok & Behind(u.seq, BulkSeqOf(port[e].br_expected), BULK_SEQ)) then
     RequestBulkNak(e);
   end;
@@ -371,6 +414,7 @@ begin
     port[e].pr_count := port[e].pr_count + 1;
     port[e].pr_expected := port[e].pr_expected + 1;
     port[e].pr_nak_out := false;
+    replays[Other(e)] := 0;
   elsif !(u.crc_ok & Behind(u.seq, PrioSeqOf(port[e].pr_expected), PRIO_SEQ)) then
     RequestPrioNak(e);
   end;
@@ -429,14 +473,14 @@ ruleset e: Side do
     Quiet() & port[e].bt_base < port[e].bt_sent & port[e].bt_next != port[e].bt_base
   ==>
   begin
-    port[e].bt_next := port[e].bt_base;
+    GoBack(e, true, false);
   end;
 
   rule "priority replay timer"
     Quiet() & port[e].pt_base < port[e].pt_sent & port[e].pt_next != port[e].pt_base
   ==>
   begin
-    port[e].pt_next := port[e].pt_base;
+    GoBack(e, false, true);
   end;
 
   rule "repeat bulk NAK"
@@ -514,8 +558,7 @@ rule "retrain"
 begin
   for e: Side do
     while wire[e].count > 0 do PopHead(e); end;
-    port[e].bt_next := port[e].bt_base;
-    port[e].pt_next := port[e].pt_base;
+    GoBack(e, true, true);
   end;
   faults := faults + 1;
 end;
@@ -625,6 +668,7 @@ begin
   for j: PrioIndex do held[j] := false; end;
   for e: Side do Queue(e); end;
   completed := 0;
+  for e: Side do replays[e] := 0; end;
 end;
 
 -- PROPERTIES
