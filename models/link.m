@@ -19,7 +19,7 @@ const
   ADVERTISED:    4;   -- credit advertised above the drained units
   CREDIT_MOD:    12;  -- credit limit field modulus (twice the buffer)
   WIRE_DEPTH:    2;   -- units in flight per direction
-  FAULTS:        2;   -- drops, corruptions, false units and retrains over the whole run
+  FAULTS:        3;   -- drops, corruptions, new false headers and retrains over the whole run
   ADAPTER_BULK:  3;   -- frames each end sends over the run
   ADAPTER_PRIO:  2;
   FRONT_BULK:    0;
@@ -27,6 +27,10 @@ const
   MAX_BULK:      3;
   MAX_PRIO:      2;
   REPLAY_LIMIT:  FAULTS;  -- replays without a frame taken or acknowledged
+
+  -- Switches that bring back release 1.4's hunt rule, for the planted copy.
+  HUNT_ASKS_AGAIN: false;          -- a false unit's failed CRC asks for both replays, NAKs outstanding or not
+  HUNT_RUNS_OVER_EXPECTED: false;  -- a false unit also runs over a unit with its channel's expected number
 
 type
   Side:        0..1;
@@ -87,6 +91,8 @@ type
     pr_nak_req:  boolean;
     pr_count:    0..PRIO_WINDOW;
     pr_frames:   array [0..PRIO_WINDOW-1] of PrioIndex;
+    -- hunt
+    in_false_unit: boolean;     -- inside a false unit found by a hunt
   end;
 
 var
@@ -96,6 +102,8 @@ var
   held:      array [PrioIndex] of boolean;   -- responses the front end holds
   completed: PrioIndex;
   replays:   array [Side] of 0..REPLAY_LIMIT;  -- since one of the end's frames was taken or acknowledged
+  false_bulk: array [Side] of array [BulkIndex] of boolean;  -- frames whose words hold a false header
+  false_prio: array [Side] of array [PrioIndex] of boolean;
 
 -- TRAFFIC
 function BulkFrames(e: Side): BulkIndex;
@@ -229,13 +237,14 @@ begin
        | port[p].pt_base != port[e].pr_expected;
 end;
 
--- Nothing in flight and nothing due to be sent. A timer needs thousands of
--- cycles of this, while a due unit leaves within a few hundred.
+-- Nothing in flight, nothing due to be sent and no false unit running. A
+-- timer needs thousands of cycles of this, while a due unit leaves within a
+-- few hundred and the longest false unit ends within 647 words.
 function Quiet(): boolean;
 begin
   return wire[0].count = 0 & wire[1].count = 0
        & forall s: Side do
-           !BulkReady(s) & !PrioReady(s)
+           !BulkReady(s) & !PrioReady(s) & !port[s].in_false_unit
            & !port[s].br_nak_req & !port[s].pr_nak_req & !PeerStale(s)
          end;
 end;
@@ -355,6 +364,78 @@ end;
 procedure RequestPrioNak(e: Side);
 begin
   if !port[e].pr_nak_out then
+    port[e].pr_nak_out := true;
+    port[e].pr_nak_req := true;
+  end;
+end;
+
+-- RECEIVE: HUNT
+-- The first failed header check of a hunt asks for both replays.
+procedure StartHunt(e: Side);
+begin
+  RequestBulkNak(e);
+  RequestPrioNak(e);
+end;
+
+-- A false header is a property of a frame's words, so once a hunt has found
+-- one in a copy of a frame, every copy of that frame can give it again and
+-- only the first counts as a fault. A link control unit is never sent twice
+-- with the same words, so each false header in one is a fault.
+function FalseHeaderPossible(s: Side; u: Unit): boolean;
+begin
+  if u.kind = BULK then
+    return false_bulk[s][u.index] | faults < FAULTS;
+  elsif u.kind = PRIO then
+    return false_prio[s][u.index] | faults < FAULTS;
+  else
+    return faults < FAULTS;
+  end;
+end;
+
+procedure TakeFalseHeader(e: Side; u: Unit);
+var s: Side;
+begin
+  s := Other(e);
+  if u.kind = BULK then
+    if !false_bulk[s][u.index] then
+      false_bulk[s][u.index] := true;
+      faults := faults + 1;
+    end;
+  elsif u.kind = PRIO then
+    if !false_prio[s][u.index] then
+      false_prio[s][u.index] := true;
+      faults := faults + 1;
+    end;
+  else
+    faults := faults + 1;
+  end;
+  port[e].in_false_unit := true;
+end;
+
+-- A header that passes its check and carries its channel's expected number
+-- ends a false unit and is taken, so that a false length never covers the
+-- first frame of the replay that the hunt asked for.
+function EndsFalseUnit(e: Side; u: Unit): boolean;
+begin
+  if HUNT_RUNS_OVER_EXPECTED | !u.header_ok then
+    return false;
+  elsif u.kind = BULK then
+    return u.seq = BulkSeqOf(port[e].br_expected);
+  elsif u.kind = PRIO then
+    return u.seq = PrioSeqOf(port[e].pr_expected);
+  else
+    return false;
+  end;
+end;
+
+-- The false unit fails its frame CRC. Both NAKs have been outstanding since
+-- the hunt that found it, so its own verdict asks for nothing more.
+procedure EndFalseUnit(e: Side);
+begin
+  port[e].in_false_unit := false;
+  if HUNT_ASKS_AGAIN then
+    port[e].br_nak_out := true;
+    port[e].br_nak_req := true;
     port[e].pr_nak_out := true;
     port[e].pr_nak_req := true;
   end;
@@ -527,23 +608,6 @@ ruleset e: Side do
     faults := faults + 1;
   end;
 
-  -- A hunt takes a false header whose body runs over the next unit and then
-  -- fails its frame CRC. The receiver at the far end of wire e asks for both
-  -- replays again, whether or not its NAKs are outstanding.
-  rule "false unit found by a hunt"
-    wire[e].count > 0 & faults < FAULTS
-  ==>
-  var r: Side;
-  begin
-    r := Other(e);
-    PopHead(e);
-    port[r].br_nak_out := true;
-    port[r].br_nak_req := true;
-    port[r].pr_nak_out := true;
-    port[r].pr_nak_req := true;
-    faults := faults + 1;
-  end;
-
 endruleset;
 
 -- RULES: RETRAIN
@@ -558,6 +622,7 @@ rule "retrain"
 begin
   for e: Side do
     while wire[e].count > 0 do PopHead(e); end;
+    port[e].in_false_unit := false;
     GoBack(e, true, true);
   end;
   faults := faults + 1;
@@ -568,16 +633,17 @@ ruleset e: Side do
 
   rule "receive unit"
     wire[Other(e)].count > 0
+    & (!port[e].in_false_unit | EndsFalseUnit(e, wire[Other(e)].units[0]))
   ==>
   var u: Unit;
   begin
     u := wire[Other(e)].units[0];
     PopHead(Other(e));
+    if port[e].in_false_unit then EndFalseUnit(e); end;
 
-    -- a failed header check loses the unit and asks for both replays
+    -- a failed header check loses the unit, and the hunt ends at the next header
     if !u.header_ok then
-      RequestBulkNak(e);
-      RequestPrioNak(e);
+      StartHunt(e);
     elsif u.kind = BULK then
       ReceiveBulk(e, u);
     elsif u.kind = PRIO then
@@ -588,6 +654,59 @@ ruleset e: Side do
     if u.header_ok & u.crc_ok then
       TakeAcknowledgements(e, u);
     end;
+  end;
+
+  rule "hunt finds a false header"
+    wire[Other(e)].count > 0 & !port[e].in_false_unit
+    & !wire[Other(e)].units[0].header_ok
+    & FalseHeaderPossible(Other(e), wire[Other(e)].units[0])
+  ==>
+  var u: Unit;
+  begin
+    u := wire[Other(e)].units[0];
+    PopHead(Other(e));
+    StartHunt(e);
+    TakeFalseHeader(e, u);
+  end;
+
+  -- The unit's H1 is lost with it.
+  rule "false unit runs over a unit"
+    wire[Other(e)].count > 0 & port[e].in_false_unit
+    & !EndsFalseUnit(e, wire[Other(e)].units[0])
+  ==>
+  begin
+    PopHead(Other(e));
+  end;
+
+  rule "false unit ends inside a unit"
+    wire[Other(e)].count > 0 & port[e].in_false_unit
+    & !EndsFalseUnit(e, wire[Other(e)].units[0])
+  ==>
+  begin
+    PopHead(Other(e));
+    EndFalseUnit(e);
+    StartHunt(e);
+  end;
+
+  rule "false unit ends inside a unit, and the hunt finds its false header"
+    wire[Other(e)].count > 0 & port[e].in_false_unit
+    & !EndsFalseUnit(e, wire[Other(e)].units[0])
+    & FalseHeaderPossible(Other(e), wire[Other(e)].units[0])
+  ==>
+  var u: Unit;
+  begin
+    u := wire[Other(e)].units[0];
+    PopHead(Other(e));
+    EndFalseUnit(e);
+    StartHunt(e);
+    TakeFalseHeader(e, u);
+  end;
+
+  rule "false unit ends between units"
+    port[e].in_false_unit
+  ==>
+  begin
+    EndFalseUnit(e);
   end;
 
   rule "drain bulk frame"
@@ -661,6 +780,7 @@ begin
     port[e].pr_nak_req := false;
     port[e].pr_count := 0;
     undefine port[e].pr_frames;
+    port[e].in_false_unit := false;
     wire[e].count := 0;
     undefine wire[e].units;
   end;
@@ -668,10 +788,19 @@ begin
   for j: PrioIndex do held[j] := false; end;
   for e: Side do Queue(e); end;
   completed := 0;
-  for e: Side do replays[e] := 0; end;
+  for e: Side do
+    replays[e] := 0;
+    for k: BulkIndex do false_bulk[e][k] := false; end;
+    for k: PrioIndex do false_prio[e][k] := false; end;
+  end;
 end;
 
 -- PROPERTIES
+invariant "a false unit runs only while both NAKs are outstanding"
+  forall e: Side do
+    port[e].in_false_unit -> (port[e].br_nak_out & port[e].pr_nak_out)
+  end;
+
 invariant "delivered frames never pass the transmitted ones"
   forall e: Side do
     port[Other(e)].br_expected <= port[e].bt_sent
