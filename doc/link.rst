@@ -6,13 +6,15 @@ Link layer
 Protocol model
 --------------
 
-Before the RTL we checked the replay and credit rules with a Murphi model (``models/link.m``, run by ``make model``). It holds two ends, each with a bulk and a priority transmitter and receiver, and a wire in each direction that can drop a unit, fail its header check or fail its frame CRC, but never reorders. Receivers check in full:
+Before the RTL we checked the replay and credit rules with a Murphi model (``models/link.m``, run by ``make model``). It holds two ends, each with a bulk and a priority transmitter and receiver, and a wire in each direction that can drop a unit, fail its header check or fail its frame CRC, but never reorders. A receiver that fails a header check hunts through the rest of that unit, and the hunt can take a false header from the unit's words (see Hunt below). Receivers check in full:
 
 - every accepted frame is the next one sent on its channel, so delivery is exactly once and in order (a ghost frame index travels with each unit, and a sequence number that aliases another frame is an error);
 - the receive buffer never holds more than its size;
 - an ACK never names a frame not yet sent;
 - the front end acts on a read exchange's response only after it has accepted the bulk frame that the response names, using its own rule (the frame lies in the half of the sequence space behind its expected number);
-- from every reachable state all traffic can still be delivered and acknowledged (a Rumur liveness property), which rules out deadlock and livelock once the wire is quiet.
+- a false unit runs only while both NAKs of its receiver are outstanding;
+- an end makes at most as many replays in a row as the run has faults, counting from the last time one of its frames was taken or acknowledged (see Replay bound below);
+- from every reachable state all traffic can still be delivered and acknowledged (a Rumur liveness property), which rules out deadlock once the wire is quiet.
 
 The model is cut down as follows, keeping the ratios of the interface figures:
 
@@ -39,9 +41,57 @@ The model is cut down as follows, keeping the ratios of the interface figures:
      - adapter sends 3 bulk frames and 2 responses
    * - wire
      - words
-     - 2 units in flight per direction, 2 faults per run, a retrain counting as one
+     - 2 units in flight per direction, 3 faults per run
 
-The reduction keeps what the rules depend on: the unadvertised slack holds exactly one largest frame, and each window is at most half its sequence space. A retrain is modelled as the loss of every unit in flight, after which both ends go back N on both channels at once. A false header taken by a hunt is modelled as the loss of one unit, after which its receiver asks for both replays again. The model leaves out the training sequences themselves, the order in which the two ends return to ``ACTIVE``, port reset, lengths and timer values. The replay timers and the NAK repeat fire only when both wires are empty, which stands for their long timeouts. The periodic link control unit is sent only while the peer's view of acknowledgements or credits is out of date, so that a quiet link has a final state. Frames are numbered as soon as the window allows, which makes a response as early as it can be. The front end sends no frames of its own in the default run, because each direction uses the same rules and its units still carry every ACK, credit and NAK back. With front-end traffic added (one bulk and one priority frame) the state space grows past what runs in five minutes. The default run explores 1.93 million states in 51 s with two threads (1.85 million before the retrain and the false unit were added).
+A fault is a dropped unit, a failed header check, a failed frame CRC, a retrain, or the first false header that a hunt finds in a frame. The reduction keeps what the rules depend on: the unadvertised slack holds exactly one largest frame, and each window is at most half its sequence space. A retrain is modelled as the loss of every unit in flight, after which both ends go back N on both channels at once. The model leaves out the training sequences themselves, the order in which the two ends return to ``ACTIVE``, port reset, lengths and timer values. The replay timers and the NAK repeat fire only when nothing is in flight, no end has a frame, a NAK or a changed H1 to send, and no false unit runs. This stands for their long timeouts, because a unit that is due leaves within a few hundred cycles and a false unit ends within 647 words. The periodic link control unit is sent only while the peer's view of acknowledgements or credits is out of date, so that a quiet link has a final state. Frames are numbered as soon as the window allows, which makes a response as early as it can be. The front end sends no frames of its own in the default run, because each direction uses the same rules and its units still carry every ACK, credit and NAK back.
+
+Hunt
+~~~~
+
+A unit whose header check fails asks for both replays, as the receiver's first failure of a hunt does. The hunt then either ends at the next unit's header or takes a false header from the failed unit's words. A false header is a property of a frame's words, so only the first one found in a frame counts as a fault. Every later copy of that frame that a hunt passes through can give it again at no cost, as a resend of the same words does on the link. A link control unit is not a frame held for replay, so each false header found in one counts as a fault.
+
+A false unit runs over the units behind it, which are lost with their H1, until one of these ends it:
+
+- a unit whose header passes its check and carries its channel's expected number, which is then taken as usual;
+- the end of the false length between units;
+- the end of the false length inside a unit, whose rest is then hunted and can hold that unit's own false header.
+
+The false unit then fails its frame CRC. Both NAKs have been outstanding since the hunt that found it, which the model checks, so the verdict asks for nothing more. The model does not give the false unit a type or a number, so it never writes one into the receive buffer. The receiver writes a false bulk unit that carries the expected number and fits, as it writes any such unit, and the real frame that ends it can then find that bad frame still held and not be written. That frame then comes back only with the NAK repeat.
+
+Replay bound
+~~~~~~~~~~~~
+
+Rumur's liveness property asks only that delivery stays reachable from every state. A resend loop from which some other choice of the nondeterministic hunt leads out therefore passes it, and the model with release 1.4's hunt rule passes it too. Each end counts its replays that resend at least one frame, from the last time one of its frames was taken or acknowledged, and more replays than the run has faults is an error. A replay made while the peer still holds frames for its core side is not counted, because a consumer that stops makes the ends replay for as long as it stops. Every counted replay follows a unit lost to a fault, so a correct design stays within the fault bound. The bound is tight, because three retrains give three replays in a row and a limit of two fails on them.
+
+.. list-table:: Runs with two threads, verifier time
+   :header-rows: 1
+
+   * - Hunt rule
+     - Result
+     - States
+     - Time (s)
+   * - as built
+     - no error
+     - 2,483,701
+     - 139
+   * - a hunted unit's failed CRC asks for both replays again (``HUNT_ASKS_AGAIN``)
+     - no error
+     - 3,258,337
+     - 162
+   * - a false unit runs over a unit with its channel's expected number (``HUNT_RUNS_OVER_EXPECTED``), as in release 1.2
+     - no error
+     - 2,559,434
+     - 156
+   * - both, as in release 1.4
+     - replays repeat without a frame taken or acknowledged
+     - 185,916
+     - 2
+   * - both, with the replay count taken out
+     - no error
+     - 3,638,635
+     - 220
+
+``make model-link`` takes 2 min 38 s with the build. Neither rule alone loops. With the second NAK alone, the copy that the hunt's NAK brings ends the false unit and is taken. With a false unit that runs over that copy and no second NAK, the copy is sent again by the NAK repeat, which fires only after the false unit has ended. The model does not measure that wait, so it does not show the case for which release 1.4 added the second NAK. The link case ``header_hunt`` holds its frames to the retrain limits and covers it (see Verification).
 
 What had to be decided
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -53,12 +103,13 @@ What had to be decided
 - The credit count is the units through the last frame sent in the current pass, so a replay drops the unacknowledged frames' units by resetting the pass.
 - A priority frame is acknowledged only while the store holds at most 253 words (512 less 3 less 32 frames of 8 words), so the 32 frames that a peer may send past the last acknowledgement always fit and a sender that keeps to its window is never refused. A core side that takes frames more slowly than they arrive then holds the peer at its window instead of filling the store, which matters for a burst of aborts: the command unit ends an abort of a cold context in about 36 core cycles while the link delivers a one-word abort every 32 ns. A priority frame that finds the store full is still handled as out of sequence (discarded, NAK), which a peer within its window can no longer cause. An in-sequence priority frame longer than 8 words is acknowledged and dropped, to avoid replaying it for ever.
 - After a retrain a side goes back N on both channels, once the peer shows that it takes units again (see Receiver). The peer discards without a NAK whatever reaches it before its own ``ACTIVE``, and a NAK sent just before the retrain can be lost in the same way. A side assumes nothing of the peer's ACK state beyond what the peer's H1 has shown, because that state survives the retrain, so the replay starts at the oldest unacknowledged frame.
-- A unit found by a hunt that fails its frame CRC asks for both replays again, even while NAKs are outstanding. Its false length can run over the replay that the outstanding NAK asked for, and the NAK repeat would bring it back only 4,096 cycles later.
+- Inside a unit found by a hunt, a header that passes its check and carries its channel's expected number ends that unit and is taken. A false length could otherwise run over the first frame of the replay that the hunt's NAK asked for, and that frame would come back only with the NAK repeat, 4,096 cycles later. Units with other numbers are still lost to the false unit.
+- The failed frame CRC of a unit found by a hunt asks for no replay of its own, because the hunt's NAKs are still outstanding. Asking again, outstanding NAKs or not, keeps a frame whose words hold a false header in a loop. Each NAK brings another copy of the frame, the hunt meets the same false header in it, and the false length runs over the header of the copy after it (see Counterexamples).
 
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-The rules above pass. Each rule was also removed in turn, and the model found these failures. Each is covered by a testbench case.
+The rules above pass. Each was also removed in turn, or put back in its release 1.4 form, and the model found these failures. The last column names the test that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +132,9 @@ The rules above pass. Each rule was also removed in turn, and the model found th
    * - at a retrain each transmitter takes every frame it has sent as acknowledged
      - priority ACK for a frame not yet sent, because the peer's next ACK lies behind the new base
      - ``peer_retrain_cut`` (every frame must arrive once)
+   * - the failed CRC of a unit found by a hunt asks for both replays again, and a false unit runs over a unit with its channel's expected number (``HUNT_ASKS_AGAIN`` and ``HUNT_RUNS_OVER_EXPECTED``)
+     - replays repeat without a frame taken or acknowledged. A header error falls on a frame whose words hold a false header, and every copy of that frame that the NAKs bring is hunted into the same false unit, which runs over the next copy's header
+     - ``make model-link-counterexamples`` sets both switches in a copy of the model and passes only on this failure. No link testbench case sends a payload that holds a false header yet
 
 Receiver
 --------

@@ -379,8 +379,8 @@ end;
 
 -- A false header is a property of a frame's words, so once a hunt has found
 -- one in a copy of a frame, every copy of that frame can give it again and
--- only the first counts as a fault. A link control unit is never sent twice
--- with the same words, so each false header in one is a fault.
+-- only the first counts as a fault. A link control unit is not held for
+-- replay, so each false header found in one counts as a fault.
 function FalseHeaderPossible(s: Side; u: Unit): boolean;
 begin
   if u.kind = BULK then
