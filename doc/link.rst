@@ -73,7 +73,7 @@ Rumur's liveness property asks only that delivery stays reachable from every sta
    * - as built
      - no error
      - 2,483,701
-     - 139
+     - 139 and 174
    * - a hunted unit's failed CRC asks for both replays again (``HUNT_ASKS_AGAIN``)
      - no error
      - 3,258,337
@@ -91,7 +91,7 @@ Rumur's liveness property asks only that delivery stays reachable from every sta
      - 3,638,635
      - 220
 
-``make model-link`` takes 2 min 38 s with the build. Neither rule alone loops. With the second NAK alone, the copy that the hunt's NAK brings ends the false unit and is taken. With a false unit that runs over that copy and no second NAK, the copy is sent again by the NAK repeat, which fires only after the false unit has ended. The model does not measure that wait, so it does not show the case for which release 1.4 added the second NAK. The link case ``header_hunt`` holds its frames to the retrain limits and covers it (see Verification).
+The two times of the run as built are from two runs on a shared machine, and ``make model-link`` took 2 min 38 s and 3 min 19 s with the build. About 50 s of each run is the search and the rest is the liveness proof. Neither rule alone loops. With the second NAK alone, the copy that the hunt's NAK brings ends the false unit and is taken. With a false unit that runs over that copy and no second NAK, the copy is sent again by the NAK repeat, which fires only after the false unit has ended. The model does not measure that wait, so it does not show the case for which release 1.4 added the second NAK. The link case ``header_hunt`` holds its frames to the retrain limits and covers it (see Verification).
 
 What had to be decided
 ~~~~~~~~~~~~~~~~~~~~~~
