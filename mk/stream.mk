@@ -9,6 +9,7 @@ STREAM_FREQ ?= 120
 SEED ?= 1
 STREAM_TOP ?= port_streams
 STREAM_FIGURE := '^rate [267]: .*, limit [0-9.]+: (MET|MISSED)$$'
+STALE_PARK_FIGURE := '^stale park: [0-9]+ of [0-9]+ rounds end their write GAP.*, limit 0: (MET|MISSED)$$'
 
 .PHONY: lint-stream test-stream time-stream pack-stream
 
@@ -155,6 +156,12 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $
 	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +queue_test=1 || exit 1; done
 	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +queue_test=2 || exit 1; done
 	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +queue_test=3 || exit 1; done
+	for seed in $(STREAM_SEEDS); do \
+	  $(STREAM_BUILD)/obj/tb +seed=$$seed +queue_test=4 +listed_miss=1 > $(STREAM_BUILD)/stale_park_$$seed.log 2>&1 \
+	    || { cat $(STREAM_BUILD)/stale_park_$$seed.log; exit 1; }; \
+	  grep -E $(STALE_PARK_FIGURE) $(STREAM_BUILD)/stale_park_$$seed.log || { echo "stale park, seed $$seed: no figure line"; exit 1; }; \
+	done
+	! grep -E $(STALE_PARK_FIGURE) tests/cases/stream/stale_park_no_figure.log
 	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +start_queue_test=1 || exit 1; done
 	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +fail_test=1 || exit 1; done
 	for rate in 1 2 3 4; do $(STREAM_BUILD)/obj/tb +seed=1 +rate=$$rate || exit 1; done
@@ -212,6 +219,7 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $
 	grep -q "ERROR .*first read start of ctx .* begun .* cycles after an idle read stream took it" $(STREAM_BUILD)/plant_start_bypass.log
 	@echo "test-stream: all seeds passed; planted trailer, command end, coverage, frame number, read timeout, quarantine, gap command, open order, slot order, release, slot reuse, lookup, close fence, same-tag hold, front-register hold, start queue, start check, passing limit and start bypass errors caught"
 	@echo "test-stream: listed misses, not failed:"; grep -h -E $(STREAM_FIGURE) $(STREAM_BUILD)/rate2.log $(STREAM_BUILD)/rate6.log $(STREAM_BUILD)/rate7.log | grep MISSED || true
+	@for seed in $(STREAM_SEEDS); do grep -E $(STALE_PARK_FIGURE) $(STREAM_BUILD)/stale_park_$$seed.log | grep MISSED | sed "s/^/seed $$seed: /"; done || true
 
 time-stream: $(STREAM_BUILD)/$(STREAM_TOP).json
 	rm -f $(STREAM_BUILD)/$(STREAM_TOP)_report_$(SEED).json

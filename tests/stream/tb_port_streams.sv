@@ -46,7 +46,9 @@ module tb_port_streams;
                                    // 5: one-block writes behind their command blocks
   int open_delay = 10;             // cycles the command model holds each verdict in run 5
   int queue_test = 0;              // a data frame of an open exchange passes a command block held in the command
-                                   // unit (1), and also a data frame parked behind that block (2)
+                                   // unit (1), and also a data frame parked behind that block (2); 24 frames
+                                   // behind a parked frame (3); a write's first piece arriving as its parked
+                                   // second piece leaves the block queue, one round per offset (4)
   int start_queue_test = 0;        // read starts offered while the link holds every slot, one stopped deep in the queue
   int deep_ctx = -1;               // the start stopped while deep in the queue, then opened again
   int deep_begun = 0;              // context reads of that exchange by the read stream
@@ -56,7 +58,11 @@ module tb_port_streams;
   int answer = 180;                // cycles from a read request to its response in the rate runs (2 us)
   int next_latency = 12;           // cycles from a next request to its descriptor in the rate runs, as at the top level
   int trailer_delay = 1;           // cycles from a block's last beat at the CRC model to its trailer
-  int listed_miss = 0;             // a read rate below its limit is printed as MISSED, not failed
+  int listed_miss = 0;             // a read rate below its limit, or a stale park round's write ending GAP,
+                                   // is printed as MISSED, not failed
+  bit gap_check = 0;               // the tracker model applies the gap rule to the link positions it is given,
+                                   // with +queue_test=4 only, because the random runs send frames of an
+                                   // exchange more than 16 positions apart
   function automatic bit flow(int percent);
     return rate != 0 || chance(percent);
   endfunction
@@ -325,13 +331,43 @@ module tb_port_streams;
     int  offset;           // words
     int  words;            // data words
     bit  map_error;        // the walker reports an error on this frame
+    int  gate;             // GATE_NONE, or what its first beat waits for
   } rx_frame_t;
+
+  localparam int GATE_NONE    = 0;
+  localparam int GATE_PLANNED = 1;  // the cycle planned by the stale park rounds
+  localparam int GATE_PAUSE   = 2;  // late_pause cycles after the previous frame's last beat
+  localparam int GATE_DRAIN   = 3;  // every earlier frame committed and every block's verdict taken
+
+  // Stale park rounds (+queue_test=4), one per offset of the first piece
+  localparam int PARK_FIRST_OFFSET = -3;
+  localparam int PARK_LAST_OFFSET  = 6;
+  int     park_rounds = PARK_LAST_OFFSET - PARK_FIRST_OFFSET + 1;
+  int     park_round = 0;                  // round whose first piece is being timed
+  longint park_release = -1;               // planned cycle of the target's block verdict
+  longint park_present = -1;               // planned cycle of the target's first piece
+  int     park_target [int];               // target ctx -> round
+  int     park_late [int];                 // ctx whose parked piece holds the queue -> round
+  int     round_target [$];
+  int     round_piece [$];                 // index of the target's first piece among the frames
+  int     round_block [$];                 // number of the target's command block
+  longint round_verdict [int];             // round -> cycle its target's block verdict was taken
+  longint round_taken [int];               // round -> cycle the first beat of its first piece was taken
+  bit     park_missed [int];               // targets that ended GAP, printed as listed misses
+  int     missed_dropped = 0;              // their frames dropped at the tracker afterwards
+  int     late_hold = 1500;                // cycles the late block's verdict is held after the target's
+  int     late_pause = 180;                // 2 us between the first pieces and the rest
+
+  // Gap rule in link order, as the interface states it
+  int     link_mark [int];
+  bit     link_gap [int];                  // the exchange fails with GAP by the rule
 
   bit [31:0]   rx_pool [$];
   rx_frame_t   rx_frames [$];
   int          rx_frame_index = 0;
   int          rx_beat_index = 0;
   int          rx_frames_sent = 0;
+  longint      rx_last_end = 0;            // cycle of the newest frame's last beat
   real         link_credit = 0.0;
   int          rate_verdicts = 0;          // tracker verdicts given in a rate run
 
@@ -368,6 +404,7 @@ module tb_port_streams;
     f.offset = offset;
     f.words = data_words;
     f.map_error = map_error;
+    f.gate = GATE_NONE;
     foreach (words[i]) rx_pool.push_back(words[i]);
     rx_frames.push_back(f);
   endtask
@@ -421,6 +458,7 @@ module tb_port_streams;
     end else begin
       automatic bit moved = rx_bulk_valid && rx_bulk_ready;
       if (moved) begin
+        if (rx_beat_index == 0 && rx_frames[rx_frame_index].gate == GATE_PLANNED) park_piece_taken();
         rx_beat_index += 2;
         if (rx_beat_index >= rx_frames[rx_frame_index].count) begin
           verdict_t v;
@@ -430,18 +468,23 @@ module tb_port_streams;
           if (v.good && rx_pool[rx_frames[rx_frame_index].first][31:28] == 4'd2) begin
             arrival_of[(longint'(rx_frames[rx_frame_index].ctx) << 32) | rx_frames[rx_frame_index].offset]
               .push_back(arrival_next);
+            if (gap_check)
+              link_gap_step(rx_frames[rx_frame_index].ctx, rx_frames[rx_frame_index].offset,
+                            rx_frames[rx_frame_index].words, arrival_next);
             arrival_next++;
           end
           rx_frame_index++;
           rx_beat_index = 0;
           rx_frames_sent++;
+          rx_last_end = cycle;
         end
       end
       // rate 3 paces the beats at the link's 4 Gb/s, 0.694 beats a core cycle
       if (rate == 3) link_credit = link_credit + 0.694 > 2.0 ? 2.0 : link_credit + 0.694;
       // run 4 sends its last frame once the others have their verdicts, so that
       // its time to the verdict holds no queueing behind them
-      if ((moved || !rx_bulk_valid) && rx_frame_index < rx_frames.size() && (fresh || flow(85)) &&
+      if ((moved || !rx_bulk_valid) && rx_frame_index < rx_frames.size() && link_gate_open() &&
+          (fresh || link_gate_forced() || flow(85)) &&
           (rate != 3 || link_credit >= 1.0) && (rate != 4 || rx_frame_index < 15 || rate_verdicts >= 15)) begin
         automatic rx_frame_t f = rx_frames[rx_frame_index];
         automatic int remaining = f.count - rx_beat_index;
@@ -480,6 +523,7 @@ module tb_port_streams;
   // long as the open of its exchange takes, and the exchange is opened in the
   // context model only when its verdict is taken.
   int verdict_age = 0;
+  int cmd_blocks_taken = 0;                 // command blocks whose last beat the command unit took
   int opening_q [$];                        // run 5: the exchange of each command block, in order
   bit opening [int];                        // run 5: exchanges whose command verdict is not yet taken
   int open_late_q [$];
@@ -508,9 +552,11 @@ module tb_port_streams;
     verdict_age = cmd_verdict_valid && !(cmd_verdict_ready && !port_rst) ? verdict_age + 1 : 0;
     cmd_rx_ready      <= flow(80);
     cmd_verdict_ready <= rate == 5 ? verdict_age + 1 >= open_delay
+                       : queue_test == 4 ? park_verdict_ready()
                        : queue_test && !held_released && opening_q.size() > 0 && opening_q[0] == held_ctx ? 1'b0
                        : flow(80);
     if ((rate == 5 || queue_test) && cmd_verdict_valid && cmd_verdict_ready && !port_rst && opening_q.size() > 0) begin
+      if (queue_test == 4) park_verdict_taken(opening_q[0]);
       open_late_q.push_back(opening_q.pop_front());
       open_late_due.push_back(cycle + (plant == 8 ? 30 : 0));
       small_opened++;
@@ -522,6 +568,7 @@ module tb_port_streams;
       opening.delete(c);
     end
     if (cmd_rx_valid && cmd_rx_ready && !port_rst) begin
+      if (cmd_rx_eof) cmd_blocks_taken++;
       for (int i = 0; i < int'(cmd_rx_words); i++) begin
         automatic bit [31:0] w = i == 0 ? cmd_rx_data[31:0] : cmd_rx_data[63:32];
         if (cmd_expect.size() == 0) fail("unexpected command word");
@@ -765,9 +812,10 @@ module tb_port_streams;
   // or has a wrong last flag fails its exchange, and the exchange's later frames
   // are dropped. Failures the stream found are counted as its events, but leave
   // the exchange open, so that the scenario's frames sent again complete it.
-  typedef struct { int ctx; int offset; int words; int seen; bit ok; bit ended; bit last; longint begun; } tk_frame_t;
+  typedef struct { int ctx; int offset; int words; int seen; bit ok; bit ended; bit last; longint begun;
+                   int position; } tk_frame_t;
   typedef struct { longint due; bit accepted; bit dropped; int covered; int ctx; longint begun; } tk_commit_t;
-  typedef struct { int start; int stop; } tk_piece_t;
+  typedef struct { int start; int stop; int position; } tk_piece_t;
   tk_frame_t  tk_frames [$];
   tk_commit_t tk_commits [$];
   tk_commit_t tk_commit_shown;            // the commit on the tracker outputs
@@ -775,6 +823,7 @@ module tb_port_streams;
   int         tk_covered [longint];       // ctx << 32 | stream word -> accepted commits
   int         tk_mark [int];              // words covered in order, by context
   tk_piece_t  tk_pieces [int][$];         // accepted frames beyond the mark, by context
+  tk_piece_t  link_pieces [int][$];       // the same in link order, for the gap rule
   bit         tk_failed [int];
   int         tk_seg_word = 0;
   int         tk_verdicts = 0;
@@ -805,7 +854,7 @@ module tb_port_streams;
       automatic bit moved = 1'b1;
       d.accepted = 1'b1;
       if (f.offset == tk_mark[f.ctx]) tk_mark[f.ctx] = stop;
-      else tk_pieces[f.ctx].push_back('{f.offset, stop});
+      else tk_pieces[f.ctx].push_back('{f.offset, stop, f.position});
       while (moved) begin
         moved = 1'b0;
         foreach (tk_pieces[f.ctx][i])
@@ -822,6 +871,58 @@ module tb_port_streams;
     end
     return d;
   endfunction
+
+  // GAP RULE AT THE TRACKER
+  // Slot p mod 16 belongs to link position p, so a fragment still held when a
+  // frame 16 or more positions later reaches the tracker fails its exchange,
+  // and so does a frame 17 or more positions after a fragment of its own. The
+  // positions are those the unit gives with its verdicts. A GAP that the rule
+  // in link order does not give is an error of the unit.
+  task automatic tracker_gap(input int ctx, input int held, input int position);
+    automatic longint key = (longint'(ctx) << 32) | (tk_mark.exists(ctx) ? tk_mark[ctx] : 0);
+    automatic int hole = arrival_of.exists(key) && arrival_of[key].size() != 0 ? arrival_of[key][0] : -1;
+    string message;
+    tk_failed[ctx] = 1'b1;
+    tk_pieces.delete(ctx);
+    seen_fail[ctx*16 + ST_GAP]++;
+    if (link_gap.exists(ctx)) return;
+    message = $sformatf("ctx %0d ends GAP at the tracker at link position %0d with its fragment of position %0d held, %0s",
+                        ctx, position, held,
+                        hole < 0 ? "although the gap rule in link order covers it in time"
+                                 : $sformatf("while its missing frame of position %0d, in time by the gap rule, has not reached it",
+                                             hole % 256));
+    if (listed_miss && park_target.exists(ctx)) begin
+      park_missed[ctx] = 1'b1;
+      $display("listed miss @%0d: %s", cycle, message);
+    end else begin
+      fail(message);
+    end
+  endtask
+
+  task automatic tracker_gap_late(input tk_frame_t f);
+    if (tk_failed.exists(f.ctx) && tk_failed[f.ctx] || !tk_pieces.exists(f.ctx)) return;
+    foreach (tk_pieces[f.ctx][i])
+      if (8'(f.position - tk_pieces[f.ctx][i].position) >= 8'd17 &&
+          8'(f.position - tk_pieces[f.ctx][i].position) < 8'd128) begin
+        tracker_gap(f.ctx, tk_pieces[f.ctx][i].position, f.position);
+        return;
+      end
+  endtask
+
+  task automatic tracker_gap_expire(input int position);
+    int expired [$];
+    int held [$];
+    foreach (tk_pieces[c]) begin
+      if (tk_failed.exists(c) && tk_failed[c]) continue;
+      foreach (tk_pieces[c][i])
+        if (8'(position - tk_pieces[c][i].position) >= 8'd16 && 8'(position - tk_pieces[c][i].position) < 8'd128) begin
+          expired.push_back(c);
+          held.push_back(tk_pieces[c][i].position);
+          break;
+        end
+    end
+    foreach (expired[k]) tracker_gap(expired[k], held[k], position);
+  endtask
 
   always @(posedge clk) begin
     if (port_rst) begin
@@ -918,6 +1019,8 @@ module tb_port_streams;
           end
         end
         d = '{0, 1'b0, 1'b0, 0, 0, 0};
+        f.position = int'(tk_verdict_arrival);
+        if (gap_check && (tk_verdict_good || tk_verdict_fail)) tracker_gap_late(f);
         if (tk_verdict_good) begin
           if (!f.ok || f.seen != f.words)
             fail($sformatf("good frame ctx %0d offset %0d with wrong segments", f.ctx, f.offset));
@@ -926,6 +1029,8 @@ module tb_port_streams;
           if (tk_failed[f.ctx]) d.dropped = 1'b1;
           else seen_fail[f.ctx*16 + int'(tk_verdict_status)]++;
         end
+        if (gap_check && (tk_verdict_good || tk_verdict_fail)) tracker_gap_expire(f.position);
+        if (d.dropped && park_missed.exists(f.ctx)) missed_dropped++;
         d.ctx   = f.ctx;
         d.begun = f.begun;
         d.due = cycle + tk_latency > tk_last_due + 8 ? cycle + tk_latency : tk_last_due + 8;
@@ -1888,6 +1993,180 @@ module tb_port_streams;
     end
   endtask
 
+  // STALE PARK ROUNDS
+  // Each round of +queue_test=4 runs on fresh tags, in link order: the blocks
+  // of 16 one-block writes W, the block of write T (one 256-byte block), T's
+  // second piece P (bytes 4 to 64), the blocks of 8 more one-block writes, the
+  // block of write L and L's first piece, T's first piece C, and the first
+  // pieces of W. P is parked behind T's block and L's piece behind L's block.
+  // T's verdict is taken in a planned cycle, and C's first beat is taken on the
+  // link a round's offset after it, from -3 to 6 cycles, so that some round
+  // meets the cycle in which P leaves the block queue. L's verdict is held for
+  // 1,500 cycles after T's, long enough for every piece of W to pass. 2 us after
+  // the first pieces come the rest of T, L and W and the frames of the 8 writes.
+  // C is the second good data frame after P, so T must end GOOD.
+  task automatic park_block(input int ctx);
+    bit [31:0] words [$];
+    words.push_back({4'd1, 17'd0, 11'(ctx)});
+    for (int k = 1; k < 10; k++) words.push_back($urandom);
+    add_frame(words, 1, 0, 0, 0, 0);
+    foreach (words[k]) cmd_expect.push_back(words[k]);
+    cmd_verdict_expect.push_back(1'b1);
+    opening[ctx] = 1;
+    opening_q.push_back(ctx);
+  endtask
+
+  task automatic park_piece(input int ctx, input int offset, input int words, input int gate);
+    bit [31:0] payload [$];
+    data_frame_words(ctx, offset, words, words, payload);
+    add_frame(payload, 1, ctx, offset, words, 0);
+    rx_frames[$].gate = gate;
+    map_inject.push_back(0);
+    expect_activity++;
+  endtask
+
+  task automatic build_stale_park_scenario();
+    for (int r = 0; r < park_rounds; r++) begin
+      automatic int first  = base + 1 + 26 * r;
+      automatic int target = first + 16;
+      automatic int late   = first + 25;
+      automatic int opening_frame = rx_frames.size();
+      for (int c = first; c <= late; c++) begin
+        make_exchange(c, 1, c == target ? 64 : 16, c == target ? 64 : 16, 1'b0, 0, 0, 0);
+        write_ctxs.push_back(c);
+      end
+      park_target[target] = r;
+      park_late[late] = r;
+      round_target.push_back(target);
+      round_block.push_back(26 * r + 16);
+
+      for (int c = first; c <= target; c++) park_block(c);
+      park_piece(target, 1, 15, GATE_NONE);
+      for (int c = target + 1; c <= late; c++) park_block(c);
+      park_piece(late, 0, 1, GATE_NONE);
+      round_piece.push_back(rx_frames.size());
+      park_piece(target, 0, 1, GATE_PLANNED);
+      for (int c = first; c < target; c++) park_piece(c, 0, 1, GATE_NONE);
+
+      park_piece(target, 16, 49, GATE_PAUSE);
+      park_piece(late, 1, 16, GATE_NONE);
+      for (int c = first; c < target; c++) park_piece(c, 1, 16, GATE_NONE);
+      for (int c = target + 1; c < late; c++) park_piece(c, 0, 17, GATE_NONE);
+      if (r != 0) rx_frames[opening_frame].gate = GATE_DRAIN;
+    end
+    read_count = 0;
+  endtask
+
+  function automatic bit link_gate_open();
+    if (rx_beat_index != 0) return 1'b1;
+    case (rx_frames[rx_frame_index].gate)
+      GATE_PLANNED: return park_present >= 0 && cycle + 1 >= park_present;
+      GATE_PAUSE:   return cycle >= rx_last_end + late_pause;
+      GATE_DRAIN:   return cycle >= rx_last_end + 50 && tk_verdicts == arrival_next && tk_commits.size() == 0 &&
+                           !tk_commit_valid && opening_q.size() != 0 && opening_q[0] == round_target[park_round] - 16;
+      default:      return 1'b1;
+    endcase
+  endfunction
+
+  // The planned first beat is offered in its cycle whatever the link's pace
+  function automatic bit link_gate_forced();
+    return rx_beat_index == 0 && rx_frames[rx_frame_index].gate == GATE_PLANNED;
+  endfunction
+
+  function automatic void park_next_round();
+    if (round_verdict.exists(park_round) && round_taken.exists(park_round)) begin
+      park_round++;
+      park_release = -1;
+      park_present = -1;
+    end
+  endfunction
+
+  function automatic void park_piece_taken();
+    round_taken[park_round] = cycle;
+    park_next_round();
+  endfunction
+
+  function automatic void park_verdict_taken(input int ctx);
+    if (!park_target.exists(ctx)) return;
+    round_verdict[park_target[ctx]] = cycle;
+    park_next_round();
+  endfunction
+
+  function automatic bit park_verdict_ready();
+    automatic int head = opening_q.size() > 0 ? opening_q[0] : -1;
+    if (park_target.exists(head))
+      return park_target[head] == park_round && park_release >= 0 && cycle + 1 >= park_release;
+    if (park_late.exists(head))
+      return round_verdict.exists(park_late[head]) && cycle >= round_verdict[park_late[head]] + late_hold && flow(80);
+    return flow(80);
+  endfunction
+
+  // The plan is made once everything ahead of the first piece has left the
+  // link, T's block has reached the command unit and its verdict is offered.
+  always @(posedge clk)
+    if (queue_test == 4 && !rst && park_round < park_rounds && park_release < 0 &&
+        rx_frame_index == round_piece[park_round] && rx_beat_index == 0 && !rx_bulk_valid &&
+        cmd_blocks_taken > round_block[park_round] && cmd_verdict_valid &&
+        opening_q.size() > 0 && opening_q[0] == round_target[park_round]) begin
+      automatic int offset = PARK_FIRST_OFFSET + park_round;
+      park_release = cycle + 24 + (offset < 0 ? -offset : 0);
+      park_present = park_release + offset;
+    end
+
+  function automatic void link_gap_step(input int ctx, input int offset, input int words, input int position);
+    automatic int mark = link_mark.exists(ctx) ? link_mark[ctx] : 0;
+    automatic bit moved = 1'b1;
+    if (!link_gap.exists(ctx)) begin
+      if (offset == mark) mark = offset + words;
+      else if (offset > mark) link_pieces[ctx].push_back('{offset, offset + words, position});
+      while (moved) begin
+        moved = 1'b0;
+        foreach (link_pieces[ctx][i])
+          if (link_pieces[ctx][i].start == mark) begin
+            mark = link_pieces[ctx][i].stop;
+            link_pieces[ctx].delete(i);
+            moved = 1'b1;
+            break;
+          end
+      end
+      link_mark[ctx] = mark;
+    end
+    foreach (link_pieces[c])
+      if (!link_gap.exists(c))
+        foreach (link_pieces[c][i])
+          if (position - link_pieces[c][i].position >= 16) link_gap[c] = 1'b1;
+  endfunction
+
+  task automatic stale_park_report();
+    automatic int ended_gap = 0;
+    automatic int timed_rounds = 0;
+    automatic string offsets = "";
+    for (int r = 0; r < park_rounds; r++) begin
+      automatic int target = round_target[r];
+      automatic int planned = PARK_FIRST_OFFSET + r;
+      automatic bit timed = round_verdict.exists(r) && round_taken.exists(r);
+      automatic int reached = timed ? int'(round_taken[r] - round_verdict[r]) : 0;
+      automatic bit gap = park_missed.exists(target) || tk_failed.exists(target) && tk_failed[target];
+      $display("stale park round %0d: ctx %0d, first piece taken %0d cycles after its block's verdict, %0s",
+               r, target, reached, gap ? "GAP" : "not failed");
+      timed_rounds += timed;
+      if (!timed)
+        fail($sformatf("stale park round %0d did not run", r));
+      else if (reached != planned)
+        fail($sformatf("stale park round %0d: first piece of ctx %0d taken %0d cycles after its block's verdict, planned %0d",
+                       r, target, reached, planned));
+      if (gap) begin
+        ended_gap++;
+        offsets = {offsets, $sformatf(" %0d", planned)};
+      end
+    end
+    if (timed_rounds != park_rounds)
+      $display("stale park: %0d of %0d rounds ran", timed_rounds, park_rounds);
+    else
+      $display("stale park: %0d of %0d rounds end their write GAP%0s, limit 0: %0s", ended_gap, park_rounds,
+               ended_gap != 0 ? {" (offsets", offsets, ")"} : "", ended_gap != 0 ? "MISSED" : "MET");
+  endtask
+
   // One-block reads offered while the link takes no frame, so that every slot
   // waits on it and all 64 exchange entries fill. Each start must be taken at
   // once, and the stop of a start deep in the queue must be answered at once
@@ -2114,6 +2393,17 @@ module tb_port_streams;
                      first_begin < 0 ? -1 : first_begin - first_take));
     else if (first_take >= 0)
       $display("first read start of ctx %0d begun %0d cycles after it was taken", first_take_ctx, first_begin - first_take);
+    // A stale park target that ended GAP as a listed miss is not checked as a good write
+    foreach (park_missed[c]) begin
+      expect_fail[c*16 + ST_GAP]++;
+      foreach (write_ctxs[i])
+        if (write_ctxs[i] == c) begin
+          write_ctxs.delete(i);
+          break;
+        end
+    end
+    expect_dropped += missed_dropped;
+    expect_activity -= missed_dropped;
     if (fail_test) begin
       check_failed_exchange(base + 10, 32);
       check_failed_exchange(base + 11, 0);
@@ -2278,7 +2568,9 @@ module tb_port_streams;
     void'($value$plusargs("fragment_limit=%d", fragment_limit));
     void'($value$plusargs("queue_test=%d", queue_test));
     void'($value$plusargs("start_queue_test=%d", start_queue_test));
-    if (queue_test) build_queue_scenario();
+    gap_check = queue_test == 4;
+    if (queue_test == 4) build_stale_park_scenario();
+    else if (queue_test) build_queue_scenario();
     else if (start_queue_test) build_start_queue_scenario();
     else if (rate == 4) build_fragment_scenario();
     else if (rate == 5) build_small_scenario();
@@ -2327,7 +2619,8 @@ module tb_port_streams;
     run_to_end();
     if (cycle >= max_cycles) fail("time-out");
     final_checks();
-    if (queue_test) queue_report();
+    if (queue_test == 4) stale_park_report();
+    else if (queue_test) queue_report();
     else if (start_queue_test) start_queue_report();
     else if (rate == 4 || rate == 5) case_report(); else if (rate != 0) rate_report();
     $display("cycles %0d, write messages %0d (merged %0d), read requests %0d (merged %0d, gathered %0d), outbound frames %0d",
