@@ -446,6 +446,7 @@ module stream_dispatch
   // and such beats leave the front register at least three cycles apart.
   logic [7:0] intake_serial;             // number of the next data frame
   logic [7:0] parked_intake;
+  logic [7:0] departed_intake;           // parked frame that entered the write stream last
   logic       parked_chained;            // parked behind a parked frame of its tag
   logic       parked_any;
   logic [4:0] chained_count;             // chained parked frames in the queue
@@ -471,23 +472,28 @@ module stream_dispatch
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      intake_serial <= '0;
-      chained_count <= '0;
-      chain_floor   <= '0;
-      pass_room     <= 1'b1;
+      intake_serial   <= '0;
+      chained_count   <= '0;
+      chain_floor     <= '0;
+      departed_intake <= '0;
+      pass_room       <= 1'b1;
     end else if (port_rst) begin
-      intake_serial <= '0;
-      chained_count <= '0;
-      chain_floor   <= '0;
-      pass_room     <= 1'b1;
+      intake_serial   <= '0;
+      chained_count   <= '0;
+      chain_floor     <= '0;
+      departed_intake <= '0;
+      pass_room       <= 1'b1;
     end else begin
       pass_room <= !pass_limited || 8'(intake_serial - pass_reference) < 8'd16;
       if (beat_move && beat_sof && sof_kind == KIND_DATA)
         intake_serial <= intake_serial + 1'b1;
-      // A frame parked on a stale look-up can find its predecessor gone and
-      // the queue empty. It then holds every frame behind it until it leaves.
+      if (queue_start)
+        departed_intake <= parked_intake;
+      // The park follows tag_pending, one cycle old, so a chained frame can
+      // park just after its predecessor has left. The compare of this cycle
+      // then fails, and the predecessor is the frame that left last cycle.
       if (park_start && newest[SERIAL_BITS+1] && chained_count == '0)
-        chain_floor <= parked_any ? parked_intake : intake_serial - 8'd16;
+        chain_floor <= newest_pending ? parked_intake : departed_intake;
       chained_count <= chained_count + 5'(park_start && newest[SERIAL_BITS+1])
                                      - 5'(queue_start && parked_chained);
     end
