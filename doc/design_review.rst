@@ -402,7 +402,7 @@ The cases below were worked and found sound, or could not be shown:
 Gap rule in link positions, replay after a retrain, fill queues and restages
 ----------------------------------------------------------------------------
 
-Six changes were reviewed together from the documents and the RTL, and some of the cases were run: the gap rule counted in link positions, with the dispatch's positions and passing limit, the write stream carrying them and the tracker's slot by position and late test (port streams note, Parked frames; block CRC units note, Exchange table, fragments and the gap rule; interface specification, Data frame, commits up to ``3c1dbcf``), the link replay of both channels after a retrain, the ACK check's wait for a replay, the second NAK of a hunted unit and the held priority ACK (link layer note, Replay after a retrain; interface specification, Training and Bulk channel, merges ``08affaa`` and ``7abaa9e``), the command unit's lane fill queue and the close's wait for it (command unit note, Lane fill queue, ``e9a3c40``), the context unit's fill table of two entries and the chunk reader's overlapped reads (context cache note, ``631a064``), the read stream's start bypass (port streams note, Start queue, ``faaf3f4``) and the walker lane's timing restage (walker note, Timing restage, ``8f9e02a``). Rows S39 to S43 are the findings. S43 is fixed and the others are open.
+Six changes were reviewed together from the documents and the RTL, and some of the cases were run: the gap rule counted in link positions, with the dispatch's positions and passing limit, the write stream carrying them and the tracker's slot by position and late test (port streams note, Parked frames; block CRC units note, Exchange table, fragments and the gap rule; interface specification, Data frame, commits up to ``3c1dbcf``), the link replay of both channels after a retrain, the ACK check's wait for a replay, the second NAK of a hunted unit and the held priority ACK (link layer note, Replay after a retrain; interface specification, Training and Bulk channel, merges ``08affaa`` and ``7abaa9e``), the command unit's lane fill queue and the close's wait for it (command unit note, Lane fill queue, ``e9a3c40``), the context unit's fill table of two entries and the chunk reader's overlapped reads (context cache note, ``631a064``), the read stream's start bypass (port streams note, Start queue, ``faaf3f4``) and the walker lane's timing restage (walker note, Timing restage, ``8f9e02a``). Rows S39 to S43 are the findings. S39 and S43 are fixed and the others are open.
 
 .. list-table::
    :header-rows: 1
@@ -416,8 +416,8 @@ Six changes were reviewed together from the documents and the RTL, and some of t
    * - S39
      - serious
      - A chained frame parked on a look-up one cycle old takes a passing floor newer than its predecessor, and a good exchange ends ``GAP``. The park decision uses ``tag_pending``, a flop of ``newest_pending``, so a data frame whose first beat leaves the front register in the cycle after its tag's parked frame left the queue is still parked, as a chained frame. When no chained frame waits, the floor is then taken from the oldest parked frame in the queue, which is newer than the predecessor that has just left. The port streams note says that this floor is no newer than any predecessor, and the comment in the dispatch names only the case of an empty queue, where the floor of intake minus 16 is safe. In link order: the block of write tag 1 behind two other blocks, tag 1's second piece P at position p, a block that reuses tag 100 (held, its response not yet acknowledged), tag 100's frame Z at p + 1, tag 1's first piece C at p + 2, and the first pieces of 16 exchanges opened ahead. P leaves the queue one cycle before C's first beat moves, so C is parked behind Z with the floor at Z. The limit lets frames up to position p + 16 go straight while C waits, the frame at p + 16 takes P's fragment slot in the tracker, and tag 1 ends ``GAP`` with its whole byte count as residual, although C came second after P. The reference model answers ``GOOD``
-     - Open. When a chained frame parks, the dispatch should take the floor from intake minus 16 whenever the compare of the park cycle (``newest_pending``) shows the predecessor gone, whatever else the queue holds, and from the oldest parked frame otherwise. That holds the frames behind the chained frame until it leaves, as the empty-queue case does now. The note's sentence on the chained floor should then say which look-up it assumes. A scratch copy of the dispatch with that one change, built for this review and not kept, still parks C on the stale look-up in all 16 failing runs below, and tag 1 ends ``GOOD`` in each. It also passes ``smoke_mixed`` and the six ``gap_window_*`` scenarios on seed 1. The streams testbench and the rate runs were not run on it
-     - scratch top-level scenario built for this review, not in the repository, with a probe in a scratch copy of the dispatch and the tracker: seed 1, P of 8 bytes, two blocks ahead of tag 1's block. The probe shows the chained park with the predecessor gone and the floor at Z, then the frame at position 17 expiring tag 1's fragment in slot 1, and tag 1 ends ``GAP`` (status 2, residual 68). Over the lengths of P and the blocks ahead, tag 1 ended ``GAP`` in 16 of 375 runs, exactly those with the stale park (paragraph below). The committed scenario ``gap_window_stale_park``, on fresh tags, ends its write ``GAP`` in two to four of its 60 rounds on seeds 1 to 6 (seed 2 with the fill check of row S43 guarded in a scratch copy), and passes on a scratch copy with the fix above (verification note, Parked frame leaving as the next frame of its tag arrives)
+     - Fixed in 9b8adbe. When a chained frame parks and the compare of the park cycle (``newest_pending``) shows the predecessor gone, the predecessor is the parked frame that entered the write stream in the cycle before. The dispatch keeps that frame's intake number and takes the floor from it, so frames up to 15 numbers after the predecessor still pass, and the port streams note (Parked frames) says which look-up each floor assumes and lists the other decisions taken on registered state. The review had proposed the floor of intake minus 16 in that case, which holds every frame behind the chained frame until it leaves. A scratch copy of the dispatch with that change, built for this review and not kept, still parks C on the stale look-up in all 16 failing runs below, and tag 1 ends ``GOOD`` in each. It also passes ``smoke_mixed`` and the six ``gap_window_*`` scenarios on seed 1. The streams testbench and the rate runs were not run on that copy
+     - scratch top-level scenario built for this review, not in the repository, with a probe in a scratch copy of the dispatch and the tracker: seed 1, P of 8 bytes, two blocks ahead of tag 1's block. The probe shows the chained park with the predecessor gone and the floor at Z, then the frame at position 17 expiring tag 1's fragment in slot 1, and tag 1 ends ``GAP`` (status 2, residual 68). Over the lengths of P and the blocks ahead, tag 1 ended ``GAP`` in 16 of 375 runs, exactly those with the stale park (paragraph below). The committed scenario ``gap_window_stale_park``, on fresh tags, ends its write ``GAP`` in two to four of its 60 rounds on seeds 1 to 6 (seed 2 with the fill check of row S43 guarded in a scratch copy), and passes on a scratch copy with the proposed change and on 9b8adbe (verification note, Parked frame leaving as the next frame of its tag arrives)
    * - S40
      - minor
      - A retrain of the adapter while the front end stays ``ACTIVE`` discards the front end's units without a NAK, and nothing asks for them again. The adapter's training sends ``LOCKED`` whenever its receiver is aligned, and a peer in ``ACTIVE`` ignores training with ``LOCKED``, so the front end does not retrain and has no retrain of its own to replay after. This happens when the adapter retrains on a protocol error, and in the case of row S38 when the front end has already returned to ``ACTIVE`` (it takes the adapter's ``IDLE`` as the sign) and made its one replay before the adapter reaches the cut unit's failed frame CRC, up to 646 words later. The adapter takes units received while it is not ``ACTIVE`` as ignored (``unit_ignored``), with no NAK, and its return to ``ACTIVE`` replays only its own frames. A later frame of the same channel then draws a NAK for the sequence gap, but the last frames before a pause wait for the front end's replay timer, 65.5 us. The cut unit's own failed CRC asks for a replay of its own channel only, so on the priority channel an abort sent during the adapter's training waits that long

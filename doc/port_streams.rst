@@ -87,9 +87,27 @@ Frames of other tags enter the write stream ahead of a parked frame, so the trac
 - Every data frame with a good link verdict takes the next link position as its verdict is routed, in link order, and the position goes with the verdict through the parked verdict queue and the write stream's verdict queue to the tracker. Frames that the write stream later drops or fails take positions too, as the interface specification counts them.
 - Every data frame also takes an intake number as its first beat leaves the front register, and a parked frame's intake number is queued until its first beat enters the write stream. A frame that would go straight on waits in the front register while it is 16 or more intake numbers past the oldest parked frame still in the queue. A frame with a bad verdict has an intake number but no position, so the tracker never sees a frame 16 or more positions ahead of one it has not yet seen, and its slot for the frame's position is never held by a newer fragment.
 
-A parked frame behind a parked frame of its tag may fill a fragment that its predecessor left in the tracker after that predecessor was released. While such a chained frame waits, the limit counts from the oldest parked frame at the time the first of the waiting chained frames was parked, which is no newer than any of their predecessors. The reference returns to the oldest parked frame once no chained frame waits. The room flag is registered, which is safe because first beats leave the front register at least three cycles apart.
+A parked frame behind a parked frame of its tag may fill a fragment that its predecessor left in the tracker after that predecessor was released. While such a chained frame waits, the limit counts from a floor taken when the first of the waiting chained frames was parked, and the reference returns to the oldest parked frame once no chained frame waits. The park follows the registered pending test of the cycle before, so the floor is chosen by the test of the park cycle itself:
+
+- If the predecessor is still in the queue, the floor is the intake number of the oldest parked frame, which is no newer than the predecessor.
+- If the predecessor has gone, it entered the write stream in the cycle before, because the registered test can only fall when its frame leaves the queue. The dispatch keeps the intake number of the parked frame that entered the write stream last, and that number is the floor. Frames up to 15 numbers after the predecessor still pass.
+
+Either floor is no newer than any frame in the queue when it is taken, so it is no newer than the predecessor of any chained frame parked while it stands.
+
+The dispatch takes these decisions on state registered a cycle or more before it acts, and each is safe as follows:
+
+- The park (``tag_pending``). As above, it can only park a frame that need not be. Behind a block whose verdict has just been taken, the frame carries that block's number, which is done, so it leaves as soon as it reaches the queue's output. No frame of its exchange can be in the tracker, because a frame of the tag would have replaced the block in the table, so the limit counted from the oldest parked frame is enough, as for any parked frame. Behind a parked frame that has just left, it is chained and takes the floor above. In both cases its tag's entry names it as parked, so the later frames of the tag park behind it and keep their order.
+- The look-up stages. No entry is written between the look-up and the pending test, because only the beat waiting in the front register can write the table, and the entry written in the cycle of the look-up is compared directly.
+- The room flag of the passing limit (``pass_room``). Only a data frame's first beat raises the intake count or lowers the reference, and first beats leave the front register at least three cycles apart. A frame that leaves the queue only raises the reference.
+- The claim of the entry (``queue_claim``). The beat at the queue's output changes only when it is taken, and a released number stays done, so a claim always names the beat that is there.
+- The room flags of the block queue, the class queue and the write stream's queues keep two entries free for their lag of one cycle.
+- Verdict routing reads the heads of the class queue, the path queue and the parked verdict queue in the cycle that it uses them.
+
+The write stream takes a parked frame like any other, through the same header, data and verdict queues, and makes no decision from the dispatch's table or queues.
 
 The wait only arises while a parked frame is held long enough for 16 frames to pass it, and it holds the link's frames behind it as a held block once did. A parked frame waits only for blocks ahead of it, so the wait always ends.
+
+Keeping the predecessor's intake number costs 8 flip-flops and 5 logic cells. Out of context (``make time-stream``) ``port_streams`` packs into 9,665 logic cells and 4,676 flip-flops, and reaches 118.0 and 117.0 MHz at seeds 1 and 2, against 9,660, 4,668, 117.6 and 113.8 MHz with the dispatch of release 1.4. The worst paths of both seeds run in the read stream, with no cell of the dispatch.
 
 The positions and the limit were measured against base 988d6d8 out of context (``make -f mk/stream.mk time-stream`` and ``pack-stream``, and ``synth_ecp5 -nowidelut`` of each module alone).
 

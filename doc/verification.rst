@@ -631,7 +631,7 @@ Parked frame leaving as the next frame of its tag arrives
 
 ``gap_window_stale_park`` holds the gap rule where a data frame arrives just as the parked frame of its own tag leaves the block queue (design review, row S39). Each of its 60 rounds runs on fresh tags on port A. The 16 one-block blocks ahead of the 256-byte write (17 in the second half) keep the command unit behind, so that the write's block is checked at about the time its first piece arrives. The eight blocks behind it hold the last write's parked piece while the first pieces of the writes ahead pass. The second piece grows by 4 bytes a round, which moves the first piece one link word (8 ns, about 0.7 core cycles) later against that check, so that some round can land in the window of one core cycle whatever phases the seed gives the clocks. The extra block of the second half moves that round by about 26 bytes of second piece, which gives each seed a second chance. On every seed we ran, a round of each half landed in the window.
 
-We ran it with ``make test-top-seeds`` on seeds 1 to 4, with the same command line by hand (``--phases``) on seeds 5 and 6, and in ``make test-top``, which runs seed 1 without ``--phases``. The scratch copies below were built for these runs and are not in the repository: one takes the chained floor from intake minus 16 whenever the park cycle's compare shows the predecessor gone (the fix that row S39 proposes), and one adds ``reset_seen`` to the context pipeline's fill check so that seed 2 runs (row S43).
+On the dispatch of release 1.4 we ran it with ``make test-top-seeds`` on seeds 1 to 4, with the same command line by hand (``--phases``) on seeds 5 and 6, and in ``make test-top``, which runs seed 1 without ``--phases``. The scratch copies below were built for these runs and are not in the repository: one takes the chained floor from intake minus 16 whenever the park cycle's compare shows the predecessor gone (the fix that row S39 proposes), and one adds ``reset_seen`` to the context pipeline's fill check so that seed 2 runs (row S43). This design takes the floor from the intake number of the predecessor itself (port streams note, Parked frames), and was run with ``make test-top-seeds`` on seeds 1 to 6.
 
 .. list-table::
    :header-rows: 1
@@ -640,36 +640,40 @@ We ran it with ``make test-top-seeds`` on seeds 1 to 4, with the same command li
      - Seeds
      - Rounds that end ``GAP``
      - Result
-   * - this design
+   * - release 1.4
      - 1, 3
      - 15, 16 and 53
      - fails
-   * - this design
+   * - release 1.4
      - 4, 5
      - 16, 17, 52 and 53
      - fails
-   * - this design
+   * - release 1.4
      - 6
      - 15, 16, 52 and 53
      - fails
-   * - this design
+   * - release 1.4
      - 1 without ``--phases`` (``make test-top``)
      - 16 and 52
      - fails
-   * - this design
+   * - release 1.4
      - 2
      - none reached, the fill check stops the run at 1.64 us
      - broken
-   * - this design, fill check guarded
+   * - release 1.4, fill check guarded
      - 2
      - 15, 16 and 53
      - fails
-   * - chained floor fixed
+   * - floor from intake minus 16
      - 1 to 6 (2 with the fill check guarded), and 1 without ``--phases``
      - none
      - passes, worst response 2.10 to 2.12 us
+   * - this design
+     - 1 to 6
+     - none
+     - passes, worst response 1.27 to 1.28 us
 
-The second piece is 60, 64 and 68 bytes long in rounds 15 to 17 and 88 and 92 bytes in rounds 52 and 53. Each failing round ends its 256-byte write ``GAP`` with the whole byte count (260) as residual, and none of its writes reaches the cache. The worst response on this design is 1.27 or 1.28 us. With a probe in a scratch copy of the dispatch, seed 1 parked the first piece as a chained frame in 39 rounds and seed 4 in 40, and in exactly the rounds that fail (3 and 4) the predecessor had already left and the floor was taken from the last write's parked piece, about 3.6 us before each ``GAP``. With the fix, ``smoke_mixed`` and the six other ``gap_window_*`` scenarios pass on seed 1. The streams testbench and the rate runs were not run on it. A run takes about 12 s.
+The second piece is 60, 64 and 68 bytes long in rounds 15 to 17 and 88 and 92 bytes in rounds 52 and 53. Each failing round ends its 256-byte write ``GAP`` with the whole byte count (260) as residual, and none of its writes reaches the cache. The worst response on the dispatch of release 1.4 is 1.27 or 1.28 us. With a probe in a scratch copy of the dispatch, seed 1 parked the first piece as a chained frame in 39 rounds and seed 4 in 40, and in exactly the rounds that fail (3 and 4) the predecessor had already left and the floor was taken from the last write's parked piece, about 3.6 us before each ``GAP``. With the floor from intake minus 16, ``smoke_mixed`` and the six other ``gap_window_*`` scenarios pass on seed 1, and every frame behind the first piece waits until it leaves the queue. A second scratch copy with that change gave 2.10 to 2.11 us on seeds 1 to 6 (``make test-top-seeds``), worst in the rounds that park on the stale look-up. With the floor of this design the frames up to 15 intake numbers after the second piece still pass, and the worst response stays that of release 1.4. A run takes about 12 s.
 
 Rate runs
 ---------

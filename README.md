@@ -62,7 +62,7 @@ Release 1.4 is commit `32c8fbb` on grade 8. It mends the defects below, each sho
 | 64 writes a port opened together, their frames interleaved in windows of 16: responses up to 7.51 and 8.72 us after the last byte | improved, not met: a four-entry lane fill queue in the command unit lets the list port and the commit go on while the lane sets up a chunk's line, so a small block is checked in about 14 core cycles instead of 19 (command unit note, Lane fill queue). Responses now leave up to 1.35 us on port A and 4.82 us on port B | `latency_open_burst_64` fails on port B (known issues); command-unit case for the close's lane drop and guard H12c |
 | One-block writes to contexts not on chip: responses up to 22.00 and 22.20 us after the last byte (`one_block_writes_cold`), 23.32 and 22.45 us (`one_block_writes_opened_ahead`) | improved, not met: a miss parks in a two-entry fill table so that hits and a second miss go on while a fill is outstanding, and the chunk reader takes the next chunk read while the last one's items wait for the walker (context cache note, Miss engine and Fill table). Responses now leave up to 9.92 and 10.27 us, and 9.87 and 9.76 us | `one_block_writes_cold`, `one_block_writes_opened_ahead` fail (known issues); context-unit cases for each counterexample of the extended model, with three planted copies; chunk reader case for back-to-back reads |
 
-The release also carries the read stream's start bypass (a start that finds the queue empty goes straight to its head register), savings of about 1,760 logic cells with no change at the pins (the read stream's slot records and the cancel sweep's slot copy, and the tracker's fragment stop and context copies, in distributed RAM; one 64-bit data step in the read CRC generator), and a restage of the walker lane's worst paths with the walker testbench's output unchanged cycle for cycle. The design review of this round (rows S39 to S43) found one serious fault that this release does not mend: a data frame parked on a look-up one cycle old, behind a frame of its own tag that has just left the queue, can start the passing count from a newer frame, so that a good write ends `GAP` (`gap_window_stale_park`, added after the release commit, fails). S43, which stopped every top-level run on seed 2 at a simulation check, is fixed in simulation code after the release commit; the other rows are in the known issues.
+The release also carries the read stream's start bypass (a start that finds the queue empty goes straight to its head register), savings of about 1,760 logic cells with no change at the pins (the read stream's slot records and the cancel sweep's slot copy, and the tracker's fragment stop and context copies, in distributed RAM; one 64-bit data step in the read CRC generator), and a restage of the walker lane's worst paths with the walker testbench's output unchanged cycle for cycle. The design review of this round (rows S39 to S43) found one serious fault that this release does not mend: a data frame parked on a look-up one cycle old, behind a frame of its own tag that has just left the queue, can start the passing count from a newer frame, so that a good write ends `GAP` (`gap_window_stale_park`, added after the release commit, fails on it). Commit `9b8adbe`, after the release, mends it: the chained frame's floor is then taken from its predecessor's intake number, and the scenario passes on seeds 1 to 6 (port streams note, Parked frames). S43, which stopped every top-level run on seed 2 at a simulation check, is fixed in simulation code after the release commit; the other rows are in the known issues.
 
 | Release criterion | Result at `32c8fbb` |
 |---|---|
@@ -84,17 +84,17 @@ The release also carries the read stream's start bypass (a start that finds the 
 
 ## Status
 
-Figures name the commit or run that made them. Release 1.4 is commit `32c8fbb`; later commits change documents, run records, tests, the seed table, and simulation checks that synthesis does not read. The unit notes, `doc/verification.rst` and `runs/` have the detail.
+Figures name the commit or run that made them. Release 1.4 is commit `32c8fbb`; later commits change documents, run records, tests, the seed table, simulation checks that synthesis does not read, and the dispatch's chained floor (`9b8adbe`, review row S39). The unit notes, `doc/verification.rst` and `runs/` have the detail.
 
 Met:
 
-- Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S43 and the open engine's rows O1 to O9, each with its fix or the reason for none, and its test. S24 to S28, S29 to S36, S37 to S38 and S39 to S43 are reviews of the changes of releases 1.1, 1.2, 1.3 and 1.4, made from the documents and RTL after the RTL had landed; S24, S25, S31, S32, S37, S38 and S43 are fixed, S29 in part, and the others are open (known issues).
+- Interface specification, specification with derived budgets, and the review table: findings R1 to R11, cases S1 to S43 and the open engine's rows O1 to O9, each with its fix or the reason for none, and its test. S24 to S28, S29 to S36, S37 to S38 and S39 to S43 are reviews of the changes of releases 1.1, 1.2, 1.3 and 1.4, made from the documents and RTL after the RTL had landed; S24, S25, S31, S32, S37, S38, S39 and S43 are fixed, S29 in part, and the others are open (known issues).
 - The interface specification says, wherever two requests can meet on one address or resource, what is seen at the ports and registers or that the order is free: the same tag reused, one cache address from two exchanges or two ports, register writes in traffic, a port reset across a queued message, both ports on the SRAM and the output bus, and read completions (section Where requests meet). Each row names its scenario or the reason for none. It also gives the open of an exchange as a front end sees it, the hold of a block for a reused tag, the command named by every status, the start point of the status latency for every way an exchange ends, and what `BAD_ACCESS`, `FRAMES_BAD` and `ECC_COUNT` count.
 - Pin plan of 292 pins on CABGA756 sites, every port with its site and I/O standard, checked against the Trellis database by `make check-pins`, which rejects four bad LPFs.
 - Every path between two clocks of the synthesized netlist matches one of the rows of `flow/crossings.tsv`, with its synchronizer's structure (`make check-crossings`, in CI). The check rejects ten bad cases of its own, and a synchronizer removed by the mutation script is caught.
 - Both protocol models run clean at the release commit (`make model`): link replay and credits, with a retrain that replays both channels and a false unit found by a hunt, and the context cache pipeline with the two-entry fill table, cut down to 3 contexts and 2 slots. Their counterexamples are directed tests. The link model's retrain rules were added after the RTL that they describe.
 - Every unit is written at full width and size and passes its own testbench, each seen to fail on its planted faults.
-- The top-level testbench passes 99 of the 104 full scenarios and `smoke_mixed` against the reference model at the release commit (`make test-top`, seed 1); `one_block_writes_cold`, `one_block_writes_cold_one_port`, `one_block_writes_cold_32`, `latency_open_burst_64` and `latency_open_burst_64_small` miss the 4 us bound (known issues). `gap_window_stale_park`, added after the release, fails (review row S39). The front-end model fails a run on any priority NAK before the first fault on its port.
+- The top-level testbench passes 99 of the 104 full scenarios and `smoke_mixed` against the reference model at the release commit (`make test-top`, seed 1); `one_block_writes_cold`, `one_block_writes_cold_one_port`, `one_block_writes_cold_32`, `latency_open_burst_64` and `latency_open_burst_64_small` miss the 4 us bound (known issues). `gap_window_stale_park`, added after the release, fails there and passes from `9b8adbe` (review row S39, `make test-top-seeds`, seeds 1 to 6). The front-end model fails a run on any priority NAK before the first fault on its port.
 - Rate runs at the release commit with the cache answering in 2 us (`make test-top-long`, seed 1): `rate_4k_contiguous` carries 494.9 MB/s into and 451.3 and 450.3 MB/s out of the ports; inbound meets in every rate run but `sram_corner`, counting command blocks with data frames; `r1_rate_128_fast_cache` meets (468.1 and 465.8 MB/s out). Each miss is in the known issues.
 - Line coverage of the RTL by the smoke and full scenarios is 96.3 % at the release commit (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 91.3 %).
 - The four-state run of the whole design in Icarus (`make test-top-xcheck`) shows no unknown control output after either of two resets at the release commit; CI runs it with its planted unknown.
@@ -140,7 +140,6 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | 64 writes a port opened together, each of one to three commands with blocks of 64 to 400 bytes, their frames of 160 to 256 bytes interleaved over all 64 in windows of 16, give responses up to 1.35 us on port A (data taken at random) and 4.82 us on port B (newest first) after the last byte in `make test-top` (`latency_open_burst_64`; 7.51 and 8.72 us at release 1.3). Over seeds 1 to 6 at `35f4d00` port B misses on seeds 1 to 3 (4.82, 4.95 and 4.57 us) and both ports meet on seeds 4 to 6. With 64-byte blocks only, one command of one to three blocks and frames of 64 to 128 bytes (`latency_open_burst_64_small`, a scenario of this release) responses leave up to 5.67 and 6.92 us, and every seed of 1 to 6 misses; with 32 writes a port (`latency_open_burst_32_small`) every seed meets (2.30 and 3.13 us on seed 1). Bursts of more than 32 command blocks, or of blocks filling the 512-beat queue, hold the frames behind them in the same way | the command unit checks a small block in about 14 core cycles while the link can deliver one every 10 in a burst, so the last blocks of a burst are checked about 3 us after they arrive, and a parked frame also waits for every block and parked frame queued between its own block and itself. The lane fill queue (command unit note, Lane fill queue) took the check from about 19 cycles a block. Letting the parser take the next block while the current one commits, and releasing a parked frame as soon as its own block is checked, were not built |
 | The dispatch's table of each tag's newest block or parked frame counts in 7-bit block numbers, so a data frame can be parked for an unrelated block that took a number 128 or more blocks after its own tag's last entry | the wait is bounded by that block's open, or by a stalled queue's stall; no scenario reaches it |
 | A block that reuses a tag waits in the command unit until the tag's close is done, about 5 us after 32 responses acknowledged in one H1; its own data frame is parked and other exchanges' frames pass it, but the blocks queued behind the held block, and frames parked behind those blocks, wait as long (review row S29, partly fixed) | the command unit checks one block at a time |
-| `gap_window_stale_park` fails (review row S39, serious, open): a write ends `GAP`, with its whole byte count as residual and none of its data written, although its missing first piece arrives as the second good data frame after its held second piece. It happens in two to four of the scenario's 60 rounds on each of seeds 1 and 3 to 6, and on seed 2 with the reset guard of the pipeline checks (review row S43) | a data frame that leaves the dispatch's front register in the cycle after its tag's parked frame has left the block queue is parked as a chained frame on the look-up of the cycle before. Its passing limit then counts from the oldest frame still parked, which is newer than the frame that has left, so the frame 16 positions after the held piece takes that piece's fragment slot in the tracker. Taking the limit from intake minus 16 whenever the park cycle's compare shows the predecessor gone passes the scenario on seeds 1 to 6 in a scratch copy, and is not built |
 | A data frame that would pass a parked frame by 16 or more frames waits in the dispatch's front register, and the link's frames behind it wait with it, until the parked frame enters the write stream. While a parked frame that follows a parked frame of its tag waits, the count starts from an older frame, so the wait can be longer. How often this happens in the top-level scenarios was not measured; with the passing limit alone, before the lane fill queue, `latency_open_burst_64` gave 7.51 and 8.44 us against 7.51 and 8.72 us at release 1.3. Intake numbers are kept modulo 256, so chained frames waiting without a break while more than 240 data frames are parked and leave would let a frame pass unchecked; no scenario comes near that | the tracker has one fragment slot per link position of the gap rule's window, and a frame 16 positions ahead of one it has not seen would find its slot held by a newer fragment (port streams note, Parked frames) |
 | A `GAP` proved at a link position whose frame never reaches the tracker (dropped or failed by the write stream's context stage) is reported at the next frame that takes the same slot, up to 16 positions later, or at a late frame of its own exchange, not at the proving frame. A fragment whose slot no tracker frame takes for 128 positions can be taken as in time by a late frame of its exchange, because the tracker keeps positions modulo 256 | frames dropped before the tracker pass it no verdict; the outcome is otherwise exact (block CRC units note, Exchange table, fragments and the gap rule) |
 | A retrain of the adapter while the front end stays `ACTIVE` discards the front end's units received in `TRAIN` without a NAK (review row S40, found by reading; a scratch link case did not show a frame waiting for the replay timer) | the adapter trains with `LOCKED` while its receiver is aligned, so the front end does not retrain and has no replay of its own; asking for both replays in the first unit after every return to `ACTIVE` was not built |
