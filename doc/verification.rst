@@ -673,7 +673,7 @@ On the dispatch of release 1.4 we ran it with ``make test-top-seeds`` on seeds 1
      - none
      - passes, worst response 1.27 to 1.28 us
 
-The second piece is 60, 64 and 68 bytes long in rounds 15 to 17 and 88 and 92 bytes in rounds 52 and 53. Each failing round ends its 256-byte write ``GAP`` with the whole byte count (260) as residual, and none of its writes reaches the cache. The worst response on the dispatch of release 1.4 is 1.27 or 1.28 us. With a probe in a scratch copy of the dispatch, seed 1 parked the first piece as a chained frame in 39 rounds and seed 4 in 40, and in exactly the rounds that fail (3 and 4) the predecessor had already left and the floor was taken from the last write's parked piece, about 3.6 us before each ``GAP``. With the floor from intake minus 16, ``smoke_mixed`` and the six other ``gap_window_*`` scenarios pass on seed 1, and every frame behind the first piece waits until it leaves the queue. A second scratch copy with that change gave 2.10 to 2.11 us on seeds 1 to 6 (``make test-top-seeds``), worst in the rounds that park on the stale look-up. With the floor of this design the frames up to 15 intake numbers after the second piece still pass, and the worst response stays that of release 1.4. In the same ``make test-top-seeds`` run on seeds 1 to 6, ``smoke_mixed``, the six other ``gap_window_*`` scenarios, ``latency_start_interleaved``, ``latency_open_burst_64``, ``one_block_writes_3_92`` and ``one_block_writes_3_92_ahead`` gave outputs identical to those of the dispatch of release 1.4, and so did the 19 rate runs of ``make test-top-long`` on seed 1 with ``--phases``. A run takes about 12 s.
+The second piece is 60, 64 and 68 bytes long in rounds 15 to 17 and 88 and 92 bytes in rounds 52 and 53. Each failing round ends its 256-byte write ``GAP`` with the whole byte count (260) as residual, and none of its writes reaches the cache. The worst response on the dispatch of release 1.4 is 1.27 or 1.28 us. With a probe in a scratch copy of the dispatch, seed 1 parked the first piece as a chained frame in 39 rounds and seed 4 in 40, and in exactly the rounds that fail (3 and 4) the predecessor had already left and the floor was taken from the last write's parked piece, about 3.6 us before each ``GAP``. With the floor from intake minus 16, ``smoke_mixed`` and the six other ``gap_window_*`` scenarios pass on seed 1, and every frame behind the first piece waits until it leaves the queue. A second scratch copy with that change gave 2.10 to 2.11 us on seeds 1 to 6 (``make test-top-seeds``), worst in the rounds that park on the stale look-up. With the floor of this design the frames up to 15 intake numbers after the second piece still pass, and the worst response stays that of release 1.4. In the same ``make test-top-seeds`` run on seeds 1 to 6, ``smoke_mixed``, the six other ``gap_window_*`` scenarios, ``latency_start_interleaved``, ``latency_open_burst_64``, ``one_block_writes_3_92`` and ``one_block_writes_3_92_ahead`` gave outputs identical to those of the dispatch of release 1.4, and so did the 19 rate runs of the long list, run on seed 1 with ``--phases`` as ``make test-top-seeds`` runs them. A run takes about 12 s.
 
 Rate runs
 ---------
