@@ -385,7 +385,7 @@ Four changes were reviewed together by working cases through them and by running
    * - S38
      - serious
      - The front end's receiver loses its boundary, and its transmitter cuts a long frame with training and ``NOLOCK``. The adapter now retrains only at that unit's failed CRC, up to 646 words (5.2 us) later, and stays ``ACTIVE`` meanwhile, so the priority frames it starts in that time reach a receiver that is not aligned and are lost. Nothing replays them until a later priority frame draws a NAK, or until the priority replay timer runs out after 8,192 link cycles (65.5 us) in ``ACTIVE``, and every retrain restarts that timer. In the link case ``peer_retrain_cut``, seed 2, end 1 sends priority frames 55 to 59 between 35.4 and 37.3 us, while end 0's receiver is out of lock from 35.5 us and end 1 retrains only at 40.1 us. They are the last priority frames of the run and arrive 192 to 194 us after they were sent, because two later cuts restart the timer. A response that is the last one sent in such a window waits at least 65.5 us, against the 4 us status budget. Before the change the same window lasted about 0.25 us
-     - Fixed. A replay of both channels from the oldest unacknowledged frame at every return to ``ACTIVE`` (commit ``9d116a9``) met the limits on seeds 1 to 5, but on seed 6 end 0 took end 1's ACKs as outside its sent range 282,890 times and retrained after each, so it was taken out (commit ``aa8614b``). The loop came from the transmitter. End 1's first unit after training carried a NAK with its ACK, the bulk replay went first, and the priority replay was taken in the cycle of the ACK check. The check's jump test had read the send position from before the replay moved it back, so the apply left the priority base at 49 and the send position at 48. Frame 48 then counted as a first send, the sent count fell to 49, and the next ACK (frame 50) lay outside the sent range, again after every retrain. Any NAK could draw this race before ``9d116a9``. No replay now starts in a check cycle (``7b58a2c``, and from ``0a32eca`` the check waits for a replay about to start). The replay after a retrain waits for the peer to show that it takes units, an ``IDLE`` outside a hunt or a unit with a good frame CRC (``ca6530a``), because on seed 10 end 0 returned to ``ACTIVE`` 4.1 us before end 1 and its replay was lost again. A unit found by a hunt that fails its frame CRC asks for both replays again (``172f870``), because on ``header_hunt`` seed 1 a false header of the hunt ran over the NAK's replay once the race was gone. The replay starts at ACK + 1 of the last H1 taken, which is all a side may assume of the peer after a retrain, and it leaves the first H1 after training as the port-reset rule describes it, since only the frames resent change
+     - Fixed. A replay of both channels from the oldest unacknowledged frame at every return to ``ACTIVE`` (commit ``9d116a9``) met the limits on seeds 1 to 5, but on seed 6 end 0 took end 1's ACKs as outside its sent range 282,890 times and retrained after each, so it was taken out (commit ``aa8614b``). The loop came from the transmitter. End 1's first unit after training carried a NAK with its ACK, the bulk replay went first, and the priority replay was taken in the cycle of the ACK check. The check's jump test had read the send position from before the replay moved it back, so the apply left the priority base at 49 and the send position at 48. Frame 48 then counted as a first send, the sent count fell to 49, and the next ACK (frame 50) lay outside the sent range, again after every retrain. Any NAK could draw this race before ``9d116a9``. No replay now starts in a check cycle (``7b58a2c``, and from ``0a32eca`` the check waits for a replay about to start). The replay after a retrain waits for the peer to show that it takes units, an ``IDLE`` outside a hunt or a unit with a good frame CRC (``ca6530a``), because on seed 10 end 0 returned to ``ACTIVE`` 4.1 us before end 1 and its replay was lost again. On ``header_hunt`` seed 1 a false header of the hunt ran over the NAK's replay once the race was gone. A header with its channel's expected number now ends a unit found by a hunt (``b1bd5cf``), so the replay's first frame is taken inside a false unit. The second NAK that ``172f870`` sent at such a unit's failed frame CRC instead brought the same words again, whose hunt met the same false header, and kept a port's inbound traffic stopped (link cases ``hunt_false_length`` and ``realign_under_load``); it was taken out. The replay starts at ACK + 1 of the last H1 taken, which is all a side may assume of the peer after a retrain, and it leaves the first H1 after training as the port-reset rule describes it, since only the frames resent change
      - link case ``peer_retrain_cut``, held to its retrain limits of 13.7 us (priority) and 24.0 us (bulk) on seeds 1 to 12: worst 13.01 us priority (seed 10) and 20.77 us bulk (seed 3), against 194.0 us priority on seed 2 before the fix. Every other link case passes on seeds 1 to 6. The link testbench checks each channel's send position in every cycle, and that check fails on the build of ``9d116a9`` at seed 6 (priority 48 in 49 to 58). The link model runs with a retrain and a false unit found by a hunt. At the top level ``peer_retrain_cut_frame`` passes, with port B out of ``ACTIVE`` for 5.54 us in the round that loses the boundary and 0.90 us in the other against 8.4 us in ``make test-top``, as at release 1.3, and for 3.45 and 0.90 us on seed 1. ``header_error_hunt``, ``rx_word_slip_retrain``, ``write_training_words``, ``write_training_words_repeat``, ``r7_clock_stop_mid_frame`` and ``r11_clock_loss_2048`` pass on seed 1 and in ``make test-top``, which fails only the three scenarios of the known issues, and ``smoke_mixed`` passes on seed 1
 
 These rows were made from the documents and the RTL after the four changes had landed. We read the port streams note (Ingress dispatch, Block queue, Parked frames, Start queue, Stop and failures), the block CRC units note (Exchange table, fragments and the gap rule), the interface specification's rules for data frames, ``GAP`` and the exchange timeout, the link layer note (Receiver, Word boundary, Verification), the context cache note (Miss engine, Model, Fill ahead of the write-back) and the command unit note on the reuse hold. Of the RTL we read ``stream_dispatch.sv`` whole, the start queue and stop look-up of ``read_stream.sv``, the changed lines and status snapshot of ``link_rx.sv``, the replay timers, acknowledgement apply and training states of ``link_tx.sv``, and the miss engine, SRAM requests and store ports of ``context_pipeline.sv``. We ran ``make test-stream``, ``make test-link`` and ``make test-ctx``, which pass, the link case ``peer_retrain_cut`` on seeds 1 to 6 with this receiver and with that of 245645a, and scratch top-level scenarios built for this review, which are not in the repository, on this build and for S37 also with the dispatch of 245645a. We did not run ``make test-top``, the long runs, the context model, synthesis or timing, and did not read the write stream, the tracker, the walker, the command unit's RTL or any testbench beyond the link case's driver.

@@ -525,7 +525,7 @@ The priority figure of seed 10 is 0.69 us under its limit. Its end 1 returned to
 
 ``header_hunt`` offered 400 frames until commit 172f870, and seed 6 then ran out of frames of 33 to 56 words before its third flip, at 988d6d8 too. It offers 600 now.
 
-``hunt_false_length`` and ``realign_under_load`` fail on seeds 1 to 6 at commit 1e00f6b, because a unit found by a hunt that fails its frame CRC asks for both replays again. In ``hunt_false_length`` every NAK brings another copy of frame 147, whose hunt meets the same false header, and that header's length covers the next copy. On seeds 1, 3 and 5 end 0 sends 1,172 to 1,181 copies and the frame never arrives. On seeds 2, 4 and 6 it arrives after 126 to 176 copies, 526 to 735 us after its first send, once the case lets end 1 send bulk frames again. In ``realign_under_load`` the resends keep the link busy, so no failed start is counted, and the hunted words restart at every false header. End 1 never realigns, it sends 1,583 to 1,601 bulk NAKs, and 19 of end 0's 150 frames arrive.
+``hunt_false_length`` and ``realign_under_load`` fail on seeds 1 to 6 at commit 1e00f6b, because a unit found by a hunt that fails its frame CRC asks for both replays again. In ``hunt_false_length`` every NAK brings another copy of frame 147, whose hunt meets the same false header, and that header's length covers the next copy. On seeds 1, 3 and 5 end 0 sends 1,172 to 1,181 copies and the frame never arrives. On seeds 2, 4 and 6 it arrives after 126 to 176 copies, 526 to 735 us after its first send, once the case lets end 1 send bulk frames again. In ``realign_under_load`` the resends keep the link busy, so no failed start is counted, and the hunted words restart at every false header. End 1 never realigns, it sends 1,583 to 1,601 bulk NAKs, and 19 of end 0's 150 frames arrive. With the header watch in hunted units and the hunt counted to a good frame CRC both pass on seeds 1 to 6. Frame 147 arrives from its first resend, 8.49 to 8.51 us after its first send against 11.3 us, and end 1 realigns 31.8 to 35.1 us after the stray byte against 42.5 us.
 
 ``make test-link`` runs every case and the plant before it reports the cases that failed.
 

@@ -1401,7 +1401,7 @@ The back-end reports exactly one completion for each request (``rd_done`` with n
 What was run
 ------------
 
-``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, three seeds of the full scenario with the tracker model taking a verdict in only 20 % of the cycles (``+tracker_flow=20``), the three rate runs, and seven runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, one reported as a completion with an error, which frees the quarantined entry, and the first block's command given by the walker model to every block of an exchange whose read times out. A copy of the read stream with the lookup limit and stream drop of earlier versions, no limit behind the other walker's answers and no sent count in its stop answer must fail as well. The queue case (``+queue_test=1``, seeds 1 to 3) sends two one-block writes with both command blocks ahead of both data frames, and the command model holds the second block's verdict. The first exchange's data frame must read its context while that verdict is held, and the second one's must have reached the dispatch and still read its context only after the verdict. It fails on the dispatch of release 1.1, and a copy of the dispatch that never parks a frame (``tests/cases/stream/tag_hold_plant.sed``) must fail it with a context read ahead of the verdict. The park case (``+queue_test=2``, seeds 1 to 3) sends the held exchange's data frame, four times as long, ahead of the other one's. The other frame must read its context while the verdict is held, which it can do only by passing the parked frame, and a copy of the dispatch that keeps a frame of a pending tag in its front register (``tests/cases/stream/park_hold_plant.sed``) must fail it. The passing case (``+queue_test=3``, seeds 1 to 3) parks the held exchange's data frame in front of 24 one-block frames of exchanges opened ahead of it, and holds the block's verdict for 1,500 cycles. Exactly 15 frames must reach the tracker before the verdict is released, and a copy of the dispatch without the passing limit (``tests/cases/stream/pass_limit_plant.sed``) must fail it with a tracker verdict 24 positions behind a later one. The stale park case (``+queue_test=4``, every seed of the target) holds the gap rule where a data frame arrives just as the parked frame of its own tag leaves the block queue (design review, row S39). Each of its ten rounds runs on fresh tags, in link order: the blocks of 16 one-block writes, the block of a write T of one 256-byte block, T's second piece (bytes 4 to 64), the blocks of eight more one-block writes, the block of a write L and L's first piece, T's first piece, and the first pieces of the 16 writes. The command model takes T's verdict in a planned cycle, and the link model gives T's first piece so that its first beat is taken from 3 cycles before to 6 cycles after that verdict, one offset a round, while L's verdict is held until 1,500 cycles after T's. The rest of every write follows 2 us after the first pieces. T's first piece is the second good data frame after its second piece, so T must end ``GOOD`` with every word written once. In this case the tracker model also applies the gap rule to the link positions that the unit gives, as the tracker does: a fragment still held when a frame 16 or more positions later arrives fails its exchange with ``GAP``, and so does a frame 17 or more positions after a fragment of its own. A ``GAP`` that the rule does not give in link order is an error. The random runs do not apply it, because their shuffled exchanges keep frames more than 16 link positions apart (``ctx 2`` on seed 1). The case fails on the current dispatch in the round of offset 0 on seeds 1 to 8, where T's first piece is parked on the look-up of the cycle before and the frame 16 positions after T's second piece reaches the tracker ahead of it, with ``ctx 95 ends GAP at the tracker at link position 151 with its fragment of position 135 held, while its missing frame of position 137, in time by the gap rule, has not reached it``. ``test-stream`` runs it with ``+listed_miss=1``, so that such a round is printed as a listed miss (``stale park: 1 of 10 rounds end their write GAP (offsets 0), limit 0: MISSED``), and fails on any other error or on a log without that line. A scratch copy of the dispatch that takes the chained floor from intake minus 16 whenever the park cycle's compare shows the predecessor gone passes every round on seeds 1 to 8. The start queue case (``+start_queue_test=1``, seeds 1 to 3) offers 120 one-block reads while the link takes no outbound frame, so that the scheduler waits on the sender and stops taking starts, and stops the 111th read as soon as its start has been taken. Once the stop is answered, the same tag is opened again as a new read while its old entry still waits, and the link is released after every start has been taken. Every start must be taken within 8 cycles of its offer, at least 32 starts must be taken and not begun when the stop comes and at least 8 when the tag is opened again, the stop must be answered within 5 cycles with no frame number and zero words sent, the stopped read must never read its context, and the tag must be begun exactly once and end with the new exchange's data. A copy of the read stream whose queue refuses a start once two entries wait in block RAM (``tests/cases/stream/start_queue_plant.sed``) must fail it with a start held, and a copy whose check leaves the pending bit set (``tests/cases/stream/start_clear_plant.sed``) with the tag begun twice. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, that a tracker verdict holds still from its first offer until it is taken, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link and the words it has sent, that no third lookup is unanswered while ``desc_ready`` is low and no second one on the walker whose answers wait behind the other's, that no answer of a stopped exchange is refused and no lookup of it is offered after its stop answer, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP``, its command and ``count_read_timeout`` for a read that times out, the command of every ``write_fail`` ``COUNT_MISMATCH`` against the block holding the frame's first word, the link position on every tracker verdict against the frame's place among the good data frames sent (in runs without a port reset) and that no tracker verdict comes 16 or more positions behind an earlier one, and that from the third cycle of the port reset no input is ready and no output valid. Those failures come from frames on a read exchange (in its first command, in a trailer of the first command, in its second command and past its byte count) and from frames of write exchanges whose byte count is not a multiple of 4. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and the third read of ``ctx 113`` and of ``ctx 116`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. The third read of ``ctx 116`` covers blocks of the exchange's second command, while its slot starts with the first, so a report of the slot's first block fails. The walker model answers ``next`` 1 to 17 cycles after the request in the random runs. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop answered with lookups of its exchange unanswered, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
+``make -f mk/stream.mk test-stream`` runs the lint, eight random seeds of the full scenario, a port reset in mid-traffic followed by a second scenario, a port reset during write traffic at a moment when a context read of the write stream is open, the scenario run a second time on the same contexts reopened with the next generation, three seeds of the full scenario with the tracker model taking a verdict in only 20 % of the cycles (``+tracker_flow=20``), the three rate runs, and seven runs with a planted fault, which must fail: one wrong trailer in the ``read_crc`` model, the command end flipped on one map in the walker model, one exchange's final covered count stored short by the context model, frame numbers returned one ahead by the link model, a read timeout reported by the back-end model as a plain cancel, one reported as a completion with an error, which frees the quarantined entry, and the first block's command given by the walker model to every block of an exchange whose read times out. A copy of the read stream with the lookup limit and stream drop of earlier versions, no limit behind the other walker's answers and no sent count in its stop answer must fail as well. The queue case (``+queue_test=1``, seeds 1 to 3) sends two one-block writes with both command blocks ahead of both data frames, and the command model holds the second block's verdict. The first exchange's data frame must read its context while that verdict is held, and the second one's must have reached the dispatch and still read its context only after the verdict. It fails on the dispatch of release 1.1, and a copy of the dispatch that never parks a frame (``tests/cases/stream/tag_hold_plant.sed``) must fail it with a context read ahead of the verdict. The park case (``+queue_test=2``, seeds 1 to 3) sends the held exchange's data frame, four times as long, ahead of the other one's. The other frame must read its context while the verdict is held, which it can do only by passing the parked frame, and a copy of the dispatch that keeps a frame of a pending tag in its front register (``tests/cases/stream/park_hold_plant.sed``) must fail it. The passing case (``+queue_test=3``, seeds 1 to 3) parks the held exchange's data frame in front of 24 one-block frames of exchanges opened ahead of it, and holds the block's verdict for 1,500 cycles. Exactly 15 frames must reach the tracker before the verdict is released, and a copy of the dispatch without the passing limit (``tests/cases/stream/pass_limit_plant.sed``) must fail it with a tracker verdict 24 positions behind a later one. The stale park case (``+queue_test=4``, every seed of the target) holds the gap rule where a data frame arrives just as the parked frame of its own tag leaves the block queue (design review, row S39). Each of its ten rounds runs on fresh tags, in link order: the blocks of 16 one-block writes, the block of a write T of one 256-byte block, T's second piece (bytes 4 to 64), the blocks of eight more one-block writes, the block of a write L and L's first piece, T's first piece, and the first pieces of the 16 writes. The command model takes T's verdict in a planned cycle, and the link model gives T's first piece so that its first beat is taken from 3 cycles before to 6 cycles after that verdict, one offset a round, while L's verdict is held until 1,500 cycles after T's. The rest of every write follows 2 us after the first pieces. T's first piece is the second good data frame after its second piece, so T must end ``GOOD`` with every word written once. In this case the tracker model also applies the gap rule to the link positions that the unit gives, as the tracker does: a fragment still held when a frame 16 or more positions later arrives fails its exchange with ``GAP``, and so does a frame 17 or more positions after a fragment of its own. A ``GAP`` that the rule does not give in link order is an error. The random runs do not apply it, because their shuffled exchanges keep frames more than 16 link positions apart (``ctx 2`` on seed 1). Every round must end ``GOOD``. The dispatch of release 1.4 fails the case in the round of offset 0 on seeds 1 to 8, where T's first piece is parked on the look-up of the cycle before and the frame 16 positions after T's second piece reaches the tracker ahead of it, with ``ctx 95 ends GAP at the tracker at link position 151 with its fragment of position 135 held, while its missing frame of position 137, in time by the gap rule, has not reached it``. A copy of the dispatch with that chained floor (``tests/cases/stream/stale_floor_plant.sed``) must fail it in the same way, and a log without the case's result line fails the target. The start queue case (``+start_queue_test=1``, seeds 1 to 3) offers 120 one-block reads while the link takes no outbound frame, so that the scheduler waits on the sender and stops taking starts, and stops the 111th read as soon as its start has been taken. Once the stop is answered, the same tag is opened again as a new read while its old entry still waits, and the link is released after every start has been taken. Every start must be taken within 8 cycles of its offer, at least 32 starts must be taken and not begun when the stop comes and at least 8 when the tag is opened again, the stop must be answered within 5 cycles with no frame number and zero words sent, the stopped read must never read its context, and the tag must be begun exactly once and end with the new exchange's data. A copy of the read stream whose queue refuses a start once two entries wait in block RAM (``tests/cases/stream/start_queue_plant.sed``) must fail it with a start held, and a copy whose check leaves the pending bit set (``tests/cases/stream/start_clear_plant.sed``) with the tag begun twice. The testbench checks every tracker segment word against the stream, every cache word written exactly once with its value, the hint in item 1, the covered count in item 1 of every write exchange (most of them arrive out of order), the command end on every tracker beat, the events and counters, that a tracker verdict holds still from its first offer until it is taken, every outbound frame word including the trailers, the order of offsets, ``read_done`` with its sequence number, every stop answer and ``read_fail`` against the number of the exchange's last frame on the link and the words it has sent, that no third lookup is unanswered while ``desc_ready`` is low and no second one on the walker whose answers wait behind the other's, that no answer of a stopped exchange is refused and no lookup of it is offered after its stop answer, every read request against the entries in use and the staging beats of live requests, every staging read against the beats written, ``GAP``, its command and ``count_read_timeout`` for a read that times out, the command of every ``write_fail`` ``COUNT_MISMATCH`` against the block holding the frame's first word, the link position on every tracker verdict against the frame's place among the good data frames sent (in runs without a port reset) and that no tracker verdict comes 16 or more positions behind an earlier one, and that from the third cycle of the port reset no input is ready and no output valid. Those failures come from frames on a read exchange (in its first command, in a trailer of the first command, in its second command and past its byte count) and from frames of write exchanges whose byte count is not a multiple of 4. Its back-end model answers each read 5 to 255 cycles after the request, one read of a stopped exchange after 3,000, and the third read of ``ctx 113`` and of ``ctx 116`` never before the model times it out 400 cycles after the request, with the late response 500 cycles after that. The third read of ``ctx 116`` covers blocks of the exchange's second command, while its slot starts with the first, so a report of the slot's first block fails. The walker model answers ``next`` 1 to 17 cycles after the request in the random runs. It also fails when the scenario did not produce a merged write, a merged read, a slot gathering blocks that are not contiguous, a frame starting in a trailer, a response returned ahead of an earlier one, a planned stop with a read outstanding, a stop answered with lookups of its exchange unanswered, a stop while a frame of its exchange was offered to the link, a read timeout, a cancel of an ended exchange's read, or 64 read exchanges active at once.
 
 The covered-count checks were seen to fail with the fix taken out of a copy of the write stream: without the fragment absorption four out-of-order exchanges end short on seeds 1 and 2, and without the generation in the commit history the reopen run fails on seeds 1 to 6. The reopened exchanges are one block shorter than before, so that a count carried over from the previous exchange cannot end equal to the new total. The reset run with an open context read fails (wrong totals and hints at the tracker) when the stale response is left for the next read to take, as it was at 0c6d0d1.
 

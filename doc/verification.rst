@@ -326,7 +326,7 @@ Tests
      - a stray byte in port A's lane stream on a quiet link and again in mid-traffic: the adapter must retrain with ``NOLOCK`` and the writes must end good
      -
    * - ``rx_byte_slip_long_writes``
-     - port A idle, one stray byte in its lane stream, then eight writes of four 2,048-byte blocks in 2,048-byte data frames back to back. Seen a byte late, words 300 and 301 of each write's first frame pass as a legal bulk header of 500 words, so every resend of that frame brings the same false unit. The adapter must take the word boundary as lost under this load, retrain, and end every write good within the run of 600 us, as in ``rx_word_slip_retrain``. Fails on the current design (see Link outages)
+     - port A idle, one stray byte in its lane stream, then eight writes of four 2,048-byte blocks in 2,048-byte data frames back to back. Seen a byte late, words 300 and 301 of each write's first frame pass as a legal bulk header of 500 words, so every resend of that frame brings the same false unit. The adapter must take the word boundary as lost under this load, retrain, and end every write good within the run of 600 us, as in ``rx_word_slip_retrain``. Fails on release 1.4 (see Link outages)
      -
    * - ``port_disable_link_lost_count``
      - port A's peer withholds priority ACKs until the response queue is full, three writes are held open, then port A is disabled for 30 us; every ``LINK_LOST`` record must be counted in ``EXCH_FAILED`` and logged
@@ -374,7 +374,7 @@ Tests
      - one 40-word data frame on port B with a length bit of H0 flipped while writes and reads run: the adapter hunts and asks for both replays (the front end must see both NAK bits) without training, neither end leaves ``ACTIVE``, and every response leaves within 4 us of its last frame, also for the write whose last frame arrived just before the error
      -
    * - ``header_error_false_header``
-     - as ``header_error_hunt``, with a data frame of 514 payload words whose words 300 and 301 pass the header check as a legal bulk header of 500 words, sent first with a bad header check (H0 bit 12 flipped). The adapter's hunt finds the false header, and its length runs over the header of the front end's resend. The adapter must take the resend without training, neither end leaves ``ACTIVE``, every write ends good, and every response leaves within 4 us of the last copy of its last frame. Fails on the current design (see Link outages)
+     - as ``header_error_hunt``, with a data frame of 514 payload words whose words 300 and 301 pass the header check as a legal bulk header of 500 words, sent first with a bad header check (H0 bit 12 flipped). The adapter's hunt finds the false header, and its length runs over the header of the front end's resend. The adapter must take the resend without training, neither end leaves ``ACTIVE``, every write ends good, and every response leaves within 4 us of the last copy of its last frame. Fails on release 1.4 (see Link outages)
      -
    * - ``peer_retrain_cut_frame``
      - port B's front end cuts a 2,048-byte frame to retrain, once losing its word boundary and once dropping out for 500 ns and coming back on its old boundary: for each retrain the adapter trains at most once, never sends ``NOLOCK``, and the link is back within the bound of Link outages
@@ -605,6 +605,8 @@ At commit e9b7bd9 both pass. In ``header_error_hunt`` neither end trains or leav
 
 - In ``header_error_false_header`` port B's front end resends the 514-word frame 263 to 265 times and receives 265 to 267 bulk NAKs. Five of the seven exchanges on port B are answered, and the run stops at its limit of 1.2 ms with the front end still waiting for the others. Port A is undisturbed.
 - In ``rx_byte_slip_long_writes`` port A's front end replays from the first write's command block every 4.27 us, 123 replays on 122 bulk NAKs received, each carrying the first write's first data frame again. The adapter never retrains, answers no write, and the run stops at its limit of 600 us.
+
+With the header watch in hunted units and the hunt counted to a good frame CRC (link layer note, Receiver) both pass on seeds 1 to 3: in ``header_error_false_header`` the resend is taken and port B's worst response leaves 2.69 to 2.80 us after the last copy of its frame, with neither port out of ``ACTIVE``, and in ``rx_byte_slip_long_writes`` the adapter retrains and every write ends good.
 
 Each scenario takes about 2 s of simulation. The link watch and the latency from the last copy are also held by unit tests of the comparator (``LinkWatchTest`` in ``tests/top/test_compare.py``), which give each check an input that must fail.
 

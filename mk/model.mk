@@ -3,7 +3,7 @@ LINK_MODEL_BUILD := build/link/model
 .PHONY: model model-link model-link-counterexamples
 
 # Both protocol models, outside CI. A model that runs past five minutes fails.
-model: model-link model-context
+model: model-link model-link-counterexamples model-context
 
 model-link: $(LINK_MODEL_BUILD)/link
 	timeout 300 $(LINK_MODEL_BUILD)/link > $(LINK_MODEL_BUILD)/link.log 2>&1 || { tail -40 $(LINK_MODEL_BUILD)/link.log; echo "model failed or ran past 300 s"; exit 1; }

@@ -99,6 +99,18 @@ $(STREAM_BUILD)/plant_pass/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/stream/
 	  $(patsubst rtl/stream/stream_dispatch.sv,$(STREAM_BUILD)/plant_pass/stream_dispatch.sv,$(STREAM_RTL)) \
 	  tests/stream/tb_port_streams.sv -o ../tb
 
+# The stale park case must fail on a dispatch that takes a chained frame's floor from the oldest
+# frame still parked when its predecessor has just left.
+$(STREAM_BUILD)/plant_stale_floor/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests/stream/tb_port_streams.sv \
+  tests/cases/stream/stale_floor_plant.sed
+	mkdir -p $(STREAM_BUILD)/plant_stale_floor
+	sed -f tests/cases/stream/stale_floor_plant.sed rtl/stream/stream_dispatch.sv > $(STREAM_BUILD)/plant_stale_floor/stream_dispatch.sv
+	! cmp -s rtl/stream/stream_dispatch.sv $(STREAM_BUILD)/plant_stale_floor/stream_dispatch.sv
+	verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_streams \
+	  -Mdir $(STREAM_BUILD)/plant_stale_floor/obj rtl/stream/stream.vlt \
+	  $(patsubst rtl/stream/stream_dispatch.sv,$(STREAM_BUILD)/plant_stale_floor/stream_dispatch.sv,$(STREAM_RTL)) \
+	  tests/stream/tb_port_streams.sv -o ../tb
+
 # The lookup checks must fail on a read stream that keeps the old lookup limit, drains a stream only
 # at the next retarget, lets lookups pile up behind the other walker's and gives no sent count with
 # its stop answer.
@@ -147,7 +159,8 @@ $(STREAM_BUILD)/plant_start_bypass/tb: $(STREAM_RTL) rtl/stream/stream.vlt tests
 
 test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $(STREAM_BUILD)/plant_release/tb $(STREAM_BUILD)/plant_guard/tb $(STREAM_BUILD)/plant_lookup/tb $(STREAM_BUILD)/plant_fence/tb \
   $(STREAM_BUILD)/plant_tag_hold/tb $(STREAM_BUILD)/plant_park_hold/tb $(STREAM_BUILD)/plant_start_queue/tb \
-  $(STREAM_BUILD)/plant_start_clear/tb $(STREAM_BUILD)/plant_pass/tb $(STREAM_BUILD)/plant_start_bypass/tb
+  $(STREAM_BUILD)/plant_start_clear/tb $(STREAM_BUILD)/plant_pass/tb $(STREAM_BUILD)/plant_start_bypass/tb \
+  $(STREAM_BUILD)/plant_stale_floor/tb
 	for seed in $(STREAM_SEEDS); do $(STREAM_BUILD)/obj/tb +seed=$$seed || exit 1; done
 	$(STREAM_BUILD)/obj/tb +seed=101 +reset_test=1
 	$(STREAM_BUILD)/obj/tb +seed=102 +reset_test=1 +reset_at=3000 +reset_on_read=1
@@ -157,11 +170,13 @@ test-stream: lint-stream $(STREAM_BUILD)/obj/tb $(STREAM_BUILD)/plant_order/tb $
 	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +queue_test=2 || exit 1; done
 	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +queue_test=3 || exit 1; done
 	for seed in $(STREAM_SEEDS); do \
-	  $(STREAM_BUILD)/obj/tb +seed=$$seed +queue_test=4 +listed_miss=1 > $(STREAM_BUILD)/stale_park_$$seed.log 2>&1 \
+	  $(STREAM_BUILD)/obj/tb +seed=$$seed +queue_test=4 > $(STREAM_BUILD)/stale_park_$$seed.log 2>&1 \
 	    || { cat $(STREAM_BUILD)/stale_park_$$seed.log; exit 1; }; \
 	  grep -E $(STALE_PARK_FIGURE) $(STREAM_BUILD)/stale_park_$$seed.log || { echo "stale park, seed $$seed: no figure line"; exit 1; }; \
 	done
 	! grep -E $(STALE_PARK_FIGURE) tests/cases/stream/stale_park_no_figure.log
+	! $(STREAM_BUILD)/plant_stale_floor/tb +seed=1 +queue_test=4 > $(STREAM_BUILD)/plant_stale_floor.log 2>&1
+	grep -q "ERROR .*ends GAP at the tracker" $(STREAM_BUILD)/plant_stale_floor.log
 	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +start_queue_test=1 || exit 1; done
 	for seed in 1 2 3; do $(STREAM_BUILD)/obj/tb +seed=$$seed +fail_test=1 || exit 1; done
 	for rate in 1 2 3 4; do $(STREAM_BUILD)/obj/tb +seed=1 +rate=$$rate || exit 1; done
