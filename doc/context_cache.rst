@@ -552,7 +552,7 @@ The figures are for base commit 988d6d8 and with the changes, seed 1 (``make tes
 
 The base figures of the window and the interval are those of the previous run record, whose RTL of the unit is the base commit's. The profile with the fill table was taken at 7dc24b8, before the timing changes below, which leave every top-level figure of the table the same. With the chunk reader change alone ``one_block_writes_opened_ahead`` hardly moved, because there every frame's victim is dirty and the blocking miss engine was the limit. With both changes, in ``one_block_writes_opened_ahead`` the chunk reader is idle half the window and the walker's chunk reads are never refused. The SRAM took 878 items in the 2,340 cycles, 54 % of its item rate. In the unit testbench's 300,000-cycle run with seed 1 both table entries are in use in 39,458 cycles, and the run makes 55,184 checks with no error, with 33,166 context write-backs and 11,231 fills.
 
-The bound of 4 us is still missed, and the limit now lies outside the unit. The write stream of a port sends the context read of a frame only after the frame before it has sent its map, so each port has one context read outstanding. Port A's write stream waited for its context response 72.3 % of the window (``write.front`` in ``READ``), 26.4 core cycles a frame. That is about the latency of a read miss, which the unit testbench answers in 25 cycles with a dirty victim, 11 to 14 of them the fill's round trip. With the stream's other 10 cycles a frame, a port takes 36.6 core cycles a frame against 22.3 of link time, and the 64 frames queue. To meet the bound, a port's frame must cost at most about 25.6 core cycles on average, so that 64 frames queue less than the 360 core cycles of 4 us less the latency of a frame. That needs the write stream to read the next frame's context before the current frame's map, or a read miss of about 15 cycles, and the SRAM round trip through the two crossings alone is 11 to 14.
+The bound of 4 us is still missed, and the limit now lies outside the unit. The write stream of a port sends the context read of a frame only after the frame before it has sent its map, so each port has one context read outstanding. Port A's write stream waited for its context response 72.3 % of the window (``write.front`` in ``READ``), 26.4 core cycles a frame. That is about the latency of a read miss, which the unit testbench answers in 25 cycles with a dirty victim, 11 to 14 of them the fill's round trip. With the stream's other 10 cycles a frame, a port takes 36.6 core cycles a frame against 22.3 of link time, and the 64 frames queue. To meet the bound, a port's frame must cost at most about 25.6 core cycles on average, so that 64 frames queue less than the 360 core cycles of 4 us less the latency of a frame. A write stream that read the next frame's context ahead left the interval at 36.3 cycles, because the walkers' chunk reads pace the frames at the same rate (port streams note, One-block writes).
 
 The unit's timing and size, ``make -f mk/ctx.mk time-ctx-unit SEED=n`` and the packing figures of the same runs:
 

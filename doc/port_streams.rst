@@ -717,6 +717,42 @@ In the streams testbench's run 5 the two changes took 15.3 cycles a write, again
 
 Limiting the stage to one read open gave the same 408.2 and 409.7 MB/s, so the loss comes from when the write side moves, not from the second read itself. We did not find the mechanism before taking both changes out. The one-block write rate stays with the context unit and the stage's single read.
 
+In ``one_block_writes_opened_ahead`` every frame meets a context and a walker line that are in the SRAM, and the stage keeps its one read open for 72 % of the window. We built a stage that reads the next frame's context while the head waits for its response or for the walker to take its map. Up to two reads are open, the tag of the header queue's second entry comes from a copy of the queue's tag field, and the second response is taken into a buffer of its own at once, so that it never holds the context unit's response register. The fence compares the tag of the read ahead as well. It passed ``make lint``, ``make test-stream`` with every planted copy caught, and the top-level runs below, but it did not change the frame interval. The stage's state shares hardly moved, so it rarely had a second frame to read. The data queue was full and held the dispatch for 42 % of the window. A scratch build with the same stage, a data queue of 256 beats and eight frames between context read and commit (job and commit queues of 8) kept the queue filled. The stage then waited for the walker port to take its map for most of the window, and the interval stayed the same.
+
+.. list-table:: ``one_block_writes_opened_ahead``, port A, seed 1 (``make test-top-profile``)
+   :header-rows: 1
+
+   * - Figure
+     - eee0a3d
+     - read ahead
+     - read ahead, deeper queues
+   * - window of 64 frames, core cycles
+     - 2,340
+     - 2,349
+     - 2,322
+   * - context stage in ``READ``, ``IDLE``, ``DECIDE`` (%)
+     - 72.3, 25.0, 2.7
+     - 73.5, 23.8, 2.7
+     - 12.0, 10.1, 77.9
+   * - ``dispatch.data`` stalled (%)
+     - 42.0
+     - 42.1
+     - 0.0
+   * - ``walker.map`` stalled (%)
+     - 0.0
+     - 0.1
+     - 79.7
+   * - walker 0 and walker 1 with a map parked (%)
+     - 78.9, 79.4
+     - 78.6, 79.6
+     - 79.2, 79.8
+   * - worst response, ports A / B, seed 1 (us)
+     - 9.87 / 9.76
+     - 9.91 / 9.92
+     - 9.71 / 9.69
+
+In all three builds each of the port's two walkers has a map parked for its chunk read about 79 % of the window, and a walker takes no other map while one is parked (walker note, Parked requests). A port's frames in this run are therefore paced at about 36 core cycles by the walkers' chunk reads, and the context read already lies inside that time. We expect a read ahead to pay only once a frame's chunk read is shorter or two maps of one walker can wait for chunks at once. The read-ahead stage was taken out. With ``make test-top-seeds`` on seeds 1 and 2 its other one-block runs stayed within 0.25 us of eee0a3d, and ``smoke_mixed``, ``write_fail_status_held``, ``exchange_timer_tag_reuse_mixed`` and ``gap_window_parked_16th`` passed on both.
+
 Status budget
 -------------
 

@@ -118,7 +118,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | `rate_64_both_12_reads` misses outbound: 362.5 and 353.2 MB/s against 450 in the release run, 331.9 to 367.1 MB/s (port A) and 332.7 to 356.2 MB/s (port B) over seeds 1 to 6 at `35f4d00`, whose logic is the release's (309.5 to 353.7 and 312.7 to 343.8 over seeds 1 to 7 at release 1.3, 349.4 to 375.2 and 352.5 to 366.6 at release 1.2). Inbound 493.7 to 494.9 MB/s, of which data frames 398 MB/s in the release run; credit withheld at most 0.16 % of the window; output bus 86.9 %. Load: both ports, exchanges of four commands of 16 scattered 64-byte blocks, writes in 2,048-byte frames as fast as credit allows and in order, each port keeping 12 reads open, each on the next unused tag once the oldest has its response, their command blocks sent ahead of queued write frames, 2 us answer, window from the 20th to the 140th write (about 1.4 ms). With the 12 read tags reused as soon as each response is accepted (`rate_64_both_12_reads_reused`, seed 1 only) every read is answered and port A gives 338.6 MB/s out | the read scheduler: busy 93 % of the window at release 1.1, half of it waiting for descriptors, one request every 16.9 core cycles against 13.6 needed; the prefetch is dropped whenever a slot starts another exchange, and the sender waits for trailers about a quarter of the window. Release 1.3's parked frames and start queue lowered it; with the start bypass and the lane fill queue of this release it is back near release 1.2 on some seeds, not traced further |
 | `r1_rate_128` misses outbound: 414.9 and 415.7 MB/s per port against 450 in the release run, 412.5 to 434.4 (port A) and 413.3 to 433.0 (port B) over seeds 1 to 6 at `35f4d00` (423.7 and 426.0 at release 1.3, 476.4 and 477.3 at release 1.2), inbound 495.3 MB/s; with the 100 to 300 ns cache of `r1_rate_128_fast_cache` it meets (468.1 and 465.8). Load: as `r1_rate_64` with 128-byte blocks | at release 1.3 the parked frames alone gave 431.2 and 433.5 MB/s and the start queue alone 430.3 and 429.6 (seed 1); the start bypass removed the start queue's share on seeds 1 and 2 in `make test-top-seeds`. The parked frames' share, and whether the passing limit or the fill table moved it in this release, were not traced |
 | `rate_4k_contiguous` meets 450 MB/s out in the release run (451.3 and 450.3 MB/s) but on only one of six seeds at `35f4d00` (426.7 to 452.5 and 428.8 to 451.5 MB/s over seeds 1 to 6; five of six seeds met at release 1.3, 451.6 to 469.2); inbound 494.0 to 495.2 on every seed. Load: as `r1_rate_64` with 4 KB contiguous blocks and one read to a write, the cache answering in 2 us | the command unit's lane fill queue lowers it: the merge before it (`08affaa`) gives 432.8 to 467.1 MB/s over seeds 1 to 6, five of them meeting, and the merge of the queue (`e9a3c40`) gives on seeds 1 and 3 to 6 exactly the figures of the release. How the queue slows the read side of this load was not traced |
-| One-block writes to contexts not on chip miss 4 us: with 560 one-block writes (64 to 128 bytes) opened a port, then data for the first 64 of each port sent back to back, one frame each, so that their contexts and lists come back from the SRAM, responses leave up to 9.87 and 9.76 us after the last byte (`one_block_writes_opened_ahead`; 9.50 to 10.30 and 9.67 to 10.22 us over seeds 1 to 6 at `35f4d00`; 23.32 and 22.45 us at release 1.3). `one_block_writes_cold`, with 513 opened a port, gives 9.92 and 10.27 us in `make test-top` (9.67 to 10.37 and 9.34 to 10.12 over seeds 1 to 6), `one_block_writes_cold_one_port` 9.23 us on port A alone (8.94 to 9.69), and `one_block_writes_cold_32`, with 32 frames a batch, 5.60 and 6.19 us (5.29 to 5.79 and 5.48 to 6.00) | a miss parks in a fill table of two entries, so both ports' fills are in flight while hits go on, and the chunk reader takes the next read while the last chunk waits (context cache note). The write stream of a port still sends a frame's context read only after the previous frame's map, so each port has one context read outstanding, and a read miss takes about 25 core cycles. A port's frame therefore takes about 36.6 core cycles against 22.3 of link time on average, and the frames of a batch queue. Meeting the bound needs a frame to cost at most about 25.6 cycles, which needs the write stream to read the next frame's context earlier; not built. The SRAM carries 54 % of its item rate in this run. The scenario does not check at the pins that each frame misses, and 513 opens leave a margin of two contexts |
+| One-block writes to contexts not on chip miss 4 us: with 560 one-block writes (64 to 128 bytes) opened a port, then data for the first 64 of each port sent back to back, one frame each, so that their contexts and lists come back from the SRAM, responses leave up to 9.87 and 9.76 us after the last byte (`one_block_writes_opened_ahead`; 9.50 to 10.30 and 9.67 to 10.22 us over seeds 1 to 6 at `35f4d00`; 23.32 and 22.45 us at release 1.3). `one_block_writes_cold`, with 513 opened a port, gives 9.92 and 10.27 us in `make test-top` (9.67 to 10.37 and 9.34 to 10.12 over seeds 1 to 6), `one_block_writes_cold_one_port` 9.23 us on port A alone (8.94 to 9.69), and `one_block_writes_cold_32`, with 32 frames a batch, 5.60 and 6.19 us (5.29 to 5.79 and 5.48 to 6.00) | a miss parks in a fill table of two entries, so both ports' fills are in flight while hits go on, and the chunk reader takes the next read while the last chunk waits (context cache note). A port's frame takes about 36.6 core cycles against 22.3 of link time on average, and the frames of a batch queue. Meeting the bound needs a frame to cost at most about 25.6 cycles. Each of a port's two walkers has a map parked for its chunk read about 79 % of the window and takes no other map meanwhile, and this paces the frames. A write stream that reads the next frame's context ahead was built and left the interval at 36.3 cycles (port streams note, One-block writes). A shorter chunk read or a second parked map per walker is needed, and neither is built. The SRAM carries 54 % of its item rate in this run. The scenario does not check at the pins that each frame misses, and 513 opens leave a margin of two contexts |
 | `read_scattered_64` reaches 434.9 MB/s per port against 450 (64 read exchanges a port of 64 scattered 64-byte blocks, no writes, 2 us answer); the streams testbench's late-trailer run gives 5.03 bytes a cycle against 6.0 (listed miss) | the read sender waits about four cycles for each block's trailer and is idle for want of a complete slot; an 8-beat send queue (`03239b1`) reached 449.2 MB/s at release 1.0's RTL but cut `r1_rate_128` and was taken out |
 | One-block exchanges miss line rate and the status bound when offered at 3.92 M/s a port, in either order of command blocks and data frames. Load: both ports, one 64-byte block an exchange, a write in one data frame, the cache answering in 2 us, each port's tags 0 to 1,599 used once in order, measured over exchanges 700 to 1,500 of each port (release run, seed 1). With each write's command block followed at once by its data frame: writes alone (`one_block_writes_3_92`) complete at 3.170 and 3.194 M/s a port against 3.712, with responses up to 15.67 and 15.72 us after the last byte; writes and reads in turn (`one_block_mixed_3_92`) at 2.475 and 2.436 M/s against 3.846, with responses up to 26.2 and 22.4 us. With each command block sent as its exchange is issued, up to 64 writes ahead of their data frames, and the frames shuffled in windows of 16: writes alone (`one_block_writes_3_92_ahead`) at 2.961 and 2.899 M/s, responses up to 14.8 and 15.4 us, credit withheld 21.3 and 22.7 % of the front end's link words; writes and reads in turn (`one_block_mixed_3_92_ahead`) at 1.869 and 1.875 M/s, responses up to 32.8 and 35.4 us, credit withheld 53.9 and 53.8 %. That run has about 64 writes waiting for data and the reads issued among them, about 128 exchanges open a port, which is harsher than 64 exchanges a port in all. `small_io_writes` and `small_io_rate` give 3.173/3.181 and 2.485/2.505 M/s, responses up to 15.72 and 26.2 us. Offered at 2.8 M/s a port both complete at that rate within 4 us (`small_io_writes_2_8` worst 3.86 and 2.14 us, `small_io_rate_2_8` 2.82 and 2.04 us). At release 1.3 the block-then-frame runs gave 3.113 to 3.217 M/s within 16.51 us and 2.275 to 2.401 M/s within 31.98 us over seeds 1 to 6; this release was run on seed 1 only | writes: a write takes about 28 core cycles against 23.4, because every open of a new tag writes a victim back and installs a context in the context unit, shared by both ports; reads: the read scheduler fetches one read's descriptor at a time, and the four slots carry at most 1.44 M one-block reads/s (review row S12). Profiles at release 1.1. Reads offered faster than carried pile up in the start queue, a start waits about 14,600 core cycles there, and by then its context and descriptor chunk have left the caches, so its context read takes about 25 cycles against 10 and its first descriptor 77 against 33 (port streams note, Start path). The parked frames raise the worst responses |
 | `sram_corner` misses 450 MB/s: 361.8 and 360.1 MB/s in and 309.9 and 303.9 MB/s out per port, at 80.0 M SRAM accesses/s (64.0 % of 125 M), so the specification's 125 M bound is not measured at the corner's full rate. Load: 4,096 open exchanges, context cache and lanes full, three reads of 16 blocks to every five 544-byte write frames, 2 us answer | the write stream takes a frame's header only after the previous frame's data has left its buffer, so no map exists to fetch a chunk for while a miss is served, and every 544-byte frame waits a context fill and a whole chunk miss; the reads follow the write rate and the slots wait for answers |
