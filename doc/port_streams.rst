@@ -751,7 +751,7 @@ In ``one_block_writes_opened_ahead`` every frame meets a context and a walker li
      - 9.91 / 9.92
      - 9.71 / 9.69
 
-In all three builds each of the port's two walkers has a map parked for its chunk read about 79 % of the window, and a walker takes no other map while one is parked (walker note, Parked requests). A port's frames in this run are therefore paced at about 36 core cycles by the walkers' chunk reads, and the context read already lies inside that time. We expect a read ahead to pay only once a frame's chunk read is shorter or two maps of one walker can wait for chunks at once. The read-ahead stage was taken out. With ``make test-top-seeds`` on seeds 1 and 2 its other one-block runs stayed within 0.25 us of eee0a3d, and ``smoke_mixed``, ``write_fail_status_held``, ``exchange_timer_tag_reuse_mixed`` and ``gap_window_parked_16th`` passed on both.
+In all three builds each of the port's two walkers has a map parked for its chunk read about 79 % of the window, and a walker takes no other map while one is parked (walker note, Parked requests). A port's frames in this run are therefore paced at about 36 core cycles by the walkers' chunk reads, and the context read already lies inside that time. We expect a read ahead to pay only once a frame's chunk read is shorter or two maps of one walker can wait for chunks at once. The read-ahead stage was taken out. Out of context (``make time-stream``, seed 1) it had cost 138 logic cells and 93 flip-flops a port (9,798 and 4,761 against 9,660 and 4,668) and placed at 112.0 MHz against 117.6, with its worst path in the staging hold and none through the new logic. With ``make test-top-seeds`` on seeds 1 and 2 its other one-block runs stayed within 0.25 us of eee0a3d, and ``smoke_mixed``, ``write_fail_status_held``, ``exchange_timer_tag_reuse_mixed`` and ``gap_window_parked_16th`` passed on both.
 
 Status budget
 -------------
