@@ -107,6 +107,8 @@ The write stream takes a parked frame like any other, through the same header, d
 
 The wait only arises while a parked frame is held long enough for 16 frames to pass it, and it holds the link's frames behind it as a held block once did. A parked frame waits only for blocks ahead of it, so the wait always ends.
 
+Under one-block writes offered faster than the context unit takes them (``one_block_writes_3_92``, about 28.4 core cycles a write against 23.4), parked frames move the queue of waiting writes from the front end into the adapter. A frame whose tag is pending was once held in the front register, so the front end kept it unsent, and that wait fell before the frame's last byte reached the pins. Now up to 16 such frames are parked behind their blocks, already received, and the same wait counts in the response time. Over seeds 1 to 4 the worst response went from 12.51 to 13.64 us with release 1.2's dispatch to 15.42 to 16.18 us at the commit that brought in the parked frames (``08d55c2``), with the rate and the credit withheld unchanged. Parking one frame at a time brought it back to 12.88 to 14.00 us, but lowered ``rate_64_both_12_reads`` (350.4 and 348.8 against 362.5 and 353.2 MB/s out at seed 1) and some one-block figures, so it is not built. The bisection ran each point's ``rtl/`` under the testbench of commit ``eee0a3d`` (``make test-top-seeds``, seeds 1 to 4).
+
 Keeping the predecessor's intake number costs 8 flip-flops and 5 logic cells. Out of context (``make time-stream``) ``port_streams`` packs into 9,665 logic cells and 4,676 flip-flops, and reaches 118.0 and 117.0 MHz at seeds 1 and 2, against 9,660, 4,668, 117.6 and 113.8 MHz with the dispatch of release 1.4. The worst paths of both seeds run in the read stream, with no cell of the dispatch.
 
 The positions and the limit were measured against base 988d6d8 out of context (``make -f mk/stream.mk time-stream`` and ``pack-stream``, and ``synth_ecp5 -nowidelut`` of each module alone).
