@@ -120,7 +120,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | `rate_4k_contiguous` meets 450 MB/s out in the release run (451.3 and 450.3 MB/s) but on only one of six seeds at `35f4d00` (426.7 to 452.5 and 428.8 to 451.5 MB/s over seeds 1 to 6; five of six seeds met at release 1.3, 451.6 to 469.2); inbound 494.0 to 495.2 on every seed. Load: as `r1_rate_64` with 4 KB contiguous blocks and one read to a write, the cache answering in 2 us | the command unit's lane fill queue lowers it: the merge before it (`08affaa`) gives 432.8 to 467.1 MB/s over seeds 1 to 6, five of them meeting, and the merge of the queue (`e9a3c40`) gives on seeds 1 and 3 to 6 exactly the figures of the release. How the queue slows the read side of this load was not traced |
 | One-block writes to contexts not on chip miss 4 us: with 560 one-block writes (64 to 128 bytes) opened a port, then data for the first 64 of each port sent back to back, one frame each, so that their contexts and lists come back from the SRAM, responses leave up to 9.87 and 9.76 us after the last byte (`one_block_writes_opened_ahead`; 9.50 to 10.30 and 9.67 to 10.22 us over seeds 1 to 6 at `35f4d00`; 23.32 and 22.45 us at release 1.3). `one_block_writes_cold`, with 513 opened a port, gives 9.92 and 10.27 us in `make test-top` (9.67 to 10.37 and 9.34 to 10.12 over seeds 1 to 6), `one_block_writes_cold_one_port` 9.23 us on port A alone (8.94 to 9.69), and `one_block_writes_cold_32`, with 32 frames a batch, 5.60 and 6.19 us (5.29 to 5.79 and 5.48 to 6.00) | a miss parks in a fill table of two entries, so both ports' fills are in flight while hits go on, and the chunk reader takes the next read while the last chunk waits (context cache note). A port's frame takes about 36.6 core cycles against 22.3 of link time on average, and the frames of a batch queue. Meeting the bound needs a frame to cost at most about 25.6 cycles. Each of a port's two walkers has a map parked for its chunk read about 79 % of the window and takes no other map meanwhile, and this paces the frames. A write stream that reads the next frame's context ahead was built and left the interval at 36.3 cycles (port streams note, One-block writes). A shorter chunk read or a second parked map per walker is needed, and neither is built. The SRAM carries 54 % of its item rate in this run. The scenario does not check at the pins that each frame misses, and 513 opens leave a margin of two contexts |
 | `read_scattered_64` reaches 434.9 MB/s per port against 450 (64 read exchanges a port of 64 scattered 64-byte blocks, no writes, 2 us answer); the streams testbench's late-trailer run gives 5.03 bytes a cycle against 6.0 (listed miss) | the read sender waits about four cycles for each block's trailer and is idle for want of a complete slot; an 8-beat send queue (`03239b1`) reached 449.2 MB/s at release 1.0's RTL but cut `r1_rate_128` and was taken out |
-| One-block exchanges miss line rate and the status bound when offered at 3.92 M/s a port, in either order of command blocks and data frames. Load: both ports, one 64-byte block an exchange, a write in one data frame, the cache answering in 2 us, each port's tags 0 to 1,599 used once in order, measured over exchanges 700 to 1,500 of each port (release run, seed 1). With each write's command block followed at once by its data frame: writes alone (`one_block_writes_3_92`) complete at 3.170 and 3.194 M/s a port against 3.712, with responses up to 15.67 and 15.72 us after the last byte; writes and reads in turn (`one_block_mixed_3_92`) at 2.475 and 2.436 M/s against 3.846, with responses up to 26.2 and 22.4 us. With each command block sent as its exchange is issued, up to 64 writes ahead of their data frames, and the frames shuffled in windows of 16: writes alone (`one_block_writes_3_92_ahead`) at 2.961 and 2.899 M/s, responses up to 14.8 and 15.4 us, credit withheld 21.3 and 22.7 % of the front end's link words; writes and reads in turn (`one_block_mixed_3_92_ahead`) at 1.869 and 1.875 M/s, responses up to 32.8 and 35.4 us, credit withheld 53.9 and 53.8 %. That run has about 64 writes waiting for data and the reads issued among them, about 128 exchanges open a port, which is harsher than 64 exchanges a port in all. `small_io_writes` and `small_io_rate` give 3.173/3.181 and 2.485/2.505 M/s, responses up to 15.72 and 26.2 us. Offered at 2.8 M/s a port both complete at that rate within 4 us (`small_io_writes_2_8` worst 3.86 and 2.14 us, `small_io_rate_2_8` 2.82 and 2.04 us). At release 1.3 the block-then-frame runs gave 3.113 to 3.217 M/s within 16.51 us and 2.275 to 2.401 M/s within 31.98 us over seeds 1 to 6; this release was run on seed 1 only | writes: a write takes about 28 core cycles against 23.4, because every open of a new tag writes a victim back and installs a context in the context unit, shared by both ports; reads: the read scheduler fetches one read's descriptor at a time, and the four slots carry at most 1.44 M one-block reads/s (review row S12). Profiles at release 1.1. Reads offered faster than carried pile up in the start queue, a start waits about 14,600 core cycles there, and by then its context and descriptor chunk have left the caches, so its context read takes about 25 cycles against 10 and its first descriptor 77 against 33 (port streams note, Start path). The parked frames raise the worst responses |
+| One-block exchanges miss line rate and the status bound when offered at 3.92 M/s a port, in either order of command blocks and data frames. Load: both ports, one 64-byte block an exchange, a write in one data frame, the cache answering in 2 us, each port's tags 0 to 1,599 used once in order, measured over exchanges 700 to 1,500 of each port (release run, seed 1). With each write's command block followed at once by its data frame: writes alone (`one_block_writes_3_92`) complete at 3.170 and 3.194 M/s a port against 3.712, with responses up to 15.67 and 15.72 us after the last byte; writes and reads in turn (`one_block_mixed_3_92`) at 2.475 and 2.436 M/s against 3.846, with responses up to 26.2 and 22.4 us. With each command block sent as its exchange is issued, up to 64 writes ahead of their data frames, and the frames shuffled in windows of 16: writes alone (`one_block_writes_3_92_ahead`) at 2.961 and 2.899 M/s, responses up to 14.8 and 15.4 us, credit withheld 21.3 and 22.7 % of the front end's link words; writes and reads in turn (`one_block_mixed_3_92_ahead`) at 1.869 and 1.875 M/s, responses up to 32.8 and 35.4 us, credit withheld 53.9 and 53.8 %. That run has about 64 writes waiting for data and the reads issued among them, about 128 exchanges open a port, which is harsher than 64 exchanges a port in all. `small_io_writes` and `small_io_rate` give 3.173/3.181 and 2.485/2.505 M/s, responses up to 15.72 and 26.2 us. Offered at 2.8 M/s a port both complete at that rate within 4 us (`small_io_writes_2_8` worst 3.86 and 2.14 us, `small_io_rate_2_8` 2.82 and 2.04 us). At release 1.3 the block-then-frame runs gave 3.113 to 3.217 M/s within 16.51 us and 2.275 to 2.401 M/s within 31.98 us over seeds 1 to 6; this release was run on seed 1 only | writes: a write takes about 28 core cycles against 23.4, because every open of a new tag writes a victim back and installs a context in the context unit, shared by both ports; reads: the read scheduler fetches one read's descriptor at a time, and the four slots carry at most 1.44 M one-block reads/s (review row S12). Profiles at release 1.1. Reads offered faster than carried pile up in the start queue, a start waits about 14,600 core cycles there, and by then its context and descriptor chunk have left the caches, so its context read takes about 25 cycles against 10 and its first descriptor 77 against 33 (port streams note, Start path). Traced over seeds 1 to 4 by running each commit's RTL under the testbench of `eee0a3d`: release 1.2 gives 3.160 to 3.229 M/s within 12.51 to 13.64 us for writes and 2.603 to 2.666 M/s within 19.29 to 20.27 us mixed. The parked frames (`08d55c2`) raised the writes' worst response to 15.42 to 16.18 us at an unchanged rate, because a frame of a pending tag that the front end once kept unsent now waits inside the adapter, where its wait counts (port streams note, Parked frames). The start queue (`278be85`) lowered the mixed rate to 2.231 to 2.349 M/s, and the fill table (`631a064`) won part of it back. The passing limit and the chained floor change none of these figures. Parking one frame at a time gave 12.88 to 14.00 us but lowered other figures, and is not built. With the command blocks sent ahead, the worst response over seeds 1 to 4 is 16.45 us (15.11 to 15.92 at release 1.2) |
 | `sram_corner` misses 450 MB/s: 361.8 and 360.1 MB/s in and 309.9 and 303.9 MB/s out per port, at 80.0 M SRAM accesses/s (64.0 % of 125 M), so the specification's 125 M bound is not measured at the corner's full rate. Load: 4,096 open exchanges, context cache and lanes full, three reads of 16 blocks to every five 544-byte write frames, 2 us answer | the write stream takes a frame's header only after the previous frame's data has left its buffer, so no map exists to fetch a chunk for while a miss is served, and every 544-byte frame waits a context fill and a whole chunk miss; the reads follow the write rate and the slots wait for answers |
 | The SRAM's derived worst case (specification, SRAM bandwidth and pool) needs up to 151.5 M cycles a second, 121 % of the SRAM, if every read item follows a write item at once; without idle cycles it is 120.9 M (review row S27) | a read that follows a write waits one idle cycle for the bus turnaround (I/O timing budgets, SRAM), and the SRAM arbiter takes its sources in turn without grouping reads and writes; releasing the data pins earlier would have to fall in a 0.5 ns window between the SRAM's write hold and its turn-on, narrower than the output paths' spread. `sram_corner` runs with the idle cycle at 77.5 M accesses/s |
 | The SRAM's read-to-write turnaround keeps 0.19 ns (review row S28) | it rests on the assumed SRAM turn-off time (tCHZ 3.5 ns); a part that passes the read capture with a clock-to-output up to about 6.6 ns would drive against the adapter for about 0.3 ns at every read-to-write turn, so the budget needs a part limit of 3.69 ns, which no device figure confirms |
@@ -143,14 +143,14 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | A data frame that would pass a parked frame by 16 or more frames waits in the dispatch's front register, and the link's frames behind it wait with it, until the parked frame enters the write stream. While a parked frame that follows a parked frame of its tag waits, the count starts from an older frame, so the wait can be longer. How often this happens in the top-level scenarios was not measured; with the passing limit alone, before the lane fill queue, `latency_open_burst_64` gave 7.51 and 8.44 us against 7.51 and 8.72 us at release 1.3. Intake numbers are kept modulo 256, so chained frames waiting without a break while more than 240 data frames are parked and leave would let a frame pass unchecked; no scenario comes near that | the tracker has one fragment slot per link position of the gap rule's window, and a frame 16 positions ahead of one it has not seen would find its slot held by a newer fragment (port streams note, Parked frames) |
 | A `GAP` proved at a link position whose frame never reaches the tracker (dropped or failed by the write stream's context stage) is reported at the next frame that takes the same slot, up to 16 positions later, or at a late frame of its own exchange, not at the proving frame. A fragment whose slot no tracker frame takes for 128 positions can be taken as in time by a late frame of its exchange, because the tracker keeps positions modulo 256 | frames dropped before the tracker pass it no verdict; the outcome is otherwise exact (block CRC units note, Exchange table, fragments and the gap rule) |
 | A retrain of the adapter while the front end stays `ACTIVE` discards the front end's units received in `TRAIN` without a NAK (review row S40, found by reading; a scratch link case did not show a frame waiting for the replay timer) | the adapter trains with `LOCKED` while its receiver is aligned, so the front end does not retrain and has no replay of its own; asking for both replays in the first unit after every return to `ACTIVE` was not built |
-| A priority NAK asked for at a header error or by a hunted unit is repeated every 32.8 us until an abort arrives, 10 priority NAKs in 300 us of quiet link after one header error in a scratch scenario (review row S41) | a repeat that finds nothing to replay is allowed by the interface; letting it lapse was not built |
+| A priority NAK asked for at a header error is repeated every 32.8 us until an abort arrives, 10 priority NAKs in 300 us of quiet link after one header error in a scratch scenario (review row S41) | a repeat that finds nothing to replay is allowed by the interface; letting it lapse was not built |
 | The interface does not yet say that the adapter holds the priority acknowledgement while its priority store holds more than 253 words, about 12.8 us for a full window of aborts of cold contexts by our reading (review row S42) | the held acknowledgement came with this release's mend of the priority NAKs; the interface text and the longest hold were not written |
 | In `peer_retrain_cut_responses` the responses due while the front end retrains after cutting a frame leave up to 9.65 us after their last byte (port B out of `ACTIVE` 4.68 to 4.88 us over seeds 1 to 6). The scenario allows the 4 us plus the 8.4 us retrain bound of the verification note's link outages, because the interface gives status no allowance for a retrain, so against 4 us alone it misses | a response waits for the retrain and the replay; whether the specification's 4 us should hold across a front end's retrain is not stated |
 | `make test-top-seeds` tables a run as broken when its comparison lists fewer problems than it counts, as `latency_open_burst_64_small` does on seeds 4 and 6 with more than 20 late responses | the comparison prints at most 20 problems, and the table takes an unlisted problem as one that may not be a target miss |
 | A late abort of a tag's previous exchange, for example one replayed after a priority NAK behind the block that reuses the tag, can end the new exchange `ABORTED`; the open waits only for the abort held in the abort register (review row S30, serious) | the interface does not forbid a reuse while an abort is unacknowledged; neither that rule nor taking acknowledged aborts before a later open was built |
 | Review rows S33 to S36 (minor, open): every frame failed at classification is probed and the probes stall classification, about 3.3 us for repeated failures of one exchange by reading; a `write_fail` from classification can overtake an earlier frame's failure still in the tracker, so the exchange ends `COUNT_MISMATCH` instead of, say, `OVERLAP`; an abort for a tag whose block waits in the queue (up to about 12 us) is dropped with up to three of its 4 us resends; a bad block that reuses a tag still waits out the 96-cycle hold | found by reading after the RTL landed (design review, rows S29 to S36); no test reaches them |
-| After a front end cuts a frame by retraining, the link case `peer_retrain_cut` meets its retrain limits on seeds 1 to 12 (review row S38, fixed in release 1.4 by a replay of both channels once the peer is seen `ACTIVE`), but with 0.69 us in hand on the priority limit of 13.7 us on seed 10. There the adapter's receiver took a false header of 825 words from the cut frame's tail, outside a hunt, saw the peer's `LOCKED` only inside that body, and returned to `ACTIVE` 4.1 us after the peer. Only seeds 1 to 12 were run | outside a hunt the receiver takes any length that passes the header check; checking the length and number there as while hunting was not tried |
-| The receiver finds a lost word boundary 4.4 to 12.3 us after a slip in the link case `realign` (3.7 to 12.0 us at release 1.3, 0.3 to 2.9 us at release 1.1); two damaged units within one hunt can pass the 768-word limit and cost a scan; a payload hunted through after a header error still retrains the transmitter once if it holds a whole 64-byte training sequence, and eight `IDLE`-valued payload words each followed by another word still cost a 25.6 us scan; while hunting, a peer that sends only `IDLE` is taken as ready only at its next unit. Only one-byte slips are simulated | the rescan rule trades detection time for never rescanning on a hunt that an intact boundary can explain (link layer note, Word boundary); inside a hunt the receiver cannot tell payload from fill or training words, and these are the limits of the rules it uses there. Two- and three-byte slips were checked by reading only |
+| After a front end cuts a frame by retraining, the link case `peer_retrain_cut` meets its retrain limits on seeds 1 to 12 (review row S38, fixed in release 1.4 by a replay of both channels once the peer is seen `ACTIVE`), but with 0.69 us in hand on the priority limit of 13.7 us on seed 10 (the same figures with the receiver of `98fe5be`). There the adapter's receiver took a false header of 825 words from the cut frame's tail, outside a hunt, saw the peer's `LOCKED` only inside that body, and returned to `ACTIVE` 4.1 us after the peer. Only seeds 1 to 12 were run | outside a hunt the receiver takes any length that passes the header check; checking the length and number there as while hunting was not tried |
+| The receiver finds a lost word boundary 4.4 to 32.6 us after a slip in the link case `realign` (4.4 to 12.3 us at release 1.4), and 31.8 to 35.1 us after it under back-to-back long frames (`realign_under_load`, seeds 1 to 6), because a hunt may now run for 3,072 words (24.6 us at full load) before the boundary is taken as lost. A second error within one hunt, such as a damaged first frame of the replay, can pass that limit and cost a scan. A hunted unit that the receiver writes or takes in (its false number the expected one by chance, about one in 4,096) is not watched for the replay's header, and neither is the hunted unit's CRC word, so a replay whose first header falls there waits for the 32.8 us NAK repeat. A payload hunted through after a header error still retrains the transmitter once if it holds a whole 64-byte training sequence, and eight `IDLE`-valued payload words each followed by another word still cost a 25.6 us scan; while hunting, a peer that sends only `IDLE` is taken as ready only at its next unit. Only one-byte slips are simulated | the limit covers the longest hunt that an intact boundary can give before the replay's first frame passes its frame CRC, two units of each side and both pipelines (link layer note, Word boundary), so detection is slower than with the old count, which restarted at false headers and never ended under resends; inside a hunt the receiver cannot tell payload from fill or training words, and these are the limits of the rules it uses there. Two- and three-byte slips were checked by reading only |
 | The early last-flag cases of `write_fail_status_held_early` and `write_fail_status_after_stop` pass on release 1.1 too, so they guard the rule without having caught a fault | no input we tried made an early last flag meet the held status on that RTL |
 | A frame that ends at the exchange byte count without the last flag is answered `COUNT_MISMATCH` by the adapter and `GOOD` by the reference model | the interface does not say which is right; no committed scenario sends such a frame |
 | The reference model starts the gap rule's 16 frames at an exchange's frame with the last flag, and the adapter at every frame it holds beyond the covered count, as the interface specification states (Data frame). They can disagree on orders in which a frame is held for more than 16 frames, which the interface's window of 16 does not allow. Both count every good data frame of the port, in link order | the model was not changed, and no scratch runs near the boundary were made after the change to link positions; the committed scenarios keep away from the boundary |
