@@ -2060,6 +2060,53 @@ def one_block_writes_cold_32(b):
 
 
 @scenario("long", 100000)
+def one_block_writes_opened_ahead_lists(b):
+    # Each port opens 560 one-block writes (blocks of 64 to 128 bytes) and six writes of 64
+    # commands of four 64-byte blocks, all with their data held, so that contexts and lists go to
+    # the SRAM. Then the data of 64 exchanges of one port at a time, oldest opened first, one
+    # frame each, shuffled in windows of 16 and sent back to back, ports A and B in turn, each
+    # batch once the one before is answered. The other exchanges are aborted.
+    b.setup(timeout_us=100000, read_delay=(2000, 2000))
+    batches, size = 4, 64
+    specs, held = [[], []], [[], []]
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        for tag in range(560):
+            specs[port].append(b.write_spec(tag, [[b.rng.randrange(64, 132, 4)]], scatter=True))
+            b.open(port, specs[port][-1])
+        for tag in range(560, 566):
+            held[port].append(b.write_spec(tag, [[64] * 4] * 64, scatter=True))
+            b.open(port, held[port][-1])
+        b.emit(actor, "wait_sent")
+        # acknowledged blocks can still wait in the receive buffer for the parser
+        b.wait_us(port, 50)
+        b.mark(actor, "%s_opened" % actor)
+    previous = None
+    for batch in range(batches):
+        for port in (0, 1):
+            actor = b.port_actor(port)
+            for other in (0, 1):
+                b.wait_mark(actor, "%s_opened" % b.port_actor(other))
+            if previous:
+                b.wait_mark(actor, previous)
+            sent = specs[port][batch * size:(batch + 1) * size]
+            frames = [spec.frames()[0] for spec in sent]
+            b.frames(port, [frames[i] for i in window_order(len(frames), b.rng)])
+            # the aborts' responses would queue ahead of the writes' on the priority channel
+            for spec in sent:
+                b.wait_response(port, spec.tag)
+            previous = "%s_batch_%d" % (actor, batch)
+            b.mark(actor, previous)
+    for port in (0, 1):
+        actor = b.port_actor(port)
+        b.wait_mark(actor, previous)
+        for spec in specs[port][batches * size:] + held[port]:
+            b.abort(port, spec.tag)
+        b.latency_all.append((port, 4.0))
+    b.finish()
+
+
+@scenario("long", 100000)
 def sram_corner(b):
     # 4,096 open exchanges of 16 blocks of 64 bytes, the context cache and the lanes full, while
     # each port reads at full rate and writes to exchanges spread over all of them, with the cache
@@ -3211,6 +3258,55 @@ def latency_start_interleaved(b):
             frames = [first] + [w for w in frames if w is not first]
             frames = behind(frames, 354, 316)
         b.issue_ahead(port, specs, frames)
+    b.finish()
+
+
+def round_shapes(b, count):
+    # Every third exchange is a write of one block of 64 to 252 bytes in one frame. The others
+    # are 40 % reads, one to eight commands of one or two blocks of 64 to 1,024 bytes, and write
+    # frames of 4 to 2,048 bytes.
+    shapes = []
+    for index in range(count):
+        if index % 3 == 2:
+            shapes.append((False, [[4 * b.rng.randint(16, 63)]], [2048]))
+            continue
+        read = b.rng.random() < 0.4
+        blocks = [[4 * round(16 * 16 ** b.rng.random()) for _ in range(b.rng.randint(1, 2))]
+                  for _ in range(b.rng.randint(1, 8))]
+        sizes = [4 * b.rng.randint(1, 512) for _ in range(8)]
+        shapes.append((read, blocks, sizes))
+    return shapes
+
+
+@scenario("full", 3000)
+def latency_interleaved_mixed_12(b):
+    # Forty rounds of twelve exchanges started together on both ports, each round on fresh tags
+    # once every exchange of the round before has its response. Each command block is sent as its
+    # exchange is issued, ahead of the data frames. The front ends take the exchanges for data
+    # newest first, one exchange's frames after another, shuffled in windows of 16, so the first
+    # frames after a round's blocks often belong to blocks at the back of the burst. The cache
+    # answers within 2 us and never stops the output bus. Every response within 4 us of its start
+    # point.
+    b.setup(timeout_us=100000, read_delay=(200, 2000))
+    rounds, count = 40, 12
+    tags = [b.rng.sample(range(2048), rounds * count) for _ in (0, 1)]
+    for round_ in range(rounds):
+        for port in (0, 1):
+            specs, writes = [], []
+            for tag, (read, blocks, sizes) in zip(tags[port][round_ * count:], round_shapes(b, count)):
+                spec = b.read_spec(tag, blocks) if read else b.write_spec(tag, blocks)
+                specs.append(spec)
+                if not read:
+                    writes.append(spec.frames(sizes))
+                b.latency.append((port, tag, 4.0))
+            if round_:
+                for other in (0, 1):
+                    b.wait_mark(b.lane_actor(port), "%s_round_%d" % (b.port_actor(other), round_))
+            frames = [words for write in writes[::-1] for words in write]
+            b.issue_ahead(port, specs, [frames[i] for i in window_order(len(frames), b.rng)])
+        for port in (0, 1):
+            b.wait_all(port)
+            b.mark(b.port_actor(port), "%s_round_%d" % (b.port_actor(port), round_ + 1))
     b.finish()
 
 
