@@ -451,6 +451,12 @@ Tests
    * - ``one_block_writes_cold_32``
      - ``one_block_writes_cold`` with the data of 32 exchanges a port sent back to back instead of 64
      - 
+   * - ``latency_interleaved_mixed_12``
+     - forty rounds of twelve exchanges started together on both ports, each round on fresh tags once the round before is answered: 40 % reads, one to eight commands of one or two blocks of 64 to 1,024 bytes, write frames of 4 to 2,048 bytes, and every third exchange a write of one block of 64 to 252 bytes in one frame. Each command block is sent as its exchange is issued, and the front ends take the exchanges for data newest first, with the frames shuffled in windows of 16. The cache answers within 2 us. Every response within 4 us of its start point. Fails on this design, because a small write's frame parked behind its block enters the write stream only after a long frame of another tag that started into it while the block waited for its check (see Parked frames behind long frames)
+     - 
+   * - ``one_block_writes_opened_ahead_lists`` (long)
+     - each port opens 560 one-block writes (blocks of 64 to 128 bytes) and six writes of 64 commands of four 64-byte blocks with their data held, so that contexts and lists go to the SRAM. Then four batches a port, ports A and B in turn, each once the one before is answered, send the data of the next 64 exchanges opened, one frame each, shuffled in windows of 16 and back to back. Every response within 4 us of its last byte. Fails on this design, as ``one_block_writes_opened_ahead`` does, because a port's write stream sends a frame's context read only after the previous frame's map, so the frames of a batch wait for their context fills one at a time (see Parked frames behind long frames)
+     - 
 
 Results of the full list
 ------------------------
@@ -687,6 +693,34 @@ On the dispatch of release 1.4 we ran it with ``make test-top-seeds`` on seeds 1
      - passes, worst response 1.27 to 1.28 us
 
 The second piece is 60, 64 and 68 bytes long in rounds 15 to 17 and 88 and 92 bytes in rounds 52 and 53. Each failing round ends its 256-byte write ``GAP`` with the whole byte count (260) as residual, and none of its writes reaches the cache. The worst response on the dispatch of release 1.4 is 1.27 or 1.28 us. With a probe in a scratch copy of the dispatch, seed 1 parked the first piece as a chained frame in 39 rounds and seed 4 in 40, and in exactly the rounds that fail (3 and 4) the predecessor had already left and the floor was taken from the last write's parked piece, about 3.6 us before each ``GAP``. With the floor from intake minus 16, ``smoke_mixed`` and the six other ``gap_window_*`` scenarios pass on seed 1, and every frame behind the first piece waits until it leaves the queue. A second scratch copy with that change gave 2.10 to 2.11 us on seeds 1 to 6 (``make test-top-seeds``), worst in the rounds that park on the stale look-up. With the floor of this design the frames up to 15 intake numbers after the second piece still pass, and the worst response stays that of release 1.4. In the same ``make test-top-seeds`` run on seeds 1 to 6, ``smoke_mixed``, the six other ``gap_window_*`` scenarios, ``latency_start_interleaved``, ``latency_open_burst_64``, ``one_block_writes_3_92`` and ``one_block_writes_3_92_ahead`` gave outputs identical to those of the dispatch of release 1.4, and so did the 19 rate runs of the long list, run on seed 1 with ``--phases`` as ``make test-top-seeds`` runs them. A run takes about 12 s.
+
+Parked frames behind long frames, and lists opened ahead
+--------------------------------------------------------
+
+``latency_interleaved_mixed_12`` and ``one_block_writes_opened_ahead_lists`` show two status misses of the design, and neither is mended here. We ran both with ``make test-top-seeds`` on seeds 1 to 3 at commit 98fe5be's RTL, and ``latency_interleaved_mixed_12`` also by hand with the same command line on seeds 4 to 6 and as ``make test-top`` runs it (seed 1 without ``--phases``, 5.74 and 2.95 us).
+
+.. list-table:: Worst response after its start point, port A / port B (limit 4 us)
+   :header-rows: 1
+
+   * - Scenario
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seeds 4 to 6
+   * - ``latency_interleaved_mixed_12``
+     - 5.73 / 2.96 us
+     - 3.99 / 5.91 us
+     - 5.60 / 5.68 us
+     - 2.92 / 6.30, 4.15 / 6.72, 2.87 / 5.18 us
+   * - ``one_block_writes_opened_ahead_lists``
+     - 20.35 / 20.00 us
+     - 20.76 / 19.80 us
+     - 20.87 / 20.71 us
+     - not run
+
+In ``latency_interleaved_mixed_12`` one to six responses miss on each seed. We traced every miss of seeds 1 to 6 with a probe in a scratch copy of the dispatch, not kept, that logs each block's verdict and each frame's entry into the write stream. Every miss is a one-frame write whose frame arrived right behind the round's last blocks and was parked. The frame could leave the block queue once its block had been checked and the blocks queued ahead of it had gone to the command unit, 0.18 to 0.58 us after its last byte. Shortly before that, or in one case a cycle after it, a frame of 968 to 1,944 bytes of another tag had started into the write stream. The write stream's header and data entries change hands only at a frame's end, and a frame from the link enters them as it arrives, so the parked frame entered only when that frame had arrived. For example, on seed 2 the 164-byte frame of port B's tag 991 had its last byte in at 1,026.87 us, its block was checked at 1,027.20 us, tag 148's 1,824-byte frame entered at 1,027.07 us, and tag 991's frame entered at 1,030.72 us. The response left at 1,032.78 us, 5.91 us after the last byte. With every fourth exchange a one-frame write instead of every third, four of six seeds missed.
+
+In ``one_block_writes_opened_ahead_lists`` 213 to 226 of the 256 responses of each port miss. The front end sends each batch at link rate (0.25 us a frame), and the responses of a batch leave 0.47 to 0.55 us apart, so the last frames of a batch wait about 20 us. That is more than the 36.6 core cycles a frame (0.41 us) that the context cache note gives for ``one_block_writes_opened_ahead`` (Two fills in flight and overlapped chunk reads), where a port's write stream sends a frame's context read only after the previous frame's map, so each port has one context read outstanding. We did not profile this run, and where the rest of the time goes was not traced. Scratch edits of the scenario on seed 1, not kept, gave 19.95 / 20.77 us without the six long lists, 19.97 / 20.17 us with them opened first, 20.78 / 22.20 us with them spread among the others, and 19.72 / 18.30 us and 17.92 / 19.60 us with each batch taken at random or newest opened first. The six lists therefore move the worst response by at most about 1.5 us in our runs.
 
 Rate runs
 ---------
