@@ -64,7 +64,7 @@ Placement
 .. image:: floorplan.png
 
 The picture shows where each top-level instance was placed in seed 1, the
-committed seed, of release 1.4's run (``runs/2026-12-24-release-1-4``), one
+committed seed, of release 1.5's run (``runs/2026-12-26-release-1-5``), one
 colour per instance and one pixel per LUT or flip-flop, with the two regions
 visible as the split between the ports' colours. It is a copy of the run
 record's picture, which ``scripts/flow_picture.py`` draws from the seed's

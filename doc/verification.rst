@@ -63,7 +63,7 @@ Running
      - 2 minutes with the build, 5 s of simulation
    * - ``make -f mk/top.mk test-top``
      - the full list below
-     - 13 minutes for 104 scenarios beside the release run's other jobs (release 1.4)
+     - 23 minutes for 107 scenarios with three jobs beside the release run's other jobs (release 1.5)
    * - ``make -f mk/top.mk test-top-long``
      - the rate runs, outside CI, with every figure collected in ``build/top/dut/figures.txt``
      - 6.7 minutes for seventeen runs with ``TOP_JOBS=5``
@@ -461,7 +461,7 @@ Tests
 Results of the full list
 ------------------------
 
-At release 1.4 (commit 32c8fbb), with ``TOP_SEED=1``, 99 of the 104 full scenarios and ``smoke_mixed`` pass, and ``one_block_writes_cold``, ``one_block_writes_cold_one_port``, ``one_block_writes_cold_32``, ``latency_open_burst_64`` and ``latency_open_burst_64_small`` miss the 4 us response bound (known issues in the README). At release 1.3 (commit aa8614b) 88 of the 91 full scenarios of its list passed. At commit 2499d23, which adds ``gap_window_stale_park``, with ``TOP_SEED=1``, 99 of the 105 full scenarios pass. ``gap_window_stale_park`` fails in rounds 16 and 52 (review row S39), and ``one_block_writes_cold`` (9.93 and 10.27 us), ``one_block_writes_cold_one_port`` (9.23 us), ``one_block_writes_cold_32`` (5.60 and 6.19 us), ``latency_open_burst_64`` (4.82 us on port B) and ``latency_open_burst_64_small`` (5.67 and 6.92 us) miss the 4 us response bound, as the known issues in the README say. With the gap rule counted in link positions, 92 of the 94 full scenarios of the list at that time pass with ``TOP_SEED=1``, and ``latency_open_burst_64`` (7.51 and 8.44 us) and ``one_block_writes_cold`` (22.00 and 22.20 us) fail. At commit 255509c, with ``TOP_SEED=1``, all 47 smoke and full scenarios passed, ``READ_TIMEOUTS`` read as 0 in every scenario that does not time a read out. At 81d8716 42 of 47 passed, at f4cafca 41 of 46 and at cf41f65 38. The scenarios that passed since 81d8716 are these:
+At release 1.5 (commit 98fe5be), with ``TOP_SEED=1``, 102 of the 107 full scenarios pass, and ``one_block_writes_cold``, ``one_block_writes_cold_one_port``, ``one_block_writes_cold_32``, ``latency_open_burst_64`` and ``latency_open_burst_64_small`` miss the 4 us response bound with the figures of release 1.4 (known issues in the README); ``latency_interleaved_mixed_12``, added after that commit, misses it as well. At release 1.4 (commit 32c8fbb), with ``TOP_SEED=1``, 99 of the 104 full scenarios and ``smoke_mixed`` pass, and ``one_block_writes_cold``, ``one_block_writes_cold_one_port``, ``one_block_writes_cold_32``, ``latency_open_burst_64`` and ``latency_open_burst_64_small`` miss the 4 us response bound (known issues in the README). At release 1.3 (commit aa8614b) 88 of the 91 full scenarios of its list passed. At commit 2499d23, which adds ``gap_window_stale_park``, with ``TOP_SEED=1``, 99 of the 105 full scenarios pass. ``gap_window_stale_park`` fails in rounds 16 and 52 (review row S39), and ``one_block_writes_cold`` (9.93 and 10.27 us), ``one_block_writes_cold_one_port`` (9.23 us), ``one_block_writes_cold_32`` (5.60 and 6.19 us), ``latency_open_burst_64`` (4.82 us on port B) and ``latency_open_burst_64_small`` (5.67 and 6.92 us) miss the 4 us response bound, as the known issues in the README say. With the gap rule counted in link positions, 92 of the 94 full scenarios of the list at that time pass with ``TOP_SEED=1``, and ``latency_open_burst_64`` (7.51 and 8.44 us) and ``one_block_writes_cold`` (22.00 and 22.20 us) fail. At commit 255509c, with ``TOP_SEED=1``, all 47 smoke and full scenarios passed, ``READ_TIMEOUTS`` read as 0 in every scenario that does not time a read out. At 81d8716 42 of 47 passed, at f4cafca 41 of 46 and at cf41f65 38. The scenarios that passed since 81d8716 are these:
 
 .. list-table::
    :header-rows: 1
@@ -783,7 +783,7 @@ The one-block runs open 1,600 tags a port, 3,200 in all against the 1,024 contex
 
 The command blocks are offered at a fixed interval. When the front end's queue is full a slot is missed, and up to eight missed slots are made up as soon as there is room, so an overloaded run offers bursts. The worst response time of an overloaded run is the time an exchange waits in the adapter's queues behind those bursts. It depends on the offer and on the window as much as on the design.
 
-Results at commit 8e93245 (release 1.2), port A / port B, from one ``make test-top-long`` with ``TOP_SEED=1`` in the release run, follow. The figures of release 1.4 (commit 32c8fbb), several of them over seeds 1 to 6 with ``make test-top-seeds``, are in the README's known issues, and most of its rates are lower than these:
+Results at commit 8e93245 (release 1.2), port A / port B, from one ``make test-top-long`` with ``TOP_SEED=1`` in the release run, follow. The figures of release 1.5 (commit 98fe5be, equal to release 1.4's in ``make test-top-long``), several of them over seeds 1 to 6 with ``make test-top-seeds``, are in the README's known issues, and most of its rates are lower than these:
 
 .. list-table::
    :header-rows: 1

@@ -52,7 +52,7 @@ Build products go to `build/`, which may be a link to a folder elsewhere.
 
 ## Release 1.5
 
-Release 1.5 is commit `98fe5be` on grade 8. It mends the two defects below, each shown by tests that fail on release 1.4 and pass now. Three reported status and rate misses are not mended in this release, and each is in the known issues with the cause found: a small write frame parked behind its block that waits for long frames of other tags entering the write stream (`latency_interleaved_mixed_12`, `latency_open_burst_64`, `latency_open_burst_64_small`), one-block writes to contexts opened ahead (`one_block_writes_opened_ahead`, `one_block_writes_opened_ahead_lists`), and the one-block load offered at 3.92 M/s a port. Every check below was run from clean checkouts of that commit (run record `runs/RUNDIR`). The new layout is a full-size run of its own, not an ECO of release 1.4, so no ECO script or patch is kept. Later commits change documents, run records and tests only. Release 1.4 was commit `32c8fbb` (`runs/2026-12-24-release-1-4`), release 1.3 commit `aa8614b`, release 1.2 commit `8e93245`, release 1.1 commit `961cc42` and release 1.0 commit `414e1dc`. Grade 7 is the next step and is not part of this release.
+Release 1.5 is commit `98fe5be` on grade 8. It mends the two defects below, each shown by tests that fail on release 1.4 and pass now. Three reported status and rate misses are not mended in this release, and each is in the known issues with the cause found: a small write frame parked behind its block that waits for long frames of other tags entering the write stream (`latency_interleaved_mixed_12`, `latency_open_burst_64`, `latency_open_burst_64_small`), one-block writes to contexts opened ahead (`one_block_writes_opened_ahead`, `one_block_writes_opened_ahead_lists`), and the one-block load offered at 3.92 M/s a port. Every check below was run from clean checkouts of that commit (run record `runs/2026-12-26-release-1-5`). The new layout is a full-size run of its own, not an ECO of release 1.4, so no ECO script or patch is kept. Later commits change documents, run records and tests only. Release 1.4 was commit `32c8fbb` (`runs/2026-12-24-release-1-4`), release 1.3 commit `aa8614b`, release 1.2 commit `8e93245`, release 1.1 commit `961cc42` and release 1.0 commit `414e1dc`. Grade 7 is the next step and is not part of this release.
 
 | Defect | Change | Test |
 |---|---|---|
@@ -65,10 +65,10 @@ Release 1.5 is commit `98fe5be` on grade 8. It mends the two defects below, each
 | Status within 4 us of an exchange's last byte | missed in `latency_open_burst_64` (port B 4.82 us; 4.57 to 4.95 us on seeds 1 to 3, both ports meet on seeds 4 to 6), `latency_open_burst_64_small` (5.67 and 6.92 us), `one_block_writes_cold` (9.92 and 10.27 us), `one_block_writes_cold_one_port` (9.23 us), `one_block_writes_cold_32` (5.60 and 6.19 us), `one_block_writes_opened_ahead` (9.87 and 9.76 us) and under one-block load offered at 3.92 M/s a port (responses up to 26.2 us in `small_io_rate`, 15.72 us in `small_io_writes`), and in the two scenarios added after the release commit for reported misses, `latency_interleaved_mixed_12` (5.73 and 2.96 us on seed 1, up to 6.72 us over seeds 1 to 6) and `one_block_writes_opened_ahead_lists` (19.80 to 20.87 us over seeds 1 to 3); `peer_retrain_cut_responses` passes only with the 8.4 us retrain allowance (9.65 us). Met in every other scenario of the full list that checks it, among them `header_error_false_header` (2.69 to 2.80 us from the last copy over seeds 1 to 6), `header_error_hunt` (2.80 us), `latency_open_burst_32_small` (3.13 us), `latency_start_interleaved` (3.14 us), `latency_start_burst` (3.02 us), `read_data_frame_fails` (2.94 us), `read_data_frame_mixed` (2.81 us), `write_training_words_repeat` (2.59 us), `latency_outbound_errors` (1.81 us), `open_burst_rounds` (1.38 us), `latency_block_burst` (1.26 us) and the `gap_window_*` scenarios (at most 1.28 us) |
 | A port's exchanges aborted with status within 100 us of its clock stopping, the other port undisturbed | met (`r7_clock_stop_mid_frame`, `r11_clock_loss_2048`) |
 | nextpnr meets every clock on the committed seed and at least one of three others, all four reported, no allow-fail or allow-unconstrained option | met: all four seeds meet every clock, the core at 95.02, 100.80, 98.53 and 101.65 MHz against 90; the least margin of another clock is seed 1's rx_b at 143.43 MHz against 125; committed seed 1; no allow-fail or allow-unconstrained option |
-| Hold met | met within nextpnr's timing model: OpenSTA with each seed's routed SDF finds hold slack of HOLD ns or more on every clock of every seed; the model gives the global clock network no delay or skew (known issues) |
+| Hold met | met within nextpnr's timing model: OpenSTA with each seed's routed SDF finds hold slack of 0.263 ns or more on every clock of every seed; the model gives the global clock network no delay or skew (known issues) |
 | Every port has its pin and I/O standard | met (`make check-pins`, 292 pins) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met: all XSYN paths between clocks of the synthesized netlist and XROUTE of each routed netlist match one of the 116 rows of the crossing table in the clock and reset plan, with their synchronizers, and every row keeps its bound on every seed |
-| Each external interface has a timing budget with its assumed figures marked | met: the I/O timing note gives each interface the release run's routed figures beside the database figures and the marked assumed figures, every margin positive IOMARGINS |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met: all 1,377 paths between clocks of the synthesized netlist and 1,383 of each routed netlist match one of the 116 rows of the crossing table in the clock and reset plan, with their synchronizers, and every row keeps its bound on every seed |
+| Each external interface has a timing budget with its assumed figures marked | met: the I/O timing note gives each interface the release run's routed figures beside the database figures and the marked assumed figures, every margin positive and unchanged from release 1.4 (port receive eye 1.256 ns, back-end input bus 2.884/2.543 ns setup/hold, output bus 1.897/2.951, SRAM address 1.647/3.201, SRAM read 3.127/1.871, and the SRAM turnaround write to read 4.103, release against write hold 3.190 and read to write 0.190, the last resting on an assumed turn-off time, known issues) |
 | The testbench covers 90 % of the RTL's lines | met, 96.3 % |
 | The smoke test passes on the synthesized netlist | met: `smoke_mixed` passes on the synthesized netlist with Yosys's cell models, and the copy with one LUT inverted fails it (`make test-netlist-smoke`, 56 minutes with synthesis beside the release run) |
 | A short four-state run (Icarus) shows no unknown control output after reset | met (`make test-top-xcheck`) |
@@ -94,8 +94,8 @@ Met:
 - Line coverage of the RTL by the smoke and full scenarios is 96.3 % at the release commit (`make test-top-coverage`), against 90 %; every folder of `rtl/` is above 90 % (the walker lowest, at 91.3 %).
 - The four-state run of the whole design in Icarus (`make test-top-xcheck`) shows no unknown control output after either of two resets at the release commit; CI runs it with its planted unknown.
 - `smoke_mixed` passes on the synthesized netlist of the release commit with Yosys's models of the ECP5 cells, and a copy with one LUT inverted fails it (`make test-netlist-smoke`, 56 minutes with synthesis beside the release run, not in CI).
-- The whole design places and routes on the LFE5U-85F grade 8 at 98.4 % of its logic cells (82,303 after placement, 202 EBR) with the committed pin plan and floorplan and the release flow: in the release run (`runs/2026-12-24-release-1-4`) all four seeds meet every clock, the core at 96.39, 96.38, 101.27 and 91.54 MHz against 90.
-- The routed-delay sign-off (`make signoff`, OpenSTA over each seed's routed SDF) finds hold met on every clock of every seed, at 0.317 ns or more, and setup met with the routed delays (the least, seed 4's core, 0.187 ns); every external interface's budget keeps a positive margin (I/O timing note).
+- The whole design places and routes on the LFE5U-85F grade 8 at 98.4 % of its logic cells (82,327 after placement, 202 EBR) with the committed pin plan and floorplan and the release flow: in the release run (`runs/2026-12-26-release-1-5`) all four seeds meet every clock, the core at 95.02, 100.80, 98.53 and 101.65 MHz against 90.
+- The routed-delay sign-off (`make signoff`, OpenSTA over each seed's routed SDF) finds hold met on every clock of every seed, at 0.263 ns or more, and setup met with the routed delays (the least, seed 1's core, 0.587 ns); every external interface's budget keeps a positive margin (I/O timing note).
 - Whole-design synthesis and packing complete in CI. `.ci/run` on a clean checkout of the release commit with an empty HOME passed in 1,545 s, beside the release run's other jobs.
 - All eight planted faults of `tests/mutations.tsv` are caught (two are listed as equivalent, with the reason), one in the constraints, one in the flow settings and one a synchronizer removed by the `sync_bypass` operator and caught by the crossing check.
 - Hand-off documents: the pin and bank plan (`doc/pins.rst`), the clock and reset plan with the full crossing list and its bounds (`doc/clocks.rst`), and the floorplan with its picture (`doc/floorplan.rst`).
@@ -104,7 +104,7 @@ Open: everything in the known-issues list below.
 
 ## Known issues
 
-Missed targets, failing tests, parts not built and weaknesses found, each with its reason. Figures are from the release run at commit `32c8fbb` (`make test-top-long`, seed 1, the cache answering in 2 us) unless another commit, run or seed list is named. Figures over seeds come from `make test-top-seeds`, which also draws the phases of the front-end and cache clocks from the seed.
+Missed targets, failing tests, parts not built and weaknesses found, each with its reason. Figures are from the release run at commit `98fe5be` (`make test-top-long`, seed 1, the cache answering in 2 us; every figure of that run equals release 1.4's at `32c8fbb`) unless another commit, run or seed list is named. Figures over seeds come from `make test-top-seeds`, which also draws the phases of the front-end and cache clocks from the seed.
 
 | Issue | Reason |
 |---|---|
@@ -116,7 +116,7 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | One-block writes to contexts not on chip miss 4 us: with 560 one-block writes (64 to 128 bytes) opened a port, then data for the first 64 of each port sent back to back, one frame each, so that their contexts and lists come back from the SRAM, responses leave up to 9.87 and 9.76 us after the last byte (`one_block_writes_opened_ahead`; 9.50 to 10.30 and 9.67 to 10.22 us over seeds 1 to 6 at `35f4d00`; 23.32 and 22.45 us at release 1.3). `one_block_writes_cold`, with 513 opened a port, gives 9.92 and 10.27 us in `make test-top` (9.67 to 10.37 and 9.34 to 10.12 over seeds 1 to 6), `one_block_writes_cold_one_port` 9.23 us on port A alone (8.94 to 9.69), and `one_block_writes_cold_32`, with 32 frames a batch, 5.60 and 6.19 us (5.29 to 5.79 and 5.48 to 6.00) | a miss parks in a fill table of two entries, so both ports' fills are in flight while hits go on, and the chunk reader takes the next read while the last chunk waits (context cache note). A port's frame takes about 36.6 core cycles against 22.3 of link time on average, and the frames of a batch queue. Meeting the bound needs a frame to cost at most about 25.6 cycles. Each of a port's two walkers has a map parked for its chunk read about 79 % of the window and takes no other map meanwhile, and this paces the frames. A write stream that reads the next frame's context ahead was built and left the interval at 36.3 cycles (port streams note, One-block writes). A shorter chunk read or a second parked map per walker is needed, and neither is built. The SRAM carries 54 % of its item rate in this run. The scenario does not check at the pins that each frame misses, and 513 opens leave a margin of two contexts |
 | One-block writes to contexts opened ahead beside long lists miss 4 us by far: in `one_block_writes_opened_ahead_lists` (on each port 560 one-block writes of 64 to 128 bytes and six writes of 64 commands of four 64-byte blocks opened with their data held, then four batches a port of 64 of them, one frame each, shuffled in windows of 16 and sent back to back, each batch once the one before is answered) responses leave up to 19.80 to 20.87 us after the last byte over seeds 1 to 3, and 213 to 226 of each port's 256 responses are late. Responses of 26.3 to 29.4 us have been reported for this load from runs that are not in the repository; the scenario does not reach them, and which part of that input makes the difference was not found | as for `one_block_writes_opened_ahead` above: the walkers' chunk reads pace these frames, about 0.5 us a frame against 0.25 us of link time; not built |
 | `read_scattered_64` reaches 434.9 MB/s per port against 450 (64 read exchanges a port of 64 scattered 64-byte blocks, no writes, 2 us answer); the streams testbench's late-trailer run gives 5.03 bytes a cycle against 6.0 (listed miss) | the read sender waits about four cycles for each block's trailer and is idle for want of a complete slot; an 8-beat send queue (`03239b1`) reached 449.2 MB/s at release 1.0's RTL but cut `r1_rate_128` and was taken out |
-| One-block exchanges miss line rate and the status bound when offered at 3.92 M/s a port, in either order of command blocks and data frames. Load: both ports, one 64-byte block an exchange, a write in one data frame, the cache answering in 2 us, each port's tags 0 to 1,599 used once in order, measured over exchanges 700 to 1,500 of each port (release run, seed 1). With each write's command block followed at once by its data frame: writes alone (`one_block_writes_3_92`) complete at 3.170 and 3.194 M/s a port against 3.712, with responses up to 15.67 and 15.72 us after the last byte; writes and reads in turn (`one_block_mixed_3_92`) at 2.475 and 2.436 M/s against 3.846, with responses up to 26.2 and 22.4 us. With each command block sent as its exchange is issued, up to 64 writes ahead of their data frames, and the frames shuffled in windows of 16: writes alone (`one_block_writes_3_92_ahead`) at 2.961 and 2.899 M/s, responses up to 14.8 and 15.4 us, credit withheld 21.3 and 22.7 % of the front end's link words; writes and reads in turn (`one_block_mixed_3_92_ahead`) at 1.869 and 1.875 M/s, responses up to 32.8 and 35.4 us, credit withheld 53.9 and 53.8 %. That run has about 64 writes waiting for data and the reads issued among them, about 128 exchanges open a port, which is harsher than 64 exchanges a port in all. `small_io_writes` and `small_io_rate` give 3.173/3.181 and 2.485/2.505 M/s, responses up to 15.72 and 26.2 us. Offered at 2.8 M/s a port both complete at that rate within 4 us (`small_io_writes_2_8` worst 3.86 and 2.14 us, `small_io_rate_2_8` 2.82 and 2.04 us). At release 1.3 the block-then-frame runs gave 3.113 to 3.217 M/s within 16.51 us and 2.275 to 2.401 M/s within 31.98 us over seeds 1 to 6; this release was run on seed 1 only | writes: a write takes about 28 core cycles against 23.4, because every open of a new tag writes a victim back and installs a context in the context unit, shared by both ports; reads: the read scheduler fetches one read's descriptor at a time, and the four slots carry at most 1.44 M one-block reads/s (review row S12). Profiles at release 1.1. Reads offered faster than carried pile up in the start queue, a start waits about 14,600 core cycles there, and by then its context and descriptor chunk have left the caches, so its context read takes about 25 cycles against 10 and its first descriptor 77 against 33 (port streams note, Start path). Traced over seeds 1 to 4 by running each commit's RTL under the testbench of `eee0a3d`: release 1.2 gives 3.160 to 3.229 M/s within 12.51 to 13.64 us for writes and 2.603 to 2.666 M/s within 19.29 to 20.27 us mixed. The parked frames (`08d55c2`) raised the writes' worst response to 15.42 to 16.18 us at an unchanged rate, because a frame of a pending tag that the front end once kept unsent now waits inside the adapter, where its wait counts (port streams note, Parked frames). The start queue (`278be85`) lowered the mixed rate to 2.231 to 2.349 M/s, and the fill table (`631a064`) won part of it back. The passing limit and the chained floor change none of these figures. Parking one frame at a time gave 12.88 to 14.00 us but lowered other figures, and is not built. With the command blocks sent ahead, the worst response over seeds 1 to 4 is 16.45 us (15.11 to 15.92 at release 1.2) |
+| One-block exchanges miss line rate and the status bound when offered at 3.92 M/s a port, in either order of command blocks and data frames. Load: both ports, one 64-byte block an exchange, a write in one data frame, the cache answering in 2 us, each port's tags 0 to 1,599 used once in order, measured over exchanges 700 to 1,500 of each port (release run, seed 1). With each write's command block followed at once by its data frame: writes alone (`one_block_writes_3_92`) complete at 3.170 and 3.194 M/s a port against 3.712, with responses up to 15.67 and 15.72 us after the last byte; writes and reads in turn (`one_block_mixed_3_92`) at 2.475 and 2.436 M/s against 3.846, with responses up to 26.2 and 22.4 us. With each command block sent as its exchange is issued, up to 64 writes ahead of their data frames, and the frames shuffled in windows of 16: writes alone (`one_block_writes_3_92_ahead`) at 2.961 and 2.899 M/s, responses up to 14.8 and 15.4 us, credit withheld 21.3 and 22.7 % of the front end's link words; writes and reads in turn (`one_block_mixed_3_92_ahead`) at 1.869 and 1.875 M/s, responses up to 32.8 and 35.4 us, credit withheld 53.9 and 53.8 %. That run has about 64 writes waiting for data and the reads issued among them, about 128 exchanges open a port, which is harsher than 64 exchanges a port in all. `small_io_writes` and `small_io_rate` give 3.173/3.181 and 2.485/2.505 M/s, responses up to 15.72 and 26.2 us. Offered at 2.8 M/s a port both complete at that rate within 4 us (`small_io_writes_2_8` worst 3.86 and 2.14 us, `small_io_rate_2_8` 2.82 and 2.04 us). At release 1.3 the block-then-frame runs gave 3.113 to 3.217 M/s within 16.51 us and 2.275 to 2.401 M/s within 31.98 us over seeds 1 to 6. Over seeds 1 to 6 at `98fe5be`: writes 3.136 to 3.196 M/s within 16.56 us, mixed 2.393 to 2.538 M/s within 24.79 us, writes ahead 2.849 to 2.964 M/s within 15.60 (port A) and 16.45 us (port B), mixed ahead 1.792 to 1.878 M/s within 42.75 us; the release run's 14.8 and 15.4 us for writes ahead hold on seed 1 only, so 16.45 us is the figure of this miss | writes: a write takes about 28 core cycles against 23.4, because every open of a new tag writes a victim back and installs a context in the context unit, shared by both ports; reads: the read scheduler fetches one read's descriptor at a time, and the four slots carry at most 1.44 M one-block reads/s (review row S12). Profiles at release 1.1. Reads offered faster than carried pile up in the start queue, a start waits about 14,600 core cycles there, and by then its context and descriptor chunk have left the caches, so its context read takes about 25 cycles against 10 and its first descriptor 77 against 33 (port streams note, Start path). Traced over seeds 1 to 4 by running each commit's RTL under the testbench of `eee0a3d`: release 1.2 gives 3.160 to 3.229 M/s within 12.51 to 13.64 us for writes and 2.603 to 2.666 M/s within 19.29 to 20.27 us mixed. The parked frames (`08d55c2`) raised the writes' worst response to 15.42 to 16.18 us at an unchanged rate, because a frame of a pending tag that the front end once kept unsent now waits inside the adapter, where its wait counts (port streams note, Parked frames). The start queue (`278be85`) lowered the mixed rate to 2.231 to 2.349 M/s, and the fill table (`631a064`) won part of it back. The passing limit and the chained floor change none of these figures. Parking one frame at a time gave 12.88 to 14.00 us but lowered other figures, and is not built. With the command blocks sent ahead, the worst response over seeds 1 to 4 is 16.45 us (15.11 to 15.92 at release 1.2) |
 | `sram_corner` misses 450 MB/s: 361.8 and 360.1 MB/s in and 309.9 and 303.9 MB/s out per port, at 80.0 M SRAM accesses/s (64.0 % of 125 M), so the specification's 125 M bound is not measured at the corner's full rate. Load: 4,096 open exchanges, context cache and lanes full, three reads of 16 blocks to every five 544-byte write frames, 2 us answer | the write stream takes a frame's header only after the previous frame's data has left its buffer, so no map exists to fetch a chunk for while a miss is served, and every 544-byte frame waits a context fill and a whole chunk miss; the reads follow the write rate and the slots wait for answers |
 | The SRAM's derived worst case (specification, SRAM bandwidth and pool) needs up to 151.5 M cycles a second, 121 % of the SRAM, if every read item follows a write item at once; without idle cycles it is 120.9 M (review row S27) | a read that follows a write waits one idle cycle for the bus turnaround (I/O timing budgets, SRAM), and the SRAM arbiter takes its sources in turn without grouping reads and writes; releasing the data pins earlier would have to fall in a 0.5 ns window between the SRAM's write hold and its turn-on, narrower than the output paths' spread. `sram_corner` runs with the idle cycle at 77.5 M accesses/s |
 | The SRAM's read-to-write turnaround keeps 0.19 ns (review row S28) | it rests on the assumed SRAM turn-off time (tCHZ 3.5 ns); a part that passes the read capture with a clock-to-output up to about 6.6 ns would drive against the adapter for about 0.3 ns at every read-to-write turn, so the budget needs a part limit of 3.69 ns, which no device figure confirms |
@@ -156,9 +156,9 @@ Missed targets, failing tests, parts not built and weaknesses found, each with i
 | The command-unit testbench's check that a timeout falls within 16 to 50 us is tighter than the note's expiry window for acts that wait a sweep lap; `test_timeout` was widened by one lap for each blocked check, and the two newest cases run last so that their phase does not move it | the bound depends on the activity pattern; a tighter derivation was not made |
 | The streams check that a tracker verdict holds still until it is taken was seen to fail once on release 1.1's write stream, and has no permanent planted copy | the other stream checks showed no harm from the overwritten verdict beyond the check itself |
 | After failing a read, the adapter can send three or four more of its data frames, which the comparator accepts | the interface names "a frame that was already moving"; whether several frames are that was not followed through |
-| The design takes 82,303 logic cells of 83,640 (98.4 %) and 202 of 208 EBR after placement at the release; the requirements estimate 48,000 LUTs and 146 EBR | every unit but the context unit is above its estimate (table in the microarchitecture note). This release's mends took the synthesized design above the device (83,962 cells at `8f9e02a`), and the savings in the read stream, the tracker and the read CRC generator brought it back; the routing took 22 to 38 minutes a seed |
-| The release run's margins are small in places: seed 4's core at 91.54 MHz (0.187 ns of setup slack in the sign-off), seed 3's rx_b at 128.16 MHz against 125, and the committed seed 1's core at 96.39 MHz (7 % above 90) | the core's worst path on seed 1 runs from port B's command unit scan table read into its record table's block RAM (10.38 ns, 9 levels); the walker path that failed release 1.3's seeds 3 and 4 was restaged and is not among the worst. rx_b's paths in the receive aligner's pair history and length compare were not restaged |
-| Out of context at the release commit, units short of a third above their clock (120 MHz for the core units, 167 for the link clocks): port streams 117.62/113.79 MHz, command unit 120.79/118.99, walker port 114.71/112.32, context unit core clock 133.35/130.94 (met), link rx 193.35/183.35, tx 185.12/179.57 and core side 176.34/177.62 (met), tracker 126.0/136.8 and read CRC 133.6/130.7 (met), seeds 1/2 | the port streams' worst paths run through the write stream's staging, count queue and walker queue; the command unit's seed-2 path runs from the parser's `tag` into the first-chunk table's write enable; the walker's from its late check through the loop's decisions into a loop register, about 77 % routing |
+| The design takes 82,327 logic cells of 83,640 (98.4 %) and 202 of 208 EBR after placement at the release; the requirements estimate 48,000 LUTs and 146 EBR | every unit but the context unit is above its estimate (table in the microarchitecture note). Release 1.4's mends took the synthesized design above the device (83,962 cells at `8f9e02a`) until savings in the read stream, the tracker and the read CRC generator brought it back, so a mend that needs more than a few hundred cells must first find them; the routing took 39 to 51 minutes a seed in this release's run |
+| The core has little in hand: the committed seed 1 reaches 95.02 MHz (6 % above 90, 0.587 ns of setup slack in the sign-off), and release 1.4's run gave 91.54 MHz on seed 4 | the core's worst path on seed 1 runs from port B's command unit scan table read into its response queue's block RAM (10.52 ns, 8 levels); the walker path that failed release 1.3's seeds 3 and 4 was restaged and is not among the worst. rx_b, at 128.16 MHz on seed 3 of release 1.4, reaches 143.43 MHz or more in this run without a change to its paths in the receive aligner's pair history and length compare |
+| Out of context, units short of a third above their clock (120 MHz for the core units, 167 for the link clocks), seeds 1/2, at release 1.4 except where named: port streams 118.0/117.0 MHz at `9b8adbe`, command unit 120.79/118.99, walker port 114.71/112.32, context unit core clock 133.35/130.94 (met), link rx 192.3/187.5, tx 185.2/186.9 and core side 181.6/180.8 at `46ebbc0` (met), tracker 126.0/136.8 and read CRC 133.6/130.7 (met) | the port streams' worst paths run through the write stream's staging, count queue and walker queue; the command unit's seed-2 path runs from the parser's `tag` into the first-chunk table's write enable; the walker's from its late check through the loop's decisions into a loop register, about 77 % routing |
 | Hold is met on every seed, but only within nextpnr's timing model | nextpnr gives the global clock network zero delay and skew, has no pad-side figures for the I/O cell flops, checks IDDRX2F data against the slow clock, and has no figures for ECLKSYNCB STOP and the CLKDIVF reset, which the sign-off checks with zero setup and hold; the sign-off adds no uncertainty for these |
 | The SRAM read hold margin rests on the assumed SRAM output hold of 1.5 ns, and the simulation SRAM models use the late figures only | no device figure is confirmed; the models test setup, not the early hold corner |
 | The crossing check reads structure only, and once matched paths by a net's other names: on the synthesized netlist of an intermediate commit (`841a399`) it put two data bits of port B's bulk transmit FIFO under the write pointer's row and failed; it passes at the release commit | it does not prove that a pointer is gray-coded, that held data stays still until the acknowledge returns, or the reset release order; the link and I/O testbenches and the reset scenarios cover those, and synchronizer MTBF is not computed. The intermediate failure was not diagnosed |
