@@ -425,7 +425,7 @@ Six changes were reviewed together from the documents and the RTL, and some of t
      - none, found by reading and not shown. A scratch link case built for this review, not in the repository, forced end 1's transmitter into a retrain while its receiver was aligned, at 180 moments around end 0's last three bulk frames (seed 1). End 1 trained with ``LOCKED``, end 0 stayed ``ACTIVE``, and end 1 took one or two of end 0's bulk units as ignored in about 50 of the runs, but a later bulk frame drew the NAK in every one of them, every frame arrived within 12.2 us and no frame passed the case's limits. Its priority frames had all been sent earlier, so the priority part was not exercised, and we did not find a placement that caught end 0's last bulk frame
    * - S41
      - minor
-     - A priority NAK asked for at a header error or by a hunted unit stays outstanding until a priority frame with the expected number arrives, and is repeated every 4,096 cycles meanwhile. Inbound priority frames are abort requests, so on a port without aborts the adapter sends a priority NAK every 32.8 us for as long as no abort comes. In a scratch scenario with one header error on port B's data and 300 us of quiet link after it, the front end received 1 bulk NAK and 10 priority NAKs, and made 1 replay. Each NAK replays nothing and costs a link control unit, but a front end that counts NAKs as link errors counts one every 32.8 us. The first NAK of a hunt predates this round, and the hunted unit's second NAK adds another occasion
+     - A priority NAK asked for at a header error stays outstanding until a priority frame with the expected number arrives, and is repeated every 4,096 cycles meanwhile. Inbound priority frames are abort requests, so on a port without aborts the adapter sends a priority NAK every 32.8 us for as long as no abort comes. In a scratch scenario with one header error on port B's data and 300 us of quiet link after it, the front end received 1 bulk NAK and 10 priority NAKs, and made 1 replay. Each NAK replays nothing and costs a link control unit, but a front end that counts NAKs as link errors counts one every 32.8 us. The first NAK of a hunt predates this round, and the hunted unit's second NAK adds another occasion
      - Open. A NAK that finds nothing to replay is harmless under the interface's rules, which allow the repeat. The receiver could let a priority NAK lapse after one repeat without a priority unit of any number, or the interface could say that a repeat is sent only while units of that channel arrive
      - scratch top-level scenario built for this review, seed 1: ``priority_naks_in`` 10 at front end B in 300 us after the error
    * - S42
