@@ -52,11 +52,11 @@ Build products go to `build/`, which may be a link to a folder elsewhere.
 
 ## Release 1.5
 
-Release 1.5 is commit `98fe5be` on grade 8. It mends the two defects below, each shown by tests that fail on release 1.4 and pass now. Three reported status and rate misses are not mended in this release, and each is in the known issues with the cause found: a small write frame parked behind its block that waits for long frames of other tags entering the write stream (`latency_interleaved_mixed_12`, `latency_open_burst_64`, `latency_open_burst_64_small`), one-block writes to contexts opened ahead (`one_block_writes_opened_ahead`, `one_block_writes_opened_ahead_lists`), and the one-block load offered at 3.92 M/s a port. Every check below was run from clean checkouts of that commit (run record `runs/2026-12-26-release-1-5`). The new layout is a full-size run of its own, not an ECO of release 1.4, so no ECO script or patch is kept. Later commits change documents, run records and tests only. Release 1.4 was commit `32c8fbb` (`runs/2026-12-24-release-1-4`), release 1.3 commit `aa8614b`, release 1.2 commit `8e93245`, release 1.1 commit `961cc42` and release 1.0 commit `414e1dc`. Grade 7 is the next step and is not part of this release.
+Release 1.5 is commit `98fe5be` on grade 8. It mends the two defects below, each shown by tests that fail on release 1.4 and pass now. Three reported status and rate misses are not mended in this release, and each is in the known issues with the cause found: a small write frame parked behind its block that waits for long frames of other tags entering the write stream (`latency_interleaved_mixed_12`, `latency_open_burst_64`, `latency_open_burst_64_small`), one-block writes to contexts opened ahead (`one_block_writes_opened_ahead`, `one_block_writes_opened_ahead_lists`), and the one-block load offered at 3.92 M/s a port. Every check below was run from clean checkouts of that commit (run record `runs/2026-12-26-release-1-5`), except the two scenarios named as added after it, which ran at `f1e3c26` with the release's RTL. The new layout is a full-size run of its own, not an ECO of release 1.4, so no ECO script or patch is kept. Later commits change documents, run records and tests only. Release 1.4 was commit `32c8fbb` (`runs/2026-12-24-release-1-4`), release 1.3 commit `aa8614b`, release 1.2 commit `8e93245`, release 1.1 commit `961cc42` and release 1.0 commit `414e1dc`. Grade 7 is the next step and is not part of this release.
 
 | Defect | Change | Test |
 |---|---|---|
-| One header error, or one stray byte, stopped a port's inbound traffic for good. A unit found by a hunt that failed its frame CRC asked for both replays again, so every resend of a frame holding a false header met the same false header, whose length covered the next resend's header; and the hunted-word count restarted at every header that passed its check, false ones too, so a lost boundary was not found while resends kept the link busy | mended: inside a unit found by a hunt that the receiver does not take in, a header that passes its check with a legal length and its channel's expected number ends that unit and is taken, so a false length cannot cover the replay's first frame; the second NAK is gone; a hunt lasts until a unit with a good frame CRC, the receiver keeps hunting after a hunted unit that fails, and the hunt's words are counted throughout, up to a limit of 3,072 words derived from the longest replay round trip (interface, Units and Bulk channel; link layer note, Receiver and Word boundary). `FRAMES_BAD` counts a hunt once | link cases `hunt_false_length` (frame 147 arrives from its first resend, 8.49 to 8.51 us after its first send against 11.3 us; 1,172 to 1,181 copies and no arrival on release 1.4) and `realign_under_load` (realign 31.8 to 35.1 us after the stray byte against 42.5 us; none on release 1.4), seeds 1 to 6; scenarios `header_error_false_header` and `rx_byte_slip_long_writes` (both stop at their time limit on release 1.4); the link model with a false unit that every resend can bring again, and a replay bound that the model with release 1.4's rule breaks (`make model`) |
+| One header error, or one stray byte, stopped a port's inbound traffic for good. A unit found by a hunt that failed its frame CRC asked for both replays again, so every resend of a frame holding a false header met the same false header, whose length covered the next resend's header; and the hunted-word count restarted at every header that passed its check, false ones too, so a lost boundary was not found while resends kept the link busy | mended: inside a unit found by a hunt that the receiver does not take in, a header that passes its check with a legal length and its channel's expected number ends that unit and is taken, so a false length cannot cover the replay's first frame; the second NAK is gone; a hunt lasts until a unit with a good frame CRC, the receiver keeps hunting after a hunted unit that fails, and the hunt's words are counted throughout, up to a limit of 3,072 words derived from the longest replay round trip (interface, Units and Bulk channel; link layer note, Receiver and Word boundary). `FRAMES_BAD` counts a hunt once | link cases `hunt_false_length` (frame 147 arrives from its first resend, 8.49 to 8.51 us after its first send against 11.3 us; on release 1.4 it never arrives on seeds 1, 3 and 5, after 1,172 to 1,181 copies, and arrives 526 to 735 us after its first send on the others) and `realign_under_load` (realign 31.8 to 35.1 us after the stray byte against 42.5 us; none on release 1.4), seeds 1 to 6; scenarios `header_error_false_header` and `rx_byte_slip_long_writes` (both stop at their time limit on release 1.4); the link model with a false unit that every resend can bring again, and a replay bound that the model with release 1.4's rule breaks (`make model`) |
 | A good write ended `GAP` when its first piece was parked as a chained frame on the dispatch's look-up of the cycle before, just after its predecessor had left the block queue: its passing limit counted from a newer parked frame (review row S39) | mended: the dispatch keeps the intake number of the parked frame that entered the write stream last, and a chained frame parked after its predecessor has left takes its floor from it (port streams note, Parked frames, which lists the other decisions taken on a look-up one cycle old and why each is safe) | `gap_window_stale_park` (fails on release 1.4 on seeds 1 to 6); streams case `+queue_test=4` over cycle offsets -3 to +6 on seeds 1 to 8, with a planted copy of the old floor |
 
 | Release criterion | Result at `98fe5be` |
